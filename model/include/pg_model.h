@@ -42,13 +42,20 @@ struct ForwardedWord {
 
 class HeadReceiverModel {
  public:
-  explicit HeadReceiverModel(unsigned bins = pixel_stride);
+  explicit HeadReceiverModel(unsigned bins = pixel_stride, unsigned loss_limit = 1);
 
   // Classify one captured word and append what it forwards. A repaired
   // ROTATION word comes ahead of the SHOT that showed the loss.
   WordClass receive(const Word96 &word, std::vector<ForwardedWord> &forwarded);
   void set_lost();
+  void set_loss_limit(unsigned limit);
   bool searching() const;
+
+  // error window of the last 32 received words
+  uint32_t window() const;
+  unsigned window_errors() const;
+  bool window_over() const;
+
   const std::array<uint64_t, HEAD_COUNTERS> &counters() const;
   std::array<uint64_t, HEAD_COUNTERS> &counters();
 

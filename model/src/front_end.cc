@@ -10,7 +10,9 @@ namespace pg {
 // head receiver
 struct HeadReceiverModel::State {
   unsigned bins;
+  unsigned loss_limit;
   std::array<uint64_t, HEAD_COUNTERS> counters{};
+  uint32_t window = 0;
   bool searching = true;
   bool rotation_seen = false;
   Word96 rotation_word;
@@ -23,7 +25,7 @@ struct HeadReceiverModel::State {
   uint8_t shot_count = 0;
   int next_index = 0;
 
-  explicit State(unsigned bins_) : bins(bins_) {}
+  State(unsigned bins_, unsigned loss_limit_) : bins(bins_), loss_limit(loss_limit_) {}
 
   int64_t per_rotation() const { return int64_t(bins) * channel_count; }
 
@@ -38,12 +40,28 @@ struct HeadReceiverModel::State {
   bool follows(int64_t candidate) const {
     return candidate > last_shot && candidate - last_shot <= 64;
   }
+
+  bool window_over() const { return unsigned(__builtin_popcount(window)) > loss_limit; }
+
+  WordClass classify(const Word96 &word, std::vector<ForwardedWord> &forwarded);
 };
 
-HeadReceiverModel::HeadReceiverModel(unsigned bins) : state(std::make_shared<State>(bins)) {}
+HeadReceiverModel::HeadReceiverModel(unsigned bins, unsigned loss_limit)
+    : state(std::make_shared<State>(bins, loss_limit)) {}
 
 WordClass HeadReceiverModel::receive(const Word96 &word, std::vector<ForwardedWord> &forwarded) {
   State &s = *state;
+  WordClass result = s.classify(word, forwarded);
+
+  // shift every received word into the window, lost or live
+  bool bad = result == WordClass::CRC_ERROR || result == WordClass::FRAMING_ERROR ||
+             result == WordClass::SEQUENCE_ERROR;
+  s.window = (s.window << 1) | (bad ? 1u : 0u);
+  return result;
+}
+
+WordClass HeadReceiverModel::State::classify(const Word96 &word, std::vector<ForwardedWord> &forwarded) {
+  State &s = *this;
   WordCheck check = check_word(word);
   if (check != WordCheck::GOOD) {
     s.rotation_seen = false;
@@ -70,6 +88,11 @@ WordClass HeadReceiverModel::receive(const Word96 &word, std::vector<ForwardedWo
       return WordClass::SEARCH;
     }
     s.rotation_seen = false;
+
+    // Stay lost while the window is over the limit. The SHOT has not entered
+    // the window yet, so the 32 words up to the ROTATION decide.
+    if (s.window_over())
+      return WordClass::SEARCH;
     s.searching = false;
     s.rotation = unpack_word(s.rotation_word).rotation;
     s.base = fields.shot;
@@ -152,7 +175,15 @@ void HeadReceiverModel::set_lost() {
   state->rotation_seen = false;
 }
 
+void HeadReceiverModel::set_loss_limit(unsigned limit) { state->loss_limit = limit; }
+
 bool HeadReceiverModel::searching() const { return state->searching; }
+
+uint32_t HeadReceiverModel::window() const { return state->window; }
+
+unsigned HeadReceiverModel::window_errors() const { return unsigned(__builtin_popcount(state->window)); }
+
+bool HeadReceiverModel::window_over() const { return state->window_over(); }
 
 const std::array<uint64_t, HEAD_COUNTERS> &HeadReceiverModel::counters() const { return state->counters; }
 
@@ -178,10 +209,9 @@ struct HeadWatch {
   bool stopped = false;
   uint64_t stop_ps = 0;
   uint64_t last_good_ps = 0;
-  uint32_t window = 0;
   LossRule rule = LossRule::NONE;
   ParameterSet set;
-  explicit HeadWatch(unsigned bins) : receiver(bins) {}
+  HeadWatch(unsigned bins, unsigned loss_limit) : receiver(bins, loss_limit) {}
 };
 
 }  // namespace
@@ -199,7 +229,7 @@ struct FrontEndModel::State {
 
   explicit State(const SceneHeader &header_) : header(header_) {
     for (int h = 0; h < head_count; h++)
-      heads.emplace_back(header.bins);
+      heads.emplace_back(header.bins, header.loss_limit);
   }
 
   void emit(uint64_t time_ps, int head, const LaneToken &token_in) {
@@ -270,10 +300,6 @@ struct FrontEndModel::State {
 
     forwarded.clear();
     WordClass result = watch.receiver.receive(arrival.word, forwarded);
-    bool bad = result == WordClass::CRC_ERROR || result == WordClass::FRAMING_ERROR ||
-               result == WordClass::SEQUENCE_ERROR;
-    // keep one bit for each of the last 32 words
-    watch.window = (watch.window << 1) | (bad ? 1 : 0);
     if (result == WordClass::GOOD) {
       watch.last_good_ps = arrival.time_ps;
       if (!forwarded.empty() && forwarded.front().rejoin)
@@ -297,8 +323,7 @@ struct FrontEndModel::State {
       }
       emit(arrival.time_ps, arrival.head, token);
     }
-    unsigned errors = __builtin_popcount(watch.window);
-    if (watch.live && errors > header.loss_limit)
+    if (watch.live && watch.receiver.window_over())
       declare_lost(arrival.head, arrival.time_ps, LossRule::ERROR_WINDOW);
   }
 
