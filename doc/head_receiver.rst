@@ -83,7 +83,11 @@ is counted only as repaired. The window of the last 32 words takes every
 received word, also while the head is lost, and is not cleared at a rejoin.
 
 A lost head does not rejoin while its window holds more bad words than the
-loss error limit. Without this rule a link that corrupts one word in ten
+loss error limit. The window is taken as it stands when the SHOT word of
+channel 0, bin 0 arrives, before that SHOT enters it, so the ROTATION word
+and the 31 words received before it decide. A SHOT refused by this rule is
+neither good nor an error, and the search starts again at the next ROTATION
+word. Without this rule a link that corrupts one word in ten
 rejoins at almost every rotation start, because its ROTATION word and the
 SHOT after it are both good in 8 of 10 places, and is flagged again a few
 words later, so the head is never stale for long while its link is bad. With

@@ -126,16 +126,95 @@ completed stays queued, as it would in the lane, and ``pending()`` counts it.
 Front-end model
 ---------------
 
-``HeadReceiverModel`` classifies one head's words by the receiver rules and
-returns what it forwards, with the rejoin and repaired flags. It keeps the
-seven head counters in register order. ``FrontEndModel`` takes the events of
-a whole scene in time order and adds what the core side and the bridge do:
+``HeadReceiverModel`` applies the head receiver rules to one head's captured
+words, one call per word in arrival order. It returns the class of each word
+and appends what the receiver forwards, with the rejoin and repaired flags.
+It keeps the seven head counters in register order, and the error window of
+the last 32 received words. It never flags its head lost by itself, because
+that is the core side's decision, which you pass in with ``set_lost()``.
+
+.. list-table:: ``HeadReceiverModel``
+   :header-rows: 1
+
+   * - Call
+     - Effect
+   * - ``HeadReceiverModel(bins, loss_limit)``
+     - searching, counters at zero and an empty window. The loss error limit
+       defaults to 1, the register's reset value, and takes 0 to 31
+   * - ``receive(word, forwarded)``
+     - classifies the word, appends the forwarded words, updates the
+       counters, and then shifts the word into the window
+   * - ``set_lost()``
+     - back to the rejoin search, dropping a held ROTATION. The counters and
+       the window are kept
+   * - ``set_loss_limit(limit)``
+     - applies from the next word on
+   * - ``searching()``
+     - true while the head is in its rejoin search
+   * - ``window()``
+     - the window as a bit mask, bit 0 for the last word received and bit k
+       for the word k words before it, 1 for a bad word
+   * - ``window_errors()``, ``window_over()``
+     - the number of bad words in the window, and whether it is above the
+       loss error limit
+   * - ``counters()``
+     - the head counters, 64 bits wide. The loss count is left to the caller
+
+.. list-table:: Word classes
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+     - Bad in the window
+   * - ``GOOD``
+     - forwarded, or the SHOT that completes a rejoin
+     - no
+   * - ``CRC_ERROR``, ``FRAMING_ERROR``
+     - failed the CRC, or has an unknown type, reserved bits set or a return
+       count above 4. Counted in the search too
+     - yes
+   * - ``SEQUENCE_ERROR``
+     - failed the sequence check of a live head
+     - yes
+   * - ``ORPHAN``
+     - a RETURN whose SHOT was lost
+     - no
+   * - ``SEARCH``
+     - any other word received in the search, including a refused rejoin
+     - no
+
+**Rejoin.** In the search, a good ROTATION word is held, and a later good
+ROTATION replaces it. Any other word, good or bad, drops it. A good SHOT of
+channel 0, bin 0 that follows the held ROTATION at once completes the
+rejoin, unless ``window_over()`` is true at the moment that SHOT is passed
+to ``receive``. The SHOT has not entered the window at that moment, so the
+32 words that decide are the ROTATION and the 31 words received before it.
+On a rejoin the call returns ``GOOD``, forwards the ROTATION with the
+rejoin flag followed by the SHOT, adds 2 to the good-word counter and
+leaves the search. A refused SHOT returns ``SEARCH``, forwards nothing,
+changes no counter and drops the held ROTATION, so the next chance is the
+next ROTATION followed at once by a SHOT of channel 0, bin 0. Neither a
+rejoin nor ``set_lost()`` clears the window.
+
+For example, with a loss error limit of 1, two CRC errors, 29 good words, a
+ROTATION and a SHOT of channel 0, bin 0 leave the head in its search,
+because the window holds 2 bad words when the SHOT arrives. With 30 good
+words between the errors and the ROTATION the first error has left the
+window and the head rejoins. With a loss error limit of 0, one bad word
+exactly 32 words before the SHOT still refuses the rejoin, and one bad word
+33 words before it does not.
+
+``FrontEndModel`` takes the events of a whole scene in time order. It runs
+one ``HeadReceiverModel`` per head with the scene's loss error limit and
+adds what the core side and the bridge do:
 
 * A word is received at the end of its last bit.
 * A live head is flagged lost 1 us after its clock stops, 6 us after its
-  last good word, or at the word that puts more than the loss error limit of
-  bad words among the last 32. A LOST token is made at that time, and the
-  receiver returns to its rejoin search.
+  last good word, or at the word after which its receiver's window is over
+  the loss error limit. A LOST token is made at that time, and the receiver
+  returns to its rejoin search at once. The head is live again at the word
+  that completes a rejoin, so a head whose window is over the limit stays
+  lost through every rotation start until enough good words have arrived.
 * Tokens are stamped in arrival order with the first core cycle (20 ns)
   that starts at or after the arrival, and at most one token takes each
   cycle, so a tie moves the later token on by a cycle.
@@ -145,7 +224,10 @@ a whole scene in time order and adds what the core side and the bridge do:
 The bridge is ideal: it has no FIFO or synchronizer latency, so the RTL's
 stamps are later and its LOST tokens come later by the synchronization time.
 The testbench therefore feeds the gate model from the observation port, not
-from this model. FRAME errors are not modelled, and a head whose scene ends
+from this model. The receiver also goes on checking words as a live head
+until the synchronized loss reaches it, and for up to 512 head cycles after
+a rejoin, so a sequence error in that time enters the receiver's window but
+not the model's. FRAME errors are not modelled, and a head whose scene ends
 more than 6 us before another head's is flagged lost at the end.
 
 Scene generator
