@@ -27,7 +27,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -O3 --timescale 1ns/1fs \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
   $(if $(TB_TRACE),--trace -DTB_TRACE -CFLAGS -DTB_TRACE)
 
-.PHONY: tb-build tb-ci tb-test tb-all tb-dr8 tb-list tb-scenes tb-cells
+.PHONY: tb-build tb-ci tb-test tb-all tb-dr8 tb-list tb-scenes tb-cells tb-plants
 
 $(TB_BIN): $(TB_SV) $(TB_CPP) $(TB_HEADERS) $(TB_DESIGN) $(MODEL_LIB) mk/tb.mk
 	@mkdir -p $(TB_OBJ)
@@ -74,6 +74,31 @@ tb-dr8: $(TB_BIN)
 	    echo "tb-dr8: the swapped points went unnoticed (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
 	  fi
 
+# Protocol faults planted in copies of the design, one per finding of the
+# protocol models. Each target builds its copy and passes only when the
+# plant's test fails on it. Outside CI, because every plant is a full build.
+TB_PLANT_LIST := tests/cases/tb_plants.txt
+TB_PLANTS := $(shell $(PYTHON) tb/plant.py $(TB_PLANT_LIST) names)
+
+tb-plants: $(addprefix tb-plant-,$(TB_PLANTS))
+
+tb-plant-%: $(MODEL_LIB) $(TB_SV) $(TB_CPP) $(TB_HEADERS) $(TB_PLANT_LIST)
+	@mkdir -p $(TB_BUILD)/plants/$*
+	@files=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) apply $* $(TB_BUILD)/plants/$*/src $(TB_DESIGN)) || \
+	  { echo "0 passed, 1 failed"; exit 1; }; \
+	test=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) test $*); \
+	echo "tb-plant-$*: verilating the copy with the fault, then running $$test"; \
+	$(TB_VERILATOR) -Mdir $(TB_BUILD)/plants/$*/obj -o Vtb_top $$files $(TB_SV) $(abspath $(TB_CPP)) \
+	  > $(TB_BUILD)/plants/$*/build.log 2>&1 || { tail -n 20 $(TB_BUILD)/plants/$*/build.log; \
+	  echo "tb-plant-$*: build failed"; echo "0 passed, 1 failed"; exit 1; }; \
+	$(TB_BUILD)/plants/$*/obj/Vtb_top +test=$$test +seed=$(TB_SEED) $(TB_ARGS) > $(TB_BUILD)/plants/$*/run.log 2>&1; \
+	status=$$?; grep "FAIL $$test" $(TB_BUILD)/plants/$*/run.log | tail -n 1; \
+	if [ $$status -ne 0 ] && grep -q "] FAIL $$test" $(TB_BUILD)/plants/$*/run.log; then \
+	  echo "tb-plant-$*: $$test caught the fault"; echo "1 passed, 0 failed"; \
+	else \
+	  echo "tb-plant-$*: $$test did not catch the fault (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
+	fi
+
 # testbench scenes, written by the scene generator
 TB_SCENE_BASE := --bins 8 --drift 0:40 --drift 1:-25 --drift 2:10 --drift 3:-60
 TB_SCENE_tb_full_rate := --seed 201 $(TB_SCENE_BASE) --rotations 4 --static-layers 4 --static-hit 1
@@ -84,7 +109,9 @@ TB_SCENE_tb_dr2 := --seed 203 $(TB_SCENE_BASE) --rotations 4 --static-layers 1 -
 TB_SCENE_tb_dr5 := --seed 204 $(TB_SCENE_BASE) --heads 0x1 --rotations 21 --static-layers 1 --static-hit 1
 TB_SCENE_tb_long := --seed 205 $(TB_SCENE_BASE) --rotations 4 --static-layers 1 --static-hit 0.8 \
   --interference 0.2
-TB_SCENES := tb_full_rate tb_drift tb_dr2 tb_dr5 tb_long
+TB_SCENE_tb_protocol := --seed 206 $(TB_SCENE_BASE) --heads 0x2 --rotations 4 --static-layers 2 --static-hit 1
+TB_SCENE_tb_protocol_full := --seed 207 $(TB_SCENE_BASE) --heads 0x2 --rotations 7 --static-layers 4 --static-hit 1
+TB_SCENES := tb_full_rate tb_drift tb_dr2 tb_dr5 tb_long tb_protocol tb_protocol_full
 
 tb-scenes: $(PG_SCENE)
 	$(foreach name,$(TB_SCENES),$(PG_SCENE) $(TB_SCENE_$(name)) --out tests/cases/$(name).scene &&) true

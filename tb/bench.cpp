@@ -127,7 +127,7 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
     pg::LaneToken token = pg::unpack_token(token_bits);
     if (refused && token.kind != pg::TokenKind::SHOT)
       fail("refused flag on a token that is not a SHOT: %s", token_bits.hex().c_str());
-    if (front) front->token(token, core_edge_time, core_cycle);
+    if (front) front->token(token, core_edge_time, core_cycle, refused);
     if (gate) gate->token(token, refused);
   }
   if (front) front->tick(core_edge_time);
@@ -157,7 +157,7 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
   reg_addr = bus_current.address;
   reg_wdata = bus_current.data;
   reset_bits = reset_request;
-  control = (reset_pin ? 1 : 0) | (stall_lanes ? 2 : 0);
+  control = (reset_pin ? 1 : 0) | (stall_lanes ? 2 : 0) | (int(stall_mask) << 8) | (int(port_down_mask) << 16);
 }
 
 }  // namespace tb
@@ -186,6 +186,41 @@ extern "C" void tb_core_edge(svBit reg_ready, svBit reg_rvalid, const svBitVecVa
   reg_wdata[0] = data;
   reset_request[0] = resets;
   *control = controls;
+}
+
+extern "C" void tb_lane_sample(int lane, long long visit, long long progress, long long halo0, long long halo1,
+                               int back, int port, int holds) {
+  tb::LaneProbe &probe = bench().lane_probe[lane & 7];
+  uint64_t v = uint64_t(visit), p = uint64_t(progress);
+  bool upper = lane & 1;
+  probe.state = back & 7;
+  probe.epoch = uint8_t(back >> 3);
+  probe.halo_released = (back >> 11) & 1;
+  probe.halo_sent = (back >> 12) & 1;
+  probe.events = uint16_t((back >> 13) & 0x3fff);
+  probe.visit_rotation = uint32_t(v & 0xffffff);
+  probe.visit_bin = unsigned((v >> 24) & 0x7ff);
+  probe.visit_channel = unsigned((v >> 35) & 0xf) + (upper ? 16 : 0);
+  probe.visit_fill = (v >> 39) & 1;
+  probe.visit_first = (v >> 40) & 1;
+  probe.progress_rotation = uint32_t(p & 0xffffff);
+  probe.progress_bin = unsigned((p >> 24) & 0x7ff);
+  probe.progress_channel = unsigned((p >> 35) & 0x1f);
+  probe.progress_valid = (p >> 40) & 1;
+  probe.progress_epoch = uint8_t(p >> 41);
+  for (int k = 0; k < 2; k++) {
+    uint64_t h = uint64_t(k ? halo1 : halo0);
+    probe.halo[k] = {bool((h >> 43) & 1), uint8_t(h >> 35), uint32_t(h & 0xffffff), unsigned((h >> 24) & 0x7ff)};
+  }
+  probe.token_free = unsigned(port & 0x1ff);
+  probe.token_valid = (port >> 9) & 1;
+  probe.token_kind = (port >> 10) & 3;
+  probe.token_rejoin = (port >> 12) & 1;
+  probe.read_in_flight = (port >> 13) & 1;
+  probe.write_pending = (port >> 14) & 1;
+  probe.request_held = (port >> 15) & 1;
+  probe.port_down = (port >> 16) & 1;
+  probe.shadow_holds = unsigned(holds);
 }
 
 extern "C" void tb_sram_error(const char *message) { tb::fail("SRAM model: %s", message); }

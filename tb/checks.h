@@ -33,7 +33,7 @@ class FrontEndCheck {
   explicit FrontEndCheck(Bench &bench, unsigned bins);
 
   void word_sent(int head, const SentWord &word);
-  void token(const pg::LaneToken &token, Femto time, uint64_t cycle);
+  void token(const pg::LaneToken &token, Femto time, uint64_t cycle, bool refused = false);
   void tick(Femto time);
   void finish(Femto time);
   void core_reset();
@@ -45,6 +45,12 @@ class FrontEndCheck {
   void expect_no_rejoin_search(int head, bool enabled) { rejoin_check[head] = enabled; }
   void clock_changed(int head, bool running, Femto time);
   void link_cut(int head, Femto time) { heads[head].cut_since = time; }
+  // Words of a head that end in the window may wait in its FIFO behind a
+  // ROTATION or LOST token that waits for a full lane, up to the window's end.
+  void allow_held(int head, Femto from, Femto to) { heads[head].held_windows.push_back({from, to}); }
+  void end_held(int head, Femto to) { heads[head].held_windows.back().to = to; }
+  uint64_t returns_of_refused = 0;
+  uint64_t held_late = 0;
   unsigned loss_limit = 1;
 
   // parameter commits, mirrored from the register writes
@@ -83,6 +89,7 @@ class FrontEndCheck {
     pg::LaneToken token;
     Femto time;
     uint64_t cycle;
+    bool refused = false;
   };
   struct Window {
     Femto from;
@@ -119,7 +126,14 @@ class FrontEndCheck {
     std::map<uint64_t, bool> window_over_after;
     std::vector<Femto> clock_stops;
     Femto cut_since = 0;
+    std::vector<Window> held_windows;
+    bool refused_open = false;
+    unsigned refused_channel = 0;
+    unsigned refused_bin = 0;
   };
+
+  void skip_refused_returns(int head);
+  bool held_late_allowed(int head, Femto end, Femto time) const;
 
   void feed(int head, Femto upto);
   void count_window(int head, const SentWord &word, pg::WordClass result);
@@ -153,6 +167,10 @@ class GateCheck {
   void sram_write(uint32_t address, uint64_t data, Femto time);
   uint64_t pixels_compared = 0;
   bool compare_history = true;
+  bool compare_overruns = true;
+  // a pixel write that the lane discarded because its port was not ready
+  void discard_write(int lane, uint32_t pixel) { discarded[lane].insert(pixel); }
+  uint64_t writes_discarded = 0;
   void tolerate(Femto from_stamp_time, Femto to_stamp_time);
   void restart(unsigned bins);
   void finish();
@@ -183,6 +201,7 @@ class GateCheck {
   std::vector<std::pair<Femto, Femto>> tolerated;
   std::array<std::array<uint64_t, pg::LANE_COUNTERS>, 8> counter_base{};
   std::array<std::deque<pg::HistoryWrite>, 8> sram_pixels;
+  std::array<std::multiset<uint32_t>, 8> discarded;
   uint32_t open_pixel = ~0u;
   int open_words = 0;
   pg::Pixel open_data{};
@@ -204,6 +223,10 @@ class EthernetCheck {
   uint64_t frames_cut = 0;
   Femto busy_time = 0;
   Femto longest_latency = 0;
+  // points of returns that arrived in a window may exceed the latency bound
+  void excuse_latency(Femto from, Femto to) { latency_excused.emplace_back(from, to); }
+  void end_excuse(Femto to) { latency_excused.back().second = to; }
+  uint64_t points_excused = 0;
   bool allow_cut_frame = false;
   bool allow_sequence_restart = false;
   std::optional<uint32_t> last_sequence;
@@ -224,6 +247,7 @@ class EthernetCheck {
   void datagram(const std::vector<uint8_t> &payload, Femto time);
 
   Bench &bench;
+  std::vector<std::pair<Femto, Femto>> latency_excused;
   std::vector<uint8_t> frame;
   bool in_frame = false;
   bool frame_error = false;

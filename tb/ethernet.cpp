@@ -211,7 +211,11 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
       Femto arrival = bench.front->stamp_time(point.stamp);
       Femto latency = time > arrival ? time - arrival : 0;
       if (latency > longest_latency) longest_latency = latency;
-      if (latency > point_latency_bound)
+      bool excused = false;
+      for (const auto &window : latency_excused)
+        if (arrival >= window.first && arrival <= window.second) excused = true;
+      if (latency > point_latency_bound && excused) points_excused++;
+      else if (latency > point_latency_bound)
         fail("point %s left %s after its return arrived, over %s", pg::describe(point).c_str(),
              time_text(latency).c_str(), time_text(point_latency_bound).c_str());
     }

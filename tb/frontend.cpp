@@ -48,6 +48,8 @@ void FrontEndCheck::word_sent(int head, const SentWord &word) {
 
 void FrontEndCheck::count_window(int head, const SentWord &word, pg::WordClass result) {
   HeadState &state = heads[head];
+  // A word fed again after a rejoin that waited is still a good word.
+  if (result == pg::WordClass::GOOD) state.last_good = std::max(state.last_good, word.end);
   if (state.window_counted && word.number <= state.window_number) return;
   state.window_counted = true;
   state.window_number = word.number;
@@ -127,7 +129,29 @@ bool FrontEndCheck::rejoin_start(const std::deque<SentWord> &words, size_t index
          second.channel == 0 && second.bin == 0 && second.count <= 4;
 }
 
-void FrontEndCheck::token(const pg::LaneToken &token, Femto time, uint64_t cycle) {
+// The RETURN words of a SHOT that its lane refused never reach a lane port.
+void FrontEndCheck::skip_refused_returns(int head) {
+  HeadState &state = heads[head];
+  while (state.refused_open && !state.expected.empty()) {
+    const pg::Word96 &word = state.expected.front().word.word;
+    pg::LinkWord fields = pg::unpack_word(word);
+    if (pg::WordType(word.field(95, 92)) != pg::WordType::RETURN || fields.channel != state.refused_channel ||
+        fields.bin != state.refused_bin) {
+      state.refused_open = false;
+      break;
+    }
+    state.expected.pop_front();
+    returns_of_refused++;
+  }
+}
+
+bool FrontEndCheck::held_late_allowed(int head, Femto end, Femto time) const {
+  for (const Window &window : heads[head].held_windows)
+    if (end >= window.from && end <= window.to && time <= window.to + word_latency_bound) return true;
+  return false;
+}
+
+void FrontEndCheck::token(const pg::LaneToken &token, Femto time, uint64_t cycle, bool refused) {
   int head = token.head & 3;
 
   // check stamps against the core cycle count
@@ -142,7 +166,7 @@ void FrontEndCheck::token(const pg::LaneToken &token, Femto time, uint64_t cycle
     fail("token left the distributor %u core cycles after its stamp, against %u for another token: %s",
          stamp_offset_max, stamp_offset_min, describe_token(token).c_str());
 
-  Observed observed{token, time, cycle};
+  Observed observed{token, time, cycle, refused};
   HeadState &state = heads[head];
   if (!state.held.empty() || commit_waiting(head)) {
     state.held.push_back(observed);
@@ -174,6 +198,7 @@ void FrontEndCheck::check_token(const Observed &observed) {
 
   // match the next word that the receiver must forward
   feed(head, observed.time);
+  skip_refused_returns(head);
   if (state.expected.empty()) {
     fail("head %d token matches no word sent before it: %s", head, describe_token(token).c_str());
     return;
@@ -200,6 +225,12 @@ void FrontEndCheck::check_token(const Observed &observed) {
   Expected match = state.expected.front();
   state.expected.pop_front();
   checked++;
+  if (observed.refused) {
+    pg::LinkWord fields = pg::unpack_word(match.word.word);
+    state.refused_open = true;
+    state.refused_channel = fields.channel;
+    state.refused_bin = fields.bin;
+  }
 
   // latency from the end of the word on the link
   Femto latency = observed.time > match.end ? observed.time - match.end : 0;
@@ -207,7 +238,9 @@ void FrontEndCheck::check_token(const Observed &observed) {
     fail("head %d token seen before its word ended: %s", head, describe_token(token).c_str());
   latency_min = std::min(latency_min, latency);
   latency_max = std::max(latency_max, latency);
-  if (latency > word_latency_bound)
+  if (latency > word_latency_bound && held_late_allowed(head, match.end, observed.time))
+    held_late++;
+  else if (latency > word_latency_bound)
     fail("head %d token seen %s after its word ended, bound %s: %s", head, time_text(latency).c_str(),
          time_text(word_latency_bound).c_str(), describe_token(token).c_str());
 
@@ -360,9 +393,11 @@ void FrontEndCheck::tick(Femto time) {
       }
     }
     if (time > word_latency_bound) feed(head, time - word_latency_bound);
+    skip_refused_returns(head);
     if (!state.searching && time > word_latency_bound) {
       if (!state.expected.empty() && state.expected.front().end + word_latency_bound < time &&
-          !commit_waiting(head) && !stopped_before(head, state.expected.front().end)) {
+          !commit_waiting(head) && !stopped_before(head, state.expected.front().end) &&
+          !held_late_allowed(head, state.expected.front().end, time)) {
         const Expected &missing = state.expected.front();
         fail("head %d good word %llu (%s, sent by %s) not seen within %s", head, (unsigned long long)missing.number,
              missing.word.word.hex().c_str(), time_text(missing.end).c_str(),
@@ -378,7 +413,7 @@ void FrontEndCheck::tick(Femto time) {
     // A lost head must rejoin at the first rejoin pair sent after its search began.
     while (state.searching && !state.rejoin_pairs.empty()) {
       auto pair = state.rejoin_pairs.front();
-      if (pair.end + word_latency_bound >= time) break;
+      if (pair.end + word_latency_bound >= time || held_late_allowed(head, pair.end, time)) break;
       bool blocked = !rejoin_check[head] || pair.start < state.lost_time + search_entry_bound ||
                      window_over_at(head, pair.shot_number);
       for (const Window &window : state.no_rejoin)

@@ -83,7 +83,15 @@ void GateCheck::drain() {
 
     // history writes in lane order
     auto &model_writes = model->history_writes(lane);
-    while (compare_history && !model_writes.empty() && !sram_pixels[lane].empty()) {
+    while (compare_history && !model_writes.empty()) {
+      auto skipped = discarded[lane].find(model_writes.front().pixel);
+      if (skipped != discarded[lane].end()) {
+        discarded[lane].erase(skipped);
+        model_writes.pop_front();
+        writes_discarded++;
+        continue;
+      }
+      if (sram_pixels[lane].empty()) break;
       const pg::HistoryWrite &want = model_writes.front();
       const pg::HistoryWrite &got = sram_pixels[lane].front();
       if (want.pixel != got.pixel || !(want.data == got.data)) {
@@ -235,6 +243,10 @@ Task GateCheck::compare_counters(Bench &b) {
     for (int k = 0; k < pg::LANE_COUNTERS; k++) {
       uint32_t got = co_await b.read(reg::lane_counter(lane, k));
       uint32_t expect = uint32_t(want[k] - counter_base[lane][k]);
+      if (k == pg::LANE_SCHEDULE_OVERRUNS && !compare_overruns) {
+        if (got != expect) note("lane %d counts %u schedule overruns, the model %u", lane, got, expect);
+        continue;
+      }
       if (got != expect) {
         char text[120];
         std::snprintf(text, sizeof text, "%s%s reads %u, model %u", differences.empty() ? "" : "; ", names[k], got,

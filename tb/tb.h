@@ -157,6 +157,51 @@ struct BusRequest {
   uint32_t *result = nullptr;
 };
 
+// one lane as sampled after a core edge
+struct LaneProbe {
+  enum State : int { IDLE = 0, WAIT, RESULTS, SCORE, FINISH, DROP };
+  int state = IDLE;
+  uint8_t epoch = 0;
+  bool halo_released = false;
+  bool halo_sent = false;
+  uint16_t events = 0;
+
+  // open visit, channel numbered within the head
+  uint32_t visit_rotation = 0;
+  unsigned visit_bin = 0;
+  unsigned visit_channel = 0;
+  bool visit_fill = false;
+  bool visit_first = false;
+
+  // last completed position
+  uint8_t progress_epoch = 0;
+  bool progress_valid = false;
+  uint32_t progress_rotation = 0;
+  unsigned progress_bin = 0;
+  unsigned progress_channel = 0;
+
+  struct Halo {
+    bool valid = false;
+    uint8_t epoch = 0;
+    uint32_t rotation = 0;
+    unsigned bin = 0;
+  };
+  std::array<Halo, 2> halo;
+
+  // input port and history port
+  unsigned token_free = 0;
+  bool token_valid = false;
+  int token_kind = 0;
+  bool token_rejoin = false;
+  bool read_in_flight = false;
+  bool write_pending = false;
+  bool request_held = false;
+  bool port_down = false;
+  unsigned shadow_holds = 0;
+
+  bool event(int counter) const { return (events >> counter) & 1; }
+};
+
 class FrontEndCheck;
 class GateCheck;
 class EthernetCheck;
@@ -233,6 +278,9 @@ class Bench {
   uint8_t reset_request = 0;
   bool reset_pin = false;
   bool stall_lanes = false;
+  uint8_t stall_mask = 0;
+  uint8_t port_down_mask = 0;
+  std::array<LaneProbe, 8> lane_probe;
   std::function<void()> on_core_cycle;
 
   // checks

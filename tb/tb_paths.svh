@@ -20,6 +20,17 @@
 `define TB_LANE_VALID(l)  dut.gate.g_lane[l].lane.hist_req_valid
 `define TB_LANE_READY(l)  dut.gate.g_lane[l].lane.hist_req_ready
 
+// lane internals that the protocol tests sample, and the port ready at the
+// lane's history port, forced to drop visits of one lane
+`define TB_LANE(l)            dut.gate.g_lane[l].lane
+`define TB_LANE_BACK(l)       dut.gate.g_lane[l].lane.back
+`define TB_LANE_HISTORY(l)    dut.gate.g_lane[l].lane.history
+`define TB_LANE_PORT_READY(l) dut.gate.g_lane[l].lane.history.hist_port_ready
+
+// the wrapper's own port ready, and the write shadow of its arbiter
+`define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.queue[l].open && dut.sram_wrapper.clear_done_core)
+`define TB_ARBITER               dut.sram_wrapper.arbiter
+
 // SRAM data pin i as the FPGA drives it, at its output and tristate registers
 `define TB_FPGA_DQ_OUT(i)      dut.sram_io.data[i].out_bit
 `define TB_FPGA_DQ_RELEASED(i) dut.sram_io.data[i].release_bit

@@ -106,6 +106,13 @@ module tb_sram #(
     // their reset. On the board the configuration sets them instead.
     command[0] = '{valid: !ce_n && started, write: !we_n, address: a};
     started = edge_number > 8;
+
+    // The wrapper must not rely on the SRAM forwarding a late write, so no
+    // read may meet a pixel whose write data is still to come.
+    if (command[0].valid && !command[0].write)
+      for (int k = 1; k < 3; k++)
+        if (command[k].valid && command[k].write && command[k].address[19:2] == command[0].address[19:2])
+          tb_sram_error($sformatf("read of %05h while its pixel still takes write data", command[0].address));
     last_edge = $time;
 
     // write the data of the command two edges back

@@ -209,9 +209,10 @@ module tb_top #(
   );
 
   // Stall the history ports by masking valid at the wrapper and ready at the
-  // lanes, so neither side sees a transfer. The forces follow their drivers
-  // and are never released, because Verilator leaves a released net at its
-  // forced value until the driver changes again.
+  // lanes, so neither side sees a transfer. Control bit 1 stalls every lane
+  // and bits 15 to 8 one lane each. The forces follow their drivers and are
+  // never released, because Verilator leaves a released net at its forced
+  // value until the driver changes again.
   logic [7:0] stall_mask = '0;
   logic [7:0] lane_request_valid;
   bit         stall_forced = 1'b0;
@@ -223,10 +224,84 @@ module tb_top #(
   end
 
   always @(negedge `TB_CORE_CLK) begin
-    stall_mask <= {8{control[1]}};
-    if (control[1] && !stall_forced) begin
+    stall_mask <= {8{control[1]}} | control[15:8];
+    if ((control[1] || control[15:8] != '0) && !stall_forced) begin
       force `TB_HIST_VALID = lane_request_valid & ~stall_mask;
       stall_forced = 1'b1;
+    end
+  end
+
+  // Close the history port of single lanes (control bits 23 to 16), so they
+  // drop their visits as they would during an SRAM reset. A lane is closed
+  // only with no read in flight and no write waiting, because the wrapper's
+  // side stays open and would still deliver the data of an earlier read.
+  logic [7:0] port_down = '0;
+  bit         port_forced = 1'b0;
+
+  for (genvar l = 0; l < 8; l++) begin : close_lane
+    logic idle;
+
+    assign idle = `TB_LANE_HISTORY(l).issue_pointer == `TB_LANE_HISTORY(l).arrive_pointer
+                  && !`TB_LANE_HISTORY(l).write_pending;
+
+    always @(posedge port_forced)
+      force `TB_LANE_PORT_READY(l) = `TB_WRAPPER_PORT_READY(l) && !port_down[l];
+
+    always @(negedge `TB_CORE_CLK) begin
+      if (!control[16 + l]) port_down[l] <= 1'b0;
+      else if (idle) port_down[l] <= 1'b1;
+    end
+  end
+
+  always @(negedge `TB_CORE_CLK) begin
+    if (control[23:16] != '0 && !port_forced) port_forced = 1'b1;
+  end
+
+  // Count the SRAM cycles in which the write shadow holds a marked read
+  logic [7:0][15:0] shadow_holds = '0;
+
+  always @(posedge `TB_SRAM_CLK) begin
+    for (int l = 0; l < 8; l++) begin
+      if (`TB_ARBITER.request_valid[l] && `TB_ARBITER.request_hazard[l] && !`TB_ARBITER.request[l].write
+          && `TB_ARBITER.shadow[l] != 2'd0)
+        shadow_holds[l] <= shadow_holds[l] + 16'd1;
+    end
+  end
+
+  // Sample each lane's back stage, input port and history port after every
+  // core edge, for the protocol tests
+  import "DPI-C" context function void tb_lane_sample(
+    input int     lane,
+    input longint visit,
+    input longint progress,
+    input longint halo0,
+    input longint halo1,
+    input int     back,
+    input int     port,
+    input int     holds
+  );
+
+  for (genvar l = 0; l < 8; l++) begin : sample_lane
+    always @(negedge `TB_CORE_CLK) begin
+      tb_lane_sample(
+        l,
+        longint'({`TB_LANE_BACK(l).visit.first, `TB_LANE_BACK(l).visit.fill,
+                  `TB_LANE_BACK(l).visit.position.channel, `TB_LANE_BACK(l).visit.position.bin,
+                  `TB_LANE_BACK(l).visit.position.rotation}),
+        longint'({`TB_LANE_BACK(l).progress_tx_epoch, `TB_LANE_BACK(l).progress_tx_valid,
+                  `TB_LANE_BACK(l).progress_tx_channel, `TB_LANE_BACK(l).progress_tx_bin,
+                  `TB_LANE_BACK(l).progress_tx_rotation}),
+        longint'({`TB_LANE_BACK(l).halo[0].valid, `TB_LANE_BACK(l).halo[0].epoch,
+                  `TB_LANE_BACK(l).halo[0].entry.bin, `TB_LANE_BACK(l).halo[0].entry.rotation}),
+        longint'({`TB_LANE_BACK(l).halo[1].valid, `TB_LANE_BACK(l).halo[1].epoch,
+                  `TB_LANE_BACK(l).halo[1].entry.bin, `TB_LANE_BACK(l).halo[1].entry.rotation}),
+        int'({`TB_LANE_BACK(l).count, `TB_LANE_BACK(l).halo_tx_valid, `TB_LANE_BACK(l).halo_released,
+              `TB_LANE_BACK(l).epoch, 3'(`TB_LANE_BACK(l).state)}),
+        int'({port_down[l], lane_request_valid[l] && stall_mask[l], `TB_LANE_HISTORY(l).write_pending,
+              `TB_LANE_HISTORY(l).issue_pointer != `TB_LANE_HISTORY(l).arrive_pointer,
+              `TB_LANE(l).tok.rejoin, 2'(`TB_LANE(l).tok.kind), `TB_LANE(l).tok_valid, `TB_LANE(l).tok_free}),
+        int'(shadow_holds[l])
+      );
     end
   end
 

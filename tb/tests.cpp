@@ -361,6 +361,9 @@ Task wind_down(Bench &b, Run &run, bool counters = true) {
        time_text(b.ethernet->longest_latency).c_str());
   if (b.gate->returns_decided() == 0) fail("the model decided no return, so the lane comparison checked nothing");
   if (b.front->excused) note("%llu words cut off by a clock stop were excused", (unsigned long long)b.front->excused);
+  if (b.front->returns_of_refused || b.front->held_late)
+    note("%llu RETURN words of refused SHOTs not shown, %llu words held behind a waiting control token",
+         (unsigned long long)b.front->returns_of_refused, (unsigned long long)b.front->held_late);
 }
 
 Task scene_test(Bench &b, std::string name, Edit edit = nullptr) {
@@ -495,6 +498,869 @@ Task dr1_reset(Bench &b, int domain) {
   co_await wind_down(b, run, domain != SRAM);
 }
 
+
+// Protocol model cases
+
+// scene time of a head's SHOT or ROTATION word
+Femto shot_time(const Run &run, int head, int channel, int bin, uint32_t rotation) {
+  for (const pg::SceneEvent &event : run.events) {
+    if (event.head != head || !is_type(event, pg::WordType::SHOT)) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    if (fields.channel == channel && fields.bin == bin && fields.shot / run.header.bins == rotation)
+      return Femto(event.time_ps) * 1000;
+  }
+  fail("scene has no SHOT (%d, %d) of rotation %u on head %d", channel, bin, rotation, head);
+  return 0;
+}
+
+Femto rotation_start(const Run &run, int head, uint32_t rotation) {
+  for (const pg::SceneEvent &event : run.events)
+    if (event.head == head && is_type(event, pg::WordType::ROTATION) && pg::unpack_word(event.word).rotation == rotation)
+      return Femto(event.time_ps) * 1000;
+  fail("scene has no ROTATION %u on head %d", rotation, head);
+  return 0;
+}
+
+// Drop the SHOT and RETURN words of the picked shots.
+void drop_words(Run &run, const std::function<bool(int, int, int, uint32_t)> &pick) {
+  std::array<uint32_t, 4> rotation{};
+  int dropped = 0;
+  for (pg::SceneEvent &event : run.events) {
+    bool shot = is_type(event, pg::WordType::SHOT);
+    if (!shot && !is_type(event, pg::WordType::RETURN)) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    if (shot) rotation[event.head & 3] = fields.shot / run.header.bins;
+    if (event.mark == pg::Mark::NONE && pick(event.head, fields.channel, fields.bin, rotation[event.head & 3])) {
+      event.mark = pg::Mark::DROPPED;
+      dropped++;
+    }
+  }
+  note("scene edit: %d SHOT and RETURN words dropped", dropped);
+}
+
+// Number the rotations of a head again from the given one at its first
+// ROTATION word from a time on, as a head does that restarts its count at
+// each rejoin. Every RETURN keeps its offset from its shot's code.
+void restart_rotations(Run &run, int head, Femto from, uint32_t first) {
+  const pg::ParameterSet &set = run.header.head[head].set;
+  uint32_t base = ~0u;
+  pg::Code old_code, new_code;
+  int changed = 0;
+  for (pg::SceneEvent &event : run.events) {
+    if (event.head != head || event.kind != pg::EventKind::WORD || Femto(event.time_ps) * 1000 < from) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    if (is_type(event, pg::WordType::ROTATION)) {
+      if (base == ~0u) base = fields.rotation;
+      fields.rotation = fields.rotation - base + first;
+    } else if (base == ~0u) {
+      continue;
+    } else if (is_type(event, pg::WordType::SHOT)) {
+      uint32_t shot = fields.shot - (base - first) * run.header.bins;
+      old_code = pg::code_intervals(set.seeds[fields.channel], fields.shot);
+      new_code = pg::code_intervals(set.seeds[fields.channel], shot);
+      fields.shot = shot;
+    } else if (is_type(event, pg::WordType::RETURN)) {
+      fields.interval0 = uint16_t(fields.interval0 - old_code.interval0 + new_code.interval0);
+      fields.interval1 = uint16_t(fields.interval1 - old_code.interval1 + new_code.interval1);
+    } else {
+      continue;
+    }
+    event.word = pg::pack_word(fields);
+    changed++;
+  }
+  note("scene edit: head %d counts its rotations from %u again at rotation %u, %d words changed", head, first,
+       base, changed);
+}
+
+int64_t position(uint32_t rotation, unsigned bin, unsigned channel) {
+  return (int64_t(rotation) * 2048 + bin) * 32 + channel;
+}
+
+bool at(const LaneProbe &probe, unsigned channel, unsigned bin, uint32_t rotation) {
+  return probe.visit_channel == channel && probe.visit_bin == bin && probe.visit_rotation == rotation;
+}
+
+bool completed(const LaneProbe &probe) {
+  return probe.event(pg::LANE_SHOTS) || probe.event(pg::LANE_FILLED_VISITS) || probe.event(pg::LANE_DROPPED_NOT_READY);
+}
+
+int8_t epoch_difference(uint8_t a, uint8_t b) { return int8_t(uint8_t(a - b)); }
+
+// Rules that hold in every protocol test, checked per cycle and reported
+// after the model comparison: a halo pixel leaves only when the other lane
+// is in the sender's epoch or a later one, and a ROTATION or LOST token
+// reaches both lanes of its head in the same cycle.
+struct PairCheck {
+  std::string first;
+  uint64_t halo_pixels = 0;
+  uint64_t control_tokens = 0;
+
+  void cycle(Bench &b) {
+    for (int lane = 0; lane < 8; lane++) {
+      const LaneProbe &self = b.lane_probe[lane];
+      const LaneProbe &other = b.lane_probe[lane ^ 1];
+      if (self.halo_sent) {
+        halo_pixels++;
+        if (epoch_difference(other.progress_epoch, self.epoch) < 0 && first.empty()) {
+          char text[200];
+          std::snprintf(text, sizeof text,
+                        "lane %d sent its halo pixel (%u, %u) of rotation %u in epoch %u while lane %d was in epoch %u",
+                        lane, self.visit_channel, self.visit_bin, self.visit_rotation, self.epoch, lane ^ 1,
+                        other.progress_epoch);
+          first = text;
+        }
+      }
+    }
+    for (int head = 0; head < 4; head++) {
+      const LaneProbe &even = b.lane_probe[2 * head];
+      const LaneProbe &odd = b.lane_probe[2 * head + 1];
+      auto control = [](const LaneProbe &probe) {
+        return probe.token_valid &&
+               (probe.token_kind == int(pg::TokenKind::ROTATION) || probe.token_kind == int(pg::TokenKind::LOST));
+      };
+      if (!control(even) && !control(odd)) continue;
+      control_tokens++;
+      bool same = control(even) && control(odd) && even.token_kind == odd.token_kind &&
+                  even.token_rejoin == odd.token_rejoin;
+      if (!same && first.empty()) {
+        const LaneProbe &sent = control(even) ? even : odd;
+        char text[160];
+        std::snprintf(text, sizeof text, "a %s%s token reached lane %d but not lane %d",
+                      sent.token_kind == int(pg::TokenKind::LOST) ? "LOST" : "ROTATION",
+                      sent.token_rejoin ? " rejoin" : "", control(even) ? 2 * head : 2 * head + 1,
+                      control(even) ? 2 * head + 1 : 2 * head);
+        first = text;
+      }
+    }
+  }
+
+  void report() {
+    note("pair checks: %llu halo pixels and %llu control tokens checked", (unsigned long long)halo_pixels,
+         (unsigned long long)control_tokens);
+    if (!first.empty() && !failed()) fail("%s", first.c_str());
+  }
+};
+
+// First bin of an epoch: a loss in mid-rotation and the rejoin at the next
+// rotation start, after which (15, 0) and (16, 0) must not wait for the old
+// epoch.
+Task pm_first_bin(Bench &b) {
+  Run run = load(b, "tb_protocol");
+  Femto stop = shot_time(run, 1, 0, 4, 1);
+  stop_clock(run, 1, stop - 100 * fs_per_ns, stop + 20 * fs_per_us);
+  co_await configure(b, run);
+  play(b, run);
+
+  struct State {
+    PairCheck pairs;
+    bool lost = false;
+    bool rejoined = false;
+    Femto rejoin_time = 0;
+    uint8_t old_epoch = 0;
+    int64_t lost_at = -1;
+    std::array<bool, 2> done{};
+    std::array<uint8_t, 2> done_epoch{};
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    const LaneProbe &even = b.lane_probe[2];
+    if (even.token_valid && even.token_kind == int(pg::TokenKind::LOST) && !s.lost) {
+      s.lost = true;
+      s.old_epoch = even.progress_epoch;
+      s.lost_at = position(even.progress_rotation, even.progress_bin, even.progress_channel);
+    }
+    if (s.lost && !s.rejoined && even.token_valid && even.token_kind == int(pg::TokenKind::ROTATION) &&
+        even.token_rejoin) {
+      s.rejoined = true;
+      s.rejoin_time = b.now();
+    }
+    for (int k = 0; k < 2; k++) {
+      const LaneProbe &lane = b.lane_probe[2 + k];
+      if (s.rejoined && !s.done[k] && completed(lane) && at(lane, k ? 16 : 15, 0, 2)) {
+        s.done[k] = true;
+        s.done_epoch[k] = lane.epoch;
+      }
+    }
+  };
+
+  co_await b.until([&b, &run, state] { return state->rejoined || b.now() > run.end; });
+  if (!state->rejoined) fail("head 1 never rejoined after its loss");
+  if (state->lost_at < position(1, 1, 0) || state->lost_at >= position(2, 0, 0))
+    fail("head 1 was not lost in mid-rotation: lane 2 had completed position %lld", (long long)state->lost_at);
+  note("head 1 lost in bin %lld of rotation 1 and rejoined, waiting for (15, 0) and (16, 0)",
+       (long long)(state->lost_at / 32 % 2048));
+  co_await b.until([&b, state] {
+    return (state->done[0] && state->done[1]) || b.now() > state->rejoin_time + 200 * fs_per_us;
+  });
+  for (int k = 0; k < 2 && !failed(); k++) {
+    if (!state->done[k])
+      fail("lane %d did not complete (%d, 0) of rotation 2 within 200 us of the rejoin", 2 + k, k ? 16 : 15);
+    else if (state->done_epoch[k] == state->old_epoch)
+      fail("lane %d completed (%d, 0) of rotation 2 in the old epoch %u", 2 + k, k ? 16 : 15, state->old_epoch);
+  }
+  if (!failed()) note("(15, 0) and (16, 0) of the new epoch completed");
+  co_await wind_down(b, run);
+  b.on_core_cycle = nullptr;
+  state->pairs.report();
+}
+
+// Rejoin with a slow lane: lane 3 is held by its history port before (16, 5)
+// of the old epoch while lane 2 takes the rejoin. (15, 0) of the new epoch
+// must wait for lane 3 to take the rejoin too, or its halo pixel pushes
+// (15, 4) out of lane 3's halo entries.
+Task pm_slow_rejoin(Bench &b) {
+  Run run = load(b, "tb_protocol");
+  Femto hold_from = shot_time(run, 1, 14, 5, 1);
+  Femto stop = shot_time(run, 1, 17, 5, 1);
+  stop_clock(run, 1, stop - 100 * fs_per_ns, stop + 20 * fs_per_us);
+  co_await configure(b, run);
+  play(b, run);
+
+  struct State {
+    PairCheck pairs;
+    bool hold = false;
+    bool held = false;
+    bool lost = false;
+    bool rejoined = false;
+    Femto rejoin_time = 0;
+    int64_t odd_at_rejoin = -1;
+    uint8_t odd_epoch_at_rejoin = 0;
+    uint8_t old_epoch = 0;
+    Femto waiting_since = 0;
+    bool sent = false;
+    uint8_t sent_epoch = 0;
+    uint8_t odd_epoch_at_send = 0;
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    b.stall_mask = s.hold ? 0x08 : 0;
+    const LaneProbe &even = b.lane_probe[2];
+    const LaneProbe &odd = b.lane_probe[3];
+    if (odd.request_held) s.held = true;
+    if (even.token_valid && even.token_kind == int(pg::TokenKind::LOST) && !s.lost) {
+      s.lost = true;
+      s.old_epoch = even.progress_epoch;
+    }
+    if (s.lost && !s.rejoined && even.token_valid && even.token_kind == int(pg::TokenKind::ROTATION) &&
+        even.token_rejoin) {
+      s.rejoined = true;
+      s.rejoin_time = b.now();
+      s.odd_at_rejoin = position(odd.progress_rotation, odd.progress_bin, odd.progress_channel);
+      s.odd_epoch_at_rejoin = odd.progress_epoch;
+    }
+    bool waiting = even.state == LaneProbe::WAIT && at(even, 15, 0, 2) && !even.halo_released;
+    if (s.rejoined && waiting && s.waiting_since == 0) s.waiting_since = b.now();
+    if (s.rejoined && !s.sent && even.halo_sent && at(even, 15, 0, 2)) {
+      s.sent = true;
+      s.sent_epoch = even.epoch;
+      s.odd_epoch_at_send = odd.progress_epoch;
+    }
+  };
+
+  co_await b.until([&b, &run, hold_from] { return b.now() >= run.start + hold_from; });
+  note("holding the history port of lane 3 from (14, 5) of rotation 1");
+  state->hold = true;
+  co_await b.until([&b, &run, state] { return state->rejoined || b.now() > run.end; });
+  if (!state->rejoined) fail("head 1 never rejoined after its loss");
+  co_await b.until([&b, state] {
+    return (state->waiting_since && b.now() >= state->waiting_since + 2 * fs_per_us) ||
+           b.now() > state->rejoin_time + 150 * fs_per_us;
+  });
+  state->hold = false;
+  note("lane 3 released, lane 2 %s at (15, 0) of the new epoch", state->waiting_since ? "waited" : "did not wait");
+
+  // the case: lane 3 held, short of (16, 5) of the old epoch, when lane 2 took the rejoin
+  if (!state->held) fail("lane 3 never had a history request held");
+  if (state->odd_epoch_at_rejoin != state->old_epoch || state->odd_at_rejoin >= position(1, 5, 16))
+    fail("lane 3 had already completed position %lld of epoch %u when lane 2 took the rejoin",
+         (long long)state->odd_at_rejoin, state->odd_epoch_at_rejoin);
+  co_await wind_down(b, run);
+  b.on_core_cycle = nullptr;
+  state->pairs.report();
+  if (!failed() && !state->sent) fail("lane 2 never sent its halo pixel (15, 0) of the new epoch");
+  if (!failed() && epoch_difference(state->odd_epoch_at_send, state->sent_epoch) < 0)
+    fail("lane 2 sent (15, 0) of the new epoch before lane 3 had taken the rejoin");
+  if (!failed() && !state->waiting_since) fail("lane 2 never waited at (15, 0) of the new epoch");
+}
+
+// Stale halo pixel: the head counts its rotations from 1 again at its rejoin,
+// so (15, 0) of the old epoch stays in lane 3's halo entry, and lane 2 drops
+// (15, 0) of the new epoch for a history port that is not ready. (16, 1) of
+// the new epoch must not count the old pixel.
+Task pm_stale_halo(Bench &b) {
+  Run run = load(b, "tb_protocol");
+  Femto stop = shot_time(run, 1, 21, 1, 1);
+  Femto back = rotation_start(run, 1, 2) - 10 * fs_per_us;
+  stop_clock(run, 1, stop - 100 * fs_per_ns, back);
+  restart_rotations(run, 1, back, 1);
+  co_await configure(b, run);
+  play(b, run);
+
+  struct State {
+    PairCheck pairs;
+    bool lost = false;
+    bool rejoined = false;
+    Femto rejoin_time = 0;
+    uint8_t new_epoch = 0;
+    bool down = false;
+    bool dropped_edge = false;
+    bool resumed = false;
+    uint64_t drops = 0;
+    bool checked = false;
+    LaneProbe::Halo stale;
+    uint8_t odd_epoch = 0;
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    b.port_down_mask = s.down ? 0x04 : 0;
+    const LaneProbe &even = b.lane_probe[2];
+    const LaneProbe &odd = b.lane_probe[3];
+    if (even.token_valid && even.token_kind == int(pg::TokenKind::LOST) && !s.lost) s.lost = true;
+    if (s.lost && !s.rejoined && even.token_valid && even.token_kind == int(pg::TokenKind::ROTATION) &&
+        even.token_rejoin) {
+      s.rejoined = true;
+      s.rejoin_time = b.now();
+      b.gate->hold(1, true);
+      s.down = true;
+    }
+
+    // tell the model of every visit that lane 2 drops
+    if (even.event(pg::LANE_DROPPED_NOT_READY)) {
+      b.gate->model->drop_shot(2, 1, int(even.visit_channel), int(even.visit_bin), even.visit_rotation);
+      s.drops++;
+      if (at(even, 15, 0, 1) && s.rejoined) {
+        s.dropped_edge = true;
+        s.new_epoch = even.epoch;
+        s.down = false;
+      }
+    }
+    if (s.dropped_edge && !s.resumed && (even.event(pg::LANE_SHOTS) || even.event(pg::LANE_FILLED_VISITS))) {
+      s.resumed = true;
+      b.gate->hold(1, false);
+    }
+
+    // look at lane 3's halo entry when it takes (16, 1) of the new epoch
+    if (s.dropped_edge && !s.checked && odd.state == LaneProbe::WAIT && at(odd, 16, 1, 1) &&
+        odd.epoch == s.new_epoch) {
+      s.checked = true;
+      s.odd_epoch = odd.epoch;
+      for (const LaneProbe::Halo &halo : odd.halo)
+        if (halo.valid && halo.rotation == 1 && halo.bin == 0) s.stale = halo;
+    }
+  };
+
+  co_await b.until([&b, &run, state] { return state->rejoined || b.now() > run.end; });
+  if (!state->rejoined) fail("head 1 never rejoined after its loss");
+  note("head 1 rejoined at rotation 1 again, closing the history port of lane 2");
+  co_await b.until([&b, state] { return state->resumed || b.now() > state->rejoin_time + 300 * fs_per_us; });
+  if (!state->dropped_edge) fail("lane 2 never dropped (15, 0) of the new epoch");
+  else if (!state->resumed) fail("lane 2 never completed a visit after its port opened again");
+  note("lane 2 dropped %llu visits, up to (15, 0) of the new epoch", (unsigned long long)state->drops);
+  co_await b.until([&b, state] { return state->checked || b.now() > state->rejoin_time + 400 * fs_per_us; });
+  if (!state->checked) fail("lane 3 never took (16, 1) of the new epoch");
+  else if (!state->stale.valid || state->stale.epoch == state->odd_epoch)
+    fail("lane 3 held no halo entry (15, 0) of the old epoch at (16, 1) of the new one");
+  else
+    note("lane 3 took (16, 1) of epoch %u with (15, 0) of epoch %u in its halo entry", state->odd_epoch,
+         state->stale.epoch);
+  co_await wind_down(b, run);
+  b.on_core_cycle = nullptr;
+  state->pairs.report();
+}
+
+// Control tokens at a full queue: lane 2's history port is held until its
+// input queue refuses SHOTs with one entry free. Head 1 is then lost and
+// rejoins at its next rotation start, and both tokens must reach both lanes.
+// Lane 3 waits for lane 2 at each (16, b), so its shots carry no returns to
+// keep room in its queue. Otherwise it fills as well and holds the rejoin
+// until lane 2 has drained far enough, longer than head 1's word FIFO lasts.
+Task pm_control_full(Bench &b, Femto release_after) {
+  Run run = load(b, "tb_protocol_full");
+  vanish(run, 1, 16, 31, 1, 7);
+  Femto hold_from = shot_time(run, 1, 0, 3, 1);
+  co_await configure(b, run);
+  play(b, run);
+
+  struct State {
+    PairCheck pairs;
+    bool hold = false;
+    uint64_t rotations = 0;
+    bool lost = false;
+    unsigned lost_free = 0;
+    bool rejoined = false;
+    unsigned free_at_rejoin_word = 0;
+    uint8_t epoch_at_hold = 0;
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    b.stall_mask = s.hold ? 0x04 : 0;
+    const LaneProbe &even = b.lane_probe[2];
+    if (even.token_valid && even.token_kind == int(pg::TokenKind::ROTATION)) s.rotations++;
+    if (even.token_valid && even.token_kind == int(pg::TokenKind::LOST) && !s.lost) {
+      s.lost = true;
+      s.lost_free = even.token_free;
+    }
+    if (s.lost && even.token_valid && even.token_kind == int(pg::TokenKind::ROTATION) && even.token_rejoin)
+      s.rejoined = true;
+  };
+
+  co_await b.until([&b, &run, hold_from] { return b.now() >= run.start + hold_from; });
+  note("holding the history port of lane 2 from (0, 3) of rotation 1");
+  Femto held_from = b.now();
+  state->hold = true;
+  state->epoch_at_hold = b.lane_probe[2].epoch;
+  b.front->allow_held(1, held_from, run.end);
+  b.ethernet->excuse_latency(held_from, run.end);
+  Femto rotation = rotation_time(run);
+  Femto limit = b.now() + 2 * rotation;
+  co_await b.until([&b, limit] {
+    return (b.gate->refused_shots > 0 && b.lane_probe[2].token_free < 6) || b.now() > limit;
+  });
+  if (b.gate->refused_shots == 0) fail("lane 2's input queue never refused a SHOT");
+  co_await b.cycles(20);
+
+  // each ROTATION takes one of the entries that the refused SHOTs leave
+  for (;;) {
+    unsigned even_free = b.lane_probe[2].token_free, odd_free = b.lane_probe[3].token_free;
+    note("lane 2 refuses SHOTs with %u free entries, lane 3 has %u", even_free, odd_free);
+    if (failed() || (even_free == 1 && odd_free >= 1)) break;
+    if (even_free == 0 || odd_free <= 1 || b.now() > run.start + 5 * rotation) {
+      fail("lane 2 cannot reach one free entry (lane 2 has %u, lane 3 %u)", even_free, odd_free);
+      break;
+    }
+    uint64_t seen = state->rotations;
+    Femto wait_limit = b.now() + rotation + 50 * fs_per_us;
+    co_await b.until([&b, state, seen, wait_limit] { return state->rotations > seen || b.now() > wait_limit; });
+    co_await b.cycles(20);
+  }
+
+  // lose head 1 with a head reset, after which it rejoins at its next rotation start
+  Femto asserted = b.now();
+  b.front->expect_loss(1, asserted, "its domain reset");
+  b.front->link_cut(1, asserted);
+  note("resetting the head 1 domain with lane 2 one entry short of full");
+  co_await b.write(reg::domain_reset, 1u << (HEAD0 + 1));
+  co_await b.until([&b, state, asserted] { return state->lost || b.now() > asserted + 20 * fs_per_us; });
+  if (!state->lost) fail("no LOST token reached lane 2 within 20 us of the head reset");
+  Femto rejoin_word = 0;
+  for (uint32_t r = 2; r <= 7 && !rejoin_word; r++) {
+    Femto start = run.start + rotation_start(run, 1, r);
+    if (start > b.now() + 10 * fs_per_us) rejoin_word = start;
+  }
+  if (!rejoin_word) fail("the scene has no rotation start left for the rejoin");
+  co_await b.until([&b, rejoin_word, release_after] { return b.now() >= rejoin_word + release_after; });
+  state->free_at_rejoin_word = b.lane_probe[2].token_free;
+  state->hold = false;
+  note("released lane 2 %s after the rejoin word, with %u free entries", time_text(release_after).c_str(),
+       state->free_at_rejoin_word);
+  // The rejoin and the words behind it wait for lane 2 to free an entry.
+  // Points of returns that arrive before lane 2 has worked off the backlog of
+  // the hold may exceed the latency bound, and are excused.
+  co_await b.until([&b, state, rejoin_word] { return state->rejoined || b.now() > rejoin_word + 1000 * fs_per_us; });
+  b.front->end_held(1, b.now() + 20 * fs_per_us);
+  co_await b.until([&b, rejoin_word] {
+    return b.lane_probe[2].token_free >= 500 || b.now() > rejoin_word + 3000 * fs_per_us;
+  });
+  b.ethernet->end_excuse(b.now());
+  note("lane 2 has drained its input queue, latency checked again from here");
+
+  // Every scan after the hold steps over a wrapped schedule store, so the
+  // lanes count more overruns than the model and drain for a few ms.
+  b.gate->compare_overruns = false;
+  co_await b.until([&b, &run] {
+    return (b.lane_probe[2].token_free >= 511 && b.lane_probe[3].token_free >= 511) ||
+           b.now() > run.end + 5 * fs_per_ms;
+  });
+  note("lanes 2 and 3 drained");
+
+  // the case: LOST taken with one entry left, the rejoin offered with none
+  if (!failed() && state->lost_free != 1)
+    fail("the LOST token reached lane 2 with %u free entries, not one", state->lost_free);
+  if (!failed() && state->free_at_rejoin_word != 0)
+    fail("lane 2 had %u free entries when the rejoin word arrived, not none", state->free_at_rejoin_word);
+  co_await wind_down(b, run);
+  b.on_core_cycle = nullptr;
+  state->pairs.report();
+  note("%llu points of the held period excused from the latency bound", (unsigned long long)b.ethernet->points_excused);
+  if (!failed() && !state->rejoined) fail("the rejoin never reached lane 2");
+}
+
+// Head lost during a halo wait. Losing (16, b - 1) to (31, b - 1) on the link
+// for 28 us would flag the head lost on the good-word rule before (15, b)
+// arrives, so lane 3 misses those positions through its own full queue
+// instead: its history port is held until it refuses SHOTs, and the head is
+// then lost for good. Lane 2's shots of channels 0 to 14 carry no returns,
+// so its queue keeps room for (15, b). Lane 2 then waits at (15, b) for a
+// position that lane 3 never completes, and lane 3's LOST token must end
+// that wait.
+Task pm_lost_halo_wait(Bench &b) {
+  Run run = load(b, "tb_protocol_full");
+  vanish(run, 1, 0, 14, 1, 7);
+  Femto hold_from = shot_time(run, 1, 0, 3, 1);
+  Femto stop = shot_time(run, 1, 0, 6, 2);
+  stop_clock(run, 1, stop - 100 * fs_per_ns, 1000 * fs_per_ms);
+  co_await configure(b, run);
+  play(b, run);
+
+  struct State {
+    PairCheck pairs;
+    bool hold = false;
+    bool odd_started = false;
+    bool odd_lost = false;
+    uint8_t odd_epoch = 0;
+    Femto lost_time = 0;
+    bool waiting_at_lost = false;
+    unsigned wait_bin = 0;
+    uint32_t wait_rotation = 0;
+    bool done = false;
+    Femto done_time = 0;
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    b.stall_mask = s.hold ? 0x08 : 0;
+    const LaneProbe &even = b.lane_probe[2];
+    const LaneProbe &odd = b.lane_probe[3];
+    bool waiting = even.state == LaneProbe::WAIT && even.visit_channel == 15 && !even.halo_released;
+    if (odd.token_valid && odd.token_kind == int(pg::TokenKind::ROTATION) && odd.token_rejoin) s.odd_started = true;
+    if (odd.token_valid && odd.token_kind == int(pg::TokenKind::LOST) && s.odd_started && !s.odd_lost) {
+      s.odd_lost = true;
+      s.odd_epoch = odd.epoch;
+    }
+    // the back stage of lane 3 takes the LOST token when its epoch moves on
+    if (s.odd_lost && !s.lost_time && odd.epoch != s.odd_epoch) {
+      s.lost_time = b.now();
+      s.waiting_at_lost = waiting;
+      s.wait_bin = even.visit_bin;
+      s.wait_rotation = even.visit_rotation;
+    }
+    if (s.lost_time && !s.done && completed(even) && at(even, 15, s.wait_bin, s.wait_rotation)) {
+      s.done = true;
+      s.done_time = b.now();
+    }
+  };
+
+  co_await b.until([&b, &run, hold_from] { return b.now() >= run.start + hold_from; });
+  note("holding the history port of lane 3 from (0, 3) of rotation 1");
+  Femto held_from = b.now();
+  state->hold = true;
+  b.front->allow_held(1, held_from, run.end);
+  co_await b.until([&b, &run, stop] { return !b.front->live(1) || b.now() > run.start + stop + 20 * fs_per_us; });
+  uint64_t refused = b.gate->refused_shots;
+  if (refused == 0) fail("lane 3 refused no SHOT before head 1 was lost");
+  co_await b.wait_time(10 * fs_per_us);
+  state->hold = false;
+  Femto released = b.now();
+  b.ethernet->excuse_latency(held_from, released);
+  b.front->end_held(1, released + 100 * fs_per_us);
+  note("head 1 lost with %llu SHOTs refused, lane 3 released", (unsigned long long)refused);
+
+  co_await b.until([&b, state, released] { return state->lost_time || b.now() > released + 1000 * fs_per_us; });
+  if (!state->lost_time) fail("lane 3 never took the LOST token of head 1");
+  else if (!state->waiting_at_lost) fail("lane 2 was not in a halo wait at channel 15 when lane 3 took the LOST token");
+  else note("lane 3 took the LOST token while lane 2 waited at (15, %u) of rotation %u", state->wait_bin,
+            state->wait_rotation);
+  co_await wind_down(b, run);
+  b.on_core_cycle = nullptr;
+  state->pairs.report();
+  if (!failed() && !state->done) fail("lane 2 never completed (15, %u)", state->wait_bin);
+  if (!failed())
+    note("lane 2 completed (15, %u) %s after lane 3 took the LOST token", state->wait_bin,
+         time_text(state->done_time - state->lost_time).c_str());
+}
+
+// Filled halo position: SHOT (16, 5) is lost and (17, 5) arrives while lane 2
+// is held short of (15, 4) by its history port. Lane 3's filled visit of
+// (16, 5) must wait, or it pushes (16, 3) out of lane 2's halo entries.
+Task pm_filled_halo(Bench &b) {
+  Run run = load(b, "tb_protocol");
+  drop_words(run, [](int head, int channel, int bin, uint32_t rotation) {
+    return head == 1 && rotation == 1 && bin == 5 && channel == 16;
+  });
+  Femto limit = shot_time(run, 1, 17, 5, 1) + 100 * fs_per_us;
+  co_await configure(b, run);
+  play(b, run);
+
+  struct State {
+    PairCheck pairs;
+    bool hold = false;
+    bool held = false;
+    Femto fill_since = 0;
+    int64_t even_at_fill = -1;
+    bool filled = false;
+    Femto fill_done = 0;
+    Femto edge_done = 0;
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    const LaneProbe &even = b.lane_probe[2];
+    const LaneProbe &odd = b.lane_probe[3];
+    if (!s.held && completed(even) && at(even, 15, 3, 1)) s.hold = s.held = true;
+    b.stall_mask = s.hold ? 0x04 : 0;
+    if (!s.fill_since && odd.state == LaneProbe::WAIT && odd.visit_fill && at(odd, 16, 5, 1)) {
+      s.fill_since = b.now();
+      s.even_at_fill = position(even.progress_rotation, even.progress_bin, even.progress_channel);
+    }
+    if (completed(odd) && odd.visit_fill && at(odd, 16, 5, 1)) {
+      s.filled = true;
+      s.fill_done = b.now();
+    }
+    if (!s.edge_done && completed(even) && at(even, 15, 4, 1)) s.edge_done = b.now();
+  };
+
+  co_await b.until([&b, &run, state, limit] {
+    return (state->fill_since && b.now() >= state->fill_since + 2 * fs_per_us) || b.now() > run.start + limit;
+  });
+  state->hold = false;
+  if (!state->held) fail("lane 2 never completed (15, 3) of rotation 1");
+  else if (!state->fill_since) fail("lane 3 never took a filled visit of (16, 5)");
+  else if (state->even_at_fill >= position(1, 4, 15))
+    fail("lane 2 had already completed position %lld when lane 3 took the filled visit of (16, 5)",
+         (long long)state->even_at_fill);
+  else
+    note("lane 3 took the filled visit of (16, 5) while lane 2 was held short of (15, 4), lane 2 released");
+  co_await wind_down(b, run);
+  b.on_core_cycle = nullptr;
+  state->pairs.report();
+  if (!failed() && !state->filled) fail("lane 3 never completed the filled visit of (16, 5)");
+  if (!failed() && !(state->edge_done && state->edge_done <= state->fill_done))
+    fail("lane 3 completed the filled visit of (16, 5) before lane 2 completed (15, 4)");
+}
+
+// Same-address hold: head 1 is lost right after SHOT (0, 0) of rotation 2 and
+// rejoins at rotation 3, whose first shot is the same pixel. Lane 2's history
+// port is held from the vote of the old (0, 0) until the new (0, 0) is open,
+// so the lane then sends the old pixel's write and the new read of it back to
+// back, and the wrapper must hold the read behind the write. The new epoch
+// discards what it reads, so the SRAM model's check that no read meets a
+// pixel whose write data is still due is what judges the hold.
+Task pm_same_address(Bench &b) {
+  Run run = load(b, "tb_protocol");
+  Femto stop = shot_time(run, 1, 1, 0, 2);
+  Femto back = rotation_start(run, 1, 3) - 10 * fs_per_us;
+  stop_clock(run, 1, stop - 100 * fs_per_ns, back);
+  co_await configure(b, run);
+  play(b, run);
+  uint32_t pixel = pg::pixel_index(1, 0, 0);
+
+  struct State {
+    PairCheck pairs;
+    bool hold = false;
+    bool held = false;
+    bool open = false;
+    unsigned holds_before = 0;
+    bool write_seen = false;
+    bool read_seen = false;
+    int accesses_between = 0;
+    bool other_between = false;
+    std::array<uint64_t, 4> written{};
+    bool data_match = true;
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    const LaneProbe &even = b.lane_probe[2];
+    bool voting = even.state == LaneProbe::RESULTS || even.state == LaneProbe::SCORE;
+    if (!s.held && voting && at(even, 0, 0, 2)) {
+      s.hold = s.held = true;
+      s.holds_before = even.shadow_holds;
+    }
+    if (s.held && even.state == LaneProbe::WAIT && at(even, 0, 0, 3)) s.open = true;
+    b.stall_mask = s.hold ? 0x04 : 0;
+  };
+
+  // follow the SRAM words of the pixel once the hold has begun
+  auto old_access = b.on_sram_access;
+  b.on_sram_access = [&b, state, pixel, old_access](bool write, uint32_t address, uint64_t data) {
+    old_access(write, address, data);
+    State &s = *state;
+    if (!s.held || s.read_seen) return;
+    if (address >> 2 == pixel && write) {
+      s.write_seen = true;
+      s.written[address & 3] = data;
+      s.accesses_between = 0;
+    } else if (address >> 2 == pixel && s.write_seen) {
+      if (data != s.written[address & 3]) s.data_match = false;
+      if ((address & 3) == 3) s.read_seen = true;
+    } else if (s.write_seen) {
+      s.accesses_between++;
+      if (address >> 2 != pixel) s.other_between = true;
+    }
+  };
+
+  co_await b.until([&b, &run, state] { return state->open || b.now() > run.end; });
+  if (!state->held) fail("lane 2 never voted (0, 0) of rotation 2");
+  else if (!state->open) fail("lane 2 never opened (0, 0) of rotation 3 while held");
+  co_await b.cycles(20);
+  state->hold = false;
+  note("lane 2 released with the write of pixel %u and its read of the new epoch waiting", pixel);
+  co_await b.until([&b, state] { return state->read_seen || failed(); });
+  co_await b.cycles(100);
+  unsigned holds = b.lane_probe[2].shadow_holds - state->holds_before;
+  if (!failed() && holds == 0) fail("the write shadow never held lane 2's read of pixel %u", pixel);
+  if (!failed() && !state->data_match) fail("the read of pixel %u after its write returned other data", pixel);
+  if (!failed())
+    note("the write shadow held the read for %u SRAM cycles, %d SRAM accesses of other pixels between write and "
+         "read", holds, state->accesses_between);
+  co_await wind_down(b, run);
+  b.on_core_cycle = nullptr;
+  b.on_sram_access = old_access;
+  state->pairs.report();
+}
+
+// Read lost to an SRAM reset: an SRAM reset in mid-traffic, with eight busy
+// lanes, so that reads are in the SRAM pipeline and read data is in lanes
+// that have not yet queued their writes. Every dropped visit and discarded
+// write is passed to the model, which clears its history at the reset, so
+// points, counters and history writes are compared exactly.
+Task pm_sram_reset(Bench &b) {
+  Run run = load(b, "tb_full_rate");
+  co_await configure(b, run);
+  play(b, run);
+  Femto when = run.start + run.header.head[0].start_ps * 1000 + rotation_time(run) + 30 * fs_per_us;
+
+  struct State {
+    PairCheck pairs;
+    bool watching = false;
+    std::array<bool, 8> fallen{};
+    std::array<bool, 8> in_flight{};
+    std::array<bool, 8> data_open{};
+    std::array<uint64_t, 8> drops{};
+    std::array<bool, 8> resumed{};
+    bool ready_again = false;
+    std::set<uint32_t> written_since_clear;
+    uint64_t reads_checked = 0;
+    std::string stale;
+  };
+  auto state = std::make_shared<State>();
+  b.on_core_cycle = [&b, state] {
+    State &s = *state;
+    s.pairs.cycle(b);
+    if (!s.watching) return;
+    for (int lane = 0; lane < 8; lane++) {
+      const LaneProbe &probe = b.lane_probe[lane];
+      int head = lane / 2;
+      uint32_t pixel = pg::pixel_index(unsigned(head), probe.visit_channel, probe.visit_bin);
+
+      // the lane's view when its port falls
+      if (!s.fallen[lane] && !b.port_ready(lane)) {
+        s.fallen[lane] = true;
+        s.in_flight[lane] = probe.read_in_flight;
+        s.data_open[lane] = (probe.state == LaneProbe::RESULTS || probe.state == LaneProbe::SCORE ||
+                             probe.state == LaneProbe::FINISH);
+        if (probe.write_pending)
+          b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
+      }
+      if (!s.fallen[lane]) continue;
+      if (probe.event(pg::LANE_DROPPED_NOT_READY)) {
+        b.gate->model->drop_shot(lane, head, int(probe.visit_channel), int(probe.visit_bin), probe.visit_rotation);
+        s.drops[lane]++;
+      }
+      bool completed_visit = probe.event(pg::LANE_SHOTS) || probe.event(pg::LANE_FILLED_VISITS);
+      if (completed_visit && !b.port_ready(lane)) b.gate->discard_write(lane, pixel);
+      if (completed_visit && s.ready_again) s.resumed[lane] = true;
+    }
+  };
+  auto old_access = b.on_sram_access;
+  b.on_sram_access = [&b, state, old_access](bool write, uint32_t address, uint64_t data) {
+    old_access(write, address, data);
+    State &s = *state;
+    if (!s.ready_again) return;
+    if (write) {
+      s.written_since_clear.insert(address >> 2);
+    } else if (!s.written_since_clear.count(address >> 2)) {
+      s.reads_checked++;
+      if (data != 0 && s.stale.empty()) {
+        char text[120];
+        std::snprintf(text, sizeof text, "read of %05x after the clear returned %09llx", address,
+                      (unsigned long long)data);
+        s.stale = text;
+      }
+    }
+  };
+
+  // issue the reset when several lanes have a read in flight
+  co_await b.until([&b, when] {
+    int reads = 0, open = 0;
+    for (const LaneProbe &probe : b.lane_probe) {
+      reads += probe.read_in_flight;
+      open += probe.state == LaneProbe::RESULTS || probe.state == LaneProbe::SCORE;
+    }
+    return b.now() >= when && reads >= 3 && open >= 1;
+  });
+  for (int head = 0; head < 4; head++) b.gate->hold(head, true);
+  b.gate->model->clear_history();
+  state->watching = true;
+  note("resetting the SRAM domain with the model held and its history cleared");
+  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.until([&b] { return !b.domain_released(SRAM); });
+  Femto asserted = b.now();
+  co_await b.until([&b] {
+    for (int lane = 0; lane < 8; lane++)
+      if (b.port_ready(lane)) return false;
+    return true;
+  });
+  co_await b.until([&b] {
+    for (int lane = 0; lane < 8; lane++)
+      if (!b.port_ready(lane)) return false;
+    return true;
+  });
+  state->ready_again = true;
+  Femto ready = b.now();
+  note("history ports ready again %s after the reset", time_text(ready - asserted).c_str());
+
+  // The scene ended during the clear, so every lane has dropped all it held
+  // and every drop is known. A second scene then reads pixels after the clear.
+  co_await b.cycles(100);
+  for (int lane = 0; lane < 8; lane++)
+    if (b.lane_probe[lane].state != LaneProbe::IDLE || b.lane_probe[lane].token_free < 511)
+      fail("lane %d still holds tokens %s after the SRAM reset", lane, time_text(b.now() - asserted).c_str());
+  for (int head = 0; head < 4; head++) b.gate->hold(head, false);
+  Run again = load(b, "tb_protocol");
+  play(b, again);
+  co_await b.until([&b, state] {
+    bool all = true;
+    for (int lane = 2; lane < 4; lane++) all = all && state->resumed[lane];
+    return all || failed();
+  });
+  note("lanes 2 and 3 completed visits of the second scene");
+
+  // the case: reads in the SRAM pipeline and open read data at the reset
+  int in_flight = 0, data_open = 0;
+  for (int lane = 0; lane < 8; lane++) {
+    in_flight += state->in_flight[lane];
+    data_open += state->data_open[lane];
+    if (state->in_flight[lane] && state->drops[lane] == 0)
+      fail("lane %d had a read in flight at the SRAM reset and dropped no visit", lane);
+  }
+  note("at the reset %d lanes had a read in flight and %d held read data, %llu visits dropped", in_flight, data_open,
+       (unsigned long long)(state->drops[0] + state->drops[1] + state->drops[2] + state->drops[3] + state->drops[4] +
+                            state->drops[5] + state->drops[6] + state->drops[7]));
+  if (!failed() && in_flight == 0) fail("no lane had a read in flight when the SRAM reset fell");
+  if (!failed() && data_open == 0) fail("no lane held read data without its write when the SRAM reset fell");
+  if (!failed() && b.sram_accesses_in_reset) fail("%llu SRAM accesses while the SRAM domain was in reset",
+                                                  (unsigned long long)b.sram_accesses_in_reset);
+  co_await wind_down(b, again);
+  b.on_core_cycle = nullptr;
+  b.on_sram_access = old_access;
+  state->pairs.report();
+  note("%llu reads of pixels not written since the clear checked, %llu discarded writes taken out of the model's",
+       (unsigned long long)state->reads_checked, (unsigned long long)b.gate->writes_discarded);
+  if (!failed() && !state->stale.empty()) fail("%s", state->stale.c_str());
+}
+
 }  // namespace
 
 const std::vector<TestCase> &test_list() {
@@ -552,6 +1418,17 @@ const std::vector<TestCase> &test_list() {
       {"dr1_reset_head1", "head 1 reset in mid-traffic", true, [](Bench &b) { return dr1_reset(b, HEAD0 + 1); }},
       {"dr1_reset_head2", "head 2 reset in mid-traffic", false, [](Bench &b) { return dr1_reset(b, HEAD0 + 2); }},
       {"dr1_reset_head3", "head 3 reset in mid-traffic", false, [](Bench &b) { return dr1_reset(b, HEAD0 + 3); }},
+      {"pm_first_bin", "rejoin after a mid-rotation loss, first bin of the epoch", true, pm_first_bin},
+      {"pm_slow_rejoin", "rejoin while lane 3 is held before (16, 5) of the old epoch", true, pm_slow_rejoin},
+      {"pm_stale_halo", "rotation count restarted, (15, 0) of the new epoch dropped", true, pm_stale_halo},
+      {"pm_control_full", "loss and rejoin with lane 2 one entry short of full", true,
+       [](Bench &b) { return pm_control_full(b, 3 * fs_per_us); }},
+      {"pm_control_held", "as pm_control_full, the rejoin held 10 us for room", true,
+       [](Bench &b) { return pm_control_full(b, 10 * fs_per_us); }},
+      {"pm_same_address", "write and read of one pixel back to back at a rejoin", true, pm_same_address},
+      {"pm_sram_reset", "SRAM reset with reads in flight, drops passed to the model", false, pm_sram_reset},
+      {"pm_lost_halo_wait", "head lost for good while lane 2 waits at (15, 4)", true, pm_lost_halo_wait},
+      {"pm_filled_halo", "(16, 5) lost and filled while lane 2 is held before (15, 4)", true, pm_filled_halo},
   };
   return list;
 }
