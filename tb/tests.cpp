@@ -638,6 +638,7 @@ struct PairCheck {
     note("pair checks: %llu halo pixels and %llu control tokens checked", (unsigned long long)halo_pixels,
          (unsigned long long)control_tokens);
     if (!first.empty() && !failed()) fail("%s", first.c_str());
+    else if (!first.empty()) note("pair check, after the first mismatch: %s", first.c_str());
   }
 };
 
@@ -1036,8 +1037,9 @@ Task pm_lost_halo_wait(Bench &b) {
       s.odd_lost = true;
       s.odd_epoch = odd.epoch;
     }
-    // the back stage of lane 3 takes the LOST token when its epoch moves on
-    if (s.odd_lost && !s.lost_time && odd.epoch != s.odd_epoch) {
+    // the back stage of lane 3 has taken the LOST token when its epoch moves
+    // on or its progress report falls
+    if (s.odd_lost && !s.lost_time && (odd.epoch != s.odd_epoch || !odd.progress_valid)) {
       s.lost_time = b.now();
       s.waiting_at_lost = waiting;
       s.wait_bin = even.visit_bin;
@@ -1263,7 +1265,6 @@ Task pm_sram_reset(Bench &b) {
         if (probe.write_pending)
           b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
       }
-      if (!s.fallen[lane]) continue;
       if (probe.event(pg::LANE_DROPPED_NOT_READY)) {
         b.gate->model->drop_shot(lane, head, int(probe.visit_channel), int(probe.visit_bin), probe.visit_rotation);
         s.drops[lane]++;
