@@ -661,11 +661,14 @@ Task pm_first_bin(Bench &b) {
     int64_t lost_at = -1;
     std::array<bool, 2> done{};
     std::array<uint8_t, 2> done_epoch{};
+    std::array<bool, 2> done_first{};
   };
   auto state = std::make_shared<State>();
   b.on_core_cycle = [&b, state] {
     State &s = *state;
     s.pairs.cycle(b);
+    for (int k = 0; k < 2; k++)
+      if (completed(b.lane_probe[2 + k]) && at(b.lane_probe[2 + k], k ? 16 : 15, 0, 1)) s.done_first[k] = true;
     const LaneProbe &even = b.lane_probe[2];
     if (even.token_valid && even.token_kind == int(pg::TokenKind::LOST) && !s.lost) {
       s.lost = true;
@@ -687,8 +690,12 @@ Task pm_first_bin(Bench &b) {
   };
 
   co_await b.until([&b, &run, state] { return state->rejoined || b.now() > run.end; });
-  if (!state->rejoined) fail("head 1 never rejoined after its loss");
-  if (state->lost_at < position(1, 1, 0) || state->lost_at >= position(2, 0, 0))
+  // the first bin after power-up is the first bin of an epoch too
+  for (int k = 0; k < 2 && !failed(); k++)
+    if (!state->done_first[k])
+      fail("lane %d never completed (%d, 0) of rotation 1, the first bin after power-up", 2 + k, k ? 16 : 15);
+  if (!failed() && !state->rejoined) fail("head 1 never rejoined after its loss");
+  if (!failed() && (state->lost_at < position(1, 1, 0) || state->lost_at >= position(2, 0, 0)))
     fail("head 1 was not lost in mid-rotation: lane 2 had completed position %lld", (long long)state->lost_at);
   note("head 1 lost in bin %lld of rotation 1 and rejoined, waiting for (15, 0) and (16, 0)",
        (long long)(state->lost_at / 32 % 2048));
@@ -1292,7 +1299,10 @@ Task pm_sram_reset(Bench &b) {
     }
   };
 
-  // issue the reset when several lanes have a read in flight
+  // Hold the model 50 us ahead, because it decides a shot before the lane's
+  // read returns, and issue the reset when several lanes have a read in flight.
+  co_await b.until([&b, when] { return b.now() >= when - 50 * fs_per_us; });
+  for (int head = 0; head < 4; head++) b.gate->hold(head, true);
   co_await b.until([&b, when] {
     int reads = 0, open = 0;
     for (const LaneProbe &probe : b.lane_probe) {
@@ -1301,7 +1311,6 @@ Task pm_sram_reset(Bench &b) {
     }
     return b.now() >= when && reads >= 3 && open >= 1;
   });
-  for (int head = 0; head < 4; head++) b.gate->hold(head, true);
   b.gate->model->clear_history();
   state->watching = true;
   note("resetting the SRAM domain with the model held and its history cleared");
@@ -1325,9 +1334,14 @@ Task pm_sram_reset(Bench &b) {
   // The scene ended during the clear, so every lane has dropped all it held
   // and every drop is known. A second scene then reads pixels after the clear.
   co_await b.cycles(100);
-  for (int lane = 0; lane < 8; lane++)
+  for (int lane = 0; lane < 8 && !failed(); lane++)
     if (b.lane_probe[lane].state != LaneProbe::IDLE || b.lane_probe[lane].token_free < 511)
       fail("lane %d still holds tokens %s after the SRAM reset", lane, time_text(b.now() - asserted).c_str());
+  if (failed()) {
+    b.on_core_cycle = nullptr;
+    b.on_sram_access = old_access;
+    co_return;
+  }
   for (int head = 0; head < 4; head++) b.gate->hold(head, false);
   Run again = load(b, "tb_protocol");
   play(b, again);
