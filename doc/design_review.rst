@@ -32,9 +32,10 @@ page and in the run records, not here.
        The response to a reset command is handed to tx before the reset
        asserts.
      - testbench ``dr1_reset_core``, ``dr1_reset_tx``, ``dr1_reset_rx``,
-       ``dr1_reset_head1`` (CI), ``dr1_reset_sram`` and the other head
-       resets (outside CI). ``make model``: ``history_crossing``, and its
-       planted copy without the core-side clear
+       ``dr1_reset_head1`` (CI), ``dr1_reset_sram``, ``pm_sram_reset`` and
+       the other head resets (outside CI). ``make model``:
+       ``history_crossing``, and its planted copy without the core-side
+       clear
    * - DR-2
      - S
      - Head 1 is lost at bin 900 of rotation R and rejoins at R + 1. Lane 2
@@ -46,7 +47,7 @@ page and in the run records, not here.
        or past. A wait for a position before the epoch began is released,
        and a missing predecessor is an absent neighbor.
      - ``make model``: ``lane_pipeline``, and its planted copy without the
-       release. Testbench ``outage``, ``dr2_boundary``
+       release. Testbench ``outage``, ``dr2_boundary``, ``pm_first_bin``
    * - DR-3
      - S
      - Head 0's clock stops and lanes 0 and 1 stop. The other heads' SHOT
@@ -217,8 +218,8 @@ page and in the run records, not here.
      - A wait for a position before the epoch began is released once the
        other lane reports the same epoch or a later one.
      - ``make model-plant``: ``lane_pipeline`` without the rule.
-       ``make unit-lane`` run 17 (a rejoin with a slow lane). No top-level
-       testbench test yet
+       ``make unit-lane`` run 17 (a rejoin with a slow lane). Testbench
+       ``pm_slow_rejoin``
    * - DR-22
      - M
      - A head that restarts its rotation count at each rejoin repeats
@@ -227,8 +228,8 @@ page and in the run records, not here.
        the new pixel was dropped.
      - A halo entry keeps the epoch reported with it and counts only in
        that epoch, as the lane design does.
-     - ``make model-plant``: ``lane_pipeline`` without the epoch tag. No
-       testbench test yet
+     - ``make model-plant``: ``lane_pipeline`` without the epoch tag.
+       Testbench ``pm_stale_halo``
    * - DR-23
      - S
      - A SHOT is admitted with 6 free entries and takes 5, so it can leave
@@ -239,7 +240,9 @@ page and in the run records, not here.
        have a free entry, and waits otherwise, holding back only its head.
      - ``make model-plant``: ``lane_pipeline`` with the old drop rule.
        ``make unit-bridge`` (held ROTATION, held LOST, rejoin behind a LOST
-       that took the last entry). No top-level testbench test yet
+       that took the last entry). Testbench ``pm_control_full``, and
+       ``pm_control_held``, which fails (a rejoin held for room is undone
+       by the receiver)
    * - DR-24
      - S
      - SHOTs (16, b - 1) to (31, b - 1) are lost, (15, b) arrives and the
@@ -248,14 +251,14 @@ page and in the run records, not here.
      - A LOST token completes the lane's epoch, which releases every wait
        of the other lane in it.
      - ``make model-plant``: ``lane_pipeline`` with two SHOTs lost and the
-       rule removed. No testbench test yet
+       rule removed. Testbench ``pm_lost_halo_wait``
    * - DR-25
      - S
      - A lane fills (16, b + 1) without waiting and pushes (16, b - 1) out
        of lane 2h's halo entries while lane 2h is still on (15, b).
      - A filled visit of channel 15 or 16 waits like a shot.
-     - ``make model-plant``: ``lane_pipeline`` without the wait. No
-       testbench test yet
+     - ``make model-plant``: ``lane_pipeline`` without the wait. Testbench
+       ``pm_filled_halo``
    * - DR-26
      - m
      - A second SRAM reset during the reset handshake, if it sends a second

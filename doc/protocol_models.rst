@@ -279,39 +279,49 @@ points and lane counters with the bit-exact model unless noted.
    * - Case
      - Stimulus
      - Expected
+     - Test
    * - Same-address hold
      - SRAM wrapper alone: lane L writes pixel P and reads P in the next
        cycle, with and without requests of other lanes between
      - the read returns the written pixel
+     - ``pm_same_address``
    * - Read lost to an SRAM reset
      - SRAM reset while a lane's read is in the SRAM pipeline, and while its
        data has arrived and the write is not yet queued
      - the lane drops the shot (counter 11), no read data arrives after the
        reset, the next read of the pixel returns zero, no lane hangs
+     - ``pm_sram_reset`` (outside CI)
    * - First bin of an epoch
      - rejoin at a rotation start after a mid-rotation loss
      - (15, 0) and (16, 0) complete without waiting for the old epoch
+     - ``pm_first_bin``
    * - Rejoin with a slow lane
      - loss and rejoin while lane 2h + 1 is held by its history port just
        before (16, b) of the old epoch
      - (16, b) of the old epoch still counts (15, b - 1), and (15, 0) of the
        new epoch waits until lane 2h + 1 has taken the rejoin
+     - ``pm_slow_rejoin``, and ``make unit-lane`` run 17
    * - Stale halo pixel
      - head that restarts its rotation count at each rejoin, (15, 0)
        completed in the old epoch, then (15, 0) of the new epoch dropped for
        a history port not ready
      - (16, 1) of the new epoch has no (15, 0) neighbor
+     - ``pm_stale_halo``
    * - Control tokens at a full queue
      - LOST and rejoin at once while lane 2h has one free entry (its history
        port held)
      - both lanes take both tokens and the new epoch matches the model. The
        bridge's present admission rule fails this case
+     - ``pm_control_full``, and ``pm_control_held`` with the rejoin held
+       longer
    * - Head lost during a halo wait
      - SHOTs (16, b - 1) to (31, b - 1) lost, (0, b) to (15, b) delivered,
        head lost with no rejoin
      - lane 2h completes (15, b) with (16, b - 1) absent and its points
        leave within the specification's 1 ms
+     - ``pm_lost_halo_wait``, with the SHOTs refused for a full queue
    * - Filled halo position
      - SHOT (16, b + 1) lost and (17, b + 1) delivered while lane 2h is
        held at (15, b) by its history port
      - (15, b) still counts (16, b - 1)
+     - ``pm_filled_halo``

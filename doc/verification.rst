@@ -47,6 +47,8 @@ Structure
      - test selection, time-outs and the runner
    * - ``tb/cells_test.sv``
      - checks of the cell models against their documented behavior
+   * - ``tb/plant.py``, ``tests/cases/tb_plants.txt``
+     - protocol faults that ``make tb-plants`` plants in copies of the design
 
 A test is a C++20 coroutine. It waits for core cycles, for a time or for a
 condition, and it awaits register reads and writes, which the bus driver
@@ -127,6 +129,8 @@ The model flags, and the test fails on, each of these:
 * the FPGA and the SRAM driving the bus together for longer than 2.0 ns,
   which covers the 1.88 ns turnaround overlap that the budget allows
 * the FPGA driving only some of the 36 data pins
+* a read of a word whose pixel still takes the data of an earlier write,
+  because the wrapper must not rely on the SRAM forwarding a late write
 
 Verilator has two states, so the model cannot see an unknown value on the
 bus. The four-state Icarus run covers that.
@@ -174,12 +178,126 @@ each lane's writes must equal the model's history writes in order, which
 finds a wrong vote or update long before it reaches a point. At the end
 every lane counter is read and compared with the model's.
 
-A stall holds the history port of every lane. The testbench masks the
+A stall holds the history port of every lane, or of the lanes that a test
+names. The testbench masks the
 request valid that the SRAM wrapper sees and the ready that each lane sees,
 so neither side takes a transfer, and it counts the cycles in which a lane
 request was held. These forces follow their drivers and stay on once set,
 because Verilator leaves a released net at its forced value until its driver
 changes, which lost a request in the first version of the stall.
+
+Protocol cases
+~~~~~~~~~~~~~~
+
+The tests named ``pm_`` bring about the counterexamples of the protocol
+models in the whole design. After every core edge the testbench samples
+each lane: the back stage's state, epoch and open visit, its two halo
+entries, its progress report, the free entries and the token at its input
+port, and whether its history port has a read in flight or a write waiting.
+A test uses these samples to check that its case really occurred, and fails
+with a message that names what did not happen, so a test that misses its
+case cannot pass. Points, history writes and lane counters are compared
+with the model as in every scene test.
+
+Besides the stall, a test can close the history port of single lanes. The
+testbench then forces ``hist_port_ready`` low at the lane alone, which drops
+its visits as an SRAM reset would. It closes the port only in a cycle with
+no read in flight and no write waiting, because the wrapper's side stays
+open. The test passes every dropped visit to the model with ``drop_shot``
+and holds the model until the lane has completed a visit again, so the
+model learns of each drop before it reaches that shot.
+
+Two rules are checked in every cycle of a protocol test and reported after
+the model comparison: a lane sends a halo pixel only while the other lane of
+its head is in the same epoch or a later one, and a ROTATION or LOST token
+reaches both lanes of its head in the same cycle.
+
+Some cases hold a lane until its input queue refuses SHOTs. The front-end
+check then passes over the RETURN words of a refused SHOT, which reach no
+lane port, and lets the words of a head wait in its FIFO behind a ROTATION
+or LOST token that waits for room, within the hold that the test declares.
+Points of returns that arrived from the start of such a hold until the lane
+has drained its queue are excused from the 1 ms bound. The schedule overrun
+count is left out of the counter comparison in ``pm_control_full``, because
+every scan after its 1.6 ms hold steps over a wrapped schedule store, and
+the lane then counts overruns that the model does not (see the lane page).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - How the case is brought about
+     - What must be seen to have occurred
+   * - ``pm_first_bin``
+     - head 1 stops for 20 us in bin 4 of rotation 1 and rejoins at rotation 2
+     - (15, 0) and (16, 0) of rotation 1, the first bin after power-up,
+       complete. The LOST token reaches lane 2 in mid-rotation, and (15, 0)
+       and (16, 0) of rotation 2 complete in the new epoch within 200 us of
+       the rejoin
+   * - ``pm_slow_rejoin``
+     - lane 3 is held from SHOT (14, 5) of rotation 1, head 1 stops after
+       (16, 5) and rejoins at rotation 2
+     - lane 3 had a request held and had not completed (16, 5) when lane 2
+       took the rejoin. Lane 2 then waits at (15, 0) of the new epoch and
+       sends that halo pixel only once lane 3 has taken the rejoin
+   * - ``pm_stale_halo``
+     - head 1 stops in bin 1 of rotation 1 and counts its rotations from 1
+       again at its rejoin (each RETURN keeps its offset from the new code).
+       Lane 2's port is closed from the rejoin until it has dropped (15, 0)
+     - lane 3 holds (15, 0) of the old epoch in its halo entry when it takes
+       (16, 1) of the new one
+   * - ``pm_control_full``, ``pm_control_held``
+     - lane 2 is held until it refuses SHOTs, and each ROTATION then takes
+       one free entry until one is left. Head 1 is reset and rejoins at its
+       next rotation start, and lane 2 is released 3 us (10 us) after the
+       rejoin word. Lane 3's shots carry no returns, so that only lane 2 is
+       short of room
+     - the LOST token reached lane 2 with one free entry, lane 2 had none
+       when the rejoin word arrived, and the rejoin then reached both lanes
+   * - ``pm_lost_halo_wait``
+     - lane 3 is held until it refuses SHOTs, head 1 then stops for good and
+       lane 3 is released. Lane 2's shots of channels 0 to 14 carry no
+       returns, so its queue keeps room for (15, b)
+     - lane 2 was in a halo wait at channel 15 when lane 3 took the LOST
+       token, and completes that visit afterwards
+   * - ``pm_filled_halo``
+     - SHOT (16, 5) of rotation 1 is lost, and lane 2 is held from its
+       completion of (15, 3) until lane 3 has waited 2 us at the filled visit
+     - lane 3 took the filled visit of (16, 5) while lane 2 had not completed
+       (15, 4), and completes it only after (15, 4)
+   * - ``pm_same_address``
+     - head 1 stops after SHOT (0, 0) of rotation 2 and rejoins at rotation
+       3, whose first shot is the same pixel. Lane 2 is held from its vote of
+       the old (0, 0) until the new (0, 0) is open, so the write and the read
+       of that pixel leave back to back
+     - the write shadow held lane 2's marked read, and the read returned the
+       written words
+   * - ``pm_sram_reset``
+     - an SRAM reset, issued in ``tb_full_rate`` when three lanes have a read
+       in flight and one holds read data. The model clears its history at
+       the reset, and ``tb_protocol`` is played again after the clear
+     - at the port's fall some lane has a read in flight and some lane holds
+       read data without its write. Each lane with a read in flight drops a
+       visit, the SRAM sees no access in reset, and every read of a pixel
+       not written since the clear returns zero
+
+The model loses SHOTs (16, b - 1) to (31, b - 1) on the link for the head
+lost during a halo wait. On the link that is 28 us without a good word, so
+the good-word rule flags the head lost after 6 us, before (15, b) arrives.
+``pm_lost_halo_wait`` therefore lets lane 3 miss those positions through
+refusals of its full queue, which the lane treats like SHOTs lost on the
+link. For the same-address hold the model also asks for requests of other
+lanes between the write and the read. Only head 1 runs in
+``pm_same_address``, so no other request came between them.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make tb-plants`` builds one copy of the design per line group of
+``tests/cases/tb_plants.txt``, with the fault that a protocol model found,
+and passes only when the named test fails on it. Every plant is a whole
+Verilator build, so the target is outside CI. The plants are written to
+``build/tb/plants``, never to the sources.
 
 Datagrams
 ~~~~~~~~~
@@ -324,6 +442,33 @@ loads it.
      - head 1 only
      - one head domain reset in mid-traffic, the head lost and rejoined,
        the others untouched (DR-1)
+   * - ``pm_first_bin``
+     - yes
+     - first bin of an epoch after a mid-rotation loss (DR-2)
+   * - ``pm_slow_rejoin``
+     - yes
+     - rejoin while the other lane is held in the old epoch (DR-21)
+   * - ``pm_stale_halo``
+     - yes
+     - stale halo pixel of a head that restarts its rotation count (DR-22)
+   * - ``pm_control_full``
+     - yes
+     - LOST and rejoin with one free entry in a lane (DR-23)
+   * - ``pm_control_held``
+     - yes
+     - as ``pm_control_full`` with the rejoin held 10 us (DR-23)
+   * - ``pm_lost_halo_wait``
+     - yes
+     - head lost for good while a lane waits for its halo (DR-24)
+   * - ``pm_filled_halo``
+     - yes
+     - filled visit of the halo channel while the other lane is held (DR-25)
+   * - ``pm_same_address``
+     - yes
+     - a read right behind the write of its pixel (same-address hold)
+   * - ``pm_sram_reset``
+     - no
+     - SRAM reset with reads in flight, every drop passed to the model (DR-1)
 
 The DR-8 check is ``make tb-dr8``. It runs ``clean`` with the fifth and
 sixth points of lane 0 swapped as they come off the wire, and it passes only
@@ -340,6 +485,7 @@ You build the model library and the testbench, then run a set:
    make tb-ci                  # the CI set, two at a time
    make tb-test TEST=dr3_clock_stop
    make tb-dr8                 # the planted swap must be caught
+   make tb-plants              # the planted protocol faults must be caught
    make tb-cells               # the cell models alone
    make tb-list                # every test, with its CI flag
 
@@ -395,28 +541,146 @@ time, and a single test takes 13 s to 47 s after the clear.
      - 63 us
      - 1 ms
 
+In that first record ``dr12_errors10`` failed, because the receiver
+rejoined while its error window was over the limit, and ``dr1_reset_core``
+failed, because the register port accepted a read during a core reset.
+Both pass in the CI run of the protocol tests below and are no longer
+listed in ``tb/known_failures.txt``. ``dr5_vanish``, ``dr1_reset_sram`` and
+``dr1_reset_head0`` to ``dr1_reset_head3`` passed outside CI in the first
+record and were not run again, and ``make tb-dr8`` passed because the lane
+comparison fails on the swapped points.
+
+Protocol tests
+~~~~~~~~~~~~~~
+
+The figures below come from ``make tb-ci``, ``make tb-test`` and
+``make tb-plants`` runs of commit 5bd0816 on the shared build machine, with
+their logs in ``build/tb/logs`` and ``build/tb/plants``.
+
+The CI set now has 31 tests. It took 7 min 22 s of wall time, two tests at
+a time after a clear of 48.9 s, and 30 tests passed while
+``pm_control_held`` failed as listed. The eight protocol tests of the set
+took 7.8 s to 35.7 s each after the clear, 140 s together, so they add
+about 70 s to the set. ``pm_sram_reset`` is left out of CI, because the
+7.86 ms clear after its reset and the second scene take 170 s after the
+power-up's own clear.
+
+.. list-table:: What the protocol tests saw
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Seen in the run
+   * - ``pm_first_bin``
+     - pass
+     - (15, 0) and (16, 0) of the power-up epoch and of the epoch after the
+       loss completed
+   * - ``pm_slow_rejoin``
+     - pass
+     - lane 2 waited at (15, 0) of the new epoch until lane 3 had taken the
+       rejoin. Longest point latency 222 us
+   * - ``pm_stale_halo``
+     - pass
+     - lane 2 dropped 16 visits up to (15, 0). Lane 3 took (16, 1) of epoch
+       3 with (15, 0) of epoch 1 in its halo entry
+   * - ``pm_control_full``
+     - pass
+     - lane 2 refused SHOTs with 3 free entries, then 2 and 1 after the next
+       two ROTATION tokens. The LOST token found one entry and the rejoin
+       word none. 416 points of the hold were excused (longest latency
+       2.07 ms), and lanes 2 and 3 counted 204 and 444 schedule overruns
+       against none in the model
+   * - ``pm_control_held``
+     - fail, listed
+     - head 1 was flagged lost again 7 us after its rejoin was taken (see
+       below)
+   * - ``pm_lost_halo_wait``
+     - pass
+     - lane 3 refused 71 SHOTs, then took the LOST token while lane 2 waited
+       at (15, 3) of rotation 2, which completed 0.58 us later. Longest point
+       latency 672 us
+   * - ``pm_filled_halo``
+     - pass
+     - lane 3 waited at the filled visit of (16, 5) until lane 2 had
+       completed (15, 4)
+   * - ``pm_same_address``
+     - pass
+     - the write shadow held lane 2's read for 3 SRAM cycles, with no access
+       of another pixel between the write and the read
+   * - ``pm_sram_reset``
+     - pass (outside CI)
+     - at the reset one lane had a read in flight and three held read data.
+       3,002 visits were dropped and 4 writes discarded, all passed to the
+       model, 1,932 points matched with none excused, and 1,024 reads after
+       the clear returned zero
+
+Each plant of ``make tb-plants`` was caught by its test, with the first
+mismatch below.
+
+.. list-table:: Planted protocol faults
+   :header-rows: 1
+
+   * - Plant
+     - Model finding
+     - First mismatch
+   * - ``epoch_release``
+     - ``EPOCH_RELEASE``
+     - lane 2 never completed (15, 0) of rotation 1, the first bin after
+       power-up
+   * - ``release_after_join``
+     - ``RELEASE_AFTER_JOIN``
+     - lane 3's point of (16, 5) scored 2, the model 3
+   * - ``halo_epoch_check``
+     - ``HALO_EPOCH_CHECK``
+     - lane 3's point of (16, 1) scored 3, the model 2
+   * - ``control_tokens_drop``
+     - ``CONTROL_TOKENS_WAIT``
+     - lane 2 wrote none of its pixels after the rejoin (384 history writes
+       missing), and the pair check found a rejoin ROTATION token that reached
+       lane 3 but not lane 2
+   * - ``lost_keeps_epoch``
+     - ``LOST_ADVANCES_EPOCH``
+     - lane 2 never wrote its pixels from (15, 3) on and never sent the
+       points of (15, 3)
+   * - ``fill_without_wait``
+     - ``FILL_WAITS``
+     - lane 2's point of (15, 4) scored 2, the model 3
+   * - ``no_write_shadow``
+     - ``SAME_ADDRESS_HOLD``
+     - the SRAM model saw the read of word 38400 while its pixel still took
+       write data
+   * - ``lane_keeps_reads``
+     - ``CLEAR_CORE_SIDE``
+     - lane 0 still held tokens 7.87 ms after the SRAM reset, and lane 7 had
+       a read in flight at the reset and dropped no visit
+
+Removing only ``!has_predecessor ||`` from the release, which is the
+model's ``EPOCH_RELEASE`` taken literally, was not caught: ``pm_first_bin``
+passed on it with the tests of commit ae617ff. The change is equivalent in
+this design. Positions compare at or past, so the wait of (16, 0) passes
+once lane 2h has completed (0, 0) of the new epoch, and the wait of (15, 0)
+once lane 2h + 1 has completed (16, 0), and neither needs the release. In
+the model a lane has two channels, and lane 1's first channel is its edge
+channel, so both first-bin visits wait for each other. The plant in the
+list keeps the first bin waiting for its predecessor before the epoch,
+which never completes, as in the model.
+
 .. list-table:: Tests that fail
    :header-rows: 1
 
    * - Test
      - First mismatch
      - Cause
-   * - ``dr12_errors10``
-     - head 1 rejoined at the ROTATION word sent 147 us into its bad period,
-       with more bad words in its window than the loss limit
-     - The receiver rejoins at any good ROTATION and SHOT pair. The head
-       receiver page now forbids a rejoin while the window is over the
-       limit, and the receiver and its model do not yet follow it.
-   * - ``dr1_reset_core``
-     - the register port accepted a read while the core was in reset
-     - ``reg_ready`` of the register block is high during a core reset, so
-       a request waiting on the bus is taken while the logic behind the port
-       is in reset.
+   * - ``pm_control_held``
+     - head 1 good word 3102 was lost before the head was flagged lost at
+       9.700 ms, 7 us after its rejoin was taken
+     - The rejoin waits about 12 us in the distributor for lane 2 to free an
+       entry. The receiver's rejoin guard of 512 head cycles (6.8 us) covers
+       only the FIFO and the seed copy, so the receiver sees ``head_lost``
+       still high, returns to its search and forwards nothing more, and the
+       good-word rule flags the head lost again.
 
-Both are listed in ``tb/known_failures.txt``. ``dr5_vanish``,
-``dr1_reset_sram`` and ``dr1_reset_head0`` to ``dr1_reset_head3`` pass
-outside CI, and ``make tb-dr8`` passes because the lane comparison fails on
-the swapped points.
+``pm_control_held`` is listed in ``tb/known_failures.txt``.
 
 Each check was seen to fail on a bad input while the testbench was brought
 up. The cell checks failed on an earlier PLL model that timed its edges
@@ -436,9 +700,20 @@ What is not covered
   its first cycle because the receive port is idle. The helper that commits
   a live head and holds the model until APPLIED_ROTATION is read is written
   but unused.
-* The distributor drops a shot whose lane queue is full without showing it
-  on the observation port, so a test in which that happens cannot be
-  compared with the model. ``dr3_clock_stop`` checks that it never happens.
+* A SHOT that the distributor refuses for a full lane queue is shown on the
+  observation port with bit 128 set and passed to the model, but its RETURN
+  tokens are not shown, so the front-end check cannot see whether the
+  distributor dropped exactly those. ``dr3_clock_stop`` checks that no
+  refusal happens while the heads run normally.
+* The protocol tests other than ``pm_sram_reset`` run head 1 alone, so they
+  do not show that the other heads are unaffected by the case.
+* After a hold that wraps its schedule store, a lane takes about 10 us a
+  shot, because each scan steps back over the whole store, so in
+  ``pm_control_full`` points left up to 2.07 ms after their returns. The
+  test excuses them, and no test bounds how long such a recovery may take.
+* No testbench test covers a second SRAM reset during the reset handshake
+  (DR-26) or a request that the core side accepts between an SRAM reset and
+  its reset message (DR-27).
 * In ``dr1_reset_sram`` every point of a shot stamped from 200 us before the
   reset to 12 ms after it is excused and the history write comparison is
   off, and in ``dr1_reset_core`` the comparison is off too. In

@@ -1442,7 +1442,7 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { return pm_control_full(b, 10 * fs_per_us); }},
       {"pm_same_address", "write and read of one pixel back to back at a rejoin", true, pm_same_address},
       {"pm_sram_reset", "SRAM reset with reads in flight, drops passed to the model", false, pm_sram_reset},
-      {"pm_lost_halo_wait", "head lost for good while lane 2 waits at (15, 4)", true, pm_lost_halo_wait},
+      {"pm_lost_halo_wait", "head lost for good while lane 2 waits at channel 15", true, pm_lost_halo_wait},
       {"pm_filled_halo", "(16, 5) lost and filled while lane 2 is held before (15, 4)", true, pm_filled_halo},
   };
   return list;
