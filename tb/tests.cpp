@@ -903,7 +903,6 @@ Task pm_control_full(Bench &b, Femto release_after) {
     unsigned lost_free = 0;
     bool rejoined = false;
     unsigned free_at_rejoin_word = 0;
-    uint8_t epoch_at_hold = 0;
   };
   auto state = std::make_shared<State>();
   b.on_core_cycle = [&b, state] {
@@ -924,7 +923,6 @@ Task pm_control_full(Bench &b, Femto release_after) {
   note("holding the history port of lane 2 from (0, 3) of rotation 1");
   Femto held_from = b.now();
   state->hold = true;
-  state->epoch_at_hold = b.lane_probe[2].epoch;
   b.front->allow_held(1, held_from, run.end);
   b.ethernet->excuse_latency(held_from, run.end);
   Femto rotation = rotation_time(run);
@@ -1172,7 +1170,6 @@ Task pm_same_address(Bench &b) {
     bool write_seen = false;
     bool read_seen = false;
     int accesses_between = 0;
-    bool other_between = false;
     std::array<uint64_t, 4> written{};
     bool data_match = true;
   };
@@ -1205,7 +1202,6 @@ Task pm_same_address(Bench &b) {
       if ((address & 3) == 3) s.read_seen = true;
     } else if (s.write_seen) {
       s.accesses_between++;
-      if (address >> 2 != pixel) s.other_between = true;
     }
   };
 
@@ -1213,9 +1209,15 @@ Task pm_same_address(Bench &b) {
   if (!state->held) fail("lane 2 never voted (0, 0) of rotation 2");
   else if (!state->open) fail("lane 2 never opened (0, 0) of rotation 3 while held");
   co_await b.cycles(20);
+  if (!failed() && !b.lane_probe[2].write_pending)
+    fail("lane 2's write of pixel %u had left before the new (0, 0) was open", pixel);
   state->hold = false;
+  Femto released = b.now();
   note("lane 2 released with the write of pixel %u and its read of the new epoch waiting", pixel);
-  co_await b.until([&b, state] { return state->read_seen || failed(); });
+  co_await b.until([&b, state, released] {
+    return state->read_seen || failed() || b.now() > released + 100 * fs_per_us;
+  });
+  if (!failed() && !state->read_seen) fail("lane 2 did not read pixel %u within 100 us of its release", pixel);
   co_await b.cycles(100);
   unsigned holds = b.lane_probe[2].shadow_holds - state->holds_before;
   if (!failed() && holds == 0) fail("the write shadow never held lane 2's read of pixel %u", pixel);
