@@ -553,17 +553,20 @@ comparison fails on the swapped points.
 Protocol tests
 ~~~~~~~~~~~~~~
 
-The figures below come from ``make tb-ci``, ``make tb-test`` and
-``make tb-plants`` runs of commit 5bd0816 on the shared build machine, with
-their logs in ``build/tb/logs`` and ``build/tb/plants``.
+The figures below come from runs on the shared build machine, with their
+logs in ``build/tb/logs`` and ``build/tb/plants``. ``make tb-ci`` ran at
+commit 5b74844, ``pm_sram_reset`` at commit 5bd0816, and ``make tb-plants``
+at commit c19d4e5. The tests of c19d4e5 differ from those of 5b74844 only in
+two checks of ``pm_same_address``, whose plant was caught again at 5b74844.
 
-The CI set now has 31 tests. It took 7 min 22 s of wall time, two tests at
-a time after a clear of 48.9 s, and 30 tests passed while
+The CI set now has 31 tests. It took 6 min 48 s of wall time, two tests at
+a time after a clear of 47.6 s, and 30 tests passed while
 ``pm_control_held`` failed as listed. The eight protocol tests of the set
-took 7.8 s to 35.7 s each after the clear, 140 s together, so they add
-about 70 s to the set. ``pm_sram_reset`` is left out of CI, because the
+took 8.8 s to 37.0 s each after the clear, 153 s together, so they add
+about 77 s to the set. ``pm_sram_reset`` is left out of CI, because the
 7.86 ms clear after its reset and the second scene take 170 s after the
-power-up's own clear.
+power-up's own clear. ``make tb-plants`` took 5 min 14 s with three plants
+at a time.
 
 .. list-table:: What the protocol tests saw
    :header-rows: 1
@@ -707,6 +710,12 @@ What is not covered
   refusal happens while the heads run normally.
 * The protocol tests other than ``pm_sram_reset`` run head 1 alone, so they
   do not show that the other heads are unaffected by the case.
+* For a lane whose read data had arrived when the SRAM reset fell, the
+  protocol models page expects the shot to be dropped and counted in
+  counter 11. The lane page processes such a visit and discards its write,
+  which the lanes do, and ``pm_sram_reset`` checks the lane page's rule: the
+  model is told of the discarded writes and the points of those visits are
+  compared. The two pages disagree on this case.
 * After a hold that wraps its schedule store, a lane takes about 10 us a
   shot, because each scan steps back over the whole store, so in
   ``pm_control_full`` points left up to 2.07 ms after their returns. The
