@@ -176,12 +176,19 @@ module pg_top #(
     .status_led       (status_led)
   );
 
-  // History SRAM
+  // History SRAM, with its own copies of the core and SRAM resets, which
+  // release in the same cycles as those of the gate's units
+  logic wrapper_core_rst_n;
+  logic wrapper_sram_rst_n;
+
+  pg_reset_buffer wrapper_core_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(wrapper_core_rst_n));
+  pg_reset_buffer wrapper_sram_reset (.clk(sram_clk), .arst_n(sram_rst_n), .rst_n(wrapper_sram_rst_n));
+
   pg_sram_wrapper sram_wrapper (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (wrapper_core_rst_n),
     .sram_clk         (sram_clk),
-    .sram_rst_n       (sram_rst_n),
+    .sram_rst_n       (wrapper_sram_rst_n),
     .hist_req_valid   (hist_req_valid),
     .hist_req_ready   (hist_req_ready),
     .hist_req         (hist_req),

@@ -108,11 +108,38 @@ module pg_gate
   logic [31:0]                       points_sent;
   logic [31:0]                       datagrams_flushed;
 
+  // Give every unit its own copy of its domain reset, so that no reset net
+  // spans the device. Every copy of a domain releases in the same cycle, one
+  // edge after the domain's synchronizer.
+  logic [HEADS-1:0] head_unit_rst_n;
+  logic [LANES-1:0] lane_rst_n;
+  logic             bridge_rst_n;
+  logic             packer_core_rst_n;
+  logic             regs_rst_n;
+  logic             packer_tx_rst_n;
+  logic             udp_tx_rst_n;
+  logic             mac_tx_rst_n;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head_reset
+    pg_reset_buffer head_reset (.clk(head_clk[h]), .arst_n(head_rst_n[h]), .rst_n(head_unit_rst_n[h]));
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_reset
+    pg_reset_buffer lane_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(lane_rst_n[l]));
+  end
+
+  pg_reset_buffer bridge_reset      (.clk(core_clk), .arst_n(core_rst_n), .rst_n(bridge_rst_n));
+  pg_reset_buffer packer_core_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(packer_core_rst_n));
+  pg_reset_buffer regs_reset        (.clk(core_clk), .arst_n(core_rst_n), .rst_n(regs_rst_n));
+  pg_reset_buffer packer_tx_reset   (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(packer_tx_rst_n));
+  pg_reset_buffer udp_tx_reset      (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(udp_tx_rst_n));
+  pg_reset_buffer mac_tx_reset      (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(mac_tx_rst_n));
+
   // Head receivers
   for (genvar h = 0; h < HEADS; h++) begin : g_head
     pg_head_rx head_rx (
       .clk               (head_clk[h]),
-      .rst_n             (head_rst_n[h]),
+      .rst_n             (head_unit_rst_n[h]),
       .data0             (head_data0[h]),
       .data1             (head_data1[h]),
       .frame             (head_frame[h]),
@@ -132,9 +159,9 @@ module pg_gate
   // Speed bridge and distributor
   pg_bridge bridge (
     .core_clk           (core_clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (bridge_rst_n),
     .head_clk           (head_clk),
-    .head_rst_n         (head_rst_n),
+    .head_rst_n         (head_unit_rst_n),
     .word_valid         (word_valid),
     .word               (word),
     .word_rejoin        (word_rejoin),
@@ -177,7 +204,7 @@ module pg_gate
       .LANE (l)
     ) lane (
       .core_clk             (core_clk),
-      .core_rst_n           (core_rst_n),
+      .core_rst_n           (lane_rst_n[l]),
       .tok_valid            (tok_valid[l]),
       .tok                  (tok[l]),
       .tok_free             (tok_free[l]),
@@ -235,9 +262,9 @@ module pg_gate
 
   pg_packer packer (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (packer_core_rst_n),
     .tx_clk            (tx_clk),
-    .tx_rst_n          (tx_rst_n),
+    .tx_rst_n          (packer_tx_rst_n),
     .point_valid       (point_valid),
     .point_ready       (point_ready),
     .point             (point),
@@ -286,7 +313,7 @@ module pg_gate
 
   pg_udp_tx udp_tx (
     .tx_clk         (tx_clk),
-    .tx_rst_n       (tx_rst_n),
+    .tx_rst_n       (udp_tx_rst_n),
     .slot_available (slot_available),
     .slot_take      (slot_take),
     .slot_done      (slot_done),
@@ -309,7 +336,7 @@ module pg_gate
 
   pg_mac_tx mac_tx (
     .tx_clk      (tx_clk),
-    .tx_rst_n    (tx_rst_n),
+    .tx_rst_n    (mac_tx_rst_n),
     .frame_valid (frame_valid),
     .frame_start (frame_start),
     .byte_data   (byte_data),
@@ -331,7 +358,7 @@ module pg_gate
 
   pg_regs regs (
     .core_clk               (core_clk),
-    .core_rst_n             (core_rst_n),
+    .core_rst_n             (regs_rst_n),
     .reg_valid              (reg_valid),
     .reg_write              (reg_write),
     .reg_addr               (reg_addr),

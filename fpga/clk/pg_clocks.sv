@@ -197,6 +197,7 @@ module pg_clocks #(
   // clears itself through the core reset still gets its full hold time.
   localparam int HOLD_WIDTH = $clog2(RESET_HOLD_CYCLES + 1);
 
+  logic [DOMAINS-1:0]                 domain_reset;
   logic [DOMAINS-1:0]                 domain_arst_n;
   logic [DOMAINS-1:0][HOLD_WIDTH-1:0] hold;
   logic [3:0]                         eclk_stop;
@@ -205,15 +206,19 @@ module pg_clocks #(
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     always_ff @(posedge core_clk or negedge sequencer_rst_n) begin
       if (!sequencer_rst_n) begin
-        hold[d]          <= HOLD_WIDTH'(RESET_HOLD_CYCLES);
-        domain_arst_n[d] <= 1'b0;
+        hold[d]         <= HOLD_WIDTH'(RESET_HOLD_CYCLES);
+        domain_reset[d] <= 1'b1;
       end else begin
         if (!system_ready || domain_reset_req[d]) hold[d] <= HOLD_WIDTH'(RESET_HOLD_CYCLES);
         else if (hold[d] != '0)                   hold[d] <= hold[d] - 1'b1;
-        domain_arst_n[d] <= (hold[d] == '0) && system_ready && !domain_reset_req[d];
+        domain_reset[d] <= (hold[d] != '0) || !system_ready || domain_reset_req[d];
       end
     end
   end
+
+  // The domain reset flops hold the reset high, so the synchronizers take it
+  // without an inverter in front of their clear pins.
+  assign domain_arst_n = ~domain_reset;
 
   // Release each head divider while its edge clock is stopped and start the
   // edge clock after it, so the divider starts on a whole edge. The restart

@@ -6,16 +6,26 @@ module pg_reset_sync (
   output logic rst_n
 );
 
-  logic meta;
+  // Hold the reset high in the flops and invert it at the output. A flop
+  // that clears on a high level then takes the output straight from the
+  // last stage, with no inverter in front of its clear pin. The initial
+  // values are the state that the FPGA configuration gives these flops, so
+  // a simulation whose reset input is low from time zero starts in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic meta  = 1'b1;
+  logic reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      meta  <= 1'b0;
-      rst_n <= 1'b0;
-    end else begin
       meta  <= 1'b1;
-      rst_n <= meta;
+      reset <= 1'b1;
+    end else begin
+      meta  <= 1'b0;
+      reset <= meta;
     end
   end
+
+  assign rst_n = ~reset;
 
 endmodule
