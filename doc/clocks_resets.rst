@@ -186,7 +186,9 @@ PLL is out of lock. The sequencer then
 2. holds every domain in reset for 128 more core cycles (2.56 us, 64
    oscillator cycles) and restarts the head edge clocks in that time, and
 3. releases every domain through its own ``pg_reset_sync``, which asserts
-   at once and releases two edges of the domain's own clock later.
+   at once and releases two edges of the domain's own clock later, and
+   through the reset buffer of each unit, which releases one edge after
+   that (see Reset distribution).
 
 A loss of lock on either PLL, or the reset pin, asserts every domain reset
 at once. The PHY reset ``eth_rst_n`` is held low for 2^19 core cycles
@@ -212,6 +214,72 @@ touched by a domain reset.
      - 524288
      - core cycles of PHY reset after the system reset
 
+Reset distribution
+------------------
+
+Each domain's ``pg_reset_sync`` drives only reset buffers
+(``pg_reset_buffer`` in ``rtl/common``), one flop per unit, and every flop of
+a unit takes its reset from its own buffer. A buffer asserts together with
+its synchronizer and releases one edge of the domain's clock after it. Every
+copy of a domain therefore releases in the same cycle, three edges after
+the sequencer releases the domain, and the domain behaves exactly as it
+would with one three-stage synchronizer. No unit or crossing sees its
+neighbors leave reset in an order that it did not see with one reset net.
+
+.. list-table:: Reset buffers
+   :header-rows: 1
+
+   * - Domain
+     - Buffers
+     - Units that each take one
+   * - core
+     - 12
+     - the eight lanes, the bridge, the packer's core side and the register
+       block in ``pg_gate``, and the SRAM wrapper's core side in ``pg_top``
+   * - sram
+     - 1
+     - the SRAM wrapper's SRAM side, in ``pg_top``
+   * - tx
+     - 3
+     - the packer's tx side, ``pg_udp_tx`` and ``pg_mac_tx``
+   * - rx
+     - 0
+     - none, because the receive path is not built
+   * - head h
+     - 1 each
+     - the head's receiver and its side of the head word FIFO
+
+The synchronizers, the buffers and the sequencer's domain reset flops hold
+the reset high and invert it at their outputs. The units are written with
+active-low resets, while an ECP5 flop clears on a high level of its LSR
+input, and yosys maps an active-low clear with an inverter LUT in front of
+the LSR pins. From an active-low synchronizer output, every clear pin of
+a domain would hang on one such LUT, shared by the whole domain and placed
+near the synchronizer. With the reset held high the two inversions cancel,
+and each buffer flop drives its unit's clear pins directly. The
+buffer's flop is marked ``keep``, because yosys would otherwise merge the
+buffers of a domain into one flop, since their inputs are the same. The
+flops of both cells start in reset in simulation, which is the state that
+the FPGA configuration gives them.
+
+nextpnr times the LSR pin of a flop like its data and clock-enable pins, as
+a register input with the setup and hold of the flop's clock, in the
+asynchronous and the synchronous reset mode alike. The release of each copy
+is therefore timed in its own domain, from the synchronizer to each buffer
+and from each buffer to its unit's flops, and the assertion is timed the
+same way although it does not need it. The path from a sequencer flop to a
+synchronizer crosses from the core domain and is held to the bound of its
+pair on the crossings page. nextpnr promotes only nets that drive clock pins
+to the global network, so every reset net uses general routing.
+
+The reset nets of ``pg_top`` (``core_rst_n``, ``sram_rst_n``, ``tx_rst_n``,
+``rx_rst_n`` and ``head_rst_n``) are the synchronizer outputs. They lead the
+units' copies by one edge, which you must allow for when you take them as
+the end of a reset in a testbench.
+
+The fan-out and the routed release path of every domain's reset, before and
+after the buffers, are in runs/reset_tree.md.
+
 Reset of one domain
 -------------------
 
@@ -221,7 +289,8 @@ sram, [2] tx, [3] rx and [7:4] head 0 to 3. For each requested domain the
 sequencer asserts the domain's reset on the next core cycle, holds it for
 128 core cycles after the last request and then releases it through the
 domain's own synchronizer. A request that arrives during the hold starts the
-hold again. Because the sequencer is not reset by the core domain, a core
+hold again.
+ Because the sequencer is not reset by the core domain, a core
 reset that clears the register block that raised it still runs its whole
 hold. Under ``PG_TB_REG_PORT`` the testbench port ``tb_domain_reset_req``
 is ORed into the same request.
@@ -282,7 +351,8 @@ Crossings in this layer
    * - domain reset, per domain
      - core (sequencer flop)
      - every domain
-     - ``pg_reset_sync``, asynchronous assertion, release after two edges
+     - ``pg_reset_sync``, asynchronous assertion, release after two edges,
+       and one edge more in each unit's ``pg_reset_buffer``
    * - PLL lock
      - PLL
      - core

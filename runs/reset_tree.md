@@ -1,0 +1,148 @@
+# Reset distribution and the tx clock
+
+The whole design was synthesized (`make synth`) and routed without placement
+regions at commit 9e8ce6c (before) and at commit 0dc3149 (after), each on
+seeds 1 and 2. Every route ran `nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --placer static --router router2 --timing-allow-fail` with
+`fpga/pg_top.lpf`, the options of `make pack-ci`, and added
+`--detailed-timing-report` and `--write` to get the reset net delays and the
+placement. Figures are routed Fmax in MHz.
+
+## Cause
+
+In the CI image of b8cae0e and in both routes of 9e8ce6c the tx clock was
+set by its own reset. The synchronizer flop drove one LUT, and that LUT drove
+every clear pin of the tx domain.
+
+```
+clk-to-q  0.40  clocks.tx_sync.meta_TRELLIS_FF_DI.Q (4, 73)
+routing   5.00  (4, 73) -> (113, 87) clocks.tx_sync.meta_TRELLIS_FF_DI_Q_LUT4_D.D
+logic     0.18  clocks.tx_sync.meta_TRELLIS_FF_DI_Q_LUT4_D.F (113, 87)
+routing   2.42  (113, 87) -> (111, 93) gate.udp_tx.udp_term_..._TRELLIS_FF_Q.LSR
+setup     0.29  (111, 93) LSR
+```
+
+The LUT is an inverter. `synth_ecp5` legalizes flops to
+`$_DFF_?P?_` (active-high asynchronous reset) before it maps them to
+`TRELLIS_FF`, so every `negedge rst_n` flop gets a `$_NOT_` on its reset, and
+`opt_merge` shares the inverters of one net. The slice's LSR inverter is not
+used. The netlist of 9e8ce6c shows one inverter in front of each domain:
+
+| Domain | Clear pins behind the inverter | Other loads of the synchronizer output |
+|---|---|---|
+| core | 15,906 | the packer's `core_reset_delay` flop (data), its point port gate (LUT), and the reset combiners of the 4 head word FIFOs and an SRAM queue |
+| sram | 32 | one SRAM queue reset combiner |
+| tx | 685 | none |
+| head h | 844 each | the head word FIFO's reset combiner |
+
+No domain reset reaches a clock-enable pin, and the tx reset reaches no data
+input. The core reset is used as data in two places on purpose: the packer's
+fill logic takes the core reset on a clock edge through `core_reset_delay`,
+and its point port closes at once on `core_rst_n`. The FIFO combiners are the
+asynchronous handshake of each crossing.
+
+Placement then made the net long. The synchronizer's own clear comes from the
+core sequencer, and on seed 1 the placer left the flop at (4, 73) on the left
+edge and the inverter at (113, 87) beside the tx logic, 5.0 ns apart. On seed
+2 the same hop was 5.43 ns, and it also broke the crossing bound, because the
+same inverter clears the packer's tx-to-core reset synchronizer.
+
+```
+crossing_check: FAIL tx    -> core    8.18 ns, bound  8.00 ns
+```
+
+nextpnr times the LSR pin of a slice as a register input with the setup and
+hold of its clock (0.29 ns setup in these reports), in the asynchronous mode
+as well, so the release of a reset is timed like data and every reset net
+shows up in the clock it clears. nextpnr does not promote reset nets to the
+global network, because it promotes only nets that drive clock pins.
+
+## Fix
+
+Commit 0dc3149 keeps the reset high in the flops of `pg_reset_sync` and of
+the sequencer's domain reset, and inverts it at the output, so the two
+inversions cancel and no LUT is left between a reset flop and a clear pin.
+It adds `pg_reset_buffer`, one kept flop that asserts with its input and
+releases one edge after it, and gives every unit its own buffer: the eight
+lanes, the bridge, the packer's core side, the register block and the SRAM
+wrapper's core side (core), the wrapper's SRAM side (sram), the packer's tx
+side, `pg_udp_tx` and `pg_mac_tx` (tx), and one per head. Each synchronizer
+now drives only its buffers. Every buffer of a domain has the same depth, so
+every unit releases in the same cycle, one edge later than before, and no
+crossing or unit sees a different release order. The flops of both cells
+start in reset in simulation. Without that, the packer and SRAM wrapper unit
+testbenches failed in their first cycle, because their reset inputs are low
+from time zero without an edge and a zero-initialized flop read as released.
+
+## Result
+
+| Route | Commit | core_clk | sram_clk | tx_clk | head_clk[0..3] | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| seed 1 | 9e8ce6c | 55.62 | 111.26 | 120.76 | 119.56, 106.44, 101.63, 103.32 | 0 | pass, tx to core 6.52 ns |
+| seed 2 | 9e8ce6c | 60.92 | 119.98 | 112.79 | 104.55, 108.33, 105.11, 81.66 | 0 | FAIL, tx to core 8.18 ns |
+| seed 1 | 0dc3149 | 62.21 | 124.58 | 171.06 | 115.35, 113.79, 91.62, 84.87 | 0 | pass, tx to core 1.16 ns |
+| seed 2 | 0dc3149 | 61.57 | 117.48 | 162.44 | 114.23, 118.33, 96.27, 88.76 | 0 | pass, tx to core 1.87 ns |
+
+The targets are 50, 133.33, 125 and 75 MHz. Seed 1 of 9e8ce6c gives the
+figures of route D of `runs/ooc_sram.md` exactly. After the fix the tx clock
+is set on both seeds by the packer's EBR output, as in the unit alone. The
+head clocks move by up to 17 MHz either way between the commits and stay
+above 84 MHz, and their worst paths are in the receivers' logic.
+
+```
+clk-to-q  4.26  gate.packer.point_buffer.mem.0.0.DOB7 (80, 70)
+routing   1.58  (80, 70) -> (80, 84) gate.udp_tx.buf_rd_data_LUT4_Z_9_C_TRELLIS_FF_Q.M
+```
+
+The SRAM clock still misses, on seed 1 on the request queue's read pointer
+net to its LUT RAM (8.03 ns), which is the path that `runs/ooc_sram.md`
+describes, and on seed 2 on the controller's busy flag into a clock enable
+(8.51 ns). Neither is a reset path.
+
+Reset nets of the routed images, from the clock edge at the driving flop to
+the setup at the worst clear pin (seed 1 of each commit):
+
+| Domain | Before: pins, worst path | After: synchronizer to buffers | After: buffers, pins, largest, worst path |
+|---|---|---|---|
+| core | 15,906, 13.03 ns | 11 buffers, 4.59 ns | 11, 15,906, 1,814, 10.07 ns |
+| sram | 32, 3.90 ns | 1 buffer, 1.61 ns | 1, 32, 32, 4.97 ns |
+| tx | 685, 8.28 ns | 3 buffers, 1.77 ns | 3, 685, 559, 3.53 ns |
+| head 0 to 3 | 844 each, 5.27 to 7.79 ns | 1 buffer each | 844 each, 3.25 to 8.29 ns |
+
+On seed 2 the same paths are 16.27 ns for core, 8.87 ns for tx and 4.35 to
+8.33 ns for the heads before, and 13.73 ns (a lane buffer), 5.33 ns (the
+packer's tx buffer) and 3.72 to 7.75 ns after. After the fix every domain
+reset reaches its clear pins over one net from a flop. The packer's fill
+reset and the FIFO handshakes still combine two resets in a LUT, by design.
+
+The core row has 11 buffers, because the register block has no flop in this
+image (its bus is tied idle, so synthesis folds the registers) and its
+buffer was removed with them. The 19 buffers account for the 19 flops that
+the image gained. Inside the SRAM
+wrapper, `lane_reset` drives 540 clear pins (5.46 ns before, 5.48 ns after,
+now without its inverter), and `opt_merge` merges the eight identical
+read-side reset synchronizers of the read-data queues into one flop that
+drives 363 pins across all eight queues. Both belong to the wrapper.
+
+## Other checks at 0dc3149
+
+- `make lint` passes.
+- `make unit-packer plant-packer` pass, every planted fault caught.
+- The test targets of `mk/front.mk` (`lint-front`, `unit-cdc`,
+  `unit-head`, `unit-bridge`, `unit-regs`, `plant-front`) and of
+  `mk/sram.mk` (`sram-lint`, `sram-budget`, `sram-test`, `sram-faults` with
+  7 of 7 faults caught, `sram-xcheck`) pass.
+- `make tb-ci` passes its 23 tests, among them `dr1_reset_core`,
+  `dr1_reset_tx`, `dr1_reset_rx` and `dr1_reset_head1`.
+- `make ooc-packer` on seeds 1 to 4 gives core 108.87, 104.03, 110.12 and
+  101.55 MHz and tx 190.95, 197.98, 198.45 and 188.89 MHz, each tx path set
+  by an EBR output as in run 8 (`runs/ooc_packer.md`).
+- The routed image of seed 1 packs with `ecppack` (1,346,755 bytes).
+
+## Not checked
+
+Seeds 3 and 4 of the whole design were not routed, and `make pack-ci` itself
+was not run. The same-cycle release of every copy follows from their equal
+depth and was not tested cycle by cycle. The testbench takes the end of a
+reset from the synchronizer outputs in `pg_top`, which lead the units by one
+edge. The four-state run of the whole design was not made.
