@@ -210,6 +210,9 @@ touched by a domain reset.
    * - ``RESET_HOLD_CYCLES``
      - 128
      - core cycles a domain stays in reset after its last request
+   * - ``TX_DRAIN_CYCLES``
+     - 1024
+     - core cycles that a commanded tx reset waits at most for the wire
    * - ``PHY_RESET_CYCLES``
      - 524288
      - core cycles of PHY reset after the system reset
@@ -290,7 +293,17 @@ sequencer asserts the domain's reset on the next core cycle, holds it for
 128 core cycles after the last request and then releases it through the
 domain's own synchronizer. A request that arrives during the hold starts the
 hold again.
- Because the sequencer is not reset by the core domain, a core
+
+A tx request while tx runs is delayed until the wire is idle. The sequencer
+raises ``tx_hold``, which stops ``pg_mac_tx`` from starting a frame, and
+waits until ``tx_active`` has been low for a core cycle, counting from 8
+core cycles after the request so that the hold has reached the MAC and
+``tx_active`` has come back. It then asserts the tx reset as for any other
+request. If ``tx_active`` is still high ``TX_DRAIN_CYCLES`` (1,024) core
+cycles after the request, the reset asserts anyway. ``tx_hold`` stays high
+until the tx reset has asserted and falls when it is released. Requests
+that arrive during the wait are absorbed by it. A tx reset from the reset
+pin or a loss of lock does not wait. Because the sequencer is not reset by the core domain, a core
 reset that clears the register block that raised it still runs its whole
 hold. Under ``PG_TB_REG_PORT`` the testbench port ``tb_domain_reset_req``
 is ORed into the same request.
@@ -323,9 +336,9 @@ detail.
        words again (7.9 ms), and every vote after that starts from empty
        pixels.
    * - tx
-     - The frame on the wire is cut, and the datagram handoff is cleared on
-       both sides, so datagrams not yet sent are lost. A response to the tx
-       reset itself is held until tx is released.
+     - The frame on the wire is finished first. The datagram handoff is
+       then cleared on both sides, so datagrams not yet sent are lost. A
+       response to the tx reset itself is held until tx is released.
    * - rx
      - The frame being received is lost, and the command ring is cleared on
        both sides, so commands not yet decoded get no response.
@@ -363,6 +376,14 @@ Crossings in this layer
      - head edge clock
      - static while the edge clock runs, changed only while it is stopped
        or while the divider is held
+   * - ``tx_hold``
+     - core (sequencer flop)
+     - tx
+     - ``pg_sync`` without reset, a level that changes once per tx reset
+   * - ``tx_active``
+     - tx (``pg_mac_tx``)
+     - core
+     - ``pg_sync``, a level, read only after the 8-cycle settle time
    * - ``led``, ``eth_rst_n``
      - core
      - pins

@@ -244,10 +244,12 @@ but a datagram that was already closing can still be committed.
 
 No datagram is sent twice after either reset. A frame on the wire at a tx
 reset ends at once, without a valid FCS, so the host's MAC discards it and
-never delivers the datagram cut short. To keep the frame whole, you can
-raise ``tx_hold``, wait for ``tx_active`` to fall and then assert the tx
-reset. ``tx_hold`` stops the MAC from starting a frame, and
-``tx_active`` stays high until the last FCS byte has left ``gmii_txd``.
+never delivers the datagram cut short. A tx reset by DOMAIN_RESET keeps the
+frame whole, because the reset sequencer raises ``tx_hold``, waits for
+``tx_active`` to fall and only then asserts the tx reset (see the clocks and
+resets page). ``tx_hold`` stops the MAC from starting a frame, and
+``tx_active`` stays high until the last FCS byte has left ``gmii_txd``. A tx
+reset from the reset pin or a loss of lock still cuts the frame.
 
 Registers
 ---------
@@ -457,7 +459,8 @@ Ports
    * - ``tx_hold``
      - in
      - 1
-     - start no new frame (0 when left unconnected)
+     - start no new frame (0 when left unconnected). ``pg_gate`` takes it
+       from the reset sequencer.
    * - ``tx_active``
      - out
      - 1

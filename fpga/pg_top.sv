@@ -62,6 +62,8 @@ module pg_top #(
   logic [1:0]                 pll_locked;
   logic [7:0]                 domain_reset_req;
   logic [7:0]                 gate_reset_req;
+  logic                       tx_hold;
+  logic                       tx_active;
 
   logic [3:0][3:0]            head_data0;
   logic [3:0][3:0]            head_data1;
@@ -106,6 +108,8 @@ module pg_top #(
     .osc_clk          (osc_clk),
     .reset_pin_n      (reset_n),
     .domain_reset_req (domain_reset_req),
+    .tx_active        (tx_active),
+    .tx_hold          (tx_hold),
     .head_link_clk    (head_link_clk),
     .rx_clk           (rx_clk),
     .core_clk         (core_clk),
@@ -160,6 +164,8 @@ module pg_top #(
     .gmii_txd         (gmii_txd),
     .gmii_tx_en       (gmii_tx_en),
     .gmii_tx_er       (gmii_tx_er),
+    .tx_hold          (tx_hold),
+    .tx_active        (tx_active),
     .gmii_rxd         (gmii_rxd),
     .gmii_rx_dv       (gmii_rx_dv),
     .gmii_rx_er       (gmii_rx_er),

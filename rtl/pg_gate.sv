@@ -26,6 +26,8 @@ module pg_gate
   output logic [7:0]                gmii_txd,
   output logic                      gmii_tx_en,
   output logic                      gmii_tx_er,
+  input  logic                      tx_hold,
+  output logic                      tx_active,
   input  logic [7:0]                gmii_rxd,
   input  logic                      gmii_rx_dv,
   input  logic                      gmii_rx_er,
@@ -309,7 +311,6 @@ module pg_gate
   logic       byte_last;
   logic       byte_ready;
   logic       frame_done;
-  logic       tx_active;
 
   pg_udp_tx udp_tx (
     .tx_clk         (tx_clk),
@@ -343,7 +344,7 @@ module pg_gate
     .byte_last   (byte_last),
     .byte_ready  (byte_ready),
     .frame_done  (frame_done),
-    .tx_hold     (1'b0),
+    .tx_hold     (tx_hold),
     .tx_active   (tx_active),
     .gmii_txd    (gmii_txd),
     .gmii_tx_en  (gmii_tx_en),
@@ -406,6 +407,6 @@ module pg_gate
 
   // Receive path not yet built
   logic rx_unused;
-  assign rx_unused = ^{rx_clk, rx_rst_n, gmii_rxd, gmii_rx_dv, gmii_rx_er, resp_ready, resp_busy, command_port, tx_active};
+  assign rx_unused = ^{rx_clk, rx_rst_n, gmii_rxd, gmii_rx_dv, gmii_rx_er, resp_ready, resp_busy, command_port};
 
 endmodule

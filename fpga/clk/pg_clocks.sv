@@ -7,11 +7,15 @@ module pg_clocks #(
   parameter int LOCK_WAIT_CYCLES  = 1024,
   // 2.56 us, which is 64 oscillator cycles
   parameter int RESET_HOLD_CYCLES = 128,
+  // 20.48 us, against 12.21 us for the longest frame on the wire
+  parameter int TX_DRAIN_CYCLES   = 1024,
   parameter int PHY_RESET_CYCLES  = 1 << 19
 ) (
   input  logic       osc_clk,
   input  logic       reset_pin_n,
   input  logic [7:0] domain_reset_req,
+  input  logic       tx_active,
+  output logic       tx_hold,
 
   input  logic [3:0] head_link_clk,
   input  logic       rx_clk,
@@ -199,9 +203,61 @@ module pg_clocks #(
 
   logic [DOMAINS-1:0]                 domain_reset;
   logic [DOMAINS-1:0]                 domain_arst_n;
+  logic [DOMAINS-1:0]                 request;
   logic [DOMAINS-1:0][HOLD_WIDTH-1:0] hold;
   logic [3:0]                         eclk_stop;
   logic [3:0]                         divider_reset;
+
+  // Drain the wire before a commanded tx reset. A request while tx runs holds
+  // the MAC from starting a frame and waits until tx_active has been low
+  // after a settle time, or until the drain limit. The settle time covers the
+  // hold's way to the MAC and tx_active's way back, four core cycles at most.
+  localparam int DRAIN_WIDTH   = $clog2(TX_DRAIN_CYCLES + 1);
+  localparam int SETTLE_CYCLES = 8;
+
+  logic                   tx_active_core;
+  logic                   tx_draining;
+  logic [DRAIN_WIDTH-1:0] tx_drain_count;
+  logic                   tx_drain_done;
+  logic                   tx_hold_core;
+
+  pg_sync tx_active_sync (.clk(core_clk), .rst_n(sequencer_rst_n), .d(tx_active), .q(tx_active_core));
+
+  assign tx_drain_done = tx_draining &&
+                         ((tx_drain_count >= DRAIN_WIDTH'(SETTLE_CYCLES) && !tx_active_core) ||
+                          tx_drain_count == DRAIN_WIDTH'(TX_DRAIN_CYCLES));
+
+  always_ff @(posedge core_clk or negedge sequencer_rst_n) begin
+    if (!sequencer_rst_n) begin
+      tx_draining    <= 1'b0;
+      tx_drain_count <= '0;
+      tx_hold_core   <= 1'b1;
+    end else begin
+      if (tx_drain_done || !system_ready) begin
+        tx_draining    <= 1'b0;
+        tx_drain_count <= '0;
+      end else if (tx_draining) begin
+        tx_drain_count <= tx_drain_count + 1'b1;
+      end else if (domain_reset_req[DOMAIN_TX] && !domain_reset[DOMAIN_TX]) begin
+        tx_draining <= 1'b1;
+      end
+
+      // Keep the hold until the reset has asserted, so no frame starts in
+      // between.
+      tx_hold_core <= tx_draining || domain_reset[DOMAIN_TX];
+    end
+  end
+
+  // Pass the hold to the MAC. The flops take no reset. After a tx reset the
+  // hold can fall a cycle or two after the MAC leaves reset, which only
+  // delays its first frame.
+  pg_sync tx_hold_sync (.clk(tx_clk), .rst_n(1'b1), .d(tx_hold_core), .q(tx_hold));
+
+  // Take a tx request after its drain, or at once while tx is in reset
+  always_comb begin
+    request             = domain_reset_req;
+    request[DOMAIN_TX]  = tx_drain_done || (domain_reset_req[DOMAIN_TX] && domain_reset[DOMAIN_TX]);
+  end
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     always_ff @(posedge core_clk or negedge sequencer_rst_n) begin
@@ -209,9 +265,9 @@ module pg_clocks #(
         hold[d]         <= HOLD_WIDTH'(RESET_HOLD_CYCLES);
         domain_reset[d] <= 1'b1;
       end else begin
-        if (!system_ready || domain_reset_req[d]) hold[d] <= HOLD_WIDTH'(RESET_HOLD_CYCLES);
-        else if (hold[d] != '0)                   hold[d] <= hold[d] - 1'b1;
-        domain_reset[d] <= (hold[d] != '0) || !system_ready || domain_reset_req[d];
+        if (!system_ready || request[d]) hold[d] <= HOLD_WIDTH'(RESET_HOLD_CYCLES);
+        else if (hold[d] != '0)          hold[d] <= hold[d] - 1'b1;
+        domain_reset[d] <= (hold[d] != '0) || !system_ready || request[d];
       end
     end
   end
