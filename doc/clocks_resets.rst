@@ -292,21 +292,22 @@ sram, [2] tx, [3] rx and [7:4] head 0 to 3. For each requested domain the
 sequencer asserts the domain's reset on the next core cycle, holds it for
 128 core cycles after the last request and then releases it through the
 domain's own synchronizer. A request that arrives during the hold starts the
-hold again.
-
-A tx request while tx runs is delayed until the wire is idle. The sequencer
-raises ``tx_hold``, which stops ``pg_mac_tx`` from starting a frame, and
-waits until ``tx_active`` has been low for a core cycle, counting from 8
-core cycles after the request so that the hold has reached the MAC and
-``tx_active`` has come back. It then asserts the tx reset as for any other
-request. If ``tx_active`` is still high ``TX_DRAIN_CYCLES`` (1,024) core
-cycles after the request, the reset asserts anyway. ``tx_hold`` stays high
-until the tx reset has asserted and falls when it is released. Requests
-that arrive during the wait are absorbed by it. A tx reset from the reset
-pin or a loss of lock does not wait. Because the sequencer is not reset by the core domain, a core
+hold again. Because the sequencer is not reset by the core domain, a core
 reset that clears the register block that raised it still runs its whole
 hold. Under ``PG_TB_REG_PORT`` the testbench port ``tb_domain_reset_req``
 is ORed into the same request.
+
+A tx request while tx runs is delayed until the wire is idle. The sequencer
+raises ``tx_hold``, which stops ``pg_mac_tx`` from starting a frame, and
+waits until ``tx_active``, taken through a two-flop synchronizer, is low. It
+looks at ``tx_active`` only from the eighth core cycle of the wait on, so
+that the hold has reached the MAC and ``tx_active`` has come back, and the
+tx reset therefore asserts 10 core cycles after the request at the
+earliest. If ``tx_active`` is still high ``TX_DRAIN_CYCLES`` (1,024) core
+cycles into the wait, the reset asserts anyway. ``tx_hold`` stays high
+until the tx reset has asserted and falls when it is released. Requests
+that arrive during the wait are absorbed by it. A tx reset from the reset
+pin or a loss of lock does not wait.
 
 Every crossing cell passes a reset of either side to the other side by a
 handshake, clears both sides together and keeps its ports not-ready until

@@ -182,11 +182,11 @@ own reset synchronizer, so a core reset that clears the register block still
 completes.
 
 Every masked domain but tx enters reset on the next core cycle. A tx reset
-waits for the wire instead: the MAC starts no new frame, and the reset
-asserts once the frame on the wire has ended, or 1,024 core cycles
-(20.48 us) after the write if the MAC is still sending then. The longest
-frame takes 12.21 us, so a tx reset by DOMAIN_RESET never cuts a frame. A
-write while tx is already in reset restarts its hold at once.
+waits for the wire instead. The MAC starts no new frame, and the reset
+asserts once the frame on the wire has ended, 10 core cycles after the
+request at the earliest and 1,026 core cycles (20.52 us) at the latest. The
+longest frame takes 12.21 us, so a tx reset by DOMAIN_RESET never cuts a
+frame. A write while tx is already in reset restarts its hold at once.
 
 Counters
 --------

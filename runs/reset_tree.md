@@ -41,6 +41,13 @@ fill logic takes the core reset on a clock edge through `core_reset_delay`,
 and its point port closes at once on `core_rst_n`. The FIFO combiners are the
 asynchronous handshake of each crossing.
 
+Yosys also maps some data onto clear pins, the other way round. Synchronous
+clears in the SRAM wrapper (36 flops of the controller's command data, 36 of
+its clear write data and the arbiter's lane select) use the LSR pin in its
+synchronous mode behind a LUT. The worst of these nets reaches 6.46 to
+7.88 ns on `sram_clk` (7.50 ns period) in the four routes below, so it
+fails on two of them behind the worst path. They belong to the wrapper.
+
 Placement then made the net long. The synchronizer's own clear comes from the
 core sequencer, and on seed 1 the placer left the flop at (4, 73) on the left
 edge and the inverter at (113, 87) beside the tx logic, 5.0 ns apart. On seed
@@ -99,6 +106,14 @@ net to its LUT RAM (8.03 ns), which is the path that `runs/ooc_sram.md`
 describes, and on seed 2 on the controller's busy flag into a clock enable
 (8.51 ns). Neither is a reset path.
 
+No other clock's worst path after the fix is a reset path. The core clock
+is set by lane or bridge control logic (16.08 and 16.24 ns, 13 to 14 ns of
+it routing). Heads 0 and 1 are set by the receivers' error window sums (8.4
+to 8.8 ns, up to 17 carry and LUT steps). Heads 2 and 3, on the right side,
+are set by receiver framing logic with one LUT placed across the device,
+for example (123, 5) to (37, 7) and back on head 3, 11.78 ns on seed 1.
+They still meet 75 MHz, and they are the head receiver's to look at.
+
 Reset nets of the routed images, from the clock edge at the driving flop to
 the setup at the worst clear pin (seed 1 of each commit):
 
@@ -118,11 +133,11 @@ reset and the FIFO handshakes still combine two resets in a LUT, by design.
 The core row has 11 buffers, because the register block has no flop in this
 image (its bus is tied idle, so synthesis folds the registers) and its
 buffer was removed with them. The 19 buffers account for the 19 flops that
-the image gained. Inside the SRAM
-wrapper, `lane_reset` drives 540 clear pins (5.46 ns before, 5.48 ns after,
-now without its inverter), and `opt_merge` merges the eight identical
-read-side reset synchronizers of the read-data queues into one flop that
-drives 363 pins across all eight queues. Both belong to the wrapper.
+the image gained. Inside the SRAM wrapper, `lane_reset` drives 540 clear
+pins (5.46 ns before, 5.48 ns after, now without its inverter), and
+`opt_merge` merges the eight identical read-side reset synchronizers of the
+read-data queues into one flop that drives 363 pins across all eight
+queues. Both belong to the wrapper.
 
 ## Other checks at 0dc3149
 
@@ -139,10 +154,68 @@ drives 363 pins across all eight queues. Both belong to the wrapper.
   by an EBR output as in run 8 (`runs/ooc_packer.md`).
 - The routed image of seed 1 packs with `ecppack` (1,346,755 bytes).
 
+## Commanded tx reset
+
+Commit 6c3798c makes the reset sequencer raise `tx_hold` for a tx reset
+requested through DOMAIN_RESET, wait until `tx_active` is low after 8 core
+cycles or until 1,024 core cycles have passed, and only then assert the tx
+reset. `make tb-ci` passes its 23 tests at 6c3798c. In `dr1_reset_tx` the
+tx domain is released 2.90 us after the write, against 2.72 us at 0dc3149,
+because the test's reset does not meet a frame and only the settle time is
+added. The test still allows a cut frame and prints no count of cut frames,
+so it cannot tell whether a frame was kept whole.
+
+To see that it is, a copy of the testbench outside the repository waited
+in `dr1_reset_tx` until a frame was on the wire before it wrote
+DOMAIN_RESET, refused a cut frame, and allowed the sequence to restart once
+more after the reset had asserted, because the frame on the wire now ends
+before it. With the design of 0dc3149 the probe failed as expected:
+
+```
+[    8.422987 ms] probe: writing DOMAIN_RESET with a frame on the wire
+[    8.423062 ms] FAIL dr1_reset_tx: frame at 8.422981 ms is 10 bytes with preamble, under the 72-byte minimum
+```
+
+With the design of 6c3798c it passed, and the reset asserted 9.38 us after
+the write, when the frame had ended:
+
+```
+[    8.432367 ms] tx domain in reset
+[   10.169775 ms] wire: 35 frames, 35 datagrams, 3012 points, longest point latency 63.604 us
+[   10.169776 ms] PASS dr1_reset_tx (30.7 s)
+```
+
+The netlist of 6c3798c (synthesized before a comment in `pg_clocks` was
+reworded) was routed on seeds 1 to 4 like the others:
+
+| Route | Commit | core_clk | sram_clk | tx_clk | head_clk[0..3] | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| seed 1 | 6c3798c | 59.45 | 120.05 | 176.43 | 114.76, 121.27, 88.50, 82.08 | 0 | pass, tx to core 1.43 ns |
+| seed 2 | 6c3798c | 52.50 | 111.74 | 177.09 | 112.52, 120.12, 102.95, 89.01 | 0 | pass, tx to core 1.43 ns |
+| seed 3 | 6c3798c | 59.72 | 115.45 | 172.38 | 112.16, 114.86, 93.97, 81.27 | 0 | pass, tx to core 1.44 ns |
+| seed 4 | 6c3798c | 57.33 | 146.16 | 175.59 | 113.58, 104.80, 101.97, 92.03 | 0 | pass, tx to core 2.00 ns |
+
+The tx clock is set by the EBR output on all four seeds (5.65 to 5.80 ns),
+and its reset nets take 1.22 to 1.65 ns to the buffers and 3.58 to 4.78 ns
+from the buffers. Seed 4 meets every clock that has logic, the SRAM clock
+included (its worst path is a read word into a read-data queue's LUT RAM,
+6.84 ns). `rgmii_rxc` has no timed logic yet, so `scripts/timing_report.py`
+still fails every seed on its missing clock. The core clock on seed 2 has 0.95 ns of slack
+left, on a path from a head word FIFO's EBR output through the bridge's
+take logic (19.05 ns), which no reset touches.
+
 ## Not checked
 
-Seeds 3 and 4 of the whole design were not routed, and `make pack-ci` itself
-was not run. The same-cycle release of every copy follows from their equal
+Seeds 3 and 4 were routed only at 6c3798c, and `make pack-ci` itself was
+not run. Only the seed 1 image of 0dc3149 was packed. The same-cycle release of every copy follows from their equal
 depth and was not tested cycle by cycle. The testbench takes the end of a
 reset from the synchronizer outputs in `pg_top`, which lead the units by one
-edge. The four-state run of the whole design was not made.
+edge. The four-state run of the whole design was not made. The fan-out and
+reset path figures come from scripts kept outside the repository, which read
+the synthesized netlist and the detailed nextpnr report.
+
+No test reaches the drain limit of a commanded tx reset (`tx_active` stuck
+high for 1,024 core cycles), and only the probe above, which is not
+committed, aims a tx reset at a frame. `dr1_reset_tx` could do the same and
+refuse a cut frame now. The crossings page does not yet list `tx_hold` and
+`tx_active`, which the clocks and resets page does.
