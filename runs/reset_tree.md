@@ -90,9 +90,11 @@ from time zero without an edge and a zero-initialized flop read as released.
 | seed 1 | 0dc3149 | 62.21 | 124.58 | 171.06 | 115.35, 113.79, 91.62, 84.87 | 0 | pass, tx to core 1.16 ns |
 | seed 2 | 0dc3149 | 61.57 | 117.48 | 162.44 | 114.23, 118.33, 96.27, 88.76 | 0 | pass, tx to core 1.87 ns |
 
-The targets are 50, 133.33, 125 and 75 MHz. Seed 1 of 9e8ce6c gives the
-figures of route D of `runs/ooc_sram.md` exactly. After the fix the tx clock
-is set on both seeds by the packer's EBR output, as in the unit alone. The
+nextpnr places 60,858 `TRELLIS_COMB` and 29,569 flip-flops at 9e8ce6c and
+60,891 and 29,588 at 0dc3149. The targets are 50, 133.33, 125 and 75 MHz.
+Seed 1 of 9e8ce6c gives the figures of route D of `runs/ooc_sram.md`
+exactly. After the fix the tx clock is set on both seeds by the packer's EBR
+output, as in the unit alone. The
 head clocks move by up to 17 MHz either way between the commits and stay
 above 84 MHz, and their worst paths are in the receivers' logic.
 
@@ -186,7 +188,8 @@ the write, when the frame had ended:
 ```
 
 The netlist of 6c3798c (synthesized before a comment in `pg_clocks` was
-reworded) was routed on seeds 1 to 4 like the others:
+reworded) was routed on seeds 1 to 4 like the others. It places 60,859
+`TRELLIS_COMB` and 29,591 flip-flops.
 
 | Route | Commit | core_clk | sram_clk | tx_clk | head_clk[0..3] | Hold | Crossings |
 |---|---|---|---|---|---|---|---|
