@@ -290,7 +290,7 @@ tests with these packer sources. The whole design was not routed again.
 
 ## Run 9: the reset cells
 
-Commit 0dc3149 holds the reset high inside `pg_reset_sync`, which the
+Commit 36ac314 holds the reset high inside `pg_reset_sync`, which the
 packer uses for its tx-to-core handshake, and gives the packer's core and tx
 sides, `pg_udp_tx` and `pg_mac_tx` their own reset buffers in `pg_gate`
 (`runs/reset_tree.md`). The buffers are outside the unit, so this run sees
@@ -299,9 +299,9 @@ reaches the clear pins through an inverter.
 
 | Run | Commit | TRELLIS_COMB | FF | core seeds 1 to 4 | tx seeds 1 to 4 |
 |---|---|---|---|---|---|
-| 9 | 0dc3149 | 2,969 | 1,664 | 108.87, 104.03, 110.12, 101.55 | 190.95, 197.98, 198.45, 188.89 |
+| 9 | 36ac314 | 2,969 | 1,664 | 108.87, 104.03, 110.12, 101.55 | 190.95, 197.98, 198.45, 188.89 |
 
 Every tx path is again the EBR output into its holding register (5.04 to
 5.29 ns), and no seed has a hold violation. `make unit-packer plant-packer`
-pass at 0dc3149 with every planted fault caught. `make coverage-packer` was
+pass at 36ac314 with every planted fault caught. `make coverage-packer` was
 not run.

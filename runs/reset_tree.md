@@ -1,7 +1,7 @@
 # Reset distribution and the tx clock
 
 The whole design was synthesized (`make synth`) and routed without placement
-regions at commit 9e8ce6c (before) and at commit 0dc3149 (after), each on
+regions at commit 9e8ce6c (before) and at commit 36ac314 (after), each on
 seeds 1 and 2. Every route ran `nextpnr-ecp5 --85k --package CABGA381
 --speed 8 --placer static --router router2 --timing-allow-fail` with
 `fpga/pg_top.lpf`, the options of `make pack-ci`, and added
@@ -66,7 +66,7 @@ global network, because it promotes only nets that drive clock pins.
 
 ## Fix
 
-Commit 0dc3149 keeps the reset high in the flops of `pg_reset_sync` and of
+Commit 36ac314 keeps the reset high in the flops of `pg_reset_sync` and of
 the sequencer's domain reset, and inverts it at the output, so the two
 inversions cancel and no LUT is left between a reset flop and a clear pin.
 It adds `pg_reset_buffer`, one kept flop that asserts with its input and
@@ -87,11 +87,11 @@ from time zero without an edge and a zero-initialized flop read as released.
 |---|---|---|---|---|---|---|---|
 | seed 1 | 9e8ce6c | 55.62 | 111.26 | 120.76 | 119.56, 106.44, 101.63, 103.32 | 0 | pass, tx to core 6.52 ns |
 | seed 2 | 9e8ce6c | 60.92 | 119.98 | 112.79 | 104.55, 108.33, 105.11, 81.66 | 0 | FAIL, tx to core 8.18 ns |
-| seed 1 | 0dc3149 | 62.21 | 124.58 | 171.06 | 115.35, 113.79, 91.62, 84.87 | 0 | pass, tx to core 1.16 ns |
-| seed 2 | 0dc3149 | 61.57 | 117.48 | 162.44 | 114.23, 118.33, 96.27, 88.76 | 0 | pass, tx to core 1.87 ns |
+| seed 1 | 36ac314 | 62.21 | 124.58 | 171.06 | 115.35, 113.79, 91.62, 84.87 | 0 | pass, tx to core 1.16 ns |
+| seed 2 | 36ac314 | 61.57 | 117.48 | 162.44 | 114.23, 118.33, 96.27, 88.76 | 0 | pass, tx to core 1.87 ns |
 
 nextpnr places 60,858 `TRELLIS_COMB` and 29,569 flip-flops at 9e8ce6c and
-60,891 and 29,588 at 0dc3149. The targets are 50, 133.33, 125 and 75 MHz.
+60,891 and 29,588 at 36ac314. The targets are 50, 133.33, 125 and 75 MHz.
 Seed 1 of 9e8ce6c gives the figures of route D of `runs/ooc_sram.md`
 exactly. After the fix the tx clock is set on both seeds by the packer's EBR
 output, as in the unit alone. The
@@ -141,7 +141,7 @@ pins (5.46 ns before, 5.48 ns after, now without its inverter), and
 read-data queues into one flop that drives 363 pins across all eight
 queues. Both belong to the wrapper.
 
-## Other checks at 0dc3149
+## Other checks at 36ac314
 
 - `make lint` passes.
 - `make unit-packer plant-packer` pass, every planted fault caught.
@@ -158,11 +158,11 @@ queues. Both belong to the wrapper.
 
 ## Commanded tx reset
 
-Commit 6c3798c makes the reset sequencer raise `tx_hold` for a tx reset
+Commit 89b2ea8 makes the reset sequencer raise `tx_hold` for a tx reset
 requested through DOMAIN_RESET, wait until `tx_active` is low after 8 core
 cycles or until 1,024 core cycles have passed, and only then assert the tx
-reset. `make tb-ci` passes its 23 tests at 6c3798c. In `dr1_reset_tx` the
-tx domain is released 2.90 us after the write, against 2.72 us at 0dc3149,
+reset. `make tb-ci` passes its 23 tests at 89b2ea8. In `dr1_reset_tx` the
+tx domain is released 2.90 us after the write, against 2.72 us at 36ac314,
 because the test's reset does not meet a frame and only the settle time is
 added. The test still allows a cut frame and prints no count of cut frames,
 so it cannot tell whether a frame was kept whole.
@@ -171,14 +171,14 @@ To see that it is, a copy of the testbench outside the repository waited
 in `dr1_reset_tx` until a frame was on the wire before it wrote
 DOMAIN_RESET, refused a cut frame, and allowed the sequence to restart once
 more after the reset had asserted, because the frame on the wire now ends
-before it. With the design of 0dc3149 the probe failed as expected:
+before it. With the design of 36ac314 the probe failed as expected:
 
 ```
 [    8.422987 ms] probe: writing DOMAIN_RESET with a frame on the wire
 [    8.423062 ms] FAIL dr1_reset_tx: frame at 8.422981 ms is 10 bytes with preamble, under the 72-byte minimum
 ```
 
-With the design of 6c3798c it passed, and the reset asserted 9.38 us after
+With the design of 89b2ea8 it passed, and the reset asserted 9.38 us after
 the write, when the frame had ended:
 
 ```
@@ -187,16 +187,16 @@ the write, when the frame had ended:
 [   10.169776 ms] PASS dr1_reset_tx (30.7 s)
 ```
 
-The netlist of 6c3798c (synthesized before a comment in `pg_clocks` was
+The netlist of 89b2ea8 (synthesized before a comment in `pg_clocks` was
 reworded) was routed on seeds 1 to 4 like the others. It places 60,859
 `TRELLIS_COMB` and 29,591 flip-flops.
 
 | Route | Commit | core_clk | sram_clk | tx_clk | head_clk[0..3] | Hold | Crossings |
 |---|---|---|---|---|---|---|---|
-| seed 1 | 6c3798c | 59.45 | 120.05 | 176.43 | 114.76, 121.27, 88.50, 82.08 | 0 | pass, tx to core 1.43 ns |
-| seed 2 | 6c3798c | 52.50 | 111.74 | 177.09 | 112.52, 120.12, 102.95, 89.01 | 0 | pass, tx to core 1.43 ns |
-| seed 3 | 6c3798c | 59.72 | 115.45 | 172.38 | 112.16, 114.86, 93.97, 81.27 | 0 | pass, tx to core 1.44 ns |
-| seed 4 | 6c3798c | 57.33 | 146.16 | 175.59 | 113.58, 104.80, 101.97, 92.03 | 0 | pass, tx to core 2.00 ns |
+| seed 1 | 89b2ea8 | 59.45 | 120.05 | 176.43 | 114.76, 121.27, 88.50, 82.08 | 0 | pass, tx to core 1.43 ns |
+| seed 2 | 89b2ea8 | 52.50 | 111.74 | 177.09 | 112.52, 120.12, 102.95, 89.01 | 0 | pass, tx to core 1.43 ns |
+| seed 3 | 89b2ea8 | 59.72 | 115.45 | 172.38 | 112.16, 114.86, 93.97, 81.27 | 0 | pass, tx to core 1.44 ns |
+| seed 4 | 89b2ea8 | 57.33 | 146.16 | 175.59 | 113.58, 104.80, 101.97, 92.03 | 0 | pass, tx to core 2.00 ns |
 
 The tx clock is set by the EBR output on all four seeds (5.65 to 5.80 ns),
 and its reset nets take 1.22 to 1.65 ns to the buffers and 3.58 to 4.78 ns
@@ -209,8 +209,8 @@ take logic (19.05 ns), which no reset touches.
 
 ## Not checked
 
-Seeds 3 and 4 were routed only at 6c3798c, and `make pack-ci` itself was
-not run. Only the seed 1 image of 0dc3149 was packed. The same-cycle release of every copy follows from their equal
+Seeds 3 and 4 were routed only at 89b2ea8, and `make pack-ci` itself was
+not run. Only the seed 1 image of 36ac314 was packed. The same-cycle release of every copy follows from their equal
 depth and was not tested cycle by cycle. The testbench takes the end of a
 reset from the synchronizer outputs in `pg_top`, which lead the units by one
 edge. The four-state run of the whole design was not made. The fan-out and
