@@ -5,7 +5,8 @@
 #                       [-p PREPACK.py] [-s SEED] TOP MHZ SOURCE...
 #
 # MHZ applies to every clock without its own -c. The package and the common
-# cells are always read, and the results go to build/ooc/TOP/.
+# cells are always read, and the results go to $BUILD/ooc/TOP/ (BUILD is
+# the make variable, build by default).
 set -euo pipefail
 ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 
@@ -46,11 +47,13 @@ for file in $("$ROOT/scripts/sources.sh" common) "$@"; do
   SOURCES+=("$path")
 done
 
-OUT="$ROOT/build/ooc/$TOP"
+BUILD_DIR="${BUILD:-build}"
+case "$BUILD_DIR" in /*) ;; *) BUILD_DIR="$ROOT/$BUILD_DIR" ;; esac
+OUT="$BUILD_DIR/ooc/$TOP"
 mkdir -p "$OUT"
 cd "$OUT"
 rm -f "$TOP.json" report.json nextpnr.log yosys.log stat.txt
-echo "ooc: $TOP at $MHZ MHz, ${#SOURCES[@]} sources, output in build/ooc/$TOP"
+echo "ooc: $TOP at $MHZ MHz, ${#SOURCES[@]} sources, output in $OUT"
 
 # write the clock constraints of a multi-clock unit
 {
@@ -72,7 +75,7 @@ yosys -q -l yosys.log \
   -p "read_slang ${DEFINES[*]} --top $TOP $CELLS ${SOURCES[*]}" \
   -p "synth_ecp5 -nowidelut -top $TOP -json $TOP.json" \
   -p "tee -o stat.txt stat" \
-  || { echo "ooc: yosys failed, see build/ooc/$TOP/yosys.log" >&2; exit 1; }
+  || { echo "ooc: yosys failed, see $OUT/yosys.log" >&2; exit 1; }
 grep -E "^ +[0-9]+ +(cells$|[A-Z])" stat.txt || true
 
 # place and route
@@ -82,7 +85,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static
   --freq "$MHZ" --seed "$SEED" --pre-pack clocks.py \
   --json "$TOP.json" --report report.json > nextpnr.log 2>&1 || status=$?
 if [ "$status" -ne 0 ]; then
-  echo "ooc: nextpnr exited with $status, see build/ooc/$TOP/nextpnr.log"
+  echo "ooc: nextpnr exited with $status, see $OUT/nextpnr.log"
   grep -E "^ERROR" nextpnr.log | head -n 20 || true
 fi
 
