@@ -79,6 +79,8 @@ module pg_gate
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters;
   logic [HEADS-1:0][31:0]            loss_count;
   logic [HEADS-1:0]                  head_lost;
+  logic [HEADS-1:0][1:0]             loss_state;
+  logic                              bridge_ready;
 
   // lane side
   logic [LANES-1:0]                  tok_valid;
@@ -147,7 +149,8 @@ module pg_gate
       .frame             (head_frame[h]),
       .bin_count         (bin_count),
       .loss_limit        (loss_limit),
-      .head_lost         (head_lost[h]),
+      .loss_state        (loss_state[h]),
+      .bridge_ready      (bridge_ready),
       .word_valid        (word_valid[h]),
       .word              (word[h]),
       .word_rejoin       (word_rejoin[h]),
@@ -172,6 +175,8 @@ module pg_gate
     .error_window_over  (error_window_over),
     .head_counters_gray (head_counters_gray),
     .head_lost          (head_lost),
+    .loss_state         (loss_state),
+    .bridge_ready       (bridge_ready),
     .tok_valid          (tok_valid),
     .tok                (tok),
     .tok_free           (tok_free),

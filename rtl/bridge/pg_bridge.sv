@@ -17,6 +17,8 @@ module pg_bridge
   input  logic [HEADS-1:0]                   error_window_over,
   input  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray,
   output logic [HEADS-1:0]                   head_lost,
+  output logic [HEADS-1:0][1:0]              loss_state,
+  output logic                               bridge_ready,
 
   // lane side
   output logic [LANES-1:0]                   tok_valid,
@@ -311,22 +313,28 @@ module pg_bridge
     end
   end
 
-  // count each loss
+  // Count each loss, and each change of lost in two-bit Gray code for the
+  // receivers, which read the order of a loss and a rejoin from that count.
   logic [HEADS-1:0] lost_last;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lost_last  <= '1;
       loss_count <= '0;
+      loss_state <= '0;
     end else begin
       lost_last <= lost;
-      for (int h = 0; h < HEADS; h++) if (lost[h] && !lost_last[h]) loss_count[h] <= loss_count[h] + 1'b1;
+      for (int h = 0; h < HEADS; h++) begin
+        if (lost[h] && !lost_last[h]) loss_count[h] <= loss_count[h] + 1'b1;
+        if (lost[h] != lost_last[h]) loss_state[h] <= {loss_state[h][0], !loss_state[h][1]};
+      end
     end
   end
 
   // commit handshake and seed copy
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      bridge_ready     <= 1'b0;
       armed            <= '0;
       commit_lost      <= '0;
       applied_rotation <= '1;
@@ -340,7 +348,8 @@ module pg_bridge
       clearing         <= 1'b1;
       clear_index      <= '0;
     end else begin
-      // clear both tables after reset
+      // clear both tables after reset, then take the receivers' rejoins
+      bridge_ready <= !clearing;
       if (clearing) begin
         clear_index <= clear_index + 1'b1;
         if (clear_index == 8'd127) clearing <= 1'b0;

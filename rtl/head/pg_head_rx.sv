@@ -10,7 +10,8 @@ module pg_head_rx
   input  logic [3:0]       frame,
   input  logic [10:0]      bin_count,
   input  logic [4:0]       loss_limit,
-  input  logic             head_lost,
+  input  logic [1:0]       loss_state,
+  input  logic             bridge_ready,
   output logic             word_valid,
   output logic [95:0]      word,
   output logic             word_rejoin,
@@ -27,11 +28,6 @@ module pg_head_rx
   localparam int SEQUENCE = 3;
   localparam int ORPHAN   = 4;
   localparam int REPAIRED = 5;
-
-  // A rejoin is not undone by a head_lost level that the core raised before
-  // it saw the rejoin word. 512 cycles (6.8 us) covers the word FIFO, the
-  // distributor's longest hold and both synchronizers.
-  localparam int REJOIN_GUARD = 512;
 
   // CRC-8 as one XOR tree per bit, from the columns of the serial form
   function automatic logic [7:0][87:0] crc_columns();
@@ -55,11 +51,24 @@ module pg_head_rx
   // synchronize core inputs
   logic [10:0] bins_sync;
   logic [4:0]  loss_limit_sync;
-  logic        head_lost_sync;
+  logic [1:0]  loss_state_sync;
+  logic        bridge_ready_sync;
 
   pg_sync #(.WIDTH(11)) bins_synchronizer (.clk, .rst_n, .d(bin_count), .q(bins_sync));
   pg_sync #(.WIDTH(5)) loss_limit_synchronizer (.clk, .rst_n, .d(loss_limit), .q(loss_limit_sync));
-  pg_sync #(.WIDTH(1)) lost_synchronizer (.clk, .rst_n, .d(head_lost), .q(head_lost_sync));
+  pg_sync #(.WIDTH(2)) loss_synchronizer (.clk, .rst_n, .d(loss_state), .q(loss_state_sync));
+  pg_sync #(.WIDTH(1)) ready_synchronizer (.clk, .rst_n, .d(bridge_ready), .q(bridge_ready_sync));
+
+  // Decode the core's count of head_lost changes, even while the head is
+  // lost. Only a loss two or more changes after the rejoin was sent follows
+  // its take, because the first change is the take or a loss that the core
+  // flagged before it.
+  logic [1:0] loss_changes;
+  logic [1:0] rejoin_changes;
+  logic [1:0] changes_since_rejoin;
+
+  assign loss_changes         = {loss_state_sync[1], ^loss_state_sync};
+  assign changes_since_rejoin = loss_changes - rejoin_changes;
 
   // register the samples
   logic [3:0] data0_q;
@@ -152,7 +161,6 @@ module pg_head_rx
   logic [2:0]         next_index;
   logic               held_valid;
   logic [95:0]        held_word;
-  logic [9:0]         guard;
   logic signed [17:0] rotation_positions;
   logic signed [17:0] tail_start;
 
@@ -296,7 +304,7 @@ module pg_head_rx
       next_index       <= '0;
       held_valid       <= 1'b0;
       held_word        <= '0;
-      guard            <= '0;
+      rejoin_changes   <= '0;
       word_valid       <= 1'b0;
       word             <= '0;
       word_rejoin      <= 1'b0;
@@ -319,7 +327,6 @@ module pg_head_rx
       second_valid  <= 1'b0;
       count_step    <= '0;
       next_base     <= base + 32'(bins_sync);
-      if (guard != '0) guard <= guard - 1'b1;
 
       if (check_valid) begin
         bad = crc_bad || format_bad;
@@ -367,10 +374,9 @@ module pg_head_rx
           // search for a rotation start
           held_valid <= is_rotation;
           held_word  <= check_word;
-          // stay lost while the error window is over the limit
-          if (held_valid && is_shot && rejoin_shot && !error_window_over) begin
+          // stay lost while the error window is over or the bridge is not ready
+          if (held_valid && is_shot && rejoin_shot && !error_window_over && bridge_ready_sync) begin
             live          <= 1'b1;
-            guard         <= 10'(REJOIN_GUARD - 1);
             rotation      <= word_rotation(held_word);
             base          <= word_shot(check_word);
             last_position <= '0;
@@ -383,6 +389,7 @@ module pg_head_rx
             word_rejoin   <= 1'b1;
             second_valid  <= 1'b1;
             second_word   <= check_word;
+            rejoin_changes   <= loss_changes;
             count_step[GOOD] <= 1'b1;
           end
         end else begin
@@ -401,8 +408,8 @@ module pg_head_rx
       window_bad_valid <= check_valid;
       window_bad       <= bad;
 
-      // return to the search when the core has flagged the head
-      if (live && head_lost_sync && guard == '0) begin
+      // return to the search on a loss after the rejoin, or a bridge reset
+      if (live && (!bridge_ready_sync || (!loss_changes[0] && changes_since_rejoin >= 2))) begin
         live       <= 1'b0;
         held_valid <= 1'b0;
       end

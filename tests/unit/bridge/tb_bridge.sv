@@ -34,6 +34,8 @@ module tb_bridge
   logic [HEADS-1:0]              error_window_over;
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray;
   logic [HEADS-1:0]              head_lost;
+  logic [HEADS-1:0][1:0]         loss_state;
+  logic                          bridge_ready;
   logic [LANES-1:0]              tok_valid;
   lane_token_t [LANES-1:0]       tok;
   logic [LANES-1:0][8:0]         tok_free;
@@ -102,7 +104,8 @@ module tb_bridge
 
   // One generator and receiver stand-in per head: fire the shots of each
   // rotation, write a word every 12 cycles, search for a rotation start
-  // after a loss and keep a rejoin for 512 cycles as the receiver does.
+  // after a loss, and leave a rejoin only on a loss flagged after it was
+  // taken, as the receiver does.
   for (genvar h = 0; h < HEADS; h++) begin : head_side
     longint  rotation;
     int      bin;
@@ -110,9 +113,12 @@ module tb_bridge
     int      index;
     int      count;
     int      wait_cycles;
-    int      guard;
     bit      live;
-    logic [1:0] lost_sync;
+    logic [1:0] loss_meta;
+    logic [1:0] loss_sync;
+    logic [1:0] ready_sync;
+    logic [1:0] loss_changes;
+    logic [1:0] rejoin_changes;
     logic [4:0] alive_count;
 
     initial begin
@@ -122,7 +128,7 @@ module tb_bridge
       index = -1;
       count = 0;
       live = 1'b0;
-      guard = 0;
+      rejoin_changes = '0;
       wait_cycles = 3 * h;
     end
 
@@ -132,7 +138,9 @@ module tb_bridge
         word_rejoin[h]   <= 1'b0;
         word_repaired[h] <= 1'b0;
         alive_count      <= '0;
-        lost_sync        <= '0;
+        loss_meta        <= '0;
+        loss_sync        <= '0;
+        ready_sync       <= '0;
         live             = 1'b0;
       end else begin
         logic [95:0] w;
@@ -140,9 +148,12 @@ module tb_bridge
         logic        start;
 
         alive_count <= alive_count + 1'b1;
-        lost_sync   <= {lost_sync[0], head_lost[h]};
-        if (guard > 0) guard--;
-        if (live && lost_sync[1] && guard == 0) live = 1'b0;
+        loss_meta   <= loss_state[h];
+        loss_sync   <= loss_meta;
+        ready_sync  <= {ready_sync[0], bridge_ready};
+        loss_changes = {loss_sync[1], ^loss_sync};
+        if (live && (!ready_sync[1] || (!loss_changes[0] && 2'(loss_changes - rejoin_changes) >= 2'd2)))
+          live = 1'b0;
 
         word_valid[h]    <= 1'b0;
         word_rejoin[h]   <= 1'b0;
@@ -190,10 +201,10 @@ module tb_bridge
           w = seal(w);
 
           // a rejoin from a live head stands for a restarted receiver
-          if (start && (!live || force_rejoin[h])) begin
+          if (start && (!live || force_rejoin[h]) && ready_sync[1]) begin
             live = 1'b1;
             rejoin = 1'b1;
-            guard = 512;
+            rejoin_changes = loss_changes;
             force_rejoin[h] = 1'b0;
           end
           if (live) begin

@@ -39,7 +39,8 @@ module tb_head_rx
   logic [3:0]       frame;
   logic [10:0]      bin_count;
   logic [4:0]       loss_limit;
-  logic             head_lost;
+  logic [1:0]       loss_state;
+  logic             bridge_ready;
   logic             word_valid;
   logic [95:0]      word;
   logic             word_rejoin;
@@ -237,7 +238,7 @@ module tb_head_rx
         finished = 1'b1;
       end
       case (half[i].action)
-        ACT_LOST:       head_lost = 1'b1;
+        ACT_LOST:       if (!core_lost()) core_changes++;
         ACT_RESET:      begin rst_n = 1'b0; #1000 rst_n = 1'b1; end
         ACT_LIMIT_LOW:  loss_limit = 5'd1;
         ACT_LIMIT_HIGH: loss_limit = 5'd31;
@@ -249,7 +250,26 @@ module tb_head_rx
     data1 = {half[1].data1, half[0].data1};
   end
 
-  // check every forwarded word, and clear head_lost at a rejoin as the core does
+  // Stand in for the core's loss count, even while the head is lost. A
+  // rejoin from a head that the core holds live is flagged lost first and
+  // then taken, one change a cycle, as the bridge does.
+  int core_changes;
+  int changes_due;
+
+  function automatic bit core_lost();
+    return core_changes % 2 == 0;
+  endfunction
+
+  assign loss_state = 2'(core_changes) ^ (2'(core_changes) >> 1);
+
+  always @(negedge clk) begin
+    if (changes_due > 0) begin
+      core_changes++;
+      changes_due--;
+    end
+  end
+
+  // check every forwarded word, and take a rejoin as the core does
   always @(posedge clk) begin
     if (rst_n && word_valid) begin
       forwarded++;
@@ -263,32 +283,13 @@ module tb_head_rx
         void'(expected.pop_front());
       end
       if (word_rejoin) begin
-        head_lost <= 1'b0;
+        changes_due = core_lost() ? 1 : 2;
         window_at_rejoin = error_window_over;
       end
     end
   end
 
   logic window_over_last;
-  // check that a rejoin ignores head_lost for 512 cycles, its own included
-  int guard_cycles;
-  bit guard_timing;
-  int guards_checked;
-
-  always @(posedge clk) begin
-    if (word_rejoin) begin
-      guard_timing = 1'b1;
-      guard_cycles = 0;
-    end else if (guard_timing) begin
-      guard_cycles++;
-      if (dut.guard == '0) begin
-        if (guard_cycles != 511) fail($sformatf("rejoin guard ended after %0d cycles, not 511", guard_cycles));
-        guard_timing = 1'b0;
-        guards_checked++;
-      end
-    end
-  end
-
   always @(posedge clk) begin
     if (error_window_over && !window_over_last) window_rises++;
     window_over_last <= error_window_over;
@@ -329,7 +330,9 @@ module tb_head_rx
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     rst_n = 1'b0;
-    head_lost = 1'b1;
+    core_changes = 0;
+    changes_due = 0;
+    bridge_ready = 1'b1;
     loss_limit = 5'd31;
     bin_count = 11'(rotation_bins);
     data0 = '0;
@@ -387,7 +390,7 @@ module tb_head_rx
     send_rotations(r, 1, 1'b0, 0, rotation_bins / 2);
     send_rotations(r, 1, 1'b1, 0, 0, 1'b1);
     wait_drained();
-    if (head_lost) fail("no rejoin after the loss");
+    if (core_lost()) fail("no rejoin after the loss");
     check_counters("after loss");
 
     // Error window over its limit. The head stays lost through a rotation
@@ -423,8 +426,7 @@ module tb_head_rx
     check_counters("after head reset");
 
     if (expected.size() != 0) fail($sformatf("%0d expected words never forwarded", expected.size()));
-    $display("tb_head_rx: %0d words forwarded, %0d rejoin guards timed", forwarded, guards_checked);
-    if (guards_checked == 0) fail("no rejoin guard was timed");
+    $display("tb_head_rx: %0d words forwarded", forwarded);
     if (errors == 0) $display("tb_head_rx: PASS");
     else $display("tb_head_rx: FAIL, %0d errors", errors);
     $finish;
