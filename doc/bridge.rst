@@ -30,6 +30,8 @@ A reset of the head domain or of the core domain clears both sides of the
 FIFO, and neither side accepts a word until both have left reset. A core
 reset marks every head lost, and a head reset makes its receiver search for
 a rejoin, so the words lost in the FIFO never reach a lane out of order.
+After a core reset the receivers rejoin only once ``bridge_ready`` is high,
+so no rejoin word is lost in the reset.
 
 Watchdog
 --------
@@ -62,10 +64,15 @@ head that is still live means that its receiver restarted (a head reset
 shorter than the watchdog limits), so you see a LOST token followed by the
 rejoin.
 
-``head_lost`` is a level in the core domain. The receiver synchronizes it
-and returns to its rejoin search while it is high, except during the first
-512 head cycles (6.8 us) after it sent a rejoin. This keeps a rejoin from
-being undone by the level that the core has not yet cleared.
+``head_lost`` is a level in the core domain, read by the registers and the
+packer. The receivers get ``loss_state`` instead, a two-bit Gray-coded count
+of the changes of ``head_lost`` that steps in the cycle after each change,
+and ``bridge_ready``, which is low from a core reset until the seed tables
+are cleared. A rejoin can wait at the front of its FIFO for as long as a
+lane of its head is full, so ``head_lost`` can stay high long after the
+receiver has rejoined. The receiver therefore returns to its search only on
+a loss that the count shows after the take of its rejoin (see Head
+receiver, Loss after a rejoin).
 
 In ``make unit-bridge`` at commit cbf1629 (seeds 1 and 2) the clock-alive
 rule fires 53 core cycles after the head clock stops, the good-word rule 297
@@ -240,6 +247,17 @@ Ports
      - 4
      - core
      - level, 1 from reset until the head's rejoin
+   * - ``loss_state``
+     - out
+     - 4 x 2
+     - core
+     - Gray-coded count of the changes of ``head_lost``, even while the
+       head is lost, 0 from reset
+   * - ``bridge_ready``
+     - out
+     - 1
+     - core
+     - 0 from reset until the seed tables are cleared
    * - ``tok_valid``, ``tok``
      - out
      - 8, 8 x 136
@@ -343,3 +361,9 @@ The testbenches do not use the bit-exact model, so a difference between the
 model and the RTL in the bridge is found only by the top-level testbench.
 The FIFO overflow behind a ROTATION that waits longer than 82 us is not
 tested.
+
+The head stand-ins of the bridge test follow the receiver's rule for leaving
+a rejoin, and the receiver test takes every rejoin at once. The receiver's
+rule with a rejoin held for room is therefore checked only by the top-level
+tests ``pm_control_full`` and ``pm_control_held``, which hold it about 5 and
+12 us.

@@ -5,8 +5,8 @@ Every fault that the review of the plan showed with a concrete case is one
 row below, with its severity, the fix now in the design or the reason for
 none, and the test or run that exercises it. Severity S is serious, M
 moderate and m minor. Rows DR-1 to DR-15 come from the review of the plan,
-DR-16 to DR-20 from a second reading of it, and DR-21 on from the protocol
-models. Where the last column says "no test yet", the row is still open for
+DR-16 to DR-20 from a second reading of it, DR-21 to DR-27 from the
+protocol models and DR-28 from the top-level testbench. Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
 
@@ -240,9 +240,8 @@ page and in the run records, not here.
        have a free entry, and waits otherwise, holding back only its head.
      - ``make model-plant``: ``lane_pipeline`` with the old drop rule.
        ``make unit-bridge`` (held ROTATION, held LOST, rejoin behind a LOST
-       that took the last entry). Testbench ``pm_control_full``, and
-       ``pm_control_held``, which fails (a rejoin held for room is undone
-       by the receiver)
+       that took the last entry). Testbench ``pm_control_full`` and
+       ``pm_control_held`` (see DR-28)
    * - DR-24
      - S
      - SHOTs (16, b - 1) to (31, b - 1) are lost, (15, b) arrives and the
@@ -277,3 +276,20 @@ page and in the run records, not here.
        command, so the core side can go not-ready in the cycle in which it
        issues it.
      - no test yet
+   * - DR-28
+     - S
+     - Since DR-23 a rejoin waits in the distributor while a lane of its
+       head has no free entry, which has no bound. The receiver ignored
+       ``head_lost`` for only 512 head cycles (6.8 us) after its rejoin.
+       With the rejoin held 12 us, the receiver saw the head still lost,
+       searched again and forwarded nothing more, and the good-word rule
+       flagged the healthy head lost 7 us after the rejoin was taken.
+     - The bridge sends each receiver a two-bit Gray-coded count of the
+       changes of ``head_lost`` and a ready level that is low from a core
+       reset until its seed tables are cleared. The receiver keeps the
+       count at its rejoin and leaves the rejoin only when the count shows
+       a loss two or more steps later, so only a loss flagged after the take
+       undoes it. The 512-cycle guard is removed.
+     - Testbench ``pm_control_held`` (the rejoin held 10 us after its word)
+       and ``pm_control_full``. ``make mutants`` row M03 (a loss one step
+       later ignored) on ``make unit-head``

@@ -74,7 +74,8 @@ Rejoin
 A lost head forwards nothing until it sees a good ROTATION word followed at
 once by a good SHOT word of channel 0, bin 0. It then forwards the ROTATION
 word with the rejoin flag and continues with the SHOT. The sequence state
-starts from these two words. Every head starts lost.
+starts from these two words. Every head starts lost. The receiver does not
+rejoin while ``bridge_ready`` is low (see Loss after a rejoin).
 
 While the head is lost, a word that fails the CRC or framing check is still
 counted, and any other word is neither good nor an error. The good-word
@@ -116,8 +117,71 @@ The core side flags a head lost when any of these holds:
 
 Each flag is raised within 10 us of the fault, synchronization included.
 The core emits a LOST token for the head into the token stream, marks the
-head stale and tells the receiver, which goes back to its rejoin search. A
-good word that is still in the word FIFO is then dropped.
+head stale and tells the receiver through its loss count, and the receiver
+goes back to its rejoin search. A good word that is still in the word FIFO
+is then dropped.
+
+Loss after a rejoin
+-------------------
+
+The core holds the head lost until the distributor takes the rejoin word,
+and a rejoin can wait there for as long as a lane of its head has no free
+entry, which has no bound (see Speed bridge and distributor, Distributor). The
+receiver therefore leaves a rejoin only on a loss that the core flagged
+after it took that rejoin.
+
+The bridge reports the losses of each head on ``loss_state``, a two-bit
+Gray-coded count of the changes of ``head_lost``. The count steps once at
+every loss and once at every rejoin that the core takes, in the order in
+which the core makes them, one core cycle after the change. It is even while
+the core holds the head lost and 0 after a core reset. The receiver
+synchronizes it with two flops and keeps the count that it saw when it sent
+its rejoin. It goes back to its search when the count is even and two or
+more steps past the kept count, modulo 4.
+
+.. list-table:: Steps of the loss count after a rejoin
+   :header-rows: 1
+
+   * - Head in the core when the rejoin is sent
+     - Steps that follow
+     - Receiver
+   * - lost (count even)
+     - 1 when the rejoin is taken, 2 at the next loss
+     - searches again at step 2
+   * - live (count odd), after a head reset shorter than the loss limits
+     - 1 at the loss that the rejoin or a watchdog rule raises, 2 when the
+       rejoin is taken, 3 at the next loss
+     - searches again at step 3
+
+A loss flagged before the take thus never undoes the rejoin, however long
+the rejoin waits, and every loss after the take does. Two bits are enough.
+The count moves on from a take only of this receiver's rejoin, and the
+receiver sends no other rejoin until it searches again, so the count is at
+most three steps past the kept count while the receiver is live.
+
+A loss and a rejoin close together are ordered by the core. The core flags
+no loss of a head that it holds lost, so a new loss comes at the earliest in
+the cycle after the take, and it takes no word of a head in the cycle in
+which it flags that head lost. The count therefore steps at most once a core
+cycle, and each step changes one bit. Because the routed delay of every
+crossing path stays below a head clock period (Clock crossings, Bound),
+every sample that the receiver takes is a count that the core held, and the
+samples never go backwards. A receiver that misses a step still reads the
+later count by the same rule. A rejoin that is taken and followed by a loss
+in the next core cycle sends the receiver back to its search, and the
+rejoin of a restarted receiver that is flagged and taken in two successive
+cycles keeps it live.
+
+A core reset returns the count to 0, which the receiver cannot tell from an
+ordinary step. The bridge therefore also drives ``bridge_ready``, a level
+that is low from a core reset until the bridge has cleared its seed tables,
+129 core cycles after the reset ends. The receiver synchronizes it with two
+flops, searches again while it is low and does not rejoin, so a rejoin word
+is never written into a word FIFO whose core side is in reset. The FIFO's
+own reset handshake ends 3 core and 3 head cycles (about 100 ns) after the
+reset, well before ``bridge_ready`` rises. After a head reset the receiver
+needs a ROTATION and a SHOT word (24 logic cycles, 320 ns) before it can
+rejoin, which is again longer than the FIFO's handshake.
 
 Rates
 -----
