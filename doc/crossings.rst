@@ -34,7 +34,11 @@ Crossing list
      - head h, core
      - two-flop on Gray-coded counters
      - 4
-   * - Head lost
+   * - Head loss count (2 bits)
+     - core, head h
+     - two-flop on a Gray-coded count of ``head_lost`` changes
+     - 4
+   * - Bridge ready
      - core, head h
      - two-flop on a level
      - 4

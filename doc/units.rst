@@ -244,7 +244,9 @@ error-window synchronizers, the watchdog, the stamp counter, the seed tables
 distributor and the watermark. On the head side it takes, per head,
 ``head_clk``, ``head_rst_n``, ``word_valid``, ``word``, ``word_rejoin``,
 ``word_repaired``, ``alive_toggle`` and ``error_window_over``, and it returns
-``head_lost`` (a level, synchronized in the head domain by the receiver). On
+``loss_state`` (a two-bit Gray count of ``head_lost`` changes) and
+``bridge_ready`` (low from a core reset until the seed tables are clear),
+both synchronized in the head domain by the receiver. On
 the lane side it drives ``tok_valid[L]``, ``tok[L]``, ``sched_valid``,
 ``sched``, ``sched_flush``, ``watermark`` and reads ``tok_free[L]``.
 The bridge also drives ``obs_token_valid`` and ``obs_token``, and exports

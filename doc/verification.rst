@@ -594,9 +594,11 @@ at a time.
        2.07 ms), and lanes 2 and 3 counted 204 and 444 schedule overruns
        against none in the model
    * - ``pm_control_held``
-     - fail, listed
+     - fail at 5b74844, pass from 8a8235e
      - head 1 was flagged lost again 7 us after its rejoin was taken (see
-       below)
+       below). With the receiver leaving a rejoin only on a loss flagged
+       after its take (DR-28) the test passes with the rejoin held about
+       12 us
    * - ``pm_lost_halo_wait``
      - pass
      - lane 3 refused 71 SHOTs, then took the LOST token while lane 2 waited
@@ -668,7 +670,7 @@ channel, so both first-bin visits wait for each other. The plant in the
 list keeps the first bin waiting for its predecessor before the epoch,
 which never completes, as in the model.
 
-.. list-table:: Tests that fail
+.. list-table:: Tests that failed
    :header-rows: 1
 
    * - Test
@@ -683,7 +685,10 @@ which never completes, as in the model.
        still high, returns to its search and forwards nothing more, and the
        good-word rule flags the head lost again.
 
-``pm_control_held`` is listed in ``tb/known_failures.txt``.
+The receiver now leaves a rejoin only on a loss that the core flagged after
+taking it (DR-28, commit 8a8235e), so ``pm_control_held`` passes and is no
+longer listed in ``tb/known_failures.txt``. The CI set passed 31 of 31 at
+that commit.
 
 Each check was seen to fail on a bad input while the testbench was brought
 up. The cell checks failed on an earlier PLL model that timed its edges
