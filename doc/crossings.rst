@@ -105,3 +105,127 @@ fails if a pair in this table is missing from the report, if the report has
 a cross-domain pair that this table does not list, or if the worst path of a
 pair exceeds its bound. nextpnr reports the worst path of each pair of
 domains, so this bounds every path of the pair.
+
+Gray-pointer FIFO
+-----------------
+
+``pg_async_fifo`` holds up to 2^\ ``DEPTH_LOG2`` words between a write
+clock and a read clock. Each side keeps a binary pointer and its Gray code,
+and the Gray pointer crosses to the other side through a two-flop
+``pg_sync``. Below 64 words the storage is LUT RAM with an asynchronous read,
+and from 64 words up it is block RAM with a registered read.
+
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``WIDTH``
+     - 8
+     - word width in bits
+   * - ``DEPTH_LOG2``
+     - 4
+     - log2 of the depth. Block storage from 6 up.
+   * - ``REGISTERED_READ``
+     - 0
+     - 1 reads LUT storage through registered address copies (see below).
+       Elaboration stops with an error if it is set with ``DEPTH_LOG2`` of 6
+       or more.
+   * - ``READ_GROUP_WIDTH``
+     - 4
+     - bits per column group in the registered read, the last group taking
+       what is left. Used only when ``REGISTERED_READ`` is 1.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Domain
+     - Content
+   * - ``wr_clk``, ``wr_rst_n``
+     - in
+     - write
+     - write clock and its reset, asserted low
+   * - ``wr_valid``, ``wr_ready``, ``wr_data[WIDTH-1:0]``
+     - in, out, in
+     - write
+     - a word is written at each edge with ``wr_valid`` and ``wr_ready`` high
+   * - ``wr_count[DEPTH_LOG2:0]``
+     - out
+     - write
+     - words written less the words read, as the write side has seen them
+   * - ``rd_clk``, ``rd_rst_n``
+     - in
+     - read
+     - read clock and its reset, asserted low
+   * - ``rd_valid``, ``rd_ready``, ``rd_data[WIDTH-1:0]``
+     - out, in, out
+     - read
+     - a word is read at each edge with ``rd_valid`` and ``rd_ready`` high
+
+Write side
+~~~~~~~~~~
+
+``wr_ready`` is a register. It is high only while the FIFO has room for one
+more word after the write of the current cycle, judged against the read
+pointer as it arrives through its synchronizer, so after a read frees a slot
+it can stay low for a few write cycles, but it is never high while the FIFO
+holds 2^\ ``DEPTH_LOG2`` words. ``wr_count`` is never below the number of
+words held and never above the depth. A read reaches it through the same
+synchronizer.
+
+Read side
+~~~~~~~~~
+
+By default the read side is first-word fall-through. ``rd_valid`` is high
+whenever the FIFO holds a word whose write pointer has crossed, and
+``rd_data`` then shows the oldest word. After a read the next word, if there
+is one, is shown in the following cycle, so you can read at every edge. A
+word written at a write edge is normally seen in ``rd_valid`` after the
+second or third read edge that follows it. ``rd_valid`` and ``rd_data`` never
+depend on ``rd_ready`` in the same cycle.
+
+Block storage keeps the oldest word in an output register, fetched ahead of
+the reader, and releases its slot at the fetch. ``rd_valid`` is high while
+that register holds a word, and ``rd_data`` is the register.
+
+Registered read
+~~~~~~~~~~~~~~~
+
+With ``REGISTERED_READ`` set, the LUT storage is split into column groups of
+``READ_GROUP_WIDTH`` bits, each with its own memory and its own copy of the
+read address. Every copy is a register without reset, loaded at every read
+edge from the read pointer, so it holds the pointer one cycle late. The only
+wires from the read pointer then end at flops, and each copy can be placed
+beside its own cells. For 164 bits in groups of 4, synthesis gives 41 LUT
+RAM cells (``DPR16X4``) as before, and 164 flops more.
+
+The ports behave as in the default read, with one difference. ``rd_valid``
+is low in the cycle after every read, whatever the FIFO holds, because the
+copies still address the word just read. This is the bubble, and it limits
+the read side to one word in every two read cycles. With ``rd_ready`` held
+high and words waiting, ``rd_valid`` is high in every second cycle. A read
+side that has not read at the previous edge sees a new word exactly as
+early as in the default read, so the latency from the write edge is
+unchanged. ``rd_data`` is the oldest word whenever ``rd_valid`` is high. In
+the bubble it still shows the word just read, and at other times when
+``rd_valid`` is low it is undefined, so you must not sample it then.
+
+``wr_ready`` and ``wr_count`` are the same in both reads. A slot is released
+to the write side at the read edge, not when the copies follow.
+
+Reset
+~~~~~
+
+Either reset clears both sides. Both resets are combined and asserted
+asynchronously into a ``pg_reset_sync`` on each side, so the pointers of
+both sides are cleared together and the words held are lost. After the
+release each side waits until it has seen the other side out of reset
+through a two-flop synchronizer, and ``wr_ready`` and ``rd_valid`` stay low
+until then. A write or a read can take place in the first cycle in which
+``wr_ready`` or ``rd_valid`` is high. In the registered read, ``rd_valid`` is
+also held low for the first read cycle after the read side's release, so
+the copies have taken the cleared pointer before a word is shown. The
+copies themselves take no reset.

@@ -96,6 +96,14 @@ A lane writes its requests into its request queue, a ``pg_async_fifo`` of
 Ordering). ``hist_req_ready`` is the queue's ready gated by
 ``hist_port_ready``, so no request is taken while the port is down.
 
+The request queue uses the registered read of ``pg_async_fifo``
+(``REGISTERED_READ``), with one copy of the read address for each of its 41
+LUT RAM cells (``READ_GROUP_WIDTH`` of 4). The placer keeps these cells
+beside the lane that writes them, far from the SRAM side, and the copies
+leave only flop-to-flop wires across that distance. The queue then shows no
+word in the cycle after each read, which never delays a request here (see
+Arbiter).
+
 On the SRAM side, the request at the head of each queue is moved into a head
 register of 164 flops, which the arbiter reads instead of the queue's LUT
 RAM. The arbiter releases the head register when it stages the request, and
@@ -141,6 +149,15 @@ refilled by P. The eligibility registered at P + 1 then sees the next request
 and can lead to a load at P + 4, the next load slot, even when its lane is
 the only one waiting. If the head register were released only at the load,
 a lone lane would be loaded every five cycles.
+
+The bubble of the request queue's registered read costs no cycle either. A
+head register filled at edge F is seen in the eligibility at F + 1, granted
+at F + 2 and released at the staging at F + 3, so it asks the queue for the
+next request at F + 4 at the earliest. The queue shows a word again from
+F + 1, so it needs one word in two cycles at most where the head register
+takes one in four, and one in four is also the arbiter's whole pixel rate.
+The heads need far less, 4.6 million pixel accesses a second over eight
+lanes, or one request per lane in about 230 SRAM cycles.
 
 Controller and bus cycle
 ------------------------

@@ -84,9 +84,15 @@ module pg_sram_wrapper
     hist_req_t queue_request;
     logic      head_take;
 
+    // Read the queue through an address copy per LUT RAM cell, because the
+    // placer keeps the cells beside the lane that writes them, far from the
+    // read pointer. The bubble after each read costs nothing here, since the
+    // head register takes at most one request in four cycles.
     pg_async_fifo #(
-      .WIDTH      ($bits(hist_req_t) + 1),
-      .DEPTH_LOG2 (REQUEST_DEPTH_LOG2)
+      .WIDTH            ($bits(hist_req_t) + 1),
+      .DEPTH_LOG2       (REQUEST_DEPTH_LOG2),
+      .REGISTERED_READ  (1'b1),
+      .READ_GROUP_WIDTH (4)
     ) request_queue (
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),

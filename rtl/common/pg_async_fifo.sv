@@ -1,8 +1,10 @@
 // Dual-clock FIFO
 
 module pg_async_fifo #(
-  parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 4
+  parameter int WIDTH            = 8,
+  parameter int DEPTH_LOG2       = 4,
+  parameter bit REGISTERED_READ  = 1'b0,
+  parameter int READ_GROUP_WIDTH = 4
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -18,6 +20,12 @@ module pg_async_fifo #(
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  // Refuse a registered read on block storage, whose read is registered
+  // already, and an empty column group
+  if (REGISTERED_READ && (DEPTH_LOG2 >= 6 || READ_GROUP_WIDTH < 1)) begin : bad_read_mode
+    $error("pg_async_fifo: REGISTERED_READ needs DEPTH_LOG2 below 6 and READ_GROUP_WIDTH of 1 or more");
+  end
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
@@ -124,18 +132,16 @@ module pg_async_fifo #(
     end
   end
 
-  // storage
-  logic [WIDTH-1:0] mem [DEPTH];
-
-  always_ff @(posedge wr_clk) begin
-    if (wr_fire) mem[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
-  end
-
   // Use block RAM from 64 words up. Its read is registered, so each word is
   // fetched into the RAM output ahead of the reader, and its slot is released
   // to the write side as soon as it is fetched.
   if (DEPTH_LOG2 >= 6) begin : block_storage
-    logic word_held;
+    logic [WIDTH-1:0] mem [DEPTH];
+    logic             word_held;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_fire) mem[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    end
 
     assign rd_fetch = wr_side_up && (rd_gray != wr_gray_sync) && (!word_held || rd_ready);
     assign rd_valid = word_held;
@@ -149,7 +155,50 @@ module pg_async_fifo #(
     always_ff @(posedge rd_clk) begin
       if (rd_fetch) rd_data <= mem[rd_binary[DEPTH_LOG2-1:0]];
     end
+  end else if (REGISTERED_READ) begin : lut_storage_registered
+    localparam int GROUPS = (WIDTH + READ_GROUP_WIDTH - 1) / READ_GROUP_WIDTH;
+
+    // Hold the read back for the cycle after each read, while the address
+    // copies still hold the word just read
+    logic rd_settled;
+
+    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+      if (!rd_side_rst_n) rd_settled <= 1'b0;
+      else                rd_settled <= !rd_fetch;
+    end
+
+    assign rd_valid = wr_side_up && rd_settled && (rd_gray != wr_gray_sync);
+    assign rd_fetch = rd_valid && rd_ready;
+
+    // Give every column group its own memory and its own copy of the read
+    // address, loaded from the pointer a cycle later. The pointer then
+    // reaches the LUT RAM cells only through flops that can sit beside them.
+    // The keep attribute on the copy's flops stops synthesis from merging the
+    // copies into one register or into a synchronous read port.
+    for (genvar group = 0; group < GROUPS; group++) begin : column
+      localparam int LOW  = group * READ_GROUP_WIDTH;
+      localparam int BITS = (WIDTH - LOW < READ_GROUP_WIDTH) ? WIDTH - LOW : READ_GROUP_WIDTH;
+
+      logic [BITS-1:0]       mem [DEPTH];
+      logic [DEPTH_LOG2-1:0] read_address;
+
+      always_ff @(posedge wr_clk) begin
+        if (wr_fire) mem[wr_binary[DEPTH_LOG2-1:0]] <= wr_data[LOW +: BITS];
+      end
+
+      (* keep *) always_ff @(posedge rd_clk) begin
+        read_address <= rd_binary[DEPTH_LOG2-1:0];
+      end
+
+      assign rd_data[LOW +: BITS] = mem[read_address];
+    end
   end else begin : lut_storage
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_fire) mem[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
     assign rd_valid = wr_side_up && (rd_gray != wr_gray_sync);
     assign rd_fetch = rd_valid && rd_ready;
     assign rd_data  = mem[rd_binary[DEPTH_LOG2-1:0]];
