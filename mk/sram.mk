@@ -60,8 +60,11 @@ sram-faults:
 # Place the wrapper and its I/O cells on the pins of the pin plan, then check
 # that every SRAM register sits in its I/O cell. This run judges the packing
 # only, so nextpnr may finish on a timing failure, and its clock figures are
-# printed for the record.
+# printed for the record. Before placing, check that synthesis kept a read
+# address copy of four flops for each of the 41 LUT RAM cells of the eight
+# request queues, neither merged nor folded into the RAM.
 SRAM_IOCHECK := $(SRAM_BUILD)/iocheck
+SRAM_READ_COPIES := 1312
 
 sram-iocheck:
 	@mkdir -p $(SRAM_IOCHECK)
@@ -72,6 +75,10 @@ sram-iocheck:
 	  -p "read_slang --top pg_sram_io_check $$(yosys-config --datdir)/ecp5/cells_bb.v $(abspath $(SRAM_COMMON) $(SRAM_RTL) fpga/io/pg_sram_io.sv tests/unit/sram/pg_sram_io_check.sv)" \
 	  -p "synth_ecp5 -nowidelut -top pg_sram_io_check -json $(SRAM_IOCHECK)/check.json" \
 	  || { echo "sram-iocheck: yosys failed, see $(SRAM_IOCHECK)/yosys.log"; exit 1; }
+	@echo "sram-iocheck: $(SRAM_READ_COPIES) address flops on the request queues' LUT RAM read addresses"
+	@yosys -q -l $(SRAM_IOCHECK)/copies.log -p "read_json $(SRAM_IOCHECK)/check.json" \
+	  -p "select -assert-count $(SRAM_READ_COPIES) t:TRELLIS_DPR16X4 n:*request_queue.* %i %ci2:+TRELLIS_DPR16X4[RAD]:+TRELLIS_FF[Q] t:TRELLIS_FF %i" \
+	  || { echo "sram-iocheck: FAIL, the request queues' read address copies are merged or missing, see $(SRAM_IOCHECK)/copies.log"; exit 1; }
 	@echo "sram-iocheck: nextpnr-ecp5 with fpga/pg_top.lpf"
 	@nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed 1 --timing-allow-fail \
 	  --json $(SRAM_IOCHECK)/check.json --lpf fpga/pg_top.lpf \

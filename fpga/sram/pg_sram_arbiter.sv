@@ -117,9 +117,9 @@ module pg_sram_arbiter
     choice = (eligible_upper != '0) ? first_upper : first_eligible;
   end
 
-  // Release the head register of the granted lane once its request is
-  // staged, so the lane refills it before the load. The write shadow and the
-  // read room still count the request at its load.
+  // Pop the granted lane's queue once its request is staged, so the queue
+  // shows its next request by the load. The write shadow and the read room
+  // still count the request at its load.
   assign load         = staged && load_ready;
   assign request_pop  = load ? grant : '0;
   assign request_take = (grant_valid && !staged) ? grant : '0;

@@ -47,13 +47,11 @@ module pg_sram_controller
   end
 
   // current pixel request
-  logic         busy;
-  logic [1:0]   word;
-  logic         command_write;
-  logic         command_return;
-  logic [2:0]   command_lane;
-  logic [17:0]  command_pixel;
-  logic [143:0] command_data;
+  logic        busy;
+  logic [1:0]  word;
+  logic        command_write;
+  logic        command_return;
+  logic [2:0]  command_lane;
 
   // Register the load slot, which opens in the last word of a request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,13 +79,19 @@ module pg_sram_controller
   // Keep the data registers off the resets, so the reset nets reach only
   // control flops. Busy, the strobes and the tags qualify every data bit.
   always_ff @(posedge clk) begin
-    if (load) begin
-      command_lane  <= load_lane;
-      command_pixel <= load_request.pixel;
-      command_data  <= load_request.data;
-    end else if (busy) begin
-      command_data <= command_data >> 36;
-    end
+    if (load) command_lane <= load_lane;
+  end
+
+  // Take the pixel and the data words of words 0 to 2 straight from the
+  // staged request, which the arbiter restages three cycles after a load at
+  // the earliest, and those of word 3 from a copy taken every cycle. No load
+  // strobe then reaches the registers beside the pins.
+  logic [17:0] pixel_last;
+  logic [35:0] data_last;
+
+  always_ff @(posedge clk) begin
+    pixel_last <= load_request.pixel;
+    data_last  <= load_request.data[143:108];
   end
 
   // Keep the return flag under the lane reset, so a read granted before a
@@ -107,9 +111,12 @@ module pg_sram_controller
     if (clear_write) begin
       sram_a    <= clear_count[19:0];
       data_word <= '0;
+    end else if (busy && word == 2'd3) begin
+      sram_a    <= {pixel_last, word};
+      data_word <= data_last;
     end else if (busy) begin
-      sram_a    <= {command_pixel, word};
-      data_word <= command_data[35:0];
+      sram_a    <= {load_request.pixel, word};
+      data_word <= load_request.data[36 * word +: 36];
     end
   end
 

@@ -82,12 +82,12 @@ module pg_sram_wrapper
     logic      queue_valid;
     logic      queue_hazard;
     hist_req_t queue_request;
-    logic      head_take;
 
     // Read the queue through an address copy per LUT RAM cell, because the
-    // placer keeps the cells beside the lane that writes them, far from the
-    // read pointer. The bubble after each read costs nothing here, since the
-    // head register takes at most one request in four cycles.
+    // placer spreads the cells of one queue over the whole wrapper. The
+    // arbiter chooses and muxes straight from the LUT RAM, one LUT after the
+    // copies, and pops the queue when it stages the request. The bubble after
+    // each read then falls in the cycle in which a head register would refill.
     pg_async_fifo #(
       .WIDTH            ($bits(hist_req_t) + 1),
       .DEPTH_LOG2       (REQUEST_DEPTH_LOG2),
@@ -102,38 +102,16 @@ module pg_sram_wrapper
       .rd_clk   (sram_clk),
       .rd_rst_n (sram_rst_n),
       .rd_valid (queue_valid),
-      .rd_ready (head_take),
+      .rd_ready (request_take[lane]),
       .rd_data  ({queue_hazard, queue_request}),
       /* verilator lint_off PINCONNECTEMPTY */
       .wr_count ()
       /* verilator lint_on PINCONNECTEMPTY */
     );
 
-    // Hold the request at the queue head in flops, so the arbiter chooses and
-    // muxes without the queue's LUT RAM. The arbiter releases it when it
-    // stages the request, and an empty head register refills on its own, so
-    // no arbiter signal reaches the queue or the enable of these flops.
-    logic      head_valid;
-    logic      head_hazard;
-    hist_req_t head_request;
-
-    assign head_take = !head_valid;
-
-    always_ff @(posedge sram_clk or negedge lane_rst_n) begin
-      if (!lane_rst_n) head_valid <= 1'b0;
-      else             head_valid <= (head_take && queue_valid) || (head_valid && !request_take[lane]);
-    end
-
-    always_ff @(posedge sram_clk) begin
-      if (head_take) begin
-        head_hazard  <= queue_hazard;
-        head_request <= queue_request;
-      end
-    end
-
-    assign request_valid[lane]  = head_valid;
-    assign request_hazard[lane] = head_hazard;
-    assign request[lane]        = head_request;
+    assign request_valid[lane]  = queue_valid;
+    assign request_hazard[lane] = queue_hazard;
+    assign request[lane]        = queue_request;
 
     // Carry read data as words, so each queue is a quarter of a pixel wide
     logic        word_valid;
