@@ -111,12 +111,14 @@ module pg_sram_controller
     if (clear_write) begin
       sram_a    <= clear_count[19:0];
       data_word <= '0;
-    end else if (busy && word == 2'd3) begin
-      sram_a    <= {pixel_last, word};
-      data_word <= data_last;
     end else if (busy) begin
-      sram_a    <= {load_request.pixel, word};
-      data_word <= load_request.data[36 * word +: 36];
+      sram_a <= {word == 2'd3 ? pixel_last : load_request.pixel, word};
+      case (word)
+        2'd0:    data_word <= load_request.data[35:0];
+        2'd1:    data_word <= load_request.data[71:36];
+        2'd2:    data_word <= load_request.data[107:72];
+        default: data_word <= data_last;
+      endcase
     end
   end
 
