@@ -146,24 +146,53 @@ module pg_sram_arbiter
     end
   end
 
-  // Stage the granted request a cycle ahead of its load
-  hist_req_t  selected;
-  logic [2:0] selected_lane;
+  // Stage the granted request a cycle ahead of its load. Each column group of
+  // 16 request bits is muxed under its own copy of the grant, because one
+  // grant register reaching every mux LUT of the wrapper was the slowest
+  // path of the whole-design route. A copy takes the pick in every cycle
+  // without a grant, so it equals the grant whenever the grant is valid, and
+  // the keep attribute stops synthesis from merging the copies.
+  localparam int REQUEST_BITS  = $bits(hist_req_t);
+  localparam int SELECT_GROUP  = 16;
+  localparam int SELECT_GROUPS = (REQUEST_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+
+  logic [REQUEST_BITS-1:0] selected;
+  logic [2:0]              selected_lane;
+
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : select
+    localparam int LOW  = group * SELECT_GROUP;
+    localparam int BITS = (REQUEST_BITS - LOW < SELECT_GROUP) ? REQUEST_BITS - LOW : SELECT_GROUP;
+
+    logic [LANES-1:0]           grant_copy;
+    logic [LANES-1:0][BITS-1:0] masked;
+    logic [BITS-1:0]            bits;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!grant_valid) grant_copy <= choice;
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : lane_mask
+      assign masked[lane] = grant_copy[lane] ? request[lane][LOW +: BITS] : '0;
+    end
+
+    always_comb begin
+      bits = '0;
+      for (int lane = 0; lane < LANES; lane++) bits = bits | masked[lane];
+    end
+
+    assign selected[LOW +: BITS] = bits;
+  end
 
   always_comb begin
-    selected      = '0;
     selected_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (grant[lane]) begin
-        selected      = selected | request[lane];
-        selected_lane = selected_lane | 3'(lane);
-      end
+      if (grant[lane]) selected_lane = selected_lane | 3'(lane);
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant_valid && !staged) begin
-      load_request <= selected;
+      load_request <= hist_req_t'(selected);
       load_lane    <= selected_lane;
     end
   end

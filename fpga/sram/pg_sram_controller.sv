@@ -30,19 +30,21 @@ module pg_sram_controller
   localparam int CLEAR_DRAIN = 4;
   localparam int CLEAR_LAST  = CLEAR_WORDS + CLEAR_DRAIN - 1;
 
-  // count the history clear
+  // Count the history clear. The write flag is a register, cleared with the
+  // last clear write, so no count compare sits in front of the enables of
+  // the address and data registers beside the pins.
   logic [20:0] clear_count;
   logic        clear_write;
-
-  assign clear_write = !clear_done && clear_count < 21'(CLEAR_WORDS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_count <= '0;
       clear_done  <= 1'b0;
+      clear_write <= 1'b1;
     end else if (!clear_done) begin
       clear_count <= clear_count + 21'd1;
       clear_done  <= clear_count == 21'(CLEAR_LAST);
+      if (clear_count == 21'(CLEAR_WORDS - 1)) clear_write <= 1'b0;
     end
   end
 
