@@ -98,18 +98,22 @@ Ordering). ``hist_req_ready`` is the queue's ready gated by
 
 The request queue uses the registered read of ``pg_async_fifo``
 (``REGISTERED_READ``), with one copy of the read address for each of its 41
-LUT RAM cells (``READ_GROUP_WIDTH`` of 4). The placer keeps these cells
-beside the lane that writes them, far from the SRAM side, and the copies
-leave only flop-to-flop wires across that distance. The queue then shows no
-word in the cycle after each read, which never delays a request here (see
-Arbiter).
+LUT RAM cells (``READ_GROUP_WIDTH`` of 4). The placer spreads the cells of
+one queue over most of the wrapper's area, so any net that reaches all of
+them is long. The copies leave only flop-to-flop wires from the read pointer
+to the cells, and every request bit leaves its cell one LUT after a flop.
+The arbiter reads the queue's output directly and pops the queue when it
+stages the request. A lane therefore holds up to 16 requests in its queue,
+and one more can wait in the staging register. The queue shows no word in
+the cycle after each read, which never delays a request here (see Arbiter).
 
-On the SRAM side, the request at the head of each queue is moved into a head
-register of 164 flops, which the arbiter reads instead of the queue's LUT
-RAM. The arbiter releases the head register when it stages the request, and
-the head register takes the next entry from the queue in any cycle in which
-it is empty. A lane therefore holds up to 17 requests, 16 in its queue and
-one in its head register, and one more can wait in the staging register.
+Block storage would also take the read pointer off the long wires, but
+``pg_async_fifo`` uses block RAM only from 64 entries up. Each request queue
+would then take five ``DP16KD`` of 36 bits, 40 EBR for the eight queues
+against the specification's estimate of 8 EBR for the whole wrapper, and a
+lane could hold 64 requests instead of 16, which would make a read wait
+four times as long at saturation. The registered read keeps the depth, the
+latency figures below and the EBR count, and costs 1,312 flops.
 
 Read data comes back one 36-bit word at a time through the lane's read-data
 queue, a ``pg_async_fifo`` of 16 words (four pixels). The core side takes
@@ -123,40 +127,38 @@ Arbiter
 -------
 
 Every SRAM cycle the arbiter registers which lanes have an eligible request
-in their head register. A write is always eligible. A read is eligible unless
+at the head of their queue. A write is always eligible. A read is eligible unless
 the write shadow or the read credit holds it (see below). From these flags
 the arbiter grants one lane, starting after the lane that it granted last,
 stages the granted request in a register one cycle later, and hands it to
-the controller when the current pixel is in its last word. The head
-register is released at the staging, and the write shadow and the read room
-count the request at the load. The controller issues the four words of a
+the controller when the current pixel is in its last word. The queue is
+popped at the staging, and the write shadow and the read room count the
+request at the load. The controller issues the four words of a
 pixel in four cycles, so one pixel is loaded every four cycles and the bus
 stays busy for as long as an eligible request waits. The cycle after a load
 is never used for a grant, because its flags were registered before the
 write shadow and the read room counted that load.
 
-The eligibility, the pick and the request mux see only flops (head
-registers, write shadow, read room and the late read-data counts). The
-queue's LUT RAM feeds the head register alone, and the head register's
-enable and the queue's read depend on its own valid flag only, so no path
-runs from the arbiter or the controller into the queue.
+The eligibility, the pick and the request mux see flops (write shadow,
+read room, late read-data counts) and the queues' outputs, each one LUT
+after an address copy. Only the arbiter pops a queue, and a grant goes only
+to a lane whose queue shows a request, so the request cannot leave between
+grant and staging. Each 16-bit column group of the request mux has its own
+copy of the grant, 88 flops in all, because the mux LUTs lie wherever the
+queues' cells lie. A copy takes the pick in every cycle without a grant, so
+it equals the grant whenever the grant is valid.
 
-One head register per lane keeps the bus as busy as before. Loads come at
-least four cycles apart, and a request needs three edges from its head
-register to its load (eligibility, grant, staging). A request staged at edge
-S is loaded at P, one cycle later at the earliest, so the head register has
-refilled by P. The eligibility registered at P + 1 then sees the next request
-and can lead to a load at P + 4, the next load slot, even when its lane is
-the only one waiting. If the head register were released only at the load,
-a lone lane would be loaded every five cycles.
-
-The bubble of the request queue's registered read costs no cycle either. A
-head register filled at edge F is seen in the eligibility at F + 1, granted
-at F + 2 and released at the staging at F + 3, so it asks the queue for the
-next request at F + 4 at the earliest. The queue shows a word again from
-F + 1, so it needs one word in two cycles at most where the head register
-takes one in four, and one in four is also the arbiter's whole pixel rate.
-The heads need far less, 4.6 million pixel accesses a second over eight
+Popping at the staging keeps the bus as busy as a lane alone can make it.
+Loads come at least four cycles apart, and a request needs three edges from
+the queue's output to its load (eligibility, grant, staging). A request
+staged at edge S is loaded at P, one cycle later at the earliest. The queue
+is read at S, its address copies follow at S + 1, and it shows the next
+request from S + 1, so the eligibility registered at P + 1 sees it and can
+lead to a load at P + 4, the next load slot, even when its lane is the only
+one waiting. The bubble of the registered read is the cycle between S and
+S + 1, which no grant can use. If the queue were popped only at the load,
+a lone lane would be loaded every five cycles. The heads need far less than
+one pixel in four cycles, 4.6 million pixel accesses a second over eight
 lanes, or one request per lane in about 230 SRAM cycles.
 
 Controller and bus cycle
@@ -165,7 +167,15 @@ Controller and bus cycle
 The controller turns a pixel request into four word accesses at addresses
 4p to 4p + 3. It drives the address and strobes into the output registers,
 and for a write it drives data word k two cycles after address word k,
-because the SRAM takes write data two clock edges after its address. A read
+because the SRAM takes write data two clock edges after its address. The
+controller has no command register for the pixel and its data. It takes the
+pixel and write words 0 to 2 straight from the arbiter's staging register,
+and word 3 and its pixel from a copy of the staging register taken every
+cycle, because the arbiter restages three cycles after a load at the
+earliest. The load strobe then reaches only a few control flops, and none of
+the registers beside the pins. The clear write flag, which enables the
+address and data registers, is a register cleared with the last clear
+write, so no count compare sits in front of those enables. A read
 word is taken in the input register three cycles after its address left
 the output register, as the timing budget below requires, and the controller
 follows every read word with a tag of its lane until then.
@@ -192,10 +202,9 @@ follows every read word with a tag of its lane until then.
 
 The testbench measures the read latency that a lane sees, from the edge
 that accepts its request to ``hist_rdata_valid``, as 11 to 34 core cycles
-(mean 13.3) with the bus about half busy. A request that finds its head
-register empty spends one SRAM cycle more than it did without the head
-register. Under saturation, all eight lanes hold 17 requests each, and a
-read then waits for up to 136 pixels ahead of it (measured 210 core cycles).
+(mean 12.8) with the bus about half busy. Under saturation, all eight lanes
+hold 16 requests each, and a read then waits for up to 128 pixels ahead of
+it (measured 198 core cycles).
 In operation the bus is 14% busy.
 
 Ordering
@@ -262,16 +271,19 @@ Resets
 ------
 
 The wrapper has one reset per domain. ``sram_rst_n`` resets the whole SRAM
-side. The lane-facing part of the SRAM side (head registers, arbiter, read
+side. The lane-facing part of the SRAM side (arbiter, read
 tags and credits) also takes the core reset, through a synchronizer in the
 SRAM domain, and both resets clear every queue on both sides through the
 reset handshake of ``pg_async_fifo``.
 
-Only control flops take a reset. The data registers (head and staged
-requests, command, address, write and read words, and the gathered pixel on
-``hist_rdata``) have none, because a valid flag, a strobe or a read tag
-qualifies each of them. This takes 510 flops off the SRAM-domain resets and
-1,152 off the core reset. ``hist_rdata`` is therefore undefined until the
+Only control flops take a reset. The data registers (staged request and
+its copy for the last word, address, write and read words, and the gathered
+pixel on ``hist_rdata``) have none, because a valid flag, a strobe or a read
+tag qualifies each of them. Neither have the queues' address copies, which
+follow the cleared pointer, nor the grant copies, which follow the pick
+while no grant is valid. In the SRAM domain this leaves 1,763 flops without
+a reset (363 data flops, 1,312 address copies and 88 grant copies, in the
+netlist of commit 06e3535), and 1,152 in the core domain. ``hist_rdata`` is therefore undefined until the
 first pixel arrives.
 
 .. list-table:: What a reset of one domain alone does
@@ -297,7 +309,7 @@ first pixel arrives.
        is not cleared.
      - The lanes are in reset themselves. ``hist_port_ready`` rises again
        seven core cycles after the reset request is withdrawn (measured
-       0.14 us), and no read data from before the reset is delivered after
+       0.16 us), and no read data from before the reset is delivered after
        it.
 
 A port whose domain is still in reset never takes a request, since
@@ -308,12 +320,10 @@ an SRAM reset.
 
 Note that a core reset forgets the hazard mark of the last write. A read
 that follows, after the reset, a write loaded before it still comes late
-enough, because it is loaded at least 16 SRAM cycles after that write: two
+enough, because it is loaded at least 15 SRAM cycles after that write: two
 core cycles of the shortest core reset, two of the port's synchronizer and
-six SRAM cycles of queue crossing, head register, grant and staging, against
-the six cycles that the write shadow needs. The head registers are cleared
-by the same lane reset as the arbiter, so a core reset loses the requests in
-them together with those in the queues.
+five SRAM cycles of queue crossing, eligibility, grant and staging, against
+the six cycles that the write shadow needs.
 
 Clock crossings
 ---------------
@@ -327,7 +337,7 @@ crossed.
 nextpnr reports the worst routed path of each direction, which bounds every
 crossing of that direction.
 
-.. list-table:: Crossings, routed delays of out-of-context run 16 (seed 1)
+.. list-table:: Crossings, routed delays of out-of-context run 19 (seed 1)
    :header-rows: 1
 
    * - Crossing
@@ -335,19 +345,19 @@ crossing of that direction.
      - Routed delay
    * - write pointers of the eight request queues, core to SRAM
      - Gray pointer, two flops
-     - 1.15 ns at most
+     - 1.37 ns (worst of its direction)
    * - read pointers of the eight request queues, SRAM to core
      - Gray pointer, two flops
-     - 1.41 ns at most
+     - 1.23 ns (worst of its direction)
    * - read pointers of the eight read-data queues, core to SRAM
      - Gray pointer, two flops
-     - 1.15 ns (worst of its direction)
+     - 1.37 ns (worst of its direction)
    * - write pointers of the eight read-data queues, SRAM to core
      - Gray pointer, two flops
-     - 1.41 ns at most
+     - 1.23 ns (worst of its direction)
    * - clear done, SRAM to core
      - level that changes once per clear, ``pg_sync``
-     - 1.41 ns (worst of its direction)
+     - 1.23 ns (worst of its direction)
    * - core reset into the SRAM side
      - ``pg_reset_sync``, asynchronous assertion
      - not a timed path
@@ -558,8 +568,8 @@ Checks
    * - ``make sram-faults``
      - the testbench on copies with a planted fault: no write shadow, no
        hazard mark, no read credit, read capture a cycle early, core reset
-       ignored on the SRAM side, head register released at the load instead
-       of the staging, read room released a cycle early
+       ignored on the SRAM side, queue popped at the load instead of the
+       staging, read room released a cycle early
      - seven of seven caught
    * - ``make sram-xcheck``
      - four-state run in Icarus: no control output of the wrapper or its
@@ -567,12 +577,14 @@ Checks
        SRAM reset
      - pass, 501 checks
    * - ``make sram-iocheck``
-     - placed wrapper and I/O cells, I/O register packing of all pins
-     - 59 of 59 pins packed (the placed SRAM clock of 168.78 MHz is
-       printed for the record and not judged)
+     - one flop of an address copy on each of the 1,312 read address inputs
+       of the request queues' LUT RAM in the synthesized netlist, then the
+       placed wrapper and I/O cells, I/O register packing of all pins
+     - 1,312 address flops, 59 of 59 pins packed (the placed SRAM clock of
+       157.93 MHz is printed for the record and not judged)
    * - ``make sram-ooc``
      - out-of-context timing at 178 MHz (SRAM) and 67 MHz (core)
-     - pass, 213.49 and 198.53 MHz on seed 1
+     - pass, 193.01 and 174.52 MHz on seed 1
 
 The testbench drives eight lane models that keep at most four reads
 outstanding, read and write their own pixels with random gaps, and follow
@@ -585,25 +597,26 @@ alone, a core reset at the moment a read is loaded, and an SRAM reset in
 mid-traffic. The SRAM model fails any read of a pixel whose write data is
 still pending, and the testbench fails any write into a full read-data
 queue, any grant that does not name exactly one lane, any staging from an
-empty head register and any cycle in which the read room differs from the
+empty queue and any cycle in which the read room differs from the
 testbench's count of the words in flight. With one lane alone, every bus
 cycle left idle while the lane waits must be matched by a cycle in which
 the write shadow or the credit holds a read, with 8 cycles allowed at the
-ends of the window. At saturation the bus was busy in all 16,005 cycles in which
-requests waited, and one lane alone kept it busy in 7,822 of 8,002 (97.8%),
-the other 180 being write shadow holds.
+ends of the window. At saturation the bus was busy in all 16,005 cycles in
+which requests waited, and one lane alone kept it busy in 5,909 of 6,057
+(97.6%), the other cycles being write shadow holds.
 
-The wrapper alone reaches 213.49 MHz on the SRAM clock (seed 1) and
-200.80 MHz (seed 2), above the 178 MHz target, and its worst path is the
-read room compare into the eligibility register. Inside the whole design it
-reaches 111.26 MHz without placement regions and 114.77 MHz with them
-(seed 1, ``--timing-allow-fail``), below 133.33 MHz. There the worst path is
-a single net, from the read pointer inside a request queue's
-``pg_async_fifo`` to the queue's LUT RAM cells, which the placer keeps near
-the lane that writes them. The run record gives the figures of every run
-and the options left. ``sram-xcheck`` compiles the package through
-``icarus_package.py``, which rewrites any named assignment pattern that
-Icarus 13 cannot parse. Not run yet are a real SRAM on a board, seeds other
-than 1 of the whole design, and the Murphi model of the history crossing
-since the head registers were added (they keep queue order and add no
-message).
+The wrapper alone reaches 193.01 MHz on the SRAM clock (seed 1) and
+198.49 MHz (seed 2), above the 178 MHz target, and its worst path runs from
+the pop of a queue through the pick into a grant copy. Inside the whole
+design, routed as the CI image routes it (no placement regions,
+``--timing-allow-fail``), it reaches 123.85 MHz on seed 1 and 127.31 MHz on
+seed 2, below 133.33 MHz. The wrapper's cells are spread over an area of
+about 40 by 30 tiles under the SRAM pins, and the worst paths are the read
+pointer into its address copies, a flop-to-flop net of up to 7.68 ns, the
+pop into a queue's pointer enables and the pick into the grant copies. The
+run record gives the figures of every run and the options left.
+``sram-xcheck`` compiles the package through ``icarus_package.py``, which
+rewrites any named assignment pattern that Icarus 13 cannot parse. Not run
+yet are a real SRAM on a board, seeds 3 and 4 of the whole design, and the
+Murphi model of the history crossing since the queues were changed (the
+queue order is the same and the head register is gone).

@@ -250,3 +250,158 @@ was stopped by hand. No bitstream was packed from these routes. Seeds 3 and
 4 of the wrapper alone were not run. The Murphi model of the history
 crossing was not rerun, because the head register keeps queue order and
 adds no message.
+
+## Registered queue read (runs 17 to 19, routes E to H)
+
+Routes E to H are whole-design routes with the options of the CI image
+(`--placer static --router router2 --timing-allow-fail`, no placement
+regions), on netlists of `make synth` at the commit named. Route E is the
+netlist of commit 9e8ce6c before any change here, so it is the reference.
+Routes G and H add `--detailed-timing-report`, which changes only the report.
+Seeds 1 and 2 ran side by side on the same netlist.
+
+### Cause
+
+The placer does not keep a request queue's 41 LUT RAM cells beside its lane.
+In route E on seed 1 every queue's cells, its head register and the arbiter
+share one area of about 40 by 30 tiles under the SRAM pins (queue 5 from
+x 55 to 95, y 7 to 33), and the cells of the eight queues are interleaved
+there. Any net that reaches every cell of one queue, or every flop of one
+head register, therefore spans that area. Three such nets set the SRAM
+clock in turn:
+
+1. the read pointer `rd_binary` of `pg_async_fifo`, one flop for all 164 LUT
+   read inputs of its queue (route E, seed 1, 8.30 ns of wire);
+2. the head register's enable from `head_valid`, one flop for 164 flops
+   (route F, seed 1, 7.99 ns), and the controller's `load` into the
+   144-bit command register along the pins (route F, seed 2, 7.14 ns);
+3. the grant into the request mux, one flop per lane for every mux LUT of
+   163 bits (route E, seed 2, and both routes G, 5.8 to 6.0 ns).
+
+```
+Info:   clk-to-q  0.40  0.40 Source sram_wrapper.queue[4].head_valid_TRELLIS_FF_Q.Q
+Info:    routing  7.99  8.39 Net sram_wrapper.request_valid[4] (45,19) -> (68,5)
+Info:      setup  0.00  8.39 Source sram_wrapper.queue[4].head_request_TRELLIS_FF_Q_36.CE
+```
+
+### Fix
+
+Run 17 (commit c3d0e12) adds a registered read to `pg_async_fifo`
+(`REGISTERED_READ`). Each LUT RAM cell has its own copy of the read
+address, loaded from the pointer a cycle later, so the pointer reaches the
+cells only through flop-to-flop nets. The read side shows no word in the
+cycle after each read. The keep attribute on the copies' always block
+holds yosys off: without it the 164 copies of a queue were merged into one
+register of 4 flops (seen on the FIFO alone). `make sram-iocheck` now fails
+unless 1,312 flops drive the read addresses of the 328 request queue cells,
+and it did fail with the attribute removed (32 flops).
+
+Run 18 (commit b40ee39, and 262e797, which only rewrites one select for
+Icarus) drops the head registers. The arbiter chooses and muxes straight
+from the queues' registered read, one LUT after the address copies, and
+pops a queue at the staging. The queue's bubble then falls in the cycle in
+which the head register used to refill, so a lane alone is still loaded
+every four cycles. The controller drops its 144-bit command register and
+takes the pixel and write words 0 to 2 from the staging register and word 3
+from a copy of it taken every cycle, because the arbiter restages three
+cycles after a load at the earliest. A testbench run with word 3 taken from
+the staging register instead failed on its first reads.
+
+Run 19 (commit 06e3535) muxes each 16-bit column group of the staged
+request under its own copy of the grant, which takes the pick in every
+cycle without a grant and so equals the grant whenever it is valid, and
+registers the clear write flag that enables the address and data registers
+beside the pins.
+
+Block RAM queues were not tried. The block storage of `pg_async_fifo` starts
+at 64 entries, so the eight request queues would take 40 EBR against the
+specification's estimate of 8 for the whole wrapper, and 64 entries per lane
+would quadruple the wait of a read at saturation.
+
+### Wrapper alone
+
+| Run | Design | LUT4 (yosys) | CCU2C | DPR16X4 | FF | COMB (nextpnr) | sram_clk seed 1 | seed 2 | core_clk seed 1 | seed 2 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 16 | commit f627f31 (as in 9e8ce6c) | 1,906 | 171 | 400 | 4,099 | 4,878 | 213.49 | 200.80 | 198.53 | not recorded |
+| 17 | commit c3d0e12, registered queue read | 1,947 | 171 | 400 | 5,419 | 4,919 | 208.86 | 204.00 | 186.50 | 198.18 |
+| 18 | commit 262e797, no head or command registers | 1,936 | 171 | 400 | 3,991 | 4,908 | 198.33 | 210.30 | 160.03 | 170.13 |
+| 19 | commit 06e3535, grant copies, registered clear flag | 1,950 | 171 | 400 | 4,080 | 4,922 | 193.01 | 198.49 | 174.52 | 166.14 |
+
+Every run met both targets with no hold violation, and nextpnr placed as
+many flip-flops as yosys gave, so no address copy was lost. The worst SRAM
+path of run 19 runs from the pop of a queue through the pick into a grant
+copy (5.18 ns on seed 1). The placed check (`make sram-iocheck`) packed 59
+of 59 SRAM registers and found the 1,312 address flops at runs 17 to 19,
+and printed a placed SRAM clock of 181.92, 171.94 and 157.93 MHz.
+
+The testbench figures changed only at run 18, where the head registers
+went. With the bus about half busy the read latency is 11 to 34 core cycles
+(mean 12.8, was 13.3), and at saturation a read waits 197 to 198 core cycles
+(mean 198.0, was 209.6), because a lane holds 16 requests instead of 17.
+The bus stayed busy in all 16,005 waiting cycles at saturation, and a lane
+alone kept it busy in 5,909 of 6,057 (97.6%), the other cycles being write
+shadow holds.
+
+### Whole design
+
+| Route | Commit | Seed | sram_clk | core_clk | tx_clk | head_clk[0..3] | Hold | Crossing check | FF | COMB |
+|---|---|---|---|---|---|---|---|---|---|---|
+| E | 9e8ce6c | 1 | 111.26 | 55.62 | 120.76 | 119.56, 106.44, 101.63, 103.32 | 0 | pass | 29,569 | 60,858 |
+| E | 9e8ce6c | 2 | 119.98 | 60.92 | 112.79 | 104.55, 108.33, 105.11, 81.66 | 0 | fail, tx to core 8.18 ns | 29,569 | 60,858 |
+| F | c3d0e12 | 1 | 119.22 | 58.66 | 105.98 | 113.97, 106.42, 87.75, 107.87 | 0 | fail, tx to core 8.13 ns | 30,889 | 60,934 |
+| F | c3d0e12 | 2 | 112.23 | 60.20 | 109.23 | 113.64, 102.39, 109.11, 100.00 | 0 | pass | 30,889 | 60,934 |
+| G | b40ee39 | 1 | 118.64 | 60.31 | 110.74 | 107.50, 111.47, 100.68, 99.09 | 0 | pass | 29,461 | 60,880 |
+| G | b40ee39 | 2 | 118.81 | 57.92 | 154.15 | 113.75, 115.89, 103.42, 85.03 | 0 | pass | 29,461 | 60,880 |
+| H | 06e3535 | 1 | 123.85 | 57.35 | 104.90 | 106.25, 116.32, 103.73, 99.60 | 0 | pass | 29,550 | 60,958 |
+| H | 06e3535 | 2 | 127.31 | 59.03 | 141.12 | 109.18, 107.50, 104.98, 95.24 | 0 | pass | 29,550 | 60,958 |
+
+Figures are routed Fmax in MHz, FF and COMB the placed TRELLIS_FF and
+TRELLIS_COMB. Route E on seed 1 repeats route D of f627f31 to the
+hundredth. `rgmii_rxc` is in none of the reports, because the receive path
+is not built. The SRAM clock rose from 111.3 and 120.0 MHz to 123.9 and
+127.3 MHz and still misses 133.33 MHz on both seeds. The core and head
+clocks stay met. The tx clock moves with the placement, from 104.9 to
+154.2 MHz, and its worst path is the same in every route, the synchronized
+tx reset (`clocks.tx_sync`) fanning out across the device. The crossing
+check failed on one seed of routes E and F on that reset's path into the
+packer's link reset synchronizer (tx to core, 8.13 and 8.18 ns against
+8.00 ns), which the SRAM wrapper does not touch. Core to SRAM stayed at
+2.74 to 6.60 ns against 7.50 ns.
+
+What is left in route H is spread over several nets, none of them a single
+long net of one queue as before. The paths above 7.5 ns are the read
+pointer into its address copies (flop to flop, fan-out 41), the pop from
+the arbiter into the queue's pointer enables, and the pick into the grant
+copies:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sram_wrapper.queue[6].request_queue.rd_binary_TRELLIS_FF_Q.Q
+Info:    routing  7.68  8.07 Net sram_wrapper.queue[6].request_queue.rd_binary[1] (68,7) -> (99,21)
+Info:      setup  0.00  8.07 Source sram_wrapper.queue[6].request_queue.lut_storage_registered.column[32].read_address_TRELLIS_FF_Q_1.M
+
+Info:      logic  0.18  4.67 Source sram_wrapper.arbiter.choice_LUT4_Z.F
+Info:    routing  3.19  7.86 Net sram_wrapper.arbiter.choice[4] (81,9) -> (92,9)
+Info:      setup  0.00  7.86 Source sram_wrapper.arbiter.select[6].grant_copy_TRELLIS_FF_Q_4.M
+```
+
+The first is a flop-to-flop net of 7.68 ns, so even a wire with a whole
+cycle to itself does not cross the wrapper's area in one SRAM period in this
+placement. The second has 4.67 ns of pick logic (six LUT levels as mapped)
+before a 3.19 ns wire to a copy. Neither can be cut by another copy
+without a further cycle in the path from a queue to its load, and the
+arbiter has none to spare while a lane alone must be loaded every four
+cycles. A placement region that keeps the wrapper compact, now that the
+long nets are few and flop-driven, or a pick with fewer LUT levels are the
+remaining options.
+
+### Not checked
+
+Seeds 3 and 4 were not routed, and no bitstream was packed from these
+routes. The Murphi model of the history crossing was not rerun. The queue
+order is unchanged, and the head register that it did not model is gone.
+The registered read's own unit test is not part of this record. The
+registered read was run through the existing CDC testbench in the build
+folder only (with `REGISTERED_READ` set and groups of 3 bits, depths 4, 8
+and 16, both clock ratios, with resets), where it passed and failed once the
+bubble was removed. The top-level CI set (`make tb-ci`) passed its 23 tests
+at c3d0e12 and at 06e3535.
