@@ -61,10 +61,11 @@ sram-faults:
 # that every SRAM register sits in its I/O cell. This run judges the packing
 # only, so nextpnr may finish on a timing failure, and its clock figures are
 # printed for the record. Before placing, check that synthesis kept a read
-# address copy of four flops for each of the 41 LUT RAM cells of the eight
-# request queues, neither merged nor folded into the RAM.
+# address copy of four flops for each pair of the 41 LUT RAM cells of the
+# eight request queues (21 copies a queue), neither merged nor folded into
+# the RAM.
 SRAM_IOCHECK := $(SRAM_BUILD)/iocheck
-SRAM_READ_COPIES := 1312
+SRAM_READ_COPIES := 672
 
 sram-iocheck:
 	@mkdir -p $(SRAM_IOCHECK)

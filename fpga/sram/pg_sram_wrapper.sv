@@ -83,16 +83,17 @@ module pg_sram_wrapper
     logic      queue_hazard;
     hist_req_t queue_request;
 
-    // Read the queue through an address copy per LUT RAM cell, because the
-    // placer spreads the cells of one queue over the whole wrapper. The
-    // arbiter chooses and muxes straight from the LUT RAM, one LUT after the
-    // copies, and pops the queue when it stages the request. The bubble after
-    // each read then falls in the cycle in which a head register would refill.
+    // Read the queue through an address copy per pair of LUT RAM cells,
+    // because the placer spreads the cells of one queue over the whole
+    // wrapper. The arbiter chooses and muxes straight from the LUT RAM, one
+    // LUT after the copies, and pops the queue when it stages the request.
+    // The bubble after each read then falls in the cycle in which a head
+    // register would refill.
     pg_async_fifo #(
       .WIDTH            ($bits(hist_req_t) + 1),
       .DEPTH_LOG2       (REQUEST_DEPTH_LOG2),
       .REGISTERED_READ  (1'b1),
-      .READ_GROUP_WIDTH (4)
+      .READ_GROUP_WIDTH (8)
     ) request_queue (
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),
