@@ -199,8 +199,9 @@ With ``REGISTERED_READ`` set, the LUT storage is split into column groups of
 read address. Every copy is a register without reset, loaded at every read
 edge from the read pointer, so it holds the pointer one cycle late. The only
 wires from the read pointer then end at flops, and each copy can be placed
-beside its own cells. For 164 bits in groups of 4, synthesis gives 41 LUT
-RAM cells (``DPR16X4``) as before, and 164 flops more.
+beside its own cells. For 164 bits in groups of 8, as in the request queues
+of the SRAM wrapper, synthesis gives 41 LUT RAM cells (``DPR16X4``) as
+before, and 84 flops more.
 
 The ports behave as in the default read, with one difference. ``rd_valid``
 is low in the cycle after every read, whatever the FIFO holds, because the

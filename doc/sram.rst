@@ -97,11 +97,14 @@ Ordering). ``hist_req_ready`` is the queue's ready gated by
 ``hist_port_ready``, so no request is taken while the port is down.
 
 The request queue uses the registered read of ``pg_async_fifo``
-(``REGISTERED_READ``), with one copy of the read address for each of its 41
-LUT RAM cells (``READ_GROUP_WIDTH`` of 4). The placer spreads the cells of
-one queue over most of the wrapper's area, so any net that reaches all of
-them is long. The copies leave only flop-to-flop wires from the read pointer
-to the cells, and every request bit leaves its cell one LUT after a flop.
+(``REGISTERED_READ``), with one copy of the read address for each pair of
+its 41 LUT RAM cells (``READ_GROUP_WIDTH`` of 8, 21 copies). The placer
+spreads the cells of one queue over most of the wrapper's area, so any net
+that reaches all of them is long. The copies leave only flop-to-flop wires
+from the read pointer to the cells, and every request bit leaves its cell
+one LUT after a flop. One copy per cell (41 copies) was tried first, and the
+pointer's wires to its 41 copies were still too long in the whole design
+(see the run record).
 The arbiter reads the queue's output directly and pops the queue when it
 stages the request. A lane therefore holds up to 16 requests in its queue,
 and one more can wait in the staging register. The queue shows no word in
@@ -113,7 +116,7 @@ would then take five ``DP16KD`` of 36 bits, 40 EBR for the eight queues
 against the specification's estimate of 8 EBR for the whole wrapper, and a
 lane could hold 64 requests instead of 16, which would make a read wait
 four times as long at saturation. The registered read keeps the depth, the
-latency figures below and the EBR count, and costs 1,312 flops.
+latency figures below and the EBR count, and costs 672 flops.
 
 Read data comes back one 36-bit word at a time through the lane's read-data
 queue, a ``pg_async_fifo`` of 16 words (four pixels). The core side takes
@@ -281,9 +284,9 @@ its copy for the last word, address, write and read words, and the gathered
 pixel on ``hist_rdata``) have none, because a valid flag, a strobe or a read
 tag qualifies each of them. Neither have the queues' address copies, which
 follow the cleared pointer, nor the grant copies, which follow the pick
-while no grant is valid. In the SRAM domain this leaves 1,763 flops without
-a reset (363 data flops, 1,312 address copies and 88 grant copies, in the
-netlist of commit 06e3535), and 1,152 in the core domain. ``hist_rdata`` is therefore undefined until the
+while no grant is valid. In the SRAM domain this leaves 1,123 flops without
+a reset (363 data flops, 672 address copies and 88 grant copies), and 1,152
+in the core domain. ``hist_rdata`` is therefore undefined until the
 first pixel arrives.
 
 .. list-table:: What a reset of one domain alone does
@@ -337,7 +340,7 @@ crossed.
 nextpnr reports the worst routed path of each direction, which bounds every
 crossing of that direction.
 
-.. list-table:: Crossings, routed delays of out-of-context run 19 (seed 1)
+.. list-table:: Crossings, routed delays of out-of-context run 20 (seed 1)
    :header-rows: 1
 
    * - Crossing
@@ -345,19 +348,19 @@ crossing of that direction.
      - Routed delay
    * - write pointers of the eight request queues, core to SRAM
      - Gray pointer, two flops
-     - 1.37 ns (worst of its direction)
+     - 1.14 ns (worst of its direction)
    * - read pointers of the eight request queues, SRAM to core
      - Gray pointer, two flops
-     - 1.23 ns (worst of its direction)
+     - 1.46 ns (worst of its direction)
    * - read pointers of the eight read-data queues, core to SRAM
      - Gray pointer, two flops
-     - 1.37 ns (worst of its direction)
+     - 1.14 ns (worst of its direction)
    * - write pointers of the eight read-data queues, SRAM to core
      - Gray pointer, two flops
-     - 1.23 ns (worst of its direction)
+     - 1.46 ns (worst of its direction)
    * - clear done, SRAM to core
      - level that changes once per clear, ``pg_sync``
-     - 1.23 ns (worst of its direction)
+     - 1.46 ns (worst of its direction)
    * - core reset into the SRAM side
      - ``pg_reset_sync``, asynchronous assertion
      - not a timed path
@@ -577,14 +580,14 @@ Checks
        SRAM reset
      - pass, 501 checks
    * - ``make sram-iocheck``
-     - one flop of an address copy on each of the 1,312 read address inputs
-       of the request queues' LUT RAM in the synthesized netlist, then the
+     - 672 address copy flops on the 1,312 read address inputs of the
+       request queues' LUT RAM in the synthesized netlist, then the
        placed wrapper and I/O cells, I/O register packing of all pins
-     - 1,312 address flops, 59 of 59 pins packed (the placed SRAM clock of
-       157.93 MHz is printed for the record and not judged)
+     - 672 address flops, 59 of 59 pins packed (the placed SRAM clock of
+       162.39 MHz is printed for the record and not judged)
    * - ``make sram-ooc``
      - out-of-context timing at 178 MHz (SRAM) and 67 MHz (core)
-     - pass, 193.01 and 174.52 MHz on seed 1
+     - pass, 195.54 and 157.01 MHz on seed 1
 
 The testbench drives eight lane models that keep at most four reads
 outstanding, read and write their own pixels with random gaps, and follow
@@ -605,16 +608,12 @@ ends of the window. At saturation the bus was busy in all 16,005 cycles in
 which requests waited, and one lane alone kept it busy in 5,909 of 6,057
 (97.6%), the other cycles being write shadow holds.
 
-The wrapper alone reaches 193.01 MHz on the SRAM clock (seed 1) and
-198.49 MHz (seed 2), above the 178 MHz target, and its worst path runs from
+The wrapper alone reaches 195.54 MHz on the SRAM clock (seed 1) and
+204.50 MHz (seed 2), above the 178 MHz target, and its worst path runs from
 the pop of a queue through the pick into a grant copy. Inside the whole
 design, routed as the CI image routes it (no placement regions,
-``--timing-allow-fail``), it reaches 123.85 MHz on seed 1 and 127.31 MHz on
-seed 2, below 133.33 MHz. The wrapper's cells are spread over an area of
-about 40 by 30 tiles under the SRAM pins, and the worst paths are the read
-pointer into its address copies, a flop-to-flop net of up to 7.68 ns, the
-pop into a queue's pointer enables and the pick into the grant copies. The
-run record gives the figures of every run and the options left.
+``--timing-allow-fail``), it reaches 137.10 MHz on seed 1 and 150.88 MHz on
+seed 2, above 133.33 MHz. The run record gives the figures of every run.
 ``sram-xcheck`` compiles the package through ``icarus_package.py``, which
 rewrites any named assignment pattern that Icarus 13 cannot parse. Not run
 yet are a real SRAM on a board, seeds 3 and 4 of the whole design, and the

@@ -251,13 +251,13 @@ was stopped by hand. No bitstream was packed from these routes. Seeds 3 and
 crossing was not rerun, because the head register keeps queue order and
 adds no message.
 
-## Registered queue read (runs 17 to 19, routes E to H)
+## Registered queue read (runs 17 to 20, routes E to I)
 
-Routes E to H are whole-design routes with the options of the CI image
+Routes E to I are whole-design routes with the options of the CI image
 (`--placer static --router router2 --timing-allow-fail`, no placement
 regions), on netlists of `make synth` at the commit named. Route E is the
 netlist of commit 9e8ce6c before any change here, so it is the reference.
-Routes G and H add `--detailed-timing-report`, which changes only the report.
+Routes G to I add `--detailed-timing-report`, which changes only the report.
 Seeds 1 and 2 ran side by side on the same netlist.
 
 ### Cause
@@ -313,6 +313,14 @@ cycle without a grant and so equals the grant whenever it is valid, and
 registers the clear write flag that enables the address and data registers
 beside the pins.
 
+Run 20 (commit 59d9bb1) gives each pair of LUT RAM cells one address copy
+instead of each cell (`READ_GROUP_WIDTH` of 8), which halves the read
+pointer's fan-out to 21 flops and takes 640 flops out of the wrapper's area.
+Route H had shown that a flop-to-flop net from the pointer to its 41 copies
+could still take 7.68 ns. Route I was run on this change from the working
+tree before the commit, whose sources differ from it only in the wording of
+one comment, and closed the SRAM clock on both seeds.
+
 Block RAM queues were not tried. The block storage of `pg_async_fifo` starts
 at 64 entries, so the eight request queues would take 40 EBR against the
 specification's estimate of 8 for the whole wrapper, and 64 entries per lane
@@ -326,13 +334,15 @@ would quadruple the wait of a read at saturation.
 | 17 | commit c3d0e12, registered queue read | 1,947 | 171 | 400 | 5,419 | 4,919 | 208.86 | 204.00 | 186.50 | 198.18 |
 | 18 | commit 262e797, no head or command registers | 1,936 | 171 | 400 | 3,991 | 4,908 | 198.33 | 210.30 | 160.03 | 170.13 |
 | 19 | commit 06e3535, grant copies, registered clear flag | 1,950 | 171 | 400 | 4,080 | 4,922 | 193.01 | 198.49 | 174.52 | 166.14 |
+| 20 | commit 59d9bb1, one address copy per two cells | 1,941 | 171 | 400 | 3,440 | 4,913 | 195.54 | 204.50 | 157.01 | 146.78 |
 
 Every run met both targets with no hold violation, and nextpnr placed as
 many flip-flops as yosys gave, so no address copy was lost. The worst SRAM
 path of run 19 runs from the pop of a queue through the pick into a grant
 copy (5.18 ns on seed 1). The placed check (`make sram-iocheck`) packed 59
-of 59 SRAM registers and found the 1,312 address flops at runs 17 to 19,
-and printed a placed SRAM clock of 181.92, 171.94 and 157.93 MHz.
+of 59 SRAM registers and found the expected address flops (1,312 at runs 17
+to 19, 672 at run 20), and printed a placed SRAM clock of 181.92, 171.94,
+157.93 and 162.39 MHz.
 
 The testbench figures changed only at run 18, where the head registers
 went. With the bus about half busy the read latency is 11 to 34 core cycles
@@ -354,54 +364,56 @@ shadow holds.
 | G | b40ee39 | 2 | 118.81 | 57.92 | 154.15 | 113.75, 115.89, 103.42, 85.03 | 0 | pass | 29,461 | 60,880 |
 | H | 06e3535 | 1 | 123.85 | 57.35 | 104.90 | 106.25, 116.32, 103.73, 99.60 | 0 | pass | 29,550 | 60,958 |
 | H | 06e3535 | 2 | 127.31 | 59.03 | 141.12 | 109.18, 107.50, 104.98, 95.24 | 0 | pass | 29,550 | 60,958 |
+| I | 59d9bb1 | 1 | 137.10 | 58.60 | 97.44 | 122.62, 116.85, 104.34, 86.84 | 0 | fail, tx to core 8.97 ns | 28,910 | 60,999 |
+| I | 59d9bb1 | 2 | 150.88 | 60.73 | 164.04 | 118.72, 107.18, 122.47, 110.68 | 0 | pass | 28,910 | 60,999 |
 
 Figures are routed Fmax in MHz, FF and COMB the placed TRELLIS_FF and
 TRELLIS_COMB. Route E on seed 1 repeats route D of f627f31 to the
 hundredth. `rgmii_rxc` is in none of the reports, because the receive path
-is not built. The SRAM clock rose from 111.3 and 120.0 MHz to 123.9 and
-127.3 MHz and still misses 133.33 MHz on both seeds. The core and head
-clocks stay met. The tx clock moves with the placement, from 104.9 to
-154.2 MHz, and its worst path is the same in every route, the synchronized
-tx reset (`clocks.tx_sync`) fanning out across the device. The crossing
-check failed on one seed of routes E and F on that reset's path into the
-packer's link reset synchronizer (tx to core, 8.13 and 8.18 ns against
-8.00 ns), which the SRAM wrapper does not touch. Core to SRAM stayed at
-2.74 to 6.60 ns against 7.50 ns.
+is not built. The SRAM clock rose from 111.3 and 120.0 MHz to 137.1 and
+150.9 MHz and now meets 133.33 MHz on both seeds. On seed 2 of route I
+every clock in the report is met with no hold violation and the crossing
+check passes. The core and head clocks stay met in every route. The tx
+clock moves with the placement, from 97.4 to 164.0 MHz, and its worst path
+is the same in every route, the synchronized tx reset (`clocks.tx_sync`)
+fanning out across the device. The crossing check failed on one seed of
+routes E, F and I on that reset's path into the packer's link reset
+synchronizer (tx to core, 8.13 to 8.97 ns against 8.00 ns), which the SRAM
+wrapper does not touch. Core to SRAM stayed at 2.74 to 6.60 ns against
+7.50 ns.
 
-What is left in route H is spread over several nets, none of them a single
-long net of one queue as before. The paths above 7.5 ns are the read
-pointer into its address copies (flop to flop, fan-out 41), the pop from
-the arbiter into the queue's pointer enables, and the pick into the grant
-copies:
+In route H the paths above 7.5 ns were spread over several nets, none of
+them a single long net of one queue as before: the read pointer into its
+41 address copies, the pop from the arbiter into the queue's pointer
+enables, and the pick into the grant copies.
 
 ```
 Info:   clk-to-q  0.40  0.40 Source sram_wrapper.queue[6].request_queue.rd_binary_TRELLIS_FF_Q.Q
 Info:    routing  7.68  8.07 Net sram_wrapper.queue[6].request_queue.rd_binary[1] (68,7) -> (99,21)
 Info:      setup  0.00  8.07 Source sram_wrapper.queue[6].request_queue.lut_storage_registered.column[32].read_address_TRELLIS_FF_Q_1.M
-
-Info:      logic  0.18  4.67 Source sram_wrapper.arbiter.choice_LUT4_Z.F
-Info:    routing  3.19  7.86 Net sram_wrapper.arbiter.choice[4] (81,9) -> (92,9)
-Info:      setup  0.00  7.86 Source sram_wrapper.arbiter.select[6].grant_copy_TRELLIS_FF_Q_4.M
 ```
 
-The first is a flop-to-flop net of 7.68 ns, so even a wire with a whole
-cycle to itself does not cross the wrapper's area in one SRAM period in this
-placement. The second has 4.67 ns of pick logic (six LUT levels as mapped)
-before a 3.19 ns wire to a copy. Neither can be cut by another copy
-without a further cycle in the path from a queue to its load, and the
-arbiter has none to spare while a lane alone must be loaded every four
-cycles. A placement region that keeps the wrapper compact, now that the
-long nets are few and flop-driven, or a pick with fewer LUT levels are the
-remaining options.
+In route I the worst SRAM path on both seeds is the pick into a grant copy,
+7.29 ns on seed 1 (0.21 ns of slack) and 6.63 ns on seed 2. Its six LUT
+levels of pick logic (4.67 ns in route H) are the first thing to shorten if
+the margin shrinks.
+
+```
+Info:    routing  2.03  7.29 Net sram_wrapper.arbiter.choice[1] (61,16) -> (81,17)
+Info:      setup  0.00  7.29 Source sram_wrapper.arbiter.select[3].grant_copy_TRELLIS_FF_Q_6.M
+Info: 1.48 ns logic, 5.82 ns routing
+```
 
 ### Not checked
 
-Seeds 3 and 4 were not routed, and no bitstream was packed from these
-routes. The Murphi model of the history crossing was not rerun. The queue
+Seeds 3 and 4 were not routed, no route ran without `--timing-allow-fail`,
+and no bitstream was packed from these routes. Route I is one run per seed,
+so the margin of 0.21 ns on seed 1 is within the spread between placements
+seen above. The Murphi model of the history crossing was not rerun. The queue
 order is unchanged, and the head register that it did not model is gone.
 The registered read's own unit test is not part of this record. The
 registered read was run through the existing CDC testbench in the build
 folder only (with `REGISTERED_READ` set and groups of 3 bits, depths 4, 8
 and 16, both clock ratios, with resets), where it passed and failed once the
 bubble was removed. The top-level CI set (`make tb-ci`) passed its 23 tests
-at c3d0e12 and at 06e3535.
+at c3d0e12, at 06e3535 and at 59d9bb1.
