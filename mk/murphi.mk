@@ -5,10 +5,12 @@ MURPHI_CHECK := model/murphi/check.sh
 
 # A run is a model name followed by its settings, joined by '+'. A bare setting
 # turns a protocol switch off, so that run must find an error.
-MURPHI_RUNS := history_crossing lane_pipeline \
+MURPHI_RUNS := history_crossing history_crossing_reset_command lane_pipeline \
   lane_pipeline+LINK_DROPS=2+NOT_READY_DROPS=0
 
 MURPHI_PLANTS := history_crossing+SAME_ADDRESS_HOLD history_crossing+CLEAR_CORE_SIDE \
+  history_crossing_reset_command+SAME_ADDRESS_HOLD history_crossing_reset_command+CLEAR_CORE_SIDE \
+  history_crossing_reset_command+CLOSE_AT_COMMAND history_crossing_reset_command+HOLD_DRAINS \
   lane_pipeline+EPOCH_RELEASE lane_pipeline+RELEASE_AFTER_JOIN \
   lane_pipeline+LINK_DROPS=2+NOT_READY_DROPS=0+LOST_ADVANCES_EPOCH \
   lane_pipeline+HALO_EPOCH_CHECK lane_pipeline+FILL_WAITS \
