@@ -3,9 +3,10 @@ Protocol models
 
 The history's ordering protocol is checked in two Murphi models under
 ``model/murphi``, one of the messages across the crossing to the SRAM
-wrapper and one of the lane pipeline cycle by cycle. Both are explicit-state
-models at the smallest size at which requests collide, and both check
-ownership, data, order and deadlock. The rules that they settled are in the
+wrapper and one of the lane pipeline cycle by cycle. A variant of the
+crossing model adds the SRAM reset command of the core side. All three are
+explicit-state models at the smallest size at which requests collide, and
+each checks ownership, data, order and deadlock. The rules that they settled are in the
 gate algorithm page, and each counterexample is listed below as a testbench
 case.
 
@@ -102,6 +103,57 @@ The model settles these points of the design:
 * At the reset message the core side empties both queues of every lane, and
   a lane drops its open shot, whether its read is outstanding or its data
   has arrived and the write is not yet queued.
+
+SRAM reset by command
+---------------------
+
+``history_crossing_reset_command.m`` is the history crossing model with the
+SRAM reset taken from the core side, as the reset command does. The core
+side closes its request ports in the cycle in which it issues the command,
+and the sequencer holds the SRAM domain in reset until the core side has
+taken every status message that was on its way when the reset asserted,
+the reset message included. The ports open again at the end of the hold,
+and the core side then waits for ready as before. Every request that the
+core side accepts is checked against the SRAM side, which must be running
+and out of its hold. This is the rule that the crossing model leaves out
+(see below). Its four protocol switches are planted by ``make model-plant``.
+
+.. list-table:: Runs at commit 9ac7d66, ``make model`` and ``make model-plant``
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Time
+   * - ``history_crossing_reset_command``
+     - no error
+     - 506,827
+     - 4 s
+   * - ``SAME_ADDRESS_HOLD`` off
+     - a read right behind the lane's own write returns the old data
+     - 735
+     - under 1 s
+   * - ``CLEAR_CORE_SIDE`` off
+     - a write queued before the reset reaches the array after the clear,
+       so the next read does not return the cleared value. In another run
+       with two threads the first error found was a deadlock (2,819 states)
+     - 8,200
+     - under 1 s
+   * - ``CLOSE_AT_COMMAND`` off
+     - the command, the reset, and a lane's read taken while the SRAM side
+       is in reset
+     - 43
+     - under 1 s
+   * - ``HOLD_DRAINS`` off
+     - the command, the reset and the end of the hold before the reset
+       message reaches the core side, then a lane's read taken while the
+       SRAM side waits for cleared
+     - 88
+     - under 1 s
+
+The size is that of the crossing model. In the same ``make model`` run the
+other three runs gave the state counts of the table above in 3 s, 73 s and
+47 s.
 
 Lane pipeline model
 -------------------
