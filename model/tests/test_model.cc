@@ -1311,6 +1311,340 @@ TEST(receiver_set_lost) {
   EXPECT_EQ(receiver.counter(pg::HEAD_SEQUENCE_ERRORS), 0u);
 }
 
+// receiver error window and rejoin refusal
+
+struct Link {
+  pg::HeadReceiverModel model;
+  std::vector<pg::ForwardedWord> forwarded;
+  unsigned bins;
+  Link(unsigned bin_count, unsigned loss_limit) : model(bin_count, loss_limit), bins(bin_count) {}
+  pg::WordClass take(const Raw96 &word) { return model.receive(to_word(word), forwarded); }
+};
+
+// a good word that the search takes as neither good nor bad
+Raw96 search_word(unsigned index) { return shot_word(5, 1, 1000 + index, 0); }
+
+Raw96 crc_error_word(unsigned index) {
+  Raw96 word = search_word(index);
+  word[1] ^= 1u << 9;
+  return word;
+}
+
+Raw96 framing_error_word(unsigned index) {
+  Raw96 word = search_word(index);
+  raw_set(word, 9, 9, 1);
+  raw_seal(word);
+  return word;
+}
+
+// the rotation start of rotation 7: ROTATION, then SHOT of channel 0, bin 0
+pg::WordClass offer_rejoin(Link &link, uint32_t rotation = 7) {
+  link.take(rotation_word(rotation));
+  return link.take(shot_word(0, 0, rotation * link.bins, 0));
+}
+
+unsigned rejoins(const std::vector<pg::ForwardedWord> &forwarded) {
+  unsigned count = 0;
+  for (const auto &word : forwarded) count += word.rejoin ? 1u : 0u;
+  return count;
+}
+
+TEST(window_bit_order_and_length) {
+  Link link(4, 1);
+  EXPECT_TRUE(link.take(crc_error_word(0)) == pg::WordClass::CRC_ERROR);
+  EXPECT_TRUE(link.take(search_word(1)) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(link.take(framing_error_word(2)) == pg::WordClass::FRAMING_ERROR);
+  EXPECT_TRUE(link.take(search_word(3)) == pg::WordClass::SEARCH);
+  EXPECT_EQ(link.model.window(), 0xAu);
+  EXPECT_EQ(link.model.window_errors(), 2u);
+  EXPECT_TRUE(link.model.window_over());
+
+  // the CRC error reaches bit 31 and then leaves
+  for (unsigned index = 4; index < 32; index++) link.take(search_word(index));
+  EXPECT_EQ(link.model.window(), 0xA0000000u);
+  EXPECT_EQ(link.model.window_errors(), 2u);
+  link.take(search_word(32));
+  EXPECT_EQ(link.model.window(), 0x40000000u);
+  EXPECT_EQ(link.model.window_errors(), 1u);
+  EXPECT_TRUE(!link.model.window_over());
+}
+
+TEST(window_classes_of_a_live_head) {
+  Receiver receiver(4);
+  receiver_join(receiver);
+  EXPECT_EQ(receiver.model.window(), 0u);
+
+  // orphan and good words are not bad, a sequence error is
+  EXPECT_TRUE(receiver.take(return_word(2, 2, 0, 100, 1, 2048, 2048)) == pg::WordClass::ORPHAN);
+  EXPECT_TRUE(receiver.take(shot_word(31, 1, 29, 0)) == pg::WordClass::SEQUENCE_ERROR);
+  EXPECT_TRUE(receiver.take(shot_word(0, 2, 30, 0)) == pg::WordClass::GOOD);
+  EXPECT_EQ(receiver.model.window(), 0x2u);
+  EXPECT_EQ(receiver.model.window_errors(), 1u);
+  EXPECT_TRUE(!receiver.model.window_over());
+  EXPECT_TRUE(receiver.take(shot_word(0, 2, 30, 0)) == pg::WordClass::SEQUENCE_ERROR);
+  EXPECT_EQ(receiver.model.window(), 0x5u);
+  EXPECT_TRUE(receiver.model.window_over());
+}
+
+TEST(window_takes_words_while_lost) {
+  Receiver receiver(4);
+  receiver_join(receiver);
+  receiver.take(shot_word(31, 1, 29, 0));
+  receiver.model.set_lost();
+  EXPECT_EQ(receiver.model.window(), 0x1u);
+
+  EXPECT_TRUE(receiver.take(crc_error_word(0)) == pg::WordClass::CRC_ERROR);
+  EXPECT_TRUE(receiver.take(search_word(1)) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(receiver.take(framing_error_word(2)) == pg::WordClass::FRAMING_ERROR);
+  EXPECT_EQ(receiver.model.window(), 0x8 | 0x4 | 0x1u);
+  EXPECT_EQ(receiver.model.window_errors(), 3u);
+  EXPECT_EQ(receiver.counter(pg::HEAD_CRC_ERRORS), 1u);
+  EXPECT_EQ(receiver.counter(pg::HEAD_FRAMING_ERRORS), 1u);
+  EXPECT_EQ(receiver.counter(pg::HEAD_SEQUENCE_ERRORS), 1u);
+}
+
+TEST(window_kept_at_rejoin_and_set_lost) {
+  Link link(4, 3);
+  for (unsigned index = 0; index < 3; index++) link.take(crc_error_word(index));
+  link.take(search_word(3));
+  link.take(search_word(4));
+  EXPECT_TRUE(offer_rejoin(link) == pg::WordClass::GOOD);
+  EXPECT_TRUE(!link.model.searching());
+  EXPECT_EQ(link.model.window(), 0x70u);
+  EXPECT_EQ(link.model.window_errors(), 3u);
+
+  link.model.set_lost();
+  EXPECT_TRUE(link.model.searching());
+  EXPECT_EQ(link.model.window(), 0x70u);
+  EXPECT_EQ(link.model.window_errors(), 3u);
+  EXPECT_TRUE(!link.model.window_over());
+}
+
+// Bad words at the oldest places of the 32 that decide, the ROTATION and
+// the 31 words before it.
+bool rejoins_with_bad_words(unsigned loss_limit, unsigned bad) {
+  Link link(4, loss_limit);
+  unsigned index = 0;
+  for (; index < 40; index++) link.take(search_word(index));
+  for (unsigned k = 0; k < 31; k++, index++) link.take(k < bad ? crc_error_word(index) : search_word(index));
+  pg::WordClass shot = offer_rejoin(link);
+  bool joined = shot == pg::WordClass::GOOD && !link.model.searching() && link.forwarded.size() == 2 &&
+                rejoins(link.forwarded) == 1;
+  bool refused = shot == pg::WordClass::SEARCH && link.model.searching() && link.forwarded.empty();
+  if (joined == refused) fail(__FILE__, __LINE__, "rejoin neither completed nor refused cleanly");
+  return joined;
+}
+
+TEST(rejoin_at_the_limit_and_one_over) {
+  for (unsigned limit : {0u, 1u, 2u, 5u, 30u}) {
+    if (!rejoins_with_bad_words(limit, limit))
+      fail(__FILE__, __LINE__, "refused with the limit's number of bad words, limit " + std::to_string(limit));
+    if (rejoins_with_bad_words(limit, limit + 1))
+      fail(__FILE__, __LINE__, "rejoined with one bad word over the limit, limit " + std::to_string(limit));
+  }
+  EXPECT_TRUE(rejoins_with_bad_words(31, 31));
+}
+
+TEST(window_over_at_31_and_32) {
+  Link link(4, 31);
+  for (unsigned index = 0; index < 31; index++) link.take(crc_error_word(index));
+  EXPECT_EQ(link.model.window_errors(), 31u);
+  EXPECT_TRUE(!link.model.window_over());
+  link.take(crc_error_word(31));
+  EXPECT_EQ(link.model.window(), 0xFFFFFFFFu);
+  EXPECT_EQ(link.model.window_errors(), 32u);
+  EXPECT_TRUE(link.model.window_over());
+
+  Link strict(4, 0);
+  EXPECT_TRUE(!strict.model.window_over());
+  strict.take(crc_error_word(0));
+  EXPECT_TRUE(strict.model.window_over());
+}
+
+TEST(rejoin_worked_case_two_errors) {
+  // limit 1: two CRC errors, 29 good words, ROTATION, SHOT of channel 0, bin 0
+  Link refused(4, 1);
+  refused.take(crc_error_word(0));
+  refused.take(crc_error_word(1));
+  for (unsigned index = 0; index < 29; index++) refused.take(search_word(index));
+  EXPECT_TRUE(offer_rejoin(refused) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(refused.model.searching());
+
+  // with 30 good words the first error has left the window
+  Link joined(4, 1);
+  joined.take(crc_error_word(0));
+  joined.take(crc_error_word(1));
+  for (unsigned index = 0; index < 30; index++) joined.take(search_word(index));
+  EXPECT_TRUE(offer_rejoin(joined) == pg::WordClass::GOOD);
+  EXPECT_TRUE(!joined.model.searching());
+}
+
+TEST(rejoin_worked_case_limit_zero_edge) {
+  // one bad word 32 words before the SHOT refuses, 33 words before does not
+  Link at_edge(4, 0);
+  at_edge.take(crc_error_word(0));
+  for (unsigned index = 0; index < 30; index++) at_edge.take(search_word(index));
+  EXPECT_TRUE(offer_rejoin(at_edge) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(at_edge.model.searching());
+
+  Link past_edge(4, 0);
+  past_edge.take(crc_error_word(0));
+  for (unsigned index = 0; index < 31; index++) past_edge.take(search_word(index));
+  EXPECT_TRUE(offer_rejoin(past_edge) == pg::WordClass::GOOD);
+  EXPECT_TRUE(!past_edge.model.searching());
+}
+
+TEST(refused_shot_changes_nothing_and_drops_the_rotation) {
+  Link link(4, 0);
+  link.take(crc_error_word(0));
+  for (unsigned index = 0; index < 30; index++) link.take(search_word(index));
+  link.take(rotation_word(7));
+  auto counters = link.model.counters();
+  EXPECT_TRUE(link.take(shot_word(0, 0, 28, 0)) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(link.forwarded.empty());
+  for (int counter = 0; counter < pg::HEAD_COUNTERS; counter++)
+    EXPECT_EQ(link.model.counters()[counter], counters[counter]);
+
+  // the window is clean now, but the ROTATION was dropped
+  EXPECT_EQ(link.model.window_errors(), 0u);
+  EXPECT_TRUE(link.take(shot_word(0, 0, 28, 0)) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(link.model.searching());
+  EXPECT_TRUE(offer_rejoin(link, 8) == pg::WordClass::GOOD);
+  REQUIRE(link.forwarded.size() == 2);
+  EXPECT_TRUE(link.forwarded[0].rejoin);
+  EXPECT_EQ(raw_get(from_word(link.forwarded[0].word), 91, 68), 8u);
+  EXPECT_EQ(link.model.counters()[pg::HEAD_GOOD], counters[pg::HEAD_GOOD] + 2);
+}
+
+TEST(held_rotation_dropped_by_a_bad_word) {
+  Link link(4, 5);
+  link.take(rotation_word(7));
+  link.take(crc_error_word(0));
+  EXPECT_TRUE(link.take(shot_word(0, 0, 28, 0)) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(link.forwarded.empty());
+
+  // a later good ROTATION replaces the held one
+  link.take(rotation_word(7));
+  link.take(rotation_word(8));
+  EXPECT_TRUE(link.take(shot_word(0, 0, 32, 0)) == pg::WordClass::GOOD);
+  REQUIRE(link.forwarded.size() == 2);
+  EXPECT_EQ(raw_get(from_word(link.forwarded[0].word), 91, 68), 8u);
+}
+
+TEST(loss_limit_change_applies_from_the_next_word) {
+  // two bad words decide: refused at limit 1, taken at limit 2
+  Link raised(4, 1);
+  raised.take(crc_error_word(0));
+  raised.take(crc_error_word(1));
+  raised.take(rotation_word(7));
+  EXPECT_TRUE(raised.model.window_over());
+  raised.model.set_loss_limit(2);
+  EXPECT_TRUE(raised.take(shot_word(0, 0, 28, 0)) == pg::WordClass::GOOD);
+  EXPECT_TRUE(!raised.model.window_over());
+
+  Link lowered(4, 2);
+  lowered.take(crc_error_word(0));
+  lowered.take(crc_error_word(1));
+  lowered.take(rotation_word(7));
+  EXPECT_TRUE(!lowered.model.window_over());
+  lowered.model.set_loss_limit(1);
+  EXPECT_TRUE(lowered.take(shot_word(0, 0, 28, 0)) == pg::WordClass::SEARCH);
+  EXPECT_TRUE(lowered.model.searching());
+  EXPECT_TRUE(lowered.model.window_over());
+}
+
+// A head of 4 bins sends a ROTATION, then per shot a SHOT and one RETURN.
+// The test flags the head lost as the core side does, at the word after
+// which the window is over the limit, and keeps its own copy of the window.
+struct LinkRun {
+  Link link;
+  std::vector<bool> bad;
+  unsigned offered = 0;
+  unsigned refused = 0;
+  int rejoin_rotation = -1;
+  int expected_rejoin_rotation = -1;
+  explicit LinkRun(unsigned loss_limit) : link(4, loss_limit) {}
+
+  unsigned bad_in_last(unsigned count) const {
+    unsigned total = 0;
+    for (size_t k = bad.size() >= count ? bad.size() - count : 0; k < bad.size(); k++) total += bad[k];
+    return total;
+  }
+
+  void send(const Raw96 &word, bool corrupt) {
+    Raw96 sent = word;
+    if (corrupt) sent[2] ^= 1u << 20;
+    bool was_searching = link.model.searching();
+    link.take(sent);
+    bad.push_back(corrupt);
+    if (!was_searching && link.model.window_over()) link.model.set_lost();
+  }
+
+  // the last bin of a rotation, sent before the first rotation start
+  void last_bin(uint32_t number, const std::function<bool(size_t)> &corrupt) {
+    for (unsigned channel = 0; channel < 32; channel++) {
+      send(shot_word(channel, 3, number * 4 + 3, 1), corrupt(bad.size()));
+      send(return_word(channel, 3, 0, 500, 9, 2048, 2048), corrupt(bad.size()));
+    }
+  }
+
+  // a rotation, with the words that the pattern picks corrupted
+  void rotation(uint32_t number, const std::function<bool(size_t)> &corrupt) {
+    bool rotation_bad = corrupt(bad.size());
+    bool shot_bad = corrupt(bad.size() + 1);
+    bool searching = link.model.searching();
+    unsigned deciding = bad_in_last(31) + (rotation_bad ? 1 : 0);
+    size_t before = rejoins(link.forwarded);
+    send(rotation_word(number), rotation_bad);
+    for (unsigned bin = 0; bin < 4; bin++)
+      for (unsigned channel = 0; channel < 32; channel++) {
+        if (bin == 0 && channel == 0 && searching && !rotation_bad && !shot_bad) {
+          offered++;
+          if (deciding > 1) refused++;
+          if (deciding <= 1 && expected_rejoin_rotation < 0) expected_rejoin_rotation = int(number);
+        }
+        send(shot_word(channel, bin, number * 4 + bin, 1), corrupt(bad.size()));
+        send(return_word(channel, bin, 0, 500, 9, 2048, 2048), corrupt(bad.size()));
+      }
+    if (rejoins(link.forwarded) > before && rejoin_rotation < 0) rejoin_rotation = int(number);
+  }
+};
+
+TEST(one_word_in_ten_stays_lost_and_clean_link_rejoins) {
+  // Every phase of the error pattern against the rotation start: the last
+  // bin of rotation 0, rotations 1 to 20 on the bad link, then a clean link
+  // from a few places before the start of rotation 21.
+  const size_t rotation_words = 1 + 4 * 32 * 2;
+  const size_t start_21 = 64 + 20 * rotation_words;
+  for (unsigned phase = 0; phase < 10; phase++) {
+    for (unsigned clean_before : {5u, 22u, 31u, 40u}) {
+      LinkRun run(1);
+      const size_t clean_from = start_21 - clean_before;
+      auto corrupt = [&](size_t index) { return index < clean_from && index % 10 == phase; };
+      run.last_bin(0, corrupt);
+      for (uint32_t number = 1; number <= 20; number++) run.rotation(number, corrupt);
+      if (run.rejoin_rotation >= 0)
+        fail(__FILE__, __LINE__, "link with one word in ten corrupted rejoined at rotation " +
+                                     std::to_string(run.rejoin_rotation) + ", phase " + std::to_string(phase));
+      if (run.offered < 10 || run.refused != run.offered)
+        fail(__FILE__, __LINE__, "phase " + std::to_string(phase) + ": " + std::to_string(run.offered) +
+                                     " rotation starts offered, " + std::to_string(run.refused) + " refused");
+
+      // clean from here, rejoined at the first start whose 32 words allow it
+      for (uint32_t number = 21; number <= 23; number++) run.rotation(number, corrupt);
+      std::string place = "phase " + std::to_string(phase) + ", clean " + std::to_string(clean_before) +
+                          " words before rotation 21: ";
+      if (run.rejoin_rotation != run.expected_rejoin_rotation || run.rejoin_rotation < 0)
+        fail(__FILE__, __LINE__, place + "rejoined at " + std::to_string(run.rejoin_rotation) + ", expected " +
+                                     std::to_string(run.expected_rejoin_rotation));
+      if (clean_before >= 31 && run.rejoin_rotation != 21)
+        fail(__FILE__, __LINE__, place + "32 good words before the SHOT, but no rejoin at rotation 21");
+      if (clean_before < 22 && run.rejoin_rotation != 22)
+        fail(__FILE__, __LINE__, place + "rejoined before the window was clean enough");
+    }
+  }
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
