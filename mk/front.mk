@@ -15,6 +15,14 @@ CDC_SOURCES := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv rtl/common/pg_a
 CDC_DEPTHS := 2 3 4 6
 CDC_CLOCKS := 3570:5650 5650:3570
 
+# Registered read: the SRAM wrapper's 50 and 133.33 MHz both ways, two
+# unrelated clocks, and a writer and a reader 4.5 times faster than the
+# other side. A run that fails only on errors listed for its clocks passes.
+CDC_REGISTERED_SOURCES := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv \
+  rtl/common/pg_async_fifo.sv tests/unit/cdc/tb_registered_read.sv
+CDC_REGISTERED_CLOCKS := 10000:3750 3750:10000 3570:5650 5650:3570 2000:9010 9010:2000
+CDC_KNOWN_FAILURES := tests/unit/cdc/known_failures.txt
+
 .PHONY: unit-cdc
 unit-cdc:
 	@mkdir -p $(FRONT_BUILD)/cdc
@@ -31,6 +39,49 @@ unit-cdc:
 	    grep -v "words written" $$log | grep "^tb_async_fifo"; \
 	    grep -q "^tb_async_fifo: PASS" $$log || { echo "unit-cdc: FAIL, see $$log"; exit 1; }; \
 	  done; \
+	done
+	@echo "unit-cdc: build the registered read"
+	@$(VERILATOR_TB) --top-module tb_registered_read -Mdir $(FRONT_BUILD)/cdc/registered \
+	  $(CDC_REGISTERED_SOURCES) > $(FRONT_BUILD)/cdc/registered.build.log 2>&1 \
+	  || { echo "unit-cdc: build failed, see $(FRONT_BUILD)/cdc/registered.build.log"; exit 1; }
+	@set -e; for clocks in $(CDC_REGISTERED_CLOCKS); do \
+	  set -- $$(echo $$clocks | tr : ' '); \
+	  log=$(FRONT_BUILD)/cdc/registered.w$$1.r$$2.log; \
+	  echo "unit-cdc: registered read, write half period $$1 ps, read half period $$2 ps"; \
+	  $(FRONT_BUILD)/cdc/registered/Vtb_registered_read +seed=$$1 +write_half=$$1 +read_half=$$2 \
+	    > $$log 2>&1 || true; \
+	  grep -E "^tb_registered_read: .*(written|shown|error:|resets [0-9])" $$log | grep -v ": round " || true; \
+	  listed=$$(grep -v '^#' $(CDC_KNOWN_FAILURES) | awk -F'|' -v clocks=$$clocks '$$1 == clocks {print $$2}'); \
+	  if grep -q "^tb_registered_read: PASS" $$log; then \
+	    [ -z "$$listed" ] || echo "unit-cdc: listed failure at $$clocks now passes, remove its line"; \
+	    continue; \
+	  fi; \
+	  grep -q "^tb_registered_read: FAIL, " $$log || { echo "unit-cdc: FAIL, no result in $$log"; exit 1; }; \
+	  kinds=$$(sed -n 's/^tb_registered_read: .*: error: \(.*\), [0-9]* times$$/\1/p' $$log | sort -u); \
+	  [ -n "$$kinds" ] || { echo "unit-cdc: FAIL, no error named in $$log"; exit 1; }; \
+	  unlisted=$$(echo "$$kinds" | grep -vxF -f <(echo "$$listed") || true); \
+	  [ -z "$$unlisted" ] || { echo "unit-cdc: FAIL, see $$log"; exit 1; }; \
+	  echo "unit-cdc: listed failure at $$clocks: $$kinds"; \
+	done
+	@set -e; for depth in 5 6 9; do \
+	  echo "unit-cdc: registered read at depth 2^$$depth, Verilator and read_slang"; \
+	  verilator_log=$(FRONT_BUILD)/cdc/registered.verilator.d$$depth.log; \
+	  slang_log=$(FRONT_BUILD)/cdc/registered.slang.d$$depth.log; \
+	  verilator --lint-only -Wall -GWIDTH=164 -GDEPTH_LOG2=$$depth -GREGISTERED_READ=1 \
+	    rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv \
+	    --top-module pg_async_fifo > $$verilator_log 2>&1 && verilator_status=0 || verilator_status=$$?; \
+	  yosys -p "read_slang -G WIDTH=164 -G DEPTH_LOG2=$$depth -G REGISTERED_READ=1 --top pg_async_fifo \
+	    rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv" \
+	    > $$slang_log 2>&1 && slang_status=0 || slang_status=$$?; \
+	  if [ $$depth -lt 6 ]; then \
+	    [ $$verilator_status -eq 0 ] && [ $$slang_status -eq 0 ] \
+	      || { echo "unit-cdc: FAIL, depth 2^$$depth does not elaborate, see $$verilator_log and $$slang_log"; exit 1; }; \
+	  else \
+	    [ $$verilator_status -ne 0 ] && grep -q "USERERROR: rtl/common/pg_async_fifo.sv" $$verilator_log \
+	      || { echo "unit-cdc: FAIL, Verilator does not stop at depth 2^$$depth, see $$verilator_log"; exit 1; }; \
+	    [ $$slang_status -ne 0 ] && grep -q 'pg_async_fifo.sv:[0-9:]*: error: \$$error encountered' $$slang_log \
+	      || { echo "unit-cdc: FAIL, read_slang does not stop at depth 2^$$depth, see $$slang_log"; exit 1; }; \
+	  fi; \
 	done
 	@echo "unit-cdc: all cases pass"
 
