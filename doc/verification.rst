@@ -699,6 +699,105 @@ front-end check failed on words cut off by a clock stop before that case was
 excused, and the history write comparison failed on a request lost by the
 first version of the stall.
 
+Unit tests written from the pages
+---------------------------------
+
+The tests below were written from the crossings, model and head receiver
+pages before the code was read, so a difference between page and code makes
+a test fail. Each has a script that plants faults in a copy of the code in
+your build folder and fails unless the test catches every fault. You run it
+from the top of the checkout with your build folder as its argument, for
+example ``tests/unit/cdc/plant_registered_read.sh build``. The scripts are
+not part of ``make test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run by
+     - Checks
+     - Planted faults, each caught
+   * - ``tests/unit/cdc/tb_registered_read.sv``
+     - ``make unit-cdc``
+     - ``pg_async_fifo`` with ``REGISTERED_READ`` at 164 bits x 16 words in
+       groups of 4 (the SRAM wrapper's request queue), 40 x 8 in groups of
+       6, 37 x 4 in groups of 4, 12 x 32 in one group of 16 and 9 x 2 in
+       groups of 4, each beside a default-read FIFO that reads at the same
+       edges. Clocks of 50 and 133.33 MHz both ways, half periods of 3.57
+       and 5.65 ns both ways, and one side 4.5 times faster both ways, with
+       random valid and ready. Every word is read once and in order,
+       ``rd_valid`` is low after every read and ``rd_data`` still shows the
+       word just read, a word is shown no earlier than the second and no
+       later than the third read edge after its write and exactly when the
+       default read shows it, ``wr_ready`` and ``wr_count`` equal those of
+       the default read, and neither output follows ``rd_ready`` within a
+       cycle. Each reset alone, both together and both overlapping are
+       asserted in mid-traffic, and both outputs must be low during a reset
+       and for three edges of their side after it. ``make unit-cdc`` also
+       requires Verilator and ``read_slang`` to stop at ``DEPTH_LOG2`` of 6
+       and 9 and to elaborate at 5
+     - the address copy loaded from the pointer without its cycle of
+       delay, the bubble removed, the copy loaded only at a read edge
+       (``tests/unit/cdc/plant_registered_read.sh``)
+   * - ``window_*``, ``rejoin_*``, ``refused_shot_*``,
+       ``held_rotation_*``, ``loss_limit_change_*`` and
+       ``one_word_in_ten_*`` in ``model/tests/test_model.cc``
+     - ``make model-test``
+     - the receiver model's window of the last 32 words (bit order, the
+       word classes that enter it, words taken while lost, no clearing at a
+       rejoin or at ``set_lost()``), the refusal with exactly the loss
+       limit and one over for limits 0 to 31, the page's worked cases, a
+       refused SHOT, a changed limit, and a head of 4 bins whose link
+       corrupts every tenth word. For each of the 10 phases of that pattern
+       the head is refused at every rotation start for 20 rotations, and
+       once the link is clean it rejoins at the first rotation start at
+       which the ROTATION and the 31 words before it hold no more bad words
+       than the limit
+     - the window read after the SHOT enters it, the refusal removed, the
+       window cleared at a rejoin or at ``set_lost()``, an orphan counted
+       as bad (``model/tests/plant_window.sh``)
+
+At commit a7b8f35 the added part of ``make unit-cdc`` took 41 s on the
+shared build machine (31 s to build, 9 s for the six runs, 1 s to
+elaborate), and ``make unit-cdc model-test`` took 1 min 40 s in all. A word
+written into an empty FIFO was shown after exactly 2 read edges in every
+run, and the write side was ready 5 to 17 write cycles after a reset. The 12
+model tests take under 0.3 s with the other 56.
+
+.. list-table:: Unit test that fails
+   :header-rows: 1
+
+   * - Test
+     - First mismatch
+     - Cause
+   * - ``tb_registered_read`` with 2 ns write and 9.01 ns read half periods
+     - ``rd_data`` in the bubble is the word that refilled the slot just
+       read
+     - The crossings page says that the bubble still shows the word just
+       read. The slot is released at the read edge, and the write side can
+       fill it at its fourth edge after that, so the page holds only while
+       three write periods are longer than one read period (2.99 and 3 ns
+       against 9.01 ns fail, 3.01 ns passes). The SRAM wrapper's clocks
+       meet it both ways. The run is listed in
+       ``tests/unit/cdc/known_failures.txt``, and ``make unit-cdc`` fails on
+       any other error in it.
+
+These checks are weak or missing:
+
+* The hold of ``rd_valid`` in the first read cycle after the read side's
+  release cannot be seen at the ports, because the two-flop synchronizer
+  of the write side's state keeps ``rd_valid`` low for longer. A copy
+  without that hold passes, and so does a copy whose registered read does
+  not wait for the write side. The test only checks the three edges that
+  the page implies.
+* The testbench builds pass ``-Wno-fatal`` to Verilator, which turns the
+  ``$error`` at ``DEPTH_LOG2`` of 6 into a warning, so a testbench built
+  that way with the registered read on block storage would run without the
+  bubble. ``make unit-cdc`` checks the stop with the lint flags and with
+  ``read_slang``.
+* Icarus was not run on the new testbench, and the model's ``FrontEndModel``
+  loss rule is not part of these tests.
+
 What is not covered
 -------------------
 
