@@ -118,7 +118,7 @@ core side accepts is checked against the SRAM side, which must be running
 and out of its hold. This is the rule that the crossing model leaves out
 (see below). Its four protocol switches are planted by ``make model-plant``.
 
-.. list-table:: Runs at commit 9ac7d66, ``make model`` and ``make model-plant``
+.. list-table:: Runs at commit 0327647, ``make model`` and ``make model-plant``
    :header-rows: 1
 
    * - Run

@@ -757,7 +757,7 @@ not part of ``make test``.
        window cleared at a rejoin or at ``set_lost()``, an orphan counted
        as bad (``model/tests/plant_window.sh``)
 
-At commit a7b8f35 the added part of ``make unit-cdc`` took 41 s on the
+At commit 1cadd2a the added part of ``make unit-cdc`` took 41 s on the
 shared build machine (31 s to build, 9 s for the six runs, 1 s to
 elaborate), and ``make unit-cdc model-test`` took 1 min 40 s in all. A word
 written into an empty FIFO was shown after exactly 2 read edges in every
