@@ -59,6 +59,7 @@ module pg_top #(
   logic                       tx_rst_n;
   logic                       rx_rst_n;
   logic [3:0]                 head_rst_n;
+  logic                       sram_reset_window;
   logic [1:0]                 pll_locked;
   logic [7:0]                 domain_reset_req;
   logic [7:0]                 gate_reset_req;
@@ -124,6 +125,7 @@ module pg_top #(
     .tx_rst_n         (tx_rst_n),
     .rx_rst_n         (rx_rst_n),
     .head_rst_n       (head_rst_n),
+    .sram_reset_window (sram_reset_window),
     .pll_locked       (pll_locked),
     .phy_rst_n        (eth_rst_n)
   );
@@ -195,6 +197,7 @@ module pg_top #(
     .core_rst_n       (wrapper_core_rst_n),
     .sram_clk         (sram_clk),
     .sram_rst_n       (wrapper_sram_rst_n),
+    .sram_reset_window (sram_reset_window),
     .hist_req_valid   (hist_req_valid),
     .hist_req_ready   (hist_req_ready),
     .hist_req         (hist_req),

@@ -33,6 +33,7 @@ module pg_clocks #(
   output logic       tx_rst_n,
   output logic       rx_rst_n,
   output logic [3:0] head_rst_n,
+  output logic       sram_reset_window,
 
   output logic [1:0] pll_locked,
   output logic       phy_rst_n
@@ -275,6 +276,11 @@ module pg_clocks #(
   // The domain reset flops hold the reset high, so the synchronizers take it
   // without an inverter in front of their clear pins.
   assign domain_arst_n = ~domain_reset;
+
+  // Show an SRAM reset to the history ports from the cycle that takes its
+  // request until the hold ends. Both terms are core flops, so the ports can
+  // close in the request's own cycle, ahead of the asynchronous reset.
+  assign sram_reset_window = request[DOMAIN_SRAM] || domain_reset[DOMAIN_SRAM];
 
   // Release each head divider while its edge clock is stopped and start the
   // edge clock after it, so the divider starts on a whole edge. The restart

@@ -11,6 +11,7 @@ module pg_sram_wrapper
   input  logic                    core_rst_n,
   input  logic                    sram_clk,
   input  logic                    sram_rst_n,
+  input  logic                    sram_reset_window,
 
   input  logic [LANES-1:0]        hist_req_valid,
   output logic [LANES-1:0]        hist_req_ready,
@@ -168,10 +169,14 @@ module pg_sram_wrapper
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) open <= 1'b0;
-      else             open <= clear_done_core && (open || request_in_ready[lane]);
+      else             open <= clear_done_core && !sram_reset_window && (open || request_in_ready[lane]);
     end
 
-    assign hist_port_ready[lane] = open && clear_done_core;
+    // Close the port from the cycle of an SRAM reset command to the end of
+    // its hold. The SRAM reset reaches the queue's core side only through
+    // asynchronous clears, so without this the queue could still take a
+    // request at the reset edge or while the reset net settles.
+    assign hist_port_ready[lane] = open && clear_done_core && !sram_reset_window;
     assign hist_req_ready[lane]  = request_in_ready[lane] && hist_port_ready[lane];
   end
 

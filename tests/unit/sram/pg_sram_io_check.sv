@@ -114,6 +114,7 @@ module pg_sram_io_check (
     .core_rst_n       (core_rst_n),
     .sram_clk         (sram_clk),
     .sram_rst_n       (sram_rst_n),
+    .sram_reset_window (1'b0),
     .hist_req_valid   (hist_req_valid),
     .hist_req_ready   (hist_req_ready),
     .hist_req         (hist_req),

@@ -36,6 +36,12 @@ module tb_sram_wrapper
   pg_reset_sync core_reset (.clk(core_clk), .arst_n(!core_reset_request), .rst_n(core_rst_n));
   pg_reset_sync sram_reset (.clk(sram_clk), .arst_n(!sram_reset_request), .rst_n(sram_rst_n));
 
+  // Close the ports with the reset, which this testbench asserts with no
+  // command cycle ahead of it
+  logic sram_reset_window;
+
+  assign sram_reset_window = sram_reset_request;
+
   // design
   logic [LANES-1:0]        hist_req_valid;
   logic [LANES-1:0]        hist_req_ready;

@@ -43,7 +43,7 @@ module tb_sram_xcheck;
   assign (weak0, weak1) pad_dq = '0;
 
   pg_sram_wrapper #(.CLEAR_WORDS(64)) dut (
-    .core_clk, .core_rst_n, .sram_clk, .sram_rst_n,
+    .core_clk, .core_rst_n, .sram_clk, .sram_rst_n, .sram_reset_window (!sram_rst_n),
     .hist_req_valid, .hist_req_ready, .hist_req, .hist_rdata_valid, .hist_rdata, .hist_port_ready,
     .sram_a, .sram_dq_o, .sram_dq_oe, .sram_dq_i, .sram_ce_n, .sram_we_n
   );
