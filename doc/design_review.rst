@@ -271,11 +271,20 @@ page and in the run records, not here.
      - The core side can accept a request between an SRAM reset and the
        arrival of the reset message. The request is discarded and the lane
        drops its shot, but the specification says no port accepts a
-       transfer while the logic behind it is in reset.
-     - None yet. The SRAM domain is reset alone only by the core's reset
-       command, so the core side can go not-ready in the cycle in which it
-       issues it.
-     - no test yet
+       transfer while the logic behind it is in reset. In the design the
+       reset reaches the request queues' core side only through
+       asynchronous clears, so a queue can take a request at the edge at
+       which the reset asserts and until the reset net has settled.
+     - The SRAM domain is reset alone only by the core's reset command.
+       ``pg_clocks`` drives ``sram_reset_window`` from the cycle of the
+       request (``domain_reset_req[1]``) to the end of the sequencer's hold,
+       and the wrapper holds ``hist_port_ready`` and ``hist_req_ready`` of
+       every lane low while it is high. The port reopens only after the
+       history clear (SRAM wrapper page, SRAM reset by command).
+     - testbench ``pm_dr27_reset_window``. Murphi
+       ``history_crossing_reset_command``, and its copies without
+       ``CLOSE_AT_COMMAND`` or ``HOLD_DRAINS``, in
+       ``make model`` and ``make model-plant``
    * - DR-28
      - S
      - Since DR-23 a rejoin waits in the distributor while a lane of its

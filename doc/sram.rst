@@ -31,6 +31,12 @@ Ports
      - 1
      - sram
      - 133.33 MHz, the unshifted PLL output
+   * - ``sram_reset_window``
+     - in
+     - 1
+     - core
+     - SRAM reset requested or held by the clock and reset block (see
+       Resets)
    * - ``hist_req_valid``, ``hist_req_ready``, ``hist_req``
      - in, out, in
      - 8, 8, 8 x 163
@@ -45,7 +51,8 @@ Ports
      - out
      - 8
      - core
-     - both queues out of reset and the history clear done
+     - both queues out of reset, the history clear done and
+       ``sram_reset_window`` low
    * - ``sram_a``, ``sram_ce_n``, ``sram_we_n``
      - out
      - 20, 1, 1
@@ -302,9 +309,9 @@ first pixel arrives.
        every read in flight and every queued read word is lost. After the
        release all words are cleared again (7.86 ms).
      - ``hist_port_ready``, ``hist_req_ready`` and ``hist_rdata_valid`` fall
-       within three core cycles and stay low until the clear is done. No
-       outstanding read ever returns, so the lane drops those shots, and
-       every pixel then reads as zero.
+       in the cycle of the reset request and stay low until the clear is
+       done (see below). No outstanding read ever returns, so the lane drops
+       those shots, and every pixel then reads as zero.
    * - core domain
      - Queued requests and queued read words are lost. A request that was
        already loaded finishes on the bus, so a write lands whole, and the
@@ -320,6 +327,59 @@ A port whose domain is still in reset never takes a request, since
 presented in the first ready cycle after a reset is taken in that cycle,
 which the testbench checks for every lane after power-up, a core reset and
 an SRAM reset.
+
+SRAM reset by command
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM domain is reset alone only by a DOMAIN_RESET write with bit 1 set.
+The register block then raises ``domain_reset_req[1]`` for one core cycle,
+called C here, and the sequencer of ``pg_clocks`` asserts the SRAM reset at
+the edge that ends C. The reset reaches the core side of the request queues
+only through asynchronous clears (synchronizer, reset buffer and the
+queues' reset handshake), whose routed delay can exceed a core cycle. The
+wrapper therefore does not wait for it. ``pg_clocks`` drives
+``sram_reset_window``, which is ``domain_reset_req[1]`` ORed with the
+sequencer's reset flop of the SRAM domain, and the wrapper closes every
+port with it. Both terms are core flops, so the window reaches the ports
+through ordinary timed paths.
+
+.. list-table:: History ports of every lane around an SRAM reset request in core cycle C
+   :header-rows: 1
+
+   * - Core cycles
+     - ``sram_reset_window``
+     - ``hist_port_ready``, ``hist_req_ready``, ``hist_rdata_valid``
+   * - up to C - 1
+     - low
+     - as in operation
+   * - C to C + 129
+     - high
+     - low
+   * - C + 130 until the history clear is done
+     - low
+     - low, because the clear restarted at the reset
+   * - the clear is done
+     - low
+     - ``hist_port_ready`` rises once both sides of the request queue have
+       left reset, as after power-up
+
+No request of any lane is accepted in cycle C or in any later cycle until
+``hist_port_ready`` of that lane rises again after the clear, at least
+7.86 ms later. A request presented in cycle C is refused, and the queue
+does not write it, because the queue's write enable and ``hist_req_ready``
+are both gated by ``hist_port_ready``. A request accepted in cycle C - 1 or
+earlier is lost with the queue, and the lane drops every visit whose read
+is outstanding when the port falls in cycle C.
+
+The sequencer's reset flop is high from C + 1 to C + 129, which is the
+128-cycle hold and the cycle that ends it. Long before the hold ends, the
+reset has reached both sides of every queue and the clear done flag at the
+core side has fallen (three core cycles through its synchronizer), so the
+port cannot reopen on a stale flag when the window closes. A second request
+during the hold restarts the hold and extends the window. A testbench can
+take C from ``domain_reset_req[1]`` of ``pg_top``. The unit testbench of
+the wrapper asserts its SRAM reset with no command cycle and drives the
+window with its own reset request.
 
 Note that a core reset forgets the hazard mark of the last write. A read
 that follows, after the reset, a write loaded before it still comes late
