@@ -100,9 +100,11 @@ The model settles these points of the design:
   from its reset until cleared arrives, then clears the array and sends
   ready. A reset during a handshake restarts the SRAM side without a second
   reset message, because a second one would be answered twice.
-* At the reset message the core side empties both queues of every lane, and
-  a lane drops its open shot, whether its read is outstanding or its data
-  has arrived and the write is not yet queued.
+* At the reset message the core side empties both queues of every lane. A
+  lane whose read is outstanding drops its shot, and a lane whose data has
+  arrived never queues the write of that shot. The model has no points or
+  counters, so the lane page settles what else happens to such a shot: it
+  is processed normally and only its write is discarded.
 
 SRAM reset by command
 ---------------------
@@ -340,8 +342,11 @@ points and lane counters with the bit-exact model unless noted.
    * - Read lost to an SRAM reset
      - SRAM reset while a lane's read is in the SRAM pipeline, and while its
        data has arrived and the write is not yet queued
-     - the lane drops the shot (counter 11), no read data arrives after the
-       reset, the next read of the pixel returns zero, no lane hangs
+     - a shot whose read was in the pipeline is dropped (counter 11). A shot
+       whose data had arrived is processed and its points are sent, but its
+       write is discarded and counter 11 does not count it. No read data
+       arrives after the reset, the next read of the pixel returns zero, no
+       lane hangs
      - ``pm_sram_reset`` (outside CI)
    * - First bin of an epoch
      - rejoin at a rotation start after a mid-rotation loss
