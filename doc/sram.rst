@@ -368,8 +368,9 @@ No request of any lane is accepted in cycle C or in any later cycle until
 7.86 ms later. A request presented in cycle C is refused, and the queue
 does not write it, because the queue's write enable and ``hist_req_ready``
 are both gated by ``hist_port_ready``. A request accepted in cycle C - 1 or
-earlier is lost with the queue, and the lane drops every visit whose read
-is outstanding when the port falls in cycle C.
+earlier is in flight at the reset and meets the fate given in the table
+above, and the lane drops every visit whose read is outstanding when the
+port falls in cycle C.
 
 The sequencer's reset flop is high from C + 1 to C + 129, which is the
 128-cycle hold and the cycle that ends it. Long before the hold ends, the
