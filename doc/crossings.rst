@@ -70,6 +70,14 @@ Crossing list
      - core, tx
      - two-flop on quasi-static fields, written only while no datagram is sent
      - 1
+   * - MAC hold before a commanded tx reset (``tx_hold``)
+     - core, tx
+     - two-flop on a level
+     - 1
+   * - MAC active (``tx_active``)
+     - tx, core
+     - two-flop on a level, registered on ``tx_clk`` first
+     - 1
    * - Domain resets
      - core, every domain
      - asynchronous assertion, release through ``pg_reset_sync``

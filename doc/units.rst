@@ -73,13 +73,20 @@ one of the two.
      -
      - ``clk``, ``arst_n``, ``rst_n``. Asynchronous assertion, release after
        two clock edges.
+   * - ``pg_reset_buffer``
+     -
+     - ``clk``, ``arst_n``, ``rst_n``. One flop that gives a unit its own
+       copy of a domain reset already released on ``clk``. Asynchronous
+       assertion, release one edge after the input.
    * - ``pg_async_fifo``
-     - ``WIDTH``, ``DEPTH_LOG2``
+     - ``WIDTH``, ``DEPTH_LOG2``, ``REGISTERED_READ``, ``READ_GROUP_WIDTH``
      - ``wr_clk``, ``wr_rst_n``, ``wr_valid``, ``wr_ready``, ``wr_data``,
        ``rd_clk``, ``rd_rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data``,
        ``wr_count[DEPTH_LOG2:0]``. Gray-coded pointers. A reset on either
        side clears both sides through a handshake, and ``wr_ready`` and
-       ``rd_valid`` stay low until both sides have left reset.
+       ``rd_valid`` stay low until both sides have left reset. The
+       registered read (Clock crossings, Gray-pointer FIFO) adds a
+       bubble after each read.
    * - ``pg_ram_1r1w``
      - ``WIDTH``, ``DEPTH``
      - ``clk``, ``wr_en``, ``wr_addr``, ``wr_data``, ``rd_en``, ``rd_addr``,

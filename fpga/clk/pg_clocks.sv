@@ -212,7 +212,7 @@ module pg_clocks #(
   // Drain the wire before a commanded tx reset. A request while tx runs holds
   // the MAC from starting a frame and waits until tx_active has been low
   // after a settle time, or until the drain limit. The settle time covers the
-  // hold's way to the MAC and tx_active's way back, four core cycles at most.
+  // hold's way to the MAC and tx_active's way back, five core cycles at most.
   localparam int DRAIN_WIDTH   = $clog2(TX_DRAIN_CYCLES + 1);
   localparam int SETTLE_CYCLES = 8;
 
@@ -222,7 +222,14 @@ module pg_clocks #(
   logic                   tx_drain_done;
   logic                   tx_hold_core;
 
-  pg_sync tx_active_sync (.clk(core_clk), .rst_n(sequencer_rst_n), .d(tx_active), .q(tx_active_core));
+  logic                   tx_active_flop;
+
+  // Register tx_active on tx_clk before its synchronizer. It is an OR of
+  // the MAC's state flops, and a glitch low between two states would
+  // otherwise be sampled as an idle wire.
+  always_ff @(posedge tx_clk) tx_active_flop <= tx_active;
+
+  pg_sync tx_active_sync (.clk(core_clk), .rst_n(sequencer_rst_n), .d(tx_active_flop), .q(tx_active_core));
 
   assign tx_drain_done = tx_draining &&
                          ((tx_drain_count >= DRAIN_WIDTH'(SETTLE_CYCLES) && !tx_active_core) ||
