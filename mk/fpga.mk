@@ -45,15 +45,20 @@ synth: $(SYNTH_DIR)/pg_top.json
 # router2 finishes the whole design where the default router does not converge
 ROUTER ?= router2
 
+# Placement regions are off by default. The whole design meets its clocks
+# without them, and router2 did not converge with them on two netlists.
+# PNR_PREPACK=scripts/floorplan.py turns them on.
+PNR_PREPACK ?=
+
 $(PNR_DIR)/inputs.sha256: $(SYNTH_DIR)/pg_top.json FORCE
-	@scripts/stamp.sh $@ "seed $(SEED) router $(ROUTER) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json \
-	  fpga/pg_top.lpf scripts/floorplan.py mk/fpga.mk
+	@scripts/stamp.sh $@ "seed $(SEED) router $(ROUTER) prepack $(PNR_PREPACK) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json \
+	  fpga/pg_top.lpf $(PNR_PREPACK) mk/fpga.mk
 
 $(PNR_DIR)/pg_top.config: $(PNR_DIR)/inputs.sha256
 	@echo "pnr: nextpnr-ecp5 --placer static --router $(ROUTER) --seed $(SEED)"
 	@rm -f $@ $(PNR_DIR)/report.json
 	@status=0; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf fpga/pg_top.lpf \
-	  --placer static --router $(ROUTER) --seed $(SEED) --pre-pack scripts/floorplan.py \
+	  --placer static --router $(ROUTER) --seed $(SEED) $(if $(PNR_PREPACK),--pre-pack $(PNR_PREPACK)) \
 	  --json $(SYNTH_DIR)/pg_top.json \
 	  --textcfg $@.tmp --report $(PNR_DIR)/report.json > $(PNR_DIR)/nextpnr.log 2>&1 || status=$$?; \
 	  echo "pnr: nextpnr exited with $$status, log in $(PNR_DIR)/nextpnr.log"; \
@@ -76,12 +81,21 @@ $(PNR_DIR)/pg_top.bit: $(PNR_DIR)/pg_top.config
 
 pack: $(PNR_DIR)/pg_top.bit
 
-# route every release seed, then require the committed one and one other
-pnr-seeds:
-	@passed=""; for seed in $(RELEASE_SEEDS); do \
-	  if $(MAKE) --no-print-directory pnr SEED=$$seed; then passed="$$passed $$seed"; fi; \
+# Route every release seed side by side, since nextpnr uses one core, then
+# require the committed seed (the first) and at least one other to meet
+# every clock, and report all of them.
+pnr-seeds: $(SYNTH_DIR)/pg_top.json
+	@for seed in $(RELEASE_SEEDS); do \
+	  mkdir -p $(BUILD)/pnr/seed$$seed; \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr/seed$$seed/make.log 2>&1 & \
+	done; wait; \
+	passed=""; failed=""; \
+	for seed in $(RELEASE_SEEDS); do \
+	  if [ -f $(BUILD)/pnr/seed$$seed/pg_top.config ] && grep -q "^timing_report: PASS" $(BUILD)/pnr/seed$$seed/make.log; \
+	  then passed="$$passed $$seed"; else failed="$$failed $$seed"; fi; \
+	  grep "^timing_report:\|^pnr:" $(BUILD)/pnr/seed$$seed/make.log | sed "s/^/pnr-seeds: seed $$seed: /"; \
 	done; \
-	echo "pnr-seeds: seeds $(RELEASE_SEEDS) routed, met on:$${passed:- none}"; \
+	echo "pnr-seeds: met on:$${passed:- none}, missed on:$${failed:- none}"; \
 	first=$(firstword $(RELEASE_SEEDS)); \
 	case " $$passed " in *" $$first "*) ;; *) echo "pnr-seeds: FAIL, seed $$first misses"; exit 1 ;; esac; \
 	[ $$(echo $$passed | wc -w) -ge 2 ] || { echo "pnr-seeds: FAIL, no other seed meets timing"; exit 1; }; \
