@@ -75,7 +75,7 @@ through seven LUT levels and 13.5 ns of routing across the bridge.
 
 ## Placement
 
-![placement](img/placement_seed1.png)
+The placement image of this run was replaced by that of the release routes (`runs/release_84c5e27.md`), so that the repository holds one image.
 
 Each tile shows the unit with the most cells in it: lanes L0 to L7, bridge
 (BR), head receivers (HD), SRAM wrapper (SR), packer and transmit path (TX)
