@@ -304,8 +304,11 @@ first pixel arrives.
      - What the lanes see
    * - SRAM domain
      - The controller stops at once, and the I/O registers go idle at the
-       next SRAM clock edge while the forwarded clock keeps running. A write
-       cut short leaves part of its pixel written. Every queued request,
+       next SRAM clock edge while the forwarded clock keeps running. A word
+       whose write command has reached the pins still gets its data driven
+       two cycles later, because the data enable delay takes no reset, so
+       the SRAM never takes a write from a released bus. A write cut short
+       leaves part of its pixel written. Every queued request,
        every read in flight and every queued read word is lost. After the
        release all words are cleared again (7.86 ms).
      - ``hist_port_ready``, ``hist_req_ready`` and ``hist_rdata_valid`` fall
