@@ -87,11 +87,12 @@ tb-plant-%: $(MODEL_LIB) $(TB_SV) $(TB_CPP) $(TB_HEADERS) $(TB_PLANT_LIST)
 	@files=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) apply $* $(TB_BUILD)/plants/$*/src $(TB_DESIGN)) || \
 	  { echo "0 passed, 1 failed"; exit 1; }; \
 	test=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) test $*); \
-	echo "tb-plant-$*: verilating the copy with the fault, then running $$test"; \
+	options=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) args $*); \
+	echo "tb-plant-$*: verilating the copy with the fault, then running $$test $$options"; \
 	$(TB_VERILATOR) -Mdir $(TB_BUILD)/plants/$*/obj -o Vtb_top $$files $(TB_SV) $(abspath $(TB_CPP)) \
 	  > $(TB_BUILD)/plants/$*/build.log 2>&1 || { tail -n 20 $(TB_BUILD)/plants/$*/build.log; \
 	  echo "tb-plant-$*: build failed"; echo "0 passed, 1 failed"; exit 1; }; \
-	$(TB_BUILD)/plants/$*/obj/Vtb_top +test=$$test +seed=$(TB_SEED) $(TB_ARGS) > $(TB_BUILD)/plants/$*/run.log 2>&1; \
+	$(TB_BUILD)/plants/$*/obj/Vtb_top +test=$$test +seed=$(TB_SEED) $$options $(TB_ARGS) > $(TB_BUILD)/plants/$*/run.log 2>&1; \
 	status=$$?; grep "FAIL $$test" $(TB_BUILD)/plants/$*/run.log | tail -n 1; \
 	if [ $$status -ne 0 ] && grep -q "] FAIL $$test" $(TB_BUILD)/plants/$*/run.log; then \
 	  echo "tb-plant-$*: $$test caught the fault"; echo "1 passed, 0 failed"; \

@@ -2,6 +2,7 @@
 
 #include <cstdarg>
 #include <cstdio>
+#include <cstring>
 
 #include "checks.h"
 #include "svdpi.h"
@@ -85,6 +86,15 @@ Bench::Until Bench::cycles(uint64_t count) {
 Bench::Until Bench::wait_time(Femto duration) {
   Femto target = now() + duration;
   return until([this, target] { return now() >= target; });
+}
+
+Femto Bench::sram_phase(Femto time) const {
+  if (sram_period == 0 || time < sram_edge_time) return 0;
+  Femto phase = (time - sram_edge_time) % sram_period;
+
+  // an SRAM edge at the same femtosecond may not have been timed yet
+  if (sram_period - phase < 1000) phase = 0;
+  return phase;
 }
 
 Femto core_cycle_time(uint64_t cycle) {
@@ -223,7 +233,43 @@ extern "C" void tb_lane_sample(int lane, long long visit, long long progress, lo
   probe.shadow_holds = unsigned(holds);
 }
 
-extern "C" void tb_sram_error(const char *message) { tb::fail("SRAM model: %s", message); }
+extern "C" void tb_history_sample(int valid, int ready, int port, int waiting, int reads, int rdata_valid,
+                                  int flags) {
+  tb::Bench &b = bench();
+  tb::HistoryProbe &probe = b.history;
+  probe.valid = uint8_t(valid);
+  probe.ready = uint8_t(ready);
+  probe.port = uint8_t(port);
+  probe.waiting = uint8_t(waiting);
+  probe.reads = uint8_t(reads);
+  probe.rdata_valid = uint8_t(rdata_valid);
+  probe.reset_request = flags & 1;
+  probe.sram_released = (flags >> 1) & 1;
+  probe.clear_done = (flags >> 2) & 1;
+  probe.clear_done_core = (flags >> 3) & 1;
+  if (b.on_history_sample) b.on_history_sample();
+}
+
+extern "C" void tb_sram_edge(int clear_done) {
+  tb::Bench &b = bench();
+  tb::Femto now = b.now();
+  if (b.sram_edge_time) b.sram_period = now - b.sram_edge_time;
+  b.sram_edge_time = now;
+  if (clear_done && !b.sram_clear_done) b.sram_clears_done++;
+  b.sram_clear_done = clear_done;
+}
+
+extern "C" void tb_sram_error(const char *message) {
+  // Writes that an SRAM reset cut off after their command can be excused, to
+  // see what else a test finds behind them.
+  tb::Bench &b = bench();
+  if (b.options.excuse_undriven_writes && std::strstr(message, "with the data bus not driven")) {
+    if (b.sram_undriven_writes++ < 4) tb::note("SRAM model, excused: %s", message);
+    b.sram_write_excused = true;
+    return;
+  }
+  tb::fail("SRAM model: %s", message);
+}
 
 extern "C" int tb_sram_seed() { return int(bench().options.seed * 2654435761u); }
 
@@ -238,7 +284,10 @@ extern "C" void tb_sram_access(int write, int address, long long data) {
   } else {
     b.sram_reads++;
   }
-  if (!b.domain_released(tb::SRAM) && b.core_cycle > 0) b.sram_accesses_in_reset++;
+  // an excused write is not counted again as an access in reset
+  if (!b.domain_released(tb::SRAM) && b.core_cycle > 0 && !(write && b.sram_write_excused))
+    b.sram_accesses_in_reset++;
+  b.sram_write_excused = false;
   if (b.on_sram_access) b.on_sram_access(write, uint32_t(address), uint64_t(data));
 }
 

@@ -60,6 +60,15 @@ int run_test(VerilatedContext &context, Vtb_top &top, const TestCase &test) {
   body.start();
   Femto limit = b.now() + Femto(b.options.timeout_ms * double(fs_per_ms));
   bool passed = simulate(context, top, body, limit);
+
+  // A branch that the test forked ends here, and the test reports it.
+  if (b.branch >= 0) {
+    if (!passed && !failed()) fail("branch did not finish");
+    if (passed) note("branch %d passed", b.branch);
+    else note("branch %d failed: %s", b.branch, failure_text().c_str());
+    std::fflush(stdout);
+    _exit(passed ? 0 : 1);
+  }
   double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
   if (passed) {
     note("PASS %s (%.1f s)", test.name, seconds);
@@ -94,6 +103,7 @@ int main(int argc, char **argv) {
   if (!plusarg("scenes").empty()) b.options.scene_dir = plusarg("scenes");
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
+  b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
   int jobs = plusarg("jobs").empty() ? 2 : std::stoi(plusarg("jobs"));
   std::string log_dir = plusarg("logs").empty() ? "." : plusarg("logs");
 

@@ -15,11 +15,11 @@ def read_plants(path):
             continue
         key, _, text = line.partition(" ")
         if key == "plant":
-            current = {"name": text, "test": None, "file": None, "edits": []}
+            current = {"name": text, "test": None, "file": None, "args": "", "edits": []}
             plants[text] = current
         elif current is None:
             sys.exit(f"{path}:{number}: {key} before the first plant")
-        elif key in ("test", "file"):
+        elif key in ("test", "file", "args"):
             current[key] = text
         elif key == "old":
             if not current["edits"] or current["edits"][-1][1]:
@@ -37,7 +37,7 @@ def read_plants(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("list")
-    parser.add_argument("command", choices=["names", "test", "apply"])
+    parser.add_argument("command", choices=["names", "test", "args", "apply"])
     parser.add_argument("name", nargs="?")
     parser.add_argument("out", nargs="?")
     parser.add_argument("sources", nargs="*")
@@ -52,6 +52,9 @@ def main():
         sys.exit(f"no plant {args.name} in {args.list}")
     if args.command == "test":
         print(plant["test"])
+        return
+    if args.command == "args":
+        print(plant["args"])
         return
 
     # copy every source, then edit the planted file in the copy

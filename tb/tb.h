@@ -202,6 +202,22 @@ struct LaneProbe {
   bool event(int counter) const { return (events >> counter) & 1; }
 };
 
+// history ports and the SRAM reset as sampled after a core edge, a bit per lane
+struct HistoryProbe {
+  uint8_t valid = 0;
+  uint8_t ready = 0;
+  uint8_t port = 0;
+  uint8_t waiting = 0;
+  uint8_t reads = 0;
+  uint8_t rdata_valid = 0;
+  bool reset_request = false;
+  bool sram_released = false;
+  bool clear_done = false;
+  bool clear_done_core = false;
+
+  uint8_t taken() const { return valid & ready; }
+};
+
 class FrontEndCheck;
 class GateCheck;
 class EthernetCheck;
@@ -212,6 +228,7 @@ struct Options {
   double timeout_ms = 60.0;
   bool swap_points = false;
   bool no_history = false;
+  bool excuse_undriven_writes = false;
   bool verbose = false;
   std::string scene_dir = "tests/cases";
 };
@@ -282,6 +299,20 @@ class Bench {
   uint8_t port_down_mask = 0;
   std::array<LaneProbe, 8> lane_probe;
   std::function<void()> on_core_cycle;
+  HistoryProbe history;
+  std::function<void()> on_history_sample;
+
+  // SRAM clock edges and completed clears
+  Femto sram_edge_time = 0;
+  Femto sram_period = 0;
+  uint64_t sram_clears_done = 0;
+  bool sram_clear_done = false;
+
+  // Offset of a time from the last SRAM clock edge at or before it
+  Femto sram_phase(Femto time) const;
+
+  // branch number in a child that a test forked, -1 in the test's own process
+  int branch = -1;
 
   // checks
   std::unique_ptr<FrontEndCheck> front;
@@ -293,6 +324,8 @@ class Bench {
   uint64_t sram_writes = 0;
   uint64_t sram_nonzero_writes = 0;
   uint64_t sram_accesses_in_reset = 0;
+  uint64_t sram_undriven_writes = 0;
+  bool sram_write_excused = false;
   Femto sram_first_access = 0;
   Femto sram_last_access = 0;
   std::function<void(bool, uint32_t, uint64_t)> on_sram_access;

@@ -31,6 +31,14 @@
 `define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.queue[l].open && dut.sram_wrapper.clear_done_core)
 `define TB_ARBITER               dut.sram_wrapper.arbiter
 
+// the reset window tests: the SRAM bit of the sequencer's request, the read
+// data to the lanes, and the clear state on both sides of the wrapper
+`define TB_RESET_REQUEST     dut.domain_reset_req
+`define TB_HIST_REQUEST      dut.hist_req
+`define TB_HIST_RDATA_VALID  dut.hist_rdata_valid
+`define TB_CLEAR_DONE        dut.sram_wrapper.clear_done
+`define TB_CLEAR_DONE_CORE   dut.sram_wrapper.clear_done_core
+
 // SRAM data pin i as the FPGA drives it, at its output and tristate registers
 `define TB_FPGA_DQ_OUT(i)      dut.sram_io.data[i].out_bit
 `define TB_FPGA_DQ_RELEASED(i) dut.sram_io.data[i].release_bit

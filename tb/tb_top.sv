@@ -305,6 +305,38 @@ module tb_top #(
     end
   end
 
+  // Sample the history ports, the SRAM reset request and the clear state
+  // after every core edge, for the reset window tests
+  import "DPI-C" context function void tb_history_sample(
+    input int valid,
+    input int ready,
+    input int port,
+    input int waiting,
+    input int reads,
+    input int rdata_valid,
+    input int flags
+  );
+
+  logic [7:0] lane_waiting;
+  logic [7:0] lane_reads;
+
+  for (genvar l = 0; l < 8; l++) begin : waiting_lane
+    assign lane_waiting[l] = `TB_LANE_HISTORY(l).write_pending
+                             || `TB_LANE_HISTORY(l).issue_pointer != `TB_LANE_HISTORY(l).allocate_pointer;
+    assign lane_reads[l] = !`TB_HIST_REQUEST[l].write;
+  end
+
+  always @(negedge `TB_CORE_CLK) begin
+    tb_history_sample(int'(`TB_HIST_VALID), int'(`TB_HIST_READY), int'(`TB_PORT_READY), int'(lane_waiting),
+                      int'(lane_reads), int'(`TB_HIST_RDATA_VALID),
+                      int'({`TB_CLEAR_DONE_CORE, `TB_CLEAR_DONE, `TB_SRAM_RST_N, `TB_RESET_REQUEST[1]}));
+  end
+
+  // Time every SRAM clock edge and count the clears that complete
+  import "DPI-C" context function void tb_sram_edge(input int clear_done);
+
+  always @(posedge `TB_SRAM_CLK) tb_sram_edge(int'(`TB_CLEAR_DONE));
+
   // Status bits: core, sram, tx, rx and head resets released [7:0], history
   // ports ready [15:8], PLLs locked [17:16], a request held by a stall [18].
   int status;

@@ -1,5 +1,8 @@
 // Test list
 
+#include <sys/wait.h>
+#include <unistd.h>
+
 #include <chrono>
 #include <cmath>
 #include <random>
@@ -1378,6 +1381,571 @@ Task pm_sram_reset(Bench &b) {
   if (!failed() && !state->stale.empty()) fail("%s", state->stale.c_str());
 }
 
+
+// Reset window cases
+
+// A test forks branches from one state when several cases share the long
+// start of a scene. The children run at most jobs at once, each writes to a
+// capture file, and the test's own process copies each capture to its log
+// once the child has ended.
+struct BranchResult {
+  bool passed = false;
+  std::string failure;
+  std::vector<std::string> lines;
+};
+
+int fork_branches(Bench &b, int count, int jobs, std::vector<BranchResult> &results) {
+  std::fflush(stdout);
+  results.assign(size_t(count), {});
+  std::map<pid_t, std::pair<int, FILE *>> running;
+  int next = 0;
+  while (next < count || !running.empty()) {
+    while (next < count && int(running.size()) < jobs && !failed()) {
+      FILE *capture = std::tmpfile();
+      pid_t pid = capture ? fork() : -1;
+      if (pid < 0) {
+        fail("cannot fork branch %d", next);
+        break;
+      }
+      if (pid == 0) {
+        dup2(fileno(capture), STDOUT_FILENO);
+        b.branch = next;
+        return next;
+      }
+      running[pid] = {next, capture};
+      next++;
+    }
+    if (running.empty()) break;
+    int status = 0;
+    pid_t pid = waitpid(-1, &status, 0);
+    if (pid < 0) {
+      fail("lost %zu branches", running.size());
+      break;
+    }
+    auto found = running.find(pid);
+    if (found == running.end()) continue;
+    auto [index, capture] = found->second;
+    running.erase(found);
+
+    // copy the branch's output and pick up its verdict
+    BranchResult &result = results[size_t(index)];
+    result.passed = WIFEXITED(status) && WEXITSTATUS(status) == 0;
+    std::rewind(capture);
+    char line[4096];
+    std::string marker = "branch " + std::to_string(index) + " failed: ";
+    while (std::fgets(line, sizeof line, capture)) {
+      std::string text(line);
+      result.lines.push_back(text);
+      std::printf("  branch %2d | %s", index, text.c_str());
+      size_t at = text.find(marker);
+      if (at != std::string::npos) result.failure = text.substr(at + marker.size(), text.size() - at - marker.size() - 1);
+    }
+    std::fclose(capture);
+    if (!result.passed && result.failure.empty()) result.failure = "ended without a verdict, status " + std::to_string(status);
+    std::fflush(stdout);
+  }
+  return -1;
+}
+
+int lanes_in(uint8_t mask) { return __builtin_popcount(mask); }
+
+// The reset window of the history ports runs from the core cycle in which
+// the sequencer takes the SRAM bit of a reset request until the SRAM side is
+// out of reset with its clear done. Inside it no lane request may be taken
+// and no history port may read ready.
+struct ResetWindow {
+  std::string label;
+  bool stop_at_first = false;
+  bool armed = false;
+  bool inside = false;
+  bool over = false;
+  bool reset_seen = false;
+  uint64_t request_cycle = 0;
+  uint64_t released_cycle = 0;
+  uint64_t end_cycle = 0;
+  Femto phase = 0;
+
+  // requests offered ahead of the request
+  std::array<uint8_t, 256> recent{};
+  uint64_t samples = 0;
+  int offered_before = 0;
+  int lanes_before = 0;
+  int offering = 0;
+  int waiting = 0;
+
+  uint64_t taken = 0;
+  uint64_t ready_cycles = 0;
+  std::string first;
+
+  void sample(Bench &b) {
+    const HistoryProbe &h = b.history;
+    if (armed && !inside && !over && h.reset_request) {
+      inside = true;
+      request_cycle = b.core_cycle;
+
+      // the sequencer takes the request at the next core edge
+      phase = b.sram_phase(b.core_edge_time + b.osc_period / 2);
+      uint8_t lanes = 0;
+      for (uint8_t mask : recent) {
+        offered_before += lanes_in(mask);
+        lanes |= mask;
+      }
+      lanes_before = lanes_in(lanes);
+      offering = lanes_in(h.valid);
+      waiting = lanes_in(h.waiting);
+      note("%s: SRAM reset request in core cycle %llu, %.3f ns after an SRAM edge; %d requests of %d lanes "
+           "offered in the 256 cycles before, %d lanes offering and %d with a request waiting in the request cycle",
+           label.c_str(), (unsigned long long)request_cycle, double(phase) / double(fs_per_ns), offered_before,
+           lanes_before, offering, waiting);
+    }
+    recent[samples++ % recent.size()] = h.valid;
+    if (!inside) return;
+
+    if (!h.sram_released) reset_seen = true;
+    if (reset_seen && h.sram_released && !released_cycle) released_cycle = b.core_cycle;
+    if (reset_seen && h.sram_released && h.clear_done) {
+      inside = false;
+      over = true;
+      end_cycle = b.core_cycle;
+      note("%s: window closed %llu cycles after the request, %llu requests taken and %llu port-ready cycles in it",
+           label.c_str(), (unsigned long long)(end_cycle - request_cycle), (unsigned long long)taken,
+           (unsigned long long)ready_cycles);
+      return;
+    }
+    uint64_t after = b.core_cycle - request_cycle;
+    char text[240];
+    for (int lane = 0; lane < 8; lane++) {
+      if ((h.taken() >> lane) & 1) {
+        taken++;
+        std::snprintf(text, sizeof text,
+                      "%s: lane %d history request taken at core edge %llu, %llu cycles after the SRAM reset "
+                      "request cycle, whose edge falls %.3f ns after an SRAM edge",
+                      label.c_str(), lane, (unsigned long long)(b.core_cycle + 1), (unsigned long long)after,
+                      double(phase) / double(fs_per_ns));
+        violation(text);
+      }
+    }
+    for (int lane = 0; lane < 8; lane++) {
+      if ((h.port >> lane) & 1) {
+        ready_cycles++;
+        std::snprintf(text, sizeof text,
+                      "%s: lane %d history port ready in core cycle %llu, %llu cycles after the SRAM reset "
+                      "request cycle, whose edge falls %.3f ns after an SRAM edge",
+                      label.c_str(), lane, (unsigned long long)b.core_cycle, (unsigned long long)after,
+                      double(phase) / double(fs_per_ns));
+        violation(text);
+      }
+    }
+  }
+
+  void violation(const char *text) {
+    if (!first.empty()) return;
+    first = text;
+    if (stop_at_first) fail("%s", text);
+    else note("window: %s", text);
+  }
+};
+
+// Follow the lanes through an SRAM reset for the model. Every visit dropped
+// for the port and every write discarded at the port's fall is passed to
+// it, and every read of a pixel not written since the clear must return
+// zero.
+struct ResetFollow {
+  PairCheck pairs;
+  bool watching = false;
+  bool ready_again = false;
+  std::array<bool, 8> fallen{};
+  std::array<bool, 8> in_flight{};
+  std::array<uint64_t, 8> drops{};
+  std::array<bool, 8> resumed{};
+  std::set<uint32_t> written_since_clear;
+  uint64_t reads_checked = 0;
+  std::string stale;
+
+  void cycle(Bench &b) {
+    pairs.cycle(b);
+    if (!watching) return;
+    for (int lane = 0; lane < 8; lane++) {
+      const LaneProbe &probe = b.lane_probe[lane];
+      int head = lane / 2;
+      if (!fallen[lane] && !b.port_ready(lane)) {
+        fallen[lane] = true;
+        in_flight[lane] = probe.read_in_flight;
+        if (probe.write_pending)
+          b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
+      }
+      if (probe.event(pg::LANE_DROPPED_NOT_READY)) {
+        b.gate->model->drop_shot(lane, head, int(probe.visit_channel), int(probe.visit_bin), probe.visit_rotation);
+        drops[lane]++;
+      }
+      bool completed_visit = probe.event(pg::LANE_SHOTS) || probe.event(pg::LANE_FILLED_VISITS);
+      if (completed_visit && !b.port_ready(lane))
+        b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.visit_channel, probe.visit_bin));
+      if (completed_visit && ready_again) resumed[lane] = true;
+    }
+  }
+
+  void access(bool write, uint32_t address, uint64_t data) {
+    if (!ready_again) return;
+    if (write) {
+      written_since_clear.insert(address >> 2);
+    } else if (!written_since_clear.count(address >> 2)) {
+      reads_checked++;
+      if (data != 0 && stale.empty()) {
+        char text[120];
+        std::snprintf(text, sizeof text, "read of %05x after the clear returned %09llx", address,
+                      (unsigned long long)data);
+        stale = text;
+      }
+    }
+  }
+
+  uint64_t dropped() const {
+    uint64_t total = 0;
+    for (uint64_t count : drops) total += count;
+    return total;
+  }
+};
+
+// Start following the lanes with the model held and its history cleared,
+// right ahead of an SRAM reset command.
+std::shared_ptr<ResetFollow> follow_reset(Bench &b) {
+  auto follow = std::make_shared<ResetFollow>();
+  b.gate->model->clear_history();
+  follow->watching = true;
+  b.on_core_cycle = [&b, follow] { follow->cycle(b); };
+  auto old_access = b.on_sram_access;
+  b.on_sram_access = [follow, old_access](bool write, uint32_t address, uint64_t data) {
+    old_access(write, address, data);
+    follow->access(write, address, data);
+  };
+  return follow;
+}
+
+// Cut a scene after its first rotations, which is enough to read pixels
+// written since the clear.
+void keep_rotations(Run &run, int head, uint32_t rotations) {
+  uint32_t seen = 0;
+  Femto cut = ~Femto(0);
+  for (const pg::SceneEvent &event : run.events) {
+    if (event.head != head || !is_type(event, pg::WordType::ROTATION)) continue;
+    if (seen++ == rotations) {
+      cut = Femto(event.time_ps) * 1000;
+      break;
+    }
+  }
+  std::vector<pg::SceneEvent> kept;
+  for (const pg::SceneEvent &event : run.events)
+    if (Femto(event.time_ps) * 1000 < cut) kept.push_back(event);
+  note("scene edit: %zu of %zu events kept, the first %u rotations of head %d", kept.size(), run.events.size(),
+       rotations, head);
+  run.events.swap(kept);
+}
+
+// Wait for the ports to fall and to reopen after the clear, check that every
+// lane has dropped what it held, play two rotations of head 1 and compare
+// everything with the model.
+Task come_back(Bench &b, std::shared_ptr<ResetFollow> follow, Femto asserted) {
+  co_await b.until([&b] {
+    for (int lane = 0; lane < 8; lane++)
+      if (b.port_ready(lane)) return false;
+    return true;
+  });
+  co_await b.until([&b] {
+    for (int lane = 0; lane < 8; lane++)
+      if (!b.port_ready(lane)) return false;
+    return true;
+  });
+  follow->ready_again = true;
+  note("history ports ready again %s after the reset", time_text(b.now() - asserted).c_str());
+
+  co_await b.cycles(100);
+  for (int lane = 0; lane < 8 && !failed(); lane++)
+    if (b.lane_probe[lane].state != LaneProbe::IDLE || b.lane_probe[lane].token_free < 511)
+      fail("lane %d still holds tokens %s after the SRAM reset", lane, time_text(b.now() - asserted).c_str());
+  if (failed()) co_return;
+  for (int head = 0; head < 4; head++) b.gate->hold(head, false);
+
+  Run again = load(b, "tb_protocol");
+  keep_rotations(again, 1, 2);
+  play(b, again);
+  ResetFollow *lanes = follow.get();
+  co_await b.until([lanes] { return (lanes->resumed[2] && lanes->resumed[3]) || failed(); });
+  note("lanes 2 and 3 completed visits after the clear");
+  for (int lane = 0; lane < 8 && !failed(); lane++)
+    if (follow->in_flight[lane] && follow->drops[lane] == 0)
+      fail("lane %d had a read in flight at the SRAM reset and dropped no visit", lane);
+  if (!failed() && b.sram_accesses_in_reset)
+    fail("%llu SRAM accesses while the SRAM domain was in reset", (unsigned long long)b.sram_accesses_in_reset);
+  co_await wind_down(b, again);
+  follow->pairs.report();
+  note("%llu visits dropped, %llu discarded writes taken out of the model's, %llu reads of pixels not written since "
+       "the clear checked", (unsigned long long)follow->dropped(), (unsigned long long)b.gate->writes_discarded,
+       (unsigned long long)follow->reads_checked);
+  if (!failed() && !follow->stale.empty()) fail("%s", follow->stale.c_str());
+  if (!failed() && follow->reads_checked == 0) fail("no read of a pixel not written since the clear was seen");
+}
+
+// DR-27: an SRAM reset command at many phases of the core and SRAM clocks
+// under full-rate traffic. The earlier command times are forked branches
+// that watch the window until 200 cycles after the SRAM reset is released,
+// and the last one watches it to the end of the clear and then compares
+// with the model.
+Task pm_dr27_reset_window(Bench &b) {
+  constexpr int command_times = 24;
+  Run run = load(b, "tb_full_rate");
+  co_await configure(b, run);
+  play(b, run);
+  Femto when = run.start + run.header.head[0].start_ps * 1000 + rotation_time(run) + 30 * fs_per_us;
+  auto window = std::make_shared<ResetWindow>();
+  b.on_history_sample = [&b, window] { window->sample(b); };
+
+  // Hold the model 50 us ahead, because it decides a shot before the lane's
+  // read returns.
+  co_await b.until([&b, when] { return b.now() >= when - 50 * fs_per_us; });
+  for (int head = 0; head < 4; head++) b.gate->hold(head, true);
+  co_await b.until([&b, when] { return b.now() >= when; });
+
+  note("forking %d SRAM reset command times, one core cycle apart", command_times - 1);
+  std::vector<BranchResult> results;
+  int branch = fork_branches(b, command_times - 1, 2, results);
+  int index = branch >= 0 ? branch : command_times - 1;
+  window->label = "command time " + std::to_string(index);
+  window->stop_at_first = branch >= 0;
+  if (failed()) co_return;
+  co_await b.cycles(uint64_t(index));
+
+  // earlier command times: the window up to 200 cycles after the release
+  if (branch >= 0) {
+    window->armed = true;
+    co_await b.write(reg::domain_reset, 1u << SRAM);
+    ResetWindow *watch = window.get();
+    co_await b.until([&b, watch] {
+      return (watch->released_cycle && b.core_cycle >= watch->released_cycle + 200) || failed();
+    });
+    if (!failed() && window->offered_before < 8)
+      fail("%s: only %d history requests were offered in the 256 cycles before the reset request",
+           window->label.c_str(), window->offered_before);
+    b.on_history_sample = nullptr;
+    co_return;
+  }
+
+  // last command time: the whole window, then the model after the clear
+  auto follow = follow_reset(b);
+  window->armed = true;
+  note("%s: resetting the SRAM domain with the model held and its history cleared", window->label.c_str());
+  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.until([&b] { return !b.domain_released(SRAM); });
+  co_await come_back(b, follow, b.now());
+  b.on_core_cycle = nullptr;
+  b.on_history_sample = nullptr;
+  if (!failed() && !window->over) fail("%s: the reset window never closed", window->label.c_str());
+  if (!failed() && window->offered_before < 8)
+    fail("%s: only %d history requests were offered in the 256 cycles before the reset request",
+         window->label.c_str(), window->offered_before);
+
+  // every command time, in order
+  int waiting_times = 0, failing_times = 0, taken_times = 0;
+  std::string first;
+  for (int time = 0; time < command_times; time++) {
+    bool passed = time < command_times - 1 ? results[size_t(time)].passed : window->first.empty();
+    std::string text = time < command_times - 1 ? results[size_t(time)].failure : window->first;
+    int offering = 0, waiting = 0;
+    if (time < command_times - 1) {
+      for (const std::string &line : results[size_t(time)].lines) {
+        size_t at = line.find(" requests of ");
+        size_t lanes = line.find(" lanes offering and ");
+        if (at != std::string::npos && lanes != std::string::npos) {
+          size_t start = line.rfind(", ", lanes);
+          std::sscanf(line.c_str() + start, ", %d lanes offering and %d", &offering, &waiting);
+        }
+      }
+    } else {
+      offering = window->offering;
+      waiting = window->waiting;
+    }
+    if (waiting) waiting_times++;
+    if (!passed) failing_times++;
+    if (text.find("request taken") != std::string::npos) taken_times++;
+    note("command time %2d, %d lanes offering and %d with a request waiting in the request cycle: %s", time,
+         offering, waiting, passed ? "window clean" : text.c_str());
+    if (!passed && first.empty()) first = text;
+  }
+  note("%d of %d command times had a lane with a request waiting in the request cycle, %d failed, %d of them on "
+       "a request taken", waiting_times, command_times, failing_times, taken_times);
+  if (!first.empty())
+    fail("%s (%d of %d command times failed, %d on a request taken)", first.c_str(), failing_times, command_times,
+         taken_times);
+  else if (!failed() && waiting_times == 0)
+    fail("no command time had a lane with a request waiting in the request cycle");
+}
+
+// DR-26: a second SRAM reset while the first one's handshake is in
+// progress, at four points, each a forked branch. The design must come back
+// exactly once.
+Task pm_dr26_double_reset(Bench &b) {
+  static const char *points[4] = {"during the sequencer's hold", "at the release of the SRAM reset",
+                                  "1 ms into the clear", "64 SRAM cycles before the clear ends"};
+  Run run = load(b, "tb_full_rate");
+  co_await configure(b, run);
+  play(b, run);
+  Femto when = run.start + run.header.head[0].start_ps * 1000 + rotation_time(run) + 30 * fs_per_us;
+
+  struct State {
+    ResetWindow window;
+    bool watching = false;
+    uint64_t first_request = 0;
+    uint64_t second_request = 0;
+    uint64_t clears_at_first = 0;
+    uint64_t writes_at_release = 0;
+    bool released_once = false;
+    bool second_inside = false;
+    bool second_reset_seen = false;
+    uint64_t writes_at_second_reset = 0;
+    uint64_t writes_at_clear_done = 0;
+    uint64_t clears_seen = 0;
+    std::array<uint8_t, 8> rises{};
+    std::array<bool, 8> fell_after_rise{};
+    uint8_t last_port = 0xff;
+    uint64_t rdata_in_reset = 0;
+    std::string rdata_first;
+    std::array<int, 8> outstanding{};
+    std::string unasked;
+  };
+  auto state = std::make_shared<State>();
+  b.on_history_sample = [&b, state] {
+    State &s = *state;
+    const HistoryProbe &h = b.history;
+    s.window.sample(b);
+    if (!s.watching) return;
+    if (!s.first_request && h.reset_request) s.first_request = b.core_cycle;
+    if (s.second_request == 0 && s.window.inside) {
+      s.second_request = b.core_cycle;
+      s.second_inside = b.sram_clears_done == s.clears_at_first;
+    }
+    if (s.second_request && !s.second_reset_seen && !h.sram_released) {
+      s.second_reset_seen = true;
+      s.writes_at_second_reset = b.sram_writes;
+    }
+    if (b.sram_clears_done != s.clears_at_first + s.clears_seen) {
+      s.clears_seen = b.sram_clears_done - s.clears_at_first;
+      s.writes_at_clear_done = b.sram_writes;
+    }
+    if (s.first_request && h.sram_released && !s.released_once && b.core_cycle > s.first_request + 2) {
+      s.released_once = true;
+      s.writes_at_release = b.sram_writes;
+    }
+
+    // port reopenings, and read data against the reads taken since
+    for (int lane = 0; lane < 8; lane++) {
+      bool port = (h.port >> lane) & 1, was = (s.last_port >> lane) & 1;
+      if (port && !was) {
+        s.rises[lane]++;
+        s.outstanding[lane] = 0;
+      }
+      if (!port && was && s.rises[lane]) s.fell_after_rise[lane] = true;
+      bool data = (h.rdata_valid >> lane) & 1;
+      if (data && s.first_request && b.core_cycle > s.first_request && s.rises[lane] == 0) {
+        s.rdata_in_reset++;
+        if (s.rdata_first.empty())
+          s.rdata_first = "lane " + std::to_string(lane) + " took read data " +
+                          std::to_string(b.core_cycle - s.first_request) +
+                          " cycles after the first reset request, before its port reopened";
+      }
+      if (data && s.rises[lane]) {
+        if (s.outstanding[lane] == 0 && s.unasked.empty())
+          s.unasked = "lane " + std::to_string(lane) + " took read data after the clear with no read outstanding";
+        s.outstanding[lane]--;
+      }
+      if (((h.taken() & h.reads) >> lane) & 1 && s.rises[lane]) s.outstanding[lane]++;
+    }
+    s.last_port = h.port;
+  };
+
+  co_await b.until([&b, when] { return b.now() >= when - 50 * fs_per_us; });
+  for (int head = 0; head < 4; head++) b.gate->hold(head, true);
+  co_await b.until([&b, when] { return b.now() >= when; });
+
+  // first reset
+  auto follow = follow_reset(b);
+  state->clears_at_first = b.sram_clears_done;
+  state->last_port = b.history.port;
+  state->watching = true;
+  note("first SRAM reset, with the model held and its history cleared");
+  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.until([&b] { return !b.domain_released(SRAM); });
+  Femto asserted = b.now();
+
+  note("forking the second reset at %d points of the first one's handshake", 4);
+  std::vector<BranchResult> results;
+  int branch = fork_branches(b, 4, 2, results);
+  if (branch < 0) {
+    b.on_core_cycle = nullptr;
+    b.on_history_sample = nullptr;
+    if (failed()) co_return;
+    for (int point = 0; point < 4; point++)
+      note("second reset %s: %s", points[point],
+           results[size_t(point)].passed ? "came back once" : results[size_t(point)].failure.c_str());
+    for (int point = 0; point < 4; point++)
+      if (!results[size_t(point)].passed) {
+        fail("second reset %s: %s", points[point], results[size_t(point)].failure.c_str());
+        break;
+      }
+    co_return;
+  }
+
+  // second reset at this branch's point
+  State *s = state.get();
+  s->window.label = std::string("second reset ") + points[branch];
+  if (branch == 0) {
+    co_await b.until([&b, s] { return b.core_cycle >= s->first_request + 40; });
+  } else if (branch == 1) {
+    co_await b.until([&b] { return b.domain_released(SRAM); });
+  } else if (branch == 2) {
+    co_await b.until([&b] { return b.domain_released(SRAM); });
+    co_await b.wait_time(fs_per_ms);
+  } else {
+    co_await b.until([s] { return s->released_once; });
+    co_await b.until([&b, s] { return b.sram_writes >= s->writes_at_release + (1u << 20) - 64; });
+  }
+  s->window.armed = true;
+  note("%s", s->window.label.c_str());
+  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.until([s] { return s->second_request != 0 || failed(); });
+  if (!s->second_inside) {
+    fail("the second reset request came after the first clear had finished");
+    co_return;
+  }
+  co_await come_back(b, follow, asserted);
+  b.on_core_cycle = nullptr;
+  b.on_history_sample = nullptr;
+  if (failed()) co_return;
+
+  // exactly one return
+  if (b.sram_undriven_writes)
+    note("%llu SRAM writes with an undriven bus excused", (unsigned long long)b.sram_undriven_writes);
+  note("%llu clears finished after the first request, %llu SRAM writes from the second reset to the clear's end, "
+       "SRAM reset released %llu cycles after the second request",
+       (unsigned long long)s->clears_seen, (unsigned long long)(s->writes_at_clear_done - s->writes_at_second_reset),
+       (unsigned long long)(s->window.released_cycle - s->second_request));
+  if (!s->window.first.empty()) fail("%s", s->window.first.c_str());
+  else if (!s->window.over) fail("the window of the second reset never closed");
+  else if (s->clears_seen != 1) fail("the SRAM side finished %llu clears after the first reset request",
+                                    (unsigned long long)s->clears_seen);
+  else if (s->writes_at_clear_done - s->writes_at_second_reset < (1u << 20))
+    fail("only %llu SRAM words were written between the second reset and the end of the clear",
+         (unsigned long long)(s->writes_at_clear_done - s->writes_at_second_reset));
+  else if (s->window.released_cycle - s->second_request < 128)
+    fail("the SRAM reset was released %llu cycles after the second request, under the 128-cycle hold",
+         (unsigned long long)(s->window.released_cycle - s->second_request));
+  else if (!s->rdata_first.empty()) fail("%s", s->rdata_first.c_str());
+  else if (!s->unasked.empty()) fail("%s", s->unasked.c_str());
+  for (int lane = 0; lane < 8 && !failed(); lane++) {
+    if (s->rises[lane] != 1) fail("lane %d's history port reopened %d times", lane, s->rises[lane]);
+    else if (s->fell_after_rise[lane]) fail("lane %d's history port fell again after it reopened", lane);
+  }
+}
+
 }  // namespace
 
 const std::vector<TestCase> &test_list() {
@@ -1446,6 +2014,10 @@ const std::vector<TestCase> &test_list() {
       {"pm_sram_reset", "SRAM reset with reads in flight, drops passed to the model", false, pm_sram_reset},
       {"pm_lost_halo_wait", "head lost for good while lane 2 waits at channel 15", true, pm_lost_halo_wait},
       {"pm_filled_halo", "(16, 5) lost and filled while lane 2 is held before (15, 4)", true, pm_filled_halo},
+      {"pm_dr27_reset_window", "SRAM reset commands at 24 clock phases, no port open in reset", false,
+       pm_dr27_reset_window},
+      {"pm_dr26_double_reset", "a second SRAM reset at four points of the first one's handshake", false,
+       pm_dr26_double_reset},
   };
   return list;
 }
