@@ -692,7 +692,7 @@ Task pm_first_bin(Bench &b) {
     }
   };
 
-  co_await b.until([&b, &run, state] { return state->rejoined || b.now() > run.end; });
+  co_await b.until([&b, &run, state = state.get()] { return state->rejoined || b.now() > run.end; });
   // the first bin after power-up is the first bin of an epoch too
   for (int k = 0; k < 2 && !failed(); k++)
     if (!state->done_first[k])
@@ -702,7 +702,7 @@ Task pm_first_bin(Bench &b) {
     fail("head 1 was not lost in mid-rotation: lane 2 had completed position %lld", (long long)state->lost_at);
   note("head 1 lost in bin %lld of rotation 1 and rejoined, waiting for (15, 0) and (16, 0)",
        (long long)(state->lost_at / 32 % 2048));
-  co_await b.until([&b, state] {
+  co_await b.until([&b, state = state.get()] {
     return (state->done[0] && state->done[1]) || b.now() > state->rejoin_time + 200 * fs_per_us;
   });
   for (int k = 0; k < 2 && !failed(); k++) {
@@ -775,9 +775,9 @@ Task pm_slow_rejoin(Bench &b) {
   co_await b.until([&b, &run, hold_from] { return b.now() >= run.start + hold_from; });
   note("holding the history port of lane 3 from (14, 5) of rotation 1");
   state->hold = true;
-  co_await b.until([&b, &run, state] { return state->rejoined || b.now() > run.end; });
+  co_await b.until([&b, &run, state = state.get()] { return state->rejoined || b.now() > run.end; });
   if (!state->rejoined) fail("head 1 never rejoined after its loss");
-  co_await b.until([&b, state] {
+  co_await b.until([&b, state = state.get()] {
     return (state->waiting_since && b.now() >= state->waiting_since + 2 * fs_per_us) ||
            b.now() > state->rejoin_time + 150 * fs_per_us;
   });
@@ -866,14 +866,14 @@ Task pm_stale_halo(Bench &b) {
     }
   };
 
-  co_await b.until([&b, &run, state] { return state->rejoined || b.now() > run.end; });
+  co_await b.until([&b, &run, state = state.get()] { return state->rejoined || b.now() > run.end; });
   if (!state->rejoined) fail("head 1 never rejoined after its loss");
   note("head 1 rejoined at rotation 1 again, closing the history port of lane 2");
-  co_await b.until([&b, state] { return state->resumed || b.now() > state->rejoin_time + 300 * fs_per_us; });
+  co_await b.until([&b, state = state.get()] { return state->resumed || b.now() > state->rejoin_time + 300 * fs_per_us; });
   if (!state->dropped_edge) fail("lane 2 never dropped (15, 0) of the new epoch");
   else if (!state->resumed) fail("lane 2 never completed a visit after its port opened again");
   note("lane 2 dropped %llu visits, up to (15, 0) of the new epoch", (unsigned long long)state->drops);
-  co_await b.until([&b, state] { return state->checked || b.now() > state->rejoin_time + 400 * fs_per_us; });
+  co_await b.until([&b, state = state.get()] { return state->checked || b.now() > state->rejoin_time + 400 * fs_per_us; });
   if (!state->checked) fail("lane 3 never took (16, 1) of the new epoch");
   else if (!state->stale.valid || state->stale.epoch == state->odd_epoch)
     fail("lane 3 held no halo entry (15, 0) of the old epoch at (16, 1) of the new one");
@@ -947,7 +947,7 @@ Task pm_control_full(Bench &b, Femto release_after) {
     }
     uint64_t seen = state->rotations;
     Femto wait_limit = b.now() + rotation + 50 * fs_per_us;
-    co_await b.until([&b, state, seen, wait_limit] { return state->rotations > seen || b.now() > wait_limit; });
+    co_await b.until([&b, state = state.get(), seen, wait_limit] { return state->rotations > seen || b.now() > wait_limit; });
     co_await b.cycles(20);
   }
 
@@ -957,7 +957,7 @@ Task pm_control_full(Bench &b, Femto release_after) {
   b.front->link_cut(1, asserted);
   note("resetting the head 1 domain with lane 2 one entry short of full");
   co_await b.write(reg::domain_reset, 1u << (HEAD0 + 1));
-  co_await b.until([&b, state, asserted] { return state->lost || b.now() > asserted + 20 * fs_per_us; });
+  co_await b.until([&b, state = state.get(), asserted] { return state->lost || b.now() > asserted + 20 * fs_per_us; });
   if (!state->lost) fail("no LOST token reached lane 2 within 20 us of the head reset");
   Femto rejoin_word = 0;
   for (uint32_t r = 2; r <= 7 && !rejoin_word; r++) {
@@ -973,7 +973,7 @@ Task pm_control_full(Bench &b, Femto release_after) {
   // The rejoin and the words behind it wait for lane 2 to free an entry.
   // Points of returns that arrive before lane 2 has worked off the backlog of
   // the hold may exceed the latency bound, and are excused.
-  co_await b.until([&b, state, rejoin_word] { return state->rejoined || b.now() > rejoin_word + 1000 * fs_per_us; });
+  co_await b.until([&b, state = state.get(), rejoin_word] { return state->rejoined || b.now() > rejoin_word + 1000 * fs_per_us; });
   b.front->end_held(1, b.now() + 20 * fs_per_us);
   co_await b.until([&b, rejoin_word] {
     return b.lane_probe[2].token_free >= 500 || b.now() > rejoin_word + 3000 * fs_per_us;
@@ -1074,7 +1074,7 @@ Task pm_lost_halo_wait(Bench &b) {
   b.front->end_held(1, released + 100 * fs_per_us);
   note("head 1 lost with %llu SHOTs refused, lane 3 released", (unsigned long long)refused);
 
-  co_await b.until([&b, state, released] { return state->lost_time || b.now() > released + 1000 * fs_per_us; });
+  co_await b.until([&b, state = state.get(), released] { return state->lost_time || b.now() > released + 1000 * fs_per_us; });
   if (!state->lost_time) fail("lane 3 never took the LOST token of head 1");
   else if (!state->waiting_at_lost) fail("lane 2 was not in a halo wait at channel 15 when lane 3 took the LOST token");
   else note("lane 3 took the LOST token while lane 2 waited at (15, %u) of rotation %u", state->wait_bin,
@@ -1129,7 +1129,7 @@ Task pm_filled_halo(Bench &b) {
     if (!s.edge_done && completed(even) && at(even, 15, 4, 1)) s.edge_done = b.now();
   };
 
-  co_await b.until([&b, &run, state, limit] {
+  co_await b.until([&b, &run, state = state.get(), limit] {
     return (state->fill_since && b.now() >= state->fill_since + 2 * fs_per_us) || b.now() > run.start + limit;
   });
   state->hold = false;
@@ -1208,7 +1208,7 @@ Task pm_same_address(Bench &b) {
     }
   };
 
-  co_await b.until([&b, &run, state] { return state->open || b.now() > run.end; });
+  co_await b.until([&b, &run, state = state.get()] { return state->open || b.now() > run.end; });
   if (!state->held) fail("lane 2 never voted (0, 0) of rotation 2");
   else if (!state->open) fail("lane 2 never opened (0, 0) of rotation 3 while held");
   co_await b.cycles(20);
@@ -1217,7 +1217,7 @@ Task pm_same_address(Bench &b) {
   state->hold = false;
   Femto released = b.now();
   note("lane 2 released with the write of pixel %u and its read of the new epoch waiting", pixel);
-  co_await b.until([&b, state, released] {
+  co_await b.until([&b, state = state.get(), released] {
     return state->read_seen || failed() || b.now() > released + 100 * fs_per_us;
   });
   if (!failed() && !state->read_seen) fail("lane 2 did not read pixel %u within 100 us of its release", pixel);
@@ -1350,7 +1350,7 @@ Task pm_sram_reset(Bench &b) {
   for (int head = 0; head < 4; head++) b.gate->hold(head, false);
   Run again = load(b, "tb_protocol");
   play(b, again);
-  co_await b.until([&b, state] {
+  co_await b.until([&b, state = state.get()] {
     bool all = true;
     for (int lane = 2; lane < 4; lane++) all = all && state->resumed[lane];
     return all || failed();
