@@ -280,6 +280,27 @@ the lane then counts overruns that the model does not (see the lane page).
        read data without its write. Each lane with a read in flight drops a
        visit, the SRAM sees no access in reset, and every read of a pixel
        not written since the clear returns zero
+   * - ``pm_dr27_reset_window``
+     - SRAM reset commands through the register port at 24 command times,
+       one core cycle apart, in ``tb_full_rate`` 30 us into its second
+       rotation. The first 23 are branches that watch their window until 200
+       cycles after the SRAM reset is released. The last watches the whole
+       window, and the model is held and cleared as in ``pm_sram_reset``.
+       Two rotations of head 1 from ``tb_protocol`` follow the clear
+     - every window is clean. At least 8 requests were offered in the 256
+       cycles before each request, and at some command time a lane had a
+       request waiting in the request cycle
+   * - ``pm_dr26_double_reset``
+     - a first SRAM reset as in ``pm_dr27_reset_window``, then four branches
+       that each issue a second one: 40 cycles into the sequencer's hold, at
+       the release of the SRAM reset, 1 ms into the clear and 64 SRAM cycles
+       before the clear ends. Each branch then plays two rotations of head 1
+     - the second request came before the first clear finished. Its window
+       is clean, the SRAM reset is held 128 cycles after it, exactly one clear
+       finishes, with all 1,048,576 words written after the second reset,
+       each port reopens once and never falls again, no read data reaches a
+       lane between the first reset and the reopening, read data after it
+       only answers reads taken after it, and the model comparison passes
 
 The model loses SHOTs (16, b - 1) to (31, b - 1) on the link for the head
 lost during a halo wait. On the link that is 28 us without a good word, so
@@ -289,6 +310,36 @@ refusals of its full queue, which the lane treats like SHOTs lost on the
 link. For the same-address hold the model also asks for requests of other
 lanes between the write and the read. Only head 1 runs in
 ``pm_same_address``, so no other request came between them.
+
+Reset window cases
+~~~~~~~~~~~~~~~~~~
+
+The SRAM domain is reset alone only through DOMAIN_RESET. Its reset window
+runs from the core cycle in which the sequencer's request for the SRAM
+domain is high until the SRAM side is out of reset and its history clear is
+done. Inside the window no lane request may be taken (``hist_req_valid`` and
+``hist_req_ready`` high together at a core edge) and no history port may read
+ready. After every core edge the testbench samples, at the wrapper, each
+lane's request valid and ready, whether the request is a read, whether a
+request waits in the lane, the port ready and the read data valid, together
+with the request bit, the SRAM reset and the clear state on both sides. It
+also times every SRAM clock edge and counts the clears that finish.
+
+A window fails on its first taken request or ready port and names the lane,
+the core cycle, the distance from the request cycle and how far the edge
+that asserts the reset falls after an SRAM edge. Because the core and SRAM
+clocks come from one PLL (20 ns against 7.5 ns), a core edge falls at only
+three positions in the SRAM period: 0, 2.5 and 5.0 ns.
+
+Several cases share a long start, so a test can fork branches from one
+state. Each branch is a child process with its own log, run at most two at
+a time, and the test copies each branch's log into its own when the branch
+ends, prefixed with ``branch N |``, and judges the branches together.
+
+``+excuse_undriven_writes`` turns the SRAM model's check of a write with an
+undriven bus into a note, and such a write is not counted again as an SRAM
+access in reset. It is for diagnosis only. No CI target uses it, and the
+one plant that does says why in the plant list.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -469,6 +520,12 @@ loads it.
    * - ``pm_sram_reset``
      - no
      - SRAM reset with reads in flight, every drop passed to the model (DR-1)
+   * - ``pm_dr27_reset_window``
+     - no
+     - no port open in the SRAM reset window, 24 command times (DR-27)
+   * - ``pm_dr26_double_reset``
+     - no
+     - a second SRAM reset at four points of the first one's handshake (DR-26)
 
 The DR-8 check is ``make tb-dr8``. It runs ``clean`` with the fifth and
 sixth points of lane 0 swapped as they come off the wire, and it passes only
@@ -658,6 +715,11 @@ mismatch below.
      - ``CLEAR_CORE_SIDE``
      - lane 0 still held tokens 7.87 ms after the SRAM reset, and lane 7 had
        a read in flight at the reset and dropped no visit
+   * - ``second_clear``
+     - two resets in ``history_crossing`` (DR-26)
+     - the SRAM side finished 2 clears after the first reset request, with
+       the second reset at the release of the first one (also 1 ms into the
+       clear and 64 SRAM cycles before its end), at commit 009b6c2
 
 Removing only ``!has_predecessor ||`` from the release, which is the
 model's ``EPOCH_RELEASE`` taken literally, was not caught: ``pm_first_bin``
@@ -685,10 +747,32 @@ which never completes, as in the model.
        still high, returns to its search and forwards nothing more, and the
        good-word rule flags the head lost again.
 
+   * - ``pm_dr27_reset_window``
+     - command time 0: lane 0 history port ready in core cycle 419335, the
+       request cycle
+     - A request is accepted between the SRAM reset command and the arrival
+       of the reset at the core side (DR-27). The ports close only when the
+       cleared state has crossed back to the core, and the request queue
+       takes a request at the edge that asserts the SRAM reset.
+   * - ``pm_dr26_double_reset``
+     - second reset at the release of the SRAM reset: the SRAM model saw a
+       write to word 00006 with the data bus not driven
+     - A reset during the clear cuts off a clear write that the SRAM has
+       already registered, and the SRAM takes it from an undriven bus.
+
 The receiver now leaves a rejoin only on a loss that the core flagged after
 taking it (DR-28, commit 8a8235e), so ``pm_control_held`` passes and is no
 longer listed in ``tb/known_failures.txt``. The CI set passed 31 of 31 at
 that commit.
+
+With the history port window of DR-27 (commit 59fcb4e) and the controller's
+data enable delay kept off the reset (commit 542be92),
+``pm_dr27_reset_window`` passes and is no longer listed.
+``pm_dr26_double_reset`` then passed at three of its four points and failed
+at the point 1 ms into the clear, because the SRAM model counts a write as
+an access at its data phase, which now comes after the reset for a write
+whose command reached the pins before it. It stays listed in
+``tb/known_failures.txt`` with that cause.
 
 Each check was seen to fail on a bad input while the testbench was brought
 up. The cell checks failed on an earlier PLL model that timed its edges
@@ -798,6 +882,90 @@ These checks are weak or missing:
 * Icarus was not run on the new testbench, and the model's ``FrontEndModel``
   loss rule is not part of these tests.
 
+Reset window tests
+~~~~~~~~~~~~~~~~~~
+
+The figures below come from runs of commit 009b6c2 on the shared build
+machine, with their logs in ``build/tb/logs``. Both tests are left out of
+CI, because each simulates at least one 7.87 ms clear after its own reset
+on top of the power-up's, which takes about a minute of wall time alone.
+``pm_dr27_reset_window`` took 142.8 s and ``pm_dr26_double_reset`` 139.1 s
+after a power-up clear of 43.8 s, run side by side. At the same commit
+``make tb-ci`` ran its 31 tests in 6 min 41 s, with 30 passing and
+``pm_control_held`` failing as listed, and the change of the protocol
+tests' waits to plain pointers changed no result.
+
+``pm_dr27_reset_window`` fails at all 24 command times, as DR-27 expects.
+Each window opens with the ports still ready in the request cycle and the
+two cycles after it, until the cleared state reaches the core through its
+two-flop synchronizer. At four command times a lane offered a request in
+the request cycle, and the request was taken at the edge that asserts the
+SRAM reset.
+
+.. list-table:: ``pm_dr27_reset_window``
+   :header-rows: 1
+
+   * - Item
+     - Seen in the run
+   * - Requests offered in the 256 cycles before each request
+     - 22 to 24, from 4 to 7 lanes
+   * - Reset edge after an SRAM edge
+     - 0, 2.5 and 5.0 ns, eight command times each
+   * - First failure
+     - command time 0: lane 0 history port ready in core cycle 419335, the
+       request cycle, whose edge falls 2.5 ns after an SRAM edge
+   * - Requests taken
+     - at the edge that asserts the reset, at command times 9 (lane 5,
+       2.5 ns), 10 (lane 1, 0 ns), 16 (lane 2, 0 ns) and 20 (lane 7, 5.0 ns)
+   * - Last command time, whole window
+     - 393,348 cycles, no request taken, 24 port-ready cycles (three per
+       lane), ports ready again 7.867 ms after the reset
+   * - After the clear
+     - 3,006 visits dropped and 2 writes discarded, all passed to the model.
+       1,924 points and 1,600 pixel writes matched, 1,024 reads of pixels
+       not written since the clear returned zero
+
+``pm_dr26_double_reset`` fails at three of its four points. Every second
+reset that arrives during the clear cuts off a clear write whose command
+the SRAM has already registered, so the SRAM takes that write from an
+undriven bus. The clear that the second reset starts rewrites the word.
+
+.. list-table:: ``pm_dr26_double_reset``
+   :header-rows: 1
+
+   * - Second reset
+     - Result
+     - With ``+excuse_undriven_writes``
+   * - 40 cycles into the sequencer's hold
+     - came back once
+     - came back once
+   * - at the release of the SRAM reset
+     - the SRAM model saw a write to word 00006 with the data bus not
+       driven (first failure of the test)
+     - came back once, 2 writes excused
+   * - 1 ms into the clear
+     - the same at word 208e0
+     - came back once, 2 writes excused
+   * - 64 SRAM cycles before the clear ends
+     - the same at word fffcb
+     - came back once, 2 writes excused
+
+In every branch that came back, one clear finished after the first request,
+with at least 1,048,576 words written after the second reset, the SRAM reset
+was released 131 cycles after the second request, every port reopened once
+and no read data reached a lane before it, and 1,920 points and 1,599 pixel
+writes matched the model. The run with ``+excuse_undriven_writes`` took
+453.5 s after the power-up clear.
+
+The plant ``second_clear`` starts one more clear after the clear that
+follows a reset during a clear. It was caught at the three points that fall
+in a clear, each with two clears finished after the first request and the
+ports ready again only after the second one (15.7 ms to 23.6 ms after the
+first reset). The point in the sequencer's hold came back once, because the
+plant acts only on a reset during a clear. The plant run uses
+``+excuse_undriven_writes``, because without it the test fails at the same
+three points on the design as it stands, and took 12 min 3 s with its build.
+
 What is not covered
 -------------------
 
@@ -824,9 +992,33 @@ What is not covered
   shot, because each scan steps back over the whole store, so in
   ``pm_control_full`` points left up to 2.07 ms after their returns. The
   test excuses them, and no test bounds how long such a recovery may take.
-* No testbench test covers a second SRAM reset during the reset handshake
-  (DR-26) or a request that the core side accepts between an SRAM reset and
-  its reset message (DR-27).
+* In ``pm_dr27_reset_window`` only the last of the 24 command times is
+  watched to the end of its clear and compared with the model. The others
+  are watched until 200 cycles after the SRAM reset is released, so the
+  reopening of the ports is seen at one command time only. The core edges
+  reach only three positions in the SRAM period, so the 24 command times
+  cover each of them eight times and no other phase can be reached.
+* After the clear, ``pm_dr27_reset_window`` and ``pm_dr26_double_reset``
+  play two rotations of head 1 only, so the other heads' points after an
+  SRAM reset are not compared. Neither test makes an access in the first
+  cycle after the ports reopen.
+* ``pm_dr26_double_reset`` puts its second reset at four points. A second
+  reset in the last cycles of the sequencer's hold, and a third reset, were
+  not run.
+* An SRAM reset that asserts while a write is in the SRAM pipeline leaves the
+  SRAM to take that write from an undriven bus. This is found by
+  ``pm_dr26_double_reset``, where every reset during the clear does it. A
+  single SRAM reset in mid-traffic can do the same when a lane write is two
+  edges from its data phase, but no run has shown it, and the clear that
+  follows rewrites the word in either case.
+* GCC 12 destroys a lambda that is a temporary of a ``co_await`` expression
+  twice, so a ``std::shared_ptr`` captured by value in a wait loses a
+  reference at every wait and its object can be freed while a per-cycle
+  hook still uses it. This was seen in a first version of
+  ``pm_dr26_double_reset``, whose log then printed a freed label, and in a
+  small program built with ``-fsanitize=address``. Every wait now captures
+  a plain pointer. Runs of the protocol tests before that change may have
+  read freed state.
 * In ``dr1_reset_sram`` every point of a shot stamped from 200 us before the
   reset to 12 ms after it is excused and the history write comparison is
   off, and in ``dr1_reset_core`` the comparison is off too. In
