@@ -2014,7 +2014,7 @@ const std::vector<TestCase> &test_list() {
       {"pm_sram_reset", "SRAM reset with reads in flight, drops passed to the model", false, pm_sram_reset},
       {"pm_lost_halo_wait", "head lost for good while lane 2 waits at channel 15", true, pm_lost_halo_wait},
       {"pm_filled_halo", "(16, 5) lost and filled while lane 2 is held before (15, 4)", true, pm_filled_halo},
-      {"pm_dr27_reset_window", "SRAM reset commands at 24 clock phases, no port open in reset", false,
+      {"pm_dr27_reset_window", "SRAM reset commands at 24 command times, no port open in reset", false,
        pm_dr27_reset_window},
       {"pm_dr26_double_reset", "a second SRAM reset at four points of the first one's handshake", false,
        pm_dr26_double_reset},
