@@ -1017,8 +1017,12 @@ What is not covered
   hook still uses it. This was seen in a first version of
   ``pm_dr26_double_reset``, whose log then printed a freed label, and in a
   small program built with ``-fsanitize=address``. Every wait now captures
-  a plain pointer. Runs of the protocol tests before that change may have
-  read freed state.
+  a plain pointer. Built with ``-fsanitize=address``, ``pm_stale_halo`` of
+  commit 293b6ff reads freed state at its third wait, so the protocol tests'
+  runs before that change read freed state and passed by chance. At commit
+  d41fd80 the same build ran ``pm_stale_halo`` (pass) and
+  ``pm_dr27_reset_window`` (its listed failure) with no sanitizer error.
+  The other protocol tests were not run with it.
 * In ``dr1_reset_sram`` every point of a shot stamped from 200 us before the
   reset to 12 ms after it is excused and the history write comparison is
   off, and in ``dr1_reset_core`` the comparison is off too. In
