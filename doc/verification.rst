@@ -1020,8 +1020,9 @@ What is not covered
   a plain pointer. Built with ``-fsanitize=address``, ``pm_stale_halo`` of
   commit 293b6ff reads freed state at its third wait, so the protocol tests'
   runs before that change read freed state and passed by chance. At commit
-  d41fd80 the same build ran ``pm_stale_halo`` (pass) and
-  ``pm_dr27_reset_window`` (its listed failure) with no sanitizer error.
+  d41fd80 the same build ran ``pm_stale_halo`` (pass),
+  ``pm_dr27_reset_window`` (its listed failure) and ``pm_dr26_double_reset``
+  with ``+excuse_undriven_writes`` (pass) with no sanitizer error.
   The other protocol tests were not run with it.
 * In ``dr1_reset_sram`` every point of a shot stamped from 200 us before the
   reset to 12 ms after it is excused and the history write comparison is
