@@ -719,7 +719,8 @@ mismatch below.
      - two resets in ``history_crossing`` (DR-26)
      - the SRAM side finished 2 clears after the first reset request, with
        the second reset at the release of the first one (also 1 ms into the
-       clear and 64 SRAM cycles before its end), at commit 009b6c2
+       clear and 64 SRAM cycles before its end), with the testbench of commit
+       d3f0372 on the design of commit 293b6ff
 
 Removing only ``!has_predecessor ||`` from the release, which is the
 model's ``EPOCH_RELEASE`` taken literally, was not caught: ``pm_first_bin``
@@ -885,8 +886,8 @@ These checks are weak or missing:
 Reset window tests
 ~~~~~~~~~~~~~~~~~~
 
-The figures below come from runs of commit 009b6c2 on the shared build
-machine, with their logs in ``build/tb/logs``. Both tests are left out of
+The figures below come from runs of the testbench of commit d3f0372 on the
+design of commit 293b6ff, before the DR-27 fix, on the shared build machine, with their logs in ``build/tb/logs``. Both tests are left out of
 CI, because each simulates at least one 7.87 ms clear after its own reset
 on top of the power-up's, which takes about a minute of wall time alone.
 ``pm_dr27_reset_window`` took 142.8 s and ``pm_dr26_double_reset`` 139.1 s
@@ -1019,8 +1020,8 @@ What is not covered
   small program built with ``-fsanitize=address``. Every wait now captures
   a plain pointer. Built with ``-fsanitize=address``, ``pm_stale_halo`` of
   commit 293b6ff reads freed state at its third wait, so the protocol tests'
-  runs before that change read freed state and passed by chance. At commit
-  d41fd80 the same build ran ``pm_stale_halo`` (pass),
+  runs before that change read freed state and passed by chance. With the testbench
+  of commit ff443a6 on the design of commit 293b6ff the same build ran ``pm_stale_halo`` (pass),
   ``pm_dr27_reset_window`` (its listed failure) and ``pm_dr26_double_reset``
   with ``+excuse_undriven_writes`` (pass) with no sanitizer error.
   The other protocol tests were not run with it.
