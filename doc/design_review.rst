@@ -265,7 +265,10 @@ page and in the run records, not here.
        answer reaches an SRAM side that is already running.
      - A reset during a handshake restarts the SRAM side without a new
        message.
-     - ``make model``: ``history_crossing`` with two resets
+     - ``make model``: ``history_crossing`` with two resets. Testbench
+       ``pm_dr26_double_reset`` (outside CI), a second SRAM reset at four
+       points of the first one's handshake, listed as failing on the
+       testbench's count of a write's data phase as an access in reset
    * - DR-27
      - m
      - The core side can accept a request between an SRAM reset and the
