@@ -267,3 +267,24 @@ that refuses a SHOT can pass. The FIFO was not timed alone, only inside the
 SRAM wrapper and the bridge, and only seeds 1 and 2 were run. The overflow
 of a head's word FIFO behind a ROTATION that waits more than 82 us is not
 tested. No Icarus four-state run of the bridge was made.
+
+## Rejoin count (commit 8a8235e)
+
+The receiver's 512-cycle rejoin guard gave way to a two-bit Gray count of
+`head_lost` changes from the bridge and a bridge ready level (DR-28). Both
+units were timed alone on seed 1 before and after, with the settings of
+`make ooc`, from copies of `scripts/ooc.sh` that wrote into a private build
+folder. The new crossing logic is not on either critical path, which is
+still the word FIFO's block RAM into `stage1` for the bridge.
+
+| Unit | Commit | LUT4 | FF | Fmax | Target |
+|---|---|---|---|---|---|
+| pg_head_rx | 293b6ff | 1,308 | 1,311 | 125.44 MHz | 100 MHz |
+| pg_head_rx | 8a8235e | 1,289 | 1,307 | 127.47 MHz | 100 MHz |
+| pg_bridge core_clk | 293b6ff | 1,945 | 3,915 | 73.88 MHz | 67 MHz |
+| pg_bridge core_clk | 8a8235e | 1,979 | 3,924 | 74.23 MHz | 67 MHz |
+
+The bridge's head clocks reached 194 to 284 MHz, with no hold violation.
+The receiver's 125.44 MHz at 293b6ff against 142.5 MHz in the earlier
+record is the spread between netlists of different commits, not a change
+of this record. Seeds other than 1 were not run.

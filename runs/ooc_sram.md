@@ -417,3 +417,19 @@ folder only (with `REGISTERED_READ` set and groups of 3 bits, depths 4, 8
 and 16, both clock ratios, with resets), where it passed and failed once the
 bubble was removed. The top-level CI set (`make tb-ci`) passed its 23 tests
 at c3d0e12, at 06e3535 and at 59d9bb1.
+
+## History port window (commit 59fcb4e)
+
+The window that closes every history port from the cycle of an SRAM reset
+request to the end of the sequencer's hold (DR-27) adds one input to the
+wrapper's core side. The wrapper was timed alone with the `sram-ooc`
+settings, from a copy of `scripts/ooc.sh` that wrote into a private build
+folder, on the wrapper of route I with and without the window. The worst
+core path now runs through the window gate, 6.3 ns against 20 ns.
+
+| Seed | core_clk before | core_clk with the window | sram_clk before | sram_clk with the window |
+|---|---|---|---|---|
+| 1 | 169.81 MHz | 158.70 MHz | 200.04 MHz | 192.20 MHz |
+| 2 | 164.83 MHz | 166.61 MHz | 201.90 MHz | 206.53 MHz |
+
+The whole design with the window is in `runs/release_84c5e27.md`.
