@@ -265,7 +265,6 @@ extern "C" void tb_sram_error(const char *message) {
   tb::Bench &b = bench();
   if (b.options.excuse_undriven_writes && std::strstr(message, "with the data bus not driven")) {
     if (b.sram_undriven_writes++ < 4) tb::note("SRAM model, excused: %s", message);
-    b.sram_write_excused = true;
     return;
   }
   tb::fail("SRAM model: %s", message);
@@ -273,7 +272,14 @@ extern "C" void tb_sram_error(const char *message) {
 
 extern "C" int tb_sram_seed() { return int(bench().options.seed * 2654435761u); }
 
-extern "C" void tb_sram_access(int write, int address, long long data) {
+// The SRAM model asks this at every edge and judges the access by the answer
+// at its command edge.
+extern "C" int tb_sram_in_reset() {
+  tb::Bench &b = bench();
+  return !b.domain_released(tb::SRAM) && b.core_cycle > 0;
+}
+
+extern "C" void tb_sram_access(int write, int address, long long data, int in_reset) {
   tb::Bench &b = bench();
   tb::Femto now = b.now();
   if (b.sram_reads + b.sram_writes == 0) b.sram_first_access = now;
@@ -284,10 +290,7 @@ extern "C" void tb_sram_access(int write, int address, long long data) {
   } else {
     b.sram_reads++;
   }
-  // an excused write is not counted again as an access in reset
-  if (!b.domain_released(tb::SRAM) && b.core_cycle > 0 && !(write && b.sram_write_excused))
-    b.sram_accesses_in_reset++;
-  b.sram_write_excused = false;
+  if (in_reset) b.sram_accesses_in_reset++;
   if (b.on_sram_access) b.on_sram_access(write, uint32_t(address), uint64_t(data));
 }
 

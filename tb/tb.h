@@ -325,7 +325,6 @@ class Bench {
   uint64_t sram_nonzero_writes = 0;
   uint64_t sram_accesses_in_reset = 0;
   uint64_t sram_undriven_writes = 0;
-  bool sram_write_excused = false;
   Femto sram_first_access = 0;
   Femto sram_last_access = 0;
   std::function<void(bool, uint32_t, uint64_t)> on_sram_access;

@@ -35,7 +35,8 @@ module tb_sram #(
 
   import "DPI-C" context function void tb_sram_error(input string message);
   import "DPI-C" context function void tb_sram_access(input int write, input int address,
-                                                      input longint data);
+                                                      input longint data, input int in_reset);
+  import "DPI-C" context function int tb_sram_in_reset();
   import "DPI-C" context function int tb_sram_seed();
 
   logic [35:0] memory [0:(1 << 20) - 1];
@@ -75,10 +76,13 @@ module tb_sram #(
                               real'($time - last_write_edge) * 1.0e-6, T_HOLD));
   end
 
-  // command pipeline, newest first
+  // Command pipeline, newest first. Each command carries the state of the
+  // SRAM domain reset at the edge that registered it, because a write's data
+  // phase can fall after a reset that asserted behind its command.
   typedef struct packed {
     logic        valid;
     logic        write;
+    logic        in_reset;
     logic [19:0] address;
   } command_t;
 
@@ -104,7 +108,7 @@ module tb_sram #(
     command[1] = command[0];
     // Ignore the first edges, where the design's flops have not yet seen
     // their reset. On the board the configuration sets them instead.
-    command[0] = '{valid: !ce_n && started, write: !we_n, address: a};
+    command[0] = '{valid: !ce_n && started, write: !we_n, in_reset: tb_sram_in_reset() != 0, address: a};
     started = edge_number > 8;
 
     // The wrapper must not rely on the SRAM forwarding a late write, so no
@@ -126,14 +130,14 @@ module tb_sram #(
                                 real'($time - last_data_change) * 1.0e-6, T_SETUP));
       memory[command[2].address] = dq_in;
       last_write_edge = $time;
-      tb_sram_access(1, int'(command[2].address), longint'(dq_in));
+      tb_sram_access(1, int'(command[2].address), longint'(dq_in), int'(command[2].in_reset));
     end
 
     // drive the data of the read one edge back
     if (command[1].valid && !command[1].write) begin
       logic [35:0] data;
       data = memory[command[1].address];
-      tb_sram_access(0, int'(command[1].address), longint'(data));
+      tb_sram_access(0, int'(command[1].address), longint'(data), int'(command[1].in_reset));
       drive_read(edge_number, data);
     end else begin
       release_bus(edge_number);
