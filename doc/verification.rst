@@ -336,10 +336,19 @@ state. Each branch is a child process with its own log, run at most two at
 a time, and the test copies each branch's log into its own when the branch
 ends, prefixed with ``branch N |``, and judges the branches together.
 
+The SRAM model counts an access as made in reset when the SRAM domain was
+in reset at the SRAM clock edge that registered its command. Each command
+carries that state down the model's pipeline to its data phase, so a write
+whose command reached the pins before an SRAM reset, and whose data the
+controller drives two cycles later as the SRAM wrapper page (Resets)
+describes, is not counted, while every command registered in reset is. The
+state is the SRAM reset as the bench saw it at the last core edge.
+
 ``+excuse_undriven_writes`` turns the SRAM model's check of a write with an
-undriven bus into a note, and such a write is not counted again as an SRAM
-access in reset. It is for diagnosis only. No CI target uses it, and the
-one plant that does says why in the plant list.
+undriven bus into a note. Such a write still counts as an access in reset
+if its command was registered in reset. The option is for diagnosis only.
+No CI target uses it, and the one plant that does says why in the plant
+list.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -770,10 +779,44 @@ With the history port window of DR-27 (commit 59fcb4e) and the controller's
 data enable delay kept off the reset (commit 542be92),
 ``pm_dr27_reset_window`` passes and is no longer listed.
 ``pm_dr26_double_reset`` then passed at three of its four points and failed
-at the point 1 ms into the clear, because the SRAM model counts a write as
+at the point 1 ms into the clear, because the SRAM model counted a write as
 an access at its data phase, which now comes after the reset for a write
-whose command reached the pins before it. It stays listed in
-``tb/known_failures.txt`` with that cause.
+whose command reached the pins before it. The model now judges every access
+by its command edge (see Reset window cases). With the testbench of commit
+cefa618 on the design of commit e63b382, run side by side on the shared
+build machine with the logs in ``build/h_access/tb/logs``, the results were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``pm_dr26_double_reset``
+     - pass, all four points came back once with no access in reset, 1,920
+       points and 1,599 pixel writes matched in each
+     - 557.9 s
+   * - ``pm_dr27_reset_window``
+     - pass, 24 command times, the whole window of the last one 393,349
+       cycles with no request taken
+     - 231.5 s
+   * - ``dr1_reset_sram``
+     - pass, 660 points matched and 2,371 excused by its reset window
+     - 207.9 s
+   * - ``make tb-ci``
+     - 31 of 31 pass
+     - 603 s
+
+``pm_dr26_double_reset`` is therefore no longer listed in
+``tb/known_failures.txt``. Two faults were planted in copies of
+``pg_sram_controller`` in the build folder, through ``tb/plant.py`` with a
+plant list kept there, and each was caught. With the data enable delay
+reset again, as before commit 542be92, ``pm_dr26_double_reset`` failed at
+the three points that fall after the first reset's release (the SRAM model
+saw a write to 00004, 208df and fffca with the data bus not driven). With
+the strobes and data enable taken off the reset, the controller issues the
+held clear write in reset, and ``pm_dr27_reset_window`` failed on 3,436
+SRAM accesses while the SRAM domain was in reset.
 
 Each check was seen to fail on a bad input while the testbench was brought
 up. The cell checks failed on an earlier PLL model that timed its edges
@@ -1006,12 +1049,17 @@ What is not covered
 * ``pm_dr26_double_reset`` puts its second reset at four points. A second
   reset in the last cycles of the sequencer's hold, and a third reset, were
   not run.
-* An SRAM reset that asserts while a write is in the SRAM pipeline leaves the
-  SRAM to take that write from an undriven bus. This is found by
-  ``pm_dr26_double_reset``, where every reset during the clear does it. A
-  single SRAM reset in mid-traffic can do the same when a lane write is two
-  edges from its data phase, but no run has shown it, and the clear that
-  follows rewrites the word in either case.
+* An SRAM reset that asserts while a write is in the SRAM pipeline leaves
+  that write's data to be driven after the reset. ``pm_dr26_double_reset``
+  exercises it at three points, where every reset during the clear does it.
+  A single SRAM reset in mid-traffic can do the same when a lane write is
+  two edges from its data phase, but no run has been shown to hit that
+  case.
+* The SRAM model takes the state of the SRAM reset from the bench, which
+  samples it at core edges, so the state lags the reset by up to one core
+  cycle. A command registered within that core cycle after the reset
+  asserts is not counted as an access in reset, so a controller that issued
+  commands in reset for no longer than that would not be caught.
 * GCC 12 destroys a lambda that is a temporary of a ``co_await`` expression
   twice, so a ``std::shared_ptr`` captured by value in a wait loses a
   reference at every wait and its object can be freed while a per-cycle
