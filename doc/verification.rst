@@ -783,7 +783,7 @@ at the point 1 ms into the clear, because the SRAM model counted a write as
 an access at its data phase, which now comes after the reset for a write
 whose command reached the pins before it. The model now judges every access
 by its command edge (see Reset window cases). With the testbench of commit
-cefa618 on the design of commit e63b382, run side by side on the shared
+a252272 on the design of commit e63b382, run side by side on the shared
 build machine with the logs in ``build/h_access/tb/logs``, the results were:
 
 .. list-table::
