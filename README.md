@@ -29,12 +29,14 @@ checks that the planted faults are caught.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of every unit |
-| `make model` | both Murphi protocol models (outside CI) |
+| `make model` | the three Murphi protocol models (outside CI) |
 | `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`) |
 | `make pnr SEED=n` | full place and route on one seed, with the timing check |
+| `make pnr-seeds` | the four release seeds side by side, judged as the requirements ask |
 | `make pack` | bitstream |
 | `make ooc UNIT=lane` | one unit alone, out of context, a third above its clock |
 | `make rates-full` | accept and reject rates of the full-length scenes (model) |
+| `make tb-test TEST=name` | one top-level testbench test (`make tb-list` lists them) |
 | `make release` | every full-size result from committed files (outside CI) |
 
 ## Documents
@@ -65,14 +67,14 @@ record names its commit.
 The specification is the set of pages above. It fixes every format at bit
 level, the gate algorithm, the head receiver rules, the registers, the
 clocks and resets, the crossing list, the pin plan, the I/O budgets and the
-rates. The design review table has 27 rows: the 15 findings of the plan's
-review, 5 cases from a second reading and 7 faults that the protocol models
-found.
+rates. The design review table has 28 rows: the 15 findings of the plan's
+review, 5 cases from a second reading, 7 faults that the protocol models
+found and one fault that the top-level testbench found (DR-28).
 
 | Item | State | Record |
 |---|---|---|
-| Murphi models of the history crossing and the lane pipeline | pass, 309,747 and 1,448,647 states, each planted protocol bug caught | `runs/model_check.md` |
-| Bit-exact C++ model | 56 unit tests written from the specification pass in CI | `make model-test` |
+| Murphi models of the history crossing, the lane pipeline and the SRAM reset command | pass, each planted protocol bug caught | `runs/model_check.md`, `doc/protocol_models.rst` |
+| Bit-exact C++ model | 68 unit tests written from the specification pass in CI | `make model-test` |
 | Full-length rates (one rotation, 9.2 M returns/s) | 99.93% accepted on a clean static scene, 4.60 M points/s | `runs/rates_full.md` |
 
 ### Built and tested
@@ -81,50 +83,74 @@ The main path is built at full size: four head receivers, the bridge and
 distributor, eight gate lanes, the SRAM wrapper with its NoBL controller,
 the point packer, UDP/IPv4 transmit and the RGMII MAC, the register block,
 the PLLs, the I/O cells and every pin. The top-level testbench drives the
-pins in Verilator against the bit-exact model, and its CI set of 23 tests
-passes, including the review's tests for resets of each domain alone, head
-loss and rejoin, dropped boundary SHOTs, window edges under a stalled back
-stage and link errors.
+pins in Verilator against the bit-exact model. Its CI set has 31 tests and
+passes all of them (`runs/ci_image_e63b382.md`): clean and interfering
+scenes, link errors, drifting clocks, stalls, resets of each domain alone, head loss and
+rejoin, and one test for each case of the protocol models. The whole list
+(`make tb-all`, 39 tests with those outside CI: the SRAM resets, the
+reset window and double reset cases, the long target gap and the resets of
+heads 0, 2 and 3) passed 39 of 39 at commit 452ca4b
+(`runs/tb_all_452ca4b.md`). `make tb-plants` plants the protocol models'
+faults in copies of the design and each is caught (`doc/verification.rst`).
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
 | Gate lane | 106.0 MHz | 67 MHz | `runs/ooc_lane.md` |
-| Bridge and distributor | 73.9 MHz | 67 MHz | `runs/ooc_front.md` |
-| Head receiver | 142.5 MHz | 100 MHz | `runs/ooc_front.md` |
-| Packer, core and tx | 107 and 173 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
-| SRAM wrapper | 213.5 MHz | 178 MHz | `runs/ooc_sram.md` |
+| Bridge and distributor | 74.2 MHz | 67 MHz | `runs/ooc_front.md` |
+| Head receiver | 127.5 MHz | 100 MHz | `runs/ooc_front.md` |
+| Packer, core and tx | 101.6 and 188.9 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
+| SRAM wrapper, SRAM and core | 192.2 and 158.7 MHz | 178 and 67 MHz | `runs/ooc_sram.md` |
 
 ### Full device
 
-The whole design synthesizes and routes only with router2
-(`runs/pnr_full_first.md`). The latest routed image is the CI image of
-commit b8cae0e (`runs/ci_image_b8cae0e.md`): 61,075 logic cells (73% of the
-device), 29,569 flip-flops and 57 EBR, core at 61.2 MHz and the four head
-clocks at 103 to 116 MHz, all met with no hold violation, and the crossing
-check passes on all 12 pairs of domains. The SRAM clock (115.0 MHz against
-133.33) and the tx clock (112.6 MHz against 125) are missed in that image.
-With the placement regions of `runs/flow_regions.md` the tx clock met at
-154.5 MHz on an earlier netlist, but router2 did not converge with the
-regions on a later one.
+The whole design of commit 84c5e27 met every clock that has logic on all
+four release seeds, without placement regions and with no hold violation
+(`runs/release_84c5e27.md`):
+
+| Clock | Target (MHz) | Seeds 1 to 4 (MHz) |
+|---|---|---|
+| core_clk | 50 | 58.88 to 61.92 |
+| sram_clk | 133.33 | 135.76 to 148.59 |
+| tx_clk | 125 | 164.72 to 169.15 |
+| head_clk[0] to [3] | 75 | 88.34 to 123.66 |
+| rgmii_rxc | 125 | no logic yet |
+
+At commit e63b382, with one tx flop more and two SRAM controller flops off
+their reset, seeds 1 and 4 meet every clock that has logic, seed 2 misses
+the core clock by 0.01 MHz (49.99) and seed 3 the SRAM clock (127.94 MHz),
+on more congested placements (`runs/release_e63b382.md`). The requirement
+of the committed seed and one other is met for every clock with logic,
+with margins of 0.04 ns on the core clock and 0.03 ns on the SRAM clock on
+seed 1.
+
+The design uses 60,948 logic cells (72% of the device), 28,929
+flip-flops, 57 EBR, 100 I/O, both PLLs and all four clock dividers. The crossing check passes
+on all 12 pairs of domains on every seed of both commits, and seed 1 packs. Three changes
+closed the SRAM and tx clocks, which the first CI image had missed at 115.0
+and 112.6 MHz: the request queues read through registered address copies and
+the arbiter muxes straight from them (`runs/ooc_sram.md`), and every unit
+takes its own reset buffer flop, with the resets held high in the flops so
+that no inverter sits in front of the clear pins (`runs/reset_tree.md`).
+
+The CI image of commit e63b382 (`runs/ci_image_e63b382.md`) is seed 1 of
+that commit, and CI passed on a fresh clone in 42.5 minutes.
 
 ### Open
 
 | Item | Cause or state |
 |---|---|
-| `sram_clk` misses 133.33 MHz in the full device (115.0 MHz in `runs/ci_image_b8cae0e.md`, 111 to 127 MHz on later commits in `runs/ooc_sram.md`) | the wrapper alone now reaches 213 MHz; the remaining path is one net from a request queue's read pointer to its 41 LUT RAM cells, which the placer keeps beside the lane that writes them. A registered read inside the FIFO, a region per queue, or queues in block RAM are the candidate fixes, none tried yet |
-| `tx_clk` misses 125 MHz without the placement regions (112.6 MHz, same record) | the synchronized tx reset fans out across the device into the transmit path |
-| Placement regions | router2 did not converge with `scripts/floorplan.py` on commit cb88185, so the CI image routes without them |
-| Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window and the rx reset test are not covered, and `rgmii_rxc` has no timed logic |
+| Release timing check | `make pnr-seeds` fails on every seed, because no logic is clocked by `rgmii_rxc` until the receive path lands, so nextpnr reports no figure for it. Every other clock met on all four seeds at 84c5e27 and on seeds 1 and 4 at e63b382 |
+| Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window and the rx reset test are not covered |
 | Trace capture | not built |
 | Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic |
-| Release runs | not run: four seeds meeting every clock, 90% line coverage, the netlist smoke test, the four-state Icarus run of the whole design and the full-length Verilator runs |
+| Timing margins | the core clock's worst path is a lane's input queue head across the lane's spread, and the SRAM clock's is the round-robin pick into the grant copies. One seed of four misses each at e63b382 (`runs/release_e63b382.md`) |
+| Registered read of `pg_async_fifo` | `make unit-cdc` lists one failure: the page says `rd_data` still shows the word just read in the bubble, which fails when three write periods are shorter than one read period. No user samples `rd_data` in the bubble, and the SRAM wrapper's clocks are inside the bound |
+| Release runs | not run: 90% line coverage, the netlist smoke test, the four-state Icarus run of the whole design and the full-length Verilator runs |
 | Later change (per-head interferer count) | not started |
-| Head receiver model | does not yet apply the rule that a head stays lost while its error window is over the limit |
 | SRAM bus turnaround | the budget shows up to 1.88 ns of driver overlap at a read-write switch, found by reasoning |
-| Area | 65,000 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
+| SRAM reset at a command edge | the SRAM domain reset asserts asynchronously, so a write command that reaches its I/O register at the edge where the reset asserts can see the data enable delay, which takes no reset, sample the other value; found by reasoning, not tested |
+| Testbench reset sampling | the testbench samples the SRAM domain's reset at core edges, so a command registered within one core cycle after the reset asserts is not counted as an access in reset (`doc/verification.rst`) |
+| Area | 60,900 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-
-The CI run takes about 43 minutes, longer than the twenty aimed at, because
-it places and routes the whole device (about 27 minutes of it). Its timing is reported but
-judged only by the release runs, which use no allow-fail option.
+| CI time | 42.5 minutes at e63b382 on a shared machine (35 minutes at b8cae0e), longer than the twenty minutes aimed at, because CI places and routes the whole device (17 to 25 minutes of it, after 7.5 minutes of synthesis) |
