@@ -143,7 +143,7 @@ that commit, and CI passed on a fresh clone in 42.5 minutes.
 | Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window and the rx reset test are not covered |
 | Trace capture | not built |
 | Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic |
-| Timing margins | the core clock's worst path is a lane's input queue head across the lane's spread, and the SRAM clock's is the round-robin pick into the grant copies. One seed of four misses each at e63b382 (`runs/release_e63b382.md`) |
+| Timing margins | the core clock's worst path is a lane's input queue head across the lane's spread, and the SRAM clock's is the round-robin pick into the grant copies. One seed of four misses each at e63b382 (`runs/release_e63b382.md`). Moving the pick ahead of the eligibility registers made the SRAM clock worse (114.8 to 118.1 MHz), because the eligibility comes straight from the queues' LUT RAM (same record) |
 | Registered read of `pg_async_fifo` | `make unit-cdc` lists one failure: the page says `rd_data` still shows the word just read in the bubble, which fails when three write periods are shorter than one read period. No user samples `rd_data` in the bubble, and the SRAM wrapper's clocks are inside the bound |
 | Release runs | not run: 90% line coverage, the netlist smoke test, the four-state Icarus run of the whole design and the full-length Verilator runs |
 | Later change (per-head interferer count) | not started |
@@ -153,4 +153,4 @@ that commit, and CI passed on a fresh clone in 42.5 minutes.
 | Area | 60,900 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 42.5 minutes at e63b382 on a shared machine (35 minutes at b8cae0e), longer than the twenty minutes aimed at, because CI places and routes the whole device (17 to 25 minutes of it, after 7.5 minutes of synthesis) |
+| CI time | 42.5 and 44.6 minutes on fresh clones of e63b382 and cf10fd5 on a shared machine (35 minutes at b8cae0e), longer than the twenty minutes aimed at, because CI places and routes the whole device (17 to 25 minutes of it, after 7.5 minutes of synthesis) |

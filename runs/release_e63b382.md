@@ -62,7 +62,28 @@ Info:      setup  0.26 20.00 Source gate.g_lane[4].lane.input_queue.ram.mem.0.1.
 Info: 2.09 ns logic, 17.91 ns routing
 ```
 
+## A trial that failed
+
+A trial moved the pick ahead of the eligibility registers, so that only the
+pool select stood between registers and the grant copies. It was built in a
+scratch branch, not committed, and passed `sram-test`, `sram-faults` and
+the CI set of the top-level testbench (31 of 31). Its four routes, from the
+same options, gave the SRAM clock 114.84 to 118.13 MHz on every seed (core
+56.70 to 60.19 MHz). The eligibility of a lane depends on the request at
+its queue's head, which comes straight from the queue's LUT RAM, so the
+pick added six LUT levels behind the RAM read instead of behind a register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sram_wrapper.queue[2].request_queue.lut_storage_registered.column[20].read_address_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  3.62 Source sram_wrapper.arbiter.ready_next_LUT4_Z_6_D_LUT4_Z_1.F
+Info:      setup  0.00  8.47 Source sram_wrapper.arbiter.choice_..._TRELLIS_FF_DI.DI
+Info: 2.02 ns logic, 6.45 ns routing
+```
+
+A pick that moves must leave the RAM read and the eligibility compare in a
+cycle of their own, for example by choosing from the eligibility registers
+one cycle early for the lanes that are not being popped.
+
 ## Not checked
 
-No seed was packed here. The lane input queue path above has no fix yet,
-and the SRAM pick is the next path to shorten.
+No seed was packed here. The lane input queue path above has no fix yet.
