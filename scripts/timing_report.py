@@ -8,7 +8,7 @@ import re
 import sys
 
 # keep these in step with the nextpnr log format
-FMAX_LINE = re.compile(r"^(?:Info|ERROR): Max frequency for clock +'([^']+)': +([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+FMAX_LINE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock +'([^']+)': +([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD_LINE = re.compile(r"^Info: ([0-9]+) Hold/min time violations")
 ROUTED_LINE = "Info: Routing complete."
 FINISHED_LINE = "Info: Program finished normally."
