@@ -5,12 +5,18 @@ PYTHON ?= python3
 SHELL := /bin/bash
 export BUILD
 
-.PHONY: all test lint model synth pack pnr ooc release clean
+.PHONY: all test checks lint model synth pack pnr ooc release clean
 all: test
 
-# start the whole-design route first, because it is the longest job of the
-# CI set and every other test runs beside it
-test: pack-ci
+# The CI image's synthesis and route are the longest chain, so a make of
+# their own starts them at once and every other check runs beside them.
+test:
+	@$(MAKE) --no-print-directory pack-ci & route=$$!; \
+	$(MAKE) --no-print-directory checks; checks=$$?; \
+	wait $$route; routed=$$?; \
+	if [ $$checks -ne 0 ] || [ $$routed -ne 0 ]; then \
+	  echo "test: checks exited $$checks, the CI image $$routed"; exit 1; fi; \
+	echo "test: every check passed and the CI image packs"
 
 # the CI file uses the other files' variables, so it comes last
 include $(filter-out mk/ci.mk,$(sort $(wildcard mk/*.mk)))

@@ -35,9 +35,9 @@ pack-ci: $(CI_PNR_DIR)/pg_top.bit
 mutants:
 	@$(PYTHON) scripts/mutants.py run --work $(BUILD)/mutants
 
-# CI set: lint, unit and model tests, the top-level testbench, the whole
-# design routed and packed, and the planted faults
-test: lint model-test unit-lane pack-ci mutants
+# CI checks beside the CI image: lint, unit and model tests, the top-level
+# testbench and the planted faults
+checks: lint model-test unit-lane mutants
 
 # Every full-size result from committed files, outside CI: protocol models,
 # full-length model rates, units out of context, the four release seeds,

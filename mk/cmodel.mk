@@ -11,7 +11,7 @@ PG_RATES := $(MODEL_BUILD)/bin/pg_rates
 PG_SELFCHECK := $(MODEL_BUILD)/bin/pg_selfcheck
 
 .PHONY: model-lib model-tools model-selfcheck scenes scenes-check rates-full
-test: model-selfcheck scenes-check
+checks: model-selfcheck scenes-check
 
 model-lib: $(MODEL_LIB)
 

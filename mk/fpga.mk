@@ -17,7 +17,7 @@ TIMING_TARGETS := core_clk=50 sram_clk=133.333333 tx_clk=125 rgmii_rxc=125 \
   head_clk[0]=75 head_clk[1]=75 head_clk[2]=75 head_clk[3]=75
 
 .PHONY: synth pnr pack ooc $(addprefix ooc-unit-,$(OOC_UNITS)) timing-report pnr-seeds pins pins-doc fpga-check fpga-lint FORCE
-test: fpga-check
+checks: fpga-check
 lint: fpga-lint
 
 # synthesize the whole design

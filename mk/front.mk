@@ -92,7 +92,7 @@ FRONT_RTL := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
 
 .PHONY: lint-front
 lint: lint-front
-test: lint-front unit-cdc unit-head unit-bridge unit-regs plant-front
+checks: lint-front unit-cdc unit-head unit-bridge unit-regs plant-front
 
 lint-front:
 	@set -e; for cell in $(COMMON_CELLS); do \

@@ -15,7 +15,7 @@ SRAM_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -O2 -Wall -Wno
 
 .PHONY: sram-lint sram-test sram-budget sram-faults sram-ooc sram-iocheck sram-xcheck
 lint: sram-lint
-test: sram-lint sram-budget sram-test sram-faults sram-xcheck
+checks: sram-lint sram-budget sram-test sram-faults sram-xcheck
 ooc: sram-ooc
 
 sram-lint:

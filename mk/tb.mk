@@ -11,7 +11,7 @@ TB_DESIGN ?= $(filter %_pkg.sv,$(TB_DESIGN_FILES)) $(filter-out %_pkg.sv,$(TB_DE
 TB_SV := tb/tb_top.sv tb/tb_head_link.sv tb/tb_sram.sv tb/tb_rgmii_phy.sv $(sort $(wildcard tb/sim_cells/*.v))
 TB_CPP := $(sort $(wildcard tb/*.cpp))
 TB_HEADERS := $(wildcard tb/*.h tb/*.svh) $(wildcard model/include/*.h)
-TB_JOBS ?= 2
+TB_JOBS ?= 4
 TB_SEED ?= 1
 TB_ARGS ?=
 TEST ?=
@@ -44,7 +44,7 @@ tb-list: $(TB_BIN)
 
 # CI set, run in children of one power-up. A failure fails the target unless
 # tb/known_failures.txt lists the test with its cause.
-test: tb-cells tb-ci tb-dr8
+checks: tb-cells tb-ci tb-dr8
 
 tb-ci: $(TB_BIN)
 	@mkdir -p $(TB_LOGS)
