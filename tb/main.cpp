@@ -52,6 +52,28 @@ bool simulate(VerilatedContext &context, Vtb_top &top, Task &task, Femto limit) 
   return task.done() && !failed();
 }
 
+// Write this process's line coverage, one file per test and per branch. A
+// build without coverage refuses the option, so a coverage run never passes
+// without its data.
+bool write_coverage(VerilatedContext &context, const TestCase &test) {
+  std::string dir = plusarg("coverage");
+  if (dir.empty()) return true;
+#if VM_COVERAGE
+  Bench &b = bench();
+  std::string name = test.name;
+  if (b.branch >= 0) name += ".branch" + std::to_string(b.branch);
+  std::string path = dir + "/" + name + ".dat";
+  context.coveragep()->write(path);
+  note("coverage written to %s", path.c_str());
+  return true;
+#else
+  (void)context;
+  (void)test;
+  note("+coverage given to a build without coverage");
+  return false;
+#endif
+}
+
 int run_test(VerilatedContext &context, Vtb_top &top, const TestCase &test) {
   Bench &b = bench();
   note("test %s: %s", test.name, test.summary);
@@ -60,6 +82,10 @@ int run_test(VerilatedContext &context, Vtb_top &top, const TestCase &test) {
   body.start();
   Femto limit = b.now() + Femto(b.options.timeout_ms * double(fs_per_ms));
   bool passed = simulate(context, top, body, limit);
+  if (!write_coverage(context, test)) {
+    fail("coverage data not written");
+    passed = false;
+  }
 
   // A branch that the test forked ends here, and the test reports it.
   if (b.branch >= 0) {
