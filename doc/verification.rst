@@ -574,6 +574,82 @@ per run. For a set, the binary then forks one child per test, so every test
 starts from the same state after the clear, and each child writes its log
 to ``build/tb/logs``. A single test runs in the process itself.
 
+Line coverage
+-------------
+
+``make coverage`` measures how many lines of the design the whole test list
+runs. It builds the testbench with the options of ``make tb-build`` and
+Verilator's ``--coverage-line`` into ``build/coverage/obj``, so the normal
+build is left alone, and runs ``+tests=all`` as ``make tb-all`` does,
+``TB_JOBS`` tests at a time:
+
+.. code-block:: text
+
+   make coverage TB_JOBS=4
+
+Each test writes its own data file into ``build/coverage/data`` when it
+ends, and a test that forks branches adds one file for each branch. The
+files include the shared power-up. ``scripts/coverage_report.py`` then
+checks that every test of the list left its file, merges them with
+``verilator_coverage``, writes the outputs below and prints the table and
+the total. The target passes only if at least 90% of the counted lines
+are covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/coverage``
+     - Content
+   * - ``summary.txt``
+     - lines, covered lines and percentage of every design source, and the
+       total
+   * - ``uncovered.txt``
+     - every design line that no test ran, with its text
+   * - ``annotated/``
+     - every source with the count of each line. A ``%`` marks a line that
+       no point on it ran, and a ``~`` a line that some of its points (or
+       instances) ran
+   * - ``merged.dat``, ``merged.info``
+     - the merged data, and the same in lcov form
+   * - ``run.log``, ``logs/``
+     - the runner's output and one log per test
+
+Only the sources under ``rtl/`` and ``fpga/`` that ``scripts/sources.sh
+design`` lists are counted. The testbench and the cell models under
+``tb/sim_cells`` are instrumented too, but their lines are left out. A line
+is counted when a line or branch coverage point of Verilator spans it.
+Such points sit on the statements of ``always`` blocks and functions, on
+each branch of an ``if`` or ``case`` and on both arms of a conditional
+operator, also in a continuous assignment. Other continuous assignments,
+declarations, port lists, instances and ``end`` lines hold no point, so
+they are not counted, and a source made only of these (``pg_top``,
+``pg_sram_io``) shows no lines. A line is covered when at least one point
+on it, in any instance of its module, counted once, so a line of
+``pg_lane_back`` is covered when any one of the eight lanes ran it. The
+column ``Partly`` counts the covered lines that also hold a point that no
+instance ran, such as the implicit ``else`` of an ``if`` or one arm of a
+conditional operator. These lines count as covered.
+
+Note that the measure is taken on the simulation build, which has
+``PG_TB_REG_PORT`` defined. The register bus is therefore driven by the
+testbench here, while the image ties it idle, and the tie-off is not
+compiled. A function that is only evaluated at elaboration, such as a
+table that fills a constant, holds points that never run.
+
+The target fails, after it has printed whatever it could, when the build
+fails, when a test fails or leaves no data file, when the data folder
+holds a file that no test of the list wrote, when ``verilator_coverage``
+fails, when a line of the merged file cannot be parsed or holds a point of
+another type, when the per-line result differs from the lcov output of
+``verilator_coverage``, or when the total is below 90%. As in ``make
+tb-all``, a failing test fails the target even when
+``tb/known_failures.txt`` lists it. The lines that the test ran still
+count. ``make coverage-report`` judges the data folder of the last run
+again without running the tests.
+
+The figures of a run and the sorting of its uncovered lines are kept in
+``runs/coverage_c35b46d.md``.
+
 Results
 -------
 
@@ -1084,7 +1160,6 @@ What is not covered
 * The SRAM busy fraction under saturation is not measured here. At the
   specified rates the history takes about 14% of the SRAM cycles, so no
   scene saturates it, and the stall of ``dr4_window_stall`` is forced.
-* Verilator has two states, so unknown values are not seen, and line
-  coverage is not measured.
+* Verilator has two states, so unknown values are not seen.
 * Full-length runs at the stated rates are not part of this testbench yet.
 

@@ -5,7 +5,6 @@ COV_OBJ := $(COV_BUILD)/obj
 COV_BIN := $(COV_OBJ)/Vtb_top
 COV_DATA := $(COV_BUILD)/data
 COV_LOGS := $(COV_BUILD)/logs
-COV_BAR := 90
 
 .PHONY: coverage coverage-build coverage-report
 
@@ -35,4 +34,4 @@ coverage: $(COV_BIN)
 # merge, annotate and summarize the data files of the last run
 coverage-report:
 	@$(PYTHON) scripts/coverage_report.py --binary $(COV_BIN) --data $(COV_DATA) --out $(COV_BUILD) \
-	  --bar $(COV_BAR) --count rtl/ --count fpga/
+	  --bar 90 --count rtl/ --count fpga/

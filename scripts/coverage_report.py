@@ -249,9 +249,10 @@ def main():
     summary = [
         "Line coverage of the design sources (rtl/ and fpga/)",
         "",
-        "A line is counted when a Verilator line or branch coverage point spans it,",
-        "so declarations, ports, instances and end lines are not counted. A line",
-        "is covered when at least one point on it, in any instance, counted once.",
+        "A line is counted when a Verilator line or branch coverage point spans it.",
+        "Declarations, ports, instances, end lines and continuous assignments",
+        "without a conditional operator are not counted. A line is covered when",
+        "at least one point on it, in any instance, counted once.",
         "Partly counts the covered lines that also hold a point (such as an",
         "implicit else) that no instance ran. Points in "
         f"{len(other_points)} testbench and cell",
