@@ -87,7 +87,7 @@ lines was read in the annotated sources and sorted below.
 | Reachable, no test drives | 10 | `pg_bridge` 366, 367, 374 to 377, 386 to 389 | commit of a live head: arming, taking effect at the head's next ROTATION token with its APPLIED_ROTATION, and the seed copy started by it (DR-9, which has no test) |
 | Reachable, no test drives | 13 | `pg_head_rx` 350 to 362 | repair of a lost ROTATION word from the SHOT of bin 0 that follows it. No run dropped a ROTATION word of a live head, because a scene has one ROTATION word per head and rotation and `errors` drops 1% of all words at random |
 | Error, no test injects it | 1 | `pg_head_rx` 140 | a link cycle with one FRAME sample high (framing error). The head link model always sends both samples alike |
-| Error, no test injects it | 2 | `pg_head_rx` 370, 371 | a sequence error of a live head, which no run made (every bad word was a CRC error, and the RETURNs of a dropped SHOT are orphans) |
+| Error, no test injects it | 2 | `pg_head_rx` 370, 371 | a sequence error of a live head, which no run made. The head counters printed by every test show no sequence error, because the RETURNs of a dropped SHOT are orphans |
 | Defensive | 5 | `pg_regs` 259, `pg_lane_back` 308, 438, 548, `pg_lane_front` 432 | `default` arms of `case` statements over state and entry encodings that the registers never take |
 | Defensive | 1 | `pg_lane_front` 231 | a RETURN token at the head of the queue with no open SHOT. The head receiver forwards only the RETURNs within their SHOT's count, and the distributor drops the RETURNs of a refused SHOT |
 | Elaboration only | 7 | `pg_head_rx` 33 to 38, 40 | `crc_columns`, a constant function that fills `CRC_COLUMNS` at elaboration and never runs in simulation |
