@@ -577,8 +577,8 @@ to ``build/tb/logs``. A single test runs in the process itself.
 Line coverage
 -------------
 
-``make coverage`` measures how many lines of the design the whole test list
-runs. It builds the testbench with the options of ``make tb-build`` and
+You run ``make coverage`` to measure how many lines of the design the
+whole test list runs. It builds the testbench with the options of ``make tb-build`` and
 Verilator's ``--coverage-line`` into ``build/coverage/obj``, so the normal
 build is left alone, and runs ``+tests=all`` as ``make tb-all`` does,
 ``TB_JOBS`` tests at a time:
@@ -588,8 +588,9 @@ build is left alone, and runs ``+tests=all`` as ``make tb-all`` does,
    make coverage TB_JOBS=4
 
 Each test writes its own data file into ``build/coverage/data`` when it
-ends, and a test that forks branches adds one file for each branch. The
-files include the shared power-up. ``scripts/coverage_report.py`` then
+ends (the binary's ``+coverage=DIR``), and a test that forks branches adds
+one file for each branch. The files include the shared power-up. A binary
+built without coverage fails every test that is given ``+coverage``. ``scripts/coverage_report.py`` then
 checks that every test of the list left its file, merges them with
 ``verilator_coverage``, writes the outputs below and prints the table and
 the total. The target passes only if at least 90% of the counted lines
