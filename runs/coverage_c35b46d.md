@@ -12,7 +12,10 @@ test (`pm_dr26_double_reset`).
 
 The testbench covers 1,897 of the 1,995 counted lines of `rtl/` and `fpga/`,
 95.1%, against the bar of 90%. `make coverage-report` at commit 298f17b
-judged the same data again with the same result.
+judged the same data again with the same result. A second `make coverage
+TB_JOBS=4` at commit 3645a47, whose testbench and design are those of the
+first run, took 19 min 15 s with its build, passed all 39 tests and gave the
+same total and the same uncovered lines.
 
 ```
 coverage: merging 66 data files of 39 tests
