@@ -28,8 +28,9 @@ coverage: $(COV_BIN)
 	@echo "coverage: running the whole list, $(TB_JOBS) at a time, logs in $(COV_LOGS)"
 	@$(COV_BIN) +tests=all +jobs=$(TB_JOBS) +seed=$(TB_SEED) +logs=$(COV_LOGS) +coverage=$(COV_DATA) $(TB_ARGS) \
 	  | tee $(COV_BUILD)/run.log; status=$${PIPESTATUS[0]}; \
-	$(MAKE) --no-print-directory coverage-report || exit 1; \
-	if [ $$status -ne 0 ]; then echo "coverage: the test list failed (exit $$status), see $(COV_BUILD)/run.log"; exit 1; fi
+	$(MAKE) --no-print-directory coverage-report; report=$$?; \
+	if [ $$status -ne 0 ]; then echo "coverage: the test list failed (exit $$status), see $(COV_BUILD)/run.log"; fi; \
+	[ $$status -eq 0 ] && [ $$report -eq 0 ]
 
 # merge, annotate and summarize the data files of the last run
 coverage-report:

@@ -134,6 +134,7 @@ a fault passed at 95.1%.
 | an empty `noise.dat` | `empty data file` |
 | the report's span reading replaced by the point's own line | `lines of fpga/clk/pg_clocks.sv differ from the lcov output` |
 | a runner that leaves every data file but exits 1 with one test failed | report passed, then `the test list failed (exit 1)` and the target failed |
+| a runner that exits 1 with one test failed and leaves no file for it | `no coverage data from 1 tests: clean`, then `the test list failed (exit 1)` and the target failed |
 | `+coverage=` given to the normal testbench build (`crosstalk`) | `FAIL crosstalk: coverage data not written` |
 
 Not checked: a crash of a test in the middle of the list was not planted,
