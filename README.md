@@ -22,7 +22,11 @@ make test
 `.ci/run` installs what it needs and runs this command. It lints the RTL,
 runs the unit tests, the bit-exact model's tests and the short top-level
 testbench, synthesizes the whole design, places, routes and packs it, and
-checks that the planted faults are caught.
+checks that the planted faults are caught. The synthesis and route of the
+CI image start at once in a make of their own, and the other checks
+(`make checks`) run beside them. The CI image is placed for wire length
+alone (`--no-tmdriv`), so its timing is printed and not judged. The release
+routes of `make pnr-seeds` judge every clock.
 
 ## Other targets
 
@@ -37,6 +41,7 @@ checks that the planted faults are caught.
 | `make ooc UNIT=lane` | one unit alone, out of context, a third above its clock |
 | `make rates-full` | accept and reject rates of the full-length scenes (model) |
 | `make tb-test TEST=name` | one top-level testbench test (`make tb-list` lists them) |
+| `make coverage` | the whole test list with line coverage, failing below 90% |
 | `make release` | every full-size result from committed files (outside CI) |
 
 ## Documents
@@ -132,8 +137,22 @@ the arbiter muxes straight from them (`runs/ooc_sram.md`), and every unit
 takes its own reset buffer flop, with the resets held high in the flops so
 that no inverter sits in front of the clear pins (`runs/reset_tree.md`).
 
-The CI image of commit e63b382 (`runs/ci_image_e63b382.md`) is seed 1 of
-that commit, and CI passed on a fresh clone in 42.5 minutes.
+CI passed on fresh clones of commits 01ccc6e and c457668 in 35.2 and 26.9
+minutes (`runs/ci_image_c457668.md`). An earlier CI run of commit c35b46d
+failed because its timing-driven route of the CI image was still running at
+its 90-minute time-out. The same route had taken about 25 minutes here, and
+38.7 minutes on two cores, with the same result each time, so its run time
+depends on the machine. The CI image has been placed for wire length alone
+since then, which takes 13 to 17 minutes. The crossing check is still
+judged on it.
+
+`make coverage` runs the whole test list with Verilator line coverage. The
+testbench covers 1,897 of the 1,995 counted lines of `rtl/` and `fpga/`
+(95.1%, bar 90%) on the design of commit c35b46d
+(`runs/coverage_c35b46d.md`). Of the 98 uncovered lines, 36 are the
+response datagram assembly, which waits for the command path, and 46 are
+reachable behaviour that no test drives yet (network registers, seed
+read-back, a commit of a live head, repair of a lost ROTATION word).
 
 ### Open
 
@@ -145,7 +164,8 @@ that commit, and CI passed on a fresh clone in 42.5 minutes.
 | Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic |
 | Timing margins | the core clock's worst path is a lane's input queue head across the lane's spread, and the SRAM clock's is the round-robin pick into the grant copies. One seed of four misses each at e63b382 (`runs/release_e63b382.md`). Moving the pick ahead of the eligibility registers made the SRAM clock worse (114.8 to 118.1 MHz), because the eligibility comes straight from the queues' LUT RAM (same record) |
 | Registered read of `pg_async_fifo` | `make unit-cdc` lists one failure: the page says `rd_data` still shows the word just read in the bubble, which fails when three write periods are shorter than one read period. No user samples `rd_data` in the bubble, and the SRAM wrapper's clocks are inside the bound |
-| Release runs | not run: 90% line coverage, the netlist smoke test, the four-state Icarus run of the whole design and the full-length Verilator runs |
+| Release runs | not run: the netlist smoke test, the four-state Icarus run of the whole design and the full-length Verilator runs |
+| Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Later change (per-head interferer count) | not started |
 | SRAM bus turnaround | the budget shows up to 1.88 ns of driver overlap at a read-write switch, found by reasoning |
 | SRAM reset at a command edge | the SRAM domain reset asserts asynchronously, so a write command that reaches its I/O register at the edge where the reset asserts can see the data enable delay, which takes no reset, sample the other value; found by reasoning, not tested |
@@ -153,4 +173,4 @@ that commit, and CI passed on a fresh clone in 42.5 minutes.
 | Area | 60,900 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 42.5 and 44.6 minutes on fresh clones of e63b382 and cf10fd5 on a shared machine (35 minutes at b8cae0e), longer than the twenty minutes aimed at, because CI places and routes the whole device (17 to 25 minutes of it, after 7.5 minutes of synthesis) |
+| CI time | 26.9 minutes on a fresh clone of c457668 on a loaded machine (`runs/ci_image_c457668.md`), above the twenty minutes aimed at, because the synthesis (8 to 10 minutes) and the route of the CI image (13 to 17 minutes) run one after the other |
