@@ -3,6 +3,8 @@
 XCHECK_BUILD := $(BUILD)/xcheck_top
 XCHECK_END_US ?= 300
 XCHECK_TIMEOUT ?= 3600
+XCHECK_DEFINES ?=
+XCHECK_ARGS ?=
 XCHECK_TB := tests/xcheck/tb_xcheck_top.sv
 
 # Packages go first, because Icarus wants each one ahead of its users.
@@ -26,13 +28,13 @@ define xcheck_run
 	@tail -n 1 $(1)/copy.log
 	$(3)
 	@echo "xcheck: iverilog -g2012, top tb_xcheck_top"
-	@iverilog -g2012 -o $(1)/sim -s tb_xcheck_top $$(cat $(1)/src/files.txt) $(XCHECK_TB) \
+	@iverilog -g2012 $(XCHECK_DEFINES) -o $(1)/sim -s tb_xcheck_top $$(cat $(1)/src/files.txt) $(XCHECK_TB) \
 	  > $(1)/build.log 2>&1 \
 	  || { grep -vE "$(XCHECK_NOTES)" $(1)/build.log | head -n 20; \
 	       echo "xcheck: FAIL, iverilog cannot build the design, see $(1)/build.log"; exit 1; }
 	@echo "xcheck: vvp to $(2) us, at most $(XCHECK_TIMEOUT) s, log in $(1)/run.log"
 	@start=$$(date +%s); \
-	timeout $(XCHECK_TIMEOUT) vvp -n $(1)/sim +end_us=$(2) > $(1)/run.log 2>&1; status=$$?; \
+	timeout $(XCHECK_TIMEOUT) vvp -n $(1)/sim +end_us=$(2) $(XCHECK_ARGS) > $(1)/run.log 2>&1; status=$$?; \
 	grep "^tb_xcheck_top" $(1)/run.log; \
 	echo "xcheck: vvp exit $$status after $$(( $$(date +%s) - start )) s of wall time"; \
 	[ $$status -ne 124 ] || echo "xcheck: the run timed out"

@@ -2,6 +2,9 @@
 
 `timescale 1ns / 1ps
 
+// Seed of head h, channel c, which the register port mode writes
+`define XCHECK_SEED(h, c) (32'h9E37_79B9 * (32 * (h) + (c) + 1))
+
 // Head link with framed words
 module xcheck_head #(
   parameter int  HEAD        = 0,
@@ -55,12 +58,18 @@ module xcheck_head #(
     return {4'h2, 5'(channel), 11'(bin), 32'(shot), 3'(count), 33'd0, 8'd0};
   endfunction
 
-  function automatic logic [95:0] return_word(input int channel, input int bin, input int index);
+  // Give each return its channel's code and the range of a flat surface,
+  // so that with the seeds written every return passes the code match and
+  // its neighbors vote for it. With the reset seeds of zero every channel
+  // has one code, and the neighbors explain every return.
+  function automatic logic [95:0] return_word(input int channel, input int bin, input int shot, input int index);
+    logic [23:0] code;
+    code = code_intervals(`XCHECK_SEED(HEAD, channel), 32'(shot));
     noise = noise ^ (noise << 13);
     noise = noise ^ (noise >> 17);
     noise = noise ^ (noise << 5);
-    return {4'h3, 5'(channel), 11'(bin), 2'(index), 16'(noise), 8'(noise >> 16), 12'(noise >> 8),
-            12'(noise >> 20), 18'd0, 8'd0};
+    return {4'h3, 5'(channel), 11'(bin), 2'(index), 16'(4000 + 500 * HEAD + 1000 * index), 8'(noise),
+            code, 18'd0, 8'd0};
   endfunction
 
   initial begin
@@ -80,7 +89,7 @@ module xcheck_head #(
         int count;
         count = (channel + bin + HEAD) % 4;
         send_word(shot_word(channel, bin, 1800 + bin, count));
-        for (int index = 0; index < count; index++) send_word(return_word(channel, bin, index));
+        for (int index = 0; index < count; index++) send_word(return_word(channel, bin, 1800 + bin, index));
         if (channel % 8 == 7) repeat (3) send_cycle(4'b0, 1'b0);
       end
     end
@@ -158,6 +167,7 @@ module tb_xcheck_top;
   localparam real SRAM_INPUT_DELAY  = 0.4 + 0.851;
 
   real end_us = 300.0;
+  bit  expect_frames = 1'b0;
 
   // oscillator and board reset
   logic osc_clk = 1'b0;
@@ -177,7 +187,7 @@ module tb_xcheck_top;
       .HEAD        (h),
       .PPM         (h == 0 ? 40.0 : h == 1 ? -25.0 : h == 2 ? 10.0 : -60.0),
       .START_NS    (400.0 + 150.0 * h),
-      .ROTATION_NS (30000.0 + 700.0 * h)
+      .ROTATION_NS (50000.0 + 700.0 * h)
     ) link (
       .clk_p      (head_clk_p[h]),
       .data0_p    (head_data0_p[h]),
@@ -244,6 +254,20 @@ module tb_xcheck_top;
     forever #(4.0 / (1.0 - 70.0e-6)) rgmii_rxc = ~rgmii_rxc;
   end
 
+  bit seeds_done = 1'b0;
+
+`ifdef PG_TB_REG_PORT
+  logic        reg_valid = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ready;
+  logic        reg_rvalid;
+  logic [31:0] reg_rdata;
+  logic        obs_token_valid;
+  logic [135:0] obs_token;
+`endif
+
   pg_top dut (
     .osc_clk      (osc_clk),
     .reset_n      (reset_n),
@@ -266,7 +290,86 @@ module tb_xcheck_top;
     .mdc          (mdc),
     .mdio         (mdio),
     .eth_rst_n    (eth_rst_n)
+`ifdef PG_TB_REG_PORT
+    ,
+    .tb_reg_valid        (reg_valid),
+    .tb_reg_write        (reg_write),
+    .tb_reg_addr         (reg_addr),
+    .tb_reg_wdata        (reg_wdata),
+    .tb_reg_ready        (reg_ready),
+    .tb_reg_rvalid       (reg_rvalid),
+    .tb_reg_rdata        (reg_rdata),
+    .tb_obs_token_valid  (obs_token_valid),
+    .tb_obs_token        (obs_token),
+    .tb_domain_reset_req (8'h00)
+`endif
   );
+
+`ifdef PG_TB_REG_PORT
+  // write one register, changing the bus a nanosecond after the core edge
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    @(posedge dut.core_clk);
+    #1;
+    {reg_valid, reg_write, reg_addr, reg_wdata} = {1'b1, 1'b1, address, data};
+    do @(posedge dut.core_clk); while (reg_ready !== 1'b1);
+    #1;
+    reg_valid = 1'b0;
+    while (reg_rvalid !== 1'b1) @(posedge dut.core_clk);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    @(posedge dut.core_clk);
+    #1;
+    {reg_valid, reg_write, reg_addr} = {1'b1, 1'b0, address};
+    do @(posedge dut.core_clk); while (reg_ready !== 1'b1);
+    #1;
+    reg_valid = 1'b0;
+    while (reg_rvalid !== 1'b1) @(posedge dut.core_clk);
+    data = reg_rdata;
+  endtask
+
+  // print the head, lane and packer counters
+  task automatic print_counters();
+    logic [31:0] value;
+    string text;
+    for (int h = 0; h < 4; h++) begin
+      text = "";
+      for (int k = 0; k < 7; k++) begin
+        read_register(16'h0400 + 16'(8 * h + k), value);
+        text = {text, $sformatf(" %0d", value)};
+      end
+      $display("tb_xcheck_top: head %0d counters (good, CRC, framing, sequence, orphan, losses, repaired):%s",
+               h, text);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      text = "";
+      for (int k = 0; k < 14; k++) begin
+        read_register(16'h0500 + 16'(16 * lane + k), value);
+        text = {text, $sformatf(" %0d", value)};
+      end
+      $display("tb_xcheck_top: lane %0d counters 0 to 13:%s", lane, text);
+    end
+    text = "";
+    for (int k = 0; k < 3; k++) begin
+      read_register(16'h0600 + 16'(k), value);
+      text = {text, $sformatf(" %0d", value)};
+    end
+    $display("tb_xcheck_top: packer counters (datagrams, points, flushed):%s", text);
+  endtask
+
+  // Write every seed and commit each head while it is still lost, so the
+  // set applies at once
+  initial begin
+    wait (dut.core_rst_n === 1'b1);
+    repeat (8) @(posedge dut.core_clk);
+    for (int h = 0; h < 4; h++) begin
+      for (int c = 0; c < 32; c++) write_register(16'h0200 + 16'(32 * h + c), `XCHECK_SEED(h, c));
+      write_register(16'h0108 + 16'(16 * h), 32'd1);
+    end
+    $display("tb_xcheck_top: %0.3f us: seeds written and committed", $realtime / 1000.0);
+    seeds_done = 1'b1;
+  end
+`endif
 
   // data bus enables and drivers of the SRAM I/O cells
   logic [35:0] dq_release;
@@ -347,6 +450,12 @@ module tb_xcheck_top;
 
   always @(posedge dut.core_clk) begin
     #5;
+`ifdef PG_TB_REG_PORT
+    check("tb_reg_ready", reg_ready, 1, "core_clk");
+    check("tb_reg_rvalid", reg_rvalid, 1, "core_clk");
+    check("tb_obs_token_valid", obs_token_valid, 1, "core_clk");
+    if (reg_rvalid === 1'b1) check("tb_reg_rdata", reg_rdata, 32, "core_clk");
+`endif
     check("led", led, 8, "core_clk");
     check("eth_rst_n", eth_rst_n, 1, "core_clk");
     check("mdc", mdc, 1, "core_clk");
@@ -420,6 +529,18 @@ module tb_xcheck_top;
     note($sformatf("history clear started at word %0d", board_a));
   end
 
+  // count frames on the wire
+  int   frames = 0;
+  logic tx_ctl_last = 1'b0;
+
+  always @(posedge dut.tx_clk90) begin
+    if (rgmii_tx_ctl === 1'b1 && tx_ctl_last !== 1'b1) begin
+      frames++;
+      if (frames == 1) note("first frame on the wire");
+    end
+    tx_ctl_last = rgmii_tx_ctl;
+  end
+
   initial begin
     wait (led[6] === 1'b1);
     note($sformatf("history clear done after %0d writes, every port ready", clear_writes));
@@ -431,6 +552,7 @@ module tb_xcheck_top;
   initial begin
     real value;
     if ($value$plusargs("end_us=%f", value)) end_us = value;
+    expect_frames = $test$plusargs("expect_frames");
     $display("tb_xcheck_top: running to %0.1f us, board reset released at 2 us", end_us);
 
     // The reset pin and the PLL locks are low from time zero, which gives
@@ -450,11 +572,14 @@ module tb_xcheck_top;
 
     while ($realtime < end_us * 1000.0) begin
       #10000;
-      note($sformatf("%0d checks, %0d unknown, %0d SRAM writes, %0d reads, head words %0d %0d %0d %0d",
-                     checks, failures, sram_writes, sram_reads,
+      note($sformatf("%0d checks, %0d unknown, %0d SRAM writes, %0d reads, %0d frames, head words %0d %0d %0d %0d",
+                     checks, failures, sram_writes, sram_reads, frames,
                      head_words[0], head_words[1], head_words[2], head_words[3]));
     end
 
+`ifdef PG_TB_REG_PORT
+    print_counters();
+`endif
     $display("tb_xcheck_top: reached %0.3f us with %0d checks", $realtime / 1000.0, checks);
     $display("tb_xcheck_top: not judged, unknown address on %0d deselected cycles, unknown data on %0d released cycles",
              free_address, free_data);
@@ -468,6 +593,10 @@ module tb_xcheck_top;
       if (clear_start == 0) missing = {missing, " history clear start,"};
       for (int h = 0; h < 4; h++)
         if (live_time[h] == 0) missing = {missing, $sformatf(" head %0d live,", h)};
+`ifdef PG_TB_REG_PORT
+      if (!seeds_done) missing = {missing, " seeds written,"};
+`endif
+      if (expect_frames && frames == 0) missing = {missing, " a frame on the wire,"};
 
       if (failures != 0) begin
         $display("tb_xcheck_top: FAIL, first unknown output: %s (%0d unknown of %0d checks)",
