@@ -402,7 +402,7 @@ module tb_xcheck_top;
       if ($isunknown(value)) begin
         early_unknowns++;
         if (early_unknowns <= 5)
-          $display("tb_xcheck_top: before the board reset release, %s = %b at %0.3f ns, clock %s, not judged",
+          $display("tb_xcheck_top: before the board reset release, %s = %s at %0.3f ns, clock %s, not judged",
                    name, bits(value, width), $realtime, clock);
       end
       return;
@@ -474,6 +474,7 @@ module tb_xcheck_top;
 
   task automatic note(input string text);
     $display("tb_xcheck_top: %0.3f us: %s", $realtime / 1000.0, text);
+    $fflush();
   endtask
 
   initial begin
