@@ -472,6 +472,16 @@ module tb_xcheck_top;
 
   always @(posedge board_clk) if (board_ce_n === 1'b0 && board_we_n === 1'b0) clear_writes++;
 
+  function automatic string domain_name(input int domain);
+    case (domain)
+      0: return "core";
+      1: return "sram";
+      2: return "tx";
+      3: return "rx";
+      default: return $sformatf("head%0d", domain - 4);
+    endcase
+  endfunction
+
   task automatic note(input string text);
     $display("tb_xcheck_top: %0.3f us: %s", $realtime / 1000.0, text);
     $fflush();
@@ -572,7 +582,8 @@ module tb_xcheck_top;
     note($sformatf("board reset released, %0d unknown values before it, not judged", early_unknowns));
 
     while ($realtime < end_us * 1000.0) begin
-      #10000;
+      if (end_us * 1000.0 - $realtime < 10000.0) #(end_us * 1000.0 - $realtime);
+      else #10000;
       note($sformatf("%0d checks, %0d unknown, %0d SRAM writes, %0d reads, %0d frames, head words %0d %0d %0d %0d",
                      checks, failures, sram_writes, sram_reads, frames,
                      head_words[0], head_words[1], head_words[2], head_words[3]));
@@ -590,7 +601,7 @@ module tb_xcheck_top;
       missing = "";
       if (lock_time[0] == 0 || lock_time[1] == 0) missing = {missing, " PLL lock,"};
       for (int d = 0; d < 8; d++)
-        if (release_time[d] == 0) missing = {missing, $sformatf(" release of domain %0d,", d)};
+        if (release_time[d] == 0) missing = {missing, " release of ", domain_name(d), ","};
       if (clear_start == 0) missing = {missing, " history clear start,"};
       for (int h = 0; h < 4; h++)
         if (live_time[h] == 0) missing = {missing, $sformatf(" head %0d live,", h)};
