@@ -1010,6 +1010,212 @@ plant acts only on a reset during a clear. The plant run uses
 ``+excuse_undriven_writes``, because without it the test fails at the same
 three points on the design as it stands, and took 12 min 3 s with its build.
 
+Four-state run of the whole design
+----------------------------------
+
+``make xcheck-top`` runs ``pg_top`` in Icarus Verilog, which keeps unknown
+and high-impedance values that Verilator folds to zero or one. The
+testbench ``tests/xcheck/tb_xcheck_top.sv`` drives the pins of the image
+as it is built, with the register bus tied idle, and fails if an output
+port shows an unknown or floating value at any launching edge after the
+board reset is released.
+
+.. code-block:: text
+
+   make xcheck-top BUILD=build/you                     # 300 us, about 2 minutes
+   make xcheck-top BUILD=build/you XCHECK_END_US=8300  # through the history clear
+   make xcheck-top-plant BUILD=build/you               # a flop without reset must be caught
+
+``XCHECK_END_US`` sets the simulated time and ``XCHECK_TIMEOUT`` the wall
+time in seconds (3,600 by default). ``XCHECK_DEFINES=-DPG_TB_REG_PORT``
+builds the design with the testbench register port, through which the
+testbench then writes a seed for every channel. ``XCHECK_ARGS=+expect_frames``
+makes a run fail unless a frame reaches the RGMII pins. The log is
+``run.log`` in ``xcheck_top`` of your build folder.
+
+Stimulus
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Driven with
+   * - ``osc_clk``, ``reset_n``
+     - 25 MHz, reset pin low for the first 2 us
+   * - Head links
+     - 150 MHz at +40, -25, +10 and -60 ppm, starting 0.40 to 0.85 us after
+       time zero. Each head repeats the SHOT words of bin 1,799 of rotation
+       0 until 50 us (plus 0.7 us per head number), then sends the ROTATION
+       word of rotation 1 and the shots of bins 0 on in firing order, each
+       followed by 0 to 3 RETURN words, with three idle cycles after every
+       eighth shot
+   * - SRAM bus
+     - a pipelined NoBL model behind the board delays of the testbench
+       table above. Its contents start unknown, read data is driven from
+       tCO (4.2 ns) after the edge that follows the command until tDOH
+       (1.5 ns) after the next one, and the bus is unknown in between
+   * - RGMII receive
+     - RXC at 125 MHz and -70 ppm from 1 us, with RXD and RX_CTL low
+   * - ``mdio``
+     - the board's pull-up
+
+A RETURN word carries its channel's code for the seed that the register
+port mode writes, and the range of a flat surface per head, so that with the
+seeds written its neighbors vote for it. With the seeds at their reset
+value of zero, every channel has the same code, the shots of the neighboring
+channels explain every return, and no point is made.
+
+Check rule
+~~~~~~~~~~
+
+Each value that an edge of the launching clock puts on a pin is checked a
+quarter of that clock's period after the edge, where it has settled. An
+output of a DDR cell is checked after both edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Launching clock and edges
+     - Must be known
+   * - ``sram_ce_n``, ``sram_we_n``
+     - ``sram_clk``, rising
+     - always
+   * - ``sram_dq`` output enables (the 36 enable registers of
+       ``pg_sram_io``)
+     - ``sram_clk``, rising
+     - always, and all 36 alike
+   * - ``sram_a``
+     - ``sram_clk``, rising
+     - while ``sram_ce_n`` is low
+   * - ``sram_dq`` as driven by the FPGA
+     - ``sram_clk``, rising
+     - while the enables drive the pins
+   * - ``sram_clk_out``
+     - ``sram_clk_fwd``, both
+     - always
+   * - ``rgmii_tx_ctl``, ``rgmii_txd``
+     - ``tx_clk``, both
+     - always
+   * - ``rgmii_txc``
+     - ``tx_clk90``, both
+     - always
+   * - ``led``, ``eth_rst_n``, ``mdc``, ``mdio`` and the enable of its
+       buffer
+     - ``core_clk``, rising
+     - always
+   * - ``tb_reg_ready``, ``tb_reg_rvalid``, ``tb_obs_token_valid``, and
+       ``tb_reg_rdata`` while ``tb_reg_rvalid`` is high (register port
+       mode only)
+     - ``core_clk``, rising
+     - always
+
+Two data outputs may be unknown. The address is ignored by a NoBL SRAM in
+a cycle whose chip enable is high, and the value behind a released data
+pin never reaches the bus. The run counts both cases and prints the counts
+but does not fail on them.
+
+The check starts when the board reset is released, 2 us into the run, when
+both PLLs have locked and every clock has run for over a microsecond.
+Before that the simulation lacks the state that the device configuration
+gives every flop. A reset that is low from time zero gives Verilog no edge,
+so a flop takes its reset only at the first edge of its clock, and an I/O
+register samples its still unknown input at that same edge. The run prints
+the first five such values and their count, and does not judge them. For
+the same reason the testbench gives the sequencer's own reset one edge at
+1 ps, because its flops would otherwise stay unknown until the first core
+clock edge, and the head and tx synchronizers, clocked earlier, would take
+the unknown reset as a release.
+
+A run passes only if no checked output was unknown and it saw both PLLs
+lock, every domain leave reset, the first history clear write and every
+head go live. It fails on the first unknown output and names it with its
+value, time and clock. A copy that does not build, a time-out or a run
+that ends without its verdict fails too.
+
+Icarus rewrites
+~~~~~~~~~~~~~~~
+
+Icarus 13 cannot compile a few constructs of the design and of the cell
+models. ``scripts/icarus_copy.py`` copies every source into the build
+folder and rewrites them there into equal forms, keeping each file's line
+count, and prints every rewrite. The sources are never changed. Every
+copied file without a time unit gets 1 ns, on its first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File and lines
+     - Construct
+     - Form in the copy
+   * - ``pg_bridge``, 504 and 564
+     - named assignment pattern of ``lane_token_t`` and ``sched_entry_t``
+     - concatenation of size casts in field order
+   * - ``pg_bridge``, 473 to 476, 510 and 557
+     - bit select of a function result, ``word_channel(w)[4]``
+     - ``1'(word_channel(w) >> 4)``
+   * - ``pg_bridge``, 118, 119 and 329
+     - a select behind a loop-variable index of a two-dimensional packed
+       array (``fifo_data[h][97]``)
+     - size cast of the whole vector shifted by the bit offset
+   * - ``pg_regs``, 107 to 111, 118, 121 and 127
+     - the same with a member or a second index (``pending_params[head].w_before``)
+     - the same
+   * - ``pg_regs``, 170 to 174
+     - write to a member behind a variable index
+     - a case on the index with one constant-index write each
+   * - ``pg_sram_arbiter``, 89
+     - member behind a loop-variable index (Icarus accepts this one)
+     - shift and size cast
+   * - ``pg_head_rx``, 33 and 43
+     - two-dimensional packed localparam and the constant function that
+       fills it
+     - one 704-bit vector, indexed by part selects
+   * - ``pg_packer_response``, 139
+     - conditional of two enum constants into an enum variable
+     - cast of the conditional to the enum
+   * - ``pg_udp_tx``, 197
+     - ``'{default: '0}`` on an unpacked array
+     - a loop over its four entries
+   * - ``DELAYG`` model
+     - forked delay with an automatic copy of the value
+     - delayed nonblocking assignment (the branch is used only with a user
+       delay, which no instance sets)
+   * - ``EHXPLLL`` model
+     - unpacked localparam arrays of divides, phases and enables
+     - a conditional on the output index at the use
+
+A rewritten read of an index beyond the array gives zero, where the source
+gives an unknown value. Every rewritten read in ``pg_regs`` is guarded by
+the address decode, and the loop indexes of ``pg_bridge`` stay in range.
+Icarus also ignores ``unique`` on a case, so a case with no matching item is
+not reported, and it makes an ``always_comb`` with a constant select
+sensitive to the whole vector, which changes no result.
+
+Results
+~~~~~~~
+
+RESULTS_PLACEHOLDER
+
+What the run leaves out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Icarus runs the RTL, whose ``if`` and ``case`` take a branch on an
+  unknown condition. An unknown select can therefore give a known output
+  here where a netlist or the device would not. No four-state run of the
+  synthesized netlist was made.
+* The image configuration makes no point, so its RGMII pins are checked
+  only while idle. Frames are checked only in the register port mode, whose
+  design has the testbench port in place of the tied register bus.
+* No domain is reset alone, and the board reset is pressed once. The
+  receive side stays idle, the command path is not built, and MDC and MDIO
+  are constants.
+* The head words are framed and carry correct CRCs and firing order, but
+  no word errors, clock stops or losses are sent.
+* The state before the board reset release is not judged, for the reason
+  given above.
+
 What is not covered
 -------------------
 
@@ -1084,7 +1290,8 @@ What is not covered
 * The SRAM busy fraction under saturation is not measured here. At the
   specified rates the history takes about 14% of the SRAM cycles, so no
   scene saturates it, and the stall of ``dr4_window_stall`` is forced.
-* Verilator has two states, so unknown values are not seen, and line
-  coverage is not measured.
+* Verilator has two states, so unknown values are not seen here (the
+  four-state run above covers the outputs after reset), and line coverage
+  is not measured.
 * Full-length runs at the stated rates are not part of this testbench yet.
 

@@ -21,7 +21,7 @@ XCHECK_NOTES := sorry: constant selects|unique0 qualities are ignored
 # copy, compile and run: folder, end time, extra step on the copy
 define xcheck_run
 	@mkdir -p $(1)
-	@rm -rf $(1)/src $(1)/sim $(1)/run.log
+	@rm -rf $(1)/src $(1)/sim $(1)/run.log $(1)/status
 	@echo "xcheck: copying $(words $(XCHECK_SOURCES)) sources for Icarus into $(1)/src"
 	@$(PYTHON) scripts/icarus_copy.py $(1)/src $(XCHECK_SOURCES) > $(1)/copy.log \
 	  || { cat $(1)/copy.log; echo "xcheck: FAIL, the sources could not be copied"; exit 1; }
@@ -37,12 +37,13 @@ define xcheck_run
 	timeout $(XCHECK_TIMEOUT) vvp -n $(1)/sim +end_us=$(2) $(XCHECK_ARGS) > $(1)/run.log 2>&1; status=$$?; \
 	grep "^tb_xcheck_top" $(1)/run.log; \
 	echo "xcheck: vvp exit $$status after $$(( $$(date +%s) - start )) s of wall time"; \
+	echo $$status > $(1)/status; \
 	[ $$status -ne 124 ] || echo "xcheck: the run timed out"
 endef
 
 xcheck-top:
 	$(call xcheck_run,$(XCHECK_BUILD),$(XCHECK_END_US),)
-	@grep -q "^tb_xcheck_top: PASS" $(XCHECK_BUILD)/run.log \
+	@[ "$$(cat $(XCHECK_BUILD)/status)" = 0 ] && grep -q "^tb_xcheck_top: PASS" $(XCHECK_BUILD)/run.log \
 	  && { echo "xcheck-top: pass"; echo "1 passed, 0 failed"; } \
 	  || { echo "xcheck-top: FAIL"; echo "0 passed, 1 failed"; exit 1; }
 
@@ -65,3 +66,6 @@ xcheck-top-plant:
 	else \
 	  echo "xcheck-top-plant: FAIL, the flop without reset went unnoticed"; echo "0 passed, 1 failed"; exit 1; \
 	fi
+
+# the release needs a four-state run of the image
+release: xcheck-top
