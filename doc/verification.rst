@@ -1186,8 +1186,14 @@ copied file without a time unit gets 1 ns, on its first line.
      - unpacked localparam arrays of divides, phases and enables
      - a conditional on the output index at the use
 
-A rewritten read of an index beyond the array gives zero, where the source
-gives an unknown value. Every rewritten read in ``pg_regs`` is guarded by
+Before the copy is simulated, ``scripts/icarus_equiv.sh`` proves with yosys
+(``equiv_make``, ``equiv_simple`` and ``equiv_induct``) that each rewritten
+module of the design equals its source, with the modules below it as black
+boxes, and the cell model checks of ``tb/cells_test.sv`` run in Icarus on
+the copied cell models. A copy of ``pg_regs`` that read W_BEFORE one bit
+too low failed the proof. The proof has two states, so it cannot see the
+one difference in unknown values. A rewritten read of an index beyond the
+array gives zero, where the source gives an unknown value. Every rewritten read in ``pg_regs`` is guarded by
 the address decode, and the loop indexes of ``pg_bridge`` stay in range.
 Icarus also ignores ``unique`` on a case, so a case with no matching item is
 not reported, and it makes an ``always_comb`` with a constant select

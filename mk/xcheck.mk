@@ -41,8 +41,25 @@ define xcheck_run
 	[ $$status -ne 124 ] || echo "xcheck: the run timed out"
 endef
 
+# Before the copy is simulated, prove with yosys that every rewritten module
+# of the design equals its source, and run the cell model checks on the
+# copied cell models.
+define xcheck_copy_checks
+@echo "xcheck: proving each rewritten module of the copy equal to its source"
+	@scripts/icarus_equiv.sh $(XCHECK_BUILD)/src $(XCHECK_BUILD)/equiv.log \
+	  $$(sed -n 's/^icarus_copy: \(\(rtl\|fpga\)\/[^:]*\):.*/\1/p' $(XCHECK_BUILD)/copy.log | sort -u) \
+	  || { echo "xcheck-top: FAIL, a rewritten module differs from its source"; echo "0 passed, 1 failed"; exit 1; }
+	@echo "xcheck: cell model checks on the copied cell models"
+	@iverilog -g2012 -o $(XCHECK_BUILD)/cells_test -s cells_test $(addprefix $(XCHECK_BUILD)/src/,$(sort $(wildcard tb/sim_cells/*.v))) \
+	  tb/cells_test.sv > $(XCHECK_BUILD)/cells_test.log 2>&1 \
+	  && vvp -n $(XCHECK_BUILD)/cells_test >> $(XCHECK_BUILD)/cells_test.log 2>&1 \
+	  && grep "^cells_test: PASS" $(XCHECK_BUILD)/cells_test.log \
+	  || { echo "xcheck-top: FAIL, the copied cell models fail their checks, see $(XCHECK_BUILD)/cells_test.log"; \
+	       echo "0 passed, 1 failed"; exit 1; }
+endef
+
 xcheck-top:
-	$(call xcheck_run,$(XCHECK_BUILD),$(XCHECK_END_US),)
+	$(call xcheck_run,$(XCHECK_BUILD),$(XCHECK_END_US),$(xcheck_copy_checks))
 	@[ "$$(cat $(XCHECK_BUILD)/status)" = 0 ] && grep -q "^tb_xcheck_top: PASS" $(XCHECK_BUILD)/run.log \
 	  && { echo "xcheck-top: pass"; echo "1 passed, 0 failed"; } \
 	  || { echo "xcheck-top: FAIL"; echo "0 passed, 1 failed"; exit 1; }
