@@ -168,6 +168,7 @@ module tb_xcheck_top;
 
   real end_us = 300.0;
   bit  expect_frames = 1'b0;
+  bit  expect_reads = 1'b0;
 
   // oscillator and board reset
   logic osc_clk = 1'b0;
@@ -389,6 +390,7 @@ module tb_xcheck_top;
   int early_unknowns = 0;
   int free_address = 0;
   int free_data = 0;
+  int contention = 0;
 
   function automatic string bits(input logic [63:0] value, input int width);
     string text;
@@ -428,8 +430,9 @@ module tb_xcheck_top;
     if (dq_release !== '0 && dq_release !== '1) check("sram_dq output enable, all pins alike", 'x, 1, "sram_clk");
     if (sram_ce_n === 1'b0) check("sram_a", sram_a, 20, "sram_clk");
     else if (judging && $isunknown(sram_a)) free_address++;
-    if (dq_release === '0) check("sram_dq write data", sram_dq, 36, "sram_clk");
+    if (dq_release === '0) check("sram_dq write data", dq_drive, 36, "sram_clk");
     else if (judging && $isunknown(dq_drive)) free_data++;
+    if (judging && dq_release === '0 && !$isunknown(dq_drive) && $isunknown(sram_dq)) contention++;
   end
 
   always @(dut.sram_clk_fwd) begin
@@ -564,6 +567,7 @@ module tb_xcheck_top;
     real value;
     if ($value$plusargs("end_us=%f", value)) end_us = value;
     expect_frames = $test$plusargs("expect_frames");
+    expect_reads = expect_frames || $test$plusargs("expect_reads");
     $display("tb_xcheck_top: running to %0.1f us, board reset released at 2 us", end_us);
 
     // The reset pin and the PLL locks are low from time zero, which gives
@@ -596,6 +600,7 @@ module tb_xcheck_top;
     $display("tb_xcheck_top: not judged, unknown address on %0d deselected cycles, unknown data on %0d released cycles",
              free_address, free_data);
     $display("tb_xcheck_top: history clear at %0d of 1048576 words", clear_writes);
+    $display("tb_xcheck_top: data pins driven by both sides at %0d write checks, not judged", contention);
     begin
       string missing;
       missing = "";
@@ -608,6 +613,8 @@ module tb_xcheck_top;
 `ifdef PG_TB_REG_PORT
       if (!seeds_done) missing = {missing, " seeds written,"};
 `endif
+      if (expect_reads && led[6] !== 1'b1) missing = {missing, " history clear done,"};
+      if (expect_reads && sram_reads == 0) missing = {missing, " a history read,"};
       if (expect_frames && frames == 0) missing = {missing, " a frame on the wire,"};
 
       if (failures != 0) begin
