@@ -1030,7 +1030,9 @@ board reset is released.
 time in seconds (3,600 by default). ``XCHECK_DEFINES=-DPG_TB_REG_PORT``
 builds the design with the testbench register port, through which the
 testbench then writes a seed for every channel. ``XCHECK_ARGS=+expect_frames``
-makes a run fail unless a frame reaches the RGMII pins. The log is
+makes a run fail unless a frame reaches the RGMII pins, and
+``XCHECK_ARGS=+expect_reads`` unless the history clear finishes and a pixel
+is read. The log is
 ``run.log`` in ``xcheck_top`` of your build folder.
 
 Stimulus
@@ -1114,7 +1116,11 @@ output of a DDR cell is checked after both edges.
 Two data outputs may be unknown. The address is ignored by a NoBL SRAM in
 a cycle whose chip enable is high, and the value behind a released data
 pin never reaches the bus. The run counts both cases and prints the counts
-but does not fail on them.
+but does not fail on them. It also counts the write checks at which the
+data pins are unknown while the FPGA drives a known value, which happens
+only when the SRAM drives them too. The SRAM timing budget and the SRAM
+model of the Verilator testbench judge such overlaps, so this run only
+prints the count.
 
 The check starts when the board reset is released, 2 us into the run, when
 both PLLs have locked and every clock has run for over a microsecond.
