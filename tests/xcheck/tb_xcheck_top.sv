@@ -472,6 +472,7 @@ module tb_xcheck_top;
   realtime clear_start = 0;
   realtime live_time [4];
   int      clear_writes = 0;
+  int      clear_done = 0;
 
   always @(posedge board_clk) if (board_ce_n === 1'b0 && board_we_n === 1'b0) clear_writes++;
 
@@ -557,6 +558,7 @@ module tb_xcheck_top;
 
   initial begin
     wait (led[6] === 1'b1);
+    clear_done = clear_writes;
     note($sformatf("history clear done after %0d writes, every port ready", clear_writes));
     wait (sram_reads > 0);
     note("first history read");
@@ -599,7 +601,8 @@ module tb_xcheck_top;
     $display("tb_xcheck_top: reached %0.3f us with %0d checks", $realtime / 1000.0, checks);
     $display("tb_xcheck_top: not judged, unknown address on %0d deselected cycles, unknown data on %0d released cycles",
              free_address, free_data);
-    $display("tb_xcheck_top: history clear at %0d of 1048576 words", clear_writes);
+    if (clear_done == 0) $display("tb_xcheck_top: history clear at %0d of 1048576 words", clear_writes);
+    else $display("tb_xcheck_top: history clear done after %0d writes", clear_done);
     $display("tb_xcheck_top: data pins driven by both sides at %0d write checks, not judged", contention);
     begin
       string missing;
