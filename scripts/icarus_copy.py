@@ -1,15 +1,6 @@
 #!/usr/bin/env python3
 # Icarus copy of the design
-"""Copy SystemVerilog sources into a build folder, rewriting the constructs
-that Icarus 13 cannot compile into equal forms that it can.
-
-usage: icarus_copy.py OUTPUT_FOLDER SOURCE...
-
-Every rewrite keeps the line count of its file and is printed with its file
-and line. The copies are written under OUTPUT_FOLDER with their relative
-paths, and the list of copies goes to OUTPUT_FOLDER/files.txt in the order
-given.
-"""
+"""Copy sources for Icarus 13, rewriting what it cannot compile."""
 
 import os
 import re
@@ -418,6 +409,8 @@ def rewrite_forked_delays(path, text, notes):
 def main():
     if len(sys.argv) < 3:
         print("usage: icarus_copy.py OUTPUT_FOLDER SOURCE...")
+        print("Each rewrite keeps its file's line count and is printed. The copies keep their")
+        print("relative paths, and OUTPUT_FOLDER/files.txt lists them in the order given.")
         return 2
     folder, sources = sys.argv[1], sys.argv[2:]
     texts = {}

@@ -3,9 +3,8 @@
 #
 # usage: scripts/icarus_equiv.sh COPY_FOLDER LOG FILE...
 # Proves with yosys that the module of each FILE of the design equals its
-# copy under COPY_FOLDER. Every other module of the design is read as a
-# black box, so only the rewritten module is compared. LOG collects the
-# yosys output.
+# copy under COPY_FOLDER. The modules below it are read as black boxes, so
+# only the rewritten module is compared. LOG collects the yosys output.
 set -euo pipefail
 
 copies=$1

@@ -26,7 +26,6 @@ module xcheck_head #(
   localparam real PERIOD_FS = 1.0e6 / 150.0 / (1.0 + PPM * 1.0e-6) * 1.0e3;
 
   longint edge_count = 0;
-  logic [95:0] word;
   int unsigned noise = 32'h1234_5679 + HEAD;
 
   task automatic wait_until(input real time_fs);
