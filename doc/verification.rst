@@ -1208,7 +1208,36 @@ sensitive to the whole vector, which changes no result.
 Results
 ~~~~~~~
 
-RESULTS_PLACEHOLDER
+The figures below are from ``runs/xcheck_top_a3bc0e9.md``. The default run
+and the plant ran at commit a3bc0e9, the two long runs at commit 6d18476,
+whose testbench differs only in one printed line and one unused variable. Every run passed, with no
+unknown output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time
+     - Checks
+     - Wall time of vvp
+   * - ``make xcheck-top``, image
+     - 300 us, 36,648 of 1,048,576 clear writes
+     - 569,961
+     - 118 s
+   * - ``XCHECK_END_US=8300``, image, ``+expect_reads``
+     - 8.30 ms, clear done at 7,889.5 us, 16,307 reads
+     - 15,976,027
+     - 3,812 s
+   * - ``XCHECK_END_US=8400``, register port, ``+expect_frames``
+     - 8.41 ms, first frame at 8,173.4 us
+     - 17,433,629
+     - 3,496 s
+
+Every domain left reset between 25.113 and 25.140 us and the heads went
+live between 50.6 and 52.7 us. ``make xcheck-top-plant`` failed its run at
+the first check, 2,002 ns, on ``rgmii_tx_ctl`` (clock ``tx_clk``), as
+it must.
+
 
 What the run leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1227,6 +1256,11 @@ What the run leaves out
   no word errors, clock stops or losses are sent.
 * The state before the board reset release is not judged, for the reason
   given above.
+* After the clear of a power-up with the heads running, each lane completed
+  only 42 to 50 shots in the 522 us that the register port run reaches
+  after the clear, with 863 to 971 schedule overruns. This matches the slow recovery after a wrapped
+  schedule store in the list below. The run does not show how long it
+  lasts, and only 2 points reached the wire.
 
 What is not covered
 -------------------
