@@ -465,7 +465,7 @@ module tb_xcheck_top;
     check("mdio", mdio, 1, "core_clk");
   end
 
-  // Milestones
+  // Bring-up events
   realtime lock_time [2];
   realtime release_time [8];
   realtime clear_start = 0;
@@ -526,7 +526,7 @@ module tb_xcheck_top;
     note("rx domain released");
   end
 
-  for (genvar h = 0; h < 4; h++) begin : head_milestones
+  for (genvar h = 0; h < 4; h++) begin : head_events
     initial begin
       wait (dut.head_rst_n[h] === 1'b1);
       release_time[4 + h] = $realtime;

@@ -6,7 +6,8 @@ design file changed since), on the shared build machine with two other
 Icarus runs beside it. The default run and the plant ran at commit a3bc0e9.
 The two long runs ran at commit 6d18476, whose testbench differs from that
 of a3bc0e9 only in the line that reports the clear's write count and in
-one unused variable. The logs
+one unused variable. A later commit renamed one comment and one block
+label of the testbench and changed nothing else. The logs
 are in `build/xtop` (default and plant), `build/xtop/long` and
 `build/xtop/longreg`.
 
