@@ -1032,8 +1032,8 @@ builds the design with the testbench register port, through which the
 testbench then writes a seed for every channel. ``XCHECK_ARGS=+expect_frames``
 makes a run fail unless a frame reaches the RGMII pins, and
 ``XCHECK_ARGS=+expect_reads`` unless the history clear finishes and a pixel
-is read. The log is
-``run.log`` in ``xcheck_top`` of your build folder.
+is read. The log is ``run.log`` in ``xcheck_top`` of your build folder,
+and ``make release`` runs the default run.
 
 Stimulus
 ~~~~~~~~
@@ -1053,8 +1053,8 @@ Stimulus
        followed by 0 to 3 RETURN words, with three idle cycles after every
        eighth shot
    * - SRAM bus
-     - a pipelined NoBL model behind the board delays of the testbench
-       table above. Its contents start unknown, read data is driven from
+     - a pipelined NoBL model behind the clock, output and read data
+       delays of the board delay table above. Its contents start unknown, read data is driven from
        tCO (4.2 ns) after the edge that follows the command until tDOH
        (1.5 ns) after the next one, and the bus is unknown in between
    * - RGMII receive
