@@ -118,6 +118,7 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
     if (in_reset) fail("register port accepted a transfer while the core was in reset");
     bus_state = BusState::ANSWER;
     bus_started = core_cycle;
+    bus_accepted = core_cycle;
   } else if (bus_state == BusState::ANSWER && reg_rvalid) {
     if (bus_current.result) *bus_current.result = reg_rdata;
     bus_state = BusState::IDLE;
@@ -139,6 +140,7 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
       fail("refused flag on a token that is not a SHOT: %s", token_bits.hex().c_str());
     if (front) front->token(token, core_edge_time, core_cycle, refused);
     if (gate) gate->token(token, refused);
+    if (on_token) on_token(token, refused);
   }
   if (front) front->tick(core_edge_time);
   if (on_core_cycle) on_core_cycle();

@@ -220,6 +220,7 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
              time_text(latency).c_str(), time_text(point_latency_bound).c_str());
     }
     if (bench.gate) bench.gate->point(point, time);
+    if (bench.on_point) bench.on_point(point, time);
   }
 }
 

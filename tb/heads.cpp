@@ -24,6 +24,13 @@ void HeadLink::queue_clock(Femto time, bool run) {
   queue.push_back(Pending{time, true, run, pg::Word96{}, pg::Mark::NONE});
 }
 
+void HeadLink::queue_lone_frame(Femto time, bool rising) {
+  Pending pending{time, false, false, pg::Word96{}, pg::Mark::NONE, rising ? 1 : 2};
+  auto place = queue.begin();
+  while (place != queue.end() && place->time <= time) ++place;
+  queue.insert(place, pending);
+}
+
 void HeadLink::clear_queue() {
   queue.clear();
 }
@@ -56,6 +63,14 @@ void HeadLink::cycle(Femto now, int &pins, Femto &edge) {
   edge = next_edge;
   next_edge += period;
   cycles++;
+
+  // send a lone FRAME sample in an idle cycle
+  if (current_left == 0 && !queue.empty() && queue.front().lone_frame && queue.front().time <= edge) {
+    pins = 1 << 8 | (queue.front().lone_frame == 1 ? 1 << 4 : 1 << 5);
+    queue.pop_front();
+    lone_frames_sent++;
+    return;
+  }
 
   // start the next word on its first edge
   if (current_left == 0 && !queue.empty() && !queue.front().clock_event &&

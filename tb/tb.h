@@ -30,7 +30,14 @@ constexpr uint16_t head_status = 0x0002;
 constexpr uint16_t loss_limit = 0x0003;
 constexpr uint16_t flush_us = 0x0004;
 constexpr uint16_t domain_reset = 0x0005;
+constexpr uint16_t mac_local_hi = 0x0010;
+constexpr uint16_t mac_local_lo = 0x0011;
+constexpr uint16_t mac_host_hi = 0x0012;
+constexpr uint16_t mac_host_lo = 0x0013;
+constexpr uint16_t ip_local = 0x0014;
+constexpr uint16_t ip_host = 0x0015;
 constexpr uint16_t udp_ports = 0x0016;
+constexpr uint16_t command_port = 0x0017;
 constexpr uint16_t head_block(int head) { return uint16_t(0x0100 + 16 * head); }
 constexpr uint16_t w_before = 0x0;
 constexpr uint16_t w_after = 0x1;
@@ -120,6 +127,9 @@ class HeadLink {
   // before the word ahead of it has ended.
   void queue_word(Femto time, const pg::Word96 &word, pg::Mark mark);
   void queue_clock(Femto time, bool run);
+  // An idle link cycle with FRAME high on one edge only, at the first idle
+  // edge at or after its time.
+  void queue_lone_frame(Femto time, bool rising);
   bool idle() const { return queue.empty() && current_left == 0; }
   Femto last_queued() const { return queue.empty() ? 0 : queue.back().time; }
   void clear_queue();
@@ -132,6 +142,7 @@ class HeadLink {
   uint64_t words_sent = 0;
   uint64_t words_dropped = 0;
   uint64_t words_lost_stopped = 0;
+  uint64_t lone_frames_sent = 0;
   uint64_t cycles = 0;
 
  private:
@@ -141,6 +152,8 @@ class HeadLink {
     bool run;
     pg::Word96 word;
     pg::Mark mark;
+    // 1 for FRAME on the rising edge only, 2 for the falling edge only
+    int lone_frame = 0;
   };
   std::deque<Pending> queue;
   double ppm_ = 0.0;
@@ -330,6 +343,13 @@ class Bench {
   std::function<void(bool, uint32_t, uint64_t)> on_sram_access;
 
   // DPI entry points
+  // core cycle in which the register port accepted the last request
+  uint64_t bus_accepted = 0;
+
+  // every observed token, and every point taken off the wire
+  std::function<void(const pg::LaneToken &, bool)> on_token;
+  std::function<void(const pg::Point &, Femto)> on_point;
+
   void core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool obs_valid,
                  const pg::TokenBits &token, int status_bits, bool &reg_valid, bool &reg_write,
                  uint16_t &reg_addr, uint32_t &reg_wdata, uint8_t &reset_bits, int &control);

@@ -1946,6 +1946,524 @@ Task pm_dr26_double_reset(Bench &b) {
   }
 }
 
+// Live commits, repaired ROTATION words, network registers and word errors
+
+// ROTATION tokens of every head as the observation port showed them
+struct RotationLog {
+  struct Entry {
+    uint64_t cycle;
+    uint32_t rotation;
+    uint32_t stamp;
+    bool repaired;
+    bool rejoin;
+  };
+  std::array<std::vector<Entry>, 4> heads;
+  // tokens of each head other than LOST, and repaired ROTATIONs
+  std::array<uint64_t, 4> words{};
+  std::array<uint64_t, 4> repaired{};
+
+  void token(const pg::LaneToken &token, uint64_t cycle) {
+    int head = token.head & 3;
+    if (token.kind != pg::TokenKind::LOST && !token.repaired) words[head]++;
+    if (token.kind != pg::TokenKind::ROTATION) return;
+    if (token.repaired) repaired[head]++;
+    heads[head].push_back(Entry{cycle, uint32_t(token.word.field(91, 68)), token.stamp, token.repaired, token.rejoin});
+  }
+
+  const Entry *first_after(int head, uint64_t cycle) const {
+    for (const Entry &entry : heads[head])
+      if (entry.cycle > cycle) return &entry;
+    return nullptr;
+  }
+
+  const Entry *last_before(int head, uint64_t cycle) const {
+    const Entry *found = nullptr;
+    for (const Entry &entry : heads[head])
+      if (entry.cycle <= cycle) found = &entry;
+    return found;
+  }
+};
+
+void log_rotations(Bench &b, RotationLog *log) {
+  b.on_token = [&b, log](const pg::LaneToken &token, bool) { log->token(token, b.core_cycle); };
+}
+
+// Give the RETURN words of a head, from a rotation on, the same offsets from
+// the codes of new seeds that they had from the codes of the scene's seeds.
+void recode_returns(Run &run, int head, uint32_t from_rotation, const std::array<uint32_t, 32> &seeds) {
+  const pg::ParameterSet &set = run.header.head[head].set;
+  uint32_t shot = 0;
+  int changed = 0;
+  for (pg::SceneEvent &event : run.events) {
+    if (event.head != head || event.kind != pg::EventKind::WORD) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    if (is_type(event, pg::WordType::SHOT)) shot = fields.shot;
+    if (!is_type(event, pg::WordType::RETURN) || shot / run.header.bins < from_rotation) continue;
+    pg::Code old_code = pg::code_intervals(set.seeds[fields.channel], shot);
+    pg::Code new_code = pg::code_intervals(seeds[fields.channel], shot);
+    fields.interval0 = uint16_t((fields.interval0 - old_code.interval0 + new_code.interval0) & 0xfff);
+    fields.interval1 = uint16_t((fields.interval1 - old_code.interval1 + new_code.interval1) & 0xfff);
+    event.word = pg::pack_word(fields);
+    changed++;
+  }
+  note("scene edit: head %d RETURN words follow new seeds from rotation %u, %d words changed", head, from_rotation,
+       changed);
+}
+
+// Write a pending set and read every register of it back.
+Task write_pending(Bench &b, int head, const pg::ParameterSet &set) {
+  co_await write_set(b, head, set);
+  uint16_t block = reg::head_block(head);
+  const uint32_t want[5] = {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold};
+  for (uint16_t offset = 0; offset < 5; offset++) {
+    uint32_t value = co_await b.read(uint16_t(block + offset));
+    if (value != want[offset])
+      fail("head %d pending register 0x%04x reads %u after writing %u", head, block + offset, value, want[offset]);
+  }
+  for (int channel = 0; channel < pg::channel_count; channel++) {
+    uint32_t value = co_await b.read(reg::seed(head, channel));
+    if (value != set.seeds[channel])
+      fail("seed of head %d channel %d reads 0x%08x after writing 0x%08x", head, channel, value, set.seeds[channel]);
+  }
+  note("head %d pending set written and read back: W_BEFORE %u, W_AFTER %u, CODE_TOL %u, RANGE_TOL %u, "
+       "THRESHOLD %u, 32 seeds", head, set.w_before, set.w_after, set.code_tolerance, set.range_tolerance,
+       set.threshold);
+}
+
+// Commit a live head in mid-rotation and check that it is armed.
+Task arm_live_commit(Bench &b, RotationLog *log, int head, const pg::ParameterSet &set, uint64_t *accepted) {
+  uint16_t block = reg::head_block(head);
+  uint32_t applied_before = co_await b.read(block + reg::applied_rotation);
+  b.gate->hold(head, true);
+  b.front->commit_live(head, set);
+  co_await b.write(block + reg::commit, 1);
+  *accepted = b.bus_accepted;
+  uint32_t status = co_await b.read(block + reg::commit_status);
+  uint32_t applied = co_await b.read(block + reg::applied_rotation);
+  const RotationLog::Entry *last = log->last_before(head, *accepted);
+  note("commit of live head %d accepted in core cycle %llu, %s into rotation %u; COMMIT_STATUS %u, "
+       "APPLIED_ROTATION 0x%08x", head, (unsigned long long)*accepted,
+       last ? time_text(core_cycle_time(*accepted) - core_cycle_time(last->cycle)).c_str() : "not",
+       last ? last->rotation : 0, status, applied);
+  if (!last || !b.front->live(head)) fail("head %d was not live when its commit was accepted", head);
+  // The page does not say when bit 1 clears, so only armed is checked here.
+  if (!(status & 1)) fail("COMMIT_STATUS of live head %d reads %u after its commit, not armed", head, status);
+  if (applied != applied_before)
+    fail("APPLIED_ROTATION of head %d changed from 0x%08x to 0x%08x while its commit was armed", head,
+         applied_before, applied);
+}
+
+// Wait until the armed commit takes effect, check the rotation that the
+// registers report against the token stream, and apply the set in the
+// checks at that rotation.
+Task finish_live_commit(Bench &b, RotationLog *log, int head, const pg::ParameterSet &set, uint64_t accepted,
+                        uint32_t *applied) {
+  uint16_t block = reg::head_block(head);
+  Femto give_up = b.now() + 2 * fs_per_ms;
+  for (;;) {
+    uint32_t status = co_await b.read(block + reg::commit_status);
+    if (!(status & 1)) {
+      if (status & 2) fail("COMMIT_STATUS of head %d reads %u after a commit of the live head", head, status);
+      break;
+    }
+    if (b.now() > give_up) {
+      fail("the commit of head %d was still armed 2 ms after it was accepted", head);
+      co_return;
+    }
+    co_await b.cycles(100);
+  }
+  *applied = co_await b.read(block + reg::applied_rotation);
+  const RotationLog::Entry *first = log->first_after(head, accepted);
+  const RotationLog::Entry *last = log->last_before(head, accepted);
+  if (!first) {
+    fail("the commit of head %d cleared armed with no ROTATION token of the head after it", head);
+    co_return;
+  }
+  note("commit of head %d took effect at rotation %u; the first ROTATION token after the commit was rotation "
+       "%u%s, %s after it", head, *applied, first->rotation, first->repaired ? " (repaired)" : "",
+       time_text(core_cycle_time(first->cycle) - core_cycle_time(accepted)).c_str());
+
+  // A token within a few cycles of the commit could fall on either side of it.
+  if (first->cycle - accepted < 20 || (last && accepted - last->cycle < 20))
+    fail("the commit of head %d was accepted within 20 cycles of a ROTATION token, so its rotation is not decided",
+         head);
+  if (*applied != first->rotation)
+    fail("APPLIED_ROTATION of head %d reads %u, but the first ROTATION token of the head after the commit was %u",
+         head, *applied, first->rotation);
+
+  // The seed copy that the commit starts holds the head's words in its FIFO
+  // for 33 cycles (speed bridge page), so the words around the token may wait.
+  Femto taken = core_cycle_time(first->cycle);
+  b.front->allow_held(head, taken - word_latency_bound, taken + 33 * 20 * fs_per_ns);
+  b.front->commit_applied(head, *applied);
+  b.gate->commit_applied(head, set, *applied);
+}
+
+// DR-9: new parameters and seeds committed to running heads in mid-rotation.
+// Head 2 gets new windows, tolerances and threshold in rotation 1, one more
+// pending write and a second commit while armed, and afterwards a pending set
+// that is never committed. Head 1 gets new seeds, code tolerance and
+// threshold in rotation 2, and its RETURN words follow the new seeds from
+// rotation 3.
+Task dr9_live_commit(Bench &b) {
+  Run run = load(b, "tb_long");
+  std::mt19937 random(9);
+  pg::ParameterSet reseeded = scene_set(run, 1);
+  for (uint32_t &seed : reseeded.seeds) seed = uint32_t(random());
+  reseeded.code_tolerance = 6;
+  reseeded.threshold = 3;
+  recode_returns(run, 1, 3, reseeded.seeds);
+  pg::ParameterSet narrowed = scene_set(run, 2);
+  narrowed.w_before = 40;
+  narrowed.w_after = 160;
+  narrowed.range_tolerance = 12;
+  narrowed.threshold = 1;
+  pg::ParameterSet amended = narrowed;
+  amended.code_tolerance = 2;
+  pg::ParameterSet never = amended;
+  for (uint32_t &seed : never.seeds) seed = uint32_t(random());
+  never.threshold = 0;
+  never.w_before = 7;
+
+  co_await configure(b, run);
+  play(b, run);
+  auto log = std::make_shared<RotationLog>();
+  log_rotations(b, log.get());
+
+  // count head 1's points from its new set on
+  struct Seen {
+    uint32_t from_stamp = 0;
+    bool counting = false;
+    uint64_t points = 0;
+  };
+  auto seen = std::make_shared<Seen>();
+  b.on_point = [seen = seen.get()](const pg::Point &point, Femto) {
+    if (seen->counting && point.head == 1 && int32_t(point.stamp - seen->from_stamp) > 0) seen->points++;
+  };
+
+  // head 2, rotation 1: commit, a pending write and a second commit while armed
+  Femto when = run.start + shot_time(run, 2, 0, 4, 1);
+  co_await b.until([&b, when] { return b.now() >= when; });
+  note("head 2 in rotation 1, bin 4: writing and committing a new set");
+  co_await write_pending(b, 2, narrowed);
+  uint64_t accepted2 = 0;
+  co_await arm_live_commit(b, log.get(), 2, amended, &accepted2);
+  uint16_t block2 = reg::head_block(2);
+  co_await b.write(block2 + reg::code_tolerance, amended.code_tolerance);
+  co_await b.write(block2 + reg::commit, 1);
+  uint64_t second = b.bus_accepted;
+  uint32_t status = co_await b.read(block2 + reg::commit_status);
+  uint32_t applied = co_await b.read(block2 + reg::applied_rotation);
+  note("second commit of head 2 while armed, core cycle %llu: COMMIT_STATUS %u, APPLIED_ROTATION 0x%08x",
+       (unsigned long long)second, status, applied);
+  if (log->first_after(2, accepted2) && log->first_after(2, accepted2)->cycle <= second)
+    fail("a ROTATION token of head 2 came before the second commit, so the commit was not armed");
+  if (!(status & 1)) fail("COMMIT_STATUS of head 2 reads %u after a second commit while armed, not armed", status);
+  if (applied != 0xffffffffu) fail("APPLIED_ROTATION of head 2 reads 0x%08x while armed", applied);
+  uint32_t applied2 = 0;
+  co_await finish_live_commit(b, log.get(), 2, amended, accepted2, &applied2);
+  if (applied2 != 2) fail("the commit of head 2 in rotation 1 took effect at rotation %u", applied2);
+
+  // a pending set that is never committed must never be used
+  co_await write_pending(b, 2, never);
+
+  // head 1, rotation 2: new seeds
+  when = run.start + shot_time(run, 1, 0, 3, 2);
+  co_await b.until([&b, when] { return b.now() >= when; });
+  note("head 1 in rotation 2, bin 3: writing and committing new seeds");
+  co_await write_pending(b, 1, reseeded);
+  uint64_t accepted1 = 0;
+  co_await arm_live_commit(b, log.get(), 1, reseeded, &accepted1);
+  uint32_t applied1 = 0;
+  co_await finish_live_commit(b, log.get(), 1, reseeded, accepted1, &applied1);
+  if (applied1 != 3) fail("the commit of head 1 in rotation 2 took effect at rotation %u", applied1);
+  if (const RotationLog::Entry *entry = log->first_after(1, accepted1)) {
+    seen->from_stamp = entry->stamp;
+    seen->counting = true;
+  }
+
+  // the ignored commit and the uncommitted set leave head 2 alone
+  when = run.start + shot_time(run, 2, 0, 2, 4);
+  co_await b.until([&b, when] { return b.now() >= when; });
+  status = co_await b.read(block2 + reg::commit_status);
+  applied = co_await b.read(block2 + reg::applied_rotation);
+  size_t since = 0;
+  for (const RotationLog::Entry &entry : log->heads[2]) since += entry.cycle > accepted2;
+  note("head 2 in rotation 4: COMMIT_STATUS %u, APPLIED_ROTATION %u, %zu ROTATION tokens since its commit", status,
+       applied, since);
+  if (since < 3) fail("head 2 passed only %zu ROTATION tokens after its commit, so the ignored commit was not tested",
+                      since);
+  if (status != 0 || applied != applied2)
+    fail("head 2 reads COMMIT_STATUS %u and APPLIED_ROTATION %u in rotation 4, expected 0 and %u", status, applied,
+         applied2);
+
+  co_await wind_down(b, run);
+  b.on_point = nullptr;
+  b.on_token = nullptr;
+  note("head 1 sent %llu points under its new seeds", (unsigned long long)seen->points);
+  if (!failed() && seen->points == 0) fail("head 1 sent no point under its new seeds, so the switch was not seen");
+}
+
+// Head counters against what the test sent
+Task read_head_counters(Bench &b, int head, std::array<uint32_t, 7> &values) {
+  for (int k = 0; k < 7; k++) values[k] = co_await b.read(reg::head_counter(head, k));
+}
+
+// Lost ROTATION words of live heads: head 2 loses the word of rotation 3
+// and head 3 that of rotation 2. With a commit, head 3 is committed in
+// rotation 1, so its repaired ROTATION must carry the new set.
+Task lost_rotation(Bench &b, bool with_commit) {
+  Run run = load(b, "tb_long");
+  int dropped = 0;
+  for (pg::SceneEvent &event : run.events) {
+    if (!is_type(event, pg::WordType::ROTATION)) continue;
+    uint32_t rotation = pg::unpack_word(event.word).rotation;
+    if ((event.head == 2 && rotation == 3) || (event.head == 3 && rotation == 2)) {
+      event.mark = pg::Mark::DROPPED;
+      dropped++;
+    }
+  }
+  note("scene edit: %d ROTATION words dropped", dropped);
+  pg::ParameterSet reseeded = scene_set(run, 3);
+  std::mt19937 random(13);
+  for (uint32_t &seed : reseeded.seeds) seed = uint32_t(random());
+  reseeded.threshold = 1;
+  if (with_commit) recode_returns(run, 3, 2, reseeded.seeds);
+
+  co_await configure(b, run);
+  play(b, run);
+  auto log = std::make_shared<RotationLog>();
+  log_rotations(b, log.get());
+
+  if (with_commit) {
+    Femto when = run.start + shot_time(run, 3, 0, 5, 1);
+    co_await b.until([&b, when] { return b.now() >= when; });
+    note("head 3 in rotation 1, bin 5: committing new seeds ahead of its lost ROTATION word");
+    co_await write_pending(b, 3, reseeded);
+    uint64_t accepted = 0;
+    co_await arm_live_commit(b, log.get(), 3, reseeded, &accepted);
+    uint32_t applied = 0;
+    co_await finish_live_commit(b, log.get(), 3, reseeded, accepted, &applied);
+    const RotationLog::Entry *first = log->first_after(3, accepted);
+    if (applied != 2 || !first || !first->repaired)
+      fail("the commit of head 3 took effect at rotation %u, expected the repaired ROTATION of rotation 2", applied);
+  }
+
+  co_await wind_down(b, run);
+  b.on_token = nullptr;
+  if (failed()) co_return;
+
+  // one repaired ROTATION for each lost word, with the lost rotation number
+  for (int head = 0; head < 4; head++) {
+    std::string repaired;
+    for (const RotationLog::Entry &entry : log->heads[head])
+      if (entry.repaired) repaired += " " + std::to_string(entry.rotation);
+    note("head %d: %zu ROTATION tokens, repaired:%s", head, log->heads[head].size(),
+         repaired.empty() ? " none" : repaired.c_str());
+    std::string want = head == 2 ? " 3" : head == 3 ? " 2" : "";
+    if (repaired != want)
+      fail("head %d shows repaired ROTATION tokens of rotations%s, expected%s", head,
+           repaired.empty() ? " none" : repaired.c_str(), want.empty() ? " none" : want.c_str());
+  }
+
+  // counters: a repaired word is counted only as repaired, and a lost word is no error
+  for (int head = 0; head < 4 && !failed(); head++) {
+    std::array<uint32_t, 7> counters{};
+    co_await read_head_counters(b, head, counters);
+    if (counters[pg::HEAD_REPAIRED] != log->repaired[head])
+      fail("head %d counts %u repaired ROTATION words, the port showed %llu", head, counters[pg::HEAD_REPAIRED],
+           (unsigned long long)log->repaired[head]);
+    if (counters[pg::HEAD_GOOD] != log->words[head])
+      fail("head %d counts %u good words, the port showed %llu forwarded words", head, counters[pg::HEAD_GOOD],
+           (unsigned long long)log->words[head]);
+    if (counters[pg::HEAD_CRC_ERRORS] || counters[pg::HEAD_FRAMING_ERRORS] || counters[pg::HEAD_SEQUENCE_ERRORS])
+      fail("head %d counts %u CRC, %u framing and %u sequence errors for a lost ROTATION word", head,
+           counters[pg::HEAD_CRC_ERRORS], counters[pg::HEAD_FRAMING_ERRORS], counters[pg::HEAD_SEQUENCE_ERRORS]);
+    if (counters[pg::HEAD_LOSSES] != b.front->losses(head))
+      fail("head %d counts %u losses, the port showed %llu LOST tokens", head, counters[pg::HEAD_LOSSES],
+           (unsigned long long)b.front->losses(head));
+  }
+  for (int head : {2, 3})
+    if (!failed() && b.front->losses(head) != 1)
+      fail("head %d was flagged lost %llu times, expected once at the end of the scene", head,
+           (unsigned long long)b.front->losses(head));
+}
+
+// Network registers: reset values, read-back, and the addresses and ports
+// of every point datagram after a change.
+Task network_registers(Bench &b) {
+  Run run = load(b, "short_clean");
+  co_await configure(b, run);
+  struct Register {
+    uint16_t address;
+    const char *name;
+    uint32_t reset;
+    uint32_t value;
+  };
+  const Register registers[] = {
+      {reg::mac_local_hi, "MAC_LOCAL_HI", 0x00000200, 0x00000a1b}, {reg::mac_local_lo, "MAC_LOCAL_LO", 0x00000001, 0x2c3d4e5f},
+      {reg::mac_host_hi, "MAC_HOST_HI", 0x00000200, 0x00008612}, {reg::mac_host_lo, "MAC_HOST_LO", 0x00000002, 0x3456789a},
+      {reg::ip_local, "IP_LOCAL", 0xc0a80a02, 0x0a000105},       {reg::ip_host, "IP_HOST", 0xc0a80a01, 0x0a0001fe},
+      {reg::udp_ports, "UDP_PORTS", 0x1f901f91, 0x9c41c351},     {reg::command_port, "CMD_PORT", 0x00001f92, 0x0000d431},
+  };
+  for (const Register &r : registers) {
+    uint32_t value = co_await b.read(r.address);
+    if (value != r.reset) fail("%s reads 0x%08x after reset, the page gives 0x%08x", r.name, value, r.reset);
+  }
+  note("network registers hold their reset values");
+  for (const Register &r : registers) co_await b.write(r.address, r.value);
+  for (const Register &r : registers) {
+    uint32_t value = co_await b.read(r.address);
+    if (value != r.value) fail("%s reads 0x%08x after writing 0x%08x", r.name, value, r.value);
+  }
+  note("network registers written and read back");
+
+  EthernetCheck &wire = *b.ethernet;
+  wire.local_mac = 0x0a1b2c3d4e5full;
+  wire.host_mac = 0x86123456789aull;
+  wire.local_ip = 0x0a000105;
+  wire.host_ip = 0x0a0001fe;
+  wire.source_port = 0x9c41;
+  wire.destination_port = 0xc351;
+  note("expecting frames from %012llx to %012llx, IPv4 %08x to %08x, UDP %u to %u",
+       (unsigned long long)wire.local_mac, (unsigned long long)wire.host_mac, wire.local_ip, wire.host_ip,
+       wire.source_port, wire.destination_port);
+  play(b, run);
+  co_await wind_down(b, run);
+  note("%llu frames carried the new addresses and ports", (unsigned long long)wire.frames);
+  if (!failed() && wire.datagrams == 0) fail("no point datagram was sent, so the new addresses were never seen");
+}
+
+// Word errors: lone FRAME samples on head 1, two sequence errors far apart
+// on head 2, and two sequence errors among the last 32 words of head 3,
+// which must flag it lost.
+Task word_errors(Bench &b) {
+  Run run = load(b, "tb_long");
+
+  // pick a SHOT of head 2 and the RETURN words of one shot of heads 2 and 3
+  struct Repeat {
+    int head;
+    uint32_t rotation;
+    unsigned bin;
+    bool shot;
+    unsigned returns;
+    size_t at = SIZE_MAX;
+  };
+  Repeat repeats[] = {{2, 1, 3, true, 0}, {2, 3, 5, false, 1}, {3, 2, 3, false, 2}};
+  std::array<uint32_t, 4> rotation{};
+  for (size_t i = 0; i < run.events.size(); i++) {
+    const pg::SceneEvent &event = run.events[i];
+    if (!is_type(event, pg::WordType::SHOT)) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    rotation[event.head] = fields.shot / run.header.bins;
+    for (Repeat &r : repeats)
+      if (r.at == SIZE_MAX && event.head == r.head && rotation[r.head] == r.rotation && fields.bin >= r.bin &&
+          fields.count >= r.returns)
+        r.at = i;
+  }
+
+  // send each picked word twice in a row
+  std::vector<pg::SceneEvent> events;
+  std::vector<std::pair<int, pg::Word96>> repeated;
+  std::array<unsigned, 4> returns_left{};
+  int repeats_of_head3 = 0;
+  for (size_t i = 0; i < run.events.size(); i++) {
+    const pg::SceneEvent &event = run.events[i];
+    events.push_back(event);
+    bool again = false;
+    if (is_type(event, pg::WordType::RETURN) && returns_left[event.head]) {
+      returns_left[event.head]--;
+      again = true;
+    }
+    for (const Repeat &r : repeats) {
+      if (i != r.at) continue;
+      if (r.shot) again = true;
+      else returns_left[r.head] = r.returns;
+    }
+    if (!again) continue;
+    events.push_back(event);
+    repeated.emplace_back(event.head, event.word);
+    if (event.head == 3) repeats_of_head3++;
+  }
+  run.events.swap(events);
+  note("scene edit: %zu words sent twice, %d of them on head 3", repeated.size(), repeats_of_head3);
+  if (repeated.size() != 4 || repeats_of_head3 != 2) fail("the scene has no place for every repeated word");
+
+  co_await configure(b, run);
+  play(b, run);
+
+  // lone FRAME samples on head 1, a bin apart, so over 32 words apart
+  for (int k = 0; k < 4; k++)
+    b.heads[1].queue_lone_frame(run.start + shot_time(run, 1, 7, 2 + k, 2) - 2 * b.heads[1].period, k % 2 == 0);
+  note("4 lone FRAME samples queued on head 1, alternately on the rising and the falling edge");
+
+  // time the second copy of each repeated word of head 3
+  struct Timing {
+    std::map<std::string, int> sent;
+    Femto second_end = 0;
+    int seconds = 0;
+    Femto lost_at = 0;
+  };
+  auto timing = std::make_shared<Timing>();
+  std::set<std::string> watched;
+  for (const auto &word : repeated)
+    if (word.first == 3) watched.insert(word.second.hex());
+  auto forward = b.heads[3].on_sent;
+  b.heads[3].on_sent = [forward, watched, timing = timing.get()](const SentWord &word) {
+    forward(word);
+    std::string key = word.word.hex();
+    if (watched.count(key) && ++timing->sent[key] == 2) {
+      timing->second_end = word.end;
+      timing->seconds++;
+    }
+  };
+  b.on_token = [&b, timing = timing.get()](const pg::LaneToken &token, bool) {
+    if (token.kind == pg::TokenKind::LOST && token.head == 3 && !timing->lost_at) timing->lost_at = b.now();
+  };
+  co_await wind_down(b, run);
+  b.on_token = nullptr;
+  b.heads[3].on_sent = forward;
+  if (failed()) co_return;
+
+  // the loss must follow the second error within the limit
+  if (timing->seconds != 2 || !timing->lost_at || timing->lost_at < timing->second_end) {
+    fail("head 3 sent %d repeated words and was flagged lost at %s, not after its second sequence error",
+         timing->seconds, time_text(timing->lost_at).c_str());
+    co_return;
+  }
+  Femto delay = timing->lost_at - timing->second_end;
+  note("head 1 sent %llu lone FRAME samples; head 3 was flagged lost %s after its second sequence error",
+       (unsigned long long)b.heads[1].lone_frames_sent, time_text(delay).c_str());
+  if (delay > loss_flag_bound) fail("head 3 was flagged lost %s after its second sequence error, over %s",
+                                    time_text(delay).c_str(), time_text(loss_flag_bound).c_str());
+  if (b.heads[1].lone_frames_sent != 4)
+    fail("head 1 sent %llu lone FRAME samples, not 4", (unsigned long long)b.heads[1].lone_frames_sent);
+
+  // each error counts once, in its own counter
+  const uint32_t framing[4] = {0, 4, 0, 0};
+  const uint32_t sequence[4] = {0, 0, 2, 2};
+  for (int head = 0; head < 4 && !failed(); head++) {
+    std::array<uint32_t, 7> counters{};
+    co_await read_head_counters(b, head, counters);
+    if (counters[pg::HEAD_FRAMING_ERRORS] != framing[head] || counters[pg::HEAD_SEQUENCE_ERRORS] != sequence[head] ||
+        counters[pg::HEAD_CRC_ERRORS] != 0)
+      fail("head %d counts %u CRC, %u framing and %u sequence errors, expected 0, %u and %u", head,
+           counters[pg::HEAD_CRC_ERRORS], counters[pg::HEAD_FRAMING_ERRORS], counters[pg::HEAD_SEQUENCE_ERRORS],
+           framing[head], sequence[head]);
+    if (counters[pg::HEAD_LOSSES] != b.front->losses(head))
+      fail("head %d counts %u losses, the port showed %llu LOST tokens", head, counters[pg::HEAD_LOSSES],
+           (unsigned long long)b.front->losses(head));
+  }
+
+  // only head 3 is lost before the end of the scene, and it rejoins
+  const uint64_t want[4] = {1, 1, 1, 2};
+  for (int head = 0; head < 4 && !failed(); head++)
+    if (b.front->losses(head) != want[head] || b.front->rejoins(head) != want[head])
+      fail("head %d was flagged lost %llu times and rejoined %llu times, expected %llu each", head,
+           (unsigned long long)b.front->losses(head), (unsigned long long)b.front->rejoins(head),
+           (unsigned long long)want[head]);
+}
+
 }  // namespace
 
 const std::vector<TestCase> &test_list() {
@@ -2018,6 +2536,16 @@ const std::vector<TestCase> &test_list() {
        pm_dr27_reset_window},
       {"pm_dr26_double_reset", "a second SRAM reset at four points of the first one's handshake", false,
        pm_dr26_double_reset},
+      {"dr9_live_commit", "parameters and seeds committed to running heads in mid-rotation (DR-9)", true,
+       dr9_live_commit},
+      {"lost_rotation", "lost ROTATION words of two live heads repaired", true,
+       [](Bench &b) { return lost_rotation(b, false); }},
+      {"lost_rotation_commit", "a lost ROTATION word repaired while a commit of its head is armed", false,
+       [](Bench &b) { return lost_rotation(b, true); }},
+      {"network_registers", "network registers read back and used in every point datagram", true,
+       network_registers},
+      {"word_errors", "lone FRAME samples and sequence errors counted, two errors flag a head lost", true,
+       word_errors},
   };
   return list;
 }
