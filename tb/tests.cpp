@@ -1956,6 +1956,8 @@ struct RotationLog {
     uint32_t stamp;
     bool repaired;
     bool rejoin;
+    // cycles from this token's stamp to that of the head's next SHOT
+    int64_t shot_after = -1;
   };
   std::array<std::vector<Entry>, 4> heads;
   // tokens of each head other than LOST, and repaired ROTATIONs
@@ -1965,9 +1967,12 @@ struct RotationLog {
   void token(const pg::LaneToken &token, uint64_t cycle) {
     int head = token.head & 3;
     if (token.kind != pg::TokenKind::LOST && !token.repaired) words[head]++;
+    if (token.kind == pg::TokenKind::SHOT && !heads[head].empty() && heads[head].back().shot_after < 0)
+      heads[head].back().shot_after = int32_t(token.stamp - heads[head].back().stamp);
     if (token.kind != pg::TokenKind::ROTATION) return;
     if (token.repaired) repaired[head]++;
-    heads[head].push_back(Entry{cycle, uint32_t(token.word.field(91, 68)), token.stamp, token.repaired, token.rejoin});
+    heads[head].push_back(
+        Entry{cycle, uint32_t(token.word.field(91, 68)), token.stamp, token.repaired, token.rejoin, -1});
   }
 
   const Entry *first_after(int head, uint64_t cycle) const {
@@ -2091,10 +2096,11 @@ Task finish_live_commit(Bench &b, RotationLog *log, int head, const pg::Paramete
     fail("APPLIED_ROTATION of head %d reads %u, but the first ROTATION token of the head after the commit was %u",
          head, *applied, first->rotation);
 
-  // The seed copy that the commit starts holds the head's words in its FIFO
-  // for 33 cycles (speed bridge page), so the words around the token may wait.
+  // Seed copies hold a head's words in its FIFO for at most four copies of
+  // 33 cycles (speed bridge page), so the words around the token may wait.
   Femto taken = core_cycle_time(first->cycle);
-  b.front->allow_held(head, taken - word_latency_bound, taken + 33 * 20 * fs_per_ns);
+  Femto copies = 4 * 33 * 20 * fs_per_ns;
+  b.front->allow_held(head, taken - copies - word_latency_bound, taken + copies);
   b.front->commit_applied(head, *applied);
   b.gate->commit_applied(head, set, *applied);
 }
@@ -2202,6 +2208,51 @@ Task dr9_live_commit(Bench &b) {
   b.on_token = nullptr;
   note("head 1 sent %llu points under its new seeds", (unsigned long long)seen->points);
   if (!failed() && seen->points == 0) fail("head 1 sent no point under its new seeds, so the switch was not seen");
+}
+
+// Heads 2 and 3 committed in one rotation. Their ROTATION words arrive about
+// ten cycles apart, so the second waits for the first one's seed copy with
+// its SHOT of channel 0, bin 0 queued behind it.
+Task commit_pair(Bench &b) {
+  Run run = load(b, "tb_long");
+  std::mt19937 random(17);
+  std::array<pg::ParameterSet, 2> sets{scene_set(run, 2), scene_set(run, 3)};
+  for (int k = 0; k < 2; k++) {
+    for (uint32_t &seed : sets[k].seeds) seed = uint32_t(random());
+    recode_returns(run, 2 + k, 2, sets[k].seeds);
+  }
+  co_await configure(b, run);
+  play(b, run);
+  auto log = std::make_shared<RotationLog>();
+  log_rotations(b, log.get());
+
+  Femto when = run.start + shot_time(run, 2, 0, 4, 1);
+  co_await b.until([&b, when] { return b.now() >= when; });
+  note("heads 2 and 3 in rotation 1: committing new seeds to both");
+  std::array<uint64_t, 2> accepted{};
+  for (int k = 0; k < 2; k++) {
+    co_await write_pending(b, 2 + k, sets[k]);
+    co_await arm_live_commit(b, log.get(), 2 + k, sets[k], &accepted[k]);
+  }
+  std::array<uint32_t, 2> applied{};
+  for (int k = 0; k < 2; k++) {
+    co_await finish_live_commit(b, log.get(), 2 + k, sets[k], accepted[k], &applied[k]);
+    if (applied[k] != 2) fail("the commit of head %d in rotation 1 took effect at rotation %u", 2 + k, applied[k]);
+  }
+
+  // the second ROTATION must have waited for the first one's copy
+  const RotationLog::Entry *first = log->first_after(2, accepted[0]);
+  const RotationLog::Entry *second = log->first_after(3, accepted[1]);
+  if (first && second) {
+    int64_t gap = int64_t(second->cycle) - int64_t(first->cycle);
+    note("the committing ROTATION tokens of heads 2 and 3 left %lld cycles apart, and each head's next SHOT was "
+         "taken %lld and %lld cycles after its ROTATION", (long long)gap, (long long)first->shot_after,
+         (long long)second->shot_after);
+    if (gap < 0 || gap > 40) fail("the ROTATION tokens of heads 2 and 3 left %lld cycles apart, so neither waited "
+                                  "for the other's seed copy", (long long)gap);
+  }
+  co_await wind_down(b, run);
+  b.on_token = nullptr;
 }
 
 // Head counters against what the test sent
@@ -2542,6 +2593,8 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { return lost_rotation(b, false); }},
       {"lost_rotation_commit", "a lost ROTATION word repaired while a commit of its head is armed", false,
        [](Bench &b) { return lost_rotation(b, true); }},
+      {"commit_pair", "two heads committed together, one ROTATION waiting for the other's seed copy", true,
+       commit_pair},
       {"network_registers", "network registers read back and used in every point datagram", true,
        network_registers},
       {"word_errors", "lone FRAME samples and sequence errors counted, two errors flag a head lost", true,
