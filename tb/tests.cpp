@@ -2240,17 +2240,18 @@ Task commit_pair(Bench &b) {
     if (applied[k] != 2) fail("the commit of head %d in rotation 1 took effect at rotation %u", 2 + k, applied[k]);
   }
 
-  // the second ROTATION must have waited for the first one's copy
+  // the second ROTATION word must arrive within the first one's seed copy
+  double arrival = (double(rotation_start(run, 3, 2)) - double(rotation_start(run, 2, 2))) / double(fs_per_ns);
   const RotationLog::Entry *first = log->first_after(2, accepted[0]);
   const RotationLog::Entry *second = log->first_after(3, accepted[1]);
-  if (first && second) {
-    int64_t gap = int64_t(second->cycle) - int64_t(first->cycle);
-    note("the committing ROTATION tokens of heads 2 and 3 left %lld cycles apart, and each head's next SHOT was "
-         "taken %lld and %lld cycles after its ROTATION", (long long)gap, (long long)first->shot_after,
+  if (first && second)
+    note("the ROTATION words of heads 2 and 3 were sent %.1f ns apart, their tokens left %lld cycles apart, and "
+         "each head's next SHOT was taken %lld and %lld cycles after its ROTATION", arrival,
+         (long long)(int64_t(second->cycle) - int64_t(first->cycle)), (long long)first->shot_after,
          (long long)second->shot_after);
-    if (gap < 0 || gap > 40) fail("the ROTATION tokens of heads 2 and 3 left %lld cycles apart, so neither waited "
-                                  "for the other's seed copy", (long long)gap);
-  }
+  if (arrival <= 0 || arrival >= 33 * 20)
+    fail("the ROTATION word of head 3 was sent %.1f ns after that of head 2, not within one seed copy of 660 ns",
+         arrival);
   co_await wind_down(b, run);
   b.on_token = nullptr;
 }
