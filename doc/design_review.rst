@@ -6,7 +6,7 @@ row below, with its severity, the fix now in the design or the reason for
 none, and the test or run that exercises it. Severity S is serious, M
 moderate and m minor. Rows DR-1 to DR-15 come from the review of the plan,
 DR-16 to DR-20 from a second reading of it, DR-21 to DR-27 from the
-protocol models and DR-28 from the top-level testbench. Where the last column says "no test yet", the row is still open for
+protocol models and DR-28 and DR-29 from the top-level testbench. Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
 
@@ -117,8 +117,9 @@ page and in the run records, not here.
      - Parameters and seeds are shadowed and take effect at the head's next
        ROTATION token, which the response reports.
      - ``make unit-bridge`` (commits of live and lost heads). ``make
-       model-test``: parameters switch at the ROTATION token. No top-level
-       test yet
+       model-test``: parameters switch at the ROTATION token. Testbench
+       ``dr9_live_commit`` (CI), and ``lost_rotation_commit`` (outside CI)
+       for a commit that a repaired ROTATION applies (DR-29)
    * - DR-10
      - M
      - Two commands 1 us apart, or a flood of trace reads, overrun a single
@@ -305,3 +306,16 @@ page and in the run records, not here.
      - Testbench ``pm_control_held`` (the rejoin held 10 us after its word)
        and ``pm_control_full``. ``make mutants`` row M03 (a loss one step
        later ignored) on ``make unit-head``
+   * - DR-29
+     - M
+     - A repaired ROTATION that applies an armed commit reaches the word
+       FIFO directly ahead of the SHOT of channel 0, bin 0. The distributor
+       takes that SHOT in the cycle after the ROTATION, before the seed copy
+       holds the head, so the SHOT carries the code of the old seed while
+       APPLIED_ROTATION names its rotation.
+     - Not fixed. The head must also be held in the cycle after the take of
+       its committing ROTATION.
+     - Testbench ``lost_rotation_commit`` (outside CI, listed as failing).
+       ``commit_pair`` (CI) queues a SHOT behind a committing ROTATION that
+       waits for another head's seed copy, and that SHOT is held for the
+       copy

@@ -86,8 +86,10 @@ steps, standby and the output enables ``ENCLKOx`` are not modeled.
 
 A head changes DATA0, DATA1 and FRAME a quarter period before each clock
 edge, so every sample is taken in the middle of its bit. Its clock runs
-from 300 cycles before its first word. ``DELAYG`` in a centered mode adds
-no delay, because the models have no clock insertion delay either.
+from 300 cycles before its first word. A test can also place an idle link
+cycle with FRAME high on one edge only, which the receiver must count as a
+framing error. ``DELAYG`` in a centered mode adds no delay, because the
+models have no clock insertion delay either.
 
 The design's flops start with random values (``--x-initial unique``) and
 take their reset at the first clock edge, where the ECP5 configuration would
@@ -171,12 +173,22 @@ Lanes
 Observed tokens are pushed into ``GateModel`` in the order seen. A commit of
 a lost head is applied at once. For a commit of a live head the model is
 held until the testbench has read APPLIED_ROTATION, and the set is then
-committed at that rotation. Points are taken from the datagrams and
-compared lane by lane, in order, with the model's points. The order across
-lanes is free. The SRAM model also gathers every four-word pixel write, and
-each lane's writes must equal the model's history writes in order, which
-finds a wrong vote or update long before it reaches a point. At the end
-every lane counter is read and compared with the model's.
+committed at that rotation. The testbench also checks that APPLIED_ROTATION
+names the first ROTATION token of the head that the port showed after the
+core cycle in which the bus accepted the COMMIT write, so a design that
+applied and reported a later rotation would not pass. A ROTATION token
+within 20 cycles of that cycle, on either side, fails the test, because the
+order is then not decided. Seed copies hold a head's words in its FIFO for
+at most four copies of 33 cycles (see the speed bridge and distributor
+page), so words that end from 3.14 us before the committing ROTATION token
+to 2.64 us after it may reach the port up to 500 ns after that window.
+
+Points are taken from the datagrams and compared lane by lane, in order,
+with the model's points. The order across lanes is free. The SRAM model also
+gathers every four-word pixel write, and each lane's writes must equal the
+model's history writes in order, which finds a wrong vote or update long
+before it reaches a point. At the end every lane counter is read and
+compared with the model's.
 
 A stall holds the history port of every lane, or of the lanes that a test
 names. The testbench masks the
@@ -535,6 +547,29 @@ loads it.
    * - ``pm_dr26_double_reset``
      - no
      - a second SRAM reset at four points of the first one's handshake (DR-26)
+   * - ``dr9_live_commit``
+     - yes
+     - parameters and seeds committed to running heads in mid-rotation, a
+       second commit while armed and a pending set never committed (DR-9)
+   * - ``lost_rotation``
+     - yes
+     - lost ROTATION words of two live heads, each repaired by the receiver
+   * - ``lost_rotation_commit``
+     - no
+     - as ``lost_rotation``, with a commit of head 3 armed when its
+       ROTATION word is lost (DR-29)
+   * - ``commit_pair``
+     - yes
+     - heads 2 and 3 committed in one rotation, the second ROTATION waiting
+       for the first one's seed copy (DR-29)
+   * - ``network_registers``
+     - yes
+     - MAC, IPv4 and port registers read back and used in every point
+       datagram
+   * - ``word_errors``
+     - yes
+     - lone FRAME samples and sequence errors, each counted once, and two
+       sequence errors among 32 words flagging a head lost
 
 The DR-8 check is ``make tb-dr8``. It runs ``clean`` with the fifth and
 sixth points of lane 0 swapped as they come off the wire, and it passes only
@@ -904,6 +939,197 @@ front-end check failed on words cut off by a clock stop before that case was
 excused, and the history write comparison failed on a request lost by the
 first version of the stall.
 
+Commit, repair, network and word error tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These tests were written from the registers, gate algorithm, head receiver,
+data formats and interface pages. Each plays ``tb_long`` on all four heads
+(``network_registers`` plays ``short_clean``), compares every lane with the
+model as the scene tests do, and checks that its case occurred. A repeated
+word below is sent twice in a row, and its second copy fails the sequence
+check: a SHOT whose position is not after the last good SHOT, or a RETURN
+whose index is not above that of the last good RETURN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - How the case is brought about
+     - What must be seen
+   * - ``dr9_live_commit``
+     - head 2 gets W_BEFORE 40, W_AFTER 160, RANGE_TOL 12 and THRESHOLD 1
+       in bin 4 of rotation 1 and is committed, then gets CODE_TOL 2 and a
+       second COMMIT while armed. Once that commit has taken effect, head 2
+       gets a pending set with new seeds, THRESHOLD 0 and W_BEFORE 7 that
+       is never committed. Head 1 gets 32 new seeds, CODE_TOL 6 and
+       THRESHOLD 3 in bin 3 of rotation 2, and its RETURN words keep their
+       offsets from the new codes from rotation 3 on
+     - every pending register and seed reads back as written. Each commit
+       reads armed right after its write with APPLIED_ROTATION unchanged,
+       and the second commit finds head 2 armed and leaves it armed. Each
+       commit takes effect at the first ROTATION token of its head after
+       the COMMIT write (rotations 2 and 3), where the model applies it.
+       Head 2 keeps that set, with COMMIT_STATUS 0, for two more rotation
+       starts, and head 1 sends points under its new seeds
+   * - ``lost_rotation``
+     - the ROTATION words of rotation 3 of head 2 and of rotation 2 of head
+       3 are dropped
+     - one repaired ROTATION token on each of heads 2 and 3, with the
+       rotation number of the lost word, and none on heads 0 and 1. Each
+       head counts it once as repaired, its good-word count equals its
+       tokens other than LOST and repaired ones, it counts no CRC, framing
+       or sequence error, and it stays live until the end of the scene
+   * - ``lost_rotation_commit``
+     - as ``lost_rotation``, and head 3 is committed with new seeds and
+       THRESHOLD 1 in bin 5 of rotation 1, its RETURN words following the
+       new codes from rotation 2
+     - the commit takes effect at the repaired ROTATION of rotation 2, and
+       every SHOT token of head 3 from there on carries the code of its new
+       seed
+   * - ``commit_pair``
+     - heads 2 and 3 are committed with new seeds in rotation 1, and their
+       RETURN words follow the new codes from rotation 2. Their ROTATION
+       words arrive about ten cycles apart
+     - both commits take effect at rotation 2, the ROTATION word of head 3
+       is sent less than one seed copy (660 ns) after that of head 2, so
+       head 3's commit meets head 2's copy with its SHOT queued behind it,
+       and every SHOT token carries the code of the seed in force
+   * - ``network_registers``
+     - the eight registers are read at their reset values, then written
+       with other addresses and ports and read back, before the scene plays
+     - every frame carries the new MAC addresses, IPv4 addresses and UDP
+       ports with correct checksums, and at least one point datagram is
+       sent
+   * - ``word_errors``
+     - head 1 sends four idle link cycles with FRAME high on one edge only,
+       rising and falling in turn, one bin apart in rotation 2. Head 2
+       repeats one SHOT of rotation 1 and one RETURN of rotation 3, and
+       head 3 repeats both RETURN words of one shot of rotation 2
+     - head 1 counts 4 framing errors, heads 2 and 3 count 2 sequence
+       errors each, and no head counts a CRC error. Heads 1 and 2 stay
+       live. Head 3 is flagged lost within 10 us of the end of its second
+       repeated word and rejoins at the start of rotation 3. Every head's
+       loss counter equals its LOST tokens
+
+The figures below come from runs on the shared build machine of the
+testbench of commit 0269ad0 (``commit_pair`` of commit 23d4cad) on the
+design of commit ab8a9d0, with the logs in ``build/tbx/tb/logs``. ``make
+tb-ci`` ran the 36 tests of the CI set in 5 min 48 s of wall time, four at a
+time after a clear of 57.6 s, and all of them passed. The new tests of the
+set took 24.3 s to 42.7 s each after the clear, so they add about 50 s to
+the set. ``lost_rotation_commit`` fails 8.6 s after the clear and is listed
+in ``tb/known_failures.txt``.
+
+.. list-table:: What the tests saw
+   :header-rows: 1
+
+   * - Test
+     - Time
+     - Seen in the run
+   * - ``dr9_live_commit``
+     - 39.3 s
+     - head 2's commit was accepted 226.8 us into rotation 1 and read
+       armed, the second commit left it armed, and the set took effect at
+       rotation 2, 217.5 us later. Head 1's commit, 171.4 us into rotation
+       2, took effect at rotation 3. In rotation 4 head 2 read
+       COMMIT_STATUS 0 and APPLIED_ROTATION 2. Head 1 sent 397 points under
+       its new seeds, and 3,017 points and 4,096 pixel writes matched. A
+       word behind a committing ROTATION reached the port 784.7 ns after it
+       ended
+   * - ``lost_rotation``
+     - 41.7 s
+     - repaired ROTATION tokens of rotation 3 on head 2 and of rotation 2 on
+       head 3, each counted once as repaired, good-word counts of 2,054 and
+       2,036 equal to the tokens, and 3,031 points matched
+   * - ``commit_pair``
+     - 33.4 s
+     - the ROTATION words were sent 272.2 ns apart and their tokens left 34
+       cycles apart. The next SHOT of each head was taken 35 and 34 cycles
+       after its ROTATION, and 3,031 points matched
+   * - ``network_registers``
+     - 24.3 s
+     - 17 frames, all with the new addresses and ports, and 1,462 points
+       matched
+   * - ``word_errors``
+     - 42.7 s
+     - head 1 counted 4 framing errors and heads 2 and 3 two sequence errors
+       each. Head 3 was flagged lost 263.7 ns after its second repeated word
+       ended and rejoined at rotation 3, and 2,865 points matched
+
+While a commit of a live head was armed, COMMIT_STATUS read 3 in every run,
+because bit 1 kept the commit of the lost head at configuration.
+
+Each new check was seen to fail on a planted fault. The design faults were
+planted in copies of the design in ``build/tbx/tb/plants`` by ``make
+tb-plant-NAME`` with ``TB_PLANT_LIST`` set to a plant list kept in the build
+folder, and the testbench faults in a copy of the testbench in
+``build/tbx/tbplant``. None of the plants is committed. The design plants
+and ``keep_rotation`` ran with the testbench of commit 0cdb448, and the
+other testbench plants with that of commit 23d4cad.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Plant
+     - Test
+     - First mismatch
+   * - APPLIED_ROTATION written one above the rotation taken
+       (``pg_bridge``)
+     - ``dr9_live_commit``
+     - APPLIED_ROTATION of head 2 reads 3, but the first ROTATION token of
+       the head after the commit was 2
+   * - a commit while armed clears armed (``pg_bridge``)
+     - ``dr9_live_commit``
+     - COMMIT_STATUS of head 2 reads 2 after a second commit while armed
+   * - UDP_PORTS not passed to the packer, which keeps the reset value
+       (``pg_gate``)
+     - ``network_registers``
+     - the first frame has UDP ports 8080 to 8081
+   * - a lone FRAME sample not counted (``pg_head_rx``)
+     - ``word_errors``
+     - head 1 counts no framing error, 4 expected
+   * - a sequence error kept out of the loss window (``pg_head_rx``)
+     - ``word_errors``
+     - head 3 not flagged lost within 10 us of its bad words over the loss
+       limit
+   * - the repaired flag of a repaired ROTATION cleared (``pg_head_rx``)
+     - ``lost_rotation``
+     - the token of head 3 is not the next word that its receiver must
+       forward
+   * - the model applies a live commit one rotation late (testbench)
+     - ``dr9_live_commit``
+     - lane 4 point mismatch at 8.682 ms, a point of head 2 with score 1
+       where the model gives a point of channel 1 with score 2
+   * - head 2's pending set is committed after all (testbench)
+     - ``dr9_live_commit``
+     - head 2 ROTATION carries parameters 7 160 2 12 0, in force 40 160 2
+       12 1
+   * - head 2's ROTATION word of rotation 3 is not dropped (testbench,
+       ``keep_rotation``)
+     - ``lost_rotation``
+     - head 2 shows no repaired ROTATION token, rotation 3 expected
+   * - head 3's words 2 us later (testbench)
+     - ``commit_pair``
+     - the ROTATION word of head 3 was sent 2,272.2 ns after that of head
+       2, not within one seed copy
+
+.. list-table:: Test that fails
+   :header-rows: 1
+
+   * - Test
+     - First mismatch
+     - Cause
+   * - ``lost_rotation_commit``
+     - head 3 SHOT carries code f2d 9cd, the seed in force gives b87 993
+       (SHOT of channel 0, bin 0 of rotation 2, stamp 416685)
+     - DR-29. The repaired ROTATION, stamp 416684, applied the commit and
+       APPLIED_ROTATION reads 2, but the SHOT taken in the next cycle was
+       coded with the old seed of channel 0 (0x8955446a). In
+       ``commit_pair`` a SHOT queued behind a committing ROTATION that
+       waited for another head's copy was held for the copy and coded
+       with the new seed, so the fault has only been seen behind a repaired
+       ROTATION.
+
 Unit tests written from the pages
 ---------------------------------
 
@@ -1091,11 +1317,24 @@ What is not covered
 -------------------
 
 * The command path is not built, so no command, response or ARP datagram is
-  sent or checked, DR-9 (a commit of a live head at a reported rotation) and
-  DR-10 (a command flood) have no test, and the rx reset has no access in
-  its first cycle because the receive port is idle. The helper that commits
-  a live head and holds the model until APPLIED_ROTATION is read is written
-  but unused.
+  sent or checked, DR-10 (a command flood) has no test, and the rx reset has
+  no access in its first cycle because the receive port is idle. For DR-9
+  the commits go through the register port, so the busy status that the
+  command decoder reports for a commit while armed and the rotation in the
+  response are not seen. ``dr9_live_commit`` checks the register side of
+  both. CMD_PORT is only read back.
+* The registers page does not say when bit 1 of COMMIT_STATUS clears after
+  a commit of a lost head. The design keeps it set while a later commit of
+  the live head is armed and clears it at the ROTATION token, so the tests
+  check only bit 0 while armed and both bits after the commit took effect.
+* The network registers are changed only before the scene plays, with no
+  datagram in flight. The page gives no rule for a change during a frame.
+* A committing ROTATION that waited for a full lane with words of its head
+  queued behind it is not run. ``commit_pair`` covers the wait for another
+  head's seed copy.
+* The lone FRAME samples of ``word_errors`` are a bin apart, over 32 words,
+  so whether the receiver counts one in the loss window of the last 32
+  words is not seen. The head receiver page does not say.
 * A SHOT that the distributor refuses for a full lane queue is shown on the
   observation port with bit 128 set and passed to the model, but its RETURN
   tokens are not shown, so the front-end check cannot see whether the
