@@ -1017,7 +1017,8 @@ design of commit ab8a9d0, with the logs in ``build/tbx/tb/logs``. ``make
 tb-ci`` ran the 36 tests of the CI set in 5 min 48 s of wall time, four at a
 time after a clear of 57.6 s, and all of them passed. The new tests of the
 set took 24.3 s to 42.7 s each after the clear, so they add about 50 s to
-the set. ``lost_rotation_commit`` fails 8.6 s after the clear and is listed
+the set. At commit 23d4cad ``make tb-ci`` passed 36 of 36 again, in 6 min
+26 s after a clear of 70.8 s, with the new tests taking 25.9 s to 40.7 s. ``lost_rotation_commit`` fails 8.6 s after the clear and is listed
 in ``tb/known_failures.txt``.
 
 .. list-table:: What the tests saw

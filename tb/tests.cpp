@@ -2147,7 +2147,7 @@ Task dr9_live_commit(Bench &b) {
     if (seen->counting && point.head == 1 && int32_t(point.stamp - seen->from_stamp) > 0) seen->points++;
   };
 
-  // head 2, rotation 1: commit, a pending write and a second commit while armed
+  // commit head 2 in rotation 1, then write once more and commit again while armed
   Femto when = run.start + shot_time(run, 2, 0, 4, 1);
   co_await b.until([&b, when] { return b.now() >= when; });
   note("head 2 in rotation 1, bin 4: writing and committing a new set");
@@ -2170,10 +2170,10 @@ Task dr9_live_commit(Bench &b) {
   co_await finish_live_commit(b, log.get(), 2, amended, accepted2, &applied2);
   if (applied2 != 2) fail("the commit of head 2 in rotation 1 took effect at rotation %u", applied2);
 
-  // a pending set that is never committed must never be used
+  // write a pending set that is never committed
   co_await write_pending(b, 2, never);
 
-  // head 1, rotation 2: new seeds
+  // commit new seeds to head 1 in rotation 2
   when = run.start + shot_time(run, 1, 0, 3, 2);
   co_await b.until([&b, when] { return b.now() >= when; });
   note("head 1 in rotation 2, bin 3: writing and committing new seeds");
@@ -2188,7 +2188,7 @@ Task dr9_live_commit(Bench &b) {
     seen->counting = true;
   }
 
-  // the ignored commit and the uncommitted set leave head 2 alone
+  // check that the ignored commit and the uncommitted set left head 2 alone
   when = run.start + shot_time(run, 2, 0, 2, 4);
   co_await b.until([&b, when] { return b.now() >= when; });
   status = co_await b.read(block2 + reg::commit_status);
@@ -2240,7 +2240,7 @@ Task commit_pair(Bench &b) {
     if (applied[k] != 2) fail("the commit of head %d in rotation 1 took effect at rotation %u", 2 + k, applied[k]);
   }
 
-  // the second ROTATION word must arrive within the first one's seed copy
+  // check that the second ROTATION word arrives within the first one's seed copy
   double arrival = (double(rotation_start(run, 3, 2)) - double(rotation_start(run, 2, 2))) / double(fs_per_ns);
   const RotationLog::Entry *first = log->first_after(2, accepted[0]);
   const RotationLog::Entry *second = log->first_after(3, accepted[1]);
@@ -2305,7 +2305,7 @@ Task lost_rotation(Bench &b, bool with_commit) {
   b.on_token = nullptr;
   if (failed()) co_return;
 
-  // one repaired ROTATION for each lost word, with the lost rotation number
+  // expect one repaired ROTATION for each lost word, with its rotation number
   for (int head = 0; head < 4; head++) {
     std::string repaired;
     for (const RotationLog::Entry &entry : log->heads[head])
@@ -2318,7 +2318,7 @@ Task lost_rotation(Bench &b, bool with_commit) {
            repaired.empty() ? " none" : repaired.c_str(), want.empty() ? " none" : want.c_str());
   }
 
-  // counters: a repaired word is counted only as repaired, and a lost word is no error
+  // check that a repaired word counts only as repaired and a lost word as no error
   for (int head = 0; head < 4 && !failed(); head++) {
     std::array<uint32_t, 7> counters{};
     co_await read_head_counters(b, head, counters);
@@ -2444,7 +2444,7 @@ Task word_errors(Bench &b) {
   co_await configure(b, run);
   play(b, run);
 
-  // lone FRAME samples on head 1, a bin apart, so over 32 words apart
+  // send lone FRAME samples on head 1 a bin apart, so over 32 words apart
   for (int k = 0; k < 4; k++)
     b.heads[1].queue_lone_frame(run.start + shot_time(run, 1, 7, 2 + k, 2) - 2 * b.heads[1].period, k % 2 == 0);
   note("4 lone FRAME samples queued on head 1, alternately on the rising and the falling edge");
@@ -2477,7 +2477,7 @@ Task word_errors(Bench &b) {
   b.heads[3].on_sent = forward;
   if (failed()) co_return;
 
-  // the loss must follow the second error within the limit
+  // check that the loss follows the second error within the limit
   if (timing->seconds != 2 || !timing->lost_at || timing->lost_at < timing->second_end) {
     fail("head 3 sent %d repeated words and was flagged lost at %s, not after its second sequence error",
          timing->seconds, time_text(timing->lost_at).c_str());
@@ -2491,7 +2491,7 @@ Task word_errors(Bench &b) {
   if (b.heads[1].lone_frames_sent != 4)
     fail("head 1 sent %llu lone FRAME samples, not 4", (unsigned long long)b.heads[1].lone_frames_sent);
 
-  // each error counts once, in its own counter
+  // check that each error counts once, in its own counter
   const uint32_t framing[4] = {0, 4, 0, 0};
   const uint32_t sequence[4] = {0, 0, 2, 2};
   for (int head = 0; head < 4 && !failed(); head++) {
@@ -2507,7 +2507,7 @@ Task word_errors(Bench &b) {
            (unsigned long long)b.front->losses(head));
   }
 
-  // only head 3 is lost before the end of the scene, and it rejoins
+  // check that only head 3 is lost before the end of the scene, and rejoins
   const uint64_t want[4] = {1, 1, 1, 2};
   for (int head = 0; head < 4 && !failed(); head++)
     if (b.front->losses(head) != want[head] || b.front->rejoins(head) != want[head])
