@@ -1060,6 +1060,15 @@ in ``tb/known_failures.txt``.
 While a commit of a live head was armed, COMMIT_STATUS read 3 in every run,
 because bit 1 kept the commit of the lost head at configuration.
 
+The coverage record of commit c35b46d lists 49 lines of ``pg_regs``,
+``pg_bridge`` and ``pg_head_rx`` as reachable but not driven, or as errors
+that no test injects. The six tests above, built with ``make
+coverage-build`` at commit 8a77901 and run alone with ``+coverage``, ran
+every one of the 49 (data in ``build/tbx/coverage/newdata``). The whole list
+was not run again for a total. Until DR-29 is fixed, ``make tb-all`` and
+``make coverage`` fail on ``lost_rotation_commit``, because they fail on any
+failing test, listed or not.
+
 Each new check was seen to fail on a planted fault. The design faults were
 planted in copies of the design in ``build/tbx/tb/plants`` by ``make
 tb-plant-NAME`` with ``TB_PLANT_LIST`` set to a plant list kept in the build
