@@ -308,14 +308,12 @@ page and in the run records, not here.
        later ignored) on ``make unit-head``
    * - DR-29
      - M
-     - A repaired ROTATION that applies an armed commit reaches the word
-       FIFO directly ahead of the SHOT of channel 0, bin 0. The distributor
-       takes that SHOT in the cycle after the ROTATION, before the seed copy
-       holds the head, so the SHOT carries the code of the old seed while
-       APPLIED_ROTATION names its rotation.
-     - Not fixed. The head must also be held in the cycle after the take of
-       its committing ROTATION.
-     - Testbench ``lost_rotation_commit`` (outside CI, listed as failing).
-       ``commit_pair`` (CI) queues a SHOT behind a committing ROTATION that
-       waits for another head's seed copy, and that SHOT is held for the
-       copy
+     - A ROTATION that applies an armed commit can reach the word FIFO
+       directly ahead of the SHOT of channel 0, bin 0, as a repaired
+       ROTATION does. The distributor took that SHOT in the cycle after the
+       ROTATION, before the seed copy held the head, so the SHOT carried the
+       code of the old seed while APPLIED_ROTATION named its rotation.
+     - Fixed. The head is also held in the cycle after the take of its
+       committing ROTATION, until the seed copy holds it.
+     - Testbench ``lost_rotation_commit`` (failed before the fix) and
+       ``commit_pair``, both in CI

@@ -2592,7 +2592,7 @@ const std::vector<TestCase> &test_list() {
        dr9_live_commit},
       {"lost_rotation", "lost ROTATION words of two live heads repaired", true,
        [](Bench &b) { return lost_rotation(b, false); }},
-      {"lost_rotation_commit", "a lost ROTATION word repaired while a commit of its head is armed", false,
+      {"lost_rotation_commit", "a lost ROTATION word repaired while a commit of its head is armed", true,
        [](Bench &b) { return lost_rotation(b, true); }},
       {"commit_pair", "two heads committed together, one ROTATION waiting for the other's seed copy", true,
        commit_pair},

@@ -235,11 +235,14 @@ module pg_bridge
 
   // A ROTATION or LOST token waits until both lanes of its head have room,
   // holding back only its own head. A held rejoin also waits for the LOST
-  // token that its head still owes.
+  // token that its head still owes. The head stays held in the cycle after
+  // its committing ROTATION, before the seed copy starts, because a SHOT
+  // queued right behind would otherwise read the old seed.
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
       forward[h] = !lost[h] || front_rejoin[h];
       blocked[h] = commit[h] || copy_request[h] || (copy_busy && copy_head == 2'(h))
+                   || (stage1.valid && stage1_commits && stage1.head == 2'(h))
                    || (armed[h] && front_rotation[h] && forward[h]
                        && (copy_busy || copy_request != '0 || stage1_commits))
                    || (front_rotation[h] && forward[h] && !control_room[h])
