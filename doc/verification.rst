@@ -555,7 +555,7 @@ loads it.
      - yes
      - lost ROTATION words of two live heads, each repaired by the receiver
    * - ``lost_rotation_commit``
-     - no
+     - yes
      - as ``lost_rotation``, with a commit of head 3 armed when its
        ROTATION word is lost (DR-29)
    * - ``commit_pair``
@@ -1018,8 +1018,8 @@ tb-ci`` ran the 36 tests of the CI set in 5 min 48 s of wall time, four at a
 time after a clear of 57.6 s, and all of them passed. The new tests of the
 set took 24.3 s to 42.7 s each after the clear, so they add about 50 s to
 the set. At commit 23d4cad ``make tb-ci`` passed 36 of 36 again, in 6 min
-26 s after a clear of 70.8 s, with the new tests taking 25.9 s to 40.7 s. ``lost_rotation_commit`` fails 8.6 s after the clear and is listed
-in ``tb/known_failures.txt``.
+26 s after a clear of 70.8 s, with the new tests taking 25.9 s to 40.7 s. ``lost_rotation_commit``, then outside the set, failed 8.6 s after
+the clear.
 
 .. list-table:: What the tests saw
    :header-rows: 1
@@ -1065,9 +1065,7 @@ The coverage record of commit c35b46d lists 49 lines of ``pg_regs``,
 that no test injects. The six tests above, built with ``make
 coverage-build`` at commit 8a77901 and run alone with ``+coverage``, ran
 every one of the 49 (data in ``build/tbx/coverage/newdata``). The whole list
-was not run again for a total. Until DR-29 is fixed, ``make tb-all`` and
-``make coverage`` fail on ``lost_rotation_commit``, because they fail on any
-failing test, listed or not.
+was not run again for a total.
 
 Each new check was seen to fail on a planted fault. The design faults were
 planted in copies of the design in ``build/tbx/tb/plants`` by ``make
@@ -1123,22 +1121,17 @@ other testbench plants with that of commit 23d4cad.
      - the ROTATION word of head 3 was sent 2,272.2 ns after that of head
        2, not within one seed copy
 
-.. list-table:: Test that fails
-   :header-rows: 1
-
-   * - Test
-     - First mismatch
-     - Cause
-   * - ``lost_rotation_commit``
-     - head 3 SHOT carries code f2d 9cd, the seed in force gives b87 993
-       (SHOT of channel 0, bin 0 of rotation 2, stamp 416685)
-     - DR-29. The repaired ROTATION, stamp 416684, applied the commit and
-       APPLIED_ROTATION reads 2, but the SHOT taken in the next cycle was
-       coded with the old seed of channel 0 (0x8955446a). In
-       ``commit_pair`` a SHOT queued behind a committing ROTATION that
-       waited for another head's copy was held for the copy and coded
-       with the new seed, so the fault has only been seen behind a repaired
-       ROTATION.
+``lost_rotation_commit`` first failed at commit 0cdb448 on the design of
+commit ab8a9d0. The SHOT of channel 0, bin 0 of rotation 2 of head 3 (stamp
+416685) carried code f2d 9cd, the code of the old seed 0x8955446a, although
+the repaired ROTATION one cycle before it (stamp 416684) had applied the
+commit and APPLIED_ROTATION read 2. The new seed gives b87 993. The
+distributor took the SHOT in the cycle after the ROTATION, before the seed
+copy held the head (DR-29). With the head held in that cycle too, the test
+passed at commit aeeb68c and joined the CI set, and ``make tb-ci`` passed
+37 of 37 there (``lost_rotation_commit`` 42.5 s, ``commit_pair`` 44.1 s,
+logs in ``build/lead5/tb/logs``). ``make unit-bridge`` and ``make
+plant-front`` passed on the same design.
 
 Unit tests written from the pages
 ---------------------------------
