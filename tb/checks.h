@@ -69,7 +69,14 @@ class FrontEndCheck {
   uint64_t rejoins(int head) const { return heads[head].rejoins; }
   Femto last_rejoin(int head) const { return heads[head].rejoin_time; }
 
+  // pin arrival of a RETURN token, found by its stamp
+  std::optional<Femto> arrival(uint32_t stamp) const;
+
   // figures for the report
+  uint64_t shots_checked = 0;
+  uint64_t returns_checked = 0;
+  Femto first_return = 0;
+  Femto last_return = 0;
   Femto latency_min = ~Femto(0);
   Femto latency_max = 0;
   uint32_t stamp_offset_min = ~0u;
@@ -144,6 +151,13 @@ class FrontEndCheck {
   bool rejoin_start(const std::deque<SentWord> &words, size_t index) const;
   bool stopped_before(int head, Femto end) const;
   bool window_over_at(int head, uint64_t number) const;
+
+  struct Arrival {
+    uint32_t stamp;
+    Femto end;
+    Femto seen;
+  };
+  std::deque<Arrival> arrivals;
 
   Bench &bench;
   unsigned bins;
@@ -223,6 +237,11 @@ class EthernetCheck {
   uint64_t frames_cut = 0;
   Femto busy_time = 0;
   Femto longest_latency = 0;
+  Femto longest_pin_latency = 0;
+  uint64_t points_without_arrival = 0;
+  uint64_t partial_datagrams = 0;
+  Femto first_datagram = 0;
+  Femto last_datagram = 0;
   // points of returns that arrived in a window may exceed the latency bound
   void excuse_latency(Femto from, Femto to) { latency_excused.emplace_back(from, to); }
   void end_excuse(Femto to) { latency_excused.back().second = to; }

@@ -175,6 +175,9 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
     fail("datagram %u counts %u points in %zu bytes", sequence, count, payload.size());
     return;
   }
+  if (count < 122) partial_datagrams++;
+  if (datagrams == 1) first_datagram = time;
+  last_datagram = time;
   if ((stale & 0xf0) || payload[7]) {
     fail("datagram %u has header bytes 6 and 7 = %02x %02x", sequence, stale, payload[7]);
     return;
@@ -218,6 +221,11 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
       else if (latency > point_latency_bound)
         fail("point %s left %s after its return arrived, over %s", pg::describe(point).c_str(),
              time_text(latency).c_str(), time_text(point_latency_bound).c_str());
+    }
+    if (bench.front) {
+      std::optional<Femto> pins = bench.front->arrival(point.stamp);
+      if (!pins) points_without_arrival++;
+      else if (time - *pins > longest_pin_latency) longest_pin_latency = time - *pins;
     }
     if (bench.gate) bench.gate->point(point, time);
   }

@@ -232,6 +232,15 @@ void FrontEndCheck::check_token(const Observed &observed) {
     state.refused_bin = fields.bin;
   }
 
+  // pin arrival of each RETURN, kept for the point latency
+  if (token.kind == pg::TokenKind::SHOT) shots_checked++;
+  if (token.kind == pg::TokenKind::RETURN) {
+    if (returns_checked++ == 0) first_return = observed.time;
+    last_return = observed.time;
+    arrivals.push_back(Arrival{token.stamp, match.end, observed.time});
+    while (arrivals.front().seen + 4 * point_latency_bound < observed.time) arrivals.pop_front();
+  }
+
   // latency from the end of the word on the link
   Femto latency = observed.time > match.end ? observed.time - match.end : 0;
   if (observed.time < match.end)
@@ -434,6 +443,15 @@ void FrontEndCheck::tick(Femto time) {
 
 void FrontEndCheck::finish(Femto time) { tick(time); }
 
+// Stamps rise by at least one a token, so the kept arrivals are in stamp order.
+std::optional<Femto> FrontEndCheck::arrival(uint32_t stamp) const {
+  auto found = std::lower_bound(arrivals.begin(), arrivals.end(), stamp, [](const Arrival &item, uint32_t value) {
+    return int32_t(item.stamp - value) < 0;
+  });
+  if (found == arrivals.end() || found->stamp != stamp) return std::nullopt;
+  return found->end;
+}
+
 void FrontEndCheck::core_reset() {
   for (int head = 0; head < 4; head++) {
     HeadState &state = heads[head];
@@ -445,6 +463,7 @@ void FrontEndCheck::core_reset() {
     state.lost_time = bench.now();
     parameters[head] = HeadParameters{};
   }
+  arrivals.clear();
   have_stamp = false;
   stamp_offset_min = ~0u;
   stamp_offset_max = 0;

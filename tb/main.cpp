@@ -91,7 +91,7 @@ int main(int argc, char **argv) {
 
   if (!plusarg("list").empty()) {
     for (const TestCase &test : test_list())
-      std::printf("%-20s %-3s %s\n", test.name, test.ci ? "ci" : "", test.summary);
+      std::printf("%-26s %-4s %s\n", test.name, test.ci ? "ci" : test.full ? "full" : "", test.summary);
     return 0;
   }
 
@@ -101,6 +101,7 @@ int main(int argc, char **argv) {
   if (!plusarg("seed").empty()) b.options.seed = uint32_t(std::stoul(plusarg("seed")));
   if (!plusarg("timeout_ms").empty()) b.options.timeout_ms = std::stod(plusarg("timeout_ms"));
   if (!plusarg("scenes").empty()) b.options.scene_dir = plusarg("scenes");
+  if (!plusarg("latency_bound_us").empty()) b.options.latency_bound_us = std::stod(plusarg("latency_bound_us"));
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
   b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
@@ -108,9 +109,10 @@ int main(int argc, char **argv) {
   std::string log_dir = plusarg("logs").empty() ? "." : plusarg("logs");
 
   std::vector<const TestCase *> selected;
-  if (tests == "ci" || tests == "all") {
+  // the full-length tests run only as their own set
+  if (tests == "ci" || tests == "all" || tests == "full") {
     for (const TestCase &test : test_list())
-      if (tests == "all" || test.ci) selected.push_back(&test);
+      if (tests == "full" ? test.full : !test.full && (tests == "all" || test.ci)) selected.push_back(&test);
   } else {
     std::string list = tests.empty() ? b.options.test : tests;
     size_t start = 0;

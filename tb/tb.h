@@ -230,6 +230,7 @@ struct Options {
   bool no_history = false;
   bool excuse_undriven_writes = false;
   bool verbose = false;
+  double latency_bound_us = 1000.0;
   std::string scene_dir = "tests/cases";
 };
 
@@ -360,6 +361,7 @@ struct TestCase {
   const char *summary;
   bool ci;
   std::function<Task(Bench &)> body;
+  bool full = false;
 };
 const std::vector<TestCase> &test_list();
 

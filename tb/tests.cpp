@@ -1946,6 +1946,216 @@ Task pm_dr26_double_reset(Bench &b) {
   }
 }
 
+// Full-length runs at the specification's rates. The figures are those of
+// the rates page, and the drift bound is the testbench's largest head offset.
+constexpr unsigned full_bins = 1800;
+constexpr unsigned default_flush_us = 250;
+constexpr double spec_returns = 9.216e6;
+constexpr double spec_shots = 2.304e6;
+constexpr double spec_points = 4.608e6;
+constexpr double spec_datagrams = 37770;
+constexpr double spec_port_bits = 465e6;
+constexpr double port_bits = 1e9;
+constexpr double spec_sram_accesses = 18.4e6;
+constexpr double sram_clock = 133.33e6;
+constexpr double sram_usable = 93e6;
+constexpr double sram_efficiency = 0.70;
+constexpr double spec_latency_us = 469;
+constexpr double head_drift_ppm = 100;
+
+double per_second(uint64_t count, Femto first, Femto last) {
+  if (count < 2 || last <= first) return 0.0;
+  return double(count - 1) / (double(last - first) / double(fs_per_ms) * 1e-3);
+}
+
+std::string mega(double value, const char *unit) {
+  char text[64];
+  std::snprintf(text, sizeof text, "%.4f M%s", value / 1e6, unit);
+  return text;
+}
+
+struct RateRow {
+  std::string figure;
+  std::string measured;
+  std::string target;
+  std::string bound;
+  bool checked;
+  bool met;
+};
+
+Task full_length(Bench &b, std::string name) {
+  auto wall_start = std::chrono::steady_clock::now();
+  auto wall_seconds = [&wall_start] {
+    return std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+  };
+  Run run = load(b, name);
+  if (failed()) co_return;
+  if (run.header.bins != full_bins) fail("scene %s has %u bins a rotation, not %u", name.c_str(), run.header.bins, full_bins);
+  for (int head = 0; head < 4; head++)
+    if (!run.header.head[head].present) fail("scene %s has no head %d", name.c_str(), head);
+  if (failed()) co_return;
+
+  // count the scene's own words
+  uint64_t scene_returns = 0, scene_shots = 0, scene_marked = 0;
+  Femto first_return = ~Femto(0), last_return = 0;
+  for (const pg::SceneEvent &event : run.events) {
+    if (event.kind != pg::EventKind::WORD) continue;
+    if (event.mark != pg::Mark::NONE) scene_marked++;
+    if (event.mark != pg::Mark::NONE) continue;
+    if (is_type(event, pg::WordType::SHOT)) scene_shots++;
+    if (!is_type(event, pg::WordType::RETURN)) continue;
+    scene_returns++;
+    Femto time = Femto(event.time_ps) * 1000;
+    first_return = std::min(first_return, time);
+    last_return = std::max(last_return, time);
+  }
+  double scene_rate = per_second(scene_returns, first_return, last_return);
+  note("scene: %llu SHOT and %llu RETURN words, %s returns over %s of link time, %llu damaged words",
+       (unsigned long long)scene_shots, (unsigned long long)scene_returns, mega(scene_rate, "/s").c_str(),
+       time_text(last_return - first_return).c_str(), (unsigned long long)scene_marked);
+
+  // play at the default flush time, timing the SRAM from the first access
+  run.flush_us = default_flush_us;
+  co_await configure(b, run);
+  play(b, run);
+  uint64_t sram_reads = b.sram_reads, sram_writes = b.sram_writes;
+  Femto sram_first = 0;
+  auto forward = b.on_sram_access;
+  Femto *sram_first_pointer = &sram_first;
+  Bench *bench_pointer = &b;
+  b.on_sram_access = [forward, sram_first_pointer, bench_pointer](bool write, uint32_t address, uint64_t data) {
+    if (*sram_first_pointer == 0) *sram_first_pointer = bench_pointer->now();
+    forward(write, address, data);
+  };
+
+  // report progress at every millisecond of the first five, then every five
+  Femto step = 5 * fs_per_ms;
+  Femto next = run.start + fs_per_ms;
+  double played_ms = double(run.end - run.start) / double(fs_per_ms);
+  while (b.now() < run.end && !failed()) {
+    Femto until = std::min(next, run.end);
+    co_await b.until([&b, until] { return b.now() >= until; });
+    double done_ms = double(b.now() - run.start) / double(fs_per_ms);
+    note("%.1f of %.1f ms played in %.0f s of wall time: %llu returns checked, %llu points matched, %llu datagrams",
+         done_ms, played_ms, wall_seconds(), (unsigned long long)b.front->returns_checked,
+         (unsigned long long)b.gate->points_matched, (unsigned long long)b.ethernet->datagrams);
+    next += next - run.start < step ? fs_per_ms : step;
+  }
+  co_await wind_down(b, run);
+  b.on_sram_access = forward;
+  bool clean_end = !failed();
+
+  // counters of the design
+  uint64_t visits = 0, two_point_drops = 0, lane_drops = 0, head_errors = 0, head_losses = 0;
+  uint32_t flushed = 0;
+  if (clean_end) {
+    for (int lane = 0; lane < 8; lane++) {
+      visits += co_await b.read(reg::lane_counter(lane, pg::LANE_SHOTS));
+      visits += co_await b.read(reg::lane_counter(lane, pg::LANE_FILLED_VISITS));
+      two_point_drops += co_await b.read(reg::lane_counter(lane, pg::LANE_POINTS_DROPPED));
+      for (int k : {pg::LANE_DROPPED_QUEUE_FULL, pg::LANE_DROPPED_NOT_READY, pg::LANE_SCHEDULE_OVERRUNS,
+                    pg::LANE_FILLED_VISITS}) {
+        uint32_t count = co_await b.read(reg::lane_counter(lane, k));
+        if (count) note("lane %d counter %d reads %u", lane, k, count);
+        lane_drops += count;
+      }
+    }
+    for (int head = 0; head < 4; head++) {
+      for (int k = 1; k <= 4; k++) head_errors += co_await b.read(reg::head_counter(head, k));
+      head_losses += co_await b.read(reg::head_counter(head, 5));
+    }
+    flushed = co_await b.read(reg::datagrams_flushed);
+  }
+
+  // figures
+  FrontEndCheck &front = *b.front;
+  EthernetCheck &wire = *b.ethernet;
+  GateCheck &gate = *b.gate;
+  double receiver_rate = per_second(front.returns_checked, front.first_return, front.last_return);
+  double shot_rate = per_second(front.shots_checked, front.first_return, front.last_return);
+  double point_rate = per_second(wire.points, wire.first_datagram, wire.last_datagram);
+  double datagram_rate = per_second(wire.datagrams, wire.first_datagram, wire.last_datagram);
+  double wire_bits = wire.datagrams > 1 && wire.last_datagram > wire.first_datagram
+                         ? double(wire.bytes_on_wire) * 8 * double(wire.datagrams - 1) / double(wire.datagrams) /
+                               (double(wire.last_datagram - wire.first_datagram) / 1e15)
+                         : 0.0;
+  uint64_t accesses = (b.sram_reads - sram_reads) + (b.sram_writes - sram_writes);
+  double sram_span = sram_first && b.sram_last_access > sram_first ? double(b.sram_last_access - sram_first) : 0.0;
+  double sram_rate = sram_span > 0 ? double(accesses) / (sram_span / 1e15) : 0.0;
+  double sram_busy = sram_span > 0 && b.sram_period ? double(accesses) / (sram_span / double(b.sram_period)) : 0.0;
+  double latency_us = double(wire.longest_pin_latency) / double(fs_per_us);
+  double latency_bound = b.options.latency_bound_us;
+  uint64_t tb_drops = gate.refused_shots + front.excused + front.held_late + front.returns_of_refused +
+                      wire.points_excused + gate.points_skipped + wire.frames_cut;
+  uint64_t losses_before_end = 0;
+  for (int head = 0; head < 4; head++) losses_before_end += front.losses(head) > 1 ? front.losses(head) - 1 : 0;
+
+  char text[160];
+  std::vector<RateRow> rows;
+  std::snprintf(text, sizeof text, "at least %s", mega(spec_returns * (1 - head_drift_ppm * 1e-6), "/s").c_str());
+  rows.push_back({"returns sent by the heads", mega(scene_rate, "/s"), mega(spec_returns, "/s"), text, true,
+                  scene_rate >= spec_returns * (1 - head_drift_ppm * 1e-6)});
+  std::snprintf(text, sizeof text, "all %llu of the scene", (unsigned long long)scene_returns);
+  rows.push_back({"returns accepted by the receivers", mega(receiver_rate, "/s"), mega(scene_rate, "/s"), text,
+                  true, front.returns_checked == scene_returns});
+  std::snprintf(text, sizeof text, "all %llu of the scene", (unsigned long long)scene_shots);
+  rows.push_back({"shots at the gate", mega(shot_rate, "/s"), mega(spec_shots, "/s"), text, true,
+                  front.shots_checked == scene_shots});
+  std::snprintf(text, sizeof text, "model's %llu, at most 2 a shot", (unsigned long long)gate.points_expected);
+  rows.push_back({"points on the wire", mega(point_rate, "/s"), mega(spec_points, "/s"), text, true,
+                  wire.points == gate.points_expected && gate.points_matched == gate.points_expected &&
+                      wire.points <= 2 * front.shots_checked});
+  std::snprintf(text, sizeof text, "%llu", (unsigned long long)two_point_drops);
+  rows.push_back({"points over the two-point limit", text, "reported", "not bounded", false, true});
+  std::snprintf(text, sizeof text, "reads = writes = 4 x %llu visits, at most %s", (unsigned long long)visits,
+                mega(sram_usable, "/s").c_str());
+  rows.push_back({"SRAM history accesses", mega(sram_rate, "/s"), mega(spec_sram_accesses, "/s"), text, clean_end,
+                  clean_end && b.sram_reads - sram_reads == 4 * visits && b.sram_writes - sram_writes == 4 * visits &&
+                      sram_rate <= sram_usable});
+  char measured[64], target[64];
+  std::snprintf(measured, sizeof measured, "%.2f%%", 100 * sram_busy);
+  std::snprintf(text, sizeof text, "at most %.0f%%", 100 * sram_efficiency);
+  std::snprintf(target, sizeof target, "%.0f%%", 100 * spec_sram_accesses / sram_clock);
+  rows.push_back({"SRAM busy fraction", measured, target, text, sram_busy > 0,
+                  sram_busy > 0 && sram_busy <= sram_efficiency});
+  std::snprintf(measured, sizeof measured, "%.0f /s", datagram_rate);
+  std::snprintf(target, sizeof target, "%.0f /s", spec_datagrams);
+  std::snprintf(text, sizeof text, "%llu under 122 points, %u flushed", (unsigned long long)wire.partial_datagrams, flushed);
+  rows.push_back({"point datagrams", measured, target, text, clean_end,
+                  clean_end && wire.partial_datagrams <= flushed});
+  std::snprintf(measured, sizeof measured, "%.1f Mb/s", wire_bits / 1e6);
+  std::snprintf(target, sizeof target, "%.0f Mb/s", spec_port_bits / 1e6);
+  std::snprintf(text, sizeof text, "under %.0f Mb/s", port_bits / 1e6);
+  rows.push_back({"RGMII wire rate", measured, target, text, true, wire_bits > 0 && wire_bits < port_bits});
+  std::snprintf(measured, sizeof measured, "%.1f us", latency_us);
+  std::snprintf(target, sizeof target, "%.0f us budget", spec_latency_us);
+  std::snprintf(text, sizeof text, "under %.0f us, every point traced", latency_bound);
+  rows.push_back({"latency, pins to last byte", measured, target, text, true,
+                  wire.points > 0 && latency_us < latency_bound && wire.points_without_arrival == 0});
+  std::snprintf(measured, sizeof measured, "%llu", (unsigned long long)(lane_drops + head_errors + tb_drops + losses_before_end));
+  std::snprintf(text, sizeof text, "none, and one loss a head at the end (%llu)", (unsigned long long)head_losses);
+  rows.push_back({"drops, errors, losses", measured, "none", text, clean_end,
+                  clean_end && lane_drops + head_errors + tb_drops + losses_before_end == 0 && head_losses == 4});
+
+  // print the table
+  std::printf("\nfull-length rates of %s, %u bins, %.1f ms played, %.0f s of wall time\n\n", name.c_str(),
+              run.header.bins, played_ms, wall_seconds());
+  std::printf("| %-34s | %-14s | %-14s | %-44s | %-6s |\n", "Figure", "Measured", "Target", "Bound", "Result");
+  std::printf("|%s|%s|%s|%s|%s|\n", std::string(36, '-').c_str(), std::string(16, '-').c_str(),
+              std::string(16, '-').c_str(), std::string(46, '-').c_str(), std::string(8, '-').c_str());
+  int missed = 0;
+  for (const RateRow &row : rows) {
+    bool bounded = row.bound != "not bounded";
+    const char *result = !bounded ? "report" : !row.checked ? "not run" : row.met ? "pass" : "FAIL";
+    if (bounded && (!row.checked || !row.met)) missed++;
+    std::printf("| %-34s | %-14s | %-14s | %-44s | %-6s |\n", row.figure.c_str(), row.measured.c_str(),
+                row.target.c_str(), row.bound.c_str(), result);
+  }
+  std::printf("\n");
+  std::fflush(stdout);
+  if (missed && clean_end) fail("%d rate bounds missed in the full-length table", missed);
+}
+
 }  // namespace
 
 const std::vector<TestCase> &test_list() {
@@ -2018,6 +2228,12 @@ const std::vector<TestCase> &test_list() {
        pm_dr27_reset_window},
       {"pm_dr26_double_reset", "a second SRAM reset at four points of the first one's handshake", false,
        pm_dr26_double_reset},
+      {"full_length_static", "two rotations of 1,800 bins, static surfaces, every return kept", false,
+       [](Bench &b) { return full_length(b, "full_length_static"); }, true},
+      {"full_length_interference", "two rotations of 1,800 bins, half the returns from other heads", false,
+       [](Bench &b) { return full_length(b, "full_length_interference"); }, true},
+      {"full_length_moving", "two rotations of 1,800 bins, 400 moving targets", false,
+       [](Bench &b) { return full_length(b, "full_length_moving"); }, true},
   };
   return list;
 }
