@@ -408,7 +408,8 @@ Bounds
 Tests
 -----
 
-The rotation is 8 bins, 444 us, in every test. Scenes come from
+The rotation is 8 bins, 444 us, in every test of this list (the full-length
+tests are described in their own section). Scenes come from
 ``tests/cases``. The ``short_`` scenes belong to the model, and the ``tb_``
 scenes are written by ``make tb-scenes`` with the scene generator, whose
 command stands in each file's header. A test may edit its scene when it
@@ -1010,6 +1011,150 @@ plant acts only on a reset during a clear. The plant run uses
 ``+excuse_undriven_writes``, because without it the test fails at the same
 three points on the design as it stands, and took 12 min 3 s with its build.
 
+Full-length runs
+----------------
+
+The full-length tests play two rotations of 1,800 bins on all four heads at
+the full return rate, starting right after the power-up's history clear, so
+the second rotation votes with every pixel's own candidates. They judge the
+rates as well as the data. They are in neither the CI set nor
+``+tests=all``, and you run them as their own set:
+
+.. code-block:: text
+
+   make tb-full
+
+The target writes the three scenes with the scene generator and the model's
+rates for each (``pg_rates --lanes``) into ``build/tb/full``, then runs the
+tests three at a time after one shared power-up, with ``+timeout_ms=260``
+and a wall limit of 6 hours (``TB_FULL_WALL``). Every 10 minutes it prints
+the last progress line of each test, and at the end each test's rate table.
+It fails if a test fails, times out or cannot start. A scene is some 55 MB
+in the binary form, so none is committed. Every scene takes these options
+and the ones in the table:
+
+.. code-block:: text
+
+   --bins 1800 --rotations 2 --drift 0:40 --drift 1:-25 --drift 2:10 --drift 3:-60 --binary
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Scene options
+     - Content
+   * - ``full_length_static``
+     - ``--seed 201 --static-layers 4 --static-hit 1``
+     - four static surfaces, every return kept
+   * - ``full_length_interference``
+     - ``--seed 202 --static-layers 2 --static-hit 1 --interference 2``
+     - two surfaces, and two returns of every shot carry another head's code
+   * - ``full_length_moving``
+     - ``--seed 205 --static-layers 4 --static-hit 1 --moving 400``
+     - four surfaces and 400 moving targets
+
+A test fails at once on a scene that lacks a head or has other than 1,800
+bins. Every check of the scene tests applies: the front end, the lane and history
+write comparison with the model, the datagram checks and the counters.
+FLUSH_US stays at its default of 250, where the short tests use 50. Each
+test prints its progress at every simulated millisecond of the first five
+and every 5 ms after that, with the wall time.
+
+At the end the test prints a table of rates and fails on any bound that is
+missed. A rate is the count of its events over the time from the first to
+the last of them. The target column repeats the figure of the rates page
+beside each measurement. A target is not a bound, because the scene decides,
+for example, how many returns are accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured at
+     - Bound
+   * - Returns sent by the heads
+     - RETURN words of the scene
+     - at least 9.216 M/s less 100 ppm, the largest head offset of the
+       testbench
+   * - Returns accepted by the receivers
+     - RETURN tokens at the observation port
+     - every RETURN word of the scene
+   * - Shots at the gate
+     - SHOT tokens at the observation port
+     - every SHOT word of the scene
+   * - Points on the wire
+     - points in the datagrams
+     - the model's points for the observed tokens, at most two a shot
+   * - Points over the two-point limit
+     - lane counter 9
+     - none, reported only
+   * - SRAM history accesses
+     - reads and writes at the SRAM model, from the first after the scene
+       starts to the last
+     - 4 reads and 4 writes a visit (lane counters 0 and 13), at most
+       93 M/s
+   * - SRAM busy fraction
+     - accesses per SRAM clock cycle over the same time
+     - at most 70%
+   * - Point datagrams
+     - datagrams on the wire
+     - no more datagrams under 122 points than the timer flushed
+       (DATAGRAMS_FLUSHED)
+   * - RGMII wire rate
+     - bytes of every frame with preamble, FCS and gap
+     - under 1 Gb/s
+   * - Point latency
+     - from the end of the RETURN word at the pins to the end of the frame
+       that carries its point
+     - under 1 ms, and every point traced to its RETURN word
+   * - Drops and losses
+     - lane counters 10 to 13, head counters 1 to 4, refused SHOTs, excused
+       words and points, cut frames, head losses
+     - none, apart from the one loss of each head after its last word
+
+To trace the latency, the front-end check keeps the end time of every
+RETURN word of the last 4 ms under its token's stamp. A stamp names one
+token, because the distributor takes one word a core cycle. The
+``+latency_bound_us=N`` option lowers the latency bound of the table, which
+is how the table was seen to fail (see the run record).
+
+Results
+~~~~~~~
+
+At commit 8937669 all three tests passed (``runs/full_length_8937669.md``).
+Three in parallel on the shared build machine, a simulated millisecond at
+the full rate took about 21.5 s of wall time, and each test 72 to 73
+minutes after a power-up of 68 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured in the three tests
+   * - Returns accepted by the receivers
+     - 9.216 M/s
+     - 9.2155 M/s, every RETURN of the scene
+   * - Points on the wire
+     - 4.608 M/s at most
+     - 4.6023 to 4.6028 M/s, equal to the model's
+   * - SRAM history accesses
+     - 18.4 M/s
+     - 18.431 M/s, 13.82% of the SRAM cycles
+   * - Point datagrams
+     - 37,770/s
+     - 37,721 to 37,726/s
+   * - RGMII wire rate
+     - 465 Mb/s
+     - 464.1 Mb/s
+   * - Longest latency, pins to last byte
+     - under 1 ms
+     - 255.9 to 264.2 us
+   * - Drops and errors
+     - none
+     - none
+
+
 What is not covered
 -------------------
 
@@ -1086,5 +1231,12 @@ What is not covered
   scene saturates it, and the stall of ``dr4_window_stall`` is forced.
 * Verilator has two states, so unknown values are not seen, and line
   coverage is not measured.
-* Full-length runs at the stated rates are not part of this testbench yet.
+* The full-length set runs three of the six kinds of scene that the model
+  runs at full length. Crosstalk and noise are left out to keep the set
+  within a few hours, and both are rejected by the code match as
+  interference is. No full-length scene carries link errors, outages or
+  resets, and one SRAM seed was run.
+* The arbiter's rule of at least 80% bus use while requests wait is not
+  measured at full length. The bus is about 14% busy there, and the SRAM
+  page's saturation test covers the rule.
 
