@@ -14,8 +14,14 @@ TB_FULL_PROGRESS_S ?= 600
 TB_FULL_BASE := --bins 1800 --rotations 2 --drift 0:40 --drift 1:-25 --drift 2:10 --drift 3:-60 --binary
 TB_FULL_full_length_static := --seed 201 $(TB_FULL_BASE) --static-layers 4 --static-hit 1
 TB_FULL_full_length_interference := --seed 202 $(TB_FULL_BASE) --static-layers 2 --static-hit 1 --interference 2
+TB_FULL_full_length_crosstalk := --seed 203 $(TB_FULL_BASE) --static-layers 2 --static-hit 1 --crosstalk 2
+TB_FULL_full_length_noise := --seed 204 $(TB_FULL_BASE) --static-layers 2 --static-hit 1 --noise 2
 TB_FULL_full_length_moving := --seed 205 $(TB_FULL_BASE) --static-layers 4 --static-hit 1 --moving 400
-TB_FULL_TESTS := full_length_static full_length_interference full_length_moving
+TB_FULL_TESTS ?= full_length_static full_length_interference full_length_crosstalk full_length_noise \
+  full_length_moving
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
 .PHONY: tb-full tb-full-scenes
 
@@ -33,7 +39,7 @@ tb-full-scenes: $(PG_SCENE) $(PG_RATES)
 tb-full: tb-build tb-full-scenes
 	@mkdir -p $(TB_FULL_LOGS)
 	@echo "tb-full: $(words $(TB_FULL_TESTS)) tests, $(TB_FULL_JOBS) at a time, logs in $(TB_FULL_LOGS)"
-	@timeout $(TB_FULL_WALL) $(TB_BIN) +tests=full +jobs=$(TB_FULL_JOBS) +seed=$(TB_SEED) \
+	@timeout $(TB_FULL_WALL) $(TB_BIN) +tests=$(subst $(space),$(comma),$(strip $(TB_FULL_TESTS))) +jobs=$(TB_FULL_JOBS) +seed=$(TB_SEED) \
 	  +scenes=$(TB_FULL_DIR) +logs=$(TB_FULL_LOGS) +timeout_ms=$(TB_FULL_TIMEOUT_MS) $(TB_ARGS) \
 	  > $(TB_FULL_DIR)/run.log 2>&1 & runner=$$!; \
 	waited=0; \

@@ -238,6 +238,7 @@ class EthernetCheck {
   Femto busy_time = 0;
   Femto longest_latency = 0;
   Femto longest_pin_latency = 0;
+  Femto longest_full_datagram_latency = 0;
   uint64_t points_without_arrival = 0;
   uint64_t partial_datagrams = 0;
   Femto first_datagram = 0;

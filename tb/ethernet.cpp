@@ -226,6 +226,8 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
       std::optional<Femto> pins = bench.front->arrival(point.stamp);
       if (!pins) points_without_arrival++;
       else if (time - *pins > longest_pin_latency) longest_pin_latency = time - *pins;
+      if (pins && count == 122 && time - *pins > longest_full_datagram_latency)
+        longest_full_datagram_latency = time - *pins;
     }
     if (bench.gate) bench.gate->point(point, time);
   }

@@ -2132,6 +2132,8 @@ Task full_length(Bench &b, std::string name) {
   std::snprintf(text, sizeof text, "under %.0f us, every point traced", latency_bound);
   rows.push_back({"latency, pins to last byte", measured, target, text, true,
                   wire.points > 0 && latency_us < latency_bound && wire.points_without_arrival == 0});
+  std::snprintf(measured, sizeof measured, "%.1f us", double(wire.longest_full_datagram_latency) / double(fs_per_us));
+  rows.push_back({"latency, points of full datagrams", measured, "reported", "not bounded", false, true});
   std::snprintf(measured, sizeof measured, "%llu", (unsigned long long)(lane_drops + head_errors + tb_drops + losses_before_end));
   std::snprintf(text, sizeof text, "none, and one loss a head at the end (%llu)", (unsigned long long)head_losses);
   rows.push_back({"drops, errors, losses", measured, "none", text, clean_end,
@@ -2234,6 +2236,10 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { return full_length(b, "full_length_interference"); }, true},
       {"full_length_moving", "two rotations of 1,800 bins, 400 moving targets", false,
        [](Bench &b) { return full_length(b, "full_length_moving"); }, true},
+      {"full_length_crosstalk", "two rotations of 1,800 bins, half the returns from neighboring channels", false,
+       [](Bench &b) { return full_length(b, "full_length_crosstalk"); }, true},
+      {"full_length_noise", "two rotations of 1,800 bins, half the returns with random intervals", false,
+       [](Bench &b) { return full_length(b, "full_length_noise"); }, true},
   };
   return list;
 }
