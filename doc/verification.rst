@@ -1024,13 +1024,16 @@ rates as well as the data. They are in neither the CI set nor
 
    make tb-full
 
-The target writes the three scenes with the scene generator and the model's
+The target writes the five scenes with the scene generator and the model's
 rates for each (``pg_rates --lanes``) into ``build/tb/full``, then runs the
 tests three at a time after one shared power-up, with ``+timeout_ms=260``
-and a wall limit of 6 hours (``TB_FULL_WALL``). Every 10 minutes it prints
-the last progress line of each test, and at the end each test's rate table.
-It fails if a test fails, times out or cannot start. A scene is some 55 MB
-in the binary form, so none is committed. Every scene takes these options
+and a wall limit of 6 hours (``TB_FULL_WALL``). The five tests take two
+rounds, about two and a half hours. You can run some of them with, for
+example, ``TB_FULL_TESTS="full_length_static full_length_noise"``. Every
+10 minutes the target prints the last progress line of each test, and at
+the end each test's rate table. It fails if a test fails, times out or
+cannot start. A scene is some 55 MB in the binary form, so none is
+committed. Every scene takes these options
 and the ones in the table:
 
 .. code-block:: text
@@ -1049,13 +1052,21 @@ and the ones in the table:
    * - ``full_length_interference``
      - ``--seed 202 --static-layers 2 --static-hit 1 --interference 2``
      - two surfaces, and two returns of every shot carry another head's code
+   * - ``full_length_crosstalk``
+     - ``--seed 203 --static-layers 2 --static-hit 1 --crosstalk 2``
+     - two surfaces, and two returns of every shot carry a neighboring
+       channel's code
+   * - ``full_length_noise``
+     - ``--seed 204 --static-layers 2 --static-hit 1 --noise 2``
+     - two surfaces, and two returns of every shot have random intervals
    * - ``full_length_moving``
      - ``--seed 205 --static-layers 4 --static-hit 1 --moving 400``
      - four surfaces and 400 moving targets
 
 A test fails at once on a scene that lacks a head or has other than 1,800
-bins. Every check of the scene tests applies: the front end, the lane and history
-write comparison with the model, the datagram checks and the counters.
+bins. Every check of the scene tests applies: the front end, the lane and
+history write comparison with the model, the datagram checks and the
+counters.
 FLUSH_US stays at its default of 250, where the short tests use 50. Each
 test prints its progress at every simulated millisecond of the first five
 and every 5 ms after that, with the wall time.
@@ -1111,6 +1122,9 @@ for example, how many returns are accepted.
      - lane counters 10 to 13, head counters 1 to 4, refused SHOTs, excused
        words and points, cut frames, head losses
      - none, apart from the one loss of each head after its last word
+   * - Latency of points in full datagrams
+     - as the point latency, for datagrams of 122 points only
+     - none, reported only
 
 To trace the latency, the front-end check keeps the end time of every
 RETURN word of the last 4 ms under its token's stamp. A stamp names one
@@ -1121,10 +1135,12 @@ is how the table was seen to fail (see the run record).
 Results
 ~~~~~~~
 
-At commit 8937669 all three tests passed (``runs/full_length_8937669.md``).
-Three in parallel on the shared build machine, a simulated millisecond at
-the full rate took about 21.5 s of wall time, and each test 72 to 73
-minutes after a power-up of 68 s.
+The static, interference and moving tests passed at commit 8937669
+(``runs/full_length_8937669.md``), and the crosstalk and noise tests at
+commit 7eb6dc1 (``runs/full_length_7eb6dc1.md``). Three in parallel on the
+shared build machine, a simulated millisecond at the full rate took about
+21.5 s of wall time, and each test 68 to 73 minutes after a power-up of
+about 66 s.
 
 .. list-table::
    :header-rows: 1
@@ -1137,7 +1153,7 @@ minutes after a power-up of 68 s.
      - 9.2155 M/s, every RETURN of the scene
    * - Points on the wire
      - 4.608 M/s at most
-     - 4.6023 to 4.6028 M/s, equal to the model's
+     - 4.6023 to 4.6028 M/s, equal to the model's on the observed tokens
    * - SRAM history accesses
      - 18.4 M/s
      - 18.431 M/s, 13.82% of the SRAM cycles
@@ -1149,7 +1165,10 @@ minutes after a power-up of 68 s.
      - 464.1 Mb/s
    * - Longest latency, pins to last byte
      - under 1 ms
-     - 255.9 to 264.2 us
+     - 255.9 to 264.2 us, set by the last datagram, which the timer flushes
+   * - Longest latency, points of full datagrams (7eb6dc1 only)
+     - reported
+     - 43.6 and 43.9 us
    * - Drops and errors
      - none
      - none
@@ -1231,11 +1250,14 @@ What is not covered
   scene saturates it, and the stall of ``dr4_window_stall`` is forced.
 * Verilator has two states, so unknown values are not seen, and line
   coverage is not measured.
-* The full-length set runs three of the six kinds of scene that the model
-  runs at full length. Crosstalk and noise are left out to keep the set
-  within a few hours, and both are rejected by the code match as
-  interference is. No full-length scene carries link errors, outages or
-  resets, and one SRAM seed was run.
+* The full-length set runs five of the six scenes that the model runs at
+  full length, leaving out the three-rotation static scene. No full-length
+  scene carries link errors, outages, resets or parameter commits, and one
+  SRAM seed was run.
+* In the crosstalk scene the model behind the ideal front end
+  (``pg_rates``) gives three points more than the design, which matches
+  the model fed with its own observed tokens. The difference was not
+  traced (``runs/full_length_7eb6dc1.md``).
 * The arbiter's rule of at least 80% bus use while requests wait is not
   measured at full length. The bus is about 14% busy there, and the SRAM
   page's saturation test covers the rule.

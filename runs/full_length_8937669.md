@@ -71,8 +71,8 @@ neighbors saw another range (model report).
 The longest latency is about FLUSH_US (250 us) plus 6 to 14 us. Each run
 ends with one partly filled datagram, which the timer closes, so its oldest
 point has waited the flush time. This was found by reasoning from the
-datagram counts and was not traced point by point. The latency of points in
-full datagrams during the rotation was not reported separately.
+datagram counts. These runs did not report the latency of points in full
+datagrams, and the runs of 7eb6dc1 show it at 44 us.
 
 ## Wall time
 
@@ -111,7 +111,7 @@ printed `tb-full: timed out after 120s` and make stopped with error 124
 ## What was not checked
 
 * Three of the model's six full-length scene kinds ran. Crosstalk and noise
-  were not run at full length.
+  ran later at 7eb6dc1 (`runs/full_length_7eb6dc1.md`).
 * One SRAM seed (1) and one set of head offsets were run. No full-length
   scene carries link errors, outages, resets or parameter commits.
 * The arbiter's rule of at least 80% bus use while requests wait was not
