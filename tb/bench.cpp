@@ -130,8 +130,29 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
   if (bus_state == BusState::ANSWER && core_cycle - bus_started > 2000)
     fail("register port never answered the %s of 0x%04x", bus_current.write ? "write" : "read", bus_current.address);
 
+  // play back the tokens of the RTL run at the edges where it saw them
+  pg::TokenBits observed = token_bits;
+  if (netlist_run) {
+    obs_valid = false;
+    if (!token_replay.empty() && token_replay.front().time <= core_edge_time) {
+      const RecordedToken &next = token_replay.front();
+      if (next.time != core_edge_time || next.cycle != core_cycle)
+        fail("recorded token of core cycle %llu at %s does not fall on core cycle %llu at %s",
+             (unsigned long long)next.cycle, time_text(next.time).c_str(), (unsigned long long)core_cycle,
+             time_text(core_edge_time).c_str());
+      observed = next.bits;
+      obs_valid = true;
+      token_replay.pop_front();
+      tokens_replayed++;
+    }
+  }
+
   // observed token
+  if (obs_valid && token_record)
+    std::fprintf(token_record, "%llu %llu %s\n", (unsigned long long)core_edge_time,
+                 (unsigned long long)core_cycle, observed.hex().c_str());
   if (obs_valid) {
+    const pg::TokenBits &token_bits = observed;
     if (token_bits.field(129, 129) != 0) fail("token spare bit set: %s", token_bits.hex().c_str());
     bool refused = token_bits.field(128, 128) != 0;
     pg::LaneToken token = pg::unpack_token(token_bits);
@@ -156,6 +177,11 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
   }
 
   // start the next register access
+  if (netlist_run && !bus_queue.empty()) {
+    fail("register access to 0x%04x in the netlist run, whose image has no register port",
+         bus_queue.front().address);
+    bus_queue.clear();
+  }
   if (bus_state == BusState::IDLE && !bus_queue.empty()) {
     bus_current = bus_queue.front();
     bus_queue.pop_front();
@@ -168,6 +194,37 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
   reg_wdata = bus_current.data;
   reset_bits = reset_request;
   control = (reset_pin ? 1 : 0) | (stall_lanes ? 2 : 0) | (int(stall_mask) << 8) | (int(port_down_mask) << 16);
+}
+
+// Read a token recording, one token a line: time in fs, core cycle and the
+// token in hex, most significant digit first.
+bool Bench::load_replay(const std::string &path) {
+  FILE *file = std::fopen(path.c_str(), "r");
+  if (!file) {
+    fail("cannot read the token recording %s", path.c_str());
+    return false;
+  }
+  char line[256];
+  int number = 0;
+  while (std::fgets(line, sizeof line, file)) {
+    number++;
+    unsigned long long time = 0, cycle = 0;
+    char hex[64] = {0};
+    std::optional<pg::TokenBits> bits;
+    if (std::sscanf(line, "%llu %llu %63s", &time, &cycle, hex) == 3) bits = pg::TokenBits::from_hex(hex);
+    if (!bits) {
+      fail("line %d of %s is not a recorded token: %s", number, path.c_str(), line);
+      std::fclose(file);
+      return false;
+    }
+    token_replay.push_back(RecordedToken{time, cycle, *bits});
+  }
+  std::fclose(file);
+  if (token_replay.empty()) {
+    fail("the token recording %s holds no token", path.c_str());
+    return false;
+  }
+  return true;
 }
 
 }  // namespace tb
@@ -270,12 +327,15 @@ extern "C" void tb_sram_error(const char *message) {
   tb::fail("SRAM model: %s", message);
 }
 
+extern "C" void tb_bench_error(const char *message) { tb::fail("%s", message); }
+
 extern "C" int tb_sram_seed() { return int(bench().options.seed * 2654435761u); }
 
 // The SRAM model asks this at every edge and judges the access by the answer
 // at its command edge.
 extern "C" int tb_sram_in_reset() {
   tb::Bench &b = bench();
+  if (tb::netlist_run) return 0;
   return !b.domain_released(tb::SRAM) && b.core_cycle > 0;
 }
 

@@ -61,6 +61,14 @@ int run_test(VerilatedContext &context, Vtb_top &top, const TestCase &test) {
   Femto limit = b.now() + Femto(b.options.timeout_ms * double(fs_per_ms));
   bool passed = simulate(context, top, body, limit);
 
+  // every recorded token must have been played back
+  if (passed && netlist_run && !b.token_replay.empty()) {
+    fail("%zu recorded tokens were never played back, the first of core cycle %llu",
+         b.token_replay.size(), (unsigned long long)b.token_replay.front().cycle);
+    passed = false;
+  }
+  if (b.token_record) std::fflush(b.token_record);
+
   // A branch that the test forked ends here, and the test reports it.
   if (b.branch >= 0) {
     if (!passed && !failed()) fail("branch did not finish");
@@ -104,6 +112,8 @@ int main(int argc, char **argv) {
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
   b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
+  b.options.record_tokens = plusarg("record_tokens");
+  b.options.replay_tokens = plusarg("replay_tokens");
   int jobs = plusarg("jobs").empty() ? 2 : std::stoi(plusarg("jobs"));
   std::string log_dir = plusarg("logs").empty() ? "." : plusarg("logs");
 
@@ -140,6 +150,27 @@ int main(int argc, char **argv) {
   b.osc_period = Femto(40000000.0 / (1.0 + 30e-6));
   b.rx_period = Femto(8000000.0 / (1.0 - 70e-6));
   for (int head = 0; head < 4; head++) b.heads[head].next_edge = Femto(head) * 1234567;
+
+  // A netlist run takes the model's input from the recording of an RTL run.
+  if (netlist_run && b.options.replay_tokens.empty()) {
+    std::printf("the netlist run needs +replay_tokens=FILE from an RTL run with +record_tokens=FILE\n");
+    std::printf("0 passed, %zu failed\n", selected.size());
+    return 2;
+  }
+  if (netlist_run && !b.load_replay(b.options.replay_tokens)) {
+    std::printf("FAIL: %s\n", failure_text().c_str());
+    std::printf("0 passed, %zu failed\n", selected.size());
+    return 1;
+  }
+  if (!b.options.record_tokens.empty()) {
+    b.token_record = std::fopen(b.options.record_tokens.c_str(), "w");
+    if (!b.token_record) {
+      std::printf("cannot write %s\n", b.options.record_tokens.c_str());
+      std::printf("0 passed, %zu failed\n", selected.size());
+      return 2;
+    }
+  }
+  if (netlist_run) note("netlist run, %zu recorded tokens to play back", b.token_replay.size());
 
   auto top = std::make_unique<Vtb_top>(context.get(), "tb_top");
   note("power-up, seed %u, %zu test%s", b.options.seed, selected.size(), selected.size() == 1 ? "" : "s");

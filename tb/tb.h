@@ -3,6 +3,7 @@
 #pragma once
 
 #include <array>
+#include <cstdio>
 #include <coroutine>
 #include <cstdint>
 #include <deque>
@@ -222,8 +223,24 @@ class FrontEndCheck;
 class GateCheck;
 class EthernetCheck;
 
+// The netlist run has no register port and no probe into the design.
+#ifdef PG_TB_NETLIST
+constexpr bool netlist_run = true;
+#else
+constexpr bool netlist_run = false;
+#endif
+
+// a token seen on the observation port of an RTL run
+struct RecordedToken {
+  Femto time = 0;
+  uint64_t cycle = 0;
+  pg::TokenBits bits;
+};
+
 struct Options {
   std::string test;
+  std::string record_tokens;
+  std::string replay_tokens;
   uint32_t seed = 1;
   double timeout_ms = 60.0;
   bool swap_points = false;
@@ -249,6 +266,7 @@ class Bench {
   bool domain_released(int domain) const { return (status >> domain) & 1; }
   bool port_ready(int lane) const { return (status >> (8 + lane)) & 1; }
   bool request_held() const { return (status >> 18) & 1; }
+  bool plls_locked() const { return ((status >> 16) & 3) == 3; }
   Femto osc_period = 40000000;
   Femto rx_period = 8000000;
 
@@ -336,6 +354,12 @@ class Bench {
 
   bool finished = false;
   bool bus_in_reset_checked = true;
+
+  // observed tokens written by an RTL run and played back in a netlist run
+  FILE *token_record = nullptr;
+  std::deque<RecordedToken> token_replay;
+  uint64_t tokens_replayed = 0;
+  bool load_replay(const std::string &path);
 
  private:
   friend struct Write;

@@ -77,10 +77,19 @@ module tb_top #(
   logic [35:0] fpga_dq_out;
   logic [35:0] fpga_dq_driven;
 
+`ifdef PG_TB_NETLIST
+  // The netlist has no probe, so the drive is read at the pins, where the
+  // FPGA's own drive is seen only while the SRAM model releases the bus.
+  for (genvar i = 0; i < 36; i++) begin : dq_pin
+    assign fpga_dq_out[i] = sram_dq_fpga[i];
+    assign fpga_dq_driven[i] = !sram_dq_return_driven && sram_dq_fpga[i] !== 1'bz;
+  end
+`else
   for (genvar i = 0; i < 36; i++) begin : dq_probe
     assign fpga_dq_out[i] = `TB_FPGA_DQ_OUT(i);
     assign fpga_dq_driven[i] = !`TB_FPGA_DQ_RELEASED(i);
   end
+`endif
 
   // carry every net across the board with transport delays
   always @(sram_clk_fpga) begin
@@ -106,6 +115,7 @@ module tb_top #(
 
   // The controller must drive all 36 pins or none.
   import "DPI-C" context function void tb_sram_error(input string message);
+  import "DPI-C" context function void tb_bench_error(input string message);
 
   always @(fpga_dq_driven) begin
     if (fpga_dq_driven != '0 && fpga_dq_driven != '1)
@@ -174,6 +184,77 @@ module tb_top #(
 
   assign reset_n = !control[0];
 
+  // The netlist run clocks the bench from its own copy of the core PLL,
+  // because the netlist has no core clock to probe. The RTL runs check that
+  // its edges are those of the design.
+  logic bench_core_clk;
+
+  EHXPLLL #(
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (2),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (8),
+    .CLKOP_CPHASE    (7),
+    .CLKOP_FPHASE    (0)
+  ) bench_pll (
+    .CLKI         (osc_clk),
+    .CLKFB        (bench_core_clk),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (bench_core_clk),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+`ifdef PG_TB_NETLIST
+  pg_top dut (
+    .osc_clk      (osc_clk),
+    .reset_n      (reset_n),
+    .led          (led),
+    .head_clk_p   (head_clk_p),
+    .head_data0_p (head_data0_p),
+    .head_data1_p (head_data1_p),
+    .head_frame_p (head_frame_p),
+    .sram_clk_out (sram_clk_fpga),
+    .sram_a       (sram_a_fpga),
+    .sram_dq      (sram_dq_fpga),
+    .sram_ce_n    (sram_ce_n_fpga),
+    .sram_we_n    (sram_we_n_fpga),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_txd    (rgmii_txd),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .mdc          (mdc),
+    .mdio         (mdio),
+    .eth_rst_n    (eth_rst_n)
+  );
+
+  // The image has no register port, so the bus reads idle and the tokens
+  // come from the recording of an RTL run.
+  assign reg_ready = 1'b0;
+  assign reg_rvalid = 1'b0;
+  assign reg_rdata = '0;
+  assign obs_token_valid = 1'b0;
+  assign obs_token = '0;
+`else
   pg_top dut (
     .osc_clk             (osc_clk),
     .reset_n             (reset_n),
@@ -208,6 +289,21 @@ module tb_top #(
     .tb_domain_reset_req (reset_request)
   );
 
+  // check the bench's core clock against the design's at every edge
+  realtime design_core_edge = 0.0;
+  realtime bench_core_edge = 0.0;
+
+  always @(posedge `TB_CORE_CLK) design_core_edge = $realtime;
+  always @(posedge bench_core_clk) bench_core_edge = $realtime;
+
+  always @(negedge bench_core_clk) begin
+    if (design_core_edge != bench_core_edge)
+      tb_bench_error($sformatf("bench core clock edge at %0.6f ns, design core clock edge at %0.6f ns",
+                               bench_core_edge, design_core_edge));
+  end
+`endif
+
+`ifndef PG_TB_NETLIST
   // Stall the history ports by masking valid at the wrapper and ready at the
   // lanes, so neither side sees a transfer. Control bit 1 stalls every lane
   // and bits 15 to 8 one lane each. The forces follow their drivers and are
@@ -336,14 +432,21 @@ module tb_top #(
   import "DPI-C" context function void tb_sram_edge(input int clear_done);
 
   always @(posedge `TB_SRAM_CLK) tb_sram_edge(int'(`TB_CLEAR_DONE));
+`endif
 
   // Status bits: core, sram, tx, rx and head resets released [7:0], history
   // ports ready [15:8], PLLs locked [17:16], a request held by a stall [18].
   int status;
 
+`ifdef PG_TB_NETLIST
+  // Only the LEDs show state in the netlist: both PLLs locked, and every
+  // history port ready once the clear is done. The resets are not seen.
+  assign status = {14'b0, led[5:4], {8{led[6]}}, 8'b0};
+`else
   assign status = {13'b0, |(lane_request_valid & stall_mask), led[5:4],
                    8'(`TB_PORT_READY),
                    `TB_HEAD_RST_N, `TB_RX_RST_N, `TB_TX_RST_N, `TB_SRAM_RST_N, `TB_CORE_RST_N};
+`endif
 
   // Run the C++ bench once per core cycle. Its outputs change after the
   // edge, like those of a flop.
@@ -354,7 +457,11 @@ module tb_top #(
   bit [7:0]  next_reset;
   int        next_control;
 
+`ifdef PG_TB_NETLIST
+  always @(posedge bench_core_clk) begin
+`else
   always @(posedge `TB_CORE_CLK) begin
+`endif
     tb_core_edge(reg_ready, reg_rvalid, reg_rdata, obs_token_valid, obs_token, status,
                  next_valid, next_write, next_addr, next_wdata, next_reset, next_control);
     reg_valid <= next_valid;

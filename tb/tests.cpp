@@ -157,8 +157,49 @@ void stop_clock(Run &run, int head, Femto from, Femto to) {
 
 }  // namespace
 
+// The netlist has no register port, so its power-up is judged at the pins:
+// the PLL LEDs, the clear done LED and the SRAM accesses.
+Task power_up_at_pins(Bench &b) {
+  note("waiting for both PLLs to lock (LEDs 5 and 4)");
+  co_await b.until([&b] { return b.plls_locked() || b.now() > fs_per_ms; });
+  if (!b.plls_locked()) {
+    fail("PLL LEDs not lit 1 ms after power-up");
+    co_return;
+  }
+  note("PLLs locked, waiting for the history clear (LED 6)");
+
+  // time the history clear
+  auto wall_start = std::chrono::steady_clock::now();
+  Femto sim_start = b.now();
+  uint64_t last_report = 0;
+  while (!b.port_ready(0)) {
+    if (b.sram_writes >= last_report + 65536) {
+      last_report = b.sram_writes;
+      double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+      note("history clear: %llu SRAM words written (%.0f s of wall time)", (unsigned long long)b.sram_writes,
+           seconds);
+    }
+    co_await b.cycles(500);
+    if (b.now() - sim_start > 12 * fs_per_ms) {
+      fail("history clear not done after 12 ms");
+      co_return;
+    }
+  }
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+  Femto clear_time = b.sram_last_access - b.sram_first_access;
+  note("history clear done: %llu words written in %s of simulated time (%.1f s of wall time)",
+       (unsigned long long)b.sram_writes, time_text(clear_time).c_str(), wall);
+  if (b.sram_writes < (1u << 20)) fail("history clear wrote %llu words, under 1,048,576", (unsigned long long)b.sram_writes);
+  if (b.sram_nonzero_writes) fail("history clear wrote %llu nonzero words", (unsigned long long)b.sram_nonzero_writes);
+  if (b.sram_reads) fail("%llu SRAM reads before the history clear was done", (unsigned long long)b.sram_reads);
+}
+
 // shared power-up
 Task power_up(Bench &b) {
+  if (netlist_run) {
+    co_await power_up_at_pins(b);
+    co_return;
+  }
   note("waiting for the PLLs to lock and the core to leave reset");
   co_await b.until([&b] { return !b.core_in_reset(); });
   uint32_t id = co_await b.read(reg::id);
@@ -237,7 +278,7 @@ Task commit_live(Bench &b, int head, const pg::ParameterSet &set) {
   b.gate->commit_applied(head, set, applied);
 }
 
-Task configure(Bench &b, Run &run) {
+Task configure(Bench &b, Run &run, bool write_registers = true) {
   unsigned bins = run.header.bins;
   b.front = std::make_unique<FrontEndCheck>(b, bins);
   b.front->loss_limit = run.header.loss_limit;
@@ -263,6 +304,11 @@ Task configure(Bench &b, Run &run) {
     };
   }
 
+  if (!write_registers) {
+    note("registers left at their reset values: %u bins, loss limit %u, flush after %u us", bins,
+         run.header.loss_limit, run.flush_us);
+    co_return;
+  }
   note("configuring: %u bins, loss limit %u, flush after %u us", bins, run.header.loss_limit, run.flush_us);
   co_await b.write(reg::bins, bins);
   co_await b.write(reg::loss_limit, run.header.loss_limit);
@@ -298,6 +344,10 @@ void play(Bench &b, Run &run, Femto delay = 10 * fs_per_us) {
 // progress while the scene plays
 Task watch(Bench &b, Run &run) {
   Femto step = rotation_time(run) / 2;
+
+  // Report every 50 us in the netlist run, whose cycles take far longer, and
+  // in a scene shorter than half its rotation.
+  if (netlist_run || step > run.end - run.start) step = std::min(step, 50 * fs_per_us);
   Femto next = run.start + step;
   while (b.now() < run.end && !failed()) {
     co_await b.until([&b, next] { return b.now() >= next; });
@@ -328,14 +378,18 @@ Task wind_down(Bench &b, Run &run, bool counters = true) {
   b.front->finish(b.now());
   b.gate->finish();
   b.ethernet->finish();
-  if (failed()) {
+  if (failed() && !netlist_run) {
     b.finished = false;
     co_await b.gate->dump_counters(b);
     b.finished = true;
     co_return;
   }
+  if (failed()) co_return;
 
-  for (int head = 0; head < 4; head++) {
+  // The image has no register port, so the counters are not read in the
+  // netlist run.
+  if (netlist_run) counters = false;
+  for (int head = 0; head < 4 && !netlist_run; head++) {
     if (!run.header.head[head].present) continue;
     uint32_t values[7];
     for (int k = 0; k < 7; k++) values[k] = co_await b.read(reg::head_counter(head, k));
@@ -344,13 +398,15 @@ Task wind_down(Bench &b, Run &run, bool counters = true) {
          (unsigned long long)b.heads[head].words_sent);
   }
   if (counters) co_await b.gate->compare_counters(b);
-  uint32_t datagrams = co_await b.read(reg::datagrams_sent);
-  uint32_t points = co_await b.read(reg::points_sent);
-  unsigned long long wire_datagrams = b.ethernet->datagrams - run.counted_datagrams;
-  unsigned long long wire_points = b.ethernet->points - run.counted_points;
-  if (datagrams != wire_datagrams || points != wire_points)
-    fail("packer counts %u datagrams and %u points, the wire carried %llu and %llu since they started",
-         datagrams, points, wire_datagrams, wire_points);
+  if (!netlist_run) {
+    uint32_t datagrams = co_await b.read(reg::datagrams_sent);
+    uint32_t points = co_await b.read(reg::points_sent);
+    unsigned long long wire_datagrams = b.ethernet->datagrams - run.counted_datagrams;
+    unsigned long long wire_points = b.ethernet->points - run.counted_points;
+    if (datagrams != wire_datagrams || points != wire_points)
+      fail("packer counts %u datagrams and %u points, the wire carried %llu and %llu since they started",
+           datagrams, points, wire_datagrams, wire_points);
+  }
 
   FrontEndCheck &f = *b.front;
   note("front end: %llu tokens matched to sent words, latency %s to %s, stamp offset %u to %u cycles",
@@ -375,6 +431,93 @@ Task scene_test(Bench &b, std::string name, Edit edit = nullptr) {
   co_await configure(b, run);
   play(b, run);
   co_await wind_down(b, run);
+}
+
+// Scene for the registers at their reset values: 1,800 bins a rotation,
+// every seed zero, windows of 100 cycles, code tolerance 4, range tolerance
+// 8, threshold 2, loss limit 1 and a flush after 250 us. It plays the first
+// bins of rotation 0 on four heads.
+Run reset_value_scene(unsigned bins) {
+  Run run;
+  run.name = "reset values";
+  run.header.generator = "reset_value_scene";
+  run.header.bins = pg::pixel_stride;
+  run.header.loss_limit = 1;
+  run.flush_us = 250;
+  const double drift_ppm[4] = {40, -25, 10, -60};
+  int returns = 0;
+  for (int head = 0; head < 4; head++) {
+    pg::SceneHead &info = run.header.head[head];
+    info.present = true;
+    info.drift_ppm = drift_ppm[head];
+    info.period_fs = uint64_t(std::llround(double(pg::nominal_period_fs) / (1.0 + drift_ppm[head] * 1e-6)));
+
+    // Start the heads 60 us apart, longer than a bin, so that no two heads
+    // fire one shot number, and so one code, inside a window.
+    info.start_ps = 1000000 + uint64_t(head) * 60000000;
+
+    auto add = [&](uint64_t cycle, const pg::LinkWord &fields) {
+      pg::SceneEvent event;
+      event.head = uint8_t(head);
+      event.time_ps = info.start_ps + (cycle * info.period_fs + 500) / 1000;
+      event.word = pg::pack_word(fields);
+      run.events.push_back(event);
+    };
+
+    pg::LinkWord rotation;
+    rotation.type = uint8_t(pg::WordType::ROTATION);
+    add(0, rotation);
+    for (unsigned bin = 0; bin < bins; bin++) {
+      // Fire the even channels only. With every seed zero, channels c and
+      // c + 1 share their code at every shot, so a SHOT of an odd channel
+      // would explain every return of its neighbors.
+      for (unsigned channel = 0; channel < unsigned(pg::channel_count); channel += 2) {
+        uint64_t slot = uint64_t(bin) * pg::channel_count + channel;
+        uint64_t cycle = slot * 3125 / 12 + (slot == 0 ? pg::word_cycles : 0);
+        pg::LinkWord shot;
+        shot.type = uint8_t(pg::WordType::SHOT);
+        shot.channel = uint8_t(channel);
+        shot.bin = uint16_t(bin);
+        shot.shot = bin;
+        shot.count = 3;
+        add(cycle, shot);
+
+        // Returns at R, R + 16 and R + 8 leave two candidates, at R + 8 and
+        // R + 16, that the next bin's last two returns both agree with, so
+        // those score 2 and reach the threshold.
+        pg::Code code = pg::code_intervals(0, bin);
+        const int offsets[3] = {0, 16, 8};
+        for (int index = 0; index < 3; index++) {
+          pg::LinkWord echo;
+          echo.type = uint8_t(pg::WordType::RETURN);
+          echo.channel = uint8_t(channel);
+          echo.bin = uint16_t(bin);
+          echo.index = uint8_t(index);
+          echo.range = uint16_t(3000 + 40 * channel + 100 * head + offsets[index]);
+          echo.intensity = uint8_t(200 - 50 * index);
+          echo.interval0 = code.interval0;
+          echo.interval1 = code.interval1;
+          add(cycle + pg::word_cycles * unsigned(index + 1), echo);
+          returns++;
+        }
+      }
+    }
+  }
+  std::stable_sort(run.events.begin(), run.events.end(),
+                   [](const pg::SceneEvent &a, const pg::SceneEvent &b) { return a.time_ps < b.time_ps; });
+  note("scene at reset values: %u bins of 16 even channels on 4 heads, %zu words, %d returns", bins,
+       run.events.size(), returns);
+  return run;
+}
+
+// The image ties the register bus idle, so its registers keep their reset
+// values and this is the scene that its netlist can run.
+Task reset_values(Bench &b) {
+  Run run = reset_value_scene(4);
+  co_await configure(b, run, false);
+  play(b, run);
+  co_await wind_down(b, run);
+  if (!failed() && b.gate->points_matched == 0) fail("no point was matched, so the comparison checked nothing");
 }
 
 // DR-3: head 0 stops for two rotations while the others run at full rate
@@ -1951,6 +2094,8 @@ Task pm_dr26_double_reset(Bench &b) {
 const std::vector<TestCase> &test_list() {
   static const std::vector<TestCase> list = {
       {"clean", "static surfaces on four drifting heads", true, [](Bench &b) { return scene_test(b, "short_clean"); }},
+      {"reset_values", "registers at reset values, the scene that the synthesized image can run", false,
+       [](Bench &b) { return reset_values(b); }},
       {"interference", "other-head returns inside and outside the window", true,
        [](Bench &b) { return scene_test(b, "short_interference"); }},
       {"crosstalk", "returns carrying a neighboring channel's code", true,
