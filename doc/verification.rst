@@ -535,6 +535,11 @@ loads it.
    * - ``pm_dr26_double_reset``
      - no
      - a second SRAM reset at four points of the first one's handshake (DR-26)
+   * - ``reset_values``
+     - no
+     - every register at its reset value, as in the synthesized image, with
+       the first four bins of a 1,800-bin rotation on four heads (see Netlist
+       smoke test)
 
 The DR-8 check is ``make tb-dr8``. It runs ``clean`` with the fifth and
 sixth points of lane 0 swapped as they come off the wire, and it passes only
@@ -554,6 +559,7 @@ You build the model library and the testbench, then run a set:
    make tb-plants              # the planted protocol faults must be caught
    make tb-cells               # the cell models alone
    make tb-list                # every test, with its CI flag
+   make netlist-smoke          # reset_values on the synthesized netlist
 
 Every test prints its progress with the simulated time and ends with
 ``PASS`` or ``FAIL`` and the first mismatch, and every run ends with a line
@@ -1088,3 +1094,189 @@ What is not covered
   coverage is not measured.
 * Full-length runs at the stated rates are not part of this testbench yet.
 
+
+Netlist smoke test
+------------------
+
+``make netlist-smoke`` runs one test of this testbench on the synthesized
+netlist. It takes the JSON netlist that ``make synth`` writes in your build
+folder (the script of CI and release, ``synth_ecp5 -nowidelut``), writes it
+as Verilog with ``write_verilog -noattr`` to ``netlist/pg_top.v`` there, and
+verilates it with the testbench compiled with ``PG_TB_NETLIST``. The heads
+drive the LVDS pins, the SRAM model sits on the SRAM pins behind the board
+delays, and the PHY model checks every frame on the RGMII pins, as in the
+RTL runs. The netlist is never committed.
+
+.. list-table:: Cell models of the netlist run
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``, ``DP16KD``
+     - yosys's own ``ecp5/cells_sim.v``, read in place from
+       ``yosys-config --datdir``
+   * - ``EHXPLLL``, ``CLKDIVF``, ``ECLKSYNCB``, ``DELAYG``, ``IDDRX2F``,
+       ``ODDRX1F``
+     - ``tb/sim_cells``, because yosys leaves them as black boxes
+   * - ``TRELLIS_IO``
+     - ``tb/sim_cells/TRELLIS_IO.v``
+
+Yosys's ``TRELLIS_IO`` tests its ``T`` input against z, which Verilator
+refuses (tristate in top-level IO). The project's model is therefore listed
+ahead of yosys's file, and Verilator ignores the later declaration with a
+``MODDUP`` warning. The build fails if any other module has two models, and
+a cell without a model fails it too.
+
+Registers of the image
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pg_top`` ties the register bus idle unless ``PG_TB_REG_PORT`` is defined,
+until the command path is built. In the image every register therefore keeps
+its reset value for good, and no token leaves on an observation port.
+
+.. list-table:: Registers that ``clean`` writes
+   :header-rows: 1
+
+   * - Register
+     - Image (reset value)
+     - ``clean``
+   * - BINS
+     - 1,800
+     - 8
+   * - Loss limit
+     - 1
+     - 1
+   * - Flush time
+     - 250 us
+     - 50 us
+   * - W_before, W_after, code tolerance, range tolerance, threshold
+     - 100, 100, 4, 8, 2
+     - 100, 100, 4, 8, 2
+   * - Seeds
+     - all zero (cleared after reset)
+     - 32-bit values from the scene, committed per head
+
+``clean`` cannot run at reset values. Its heads wrap their rotation after 8
+bins, which a receiver set to 1,800 bins takes as sequence errors, so the
+heads are flagged lost in their second rotation. Its returns carry the codes
+of the scene's seeds, which match none of the zero seeds, so every return
+fails the code match. Recoding the returns for seed zero does not help
+either: with every seed zero, channels c and c + 1 of a head have the same
+code at every shot, so the SHOT of a neighbor explains every return, and no
+point would leave. Every test of the CI set writes registers in the same
+way.
+
+The netlist therefore runs ``reset_values``, the nearest test that works at
+reset values. Its scene is built by the test itself: the ROTATION word and
+bins 0 to 3 of rotation 0 on four heads at +40, -25, +10 and -60 ppm, each
+SHOT of an even channel carrying three RETURN words at ranges R, R + 16 and
+R + 8 with the code of seed zero. Odd channels do not fire, so no neighbor's
+shot explains a return, and the heads start 60 us apart, more than a bin,
+so no two heads fire the same shot number inside a window. From bin 1 on,
+the last two returns of each shot agree with both candidates of the
+pixel's own predecessor and reach the threshold of 2. Against ``clean`` it
+leaves out the following:
+
+* a rotation wrap, the previous rotation's own candidates and the tag
+  cleaning, because only rotation 0 runs
+* the code hash on nonzero seeds, and any return rejected by a neighbor or
+  by another head, because the scene avoids them
+* the commit of a parameter set and every register read and write
+* the odd channels and the halo pixel of channel 15
+
+Model input
+~~~~~~~~~~~
+
+The model starts at the distributor, and the netlist has no observation
+port. ``make netlist-smoke`` therefore first runs ``reset_values`` on the RTL
+build of the testbench with ``+record_tokens=FILE``, which writes every token
+of the observation port with its core cycle and time, and it stops if that
+run fails. The netlist run plays the recording back with
+``+replay_tokens=FILE``. Each token goes to the front-end check and the
+model at the core edge where the RTL showed it, and the run fails if a token
+does not fall on a core edge of the same number and time, or if a token is
+left over at the end. The model's points and history writes are then
+compared with what the netlist put on the RGMII and SRAM pins. A front end
+of the netlist that differs from the RTL shows as points or pixel writes
+that do not match, because every point carries its arrival stamp and every
+visit writes its pixel.
+
+In the netlist run the bench takes its core edges from its own copy of the
+core PLL model (``bench_pll`` in ``tb_top``, with the parameters of
+``pll_a``), because the netlist has no core clock to probe. The RTL runs
+compare the rising edges of the copy with those of the design's
+``core_clk`` at every falling edge of the copy and fail on a difference.
+
+Checks in the netlist run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These checks stay on, because they are judged at the pins:
+
+* the SRAM model's timing checks (setup, hold, a write from an undriven
+  bus, a read of a pixel with a write still pending), the history clear of
+  at least 1,048,576 words, all zero, with no read before it, and the
+  comparison of each lane's pixel writes with the model
+* every frame on the RGMII pins (preamble, SFD, FCS, gap, addresses, IPv4
+  and UDP headers and checksums, datagram sequence, count and header)
+* every point against the model, lane by lane in order, and its 1 ms
+  latency from the stamp of its return
+* the PLL lock LEDs and the clear done LED at power-up
+
+These checks are off, or judge less than in an RTL run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - In the netlist run
+     - Reason
+   * - Front end against the stimulus (every word once, in order, stamps,
+       loss and rejoin rules)
+     - runs on the recorded RTL tokens, so it judges the RTL, not the
+       netlist
+     - no observation port in the image
+   * - Stale mask of each datagram, heads lost 20 us after their last word
+     - judged against the losses in the recorded tokens
+     - no observation port in the image
+   * - Lane counters against the model, the packer's datagram and point
+       counters against the wire, the head counters, the ID register
+     - off
+     - no register port in the image
+   * - FPGA and SRAM driving the data pins together for more than 2 ns
+     - off
+     - the FPGA's drive is read at the pins, where it cannot be told apart
+       from the SRAM model's while the model drives
+   * - FPGA driving only some data pins
+     - only while the SRAM model releases the bus
+     - as above
+   * - SRAM access while the SRAM domain is in reset
+     - off
+     - the domain resets are not seen at the pins
+   * - Stalls, closed lane ports, lane and history samples, SRAM edge
+       timing, write shadow counts
+     - off, and no test of the netlist run uses them
+     - they read or force signals inside the design
+   * - Core out of reset at power-up, each history port ready
+     - replaced by the PLL LEDs and the clear done LED (all ports ready)
+     - the resets and single ports are not seen at the pins
+
+``make netlist-smoke-plant`` runs the netlist with the fifth and sixth points
+of lane 0 swapped as they come off the wire, as ``make tb-dr8`` does on the
+RTL, and passes only when the run fails on the lane 0 comparison.
+
+Running the netlist
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   make synth netlist-smoke           # synthesis, RTL recording, netlist run
+   make netlist-smoke-plant           # the swapped points must be caught
+   make netlist-smoke NETLIST_TEST=name NETLIST_WALL_LIMIT=8h
+
+The run prints the power-up, the clear every 65,536 words with its wall
+time, and the scene every 50 us of simulated time, and it ends with
+``netlist-smoke: PASS`` or ``FAIL`` with the first mismatch. A failed build,
+a missing model, a missing recording, a time-out in simulated time (60 ms)
+or in wall time (``NETLIST_WALL_LIMIT``, 5 h), a crash or a log without a
+verdict fails. The logs are ``netlist/build.log``, ``netlist/rtl_run.log``,
+``netlist/run.log`` and ``netlist/plant_run.log`` in your build folder.
