@@ -9,15 +9,17 @@ NETLIST_WALL_LIMIT ?= 5h
 ECP5_SIM_DIR = $(shell yosys-config --datdir)/ecp5
 
 # Take yosys's own models of the cells that synth_ecp5 writes, and the
-# project's models of the cells that it leaves as black boxes. The one
-# exception is TRELLIS_IO, because yosys's model tests its T input against z,
-# which Verilator refuses. The project's model is listed first, and Verilator
-# ignores the later declaration with a MODDUP warning, which the build allows
-# for TRELLIS_IO alone. NO_INCLUDES leaves out the Diamond wrappers, which the
-# netlist does not use.
+# project's models of the cells that it leaves as black boxes. Two cells are
+# exceptions. Yosys's TRELLIS_IO tests its T input against z, which Verilator
+# refuses, and its DP16KD declares the ports and parameters but has no
+# behavior. The project's models of both are listed first, and Verilator
+# ignores the later declarations with a MODDUP warning, which the build
+# allows for these two alone. NO_INCLUDES leaves out the Diamond wrappers,
+# which the netlist does not use.
+NETLIST_OWN_CELLS := tb/sim_cells/TRELLIS_IO.v tb/sim_cells/DP16KD.v
 NETLIST_SIM_CELLS = $(shell for file in tb/sim_cells/*.v; do \
   grep -qw "^module $$(basename $$file .v)" $(ECP5_SIM_DIR)/cells_sim.v $(ECP5_SIM_DIR)/*_sim.vh || echo $$file; done)
-NETLIST_MODELS = tb/sim_cells/TRELLIS_IO.v $(ECP5_SIM_DIR)/cells_sim.v $(NETLIST_SIM_CELLS)
+NETLIST_MODELS = $(NETLIST_OWN_CELLS) $(ECP5_SIM_DIR)/cells_sim.v $(NETLIST_SIM_CELLS)
 
 # The testbench's own lists come later in the include order, so the
 # prerequisites name its files here.
@@ -69,7 +71,7 @@ $(NETLIST_BIN): $(NETLIST_DIR)/pg_top.v $(NETLIST_TB_SV) $(NETLIST_TB_CPP) $(NET
 	  $(NETLIST_VERILATOR) -Mdir $(@D) -o Vtb_top $< $(NETLIST_MODELS) \
 	  $(NETLIST_TB_SV) $(abspath $(NETLIST_TB_CPP)) > $(NETLIST_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(NETLIST_DIR)/build.log; echo "netlist-smoke: FAIL, the build failed, see $(NETLIST_DIR)/build.log"; exit 1; }
-	@! grep "%Warning-MODDUP" $(NETLIST_DIR)/build.log | grep -v "module: 'TRELLIS_IO'" \
+	@! grep "%Warning-MODDUP" $(NETLIST_DIR)/build.log | grep -v "module: '\(TRELLIS_IO\|DP16KD\)'" \
 	  || { rm -f $@; echo "netlist-smoke: FAIL, a cell has two models"; exit 1; }
 	@echo "netlist-smoke: built $@ in $$(cat $(NETLIST_DIR)/build.time)"
 

@@ -77,6 +77,92 @@ module cells_test #(
   always #4 tx_clk = ~tx_clk;
   ODDRX1F out_ddr (.SCLK (tx_clk), .RST (1'b0), .D0 (ddr_data[0]), .D1 (ddr_data[1]), .Q (ddr_out));
 
+  // block RAM: 512 x 36 written on port A through byte enables and read on
+  // port B, and 2,048 x 9 on both ports with read before write
+  logic ram_clk = 1'b0;
+  logic [13:0] wide_write_address = '0, wide_read_address = '0;
+  logic [35:0] wide_data = '0;
+  logic [35:0] wide_out;
+  logic [13:0] narrow_address_a = '0, narrow_address_b = '0;
+  logic [8:0]  narrow_data = '0;
+  logic        narrow_write = 1'b0;
+  logic [17:0] narrow_out_a, narrow_out_b;
+
+  always #5 ram_clk = ~ram_clk;
+
+  DP16KD #(.DATA_WIDTH_A (36), .DATA_WIDTH_B (36)) wide_ram (
+    .DIA17 (wide_data[17]), .DIA16 (wide_data[16]), .DIA15 (wide_data[15]), .DIA14 (wide_data[14]),
+    .DIA13 (wide_data[13]), .DIA12 (wide_data[12]), .DIA11 (wide_data[11]), .DIA10 (wide_data[10]),
+    .DIA9 (wide_data[9]), .DIA8 (wide_data[8]), .DIA7 (wide_data[7]), .DIA6 (wide_data[6]),
+    .DIA5 (wide_data[5]), .DIA4 (wide_data[4]), .DIA3 (wide_data[3]), .DIA2 (wide_data[2]),
+    .DIA1 (wide_data[1]), .DIA0 (wide_data[0]),
+    .DIB17 (wide_data[35]), .DIB16 (wide_data[34]), .DIB15 (wide_data[33]), .DIB14 (wide_data[32]),
+    .DIB13 (wide_data[31]), .DIB12 (wide_data[30]), .DIB11 (wide_data[29]), .DIB10 (wide_data[28]),
+    .DIB9 (wide_data[27]), .DIB8 (wide_data[26]), .DIB7 (wide_data[25]), .DIB6 (wide_data[24]),
+    .DIB5 (wide_data[23]), .DIB4 (wide_data[22]), .DIB3 (wide_data[21]), .DIB2 (wide_data[20]),
+    .DIB1 (wide_data[19]), .DIB0 (wide_data[18]),
+    .ADA13 (wide_write_address[13]), .ADA12 (wide_write_address[12]), .ADA11 (wide_write_address[11]),
+    .ADA10 (wide_write_address[10]), .ADA9 (wide_write_address[9]), .ADA8 (wide_write_address[8]),
+    .ADA7 (wide_write_address[7]), .ADA6 (wide_write_address[6]), .ADA5 (wide_write_address[5]),
+    .ADA4 (wide_write_address[4]), .ADA3 (wide_write_address[3]), .ADA2 (wide_write_address[2]),
+    .ADA1 (wide_write_address[1]), .ADA0 (wide_write_address[0]),
+    .ADB13 (wide_read_address[13]), .ADB12 (wide_read_address[12]), .ADB11 (wide_read_address[11]),
+    .ADB10 (wide_read_address[10]), .ADB9 (wide_read_address[9]), .ADB8 (wide_read_address[8]),
+    .ADB7 (wide_read_address[7]), .ADB6 (wide_read_address[6]), .ADB5 (wide_read_address[5]),
+    .ADB4 (wide_read_address[4]), .ADB3 (wide_read_address[3]), .ADB2 (wide_read_address[2]),
+    .ADB1 (wide_read_address[1]), .ADB0 (wide_read_address[0]),
+    .CEA (1'b1), .OCEA (1'b0), .CLKA (ram_clk), .WEA (1'b1), .RSTA (1'b0),
+    .CEB (1'b1), .OCEB (1'b1), .CLKB (ram_clk), .WEB (1'b0), .RSTB (1'b0),
+    .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0), .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+    .DOA17 (wide_out[17]), .DOA16 (wide_out[16]), .DOA15 (wide_out[15]), .DOA14 (wide_out[14]),
+    .DOA13 (wide_out[13]), .DOA12 (wide_out[12]), .DOA11 (wide_out[11]), .DOA10 (wide_out[10]),
+    .DOA9 (wide_out[9]), .DOA8 (wide_out[8]), .DOA7 (wide_out[7]), .DOA6 (wide_out[6]),
+    .DOA5 (wide_out[5]), .DOA4 (wide_out[4]), .DOA3 (wide_out[3]), .DOA2 (wide_out[2]),
+    .DOA1 (wide_out[1]), .DOA0 (wide_out[0]),
+    .DOB17 (wide_out[35]), .DOB16 (wide_out[34]), .DOB15 (wide_out[33]), .DOB14 (wide_out[32]),
+    .DOB13 (wide_out[31]), .DOB12 (wide_out[30]), .DOB11 (wide_out[29]), .DOB10 (wide_out[28]),
+    .DOB9 (wide_out[27]), .DOB8 (wide_out[26]), .DOB7 (wide_out[25]), .DOB6 (wide_out[24]),
+    .DOB5 (wide_out[23]), .DOB4 (wide_out[22]), .DOB3 (wide_out[21]), .DOB2 (wide_out[20]),
+    .DOB1 (wide_out[19]), .DOB0 (wide_out[18])
+  );
+
+  DP16KD #(
+    .DATA_WIDTH_A (9), .DATA_WIDTH_B (9), .WRITEMODE_A ("READBEFOREWRITE"), .WRITEMODE_B ("READBEFOREWRITE")
+  ) narrow_ram (
+    .DIA17 (1'b0), .DIA16 (1'b0), .DIA15 (1'b0), .DIA14 (1'b0), .DIA13 (1'b0), .DIA12 (1'b0),
+    .DIA11 (1'b0), .DIA10 (1'b0), .DIA9 (1'b0), .DIA8 (narrow_data[8]), .DIA7 (narrow_data[7]),
+    .DIA6 (narrow_data[6]), .DIA5 (narrow_data[5]), .DIA4 (narrow_data[4]), .DIA3 (narrow_data[3]),
+    .DIA2 (narrow_data[2]), .DIA1 (narrow_data[1]), .DIA0 (narrow_data[0]),
+    .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+    .DIB11 (1'b0), .DIB10 (1'b0), .DIB9 (1'b0), .DIB8 (1'b0), .DIB7 (1'b0), .DIB6 (1'b0),
+    .DIB5 (1'b0), .DIB4 (1'b0), .DIB3 (1'b0), .DIB2 (1'b0), .DIB1 (1'b0), .DIB0 (1'b0),
+    .ADA13 (narrow_address_a[13]), .ADA12 (narrow_address_a[12]), .ADA11 (narrow_address_a[11]),
+    .ADA10 (narrow_address_a[10]), .ADA9 (narrow_address_a[9]), .ADA8 (narrow_address_a[8]),
+    .ADA7 (narrow_address_a[7]), .ADA6 (narrow_address_a[6]), .ADA5 (narrow_address_a[5]),
+    .ADA4 (narrow_address_a[4]), .ADA3 (narrow_address_a[3]), .ADA2 (narrow_address_a[2]),
+    .ADA1 (narrow_address_a[1]), .ADA0 (narrow_address_a[0]),
+    .ADB13 (narrow_address_b[13]), .ADB12 (narrow_address_b[12]), .ADB11 (narrow_address_b[11]),
+    .ADB10 (narrow_address_b[10]), .ADB9 (narrow_address_b[9]), .ADB8 (narrow_address_b[8]),
+    .ADB7 (narrow_address_b[7]), .ADB6 (narrow_address_b[6]), .ADB5 (narrow_address_b[5]),
+    .ADB4 (narrow_address_b[4]), .ADB3 (narrow_address_b[3]), .ADB2 (narrow_address_b[2]),
+    .ADB1 (narrow_address_b[1]), .ADB0 (narrow_address_b[0]),
+    .CEA (1'b1), .OCEA (1'b1), .CLKA (ram_clk), .WEA (narrow_write), .RSTA (1'b0),
+    .CEB (1'b1), .OCEB (1'b1), .CLKB (ram_clk), .WEB (1'b0), .RSTB (1'b0),
+    .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0), .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+    .DOA17 (narrow_out_a[17]), .DOA16 (narrow_out_a[16]), .DOA15 (narrow_out_a[15]),
+    .DOA14 (narrow_out_a[14]), .DOA13 (narrow_out_a[13]), .DOA12 (narrow_out_a[12]),
+    .DOA11 (narrow_out_a[11]), .DOA10 (narrow_out_a[10]), .DOA9 (narrow_out_a[9]),
+    .DOA8 (narrow_out_a[8]), .DOA7 (narrow_out_a[7]), .DOA6 (narrow_out_a[6]), .DOA5 (narrow_out_a[5]),
+    .DOA4 (narrow_out_a[4]), .DOA3 (narrow_out_a[3]), .DOA2 (narrow_out_a[2]), .DOA1 (narrow_out_a[1]),
+    .DOA0 (narrow_out_a[0]),
+    .DOB17 (narrow_out_b[17]), .DOB16 (narrow_out_b[16]), .DOB15 (narrow_out_b[15]),
+    .DOB14 (narrow_out_b[14]), .DOB13 (narrow_out_b[13]), .DOB12 (narrow_out_b[12]),
+    .DOB11 (narrow_out_b[11]), .DOB10 (narrow_out_b[10]), .DOB9 (narrow_out_b[9]),
+    .DOB8 (narrow_out_b[8]), .DOB7 (narrow_out_b[7]), .DOB6 (narrow_out_b[6]), .DOB5 (narrow_out_b[5]),
+    .DOB4 (narrow_out_b[4]), .DOB3 (narrow_out_b[3]), .DOB2 (narrow_out_b[2]), .DOB1 (narrow_out_b[1]),
+    .DOB0 (narrow_out_b[0])
+  );
+
   initial begin
     // PLL frequencies, phases and lock, early and 8 ms into the run
     wait (lock);
@@ -132,6 +218,33 @@ module cells_test #(
     #1 check(ddr_out == 1'b0, "ODDRX1F does not send D0 in the high half");
     @(negedge tx_clk);
     #1 check(ddr_out == 1'b1, "ODDRX1F does not send D1 in the low half");
+
+    // block RAM: a whole word, then byte 1 alone, read one edge later
+    @(negedge ram_clk);
+    wide_write_address = {9'd5, 5'b01111};
+    wide_data = 36'h9_1234_5678;
+    @(negedge ram_clk);
+    wide_write_address = {9'd5, 5'b00010};
+    wide_data = 36'h0_0000_0000;
+    wide_read_address = {9'd5, 5'b00000};
+    @(negedge ram_clk);
+    check(wide_out == 36'h9_1234_5678, $sformatf("DP16KD x36 read %09h after writing 912345678", wide_out));
+    wide_write_address = '0;
+    @(negedge ram_clk);
+    check(wide_out == 36'h9_1234_0078, $sformatf("DP16KD x36 read %09h after clearing byte 1", wide_out));
+
+    // read before write on port A, read on port B
+    narrow_address_a = {11'd100, 3'b000};
+    narrow_address_b = {11'd100, 3'b000};
+    narrow_data = 9'h1a5;
+    narrow_write = 1'b1;
+    @(negedge ram_clk);
+    narrow_data = 9'h05a;
+    @(negedge ram_clk);
+    narrow_write = 1'b0;
+    check(narrow_out_a == 18'h1a5, $sformatf("DP16KD x9 port A shows %05h on a write, not the old word", narrow_out_a));
+    @(negedge ram_clk);
+    check(narrow_out_b == 18'h05a, $sformatf("DP16KD x9 port B reads %05h, expected 0005a", narrow_out_b));
 
     if (errors == 0) $display("cells_test: PASS");
     else $display("cells_test: FAIL, %0d mismatches", errors);
