@@ -1112,20 +1112,31 @@ RTL runs. The netlist is never committed.
 
    * - Cells
      - Model
-   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``, ``DP16KD``
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
      - yosys's own ``ecp5/cells_sim.v``, read in place from
        ``yosys-config --datdir``
    * - ``EHXPLLL``, ``CLKDIVF``, ``ECLKSYNCB``, ``DELAYG``, ``IDDRX2F``,
        ``ODDRX1F``
      - ``tb/sim_cells``, because yosys leaves them as black boxes
+   * - ``DP16KD``
+     - ``tb/sim_cells/DP16KD.v``
    * - ``TRELLIS_IO``
      - ``tb/sim_cells/TRELLIS_IO.v``
 
-Yosys's ``TRELLIS_IO`` tests its ``T`` input against z, which Verilator
-refuses (tristate in top-level IO). The project's model is therefore listed
-ahead of yosys's file, and Verilator ignores the later declaration with a
-``MODDUP`` warning. The build fails if any other module has two models, and
-a cell without a model fails it too.
+Yosys's file declares ``DP16KD`` with its ports and parameters but gives it
+no behavior, so every block RAM would read zero. The project's model covers
+the two modes that the synthesized netlist uses, 512 x 36 written on port A
+through the byte enables ``ADA[3:0]`` and read on port B (53 cells), and
+2,048 x 9 on both ports with read before write (4 cells), and it stops the
+simulation on any other width, on output registers, inverted clocks or
+nonzero initial contents. The byte order of the enables (byte k of the word
+on ``ADA[k]``, ``DIA[8:0]`` being byte 0) is the model's own, and the netlist
+does not test it, because it drives all four enables from one signal.
+``make tb-cells`` checks both modes. Yosys's ``TRELLIS_IO`` tests its ``T``
+input against z, which Verilator refuses (tristate in top-level IO). Both
+project models are therefore listed ahead of yosys's file, and Verilator
+ignores the later declarations with a ``MODDUP`` warning. The build fails if
+any other module has two models, and a cell without a model fails it too.
 
 Registers of the image
 ~~~~~~~~~~~~~~~~~~~~~~
