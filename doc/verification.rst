@@ -1178,7 +1178,10 @@ point would leave. Every test of the CI set writes registers in the same
 way.
 
 The netlist therefore runs ``reset_values``, the nearest test that works at
-reset values. Its scene is built by the test itself: the ROTATION word and
+reset values. Its scene is built by the test itself and starts at 8 ms of
+simulated time in every run, so that the RTL and netlist runs send the same
+words at the same times although they see the end of the clear at different
+polls. It holds the ROTATION word and
 bins 0 to 3 of rotation 0 on four heads at +40, -25, +10 and -60 ppm, each
 SHOT of an even channel carrying three RETURN words at ranges R, R + 16 and
 R + 8 with the code of seed zero. Odd channels do not fire, so no neighbor's
@@ -1211,6 +1214,14 @@ compared with what the netlist put on the RGMII and SRAM pins. A front end
 of the netlist that differs from the RTL shows as points or pixel writes
 that do not match, because every point carries its arrival stamp and every
 visit writes its pixel.
+
+The netlist has no probe on the data pins either. In the netlist run the
+SRAM model drives its read data onto the pins with weak strength, so the
+FPGA's own drive wins wherever it drives and the pins show its word. The
+FPGA is taken to drive a pin that is not z while the model releases it, and
+every pin once its word differs from the model's while the model drives.
+The FPGA therefore reads its own word rather than a conflict during an
+overlap, which the RTL runs bound to 2 ns.
 
 In the netlist run the bench takes its core edges from its own copy of the
 core PLL model (``bench_pll`` in ``tb_top``, with the parameters of
@@ -1254,9 +1265,10 @@ These checks are off, or judge less than in an RTL run:
      - off
      - no register port in the image
    * - FPGA and SRAM driving the data pins together for more than 2 ns
-     - off
-     - the FPGA's drive is read at the pins, where it cannot be told apart
-       from the SRAM model's while the model drives
+     - sees the FPGA's drive during the model's only from the first edge at
+       which the two words differ in some bit
+     - the drive is read at the pins, where the SRAM model drives weakly, so
+       the FPGA's word wins but its enable is not seen
    * - FPGA driving only some data pins
      - only while the SRAM model releases the bus
      - as above

@@ -79,7 +79,7 @@ $(NETLIST_BIN): $(NETLIST_DIR)/pg_top.v $(NETLIST_TB_SV) $(NETLIST_TB_CPP) $(NET
 # verdict fails.
 netlist-smoke: $(NETLIST_BIN) $(NETLIST_DIR)/tokens.txt
 	@echo "netlist-smoke: running $(NETLIST_TEST) on the netlist, log in $(NETLIST_DIR)/run.log"
-	@/usr/bin/time -f "%e s %M kB" -o $(NETLIST_DIR)/run.time timeout $(NETLIST_WALL_LIMIT) \
+	@: > $(NETLIST_DIR)/run.log; /usr/bin/time -f "%e s %M kB" -o $(NETLIST_DIR)/run.time timeout $(NETLIST_WALL_LIMIT) \
 	  $(NETLIST_BIN) +test=$(NETLIST_TEST) +seed=$(TB_SEED) +replay_tokens=$(NETLIST_DIR)/tokens.txt \
 	  $(NETLIST_ARGS) > $(NETLIST_DIR)/run.log 2>&1 & \
 	  pid=$$!; tail -n +1 --pid=$$pid -f $(NETLIST_DIR)/run.log; wait $$pid; status=$$?; \

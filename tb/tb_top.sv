@@ -78,11 +78,17 @@ module tb_top #(
   logic [35:0] fpga_dq_driven;
 
 `ifdef PG_TB_NETLIST
-  // The netlist has no probe, so the drive is read at the pins, where the
-  // FPGA's own drive is seen only while the SRAM model releases the bus.
+  // The netlist has no probe, so the drive is read at the pins. The SRAM
+  // model drives them weakly (below), so the FPGA's drive wins and shows its
+  // word. The FPGA drives a pin that is not z while the model releases it,
+  // and the whole bus once its word differs from the model's.
+  logic fpga_word_differs;
+
+  assign fpga_word_differs = sram_dq_fpga != sram_dq_return;
+
   for (genvar i = 0; i < 36; i++) begin : dq_pin
     assign fpga_dq_out[i] = sram_dq_fpga[i];
-    assign fpga_dq_driven[i] = !sram_dq_return_driven && sram_dq_fpga[i] !== 1'bz;
+    assign fpga_dq_driven[i] = sram_dq_return_driven ? fpga_word_differs : sram_dq_fpga[i] !== 1'bz;
   end
 `else
   for (genvar i = 0; i < 36; i++) begin : dq_probe
@@ -133,7 +139,11 @@ module tb_top #(
     join_none
   end
 
+`ifdef PG_TB_NETLIST
+  assign (weak0, weak1) sram_dq_fpga = sram_dq_return_driven ? sram_dq_return : 'z;
+`else
   assign sram_dq_fpga = sram_dq_return_driven ? sram_dq_return : 'z;
+`endif
 
   tb_sram sram (
     .clk           (sram_clk_board),

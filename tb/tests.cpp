@@ -515,7 +515,16 @@ Run reset_value_scene(unsigned bins) {
 Task reset_values(Bench &b) {
   Run run = reset_value_scene(4);
   co_await configure(b, run, false);
-  play(b, run);
+
+  // Start the scene at a fixed time, because the RTL and netlist runs see
+  // the end of the clear at different cycles and must send the same words.
+  constexpr Femto start = 8 * fs_per_ms;
+  if (b.now() + 10 * fs_per_us > start) {
+    fail("the clear ended at %s, too late for the scene at %s", time_text(b.now()).c_str(),
+         time_text(start).c_str());
+    co_return;
+  }
+  play(b, run, start - b.now());
   co_await wind_down(b, run);
   if (!failed() && b.gate->points_matched == 0) fail("no point was matched, so the comparison checked nothing");
 }
