@@ -1093,6 +1093,8 @@ What is not covered
 * Verilator has two states, so unknown values are not seen, and line
   coverage is not measured.
 * Full-length runs at the stated rates are not part of this testbench yet.
+* Only ``reset_values`` runs on the synthesized netlist, and the netlist run
+  leaves out the checks listed under Netlist smoke test.
 
 
 Netlist smoke test
@@ -1169,7 +1171,7 @@ its reset value for good, and no token leaves on an observation port.
 
 ``clean`` cannot run at reset values. Its heads wrap their rotation after 8
 bins, which a receiver set to 1,800 bins takes as sequence errors, so the
-heads are flagged lost in their second rotation. Its returns carry the codes
+heads are flagged lost at the start of their second rotation. Its returns carry the codes
 of the scene's seeds, which match none of the zero seeds, so every return
 fails the code match. Recoding the returns for seed zero does not help
 either: with every seed zero, channels c and c + 1 of a head have the same
@@ -1181,10 +1183,9 @@ The netlist therefore runs ``reset_values``, the nearest test that works at
 reset values. Its scene is built by the test itself and starts at 8 ms of
 simulated time in every run, so that the RTL and netlist runs send the same
 words at the same times although they see the end of the clear at different
-polls. It holds the ROTATION word and
-bins 0 to 3 of rotation 0 on four heads at +40, -25, +10 and -60 ppm, each
-SHOT of an even channel carrying three RETURN words at ranges R, R + 16 and
-R + 8 with the code of seed zero. Odd channels do not fire, so no neighbor's
+polls. It holds the ROTATION word and bins 0 to 3 of rotation 0 on four
+heads at +40, -25, +10 and -60 ppm, each SHOT of an even channel carrying
+three RETURN words at ranges R, R + 16 and R + 8 with the code of seed zero. Odd channels do not fire, so no neighbor's
 shot explains a return, and the heads start 60 us apart, more than a bin,
 so no two heads fire the same shot number inside a window. From bin 1 on,
 the last two returns of each shot agree with both candidates of the
@@ -1294,7 +1295,7 @@ Running the netlist
 
    make synth netlist-smoke           # synthesis, RTL recording, netlist run
    make netlist-smoke-plant           # the swapped points must be caught
-   make netlist-smoke NETLIST_TEST=name NETLIST_WALL_LIMIT=8h
+   make netlist-smoke NETLIST_WALL_LIMIT=8h
 
 The run prints the power-up, the clear every 65,536 words with its wall
 time, and the scene every 50 us of simulated time, and it ends with
@@ -1302,4 +1303,38 @@ time, and the scene every 50 us of simulated time, and it ends with
 a missing model, a missing recording, a time-out in simulated time (60 ms)
 or in wall time (``NETLIST_WALL_LIMIT``, 5 h), a crash or a log without a
 verdict fails. The logs are ``netlist/build.log``, ``netlist/rtl_run.log``,
-``netlist/run.log`` and ``netlist/plant_run.log`` in your build folder.
+``netlist/run.log`` and ``netlist/plant_run.log`` in your build folder, and
+the recording is ``netlist/tokens_reset_values.txt``. ``NETLIST_TEST`` names
+another test, but every other test writes registers, which fails in the
+netlist run until the image has its command path.
+
+Netlist results
+~~~~~~~~~~~~~~~
+
+The figures below come from ``make synth`` and ``make netlist-smoke`` at
+commit 534dc1e (the design of c35b46d) on the shared build machine,
+recorded in ``runs/netlist_smoke_534dc1e.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Netlist
+     - 70,817 cells (33,182 LUT4, 29,059 TRELLIS_FF, 6,808 CCU2C,
+       1,632 TRELLIS_DPR16X4, 57 DP16KD), 66.6 MB of Verilog
+   * - Verilator build
+     - 2,052 s, 3.8 GB peak
+   * - Simulated time reached
+     - 9.077 ms, of which the history clear takes 7.864 ms
+   * - Wall time of the netlist run
+     - 364.5 s (298.6 s for the clear), against 73.3 s for the RTL run
+   * - Result
+     - pass: 384 points and 504 pixel writes matched the model, 4 frames,
+       longest point latency 254.47 us
+
+The first netlist run failed on a write at the first read-to-write
+turnaround, with the data bus seen as not driven, because that version read
+the FPGA's drive only while the SRAM model released the pins. The run record
+gives the timing and the fix. ``make netlist-smoke-plant`` caught the
+swapped points of lane 0 on the netlist.

@@ -54,7 +54,7 @@ netlist-verilog: $(NETLIST_DIR)/pg_top.v
 
 # Run the same test on the RTL and record the tokens that reach the lanes,
 # because the netlist has no observation port and the model needs them.
-$(NETLIST_DIR)/tokens.txt: $(NETLIST_RTL_BIN)
+$(NETLIST_DIR)/tokens_$(NETLIST_TEST).txt: $(NETLIST_RTL_BIN)
 	@mkdir -p $(@D)
 	@echo "netlist-smoke: running $(NETLIST_TEST) on the RTL to record its tokens, log in $(NETLIST_DIR)/rtl_run.log"
 	@$(NETLIST_RTL_BIN) +test=$(NETLIST_TEST) +seed=$(TB_SEED) +record_tokens=$@.tmp > $(NETLIST_DIR)/rtl_run.log 2>&1; \
@@ -77,10 +77,10 @@ $(NETLIST_BIN): $(NETLIST_DIR)/pg_top.v $(NETLIST_TB_SV) $(NETLIST_TB_CPP) $(NET
 
 # Run the test on the netlist at pin level. A time-out, a crash or a missing
 # verdict fails.
-netlist-smoke: $(NETLIST_BIN) $(NETLIST_DIR)/tokens.txt
+netlist-smoke: $(NETLIST_BIN) $(NETLIST_DIR)/tokens_$(NETLIST_TEST).txt
 	@echo "netlist-smoke: running $(NETLIST_TEST) on the netlist, log in $(NETLIST_DIR)/run.log"
 	@: > $(NETLIST_DIR)/run.log; /usr/bin/time -f "%e s %M kB" -o $(NETLIST_DIR)/run.time timeout $(NETLIST_WALL_LIMIT) \
-	  $(NETLIST_BIN) +test=$(NETLIST_TEST) +seed=$(TB_SEED) +replay_tokens=$(NETLIST_DIR)/tokens.txt \
+	  $(NETLIST_BIN) +test=$(NETLIST_TEST) +seed=$(TB_SEED) +replay_tokens=$(NETLIST_DIR)/tokens_$(NETLIST_TEST).txt \
 	  $(NETLIST_ARGS) > $(NETLIST_DIR)/run.log 2>&1 & \
 	  pid=$$!; tail -n +1 --pid=$$pid -f $(NETLIST_DIR)/run.log; wait $$pid; status=$$?; \
 	  echo "netlist-smoke: run took $$(cat $(NETLIST_DIR)/run.time 2>/dev/null)"; \
@@ -94,10 +94,10 @@ netlist-smoke: $(NETLIST_BIN) $(NETLIST_DIR)/tokens.txt
 # Swap the fifth and sixth points of lane 0 as they come off the wire, as
 # tb-dr8 does on the RTL. This passes only when the netlist run fails on the
 # lane 0 comparison.
-netlist-smoke-plant: $(NETLIST_BIN) $(NETLIST_DIR)/tokens.txt
+netlist-smoke-plant: $(NETLIST_BIN) $(NETLIST_DIR)/tokens_$(NETLIST_TEST).txt
 	@echo "netlist-smoke-plant: running $(NETLIST_TEST) on the netlist with two points of lane 0 swapped, which must fail"
 	@timeout $(NETLIST_WALL_LIMIT) $(NETLIST_BIN) +test=$(NETLIST_TEST) +seed=$(TB_SEED) +swap_points \
-	  +replay_tokens=$(NETLIST_DIR)/tokens.txt $(NETLIST_ARGS) > $(NETLIST_DIR)/plant_run.log 2>&1; \
+	  +replay_tokens=$(NETLIST_DIR)/tokens_$(NETLIST_TEST).txt $(NETLIST_ARGS) > $(NETLIST_DIR)/plant_run.log 2>&1; \
 	  status=$$?; grep -E "MISMATCH|\] (PASS|FAIL) " $(NETLIST_DIR)/plant_run.log | head -n 3; \
 	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q "lane 0 point mismatch" $(NETLIST_DIR)/plant_run.log; then \
 	    echo "netlist-smoke-plant: the scoreboard caught the swapped points"; \
