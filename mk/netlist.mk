@@ -63,7 +63,8 @@ $(NETLIST_DIR)/tokens_$(NETLIST_TEST).txt: $(NETLIST_RTL_BIN)
 	@mv $@.tmp $@
 	@echo "netlist-smoke: $$(wc -l < $@) tokens recorded"
 
-# verilate the netlist with the testbench
+# Verilate the netlist with the testbench. Verilator leaves its outputs alone
+# when nothing it reads has changed, so the binary is touched.
 $(NETLIST_BIN): $(NETLIST_DIR)/pg_top.v $(NETLIST_TB_SV) $(NETLIST_TB_CPP) $(NETLIST_TB_HEADERS) $(MODEL_LIB) mk/netlist.mk
 	@mkdir -p $(@D)
 	@echo "netlist-smoke: verilating the netlist with the testbench, models $(notdir $(NETLIST_MODELS))"
@@ -73,6 +74,7 @@ $(NETLIST_BIN): $(NETLIST_DIR)/pg_top.v $(NETLIST_TB_SV) $(NETLIST_TB_CPP) $(NET
 	  || { tail -n 30 $(NETLIST_DIR)/build.log; echo "netlist-smoke: FAIL, the build failed, see $(NETLIST_DIR)/build.log"; exit 1; }
 	@! grep "%Warning-MODDUP" $(NETLIST_DIR)/build.log | grep -v "module: '\(TRELLIS_IO\|DP16KD\)'" \
 	  || { rm -f $@; echo "netlist-smoke: FAIL, a cell has two models"; exit 1; }
+	@touch $@
 	@echo "netlist-smoke: built $@ in $$(cat $(NETLIST_DIR)/build.time)"
 
 # Run the test on the netlist at pin level. A time-out, a crash or a missing

@@ -72,6 +72,12 @@ netlist-smoke: PASS
 | Frames and datagrams | 4 | 4 |
 | Longest point latency | 254.47 us | 254.47 us |
 
+At commit c01b423, which only names the recording by its test,
+`make netlist-smoke` passed again with the same figures in 377.5 s (Verilator
+found its inputs unchanged and did not rebuild), `make netlist-smoke-plant`
+caught the swapped points again, and `make tb-ci` passed 31 of 31 on the
+RTL, two at a time.
+
 The netlist run ends 9 us of simulated time earlier, because it does not
 read the counters at the end. It took 4.8 times the RTL's wall time in
 these runs, both on a loaded machine.
