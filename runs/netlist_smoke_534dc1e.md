@@ -1,9 +1,9 @@
 # Netlist smoke test at commit 534dc1e
 
-`make synth` and `make netlist-smoke` ran on commit 534dc1e, whose design is that of
-c35b46d (no RTL or FPGA file changed on the way), on the shared 15-core
-build machine with other engineers' routes and builds beside it (load
-average 14 to 18). The test is `reset_values`, because the image ties the
+`make synth` and `make netlist-smoke` ran on commit 534dc1e, whose design
+is that of c35b46d (no RTL or FPGA file changed on the way), on the shared
+15-core build machine with other engineers' routes and builds beside it
+(load average 14 to 18). The test is `reset_values`, because the image ties the
 register bus idle and `clean` cannot run at reset values (see the
 verification page, Netlist smoke test).
 
@@ -32,8 +32,10 @@ Verilator 5.046 built the netlist with the testbench in 2,052 s of wall
 time (34.2 min) with a peak of 3.8 GB, about 6 minutes of it in Verilator
 itself and the rest in three C++ compiles at a time. The six compile units
 of 157 MB of C++ dominate, and the slowest one, at `-O0`, took about 25
-minutes alone. The first build (below) took 2,191 s with the same options.
-The RTL build of the testbench takes about 3 minutes.
+minutes alone. The build of the first run (below) took 2,191 s with the same options.
+An earlier build, without the project's `DP16KD` model, was stopped during
+its compile once yosys's `DP16KD` turned out to have no behavior. The RTL
+build of the testbench takes about 3 minutes.
 
 ## Runs
 
@@ -79,7 +81,7 @@ caught the swapped points again, and `make tb-ci` passed 31 of 31 on the
 RTL, two at a time.
 
 The netlist run ends 9 us of simulated time earlier, because it does not
-read the counters at the end. It took 4.8 times the RTL's wall time in
+read the counters at the end. It took about 5 times the RTL's wall time in
 these runs, both on a loaded machine.
 
 ## First run and its fix
@@ -117,7 +119,7 @@ the RTL run a register. The scene now starts at 8 ms in both.
 ## Checks seen to fail
 
 Each check below was seen to fail on a bad input. The planted inputs were
-copies in the build folder, never in the sources.
+copies outside the sources, and every source was left as committed.
 
 | Bad input | Result |
 |---|---|
@@ -126,7 +128,7 @@ copies in the build folder, never in the sources.
 | The netlist binary without `+replay_tokens`, and with a recording that does not exist | exit 2 with the usage line, and `FAIL: cannot read the token recording`, both with `0 passed, 1 failed` |
 | The bench's PLL copy with `CLKFB_DIV` 3 in a copy of `tb_top.sv`, RTL build | caught at power-up: `bench core clock edge at 673.313133 ns, design core clock edge at 659.980200 ns` |
 | The bench's PLL copy with `CLKOP_FPHASE` 1 | not caught, and equivalent: the PLL model aligns the feedback output (CLKOP) with the reference whatever its phase setting |
-| Build logs with a second model of `LUT4`, fed to the build's model check | caught (`a cell has two models`), while duplicates of `TRELLIS_IO` and `DP16KD` alone pass |
+| A build log with a second model of `LUT4`, fed to the build's model check by hand | caught (`a cell has two models`), while duplicates of `TRELLIS_IO` and `DP16KD` alone pass |
 | `DP16KD` model with the x9 write mode test inverted, and with the x36 halves swapped | both caught by `make tb-cells`, after the first version of its x9 check had missed the first one and was rewritten to overwrite a nonzero word |
 
 ## Not checked
