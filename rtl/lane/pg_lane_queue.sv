@@ -26,24 +26,33 @@ module pg_lane_queue #(
   logic                  landing;
   logic [WIDTH-1:0]      read_data;
   logic [1:0]            buffered;
-  logic [1:0]            kept;
-  logic [WIDTH-1:0]      buffer [2];
+  logic [1:0]            head_slot;
+  logic [1:0]            land_slot;
+  logic [WIDTH-1:0]      slot [3];
   logic                  take;
   logic                  store;
 
-  // keep two words after the RAM so a pop every cycle never waits on the
-  // read latency
+  // Keep three words after the RAM in a ring. The RAM read and the slot
+  // loads then depend on registered counts alone, not on this cycle's pop,
+  // because the pop comes from logic that can sit across the lane's spread.
   assign stored      = write_pointer - read_pointer;
   assign full        = stored[DEPTH_LOG2];
   assign store       = push && !full;
   assign take        = pop && buffered != 2'd0;
-  assign kept        = buffered - {1'b0, take};
-  assign read_enable = stored != '0 && ({1'b0, kept} + {2'b0, landing}) <= 3'd1;
+  assign read_enable = stored != '0 && ({1'b0, buffered} + {2'b0, landing}) <= 3'd2;
   assign head_valid  = buffered != 2'd0;
-  assign head_data   = buffer[0];
+  assign head_data   = slot[head_slot];
   // Leave this cycle's read out of the free count, so the pop does not reach
   // it. The count is then one low for a cycle at most, never high.
   assign free_next   = (DEPTH_LOG2 + 1)'(DEPTH) - (stored + (DEPTH_LOG2 + 1)'(store));
+
+  // land the RAM word behind the buffered ones
+  logic [2:0] land_sum;
+
+  always_comb begin
+    land_sum  = {1'b0, head_slot} + {1'b0, buffered};
+    land_slot = land_sum >= 3'd3 ? 2'(land_sum - 3'd3) : land_sum[1:0];
+  end
 
   pg_ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH)) ram (
     .clk(core_clk),
@@ -61,21 +70,19 @@ module pg_lane_queue #(
       read_pointer  <= '0;
       landing       <= 1'b0;
       buffered      <= 2'd0;
+      head_slot     <= 2'd0;
     end else begin
       if (store) write_pointer <= write_pointer + 1'b1;
       if (read_enable) read_pointer <= read_pointer + 1'b1;
       landing  <= read_enable;
-      buffered <= kept + {1'b0, landing};
+      buffered <= buffered - {1'b0, take} + {1'b0, landing};
+      if (take) head_slot <= head_slot == 2'd2 ? 2'd0 : head_slot + 2'd1;
     end
   end
 
-  // shift out the head and land the RAM word behind the kept ones
   always_ff @(posedge core_clk) begin
-    if (take) buffer[0] <= buffer[1];
-    if (landing) begin
-      if (kept == 2'd0) buffer[0] <= read_data;
-      else buffer[1] <= read_data;
-    end
+    for (int index = 0; index < 3; index++)
+      if (landing && land_slot == 2'(index)) slot[index] <= read_data;
   end
 
 endmodule
