@@ -39,13 +39,17 @@ mutants:
 # testbench and the planted faults
 checks: lint model-test unit-lane mutants
 
-# Every full-size result from committed files, outside CI: protocol models,
-# full-length model rates, units out of context, the four release seeds,
-# the bitstream and the whole testbench list
+# Every full-size result from committed files, outside CI. Every step runs
+# even when an earlier one fails, so one release run leaves every figure,
+# and the target fails at the end if any step did.
+RELEASE_STEPS := model rates-full rates-lane ooc pnr-seeds pack tb-all coverage xcheck-top \
+  netlist-smoke tb-full
+
 release:
-	$(MAKE) model
-	$(MAKE) rates-full rates-lane
-	$(MAKE) ooc
-	$(MAKE) pnr-seeds
-	$(MAKE) pack
-	$(MAKE) tb-all
+	@failed=""; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "release: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
+	echo "release: PASS"

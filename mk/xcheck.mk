@@ -84,5 +84,3 @@ xcheck-top-plant:
 	  echo "xcheck-top-plant: FAIL, the flop without reset went unnoticed"; echo "0 passed, 1 failed"; exit 1; \
 	fi
 
-# the release needs a four-state run of the image
-release: xcheck-top
