@@ -42,6 +42,10 @@ routes of `make pnr-seeds` judge every clock.
 | `make rates-full` | accept and reject rates of the full-length scenes (model) |
 | `make tb-test TEST=name` | one top-level testbench test (`make tb-list` lists them) |
 | `make coverage` | the whole test list with line coverage, failing below 90% |
+| `make tb-all` | the whole top-level test list, CI set and longer tests |
+| `make tb-full` | the five full-length scenes at 9.2 M returns/s (about 2.5 hours) |
+| `make xcheck-top` | the four-state run of the whole design in Icarus |
+| `make netlist-smoke` | the smoke test on the synthesized netlist |
 | `make release` | every full-size result from committed files (outside CI) |
 
 ## Documents
@@ -88,15 +92,27 @@ The main path is built at full size: four head receivers, the bridge and
 distributor, eight gate lanes, the SRAM wrapper with its NoBL controller,
 the point packer, UDP/IPv4 transmit and the RGMII MAC, the register block,
 the PLLs, the I/O cells and every pin. The top-level testbench drives the
-pins in Verilator against the bit-exact model. Its CI set has 31 tests and
-passes all of them (`runs/ci_image_e63b382.md`): clean and interfering
-scenes, link errors, drifting clocks, stalls, resets of each domain alone, head loss and
-rejoin, and one test for each case of the protocol models. The whole list
-(`make tb-all`, 39 tests with those outside CI: the SRAM resets, the
-reset window and double reset cases, the long target gap and the resets of
-heads 0, 2 and 3) passed 39 of 39 at commit 452ca4b
-(`runs/tb_all_452ca4b.md`). `make tb-plants` plants the protocol models'
-faults in copies of the design and each is caught (`doc/verification.rst`).
+pins in Verilator against the bit-exact model. Its CI set has 37 tests:
+clean and interfering scenes, link errors, drifting clocks, stalls, resets
+of each domain alone, head loss and rejoin, a live commit (DR-9), repaired
+ROTATION words, two heads committing together, the network registers, head
+word errors and one test for each case of the protocol models. All 37
+passed in the CI trial of commit 5718a13 (`runs/ci_image_c457668.md`).
+`make tb-plants` plants the protocol models' faults in copies of the design
+and each is caught (`doc/verification.rst`).
+
+| Run | Result | Record |
+|---|---|---|
+| Whole test list (`make tb-all`, 45 tests) | 45 of 45 pass at aeeb68c | `runs/coverage_aeeb68c.md` |
+| Line coverage (`make coverage`) | 1,946 of 1,995 lines, 97.5% (bar 90%) at aeeb68c | `runs/coverage_aeeb68c.md` |
+| Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
+| Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs | `runs/xcheck_top_a3bc0e9.md` |
+| Smoke test on the synthesized netlist (`make netlist-smoke`) | `reset_values` passes, 384 of 384 points and 504 of 504 pixel writes | `runs/netlist_smoke_534dc1e.md` |
+
+The design review table (`doc/design_review.rst`) has 29 rows. The last,
+DR-29, was found by the top-level test `lost_rotation_commit`: a SHOT right
+behind a committing ROTATION read the old seed. It is fixed at aeeb68c and
+the test is in the CI set.
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
@@ -108,69 +124,64 @@ faults in copies of the design and each is caught (`doc/verification.rst`).
 
 ### Full device
 
-The whole design of commit 84c5e27 met every clock that has logic on all
-four release seeds, without placement regions and with no hold violation
-(`runs/release_84c5e27.md`):
+The release routes of commit 4f9594d (`runs/release_4f9594d.md`):
 
-| Clock | Target (MHz) | Seeds 1 to 4 (MHz) |
-|---|---|---|
-| core_clk | 50 | 58.88 to 61.92 |
-| sram_clk | 133.33 | 135.76 to 148.59 |
-| tx_clk | 125 | 164.72 to 169.15 |
-| head_clk[0] to [3] | 75 | 88.34 to 123.66 |
-| rgmii_rxc | 125 | no logic yet |
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 59.26 | 58.39 | not routed | 60.83 |
+| sram_clk | 133.33 | **127.96** | 140.51 | not routed | 137.19 |
+| tx_clk | 125 | 140.23 | 160.28 | not routed | 171.73 |
+| head_clk[0] to [3] | 75 | 101.10 to 116.33 | 101.05 to 111.82 | not routed | 102.27 to 115.67 |
+| rgmii_rxc | 125 | no logic | no logic | no logic | no logic |
 
-At commit e63b382, with one tx flop more and two SRAM controller flops off
-their reset, seeds 1 and 4 meet every clock that has logic, seed 2 misses
-the core clock by 0.01 MHz (49.99) and seed 3 the SRAM clock (127.94 MHz),
-on more congested placements (`runs/release_e63b382.md`). The requirement
-of the committed seed and one other is met for every clock with logic,
-with margins of 0.04 ns on the core clock and 0.03 ns on the SRAM clock on
-seed 1.
+Seeds 2 and 4 meet every clock that has logic, with no hold violation.
+Seed 1, the committed seed, misses the SRAM clock by 0.32 ns on the
+round-robin pick into a grant copy. Router2 did not converge on seed 3 and
+was stopped. Commit 4f9594d put a three-word ring after each lane input
+queue's RAM, which removed the core clock's worst path of aeeb68c, where
+seed 1 had reached 47.04 MHz (`runs/release_aeeb68c.md`). Every routed seed
+now meets the core clock with 2.9 to 3.6 ns to spare.
 
-The design uses 60,948 logic cells (72% of the device), 28,929
-flip-flops, 57 EBR, 100 I/O, both PLLs and all four clock dividers. The crossing check passes
-on all 12 pairs of domains on every seed of both commits, and seed 1 packs. Three changes
-closed the SRAM and tx clocks, which the first CI image had missed at 115.0
-and 112.6 MHz: the request queues read through registered address copies and
-the arbiter muxes straight from them (`runs/ooc_sram.md`), and every unit
-takes its own reset buffer flop, with the resets held high in the flops so
-that no inverter sits in front of the clear pins (`runs/reset_tree.md`).
+The image of 4f9594d uses 61,702 logic cells (74% of the device), 29,809
+flip-flops, 57 EBR, 100 I/O, both PLLs and all four clock dividers. The
+crossing check passes on all 12 pairs of domains on the CI image. Earlier
+routes are recorded in `runs/release_84c5e27.md`, where every clock with
+logic met on all four seeds, `runs/release_e63b382.md` and
+`runs/release_aeeb68c.md`.
 
-CI passed on fresh clones of commits 01ccc6e and c457668 in 35.2 and 26.9
-minutes (`runs/ci_image_c457668.md`). An earlier CI run of commit c35b46d
-failed because its timing-driven route of the CI image was still running at
-its 90-minute time-out. The same route had taken about 25 minutes here, and
-38.7 minutes on two cores, with the same result each time, so its run time
-depends on the machine. The CI image has been placed for wire length alone
-since then, which takes 13 to 17 minutes. The crossing check is still
-judged on it.
+The CI image is placed for wire length alone (`--no-tmdriv`), so its timing
+is printed and not judged. An earlier CI run of commit c35b46d failed
+because its timing-driven route was still running at its 90-minute
+time-out (`runs/ci_image_c457668.md`). CI passed on fresh clones of
+01ccc6e, c457668 and 5718a13 in 35.2, 26.9 and 11.5 minutes, the last on a
+less loaded machine (same record).
 
-`make coverage` runs the whole test list with Verilator line coverage. The
-testbench covers 1,897 of the 1,995 counted lines of `rtl/` and `fpga/`
-(95.1%, bar 90%) on the design of commit c35b46d
-(`runs/coverage_c35b46d.md`). Of the 98 uncovered lines, 36 are the
-response datagram assembly, which waits for the command path, and 46 are
-reachable behaviour that no test drives yet (network registers, seed
-read-back, a commit of a live head, repair of a lost ROTATION word).
+`make release` runs every full-size step from committed files (the
+protocol models, the rates, the out-of-context runs, the four seeds, the
+bitstream, the whole test list, coverage, the four-state run, the netlist
+smoke test and the full-length runs) and fails at the end if any step
+failed. It has not been run as one command. Each step has been run on its
+own, at the commits given above.
 
 ### Open
 
 | Item | Cause or state |
 |---|---|
-| Release timing check | `make pnr-seeds` fails on every seed, because no logic is clocked by `rgmii_rxc` until the receive path lands, so nextpnr reports no figure for it. Every other clock met on all four seeds at 84c5e27 and on seeds 1 and 4 at e63b382 |
-| Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window and the rx reset test are not covered |
+| Release timing check | `make pnr-seeds` fails on every seed, because no logic is clocked by `rgmii_rxc` until the receive path lands, so nextpnr reports no figure for it. At 4f9594d seed 1 also misses the SRAM clock (127.96 MHz) and seed 3 does not route (`runs/release_4f9594d.md`) |
+| SRAM clock margin | the round-robin pick into the grant copies has missed on one seed in four on each of the last three commits (e63b382, aeeb68c, 4f9594d). Three changes have been tried: registered address copies with the arbiter muxing straight from them and per-group grant copies, which closed it at 84c5e27, and moving the pick ahead of the eligibility registers, which made it worse (114.8 to 118.1 MHz, `runs/ooc_sram.md`) |
+| Router convergence | router2 diverged on seed 3 of 4f9594d after coming down to 5 overused wires; not understood |
+| Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window (DR-10) and the rx reset test are not covered, and the response assembly's 26 of 62 lines are the only ones of `pg_packer_response` that run |
 | Trace capture | not built |
-| Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic |
-| Timing margins | the core clock's worst path is a lane's input queue head across the lane's spread, and the SRAM clock's is the round-robin pick into the grant copies. One seed of four misses each at e63b382 (`runs/release_e63b382.md`). Moving the pick ahead of the eligibility registers made the SRAM clock worse (114.8 to 118.1 MHz), because the eligibility comes straight from the queues' LUT RAM (same record) |
+| Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic. For the same reason the netlist smoke test can run only `reset_values` |
 | Registered read of `pg_async_fifo` | `make unit-cdc` lists one failure: the page says `rd_data` still shows the word just read in the bubble, which fails when three write periods are shorter than one read period. No user samples `rd_data` in the bubble, and the SRAM wrapper's clocks are inside the bound |
-| Release runs | not run: the netlist smoke test, the four-state Icarus run of the whole design and the full-length Verilator runs |
-| Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
+| Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`). The whole list and coverage have not been run on 4f9594d; its lane queue passed the lane unit tests, lint and the CI set |
+| Lane recovery after the clear | in the long four-state runs, heads that run through the history clear fill the lane queues and drop shots for a while after the clear (`runs/xcheck_top_a3bc0e9.md`); counted and within the specification, but slow |
+| Crosstalk scene at full length | three points fewer than the ideal-front-end model in the crosstalk scene, untraced (`runs/full_length_7eb6dc1.md`); the test judges against the model fed with the observed stream and passes |
 | Later change (per-head interferer count) | not started |
-| SRAM bus turnaround | the budget shows up to 1.88 ns of driver overlap at a read-write switch, found by reasoning |
+| SRAM bus turnaround | the budget shows up to 1.88 ns of driver overlap at a read-write switch, found by reasoning, and 1.875 ns was seen in the four-state run |
 | SRAM reset at a command edge | the SRAM domain reset asserts asynchronously, so a write command that reaches its I/O register at the edge where the reset asserts can see the data enable delay, which takes no reset, sample the other value; found by reasoning, not tested |
 | Testbench reset sampling | the testbench samples the SRAM domain's reset at core edges, so a command registered within one core cycle after the reset asserts is not counted as an access in reset (`doc/verification.rst`) |
-| Area | 60,900 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
+| Area | 61,700 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 26.9 minutes on a fresh clone of c457668 on a loaded machine (`runs/ci_image_c457668.md`), above the twenty minutes aimed at, because the synthesis (8 to 10 minutes) and the route of the CI image (13 to 17 minutes) run one after the other |
+| CI time | 11.5 minutes on a fresh clone of 5718a13, and 26.9 minutes on a loaded machine at c457668, against the twenty minutes aimed at, because the synthesis (8 to 10 minutes) and the route of the CI image (13 to 17 minutes) run one after the other |

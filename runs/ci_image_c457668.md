@@ -88,3 +88,12 @@ The failed CI run could not be repeated, so its cause is inferred from
 the timings above. A trial on an idle machine was not run. The CI time is
 still above the twenty minutes aimed at, because synthesis (about 8 to 10
 minutes) and the route (13 to 17 minutes) run one after the other.
+
+## Trial at 5718a13
+
+`.ci/run` ran on a fresh clone of commit 5718a13 with an empty HOME on a
+new build machine, with the four release routes of `runs/release_4f9594d.md`
+running beside it, and passed in 688 s. The CI set passed 37 of 37, router2
+took 107 s, the crossing check passed on all 12 pairs and the image packed
+(1,362,526 bytes). The CI image reached 41.96 MHz on the core clock and
+121.74 MHz on the SRAM clock, not judged.
