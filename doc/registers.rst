@@ -94,6 +94,9 @@ Global
      - 0x0000_1F92
      - command port
 
+MDIO_CONTROL (0x0018), MDIO_STATUS (0x0019) and the receive path's
+counters (0x0610 to 0x0619) are given on the receive path page.
+
 The point source port defaults to 8080 and the destination to 8081, and
 commands go to port 8082.
 

@@ -1,0 +1,414 @@
+Receive path and command decoder
+================================
+
+The receive path is specified here and not yet built. Until it is, the
+register bus is driven through the debug register port.
+
+Host commands reach the prototype as UDP datagrams on the RGMII port. The
+receive path checks each frame in the rx domain, writes the command of a
+frame that passes every check into a slot of the command ring, and commits
+the slot at the end of the frame. The command decoder in the core domain
+takes the slots in order, runs each command on the register bus, hands its
+response to the packer's response path and frees the slot. An ARP request
+for the local address takes the same way and is answered by a raw ARP
+reply. The framing follows the control cells of the cell wrapper and the
+IP and UDP wrappers in "Protocol Wrappers for Layered Network Packet
+Processing in Reconfigurable Hardware", Sections 3.1, 3.3 and 3.4. The
+command and response payloads are on the data formats page.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Job
+   * - ``pg_mac_rx``
+     - rx
+     - preamble and SFD, FCS check, frame length, ``gmii_rx_er``
+   * - ``pg_rx_filter``
+     - rx
+     - Ethernet, ARP, IPv4 and UDP checks, writes the slot, commits or
+       discards it at the frame end
+   * - ``pg_rx``
+     - rx
+     - the two above, the rx counters and the synchronizers of the address
+       fields
+   * - ``pg_cmd_ring``
+     - rx to core
+     - four slots of 512 words in one two-clock RAM, with the slot ring of
+       the packer (``pg_packer_ring``) for the counts
+   * - ``pg_cmd_decoder``
+     - core
+     - takes the slots, runs each command on the register bus, builds the
+       response
+   * - ``pg_reg_arbiter``
+     - core
+     - merges the decoder and the debug register port onto the register
+       block
+   * - ``pg_mdio``
+     - core
+     - Clause 22 MDIO master behind MDIO_CONTROL and MDIO_STATUS
+
+Frame checks
+------------
+
+``pg_mac_rx`` looks for at least one preamble byte (0x55) and the SFD
+(0xD5) while ``gmii_rx_dv`` is high. It passes the bytes from the
+destination address to the end of the FCS to the filter and checks the
+FCS (CRC-32, the Ethernet polynomial, reflected, initial value and final
+XOR of all ones) over the frame. A frame fails when its FCS is wrong, when
+``gmii_rx_er`` is high in any byte of it, or when it is shorter than 64 or
+longer than 1,518 bytes with the FCS. A frame is judged only at its end, so
+nothing of it reaches the ring before the FCS has been checked.
+
+``pg_rx_filter`` checks the fields below in the order of the table. The
+first check that fails decides which counter counts the frame. A frame with
+every check passed is committed to the ring at its end. Any other frame is
+discarded, and the slot that it was written into stays free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+     - Counted as
+   * - FCS, length, ``gmii_rx_er``
+     - as above
+     - FCS errors
+   * - destination MAC
+     - neither MAC_LOCAL nor, for an ARP frame, the broadcast address
+     - ignored frames
+   * - EtherType
+     - neither 0x0800 (IPv4) nor 0x0806 (ARP)
+     - ignored frames
+   * - ARP
+     - hardware type not 1, protocol type not 0x0800, lengths not 6 and 4,
+       operation not 1 (request) or target protocol address not IP_LOCAL
+     - ignored frames
+   * - IPv4 header
+     - version not 4, header length not 5 words, a fragment (MF set or an
+       offset), total length below 28, above 1,500 or beyond the frame, or a
+       wrong header checksum
+     - IPv4 header errors
+   * - IPv4 destination and protocol
+     - destination not IP_LOCAL or protocol not 17 (UDP)
+     - ignored frames
+   * - UDP port
+     - destination port not CMD_PORT
+     - ignored frames
+   * - UDP length and checksum
+     - UDP length not the IPv4 total length minus 20, a checksum field of
+       zero, or a wrong checksum over the pseudo-header, header and payload
+     - UDP errors
+   * - ring
+     - no slot was free when the frame's first byte arrived
+     - commands dropped, ring full
+
+Every frame that the MAC sees is counted once in frames received, and once
+in exactly one of the other counters or in commands accepted. A frame that
+finds no free slot is still checked and counted by its first failed check,
+so only a frame that would have been accepted counts as dropped. Bytes
+after the IPv4 total length (the Ethernet padding of a short frame) are
+ignored, and the TTL, the identification, DF and the type of service may
+have any value. A zero UDP
+checksum means that the sender did not compute one. Commands must carry a
+checksum, because the specification drops a datagram with a bad checksum
+before any register changes, so the command port treats zero as a failed
+check.
+
+MAC_LOCAL, IP_LOCAL and CMD_PORT reach the rx domain through two-flop
+synchronizers. They are quasi-static, so you must not change them while
+commands arrive. A frame that arrives during a change can be judged
+against a mix of the old and the new value.
+
+Command ring
+------------
+
+The ring has four slots. Slot s holds words 512s to 512s + 511 of a
+2,048 x 32 RAM, written in the rx domain and read in the core domain.
+
+.. list-table:: Slot contents
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - [31] 1 for an ARP request, 0 for a command; [10:0] UDP payload
+       length in bytes (0 for an ARP request)
+   * - 1
+     - [15:0] source MAC bits 47:32
+   * - 2
+     - source MAC bits 31:0
+   * - 3
+     - source IPv4 address (the sender protocol address of an ARP request)
+   * - 4
+     - [15:0] source UDP port (0 for an ARP request)
+   * - 5 to 7
+     - zero
+   * - 8 on
+     - UDP payload, first byte in bits 31:24, the last word padded with
+       zero bytes
+
+The counts cross as Gray codes in ``pg_packer_ring``, with the rx side as
+the writer and the core side as the reader. A slot is committed in the rx
+cycle after the frame's last byte and seen by the decoder at most four core
+cycles later. The decoder frees a slot once the last word of its response
+has been taken by the packer. The four slots are the outstanding-command
+window: a command arriving while four commands are in the ring or in the
+decoder is dropped and counted, and it changes no register and gets no
+response.
+
+A reset of rx or core clears the ring on both sides, so commands not yet
+decoded get no response, and both sides stay not-ready until both have left
+reset. The frame being received when rx leaves reset is dropped, because its
+start was not seen.
+
+Command decoder
+---------------
+
+The decoder takes the oldest committed slot, reads its words and answers
+it. It handles one command at a time, in arrival order. Each accepted
+command gets exactly one response. The response goes to the command's
+source MAC, IPv4 address and UDP port, from CMD_PORT. Its payload is given
+on the data formats page, with the command's opcode (bit 7 set), sequence
+number, address and length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Checks (status 0x03 or 0x04 when they fail)
+     - Action and response
+   * - READ
+     - length 1 to 364, address + length at most 0x10000
+     - reads the registers from address up, one bus cycle each, and returns
+       their values. Rotation 0xFFFFFFFF
+   * - WRITE
+     - length 1 to 365, payload at least 12 + 4 x length bytes, address +
+       length at most 0x10000
+     - writes the data words from address up. Rotation 0xFFFFFFFF, since
+       pending registers take effect only at a commit
+   * - COMMIT
+     - address 0 to 3 (the head)
+     - reads COMMIT_STATUS. If the head is armed, answers busy (0x02) with
+       rotation 0xFFFFFFFF. Otherwise writes 1 to COMMIT and waits until
+       armed clears, then answers 0x00 with APPLIED_ROTATION, or 0x01 with
+       0xFFFFFFFF when the commit went to a lost head. If the head goes lost
+       while armed, the decoder stops waiting and answers 0x01, because the
+       set then applies at the rejoin
+   * - RESET
+     - address a mask of DOMAIN_RESET, 0x01 to 0xFF, not core and tx
+       together
+     - see below
+   * - TRACE_READ
+     -
+     - trace capture is not built, so the decoder answers 0x03
+   * - PING
+     -
+     - answers 0x00 with rotation 0xFFFFFFFF
+   * - any other
+     -
+     - answers 0x03
+
+A payload shorter than 12 bytes is answered with status 0x03, with its
+missing header bytes read as zero. A response to a failed check has no data
+words. The length field of a READ response gives the number of data words
+that follow.
+
+A COMMIT waits for the head's next ROTATION token, up to one rotation
+(100 ms at 1,800 bins). The decoder takes no other command meanwhile, so a
+host that sends more than three further commands during that wait loses the
+ones beyond the window.
+
+A RESET hands its response to the packer and waits until the response is
+committed (``resp_busy`` low) before it writes DOMAIN_RESET, so the response
+survives a reset of core, rx, sram or a head. A mask with tx is the other
+way round. The decoder writes DOMAIN_RESET first, waits until the response
+path is ready again after the tx release, and then hands the response,
+because a tx reset clears the datagram handoff. A mask with both core and
+tx would need both orders, so it is refused with status 0x04, and you reset
+the two domains with two commands.
+
+ARP
+---
+
+An ARP request for IP_LOCAL is answered with a raw response (``resp_raw``)
+to the requester's MAC. The reply is 28 bytes: hardware type 1, protocol
+type 0x0800, lengths 6 and 4, operation 2, sender MAC_LOCAL and IP_LOCAL,
+target the requester's MAC and IPv4 address. The packer pads the frame to
+60 bytes before the FCS. ARP replies are counted and get no command
+response.
+
+Register bus arbiter
+--------------------
+
+The register block has one bus with one request outstanding. The decoder
+and the debug register port of ``pg_gate`` share it through
+``pg_reg_arbiter``, which passes one request at a time and returns its
+answer to the master that made it. When both masters wait, they take
+turns, so neither can hold the other off for more than one bus cycle. The debug port is tied idle in the FPGA image, and the
+testbench uses it to load scenes quickly.
+
+MDIO
+----
+
+``pg_mdio`` runs Clause 22 frames at 2.5 MHz (MDC is the core clock divided
+by 20). A write to MDIO_CONTROL starts a frame: 32 preamble ones, start 01,
+the operation (10 read, 01 write), the PHY and register addresses, the
+turnaround and 16 data bits. A write while a frame runs is ignored. MDIO is
+driven on the falling edge of MDC and sampled on the rising edge. MDIO has
+its pull-up on the board and the pin's internal pull-up.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0018
+     - MDIO_CONTROL
+     - WO
+     - [31] 1 to read, 0 to write, [25:21] PHY address, [20:16] register,
+       [15:0] write data
+   * - 0x0019
+     - MDIO_STATUS
+     - RO
+     - [16] busy, [15:0] data of the last read
+   * - 0x0610
+     - frames received
+     - RO
+     - every frame that started with an SFD
+   * - 0x0611
+     - FCS errors
+     - RO
+     - FCS, length or ``gmii_rx_er``
+   * - 0x0612
+     - ignored frames
+     - RO
+     - other address, type, protocol or port
+   * - 0x0613
+     - IPv4 header errors
+     - RO
+     -
+   * - 0x0614
+     - UDP errors
+     - RO
+     - UDP length or checksum
+   * - 0x0615
+     - commands dropped, ring full
+     - RO
+     -
+   * - 0x0616
+     - commands accepted
+     - RO
+     - committed slots, ARP requests included
+   * - 0x0617
+     - responses
+     - RO
+     - responses handed to the packer
+   * - 0x0618
+     - refused commands
+     - RO
+     - responses with status 0x03 or 0x04
+   * - 0x0619
+     - ARP replies
+     - RO
+     -
+
+The counters at 0x0610 to 0x0616 count in the rx domain and cross to the
+core domain as Gray codes, like the head counters. They are cleared by an rx
+reset. The others are cleared by a core reset.
+
+Ports
+-----
+
+.. list-table:: ``pg_rx`` (rx domain)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Content
+   * - ``rx_clk``, ``rx_rst_n``
+     - in
+     - 125 MHz receive clock and its domain reset
+   * - ``gmii_rxd[7:0]``, ``gmii_rx_dv``, ``gmii_rx_er``
+     - in
+     - SDR byte stream from ``fpga/io``
+   * - ``mac_local[47:0]``, ``ip_local[31:0]``, ``command_port[15:0]``
+     - in
+     - core-domain register fields, synchronized inside
+   * - ``ring_wr_en``, ``ring_wr_addr[10:0]``, ``ring_wr_data[31:0]``
+     - out
+     - slot writes into the ring RAM
+   * - ``ring_write_free``, ``ring_write_slot[1:0]``
+     - in
+     - a slot is free, and which one the next frame is written into
+   * - ``ring_commit``
+     - out
+     - one rx cycle, commits the slot of a frame that passed
+   * - ``counters_gray[6:0][31:0]``
+     - out
+     - the rx counters 0x0610 to 0x0616 as Gray codes
+
+.. list-table:: ``pg_cmd_ring``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Content
+   * - ``rx_clk``, ``rx_rst_n``, and the write side above
+     - in
+     - writes and commits
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - core clock and reset
+   * - ``available``, ``take``, ``done``, ``read_slot[1:0]``
+     - out, in, in, out
+     - a committed slot waits, the decoder starts it, the decoder frees it
+   * - ``rd_en``, ``rd_addr[10:0]``, ``rd_data[31:0]``
+     - in, in, out
+     - slot reads, data one core cycle after ``rd_en``
+
+.. list-table:: ``pg_cmd_decoder`` (core domain)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Content
+   * - ring read side
+     -
+     - as on ``pg_cmd_ring``
+   * - ``bus_valid``, ``bus_write``, ``bus_addr[15:0]``, ``bus_wdata[31:0]``
+     - out
+     - register bus request, as on the registers page
+   * - ``bus_ready``, ``bus_rvalid``, ``bus_rdata[31:0]``
+     - in
+     - register bus answer
+   * - ``resp_*``
+     -
+     - the packer's response port (packer page)
+   * - ``head_lost[3:0]``
+     - in
+     - ends the wait of a COMMIT to a head that goes lost
+   * - ``mac_local``, ``ip_local``, ``command_port``
+     - in
+     - ARP reply fields and the response's source port
+   * - ``responses``, ``refused``, ``arp_replies``
+     - out
+     - the core counters 0x0617 to 0x0619
+
+Rates
+-----
+
+A command of 1,472 payload bytes takes 12.3 us on the wire. The decoder
+needs about three core cycles per register word and one per response word,
+so a 364-word READ takes about 30 us, and the response path sends it in
+12.3 us. Responses share the wire with the point datagrams, which take
+about 46% of it.

@@ -62,6 +62,7 @@ routes of `make pnr-seeds` judge every clock.
 | `doc/pins.rst` | pin and bank plan |
 | `doc/io_timing.rst`, `doc/sram.rst` | I/O timing budgets |
 | `doc/bridge.rst`, `doc/lane.rst`, `doc/packer.rst` | unit guides |
+| `doc/receive.rst` | receive path and command decoder (specified, not built) |
 | `doc/model.rst`, `doc/scenes.rst` | bit-exact model and scenes |
 | `doc/verification.rst` | testbench and test list |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
