@@ -154,8 +154,8 @@ The CI image is placed for wire length alone (`--no-tmdriv`), so its timing
 is printed and not judged. An earlier CI run of commit c35b46d failed
 because its timing-driven route was still running at its 90-minute
 time-out (`runs/ci_image_c457668.md`). CI passed on fresh clones of
-01ccc6e, c457668 and 5718a13 in 35.2, 26.9 and 11.5 minutes, the last on a
-less loaded machine (same record).
+01ccc6e, c457668, 5718a13 and 9a22fca in 35.2, 26.9, 11.5 and 12.5
+minutes, the last two on a less loaded machine (same record).
 
 `make release` runs every full-size step from committed files (the
 protocol models, the rates, the out-of-context runs, the four seeds, the
@@ -185,4 +185,4 @@ own, at the commits given above.
 | Area | 61,700 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 11.5 minutes on a fresh clone of 5718a13, and 26.9 minutes on a loaded machine at c457668, against the twenty minutes aimed at, because the synthesis (8 to 10 minutes) and the route of the CI image (13 to 17 minutes) run one after the other |
+| CI time | 12.5 minutes on a fresh clone of 9a22fca, and 26.9 minutes on a loaded machine at c457668, against the twenty minutes aimed at, because the synthesis (8 to 10 minutes) and the route of the CI image (13 to 17 minutes) run one after the other |

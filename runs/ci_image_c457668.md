@@ -97,3 +97,13 @@ running beside it, and passed in 688 s. The CI set passed 37 of 37, router2
 took 107 s, the crossing check passed on all 12 pairs and the image packed
 (1,362,526 bytes). The CI image reached 41.96 MHz on the core clock and
 121.74 MHz on the SRAM clock, not judged.
+
+## Trial at 9a22fca
+
+`.ci/run` ran on a fresh clone of commit 9a22fca (the receive path's
+specification page on top of 7d5c922, no design or flow change) with an
+empty HOME on an otherwise idle machine, and passed in 750 s. The CI set
+passed 37 of 37, router2 took 116 s, the crossing check passed on all 12
+pairs and the image packed with the same size and clock figures as the
+trial of 5718a13. The one failure that `make unit-cdc` reports is the
+listed registered-read case.
