@@ -44,6 +44,9 @@ def list_tests(binary):
         fields = line.split()
         if not fields or not TEST_NAME.match(fields[0]):
             raise ReportError(f"cannot parse line {number} of the test list: {line!r}")
+        # the full-length tests run outside the whole list
+        if len(fields) > 1 and fields[1] == "full":
+            continue
         names.append(fields[0])
     if not names:
         raise ReportError("the test list is empty")

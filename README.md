@@ -104,8 +104,8 @@ and each is caught (`doc/verification.rst`).
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list (`make tb-all`, 45 tests) | 45 of 45 pass at aeeb68c | `runs/coverage_aeeb68c.md` |
-| Line coverage (`make coverage`) | 1,946 of 1,995 lines, 97.5% (bar 90%) at aeeb68c | `runs/coverage_aeeb68c.md` |
+| Whole test list (`make tb-all`, 46 tests) | 46 of 46 pass on the design of 4f9594d | `runs/coverage_4f9594d.md` |
+| Line coverage (`make coverage`) | 1,949 of 1,998 lines, 97.5% (bar 90%) on the design of 4f9594d | `runs/coverage_4f9594d.md` |
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
 | Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs | `runs/xcheck_top_a3bc0e9.md` |
 | Smoke test on the synthesized netlist (`make netlist-smoke`) | `reset_values` passes, 384 of 384 points and 504 of 504 pixel writes | `runs/netlist_smoke_534dc1e.md` |
@@ -175,7 +175,7 @@ own, at the commits given above.
 | Trace capture | not built |
 | Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic. For the same reason the netlist smoke test can run only `reset_values` |
 | Registered read of `pg_async_fifo` | `make unit-cdc` lists one failure: the page says `rd_data` still shows the word just read in the bubble, which fails when three write periods are shorter than one read period. No user samples `rd_data` in the bubble, and the SRAM wrapper's clocks are inside the bound |
-| Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`). The whole list and coverage have not been run on 4f9594d; its lane queue passed the lane unit tests, lint and the CI set |
+| Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`). |
 | Lane recovery after the clear | in the long four-state runs, heads that run through the history clear fill the lane queues and drop shots for a while after the clear (`runs/xcheck_top_a3bc0e9.md`); counted and within the specification, but slow |
 | Crosstalk scene at full length | three points fewer than the ideal-front-end model in the crosstalk scene, untraced (`runs/full_length_7eb6dc1.md`); the test judges against the model fed with the observed stream and passes |
 | Later change (per-head interferer count) | not started |
