@@ -64,6 +64,7 @@ $(PNR_DIR)/pg_top.config: $(PNR_DIR)/inputs.sha256
 	  echo "pnr: nextpnr exited with $$status, log in $(PNR_DIR)/nextpnr.log"; \
 	  $(PYTHON) scripts/timing_report.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log \
 	    $(addprefix --target ,$(TIMING_TARGETS)) || status=1; \
+	  $(PYTHON) scripts/crossing_check.py $(PNR_DIR)/report.json || status=1; \
 	  [ $$status -eq 0 ] && mv $@.tmp $@
 
 pnr: $(PNR_DIR)/pg_top.config
@@ -93,7 +94,7 @@ pnr-seeds: $(SYNTH_DIR)/pg_top.json
 	for seed in $(RELEASE_SEEDS); do \
 	  if [ -f $(BUILD)/pnr/seed$$seed/pg_top.config ] && grep -q "^timing_report: PASS" $(BUILD)/pnr/seed$$seed/make.log; \
 	  then passed="$$passed $$seed"; else failed="$$failed $$seed"; fi; \
-	  grep "^timing_report:\|^pnr:" $(BUILD)/pnr/seed$$seed/make.log | sed "s/^/pnr-seeds: seed $$seed: /"; \
+	  grep "^timing_report:\|^crossing_check:\|^pnr:" $(BUILD)/pnr/seed$$seed/make.log | sed "s/^/pnr-seeds: seed $$seed: /"; \
 	done; \
 	echo "pnr-seeds: met on:$${passed:- none}, missed on:$${failed:- none}"; \
 	first=$(firstword $(RELEASE_SEEDS)); \
