@@ -16,7 +16,7 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 TIMING_TARGETS := core_clk=50 sram_clk=133.333333 tx_clk=125 rgmii_rxc=125 \
   head_clk[0]=75 head_clk[1]=75 head_clk[2]=75 head_clk[3]=75
 
-.PHONY: synth pnr pack ooc $(addprefix ooc-unit-,$(OOC_UNITS)) timing-report pnr-seeds pins pins-doc fpga-check fpga-lint FORCE
+.PHONY: synth utilization pnr pack ooc $(addprefix ooc-unit-,$(OOC_UNITS)) timing-report pnr-seeds pins pins-doc fpga-check fpga-lint FORCE
 checks: fpga-check
 lint: fpga-lint
 
@@ -40,6 +40,10 @@ synth: $(SYNTH_DIR)/pg_top.json
 	@grep -E "^ +[0-9]+ +(cells$$|[A-Z])" $(SYNTH_DIR)/stat.txt \
 	  || { echo "synth: no cell counts in $(SYNTH_DIR)/stat.txt"; exit 1; }
 	@$(PYTHON) scripts/pll_check.py $(SYNTH_DIR)/pg_top.json
+
+# LUTs, flip-flops and block RAMs per unit against the specification's estimates
+utilization: $(SYNTH_DIR)/pg_top.json
+	@$(PYTHON) scripts/unit_utilization.py $<
 
 # place and route on one seed
 # router2 finishes the whole design where the default router does not converge
