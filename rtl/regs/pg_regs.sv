@@ -49,6 +49,17 @@ module pg_regs
   input  logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters,
   input  logic [LANES-1:0][31:0]             queue_full_drops,
   input  logic [2:0][31:0]                   packer_counters,
+  input  logic [6:0][31:0]                   rx_counters_gray,
+  input  logic [2:0][31:0]                   decoder_counters,
+
+  // MDIO master
+  output logic                               mdio_start,
+  output logic                               mdio_read,
+  output logic [4:0]                         mdio_phy_address,
+  output logic [4:0]                         mdio_register_address,
+  output logic [15:0]                        mdio_write_data,
+  input  logic                               mdio_busy,
+  input  logic [15:0]                        mdio_read_data,
 
   // domain resets
   output logic [7:0]                         domain_reset_req
@@ -104,6 +115,7 @@ module pg_regs
       16'h0015: read_word = ip_host;
       16'h0016: read_word = {point_source_port, point_destination_port};
       16'h0017: read_word = 32'(command_port);
+      16'h0019: read_word = {15'd0, mdio_busy, mdio_read_data};
       16'b0000_0001_00??_0000: read_word = 32'(pending_params[head].w_before);
       16'b0000_0001_00??_0001: read_word = 32'(pending_params[head].w_after);
       16'b0000_0001_00??_0010: read_word = 32'(pending_params[head].code_tol);
@@ -127,6 +139,16 @@ module pg_regs
         else if (reg_addr[3:0] < 4'(LANE_COUNTERS)) read_word = lane_counters[lane][reg_addr[3:0]];
       end
       16'h0600, 16'h0601, 16'h0602: read_word = packer_counters[reg_addr[1:0]];
+      16'b0000_0110_0001_0???: begin
+        if (reg_addr[2:0] == 3'd7) begin
+          read_word = decoder_counters[0];
+        end else begin
+          read_word = rx_counters_gray[reg_addr[2:0]];
+          read_gray = 1'b1;
+        end
+      end
+      16'h0618: read_word = decoder_counters[1];
+      16'h0619: read_word = decoder_counters[2];
       default: ;
     endcase
   end
@@ -175,6 +197,25 @@ module pg_regs
           16'b0000_0001_00??_1000: if (reg_wdata == 32'd1) commit[head] <= 1'b1;
           default: ;
         endcase
+      end
+    end
+  end
+
+  // start an MDIO frame
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mdio_start            <= 1'b0;
+      mdio_read             <= 1'b0;
+      mdio_phy_address      <= '0;
+      mdio_register_address <= '0;
+      mdio_write_data       <= '0;
+    end else begin
+      mdio_start <= accept && reg_write && reg_addr == 16'h0018;
+      if (accept && reg_write && reg_addr == 16'h0018) begin
+        mdio_read             <= reg_wdata[31];
+        mdio_phy_address      <= reg_wdata[25:21];
+        mdio_register_address <= reg_wdata[20:16];
+        mdio_write_data       <= reg_wdata[15:0];
       end
     end
   end

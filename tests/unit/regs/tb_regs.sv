@@ -45,6 +45,15 @@ module tb_regs
   logic [LANES-1:0][31:0]             queue_full_drops;
   logic [2:0][31:0]                   packer_counters;
   logic [7:0]                         domain_reset_req;
+  logic [6:0][31:0]                   rx_counters_gray = '0;
+  logic [2:0][31:0]                   decoder_counters = '0;
+  logic                               mdio_start;
+  logic                               mdio_read;
+  logic [4:0]                         mdio_phy_address;
+  logic [4:0]                         mdio_register_address;
+  logic [15:0]                        mdio_write_data;
+  logic                               mdio_busy = 1'b0;
+  logic [15:0]                        mdio_read_data = '0;
 
   pg_regs dut (.*);
 
