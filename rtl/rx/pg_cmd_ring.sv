@@ -36,11 +36,12 @@ module pg_cmd_ring (
   pg_reset_sync rx_link_reset (.clk(rx_clk), .arst_n(both_rst_n), .rst_n(rx_link_rst_n));
   pg_reset_sync core_link_reset (.clk(core_clk), .arst_n(both_rst_n), .rst_n(core_link_rst_n));
 
-  // Track the slot that the decoder holds. The core-side flag is cleared by
-  // a core reset alone, so a slot taken before an rx reset stays held until
-  // its done. The ring-side flag is cleared by either reset, and a done
-  // reaches the counts only while it is set, so the done of a slot that a
-  // reset cleared never retires a slot of the new ring.
+  // Track the slot that the decoder holds. The core-side flag follows the
+  // decoder's take and is cleared by a core reset alone, so a slot taken
+  // before an rx reset stays held until its done. The ring-side flag is
+  // cleared by either reset, and a done reaches the counts only while it is
+  // set, so the done of a slot that a reset cleared retires no slot of the
+  // new ring. A take while available is low never reaches the counts.
   logic ring_available;
   logic ring_take;
   logic holding;
@@ -51,7 +52,7 @@ module pg_cmd_ring (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) holding <= 1'b0;
-    else holding <= (holding & !done) | ring_take;
+    else holding <= (holding & !done) | take;
   end
 
   always_ff @(posedge core_clk or negedge core_link_rst_n) begin
