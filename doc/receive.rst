@@ -60,9 +60,12 @@ Frame checks
 destination address to the end of the FCS to the filter and checks the
 FCS (CRC-32, the Ethernet polynomial, reflected, initial value and final
 XOR of all ones) over the frame. A frame fails when its FCS is wrong, when
-``gmii_rx_er`` is high in any byte of it, or when it is shorter than 64 or
-longer than 1,518 bytes with the FCS. A frame is judged only at its end, so
-nothing of it reaches the ring before the FCS has been checked.
+``gmii_rx_er`` is high in any byte of it from the preamble on, or when it
+is shorter than 64 or longer than 1,518 bytes with the FCS. A frame is
+judged only at its end, when ``gmii_rx_dv`` falls, so no slot is committed
+before the FCS has been checked. A burst whose first byte is not 0x55, or
+that ends before its SFD, is not a frame and is not counted. After a reset
+the MAC waits until ``gmii_rx_dv`` is low before it looks for a preamble.
 
 ``pg_rx_filter`` checks the fields below in the order of the table. The
 first check that fails decides which counter counts the frame. A frame with
@@ -104,20 +107,27 @@ discarded, and the slot that it was written into stays free.
        zero, or a wrong checksum over the pseudo-header, header and payload
      - UDP errors
    * - ring
-     - no slot was free when the frame's first byte arrived
+     - no slot was free when the frame's first byte arrived, or a core
+       reset cleared the ring during the frame
      - commands dropped, ring full
 
 Every frame that the MAC sees is counted once in frames received, and once
-in exactly one of the other counters or in commands accepted. A frame that
-finds no free slot is still checked and counted by its first failed check,
-so only a frame that would have been accepted counts as dropped. Bytes
-after the IPv4 total length (the Ethernet padding of a short frame) are
-ignored, and the TTL, the identification, DF and the type of service may
-have any value. A zero UDP
+in exactly one of the other counters or in commands accepted. Both counts
+step together at the frame's end. A frame that finds no free slot is still
+checked and counted by its first failed check, so only a frame that would
+have been accepted counts as dropped. Bytes after the IPv4 total length
+(the Ethernet padding of a short frame) are ignored, but the total length
+must leave at least the four FCS bytes in the frame. The TTL, the
+identification, DF and the type of service may have any value. A zero UDP
 checksum means that the sender did not compute one. Commands must carry a
 checksum, because the specification drops a datagram with a bad checksum
 before any register changes, so the command port treats zero as a failed
 check.
+
+The checks run as the bytes arrive. The filter sums the IPv4 header and the
+UDP datagram with the pseudo-header one byte a cycle, and folds both sums
+while the FCS bytes arrive, so every check has its result when the frame
+ends.
 
 MAC_LOCAL, IP_LOCAL and CMD_PORT reach the rx domain through two-flop
 synchronizers. They are quasi-static, so you must not change them while
@@ -152,19 +162,68 @@ The ring has four slots. Slot s holds words 512s to 512s + 511 of a
      - UDP payload, first byte in bits 31:24, the last word padded with
        zero bytes
 
-The counts cross as Gray codes in ``pg_packer_ring``, with the rx side as
-the writer and the core side as the reader. A slot is committed in the rx
-cycle after the frame's last byte and seen by the decoder at most four core
-cycles later. The decoder frees a slot once the last word of its response
-has been taken by the packer. The four slots are the outstanding-command
-window: a command arriving while four commands are in the ring or in the
-decoder is dropped and counted, and it changes no register and gets no
-response.
+The filter takes ``ring_write_free`` and ``ring_write_slot`` at a frame's
+first byte and writes the frame into that slot as its fields arrive: words
+1 and 2 after the source MAC, words 5 to 7 next, word 3 after the source
+address, word 4 after the source port, word 0 after the UDP length, and
+each payload word after its fourth byte or the datagram's last byte. Every
+frame that finds a free slot writes its words 0 to 7, whatever its checks
+give, and only a frame that passes every check commits the slot. A frame
+that finds no free slot writes nothing, so a slot that the decoder holds is
+never overwritten.
 
-A reset of rx or core clears the ring on both sides, so commands not yet
-decoded get no response, and both sides stay not-ready until both have left
-reset. The frame being received when rx leaves reset is dropped, because its
-start was not seen.
+The counts cross as Gray codes in ``pg_packer_ring``, with the rx side as
+the writer and the core side as the reader. ``ring_commit`` is high for one
+rx cycle from the third rx edge after the edge that takes the frame's last
+FCS byte from ``gmii_rxd``, and the written count steps at the fourth edge.
+The frame's counter steps at the same edge and its Gray code one edge
+later. The decoder sees ``available`` at most four core cycles after the
+written count has stepped.
+
+The decoder raises ``take`` for one core cycle while ``available`` is high,
+and ``read_slot`` then names the slot that it took. It reads the slot with
+``rd_addr`` set to ``{read_slot, word}``, and the word follows one core
+cycle after ``rd_en``. It raises ``done`` once for each take, after the
+last word of the command's response has been taken by the packer, which
+frees the slot. A take while ``available`` is low does not reach the
+counts. The four slots are the outstanding-command window: a command
+arriving while four commands are in the ring or in the decoder is dropped
+and counted, and it changes no register and gets no response.
+
+A reset of rx or core clears the ring on both sides. ``pg_cmd_ring``
+combines ``rx_rst_n`` and ``core_rst_n`` into a ``pg_reset_sync`` on each
+side, so both sides assert together and each releases on its own clock.
+Each side then waits until it has seen the other side out of reset through
+a two-flop synchronizer. ``ring_write_free`` and ``available`` stay low
+until then, and a frame can take a slot, or the decoder a command, in the
+first cycle in which they are high.
+
+A slot that the decoder has taken stays held through an rx reset. The
+hold is cleared by its ``done`` or by a core reset, and ``ring_write_free``
+stays low after an rx reset until the hold has cleared, so a frame that
+arrives meanwhile finds no free slot. The ``done`` of that slot does not
+reach the cleared counts.
+
+.. list-table:: Commands in flight at a reset
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rx
+     - The frame being received is lost and not counted, and the rx
+       counters are cleared. The frame that is running when rx leaves
+       reset is skipped, because its start was not seen. Committed slots
+       that the decoder has not taken are lost and get no response. A slot
+       that the decoder holds is finished, and frames that would have been
+       accepted before its ``done`` count as commands dropped.
+   * - core
+     - Committed slots that the decoder has not taken are lost, and the
+       decoder's hold is cleared. The frame being received is still checked
+       and counted, but it is not committed, and it counts as commands
+       dropped if it passes every check. The rx counters keep counting.
+
+A commit that reaches the ring in the cycle in which a reset asserts is
+counted as accepted and is then lost with the ring.
 
 Command decoder
 ---------------
@@ -355,7 +414,8 @@ Ports
      - one rx cycle, commits the slot of a frame that passed
    * - ``counters_gray[6:0][31:0]``
      - out
-     - the rx counters 0x0610 to 0x0616 as Gray codes
+     - the rx counters 0x0610 to 0x0616 as Gray codes, element 0 for
+       0x0610, each stepping at most once an rx cycle
 
 .. list-table:: ``pg_cmd_ring``
    :header-rows: 1
@@ -363,15 +423,24 @@ Ports
    * - Port
      - Dir
      - Content
-   * - ``rx_clk``, ``rx_rst_n``, and the write side above
+   * - ``rx_clk``, ``rx_rst_n``
      - in
-     - writes and commits
+     - receive clock and its domain reset
+   * - ``ring_wr_en``, ``ring_wr_addr[10:0]``, ``ring_wr_data[31:0]``
+     - in
+     - slot writes from ``pg_rx``
+   * - ``ring_write_free``, ``ring_write_slot[1:0]``
+     - out
+     - to ``pg_rx``
+   * - ``ring_commit``
+     - in
+     - from ``pg_rx``
    * - ``core_clk``, ``core_rst_n``
      - in
      - core clock and reset
    * - ``available``, ``take``, ``done``, ``read_slot[1:0]``
      - out, in, in, out
-     - a committed slot waits, the decoder starts it, the decoder frees it
+     - a committed slot waits, the decoder takes it, the decoder frees it
    * - ``rd_en``, ``rd_addr[10:0]``, ``rd_data[31:0]``
      - in, in, out
      - slot reads, data one core cycle after ``rd_en``
