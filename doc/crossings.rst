@@ -66,6 +66,24 @@ Crossing list
      - core, tx
      - buffer ring, Gray-coded slot counts both ways
      - 1
+   * - Command ring (2,048 x 32 bits, 4 slots)
+     - rx, core
+     - buffer ring, Gray-coded slot counts both ways
+     - 1
+   * - Command ring readiness (rx side out of reset, core side free of a
+       held slot)
+     - rx, core and core, rx
+     - two-flop on a level
+     - 2
+   * - Receive counters (7 x 32 bits)
+     - rx, core
+     - two-flop on Gray-coded counters
+     - 1
+   * - Local MAC, IPv4 address and command port
+     - core, rx
+     - two-flop on quasi-static fields, written only while no command
+       arrives
+     - 1
    * - Addresses and ports for the frame headers
      - core, tx
      - two-flop on quasi-static fields, written only while no datagram is sent
@@ -82,13 +100,17 @@ Crossing list
      - core, every domain
      - asynchronous assertion, release through ``pg_reset_sync``
      - 8
+   * - tx and rx resets for the command decoder
+     - tx, core and rx, core
+     - asynchronous assertion, release through ``pg_reset_sync``
+     - 2
    * - Handshake resets of the queues and rings
      - each side, the other side
      - asynchronous assertion, release through ``pg_reset_sync``
-     - 21
+     - 23
 
-Not built yet: the command ring from rx to core and the SRAM event FIFO to
-trace capture, which the command path and trace capture add.
+Not built yet: the SRAM event FIFO to trace capture, which trace capture
+adds.
 
 Bound
 -----
@@ -110,6 +132,8 @@ looser bound of their settling time, but they are held to the same figure.
    * - core and sram
      - 7.50 ns
    * - core and tx
+     - 8.00 ns
+   * - rx and core
      - 8.00 ns
 
 ``scripts/crossing_check.py`` reads the nextpnr report of a routed image. It

@@ -21,6 +21,7 @@ BOUNDS = {
     ("head2", "core"): 13.33, ("head3", "core"): 13.33,
     ("core", "sram"): 7.50,
     ("core", "tx"): 8.00,
+    ("rx", "core"): 8.00,
 }
 
 
