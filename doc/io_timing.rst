@@ -36,8 +36,8 @@ Figures
        Characteristics. Assumed, table not read for this page.
    * - Generic X1 DDR input, clock and data centered at the pins, setup and
        hold at the pins
-     - not known
-     - same table, not read
+     - 0.5 ns and 0.5 ns
+     - assumed, because the same table was not read
    * - ``ODDRX1F``, clock to pad driver
      - 0.739 to 0.743 ns
      - Project Trellis timing database, speed grade 8, as on the SRAM
@@ -73,6 +73,9 @@ Figures
        at its pins (TsetupR, TholdR), minimum
      - 1.0 ns and 1.0 ns
      - same
+   * - PHY receive clock delay
+     - on, RXC delayed inside the PHY (RGMII-ID)
+     - assumed setting of the PHY that the board will carry
 
 Head links
 ----------
@@ -144,23 +147,47 @@ FPGA supplies it.
 RGMII receive
 -------------
 
-RXC enters on the PCLK pin L19 and clocks ``IDDRX1F`` cells on the global
-clock network. The PHY delays RXC into the middle of each nibble, so the
-interface is centered at the FPGA pins with at least 1.0 ns of setup and
-1.0 ns of hold after the board. Each data and control pin has the fixed
-input delay of centered X1 capture (``DELAYG`` with ``DEL_MODE``
-SCLK_CENTERED). The link runs at 250 Mb/s per pin, exactly the rating of the
-generic X1 input, and this budget adds no assumed margin to it.
+The PHY sends RXD[3:0] and RX_CTL at double data rate with RXC, the low
+nibble and RX_DV on the rising edge and the high nibble and RX_DV xor RX_ER
+on the falling edge. It runs in the clock delay mode of RGMII v2.0 with the
+delay in the transmitter (RGMII-ID), so it delays RXC inside and drives it
+into the middle of each nibble. You must turn the PHY's receive clock delay
+on, by its strap or over MDIO, because the FPGA adds no clock delay of its
+own. The RGMII figures apply at both edges of RXC, so its duty cycle is
+already inside them.
+
+RXC enters on the PCLK pin L19 and clocks the ``IDDRX1F`` cells through the
+global clock network. Each data and control pin has the fixed input delay
+of centered X1 capture (``DELAYG`` with ``DEL_MODE`` SCLK_CENTERED), which
+is taken to be the configuration that the data sheet's centered setup and
+hold are for. The link runs at 250 Mb/s per pin, exactly the rating of the
+generic X1 input, so the budget has only the PHY's own window to spend.
+
+The PHY's window of TsetupT and TholdT reaches the FPGA pins less the board
+skew. The X1 centered setup and hold (tSU, tHO) then come off each side.
 
 .. code-block:: text
 
-   setup margin = TsetupR - tSU(X1 centered) = 1.0 ns - tSU
-   hold margin  = TholdR  - tHO(X1 centered) = 1.0 ns - tHO
+   at the FPGA pins = 1.2 - 0.1 = 1.1 ns setup and 1.1 ns hold, against TsetupR and TholdR 1.0 ns
+   setup margin     = 1.1 - tSU = 1.1 - 0.5 = 0.6 ns
+   hold margin      = 1.1 - tHO = 1.1 - 0.5 = 0.6 ns
 
-The X1 centered setup and hold figures are not known here, so this budget is
-open. It closes if the data sheet gives each of them at or below 1.0 ns at
-250 Mb/s. The X2 figures of 0.32 ns at 800 Mb/s do not apply to the X1 path,
-which has no edge clock.
+.. list-table:: RGMII receive budget
+   :header-rows: 1
+
+   * - Check
+     - Margin
+   * - Setup and hold at the FPGA pins, against the RGMII receiver figures
+     - 0.1 ns
+   * - Setup at the ``IDDRX1F`` (tSU assumed)
+     - 0.6 ns
+   * - Hold at the ``IDDRX1F`` (tHO assumed)
+     - 0.6 ns
+
+The margins rest on the assumed 0.5 ns for tSU and tHO. The budget holds for
+any data sheet figure up to 1.1 ns each, and it must be evaluated again once
+the figure has been read. The X2 figures of 0.32 ns at 800 Mb/s do not
+apply to the X1 path, which has no edge clock.
 
 Open items
 ----------
@@ -171,8 +198,12 @@ Open items
    * - Item
      - Reason
    * - RGMII receive budget
-     - the X1 centered setup and hold figures of the data sheet were not
-       read
+     - the X1 centered setup and hold are assumed at 0.5 ns each, because
+       the data sheet table was not read. The budget closes for any figure
+       up to 1.1 ns.
+   * - PHY receive clock delay
+     - no PHY has been chosen, so the RGMII-ID setting is assumed, and its
+       strap or register is not known
    * - Head and RGMII figures of the transmitters and the board
      - no head transmitter, PHY or board has been chosen, so they are
        assumed
