@@ -2,9 +2,7 @@
 
 module pg_cmd_ring (
   input  logic        rx_clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        rx_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        ring_wr_en,
   input  logic [10:0] ring_wr_addr,
   input  logic [31:0] ring_wr_data,
@@ -13,9 +11,7 @@ module pg_cmd_ring (
   input  logic        ring_commit,
 
   input  logic        core_clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   output logic        available,
   input  logic        take,
   input  logic        done,

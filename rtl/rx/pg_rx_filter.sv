@@ -85,14 +85,17 @@ module pg_rx_filter (
   logic        length_ok;
 
   // place the byte in its lane of the payload word
+  logic [1:0]  lane;
   logic [31:0] next_word;
   logic        in_udp;
   logic        in_payload;
   logic        last_byte;
 
+  assign lane = position[1:0] ^ 2'b10;
+
   always_comb begin
     next_word = payload_word;
-    unique case (position[1:0] ^ 2'b10)
+    unique case (lane)
       2'd0: next_word = {byte_data, 24'b0};
       2'd1: next_word[23:16] = byte_data;
       2'd2: next_word[15:8]  = byte_data;
@@ -226,7 +229,7 @@ module pg_rx_filter (
         // write the payload a word at a time, the last word padded with zeros
         if (in_payload) begin
           payload_word <= next_word;
-          if (slot_ok && is_ipv4 && length_ok && (position[1:0] == 2'd1 || last_byte)) begin
+          if (slot_ok && is_ipv4 && length_ok && (lane == 2'd3 || last_byte)) begin
             ring_wr_en      <= 1'b1;
             ring_wr_addr    <= {slot, payload_address};
             ring_wr_data    <= next_word;
