@@ -16,3 +16,10 @@ lint-rx:
 	  verilator --lint-only -Wall --top-module $$top $(RX_COMMON) $(RX_SOURCES); \
 	done
 	@echo "lint-rx: clean"
+
+# Time the rx path alone a third above its clock, and the command ring with
+# the core side at 67 MHz.
+.PHONY: ooc-rx
+ooc-rx:
+	scripts/ooc.sh -s $(or $(SEED),1) pg_rx 167 rtl/rx/pg_mac_rx.sv rtl/rx/pg_rx_filter.sv rtl/rx/pg_rx.sv
+	scripts/ooc.sh -s $(or $(SEED),1) -c rx_clk=167 -c core_clk=67 pg_cmd_ring 167 $(RX_SOURCES)
