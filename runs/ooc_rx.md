@@ -23,7 +23,7 @@ timing_report: PASS
 ```
 
 Of the flip-flops of `pg_rx`, 448 hold the seven 32-bit counters and their
-Gray codes, and 96 pairs are the synchronizers of the address fields. The
+Gray codes, and 192 are the two-flop synchronizers of the 96 address field bits. The
 specification's estimate for the whole unit (receive path, decoder and
 register bus) is 2,800 LUTs and 4 RAMs, and the ring takes the 4 EBR.
 
