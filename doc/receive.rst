@@ -166,11 +166,11 @@ The filter takes ``ring_write_free`` and ``ring_write_slot`` at a frame's
 first byte and writes the frame into that slot as its fields arrive: words
 1 and 2 after the source MAC, words 5 to 7 next, word 3 after the source
 address, word 4 after the source port, word 0 after the UDP length, and
-each payload word after its fourth byte or the datagram's last byte. Every
-frame that finds a free slot writes its words 0 to 7, whatever its checks
-give, and only a frame that passes every check commits the slot. A frame
-that finds no free slot writes nothing, so a slot that the decoder holds is
-never overwritten.
+each payload word after its fourth byte or the datagram's last byte. A
+frame that finds a free slot writes into it whatever its checks give, and
+only a frame that passes every check commits the slot. A frame that finds
+no free slot writes nothing, so a slot that the decoder holds is never
+overwritten.
 
 The counts cross as Gray codes in ``pg_packer_ring``, with the rx side as
 the writer and the core side as the reader. ``ring_commit`` is high for one
