@@ -1,7 +1,5 @@
 # Receive path and command ring
 
-RX_BUILD := $(BUILD)/rx
-
 RX_COMMON := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv
 RX_SOURCES := rtl/packer/pg_packer_ram.sv rtl/packer/pg_packer_ring.sv \
   rtl/rx/pg_mac_rx.sv rtl/rx/pg_rx_filter.sv rtl/rx/pg_rx.sv rtl/rx/pg_cmd_ring.sv
