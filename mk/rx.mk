@@ -13,6 +13,14 @@ lint-rx:
 	  echo "lint-rx: $$top"; \
 	  verilator --lint-only -Wall --top-module $$top $(RX_COMMON) $(RX_SOURCES); \
 	done
+	@mkdir -p $(BUILD)/rx
+	@set -e; for top in $(RX_TOPS); do \
+	  echo "lint-rx: yosys read_slang --top $$top"; \
+	  yosys -q -l $(BUILD)/rx/read_slang_$$top.log -p "read_slang --top $$top $(RX_COMMON) $(RX_SOURCES)" \
+	    -p "hierarchy -top $$top" -p proc > /dev/null 2>&1 \
+	    || { echo "lint-rx: read_slang failed, see $(BUILD)/rx/read_slang_$$top.log"; exit 1; }; \
+	  if grep -i "warning:" $(BUILD)/rx/read_slang_$$top.log; then echo "lint-rx: yosys warns on $$top"; exit 1; fi; \
+	done
 	@echo "lint-rx: clean"
 
 # Time the rx path alone a third above its clock, and the command ring with
