@@ -120,7 +120,6 @@ module pg_cmd_decoder (
   logic [15:0] answer_length;
   logic        answer_data;
   logic        answer_then_reset;
-  logic        slot_lost;
 
   // ring reads, two cycles from request to capture
   logic [3:0]  load_index;
@@ -154,8 +153,7 @@ module pg_cmd_decoder (
 
   assign bus_idle = !bus_valid && (!bus_pending || bus_rvalid);
 
-  // Take nothing until the decoder sees rx out of reset, so a slot taken is
-  // never counted as cleared.
+  // take nothing while an rx reset is seen, so a RESET of rx ends first
   assign take = (state == IDLE) && available && rx_core_rst_n;
 
   assign resp_valid = out_valid;
@@ -164,9 +162,8 @@ module pg_cmd_decoder (
   assign pop        = out_valid && resp_ready;
   assign spare_valid_next = pop ? (spare_valid && push) : (spare_valid || (push && out_valid));
 
-  // Free the slot once the packer has taken the last word. A slot cleared
-  // by an rx reset under the decoder is not freed again.
-  assign done = pop && out_last && !slot_lost;
+  // free the slot once the packer has taken the last word
+  assign done = pop && out_last;
 
   // check the command and pick its status
   logic [7:0]  check_status;
@@ -335,7 +332,6 @@ module pg_cmd_decoder (
     if (!core_rst_n) begin
       state             <= IDLE;
       slot              <= '0;
-      slot_lost         <= 1'b0;
       status            <= '0;
       rotation          <= '1;
       answer_length     <= '0;
@@ -376,14 +372,10 @@ module pg_cmd_decoder (
         data_ready <= 1'b1;
       end
 
-      // An rx reset clears the ring, so the slot in hand is no longer ours.
-      if (!rx_core_rst_n && state != IDLE) slot_lost <= 1'b1;
-
       unique case (state)
         IDLE: begin
           if (take) begin
             state      <= LOAD;
-            slot_lost  <= 1'b0;
             load_index <= '0;
             data_ready <= 1'b0;
           end
@@ -391,9 +383,7 @@ module pg_cmd_decoder (
 
         // read the slot header and the first data word
         LOAD: begin
-          if (slot_lost) begin
-            state <= IDLE;
-          end else if (load_index != 4'(LOAD_WORDS)) begin
+          if (load_index != 4'(LOAD_WORDS)) begin
             if (load_index == '0) slot <= read_slot;
             rd_en      <= 1'b1;
             rd_addr    <= {(load_index == '0) ? read_slot : slot, load_word(load_index)};
@@ -494,9 +484,7 @@ module pg_cmd_decoder (
 
         // write each data word as the ring delivers it, fetching the next
         WRITE_WORDS: begin
-          if (bus_idle && words_left != '0 && slot_lost) begin
-            state <= IDLE;
-          end else if (bus_idle && words_left != '0 && data_ready) begin
+          if (bus_idle && words_left != '0 && data_ready) begin
             bus_valid  <= 1'b1;
             bus_write  <= 1'b1;
             bus_addr   <= next_addr;
