@@ -236,9 +236,11 @@ neighbors leave reset in an order that it did not see with one reset net.
      - Buffers
      - Units that each take one
    * - core
-     - 12
-     - the eight lanes, the bridge, the packer's core side and the register
-       block in ``pg_gate``, and the SRAM wrapper's core side in ``pg_top``
+     - 14
+     - the eight lanes, the bridge, the packer's core side, the register
+       block (with the register bus arbiter and the MDIO master), the
+       command decoder and the command ring's core side in ``pg_gate``, and
+       the SRAM wrapper's core side in ``pg_top``
    * - sram
      - 1
      - the SRAM wrapper's SRAM side, in ``pg_top``
@@ -246,8 +248,8 @@ neighbors leave reset in an order that it did not see with one reset net.
      - 3
      - the packer's tx side, ``pg_udp_tx`` and ``pg_mac_tx``
    * - rx
-     - 0
-     - none, because the receive path is not built
+     - 2
+     - ``pg_rx`` and the command ring's rx side
    * - head h
      - 1 each
      - the head's receiver and its side of the head word FIFO

@@ -115,9 +115,10 @@ accepted point is in exactly one datagram, and it is on the wire within
 1 ms of its RETURN word's arrival. A datagram is sent when it holds 122
 points or when its oldest point is FLUSH_US microseconds old.
 
-Command datagrams arrive at the command port. The command path is not yet
-built, so in this release the registers are reached only through the
-register bus of the testbench.
+Command datagrams arrive at the command port, and their responses leave
+from it, as the receive path page gives. The registers are reached only by
+command in the FPGA image. The testbench can also reach them through the
+debug register port.
 
 Where requests meet
 -------------------
@@ -155,7 +156,13 @@ Where requests meet
    * - A lane's read of a pixel whose write is still in the SRAM pipeline
      - The read is held until the write completes.
    * - Commands beyond the outstanding window
-     - Dropped and counted, with no register changed and no response. Not
-       yet built.
+     - A command that arrives while four commands are in the ring or in the
+       decoder is dropped and counted in 0x0615, with no register changed
+       and no response.
+   * - A command's register access and a debug port access
+     - One at a time, in the order the arbiter takes them. When both wait,
+       the one that did not have the last access goes first. A READ or
+       WRITE of several words can therefore interleave with debug accesses
+       word by word.
    * - A register read of a counter in the cycle it counts
      - Either value.

@@ -1,9 +1,6 @@
 Receive path and command decoder
 ================================
 
-The receive path is specified here and not yet built. Until it is, the
-register bus is driven through the debug register port.
-
 Host commands reach the prototype as UDP datagrams on the RGMII port. The
 receive path checks each frame in the rx domain, writes the command of a
 frame that passes every check into a slot of the command ring, and commits
@@ -248,8 +245,8 @@ number, address and length.
    * - WRITE
      - length 1 to 365, payload at least 12 + 4 x length bytes, address +
        length at most 0x10000
-     - writes the data words from address up. Rotation 0xFFFFFFFF, since
-       pending registers take effect only at a commit
+     - writes the data words from address up, then answers. Rotation
+       0xFFFFFFFF, since pending registers take effect only at a commit
    * - COMMIT
      - address 0 to 3 (the head)
      - reads COMMIT_STATUS. If the head is armed, answers busy (0x02) with
@@ -272,24 +269,73 @@ number, address and length.
      -
      - answers 0x03
 
-A payload shorter than 12 bytes is answered with status 0x03, with its
-missing header bytes read as zero. A response to a failed check has no data
-words. The length field of a READ response gives the number of data words
-that follow.
+The checks are made in this order, and the first that fails gives the
+status: a payload shorter than 12 bytes (0x03), an unknown opcode or
+TRACE_READ (0x03), the length (0x03) and then the address (0x04). Header
+bytes beyond a short payload are read as zero. A response to a failed check
+has no data words. The length field of a READ response gives the number of
+data words that follow, so a refused READ carries length 0. Every other
+response carries the command's length.
 
-A COMMIT waits for the head's next ROTATION token, up to one rotation
-(100 ms at 1,800 bins). The decoder takes no other command meanwhile, so a
-host that sends more than three further commands during that wait loses the
-ones beyond the window.
+A COMMIT reads COMMIT_STATUS again as soon as each read is answered, and
+takes turns with the debug port on the bus while it waits. The wait ends at
+the head's next ROTATION token, up to one rotation (100 ms at 1,800 bins),
+or within the 10 us loss limit when the head goes lost. The decoder takes
+no other command meanwhile, so a host that sends more than three further
+commands during that wait loses the ones beyond the window.
 
-A RESET hands its response to the packer and waits until the response is
-committed (``resp_busy`` low) before it writes DOMAIN_RESET, so the response
-survives a reset of core, rx, sram or a head. A mask with tx is the other
-way round. The decoder writes DOMAIN_RESET first, waits until the response
-path is ready again after the tx release, and then hands the response,
-because a tx reset clears the datagram handoff. A mask with both core and
-tx would need both orders, so it is refused with status 0x04, and you reset
-the two domains with two commands.
+A RESET without tx hands its response to the packer, frees its slot when
+the last word is taken, and waits until the response is committed
+(``resp_busy`` low) before it writes DOMAIN_RESET, so the response survives
+a reset of core, rx, sram or a head. After a mask with rx it takes no
+command until it has seen the rx reset assert. A mask with tx is the other
+way round. The decoder writes DOMAIN_RESET first, waits until it has seen
+tx enter reset and leave it again, and then hands the response, which the
+packer takes once its response path is ready. A tx reset clears the
+datagram handoff, so responses to earlier commands that are committed but
+not yet on the wire are lost with it. If you need them, wait for them
+before you reset tx. A mask with both core and tx would need both orders,
+so it is refused with status 0x04, and you reset the two domains with two
+commands.
+
+The decoder sees the tx and rx resets through a ``pg_reset_sync`` each in
+``pg_gate``. A slot that the decoder holds survives an rx reset (see
+Command ring), so a command in hand when rx resets is finished and
+answered, and its ``done`` still follows the last word.
+
+.. list-table:: Decoder timing in core cycles after the cycle of ``take``, with the packer ready
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - first response word taken (PING, refused command, READ header)
+     - 15
+   * - first register request accepted, WRITE
+     - 15
+   * - first register request accepted, READ
+     - 19
+   * - each further register word of a READ or WRITE
+     - 3 more
+   * - each further response word
+     - 1 more
+   * - last word taken, PING or refused command
+     - 18
+   * - last word taken, 364-word READ
+     - 1,111
+   * - last word taken, 365-word WRITE
+     - 1,114
+   * - DOMAIN_RESET request, RESET with tx
+     - 17
+   * - DOMAIN_RESET request, RESET without tx
+     - 10 after its last word is taken
+
+A register word takes three cycles because the register block answers two
+cycles after it accepts a request and is ready again in the cycle after its
+answer. The decoder asks for the next word in the cycle after each answer,
+and for a READ only when its two-word response queue will have room for the
+answer. Words that the packer does not take at once wait in that queue, and
+the reads wait with them. A WRITE reads each data word from the ring while
+the register write before it is in flight.
 
 ARP
 ---
@@ -298,8 +344,9 @@ An ARP request for IP_LOCAL is answered with a raw response (``resp_raw``)
 to the requester's MAC. The reply is 28 bytes: hardware type 1, protocol
 type 0x0800, lengths 6 and 4, operation 2, sender MAC_LOCAL and IP_LOCAL,
 target the requester's MAC and IPv4 address. The packer pads the frame to
-60 bytes before the FCS. ARP replies are counted and get no command
-response.
+60 bytes before the FCS. An ARP reply is seven words, takes 21 core
+cycles from ``take`` to its last word, is counted in ARP replies and not
+in responses, and frees its slot like a response.
 
 Register bus arbiter
 --------------------
@@ -307,19 +354,40 @@ Register bus arbiter
 The register block has one bus with one request outstanding. The decoder
 and the debug register port of ``pg_gate`` share it through
 ``pg_reg_arbiter``, which passes one request at a time and returns its
-answer to the master that made it. When both masters wait, they take
-turns, so neither can hold the other off for more than one bus cycle. The debug port is tied idle in the FPGA image, and the
-testbench uses it to load scenes quickly.
+answer to the master that made it. The request, its ready and the answer
+pass through without a register, so a master that is alone on the bus sees
+the register block's own timing. When both masters wait, the one that did
+not have the last request goes first, so neither can hold the other off for
+more than one bus cycle. After a core reset the decoder goes first. The
+arbiter remembers which master owns the request in flight and gives the
+answer to that master alone.
+
+The debug port is tied idle in the FPGA image at the arbiter's input, so
+the image reaches its registers only by command and synthesis cannot fold
+a register to its reset value. The testbench uses the port to load scenes
+quickly and to place a register write in an exact core cycle.
 
 MDIO
 ----
 
 ``pg_mdio`` runs Clause 22 frames at 2.5 MHz (MDC is the core clock divided
-by 20). A write to MDIO_CONTROL starts a frame: 32 preamble ones, start 01,
-the operation (10 read, 01 write), the PHY and register addresses, the
-turnaround and 16 data bits. A write while a frame runs is ignored. MDIO is
-driven on the falling edge of MDC and sampled on the rising edge. MDIO has
-its pull-up on the board and the pin's internal pull-up.
+by 20, 10 cycles high and 10 low). A write to MDIO_CONTROL starts a frame:
+32 preamble ones, start 01, the operation (10 read, 01 write), the PHY and
+register addresses, the turnaround and 16 data bits. A write while a frame
+runs is ignored. MDC rests low between frames. A frame is 64 MDC periods,
+25.6 us, and MDIO_STATUS shows busy from the second cycle after the write
+is accepted, so any read that follows the write's answer sees it.
+
+MDIO is driven on the falling edge of MDC. In a read the master releases
+MDIO for the turnaround and the data bits, and it releases MDIO after the
+last bit of every frame. MDIO has its pull-up on the board and the pin's
+internal pull-up. The input passes a two-flop ``pg_sync``, so a read bit is
+taken two core cycles (40 ns) before MDC rises. The PHY drives its bit up
+to 300 ns after the rising edge before, so the bit has settled 60 ns before
+it is taken. The data of a read replaces MDIO_STATUS[15:0] when the frame ends.
+
+``pg_mdio`` is in ASIC form with ``mdc``, ``mdio_out``, ``mdio_oe`` and
+``mdio_in``. The bidirectional buffer (``BB``) is in ``pg_top``.
 
 Registers
 ---------
@@ -371,7 +439,7 @@ Registers
    * - 0x0617
      - responses
      - RO
-     - responses handed to the packer
+     - command responses, counted as the packer takes their last word
    * - 0x0618
      - refused commands
      - RO
@@ -382,8 +450,12 @@ Registers
      -
 
 The counters at 0x0610 to 0x0616 count in the rx domain and cross to the
-core domain as Gray codes, like the head counters. They are cleared by an rx
-reset. The others are cleared by a core reset.
+core domain as Gray codes through a two-flop ``pg_sync`` in ``pg_gate``.
+The register block converts them to binary when they are read, like the
+head counters. They are cleared by an rx reset. The decoder's counters at
+0x0617 to 0x0619 step in the cycle in which the packer takes the last word
+of a response or ARP reply, and they are cleared by a core reset. A READ
+that covers 0x0617 is counted after its own words have been read.
 
 Ports
 -----
@@ -451,33 +523,96 @@ Ports
    * - Port
      - Dir
      - Content
-   * - ring read side
-     -
-     - as on ``pg_cmd_ring``
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - core clock and the decoder's copy of the core reset
+   * - ``tx_core_rst_n``, ``rx_core_rst_n``
+     - in
+     - the tx and rx resets through a ``pg_reset_sync`` on ``core_clk``
+   * - ``available``, ``take``, ``done``, ``read_slot[1:0]``, ``rd_en``,
+       ``rd_addr[10:0]``, ``rd_data[31:0]``
+     - in, out, out, in, out, out, in
+     - ring read side, as on ``pg_cmd_ring``. ``take`` is combinational
+       from ``available``, ``rd_en`` and ``rd_addr`` are registered
    * - ``bus_valid``, ``bus_write``, ``bus_addr[15:0]``, ``bus_wdata[31:0]``
      - out
-     - register bus request, as on the registers page
+     - register bus request, as on the registers page, registered
    * - ``bus_ready``, ``bus_rvalid``, ``bus_rdata[31:0]``
      - in
      - register bus answer
-   * - ``resp_*``
-     -
-     - the packer's response port (packer page)
+   * - ``resp_valid``, ``resp_data[31:0]``, ``resp_last``
+     - out
+     - the packer's response port (packer page), registered
+   * - ``resp_raw``, ``resp_mac[47:0]``, ``resp_ip[31:0]``,
+       ``resp_src_port[15:0]``, ``resp_dst_port[15:0]``
+     - out
+     - held from the command's check to its last word
+   * - ``resp_ready``, ``resp_busy``
+     - in
+     - from the packer
    * - ``head_lost[3:0]``
      - in
      - ends the wait of a COMMIT to a head that goes lost
-   * - ``mac_local``, ``ip_local``, ``command_port``
+   * - ``mac_local[47:0]``, ``ip_local[31:0]``, ``command_port[15:0]``
      - in
      - ARP reply fields and the response's source port
-   * - ``responses``, ``refused``, ``arp_replies``
+   * - ``responses[31:0]``, ``refused[31:0]``, ``arp_replies[31:0]``
      - out
      - the core counters 0x0617 to 0x0619
+
+.. list-table:: ``pg_reg_arbiter`` (core domain)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Content
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - core clock and reset
+   * - ``decoder_valid``, ``decoder_write``, ``decoder_addr[15:0]``,
+       ``decoder_wdata[31:0]``, ``decoder_ready``, ``decoder_rvalid``,
+       ``decoder_rdata[31:0]``
+     - in, in, in, in, out, out, out
+     - the decoder's bus
+   * - ``debug_*``
+     - as ``decoder_*``
+     - the debug register port of ``pg_gate``
+   * - ``reg_valid``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``reg_ready``, ``reg_rvalid``, ``reg_rdata[31:0]``
+     - out, out, out, out, in, in, in
+     - the register block's bus
+
+.. list-table:: ``pg_mdio`` (core domain, parameter ``DIVIDE`` = 20)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Content
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - core clock and reset
+   * - ``start``
+     - in
+     - one cycle, from a write of MDIO_CONTROL
+   * - ``read``, ``phy_address[4:0]``, ``register_address[4:0]``,
+       ``write_data[15:0]``
+     - in
+     - MDIO_CONTROL fields, held by the register block
+   * - ``busy``, ``read_data[15:0]``
+     - out
+     - MDIO_STATUS
+   * - ``mdc``, ``mdio_out``, ``mdio_oe``
+     - out
+     - registered, to the pin and its buffer in ``pg_top``
+   * - ``mdio_in``
+     - in
+     - from the pin's buffer, synchronized inside
 
 Rates
 -----
 
 A command of 1,472 payload bytes takes 12.3 us on the wire. The decoder
-needs about three core cycles per register word and one per response word,
-so a 364-word READ takes about 30 us, and the response path sends it in
-12.3 us. Responses share the wire with the point datagrams, which take
-about 46% of it.
+needs three core cycles per register word, so a 364-word READ takes
+1,111 core cycles (22.2 us) from its take to its last word, and the
+response path sends it in 12.3 us. Responses share the wire with the point
+datagrams, which take about 46% of it.

@@ -2,11 +2,13 @@ Registers
 =========
 
 The register bus runs in the core domain with 16-bit word addresses and
-32-bit data. Until the command path is in place, the testbench drives this
-bus directly. A bus cycle is a request with ``reg_valid``, accepted when
+32-bit data. The command decoder and the testbench's debug register port
+share it through the register bus arbiter (see the receive path page). A
+bus cycle is a request with ``reg_valid``, accepted when
 ``reg_ready`` is high, and answered by one ``reg_rvalid`` pulse (with
 ``reg_rdata`` for a read) one or more cycles later. Only one request is
-outstanding.
+outstanding. An ordinary register is answered two cycles after its request
+is accepted, and the bus is ready again in the cycle after the answer.
 
 Reading an unused address returns zero. Writing a read-only register does
 nothing.

@@ -31,6 +31,9 @@ Folders
      - ``pg_packer``, ``pg_udp_tx``, ``pg_mac_tx``
    * - ``rtl/regs``
      - ``pg_regs``
+   * - ``rtl/rx``
+     - ``pg_rx`` with ``pg_mac_rx`` and ``pg_rx_filter``, ``pg_cmd_ring``,
+       ``pg_cmd_decoder``, ``pg_reg_arbiter``, ``pg_mdio``
    * - ``rtl``
      - ``pg_gate``
    * - ``fpga/cells``
@@ -167,12 +170,13 @@ Gate ports
      - in
      - 1, 1, 16, 32
      - core
-     - register bus request (testbench until the command path lands)
+     - debug register port, request (testbench only, tied idle in the
+       FPGA image)
    * - ``reg_ready``, ``reg_rvalid``, ``reg_rdata``
      - out
      - 1, 1, 32
      - core
-     - register bus answer
+     - debug register port, answer
    * - ``obs_token_valid``, ``obs_token``
      - out
      - 1, 136
@@ -180,6 +184,16 @@ Gate ports
      - every token the distributor hands to a lane and every SHOT that it
        broadcasts, bit 128 set on a SHOT that its lane refused, for trace
        capture and the testbench
+   * - ``mdc``, ``mdio_out``, ``mdio_oe``
+     - out
+     - 1, 1, 1
+     - core
+     - MDIO master, to the pin and its ``BB`` in ``pg_top``
+   * - ``mdio_in``
+     - in
+     - 1
+     - asynchronous
+     - MDIO pin, synchronized in ``pg_mdio``
    * - ``domain_reset_req``
      - out
      - 8
@@ -258,6 +272,15 @@ the lane side it drives ``tok_valid[L]``, ``tok[L]``, ``sched_valid``,
 ``sched``, ``sched_flush``, ``watermark`` and reads ``tok_free[L]``.
 The bridge also drives ``obs_token_valid`` and ``obs_token``, and exports
 the head counters and the lane queue-full drop counters.
+
+Receive path ports
+------------------
+
+The ports of ``pg_rx``, ``pg_cmd_ring``, ``pg_cmd_decoder``,
+``pg_reg_arbiter`` and ``pg_mdio`` are given in tables on the receive path
+page. ``pg_gate`` places all five. The debug register port reaches the
+register block through ``pg_reg_arbiter``, and the MDIO master is wired to
+the ``mdc`` and ``mdio_*`` ports.
 
 SRAM wrapper ports
 ------------------

@@ -90,6 +90,9 @@ module pg_top #(
   logic [7:0]                 gmii_rxd;
   logic                       gmii_rx_dv;
   logic                       gmii_rx_er;
+  logic                       mdio_out;
+  logic                       mdio_oe;
+  logic                       mdio_in;
 
   logic                       reg_valid;
   logic                       reg_write;
@@ -171,6 +174,10 @@ module pg_top #(
     .gmii_rxd         (gmii_rxd),
     .gmii_rx_dv       (gmii_rx_dv),
     .gmii_rx_er       (gmii_rx_er),
+    .mdc              (mdc),
+    .mdio_out         (mdio_out),
+    .mdio_oe          (mdio_oe),
+    .mdio_in          (mdio_in),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -247,19 +254,16 @@ module pg_top #(
     .gmii_rx_er   (gmii_rx_er)
   );
 
-  // Hold MDC low and MDIO released until the MDIO master is in place. The
-  // buffer is instantiated because a constant high-impedance assignment is
-  // folded to an undriven output.
-  assign mdc = 1'b0;
-
+  // MDIO pin, driven only while the master sends
   BB mdio_buffer (
-    .I (1'b0),
-    .T (1'b1),
-    .O (),
+    .I (mdio_out),
+    .T (!mdio_oe),
+    .O (mdio_in),
     .B (mdio)
   );
 
-  // Register bus, idle until the command path is in place
+  // Debug register port for the testbench. The image ties it idle, so its
+  // registers are reached only by command.
 `ifdef PG_TB_REG_PORT
   assign reg_valid          = tb_reg_valid;
   assign reg_write          = tb_reg_write;

@@ -2,8 +2,9 @@
 
 RX_COMMON := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv
 RX_SOURCES := rtl/packer/pg_packer_ram.sv rtl/packer/pg_packer_ring.sv \
-  rtl/rx/pg_mac_rx.sv rtl/rx/pg_rx_filter.sv rtl/rx/pg_rx.sv rtl/rx/pg_cmd_ring.sv
-RX_TOPS := pg_rx pg_cmd_ring
+  rtl/rx/pg_mac_rx.sv rtl/rx/pg_rx_filter.sv rtl/rx/pg_rx.sv rtl/rx/pg_cmd_ring.sv \
+  rtl/rx/pg_cmd_decoder.sv rtl/rx/pg_reg_arbiter.sv rtl/rx/pg_mdio.sv
+RX_TOPS := pg_rx pg_cmd_ring pg_cmd_decoder pg_reg_arbiter pg_mdio
 
 .PHONY: lint-rx
 lint: lint-rx
@@ -22,6 +23,19 @@ lint-rx:
 	  if grep -i "warning:" $(BUILD)/rx/read_slang_$$top.log; then echo "lint-rx: yosys warns on $$top"; exit 1; fi; \
 	done
 	@echo "lint-rx: clean"
+
+# The gate with every unit, packages first, as the testbench reads them
+GATE_LINT_FILES := $(filter-out fpga/%,$(shell scripts/sources.sh design))
+GATE_LINT_SOURCES := rtl/common/pg_lint.vlt rtl/lane/lint.vlt $(filter %_pkg.sv,$(GATE_LINT_FILES)) \
+  $(filter-out %_pkg.sv,$(GATE_LINT_FILES))
+
+.PHONY: lint-gate
+lint: lint-gate
+
+lint-gate:
+	@echo "lint-gate: pg_gate"
+	@verilator --lint-only -Wall $(GATE_LINT_SOURCES) --top-module pg_gate
+	@echo "lint-gate: clean"
 
 # Time the rx path alone a third above its clock, and the command ring with
 # the core side at 67 MHz.

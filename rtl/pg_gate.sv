@@ -31,6 +31,10 @@ module pg_gate
   input  logic [7:0]                gmii_rxd,
   input  logic                      gmii_rx_dv,
   input  logic                      gmii_rx_er,
+  output logic                      mdc,
+  output logic                      mdio_out,
+  output logic                      mdio_oe,
+  input  logic                      mdio_in,
 
   input  logic                      reg_valid,
   input  logic                      reg_write,
@@ -123,6 +127,10 @@ module pg_gate
   logic             packer_tx_rst_n;
   logic             udp_tx_rst_n;
   logic             mac_tx_rst_n;
+  logic             decoder_rst_n;
+  logic             ring_core_rst_n;
+  logic             rx_unit_rst_n;
+  logic             ring_rx_rst_n;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_head_reset
     pg_reset_buffer head_reset (.clk(head_clk[h]), .arst_n(head_rst_n[h]), .rst_n(head_unit_rst_n[h]));
@@ -138,6 +146,10 @@ module pg_gate
   pg_reset_buffer packer_tx_reset   (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(packer_tx_rst_n));
   pg_reset_buffer udp_tx_reset      (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(udp_tx_rst_n));
   pg_reset_buffer mac_tx_reset      (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(mac_tx_rst_n));
+  pg_reset_buffer decoder_reset     (.clk(core_clk), .arst_n(core_rst_n), .rst_n(decoder_rst_n));
+  pg_reset_buffer ring_core_reset   (.clk(core_clk), .arst_n(core_rst_n), .rst_n(ring_core_rst_n));
+  pg_reset_buffer rx_reset          (.clk(rx_clk),   .arst_n(rx_rst_n),   .rst_n(rx_unit_rst_n));
+  pg_reset_buffer ring_rx_reset     (.clk(rx_clk),   .arst_n(rx_rst_n),   .rst_n(ring_rx_rst_n));
 
   // Head receivers
   for (genvar h = 0; h < HEADS; h++) begin : g_head
@@ -264,7 +276,15 @@ module pg_gate
   logic [31:0] tx_ip_local;
   logic [31:0] tx_ip_host;
   logic [31:0] tx_udp_ports;
+  logic        resp_valid;
   logic        resp_ready;
+  logic [31:0] resp_data;
+  logic        resp_last;
+  logic        resp_raw;
+  logic [47:0] resp_mac;
+  logic [31:0] resp_ip;
+  logic [15:0] resp_src_port;
+  logic [15:0] resp_dst_port;
   logic        resp_busy;
 
   pg_packer packer (
@@ -276,15 +296,15 @@ module pg_gate
     .point_ready       (point_ready),
     .point             (point),
     .head_stale        (head_lost),
-    .resp_valid        (1'b0),
+    .resp_valid        (resp_valid),
     .resp_ready        (resp_ready),
-    .resp_data         (32'd0),
-    .resp_last         (1'b0),
-    .resp_raw          (1'b0),
-    .resp_mac          (48'd0),
-    .resp_ip           (32'd0),
-    .resp_src_port     (16'd0),
-    .resp_dst_port     (16'd0),
+    .resp_data         (resp_data),
+    .resp_last         (resp_last),
+    .resp_raw          (resp_raw),
+    .resp_mac          (resp_mac),
+    .resp_ip           (resp_ip),
+    .resp_src_port     (resp_src_port),
+    .resp_dst_port     (resp_dst_port),
     .resp_busy         (resp_busy),
     .flush_us          (flush_us),
     .mac_local         (mac_local),
@@ -356,22 +376,199 @@ module pg_gate
     .gmii_tx_er  (gmii_tx_er)
   );
 
+  // Receive path in the rx domain
+  logic                ring_wr_en;
+  logic [10:0]         ring_wr_addr;
+  logic [31:0]         ring_wr_data;
+  logic                ring_write_free;
+  logic [1:0]          ring_write_slot;
+  logic                ring_commit;
+  logic [6:0][31:0]    rx_counters_gray;
+  logic [6:0][31:0]    rx_counters_core;
+  logic [15:0]         command_port;
+
+  pg_rx rx (
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_unit_rst_n),
+    .gmii_rxd        (gmii_rxd),
+    .gmii_rx_dv      (gmii_rx_dv),
+    .gmii_rx_er      (gmii_rx_er),
+    .mac_local       (mac_local),
+    .ip_local        (ip_local),
+    .command_port    (command_port),
+    .ring_wr_en      (ring_wr_en),
+    .ring_wr_addr    (ring_wr_addr),
+    .ring_wr_data    (ring_wr_data),
+    .ring_write_free (ring_write_free),
+    .ring_write_slot (ring_write_slot),
+    .ring_commit     (ring_commit),
+    .counters_gray   (rx_counters_gray)
+  );
+
+  // Command ring from rx to core
+  logic        ring_available;
+  logic        ring_take;
+  logic        ring_done;
+  logic [1:0]  ring_read_slot;
+  logic        ring_rd_en;
+  logic [10:0] ring_rd_addr;
+  logic [31:0] ring_rd_data;
+
+  pg_cmd_ring ring (
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (ring_rx_rst_n),
+    .ring_wr_en      (ring_wr_en),
+    .ring_wr_addr    (ring_wr_addr),
+    .ring_wr_data    (ring_wr_data),
+    .ring_write_free (ring_write_free),
+    .ring_write_slot (ring_write_slot),
+    .ring_commit     (ring_commit),
+    .core_clk        (core_clk),
+    .core_rst_n      (ring_core_rst_n),
+    .available       (ring_available),
+    .take            (ring_take),
+    .done            (ring_done),
+    .read_slot       (ring_read_slot),
+    .rd_en           (ring_rd_en),
+    .rd_addr         (ring_rd_addr),
+    .rd_data         (ring_rd_data)
+  );
+
+  // rx counters, Gray-coded, converted on read by the register block
+  pg_sync #(.WIDTH(7 * 32)) rx_counters_sync (
+    .clk(core_clk), .rst_n(regs_rst_n), .d(rx_counters_gray), .q(rx_counters_core)
+  );
+
+  // tx and rx resets as the decoder sees them
+  logic tx_core_rst_n;
+  logic rx_core_rst_n;
+
+  pg_reset_sync tx_core_sync (.clk(core_clk), .arst_n(tx_rst_n), .rst_n(tx_core_rst_n));
+  pg_reset_sync rx_core_sync (.clk(core_clk), .arst_n(rx_rst_n), .rst_n(rx_core_rst_n));
+
+  // Command decoder
+  logic             decoder_valid;
+  logic             decoder_write;
+  logic [15:0]      decoder_addr;
+  logic [31:0]      decoder_wdata;
+  logic             decoder_ready;
+  logic             decoder_rvalid;
+  logic [31:0]      decoder_rdata;
+  logic [2:0][31:0] decoder_counters;
+
+  pg_cmd_decoder decoder (
+    .core_clk      (core_clk),
+    .core_rst_n    (decoder_rst_n),
+    .tx_core_rst_n (tx_core_rst_n),
+    .rx_core_rst_n (rx_core_rst_n),
+    .available     (ring_available),
+    .take          (ring_take),
+    .done          (ring_done),
+    .read_slot     (ring_read_slot),
+    .rd_en         (ring_rd_en),
+    .rd_addr       (ring_rd_addr),
+    .rd_data       (ring_rd_data),
+    .bus_valid     (decoder_valid),
+    .bus_write     (decoder_write),
+    .bus_addr      (decoder_addr),
+    .bus_wdata     (decoder_wdata),
+    .bus_ready     (decoder_ready),
+    .bus_rvalid    (decoder_rvalid),
+    .bus_rdata     (decoder_rdata),
+    .resp_valid    (resp_valid),
+    .resp_ready    (resp_ready),
+    .resp_data     (resp_data),
+    .resp_last     (resp_last),
+    .resp_raw      (resp_raw),
+    .resp_mac      (resp_mac),
+    .resp_ip       (resp_ip),
+    .resp_src_port (resp_src_port),
+    .resp_dst_port (resp_dst_port),
+    .resp_busy     (resp_busy),
+    .head_lost     (head_lost),
+    .mac_local     (mac_local),
+    .ip_local      (ip_local),
+    .command_port  (command_port),
+    .responses     (decoder_counters[0]),
+    .refused       (decoder_counters[1]),
+    .arp_replies   (decoder_counters[2])
+  );
+
+  // Register bus, shared by the decoder and the debug port
+  logic        bus_valid;
+  logic        bus_write;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic        bus_ready;
+  logic        bus_rvalid;
+  logic [31:0] bus_rdata;
+
+  pg_reg_arbiter arbiter (
+    .core_clk       (core_clk),
+    .core_rst_n     (regs_rst_n),
+    .decoder_valid  (decoder_valid),
+    .decoder_write  (decoder_write),
+    .decoder_addr   (decoder_addr),
+    .decoder_wdata  (decoder_wdata),
+    .decoder_ready  (decoder_ready),
+    .decoder_rvalid (decoder_rvalid),
+    .decoder_rdata  (decoder_rdata),
+    .debug_valid    (reg_valid),
+    .debug_write    (reg_write),
+    .debug_addr     (reg_addr),
+    .debug_wdata    (reg_wdata),
+    .debug_ready    (reg_ready),
+    .debug_rvalid   (reg_rvalid),
+    .debug_rdata    (reg_rdata),
+    .reg_valid      (bus_valid),
+    .reg_write      (bus_write),
+    .reg_addr       (bus_addr),
+    .reg_wdata      (bus_wdata),
+    .reg_ready      (bus_ready),
+    .reg_rvalid     (bus_rvalid),
+    .reg_rdata      (bus_rdata)
+  );
+
+  // MDIO master
+  logic        mdio_start;
+  logic        mdio_read;
+  logic [4:0]  mdio_phy_address;
+  logic [4:0]  mdio_register_address;
+  logic [15:0] mdio_write_data;
+  logic        mdio_busy;
+  logic [15:0] mdio_read_data;
+
+  pg_mdio mdio (
+    .core_clk         (core_clk),
+    .core_rst_n       (regs_rst_n),
+    .start            (mdio_start),
+    .read             (mdio_read),
+    .phy_address      (mdio_phy_address),
+    .register_address (mdio_register_address),
+    .write_data       (mdio_write_data),
+    .busy             (mdio_busy),
+    .read_data        (mdio_read_data),
+    .mdc              (mdc),
+    .mdio_out         (mdio_out),
+    .mdio_oe          (mdio_oe),
+    .mdio_in          (mdio_in)
+  );
+
   // Register block
   logic [31:0] flush_us_full;
   logic [15:0] point_source_port;
   logic [15:0] point_destination_port;
-  logic [15:0] command_port;
 
   pg_regs regs (
     .core_clk               (core_clk),
     .core_rst_n             (regs_rst_n),
-    .reg_valid              (reg_valid),
-    .reg_write              (reg_write),
-    .reg_addr               (reg_addr),
-    .reg_wdata              (reg_wdata),
-    .reg_ready              (reg_ready),
-    .reg_rvalid             (reg_rvalid),
-    .reg_rdata              (reg_rdata),
+    .reg_valid              (bus_valid),
+    .reg_write              (bus_write),
+    .reg_addr               (bus_addr),
+    .reg_wdata              (bus_wdata),
+    .reg_ready              (bus_ready),
+    .reg_rvalid             (bus_rvalid),
+    .reg_rdata              (bus_rdata),
     .bin_count              (bin_count),
     .loss_limit             (loss_limit),
     .flush_us               (flush_us_full),
@@ -401,6 +598,15 @@ module pg_gate
     .lane_counters          (lane_counters),
     .queue_full_drops       (queue_full_drops),
     .packer_counters        ({datagrams_flushed, points_sent, datagrams_sent}),
+    .rx_counters_gray       (rx_counters_core),
+    .decoder_counters       (decoder_counters),
+    .mdio_start             (mdio_start),
+    .mdio_read              (mdio_read),
+    .mdio_phy_address       (mdio_phy_address),
+    .mdio_register_address  (mdio_register_address),
+    .mdio_write_data        (mdio_write_data),
+    .mdio_busy              (mdio_busy),
+    .mdio_read_data         (mdio_read_data),
     .domain_reset_req       (domain_reset_req)
   );
 
@@ -409,9 +615,5 @@ module pg_gate
   assign udp_ports = {point_source_port, point_destination_port};
 
   assign status_led = ~head_lost;
-
-  // Receive path not yet built
-  logic rx_unused;
-  assign rx_unused = ^{rx_clk, rx_rst_n, gmii_rxd, gmii_rx_dv, gmii_rx_er, resp_ready, resp_busy, command_port};
 
 endmodule

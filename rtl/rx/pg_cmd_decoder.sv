@@ -406,7 +406,7 @@ module pg_cmd_decoder (
           words_left        <= length;
           next_addr         <= address[15:0];
           data_fetch        <= 9'd1;
-          if ((opcode == OP_READ || opcode == OP_TRACE_READ) && check_status != STATUS_DONE)
+          if (opcode == OP_READ && check_status != STATUS_DONE)
             answer_length <= '0;
           else
             answer_length <= length;
