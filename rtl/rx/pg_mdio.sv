@@ -1,8 +1,9 @@
 // Clause 22 MDIO master
 
 module pg_mdio #(
-  // core cycles per MDC period, 2.5 MHz from the 50 MHz core clock
-  parameter int DIVIDE = 20
+  // Core cycles per MDC period, 2.27 MHz. A divide of 20 gives exactly the
+  // 2.5 MHz limit of Clause 22, which an oscillator a few ppm fast exceeds.
+  parameter int DIVIDE = 22
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
