@@ -6,7 +6,9 @@ row below, with its severity, the fix now in the design or the reason for
 none, and the test or run that exercises it. Severity S is serious, M
 moderate and m minor. Rows DR-1 to DR-15 come from the review of the plan,
 DR-16 to DR-20 from a second reading of it, DR-21 to DR-27 from the
-protocol models and DR-28 and DR-29 from the top-level testbench. Where the last column says "no test yet", the row is still open for
+protocol models, DR-28 and DR-29 from the top-level testbench, DR-30 from
+the SRAM timing budget and the four-state run, and DR-31 and DR-32 from a
+reading of the SRAM reset and of the testbench. Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
 
@@ -317,3 +319,22 @@ page and in the run records, not here.
        committing ROTATION, until the seed copy holds it.
      - Testbench ``lost_rotation_commit`` (failed before the fix) and
        ``commit_pair``, both in CI
+   * - DR-30
+     - M
+     - The controller issued a write in the cycle after a read and a read in
+       the cycle after a write. At 240 degrees the SRAM budget gave 1.65 ns
+       (read to write) and 1.88 ns (write to read) in which the FPGA and the
+       SRAM drove the data pins together, and the four-state run of the
+       whole design saw the SRAM still driving 1.875 ns after an FPGA edge
+       that launched write data. The overlap draws current through the
+       series resistors at every turnaround.
+     - The controller leaves one idle cycle where the direction changes
+       between adjacent commands, and the arbiter stages the next request a
+       cycle later after such a load. The budget then gives 5.85 and
+       5.62 ns of free bus and fails on a negative figure. The bus stays at
+       least 80% busy while requests wait, 80% when every pixel turns the
+       bus around.
+     - ``make sram-budget``, ``make sram-xcheck`` (fails on any SRAM cycle
+       with both sides driving, 38 cycles with the idle cycle removed),
+       saturation phase of ``make sram-test``, and the SRAM model of the
+       top-level testbench, which now fails on any overlap

@@ -7,8 +7,10 @@ ports of ``pg_gate`` onto it. Each lane has its own request queue into the
 SRAM domain and its own read-data queue back, a round-robin arbiter grants
 whole pixels, and a controller drives the SRAM bus through the I/O registers
 of ``pg_sram_io``. The SRAM domain runs at 133.33 MHz, and the bus carries
-one word every cycle with no turnaround cycle, so it can serve 33.3 million
-pixel accesses a second against the 4.6 million that the heads need.
+one word every cycle, with one idle cycle where a read and a write meet. It
+can therefore serve 33.3 million pixel accesses a second without a
+turnaround and 26.7 million when every pixel turns the bus around, against
+the 4.6 million that the heads need.
 
 Ports
 -----
@@ -144,10 +146,14 @@ stages the granted request in a register one cycle later, and hands it to
 the controller when the current pixel is in its last word. The queue is
 popped at the staging, and the write shadow and the read room count the
 request at the load. The controller issues the four words of a
-pixel in four cycles, so one pixel is loaded every four cycles and the bus
+pixel in four cycles, so one pixel is loaded every four cycles, or five
+where the bus turns around (see Controller and bus cycle), and the bus
 stays busy for as long as an eligible request waits. The cycle after a load
 is never used for a grant, because its flags were registered before the
-write shadow and the read room counted that load.
+write shadow and the read room counted that load. After a load that the
+controller delays by a turnaround cycle, the cycle after that is skipped
+too, so the next request is staged one cycle later and the staging register
+still holds the loaded request until its third word has left.
 
 The eligibility, the pick and the request mux see flops (write shadow,
 read room, late read-data counts) and the queues' outputs, each one LUT
@@ -182,13 +188,22 @@ controller has no command register for the pixel and its data. It takes the
 pixel and write words 0 to 2 straight from the arbiter's staging register,
 and word 3 and its pixel from a copy of the staging register taken every
 cycle, because the arbiter restages three cycles after a load at the
-earliest. The load strobe then reaches only a few control flops, and none of
-the registers beside the pins. The clear write flag, which enables the
+earliest (four after a load with a turnaround cycle). The load strobe then
+reaches only a few control flops, and none of the registers beside the
+pins. The clear write flag, which enables the
 address and data registers, is a register cleared with the last clear
 write, so no count compare sits in front of those enables. A read
 word is taken in the input register three cycles after its address left
 the output register, as the timing budget below requires, and the controller
 follows every read word with a tag of its lane until then.
+
+A pixel whose direction differs from that of the pixel before it, when that
+pixel's last word left in the cycle before the load, is issued one cycle
+later, so the bus idles for one cycle at every read-write turnaround. The
+controller sets its ``turnaround`` flag at the load and holds the address,
+strobes and tags for that cycle. After an idle cycle no turnaround is
+needed, because the data phases of the two commands are then a whole cycle
+apart (see Bus turnaround below). The edges below then move one cycle later.
 
 .. list-table:: Bus cycle of a pixel loaded at SRAM edge P (word k adds k)
    :header-rows: 1
@@ -211,11 +226,17 @@ follows every read word with a tag of its lane until then.
        synchronizer
 
 The testbench measures the read latency that a lane sees, from the edge
-that accepts its request to ``hist_rdata_valid``, as 11 to 34 core cycles
-(mean 12.8) with the bus about half busy. Under saturation, all eight lanes
+that accepts its request to ``hist_rdata_valid``, as 11 to 40 core cycles
+(mean 13.9) with the bus about half busy. Under saturation, all eight lanes
 hold 16 requests each, and a read then waits for up to 128 pixels ahead of
-it (measured 198 core cycles).
+it (measured 208 to 217 core cycles).
 In operation the bus is 14% busy.
+
+The turnaround cycle costs at most one cycle in five. In the worst order,
+where every pixel reverses the direction of the one before it, four of every
+five cycles carry a word, which is the 80% that the bus must stay busy while
+requests wait. With the mix of the saturation test (half reads, in random
+order across the lanes) the bus is 92.4% busy.
 
 Ordering
 --------
@@ -227,15 +248,16 @@ request order and every read sees all earlier writes of its lane. Lanes own
 disjoint pixels, so the arbiter keeps no order between lanes.
 
 A read can still overtake a write inside the SRAM. The write of pixel p
-loaded at edge P takes its last data word at the SRAM edge after P + 7,
-while a read of p loaded four cycles later would present its first address
-at P + 6. The wrapper therefore holds such a read. When the core side
+loaded at edge P takes its last data word at the SRAM edge after P + 7
+(P + 8 if a turnaround cycle came before it), while a read of p loaded four
+cycles later would present its first address at P + 6. The wrapper
+therefore holds such a read. When the core side
 writes a read into the request queue directly after a write of the same
 pixel, it sets the request's hazard mark. In the SRAM domain a marked read
 is not eligible for three cycles after its lane's last write was loaded,
 and with the grant and staging cycles it is loaded at P + 7 at the
-earliest. Its first address then reaches the SRAM at P + 9, after the last
-write data word. Only a read that directly follows the write needs the
+earliest. Its first address then reaches the SRAM at P + 9 at the earliest,
+after the last write data word. Only a read that directly follows the write needs the
 mark, because loads come at least four cycles apart, so any earlier write
 of the lane was loaded at least eight cycles before the read. The wrapper
 never relies on the SRAM forwarding a pending late write to a read.
@@ -599,19 +621,59 @@ which leaves 0.75 ns for duty-cycle distortion against the 3.0 ns minimum.
 Bus turnaround
 ~~~~~~~~~~~~~~
 
-NoBL needs no idle cycle between reads and writes, and the controller
-inserts none. The drivers of the FPGA and of the SRAM can still overlap
-briefly at a turnaround, because the SRAM releases the bus up to tHZC after
-its edge while the FPGA enables its drivers at its own edge, and because the
-SRAM drives again tLZC after its edge while the FPGA disables its drivers
-with the same delay as its data. At 240 degrees the budget gives a worst
-overlap of 1.65 ns from a read to a write and 1.88 ns from a write to a
-read, taken at opposite ends of every range. No phase removes both, since
-the FPGA enable lasts one whole cycle while the window free of the SRAM is
-7.5 + tLZC - tHZC = 5.5 ns wide. The overlap costs no data, because every
-sampled value is inside its window, but it draws current through the
-board's series resistors (assumed) at each turnaround. An idle cycle at
-each turnaround would remove it at the cost of at most one cycle in nine.
+Both drivers of the data pins must let go of the bus before the other
+side takes it. The SRAM drives read data from tLZC after the edge that
+follows the read's command and releases the bus up to tHZC after the next
+edge. The FPGA drives write data from the edge that launches it, two cycles
+after the address, until the next edge, each through the tristate register
+and the output enable of the buffer. With a read command at FPGA edge 0 and
+a write command ``n`` cycles later, or a write at edge 0 and a read ``n``
+cycles later, the free time at the SRAM pins is
+
+.. code-block:: text
+
+   read to write = (2 + n) x 7.5 + enable_early + trace_early - (clock_late + 2 x 7.5 + tHZC)
+   write to read = (clock_early + (1 + n) x 7.5 + tLZC) - (3 x 7.5 + enable_late + trace_late)
+
+where ``enable`` is the tristate register and the output enable or disable
+of the buffer (database, scaled for the fast corner, which is assumed), the
+trace is assumed, and tLZC and tHZC are assumed SRAM figures. With the
+commands in adjacent cycles (``n`` of 1) the budget gives an overlap of
+1.65 ns from a read to a write and 1.88 ns from a write to a read. No phase
+removes both, since the FPGA enable lasts one whole cycle while the window
+free of the SRAM is 7.5 + tLZC - tHZC = 5.5 ns wide, and no output enable
+timed apart from its data can close the write to read case either, because
+the enable must then fall inside the 1.0 ns between tH and tLZC after an
+SRAM edge that the assumed clock arrival alone spreads over 0.93 ns.
+
+The controller therefore leaves one idle cycle at every turnaround (``n``
+of 2). The last write word must still be driven until tH after its SRAM
+edge when the enable falls, which the check ``write hold at release``
+covers.
+
+.. list-table:: Turnaround at 240 degrees, worst of both corners
+   :header-rows: 1
+
+   * - Check
+     - Adjacent commands (ns)
+     - One idle cycle (ns)
+   * - Free time from a read to a write
+     - -1.65 (overlap)
+     - 5.85
+   * - Free time from a write to a read
+     - -1.88 (overlap)
+     - 5.62
+   * - Write hold at the release of the bus
+     - 1.35
+     - 1.35
+
+``make sram-budget`` fails on a negative free time, as on any other
+negative margin. The four-state unit run (``make sram-xcheck``) carries the
+pins across the board with the nominal delays of the budget, drives the
+bus from an SRAM model with the assumed tLZC and tHZC, and fails on any
+SRAM cycle in which both sides drive the data pins. With the turnaround
+cycle taken out of a copy of the controller it failed on 38 such cycles
+at 39 turnarounds.
 
 Checks
 ------
@@ -626,8 +688,9 @@ Checks
      - Verilator ``-Wall`` on the wrapper and on the I/O cells
      - clean
    * - ``make sram-budget``
-     - margins of the I/O timing budget at 240 degrees
-     - all four positive, smallest 0.54 ns
+     - margins of the I/O timing budget at 240 degrees, and the free time at
+       both turnarounds
+     - all seven positive, smallest 0.54 ns
    * - ``make sram-test``
      - testbench with the NoBL SRAM model, at full depth with the full
        clear, and with four-word read-data queues and a 4,096-word clear
@@ -641,8 +704,9 @@ Checks
    * - ``make sram-xcheck``
      - four-state run in Icarus: no control output of the wrapper or its
        I/O cells unknown from reset on, through a clear, traffic and an
-       SRAM reset
-     - pass, 501 checks
+       SRAM reset, and no SRAM cycle with both sides on the data pins
+       through reads and writes that alternate across the lanes
+     - pass, 751 checks, 32 turnarounds, no cycle with both sides driving
    * - ``make sram-iocheck``
      - 672 address copy flops on the 1,312 read address inputs of the
        request queues' LUT RAM in the synthesized netlist, then the
@@ -667,10 +731,13 @@ queue, any grant that does not name exactly one lane, any staging from an
 empty queue and any cycle in which the read room differs from the
 testbench's count of the words in flight. With one lane alone, every bus
 cycle left idle while the lane waits must be matched by a cycle in which
-the write shadow or the credit holds a read, with 8 cycles allowed at the
-ends of the window. At saturation the bus was busy in all 16,005 cycles in
-which requests waited, and one lane alone kept it busy in 5,909 of 6,057
-(97.6%), the other cycles being write shadow holds.
+the write shadow or the credit holds a read or the controller turns the
+bus around, with 8 cycles allowed at the ends of the window. At saturation
+the bus was busy in 14,793 of the 16,005 cycles in which requests waited
+(92.4%), and every other cycle was one of its 1,212 turnaround cycles. One
+lane alone kept it busy in 5,494 of 6,195 (88.7%), with 261 cycles of write
+shadow holds and 527 turnaround cycles. Before the turnaround cycle the bus
+was busy in all 16,005 cycles at saturation.
 
 The wrapper alone reaches 195.54 MHz on the SRAM clock (seed 1) and
 204.50 MHz (seed 2), above the 178 MHz target, and its worst path runs from

@@ -128,8 +128,8 @@ The model flags, and the test fails on, each of these:
 * address or control changing within tS (1.5 ns) before or tH (0.5 ns)
   after a clock edge, and write data likewise at its edge
 * a write whose data pins are not driven, or driven by the SRAM itself
-* the FPGA and the SRAM driving the bus together for longer than 2.0 ns,
-  which covers the 1.88 ns turnaround overlap that the budget allows
+* the FPGA and the SRAM driving the bus together at all, since the
+  controller leaves an idle cycle at every read-write turnaround
 * the FPGA driving only some of the 36 data pins
 * a read of a word whose pixel still takes the data of an earlier write,
   because the wrapper must not rely on the SRAM forwarding a late write
@@ -1431,9 +1431,8 @@ a cycle whose chip enable is high, and the value behind a released data
 pin never reaches the bus. The run counts both cases and prints the counts
 but does not fail on them. It also counts the write checks at which the
 data pins are unknown while the FPGA drives a known value, which happens
-only when the SRAM drives them too. The SRAM timing budget and the SRAM
-model of the Verilator testbench judge such overlaps, so this run only
-prints the count.
+only when the SRAM drives them too, and the run fails if the count is not
+zero.
 
 The check starts when the board reset is released, 2 us into the run, when
 both PLLs have locked and every clock has run for over a microsecond.
@@ -1967,7 +1966,7 @@ FPGA's own drive wins wherever it drives and the pins show its word. The
 FPGA is taken to drive a pin that is not z while the model releases it, and
 every pin once its word differs from the model's while the model drives.
 The FPGA therefore reads its own word rather than a conflict during an
-overlap, which the RTL runs bound to 2 ns.
+overlap, which the RTL runs do not allow at all.
 
 In the netlist run the bench takes its core edges from its own copy of the
 core PLL model (``bench_pll`` in ``tb_top``, with the parameters of

@@ -8,8 +8,9 @@ module tb_sram #(
   parameter real T_HOLD    = 0.5,
   parameter real T_LZC     = 1.5,
   parameter real T_HZC     = 3.5,
-  // The budget allows drivers to overlap for up to 1.88 ns at a turnaround.
-  parameter real T_OVERLAP = 2.0
+  // The controller leaves an idle cycle at every turnaround, so the drivers
+  // of the FPGA and the SRAM must never overlap.
+  parameter real T_OVERLAP = 0.0
 ) (
   input  logic        clk,
   input  logic [19:0] a,

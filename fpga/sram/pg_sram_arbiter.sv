@@ -19,6 +19,7 @@ module pg_sram_arbiter
   input  logic [LANES-1:0]                     rdata_done,
 
   input  logic                                 load_ready,
+  input  logic                                 load_turnaround,
   output logic                                 load,
   output logic [2:0]                           load_lane,
   output hist_req_t                            load_request
@@ -97,10 +98,13 @@ module pg_sram_arbiter
   // a load is skipped, because its eligibility predates the load's update of
   // the write shadow and the read room. Every lane in eligible_upper is also
   // in eligible, so the grant is enabled from eligible alone, off the pick.
+  // A load that the controller delays by a turnaround cycle skips one cycle
+  // more, so the staged request stays in place until its last word leaves.
   logic             grant_valid;
   logic [LANES-1:0] grant;
   logic             staged;
   logic             settle;
+  logic             settle_turnaround;
   logic [LANES-1:0] first_upper;
   logic [LANES-1:0] first_eligible;
   logic [LANES-1:0] choice;
@@ -131,15 +135,17 @@ module pg_sram_arbiter
       staged      <= 1'b0;
       after_last  <= '1;
       settle      <= 1'b0;
+      settle_turnaround <= 1'b0;
     end else begin
       settle <= load;
+      settle_turnaround <= load_turnaround;
       staged <= grant_valid && !load;
       if (load) begin
         grant_valid <= 1'b0;
         for (int lane = 0; lane < LANES; lane++) begin
           if (grant[lane]) after_last <= ~(((LANES)'(2) << lane) - 1'b1);
         end
-      end else if (!grant_valid && !settle && eligible != '0) begin
+      end else if (!grant_valid && !settle && !settle_turnaround && eligible != '0) begin
         grant_valid <= 1'b1;
         grant       <= choice;
       end

@@ -14,6 +14,7 @@ module pg_sram_controller
   input  logic [2:0]                load_lane,
   input  hist_req_t                 load_request,
   output logic                      load_ready,
+  output logic                      turnaround,
   output logic                      clear_done,
 
   output logic [LANES-1:0]          rdata_valid,
@@ -50,10 +51,13 @@ module pg_sram_controller
 
   // current pixel request
   logic        busy;
+  logic        issue;
   logic [1:0]  word;
   logic        command_write;
   logic        command_return;
   logic [2:0]  command_lane;
+
+  assign issue = busy && !turnaround;
 
   // Register the load slot, which opens in the last word of a request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,15 +67,22 @@ module pg_sram_controller
     else               load_ready <= clear_done || clear_count == 21'(CLEAR_LAST);
   end
 
+  // Leave the bus idle for one cycle where a read follows a write or a write
+  // a read in the next cycle. The drivers of the FPGA and of the SRAM would
+  // otherwise overlap by up to 1.9 ns at the pins (see the turnaround budget).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy          <= 1'b0;
+      turnaround    <= 1'b0;
       word          <= '0;
       command_write <= 1'b0;
     end else if (load) begin
       busy          <= 1'b1;
+      turnaround    <= busy && load_request.write != command_write;
       word          <= '0;
       command_write <= load_request.write;
+    end else if (turnaround) begin
+      turnaround <= 1'b0;
     end else if (busy) begin
       busy <= word != 2'd3;
       word <= word + 2'd1;
@@ -113,7 +124,7 @@ module pg_sram_controller
     if (clear_write) begin
       sram_a    <= clear_count[19:0];
       data_word <= '0;
-    end else if (busy) begin
+    end else if (issue) begin
       sram_a <= {word == 2'd3 ? pixel_last : load_request.pixel, word};
       case (word)
         2'd0:    data_word <= load_request.data[35:0];
@@ -133,7 +144,7 @@ module pg_sram_controller
       sram_ce_n   <= 1'b0;
       sram_we_n   <= 1'b0;
       data_enable <= 1'b1;
-    end else if (busy) begin
+    end else if (issue) begin
       sram_ce_n   <= 1'b0;
       sram_we_n   <= !command_write;
       data_enable <= command_write;
@@ -166,7 +177,7 @@ module pg_sram_controller
 
   always_ff @(posedge clk or negedge lane_rst_n) begin
     if (!lane_rst_n) tag_valid <= '0;
-    else             tag_valid <= {tag_valid[READ_LATENCY-1:0], busy && command_return};
+    else             tag_valid <= {tag_valid[READ_LATENCY-1:0], issue && command_return};
   end
 
   always_ff @(posedge clk) begin

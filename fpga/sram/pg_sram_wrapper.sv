@@ -183,6 +183,7 @@ module pg_sram_wrapper
   // arbiter
   logic             load;
   logic             load_ready;
+  logic             load_turnaround;
   logic [2:0]       load_lane;
   hist_req_t        load_request;
 
@@ -200,6 +201,7 @@ module pg_sram_wrapper
     .rdata_count   (rdata_count),
     .rdata_done    (rdata_valid),
     .load_ready    (load_ready),
+    .load_turnaround (load_turnaround),
     .load          (load),
     .load_lane     (load_lane),
     .load_request  (load_request)
@@ -216,6 +218,7 @@ module pg_sram_wrapper
     .load_lane    (load_lane),
     .load_request (load_request),
     .load_ready   (load_ready),
+    .turnaround   (load_turnaround),
     .clear_done   (clear_done),
     .rdata_valid  (rdata_valid),
     .rdata        (rdata),

@@ -602,7 +602,7 @@ module tb_xcheck_top;
              free_address, free_data);
     if (clear_done == 0) $display("tb_xcheck_top: history clear at %0d of 1048576 words", clear_writes);
     else $display("tb_xcheck_top: history clear done after %0d writes", clear_done);
-    $display("tb_xcheck_top: data pins driven by both sides at %0d write checks, not judged", contention);
+    $display("tb_xcheck_top: data pins driven by both sides at %0d write checks", contention);
     begin
       string missing;
       missing = "";
@@ -624,6 +624,8 @@ module tb_xcheck_top;
                  first_failure, failures, checks);
       end else if (missing != "") begin
         $display("tb_xcheck_top: FAIL, the run did not reach:%s", missing);
+      end else if (contention != 0) begin
+        $display("tb_xcheck_top: FAIL, the data pins were driven by both sides at %0d write checks", contention);
       end else begin
         $display("tb_xcheck_top: PASS, %0d checks, no unknown output", checks);
       end

@@ -338,15 +338,18 @@ module tb_sram_wrapper
     end
   end
 
-  // count reads held by the write shadow and by read-data credit
+  // Count reads held by the write shadow and by read-data credit, and the
+  // idle cycles that the controller leaves at a read-write turnaround
   longint shadow_holds;
   longint credit_holds;
   longint held_cycles;
+  longint turnaround_cycles;
   longint grants [LANES];
 
   always @(posedge sram_clk) begin
     bit held;
     held = 1'b0;
+    if (measuring && dut.controller.turnaround) turnaround_cycles++;
     for (int lane = 0; lane < LANES; lane++) begin
       if (dut.request_valid[lane] && !dut.request[lane].write) begin
         if (dut.arbiter.shadow[lane] != 0 && dut.request_hazard[lane]) begin
@@ -447,6 +450,7 @@ module tb_sram_wrapper
     measuring = 1'b1;
     waiting_cycles = 0;
     busy_cycles = 0;
+    turnaround_cycles = 0;
     latency_count = 0;
     latency_sum = 0;
     run_traffic(TRAFFIC);
@@ -454,8 +458,8 @@ module tb_sram_wrapper
     drain();
     utilization = 100.0 * real'(busy_cycles) / real'(waiting_cycles);
     report_latency("saturation");
-    $display("tb_sram_wrapper: saturation, bus busy in %0d of %0d waiting cycles (%0.1f %%)",
-             busy_cycles, waiting_cycles, utilization);
+    $display("tb_sram_wrapper: saturation, bus busy in %0d of %0d waiting cycles (%0.1f %%), %0d turnaround cycles",
+             busy_cycles, waiting_cycles, utilization, turnaround_cycles);
     if (waiting_cycles < longint'(TRAFFIC)) fail("saturation left the queues empty");
     if (utilization < 80.0) fail("bus below 80 % busy while requests wait");
     begin
@@ -478,19 +482,20 @@ module tb_sram_wrapper
     waiting_cycles = 0;
     busy_cycles = 0;
     held_cycles = 0;
+    turnaround_cycles = 0;
     run_traffic(TRAFFIC / 2);
     measuring = 1'b0;
     drain();
     utilization = 100.0 * real'(busy_cycles) / real'(waiting_cycles);
     $display("tb_sram_wrapper: lane 0 alone, %0d reads checked in all", total_checked());
     report_latency("lane 0 alone");
-    $display("tb_sram_wrapper: lane 0 alone, bus busy in %0d of %0d waiting cycles (%0.1f %%), %0d cycles with a read held",
-             busy_cycles, waiting_cycles, utilization, held_cycles);
+    $display("tb_sram_wrapper: lane 0 alone, bus busy in %0d of %0d waiting cycles (%0.1f %%), %0d cycles with a read held, %0d turnaround cycles",
+             busy_cycles, waiting_cycles, utilization, held_cycles, turnaround_cycles);
     // Allow a few cycles at the ends of the window, where a hold and the idle
     // bus cycles that it causes can fall on different sides.
-    if (waiting_cycles - busy_cycles > held_cycles + 8)
-      fail($sformatf("lane 0 alone left the bus idle in %0d waiting cycles, but held a read in only %0d",
-                     waiting_cycles - busy_cycles, held_cycles));
+    if (waiting_cycles - busy_cycles > held_cycles + turnaround_cycles + 8)
+      fail($sformatf("lane 0 alone left the bus idle in %0d waiting cycles, but held a read in only %0d and turned the bus around in %0d",
+                     waiting_cycles - busy_cycles, held_cycles, turnaround_cycles));
 
     // Reset the core in mid-traffic, the moment a read is loaded, with the
     // shortest request that the reset synchronizer turns into a reset

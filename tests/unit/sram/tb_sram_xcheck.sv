@@ -39,7 +39,7 @@ module tb_sram_xcheck;
   logic        pad_ce_n;
   logic        pad_we_n;
 
-  // Pull the released bus low, as no SRAM model drives it here
+  // Pull the released bus low
   assign (weak0, weak1) pad_dq = '0;
 
   pg_sram_wrapper #(.CLEAR_WORDS(64)) dut (
@@ -52,6 +52,86 @@ module tb_sram_xcheck;
     .sram_clk, .sram_clk_fwd, .sram_a, .sram_dq_o, .sram_dq_oe, .sram_dq_i, .sram_ce_n, .sram_we_n,
     .pad_clk, .pad_a, .pad_dq, .pad_ce_n, .pad_we_n
   );
+
+  // Carry the pins across the board with the delays of the I/O cells, the
+  // buffers and 0.4 ns of trace, as in the SRAM timing budget (ps)
+  localparam int CLOCK_DELAY  = 2892;
+  localparam int OUTPUT_DELAY = 3169;
+  localparam int ENABLE_DELAY = 3007;
+  localparam int INPUT_DELAY  = 1251;
+
+  // SRAM figures of the budget, all assumed: tCO, tDOH, tLZC minimum and tHZC maximum
+  localparam int CLOCK_TO_OUT = 4200;
+  localparam int OUTPUT_HOLD  = 1500;
+  localparam int LOW_Z        = 1500;
+  localparam int HIGH_Z       = 3500;
+
+  logic        board_clk = 1'b0;
+  logic [19:0] board_a;
+  logic        board_ce_n;
+  logic        board_we_n;
+  logic [35:0] board_dq;
+  logic        fpga_driving = 1'b0;
+  logic [35:0] sram_dq;
+  logic        sram_driving = 1'b0;
+  logic [35:0] return_dq;
+  logic        return_driving = 1'b0;
+
+  always @(pad_clk) board_clk <= #(CLOCK_DELAY) pad_clk;
+  always @(pad_a or pad_ce_n or pad_we_n) {board_a, board_ce_n, board_we_n} <= #(OUTPUT_DELAY) {pad_a, pad_ce_n, pad_we_n};
+  always @(pad_dq) board_dq <= #(OUTPUT_DELAY) pad_dq;
+  always @(io.data[0].release_bit) fpga_driving <= #(ENABLE_DELAY) io.data[0].release_bit === 1'b0;
+  always @(sram_dq or sram_driving) {return_driving, return_dq} <= #(INPUT_DELAY) {sram_driving, sram_dq};
+
+  assign pad_dq = return_driving ? return_dq : 'z;
+
+  // Register a command at each edge, take write data two edges later and
+  // drive read data after the next edge, unknown from tDOH to tCO
+  logic [35:0] memory [0:1023];
+  logic        read_1 = 1'b0;
+  logic        write_1 = 1'b0;
+  logic [19:0] address_1;
+  logic        write_2 = 1'b0;
+  logic [19:0] address_2;
+
+  always @(posedge board_clk) begin
+    if (write_2) memory[address_2[9:0]] = board_dq;
+    sram_dq <= #(OUTPUT_HOLD) 'x;
+    if (read_1) begin
+      sram_driving <= #(LOW_Z) 1'b1;
+      sram_dq <= #(CLOCK_TO_OUT) memory[address_1[9:0]];
+    end else begin
+      sram_driving <= #(HIGH_Z) 1'b0;
+    end
+    write_2   = write_1;
+    address_2 = address_1;
+    read_1    = board_ce_n === 1'b0 && board_we_n === 1'b1;
+    write_1   = board_ce_n === 1'b0 && board_we_n === 1'b0;
+    address_1 = board_a;
+  end
+
+  // Count the SRAM cycles in which both sides drive the data pins at the
+  // SRAM, and the changes of direction between commands
+  int  contention_cycles = 0;
+  int  turnarounds = 0;
+  bit  contention_seen = 1'b0;
+  bit  last_write = 1'b0;
+  bit  last_valid = 1'b0;
+
+  always @(fpga_driving or sram_driving) if (fpga_driving && sram_driving) contention_seen = 1'b1;
+
+  always @(posedge board_clk) begin
+    if (contention_seen || (fpga_driving && sram_driving)) begin
+      contention_cycles++;
+      if (contention_cycles <= 5) $display("tb_sram_xcheck: FAIL at %0t ps: FPGA and SRAM drive the data pins together", $time);
+    end
+    contention_seen = 1'b0;
+    if (board_ce_n === 1'b0) begin
+      if (last_valid && last_write != (board_we_n === 1'b0)) turnarounds++;
+      last_write = board_we_n === 1'b0;
+      last_valid = 1'b1;
+    end
+  end
 
   int errors = 0;
   int checks = 0;
@@ -95,6 +175,24 @@ module tb_sram_xcheck;
     hist_req_valid = '0;
     repeat (60) @(posedge core_clk);
 
+    // Alternate reads and writes across the lanes, so the round robin turns
+    // the bus around at almost every pixel
+    $display("tb_sram_xcheck: reads and writes alternating across the lanes");
+    for (int k = 0; k < 8; k++) begin
+      hist_req_valid = '1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic write;
+        write = (lane + k) % 2 == 0;
+        hist_req[lane] = {write, 18'(8 * k + lane + 16), {4{36'(lane * 256 + k)}}};
+      end
+      @(posedge core_clk);
+      while (hist_req_ready != '1) @(posedge core_clk);
+    end
+    hist_req_valid = '0;
+    repeat (60) @(posedge core_clk);
+    $display("tb_sram_xcheck: %0d turnarounds at the SRAM, %0d cycles with both sides on the data pins",
+             turnarounds, contention_cycles);
+
     // reset the SRAM domain alone
     sram_rst_n = 1'b0;
     repeat (3) @(posedge core_clk);
@@ -103,11 +201,16 @@ module tb_sram_xcheck;
     repeat (10) @(posedge core_clk);
 
     $display("tb_sram_xcheck: %0d checks", checks);
+    if (turnarounds < 24) begin
+      errors++;
+      $display("tb_sram_xcheck: FAIL, only %0d turnarounds at the SRAM", turnarounds);
+    end
+    errors += contention_cycles;
     if (errors == 0 && checks > 100) begin
       $display("tb_sram_xcheck: PASS");
       $display("1 passed, 0 failed");
     end else begin
-      $display("tb_sram_xcheck: FAIL, %0d unknown outputs", errors);
+      $display("tb_sram_xcheck: FAIL, %0d errors", errors);
       $display("0 passed, 1 failed");
     end
     $finish;

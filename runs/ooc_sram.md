@@ -433,3 +433,30 @@ core path now runs through the window gate, 6.3 ns against 20 ns.
 | 2 | 164.83 MHz | 166.61 MHz | 201.90 MHz | 206.53 MHz |
 
 The whole design with the window is in `runs/release_84c5e27.md`.
+
+## Turnaround cycle (run 21)
+
+The controller now leaves one idle cycle where a read follows a write or a
+write a read in the next cycle, because the SRAM budget gave up to 1.65 and
+1.88 ns in which both sides drove the data pins (DR-30). The turnaround
+flag is set at the load from the staged request's write bit, the current
+command's and the busy flag, all registers, and the arbiter takes one flop
+of it into the enable of its grant register, not into the pick. The wrapper
+was timed alone with `make sram-ooc` (seed 1).
+
+| Run | Design | LUT4 (yosys) | CCU2C | DPR16X4 | FF | COMB (nextpnr) | sram_clk seed 1 | core_clk seed 1 |
+|---|---|---|---|---|---|---|---|---|
+| 20 | commit 59d9bb1 | 1,941 | 171 | 400 | 3,440 | 4,913 | 195.54 | 157.01 |
+| 21 | turnaround cycle | 1,931 | 171 | 400 | 3,442 | 4,903 | 198.57 | 151.91 |
+
+Both targets are met with no hold violation. The worst SRAM path is still
+the pick into a grant copy, 5.04 ns with four LUT levels:
+
+```
+Info:      logic  0.18  3.28 Source arbiter.choice_LUT4_Z_1.F
+Info:    routing  1.75  5.04 Net arbiter.choice[6] (86,48) -> (64,52)
+Info:      setup  0.00  5.04 Source arbiter.select[1].grant_copy_TRELLIS_FF_Q_6.M
+Info: 1.12 ns logic, 3.92 ns routing
+```
+
+Seed 2 was not run, and the whole design was not routed with this change.
