@@ -240,8 +240,8 @@ neighbors leave reset in an order that it did not see with one reset net.
      - the eight lanes, the bridge, the packer's core side and the register
        block in ``pg_gate``, and the SRAM wrapper's core side in ``pg_top``
    * - sram
-     - 1
-     - the SRAM wrapper's SRAM side, in ``pg_top``
+     - 2
+     - the SRAM wrapper's SRAM side and the SRAM I/O cells, in ``pg_top``
    * - tx
      - 3
      - the packer's tx side, ``pg_udp_tx`` and ``pg_mac_tx``
@@ -331,7 +331,8 @@ detail.
        their reset values. The response to the DOMAIN_RESET write is handed
        to tx before the reset asserts.
    * - sram
-     - Requests in the lane queues and reads in the SRAM pipeline are lost.
+     - The SRAM pins are deselected and released as the reset asserts.
+       Requests in the lane queues and reads in the SRAM pipeline are lost.
        A lane whose read is lost drops that shot and counts it. The history
        ports stay not-ready until the wrapper has cleared all 1,048,576
        words again (7.9 ms), and every vote after that starts from empty

@@ -338,3 +338,39 @@ page and in the run records, not here.
        with both sides driving, 38 cycles with the idle cycle removed),
        saturation phase of ``make sram-test``, and the SRAM model of the
        top-level testbench, which now fails on any overlap
+   * - DR-31
+     - M
+     - The SRAM reset asserts asynchronously, and the delay of the data
+       enable took no reset. With the reset at the edge of a write command,
+       the strobes and the two delay stages could each take either value,
+       so a write could reach the pins without its data enable, or the
+       enable could drive the bus two cycles later for a command that never
+       left, against a read in flight. The I/O registers held the last
+       command until the next clock edge, which never comes if the reset
+       follows a loss of PLL lock.
+     - Fixed. The strobe and tristate registers of the I/O cells are set by
+       the SRAM reset without a clock edge, from a reset buffer of their
+       own, and both delay stages of the data enable are reset with the
+       strobes. A write that the SRAM registered before the reset takes its
+       data from the released bus, and the clear after the reset rewrites
+       that word.
+     - ``make sram-xcheck`` asserts the reset at every cycle of a write and
+       of both turnarounds, at the edge and half a cycle after it, and
+       checks the pins at once and at every edge of the reset (140 pin
+       errors with the earlier controller and I/O cells, none now). ``make
+       sram-iocheck`` checks the asynchronous set of the placed I/O cells
+   * - DR-32
+     - m
+     - The top-level testbench took the SRAM domain's reset from the bench,
+       which samples it at core edges, so a command registered up to one
+       core cycle after the reset asserted was not counted as an access in
+       reset, and only two tests looked at the count.
+     - The testbench takes each domain's reset on the port's own clock. The
+       SRAM reset is taken at every launching edge of ``sram_clk`` and
+       carried across the board with the command, and any command that left
+       in reset fails the test at once. TX_CTL is checked on ``tx_clk``
+       against the tx reset in both halves of every cycle. The register port
+       was already checked at every core edge.
+     - ``make sram-tb-plants`` (a read command planted at the SRAM pins in
+       the first SRAM cycle of a reset, and TX_CTL raised in the first tx
+       cycle of a reset, each must fail its test), and every top-level test

@@ -325,14 +325,17 @@ first pixel arrives.
      - Traffic in flight
      - What the lanes see
    * - SRAM domain
-     - The controller stops at once, and the I/O registers go idle at the
-       next SRAM clock edge while the forwarded clock keeps running. A word
-       whose write command has reached the pins still gets its data driven
-       two cycles later, because the data enable delay takes no reset, so
-       the SRAM never takes a write from a released bus. A write cut short
-       leaves part of its pixel written. Every queued request,
+     - The controller stops at once, and the I/O cells deselect the SRAM
+       and release the data pins as the reset asserts, without waiting for
+       a clock edge, while the forwarded clock keeps running. A write whose
+       command the SRAM registered before the reset takes its data from the
+       released bus, and a command that the reset withdraws inside the
+       SRAM's setup window may be taken as a read or a write of undefined
+       data. A write cut short leaves part of its pixel written or
+       undefined. Every queued request,
        every read in flight and every queued read word is lost. After the
-       release all words are cleared again (7.86 ms).
+       release all words are cleared again (7.86 ms), so no lane reads a
+       word that the reset left undefined.
      - ``hist_port_ready``, ``hist_req_ready`` and ``hist_rdata_valid`` fall
        in the cycle of the reset request and stay low until the clear is
        done (see below). No outstanding read ever returns, so the lane drops
@@ -459,11 +462,28 @@ write data use ``OFS1P3DX`` output registers. ``sram_ce_n``, ``sram_we_n``
 and the tristate control of each DQ pin use ``OFS1P3BX``, which start high
 from configuration, so the SRAM is deselected and the bus released before
 the first clock. Read data is taken in ``IFS1P3DX`` input registers, and the
-clock leaves through ``ODDRX1F``. The I/O registers have no reset of their
-own. The wrapper's strobe and output enable registers are reset, and their
-I/O registers follow them at the next edge. ``make sram-iocheck`` places the
-wrapper and its I/O cells on the pins of ``fpga/pg_top.lpf`` and checks in
-the placed netlist that all 59 pins use their I/O registers.
+clock leaves through ``ODDRX1F``.
+
+The strobe registers and the tristate registers are set asynchronously by
+the SRAM reset (``sram_rst_n`` of ``pg_sram_io``, from a reset buffer of its
+own in ``pg_top``), so the SRAM is deselected and the bus released the
+moment the reset asserts. This holds without a clock edge, which matters
+because a loss of PLL lock asserts the reset too. The three registers of a
+DQ pin share the set and reset input of their I/O cell, so the output and
+input data registers are cleared by the same reset. The address registers
+take no reset, because the SRAM ignores the address while ``sram_ce_n`` is
+high. In the wrapper the strobes, the data enable and both stages of its
+two-cycle delay are reset together. A reset that asserts at the edge of a
+write command therefore cannot leave the data enable on for a command that
+never left, or the command on the pins without its data enable, because
+every one of these registers is forced to its idle state at once.
+
+``make sram-iocheck`` places the wrapper and its I/O cells on the pins of
+``fpga/pg_top.lpf`` and checks in the placed netlist that all 59 pins use
+their I/O registers, and that the strobe and tristate registers are set
+asynchronously (``SRMODE`` ASYNC, ``REGSET`` SET) from the SRAM reset. The
+check failed on a copy of the placed netlist with one DQ pin's set and
+reset input moved to ground.
 
 SRAM I/O timing budget
 ----------------------

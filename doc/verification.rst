@@ -348,17 +348,38 @@ state. Each branch is a child process with its own log, run at most two at
 a time, and the test copies each branch's log into its own when the branch
 ends, prefixed with ``branch N |``, and judges the branches together.
 
-The SRAM model counts an access as made in reset when the SRAM domain was
-in reset at the SRAM clock edge that registered its command. Each command
-carries that state down the model's pipeline to its data phase, so a write
-whose command reached the pins before an SRAM reset, and whose data the
-controller drives two cycles later as the SRAM wrapper page (Resets)
-describes, is not counted, while every command registered in reset is. The
-state is the SRAM reset as the bench saw it at the last core edge.
+Every port is checked for accesses in reset on its own clock, in every
+cycle. The testbench takes the SRAM domain's reset at every edge of
+``sram_clk`` that launches a command from the I/O cells and carries it
+across the board with the command pins, so the SRAM model knows, at the
+edge that registers a command, whether that command left the FPGA in
+reset. Any such command fails the test at once and is counted as an access
+in reset. Each command carries the state down the model's pipeline to its
+data phase, so a write whose command left before an SRAM reset is not
+counted. The register port is checked at every core edge. On ``tx_clk``,
+TX_CTL must be low in both halves of every cycle launched by an edge at
+which the tx domain was in reset. The head links are inputs, and no check
+of the receivers' intake in reset exists.
+
+The SRAM reset also reaches the board model with the release of the data
+pins, ahead of the strobes that it moves. While it is there, the model does
+not judge setup and hold, and it accepts a write whose data pins are
+released, because the reset may cut a command or a write short at any time
+(see the SRAM wrapper page, Resets) and the clear that follows rewrites
+every word.
+
+The checks were seen to fail on planted accesses with ``make
+sram-tb-plants``: ``+plant_sram_access_in_reset`` puts a read command on
+the SRAM pins in the first SRAM cycle of every SRAM reset, and
+``+plant_tx_in_reset`` raises TX_CTL in the first tx cycle of every tx
+reset. Before this check the SRAM model took the reset state from the
+bench, which samples it at core edges, so a command registered within one
+core cycle after the reset asserted was not counted.
 
 ``+excuse_undriven_writes`` turns the SRAM model's check of a write with an
-undriven bus into a note. Such a write still counts as an access in reset
-if its command was registered in reset. The option is for diagnosis only.
+undriven bus outside a reset into a note. Such a write still counts as an
+access in reset if its command left in reset. The option is for diagnosis
+only.
 No CI target uses it, and the one plant that does says why in the plant
 list.
 
@@ -936,6 +957,13 @@ saw a write to 00004, 208df and fffca with the data bus not driven). With
 the strobes and data enable taken off the reset, the controller issues the
 held clear write in reset, and ``pm_dr27_reset_window`` failed on 3,436
 SRAM accesses while the SRAM domain was in reset.
+
+The data enable delay is reset again since DR-31, together with the
+strobes, and the I/O cells release the bus at the reset itself. A write
+that the SRAM registered before the reset then takes its data from the
+released bus, which the SRAM model now accepts while the reset is at the
+pins (see Reset window cases), and the clear after the reset rewrites the
+word.
 
 Each check was seen to fail on a bad input while the testbench was brought
 up. The cell checks failed on an earlier PLL model that timed its edges
@@ -1790,16 +1818,13 @@ What is not covered
   reset in the last cycles of the sequencer's hold, and a third reset, were
   not run.
 * An SRAM reset that asserts while a write is in the SRAM pipeline leaves
-  that write's data to be driven after the reset. ``pm_dr26_double_reset``
-  exercises it at three points, where every reset during the clear does it.
-  A single SRAM reset in mid-traffic can do the same when a lane write is
-  two edges from its data phase, but no run has been shown to hit that
-  case.
-* The SRAM model takes the state of the SRAM reset from the bench, which
-  samples it at core edges, so the state lags the reset by up to one core
-  cycle. A command registered within that core cycle after the reset
-  asserts is not counted as an access in reset, so a controller that issued
-  commands in reset for no longer than that would not be caught.
+  that write to take its data from the released bus.
+  ``pm_dr26_double_reset`` exercises it at three points, where every reset
+  during the clear does it, and the unit four-state run
+  (``make sram-xcheck``) resets at every cycle of a write and of both
+  turnarounds. A single SRAM reset in mid-traffic of the top-level
+  testbench can do the same when a lane write is two edges from its data
+  phase, but no run has been shown to hit that case.
 * GCC 12 destroys a lambda that is a temporary of a ``co_await`` expression
   twice, so a ``std::shared_ptr`` captured by value in a wait loses a
   reference at every wait and its object can be freed while a per-cycle

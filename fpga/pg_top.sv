@@ -192,6 +192,11 @@ module pg_top #(
   pg_reset_buffer wrapper_core_reset (.clk(core_clk), .arst_n(core_rst_n), .rst_n(wrapper_core_rst_n));
   pg_reset_buffer wrapper_sram_reset (.clk(sram_clk), .arst_n(sram_rst_n), .rst_n(wrapper_sram_rst_n));
 
+  // Give the SRAM I/O cells a copy of their own along the top edge
+  logic io_sram_rst_n;
+
+  pg_reset_buffer io_sram_reset (.clk(sram_clk), .arst_n(sram_rst_n), .rst_n(io_sram_rst_n));
+
   pg_sram_wrapper sram_wrapper (
     .core_clk         (core_clk),
     .core_rst_n       (wrapper_core_rst_n),
@@ -215,6 +220,7 @@ module pg_top #(
   pg_sram_io sram_io (
     .sram_clk       (sram_clk),
     .sram_clk_fwd   (sram_clk_fwd),
+    .sram_rst_n     (io_sram_rst_n),
     .sram_a         (sram_a_int),
     .sram_dq_o      (sram_dq_o),
     .sram_dq_oe     (sram_dq_oe),

@@ -13,9 +13,9 @@ SRAM_VLT := rtl/common/pg_lint.vlt tests/unit/sram/lint.vlt
 SRAM_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -O2 -Wall -Wno-fatal \
   -Wno-DECLFILENAME -Wno-BLKSEQ -j 2
 
-.PHONY: sram-lint sram-test sram-budget sram-faults sram-ooc sram-iocheck sram-xcheck
+.PHONY: sram-lint sram-test sram-budget sram-faults sram-ooc sram-iocheck sram-xcheck sram-xcheck-plants
 lint: sram-lint
-checks: sram-lint sram-budget sram-test sram-faults sram-xcheck
+checks: sram-lint sram-budget sram-test sram-faults sram-xcheck sram-xcheck-plants
 ooc: sram-ooc
 
 sram-lint:
@@ -102,3 +102,30 @@ sram-xcheck:
 	  tests/unit/sram/tb_sram_xcheck.sv
 	@vvp -n $(SRAM_XCHECK)/sim | tee $(SRAM_XCHECK)/run.log
 	@grep -q "^tb_sram_xcheck: PASS" $(SRAM_XCHECK)/run.log || { echo "sram-xcheck: FAIL"; exit 1; }
+
+# Run the four-state check on copies without the turnaround cycle and without
+# the asynchronous reset of the I/O cells, each of which must fail on the pins
+sram-xcheck-plants: sram-xcheck
+	@$(PYTHON) tests/unit/sram/run_xcheck_plants.py --build $(SRAM_XCHECK)/plants $(SRAM_XCHECK)/pg_pkg.sv \
+	  $(filter-out rtl/common/pg_pkg.sv,$(SRAM_COMMON)) $(SRAM_RTL) fpga/io/pg_sram_io.sv $(SRAM_CELLS) \
+	  tests/unit/sram/tb_sram_xcheck.sv
+
+# Plant a read command at the SRAM pins and TX_CTL high in the first cycle of
+# an SRAM and a tx reset, each in the top-level testbench, and require the
+# check of that port on its own clock to fail. Outside CI, two top-level runs.
+SRAM_TB_PLANTS := dr1_reset_sram:plant_sram_access_in_reset dr1_reset_tx:plant_tx_in_reset
+
+.PHONY: sram-tb-plants
+
+sram-tb-plants: tb-build
+	@mkdir -p $(TB_LOGS)
+	@for pair in $(SRAM_TB_PLANTS); do \
+	  test=$${pair%%:*}; plant=$${pair#*:}; log=$(TB_LOGS)/$$plant.log; \
+	  echo "sram-tb-plants: $$test with +$$plant, which must fail"; \
+	  $(TB_BIN) +test=$$test +seed=$(TB_SEED) +$$plant > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "while the .* domain was in reset" $$log; then \
+	    grep -m 1 "MISMATCH" $$log; echo "sram-tb-plants: +$$plant caught"; \
+	  else \
+	    echo "sram-tb-plants: FAIL, +$$plant went unnoticed (exit $$status), see $$log"; echo "0 passed, 1 failed"; exit 1; \
+	  fi; \
+	done; echo "sram-tb-plants: both plants caught"; echo "1 passed, 0 failed"

@@ -333,14 +333,6 @@ extern "C" void tb_bench_error(const char *message) { tb::fail("%s", message); }
 
 extern "C" int tb_sram_seed() { return int(bench().options.seed * 2654435761u); }
 
-// The SRAM model asks this at every edge and judges the access by the answer
-// at its command edge.
-extern "C" int tb_sram_in_reset() {
-  tb::Bench &b = bench();
-  if (tb::netlist_run) return 0;
-  return !b.domain_released(tb::SRAM) && b.core_cycle > 0;
-}
-
 extern "C" void tb_sram_access(int write, int address, long long data, int in_reset) {
   tb::Bench &b = bench();
   tb::Femto now = b.now();

@@ -6,6 +6,7 @@
 // clocks and resets inside pg_top
 `define TB_CORE_CLK      dut.core_clk
 `define TB_SRAM_CLK      dut.sram_clk
+`define TB_TX_CLK        dut.tx_clk
 `define TB_CORE_RST_N    dut.core_rst_n
 `define TB_SRAM_RST_N    dut.sram_rst_n
 `define TB_TX_RST_N      dut.tx_rst_n

@@ -16,6 +16,10 @@ module tb_sram #(
   input  logic [19:0] a,
   input  logic        ce_n,
   input  logic        we_n,
+  // SRAM domain reset at the edge that launched the command on the pins, and
+  // the reset as it reaches the pins, ahead of every pin that it moves
+  input  logic        in_reset,
+  input  logic        reset_at_pins,
   input  logic [35:0] dq_in,
   input  logic        dq_in_driven,
   output logic [35:0] dq_out,
@@ -37,7 +41,6 @@ module tb_sram #(
   import "DPI-C" context function void tb_sram_error(input string message);
   import "DPI-C" context function void tb_sram_access(input int write, input int address,
                                                       input longint data, input int in_reset);
-  import "DPI-C" context function int tb_sram_in_reset();
   import "DPI-C" context function int tb_sram_seed();
 
   logic [35:0] memory [0:(1 << 20) - 1];
@@ -63,16 +66,19 @@ module tb_sram #(
   longint last_write_edge = -100000000;
   bit      started = 1'b0;
 
+  // The reset moves the strobes and the data pins at any time, and the SRAM
+  // may take a cut command or write, so its timing is not judged while the
+  // reset is at the pins. The clear after the reset rewrites every word.
   always @(a or ce_n or we_n) begin
     last_command_change = $time;
-    if (started && $time - last_edge < HOLD)
+    if (started && !reset_at_pins && $time - last_edge < HOLD)
       tb_sram_error($sformatf("address or control changed %0.3f ns after the clock, hold is %0.2f ns",
                               real'($time - last_edge) * 1.0e-6, T_HOLD));
   end
 
   always @(dq_in or dq_in_driven) begin
     last_data_change = $time;
-    if (started && $time - last_write_edge < HOLD)
+    if (started && !reset_at_pins && $time - last_write_edge < HOLD)
       tb_sram_error($sformatf("write data changed %0.3f ns after its clock, hold is %0.2f ns",
                               real'($time - last_write_edge) * 1.0e-6, T_HOLD));
   end
@@ -102,15 +108,18 @@ module tb_sram #(
     edge_number = edge_number + 1;
 
     // check and register the command
-    if (started && $time - last_command_change < SETUP)
+    if (started && !reset_at_pins && $time - last_command_change < SETUP)
       tb_sram_error($sformatf("address or control changed %0.3f ns before the clock, setup is %0.2f ns",
                               real'($time - last_command_change) * 1.0e-6, T_SETUP));
     command[2] = command[1];
     command[1] = command[0];
     // Ignore the first edges, where the design's flops have not yet seen
     // their reset. On the board the configuration sets them instead.
-    command[0] = '{valid: !ce_n && started, write: !we_n, in_reset: tb_sram_in_reset() != 0, address: a};
+    command[0] = '{valid: !ce_n && started, write: !we_n, in_reset: in_reset, address: a};
     started = edge_number > 8;
+    if (command[0].valid && command[0].in_reset)
+      tb_sram_error($sformatf("%s of %05h launched while the SRAM domain was in reset",
+                              command[0].write ? "write" : "read", command[0].address));
 
     // The wrapper must not rely on the SRAM forwarding a late write, so no
     // read may meet a pixel whose write data is still to come.
@@ -122,11 +131,11 @@ module tb_sram #(
 
     // write the data of the command two edges back
     if (command[2].valid && command[2].write) begin
-      if (!dq_in_driven)
+      if (!dq_in_driven && !reset_at_pins)
         tb_sram_error($sformatf("write to %05h with the data bus not driven", command[2].address));
       if (dq_out_driven)
         tb_sram_error($sformatf("write to %05h while the SRAM drives the bus", command[2].address));
-      if ($time - last_data_change < SETUP)
+      if (!reset_at_pins && $time - last_data_change < SETUP)
         tb_sram_error($sformatf("write data changed %0.3f ns before the clock, setup is %0.2f ns",
                                 real'($time - last_data_change) * 1.0e-6, T_SETUP));
       memory[command[2].address] = dq_in;

@@ -72,6 +72,8 @@ module tb_top #(
   logic        sram_dq_out_driven;
   logic [35:0] sram_dq_return = '0;
   logic        sram_dq_return_driven = 1'b0;
+  logic        sram_command_in_reset = 1'b0;
+  logic        sram_reset_board = 1'b0;
 
   // probe the FPGA drivers of the data pins
   logic [35:0] fpga_dq_out;
@@ -97,6 +99,33 @@ module tb_top #(
   end
 `endif
 
+  // Take the SRAM domain's reset at every launching edge of the I/O cells,
+  // so the command that each edge puts on the pins carries the reset state
+  // in which it left. The netlist has no reset to probe.
+  logic sram_launch_in_reset = 1'b0;
+  logic sram_domain_reset;
+  logic plant_sram_command = 1'b0;
+  logic sram_ce_n_launched;
+
+`ifdef PG_TB_NETLIST
+  assign sram_domain_reset = 1'b0;
+`else
+  assign sram_domain_reset = !`TB_SRAM_RST_N;
+
+  // Plant a read command in the first SRAM cycle of every SRAM domain reset
+  // (+plant_sram_access_in_reset), which the SRAM model must flag
+  bit plant_sram_access = 1'b0;
+
+  initial plant_sram_access = $test$plusargs("plant_sram_access_in_reset");
+
+  always @(posedge `TB_SRAM_CLK) begin
+    plant_sram_command <= plant_sram_access && sram_domain_reset && !sram_launch_in_reset;
+    sram_launch_in_reset <= sram_domain_reset;
+  end
+`endif
+
+  assign sram_ce_n_launched = sram_ce_n_fpga && !plant_sram_command;
+
   // carry every net across the board with transport delays
   always @(sram_clk_fpga) begin
     fork
@@ -105,10 +134,12 @@ module tb_top #(
     join_none
   end
 
-  always @(sram_a_fpga or sram_ce_n_fpga or sram_we_n_fpga) begin
+  always @(sram_a_fpga or sram_ce_n_launched or sram_we_n_fpga or sram_launch_in_reset) begin
     fork
-      automatic logic [21:0] value = {sram_a_fpga, sram_ce_n_fpga, sram_we_n_fpga};
-      begin #(SRAM_OUTPUT_DELAY) {sram_a_board, sram_ce_n_board, sram_we_n_board} = value; end
+      automatic logic [22:0] value = {sram_a_fpga, sram_ce_n_launched, sram_we_n_fpga, sram_launch_in_reset};
+      begin
+        #(SRAM_OUTPUT_DELAY) {sram_a_board, sram_ce_n_board, sram_we_n_board, sram_command_in_reset} = value;
+      end
     join_none
   end
 
@@ -123,12 +154,15 @@ module tb_top #(
   import "DPI-C" context function void tb_sram_error(input string message);
   import "DPI-C" context function void tb_bench_error(input string message);
 
-  always @(fpga_dq_driven) begin
+  // The SRAM reset reaches the board with the release of the data pins,
+  // ahead of the strobes, so the SRAM model sees it before any pin that it
+  // moves.
+  always @(fpga_dq_driven or sram_domain_reset) begin
     if (fpga_dq_driven != '0 && fpga_dq_driven != '1)
       tb_sram_error($sformatf("FPGA drives only some data pins: %09h", fpga_dq_driven));
     fork
-      automatic logic value = fpga_dq_driven[0];
-      begin #(SRAM_ENABLE_DELAY) sram_dq_board_driven = value; end
+      automatic logic [1:0] value = {sram_domain_reset, fpga_dq_driven[0]};
+      begin #(SRAM_ENABLE_DELAY) {sram_reset_board, sram_dq_board_driven} = value; end
     join_none
   end
 
@@ -150,6 +184,8 @@ module tb_top #(
     .a             (sram_a_board),
     .ce_n          (sram_ce_n_board),
     .we_n          (sram_we_n_board),
+    .in_reset      (sram_command_in_reset),
+    .reset_at_pins (sram_reset_board),
     .dq_in         (sram_dq_board),
     .dq_in_driven  (sram_dq_board_driven),
     .dq_out        (sram_dq_out),
@@ -442,6 +478,32 @@ module tb_top #(
   import "DPI-C" context function void tb_sram_edge(input int clear_done);
 
   always @(posedge `TB_SRAM_CLK) tb_sram_edge(int'(`TB_CLEAR_DONE));
+
+  // Check the RGMII transmit pins on their own clock. No frame may start from
+  // a tx clock edge at which the tx domain was in reset, so TX_CTL must be
+  // low in both halves of the cycle that such an edge launches. The check
+  // sees TX_CTL raised in the first cycle of every tx reset when the run has
+  // +plant_tx_in_reset.
+  logic tx_launch_in_reset = 1'b0;
+  bit   plant_tx_access = 1'b0;
+  logic plant_tx_cycle = 1'b0;
+  logic tx_ctl_checked;
+
+  initial plant_tx_access = $test$plusargs("plant_tx_in_reset");
+
+  assign tx_ctl_checked = rgmii_tx_ctl || plant_tx_cycle;
+
+  always @(posedge `TB_TX_CLK) begin
+    if (tx_launch_in_reset && tx_ctl_checked)
+      tb_bench_error("RGMII TX_CTL high in a cycle launched while the tx domain was in reset");
+    plant_tx_cycle <= plant_tx_access && !`TB_TX_RST_N && !tx_launch_in_reset;
+    tx_launch_in_reset <= !`TB_TX_RST_N;
+  end
+
+  always @(negedge `TB_TX_CLK) begin
+    if (tx_launch_in_reset && tx_ctl_checked)
+      tb_bench_error("RGMII TX_CTL high in a cycle launched while the tx domain was in reset");
+  end
 `endif
 
   // Status bits: core, sram, tx, rx and head resets released [7:0], history

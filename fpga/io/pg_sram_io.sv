@@ -3,6 +3,7 @@
 module pg_sram_io (
   input  logic        sram_clk,
   input  logic        sram_clk_fwd,
+  input  logic        sram_rst_n,
 
   input  logic [19:0] sram_a,
   input  logic [35:0] sram_dq_o,
@@ -39,12 +40,20 @@ module pg_sram_io (
     );
   end
 
+  // Deselect the SRAM and release the bus as soon as the SRAM reset asserts,
+  // without a clock edge, because the reset also follows a loss of PLL lock.
+  // Every register of a data pin takes the reset, since the registers of one
+  // I/O cell share its set and reset input.
+  logic io_reset;
+
+  assign io_reset = !sram_rst_n;
+
   // Register the strobes, which start deselected from configuration
   OFS1P3BX chip_enable (
     .D    (sram_ce_n),
     .SP   (1'b1),
     .SCLK (sram_clk),
-    .PD   (1'b0),
+    .PD   (io_reset),
     .Q    (pad_ce_n)
   );
 
@@ -52,7 +61,7 @@ module pg_sram_io (
     .D    (sram_we_n),
     .SP   (1'b1),
     .SCLK (sram_clk),
-    .PD   (1'b0),
+    .PD   (io_reset),
     .Q    (pad_we_n)
   );
 
@@ -67,7 +76,7 @@ module pg_sram_io (
       .D    (sram_dq_o[i]),
       .SP   (1'b1),
       .SCLK (sram_clk),
-      .CD   (1'b0),
+      .CD   (io_reset),
       .Q    (out_bit)
     );
 
@@ -75,7 +84,7 @@ module pg_sram_io (
       .D    (!sram_dq_oe),
       .SP   (1'b1),
       .SCLK (sram_clk),
-      .PD   (1'b0),
+      .PD   (io_reset),
       .Q    (release_bit)
     );
 
@@ -90,7 +99,7 @@ module pg_sram_io (
       .D    (in_bit),
       .SP   (1'b1),
       .SCLK (sram_clk),
-      .CD   (1'b0),
+      .CD   (io_reset),
       .Q    (sram_dq_i[i])
     );
   end

@@ -156,13 +156,19 @@ module pg_sram_controller
   end
 
   // Delay write data by two cycles for the late-write bus of the SRAM. The
-  // delay takes no reset, so a write whose command reached the pins before
-  // a reset still gets its data driven, instead of the SRAM taking it from
-  // a released bus. Both flops are low two cycles into any reset, because
-  // data_enable is held low then.
-  always_ff @(posedge clk) begin
-    data_enable_late <= data_enable;
-    sram_dq_oe       <= data_enable_late;
+  // enable delay is reset with the strobes, so a reset that asserts at the
+  // edge of a write command cannot leave it enabled for a command that never
+  // left. A write whose command reached the SRAM before the reset then takes
+  // its data from the released bus, and the clear after the reset rewrites
+  // that word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_enable_late <= 1'b0;
+      sram_dq_oe       <= 1'b0;
+    end else begin
+      data_enable_late <= data_enable;
+      sram_dq_oe       <= data_enable_late;
+    end
   end
 
   always_ff @(posedge clk) begin

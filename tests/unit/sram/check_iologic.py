@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # SRAM I/O register packing check
-"""Check in a placed nextpnr netlist that every SRAM pin uses the registers of its I/O cell."""
+"""Check in a placed nextpnr netlist that every SRAM pin uses the registers of its I/O cell,
+and that the strobes and the data pin enables are set by the SRAM reset without a clock edge."""
 
 import argparse
 import json
@@ -9,8 +10,8 @@ import sys
 # port, bits, what its I/O cell must hold
 PINS = [
     ("sram_a", 20, "output"),
-    ("sram_ce_n", 1, "output"),
-    ("sram_we_n", 1, "output"),
+    ("sram_ce_n", 1, "strobe"),
+    ("sram_we_n", 1, "strobe"),
     ("sram_dq", 36, "bidir"),
     ("sram_clk_out", 1, "clock"),
 ]
@@ -18,14 +19,21 @@ PINS = [
 # I/O buffer and I/O logic settings of each kind of pin
 BUFFER = {
     "output": {"DATAMUX_OREG": "IOLDO"},
+    "strobe": {"DATAMUX_OREG": "IOLDO"},
     "bidir": {"DATAMUX_OREG": "IOLDO", "TRIMUX_TSREG": "IOLTO"},
     "clock": {"DATAMUX_ODDR": "IOLDO"},
 }
 LOGIC = {
     "output": {"OUTREG.OUTREGMODE": "FF"},
-    "bidir": {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "FF.INREGMODE": "FF"},
+    "strobe": {"OUTREG.OUTREGMODE": "FF", "OUTREG.REGSET": "SET", "SRMODE": "ASYNC", "LSROMUX": "LSRMUX"},
+    "bidir": {"OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF", "FF.INREGMODE": "FF",
+              "TSREG.REGSET": "SET", "SRMODE": "ASYNC", "LSROMUX": "LSRMUX"},
     "clock": {"MODE": "IDDRX1_ODDRX1"},
 }
+
+# kinds whose set and reset input must be the SRAM reset
+RESET_NET = "sram_io.io_reset"
+RESET_KINDS = ("strobe", "bidir")
 
 
 def main():
@@ -40,6 +48,7 @@ def main():
         module = design["modules"]["top"]
         ports = module["ports"]
         cells = module["cells"]
+        reset_bits = module["netnames"][RESET_NET]["bits"]
     except (OSError, ValueError, KeyError) as error:
         print(f"check_iologic: FAIL: cannot read {args.placed}: {error}")
         return 1
@@ -79,6 +88,8 @@ def main():
             _, cell = logic[bel]
             wrong += [f"{key}={cell['parameters'].get(key)}" for key, value in LOGIC[kind].items()
                       if cell["parameters"].get(key) != value]
+            if kind in RESET_KINDS and cell["connections"].get("LSR") != reset_bits:
+                wrong.append(f"LSR not on {RESET_NET}")
             if wrong:
                 print(f"check_iologic: FAIL: {label} at {bel}: {', '.join(wrong)}")
                 errors += 1

@@ -132,6 +132,7 @@ module pg_sram_io_check (
   pg_sram_io sram_io (
     .sram_clk     (sram_clk),
     .sram_clk_fwd (sram_clk_fwd),
+    .sram_rst_n   (sram_rst_n),
     .sram_a       (sram_a_int),
     .sram_dq_o    (sram_dq_o),
     .sram_dq_oe   (sram_dq_oe),

@@ -49,7 +49,7 @@ module tb_sram_xcheck;
   );
 
   pg_sram_io io (
-    .sram_clk, .sram_clk_fwd, .sram_a, .sram_dq_o, .sram_dq_oe, .sram_dq_i, .sram_ce_n, .sram_we_n,
+    .sram_clk, .sram_clk_fwd, .sram_rst_n, .sram_a, .sram_dq_o, .sram_dq_oe, .sram_dq_i, .sram_ce_n, .sram_we_n,
     .pad_clk, .pad_a, .pad_dq, .pad_ce_n, .pad_we_n
   );
 
@@ -94,7 +94,35 @@ module tb_sram_xcheck;
   logic        write_2 = 1'b0;
   logic [19:0] address_2;
 
+  // Carry the SRAM reset to the board as the I/O cells carry the strobes
+  logic board_reset = 1'b1;
+
+  always @(sram_rst_n) board_reset <= #(OUTPUT_DELAY) !sram_rst_n;
+
+  // A write may find the bus released only if the reset cut it off after
+  // its command, and the SRAM must register no command in reset
+  int reset_errors = 0;
+  int writes_cut = 0;
+  int released_writes = 0;
+
+  task automatic check_board();
+    if (write_2 && !fpga_driving) begin
+      if (board_reset === 1'b1) begin
+        writes_cut++;
+      end else begin
+        released_writes++;
+        $display("tb_sram_xcheck: FAIL at %0t ps: write to %05h with the data pins released", $time, address_2);
+      end
+    end
+    if (board_reset === 1'b1 && board_ce_n !== 1'b1) begin
+      reset_errors++;
+      if (reset_errors <= 10)
+        $display("tb_sram_xcheck: FAIL at %0t ps: SRAM registers a command in reset, CE_N %b", $time, board_ce_n);
+    end
+  endtask
+
   always @(posedge board_clk) begin
+    check_board();
     if (write_2) memory[address_2[9:0]] = board_dq;
     sram_dq <= #(OUTPUT_HOLD) 'x;
     if (read_1) begin
@@ -152,6 +180,71 @@ module tb_sram_xcheck;
   always @(posedge core_clk) if (checking) check("core clock");
   always @(posedge sram_clk) if (checking) check("SRAM clock");
 
+  // Check that every SRAM control pin is idle and every data pin released
+  logic [35:0] released;
+
+  for (genvar i = 0; i < 36; i++) begin : release_probe
+    assign released[i] = io.data[i].release_bit;
+  end
+
+  task automatic check_safe(input string label);
+    if (pad_ce_n !== 1'b1 || pad_we_n !== 1'b1 || released !== '1) begin
+      reset_errors++;
+      if (reset_errors <= 10)
+        $display("tb_sram_xcheck: FAIL at %0t ps: %s, CE_N %b, WE_N %b, released %h",
+                 $time, label, pad_ce_n, pad_we_n, released);
+    end
+  endtask
+
+  // Assert the SRAM reset at SRAM edge P + offset of a pixel loaded at edge
+  // P, or half a cycle after it, check the pins at once and at every edge
+  // of the reset, and wait for the clear that follows
+  int resets_applied = 0;
+
+  task automatic reset_at(input int scenario, input int offset, input bit between);
+    string label;
+    string half;
+    case (scenario)
+      0:       label = "write";
+      1:       label = "read then write";
+      default: label = "write then read";
+    endcase
+    half = between ? " and a half" : "";
+    label = $sformatf("%s, reset at P + %0d%s", label, offset, half);
+
+    // queue one or two requests
+    @(posedge core_clk);
+    #1;
+    hist_req_valid = scenario == 0 ? 8'h01 : 8'h03;
+    hist_req[0] = {scenario != 1, 18'(40 + 2 * offset), {4{36'(offset)}}};
+    hist_req[1] = {scenario == 1, 18'(41 + 2 * offset), {4{36'(offset + 100)}}};
+    do @(posedge core_clk); while ((hist_req_ready & hist_req_valid) != hist_req_valid);
+    #1;
+    hist_req_valid = '0;
+
+    // find the cycle before the first load and count edges from it
+    do begin
+      @(posedge sram_clk);
+      #1;
+    end while (dut.load !== 1'b1);
+    repeat (offset + 1) @(posedge sram_clk);
+    if (between) #3750;
+    sram_rst_n = 1'b0;
+    resets_applied++;
+    #1;
+    check_safe(label);
+    repeat (3) begin
+      @(posedge sram_clk);
+      #1;
+      check_safe(label);
+    end
+
+    // release between edges and wait for the clear
+    #1000;
+    sram_rst_n = 1'b1;
+    while (hist_port_ready != '1) @(posedge core_clk);
+  endtask
+
   initial begin
     $display("tb_sram_xcheck: resets asserted");
     repeat (2) @(posedge core_clk);
@@ -200,12 +293,22 @@ module tb_sram_xcheck;
     while (hist_port_ready != '1) @(posedge core_clk);
     repeat (10) @(posedge core_clk);
 
+    // reset at every phase of a write and of both turnarounds
+    $display("tb_sram_xcheck: SRAM resets at every phase of a write and of both turnarounds");
+    for (int scenario = 0; scenario < 3; scenario++)
+      for (int offset = 0; offset < 14; offset++)
+        for (int between = 0; between < 2; between++)
+          reset_at(scenario, offset, between[0]);
+    $display("tb_sram_xcheck: %0d resets, %0d writes cut off by a reset, %0d pin errors in reset",
+             resets_applied, writes_cut, reset_errors);
+    $display("tb_sram_xcheck: %0d cycles with both sides on the data pins in all", contention_cycles);
+
     $display("tb_sram_xcheck: %0d checks", checks);
     if (turnarounds < 24) begin
       errors++;
       $display("tb_sram_xcheck: FAIL, only %0d turnarounds at the SRAM", turnarounds);
     end
-    errors += contention_cycles;
+    errors += contention_cycles + reset_errors + released_writes;
     if (errors == 0 && checks > 100) begin
       $display("tb_sram_xcheck: PASS");
       $display("1 passed, 0 failed");
