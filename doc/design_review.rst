@@ -335,9 +335,11 @@ page and in the run records, not here.
        least 80% busy while requests wait, 80% when every pixel turns the
        bus around.
      - ``make sram-budget``, ``make sram-xcheck`` (fails on any SRAM cycle
-       with both sides driving, 38 cycles with the idle cycle removed),
-       saturation phase of ``make sram-test``, and the SRAM model of the
-       top-level testbench, which now fails on any overlap
+       with both sides driving) and ``make sram-xcheck-plants`` (the same
+       without the idle cycle), the saturation phase of ``make sram-test``,
+       the SRAM model of the top-level testbench, which fails on any
+       overlap, and ``make xcheck-top``, which fails on any write check
+       with both sides driving
    * - DR-31
      - M
      - The SRAM reset asserts asynchronously, and the delay of the data
@@ -356,8 +358,8 @@ page and in the run records, not here.
        that word.
      - ``make sram-xcheck`` asserts the reset at every cycle of a write and
        of both turnarounds, at the edge and half a cycle after it, and
-       checks the pins at once and at every edge of the reset (140 pin
-       errors with the earlier controller and I/O cells, none now). ``make
+       checks the pins at once and at every edge of the reset, and ``make
+       sram-xcheck-plants`` runs it on I/O cells without the reset. ``make
        sram-iocheck`` checks the asynchronous set of the placed I/O cells
    * - DR-32
      - m

@@ -724,18 +724,28 @@ Checks
    * - ``make sram-xcheck``
      - four-state run in Icarus: no control output of the wrapper or its
        I/O cells unknown from reset on, through a clear, traffic and an
-       SRAM reset, and no SRAM cycle with both sides on the data pins
-       through reads and writes that alternate across the lanes
-     - pass, 751 checks, 32 turnarounds, no cycle with both sides driving
+       SRAM reset, no SRAM cycle with both sides on the data pins through
+       reads and writes that alternate across the lanes, and an SRAM
+       reset at every cycle of a write and of both turnarounds with the
+       strobes idle and the data pins released at once and at every edge
+       of the reset
+     - pass, 12,028 checks, 32 turnarounds, 84 resets (49 writes cut off
+       by them), no cycle with both sides driving and no pin error in reset
+   * - ``make sram-xcheck-plants``
+     - the four-state run on a copy without the turnaround cycle and on a
+       copy whose I/O cells take no reset
+     - both caught
    * - ``make sram-iocheck``
      - 672 address copy flops on the 1,312 read address inputs of the
        request queues' LUT RAM in the synthesized netlist, then the
-       placed wrapper and I/O cells, I/O register packing of all pins
-     - 672 address flops, 59 of 59 pins packed (the placed SRAM clock of
-       162.39 MHz is printed for the record and not judged)
+       placed wrapper and I/O cells, I/O register packing of all pins and
+       the asynchronous set of the strobes and data pin enables
+     - 672 address flops, 59 of 59 pins packed, 38 with the asynchronous
+       set (the placed SRAM clock of 176.90 MHz is printed for the record
+       and not judged)
    * - ``make sram-ooc``
      - out-of-context timing at 178 MHz (SRAM) and 67 MHz (core)
-     - pass, 195.54 and 157.01 MHz on seed 1
+     - pass, 189.32 and 163.59 MHz on seed 1
 
 The testbench drives eight lane models that keep at most four reads
 outstanding, read and write their own pixels with random gaps, and follow
@@ -759,12 +769,16 @@ lane alone kept it busy in 5,494 of 6,195 (88.7%), with 261 cycles of write
 shadow holds and 527 turnaround cycles. Before the turnaround cycle the bus
 was busy in all 16,005 cycles at saturation.
 
-The wrapper alone reaches 195.54 MHz on the SRAM clock (seed 1) and
-204.50 MHz (seed 2), above the 178 MHz target, and its worst path runs from
-the pop of a queue through the pick into a grant copy. Inside the whole
-design, routed as the CI image routes it (no placement regions,
-``--timing-allow-fail``), it reaches 137.10 MHz on seed 1 and 150.88 MHz on
-seed 2, above 133.33 MHz. The run record gives the figures of every run.
+The wrapper alone reaches 189.32 MHz on the SRAM clock (seed 1) and
+192.27 MHz (seed 2) with the turnaround cycle and the reset data enable
+delay, above the 178 MHz target, and its worst path runs from the pop of a
+queue through the pick into a grant copy, as before. The turnaround flag
+reaches the arbiter only through one flop in the enable of its grant
+register, off that path. Inside the whole design, routed as the CI image
+routes it (no placement regions, ``--timing-allow-fail``), the wrapper of
+commit 59d9bb1 reached 137.10 MHz on seed 1 and 150.88 MHz on seed 2, above
+133.33 MHz. The whole design has not been routed with the turnaround cycle
+and the I/O cell reset. The run record gives the figures of every run.
 ``sram-xcheck`` compiles the package through ``icarus_package.py``, which
 rewrites any named assignment pattern that Icarus 13 cannot parse. Not run
 yet are a real SRAM on a board, seeds 3 and 4 of the whole design, and the

@@ -1351,6 +1351,56 @@ plant acts only on a reset during a clear. The plant run uses
 ``+excuse_undriven_writes``, because without it the test fails at the same
 three points on the design as it stands, and took 12 min 3 s with its build.
 
+Turnaround cycle, reset at the pins and per-clock reset checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM controller leaves an idle cycle at every read-write turnaround
+(DR-30), the SRAM I/O cells are set by the SRAM reset without a clock edge
+(DR-31), and the testbench takes each port's reset on its own clock
+(DR-32). With these changes the following were run on the shared build
+machine, three jobs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make tb-ci`` with the turnaround cycle alone (commit c7ad8cc)
+     - 37 of 37 pass, no driver overlap at the SRAM pins
+     - 330 s with the build
+   * - ``make tb-ci`` with all three changes
+     - 37 of 37 pass
+     - 321 s with the build
+   * - ``dr1_reset_sram``
+     - pass, 660 points matched
+     - 89.2 s
+   * - ``pm_sram_reset``
+     - pass, 1,024 reads of pixels not written since the clear checked
+     - 110.1 s
+   * - ``pm_dr27_reset_window``
+     - pass, 24 command times, none failed
+     - 105.0 s
+   * - ``pm_dr26_double_reset``, without ``+excuse_undriven_writes``
+     - pass, all four points came back once
+     - 260.6 s
+   * - ``make sram-tb-plants``
+     - both plants caught: ``SRAM model: read of 1a5e3 launched while the
+       SRAM domain was in reset`` and ``RGMII TX_CTL high in a cycle
+       launched while the tx domain was in reset``, each at 8.388 ms
+     - two runs
+   * - ``make xcheck-top`` (300 us)
+     - pass, 569,961 checks, no unknown output, no write check with both
+       sides driving, 4 unknown values before the board reset release
+       (12 before the I/O cells took the reset)
+     - 36 s of vvp
+
+``pm_dr26_double_reset`` now passes without ``+excuse_undriven_writes``,
+because the writes that a reset cuts off after their command reach the
+SRAM model while the reset is at the pins. The other tests of the whole
+list, the netlist smoke test and ``make tb-plants`` were not run with these
+changes.
+
 Four-state run of the whole design
 ----------------------------------
 

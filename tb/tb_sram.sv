@@ -117,9 +117,10 @@ module tb_sram #(
     // their reset. On the board the configuration sets them instead.
     command[0] = '{valid: !ce_n && started, write: !we_n, in_reset: in_reset, address: a};
     started = edge_number > 8;
-    if (command[0].valid && command[0].in_reset)
-      tb_sram_error($sformatf("%s of %05h launched while the SRAM domain was in reset",
-                              command[0].write ? "write" : "read", command[0].address));
+    if (command[0].valid && command[0].in_reset && command[0].write)
+      tb_sram_error($sformatf("write of %05h launched while the SRAM domain was in reset", command[0].address));
+    else if (command[0].valid && command[0].in_reset)
+      tb_sram_error($sformatf("read of %05h launched while the SRAM domain was in reset", command[0].address));
 
     // The wrapper must not rely on the SRAM forwarding a late write, so no
     // read may meet a pixel whose write data is still to come.

@@ -483,26 +483,27 @@ module tb_top #(
   // a tx clock edge at which the tx domain was in reset, so TX_CTL must be
   // low in both halves of the cycle that such an edge launches. The check
   // sees TX_CTL raised in the first cycle of every tx reset when the run has
-  // +plant_tx_in_reset.
+  // +plant_tx_in_reset. The first edges are skipped, because the design's
+  // flops take their reset only at their first clock edge.
   logic tx_launch_in_reset = 1'b0;
   bit   plant_tx_access = 1'b0;
   logic plant_tx_cycle = 1'b0;
   logic tx_ctl_checked;
+  int   tx_edges = 0;
 
   initial plant_tx_access = $test$plusargs("plant_tx_in_reset");
 
-  assign tx_ctl_checked = rgmii_tx_ctl || plant_tx_cycle;
+  assign tx_ctl_checked = tx_edges > 8 && tx_launch_in_reset && (rgmii_tx_ctl || plant_tx_cycle);
 
   always @(posedge `TB_TX_CLK) begin
-    if (tx_launch_in_reset && tx_ctl_checked)
-      tb_bench_error("RGMII TX_CTL high in a cycle launched while the tx domain was in reset");
+    if (tx_ctl_checked) tb_bench_error("RGMII TX_CTL high in a cycle launched while the tx domain was in reset");
     plant_tx_cycle <= plant_tx_access && !`TB_TX_RST_N && !tx_launch_in_reset;
     tx_launch_in_reset <= !`TB_TX_RST_N;
+    tx_edges <= tx_edges + 1;
   end
 
   always @(negedge `TB_TX_CLK) begin
-    if (tx_launch_in_reset && tx_ctl_checked)
-      tb_bench_error("RGMII TX_CTL high in a cycle launched while the tx domain was in reset");
+    if (tx_ctl_checked) tb_bench_error("RGMII TX_CTL high in a cycle launched while the tx domain was in reset");
   end
 `endif
 

@@ -447,10 +447,15 @@ was timed alone with `make sram-ooc` (seed 1).
 | Run | Design | LUT4 (yosys) | CCU2C | DPR16X4 | FF | COMB (nextpnr) | sram_clk seed 1 | core_clk seed 1 |
 |---|---|---|---|---|---|---|---|---|
 | 20 | commit 59d9bb1 | 1,941 | 171 | 400 | 3,440 | 4,913 | 195.54 | 157.01 |
-| 21 | turnaround cycle | 1,931 | 171 | 400 | 3,442 | 4,903 | 198.57 | 151.91 |
+| 21 | commit c7ad8cc, turnaround cycle | 1,931 | 171 | 400 | 3,442 | 4,903 | 198.57 | 151.91 |
+| 22 | run 21 with the data enable delay reset (DR-31) | 1,927 | 171 | 400 | 3,442 | 4,899 | 189.32 | 163.59 |
+| 23 | as 22, seed 2 | 1,927 | 171 | 400 | 3,442 | 4,899 | 192.27 | 156.27 |
 
-Both targets are met with no hold violation. The worst SRAM path is still
-the pick into a grant copy, 5.04 ns with four LUT levels:
+Both targets are met with no hold violation in every run. Run 22 adds no
+logic to the SRAM paths, and the 9 MHz between runs 21 and 22 is the
+spread between placements seen before. The worst SRAM path is still the
+pick into a grant copy, 5.04 ns in run 21 and 5.28 ns in run 22, with four
+LUT levels:
 
 ```
 Info:      logic  0.18  3.28 Source arbiter.choice_LUT4_Z_1.F
@@ -459,4 +464,13 @@ Info:      setup  0.00  5.04 Source arbiter.select[1].grant_copy_TRELLIS_FF_Q_6.
 Info: 1.12 ns logic, 3.92 ns routing
 ```
 
-Seed 2 was not run, and the whole design was not routed with this change.
+The SRAM domain keeps 1,123 flops without a reset in run 22, as in the
+wrapper page, after 1,125 in run 21, because the two stages of the data
+enable delay take the reset again. The reset of the I/O cells is outside
+the wrapper and not in these runs. `make sram-iocheck` placed the wrapper
+and its I/O cells with the reset on the pins of the pin plan: all 59 SRAM
+registers packed in their I/O cells, the 38 strobe and tristate registers
+set asynchronously from `sram_io.io_reset`, and a placed SRAM clock of
+176.90 MHz (printed, not judged).
+
+The whole design was not routed with these changes.
