@@ -652,12 +652,14 @@ cycles later, the free time at the SRAM pins is
 
 .. code-block:: text
 
-   read to write = (2 + n) x 7.5 + enable_early + trace_early - (clock_late + 2 x 7.5 + tHZC)
-   write to read = (clock_early + (1 + n) x 7.5 + tLZC) - (3 x 7.5 + enable_late + trace_late)
+   read to write = (2 + n) x 7.5 + enable_early + trace_early - (p + 0.25 + clock_late + 2 x 7.5 + tHZC)
+   write to read = (p - 0.25 + clock_early + (1 + n) x 7.5 + tLZC) - (3 x 7.5 + enable_late + trace_late)
 
-where ``enable`` is the tristate register and the output enable or disable
-of the buffer (database, scaled for the fast corner, which is assumed), the
-trace is assumed, and tLZC and tHZC are assumed SRAM figures. With the
+with ``p``, ``clock_early`` and ``clock_late`` as in the write path, where
+``enable`` is the tristate register and the output enable or disable of the
+buffer (database, scaled for the fast corner, which is assumed), the trace
+and the PLL skew of 0.25 ns are assumed, and tLZC and tHZC are assumed SRAM
+figures. With the
 commands in adjacent cycles (``n`` of 1) the budget gives an overlap of
 1.65 ns from a read to a write and 1.88 ns from a write to a read. No phase
 removes both, since the FPGA enable lasts one whole cycle while the window
@@ -729,8 +731,9 @@ Checks
        reset at every cycle of a write and of both turnarounds with the
        strobes idle and the data pins released at once and at every edge
        of the reset
-     - pass, 12,028 checks, 32 turnarounds, 84 resets (49 writes cut off
-       by them), no cycle with both sides driving and no pin error in reset
+     - pass, 12,028 checks, 32 turnarounds, 84 resets (36 turnaround
+       cycles and 49 writes cut off by them), no cycle with both sides
+       driving and no pin error in reset
    * - ``make sram-xcheck-plants``
      - the four-state run on a copy without the turnaround cycle and on a
        copy whose I/O cells take no reset

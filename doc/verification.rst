@@ -1370,8 +1370,9 @@ machine, three jobs at a time.
      - 37 of 37 pass, no driver overlap at the SRAM pins
      - 330 s with the build
    * - ``make tb-ci`` with all three changes
-     - 37 of 37 pass
-     - 321 s with the build
+     - 37 of 37 pass, and again after the SRAM model's messages were
+       reworded
+     - 321 s with the build, 357 s two at a time
    * - ``dr1_reset_sram``
      - pass, 660 points matched
      - 89.2 s
@@ -1387,7 +1388,8 @@ machine, three jobs at a time.
    * - ``make sram-tb-plants``
      - both plants caught: ``SRAM model: read of 1a5e3 launched while the
        SRAM domain was in reset`` and ``RGMII TX_CTL high in a cycle
-       launched while the tx domain was in reset``, each at 8.388 ms
+       launched while the tx domain was in reset``, each at 8.388 ms, in
+       the reset that the test commands
      - two runs
    * - ``make xcheck-top`` (300 us)
      - pass, 569,961 checks, no unknown output, no write check with both

@@ -200,6 +200,9 @@ module tb_sram_xcheck;
   // P, or half a cycle after it, check the pins at once and at every edge
   // of the reset, and wait for the clear that follows
   int resets_applied = 0;
+  int turnaround_cycles = 0;
+
+  always @(posedge sram_clk) if (dut.controller.turnaround === 1'b1) turnaround_cycles++;
 
   task automatic reset_at(input int scenario, input int offset, input bit between);
     string label;
@@ -295,12 +298,17 @@ module tb_sram_xcheck;
 
     // reset at every phase of a write and of both turnarounds
     $display("tb_sram_xcheck: SRAM resets at every phase of a write and of both turnarounds");
+    turnaround_cycles = 0;
     for (int scenario = 0; scenario < 3; scenario++)
       for (int offset = 0; offset < 14; offset++)
         for (int between = 0; between < 2; between++)
           reset_at(scenario, offset, between[0]);
-    $display("tb_sram_xcheck: %0d resets, %0d writes cut off by a reset, %0d pin errors in reset",
-             resets_applied, writes_cut, reset_errors);
+    $display("tb_sram_xcheck: %0d resets, %0d turnaround cycles, %0d writes cut off by a reset, %0d pin errors in reset",
+             resets_applied, turnaround_cycles, writes_cut, reset_errors);
+    if (turnaround_cycles < 28) begin
+      errors++;
+      $display("tb_sram_xcheck: FAIL, the reset scenarios turned the bus around in only %0d cycles", turnaround_cycles);
+    end
     $display("tb_sram_xcheck: %0d cycles with both sides on the data pins in all", contention_cycles);
 
     $display("tb_sram_xcheck: %0d checks", checks);
