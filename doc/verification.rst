@@ -1397,6 +1397,13 @@ machine, three jobs at a time.
        (12 before the I/O cells took the reset)
      - 36 s of vvp
 
+The planted read was also run through ``pm_sram_reset``, which fails on
+any counted access in reset, on this testbench and on a copy in the build
+folder whose SRAM model takes the reset state from the bench at core edges,
+as before DR-32. The copy passed the test with the planted read counted as
+no access in reset. This testbench failed it 71 ns after the reset command
+(``read of c6a22 launched while the SRAM domain was in reset``).
+
 ``pm_dr26_double_reset`` now passes without ``+excuse_undriven_writes``,
 because the writes that a reset cuts off after their command reach the
 SRAM model while the reset is at the pins. The other tests of the whole
