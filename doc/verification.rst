@@ -1396,6 +1396,10 @@ machine, three jobs at a time.
        sides driving, 4 unknown values before the board reset release
        (12 before the I/O cells took the reset)
      - 36 s of vvp
+   * - ``make xcheck-top XCHECK_END_US=8300 XCHECK_ARGS=+expect_reads``
+     - pass, 15,976,025 checks, no unknown output, 16,304 history reads
+       after the clear and no write check with both sides driving
+     - 1,216 s of vvp
 
 The planted read was also run through ``pm_sram_reset``, which fails on
 any counted access in reset, on this testbench and on a copy in the build
