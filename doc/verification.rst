@@ -1400,6 +1400,12 @@ machine, three jobs at a time.
      - pass, 15,976,025 checks, no unknown output, 16,304 history reads
        after the clear and no write check with both sides driving
      - 1,216 s of vvp
+   * - the same with ``XCHECK_END_US=8400 XCHECK_DEFINES=-DPG_TB_REG_PORT
+       XCHECK_ARGS=+expect_frames``
+     - pass, 17,429,870 checks, no unknown output, 18,052 history reads
+       and one frame, no write check with both sides driving (130 in the
+       same run of commit a3bc0e9)
+     - 1,132 s of vvp
 
 The planted read was also run through ``pm_sram_reset``, which fails on
 any counted access in reset, on this testbench and on a copy in the build
