@@ -6,7 +6,9 @@ row below, with its severity, the fix now in the design or the reason for
 none, and the test or run that exercises it. Severity S is serious, M
 moderate and m minor. Rows DR-1 to DR-15 come from the review of the plan,
 DR-16 to DR-20 from a second reading of it, DR-21 to DR-27 from the
-protocol models and DR-28 and DR-29 from the top-level testbench. Where the last column says "no test yet", the row is still open for
+protocol models, DR-28 and DR-29 from the top-level testbench, DR-30 from
+the SRAM timing budget and the four-state run, and DR-31 and DR-32 from a
+reading of the SRAM reset and of the testbench. Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
 
@@ -317,3 +319,60 @@ page and in the run records, not here.
        committing ROTATION, until the seed copy holds it.
      - Testbench ``lost_rotation_commit`` (failed before the fix) and
        ``commit_pair``, both in CI
+   * - DR-30
+     - M
+     - The controller issued a write in the cycle after a read and a read in
+       the cycle after a write. At 240 degrees the SRAM budget gave 1.65 ns
+       (read to write) and 1.88 ns (write to read) in which the FPGA and the
+       SRAM drove the data pins together, and the four-state run of the
+       whole design saw the SRAM still driving 1.875 ns after an FPGA edge
+       that launched write data. The overlap draws current through the
+       series resistors at every turnaround.
+     - The controller leaves one idle cycle where the direction changes
+       between adjacent commands, and the arbiter stages the next request a
+       cycle later after such a load. The budget then gives 5.85 and
+       5.62 ns of free bus and fails on a negative figure. The bus stays at
+       least 80% busy while requests wait, 80% when every pixel turns the
+       bus around.
+     - ``make sram-budget``, ``make sram-xcheck`` (fails on any SRAM cycle
+       with both sides driving) and ``make sram-xcheck-plants`` (the same
+       without the idle cycle), the saturation phase of ``make sram-test``,
+       the SRAM model of the top-level testbench, which fails on any
+       overlap, and ``make xcheck-top``, which fails on any write check
+       with both sides driving
+   * - DR-31
+     - M
+     - The SRAM reset asserts asynchronously, and the delay of the data
+       enable took no reset. With the reset at the edge of a write command,
+       the strobes and the two delay stages could each take either value,
+       so a write could reach the pins without its data enable, or the
+       enable could drive the bus two cycles later for a command that never
+       left, against a read in flight. The I/O registers held the last
+       command until the next clock edge, which never comes if the reset
+       follows a loss of PLL lock.
+     - Fixed. The strobe and tristate registers of the I/O cells are set by
+       the SRAM reset without a clock edge, from a reset buffer of their
+       own, and both delay stages of the data enable are reset with the
+       strobes. A write that the SRAM registered before the reset takes its
+       data from the released bus, and the clear after the reset rewrites
+       that word.
+     - ``make sram-xcheck`` asserts the reset at every cycle of a write and
+       of both turnarounds, at the edge and half a cycle after it, and
+       checks the pins at once and at every edge of the reset, and ``make
+       sram-xcheck-plants`` runs it on I/O cells without the reset. ``make
+       sram-iocheck`` checks the asynchronous set of the placed I/O cells
+   * - DR-32
+     - m
+     - The top-level testbench took the SRAM domain's reset from the bench,
+       which samples it at core edges, so a command registered up to one
+       core cycle after the reset asserted was not counted as an access in
+       reset, and only two tests looked at the count.
+     - The testbench takes each domain's reset on the port's own clock. The
+       SRAM reset is taken at every launching edge of ``sram_clk`` and
+       carried across the board with the command, and any command that left
+       in reset fails the test at once. TX_CTL is checked on ``tx_clk``
+       against the tx reset in both halves of every cycle. The register port
+       was already checked at every core edge.
+     - ``make sram-tb-plants`` (a read command planted at the SRAM pins in
+       the first SRAM cycle of a reset, and TX_CTL raised in the first tx
+       cycle of a reset, each must fail its test), and every top-level test

@@ -7,8 +7,10 @@ ports of ``pg_gate`` onto it. Each lane has its own request queue into the
 SRAM domain and its own read-data queue back, a round-robin arbiter grants
 whole pixels, and a controller drives the SRAM bus through the I/O registers
 of ``pg_sram_io``. The SRAM domain runs at 133.33 MHz, and the bus carries
-one word every cycle with no turnaround cycle, so it can serve 33.3 million
-pixel accesses a second against the 4.6 million that the heads need.
+one word every cycle, with one idle cycle where a read and a write meet. It
+can therefore serve 33.3 million pixel accesses a second without a
+turnaround and 26.7 million when every pixel turns the bus around, against
+the 4.6 million that the heads need.
 
 Ports
 -----
@@ -144,10 +146,14 @@ stages the granted request in a register one cycle later, and hands it to
 the controller when the current pixel is in its last word. The queue is
 popped at the staging, and the write shadow and the read room count the
 request at the load. The controller issues the four words of a
-pixel in four cycles, so one pixel is loaded every four cycles and the bus
+pixel in four cycles, so one pixel is loaded every four cycles, or five
+where the bus turns around (see Controller and bus cycle), and the bus
 stays busy for as long as an eligible request waits. The cycle after a load
 is never used for a grant, because its flags were registered before the
-write shadow and the read room counted that load.
+write shadow and the read room counted that load. After a load that the
+controller delays by a turnaround cycle, the cycle after that is skipped
+too, so the next request is staged one cycle later and the staging register
+still holds the loaded request until its third word has left.
 
 The eligibility, the pick and the request mux see flops (write shadow,
 read room, late read-data counts) and the queues' outputs, each one LUT
@@ -182,13 +188,22 @@ controller has no command register for the pixel and its data. It takes the
 pixel and write words 0 to 2 straight from the arbiter's staging register,
 and word 3 and its pixel from a copy of the staging register taken every
 cycle, because the arbiter restages three cycles after a load at the
-earliest. The load strobe then reaches only a few control flops, and none of
-the registers beside the pins. The clear write flag, which enables the
+earliest (four after a load with a turnaround cycle). The load strobe then
+reaches only a few control flops, and none of the registers beside the
+pins. The clear write flag, which enables the
 address and data registers, is a register cleared with the last clear
 write, so no count compare sits in front of those enables. A read
 word is taken in the input register three cycles after its address left
 the output register, as the timing budget below requires, and the controller
 follows every read word with a tag of its lane until then.
+
+A pixel whose direction differs from that of the pixel before it, when that
+pixel's last word left in the cycle before the load, is issued one cycle
+later, so the bus idles for one cycle at every read-write turnaround. The
+controller sets its ``turnaround`` flag at the load and holds the address,
+strobes and tags for that cycle. After an idle cycle no turnaround is
+needed, because the data phases of the two commands are then a whole cycle
+apart (see Bus turnaround below). The edges below then move one cycle later.
 
 .. list-table:: Bus cycle of a pixel loaded at SRAM edge P (word k adds k)
    :header-rows: 1
@@ -211,11 +226,17 @@ follows every read word with a tag of its lane until then.
        synchronizer
 
 The testbench measures the read latency that a lane sees, from the edge
-that accepts its request to ``hist_rdata_valid``, as 11 to 34 core cycles
-(mean 12.8) with the bus about half busy. Under saturation, all eight lanes
+that accepts its request to ``hist_rdata_valid``, as 11 to 40 core cycles
+(mean 13.9) with the bus about half busy. Under saturation, all eight lanes
 hold 16 requests each, and a read then waits for up to 128 pixels ahead of
-it (measured 198 core cycles).
+it (measured 208 to 217 core cycles).
 In operation the bus is 14% busy.
+
+The turnaround cycle costs at most one cycle in five. In the worst order,
+where every pixel reverses the direction of the one before it, four of every
+five cycles carry a word, which is the 80% that the bus must stay busy while
+requests wait. With the mix of the saturation test (half reads, in random
+order across the lanes) the bus is 92.4% busy.
 
 Ordering
 --------
@@ -227,15 +248,16 @@ request order and every read sees all earlier writes of its lane. Lanes own
 disjoint pixels, so the arbiter keeps no order between lanes.
 
 A read can still overtake a write inside the SRAM. The write of pixel p
-loaded at edge P takes its last data word at the SRAM edge after P + 7,
-while a read of p loaded four cycles later would present its first address
-at P + 6. The wrapper therefore holds such a read. When the core side
+loaded at edge P takes its last data word at the SRAM edge after P + 7
+(P + 8 if a turnaround cycle came before it), while a read of p loaded four
+cycles later would present its first address at P + 6. The wrapper
+therefore holds such a read. When the core side
 writes a read into the request queue directly after a write of the same
 pixel, it sets the request's hazard mark. In the SRAM domain a marked read
 is not eligible for three cycles after its lane's last write was loaded,
 and with the grant and staging cycles it is loaded at P + 7 at the
-earliest. Its first address then reaches the SRAM at P + 9, after the last
-write data word. Only a read that directly follows the write needs the
+earliest. Its first address then reaches the SRAM at P + 9 at the earliest,
+after the last write data word. Only a read that directly follows the write needs the
 mark, because loads come at least four cycles apart, so any earlier write
 of the lane was loaded at least eight cycles before the read. The wrapper
 never relies on the SRAM forwarding a pending late write to a read.
@@ -303,14 +325,17 @@ first pixel arrives.
      - Traffic in flight
      - What the lanes see
    * - SRAM domain
-     - The controller stops at once, and the I/O registers go idle at the
-       next SRAM clock edge while the forwarded clock keeps running. A word
-       whose write command has reached the pins still gets its data driven
-       two cycles later, because the data enable delay takes no reset, so
-       the SRAM never takes a write from a released bus. A write cut short
-       leaves part of its pixel written. Every queued request,
+     - The controller stops at once, and the I/O cells deselect the SRAM
+       and release the data pins as the reset asserts, without waiting for
+       a clock edge, while the forwarded clock keeps running. A write whose
+       command the SRAM registered before the reset takes its data from the
+       released bus, and a command that the reset withdraws inside the
+       SRAM's setup window may be taken as a read or a write of undefined
+       data. A write cut short leaves part of its pixel written or
+       undefined. Every queued request,
        every read in flight and every queued read word is lost. After the
-       release all words are cleared again (7.86 ms).
+       release all words are cleared again (7.86 ms), so no lane reads a
+       word that the reset left undefined.
      - ``hist_port_ready``, ``hist_req_ready`` and ``hist_rdata_valid`` fall
        in the cycle of the reset request and stay low until the clear is
        done (see below). No outstanding read ever returns, so the lane drops
@@ -437,11 +462,28 @@ write data use ``OFS1P3DX`` output registers. ``sram_ce_n``, ``sram_we_n``
 and the tristate control of each DQ pin use ``OFS1P3BX``, which start high
 from configuration, so the SRAM is deselected and the bus released before
 the first clock. Read data is taken in ``IFS1P3DX`` input registers, and the
-clock leaves through ``ODDRX1F``. The I/O registers have no reset of their
-own. The wrapper's strobe and output enable registers are reset, and their
-I/O registers follow them at the next edge. ``make sram-iocheck`` places the
-wrapper and its I/O cells on the pins of ``fpga/pg_top.lpf`` and checks in
-the placed netlist that all 59 pins use their I/O registers.
+clock leaves through ``ODDRX1F``.
+
+The strobe registers and the tristate registers are set asynchronously by
+the SRAM reset (``sram_rst_n`` of ``pg_sram_io``, from a reset buffer of its
+own in ``pg_top``), so the SRAM is deselected and the bus released the
+moment the reset asserts. This holds without a clock edge, which matters
+because a loss of PLL lock asserts the reset too. The three registers of a
+DQ pin share the set and reset input of their I/O cell, so the output and
+input data registers are cleared by the same reset. The address registers
+take no reset, because the SRAM ignores the address while ``sram_ce_n`` is
+high. In the wrapper the strobes, the data enable and both stages of its
+two-cycle delay are reset together. A reset that asserts at the edge of a
+write command therefore cannot leave the data enable on for a command that
+never left, or the command on the pins without its data enable, because
+every one of these registers is forced to its idle state at once.
+
+``make sram-iocheck`` places the wrapper and its I/O cells on the pins of
+``fpga/pg_top.lpf`` and checks in the placed netlist that all 59 pins use
+their I/O registers, and that the strobe and tristate registers are set
+asynchronously (``SRMODE`` ASYNC, ``REGSET`` SET) from the SRAM reset. The
+check failed on a copy of the placed netlist with one DQ pin's set and
+reset input moved to ground.
 
 SRAM I/O timing budget
 ----------------------
@@ -599,19 +641,61 @@ which leaves 0.75 ns for duty-cycle distortion against the 3.0 ns minimum.
 Bus turnaround
 ~~~~~~~~~~~~~~
 
-NoBL needs no idle cycle between reads and writes, and the controller
-inserts none. The drivers of the FPGA and of the SRAM can still overlap
-briefly at a turnaround, because the SRAM releases the bus up to tHZC after
-its edge while the FPGA enables its drivers at its own edge, and because the
-SRAM drives again tLZC after its edge while the FPGA disables its drivers
-with the same delay as its data. At 240 degrees the budget gives a worst
-overlap of 1.65 ns from a read to a write and 1.88 ns from a write to a
-read, taken at opposite ends of every range. No phase removes both, since
-the FPGA enable lasts one whole cycle while the window free of the SRAM is
-7.5 + tLZC - tHZC = 5.5 ns wide. The overlap costs no data, because every
-sampled value is inside its window, but it draws current through the
-board's series resistors (assumed) at each turnaround. An idle cycle at
-each turnaround would remove it at the cost of at most one cycle in nine.
+Both drivers of the data pins must let go of the bus before the other
+side takes it. The SRAM drives read data from tLZC after the edge that
+follows the read's command and releases the bus up to tHZC after the next
+edge. The FPGA drives write data from the edge that launches it, two cycles
+after the address, until the next edge, each through the tristate register
+and the output enable of the buffer. With a read command at FPGA edge 0 and
+a write command ``n`` cycles later, or a write at edge 0 and a read ``n``
+cycles later, the free time at the SRAM pins is
+
+.. code-block:: text
+
+   read to write = (2 + n) x 7.5 + enable_early + trace_early - (p + 0.25 + clock_late + 2 x 7.5 + tHZC)
+   write to read = (p - 0.25 + clock_early + (1 + n) x 7.5 + tLZC) - (3 x 7.5 + enable_late + trace_late)
+
+with ``p``, ``clock_early`` and ``clock_late`` as in the write path, where
+``enable`` is the tristate register and the output enable or disable of the
+buffer (database, scaled for the fast corner, which is assumed), the trace
+and the PLL skew of 0.25 ns are assumed, and tLZC and tHZC are assumed SRAM
+figures. With the
+commands in adjacent cycles (``n`` of 1) the budget gives an overlap of
+1.65 ns from a read to a write and 1.88 ns from a write to a read. No phase
+removes both, since the FPGA enable lasts one whole cycle while the window
+free of the SRAM is 7.5 + tLZC - tHZC = 5.5 ns wide, and no output enable
+timed apart from its data can close the write to read case either, because
+the enable must then fall inside the 1.0 ns between tH and tLZC after an
+SRAM edge that the assumed clock arrival alone spreads over 0.93 ns.
+
+The controller therefore leaves one idle cycle at every turnaround (``n``
+of 2). The last write word must still be driven until tH after its SRAM
+edge when the enable falls, which the check ``write hold at release``
+covers.
+
+.. list-table:: Turnaround at 240 degrees, worst of both corners
+   :header-rows: 1
+
+   * - Check
+     - Adjacent commands (ns)
+     - One idle cycle (ns)
+   * - Free time from a read to a write
+     - -1.65 (overlap)
+     - 5.85
+   * - Free time from a write to a read
+     - -1.88 (overlap)
+     - 5.62
+   * - Write hold at the release of the bus
+     - 1.35
+     - 1.35
+
+``make sram-budget`` fails on a negative free time, as on any other
+negative margin. The four-state unit run (``make sram-xcheck``) carries the
+pins across the board with the nominal delays of the budget, drives the
+bus from an SRAM model with the assumed tLZC and tHZC, and fails on any
+SRAM cycle in which both sides drive the data pins. With the turnaround
+cycle taken out of a copy of the controller it failed on 38 such cycles
+at 39 turnarounds.
 
 Checks
 ------
@@ -626,8 +710,9 @@ Checks
      - Verilator ``-Wall`` on the wrapper and on the I/O cells
      - clean
    * - ``make sram-budget``
-     - margins of the I/O timing budget at 240 degrees
-     - all four positive, smallest 0.54 ns
+     - margins of the I/O timing budget at 240 degrees, and the free time at
+       both turnarounds
+     - all seven positive, smallest 0.54 ns
    * - ``make sram-test``
      - testbench with the NoBL SRAM model, at full depth with the full
        clear, and with four-word read-data queues and a 4,096-word clear
@@ -641,17 +726,29 @@ Checks
    * - ``make sram-xcheck``
      - four-state run in Icarus: no control output of the wrapper or its
        I/O cells unknown from reset on, through a clear, traffic and an
-       SRAM reset
-     - pass, 501 checks
+       SRAM reset, no SRAM cycle with both sides on the data pins through
+       reads and writes that alternate across the lanes, and an SRAM
+       reset at every cycle of a write and of both turnarounds with the
+       strobes idle and the data pins released at once and at every edge
+       of the reset
+     - pass, 12,028 checks, 32 turnarounds, 84 resets (36 turnaround
+       cycles and 49 writes cut off by them), no cycle with both sides
+       driving and no pin error in reset
+   * - ``make sram-xcheck-plants``
+     - the four-state run on a copy without the turnaround cycle and on a
+       copy whose I/O cells take no reset
+     - both caught
    * - ``make sram-iocheck``
      - 672 address copy flops on the 1,312 read address inputs of the
        request queues' LUT RAM in the synthesized netlist, then the
-       placed wrapper and I/O cells, I/O register packing of all pins
-     - 672 address flops, 59 of 59 pins packed (the placed SRAM clock of
-       162.39 MHz is printed for the record and not judged)
+       placed wrapper and I/O cells, I/O register packing of all pins and
+       the asynchronous set of the strobes and data pin enables
+     - 672 address flops, 59 of 59 pins packed, 38 with the asynchronous
+       set (the placed SRAM clock of 176.90 MHz is printed for the record
+       and not judged)
    * - ``make sram-ooc``
      - out-of-context timing at 178 MHz (SRAM) and 67 MHz (core)
-     - pass, 195.54 and 157.01 MHz on seed 1
+     - pass, 189.32 and 163.59 MHz on seed 1
 
 The testbench drives eight lane models that keep at most four reads
 outstanding, read and write their own pixels with random gaps, and follow
@@ -667,17 +764,24 @@ queue, any grant that does not name exactly one lane, any staging from an
 empty queue and any cycle in which the read room differs from the
 testbench's count of the words in flight. With one lane alone, every bus
 cycle left idle while the lane waits must be matched by a cycle in which
-the write shadow or the credit holds a read, with 8 cycles allowed at the
-ends of the window. At saturation the bus was busy in all 16,005 cycles in
-which requests waited, and one lane alone kept it busy in 5,909 of 6,057
-(97.6%), the other cycles being write shadow holds.
+the write shadow or the credit holds a read or the controller turns the
+bus around, with 8 cycles allowed at the ends of the window. At saturation
+the bus was busy in 14,793 of the 16,005 cycles in which requests waited
+(92.4%), and every other cycle was one of its 1,212 turnaround cycles. One
+lane alone kept it busy in 5,494 of 6,195 (88.7%), with 261 cycles of write
+shadow holds and 527 turnaround cycles. Before the turnaround cycle the bus
+was busy in all 16,005 cycles at saturation.
 
-The wrapper alone reaches 195.54 MHz on the SRAM clock (seed 1) and
-204.50 MHz (seed 2), above the 178 MHz target, and its worst path runs from
-the pop of a queue through the pick into a grant copy. Inside the whole
-design, routed as the CI image routes it (no placement regions,
-``--timing-allow-fail``), it reaches 137.10 MHz on seed 1 and 150.88 MHz on
-seed 2, above 133.33 MHz. The run record gives the figures of every run.
+The wrapper alone reaches 189.32 MHz on the SRAM clock (seed 1) and
+192.27 MHz (seed 2) with the turnaround cycle and the reset data enable
+delay, above the 178 MHz target, and its worst path runs from the pop of a
+queue through the pick into a grant copy, as before. The turnaround flag
+reaches the arbiter only through one flop in the enable of its grant
+register, off that path. Inside the whole design, routed as the CI image
+routes it (no placement regions, ``--timing-allow-fail``), the wrapper of
+commit 59d9bb1 reached 137.10 MHz on seed 1 and 150.88 MHz on seed 2, above
+133.33 MHz. The whole design has not been routed with the turnaround cycle
+and the I/O cell reset. The run record gives the figures of every run.
 ``sram-xcheck`` compiles the package through ``icarus_package.py``, which
 rewrites any named assignment pattern that Icarus 13 cannot parse. Not run
 yet are a real SRAM on a board, seeds 3 and 4 of the whole design, and the

@@ -128,8 +128,8 @@ The model flags, and the test fails on, each of these:
 * address or control changing within tS (1.5 ns) before or tH (0.5 ns)
   after a clock edge, and write data likewise at its edge
 * a write whose data pins are not driven, or driven by the SRAM itself
-* the FPGA and the SRAM driving the bus together for longer than 2.0 ns,
-  which covers the 1.88 ns turnaround overlap that the budget allows
+* the FPGA and the SRAM driving the bus together at all, since the
+  controller leaves an idle cycle at every read-write turnaround
 * the FPGA driving only some of the 36 data pins
 * a read of a word whose pixel still takes the data of an earlier write,
   because the wrapper must not rely on the SRAM forwarding a late write
@@ -348,17 +348,38 @@ state. Each branch is a child process with its own log, run at most two at
 a time, and the test copies each branch's log into its own when the branch
 ends, prefixed with ``branch N |``, and judges the branches together.
 
-The SRAM model counts an access as made in reset when the SRAM domain was
-in reset at the SRAM clock edge that registered its command. Each command
-carries that state down the model's pipeline to its data phase, so a write
-whose command reached the pins before an SRAM reset, and whose data the
-controller drives two cycles later as the SRAM wrapper page (Resets)
-describes, is not counted, while every command registered in reset is. The
-state is the SRAM reset as the bench saw it at the last core edge.
+Every port is checked for accesses in reset on its own clock, in every
+cycle. The testbench takes the SRAM domain's reset at every edge of
+``sram_clk`` that launches a command from the I/O cells and carries it
+across the board with the command pins, so the SRAM model knows, at the
+edge that registers a command, whether that command left the FPGA in
+reset. Any such command fails the test at once and is counted as an access
+in reset. Each command carries the state down the model's pipeline to its
+data phase, so a write whose command left before an SRAM reset is not
+counted. The register port is checked at every core edge. On ``tx_clk``,
+TX_CTL must be low in both halves of every cycle launched by an edge at
+which the tx domain was in reset. The head links are inputs, and no check
+of the receivers' intake in reset exists.
+
+The SRAM reset also reaches the board model with the release of the data
+pins, ahead of the strobes that it moves. While it is there, the model does
+not judge setup and hold, and it accepts a write whose data pins are
+released, because the reset may cut a command or a write short at any time
+(see the SRAM wrapper page, Resets) and the clear that follows rewrites
+every word.
+
+The checks were seen to fail on planted accesses with ``make
+sram-tb-plants``: ``+plant_sram_access_in_reset`` puts a read command on
+the SRAM pins in the first SRAM cycle of every SRAM reset, and
+``+plant_tx_in_reset`` raises TX_CTL in the first tx cycle of every tx
+reset. Before this check the SRAM model took the reset state from the
+bench, which samples it at core edges, so a command registered within one
+core cycle after the reset asserted was not counted.
 
 ``+excuse_undriven_writes`` turns the SRAM model's check of a write with an
-undriven bus into a note. Such a write still counts as an access in reset
-if its command was registered in reset. The option is for diagnosis only.
+undriven bus outside a reset into a note. Such a write still counts as an
+access in reset if its command left in reset. The option is for diagnosis
+only.
 No CI target uses it, and the one plant that does says why in the plant
 list.
 
@@ -937,6 +958,13 @@ the strobes and data enable taken off the reset, the controller issues the
 held clear write in reset, and ``pm_dr27_reset_window`` failed on 3,436
 SRAM accesses while the SRAM domain was in reset.
 
+The data enable delay is reset again since DR-31, together with the
+strobes, and the I/O cells release the bus at the reset itself. A write
+that the SRAM registered before the reset then takes its data from the
+released bus, which the SRAM model now accepts while the reset is at the
+pins (see Reset window cases), and the clear after the reset rewrites the
+word.
+
 Each check was seen to fail on a bad input while the testbench was brought
 up. The cell checks failed on an earlier PLL model that timed its edges
 with ``$realtime`` and on an earlier ``IDDRX2F`` model that grouped samples
@@ -1323,6 +1351,75 @@ plant acts only on a reset during a clear. The plant run uses
 ``+excuse_undriven_writes``, because without it the test fails at the same
 three points on the design as it stands, and took 12 min 3 s with its build.
 
+Turnaround cycle, reset at the pins and per-clock reset checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM controller leaves an idle cycle at every read-write turnaround
+(DR-30), the SRAM I/O cells are set by the SRAM reset without a clock edge
+(DR-31), and the testbench takes each port's reset on its own clock
+(DR-32). With these changes the following were run on the shared build
+machine, three jobs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make tb-ci`` with the turnaround cycle alone (commit c7ad8cc)
+     - 37 of 37 pass, no driver overlap at the SRAM pins
+     - 330 s with the build
+   * - ``make tb-ci`` with all three changes
+     - 37 of 37 pass, and again after the SRAM model's messages were
+       reworded
+     - 321 s with the build, 357 s two at a time
+   * - ``dr1_reset_sram``
+     - pass, 660 points matched
+     - 89.2 s
+   * - ``pm_sram_reset``
+     - pass, 1,024 reads of pixels not written since the clear checked
+     - 110.1 s
+   * - ``pm_dr27_reset_window``
+     - pass, 24 command times, none failed
+     - 105.0 s
+   * - ``pm_dr26_double_reset``, without ``+excuse_undriven_writes``
+     - pass, all four points came back once
+     - 260.6 s
+   * - ``make sram-tb-plants``
+     - both plants caught: ``SRAM model: read of 1a5e3 launched while the
+       SRAM domain was in reset`` and ``RGMII TX_CTL high in a cycle
+       launched while the tx domain was in reset``, each at 8.388 ms, in
+       the reset that the test commands
+     - two runs
+   * - ``make xcheck-top`` (300 us)
+     - pass, 569,961 checks, no unknown output, no write check with both
+       sides driving, 4 unknown values before the board reset release
+       (12 before the I/O cells took the reset)
+     - 36 s of vvp
+   * - ``make xcheck-top XCHECK_END_US=8300 XCHECK_ARGS=+expect_reads``
+     - pass, 15,976,025 checks, no unknown output, 16,304 history reads
+       after the clear and no write check with both sides driving
+     - 1,216 s of vvp
+   * - the same with ``XCHECK_END_US=8400 XCHECK_DEFINES=-DPG_TB_REG_PORT
+       XCHECK_ARGS=+expect_frames``
+     - pass, 17,429,870 checks, no unknown output, 18,052 history reads
+       and one frame, no write check with both sides driving (130 in the
+       same run of commit a3bc0e9)
+     - 1,132 s of vvp
+
+The planted read was also run through ``pm_sram_reset``, which fails on
+any counted access in reset, on this testbench and on a copy in the build
+folder whose SRAM model takes the reset state from the bench at core edges,
+as before DR-32. The copy passed the test with the planted read counted as
+no access in reset. This testbench failed it 71 ns after the reset command
+(``read of c6a22 launched while the SRAM domain was in reset``).
+
+``pm_dr26_double_reset`` now passes without ``+excuse_undriven_writes``,
+because the writes that a reset cuts off after their command reach the
+SRAM model while the reset is at the pins. The other tests of the whole
+list, the netlist smoke test and ``make tb-plants`` were not run with these
+changes.
+
 Four-state run of the whole design
 ----------------------------------
 
@@ -1431,9 +1528,8 @@ a cycle whose chip enable is high, and the value behind a released data
 pin never reaches the bus. The run counts both cases and prints the counts
 but does not fail on them. It also counts the write checks at which the
 data pins are unknown while the FPGA drives a known value, which happens
-only when the SRAM drives them too. The SRAM timing budget and the SRAM
-model of the Verilator testbench judge such overlaps, so this run only
-prints the count.
+only when the SRAM drives them too, and the run fails if the count is not
+zero.
 
 The check starts when the board reset is released, 2 us into the run, when
 both PLLs have locked and every clock has run for over a microsecond.
@@ -1791,16 +1887,13 @@ What is not covered
   reset in the last cycles of the sequencer's hold, and a third reset, were
   not run.
 * An SRAM reset that asserts while a write is in the SRAM pipeline leaves
-  that write's data to be driven after the reset. ``pm_dr26_double_reset``
-  exercises it at three points, where every reset during the clear does it.
-  A single SRAM reset in mid-traffic can do the same when a lane write is
-  two edges from its data phase, but no run has been shown to hit that
-  case.
-* The SRAM model takes the state of the SRAM reset from the bench, which
-  samples it at core edges, so the state lags the reset by up to one core
-  cycle. A command registered within that core cycle after the reset
-  asserts is not counted as an access in reset, so a controller that issued
-  commands in reset for no longer than that would not be caught.
+  that write to take its data from the released bus.
+  ``pm_dr26_double_reset`` exercises it at three points, where every reset
+  during the clear does it, and the unit four-state run
+  (``make sram-xcheck``) resets at every cycle of a write and of both
+  turnarounds. A single SRAM reset in mid-traffic of the top-level
+  testbench can do the same when a lane write is two edges from its data
+  phase, but no run has been shown to hit that case.
 * GCC 12 destroys a lambda that is a temporary of a ``co_await`` expression
   twice, so a ``std::shared_ptr`` captured by value in a wait loses a
   reference at every wait and its object can be freed while a per-cycle
@@ -1967,7 +2060,7 @@ FPGA's own drive wins wherever it drives and the pins show its word. The
 FPGA is taken to drive a pin that is not z while the model releases it, and
 every pin once its word differs from the model's while the model drives.
 The FPGA therefore reads its own word rather than a conflict during an
-overlap, which the RTL runs bound to 2 ns.
+overlap, which the RTL runs do not allow at all.
 
 In the netlist run the bench takes its core edges from its own copy of the
 core PLL model (``bench_pll`` in ``tb_top``, with the parameters of
