@@ -348,7 +348,8 @@ or a bad UDP checksum is dropped before any register changes (Section 3.3 and
      - reset the domain given in the address
    * - 0x05
      - TRACE_READ
-     - read length words of the trace buffer from address
+     - read length entries (1 to 121) of the trace capture from entry
+       address
    * - 0x06
      - PING
      - respond only
@@ -368,3 +369,22 @@ or a bad UDP checksum is dropped before any register changes (Section 3.3 and
      - bad opcode or length
    * - 0x04
      - bad address
+
+.. list-table:: TRACE_READ response
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 11
+     - as in every response, with length the number of data words, three
+       per entry
+   * - 12 to 15
+     - TRACE_STATUS as read before the entries, also with status 0x02
+   * - 16 on
+     - entries from the command's address up, each as its words 0, 1 and 2
+       (bits 95:64, 63:32 and 31:0 of the entry on the trace capture page)
+
+A TRACE_READ answers 0x03 for a length of 0 or above 121, 0x04 when address
+plus length exceeds 4,096, and 0x02 (busy) with no data while the capture
+is armed or triggered. An entry at or beyond TRACE_ENTRIES reads as three
+zero words.

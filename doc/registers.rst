@@ -250,3 +250,120 @@ their own domain.
      - points sent
    * - 0x0602
      - datagrams flushed by the timer
+
+Trace capture
+-------------
+
+The trace capture registers are at 0x0700 to 0x0713 and its read window at
+0x4000 to 0x7FFF. The trace capture page describes their use. A write of a
+value outside a register's range is ignored, and the unit's counters wrap
+like every counter. A core reset returns every field to its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0700
+     - TRACE_CONTROL
+     - WO
+     -
+     - write 1 to a bit to act: [0] arm, [1] stop, [2] trigger. With
+       several bits set only the lowest acts
+   * - 0x0701
+     - TRACE_STATUS
+     - RO
+     - 0
+     - [1:0] state (0 idle, 1 armed, 2 triggered, 3 done), [2] a trigger
+       entry exists, [3] an event was lost in this capture, [4] the capture
+       was ended by a stop write, [15:8] capture number, stepped by every
+       arm
+   * - 0x0702
+     - TRACE_ENTRIES
+     - RO
+     - 0
+     - entries kept, 0 to 4,096. While a capture runs it gives the entries
+       that a stop would keep
+   * - 0x0703
+     - TRACE_TRIGGER_INDEX
+     - RO
+     - 0xFFFFFFFF
+     - entry number of the trigger entry, 0xFFFFFFFF without one
+   * - 0x0704
+     - TRACE_LOST
+     - RO
+     - 0
+     - events lost since the arm
+   * - 0x0705
+     - TRACE_WRITTEN
+     - RO
+     - 0
+     - entries written since the arm, overwritten ones included
+   * - 0x0708
+     - TRACE_CLASSES
+     - RW
+     - 0x0000_00FE
+     - [7:1] enable of event types 1 to 7. Marks (type 8) are always
+       recorded
+   * - 0x0709
+     - TRACE_SELECT
+     - RW
+     - 0x0000_0FFF
+     - [7:0] lane mask, [11:8] head mask
+   * - 0x070A
+     - TRACE_PIXEL_FIRST
+     - RW
+     - 0x0000_0000
+     - first pixel of the range: [17:16] head, [15:11] channel, [10:0] bin,
+       bin 0 to 1,799
+   * - 0x070B
+     - TRACE_PIXEL_LAST
+     - RW
+     - 0x0003_FF07
+     - last pixel of the range, as TRACE_PIXEL_FIRST. The reset value is
+       head 3, channel 31, bin 1,799
+   * - 0x070C
+     - TRACE_PRE
+     - RW
+     - 2048
+     - pre-trigger depth, 0 to 4,095 entries
+   * - 0x070D
+     - TRACE_POST
+     - RW
+     - 2047
+     - post-trigger count, 0 to 4,095 entries
+   * - 0x070E
+     - TRACE_TRIGGER
+     - RW
+     - 0
+     - [0] trigger on an event match
+   * - 0x0710
+     - TRACE_MATCH_HI
+     - RW
+     - 0
+     - match value of entry bits 63 to 32
+   * - 0x0711
+     - TRACE_MATCH_LO
+     - RW
+     - 0
+     - match value of entry bits 31 to 0
+   * - 0x0712
+     - TRACE_MASK_HI
+     - RW
+     - 0
+     - compare mask of entry bits 63 to 32
+   * - 0x0713
+     - TRACE_MASK_LO
+     - RW
+     - 0
+     - compare mask of entry bits 31 to 0
+   * - 0x4000 + 4e + w
+     - trace window
+     - RO
+     -
+     - word w of entry e (0 to 4,095): w = 0 bits 95:64, 1 bits 63:32,
+       2 bits 31:0, 3 zero. Zero for e at or beyond TRACE_ENTRIES and while
+       a capture is armed or triggered

@@ -31,6 +31,9 @@ Folders
      - ``pg_packer``, ``pg_udp_tx``, ``pg_mac_tx``
    * - ``rtl/regs``
      - ``pg_regs``
+   * - ``rtl/trace``
+     - ``pg_trace``: event slots, filters, trigger, buffer, SRAM event FIFO
+       (ports on the trace capture page)
    * - ``rtl``
      - ``pg_gate``
    * - ``fpga/cells``
