@@ -1,0 +1,629 @@
+// Trace capture
+
+module pg_trace
+  import pg_pkg::*;
+  import pg_trace_pkg::*;
+(
+  input  logic                                        core_clk,
+  input  logic                                        core_rst_n,
+  input  logic                                        sram_clk,
+  input  logic                                        sram_rst_n,
+
+  // sources
+  input  logic [LANES-1:0]                            verdict_valid,
+  input  verdict_t [LANES-1:0]                        verdict,
+  input  logic                                        obs_token_valid,
+  input  lane_token_t                                 obs_token,
+  input  logic [HEADS-1:0]                            head_lost,
+  input  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters,
+  input  logic                                        sram_event_valid,
+  input  sram_event_t                                 sram_event,
+  input  logic [7:0]                                  domain_reset_req,
+  input  logic [31:0]                                 datagrams_sent,
+  input  logic [31:0]                                 points_sent,
+  input  logic [31:0]                                 datagrams_flushed,
+
+  // register bus
+  input  logic                                        reg_valid,
+  input  logic                                        reg_write,
+  input  logic [15:0]                                 reg_addr,
+  input  logic [31:0]                                 reg_wdata,
+  output logic                                        reg_ready,
+  output logic                                        reg_rvalid,
+  output logic [31:0]                                 reg_rdata
+);
+
+  typedef enum logic [1:0] {
+    IDLE      = 2'd0,
+    ARMED     = 2'd1,
+    TRIGGERED = 2'd2,
+    DONE      = 2'd3
+  } state_e;
+
+  localparam logic [17:0] LAST_RESET = {2'd3, 5'd31, 11'd1799};
+
+  // settings
+  logic [7:1]  classes;
+  logic [7:0]  lane_mask;
+  logic [3:0]  head_mask;
+  position_t   pixel_first;
+  position_t   pixel_last;
+  logic [11:0] pre_depth;
+  logic [11:0] post_count;
+  logic        match_enable;
+  logic [63:0] match_value;
+  logic [63:0] match_mask;
+
+  // capture state
+  state_e      state;
+  logic        running;
+  logic [7:0]  capture_number;
+  logic        triggered;
+  logic        stopped;
+  logic [31:0] lost_count;
+  logic [31:0] written;
+  logic [11:0] write_address;
+  logic [12:0] kept;
+  logic [11:0] first;
+  logic [11:0] post_left;
+  logic [11:0] trigger_index;
+
+  // register bus actions of this cycle
+  logic        accept;
+  logic        arm;
+  logic        stop;
+  logic        mark;
+
+  assign running = state == ARMED || state == TRIGGERED;
+
+  // Count core cycles from the core reset, as the distributor's stamp does,
+  // so the two are equal in every cycle.
+  logic [31:0] stamp;
+  logic [31:0] stamp_last;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stamp      <= '0;
+      stamp_last <= '0;
+    end else begin
+      stamp      <= stamp + 1'b1;
+      stamp_last <= stamp;
+    end
+  end
+
+  // take events only while the capture runs, and none from the cycle of an arm
+  logic gate;
+
+  assign gate = running && !arm && !stop;
+
+  // register the ports
+  logic [LANES-1:0]  in_verdict_valid;
+  verdict_t [LANES-1:0] in_verdict;
+  logic              in_token_valid;
+  lane_token_t       in_token;
+  logic              in_reset_valid;
+  logic [7:0]        in_reset;
+  logic              in_mark;
+  logic [31:0]       in_sent;
+  logic              in_sent_last;
+  logic [6:0]        in_points;
+  logic [6:0]        in_points_last;
+  logic              in_flushed;
+  logic              in_flushed_last;
+  logic              in_packer_gate;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_verdict_valid <= '0;
+      in_token_valid   <= 1'b0;
+      in_reset_valid   <= 1'b0;
+      in_reset         <= '0;
+      in_mark          <= 1'b0;
+      in_sent          <= '0;
+      in_sent_last     <= 1'b0;
+      in_points        <= '0;
+      in_points_last   <= '0;
+      in_flushed       <= 1'b0;
+      in_flushed_last  <= 1'b0;
+      in_packer_gate   <= 1'b0;
+    end else begin
+      in_verdict_valid <= gate ? verdict_valid : '0;
+      in_token_valid   <= gate && obs_token_valid;
+      in_reset_valid   <= gate && domain_reset_req != '0;
+      in_reset         <= domain_reset_req;
+      in_mark          <= mark;
+      in_sent          <= datagrams_sent;
+      in_sent_last     <= in_sent[0];
+      in_points        <= points_sent[6:0];
+      in_points_last   <= in_points;
+      in_flushed       <= datagrams_flushed[0];
+      in_flushed_last  <= in_flushed;
+      in_packer_gate   <= gate;
+    end
+  end
+
+  // the data registers need no reset, a valid flag qualifies each
+  always_ff @(posedge core_clk) begin
+    in_verdict <= verdict;
+    in_token   <= obs_token;
+  end
+
+  // SRAM events, registered after the crossing
+  logic        fifo_valid;
+  logic        fifo_lost;
+  sram_event_t fifo_event;
+  logic        in_sram_valid;
+  logic        in_sram_lost;
+  sram_event_t in_sram;
+
+  pg_trace_sram sram_crossing (
+    .sram_clk    (sram_clk),
+    .sram_rst_n  (sram_rst_n),
+    .event_valid (sram_event_valid),
+    .event_in    (sram_event),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .out_valid   (fifo_valid),
+    .out_lost    (fifo_lost),
+    .out_event   (fifo_event)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_sram_valid <= 1'b0;
+      in_sram_lost  <= 1'b0;
+      in_sram       <= '0;
+    end else begin
+      in_sram_valid <= gate && fifo_valid;
+      in_sram_lost  <= gate && fifo_valid && fifo_lost;
+      in_sram       <= fifo_event;
+    end
+  end
+
+  // pixel range bounds as pixel indices, for the SRAM events
+  logic [17:0] index_first;
+  logic [17:0] index_last;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      index_first <= '0;
+      index_last  <= pixel_index(LAST_RESET[17:16], LAST_RESET[15:11], LAST_RESET[10:0]);
+    end else begin
+      index_first <= pixel_index(pixel_first[17:16], pixel_first[15:11], pixel_first[10:0]);
+      index_last  <= pixel_index(pixel_last[17:16], pixel_last[15:11], pixel_last[10:0]);
+    end
+  end
+
+  function automatic logic in_range(input position_t position, input position_t low,
+                                    input position_t high);
+    return position >= low && position <= high;
+  endfunction
+
+  // filter each source and build its slot content
+  logic [SLOTS-1:0] offer;
+  slot_t [SLOTS-1:0] offered;
+
+  always_comb begin
+    offer   = '0;
+    offered = '0;
+
+    // lane verdicts
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] head;
+      logic       accepted;
+      head     = 2'(l / 2);
+      accepted = in_verdict[l].cause == CAUSE_POINT || in_verdict[l].cause == CAUSE_POINT_DROPPED;
+      offered[l].stamp   = stamp_last;
+      offered[l].kind    = accepted ? TYPE_ACCEPTED : TYPE_REJECTED;
+      offered[l].payload = {head, in_verdict[l]};
+      offer[l] = in_verdict_valid[l] && (accepted ? classes[1] : classes[2])
+                 && lane_mask[l] && head_mask[head]
+                 && in_range({head, in_verdict[l].channel, in_verdict[l].bin}, pixel_first, pixel_last);
+    end
+
+    // distributor tokens, stamped with their own arrival stamp
+    begin
+      logic [95:0] word;
+      logic        has_pixel;
+      logic [2:0]  lane;
+      logic [4:0]  channel;
+      word      = in_token.word;
+      channel   = word_channel(word);
+      has_pixel = in_token.kind == TOK_SHOT || in_token.kind == TOK_RETURN;
+      lane      = {in_token.head, channel[4]};
+      offered[SLOT_TOKEN].stamp = in_token.stamp;
+      offered[SLOT_TOKEN].kind  = TYPE_TOKEN;
+      offered[SLOT_TOKEN].payload[57:51] = {in_token.kind, in_token.head, in_token.rejoin,
+                                            in_token.repaired, in_token.spare[0]};
+      unique case (in_token.kind)
+        TOK_ROTATION: offered[SLOT_TOKEN].payload[50:27] = word_rotation(word);
+        TOK_SHOT:     offered[SLOT_TOKEN].payload[50:0]  = {word_channel(word), word_bin(word),
+                                                            word_count(word), word_shot(word)};
+        TOK_RETURN:   offered[SLOT_TOKEN].payload[50:9]  = {word_channel(word), word_bin(word),
+                                                            word_index(word), word_range(word),
+                                                            word_intensity(word)};
+        default: ;
+      endcase
+      offer[SLOT_TOKEN] = in_token_valid && classes[3] && head_mask[in_token.head]
+                          && (!has_pixel || (lane_mask[lane]
+                              && in_range({in_token.head, channel, word_bin(word)},
+                                          pixel_first, pixel_last)));
+    end
+
+    // SRAM accesses and the history clear
+    begin
+      logic access;
+      access = in_sram.kind == SRAM_READ || in_sram.kind == SRAM_WRITE;
+      offered[SLOT_SRAM].stamp = stamp_last;
+      if (access) begin
+        offered[SLOT_SRAM].kind          = TYPE_SRAM;
+        offered[SLOT_SRAM].payload[57:36] = {in_sram.lane, in_sram.kind == SRAM_WRITE, in_sram.pixel};
+        offer[SLOT_SRAM] = in_sram_valid && classes[5] && lane_mask[in_sram.lane]
+                           && head_mask[in_sram.lane[2:1]]
+                           && in_sram.pixel >= index_first && in_sram.pixel <= index_last;
+      end else begin
+        offered[SLOT_SRAM].kind           = TYPE_CONTROL;
+        offered[SLOT_SRAM].payload[57:56] = {1'b0, in_sram.kind == SRAM_CLEAR_DONE};
+        offer[SLOT_SRAM] = in_sram_valid && classes[6];
+      end
+    end
+
+    // domain reset requests
+    offered[SLOT_RESET].stamp          = stamp_last;
+    offered[SLOT_RESET].kind           = TYPE_CONTROL;
+    offered[SLOT_RESET].payload[57:48] = {2'd2, in_reset};
+    offer[SLOT_RESET] = in_reset_valid && classes[6];
+
+    // point datagrams released by tx
+    offered[SLOT_DATAGRAM].stamp          = stamp_last;
+    offered[SLOT_DATAGRAM].kind           = TYPE_DATAGRAM;
+    offered[SLOT_DATAGRAM].payload[57:50] = {in_flushed != in_flushed_last, in_points - in_points_last};
+    offered[SLOT_DATAGRAM].payload[31:0]  = in_sent;
+    offer[SLOT_DATAGRAM] = in_packer_gate && in_sent[0] != in_sent_last && classes[7];
+
+    // marks of trigger writes
+    offered[SLOT_MARK].stamp = stamp_last;
+    offered[SLOT_MARK].kind  = TYPE_MARK;
+    offer[SLOT_MARK] = in_mark;
+  end
+
+  // head link events reach their slot through pending counts
+  logic [HEADS-1:0] head_enable;
+  logic       head_pick_valid;
+  logic [1:0] head_pick_head;
+  logic [2:0] head_pick_kind;
+  logic [2:0] head_pick_number;
+  logic       head_pick_take;
+  logic [5:0] head_lost_steps;
+
+  always_comb begin
+    for (int h = 0; h < HEADS; h++) head_enable[h] = gate && classes[4] && head_mask[h];
+  end
+
+  pg_trace_head head_events (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .head_lost     (head_lost),
+    .head_counters (head_counters),
+    .enable        (head_enable),
+    .clear         (arm),
+    .pick_valid    (head_pick_valid),
+    .pick_head     (head_pick_head),
+    .pick_kind     (head_pick_kind),
+    .pick_number   (head_pick_number),
+    .pick_take     (head_pick_take),
+    .lost          (head_lost_steps)
+  );
+
+  // slots and the merge
+  logic [SLOTS-1:0]  slot_valid;
+  slot_t [SLOTS-1:0] slot;
+  logic [SLOTS-1:0]  loss_pending;
+  logic [SLOTS-1:0]  take;
+  logic [SLOTS-1:0]  slot_free;
+  logic [SLOTS-1:0]  lost_now;
+  logic [3:0]        merge_pointer;
+  logic [3:0]        merge_choice;
+  logic              merge_found;
+
+  always_comb begin
+    merge_found  = 1'b0;
+    merge_choice = '0;
+    for (int offset = SLOTS - 1; offset >= 0; offset--) begin
+      int index;
+      index = int'(merge_pointer) + offset;
+      if (index >= SLOTS) index -= SLOTS;
+      if (slot_valid[index]) begin
+        merge_found  = 1'b1;
+        merge_choice = 4'(index);
+      end
+    end
+    take = merge_found ? SLOTS'(1) << merge_choice : '0;
+  end
+
+  assign slot_free      = ~slot_valid | take;
+  assign lost_now       = offer & ~slot_free;
+  assign head_pick_take = slot_free[SLOT_HEAD] && !arm;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_valid    <= '0;
+      loss_pending  <= '0;
+      merge_pointer <= '0;
+    end else if (arm) begin
+      slot_valid    <= '0;
+      loss_pending  <= '0;
+      merge_pointer <= '0;
+    end else begin
+      slot_valid <= slot_valid & ~take;
+      if (merge_found) merge_pointer <= (merge_choice == 4'(SLOTS - 1)) ? 4'd0 : merge_choice + 4'd1;
+
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s == SLOT_HEAD) begin
+          if (head_pick_valid && head_pick_take) begin
+            slot_valid[s]   <= 1'b1;
+            loss_pending[s] <= 1'b0;
+          end else if (head_lost_steps != '0) begin
+            loss_pending[s] <= 1'b1;
+          end
+        end else if (offer[s] && slot_free[s]) begin
+          slot_valid[s]   <= 1'b1;
+          loss_pending[s] <= (s == SLOT_SRAM) && in_sram_lost;
+        end else if (lost_now[s] || (s == SLOT_SRAM && in_sram_lost)) begin
+          loss_pending[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (s == SLOT_HEAD) begin
+        if (head_pick_valid && head_pick_take) begin
+          slot[s].stamp   <= stamp;
+          slot[s].kind    <= TYPE_HEAD;
+          slot[s].loss    <= loss_pending[s] || head_lost_steps != '0;
+          slot[s].payload <= {head_pick_head, head_pick_kind, head_pick_number, 50'b0};
+        end
+      end else if (offer[s] && slot_free[s]) begin
+        slot[s]      <= offered[s];
+        slot[s].loss <= loss_pending[s] || (s == SLOT_SRAM && in_sram_lost);
+      end
+    end
+  end
+
+  // move the chosen slot into the entry register
+  logic  entry_valid;
+  slot_t entry;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) entry_valid <= 1'b0;
+    else entry_valid <= merge_found && !arm;
+  end
+
+  always_ff @(posedge core_clk) begin
+    entry <= slot[merge_choice];
+  end
+
+  // check the trigger and write the entry
+  logic [63:0]           entry_low;
+  logic                  match;
+  logic                  fire;
+  logic                  write_enable;
+  logic [ENTRY_BITS-1:0] write_data;
+  logic [12:0]           pre_limit;
+  logic [12:0]           pre;
+
+  assign entry_low    = {entry.kind, entry.loss, 1'b0, entry.payload};
+  assign match        = match_enable && ((entry_low ^ match_value) & match_mask & ~(64'd3 << 58)) == '0;
+  assign write_enable = entry_valid && running && !stop && !arm;
+  assign fire         = write_enable && state == ARMED && (match || entry.kind == TYPE_MARK);
+  assign write_data   = {entry.stamp, entry.kind, entry.loss, fire, entry.payload};
+  assign pre          = (kept < pre_limit) ? kept : pre_limit;
+
+  // keep the smaller of the pre-trigger depth and the room that the post count leaves
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) pre_limit <= 13'd2048;
+    else pre_limit <= ({1'b0, pre_depth} < 13'd4095 - {1'b0, post_count})
+                      ? {1'b0, pre_depth} : 13'd4095 - {1'b0, post_count};
+  end
+
+  // read port of the buffer, for the register window
+  logic        buffer_read;
+  logic [11:0] buffer_read_address;
+  logic [ENTRY_BITS-1:0] buffer_read_data;
+
+  pg_ram_1r1w #(.WIDTH(ENTRY_BITS), .DEPTH(ENTRIES)) buffer (
+    .clk     (core_clk),
+    .wr_en   (write_enable),
+    .wr_addr (write_address),
+    .wr_data (write_data),
+    .rd_en   (buffer_read),
+    .rd_addr (buffer_read_address),
+    .rd_data (buffer_read_data)
+  );
+
+  // capture state
+  logic [31:0] lost_add;
+
+  assign lost_add = 32'($countones(lost_now)) + 32'(head_lost_steps) + 32'(in_sram_lost);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state          <= IDLE;
+      capture_number <= '0;
+      triggered      <= 1'b0;
+      stopped        <= 1'b0;
+      lost_count     <= '0;
+      written        <= '0;
+      write_address  <= '0;
+      kept           <= '0;
+      first          <= '0;
+      post_left      <= '0;
+      trigger_index  <= '1;
+    end else if (arm) begin
+      state          <= ARMED;
+      capture_number <= capture_number + 8'd1;
+      triggered      <= 1'b0;
+      stopped        <= 1'b0;
+      lost_count     <= '0;
+      written        <= '0;
+      write_address  <= '0;
+      kept           <= '0;
+      first          <= '0;
+      trigger_index  <= '1;
+    end else if (stop) begin
+      if (running) begin
+        state   <= DONE;
+        stopped <= 1'b1;
+        if (state == ARMED) first <= kept[12] ? write_address : '0;
+      end
+    end else begin
+      if (running) lost_count <= lost_count + lost_add;
+
+      if (write_enable) begin
+        written       <= written + 1'b1;
+        write_address <= write_address + 1'b1;
+        if (fire) begin
+          triggered     <= 1'b1;
+          trigger_index <= 12'(pre);
+          first         <= write_address - 12'(pre);
+          kept          <= pre + 13'd1;
+          post_left     <= post_count;
+          state         <= (post_count == '0) ? DONE : TRIGGERED;
+        end else if (state == ARMED) begin
+          if (!kept[12]) kept <= kept + 13'd1;
+        end else begin
+          kept      <= kept + 13'd1;
+          post_left <= post_left - 12'd1;
+          if (post_left == 12'd1) state <= DONE;
+        end
+      end
+    end
+  end
+
+  // register bus
+  logic        bus_alive;
+  logic        read_pending;
+  logic        window_pending;
+  logic        window_zero;
+  logic [1:0]  window_word;
+  logic [31:0] read_word;
+  logic        window_access;
+  logic [11:0] window_entry;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) bus_alive <= 1'b0;
+    else bus_alive <= 1'b1;
+  end
+
+  assign reg_ready     = bus_alive && !read_pending && !window_pending && !reg_rvalid;
+  assign accept        = reg_valid && reg_ready;
+  assign arm           = accept && reg_write && reg_addr == 16'h0700 && reg_wdata[0];
+  assign stop          = accept && reg_write && reg_addr == 16'h0700 && reg_wdata[1:0] == 2'b10;
+  assign mark          = accept && reg_write && reg_addr == 16'h0700 && reg_wdata[2:0] == 3'b100
+                         && state == ARMED;
+  assign window_access = reg_addr[15:14] == 2'b01;
+  assign window_entry  = reg_addr[13:2];
+
+  // read the buffer for a window access, from the oldest kept entry
+  assign buffer_read         = accept && !reg_write && window_access;
+  assign buffer_read_address = first + window_entry;
+
+  always_comb begin
+    read_word = '0;
+    unique case (reg_addr)
+      16'h0701: read_word = {16'b0, capture_number, 3'b0, stopped, lost_count != '0, triggered, state};
+      16'h0702: read_word = 32'(kept);
+      16'h0703: read_word = triggered ? 32'(trigger_index) : '1;
+      16'h0704: read_word = lost_count;
+      16'h0705: read_word = written;
+      16'h0708: read_word = {24'b0, classes, 1'b0};
+      16'h0709: read_word = {20'b0, head_mask, lane_mask};
+      16'h070A: read_word = 32'(pixel_first);
+      16'h070B: read_word = 32'(pixel_last);
+      16'h070C: read_word = 32'(pre_depth);
+      16'h070D: read_word = 32'(post_count);
+      16'h070E: read_word = 32'(match_enable);
+      16'h0710: read_word = match_value[63:32];
+      16'h0711: read_word = match_value[31:0];
+      16'h0712: read_word = match_mask[63:32];
+      16'h0713: read_word = match_mask[31:0];
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pending   <= 1'b0;
+      window_pending <= 1'b0;
+      window_zero    <= 1'b0;
+      window_word    <= '0;
+      reg_rvalid     <= 1'b0;
+      reg_rdata      <= '0;
+    end else begin
+      reg_rvalid   <= 1'b0;
+      read_pending <= 1'b0;
+      if (accept && !(window_access && !reg_write)) begin
+        read_pending <= 1'b1;
+        reg_rdata    <= reg_write ? '0 : read_word;
+      end
+      if (read_pending) reg_rvalid <= 1'b1;
+
+      // answer a window read in the cycle after the buffer read
+      window_pending <= buffer_read;
+      if (buffer_read) begin
+        window_word <= reg_addr[1:0];
+        window_zero <= running || {1'b0, window_entry} >= kept || reg_addr[1:0] == 2'd3;
+      end
+      if (window_pending) begin
+        reg_rvalid <= 1'b1;
+        if (window_zero) reg_rdata <= '0;
+        else begin
+          unique case (window_word)
+            2'd0:    reg_rdata <= buffer_read_data[95:64];
+            2'd1:    reg_rdata <= buffer_read_data[63:32];
+            default: reg_rdata <= buffer_read_data[31:0];
+          endcase
+        end
+      end
+    end
+  end
+
+  // settings, ignoring values outside their range
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      classes      <= '1;
+      lane_mask    <= '1;
+      head_mask    <= '1;
+      pixel_first  <= '0;
+      pixel_last   <= LAST_RESET;
+      pre_depth    <= 12'd2048;
+      post_count   <= 12'd2047;
+      match_enable <= 1'b0;
+      match_value  <= '0;
+      match_mask   <= '0;
+    end else if (accept && reg_write) begin
+      unique case (reg_addr)
+        16'h0708: classes <= reg_wdata[7:1];
+        16'h0709: {head_mask, lane_mask} <= reg_wdata[11:0];
+        16'h070A: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) pixel_first <= reg_wdata[17:0];
+        16'h070B: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) pixel_last <= reg_wdata[17:0];
+        16'h070C: if (reg_wdata < 32'd4096) pre_depth <= reg_wdata[11:0];
+        16'h070D: if (reg_wdata < 32'd4096) post_count <= reg_wdata[11:0];
+        16'h070E: match_enable <= reg_wdata[0];
+        16'h0710: match_value[63:32] <= reg_wdata;
+        16'h0711: match_value[31:0] <= reg_wdata;
+        16'h0712: match_mask[63:32] <= reg_wdata;
+        16'h0713: match_mask[31:0] <= reg_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  // unused port bits
+  logic unused;
+  assign unused = ^{points_sent[31:7], datagrams_flushed[31:1], in_token.spare[1],
+                    in_token.word[95:92], in_token.word[40:0]};
+
+endmodule
