@@ -127,8 +127,8 @@ one bit, so the unit watches bit 0 and the parity of bits 31 to 1 of each
 count, and a change of either is one step. The receiver publishes at most
 one step per head cycle, so at most two steps fall between two core samples,
 and they change one term each. Each head event carries the number of steps
-it stands for (1 to 3), and the events of one kind therefore add up to the
-counter exactly, unless an event is lost.
+it stands for (1 to 7), and the events of one kind therefore add up to the
+counter's change exactly, unless a step is lost.
 
 Datagram events are found the same way, from a change of bit 0 of
 ``datagrams_sent``. All three packer counters step in the same cycle, so the
@@ -158,8 +158,9 @@ token and point.
      - the core cycle in which the event leaves the event FIFO, a few core
        cycles after the SRAM wrapper's pulse
    * - 4 (head link)
-     - the core cycle in which the event enters its slot, one cycle after the
-       change is at the port unless other head events wait before it
+     - the core cycle in which the event is picked into its slot, two cycles
+       after the change is at the port unless other head events wait before
+       it
    * - all others
      - the core cycle in which the event is at the port (for the mark, the
        cycle in which the write is accepted)
@@ -234,8 +235,8 @@ An event is considered only if the capture is armed or triggered in the
 cycle in which it is at the unit's port (for an SRAM event, the cycle in
 which it leaves the event FIFO). Arming at the edge that accepts the write
 therefore takes events from the next cycle on. Filters may be written while
-a capture runs. A change applies to events at the ports from the second
-cycle after the write is accepted.
+a capture runs. A change applies to events at the ports from the cycle after
+the one in which the write is accepted.
 
 Trigger
 -------
@@ -428,8 +429,8 @@ A LOST token has no fields beyond bit 51.
    * - 55:53
      - kind: 0 loss, 1 rejoin, 2 CRC error, 3 framing error, 4 sequence
        error, 5 orphan RETURN, 6 repaired ROTATION
-   * - 52:51
-     - number of events that the entry stands for, 1 to 3
+   * - 52:50
+     - number of steps that the entry stands for, 1 to 7
 
 .. list-table:: SRAM access payload (type 5)
    :header-rows: 1
@@ -485,9 +486,10 @@ and the entry is written into the buffer in the next cycle, when the trigger
 is checked. A slot that waits is therefore emptied within 14 cycles.
 
 The head link slot is fed from a pending count per head and kind (28 in
-all, 2 bits each). A detected step adds to its count, and when the slot is
+all, 3 bits each). A detected step adds to its count, and when the slot is
 free the counts are taken in round robin, each as one event with the count
-as its number. A step that would take a count past 3 is lost.
+as its number. A step that would take a count past 7 is lost, counted in
+TRACE_LOST and marked on the next head link entry.
 
 Rates
 -----
@@ -556,8 +558,9 @@ the status lets you check that no new capture was armed between them.
 The read window is also an ordinary register range, so READ commands and
 the debug register port can read it too. Word 3 of each entry reads as
 zero, and the whole window reads as zero while a capture is armed or
-triggered. A read of the window is answered three cycles after it is
-accepted.
+triggered. The unit answers every read and write with ``reg_rvalid`` two
+cycles after the cycle in which it accepts the request, and it takes no
+request while one is being answered.
 
 Responses leave on the same port as the points, and the transmit path
 alternates between the point ring and the response ring whenever both hold
@@ -674,14 +677,14 @@ the visit's results. ``trace_verdict`` is valid with it.
 
    * - Bits
      - Field
-   * - 55:53
-     - cause, as in the verdict causes table
-   * - 52:48
+   * - 55:51
      - channel, 0 to 31
-   * - 47:37
+   * - 50:40
      - bin
-   * - 36:35
+   * - 39:38
      - return index
+   * - 37:35
+     - cause, as in the verdict causes table
    * - 34:30
      - vote score (causes 0 to 2)
    * - 29:28
@@ -691,8 +694,9 @@ the visit's results. ``trace_verdict`` is valid with it.
    * - 22:0
      - bits 22 to 0 of the RETURN token's stamp
 
-The front stage knows the explaining interferer only in the cycle in which
-it decides, so it must carry the interferer's head and channel to the back
+These are bits 55 to 0 of the verdict payload, which the unit completes
+with the head of the lane. The front stage knows the explaining interferer
+only in the cycle in which it decides, so it must carry the interferer's head and channel to the back
 stage in the result entry, seven bits more in the stage queue.
 
 The SRAM wrapper adds one event port in the SRAM domain. ``trace_valid`` is
@@ -778,5 +782,7 @@ The entry width follows from the widest payloads. A verdict needs 58 bits
 bits 23) and a SHOT token 58 (kind, head and flags 7, channel and bin 16,
 return count 3, shot number 32). With the stamp, type and two marks this
 is 96 bits. The buffer of 4,096 entries of 96 bits is a ``pg_ram_1r1w`` of
-393,216 bits, which is 24 EBR of 18 kbit (for example 24 blocks of
-4,096 x 4). The event FIFO and the slots are LUT RAM and flops.
+393,216 bits. Synthesis maps it onto 22 EBR, 16 at 512 x 36 for 72 bits
+of the entry and 6 at 4,096 x 4 for the other 24, because the 36-bit mode
+also uses the ninth bit of each byte. The event FIFO and the slots are LUT
+RAM and flops.

@@ -20,3 +20,5 @@ lint-trace:
 # its event FIFO a third above the SRAM clock.
 ooc-trace:
 	scripts/ooc.sh -c sram_clk=178 pg_trace 67 $(TRACE_SOURCES)
+
+ooc-unit-trace: ooc-trace
