@@ -782,7 +782,7 @@ The entry width follows from the widest payloads. A verdict needs 58 bits
 bits 23) and a SHOT token 58 (kind, head and flags 7, channel and bin 16,
 return count 3, shot number 32). With the stamp, type and two marks this
 is 96 bits. The buffer of 4,096 entries of 96 bits is a ``pg_ram_1r1w`` of
-393,216 bits. Synthesis maps it onto 22 EBR, 16 at 512 x 36 for 72 bits
-of the entry and 6 at 4,096 x 4 for the other 24, because the 36-bit mode
-also uses the ninth bit of each byte. The event FIFO and the slots are LUT
-RAM and flops.
+393,216 bits. Synthesis maps it onto 22 EBR at 2,048 x 9, two deep and
+eleven wide (99 bits for 96), because the 9-bit mode uses the ninth bit
+that the 4-bit mode leaves out. The event FIFO and the slots are LUT RAM
+and flops.
