@@ -322,24 +322,15 @@ module pg_trace
   logic [SLOTS-1:0]  take;
   logic [SLOTS-1:0]  slot_free;
   logic [SLOTS-1:0]  lost_now;
-  logic [3:0]        merge_pointer;
-  logic [3:0]        merge_choice;
+  logic [SLOTS-1:0]  merge_above;
+  logic [SLOTS-1:0]  merge_masked;
   logic              merge_found;
 
-  always_comb begin
-    merge_found  = 1'b0;
-    merge_choice = '0;
-    for (int offset = SLOTS - 1; offset >= 0; offset--) begin
-      int index;
-      index = int'(merge_pointer) + offset;
-      if (index >= SLOTS) index -= SLOTS;
-      if (slot_valid[index]) begin
-        merge_found  = 1'b1;
-        merge_choice = 4'(index);
-      end
-    end
-    take = merge_found ? SLOTS'(1) << merge_choice : '0;
-  end
+  // take the lowest full slot above the last one taken, else the lowest
+  assign merge_masked = slot_valid & merge_above;
+  assign merge_found  = slot_valid != '0;
+  assign take         = (merge_masked != '0) ? merge_masked & (~merge_masked + 1'b1)
+                                             : slot_valid & (~slot_valid + 1'b1);
 
   assign slot_free      = ~slot_valid | take;
   assign lost_now       = offer & ~slot_free;
@@ -347,16 +338,16 @@ module pg_trace
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      slot_valid    <= '0;
-      loss_pending  <= '0;
-      merge_pointer <= '0;
+      slot_valid   <= '0;
+      loss_pending <= '0;
+      merge_above  <= '0;
     end else if (arm) begin
-      slot_valid    <= '0;
-      loss_pending  <= '0;
-      merge_pointer <= '0;
+      slot_valid   <= '0;
+      loss_pending <= '0;
+      merge_above  <= '0;
     end else begin
       slot_valid <= slot_valid & ~take;
-      if (merge_found) merge_pointer <= (merge_choice == 4'(SLOTS - 1)) ? 4'd0 : merge_choice + 4'd1;
+      if (merge_found) merge_above <= ~((take << 1) - 1'b1);
 
       for (int s = 0; s < SLOTS; s++) begin
         if (s == SLOT_HEAD) begin
@@ -402,7 +393,10 @@ module pg_trace
   end
 
   always_ff @(posedge core_clk) begin
-    entry <= slot[merge_choice];
+    slot_t chosen;
+    chosen = '0;
+    for (int s = 0; s < SLOTS; s++) if (take[s]) chosen |= slot[s];
+    entry <= chosen;
   end
 
   // check the trigger and write the entry
@@ -443,18 +437,45 @@ module pg_trace
     .rd_data (buffer_read_data)
   );
 
+  // Count losses a cycle late, in two small steps, to keep the wide adder
+  // away from the slot logic.
+  logic [SLOTS-1:0] lost_last;
+  logic [5:0]       head_lost_last;
+  logic             sram_lost_last;
+  logic [6:0]       lost_add;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lost_last      <= '0;
+      head_lost_last <= '0;
+      sram_lost_last <= 1'b0;
+      lost_add       <= '0;
+    end else if (arm) begin
+      lost_last      <= '0;
+      head_lost_last <= '0;
+      sram_lost_last <= 1'b0;
+      lost_add       <= '0;
+    end else begin
+      lost_last      <= running ? lost_now : '0;
+      head_lost_last <= running ? head_lost_steps : '0;
+      sram_lost_last <= running && in_sram_lost;
+      lost_add       <= 7'($countones(lost_last)) + 7'(head_lost_last) + 7'(sram_lost_last);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) lost_count <= '0;
+    else if (arm) lost_count <= '0;
+    else lost_count <= lost_count + 32'(lost_add);
+  end
+
   // capture state
-  logic [31:0] lost_add;
-
-  assign lost_add = 32'($countones(lost_now)) + 32'(head_lost_steps) + 32'(in_sram_lost);
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state          <= IDLE;
       capture_number <= '0;
       triggered      <= 1'b0;
       stopped        <= 1'b0;
-      lost_count     <= '0;
       written        <= '0;
       write_address  <= '0;
       kept           <= '0;
@@ -466,7 +487,6 @@ module pg_trace
       capture_number <= capture_number + 8'd1;
       triggered      <= 1'b0;
       stopped        <= 1'b0;
-      lost_count     <= '0;
       written        <= '0;
       write_address  <= '0;
       kept           <= '0;
@@ -479,7 +499,6 @@ module pg_trace
         if (state == ARMED) first <= kept[12] ? write_address : '0;
       end
     end else begin
-      if (running) lost_count <= lost_count + lost_add;
 
       if (write_enable) begin
         written       <= written + 1'b1;

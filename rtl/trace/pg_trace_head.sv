@@ -71,32 +71,36 @@ module pg_trace_head
     end
   end
 
-  // pick the next waiting count in round robin
+  // pick the lowest waiting count above the last one taken, else the lowest
   logic [PENDING-1:0][2:0] pending;
   logic [PENDING-1:0]      waiting;
-  logic [4:0]              pointer;
-  logic [4:0]              choice;
+  logic [PENDING-1:0]      above;
+  logic [PENDING-1:0]      masked;
+  logic [PENDING-1:0]      grant;
   logic                    found;
 
   always_comb begin
     for (int i = 0; i < PENDING; i++) waiting[i] = pending[i] != 3'd0;
-    found  = 1'b0;
-    choice = '0;
-    for (int offset = PENDING - 1; offset >= 0; offset--) begin
-      int index;
-      index = int'(pointer) + offset;
-      if (index >= PENDING) index -= PENDING;
-      if (waiting[index]) begin
-        found  = 1'b1;
-        choice = 5'(index);
+  end
+
+  assign masked = waiting & above;
+  assign found  = waiting != '0;
+  assign grant  = (masked != '0) ? masked & (~masked + 1'b1) : waiting & (~waiting + 1'b1);
+
+  always_comb begin
+    pick_head   = '0;
+    pick_kind   = '0;
+    pick_number = '0;
+    for (int i = 0; i < PENDING; i++) begin
+      if (grant[i]) begin
+        pick_head   |= 2'(i / HEAD_KINDS);
+        pick_kind   |= 3'(i % HEAD_KINDS);
+        pick_number |= pending[i];
       end
     end
   end
 
-  assign pick_valid  = found;
-  assign pick_head   = 2'(choice / HEAD_KINDS);
-  assign pick_kind   = 3'(choice % HEAD_KINDS);
-  assign pick_number = pending[choice];
+  assign pick_valid = found;
 
   // add the steps, saturating at 7, and count what does not fit
   logic [PENDING-1:0] over_one;
@@ -105,7 +109,7 @@ module pg_trace_head
 
   always_comb begin
     for (int i = 0; i < PENDING; i++) begin
-      total[i]    = ((pick_take && found && choice == 5'(i)) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
+      total[i]    = ((pick_take && grant[i]) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
       over_one[i] = total[i] > 4'd7;
       over_two[i] = total[i] > 4'd8;
     end
@@ -114,15 +118,15 @@ module pg_trace_head
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pending <= '0;
-      pointer <= '0;
+      above   <= '0;
       lost    <= '0;
     end else if (clear) begin
       pending <= '0;
-      pointer <= '0;
+      above   <= '0;
       lost    <= '0;
     end else begin
       for (int i = 0; i < PENDING; i++) pending[i] <= over_one[i] ? 3'd7 : total[i][2:0];
-      if (pick_take && found) pointer <= (choice == 5'(PENDING - 1)) ? 5'd0 : choice + 5'd1;
+      if (pick_take && found) above <= ~((grant << 1) - 1'b1);
       lost <= 6'($countones(over_one)) + 6'($countones(over_two));
     end
   end
