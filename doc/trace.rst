@@ -279,7 +279,9 @@ so a capture never overwrites an entry that it keeps. With TRACE_PRE at
 2,048 and TRACE_POST at 2,047 (the reset values) the capture uses the whole
 buffer.
 
-A stop ends the capture at the edge that accepts the write. An event still
+Arming while a capture runs discards it and starts a new one. A stop while
+the capture is idle or done does nothing. A stop ends a running capture at
+the edge that accepts the write. An event still
 waiting in a slot is then discarded, not counted as lost, so the events at
 the ports in the last 16 cycles before a stop may be missing. A stop before
 any trigger keeps the last min(written, 4,096) entries and sets
@@ -474,10 +476,10 @@ Capture path
 
 Each source has one slot, a register that holds one filtered event with its
 stamp. There are 14 slots: the eight lanes, the tokens, the head links, the
-SRAM event FIFO, the reset requests, the datagrams and the marks. The lane
-verdicts and the tokens are registered once at the unit's input, because
-they come from across the device, and the filters then decide on the
-registered event. An event that passes while its slot is still full, and is
+SRAM event FIFO, the reset requests, the datagrams and the marks. Every
+source is registered once at the unit's input, because the lanes and the
+distributor are spread across the device, and the filters then decide on
+the registered event. An event that passes while its slot is still full, and is
 not being emptied in that cycle, is lost. The unit counts it in TRACE_LOST
 and sets the loss bit of the next entry that its source writes.
 
