@@ -334,7 +334,9 @@ module pg_trace
 
   assign slot_free      = ~slot_valid | take;
   assign lost_now       = offer & ~slot_free;
-  assign head_pick_take = slot_free[SLOT_HEAD] && !arm;
+  // Refill the head slot only once it is empty, so the pick of the pending
+  // counts does not wait for the merge in the same cycle.
+  assign head_pick_take = !slot_valid[SLOT_HEAD] && !arm;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
