@@ -3,9 +3,10 @@ Trace capture
 
 Trace capture (``pg_trace``) records what happens to returns as they pass
 the gate, so that you can follow one pixel, one lane or one head from the
-link to the wire. It watches the lanes' verdicts, the distributor's tokens,
-the head links, the SRAM wrapper and the packer in the core domain, filters
-the events, and writes the ones that pass into a buffer of 4,096 entries,
+link to the wire. It runs in the core domain and watches the lanes'
+verdicts, the distributor's tokens, the head links and the packer there,
+and the SRAM wrapper's events come over through an event FIFO. It filters
+the events and writes the ones that pass into a buffer of 4,096 entries,
 each stamped with the core cycle count. A trigger on an event or on a
 register write freezes the buffer around the moment you are interested in,
 and you read it out with TRACE_READ commands.
@@ -765,7 +766,9 @@ Resets
      - The capture returns to idle, the capture number to 0 and every
        register to its reset value. TRACE_ENTRIES reads 0, so the window
        reads as zero. Both sides of the event FIFO are cleared. The bus
-       port is not ready in reset and in the cycle after it.
+       port is not ready in reset and in the cycle after it. A
+       DOMAIN_RESET write with the core bit set is therefore never
+       recorded.
    * - sram
      - Both sides of the event FIFO are cleared and the events in it and in
        the hold register are lost without a count. The capture goes on.
