@@ -2,7 +2,50 @@
 
 `timescale 1ps / 1ps
 
-module tb_trace;
+interface tb_trace_ports;
+
+  logic core_clk = 1'b0;
+  logic sram_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic sram_rst_n = 1'b1;
+  logic [7:0]            verdict_valid = '0;
+  logic [7:0][55:0]      verdict = '0;
+  logic                  obs_token_valid = 1'b0;
+  logic [135:0]          obs_token = '0;
+  logic [3:0]            head_lost = '1;
+  logic [3:0][5:0][31:0] head_counters = '0;
+  logic                  sram_event_valid = 1'b0;
+  logic [22:0]           sram_event = '0;
+  logic [7:0]            domain_reset_req = '0;
+  logic [31:0]           datagrams_sent = '0;
+  logic [31:0]           points_sent = '0;
+  logic [31:0]           datagrams_flushed = '0;
+  logic                  reg_valid = 1'b0;
+  logic                  reg_write = 1'b0;
+  logic [15:0]           reg_addr = '0;
+  logic [31:0]           reg_wdata = '0;
+  logic                  reg_ready;
+  logic                  reg_rvalid;
+  logic [31:0]           reg_rdata;
+  longint count = 0;
+  longint tick = 0;
+
+  // Every stimulus changes at a falling edge, so the value at the port in
+  // core cycle c is the one sampled at the rising edge that ends it. The
+  // stamp count runs from the unit's own reset like a flop, and tick never
+  // resets, so the model can order events across resets.
+  always @(posedge core_clk) begin
+    tick <= tick + 1;
+    if (!core_rst_n) count <= 0;
+    else count <= count + 1;
+  end
+
+endinterface
+
+class tb_trace_bench;
+
+  virtual tb_trace_ports vif;
+
 
   localparam int DEPTH = 4096;
   localparam int SOURCE_TOKENS    = 8;
@@ -41,65 +84,16 @@ module tb_trace;
   string  test;
   int     plant = 0;
   int     seed = 1;
-  longint core_half = 10000;
-  longint sram_half = 3757;
-
-  // clocks and resets
-  logic core_clk = 1'b0;
-  logic sram_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic sram_rst_n = 1'b0;
-
-  always #(core_half) core_clk = ~core_clk;
-  always #(sram_half) sram_clk = ~sram_clk;
-
-  // unit under test
-  logic [7:0]            verdict_valid = '0;
-  logic [7:0][55:0]      verdict = '0;
-  logic                  obs_token_valid = 1'b0;
-  logic [135:0]          obs_token = '0;
-  logic [3:0]            head_lost = '1;
-  logic [3:0][5:0][31:0] head_counters = '0;
-  logic                  sram_event_valid = 1'b0;
-  logic [22:0]           sram_event = '0;
-  logic [7:0]            domain_reset_req = '0;
-  logic [31:0]           datagrams_sent = '0;
-  logic [31:0]           points_sent = '0;
-  logic [31:0]           datagrams_flushed = '0;
-  logic                  reg_valid = 1'b0;
-  logic                  reg_write = 1'b0;
-  logic [15:0]           reg_addr = '0;
-  logic [31:0]           reg_wdata = '0;
-  logic                  reg_ready;
-  logic                  reg_rvalid;
-  logic [31:0]           reg_rdata;
-
-  pg_trace dut (
-    .core_clk, .core_rst_n, .sram_clk, .sram_rst_n,
-    .verdict_valid, .verdict, .obs_token_valid, .obs_token, .head_lost, .head_counters,
-    .sram_event_valid, .sram_event, .domain_reset_req,
-    .datagrams_sent, .points_sent, .datagrams_flushed,
-    .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_ready, .reg_rvalid, .reg_rdata
-  );
-
-  // Every stimulus changes at a falling edge, so the value at the port in
-  // core cycle c is the one sampled at the rising edge that ends it. The
-  // stamp count runs from the unit's own reset like a flop, and tick never
-  // resets, so the model can order events across resets.
-  longint count = 0;
-  longint tick = 0;
-
-  always @(posedge core_clk) begin
-    tick <= tick + 1;
-    if (!core_rst_n) count <= 0;
-    else count <= count + 1;
-  end
 
   // errors by check
   int errors = 0;
   int check_errors [string];
 
-  function automatic void error(input string check, input string message);
+  string check_context = "";
+
+  function void error(input string name, input string message);
+    string check;
+    check = check_context == "" ? name : {name, " in ", check_context};
     errors++;
     if (!check_errors.exists(check)) check_errors[check] = 0;
     check_errors[check]++;
@@ -107,19 +101,19 @@ module tb_trace;
       $display("tb_trace: ERROR at %0t ps: %s: %s", $time, check, message);
   endfunction
 
-  function automatic logic [31:0] random32();
+  function logic [31:0] random32();
     return $urandom();
   endfunction
 
-  function automatic int random_below(input int limit);
+  function int random_below(input int limit);
     return int'($urandom() % limit);
   endfunction
 
-  function automatic longint pixel_index(input int head, input int channel, input int bin);
+  function longint pixel_index(input int head, input int channel, input int bin);
     return longint'((head * 32 + channel) * 1800 + bin);
   endfunction
 
-  function automatic logic [31:0] gray(input logic [31:0] value);
+  function logic [31:0] gray(input logic [31:0] value);
     return value ^ (value >> 1);
   endfunction
 
@@ -131,7 +125,7 @@ module tb_trace;
 
   shadow_t shadow [logic [15:0]][$];
 
-  function automatic logic [31:0] reset_value(input logic [15:0] address);
+  function logic [31:0] reset_value(input logic [15:0] address);
     case (address)
       TRACE_TRIGGER_INDEX: return 32'hFFFF_FFFF;
       TRACE_CLASSES:       return 32'h0000_00FE;
@@ -143,7 +137,7 @@ module tb_trace;
     endcase
   endfunction
 
-  function automatic logic [31:0] reg_at(input logic [15:0] address, input longint at_tick);
+  function logic [31:0] reg_at(input logic [15:0] address, input longint at_tick);
     logic [31:0] value;
     value = reset_value(address);
     if (shadow.exists(address))
@@ -151,7 +145,7 @@ module tb_trace;
     return value;
   endfunction
 
-  function automatic bit in_range(input logic [15:0] address, input logic [31:0] value);
+  function bit in_range(input logic [15:0] address, input logic [31:0] value);
     case (address)
       TRACE_PIXEL_FIRST, TRACE_PIXEL_LAST: return value[31:18] == '0 && value[10:0] < 11'd1800;
       TRACE_PRE, TRACE_POST:               return value < 32'd4096;
@@ -159,7 +153,7 @@ module tb_trace;
     endcase
   endfunction
 
-  function automatic bit is_rw(input logic [15:0] address);
+  function bit is_rw(input logic [15:0] address);
     return address inside {TRACE_CLASSES, TRACE_SELECT, TRACE_PIXEL_FIRST, TRACE_PIXEL_LAST,
                            TRACE_PRE, TRACE_POST, TRACE_TRIGGER, TRACE_MATCH_HI, TRACE_MATCH_LO,
                            TRACE_MASK_HI, TRACE_MASK_LO};
@@ -189,7 +183,7 @@ module tb_trace;
   string  miss_check = "missing entry";
 
   // entry builders
-  function automatic logic [95:0] verdict_entry(input int lane, input logic [55:0] value,
+  function logic [95:0] verdict_entry(input int lane, input logic [55:0] value,
                                                 input logic [31:0] stamp);
     logic [95:0] entry;
     entry = '0;
@@ -201,7 +195,7 @@ module tb_trace;
     return entry;
   endfunction
 
-  function automatic logic [95:0] token_entry(input logic [135:0] token);
+  function logic [95:0] token_entry(input logic [135:0] token);
     logic [95:0] entry;
     logic [95:0] word;
     word = token[95:0];
@@ -234,7 +228,7 @@ module tb_trace;
     return entry;
   endfunction
 
-  function automatic logic [95:0] head_entry(input int head, input int kind, input int steps,
+  function logic [95:0] head_entry(input int head, input int kind, input int steps,
                                              input logic [31:0] stamp);
     logic [95:0] entry;
     entry = '0;
@@ -249,7 +243,7 @@ module tb_trace;
 
   // The SRAM entries carry the core count at the pulse as a stamp, which the
   // checks take as the lower bound of the stamp.
-  function automatic logic [95:0] sram_entry(input logic [22:0] value, input logic [31:0] stamp);
+  function logic [95:0] sram_entry(input logic [22:0] value, input logic [31:0] stamp);
     logic [95:0] entry;
     entry = '0;
     entry[95:64] = stamp;
@@ -266,7 +260,7 @@ module tb_trace;
     return entry;
   endfunction
 
-  function automatic logic [95:0] reset_entry(input logic [7:0] mask, input logic [31:0] stamp);
+  function logic [95:0] reset_entry(input logic [7:0] mask, input logic [31:0] stamp);
     logic [95:0] entry;
     entry = '0;
     entry[95:64] = stamp;
@@ -277,7 +271,7 @@ module tb_trace;
     return entry;
   endfunction
 
-  function automatic logic [95:0] datagram_entry(input bit flushed, input int points,
+  function logic [95:0] datagram_entry(input bit flushed, input int points,
                                                  input logic [31:0] sent, input logic [31:0] stamp);
     logic [95:0] entry;
     entry = '0;
@@ -290,7 +284,7 @@ module tb_trace;
     return entry;
   endfunction
 
-  function automatic logic [95:0] mark_entry(input logic [31:0] stamp);
+  function logic [95:0] mark_entry(input logic [31:0] stamp);
     logic [95:0] entry;
     entry = '0;
     entry[95:64] = stamp;
@@ -299,7 +293,7 @@ module tb_trace;
   endfunction
 
   // sources and their entries
-  function automatic int source_of(input logic [95:0] entry);
+  function int source_of(input logic [95:0] entry);
     case (entry[63:60])
       4'd1, 4'd2: return 2 * int'(entry[57:56]) + int'(entry[55]);
       4'd3:       return SOURCE_TOKENS;
@@ -312,7 +306,7 @@ module tb_trace;
     endcase
   endfunction
 
-  function automatic string type_check(input logic [95:0] entry);
+  function string type_check(input logic [95:0] entry);
     case (entry[63:60])
       4'd1, 4'd2: return "verdict entry";
       4'd3:       return "token entry";
@@ -326,11 +320,11 @@ module tb_trace;
   endfunction
 
   // SRAM stamps are not known to the cycle, so they are left out of the key.
-  function automatic bit inexact_stamp(input logic [95:0] entry);
+  function bit inexact_stamp(input logic [95:0] entry);
     return source_of(entry) == SOURCE_SRAM;
   endfunction
 
-  function automatic string key_of(input logic [95:0] entry);
+  function string key_of(input logic [95:0] entry);
     logic [95:0] bare;
     bare = entry;
     bare[59:58] = 2'b00;
@@ -339,7 +333,7 @@ module tb_trace;
   endfunction
 
   // filters, as the unit sees them in the cycle of the event
-  function automatic bit filter_pass(input logic [95:0] entry, input longint at_tick);
+  function bit filter_pass(input logic [95:0] entry, input longint at_tick);
     logic [31:0] classes;
     logic [31:0] select;
     logic [31:0] first;
@@ -407,7 +401,7 @@ module tb_trace;
     return 1'b1;
   endfunction
 
-  function automatic bit trigger_match(input logic [95:0] entry, input longint at_tick);
+  function bit trigger_match(input logic [95:0] entry, input longint at_tick);
     logic [63:0] match;
     logic [63:0] mask;
     if (!reg_at(TRACE_TRIGGER, at_tick)[0]) return 1'b0;
@@ -417,14 +411,14 @@ module tb_trace;
     return ((entry[63:0] ^ match) & mask) == '0;
   endfunction
 
-  function automatic void add_event(input int source, input longint order, input logic [95:0] bits,
+  function void add_event(input int source, input longint order, input logic [95:0] bits,
                                     input int head_kind = 0, input int steps = 0, input bit mark = 1'b0);
     event_t item;
     item.source = source;
-    item.at_tick = tick;
+    item.at_tick = vif.tick;
     item.order = order;
     item.bits = bits;
-    item.passes = filter_pass(bits, tick);
+    item.passes = filter_pass(bits, vif.tick);
     item.mark = mark;
     item.head_kind = head_kind;
     item.steps = steps;
@@ -449,7 +443,7 @@ module tb_trace;
   logic [31:0] bus_results [int];
   longint      bus_accepts [int];
 
-  function automatic int bus_post(input bit write, input logic [15:0] address, input logic [31:0] data);
+  function int bus_post(input bit write, input logic [15:0] address, input logic [31:0] data);
     request_t request;
     request.write = write;
     request.address = address;
@@ -460,25 +454,25 @@ module tb_trace;
   endfunction
 
   // apply an accepted write to the model
-  function automatic void bus_accepted(input request_t request);
+  function void bus_accepted(input request_t request);
     if (!request.write) return;
     if (is_rw(request.address) && in_range(request.address, request.data)) begin
       shadow_t entry;
-      entry.from_tick = tick + 1;
+      entry.from_tick = vif.tick + 1;
       entry.value = request.data;
       shadow[request.address].push_back(entry);
     end
     if (request.address == TRACE_CONTROL) begin
-      if (request.data[0]) arm_ticks.push_back(tick);
-      else if (request.data[1]) stop_ticks.push_back(tick);
+      if (request.data[0]) arm_ticks.push_back(vif.tick);
+      else if (request.data[1]) stop_ticks.push_back(vif.tick);
       else if (request.data[2]) begin
-        trigger_write_ticks.push_back(tick);
-        add_event(SOURCE_MARKS, tick, mark_entry(32'(count)), 0, 0, 1'b1);
+        trigger_write_ticks.push_back(vif.tick);
+        add_event(SOURCE_MARKS, vif.tick, mark_entry(32'(vif.count)), 0, 0, 1'b1);
       end
     end
   endfunction
 
-  task automatic bus_complete(input logic [31:0] data);
+  task bus_complete(input logic [31:0] data);
     bus_results[bus_current.id] = data;
     bus_accepts[bus_current.id] = bus_accept_tick;
     bus_state = 0;
@@ -486,47 +480,47 @@ module tb_trace;
 
   // The answer must come exactly two cycles after the accept cycle, and no
   // request is taken in the cycle between.
-  task automatic bus_tick();
+  task bus_tick();
     case (bus_state)
       2: begin
-        reg_valid = 1'b0;
-        if (reg_ready && core_rst_n)
+        vif.reg_valid = 1'b0;
+        if (vif.reg_ready && vif.core_rst_n)
           error("bus timing", "ready in the cycle after an accept");
-        if (reg_rvalid) begin
+        if (vif.reg_rvalid) begin
           error("bus timing", $sformatf("answer one cycle after the accept of 0x%04h", bus_current.address));
-          bus_complete(reg_rdata);
+          bus_complete(vif.reg_rdata);
         end else bus_state = 3;
       end
       3: begin
-        if (reg_rvalid) begin
-          if (tick - bus_accept_tick != 2)
+        if (vif.reg_rvalid) begin
+          if (vif.tick - bus_accept_tick != 2)
             error("bus timing", $sformatf("answer %0d cycles after the accept of 0x%04h",
-                                          tick - bus_accept_tick, bus_current.address));
-          bus_complete(reg_rdata);
-        end else if (tick - bus_accept_tick > 20) begin
+                                          vif.tick - bus_accept_tick, bus_current.address));
+          bus_complete(vif.reg_rdata);
+        end else if (vif.tick - bus_accept_tick > 20) begin
           error("bus timing", $sformatf("no answer to 0x%04h", bus_current.address));
           bus_complete(32'hDEAD_DEAD);
         end
       end
-      default: if (reg_rvalid) error("bus timing", "answer without a request");
+      default: if (vif.reg_rvalid) error("bus timing", "answer without a request");
     endcase
     if (bus_state == 0 && requests.size() > 0) begin
       bus_current = requests.pop_front();
-      reg_valid = 1'b1;
-      reg_write = bus_current.write;
-      reg_addr = bus_current.address;
-      reg_wdata = bus_current.data;
-      bus_offer_tick = tick;
+      vif.reg_valid = 1'b1;
+      vif.reg_write = bus_current.write;
+      vif.reg_addr = bus_current.address;
+      vif.reg_wdata = bus_current.data;
+      bus_offer_tick = vif.tick;
       bus_state = 1;
     end
     if (bus_state == 1) begin
-      if (reg_ready && core_rst_n) begin
-        bus_accept_tick = tick;
+      if (vif.reg_ready && vif.core_rst_n) begin
+        bus_accept_tick = vif.tick;
         bus_accepted(bus_current);
         bus_state = 2;
-      end else if (tick - bus_offer_tick > 200) begin
+      end else if (vif.tick - bus_offer_tick > 200) begin
         error("bus timing", $sformatf("request to 0x%04h not taken in 200 cycles", bus_current.address));
-        reg_valid = 1'b0;
+        vif.reg_valid = 1'b0;
         bus_complete(32'hDEAD_DEAD);
       end
     end
@@ -534,29 +528,29 @@ module tb_trace;
 
   // one core cycle: clear the pulses, run the bus, and leave the caller in
   // the next cycle to stage its events
-  task automatic step(input int cycles = 1);
+  task step(input int cycles = 1);
     repeat (cycles) begin
-      @(negedge core_clk);
-      verdict_valid = '0;
-      obs_token_valid = 1'b0;
-      domain_reset_req = '0;
+      @(negedge vif.core_clk);
+      vif.verdict_valid = '0;
+      vif.obs_token_valid = 1'b0;
+      vif.domain_reset_req = '0;
       #1;
       bus_tick();
     end
   endtask
 
-  task automatic bus_wait(input int id);
+  task bus_wait(input int id);
     while (!bus_results.exists(id)) step();
   endtask
 
-  task automatic bus_read(input logic [15:0] address, output logic [31:0] data);
+  task bus_read(input logic [15:0] address, output logic [31:0] data);
     int id;
     id = bus_post(1'b0, address, '0);
     bus_wait(id);
     data = bus_results[id];
   endtask
 
-  task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
+  task bus_write(input logic [15:0] address, input logic [31:0] data);
     int id;
     id = bus_post(1'b1, address, data);
     bus_wait(id);
@@ -565,47 +559,46 @@ module tb_trace;
   // sources
   logic [31:0] head_binary [4][6];
 
-  initial foreach (head_binary[h, k]) head_binary[h][k] = '0;
 
-  function automatic void stage_verdict(input int lane, input logic [55:0] value);
-    verdict_valid[lane] = 1'b1;
-    verdict[lane] = value;
-    add_event(lane, tick, verdict_entry(lane, value, 32'(count)));
+  function void stage_verdict(input int lane, input logic [55:0] value);
+    vif.verdict_valid[lane] = 1'b1;
+    vif.verdict[lane] = value;
+    add_event(lane, vif.tick, verdict_entry(lane, value, 32'(vif.count)));
   endfunction
 
-  function automatic void stage_token(input logic [135:0] token);
-    obs_token_valid = 1'b1;
-    obs_token = token;
-    add_event(SOURCE_TOKENS, tick, token_entry(token));
+  function void stage_token(input logic [135:0] token);
+    vif.obs_token_valid = 1'b1;
+    vif.obs_token = token;
+    add_event(SOURCE_TOKENS, vif.tick, token_entry(token));
   endfunction
 
   // A head event is picked into its slot two cycles after the change.
-  function automatic void stage_head_step(input int head, input int counter, input int steps);
+  function void stage_head_step(input int head, input int counter, input int steps);
     int stamp_delay;
     stamp_delay = plant == 9 ? 3 : 2;
     head_binary[head][counter] += 32'(steps);
-    head_counters[head][counter] = gray(head_binary[head][counter]);
-    add_event(SOURCE_HEADS, tick + 2, head_entry(head, counter + 1, steps, 32'(count + stamp_delay)),
+    vif.head_counters[head][counter] = gray(head_binary[head][counter]);
+    add_event(SOURCE_HEADS, vif.tick + 2, head_entry(head, counter + 1, steps, 32'(vif.count + stamp_delay)),
               head * 8 + counter + 1, steps);
   endfunction
 
-  function automatic void stage_head_lost(input int head, input bit lost);
-    if (head_lost[head] == lost) return;
-    head_lost[head] = lost;
-    add_event(SOURCE_HEADS, tick + 2, head_entry(head, lost ? 0 : 1, 1, 32'(count + 2)),
+  function void stage_head_lost(input int head, input bit lost);
+    if (vif.head_lost[head] == lost) return;
+    vif.head_lost[head] = lost;
+    add_event(SOURCE_HEADS, vif.tick + 2, head_entry(head, lost ? 0 : 1, 1, 32'(vif.count + 2)),
               head * 8 + (lost ? 0 : 1), 1);
   endfunction
 
-  function automatic void stage_reset_request(input logic [7:0] mask);
-    domain_reset_req = mask;
-    add_event(SOURCE_RESETS, tick, reset_entry(mask, 32'(count)));
+  function void stage_reset_request(input logic [7:0] mask);
+    vif.domain_reset_req = mask;
+    add_event(SOURCE_RESETS, vif.tick, reset_entry(mask, 32'(vif.count)));
   endfunction
 
-  function automatic void stage_datagram(input int points, input bit flushed);
-    datagrams_sent += 1;
-    points_sent += 32'(points);
-    if (flushed) datagrams_flushed += 1;
-    add_event(SOURCE_DATAGRAMS, tick, datagram_entry(flushed, points, datagrams_sent, 32'(count)));
+  function void stage_datagram(input int points, input bit flushed);
+    vif.datagrams_sent += 1;
+    vif.points_sent += 32'(points);
+    if (flushed) vif.datagrams_flushed += 1;
+    add_event(SOURCE_DATAGRAMS, vif.tick, datagram_entry(flushed, points, vif.datagrams_sent, 32'(vif.count)));
   endfunction
 
   // SRAM events leave the wrapper at most once in four SRAM cycles, from
@@ -615,20 +608,23 @@ module tb_trace;
   int          sram_spacing = 4;
   int          sram_sent = 0;
 
-  always @(negedge sram_clk) begin
-    sram_event_valid = 1'b0;
-    if (!sram_rst_n) sram_gap = 0;
-    else if (sram_gap > 0) sram_gap--;
-    else if (sram_queue.size() > 0) begin
-      sram_event = sram_queue.pop_front();
-      sram_event_valid = 1'b1;
-      sram_gap = sram_spacing - 1;
-      sram_sent++;
-      add_event(SOURCE_SRAM, tick + 6, sram_entry(sram_event, 32'(count)));
+  task run_sram_events();
+    forever begin
+      @(negedge vif.sram_clk);
+      vif.sram_event_valid = 1'b0;
+      if (!vif.sram_rst_n) sram_gap = 0;
+      else if (sram_gap > 0) sram_gap--;
+      else if (sram_queue.size() > 0) begin
+        vif.sram_event = sram_queue.pop_front();
+        vif.sram_event_valid = 1'b1;
+        sram_gap = sram_spacing - 1;
+        sram_sent++;
+        add_event(SOURCE_SRAM, vif.tick + 6, sram_entry(vif.sram_event, 32'(vif.count)));
+      end
     end
-  end
+  endtask
 
-  function automatic logic [22:0] sram_access(input int lane, input bit write, input int pixel);
+  function logic [22:0] sram_access(input int lane, input bit write, input int pixel);
     return {1'b0, write, 3'(lane), 18'(pixel)};
   endfunction
 
@@ -636,7 +632,7 @@ module tb_trace;
   localparam logic [22:0] SRAM_CLEAR_DONE  = {2'd3, 21'd0};
 
   // stimulus values
-  function automatic logic [55:0] make_verdict(input int lane, input int cause, input int channel,
+  function logic [55:0] make_verdict(input int lane, input int cause, input int channel,
                                                input int bin);
     logic [55:0] value;
     logic [31:0] r;
@@ -659,13 +655,13 @@ module tb_trace;
     return value;
   endfunction
 
-  function automatic logic [55:0] random_verdict(input int lane);
+  function logic [55:0] random_verdict(input int lane);
     return make_verdict(lane, random_below(8), random_below(16), random_below(1800));
   endfunction
 
   // A token carries fields that the entry drops (codes, parameters, pulse
   // intervals and the CRC byte), so they are filled with noise.
-  function automatic logic [135:0] make_token(input int kind, input int head, input int channel,
+  function logic [135:0] make_token(input int kind, input int head, input int channel,
                                               input int bin, input logic [31:0] stamp);
     logic [135:0] token;
     logic [31:0]  r;
@@ -706,7 +702,7 @@ module tb_trace;
     return token;
   endfunction
 
-  function automatic logic [135:0] random_token(input logic [31:0] stamp);
+  function logic [135:0] random_token(input logic [31:0] stamp);
     int head;
     head = random_below(4);
     return make_token(random_below(4), head, random_below(32), random_below(1800), stamp);
@@ -727,7 +723,7 @@ module tb_trace;
     bit          stopped;
   } capture_t;
 
-  function automatic void sort_by_order(ref event_t list [$]);
+  function void sort_by_order(ref event_t list [$]);
     for (int i = 1; i < list.size(); i++) begin
       event_t item;
       int     j;
@@ -742,7 +738,7 @@ module tb_trace;
   endfunction
 
   // events that the capture armed at arm_tick considers, up to end_tick
-  function automatic void considered(input longint arm_tick, input longint end_tick,
+  function void considered(input longint arm_tick, input longint end_tick,
                                      ref event_t list [$]);
     list.delete();
     foreach (events[i])
@@ -750,7 +746,7 @@ module tb_trace;
     sort_by_order(list);
   endfunction
 
-  function automatic capture_t model_capture(input longint arm_tick, input longint stop_tick);
+  function capture_t model_capture(input longint arm_tick, input longint stop_tick);
     capture_t    capture;
     event_t      list [$];
     expect_t     written [$];
@@ -813,13 +809,13 @@ module tb_trace;
     logic [95:0] entry [$];
   } readout_t;
 
-  task automatic read_entry(input int number, output logic [95:0] entry);
+  task read_entry(input int number, output logic [95:0] entry);
     logic [31:0] words [3];
     for (int w = 0; w < 3; w++) bus_read(WINDOW + 16'(4 * number + w), words[w]);
     entry = {words[0], words[1], words[2]};
   endtask
 
-  task automatic read_capture(output readout_t readout);
+  task read_capture(output readout_t readout);
     logic [31:0] word;
     logic [95:0] entry;
     int          count_read;
@@ -846,12 +842,12 @@ module tb_trace;
     end
   endtask
 
-  function automatic string show(input logic [95:0] entry);
+  function string show(input logic [95:0] entry);
     return $sformatf("%08h_%08h_%08h", entry[95:64], entry[63:32], entry[31:0]);
   endfunction
 
   // compare a read-out with the model entry by entry
-  function automatic void compare_entries(input expect_t expected [$], input logic [95:0] actual [$],
+  function void compare_entries(input expect_t expected [$], input logic [95:0] actual [$],
                                           input string label);
     int     wanted [string][$];
     int     paired [$];
@@ -937,14 +933,14 @@ module tb_trace;
     end
   endfunction
 
-  function automatic void check_value(input string check, input string what, input logic [31:0] actual,
+  function void check_value(input string check, input string what, input logic [31:0] actual,
                                       input logic [31:0] expected);
     if (actual !== expected)
       error(check, $sformatf("%s reads 0x%08h, expected 0x%08h", what, actual, expected));
   endfunction
 
   // Check the capture armed at the last arm against the model.
-  task automatic check_capture(input string label);
+  task check_capture(input string label);
     capture_t    capture;
     readout_t    readout;
     longint      stop_tick;
@@ -966,19 +962,19 @@ module tb_trace;
   endtask
 
   // capture control
-  task automatic arm();
+  task arm();
     bus_write(TRACE_CONTROL, 32'h1);
   endtask
 
-  task automatic stop();
+  task stop();
     bus_write(TRACE_CONTROL, 32'h2);
   endtask
 
-  task automatic trigger_write();
+  task trigger_write();
     bus_write(TRACE_CONTROL, 32'h4);
   endtask
 
-  task automatic set_defaults();
+  task set_defaults();
     bus_write(TRACE_CLASSES, 32'h0000_00FE);
     bus_write(TRACE_SELECT, 32'h0000_0FFF);
     bus_write(TRACE_PIXEL_FIRST, 32'h0);
@@ -993,32 +989,32 @@ module tb_trace;
   endtask
 
   // core reset, released on a clock edge like the unit's reset buffer
-  task automatic core_reset(input int cycles);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    core_reset_ticks.push_back(tick);
-    repeat (cycles) @(posedge core_clk);
+  task core_reset(input int cycles);
+    @(negedge vif.core_clk);
+    vif.core_rst_n = 1'b0;
+    core_reset_ticks.push_back(vif.tick);
+    repeat (cycles) @(posedge vif.core_clk);
     #1;
-    core_rst_n = 1'b1;
+    vif.core_rst_n = 1'b1;
     foreach (shadow[address]) begin
       shadow_t entry;
-      entry.from_tick = tick;
+      entry.from_tick = vif.tick;
       entry.value = reset_value(address);
       shadow[address].push_back(entry);
     end
     arm_base = arm_ticks.size();
   endtask
 
-  task automatic sram_reset(input int cycles);
-    @(negedge sram_clk);
-    sram_rst_n = 1'b0;
-    repeat (cycles) @(posedge sram_clk);
+  task sram_reset(input int cycles);
+    @(negedge vif.sram_clk);
+    vif.sram_rst_n = 1'b0;
+    repeat (cycles) @(posedge vif.sram_clk);
     #1;
-    sram_rst_n = 1'b1;
+    vif.sram_rst_n = 1'b1;
   endtask
 
   // Registers: reset values, writes in and out of range, read-only registers
-  task automatic test_registers();
+  task test_registers();
     logic [15:0] addresses [$];
     logic [31:0] value;
     logic [31:0] written [logic [15:0]];
@@ -1085,13 +1081,13 @@ module tb_trace;
 
   // Formats: every event kind of every source once or more, sparse enough
   // that the write order is the port order
-  task automatic test_formats();
+  task test_formats();
     int gap;
     gap = 20;
     set_defaults();
-    points_sent = 32'h0000_0FF0;
-    datagrams_sent = 32'hFFFF_FFF0;
-    datagrams_flushed = 32'h0000_0005;
+    vif.points_sent = 32'h0000_0FF0;
+    vif.datagrams_sent = 32'hFFFF_FFF0;
+    vif.datagrams_flushed = 32'h0000_0005;
     step(10);
     arm();
     step(5);
@@ -1108,7 +1104,7 @@ module tb_trace;
       for (int kind = 0; kind < 4; kind++)
         for (int head = 0; head < 4; head++) begin
           logic [31:0] stamp;
-          stamp = round == 2 ? random32() : 32'(count - 6);
+          stamp = round == 2 ? random32() : 32'(vif.count - 6);
           stage_token(make_token(kind, head, random_below(32), random_below(1800), stamp));
           step(gap);
         end
@@ -1154,31 +1150,629 @@ module tb_trace;
     step(gap);
     stage_verdict(3, random_verdict(3));
     step(gap);
-    stage_token(random_token(32'(count - 6)));
+    stage_token(random_token(32'(vif.count - 6)));
     step(40);
     stop();
     step(5);
     check_capture("formats");
   endtask
 
-  initial begin
+  // dense captures: every entry must be one of its source's events, in
+  // order, and every event that it skipped must be counted and marked
+  longint excuse_from = -1;
+  longint excuse_to = -1;
+  bit     hold_case = 1'b0;
+
+  task check_dense(input string label, input int strict_source = -1);
+    readout_t readout;
+    event_t   list [$];
+    longint   stop_tick;
+    longint   lost_min;
+    longint   lost_max;
+    longint   events_total;
+    stop_tick = 64'h7FFF_FFFF_FFFF_FFFF;
+    if (stop_ticks.size() > 0 && stop_ticks[$] > arm_ticks[$]) stop_tick = stop_ticks[$];
+    considered(arm_ticks[$], stop_tick, list);
+    read_capture(readout);
+    lost_min = 0;
+    lost_max = 0;
+    events_total = 0;
+    for (int source = 0; source < SOURCE_MARKS; source++) begin
+      event_t      expected [$];
+      logic [95:0] actual [$];
+      int          j;
+      longint      lost;
+      longint      runs;
+      if (source == SOURCE_HEADS) continue;
+      foreach (list[i]) if (list[i].passes && list[i].source == source) expected.push_back(list[i]);
+      foreach (readout.entry[i]) if (source_of(readout.entry[i]) == source) actual.push_back(readout.entry[i]);
+      events_total += expected.size();
+      j = 0;
+      lost = 0;
+      runs = 0;
+      foreach (actual[i]) begin
+        int     from;
+        longint skipped;
+        bit     excused;
+        from = j;
+        skipped = 0;
+        excused = 1'b1;
+        while (j < expected.size() && key_of(expected[j].bits) != key_of(actual[i])) begin
+          if (!(source == SOURCE_SRAM && expected[j].at_tick >= excuse_from && expected[j].at_tick <= excuse_to)) begin
+            skipped++;
+            excused = 1'b0;
+          end
+          j++;
+        end
+        if (j == expected.size()) begin
+          error("unexpected entry", $sformatf("%s: entry %s of source %0d is none of its later events",
+                                              label, show(actual[i]), source));
+          j = from;
+          continue;
+        end
+        if (actual[i][59] != (skipped > 0 ^ (plant == 20 && i == 0)))
+          error("loss mark", $sformatf("%s: entry %s of source %0d after %0d lost events", label,
+                                       show(actual[i]), source, skipped));
+        if (actual[i][58])
+          error("trigger", $sformatf("%s: entry %s has the trigger bit", label, show(actual[i])));
+        if (inexact_stamp(actual[i])
+            && (actual[i][95:64] < expected[j].bits[95:64] || actual[i][95:64] > expected[j].bits[95:64] + 16))
+          error("stamp", $sformatf("%s: SRAM entry %s, its pulse was in cycle %0d", label, show(actual[i]),
+                                   expected[j].bits[95:64]));
+        lost += skipped;
+        if (skipped > 0) runs++;
+        j++;
+      end
+      for (; j < expected.size(); j++)
+        if (!(source == SOURCE_SRAM && expected[j].at_tick >= excuse_from && expected[j].at_tick <= excuse_to))
+          lost++;
+      if (source == strict_source && lost > 0)
+        error("merge rate", $sformatf("%s: source %0d lost %0d of %0d events", label, source, lost,
+                                      expected.size()));
+      lost_max += lost;
+      lost_min += (hold_case && source == SOURCE_SRAM) ? runs : lost;
+    end
+
+    // head link steps add up per head and kind
+    begin
+      longint steps [int];
+      longint recorded [int];
+      longint head_lost_steps;
+      bit     head_marked;
+      head_lost_steps = 0;
+      head_marked = 1'b0;
+      foreach (list[i])
+        if (list[i].passes && list[i].source == SOURCE_HEADS) begin
+          if (!steps.exists(list[i].head_kind)) steps[list[i].head_kind] = 0;
+          steps[list[i].head_kind] += list[i].steps;
+          events_total++;
+        end
+      foreach (readout.entry[i])
+        if (source_of(readout.entry[i]) == SOURCE_HEADS) begin
+          int key;
+          key = int'(readout.entry[i][57:56]) * 8 + int'(readout.entry[i][55:53]);
+          if (!recorded.exists(key)) recorded[key] = 0;
+          recorded[key] += readout.entry[i][52:50];
+          if (readout.entry[i][52:50] == 3'd0)
+            error("head entry", $sformatf("%s: head entry %s stands for no step", label, show(readout.entry[i])));
+          if (readout.entry[i][59]) head_marked = 1'b1;
+        end
+      foreach (recorded[key])
+        if (!steps.exists(key) || recorded[key] > steps[key])
+          error("head entry", $sformatf("%s: head %0d kind %0d has %0d steps in entries, %0d at the port",
+                                        label, key / 8, key % 8, recorded[key], steps.exists(key) ? steps[key] : 0));
+      foreach (steps[key]) head_lost_steps += steps[key] - (recorded.exists(key) ? recorded[key] : 0);
+      if (head_lost_steps == 0 && head_marked)
+        error("loss mark", $sformatf("%s: a head entry is marked but no step was lost", label));
+      lost_min += head_lost_steps;
+      lost_max += head_lost_steps;
+    end
+
+    if (plant == 17) lost_min += 1;
+    if (readout.lost < 32'(lost_min) || readout.lost > 32'(lost_max))
+      error("lost count", $sformatf("%s: TRACE_LOST reads %0d, expected %0d to %0d", label, readout.lost,
+                                    lost_min, lost_max));
+    if (readout.status[3] != (readout.lost != 0))
+      error("status", $sformatf("%s: TRACE_STATUS 0x%08h with TRACE_LOST %0d", label, readout.status,
+                                readout.lost));
+    check_value("counts", {label, ": TRACE_WRITTEN"}, readout.written, 32'(readout.entry.size()));
+    $display("tb_trace: %s: %0d entries from %0d events, %0d lost", label, readout.entry.size(),
+             events_total, readout.lost);
+  endtask
+
+  // Filters: class, head and lane masks, pixel range, and the cycle in
+  // which a change or an arm applies
+  function void stage_pixel_events(input int head, input int channel, input int bin,
+                                             input int what);
+    int lane;
+    lane = 2 * head + (channel >> 4);
+    case (what)
+      0: stage_verdict(lane, make_verdict(lane, random_below(8), channel & 15, bin));
+      1: stage_token(make_token(1, head, channel, bin, 32'(vif.count - 6)));
+      2: stage_token(make_token(2, head, channel, bin, 32'(vif.count - 6)));
+      default: sram_queue.push_back(sram_access(lane, random_below(2) == 1,
+                                                int'(pixel_index(head, channel, bin))));
+    endcase
+  endfunction
+
+  task one_of_each(input int gap);
+    int lane;
+    lane = random_below(8);
+    stage_verdict(lane, make_verdict(lane, random_below(2), random_below(16), random_below(1800)));
+    step(gap);
+    lane = random_below(8);
+    stage_verdict(lane, make_verdict(lane, 2 + random_below(6), random_below(16), random_below(1800)));
+    step(gap);
+    stage_token(random_token(32'(vif.count - 6)));
+    step(gap);
+    stage_head_step(random_below(4), 1 + random_below(5), 1);
+    step(gap);
+    sram_queue.push_back(sram_access(random_below(8), random_below(2) == 1, random_below(230400)));
+    step(gap);
+    sram_queue.push_back(random_below(2) == 1 ? SRAM_CLEAR_START : SRAM_CLEAR_DONE);
+    step(gap);
+    stage_reset_request(8'(1 + random_below(255)));
+    step(gap);
+    stage_datagram(1 + random_below(122), random_below(2) == 1);
+    step(gap);
+  endtask
+
+  task test_filters();
+    int gap;
+    gap = 20;
+    set_defaults();
+    miss_check = "filter";
+
+    $display("tb_trace: filters: class filter");
+    arm();
+    for (int kind = 0; kind <= 7; kind++) begin
+      bus_write(TRACE_CLASSES, kind == 0 ? 32'h0 : 32'hFE & ~(32'h1 << kind));
+      step(gap);
+      one_of_each(gap);
+    end
+    trigger_write();
+    step(gap);
+    stop();
+    step(5);
+    check_capture("classes");
+
+    $display("tb_trace: filters: head and lane masks");
+    set_defaults();
+    arm();
+    for (int round = 0; round < 8; round++) begin
+      bus_write(TRACE_SELECT, round == 0 ? 32'h0 : round == 1 ? 32'h0FF : round == 2 ? 32'hF00 : 32'(random32() & 32'hFFF));
+      step(gap);
+      for (int lane = 0; lane < 8; lane++) begin
+        stage_verdict(lane, random_verdict(lane));
+        step(gap);
+        sram_queue.push_back(sram_access(lane, random_below(2) == 1, random_below(230400)));
+        step(gap);
+      end
+      for (int head = 0; head < 4; head++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          stage_token(make_token(kind, head, random_below(32), random_below(1800), 32'(vif.count - 6)));
+          step(gap);
+        end
+        stage_head_step(head, 1 + random_below(5), 1);
+        step(gap);
+      end
+      stage_reset_request(8'h10);
+      step(gap);
+      stage_datagram(7, 1'b0);
+      step(gap);
+      sram_queue.push_back(SRAM_CLEAR_DONE);
+      step(gap);
+    end
+    stop();
+    step(5);
+    check_capture("masks");
+
+    $display("tb_trace: filters: pixel range");
+    set_defaults();
+    arm();
+    for (int round = 0; round < 6; round++) begin
+      longint first;
+      longint last;
+      longint probes [$];
+      first = longint'(random_below(230400));
+      last = round == 1 ? first : round == 2 ? first - 1 - random_below(100) : first + random_below(4000);
+      if (round == 3) first = 0;
+      if (round == 4) last = 230399;
+      if (last < 0) last = 0;
+      if (last > 230399) last = 230399;
+      bus_write(TRACE_PIXEL_FIRST, {14'd0, 2'(first / 57600), 5'((first / 1800) % 32), 11'(first % 1800)});
+      bus_write(TRACE_PIXEL_LAST, {14'd0, 2'(last / 57600), 5'((last / 1800) % 32), 11'(last % 1800)});
+      step(gap);
+      probes = '{first - 1, first, first + 1, (first + last) / 2, last - 1, last, last + 1};
+      foreach (probes[p]) begin
+        longint pixel;
+        pixel = probes[p];
+        if (pixel < 0 || pixel > 230399) continue;
+        for (int what = 0; what < 4; what++) begin
+          stage_pixel_events(int'(pixel / 57600), int'((pixel / 1800) % 32), int'(pixel % 1800), what);
+          step(gap);
+        end
+      end
+      stage_token(make_token(0, random_below(4), 0, 0, 32'(vif.count - 6)));
+      step(gap);
+      stage_token(make_token(3, random_below(4), 0, 0, 32'(vif.count - 6)));
+      step(gap);
+      stage_head_step(random_below(4), 2, 1);
+      step(gap);
+      stage_datagram(3, 1'b1);
+      step(gap);
+    end
+    stop();
+    step(5);
+    check_capture("pixel range");
+
+    // A change applies from the cycle after its accept, and an arm takes
+    // events from the cycle after its accept.
+    $display("tb_trace: filters: the cycle in which a change and an arm apply");
+    set_defaults();
+    check_context = "change cycle";
+    for (int round = 0; round < 4; round++) begin
+      int          id;
+      int          lane;
+      logic [15:0] address;
+      logic [31:0] value;
+      if (round == 0) begin
+        address = TRACE_CONTROL;
+        value = 32'h1;
+      end else if (round == 1) begin
+        address = TRACE_CLASSES;
+        value = 32'hFC;
+      end else if (round == 2) begin
+        address = TRACE_CLASSES;
+        value = 32'hFE;
+      end else begin
+        address = TRACE_SELECT;
+        value = 32'hF0F;
+      end
+      lane = 4 + random_below(4);
+      id = bus_post(1'b1, address, value);
+      step();
+      stage_verdict(lane, make_verdict(lane, 0, random_below(16), random_below(1800)));
+      step();
+      stage_verdict(lane, make_verdict(lane, 0, random_below(16), random_below(1800)));
+      step();
+      stage_verdict(lane, make_verdict(lane, 0, random_below(16), random_below(1800)));
+      bus_wait(id);
+      if (plant == 30 && address != TRACE_CONTROL)
+        for (int k = events.size() - 3; k < events.size(); k++)
+          events[k].passes = filter_pass(events[k].bits, events[k].at_tick - 1);
+      if (bus_accepts[id] != events[$].at_tick - 2)
+        error("bus timing", "an idle port did not take a write at once");
+      step(gap);
+    end
+    stop();
+    step(5);
+    check_capture("change cycle");
+    check_context = "";
+    miss_check = "missing entry";
+  endtask
+
+  // Trigger: event matches, the mark bits left out, the trigger write
+  task background(input int number, input int gap, input int avoid_lane = -1);
+    for (int i = 0; i < number; i++) begin
+      int lane;
+      lane = random_below(8);
+      if (lane == avoid_lane) lane = (lane + 1) % 8;
+      case (random_below(3))
+        0: stage_verdict(lane, make_verdict(lane, random_below(5), random_below(16), random_below(1800)));
+        1: stage_token(random_token(32'(vif.count - 6)));
+        default: stage_datagram(1 + random_below(122), 1'b0);
+      endcase
+      step(gap);
+    end
+  endtask
+
+  task test_trigger();
+    int          gap;
+    logic [55:0] value;
+    logic [135:0] token;
+    gap = 20;
+
+    $display("tb_trace: trigger: a neighbor reject of channel 7 of head 1");
+    set_defaults();
+    bus_write(TRACE_PRE, 32'd3);
+    bus_write(TRACE_POST, 32'd4);
+    bus_write(TRACE_MASK_HI, 32'hF3F8_0038);
+    bus_write(TRACE_MATCH_HI, {4'd2, 2'd0, 2'd1, 5'd7, 19'd0} | 32'(5 << 3));
+    bus_write(TRACE_TRIGGER, 32'h1);
+    arm();
+    step(5);
+    background(8, gap, 2);
+    stage_verdict(2, make_verdict(2, 5, 6, 100));
+    step(gap);
+    stage_verdict(2, make_verdict(2, 4, 7, 100));
+    step(gap);
+    stage_verdict(3, make_verdict(3, 5, 7, 100));
+    step(gap);
+    stage_verdict(2, make_verdict(2, 5, 7, 321));
+    step(gap);
+    stage_verdict(2, make_verdict(2, 5, 7, 322));
+    step(gap);
+    background(8, gap, 2);
+    check_capture("neighbor reject");
+    stop();
+    step(5);
+    check_capture("stop when done");
+
+    $display("tb_trace: trigger: the same match with the trigger off");
+    bus_write(TRACE_TRIGGER, 32'h0);
+    arm();
+    step(5);
+    background(4, gap, 2);
+    stage_verdict(2, make_verdict(2, 5, 7, 323));
+    step(gap);
+    background(4, gap, 2);
+    stop();
+    step(5);
+    check_capture("trigger off");
+
+    $display("tb_trace: trigger: mark bits in the mask and the match value");
+    set_defaults();
+    bus_write(TRACE_PRE, 32'd5);
+    bus_write(TRACE_POST, 32'd5);
+    bus_write(TRACE_MASK_HI, 32'hFC00_0000);
+    bus_write(TRACE_MATCH_HI, 32'h1C00_0000);
+    bus_write(TRACE_TRIGGER, 32'h1);
+    arm();
+    step(5);
+    for (int i = 0; i < 6; i++) begin
+      stage_token(random_token(32'(vif.count - 6)));
+      step(gap);
+    end
+    stage_verdict(5, make_verdict(5, 0, 3, 17));
+    step(gap);
+    background(8, gap);
+    stop();
+    step(5);
+    check_capture("mark bits");
+
+    $display("tb_trace: trigger: shot number of a SHOT token");
+    set_defaults();
+    bus_write(TRACE_PRE, 32'd2);
+    bus_write(TRACE_POST, 32'd3);
+    bus_write(TRACE_MASK_HI, 32'hF300_0000);
+    bus_write(TRACE_MATCH_HI, 32'h3100_0000);
+    bus_write(TRACE_MASK_LO, 32'hFFFF_FFFF);
+    bus_write(TRACE_MATCH_LO, 32'h1234_5678);
+    bus_write(TRACE_TRIGGER, 32'h1);
+    arm();
+    step(5);
+    background(5, gap);
+    token = make_token(1, 2, 9, 1000, 32'(vif.count - 6));
+    token[75:44] = 32'h1234_5679;
+    stage_token(token);
+    step(gap);
+    token = make_token(2, 2, 9, 1000, 32'(vif.count - 6));
+    token[75:44] = 32'h1234_5678;
+    stage_token(token);
+    step(gap);
+    token = make_token(1, 3, 9, 1000, 32'(vif.count - 6));
+    token[75:44] = 32'h1234_5678;
+    stage_token(token);
+    step(gap);
+    background(6, gap);
+    check_capture("shot number");
+
+    $display("tb_trace: trigger: a match that the filters block");
+    set_defaults();
+    bus_write(TRACE_PRE, 32'd4);
+    bus_write(TRACE_POST, 32'd2);
+    bus_write(TRACE_SELECT, 32'hFFF & ~32'h40);
+    bus_write(TRACE_MASK_HI, 32'hF000_0000);
+    bus_write(TRACE_MATCH_HI, 32'h2000_0000);
+    bus_write(TRACE_MASK_LO, 32'h0000_0000);
+    bus_write(TRACE_TRIGGER, 32'h1);
+    arm();
+    step(5);
+    for (int i = 0; i < 4; i++) begin
+      stage_verdict(i, make_verdict(i, i & 1, 1, 10));
+      step(gap);
+    end
+    stage_verdict(6, make_verdict(6, 3, 2, 10));
+    step(gap);
+    stage_verdict(7, make_verdict(7, 0, 2, 10));
+    step(gap);
+    stage_verdict(7, make_verdict(7, 4, 2, 10));
+    step(gap);
+    background(4, gap);
+    check_capture("blocked match");
+
+    $display("tb_trace: trigger: trigger writes while armed, triggered and done");
+    set_defaults();
+    bus_write(TRACE_PRE, 32'd2);
+    bus_write(TRACE_POST, 32'd3);
+    arm();
+    step(5);
+    background(5, gap);
+    trigger_write();
+    step(gap);
+    background(1, gap);
+    trigger_write();
+    step(gap);
+    background(4, gap);
+    trigger_write();
+    step(gap);
+    check_capture("trigger writes");
+  endtask
+
+  // Depths: the pre-trigger depth and post-trigger count
+  int verdict_sequence = 0;
+
+  task depth_verdicts(input int number, input int period);
+    for (int i = 0; i < number; i++) begin
+      logic [55:0] value;
+      value = random_verdict(1);
+      value[22:0] = 23'(verdict_sequence++);
+      stage_verdict(1, value);
+      step(period);
+    end
+  endtask
+
+  task depth_case(input string label, input int pre, input int post, input int leading,
+                            input int trailing, input bit trigger_on, input bit stop_at_end);
+    logic [55:0] value;
+    $display("tb_trace: depths: %s, TRACE_PRE %0d, TRACE_POST %0d, %0d before and %0d after", label,
+             pre, post, leading, trailing);
+    set_defaults();
+    bus_write(TRACE_PRE, 32'(pre));
+    bus_write(TRACE_POST, 32'(post));
+    bus_write(TRACE_MASK_LO, 32'h007F_FFFF);
+    bus_write(TRACE_MATCH_LO, 32'h007F_FFFF);
+    bus_write(TRACE_TRIGGER, 32'(trigger_on));
+    verdict_sequence = 0;
+    arm();
+    step(5);
+    depth_verdicts(leading, 3);
+    value = random_verdict(1);
+    value[22:0] = 23'h7F_FFFF;
+    stage_verdict(1, value);
+    step(3);
+    depth_verdicts(trailing, 3);
+    step(20);
+    if (stop_at_end) begin
+      stop();
+      step(5);
+    end
+    check_capture(label);
+  endtask
+
+  task test_depths();
+    depth_case("short", 5, 7, 20, 30, 1'b1, 1'b0);
+    depth_case("few before", 10, 2, 3, 10, 1'b1, 1'b0);
+    depth_case("limit by post", 4000, 200, 4000, 250, 1'b1, 1'b0);
+    depth_case("zero depths", 0, 0, 5, 5, 1'b1, 1'b0);
+    depth_case("reset depths", 2048, 2047, 2100, 2100, 1'b1, 1'b0);
+    depth_case("ring", 2048, 2047, 4999, 0, 1'b0, 1'b1);
+    depth_case("stop after trigger", 10, 100, 20, 30, 1'b1, 1'b1);
+  endtask
+
+  // Control: arm, stop and trigger in every state, several bits at once
+  task check_running(input string label);
+    capture_t    capture;
+    logic [31:0] value;
+    capture = model_capture(arm_ticks[$], 64'h7FFF_FFFF_FFFF_FFFF);
+    bus_read(TRACE_STATUS, value);
+    check_value("status", {label, ": TRACE_STATUS"}, value,
+                {16'd0, 8'(arm_ticks.size() - arm_base), 4'd0, 1'b0, capture.triggered, 2'(capture.state)});
+    bus_read(TRACE_ENTRIES, value);
+    check_value("counts", {label, ": TRACE_ENTRIES"}, value, 32'(capture.kept.size()));
+    bus_read(TRACE_TRIGGER_INDEX, value);
+    check_value("counts", {label, ": TRACE_TRIGGER_INDEX"}, value, 32'(capture.trigger_index));
+    bus_read(TRACE_WRITTEN, value);
+    check_value("counts", {label, ": TRACE_WRITTEN"}, value, 32'(capture.written) + (plant == 16 ? 32'd1 : 32'd0));
+    bus_read(TRACE_LOST, value);
+    check_value("lost count", {label, ": TRACE_LOST"}, value, 32'd0);
+    for (int e = 0; e < 2; e++)
+      for (int w = 0; w < 4; w++) begin
+        bus_read(WINDOW + 16'(4 * e + w), value);
+        check_value("window", $sformatf("%s: window word %0d of entry %0d", label, w, e), value,
+                    plant == 14 && e == 0 && w == 0 ? 32'h1 : 32'h0);
+      end
+  endtask
+
+  task test_control();
+    logic [31:0] value;
+    int          gap;
+    gap = 20;
+    set_defaults();
+
+    $display("tb_trace: control: trigger and stop while idle");
+    trigger_write();
+    step(gap);
+    stop();
+    step(gap);
+    background(3, gap);
+    bus_read(TRACE_STATUS, value);
+    check_value("status", "TRACE_STATUS after a trigger and a stop while idle", value, 32'h0);
+    bus_read(TRACE_ENTRIES, value);
+    check_value("counts", "TRACE_ENTRIES after a trigger and a stop while idle", value, 32'h0);
+
+    $display("tb_trace: control: arm, trigger, arm again");
+    arm();
+    step(5);
+    background(5, gap);
+    check_running("armed");
+    trigger_write();
+    step(gap);
+    background(3, gap);
+    check_running("triggered");
+    arm();
+    bus_read(TRACE_ENTRIES, value);
+    check_value("counts", "TRACE_ENTRIES just after an arm", value, 32'h0);
+    step(5);
+    background(3, gap);
+    check_running("armed again");
+    stop();
+    step(5);
+    check_capture("stopped");
+
+    $display("tb_trace: control: stop and trigger while done");
+    stop();
+    step(5);
+    trigger_write();
+    step(gap);
+    background(2, gap);
+    check_capture("stop and trigger when done");
+
+    $display("tb_trace: control: several bits in one write");
+    arm();
+    step(5);
+    background(3, gap);
+    bus_write(TRACE_CONTROL, 32'h6);
+    step(gap);
+    background(2, gap);
+    check_capture("stop with trigger");
+    bus_write(TRACE_CONTROL, 32'h3);
+    step(5);
+    background(3, gap);
+    check_running("arm with stop");
+    bus_write(TRACE_CONTROL, 32'h5);
+    step(5);
+    background(4, gap);
+    check_running("arm with trigger");
+    bus_write(TRACE_CONTROL, 32'h7);
+    step(5);
+    background(4, gap);
+    trigger_write();
+    step(gap);
+    background(2, gap);
+    bus_write(TRACE_CONTROL, 32'hFFFF_FFFE);
+    step(gap);
+    background(2, gap);
+    check_capture("stop with every bit");
+  endtask
+
+  task run();
     if (!$value$plusargs("test=%s", test)) test = "formats";
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("tb_trace: test %s, seed %0d, plant %0d", test, seed, plant);
 
-    repeat (3) @(posedge sram_clk);
+    // assert both resets after time zero, so every flop sees the edge
+    #100;
+    vif.sram_rst_n = 1'b0;
+    vif.core_rst_n = 1'b0;
+    repeat (3) @(posedge vif.sram_clk);
     #1;
-    sram_rst_n = 1'b1;
-    repeat (3) @(posedge core_clk);
+    vif.sram_rst_n = 1'b1;
+    repeat (3) @(posedge vif.core_clk);
     #1;
-    core_rst_n = 1'b1;
+    vif.core_rst_n = 1'b1;
     step(4);
 
     case (test)
       "registers": test_registers();
       "formats":   test_formats();
+      "filters":   test_filters();
+      "trigger":   test_trigger();
+      "depths":    test_depths();
+      "control":   test_control();
       default: error("setup", $sformatf("no test %s", test));
     endcase
 
@@ -1186,6 +1780,45 @@ module tb_trace;
     foreach (check_errors[check]) $display("tb_trace: error: %s, %0d times", check, check_errors[check]);
     if (errors == 0) $display("tb_trace: PASS");
     else $display("tb_trace: FAIL, %0d errors", errors);
+  endtask
+
+  function new(virtual tb_trace_ports ports);
+    vif = ports;
+    foreach (head_binary[h, k]) head_binary[h][k] = '0;
+  endfunction
+
+endclass
+
+module tb_trace;
+
+  longint core_half = 10000;
+  longint sram_half = 3757;
+
+  tb_trace_ports ports ();
+
+  always #(core_half) ports.core_clk = ~ports.core_clk;
+  always #(sram_half) ports.sram_clk = ~ports.sram_clk;
+
+  pg_trace dut (
+    .core_clk(ports.core_clk), .core_rst_n(ports.core_rst_n), .sram_clk(ports.sram_clk),
+    .sram_rst_n(ports.sram_rst_n), .verdict_valid(ports.verdict_valid), .verdict(ports.verdict),
+    .obs_token_valid(ports.obs_token_valid), .obs_token(ports.obs_token), .head_lost(ports.head_lost),
+    .head_counters(ports.head_counters), .sram_event_valid(ports.sram_event_valid),
+    .sram_event(ports.sram_event), .domain_reset_req(ports.domain_reset_req),
+    .datagrams_sent(ports.datagrams_sent), .points_sent(ports.points_sent),
+    .datagrams_flushed(ports.datagrams_flushed), .reg_valid(ports.reg_valid),
+    .reg_write(ports.reg_write), .reg_addr(ports.reg_addr), .reg_wdata(ports.reg_wdata),
+    .reg_ready(ports.reg_ready), .reg_rvalid(ports.reg_rvalid), .reg_rdata(ports.reg_rdata)
+  );
+
+  tb_trace_bench bench;
+
+  initial begin
+    bench = new(ports);
+    fork
+      bench.run_sram_events();
+    join_none
+    bench.run();
     $finish;
   end
 
