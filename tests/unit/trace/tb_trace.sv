@@ -81,6 +81,7 @@ class tb_trace_bench;
   localparam int STATE_DONE = 3;
 
   // settings
+  bit     verbose = 1'b0;
   string  test;
   int     plant = 0;
   int     seed = 1;
@@ -1231,6 +1232,13 @@ class tb_trace_bench;
                                       expected.size()));
       lost_max += lost;
       lost_min += (hold_case && source == SOURCE_SRAM) ? runs : lost;
+      if (lost > 0 || verbose)
+        $display("tb_trace: %s: source %0d, %0d events, %0d entries, %0d lost", label, source,
+                 expected.size(), actual.size(), lost);
+      if (verbose && source == SOURCE_SRAM) begin
+        foreach (expected[k]) $display("tb_trace: event tick %0d %s", expected[k].at_tick, show(expected[k].bits));
+        foreach (actual[k]) $display("tb_trace: entry %s", show(actual[k]));
+      end
     end
 
     // head link steps add up per head and kind
@@ -1747,10 +1755,403 @@ class tb_trace_bench;
     check_capture("stop with every bit");
   endtask
 
+  // Loss: sources faster than the merge, the merge rate, head counts past 7
+  task busy_cycle(input int quiet_lane, input int quiet_head = -1);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane != quiet_lane) stage_verdict(lane, random_verdict(lane));
+    stage_token(random_token(32'(vif.count - 6)));
+    stage_reset_request(8'(1 + random_below(255)));
+    stage_datagram(1 + random_below(122), random_below(4) == 0);
+    for (int head = 0; head < 4; head++)
+      if (head != quiet_head) stage_head_step(head, 1 + random_below(5), 1 + random_below(2));
+    if (sram_queue.size() < 2)
+      sram_queue.push_back(sram_access(random_below(8), random_below(2) == 1, random_below(230400)));
+  endtask
+
+  task test_loss();
+    set_defaults();
+
+    $display("tb_trace: loss: one lane at one verdict a cycle");
+    arm();
+    step(5);
+    for (int i = 0; i < 200; i++) begin
+      stage_verdict(4, random_verdict(4));
+      step();
+    end
+    step(40);
+    stop();
+    step(5);
+    check_capture("one lane at full rate");
+
+    $display("tb_trace: loss: two lanes at one verdict a cycle each");
+    arm();
+    step(5);
+    for (int i = 0; i < 100; i++) begin
+      stage_verdict(0, random_verdict(0));
+      stage_verdict(1, random_verdict(1));
+      step();
+    end
+    step(40);
+    stop();
+    step(5);
+    check_dense("two lanes at full rate");
+
+    $display("tb_trace: loss: every source in every cycle");
+    arm();
+    step(5);
+    for (int i = 0; i < 300; i++) begin
+      busy_cycle(-1);
+      if (i % 50 == 7) stage_head_lost(random_below(4), random_below(2) == 1);
+      step();
+    end
+    step(60);
+    stop();
+    step(5);
+    check_dense("every source");
+
+    $display("tb_trace: loss: lane 3 every 14 cycles beside 12 full sources");
+    arm();
+    step(5);
+    for (int i = 0; i < 420; i++) begin
+      busy_cycle(3);
+      if (i % 14 == 0 && plant != 31) stage_verdict(3, random_verdict(3));
+      if (plant == 31 && i % 13 == 0) stage_verdict(3, random_verdict(3));
+      step();
+    end
+    step(60);
+    stop();
+    step(5);
+    check_dense("merge rate", 3);
+
+    $display("tb_trace: loss: head counts past 7");
+    arm();
+    step(5);
+    for (int i = 0; i < 200; i++) begin
+      busy_cycle(-1, 0);
+      stage_head_step(0, 1, 2);
+      stage_head_step(0, 2, 2);
+      step();
+    end
+    step(60);
+    stop();
+    step(5);
+    check_dense("head counts");
+  endtask
+
+  // Read-out: TRACE_READ as the command decoder runs it on the bus
+  task trace_read(input int address, input int length, output logic [7:0] status,
+                  output logic [31:0] status_word, output logic [31:0] words [$]);
+    words.delete();
+    status_word = 32'hFFFF_FFFF;
+    if (length < 1 || length > 121) begin
+      status = 8'h03;
+      return;
+    end
+    if (address + length > 4096) begin
+      status = 8'h04;
+      return;
+    end
+    bus_read(TRACE_STATUS, status_word);
+    if (status_word[1:0] == 2'd1 || status_word[1:0] == 2'd2) begin
+      status = 8'h02;
+      return;
+    end
+    for (int e = address; e < address + length; e++)
+      for (int w = 0; w < 3; w++) begin
+        logic [31:0] word;
+        bus_read(WINDOW + 16'(4 * e + w), word);
+        words.push_back(word);
+      end
+    status = 8'h00;
+  endtask
+
+  task check_trace_read(input int address, input int length, input logic [7:0] status_wanted,
+                        input logic [31:0] status_word_wanted, input expect_t kept [$]);
+    logic [7:0]  status;
+    logic [31:0] status_word;
+    logic [31:0] words [$];
+    trace_read(address, length, status, status_word, words);
+    if (status != status_wanted)
+      error("trace read", $sformatf("TRACE_READ of %0d entries from %0d answers 0x%02h, expected 0x%02h",
+                                    length, address, status, status_wanted));
+    if ((status_wanted == 8'h00 || status_wanted == 8'h02) && status_word != status_word_wanted)
+      error("trace read", $sformatf("TRACE_READ of %0d entries from %0d shows status 0x%08h, expected 0x%08h",
+                                    length, address, status_word, status_word_wanted));
+    if (status_wanted != 8'h00) begin
+      if (words.size() != 0) error("trace read", "TRACE_READ answers data with an error status");
+      return;
+    end
+    if (words.size() != 3 * length) begin
+      error("trace read", $sformatf("TRACE_READ answers %0d words for %0d entries", words.size(), length));
+      return;
+    end
+    for (int i = 0; i < length; i++) begin
+      logic [95:0] wanted;
+      int          e;
+      e = address + i;
+      wanted = e < kept.size() ? kept[e].bits : '0;
+      if (plant == 22 && e == 0) wanted ^= 96'h1;
+      if ({words[3 * i], words[3 * i + 1], words[3 * i + 2]} != wanted)
+        error("trace read", $sformatf("TRACE_READ entry %0d reads %s, expected %s", e,
+                                      show({words[3 * i], words[3 * i + 1], words[3 * i + 2]}), show(wanted)));
+    end
+  endtask
+
+  task test_readout();
+    capture_t    capture;
+    expect_t     none [$];
+    logic [31:0] value;
+    logic [31:0] status;
+    set_defaults();
+    arm();
+    step(5);
+    background(150, 4);
+
+    $display("tb_trace: readout: busy while armed and triggered, window zero");
+    step(20);
+    status = {16'd0, 8'(arm_ticks.size() - arm_base), 8'h01};
+    check_trace_read(0, 10, 8'h02, status, none);
+    for (int w = 0; w < 4; w++) begin
+      bus_read(WINDOW + 16'(w), value);
+      check_value("window", $sformatf("word %0d of entry 0 while armed", w), value, 32'h0);
+    end
+    trigger_write();
+    background(10, 4);
+    step(20);
+    status = {16'd0, 8'(arm_ticks.size() - arm_base), 8'h06};
+    check_trace_read(5, 100, 8'h02, status, none);
+    bus_read(WINDOW + 16'(4 * 3 + 1), value);
+    check_value("window", "word 1 of entry 3 while triggered", value, 32'h0);
+    background(20, 4);
+    stop();
+    step(5);
+
+    $display("tb_trace: readout: entries, lengths and addresses");
+    capture = model_capture(arm_ticks[$], stop_ticks[$]);
+    status = {16'd0, 8'(arm_ticks.size() - arm_base), 8'h17};
+    check_trace_read(0, 121, 8'h00, status, capture.kept);
+    check_trace_read(121, 121, 8'h00, status, capture.kept);
+    check_trace_read(100, 1, 8'h00, status, capture.kept);
+    check_trace_read(3975, 121, 8'h00, status, capture.kept);
+    check_trace_read(4095, 1, 8'h00, status, capture.kept);
+    check_trace_read(0, 0, 8'h03, status, capture.kept);
+    check_trace_read(0, 122, 8'h03, status, capture.kept);
+    check_trace_read(4000, 97, 8'h04, status, capture.kept);
+    check_trace_read(4096, 1, 8'h04, status, capture.kept);
+    check_capture("readout");
+  endtask
+
+  // SRAM domain reset during a capture, and two events in the handshake
+  task sram_reset_assert();
+    @(negedge vif.sram_clk);
+    vif.sram_rst_n = 1'b0;
+    sram_queue.delete();
+  endtask
+
+  task sram_reset_release();
+    @(posedge vif.sram_clk);
+    #1;
+    vif.sram_rst_n = 1'b1;
+    sram_queue.push_back(SRAM_CLEAR_START);
+  endtask
+
+  task check_clear_start(input string label, input longint after_count);
+    readout_t readout;
+    bit       found;
+    read_capture(readout);
+    found = 1'b0;
+    foreach (readout.entry[i])
+      if (readout.entry[i][63:60] == 4'd6 && readout.entry[i][57:56] == 2'd0
+          && readout.entry[i][95:64] >= 32'(after_count))
+        found = 1'b1;
+    if (!found || plant == 23)
+      error("reset", $sformatf("%s: no clear start entry after the SRAM reset", label));
+  endtask
+
+  task test_sram_reset();
+    longint released;
+    set_defaults();
+
+    $display("tb_trace: sram reset: in mid-traffic during a capture");
+    arm();
+    step(5);
+    for (int i = 0; i < 8; i++) begin
+      stage_verdict(i, random_verdict(i));
+      step(3);
+    end
+
+    // Run the SRAM events at their full rate with the reset request well
+    // before the reset, so an event may be lost without a count only if it
+    // was pulsed in the last 8 cycles before the reset.
+    for (int i = 0; i < 60; i++) begin
+      if (sram_queue.size() < 2)
+        sram_queue.push_back(sram_access(random_below(8), random_below(2) == 1, random_below(230400)));
+      if (i == 40) stage_reset_request(8'h02);
+      step();
+    end
+    excuse_from = vif.tick - 8;
+    sram_reset_assert();
+    excuse_to = vif.tick;
+    step();
+    for (int i = 0; i < 10; i++) begin
+      stage_verdict(i % 8, random_verdict(i % 8));
+      step();
+    end
+    sram_reset_release();
+    released = vif.count;
+    step();
+    for (int i = 0; i < 100; i++) begin
+      if (i > 40 && i % 6 == 0)
+        sram_queue.push_back(sram_access(random_below(8), random_below(2) == 1, random_below(230400)));
+      if (i % 7 == 0) stage_verdict(i % 8, random_verdict(i % 8));
+      step();
+    end
+    sram_queue.push_back(SRAM_CLEAR_DONE);
+    step(60);
+    stop();
+    step(5);
+    check_dense("sram reset");
+    check_clear_start("sram reset", released);
+    excuse_from = -1;
+    excuse_to = -1;
+
+    $display("tb_trace: sram reset: events in the reset handshake");
+    arm();
+    step(5);
+    sram_reset_assert();
+    step(10);
+    sram_reset_release();
+    released = vif.count;
+    for (int i = 0; i < 4; i++)
+      sram_queue.push_back(sram_access(i, 1'b0, 1000 + i));
+    step(100);
+    stop();
+    step(5);
+    hold_case = 1'b1;
+    check_dense("events in the handshake");
+    hold_case = 1'b0;
+    check_clear_start("events in the handshake", released);
+  endtask
+
+  // Core reset during a capture, and accesses in the first cycles after it
+  task core_reset_assert();
+    step();
+    vif.core_rst_n = 1'b0;
+    core_reset_ticks.push_back(vif.tick);
+    #1;
+  endtask
+
+  task core_reset_release();
+    @(posedge vif.core_clk);
+    #1;
+    vif.core_rst_n = 1'b1;
+    foreach (shadow[address]) begin
+      shadow_t entry;
+      entry.from_tick = vif.tick;
+      entry.value = reset_value(address);
+      shadow[address].push_back(entry);
+    end
+    arm_base = arm_ticks.size();
+  endtask
+
+  task test_core_reset();
+    int          id;
+    longint      released;
+    logic [31:0] value;
+    logic [15:0] addresses [$];
+
+    $display("tb_trace: core reset: in mid-traffic during a capture");
+    bus_write(TRACE_PRE, 32'd100);
+    bus_write(TRACE_POST, 32'd50);
+    bus_write(TRACE_CLASSES, 32'h7E);
+    bus_write(TRACE_SELECT, 32'hF0F);
+    bus_write(TRACE_PIXEL_FIRST, 32'h0001_0000);
+    bus_write(TRACE_TRIGGER, 32'h1);
+    bus_write(TRACE_MASK_HI, 32'hF000_0000);
+    bus_write(TRACE_MATCH_HI, 32'h7000_0000);
+    arm();
+    step(5);
+    for (int i = 0; i < 100; i++) begin
+      if (i % 3 == 0) busy_cycle(-1);
+      step();
+    end
+    core_reset_assert();
+    id = bus_post(1'b0, TRACE_PRE, '0);
+    for (int i = 0; i < 5; i++) begin
+      if (vif.reg_ready) error("reset", "the bus port is ready in reset");
+      busy_cycle(-1);
+      step();
+    end
+    core_reset_release();
+    released = vif.tick;
+    step();
+    if (vif.reg_ready) error("reset", "the bus port is ready in the first cycle after the reset");
+    busy_cycle(-1);
+    step();
+    bus_wait(id);
+    if (bus_accepts[id] != released + 1)
+      error("reset", $sformatf("a read waiting through the reset is taken %0d cycles after it",
+                               bus_accepts[id] - released));
+    check_value("reset", "TRACE_PRE read at the first cycle after the reset", bus_results[id],
+                plant == 24 ? 32'd100 : 32'd2048);
+    addresses = '{TRACE_STATUS, TRACE_ENTRIES, TRACE_TRIGGER_INDEX, TRACE_LOST, TRACE_WRITTEN,
+                  TRACE_CLASSES, TRACE_SELECT, TRACE_PIXEL_FIRST, TRACE_PIXEL_LAST, TRACE_PRE,
+                  TRACE_POST, TRACE_TRIGGER, TRACE_MATCH_HI, TRACE_MATCH_LO, TRACE_MASK_HI,
+                  TRACE_MASK_LO};
+    foreach (addresses[i]) begin
+      bus_read(addresses[i], value);
+      check_value("reset", $sformatf("register 0x%04h after the core reset", addresses[i]), value,
+                  reset_value(addresses[i]));
+    end
+    for (int w = 0; w < 4; w++) begin
+      bus_read(WINDOW + 16'(w), value);
+      check_value("reset", $sformatf("window word %0d after the core reset", w), value, 32'h0);
+    end
+
+    $display("tb_trace: core reset: a capture of every source after it");
+    step(40);
+    arm();
+    step(5);
+    one_of_each(20);
+    one_of_each(20);
+    stage_head_lost(1, 1'b0);
+    step(20);
+    trigger_write();
+    step(20);
+    one_of_each(20);
+    step(20);
+    stop();
+    step(5);
+    check_capture("after core reset");
+
+    $display("tb_trace: core reset: an arm waiting through the reset");
+    step(40);
+    core_reset_assert();
+    id = bus_post(1'b1, TRACE_CONTROL, 32'h1);
+    step(3);
+    core_reset_release();
+    step();
+    stage_verdict(2, random_verdict(2));
+    stage_token(random_token(32'(vif.count - 6)));
+    step();
+    stage_verdict(2, random_verdict(2));
+    step();
+    stage_verdict(2, random_verdict(2));
+    stage_datagram(5, 1'b0);
+    step();
+    bus_wait(id);
+    background(10, 20);
+    step(20);
+    stop();
+    step(5);
+    check_capture("arm through the reset");
+  endtask
+
   task run();
     if (!$value$plusargs("test=%s", test)) test = "formats";
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("tb_trace: test %s, seed %0d, plant %0d", test, seed, plant);
 
@@ -1773,6 +2174,10 @@ class tb_trace_bench;
       "trigger":   test_trigger();
       "depths":    test_depths();
       "control":   test_control();
+      "loss":      test_loss();
+      "readout":   test_readout();
+      "sram_reset": test_sram_reset();
+      "core_reset": test_core_reset();
       default: error("setup", $sformatf("no test %s", test));
     endcase
 
