@@ -405,7 +405,7 @@ class tb_trace_bench;
   function bit trigger_match(input logic [95:0] entry, input longint at_tick);
     logic [63:0] match;
     logic [63:0] mask;
-    if (!reg_at(TRACE_TRIGGER, at_tick)[0]) return 1'b0;
+    if (!reg_at(TRACE_TRIGGER, at_tick)[0] || plant == 21) return 1'b0;
     match = {reg_at(TRACE_MATCH_HI, at_tick), reg_at(TRACE_MATCH_LO, at_tick)};
     mask = {reg_at(TRACE_MASK_HI, at_tick), reg_at(TRACE_MASK_LO, at_tick)};
     if (plant != 8) mask &= ~(64'h3 << 58);
@@ -494,7 +494,7 @@ class tb_trace_bench;
       end
       3: begin
         if (vif.reg_rvalid) begin
-          if (vif.tick - bus_accept_tick != 2)
+          if (vif.tick - bus_accept_tick != (plant == 12 ? 3 : 2))
             error("bus timing", $sformatf("answer %0d cycles after the accept of 0x%04h",
                                           vif.tick - bus_accept_tick, bus_current.address));
           bus_complete(vif.reg_rdata);
@@ -562,7 +562,7 @@ class tb_trace_bench;
 
 
   function void stage_verdict(input int lane, input logic [55:0] value);
-    vif.verdict_valid[lane] = 1'b1;
+    vif.verdict_valid[lane] = !(plant == 25 && lane == 0);
     vif.verdict[lane] = value;
     add_event(lane, vif.tick, verdict_entry(lane, value, 32'(vif.count)));
   endfunction
@@ -745,6 +745,12 @@ class tb_trace_bench;
     foreach (events[i])
       if (events[i].at_tick > arm_tick && events[i].at_tick < end_tick) list.push_back(events[i]);
     sort_by_order(list);
+    if (plant == 19 && list.size() > 2) begin
+      event_t first;
+      first = list[0];
+      list[0] = list[1];
+      list[1] = first;
+    end
   endfunction
 
   function capture_t model_capture(input longint arm_tick, input longint stop_tick);
@@ -950,7 +956,7 @@ class tb_trace_bench;
     if (stop_ticks.size() > 0 && stop_ticks[$] > arm_ticks[$]) stop_tick = stop_ticks[$];
     capture = model_capture(arm_ticks[$], stop_tick);
     read_capture(readout);
-    status = {16'd0, 8'(arm_ticks.size() - arm_base), 3'd0, capture.stopped, 1'b0,
+    status = {16'd0, 8'(arm_ticks.size() - arm_base), 3'd0, capture.stopped ^ (plant == 15), 1'b0,
               capture.triggered, 2'(capture.state)};
     check_value("status", {label, ": TRACE_STATUS"}, readout.status, status);
     check_value("counts", {label, ": TRACE_ENTRIES"}, readout.entries, 32'(capture.kept.size()));
@@ -1789,6 +1795,10 @@ class tb_trace_bench;
     for (int i = 0; i < 100; i++) begin
       stage_verdict(0, random_verdict(0));
       stage_verdict(1, random_verdict(1));
+      if (plant == 26) begin
+        vif.verdict_valid[6] = 1'b1;
+        vif.verdict[6] = random_verdict(6);
+      end
       step();
     end
     step(40);
@@ -1815,7 +1825,7 @@ class tb_trace_bench;
     for (int i = 0; i < 420; i++) begin
       busy_cycle(3);
       if (i % 14 == 0 && plant != 31) stage_verdict(3, random_verdict(3));
-      if (plant == 31 && i % 13 == 0) stage_verdict(3, random_verdict(3));
+      if (plant == 31 && i % 4 == 0) stage_verdict(3, random_verdict(3));
       step();
     end
     step(60);
