@@ -159,7 +159,7 @@ token and point.
      - the core cycle in which the event leaves the event FIFO, a few core
        cycles after the SRAM wrapper's pulse
    * - 4 (head link)
-     - the core cycle in which the event is picked into its slot, two cycles
+     - the core cycle in which the event is picked into its slot, three cycles
        after the change is at the port unless other head events wait before
        it
    * - all others

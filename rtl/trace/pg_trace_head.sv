@@ -71,21 +71,25 @@ module pg_trace_head
     end
   end
 
-  // pick the lowest waiting count above the last one taken, else the lowest
+  // Pick the lowest waiting count above the last one taken, else the
+  // lowest, one cycle ahead. The choice is registered, so a take is
+  // followed by one cycle without a pick while the choice catches up.
   logic [PENDING-1:0][2:0] pending;
   logic [PENDING-1:0]      waiting;
   logic [PENDING-1:0]      above;
   logic [PENDING-1:0]      masked;
+  logic [PENDING-1:0]      next_grant;
   logic [PENDING-1:0]      grant;
-  logic                    found;
+  logic                    grant_valid;
+  logic                    taken;
 
   always_comb begin
     for (int i = 0; i < PENDING; i++) waiting[i] = pending[i] != 3'd0;
   end
 
-  assign masked = waiting & above;
-  assign found  = waiting != '0;
-  assign grant  = (masked != '0) ? masked & (~masked + 1'b1) : waiting & (~waiting + 1'b1);
+  assign masked     = waiting & above;
+  assign next_grant = (masked != '0) ? masked & (~masked + 1'b1) : waiting & (~waiting + 1'b1);
+  assign taken      = pick_take && grant_valid;
 
   always_comb begin
     pick_head   = '0;
@@ -100,7 +104,7 @@ module pg_trace_head
     end
   end
 
-  assign pick_valid = found;
+  assign pick_valid = grant_valid;
 
   // add the steps, saturating at 7, and count what does not fit
   logic [PENDING-1:0] over_one;
@@ -109,7 +113,7 @@ module pg_trace_head
 
   always_comb begin
     for (int i = 0; i < PENDING; i++) begin
-      total[i]    = ((pick_take && grant[i]) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
+      total[i]    = ((taken && grant[i]) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
       over_one[i] = total[i] > 4'd7;
       over_two[i] = total[i] > 4'd8;
     end
@@ -117,16 +121,22 @@ module pg_trace_head
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pending <= '0;
-      above   <= '0;
-      lost    <= '0;
+      pending     <= '0;
+      above       <= '0;
+      grant       <= '0;
+      grant_valid <= 1'b0;
+      lost        <= '0;
     end else if (clear) begin
-      pending <= '0;
-      above   <= '0;
-      lost    <= '0;
+      pending     <= '0;
+      above       <= '0;
+      grant       <= '0;
+      grant_valid <= 1'b0;
+      lost        <= '0;
     end else begin
       for (int i = 0; i < PENDING; i++) pending[i] <= over_one[i] ? 3'd7 : total[i][2:0];
-      if (pick_take && found) above <= ~((grant << 1) - 1'b1);
+      grant       <= next_grant;
+      grant_valid <= waiting != '0 && !taken;
+      if (taken) above <= ~((grant << 1) - 1'b1);
       lost <= 6'($countones(over_one)) + 6'($countones(over_two));
     end
   end
