@@ -284,7 +284,8 @@ Arming while a capture runs discards it and starts a new one. A stop while
 the capture is idle or done does nothing. A stop ends a running capture at
 the edge that accepts the write. An event still
 waiting in a slot is then discarded, not counted as lost, so the events at
-the ports in the last 16 cycles before a stop may be missing. A stop before
+the ports in the last 16 cycles before a stop may be missing, and head link
+events that wait behind others can be older. A stop before
 any trigger keeps the last min(written, 4,096) entries and sets
 TRACE_TRIGGER_INDEX to 0xFFFFFFFF.
 

@@ -19,6 +19,6 @@ lint-trace:
 # Time the unit alone a third above the core clock, and the SRAM side of
 # its event FIFO a third above the SRAM clock.
 ooc-trace:
-	scripts/ooc.sh -c sram_clk=178 pg_trace 67 $(TRACE_SOURCES)
+	scripts/ooc.sh -s $(or $(SEED),1) -c sram_clk=178 pg_trace 67 $(TRACE_SOURCES)
 
 ooc-unit-trace: ooc-trace
