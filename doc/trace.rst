@@ -243,8 +243,8 @@ Trigger
 -------
 
 The trigger fires on the first entry written in the armed state that
-matches, or on the mark of a trigger write. That entry is the trigger
-entry, and its trigger bit is set.
+matches or is the mark of a trigger write. That entry is the trigger entry,
+and its trigger bit is set. No later entry of the capture triggers.
 
 An entry matches when TRACE_TRIGGER bit 0 is set and every bit that is set
 in the mask equals the match value, over entry bits 63 to 0:
@@ -282,12 +282,11 @@ buffer.
 
 Arming while a capture runs discards it and starts a new one. A stop while
 the capture is idle or done does nothing. A stop ends a running capture at
-the edge that accepts the write. An event still
-waiting in a slot is then discarded, not counted as lost, so the events at
-the ports in the last 16 cycles before a stop may be missing, and head link
-events that wait behind others can be older. A stop before
-any trigger keeps the last min(written, 4,096) entries and sets
-TRACE_TRIGGER_INDEX to 0xFFFFFFFF.
+the edge that accepts the write. An event still waiting in a slot is then
+discarded, not counted as lost, so the events at the ports in the last 16
+cycles before a stop may be missing, and head link events that wait behind
+others can be older. A stop before any trigger keeps the last
+min(written, 4,096) entries and sets TRACE_TRIGGER_INDEX to 0xFFFFFFFF.
 
 Entries are numbered from 0, the oldest kept entry. The trigger entry is
 number ``pre`` (TRACE_TRIGGER_INDEX).
