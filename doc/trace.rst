@@ -393,10 +393,12 @@ with its point, since 2^23 core cycles (168 ms) is longer than a rotation.
      - visit dropped because the history port was not ready
      - 11 (per visit)
 
-For cause 5 the explaining channel is c - 1 when that shot's code matches,
-and c + 1 otherwise. For cause 6 it is one of the other heads' shots whose
-code matches, the first that the front stage compares. When several match,
-which of them is reported is not specified.
+For cause 5 the explaining head and channel are those of a neighbor shot
+(channel c - 1 or c + 1) whose code matches, and for cause 6 those of
+another head's shot in the window whose code matches. When several match,
+the lane reports the first one that its front stage compares, and which one
+that is is not specified, so a check may only require that the reported
+shot is one that explains the return.
 
 .. list-table:: Token payload (type 3)
    :header-rows: 1
