@@ -793,3 +793,11 @@ is 96 bits. The buffer of 4,096 entries of 96 bits is a ``pg_ram_1r1w`` of
 eleven wide (99 bits for 96), because the 9-bit mode uses the ninth bit
 that the 4-bit mode leaves out. The event FIFO and the slots are LUT RAM
 and flops.
+
+You time the unit alone with ``make ooc-trace`` (``SEED=n`` for another
+seed), which places it at 67 MHz, a third above the core clock, and the
+SRAM side of the event FIFO at 178 MHz. The run record of trace capture's
+out-of-context timing keeps every run with its figures. The last reached
+72.79 MHz on seed 1 and 77.13 MHz on seed 2 with 3,173 LUT4, 400 carry
+cells, 2,882 flip-flops and 22 EBR, against the specification's estimate
+of 2,500 LUTs and 24 EBR.

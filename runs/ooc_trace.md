@@ -1,0 +1,50 @@
+# Trace capture out-of-context timing
+
+`make ooc-trace` times `pg_trace` alone on the LFE5U-85F-8BG381 with
+`scripts/ooc.sh`, static placer, core at 67 MHz and the SRAM side of the
+event FIFO at 178 MHz, a third above both clocks. Seed 2 runs the same
+command with `SEED=2`. Every run used the ASIC form of `pg_ram_1r1w` and
+`pg_async_fifo` from `rtl/common`.
+
+| Run | Commit | LUT4 | CCU2C | FF | EBR | core seed 1 | core seed 2 | sram seed 1 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 7eed0bb | 3,721 | 447 | 2,795 | 22 | 33.77 FAIL | - | 320.92 |
+| 2 | a63f35d | 3,196 | 400 | 2,853 | 22 | 67.32 | - | 298.69 |
+| 3 | db0f1ba | 3,170 | 400 | 2,853 | 22 | 68.10 | - | 303.12 |
+| 4 | 5073f74 | 3,173 | 400 | 2,882 | 22 | 72.79 | 77.13 | 280.11 |
+
+Frequencies are nextpnr's routed Fmax in MHz, and LUT4, CCU2C and FF are
+yosys' counts. Every run had no hold violation. At run 4 nextpnr reports
+4,203 `TRELLIS_COMB` (LUT4 and carry halves), 2,882 flip-flops, 6 LUTRAM
+write ports (the event FIFO) and 22 DP16KD. The specification's estimate
+for the unit is 2,500 LUTs and 24 EBR. The buffer of 4,096 entries of 96
+bits maps onto 22 blocks at 2,048 x 9.
+
+## Run 1: wrapped round-robin indices
+
+```
+ERROR: Max frequency for clock 'core_clk': 33.77 MHz (FAIL at 67.00 MHz)
+```
+
+The merge and the head link pick computed each candidate's slot number as
+an integer sum of the pointer and an offset, wrapped by a compare and a
+subtract. Synthesis built a 32-bit carry chain for every offset, and the
+path ran through them into the slot load enables. Both picks now keep a
+one-hot mask of the slots above the last one taken and take the lowest set
+bit of the masked requests, or of all requests when none is above. The
+loss count, which added a population count of the lost flags straight into
+the 32-bit counter, is now summed in two registered steps.
+
+## Runs 2 and 3: the head link pick behind the merge
+
+Run 2 met 67 MHz by 0.32 MHz. Its worst path ran from the merge's choice
+through the head slot's free flag into the pick of the 28 pending head link
+counts. Run 3 refills the head slot only when it is empty, and its worst
+path was then the 28-bit pick itself into the head slot. Run 4 registers
+the pick one cycle ahead of the take, and a take is followed by one cycle
+without a pick. The worst path of run 4 runs from the bus request ports
+through the arm decode to the slot clears; in the whole design those ports
+come from the register block's flops.
+
+Not run: seeds 3 and 4, and the unit inside the whole design, because it is
+not wired into `pg_gate` yet.
