@@ -801,3 +801,21 @@ out-of-context timing keeps every run with its figures. The last reached
 72.79 MHz on seed 1 and 77.13 MHz on seed 2 with 3,173 LUT4, 400 carry
 cells, 2,882 flip-flops and 22 EBR, against the specification's estimate
 of 2,500 LUTs and 24 EBR.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make lint-trace``
+     - ``verilator --lint-only -Wall`` on ``pg_trace`` with its event FIFO,
+       and a parse with ``read_slang``. It is part of ``make lint``
+   * - ``make ooc-trace``
+     - the unit alone, core at 67 MHz and SRAM at 178 MHz
+
+The unit has no testbench yet, and it is not yet wired into ``pg_gate``, so
+no top-level test drives it and the source ports above do not exist in the
+lanes, the SRAM wrapper or the register block.
