@@ -571,12 +571,13 @@ Responses leave on the same port as the points, and the transmit path
 alternates between the point ring and the response ring whenever both hold
 a datagram (see Point packer, Transmit). A read-out therefore uses only the
 frames that the points leave free. The alternation is not a strict
-priority, but it gives the points at least every other frame, 4.96 M points
-a second against the 4.608 M that the specification's rate needs, so points
-never queue behind a read-out. The packer's latency bound already counts
-the responses ahead of a point, so the 1 ms limit holds during a read-out. At about three core cycles per
-register read the decoder reads 363 words in about 22 us, so a whole buffer
-takes about 0.75 ms.
+priority, and a point datagram can wait for one response frame, but it
+gives the points at least every other frame, 4.96 M points a second against
+the 4.608 M that the specification's rate needs, so the point ring does not
+fill during a read-out. The packer's latency bound already counts the
+responses ahead of a point, so the 1 ms limit holds during a read-out. At
+about three core cycles per register read the decoder reads 363 words in
+about 22 us, so a whole buffer takes about 0.75 ms.
 
 Registers
 ---------
