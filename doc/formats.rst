@@ -384,7 +384,9 @@ or a bad UDP checksum is dropped before any register changes (Section 3.3 and
      - entries from the command's address up, each as its words 0, 1 and 2
        (bits 95:64, 63:32 and 31:0 of the entry on the trace capture page)
 
-A TRACE_READ answers 0x03 for a length of 0 or above 121, 0x04 when address
-plus length exceeds 4,096, and 0x02 (busy) with no data while the capture
-is armed or triggered. An entry at or beyond TRACE_ENTRIES reads as three
-zero words.
+The command's address (bytes 4 to 7) is the number of the first entry and
+its length (bytes 8 and 9) the number of entries. A TRACE_READ answers 0x03
+for a length of 0 or above 121, 0x04 when address plus length exceeds
+4,096, and 0x02 (busy) while the capture is armed or triggered. Any status
+but 0x00 comes with a length of 0 and no data words. An entry at or beyond
+TRACE_ENTRIES reads as three zero words.
