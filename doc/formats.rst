@@ -379,7 +379,8 @@ or a bad UDP checksum is dropped before any register changes (Section 3.3 and
      - as in every response, with length the number of data words, three
        per entry
    * - 12 to 15
-     - TRACE_STATUS as read before the entries, also with status 0x02
+     - TRACE_STATUS as read before the entries, also with status 0x02, and
+       0xFFFFFFFF with status 0x03 or 0x04
    * - 16 on
      - entries from the command's address up, each as its words 0, 1 and 2
        (bits 95:64, 63:32 and 31:0 of the entry on the trace capture page)

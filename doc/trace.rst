@@ -547,7 +547,8 @@ address is the number of the first entry and its length the number of
 entries, 1 to 121. The command decoder runs it on the register bus:
 
 1. It checks the length (1 to 121, otherwise status 0x03) and that address
-   plus length is at most 4,096 (otherwise 0x04).
+   plus length is at most 4,096 (otherwise 0x04), and answers a failed check
+   with 0xFFFFFFFF in bytes 12 to 15.
 2. It reads TRACE_STATUS. If the capture is armed or triggered it answers
    0x02 (busy) with no data.
 3. For each entry it reads words 0, 1 and 2 from the read window, at
