@@ -201,91 +201,76 @@ module pg_trace
 
   // filter each source and build its slot content
   logic [SLOTS-1:0] offer;
-  slot_t [SLOTS-1:0] offered;
+  slot_t            offered [SLOTS];
+
+  // lane verdicts
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam logic [1:0] HEAD = 2'(l / 2);
+    logic accepted;
+
+    assign accepted   = in_verdict[l].cause == CAUSE_POINT || in_verdict[l].cause == CAUSE_POINT_DROPPED;
+    assign offered[l] = {stamp_last, accepted ? TYPE_ACCEPTED : TYPE_REJECTED, 1'b0, HEAD, in_verdict[l]};
+    assign offer[l]   = in_verdict_valid[l] && (accepted ? classes[1] : classes[2])
+                        && lane_mask[l] && head_mask[HEAD]
+                        && in_range({HEAD, in_verdict[l].channel, in_verdict[l].bin}, pixel_first, pixel_last);
+  end
+
+  // distributor tokens, stamped with their own arrival stamp
+  logic [95:0]             token_word;
+  logic [4:0]              token_channel;
+  logic                    token_has_pixel;
+  logic [2:0]              token_lane;
+  logic [PAYLOAD_BITS-1:0] token_payload;
+
+  assign token_word      = in_token.word;
+  assign token_channel   = word_channel(token_word);
+  assign token_has_pixel = in_token.kind == TOK_SHOT || in_token.kind == TOK_RETURN;
+  assign token_lane      = {in_token.head, token_channel[4]};
 
   always_comb begin
-    offer   = '0;
-    offered = '0;
-
-    // lane verdicts
-    for (int l = 0; l < LANES; l++) begin
-      logic [1:0] head;
-      logic       accepted;
-      head     = 2'(l / 2);
-      accepted = in_verdict[l].cause == CAUSE_POINT || in_verdict[l].cause == CAUSE_POINT_DROPPED;
-      offered[l].stamp   = stamp_last;
-      offered[l].kind    = accepted ? TYPE_ACCEPTED : TYPE_REJECTED;
-      offered[l].payload = {head, in_verdict[l]};
-      offer[l] = in_verdict_valid[l] && (accepted ? classes[1] : classes[2])
-                 && lane_mask[l] && head_mask[head]
-                 && in_range({head, in_verdict[l].channel, in_verdict[l].bin}, pixel_first, pixel_last);
-    end
-
-    // distributor tokens, stamped with their own arrival stamp
-    begin
-      logic [95:0] word;
-      logic        has_pixel;
-      logic [2:0]  lane;
-      logic [4:0]  channel;
-      word      = in_token.word;
-      channel   = word_channel(word);
-      has_pixel = in_token.kind == TOK_SHOT || in_token.kind == TOK_RETURN;
-      lane      = {in_token.head, channel[4]};
-      offered[SLOT_TOKEN].stamp = in_token.stamp;
-      offered[SLOT_TOKEN].kind  = TYPE_TOKEN;
-      offered[SLOT_TOKEN].payload[57:51] = {in_token.kind, in_token.head, in_token.rejoin,
-                                            in_token.repaired, in_token.spare[0]};
-      unique case (in_token.kind)
-        TOK_ROTATION: offered[SLOT_TOKEN].payload[50:27] = word_rotation(word);
-        TOK_SHOT:     offered[SLOT_TOKEN].payload[50:0]  = {word_channel(word), word_bin(word),
-                                                            word_count(word), word_shot(word)};
-        TOK_RETURN:   offered[SLOT_TOKEN].payload[50:9]  = {word_channel(word), word_bin(word),
-                                                            word_index(word), word_range(word),
-                                                            word_intensity(word)};
-        default: ;
-      endcase
-      offer[SLOT_TOKEN] = in_token_valid && classes[3] && head_mask[in_token.head]
-                          && (!has_pixel || (lane_mask[lane]
-                              && in_range({in_token.head, channel, word_bin(word)},
-                                          pixel_first, pixel_last)));
-    end
-
-    // SRAM accesses and the history clear
-    begin
-      logic access;
-      access = in_sram.kind == SRAM_READ || in_sram.kind == SRAM_WRITE;
-      offered[SLOT_SRAM].stamp = stamp_last;
-      if (access) begin
-        offered[SLOT_SRAM].kind          = TYPE_SRAM;
-        offered[SLOT_SRAM].payload[57:36] = {in_sram.lane, in_sram.kind == SRAM_WRITE, in_sram.pixel};
-        offer[SLOT_SRAM] = in_sram_valid && classes[5] && lane_mask[in_sram.lane]
-                           && head_mask[in_sram.lane[2:1]]
-                           && in_sram.pixel >= index_first && in_sram.pixel <= index_last;
-      end else begin
-        offered[SLOT_SRAM].kind           = TYPE_CONTROL;
-        offered[SLOT_SRAM].payload[57:56] = {1'b0, in_sram.kind == SRAM_CLEAR_DONE};
-        offer[SLOT_SRAM] = in_sram_valid && classes[6];
-      end
-    end
-
-    // domain reset requests
-    offered[SLOT_RESET].stamp          = stamp_last;
-    offered[SLOT_RESET].kind           = TYPE_CONTROL;
-    offered[SLOT_RESET].payload[57:48] = {2'd2, in_reset};
-    offer[SLOT_RESET] = in_reset_valid && classes[6];
-
-    // point datagrams released by tx
-    offered[SLOT_DATAGRAM].stamp          = stamp_last;
-    offered[SLOT_DATAGRAM].kind           = TYPE_DATAGRAM;
-    offered[SLOT_DATAGRAM].payload[57:50] = {in_flushed != in_flushed_last, in_points - in_points_last};
-    offered[SLOT_DATAGRAM].payload[31:0]  = in_sent;
-    offer[SLOT_DATAGRAM] = in_packer_gate && in_sent[0] != in_sent_last && classes[7];
-
-    // marks of trigger writes
-    offered[SLOT_MARK].stamp = stamp_last;
-    offered[SLOT_MARK].kind  = TYPE_MARK;
-    offer[SLOT_MARK] = in_mark;
+    token_payload        = '0;
+    token_payload[57:51] = {in_token.kind, in_token.head, in_token.rejoin, in_token.repaired,
+                            in_token.spare[0]};
+    unique case (in_token.kind)
+      TOK_ROTATION: token_payload[50:27] = word_rotation(token_word);
+      TOK_SHOT:     token_payload[50:0]  = {token_channel, word_bin(token_word), word_count(token_word),
+                                            word_shot(token_word)};
+      TOK_RETURN:   token_payload[50:9]  = {token_channel, word_bin(token_word), word_index(token_word),
+                                            word_range(token_word), word_intensity(token_word)};
+      default: ;
+    endcase
   end
+
+  assign offered[SLOT_TOKEN] = {in_token.stamp, TYPE_TOKEN, 1'b0, token_payload};
+  assign offer[SLOT_TOKEN]   = in_token_valid && classes[3] && head_mask[in_token.head]
+                               && (!token_has_pixel || (lane_mask[token_lane]
+                                   && in_range({in_token.head, token_channel, word_bin(token_word)},
+                                               pixel_first, pixel_last)));
+
+  // SRAM accesses and the history clear
+  logic sram_access;
+
+  assign sram_access = in_sram.kind == SRAM_READ || in_sram.kind == SRAM_WRITE;
+  assign offered[SLOT_SRAM] = sram_access
+    ? {stamp_last, TYPE_SRAM, 1'b0, in_sram.lane, in_sram.kind == SRAM_WRITE, in_sram.pixel, 36'b0}
+    : {stamp_last, TYPE_CONTROL, 1'b0, 1'b0, in_sram.kind == SRAM_CLEAR_DONE, 56'b0};
+  assign offer[SLOT_SRAM] = in_sram_valid
+    && (sram_access ? classes[5] && lane_mask[in_sram.lane] && head_mask[in_sram.lane[2:1]]
+                      && in_sram.pixel >= index_first && in_sram.pixel <= index_last
+                    : classes[6]);
+
+  // domain reset requests
+  assign offered[SLOT_RESET] = {stamp_last, TYPE_CONTROL, 1'b0, 2'd2, in_reset, 48'b0};
+  assign offer[SLOT_RESET]   = in_reset_valid && classes[6];
+
+  // point datagrams released by tx
+  assign offered[SLOT_DATAGRAM] = {stamp_last, TYPE_DATAGRAM, 1'b0, in_flushed != in_flushed_last,
+                                   in_points - in_points_last, 18'b0, in_sent};
+  assign offer[SLOT_DATAGRAM]   = in_packer_gate && in_sent[0] != in_sent_last && classes[7];
+
+  // marks of trigger writes
+  assign offered[SLOT_MARK] = {stamp_last, TYPE_MARK, 1'b0, {PAYLOAD_BITS{1'b0}}};
+  assign offer[SLOT_MARK]   = in_mark;
 
   // head link events reach their slot through pending counts
   logic [HEADS-1:0] head_enable;
@@ -296,9 +281,7 @@ module pg_trace
   logic       head_pick_take;
   logic [5:0] head_lost_steps;
 
-  always_comb begin
-    for (int h = 0; h < HEADS; h++) head_enable[h] = gate && classes[4] && head_mask[h];
-  end
+  assign head_enable = (gate && classes[4]) ? head_mask : '0;
 
   pg_trace_head head_events (
     .core_clk      (core_clk),
@@ -315,9 +298,13 @@ module pg_trace
     .lost          (head_lost_steps)
   );
 
+  assign offered[SLOT_HEAD] = {stamp, TYPE_HEAD, 1'b0, head_pick_head, head_pick_kind, head_pick_number, 50'b0};
+
   // slots and the merge
   logic [SLOTS-1:0]  slot_valid;
-  slot_t [SLOTS-1:0] slot;
+  slot_t             slot [SLOTS];
+  logic [SLOTS-1:0]  load;
+  logic [SLOTS-1:0]  loss_new;
   logic [SLOTS-1:0]  loss_pending;
   logic [SLOTS-1:0]  take;
   logic [SLOTS-1:0]  slot_free;
@@ -332,11 +319,21 @@ module pg_trace
   assign take         = (merge_masked != '0) ? merge_masked & (~merge_masked + 1'b1)
                                              : slot_valid & (~slot_valid + 1'b1);
 
-  assign slot_free      = ~slot_valid | take;
-  assign lost_now       = offer & ~slot_free;
+  assign slot_free = ~slot_valid | take;
+  assign lost_now  = offer & ~slot_free;
+
   // Refill the head slot only once it is empty, so the pick of the pending
   // counts does not wait for the merge in the same cycle.
   assign head_pick_take = !slot_valid[SLOT_HEAD] && !arm;
+
+  // load each slot, and mark a loss on the next event of its source
+  always_comb begin
+    load     = offer & slot_free;
+    loss_new = lost_now;
+    load[SLOT_HEAD]     = head_pick_valid && head_pick_take;
+    loss_new[SLOT_HEAD] = head_lost_steps != '0;
+    loss_new[SLOT_SRAM] = lost_now[SLOT_SRAM] || in_sram_lost;
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -348,56 +345,39 @@ module pg_trace
       loss_pending <= '0;
       merge_above  <= '0;
     end else begin
-      slot_valid <= slot_valid & ~take;
+      slot_valid   <= (slot_valid & ~take) | load;
+      loss_pending <= (loss_pending & ~load) | (loss_new & ~load);
       if (merge_found) merge_above <= ~((take << 1) - 1'b1);
-
-      for (int s = 0; s < SLOTS; s++) begin
-        if (s == SLOT_HEAD) begin
-          if (head_pick_valid && head_pick_take) begin
-            slot_valid[s]   <= 1'b1;
-            loss_pending[s] <= 1'b0;
-          end else if (head_lost_steps != '0) begin
-            loss_pending[s] <= 1'b1;
-          end
-        end else if (offer[s] && slot_free[s]) begin
-          slot_valid[s]   <= 1'b1;
-          loss_pending[s] <= (s == SLOT_SRAM) && in_sram_lost;
-        end else if (lost_now[s] || (s == SLOT_SRAM && in_sram_lost)) begin
-          loss_pending[s] <= 1'b1;
-        end
-      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (s == SLOT_HEAD) begin
-        if (head_pick_valid && head_pick_take) begin
-          slot[s].stamp   <= stamp;
-          slot[s].kind    <= TYPE_HEAD;
-          slot[s].loss    <= loss_pending[s] || head_lost_steps != '0;
-          slot[s].payload <= {head_pick_head, head_pick_kind, head_pick_number, 50'b0};
-        end
-      end else if (offer[s] && slot_free[s]) begin
-        slot[s]      <= offered[s];
-        slot[s].loss <= loss_pending[s] || (s == SLOT_SRAM && in_sram_lost);
-      end
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    slot_t marked;
+
+    // set the loss bit, which every offered event leaves clear
+    assign marked = offered[s] | (slot_t'(loss_pending[s] || loss_new[s]) << PAYLOAD_BITS);
+
+    always_ff @(posedge core_clk) begin
+      if (load[s]) slot[s] <= marked;
     end
   end
 
   // move the chosen slot into the entry register
   logic  entry_valid;
   slot_t entry;
+  slot_t chosen;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) entry_valid <= 1'b0;
     else entry_valid <= merge_found && !arm;
   end
 
-  always_ff @(posedge core_clk) begin
-    slot_t chosen;
+  always_comb begin
     chosen = '0;
-    for (int s = 0; s < SLOTS; s++) if (take[s]) chosen |= slot[s];
+    for (int s = 0; s < SLOTS; s++) if (take[s]) chosen = chosen | slot[s];
+  end
+
+  always_ff @(posedge core_clk) begin
     entry <= chosen;
   end
 
@@ -511,7 +491,8 @@ module pg_trace
           first         <= write_address - 12'(pre);
           kept          <= pre + 13'd1;
           post_left     <= post_count;
-          state         <= (post_count == '0) ? DONE : TRIGGERED;
+          if (post_count == '0) state <= DONE;
+          else state <= TRIGGERED;
         end else if (state == ARMED) begin
           if (!kept[12]) kept <= kept + 13'd1;
         end else begin

@@ -19,18 +19,31 @@ module pg_trace_head
   output logic [5:0]                                  lost
 );
 
-  localparam int PENDING = HEADS * HEAD_KINDS;
+  localparam int PENDING  = HEADS * HEAD_KINDS;
+  localparam int COUNTERS = HEAD_KINDS - 2;
 
   // Watch bit 0 and the parity of the rest of each Gray count. A step
   // changes exactly one of the two, and at most two steps fall between
   // two core samples, so the changes of the two terms count every step.
-  logic [HEADS-1:0]                    lost_now;
-  logic [HEADS-1:0]                    lost_last;
-  logic [HEADS-1:0][HEAD_KINDS-3:0]    low_now;
-  logic [HEADS-1:0][HEAD_KINDS-3:0]    low_last;
-  logic [HEADS-1:0][HEAD_KINDS-3:0]    rest_now;
-  logic [HEADS-1:0][HEAD_KINDS-3:0]    rest_last;
-  logic [HEADS-1:0]                    enable_now;
+  logic [HEADS*COUNTERS-1:0] low_port;
+  logic [HEADS*COUNTERS-1:0] rest_port;
+  logic [HEADS-1:0]          good_port;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head_port
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_port
+      assign low_port[h * COUNTERS + k]  = head_counters[h][k + 1][0];
+      assign rest_port[h * COUNTERS + k] = ^head_counters[h][k + 1][31:1];
+    end
+    assign good_port[h] = ^head_counters[h][0];
+  end
+
+  logic [HEADS-1:0]          lost_now;
+  logic [HEADS-1:0]          lost_last;
+  logic [HEADS*COUNTERS-1:0] low_now;
+  logic [HEADS*COUNTERS-1:0] low_last;
+  logic [HEADS*COUNTERS-1:0] rest_now;
+  logic [HEADS*COUNTERS-1:0] rest_last;
+  logic [HEADS-1:0]          enable_now;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -44,52 +57,44 @@ module pg_trace_head
     end else begin
       lost_now   <= head_lost;
       lost_last  <= lost_now;
+      low_now    <= low_port;
       low_last   <= low_now;
+      rest_now   <= rest_port;
       rest_last  <= rest_now;
       enable_now <= enable;
-      for (int h = 0; h < HEADS; h++) begin
-        for (int k = 1; k < HEAD_RX_COUNTERS; k++) begin
-          low_now[h][k-1]  <= head_counters[h][k][0];
-          rest_now[h][k-1] <= ^head_counters[h][k][31:1];
-        end
-      end
     end
   end
 
   // count the steps seen in this cycle, per head and kind
-  logic [PENDING-1:0][1:0] steps;
+  logic [1:0] steps [PENDING];
 
-  always_comb begin
-    for (int h = 0; h < HEADS; h++) begin
-      steps[h * HEAD_KINDS]     = {1'b0, enable_now[h] && lost_now[h] && !lost_last[h]};
-      steps[h * HEAD_KINDS + 1] = {1'b0, enable_now[h] && !lost_now[h] && lost_last[h]};
-      for (int k = 0; k < HEAD_KINDS - 2; k++) begin
-        steps[h * HEAD_KINDS + 2 + k] = enable_now[h]
-          ? 2'(low_now[h][k] ^ low_last[h][k]) + 2'(rest_now[h][k] ^ rest_last[h][k])
-          : 2'd0;
-      end
+  for (genvar h = 0; h < HEADS; h++) begin : g_head_steps
+    assign steps[h * HEAD_KINDS]     = {1'b0, enable_now[h] && lost_now[h] && !lost_last[h]};
+    assign steps[h * HEAD_KINDS + 1] = {1'b0, enable_now[h] && !lost_now[h] && lost_last[h]};
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_steps
+      localparam int C = h * COUNTERS + k;
+      assign steps[h * HEAD_KINDS + 2 + k] = enable_now[h]
+        ? 2'(low_now[C] ^ low_last[C]) + 2'(rest_now[C] ^ rest_last[C])
+        : 2'd0;
     end
   end
 
   // Pick the lowest waiting count above the last one taken, else the
   // lowest, one cycle ahead. The choice is registered, so a take is
   // followed by one cycle without a pick while the choice catches up.
-  logic [PENDING-1:0][2:0] pending;
-  logic [PENDING-1:0]      waiting;
-  logic [PENDING-1:0]      above;
-  logic [PENDING-1:0]      masked;
-  logic [PENDING-1:0]      next_grant;
-  logic [PENDING-1:0]      grant;
-  logic                    grant_valid;
-  logic                    taken;
-
-  always_comb begin
-    for (int i = 0; i < PENDING; i++) waiting[i] = pending[i] != 3'd0;
-  end
+  logic [2:0]         pending [PENDING];
+  logic [PENDING-1:0] waiting;
+  logic [PENDING-1:0] above;
+  logic [PENDING-1:0] masked;
+  logic [PENDING-1:0] next_grant;
+  logic [PENDING-1:0] grant;
+  logic               grant_valid;
+  logic               taken;
 
   assign masked     = waiting & above;
   assign next_grant = (masked != '0) ? masked & (~masked + 1'b1) : waiting & (~waiting + 1'b1);
   assign taken      = pick_take && grant_valid;
+  assign pick_valid = grant_valid;
 
   always_comb begin
     pick_head   = '0;
@@ -97,55 +102,61 @@ module pg_trace_head
     pick_number = '0;
     for (int i = 0; i < PENDING; i++) begin
       if (grant[i]) begin
-        pick_head   |= 2'(i / HEAD_KINDS);
-        pick_kind   |= 3'(i % HEAD_KINDS);
-        pick_number |= pending[i];
+        pick_head   = pick_head | 2'(i / HEAD_KINDS);
+        pick_kind   = pick_kind | 3'(i % HEAD_KINDS);
+        pick_number = pick_number | pending[i];
       end
     end
   end
 
-  assign pick_valid = grant_valid;
-
-  // add the steps, saturating at 7, and count what does not fit
+  // add the steps, saturating at 7, and flag what does not fit
   logic [PENDING-1:0] over_one;
   logic [PENDING-1:0] over_two;
-  logic [PENDING-1:0][3:0] total;
 
-  always_comb begin
-    for (int i = 0; i < PENDING; i++) begin
-      total[i]    = ((taken && grant[i]) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
-      over_one[i] = total[i] > 4'd7;
-      over_two[i] = total[i] > 4'd8;
+  for (genvar i = 0; i < PENDING; i++) begin : g_pending
+    logic [3:0] total;
+
+    assign total       = ((taken && grant[i]) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
+    assign over_one[i] = total > 4'd7;
+    assign over_two[i] = total > 4'd8;
+    assign waiting[i]  = pending[i] != 3'd0;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) pending[i] <= '0;
+      else if (clear) pending[i] <= '0;
+      else pending[i] <= over_one[i] ? 3'd7 : total[2:0];
     end
   end
 
+  // count the lost steps
+  function automatic logic [5:0] ones(input logic [PENDING-1:0] bits);
+    logic [5:0] count;
+    count = '0;
+    for (int i = 0; i < PENDING; i++) count = count + 6'(bits[i]);
+    return count;
+  endfunction
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      pending     <= '0;
       above       <= '0;
       grant       <= '0;
       grant_valid <= 1'b0;
       lost        <= '0;
     end else if (clear) begin
-      pending     <= '0;
       above       <= '0;
       grant       <= '0;
       grant_valid <= 1'b0;
       lost        <= '0;
     end else begin
-      for (int i = 0; i < PENDING; i++) pending[i] <= over_one[i] ? 3'd7 : total[i][2:0];
       grant       <= next_grant;
       grant_valid <= waiting != '0 && !taken;
       if (taken) above <= ~((grant << 1) - 1'b1);
-      lost <= 6'($countones(over_one)) + 6'($countones(over_two));
+      lost <= ones(over_one) + ones(over_two);
     end
   end
 
   // good-word counts
   logic unused;
-  always_comb begin
-    unused = 1'b0;
-    for (int h = 0; h < HEADS; h++) unused ^= ^head_counters[h][0];
-  end
+  assign unused = ^good_port;
 
 endmodule
