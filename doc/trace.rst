@@ -614,11 +614,12 @@ Ports
      - 8, 8 x 56
      - core
      - ``trace_valid`` and ``trace_verdict`` of lane L in bit or element L
+       (``verdict_t`` of ``pg_trace_pkg``)
    * - ``obs_token_valid``, ``obs_token``
      - in
      - 1, 136
      - core
-     - from ``pg_bridge``
+     - from ``pg_bridge`` (``lane_token_t``)
    * - ``head_lost``
      - in
      - 4
@@ -635,6 +636,7 @@ Ports
      - 1, 23
      - sram
      - ``trace_valid`` and ``trace_event`` of ``pg_sram_wrapper``
+       (``sram_event_t`` of ``pg_trace_pkg``)
    * - ``domain_reset_req``
      - in
      - 8
