@@ -802,10 +802,12 @@ and flops.
 You time the unit alone with ``make ooc-trace`` (``SEED=n`` for another
 seed), which places it at 67 MHz, a third above the core clock, and the
 SRAM side of the event FIFO at 178 MHz. The run record of trace capture's
-out-of-context timing keeps every run with its figures. The last reached
-72.79 MHz on seed 1 and 77.13 MHz on seed 2 with 3,173 LUT4, 400 carry
-cells, 2,882 flip-flops and 22 EBR, against the specification's estimate
-of 2,500 LUTs and 24 EBR.
+out-of-context timing keeps every run with its figures. The last (run 5)
+reached 75.88 MHz on seed 1 and 74.86 MHz on seed 2 with 3,167 LUT4, 400
+carry cells, 2,882 flip-flops and 22 EBR, against the specification's
+estimate of 2,500 LUTs and 24 EBR. The head link events take about 920 of
+the LUT4, most of them in the parity of the 20 counts and the 28 pending
+counts.
 
 Checks
 ------

@@ -12,10 +12,11 @@ command with `SEED=2`. Every run used the ASIC form of `pg_ram_1r1w` and
 | 2 | a63f35d | 3,196 | 400 | 2,853 | 22 | 67.32 | - | 298.69 |
 | 3 | db0f1ba | 3,170 | 400 | 2,853 | 22 | 68.10 | - | 303.12 |
 | 4 | 5073f74 | 3,173 | 400 | 2,882 | 22 | 72.79 | 77.13 | 280.11 |
+| 5 | 5135736 | 3,167 | 400 | 2,882 | 22 | 75.88 | 74.86 | 297.80 |
 
 Frequencies are nextpnr's routed Fmax in MHz, and LUT4, CCU2C and FF are
-yosys' counts. Every run had no hold violation. At run 4 nextpnr reports
-4,203 `TRELLIS_COMB` (LUT4 and carry halves), 2,882 flip-flops, 6 LUTRAM
+yosys' counts. Every run had no hold violation. At run 5 nextpnr reports
+4,197 `TRELLIS_COMB` (LUT4 and carry halves), 2,882 flip-flops, 6 LUTRAM
 write ports (the event FIFO) and 22 DP16KD. The specification's estimate
 for the unit is 2,500 LUTs and 24 EBR. The buffer of 4,096 entries of 96
 bits maps onto 22 blocks at 2,048 x 9.
@@ -45,6 +46,11 @@ the pick one cycle ahead of the take, and a take is followed by one cycle
 without a pick. The worst path of run 4 runs from the bus request ports
 through the arm decode to the slot clears; in the whole design those ports
 come from the register block's flops.
+
+## Run 5: generate blocks for Icarus
+
+Run 5 times the same logic written as generate blocks on unpacked arrays,
+which Icarus 13 elaborates. Its figures differ from run 4 only by placement.
 
 Not run: seeds 3 and 4, and the unit inside the whole design, because it is
 not wired into `pg_gate` yet.
