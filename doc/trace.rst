@@ -805,9 +805,9 @@ SRAM side of the event FIFO at 178 MHz. The run record of trace capture's
 out-of-context timing keeps every run with its figures. The last (run 5)
 reached 75.88 MHz on seed 1 and 74.86 MHz on seed 2 with 3,167 LUT4, 400
 carry cells, 2,882 flip-flops and 22 EBR, against the specification's
-estimate of 2,500 LUTs and 24 EBR. The head link events take about 920 of
-the LUT4, most of them in the parity of the 20 counts and the 28 pending
-counts.
+estimate of 2,500 LUTs and 24 EBR. Synthesized alone, ``pg_trace_head``
+(the parity of the 20 counts and the 28 pending counts) takes 927 of the
+LUT4.
 
 Checks
 ------
