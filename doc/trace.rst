@@ -237,7 +237,8 @@ cycle in which it is at the unit's port (for an SRAM event, the cycle in
 which it leaves the event FIFO). Arming at the edge that accepts the write
 therefore takes events from the next cycle on. Filters may be written while
 a capture runs. A change applies to events at the ports from the cycle after
-the one in which the write is accepted.
+the one in which the write is accepted, and an event in that cycle itself
+can see either setting.
 
 Trigger
 -------
