@@ -483,9 +483,9 @@ stamp. There are 14 slots: the eight lanes, the tokens, the head links, the
 SRAM event FIFO, the reset requests, the datagrams and the marks. Every
 source is registered once at the unit's input, because the lanes and the
 distributor are spread across the device, and the filters then decide on
-the registered event. An event that passes while its slot is still full, and is
-not being emptied in that cycle, is lost. The unit counts it in TRACE_LOST
-and sets the loss bit of the next entry that its source writes.
+the registered event. An event that passes while its slot is still full,
+and is not being emptied in that cycle, is lost. The unit counts it in
+TRACE_LOST and sets the loss bit of the next entry that its source writes.
 
 A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
@@ -493,8 +493,9 @@ is checked. A slot that waits is therefore emptied within 14 cycles.
 
 The head link slot is fed from a pending count per head and kind (28 in
 all, 3 bits each). A detected step adds to its count, and when the slot is
-free the counts are taken in round robin, each as one event with the count
-as its number. A step that would take a count past 7 is lost, counted in
+empty the counts are taken in round robin, each as one event with the count
+as its number. The round robin choice is made a cycle ahead, so a take is
+followed by one cycle without a take. A step that would take a count past 7 is lost, counted in
 TRACE_LOST and marked on the next head link entry.
 
 Rates
@@ -508,10 +509,9 @@ lanes and the tokens together can exceed one event a cycle, so some events
 are lost and marked. With a filter on one pixel, one lane or one class the
 load is far below the merge's rate.
 
-A lane decides a return in one cycle at the earliest, and the merge empties
-its slot within 14 cycles. A lane deciding returns faster than that for
-longer than one slot can hold will lose verdicts when every other slot is
-busy too.
+A lane can decide a return in every cycle, and the merge reaches each slot
+within 14 cycles, so while every slot is busy a lane that decides more than
+one return in 14 cycles loses verdicts.
 
 SRAM event FIFO
 ---------------
