@@ -159,7 +159,7 @@ token and point.
      - the core cycle in which the event leaves the event FIFO, a few core
        cycles after the SRAM wrapper's pulse
    * - 4 (head link)
-     - the core cycle in which the event is picked into its slot, two cycles
+     - the core cycle in which the event is picked into its slot, three cycles
        after the change is at the port unless other head events wait before
        it
    * - all others
@@ -237,14 +237,15 @@ cycle in which it is at the unit's port (for an SRAM event, the cycle in
 which it leaves the event FIFO). Arming at the edge that accepts the write
 therefore takes events from the next cycle on. Filters may be written while
 a capture runs. A change applies to events at the ports from the cycle after
-the one in which the write is accepted.
+the one in which the write is accepted, and an event in that cycle itself
+can see either setting.
 
 Trigger
 -------
 
 The trigger fires on the first entry written in the armed state that
-matches, or on the mark of a trigger write. That entry is the trigger
-entry, and its trigger bit is set.
+matches or is the mark of a trigger write. That entry is the trigger entry,
+and its trigger bit is set. No later entry of the capture triggers.
 
 An entry matches when TRACE_TRIGGER bit 0 is set and every bit that is set
 in the mask equals the match value, over entry bits 63 to 0:
@@ -282,11 +283,11 @@ buffer.
 
 Arming while a capture runs discards it and starts a new one. A stop while
 the capture is idle or done does nothing. A stop ends a running capture at
-the edge that accepts the write. An event still
-waiting in a slot is then discarded, not counted as lost, so the events at
-the ports in the last 16 cycles before a stop may be missing. A stop before
-any trigger keeps the last min(written, 4,096) entries and sets
-TRACE_TRIGGER_INDEX to 0xFFFFFFFF.
+the edge that accepts the write. An event still waiting in a slot is then
+discarded, not counted as lost, so the events at the ports in the last 16
+cycles before a stop may be missing, and head link events that wait behind
+others can be older. A stop before any trigger keeps the last
+min(written, 4,096) entries and sets TRACE_TRIGGER_INDEX to 0xFFFFFFFF.
 
 Entries are numbered from 0, the oldest kept entry. The trigger entry is
 number ``pre`` (TRACE_TRIGGER_INDEX).
@@ -393,10 +394,12 @@ with its point, since 2^23 core cycles (168 ms) is longer than a rotation.
      - visit dropped because the history port was not ready
      - 11 (per visit)
 
-For cause 5 the explaining channel is c - 1 when that shot's code matches,
-and c + 1 otherwise. For cause 6 it is one of the other heads' shots whose
-code matches, the first that the front stage compares. When several match,
-which of them is reported is not specified.
+For cause 5 the explaining head and channel are those of a neighbor shot
+(channel c - 1 or c + 1) whose code matches, and for cause 6 those of
+another head's shot in the window whose code matches. When several match,
+the lane reports the first one that its front stage compares, and which one
+that is is not specified, so a check may only require that the reported
+shot is one that explains the return.
 
 .. list-table:: Token payload (type 3)
    :header-rows: 1
@@ -480,9 +483,9 @@ stamp. There are 14 slots: the eight lanes, the tokens, the head links, the
 SRAM event FIFO, the reset requests, the datagrams and the marks. Every
 source is registered once at the unit's input, because the lanes and the
 distributor are spread across the device, and the filters then decide on
-the registered event. An event that passes while its slot is still full, and is
-not being emptied in that cycle, is lost. The unit counts it in TRACE_LOST
-and sets the loss bit of the next entry that its source writes.
+the registered event. An event that passes while its slot is still full,
+and is not being emptied in that cycle, is lost. The unit counts it in
+TRACE_LOST and sets the loss bit of the next entry that its source writes.
 
 A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
@@ -490,8 +493,9 @@ is checked. A slot that waits is therefore emptied within 14 cycles.
 
 The head link slot is fed from a pending count per head and kind (28 in
 all, 3 bits each). A detected step adds to its count, and when the slot is
-free the counts are taken in round robin, each as one event with the count
-as its number. A step that would take a count past 7 is lost, counted in
+empty the counts are taken in round robin, each as one event with the count
+as its number. The round robin choice is made a cycle ahead, so a take is
+followed by one cycle without a take. A step that would take a count past 7 is lost, counted in
 TRACE_LOST and marked on the next head link entry.
 
 Rates
@@ -505,10 +509,9 @@ lanes and the tokens together can exceed one event a cycle, so some events
 are lost and marked. With a filter on one pixel, one lane or one class the
 load is far below the merge's rate.
 
-A lane decides a return in one cycle at the earliest, and the merge empties
-its slot within 14 cycles. A lane deciding returns faster than that for
-longer than one slot can hold will lose verdicts when every other slot is
-busy too.
+A lane can decide a return in every cycle, and the merge reaches each slot
+within 14 cycles, so while every slot is busy a lane that decides more than
+one return in 14 cycles loses verdicts.
 
 SRAM event FIFO
 ---------------
@@ -545,7 +548,8 @@ address is the number of the first entry and its length the number of
 entries, 1 to 121. The command decoder runs it on the register bus:
 
 1. It checks the length (1 to 121, otherwise status 0x03) and that address
-   plus length is at most 4,096 (otherwise 0x04).
+   plus length is at most 4,096 (otherwise 0x04), and answers a failed check
+   with 0xFFFFFFFF in bytes 12 to 15.
 2. It reads TRACE_STATUS. If the capture is armed or triggered it answers
    0x02 (busy) with no data.
 3. For each entry it reads words 0, 1 and 2 from the read window, at
@@ -568,12 +572,14 @@ request while one is being answered.
 Responses leave on the same port as the points, and the transmit path
 alternates between the point ring and the response ring whenever both hold
 a datagram (see Point packer, Transmit). A read-out therefore uses only the
-frames that the points leave free. Points keep at least every other frame,
-4.96 M points a second against the specification's 4.608 M, and the
-packer's latency bound already counts the responses ahead of a point, so
-the 1 ms limit holds during a read-out. At about three core cycles per
-register read the decoder reads 363 words in about 22 us, so a whole buffer
-takes about 0.75 ms.
+frames that the points leave free. The alternation is not a strict
+priority, and a point datagram can wait for one response frame, but it
+gives the points at least every other frame, 4.96 M points a second against
+the 4.608 M that the specification's rate needs, so the point ring does not
+fill during a read-out. The packer's latency bound already counts the
+responses ahead of a point, so the 1 ms limit holds during a read-out. At
+about three core cycles per register read the decoder reads 363 words in
+about 22 us, so a whole buffer takes about 0.75 ms.
 
 Registers
 ---------
@@ -609,11 +615,12 @@ Ports
      - 8, 8 x 56
      - core
      - ``trace_valid`` and ``trace_verdict`` of lane L in bit or element L
+       (``verdict_t`` of ``pg_trace_pkg``)
    * - ``obs_token_valid``, ``obs_token``
      - in
      - 1, 136
      - core
-     - from ``pg_bridge``
+     - from ``pg_bridge`` (``lane_token_t``)
    * - ``head_lost``
      - in
      - 4
@@ -630,6 +637,7 @@ Ports
      - 1, 23
      - sram
      - ``trace_valid`` and ``trace_event`` of ``pg_sram_wrapper``
+       (``sram_event_t`` of ``pg_trace_pkg``)
    * - ``domain_reset_req``
      - in
      - 8
@@ -791,3 +799,31 @@ is 96 bits. The buffer of 4,096 entries of 96 bits is a ``pg_ram_1r1w`` of
 eleven wide (99 bits for 96), because the 9-bit mode uses the ninth bit
 that the 4-bit mode leaves out. The event FIFO and the slots are LUT RAM
 and flops.
+
+You time the unit alone with ``make ooc-trace`` (``SEED=n`` for another
+seed), which places it at 67 MHz, a third above the core clock, and the
+SRAM side of the event FIFO at 178 MHz. The run record of trace capture's
+out-of-context timing keeps every run with its figures. The last (run 5)
+reached 75.88 MHz on seed 1 and 74.86 MHz on seed 2 with 3,167 LUT4, 400
+carry cells, 2,882 flip-flops and 22 EBR, against the specification's
+estimate of 2,500 LUTs and 24 EBR. Synthesized alone, ``pg_trace_head``
+(the parity of the 20 counts and the 28 pending counts) takes 927 of the
+LUT4.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make lint-trace``
+     - ``verilator --lint-only -Wall`` on ``pg_trace`` with its event FIFO,
+       and a parse with ``read_slang``. It is part of ``make lint``
+   * - ``make ooc-trace``
+     - the unit alone, core at 67 MHz and SRAM at 178 MHz
+
+The unit has no testbench yet, and it is not yet wired into ``pg_gate``, so
+no top-level test drives it and the source ports above do not exist in the
+lanes, the SRAM wrapper or the register block.
