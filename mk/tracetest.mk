@@ -29,7 +29,7 @@ unit-trace: $(TRACETEST_BUILD)/obj/Vtb_trace
 	  log=$(TRACETEST_BUILD)/$$test.log; \
 	  echo "unit-trace: $$test"; \
 	  timeout 120 $(TRACETEST_BUILD)/obj/Vtb_trace +test=$$test +seed=$(or $(SEED),1) > $$log 2>&1 || true; \
-	  grep -E "^tb_trace: (ERROR|error:|PASS|FAIL|[a-z_ ]+: [0-9]+ entries)" $$log | head -40 || true; \
+	  grep -E "^tb_trace: (ERROR|error:|PASS|FAIL|[a-z0-9_ -]+: [0-9]+ entries)" $$log | head -40 || true; \
 	  listed=$$(grep -v '^#' $(TRACETEST_KNOWN) | awk -F'|' -v test=$$test '$$1 == test {print $$2}'); \
 	  if grep -q "^tb_trace: PASS" $$log; then \
 	    [ -z "$$listed" ] || echo "unit-trace: listed failure of $$test now passes, remove its line"; \

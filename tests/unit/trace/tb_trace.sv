@@ -175,6 +175,7 @@ class tb_trace_bench;
     logic [95:0] bits;
     bit          passes;
     bit          mark;
+    bit          optional;
     int          head_kind;
     int          steps;
     string       check;
@@ -421,6 +422,7 @@ class tb_trace_bench;
     item.bits = bits;
     item.passes = filter_pass(bits, vif.tick);
     item.mark = mark;
+    item.optional = 1'b0;
     item.head_kind = head_kind;
     item.steps = steps;
     item.check = miss_check;
@@ -573,20 +575,20 @@ class tb_trace_bench;
     add_event(SOURCE_TOKENS, vif.tick, token_entry(token));
   endfunction
 
-  // A head event is picked into its slot two cycles after the change.
+  // A head event is picked into its slot three cycles after the change.
   function void stage_head_step(input int head, input int counter, input int steps);
     int stamp_delay;
-    stamp_delay = plant == 9 ? 3 : 2;
+    stamp_delay = plant == 9 ? 4 : 3;
     head_binary[head][counter] += 32'(steps);
     vif.head_counters[head][counter] = gray(head_binary[head][counter]);
-    add_event(SOURCE_HEADS, vif.tick + 2, head_entry(head, counter + 1, steps, 32'(vif.count + stamp_delay)),
+    add_event(SOURCE_HEADS, vif.tick + 3, head_entry(head, counter + 1, steps, 32'(vif.count + stamp_delay)),
               head * 8 + counter + 1, steps);
   endfunction
 
   function void stage_head_lost(input int head, input bit lost);
     if (vif.head_lost[head] == lost) return;
     vif.head_lost[head] = lost;
-    add_event(SOURCE_HEADS, vif.tick + 2, head_entry(head, lost ? 0 : 1, 1, 32'(vif.count + 2)),
+    add_event(SOURCE_HEADS, vif.tick + 3, head_entry(head, lost ? 0 : 1, 1, 32'(vif.count + 3)),
               head * 8 + (lost ? 0 : 1), 1);
   endfunction
 
@@ -713,6 +715,7 @@ class tb_trace_bench;
   typedef struct {
     logic [95:0] bits;
     string       check;
+    bit          optional;
   } expect_t;
 
   typedef struct {
@@ -772,6 +775,7 @@ class tb_trace_bench;
       if (list[i].mark && trigger_at >= 0) continue;
       item.bits = list[i].bits;
       item.check = list[i].check;
+      item.optional = list[i].optional || (stop_tick - list[i].at_tick <= 16 && plant != 32);
       if (trigger_at < 0 && (list[i].mark || trigger_match(item.bits, list[i].at_tick))) begin
         trigger_at = written.size();
         item.bits[58] = 1'b1;
@@ -956,6 +960,16 @@ class tb_trace_bench;
     if (stop_ticks.size() > 0 && stop_ticks[$] > arm_ticks[$]) stop_tick = stop_ticks[$];
     capture = model_capture(arm_ticks[$], stop_tick);
     read_capture(readout);
+    begin
+      bit      present [string];
+      expect_t kept [$];
+      foreach (readout.entry[i]) present[key_of(readout.entry[i])] = 1'b1;
+      foreach (capture.kept[i])
+        if (!capture.kept[i].optional || present.exists(key_of(capture.kept[i].bits)))
+          kept.push_back(capture.kept[i]);
+      capture.written -= capture.kept.size() - kept.size();
+      capture.kept = kept;
+    end
     status = {16'd0, 8'(arm_ticks.size() - arm_base), 3'd0, capture.stopped ^ (plant == 15), 1'b0,
               capture.triggered, 2'(capture.state)};
     check_value("status", {label, ": TRACE_STATUS"}, readout.status, status);
@@ -1420,8 +1434,9 @@ class tb_trace_bench;
     step(5);
     check_capture("pixel range");
 
-    // A change applies from the cycle after its accept, and an arm takes
-    // events from the cycle after its accept.
+    // A change applies from the cycle after its accept, and an event in the
+    // accept cycle may see either setting. An arm takes events from the
+    // cycle after its accept.
     $display("tb_trace: filters: the cycle in which a change and an arm apply");
     set_defaults();
     check_context = "change cycle";
@@ -1452,6 +1467,16 @@ class tb_trace_bench;
       step();
       stage_verdict(lane, make_verdict(lane, 0, random_below(16), random_below(1800)));
       bus_wait(id);
+      if (address != TRACE_CONTROL) begin
+        event_t item;
+        bit     old_pass;
+        bit     new_pass;
+        item = events[events.size() - 3];
+        old_pass = filter_pass(item.bits, item.at_tick);
+        new_pass = filter_pass(item.bits, item.at_tick + 1);
+        events[events.size() - 3].passes = old_pass || new_pass;
+        events[events.size() - 3].optional = old_pass != new_pass;
+      end
       if (plant == 30 && address != TRACE_CONTROL)
         for (int k = events.size() - 3; k < events.size(); k++)
           events[k].passes = filter_pass(events[k].bits, events[k].at_tick - 1);
@@ -1759,6 +1784,31 @@ class tb_trace_bench;
     step(gap);
     background(2, gap);
     check_capture("stop with every bit");
+
+    // Events up to 16 cycles before a stop may be discarded without a
+    // count, and none after the stop's accept cycle may be written.
+    $display("tb_trace: control: a stop in mid-traffic");
+    arm();
+    step(5);
+    background(5, gap);
+    begin
+      int id;
+      for (int i = 0; i < 40; i++) begin
+        if (i == 20) id = bus_post(1'b1, TRACE_CONTROL, 32'h2);
+        stage_verdict(i % 8, random_verdict(i % 8));
+        step();
+      end
+      bus_wait(id);
+    end
+    step(gap);
+    check_capture("stop in mid-traffic");
+
+    $display("tb_trace: control: capture number after 256 arms");
+    for (int i = 0; i < 256; i++) bus_write(TRACE_CONTROL, 32'h1);
+    step(5);
+    background(2, gap);
+    check_running("256 arms later");
+    stop();
   endtask
 
   // Loss: sources faster than the merge, the merge rate, head counts past 7
@@ -1884,7 +1934,8 @@ class tb_trace_bench;
     if (status != status_wanted)
       error("trace read", $sformatf("TRACE_READ of %0d entries from %0d answers 0x%02h, expected 0x%02h",
                                     length, address, status, status_wanted));
-    if ((status_wanted == 8'h00 || status_wanted == 8'h02) && status_word != status_word_wanted)
+    if (status_wanted == 8'h03 || status_wanted == 8'h04) status_word_wanted = 32'hFFFF_FFFF;
+    if (status_word != status_word_wanted)
       error("trace read", $sformatf("TRACE_READ of %0d entries from %0d shows status 0x%08h, expected 0x%08h",
                                     length, address, status_word, status_word_wanted));
     if (status_wanted != 8'h00) begin
@@ -2048,6 +2099,15 @@ class tb_trace_bench;
     step();
     vif.core_rst_n = 1'b0;
     core_reset_ticks.push_back(vif.tick);
+
+    // The packer, the bridge and the register block reset with the core, so
+    // their counters, head flags and requests return to their reset values.
+    vif.datagrams_sent = '0;
+    vif.points_sent = '0;
+    vif.datagrams_flushed = '0;
+    vif.head_lost = '1;
+    foreach (head_binary[h, k]) head_binary[h][k] = '0;
+    vif.head_counters = '0;
     #1;
   endtask
 
@@ -2140,16 +2200,19 @@ class tb_trace_bench;
     id = bus_post(1'b1, TRACE_CONTROL, 32'h1);
     step(3);
     core_reset_release();
+    released = vif.tick;
     step();
     stage_verdict(2, random_verdict(2));
+    step();
+    stage_verdict(2, random_verdict(2));
+    step();
     stage_token(random_token(32'(vif.count - 6)));
     step();
-    stage_verdict(2, random_verdict(2));
-    step();
-    stage_verdict(2, random_verdict(2));
-    stage_datagram(5, 1'b0);
-    step();
     bus_wait(id);
+    if (bus_accepts[id] != released + 1)
+      error("reset", $sformatf("an arm waiting through the reset is taken %0d cycles after it",
+                               bus_accepts[id] - released));
+    step(20);
     background(10, 20);
     step(20);
     stop();
