@@ -1239,6 +1239,132 @@ These checks are weak or missing:
 * Icarus was not run on the new testbench, and the model's ``FrontEndModel``
   loss rule is not part of these tests.
 
+Trace capture
+~~~~~~~~~~~~~
+
+``tests/unit/trace/tb_trace.sv`` was written from the trace capture page,
+the trace rows of the registers page and the TRACE_READ rows of the formats
+page, through the unit's ports alone and without reading the RTL. It drives
+every source port, the register bus with the handshake of the registers
+page, and the SRAM side from its own clock (half period 3.757 ns against
+the core's 10 ns). Each capture is compared with a model of the page in the
+same file. ``make unit-trace`` runs the ten tests below and ``make
+plant-trace`` its 28 plants, and both are part of ``make checks``. A test
+that fails passes ``make unit-trace`` only if every check that failed is
+listed for it in ``tests/unit/trace/known_failures.txt`` with its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - ``registers``
+     - reset values, unused addresses, writes in range read back, writes
+       out of range (TRACE_PRE, TRACE_POST, a bin of 1,800 or more) and to
+       read-only registers and the window ignored, and on every access an
+       answer exactly two cycles after the accept with no accept between
+   * - ``formats``
+     - every verdict cause of every lane, every token kind of every head
+       with its flags and with noise in the fields that the entry drops,
+       every head link kind of every head with 1 and 2 steps, SRAM reads
+       and writes of every lane and both clear events, reset requests,
+       datagrams with 1 to 122 points across the wrap of the low 7 bits,
+       and a mark. Every stamp is exact, the SRAM ones within 16 cycles
+       after the pulse
+   * - ``filters``
+     - each class off in turn, random lane and head masks on every kind of
+       event, the pixel range with events on and next to both bounds for
+       verdicts, SHOT and RETURN tokens and SRAM accesses, a single pixel,
+       FIRST above LAST, a mark with everything off, and the cycle from
+       which a filter write and an arm apply
+   * - ``trigger``
+     - the page's neighbor reject example with a second match after it,
+       the trigger off, mark bits set in mask and match, a match on the
+       shot number, a match that the filters block, and trigger writes
+       while armed, triggered and done
+   * - ``depths``
+     - seven cases of TRACE_PRE and TRACE_POST, among them the limit by
+       4,095 minus TRACE_POST, zero depths, the reset depths with 4,096
+       entries kept, a ring of 5,000 entries and a stop after the trigger
+   * - ``control``
+     - trigger and stop while idle, arm, trigger, arm again, stop and
+       trigger while done, several bits in one write, a stop in
+       mid-traffic and the capture number after 256 arms, with
+       TRACE_ENTRIES, TRACE_TRIGGER_INDEX, TRACE_WRITTEN and a zero window
+       while a capture runs
+   * - ``loss``
+     - one lane at one verdict a cycle with no loss, two lanes at that
+       rate, every source in every cycle, a lane at one verdict in 14
+       cycles beside 12 full sources with no loss, and head link counts
+       past 7
+   * - ``readout``
+     - TRACE_READ run on the bus as the command decoder runs it: busy while
+       armed and triggered, entries, entries beyond TRACE_ENTRIES, the last
+       entry, refused lengths and addresses
+   * - ``sram_reset``
+     - an SRAM reset in mid-traffic during a capture, with its reset
+       request and the clear start in the first cycle after the release,
+       and events in the reset handshake
+   * - ``core_reset``
+     - a core reset in mid-traffic during a capture with a read waiting
+       through it, reset values after it, a capture of every source after
+       it, and an arm waiting through a reset taken in the second cycle
+       after the release
+
+A capture with its events at least 20 cycles apart is compared entry by
+entry: every bit, the order, TRACE_ENTRIES, TRACE_TRIGGER_INDEX,
+TRACE_WRITTEN, TRACE_LOST and TRACE_STATUS. An event in the 16 cycles
+before a stop, or in the accept cycle of a filter write, may be missing. A
+capture of sources faster than the merge is checked per source: its entries
+must be its own events in order, the loss bit is set exactly when events of
+that source were skipped since its previous entry, and TRACE_LOST equals
+the skipped events plus the head link steps that no entry stands for. Each
+plant corrupts an expected value or the stimulus, and ``make plant-trace``
+requires the check that it aims at to report more errors than in the clean
+run. The bench is a class, because Verilator inlines every task of a module
+at each of its call sites, and the module form of the bench took over half
+an hour to compile.
+
+At commit e5ca528 on the shared build machine the testbench builds in 13 s,
+``make unit-trace`` runs the ten tests in 2.2 s, all passing with no listed
+failure, and ``make plant-trace`` catches all 28 plants in 5.4 s. Seeds 1
+to 6 pass. In the dense captures 99 of 200 verdicts are lost with two lanes
+at full rate and about 4,700 of 5,000 with every source in every cycle, each
+counted and marked, and the lane at one verdict in 14 cycles loses none.
+
+The first run found that the unit applied a TRACE_CLASSES or TRACE_SELECT
+write already to the event at the port in the accept cycle, where the page
+said from the next cycle, and it was listed as the RTL's fault. The page
+now says that an event in that cycle can see either setting, and the test
+accepts both there. The test also follows the page's head link stamp of
+three cycles after the change.
+
+These checks are weak or missing:
+
+* The hold register's loss in the SRAM event FIFO (a second event during a
+  reset handshake) was not reached. At the wrapper's spacing of four SRAM
+  cycles the FIFO was ready before the second event in every run, so the
+  test only requires the count to agree with whichever way it went.
+* The filter and arm cycle of an SRAM event is not checked, because the
+  cycle in which it leaves the FIFO is not seen at the ports. The tests
+  keep SRAM events 20 cycles away from every register write.
+* SRAM stamps are held to 16 cycles after the pulse, because the page
+  gives only "a few core cycles".
+* The write order across sources is checked only for sparse events, and
+  how head link steps are grouped under load only through their sums. The
+  loss bit of a head link entry is checked only to be clear when no step
+  was lost.
+* The verdict stimulus keeps the score and the explaining fields zero where
+  the page says they are zero, so whether the unit clears them is not
+  tested.
+* Out-of-range writes are tested for TRACE_PRE, TRACE_POST and the pixel
+  bounds only, because the page gives no range for the other fields.
+* The stamp wrap after 2^32 cycles, other SRAM clock ratios, a core reset
+  during a bus answer and the head counter jump that the bridge's
+  synchronized copies make after a core reset are not run. The test resets
+  the counters that reset with the core to zero.
+* Icarus was not run on the testbench.
+
 Reset window tests
 ~~~~~~~~~~~~~~~~~~
 

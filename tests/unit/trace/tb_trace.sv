@@ -1092,6 +1092,9 @@ class tb_trace_bench;
       check_value("register write", $sformatf("register 0x%04h after a write out of range", address),
                   value, written[address]);
     end
+    bus_write(WINDOW + 16'd5, 32'h0000_5678);
+    bus_read(WINDOW + 16'd5, value);
+    check_value("register write", "window word after a write", value, 32'h0);
     for (int i = 0; i < 5; i++) begin
       bus_write(addresses[i], 32'h0000_1234);
       bus_read(addresses[i], value);
@@ -1273,7 +1276,7 @@ class tb_trace_bench;
         if (list[i].passes && list[i].source == SOURCE_HEADS) begin
           if (!steps.exists(list[i].head_kind)) steps[list[i].head_kind] = 0;
           steps[list[i].head_kind] += list[i].steps;
-          events_total++;
+          events_total += list[i].steps;
         end
       foreach (readout.entry[i])
         if (source_of(readout.entry[i]) == SOURCE_HEADS) begin
@@ -1304,7 +1307,7 @@ class tb_trace_bench;
       error("status", $sformatf("%s: TRACE_STATUS 0x%08h with TRACE_LOST %0d", label, readout.status,
                                 readout.lost));
     check_value("counts", {label, ": TRACE_WRITTEN"}, readout.written, 32'(readout.entry.size()));
-    $display("tb_trace: %s: %0d entries from %0d events, %0d lost", label, readout.entry.size(),
+    $display("tb_trace: %s: %0d entries from %0d events and head link steps, %0d lost", label, readout.entry.size(),
              events_total, readout.lost);
   endtask
 
@@ -1357,6 +1360,19 @@ class tb_trace_bench;
       bus_write(TRACE_CLASSES, kind == 0 ? 32'h0 : 32'hFE & ~(32'h1 << kind));
       step(gap);
       one_of_each(gap);
+
+      // a mark passes with every class, lane and head off and an empty range
+      if (kind == 0) begin
+        bus_write(TRACE_SELECT, 32'h0);
+        bus_write(TRACE_PIXEL_FIRST, 32'h0003_FF07);
+        bus_write(TRACE_PIXEL_LAST, 32'h0);
+        step(gap);
+        trigger_write();
+        step(gap);
+        one_of_each(gap);
+        set_defaults();
+        step(gap);
+      end
     end
     trigger_write();
     step(gap);
