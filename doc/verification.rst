@@ -1325,12 +1325,14 @@ run. The bench is a class, because Verilator inlines every task of a module
 at each of its call sites, and the module form of the bench took over half
 an hour to compile.
 
-At commit e5ca528 on the shared build machine the testbench builds in 13 s,
+At commit 82b9406 on the shared build machine the testbench builds in 13 s,
 ``make unit-trace`` runs the ten tests in 2.2 s, all passing with no listed
 failure, and ``make plant-trace`` catches all 28 plants in 5.4 s. Seeds 1
 to 6 pass. In the dense captures 99 of 200 verdicts are lost with two lanes
-at full rate and about 4,700 of 5,000 with every source in every cycle, each
-counted and marked, and the lane at one verdict in 14 cycles loses none.
+at full rate and 4,733 of 5,301 events and head link steps with every source in
+every cycle, each counted and marked. Beside 12 full sources the lane at
+one verdict in 14 cycles loses none of its 30, while each full source loses
+about 387 of 420.
 
 The first run found that the unit applied a TRACE_CLASSES or TRACE_SELECT
 write already to the event at the port in the accept cycle, where the page
