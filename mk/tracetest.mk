@@ -52,7 +52,7 @@ unit-trace: $(TRACETEST_BUILD)/obj/Vtb_trace
 # it aims at must report more errors than in the clean run.
 plant-trace: $(TRACETEST_BUILD)/obj/Vtb_trace
 	@[ -f $(TRACETEST_PLANTS) ] || { echo "plant-trace: FAIL, no $(TRACETEST_PLANTS)"; exit 1; }
-	@set -e; mkdir -p $(TRACETEST_BUILD)/plant; planted=0; \
+	@set -e; mkdir -p $(TRACETEST_BUILD)/plant; rm -f $(TRACETEST_BUILD)/plant/clean.*.log; planted=0; \
 	while IFS='|' read -r plant test check; do \
 	  case "$$plant" in ''|'#'*) continue ;; esac; \
 	  clean=$(TRACETEST_BUILD)/plant/clean.$$test.log; \
