@@ -54,7 +54,6 @@ class tb_trace_bench;
   localparam int SOURCE_RESETS    = 11;
   localparam int SOURCE_DATAGRAMS = 12;
   localparam int SOURCE_MARKS     = 13;
-  localparam int SOURCES          = 14;
 
   localparam logic [15:0] TRACE_CONTROL       = 16'h0700;
   localparam logic [15:0] TRACE_STATUS        = 16'h0701;
@@ -75,7 +74,6 @@ class tb_trace_bench;
   localparam logic [15:0] TRACE_MASK_LO       = 16'h0713;
   localparam logic [15:0] WINDOW              = 16'h4000;
 
-  localparam int STATE_IDLE = 0;
   localparam int STATE_ARMED = 1;
   localparam int STATE_TRIGGERED = 2;
   localparam int STATE_DONE = 3;
@@ -163,8 +161,6 @@ class tb_trace_bench;
   // control writes as the model sees them
   longint arm_ticks [$];
   longint stop_ticks [$];
-  longint trigger_write_ticks [$];
-  longint core_reset_ticks [$];
   int     arm_base = 0;
 
   // events at the ports
@@ -469,7 +465,6 @@ class tb_trace_bench;
       if (request.data[0]) arm_ticks.push_back(vif.tick);
       else if (request.data[1]) stop_ticks.push_back(vif.tick);
       else if (request.data[2]) begin
-        trigger_write_ticks.push_back(vif.tick);
         add_event(SOURCE_MARKS, vif.tick, mark_entry(32'(vif.count)), 0, 0, 1'b1);
       end
     end
@@ -609,7 +604,6 @@ class tb_trace_bench;
   logic [22:0] sram_queue [$];
   int          sram_gap = 0;
   int          sram_spacing = 4;
-  int          sram_sent = 0;
 
   task run_sram_events();
     forever begin
@@ -621,7 +615,6 @@ class tb_trace_bench;
         vif.sram_event = sram_queue.pop_front();
         vif.sram_event_valid = 1'b1;
         sram_gap = sram_spacing - 1;
-        sram_sent++;
         add_event(SOURCE_SRAM, vif.tick + 6, sram_entry(vif.sram_event, 32'(vif.count)));
       end
     end
@@ -1009,31 +1002,6 @@ class tb_trace_bench;
     bus_write(TRACE_MASK_LO, 32'h0);
   endtask
 
-  // core reset, released on a clock edge like the unit's reset buffer
-  task core_reset(input int cycles);
-    @(negedge vif.core_clk);
-    vif.core_rst_n = 1'b0;
-    core_reset_ticks.push_back(vif.tick);
-    repeat (cycles) @(posedge vif.core_clk);
-    #1;
-    vif.core_rst_n = 1'b1;
-    foreach (shadow[address]) begin
-      shadow_t entry;
-      entry.from_tick = vif.tick;
-      entry.value = reset_value(address);
-      shadow[address].push_back(entry);
-    end
-    arm_base = arm_ticks.size();
-  endtask
-
-  task sram_reset(input int cycles);
-    @(negedge vif.sram_clk);
-    vif.sram_rst_n = 1'b0;
-    repeat (cycles) @(posedge vif.sram_clk);
-    #1;
-    vif.sram_rst_n = 1'b1;
-  endtask
-
   // Registers: reset values, writes in and out of range, read-only registers
   task test_registers();
     logic [15:0] addresses [$];
@@ -1049,7 +1017,6 @@ class tb_trace_bench;
       check_value("reset value", $sformatf("register 0x%04h", addresses[i]), value,
                   reset_value(addresses[i]) ^ (plant == 11 && addresses[i] == TRACE_PRE ? 32'h1 : 32'h0));
     end
-    foreach (addresses[i]) ;
     begin
       logic [15:0] unused [$];
       unused = '{16'h0706, 16'h0707, 16'h070F, 16'h0714, 16'h07FF};
@@ -1217,15 +1184,11 @@ class tb_trace_bench;
       foreach (actual[i]) begin
         int     from;
         longint skipped;
-        bit     excused;
         from = j;
         skipped = 0;
-        excused = 1'b1;
         while (j < expected.size() && key_of(expected[j].bits) != key_of(actual[i])) begin
-          if (!(source == SOURCE_SRAM && expected[j].at_tick >= excuse_from && expected[j].at_tick <= excuse_to)) begin
+          if (!(source == SOURCE_SRAM && expected[j].at_tick >= excuse_from && expected[j].at_tick <= excuse_to))
             skipped++;
-            excused = 1'b0;
-          end
           j++;
         end
         if (j == expected.size()) begin
@@ -2114,7 +2077,6 @@ class tb_trace_bench;
   task core_reset_assert();
     step();
     vif.core_rst_n = 1'b0;
-    core_reset_ticks.push_back(vif.tick);
 
     // The packer, the bridge and the register block reset with the core, so
     // their counters, head flags and requests return to their reset values.
