@@ -1249,7 +1249,7 @@ every source port, the register bus with the handshake of the registers
 page, and the SRAM side from its own clock (half period 3.757 ns against
 the core's 10 ns). Each capture is compared with a model of the page in the
 same file. ``make unit-trace`` runs the ten tests below and ``make
-plant-trace`` its 28 plants, and both are part of ``make checks``. A test
+plant-trace`` its 29 plants, and both are part of ``make checks``. A test
 that fails passes ``make unit-trace`` only if every check that failed is
 listed for it in ``tests/unit/trace/known_failures.txt`` with its cause.
 
@@ -1327,7 +1327,7 @@ an hour to compile.
 
 At commit 82b9406 on the shared build machine the testbench builds in 13 s,
 ``make unit-trace`` runs the ten tests in 2.2 s, all passing with no listed
-failure, and ``make plant-trace`` catches all 28 plants in 5.4 s. Seeds 1
+failure, and ``make plant-trace`` catches all 29 plants in 5.4 s. Seeds 1
 to 6 pass. In the dense captures 99 of 200 verdicts are lost with two lanes
 at full rate and 4,733 of 5,301 events and head link steps with every source in
 every cycle, each counted and marked. Beside 12 full sources the lane at
@@ -1354,8 +1354,9 @@ These checks are weak or missing:
   gives only "a few core cycles".
 * The write order across sources is checked only for sparse events, and
   how head link steps are grouped under load only through their sums. The
-  loss bit of a head link entry is checked only to be clear when no step
-  was lost.
+  loss bit of a head link entry is checked to be clear when no step was
+  lost, and to be set on some entry when steps are lost throughout a
+  capture, not on the entry that follows each loss.
 * The verdict stimulus keeps the score and the explaining fields zero where
   the page says they are zero, so whether the unit clears them is not
   tested.

@@ -1154,7 +1154,7 @@ class tb_trace_bench;
   longint excuse_to = -1;
   bit     hold_case = 1'b0;
 
-  task check_dense(input string label, input int strict_source = -1);
+  task check_dense(input string label, input int strict_source = -1, input bit head_marks = 1'b0);
     readout_t readout;
     event_t   list [$];
     longint   stop_tick;
@@ -1258,6 +1258,9 @@ class tb_trace_bench;
       foreach (steps[key]) head_lost_steps += steps[key] - (recorded.exists(key) ? recorded[key] : 0);
       if (head_lost_steps == 0 && head_marked)
         error("loss mark", $sformatf("%s: a head entry is marked but no step was lost", label));
+      if (head_marks && head_lost_steps > 0 && (!head_marked || plant == 33))
+        error("loss mark", $sformatf("%s: %0d head link steps lost and no head entry marked", label,
+                                     head_lost_steps));
       lost_min += head_lost_steps;
       lost_max += head_lost_steps;
     end
@@ -1874,7 +1877,7 @@ class tb_trace_bench;
     step(60);
     stop();
     step(5);
-    check_dense("head counts");
+    check_dense("head counts", -1, 1'b1);
   endtask
 
   // Read-out: TRACE_READ as the command decoder runs it on the bus
