@@ -34,6 +34,9 @@ Folders
    * - ``rtl/rx``
      - ``pg_rx`` with ``pg_mac_rx`` and ``pg_rx_filter``, ``pg_cmd_ring``,
        ``pg_cmd_decoder``, ``pg_reg_arbiter``, ``pg_mdio``
+   * - ``rtl/trace``
+     - ``pg_trace``: event slots, filters, trigger, buffer, SRAM event FIFO
+       (ports on the trace capture page)
    * - ``rtl``
      - ``pg_gate``
    * - ``fpga/cells``

@@ -1,0 +1,162 @@
+// Trace head link events
+
+module pg_trace_head
+  import pg_pkg::*;
+  import pg_trace_pkg::*;
+(
+  input  logic                                        core_clk,
+  input  logic                                        core_rst_n,
+  input  logic [HEADS-1:0]                            head_lost,
+  input  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters,
+  input  logic [HEADS-1:0]                            enable,
+  input  logic                                        clear,
+
+  output logic                                        pick_valid,
+  output logic [1:0]                                  pick_head,
+  output logic [2:0]                                  pick_kind,
+  output logic [2:0]                                  pick_number,
+  input  logic                                        pick_take,
+  output logic [5:0]                                  lost
+);
+
+  localparam int PENDING  = HEADS * HEAD_KINDS;
+  localparam int COUNTERS = HEAD_KINDS - 2;
+
+  // Watch bit 0 and the parity of the rest of each Gray count. A step
+  // changes exactly one of the two, and at most two steps fall between
+  // two core samples, so the changes of the two terms count every step.
+  logic [HEADS*COUNTERS-1:0] low_port;
+  logic [HEADS*COUNTERS-1:0] rest_port;
+  logic [HEADS-1:0]          good_port;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head_port
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_port
+      assign low_port[h * COUNTERS + k]  = head_counters[h][k + 1][0];
+      assign rest_port[h * COUNTERS + k] = ^head_counters[h][k + 1][31:1];
+    end
+    assign good_port[h] = ^head_counters[h][0];
+  end
+
+  logic [HEADS-1:0]          lost_now;
+  logic [HEADS-1:0]          lost_last;
+  logic [HEADS*COUNTERS-1:0] low_now;
+  logic [HEADS*COUNTERS-1:0] low_last;
+  logic [HEADS*COUNTERS-1:0] rest_now;
+  logic [HEADS*COUNTERS-1:0] rest_last;
+  logic [HEADS-1:0]          enable_now;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lost_now   <= '1;
+      lost_last  <= '1;
+      low_now    <= '0;
+      low_last   <= '0;
+      rest_now   <= '0;
+      rest_last  <= '0;
+      enable_now <= '0;
+    end else begin
+      lost_now   <= head_lost;
+      lost_last  <= lost_now;
+      low_now    <= low_port;
+      low_last   <= low_now;
+      rest_now   <= rest_port;
+      rest_last  <= rest_now;
+      enable_now <= enable;
+    end
+  end
+
+  // count the steps seen in this cycle, per head and kind
+  logic [1:0] steps [PENDING];
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head_steps
+    assign steps[h * HEAD_KINDS]     = {1'b0, enable_now[h] && lost_now[h] && !lost_last[h]};
+    assign steps[h * HEAD_KINDS + 1] = {1'b0, enable_now[h] && !lost_now[h] && lost_last[h]};
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_steps
+      localparam int C = h * COUNTERS + k;
+      assign steps[h * HEAD_KINDS + 2 + k] = enable_now[h]
+        ? 2'(low_now[C] ^ low_last[C]) + 2'(rest_now[C] ^ rest_last[C])
+        : 2'd0;
+    end
+  end
+
+  // Pick the lowest waiting count above the last one taken, else the
+  // lowest, one cycle ahead. The choice is registered, so a take is
+  // followed by one cycle without a pick while the choice catches up.
+  logic [2:0]         pending [PENDING];
+  logic [PENDING-1:0] waiting;
+  logic [PENDING-1:0] above;
+  logic [PENDING-1:0] masked;
+  logic [PENDING-1:0] next_grant;
+  logic [PENDING-1:0] grant;
+  logic               grant_valid;
+  logic               taken;
+
+  assign masked     = waiting & above;
+  assign next_grant = (masked != '0) ? masked & (~masked + 1'b1) : waiting & (~waiting + 1'b1);
+  assign taken      = pick_take && grant_valid;
+  assign pick_valid = grant_valid;
+
+  always_comb begin
+    pick_head   = '0;
+    pick_kind   = '0;
+    pick_number = '0;
+    for (int i = 0; i < PENDING; i++) begin
+      if (grant[i]) begin
+        pick_head   = pick_head | 2'(i / HEAD_KINDS);
+        pick_kind   = pick_kind | 3'(i % HEAD_KINDS);
+        pick_number = pick_number | pending[i];
+      end
+    end
+  end
+
+  // add the steps, saturating at 7, and flag what does not fit
+  logic [PENDING-1:0] over_one;
+  logic [PENDING-1:0] over_two;
+
+  for (genvar i = 0; i < PENDING; i++) begin : g_pending
+    logic [3:0] total;
+
+    assign total       = ((taken && grant[i]) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
+    assign over_one[i] = total > 4'd7;
+    assign over_two[i] = total > 4'd8;
+    assign waiting[i]  = pending[i] != 3'd0;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) pending[i] <= '0;
+      else if (clear) pending[i] <= '0;
+      else pending[i] <= over_one[i] ? 3'd7 : total[2:0];
+    end
+  end
+
+  // count the lost steps
+  function automatic logic [5:0] ones(input logic [PENDING-1:0] bits);
+    logic [5:0] count;
+    count = '0;
+    for (int i = 0; i < PENDING; i++) count = count + 6'(bits[i]);
+    return count;
+  endfunction
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      above       <= '0;
+      grant       <= '0;
+      grant_valid <= 1'b0;
+      lost        <= '0;
+    end else if (clear) begin
+      above       <= '0;
+      grant       <= '0;
+      grant_valid <= 1'b0;
+      lost        <= '0;
+    end else begin
+      grant       <= next_grant;
+      grant_valid <= waiting != '0 && !taken;
+      if (taken) above <= ~((grant << 1) - 1'b1);
+      lost <= ones(over_one) + ones(over_two);
+    end
+  end
+
+  // good-word counts
+  logic unused;
+  assign unused = ^good_port;
+
+endmodule
