@@ -76,6 +76,8 @@ module pg_top #(
   logic [LANES-1:0]           hist_rdata_valid;
   logic [LANES-1:0][143:0]    hist_rdata;
   logic [LANES-1:0]           hist_port_ready;
+  logic                       sram_trace_valid;
+  pg_trace_pkg::sram_event_t  sram_trace_event;
 
   logic [19:0]                sram_a_int;
   logic [35:0]                sram_dq_o;
@@ -155,6 +157,8 @@ module pg_top #(
     .tx_rst_n         (tx_rst_n),
     .rx_clk           (rx_clk),
     .rx_rst_n         (rx_rst_n),
+    .sram_clk         (sram_clk),
+    .sram_rst_n       (sram_rst_n),
     .head_clk         (head_clk),
     .head_rst_n       (head_rst_n),
     .head_data0       (head_data0),
@@ -166,6 +170,8 @@ module pg_top #(
     .hist_rdata_valid (hist_rdata_valid),
     .hist_rdata       (hist_rdata),
     .hist_port_ready  (hist_port_ready),
+    .sram_trace_valid (sram_trace_valid),
+    .sram_trace_event (sram_trace_event),
     .gmii_txd         (gmii_txd),
     .gmii_tx_en       (gmii_tx_en),
     .gmii_tx_er       (gmii_tx_er),
@@ -223,6 +229,9 @@ module pg_top #(
     .sram_ce_n        (sram_ce_n_int),
     .sram_we_n        (sram_we_n_int)
   );
+
+  assign sram_trace_valid = 1'b0;
+  assign sram_trace_event = '0;
 
   pg_sram_io sram_io (
     .sram_clk       (sram_clk),

@@ -9,6 +9,8 @@ module pg_gate
   input  logic                      tx_rst_n,
   input  logic                      rx_clk,
   input  logic                      rx_rst_n,
+  input  logic                      sram_clk,
+  input  logic                      sram_rst_n,
 
   input  logic [HEADS-1:0]          head_clk,
   input  logic [HEADS-1:0]          head_rst_n,
@@ -22,6 +24,8 @@ module pg_gate
   input  logic [LANES-1:0]          hist_rdata_valid,
   input  logic [LANES-1:0][143:0]   hist_rdata,
   input  logic [LANES-1:0]          hist_port_ready,
+  input  logic                      sram_trace_valid,
+  input  pg_trace_pkg::sram_event_t sram_trace_event,
 
   output logic [7:0]                gmii_txd,
   output logic                      gmii_tx_en,
@@ -96,6 +100,8 @@ module pg_gate
   logic [31:0]                       watermark;
   logic [LANES-1:0][31:0]            queue_full_drops;
   logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters;
+  logic [LANES-1:0]                  verdict_valid;
+  pg_trace_pkg::verdict_t [LANES-1:0] verdict;
 
   logic [LANES-1:0]                  point_valid;
   logic [LANES-1:0]                  point_ready;
@@ -131,6 +137,8 @@ module pg_gate
   logic             ring_core_rst_n;
   logic             rx_unit_rst_n;
   logic             ring_rx_rst_n;
+  logic             trace_core_rst_n;
+  logic             trace_sram_rst_n;
 
   for (genvar h = 0; h < HEADS; h++) begin : g_head_reset
     pg_reset_buffer head_reset (.clk(head_clk[h]), .arst_n(head_rst_n[h]), .rst_n(head_unit_rst_n[h]));
@@ -150,6 +158,8 @@ module pg_gate
   pg_reset_buffer ring_core_reset   (.clk(core_clk), .arst_n(core_rst_n), .rst_n(ring_core_rst_n));
   pg_reset_buffer rx_reset          (.clk(rx_clk),   .arst_n(rx_rst_n),   .rst_n(rx_unit_rst_n));
   pg_reset_buffer ring_rx_reset     (.clk(rx_clk),   .arst_n(rx_rst_n),   .rst_n(ring_rx_rst_n));
+  pg_reset_buffer trace_core_reset  (.clk(core_clk), .arst_n(core_rst_n), .rst_n(trace_core_rst_n));
+  pg_reset_buffer trace_sram_reset  (.clk(sram_clk), .arst_n(sram_rst_n), .rst_n(trace_sram_rst_n));
 
   // Head receivers
   for (genvar h = 0; h < HEADS; h++) begin : g_head
@@ -259,7 +269,9 @@ module pg_gate
       .progress_rx_bin      (progress_bin[PARTNER]),
       .progress_rx_channel  (progress_channel[PARTNER]),
       .progress_rx_valid    (progress_valid[PARTNER]),
-      .counters             (lane_counters[l])
+      .counters             (lane_counters[l]),
+      .trace_valid          (verdict_valid[l]),
+      .trace_verdict        (verdict[l])
     );
   end
 
@@ -556,6 +568,13 @@ module pg_gate
 
   // Register block
   logic [31:0] flush_us_full;
+  logic        trace_reg_valid;
+  logic        trace_reg_write;
+  logic [15:0] trace_reg_addr;
+  logic [31:0] trace_reg_wdata;
+  logic        trace_reg_ready;
+  logic        trace_reg_rvalid;
+  logic [31:0] trace_reg_rdata;
   logic [15:0] point_source_port;
   logic [15:0] point_destination_port;
 
@@ -607,7 +626,41 @@ module pg_gate
     .mdio_write_data        (mdio_write_data),
     .mdio_busy              (mdio_busy),
     .mdio_read_data         (mdio_read_data),
-    .domain_reset_req       (domain_reset_req)
+    .domain_reset_req       (domain_reset_req),
+    .trace_reg_valid        (trace_reg_valid),
+    .trace_reg_write        (trace_reg_write),
+    .trace_reg_addr         (trace_reg_addr),
+    .trace_reg_wdata        (trace_reg_wdata),
+    .trace_reg_ready        (trace_reg_ready),
+    .trace_reg_rvalid       (trace_reg_rvalid),
+    .trace_reg_rdata        (trace_reg_rdata)
+  );
+
+  // Trace capture
+  pg_trace trace (
+    .core_clk          (core_clk),
+    .core_rst_n        (trace_core_rst_n),
+    .sram_clk          (sram_clk),
+    .sram_rst_n        (trace_sram_rst_n),
+    .verdict_valid     (verdict_valid),
+    .verdict           (verdict),
+    .obs_token_valid   (obs_token_valid),
+    .obs_token         (obs_token),
+    .head_lost         (head_lost),
+    .head_counters     (head_counters),
+    .sram_event_valid  (sram_trace_valid),
+    .sram_event        (sram_trace_event),
+    .domain_reset_req  (domain_reset_req),
+    .datagrams_sent    (datagrams_sent),
+    .points_sent       (points_sent),
+    .datagrams_flushed (datagrams_flushed),
+    .reg_valid         (trace_reg_valid),
+    .reg_write         (trace_reg_write),
+    .reg_addr          (trace_reg_addr),
+    .reg_wdata         (trace_reg_wdata),
+    .reg_ready         (trace_reg_ready),
+    .reg_rvalid        (trace_reg_rvalid),
+    .reg_rdata         (trace_reg_rdata)
   );
 
   // flush times above 65,535 us saturate

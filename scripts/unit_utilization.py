@@ -23,7 +23,7 @@ UNITS = [
      (r"gate\.packer(_core|_tx)?(_reset)?\.", r"gate\.udp_tx(_reset)?\.", r"gate\.mac_tx(_reset)?\.", r"rgmii_io\.")),
     ("Receive path, command decoder, register bus", 2800, 4,
      (r"gate\.(rx|cmd_ring|decoder|reg_arbiter|mdio|regs)(_reset)?\.", r"gate\.rx_[a-z_]*reset\.")),
-    ("Trace capture", 2500, 24, (r"gate\.trace(_reset)?\.",)),
+    ("Trace capture", 2500, 24, (r"gate\.trace(_core_reset|_sram_reset)?\.",)),
     ("Clocks, resets, gate and divider wrappers", 1400, 0, (r"clocks\.",)),
 ]
 GLUE = "pg_gate and pg_top glue (cells named after nets of those modules)"

@@ -50,7 +50,10 @@ module pg_lane
   input  logic [4:0]        progress_rx_channel,
   input  logic              progress_rx_valid,
 
-  output logic [13:0][31:0] counters
+  output logic [13:0][31:0] counters,
+
+  output logic              trace_valid,
+  output logic [55:0]       trace_verdict
 );
 
   // pack the token into the input queue
@@ -97,6 +100,7 @@ module pg_lane
   logic [5:0]        scan_others;
   logic [2:0]        scan_row;
   logic [3:0][23:0]  scan_row_codes;
+  logic [3:0][6:0]   scan_row_sources;
   logic              stage_push;
   stage_entry_t      stage_in;
   logic              stage_full;
@@ -122,7 +126,8 @@ module pg_lane
     .neighbors(scan_neighbors),
     .others(scan_others),
     .row(scan_row),
-    .row_codes(scan_row_codes)
+    .row_codes(scan_row_codes),
+    .row_sources(scan_row_sources)
   );
 
   pg_lane_front #(.LANE(LANE)) front (
@@ -145,6 +150,7 @@ module pg_lane
     .scan_others,
     .scan_row,
     .scan_row_codes,
+    .scan_row_sources,
     .stage_push,
     .stage_entry(stage_in),
     .stage_full,
@@ -242,7 +248,9 @@ module pg_lane
     .progress_rx_bin,
     .progress_rx_channel,
     .progress_rx_valid,
-    .count
+    .count,
+    .trace_valid,
+    .trace_verdict
   );
 
   // count events in register order

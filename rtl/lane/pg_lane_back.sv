@@ -50,7 +50,10 @@ module pg_lane_back
   input  logic [4:0]    progress_rx_channel,
   input  logic          progress_rx_valid,
 
-  output logic [13:0]   count
+  output logic [13:0]   count,
+
+  output logic          trace_valid,
+  output logic [55:0]   trace_verdict
 );
 
   localparam logic [1:0] HEAD        = 2'(LANE / 2);
@@ -136,6 +139,14 @@ module pg_lane_back
   assign entry_visit    = stage_entry.payload[$bits(stage_visit_t)-1:0];
   assign entry_result   = stage_entry.payload;
   assign entry_rotation = stage_entry.payload[$bits(stage_rotation_t)-1:0];
+
+  // describe one verdict for trace capture, channel and bin from the open visit
+  function automatic logic [55:0] verdict(input logic [4:0] channel, input logic [10:0] bin,
+                                          input logic [1:0] index, input logic [2:0] cause,
+                                          input logic [4:0] vote_score, input logic [6:0] explain,
+                                          input logic [22:0] stamp);
+    return {channel, bin, index, cause, vote_score, explain, stamp};
+  endfunction
 
   function automatic logic agrees(input logic valid, input logic [15:0] range,
                                   input range_bound_t low, input range_bound_t high);
@@ -368,8 +379,11 @@ module pg_lane_back
       progress_tx_channel  <= '0;
       progress_tx_valid    <= 1'b0;
       count                <= '0;
+      trace_valid          <= 1'b0;
+      trace_verdict        <= '0;
     end else begin
       count         <= '0;
+      trace_valid   <= 1'b0;
       halo_tx_valid <= 1'b0;
       if (point_ready) point_valid <= 1'b0;
 
@@ -476,6 +490,11 @@ module pg_lane_back
             end else begin
               results_taken <= results_taken + 3'd1;
               count[1]      <= 1'b1;
+              trace_valid   <= 1'b1;
+              trace_verdict <= verdict({UPPER, visit.position.channel}, visit.position.bin,
+                                       entry_result.index, 3'(entry_result.cause) + 3'd2, 5'd0,
+                                       {entry_result.explain_head, entry_result.explain_channel},
+                                       entry_result.stamp[22:0]);
               case (entry_result.cause)
                 CAUSE_MISMATCH: count[3] <= 1'b1;
                 CAUSE_NEIGHBOR: count[4] <= 1'b1;
@@ -499,6 +518,10 @@ module pg_lane_back
           end else if (!(wants_point && point_valid && !point_ready)) begin
             results_taken <= results_taken + 3'd1;
             count[1]      <= 1'b1;
+            trace_valid   <= 1'b1;
+            trace_verdict <= verdict({UPPER, visit.position.channel}, visit.position.bin,
+                                     return_index, !accepted ? 3'd2 : wants_point ? 3'd0 : 3'd1, score,
+                                     7'd0, return_stamp[22:0]);
             count[2]      <= accepted;
             count[7]      <= !accepted;
             if (accepted && !wants_point) count[9] <= 1'b1;
@@ -542,6 +565,9 @@ module pg_lane_back
             state                <= BACK_IDLE;
           end else if (stage_valid) begin
             results_taken <= results_taken + 3'd1;
+            trace_valid   <= 1'b1;
+            trace_verdict <= verdict({UPPER, visit.position.channel}, visit.position.bin,
+                                     entry_result.index, 3'd7, 5'd0, 7'd0, entry_result.stamp[22:0]);
           end
         end
 

@@ -28,6 +28,7 @@ module pg_lane_front
   input  logic [5:0]        scan_others,
   output logic [2:0]        scan_row,
   input  logic [3:0][23:0]  scan_row_codes,
+  input  logic [3:0][6:0]   scan_row_sources,
 
   output logic              stage_push,
   output stage_entry_t      stage_entry,
@@ -138,6 +139,10 @@ module pg_lane_front
   logic         compared_first;
   logic         compared_own;
   logic         compared_last;
+  logic [6:0]   compared_neighbor;
+  logic [6:0]   compared_other;
+  logic [6:0]   other_source;
+  logic [6:0]   explain;
 
   assign neighbor_rows = 4'((scan_neighbors + 6'd3) >> 2);
   assign other_first   = scan_others == '0 ? 4'd8 : 4'((6'd32 - scan_others) >> 2);
@@ -151,6 +156,21 @@ module pg_lane_front
 
     assign code           = scan_row_codes[bank];
     assign code_hit[bank] = row_valid && in_bounds(code[23:12], low0, high0) && in_bounds(code[11:0], low1, high1);
+  end
+
+  // find the first neighbor and the first other head's shot that explain the return
+  logic [6:0] row_neighbor;
+  logic [6:0] row_other;
+
+  always_comb begin
+    row_neighbor = '0;
+    row_other    = '0;
+    for (int bank = 3; bank >= 0; bank--) begin
+      logic [5:0] slot;
+      slot = {1'b0, row[2:0], 2'(bank)};
+      if (code_hit[bank] && slot < scan_neighbors) row_neighbor = scan_row_sources[bank];
+      if (code_hit[bank] && slot >= 6'd32 - scan_others) row_other = scan_row_sources[bank];
+    end
   end
 
   // visit neighbor rows first, then the rows holding other heads' entries
@@ -177,6 +197,10 @@ module pg_lane_front
     else if (neighbor_hit) cause = CAUSE_NEIGHBOR;
     else if ((other_hit || other_seen) && neighbors_done) cause = CAUSE_OTHER;
     else if (!compared_last) decided = 1'b0;
+
+    explain = '0;
+    if (cause == CAUSE_NEIGHBOR) explain = compared_neighbor;
+    else if (cause == CAUSE_OTHER) explain = other_seen ? other_source : compared_other;
   end
 
   assign match_advance = !decided || emit_ready;
@@ -195,7 +219,11 @@ module pg_lane_front
 
     result           = '0;
     result.cause     = CAUSE_END;
-    if (state == FRONT_MATCH) result.cause = cause;
+    if (state == FRONT_MATCH) begin
+      result.cause           = cause;
+      result.explain_head    = explain[6:5];
+      result.explain_channel = explain[4:0];
+    end
     result.index     = return_index;
     result.range     = return_range;
     result.intensity = return_intensity;
@@ -315,6 +343,9 @@ module pg_lane_front
       compared_first   <= 1'b0;
       compared_own     <= 1'b0;
       compared_last    <= 1'b0;
+      compared_neighbor <= '0;
+      compared_other   <= '0;
+      other_source     <= '0;
       other_seen       <= 1'b0;
       count_overrun    <= 1'b0;
     end else begin
@@ -419,9 +450,12 @@ module pg_lane_front
             compared_first <= first_row;
             compared_own   <= own_match;
             compared_last  <= !row_valid || next_row[3];
+            compared_neighbor <= row_neighbor;
+            compared_other <= row_other;
             first_row      <= 1'b0;
             row            <= next_row;
             if (compared) other_seen <= other_seen || other_hit;
+            if (compared && other_hit && !other_seen) other_source <= compared_other;
             if (decided) begin
               returns_seen <= returns_seen + 3'd1;
               state        <= FRONT_RETURNS;

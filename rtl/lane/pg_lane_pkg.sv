@@ -47,8 +47,12 @@ package pg_lane_pkg;
     logic [2:0]  count;
   } stage_visit_t;
 
+  // The explaining head and channel of a schedule reject ride along for
+  // trace capture, because the front stage knows them only as it decides.
   typedef struct packed {
     cause_e      cause;
+    logic [1:0]  explain_head;
+    logic [4:0]  explain_channel;
     logic [1:0]  index;
     logic [15:0] range;
     logic [7:0]  intensity;

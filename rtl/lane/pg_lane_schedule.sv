@@ -25,7 +25,8 @@ module pg_lane_schedule
   output logic [5:0]        others,
 
   input  logic [2:0]        row,
-  output logic [3:0][23:0]  row_codes
+  output logic [3:0][23:0]  row_codes,
+  output logic [3:0][6:0]   row_sources
 );
 
   localparam logic [1:0] HEAD    = 2'(LANE / 2);
@@ -258,17 +259,19 @@ module pg_lane_schedule
     end
   end
 
-  // hold the interferer codes in four banks for four compares a cycle
+  // hold the interferer codes and their head and channel in four banks for
+  // four compares a cycle
   for (genvar bank = 0; bank < 4; bank++) begin : banks
-    logic [23:0] codes [8];
+    logic [30:0] codes [8];
 
     always_ff @(posedge core_clk) begin
       if (take_entry && !hit_overflow && slot[1:0] == 2'(bank)) begin
-        codes[slot[4:2]] <= {stage2_entry.code0, stage2_entry.code1};
+        codes[slot[4:2]] <= {stage2_entry.head, stage2_entry.channel, stage2_entry.code0, stage2_entry.code1};
       end
     end
 
-    assign row_codes[bank] = codes[row];
+    assign row_codes[bank]   = codes[row][23:0];
+    assign row_sources[bank] = codes[row][30:24];
   end
 
   always_ff @(posedge core_clk) begin

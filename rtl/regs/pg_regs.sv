@@ -62,7 +62,16 @@ module pg_regs
   input  logic [15:0]                        mdio_read_data,
 
   // domain resets
-  output logic [7:0]                         domain_reset_req
+  output logic [7:0]                         domain_reset_req,
+
+  // trace capture
+  output logic                               trace_reg_valid,
+  output logic                               trace_reg_write,
+  output logic [15:0]                        trace_reg_addr,
+  output logic [31:0]                        trace_reg_wdata,
+  input  logic                               trace_reg_ready,
+  input  logic                               trace_reg_rvalid,
+  input  logic [31:0]                        trace_reg_rdata
 );
 
   localparam logic [31:0] ID = 32'h5047_0001;
@@ -70,15 +79,18 @@ module pg_regs
   // lane counter slot filled by the distributor
   localparam int QUEUE_FULL_SLOT = 10;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     READ,
     SEED,
-    SEED_DATA
+    SEED_DATA,
+    TRACE,
+    TRACE_DATA
   } state_e;
 
   state_e      state;
   logic        accept;
+  logic        trace_access;
   logic [31:0] read_word;
   logic        read_gray;
 
@@ -92,6 +104,9 @@ module pg_regs
 
   assign reg_ready = bus_alive && state == IDLE && !reg_rvalid;
   assign accept    = reg_valid && reg_ready;
+
+  // trace registers and read window
+  assign trace_access = reg_addr[15:8] == 8'h07 || reg_addr[15:14] == 2'b01;
 
   // select the read word
   always_comb begin
@@ -252,6 +267,10 @@ module pg_regs
       seed_write     <= 1'b0;
       seed_addr      <= '0;
       seed_wdata     <= '0;
+      trace_reg_valid <= 1'b0;
+      trace_reg_write <= 1'b0;
+      trace_reg_addr  <= '0;
+      trace_reg_wdata <= '0;
     end else begin
       reg_rvalid <= 1'b0;
       unique case (state)
@@ -262,6 +281,12 @@ module pg_regs
             seed_write <= reg_write;
             seed_addr  <= reg_addr[6:0];
             seed_wdata <= reg_wdata;
+          end else if (accept && trace_access) begin
+            state           <= TRACE;
+            trace_reg_valid <= 1'b1;
+            trace_reg_write <= reg_write;
+            trace_reg_addr  <= reg_addr;
+            trace_reg_wdata <= reg_wdata;
           end else if (accept) begin
             state          <= READ;
             read_held      <= reg_write ? '0 : read_word;
@@ -295,6 +320,19 @@ module pg_regs
             state      <= IDLE;
             reg_rvalid <= 1'b1;
             reg_rdata  <= seed_rdata;
+          end
+        end
+        TRACE: begin
+          if (trace_reg_ready) begin
+            trace_reg_valid <= 1'b0;
+            state           <= TRACE_DATA;
+          end
+        end
+        TRACE_DATA: begin
+          if (trace_reg_rvalid) begin
+            state      <= IDLE;
+            reg_rvalid <= 1'b1;
+            reg_rdata  <= trace_reg_rdata;
           end
         end
         default: state <= IDLE;

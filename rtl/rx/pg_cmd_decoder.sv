@@ -68,6 +68,11 @@ module pg_cmd_decoder (
   localparam logic [15:0] READ_MAX  = 16'd364;
   localparam logic [15:0] WRITE_MAX = 16'd365;
 
+  localparam logic [15:0] TRACE_STATUS_ADDR = 16'h0701;
+  localparam logic [15:0] TRACE_WINDOW      = 16'h4000;
+  localparam logic [15:0] TRACE_READ_MAX    = 16'd121;
+  localparam logic [32:0] TRACE_ENTRIES     = 33'd4096;
+
   // slot words read ahead of the action: the ring header, the command header
   // and the first data word
   localparam int          LOAD_WORDS = 9;
@@ -86,7 +91,7 @@ module pg_cmd_decoder (
     return masked;
   endfunction
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     LOAD,
     CHECK,
@@ -102,7 +107,8 @@ module pg_cmd_decoder (
     RESET_WRITE,
     RESET_ENTER,
     RESET_LEAVE,
-    RESET_RX
+    RESET_RX,
+    TRACE_STATUS
   } state_e;
 
   state_e      state;
@@ -184,11 +190,15 @@ module pg_cmd_decoder (
       OP_COMMIT: range_ok = address < 32'd4;
       OP_RESET:  range_ok = address != '0 && address <= 32'hFF && !(address[0] && address[2]);
       OP_PING:   range_ok = 1'b1;
+      OP_TRACE_READ: begin
+        length_ok = length != '0 && length <= TRACE_READ_MAX;
+        range_ok  = range_end <= TRACE_ENTRIES;
+      end
       default: ;
     endcase
 
     if (payload_length < 11'd12) check_status = STATUS_BAD_OP;
-    else if (opcode == '0 || opcode > OP_PING || opcode == OP_TRACE_READ) check_status = STATUS_BAD_OP;
+    else if (opcode == '0 || opcode > OP_PING) check_status = STATUS_BAD_OP;
     else if (!length_ok) check_status = STATUS_BAD_OP;
     else if (!range_ok) check_status = STATUS_BAD_ADDR;
   end
@@ -406,7 +416,7 @@ module pg_cmd_decoder (
           words_left        <= length;
           next_addr         <= address[15:0];
           data_fetch        <= 9'd1;
-          if (opcode == OP_READ && check_status != STATUS_DONE)
+          if ((opcode == OP_READ || opcode == OP_TRACE_READ) && check_status != STATUS_DONE)
             answer_length <= '0;
           else
             answer_length <= length;
@@ -422,6 +432,14 @@ module pg_cmd_decoder (
                 state       <= ANSWER;
               end
               OP_WRITE:  state <= WRITE_WORDS;
+              OP_TRACE_READ: begin
+                bus_valid  <= 1'b1;
+                bus_write  <= 1'b0;
+                bus_addr   <= TRACE_STATUS_ADDR;
+                words_left <= {length[14:0], 1'b0} + length;
+                next_addr  <= TRACE_WINDOW | {2'b00, address[11:0], 2'b00};
+                state      <= TRACE_STATUS;
+              end
               OP_COMMIT: begin
                 bus_valid <= 1'b1;
                 bus_write <= 1'b0;
@@ -475,8 +493,11 @@ module pg_cmd_decoder (
             bus_valid  <= 1'b1;
             bus_write  <= 1'b0;
             bus_addr   <= next_addr;
-            next_addr  <= next_addr + 1'b1;
             words_left <= words_left - 1'b1;
+
+            // step over word 3 of each trace entry
+            if (opcode == OP_TRACE_READ && next_addr[1:0] == 2'd2) next_addr <= next_addr + 16'd2;
+            else next_addr <= next_addr + 1'b1;
           end else if (bus_rvalid && words_left == '0) begin
             state <= DRAIN;
           end
@@ -499,6 +520,21 @@ module pg_cmd_decoder (
               data_fetch <= data_fetch + 1'b1;
             end
           end else if (bus_rvalid && words_left == '0) begin
+            state <= ANSWER;
+          end
+        end
+
+        // answer busy while the capture runs, or read its entries
+        TRACE_STATUS: begin
+          if (bus_rvalid) begin
+            rotation <= bus_rdata;
+            if (bus_rdata[1:0] == 2'd1 || bus_rdata[1:0] == 2'd2) begin
+              status        <= STATUS_BUSY;
+              answer_length <= '0;
+            end else begin
+              answer_data   <= 1'b1;
+              answer_length <= words_left;
+            end
             state <= ANSWER;
           end
         end

@@ -60,7 +60,9 @@ module pg_trace_sram
     .rd_valid (out_valid),
     .rd_ready (1'b1),
     .rd_data  (fifo_out),
+    /* verilator lint_off PINCONNECTEMPTY */
     .wr_count ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   assign out_lost  = fifo_out[$bits(sram_event_t)];

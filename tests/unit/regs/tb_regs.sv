@@ -54,6 +54,13 @@ module tb_regs
   logic [15:0]                        mdio_write_data;
   logic                               mdio_busy = 1'b0;
   logic [15:0]                        mdio_read_data = '0;
+  logic                               trace_reg_valid;
+  logic                               trace_reg_write;
+  logic [15:0]                        trace_reg_addr;
+  logic [31:0]                        trace_reg_wdata;
+  logic                               trace_reg_ready;
+  logic                               trace_reg_rvalid = 1'b0;
+  logic [31:0]                        trace_reg_rdata;
 
   pg_regs dut (.*);
 
@@ -99,6 +106,30 @@ module tb_regs
     end
     seed_ready <= $urandom_range(3) != 0;
     for (int h = 0; h < HEADS; h++) if (commit[h]) commits[h]++;
+  end
+
+  // trace unit that answers two cycles after it accepts, busy now and then
+  logic [31:0] trace_words [int];
+  int          trace_requests;
+  logic        trace_answer;
+  logic [31:0] trace_answer_data;
+
+  always @(posedge core_clk) begin
+    trace_reg_rvalid <= trace_answer;
+    trace_reg_rdata  <= trace_answer_data;
+    trace_answer     <= 1'b0;
+    if (trace_reg_valid && trace_reg_ready) begin
+      trace_requests++;
+      trace_answer <= 1'b1;
+      if (trace_reg_write) begin
+        trace_words[int'(trace_reg_addr)] = trace_reg_wdata;
+        trace_answer_data <= '0;
+      end else begin
+        trace_answer_data <= trace_words.exists(int'(trace_reg_addr)) ? trace_words[int'(trace_reg_addr)]
+                                                                      : 32'hdead_0000 | 32'(trace_reg_addr);
+      end
+    end
+    trace_reg_ready <= $urandom_range(3) != 0 && !trace_answer && !trace_reg_rvalid;
   end
 
   // one bus access, checking the handshake
@@ -221,7 +252,7 @@ module tb_regs
     expect_read(16'h0002, 32'h0000_01B4);
     expect_read(16'h0005, 0);
     expect_read(16'h0200 + 200, 0);
-    expect_read(16'h7FFF, 0);
+    expect_read(16'hFFFF, 0);
 
     // per head parameters and the commit handshake
     $display("tb_regs: parameters and commit");
@@ -283,6 +314,28 @@ module tb_regs
     if (reset_pulses != 1 || reset_mask != 8'ha6)
       fail($sformatf("domain reset: %0d pulses, mask %02x", reset_pulses, reset_mask));
     expect_read(16'h0005, 32'd0);
+
+    // pass the trace range to the trace unit and nothing else
+    $display("tb_regs: trace port");
+    begin
+      int earlier;
+      earlier = trace_requests;
+      write(16'h0700, 32'h1);
+      write(16'h07ff, 32'h1234_5678);
+      expect_read(16'h07ff, 32'h1234_5678);
+      expect_read(16'h0713, 32'hdead_0713);
+      expect_read(16'h4000, 32'hdead_4000);
+      expect_read(16'h7fff, 32'hdead_7fff);
+      if (trace_requests != earlier + 6)
+        fail($sformatf("trace port took %0d requests, expected 6", trace_requests - earlier));
+      earlier = trace_requests;
+      expect_read(16'h06ff, 32'd0);
+      expect_read(16'h0800, 32'd0);
+      expect_read(16'h3fff, 32'd0);
+      expect_read(16'h8000, 32'd0);
+      if (trace_requests != earlier)
+        fail($sformatf("trace port took %0d requests outside its range", trace_requests - earlier));
+    end
 
     // reset in mid access, the first access after it is answered
     $display("tb_regs: reset");
