@@ -104,13 +104,14 @@ Crossing list
      - tx, core and rx, core
      - asynchronous assertion, release through ``pg_reset_sync``
      - 2
+   * - SRAM event FIFO to trace capture (24 bits, 16 words)
+     - sram, core
+     - Gray-pointer FIFO, LUT RAM
+     - 1
    * - Handshake resets of the queues and rings
      - each side, the other side
      - asynchronous assertion, release through ``pg_reset_sync``
-     - 23
-
-Not built yet: the SRAM event FIFO to trace capture, which trace capture
-adds.
+     - 24
 
 Bound
 -----

@@ -26,13 +26,14 @@ Pipeline
      - 512 x 108 bits, ``pg_ram_1r1w``, two words of output buffer
    * - schedule store
      - ``pg_lane_schedule``
-     - 512 x 66 bits, ``pg_ram_1r1w``, 32 interferer codes in four banks
+     - 512 x 66 bits, ``pg_ram_1r1w``, 32 interferer codes with their head
+       and channel in four banks
    * - front stage
      - ``pg_lane_front``
      - parameters, epoch, expected position, open shot and return
    * - stage queue
      - ``pg_lane_fifo``
-     - 32 x 63 bits, register file
+     - 32 x 70 bits, register file
    * - history port
      - ``pg_lane_history``
      - four visit slots with pixel index and read data, one write
@@ -117,6 +118,10 @@ Ports
      - out
      - 14 x 32
      - lane counters, ``counters[k]`` at register 0x0500 + 16L + k
+   * - ``trace_valid``, ``trace_verdict``
+     - out
+     - 1, 56
+     - one verdict for trace capture, from a flop (trace capture page)
 
 ``tok_free`` is registered and counts the queue after the previous cycle's
 push. It leaves out that cycle's read, so it can be one low for a cycle but
@@ -351,7 +356,11 @@ timing keeps every run. The last one (run 9) reached 106.0 MHz on seed 1 and
 154 LUTRAM blocks, 3,004 flip-flops and 5 EBR (three for the input queue,
 two for the schedule store).
 The line buffer, the stage queue, the interferer codes and the history slots
-map to LUTRAM. These figures use the ASIC form of ``pg_ram_1r1w``.
+map to LUTRAM. These figures use the ASIC form of ``pg_ram_1r1w``. They
+were taken before the verdict port for trace capture, which widens each
+result entry of the stage queue and each interferer code by seven bits
+(the explaining head and channel), and the lane has not been timed alone
+since.
 
 Counters
 --------

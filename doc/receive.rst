@@ -260,8 +260,12 @@ number, address and length.
        together
      - see below
    * - TRACE_READ
-     -
-     - trace capture is not built, so the decoder answers 0x03
+     - length 1 to 121 (entries), address + length at most 4,096
+     - reads TRACE_STATUS and answers busy (0x02) with no data while the
+       capture is armed or triggered. Otherwise reads words 0, 1 and 2 of
+       each entry from the trace window (0x4000 + 4 x entry + word) and
+       answers 0x00 with three data words per entry. Bytes 12 to 15 hold
+       the TRACE_STATUS that it read
    * - PING
      -
      - answers 0x00 with rotation 0xFFFFFFFF
@@ -270,12 +274,13 @@ number, address and length.
      - answers 0x03
 
 The checks are made in this order, and the first that fails gives the
-status: a payload shorter than 12 bytes (0x03), an unknown opcode or
-TRACE_READ (0x03), the length (0x03) and then the address (0x04). Header
+status: a payload shorter than 12 bytes (0x03), an unknown opcode (0x03),
+the length (0x03) and then the address (0x04). Header
 bytes beyond a short payload are read as zero. A response to a failed check
-has no data words. The length field of a READ response gives the number of
-data words that follow, so a refused READ carries length 0. Every other
-response carries the command's length.
+has no data words. The length field of a READ or TRACE_READ response gives the
+number of data words that follow, so a refused or busy one carries length 0,
+and a TRACE_READ that succeeds carries three times the command's length.
+Every other response carries the command's length.
 
 A COMMIT reads COMMIT_STATUS again as soon as each read is answered, and
 takes turns with the debug port on the bus while it waits. The wait ends at

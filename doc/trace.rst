@@ -67,8 +67,8 @@ Events and their sources
 
 Each event belongs to one of eight types, which are also the classes of the
 class filter. The source column names the signal that each event comes
-from. Where the signal does not exist yet, the source unit adds the port
-given under Ports that source units add.
+from. The ports marked new are the ones listed under Ports that source
+units add.
 
 .. list-table::
    :header-rows: 1
@@ -823,7 +823,18 @@ Checks
        and a parse with ``read_slang``. It is part of ``make lint``
    * - ``make ooc-trace``
      - the unit alone, core at 67 MHz and SRAM at 178 MHz
+   * - ``make unit-trace``
+     - the unit's testbench (``tests/unit/trace``), ten tests written from
+       this page against the unit alone, with its listed failures
+   * - ``make plant-trace``
+     - the testbench's planted faults, each of which its check must catch
+   * - ``make unit-regs``
+     - the register block's trace port, with a behavioral unit behind it:
+       every address of 0x0700 to 0x07FF and 0x4000 to 0x7FFF that it tries
+       reaches the port and its answer returns, and the addresses around
+       the two ranges do not
 
-The unit has no testbench yet, and it is not yet wired into ``pg_gate``, so
-no top-level test drives it and the source ports above do not exist in the
-lanes, the SRAM wrapper or the register block.
+``pg_gate`` places the unit with every source above, and TRACE_READ runs as
+described under Read-out. The lane verdict port is checked only by
+``make lint`` and by the lane harness keeping its results, and no
+top-level test arms a capture or sends TRACE_READ yet.

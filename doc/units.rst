@@ -134,6 +134,11 @@ Gate ports
      - 1
      - rx
      - 125 MHz
+   * - ``sram_clk``, ``sram_rst_n``
+     - in
+     - 1
+     - sram
+     - 133.33 MHz, for the write side of trace capture's SRAM event FIFO
    * - ``head_clk[h]``, ``head_rst_n[h]``
      - in
      - 4
@@ -159,6 +164,11 @@ Gate ports
      - 8
      - core
      - history port usable (both sides out of reset, clear done)
+   * - ``sram_trace_valid``, ``sram_trace_event``
+     - in
+     - 1, 23
+     - sram
+     - SRAM wrapper event for trace capture (``sram_event_t``)
    * - ``gmii_txd``, ``gmii_tx_en``, ``gmii_tx_er``
      - out
      - 8, 1, 1
@@ -258,6 +268,9 @@ Lane ports
    * - ``counters``
      - out
      - 14 x 32-bit lane counters in register order
+   * - ``trace_valid``, ``trace_verdict[55:0]``
+     - out
+     - one verdict for trace capture, registered (trace capture page)
 
 Bridge ports
 ------------
@@ -284,6 +297,17 @@ The ports of ``pg_rx``, ``pg_cmd_ring``, ``pg_cmd_decoder``,
 page. ``pg_gate`` places all five. The debug register port reaches the
 register block through ``pg_reg_arbiter``, and the MDIO master is wired to
 the ``mdc`` and ``mdio_*`` ports.
+
+Trace capture ports
+-------------------
+
+``pg_gate`` places ``pg_trace`` with its own ``pg_reset_buffer`` copies of
+the core and SRAM resets. The core copy releases in the same cycle as the
+bridge's, so the unit's stamp equals the distributor's. The unit takes the
+eight lane verdict ports, ``obs_token``, ``head_lost``, the synchronized head
+counters, ``domain_reset_req``, the packer counters and the SRAM wrapper
+event, and answers the register block's trace port. Its ports are given on
+the trace capture page.
 
 SRAM wrapper ports
 ------------------
