@@ -373,10 +373,11 @@ MDIO
 ``pg_mdio`` runs Clause 22 frames at 2.27 MHz (MDC is the core clock
 divided by 22, 11 cycles high and 11 low). A divide of 20 would give
 exactly the 2.5 MHz maximum of Clause 22, and an oscillator 30 ppm fast
-then gives a 399.99 ns MDC period, under the 400 ns minimum. A write to MDIO_CONTROL starts a frame:
-32 preamble ones, start 01, the operation (10 read, 01 write), the PHY and
-register addresses, the turnaround and 16 data bits. A write while a frame
-runs is ignored. MDC rests low between frames. A frame is 64 MDC periods,
+then gives a 399.99 ns MDC period, under the 400 ns minimum.
+
+A write to MDIO_CONTROL starts a frame: 32 preamble ones, start 01, the
+operation (10 read, 01 write), the PHY and register addresses, the
+turnaround and 16 data bits. A write while a frame runs is ignored. MDC rests low between frames. A frame is 64 MDC periods,
 28.16 us, and MDIO_STATUS shows busy from the second cycle after the write
 is accepted, so any read that follows the write's answer sees it.
 
@@ -386,7 +387,8 @@ last bit of every frame. MDIO has its pull-up on the board and the pin's
 internal pull-up. The input passes a two-flop ``pg_sync``, so a read bit is
 taken two core cycles (40 ns) before MDC rises. The PHY drives its bit up
 to 300 ns after the rising edge before, so the bit has settled 100 ns
-before it is taken. The data of a read replaces MDIO_STATUS[15:0] when the frame ends.
+before it is taken. The data of a read replaces MDIO_STATUS[15:0] when the
+frame ends.
 
 ``pg_mdio`` is in ASIC form with ``mdc``, ``mdio_out``, ``mdio_oe`` and
 ``mdio_in``. The bidirectional buffer (``BB``) is in ``pg_top``.
