@@ -288,15 +288,23 @@ A RESET without tx hands its response to the packer, frees its slot when
 the last word is taken, and waits until the response is committed
 (``resp_busy`` low) before it writes DOMAIN_RESET, so the response survives
 a reset of core, rx, sram or a head. After a mask with rx it takes no
-command until it has seen the rx reset assert. A mask with tx is the other
-way round. The decoder writes DOMAIN_RESET first, waits until it has seen
-tx enter reset and leave it again, and then hands the response, which the
-packer takes once its response path is ready. A tx reset clears the
-datagram handoff, so responses to earlier commands that are committed but
-not yet on the wire are lost with it. If you need them, wait for them
-before you reset tx. A mask with both core and tx would need both orders,
-so it is refused with status 0x04, and you reset the two domains with two
-commands.
+command until it has seen the rx reset assert.
+
+A mask with tx is the other way round. The decoder writes DOMAIN_RESET
+first, waits until it has seen tx enter reset and leave it again, and then
+hands the response, which the packer takes once its response path is
+ready. A tx reset clears the datagram handoff, so responses to earlier
+commands that are committed but not yet on the wire are lost with it. If
+you need them, wait for them before you reset tx. A mask with both core and
+tx would need both orders, so it is refused with status 0x04, and you reset
+the two domains with two commands.
+
+The decoder cannot tell the tx reset that it asked for from one that is
+already ending. If a tx reset from the testbench's reset port releases
+within about four core cycles after the RESET's write, the decoder can take
+that release as its own and hand the response while its own reset still
+waits for the wire, and the response is then lost. The FPGA image has no
+other source of a tx reset.
 
 The decoder sees the tx and rx resets through a ``pg_reset_sync`` each in
 ``pg_gate``. A slot that the decoder holds survives an rx reset (see
