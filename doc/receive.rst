@@ -628,3 +628,15 @@ needs three core cycles per register word, so a 364-word READ takes
 1,111 core cycles (22.2 us) from its take to its last word, and the
 response path sends it in 12.3 us. Responses share the wire with the point
 datagrams, which take about 46% of it.
+
+Checks
+------
+
+``make lint-rx`` lints ``pg_rx``, ``pg_cmd_ring``, ``pg_cmd_decoder``,
+``pg_reg_arbiter`` and ``pg_mdio`` alone with ``verilator --lint-only
+-Wall`` and elaborates each with yosys ``read_slang``, and it fails on any
+warning. ``make lint-gate`` lints ``pg_gate`` with every unit, so a port
+left open or a width mismatch in the wiring fails it. It failed as it
+should on a copy of ``pg_gate`` with ``mdio_in`` left unconnected. The
+top-level testbench's command path tests (see the verification guide)
+drive the decoder, the arbiter and the MDIO master from the pins.
