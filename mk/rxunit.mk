@@ -27,7 +27,11 @@ RX_UNIT_RUNS := rx:+seed=1 cmd_ring:+rx_half=3999.6 cmd_ring:+rx_half=4000.4 \
 RX_UNIT_PLANTS := rx:1:slot-contents rx:2:counters rx:3:slot-write rx:4:commit-latency \
   rx:5:gray-step rx:6:counters \
   cmd_ring:1:slot-contents cmd_ring:2:window cmd_ring:3:commit-latency \
-  cmd_ring:4:not-ready-in-reset cmd_ring:5:held-slot cmd_ring:6:order
+  cmd_ring:4:not-ready-in-reset cmd_ring:5:held-slot cmd_ring:6:order \
+  cmd_decoder:1:response cmd_decoder:2:response cmd_decoder:3:reset-order \
+  cmd_decoder:4:arbiter-turns cmd_decoder:5:response cmd_decoder:6:counters cmd_decoder:7:bus \
+  mdio:1:frame mdio:2:read-data mdio:3:mdc-timing mdio:4:mdio-timing mdio:5:busy \
+  mdio:6:ignored-write
 
 .PHONY: unit-rx plant-rx
 checks: unit-rx plant-rx
