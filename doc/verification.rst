@@ -1197,6 +1197,73 @@ not part of ``make test``.
      - the window read after the SHOT enters it, the refusal removed, the
        window cleared at a rejoin or at ``set_lost()``, an orphan counted
        as bad (``model/tests/plant_window.sh``)
+   * - ``tests/unit/rx/tb_rx.sv``
+     - ``make unit-rx``
+     - ``pg_rx`` with a frame builder (FCS, IPv4 header checksum, UDP
+       checksum over the pseudo-header) and a model of the ring's write
+       side. A good command of 1 to 1,472 payload bytes and an ARP request
+       for IP_LOCAL are written into the free slot in the slot format and
+       committed at most two rx cycles after the last byte. Each failing
+       case of the frame check table is counted in exactly its counter and
+       nothing is committed: bad FCS, ``gmii_rx_er`` in a byte, 63 and 1,519
+       bytes, other, group and broadcast MAC, other EtherTypes, each ARP
+       field, IPv4 version, IHL 4 and 6, MF, offset, total length 27, 1,501
+       and past the frame, header checksum, destination IP, protocol, port,
+       UDP length, zero and wrong checksum, and pairs that test the order
+       of the checks. With every slot taken, only a frame that would be
+       accepted counts as dropped, and no slot word is written. Padding
+       after the total length, changed addresses, one preamble byte, 24
+       frames with 12 idle bytes, 300 mixed frames with late slot releases,
+       and an rx reset in mid-frame. Every counter steps one Gray bit at a
+       time
+     - expected slot word, a UDP length error not sent, a free slot shown
+       while all four are taken, the commit time, a Gray step, a full ring
+       not expected (``make plant-rx``)
+   * - ``tests/unit/rx/tb_cmd_ring.sv``
+     - ``make unit-rx``
+     - ``pg_cmd_ring`` with rx at 125 MHz 100 ppm fast and slow and core at
+       50 MHz. Every committed frame is taken once, in order, from its
+       slot, with each word read one cycle after ``rd_en``. A commit is
+       seen within four core cycles, four slots are the window with one of
+       them held, and a slot offered for writing never holds a command. An
+       rx reset with a slot held and two committed, a core reset with a
+       commit offered during it, and both resets overlapping each way:
+       neither port is ready in a reset, the committed frames are dropped,
+       and the held slot still reads back after three new frames
+     - expected slot word, a phantom slot in use, a one-cycle commit bound,
+       a longer reset, a write into the held slot, two frames swapped
+       (``make plant-rx``)
+   * - ``tests/unit/rx/tb_cmd_decoder.sv``
+     - ``make unit-rx``
+     - ``pg_cmd_decoder`` and ``pg_reg_arbiter`` against a ring model that
+       scrambles ``rd_data`` outside the cycle after ``rd_en``, a register
+       block model with random ready and answer delays, and a response
+       port model with random ready and ``resp_busy``. READ and WRITE at
+       their length and address limits, PING, TRACE_READ, unknown opcodes,
+       payloads of 0 to 11 bytes, COMMIT to a live, armed and lost head and
+       to a head that goes lost while armed, RESET of each refused mask and
+       of sram, head, rx, tx, rx and tx, and core, and ARP requests. Every
+       command gets exactly one response with its sequence number, the
+       status and fields of the page and the register accesses it implies,
+       and a refused command makes none. The RESET order against
+       ``resp_busy`` and the tx release, the counters, and the arbiter's
+       turns with the debug port always waiting
+     - a wrong status, a wrong sequence number, a late ``resp_busy`` fall,
+       no turns allowed, ``rd_data`` a cycle late, a refused count too
+       high, a written word (``make plant-rx``)
+   * - ``tests/unit/rx/tb_mdio.sv``
+     - ``make unit-rx``
+     - ``pg_mdio`` against a PHY model on the line with its pull-up. Read
+       and write frames bit by bit (at least 32 driven preamble ones, 01,
+       the operation, PHY and register addresses, turnaround, 16 data
+       bits), the master off the line from the turnaround of a read, MDC
+       period at least 400 ns with high and low times at least 160 ns,
+       MDIO changed only while MDC is low and at least 10 ns before its
+       rising edge, busy during the frame, a write during a frame ignored,
+       and the read data in MDIO_STATUS
+     - a wrong PHY address, wrong read data, a 440 ns period bound, a
+       change bound, busy expected low, a second write after the frame
+       (``make plant-rx``)
 
 At commit 1cadd2a the added part of ``make unit-cdc`` took 41 s on the
 shared build machine (31 s to build, 9 s for the six runs, 1 s to
@@ -1222,6 +1289,14 @@ model tests take under 0.3 s with the other 56.
        meet it both ways. The run is listed in
        ``tests/unit/cdc/known_failures.txt``, and ``make unit-cdc`` fails on
        any other error in it.
+
+The receive path testbenches differ from the tests above in two ways.
+``make plant-rx`` runs each testbench with ``+plant=N``, which corrupts
+one expected value or one stimulus, and passes only if the named check
+fails more often than in the plain run. ``make unit-rx`` and ``make
+plant-rx`` are part of ``make checks``. A receive path run that fails only
+on checks listed for its testbench in ``tests/unit/rx/known_failures.txt``
+is reported and passes.
 
 These checks are weak or missing:
 

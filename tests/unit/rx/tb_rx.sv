@@ -446,6 +446,32 @@ module tb_rx;
     return e;
   endfunction
 
+  // Check the frame builder on the usual CRC-32 check value and a worked
+  // IPv4 header, before any frame is built with it.
+  task automatic builder_self_test();
+    bytes_t      digits;
+    bytes_t      ip_header;
+    logic [15:0] checksum;
+    string       text = "123456789";
+    for (int i = 0; i < text.len(); i++) digits.push_back(text[i]);
+    if (crc32(digits) != 32'hCBF4_3926)
+      error("frame-builder", $sformatf("CRC-32 of 123456789 is %08x", crc32(digits)));
+    ip_header = {8'h45, 8'h00, 8'h00, 8'h73, 8'h00, 8'h00, 8'h40, 8'h00, 8'h40, 8'h11, 8'h00, 8'h00,
+                 8'hC0, 8'hA8, 8'h00, 8'h01, 8'hC0, 8'hA8, 8'h00, 8'hC7};
+    checksum = ~fold(sum16(ip_header, 0, 20));
+    if (checksum != 16'hB861) error("frame-builder", $sformatf("IPv4 header checksum %04x", checksum));
+
+    // sum a built command over its own bytes
+    begin
+      bytes_t f = build_udp(command_frame(), random_payload(13));
+      longint sum;
+      int     udp_length = (int'(f[38]) << 8) | f[39];
+      if (fold(sum16(f, 14, 20)) != 16'hFFFF) error("frame-builder", "built IPv4 header does not sum to zero");
+      sum = sum16(f, 26, 8) + 17 + udp_length + sum16(f, 34, udp_length);
+      if (udp_length != 21 || fold(sum) != 16'hFFFF) error("frame-builder", "built UDP datagram does not sum to zero");
+    end
+  endtask
+
   // GMII driver
   int expected_count [7];
   int frames_sent = 0;
@@ -892,6 +918,7 @@ module tb_rx;
     $timeformat(-9, 0, " ns", 0);
     $display("tb_rx: seed %0d, plant %0d", seed, plant);
 
+    builder_self_test();
     repeat (10) @(negedge rx_clk);
     rx_rst_n = 1'b1;
     wait_idle(20);
