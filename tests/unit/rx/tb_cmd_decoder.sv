@@ -557,9 +557,10 @@ module tb_cmd_decoder;
     bit decoder_granted = bus_valid && bus_ready;
     bit debug_granted   = debug_valid && debug_ready;
 
-    // turns while both wait
-    if (decoder_waiting && debug_granted) decoder_waiting_grants++;
-    if (debug_waiting && decoder_granted) debug_waiting_grants++;
+    // turns while both wait, counting a grant to the other master in the
+    // first cycle of a wait too
+    if (bus_valid && !decoder_granted && debug_granted) decoder_waiting_grants++;
+    if (debug_valid && !debug_granted && decoder_granted) debug_waiting_grants++;
     if (decoder_waiting_grants > fairness_limit)
       error("arbiter-turns", $sformatf("the decoder waited through %0d debug requests", decoder_waiting_grants));
     if (debug_waiting_grants > fairness_limit)
