@@ -30,6 +30,15 @@ module tb_cmd_decoder;
 
   pg_reset_sync core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
 
+  // tx and rx resets as the decoder sees them on the core clock
+  bit   tx_in_reset = 1'b0;
+  bit   rx_in_reset = 1'b0;
+  logic tx_core_rst_n;
+  logic rx_core_rst_n;
+
+  pg_reset_sync tx_reset (.clk(core_clk), .arst_n(!tx_in_reset), .rst_n(tx_core_rst_n));
+  pg_reset_sync rx_reset (.clk(core_clk), .arst_n(!rx_in_reset), .rst_n(rx_core_rst_n));
+
   // ring side
   logic        available = 1'b0;
   logic        take;
@@ -84,7 +93,7 @@ module tb_cmd_decoder;
   logic [31:0] arp_replies;
 
   pg_cmd_decoder decoder (
-    .core_clk, .core_rst_n,
+    .core_clk, .core_rst_n, .tx_core_rst_n, .rx_core_rst_n,
     .available, .take, .done, .read_slot, .rd_en, .rd_addr, .rd_data,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ready, .bus_rvalid, .bus_rdata,
     .resp_valid, .resp_ready, .resp_data, .resp_last, .resp_raw, .resp_mac, .resp_ip,
@@ -118,7 +127,7 @@ module tb_cmd_decoder;
       index = failed_check.size() - 1;
     end
     failed_count[index]++;
-    if (errors <= 40) $display("tb_cmd_decoder: ERROR at %0t: %s: %s", $realtime, check, message);
+    if (failed_count[index] <= 5) $display("tb_cmd_decoder: ERROR at %0t: %s: %s", $realtime, check, message);
   endtask
 
   task automatic finish();
@@ -160,6 +169,7 @@ module tb_cmd_decoder;
   int          expected_refused = 0;
   int          expected_arp = 0;
   int          commit_delay [4] = '{default: 300};
+  bit          reset_write_due = 1'b0;
 
   function automatic logic [31:0] mix(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] x;
@@ -304,7 +314,8 @@ module tb_cmd_decoder;
   int          taken = 0;
   int          freed = 0;
 
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge core_clk) begin
+    response_port();
     if (!core_rst_n) begin
       available <= 1'b0;
       holding   = 1'b0;
@@ -315,6 +326,7 @@ module tb_cmd_decoder;
       if (take) begin
         if (!available) error("ring", "take while available is low");
         if (holding) error("ring", $sformatf("take while %s is still held", current.name));
+        if (reset_write_due) error("reset-order", "a command taken before the RESET ahead of it wrote DOMAIN_RESET");
         if (pending.size() > 0) begin
           current      = pending.pop_front();
           current_slot = pending_slot.pop_front();
@@ -322,6 +334,7 @@ module tb_cmd_decoder;
           taken++;
           response_done = 1'b0;
           start_command();
+          reset_write_due = !current.arp && current.opcode == RESET && current.status == 8'h00;
           read_slot <= 2'(current_slot);
         end
       end
@@ -366,7 +379,7 @@ module tb_cmd_decoder;
     int quiet = 0;
     while (quiet < 40) begin
       @(negedge core_clk);
-      if (pending.size() == 0 && !holding && !resp_valid && core_rst_n) quiet++;
+      if (pending.size() == 0 && !holding && !resp_valid && core_rst_n && !reset_write_due) quiet++;
       else quiet = 0;
     end
   endtask
@@ -451,7 +464,9 @@ module tb_cmd_decoder;
           if (answer_reset_mask_valid) domain_reset(answer_reset_mask);
         end
       end
-      reg_ready <= $urandom_range(3) != 0;
+      // Hold ready low while a request is outstanding and in its answer
+      // cycle, as the register block does.
+      reg_ready <= !outstanding && !(reg_valid && reg_ready) && $urandom_range(3) != 0;
 
       // armed clears at the head's next ROTATION token
       for (int h = 0; h < 4; h++)
@@ -466,7 +481,6 @@ module tb_cmd_decoder;
   end
 
   // response port model, with resp_busy until a few cycles after the last word
-  bit          tx_in_reset = 1'b0;
   int          ready_percent = 80;
   int          busy_countdown = 0;
   bit          receiving = 1'b0;
@@ -478,7 +492,9 @@ module tb_cmd_decoder;
   logic [15:0] got_dst_port;
   int          responses_seen = 0;
 
-  always @(posedge core_clk) begin
+  // The ring model calls this first at every edge, so a last word and a
+  // done in the same cycle are seen in that order.
+  task automatic response_port();
     if (resp_valid && resp_ready && core_rst_n) begin
       if (!receiving) begin
         receiving        = 1'b1;
@@ -509,7 +525,7 @@ module tb_cmd_decoder;
     end
     resp_ready <= core_rst_n && !tx_in_reset && ($urandom_range(99) < ready_percent);
     if (!core_rst_n) receiving = 1'b0;
-  end
+  endtask
 
   // what the current command has done on the bus
   access_t     decoder_accepted [$];
@@ -654,10 +670,11 @@ module tb_cmd_decoder;
   task automatic decoder_reset_write(input logic [7:0] mask);
     reset_write_cycle = cycle;
     reset_write_mask  = mask;
-    if (!holding || current.opcode != RESET) begin
+    if (!reset_write_due) begin
       error("reset-order", "DOMAIN_RESET written outside a RESET command");
       return;
     end
+    reset_write_due = 1'b0;
     if (mask != current.address[7:0]) error("reset-order", $sformatf("mask %02x written for %02x", mask, current.address[7:0]));
     if (mask[2]) begin
       if (first_word_of_current_seen)
@@ -672,9 +689,17 @@ module tb_cmd_decoder;
   task automatic domain_reset(input logic [7:0] mask);
     if (mask[3]) begin
       rx_resets++;
-      pending.delete();
-      pending_slot.delete();
-      if (holding) next_fill_slot = (current_slot + 1) % 4;
+      fork
+        begin
+          @(negedge core_clk);
+          rx_in_reset = 1'b1;
+          pending.delete();
+          pending_slot.delete();
+          if (holding) next_fill_slot = (current_slot + 1) % 4;
+          repeat (CORE_HOLD_CYCLES) @(negedge core_clk);
+          rx_in_reset = 1'b0;
+        end
+      join_none
     end
     if (mask[2]) begin
       tx_resets++;
@@ -792,7 +817,7 @@ module tb_cmd_decoder;
           foreach (accesses[i]) begin
             logic [31:0] want = {current.payload[12 + 4 * i], current.payload[13 + 4 * i],
                                  current.payload[14 + 4 * i], current.payload[15 + 4 * i]};
-            if (plant == 7 && current.id == 3 && i == 1) want = want ^ 32'h10;
+            if (plant == 7 && current.name == "WRITE of 365 words" && i == 1) want = want ^ 32'h10;
             if (!accesses[i].write || accesses[i].address != 16'(current.address + i) || accesses[i].data != want)
               error("bus", $sformatf("%s access %0d is %0d %04x %08x, expected a write of %08x", current.name, i,
                                      accesses[i].write, accesses[i].address, accesses[i].data, want));
@@ -816,7 +841,7 @@ module tb_cmd_decoder;
           if (reads == 0) error("bus", $sformatf("%s never read COMMIT_STATUS", current.name));
         end
         RESET: begin
-          if (accesses.size() != 1 || !accesses[0].write || accesses[0].address != DOMAIN_RESET)
+          if (accesses.size() > 1 || (accesses.size() == 1 && (!accesses[0].write || accesses[0].address != DOMAIN_RESET)))
             error("bus", $sformatf("%s made %0d accesses", current.name, accesses.size()));
         end
         default: ;

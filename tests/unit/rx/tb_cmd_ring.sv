@@ -60,7 +60,7 @@ module tb_cmd_ring;
       index = failed_check.size() - 1;
     end
     failed_count[index]++;
-    if (errors <= 30) $display("tb_cmd_ring: ERROR at %0t: %s: %s", $realtime, check, message);
+    if (failed_count[index] <= 5) $display("tb_cmd_ring: ERROR at %0t: %s: %s", $realtime, check, message);
   endtask
 
   task automatic finish();
@@ -110,6 +110,8 @@ module tb_cmd_ring;
   int      lost_to_resets = 0;
   int      abandoned = 0;
   int      words_checked = 0;
+  bit      held_through_rx_reset = 1'b0;
+  bit      in_hold = 1'b0;
 
   function automatic int occupancy();
     return committed.size() + (holding ? 1 : 0) + phantom;
@@ -128,9 +130,10 @@ module tb_cmd_ring;
     committed.delete();
     last_commit_slot = -1;
     if (core) begin
-      if (holding) lost_to_resets++;
       holding = 1'b0;
+      held_through_rx_reset = 1'b0;
     end
+    if (rx && !core && holding) held_through_rx_reset = 1'b1;
     if (rx) begin
       rx_in_reset = 1'b1;
       rx_arst_n = 1'b0;
@@ -171,8 +174,11 @@ module tb_cmd_ring;
     if (in_reset && ring_write_free) error("not-ready-in-reset", "ring_write_free high during a reset");
     if (ring_write_free && occupancy() >= SLOTS)
       error("window", $sformatf("ring_write_free high with %0d slots in use", occupancy()));
-    if (!in_reset && !ring_write_free && occupancy() < SLOTS && $realtime > settle_time + 400000.0)
-      error("free-slot-seen", $sformatf("no free slot shown 400 ns after only %0d were in use", occupancy()));
+    if (!in_reset && !ring_write_free && occupancy() < SLOTS && $realtime > settle_time + 400000.0) begin
+      error(held_through_rx_reset ? "window-after-rx-reset" : "free-slot-seen",
+            $sformatf("no free slot shown 400 ns after only %0d were in use", occupancy()));
+      settle_time = $realtime;
+    end
   end
 
   always @(negedge core_clk) begin
@@ -310,9 +316,14 @@ module tb_cmd_ring;
     // hold the slot, read again, and free it
     repeat ($urandom_range(hold_max)) @(negedge core_clk);
     while (hold_on) begin
+      in_hold = 1'b1;
       @(negedge core_clk);
-      if (!holding) return;
+      if (!holding) begin
+        in_hold = 1'b0;
+        return;
+      end
     end
+    in_hold = 1'b0;
     for (int i = 0; i < 4; i++) begin
       read_word(e, $urandom_range(e.words - 1), resets_at_take, lost);
       if (lost) return;
@@ -323,6 +334,7 @@ module tb_cmd_ring;
     done <= 1'b0;
     if (core_rst_n) begin
       holding = 1'b0;
+      held_through_rx_reset = 1'b0;
       dones++;
       settle_time = $realtime;
     end
@@ -352,6 +364,16 @@ module tb_cmd_ring;
   task automatic run_frames(input int count);
     int target = commits + count;
     while (commits < target) @(negedge rx_clk);
+  endtask
+
+  // Wait for frames, but no longer than the given time.
+  task automatic run_frames_within(input int count, input realtime limit);
+    int      target = commits + count;
+    realtime deadline = $realtime + limit;
+    while (commits < target && $realtime < deadline) @(negedge rx_clk);
+    if (commits < target)
+      error("window-after-rx-reset", $sformatf("%0d of %0d frames committed in %0.0f ns with one slot held", commits + count - target,
+                                count, limit / 1000.0));
   endtask
 
   task automatic wait_core(input int cycles);
@@ -405,7 +427,7 @@ module tb_cmd_ring;
       hold_on   = 1'b1;
       wait (committed.size() >= 1);
       reader_on = 1'b1;
-      wait (holding);
+      wait (in_hold);
       reader_on = 1'b0;
       wait (committed.size() >= 2 || occupancy() == SLOTS);
       @(negedge rx_clk);
@@ -415,7 +437,7 @@ module tb_cmd_ring;
       #(width);
       release_reset(1'b1, 1'b0);
       write_into_held = (plant == 5);
-      run_frames(3);
+      run_frames_within(3, 20.0e6);
       if (write_into_held) begin
         @(negedge rx_clk);
         ring_wr_en   <= 1'b1;

@@ -21,8 +21,11 @@ module tb_mdio;
   pg_reset_sync core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
 
   // unit under test
-  logic        control_write = 1'b0;
-  logic [31:0] control_data = '0;
+  logic        start = 1'b0;
+  logic        read = 1'b0;
+  logic [4:0]  phy_address = '0;
+  logic [4:0]  register_address = '0;
+  logic [15:0] write_data = '0;
   logic        busy;
   logic [15:0] read_data;
   logic        mdc;
@@ -31,7 +34,7 @@ module tb_mdio;
   logic        mdio_in;
 
   pg_mdio dut (
-    .core_clk, .core_rst_n, .control_write, .control_data, .busy, .read_data,
+    .core_clk, .core_rst_n, .start, .read, .phy_address, .register_address, .write_data, .busy, .read_data,
     .mdc, .mdio_out, .mdio_oe, .mdio_in
   );
 
@@ -50,7 +53,7 @@ module tb_mdio;
       index = failed_check.size() - 1;
     end
     failed_count[index]++;
-    if (errors <= 30) $display("tb_mdio: ERROR at %0t: %s: %s", $realtime, check, message);
+    if (failed_count[index] <= 5) $display("tb_mdio: ERROR at %0t: %s: %s", $realtime, check, message);
   endtask
 
   task automatic finish();
@@ -80,7 +83,7 @@ module tb_mdio;
 
   always @(posedge mdc) begin
     realtime limit;
-    limit = MDC_PERIOD_MIN + (plant == 3 ? 40000.0 : 0.0);
+    limit = MDC_PERIOD_MIN + (plant == 3 ? 80000.0 : 0.0);
     if (last_rise >= 0) begin
       if ($realtime - last_rise < period_min) period_min = $realtime - last_rise;
       if ($realtime - last_rise < limit)
@@ -222,40 +225,43 @@ module tb_mdio;
     end
   end
 
-  // register side
-  task automatic write_control(input bit read, input logic [4:0] phy, input logic [4:0] register,
+  // Write MDIO_CONTROL as the register block does: a start pulse, with the
+  // fields held from that write until the next one, busy or not.
+  task automatic write_control(input bit read_frame, input logic [4:0] phy, input logic [4:0] register,
                                input logic [15:0] data);
     @(negedge core_clk);
-    control_write = 1'b1;
-    control_data  = {read, 5'b0, phy, register, data};
+    start            = 1'b1;
+    read             = read_frame;
+    phy_address      = phy;
+    register_address = register;
+    write_data       = data;
     @(negedge core_clk);
-    control_write = 1'b0;
-    control_data  = $urandom();
+    start = 1'b0;
   endtask
 
-  task automatic run_frame(input bit read, input logic [4:0] phy, input logic [4:0] register,
+  task automatic run_frame(input bit read_frame, input logic [4:0] phy, input logic [4:0] register,
                            input logic [15:0] data, input string name);
     frame_t  f;
     realtime started;
-    f.read     = read;
+    f.read     = read_frame;
     f.phy      = phy;
     f.register = register;
     f.data     = data;
     expected.push_back(f);
-    write_control(read, phy, register, read ? 16'h0000 : data);
+    write_control(read_frame, phy, register, read_frame ? 16'h0000 : data);
     started = $realtime;
     repeat (2) @(negedge core_clk);
     if (!busy) error("busy", $sformatf("%s: MDIO_STATUS not busy two cycles after the write", name));
 
     // a write while the frame runs is ignored
     repeat ($urandom_range(400, 10)) @(negedge core_clk);
-    if (plant != 6) write_control(!read, ~phy, ~register, ~data);
+    if (plant != 6) write_control(!read_frame, ~phy, ~register, ~data);
     wait (frame_done);
     frame_done = 1'b0;
     repeat (40) @(negedge core_clk);
     if (busy) error("busy", $sformatf("%s: MDIO_STATUS busy 40 cycles after the frame", name));
-    if (plant == 6) write_control(!read, ~phy, ~register, ~data);
-    if (read) begin
+    if (plant == 6) write_control(!read_frame, ~phy, ~register, ~data);
+    if (read_frame) begin
       logic [15:0] want_data = data ^ (plant == 2 ? 16'h0100 : 16'h0);
       if (read_data !== want_data)
         error("read-data", $sformatf("%s: MDIO_STATUS data %04x, the PHY sent %04x", name, read_data, want_data));

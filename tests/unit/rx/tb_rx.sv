@@ -68,7 +68,7 @@ module tb_rx;
       index = failed_check.size() - 1;
     end
     failed_count[index]++;
-    if (errors <= 30) $display("tb_rx: ERROR at %0t: %s: %s", $realtime, check, message);
+    if (failed_count[index] <= 5) $display("tb_rx: ERROR at %0t: %s: %s", $realtime, check, message);
   endtask
 
   task automatic finish();
@@ -153,7 +153,9 @@ module tb_rx;
         e = expected.pop_front();
         latency = int'(cycle - e.last_cycle);
         if (latency > commit_latency_max) commit_latency_max = latency;
-        if (latency < 1 || latency > MAX_COMMIT_LATENCY)
+        if (latency < 1)
+          error("commit-early", $sformatf("%s committed %0d rx cycles after its last byte", e.name, latency));
+        else if (latency > MAX_COMMIT_LATENCY)
           error("commit-latency", $sformatf("%s committed %0d rx cycles after its last byte", e.name, latency));
         if (plant == 1 && commits == 3) e.words[3] = e.words[3] ^ 32'h0000_0100;
         foreach (e.words[i])
@@ -494,7 +496,7 @@ module tb_rx;
       gmii_rx_er <= (i == error_byte);
       if (i == 16) release_hold = 1'b0;
       if (i == f.size() - 1) begin
-        e.last_cycle = cycle + 1 + (plant == 4 ? 2 : 0);
+        e.last_cycle = cycle + 1 + (plant == 4 ? 4 : 0);
         if (expect_commit) expected.push_back(e);
       end
       @(negedge rx_clk);
@@ -516,7 +518,7 @@ module tb_rx;
     @(negedge rx_clk);
     release_hold = 1'b1;
     @(negedge rx_clk);
-    if (outcome == ACCEPTED && occupied >= 4) outcome = DROPPED;
+    if (outcome == ACCEPTED && occupied >= 4 && plant != 6) outcome = DROPPED;
     expected_count[RECEIVED]++;
     expected_count[outcome]++;
     last_outcome = outcome;
@@ -542,15 +544,48 @@ module tb_rx;
     $display("tb_rx: %-44s %s", name, outcome_name[outcome]);
   endtask
 
-  task automatic single_udp(input string name, input udp_frame_t u, input int payload_length,
-                            input int outcome, input bit bad_fcs = 1'b0, input int error_byte = -1);
+  // Cases are queued and run from one place, because Verilator inlines
+  // every task at each of its calls.
+  typedef struct {
+    string     name;
+    bytes_t    f;
+    int        outcome;
+    expected_t e;
+    int        preamble;
+    int        error_byte;
+  } case_t;
+
+  case_t cases [$];
+
+  function automatic void add_case(input string name, input bytes_t f, input int outcome, input expected_t e,
+                                   input int preamble = 7, input int error_byte = -1);
+    case_t c;
+    c.name       = name;
+    c.f          = f;
+    c.outcome    = outcome;
+    c.e          = e;
+    c.preamble   = preamble;
+    c.error_byte = error_byte;
+    cases.push_back(c);
+  endfunction
+
+  function automatic void add_udp(input string name, input udp_frame_t u, input int payload_length,
+                                  input int outcome, input bit bad_fcs = 1'b0, input int error_byte = -1);
     bytes_t payload = random_payload(payload_length);
     bytes_t f = with_fcs(build_udp(u, payload), bad_fcs);
-    single(name, f, outcome, command_slot(u, payload, name), 7, error_byte == -2 ? f.size() - 1 : error_byte);
-  endtask
+    add_case(name, f, outcome, command_slot(u, payload, name), 7, error_byte == -2 ? f.size() - 1 : error_byte);
+  endfunction
 
-  task automatic single_arp(input string name, input arp_frame_t a, input int outcome);
-    single(name, with_fcs(build_arp(a), 1'b0), outcome, arp_slot(a, name));
+  function automatic void add_arp(input string name, input arp_frame_t a, input int outcome);
+    add_case(name, with_fcs(build_arp(a), 1'b0), outcome, arp_slot(a, name));
+  endfunction
+
+  task automatic run_cases();
+    case_t c;
+    while (cases.size() > 0) begin
+      c = cases.pop_front();
+      single(c.name, c.f, c.outcome, c.e, c.preamble, c.error_byte);
+    end
   endtask
 
   task automatic wait_idle(input int cycles);
@@ -601,23 +636,24 @@ module tb_rx;
     bytes_t     payload;
 
     u = command_frame();
-    single_udp("PING, 12 payload bytes, 64-byte frame", u, 12, ACCEPTED);
-    single_udp("1 payload byte, padded frame", u, 1, ACCEPTED);
+    add_udp("PING, 12 payload bytes, 64-byte frame", u, 12, ACCEPTED);
+    add_udp("1 payload byte, padded frame", u, 1, ACCEPTED);
     u.extra_bytes = 6;
-    single_udp("5 payload bytes, bytes past the total length", u, 5, ACCEPTED);
+    add_udp("5 payload bytes, bytes past the total length", u, 5, ACCEPTED);
     u = command_frame();
     u.pad_to = 0;
-    single_udp("1,472 payload bytes, 1,518-byte frame", u, 1472, ACCEPTED);
+    add_udp("1,472 payload bytes, 1,518-byte frame", u, 1472, ACCEPTED);
     u = command_frame();
     u.df = 1'b1;
     u.ttl = 8'd1;
     u.tos = 8'hB8;
     u.identification = 16'hFFFF;
-    single_udp("DF, TTL 1, TOS and identification set", u, 40, ACCEPTED);
+    add_udp("DF, TTL 1, TOS and identification set", u, 40, ACCEPTED);
     u = command_frame();
     payload = random_payload(33);
-    single("one preamble byte", with_fcs(build_udp(u, payload), 1'b0), ACCEPTED,
-           command_slot(u, payload, ""), 1);
+    add_case("one preamble byte", with_fcs(build_udp(u, payload), 1'b0), ACCEPTED,
+             command_slot(u, payload, ""), 1);
+    run_cases();
   endtask
 
   // MAC checks
@@ -627,18 +663,19 @@ module tb_rx;
     bytes_t     payload;
 
     u = command_frame();
-    single_udp("bad FCS", u, 20, FCS, 1'b1);
-    single_udp("gmii_rx_er in a payload byte", u, 20, FCS, 1'b0, 45);
-    single_udp("gmii_rx_er in the last FCS byte", u, 20, FCS, 1'b0, -2);
+    add_udp("bad FCS", u, 20, FCS, 1'b1);
+    add_udp("gmii_rx_er in a payload byte", u, 20, FCS, 1'b0, 45);
+    add_udp("gmii_rx_er in the last FCS byte", u, 20, FCS, 1'b0, -2);
     u.pad_to = 59;
-    single_udp("runt of 63 bytes with a good FCS", u, 13, FCS);
+    add_udp("runt of 63 bytes with a good FCS", u, 13, FCS);
     u = command_frame();
     u.pad_to = 0;
     u.extra_bytes = 1;
-    single_udp("1,519-byte frame with a good FCS", u, 1472, FCS);
+    add_udp("1,519-byte frame with a good FCS", u, 1472, FCS);
     u = command_frame();
     u.dst_mac = 48'h0200_0000_0009;
-    single_udp("bad FCS and a wrong destination MAC", u, 20, FCS, 1'b1);
+    add_udp("bad FCS and a wrong destination MAC", u, 20, FCS, 1'b1);
+    run_cases();
   endtask
 
   // Ethernet checks
@@ -647,16 +684,17 @@ module tb_rx;
 
     u = command_frame();
     u.dst_mac = 48'h0200_0000_0009;
-    single_udp("wrong destination MAC", u, 20, IGNORED);
+    add_udp("wrong destination MAC", u, 20, IGNORED);
     u.dst_mac = MAC_LOCAL ^ 48'h0100_0000_0000;
-    single_udp("destination MAC with the group bit", u, 20, IGNORED);
+    add_udp("destination MAC with the group bit", u, 20, IGNORED);
     u.dst_mac = BROADCAST;
-    single_udp("broadcast IPv4 command", u, 20, IGNORED);
+    add_udp("broadcast IPv4 command", u, 20, IGNORED);
     u = command_frame();
     u.ether_type = 16'h86DD;
-    single_udp("EtherType 0x86DD", u, 20, IGNORED);
+    add_udp("EtherType 0x86DD", u, 20, IGNORED);
     u.ether_type = 16'h8100;
-    single_udp("EtherType 0x8100", u, 20, IGNORED);
+    add_udp("EtherType 0x8100", u, 20, IGNORED);
+    run_cases();
   endtask
 
   // ARP
@@ -664,29 +702,30 @@ module tb_rx;
     arp_frame_t a;
 
     a = arp_request();
-    single_arp("ARP request for IP_LOCAL, broadcast", a, ACCEPTED);
+    add_arp("ARP request for IP_LOCAL, broadcast", a, ACCEPTED);
     a.dst_mac = MAC_LOCAL;
-    single_arp("ARP request for IP_LOCAL, unicast", a, ACCEPTED);
+    add_arp("ARP request for IP_LOCAL, unicast", a, ACCEPTED);
     a.dst_mac = 48'h0200_0000_0009;
-    single_arp("ARP request to another MAC", a, IGNORED);
+    add_arp("ARP request to another MAC", a, IGNORED);
     a = arp_request();
     a.target_ip = IP_LOCAL + 1;
-    single_arp("ARP request for another IP", a, IGNORED);
+    add_arp("ARP request for another IP", a, IGNORED);
     a = arp_request();
     a.operation = 16'd2;
-    single_arp("ARP reply", a, IGNORED);
+    add_arp("ARP reply", a, IGNORED);
     a = arp_request();
     a.hardware_type = 16'd6;
-    single_arp("ARP hardware type 6", a, IGNORED);
+    add_arp("ARP hardware type 6", a, IGNORED);
     a = arp_request();
     a.protocol_type = 16'h86DD;
-    single_arp("ARP protocol type 0x86DD", a, IGNORED);
+    add_arp("ARP protocol type 0x86DD", a, IGNORED);
     a = arp_request();
     a.hardware_length = 8'd8;
-    single_arp("ARP hardware length 8", a, IGNORED);
+    add_arp("ARP hardware length 8", a, IGNORED);
     a = arp_request();
     a.protocol_length = 8'd16;
-    single_arp("ARP protocol length 16", a, IGNORED);
+    add_arp("ARP protocol length 16", a, IGNORED);
+    run_cases();
   endtask
 
   // IPv4 header
@@ -696,39 +735,40 @@ module tb_rx;
 
     u = command_frame();
     u.version = 4'd6;
-    single_udp("IP version 6", u, 20, IPV4);
+    add_udp("IP version 6", u, 20, IPV4);
     u = command_frame();
     u.ihl = 4'd6;
-    single_udp("IHL 6 with an option word", u, 20, IPV4);
+    add_udp("IHL 6 with an option word", u, 20, IPV4);
     u = command_frame();
     u.ihl = 4'd4;
-    single_udp("IHL 4", u, 20, IPV4);
+    add_udp("IHL 4", u, 20, IPV4);
     u = command_frame();
     u.mf = 1'b1;
-    single_udp("more fragments", u, 20, IPV4);
+    add_udp("more fragments", u, 20, IPV4);
     u = command_frame();
     u.offset = 13'd185;
-    single_udp("fragment offset", u, 20, IPV4);
+    add_udp("fragment offset", u, 20, IPV4);
     u = command_frame();
     u.total_length = 27;
-    single_udp("total length 27", u, 20, IPV4);
+    add_udp("total length 27", u, 20, IPV4);
     u = command_frame();
     u.total_length = 1501;
     u.pad_to = 200;
-    single_udp("total length 1,501", u, 20, IPV4);
+    add_udp("total length 1,501", u, 20, IPV4);
     u = command_frame();
     u.total_length = 20 + 8 + 20 + 1;
     u.udp_length_delta = 1;
-    single_udp("total length one byte past the frame", u, 20, IPV4);
+    add_udp("total length one byte past the frame", u, 20, IPV4);
     u = command_frame();
     u.bad_header_checksum = 1'b1;
-    single_udp("bad header checksum", u, 20, IPV4);
+    add_udp("bad header checksum", u, 20, IPV4);
     u.dst_ip = IP_LOCAL + 1;
-    single_udp("bad header checksum and a wrong IP", u, 20, IPV4);
+    add_udp("bad header checksum and a wrong IP", u, 20, IPV4);
     u = command_frame();
     u.dst_mac = 48'h0200_0000_0009;
     u.bad_header_checksum = 1'b1;
-    single_udp("wrong MAC and a bad header checksum", u, 20, IGNORED);
+    add_udp("wrong MAC and a bad header checksum", u, 20, IGNORED);
+    run_cases();
   endtask
 
   // IPv4 destination, protocol and port
@@ -738,21 +778,22 @@ module tb_rx;
 
     u = command_frame();
     u.dst_ip = IP_LOCAL + 1;
-    single_udp("wrong destination IP", u, 20, IGNORED);
+    add_udp("wrong destination IP", u, 20, IGNORED);
     u.bad_udp_checksum = 1'b1;
-    single_udp("wrong destination IP and a bad UDP checksum", u, 20, IGNORED);
+    add_udp("wrong destination IP and a bad UDP checksum", u, 20, IGNORED);
     u = command_frame();
     u.protocol = 8'd6;
-    single_udp("protocol 6", u, 20, IGNORED);
+    add_udp("protocol 6", u, 20, IGNORED);
     u = command_frame();
     u.dst_port = CMD_PORT + 1'b1;
-    single_udp("wrong destination port", u, 20, IGNORED);
+    add_udp("wrong destination port", u, 20, IGNORED);
     u.bad_udp_checksum = 1'b1;
-    single_udp("wrong port and a bad UDP checksum", u, 20, IGNORED);
+    add_udp("wrong port and a bad UDP checksum", u, 20, IGNORED);
     u = command_frame();
     u.src_port = CMD_PORT;
     u.dst_port = 16'h1F91;
-    single_udp("command port as the source port", u, 20, IGNORED);
+    add_udp("command port as the source port", u, 20, IGNORED);
+    run_cases();
   endtask
 
   // UDP length and checksum
@@ -762,22 +803,23 @@ module tb_rx;
 
     u = command_frame();
     u.udp_length_delta = plant == 2 ? 0 : 1;
-    single_udp("UDP length one above", u, 20, UDP);
+    add_udp("UDP length one above", u, 20, UDP);
     u.udp_length_delta = -1;
-    single_udp("UDP length one below", u, 20, UDP);
+    add_udp("UDP length one below", u, 20, UDP);
     u = command_frame();
     u.zero_udp_checksum = 1'b1;
-    single_udp("zero UDP checksum", u, 20, UDP);
+    add_udp("zero UDP checksum", u, 20, UDP);
     u = command_frame();
     u.bad_udp_checksum = 1'b1;
-    single_udp("bad UDP checksum", u, 20, UDP);
+    add_udp("bad UDP checksum", u, 20, UDP);
     u = command_frame();
     u.flip_payload_byte = 7;
-    single_udp("payload byte changed after the checksum", u, 20, UDP);
+    add_udp("payload byte changed after the checksum", u, 20, UDP);
     u = command_frame();
     u.flip_payload_byte = 4;
     u.extra_bytes = 3;
-    single_udp("odd payload byte changed, padding after it", u, 5, UDP);
+    add_udp("odd payload byte changed, padding after it", u, 5, UDP);
+    run_cases();
   endtask
 
   // no free slot
@@ -790,16 +832,17 @@ module tb_rx;
     release_now = 4;
     wait_idle(4);
     u = command_frame();
-    for (int i = 0; i < 4; i++) single_udp($sformatf("ring fill, command %0d", i), u, 16, ACCEPTED);
-    single_udp("good command with the ring full", u, 16, plant == 6 ? ACCEPTED : DROPPED);
+    for (int i = 0; i < 4; i++) add_udp($sformatf("ring fill, command %0d", i), u, 16, ACCEPTED);
+    add_udp("good command with the ring full", u, 16, plant == 6 ? ACCEPTED : DROPPED);
     u.dst_port = CMD_PORT + 1'b1;
-    single_udp("wrong port with the ring full", u, 16, IGNORED);
+    add_udp("wrong port with the ring full", u, 16, IGNORED);
     u = command_frame();
-    single_udp("bad FCS with the ring full", u, 16, FCS, 1'b1);
+    add_udp("bad FCS with the ring full", u, 16, FCS, 1'b1);
     u.bad_udp_checksum = 1'b1;
-    single_udp("bad UDP checksum with the ring full", u, 16, UDP);
+    add_udp("bad UDP checksum with the ring full", u, 16, UDP);
     a = arp_request();
-    single_arp("ARP request with the ring full", a, DROPPED);
+    add_arp("ARP request with the ring full", a, DROPPED);
+    run_cases();
   endtask
 
   // a slot freed while the frame arrives
@@ -824,10 +867,12 @@ module tb_rx;
     check_counters("slot freed during a frame");
     if (frame_writes != 0) error("slot-write", "slot words written for a frame that found the ring full");
     $display("tb_rx: %-44s %s", "slot freed during the frame", outcome_name[DROPPED]);
-    single_udp("good command after the slot was freed", u, 16, ACCEPTED);
+    add_udp("good command after the slot was freed", u, 16, ACCEPTED);
+    run_cases();
     release_now = 4;
     wait_idle(4);
     auto_release = 1'b1;
+    run_cases();
   endtask
 
   // quasi-static addresses
@@ -843,16 +888,18 @@ module tb_rx;
     u.dst_port = 16'h2345;
     u.dst_ip   = 32'h0A00_0005;
     u.dst_mac  = 48'h0200_0000_00AB;
-    single_udp("command to changed addresses", u, 12, ACCEPTED);
+    add_udp("command to changed addresses", u, 12, ACCEPTED);
     u = command_frame();
-    single_udp("command to the old addresses", u, 12, IGNORED);
+    add_udp("command to the old addresses", u, 12, IGNORED);
     a = arp_request();
     a.target_ip = 32'h0A00_0005;
-    single_arp("ARP request for the changed IP", a, ACCEPTED);
+    add_arp("ARP request for the changed IP", a, ACCEPTED);
+    run_cases();
     command_port <= CMD_PORT;
     ip_local     <= IP_LOCAL;
     mac_local    <= MAC_LOCAL;
     wait_idle(20);
+    run_cases();
   endtask
 
   // back to back, minimum gap
@@ -906,9 +953,10 @@ module tb_rx;
     expected_count = '{default: 0};
     check_counters("frame cut by an rx reset");
     $display("tb_rx: %-44s %s", "frame cut by an rx reset", "no count");
-    single_udp("good command after the rx reset", u, 12, ACCEPTED);
+    add_udp("good command after the rx reset", u, 12, ACCEPTED);
     u.bad_udp_checksum = 1'b1;
-    single_udp("bad UDP checksum after the rx reset", u, 12, UDP);
+    add_udp("bad UDP checksum after the rx reset", u, 12, UDP);
+    run_cases();
   endtask
 
   initial begin
