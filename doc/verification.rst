@@ -1212,13 +1212,13 @@ not part of ``make test``.
        UDP length, zero and wrong checksum, and pairs that test the order
        of the checks. With every slot taken, only a frame that would be
        accepted counts as dropped, and no slot word is written. Padding
-       after the total length, changed addresses, one preamble byte, 24
-       frames with 12 idle bytes, 300 mixed frames with late slot releases,
-       and an rx reset in mid-frame. Every counter steps one Gray bit at a
-       time
+       after the total length, changed addresses, one preamble byte, none,
+       a preamble with no SFD, ``gmii_rx_er`` in the preamble, 24 frames
+       with 12 idle bytes, 300 mixed frames with late slot releases, and an
+       rx reset in mid-frame. Every counter steps one Gray bit at a time
      - expected slot word, a UDP length error not sent, a free slot shown
-       while all four are taken, the commit time, a Gray step, a full ring
-       not expected (``make plant-rx``)
+       while all four are taken, a commit expected before the last byte,
+       a Gray step, a full ring not expected (``make plant-rx``)
    * - ``tests/unit/rx/tb_cmd_ring.sv``
      - ``make unit-rx``
      - ``pg_cmd_ring`` with rx at 125 MHz 100 ppm fast and slow and core at
@@ -1253,7 +1253,9 @@ not part of ``make test``.
        high, a written word (``make plant-rx``)
    * - ``tests/unit/rx/tb_mdio.sv``
      - ``make unit-rx``
-     - ``pg_mdio`` against a PHY model on the line with its pull-up. Read
+     - ``pg_mdio`` against a PHY model on the line with its pull-up, and
+       the MDIO_CONTROL fields held from each write as the register block
+       holds them. Read
        and write frames bit by bit (at least 32 driven preamble ones, 01,
        the operation, PHY and register addresses, turnaround, 16 data
        bits), the master off the line from the turnaround of a read, MDC
@@ -1261,7 +1263,7 @@ not part of ``make test``.
        MDIO changed only while MDC is low and at least 10 ns before its
        rising edge, busy during the frame, a write during a frame ignored,
        and the read data in MDIO_STATUS
-     - a wrong PHY address, wrong read data, a 440 ns period bound, a
+     - a wrong PHY address, wrong read data, a 480 ns period bound, a
        change bound, busy expected low, a second write after the frame
        (``make plant-rx``)
 
@@ -1290,15 +1292,72 @@ model tests take under 0.3 s with the other 56.
        ``tests/unit/cdc/known_failures.txt``, and ``make unit-cdc`` fails on
        any other error in it.
 
-The receive path testbenches differ from the tests above in two ways.
-``make plant-rx`` runs each testbench with ``+plant=N``, which corrupts
-one expected value or one stimulus, and passes only if the named check
-fails more often than in the plain run. ``make unit-rx`` and ``make
-plant-rx`` are part of ``make checks``. A receive path run that fails only
-on checks listed for its testbench in ``tests/unit/rx/known_failures.txt``
-is reported and passes.
+The receive path testbenches were written from the receive path page of
+commit 9a22fca, before the receive path was built, and connected to the
+built modules by their port lists only. They differ from the tests above
+in two ways. ``make plant-rx`` runs each testbench with ``+plant=N``,
+which corrupts one expected value or one stimulus, and passes only if the
+named check fails more often than in the plain run. ``make unit-rx`` and
+``make plant-rx`` are part of ``make checks``. A receive path run that
+fails only on checks listed for its testbench in
+``tests/unit/rx/known_failures.txt`` is reported and passes.
+
+Against the design merged from the receive path branches (commit 2fa9ffd
+for the rx side, 9854417 for the decoder, arbiter and MDIO master),
+``tb_cmd_decoder`` passes with 155 commands, 155 responses checked, 1,091
+debug port requests beside the decoder, one core, two tx and two rx
+resets. ``tb_mdio`` passes with 10 frames, an MDC period of 440 ns and
+high and low times of 220 ns. ``tb_rx`` passes every check but the commit
+time, over 390 frames and 87 commits, and ``tb_cmd_ring`` passes every
+check but the window after an rx reset, with about 450 frames committed
+and 29,000 slot words read in each of its two runs. The same results
+came from seeds 2 to 6. The four testbenches take about two minutes to
+build side by side and under a second each to run, and ``make plant-rx``
+catches all 25 plants in about 6 s.
+
+.. list-table:: Receive path checks that fail
+   :header-rows: 1
+
+   * - Check
+     - First mismatch
+     - Cause
+   * - ``tb_rx`` commit-latency
+     - the first command is committed 3 rx cycles after its last byte
+     - The page of 9a22fca asks for the commit in the rx cycle after the
+       frame's last byte, which the testbench takes as at most two rx
+       edges after the edge that takes the last FCS byte. ``pg_rx``
+       commits from the third edge, and the receive path page was since
+       rewritten to say so. Every accepted frame is committed at 3, well
+       inside the 20 byte times to the next frame's first byte, and every
+       other check of ``tb_rx`` passes.
+   * - ``tb_cmd_ring`` window-after-rx-reset
+     - no free slot 400 ns after an rx reset with only the held slot in use
+     - After an rx reset while the decoder holds a slot, ``pg_cmd_ring``
+       keeps ``ring_write_free`` low until that slot's ``done``, so a
+       command that arrives meanwhile is dropped with one command in the
+       decoder. The page of 9a22fca drops a command only while four are in
+       the ring or the decoder. The rewritten page describes the hold. The
+       held slot is never overwritten and reads back whole.
 
 These checks are weak or missing:
+
+* The receive path testbenches model the ring, the register block and the
+  packer's response port, so they do not show that ``pg_cmd_decoder``
+  works with the real ring and packer. The decoder's ring model presents
+  ``available`` one cycle after a command is queued, not after a crossing.
+* ``tb_cmd_decoder`` resets the core domain only by a RESET command, and
+  resets rx and tx only as the decoder's reset inputs see them. A core
+  reset in the middle of a command, a tx reset that cuts a response, and
+  the response of a COMMIT whose head goes lost after its armed flag
+  cleared are not tested. The arbiter is tested only with the register
+  block's ready low while a request is outstanding, which the arbiter
+  relies on because it passes the request straight through.
+* ``tb_mdio`` accepts any number of driven preamble ones from 32 up,
+  because an idle line driven high cannot be told from the preamble, and
+  it checks the MDIO edges against MDC at the master's ports, with no
+  board delay.
+* ``tb_rx`` drives each frame with ``gmii_rx_dv`` high throughout and
+  never changes the addresses during a frame, which the page forbids.
 
 * The hold of ``rd_valid`` in the first read cycle after the read side's
   release cannot be seen at the ports, because the two-flop synchronizer

@@ -18,9 +18,10 @@ module tb_rx;
   localparam int UDP      = 4;
   localparam int DROPPED  = 5;
   localparam int ACCEPTED = 6;
+  localparam int NOT_A_FRAME = 7;
 
-  string outcome_name [7] = '{"received", "FCS error", "ignored", "IPv4 header error", "UDP error",
-                              "dropped", "accepted"};
+  string outcome_name [8] = '{"received", "FCS error", "ignored", "IPv4 header error", "UDP error",
+                              "dropped", "accepted", "not a frame"};
 
   int plant;
   int seed;
@@ -484,12 +485,16 @@ module tb_rx;
     frame_on_wire = 1'b1;
     frame_writes  = 0;
     release_hold  = 1'b1;
+    // An error byte of -10 - i marks preamble byte i.
     for (int i = 0; i < preamble; i++) begin
       gmii_rx_dv <= 1'b1;
       gmii_rxd   <= 8'h55;
+      gmii_rx_er <= (error_byte == -10 - i);
       @(negedge rx_clk);
     end
-    gmii_rxd <= 8'hD5;
+    gmii_rx_dv <= 1'b1;
+    gmii_rx_er <= 1'b0;
+    gmii_rxd   <= 8'hD5;
     @(negedge rx_clk);
     foreach (f[i]) begin
       gmii_rxd   <= f[i];
@@ -519,8 +524,10 @@ module tb_rx;
     release_hold = 1'b1;
     @(negedge rx_clk);
     if (outcome == ACCEPTED && occupied >= 4 && plant != 6) outcome = DROPPED;
-    expected_count[RECEIVED]++;
-    expected_count[outcome]++;
+    if (outcome != NOT_A_FRAME) begin
+      expected_count[RECEIVED]++;
+      expected_count[outcome]++;
+    end
     last_outcome = outcome;
     drive_frame(f, preamble, error_byte, gap, outcome == ACCEPTED, e);
   endtask
@@ -675,7 +682,25 @@ module tb_rx;
     u = command_frame();
     u.dst_mac = 48'h0200_0000_0009;
     add_udp("bad FCS and a wrong destination MAC", u, 20, FCS, 1'b1);
+    u = command_frame();
+    add_udp("gmii_rx_er in a preamble byte", u, 20, FCS, 1'b0, -10 - 3);
+    payload = random_payload(20);
+    add_case("good command with no preamble byte", with_fcs(build_udp(u, payload), 1'b0), NOT_A_FRAME,
+             command_slot(u, payload, ""), 0);
     run_cases();
+
+    // a burst of preamble bytes with no SFD
+    @(negedge rx_clk);
+    for (int i = 0; i < 7; i++) begin
+      gmii_rx_dv <= 1'b1;
+      gmii_rxd   <= 8'h55;
+      @(negedge rx_clk);
+    end
+    gmii_rx_dv <= 1'b0;
+    gmii_rxd   <= 8'h00;
+    wait_idle(40);
+    check_counters("preamble with no SFD");
+    $display("tb_rx: %-44s %s", "preamble with no SFD", outcome_name[NOT_A_FRAME]);
   endtask
 
   // Ethernet checks
