@@ -288,15 +288,23 @@ A RESET without tx hands its response to the packer, frees its slot when
 the last word is taken, and waits until the response is committed
 (``resp_busy`` low) before it writes DOMAIN_RESET, so the response survives
 a reset of core, rx, sram or a head. After a mask with rx it takes no
-command until it has seen the rx reset assert. A mask with tx is the other
-way round. The decoder writes DOMAIN_RESET first, waits until it has seen
-tx enter reset and leave it again, and then hands the response, which the
-packer takes once its response path is ready. A tx reset clears the
-datagram handoff, so responses to earlier commands that are committed but
-not yet on the wire are lost with it. If you need them, wait for them
-before you reset tx. A mask with both core and tx would need both orders,
-so it is refused with status 0x04, and you reset the two domains with two
-commands.
+command until it has seen the rx reset assert.
+
+A mask with tx is the other way round. The decoder writes DOMAIN_RESET
+first, waits until it has seen tx enter reset and leave it again, and then
+hands the response, which the packer takes once its response path is
+ready. A tx reset clears the datagram handoff, so responses to earlier
+commands that are committed but not yet on the wire are lost with it. If
+you need them, wait for them before you reset tx. A mask with both core and
+tx would need both orders, so it is refused with status 0x04, and you reset
+the two domains with two commands.
+
+The decoder cannot tell the tx reset that it asked for from one that is
+already ending. If a tx reset from the testbench's reset port releases
+within about four core cycles after the RESET's write, the decoder can take
+that release as its own and hand the response while its own reset still
+waits for the wire, and the response is then lost. The FPGA image has no
+other source of a tx reset.
 
 The decoder sees the tx and rx resets through a ``pg_reset_sync`` each in
 ``pg_gate``. A slot that the decoder holds survives an rx reset (see
@@ -373,10 +381,11 @@ MDIO
 ``pg_mdio`` runs Clause 22 frames at 2.27 MHz (MDC is the core clock
 divided by 22, 11 cycles high and 11 low). A divide of 20 would give
 exactly the 2.5 MHz maximum of Clause 22, and an oscillator 30 ppm fast
-then gives a 399.99 ns MDC period, under the 400 ns minimum. A write to MDIO_CONTROL starts a frame:
-32 preamble ones, start 01, the operation (10 read, 01 write), the PHY and
-register addresses, the turnaround and 16 data bits. A write while a frame
-runs is ignored. MDC rests low between frames. A frame is 64 MDC periods,
+then gives a 399.99 ns MDC period, under the 400 ns minimum.
+
+A write to MDIO_CONTROL starts a frame: 32 preamble ones, start 01, the
+operation (10 read, 01 write), the PHY and register addresses, the
+turnaround and 16 data bits. A write while a frame runs is ignored. MDC rests low between frames. A frame is 64 MDC periods,
 28.16 us, and MDIO_STATUS shows busy from the second cycle after the write
 is accepted, so any read that follows the write's answer sees it.
 
@@ -386,7 +395,8 @@ last bit of every frame. MDIO has its pull-up on the board and the pin's
 internal pull-up. The input passes a two-flop ``pg_sync``, so a read bit is
 taken two core cycles (40 ns) before MDC rises. The PHY drives its bit up
 to 300 ns after the rising edge before, so the bit has settled 100 ns
-before it is taken. The data of a read replaces MDIO_STATUS[15:0] when the frame ends.
+before it is taken. The data of a read replaces MDIO_STATUS[15:0] when the
+frame ends.
 
 ``pg_mdio`` is in ASIC form with ``mdc``, ``mdio_out``, ``mdio_oe`` and
 ``mdio_in``. The bidirectional buffer (``BB``) is in ``pg_top``.
@@ -618,3 +628,15 @@ needs three core cycles per register word, so a 364-word READ takes
 1,111 core cycles (22.2 us) from its take to its last word, and the
 response path sends it in 12.3 us. Responses share the wire with the point
 datagrams, which take about 46% of it.
+
+Checks
+------
+
+``make lint-rx`` lints ``pg_rx``, ``pg_cmd_ring``, ``pg_cmd_decoder``,
+``pg_reg_arbiter`` and ``pg_mdio`` alone with ``verilator --lint-only
+-Wall`` and elaborates each with yosys ``read_slang``, and it fails on any
+warning. ``make lint-gate`` lints ``pg_gate`` with every unit, so a port
+left open or a width mismatch in the wiring fails it. It failed as it
+should on a copy of ``pg_gate`` with ``mdio_in`` left unconnected. The
+top-level testbench's command path tests (see the verification guide)
+drive the decoder, the arbiter and the MDIO master from the pins.
