@@ -1308,12 +1308,13 @@ for the rx side, 9854417 for the decoder, arbiter and MDIO master),
 debug port requests beside the decoder, one core, two tx and two rx
 resets. ``tb_mdio`` passes with 10 frames, an MDC period of 440 ns and
 high and low times of 220 ns. ``tb_rx`` passes every check but the commit
-time, over 390 frames and 87 commits, and ``tb_cmd_ring`` passes every
-check but the window after an rx reset, with about 450 frames committed
-and 29,000 slot words read in each of its two runs. The same results
-came from seeds 2 to 6. The four testbenches take about two minutes to
-build side by side and under a second each to run, and ``make plant-rx``
-catches all 25 plants in about 6 s.
+time, over 392 frames and 89 commits, and ``tb_cmd_ring`` passes every
+check but the window after an rx reset, with 443 and 455 frames committed
+and 27,685 and 26,668 slot words read in its two runs. Seeds 2 to 6 gave
+the same results. ``make -j3 unit-rx`` took 2 min 23 s from an empty
+build folder, nearly all of it to build the four testbenches, which then
+run in under a second each, and ``make plant-rx`` caught all 25 plants in
+5.3 s.
 
 .. list-table:: Receive path checks that fail
    :header-rows: 1
