@@ -1247,7 +1247,10 @@ not part of ``make test``.
        status and fields of the page and the register accesses it implies,
        and a refused command makes none. The RESET order against
        ``resp_busy`` and the tx release, the counters, and the arbiter's
-       turns with the debug port always waiting
+       turns with the debug port always waiting. A core reset and a tx
+       reset in the middle of a long response, and an rx reset with one
+       command held and three in the ring, each followed by commands from
+       the first cycle after it
      - a wrong status, a wrong sequence number, a late ``resp_busy`` fall,
        no turns allowed, ``rd_data`` a cycle late, a refused count too
        high, a written word (``make plant-rx``)
@@ -1304,9 +1307,10 @@ fails only on checks listed for its testbench in
 
 Against the design merged from the receive path branches (commit 2fa9ffd
 for the rx side, 9854417 for the decoder, arbiter and MDIO master),
-``tb_cmd_decoder`` passes with 155 commands, 155 responses checked, 1,091
-debug port requests beside the decoder, one core, two tx and two rx
-resets. ``tb_mdio`` passes with 10 frames, an MDC period of 440 ns and
+``tb_cmd_decoder`` passes with 167 commands sent, 164 taken (three lost to
+the rx reset), 162 responses checked word by word and one cut by each of
+the core and tx resets, 1,091 debug port requests beside the decoder, and
+two core, three tx and three rx resets. ``tb_mdio`` passes with 10 frames, an MDC period of 440 ns and
 high and low times of 220 ns. ``tb_rx`` passes every check but the commit
 time, over 392 frames and 89 commits, and ``tb_cmd_ring`` passes every
 check but the window after an rx reset, with 443 and 455 frames committed
@@ -1346,11 +1350,11 @@ These checks are weak or missing:
   packer's response port, so they do not show that ``pg_cmd_decoder``
   works with the real ring and packer. The decoder's ring model presents
   ``available`` one cycle after a command is queued, not after a crossing.
-* ``tb_cmd_decoder`` resets the core domain only by a RESET command, and
-  resets rx and tx only as the decoder's reset inputs see them. A core
-  reset in the middle of a command, a tx reset that cuts a response, and
-  the response of a COMMIT whose head goes lost after its armed flag
-  cleared are not tested. The arbiter is tested only with the register
+* ``tb_cmd_decoder`` resets rx and tx only as the decoder's reset inputs
+  see them, and a core reset during a COMMIT wait and a COMMIT whose head
+  goes lost after its armed flag cleared are not tested. The words of a
+  response cut by a tx reset are not checked, only that it ends and is
+  counted. The arbiter is tested only with the register
   block's ready low while a request is outstanding, which the arbiter
   relies on because it passes the request straight through.
 * ``tb_mdio`` accepts any number of driven preamble ones from 32 up,

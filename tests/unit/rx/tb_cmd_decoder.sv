@@ -170,6 +170,7 @@ module tb_cmd_decoder;
   int          expected_arp = 0;
   int          commit_delay [4] = '{default: 300};
   bit          reset_write_due = 1'b0;
+  bit          response_cut = 1'b0;
 
   function automatic logic [31:0] mix(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] x;
@@ -744,6 +745,14 @@ module tb_cmd_decoder;
     response_done = 1'b1;
     responses_seen++;
 
+    // A tx reset cut this response, and the packer dropped its rest.
+    if (response_cut) begin
+      response_cut = 1'b0;
+      expected_responses++;
+      if (current.status == 8'h03 || current.status == 8'h04) expected_refused++;
+      return;
+    end
+
     // tx reset first, and no word taken until tx is back
     if (current.opcode == RESET && current.status == 8'h00 && current.address[2] && !current.arp) begin
       if (reset_write_cycle < 0) error("reset-order", "the response to a tx reset came before the DOMAIN_RESET write");
@@ -994,6 +1003,68 @@ module tb_cmd_decoder;
              debug_requests, turns_checked);
   endtask
 
+  // resets of core, tx and rx alone in the middle of a command
+  task automatic resets_in_traffic();
+    command_t c;
+
+    // core reset in the middle of a long response
+    send(command("READ of 364 words cut by a core reset", READ, 32'h0000_0800, 16'd364));
+    wait (receiving && words.size() > 50);
+    @(negedge core_clk);
+    core_resets++;
+    lost_reset_command = 1'b1;
+    core_arst_n        = 1'b0;
+    expected_responses = 0;
+    expected_refused   = 0;
+    expected_arp       = 0;
+    repeat (CORE_HOLD_CYCLES) @(negedge core_clk);
+    core_arst_n = 1'b1;
+    wait (core_rst_n);
+    lost_reset_command = 1'b0;
+    reset_write_due    = 1'b0;
+    send(command("PING right after the core reset", PING, 32'h0, 16'd0));
+    send(command("READ after the core reset", READ, 32'h0000_0800, 16'd4));
+    wait_idle();
+    check_counters("after a core reset in a response");
+    $display("tb_cmd_decoder: %-48s", "core reset in a 364-word response");
+
+    // tx reset in the middle of a response, whose rest the packer drops
+    send(command("READ of 200 words cut by a tx reset", READ, 32'h0000_0900, 16'd200));
+    wait (receiving && words.size() > 30);
+    @(posedge core_clk);
+    tx_resets++;
+    response_cut = 1'b1;
+    tx_in_reset  = 1'b1;
+    repeat (TX_HOLD_CYCLES) @(posedge core_clk);
+    tx_in_reset = 1'b0;
+    send(command("PING after the tx reset", PING, 32'h0, 16'd0));
+    send(command("READ after the tx reset", READ, 32'h0000_0900, 16'd4));
+    wait_idle();
+    if (response_cut) error("response", "the response cut by a tx reset never ended");
+    check_counters("after a tx reset in a response");
+    $display("tb_cmd_decoder: %-48s", "tx reset in a 200-word response");
+
+    // rx reset with one command held and three in the ring, which are lost
+    ready_percent = 0;
+    send(command("PING held through an rx reset", PING, 32'h0, 16'd0));
+    for (int i = 0; i < 3; i++) send(command("PING lost to an rx reset", PING, 32'h0, 16'd0));
+    wait (holding && pending.size() == 3);
+    @(negedge core_clk);
+    rx_resets++;
+    rx_in_reset = 1'b1;
+    pending.delete();
+    pending_slot.delete();
+    next_fill_slot = (current_slot + 1) % 4;
+    ready_percent = 80;
+    repeat (CORE_HOLD_CYCLES) @(negedge core_clk);
+    rx_in_reset = 1'b0;
+    send(command("PING right after the rx reset", PING, 32'h0, 16'd0));
+    send(command("READ after the rx reset", READ, 32'h0000_0A00, 16'd4));
+    wait_idle();
+    check_counters("after an rx reset with a command held");
+    $display("tb_cmd_decoder: %-48s", "rx reset with one command held, three lost");
+  endtask
+
   // mixed commands back to back, four in the ring
   task automatic mixed_commands(input int count);
     for (int i = 0; i < count; i++) begin
@@ -1046,6 +1117,7 @@ module tb_cmd_decoder;
     mixed_commands(40);
     ready_percent = 80;
     check_counters("mixed commands");
+    resets_in_traffic();
     reset_commands();
 
     $display("tb_cmd_decoder: %0d commands sent, %0d taken, %0d responses checked, %0d core resets, %0d tx resets, %0d rx resets",
