@@ -1229,7 +1229,8 @@ not part of ``make test``.
        rx reset with a slot held and two committed, a core reset with a
        commit offered during it, and both resets overlapping each way:
        neither port is ready in a reset, the committed frames are dropped,
-       and the held slot still reads back after three new frames
+       and the held slot still reads back after three new frames. A take
+       while ``available`` is low changes no count
      - expected slot word, a phantom slot in use, a one-cycle commit bound,
        a longer reset, a write into the held slot, two frames swapped
        (``make plant-rx``)
@@ -1313,8 +1314,8 @@ the core and tx resets, 1,091 debug port requests beside the decoder, and
 two core, three tx and three rx resets. ``tb_mdio`` passes with 10 frames, an MDC period of 440 ns and
 high and low times of 220 ns. ``tb_rx`` passes every check but the commit
 time, over 392 frames and 89 commits, and ``tb_cmd_ring`` passes every
-check but the window after an rx reset, with 443 and 455 frames committed
-and 27,685 and 26,668 slot words read in its two runs. Seeds 2 to 6 gave
+check but the window after an rx reset, with 463 and 475 frames committed
+and 28,852 and 27,532 slot words read in its two runs. Seeds 2 to 6 gave
 the same results. ``make -j3 unit-rx`` took 2 min 23 s from an empty
 build folder, nearly all of it to build the four testbenches, which then
 run in under a second each, and ``make plant-rx`` caught all 25 plants in

@@ -504,6 +504,20 @@ module tb_cmd_ring;
       report($sformatf("rx and core resets, round %0d", round));
     end
 
+    // a take while available is low reaches no count
+    writer_on = 1'b0;
+    wait (committed.size() == 0 && !holding);
+    reader_on = 1'b0;
+    wait_core(10);
+    if (available) error("available", "available high with nothing committed");
+    take <= 1'b1;
+    @(negedge core_clk);
+    take <= 1'b0;
+    writer_on = 1'b1;
+    reader_on = 1'b1;
+    run_frames(20);
+    report("take with nothing available");
+
     // slow reader, frames waiting in every slot
     hold_max = 400;
     run_frames(40);
