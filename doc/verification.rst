@@ -1315,8 +1315,11 @@ two core, three tx and three rx resets. ``tb_mdio`` passes with 10 frames, an MD
 high and low times of 220 ns. ``tb_rx`` passes every check but the commit
 time, over 392 frames and 89 commits, and ``tb_cmd_ring`` passes every
 check but the window after an rx reset, with 463 and 475 frames committed
-and 28,852 and 27,532 slot words read in its two runs. Seeds 2 to 6 gave
-the same results. ``make -j3 unit-rx`` took 2 min 23 s from an empty
+and 28,852 and 27,532 slot words read in its two runs. Seeds 2 to 16 gave
+the same results. Two faults of the ring testbench itself were found that
+way and fixed: a reader that went on checking a slot after a core reset
+had cleared it, and a window check that ran while the reader could still
+free its slot. ``make -j3 unit-rx`` took 2 min 23 s from an empty
 build folder, nearly all of it to build the four testbenches, which then
 run in under a second each, and ``make plant-rx`` caught all 25 plants in
 5.3 s.

@@ -112,6 +112,7 @@ module tb_cmd_ring;
   int      words_checked = 0;
   bit      held_through_rx_reset = 1'b0;
   bit      in_hold = 1'b0;
+  int      core_resets = 0;
 
   function automatic int occupancy();
     return committed.size() + (holding ? 1 : 0) + phantom;
@@ -130,6 +131,7 @@ module tb_cmd_ring;
     committed.delete();
     last_commit_slot = -1;
     if (core) begin
+      core_resets++;
       holding = 1'b0;
       held_through_rx_reset = 1'b0;
     end
@@ -258,14 +260,14 @@ module tb_cmd_ring;
   int last_tag_taken = 0;
 
   // Read one word and check it against the frame that wrote the slot.
-  task automatic read_word(input entry_t e, input int index, input int resets_at_take, output bit lost);
+  task automatic read_word(input entry_t e, input int index, input int core_resets_at_take, output bit lost);
     logic [31:0] want;
     lost = 1'b0;
     rd_en   <= 1'b1;
     rd_addr <= 11'(512 * e.slot + index);
     @(negedge core_clk);
     rd_en <= 1'b0;
-    if (!core_rst_n || (core_in_reset && resets != resets_at_take)) begin
+    if (!core_rst_n || core_resets != core_resets_at_take) begin
       lost = 1'b1;
       return;
     end
@@ -280,10 +282,12 @@ module tb_cmd_ring;
   task automatic read_command();
     entry_t e;
     int     resets_at_take;
+    int     core_resets_at_take;
     bit     lost;
     do @(negedge core_clk); while (!(reader_on && available && core_rst_n));
     take <= 1'b1;
-    resets_at_take = resets;
+    resets_at_take      = resets;
+    core_resets_at_take = core_resets;
     @(negedge core_clk);
     take <= 1'b0;
     if (resets != resets_at_take || !core_rst_n) return;
@@ -308,7 +312,7 @@ module tb_cmd_ring;
 
     // read every word once, in order, with gaps
     for (int i = 0; i < e.words; i++) begin
-      read_word(e, i, resets_at_take, lost);
+      read_word(e, i, core_resets_at_take, lost);
       if (lost) return;
       if ($urandom_range(5) == 0) @(negedge core_clk);
     end
@@ -325,7 +329,7 @@ module tb_cmd_ring;
     end
     in_hold = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      read_word(e, $urandom_range(e.words - 1), resets_at_take, lost);
+      read_word(e, $urandom_range(e.words - 1), core_resets_at_take, lost);
       if (lost) return;
     end
     if (!holding) return;
@@ -407,7 +411,7 @@ module tb_cmd_ring;
 
     // four slots are the window
     reader_on = 1'b0;
-    wait (occupancy() == SLOTS);
+    wait (committed.size() == SLOTS && !holding);
     wait_core(100);
     if (ring_write_free) error("window", "ring_write_free high with every slot committed");
     if (!available) error("commit-latency", "available low with four slots committed");
