@@ -1314,8 +1314,8 @@ the core and tx resets, 1,091 debug port requests beside the decoder, and
 two core, three tx and three rx resets. ``tb_mdio`` passes with 10 frames, an MDC period of 440 ns and
 high and low times of 220 ns. ``tb_rx`` passes every check but the commit
 time, over 392 frames and 89 commits, and ``tb_cmd_ring`` passes every
-check but the window after an rx reset, with 463 and 475 frames committed
-and 28,852 and 27,532 slot words read in its two runs. Seeds 2 to 16 gave
+check but the window after an rx reset, with 465 and 475 frames committed
+and 28,392 and 27,532 slot words read in its two runs. Seeds 2 to 16 gave
 the same results. Two faults of the ring testbench itself were found that
 way and fixed: a reader that went on checking a slot after a core reset
 had cleared it, and a window check that ran while the reader could still
