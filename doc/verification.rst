@@ -1307,12 +1307,12 @@ fails only on checks listed for its testbench in
 ``tests/unit/rx/known_failures.txt`` is reported and passes.
 
 Against the design merged from the receive path branches (commit 2fa9ffd
-for the rx side, 9854417 for the decoder, arbiter and MDIO master),
+for the rx side, 4842342 for the decoder, arbiter and MDIO master),
 ``tb_cmd_decoder`` passes with 167 commands sent, 164 taken (three lost to
 the rx reset), 162 responses checked word by word and one cut by each of
 the core and tx resets, 1,091 debug port requests beside the decoder, and
-two core, three tx and three rx resets. ``tb_mdio`` passes with 10 frames, an MDC period of 440 ns and
-high and low times of 220 ns. ``tb_rx`` passes every check but the commit
+two core, three tx and three rx resets. ``tb_mdio`` passes with 10
+frames, an MDC period of 440 ns and high and low times of 220 ns. ``tb_rx`` passes every check but the commit
 time, over 392 frames and 89 commits, and ``tb_cmd_ring`` passes every
 check but the window after an rx reset, with 465 and 475 frames committed
 and 28,392 and 27,532 slot words read in its two runs. Seeds 2 to 16 gave
