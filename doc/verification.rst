@@ -1210,7 +1210,8 @@ not part of ``make test``.
        field, IPv4 version, IHL 4 and 6, MF, offset, total length 27, 1,501
        and past the frame, header checksum, destination IP, protocol, port,
        UDP length, zero and wrong checksum, and pairs that test the order
-       of the checks. With every slot taken, only a frame that would be
+       of the checks. A checksum that computes to zero and is sent as
+       0xFFFF is accepted. With every slot taken, only a frame that would be
        accepted counts as dropped, and no slot word is written. Padding
        after the total length, changed addresses, one preamble byte, none,
        a preamble with no SFD, ``gmii_rx_er`` in the preamble, 24 frames
@@ -1313,7 +1314,7 @@ the rx reset), 162 responses checked word by word and one cut by each of
 the core and tx resets, 1,091 debug port requests beside the decoder, and
 two core, three tx and three rx resets. ``tb_mdio`` passes with 10
 frames, an MDC period of 440 ns and high and low times of 220 ns. ``tb_rx`` passes every check but the commit
-time, over 392 frames and 89 commits, and ``tb_cmd_ring`` passes every
+time, over 393 frames and 84 commits, and ``tb_cmd_ring`` passes every
 check but the window after an rx reset, with 465 and 475 frames committed
 and 28,392 and 27,532 slot words read in its two runs. Seeds 2 to 16 gave
 the same results. Two faults of the ring testbench itself were found that

@@ -844,6 +844,21 @@ module tb_rx;
     u.flip_payload_byte = 4;
     u.extra_bytes = 3;
     add_udp("odd payload byte changed, padding after it", u, 5, UDP);
+
+    // Set the last payload word to the checksum of the datagram with that
+    // word zero, so the checksum computes to zero and is sent as 0xFFFF.
+    u = command_frame();
+    payload = random_payload(20);
+    payload[18] = 8'h00;
+    payload[19] = 8'h00;
+    begin
+      bytes_t f = build_udp(u, payload);
+      payload[18] = f[40];
+      payload[19] = f[41];
+      f = build_udp(u, payload);
+      if (f[40] != 8'hFF || f[41] != 8'hFF) error("frame-builder", "checksum 0xFFFF not built");
+      add_case("UDP checksum sent as 0xFFFF", with_fcs(f, 1'b0), ACCEPTED, command_slot(u, payload, ""));
+    end
     run_cases();
   endtask
 
