@@ -1225,6 +1225,80 @@ not part of ``make test``.
      - the window read after the SHOT enters it, the refusal removed, the
        window cleared at a rejoin or at ``set_lost()``, an orphan counted
        as bad (``model/tests/plant_window.sh``)
+   * - ``tests/unit/rx/tb_rx.sv``
+     - ``make unit-rx``
+     - ``pg_rx`` with a frame builder (FCS, IPv4 header checksum, UDP
+       checksum over the pseudo-header) and a model of the ring's write
+       side. A good command of 1 to 1,472 payload bytes and an ARP request
+       for IP_LOCAL are written into the free slot in the slot format and
+       committed at most two rx cycles after the last byte. Each failing
+       case of the frame check table is counted in exactly its counter and
+       nothing is committed: bad FCS, ``gmii_rx_er`` in a byte, 63 and 1,519
+       bytes, other, group and broadcast MAC, other EtherTypes, each ARP
+       field, IPv4 version, IHL 4 and 6, MF, offset, total length 27, 1,501
+       and past the frame, header checksum, destination IP, protocol, port,
+       UDP length, zero and wrong checksum, and pairs that test the order
+       of the checks. A checksum that computes to zero and is sent as
+       0xFFFF is accepted. With every slot taken, only a frame that would be
+       accepted counts as dropped, and no slot word is written. Padding
+       after the total length, changed addresses, one preamble byte, none,
+       a preamble with no SFD, ``gmii_rx_er`` in the preamble, 24 frames
+       with 12 idle bytes, 300 mixed frames with late slot releases, and an
+       rx reset in mid-frame. Every counter steps one Gray bit at a time
+     - expected slot word, a UDP length error not sent, a free slot shown
+       while all four are taken, a commit expected before the last byte,
+       a Gray step, a full ring not expected (``make plant-rx``)
+   * - ``tests/unit/rx/tb_cmd_ring.sv``
+     - ``make unit-rx``
+     - ``pg_cmd_ring`` with rx at 125 MHz 100 ppm fast and slow and core at
+       50 MHz. Every committed frame is taken once, in order, from its
+       slot, with each word read one cycle after ``rd_en``. A commit is
+       seen within four core cycles, four slots are the window with one of
+       them held, and a slot offered for writing never holds a command. An
+       rx reset with a slot held and two committed, a core reset with a
+       commit offered during it, and both resets overlapping each way:
+       neither port is ready in a reset, the committed frames are dropped,
+       and the held slot still reads back after three new frames. A take
+       while ``available`` is low changes no count
+     - expected slot word, a phantom slot in use, a one-cycle commit bound,
+       a longer reset, a write into the held slot, two frames swapped
+       (``make plant-rx``)
+   * - ``tests/unit/rx/tb_cmd_decoder.sv``
+     - ``make unit-rx``
+     - ``pg_cmd_decoder`` and ``pg_reg_arbiter`` against a ring model that
+       scrambles ``rd_data`` outside the cycle after ``rd_en``, a register
+       block model with random ready and answer delays, and a response
+       port model with random ready and ``resp_busy``. READ and WRITE at
+       their length and address limits, PING, TRACE_READ, unknown opcodes,
+       payloads of 0 to 11 bytes, COMMIT to a live, armed and lost head and
+       to a head that goes lost while armed, RESET of each refused mask and
+       of sram, head, rx, tx, rx and tx, and core, and ARP requests. Every
+       command gets exactly one response with its sequence number, the
+       status and fields of the page and the register accesses it implies,
+       and a refused command makes none. The RESET order against
+       ``resp_busy`` and the tx release, the counters, and the arbiter's
+       turns with the debug port always waiting. A core reset and a tx
+       reset in the middle of a long response, and an rx reset with one
+       command held and three in the ring, each followed by commands from
+       the first cycle after it
+     - a wrong status, a wrong sequence number, a late ``resp_busy`` fall,
+       no turns allowed, ``rd_data`` a cycle late, a refused count too
+       high, a written word (``make plant-rx``)
+   * - ``tests/unit/rx/tb_mdio.sv``
+     - ``make unit-rx``
+     - ``pg_mdio`` against a PHY model on the line with its pull-up, and
+       the MDIO_CONTROL fields held from each write as the register block
+       holds them. Read
+       and write frames bit by bit (at least 32 driven preamble ones, 01,
+       the operation, PHY and register addresses, turnaround, 16 data
+       bits), the master off the line from the turnaround of a read, MDC
+       period at least 400 ns with high and low times at least 160 ns,
+       MDIO changed only while MDC is low and at least 10 ns before its
+       rising edge, busy during the frame, a write during a frame ignored,
+       and the read data in MDIO_STATUS
+     - a wrong PHY address, wrong read data, a 480 ns period bound, a
+       change bound, busy expected low, a second write after the frame
+       (``make plant-rx``)
 
 At commit 1cadd2a the added part of ``make unit-cdc`` took 41 s on the
 shared build machine (31 s to build, 9 s for the six runs, 1 s to
@@ -1251,7 +1325,77 @@ model tests take under 0.3 s with the other 56.
        ``tests/unit/cdc/known_failures.txt``, and ``make unit-cdc`` fails on
        any other error in it.
 
+The receive path testbenches were written from the receive path page of
+commit 9a22fca, before the receive path was built, and connected to the
+built modules by their port lists only. They differ from the tests above
+in two ways. ``make plant-rx`` runs each testbench with ``+plant=N``,
+which corrupts one expected value or one stimulus, and passes only if the
+named check fails more often than in the plain run. ``make unit-rx`` and
+``make plant-rx`` are part of ``make checks``. A receive path run that
+fails only on checks listed for its testbench in
+``tests/unit/rx/known_failures.txt`` is reported and passes.
+
+Against the design merged from the receive path branches (commit 2fa9ffd
+for the rx side, 4842342 for the decoder, arbiter and MDIO master),
+``tb_cmd_decoder`` passes with 167 commands sent, 164 taken (three lost to
+the rx reset), 162 responses checked word by word and one cut by each of
+the core and tx resets, 1,091 debug port requests beside the decoder, and
+two core, three tx and three rx resets. ``tb_mdio`` passes with 10
+frames, an MDC period of 440 ns and high and low times of 220 ns. ``tb_rx`` passes every check but the commit
+time, over 393 frames and 84 commits, and ``tb_cmd_ring`` passes every
+check but the window after an rx reset, with 465 and 475 frames committed
+and 28,392 and 27,532 slot words read in its two runs. Seeds 2 to 16 gave
+the same results. Two faults of the ring testbench itself were found that
+way and fixed: a reader that went on checking a slot after a core reset
+had cleared it, and a window check that ran while the reader could still
+free its slot. ``make -j3 unit-rx`` took 2 min 23 s from an empty
+build folder, nearly all of it to build the four testbenches, which then
+run in under a second each, and ``make plant-rx`` caught all 25 plants in
+5.3 s.
+
+.. list-table:: Receive path checks that fail
+   :header-rows: 1
+
+   * - Check
+     - First mismatch
+     - Cause
+   * - ``tb_rx`` commit-latency
+     - the first command is committed 3 rx cycles after its last byte
+     - The page of 9a22fca asks for the commit in the rx cycle after the
+       frame's last byte, which the testbench takes as at most two rx
+       edges after the edge that takes the last FCS byte. ``pg_rx``
+       commits from the third edge, and the receive path page was since
+       rewritten to say so. Every accepted frame is committed at 3, well
+       inside the 20 byte times to the next frame's first byte, and every
+       other check of ``tb_rx`` passes.
+   * - ``tb_cmd_ring`` window-after-rx-reset
+     - no free slot 400 ns after an rx reset with only the held slot in use
+     - After an rx reset while the decoder holds a slot, ``pg_cmd_ring``
+       keeps ``ring_write_free`` low until that slot's ``done``, so a
+       command that arrives meanwhile is dropped with one command in the
+       decoder. The page of 9a22fca drops a command only while four are in
+       the ring or the decoder. The rewritten page describes the hold. The
+       held slot is never overwritten and reads back whole.
+
 These checks are weak or missing:
+
+* The receive path testbenches model the ring, the register block and the
+  packer's response port, so they do not show that ``pg_cmd_decoder``
+  works with the real ring and packer. The decoder's ring model presents
+  ``available`` one cycle after a command is queued, not after a crossing.
+* ``tb_cmd_decoder`` resets rx and tx only as the decoder's reset inputs
+  see them, and a core reset during a COMMIT wait and a COMMIT whose head
+  goes lost after its armed flag cleared are not tested. The words of a
+  response cut by a tx reset are not checked, only that it ends and is
+  counted. The arbiter is tested only with the register
+  block's ready low while a request is outstanding, which the arbiter
+  relies on because it passes the request straight through.
+* ``tb_mdio`` accepts any number of driven preamble ones from 32 up,
+  because an idle line driven high cannot be told from the preamble, and
+  it checks the MDIO edges against MDC at the master's ports, with no
+  board delay.
+* ``tb_rx`` drives each frame with ``gmii_rx_dv`` high throughout and
+  never changes the addresses during a frame, which the page forbids.
 
 * The hold of ``rd_valid`` in the first read cycle after the read side's
   release cannot be seen at the ports, because the two-flop synchronizer
