@@ -246,8 +246,22 @@ module tb_cmd_decoder;
         return 8'h00;
       end
       PING: return 8'h00;
+      TRACE_READ: begin
+        if (c.length < 1 || c.length > 121) return 8'h03;
+        if (last > 64'd4096) return 8'h04;
+        return 8'h00;
+      end
       default: return 8'h03;
     endcase
+  endfunction
+
+  // TRACE_READ answers busy while the capture is armed or triggered
+  localparam logic [15:0] TRACE_STATUS = 16'h0701;
+
+  function automatic bit trace_busy();
+    logic [31:0] value = register_value(TRACE_STATUS);
+    if (plant == 9) return value[1:0] == 2'd1;
+    return value[1:0] == 2'd1 || value[1:0] == 2'd2;
   endfunction
 
   int next_sequence = 16'h0100;
@@ -737,6 +751,8 @@ module tb_cmd_decoder;
   task automatic response_received();
     logic [31:0] want [$];
     int          data_words;
+    int          first_answer;
+    logic [31:0] rotation;
     if (!holding) begin
       error("response", "a response with no command taken");
       return;
@@ -779,11 +795,20 @@ module tb_cmd_decoder;
       if (plant == 2 && current.id == 5) sequence_number = sequence_number + 1'b1;
       data_words = (current.opcode == READ && status == 8'h00) ? int'(current.length) : 0;
       if (current.opcode == READ) length_field = 16'(data_words);
+      first_answer = 0;
+      rotation = current.rotation;
+      if (current.opcode == TRACE_READ && status == 8'h00) begin
+        rotation = register_value(TRACE_STATUS);
+        if (trace_busy()) status = 8'h02;
+        else data_words = 3 * int'(current.length);
+        first_answer = 1;
+      end
+      if (current.opcode == TRACE_READ) length_field = 16'(data_words);
       want.push_back({current.opcode | 8'h80, status, sequence_number});
       want.push_back(current.address);
       want.push_back({length_field, 16'h0});
-      want.push_back(current.rotation);
-      for (int i = 0; i < data_words; i++)
+      want.push_back(rotation);
+      for (int i = first_answer; i < first_answer + data_words; i++)
         want.push_back(i < read_answers.size() ? read_answers[i] : 32'hXXXX_XXXX);
       if (got_raw || got_mac != current.src_mac || got_ip != current.src_ip ||
           got_dst_port != current.src_port || got_src_port != CMD_PORT)
@@ -807,7 +832,7 @@ module tb_cmd_decoder;
     logic [15:0]  commit_address;
     if (!response_done) error("response", $sformatf("%s freed with no response", current.name));
     if (current.arp || current.status == 8'h03 || current.status == 8'h04 ||
-        current.opcode == PING || current.opcode == TRACE_READ) begin
+        current.opcode == PING) begin
       if (accesses.size() != 0)
         error("bus", $sformatf("%s made %0d register accesses", current.name, accesses.size()));
     end else begin
@@ -849,6 +874,20 @@ module tb_cmd_decoder;
             error("bus", $sformatf("%s wrote COMMIT %0d times", current.name, writes));
           if (reads == 0) error("bus", $sformatf("%s never read COMMIT_STATUS", current.name));
         end
+        TRACE_READ: begin
+          int entry_words = trace_busy() ? 0 : 3 * int'(current.length);
+          if (accesses.size() != 1 + entry_words)
+            error("bus", $sformatf("%s made %0d accesses, expected %0d", current.name, accesses.size(),
+                                   1 + entry_words));
+          foreach (accesses[i]) begin
+            logic [15:0] want = i == 0 ? TRACE_STATUS
+                                       : 16'h4000 + 16'(4 * (int'(current.address) + (i - 1) / 3) + (i - 1) % 3);
+            if (plant == 8 && i > 0) want = 16'h4000 + 16'(4 * int'(current.address) + i - 1);
+            if (accesses[i].write || accesses[i].address != want)
+              error("bus", $sformatf("%s access %0d is %0d %04x, expected a read of %04x", current.name, i,
+                                     accesses[i].write, accesses[i].address, want));
+          end
+        end
         RESET: begin
           if (accesses.size() > 1 || (accesses.size() == 1 && (!accesses[0].write || accesses[0].address != DOMAIN_RESET)))
             error("bus", $sformatf("%s made %0d accesses", current.name, accesses.size()));
@@ -887,6 +926,17 @@ module tb_cmd_decoder;
     run(command("WRITE with 3 spare payload bytes", WRITE, 32'h0000_0050, 16'd2, 2));
     run(command("WRITE ending at 0xFFFF", WRITE, 32'h0000_FFFE, 16'd2, 2));
     run(arp_command("ARP request"));
+
+    // trace read-out, done and then armed and triggered
+    registers[TRACE_STATUS] = 32'h0000_0503;
+    run(command("TRACE_READ of 4 entries", TRACE_READ, 32'd10, 16'd4));
+    run(command("TRACE_READ of 121 entries to entry 4095", TRACE_READ, 32'd3975, 16'd121));
+    registers[TRACE_STATUS] = 32'h0000_0601;
+    run(command("TRACE_READ while armed", TRACE_READ, 32'd0, 16'd1));
+    registers[TRACE_STATUS] = 32'h0000_0606;
+    run(command("TRACE_READ while triggered", TRACE_READ, 32'd0, 16'd2));
+    registers[TRACE_STATUS] = 32'h0000_0700;
+    run(command("TRACE_READ while idle", TRACE_READ, 32'd7, 16'd1));
   endtask
 
   task automatic refused_commands();
@@ -902,7 +952,10 @@ module tb_cmd_decoder;
     run(command("WRITE of 366 words", WRITE, 32'h0000_0040, 16'd366, 365));
     run(command("WRITE short of its data", WRITE, 32'h0000_0040, 16'd4, 3));
     run(command("WRITE past 0xFFFF", WRITE, 32'h0000_FFFF, 16'd2, 2));
-    run(command("TRACE_READ", TRACE_READ, 32'h0, 16'd4));
+    run(command("TRACE_READ of 0 entries", TRACE_READ, 32'h0, 16'd0));
+    run(command("TRACE_READ of 122 entries", TRACE_READ, 32'h0, 16'd122));
+    run(command("TRACE_READ past entry 4095", TRACE_READ, 32'd4000, 16'd97));
+    run(command("TRACE_READ at 0x10000", TRACE_READ, 32'h0001_0000, 16'd1));
     run(command("opcode 0x00", 8'h00, 32'h0, 16'd1));
     run(command("opcode 0x07", 8'h07, 32'h0, 16'd1));
     run(command("opcode 0x81", 8'h81, 32'h0, 16'd1));
