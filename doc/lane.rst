@@ -432,7 +432,16 @@ random latency and random ``hist_req_ready``, applies random
 ``point_ready`` and a random watermark lag, and compares every lane's
 points, history writes and counters with the gate model. In every run it
 also fails if a lane sends a halo pixel while the other lane of its head
-reports an earlier epoch. Some runs add one condition, given in
+reports an earlier epoch, or if the verdict port for trace capture
+disagrees with the lane. After every edge the verdicts of each cause must
+equal the counter of that cause and their sum the returns counter, the
+verdict of a sent point must carry the point's channel, bin, index, score
+and stamp bits, a neighbor reject must name a channel next to the return's
+on the lane's own head, an other-head reject another head, and no other
+verdict an explaining shot. Two faults planted by hand in the RTL were
+caught this way: a neighbor reject that reports the other-head shot (10 of
+19 runs failed) and reject causes shifted by one (14 of 19). Some runs add
+one condition, given in
 ``mk/lane.mk`` as a harness option:
 
 .. list-table::

@@ -835,6 +835,8 @@ Checks
        the two ranges do not
 
 ``pg_gate`` places the unit with every source above, and TRACE_READ runs as
-described under Read-out. The lane verdict port is checked only by
-``make lint`` and by the lane harness keeping its results, and no
-top-level test arms a capture or sends TRACE_READ yet.
+described under Read-out. ``make unit-lane`` checks the lane verdict port
+against the lane's counters and points (lane page), and ``make unit-rx``
+checks TRACE_READ in the command decoder against a behavioral register
+bus. No top-level test arms a capture or sends TRACE_READ yet, so the unit
+has not been run together with the lanes, the bridge or the decoder.

@@ -40,6 +40,8 @@ module tb_lanes
   logic [7:0][10:0]   progress_bin;
   logic [7:0][4:0]    progress_channel;
   logic [7:0]         progress_valid;
+  logic [7:0]         trace_valid;
+  logic [7:0][55:0]   trace_verdict;
 
   // cross the links within each head's pair of lanes
   for (genvar lane = 0; lane < 8; lane++) begin : lanes
@@ -81,8 +83,58 @@ module tb_lanes
       .progress_rx_bin(progress_bin[lane ^ 1]),
       .progress_rx_channel(progress_channel[lane ^ 1]),
       .progress_rx_valid(progress_valid[lane ^ 1]),
-      .counters(counters[lane])
+      .counters(counters[lane]),
+      .trace_valid(trace_valid[lane]),
+      .trace_verdict(trace_verdict[lane])
     );
+
+    // Count the lane's verdicts by cause. The counters take the same pulses
+    // one edge later, so the two must agree after every edge.
+    localparam int COUNTER_OF_CAUSE [7] = '{8, 9, 7, 3, 6, 4, 5};
+
+    int verdicts [8];
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        for (int c = 0; c < 8; c++) verdicts[c] <= 0;
+      end else if (trace_valid[lane]) begin
+        verdicts[trace_verdict[lane][37:35]] <= verdicts[trace_verdict[lane][37:35]] + 1;
+      end
+    end
+
+    always @(negedge core_clk) begin
+      if (core_rst_n) begin
+        int total;
+        total = 0;
+        for (int c = 0; c < 7; c++) begin
+          total += verdicts[c];
+          if (32'(verdicts[c]) != counters[lane][COUNTER_OF_CAUSE[c]])
+            $error("tb_lanes: lane %0d has %0d verdicts of cause %0d against counter %0d at %0d", lane,
+                   verdicts[c], c, COUNTER_OF_CAUSE[c], counters[lane][COUNTER_OF_CAUSE[c]]);
+        end
+        if (32'(total) != counters[lane][1])
+          $error("tb_lanes: lane %0d has %0d verdicts of causes 0 to 6 against %0d returns", lane, total,
+                 counters[lane][1]);
+      end
+    end
+
+    // check a sent point against its verdict, and the explaining shot of a schedule reject
+    always @(negedge core_clk) begin
+      if (core_rst_n && trace_valid[lane]) begin
+        logic [55:0] v;
+        v = trace_verdict[lane];
+        if (v[37:35] == 3'd0 && (point[lane].channel != v[55:51] || point[lane].bin != v[50:40]
+                                 || point[lane].index != v[39:38] || point[lane].score != v[34:30]
+                                 || point[lane].stamp[22:0] != v[22:0]))
+          $error("tb_lanes: lane %0d verdict %h does not match its point", lane, v);
+        if (v[37:35] == 3'd5 && (v[29:28] != 2'(lane / 2) || (v[27:23] != v[55:51] - 5'd1 && v[27:23] != v[55:51] + 5'd1)))
+          $error("tb_lanes: lane %0d neighbor reject %h names no neighbor channel", lane, v);
+        if (v[37:35] == 3'd6 && v[29:28] == 2'(lane / 2))
+          $error("tb_lanes: lane %0d other-head reject %h names its own head", lane, v);
+        if (v[37:35] != 3'd5 && v[37:35] != 3'd6 && v[29:23] != '0)
+          $error("tb_lanes: lane %0d verdict %h names an explaining shot", lane, v);
+      end
+    end
   end
 
 endmodule
