@@ -164,5 +164,6 @@ Where requests meet
        the one that did not have the last access goes first. A READ or
        WRITE of several words can therefore interleave with debug accesses
        word by word.
-   * - A register read of a counter in the cycle it counts
+   * - A register read of a counter in the cycle it counts, or of a lane
+       counter within 16 core cycles of its event
      - Either value.

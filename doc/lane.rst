@@ -113,16 +113,20 @@ Ports
      - in
      - 8, 24, 11, 5, 1
      - the same from the other lane
-   * - ``counters``
+   * - ``counter_address``
+     - in
+     - 4
+     - counter k to read
+   * - ``counter_data``
      - out
-     - 14 x 32
-     - lane counters, ``counters[k]`` at register 0x0500 + 16L + k
+     - 32
+     - count of counter ``counter_address``, one cycle later
 
 ``tok_free`` is registered and counts the queue after the previous cycle's
 push. It leaves out that cycle's read, so it can be one low for a cycle but
 never exceeds the true free space. A token that
 arrives while the queue is full is dropped and, if it is a SHOT, counted in
-``counters[10]``. The distributor's admission rule keeps that count at zero,
+counter 10. The distributor's admission rule keeps that count at zero,
 and the register at offset 10 shows the distributor's own count.
 
 Front stage
@@ -232,7 +236,7 @@ History port rules
      - processed normally, its write is discarded if the port is not ready
        when it is due
    * - dropped visit
-     - counted in ``counters[11]``, its results discarded, its position
+     - counted in ``counter 11``, its results discarded, its position
        reported as completed, no write, no halo pixel, no line buffer change
    * - port ready again
      - the next visit that reaches the port is read normally
@@ -356,6 +360,19 @@ map to LUTRAM. These figures use the ASIC form of ``pg_ram_1r1w``.
 Counters
 --------
 
+The 14 counters are kept in a counter bank (``pg_counter_bank``). Each
+counter has a 4-bit pending count of its events, and a sequencer adds one
+counter's pending count to its 32-bit count in a 14-word memory each cycle,
+in round robin, and restarts that pending count from the event of the same
+cycle. A counter is therefore folded every 14 cycles and holds at most 14
+pending events, which 4 bits keep without wrapping. Every fold is written to
+a second copy of the memory, which serves ``counter_data`` one cycle after
+``counter_address`` and never delays the sequencer. The data is the count as
+of a cycle between 3 and 16 cycles before the cycle in which it is
+presented. Both memories map to LUTRAM, and they are not reset, so after a
+reset the sequencer writes each count from zero in its first sweep and a
+read of a counter not yet written returns zero.
+
 .. list-table::
    :header-rows: 1
 
@@ -468,8 +485,11 @@ differ.
 
 ``make xcheck-lane`` builds one lane with ``tb_lane_xcheck`` in Icarus, sends
 a rejoin and four shots, and fails if any control output (``tok_free``, the
-valid outputs, the progress epoch or a counter) is unknown in a cycle after
-reset. The lane's own progress epoch is looped back as the other lane's,
+valid outputs, the progress epoch or the counter read data) is unknown in a
+cycle after reset. The counter address is swept at half the bank's slot
+rate, so reads meet the slots that the first sweep after reset has not yet
+written, and a copy of the counter bank that read such a slot from its
+memory failed the check. The lane's own progress epoch is looped back as the other lane's,
 because the first bin of an epoch waits for the other lane's rejoin. The
 check passes at commit 52625ba, and a copy of the back stage without the
 reset of ``point_valid`` failed it.

@@ -199,6 +199,14 @@ Counters
 Counters are 32 bits, read-only and wrap. They are cleared by a reset of
 their own domain.
 
+Each lane keeps its counters in a counter bank, which adds one counter's
+pending events to its stored count per core cycle, in turn. A lane counter
+lags its events by at most 16 core cycles, so a read includes every event
+that occurred 16 or more core cycles before the register block accepted it.
+A read of a lane counter is answered one core cycle later than a read of
+any other register. Offset 10 is the distributor's own count, which does not
+lag.
+
 .. list-table::
    :header-rows: 1
 

@@ -252,9 +252,12 @@ Lane ports
    * - ``progress_rx_*``
      - in
      - the same from the other lane
-   * - ``counters``
+   * - ``counter_address[3:0]``
+     - in
+     - lane counter to read, in register order
+   * - ``counter_data[31:0]``
      - out
-     - 14 x 32-bit lane counters in register order
+     - that counter's value, one cycle later
 
 Bridge ports
 ------------

@@ -95,7 +95,8 @@ module pg_gate
   logic                              sched_flush;
   logic [31:0]                       watermark;
   logic [LANES-1:0][31:0]            queue_full_drops;
-  logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters;
+  logic [3:0]                        lane_counter_address;
+  logic [LANES-1:0][31:0]            lane_counter_data;
 
   logic [LANES-1:0]                  point_valid;
   logic [LANES-1:0]                  point_ready;
@@ -259,7 +260,8 @@ module pg_gate
       .progress_rx_bin      (progress_bin[PARTNER]),
       .progress_rx_channel  (progress_channel[PARTNER]),
       .progress_rx_valid    (progress_valid[PARTNER]),
-      .counters             (lane_counters[l])
+      .counter_address      (lane_counter_address),
+      .counter_data         (lane_counter_data[l])
     );
   end
 
@@ -595,7 +597,8 @@ module pg_gate
     .hist_clear_done        (&hist_port_ready),
     .head_counters_gray     (head_counters),
     .loss_count             (loss_count),
-    .lane_counters          (lane_counters),
+    .lane_counter_address   (lane_counter_address),
+    .lane_counter_data      (lane_counter_data),
     .queue_full_drops       (queue_full_drops),
     .packer_counters        ({datagrams_flushed, points_sent, datagrams_sent}),
     .rx_counters_gray       (rx_counters_core),

@@ -50,7 +50,8 @@ module pg_lane
   input  logic [4:0]        progress_rx_channel,
   input  logic              progress_rx_valid,
 
-  output logic [13:0][31:0] counters
+  input  logic [3:0]        counter_address,
+  output logic [31:0]       counter_data
 );
 
   // pack the token into the input queue
@@ -254,14 +255,12 @@ module pg_lane
     events[12] = count_overrun;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      counters <= '0;
-    end else begin
-      for (int k = 0; k < 14; k++) begin
-        if (events[k]) counters[k] <= counters[k] + 32'd1;
-      end
-    end
-  end
+  pg_counter_bank #(.COUNT(LANE_COUNTERS), .WIDTH(32)) counter_bank (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .events,
+    .read_address(counter_address),
+    .read_data(counter_data)
+  );
 
 endmodule

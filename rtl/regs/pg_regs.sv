@@ -46,7 +46,8 @@ module pg_regs
   input  logic                               hist_clear_done,
   input  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray,
   input  logic [HEADS-1:0][31:0]             loss_count,
-  input  logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters,
+  output logic [3:0]                         lane_counter_address,
+  input  logic [LANES-1:0][31:0]             lane_counter_data,
   input  logic [LANES-1:0][31:0]             queue_full_drops,
   input  logic [2:0][31:0]                   packer_counters,
   input  logic [6:0][31:0]                   rx_counters_gray,
@@ -70,8 +71,9 @@ module pg_regs
   // lane counter slot filled by the distributor
   localparam int QUEUE_FULL_SLOT = 10;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    COUNTER,
     READ,
     SEED,
     SEED_DATA
@@ -81,6 +83,7 @@ module pg_regs
   logic        accept;
   logic [31:0] read_word;
   logic        read_gray;
+  logic        read_lane;
 
   // keep the bus not ready in reset and in the cycle after it
   logic bus_alive;
@@ -101,6 +104,7 @@ module pg_regs
     lane      = reg_addr[6:4];
     read_word = '0;
     read_gray = 1'b0;
+    read_lane = 1'b0;
     unique casez (reg_addr)
       16'h0000: read_word = ID;
       16'h0001: read_word = 32'(bin_count);
@@ -136,7 +140,7 @@ module pg_regs
       end
       16'b0000_0101_0???_????: begin
         if (reg_addr[3:0] == 4'(QUEUE_FULL_SLOT)) read_word = queue_full_drops[lane];
-        else if (reg_addr[3:0] < 4'(LANE_COUNTERS)) read_word = lane_counters[lane][reg_addr[3:0]];
+        else if (reg_addr[3:0] < 4'(LANE_COUNTERS)) read_lane = 1'b1;
       end
       16'h0600, 16'h0601, 16'h0602: read_word = packer_counters[reg_addr[1:0]];
       16'b0000_0110_0001_0???: begin
@@ -240,18 +244,23 @@ module pg_regs
   // answer the request, through the seed port for a seed
   logic [31:0] read_held;
   logic        read_held_gray;
+  logic        read_held_lane;
+  logic [2:0]  lane_held;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state          <= IDLE;
-      reg_rvalid     <= 1'b0;
-      reg_rdata      <= '0;
-      read_held      <= '0;
-      read_held_gray <= 1'b0;
-      seed_valid     <= 1'b0;
-      seed_write     <= 1'b0;
-      seed_addr      <= '0;
-      seed_wdata     <= '0;
+      state                <= IDLE;
+      reg_rvalid           <= 1'b0;
+      reg_rdata            <= '0;
+      read_held            <= '0;
+      read_held_gray       <= 1'b0;
+      read_held_lane       <= 1'b0;
+      lane_held            <= '0;
+      lane_counter_address <= '0;
+      seed_valid           <= 1'b0;
+      seed_write           <= 1'b0;
+      seed_addr            <= '0;
+      seed_wdata           <= '0;
     end else begin
       reg_rvalid <= 1'b0;
       unique case (state)
@@ -263,16 +272,25 @@ module pg_regs
             seed_addr  <= reg_addr[6:0];
             seed_wdata <= reg_wdata;
           end else if (accept) begin
-            state          <= READ;
-            read_held      <= reg_write ? '0 : read_word;
-            read_held_gray <= !reg_write && read_gray;
+            state                <= !reg_write && read_lane ? COUNTER : READ;
+            read_held            <= reg_write ? '0 : read_word;
+            read_held_gray       <= !reg_write && read_gray;
+            read_held_lane       <= !reg_write && read_lane;
+            lane_held            <= reg_addr[6:4];
+            lane_counter_address <= reg_addr[3:0];
           end
+        end
+        COUNTER: begin
+          // wait while every lane's counter bank reads the address
+          state <= READ;
         end
         READ: begin
           // convert a Gray counter after the select to keep one XOR chain
           state      <= IDLE;
           reg_rvalid <= 1'b1;
-          if (read_held_gray) begin
+          if (read_held_lane) begin
+            reg_rdata <= lane_counter_data[lane_held];
+          end else if (read_held_gray) begin
             for (int i = 31; i >= 0; i--) reg_rdata[i] <= ^(read_held >> i);
           end else begin
             reg_rdata <= read_held;

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <algorithm>
+#include <array>
 #include <cstring>
 #include <deque>
 #include <random>
@@ -531,6 +532,21 @@ int main(int argc, char **argv) {
     errors++;
   }
   std::printf("lane_harness: lanes quiet at cycle %llu\n", (unsigned long long)cycle);
+
+  // Read the counters through the port. The lanes have been quiet for 4,000
+  // cycles, far longer than the 16 cycles that a counter bank lags.
+  std::array<std::array<uint32_t, LANE_COUNTERS>, 8> lane_counts{};
+  top->tok_valid = 0;
+  top->sched_valid = 0;
+  top->hist_rdata_valid = 0;
+  for (int k = 0; k < LANE_COUNTERS; k++) {
+    top->core_clk = 0;
+    top->counter_address = k;
+    top->eval();
+    top->core_clk = 1;
+    top->eval();
+    for (int lane = 0; lane < 8; lane++) lane_counts[lane][k] = top->counter_data[lane];
+  }
   if (refused) {
     std::printf("lane_harness: FAIL: %u tokens refused for a full queue\n", refused);
     errors++;
@@ -576,7 +592,7 @@ int main(int argc, char **argv) {
     if (port_test) {
       // The model cannot know which shots the lane drops, so check the
       // points before the outage, the drop count, and that points resume.
-      uint32_t dropped = top->counters[lane * LANE_COUNTERS + LANE_DROPPED_NOT_READY];
+      uint32_t dropped = lane_counts[lane][LANE_DROPPED_NOT_READY];
       std::printf("lane_harness: lane %d: port down at cycle %llu, %llu points before, %zu match the model, "
                   "%u shots dropped, %zu points after\n",
                   lane, (unsigned long long)options.port_down_at, (unsigned long long)side.points_before_port,
@@ -617,7 +633,7 @@ int main(int argc, char **argv) {
                 lane, side.points.size(), side.writes.size(), 512 - side.lowest_free,
                 (unsigned long long)side.longest_latency);
     for (int k = 0; k < LANE_COUNTERS; k++) {
-      uint32_t value = top->counters[(lane * LANE_COUNTERS + k)];
+      uint32_t value = lane_counts[lane][k];
       std::printf(" %u", value);
       bool vote_count = k == LANE_ACCEPTED || k == LANE_BELOW_THRESHOLD || k == LANE_POINTS ||
                         k == LANE_POINTS_DROPPED;

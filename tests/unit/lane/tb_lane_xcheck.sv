@@ -29,7 +29,10 @@ module tb_lane_xcheck;
   logic [10:0]       progress_tx_bin;
   logic [4:0]        progress_tx_channel;
   logic              progress_tx_valid;
-  logic [13:0][31:0] counters;
+  logic [3:0]        counter_address = '0;
+  logic [31:0]       counter_data;
+  logic [31:0]       shots;
+  bit                sweeping = 1'b1;
 
   int unsigned cycle = 0;
   int unsigned reads = 0;
@@ -51,7 +54,7 @@ module tb_lane_xcheck;
     .progress_tx_epoch, .progress_tx_rotation, .progress_tx_bin, .progress_tx_channel, .progress_tx_valid,
     .progress_rx_epoch(progress_tx_epoch), .progress_rx_rotation(24'd0), .progress_rx_bin(11'd0),
     .progress_rx_channel(5'd0), .progress_rx_valid(1'b0),
-    .counters
+    .counter_address, .counter_data
   );
 
   always #10 core_clk = !core_clk;
@@ -115,13 +118,17 @@ module tb_lane_xcheck;
     hist_rdata_valid <= read_delay[1];
     if (hist_req_valid && !hist_req.write) reads <= reads + 1;
     if (hist_req_valid && hist_req.write) writes <= writes + 1;
+    // sweep the read address at half the bank's slot rate, so a read meets the slot being cleared
+    if (sweeping) counter_address <= 4'(cycle / 2);
   end
 
   // check the control outputs in every cycle after reset
   always @(negedge core_clk) begin
     if (core_rst_n && cycle > 2) begin
-      if ($isunknown({tok_free, hist_req_valid, point_valid, halo_tx_valid, progress_tx_valid,
-                      progress_tx_epoch, counters})) begin
+      // Reduce with XOR, because $isunknown of this concatenation is true in
+      // Icarus 13 while every bit is known.
+      if ((^{tok_free, hist_req_valid, point_valid, halo_tx_valid, progress_tx_valid, progress_tx_epoch,
+             counter_data}) === 1'bx) begin
         unknown++;
         if (unknown < 5) $display("tb_lane_xcheck: unknown control output in cycle %0d", cycle);
       end
@@ -142,9 +149,16 @@ module tb_lane_xcheck;
     end
     repeat (600) @(posedge core_clk);
 
+    // read the shot count, long settled
+    sweeping = 1'b0;
+    @(negedge core_clk);
+    counter_address = 4'd0;
+    repeat (2) @(negedge core_clk);
+    shots = counter_data;
+
     $display("tb_lane_xcheck: %0d reads, %0d writes, %0d shots counted, %0d cycles with an unknown output",
-             reads, writes, counters[0], unknown);
-    if (unknown != 0 || writes != 4 || counters[0] != 4) $display("tb_lane_xcheck: FAIL");
+             reads, writes, shots, unknown);
+    if (unknown != 0 || writes != 4 || shots != 4) $display("tb_lane_xcheck: FAIL");
     else $display("tb_lane_xcheck: PASS");
     $finish;
   end

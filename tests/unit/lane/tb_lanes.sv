@@ -27,7 +27,8 @@ module tb_lanes
   input  logic [7:0]             point_ready,
   output point_t [7:0]           point,
 
-  output logic [7:0][13:0][31:0] counters,
+  input  logic [3:0]             counter_address,
+  output logic [7:0][31:0]       counter_data,
 
   output logic [7:0]             halo_valid,
   output logic [7:0][7:0]        progress_epoch
@@ -81,7 +82,8 @@ module tb_lanes
       .progress_rx_bin(progress_bin[lane ^ 1]),
       .progress_rx_channel(progress_channel[lane ^ 1]),
       .progress_rx_valid(progress_valid[lane ^ 1]),
-      .counters(counters[lane])
+      .counter_address,
+      .counter_data(counter_data[lane])
     );
   end
 

@@ -42,6 +42,8 @@ module tb_regs
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray;
   logic [HEADS-1:0][31:0]             loss_count;
   logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters;
+  logic [3:0]                         lane_counter_address;
+  logic [LANES-1:0][31:0]             lane_counter_data;
   logic [LANES-1:0][31:0]             queue_full_drops;
   logic [2:0][31:0]                   packer_counters;
   logic [7:0]                         domain_reset_req;
@@ -69,6 +71,13 @@ module tb_regs
       reset_mask = domain_reset_req;
       if (!answered) fail("domain reset raised before the write was answered");
     end
+  end
+
+  // read the lane counters a cycle after the address, as a counter bank does
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) lane_counter_data <= '0;
+    else for (int l = 0; l < LANES; l++)
+      lane_counter_data[l] <= lane_counter_address < 4'(LANE_COUNTERS) ? lane_counters[l][lane_counter_address] : '0;
   end
 
   int errors;
