@@ -59,10 +59,11 @@ module pg_counter_bank #(
     end
   end
 
-  // read, giving zero for a slot not yet cleared
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) read_data <= '0;
-    else if (int'(read_address) >= COUNT || (clearing && read_address >= slot)) read_data <= '0;
+  // Read, giving zero for a slot not yet cleared. The register has no reset,
+  // so the zero maps onto the flip-flop's own synchronous reset, and in reset
+  // the guard loads zero on the first clock edge.
+  always_ff @(posedge clk) begin
+    if (int'(read_address) >= COUNT || (clearing && read_address >= slot)) read_data <= '0;
     else read_data <= read_memory[read_address];
   end
 
