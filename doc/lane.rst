@@ -431,6 +431,21 @@ cover the shared package's unused helpers, the token fields that a lane
 does not need (its head and the repaired flag) and the zero bits of a read
 candidate, which the lane replaces.
 
+``make unit-counters`` tests ``pg_counter_bank`` alone, in three sizes side
+by side: 14 counters of 32 bits as in the lane, 8 of 8 bits and 3 of 5 bits,
+the last two wrapping often. Events come sparse, dense, in bursts and on
+every counter in every cycle, the read address is random in every cycle,
+the memories start from random values, and the bank is reset eight times in
+mid traffic. Every read must equal the model's count as of a cycle between
+the counter count plus 2 and 3 cycles before the data, and every read once
+the events have stopped must be exact. The testbench also asserts that each
+pending count equals the events since that counter's last fold and stays
+within both the counter count and its own width. ``make plant-counters`` builds
+three faulty copies of the bank (a pending count one bit narrower, the event
+of the fold cycle lost, and a read of a slot that the first sweep has not
+yet cleared) and fails unless the test fails on each. Both are part of
+``make test`` and take seconds.
+
 ``make unit-lane`` builds eight lanes with their halo links into
 ``tb_lanes`` and makes 19 short runs on 9 scenes made by ``pg_scene``, four
 of them with half-bin bursts. The harness
