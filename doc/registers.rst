@@ -8,7 +8,8 @@ bus cycle is a request with ``reg_valid``, accepted when
 ``reg_ready`` is high, and answered by one ``reg_rvalid`` pulse (with
 ``reg_rdata`` for a read) one or more cycles later. Only one request is
 outstanding. An ordinary register is answered two cycles after its request
-is accepted, and the bus is ready again in the cycle after the answer.
+is accepted, a lane counter three cycles after, and the bus is ready again
+in the cycle after the answer.
 
 Reading an unused address returns zero. Writing a read-only register does
 nothing.
@@ -203,9 +204,7 @@ Each lane keeps its counters in a counter bank, which adds one counter's
 pending events to its stored count per core cycle, in turn. A lane counter
 lags its events by at most 16 core cycles, so a read includes every event
 that occurred 16 or more core cycles before the register block accepted it.
-A read of a lane counter is answered one core cycle later than a read of
-any other register. Offset 10 is the distributor's own count, which does not
-lag.
+Offset 10 is the distributor's own count, which does not lag.
 
 .. list-table::
    :header-rows: 1
