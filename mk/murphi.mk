@@ -8,8 +8,9 @@ MURPHI_CHECK := model/murphi/check.sh
 MURPHI_RUNS := history_crossing history_crossing_reset_command lane_pipeline \
   lane_pipeline+LINK_DROPS=2+NOT_READY_DROPS=0
 
-MURPHI_PLANTS := history_crossing+SAME_ADDRESS_HOLD history_crossing+CLEAR_CORE_SIDE \
+MURPHI_PLANTS := history_crossing+SAME_ADDRESS_HOLD history_crossing+CLEAR_CORE_SIDE history_crossing+MARK_FROM_STAGE \
   history_crossing_reset_command+SAME_ADDRESS_HOLD history_crossing_reset_command+CLEAR_CORE_SIDE \
+  history_crossing_reset_command+MARK_FROM_STAGE \
   history_crossing_reset_command+CLOSE_AT_COMMAND history_crossing_reset_command+HOLD_DRAINS \
   lane_pipeline+EPOCH_RELEASE lane_pipeline+RELEASE_AFTER_JOIN \
   lane_pipeline+LINK_DROPS=2+NOT_READY_DROPS=0+LOST_ADVANCES_EPOCH \

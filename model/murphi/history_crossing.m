@@ -11,6 +11,7 @@ const
   -- protocol switches, set false only to plant a bug
   SAME_ADDRESS_HOLD : true;
   CLEAR_CORE_SIDE   : true;
+  MARK_FROM_STAGE   : true;
 
 type
   lane_t     : 0..LANES-1;
@@ -22,16 +23,19 @@ type
   resets_t   : 0..RESETS;
 
   request_t : record
-    write : boolean;
-    pixel : pixel_t;
-    value : value_t;
+    busy   : boolean;
+    lane   : lane_t;
+    write  : boolean;
+    pixel  : pixel_t;
+    value  : value_t;
+    hazard : boolean;
   end;
 
   data_t : record
+    lane  : lane_t;
     value : value_t;
     pixel : pixel_t;
   end;
-
 
   request_queue_t : record
     entry : array [slot_t] of request_t;
@@ -69,10 +73,20 @@ type
     count : 0..3;
   end;
 
+  -- last request that entered the shared stream
+  last_t : record
+    write : boolean;
+    pixel : pixel_t;
+  end;
+
 var
   lane           : array [lane_t] of lane_state_t;
-  request_queue  : array [lane_t] of request_queue_t;
-  data_queue     : array [lane_t] of data_queue_t;
+  port           : array [lane_t] of request_t;
+  stage          : request_t;
+  last_taken     : last_t;
+  last_queued    : last_t;
+  request_queue  : request_queue_t;
+  data_queue     : data_queue_t;
   pipe           : array [stage_t] of stage_entry_t;
   memory         : array [pixel_t] of value_t;
   round_robin    : lane_t;
@@ -89,47 +103,50 @@ begin
 end;
 
 -- queue helpers
-procedure push_request(l : lane_t; write : boolean; pixel : pixel_t; value : value_t);
+procedure clear_request(var request : request_t);
 begin
-  assert request_queue[l].count < QUEUE_DEPTH "request pushed into a full queue";
-  request_queue[l].entry[request_queue[l].count].write := write;
-  request_queue[l].entry[request_queue[l].count].pixel := pixel;
-  if write then
-    request_queue[l].entry[request_queue[l].count].value := value;
-  end;
-  request_queue[l].count := request_queue[l].count + 1;
+  undefine request;
+  request.busy := false;
 end;
 
-procedure pop_request(l : lane_t);
+procedure push_request(request : request_t);
+begin
+  assert request_queue.count < QUEUE_DEPTH "request pushed into a full queue";
+  request_queue.entry[request_queue.count] := request;
+  request_queue.count := request_queue.count + 1;
+end;
+
+procedure pop_request();
 begin
   for i : slot_t do
-    if i + 1 < request_queue[l].count then
-      request_queue[l].entry[i] := request_queue[l].entry[i + 1];
+    if i + 1 < request_queue.count then
+      request_queue.entry[i] := request_queue.entry[i + 1];
     else
-      undefine request_queue[l].entry[i];
+      clear_request(request_queue.entry[i]);
     end;
   end;
-  request_queue[l].count := request_queue[l].count - 1;
+  request_queue.count := request_queue.count - 1;
 end;
 
 procedure push_data(l : lane_t; value : value_t; pixel : pixel_t);
 begin
-  assert data_queue[l].count < QUEUE_DEPTH "read data overflows the read-data queue";
-  data_queue[l].entry[data_queue[l].count].value := value;
-  data_queue[l].entry[data_queue[l].count].pixel := pixel;
-  data_queue[l].count := data_queue[l].count + 1;
+  assert data_queue.count < QUEUE_DEPTH "read data overflows the read-data queue";
+  data_queue.entry[data_queue.count].lane := l;
+  data_queue.entry[data_queue.count].value := value;
+  data_queue.entry[data_queue.count].pixel := pixel;
+  data_queue.count := data_queue.count + 1;
 end;
 
-procedure pop_data(l : lane_t);
+procedure pop_data();
 begin
   for i : slot_t do
-    if i + 1 < data_queue[l].count then
-      data_queue[l].entry[i] := data_queue[l].entry[i + 1];
+    if i + 1 < data_queue.count then
+      data_queue.entry[i] := data_queue.entry[i + 1];
     else
-      undefine data_queue[l].entry[i];
+      undefine data_queue.entry[i];
     end;
   end;
-  data_queue[l].count := data_queue[l].count - 1;
+  data_queue.count := data_queue.count - 1;
 end;
 
 procedure send(var queue : control_queue_t; message : control_t);
@@ -158,36 +175,53 @@ begin
   pipe[s].busy := false;
 end;
 
--- Reads held behind the pipeline, or kept waiting for room in the read-data queue
-function reads_in_pipe(l : lane_t) : 0..PIPE_DEPTH;
-var n : 0..PIPE_DEPTH;
+procedure forget_last(var last : last_t);
+begin
+  last.write := false;
+  undefine last.pixel;
+end;
+
+-- Reads of a lane anywhere between its port and its open pixel
+function reads_outstanding(l : lane_t) : 0..2 * QUEUE_DEPTH + PIPE_DEPTH + 2;
+var n : 0..2 * QUEUE_DEPTH + PIPE_DEPTH + 2;
 begin
   n := 0;
+  if port[l].busy then
+    if !port[l].write then
+      n := n + 1;
+    end;
+  end;
+  if stage.busy then
+    if stage.lane = l & !stage.write then
+      n := n + 1;
+    end;
+  end;
+  for i : slot_t do
+    if i < request_queue.count then
+      if request_queue.entry[i].lane = l & !request_queue.entry[i].write then
+        n := n + 1;
+      end;
+    end;
+  end;
   for s : stage_t do
     if pipe[s].busy & pipe[s].lane = l & !pipe[s].write then
       n := n + 1;
     end;
   end;
+  for i : slot_t do
+    if i < data_queue.count then
+      if data_queue.entry[i].lane = l then
+        n := n + 1;
+      end;
+    end;
+  end;
   return n;
 end;
 
-function write_in_pipe(pixel : pixel_t) : boolean;
+-- The write shadow on the one stream: any write still in the pipeline
+function write_in_pipe() : boolean;
 begin
-  return exists s : stage_t do pipe[s].busy & pipe[s].write & pipe[s].pixel = pixel endexists;
-end;
-
-function grantable(l : lane_t) : boolean;
-begin
-  if request_queue[l].count = 0 then
-    return false;
-  end;
-  if request_queue[l].entry[0].write then
-    return true;
-  end;
-  if SAME_ADDRESS_HOLD & write_in_pipe(request_queue[l].entry[0].pixel) then
-    return false;
-  end;
-  return data_queue[l].count + reads_in_pipe(l) < QUEUE_DEPTH;
+  return exists s : stage_t do pipe[s].busy & pipe[s].write endexists;
 end;
 
 -- Clear the SRAM side of every crossing
@@ -196,21 +230,24 @@ begin
   for s : stage_t do
     clear_stage(s);
   end;
-  round_robin := 0;
 end;
 
 -- Clear the core side and drop the open shots
 procedure clear_core_side();
 begin
   for l : lane_t do
-    undefine request_queue[l].entry;
-    request_queue[l].count := 0;
-    undefine data_queue[l].entry;
-    data_queue[l].count := 0;
+    clear_request(port[l]);
     lane[l].phase := LANE_IDLE;
     undefine lane[l].pixel;
     undefine lane[l].value;
   end;
+  clear_request(stage);
+  for i : slot_t do
+    clear_request(request_queue.entry[i]);
+  end;
+  request_queue.count := 0;
+  undefine data_queue.entry;
+  data_queue.count := 0;
 end;
 
 startstate "power-up clear done"
@@ -222,11 +259,17 @@ begin
     for p : pixel_t do
       lane[l].last_write[p] := 0;
     end;
-    undefine request_queue[l].entry;
-    request_queue[l].count := 0;
-    undefine data_queue[l].entry;
-    data_queue[l].count := 0;
+    clear_request(port[l]);
   end;
+  clear_request(stage);
+  forget_last(last_taken);
+  forget_last(last_queued);
+  for i : slot_t do
+    clear_request(request_queue.entry[i]);
+  end;
+  request_queue.count := 0;
+  undefine data_queue.entry;
+  data_queue.count := 0;
   for s : stage_t do
     clear_stage(s);
   end;
@@ -243,40 +286,33 @@ begin
   resets_left := RESETS;
 end;
 
--- lanes
+-- lanes, each offering one request at a time on its port
 ruleset l : lane_t; k : 0..PIXELS_PER_LANE-1 do
   rule "lane takes a shot and reads its pixel"
-    core_phase = CORE_RUN & lane[l].phase = LANE_IDLE & request_queue[l].count < QUEUE_DEPTH
+    core_phase = CORE_RUN & lane[l].phase = LANE_IDLE & !port[l].busy
   ==>
   begin
     lane[l].pixel := l * PIXELS_PER_LANE + k;
-    push_request(l, false, lane[l].pixel, 0);
+    port[l].busy := true;
+    port[l].lane := l;
+    port[l].write := false;
+    port[l].pixel := lane[l].pixel;
     lane[l].phase := LANE_READ_WAIT;
   end;
 end;
 
 ruleset l : lane_t do
-  rule "lane takes read data"
-    data_queue[l].count > 0
-  ==>
-  var data : data_t;
-  begin
-    data := data_queue[l].entry[0];
-    pop_data(l);
-    assert lane[l].phase = LANE_READ_WAIT "read data arrives at a lane that has no read outstanding";
-    assert data.pixel = lane[l].pixel "read data returns out of order";
-    assert data.value = lane[l].last_write[data.pixel] "read does not return the last write";
-    lane[l].value := data.value;
-    lane[l].phase := LANE_OPEN;
-  end;
-
   rule "lane writes its open pixel back"
-    core_phase = CORE_RUN & lane[l].phase = LANE_OPEN & request_queue[l].count < QUEUE_DEPTH
+    core_phase = CORE_RUN & lane[l].phase = LANE_OPEN & !port[l].busy
   ==>
   var next : value_t;
   begin
     next := (lane[l].value + 1) % VALUES;
-    push_request(l, true, lane[l].pixel, next);
+    port[l].busy := true;
+    port[l].lane := l;
+    port[l].write := true;
+    port[l].pixel := lane[l].pixel;
+    port[l].value := next;
     lane[l].last_write[lane[l].pixel] := next;
     lane[l].phase := LANE_IDLE;
     undefine lane[l].pixel;
@@ -284,31 +320,71 @@ ruleset l : lane_t do
   end;
 end;
 
--- arbiter
+-- core-side arbiter: one request a step into the stage, the stage into the shared queue
 ruleset l : lane_t do
-  rule "arbiter grants a whole request"
-    sram_phase = SRAM_RUN & !pipe[0].busy & grantable(l)
-    & (l = round_robin | !grantable(round_robin))
+  rule "arbiter takes a lane request into the stage"
+    core_phase = CORE_RUN & port[l].busy & (l = round_robin | !port[round_robin].busy)
+    & (!stage.busy | request_queue.count < QUEUE_DEPTH)
   ==>
+  var previous : last_t;
   begin
-    assert owner(request_queue[l].entry[0].pixel) = l "lane requests a pixel that it does not own";
-    pipe[0].busy := true;
-    pipe[0].lane := l;
-    pipe[0].write := request_queue[l].entry[0].write;
-    pipe[0].pixel := request_queue[l].entry[0].pixel;
+    assert owner(port[l].pixel) = l "lane requests a pixel that it does not own";
 
-    -- A read samples the array when granted and a write reaches it when it leaves the pipeline.
-    if pipe[0].write then
-      pipe[0].value := request_queue[l].entry[0].value;
+    -- Mark a read that follows a write of its pixel in the stream, which may still be in the stage.
+    if MARK_FROM_STAGE then
+      previous := last_taken;
     else
-      pipe[0].value := memory[pipe[0].pixel];
+      previous := last_queued;
     end;
-    pop_request(l);
+
+    if stage.busy then
+      push_request(stage);
+      last_queued.write := stage.write;
+      last_queued.pixel := stage.pixel;
+    end;
+    stage := port[l];
+    stage.hazard := false;
+    if !port[l].write & previous.write then
+      stage.hazard := previous.pixel = port[l].pixel;
+    end;
+    last_taken.write := port[l].write;
+    last_taken.pixel := port[l].pixel;
+    clear_request(port[l]);
     round_robin := (l + 1) % LANES;
   end;
 end;
 
--- SRAM pipeline
+rule "stage enters the shared queue"
+  core_phase = CORE_RUN & stage.busy & request_queue.count < QUEUE_DEPTH
+==>
+begin
+  push_request(stage);
+  last_queued.write := stage.write;
+  last_queued.pixel := stage.pixel;
+  clear_request(stage);
+end;
+
+-- SRAM side: one request a step from the shared queue into the pipeline
+rule "SRAM side loads the request at the queue head"
+  sram_phase = SRAM_RUN & !pipe[0].busy & request_queue.count > 0
+  & !(SAME_ADDRESS_HOLD & request_queue.entry[0].hazard & write_in_pipe())
+==>
+begin
+  pipe[0].busy := true;
+  pipe[0].lane := request_queue.entry[0].lane;
+  pipe[0].write := request_queue.entry[0].write;
+  pipe[0].pixel := request_queue.entry[0].pixel;
+
+  -- A read samples the array when loaded and a write reaches it when it leaves the pipeline.
+  if pipe[0].write then
+    pipe[0].value := request_queue.entry[0].value;
+  else
+    pipe[0].value := memory[pipe[0].pixel];
+  end;
+  pop_request();
+end;
+
+-- SRAM pipeline, with the read gathered into one entry of the shared read-data queue
 rule "pipeline advances"
   sram_phase = SRAM_RUN & exists s : stage_t do pipe[s].busy endexists
 ==>
@@ -328,6 +404,21 @@ begin
     end;
   end;
   clear_stage(0);
+end;
+
+-- core side hands each read-data entry to its lane, which never refuses it
+rule "lane takes read data"
+  data_queue.count > 0
+==>
+var data : data_t;
+begin
+  data := data_queue.entry[0];
+  pop_data();
+  assert lane[data.lane].phase = LANE_READ_WAIT "read data arrives at a lane that has no read outstanding";
+  assert data.pixel = lane[data.lane].pixel "read data returns out of order";
+  assert data.value = lane[data.lane].last_write[data.pixel] "read does not return the last write";
+  lane[data.lane].value := data.value;
+  lane[data.lane].phase := LANE_OPEN;
 end;
 
 -- SRAM reset and its handshake
@@ -398,14 +489,12 @@ end;
 -- properties
 invariant "a lane has at most one read outstanding"
   forall l : lane_t do
-    reads_in_pipe(l) + data_queue[l].count <= 1
+    reads_outstanding(l) <= 1
   endforall;
 
-invariant "requests stay with their owner"
-  forall l : lane_t do
-    forall i : slot_t do
-      i < request_queue[l].count -> owner(request_queue[l].entry[i].pixel) = l
-    endforall
+invariant "queued requests stay with their owner"
+  forall i : slot_t do
+    i < request_queue.count -> owner(request_queue.entry[i].pixel) = request_queue.entry[i].lane
   endforall;
 
 liveness "lane 0 finishes its shot"
