@@ -2,7 +2,8 @@
 
 SRAM_BUILD := $(BUILD)/sram
 
-SRAM_RTL := fpga/sram/pg_sram_arbiter.sv fpga/sram/pg_sram_controller.sv fpga/sram/pg_sram_wrapper.sv
+SRAM_RTL := fpga/sram/pg_sram_arbiter.sv fpga/sram/pg_sram_issue.sv fpga/sram/pg_sram_gather.sv \
+  fpga/sram/pg_sram_controller.sv fpga/sram/pg_sram_wrapper.sv
 SRAM_COMMON := rtl/common/pg_pkg.sv rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv \
   rtl/common/pg_async_fifo.sv
 SRAM_CELLS := tb/sim_cells/BB.v tb/sim_cells/OFS1P3BX.v tb/sim_cells/OFS1P3DX.v \
@@ -50,7 +51,7 @@ SRAM_SOURCES := $(SRAM_COMMON) $(SRAM_RTL) fpga/io/pg_sram_io.sv $(SRAM_CELLS) $
 
 sram-test:
 	$(call sram_run,full,-GSEED=1,$(SRAM_SOURCES))
-	$(call sram_run,credit,-GRDATA_DEPTH_LOG2=2 -GCLEAR_WORDS=4096 -GSEED=2,$(SRAM_SOURCES))
+	$(call sram_run,shallow,-GRDATA_DEPTH_LOG2=2 -GCLEAR_WORDS=4096 -GSEED=2,$(SRAM_SOURCES))
 	@echo "sram-test: all configurations pass"
 
 sram-faults:
@@ -61,11 +62,10 @@ sram-faults:
 # that every SRAM register sits in its I/O cell. This run judges the packing
 # only, so nextpnr may finish on a timing failure, and its clock figures are
 # printed for the record. Before placing, check that synthesis kept a read
-# address copy of four flops for each pair of the 41 LUT RAM cells of the
-# eight request queues (21 copies a queue), neither merged nor folded into
-# the RAM.
+# address copy of four flops for each pair of the 42 LUT RAM cells of the
+# request queue (21 copies), neither merged nor folded into the RAM.
 SRAM_IOCHECK := $(SRAM_BUILD)/iocheck
-SRAM_READ_COPIES := 672
+SRAM_READ_COPIES := 84
 
 sram-iocheck:
 	@mkdir -p $(SRAM_IOCHECK)
@@ -76,10 +76,10 @@ sram-iocheck:
 	  -p "read_slang --top pg_sram_io_check $$(yosys-config --datdir)/ecp5/cells_bb.v $(abspath $(SRAM_COMMON) $(SRAM_RTL) fpga/io/pg_sram_io.sv tests/unit/sram/pg_sram_io_check.sv)" \
 	  -p "synth_ecp5 -nowidelut -top pg_sram_io_check -json $(SRAM_IOCHECK)/check.json" \
 	  || { echo "sram-iocheck: yosys failed, see $(SRAM_IOCHECK)/yosys.log"; exit 1; }
-	@echo "sram-iocheck: $(SRAM_READ_COPIES) address flops on the request queues' LUT RAM read addresses"
+	@echo "sram-iocheck: $(SRAM_READ_COPIES) address flops on the request queue's LUT RAM read addresses"
 	@yosys -q -l $(SRAM_IOCHECK)/copies.log -p "read_json $(SRAM_IOCHECK)/check.json" \
 	  -p "select -assert-count $(SRAM_READ_COPIES) t:TRELLIS_DPR16X4 n:*request_queue.* %i %ci2:+TRELLIS_DPR16X4[RAD]:+TRELLIS_FF[Q] t:TRELLIS_FF %i" \
-	  || { echo "sram-iocheck: FAIL, the request queues' read address copies are merged or missing, see $(SRAM_IOCHECK)/copies.log"; exit 1; }
+	  || { echo "sram-iocheck: FAIL, the request queue's read address copies are merged or missing, see $(SRAM_IOCHECK)/copies.log"; exit 1; }
 	@echo "sram-iocheck: nextpnr-ecp5 with fpga/pg_top.lpf"
 	@nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --seed 1 --timing-allow-fail \
 	  --json $(SRAM_IOCHECK)/check.json --lpf fpga/pg_top.lpf \

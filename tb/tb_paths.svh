@@ -28,9 +28,9 @@
 `define TB_LANE_HISTORY(l)    dut.gate.g_lane[l].lane.history
 `define TB_LANE_PORT_READY(l) dut.gate.g_lane[l].lane.history.hist_port_ready
 
-// the wrapper's own port ready, and the write shadow of its arbiter
-`define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.queue[l].open && dut.sram_wrapper.clear_done_core)
-`define TB_ARBITER               dut.sram_wrapper.arbiter
+// the wrapper's own port ready, and the write shadow of its SRAM side
+`define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.open && dut.sram_wrapper.clear_done_core)
+`define TB_ISSUE                 dut.sram_wrapper.issue
 
 // the reset window tests: the SRAM bit of the sequencer's request, the read
 // data to the lanes, and the clear state on both sides of the wrapper

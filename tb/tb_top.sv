@@ -403,11 +403,8 @@ module tb_top #(
   logic [7:0][15:0] shadow_holds = '0;
 
   always @(posedge `TB_SRAM_CLK) begin
-    for (int l = 0; l < 8; l++) begin
-      if (`TB_ARBITER.request_valid[l] && `TB_ARBITER.request_hazard[l] && !`TB_ARBITER.request[l].write
-          && `TB_ARBITER.shadow[l] != 2'd0)
-        shadow_holds[l] <= shadow_holds[l] + 16'd1;
-    end
+    if (`TB_ISSUE.request_valid && `TB_ISSUE.request_hazard && !`TB_ISSUE.request.write && `TB_ISSUE.shadow != 3'd0)
+      shadow_holds[`TB_ISSUE.request_lane] <= shadow_holds[`TB_ISSUE.request_lane] + 16'd1;
   end
 
   // Sample each lane's back stage, input port and history port after every

@@ -1220,6 +1220,7 @@ Task pm_lost_halo_wait(Bench &b) {
   uint64_t refused = b.gate->refused_shots;
   if (refused == 0) fail("lane 3 refused no SHOT before head 1 was lost");
   co_await b.wait_time(10 * fs_per_us);
+  state->alone = true;
   state->hold = false;
   Femto released = b.now();
   b.ethernet->excuse_latency(held_from, released);
@@ -1304,7 +1305,9 @@ Task pm_filled_halo(Bench &b) {
 // rejoins at rotation 3, whose first shot is the same pixel. Lane 2's history
 // port is held from the vote of the old (0, 0) until the new (0, 0) is open,
 // so the lane then sends the old pixel's write and the new read of it back to
-// back, and the wrapper must hold the read behind the write. The new epoch
+// back, and the wrapper must hold the read behind the write. The other lanes
+// are held from the release until the read has left, so no request of theirs
+// falls between the two in the wrapper's one request stream. The new epoch
 // discards what it reads, so the SRAM model's check that no read meets a
 // pixel whose write data is still due is what judges the hold.
 Task pm_same_address(Bench &b) {
@@ -1321,6 +1324,7 @@ Task pm_same_address(Bench &b) {
     bool hold = false;
     bool held = false;
     bool open = false;
+    bool alone = false;
     unsigned holds_before = 0;
     bool write_seen = false;
     bool read_seen = false;
@@ -1339,7 +1343,8 @@ Task pm_same_address(Bench &b) {
       s.holds_before = even.shadow_holds;
     }
     if (s.held && even.state == LaneProbe::WAIT && at(even, 0, 0, 3)) s.open = true;
-    b.stall_mask = s.hold ? 0x04 : 0;
+    if (s.read_seen) s.alone = false;
+    b.stall_mask = s.hold ? 0x04 : s.alone ? 0xfb : 0;
   };
 
   // follow the SRAM words of the pixel once the hold has begun
@@ -1366,6 +1371,7 @@ Task pm_same_address(Bench &b) {
   co_await b.cycles(20);
   if (!failed() && !b.lane_probe[2].write_pending)
     fail("lane 2's write of pixel %u had left before the new (0, 0) was open", pixel);
+  state->alone = true;
   state->hold = false;
   Femto released = b.now();
   note("lane 2 released with the write of pixel %u and its read of the new epoch waiting", pixel);
@@ -1377,6 +1383,9 @@ Task pm_same_address(Bench &b) {
   unsigned holds = b.lane_probe[2].shadow_holds - state->holds_before;
   if (!failed() && holds == 0) fail("the write shadow never held lane 2's read of pixel %u", pixel);
   if (!failed() && !state->data_match) fail("the read of pixel %u after its write returned other data", pixel);
+  if (!failed() && state->accesses_between != 0)
+    fail("%d SRAM accesses of other pixels came between the write and the read of pixel %u", state->accesses_between,
+         pixel);
   if (!failed())
     note("the write shadow held the read for %u SRAM cycles, %d SRAM accesses of other pixels between write and "
          "read", holds, state->accesses_between);

@@ -49,165 +49,103 @@ module pg_sram_wrapper
     .q     (clear_done_core)
   );
 
-  // lane queues
-  logic [LANES-1:0]                         request_in_ready;
-  logic [LANES-1:0]                         request_valid;
-  hist_req_t [LANES-1:0]                    request;
-  logic [LANES-1:0]                         request_hazard;
-  logic [LANES-1:0]                         request_take;
-  logic [LANES-1:0]                         rdata_ready;
-  logic [LANES-1:0][RDATA_DEPTH_LOG2:0]     rdata_count;
-  logic [LANES-1:0]                         rdata_valid;
-  logic [35:0]                              rdata;
+  // Open the ports once the request queue has left reset on both sides and
+  // the clear is done, and close them when the clear restarts
+  logic request_in_ready;
+  logic open;
+  logic port_ready;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : queue
-    // Mark a read that directly follows a write of the same pixel, the only
-    // request that the write shadow of the arbiter has to hold.
-    logic        last_write;
-    logic [17:0] last_pixel;
-    logic        hazard;
-
-    assign hazard = !hist_req[lane].write && last_write && last_pixel == hist_req[lane].pixel;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        last_write <= 1'b0;
-        last_pixel <= '0;
-      end else if (hist_req_valid[lane] && hist_req_ready[lane]) begin
-        last_write <= hist_req[lane].write;
-        last_pixel <= hist_req[lane].pixel;
-      end
-    end
-
-    // cross the requests to the SRAM domain
-    logic      queue_valid;
-    logic      queue_hazard;
-    hist_req_t queue_request;
-
-    // Read the queue through an address copy per pair of LUT RAM cells,
-    // because the placer spreads the cells of one queue over the whole
-    // wrapper. The arbiter chooses and muxes straight from the LUT RAM, one
-    // LUT after the copies, and pops the queue when it stages the request.
-    // The bubble after each read then falls in the cycle in which a head
-    // register would refill.
-    pg_async_fifo #(
-      .WIDTH            ($bits(hist_req_t) + 1),
-      .DEPTH_LOG2       (REQUEST_DEPTH_LOG2),
-      .REGISTERED_READ  (1'b1),
-      .READ_GROUP_WIDTH (8)
-    ) request_queue (
-      .wr_clk   (core_clk),
-      .wr_rst_n (core_rst_n),
-      .wr_valid (hist_req_valid[lane] && hist_port_ready[lane]),
-      .wr_ready (request_in_ready[lane]),
-      .wr_data  ({hazard, hist_req[lane]}),
-      .rd_clk   (sram_clk),
-      .rd_rst_n (sram_rst_n),
-      .rd_valid (queue_valid),
-      .rd_ready (request_take[lane]),
-      .rd_data  ({queue_hazard, queue_request}),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .wr_count ()
-      /* verilator lint_on PINCONNECTEMPTY */
-    );
-
-    assign request_valid[lane]  = queue_valid;
-    assign request_hazard[lane] = queue_hazard;
-    assign request[lane]        = queue_request;
-
-    // Carry read data as words, so each queue is a quarter of a pixel wide
-    logic        word_valid;
-    logic [35:0] word;
-
-    pg_async_fifo #(
-      .WIDTH      (36),
-      .DEPTH_LOG2 (RDATA_DEPTH_LOG2)
-    ) rdata_queue (
-      .wr_clk   (sram_clk),
-      .wr_rst_n (sram_rst_n),
-      .wr_valid (rdata_valid[lane]),
-      .wr_ready (rdata_ready[lane]),
-      .wr_data  (rdata),
-      .rd_clk   (core_clk),
-      .rd_rst_n (core_rst_n),
-      .rd_valid (word_valid),
-      .rd_ready (1'b1),
-      .rd_data  (word),
-      .wr_count (rdata_count[lane])
-    );
-
-    // Gather the four words of a pixel, candidate 0 first. The count restarts
-    // while the port is closed, which drops a pixel cut short by a reset.
-    logic [1:0] words;
-    logic       complete;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        words    <= '0;
-        complete <= 1'b0;
-      end else begin
-        complete <= 1'b0;
-        if (!hist_port_ready[lane]) begin
-          words <= '0;
-        end else if (word_valid) begin
-          words    <= words + 2'd1;
-          complete <= words == 2'd3;
-        end
-      end
-    end
-
-    // Shift the words in without a reset, since hist_rdata_valid qualifies them
-    always_ff @(posedge core_clk) begin
-      if (word_valid) hist_rdata[lane] <= {word, hist_rdata[lane][143:36]};
-    end
-
-    assign hist_rdata_valid[lane] = complete && hist_port_ready[lane];
-
-    // Open the port once its request queue has left reset on both sides and
-    // the clear is done, and close it when the clear restarts.
-    logic open;
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) open <= 1'b0;
-      else             open <= clear_done_core && !sram_reset_window && (open || request_in_ready[lane]);
-    end
-
-    // Close the port from the cycle of an SRAM reset command to the end of
-    // its hold. The SRAM reset reaches the queue's core side only through
-    // asynchronous clears, so without this the queue could still take a
-    // request at the reset edge or while the reset net settles.
-    assign hist_port_ready[lane] = open && clear_done_core && !sram_reset_window;
-    assign hist_req_ready[lane]  = request_in_ready[lane] && hist_port_ready[lane];
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) open <= 1'b0;
+    else             open <= clear_done_core && !sram_reset_window && (open || request_in_ready);
   end
 
-  // arbiter
-  logic             load;
-  logic             load_ready;
-  logic             load_turnaround;
-  logic [2:0]       load_lane;
-  hist_req_t        load_request;
+  // Close the ports from the cycle of an SRAM reset command to the end of
+  // its hold. The SRAM reset reaches the queue's core side only through
+  // asynchronous clears, so without this the queue could still take a
+  // request at the reset edge or while the reset net settles.
+  assign port_ready      = open && clear_done_core && !sram_reset_window;
+  assign hist_port_ready = {LANES{port_ready}};
 
-  pg_sram_arbiter #(
-    .RDATA_DEPTH_LOG2 (RDATA_DEPTH_LOG2)
-  ) arbiter (
-    .clk           (sram_clk),
-    .rst_n         (lane_rst_n),
-    .enable        (clear_done),
-    .request_valid (request_valid),
-    .request       (request),
-    .request_hazard(request_hazard),
-    .request_take  (request_take),
-    .rdata_ready   (rdata_ready),
-    .rdata_count   (rdata_count),
-    .rdata_done    (rdata_valid),
-    .load_ready    (load_ready),
+  // take the lanes' requests round robin into one stream
+  logic      stream_valid;
+  logic [2:0] stream_lane;
+  logic      stream_hazard;
+  hist_req_t stream_request;
+
+  pg_sram_arbiter arbiter (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .port_ready     (port_ready),
+    .hist_req_valid (hist_req_valid),
+    .hist_req_ready (hist_req_ready),
+    .hist_req       (hist_req),
+    .stream_valid   (stream_valid),
+    .stream_ready   (request_in_ready),
+    .stream_lane    (stream_lane),
+    .stream_hazard  (stream_hazard),
+    .stream_request (stream_request)
+  );
+
+  // Cross the stream to the SRAM domain. Each pair of LUT RAM cells has its
+  // own copy of the read address, so the read pointer reaches the cells
+  // through flops alone.
+  logic       request_valid;
+  logic [2:0] request_lane;
+  logic       request_hazard;
+  hist_req_t  request;
+  logic       request_take;
+
+  pg_async_fifo #(
+    .WIDTH            ($bits(hist_req_t) + 4),
+    .DEPTH_LOG2       (REQUEST_DEPTH_LOG2),
+    .REGISTERED_READ  (1'b1),
+    .READ_GROUP_WIDTH (8)
+  ) request_queue (
+    .wr_clk   (core_clk),
+    .wr_rst_n (core_rst_n),
+    .wr_valid (stream_valid),
+    .wr_ready (request_in_ready),
+    .wr_data  ({stream_lane, stream_hazard, stream_request}),
+    .rd_clk   (sram_clk),
+    .rd_rst_n (sram_rst_n),
+    .rd_valid (request_valid),
+    .rd_ready (request_take),
+    .rd_data  ({request_lane, request_hazard, request}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_count ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // stage and load one request at a time
+  logic       rdata_ready;
+  logic       load;
+  logic       load_ready;
+  logic       load_turnaround;
+  logic [2:0] load_lane;
+  hist_req_t  load_request;
+
+  pg_sram_issue issue (
+    .clk             (sram_clk),
+    .rst_n           (lane_rst_n),
+    .enable          (clear_done),
+    .rdata_ready     (rdata_ready),
+    .request_valid   (request_valid),
+    .request_lane    (request_lane),
+    .request_hazard  (request_hazard),
+    .request         (request),
+    .request_take    (request_take),
+    .load_ready      (load_ready),
     .load_turnaround (load_turnaround),
-    .load          (load),
-    .load_lane     (load_lane),
-    .load_request  (load_request)
+    .load            (load),
+    .load_lane       (load_lane),
+    .load_request    (load_request)
   );
 
   // controller
+  logic [LANES-1:0] rdata_valid;
+  logic [35:0]      rdata;
+
   pg_sram_controller #(
     .CLEAR_WORDS (CLEAR_WORDS)
   ) controller (
@@ -229,5 +167,69 @@ module pg_sram_wrapper
     .sram_ce_n    (sram_ce_n),
     .sram_we_n    (sram_we_n)
   );
+
+  // gather the four words of a read into one entry
+  logic               entry_valid;
+  logic [2:0]         entry_lane;
+  logic [143:0]       entry_pixel;
+
+  pg_sram_gather gather (
+    .clk         (sram_clk),
+    .rst_n       (lane_rst_n),
+    .word_valid  (rdata_valid),
+    .word        (rdata),
+    .entry_valid (entry_valid),
+    .entry_lane  (entry_lane),
+    .entry_pixel (entry_pixel)
+  );
+
+  // Carry whole pixels back to the core. The queue has no back-pressure
+  // towards the controller, because it is written at most once in four SRAM
+  // cycles and read in every core cycle (see the read-data rate).
+  logic               delivery_valid;
+  logic [2:0]         delivery_lane;
+  logic [143:0]       delivery_pixel;
+
+  pg_async_fifo #(
+    .WIDTH      (147),
+    .DEPTH_LOG2 (RDATA_DEPTH_LOG2)
+  ) rdata_queue (
+    .wr_clk   (sram_clk),
+    .wr_rst_n (sram_rst_n),
+    .wr_valid (entry_valid),
+    .wr_ready (rdata_ready),
+    .wr_data  ({entry_lane, entry_pixel}),
+    .rd_clk   (core_clk),
+    .rd_rst_n (core_rst_n),
+    .rd_valid (delivery_valid),
+    .rd_ready (1'b1),
+    .rd_data  ({delivery_lane, delivery_pixel}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_count ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // Hand each pixel to its lane one cycle later, from registers. The pixel
+  // register has no reset, since hist_rdata_valid qualifies it.
+  logic               returned;
+  logic [2:0]         returned_lane;
+  logic [143:0]       returned_pixel;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) returned <= 1'b0;
+    else             returned <= delivery_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (delivery_valid) begin
+      returned_lane  <= delivery_lane;
+      returned_pixel <= delivery_pixel;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : deliver
+    assign hist_rdata_valid[lane] = returned && returned_lane == 3'(lane) && hist_port_ready[lane];
+    assign hist_rdata[lane]       = returned_pixel;
+  end
 
 endmodule

@@ -138,6 +138,8 @@ module tb_sram_wrapper
     logic [143:0] outstanding_value [$];
     int           outstanding_index [$];
     bit           was_ready;
+    int           cycles_open;
+    bit           taken_since_open;
     bit           pending_read;
     int           pending_index;
 
@@ -262,8 +264,18 @@ module tb_sram_wrapper
           end
         end
 
-        // hold a read while the port is closed, so it goes in the first ready cycle
-        if (hist_req_valid[lane] && hist_req_ready[lane] && !was_ready) first_access[lane] = 1'b1;
+        // Hold a read while the port is closed, so it waits from the first
+        // ready cycle, and note whether it is taken within a cycle per lane
+        if (!hist_port_ready[lane]) begin
+          cycles_open = 0;
+          taken_since_open = 1'b0;
+        end else begin
+          if (hist_req_valid[lane] && hist_req_ready[lane] && !taken_since_open) begin
+            if (cycles_open < LANES) first_access[lane] = 1'b1;
+            taken_since_open = 1'b1;
+          end
+          cycles_open++;
+        end
         if (!hist_port_ready[lane]) begin
           if (!hist_req_valid[lane] && !(was_ready && !hist_port_ready[lane])) begin
             int index;
@@ -302,82 +314,67 @@ module tb_sram_wrapper
     end
   end
 
-  // Check that no read-data queue is written while it cannot take the word,
-  // that every grant names exactly one lane and that every request staged is
-  // taken from a full head register
+  // Check that the read-data queue is never written while it cannot take
+  // the entry, and keep the most entries that its write side has counted
+  int rdata_most = 0;
+
   always @(posedge sram_clk) begin
-    if (dut.arbiter.grant_valid && !$onehot(dut.arbiter.grant)) fail("grant without exactly one lane");
-    if (dut.request_take != '0 && (dut.request_take & dut.request_valid) == '0)
-      fail("request staged from an empty head register");
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (dut.rdata_valid[lane] && !dut.rdata_ready[lane] && dut.lane_rst_n)
-        fail($sformatf("read-data queue of lane %0d written while not ready", lane));
-    end
+    if (dut.lane_rst_n && dut.entry_valid && !dut.rdata_ready)
+      fail($sformatf("read-data queue written while not ready, %0d entries counted", dut.rdata_queue.wr_count));
+    if (dut.lane_rst_n && int'(dut.rdata_queue.wr_count) > rdata_most) rdata_most = int'(dut.rdata_queue.wr_count);
   end
 
-  // Keep each lane's read-data words in flight as the credit rule counts
-  // them, and check the arbiter's read room against them
-  localparam int RDATA_DEPTH = 1 << RDATA_DEPTH_LOG2;
+  // Check every request that enters the stream: at most one a core cycle,
+  // from the lane that the testbench saw accepted, and a hazard mark exactly
+  // on a read of the pixel that the request before it wrote
+  bit          stream_last_write = 1'b0;
+  logic [17:0] stream_last_pixel;
 
-  int words_in_flight [LANES];
-  bit rdata_done_late [LANES];
-
-  always @(posedge sram_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!dut.lane_rst_n) begin
-        words_in_flight[lane] = 0;
-        rdata_done_late[lane] = 1'b0;
-      end else begin
-        if ($signed(dut.arbiter.read_room[lane]) != RDATA_DEPTH - 4 - words_in_flight[lane])
-          fail($sformatf("lane %0d: read room %0d with %0d words in flight", lane,
-                         $signed(dut.arbiter.read_room[lane]), words_in_flight[lane]));
-        if (dut.arbiter.request_pop[lane] && !dut.load_request.write) words_in_flight[lane] += 4;
-        if (rdata_done_late[lane]) words_in_flight[lane]--;
-        rdata_done_late[lane] = dut.rdata_valid[lane];
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stream_last_write = 1'b0;
+    end else begin
+      if ($countones(hist_req_valid & hist_req_ready) > 1) fail("more than one request taken in a core cycle");
+      if (dut.stream_valid && dut.request_in_ready) begin
+        bit expected;
+        expected = !dut.stream_request.write && stream_last_write && stream_last_pixel == dut.stream_request.pixel;
+        if (dut.stream_hazard !== expected)
+          fail($sformatf("lane %0d: hazard mark %b on pixel %0d (write %b), expected %b", dut.stream_lane,
+                         dut.stream_hazard, dut.stream_request.pixel, dut.stream_request.write, expected));
+        stream_last_write = dut.stream_request.write;
+        stream_last_pixel = dut.stream_request.pixel;
       end
     end
   end
 
-  // Count reads held by the write shadow and by read-data credit, and the
-  // idle cycles that the controller leaves at a read-write turnaround
+  // Count the cycles in which the write shadow holds the marked read at the
+  // queue head, and the idle cycles that the controller leaves at a
+  // read-write turnaround
   longint shadow_holds;
-  longint credit_holds;
   longint held_cycles;
   longint turnaround_cycles;
   longint grants [LANES];
 
   always @(posedge sram_clk) begin
     bit held;
-    held = 1'b0;
-    if (measuring && dut.controller.turnaround) turnaround_cycles++;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (dut.request_valid[lane] && !dut.request[lane].write) begin
-        if (dut.arbiter.shadow[lane] != 0 && dut.request_hazard[lane]) begin
-          shadow_holds++;
-          held = 1'b1;
-        end
-        if (dut.arbiter.rdata_count_late[lane] + words_in_flight[lane] > RDATA_DEPTH - 4) begin
-          credit_holds++;
-          held = 1'b1;
-        end
-      end
-      if (measuring && dut.arbiter.request_pop[lane]) grants[lane]++;
-    end
+    held = dut.request_valid && dut.request_hazard && !dut.request.write && dut.issue.shadow != 0;
+    if (held) shadow_holds++;
     if (measuring && held) held_cycles++;
+    if (measuring && dut.controller.turnaround) turnaround_cycles++;
+    if (measuring && dut.load) grants[dut.load_lane]++;
   end
 
-  // measure bus use while requests wait in a queue or a head register
-  longint           waiting_cycles;
-  longint           busy_cycles;
-  bit               measuring = 1'b0;
-  logic [LANES-1:0] waiting;
+  // Measure bus use while requests wait in the SRAM domain, at the queue
+  // head, behind it or in the staging register
+  longint waiting_cycles;
+  longint busy_cycles;
+  bit     measuring = 1'b0;
+  logic   waiting;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : queued
-    assign waiting[lane] = dut.request_valid[lane] || dut.queue[lane].queue_valid;
-  end
+  assign waiting = dut.issue.staged || dut.request_queue.rd_gray != dut.request_queue.wr_gray_sync;
 
   always @(posedge sram_clk) begin
-    if (measuring && |waiting) begin
+    if (measuring && waiting) begin
       waiting_cycles++;
       if (!pad_ce_n) busy_cycles++;
     end
@@ -401,10 +398,22 @@ module tb_sram_wrapper
     repeat (200) @(posedge core_clk);
   endtask
 
+  // count the requests taken in the first cycle of every opening of the ports
+  int first_taken = 0;
+  bit ports_were_ready = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (hist_port_ready[0] && !ports_were_ready) first_taken = $countones(hist_req_valid & hist_req_ready);
+    ports_were_ready = hist_port_ready[0];
+  end
+
+  // The first ready cycle takes one lane's request, and every lane that
+  // held a request through the reset is taken within a cycle per lane
   task automatic check_first_access(input string label);
-    repeat (4) @(posedge core_clk);
+    repeat (LANES + 2) @(posedge core_clk);
+    if (first_taken != 1) fail($sformatf("%0d requests taken in the first ready cycle after %s", first_taken, label));
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!first_access[lane]) fail($sformatf("lane %0d: no request in the first ready cycle after %s", lane, label));
+      if (!first_access[lane]) fail($sformatf("lane %0d: request not taken within %0d cycles after %s", lane, LANES, label));
       first_access[lane] = 1'b0;
     end
   endtask
@@ -422,7 +431,7 @@ module tb_sram_wrapper
     real utilization;
     void'($urandom(SEED));
     sram.scramble(SEED);
-    $display("tb_sram_wrapper: clear of %0d words, read-data queues of %0d words", CLEAR_WORDS, 1 << RDATA_DEPTH_LOG2);
+    $display("tb_sram_wrapper: clear of %0d words, read-data queue of %0d pixels", CLEAR_WORDS, 1 << RDATA_DEPTH_LOG2);
 
     // power-up clear over a scrambled array
     #(100ns);
@@ -513,9 +522,15 @@ module tb_sram_wrapper
     drain();
     $display("tb_sram_wrapper: after the core reset, %0d reads checked", total_checked() - checked_before);
 
-    // SRAM reset in mid-traffic
-    mode = 1;
+    // Reset the SRAM at saturation, while the request queue is full and a
+    // request waits in the stage ahead of it, which must drop it
+    mode = 2;
     run_traffic(TRAFFIC / 4);
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (!dut.arbiter.staged || dut.request_in_ready);
+    mode = 1;
     for (int lane = 0; lane < LANES; lane++) sram_reset_seen[lane] = 1'b1;
     sram_reset_request = 1'b1;
     repeat (5) @(posedge sram_clk);
@@ -529,10 +544,9 @@ module tb_sram_wrapper
     $display("tb_sram_wrapper: after the SRAM reset, %0d reads checked", total_checked() - checked_before);
 
     // report
-    $display("tb_sram_wrapper: %0d cycles of reads held by the write shadow, %0d by read-data credit",
-             shadow_holds, credit_holds);
+    $display("tb_sram_wrapper: %0d cycles of reads held by the write shadow, at most %0d read-data entries counted",
+             shadow_holds, rdata_most);
     if (shadow_holds == 0) fail("no read met the write shadow");
-    if (RDATA_DEPTH_LOG2 < 3 && credit_holds == 0) fail("read-data credit never held a read");
     errors += sram.errors;
     if (total_checked() == 0) fail("no read was checked");
     $display("tb_sram_wrapper: SRAM model saw %0d reads and %0d writes", sram.reads, sram.writes);

@@ -196,6 +196,20 @@ module tb_sram_xcheck;
     end
   endtask
 
+  // Offer a request on each lane of the mask and hold it until that lane is
+  // taken, since the wrapper takes one request a core cycle
+  task automatic offer(input logic [LANES-1:0] lanes);
+    logic [LANES-1:0] left;
+    left = lanes;
+    hist_req_valid = left;
+    while (left != '0) begin
+      @(posedge core_clk);
+      left = left & ~(hist_req_ready & hist_req_valid);
+      #1;
+      hist_req_valid = left;
+    end
+  endtask
+
   // Assert the SRAM reset at SRAM edge P + offset of a pixel loaded at edge
   // P, or half a cycle after it, check the pins at once and at every edge
   // of the reset, and wait for the clear that follows
@@ -212,15 +226,13 @@ module tb_sram_xcheck;
     half = between ? " and a half" : "";
     label = $sformatf("%s, reset at P + %0d%s", label, offset, half);
 
-    // queue one or two requests
+    // queue one request, or two back to back in the stream
     @(posedge core_clk);
     #1;
-    hist_req_valid = scenario == 0 ? 8'h01 : 8'h03;
     hist_req[0] = {scenario != 1, 18'(40 + 2 * offset), {4{36'(offset)}}};
     hist_req[1] = {scenario == 1, 18'(41 + 2 * offset), {4{36'(offset + 100)}}};
-    do @(posedge core_clk); while ((hist_req_ready & hist_req_valid) != hist_req_valid);
-    #1;
-    hist_req_valid = '0;
+    offer(8'h01);
+    if (scenario != 0) offer(8'h02);
 
     // find the cycle before the first load and count edges from it
     do begin
@@ -258,30 +270,23 @@ module tb_sram_xcheck;
     $display("tb_sram_xcheck: ports ready");
 
     // write and read one pixel on every lane
-    hist_req_valid = '1;
     for (int lane = 0; lane < LANES; lane++) hist_req[lane] = {1'b1, 18'(lane), {144{1'b1}}};
-    @(posedge core_clk);
-    while (hist_req_ready != '1) @(posedge core_clk);
+    offer('1);
     for (int lane = 0; lane < LANES; lane++) hist_req[lane] = {1'b0, 18'(lane), 144'd0};
-    @(posedge core_clk);
-    while (hist_req_ready != '1) @(posedge core_clk);
-    hist_req_valid = '0;
+    offer('1);
     repeat (60) @(posedge core_clk);
 
     // Alternate reads and writes across the lanes, so the round robin turns
     // the bus around at almost every pixel
     $display("tb_sram_xcheck: reads and writes alternating across the lanes");
     for (int k = 0; k < 8; k++) begin
-      hist_req_valid = '1;
       for (int lane = 0; lane < LANES; lane++) begin
         logic write;
         write = (lane + k) % 2 == 0;
         hist_req[lane] = {write, 18'(8 * k + lane + 16), {4{36'(lane * 256 + k)}}};
       end
-      @(posedge core_clk);
-      while (hist_req_ready != '1) @(posedge core_clk);
+      offer('1);
     end
-    hist_req_valid = '0;
     repeat (60) @(posedge core_clk);
     $display("tb_sram_xcheck: %0d turnarounds at the SRAM, %0d cycles with both sides on the data pins",
              turnarounds, contention_cycles);
