@@ -3,14 +3,24 @@ SRAM wrapper
 
 The history of every pixel lives in one external 1M x 36 synchronous SRAM
 of the pipelined NoBL kind. ``pg_sram_wrapper`` maps the eight history
-ports of ``pg_gate`` onto it. Each lane has its own request queue into the
-SRAM domain and its own read-data queue back, a round-robin arbiter grants
-whole pixels, and a controller drives the SRAM bus through the I/O registers
-of ``pg_sram_io``. The SRAM domain runs at 133.33 MHz, and the bus carries
-one word every cycle, with one idle cycle where a read and a write meet. It
-can therefore serve 33.3 million pixel accesses a second without a
-turnaround and 26.7 million when every pixel turns the bus around, against
-the 4.6 million that the heads need.
+ports of ``pg_gate`` onto it. In the core domain a round-robin arbiter takes
+the lanes' requests, one per core cycle, into one request stream, which
+crosses to the SRAM domain through one request queue. There the requests
+are staged and loaded one at a time into a controller that drives the SRAM
+bus through the I/O registers of ``pg_sram_io``. The four words of every
+read are gathered into one entry and return through one read-data queue,
+and the core side hands each pixel to its lane. The SRAM domain runs at
+133.33 MHz, and the bus carries one word every cycle, with one idle cycle
+where a read and a write meet. It can therefore serve 33.3 million pixel
+accesses a second without a turnaround and 26.7 million when every pixel
+turns the bus around, against the 4.6 million that the heads need.
+
+The SRAM domain holds only the read side of the request queue, the staging
+register with its write shadow, the controller, the read gather and the
+write side of the read-data queue. Everything that sees all eight lanes is
+in the core domain, where a cycle is 20 ns long, so the SRAM domain is
+small enough to be placed as one compact block beside the middle of the
+SRAM pins (see Placement).
 
 Ports
 -----
@@ -53,8 +63,8 @@ Ports
      - out
      - 8
      - core
-     - both queues out of reset, the history clear done and
-       ``sram_reset_window`` low
+     - the request queue out of reset on both sides, the history clear done
+       and ``sram_reset_window`` low, the same for every lane
    * - ``sram_a``, ``sram_ce_n``, ``sram_we_n``
      - out
      - 20, 1, 1
@@ -97,85 +107,59 @@ depths.
      - the ``sram_clk_out``, ``sram_a``, ``sram_dq``, ``sram_ce_n`` and
        ``sram_we_n`` pins of ``pg_top``
 
-Queues
-------
+Request stream
+--------------
 
-A lane writes its requests into its request queue, a ``pg_async_fifo`` of
-16 entries that carries the 163-bit request and one hazard mark (see
-Ordering). ``hist_req_ready`` is the queue's ready gated by
-``hist_port_ready``, so no request is taken while the port is down.
+The arbiter (``pg_sram_arbiter``, core domain) grants one lane at a time and
+raises ``hist_req_ready`` of that lane alone. The ready is formed from flops
+only: the grant register, the port's open flag and the stage's state and the
+request queue's registered ready. A lane whose request is taken is moved to
+the back of the round robin, and the next grant is picked in the same cycle
+from the lanes that ask, starting above the lane just taken. The taken lane
+stays in the pool, so a lane that asks alone is taken in every core cycle.
+A grant stays on its lane until the lane's request is taken, and is picked
+again if that lane stops asking.
 
-The request queue uses the registered read of ``pg_async_fifo``
-(``REGISTERED_READ``), with one copy of the read address for each pair of
-its 41 LUT RAM cells (``READ_GROUP_WIDTH`` of 8, 21 copies). The placer
-spreads the cells of one queue over most of the wrapper's area, so any net
-that reaches all of them is long. The copies leave only flop-to-flop wires
-from the read pointer to the cells, and every request bit leaves its cell
-one LUT after a flop. One copy per cell (41 copies) was tried first, and the
-pointer's wires to its 41 copies were still too long in the whole design
-(see the run record).
-The arbiter reads the queue's output directly and pops the queue when it
-stages the request. A lane therefore holds up to 16 requests in its queue,
-and one more can wait in the staging register. The queue shows no word in
-the cycle after each read, which never delays a request here (see Arbiter).
+The taken request goes into a stage register of 163 bits with its lane
+number, and the stage enters the request queue in the next cycle. The
+stage takes a new request in every cycle in which it is empty or is written
+into the queue, so the core side can form one request per core cycle
+(50 million a second), half as many again as the SRAM side can serve. When
+the queue is full, the stage holds its request and no lane is ready. The
+stage is emptied when the ports close, so a request taken in the cycle
+before an SRAM reset request is lost with every other request in flight.
 
-Block storage would also take the read pointer off the long wires, but
-``pg_async_fifo`` uses block RAM only from 64 entries up. Each request queue
-would then take five ``DP16KD`` of 36 bits, 40 EBR for the eight queues
-against the specification's estimate of 8 EBR for the whole wrapper, and a
-lane could hold 64 requests instead of 16, which would make a read wait
-four times as long at saturation. The registered read keeps the depth, the
-latency figures below and the EBR count, and costs 672 flops.
+The request queue is a ``pg_async_fifo`` of 16 entries of 167 bits: the
+request, its hazard mark (see Ordering) and its lane. It uses the
+registered read (``REGISTERED_READ``), with one copy of the read address
+for each pair of its 42 LUT RAM cells (``READ_GROUP_WIDTH`` of 8, 21 copies
+of 4 flops), so the read pointer reaches the cells through flops alone and
+every request bit leaves its cell one LUT after a flop. The queue shows no
+word in the cycle after each read, which never delays a request, because
+the staging register takes at most one request in four cycles.
 
-Read data comes back one 36-bit word at a time through the lane's read-data
-queue, a ``pg_async_fifo`` of 16 words (four pixels). The core side takes
-every word at once, shifts the four words of a pixel into ``hist_rdata``
-with candidate 0 in bits 35 to 0, and raises ``hist_rdata_valid`` for one
-cycle. It raises it only while ``hist_port_ready`` is high, and it restarts
-the word count while the port is down, so a pixel cut short by a reset is
-never delivered. Both queues keep their storage in LUT RAM.
+Issue
+-----
 
-Arbiter
--------
+``pg_sram_issue`` (SRAM domain) takes the request at the queue head into
+the staging register and hands it to the controller when the current pixel
+is in its last word. The staging register follows the queue's output in
+every cycle in which it is open, so its 166 flops are enabled from flops
+alone, and a staged flag marks the cycle in which a request is taken. The
+register is open unless it holds a request, and it stays closed for two
+cycles after a load, or three after a load that the controller delays by a
+turnaround cycle, because the controller takes words 0 to 2 of the loaded
+request straight from it. The queue is popped at the take.
 
-Every SRAM cycle the arbiter registers which lanes have an eligible request
-at the head of their queue. A write is always eligible. A read is eligible unless
-the write shadow or the read credit holds it (see below). From these flags
-the arbiter grants one lane, starting after the lane that it granted last,
-stages the granted request in a register one cycle later, and hands it to
-the controller when the current pixel is in its last word. The queue is
-popped at the staging, and the write shadow and the read room count the
-request at the load. The controller issues the four words of a
-pixel in four cycles, so one pixel is loaded every four cycles, or five
-where the bus turns around (see Controller and bus cycle), and the bus
-stays busy for as long as an eligible request waits. The cycle after a load
-is never used for a grant, because its flags were registered before the
-write shadow and the read room counted that load. After a load that the
-controller delays by a turnaround cycle, the cycle after that is skipped
-too, so the next request is staged one cycle later and the staging register
-still holds the loaded request until its third word has left.
-
-The eligibility, the pick and the request mux see flops (write shadow,
-read room, late read-data counts) and the queues' outputs, each one LUT
-after an address copy. Only the arbiter pops a queue, and a grant goes only
-to a lane whose queue shows a request, so the request cannot leave between
-grant and staging. Each 16-bit column group of the request mux has its own
-copy of the grant, 88 flops in all, because the mux LUTs lie wherever the
-queues' cells lie. A copy takes the pick in every cycle without a grant, so
-it equals the grant whenever the grant is valid.
-
-Popping at the staging keeps the bus as busy as a lane alone can make it.
-Loads come at least four cycles apart, and a request needs three edges from
-the queue's output to its load (eligibility, grant, staging). A request
-staged at edge S is loaded at P, one cycle later at the earliest. The queue
-is read at S, its address copies follow at S + 1, and it shows the next
-request from S + 1, so the eligibility registered at P + 1 sees it and can
-lead to a load at P + 4, the next load slot, even when its lane is the only
-one waiting. The bubble of the registered read is the cycle between S and
-S + 1, which no grant can use. If the queue were popped only at the load,
-a lone lane would be loaded every five cycles. The heads need far less than
-one pixel in four cycles, 4.6 million pixel accesses a second over eight
-lanes, or one request per lane in about 230 SRAM cycles.
+A request is taken when the register is open, the queue shows a request,
+the history clear is done, the read-data queue's write side is ready, and
+the request is not a marked read in the write shadow (see Ordering). It is
+loaded at the first load slot after that. A request taken at edge S is
+loaded at edge S + 1 at the earliest, and the next request can be taken
+three cycles after that load, so a pixel is loaded every four cycles, or
+five where the bus turns around, and the bus stays busy for as long as a
+request waits. The read-data queue's write side is not ready only until
+both sides of that queue have left a reset (see Read-data queue).
 
 Controller and bus cycle
 ------------------------
@@ -185,17 +169,17 @@ The controller turns a pixel request into four word accesses at addresses
 and for a write it drives data word k two cycles after address word k,
 because the SRAM takes write data two clock edges after its address. The
 controller has no command register for the pixel and its data. It takes the
-pixel and write words 0 to 2 straight from the arbiter's staging register,
-and word 3 and its pixel from a copy of the staging register taken every
-cycle, because the arbiter restages three cycles after a load at the
-earliest (four after a load with a turnaround cycle). The load strobe then
-reaches only a few control flops, and none of the registers beside the
-pins. The clear write flag, which enables the
-address and data registers, is a register cleared with the last clear
-write, so no count compare sits in front of those enables. A read
-word is taken in the input register three cycles after its address left
-the output register, as the timing budget below requires, and the controller
-follows every read word with a tag of its lane until then.
+pixel and write words 0 to 2 straight from the staging register, and word 3
+and its pixel from a copy of the staging register taken every cycle,
+because the staging register takes a new request three cycles after a load
+at the earliest (four after a load with a turnaround cycle). The load strobe
+then reaches only a few control flops, and none of the registers beside the
+pins. The clear write flag, which enables the address and data registers,
+is a register cleared with the last clear write, so no count compare sits
+in front of those enables. A read word is taken in the input register three
+cycles after its address left the output register, as the timing budget
+below requires, and the controller follows every read word with a tag of
+its lane until then.
 
 A pixel whose direction differs from that of the pixel before it, when that
 pixel's last word left in the cycle before the load, is issued one cycle
@@ -220,73 +204,91 @@ apart (see Bus turnaround below). The edges below then move one cycle later.
    * - P + 5
      - read data of word 0 in the input register
    * - P + 7
-     - read word 0 written into the read-data queue
-   * - P + 10
-     - read word 3 written, so the core sees the pixel after the queue's
-       synchronizer
+     - read word 0 in the gather register
+   * - P + 11
+     - the gathered pixel written into the read-data queue, which the core
+       sees after the queue's synchronizer
 
 The testbench measures the read latency that a lane sees, from the edge
-that accepts its request to ``hist_rdata_valid``, as 11 to 40 core cycles
-(mean 13.9) with the bus about half busy. Under saturation, all eight lanes
-hold 16 requests each, and a read then waits for up to 128 pixels ahead of
-it (measured 208 to 217 core cycles).
-In operation the bus is 14% busy.
+that accepts its request to ``hist_rdata_valid``, as 10 to 25 core cycles
+(mean 11.4) with the bus about half busy. Under saturation the request
+queue and the stage hold 17 requests, and a read waits 31 to 36 core cycles
+(mean 33.4). In operation the bus is 14% busy.
 
 The turnaround cycle costs at most one cycle in five. In the worst order,
 where every pixel reverses the direction of the one before it, four of every
 five cycles carry a word, which is the 80% that the bus must stay busy while
-requests wait. With the mix of the saturation test (half reads, in random
-order across the lanes) the bus is 92.4% busy.
+requests wait. With the mix of the saturation test (half reads, taken round
+robin from eight lanes) the bus is 88.8% busy.
 
 Ordering
 --------
 
-The requests of one lane pass through one queue and are loaded in queue
-order, the SRAM executes them in that order, and their read data returns
-through the lane's own read-data queue, so every lane sees its reads in
-request order and every read sees all earlier writes of its lane. Lanes own
-disjoint pixels, so the arbiter keeps no order between lanes.
+The requests of one lane are taken in the lane's order, and the stream, the
+request queue and the controller keep the order of the stream. Each read
+returns through the one read-data queue in load order, so every lane sees
+its reads in request order and every read sees all earlier writes of its
+lane. Lanes own disjoint pixels, so no order between lanes is needed.
 
 A read can still overtake a write inside the SRAM. The write of pixel p
 loaded at edge P takes its last data word at the SRAM edge after P + 7
 (P + 8 if a turnaround cycle came before it), while a read of p loaded four
 cycles later would present its first address at P + 6. The wrapper
-therefore holds such a read. When the core side
-writes a read into the request queue directly after a write of the same
-pixel, it sets the request's hazard mark. In the SRAM domain a marked read
-is not eligible for three cycles after its lane's last write was loaded,
-and with the grant and staging cycles it is loaded at P + 7 at the
-earliest. Its first address then reaches the SRAM at P + 9 at the earliest,
-after the last write data word. Only a read that directly follows the write needs the
-mark, because loads come at least four cycles apart, so any earlier write
-of the lane was loaded at least eight cycles before the read. The wrapper
-never relies on the SRAM forwarding a pending late write to a read.
+therefore holds such a read. The arbiter marks a read whose request comes
+directly after a write of the same pixel in the stream. It forms the mark
+as the stage enters the request queue, by comparing the staged read with
+the last request written into the queue, so a write that is still in the
+stage when its read is taken is never missed. In the SRAM domain a marked
+read is not taken while the write shadow runs, which is five cycles after
+a write was loaded. It is therefore taken six cycles after the write at
+the earliest and loaded at P + 7, and its first address reaches the SRAM at
+P + 9, after the last write data word. Only a read directly behind the write
+in the stream needs the mark, because loads come at least four cycles
+apart, so a write with any other request between it and the read was loaded
+at least eight cycles before the read. A shadow of four cycles fails in the
+testbench. The wrapper never relies on the SRAM forwarding a pending late
+write to a read.
 
-Read-data credit
-----------------
+A lane's write and its next read of the same pixel are taken one core cycle
+apart when no other lane asks in between. When another lane's request comes
+between them, the read is not marked and is not held, as the rule above
+allows.
 
-The read-data queue has no back-pressure towards the controller, so the
-arbiter makes sure it cannot overflow. It counts, for every lane, the words
-in flight (four for each read loaded, less one for each word written into
-the queue) and adds the queue's write-side count, which is never below the
-number of words held. Both figures are taken a cycle late to keep the
-queue's pointer logic off the arbiter's path, and the words written are
-released a cycle late too, so the sum never falls below the words held and
-coming. A read is eligible only while this sum is at most 12, so the 16
-words of the queue always have room for it, whatever the lane does.
+Read-data queue
+---------------
 
-The arbiter keeps the words in flight as the room left for a read
-(``read_room``, 12 less the words in flight, which starts at 12 and can fall
-to -4), so the eligibility compares the late count with the room and needs
-no adder. The decision is the same as that of the sum, because the sum never
-exceeds 16. The testbench counts the words in flight itself and checks the
-room against them in every cycle.
+The gather (``pg_sram_gather``, SRAM domain) shifts the four words of a
+read into a 144-bit register with candidate 0 in bits 35 to 0, and writes
+the pixel with its lane number into the read-data queue, a
+``pg_async_fifo`` of 16 entries of 147 bits in 37 LUT RAM cells. The core
+side reads an entry at every core edge at which one is visible, registers
+it, and raises ``hist_rdata_valid`` of its lane for one cycle while
+``hist_port_ready`` is high. The 144 bits of ``hist_rdata`` are the same
+register for every lane. The lanes never refuse read data, so the queue has
+no back-pressure towards the controller, and it needs none:
 
-A lane keeps at most four reads outstanding, 16 words, so the credit holds
-a conforming lane only for the cycles in which the queue's write side has
-not yet seen words that the core side took. The full-depth testbench
-measured no such hold. The testbench's credit configuration shrinks the
-queue to four words to exercise the hold.
+* The SRAM side writes at most one entry in four SRAM cycles (30 ns),
+  because a read takes four bus cycles. That is at most 33.3 million
+  entries a second.
+* The core side takes an entry at every core edge (20 ns), 50 million a
+  second, and nothing holds it back.
+* The write side counts an entry from its write until the read pointer that
+  frees it has come back. The write pointer reaches the core side within
+  three core cycles (60 ns, two synchronizer flops and up to one cycle of
+  phase), the entry is read at that edge, and the read pointer comes back
+  through two SRAM flops and the registered ready within four SRAM cycles
+  (30 ns). In those 90 ns at most four entries are written.
+
+The write side therefore never counts more than four of the 16 entries,
+and its ready, which is high while there is room for one more entry, never
+falls in operation. The per-lane read credit of the earlier design is not
+needed, because no lane's data can wait behind another lane's. The
+testbench fails any write into the queue while its ready is low and reports
+the most entries that the write side counted, 3 in both configurations.
+The SRAM side also takes no request while the ready is low, which happens
+only until both sides of the queue have left a reset. The testbench's
+shallow configuration shrinks the queue to four entries and passes as well.
+
 
 History clear
 -------------
@@ -295,28 +297,28 @@ After power-up and after every SRAM-domain reset, the controller writes zero
 to all 1,048,576 words, one word a cycle, and waits four more cycles for the
 last write data to leave. The clear takes 1,048,580 cycles (7.86 ms), and
 every port stays not ready until it is done. ``hist_port_ready`` then rises
-through a two-flop synchronizer in the core domain, once the lane's request
-queue is out of reset on both sides. The testbench measures 7,864.4 us from
+through a two-flop synchronizer in the core domain, once the request queue
+is out of reset on both sides. It is one flag for all eight lanes. The testbench measures 7,864.4 us from
 the release of the SRAM reset to the last port ready.
 
 Resets
 ------
 
 The wrapper has one reset per domain. ``sram_rst_n`` resets the whole SRAM
-side. The lane-facing part of the SRAM side (arbiter, read
-tags and credits) also takes the core reset, through a synchronizer in the
-SRAM domain, and both resets clear every queue on both sides through the
-reset handshake of ``pg_async_fifo``.
+side. The lane-facing part of the SRAM side (issue, gather and read tags)
+also takes the core reset, through a synchronizer in the SRAM domain, and
+both resets clear both queues on both sides through the reset handshake of
+``pg_async_fifo``.
 
-Only control flops take a reset. The data registers (staged request and
-its copy for the last word, address, write and read words, and the gathered
-pixel on ``hist_rdata``) have none, because a valid flag, a strobe or a read
-tag qualifies each of them. Neither have the queues' address copies, which
-follow the cleared pointer, nor the grant copies, which follow the pick
-while no grant is valid. In the SRAM domain this leaves 1,123 flops without
-a reset (363 data flops, 672 address copies and 88 grant copies), and 1,152
-in the core domain. ``hist_rdata`` is therefore undefined until the
-first pixel arrives.
+Only control flops take a reset. The data registers (the arbiter's stage,
+the staging register and its copy for the last word, address, write and
+read words, the gathered pixel and the pixel on ``hist_rdata``) have none,
+because a valid flag, a strobe or a read tag qualifies each of them.
+Neither have the request queue's address copies, which follow the cleared
+pointer. In the SRAM domain this leaves 594 flops without a reset (510 data
+flops and 84 address copies) and 150 with one, and 328 without a reset in
+the core domain (synthesized netlist). ``hist_rdata`` is therefore
+undefined until the first pixel arrives.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -410,12 +412,12 @@ take C from ``domain_reset_req[1]`` of ``pg_top``. The unit testbench of
 the wrapper asserts its SRAM reset with no command cycle and drives the
 window with its own reset request.
 
-Note that a core reset forgets the hazard mark of the last write. A read
-that follows, after the reset, a write loaded before it still comes late
-enough, because it is loaded at least 15 SRAM cycles after that write: two
-core cycles of the shortest core reset, two of the port's synchronizer and
-five SRAM cycles of queue crossing, eligibility, grant and staging, against
-the six cycles that the write shadow needs.
+Note that a core reset forgets the last request that the hazard mark
+compares with. A read that follows, after the reset, a write loaded before
+it still comes late enough, because it is loaded more than 20 SRAM cycles
+after that write: two core cycles of the shortest core reset and seven
+before the port opens again, against the seven cycles after which a marked
+read may be loaded.
 
 Clock crossings
 ---------------
@@ -429,30 +431,81 @@ crossed.
 nextpnr reports the worst routed path of each direction, which bounds every
 crossing of that direction.
 
-.. list-table:: Crossings, routed delays of out-of-context run 20 (seed 1)
+.. list-table:: Crossings, routed delays of out-of-context run 22 (seed 1)
    :header-rows: 1
 
    * - Crossing
      - Kind
      - Routed delay
-   * - write pointers of the eight request queues, core to SRAM
+   * - write pointer of the request queue, core to SRAM
      - Gray pointer, two flops
-     - 1.14 ns (worst of its direction)
-   * - read pointers of the eight request queues, SRAM to core
+     - 0.96 ns (worst of its direction)
+   * - read pointer of the request queue, SRAM to core
      - Gray pointer, two flops
-     - 1.46 ns (worst of its direction)
-   * - read pointers of the eight read-data queues, core to SRAM
+     - 1.02 ns (worst of its direction)
+   * - read pointer of the read-data queue, core to SRAM
      - Gray pointer, two flops
-     - 1.14 ns (worst of its direction)
-   * - write pointers of the eight read-data queues, SRAM to core
+     - 0.96 ns (worst of its direction)
+   * - write pointer of the read-data queue, SRAM to core
      - Gray pointer, two flops
-     - 1.46 ns (worst of its direction)
+     - 1.02 ns (worst of its direction)
    * - clear done, SRAM to core
      - level that changes once per clear, ``pg_sync``
-     - 1.46 ns (worst of its direction)
+     - 1.02 ns (worst of its direction)
    * - core reset into the SRAM side
      - ``pg_reset_sync``, asynchronous assertion
      - not a timed path
+
+Placement
+---------
+
+The SRAM domain of the wrapper is small and has few wires to the rest of
+the design: the request queue's write data and write pointer, the read-data
+queue's read data and read pointer, and the synchronized flags. Its cells
+can therefore be held in one box beside the middle of the SRAM data pins.
+``scripts/floorplan.py`` creates the box ``sram_box`` from x = 56 to 91 and
+y = 2 to 9, the eight logic rows between the top I/O row and the first
+block RAM row (y = 10), and constrains every wrapper cell that belongs to
+the SRAM domain to it. A flop belongs to the domain of its clock, a LUT or
+carry cell to the SRAM domain if every flop and LUT RAM write port that it
+reaches through combinational cells is clocked by ``sram_clk``, and a LUT
+RAM cell if it is written or read in the SRAM domain. The script takes the
+SRAM clock net from the controller's flops and prints what it constrained.
+``scripts/domain_cells.py`` applies the same rules to a synthesized netlist
+and prints the counts.
+
+.. list-table:: SRAM-domain cells of the wrapper (synthesized netlist)
+   :header-rows: 1
+
+   * - Cell
+     - Per-lane queues
+     - One stream
+   * - ``TRELLIS_DPR16X4`` (LUT RAM)
+     - 400
+     - 79
+   * - ``TRELLIS_FF``
+     - 1,739
+     - 744
+   * - ``LUT4``
+     - 1,494
+     - 239
+   * - ``CCU2C``
+     - 123
+     - 17
+
+The box has 36 x 8 = 288 logic tiles. A LUT RAM cell takes three of the four
+slices of a tile, so if every LUT RAM cell and every eight flops take a tile
+of their own, the SRAM domain fills 79 + 93 = 172 tiles, 60% of the box. The
+LUTs and carry cells (273 LUT positions) fit in the tiles that the flops
+already use. The earlier design had 400 LUT RAM cells and 1,739 flops in
+its SRAM domain, at least 617 tiles by the same count, spread over the
+request queues of eight lanes.
+
+Regions stay off by default (``PNR_PREPACK`` in ``mk/fpga.mk``), and the
+whole design has not been routed with this box. ``make sram-ooc-region``
+times the wrapper alone with the box: on seed 1 it reaches 230.68 MHz on
+the SRAM clock and 203.96 MHz on the core clock, against 201.82 and
+178.76 MHz without it.
 
 I/O cells
 ---------

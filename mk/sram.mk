@@ -34,6 +34,14 @@ SRAM_SEED ?= 1
 sram-ooc:
 	@scripts/ooc.sh -s $(SRAM_SEED) -c core_clk=67 -c sram_clk=178 pg_sram_wrapper 178 $(SRAM_RTL)
 
+# Time the wrapper alone with its SRAM-domain cells held in the SRAM box of
+# scripts/floorplan.py, in a build folder of its own
+.PHONY: sram-ooc-region
+
+sram-ooc-region:
+	@BUILD=$(BUILD)/sram/region FLOORPLAN_TOP=pg_sram_wrapper scripts/ooc.sh -s $(SRAM_SEED) -p scripts/floorplan.py \
+	  -c core_clk=67 -c sram_clk=178 pg_sram_wrapper 178 $(SRAM_RTL)
+
 # run one testbench configuration: name, parameters, sources
 define sram_run
 	@mkdir -p $(SRAM_BUILD)/$(1)

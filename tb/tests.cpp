@@ -1220,7 +1220,6 @@ Task pm_lost_halo_wait(Bench &b) {
   uint64_t refused = b.gate->refused_shots;
   if (refused == 0) fail("lane 3 refused no SHOT before head 1 was lost");
   co_await b.wait_time(10 * fs_per_us);
-  state->alone = true;
   state->hold = false;
   Femto released = b.now();
   b.ethernet->excuse_latency(held_from, released);
