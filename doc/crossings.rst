@@ -46,14 +46,16 @@ Crossing list
      - core, head h
      - two-flop on quasi-static fields, written only while every head is lost
      - 4
-   * - Lane request queue (164 bits, 16 entries)
+   * - History request queue (167 bits, 16 entries): request, hazard mark
+       and lane of the one request stream
      - core, sram
      - Gray-pointer FIFO
-     - 8
-   * - Lane read-data queue (36 bits, 16 entries)
+     - 1
+   * - History read-data queue (147 bits, 16 entries): gathered pixel and
+       lane
      - sram, core
      - Gray-pointer FIFO
-     - 8
+     - 1
    * - History clear done
      - sram, core
      - two-flop on a level
@@ -85,7 +87,7 @@ Crossing list
    * - Handshake resets of the queues and rings
      - each side, the other side
      - asynchronous assertion, release through ``pg_reset_sync``
-     - 21
+     - 8 (4 head word FIFOs, 2 history queues, 2 datagram rings)
 
 Not built yet: the command ring from rx to core and the SRAM event FIFO to
 trace capture, which the command path and trace capture add.
@@ -211,9 +213,9 @@ With ``REGISTERED_READ`` set, the LUT storage is split into column groups of
 read address. Every copy is a register without reset, loaded at every read
 edge from the read pointer, so it holds the pointer one cycle late. The only
 wires from the read pointer then end at flops, and each copy can be placed
-beside its own cells. For 164 bits in groups of 8, as in the request queues
-of the SRAM wrapper, synthesis gives 41 LUT RAM cells (``DPR16X4``) as
-before, and 84 flops more.
+beside its own cells. For 167 bits in groups of 8, as in the request queue
+of the SRAM wrapper, synthesis gives 42 LUT RAM cells (``DPR16X4``) as
+without the copies, and 84 flops more.
 
 The ports behave as in the default read, with one difference. ``rd_valid``
 is low in the cycle after every read, whatever the FIFO holds, because the

@@ -7,8 +7,9 @@ none, and the test or run that exercises it. Severity S is serious, M
 moderate and m minor. Rows DR-1 to DR-15 come from the review of the plan,
 DR-16 to DR-20 from a second reading of it, DR-21 to DR-27 from the
 protocol models, DR-28 and DR-29 from the top-level testbench, DR-30 from
-the SRAM timing budget and the four-state run, and DR-31 and DR-32 from a
-reading of the SRAM reset and of the testbench. Where the last column says "no test yet", the row is still open for
+the SRAM timing budget and the four-state run, DR-31 and DR-32 from a
+reading of the SRAM reset and of the testbench, and DR-33 from the release
+routes. Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
 
@@ -374,3 +375,32 @@ page and in the run records, not here.
      - ``make sram-tb-plants`` (a read command planted at the SRAM pins in
        the first SRAM cycle of a reset, and TX_CTL raised in the first tx
        cycle of a reset, each must fail its test), and every top-level test
+   * - DR-33
+     - S
+     - On seed 1 of the release routes of 4f9594d the SRAM clock misses by
+       0.32 ns (127.96 MHz) on the round-robin pick into a grant copy, with
+       3.47 ns of wire from x = 47 to x = 82. Each lane had its own request
+       and read-data queue across the crossing, and the 133 MHz arbiter
+       chose and muxed 8 lanes x 163 bits straight from 328 LUT RAM cells.
+       The SRAM domain held 400 LUT RAM cells and 1,739 flops, at least 617
+       tiles, so it spread across the top of the device, and a placement
+       region as dense as that volume made router2 diverge. Three local
+       changes to the pick had missed on one seed in four.
+     - The crossing moves. The round robin runs in the core domain and
+       takes at most one request per core cycle into one request queue,
+       with the lane number and a hazard mark formed on the single stream.
+       The SRAM side keeps one write shadow (five cycles), stages and loads
+       one request at a time, gathers the four words of a read and returns
+       the pixel with its lane through one read-data queue, which the core
+       drains faster than the SRAM side can fill it. The per-lane read
+       credit is gone. The SRAM domain holds 79 LUT RAM cells and 744 flops,
+       constrained by ``scripts/floorplan.py`` to a box of 288 tiles under
+       the middle of the SRAM pins (regions still off by default). The
+       saturated bus is 88.8% busy instead of 92.4%.
+     - ``make model`` (``history_crossing`` and
+       ``history_crossing_reset_command`` with the shared queues) and ``make
+       model-plant`` with ``MARK_FROM_STAGE``. ``make sram-test``,
+       ``sram-faults``, ``sram-xcheck``, ``sram-ooc`` and
+       ``sram-ooc-region``. Top-level ``pm_same_address`` and the CI set.
+       Not yet covered: a routed whole design with the new wrapper, with or
+       without the box

@@ -149,6 +149,9 @@ Where requests meet
    * - A seed change against the SHOT tokens of its head
      - Every SHOT token uses the seed in force at that token, in every lane
        and every schedule store.
+   * - History requests of several lanes in one core cycle
+     - One request is taken per core cycle, round robin. The order between
+       lanes is free, and each lane's requests keep the lane's order.
    * - A read after a write to one SRAM address
      - The read returns the written data. Lanes own disjoint pixels, so no
        two lanes ever reach one address, and the order between lanes is free.

@@ -178,7 +178,11 @@ Back stage
 
 The history port issues the read of each visit as soon as its slot is
 allocated, writes first, and accepts read data into the slot in request
-order. The back stage takes the visits in order. For a voting shot it reads
+order. The SRAM wrapper takes one lane's request per core cycle, round
+robin, into its one request stream, so ``hist_req_ready`` can stay low
+while the other lanes are served (seven cycles at most while the stream has
+room), and the read data of all lanes comes back through one queue, which
+never waits for a lane. The back stage takes the visits in order. For a voting shot it reads
 the line buffer entries of channels c - 1, c and c + 1 at the slot of the
 predecessor's parity while it waits for the read data. A visit of the edge
 channel (15 in an even lane, 16 in an odd lane), filled or not, also waits

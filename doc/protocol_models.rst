@@ -28,7 +28,7 @@ setting ``NAME=VALUE`` changes a constant and a bare ``NAME`` turns a
 switch off, so you can rerun a counterexample, for example
 ``model/murphi/check.sh model/murphi/lane_pipeline.m build/murphi FILL_WAITS``.
 
-.. list-table:: Runs of ``make model`` at commit b4a7bfd (the protocol model check record)
+.. list-table:: Runs of ``make model`` at commit 8f3f5ca (the protocol model check record)
    :header-rows: 1
 
    * - Run
@@ -36,31 +36,39 @@ switch off, so you can rerun a counterexample, for example
      - States
      - Time
    * - ``history_crossing``
-     - 2 lanes, 2 pixels each, queues of 2, SRAM pipeline of 2, 3 data
-       values, 2 SRAM resets
-     - 309,747
-     - 3 s
+     - 2 lanes, 2 pixels each, one request port per lane, a stage, shared
+       queues of 2, SRAM pipeline of 2, 3 data values, 2 SRAM resets
+     - 1,568,688
+     - 13 s
+   * - ``history_crossing_reset_command``
+     - as above, with the reset command and the sequencer's hold
+     - 2,648,534
+     - 18 s
    * - ``lane_pipeline``
      - 1 head, 2 lanes of 2 channels, 2 bins, 3 rotation starts, queues of
        3, 1 SHOT lost on the link, 1 shot dropped for the history port, 1
        interruption
      - 1,448,647
-     - 76 s
+     - 43 s
    * - ``lane_pipeline``, ``LINK_DROPS=2``, ``NOT_READY_DROPS=0``
      - as above with 2 SHOTs lost on the link and no history port drop
      - 999,177
-     - 44 s
+     - 31 s
 
 History crossing model
 ----------------------
 
-``history_crossing.m`` holds two lanes, each with its in-order request
-queue and read-data queue across the crossing, the round-robin arbiter,
-the SRAM pipeline, the array and the reset handshake of the SRAM domain.
+``history_crossing.m`` holds two lanes, each offering one request at a
+time on its port, the core-side round-robin arbiter with its stage, one
+shared request queue across the crossing, the SRAM pipeline, the array, one
+shared read-data queue back, and the reset handshake of the SRAM domain.
 Lane 0 owns pixels 0 and 1 and lane 1 owns pixels 2 and 3. A lane takes a
 shot on either of its pixels, reads it, waits for the data and writes it
 back with the next data value, so every shot is a read followed by a write
 of the same pixel and one lane can read a pixel right behind its own write.
+The arbiter moves one request per step from a lane's port into the stage,
+and the stage enters the shared queue in the same step or a later one. A
+queue entry carries its lane, and read data carries its lane and pixel.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -68,8 +76,8 @@ of the same pixel and one lane can read a pixel right behind its own write.
    * - Property
      - Check
    * - Ownership
-     - every request in queue L is for a pixel that lane L owns, and the
-       arbiter asserts it at every grant
+     - every request in the shared queue is for a pixel that its lane owns,
+       and the arbiter asserts it at every take
    * - Data
      - read data equals the lane's last write of that pixel, or zero after
        the clear
@@ -84,24 +92,34 @@ of the same pixel and one lane can read a pixel right behind its own write.
 
 The model settles these points of the design:
 
-* One pipeline slot holds one whole four-word grant. A read samples the
-  array when it is granted and a write reaches the array when it leaves the
-  pipeline, the worst case of the word timing, so a read granted behind a
+* One pipeline slot holds one whole four-word request. A read samples the
+  array when it is loaded and a write reaches the array when it leaves the
+  pipeline, the worst case of the word timing, so a read loaded behind a
   write to its pixel returns stale data unless it is held.
-* The same-address hold compares the read at the head of a queue with
-  every write in the pipeline. A held read blocks only its own lane, and
-  the arbiter grants the other lane meanwhile.
-* A read is granted only when its lane's read-data queue has room for it
-  and for the reads of that lane already in the pipeline. Because a lane has
-  one open pixel, at most one read per lane is outstanding (an invariant of
-  the model), so this never stalls in operation.
+* The arbiter marks a read that follows a write of the same pixel in the
+  stream, comparing it with the request taken before it, which may still
+  be in the stage. The SRAM side holds a marked read at the queue head
+  while a write is in the pipeline, which stands for the write shadow. A
+  read with another request between it and its write needs no mark,
+  because the pipeline is two requests deep. Compared only with the last
+  request in the queue, the mark misses a write still in the stage
+  (``MARK_FROM_STAGE``).
+* A held read blocks the whole stream, not only its own lane. The model
+  finds no deadlock, because the write that holds it always leaves the
+  pipeline.
+* The shared read-data queue has no back-pressure, and every entry goes to
+  its lane at once. The model bounds it only through the lanes' single open
+  pixel (at most one read per lane outstanding, an invariant), which makes
+  two entries enough. The design's bound is a rate, which the model cannot
+  express, so it is derived in the SRAM wrapper page and checked by the
+  unit testbench.
 * The reset handshake has three messages: a reset (SRAM to core), cleared
   (core to SRAM) and ready (SRAM to core). The SRAM side takes no request
   from its reset until cleared arrives, then clears the array and sends
   ready. A reset during a handshake restarts the SRAM side without a second
   reset message, because a second one would be answered twice.
-* At the reset message the core side empties both queues of every lane. A
-  lane whose read is outstanding drops its shot, and a lane whose data has
+* At the reset message the core side empties the lanes' ports, the stage
+  and both shared queues. A lane whose read is outstanding drops its shot, and a lane whose data has
   arrived never queues the write of that shot. The model has no points or
   counters, so the lane page settles what else happens to such a shot: it
   is processed normally and only its write is discarded.
@@ -118,9 +136,11 @@ the reset message included. The ports open again at the end of the hold,
 and the core side then waits for ready as before. Every request that the
 core side accepts is checked against the SRAM side, which must be running
 and out of its hold. This is the rule that the crossing model leaves out
-(see below). Its four protocol switches are planted by ``make model-plant``.
+(see below). The ports close at the arbiter's take, which is where a
+request is accepted. Its five protocol switches are planted by ``make
+model-plant``.
 
-.. list-table:: Runs at commit 0327647, ``make model`` and ``make model-plant``
+.. list-table:: Runs at commit 8f3f5ca, ``make model`` and ``make model-plant``
    :header-rows: 1
 
    * - Run
@@ -129,33 +149,36 @@ and out of its hold. This is the rule that the crossing model leaves out
      - Time
    * - ``history_crossing_reset_command``
      - no error
-     - 506,827
-     - 4 s
+     - 2,648,534
+     - 18 s
    * - ``SAME_ADDRESS_HOLD`` off
      - a read right behind the lane's own write returns the old data
-     - 735
+     - 15,335
+     - 1 s
+   * - ``MARK_FROM_STAGE`` off
+     - a read taken while its lane's write is still in the stage is not
+       marked and returns the old data
+     - 5,804
      - under 1 s
    * - ``CLEAR_CORE_SIDE`` off
-     - a write queued before the reset reaches the array after the clear,
-       so the next read does not return the cleared value. In another run
-       with two threads the first error found was a deadlock (2,819 states)
-     - 8,200
+     - deadlock
+     - 2,555
      - under 1 s
    * - ``CLOSE_AT_COMMAND`` off
-     - the command, the reset, and a lane's read taken while the SRAM side
-       is in reset
-     - 43
+     - the command, the reset, and a lane's request taken while the SRAM
+       side is in reset
+     - 56
      - under 1 s
    * - ``HOLD_DRAINS`` off
      - the command, the reset and the end of the hold before the reset
-       message reaches the core side, then a lane's read taken while the
-       SRAM side waits for cleared
-     - 88
+       message reaches the core side, then a lane's request taken while
+       the SRAM side waits for cleared
+     - 122
      - under 1 s
 
-The size is that of the crossing model. In the same ``make model`` run the
-other three runs gave the state counts of the table above in 3 s, 73 s and
-47 s.
+The size is that of the crossing model. The failing runs stop at the first
+error that either of the two threads finds, so their state counts change
+from run to run.
 
 Lane pipeline model
 -------------------
@@ -271,7 +294,7 @@ bridge sends for a restarted receiver, needs 2.
 Planted bugs
 ------------
 
-Besides the findings, ``make model-plant`` removes two rules of the
+Besides the findings, ``make model-plant`` removes three rules of the
 specification:
 
 .. list-table::
@@ -281,8 +304,11 @@ specification:
      - Removed
      - Error
    * - ``history_crossing``, ``SAME_ADDRESS_HOLD``
-     - the same-address hold
-     - a read granted right behind the lane's own write returns the old data
+     - the hold of a marked read
+     - a read loaded right behind the lane's own write returns the old data
+   * - ``history_crossing``, ``MARK_FROM_STAGE``
+     - the comparison of the mark with the request in the stage
+     - a read taken while the write is in the stage returns the old data
    * - ``history_crossing``, ``CLEAR_CORE_SIDE``
      - clearing the core side at an SRAM reset
      - a lane waits for ever for read data lost in the pipeline (deadlock)
@@ -335,10 +361,12 @@ points and lane counters with the bit-exact model unless noted.
      - Expected
      - Test
    * - Same-address hold
-     - SRAM wrapper alone: lane L writes pixel P and reads P in the next
-       cycle, with and without requests of other lanes between
-     - the read returns the written pixel
-     - ``pm_same_address``
+     - lane L writes pixel P and reads P right behind it in the request
+       stream, the other lanes held; in the SRAM wrapper alone, also with
+       requests of other lanes between
+     - the read returns the written pixel, and the write shadow holds it
+     - ``pm_same_address``, and ``make sram-test`` and ``sram-faults``
+       (``no_hazard_mark``, ``no_write_shadow``)
    * - Read lost to an SRAM reset
      - SRAM reset while a lane's read is in the SRAM pipeline, and while its
        data has arrived and the write is not yet queued

@@ -766,29 +766,39 @@ Checks
      - all seven positive, smallest 0.54 ns
    * - ``make sram-test``
      - testbench with the NoBL SRAM model, at full depth with the full
-       clear, and with four-word read-data queues and a 4,096-word clear
+       clear, and with a read-data queue of four entries and a 4,096-word
+       clear (shallow)
      - both pass
    * - ``make sram-faults``
-     - the testbench on copies with a planted fault: no write shadow, no
-       hazard mark, no read credit, read capture a cycle early, core reset
-       ignored on the SRAM side, queue popped at the load instead of the
-       staging, read room released a cycle early
-     - seven of seven caught
+     - the testbench on copies with a planted fault: no write shadow, a
+       write shadow of four cycles, no hazard mark, a mark on a read after a
+       read, read capture a cycle early, core reset ignored on the SRAM
+       side, restaging one cycle early after a turnaround, a pixel gathered
+       from three words
+     - eight of eight caught
    * - ``make sram-xcheck``
      - four-state run in Icarus: no control output of the wrapper or its
        I/O cells unknown from reset on, through a clear, traffic and an
-       SRAM reset, and no SRAM cycle with both sides on the data pins
-       through reads and writes that alternate across the lanes
-     - pass, 751 checks, 32 turnarounds, no cycle with both sides driving
+       SRAM reset at every phase of a write and of both turnarounds, and no
+       SRAM cycle with both sides on the data pins through reads and writes
+       that alternate across the lanes
+     - pass, 13,026 checks, 65 turnarounds, no cycle with both sides
+       driving
+   * - ``make sram-xcheck-plants``
+     - the four-state run without the turnaround cycle and without the
+       asynchronous reset of the I/O cells
+     - both caught
    * - ``make sram-iocheck``
-     - 672 address copy flops on the 1,312 read address inputs of the
-       request queues' LUT RAM in the synthesized netlist, then the
-       placed wrapper and I/O cells, I/O register packing of all pins
-     - 672 address flops, 59 of 59 pins packed (the placed SRAM clock of
-       162.39 MHz is printed for the record and not judged)
+     - 84 address copy flops on the 168 read address inputs of the request
+       queue's LUT RAM in the synthesized netlist, then the placed wrapper
+       and I/O cells, I/O register packing of all pins
+     - IOCHECK_RESULT
    * - ``make sram-ooc``
      - out-of-context timing at 178 MHz (SRAM) and 67 MHz (core)
-     - pass, 195.54 and 157.01 MHz on seed 1
+     - pass, 201.82 and 178.76 MHz on seed 1
+   * - ``make sram-ooc-region``
+     - the same with the SRAM domain in its placement box
+     - pass, 230.68 and 203.96 MHz on seed 1
 
 The testbench drives eight lane models that keep at most four reads
 outstanding, read and write their own pixels with random gaps, and follow
@@ -797,29 +807,40 @@ checked against the lane's own history. The phases are the power-up clear
 over a scrambled SRAM (every word must read zero after it), traffic at
 about half the bus, saturation of all lanes (the bus must be at least 80%
 busy while requests wait, and every lane must get an equal share), one lane
-alone, a core reset at the moment a read is loaded, and an SRAM reset in
-mid-traffic. The SRAM model fails any read of a pixel whose write data is
-still pending, and the testbench fails any write into a full read-data
-queue, any grant that does not name exactly one lane, any staging from an
-empty queue and any cycle in which the read room differs from the
-testbench's count of the words in flight. With one lane alone, every bus
-cycle left idle while the lane waits must be matched by a cycle in which
-the write shadow or the credit holds a read or the controller turns the
-bus around, with 8 cycles allowed at the ends of the window. At saturation
-the bus was busy in 14,793 of the 16,005 cycles in which requests waited
-(92.4%), and every other cycle was one of its 1,212 turnaround cycles. One
-lane alone kept it busy in 5,494 of 6,195 (88.7%), with 261 cycles of write
-shadow holds and 527 turnaround cycles. Before the turnaround cycle the bus
-was busy in all 16,005 cycles at saturation.
+alone, a core reset at the moment a read is loaded, and an SRAM reset at
+saturation while the request queue is full and a request waits in the
+stage. After power-up and each reset, one request must be taken in the
+first ready cycle and the held request of every lane within eight cycles.
 
-The wrapper alone reaches 195.54 MHz on the SRAM clock (seed 1) and
-204.50 MHz (seed 2), above the 178 MHz target, and its worst path runs from
-the pop of a queue through the pick into a grant copy. Inside the whole
-design, routed as the CI image routes it (no placement regions,
-``--timing-allow-fail``), it reaches 137.10 MHz on seed 1 and 150.88 MHz on
-seed 2, above 133.33 MHz. The run record gives the figures of every run.
-``sram-xcheck`` compiles the package through ``icarus_package.py``, which
-rewrites any named assignment pattern that Icarus 13 cannot parse. Not run
-yet are a real SRAM on a board, seeds 3 and 4 of the whole design, and the
-Murphi model of the history crossing since the queues were changed (the
-queue order is the same and the head register is gone).
+The SRAM model fails any read of a pixel whose write data is still
+pending. The testbench fails any write into the read-data queue while its
+ready is low, more than one request taken in a core cycle, and any request
+entering the request queue whose hazard mark differs from the testbench's
+own (set exactly on a read of the pixel that the request before it in the
+stream wrote). With one lane alone, every bus cycle left idle while the
+lane waits must be matched by a cycle in which the write shadow holds the
+marked read at the queue head or the controller turns the bus around, with
+8 cycles allowed at the ends of the window. A request waits while the
+staging register holds it or the request queue holds it as its read side
+sees it.
+
+At saturation the bus was busy in 14,210 of the 16,005 cycles in which
+requests waited (88.8%), and every other cycle but one was one of its 1,794
+turnaround cycles. The earlier design with a queue per lane reached 92.4%,
+with 1,212 turnaround cycles, because its arbiter chose among eight queue
+heads and the stream now takes the lanes' requests in the order in which
+they come. One lane alone kept the bus busy in 7,331 of 8,002 waiting
+cycles (91.6%), with 270 cycles of write shadow holds and 515 turnaround
+cycles. Every lane got 444 pixels at saturation. The write side of the
+read-data queue counted at most 3 entries.
+
+The wrapper alone reaches 201.82 MHz on the SRAM clock and 178.76 MHz on
+the core clock (seed 1), above the 178 and 67 MHz targets. Its worst SRAM
+path runs from the delayed turnaround flag through the staging window and
+the request queue's read enable (4.95 ns, 1.12 ns of it logic), and its
+worst core path from the grant through the take to the stage (5.59 ns).
+The run record gives the figures of every run. ``sram-xcheck`` compiles the
+package through ``icarus_package.py``, which rewrites any named assignment
+pattern that Icarus 13 cannot parse. Not run yet are the whole design with
+this wrapper (routed, with or without the placement box), a real SRAM on a
+board and a seed other than 1 for the wrapper alone.

@@ -36,7 +36,8 @@ Folders
    * - ``fpga/cells``
      - FPGA versions of the memory macros and the clock gate and divider cells
    * - ``fpga/sram``
-     - ``pg_sram_wrapper``: lane queues, arbiter, ordering, clear, NoBL controller
+     - ``pg_sram_wrapper``: round-robin arbiter in the core domain, one request
+       queue and one read-data queue, ordering, clear, NoBL controller
    * - ``fpga/io``
      - head, SRAM and RGMII I/O cells
    * - ``fpga/clk``
