@@ -110,10 +110,13 @@ and each is caught (`doc/verification.rst`).
 | Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs | `runs/xcheck_top_a3bc0e9.md` |
 | Smoke test on the synthesized netlist (`make netlist-smoke`) | `reset_values` passes, 384 of 384 points and 504 of 504 pixel writes | `runs/netlist_smoke_534dc1e.md` |
 
-The design review table (`doc/design_review.rst`) has 29 rows. The last,
-DR-29, was found by the top-level test `lost_rotation_commit`: a SHOT right
-behind a committing ROTATION read the old seed. It is fixed at aeeb68c and
-the test is in the CI set.
+The design review table (`doc/design_review.rst`) has 33 rows. DR-29 was
+found by the top-level test `lost_rotation_commit`: a SHOT right behind a
+committing ROTATION read the old seed. It is fixed at aeeb68c and the test
+is in the CI set. DR-33 is the SRAM clock's pick path across the device on
+seed 1 of 4f9594d, fixed by taking the lanes' requests round robin in the
+core domain into one request stream, so the SRAM domain shrinks from 400
+LUT RAM cells and 1,739 flops to 79 and 744 (`runs/ooc_sram.md`).
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
@@ -121,7 +124,7 @@ the test is in the CI set.
 | Bridge and distributor | 74.2 MHz | 67 MHz | `runs/ooc_front.md` |
 | Head receiver | 127.5 MHz | 100 MHz | `runs/ooc_front.md` |
 | Packer, core and tx | 101.6 and 188.9 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
-| SRAM wrapper, SRAM and core | 192.2 and 158.7 MHz | 178 and 67 MHz | `runs/ooc_sram.md` |
+| SRAM wrapper, SRAM and core | 201.8 and 178.8 MHz (230.7 and 204.0 in its placement box) | 178 and 67 MHz | `runs/ooc_sram.md` |
 
 ### Full device
 
@@ -169,7 +172,7 @@ own, at the commits given above.
 | Item | Cause or state |
 |---|---|
 | Release timing check | `make pnr-seeds` fails on every seed, because no logic is clocked by `rgmii_rxc` until the receive path lands, so nextpnr reports no figure for it. At 4f9594d seed 1 also misses the SRAM clock (127.96 MHz) and seed 3 does not route (`runs/release_4f9594d.md`) |
-| SRAM clock margin | the round-robin pick into the grant copies has missed on one seed in four on each of the last three commits (e63b382, aeeb68c, 4f9594d). Three changes have been tried: registered address copies with the arbiter muxing straight from them and per-group grant copies, which closed it at 84c5e27, and moving the pick ahead of the eligibility registers, which made it worse (114.8 to 118.1 MHz, `runs/ooc_sram.md`) |
+| SRAM clock margin | the round-robin pick into the grant copies missed on one seed in four on each of e63b382, aeeb68c and 4f9594d after three local changes. The round robin now runs in the core domain and the SRAM domain holds only the request queue's read side, the staging register and write shadow, the controller, the read gather and the read-data queue's write side (DR-33). The wrapper alone meets its targets with and without the placement box of `scripts/floorplan.py`, but no whole-design route has been run with it, with or without the box (`runs/ooc_sram.md`) |
 | Router convergence | router2 diverged on seed 3 of 4f9594d after coming down to 5 overused wires; not understood |
 | Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window (DR-10) and the rx reset test are not covered, and the response assembly's 26 of 62 lines are the only ones of `pg_packer_response` that run |
 | Trace capture | not built |

@@ -460,3 +460,94 @@ Info: 1.12 ns logic, 3.92 ns routing
 ```
 
 Seed 2 was not run, and the whole design was not routed with this change.
+
+## One request stream (run 22, commits 3c225ba and 7d8128f)
+
+Seed 1 of the release routes of 4f9594d missed the SRAM clock by 0.32 ns
+on the round-robin pick into a grant copy, with 3.47 ns of wire from x = 47
+to x = 82 (`runs/release_4f9594d.md`). Three local changes to the pick had
+each missed on one seed in four. The cause was the size of the SRAM domain:
+eight request queues of 41 LUT RAM cells each, eight read-data queues, and
+an arbiter that chose and muxed 8 x 163 bits out of the queues' LUT RAM.
+It could not be compact, so it spread along the top of the device, and the
+earlier placement region for the whole wrapper made router2 diverge.
+
+The round robin now runs in the core domain and takes at most one lane's
+request per core cycle into a stage and one request queue (167 bits: the
+request, a hazard mark formed on the single stream, and the lane). The SRAM
+side takes the queue head into the staging register, keeps one write
+shadow, loads the controller, gathers the four words of a read and returns
+the pixel with its lane through one read-data queue of 147 bits, which the
+core side drains at every core edge. `scripts/domain_cells.py` counts the
+cells by clock domain in the synthesized wrapper:
+
+```
+domain_cells: build/before/wrapper.json, 5940 cells
+domain_cells: core: 48 CCU2C, 424 LUT4, 1703 TRELLIS_FF
+domain_cells: crossing: 400 TRELLIS_DPR16X4
+domain_cells: sram: 123 CCU2C, 1494 LUT4, 1739 TRELLIS_FF
+domain_cells: build/ooc/pg_sram_wrapper/pg_sram_wrapper.json, 2419 cells
+domain_cells: core: 6 CCU2C, 920 LUT4, 395 TRELLIS_FF
+domain_cells: crossing: 79 TRELLIS_DPR16X4
+domain_cells: sram: 17 CCU2C, 239 LUT4, 744 TRELLIS_FF
+```
+
+| Cells of the SRAM domain | Run 21 (queues per lane) | Run 22 (one stream) |
+|---|---|---|
+| TRELLIS_DPR16X4 (written or read on sram_clk) | 400 | 79 |
+| TRELLIS_FF | 1,739 | 744 |
+| LUT4 | 1,494 | 239 |
+| CCU2C | 123 | 17 |
+| tiles, one per LUT RAM cell and per 8 flops | 617 | 172 |
+
+"Before" is the wrapper of b980039 (run 21's design) synthesized alone with
+the same yosys; one LUT4 of each netlist feeds both domains and is counted
+in neither.
+
+| Run | Design | LUT4 (yosys) | CCU2C | DPR16X4 | FF | COMB (nextpnr) | sram_clk seed 1 | core_clk seed 1 |
+|---|---|---|---|---|---|---|---|---|
+| 21 | turnaround cycle (b980039) | 1,931 | 171 | 400 | 3,442 | 4,903 | 198.57 | 151.91 |
+| 22 | one request stream | 1,178 | 23 | 79 | 1,139 | 1,720 | 201.82 | 178.76 |
+| 22 with box | as 22, SRAM domain in the box x 56 to 91, y 2 to 9 | 1,178 | 23 | 79 | 1,139 | 1,720 | 230.68 | 203.96 |
+
+Both runs of 22 meet 178 and 67 MHz with no hold violation. The worst SRAM
+path of run 22 runs from the delayed turnaround flag through the staging
+window into the request queue's read enable:
+
+```
+Info:   clk-to-q  0.40  0.40 Source issue.turnaround_late_TRELLIS_FF_DI.Q
+Info:    routing  1.56  1.96 Net issue.turnaround_late_TRELLIS_FF_DI_Q[2] (78,49) -> (65,45)
+Info:      logic  0.18  2.14 Source issue.window_LUT4_Z.F
+Info:      setup  0.00  4.95 Source request_queue.wr_up_sync.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI
+Info: 1.12 ns logic, 3.84 ns routing
+```
+
+In the box the same path takes 4.34 ns. The worst crossings are 0.96 ns
+(core to SRAM) and 1.02 ns (SRAM to core) without the box, and 0.94 and
+1.22 ns with it, against 7.50 ns. The box run is `make sram-ooc-region`,
+whose pre-pack script printed
+
+```
+floorplan: SRAM clock sram_clk, 17 CCU2C, 239 LUT4, 79 TRELLIS_DPR16X4, 744 TRELLIS_FF
+floorplan: 1079 cells in region sram_box
+```
+
+The earlier `scripts/floorplan.py` fails at its loop over the cells with the
+installed nextpnr (`'IdCellMap' iterator object is not iterable`), so the
+region runs of the flow record cannot be repeated with it. The new script
+walks nextpnr's containers by hand.
+
+The testbench figures changed with the stream. The saturated bus is busy
+in 14,210 of 16,005 waiting cycles (88.8%, was 92.4%), because the stream
+takes the lanes' requests in the order in which they come and so turns the
+bus around more often (1,794 turnaround cycles, was 1,212). A read waits 31
+to 36 core cycles at saturation (was 197 to 198), because 17 requests wait
+ahead of the SRAM instead of 136, and 10 to 25 core cycles with the bus
+about half busy.
+
+### Not checked
+
+The whole design was not synthesized into a routed image with this
+wrapper, with or without the box, so the SRAM clock of the release seeds is
+not known yet. Only seed 1 of the wrapper alone was run. The box's fill was
+estimated from the cell counts, not read from a placement.
