@@ -72,3 +72,40 @@ the boundary, which needs four SHOTs lost at this size, and that budget was
 not run. Epoch and rotation wrap, the 32-position fill limit, RETURN tokens
 and a core-domain reset are outside both models, as the protocol models page
 lists.
+
+## Shared request and read-data queues (commit 8f3f5ca)
+
+Both history crossing models now hold the structure of the one request
+stream: a request port per lane, a core-side round robin with a stage, one
+shared request queue carrying the lane and the hazard mark, the SRAM
+pipeline and one shared read-data queue. The SRAM side holds a marked read
+while a write is in the pipeline. A new switch, `MARK_FROM_STAGE`, compares
+the mark with the last request in the queue instead of the last request
+taken, which misses a write still in the stage. `make model` and `make
+model-plant` both passed, with rumur v2025.02.02 installed from the Debian
+package on this machine.
+
+```
+check: history_crossing: no error, 1568688 states, 5012967 rules, 13 s
+check: history_crossing_reset_command: no error, 2648534 states, 7443442 rules, 18 s
+check: lane_pipeline: no error, 1448647 states, 11369477 rules, 43 s
+check: lane_pipeline_link_drops_2_not_ready_drops_0: no error, 999177 states, 7831730 rules, 31 s
+model: every run passes
+```
+
+| Planted run | Error | States |
+|---|---|---|
+| `history_crossing`, no same-address hold | read does not return the last write | 4,566 |
+| `history_crossing`, no core-side clear | deadlock | 467 |
+| `history_crossing`, mark not from the stage | read does not return the last write | 5,129 |
+| `history_crossing_reset_command`, no same-address hold | read does not return the last write | 15,335 |
+| `history_crossing_reset_command`, no core-side clear | deadlock | 2,555 |
+| `history_crossing_reset_command`, mark not from the stage | read does not return the last write | 5,804 |
+| `history_crossing_reset_command`, no close at the command | request taken while the SRAM side is in reset | 56 |
+| `history_crossing_reset_command`, hold does not drain | request taken while the SRAM side is in reset | 122 |
+
+The lane pipeline plants were caught as before. `make model` took 2 min 20 s
+and `make model-plant` 2 min 7 s. The crossing models grew from 309,747 and
+506,827 states to 1,568,688 and 2,648,534, because the lanes' ports and the
+stage add state. The shared read-data queue is bounded in the model only by
+the lanes' single open pixel. The rate bound of the design is not modeled.
