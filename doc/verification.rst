@@ -280,12 +280,13 @@ the lane then counts overruns that the model does not (see the lane page).
    * - ``pm_same_address``
      - head 1 stops after SHOT (0, 0) of rotation 2 and rejoins at rotation
        3, whose first shot is the same pixel. Lane 2 is held from its vote of
-       the old (0, 0) until the new (0, 0) is open, so the write and the read
-       of that pixel leave back to back
-     - the write shadow held lane 2's marked read, and the read returned the
-       written words
+       the old (0, 0) until the new (0, 0) is open, and the other lanes are
+       held from its release until the read has left, so the write and the
+       read of that pixel are adjacent in the wrapper's request stream
+     - the write shadow held lane 2's marked read, no access of another pixel
+       came between, and the read returned the written words
    * - ``pm_sram_reset``
-     - an SRAM reset, issued in ``tb_full_rate`` when three lanes have a read
+     - an SRAM reset, issued in ``tb_full_rate`` when two lanes have a read
        in flight and one holds read data. The model clears its history at
        the reset, and ``tb_protocol`` is played again after the clear
      - at the port's fall some lane has a read in flight and some lane holds
@@ -816,14 +817,18 @@ at a time.
        completed (15, 4)
    * - ``pm_same_address``
      - pass
-     - the write shadow held lane 2's read for 3 SRAM cycles, with no access
-       of another pixel between the write and the read
+     - the write shadow held lane 2's read for 5 SRAM cycles, with no access
+       of another pixel between the write and the read (one request stream,
+       commit 7d8128f)
    * - ``pm_sram_reset``
      - pass (outside CI)
-     - at the reset one lane had a read in flight and three held read data.
-       3,002 visits were dropped and 4 writes discarded, all passed to the
-       model, 1,932 points matched with none excused, and 1,024 reads after
-       the clear returned zero
+     - with the one request stream, at the reset two lanes had a read in
+       flight and one held read data. 3,008 visits were dropped and 1 write
+       discarded, all passed to the model, 1,920 points matched with none
+       excused, and 1,024 reads after the clear returned zero. The trigger
+       was three lanes with a read in flight until the stream shortened the
+       read, after which this scene never had three at once and the test
+       timed out
 
 Each plant of ``make tb-plants`` was caught by its test, with the first
 mismatch below.

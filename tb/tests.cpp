@@ -1465,7 +1465,10 @@ Task pm_sram_reset(Bench &b) {
   };
 
   // Hold the model 50 us ahead, because it decides a shot before the lane's
-  // read returns, and issue the reset when several lanes have a read in flight.
+  // read returns, and issue the reset when two lanes have a read in flight.
+  // Three were asked for while each lane had its own queues, but the shorter
+  // read of the one request stream never overlaps three lanes' reads in this
+  // scene, whose heads keep their firing phases for its whole length.
   co_await b.until([&b, when] { return b.now() >= when - 50 * fs_per_us; });
   for (int head = 0; head < 4; head++) b.gate->hold(head, true);
   co_await b.until([&b, when] {
@@ -1474,7 +1477,7 @@ Task pm_sram_reset(Bench &b) {
       reads += probe.read_in_flight;
       open += probe.state == LaneProbe::RESULTS || probe.state == LaneProbe::SCORE;
     }
-    return b.now() >= when && reads >= 3 && open >= 1;
+    return b.now() >= when && reads >= 2 && open >= 1;
   });
   b.gate->model->clear_history();
   state->watching = true;
