@@ -792,7 +792,10 @@ Checks
      - 84 address copy flops on the 168 read address inputs of the request
        queue's LUT RAM in the synthesized netlist, then the placed wrapper
        and I/O cells, I/O register packing of all pins
-     - IOCHECK_RESULT
+     - 84 address flops, 59 of 59 pins packed (the placed SRAM clock of
+       198.97 MHz is printed for the record and not judged). The check's
+       top folds each lane's read pixel under its own valid, since the
+       lanes now share one pixel register
    * - ``make sram-ooc``
      - out-of-context timing at 178 MHz (SRAM) and 67 MHz (core)
      - pass, 201.82 and 178.76 MHz on seed 1

@@ -146,12 +146,20 @@ module pg_sram_io_check (
     .pad_we_n     (sram_we_n)
   );
 
-  // Fold every output into the LEDs, so nothing is optimized away
+  // Fold every output into the LEDs, so nothing is optimized away. Each
+  // lane's pixel is taken under its own valid, because the lanes share one
+  // pixel register and the parity of all eight copies would be constant.
+  logic [LANES-1:0] rdata_parity;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : fold
+    assign rdata_parity[lane] = hist_rdata_valid[lane] && ^hist_rdata[lane];
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       led <= '0;
     end else begin
-      led[0] <= ^hist_rdata;
+      led[0] <= ^rdata_parity;
       led[1] <= ^hist_rdata_valid;
       led[2] <= ^hist_req_ready;
       led[3] <= &hist_port_ready;
