@@ -502,7 +502,10 @@ its SRAM domain, at least 617 tiles by the same count, spread over the
 request queues of eight lanes.
 
 Regions stay off by default (``PNR_PREPACK`` in ``mk/fpga.mk``), and the
-whole design has not been routed with this box. ``make sram-ooc-region``
+whole design has not been routed with this box. On the synthesized whole
+design the script constrains 1,075 cells to the box (79 LUT RAM cells, 744
+flops, 235 LUTs and 17 carry cells) and 2,478 to the transmit region, which
+was run through nextpnr's pre-pack step only. ``make sram-ooc-region``
 times the wrapper alone with the box: on seed 1 it reaches 230.68 MHz on
 the SRAM clock and 203.96 MHz on the core clock, against 201.82 and
 178.76 MHz without it.

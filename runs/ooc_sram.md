@@ -547,7 +547,10 @@ about half busy.
 
 ### Not checked
 
-The whole design was not synthesized into a routed image with this
-wrapper, with or without the box, so the SRAM clock of the release seeds is
-not known yet. Only seed 1 of the wrapper alone was run. The box's fill was
+The whole design was synthesized with this wrapper (`make synth`, 67,836
+cells) and run through nextpnr's pre-pack step with the new script, which
+constrained 1,075 cells to the SRAM box and 2,478 to the transmit region,
+and then stopped before placement. No whole-design place and route was run,
+with or without the box, so the SRAM clock of the release seeds is not known
+yet. Only seed 1 of the wrapper alone was run. The box's fill was
 estimated from the cell counts, not read from a placement.
