@@ -431,7 +431,7 @@ crossed.
 nextpnr reports the worst routed path of each direction, which bounds every
 crossing of that direction.
 
-.. list-table:: Crossings, routed delays of out-of-context run 22 (seed 1)
+.. list-table:: Crossings, routed delays of out-of-context run 24 (seed 1)
    :header-rows: 1
 
    * - Crossing
@@ -708,12 +708,14 @@ cycles later, the free time at the SRAM pins is
 
 .. code-block:: text
 
-   read to write = (2 + n) x 7.5 + enable_early + trace_early - (clock_late + 2 x 7.5 + tHZC)
-   write to read = (clock_early + (1 + n) x 7.5 + tLZC) - (3 x 7.5 + enable_late + trace_late)
+   read to write = (2 + n) x 7.5 + enable_early + trace_early - (p + 0.25 + clock_late + 2 x 7.5 + tHZC)
+   write to read = (p - 0.25 + clock_early + (1 + n) x 7.5 + tLZC) - (3 x 7.5 + enable_late + trace_late)
 
-where ``enable`` is the tristate register and the output enable or disable
-of the buffer (database, scaled for the fast corner, which is assumed), the
-trace is assumed, and tLZC and tHZC are assumed SRAM figures. With the
+with ``p``, ``clock_early`` and ``clock_late`` as in the write path, where
+``enable`` is the tristate register and the output enable or disable of the
+buffer (database, scaled for the fast corner, which is assumed), the trace
+and the PLL skew of 0.25 ns are assumed, and tLZC and tHZC are assumed SRAM
+figures. With the
 commands in adjacent cycles (``n`` of 1) the budget gives an overlap of
 1.65 ns from a read to a write and 1.88 ns from a write to a read. No phase
 removes both, since the FPGA enable lasts one whole cycle while the window
@@ -782,11 +784,14 @@ Checks
    * - ``make sram-xcheck``
      - four-state run in Icarus: no control output of the wrapper or its
        I/O cells unknown from reset on, through a clear, traffic and an
-       SRAM reset at every phase of a write and of both turnarounds, and no
-       SRAM cycle with both sides on the data pins through reads and writes
-       that alternate across the lanes
-     - pass, 13,026 checks, 65 turnarounds, no cycle with both sides
-       driving
+       SRAM reset, no SRAM cycle with both sides on the data pins through
+       reads and writes that alternate across the lanes, and an SRAM
+       reset at every cycle of a write and of both turnarounds with the
+       strobes idle and the data pins released at once and at every edge
+       of the reset
+     - pass, 12,776 checks, 65 turnarounds, 84 resets (36 turnaround
+       cycles and 48 writes cut off by them), no cycle with both sides
+       driving and no pin error in reset
    * - ``make sram-xcheck-plants``
      - the four-state run without the turnaround cycle and without the
        asynchronous reset of the I/O cells
@@ -794,7 +799,8 @@ Checks
    * - ``make sram-iocheck``
      - 84 address copy flops on the 168 read address inputs of the request
        queue's LUT RAM in the synthesized netlist, then the placed wrapper
-       and I/O cells, I/O register packing of all pins
+       and I/O cells, I/O register packing of all pins and the asynchronous
+       set of the strobes and data pin enables
      - 84 address flops, 59 of 59 pins packed (the placed SRAM clock of
        198.97 MHz is printed for the record and not judged). The check's
        top folds each lane's read pixel under its own valid, since the

@@ -210,10 +210,28 @@ module tb_sram_xcheck;
     end
   endtask
 
+  // Offer lane 0 and then lane 1 in the next cycle, back to back in the
+  // stream: lane 1 asks from the cycle in which lane 0 is ready, so the
+  // round robin picks it as lane 0 is taken
+  task automatic offer_pair();
+    hist_req_valid = 8'h01;
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (!hist_req_ready[0]);
+    hist_req_valid = 8'h03;
+    @(posedge core_clk);
+    #1;
+    offer(8'h02);
+  endtask
+
   // Assert the SRAM reset at SRAM edge P + offset of a pixel loaded at edge
   // P, or half a cycle after it, check the pins at once and at every edge
   // of the reset, and wait for the clear that follows
   int resets_applied = 0;
+  int turnaround_cycles = 0;
+
+  always @(posedge sram_clk) if (dut.controller.turnaround === 1'b1) turnaround_cycles++;
 
   task automatic reset_at(input int scenario, input int offset, input bit between);
     string label;
@@ -231,8 +249,8 @@ module tb_sram_xcheck;
     #1;
     hist_req[0] = {scenario != 1, 18'(40 + 2 * offset), {4{36'(offset)}}};
     hist_req[1] = {scenario == 1, 18'(41 + 2 * offset), {4{36'(offset + 100)}}};
-    offer(8'h01);
-    if (scenario != 0) offer(8'h02);
+    if (scenario == 0) offer(8'h01);
+    else               offer_pair();
 
     // find the cycle before the first load and count edges from it
     do begin
@@ -300,12 +318,17 @@ module tb_sram_xcheck;
 
     // reset at every phase of a write and of both turnarounds
     $display("tb_sram_xcheck: SRAM resets at every phase of a write and of both turnarounds");
+    turnaround_cycles = 0;
     for (int scenario = 0; scenario < 3; scenario++)
       for (int offset = 0; offset < 14; offset++)
         for (int between = 0; between < 2; between++)
           reset_at(scenario, offset, between[0]);
-    $display("tb_sram_xcheck: %0d resets, %0d writes cut off by a reset, %0d pin errors in reset",
-             resets_applied, writes_cut, reset_errors);
+    $display("tb_sram_xcheck: %0d resets, %0d turnaround cycles, %0d writes cut off by a reset, %0d pin errors in reset",
+             resets_applied, turnaround_cycles, writes_cut, reset_errors);
+    if (turnaround_cycles < 28) begin
+      errors++;
+      $display("tb_sram_xcheck: FAIL, the reset scenarios turned the bus around in only %0d cycles", turnaround_cycles);
+    end
     $display("tb_sram_xcheck: %0d cycles with both sides on the data pins in all", contention_cycles);
 
     $display("tb_sram_xcheck: %0d checks", checks);

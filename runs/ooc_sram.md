@@ -447,10 +447,15 @@ was timed alone with `make sram-ooc` (seed 1).
 | Run | Design | LUT4 (yosys) | CCU2C | DPR16X4 | FF | COMB (nextpnr) | sram_clk seed 1 | core_clk seed 1 |
 |---|---|---|---|---|---|---|---|---|
 | 20 | commit 59d9bb1 | 1,941 | 171 | 400 | 3,440 | 4,913 | 195.54 | 157.01 |
-| 21 | turnaround cycle | 1,931 | 171 | 400 | 3,442 | 4,903 | 198.57 | 151.91 |
+| 21 | commit c7ad8cc, turnaround cycle | 1,931 | 171 | 400 | 3,442 | 4,903 | 198.57 | 151.91 |
+| 22 | run 21 with the data enable delay reset (DR-31) | 1,927 | 171 | 400 | 3,442 | 4,899 | 189.32 | 163.59 |
+| 23 | as 22, seed 2 | 1,927 | 171 | 400 | 3,442 | 4,899 | 192.27 | 156.27 |
 
-Both targets are met with no hold violation. The worst SRAM path is still
-the pick into a grant copy, 5.04 ns with four LUT levels:
+Both targets are met with no hold violation in every run. Run 22 adds no
+logic to the SRAM paths, and the 9 MHz between runs 21 and 22 is the
+spread between placements seen before. The worst SRAM path is still the
+pick into a grant copy, 5.04 ns in run 21 and 5.28 ns in run 22, with four
+LUT levels:
 
 ```
 Info:      logic  0.18  3.28 Source arbiter.choice_LUT4_Z_1.F
@@ -459,9 +464,18 @@ Info:      setup  0.00  5.04 Source arbiter.select[1].grant_copy_TRELLIS_FF_Q_6.
 Info: 1.12 ns logic, 3.92 ns routing
 ```
 
-Seed 2 was not run, and the whole design was not routed with this change.
+The SRAM domain keeps 1,123 flops without a reset in run 22, as in the
+wrapper page, after 1,125 in run 21, because the two stages of the data
+enable delay take the reset again. The reset of the I/O cells is outside
+the wrapper and not in these runs. `make sram-iocheck` placed the wrapper
+and its I/O cells with the reset on the pins of the pin plan: all 59 SRAM
+registers packed in their I/O cells, the 38 strobe and tristate registers
+set asynchronously from `sram_io.io_reset`, and a placed SRAM clock of
+176.90 MHz (printed, not judged).
 
-## One request stream (run 22, commits 3c225ba and 7d8128f)
+The whole design was not routed with these changes.
+
+## One request stream (run 24, commits 3c225ba and 7d8128f)
 
 Seed 1 of the release routes of 4f9594d missed the SRAM clock by 0.32 ns
 on the round-robin pick into a grant copy, with 3.47 ns of wire from x = 47
@@ -492,7 +506,7 @@ domain_cells: crossing: 79 TRELLIS_DPR16X4
 domain_cells: sram: 17 CCU2C, 239 LUT4, 744 TRELLIS_FF
 ```
 
-| Cells of the SRAM domain | Run 21 (queues per lane) | Run 22 (one stream) |
+| Cells of the SRAM domain | Run 22 (queues per lane) | Run 24 (one stream) |
 |---|---|---|
 | TRELLIS_DPR16X4 (written or read on sram_clk) | 400 | 79 |
 | TRELLIS_FF | 1,739 | 744 |
@@ -500,18 +514,18 @@ domain_cells: sram: 17 CCU2C, 239 LUT4, 744 TRELLIS_FF
 | CCU2C | 123 | 17 |
 | tiles, one per LUT RAM cell and per 8 flops | 617 | 172 |
 
-"Before" is the wrapper of b980039 (run 21's design) synthesized alone with
+"Before" is the wrapper of b980039 (run 22's design) synthesized alone with
 the same yosys; one LUT4 of each netlist feeds both domains and is counted
 in neither.
 
 | Run | Design | LUT4 (yosys) | CCU2C | DPR16X4 | FF | COMB (nextpnr) | sram_clk seed 1 | core_clk seed 1 |
 |---|---|---|---|---|---|---|---|---|
-| 21 | turnaround cycle (b980039) | 1,931 | 171 | 400 | 3,442 | 4,903 | 198.57 | 151.91 |
-| 22 | one request stream | 1,178 | 23 | 79 | 1,139 | 1,720 | 201.82 | 178.76 |
-| 22 with box | as 22, SRAM domain in the box x 56 to 91, y 2 to 9 | 1,178 | 23 | 79 | 1,139 | 1,720 | 230.68 | 203.96 |
+| 22 | data enable delay reset (b980039) | 1,927 | 171 | 400 | 3,442 | 4,899 | 189.32 | 163.59 |
+| 24 | one request stream | 1,178 | 23 | 79 | 1,139 | 1,720 | 201.82 | 178.76 |
+| 24 with box | as 24, SRAM domain in the box x 56 to 91, y 2 to 9 | 1,178 | 23 | 79 | 1,139 | 1,720 | 230.68 | 203.96 |
 
-Both runs of 22 meet 178 and 67 MHz with no hold violation. The worst SRAM
-path of run 22 runs from the delayed turnaround flag through the staging
+Both runs of 24 meet 178 and 67 MHz with no hold violation. The worst SRAM
+path of run 24 runs from the delayed turnaround flag through the staging
 window into the request queue's read enable:
 
 ```
