@@ -364,7 +364,7 @@ SRAM reset by command
 The SRAM domain is reset alone only by a DOMAIN_RESET write with bit 1 set.
 The register block then raises ``domain_reset_req[1]`` for one core cycle,
 called C here, and the sequencer of ``pg_clocks`` asserts the SRAM reset at
-the edge that ends C. The reset reaches the core side of the request queues
+the edge that ends C. The reset reaches the core side of the request queue
 only through asynchronous clears (synchronizer, reset buffer and the
 queues' reset handshake), whose routed delay can exceed a core cycle. The
 wrapper therefore does not wait for it. ``pg_clocks`` drives
@@ -801,8 +801,9 @@ Checks
        queue's LUT RAM in the synthesized netlist, then the placed wrapper
        and I/O cells, I/O register packing of all pins and the asynchronous
        set of the strobes and data pin enables
-     - 84 address flops, 59 of 59 pins packed (the placed SRAM clock of
-       198.97 MHz is printed for the record and not judged). The check's
+     - 84 address flops, 59 of 59 pins packed, 38 with the asynchronous
+       set (the placed SRAM clock of 198.97 MHz is printed for the record
+       and not judged). The check's
        top folds each lane's read pixel under its own valid, since the
        lanes now share one pixel register
    * - ``make sram-ooc``
@@ -834,7 +835,11 @@ lane waits must be matched by a cycle in which the write shadow holds the
 marked read at the queue head or the controller turns the bus around, with
 8 cycles allowed at the ends of the window. A request waits while the
 staging register holds it or the request queue holds it as its read side
-sees it.
+sees it. A planted fault that kept the arbiter's stage through a port close
+was not caught and was dropped from the list, because it is equivalent: the
+stage is also emptied in any cycle in which the request queue shows ready,
+and the queue always shows ready while the ports are still closed before
+they reopen.
 
 At saturation the bus was busy in 14,210 of the 16,005 cycles in which
 requests waited (88.8%), and every other cycle but one was one of its 1,794
