@@ -68,10 +68,10 @@ module pg_sram_wrapper
   assign hist_port_ready = {LANES{port_ready}};
 
   // take the lanes' requests round robin into one stream
-  logic      stream_valid;
+  logic       stream_valid;
   logic [2:0] stream_lane;
-  logic      stream_hazard;
-  hist_req_t stream_request;
+  logic       stream_hazard;
+  hist_req_t  stream_request;
 
   pg_sram_arbiter arbiter (
     .clk            (core_clk),
@@ -169,9 +169,9 @@ module pg_sram_wrapper
   );
 
   // gather the four words of a read into one entry
-  logic               entry_valid;
-  logic [2:0]         entry_lane;
-  logic [143:0]       entry_pixel;
+  logic         entry_valid;
+  logic [2:0]   entry_lane;
+  logic [143:0] entry_pixel;
 
   pg_sram_gather gather (
     .clk         (sram_clk),
@@ -186,9 +186,9 @@ module pg_sram_wrapper
   // Carry whole pixels back to the core. The queue has no back-pressure
   // towards the controller, because it is written at most once in four SRAM
   // cycles and read in every core cycle (see the read-data rate).
-  logic               delivery_valid;
-  logic [2:0]         delivery_lane;
-  logic [143:0]       delivery_pixel;
+  logic         delivery_valid;
+  logic [2:0]   delivery_lane;
+  logic [143:0] delivery_pixel;
 
   pg_async_fifo #(
     .WIDTH      (147),
@@ -211,9 +211,9 @@ module pg_sram_wrapper
 
   // Hand each pixel to its lane one cycle later, from registers. The pixel
   // register has no reset, since hist_rdata_valid qualifies it.
-  logic               returned;
-  logic [2:0]         returned_lane;
-  logic [143:0]       returned_pixel;
+  logic         returned;
+  logic [2:0]   returned_lane;
+  logic [143:0] returned_pixel;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) returned <= 1'b0;

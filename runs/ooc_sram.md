@@ -559,6 +559,14 @@ to 36 core cycles at saturation (was 197 to 198), because 17 requests wait
 ahead of the SRAM instead of 136, and 10 to 25 core cycles with the bus
 about half busy.
 
+The top-level checks of the merged branch: `make tb-ci` passes 37 of 37,
+`dr1_reset_sram`, `pm_dr26_double_reset`, `pm_dr27_reset_window` and
+`pm_sram_reset` (outside CI) pass, the last after its trigger was lowered to
+two lanes with a read in flight, and `make tb-plant-no_write_shadow`, which
+removes the write shadow's hold from `pg_sram_issue`, is caught by
+`pm_same_address` ("SRAM model: read of 38400 while its pixel still takes
+write data").
+
 ### Not checked
 
 The whole design was synthesized with this wrapper (`make synth`, 67,836
