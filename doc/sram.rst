@@ -808,7 +808,8 @@ Checks
        lanes now share one pixel register
    * - ``make sram-ooc``
      - out-of-context timing at 178 MHz (SRAM) and 67 MHz (core)
-     - pass, 201.82 and 178.76 MHz on seed 1
+     - pass, 201.82 and 178.76 MHz on seed 1, 225.33 and 187.69 MHz on
+       seed 2
    * - ``make sram-ooc-region``
      - the same with the SRAM domain in its placement box
      - pass, 230.68 and 203.96 MHz on seed 1
@@ -860,4 +861,4 @@ The run record gives the figures of every run. ``sram-xcheck`` compiles the
 package through ``icarus_package.py``, which rewrites any named assignment
 pattern that Icarus 13 cannot parse. Not run yet are the whole design with
 this wrapper (routed, with or without the placement box), a real SRAM on a
-board and a seed other than 1 for the wrapper alone.
+board, and the placement box on a seed other than 1.

@@ -523,8 +523,9 @@ in neither.
 | 22 | data enable delay reset (b980039) | 1,927 | 171 | 400 | 3,442 | 4,899 | 189.32 | 163.59 |
 | 24 | one request stream | 1,178 | 23 | 79 | 1,139 | 1,720 | 201.82 | 178.76 |
 | 24 with box | as 24, SRAM domain in the box x 56 to 91, y 2 to 9 | 1,178 | 23 | 79 | 1,139 | 1,720 | 230.68 | 203.96 |
+| 24, seed 2 | as 24, seed 2, no box | 1,178 | 23 | 79 | 1,139 | 1,720 | 225.33 | 187.69 |
 
-Both runs of 24 meet 178 and 67 MHz with no hold violation. The worst SRAM
+Every run of 24 meets 178 and 67 MHz with no hold violation. The worst SRAM
 path of run 24 runs from the delayed turnaround flag through the staging
 window into the request queue's read enable:
 
@@ -559,13 +560,14 @@ to 36 core cycles at saturation (was 197 to 198), because 17 requests wait
 ahead of the SRAM instead of 136, and 10 to 25 core cycles with the bus
 about half busy.
 
-The top-level checks of the merged branch: `make tb-ci` passes 37 of 37,
-`dr1_reset_sram`, `pm_dr26_double_reset`, `pm_dr27_reset_window` and
-`pm_sram_reset` (outside CI) pass, the last after its trigger was lowered to
-two lanes with a read in flight, and `make tb-plant-no_write_shadow`, which
-removes the write shadow's hold from `pg_sram_issue`, is caught by
+The top-level checks of the merged branch: `make tb-ci` passes 37 of 37.
+Outside CI, `dr1_reset_sram`, `pm_dr26_double_reset`, `pm_dr27_reset_window`
+and `pm_sram_reset` pass, the last after its trigger was lowered to two
+lanes with a read in flight. `make tb-plant-no_write_shadow`, which removes
+the write shadow's hold from `pg_sram_issue`, is caught by
 `pm_same_address` ("SRAM model: read of 38400 while its pixel still takes
-write data").
+write data"). `make xcheck-top` passes (300 us, 569,961 checks, no unknown
+output), which covers the history clear but not yet any traffic.
 
 ### Not checked
 
@@ -574,5 +576,5 @@ cells) and run through nextpnr's pre-pack step with the new script, which
 constrained 1,075 cells to the SRAM box and 2,478 to the transmit region,
 and then stopped before placement. No whole-design place and route was run,
 with or without the box, so the SRAM clock of the release seeds is not known
-yet. Only seed 1 of the wrapper alone was run. The box's fill was
+yet. Seed 2 of the wrapper alone was run without the box only. The box's fill was
 estimated from the cell counts, not read from a placement.
