@@ -39,6 +39,7 @@ routes of `make pnr-seeds` judge every clock.
 | `make pnr-seeds` | the four release seeds side by side, judged as the requirements ask |
 | `make pack` | bitstream |
 | `make ooc UNIT=lane` | one unit alone, out of context, a third above its clock |
+| `make sram-ooc-region` | the SRAM wrapper alone with its SRAM domain in the placement box of `scripts/floorplan.py` |
 | `make rates-full` | accept and reject rates of the full-length scenes (model) |
 | `make tb-test TEST=name` | one top-level testbench test (`make tb-list` lists them) |
 | `make coverage` | the whole test list with line coverage, failing below 90% |
