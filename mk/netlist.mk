@@ -23,7 +23,7 @@ NETLIST_MODELS = $(NETLIST_OWN_CELLS) $(ECP5_SIM_DIR)/cells_sim.v $(NETLIST_SIM_
 
 # The testbench's own lists come later in the include order, so the
 # prerequisites name its files here.
-NETLIST_TB_SV := tb/tb_top.sv tb/tb_head_link.sv tb/tb_sram.sv tb/tb_rgmii_phy.sv
+NETLIST_TB_SV := tb/tb_top.sv tb/tb_head_link.sv tb/tb_sram.sv tb/tb_rgmii_phy.sv tb/tb_mdio_phy.sv
 NETLIST_TB_CPP := $(sort $(wildcard tb/*.cpp))
 NETLIST_TB_HEADERS := $(wildcard tb/*.h tb/*.svh) $(wildcard model/include/*.h)
 NETLIST_RTL_BIN := $(BUILD)/tb/obj/Vtb_top

@@ -8,7 +8,7 @@ TB_LOGS := $(TB_BUILD)/logs
 # Verilator wants every package ahead of its users.
 TB_DESIGN_FILES := $(shell scripts/sources.sh design)
 TB_DESIGN ?= $(filter %_pkg.sv,$(TB_DESIGN_FILES)) $(filter-out %_pkg.sv,$(TB_DESIGN_FILES))
-TB_SV := tb/tb_top.sv tb/tb_head_link.sv tb/tb_sram.sv tb/tb_rgmii_phy.sv $(sort $(wildcard tb/sim_cells/*.v))
+TB_SV := tb/tb_top.sv tb/tb_head_link.sv tb/tb_sram.sv tb/tb_rgmii_phy.sv tb/tb_mdio_phy.sv $(sort $(wildcard tb/sim_cells/*.v))
 TB_CPP := $(sort $(wildcard tb/*.cpp))
 TB_HEADERS := $(wildcard tb/*.h tb/*.svh) $(wildcard model/include/*.h)
 TB_JOBS ?= 4

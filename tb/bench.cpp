@@ -78,6 +78,11 @@ Bench::~Bench() = default;
 
 Femto Bench::now() const { return Verilated::threadContextp()->time(); }
 
+void Bench::submit(const BusRequest &request) {
+  if (by_command && host) host->register_access(request);
+  else bus_queue.push_back(request);
+}
+
 Bench::Until Bench::cycles(uint64_t count) {
   uint64_t target = core_cycle + count;
   return until([this, target] { return core_cycle >= target; });
@@ -164,6 +169,7 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
     if (on_token) on_token(token, refused);
   }
   if (front) front->tick(core_edge_time);
+  if (host) host->tick();
   if (on_core_cycle) on_core_cycle();
 
   // resume tests whose wait is over
@@ -236,7 +242,8 @@ using tb::bench;
 extern "C" long long tb_osc_period_fs() { return (long long)bench().osc_period; }
 
 extern "C" void tb_core_edge(svBit reg_ready, svBit reg_rvalid, const svBitVecVal *reg_rdata, svBit obs_valid,
-                             const svBitVecVal *obs_token, int status, svBit *reg_valid, svBit *reg_write,
+                             const svBitVecVal *obs_token, int status, int register_taken, svBit *reg_valid,
+                             svBit *reg_write,
                              svBitVecVal *reg_addr, svBitVecVal *reg_wdata, svBitVecVal *reset_request,
                              int *control) {
   pg::TokenBits token;
@@ -247,8 +254,13 @@ extern "C" void tb_core_edge(svBit reg_ready, svBit reg_rvalid, const svBitVecVa
   uint32_t data = 0;
   uint8_t resets = 0;
   int controls = 0;
-  bench().core_edge(reg_ready, reg_rvalid, reg_rdata[0], obs_valid, token, status, valid, write, address, data,
-                    resets, controls);
+  tb::Bench &b = bench();
+  if ((register_taken >> 17) & 1) {
+    b.registers_taken++;
+    if ((register_taken >> 16) & 1) b.register_write_cycle[uint16_t(register_taken)] = b.core_cycle + 1;
+  }
+  b.core_edge(reg_ready, reg_rvalid, reg_rdata[0], obs_valid, token, status, valid, write, address, data, resets,
+              controls);
   *reg_valid = valid;
   *reg_write = write;
   reg_addr[0] = address;
@@ -356,11 +368,12 @@ extern "C" void tb_sram_access(int write, int address, long long data, int in_re
   if (b.on_sram_access) b.on_sram_access(write, uint32_t(address), uint64_t(data));
 }
 
-extern "C" void tb_rgmii_rx_cycle(int *bits, long long *period_fs) {
+extern "C" void tb_rgmii_rx_cycle(int released, int *bits, long long *period_fs) {
   tb::Bench &b = bench();
-  *bits = b.ethernet ? b.ethernet->rx_byte() : 0;
+  *bits = b.host ? b.host->rx_byte(released) : 0;
   *period_fs = (long long)b.rx_period;
 }
+
 
 extern "C" void tb_rgmii_tx_byte(int bits) {
   tb::Bench &b = bench();

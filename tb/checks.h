@@ -20,6 +20,31 @@ constexpr Femto point_latency_bound = 1000 * fs_per_us;
 
 Femto core_cycle_time(uint64_t cycle);
 
+// frame arithmetic
+inline uint32_t crc32(const uint8_t *data, size_t length) {
+  uint32_t crc = 0xffffffffu;
+  for (size_t i = 0; i < length; i++) {
+    crc ^= data[i];
+    for (int bit = 0; bit < 8; bit++) crc = (crc >> 1) ^ (0xedb88320u & (0u - (crc & 1)));
+  }
+  return ~crc;
+}
+
+inline uint32_t sum16(const uint8_t *data, size_t length, uint32_t sum = 0) {
+  for (size_t i = 0; i + 1 < length; i += 2) sum += uint32_t(data[i]) << 8 | data[i + 1];
+  if (length & 1) sum += uint32_t(data[length - 1]) << 8;
+  return sum;
+}
+
+inline uint16_t fold(uint32_t sum) {
+  while (sum >> 16) sum = (sum & 0xffff) + (sum >> 16);
+  return uint16_t(sum);
+}
+
+inline uint32_t be16(const uint8_t *p) { return uint32_t(p[0]) << 8 | p[1]; }
+inline uint32_t be32(const uint8_t *p) { return be16(p) << 16 | be16(p + 2); }
+inline uint64_t be48(const uint8_t *p) { return uint64_t(be16(p)) << 32 | be32(p + 2); }
+
 // Parameters in force per head, with the commit that waits for its rotation.
 struct HeadParameters {
   pg::ParameterSet in_force;
@@ -228,9 +253,9 @@ class EthernetCheck {
 
   void tx_byte(int bits, Femto time);
   void finish();
-  int rx_byte();
 
   uint64_t frames = 0;
+  uint64_t response_frames = 0;
   uint64_t datagrams = 0;
   uint64_t points = 0;
   uint64_t bytes_on_wire = 0;
@@ -272,7 +297,197 @@ class EthernetCheck {
   bool in_frame = false;
   bool frame_error = false;
   Femto frame_start = 0;
+  int planted_frames = 0;
   int idle_bytes = 0;
 };
+
+// Host side of the command port: a client that sends command and ARP
+// frames into the PHY's receive side, and the check of every response.
+namespace opcode {
+constexpr uint8_t read = 0x01;
+constexpr uint8_t write = 0x02;
+constexpr uint8_t commit = 0x03;
+constexpr uint8_t reset = 0x04;
+constexpr uint8_t trace_read = 0x05;
+constexpr uint8_t ping = 0x06;
+}  // namespace opcode
+
+struct Endpoint {
+  uint64_t mac = 0;
+  uint32_t ip = 0;
+  uint16_t port = 0;
+  bool operator==(const Endpoint &) const = default;
+};
+
+// one field of a command frame made wrong, each failing exactly one check
+enum class Fault : int {
+  NONE = 0,
+  BAD_FCS,
+  RX_ERROR,
+  RUNT,
+  OVERSIZE,
+  WRONG_MAC,
+  BROADCAST_MAC,
+  WRONG_TYPE,
+  BAD_VERSION,
+  LONG_HEADER,
+  FRAGMENT,
+  TOTAL_BEYOND_FRAME,
+  BAD_IP_CHECKSUM,
+  WRONG_IP,
+  WRONG_PROTOCOL,
+  WRONG_PORT,
+  BAD_UDP_LENGTH,
+  BAD_UDP_CHECKSUM,
+  ZERO_UDP_CHECKSUM,
+  COUNT
+};
+const char *fault_name(Fault fault);
+int fault_counter(Fault fault);
+
+struct Command {
+  uint8_t opcode = opcode::ping;
+  uint16_t sequence = 0;
+  uint32_t address = 0;
+  uint16_t length = 0;
+  std::vector<uint32_t> data;
+  // the whole UDP payload, when it is not built from the fields above
+  std::optional<std::vector<uint8_t>> payload;
+  std::vector<uint8_t> bytes() const;
+};
+
+struct Response {
+  bool arrived = false;
+  uint8_t opcode = 0;
+  uint8_t status = 0;
+  uint16_t sequence = 0;
+  uint32_t address = 0;
+  uint16_t length = 0;
+  uint32_t rotation = 0;
+  std::vector<uint32_t> data;
+  Femto start = 0;
+  Femto end = 0;
+};
+
+enum class Expect { RESPONSE, NONE, EITHER };
+
+class HostPort {
+ public:
+  explicit HostPort(Bench &bench);
+
+  // addresses of the prototype and of this host, from the register defaults
+  Endpoint local{0x020000000001ull, 0xC0A80A02, 0x1F92};
+  Endpoint host{0x020000000002ull, 0xC0A80A01, 0xC000};
+  Femto response_timeout = 1000 * fs_per_us;
+  Femto quiet_time = 20 * fs_per_us;
+
+  struct Sent {
+    size_t number = 0;
+    bool arp = false;
+    Command command;
+    uint16_t arp_operation = 1;
+    uint32_t arp_target = 0;
+    Endpoint source;
+    Fault fault = Fault::NONE;
+    Expect expect = Expect::RESPONSE;
+    std::optional<uint8_t> status;
+    Femto not_before = 0;
+    bool at_release = false;
+    Femto start = 0;
+    Femto end = 0;
+    bool on_wire = false;
+    bool settled = false;
+    bool dropped = false;
+    Response response;
+    std::vector<std::coroutine_handle<>> waiters;
+    std::function<void(const Response &)> on_response;
+    // what the local endpoint becomes once this command has run
+    std::optional<Endpoint> local_after;
+  };
+
+  // queue frames; a frame starts once the one ahead of it and 12 idle
+  // bytes have gone, and not before its time
+  size_t send(const Command &command, Expect expect = Expect::RESPONSE, Fault fault = Fault::NONE,
+              std::optional<Endpoint> source = std::nullopt, Femto not_before = 0);
+  size_t send_arp(uint32_t target_ip, Expect expect = Expect::RESPONSE, uint16_t operation = 1,
+                  std::optional<Endpoint> source = std::nullopt, Fault fault = Fault::NONE);
+  void start_at_release(size_t number) { sent[number].at_release = true; }
+  uint16_t next_sequence() { return sequence++; }
+  Sent &frame(size_t number) { return sent[number]; }
+  size_t frames_queued() const { return sent.size(); }
+
+  // wait until a frame is settled: answered, or past its time for a response
+  struct Wait {
+    HostPort &port;
+    size_t number;
+    bool await_ready() { return port.sent[number].settled; }
+    void await_suspend(std::coroutine_handle<> waiter) { port.sent[number].waiters.push_back(waiter); }
+    Response await_resume() { return port.sent[number].response; }
+  };
+  Wait wait(size_t number) { return Wait{*this, number}; }
+  Wait exchange(const Command &command, std::optional<uint8_t> status = 0) {
+    size_t number = send(command);
+    sent[number].status = status;
+    return wait(number);
+  }
+  bool idle() const;
+
+  // register access by command for the tests
+  void register_access(const BusRequest &request);
+
+  // PHY receive side, one byte a cycle of RXC
+  int rx_byte(bool released);
+
+  // frames from the wire that are not point datagrams, FCS checked
+  void udp_frame(const uint8_t *frame, size_t length, Femto start, Femto end);
+  void arp_frame(const uint8_t *frame, size_t length, Femto start, Femto end);
+  void tick();
+  void finish();
+
+  // counts that the receive path must show, in register order
+  std::array<uint64_t, reg::rx_counter_count> counts{};
+  void clear_counts(int domain);
+  uint64_t responses = 0;
+  uint64_t arp_replies = 0;
+  uint64_t frames_sent = 0;
+  Femto last_response_start = 0;
+  std::function<void(const Sent &, const Response &)> on_response;
+
+ private:
+  void settle(Sent &frame);
+  void answered(Sent &frame, const Response &response);
+  bool take_in_order(Sent &frame, const char *what);
+  std::vector<uint8_t> build(const Sent &frame, int &error_byte) const;
+
+  Bench &bench;
+  std::deque<Sent> sent;
+  size_t next_on_wire = 0;
+  std::deque<size_t> pending;
+  uint16_t sequence = 0x100;
+  std::vector<uint8_t> wire;
+  size_t wire_position = 0;
+  int wire_error_byte = -1;
+  size_t wire_frame = 0;
+  int gap = 0;
+  bool was_released = true;
+  uint16_t identification = 0;
+  int planted_responses = 0;
+};
+
+// Clause 22 PHY behind the MDIO model
+struct MdioPhy {
+  int address = 1;
+  std::array<uint16_t, 32> registers{};
+  struct Frame {
+    bool write;
+    int phy;
+    int reg;
+    uint16_t data;
+    Femto time;
+  };
+  std::vector<Frame> frames;
+  uint64_t errors = 0;
+};
+MdioPhy &mdio_phy();
 
 }  // namespace tb

@@ -4,34 +4,6 @@
 
 namespace tb {
 
-namespace {
-
-uint32_t crc32(const uint8_t *data, size_t length) {
-  uint32_t crc = 0xffffffffu;
-  for (size_t i = 0; i < length; i++) {
-    crc ^= data[i];
-    for (int bit = 0; bit < 8; bit++) crc = (crc >> 1) ^ (0xedb88320u & (0u - (crc & 1)));
-  }
-  return ~crc;
-}
-
-uint32_t sum16(const uint8_t *data, size_t length, uint32_t sum = 0) {
-  for (size_t i = 0; i + 1 < length; i += 2) sum += uint32_t(data[i]) << 8 | data[i + 1];
-  if (length & 1) sum += uint32_t(data[length - 1]) << 8;
-  return sum;
-}
-
-uint16_t fold(uint32_t sum) {
-  while (sum >> 16) sum = (sum & 0xffff) + (sum >> 16);
-  return uint16_t(sum);
-}
-
-uint32_t be16(const uint8_t *p) { return uint32_t(p[0]) << 8 | p[1]; }
-uint32_t be32(const uint8_t *p) { return be16(p) << 16 | be16(p + 2); }
-uint64_t be48(const uint8_t *p) { return uint64_t(be16(p)) << 32 | be32(p + 2); }
-
-}  // namespace
-
 EthernetCheck::EthernetCheck(Bench &bench_) : bench(bench_) {}
 
 void EthernetCheck::tx_byte(int bits, Femto time) {
@@ -103,14 +75,39 @@ void EthernetCheck::frame_done(Femto time) {
     return;
   }
   length -= 4;
+  uint32_t type = be16(e + 12);
 
-  // Ethernet II and IPv4 header
-  if (be48(e) != host_mac || be48(e + 6) != local_mac || be16(e + 12) != 0x0800) {
+  // ARP replies go to the host port
+  if (type == 0x0806) {
+    if (bench.host) bench.host->arp_frame(e, length, frame_start, time);
+    else fail("ARP frame at %s with no host port to check it", time_text(frame_start).c_str());
+    return;
+  }
+
+  // Ethernet II and IPv4 header. A UDP source port other than the point
+  // source port marks a command response, whose addresses the host port
+  // checks.
+  if (type != 0x0800 || length < 14 + 28) {
+    fail("frame at %s has type %04x and %zu bytes", time_text(frame_start).c_str(), type, length);
+    return;
+  }
+  const uint8_t *ip = e + 14;
+  std::vector<uint8_t> copy;
+  bool response = be16(ip + 20) != source_port;
+  if (response && !bench.options.plant.empty() && planted_frames++ == 0) {
+    copy.assign(e, e + length);
+    if (bench.options.plant == "response_udp_checksum") copy[14 + 20 + 7] ^= 0x10;
+    if (bench.options.plant == "response_ip_checksum") copy[14 + 11] ^= 0x10;
+    if (bench.options.plant == "response_length") copy[14 + 20 + 5] += 4;
+    note("plant %s: first response frame changed before its checks", bench.options.plant.c_str());
+    e = copy.data();
+    ip = e + 14;
+  }
+  if (!response && (be48(e) != host_mac || be48(e + 6) != local_mac)) {
     fail("frame at %s has addresses %012llx from %012llx type %04x", time_text(frame_start).c_str(),
          (unsigned long long)be48(e), (unsigned long long)be48(e + 6), be16(e + 12));
     return;
   }
-  const uint8_t *ip = e + 14;
   size_t ip_room = length - 14;
   uint32_t total = be16(ip + 2);
   if (ip[0] != 0x45 || ip[1] != 0 || be16(ip + 6) != 0x4000 || ip[8] != 64 || ip[9] != 17) {
@@ -122,7 +119,7 @@ void EthernetCheck::frame_done(Femto time) {
     fail("frame at %s has a bad IPv4 header checksum %04x", time_text(frame_start).c_str(), be16(ip + 10));
     return;
   }
-  if (be32(ip + 12) != local_ip || be32(ip + 16) != host_ip) {
+  if (!response && (be32(ip + 12) != local_ip || be32(ip + 16) != host_ip)) {
     fail("frame at %s has IPv4 addresses %08x to %08x", time_text(frame_start).c_str(), be32(ip + 12), be32(ip + 16));
     return;
   }
@@ -147,6 +144,12 @@ void EthernetCheck::frame_done(Femto time) {
   uint32_t pseudo = sum16(ip + 12, 8) + 17 + udp_length;
   if (be16(udp + 6) == 0 || fold(sum16(udp, udp_length, pseudo)) != 0xffff) {
     fail("frame at %s has a bad UDP checksum %04x", time_text(frame_start).c_str(), be16(udp + 6));
+    return;
+  }
+  if (response) {
+    response_frames++;
+    if (bench.host) bench.host->udp_frame(e, length, frame_start, time);
+    else fail("response frame at %s with no host port to check it", time_text(frame_start).c_str());
     return;
   }
   if (be16(udp) != source_port || be16(udp + 2) != destination_port) {
@@ -237,7 +240,5 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
 void EthernetCheck::finish() {
   if (in_frame) fail("a frame was still running at the end");
 }
-
-int EthernetCheck::rx_byte() { return 0; }
 
 }  // namespace tb

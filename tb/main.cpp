@@ -15,6 +15,7 @@
 namespace tb {
 const std::string &failure_text();
 Task power_up(Bench &b);
+Task command_path_up(Bench &b);
 }  // namespace tb
 
 using namespace tb;
@@ -77,6 +78,8 @@ bool write_coverage(VerilatedContext &context, const TestCase &test) {
 int run_test(VerilatedContext &context, Vtb_top &top, const TestCase &test) {
   Bench &b = bench();
   note("test %s: %s", test.name, test.summary);
+  b.by_command = b.options.registers_by_command && !test.debug_port && !netlist_run;
+  note("register accesses %s", b.by_command ? "by command" : "through the debug port");
   auto wall = std::chrono::steady_clock::now();
   Task body = test.body(b);
   body.start();
@@ -139,6 +142,8 @@ int main(int argc, char **argv) {
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
   b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
+  b.options.plant = plusarg("plant");
+  if (plusarg("registers") == "debug") b.options.registers_by_command = false;
   b.options.record_tokens = plusarg("record_tokens");
   b.options.replay_tokens = plusarg("replay_tokens");
   int jobs = plusarg("jobs").empty() ? 2 : std::stoi(plusarg("jobs"));
@@ -201,6 +206,7 @@ int main(int argc, char **argv) {
   if (netlist_run) note("netlist run, %zu recorded tokens to play back", b.token_replay.size());
 
   auto top = std::make_unique<Vtb_top>(context.get(), "tb_top");
+  b.host = std::make_unique<HostPort>(b);
   note("power-up, seed %u, %zu test%s", b.options.seed, selected.size(), selected.size() == 1 ? "" : "s");
   Task prefix = power_up(b);
   prefix.start();
@@ -210,51 +216,81 @@ int main(int argc, char **argv) {
     return 1;
   }
 
+  // Tests on the debug port start at the end of the clear. The others wait
+  // until the PHY leaves its reset and a PING has been answered.
+  std::vector<const TestCase *> early, late;
+  for (const TestCase *test : selected)
+    (test->debug_port || netlist_run || !b.options.registers_by_command ? early : late).push_back(test);
+  auto bring_up_commands = [&]() {
+    Task path = command_path_up(b);
+    path.start();
+    if (simulate(*context, *top, path, 15 * fs_per_ms)) return true;
+    note("FAIL command path: %s", failure_text().c_str());
+    return false;
+  };
+
   // one test runs here, several run in children that share the power-up
   if (selected.size() == 1) {
+    if (!late.empty() && !bring_up_commands()) {
+      std::printf("0 passed, 1 failed\n");
+      return 1;
+    }
     int result = run_test(*context, *top, *selected[0]);
     top->final();
     std::printf("%d passed, %d failed\n", result == 0, result != 0);
     return result;
   }
 
-  std::fflush(stdout);
-  std::map<pid_t, const TestCase *> running;
   std::vector<std::pair<const TestCase *, int>> results;
-  size_t next = 0;
-  while (next < selected.size() || !running.empty()) {
-    while (next < selected.size() && int(running.size()) < jobs) {
-      const TestCase *test = selected[next++];
-      pid_t pid = fork();
-      if (pid == 0) {
-        std::string path = log_dir + "/" + test->name + ".log";
-        if (!std::freopen(path.c_str(), "w", stdout)) return 3;
-        int result = run_test(*context, *top, *test);
-        std::fflush(stdout);
-        _exit(result);
-      }
-      std::printf("started %s\n", test->name);
-      std::fflush(stdout);
-      running[pid] = test;
-    }
-    int status = 0;
-    pid_t pid = wait(&status);
-    if (pid < 0) break;
-    const TestCase *test = running[pid];
-    running.erase(pid);
-    int code = WIFEXITED(status) ? WEXITSTATUS(status) : 128 + WTERMSIG(status);
-    results.emplace_back(test, code);
-    std::string path = log_dir + "/" + test->name + ".log";
-    std::string verdict;
-    if (FILE *log = std::fopen(path.c_str(), "r")) {
-      char line[4096];
-      while (std::fgets(line, sizeof line, log))
-        if (std::strstr(line, "] PASS ") || std::strstr(line, "] FAIL ")) verdict = line;
-      std::fclose(log);
-    }
-    if (verdict.empty()) verdict = "no verdict in " + path + "\n";
-    std::printf("%s %s: %s", code == 0 ? "PASS" : "FAIL", test->name, verdict.c_str());
+  auto run_set = [&](const std::vector<const TestCase *> &set) {
     std::fflush(stdout);
+    std::map<pid_t, const TestCase *> running;
+    size_t next = 0;
+    while (next < set.size() || !running.empty()) {
+      while (next < set.size() && int(running.size()) < jobs) {
+        const TestCase *test = set[next++];
+        pid_t pid = fork();
+        if (pid == 0) {
+          std::string path = log_dir + "/" + test->name + ".log";
+          if (!std::freopen(path.c_str(), "w", stdout)) _exit(3);
+          int result = run_test(*context, *top, *test);
+          std::fflush(stdout);
+          _exit(result);
+        }
+        std::printf("started %s\n", test->name);
+        std::fflush(stdout);
+        running[pid] = test;
+      }
+      int status = 0;
+      pid_t pid = wait(&status);
+      if (pid < 0) break;
+      const TestCase *test = running[pid];
+      running.erase(pid);
+      int code = WIFEXITED(status) ? WEXITSTATUS(status) : 128 + WTERMSIG(status);
+      results.emplace_back(test, code);
+      std::string path = log_dir + "/" + test->name + ".log";
+      std::string verdict;
+      if (FILE *log = std::fopen(path.c_str(), "r")) {
+        char line[4096];
+        while (std::fgets(line, sizeof line, log))
+          if (std::strstr(line, "] PASS ") || std::strstr(line, "] FAIL ")) verdict = line;
+        std::fclose(log);
+      }
+      if (verdict.empty()) verdict = "no verdict in " + path + "\n";
+      std::printf("%s %s: %s", code == 0 ? "PASS" : "FAIL", test->name, verdict.c_str());
+      std::fflush(stdout);
+    }
+  };
+  run_set(early);
+  if (!late.empty()) {
+    if (bring_up_commands()) {
+      run_set(late);
+    } else {
+      for (const TestCase *test : late) {
+        results.emplace_back(test, 1);
+        std::printf("FAIL %s: the command path did not come up\n", test->name);
+      }
+    }
   }
 
   // failures listed with their cause do not fail the run

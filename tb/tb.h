@@ -8,6 +8,7 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <optional>
 #include <string>
@@ -54,7 +55,26 @@ constexpr uint16_t lane_counter(int lane, int k) { return uint16_t(0x0500 + 16 *
 constexpr uint16_t datagrams_sent = 0x0600;
 constexpr uint16_t points_sent = 0x0601;
 constexpr uint16_t datagrams_flushed = 0x0602;
+constexpr uint16_t mdio_control = 0x0018;
+constexpr uint16_t mdio_status = 0x0019;
+constexpr uint16_t rx_counters = 0x0610;
+constexpr int rx_counter_count = 10;
 }  // namespace reg
+
+// receive path counters, in register order from 0x0610
+enum RxCounter : int {
+  RX_FRAMES = 0,
+  RX_FCS_ERRORS,
+  RX_IGNORED,
+  RX_IPV4_ERRORS,
+  RX_UDP_ERRORS,
+  RX_RING_FULL,
+  RX_ACCEPTED,
+  RX_RESPONSES,
+  RX_REFUSED,
+  RX_ARP_REPLIES
+};
+const char *rx_counter_name(int counter);
 
 // domains in the reset mask
 enum Domain : int { CORE = 0, SRAM = 1, TX = 2, RX = 3, HEAD0 = 4 };
@@ -235,6 +255,7 @@ struct HistoryProbe {
 class FrontEndCheck;
 class GateCheck;
 class EthernetCheck;
+class HostPort;
 
 // The netlist run has no register port and no probe into the design.
 #ifdef PG_TB_NETLIST
@@ -259,6 +280,9 @@ struct Options {
   bool swap_points = false;
   bool no_history = false;
   bool excuse_undriven_writes = false;
+  // register accesses of the tests by command, or through the debug port
+  bool registers_by_command = true;
+  std::string plant;
   bool verbose = false;
   double latency_bound_us = 1000.0;
   std::string scene_dir = "tests/cases";
@@ -294,7 +318,7 @@ class Bench {
     uint32_t data;
     bool await_ready() { return false; }
     void await_suspend(std::coroutine_handle<> waiter) {
-      bench.bus_queue.push_back(BusRequest{true, address, data, waiter, nullptr});
+      bench.submit(BusRequest{true, address, data, waiter, nullptr});
     }
     void await_resume() {}
   };
@@ -304,12 +328,36 @@ class Bench {
     uint32_t value = 0;
     bool await_ready() { return false; }
     void await_suspend(std::coroutine_handle<> waiter) {
-      bench.bus_queue.push_back(BusRequest{false, address, 0, waiter, &value});
+      bench.submit(BusRequest{false, address, 0, waiter, &value});
     }
     uint32_t await_resume() { return value; }
   };
   Write write(uint16_t address, uint32_t data) { return Write{*this, address, data}; }
   Read read(uint16_t address) { return Read{*this, address}; }
+
+  // Register accesses go by command while this is set, and through the
+  // debug port otherwise. The debug_ calls always take the debug port.
+  bool by_command = false;
+  void submit(const BusRequest &request);
+  struct DebugWrite : Write {
+    void await_suspend(std::coroutine_handle<> waiter) {
+      bench.bus_queue.push_back(BusRequest{true, address, data, waiter, nullptr});
+    }
+  };
+  struct DebugRead : Read {
+    void await_suspend(std::coroutine_handle<> waiter) {
+      bench.bus_queue.push_back(BusRequest{false, address, 0, waiter, &value});
+    }
+  };
+  DebugWrite debug_write(uint16_t address, uint32_t data) { return DebugWrite{{*this, address, data}}; }
+  DebugRead debug_read(uint16_t address) { return DebugRead{{*this, address}}; }
+
+  // resume a waiter at the next core edge
+  void wake(std::coroutine_handle<> waiter) { waiters.push_back({[] { return true; }, waiter}); }
+
+  // core cycle in which the register block last took a request, per address
+  std::map<uint16_t, uint64_t> register_write_cycle;
+  uint64_t registers_taken = 0;
 
   // waits, checked once per core cycle
   struct Until {
@@ -350,6 +398,7 @@ class Bench {
   std::unique_ptr<FrontEndCheck> front;
   std::unique_ptr<GateCheck> gate;
   std::unique_ptr<EthernetCheck> ethernet;
+  std::unique_ptr<HostPort> host;
 
   // SRAM statistics
   uint64_t sram_reads = 0;
@@ -385,6 +434,8 @@ class Bench {
  private:
   friend struct Write;
   friend struct Read;
+  friend struct DebugWrite;
+  friend struct DebugRead;
   friend struct Until;
   std::deque<BusRequest> bus_queue;
   enum class BusState { IDLE, REQUEST, ANSWER } bus_state = BusState::IDLE;
@@ -406,6 +457,8 @@ struct TestCase {
   bool ci;
   std::function<Task(Bench &)> body;
   bool full = false;
+  // registers through the debug port, before the PHY leaves its reset
+  bool debug_port = false;
 };
 const std::vector<TestCase> &test_list();
 

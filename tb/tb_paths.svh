@@ -43,4 +43,10 @@
 `define TB_FPGA_DQ_OUT(i)      dut.sram_io.data[i].out_bit
 `define TB_FPGA_DQ_RELEASED(i) dut.sram_io.data[i].release_bit
 
+// the register block's own bus, behind the arbiter of its two masters
+`define TB_REGS  dut.gate.regs
+
+// the output enable of the MDIO pin, low while the FPGA releases it
+`define TB_MDIO_MASTER_DRIVES  !dut.mdio_buffer.T
+
 `endif

@@ -2,6 +2,7 @@
 
 module tb_rgmii_phy (
   input  logic       phy_rst_n,
+  input  logic       rx_released,
 
   output logic       rxc,
   output logic [3:0] rxd,
@@ -18,7 +19,8 @@ module tb_rgmii_phy (
 
   // Receive side bits: data [7:0], dv [8], er [9]. The PHY delays RXC by a
   // quarter period, so the data changes half way between the clock edges.
-  import "DPI-C" context function void tb_rgmii_rx_cycle(output int byte_bits, output longint period_fs);
+  import "DPI-C" context function void tb_rgmii_rx_cycle(input int released, output int byte_bits,
+                                                         output longint period_fs);
   import "DPI-C" context function void tb_rgmii_tx_byte(input int byte_bits);
 
   longint edge_fs;
@@ -42,7 +44,7 @@ module tb_rgmii_phy (
 
     forever begin
       wait_until(edge_fs - period_fs / 4);
-      tb_rgmii_rx_cycle(bits, period_fs);
+      tb_rgmii_rx_cycle(int'(rx_released), bits, period_fs);
       rxd = bits[3:0];
       rx_ctl = bits[8];
       wait_until(edge_fs);

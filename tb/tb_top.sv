@@ -18,6 +18,7 @@ module tb_top #(
     input  bit         obs_valid,
     input  bit [135:0] obs_token,
     input  int         status,
+    input  int         register_taken,
     output bit         reg_valid,
     output bit         reg_write,
     output bit [15:0]  reg_addr,
@@ -167,14 +168,42 @@ module tb_top #(
   logic       mdc;
   wire        mdio;
 
+  // the rx domain's reset at the pins, so a frame can start in its first cycle
+  logic rx_released;
+
+`ifdef PG_TB_NETLIST
+  assign rx_released = 1'b1;
+`else
+  assign rx_released = `TB_RX_RST_N;
+`endif
+
   tb_rgmii_phy phy (
-    .phy_rst_n (eth_rst_n),
+    .phy_rst_n   (eth_rst_n),
+    .rx_released (rx_released),
     .rxc       (rgmii_rxc),
     .rxd       (rgmii_rxd),
     .rx_ctl    (rgmii_rx_ctl),
     .txc       (rgmii_txc),
     .txd       (rgmii_txd),
     .tx_ctl    (rgmii_tx_ctl)
+  );
+
+  // MDIO with the board's pull-up
+  logic mdio_master_drives;
+
+`ifdef PG_TB_NETLIST
+  assign mdio_master_drives = 1'b0;
+`else
+  assign mdio_master_drives = `TB_MDIO_MASTER_DRIVES;
+`endif
+
+  pullup (mdio);
+
+  tb_mdio_phy mdio_phy (
+    .mdc           (mdc),
+    .mdio          (mdio),
+    .master_drives (mdio_master_drives),
+    .checking      (eth_rst_n === 1'b1)
   );
 
   // register bus and observed tokens
@@ -467,12 +496,24 @@ module tb_top #(
   bit [7:0]  next_reset;
   int        next_control;
 
+  // Every request that the register block takes, from either master: taken
+  // [17], write [16] and address, so the bench knows the cycle in which a
+  // command's write was accepted
+  int register_taken;
+
+`ifdef PG_TB_NETLIST
+  assign register_taken = 0;
+`else
+  assign register_taken = {14'b0, `TB_REGS.reg_valid && `TB_REGS.reg_ready, `TB_REGS.reg_write,
+                           `TB_REGS.reg_addr};
+`endif
+
 `ifdef PG_TB_NETLIST
   always @(posedge bench_core_clk) begin
 `else
   always @(posedge `TB_CORE_CLK) begin
 `endif
-    tb_core_edge(reg_ready, reg_rvalid, reg_rdata, obs_token_valid, obs_token, status,
+    tb_core_edge(reg_ready, reg_rvalid, reg_rdata, obs_token_valid, obs_token, status, register_taken,
                  next_valid, next_write, next_addr, next_wdata, next_reset, next_control);
     reg_valid <= next_valid;
     reg_write <= next_write;

@@ -234,6 +234,24 @@ Task power_up(Bench &b) {
     if (!b.port_ready(lane)) fail("history port %d not ready after the clear", lane);
 }
 
+// The PHY is held in reset for 10.5 ms after power-up, so commands can reach
+// the design only after that.
+Task command_path_up(Bench &b) {
+  note("waiting for the PHY to leave its reset and the rx domain to be released");
+  co_await b.until([&b] { return b.domain_released(RX); });
+  Femto released = b.now();
+  note("rx domain released, sending a PING by command");
+  Command ping;
+  ping.opcode = opcode::ping;
+  ping.sequence = b.host->next_sequence();
+  Response response = co_await b.host->exchange(ping);
+  if (!response.arrived) {
+    fail("no response to the first PING");
+    co_return;
+  }
+  note("PING answered, its response on the wire %s after the rx release", time_text(response.start - released).c_str());
+}
+
 namespace {
 
 pg::ParameterSet scene_set(const Run &run, int head) { return run.header.head[head].set; }
@@ -2886,7 +2904,7 @@ const std::vector<TestCase> &test_list() {
   static const std::vector<TestCase> list = {
       {"clean", "static surfaces on four drifting heads", true, [](Bench &b) { return scene_test(b, "short_clean"); }},
       {"reset_values", "registers at reset values, the scene that the synthesized image can run", false,
-       [](Bench &b) { return reset_values(b); }},
+       [](Bench &b) { return reset_values(b); }, false, true},
       {"interference", "other-head returns inside and outside the window", true,
        [](Bench &b) { return scene_test(b, "short_interference"); }},
       {"crosstalk", "returns carrying a neighboring channel's code", true,
