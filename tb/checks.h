@@ -393,6 +393,12 @@ class HostPort {
     std::optional<uint8_t> status;
     Femto not_before = 0;
     bool at_release = false;
+    // Ethernet padding beyond the datagram, and header fields that may
+    // take any value (TOS, identification, DF, TTL)
+    size_t pad_to = 60;
+    bool loose_header = false;
+    // false once a reset has cleared the counter that its response lands in
+    bool count_response = true;
     Femto start = 0;
     Femto end = 0;
     bool on_wire = false;

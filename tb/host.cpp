@@ -200,11 +200,11 @@ std::vector<uint8_t> HostPort::build(const Sent &frame, int &error_byte) const {
     unsigned header = fault == Fault::LONG_HEADER ? 24 : 20;
     uint32_t total = uint32_t(header + 8 + payload.size());
     f.push_back(uint8_t((fault == Fault::BAD_VERSION ? 0x60 : 0x40) | header / 4));
-    f.push_back(0);
+    f.push_back(frame.loose_header ? 0xb8 : 0);
     put16(f, fault == Fault::TOTAL_BEYOND_FRAME ? total + 100 : total);
     put16(f, uint32_t(0x4000 + frame.number));
-    put16(f, fault == Fault::FRAGMENT ? 0x2000 : 0x4000);
-    f.push_back(64);
+    put16(f, fault == Fault::FRAGMENT ? 0x2000 : frame.loose_header ? 0 : 0x4000);
+    f.push_back(frame.loose_header ? 1 : 64);
     f.push_back(fault == Fault::WRONG_PROTOCOL ? 6 : 17);
     put16(f, 0);
     put32(f, frame.source.ip);
@@ -236,7 +236,7 @@ std::vector<uint8_t> HostPort::build(const Sent &frame, int &error_byte) const {
 
   // padding, length faults and FCS
   if (fault != Fault::RUNT)
-    while (f.size() < 60) f.push_back(0);
+    while (f.size() < std::max<size_t>(60, frame.pad_to)) f.push_back(frame.loose_header ? 0xa5 : 0);
   if (fault == Fault::OVERSIZE)
     while (f.size() < 1515) f.push_back(0);
   uint32_t fcs = crc32(f.data(), f.size());
@@ -341,7 +341,16 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   std::vector<uint8_t> payload(udp + 8, udp + udp_length);
   (void)length;
 
+  // planted checker faults: the first response lost, or seen twice
   int planted = planted_responses++;
+  if (bench.options.plant == "lose_response" && planted == 0) {
+    note("plant: the first response is dropped before it is checked");
+    return;
+  }
+  if (bench.options.plant == "duplicate_response" && planted == 0) {
+    note("plant: the first response is checked twice");
+    udp_frame(e, length, start, end);
+  }
 
   Response response;
   response.start = start;
@@ -358,8 +367,6 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   response.rotation = be32(&payload[12]);
   for (size_t i = 16; i < payload.size(); i += 4) response.data.push_back(be32(&payload[i]));
   responses++;
-  counts[RX_RESPONSES]++;
-  if (response.status == 0x03 || response.status == 0x04) counts[RX_REFUSED]++;
   if (be16(&payload[10]) != 0)
     fail("response sequence %u has bytes 10 and 11 = %04x", response.sequence, be16(&payload[10]));
 
@@ -385,6 +392,10 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   Sent &frame = *match;
   if (!take_in_order(frame, "a response")) return;
   last_response_start = start;
+  if (frame.count_response) {
+    counts[RX_RESPONSES]++;
+    if (response.status == 0x03 || response.status == 0x04) counts[RX_REFUSED]++;
+  }
 
   // addresses: to the command's source, from the local address and CMD_PORT
   // in force before or after the command itself
@@ -443,7 +454,7 @@ void HostPort::arp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   Sent &frame = *match;
   if (!take_in_order(frame, "an ARP reply")) return;
   arp_replies++;
-  counts[RX_ARP_REPLIES]++;
+  if (frame.count_response) counts[RX_ARP_REPLIES]++;
 
   // padded to 60 bytes, addressed to the requester from the local address
   const uint8_t *a = e + 14;

@@ -207,6 +207,7 @@ int main(int argc, char **argv) {
 
   auto top = std::make_unique<Vtb_top>(context.get(), "tb_top");
   b.host = std::make_unique<HostPort>(b);
+  b.ethernet = std::make_unique<EthernetCheck>(b);
   note("power-up, seed %u, %zu test%s", b.options.seed, selected.size(), selected.size() == 1 ? "" : "s");
   Task prefix = power_up(b);
   prefix.start();

@@ -256,15 +256,27 @@ namespace {
 
 pg::ParameterSet scene_set(const Run &run, int head) { return run.header.head[head].set; }
 
+// Write consecutive registers, by one WRITE command when accesses go by
+// command.
+Task write_words(Bench &b, uint16_t address, std::vector<uint32_t> words) {
+  if (!b.by_command) {
+    for (size_t i = 0; i < words.size(); i++) co_await b.write(uint16_t(address + i), words[i]);
+    co_return;
+  }
+  Command command;
+  command.opcode = opcode::write;
+  command.sequence = b.host->next_sequence();
+  command.address = address;
+  command.length = uint16_t(words.size());
+  command.data = words;
+  co_await b.host->exchange(command);
+}
+
 Task write_set(Bench &b, int head, const pg::ParameterSet &set) {
   uint16_t block = reg::head_block(head);
-  co_await b.write(block + reg::w_before, set.w_before);
-  co_await b.write(block + reg::w_after, set.w_after);
-  co_await b.write(block + reg::code_tolerance, set.code_tolerance);
-  co_await b.write(block + reg::range_tolerance, set.range_tolerance);
-  co_await b.write(block + reg::threshold, set.threshold);
-  for (int channel = 0; channel < pg::channel_count; channel++)
-    co_await b.write(reg::seed(head, channel), set.seeds[channel]);
+  co_await write_words(b, block + reg::w_before,
+                       {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold});
+  co_await write_words(b, reg::seed(head, 0), std::vector<uint32_t>(set.seeds.begin(), set.seeds.end()));
 }
 
 // configure a lost head and commit at once
@@ -602,7 +614,27 @@ Task dr12_bad_link(Bench &b, int every, bool stuck) {
   if (b.front->rejoins(1) < 2) fail("head 1 did not rejoin after its link recovered");
 }
 
-// DR-1: one domain reset in mid-traffic, then an access in its first cycle
+// Check the receive path counters against the frames that the host sent.
+// They are read through the debug port, because a READ by command counts
+// itself in the counters that it reads, in either cycle.
+Task check_rx_counters(Bench &b, const char *when) {
+  co_await b.until([&b] { return b.host->idle(); });
+  co_await b.wait_time(5 * fs_per_us);
+  std::string line;
+  for (int k = 0; k < reg::rx_counter_count; k++) {
+    uint32_t value = co_await b.debug_read(uint16_t(reg::rx_counters + k));
+    uint32_t expected = uint32_t(b.host->counts[k]);
+    line += (k ? ", " : "") + std::to_string(value);
+    if (value != expected)
+      fail("%s: %s (0x%04x) reads %u, the host's frames give %u", when, rx_counter_name(k), reg::rx_counters + k,
+           value, expected);
+  }
+  note("receive path counters %s: %s", when, line.c_str());
+}
+
+// DR-1: one domain reset in mid-traffic, then an access in its first cycle.
+// By command the reset is a RESET command, and its own response must come
+// out in the order that the receive path page gives.
 Task dr1_reset(Bench &b, int domain) {
   Run run = load(b, "tb_long");
   co_await configure(b, run);
@@ -611,8 +643,22 @@ Task dr1_reset(Bench &b, int domain) {
   Femto when = run.start + run.header.head[0].start_ps * 1000 + rotation + 30 * fs_per_us;
   co_await b.until([&b, when] { return b.now() >= when; });
 
-  note("resetting the %s domain", domain_name(domain));
+  // issue the reset; by command it cannot assert before its frame has ended
+  note("resetting the %s domain%s", domain_name(domain), b.by_command ? " by a RESET command" : "");
+  size_t reset_frame = 0;
   Femto asserted = b.now();
+  if (b.by_command) {
+    Command reset;
+    reset.opcode = opcode::reset;
+    reset.sequence = b.host->next_sequence();
+    reset.address = 1u << domain;
+    reset_frame = b.host->send(reset);
+    b.host->frame(reset_frame).status = 0;
+    b.host->frame(reset_frame).count_response = domain != CORE;
+    co_await b.until([&b, reset_frame] { return b.host->frame(reset_frame).end != 0; });
+    asserted = b.host->frame(reset_frame).end;
+  }
+
   // words in flight when a head's logic is reset are lost with it
   if (domain >= HEAD0) {
     b.front->expect_loss(domain - HEAD0, asserted, "its domain reset");
@@ -625,19 +671,50 @@ Task dr1_reset(Bench &b, int domain) {
     }
   }
   if (domain == TX) {
-    b.ethernet->allow_cut_frame = true;
+    // A tx reset by DOMAIN_RESET waits for the wire, so by command no frame
+    // may be cut.
+    b.ethernet->allow_cut_frame = !b.by_command;
     b.ethernet->allow_sequence_restart = true;
   }
-  co_await b.write(reg::domain_reset, 1u << domain);
+  if (!b.by_command) co_await b.write(reg::domain_reset, 1u << domain);
   co_await b.until([&b, domain] { return !b.domain_released(domain); });
-  note("%s domain in reset", domain_name(domain));
+  Femto in_reset = b.now();
+  note("%s domain in reset, %s after the %s", domain_name(domain), time_text(in_reset - asserted).c_str(),
+       b.by_command ? "RESET command's frame ended" : "write");
+  if (domain == CORE || domain == RX) b.host->clear_counts(domain);
+
+  // Offer commands across a core reset, one every 2 us. Those that start
+  // after the release must be answered, and those inside it must not be.
+  std::vector<size_t> offered;
+  if (b.by_command && domain == CORE) {
+    for (int i = 0; i < 6; i++) {
+      Command ping;
+      ping.opcode = opcode::ping;
+      ping.sequence = b.host->next_sequence();
+      offered.push_back(b.host->send(ping, Expect::EITHER, Fault::NONE, std::nullopt, in_reset + i * 2 * fs_per_us));
+    }
+  }
+
+  // An rx frame that starts in the first rx cycle after the release must be
+  // taken.
+  size_t first_frame = 0;
+  if (b.by_command && domain == RX) {
+    Command ping;
+    ping.opcode = opcode::ping;
+    ping.sequence = b.host->next_sequence();
+    first_frame = b.host->send(ping);
+    b.host->frame(first_frame).status = 0;
+    b.host->start_at_release(first_frame);
+  }
 
   // queue a register read so that it is on the bus in the first cycle after release
   if (domain == CORE || domain == SRAM) b.gate->compare_history = false;
+  Femto released = 0;
   if (domain == CORE) {
     b.front->core_reset();
     b.gate->tolerate(asserted - 200 * fs_per_us, asserted + 200 * fs_per_us);
-    uint32_t id = co_await b.read(reg::id);
+    uint32_t id = co_await b.debug_read(reg::id);
+    released = b.now();
     if (id != 0x50470001) fail("first register read after the core reset gives 0x%08x", id);
     b.gate->restart(run.header.bins);
     b.ethernet->allow_sequence_restart = true;
@@ -648,11 +725,42 @@ Task dr1_reset(Bench &b, int domain) {
       if (run.header.head[head].present) co_await commit_lost(b, head, scene_set(run, head));
   } else {
     co_await b.until([&b, domain] { return b.domain_released(domain); });
+    released = b.now();
     uint32_t id = co_await b.read(reg::id);
     if (id != 0x50470001) fail("register read after the %s reset gives 0x%08x", domain_name(domain), id);
   }
-  Femto released = b.now();
-  note("%s domain released after %s", domain_name(domain), time_text(released - asserted).c_str());
+  note("%s domain released after %s", domain_name(domain), time_text(released - in_reset).c_str());
+
+  // the RESET command's own response, and the frames around the reset
+  if (b.by_command) {
+    Response response = co_await b.host->wait(reset_frame);
+    if (response.arrived) {
+      note("RESET response on the wire %s after the reset asserted", time_text(response.start - in_reset).c_str());
+      if (domain == TX && response.start < released)
+        fail("the response to the tx RESET started at %s, before tx was released at %s",
+             time_text(response.start).c_str(), time_text(released).c_str());
+    }
+    if (domain == RX) {
+      Response first = co_await b.host->wait(first_frame);
+      const HostPort::Sent &frame = b.host->frame(first_frame);
+      note("the PING that started %s after the rx release was %s", time_text(frame.start - released).c_str(),
+           first.arrived ? "answered" : "not answered");
+    }
+    for (size_t number : offered) {
+      co_await b.host->wait(number);
+      const HostPort::Sent &frame = b.host->frame(number);
+      bool answered = frame.response.arrived;
+      note("PING %zu from %s to %s after the core reset asserted: %s", number,
+           time_text(frame.start - in_reset).c_str(), time_text(frame.end - in_reset).c_str(),
+           answered ? "answered" : "dropped");
+      if (answered && frame.end < released)
+        fail("PING %zu ended %s before the core release and was answered", number,
+             time_text(released - frame.end).c_str());
+      if (!answered && frame.start > released + 2 * fs_per_us)
+        fail("PING %zu started %s after the core release and was dropped", number,
+             time_text(frame.start - released).c_str());
+    }
+  }
 
   // restart the packer count check, because a core reset clears its counters
   if (domain == CORE) {
@@ -669,8 +777,8 @@ Task dr1_reset(Bench &b, int domain) {
   }
   if (domain == TX) b.gate->tolerate(asserted - 1000 * fs_per_us, released + 100 * fs_per_us);
   co_await wind_down(b, run, domain != SRAM);
+  if (b.by_command && !failed()) co_await check_rx_counters(b, "at the end");
 }
-
 
 // Protocol model cases
 
@@ -1126,7 +1234,7 @@ Task pm_control_full(Bench &b, Femto release_after) {
   b.front->expect_loss(1, asserted, "its domain reset");
   b.front->link_cut(1, asserted);
   note("resetting the head 1 domain with lane 2 one entry short of full");
-  co_await b.write(reg::domain_reset, 1u << (HEAD0 + 1));
+  co_await b.debug_write(reg::domain_reset, 1u << (HEAD0 + 1));
   co_await b.until([&b, state = state.get(), asserted] { return state->lost || b.now() > asserted + 20 * fs_per_us; });
   if (!state->lost) fail("no LOST token reached lane 2 within 20 us of the head reset");
   Femto rejoin_word = 0;
@@ -1489,7 +1597,7 @@ Task pm_sram_reset(Bench &b) {
   b.gate->model->clear_history();
   state->watching = true;
   note("resetting the SRAM domain with the model held and its history cleared");
-  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.debug_write(reg::domain_reset, 1u << SRAM);
   co_await b.until([&b] { return !b.domain_released(SRAM); });
   Femto asserted = b.now();
   co_await b.until([&b] {
@@ -1888,7 +1996,7 @@ Task pm_dr27_reset_window(Bench &b) {
   // earlier command times: the window up to 200 cycles after the release
   if (branch >= 0) {
     window->armed = true;
-    co_await b.write(reg::domain_reset, 1u << SRAM);
+    co_await b.debug_write(reg::domain_reset, 1u << SRAM);
     ResetWindow *watch = window.get();
     co_await b.until([&b, watch] {
       return (watch->released_cycle && b.core_cycle >= watch->released_cycle + 200) || failed();
@@ -1904,7 +2012,7 @@ Task pm_dr27_reset_window(Bench &b) {
   auto follow = follow_reset(b);
   window->armed = true;
   note("%s: resetting the SRAM domain with the model held and its history cleared", window->label.c_str());
-  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.debug_write(reg::domain_reset, 1u << SRAM);
   co_await b.until([&b] { return !b.domain_released(SRAM); });
   co_await come_back(b, follow, b.now());
   b.on_core_cycle = nullptr;
@@ -2042,7 +2150,7 @@ Task pm_dr26_double_reset(Bench &b) {
   state->last_port = b.history.port;
   state->watching = true;
   note("first SRAM reset, with the model held and its history cleared");
-  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.debug_write(reg::domain_reset, 1u << SRAM);
   co_await b.until([&b] { return !b.domain_released(SRAM); });
   Femto asserted = b.now();
 
@@ -2080,7 +2188,7 @@ Task pm_dr26_double_reset(Bench &b) {
   }
   s->window.armed = true;
   note("%s", s->window.label.c_str());
-  co_await b.write(reg::domain_reset, 1u << SRAM);
+  co_await b.debug_write(reg::domain_reset, 1u << SRAM);
   co_await b.until([s] { return s->second_request != 0 || failed(); });
   if (!s->second_inside) {
     fail("the second reset request came after the first clear had finished");
@@ -2703,6 +2811,506 @@ constexpr double sram_efficiency = 0.70;
 constexpr double spec_latency_us = 469;
 constexpr double head_drift_ppm = 100;
 
+// Command path tests
+
+Command command_of(Bench &b, uint8_t code, uint32_t address = 0, uint16_t length = 0,
+                   std::vector<uint32_t> data = {}) {
+  Command command;
+  command.opcode = code;
+  command.sequence = b.host->next_sequence();
+  command.address = address;
+  command.length = length;
+  command.data = std::move(data);
+  return command;
+}
+
+// Send a command and wait for its response, which must carry the status.
+Task ask(Bench &b, Command command, uint8_t status, Response *out = nullptr) {
+  Response response = co_await b.host->exchange(command, status);
+  if (out) *out = response;
+}
+
+bool need_commands(Bench &b) {
+  if (!b.by_command) fail("this test runs on the command path, and register accesses go through the debug port");
+  return b.by_command;
+}
+
+// A domain reset that nobody asked for fails the test. Head domains without
+// a clock stay in reset, so only core, sram, tx and rx are watched.
+void forbid_resets(Bench &b) {
+  b.on_core_cycle = [&b] {
+    for (int domain = CORE; domain <= RX; domain++)
+      if (!b.domain_released(domain)) fail("the %s domain went into reset", domain_name(domain));
+  };
+}
+
+// Every register written and read back by command
+Task cmd_registers(Bench &b) {
+  if (!need_commands(b)) co_return;
+  forbid_resets(b);
+  struct Entry {
+    uint16_t address;
+    std::string name;
+    uint32_t reset;
+    uint32_t value;
+  };
+  std::vector<Entry> writable = {
+      {reg::bins, "BINS", 1800, 1234},
+      {reg::loss_limit, "LOSS_LIMIT", 1, 17},
+      {reg::flush_us, "FLUSH_US", 250, 0x00012345},
+      {reg::mac_local_hi, "MAC_LOCAL_HI", 0x00000200, 0x00000a1b},
+      {reg::mac_local_lo, "MAC_LOCAL_LO", 0x00000001, 0x2c3d4e5f},
+      {reg::mac_host_hi, "MAC_HOST_HI", 0x00000200, 0x00008612},
+      {reg::mac_host_lo, "MAC_HOST_LO", 0x00000002, 0x3456789a},
+      {reg::ip_local, "IP_LOCAL", 0xc0a80a02, 0x0a000105},
+      {reg::ip_host, "IP_HOST", 0xc0a80a01, 0x0a0001fe},
+      {reg::udp_ports, "UDP_PORTS", 0x1f901f91, 0x9c41c351},
+      {reg::command_port, "CMD_PORT", 0x00001f92, 0x0000d431},
+  };
+  const char *parameter_names[5] = {"W_BEFORE", "W_AFTER", "CODE_TOL", "RANGE_TOL", "THRESHOLD"};
+  const uint32_t parameter_resets[5] = {100, 100, 4, 8, 2};
+  for (int head = 0; head < 4; head++) {
+    const uint32_t values[5] = {uint32_t(7 + 100 * head), uint32_t(300 + head), uint32_t(200 + head),
+                                uint32_t(100 + head), uint32_t(13 + head)};
+    for (int k = 0; k < 5; k++)
+      writable.push_back({uint16_t(reg::head_block(head) + k),
+                          "head " + std::to_string(head) + " " + parameter_names[k], parameter_resets[k], values[k]});
+  }
+
+  // read each at its reset value, write them all, read them all back
+  for (const Entry &entry : writable) {
+    uint32_t value = co_await b.read(entry.address);
+    if (value != entry.reset)
+      fail("%s reads 0x%08x after reset, the page gives 0x%08x", entry.name.c_str(), value, entry.reset);
+  }
+  note("%zu read-write registers hold their reset values", writable.size());
+  for (const Entry &entry : writable) co_await b.write(entry.address, entry.value);
+  for (const Entry &entry : writable) {
+    uint32_t value = co_await b.read(entry.address);
+    if (value != entry.value) fail("%s reads 0x%08x after writing 0x%08x", entry.name.c_str(), value, entry.value);
+  }
+  note("%zu read-write registers written and read back, the last commands to MAC %012llx, IPv4 %08x, port %u",
+       writable.size(), (unsigned long long)b.host->local.mac, b.host->local.ip, b.host->local.port);
+
+  // seeds, all 128 in one WRITE and one READ
+  std::vector<uint32_t> seeds(128);
+  for (int i = 0; i < 128; i++) seeds[i] = 0x5eed0000u + uint32_t(i) * 0x01010101u;
+  Response response;
+  co_await ask(b, command_of(b, opcode::write, reg::seed(0, 0), 128, seeds), 0);
+  co_await ask(b, command_of(b, opcode::read, reg::seed(0, 0), 128), 0, &response);
+  for (int i = 0; i < 128 && i < int(response.data.size()); i++)
+    if (response.data[i] != seeds[i])
+      fail("seed of head %d channel %d reads 0x%08x after writing 0x%08x", i / 32, i % 32, response.data[i], seeds[i]);
+  note("128 seeds written by one WRITE and read back by one READ");
+
+  // the longest WRITE (365 words, a 1,518-byte frame) and READ (364 words)
+  std::vector<uint32_t> long_write(365);
+  for (int i = 0; i < 365; i++) long_write[i] = 0xa0000000u + uint32_t(i);
+  co_await ask(b, command_of(b, opcode::write, reg::seed(0, 0), 365, long_write), 0);
+  co_await ask(b, command_of(b, opcode::read, reg::seed(0, 0), 364), 0, &response);
+  for (int i = 0; i < int(response.data.size()); i++) {
+    uint32_t expected = i < 128 ? long_write[i] : 0;
+    if (response.data[i] != expected)
+      fail("word %d of the 364-word READ from 0x0200 reads 0x%08x, expected 0x%08x", i, response.data[i], expected);
+  }
+  note("365-word WRITE and 364-word READ from 0x0200: seeds written, unused addresses read zero");
+
+  // read-only registers keep their value through a write, in blocks
+  struct Block {
+    uint16_t address;
+    uint16_t length;
+  };
+  std::vector<Block> read_only = {{reg::id, 1},          {reg::head_status, 1},    {reg::mdio_status, 1},
+                                  {reg::datagrams_sent, 3}, {reg::head_counter(0, 0), 32}, {reg::lane_counter(0, 0), 128}};
+  for (int head = 0; head < 4; head++) read_only.push_back({uint16_t(reg::head_block(head) + reg::commit_status), 2});
+  size_t words = 0;
+  for (const Block &block : read_only) {
+    Response before, after;
+    co_await ask(b, command_of(b, opcode::read, block.address, block.length), 0, &before);
+    std::vector<uint32_t> inverse;
+    for (uint32_t value : before.data) inverse.push_back(~value);
+    co_await ask(b, command_of(b, opcode::write, block.address, block.length, inverse), 0);
+    co_await ask(b, command_of(b, opcode::read, block.address, block.length), 0, &after);
+    for (size_t i = 0; i < before.data.size() && i < after.data.size(); i++)
+      if (after.data[i] != before.data[i])
+        fail("read-only register 0x%04zx reads 0x%08x after a write of 0x%08x, 0x%08x before", block.address + i,
+             after.data[i], inverse[i], before.data[i]);
+    words += block.length;
+  }
+  for (int k = 0; k < reg::rx_counter_count; k++) {
+    uint16_t address = uint16_t(reg::rx_counters + k);
+    co_await b.write(address, 0x5a5a5a5a);
+    uint32_t after = co_await b.read(address);
+    if (after == 0x5a5a5a5a) fail("receive counter 0x%04x took the value written to it", address);
+  }
+  note("%zu read-only words and the 10 receive path counters unchanged by writes", words);
+
+  // unused addresses read zero, before and after a write
+  const uint16_t unused[] = {0x0006, 0x000f, 0x001a, 0x00ff, 0x0105, 0x010b, 0x0140, 0x0280, 0x0300,
+                             0x0420, 0x0580, 0x0603, 0x061a, 0x0700, 0x8000, 0xffff};
+  for (uint16_t address : unused) {
+    uint32_t before = co_await b.read(address);
+    co_await b.write(address, 0xffffffffu);
+    uint32_t after = co_await b.read(address);
+    if (before || after) fail("unused address 0x%04x reads 0x%08x, and 0x%08x after a write", address, before, after);
+  }
+  note("%zu unused addresses read zero", std::size(unused));
+  co_await check_rx_counters(b, "after the register accesses");
+  b.on_core_cycle = nullptr;
+}
+
+// Commands that the decoder refuses, each with its status and no data
+Task cmd_refused(Bench &b) {
+  if (!need_commands(b)) co_return;
+  forbid_resets(b);
+  uint32_t flush = co_await b.read(reg::flush_us);
+  auto payload = [](std::vector<uint8_t> bytes) {
+    Command command;
+    command.payload = std::move(bytes);
+    return command;
+  };
+  Command short_write = command_of(b, opcode::write, reg::flush_us, 2, {777});
+  struct Case {
+    const char *what;
+    Command command;
+    uint8_t status;
+  };
+  std::vector<Case> cases = {
+      {"READ of 0 words", command_of(b, opcode::read, reg::id, 0), 0x03},
+      {"READ of 365 words", command_of(b, opcode::read, reg::seed(0, 0), 365), 0x03},
+      {"READ from 0xffff of 2 words", command_of(b, opcode::read, 0xffff, 2), 0x04},
+      {"READ from 0xff00 of 364 words", command_of(b, opcode::read, 0xff00, 364), 0x04},
+      {"READ from 0x10000", command_of(b, opcode::read, 0x10000, 1), 0x04},
+      {"WRITE of 0 words", command_of(b, opcode::write, reg::flush_us, 0), 0x03},
+      {"WRITE of 366 words", command_of(b, opcode::write, reg::flush_us, 366, {555}), 0x03},
+      {"WRITE of 2 words with one data word", short_write, 0x03},
+      {"WRITE to 0xffff of 2 words", command_of(b, opcode::write, 0xffff, 2, {1, 2}), 0x04},
+      {"COMMIT of head 4", command_of(b, opcode::commit, 4), 0x04},
+      {"COMMIT of head 0x100", command_of(b, opcode::commit, 0x100), 0x04},
+      {"RESET of no domain", command_of(b, opcode::reset, 0), 0x04},
+      {"RESET of core and tx", command_of(b, opcode::reset, 0x05), 0x04},
+      {"RESET of mask 0x100", command_of(b, opcode::reset, 0x100), 0x04},
+      {"TRACE_READ", command_of(b, opcode::trace_read, 0, 4), 0x03},
+      {"opcode 0x00", command_of(b, 0x00, reg::id, 1), 0x03},
+      {"opcode 0x07", command_of(b, 0x07, reg::id, 1), 0x03},
+      {"opcode 0x7f", command_of(b, 0x7f, reg::id, 1), 0x03},
+      {"opcode 0x81", command_of(b, 0x81, reg::id, 1), 0x03},
+      {"opcode 0xff", command_of(b, 0xff, reg::flush_us, 1, {999}), 0x03},
+      {"payload of 8 bytes", payload({opcode::read, 0, 0x12, 0x34, 0, 0, 0, 0x04}), 0x03},
+      {"payload of 1 byte", payload({opcode::ping}), 0x03},
+      {"empty payload", payload({}), 0x03},
+      {"PING with an address and length", command_of(b, opcode::ping, 0x1234, 5), 0x00},
+  };
+  for (const Case &c : cases) {
+    Response response;
+    co_await ask(b, c.command, c.status, &response);
+    note("%s: status 0x%02x, opcode 0x%02x, sequence %u, address 0x%04x, length %u", c.what, response.status,
+         response.opcode, response.sequence, response.address, response.length);
+  }
+  uint32_t after = co_await b.read(reg::flush_us);
+  if (after != flush) fail("FLUSH_US reads %u after the refused writes, %u before", after, flush);
+  for (int k = 0; k < 4; k++) {
+    uint32_t status = co_await b.read(uint16_t(reg::head_block(k) + reg::commit_status));
+    if (status) fail("COMMIT_STATUS of head %d reads %u after the refused commits", k, status);
+  }
+  co_await check_rx_counters(b, "after the refused commands");
+  b.on_core_cycle = nullptr;
+}
+
+// Frames that fail a check of the receive path: no register change, no
+// response, each counted by its first failed check
+Task cmd_frame_errors(Bench &b) {
+  if (!need_commands(b)) co_return;
+  forbid_resets(b);
+  uint32_t flush = co_await b.read(reg::flush_us);
+  std::vector<size_t> frames;
+  for (int fault = int(Fault::BAD_FCS); fault < int(Fault::COUNT); fault++) {
+    Command write = command_of(b, opcode::write, reg::flush_us, 1, {uint32_t(1000 + fault)});
+    frames.push_back(b.host->send(write, Expect::NONE, Fault(fault)));
+  }
+  for (size_t number : frames) co_await b.host->wait(number);
+  for (size_t number : frames) {
+    const HostPort::Sent &frame = b.host->frame(number);
+    note("%s: no response, counted as %s", fault_name(frame.fault), rx_counter_name(fault_counter(frame.fault)));
+  }
+  uint32_t after = co_await b.read(reg::flush_us);
+  if (after != flush) fail("FLUSH_US reads %u after %zu bad frames, %u before", after, frames.size(), flush);
+
+  // fields that may take any value, and padding beyond the datagram
+  Command write = command_of(b, opcode::write, reg::flush_us, 1, {4321});
+  size_t loose = b.host->send(write);
+  b.host->frame(loose).status = 0;
+  b.host->frame(loose).loose_header = true;
+  b.host->frame(loose).pad_to = 300;
+  co_await b.host->wait(loose);
+  after = co_await b.read(reg::flush_us);
+  if (after != 4321) fail("FLUSH_US reads %u after a WRITE with TOS, TTL 1, no DF and padding, 4321 written", after);
+  note("a WRITE with TOS 0xb8, TTL 1, no DF and 246 bytes of padding was taken");
+  co_await check_rx_counters(b, "after the bad frames");
+  b.on_core_cycle = nullptr;
+}
+
+// Sequence numbers: the decoder runs and answers every accepted command,
+// repeated or out of order, in arrival order
+Task cmd_sequence(Bench &b) {
+  if (!need_commands(b)) co_return;
+  forbid_resets(b);
+  auto with_sequence = [](Command command, uint16_t sequence) {
+    command.sequence = sequence;
+    return command;
+  };
+  Response response;
+  co_await ask(b, with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {111}), 7), 0);
+  co_await ask(b, with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {222}), 7), 0);
+  co_await ask(b, with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 7), 0, &response);
+  if (response.data.empty() || response.data[0] != 222)
+    fail("FLUSH_US reads %u after a repeated sequence number, 222 written last",
+         response.data.empty() ? 0 : response.data[0]);
+  co_await ask(b, with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {333}), 3), 0);
+  co_await ask(b, with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 2), 0, &response);
+  if (response.data.empty() || response.data[0] != 333)
+    fail("FLUSH_US reads %u after an older sequence number, 333 written", response.data.empty() ? 0 : response.data[0]);
+  co_await ask(b, with_sequence(command_of(b, opcode::ping), 0xffff), 0);
+  co_await ask(b, with_sequence(command_of(b, opcode::ping), 0), 0);
+  note("repeated, older and wrapping sequence numbers each run and answered");
+
+  // three commands with one number back to back, and a second host using
+  // the same number, answered in arrival order to their own sources
+  Endpoint other{0x0255aa00bb01ull, 0xc0a80a63, 0xd000};
+  std::vector<size_t> burst;
+  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {444}), 9)));
+  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 9), Expect::RESPONSE,
+                               Fault::NONE, other));
+  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {555}), 9)));
+  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 9)));
+  for (size_t number : burst) b.host->frame(number).status = 0;
+  for (size_t number : burst) co_await b.host->wait(number);
+  const Response &first_read = b.host->frame(burst[1]).response;
+  const Response &second_read = b.host->frame(burst[3]).response;
+  uint32_t first = first_read.data.empty() ? 0 : first_read.data[0];
+  uint32_t second = second_read.data.empty() ? 0 : second_read.data[0];
+  if (first != 444 || second != 555)
+    fail("the READs of a burst with one sequence number give %u and %u, expected 444 and 555", first, second);
+  note("four commands with sequence number 9 from two hosts answered in order, READs giving %u and %u", first, second);
+  co_await check_rx_counters(b, "after the sequence cases");
+  b.on_core_cycle = nullptr;
+}
+
+// ARP requests and replies
+Task cmd_arp(Bench &b) {
+  if (!need_commands(b)) co_return;
+  forbid_resets(b);
+  Endpoint other{0x0255aa00bb02ull, 0xc0a80a64, 0};
+  std::vector<size_t> frames;
+  frames.push_back(b.host->send_arp(b.host->local.ip));
+  frames.push_back(b.host->send_arp(b.host->local.ip, Expect::RESPONSE, 1, other));
+  frames.push_back(b.host->send_arp(b.host->local.ip ^ 1, Expect::NONE));
+  frames.push_back(b.host->send_arp(b.host->local.ip, Expect::NONE, 2));
+  frames.push_back(b.host->send_arp(b.host->local.ip, Expect::NONE, 1, std::nullopt, Fault::WRONG_TYPE));
+  frames.push_back(b.host->send_arp(b.host->local.ip, Expect::NONE, 1, std::nullopt, Fault::BAD_FCS));
+  frames.push_back(b.host->send(command_of(b, opcode::ping)));
+  frames.push_back(b.host->send_arp(b.host->local.ip));
+  for (size_t number : frames) co_await b.host->wait(number);
+  for (size_t number : frames) {
+    const HostPort::Sent &frame = b.host->frame(number);
+    note("frame %zu: %s%s", number, frame.arp ? "ARP" : "PING", frame.response.arrived ? ", answered" : ", no answer");
+  }
+
+  // a new IP_LOCAL is answered, the old one no longer
+  uint32_t old_ip = b.host->local.ip;
+  co_await b.write(reg::ip_local, 0x0a0000fe);
+  Response response = co_await b.host->wait(b.host->send_arp(0x0a0000fe));
+  if (!response.arrived) fail("no ARP reply for the new IP_LOCAL");
+  co_await b.host->wait(b.host->send_arp(old_ip, Expect::NONE));
+  note("%llu ARP replies", (unsigned long long)b.host->arp_replies);
+  co_await check_rx_counters(b, "after the ARP frames");
+  b.on_core_cycle = nullptr;
+}
+
+// MDIO frames by command against the PHY model. A zero control word only
+// waits for the frame that runs.
+Task mdio_transfer(Bench &b, uint32_t control, uint32_t *data) {
+  if (control) co_await b.write(reg::mdio_control, control);
+  Femto give_up = b.now() + 200 * fs_per_us;
+  for (;;) {
+    uint32_t status = co_await b.read(reg::mdio_status);
+    if (!(status & 0x10000)) {
+      if (data) *data = status & 0xffff;
+      co_return;
+    }
+    if (b.now() > give_up) {
+      fail("MDIO_STATUS still busy 200 us after MDIO_CONTROL 0x%08x", control);
+      co_return;
+    }
+  }
+}
+
+uint32_t mdio_read(int phy, int reg) { return 0x80000000u | uint32_t(phy) << 21 | uint32_t(reg) << 16; }
+uint32_t mdio_write(int phy, int reg, uint16_t data) { return uint32_t(phy) << 21 | uint32_t(reg) << 16 | data; }
+
+Task cmd_mdio(Bench &b) {
+  if (!need_commands(b)) co_return;
+  MdioPhy &phy = mdio_phy();
+  phy.registers[2] = 0x0141;
+  phy.registers[3] = 0x0dd1;
+  size_t frames_before = phy.frames.size();
+  uint32_t data = 0;
+
+  co_await mdio_transfer(b, mdio_read(1, 2), &data);
+  if (data != 0x0141) fail("MDIO read of PHY 1 register 2 gives 0x%04x, the PHY holds 0x0141", data);
+  co_await mdio_transfer(b, mdio_write(1, 4, 0x01e1), nullptr);
+  if (phy.registers[4] != 0x01e1) fail("PHY register 4 holds 0x%04x after an MDIO write of 0x01e1", phy.registers[4]);
+  co_await mdio_transfer(b, mdio_read(1, 4), &data);
+  if (data != 0x01e1) fail("MDIO read of PHY 1 register 4 gives 0x%04x after writing 0x01e1", data);
+  co_await mdio_transfer(b, mdio_read(9, 1), &data);
+  if (data != 0xffff) fail("MDIO read of absent PHY 9 gives 0x%04x, the pull-up gives 0xffff", data);
+  co_await mdio_transfer(b, mdio_write(1, 31, 0xa5c3), nullptr);
+  co_await mdio_transfer(b, mdio_read(1, 31), &data);
+  if (data != 0xa5c3) fail("MDIO read of PHY 1 register 31 gives 0x%04x after writing 0xa5c3", data);
+
+  // a write to MDIO_CONTROL while a frame runs is ignored
+  co_await b.write(reg::mdio_control, mdio_read(1, 3));
+  co_await b.write(reg::mdio_control, mdio_write(1, 5, 0xbeef));
+  co_await mdio_transfer(b, 0, &data);
+  co_await b.wait_time(10 * fs_per_us);
+  if (phy.registers[5] != 0) fail("a write to MDIO_CONTROL while a frame ran reached the PHY");
+
+  size_t frames = phy.frames.size() - frames_before;
+  note("%zu MDIO frames seen by the PHY, %llu timing errors", frames, (unsigned long long)phy.errors);
+  if (frames != 7) fail("the PHY saw %zu MDIO frames, 7 were started and one write while busy ignored", frames);
+  if (data != 0x0dd1) fail("MDIO read of PHY 1 register 3 gives 0x%04x, the PHY holds 0x0dd1", data);
+  co_await check_rx_counters(b, "after the MDIO accesses");
+}
+
+// DR-10: commands beyond the four-slot window while points flow at the full
+// rate. Each accepted command gets one response, and a dropped WRITE
+// changes no register.
+Task cmd_flood(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_full_rate");
+  co_await configure(b, run);
+  play(b, run);
+  Femto when = run.start + run.header.head[0].start_ps * 1000 + rotation_time(run) + 100 * fs_per_us;
+  co_await b.until([&b, when] { return b.now() >= when; });
+
+  // 364-word READs keep the decoder busy, and each WRITE sets a pending seed
+  // of head 3 of its own
+  const int count = 32;
+  std::vector<size_t> frames;
+  for (int i = 0; i < count; i++) {
+    Command command = i % 2 == 0 ? command_of(b, opcode::read, reg::lane_counter(0, 0), 364)
+                                 : command_of(b, opcode::write, reg::seed(3, i / 2), 1, {0xf1000000u + uint32_t(i)});
+    frames.push_back(b.host->send(command, Expect::EITHER));
+    b.host->frame(frames.back()).status = 0;
+  }
+  note("%d commands sent back to back, alternating 364-word READs and seed WRITEs", count);
+  for (size_t number : frames) co_await b.host->wait(number);
+  int answered = 0, dropped = 0;
+  for (size_t number : frames) (b.host->frame(number).response.arrived ? answered : dropped)++;
+  const HostPort::Sent &last = b.host->frame(frames.back());
+  note("%d answered and %d dropped, the burst on the wire from %s to %s", answered, dropped,
+       time_text(b.host->frame(frames[0]).start).c_str(), time_text(last.end).c_str());
+  if (dropped == 0) fail("no command of the burst was dropped, so the window was never passed");
+  if (answered < 4) fail("only %d commands of the burst were answered, the window holds four", answered);
+
+  // a seed changed exactly when its WRITE was answered
+  Response seeds;
+  co_await ask(b, command_of(b, opcode::read, reg::seed(3, 0), 32), 0, &seeds);
+  for (int i = 1; i < count && seeds.data.size() == 32; i += 2) {
+    bool taken = b.host->frame(frames[i]).response.arrived;
+    uint32_t expected = taken ? 0xf1000000u + uint32_t(i) : scene_set(run, 3).seeds[i / 2];
+    if (seeds.data[i / 2] != expected)
+      fail("pending seed of head 3 channel %d reads 0x%08x, expected 0x%08x because its WRITE was %s", i / 2,
+           seeds.data[i / 2], expected, taken ? "answered" : "dropped");
+  }
+  co_await wind_down(b, run);
+  if (!failed()) co_await check_rx_counters(b, "after the flood");
+}
+
+// DR-17: COMMIT commands to an unplugged head, a live head, an armed head
+// and a head that stops while armed. Every commit keeps the set in force,
+// so only the answers and APPLIED_ROTATION are judged.
+Task cmd_commit(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_long");
+
+  // head 3 unplugged, head 0 silent from 100 us into rotation 3
+  Femto silent = rotation_start(run, 0, 3) + 100 * fs_per_us;
+  std::vector<pg::SceneEvent> kept;
+  for (const pg::SceneEvent &event : run.events)
+    if (event.head != 3 && !(event.head == 0 && Femto(event.time_ps) * 1000 >= silent)) kept.push_back(event);
+  run.events.swap(kept);
+  run.header.head[3].present = false;
+  note("scene edit: head 3 unplugged, head 0 silent from %s", time_text(silent).c_str());
+  RotationLog log;
+  log_rotations(b, &log);
+  co_await configure(b, run);
+  play(b, run);
+  auto at = [&b](Femto time) { return b.until([&b, time] { return b.now() >= time; }); };
+
+  // unplugged head: applies at once, status 0x01
+  co_await at(run.start + rotation_start(run, 1, 1) + 100 * fs_per_us);
+  Response response;
+  co_await ask(b, command_of(b, opcode::commit, 3), 0x01, &response);
+  uint32_t status = co_await b.read(reg::head_block(3) + reg::commit_status);
+  uint32_t applied = co_await b.read(reg::head_block(3) + reg::applied_rotation);
+  note("COMMIT of unplugged head 3: status 0x%02x, COMMIT_STATUS %u, APPLIED_ROTATION 0x%08x", response.status,
+       status, applied);
+  if ((status & 3) != 2 || applied != 0xffffffffu)
+    fail("unplugged head 3 reads COMMIT_STATUS %u and APPLIED_ROTATION 0x%08x after its COMMIT", status, applied);
+
+  // live head: answered at its next ROTATION token, with two PINGs behind it
+  size_t commit = b.host->send(command_of(b, opcode::commit, 2));
+  b.host->frame(commit).status = 0;
+  size_t ping1 = b.host->send(command_of(b, opcode::ping));
+  size_t ping2 = b.host->send(command_of(b, opcode::ping));
+  response = co_await b.host->wait(commit);
+  uint64_t accepted = b.register_write_cycle[uint16_t(reg::head_block(2) + reg::commit)];
+  const RotationLog::Entry *first = log.first_after(2, accepted);
+  const RotationLog::Entry *last = log.last_before(2, accepted);
+  if (!response.arrived || !first) {
+    fail("the COMMIT of live head 2 was not answered after a ROTATION token of the head");
+  } else {
+    note("COMMIT of live head 2 accepted in core cycle %llu, answered with rotation %u, the first ROTATION token "
+         "after it was rotation %u, %s later", (unsigned long long)accepted, response.rotation, first->rotation,
+         time_text(core_cycle_time(first->cycle) - core_cycle_time(accepted)).c_str());
+    if (first->cycle - accepted < 20 || (last && accepted - last->cycle < 20))
+      fail("the COMMIT of head 2 was accepted within 20 cycles of a ROTATION token, so its rotation is not decided");
+    if (response.rotation != first->rotation)
+      fail("the COMMIT of head 2 answered rotation %u, the first ROTATION token after it was %u", response.rotation,
+           first->rotation);
+    if (response.start < core_cycle_time(first->cycle))
+      fail("the COMMIT of head 2 was answered before the ROTATION token that applied it");
+  }
+  co_await b.host->wait(ping1);
+  co_await b.host->wait(ping2);
+  applied = co_await b.read(reg::head_block(2) + reg::applied_rotation);
+  if (response.arrived && applied != response.rotation)
+    fail("APPLIED_ROTATION of head 2 reads %u, the COMMIT answered %u", applied, response.rotation);
+
+  // armed head: busy, with no rotation
+  co_await at(run.start + rotation_start(run, 1, 2) + 100 * fs_per_us);
+  co_await b.debug_write(reg::head_block(1) + reg::commit, 1);
+  status = co_await b.debug_read(reg::head_block(1) + reg::commit_status);
+  if (!(status & 1)) fail("head 1 is not armed after a COMMIT write through the debug port (status %u)", status);
+  co_await ask(b, command_of(b, opcode::commit, 1), 0x02, &response);
+  note("COMMIT of armed head 1: status 0x%02x, rotation 0x%08x", response.status, response.rotation);
+
+  // head that goes silent while armed: the decoder stops waiting, status 0x01
+  co_await at(run.start + silent - 15 * fs_per_us);
+  co_await ask(b, command_of(b, opcode::commit, 0), 0x01, &response);
+  if (response.arrived) {
+    note("COMMIT of head 0, silent from %s, answered 0x%02x on the wire %s after its last word",
+         time_text(run.start + silent).c_str(), response.status, time_text(response.start - run.start - silent).c_str());
+    if (response.start > run.start + silent + loss_flag_bound + 20 * fs_per_us)
+      fail("the COMMIT of head 0 was answered %s after its words stopped, over the 10 us loss bound and 20 us",
+           time_text(response.start - run.start - silent).c_str());
+  }
+  co_await wind_down(b, run);
+  b.on_token = nullptr;
+  if (!failed()) co_await check_rx_counters(b, "after the commits");
+}
+
 double per_second(uint64_t count, Femto first, Femto last) {
   if (count < 2 || last <= first) return 0.0;
   return double(count - 1) / (double(last - first) / double(fs_per_ms) * 1e-3);
@@ -2984,6 +3592,17 @@ const std::vector<TestCase> &test_list() {
        network_registers},
       {"word_errors", "lone FRAME samples and sequence errors counted, two errors flag a head lost", true,
        word_errors},
+      {"cmd_registers", "every register written and read back by command", true, cmd_registers},
+      {"cmd_refused", "commands refused with status 0x03 or 0x04, bad opcodes and short payloads", true,
+       cmd_refused},
+      {"cmd_frame_errors", "frames failing each receive check dropped, counted and unanswered", true,
+       cmd_frame_errors},
+      {"cmd_sequence", "repeated and out-of-order sequence numbers run and answered in order", true, cmd_sequence},
+      {"cmd_arp", "ARP requests answered, other ARP frames ignored", true, cmd_arp},
+      {"cmd_mdio", "MDIO reads and writes by command against the PHY model", true, cmd_mdio},
+      {"cmd_flood", "commands beyond the four-slot window while points flow at the full rate (DR-10)", true,
+       cmd_flood},
+      {"cmd_commit", "COMMIT to unplugged, live, armed and silenced heads (DR-17)", true, cmd_commit},
       {"full_length_static", "two rotations of 1,800 bins, static surfaces, every return kept", false,
        [](Bench &b) { return full_length(b, "full_length_static"); }, true},
       {"full_length_interference", "two rotations of 1,800 bins, half the returns from other heads", false,
