@@ -82,22 +82,32 @@ TB_PLANTS := $(shell $(PYTHON) tb/plant.py $(TB_PLANT_LIST) names)
 
 tb-plants: $(addprefix tb-plant-,$(TB_PLANTS))
 
-tb-plant-%: $(MODEL_LIB) $(TB_SV) $(TB_CPP) $(TB_HEADERS) $(TB_PLANT_LIST)
+# A plant with no design file is a testbench switch (+plant=NAME in its
+# args), which runs on the normal build.
+tb-plant-%: $(MODEL_LIB) $(TB_SV) $(TB_CPP) $(TB_HEADERS) $(TB_PLANT_LIST) $(TB_BIN)
 	@mkdir -p $(TB_BUILD)/plants/$*
-	@files=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) apply $* $(TB_BUILD)/plants/$*/src $(TB_DESIGN)) || \
-	  { echo "0 passed, 1 failed"; exit 1; }; \
-	test=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) test $*); \
+	@test=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) test $*); \
 	options=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) args $*); \
-	echo "tb-plant-$*: verilating the copy with the fault, then running $$test $$options"; \
-	$(TB_VERILATOR) -Mdir $(TB_BUILD)/plants/$*/obj -o Vtb_top $$files $(TB_SV) $(abspath $(TB_CPP)) \
-	  > $(TB_BUILD)/plants/$*/build.log 2>&1 || { tail -n 20 $(TB_BUILD)/plants/$*/build.log; \
-	  echo "tb-plant-$*: build failed"; echo "0 passed, 1 failed"; exit 1; }; \
-	$(TB_BUILD)/plants/$*/obj/Vtb_top +test=$$test +seed=$(TB_SEED) $$options $(TB_ARGS) > $(TB_BUILD)/plants/$*/run.log 2>&1; \
+	binary=$(TB_BIN); \
+	if [ -n "$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) file $*)" ]; then \
+	  files=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) apply $* $(TB_BUILD)/plants/$*/src $(TB_DESIGN)) || \
+	    { echo "0 passed, 1 failed"; exit 1; }; \
+	  echo "tb-plant-$*: verilating the copy with the fault, then running $$test $$options"; \
+	  $(TB_VERILATOR) -Mdir $(TB_BUILD)/plants/$*/obj -o Vtb_top $$files $(TB_SV) $(abspath $(TB_CPP)) \
+	    > $(TB_BUILD)/plants/$*/build.log 2>&1 || { tail -n 20 $(TB_BUILD)/plants/$*/build.log; \
+	    echo "tb-plant-$*: build failed"; echo "0 passed, 1 failed"; exit 1; }; \
+	  binary=$(TB_BUILD)/plants/$*/obj/Vtb_top; \
+	else \
+	  echo "tb-plant-$*: running $$test $$options on the testbench build"; \
+	fi; \
+	$$binary +test=$$test +seed=$(TB_SEED) $$options $(TB_ARGS) > $(TB_BUILD)/plants/$*/run.log 2>&1; \
 	status=$$?; grep "FAIL $$test" $(TB_BUILD)/plants/$*/run.log | tail -n 1; \
-	if [ $$status -ne 0 ] && grep -q "] FAIL $$test" $(TB_BUILD)/plants/$*/run.log; then \
+	expect=$$($(PYTHON) tb/plant.py $(TB_PLANT_LIST) expect $*); \
+	if [ $$status -ne 0 ] && grep -q "] FAIL $$test" $(TB_BUILD)/plants/$*/run.log && \
+	  grep -q "MISMATCH: .*$$expect" $(TB_BUILD)/plants/$*/run.log; then \
 	  echo "tb-plant-$*: $$test caught the fault"; echo "1 passed, 0 failed"; \
 	else \
-	  echo "tb-plant-$*: $$test did not catch the fault (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
+	  echo "tb-plant-$*: $$test did not fail with \"$$expect\" (exit $$status)"; echo "0 passed, 1 failed"; exit 1; \
 	fi
 
 # testbench scenes, written by the scene generator

@@ -342,7 +342,7 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   (void)length;
 
   // planted checker faults: the first response lost, or seen twice
-  int planted = planted_responses++;
+  int planted = bench.options.plant.empty() ? -1 : planted_responses++;
   if (bench.options.plant == "lose_response" && planted == 0) {
     note("plant: the first response is dropped before it is checked");
     return;

@@ -78,6 +78,9 @@ bool write_coverage(VerilatedContext &context, const TestCase &test) {
 int run_test(VerilatedContext &context, Vtb_top &top, const TestCase &test) {
   Bench &b = bench();
   note("test %s: %s", test.name, test.summary);
+  // A checker plant starts with the test, so the shared power-up runs clean.
+  b.options.plant = plusarg("plant");
+  if (!b.options.plant.empty()) note("plant: %s", b.options.plant.c_str());
   b.by_command = b.options.registers_by_command && !test.debug_port && !netlist_run;
   note("register accesses %s", b.by_command ? "by command" : "through the debug port");
   auto wall = std::chrono::steady_clock::now();
@@ -142,7 +145,6 @@ int main(int argc, char **argv) {
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
   b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
-  b.options.plant = plusarg("plant");
   if (plusarg("registers") == "debug") b.options.registers_by_command = false;
   b.options.record_tokens = plusarg("record_tokens");
   b.options.replay_tokens = plusarg("replay_tokens");

@@ -15,11 +15,11 @@ def read_plants(path):
             continue
         key, _, text = line.partition(" ")
         if key == "plant":
-            current = {"name": text, "test": None, "file": None, "args": "", "edits": []}
+            current = {"name": text, "test": None, "file": None, "args": "", "expect": "", "edits": []}
             plants[text] = current
         elif current is None:
             sys.exit(f"{path}:{number}: {key} before the first plant")
-        elif key in ("test", "file", "args"):
+        elif key in ("test", "file", "args", "expect"):
             current[key] = text
         elif key == "old":
             if not current["edits"] or current["edits"][-1][1]:
@@ -37,7 +37,7 @@ def read_plants(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("list")
-    parser.add_argument("command", choices=["names", "test", "args", "apply"])
+    parser.add_argument("command", choices=["names", "test", "args", "file", "expect", "apply"])
     parser.add_argument("name", nargs="?")
     parser.add_argument("out", nargs="?")
     parser.add_argument("sources", nargs="*")
@@ -55,6 +55,12 @@ def main():
         return
     if args.command == "args":
         print(plant["args"])
+        return
+    if args.command == "expect":
+        print(plant["expect"])
+        return
+    if args.command == "file":
+        print(plant["file"] or "")
         return
 
     # copy every source, then edit the planted file in the copy
