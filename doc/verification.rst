@@ -4,9 +4,10 @@ Verification
 The top-level testbench drives ``pg_top`` from its pins in Verilator. Four
 head emulators send scene traffic over the LVDS pins, a NoBL SRAM model sits
 on the SRAM bus behind board delays, and an RGMII PHY model takes the point
-datagrams off the wire. The design is compiled with ``PG_TB_REG_PORT``, so
-the testbench reaches the register bus directly and sees every token that
-the distributor hands to a lane. A C++ bench checks the front end against
+datagrams off the wire and sends host commands into the receive side. An
+MDIO PHY model answers the management frames. The design is compiled with
+``PG_TB_REG_PORT``, so the testbench can also reach the register bus through
+the debug port and sees every token that the distributor hands to a lane. A C++ bench checks the front end against
 what the heads sent, feeds the observed tokens into the bit-exact gate model
 and compares each lane's points and history writes with it.
 
@@ -26,7 +27,11 @@ Structure
    * - ``tb/tb_sram.sv``
      - pipelined NoBL 1M x 36 SRAM with timing checks
    * - ``tb/tb_rgmii_phy.sv``
-     - RXC source and the DDR receiver of TXD and TX_CTL
+     - RXC source, the DDR driver of RXD and RX_CTL and the DDR receiver of
+       TXD and TX_CTL
+   * - ``tb/tb_mdio_phy.sv``
+     - Clause 22 PHY on MDC and MDIO with its timing checks, and the board's
+       pull-up
    * - ``tb/tb_paths.svh``
      - the design signals that the testbench reads or forces
    * - ``tb/sim_cells/``
@@ -41,6 +46,9 @@ Structure
      - lane scoreboard against ``GateModel``
    * - ``tb/ethernet.cpp``
      - frame, datagram and point checks
+   * - ``tb/host.cpp``
+     - the host on the command port: command and ARP frames, response
+       checks, the receive path counts and the MDIO PHY's registers
    * - ``tb/tests.cpp``
      - scene edits, the shared power-up and the tests
    * - ``tb/main.cpp``
@@ -48,11 +56,16 @@ Structure
    * - ``tb/cells_test.sv``
      - checks of the cell models against their documented behavior
    * - ``tb/plant.py``, ``tests/cases/tb_plants.txt``
-     - protocol faults that ``make tb-plants`` plants in copies of the design
+     - protocol and command path faults that ``make tb-plants`` plants in
+       copies of the design, and faults that a testbench switch plants in
+       what the checks see
 
 A test is a C++20 coroutine. It waits for core cycles, for a time or for a
-condition, and it awaits register reads and writes, which the bus driver
-issues one at a time with the handshake of the registers page. The bench
+condition, and it awaits register reads and writes. These go by command as
+READ and WRITE datagrams of one word, unless the test's entry below gives a
+reason to use the debug port, where the bus driver issues them one at a time
+with the handshake of the registers page. ``+registers=debug`` sends every
+access of every test through the debug port, which is for diagnosis only. The bench
 runs once per core clock edge, from the design's own ``core_clk``, and
 changes its outputs after the edge as a flop would.
 
@@ -323,6 +336,13 @@ link. For the same-address hold the model also asks for requests of other
 lanes between the write and the read. Only head 1 runs in
 ``pm_same_address``, so no other request came between them.
 
+The SRAM resets of ``pm_sram_reset``, ``pm_dr27_reset_window`` and
+``pm_dr26_double_reset`` and the head reset of ``pm_control_full`` and
+``pm_control_held`` are written through the debug port. Each must land in
+the core cycle that the test picked from its samples of the lanes, and a
+command takes 1 to 3 us from its first byte to its register write, by when
+the case has passed. Their other register accesses go by command.
+
 Reset window cases
 ~~~~~~~~~~~~~~~~~~
 
@@ -378,12 +398,97 @@ The receiver rebuilds each frame from the RGMII nibbles and checks the
 preamble, the SFD, the FCS, the 96 ns gap, the Ethernet addresses and type,
 the IPv4 header (version, length, identification that rises by one, DF,
 TTL 64, protocol 17, addresses and checksum), and the UDP ports, length and
-checksum. A point datagram must carry the next sequence number, a count of
+checksum. The identification rises by one over point datagrams and
+responses together. A frame of type 0x0806 and an IPv4 frame whose UDP
+source port is not the point source port go to the response checks of the
+command path below, after the checks that every frame shares. A point datagram must carry the next sequence number, a count of
 1 to 122 and 8 + 12 x count bytes, zero header bytes 6 and 7 above the
 stale mask, and zero point bits 46 to 32. A stale bit must belong to a head
 that was lost within the last millisecond. Each point must be on the wire
 within 1 ms of its RETURN token's stamp. At the end, the packer's counters
 of datagrams and points must equal what the wire carried.
+
+Command path
+~~~~~~~~~~~~
+
+The host on the command port sends its frames into the PHY model's receive
+side, one byte per RXC cycle as DDR nibbles with RX_CTL carrying DV and DV
+xor ER. Each frame has seven preamble bytes, the SFD, the Ethernet frame
+padded to 60 bytes and its FCS, and at least 12 idle bytes follow it. The
+host comes from MAC 02:00:00:00:00:02, IPv4 192.168.10.1 and UDP port
+49152, and a test can send from other addresses. It sends to MAC_LOCAL,
+IP_LOCAL and CMD_PORT as it last wrote them, and an ARP request goes to the
+broadcast address. The IPv4 and UDP checksums and the FCS are computed over
+what is sent.
+
+The PHY holds ``eth_rst_n`` low for 10.5 ms after power-up and sends RXC
+only after it, so the runner carries the shared power-up on to the rx
+release and a PING, and starts the tests that use commands from there. The
+tests on the debug port (``reset_values``) start at the end of the history
+clear, as before.
+
+A frame can be made wrong in one field, with every checksum still right over
+what is sent, so that exactly one check of the receive path fails. The
+expected counter follows the receive path page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Counted as
+   * - bad FCS, ``RX_ER`` in one byte, a 62-byte frame, a 1,519-byte frame
+     - FCS errors (0x0611)
+   * - another MAC, the broadcast MAC on IPv4, EtherType 0x86dd
+     - ignored frames (0x0612)
+   * - version 6, a six-word header, MF set, total length beyond the frame,
+       a wrong header checksum
+     - IPv4 header errors (0x0613)
+   * - another IPv4 address, protocol 6, another UDP port
+     - ignored frames (0x0612)
+   * - UDP length 4 above the IPv4 length, a wrong checksum, a zero checksum
+     - UDP errors (0x0614)
+
+Every frame that the host sends waits for its answer in one of three ways: a
+response, none, or either, for a frame that the window may drop. Responses
+and ARP replies must come in the order of the frames that they answer, so
+a response settles every frame ahead of it. A frame that waits for either
+and is passed over was dropped. A response is matched to the oldest waiting
+command with its sequence number, and the test fails on a response that
+matches none, on a second response to one command and on a command with no
+response 1 ms after its frame. A response must go to the command's source
+MAC, IPv4 address and UDP port, from MAC_LOCAL, IP_LOCAL and CMD_PORT as
+they were before or after the command itself, and carry the opcode with bit
+7 set, the sequence number, the address, the length (the number of data
+words for a READ), zero bytes 10 and 11, rotation 0xFFFFFFFF except on a
+COMMIT answered 0x00, and data words only for a READ answered 0x00. An ARP
+reply must be 60 bytes with zero padding, to the requester from MAC_LOCAL,
+with the fields of the receive path page.
+
+The host counts what the ten receive path counters (0x0610 to 0x0619) must
+show: every frame, each bad frame by its fault, each accepted command and
+ARP request, each drop of the window, each response, each refusal and each
+ARP reply. A test compares them through the debug port once the host is
+idle, because a READ by command counts itself in the counters that it
+reads, in either cycle. A response counts in the cycle that it is handed to
+the packer and the host counts it when it leaves, so a test that resets the
+core marks the reset command's own response as not counted.
+
+The MDIO PHY answers at address 1 and keeps 32 registers. It samples MDIO
+at each rising MDC edge and drives its read bits, from the second
+turnaround bit on, with the inverse of the next bit from 10 ns after the
+rising edge and the bit itself from 300 ns, the Clause 22 clock to output.
+A station that samples MDIO after the rising edge therefore reads wrong
+data. At address other than 1 it leaves MDIO to the pull-up. It fails the
+test on an MDC period under 400 ns, a high or low time under 160 ns, station
+data that changes within 10 ns before or after a rising edge, fewer than 32
+preamble ones, a start other than 01, an operation other than 01 or 10, a
+turnaround of a write other than 10, a station that drives the first
+turnaround bit of a read and a station that drives MDIO while the PHY
+does. The station's output enable is read at its ``BB`` cell.
+
+The bench also sees every request that the register block takes, from
+either master, so the core cycle of a command's write is known, as it is
+for the debug port.
 
 Bounds
 ~~~~~~
@@ -499,22 +604,25 @@ loads it.
      - head 1 DATA1 stuck low for 400 us (DR-12)
    * - ``dr1_reset_core``
      - yes
-     - core reset in mid-traffic, with a register read waiting on the bus in
-       the first cycle after release (DR-1)
+     - core reset by RESET command in mid-traffic, with a debug port read
+       waiting on the bus in the first cycle after release, and PINGs every
+       2 us across the reset, answered only after it (DR-1)
    * - ``dr1_reset_sram``
      - no
-     - SRAM reset in mid-traffic, ports held not ready through the 7.9 ms
-       clear (DR-1)
+     - SRAM reset by RESET command in mid-traffic, ports held not ready
+       through the 7.9 ms clear (DR-1)
    * - ``dr1_reset_tx``
      - yes
-     - tx reset in mid-traffic (DR-1)
+     - tx reset by RESET command in mid-traffic, no frame cut, and the
+       RESET's response sent only after the tx release (DR-1)
    * - ``dr1_reset_rx``
      - yes
-     - rx reset with the receive port idle (DR-1)
+     - rx reset by RESET command, and a PING whose preamble starts in the
+       first RXC cycle after the release must be answered (DR-1)
    * - ``dr1_reset_head0`` to ``dr1_reset_head3``
      - head 1 only
-     - one head domain reset in mid-traffic, the head lost and rejoined,
-       the others untouched (DR-1)
+     - one head domain reset by RESET command in mid-traffic, the head lost
+       and rejoined, the others untouched (DR-1)
    * - ``pm_first_bin``
      - yes
      - first bin of an epoch after a mid-rotation loss (DR-2)
@@ -575,7 +683,34 @@ loads it.
      - no
      - every register at its reset value, as in the synthesized image, with
        the first four bins of a 1,800-bin rotation on four heads (see Netlist
-       smoke test)
+       smoke test). It writes no register and starts at 8 ms, before the PHY
+       leaves its reset, so it stays on the debug port
+   * - ``cmd_registers``
+     - yes
+     - every read-write register written and read back by command, network
+       registers included, read-only registers and unused addresses
+   * - ``cmd_refused``
+     - yes
+     - bad lengths, addresses and masks, unknown opcodes and short payloads
+       answered 0x03 or 0x04
+   * - ``cmd_frame_errors``
+     - yes
+     - one frame for each check of the receive path, dropped and counted
+   * - ``cmd_sequence``
+     - yes
+     - repeated, older and wrapping sequence numbers, two hosts
+   * - ``cmd_arp``
+     - yes
+     - ARP request and reply, and ARP frames that must be ignored
+   * - ``cmd_mdio``
+     - yes
+     - MDIO reads and writes by command against the PHY model
+   * - ``cmd_flood``
+     - yes
+     - 32 commands past the four-slot window at the full point rate (DR-10)
+   * - ``cmd_commit``
+     - yes
+     - COMMIT to an unplugged, a live, an armed and a silenced head (DR-17)
 
 The DR-8 check is ``make tb-dr8``. It runs ``clean`` with the fifth and
 sixth points of lane 0 swapped as they come off the wire, and it passes only
@@ -1139,6 +1274,93 @@ passed at commit aeeb68c and joined the CI set, and ``make tb-ci`` passed
 37 of 37 there (``lost_rotation_commit`` 42.5 s, ``commit_pair`` 44.1 s,
 logs in ``build/lead5/tb/logs``). ``make unit-bridge`` and ``make
 plant-front`` passed on the same design.
+
+Command path tests
+~~~~~~~~~~~~~~~~~~
+
+These tests were written from the receive path, data formats, registers,
+interface and clocks and resets pages before the receive path was built.
+The short ones send their commands from the end of the shared power-up with
+no head running. ``cmd_flood`` plays ``tb_full_rate`` and ``cmd_commit``
+plays ``tb_long``, and both compare every lane with the model as the scene
+tests do. Every test ends by comparing the ten receive path counters with
+the host's counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - How the case is brought about
+     - What must be seen
+   * - ``cmd_registers``
+     - the 31 read-write registers (globals, network registers and the
+       pending parameters of four heads) are read, written and read back
+       one word per command. The 128 seeds are written by one WRITE and read
+       by one READ, then a 365-word WRITE and a 364-word READ from 0x0200
+       fill 1,518-byte frames. Every read-only word is read, written with
+       its inverse and read again, in blocks, and 16 unused addresses are
+       read, written and read
+     - every register at its reset value and then at the value written,
+       the commands following MAC_LOCAL, IP_LOCAL and CMD_PORT as they
+       change, the read-only words unchanged, the receive counters never
+       at the written value, the unused addresses at zero
+   * - ``cmd_refused``
+     - READs of 0 and 365 words and past 0xFFFF, WRITEs of 0 and 366 words,
+       with too few data words and past 0xFFFF, COMMIT of heads 4 and
+       0x100, RESET of no domain, of core and tx and of mask 0x100,
+       TRACE_READ, opcodes 0x00, 0x07, 0x7F, 0x81 and 0xFF, payloads of 8,
+       1 and 0 bytes, and a PING with an address and length
+     - 0x03 for a length, opcode or payload and 0x04 for an address or
+       mask, with no data words and the header fields of the command, a
+       short payload's missing bytes read as zero, 0x00 for the PING,
+       FLUSH_US and COMMIT_STATUS unchanged and no domain reset
+   * - ``cmd_frame_errors``
+     - a WRITE of FLUSH_US with each of the 18 faults of the table above,
+       then one with TOS 0xB8, TTL 1, no DF and 246 bytes of padding
+     - no response to a bad frame and FLUSH_US unchanged, the good frame
+       answered and applied, and each frame counted by its first failed
+       check
+   * - ``cmd_sequence``
+     - WRITEs and a READ with sequence number 7, then 3 and 2, 0xFFFF and
+       0, then four commands with number 9 back to back, one from a second
+       host
+     - every command run and answered in arrival order to its own source,
+       the READs giving the value written last
+   * - ``cmd_arp``
+     - ARP requests for IP_LOCAL from two hosts, a request for another
+       address, an ARP reply, a request with EtherType 0x86dd and one with
+       a bad FCS, a PING between them, then a request for a new IP_LOCAL
+       and one for the old address
+     - a reply to each request for IP_LOCAL in order with the PING,
+       nothing for the others, and the new address answered, the old one
+       not
+   * - ``cmd_mdio``
+     - MDIO reads of PHY 1 registers 2, 4, 31 and 3 and of absent PHY 9,
+       writes of registers 4 and 31, and a write of MDIO_CONTROL while a
+       read runs
+     - the PHY's values in MDIO_STATUS, 0xFFFF from PHY 9, the written
+       values in the PHY, seven frames with the timing checks of the PHY
+       model passing and the write while busy ignored
+   * - ``cmd_flood``
+     - 32 commands back to back, 100 us into rotation 1, alternating
+       364-word READs and WRITEs of one pending seed of head 3 each
+     - at least one dropped and four answered, one response for each
+       answered command, a seed changed exactly when its WRITE was
+       answered, the drops counted, and every point within 1 ms
+   * - ``cmd_commit``
+     - head 3 unplugged and head 0 silent from 100 us into its rotation 3.
+       COMMIT of head 3, then of live head 2 with two PINGs behind it,
+       then of head 1 armed through the debug port, then of head 0 15 us
+       before it goes silent
+     - 0x01 and APPLIED_ROTATION 0xFFFFFFFF for head 3, 0x00 for head 2
+       with the rotation of its first ROTATION token after the write, sent
+       after that token and ahead of the PINGs, 0x02 for head 1, and 0x01
+       for head 0 within 30 us of its last word
+
+Plants of the testbench switch ``+plant=NAME`` change the first response of
+``cmd_sequence`` before its checks (its UDP or IPv4 checksum, UDP length or
+destination port) or lose or repeat it, and each must fail the test with
+its own message.
 
 Unit tests written from the pages
 ---------------------------------
