@@ -272,7 +272,7 @@ int HostPort::rx_byte(bool released) {
   if (wire_position >= wire.size()) return 0;
 
   int bits = wire[wire_position] | 0x100;
-  if (int(wire_position) - 8 == wire_error_byte) bits |= 0x200;
+  if (wire_error_byte >= 0 && int(wire_position) - 8 == wire_error_byte) bits |= 0x200;
   wire_position++;
   if (wire_position == wire.size()) {
     Sent &frame = sent[wire_frame];
