@@ -493,6 +493,7 @@ struct MdioPhy {
   };
   std::vector<Frame> frames;
   uint64_t errors = 0;
+  uint64_t excused = 0;
 };
 MdioPhy &mdio_phy();
 

@@ -541,7 +541,13 @@ extern "C" int tb_mdio_frame(int write, int phy, int reg, int data) {
   return model.registers[reg & 31];
 }
 
+// A short MDC period can be excused, to see what else a test finds behind it.
 extern "C" void tb_mdio_error(const char *message) {
-  tb::mdio_phy().errors++;
+  tb::MdioPhy &phy = tb::mdio_phy();
+  if (tb::bench().options.excuse_mdc_period && std::strncmp(message, "MDC period", 10) == 0) {
+    if (phy.excused++ < 4) tb::note("MDIO, excused: %s", message);
+    return;
+  }
+  phy.errors++;
   tb::fail("MDIO: %s", message);
 }

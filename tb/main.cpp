@@ -145,6 +145,7 @@ int main(int argc, char **argv) {
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
   b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
+  b.options.excuse_mdc_period = !plusarg("excuse_mdc_period").empty();
   if (plusarg("registers") == "debug") b.options.registers_by_command = false;
   b.options.record_tokens = plusarg("record_tokens");
   b.options.replay_tokens = plusarg("replay_tokens");

@@ -280,6 +280,7 @@ struct Options {
   bool swap_points = false;
   bool no_history = false;
   bool excuse_undriven_writes = false;
+  bool excuse_mdc_period = false;
   // register accesses of the tests by command, or through the debug port
   bool registers_by_command = true;
   std::string plant;

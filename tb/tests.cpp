@@ -3259,7 +3259,20 @@ Task cmd_commit(Bench &b) {
   if ((status & 3) != 2 || applied != 0xffffffffu)
     fail("unplugged head 3 reads COMMIT_STATUS %u and APPLIED_ROTATION 0x%08x after its COMMIT", status, applied);
 
+  // The seed copy of a commit holds the head's words, as in the live commit
+  // tests, so the checks learn of each commit to a live head.
+  auto applied_at = [&b, &run, &log](int head, uint64_t accepted, uint32_t rotation) {
+    const RotationLog::Entry *token = log.first_after(head, accepted);
+    Femto taken = token ? core_cycle_time(token->cycle) : b.now();
+    Femto copies = 4 * 33 * 20 * fs_per_ns;
+    b.front->allow_held(head, taken - copies - word_latency_bound, taken + copies);
+    b.front->commit_applied(head, rotation);
+    b.gate->commit_applied(head, scene_set(run, head), rotation);
+  };
+
   // live head: answered at its next ROTATION token, with two PINGs behind it
+  b.gate->hold(2, true);
+  b.front->commit_live(2, scene_set(run, 2));
   size_t commit = b.host->send(command_of(b, opcode::commit, 2));
   b.host->frame(commit).status = 0;
   size_t ping1 = b.host->send(command_of(b, opcode::ping));
@@ -3281,6 +3294,7 @@ Task cmd_commit(Bench &b) {
            first->rotation);
     if (response.start < core_cycle_time(first->cycle))
       fail("the COMMIT of head 2 was answered before the ROTATION token that applied it");
+    applied_at(2, accepted, response.rotation);
   }
   co_await b.host->wait(ping1);
   co_await b.host->wait(ping2);
@@ -3290,7 +3304,10 @@ Task cmd_commit(Bench &b) {
 
   // armed head: busy, with no rotation
   co_await at(run.start + rotation_start(run, 1, 2) + 100 * fs_per_us);
+  b.gate->hold(1, true);
+  b.front->commit_live(1, scene_set(run, 1));
   co_await b.debug_write(reg::head_block(1) + reg::commit, 1);
+  accepted = b.bus_accepted;
   status = co_await b.debug_read(reg::head_block(1) + reg::commit_status);
   if (!(status & 1)) fail("head 1 is not armed after a COMMIT write through the debug port (status %u)", status);
   co_await ask(b, command_of(b, opcode::commit, 1), 0x02, &response);
@@ -3298,6 +3315,7 @@ Task cmd_commit(Bench &b) {
 
   // head that goes silent while armed: the decoder stops waiting, status 0x01
   co_await at(run.start + silent - 15 * fs_per_us);
+  if (!b.front->live(0)) fail("head 0 was not live 15 us before it went silent");
   co_await ask(b, command_of(b, opcode::commit, 0), 0x01, &response);
   if (response.arrived) {
     note("COMMIT of head 0, silent from %s, answered 0x%02x on the wire %s after its last word",
@@ -3306,6 +3324,16 @@ Task cmd_commit(Bench &b) {
       fail("the COMMIT of head 0 was answered %s after its words stopped, over the 10 us loss bound and 20 us",
            time_text(response.start - run.start - silent).c_str());
   }
+
+  // the debug port's commit of head 1 takes effect at its next rotation
+  for (Femto give_up = b.now() + 2 * fs_per_ms; b.now() < give_up;) {
+    status = co_await b.read(reg::head_block(1) + reg::commit_status);
+    if (!(status & 1)) break;
+    co_await b.cycles(100);
+  }
+  applied = co_await b.read(reg::head_block(1) + reg::applied_rotation);
+  applied_at(1, accepted, applied);
+  note("the debug port's commit of head 1 took effect at rotation %u", applied);
   co_await wind_down(b, run);
   b.on_token = nullptr;
   if (!failed()) co_await check_rx_counters(b, "after the commits");
