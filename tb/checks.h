@@ -457,6 +457,8 @@ class HostPort {
   uint64_t arp_replies = 0;
   uint64_t frames_sent = 0;
   Femto last_response_start = 0;
+  // RXC cycle in which the rx domain's reset was last seen released
+  Femto rx_release = 0;
   std::function<void(const Sent &, const Response &)> on_response;
 
  private:

@@ -252,6 +252,7 @@ std::vector<uint8_t> HostPort::build(const Sent &frame, int &error_byte) const {
 int HostPort::rx_byte(bool released) {
   bool release_edge = released && !was_released;
   was_released = released;
+  if (release_edge) rx_release = bench.now();
 
   if (wire_position >= wire.size() && gap > 0) {
     gap--;

@@ -743,8 +743,11 @@ Task dr1_reset(Bench &b, int domain) {
     if (domain == RX) {
       Response first = co_await b.host->wait(first_frame);
       const HostPort::Sent &frame = b.host->frame(first_frame);
-      note("the PING that started %s after the rx release was %s", time_text(frame.start - released).c_str(),
-           first.arrived ? "answered" : "not answered");
+      note("the PING that started in the RXC cycle in which the rx release was seen at %s was %s",
+           time_text(b.host->rx_release).c_str(), first.arrived ? "answered" : "not answered");
+      if (frame.start != b.host->rx_release)
+        fail("the PING after the rx reset started at %s, not in the first RXC cycle after the release at %s",
+             time_text(frame.start).c_str(), time_text(b.host->rx_release).c_str());
     }
     for (size_t number : offered) {
       co_await b.host->wait(number);
