@@ -424,8 +424,9 @@ what is sent.
 The PHY holds ``eth_rst_n`` low for 10.5 ms after power-up and sends RXC
 only after it, so the runner carries the shared power-up on to the rx
 release and a PING, and starts the tests that use commands from there. The
-tests on the debug port (``reset_values``) start at the end of the history
-clear, as before.
+power-up itself reads ID and polls HEAD_STATUS through the debug port,
+because the PHY is still in reset then. The tests on the debug port
+(``reset_values``) start at the end of the history clear, as before.
 
 A frame can be made wrong in one field, with every checksum still right over
 what is sent, so that exactly one check of the receive path fails. The
@@ -740,6 +741,10 @@ test of the CI set and fails on any failure that ``tb/known_failures.txt``
 does not list with its cause, and it prints each listed failure. A listed
 test that passes is reported, so that its line can be removed. ``TB_ARGS`` passes options to the binary, such as
 ``+timeout_ms=N`` (60 by default) or ``+seed=N`` for the SRAM contents.
+Three options are for diagnosis only: ``+registers=debug`` sends every
+register access through the debug port, ``+excuse_mdc_period`` turns the
+MDC period check into a note, and ``+plant=NAME`` plants a checker fault of
+the plant list.
 
 To look at waveforms you build with ``make tb-build TB_TRACE=1``, which
 goes to its own folder, and run that binary with ``+trace_from_us=T`` and
