@@ -393,6 +393,8 @@ class HostPort {
     std::optional<uint8_t> status;
     Femto not_before = 0;
     bool at_release = false;
+    // time for the response after the frame's end, when not the default
+    Femto timeout = 0;
     // Ethernet padding beyond the datagram, and header fields that may
     // take any value (TOS, identification, DF, TTL)
     size_t pad_to = 60;

@@ -487,11 +487,11 @@ void HostPort::tick() {
   Femto now = bench.now();
   while (!pending.empty()) {
     Sent &frame = sent[pending.front()];
-    Femto limit = frame.end + response_timeout;
-    if (now < limit) break;
+    Femto timeout = frame.timeout ? frame.timeout : response_timeout;
+    if (now < frame.end + timeout) break;
     pending.pop_front();
     if (frame.expect == Expect::RESPONSE) {
-      fail("no response to %s within %s of its end", describe(frame).c_str(), time_text(response_timeout).c_str());
+      fail("no response to %s within %s of its end", describe(frame).c_str(), time_text(timeout).c_str());
     } else {
       frame.dropped = true;
       counts[RX_RING_FULL]++;

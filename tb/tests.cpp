@@ -3319,7 +3319,10 @@ Task cmd_commit(Bench &b) {
   // head that goes silent while armed: the decoder stops waiting, status 0x01
   co_await at(run.start + silent - 15 * fs_per_us);
   if (!b.front->live(0)) fail("head 0 was not live 15 us before it went silent");
-  co_await ask(b, command_of(b, opcode::commit, 0), 0x01, &response);
+  size_t silenced = b.host->send(command_of(b, opcode::commit, 0));
+  b.host->frame(silenced).status = 0x01;
+  b.host->frame(silenced).timeout = 15 * fs_per_us + loss_flag_bound + 20 * fs_per_us;
+  response = co_await b.host->wait(silenced);
   if (response.arrived) {
     note("COMMIT of head 0, silent from %s, answered 0x%02x on the wire %s after its last word",
          time_text(run.start + silent).c_str(), response.status, time_text(response.start - run.start - silent).c_str());
