@@ -1367,6 +1367,74 @@ Plants of the testbench switch ``+plant=NAME`` change the first response of
 destination port) or lose or repeat it, and each must fail the test with
 its own message.
 
+The figures below come from ``make tb-ci`` with ``TB_JOBS=3`` on the
+shared build machine, with the testbench of this section merged with the
+receive path of branch ``rxdec`` at commit c41a8d5. The CI set of 45 tests
+passed 45 of 45 in 7 min 3 s of wall time. The eight new tests added 28 s
+of test time to the set, and the wait for the PHY added 2.6 ms of
+simulated time to the shared start. Every test that used commands read its
+receive path counters at the end, and each matched the host's counts.
+
+.. list-table:: What the command path tests saw
+   :header-rows: 1
+
+   * - Test
+     - Time
+     - Seen in the run
+   * - ``cmd_registers``
+     - 2.5 s
+     - 31 registers at their reset values and then at the values written,
+       the last commands going to MAC 0a:1b:2c:3d:4e:5f, IPv4 10.0.1.5 and
+       port 54321, 128 seeds by one WRITE and one READ, the 1,518-byte
+       WRITE and READ frames, 174 read-only words unchanged and 16 unused
+       addresses at zero, 196 commands in all
+   * - ``cmd_refused``
+     - 0.3 s
+     - every case with its status, a refused READ with length 0, the short
+       payloads answered with their missing header bytes as zero
+   * - ``cmd_frame_errors``
+     - 0.3 s
+     - no response to the 18 bad frames, counted 4 FCS errors, 6 ignored,
+       5 IPv4 header errors and 3 UDP errors, and the WRITE with TOS, TTL
+       1, no DF and padding taken
+   * - ``cmd_sequence``
+     - 0.1 s
+     - every command answered in order, the burst's READs giving 444 and
+       555
+   * - ``cmd_arp``
+     - 0.3 s
+     - four ARP replies, none to the four frames that must be ignored
+   * - ``cmd_mdio``
+     - 1.3 s
+     - seven MDIO frames with no timing error, the PHY's values read back
+   * - ``cmd_flood``
+     - 25.0 s
+     - 4 commands answered and 28 dropped in a burst of 21.4 us, 28 in
+       0x0615, 7,936 points with the longest latency 53.6 us
+   * - ``cmd_commit``
+     - 21.7 s
+     - head 3 answered 0x01, head 2 answered 0x00 with rotation 2 after its
+       token, 336.1 us after the write, head 1 0x02, and head 0 0x01 on
+       the wire 5.8 us after its last word
+   * - ``dr1_reset_core``
+     - 24.9 s
+     - the RESET answered although the core reset, PINGs that started 2 ns
+       and 2.0 us into the reset dropped and those from 4.0 us on
+       answered, with the reset released after 2.7 us
+   * - ``dr1_reset_rx``
+     - 26.7 s
+     - the PING that started in the first RXC cycle after the release
+       answered
+   * - ``dr1_reset_tx``
+     - 25.8 s
+     - no frame cut, and the RESET's response on the wire 2.96 us after
+       the reset asserted, after the tx release at 2.58 us
+
+MDC ran at the core clock divided by 20 when these tests were first run,
+exactly the 2.5 MHz limit of Clause 22, and ``cmd_mdio`` failed on a
+period of 399.988 ns with the oscillator 30 ppm fast. MDC is now divided by
+22 and the test passes.
+
 Unit tests written from the pages
 ---------------------------------
 
