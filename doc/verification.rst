@@ -1370,7 +1370,7 @@ its own message.
 The figures below come from ``make tb-ci`` with ``TB_JOBS=3`` on the
 shared build machine, with the testbench of this section merged with the
 receive path of branch ``rxdec`` at commit c41a8d5. The CI set of 45 tests
-passed 45 of 45 in 7 min 3 s of wall time. The eight new tests added 28 s
+passed 45 of 45 in about 7 min of wall time. The eight new tests added 51.5 s
 of test time to the set, and the wait for the PHY added 2.6 ms of
 simulated time to the shared start. Every test that used commands read its
 receive path counters at the end, and each matched the host's counts.
