@@ -102,6 +102,15 @@ passed in the CI trial of commit 5718a13 (`runs/ci_image_c457668.md`).
 `make tb-plants` plants the protocol models' faults in copies of the design
 and each is caught (`doc/verification.rst`).
 
+The testbench reaches the registers by command: an RGMII PHY model sends
+UDP commands and ARP requests into the receive path, every response is
+checked against its command, and an MDIO PHY model answers the management
+frames. Eight more CI tests cover every register by command, refused
+commands, a bad frame for each receive check, sequence numbers, ARP, MDIO,
+a flood past the four-slot window (DR-10) and commits to lost heads
+(DR-17), and the DR-1 resets go by RESET command. With the receive path of
+c41a8d5 merged, `make tb-ci` passes 45 of 45 (`doc/verification.rst`).
+
 | Run | Result | Record |
 |---|---|---|
 | Whole test list (`make tb-all`, 46 tests) | 46 of 46 pass on the design of 4f9594d | `runs/coverage_4f9594d.md` |
