@@ -482,6 +482,8 @@ class HostPort {
   bool was_released = true;
   uint16_t identification = 0;
   int planted_responses = 0;
+  int planted_writes = 0;
+  bool release_late = false;
 };
 
 // Clause 22 PHY behind the MDIO model

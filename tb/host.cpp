@@ -151,6 +151,11 @@ void HostPort::register_access(const BusRequest &request) {
   command.address = request.address;
   command.length = 1;
   if (request.write) command.data = {request.data};
+  if (request.write && bench.options.plant == "write_data" && planted_writes++ == 0) {
+    note("plant: the first register write by command carries data 0x%08x for 0x%08x", request.data ^ 1,
+         request.data);
+    command.data = {request.data ^ 1};
+  }
   size_t number = send(command);
   Sent &frame = sent[number];
   frame.status = 0;
@@ -258,9 +263,15 @@ int HostPort::rx_byte(bool released) {
     gap--;
     return 0;
   }
+  // planted: a frame marked for the release starts one RXC cycle late
+  bool release_start = release_edge;
+  if (bench.options.plant == "late_release_frame") {
+    release_start = release_late;
+    release_late = release_edge;
+  }
   if (wire_position >= wire.size() && next_on_wire < sent.size()) {
     Sent &frame = sent[next_on_wire];
-    if (bench.now() < frame.not_before || (frame.at_release && !release_edge)) return 0;
+    if (bench.now() < frame.not_before || (frame.at_release && !release_start)) return 0;
     std::vector<uint8_t> bytes = build(frame, wire_error_byte);
     wire.assign(7, 0x55);
     wire.push_back(0xd5);

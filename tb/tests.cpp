@@ -3198,12 +3198,14 @@ Task cmd_flood(Bench &b) {
 
   // 364-word READs keep the decoder busy, and each WRITE sets a pending seed
   // of head 3 of its own
+  // planted: the commands spaced 40 us apart, so that none is dropped
   const int count = 32;
+  Femto spacing = b.options.plant == "flood_spaced" ? 40 * fs_per_us : 0;
   std::vector<size_t> frames;
   for (int i = 0; i < count; i++) {
     Command command = i % 2 == 0 ? command_of(b, opcode::read, reg::lane_counter(0, 0), 364)
                                  : command_of(b, opcode::write, reg::seed(3, i / 2), 1, {0xf1000000u + uint32_t(i)});
-    frames.push_back(b.host->send(command, Expect::EITHER));
+    frames.push_back(b.host->send(command, Expect::EITHER, Fault::NONE, std::nullopt, b.now() + i * spacing));
     b.host->frame(frames.back()).status = 0;
   }
   note("%d commands sent back to back, alternating 364-word READs and seed WRITEs", count);
