@@ -1362,10 +1362,60 @@ the host's counts.
        after that token and ahead of the PINGs, 0x02 for head 1, and 0x01
        for head 0 within 30 us of its last word
 
-Plants of the testbench switch ``+plant=NAME`` change the first response of
-``cmd_sequence`` before its checks (its UDP or IPv4 checksum, UDP length or
-destination port) or lose or repeat it, and each must fail the test with
-its own message.
+Each new check was seen to fail on a planted fault. ``make tb-plant-NAME``
+runs one plant of ``tests/cases/tb_plants.txt`` and passes only when its
+test fails with the expected text. The design plants are copies of the
+merged design with one edit, and the testbench plants are the switch
+``+plant=NAME`` on the normal build. The MDC period check failed on the
+design itself, as said below.
+
+.. list-table:: Planted faults of the command path
+   :header-rows: 1
+
+   * - Plant
+     - Test
+     - First mismatch
+   * - the first response's UDP checksum, IPv4 checksum or UDP length
+       changed (testbench)
+     - ``cmd_sequence``
+     - a bad UDP checksum, a bad IPv4 header checksum, UDP length 28 in
+       IPv4 total length 44
+   * - the first response's destination port changed (testbench)
+     - ``cmd_sequence``
+     - the response goes to port 49153, the command came from port 49152
+   * - the first response lost, or checked twice (testbench)
+     - ``cmd_sequence``
+     - no response within 1 ms, and a response that matches no waiting
+       command
+   * - UDP checksum not checked (``pg_rx_filter``)
+     - ``cmd_frame_errors``
+     - a response to the WRITE with a bad UDP checksum
+   * - a drop of the window counted as accepted (``pg_rx_filter``)
+     - ``cmd_flood``
+     - 0x0615 reads 0, the host's frames give 28
+   * - ARP reply with operation 1 (``pg_cmd_decoder``)
+     - ``cmd_arp``
+     - ARP reply with operation 1
+   * - COMMIT keeps waiting for a head that went lost (``pg_cmd_decoder``)
+     - ``cmd_commit``
+     - no response to the COMMIT of head 0 within 45 us
+   * - DOMAIN_RESET written before every answer (``pg_cmd_decoder``)
+     - ``dr1_reset_core``
+     - a PING answered before the RESET ahead of it
+   * - tx RESET answered before the tx reset (``pg_cmd_decoder``)
+     - ``dr1_reset_tx``
+     - a READ answered before the RESET ahead of it
+   * - MDC phases swapped, so MDIO changes at the rising edge (``pg_mdio``)
+     - ``cmd_mdio``
+     - 31 preamble ones, then MDIO changed 0 ps after the rising edge
+   * - MDIO sampled at the falling MDC edge (``pg_mdio``)
+     - ``cmd_mdio``
+     - PHY register 2 reads 0x7ebe, the PHY holds 0x0141
+
+A first plant that only dropped the decoder's wait for ``resp_busy`` before
+it writes DOMAIN_RESET did not fail ``dr1_reset_core``, because the
+four-word response is committed before the bus write completes. It is
+equivalent here and was replaced in the list by the plant above.
 
 The figures below come from ``make tb-ci`` with ``TB_JOBS=3`` on the
 shared build machine, with the testbench of this section merged with the
