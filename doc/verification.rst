@@ -1411,6 +1411,16 @@ design itself, as said below.
    * - MDIO sampled at the falling MDC edge (``pg_mdio``)
      - ``cmd_mdio``
      - PHY register 2 reads 0x7ebe, the PHY holds 0x0141
+   * - the first register write by command carries the wrong data
+       (testbench)
+     - ``cmd_registers``
+     - BINS reads 0x4d3 after writing 0x4d2
+   * - the PING after an rx reset starts one RXC cycle late (testbench)
+     - ``dr1_reset_rx``
+     - the PING started 8 ns after the release, not in its first cycle
+   * - the flood's commands spaced 40 us apart (testbench)
+     - ``cmd_flood``
+     - no command of the burst was dropped
 
 A first plant that only dropped the decoder's wait for ``resp_busy`` before
 it writes DOMAIN_RESET did not fail ``dr1_reset_core``, because the
@@ -1479,6 +1489,23 @@ receive path counters at the end, and each matched the host's counts.
      - 25.8 s
      - no frame cut, and the RESET's response on the wire 2.96 us after
        the reset asserted, after the tx release at 2.58 us
+
+``make tb-all`` then ran the whole list of 54 tests on the same design,
+three at a time, and all 54 passed. ``reset_values`` ran on the debug port
+from the end of the clear, ahead of the wait for the PHY. The resets by
+RESET command outside the CI set passed too: ``dr1_reset_sram`` in 102.9 s,
+with the clear after the reset done 7.9 ms later, and ``dr1_reset_head0``,
+``dr1_reset_head2`` and ``dr1_reset_head3`` in 27 s to 30 s, each RESET
+answered. ``pm_sram_reset``, ``pm_dr27_reset_window`` and
+``pm_dr26_double_reset``, with their resets on the debug port and every
+other access by command, passed in 116.1 s, 103.7 s and 321.8 s.
+
+Not run on the merged design: the line coverage (``make coverage``), the
+smoke test on the synthesized netlist, whose testbench now carries the MDIO
+PHY model and the receive hook but sends no command, and the full-length
+runs, whose register writes now go by command. The page defines no check
+of sequence numbers, so a command that a host sends again after a lost
+response is run again, which matters for COMMIT and RESET.
 
 MDC ran at the core clock divided by 20 when these tests were first run,
 exactly the 2.5 MHz limit of Clause 22, and ``cmd_mdio`` failed on a
