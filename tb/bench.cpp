@@ -243,9 +243,8 @@ extern "C" long long tb_osc_period_fs() { return (long long)bench().osc_period; 
 
 extern "C" void tb_core_edge(svBit reg_ready, svBit reg_rvalid, const svBitVecVal *reg_rdata, svBit obs_valid,
                              const svBitVecVal *obs_token, int status, int register_taken, svBit *reg_valid,
-                             svBit *reg_write,
-                             svBitVecVal *reg_addr, svBitVecVal *reg_wdata, svBitVecVal *reset_request,
-                             int *control) {
+                             svBit *reg_write, svBitVecVal *reg_addr, svBitVecVal *reg_wdata,
+                             svBitVecVal *reset_request, int *control) {
   pg::TokenBits token;
   for (size_t i = 0; i < token.part.size(); i++) token.part[i] = obs_token[i];
   if (token.part.size() * 32 > 136) token.part.back() &= 0xff;
@@ -255,10 +254,7 @@ extern "C" void tb_core_edge(svBit reg_ready, svBit reg_rvalid, const svBitVecVa
   uint8_t resets = 0;
   int controls = 0;
   tb::Bench &b = bench();
-  if ((register_taken >> 17) & 1) {
-    b.registers_taken++;
-    if ((register_taken >> 16) & 1) b.register_write_cycle[uint16_t(register_taken)] = b.core_cycle + 1;
-  }
+  if (((register_taken >> 16) & 3) == 3) b.register_write_cycle[uint16_t(register_taken)] = b.core_cycle + 1;
   b.core_edge(reg_ready, reg_rvalid, reg_rdata[0], obs_valid, token, status, valid, write, address, data, resets,
               controls);
   *reg_valid = valid;
@@ -373,7 +369,6 @@ extern "C" void tb_rgmii_rx_cycle(int released, int *bits, long long *period_fs)
   *bits = b.host ? b.host->rx_byte(released) : 0;
   *period_fs = (long long)b.rx_period;
 }
-
 
 extern "C" void tb_rgmii_tx_byte(int bits) {
   tb::Bench &b = bench();

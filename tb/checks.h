@@ -255,7 +255,6 @@ class EthernetCheck {
   void finish();
 
   uint64_t frames = 0;
-  uint64_t response_frames = 0;
   uint64_t datagrams = 0;
   uint64_t points = 0;
   uint64_t bytes_on_wire = 0;
@@ -405,7 +404,6 @@ class HostPort {
     Femto end = 0;
     bool on_wire = false;
     bool settled = false;
-    bool dropped = false;
     Response response;
     std::vector<std::coroutine_handle<>> waiters;
     std::function<void(const Response &)> on_response;
@@ -422,7 +420,6 @@ class HostPort {
   void start_at_release(size_t number) { sent[number].at_release = true; }
   uint16_t next_sequence() { return sequence++; }
   Sent &frame(size_t number) { return sent[number]; }
-  size_t frames_queued() const { return sent.size(); }
 
   // wait until a frame is settled: answered, or past its time for a response
   struct Wait {
@@ -455,13 +452,9 @@ class HostPort {
   // counts that the receive path must show, in register order
   std::array<uint64_t, reg::rx_counter_count> counts{};
   void clear_counts(int domain);
-  uint64_t responses = 0;
   uint64_t arp_replies = 0;
-  uint64_t frames_sent = 0;
-  Femto last_response_start = 0;
   // RXC cycle in which the rx domain's reset was last seen released
   Femto rx_release = 0;
-  std::function<void(const Sent &, const Response &)> on_response;
 
  private:
   void settle(Sent &frame);
@@ -480,7 +473,6 @@ class HostPort {
   size_t wire_frame = 0;
   int gap = 0;
   bool was_released = true;
-  uint16_t identification = 0;
   int planted_responses = 0;
   int planted_writes = 0;
   bool release_late = false;

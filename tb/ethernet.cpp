@@ -94,12 +94,14 @@ void EthernetCheck::frame_done(Femto time) {
   const uint8_t *ip = e + 14;
   std::vector<uint8_t> copy;
   bool response = be16(ip + 20) != source_port;
-  if (response && !bench.options.plant.empty() && planted_frames++ == 0) {
+  const std::string &plant = bench.options.plant;
+  bool planted = plant == "response_udp_checksum" || plant == "response_ip_checksum" || plant == "response_length";
+  if (response && planted && planted_frames++ == 0) {
     copy.assign(e, e + length);
-    if (bench.options.plant == "response_udp_checksum") copy[14 + 20 + 7] ^= 0x10;
-    if (bench.options.plant == "response_ip_checksum") copy[14 + 11] ^= 0x10;
-    if (bench.options.plant == "response_length") copy[14 + 20 + 5] += 4;
-    note("plant %s: first response frame changed before its checks", bench.options.plant.c_str());
+    if (plant == "response_udp_checksum") copy[14 + 20 + 7] ^= 0x10;
+    if (plant == "response_ip_checksum") copy[14 + 11] ^= 0x10;
+    if (plant == "response_length") copy[14 + 20 + 5] += 4;
+    note("plant %s: the first response frame is changed before its checks", plant.c_str());
     e = copy.data();
     ip = e + 14;
   }
@@ -147,7 +149,6 @@ void EthernetCheck::frame_done(Femto time) {
     return;
   }
   if (response) {
-    response_frames++;
     if (bench.host) bench.host->udp_frame(e, length, frame_start, time);
     else fail("response frame at %s with no host port to check it", time_text(frame_start).c_str());
     return;

@@ -290,7 +290,6 @@ int HostPort::rx_byte(bool released) {
     Sent &frame = sent[wire_frame];
     frame.end = bench.now();
     gap = 12;
-    frames_sent++;
     counts[RX_FRAMES]++;
 
     // the counter that the frame must land in, when it is decided
@@ -324,7 +323,6 @@ bool HostPort::take_in_order(Sent &frame, const char *what) {
       settle(ahead);
       return false;
     }
-    ahead.dropped = true;
     counts[RX_RING_FULL]++;
     settle(ahead);
   }
@@ -342,7 +340,6 @@ void HostPort::answered(Sent &frame, const Response &response) {
   if (frame.expect == Expect::EITHER) counts[RX_ACCEPTED]++;
   if (frame.local_after) local = *frame.local_after;
   if (frame.on_response) frame.on_response(frame.response);
-  if (on_response) on_response(frame, frame.response);
   settle(frame);
 }
 
@@ -378,7 +375,6 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   response.length = uint16_t(be16(&payload[8]));
   response.rotation = be32(&payload[12]);
   for (size_t i = 16; i < payload.size(); i += 4) response.data.push_back(be32(&payload[i]));
-  responses++;
   if (be16(&payload[10]) != 0)
     fail("response sequence %u has bytes 10 and 11 = %04x", response.sequence, be16(&payload[10]));
 
@@ -403,7 +399,6 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   }
   Sent &frame = *match;
   if (!take_in_order(frame, "a response")) return;
-  last_response_start = start;
   if (frame.count_response) {
     counts[RX_RESPONSES]++;
     if (response.status == 0x03 || response.status == 0x04) counts[RX_REFUSED]++;
@@ -504,17 +499,14 @@ void HostPort::tick() {
     if (frame.expect == Expect::RESPONSE) {
       fail("no response to %s within %s of its end", describe(frame).c_str(), time_text(timeout).c_str());
     } else {
-      frame.dropped = true;
       counts[RX_RING_FULL]++;
     }
     settle(frame);
   }
   for (size_t number = 0; number < next_on_wire; number++) {
     Sent &frame = sent[number];
-    if (!frame.settled && frame.expect == Expect::NONE && frame.end && now >= frame.end + quiet_time) {
-      frame.dropped = true;
+    if (!frame.settled && frame.expect == Expect::NONE && frame.end && now >= frame.end + quiet_time)
       settle(frame);
-    }
   }
 }
 

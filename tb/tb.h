@@ -358,7 +358,6 @@ class Bench {
 
   // core cycle in which the register block last took a request, per address
   std::map<uint16_t, uint64_t> register_write_cycle;
-  uint64_t registers_taken = 0;
 
   // waits, checked once per core cycle
   struct Until {
