@@ -448,6 +448,8 @@ expected counter follows the receive path page.
      - ignored frames (0x0612)
    * - UDP length 4 above the IPv4 length, a wrong checksum, a zero checksum
      - UDP errors (0x0614)
+   * - the seven preamble bytes alone, a preamble byte of 0x5a
+     - nowhere, because the burst is not a frame
 
 Every frame that the host sends waits for its answer in one of three ways: a
 response, none, or either, for a frame that the window may drop. Responses
@@ -1320,7 +1322,7 @@ the host's counts.
        short payload's missing bytes read as zero, 0x00 for the PING,
        FLUSH_US and COMMIT_STATUS unchanged and no domain reset
    * - ``cmd_frame_errors``
-     - a WRITE of FLUSH_US with each of the 18 faults of the table above,
+     - a WRITE of FLUSH_US with each of the 20 faults of the table above,
        then one with TOS 0xB8, TTL 1, no DF and 246 bytes of padding
      - no response to a bad frame and FLUSH_US unchanged, the good frame
        answered and applied, and each frame counted by its first failed

@@ -339,6 +339,8 @@ enum class Fault : int {
   BAD_UDP_LENGTH,
   BAD_UDP_CHECKSUM,
   ZERO_UDP_CHECKSUM,
+  NO_SFD,
+  BAD_PREAMBLE,
   COUNT
 };
 const char *fault_name(Fault fault);

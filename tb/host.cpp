@@ -13,12 +13,13 @@ const char *const fault_names[] = {
     "wrong MAC",    "broadcast MAC",     "wrong EtherType",      "IPv4 version 6",   "IPv4 header of 6 words",
     "fragment",     "IPv4 total length beyond the frame",        "bad IPv4 checksum", "wrong IPv4 address",
     "protocol TCP", "wrong UDP port",    "bad UDP length",       "bad UDP checksum", "zero UDP checksum",
+    "no SFD",       "preamble byte 0x5a",
 };
 
 const int fault_counters[] = {
     RX_ACCEPTED,    RX_FCS_ERRORS,  RX_FCS_ERRORS,  RX_FCS_ERRORS,  RX_FCS_ERRORS,  RX_IGNORED,     RX_IGNORED,
     RX_IGNORED,     RX_IPV4_ERRORS, RX_IPV4_ERRORS, RX_IPV4_ERRORS, RX_IPV4_ERRORS, RX_IPV4_ERRORS, RX_IGNORED,
-    RX_IGNORED,     RX_IGNORED,     RX_UDP_ERRORS,  RX_UDP_ERRORS,  RX_UDP_ERRORS,
+    RX_IGNORED,     RX_IGNORED,     RX_UDP_ERRORS,  RX_UDP_ERRORS,  RX_UDP_ERRORS,  -1,             -1,
 };
 
 static_assert(sizeof fault_names / sizeof fault_names[0] == size_t(Fault::COUNT));
@@ -276,6 +277,10 @@ int HostPort::rx_byte(bool released) {
     wire.assign(7, 0x55);
     wire.push_back(0xd5);
     wire.insert(wire.end(), bytes.begin(), bytes.end());
+
+    // bursts that are not frames: the preamble alone, or a bad preamble byte
+    if (frame.fault == Fault::NO_SFD) wire.resize(7);
+    if (frame.fault == Fault::BAD_PREAMBLE) wire[3] = 0x5a;
     wire_position = 0;
     wire_frame = next_on_wire++;
     frame.start = bench.now();
@@ -290,11 +295,12 @@ int HostPort::rx_byte(bool released) {
     Sent &frame = sent[wire_frame];
     frame.end = bench.now();
     gap = 12;
-    counts[RX_FRAMES]++;
+    bool counted = fault_counter(frame.fault) >= 0;
+    if (counted) counts[RX_FRAMES]++;
 
     // the counter that the frame must land in, when it is decided
     bool arp_ignored = frame.arp && (frame.arp_operation != 1 || frame.arp_target != local.ip);
-    if (frame.fault != Fault::NONE) counts[fault_counter(frame.fault)]++;
+    if (frame.fault != Fault::NONE && counted) counts[fault_counter(frame.fault)]++;
     else if (arp_ignored) counts[RX_IGNORED]++;
     else if (frame.expect == Expect::RESPONSE) counts[RX_ACCEPTED]++;
     else if (frame.expect == Expect::NONE) counts[RX_RING_FULL]++;

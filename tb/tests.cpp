@@ -3034,7 +3034,9 @@ Task cmd_frame_errors(Bench &b) {
   for (size_t number : frames) co_await b.host->wait(number);
   for (size_t number : frames) {
     const HostPort::Sent &frame = b.host->frame(number);
-    note("%s: no response, counted as %s", fault_name(frame.fault), rx_counter_name(fault_counter(frame.fault)));
+    int counter = fault_counter(frame.fault);
+    note("%s: no response, counted %s%s", fault_name(frame.fault), counter < 0 ? "nowhere, not a frame" : "as ",
+         counter < 0 ? "" : rx_counter_name(counter));
   }
   uint32_t after = co_await b.read(reg::flush_us);
   if (after != flush) fail("FLUSH_US reads %u after %zu bad frames, %u before", after, frames.size(), flush);
