@@ -1456,9 +1456,10 @@ receive path counters at the end, and each matched the host's counts.
        payloads answered with their missing header bytes as zero
    * - ``cmd_frame_errors``
      - 0.3 s
-     - no response to the 18 bad frames, counted 4 FCS errors, 6 ignored,
-       5 IPv4 header errors and 3 UDP errors, and the WRITE with TOS, TTL
-       1, no DF and padding taken
+     - no response to the 20 bad frames, counted 4 FCS errors, 6 ignored,
+       5 IPv4 header errors and 3 UDP errors, the two bursts without a
+       frame counted nowhere, and the WRITE with TOS, TTL 1, no DF and
+       padding taken (run again alone after the two bursts were added)
    * - ``cmd_sequence``
      - 0.1 s
      - every command answered in order, the burst's READs giving 444 and
@@ -1502,8 +1503,14 @@ answered. ``pm_sram_reset``, ``pm_dr27_reset_window`` and
 ``pm_dr26_double_reset``, with their resets on the debug port and every
 other access by command, passed in 116.1 s, 103.7 s and 321.8 s.
 
-Not run on the merged design: the line coverage (``make coverage``), the
-smoke test on the synthesized netlist, whose testbench now carries the MDIO
+``make coverage`` then ran the whole list with line coverage on the same
+design and passed with 2,613 of 2,631 lines (99.3%). Of the receive path's
+610 lines, 605 ran. The MAC's lines for a burst that ends before its SFD
+or has a bad preamble byte had not run, so ``cmd_frame_errors`` now sends
+both, and it passes. The decoder's default state and the MAC's are the
+others. The coverage was not measured again after that.
+
+Not run on the merged design: the smoke test on the synthesized netlist, whose testbench now carries the MDIO
 PHY model and the receive hook but sends no command, and the full-length
 runs, whose register writes now go by command. The page defines no check
 of sequence numbers, so a command that a host sends again after a lost

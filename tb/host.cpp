@@ -300,8 +300,9 @@ int HostPort::rx_byte(bool released) {
 
     // the counter that the frame must land in, when it is decided
     bool arp_ignored = frame.arp && (frame.arp_operation != 1 || frame.arp_target != local.ip);
-    if (frame.fault != Fault::NONE && counted) counts[fault_counter(frame.fault)]++;
-    else if (arp_ignored) counts[RX_IGNORED]++;
+    if (frame.fault != Fault::NONE) {
+      if (counted) counts[fault_counter(frame.fault)]++;
+    } else if (arp_ignored) counts[RX_IGNORED]++;
     else if (frame.expect == Expect::RESPONSE) counts[RX_ACCEPTED]++;
     else if (frame.expect == Expect::NONE) counts[RX_RING_FULL]++;
     if (arp_ignored) frame.expect = Expect::NONE;
