@@ -1508,7 +1508,8 @@ design and passed with 2,613 of 2,631 lines (99.3%). Of the receive path's
 610 lines, 605 ran. The MAC's lines for a burst that ends before its SFD
 or has a bad preamble byte had not run, so ``cmd_frame_errors`` now sends
 both, and it passes. The decoder's default state and the MAC's are the
-others. The coverage was not measured again after that.
+others. The coverage was not measured again after that. ``make tb-ci`` passed 45
+of 45 again with the testbench of commit 8dfb87c, in about 8 min.
 
 Not run on the merged design: the smoke test on the synthesized netlist, whose testbench now carries the MDIO
 PHY model and the receive hook but sends no command, and the full-length
