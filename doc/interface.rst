@@ -150,6 +150,9 @@ Where requests meet
    * - A seed change against the SHOT tokens of its head
      - Every SHOT token uses the seed in force at that token, in every lane
        and every schedule store.
+   * - History requests of several lanes in one core cycle
+     - One request is taken per core cycle, round robin. The order between
+       lanes is free, and each lane's requests keep the lane's order.
    * - A read after a write to one SRAM address
      - The read returns the written data. Lanes own disjoint pixels, so no
        two lanes ever reach one address, and the order between lanes is free.
@@ -164,5 +167,6 @@ Where requests meet
        the one that did not have the last access goes first. A READ or
        WRITE of several words can therefore interleave with debug accesses
        word by word.
-   * - A register read of a counter in the cycle it counts
+   * - A register read of a counter in the cycle it counts, or of a lane
+       counter within 16 core cycles of its event
      - Either value.

@@ -114,10 +114,14 @@ Ports
      - in
      - 8, 24, 11, 5, 1
      - the same from the other lane
-   * - ``counters``
+   * - ``counter_address``
+     - in
+     - 4
+     - counter k to read
+   * - ``counter_data``
      - out
-     - 14 x 32
-     - lane counters, ``counters[k]`` at register 0x0500 + 16L + k
+     - 32
+     - count of counter ``counter_address``, one cycle later
    * - ``trace_valid``, ``trace_verdict``
      - out
      - 1, 56
@@ -127,7 +131,7 @@ Ports
 push. It leaves out that cycle's read, so it can be one low for a cycle but
 never exceeds the true free space. A token that
 arrives while the queue is full is dropped and, if it is a SHOT, counted in
-``counters[10]``. The distributor's admission rule keeps that count at zero,
+counter 10. The distributor's admission rule keeps that count at zero,
 and the register at offset 10 shows the distributor's own count.
 
 Front stage
@@ -183,7 +187,11 @@ Back stage
 
 The history port issues the read of each visit as soon as its slot is
 allocated, writes first, and accepts read data into the slot in request
-order. The back stage takes the visits in order. For a voting shot it reads
+order. The SRAM wrapper takes one lane's request per core cycle, round
+robin, into its one request stream, so ``hist_req_ready`` can stay low
+while the other lanes are served (seven cycles at most while the stream has
+room), and the read data of all lanes comes back through one queue, which
+never waits for a lane. The back stage takes the visits in order. For a voting shot it reads
 the line buffer entries of channels c - 1, c and c + 1 at the slot of the
 predecessor's parity while it waits for the read data. A visit of the edge
 channel (15 in an even lane, 16 in an odd lane), filled or not, also waits
@@ -237,7 +245,7 @@ History port rules
      - processed normally, its write is discarded if the port is not ready
        when it is due
    * - dropped visit
-     - counted in ``counters[11]``, its results discarded, its position
+     - counted in ``counter 11``, its results discarded, its position
        reported as completed, no write, no halo pixel, no line buffer change
    * - port ready again
      - the next visit that reaches the port is read normally
@@ -365,6 +373,19 @@ since.
 Counters
 --------
 
+The 14 counters are kept in a counter bank (``pg_counter_bank``). Each
+counter has a 4-bit pending count of its events, and a sequencer adds one
+counter's pending count to its 32-bit count in a 14-word memory each cycle,
+in round robin, and restarts that pending count from the event of the same
+cycle. A counter is therefore folded every 14 cycles and holds at most 14
+pending events, which 4 bits keep without wrapping. Every fold is written to
+a second copy of the memory, which serves ``counter_data`` one cycle after
+``counter_address`` and never delays the sequencer. The data is the count as
+of a cycle between 3 and 16 cycles before the cycle in which it is
+presented. Both memories map to LUTRAM, and they are not reset, so after a
+reset the sequencer writes each count from zero in its first sweep and a
+read of a counter not yet written returns zero.
+
 .. list-table::
    :header-rows: 1
 
@@ -423,6 +444,21 @@ cover the shared package's unused helpers, the token fields that a lane
 does not need (its head and the repaired flag) and the zero bits of a read
 candidate, which the lane replaces.
 
+``make unit-counters`` tests ``pg_counter_bank`` alone, in three sizes side
+by side: 14 counters of 32 bits as in the lane, 8 of 8 bits and 3 of 5 bits,
+the last two wrapping often. Events come sparse, dense, in bursts and on
+every counter in every cycle, the read address is random in every cycle,
+the memories start from random values, and the bank is reset eight times in
+mid traffic. Every read must equal the model's count as of a cycle between
+the counter count plus 2 and 3 cycles before the data, and every read once
+the events have stopped must be exact. The testbench also asserts that each
+pending count equals the events since that counter's last fold and stays
+within both the counter count and its own width. ``make plant-counters`` builds
+three faulty copies of the bank (a pending count one bit narrower, the event
+of the fold cycle lost, and a read of a slot that the first sweep has not
+yet cleared) and fails unless the test fails on each. Both are part of
+``make test`` and take seconds.
+
 ``make unit-lane`` builds eight lanes with their halo links into
 ``tb_lanes`` and makes 19 short runs on 9 scenes made by ``pg_scene``, four
 of them with half-bin bursts. The harness
@@ -433,8 +469,8 @@ random latency and random ``hist_req_ready``, applies random
 points, history writes and counters with the gate model. In every run it
 also fails if a lane sends a halo pixel while the other lane of its head
 reports an earlier epoch, or if the verdict port for trace capture
-disagrees with the lane. After every edge the verdicts of each cause must
-equal the counter of that cause and their sum the returns counter, the
+disagrees with the lane. In every cycle a verdict of each cause must come
+with the pulse of that cause's counter and of the returns counter, the
 verdict of a sent point must carry the point's channel, bin, index, score
 and stamp bits, a neighbor reject must name a channel next to the return's
 on the lane's own head, an other-head reject another head, and no other
@@ -486,8 +522,11 @@ differ.
 
 ``make xcheck-lane`` builds one lane with ``tb_lane_xcheck`` in Icarus, sends
 a rejoin and four shots, and fails if any control output (``tok_free``, the
-valid outputs, the progress epoch or a counter) is unknown in a cycle after
-reset. The lane's own progress epoch is looped back as the other lane's,
+valid outputs, the progress epoch or the counter read data) is unknown in a
+cycle after reset. The counter address is swept at half the bank's slot
+rate, so reads meet the slots that the first sweep after reset has not yet
+written, and a copy of the counter bank that read such a slot from its
+memory failed the check. The lane's own progress epoch is looped back as the other lane's,
 because the first bin of an epoch waits for the other lane's rejoin. The
 check passes at commit 52625ba, and a copy of the back stage without the
 reset of ``point_valid`` failed it.

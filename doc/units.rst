@@ -42,7 +42,8 @@ Folders
    * - ``fpga/cells``
      - FPGA versions of the memory macros and the clock gate and divider cells
    * - ``fpga/sram``
-     - ``pg_sram_wrapper``: lane queues, arbiter, ordering, clear, NoBL controller
+     - ``pg_sram_wrapper``: round-robin arbiter in the core domain, one request
+       queue and one read-data queue, ordering, clear, NoBL controller
    * - ``fpga/io``
      - head, SRAM and RGMII I/O cells
    * - ``fpga/clk``
@@ -265,9 +266,12 @@ Lane ports
    * - ``progress_rx_*``
      - in
      - the same from the other lane
-   * - ``counters``
+   * - ``counter_address[3:0]``
+     - in
+     - lane counter to read, in register order
+   * - ``counter_data[31:0]``
      - out
-     - 14 x 32-bit lane counters in register order
+     - that counter's value, one cycle later
    * - ``trace_valid``, ``trace_verdict[55:0]``
      - out
      - one verdict for trace capture, registered (trace capture page)

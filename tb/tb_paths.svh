@@ -28,9 +28,9 @@
 `define TB_LANE_HISTORY(l)    dut.gate.g_lane[l].lane.history
 `define TB_LANE_PORT_READY(l) dut.gate.g_lane[l].lane.history.hist_port_ready
 
-// the wrapper's own port ready, and the write shadow of its arbiter
-`define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.queue[l].open && dut.sram_wrapper.clear_done_core)
-`define TB_ARBITER               dut.sram_wrapper.arbiter
+// the wrapper's own port ready, and the write shadow of its SRAM side
+`define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.open && dut.sram_wrapper.clear_done_core)
+`define TB_ISSUE                 dut.sram_wrapper.issue
 
 // the reset window tests: the SRAM bit of the sequencer's request, the read
 // data to the lanes, and the clear state on both sides of the wrapper
@@ -43,5 +43,11 @@
 // SRAM data pin i as the FPGA drives it, at its output and tristate registers
 `define TB_FPGA_DQ_OUT(i)      dut.sram_io.data[i].out_bit
 `define TB_FPGA_DQ_RELEASED(i) dut.sram_io.data[i].release_bit
+
+// the register block's own bus, behind the arbiter of its two masters
+`define TB_REGS  dut.gate.regs
+
+// the output enable of the MDIO pin, low while the FPGA releases it
+`define TB_MDIO_MASTER_DRIVES  !dut.mdio_buffer.T
 
 `endif

@@ -27,7 +27,8 @@ module tb_lanes
   input  logic [7:0]             point_ready,
   output point_t [7:0]           point,
 
-  output logic [7:0][13:0][31:0] counters,
+  input  logic [3:0]             counter_address,
+  output logic [7:0][31:0]       counter_data,
 
   output logic [7:0]             halo_valid,
   output logic [7:0][7:0]        progress_epoch
@@ -83,38 +84,30 @@ module tb_lanes
       .progress_rx_bin(progress_bin[lane ^ 1]),
       .progress_rx_channel(progress_channel[lane ^ 1]),
       .progress_rx_valid(progress_valid[lane ^ 1]),
-      .counters(counters[lane]),
+      .counter_address,
+      .counter_data(counter_data[lane]),
       .trace_valid(trace_valid[lane]),
       .trace_verdict(trace_verdict[lane])
     );
 
-    // Count the lane's verdicts by cause. The counters take the same pulses
-    // one edge later, so the two must agree after every edge.
+    // Match every verdict with the counter pulse of its cause. The back
+    // stage raises both from the same edge, so they must agree in every cycle.
     localparam int COUNTER_OF_CAUSE [7] = '{8, 9, 7, 3, 6, 4, 5};
-
-    int verdicts [8];
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        for (int c = 0; c < 8; c++) verdicts[c] <= 0;
-      end else if (trace_valid[lane]) begin
-        verdicts[trace_verdict[lane][37:35]] <= verdicts[trace_verdict[lane][37:35]] + 1;
-      end
-    end
 
     always @(negedge core_clk) begin
       if (core_rst_n) begin
-        int total;
-        total = 0;
+        logic [13:0] pulses;
+        logic [2:0]  cause;
+        pulses = dut.back.count;
+        cause  = trace_verdict[lane][37:35];
+        if ((trace_valid[lane] && cause != 3'd7) != pulses[1])
+          $error("tb_lanes: lane %0d verdict %0d with cause %0d against returns pulse %0d", lane,
+                 trace_valid[lane], cause, pulses[1]);
         for (int c = 0; c < 7; c++) begin
-          total += verdicts[c];
-          if (32'(verdicts[c]) != counters[lane][COUNTER_OF_CAUSE[c]])
-            $error("tb_lanes: lane %0d has %0d verdicts of cause %0d against counter %0d at %0d", lane,
-                   verdicts[c], c, COUNTER_OF_CAUSE[c], counters[lane][COUNTER_OF_CAUSE[c]]);
+          if ((trace_valid[lane] && cause == 3'(c)) != pulses[COUNTER_OF_CAUSE[c]])
+            $error("tb_lanes: lane %0d verdict %0d with cause %0d against counter %0d pulse %0d", lane,
+                   trace_valid[lane], cause, COUNTER_OF_CAUSE[c], pulses[COUNTER_OF_CAUSE[c]]);
         end
-        if (32'(total) != counters[lane][1])
-          $error("tb_lanes: lane %0d has %0d verdicts of causes 0 to 6 against %0d returns", lane, total,
-                 counters[lane][1]);
       end
     end
 
