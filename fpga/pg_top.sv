@@ -227,11 +227,10 @@ module pg_top #(
     .sram_dq_oe       (sram_dq_oe),
     .sram_dq_i        (sram_dq_i),
     .sram_ce_n        (sram_ce_n_int),
-    .sram_we_n        (sram_we_n_int)
+    .sram_we_n        (sram_we_n_int),
+    .trace_valid      (sram_trace_valid),
+    .trace_event      (sram_trace_event)
   );
-
-  assign sram_trace_valid = 1'b0;
-  assign sram_trace_event = '0;
 
   pg_sram_io sram_io (
     .sram_clk       (sram_clk),

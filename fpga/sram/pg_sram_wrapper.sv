@@ -25,7 +25,10 @@ module pg_sram_wrapper
   output logic                    sram_dq_oe,
   input  logic [35:0]             sram_dq_i,
   output logic                    sram_ce_n,
-  output logic                    sram_we_n
+  output logic                    sram_we_n,
+
+  output logic                    trace_valid,
+  output logic [22:0]             trace_event
 );
 
   // Reset the lane-facing SRAM logic on a core reset too, so no read granted
@@ -167,6 +170,29 @@ module pg_sram_wrapper
     .sram_ce_n    (sram_ce_n),
     .sram_we_n    (sram_we_n)
   );
+
+  // Report each load and the ends of the clear to trace capture as
+  // {kind, lane, pixel}, with kinds 0 read, 1 write, 2 clear start and
+  // 3 clear done. The clear start is the first cycle out of an SRAM reset,
+  // where the controller begins the clear.
+  logic clear_started;
+  logic clear_done_last;
+
+  always_ff @(posedge sram_clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      clear_started   <= 1'b0;
+      clear_done_last <= 1'b0;
+      trace_valid     <= 1'b0;
+      trace_event     <= '0;
+    end else begin
+      clear_started   <= 1'b1;
+      clear_done_last <= clear_done;
+      trace_valid     <= load || !clear_started || (clear_done && !clear_done_last);
+      if (load) trace_event <= {1'b0, load_request.write, load_lane, load_request.pixel};
+      else if (!clear_started) trace_event <= {2'd2, 21'd0};
+      else trace_event <= {2'd3, 21'd0};
+    end
+  end
 
   // gather the four words of a read into one entry
   logic         entry_valid;
