@@ -80,6 +80,13 @@ Ports
      - 36
      - sram
      - read data from the input registers
+   * - ``trace_valid``, ``trace_event``
+     - out
+     - 1, 23
+     - sram
+     - event for trace capture, from flops: a read or write at each load
+       into the controller, the clear start and the clear done (trace
+       capture page)
 
 The ports of lane L are bit or element L of each vector, packed as on
 ``pg_gate``. The parameters keep their defaults in the design.

@@ -734,7 +734,10 @@ a one-cycle pulse from a flop, at most once in four SRAM cycles.
 A read or write event is made in the cycle in which the arbiter loads the
 lane's request into the controller. The clear start is made in the first
 cycle of every clear, after power-up and after each SRAM reset, and the
-clear done in the cycle in which the clear done flag rises.
+clear done in the cycle in which the clear done flag rises. Note that the
+first load after a clear can follow the clear done by two SRAM cycles,
+closer than the four cycles above. The hold register takes both, because
+the FIFO is ready by then.
 
 The register block adds one master port towards the unit and passes every
 request whose address is 0x0700 to 0x07FF or 0x4000 to 0x7FFF to it,

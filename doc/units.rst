@@ -321,4 +321,5 @@ drives the SRAM pins in the SRAM domain through ``fpga/io``: ``sram_a[19:0]``,
 ``sram_dq_o[35:0]``, ``sram_dq_oe``, ``sram_dq_i[35:0]``, ``sram_ce_n``,
 ``sram_we_n``. Every SRAM-side output and input is registered in an I/O cell.
 The forwarded clock leaves through an ODDR with constant data from a PLL
-output whose phase the SRAM timing budget sets.
+output whose phase the SRAM timing budget sets. Its trace event port
+(``trace_valid``, ``trace_event``) goes to ``pg_gate`` in the SRAM domain.
