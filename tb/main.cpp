@@ -139,6 +139,12 @@ int main(int argc, char **argv) {
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
   b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
+  if (!plusarg("recovery_watch_ms").empty()) b.options.recovery_watch_ms = std::stod(plusarg("recovery_watch_ms"));
+  if (!plusarg("recovery_shot_ns").empty()) b.options.recovery_shot_ns = std::stod(plusarg("recovery_shot_ns"));
+  b.options.recovery_unchecked = !plusarg("recovery_unchecked").empty();
+  if (!plusarg("recovery_stall_us").empty()) b.options.recovery_stall_us = std::stod(plusarg("recovery_stall_us"));
+  if (!plusarg("recovery_returns").empty())
+    b.options.recovery_returns = unsigned(std::stoul(plusarg("recovery_returns")));
   b.options.record_tokens = plusarg("record_tokens");
   b.options.replay_tokens = plusarg("replay_tokens");
   int jobs = plusarg("jobs").empty() ? 2 : std::stoi(plusarg("jobs"));

@@ -259,6 +259,11 @@ struct Options {
   bool swap_points = false;
   bool no_history = false;
   bool excuse_undriven_writes = false;
+  double recovery_watch_ms = 3.0;
+  double recovery_shot_ns = 0.0;
+  unsigned recovery_returns = 4;
+  double recovery_stall_us = 0.0;
+  bool recovery_unchecked = false;
   bool verbose = false;
   double latency_bound_us = 1000.0;
   std::string scene_dir = "tests/cases";

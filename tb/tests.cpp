@@ -1534,6 +1534,279 @@ Task pm_sram_reset(Bench &b) {
 }
 
 
+// Four heads firing their channels back to back, each shot with four
+// returns from one flat surface per head, over the first bins of a
+// rotation of 1,800. The shot interval is the specification's 1.736 us
+// unless a shorter one is given in ns, and a shot can have fewer returns.
+Run full_rate_scene(Femto length, double shot_ns, unsigned returns_per_shot) {
+  Run run;
+  run.name = "four heads at the full rate";
+  run.header.generator = "full_rate_scene";
+  run.header.bins = pg::pixel_stride;
+  run.header.loss_limit = 1;
+  run.flush_us = 250;
+  std::mt19937 random(11);
+  const double drift_ppm[4] = {40, -25, 10, -60};
+  uint64_t returns = 0;
+  for (int head = 0; head < 4; head++) {
+    pg::SceneHead &info = run.header.head[head];
+    info.present = true;
+    info.drift_ppm = drift_ppm[head];
+    info.period_fs = uint64_t(std::llround(double(pg::nominal_period_fs) / (1.0 + drift_ppm[head] * 1e-6)));
+    info.start_ps = 1000000 + random() % 1736000;
+    for (uint32_t &seed : info.set.seeds) seed = uint32_t(random()) | 1u;
+
+    auto add = [&](uint64_t cycle, const pg::LinkWord &fields) {
+      pg::SceneEvent event;
+      event.head = uint8_t(head);
+      event.time_ps = info.start_ps + (cycle * info.period_fs + 500) / 1000;
+      event.word = pg::pack_word(fields);
+      run.events.push_back(event);
+    };
+
+    // space the shots in link cycles, never closer than one shot's words
+    double slot_cycles = shot_ns > 0 ? shot_ns * 0.15 : 3125.0 / 12;
+    slot_cycles = std::max(slot_cycles, double((1 + returns_per_shot) * pg::word_cycles));
+    pg::LinkWord rotation;
+    rotation.type = uint8_t(pg::WordType::ROTATION);
+    add(0, rotation);
+    for (uint64_t slot = 0;; slot++) {
+      uint64_t cycle = uint64_t(double(slot) * slot_cycles) + pg::word_cycles;
+      if (Femto(cycle) * info.period_fs > length) break;
+      unsigned channel = unsigned(slot % pg::channel_count);
+      unsigned bin = unsigned(slot / pg::channel_count);
+      pg::LinkWord shot;
+      shot.type = uint8_t(pg::WordType::SHOT);
+      shot.channel = uint8_t(channel);
+      shot.bin = uint16_t(bin);
+      shot.shot = bin;
+      shot.count = uint8_t(returns_per_shot);
+      add(cycle, shot);
+      pg::Code code = pg::code_intervals(info.set.seeds[channel], bin);
+      for (int index = 0; index < int(returns_per_shot); index++) {
+        pg::LinkWord echo;
+        echo.type = uint8_t(pg::WordType::RETURN);
+        echo.channel = uint8_t(channel);
+        echo.bin = uint16_t(bin);
+        echo.index = uint8_t(index);
+        echo.range = uint16_t(3000 + 500 * index + 100 * head);
+        echo.intensity = uint8_t(200 - 40 * index);
+        echo.interval0 = code.interval0;
+        echo.interval1 = code.interval1;
+        add(cycle + pg::word_cycles * unsigned(index + 1), echo);
+        returns++;
+      }
+    }
+  }
+  std::stable_sort(run.events.begin(), run.events.end(),
+                   [](const pg::SceneEvent &a, const pg::SceneEvent &b) { return a.time_ps < b.time_ps; });
+  note("scene of four heads: %zu words, %llu returns over %s", run.events.size(), (unsigned long long)returns,
+       time_text(length).c_str());
+  return run;
+}
+
+// Recovery after the history clear: an SRAM reset 1 ms into a scene of four
+// heads at the full rate, which run on through the 7.9 ms clear. Every visit
+// dropped for the closed port is passed to the model, which clears its
+// history at the reset, so points, counters and history writes are compared
+// exactly. The test measures each lane's input queue, its refusals and
+// schedule overruns before, during and after the clear, and how soon each
+// lane completes a visit once the ports reopen.
+Task clear_recovery(Bench &b) {
+  Femto after_reopen = Femto(b.options.recovery_watch_ms * double(fs_per_ms));
+  Femto reset_at = 1 * fs_per_ms;
+  unsigned returns_per_shot = std::min(b.options.recovery_returns, 4u);
+  Femto stall = Femto(b.options.recovery_stall_us * double(fs_per_us));
+  Femto outage = stall > 0 ? stall : 8 * fs_per_ms;
+  Run run = full_rate_scene(reset_at + outage + after_reopen, b.options.recovery_shot_ns, returns_per_shot);
+  if (b.options.recovery_shot_ns > 0 || returns_per_shot != 4)
+    note("heads off the specification's rate: a shot every %.0f ns with %u returns",
+         b.options.recovery_shot_ns, returns_per_shot);
+  co_await configure(b, run);
+
+  // Drop the model for a run off the specification's rates, whose lanes can
+  // overrun their schedule stores, so that the run measures to its end.
+  bool checked = !b.options.recovery_unchecked;
+  if (!checked) {
+    note("lanes measured only, not compared with the model");
+    b.gate.reset();
+  }
+  play(b, run);
+  Femto when = run.start + reset_at;
+
+  // Wait for the end of the scene, with the checks or without them.
+  auto finish = [&b, &run, checked]() -> Task {
+    if (checked) {
+      co_await wind_down(b, run);
+    } else {
+      co_await b.until([&b, &run] { return b.now() >= run.end + 20 * fs_per_us; });
+    }
+  };
+
+  enum Phase { BEFORE = 0, CLEAR, AFTER };
+  struct Lane {
+    std::array<uint64_t, 3> refused{};
+    std::array<uint64_t, 3> overruns{};
+    std::array<unsigned, 3> peak{};
+    uint64_t port_drops = 0;
+    bool fallen = false;
+    bool resumed = false;
+    Femto last_refused = 0;
+    Femto last_overrun = 0;
+    Femto last_above = 0;
+    Femto first_visit = 0;
+  };
+  struct State {
+    Phase phase = BEFORE;
+    Femto reopened = 0;
+    std::array<Lane, 8> lanes{};
+  };
+  auto state = std::make_shared<State>();
+
+  // track refusals at the distributor
+  b.on_token = [&b, state](const pg::LaneToken &token, bool refused) {
+    if (!refused) return;
+    unsigned channel = unsigned(token.word.field(91, 87));
+    Lane &lane = state->lanes[token.head * 2 + (channel >= 16 ? 1 : 0)];
+    lane.refused[state->phase]++;
+    lane.last_refused = b.now();
+  };
+
+  // follow the lanes: drops, discarded writes, queue level and overruns
+  b.on_core_cycle = [&b, state, &run] {
+    State &s = *state;
+    if (b.now() < run.start) return;
+    for (int index = 0; index < 8; index++) {
+      const LaneProbe &probe = b.lane_probe[index];
+      Lane &lane = s.lanes[index];
+      int head = index / 2;
+      unsigned held = 511 - std::min(probe.token_free, 511u);
+      lane.peak[s.phase] = std::max(lane.peak[s.phase], held);
+      if (s.phase == AFTER && held > lane.peak[BEFORE]) lane.last_above = b.now();
+      if (probe.event(pg::LANE_SCHEDULE_OVERRUNS)) {
+        lane.overruns[s.phase]++;
+        lane.last_overrun = b.now();
+      }
+      if (s.phase == BEFORE) continue;
+
+      if (!lane.fallen && !b.port_ready(index)) {
+        lane.fallen = true;
+        if (probe.write_pending && b.gate)
+          b.gate->discard_write(index, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
+      }
+      if (probe.event(pg::LANE_DROPPED_NOT_READY)) {
+        if (b.gate)
+          b.gate->model->drop_shot(index, head, int(probe.visit_channel), int(probe.visit_bin), probe.visit_rotation);
+        lane.port_drops++;
+      }
+      bool completed = probe.event(pg::LANE_SHOTS) || probe.event(pg::LANE_FILLED_VISITS);
+      uint32_t pixel = pg::pixel_index(unsigned(head), probe.visit_channel, probe.visit_bin);
+      if (completed && !b.port_ready(index) && b.gate) b.gate->discard_write(index, pixel);
+      if (completed && s.phase == AFTER && !lane.resumed) {
+        lane.resumed = true;
+        lane.first_visit = b.now();
+      }
+    }
+  };
+
+  // Hold every lane's history requests instead of the reset when a stall
+  // is asked for, which the model does not see.
+  if (stall > 0) {
+    co_await b.until([&b, when] { return b.now() >= when; });
+    state->phase = CLEAR;
+    note("holding every lane's history requests for %s with the heads running", time_text(stall).c_str());
+    b.stall_lanes = true;
+    co_await b.until([&b, when, stall] { return b.now() >= when + stall; });
+    b.stall_lanes = false;
+    state->phase = AFTER;
+    state->reopened = b.now();
+    note("history requests released");
+    co_await finish();
+    b.on_core_cycle = nullptr;
+    b.on_token = nullptr;
+  } else {
+    // Hold the model from 50 us before the reset, because it decides a shot
+    // before the lane's visit reaches the closed port.
+    co_await b.until([&b, when] { return b.now() >= when - 50 * fs_per_us; });
+    for (int head = 0; head < 4 && b.gate; head++) b.gate->hold(head, true);
+    co_await b.until([&b, when] { return b.now() >= when; });
+    if (b.gate) b.gate->model->clear_history();
+    state->phase = CLEAR;
+    note("resetting the SRAM domain with the heads at full rate, the model held and its history cleared");
+    co_await b.write(reg::domain_reset, 1u << SRAM);
+    co_await b.until([&b] { return !b.domain_released(SRAM); });
+    Femto asserted = b.now();
+    co_await b.until([&b] {
+      for (int lane = 0; lane < 8; lane++)
+        if (b.port_ready(lane)) return false;
+      return true;
+    });
+    note("history ports closed, the clear runs with the heads live");
+    co_await b.until([&b] {
+      for (int lane = 0; lane < 8; lane++)
+        if (!b.port_ready(lane)) return false;
+      return true;
+    });
+    state->phase = AFTER;
+    state->reopened = b.now();
+    note("history ports ready again %s after the reset", time_text(state->reopened - asserted).c_str());
+
+    // release the model once every lane has completed a visit through its open port
+    co_await b.until([&b, state = state.get()] {
+      for (const Lane &lane : state->lanes)
+        if (!lane.resumed) return failed();
+      return true;
+    });
+    for (int head = 0; head < 4 && b.gate; head++) b.gate->hold(head, false);
+    note("every lane completed a visit after the reopening, model released");
+
+    co_await finish();
+    b.on_core_cycle = nullptr;
+    b.on_token = nullptr;
+  }
+
+  // report the recovery of every lane
+  const State &s = *state;
+  Femto longest = 0, first_visit = 0;
+  unsigned peak = 0;
+  uint64_t refused_all = 0, overruns_all = 0;
+  note("lane  refused before/clear/after  overruns before/clear/after  queue peak before/clear/after  "
+       "port drops  first visit  last above the peak before  last refusal  last overrun (after the reopening)");
+  for (int index = 0; index < 8; index++) {
+    const Lane &lane = s.lanes[index];
+    auto since = [&s](Femto time) {
+      return time > s.reopened ? time_text(time - s.reopened) : std::string("none");
+    };
+    note("%d  %llu/%llu/%llu  %llu/%llu/%llu  %u/%u/%u  %llu  %s  %s  %s  %s", index,
+         (unsigned long long)lane.refused[0], (unsigned long long)lane.refused[1],
+         (unsigned long long)lane.refused[2], (unsigned long long)lane.overruns[0],
+         (unsigned long long)lane.overruns[1], (unsigned long long)lane.overruns[2], lane.peak[0], lane.peak[1],
+         lane.peak[2], (unsigned long long)lane.port_drops, since(lane.first_visit).c_str(),
+         since(lane.last_above).c_str(), since(lane.last_refused).c_str(), since(lane.last_overrun).c_str());
+    Femto last = std::max({lane.last_above, lane.last_refused, lane.last_overrun});
+    if (last > s.reopened) longest = std::max(longest, last - s.reopened);
+    if (lane.first_visit > s.reopened) first_visit = std::max(first_visit, lane.first_visit - s.reopened);
+    peak = std::max({peak, lane.peak[CLEAR], lane.peak[AFTER]});
+    refused_all += lane.refused[0] + lane.refused[1] + lane.refused[2];
+    overruns_all += lane.overruns[0] + lane.overruns[1] + lane.overruns[2];
+  }
+  note("recovery: every lane completed a visit %s after the reopening, queue peak %u tokens during and after "
+       "the clear, every lane at or below its peak before the reset from %s after the reopening, %llu SHOTs "
+       "refused and %llu schedule overruns in all", time_text(first_visit).c_str(), peak,
+       time_text(longest).c_str(), (unsigned long long)refused_all, (unsigned long long)overruns_all);
+
+  // Judge the lanes against the lane page's input queue need at the scene's
+  // windows (W_after / 8 plus the burst backlog of 44 tokens), and the first
+  // visit against the queue's 82 us share of the point latency budget.
+  unsigned need = run.header.head[0].set.w_after / 8 + 44;
+  if (stall == 0 && s.lanes[0].port_drops == 0) fail("lane 0 dropped no visit while its port was closed");
+  if (refused_all) fail("%llu SHOTs refused for a full lane queue", (unsigned long long)refused_all);
+  if (overruns_all) fail("%llu schedule overruns", (unsigned long long)overruns_all);
+  if (peak > need) fail("a lane queue held %u tokens, over the %u that the lane page derives", peak, need);
+  if (first_visit > 82 * fs_per_us)
+    fail("a lane completed its first visit %s after the reopening, over 82 us", time_text(first_visit).c_str());
+}
+
 // Reset window cases
 
 // A test forks branches from one state when several cases share the long
@@ -2948,6 +3221,8 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { return pm_control_full(b, 10 * fs_per_us); }},
       {"pm_same_address", "write and read of one pixel back to back at a rejoin", true, pm_same_address},
       {"pm_sram_reset", "SRAM reset with reads in flight, drops passed to the model", false, pm_sram_reset},
+      {"clear_recovery", "SRAM reset and its 7.9 ms clear under four heads at full rate, lane recovery measured", false,
+       clear_recovery},
       {"pm_lost_halo_wait", "head lost for good while lane 2 waits at channel 15", true, pm_lost_halo_wait},
       {"pm_filled_halo", "(16, 5) lost and filled while lane 2 is held before (15, 4)", true, pm_filled_halo},
       {"pm_dr27_reset_window", "SRAM reset commands at 24 command times, no port open in reset", false,
