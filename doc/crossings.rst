@@ -226,8 +226,16 @@ unchanged. ``rd_data`` is the oldest word whenever ``rd_valid`` is high. In
 the bubble it still shows the word just read, and at other times when
 ``rd_valid`` is low it is undefined, so you must not sample it then.
 
-``wr_ready`` and ``wr_count`` are the same in both reads. A slot is released
-to the write side at the read edge, not when the copies follow.
+A slot is released to the write side one read edge after its read, when
+the copies have moved off it, so no write can reach the word shown in the
+bubble, whatever the ratio of the two clocks. ``wr_ready`` and ``wr_count``
+are therefore those of a default read that reads every word one read cycle
+later, and the write side sees a freed slot one read period later than in
+the default read. This costs one register of ``DEPTH_LOG2`` + 1 bits in the
+read domain. Released at the read edge instead, the slot could be written
+again inside the bubble whenever three write periods are shorter than one
+read period (two edges of the pointer synchronizer and one of the registered
+``wr_ready``).
 
 Reset
 ~~~~~

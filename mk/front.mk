@@ -16,11 +16,12 @@ CDC_DEPTHS := 2 3 4 6
 CDC_CLOCKS := 3570:5650 5650:3570
 
 # Registered read: the SRAM wrapper's 50 and 133.33 MHz both ways, two
-# unrelated clocks, and a writer and a reader 4.5 times faster than the
-# other side. A run that fails only on errors listed for its clocks passes.
+# unrelated clocks, a writer and a reader 4.5 times faster than the other
+# side, and a writer three times faster. A run that fails only on errors
+# listed for its clocks passes.
 CDC_REGISTERED_SOURCES := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv \
   rtl/common/pg_async_fifo.sv tests/unit/cdc/tb_registered_read.sv
-CDC_REGISTERED_CLOCKS := 10000:3750 3750:10000 3570:5650 5650:3570 2000:9010 9010:2000
+CDC_REGISTERED_CLOCKS := 10000:3750 3750:10000 3570:5650 5650:3570 2000:9010 9010:2000 3000:9010
 CDC_KNOWN_FAILURES := tests/unit/cdc/known_failures.txt
 
 .PHONY: unit-cdc

@@ -83,12 +83,13 @@ module pg_async_fifo #(
   logic     wr_fire;
   pointer_t rd_binary;
   pointer_t rd_gray;
+  pointer_t rd_gray_released;
   pointer_t wr_gray_sync;
   logic     rd_fetch;
 
   // write side
   pg_sync #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (
-    .clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray), .q(rd_gray_sync)
+    .clk(wr_clk), .rst_n(wr_side_rst_n), .d(rd_gray_released), .q(rd_gray_sync)
   );
 
   assign rd_binary_sync = from_gray(rd_gray_sync);
@@ -144,7 +145,8 @@ module pg_async_fifo #(
     end
 
     assign rd_fetch = wr_side_up && (rd_gray != wr_gray_sync) && (!word_held || rd_ready);
-    assign rd_valid = word_held;
+    assign rd_valid         = word_held;
+    assign rd_gray_released = rd_gray;
 
     always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
       if (!rd_side_rst_n) word_held <= 1'b0;
@@ -169,6 +171,15 @@ module pg_async_fifo #(
 
     assign rd_valid = wr_side_up && rd_settled && (rd_gray != wr_gray_sync);
     assign rd_fetch = rd_valid && rd_ready;
+
+    // Release a slot to the write side one read edge after its read, when
+    // the address copies have moved off it. Released at the read edge, the
+    // slot could be written again inside the bubble by a write clock more
+    // than three times faster than the read clock.
+    always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+      if (!rd_side_rst_n) rd_gray_released <= '0;
+      else                rd_gray_released <= rd_gray;
+    end
 
     // Give every column group its own memory and its own copy of the read
     // address, loaded from the pointer a cycle later. The pointer then
@@ -199,9 +210,10 @@ module pg_async_fifo #(
       if (wr_fire) mem[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end
 
-    assign rd_valid = wr_side_up && (rd_gray != wr_gray_sync);
-    assign rd_fetch = rd_valid && rd_ready;
-    assign rd_data  = mem[rd_binary[DEPTH_LOG2-1:0]];
+    assign rd_valid         = wr_side_up && (rd_gray != wr_gray_sync);
+    assign rd_fetch         = rd_valid && rd_ready;
+    assign rd_data          = mem[rd_binary[DEPTH_LOG2-1:0]];
+    assign rd_gray_released = rd_gray;
   end
 
 endmodule

@@ -13,6 +13,7 @@ faults=(
         read_address = rd_binary[DEPTH_LOG2-1:0];"
   "no bubble|else                rd_settled <= !rd_fetch;|else                rd_settled <= 1'b1;"
   "copy loaded only at a read|read_address <= rd_binary[DEPTH_LOG2-1:0];|if (rd_fetch) read_address <= rd_binary[DEPTH_LOG2-1:0];"
+  "slot released at the read edge|.d(rd_gray_released)|.d(rd_gray)"
 )
 
 missed=0

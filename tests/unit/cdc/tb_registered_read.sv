@@ -38,8 +38,9 @@ module registered_read_case #(
     .READ_GROUP_WIDTH (READ_GROUP_WIDTH)
   ) dut (.*);
 
-  // The default read is the reference. It reads at exactly the edges at
-  // which the registered read reads, so both hold the same words.
+  // The default read is the reference of the read side. It takes the words
+  // that the registered read takes and reads at exactly the edges at which
+  // the registered read reads, so both hold the same words.
   logic                reference_rd_valid;
   logic [WIDTH-1:0]    reference_rd_data;
   logic                reference_wr_ready;
@@ -48,7 +49,7 @@ module registered_read_case #(
   pg_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) reference (
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
-    .wr_valid (wr_valid),
+    .wr_valid (wr_valid && wr_ready),
     .wr_ready (reference_wr_ready),
     .wr_data  (wr_data),
     .rd_clk   (rd_clk),
@@ -57,6 +58,34 @@ module registered_read_case #(
     .rd_ready (rd_ready && rd_valid),
     .rd_data  (reference_rd_data),
     .wr_count (reference_wr_count)
+  );
+
+  // A second default read is the reference of the write side. It reads each
+  // word one read edge after the registered read, which is when the
+  // registered read releases the word's slot.
+  logic                read_late;
+  logic                late_rd_valid;
+  logic [WIDTH-1:0]    late_rd_data;
+  logic                late_wr_ready;
+  logic [DEPTH_LOG2:0] late_wr_count;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n or negedge wr_rst_n) begin
+    if (!rd_rst_n || !wr_rst_n) read_late <= 1'b0;
+    else                        read_late <= rd_valid && rd_ready;
+  end
+
+  pg_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) late_reference (
+    .wr_clk   (wr_clk),
+    .wr_rst_n (wr_rst_n),
+    .wr_valid (wr_valid && wr_ready),
+    .wr_ready (late_wr_ready),
+    .wr_data  (wr_data),
+    .rd_clk   (rd_clk),
+    .rd_rst_n (rd_rst_n),
+    .rd_valid (late_rd_valid),
+    .rd_ready (read_late),
+    .rd_data  (late_rd_data),
+    .wr_count (late_wr_count)
   );
 
   typedef struct {
@@ -157,8 +186,9 @@ module registered_read_case #(
     if (wr_ready && held >= DEPTH) fail("wr_ready high while the FIFO is full");
     if (int'(wr_count) > DEPTH) fail("wr_count above the depth");
     if (int'(wr_count) < held) fail("wr_count below the words held", $sformatf("%0d, %0d held", wr_count, held));
-    if (wr_ready !== reference_wr_ready) fail("wr_ready differs from the default read");
-    if (wr_count !== reference_wr_count) fail("wr_count differs from the default read");
+    if (wr_ready !== late_wr_ready) fail("wr_ready differs from the default read one read edge later");
+    if (wr_count !== late_wr_count) fail("wr_count differs from the default read one read edge later");
+    if (wr_ready && !reference_wr_ready) fail("wr_ready high while the default read has no room");
     if (held >= DEPTH && !wr_ready) full_edges++;
 
     if (release_pending && both_rst_n) begin
