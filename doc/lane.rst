@@ -156,6 +156,18 @@ signed 24-bit differences. Neighbor interferers fill the buffer from slot 0
 up and other heads' interferers from slot 31 down, and a 33rd interferer
 ends the scan with a window overflow.
 
+A scan without a hint normally starts at the newest entry, which suits a
+lane that has been idle, for example after a rejoin. When the last scan
+found every stored entry newer than its window, the lane has fallen behind
+the store, and the next scan without a hint starts forward from the oldest
+entry instead. While the lane's shots stay older than the store, each scan
+then ends after a few cycles with a schedule overrun, and the first scan
+whose window reaches into the store finds a hint again. Started at the
+newest entry, each such scan would read the whole store (about 520 cycles,
+10.4 us), more than the 173.6 cycles in which a lane receives a shot on
+average, so a lane that had once fallen behind would not catch up while
+its head runs.
+
 A scan that runs out of stored entries before it passes the lower window
 edge counts a schedule overrun. After the store age rule emptied the store,
 the overrun is counted only if the newest entry before the flush lies in the
@@ -280,8 +292,11 @@ a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
      - a scan needs the entries back to T - W_before while it runs up to
        W_after plus the front stage's lag after T. At one entry per 10
        cycles 512 entries cover 5,120 cycles, so the lag may reach 4,098
-       cycles at the largest windows. A longer back-stage stall can
-       therefore overrun the store before it fills the input queue
+       cycles at the largest windows. At the specification's one entry
+       per 21.7 cycles they cover 11,110 cycles (222 us). A longer
+       back-stage stall can therefore overrun the store before it fills
+       the input queue, and the lane then counts an overrun for each shot
+       whose window has left the store while it catches up
    * - interferers
      - 32
      - the window overflow limit
@@ -476,6 +491,8 @@ reset of ``point_valid`` failed it.
 
 The runs do not fill a lane's own input queue (the refusals stand in for
 the distributor's drop) or reach a schedule overrun, and no run checks the
-overrun count against the model. Token streams that break the
+overrun count against the model. The top-level test ``stall_recovery``
+reaches overruns by holding every lane's history requests for 300 us, and
+checks that the lanes catch up (see the verification page). Token streams that break the
 head receiver's rules (RETURN tokens beyond the count, SHOT tokens while
 lost) are handled as described above but are not tested.

@@ -401,7 +401,7 @@ module tb_top #(
                   `TB_LANE_BACK(l).halo[0].entry.bin, `TB_LANE_BACK(l).halo[0].entry.rotation}),
         longint'({`TB_LANE_BACK(l).halo[1].valid, `TB_LANE_BACK(l).halo[1].epoch,
                   `TB_LANE_BACK(l).halo[1].entry.bin, `TB_LANE_BACK(l).halo[1].entry.rotation}),
-        int'({`TB_LANE_BACK(l).count, `TB_LANE_BACK(l).halo_tx_valid, `TB_LANE_BACK(l).halo_released,
+        int'({`TB_LANE(l).events, `TB_LANE_BACK(l).halo_tx_valid, `TB_LANE_BACK(l).halo_released,
               `TB_LANE_BACK(l).epoch, 3'(`TB_LANE_BACK(l).state)}),
         int'({port_down[l], lane_request_valid[l] && stall_mask[l], `TB_LANE_HISTORY(l).write_pending,
               `TB_LANE_HISTORY(l).issue_pointer != `TB_LANE_HISTORY(l).arrive_pointer,

@@ -1605,18 +1605,22 @@ Run full_rate_scene(Femto length, double shot_ns, unsigned returns_per_shot) {
   return run;
 }
 
-// Recovery after the history clear: an SRAM reset 1 ms into a scene of four
-// heads at the full rate, which run on through the 7.9 ms clear. Every visit
-// dropped for the closed port is passed to the model, which clears its
-// history at the reset, so points, counters and history writes are compared
-// exactly. The test measures each lane's input queue, its refusals and
-// schedule overruns before, during and after the clear, and how soon each
-// lane completes a visit once the ports reopen.
-Task clear_recovery(Bench &b) {
+// Lane recovery with four heads at the full rate. By default an SRAM reset
+// 1 ms into the scene starts the 7.9 ms history clear, through which the
+// heads run on. Every visit dropped for the closed port is passed to the
+// model, which clears its history at the reset, so points, counters and
+// history writes are compared exactly. With a stall, every lane's history
+// requests are held instead, and a stall longer than the schedule store's
+// 222 us makes the lanes lose interferers that the model keeps, so only the
+// wire and the 1 ms latency are checked. The test measures each lane's
+// input queue, its refusals and schedule overruns before, during and after
+// the outage, and how soon each lane is back to normal once it ends.
+Task lane_recovery(Bench &b, double stall_us) {
   Femto after_reopen = Femto(b.options.recovery_watch_ms * double(fs_per_ms));
   Femto reset_at = 1 * fs_per_ms;
   unsigned returns_per_shot = std::min(b.options.recovery_returns, 4u);
-  Femto stall = Femto(b.options.recovery_stall_us * double(fs_per_us));
+  if (b.options.recovery_stall_us > 0) stall_us = b.options.recovery_stall_us;
+  Femto stall = Femto(stall_us * double(fs_per_us));
   Femto outage = stall > 0 ? stall : 8 * fs_per_ms;
   Run run = full_rate_scene(reset_at + outage + after_reopen, b.options.recovery_shot_ns, returns_per_shot);
   if (b.options.recovery_shot_ns > 0 || returns_per_shot != 4)
@@ -1624,12 +1628,16 @@ Task clear_recovery(Bench &b) {
          b.options.recovery_shot_ns, returns_per_shot);
   co_await configure(b, run);
 
-  // Drop the model for a run off the specification's rates, whose lanes can
-  // overrun their schedule stores, so that the run measures to its end.
-  bool checked = !b.options.recovery_unchecked;
+  // Drop the model for a stall, and the latency bound too for a run off the
+  // specification's rates, so that such a run measures to its end.
+  bool checked = stall == 0 && !b.options.recovery_unchecked;
   if (!checked) {
-    note("lanes measured only, not compared with the model");
+    note("lanes not compared with the model");
     b.gate.reset();
+  }
+  if (b.options.recovery_unchecked) {
+    note("points not held to the 1 ms latency");
+    b.ethernet->excuse_latency(0, ~Femto(0));
   }
   play(b, run);
   Femto when = run.start + reset_at;
@@ -1643,7 +1651,7 @@ Task clear_recovery(Bench &b) {
     }
   };
 
-  enum Phase { BEFORE = 0, CLEAR, AFTER };
+  enum Phase { BEFORE = 0, OUTAGE, AFTER };
   struct Lane {
     std::array<uint64_t, 3> refused{};
     std::array<uint64_t, 3> overruns{};
@@ -1653,15 +1661,17 @@ Task clear_recovery(Bench &b) {
     bool resumed = false;
     Femto last_refused = 0;
     Femto last_overrun = 0;
-    Femto last_above = 0;
+    Femto last_over_need = 0;
     Femto first_visit = 0;
   };
   struct State {
     Phase phase = BEFORE;
     Femto reopened = 0;
+    unsigned need = 0;
     std::array<Lane, 8> lanes{};
   };
   auto state = std::make_shared<State>();
+  state->need = run.header.head[0].set.w_after / 8 + 44;
 
   // track refusals at the distributor
   b.on_token = [&b, state](const pg::LaneToken &token, bool refused) {
@@ -1682,7 +1692,7 @@ Task clear_recovery(Bench &b) {
       int head = index / 2;
       unsigned held = 511 - std::min(probe.token_free, 511u);
       lane.peak[s.phase] = std::max(lane.peak[s.phase], held);
-      if (s.phase == AFTER && held > lane.peak[BEFORE]) lane.last_above = b.now();
+      if (s.phase == AFTER && held > s.need) lane.last_over_need = b.now();
       if (probe.event(pg::LANE_SCHEDULE_OVERRUNS)) {
         lane.overruns[s.phase]++;
         lane.last_overrun = b.now();
@@ -1713,7 +1723,7 @@ Task clear_recovery(Bench &b) {
   // is asked for, which the model does not see.
   if (stall > 0) {
     co_await b.until([&b, when] { return b.now() >= when; });
-    state->phase = CLEAR;
+    state->phase = OUTAGE;
     note("holding every lane's history requests for %s with the heads running", time_text(stall).c_str());
     b.stall_lanes = true;
     co_await b.until([&b, when, stall] { return b.now() >= when + stall; });
@@ -1731,7 +1741,7 @@ Task clear_recovery(Bench &b) {
     for (int head = 0; head < 4 && b.gate; head++) b.gate->hold(head, true);
     co_await b.until([&b, when] { return b.now() >= when; });
     if (b.gate) b.gate->model->clear_history();
-    state->phase = CLEAR;
+    state->phase = OUTAGE;
     note("resetting the SRAM domain with the heads at full rate, the model held and its history cleared");
     co_await b.write(reg::domain_reset, 1u << SRAM);
     co_await b.until([&b] { return !b.domain_released(SRAM); });
@@ -1767,44 +1777,50 @@ Task clear_recovery(Bench &b) {
 
   // report the recovery of every lane
   const State &s = *state;
-  Femto longest = 0, first_visit = 0;
+  Femto first_visit = 0, back_to_need = 0, last_refused = 0, last_overrun = 0;
   unsigned peak = 0;
   uint64_t refused_all = 0, overruns_all = 0;
-  note("lane  refused before/clear/after  overruns before/clear/after  queue peak before/clear/after  "
-       "port drops  first visit  last above the peak before  last refusal  last overrun (after the reopening)");
+  auto since = [&s](Femto time) { return time > s.reopened ? time_text(time - s.reopened) : std::string("none"); };
+  note("lane  refused before/outage/after  overruns before/outage/after  queue peak before/outage/after  "
+       "port drops  after the outage: first visit, last above %u tokens, last refusal, last overrun", s.need);
   for (int index = 0; index < 8; index++) {
     const Lane &lane = s.lanes[index];
-    auto since = [&s](Femto time) {
-      return time > s.reopened ? time_text(time - s.reopened) : std::string("none");
-    };
     note("%d  %llu/%llu/%llu  %llu/%llu/%llu  %u/%u/%u  %llu  %s  %s  %s  %s", index,
          (unsigned long long)lane.refused[0], (unsigned long long)lane.refused[1],
          (unsigned long long)lane.refused[2], (unsigned long long)lane.overruns[0],
          (unsigned long long)lane.overruns[1], (unsigned long long)lane.overruns[2], lane.peak[0], lane.peak[1],
          lane.peak[2], (unsigned long long)lane.port_drops, since(lane.first_visit).c_str(),
-         since(lane.last_above).c_str(), since(lane.last_refused).c_str(), since(lane.last_overrun).c_str());
-    Femto last = std::max({lane.last_above, lane.last_refused, lane.last_overrun});
-    if (last > s.reopened) longest = std::max(longest, last - s.reopened);
+         since(lane.last_over_need).c_str(), since(lane.last_refused).c_str(), since(lane.last_overrun).c_str());
     if (lane.first_visit > s.reopened) first_visit = std::max(first_visit, lane.first_visit - s.reopened);
-    peak = std::max({peak, lane.peak[CLEAR], lane.peak[AFTER]});
+    if (lane.last_over_need > s.reopened) back_to_need = std::max(back_to_need, lane.last_over_need - s.reopened);
+    last_refused = std::max(last_refused, lane.last_refused);
+    last_overrun = std::max(last_overrun, lane.last_overrun);
+    peak = std::max({peak, lane.peak[OUTAGE], lane.peak[AFTER]});
     refused_all += lane.refused[0] + lane.refused[1] + lane.refused[2];
     overruns_all += lane.overruns[0] + lane.overruns[1] + lane.overruns[2];
   }
-  note("recovery: every lane completed a visit %s after the reopening, queue peak %u tokens during and after "
-       "the clear, every lane at or below its peak before the reset from %s after the reopening, %llu SHOTs "
-       "refused and %llu schedule overruns in all", time_text(first_visit).c_str(), peak,
-       time_text(longest).c_str(), (unsigned long long)refused_all, (unsigned long long)overruns_all);
+  note("recovery: queue peak %u tokens, every lane at or below %u tokens %s and through a visit %s after the "
+       "outage, last refusal %s and last overrun %s after it, %llu SHOTs refused and %llu schedule overruns in all, "
+       "longest point latency %s", peak, s.need, time_text(back_to_need).c_str(), time_text(first_visit).c_str(),
+       since(last_refused).c_str(), since(last_overrun).c_str(), (unsigned long long)refused_all,
+       (unsigned long long)overruns_all, time_text(b.ethernet->longest_latency).c_str());
 
-  // Judge the lanes against the lane page's input queue need at the scene's
-  // windows (W_after / 8 plus the burst backlog of 44 tokens), and the first
-  // visit against the queue's 82 us share of the point latency budget.
-  unsigned need = run.header.head[0].set.w_after / 8 + 44;
-  if (stall == 0 && s.lanes[0].port_drops == 0) fail("lane 0 dropped no visit while its port was closed");
+  // Judge the clear against the lane page's input queue need and the queue's
+  // 82 us share of the point latency budget. After a stall the lane must be
+  // back within the stall's own length, which a lane achieves that serves a
+  // shot in the 86.8 cycles of the lane load while the shots arrive at half
+  // that rate.
   if (refused_all) fail("%llu SHOTs refused for a full lane queue", (unsigned long long)refused_all);
-  if (overruns_all) fail("%llu schedule overruns", (unsigned long long)overruns_all);
-  if (peak > need) fail("a lane queue held %u tokens, over the %u that the lane page derives", peak, need);
-  if (first_visit > 82 * fs_per_us)
-    fail("a lane completed its first visit %s after the reopening, over 82 us", time_text(first_visit).c_str());
+  if (stall == 0) {
+    if (s.lanes[0].port_drops == 0) fail("lane 0 dropped no visit while its port was closed");
+    if (overruns_all) fail("%llu schedule overruns", (unsigned long long)overruns_all);
+    if (peak > s.need) fail("a lane queue held %u tokens, over the %u that the lane page derives", peak, s.need);
+    if (first_visit > 82 * fs_per_us)
+      fail("a lane completed its first visit %s after the reopening, over 82 us", time_text(first_visit).c_str());
+  } else if (back_to_need > stall) {
+    fail("a lane queue held over %u tokens %s after the stall, longer than the stall", s.need,
+         time_text(back_to_need).c_str());
+  }
 }
 
 // Reset window cases
@@ -3222,7 +3238,9 @@ const std::vector<TestCase> &test_list() {
       {"pm_same_address", "write and read of one pixel back to back at a rejoin", true, pm_same_address},
       {"pm_sram_reset", "SRAM reset with reads in flight, drops passed to the model", false, pm_sram_reset},
       {"clear_recovery", "SRAM reset and its 7.9 ms clear under four heads at full rate, lane recovery measured", false,
-       clear_recovery},
+       [](Bench &b) { return lane_recovery(b, 0); }},
+      {"stall_recovery", "history requests held 300 us under four heads at full rate, lanes back within the stall",
+       false, [](Bench &b) { return lane_recovery(b, 300); }},
       {"pm_lost_halo_wait", "head lost for good while lane 2 waits at channel 15", true, pm_lost_halo_wait},
       {"pm_filled_halo", "(16, 5) lost and filled while lane 2 is held before (15, 4)", true, pm_filled_halo},
       {"pm_dr27_reset_window", "SRAM reset commands at 24 command times, no port open in reset", false,

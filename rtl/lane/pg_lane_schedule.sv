@@ -46,6 +46,7 @@ module pg_lane_schedule
   logic [23:0]  newest_stamp;
   logic [9:0]   hint;
   logic [9:0]   hint_age;
+  logic         behind;
 
   // run the scan
   scan_state_e  state;
@@ -164,6 +165,7 @@ module pg_lane_schedule
       hint_found      <= '0;
       hint            <= '0;
       hint_age        <= 10'h3ff;
+      behind          <= 1'b0;
       window_low      <= '0;
       window_high     <= '0;
       shot_channel    <= '0;
@@ -215,9 +217,17 @@ module pg_lane_schedule
             ran_out      <= 1'b0;
             hint_seen    <= 1'b0;
             issue_on     <= 1'b1;
+            // Start at the oldest entry while the lane is behind the store.
+            // From the newest, every such scan would step over all 512
+            // entries, and a lane that once fell behind could then no
+            // longer catch up with its head.
             if (hint_age != '0 && hint_age <= stored) begin
               state          <= SCAN_FORWARD;
               issue_sequence <= hint + 10'd1;
+            end else if (behind) begin
+              state          <= SCAN_FORWARD;
+              issue_sequence <= write_sequence - stored + 10'd1;
+              hint           <= write_sequence - stored;
             end else begin
               state          <= SCAN_BACKWARD;
               issue_sequence <= write_sequence - 10'd1;
@@ -254,6 +264,7 @@ module pg_lane_schedule
           hint     <= hint_found;
           hint_age <= write_sequence + 10'(sched_valid) - hint_found;
         end
+        behind <= !hint_seen && evicted;
       end
     end
   end
