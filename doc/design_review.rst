@@ -6,7 +6,9 @@ row below, with its severity, the fix now in the design or the reason for
 none, and the test or run that exercises it. Severity S is serious, M
 moderate and m minor. Rows DR-1 to DR-15 come from the review of the plan,
 DR-16 to DR-20 from a second reading of it, DR-21 to DR-27 from the
-protocol models and DR-28 and DR-29 from the top-level testbench. Where the last column says "no test yet", the row is still open for
+protocol models, DR-28 and DR-29 from the top-level testbench, DR-30 from
+a unit test and DR-31 and DR-32 from the full-length and four-state runs.
+Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
 
@@ -317,3 +319,59 @@ page and in the run records, not here.
        committing ROTATION, until the seed copy holds it.
      - Testbench ``lost_rotation_commit`` (failed before the fix) and
        ``commit_pair``, both in CI
+   * - DR-30
+     - m
+     - The registered read of ``pg_async_fifo`` released a slot to the write
+       side at the read edge, while its address copies still pointed at it
+       through the bubble. With 2 ns write and 9.01 ns read half periods
+       the write side filled the slot again inside the bubble, so
+       ``rd_data`` there showed the new word, not the word just read as the
+       crossings page says. This happens whenever three write periods are
+       shorter than one read period. The SRAM wrapper's request queues,
+       written at 50 MHz and read at 133.33 MHz, never sample the bubble.
+     - Fixed. The slot is released one read edge after its read, through
+       one more register of ``DEPTH_LOG2`` + 1 bits on the read side, so
+       ``wr_ready`` and ``wr_count`` follow a default read that reads every
+       word one read cycle later.
+     - ``make unit-cdc``: ``tb_registered_read`` at 2 and 3 ns against
+       9.01 ns (failed before the fix), and its planted release at the read
+       edge in ``tests/unit/cdc/plant_registered_read.sh``
+   * - DR-31
+     - m
+     - In the full-length crosstalk scene heads 0 and 1 fired shot 4889 on
+       channels 14 and 6, whose codes at that shot lie within the code
+       tolerance of each other, with their SHOT words 100.4 core cycles
+       apart at the pins against windows of 100 cycles. The ideal front end
+       of the model stamps them 101 cycles apart and the bridge 100, so the
+       design explains three returns by the other head that the model
+       behind the ideal front end accepts (921,184 points against 921,187).
+     - None. The window is specified on the stamps, and the stamp is the
+       core cycle of the distributor's take, whose latency from the pins
+       varies with the clock phases (246.7 to 333.2 ns). The model fed with
+       the observed stream agrees with the design on every point, so the
+       ideal front end's rates are exact only up to pairs of SHOTs within a
+       few cycles of a window edge.
+     - ``make tb-full`` with ``full_length_crosstalk`` and
+       ``+record_tokens``, and ``pg_stream_diff`` on the recording
+   * - DR-32
+     - M
+     - A lane whose SHOT windows have left the schedule store (behind by
+       more than 512 entries, 222 us at the specification's rates) had no
+       valid hint, so every scan started at the newest entry and read the
+       whole store, about 520 cycles a shot. A lane receives a shot every
+       173.6 cycles on average, so it never caught up while its head ran.
+       With every lane's history requests held for 300 us under four heads
+       at the full rate, the queues filled and 4,437 SHOTs were refused
+       until the scene ended 3 ms later. The long four-state runs, whose
+       heads send 4.3 times the specification's shot rate, showed the same
+       slow lanes after the history clear.
+     - Fixed. When a scan finds every stored entry newer than its window,
+       the next scan without a hint starts forward from the oldest entry
+       and ends after a few cycles with an overrun while the lane is still
+       behind. After the same 300 us stall no SHOT is refused, the last
+       overrun comes 47 us after the release, and every lane queue is back
+       within the lane page's 56 tokens 168 us after it.
+     - Testbench ``stall_recovery`` (outside CI) and its plant
+       ``scan_from_newest`` in ``make tb-plants``. ``clear_recovery``
+       (outside CI) shows no refusal and no overrun through the 7.9 ms clear
+       at the full rate

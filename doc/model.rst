@@ -8,8 +8,10 @@ the parameter commits with the rotation at which each takes effect, and it
 gives every lane's points in order, its counters and, on request, the
 decision for every return and every history write. ``FrontEndModel`` applies
 the head receiver rules and an ideal bridge to scene files, so that a scene
-can be gated without the RTL. The scene generator ``pg_scene`` writes scenes
-and the rates command ``pg_rates`` runs them through both models.
+can be gated without the RTL. The scene generator ``pg_scene`` writes scenes,
+the rates command ``pg_rates`` runs them through both models, and
+``pg_stream_diff`` compares the model on the ideal front end with the model
+on a stream that the testbench observed.
 
 The rules that the model follows are those of the gate algorithm and head
 receiver pages, and the bit layouts those of the data formats page. The
@@ -27,7 +29,7 @@ Building
    * - ``make model-lib``
      - ``build/model/libpgmodel.a``, built with ``g++ -O2 -std=c++17``
    * - ``make model-tools``
-     - ``build/model/bin/pg_scene`` and ``build/model/bin/pg_rates``
+     - ``build/model/bin/pg_scene``, ``pg_rates`` and ``pg_stream_diff``
    * - ``make model-selfcheck``
      - builds and runs ``pg_selfcheck``
    * - ``make scenes``
@@ -317,6 +319,19 @@ and rate, the points per second, and with ``--lanes`` every lane counter. It
 fails when the lane counters do not add up. Rates are per second of link
 time, from the first word's start to the last word's end. The standard
 full-length set and its results are in ``runs/rates_full.md``.
+
+Stream comparison
+-----------------
+
+``pg_stream_diff SCENE RECORD [--show N]`` runs the gate model twice, once
+on the scene through ``FrontEndModel`` as ``pg_rates`` does and once on the
+tokens that a testbench run observed at the distributor (``make tb-test``
+or ``make tb-full`` with ``TB_ARGS=+record_tokens=FILE``). It prints the
+spread of the difference between the two streams' SHOT stamps, and for the
+first N returns (20 by default) whose cause, score or point differs, both
+decisions and every shot of another head or a neighbor channel near the
+window whose code matches the return, with its offset in both streams. It
+exits with 3 when a decision differs and with 1 when a file cannot be read.
 
 Short scenes
 ------------

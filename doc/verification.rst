@@ -548,6 +548,18 @@ loads it.
    * - ``pm_dr26_double_reset``
      - no
      - a second SRAM reset at four points of the first one's handshake (DR-26)
+   * - ``clear_recovery``
+     - no
+     - an SRAM reset 1 ms into 12 ms of four heads at the full rate, which
+       run on through the 7.9 ms clear, every drop passed to the model. No
+       refusal, no overrun, every lane queue within the lane page's need
+       and every lane through a visit within 82 us of the reopening
+   * - ``stall_recovery``
+     - no
+     - every lane's history requests held for 300 us, longer than the
+       schedule store covers, under four heads at the full rate. No
+       refusal, every point within 1 ms, and every lane queue back within
+       the lane page's need within the stall's own length (DR-32)
    * - ``dr9_live_commit``
      - yes
      - parameters and seeds committed to running heads in mid-rotation, a
@@ -849,6 +861,11 @@ mismatch below.
        the second reset at the release of the first one (also 1 ms into the
        clear and 64 SRAM cycles before its end), with the testbench of commit
        d3f0372 on the design of commit 293b6ff
+   * - ``scan_from_newest``
+     - none, the lane's catch-up after a stall beyond its schedule store
+       (DR-32)
+     - ``stall_recovery``: a point of head 0, channel 3, bin 24 left
+       1.023 ms after its return, at commit 1463b72
 
 Removing only ``!has_predecessor ||`` from the release, which is the
 model's ``EPOCH_RELEASE`` taken literally, was not caught: ``pm_first_bin``
@@ -1164,21 +1181,23 @@ not part of ``make test``.
        groups of 4 (the SRAM wrapper's request queue), 40 x 8 in groups of
        6, 37 x 4 in groups of 4, 12 x 32 in one group of 16 and 9 x 2 in
        groups of 4, each beside a default-read FIFO that reads at the same
-       edges. Clocks of 50 and 133.33 MHz both ways, half periods of 3.57
-       and 5.65 ns both ways, and one side 4.5 times faster both ways, with
-       random valid and ready. Every word is read once and in order,
-       ``rd_valid`` is low after every read and ``rd_data`` still shows the
-       word just read, a word is shown no earlier than the second and no
-       later than the third read edge after its write and exactly when the
-       default read shows it, ``wr_ready`` and ``wr_count`` equal those of
-       the default read, and neither output follows ``rd_ready`` within a
-       cycle. Each reset alone, both together and both overlapping are
+       edges and one that reads each word one read edge later. Clocks of 50
+       and 133.33 MHz both ways, half periods of 3.57 and 5.65 ns both
+       ways, one side 4.5 times faster both ways, and a writer exactly three
+       times faster (3 ns against 9.01 ns), with random valid and ready.
+       Every word is read once and in order, ``rd_valid`` is low after
+       every read and ``rd_data`` still shows the word just read, a word is
+       shown no earlier than the second and no later than the third read
+       edge after its write and exactly when the default read shows it,
+       ``wr_ready`` and ``wr_count`` equal those of the later default read,
+       and neither output follows ``rd_ready`` within a cycle. Each reset alone, both together and both overlapping are
        asserted in mid-traffic, and both outputs must be low during a reset
        and for three edges of their side after it. ``make unit-cdc`` also
        requires Verilator and ``read_slang`` to stop at ``DEPTH_LOG2`` of 6
        and 9 and to elaborate at 5
      - the address copy loaded from the pointer without its cycle of
-       delay, the bubble removed, the copy loaded only at a read edge
+       delay, the bubble removed, the copy loaded only at a read edge, the
+       slot released at the read edge
        (``tests/unit/cdc/plant_registered_read.sh``)
    * - ``window_*``, ``rejoin_*``, ``refused_shot_*``,
        ``held_rotation_*``, ``loss_limit_change_*`` and
@@ -1205,23 +1224,16 @@ written into an empty FIFO was shown after exactly 2 read edges in every
 run, and the write side was ready 5 to 17 write cycles after a reset. The 12
 model tests take under 0.3 s with the other 56.
 
-.. list-table:: Unit test that fails
-   :header-rows: 1
-
-   * - Test
-     - First mismatch
-     - Cause
-   * - ``tb_registered_read`` with 2 ns write and 9.01 ns read half periods
-     - ``rd_data`` in the bubble is the word that refilled the slot just
-       read
-     - The crossings page says that the bubble still shows the word just
-       read. The slot is released at the read edge, and the write side can
-       fill it at its fourth edge after that, so the page holds only while
-       three write periods are longer than one read period (2.99 and 3 ns
-       against 9.01 ns fail, 3.01 ns passes). The SRAM wrapper's clocks
-       meet it both ways. The run is listed in
-       ``tests/unit/cdc/known_failures.txt``, and ``make unit-cdc`` fails on
-       any other error in it.
+The run with 2 ns write and 9.01 ns read half periods failed until the
+registered read released a slot one read edge after its read. Released at
+the read edge, the slot could be filled at the write side's fourth edge
+after it, so ``rd_data`` in the bubble showed the word that refilled the
+slot whenever three write periods were shorter than one read period (2.99
+and 3 ns against 9.01 ns failed, 3.01 ns passed). The run at 3 ns against
+9.01 ns was added at that boundary, and every registered-read run of ``make
+unit-cdc`` now passes with no listed failure. The fourth planted fault puts
+the release back at the read edge, which the write side's comparison with
+the later default read catches at the SRAM wrapper's clocks.
 
 These checks are weak or missing:
 
@@ -1571,9 +1583,13 @@ What the run leaves out
   given above.
 * After the clear of a power-up with the heads running, each lane completed
   only 42 to 50 shots in the 522 us that the register port run reaches
-  after the clear, with 863 to 971 schedule overruns. This matches the slow recovery after a wrapped
-  schedule store in the list below. The run does not show how long it
-  lasts, and only 2 points reached the wire.
+  after the clear, with 863 to 971 schedule overruns, and only 2 points
+  reached the wire. The testbench's heads send words back to back, a shot
+  every 403 ns with 1.5 returns on average, 4.3 times the specification's
+  shot rate, so the lanes fell behind their schedule stores and each scan
+  read the whole store, which is the fault of DR-32. The long runs were not
+  repeated after its fix. At the specification's rate ``clear_recovery``
+  shows no refusal and no overrun through the clear.
 
 Full-length runs
 ----------------
@@ -1773,10 +1789,10 @@ What is not covered
   which the lanes do, and ``pm_sram_reset`` checks the lane page's rule: the
   model is told of the discarded writes and the points of those visits are
   compared. The two pages disagree on this case.
-* After a hold that wraps its schedule store, a lane takes about 10 us a
-  shot, because each scan steps back over the whole store, so in
-  ``pm_control_full`` points left up to 2.07 ms after their returns. The
-  test excuses them, and no test bounds how long such a recovery may take.
+* ``stall_recovery`` compares no lane with the model, because the shots
+  whose windows left the store while the lanes were held lose interferers
+  that the model keeps. It checks the wire, the 1 ms latency and the
+  queues only.
 * In ``pm_dr27_reset_window`` only the last of the 24 command times is
   watched to the end of its clear and compared with the model. The others
   are watched until 200 cycles after the SRAM reset is released, so the
@@ -1833,8 +1849,13 @@ What is not covered
   SRAM seed was run.
 * In the crosstalk scene the model behind the ideal front end
   (``pg_rates``) gives three points more than the design, which matches
-  the model fed with its own observed tokens. The difference was not
-  traced (``runs/full_length_7eb6dc1.md``).
+  the model fed with its own observed tokens. ``pg_stream_diff`` traces all
+  three to one pair of SHOTs of heads 0 and 1 that reached the pins 100.4
+  core cycles apart, against windows of 100 cycles, and whose codes lie
+  within the code tolerance of each other. The ideal front end stamps them
+  101 cycles apart and the bridge 100, so the design explains three returns
+  by the other head that the ideal model accepts (DR-31,
+  ``runs/full_length_crosstalk_cf9310e.md``).
 * The arbiter's rule of at least 80% bus use while requests wait is not
   measured at full length. The bus is about 14% busy there, and the SRAM
   page's saturation test covers the rule.

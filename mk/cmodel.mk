@@ -8,6 +8,7 @@ MODEL_OBJECTS := $(patsubst model/src/%.cc,$(MODEL_BUILD)/obj/%.o,$(wildcard mod
 MODEL_LIB := $(MODEL_BUILD)/libpgmodel.a
 PG_SCENE := $(MODEL_BUILD)/bin/pg_scene
 PG_RATES := $(MODEL_BUILD)/bin/pg_rates
+PG_STREAM_DIFF := $(MODEL_BUILD)/bin/pg_stream_diff
 PG_SELFCHECK := $(MODEL_BUILD)/bin/pg_selfcheck
 
 .PHONY: model-lib model-tools model-selfcheck scenes scenes-check rates-full
@@ -15,7 +16,7 @@ checks: model-selfcheck scenes-check
 
 model-lib: $(MODEL_LIB)
 
-model-tools: $(PG_SCENE) $(PG_RATES)
+model-tools: $(PG_SCENE) $(PG_RATES) $(PG_STREAM_DIFF)
 
 $(MODEL_BUILD)/obj/%.o: model/src/%.cc $(MODEL_HEADERS)
 	@mkdir -p $(@D)

@@ -77,9 +77,11 @@ record names its commit.
 The specification is the set of pages above. It fixes every format at bit
 level, the gate algorithm, the head receiver rules, the registers, the
 clocks and resets, the crossing list, the pin plan, the I/O budgets and the
-rates. The design review table has 28 rows: the 15 findings of the plan's
+rates. The design review table has 32 rows: the 15 findings of the plan's
 review, 5 cases from a second reading, 7 faults that the protocol models
-found and one fault that the top-level testbench found (DR-28).
+found, two that the top-level testbench found (DR-28 and DR-29), one from a
+unit test (DR-30) and two from the full-length and long runs (DR-31 and
+DR-32).
 
 | Item | State | Record |
 |---|---|---|
@@ -104,16 +106,21 @@ and each is caught (`doc/verification.rst`).
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list (`make tb-all`, 46 tests) | 46 of 46 pass on the design of 4f9594d | `runs/coverage_4f9594d.md` |
+| Whole test list (`make tb-all`, 48 tests) | 46 of 46 pass on the design of 4f9594d. `clear_recovery` and `stall_recovery`, added later, pass alone at 1463b72, and the whole list was not run again | `runs/coverage_4f9594d.md`, `runs/clear_recovery_1463b72.md` |
 | Line coverage (`make coverage`) | 1,949 of 1,998 lines, 97.5% (bar 90%) on the design of 4f9594d | `runs/coverage_4f9594d.md` |
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
 | Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs | `runs/xcheck_top_a3bc0e9.md` |
 | Smoke test on the synthesized netlist (`make netlist-smoke`) | `reset_values` passes, 384 of 384 points and 504 of 504 pixel writes | `runs/netlist_smoke_534dc1e.md` |
 
-The design review table (`doc/design_review.rst`) has 29 rows. The last,
-DR-29, was found by the top-level test `lost_rotation_commit`: a SHOT right
-behind a committing ROTATION read the old seed. It is fixed at aeeb68c and
-the test is in the CI set.
+The design review table (`doc/design_review.rst`) has 32 rows. DR-29 was
+found by the top-level test `lost_rotation_commit`: a SHOT right behind a
+committing ROTATION read the old seed. It is fixed at aeeb68c and the test
+is in the CI set. DR-30 to DR-32 are the registered read of
+`pg_async_fifo`, which now releases a slot one read edge after its read so
+that the bubble shows the word just read at any clock ratio, the three
+points of the full-length crosstalk scene, traced to a pair of SHOTs at a
+window edge, and a lane that could not catch up once it had fallen behind
+its schedule store, now fixed (`runs/clear_recovery_1463b72.md`).
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
@@ -174,10 +181,9 @@ own, at the commits given above.
 | Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window (DR-10) and the rx reset test are not covered, and the response assembly's 26 of 62 lines are the only ones of `pg_packer_response` that run |
 | Trace capture | not built |
 | Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic. For the same reason the netlist smoke test can run only `reset_values` |
-| Registered read of `pg_async_fifo` | `make unit-cdc` lists one failure: the page says `rd_data` still shows the word just read in the bubble, which fails when three write periods are shorter than one read period. No user samples `rd_data` in the bubble, and the SRAM wrapper's clocks are inside the bound |
 | Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`). |
-| Lane recovery after the clear | in the long four-state runs, heads that run through the history clear fill the lane queues and drop shots for a while after the clear (`runs/xcheck_top_a3bc0e9.md`); counted and within the specification, but slow |
-| Crosstalk scene at full length | three points fewer than the ideal-front-end model in the crosstalk scene, untraced (`runs/full_length_7eb6dc1.md`); the test judges against the model fed with the observed stream and passes |
+| Lanes after a stall beyond the schedule store | a lane whose shots' windows have left its store (a back-stage stall over 222 us at the full rate) now catches up, but it counts an overrun for each such shot and decides it without the lost interferers, so those decisions are not compared with the model (DR-32, `runs/clear_recovery_1463b72.md`). The long four-state runs, whose heads send 4.3 times the specification's shot rate, were not repeated after the fix |
+| Ideal front end at a window edge | the model behind the ideal front end stamps at arrival and the bridge at the take, so a pair of SHOTs within a few cycles of a window edge can fall either way; in the full-length crosstalk scene one such pair gives three points fewer than `pg_rates`, while the model on the observed stream matches the design (DR-31, `runs/full_length_crosstalk_cf9310e.md`) |
 | Later change (per-head interferer count) | not started |
 | SRAM bus turnaround | the budget shows up to 1.88 ns of driver overlap at a read-write switch, found by reasoning, and 1.875 ns was seen in the four-state run |
 | SRAM reset at a command edge | the SRAM domain reset asserts asynchronously, so a write command that reaches its I/O register at the edge where the reset asserts can see the data enable delay, which takes no reset, sample the other value; found by reasoning, not tested |
