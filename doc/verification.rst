@@ -559,7 +559,12 @@ loads it.
      - every lane's history requests held for 300 us, longer than the
        schedule store covers, under four heads at the full rate. No
        refusal, every point within 1 ms, and every lane queue back within
-       the lane page's need within the stall's own length (DR-32)
+       the lane page's need within the stall's own length (DR-32). For a
+       measurement outside the specification's rates, ``+recovery_shot_ns=N``
+       and ``+recovery_returns=N`` change the heads' shots,
+       ``+recovery_stall_us=N`` and ``+recovery_watch_ms=N`` the outage and
+       the time watched after it, and ``+recovery_unchecked`` drops the
+       model and the 1 ms bound, so that such a run measures to its end
    * - ``dr9_live_commit``
      - yes
      - parameters and seeds committed to running heads in mid-rotation, a
