@@ -370,7 +370,9 @@ page and in the run records, not here.
        and ends after a few cycles with an overrun while the lane is still
        behind. After the same 300 us stall no SHOT is refused, the last
        overrun comes 47 us after the release, and every lane queue is back
-       within the lane page's 56 tokens 168 us after it.
+       within the lane page's 56 tokens 168 us after it. The four-state run
+       now refuses no SHOT, and its lanes complete 634 to 646 shots after
+       the clear instead of 42 to 50.
      - Testbench ``stall_recovery`` (outside CI) and its plant
        ``scan_from_newest`` in ``make tb-plants``. ``clear_recovery``
        (outside CI) shows no refusal and no overrun through the 7.9 ms clear

@@ -1592,9 +1592,13 @@ What the run leaves out
   reached the wire. The testbench's heads send words back to back, a shot
   every 403 ns with 1.5 returns on average, 4.3 times the specification's
   shot rate, so the lanes fell behind their schedule stores and each scan
-  read the whole store, which is the fault of DR-32. The long runs were not
-  repeated after its fix. At the specification's rate ``clear_recovery``
-  shows no refusal and no overrun through the clear.
+  read the whole store, which is the fault of DR-32. With its fix the
+  register port run of the same length refuses no SHOT, its lanes complete
+  634 to 646 shots after the clear and 4,270 points reach the wire, but
+  the lanes count an overrun on almost every shot, because that rate is
+  outside their sizing (``runs/clear_recovery_1463b72.md``). At the
+  specification's rate ``clear_recovery`` shows no refusal and no overrun
+  through the clear.
 
 Full-length runs
 ----------------

@@ -109,7 +109,7 @@ and each is caught (`doc/verification.rst`).
 | Whole test list (`make tb-all`, 48 tests) | 46 of 46 pass on the design of 4f9594d. `clear_recovery` and `stall_recovery`, added later, pass alone at 1463b72, and the whole list was not run again | `runs/coverage_4f9594d.md`, `runs/clear_recovery_1463b72.md` |
 | Line coverage (`make coverage`) | 1,949 of 1,998 lines, 97.5% (bar 90%) on the design of 4f9594d | `runs/coverage_4f9594d.md` |
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
-| Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs | `runs/xcheck_top_a3bc0e9.md` |
+| Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs; the register port run passes again at 1463b72 | `runs/xcheck_top_a3bc0e9.md`, `runs/clear_recovery_1463b72.md` |
 | Smoke test on the synthesized netlist (`make netlist-smoke`) | `reset_values` passes, 384 of 384 points and 504 of 504 pixel writes | `runs/netlist_smoke_534dc1e.md` |
 
 The design review table (`doc/design_review.rst`) has 32 rows. DR-29 was
@@ -124,11 +124,11 @@ its schedule store, now fixed (`runs/clear_recovery_1463b72.md`).
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
-| Gate lane | 106.0 MHz | 67 MHz | `runs/ooc_lane.md` |
+| Gate lane | 100.2 MHz (seed 1 of 1463b72) | 67 MHz | `runs/ooc_lane.md`, `runs/clear_recovery_1463b72.md` |
 | Bridge and distributor | 74.2 MHz | 67 MHz | `runs/ooc_front.md` |
 | Head receiver | 127.5 MHz | 100 MHz | `runs/ooc_front.md` |
 | Packer, core and tx | 101.6 and 188.9 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
-| SRAM wrapper, SRAM and core | 192.2 and 158.7 MHz | 178 and 67 MHz | `runs/ooc_sram.md` |
+| SRAM wrapper, SRAM and core | 184.9 and 158.6 MHz (seed 1 of b05656a, 205.6 and 170.4 MHz before it) | 178 and 67 MHz | `runs/ooc_sram.md` |
 
 ### Full device
 
@@ -176,13 +176,13 @@ own, at the commits given above.
 | Item | Cause or state |
 |---|---|
 | Release timing check | `make pnr-seeds` fails on every seed, because no logic is clocked by `rgmii_rxc` until the receive path lands, so nextpnr reports no figure for it. At 4f9594d seed 1 also misses the SRAM clock (127.96 MHz) and seed 3 does not route (`runs/release_4f9594d.md`) |
-| SRAM clock margin | the round-robin pick into the grant copies has missed on one seed in four on each of the last three commits (e63b382, aeeb68c, 4f9594d). Three changes have been tried: registered address copies with the arbiter muxing straight from them and per-group grant copies, which closed it at 84c5e27, and moving the pick ahead of the eligibility registers, which made it worse (114.8 to 118.1 MHz, `runs/ooc_sram.md`) |
+| SRAM clock margin | the round-robin pick into the grant copies has missed on one seed in four on each of the last three commits (e63b382, aeeb68c, 4f9594d). The wrapper alone lost 3.5 to 20.8 MHz of its SRAM clock on three seeds with the FIFO change of b05656a, on that same pick path, which was not traced further, and the whole design was not routed with it. Three changes have been tried: registered address copies with the arbiter muxing straight from them and per-group grant copies, which closed it at 84c5e27, and moving the pick ahead of the eligibility registers, which made it worse (114.8 to 118.1 MHz, `runs/ooc_sram.md`) |
 | Router convergence | router2 diverged on seed 3 of 4f9594d after coming down to 5 overused wires; not understood |
 | Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window (DR-10) and the rx reset test are not covered, and the response assembly's 26 of 62 lines are the only ones of `pg_packer_response` that run |
 | Trace capture | not built |
 | Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic. For the same reason the netlist smoke test can run only `reset_values` |
 | Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`). |
-| Lanes after a stall beyond the schedule store | a lane whose shots' windows have left its store (a back-stage stall over 222 us at the full rate) now catches up, but it counts an overrun for each such shot and decides it without the lost interferers, so those decisions are not compared with the model (DR-32, `runs/clear_recovery_1463b72.md`). The long four-state runs, whose heads send 4.3 times the specification's shot rate, were not repeated after the fix |
+| Lanes after a stall beyond the schedule store | a lane whose shots' windows have left its store (a back-stage stall over 222 us at the full rate) now catches up, but it counts an overrun for each such shot and decides it without the lost interferers, so those decisions are not compared with the model (DR-32, `runs/clear_recovery_1463b72.md`). In the four-state register port run, whose heads send 4.3 times the specification's shot rate, the lanes now refuse no SHOT after the clear but count an overrun on almost every shot, as that rate is outside their sizing |
 | Ideal front end at a window edge | the model behind the ideal front end stamps at arrival and the bridge at the take, so a pair of SHOTs within a few cycles of a window edge can fall either way; in the full-length crosstalk scene one such pair gives three points fewer than `pg_rates`, while the model on the observed stream matches the design (DR-31, `runs/full_length_crosstalk_cf9310e.md`) |
 | Later change (per-head interferer count) | not started |
 | SRAM bus turnaround | the budget shows up to 1.88 ns of driver overlap at a read-write switch, found by reasoning, and 1.875 ns was seen in the four-state run |

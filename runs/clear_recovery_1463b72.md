@@ -68,7 +68,40 @@ store, and it took one shot per scan of the whole store, the fault below.
 A Verilator run at a shot every 400 ns with one return (the same store
 rate, fewer tokens) kept up with a queue peak of 131 tokens and no refusal,
 so the four-state runs' 1.5 returns a shot on average tipped the lanes
-over. The four-state stimulus itself was not run again.
+over.
+
+The register port run of the four-state set was repeated on the design of
+1463b72 (`make xcheck-top XCHECK_END_US=8400 XCHECK_DEFINES=-DPG_TB_REG_PORT
+XCHECK_ARGS=+expect_frames XCHECK_TIMEOUT=6600`, 1,222 s of `vvp`). It
+passed with 17,436,616 checks and no unknown output. The lane counters at
+the end, with those of a3bc0e9:
+
+| Lane counters at 8.41 ms, lanes 0 to 7 | a3bc0e9 | 1463b72 |
+|---|---|---|
+| Shots completed after the clear | 42 to 50 | 634 to 646 |
+| Dropped for a full queue | 9,081 to 9,218 | 0 |
+| Dropped for the closed port | 6,938 to 7,169 | 9,667 to 9,681 |
+| Schedule overruns | 863 to 971 | 9,153 to 9,649 |
+| Datagrams and points on the wire | 1 and 2 | 35 and 4,270 |
+| First frame | 8,173.4 us | 7,916.9 us |
+
+```
+tb_xcheck_top: 7889.520 us: history clear done after 1048576 writes, every port ready
+tb_xcheck_top: 7916.934 us: first frame on the wire
+tb_xcheck_top: lane 0 counters 0 to 13: 634 950 530 0 0 0 50 371 532 0 0 9681 9591 0
+tb_xcheck_top: packer counters (datagrams, points, flushed): 35 4270 0
+tb_xcheck_top: PASS, 17436616 checks, no unknown output
+```
+
+The lanes now keep up with the four-state stimulus through the clear and
+after it: no SHOT is refused, and each lane drops every visit of the clear
+for the closed port (about 9,730 shots arrive in 7.84 ms at a shot every
+806 ns a lane). They still count an overrun on almost every shot, because
+at 4.3 times the specification's shot rate the front stage needs longer to
+scan a window of about 40 entries than a lane takes to receive a shot, so
+each lane runs just behind its 51 us store and decides its shots without
+the evicted interferers. That rate is outside the lane's sizing, and the
+overruns are counted as the lane page describes.
 
 ## A lane that had fallen behind its store never caught up
 
@@ -127,10 +160,25 @@ overrun, and it now samples the lane's own events. The `clear_recovery`
 figures above are the same with both samplings, and its counters equal the
 model's, overruns included.
 
+## Out-of-context timing of the lane
+
+`make ooc-lane` and `scripts/ooc.sh -s 2` with the same sources, at
+1463b72 and on a copy of the tree of cf9310e:
+
+| | LUT4 | CCU2C | FF | COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| cf9310e | 3,204 | 955 | 3,114 | 6,540 | 102.28 MHz | 104.96 MHz |
+| 1463b72 | 3,171 | 965 | 3,115 | 6,535 | 100.23 MHz | 100.21 MHz |
+
+The fix adds one flip-flop and ten carry cells for the oldest entry's
+address. The worst paths of 1463b72 are in the back stage (seed 1,
+`point_ready` into the score register) and the front stage's output
+register enable (seed 2), neither through the scan's start address, and
+every figure is far above the 67 MHz target.
+
 ## Not checked
 
-The long four-state runs were not repeated. The out-of-context timing of
-the lane was not rerun after the fix, which adds one flop and one input to
-the scan's start address and hint. No run holds a single lane while the
+The other long four-state run (`+expect_reads`) and the image run were not
+repeated. No run holds a single lane while the
 others run, and no run reaches an overrun with the model compared, so the
 decisions of the shots whose interferers were lost are not checked.

@@ -155,3 +155,23 @@ the same expression. The rest of the difference was not traced. Both seeds
 are about 6 MHz faster than in run 8 on paths outside the back stage, so
 the difference is not credited to the change. As before, only `LANE = 0`
 was placed.
+
+## Run 10: schedule scan from the oldest entry while behind
+
+Commit 1463b72 starts a scan without a hint at the oldest stored entry
+while the lane is behind its schedule store (DR-32), which adds one flag
+and the oldest entry's address as a third start address and hint.
+`make ooc-lane` (seed 1) and `scripts/ooc.sh -s 2` with the same sources
+were run at 1463b72 and on a copy of the tree of cf9310e, whose lane equals
+that of 4f9594d with the ring after the input queue.
+
+| Run | Commit | LUT4 | CCU2C | Logic cells | FF | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|
+| 10a | cf9310e | 3,204 | 955 | 6,540 | 3,114 | 102.28 MHz | 104.96 MHz |
+| 10b | 1463b72 | 3,171 | 965 | 6,535 | 3,115 | 100.23 MHz | 100.21 MHz |
+
+No hold violation on any run. The worst paths of 10b run from the point
+port into the back stage's score register (seed 1, 9.98 ns) and into the
+enable of the front stage's output register (seed 2), and the worst path of
+10a from the back stage's counter logic, so none passes through the scan's
+start address. The lost 2 to 5 MHz was not traced.

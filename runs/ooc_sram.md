@@ -433,3 +433,48 @@ core path now runs through the window gate, 6.3 ns against 20 ns.
 | 2 | 164.83 MHz | 166.61 MHz | 201.90 MHz | 206.53 MHz |
 
 The whole design with the window is in `runs/release_84c5e27.md`.
+
+## Registered read released a cycle later (commit b05656a)
+
+The registered read of each request queue now releases a slot to the write
+side one read edge after its read (DR-30), through one more register of
+five bits per queue in the SRAM domain between the read pointer and the
+pointer synchronizer. The read side is unchanged. The wrapper was timed
+alone with the `sram-ooc` settings on seeds 1 to 3, at b05656a (with the
+lane change of 1463b72, which is outside the wrapper) and, from a copy of
+the tree of cf9310e, on the wrapper before the change.
+
+| Seed | sram_clk before | sram_clk after | core_clk before | core_clk after |
+|---|---|---|---|---|
+| 1 | 205.63 MHz | 184.88 MHz | 170.36 MHz | 158.60 MHz |
+| 2 | 200.16 MHz | 187.41 MHz | 159.18 MHz | 169.87 MHz |
+| 3 | 199.52 MHz | 196.00 MHz | 165.95 MHz | 147.69 MHz |
+
+| | LUT4 (yosys) | CCU2C | DPR16X4 | FF | COMB (nextpnr) |
+|---|---|---|---|---|---|
+| before | 1,920 | 171 | 400 | 3,440 | 4,892 |
+| after | 1,934 | 171 | 400 | 3,480 | 4,906 |
+
+Every seed meets both clocks, with no hold violation. The 40 flip-flops
+are the eight new registers. After the change the worst SRAM path of every
+seed is the round-robin pick from the eligibility registers into a grant
+copy, six LUT levels (5.41, 5.34 and 5.10 ns on seeds 1 to 3, 4.0 to 4.3 ns
+of it routing), and it does not pass through the new register:
+
+```
+Info:   clk-to-q  0.40  0.40 Source queue[0].request_queue.rd_fetch_LUT4_Z_D_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:    routing  1.78  5.41 Net arbiter.choice[1] (78,56) -> (62,43)
+Info:      setup  0.00  5.41 Source arbiter.select[5].grant_copy_TRELLIS_FF_Q_1.M
+Info: 1.12 ns logic, 4.29 ns routing
+```
+
+Before the change the worst paths of seeds 1 and 2 ran from the read
+address copies through the request's compare into the eligibility
+registers (4.86 and 5.00 ns), and that of seed 3 was the same pick
+(5.01 ns). The SRAM clock
+is lower on all three seeds after the change (mean 189.4 against
+201.8 MHz), although no worst path goes through the new register. The
+cause was not traced beyond the changed placement around the pick, which is
+the path that the open item on the SRAM clock margin names. The whole
+design was not routed with the change, so its effect on that item is not
+known.
