@@ -106,7 +106,7 @@ and each is caught (`doc/verification.rst`).
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list (`make tb-all`, 48 tests) | 46 of 46 pass on the design of 4f9594d. `clear_recovery` and `stall_recovery`, added later, pass alone at 1463b72, and the whole list was not run again | `runs/coverage_4f9594d.md`, `runs/clear_recovery_1463b72.md` |
+| Whole test list (`make tb-all`, 48 tests) | 48 of 48 pass on the design of 1463b72, with `clear_recovery` and `stall_recovery` | `runs/clear_recovery_1463b72.md` (46 of 46 at 4f9594d in `runs/coverage_4f9594d.md`) |
 | Line coverage (`make coverage`) | 1,949 of 1,998 lines, 97.5% (bar 90%) on the design of 4f9594d | `runs/coverage_4f9594d.md` |
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
 | Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs; the register port run passes again at 1463b72 | `runs/xcheck_top_a3bc0e9.md`, `runs/clear_recovery_1463b72.md` |

@@ -151,7 +151,8 @@ the fix, with no refusal and no overrun. The plant `scan_from_newest` in
 ## Also run
 
 On the design of 1463b72, which also holds the FIFO change of b05656a:
-`make tb-ci` passed 37 of 37 in 6 min 20 s, two tests at a time, `make
+`make tb-all` passed 48 of 48 in 12 min, three tests at a time (`make
+tb-ci` 37 of 37 in 6 min 20 s, two at a time), `make
 unit-lane` passed its 19 runs against the gate model, and `make lint`,
 `make unit-cdc` and `make sram-test` passed. The overruns were not
 visible to the first version of the tests, because the testbench sampled
