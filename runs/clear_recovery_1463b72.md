@@ -51,8 +51,9 @@ average. The lane page gives 42 cycles for a four-return shot in the front
 stage at the default windows and 32 in the back stage, so no backlog forms,
 and the queue holds only the tokens that wait for the watermark. After the
 reopening each lane completes a visit at its next shot, at most about half
-a bin (27.8 us) and the release wait later. At the link limit with four returns the lane receives a
-shot every 40 cycles in its half of the bin, the front stage takes about 62,
+a bin (27.8 us) and the release wait later. At the link limit with four
+returns the lane receives a shot every 40 cycles in its half of the bin,
+the front stage takes about 62,
 and the backlog of about 44 tokens that the lane page derives appears as a
 peak of 37, the same before, during and after the clear.
 
