@@ -822,7 +822,12 @@ at a time.
        the clear returned zero
 
 Each plant of ``make tb-plants`` was caught by its test, with the first
-mismatch below.
+mismatch below. On the design of 1463b72 all ten were caught again, the
+first eight with ``make -j3 tb-plants TB_JOBS=1`` and the last two in a
+second make, because ``second_clear`` no longer applied: the controller's
+reset branch had gained the load of ``clear_write``, so the plant's old
+text was not found and the plant failed to build. The plant now includes
+that line and loads ``clear_write`` again at the second clear.
 
 .. list-table:: Planted protocol faults
    :header-rows: 1
