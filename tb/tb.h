@@ -284,6 +284,11 @@ struct Options {
   // register accesses of the tests by command, or through the debug port
   bool registers_by_command = true;
   std::string plant;
+  double recovery_watch_ms = 3.0;
+  double recovery_shot_ns = 0.0;
+  unsigned recovery_returns = 4;
+  double recovery_stall_us = 0.0;
+  bool recovery_unchecked = false;
   bool verbose = false;
   double latency_bound_us = 1000.0;
   std::string scene_dir = "tests/cases";
