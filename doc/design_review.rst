@@ -332,7 +332,9 @@ page and in the run records, not here.
      - Fixed. The slot is released one read edge after its read, through
        one more register of ``DEPTH_LOG2`` + 1 bits on the read side, so
        ``wr_ready`` and ``wr_count`` follow a default read that reads every
-       word one read cycle later.
+       word one read cycle later. The whole design with the change missed
+       the SRAM clock on two seeds by more than before, on paths outside
+       the new register, which is not resolved.
      - ``make unit-cdc``: ``tb_registered_read`` at 2 and 3 ns against
        9.01 ns (failed before the fix), and its planted release at the read
        edge in ``tests/unit/cdc/plant_registered_read.sh``

@@ -176,7 +176,7 @@ own, at the commits given above.
 | Item | Cause or state |
 |---|---|
 | Release timing check | `make pnr-seeds` fails on every seed, because no logic is clocked by `rgmii_rxc` until the receive path lands, so nextpnr reports no figure for it. At 4f9594d seed 1 also misses the SRAM clock (127.96 MHz) and seed 3 does not route (`runs/release_4f9594d.md`) |
-| SRAM clock margin | the round-robin pick into the grant copies has missed on one seed in four on each of the last three commits (e63b382, aeeb68c, 4f9594d). The wrapper alone lost 3.5 to 20.8 MHz of its SRAM clock on three seeds with the FIFO change of b05656a, on that same pick path, which was not traced further, and the whole design was not routed with it. Three changes have been tried: registered address copies with the arbiter muxing straight from them and per-group grant copies, which closed it at 84c5e27, and moving the pick ahead of the eligibility registers, which made it worse (114.8 to 118.1 MHz, `runs/ooc_sram.md`) |
+| SRAM clock margin | the round-robin pick into the grant copies has missed on one seed in four on each of the last three commits (e63b382, aeeb68c, 4f9594d). The wrapper alone lost 3.5 to 20.8 MHz of its SRAM clock on three seeds with the FIFO change of b05656a, and the whole design of 1463b72 reached 122.06 and 96.01 MHz on seeds 1 and 2 (127.96 and 140.51 at 4f9594d), on a queue pop and on the lane reset's release, neither through the changed logic. The cause is not found, seeds 3 and 4 were not routed, and the change has to be counted as a possible cause (`runs/ooc_sram.md`). Three changes have been tried: registered address copies with the arbiter muxing straight from them and per-group grant copies, which closed it at 84c5e27, and moving the pick ahead of the eligibility registers, which made it worse (114.8 to 118.1 MHz, `runs/ooc_sram.md`) |
 | Router convergence | router2 diverged on seed 3 of 4f9594d after coming down to 5 overused wires; not understood |
 | Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window (DR-10) and the rx reset test are not covered, and the response assembly's 26 of 62 lines are the only ones of `pg_packer_response` that run |
 | Trace capture | not built |

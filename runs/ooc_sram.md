@@ -471,10 +471,57 @@ Info: 1.12 ns logic, 4.29 ns routing
 Before the change the worst paths of seeds 1 and 2 ran from the read
 address copies through the request's compare into the eligibility
 registers (4.86 and 5.00 ns), and that of seed 3 was the same pick
-(5.01 ns). The SRAM clock
-is lower on all three seeds after the change (mean 189.4 against
-201.8 MHz), although no worst path goes through the new register. The
-cause was not traced beyond the changed placement around the pick, which is
-the path that the open item on the SRAM clock margin names. The whole
-design was not routed with the change, so its effect on that item is not
-known.
+(5.01 ns). The SRAM clock is lower on all three seeds after the change
+(mean 189.4 against 201.8 MHz), although no worst path goes through the
+new register. The cause was not traced beyond the changed placement around
+the pick, which is the path that the open item on the SRAM clock margin
+names.
+
+The whole design of 1463b72 was placed and routed with `make pnr SEED=1`
+(17 min with synthesis). The SRAM clock misses, as seed 1 of 4f9594d did
+(127.96 MHz), by more:
+
+```
+  core_clk                                    61.14 MHz  target    50.00 MHz  PASS
+  sram_clk                                   122.06 MHz  target   133.33 MHz  FAIL
+  tx_clk                                     172.09 MHz  target   125.00 MHz  PASS
+Info:   clk-to-q  0.40  0.40 Source sram_wrapper.arbiter.grant_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.96  3.35 Net sram_wrapper.arbiter.choice_LUT4_Z_6_C_LUT4_Z_A_LUT4_A_Z[2] (69,13) -> (78,23)
+Info:    routing  3.40  6.93 Net sram_wrapper.controller.clear_done_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_D_Z[1] (78,23) -> (70,20)
+Info:      setup  0.00  8.19 Source sram_wrapper.queue[5].request_queue.rd_fetch_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q.DI
+Info: 0.94 ns logic, 7.26 ns routing
+```
+
+The worst path is the pop of lane 5's request queue, from the grant valid
+flag through the take and the queue's read enable into its read pointer,
+with two wires of about 3 ns each between (69,13), (78,23) and (70,20). It
+does not pass through the new register either. The head clocks (84.30 to
+115.47 MHz) and tx_clk meet, there is no hold violation, and rgmii_rxc has
+no logic, as before.
+
+Seed 2 (`make pnr SEED=2`, 13 min) misses the SRAM clock far more, where
+4f9594d met it at 140.51 MHz:
+
+```
+  sram_clk                                    96.01 MHz  target   133.33 MHz  FAIL
+Info:   clk-to-q  0.40  0.40 Source sram_wrapper.lane_reset.reset_TRELLIS_FF_Q.Q
+Info:    routing  9.73  10.13 Net sram_wrapper.lane_reset.reset (57,12) -> (96,2)
+Info:      setup  0.29  10.42 Source sram_wrapper.queue[7].rdata_queue.wr_ready_TRELLIS_FF_Q.LSR
+```
+
+Its worst path is the release of the wrapper's lane reset to the far end of
+lane 7's read-data queue at (96,2), 9.73 ns of wire, which the change does
+not touch. Core 56.68 MHz, head clocks 81.15 to 119.46 MHz and tx_clk
+172.59 MHz meet, with no hold violation.
+
+| Whole design, sram_clk | Seed 1 | Seed 2 |
+|---|---|---|
+| 4f9594d (`runs/release_4f9594d.md`) | 127.96 MHz | 140.51 MHz |
+| 1463b72 | 122.06 MHz | 96.01 MHz |
+
+Neither worst path goes through the changed logic, but both seeds are worse
+than before and seed 2 no longer meets the clock. Whether the 40 flops
+move the wrapper's placement this much, or the two routes only differ by
+chance, was not found out in the time of this work, and seeds 3 and 4 were
+not routed. Until it is, the release of a slot one read edge later has to
+be counted as a possible cause of the lost SRAM clock margin.
