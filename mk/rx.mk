@@ -24,8 +24,11 @@ lint-rx:
 	done
 	@echo "lint-rx: clean"
 
-# The gate with every unit, packages first, as the testbench reads them
-GATE_LINT_FILES := $(filter-out fpga/%,$(shell scripts/sources.sh design))
+# The gate with every unit in its ASIC form, packages first. The common
+# cells come from rtl/common, because the design list takes the FPGA form of
+# the memory macro, which lint does not see.
+GATE_LINT_FILES := $(sort $(wildcard rtl/common/*.sv)) \
+  $(filter-out rtl/common/% fpga/%,$(shell scripts/sources.sh design))
 GATE_LINT_SOURCES := rtl/common/pg_lint.vlt rtl/lane/lint.vlt $(filter %_pkg.sv,$(GATE_LINT_FILES)) \
   $(filter-out %_pkg.sv,$(GATE_LINT_FILES))
 
