@@ -823,7 +823,12 @@ Checks
        and a parse with ``read_slang``. It is part of ``make lint``
    * - ``make ooc-trace``
      - the unit alone, core at 67 MHz and SRAM at 178 MHz
+   * - ``make unit-trace``, ``make plant-trace``
+     - the unit testbench against a reference model of the capture, and its
+       planted faults (verification page)
 
-The unit has no testbench yet, and it is not yet wired into ``pg_gate``, so
-no top-level test drives it and the source ports above do not exist in the
-lanes, the SRAM wrapper or the register block.
+The unit is not yet wired into ``pg_gate``, so no top-level test drives it
+and the source ports above do not exist in the lanes, the SRAM wrapper or
+the register block. The wiring exists on a branch that was not merged,
+because with it the image needs 65,250 LUT4 equivalents (78% of the
+device's LUTs) and the image without it does not yet route.
