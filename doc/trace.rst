@@ -829,6 +829,6 @@ Checks
 
 The unit is not yet wired into ``pg_gate``, so no top-level test drives it
 and the source ports above do not exist in the lanes, the SRAM wrapper or
-the register block. The wiring exists on a branch that was not merged,
-because with it the image needs 65,250 LUT4 equivalents (78% of the
-device's LUTs) and the image without it does not yet route.
+the register block. It stays out of the image for now, because a trial
+wiring needed 65,250 LUT4 equivalents (78% of the device's LUTs) and the
+image without it does not yet route reliably.
