@@ -90,6 +90,23 @@ module pg_top #(
   logic [7:0]                 gmii_rxd;
   logic                       gmii_rx_dv;
   logic                       gmii_rx_er;
+  logic [7:0]                 gate_rxd;
+  logic                       gate_rx_dv;
+  logic                       gate_rx_er;
+
+  // Hold the receive path idle in an image built with PG_IMAGE_RX_IDLE.
+  // With commands able to reach the registers the whole image does not yet
+  // route, so the release image keeps the receive inputs idle for now and
+  // synthesis folds the register block as it did before the command path.
+`ifdef PG_IMAGE_RX_IDLE
+  assign gate_rxd   = '0;
+  assign gate_rx_dv = 1'b0;
+  assign gate_rx_er = 1'b0;
+`else
+  assign gate_rxd   = gmii_rxd;
+  assign gate_rx_dv = gmii_rx_dv;
+  assign gate_rx_er = gmii_rx_er;
+`endif
   logic                       mdio_out;
   logic                       mdio_oe;
   logic                       mdio_in;
@@ -171,9 +188,9 @@ module pg_top #(
     .gmii_tx_er       (gmii_tx_er),
     .tx_hold          (tx_hold),
     .tx_active        (tx_active),
-    .gmii_rxd         (gmii_rxd),
-    .gmii_rx_dv       (gmii_rx_dv),
-    .gmii_rx_er       (gmii_rx_er),
+    .gmii_rxd         (gate_rxd),
+    .gmii_rx_dv       (gate_rx_dv),
+    .gmii_rx_er       (gate_rx_er),
     .mdc              (mdc),
     .mdio_out         (mdio_out),
     .mdio_oe          (mdio_oe),
