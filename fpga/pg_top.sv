@@ -94,15 +94,18 @@ module pg_top #(
   logic                       gate_rx_dv;
   logic                       gate_rx_er;
 
-  // Hold the receive path idle in an image built with PG_IMAGE_RX_IDLE.
-  // With commands able to reach the registers the whole image does not yet
-  // route, so the release image keeps the receive inputs idle for now and
-  // synthesis folds the register block as it did before the command path.
-`ifdef PG_IMAGE_RX_IDLE
+  // Hold the receive path idle and keep the decoder off the register bus in
+  // an image built with PG_IMAGE_COMMANDS_OFF. With commands able to reach
+  // the registers the whole image does not yet route, so the release image
+  // leaves the command path out for now and synthesis folds the register
+  // block as it did before the command path was built.
+`ifdef PG_IMAGE_COMMANDS_OFF
+  localparam bit COMMAND_BUS = 1'b0;
   assign gate_rxd   = '0;
   assign gate_rx_dv = 1'b0;
   assign gate_rx_er = 1'b0;
 `else
+  localparam bit COMMAND_BUS = 1'b1;
   assign gate_rxd   = gmii_rxd;
   assign gate_rx_dv = gmii_rx_dv;
   assign gate_rx_er = gmii_rx_er;
@@ -165,7 +168,7 @@ module pg_top #(
   );
 
   // Gate
-  pg_gate gate (
+  pg_gate #(.COMMAND_BUS(COMMAND_BUS)) gate (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .tx_clk           (tx_clk),

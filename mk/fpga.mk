@@ -6,8 +6,8 @@ UNIT ?= $(OOC_UNITS)
 RELEASE_SEEDS ?= 1 2 3 4
 # The release image holds the receive path idle until the whole image routes
 # with it (README, open items), so no rx crossing has logic to check.
-SYNTH_DEFINES ?= -DPG_IMAGE_RX_IDLE
-CROSSING_ABSENT = $(if $(findstring PG_IMAGE_RX_IDLE,$(SYNTH_DEFINES)),--absent rx$(comma)core)
+SYNTH_DEFINES ?= -DPG_IMAGE_COMMANDS_OFF
+CROSSING_ABSENT = $(if $(findstring PG_IMAGE_COMMANDS_OFF,$(SYNTH_DEFINES)),--absent rx$(comma)core)
 comma := ,
 DESIGN_SOURCES ?= $(shell scripts/sources.sh design)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v

@@ -26,9 +26,10 @@ lint-rx:
 
 # The gate with every unit in its ASIC form, packages first. The common
 # cells come from rtl/common, because the design list takes the FPGA form of
-# the memory macro, which lint does not see.
+# the memory macro, which lint does not see. Trace capture is not yet wired
+# into the gate, and make lint-trace lints it alone.
 GATE_LINT_FILES := $(sort $(wildcard rtl/common/*.sv)) \
-  $(filter-out rtl/common/% fpga/%,$(shell scripts/sources.sh design))
+  $(filter-out rtl/common/% rtl/trace/% fpga/%,$(shell scripts/sources.sh design))
 GATE_LINT_SOURCES := rtl/common/pg_lint.vlt rtl/lane/lint.vlt $(filter %_pkg.sv,$(GATE_LINT_FILES)) \
   $(filter-out %_pkg.sv,$(GATE_LINT_FILES))
 

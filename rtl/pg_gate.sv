@@ -2,7 +2,9 @@
 
 module pg_gate
   import pg_pkg::*;
-(
+#(
+  parameter bit COMMAND_BUS = 1'b1
+) (
   input  logic                      core_clk,
   input  logic                      core_rst_n,
   input  logic                      tx_clk,
@@ -505,10 +507,12 @@ module pg_gate
   logic        bus_rvalid;
   logic [31:0] bus_rdata;
 
+  // COMMAND_BUS off keeps the decoder off the register bus, for an image
+  // that must be built without the command path
   pg_reg_arbiter arbiter (
     .core_clk       (core_clk),
     .core_rst_n     (regs_rst_n),
-    .decoder_valid  (decoder_valid),
+    .decoder_valid  (decoder_valid && COMMAND_BUS),
     .decoder_write  (decoder_write),
     .decoder_addr   (decoder_addr),
     .decoder_wdata  (decoder_wdata),

@@ -35,15 +35,30 @@ but made one point where about 1,300 request wires meet.
 |---|---|
 | seeds 2 and 4, no regions | 6,255 and 3,277 overused at iteration 20 to 25 and rising, stopped |
 | seed 1, the core-side round robin held in the middle of the device (x 48 to 80, y 34 to 60) | 14,828 at iteration 10, worse than without, stopped |
+| seed 1, the SRAM-domain box of `scripts/floorplan.py` | the placer's strict legalisation failed: no legal placement for all cells |
+| seeds 1 and 2, the box and one block per lane (lanes 0 to 3 on the left, 4 to 7 on the right) | still in strict legalisation after 40 minutes, stopped |
+| seeds 1 and 2, `--placer heap --placer-heap-beta 0.7` to spread the cells | 31,742 and 28,594 overused wires at iteration 5 to 6, about twice the static placer's, stopped |
+
+The same RTL with the receive inputs held idle in `pg_top` (commit
+512b507) folds part of the register block, since the decoder can never be
+given a command, but not all of it: 57,216 LUT4 equivalents, 32,787
+flip-flops and 63,784 logic cells (76%). Seeds 1 and 2 came down to 570
+and 843 overused wires at iteration 25 and then rose, and the CI image to
+334 at iteration 30. There the overuse sits at x = 64 to 96, y = 8 to 56,
+on nets of lanes 4 to 7, the lanes of the right-hand heads, which is the
+convergence of lanes on the bridge's buses seen on seed 3 of 4f9594d
+(`runs/congestion_seed3_4f9594d.md`), and the SRAM wrapper's arbiter is no
+longer among the most overused nets.
 
 ## State
 
 The whole image with the command path does not route on any seed tried.
-Until it does, the release image is synthesized with `PG_IMAGE_RX_IDLE`,
-which holds the receive inputs of the gate idle in `pg_top`, so the image
-has no logic on `rgmii_rxc` and synthesis folds part of the register block
-again (57,216 LUT4 equivalents, 32,787 flip-flops, 63,784 logic cells,
-76%). The testbench always runs the full design with the command path.
+Until it does, the release image is synthesized with
+`PG_IMAGE_COMMANDS_OFF`, which holds the receive inputs of the gate idle in
+`pg_top` and keeps the decoder off the register bus (the `COMMAND_BUS`
+parameter of `pg_gate`), so the image has no logic on `rgmii_rxc` and
+synthesis folds the register block as it did before the command path was
+built. The testbench always runs the full design with the command path.
 
 ## Not checked
 
