@@ -24,7 +24,7 @@ $(CI_PNR_DIR)/pg_top.bit: $(CI_PNR_DIR)/inputs.sha256
 	  else echo "pack-ci: nextpnr failed (exit $$status), see $(CI_PNR_DIR)/nextpnr.log"; fi; exit 1; }
 	@$(PYTHON) scripts/timing_report.py $(CI_PNR_DIR)/report.json $(CI_PNR_DIR)/nextpnr.log \
 	  $(addprefix --target ,$(TIMING_TARGETS)) || echo "pack-ci: the CI image is not placed for timing, so its figures above are not judged"
-	@$(PYTHON) scripts/crossing_check.py $(CROSSING_ABSENT) $(CI_PNR_DIR)/report.json
+	@$(PYTHON) scripts/crossing_check.py $(CI_PNR_DIR)/report.json
 	@ecppack --compress $(CI_PNR_DIR)/pg_top.config $@.tmp || { echo "pack-ci: ecppack failed"; exit 1; }
 	@mv $@.tmp $@
 	@echo "pack-ci: $@, $$(stat -c %s $@) bytes"

@@ -4,11 +4,9 @@ SEED ?= 1
 OOC_UNITS := lane bridge head sram packer
 UNIT ?= $(OOC_UNITS)
 RELEASE_SEEDS ?= 1 2 3 4
-# The release image holds the receive path idle until the whole image routes
-# with it (README, open items), so no rx crossing has logic to check.
+# The release image leaves the command path out until the whole image routes
+# with it (README, open items)
 SYNTH_DEFINES ?= -DPG_IMAGE_COMMANDS_OFF
-CROSSING_ABSENT = $(if $(findstring PG_IMAGE_COMMANDS_OFF,$(SYNTH_DEFINES)),--absent rx$(comma)core)
-comma := ,
 DESIGN_SOURCES ?= $(shell scripts/sources.sh design)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 FLOW_TOOLS = $(shell yosys -V; nextpnr-ecp5 --version 2>&1 | head -n 1; ecppack --help 2>&1 | sed -n 2p)
@@ -72,7 +70,7 @@ $(PNR_DIR)/pg_top.config: $(PNR_DIR)/inputs.sha256
 	  echo "pnr: nextpnr exited with $$status, log in $(PNR_DIR)/nextpnr.log"; \
 	  $(PYTHON) scripts/timing_report.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log \
 	    $(addprefix --target ,$(TIMING_TARGETS)) || status=1; \
-	  $(PYTHON) scripts/crossing_check.py $(CROSSING_ABSENT) $(PNR_DIR)/report.json || status=1; \
+	  $(PYTHON) scripts/crossing_check.py $(PNR_DIR)/report.json || status=1; \
 	  [ $$status -eq 0 ] && mv $@.tmp $@
 
 pnr: $(PNR_DIR)/pg_top.config

@@ -11,7 +11,7 @@ DOMAINS = [
     (r"(^|[.$])core_clk$", "core"),
     (r"(^|[.$])sram_clk$", "sram"),
     (r"(^|[.$])tx_clk$", "tx"),
-    (r"(^|[.$])(rx_clk|rgmii_rxc)$", "rx"),
+    (r"(^|[.$])(rx_clk|rgmii_rxc)(\$TRELLIS_IO_IN)?$", "rx"),
     (r"(^|[.$])head_clk\[([0-3])\]$", "head"),
 ]
 
@@ -37,15 +37,7 @@ def domain(clock):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("--absent", action="append", default=[],
-                        help="a listed pair, as DOMAIN,DOMAIN, that the image has no logic for")
     args = parser.parse_args()
-    absent = set()
-    for item in args.absent:
-        pair = tuple(item.split(","))
-        if pair not in BOUNDS and pair[::-1] not in BOUNDS:
-            sys.exit("crossing_check: --absent %s is not a listed pair" % item)
-        absent.add(pair if pair in BOUNDS else pair[::-1])
     with open(args.report) as handle:
         report = json.load(handle)
     if "critical_paths" not in report:
@@ -77,13 +69,6 @@ def main():
 
     # every listed pair must show up in at least one direction
     for pair in BOUNDS:
-        if pair in absent:
-            if pair in seen or pair[::-1] in seen:
-                print("crossing_check: FAIL crossing %s and %s is said to be absent but is in the report" % pair)
-                failures += 1
-            else:
-                print("crossing_check: NOT CHECKED %s and %s, the image has no logic on one side" % pair)
-            continue
         if pair not in seen and pair[::-1] not in seen:
             print("crossing_check: FAIL listed crossing %s and %s not in the report" % pair)
             failures += 1

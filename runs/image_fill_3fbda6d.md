@@ -56,9 +56,11 @@ The whole image with the command path does not route on any seed tried.
 Until it does, the release image is synthesized with
 `PG_IMAGE_COMMANDS_OFF`, which holds the receive inputs of the gate idle in
 `pg_top` and keeps the decoder off the register bus (the `COMMAND_BUS`
-parameter of `pg_gate`), so the image has no logic on `rgmii_rxc` and
-synthesis folds the register block as it did before the command path was
-built. The testbench always runs the full design with the command path.
+parameter of `pg_gate`), so synthesis folds the register block as it did
+before the command path was built. What stays on `rgmii_rxc` is the RGMII
+capture registers, the rx reset synchronizer and the command ring's
+handshake, so the clock and the rx pair of the crossing check are in the
+report of such an image. The testbench always runs the full design with the command path.
 
 ## Not checked
 
