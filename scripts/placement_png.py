@@ -15,7 +15,7 @@ UNITS = [
     (r"gate\.g_head\[\d\]", "head"),
     (r"sram_wrapper|sram_io", "sram"),
     (r"gate\.(packer|udp_tx|mac_tx)", "packer"),
-    (r"gate\.regs", "regs"),
+    (r"gate\.(regs|rx|ring|decoder|arbiter|mdio)\.", "regs"),
 ]
 
 COLOURS = {

@@ -34,8 +34,9 @@ routes of `make pnr-seeds` judge every clock.
 |---|---|
 | `make lint` | Verilator lint of every unit |
 | `make model` | the three Murphi protocol models (outside CI) |
-| `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`) |
-| `make pnr SEED=n` | full place and route on one seed, with the timing check |
+| `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`), by default with `PG_IMAGE_COMMANDS_OFF`; `make synth SYNTH_DEFINES=` builds the image with the command path |
+| `make utilization` | LUT4 equivalents, flip-flops and EBR per unit against the specification's estimates |
+| `make pnr SEED=n` | full place and route on one seed, with the timing and crossing checks |
 | `make pnr-seeds` | the four release seeds side by side, judged as the requirements ask |
 | `make pack` | bitstream |
 | `make ooc UNIT=lane` | one unit alone, out of context, a third above its clock |
@@ -44,6 +45,7 @@ routes of `make pnr-seeds` judge every clock.
 | `make tb-test TEST=name` | one top-level testbench test (`make tb-list` lists them) |
 | `make coverage` | the whole test list with line coverage, failing below 90% |
 | `make tb-all` | the whole top-level test list, CI set and longer tests |
+| `make unit-rx`, `make unit-trace`, `make unit-counters` | unit testbenches of the receive path, trace capture and the counter bank, with their `plant-` targets |
 | `make tb-full` | the five full-length scenes at 9.2 M returns/s (about 2.5 hours) |
 | `make xcheck-top` | the four-state run of the whole design in Icarus |
 | `make netlist-smoke` | the smoke test on the synthesized netlist |
@@ -63,28 +65,31 @@ routes of `make pnr-seeds` judge every clock.
 | `doc/pins.rst` | pin and bank plan |
 | `doc/io_timing.rst`, `doc/sram.rst` | I/O timing budgets |
 | `doc/bridge.rst`, `doc/lane.rst`, `doc/packer.rst` | unit guides |
-| `doc/receive.rst` | receive path and command decoder (specified, not built) |
+| `doc/receive.rst` | receive path, command ring, decoder, ARP, register arbiter and MDIO |
+| `doc/trace.rst` | trace capture (built and tested alone, not yet in the gate) |
 | `doc/model.rst`, `doc/scenes.rst` | bit-exact model and scenes |
 | `doc/verification.rst` | testbench and test list |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 
 ## Status
 
-Every figure below names the run record in `runs/` that holds it, and each
-record names its commit.
+Every figure below names the run record in `runs/` or the page that holds
+it, and each record names its commit.
 
 ### Specified and modeled
 
 The specification is the set of pages above. It fixes every format at bit
-level, the gate algorithm, the head receiver rules, the registers, the
-clocks and resets, the crossing list, the pin plan, the I/O budgets and the
-rates. The design review table has 28 rows: the 15 findings of the plan's
-review, 5 cases from a second reading, 7 faults that the protocol models
-found and one fault that the top-level testbench found (DR-28).
+level, the gate algorithm, the head receiver rules, the receive path and
+command decoder, trace capture, the registers, the clocks and resets, the
+crossing list, the pin plan, the I/O budgets and the rates. The design
+review table (`doc/design_review.rst`) has 36 rows: the 15 findings of the
+plan's review, 5 cases from a second reading, 7 faults that the protocol
+models found, 2 that the top-level testbench found (DR-28, DR-29), and 7
+from the budgets, the release routes and the long runs (DR-30 to DR-36).
 
 | Item | State | Record |
 |---|---|---|
-| Murphi models of the history crossing, the lane pipeline and the SRAM reset command | pass, each planted protocol bug caught | `runs/model_check.md`, `doc/protocol_models.rst` |
+| Murphi models of the history crossing (now one shared request stream), the lane pipeline and the SRAM reset command | pass, each planted protocol bug caught, the new hazard-mark plant included | `runs/model_check.md`, `doc/protocol_models.rst` |
 | Bit-exact C++ model | 68 unit tests written from the specification pass in CI | `make model-test` |
 | Full-length rates (one rotation, 9.2 M returns/s) | 99.93% accepted on a clean static scene, 4.60 M points/s | `runs/rates_full.md` |
 
@@ -93,109 +98,134 @@ found and one fault that the top-level testbench found (DR-28).
 The main path is built at full size: four head receivers, the bridge and
 distributor, eight gate lanes, the SRAM wrapper with its NoBL controller,
 the point packer, UDP/IPv4 transmit and the RGMII MAC, the register block,
-the PLLs, the I/O cells and every pin. The top-level testbench drives the
-pins in Verilator against the bit-exact model. Its CI set has 37 tests:
-clean and interfering scenes, link errors, drifting clocks, stalls, resets
-of each domain alone, head loss and rejoin, a live commit (DR-9), repaired
-ROTATION words, two heads committing together, the network registers, head
-word errors and one test for each case of the protocol models. All 37
-passed in the CI trial of commit 5718a13 (`runs/ci_image_c457668.md`).
-`make tb-plants` plants the protocol models' faults in copies of the design
-and each is caught (`doc/verification.rst`).
+the PLLs, the I/O cells and every pin. The control side is built too: RGMII
+receive with its MAC and frame checks, the four-slot command ring, the
+command decoder with every opcode, ARP replies, the register bus arbiter
+and the MDIO master (`doc/receive.rst`). Trace capture is built and tested
+alone but not yet wired into the gate (`doc/trace.rst`).
 
-The testbench reaches the registers by command: an RGMII PHY model sends
-UDP commands and ARP requests into the receive path, every response is
-checked against its command, and an MDIO PHY model answers the management
-frames. Eight more CI tests cover every register by command, refused
-commands, a bad frame for each receive check, sequence numbers, ARP, MDIO,
-a flood past the four-slot window (DR-10) and commits to lost heads
-(DR-17), and the DR-1 resets go by RESET command. With the receive path of
-c41a8d5 merged, `make tb-ci` passes 45 of 45 (`doc/verification.rst`).
+The top-level testbench drives the pins in Verilator against the bit-exact
+model and reaches the registers by command: an RGMII PHY model sends UDP
+commands and ARP requests into the receive path, every response is checked
+against its command, and an MDIO PHY model checks the management frames
+and MDC timing. The CI set has 45 tests. Besides the scenes, link errors,
+drifting clocks, stalls, head loss and rejoin and the protocol model cases,
+it covers every register by command, refused commands, a bad frame for
+each receive check, sequence numbers, ARP, MDIO, a command flood past the
+four-slot window while points flow (DR-10), commits to lost heads (DR-17),
+and resets of core, rx and tx by RESET command with an access in the first
+cycle after each. `make tb-ci` passed 45 of 45 on the integrated design
+(`doc/verification.rst`).
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list (`make tb-all`, 46 tests) | 46 of 46 pass on the design of 4f9594d | `runs/coverage_4f9594d.md` |
-| Line coverage (`make coverage`) | 1,949 of 1,998 lines, 97.5% (bar 90%) on the design of 4f9594d | `runs/coverage_4f9594d.md` |
-| Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
-| Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset through 300 us, and through the history clear and a first frame in two 8.3 to 8.4 ms runs | `runs/xcheck_top_a3bc0e9.md` |
-| Smoke test on the synthesized netlist (`make netlist-smoke`) | `reset_values` passes, 384 of 384 points and 504 of 504 pixel writes | `runs/netlist_smoke_534dc1e.md` |
+| Whole test list (`make tb-all`, 56 tests) and line coverage (`make coverage`) | 56 of 56 pass, 2,651 of 2,666 lines covered (99.4%, bar 90%), the receive path's 608 of 610 | `runs/coverage_512b507.md` |
+| Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass. Not rerun on the design with the command path | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
+| Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
+| Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 168 us | `runs/clear_recovery_1463b72.md` |
+| Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset, and no SRAM cycle with both sides on the data pins, through the history clear (16,304 reads after it), on the design with the SRAM fixes; the 300 us run passes on the single request stream too. Not run with the command path wired | `runs/xcheck_top_a3bc0e9.md`, `doc/verification.rst` |
+| Smoke test on the synthesized netlist (`make netlist-smoke`) | `reset_values` passed at 534dc1e; not rerun | `runs/netlist_smoke_534dc1e.md` |
 
-The design review table (`doc/design_review.rst`) has 33 rows. DR-29 was
-found by the top-level test `lost_rotation_commit`: a SHOT right behind a
-committing ROTATION read the old seed. It is fixed at aeeb68c and the test
-is in the CI set. DR-33 is the SRAM clock's pick path across the device on
-seed 1 of 4f9594d, fixed by taking the lanes' requests round robin in the
-core domain into one request stream, so the SRAM domain shrinks from 400
-LUT RAM cells and 1,739 flops to 79 and 744 (`runs/ooc_sram.md`).
+| Unit test | Result | Where |
+|---|---|---|
+| Receive path, command ring, decoder and arbiter, MDIO (`make unit-rx`, `make plant-rx`) | every check passes except two listed ones, written against an earlier version of the page (commit three rx cycles after the last FCS byte, and the window after an rx reset while the decoder holds a slot); 25 of 25 planted faults caught | `tests/unit/rx/known_failures.txt`, `doc/verification.rst` |
+| Trace capture (`make unit-trace`, `make plant-trace`) | 10 of 10 tests pass against a reference model written from the page, 29 of 29 planted faults caught | `doc/verification.rst` |
+| Lane counter bank (`make unit-counters`) | passes, 3 planted faults caught | `doc/lane.rst` |
+| SRAM wrapper (`make sram-test`, `sram-faults`, `sram-xcheck`) | bus 88.8% busy while requests wait (bar 80%), no cycle with both sides on the data pins, 8 of 8 faults caught | `runs/ooc_sram.md`, `doc/sram.rst` |
+| Crossing cell (`make unit-cdc`) | every clock ratio passes, the earlier listed failure included (DR-34) | `doc/crossings.rst` |
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
-| Gate lane | 106.0 MHz | 67 MHz | `runs/ooc_lane.md` |
+| Gate lane | 100.2 MHz | 67 MHz | `runs/ooc_lane.md` |
 | Bridge and distributor | 74.2 MHz | 67 MHz | `runs/ooc_front.md` |
 | Head receiver | 127.5 MHz | 100 MHz | `runs/ooc_front.md` |
 | Packer, core and tx | 101.6 and 188.9 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
 | SRAM wrapper, SRAM and core | 201.8 and 178.8 MHz (230.7 and 204.0 in its placement box) | 178 and 67 MHz | `runs/ooc_sram.md` |
+| Receive path, rx | 175.07 to 183.96 MHz on four seeds | 167 MHz | `runs/ooc_rx.md` |
+| Command ring, rx and core | 384.9 and 352.6 MHz or more | 167 and 67 MHz | `runs/ooc_rx.md` |
+| Trace capture, core | 74.86 and 75.88 MHz on two seeds | 67 MHz | `runs/ooc_trace.md` |
+
+Faults of the main path fixed this round, each with its row in the review
+table: one idle SRAM cycle at every read-write turnaround, so the FPGA and
+the SRAM never drive the data pins together (DR-30, budget 5.85 and
+5.62 ns free); the SRAM I/O control registers set by the SRAM reset without
+a clock edge (DR-31); every port's accesses in reset checked on its own
+clock in the testbench (DR-32); the lanes' requests taken round robin in
+the core domain into one request stream, so the SRAM domain holds 79 LUT
+RAM cells and 744 flops instead of 400 and 1,739 (DR-33); the registered
+read of the crossing cell at every clock ratio (DR-34); the three missing
+points of the full-length crosstalk scene traced to a SHOT pair 100.4 core
+cycles apart against a 100-cycle window, where the design follows its
+specification (DR-35, `runs/full_length_crosstalk_cf9310e.md`); and a lane
+that fell behind its schedule store, which now catches up in 168 us after a
+300 us stall instead of never (DR-36, `runs/clear_recovery_1463b72.md`).
 
 ### Full device
 
-The release routes of commit 4f9594d (`runs/release_4f9594d.md`):
+The release routes of commit 670a998 (`runs/release_670a998.md`), an
+image built with `PG_IMAGE_COMMANDS_OFF` (see Open):
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 50 | 59.26 | 58.39 | not routed | 60.83 |
-| sram_clk | 133.33 | **127.96** | 140.51 | not routed | 137.19 |
-| tx_clk | 125 | 140.23 | 160.28 | not routed | 171.73 |
-| head_clk[0] to [3] | 75 | 101.10 to 116.33 | 101.05 to 111.82 | not routed | 102.27 to 115.67 |
-| rgmii_rxc | 125 | no logic | no logic | no logic | no logic |
+| core_clk | 50 | 60.76 | 54.17 | 60.72 | 60.15 |
+| sram_clk | 133.33 | 151.63 | 164.58 | 157.48 | **129.22** |
+| tx_clk | 125 | 164.50 | 162.15 | 168.10 | 160.10 |
+| rgmii_rxc | 125 | 500.50 | 529.38 | 402.58 | 379.65 |
+| head_clk[0] to [3] | 75 | 100.46 to 111.98 | 97.10 to 125.75 | 97.28 to 118.32 | 94.80 to 113.47 |
 
-Seeds 2 and 4 meet every clock that has logic, with no hold violation.
-Seed 1, the committed seed, misses the SRAM clock by 0.32 ns on the
-round-robin pick into a grant copy. Router2 did not converge on seed 3 and
-was stopped. Commit 4f9594d put a three-word ring after each lane input
-queue's RAM, which removed the core clock's worst path of aeeb68c, where
-seed 1 had reached 47.04 MHz (`runs/release_aeeb68c.md`). Every routed seed
-now meets the core clock with 2.9 to 3.6 ns to spare.
+Seeds 1, 2 and 3 meet every clock with no hold violation, so the committed
+seed and two others meet the release rule. Seed 4 misses the SRAM clock by
+0.24 ns on the read gather, placed 38 columns from the controller. The
+crossing check passes on 14 pairs of domains on every seed, and seed 1
+packs. The image uses 54,988 logic cells (65.7% of the device), 26,900
+flip-flops, 83 EBR and 100 I/O. `runs/release_4f9594d.md` and the earlier
+release records hold the routes before the single SRAM request stream, and
+`runs/congestion_seed3_4f9594d.md` the cause of seed 3's divergence there.
 
-The image of 4f9594d uses 61,702 logic cells (74% of the device), 29,809
-flip-flops, 57 EBR, 100 I/O, both PLLs and all four clock dividers. The
-crossing check passes on all 12 pairs of domains on the CI image. Earlier
-routes are recorded in `runs/release_84c5e27.md`, where every clock with
-logic met on all four seeds, `runs/release_e63b382.md` and
-`runs/release_aeeb68c.md`.
+Per unit, from `make utilization` on the synthesized image of 670a998
+(`runs/image_fill_3fbda6d.md` has the image with the command path):
+
+| Unit | LUT4 equivalents | Estimate (LUTs) | Flip-flops | EBR | Estimate (RAMs) |
+|---|---|---|---|---|---|
+| Head receiver (4) | 5,288 | 4,800 | 3,358 | 0 | 8 |
+| Speed bridge and lane distributor | 2,063 | 2,500 | 1,654 | 13 | 16 |
+| Gate lane (8) | 37,939 | 28,800 | 19,484 | 64 | 48 |
+| SRAM wrapper | 1,459 | 3,000 | 1,268 | 0 | 8 |
+| Point packer, UDP/IPv4 transmit, RGMII MAC | 1,671 | 3,000 | 946 | 6 | 8 |
+| Receive path, command decoder, register bus | 126 | 2,800 | 82 | 0 | 4 |
+| Trace capture | not in the image | 2,500 | | | 24 |
+| Clocks, resets, gate and divider wrappers | 328 | 1,400 | 190 | 0 | 0 |
+| Total, with 82 LUT4 equivalents of glue | 48,956 | 48,800 | 27,030 | 83 | 116 |
+
+The receive path and register rows are nearly empty because the image
+folds them, and the packer row because its response path never runs.
+With the command path in the image the same table gives 59,763 LUT4
+equivalents, and a trial wiring of trace capture 65,250.
 
 The CI image is placed for wire length alone (`--no-tmdriv`), so its timing
-is printed and not judged. An earlier CI run of commit c35b46d failed
-because its timing-driven route was still running at its 90-minute
-time-out (`runs/ci_image_c457668.md`). CI passed on fresh clones of
-01ccc6e, c457668, 5718a13 and 9a22fca in 35.2, 26.9, 11.5 and 12.5
-minutes, the last two on a less loaded machine (same record).
+is printed and not judged. {CI_TRIAL}
 
-`make release` runs every full-size step from committed files (the
-protocol models, the rates, the out-of-context runs, the four seeds, the
-bitstream, the whole test list, coverage, the four-state run, the netlist
-smoke test and the full-length runs) and fails at the end if any step
-failed. It has not been run as one command. Each step has been run on its
-own, at the commits given above.
+`make release` runs every full-size step from committed files and fails at
+the end if any step failed. It has not been run as one command. Each step
+has been run on its own, at the commits given above.
 
 ### Open
 
 | Item | Cause or state |
 |---|---|
-| Release timing check | `make pnr-seeds` fails on every seed, because no logic is clocked by `rgmii_rxc` until the receive path lands, so nextpnr reports no figure for it. At 4f9594d seed 1 also misses the SRAM clock (127.96 MHz) and seed 3 does not route (`runs/release_4f9594d.md`) |
-| SRAM clock margin | the round-robin pick into the grant copies missed on one seed in four on each of e63b382, aeeb68c and 4f9594d after three local changes. The round robin now runs in the core domain and the SRAM domain holds only the request queue's read side, the staging register and write shadow, the controller, the read gather and the read-data queue's write side (DR-33). The wrapper alone meets its targets with and without the placement box of `scripts/floorplan.py`, but no whole-design route has been run with it, with or without the box (`runs/ooc_sram.md`) |
-| Router convergence | router2 diverged on seed 3 of 4f9594d after coming down to 5 overused wires; not understood |
-| Receive path, command decoder, ARP, MDIO master | not built, so command datagrams, the outstanding-command window (DR-10) and the rx reset test are not covered, and the response assembly's 26 of 62 lines are the only ones of `pg_packer_response` that run |
-| Trace capture | not built |
-| Register bus in the synthesized image | tied idle until the command path lands, so synthesis can fold register values and the utilization and timing are optimistic. For the same reason the netlist smoke test can run only `reset_values` |
-| Registered read of `pg_async_fifo` | `make unit-cdc` lists one failure: the page says `rd_data` still shows the word just read in the bubble, which fails when three write periods are shorter than one read period. No user samples `rd_data` in the bubble, and the SRAM wrapper's clocks are inside the bound |
-| Line coverage | Verilator places a coverage point on 1,995 of the 6,886 source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`). |
-| Lane recovery after the clear | in the long four-state runs, heads that run through the history clear fill the lane queues and drop shots for a while after the clear (`runs/xcheck_top_a3bc0e9.md`); counted and within the specification, but slow |
-| Crosstalk scene at full length | three points fewer than the ideal-front-end model in the crosstalk scene, untraced (`runs/full_length_7eb6dc1.md`); the test judges against the model fed with the observed stream and passes |
+| Command path in the image | The whole image with the command path does not route. With the register block reachable by command, synthesis keeps the registers and counters it used to fold, and the image grew from 74% to 93% of the logic cells. Three changes brought it to 79% (lane counters in a LUT RAM bank, the line buffer in block RAM, one SRAM request stream), but router2 diverged on every seed tried, with placement regions and with a spreading placer as well (`runs/image_fill_3fbda6d.md`). The release image is therefore built with `PG_IMAGE_COMMANDS_OFF`, which keeps the receive inputs idle and the decoder off the register bus, so the image is as optimistic as before and `rgmii_rxc` has no logic. The testbench runs the full design with the command path |
+| Release timing check | `make pnr-seeds` fails on every seed, because `rgmii_rxc` has no logic in the image, so nextpnr reports no figure for it |
+| Router convergence | lanes converge on the bridge's token buses and SHOT broadcast, and a placement that mixes several lanes' front stages there diverges (`runs/congestion_seed3_4f9594d.md`). A register stage of those buses at each lane's input, or a region per lane pair that legalizes, is the remedy; neither is built |
+| Trace capture in the gate | built and unit-tested, not wired: a trial wiring needed 65,250 LUT4 equivalents, 78% of the device's LUTs, on top of an image that does not route. No top-level trace test exists |
+| Netlist smoke test | not rerun; with the command path out of the image, a test that commits seeds by command cannot run on the netlist |
+| Crossing check of the rx pair | reported as not checked on images built with `PG_IMAGE_COMMANDS_OFF`, since the rx side has no logic |
+| Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
+| Sequence numbers | the command page defines no check, so a command resent after a lost response runs again, which matters for COMMIT and RESET |
+| tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
+| Take at an rx reset | found by reasoning, not tested: a decoder take in the core cycle in which an rx reset asserts never reaches the ring counts, and the decoder answers from the slot's old contents |
+| Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Later change (per-head interferer count) | not started |
-| SRAM bus turnaround | the budget shows up to 1.88 ns of driver overlap at a read-write switch, found by reasoning, and 1.875 ns was seen in the four-state run |
-| SRAM reset at a command edge | the SRAM domain reset asserts asynchronously, so a write command that reaches its I/O register at the edge where the reset asserts can see the data enable delay, which takes no reset, sample the other value; found by reasoning, not tested |
-| Testbench reset sampling | the testbench samples the SRAM domain's reset at core edges, so a command registered within one core cycle after the reset asserts is not counted as an access in reset (`doc/verification.rst`) |
-| Area | 61,700 logic cells against the specification's estimate of 48,800 LUTs. The estimate is neither padded nor cut to |
+| Area | 48,956 LUT4 equivalents and 54,988 logic cells in the image of 670a998, which leaves the command path and trace capture out, against the specification's estimate of 48,800 LUTs; 59,763 with the command path. The gate lanes take 37,939 against 28,800. The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 12.5 minutes on a fresh clone of 9a22fca, and 26.9 minutes on a loaded machine at c457668, against the twenty minutes aimed at, because the synthesis (8 to 10 minutes) and the route of the CI image (13 to 17 minutes) run one after the other |
+| CI time | {CI_TIME} |

@@ -60,7 +60,7 @@ the receive path lands.
 Each route took 16 min 36 s to 19 min 2 s of wall time (seed 1: 437 s of
 annealing after the static placer, 348 s of router2) and about 2.9 GB.
 
-![placement, seed 1](img/placement_release_seed1.png)
+The placement picture of this run has since been replaced by that of `runs/release_670a998.md`.
 
 ## Worst paths, seed 1
 
