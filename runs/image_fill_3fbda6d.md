@@ -38,6 +38,7 @@ but made one point where about 1,300 request wires meet.
 | seed 1, the SRAM-domain box of `scripts/floorplan.py` | the placer's strict legalisation failed: no legal placement for all cells |
 | seeds 1 and 2, the box and one block per lane (lanes 0 to 3 on the left, 4 to 7 on the right) | still in strict legalisation after 40 minutes, stopped |
 | seeds 1 and 2, `--placer heap --placer-heap-beta 0.7` to spread the cells | 31,742 and 28,594 overused wires at iteration 5 to 6, about twice the static placer's, stopped |
+| seeds 1 and 2, a trial RTL change (not kept) that merges each lane pair's requests in a registered first level, so 4 x 163 request wires meet at the stage | came down to 1,644 and 1,738 overused wires at iteration 20 to 25 and rose again, stopped |
 
 The same RTL with the receive inputs held idle in `pg_top` (commit
 512b507) folds part of the register block, since the decoder can never be
