@@ -203,7 +203,9 @@ With the command path in the image the same table gives 59,763 LUT4
 equivalents, and a trial wiring of trace capture 65,250.
 
 The CI image is placed for wire length alone (`--no-tmdriv`), so its timing
-is printed and not judged. {CI_TRIAL}
+is printed and not judged. CI passed on a fresh clone of b63297b with an
+empty `HOME` in 12.0 minutes (`runs/ci_trial_b63297b.md`); earlier trials
+are in `runs/ci_image_c457668.md`.
 
 `make release` runs every full-size step from committed files and fails at
 the end if any step failed. It has not been run as one command. Each step
@@ -228,4 +230,4 @@ has been run on its own, at the commits given above.
 | Area | 48,956 LUT4 equivalents and 54,988 logic cells in the image of 670a998, which leaves the command path and trace capture out, against the specification's estimate of 48,800 LUTs; 59,763 with the command path. The gate lanes take 37,939 against 28,800. The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | {CI_TIME} |
+| CI time | 12.0 minutes on a fresh clone of b63297b (`runs/ci_trial_b63297b.md`), and 26.9 minutes at c457668 on a loaded machine, against the twenty minutes aimed at, because the synthesis and the route of the CI image run one after the other |
