@@ -114,8 +114,8 @@ it covers every register by command, refused commands, a bad frame for
 each receive check, sequence numbers, ARP, MDIO, a command flood past the
 four-slot window while points flow (DR-10), commits to lost heads (DR-17),
 and resets of core, rx and tx by RESET command with an access in the first
-cycle after each. `make tb-ci` passed 45 of 45 on the integrated design
-(`doc/verification.rst`).
+cycle after each. The CI set passed 45 of 45 in the CI trial of b63297b
+(`runs/ci_trial_b63297b.md`).
 
 | Run | Result | Record |
 |---|---|---|
@@ -136,7 +136,7 @@ cycle after each. `make tb-ci` passed 45 of 45 on the integrated design
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
-| Gate lane | 100.2 MHz | 67 MHz | `runs/ooc_lane.md` |
+| Gate lane | 100.2 MHz at 1463b72, before the counter bank and the block RAM line buffer | 67 MHz | `runs/ooc_lane.md` |
 | Bridge and distributor | 74.2 MHz | 67 MHz | `runs/ooc_front.md` |
 | Head receiver | 127.5 MHz | 100 MHz | `runs/ooc_front.md` |
 | Packer, core and tx | 101.6 and 188.9 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
@@ -145,7 +145,7 @@ cycle after each. `make tb-ci` passed 45 of 45 on the integrated design
 | Command ring, rx and core | 384.9 and 352.6 MHz or more | 167 and 67 MHz | `runs/ooc_rx.md` |
 | Trace capture, core | 74.86 and 75.88 MHz on two seeds | 67 MHz | `runs/ooc_trace.md` |
 
-Faults of the main path fixed this round, each with its row in the review
+Faults of the main path fixed since 4f9594d, each with its row in the review
 table: one idle SRAM cycle at every read-write turnaround, so the FPGA and
 the SRAM never drive the data pins together (DR-30, budget 5.85 and
 5.62 ns free); the SRAM I/O control registers set by the SRAM reset without
