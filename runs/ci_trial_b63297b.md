@@ -2,7 +2,7 @@
 
 A fresh clone of commit b63297b ran `.ci/run` with an empty `HOME` and
 `CI=true`, on the shared build machine with a netlist build and other
-engineers' runs beside it. It passed in 719 s (12.0 min).
+routes beside it. It passed in 719 s (12.0 min).
 
 ```
 unit-rx: every run passes or fails only as listed

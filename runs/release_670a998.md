@@ -3,7 +3,7 @@
 `make pnr-seeds` synthesized commit 670a998 and routed the four release
 seeds side by side with the release options (`--placer static --router
 router2`, no placement regions, no allow-fail option), beside `make
-pack-ci` and other engineers' builds. The image is built with
+pack-ci` and other builds. The image is built with
 `PG_IMAGE_COMMANDS_OFF`, so the receive inputs of the gate are held idle
 and the command decoder is kept off the register bus: the whole image with
 the command path does not route yet (`runs/image_fill_3fbda6d.md`). The
