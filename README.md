@@ -175,7 +175,9 @@ image built with `PG_IMAGE_COMMANDS_OFF` (see Open):
 
 Seeds 1, 2 and 3 meet every clock with no hold violation, so the committed
 seed and two others meet the release rule. Seed 4 misses the SRAM clock by
-0.24 ns on the read gather, placed 38 columns from the controller. The
+0.24 ns on the read gather, placed 38 columns from the controller, and
+meets every clock (SRAM 178.22 MHz) when routed again with the SRAM box of
+`scripts/floorplan.py`, which is not yet the default. The
 crossing check passes on 14 pairs of domains on every seed, and seed 1
 packs. The image uses 54,988 logic cells (65.7% of the device), 26,900
 flip-flops, 83 EBR and 100 I/O. `runs/release_4f9594d.md` and the earlier

@@ -72,6 +72,26 @@ Info:      setup  0.00  18.46 Source gate.g_lane[0].lane.history.data.0.4_DO_3_L
 Info: 5.36 ns logic, 13.10 ns routing
 ```
 
+## Seed 4 with the SRAM box
+
+Seed 4 was routed again on the same netlist with the placement box of
+`scripts/floorplan.py` (`--pre-pack`, which `make pnr PNR_PREPACK=scripts/floorplan.py`
+gives), which holds the 1,080 SRAM-domain cells at x = 56 to 91, y = 2 to 9
+and the transmit path beside its pins. On this smaller image the placer
+legalized it, and every clock met with no hold violation:
+
+| Clock | Seed 4 | Seed 4 with the box |
+|---|---|---|
+| core_clk | 60.15 | 54.54 |
+| sram_clk | **129.22** | 178.22 |
+| tx_clk | 160.10 | 156.91 |
+| rgmii_rxc | 379.65 | 510.99 |
+| head_clk[0] to [3] | 94.80 to 113.47 | 98.03 to 116.85 |
+
+The crossing check passes on its 14 pairs. The box is still off by default,
+because the release and CI routes of this commit ran without it; seeds 1
+to 3 were not rerun with it.
+
 ## Crossing check and packing
 
 The make target ran the crossing check of 670a998, which did not know the
