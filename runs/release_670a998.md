@@ -86,7 +86,7 @@ legalized it, and every clock met with no hold violation:
 | sram_clk | **129.22** | 178.22 |
 | tx_clk | 160.10 | 156.91 |
 | rgmii_rxc | 379.65 | 510.99 |
-| head_clk[0] to [3] | 94.80 to 113.47 | 98.03 to 116.85 |
+| head_clk[0] to [3] | 94.80 to 113.47 | 82.10 to 116.85 |
 
 The crossing check passes on its 14 pairs. The box is still off by default,
 because the release and CI routes of this commit ran without it; seeds 1
