@@ -264,27 +264,35 @@ module pg_sram_wrapper
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  // Hand each pixel to its lane one cycle later, from registers. The pixel
-  // register has no reset, since hist_rdata_valid qualifies it.
-  logic         returned;
-  logic [2:0]   returned_lane;
-  logic [143:0] returned_pixel;
+  // Hand each pixel to its lane one cycle later, from a register of its
+  // lane pair, so the 144-bit pixel bus reaches four places near the lanes
+  // instead of spreading to all eight from one register. The pixel
+  // registers have no reset, since hist_rdata_valid qualifies them.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : deliver
+    logic         returned;
+    logic         returned_side;
+    logic [143:0] returned_pixel;
+    logic         mine;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) returned <= 1'b0;
-    else             returned <= delivery_valid;
-  end
+    assign mine = delivery_valid && delivery_lane[2:1] == 2'(pair);
 
-  always_ff @(posedge core_clk) begin
-    if (delivery_valid) begin
-      returned_lane  <= delivery_lane;
-      returned_pixel <= delivery_pixel;
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) returned <= 1'b0;
+      else             returned <= mine;
     end
-  end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : deliver
-    assign hist_rdata_valid[lane] = returned && returned_lane == 3'(lane) && hist_port_ready[lane];
-    assign hist_rdata[lane]       = returned_pixel;
+    always_ff @(posedge core_clk) begin
+      if (mine) begin
+        returned_side  <= delivery_lane[0];
+        returned_pixel <= delivery_pixel;
+      end
+    end
+
+    for (genvar side = 0; side < 2; side++) begin : lane
+      assign hist_rdata_valid[2 * pair + side] = returned && returned_side == 1'(side)
+                                                 && hist_port_ready[2 * pair + side];
+      assign hist_rdata[2 * pair + side]       = returned_pixel;
+    end
   end
 
 endmodule
