@@ -53,6 +53,18 @@ elif LAYOUT == "rows":
         (r"gate\.trace\.", span(82, 20, 75)),
         (r"gate\.(packer|ring)\.", span(82, 87, 120)),
     ]
+elif LAYOUT == "strip_low":
+    # Strips one row lower, leaving the top rows to the SRAM wrapper and heads
+    PLAN = []
+    for lane in range(8):
+        prefix = rf"gate\.g_lane\[{lane}\]\.lane\."
+        PLAN.append((prefix + r"(back|stage_queue)\.", strip(46, lane, 6)))
+        PLAN.append((prefix, strip(70, lane, 6)))
+    PLAN += [
+        (r"gate\.bridge\.", span(82, 53, 89)),
+        (r"gate\.trace\.", span(82, 4, 51)),
+        (r"gate\.(packer|ring)\.", span(82, 91, 120)),
+    ]
 else:
     # One vertical strip per lane, the back stage's memories in the upper row
     PLAN = []
