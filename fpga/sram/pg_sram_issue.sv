@@ -80,11 +80,34 @@ module pg_sram_issue
     else if (request_take) staged <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (window) begin
-      load_request <= request;
-      load_lane    <= request_lane;
+  // Enable the staging register from four registered copies of the window,
+  // each for a quarter of its bits. The window's own LUT drove the enables of
+  // all 166 flops and spread them over the SRAM box. A copy holds the window
+  // of the next cycle, from the same flops that the window reads.
+  localparam int GROUPS    = 4;
+  localparam int WORD_BITS = $bits(hist_req_t) + 3;
+
+  logic                 staged_next;
+  logic [GROUPS-1:0]    window_copy;
+  logic [WORD_BITS-1:0] queue_word;
+  logic [WORD_BITS-1:0] staged_word;
+
+  assign staged_next = load ? 1'b0 : (request_take ? 1'b1 : staged);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) window_copy <= '1;
+    else        window_copy <= {GROUPS{!staged_next && !load && !settle && !turnaround_late}};
+  end
+
+  assign queue_word = {request_lane, request};
+
+  for (genvar index = 0; index < WORD_BITS; index++) begin : staging
+    always_ff @(posedge clk) begin
+      if (window_copy[index * GROUPS / WORD_BITS]) staged_word[index] <= queue_word[index];
     end
   end
+
+  assign {load_lane, load_request} = staged_word;
 
 endmodule

@@ -369,6 +369,13 @@ module tb_sram_wrapper
     end
   end
 
+  // Check the staging register's registered window copies against the window
+  // itself in every SRAM cycle, since the copies predict it a cycle ahead
+  always @(posedge sram_clk) begin
+    if (dut.lane_rst_n && dut.issue.window_copy != {4{dut.issue.window}})
+      fail($sformatf("staging window copies %b against window %b", dut.issue.window_copy, dut.issue.window));
+  end
+
   // Count the cycles in which the write shadow holds the marked read at the
   // queue head, and the idle cycles that the controller leaves at a
   // read-write turnaround
