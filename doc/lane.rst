@@ -26,8 +26,8 @@ Pipeline
      - 512 x 108 bits, ``pg_ram_1r1w``, two words of output buffer
    * - schedule store
      - ``pg_lane_schedule``
-     - 512 x 66 bits, ``pg_ram_1r1w``, 32 interferer codes with their head
-       and channel in four banks
+     - 512 entries of 66 bits in a 1,024-word ``pg_ram_1r1w``, 32
+       interferer codes with their head and channel in four banks
    * - front stage
      - ``pg_lane_front``
      - parameters, epoch, expected position, open shot and return
@@ -450,11 +450,16 @@ address. Four slots never allow that case, but without the term synthesis
 cannot rule the collision out and builds a 144-bit write bypass to return
 the old word.
 
-The schedule store's macro gets the same bypass (66 bits), because
-synthesis cannot rule out that its read meets its write either. A synthesis
-of ``pg_lane_schedule`` alone with its read held on such a collision took
-517 LUT4 and 283 flip-flops against 586 and 426. Whether the store's read
-can ever meet its write was not checked, so the store is unchanged.
+The schedule store keeps 512 entries, and a scan can read the oldest of
+them in the cycle in which the broadcast overwrites it. With a 512-word
+macro both ports then share an address, and synthesis built a 66-bit write
+bypass to return the old entry. The macro therefore has 1,024 words and is
+addressed by the whole 10-bit sequence number, so the entry being read and
+the entry being written always differ in some address bit. Its read enable
+also carries the never-true term for a read of the address being written,
+which lets synthesis drop the bypass. Synthesized alone (``LANE=2``), the
+store took 280 LUT4, 283 flip-flops and 4 DP16KD against 378, 426 and 2,
+so each lane takes two EBR more.
 
 Counters
 --------

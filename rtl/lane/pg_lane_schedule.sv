@@ -87,14 +87,19 @@ module pg_lane_schedule
   logic [4:0]   slot;
 
 
-  // write the broadcast
-  pg_ram_1r1w #(.WIDTH($bits(sched_entry_t)), .DEPTH(ENTRIES)) store (
+  // Address the store by the whole sequence number, twice the entries kept,
+  // so a read never meets the write. The oldest of 512 entries shares its
+  // low address bits with the entry that replaces it, and that collision
+  // cost a write bypass of the full entry width. The term in the read enable
+  // is always false, because a read is issued only at a nonzero age, but it
+  // lets synthesis see that the ports never collide.
+  pg_ram_1r1w #(.WIDTH($bits(sched_entry_t)), .DEPTH(2 * ENTRIES)) store (
     .clk(core_clk),
     .wr_en(sched_valid),
-    .wr_addr(write_sequence[8:0]),
+    .wr_addr(write_sequence),
     .wr_data(sched),
-    .rd_en(issue),
-    .rd_addr(issue_sequence[8:0]),
+    .rd_en(issue && !(sched_valid && issue_sequence == write_sequence)),
+    .rd_addr(issue_sequence),
     .rd_data(read_entry)
   );
 
