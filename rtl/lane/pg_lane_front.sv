@@ -78,6 +78,11 @@ module pg_lane_front
   position_t    fill_start;
   position_t    fill_position;
   logic         advance;
+  logic         same_rotation;
+  logic         last_rotation;
+  logic         single_bin_rotation;
+  logic         half_rotation;
+  logic         behind_rotation;
   logic [2:0]   returns_seen;
 
   // hold the open return
@@ -306,6 +311,56 @@ module pg_lane_front
   assign scan_channel = {UPPER, shot_position.channel};
   assign scan_bin     = shot_position.bin;
 
+  // find the positions two bins before the shot, in the same channel
+  logic [23:0] rotation_ahead;
+  logic [1:0]  back_rotations;
+  logic [10:0] back_bins;
+
+  assign rotation_ahead = shot_position.rotation - expected.rotation;
+
+  always_comb begin
+    back_rotations = 2'd0;
+    back_bins      = 11'd0;
+    if (shot_position.bin == 11'd0 && bin_count == 11'd1) begin
+      back_rotations = 2'd2;
+      back_bins      = 11'd2;
+    end else if (shot_position.bin < 11'd2) begin
+      back_rotations = 2'd1;
+      back_bins      = bin_count;
+    end
+  end
+
+  // Count the positions from the expected one to the shot while the two lie
+  // within two rotations, and order them by rotation alone beyond that. This
+  // gives the order of position_less, its half-range rotation step included,
+  // for every bin below bin_count, with one subtraction of rotations.
+  logic        near_rotation;
+  logic [11:0] gap_bins;
+  logic [16:0] gap;
+  logic        gap_full;
+  logic        expected_before;
+  logic        shot_before;
+
+  assign near_rotation = same_rotation || last_rotation || single_bin_rotation;
+
+  always_comb begin
+    gap_bins = 12'd0;
+    if (last_rotation) gap_bins = {1'b0, bin_count};
+    else if (single_bin_rotation) gap_bins = 12'd2;
+    gap = {2'b0, shot_position.bin, shot_position.channel} - {2'b0, expected.bin, expected.channel}
+          + {1'b0, gap_bins, 4'd0};
+
+    if (near_rotation) begin
+      expected_before = !gap[16] && gap != '0;
+      shot_before     = gap[16];
+      gap_full        = !gap[16] && gap > 17'd32;
+    end else begin
+      expected_before = !behind_rotation;
+      shot_before     = behind_rotation || half_rotation;
+      gap_full        = 1'b1;
+    end
+  end
+
   // sequence the tokens
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -324,6 +379,11 @@ module pg_lane_front
       shot_code0       <= '0;
       shot_code1       <= '0;
       fill_start       <= '0;
+      same_rotation    <= 1'b0;
+      last_rotation    <= 1'b0;
+      single_bin_rotation <= 1'b0;
+      half_rotation    <= 1'b0;
+      behind_rotation  <= 1'b0;
       fill_position    <= '0;
       advance          <= 1'b0;
       returns_seen     <= '0;
@@ -375,21 +435,23 @@ module pg_lane_front
           end
         end
 
-        // wait for the watermark, and find where the fill would start
+        // wait for the watermark, and place the shot against the expected position
         FRONT_RELEASE: begin
-          logic [34:0] back_one;
-          logic [34:0] back_two;
-          back_one   = bin_before(shot_position.rotation, shot_position.bin, bin_count);
-          back_two   = bin_before(back_one[34:11], back_one[10:0], bin_count);
-          fill_start <= {back_two, shot_position.channel};
+          same_rotation       <= rotation_ahead == 24'd0;
+          last_rotation       <= rotation_ahead == 24'd1;
+          single_bin_rotation <= rotation_ahead == 24'd2 && bin_count == 11'd1;
+          half_rotation       <= rotation_ahead == 24'h800000;
+          behind_rotation     <= rotation_ahead[23] && rotation_ahead[22:0] != '0;
+          fill_start          <= {shot_position.rotation - 24'(back_rotations),
+                                  11'(shot_position.bin + back_bins - 11'd2), shot_position.channel};
           if (!(watermark - shot_bound >= 32'h8000_0000)) state <= FRONT_PLAN;
         end
 
         // fill at most the 32 positions before the shot, and never go back
         FRONT_PLAN: begin
-          fill_position <= position_less(expected, fill_start) ? fill_start : expected;
-          advance       <= !position_less(shot_position, expected);
-          if (position_less(expected, shot_position)) state <= FRONT_FILL;
+          fill_position <= expected_before && gap_full ? fill_start : expected;
+          advance       <= !shot_before;
+          if (expected_before) state <= FRONT_FILL;
           else state <= FRONT_VISIT;
         end
 
@@ -401,9 +463,11 @@ module pg_lane_front
           end
         end
 
+        // The fill position equals the shot's whenever the expected position
+        // advances, so one position_next serves the fill and this step.
         FRONT_VISIT: begin
           if (emit_ready && slot_free) begin
-            if (advance) expected <= position_next(shot_position, bin_count);
+            if (advance) expected <= position_next(fill_position, bin_count);
             state <= FRONT_SCAN;
           end
         end
