@@ -99,9 +99,9 @@ module pg_lane
   logic              scan_overrun;
   logic [5:0]        scan_neighbors;
   logic [5:0]        scan_others;
-  logic [2:0]        scan_row;
-  logic [3:0][23:0]  scan_row_codes;
-  logic [3:0][6:0]   scan_row_sources;
+  logic [3:0]        scan_row;
+  logic [1:0][23:0]  scan_row_codes;
+  logic [1:0][6:0]   scan_row_sources;
   logic              stage_push;
   stage_entry_t      stage_in;
   logic              stage_full;

@@ -26,9 +26,9 @@ module pg_lane_front
   input  logic              scan_overrun,
   input  logic [5:0]        scan_neighbors,
   input  logic [5:0]        scan_others,
-  output logic [2:0]        scan_row,
-  input  logic [3:0][23:0]  scan_row_codes,
-  input  logic [3:0][6:0]   scan_row_sources,
+  output logic [3:0]        scan_row,
+  input  logic [1:0][23:0]  scan_row_codes,
+  input  logic [1:0][6:0]   scan_row_sources,
 
   output logic              stage_push,
   output stage_entry_t      stage_entry,
@@ -95,7 +95,7 @@ module pg_lane_front
   bound_t       low1;
   bound_t       high1;
   logic         first_row;
-  logic [3:0]   row;
+  logic [4:0]   row;
   logic         other_seen;
 
   // decode the head token
@@ -119,13 +119,13 @@ module pg_lane_front
     return wide >= low && wide <= high;
   endfunction
 
-  logic [4:0]   next_row_raw;
-  logic [3:0]   next_row;
-  logic [3:0]   neighbor_rows;
-  logic [3:0]   other_first;
+  logic [5:0]   next_row_raw;
+  logic [4:0]   next_row;
+  logic [4:0]   neighbor_rows;
+  logic [4:0]   other_first;
   logic         row_valid;
   logic         own_match;
-  logic [3:0]   code_hit;
+  logic [1:0]   code_hit;
   logic         neighbor_hit;
   logic         other_hit;
   logic         neighbors_done;
@@ -139,8 +139,8 @@ module pg_lane_front
 
   // hold the compared row for the next cycle
   logic         compared;
-  logic [3:0]   compared_hit;
-  logic [2:0]   compared_row;
+  logic [1:0]   compared_hit;
+  logic [3:0]   compared_row;
   logic         compared_first;
   logic         compared_own;
   logic         compared_last;
@@ -149,14 +149,14 @@ module pg_lane_front
   logic [6:0]   other_source;
   logic [6:0]   explain;
 
-  assign neighbor_rows = 4'((scan_neighbors + 6'd3) >> 2);
-  assign other_first   = scan_others == '0 ? 4'd8 : 4'((6'd32 - scan_others) >> 2);
-  assign row_valid     = !row[3];
-  assign scan_row      = row[2:0];
+  assign neighbor_rows = 5'((scan_neighbors + 6'd1) >> 1);
+  assign other_first   = scan_others == '0 ? 5'd16 : 5'((6'd32 - scan_others) >> 1);
+  assign row_valid     = !row[4];
+  assign scan_row      = row[3:0];
   assign own_match     = in_bounds(shot_code0, low0, high0) && in_bounds(shot_code1, low1, high1);
 
-  // compare four interferers of a row
-  for (genvar bank = 0; bank < 4; bank++) begin : compares
+  // compare two interferers of a row
+  for (genvar bank = 0; bank < 2; bank++) begin : compares
     logic [23:0] code;
 
     assign code           = scan_row_codes[bank];
@@ -170,30 +170,30 @@ module pg_lane_front
   always_comb begin
     row_neighbor = '0;
     row_other    = '0;
-    for (int bank = 3; bank >= 0; bank--) begin
+    for (int bank = 1; bank >= 0; bank--) begin
       logic [5:0] slot;
-      slot = {1'b0, row[2:0], 2'(bank)};
+      slot = {1'b0, row[3:0], 1'(bank)};
       if (code_hit[bank] && slot < scan_neighbors) row_neighbor = scan_row_sources[bank];
       if (code_hit[bank] && slot >= 6'd32 - scan_others) row_other = scan_row_sources[bank];
     end
   end
 
   // visit neighbor rows first, then the rows holding other heads' entries
-  assign next_row_raw = {1'b0, row} + 5'd1;
-  assign next_row     = next_row_raw >= 5'({1'b0, neighbor_rows}) && next_row_raw < 5'({1'b0, other_first})
-                        ? other_first : next_row_raw[3:0];
+  assign next_row_raw = {1'b0, row} + 6'd1;
+  assign next_row     = next_row_raw >= {1'b0, neighbor_rows} && next_row_raw < {1'b0, other_first}
+                        ? other_first : next_row_raw[4:0];
 
   // decide on the row compared in the previous cycle
   always_comb begin
     neighbor_hit = 1'b0;
     other_hit    = 1'b0;
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < 2; bank++) begin
       logic [5:0] slot;
-      slot = {1'b0, compared_row, 2'(bank)};
+      slot = {1'b0, compared_row, 1'(bank)};
       if (compared_hit[bank] && slot < scan_neighbors) neighbor_hit = 1'b1;
       if (compared_hit[bank] && slot >= 6'd32 - scan_others) other_hit = 1'b1;
     end
-    neighbors_done = {1'b0, compared_row, 2'b00} + 6'd4 >= scan_neighbors;
+    neighbors_done = {1'b0, compared_row, 1'b0} + 6'd2 >= scan_neighbors;
 
     decided = compared;
     cause   = CAUSE_PASS;
@@ -497,7 +497,7 @@ module pg_lane_front
               first_row        <= 1'b1;
               other_seen       <= 1'b0;
               compared         <= 1'b0;
-              row              <= scan_neighbors != '0 ? 4'd0 : other_first;
+              row              <= scan_neighbors != '0 ? 5'd0 : other_first;
               state            <= FRONT_MATCH;
             end else if (emit_ready) begin
               state <= FRONT_IDLE;
@@ -510,10 +510,10 @@ module pg_lane_front
           if (match_advance) begin
             compared       <= 1'b1;
             compared_hit   <= code_hit;
-            compared_row   <= row_valid ? row[2:0] : 3'd7;
+            compared_row   <= row_valid ? row[3:0] : 4'd15;
             compared_first <= first_row;
             compared_own   <= own_match;
-            compared_last  <= !row_valid || next_row[3];
+            compared_last  <= !row_valid || next_row[4];
             compared_neighbor <= row_neighbor;
             compared_other <= row_other;
             first_row      <= 1'b0;

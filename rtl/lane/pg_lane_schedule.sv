@@ -24,9 +24,9 @@ module pg_lane_schedule
   output logic [5:0]        neighbors,
   output logic [5:0]        others,
 
-  input  logic [2:0]        row,
-  output logic [3:0][23:0]  row_codes,
-  output logic [3:0][6:0]   row_sources
+  input  logic [3:0]        row,
+  output logic [1:0][23:0]  row_codes,
+  output logic [1:0][6:0]   row_sources
 );
 
   localparam logic [1:0] HEAD    = 2'(LANE / 2);
@@ -275,14 +275,14 @@ module pg_lane_schedule
     end
   end
 
-  // hold the interferer codes and their head and channel in four banks for
-  // four compares a cycle
-  for (genvar bank = 0; bank < 4; bank++) begin : banks
-    logic [30:0] codes [8];
+  // hold the interferer codes and their head and channel in two banks for
+  // two compares a cycle
+  for (genvar bank = 0; bank < 2; bank++) begin : banks
+    logic [30:0] codes [16];
 
     always_ff @(posedge core_clk) begin
-      if (take_entry && !hit_overflow && slot[1:0] == 2'(bank)) begin
-        codes[slot[4:2]] <= {stage2_entry.head, stage2_entry.channel, stage2_entry.code0, stage2_entry.code1};
+      if (take_entry && !hit_overflow && slot[0] == 1'(bank)) begin
+        codes[slot[4:1]] <= {stage2_entry.head, stage2_entry.channel, stage2_entry.code0, stage2_entry.code1};
       end
     end
 
