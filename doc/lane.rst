@@ -23,11 +23,12 @@ Pipeline
      - Storage
    * - input queue
      - ``pg_lane_queue``
-     - 512 x 108 bits, ``pg_ram_1r1w``, two words of output buffer
+     - 512 x 108 bits, ``pg_ram_1r1w``, three words of output buffer in a
+       four-word LUT RAM
    * - schedule store
      - ``pg_lane_schedule``
      - 512 entries of 66 bits in a 1,024-word ``pg_ram_1r1w``, 32
-       interferer codes with their head and channel in four banks
+       interferer codes with their head and channel in two banks
    * - front stage
      - ``pg_lane_front``
      - parameters, epoch, expected position, open shot and return
@@ -196,7 +197,7 @@ model's.
 
 Each RETURN whose channel and bin are those of the open SHOT is matched,
 up to the SHOT's return count. The own code is checked in the first cycle.
-One row of four interferers is compared each cycle, neighbor rows first,
+One row of two interferers is compared each cycle, neighbor rows first,
 and the decision on a row is taken in the cycle after its compare, while the
 next row is compared. The cause is code mismatch, window overflow, neighbor
 and other head in that order of priority, or pass. When a shot has fewer
@@ -291,15 +292,22 @@ tokens) in 640 cycles and then nothing for the other half.
 
 The front stage needs about ``n + 9`` cycles for a scan that reads ``n``
 entries, and ``2 + r`` cycles for a return whose decision needs ``r`` rows.
-At the specification's rates the store receives one entry per 21.7 cycles,
-so a default window of 201 cycles holds about 9 entries and a shot with four
-returns takes about 3 + 1 + 18 + 4 x 5 = 42 cycles. When every head sends
-four-return shots at the link rate the store receives one entry per 10
-cycles, the window holds about 21 entries and a shot takes about 62 cycles.
-The back stage takes 32 cycles for a shot with four passing returns and 5
-for a filled visit. Both stay below the 86.8 cycles of the lane load, and in
-a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
-(44 tokens) over 16 shots, which it recovers in the other half of the bin.
+A row holds two interferers, so a return takes one row for the two
+neighbors and one row for every two other heads' interferers. At the
+specification's rates the store receives one entry per 21.7 cycles, so a
+default window of 201 cycles holds about 9 entries (2 neighbors and 7 shots
+of other heads, 5 rows) and a shot with four returns takes about
+3 + 1 + 18 + 4 x 7 = 50 cycles. When every head sends four-return shots at
+the link rate the store receives one entry per 10 cycles, the window holds
+about 21 entries (2 neighbors and 16 shots of other heads, 9 rows) and a shot
+takes about 3 + 1 + 30 + 4 x 11 = 78 cycles. The back stage takes 32 cycles
+for a shot with four passing returns and 5 for a filled visit. Both stay
+below the 86.8 cycles of the lane load. In a burst a lane receives a shot
+every 40 cycles, so the front stage falls behind by about 38 cycles a shot,
+610 cycles (76 tokens) over 16 shots, which it recovers in the other half of
+the bin (750 cycles). Four compares a row would take 62 cycles a shot at the
+link rate, but they cost about 300 logic cell positions more in the front
+stage and the interferer banks of every lane.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +318,7 @@ a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
    * - input queue
      - 512
      - release wait W_after / 8 (13 tokens, 64 at W_after = 511) plus the
-       burst backlog of about 44 tokens. The size is one EBR depth and
+       burst backlog of about 76 tokens. The size is one EBR depth and
        covers a back-stage stall of 512 x 17.4 = 8,900 cycles at the lane
        load
    * - schedule store

@@ -91,9 +91,7 @@ module pg_lane_front
   logic [7:0]   return_intensity;
   logic [31:0]  return_stamp;
   bound_t       low0;
-  bound_t       high0;
   bound_t       low1;
-  bound_t       high1;
   logic         first_row;
   logic [4:0]   row;
   logic         other_seen;
@@ -112,11 +110,12 @@ module pg_lane_front
   assign return_matches = head.kind == TOK_RETURN && word[90:87] == shot_position.channel
                           && word[86:76] == shot_position.bin;
 
-  // match one code
-  function automatic logic in_bounds(input logic [11:0] value, input bound_t low, input bound_t high);
-    bound_t wide;
-    wide = bound_t'({2'b0, value});
-    return wide >= low && wide <= high;
+  // Match one code as an offset from the low bound, which is in bounds up to
+  // twice the tolerance. The offset fits 14 bits for every code and bound.
+  function automatic logic in_bounds(input logic [11:0] value, input bound_t low, input logic [7:0] tolerance);
+    bound_t offset;
+    offset = bound_t'({2'b0, value}) - low;
+    return !offset[13] && offset[12:0] <= {4'b0, tolerance, 1'b0};
   endfunction
 
   logic [5:0]   next_row_raw;
@@ -153,14 +152,15 @@ module pg_lane_front
   assign other_first   = scan_others == '0 ? 5'd16 : 5'((6'd32 - scan_others) >> 1);
   assign row_valid     = !row[4];
   assign scan_row      = row[3:0];
-  assign own_match     = in_bounds(shot_code0, low0, high0) && in_bounds(shot_code1, low1, high1);
+  assign own_match     = in_bounds(shot_code0, low0, code_tolerance) && in_bounds(shot_code1, low1, code_tolerance);
 
   // compare two interferers of a row
   for (genvar bank = 0; bank < 2; bank++) begin : compares
     logic [23:0] code;
 
     assign code           = scan_row_codes[bank];
-    assign code_hit[bank] = row_valid && in_bounds(code[23:12], low0, high0) && in_bounds(code[11:0], low1, high1);
+    assign code_hit[bank] = row_valid && in_bounds(code[23:12], low0, code_tolerance)
+                            && in_bounds(code[11:0], low1, code_tolerance);
   end
 
   // find the first neighbor and the first other head's shot that explain the return
@@ -392,9 +392,7 @@ module pg_lane_front
       return_intensity <= '0;
       return_stamp     <= '0;
       low0             <= '0;
-      high0            <= '0;
       low1             <= '0;
-      high1            <= '0;
       first_row        <= 1'b0;
       row              <= '0;
       compared         <= 1'b0;
@@ -491,9 +489,7 @@ module pg_lane_front
               return_intensity <= word_intensity(word);
               return_stamp     <= head.stamp;
               low0             <= bound_t'({2'b0, word_interval0(word)}) - bound_t'({6'b0, code_tolerance});
-              high0            <= bound_t'({2'b0, word_interval0(word)}) + bound_t'({6'b0, code_tolerance});
               low1             <= bound_t'({2'b0, word_interval1(word)}) - bound_t'({6'b0, code_tolerance});
-              high1            <= bound_t'({2'b0, word_interval1(word)}) + bound_t'({6'b0, code_tolerance});
               first_row        <= 1'b1;
               other_seen       <= 1'b0;
               compared         <= 1'b0;

@@ -28,13 +28,15 @@ module pg_lane_queue #(
   logic [1:0]            buffered;
   logic [1:0]            head_slot;
   logic [1:0]            land_slot;
-  logic [WIDTH-1:0]      slot [3];
+  logic [WIDTH-1:0]      slot [4];
   logic                  take;
   logic                  store;
 
   // Keep three words after the RAM in a ring. The RAM read and the slot
   // loads then depend on registered counts alone, not on this cycle's pop,
   // because the pop comes from logic that can sit across the lane's spread.
+  // The ring is a small memory with one write and one read port, a fourth
+  // word unused, so that it maps to LUT RAM instead of a three-way mux.
   assign stored      = write_pointer - read_pointer;
   assign full        = stored[DEPTH_LOG2];
   assign store       = push && !full;
@@ -81,8 +83,7 @@ module pg_lane_queue #(
   end
 
   always_ff @(posedge core_clk) begin
-    for (int index = 0; index < 3; index++)
-      if (landing && land_slot == 2'(index)) slot[index] <= read_data;
+    if (landing) slot[land_slot] <= read_data;
   end
 
 endmodule
