@@ -187,7 +187,8 @@ module pg_lane_schedule
       stage2_valid <= stage1_valid;
       if (issue) begin
         stage1_sequence <= issue_sequence;
-        issue_sequence  <= state == SCAN_BACKWARD ? issue_sequence - 10'd1 : issue_sequence + 10'd1;
+        // add one, or all ones backward, in a single adder
+        issue_sequence  <= issue_sequence + {{9{state == SCAN_BACKWARD}}, 1'b1};
       end
       stage2_sequence <= stage1_sequence;
       if (issue_on && !issue_in_store) begin
