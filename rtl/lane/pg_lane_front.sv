@@ -125,9 +125,6 @@ module pg_lane_front
   logic         row_valid;
   logic         own_match;
   logic [1:0]   code_hit;
-  logic         neighbor_hit;
-  logic         other_hit;
-  logic         neighbors_done;
   logic         decided;
   logic         match_advance;
   cause_e       cause;
@@ -138,8 +135,9 @@ module pg_lane_front
 
   // hold the compared row for the next cycle
   logic         compared;
-  logic [1:0]   compared_hit;
-  logic [3:0]   compared_row;
+  logic         compared_neighbor_hit;
+  logic         compared_other_hit;
+  logic         compared_neighbors_done;
   logic         compared_first;
   logic         compared_own;
   logic         compared_last;
@@ -164,6 +162,8 @@ module pg_lane_front
   end
 
   // find the first neighbor and the first other head's shot that explain the return
+  logic [1:0] neighbor_hits;
+  logic [1:0] other_hits;
   logic [6:0] row_neighbor;
   logic [6:0] row_other;
 
@@ -172,9 +172,11 @@ module pg_lane_front
     row_other    = '0;
     for (int bank = 1; bank >= 0; bank--) begin
       logic [5:0] slot;
-      slot = {1'b0, row[3:0], 1'(bank)};
-      if (code_hit[bank] && slot < scan_neighbors) row_neighbor = scan_row_sources[bank];
-      if (code_hit[bank] && slot >= 6'd32 - scan_others) row_other = scan_row_sources[bank];
+      slot                = {1'b0, row[3:0], 1'(bank)};
+      neighbor_hits[bank] = code_hit[bank] && slot < scan_neighbors;
+      other_hits[bank]    = code_hit[bank] && slot >= 6'd32 - scan_others;
+      if (neighbor_hits[bank]) row_neighbor = scan_row_sources[bank];
+      if (other_hits[bank]) row_other = scan_row_sources[bank];
     end
   end
 
@@ -185,22 +187,12 @@ module pg_lane_front
 
   // decide on the row compared in the previous cycle
   always_comb begin
-    neighbor_hit = 1'b0;
-    other_hit    = 1'b0;
-    for (int bank = 0; bank < 2; bank++) begin
-      logic [5:0] slot;
-      slot = {1'b0, compared_row, 1'(bank)};
-      if (compared_hit[bank] && slot < scan_neighbors) neighbor_hit = 1'b1;
-      if (compared_hit[bank] && slot >= 6'd32 - scan_others) other_hit = 1'b1;
-    end
-    neighbors_done = {1'b0, compared_row, 1'b0} + 6'd2 >= scan_neighbors;
-
     decided = compared;
     cause   = CAUSE_PASS;
     if (compared_first && !compared_own) cause = CAUSE_MISMATCH;
     else if (scan_overflow) cause = CAUSE_OVERFLOW;
-    else if (neighbor_hit) cause = CAUSE_NEIGHBOR;
-    else if ((other_hit || other_seen) && neighbors_done) cause = CAUSE_OTHER;
+    else if (compared_neighbor_hit) cause = CAUSE_NEIGHBOR;
+    else if ((compared_other_hit || other_seen) && compared_neighbors_done) cause = CAUSE_OTHER;
     else if (!compared_last) decided = 1'b0;
 
     explain = '0;
@@ -209,6 +201,14 @@ module pg_lane_front
   end
 
   assign match_advance = !decided || emit_ready;
+
+  // look up the first pixel of each lane channel
+  logic [15:0][17:0] channel_pixel;
+
+  always_comb begin
+    for (int channel = 0; channel < 16; channel++)
+      channel_pixel[channel] = pixel_index(HEAD, {UPPER, 4'(channel)}, 11'd0);
+  end
 
   // build stage entries, registered into the stage queue
   stage_visit_t    visit;
@@ -245,7 +245,7 @@ module pg_lane_front
     emit     = 1'b0;
     emit_data      = {STAGE_RESULT, result};
     allocate       = 1'b0;
-    allocate_pixel = pixel_index(HEAD, {UPPER, visit.position.channel}, visit.position.bin);
+    allocate_pixel = channel_pixel[visit.position.channel] + 18'(visit.position.bin);
     scan_start     = 1'b0;
     case (state)
       FRONT_IDLE: begin
@@ -396,8 +396,9 @@ module pg_lane_front
       first_row        <= 1'b0;
       row              <= '0;
       compared         <= 1'b0;
-      compared_hit     <= '0;
-      compared_row     <= '0;
+      compared_neighbor_hit   <= 1'b0;
+      compared_other_hit      <= 1'b0;
+      compared_neighbors_done <= 1'b0;
       compared_first   <= 1'b0;
       compared_own     <= 1'b0;
       compared_last    <= 1'b0;
@@ -505,8 +506,9 @@ module pg_lane_front
         FRONT_MATCH: begin
           if (match_advance) begin
             compared       <= 1'b1;
-            compared_hit   <= code_hit;
-            compared_row   <= row_valid ? row[3:0] : 4'd15;
+            compared_neighbor_hit   <= |neighbor_hits;
+            compared_other_hit      <= |other_hits;
+            compared_neighbors_done <= !row_valid || {1'b0, row[3:0], 1'b0} + 6'd2 >= scan_neighbors;
             compared_first <= first_row;
             compared_own   <= own_match;
             compared_last  <= !row_valid || next_row[4];
@@ -514,8 +516,8 @@ module pg_lane_front
             compared_other <= row_other;
             first_row      <= 1'b0;
             row            <= next_row;
-            if (compared) other_seen <= other_seen || other_hit;
-            if (compared && other_hit && !other_seen) other_source <= compared_other;
+            if (compared) other_seen <= other_seen || compared_other_hit;
+            if (compared && compared_other_hit && !other_seen) other_source <= compared_other;
             if (decided) begin
               returns_seen <= returns_seen + 3'd1;
               state        <= FRONT_RETURNS;
