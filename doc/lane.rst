@@ -367,15 +367,15 @@ bin stamped as a link-rate burst.
      - Result
    * - ``rates-lane``, generator timing
      - 9 tokens
-     - 199 cycles
+     - 201 cycles
      - points, writes and counters equal the model's
    * - ``rates-lane``, half-bin bursts
-     - 36 tokens
-     - 381 cycles (7.6 us)
+     - 41 tokens
+     - 493 cycles (9.9 us)
      - points, writes and counters equal the model's
    * - ``unit-lane``, the 18 short runs without a held lane
-     - 59 tokens
-     - 850 cycles
+     - 60 tokens
+     - 959 cycles
      - equal the model's, except where a run takes a history port down
    * - ``unit-lane``, slow rejoin (run 17)
      - 40 tokens
@@ -387,9 +387,9 @@ point leaves, and includes the release wait of W_after. The short runs reach
 the larger figures under their random back-pressure (a point port ready in
 30% of cycles) and a watermark lag of up to 200 cycles. The slow rejoin run
 holds one lane's history requests for 4,292 cycles, which sets its latency.
-Every figure in the table is from commit 4f19db4. At commit 52625ba, with
-the stage queue and the history slots still in LUT RAM, the four rows read
-10, 37, 60 and 41 tokens and 199, 380, 849 and 4,428 cycles.
+Every figure in the table is from commit b76c330, with two interferer
+compares a row. At commit 4f19db4, with four compares a row, the four rows
+read 9, 36, 59 and 40 tokens and 199, 381, 850 and 4,428 cycles.
 
 Timing and size
 ---------------
@@ -465,9 +465,55 @@ bypass to return the old entry. The macro therefore has 1,024 words and is
 addressed by the whole 10-bit sequence number, so the entry being read and
 the entry being written always differ in some address bit. Its read enable
 also carries the never-true term for a read of the address being written,
-which lets synthesis drop the bypass. Synthesized alone (``LANE=2``), the
-store took 280 LUT4, 283 flip-flops and 4 DP16KD against 378, 426 and 2,
-so each lane takes two EBR more.
+which lets synthesis drop the bypass. That saved 98 LUT4 and 143
+flip-flops in ``pg_lane_schedule`` alone, and each lane takes two EBR more.
+
+Synthesized the way the image is (``read_slang``, comparisons mapped to
+LUTs, ``synth_ecp5 -nowidelut``), lane 2 takes 3,248 LUT4, 392 CCU2C,
+105 DPR16X4, 2,385 flip-flops and 12 DP16KD. Counted as
+LUT4 + 2 x CCU2C + 6 x DPR16X4, that is 4,662 logic cell positions. The
+front of the lane, each module synthesized alone in the same way, takes the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - DP16KD
+     - Positions
+   * - ``pg_lane_front``
+     - 673
+     - 182
+     - 0
+     - 0
+     - 1,037
+   * - ``pg_lane_schedule``
+     - 260
+     - 101
+     - 16
+     - 4
+     - 558
+   * - ``pg_lane_queue`` (108 bits)
+     - 28
+     - 20
+     - 27
+     - 3
+     - 230
+   * - ``pg_lane_fifo`` (70 bits)
+     - 8
+     - 9
+     - 0
+     - 2
+     - 26
+   * - ``pg_counter_bank`` (14 counters)
+     - 177
+     - 16
+     - 16
+     - 0
+     - 305
 
 Counters
 --------
