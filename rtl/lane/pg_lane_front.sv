@@ -311,7 +311,7 @@ module pg_lane_front
   assign scan_channel = {UPPER, shot_position.channel};
   assign scan_bin     = shot_position.bin;
 
-  // find the positions two bins before the shot, in the same channel
+  // find the position two bins before the shot, in its channel
   logic [23:0] rotation_ahead;
   logic [1:0]  back_rotations;
   logic [10:0] back_bins;
