@@ -467,6 +467,8 @@ the entry being written always differ in some address bit. Its read enable
 also carries the never-true term for a read of the address being written,
 which lets synthesis drop the bypass. That saved 98 LUT4 and 143
 flip-flops in ``pg_lane_schedule`` alone, and each lane takes two EBR more.
+Note that the ASIC form asks for the same 1,024-word macro, twice the words
+that the store keeps.
 
 Synthesized the way the image is (``read_slang``, comparisons mapped to
 LUTs, ``synth_ecp5 -nowidelut``), lane 2 takes 3,248 LUT4, 392 CCU2C,
