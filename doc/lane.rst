@@ -23,11 +23,12 @@ Pipeline
      - Storage
    * - input queue
      - ``pg_lane_queue``
-     - 512 x 108 bits, ``pg_ram_1r1w``, two words of output buffer
+     - 512 x 108 bits, ``pg_ram_1r1w``, three words of output buffer in a
+       four-word LUT RAM
    * - schedule store
      - ``pg_lane_schedule``
-     - 512 x 66 bits, ``pg_ram_1r1w``, 32 interferer codes with their head
-       and channel in four banks
+     - 512 entries of 66 bits in a 1,024-word ``pg_ram_1r1w``, 32
+       interferer codes with their head and channel in two banks
    * - front stage
      - ``pg_lane_front``
      - parameters, epoch, expected position, open shot and return
@@ -196,7 +197,7 @@ model's.
 
 Each RETURN whose channel and bin are those of the open SHOT is matched,
 up to the SHOT's return count. The own code is checked in the first cycle.
-One row of four interferers is compared each cycle, neighbor rows first,
+One row of two interferers is compared each cycle, neighbor rows first,
 and the decision on a row is taken in the cycle after its compare, while the
 next row is compared. The cause is code mismatch, window overflow, neighbor
 and other head in that order of priority, or pass. When a shot has fewer
@@ -291,15 +292,22 @@ tokens) in 640 cycles and then nothing for the other half.
 
 The front stage needs about ``n + 9`` cycles for a scan that reads ``n``
 entries, and ``2 + r`` cycles for a return whose decision needs ``r`` rows.
-At the specification's rates the store receives one entry per 21.7 cycles,
-so a default window of 201 cycles holds about 9 entries and a shot with four
-returns takes about 3 + 1 + 18 + 4 x 5 = 42 cycles. When every head sends
-four-return shots at the link rate the store receives one entry per 10
-cycles, the window holds about 21 entries and a shot takes about 62 cycles.
-The back stage takes 32 cycles for a shot with four passing returns and 5
-for a filled visit. Both stay below the 86.8 cycles of the lane load, and in
-a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
-(44 tokens) over 16 shots, which it recovers in the other half of the bin.
+A row holds two interferers, so a return takes one row for the two
+neighbors and one row for every two other heads' interferers. At the
+specification's rates the store receives one entry per 21.7 cycles, so a
+default window of 201 cycles holds about 9 entries (2 neighbors and 7 shots
+of other heads, 5 rows) and a shot with four returns takes about
+3 + 1 + 18 + 4 x 7 = 50 cycles. When every head sends four-return shots at
+the link rate the store receives one entry per 10 cycles, the window holds
+about 21 entries (2 neighbors and 16 shots of other heads, 9 rows) and a shot
+takes about 3 + 1 + 30 + 4 x 11 = 78 cycles. The back stage takes 32 cycles
+for a shot with four passing returns and 5 for a filled visit. Both stay
+below the 86.8 cycles of the lane load. In a burst a lane receives a shot
+every 40 cycles, so the front stage falls behind by about 38 cycles a shot,
+610 cycles (76 tokens) over 16 shots, which it recovers in the other half of
+the bin (750 cycles). Four compares a row would take 62 cycles a shot at the
+link rate, but they cost about 300 logic cell positions more in the front
+stage and the interferer banks of every lane.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +318,7 @@ a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
    * - input queue
      - 512
      - release wait W_after / 8 (13 tokens, 64 at W_after = 511) plus the
-       burst backlog of about 44 tokens. The size is one EBR depth and
+       burst backlog of about 76 tokens. The size is one EBR depth and
        covers a back-stage stall of 512 x 17.4 = 8,900 cycles at the lane
        load
    * - schedule store
@@ -359,15 +367,15 @@ bin stamped as a link-rate burst.
      - Result
    * - ``rates-lane``, generator timing
      - 9 tokens
-     - 199 cycles
+     - 201 cycles
      - points, writes and counters equal the model's
    * - ``rates-lane``, half-bin bursts
-     - 36 tokens
-     - 381 cycles (7.6 us)
+     - 41 tokens
+     - 493 cycles (9.9 us)
      - points, writes and counters equal the model's
    * - ``unit-lane``, the 18 short runs without a held lane
-     - 59 tokens
-     - 850 cycles
+     - 60 tokens
+     - 959 cycles
      - equal the model's, except where a run takes a history port down
    * - ``unit-lane``, slow rejoin (run 17)
      - 40 tokens
@@ -379,9 +387,9 @@ point leaves, and includes the release wait of W_after. The short runs reach
 the larger figures under their random back-pressure (a point port ready in
 30% of cycles) and a watermark lag of up to 200 cycles. The slow rejoin run
 holds one lane's history requests for 4,292 cycles, which sets its latency.
-Every figure in the table is from commit 4f19db4. At commit 52625ba, with
-the stage queue and the history slots still in LUT RAM, the four rows read
-10, 37, 60 and 41 tokens and 199, 380, 849 and 4,428 cycles.
+Every figure in the table is from commit b76c330, with two interferer
+compares a row. At commit 4f19db4, with four compares a row, the four rows
+read 9, 36, 59 and 40 tokens and 199, 381, 850 and 4,428 cycles.
 
 Timing and size
 ---------------
@@ -450,11 +458,64 @@ address. Four slots never allow that case, but without the term synthesis
 cannot rule the collision out and builds a 144-bit write bypass to return
 the old word.
 
-The schedule store's macro gets the same bypass (66 bits), because
-synthesis cannot rule out that its read meets its write either. A synthesis
-of ``pg_lane_schedule`` alone with its read held on such a collision took
-517 LUT4 and 283 flip-flops against 586 and 426. Whether the store's read
-can ever meet its write was not checked, so the store is unchanged.
+The schedule store keeps 512 entries, and a scan can read the oldest of
+them in the cycle in which the broadcast overwrites it. With a 512-word
+macro both ports then share an address, and synthesis built a 66-bit write
+bypass to return the old entry. The macro therefore has 1,024 words and is
+addressed by the whole 10-bit sequence number, so the entry being read and
+the entry being written always differ in some address bit. Its read enable
+also carries the never-true term for a read of the address being written,
+which lets synthesis drop the bypass. That saved 98 LUT4 and 143
+flip-flops in ``pg_lane_schedule`` alone, and each lane takes two EBR more.
+Note that the ASIC form asks for the same 1,024-word macro, twice the words
+that the store keeps.
+
+Synthesized the way the image is (``read_slang``, comparisons mapped to
+LUTs, ``synth_ecp5 -nowidelut``), lane 2 takes 3,248 LUT4, 392 CCU2C,
+105 DPR16X4, 2,385 flip-flops and 12 DP16KD. Counted as
+LUT4 + 2 x CCU2C + 6 x DPR16X4, that is 4,662 logic cell positions. The
+front of the lane, each module synthesized alone in the same way, takes the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - DP16KD
+     - Positions
+   * - ``pg_lane_front``
+     - 673
+     - 182
+     - 0
+     - 0
+     - 1,037
+   * - ``pg_lane_schedule``
+     - 260
+     - 101
+     - 16
+     - 4
+     - 558
+   * - ``pg_lane_queue`` (108 bits)
+     - 28
+     - 20
+     - 27
+     - 3
+     - 230
+   * - ``pg_lane_fifo`` (70 bits)
+     - 8
+     - 9
+     - 0
+     - 2
+     - 26
+   * - ``pg_counter_bank`` (14 counters)
+     - 177
+     - 16
+     - 16
+     - 0
+     - 305
 
 Counters
 --------

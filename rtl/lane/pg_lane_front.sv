@@ -26,9 +26,9 @@ module pg_lane_front
   input  logic              scan_overrun,
   input  logic [5:0]        scan_neighbors,
   input  logic [5:0]        scan_others,
-  output logic [2:0]        scan_row,
-  input  logic [3:0][23:0]  scan_row_codes,
-  input  logic [3:0][6:0]   scan_row_sources,
+  output logic [3:0]        scan_row,
+  input  logic [1:0][23:0]  scan_row_codes,
+  input  logic [1:0][6:0]   scan_row_sources,
 
   output logic              stage_push,
   output stage_entry_t      stage_entry,
@@ -78,6 +78,11 @@ module pg_lane_front
   position_t    fill_start;
   position_t    fill_position;
   logic         advance;
+  logic         same_rotation;
+  logic         last_rotation;
+  logic         single_bin_rotation;
+  logic         half_rotation;
+  logic         behind_rotation;
   logic [2:0]   returns_seen;
 
   // hold the open return
@@ -86,11 +91,9 @@ module pg_lane_front
   logic [7:0]   return_intensity;
   logic [31:0]  return_stamp;
   bound_t       low0;
-  bound_t       high0;
   bound_t       low1;
-  bound_t       high1;
   logic         first_row;
-  logic [3:0]   row;
+  logic [4:0]   row;
   logic         other_seen;
 
   // decode the head token
@@ -107,23 +110,21 @@ module pg_lane_front
   assign return_matches = head.kind == TOK_RETURN && word[90:87] == shot_position.channel
                           && word[86:76] == shot_position.bin;
 
-  // match one code
-  function automatic logic in_bounds(input logic [11:0] value, input bound_t low, input bound_t high);
-    bound_t wide;
-    wide = bound_t'({2'b0, value});
-    return wide >= low && wide <= high;
+  // Match one code as an offset from the low bound, which is in bounds up to
+  // twice the tolerance. The offset fits 14 bits for every code and bound.
+  function automatic logic in_bounds(input logic [11:0] value, input bound_t low, input logic [7:0] tolerance);
+    bound_t offset;
+    offset = bound_t'({2'b0, value}) - low;
+    return !offset[13] && offset[12:0] <= {4'b0, tolerance, 1'b0};
   endfunction
 
-  logic [4:0]   next_row_raw;
-  logic [3:0]   next_row;
-  logic [3:0]   neighbor_rows;
-  logic [3:0]   other_first;
+  logic [5:0]   next_row_raw;
+  logic [4:0]   next_row;
+  logic [4:0]   neighbor_rows;
+  logic [4:0]   other_first;
   logic         row_valid;
   logic         own_match;
-  logic [3:0]   code_hit;
-  logic         neighbor_hit;
-  logic         other_hit;
-  logic         neighbors_done;
+  logic [1:0]   code_hit;
   logic         decided;
   logic         match_advance;
   cause_e       cause;
@@ -134,8 +135,9 @@ module pg_lane_front
 
   // hold the compared row for the next cycle
   logic         compared;
-  logic [3:0]   compared_hit;
-  logic [2:0]   compared_row;
+  logic         compared_neighbor_hit;
+  logic         compared_other_hit;
+  logic         compared_neighbors_done;
   logic         compared_first;
   logic         compared_own;
   logic         compared_last;
@@ -144,58 +146,53 @@ module pg_lane_front
   logic [6:0]   other_source;
   logic [6:0]   explain;
 
-  assign neighbor_rows = 4'((scan_neighbors + 6'd3) >> 2);
-  assign other_first   = scan_others == '0 ? 4'd8 : 4'((6'd32 - scan_others) >> 2);
-  assign row_valid     = !row[3];
-  assign scan_row      = row[2:0];
-  assign own_match     = in_bounds(shot_code0, low0, high0) && in_bounds(shot_code1, low1, high1);
+  assign neighbor_rows = 5'((scan_neighbors + 6'd1) >> 1);
+  assign other_first   = scan_others == '0 ? 5'd16 : 5'((6'd32 - scan_others) >> 1);
+  assign row_valid     = !row[4];
+  assign scan_row      = row[3:0];
+  assign own_match     = in_bounds(shot_code0, low0, code_tolerance) && in_bounds(shot_code1, low1, code_tolerance);
 
-  // compare four interferers of a row
-  for (genvar bank = 0; bank < 4; bank++) begin : compares
+  // compare two interferers of a row
+  for (genvar bank = 0; bank < 2; bank++) begin : compares
     logic [23:0] code;
 
     assign code           = scan_row_codes[bank];
-    assign code_hit[bank] = row_valid && in_bounds(code[23:12], low0, high0) && in_bounds(code[11:0], low1, high1);
+    assign code_hit[bank] = row_valid && in_bounds(code[23:12], low0, code_tolerance)
+                            && in_bounds(code[11:0], low1, code_tolerance);
   end
 
   // find the first neighbor and the first other head's shot that explain the return
+  logic [1:0] neighbor_hits;
+  logic [1:0] other_hits;
   logic [6:0] row_neighbor;
   logic [6:0] row_other;
 
   always_comb begin
     row_neighbor = '0;
     row_other    = '0;
-    for (int bank = 3; bank >= 0; bank--) begin
+    for (int bank = 1; bank >= 0; bank--) begin
       logic [5:0] slot;
-      slot = {1'b0, row[2:0], 2'(bank)};
-      if (code_hit[bank] && slot < scan_neighbors) row_neighbor = scan_row_sources[bank];
-      if (code_hit[bank] && slot >= 6'd32 - scan_others) row_other = scan_row_sources[bank];
+      slot                = {1'b0, row[3:0], 1'(bank)};
+      neighbor_hits[bank] = code_hit[bank] && slot < scan_neighbors;
+      other_hits[bank]    = code_hit[bank] && slot >= 6'd32 - scan_others;
+      if (neighbor_hits[bank]) row_neighbor = scan_row_sources[bank];
+      if (other_hits[bank]) row_other = scan_row_sources[bank];
     end
   end
 
   // visit neighbor rows first, then the rows holding other heads' entries
-  assign next_row_raw = {1'b0, row} + 5'd1;
-  assign next_row     = next_row_raw >= 5'({1'b0, neighbor_rows}) && next_row_raw < 5'({1'b0, other_first})
-                        ? other_first : next_row_raw[3:0];
+  assign next_row_raw = {1'b0, row} + 6'd1;
+  assign next_row     = next_row_raw >= {1'b0, neighbor_rows} && next_row_raw < {1'b0, other_first}
+                        ? other_first : next_row_raw[4:0];
 
   // decide on the row compared in the previous cycle
   always_comb begin
-    neighbor_hit = 1'b0;
-    other_hit    = 1'b0;
-    for (int bank = 0; bank < 4; bank++) begin
-      logic [5:0] slot;
-      slot = {1'b0, compared_row, 2'(bank)};
-      if (compared_hit[bank] && slot < scan_neighbors) neighbor_hit = 1'b1;
-      if (compared_hit[bank] && slot >= 6'd32 - scan_others) other_hit = 1'b1;
-    end
-    neighbors_done = {1'b0, compared_row, 2'b00} + 6'd4 >= scan_neighbors;
-
     decided = compared;
     cause   = CAUSE_PASS;
     if (compared_first && !compared_own) cause = CAUSE_MISMATCH;
     else if (scan_overflow) cause = CAUSE_OVERFLOW;
-    else if (neighbor_hit) cause = CAUSE_NEIGHBOR;
-    else if ((other_hit || other_seen) && neighbors_done) cause = CAUSE_OTHER;
+    else if (compared_neighbor_hit) cause = CAUSE_NEIGHBOR;
+    else if ((compared_other_hit || other_seen) && compared_neighbors_done) cause = CAUSE_OTHER;
     else if (!compared_last) decided = 1'b0;
 
     explain = '0;
@@ -204,6 +201,14 @@ module pg_lane_front
   end
 
   assign match_advance = !decided || emit_ready;
+
+  // look up the first pixel of each lane channel
+  logic [15:0][17:0] channel_pixel;
+
+  always_comb begin
+    for (int channel = 0; channel < 16; channel++)
+      channel_pixel[channel] = pixel_index(HEAD, {UPPER, 4'(channel)}, 11'd0);
+  end
 
   // build stage entries, registered into the stage queue
   stage_visit_t    visit;
@@ -240,7 +245,7 @@ module pg_lane_front
     emit     = 1'b0;
     emit_data      = {STAGE_RESULT, result};
     allocate       = 1'b0;
-    allocate_pixel = pixel_index(HEAD, {UPPER, visit.position.channel}, visit.position.bin);
+    allocate_pixel = channel_pixel[visit.position.channel] + 18'(visit.position.bin);
     scan_start     = 1'b0;
     case (state)
       FRONT_IDLE: begin
@@ -306,6 +311,56 @@ module pg_lane_front
   assign scan_channel = {UPPER, shot_position.channel};
   assign scan_bin     = shot_position.bin;
 
+  // find the position two bins before the shot, in its channel
+  logic [23:0] rotation_ahead;
+  logic [1:0]  back_rotations;
+  logic [10:0] back_bins;
+
+  assign rotation_ahead = shot_position.rotation - expected.rotation;
+
+  always_comb begin
+    back_rotations = 2'd0;
+    back_bins      = 11'd0;
+    if (shot_position.bin == 11'd0 && bin_count == 11'd1) begin
+      back_rotations = 2'd2;
+      back_bins      = 11'd2;
+    end else if (shot_position.bin < 11'd2) begin
+      back_rotations = 2'd1;
+      back_bins      = bin_count;
+    end
+  end
+
+  // Count the positions from the expected one to the shot while the two lie
+  // within two rotations, and order them by rotation alone beyond that. This
+  // gives the order of position_less, its half-range rotation step included,
+  // for every bin below bin_count, with one subtraction of rotations.
+  logic        near_rotation;
+  logic [11:0] gap_bins;
+  logic [16:0] gap;
+  logic        gap_full;
+  logic        expected_before;
+  logic        shot_before;
+
+  assign near_rotation = same_rotation || last_rotation || single_bin_rotation;
+
+  always_comb begin
+    gap_bins = 12'd0;
+    if (last_rotation) gap_bins = {1'b0, bin_count};
+    else if (single_bin_rotation) gap_bins = 12'd2;
+    gap = {2'b0, shot_position.bin, shot_position.channel} - {2'b0, expected.bin, expected.channel}
+          + {1'b0, gap_bins, 4'd0};
+
+    if (near_rotation) begin
+      expected_before = !gap[16] && gap != '0;
+      shot_before     = gap[16];
+      gap_full        = !gap[16] && gap > 17'd32;
+    end else begin
+      expected_before = !behind_rotation;
+      shot_before     = behind_rotation || half_rotation;
+      gap_full        = 1'b1;
+    end
+  end
+
   // sequence the tokens
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -324,6 +379,11 @@ module pg_lane_front
       shot_code0       <= '0;
       shot_code1       <= '0;
       fill_start       <= '0;
+      same_rotation    <= 1'b0;
+      last_rotation    <= 1'b0;
+      single_bin_rotation <= 1'b0;
+      half_rotation    <= 1'b0;
+      behind_rotation  <= 1'b0;
       fill_position    <= '0;
       advance          <= 1'b0;
       returns_seen     <= '0;
@@ -332,14 +392,13 @@ module pg_lane_front
       return_intensity <= '0;
       return_stamp     <= '0;
       low0             <= '0;
-      high0            <= '0;
       low1             <= '0;
-      high1            <= '0;
       first_row        <= 1'b0;
       row              <= '0;
       compared         <= 1'b0;
-      compared_hit     <= '0;
-      compared_row     <= '0;
+      compared_neighbor_hit   <= 1'b0;
+      compared_other_hit      <= 1'b0;
+      compared_neighbors_done <= 1'b0;
       compared_first   <= 1'b0;
       compared_own     <= 1'b0;
       compared_last    <= 1'b0;
@@ -375,21 +434,23 @@ module pg_lane_front
           end
         end
 
-        // wait for the watermark, and find where the fill would start
+        // wait for the watermark, and place the shot against the expected position
         FRONT_RELEASE: begin
-          logic [34:0] back_one;
-          logic [34:0] back_two;
-          back_one   = bin_before(shot_position.rotation, shot_position.bin, bin_count);
-          back_two   = bin_before(back_one[34:11], back_one[10:0], bin_count);
-          fill_start <= {back_two, shot_position.channel};
+          same_rotation       <= rotation_ahead == 24'd0;
+          last_rotation       <= rotation_ahead == 24'd1;
+          single_bin_rotation <= rotation_ahead == 24'd2 && bin_count == 11'd1;
+          half_rotation       <= rotation_ahead == 24'h800000;
+          behind_rotation     <= rotation_ahead[23] && rotation_ahead[22:0] != '0;
+          fill_start          <= {shot_position.rotation - 24'(back_rotations),
+                                  11'(shot_position.bin + back_bins - 11'd2), shot_position.channel};
           if (!(watermark - shot_bound >= 32'h8000_0000)) state <= FRONT_PLAN;
         end
 
         // fill at most the 32 positions before the shot, and never go back
         FRONT_PLAN: begin
-          fill_position <= position_less(expected, fill_start) ? fill_start : expected;
-          advance       <= !position_less(shot_position, expected);
-          if (position_less(expected, shot_position)) state <= FRONT_FILL;
+          fill_position <= expected_before && gap_full ? fill_start : expected;
+          advance       <= !shot_before;
+          if (expected_before) state <= FRONT_FILL;
           else state <= FRONT_VISIT;
         end
 
@@ -401,9 +462,11 @@ module pg_lane_front
           end
         end
 
+        // The fill position equals the shot's whenever the expected position
+        // advances, so one position_next serves the fill and this step.
         FRONT_VISIT: begin
           if (emit_ready && slot_free) begin
-            if (advance) expected <= position_next(shot_position, bin_count);
+            if (advance) expected <= position_next(fill_position, bin_count);
             state <= FRONT_SCAN;
           end
         end
@@ -427,13 +490,11 @@ module pg_lane_front
               return_intensity <= word_intensity(word);
               return_stamp     <= head.stamp;
               low0             <= bound_t'({2'b0, word_interval0(word)}) - bound_t'({6'b0, code_tolerance});
-              high0            <= bound_t'({2'b0, word_interval0(word)}) + bound_t'({6'b0, code_tolerance});
               low1             <= bound_t'({2'b0, word_interval1(word)}) - bound_t'({6'b0, code_tolerance});
-              high1            <= bound_t'({2'b0, word_interval1(word)}) + bound_t'({6'b0, code_tolerance});
               first_row        <= 1'b1;
               other_seen       <= 1'b0;
               compared         <= 1'b0;
-              row              <= scan_neighbors != '0 ? 4'd0 : other_first;
+              row              <= scan_neighbors != '0 ? 5'd0 : other_first;
               state            <= FRONT_MATCH;
             end else if (emit_ready) begin
               state <= FRONT_IDLE;
@@ -445,17 +506,18 @@ module pg_lane_front
         FRONT_MATCH: begin
           if (match_advance) begin
             compared       <= 1'b1;
-            compared_hit   <= code_hit;
-            compared_row   <= row_valid ? row[2:0] : 3'd7;
+            compared_neighbor_hit   <= |neighbor_hits;
+            compared_other_hit      <= |other_hits;
+            compared_neighbors_done <= !row_valid || {1'b0, row[3:0], 1'b0} + 6'd2 >= scan_neighbors;
             compared_first <= first_row;
             compared_own   <= own_match;
-            compared_last  <= !row_valid || next_row[3];
+            compared_last  <= !row_valid || next_row[4];
             compared_neighbor <= row_neighbor;
             compared_other <= row_other;
             first_row      <= 1'b0;
             row            <= next_row;
-            if (compared) other_seen <= other_seen || other_hit;
-            if (compared && other_hit && !other_seen) other_source <= compared_other;
+            if (compared) other_seen <= other_seen || compared_other_hit;
+            if (compared && compared_other_hit && !other_seen) other_source <= compared_other;
             if (decided) begin
               returns_seen <= returns_seen + 3'd1;
               state        <= FRONT_RETURNS;

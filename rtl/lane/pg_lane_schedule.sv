@@ -24,9 +24,9 @@ module pg_lane_schedule
   output logic [5:0]        neighbors,
   output logic [5:0]        others,
 
-  input  logic [2:0]        row,
-  output logic [3:0][23:0]  row_codes,
-  output logic [3:0][6:0]   row_sources
+  input  logic [3:0]        row,
+  output logic [1:0][23:0]  row_codes,
+  output logic [1:0][6:0]   row_sources
 );
 
   localparam logic [1:0] HEAD    = 2'(LANE / 2);
@@ -87,14 +87,19 @@ module pg_lane_schedule
   logic [4:0]   slot;
 
 
-  // write the broadcast
-  pg_ram_1r1w #(.WIDTH($bits(sched_entry_t)), .DEPTH(ENTRIES)) store (
+  // Address the store by the whole sequence number, twice the entries kept,
+  // so a read never meets the write. The oldest of 512 entries shares its
+  // low address bits with the entry that replaces it, and that collision
+  // cost a write bypass of the full entry width. The term in the read enable
+  // is always false, because a read is issued only at a nonzero age, but it
+  // lets synthesis see that the ports never collide.
+  pg_ram_1r1w #(.WIDTH($bits(sched_entry_t)), .DEPTH(2 * ENTRIES)) store (
     .clk(core_clk),
     .wr_en(sched_valid),
-    .wr_addr(write_sequence[8:0]),
+    .wr_addr(write_sequence),
     .wr_data(sched),
-    .rd_en(issue),
-    .rd_addr(issue_sequence[8:0]),
+    .rd_en(issue && !(sched_valid && issue_sequence == write_sequence)),
+    .rd_addr(issue_sequence),
     .rd_data(read_entry)
   );
 
@@ -182,7 +187,8 @@ module pg_lane_schedule
       stage2_valid <= stage1_valid;
       if (issue) begin
         stage1_sequence <= issue_sequence;
-        issue_sequence  <= state == SCAN_BACKWARD ? issue_sequence - 10'd1 : issue_sequence + 10'd1;
+        // add one, or all ones backward, in a single adder
+        issue_sequence  <= issue_sequence + {{9{state == SCAN_BACKWARD}}, 1'b1};
       end
       stage2_sequence <= stage1_sequence;
       if (issue_on && !issue_in_store) begin
@@ -270,14 +276,14 @@ module pg_lane_schedule
     end
   end
 
-  // hold the interferer codes and their head and channel in four banks for
-  // four compares a cycle
-  for (genvar bank = 0; bank < 4; bank++) begin : banks
-    logic [30:0] codes [8];
+  // hold the interferer codes and their head and channel in two banks for
+  // two compares a cycle
+  for (genvar bank = 0; bank < 2; bank++) begin : banks
+    logic [30:0] codes [16];
 
     always_ff @(posedge core_clk) begin
-      if (take_entry && !hit_overflow && slot[1:0] == 2'(bank)) begin
-        codes[slot[4:2]] <= {stage2_entry.head, stage2_entry.channel, stage2_entry.code0, stage2_entry.code1};
+      if (take_entry && !hit_overflow && slot[0] == 1'(bank)) begin
+        codes[slot[4:1]] <= {stage2_entry.head, stage2_entry.channel, stage2_entry.code0, stage2_entry.code1};
       end
     end
 
