@@ -14,13 +14,14 @@ CI_PNR_DIR := $(BUILD)/pnr/ci
 # pnr-seeds), which take no allow-fail option. The crossing check is judged
 # here too. A route that runs past two hours fails.
 $(CI_PNR_DIR)/inputs.sha256: $(SYNTH_DIR)/pg_top.json FORCE
-	@scripts/stamp.sh $@ "ci router $(ROUTER) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json fpga/pg_top.lpf mk/ci.mk
+	@scripts/stamp.sh $@ "ci router $(ROUTER) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json fpga/pg_top.lpf $(EBR_PLAN) mk/ci.mk
 
 $(CI_PNR_DIR)/pg_top.bit: $(CI_PNR_DIR)/inputs.sha256
-	@echo "pack-ci: nextpnr-ecp5 --placer static --router $(ROUTER) --seed 1 --timing-allow-fail"
+	@echo "pack-ci: nextpnr-ecp5 --placer static --router $(ROUTER) --seed 1 --timing-allow-fail --pre-pack $(EBR_PLAN)"
 	@rm -f $@ $(CI_PNR_DIR)/report.json
 	@timeout 7200 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf fpga/pg_top.lpf --placer static \
-	  --router $(ROUTER) --seed 1 --timing-allow-fail --json $(SYNTH_DIR)/pg_top.json --textcfg $(CI_PNR_DIR)/pg_top.config \
+	  --router $(ROUTER) --seed 1 --timing-allow-fail --pre-pack $(EBR_PLAN) --json $(SYNTH_DIR)/pg_top.json \
+	  --textcfg $(CI_PNR_DIR)/pg_top.config \
 	  --write $(CI_PNR_DIR)/routed.json --report $(CI_PNR_DIR)/report.json \
 	  > $(CI_PNR_DIR)/nextpnr.log 2>&1 || { status=$$?; tail -n 20 $(CI_PNR_DIR)/nextpnr.log; \
 	  if [ $$status -eq 124 ]; then echo "pack-ci: nextpnr timed out after two hours"; \

@@ -57,20 +57,24 @@ utilization: $(SYNTH_DIR)/pg_top.json
 # router2 finishes the whole design where the default router does not converge
 ROUTER ?= router2
 
-# Placement regions are off by default. The whole design meets its clocks
-# without them, and router2 did not converge with them on two netlists.
-# PNR_PREPACK=scripts/floorplan.py turns them on.
+# Every block RAM is fixed by the floorplan of scripts/ebr_plan.py, one
+# vertical strip per lane. Without it the placer scattered each lane's block
+# RAMs over the device and filled one row with the lanes' queues and trace
+# capture's buffer, and router2 did not converge on the image with the
+# command path. The placement regions of scripts/floorplan.py stay off by
+# default; PNR_PREPACK=scripts/floorplan.py adds them.
+EBR_PLAN := scripts/ebr_plan.py
 PNR_PREPACK ?=
 
 $(PNR_DIR)/inputs.sha256: $(SYNTH_DIR)/pg_top.json FORCE
 	@scripts/stamp.sh $@ "seed $(SEED) router $(ROUTER) prepack $(PNR_PREPACK) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json \
-	  fpga/pg_top.lpf $(PNR_PREPACK) mk/fpga.mk
+	  fpga/pg_top.lpf $(EBR_PLAN) $(PNR_PREPACK) mk/fpga.mk
 
 $(PNR_DIR)/pg_top.config: $(PNR_DIR)/inputs.sha256
 	@echo "pnr: nextpnr-ecp5 --placer static --router $(ROUTER) --seed $(SEED)"
 	@rm -f $@ $(PNR_DIR)/report.json
 	@status=0; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf fpga/pg_top.lpf \
-	  --placer static --router $(ROUTER) --seed $(SEED) $(if $(PNR_PREPACK),--pre-pack $(PNR_PREPACK)) \
+	  --placer static --router $(ROUTER) --seed $(SEED) --pre-pack $(EBR_PLAN) $(if $(PNR_PREPACK),--pre-pack $(PNR_PREPACK)) \
 	  --json $(SYNTH_DIR)/pg_top.json \
 	  --textcfg $@.tmp --report $(PNR_DIR)/report.json > $(PNR_DIR)/nextpnr.log 2>&1 || status=$$?; \
 	  echo "pnr: nextpnr exited with $$status, log in $(PNR_DIR)/nextpnr.log"; \
