@@ -87,25 +87,49 @@ ball to spare. The device is the external fact, so the bus is placed on the
 top side. ``scripts/pinplan.py`` prints these bank counts from the package
 data on every run.
 
-Placement regions
------------------
+Floorplan
+---------
 
-Two units are kept beside their pins by ``scripts/floorplan.py``, which
-``make pnr`` passes to nextpnr as a pre-pack script. The script fails if a
-region matches no cell.
+Every block RAM is fixed on its site by ``scripts/ebr_plan.py``, which
+``make pnr`` and the CI route pass to nextpnr as a pre-pack script. The
+logic is placed freely and gathers around the block RAMs that it reads and
+writes, so the block RAM sites set where each unit lies. Without the plan
+the placer spread each lane's block RAMs over the device and filled the
+middle row with the lanes' queues and the trace buffer, and router2 did not
+converge on the image with the command path.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Tiles (x, y)
-     - Cells
-   * - ``sram_top``
-     - 2 to 124, 1 to 22
-     - every cell of ``pg_sram_wrapper``, under the SRAM pins
-   * - ``tx_right``
-     - 88 to 125, 38 to 72
-     - the UDP and MAC transmit logic of the gate, beside the RGMII pins
+   * - Block RAMs
+     - Sites (row y, columns x)
+   * - lane ``L``, back stage (line buffer, stage queue)
+     - y = 22, strip ``L``
+   * - lane ``L``, schedule store
+     - y = 46, strip ``L``
+   * - lane ``L``, input queue and any other lane memory
+     - y = 70, strip ``L``
+   * - trace capture
+     - y = 82, x = 4 to 53
+   * - bridge and distributor
+     - y = 82, x = 55 to 89
+   * - point packer and command ring
+     - y = 82, x = 91 to 120
+
+Each row has 52 block RAM columns, and strip ``L`` is the ``L``-th eighth of
+them (six or seven columns), counted from the left. The lanes of heads 0 and
+1 are thus on the left, beside their heads' pins, and the two lanes of a head
+are neighbors, which keeps the halo link short. The back stage's memories
+are in the top row, nearest the SRAM pins. A block RAM that matches no group,
+or that its group has no room for, goes to a free site of the middle row, and
+the script prints it.
+
+The placement regions of ``scripts/floorplan.py`` (the SRAM-domain cells in
+x = 56 to 91, y = 2 to 9, and the UDP and MAC transmit logic in x = 88 to
+125, y = 38 to 72) are off by default. ``make pnr PNR_PREPACK=scripts/floorplan.py``
+adds them. On the image with the command path and without trace capture,
+the static placer's strict legalisation had not finished with them after
+about 20 minutes on two seeds, when the runs were stopped.
 
 Pin counts
 ----------
