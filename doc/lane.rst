@@ -37,7 +37,7 @@ Pipeline
    * - history port
      - ``pg_lane_history``
      - four visit slots with pixel index, their read data in
-       ``pg_ram_1r1w`` (4 x 144 bits, in LUT RAM), one write
+       ``pg_ram_1r1w`` (4 x 132 bits, in LUT RAM), one write
    * - back stage
      - ``pg_lane_back``
      - open pixel, 16 vote sources, line buffer 32 x 103 bits
@@ -445,9 +445,14 @@ against 83.30 and 80.59 MHz, with no hold violation.
 The kept form, with the history slots' registered read in LUT RAM, was not
 counted alone.
 
+The slots keep each candidate without its three zero bits, which the back
+stage replaces, so their macro is 132 bits wide. The data field of a read
+request is left as the last write's data, because the field counts for
+writes alone and clearing it took a gate a bit.
+
 The history port holds its RAM read while data arrives at the head slot's
 address. Four slots never allow that case, but without the term synthesis
-cannot rule the collision out and builds a 144-bit write bypass to return
+cannot rule the collision out and builds a write bypass as wide as the slot to return
 the old word.
 
 The schedule store's macro gets the same bypass (66 bits), because

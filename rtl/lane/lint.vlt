@@ -6,3 +6,5 @@ lint_off -rule UNUSEDSIGNAL -file "*pg_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*pg_lane.sv" -match "*'tok'*"
 // A candidate read from the history has its zero bits replaced by zeros.
 lint_off -rule UNUSEDSIGNAL -file "*pg_lane_back.sv" -match "*'read'[2:0]*"
+// The history slots keep no zero bits of the read data.
+lint_off -rule UNUSEDSIGNAL -file "*pg_lane_history.sv" -match "*'hist_rdata'[110:108,74:72,38:36,2:0]*"

@@ -76,26 +76,31 @@ module pg_lane_history
   assign load = !loaded && take_pointer != arrive_pointer
                 && !(arrive && arrive_pointer[1:0] == take_pointer[1:0]);
 
-  pg_ram_1r1w #(.WIDTH($bits(pixel_t)), .DEPTH(SLOTS), .BLOCK_RAM(1'b0)) slot_data (
+  // Store each candidate without its three zero bits, which the back stage
+  // replaces, to save three LUT RAM cells.
+  logic [3:0][32:0] arrive_data;
+  logic [3:0][32:0] slot_read;
+
+  for (genvar k = 0; k < 4; k++) begin : candidates
+    assign arrive_data[k] = hist_rdata[36*k+3 +: 33];
+    assign head_data[k]   = {slot_read[k], 3'b0};
+  end
+
+  pg_ram_1r1w #(.WIDTH($bits(arrive_data)), .DEPTH(SLOTS), .BLOCK_RAM(1'b0)) slot_data (
     .clk(core_clk),
     .wr_en(arrive),
     .wr_addr(arrive_pointer[1:0]),
-    .wr_data(hist_rdata),
+    .wr_data(arrive_data),
     .rd_en(load),
     .rd_addr(take_pointer[1:0]),
-    .rd_data(head_data)
+    .rd_data(slot_read)
   );
 
-  always_comb begin
-    hist_req = '0;
-    if (write_pending) begin
-      hist_req.write = 1'b1;
-      hist_req.pixel = pending_pixel;
-      hist_req.data  = pending_data;
-    end else begin
-      hist_req.pixel = pixels[issue_pointer[1:0]];
-    end
-  end
+  // Leave the pending data on the port during a read, because the data
+  // field counts for writes alone and clearing it costs a gate a bit.
+  assign hist_req.write = write_pending;
+  assign hist_req.pixel = write_pending ? pending_pixel : pixels[issue_pointer[1:0]];
+  assign hist_req.data  = pending_data;
 
   // A shot whose read was outstanding when the port fell, or that reaches
   // the port while it is not ready, is dropped. Its data never arrives,
