@@ -40,7 +40,7 @@ Pipeline
        ``pg_ram_1r1w`` (4 x 132 bits, in LUT RAM), one write
    * - back stage
      - ``pg_lane_back``
-     - open pixel, 16 vote sources, line buffer 32 x 103 bits
+     - open pixel, its four own vote sources, line buffer 32 x 103 bits
        (``pg_ram_1r1w``), two halo entries
 
 The input queue keeps only the token bits that a lane uses: the kind, the
@@ -216,9 +216,7 @@ slot is read in the cycle after the take. The SRAM wrapper takes one lane's
 request per core cycle, round robin, into its one request stream, so ``hist_req_ready`` can stay low
 while the other lanes are served (seven cycles at most while the stream has
 room), and the read data of all lanes comes back through one queue, which
-never waits for a lane. The back stage takes the visits in order. For a voting shot it reads
-the line buffer entries of channels c - 1, c and c + 1 at the slot of the
-predecessor's parity while it waits for the read data. A visit of the edge
+never waits for a lane. The back stage takes the visits in order. A visit of the edge
 channel (15 in an even lane, 16 in an odd lane), filled or not, also waits
 until the other lane has completed a position at or past (other edge
 channel, predecessor), compared in the order epoch, rotation, bin, channel.
@@ -238,7 +236,15 @@ and counts only in the same epoch.
 
 Each passing return takes six cycles: four score cycles of four sources
 each, a fifth that compares the sum with the threshold and sends the point,
-and the cycle that takes the return from the stage queue. The candidate to
+and the cycle that takes the return from the stage queue. The first score
+cycle scores the pixel's own candidates of the previous rotation, which the
+back stage keeps from the take. The other three score the line buffer
+entries of channels c - 1, c and c + 1 at the slot of the predecessor's
+parity, each read again for every return in the cycle before it is scored,
+and the halo entry in place of the channel beyond the lane's edge. Neither
+can change during the visit, because the lane writes its line buffer only as
+the visit completes and the other lane's next edge visit waits for this one.
+The candidate to
 update is chosen in the first score cycle and written in the second. After
 the last return the pixel goes to the history port and the line buffer, a
 halo pixel is sent for the edge channel, and the progress moves on.
@@ -296,7 +302,7 @@ so a default window of 201 cycles holds about 9 entries and a shot with four
 returns takes about 3 + 1 + 18 + 4 x 5 = 42 cycles. When every head sends
 four-return shots at the link rate the store receives one entry per 10
 cycles, the window holds about 21 entries and a shot takes about 62 cycles.
-The back stage takes 32 cycles for a shot with four passing returns and 5
+The back stage takes 29 cycles for a shot with four passing returns and 5
 for a filled visit. Both stay below the 86.8 cycles of the lane load, and in
 a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
 (44 tokens) over 16 shots, which it recovers in the other half of the bin.

@@ -92,20 +92,16 @@ module pg_lane_back
   logic [10:0]     target_bin;
   logic            target_parity;
   logic            has_predecessor;
-  logic            votes;
   logic [3:0]      current_tag;
   logic [3:0]      previous_tag;
   pixel_t          work;
-  vote_source_t [15:0] sources;
+  vote_pixel_t     own_sources;
   logic [2:0]      results_taken;
   logic [1:0]      points_sent;
 
   // track the line buffer
   logic [31:0]     own_valid;
   halo_slot_t [1:0] halo;
-  logic [1:0]      read_step;
-  logic            read_landing;
-  logic [1:0]      read_landing_step;
   logic            line_read;
   logic [4:0]      line_read_address;
   line_entry_t     line_read_data;
@@ -166,18 +162,18 @@ module pg_lane_back
     .rd_data(line_read_data)
   );
 
-  // read the neighbor channels c - 1, c and c + 1 in turn
-  logic [4:0] read_channel;
-
-  assign read_channel = {1'b0, visit.position.channel} + {3'b0, read_step} - 5'd1;
-
+  // Read the neighbor channels c - 1, c and c + 1 again for every return,
+  // one a score phase, so that each lands in the phase that scores it. The
+  // line buffer and the halo entry of the predecessor cannot change before
+  // the visit completes, because the other lane's next edge visit waits for
+  // this one.
+  logic [3:0] read_channel;
   logic [3:0] landing_channel;
-  logic       read_active;
 
-  assign landing_channel   = visit.position.channel + {2'b0, read_landing_step} - 4'd1;
-  assign read_active       = state == BACK_WAIT && read_step != 2'd3;
-  assign line_read         = read_active && votes && !read_channel[4];
-  assign line_read_address = {read_channel[3:0], target_parity};
+  assign read_channel      = visit.position.channel + {1'b0, phase} - 4'd1;
+  assign landing_channel   = visit.position.channel + {1'b0, phase} - 4'd2;
+  assign line_read         = state == BACK_SCORE && phase < 3'd3;
+  assign line_read_address = {read_channel, target_parity};
 
   // Wait for the other lane before an edge visit. The release is taken from
   // a register, which is safe because the other lane's position and epoch
@@ -200,30 +196,28 @@ module pg_lane_back
     else halo_released = !has_predecessor || (other_valid && other_at_target);
   end
 
-  // clean the pixel as read
+  // Clean the pixel as read. A source's range counts only while it is
+  // valid, so only the valid bits of the sources are cleared.
   pixel_t      cleaned;
   logic        halo_present;
   halo_slot_t  halo_neighbor;
+  logic        landing_present;
 
-  vote_pixel_t own_sources;
-  vote_pixel_t halo_pixel;
-  vote_pixel_t landing_pixel;
+  vote_pixel_t read_sources;
 
   for (genvar k = 0; k < 4; k++) begin : cleaning
     candidate_t read;
     candidate_t kept;
 
-    assign read           = head_data[k];
-    assign kept           = !visit.first && read.valid && (read.tag == current_tag || read.tag == previous_tag)
-                            ? {read[35:3], 3'b0} : '0;
-    assign cleaned[k]     = kept;
-    assign own_sources[k] = {kept.valid && kept.tag == previous_tag, kept.range};
+    assign read            = head_data[k];
+    assign kept            = !visit.first && read.valid && (read.tag == current_tag || read.tag == previous_tag)
+                             ? {read[35:3], 3'b0} : '0;
+    assign cleaned[k]      = kept;
+    assign read_sources[k] = {kept.valid && kept.tag == previous_tag, read.range};
   end
 
-  assign halo_pixel    = halo_present ? halo_neighbor.entry.pixel : '0;
-  assign landing_pixel = own_valid[{landing_channel, target_parity}] && has_predecessor
-                         && line_read_data.rotation == target_rotation && line_read_data.bin == target_bin
-                         ? line_read_data.pixel : '0;
+  assign landing_present = own_valid[{landing_channel, target_parity}] && has_predecessor
+                           && line_read_data.rotation == target_rotation && line_read_data.bin == target_bin;
 
   always_comb begin
     halo_neighbor = halo[target_parity];
@@ -239,14 +233,24 @@ module pg_lane_back
 
   vote_pixel_t phase_sources;
   logic [3:0]  source_agrees;
+  logic        halo_phase;
+  logic        outside;
+
+  // The halo entry stands in for the channel beyond the lane's edge, and the
+  // head's first and last channels have no neighbor beyond them.
+  assign halo_phase = visit.position.channel == EDGE && phase == (UPPER ? 3'd1 : 3'd3);
+  assign outside    = (phase == 3'd1 && visit.position.channel == 4'd0)
+                      || (phase == 3'd3 && visit.position.channel == 4'd15);
 
   always_comb begin
-    case (phase[1:0])
-      2'd0:    phase_sources = sources[3:0];
-      2'd1:    phase_sources = sources[7:4];
-      2'd2:    phase_sources = sources[11:8];
-      default: phase_sources = sources[15:12];
-    endcase
+    phase_sources = line_read_data.pixel;
+    for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && landing_present && !outside;
+    if (phase == 3'd0) begin
+      phase_sources = own_sources;
+    end else if (halo_phase) begin
+      phase_sources = halo_neighbor.entry.pixel;
+      for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && halo_present;
+    end
   end
 
   for (genvar k = 0; k < 4; k++) begin : scoring
@@ -303,7 +307,7 @@ module pg_lane_back
     write_valid = 1'b0;
     case (state)
       BACK_IDLE: stage_pop = stage_valid;
-      BACK_WAIT: take = head_resolved && released && (!votes || read_step == 2'd3) && !read_landing;
+      BACK_WAIT: take = head_resolved && released;
       BACK_RESULTS: begin
         if (results_taken != visit.count && stage_valid && stage_entry.kind == STAGE_RESULT) begin
           stage_pop = 1'b1;
@@ -343,17 +347,13 @@ module pg_lane_back
       target_bin           <= '0;
       target_parity        <= 1'b0;
       has_predecessor      <= 1'b0;
-      votes                <= 1'b0;
       current_tag          <= '0;
       previous_tag         <= '0;
       results_taken        <= '0;
       points_sent          <= '0;
       own_valid            <= '0;
       halo                 <= '0;
-      read_step            <= '0;
       released             <= 1'b0;
-      read_landing         <= 1'b0;
-      read_landing_step    <= '0;
       other_epoch          <= '0;
       other_rotation       <= '0;
       other_bin            <= '0;
@@ -362,7 +362,7 @@ module pg_lane_back
       phase                <= '0;
       score                <= '0;
       work                 <= '0;
-      sources              <= '0;
+      own_sources          <= '0;
       return_index         <= '0;
       return_range         <= '0;
       return_intensity     <= '0;
@@ -402,18 +402,6 @@ module pg_lane_back
 
       released <= state == BACK_WAIT && halo_released;
 
-      // land a neighbor read
-      read_landing      <= line_read;
-      read_landing_step <= read_step;
-      if (read_landing) begin
-        case (read_landing_step)
-          2'd0:    sources[7:4]   <= landing_pixel;
-          2'd1:    sources[11:8]  <= landing_pixel;
-          default: sources[15:12] <= landing_pixel;
-        endcase
-      end
-      if (read_active) read_step <= read_step + 2'd1;
-
       case (state)
         BACK_IDLE: begin
           if (stage_valid) begin
@@ -440,11 +428,8 @@ module pg_lane_back
                 target_parity   <= !slot_parity(entry_visit.position.rotation[0],
                                                 entry_visit.position.bin[0], bin_count[0]);
                 has_predecessor <= !(entry_visit.first && entry_visit.position.bin == 11'd0);
-                votes           <= !entry_visit.fill && entry_visit.count != 3'd0;
                 current_tag     <= entry_visit.position.rotation[3:0];
                 previous_tag    <= entry_visit.position.rotation[3:0] - 4'd1;
-                read_step       <= '0;
-                sources         <= '0;
                 results_taken   <= '0;
                 points_sent     <= '0;
                 state           <= BACK_WAIT;
@@ -461,11 +446,9 @@ module pg_lane_back
             if (head_dropped) begin
               state <= BACK_DROP;
             end else begin
-              work          <= cleaned;
-              sources[3:0]  <= own_sources;
-              if (UPPER && visit.position.channel == 4'd0) sources[7:4] <= halo_pixel;
-              if (!UPPER && visit.position.channel == 4'd15) sources[15:12] <= halo_pixel;
-              state <= BACK_RESULTS;
+              work        <= cleaned;
+              own_sources <= read_sources;
+              state       <= BACK_RESULTS;
             end
           end
         end
