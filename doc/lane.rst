@@ -245,7 +245,8 @@ and the halo entry in place of the channel beyond the lane's edge. Neither
 can change during the visit, because the lane writes its line buffer only as
 the visit completes and the other lane's next edge visit waits for this one.
 The candidate to
-update is chosen in the first score cycle and written in the second. After
+update is chosen in the fifth cycle, in which the same four range compares
+are applied to the open pixel, and written as the return ends. After
 the last return the pixel goes to the history port and the line buffer, a
 halo pixel is sent for the edge channel, and the progress moves on.
 

@@ -125,8 +125,6 @@ module pg_lane_back
   range_bound_t    range_high;
   logic [2:0]      phase;
   logic [4:0]      score;
-  logic            choice_match;
-  logic [1:0]      choice;
 
   stage_visit_t    entry_visit;
   stage_result_t   entry_result;
@@ -247,6 +245,8 @@ module pg_lane_back
     for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && landing_present && !outside;
     if (phase == 3'd0) begin
       phase_sources = own_sources;
+    end else if (phase == 3'd4) begin
+      phase_sources = vote_view(work);
     end else if (halo_phase) begin
       phase_sources = halo_neighbor.entry.pixel;
       for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && halo_present;
@@ -265,10 +265,13 @@ module pg_lane_back
   assign accepted    = score >= threshold;
   assign wants_point = accepted && points_sent != 2'd2;
 
-  // choose the candidate a return updates, fewest hits first, then the
-  // previous rotation's tag, then the lowest number
+  // Choose the candidate a return updates in the decision phase, when the
+  // range compares are free for the open pixel. Fewest hits go first, then
+  // the previous rotation's tag, then the lowest number.
   logic [3:0]  work_agrees;
   logic [3:0]  work_valid;
+  logic        choice_match;
+  logic [1:0]  choice;
   logic [4:0]  weakness [4];
   logic [1:0]  lowest_agree;
   logic [1:0]  lowest_invalid;
@@ -283,7 +286,7 @@ module pg_lane_back
 
     assign candidate      = work[k];
     assign work_valid[k]  = candidate.valid;
-    assign work_agrees[k] = agrees(candidate.valid, candidate.range, range_low, range_high);
+    assign work_agrees[k] = source_agrees[k];
     assign weakness[k]    = {candidate.hits, candidate.tag != previous_tag};
     assign hits           = !choice_match ? 4'd1 : candidate.hits == 4'd15 ? 4'd15 : candidate.hits + 4'd1;
     assign updated[k]     = choice == 2'(k) ? {1'b1, current_tag, hits, return_range, return_intensity, 3'b0}
@@ -298,6 +301,8 @@ module pg_lane_back
     weaker_low  = weakness[1] < weakness[0] ? 2'd1 : 2'd0;
     weaker_high = weakness[3] < weakness[2] ? 2'd3 : 2'd2;
     weakest     = weakness[weaker_high] < weakness[weaker_low] ? weaker_high : weaker_low;
+    choice_match = |work_agrees;
+    choice       = choice_match ? lowest_agree : (&work_valid ? weakest : lowest_invalid);
   end
 
   // take stage entries
@@ -369,8 +374,6 @@ module pg_lane_back
       return_stamp         <= '0;
       range_low            <= '0;
       range_high           <= '0;
-      choice_match         <= 1'b0;
-      choice               <= '0;
       point                <= '0;
       point_valid          <= 1'b0;
       halo_tx_valid        <= 1'b0;
@@ -488,17 +491,13 @@ module pg_lane_back
           end
         end
 
-        // score in four phases, and update the open pixel in the first two
+        // score in four phases, and update the open pixel as the return ends
         BACK_SCORE: begin
-          if (phase == 3'd0) begin
-            choice_match <= |work_agrees;
-            choice       <= |work_agrees ? lowest_agree : (&work_valid ? weakest : lowest_invalid);
-          end
-          if (phase == 3'd1) work <= updated;
           if (phase != 3'd4) begin
             score <= score + {2'b0, phase_hits};
             phase <= phase + 3'd1;
           end else if (!(wants_point && point_valid && !point_ready)) begin
+            work          <= updated;
             results_taken <= results_taken + 3'd1;
             count[1]      <= 1'b1;
             trace_valid   <= 1'b1;
