@@ -70,8 +70,6 @@ module pg_lane_back
     BACK_DROP
   } back_state_e;
 
-  typedef logic signed [17:0] range_bound_t;
-
   typedef struct packed {
     logic        valid;
     logic [7:0]  epoch;
@@ -121,8 +119,7 @@ module pg_lane_back
   logic [15:0]     return_range;
   logic [7:0]      return_intensity;
   logic [31:0]     return_stamp;
-  range_bound_t    range_low;
-  range_bound_t    range_high;
+  logic [16:0]     range_low;
   logic [2:0]      phase;
   logic [4:0]      score;
 
@@ -142,11 +139,14 @@ module pg_lane_back
     return {channel, bin, index, cause, vote_score, explain, stamp};
   endfunction
 
+  // Test low <= range <= low + 2 x tolerance with one subtraction modulo
+  // 2^17. A range below the low bound, which may itself be negative, wraps
+  // to at least 65,537, far above any span of 510.
   function automatic logic agrees(input logic valid, input logic [15:0] range,
-                                  input range_bound_t low, input range_bound_t high);
-    range_bound_t wide;
-    wide = range_bound_t'({2'b0, range});
-    return valid && wide >= low && wide <= high;
+                                  input logic [16:0] low, input logic [7:0] tolerance);
+    logic [16:0] offset;
+    offset = {1'b0, range} - low;
+    return valid && offset <= {8'b0, tolerance, 1'b0};
   endfunction
 
   // keep two visits of each own channel
@@ -257,7 +257,7 @@ module pg_lane_back
     vote_source_t source;
 
     assign source           = phase_sources[k];
-    assign source_agrees[k] = agrees(source.valid, source.range, range_low, range_high);
+    assign source_agrees[k] = agrees(source.valid, source.range, range_low, range_tolerance);
   end
 
   assign phase_hits  = 3'(source_agrees[0]) + 3'(source_agrees[1]) + 3'(source_agrees[2])
@@ -373,7 +373,6 @@ module pg_lane_back
       return_intensity     <= '0;
       return_stamp         <= '0;
       range_low            <= '0;
-      range_high           <= '0;
       point                <= '0;
       point_valid          <= 1'b0;
       halo_tx_valid        <= 1'b0;
@@ -468,8 +467,7 @@ module pg_lane_back
               return_range     <= entry_result.range;
               return_intensity <= entry_result.intensity;
               return_stamp     <= entry_result.stamp;
-              range_low        <= range_bound_t'({2'b0, entry_result.range}) - range_bound_t'({10'b0, range_tolerance});
-              range_high       <= range_bound_t'({2'b0, entry_result.range}) + range_bound_t'({10'b0, range_tolerance});
+              range_low        <= {1'b0, entry_result.range} - {9'b0, range_tolerance};
               phase            <= '0;
               score            <= '0;
               state            <= BACK_SCORE;
