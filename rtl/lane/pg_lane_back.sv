@@ -198,7 +198,7 @@ module pg_lane_back
   // valid, so only the valid bits of the sources are cleared.
   pixel_t      cleaned;
   logic        halo_present;
-  halo_slot_t  halo_neighbor;
+  vote_pixel_t halo_pixel;
   logic        landing_present;
 
   vote_pixel_t read_sources;
@@ -217,12 +217,16 @@ module pg_lane_back
   assign landing_present = own_valid[{landing_channel, target_parity}] && has_predecessor
                            && line_read_data.rotation == target_rotation && line_read_data.bin == target_bin;
 
-  always_comb begin
-    halo_neighbor = halo[target_parity];
-    halo_present  = has_predecessor && halo_neighbor.valid && halo_neighbor.epoch == epoch
-                    && halo_neighbor.entry.rotation == target_rotation
-                    && halo_neighbor.entry.bin == target_bin;
+  // match both halo entries and select the result
+  logic [1:0] halo_matches;
+
+  for (genvar k = 0; k < 2; k++) begin : halo_matching
+    assign halo_matches[k] = halo[k].valid && halo[k].epoch == epoch && halo[k].entry.rotation == target_rotation
+                             && halo[k].entry.bin == target_bin;
   end
+
+  assign halo_pixel    = halo[target_parity].entry.pixel;
+  assign halo_present  = has_predecessor && halo_matches[target_parity];
 
   // score four sources a cycle, and decide on the sum in a fifth
   logic [2:0] phase_hits;
@@ -248,7 +252,7 @@ module pg_lane_back
     end else if (phase == 3'd4) begin
       phase_sources = vote_view(work);
     end else if (halo_phase) begin
-      phase_sources = halo_neighbor.entry.pixel;
+      phase_sources = halo_pixel;
       for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && halo_present;
     end
   end
