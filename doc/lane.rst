@@ -40,7 +40,7 @@ Pipeline
        ``pg_ram_1r1w`` (4 x 132 bits, in LUT RAM), one write
    * - back stage
      - ``pg_lane_back``
-     - open pixel, its four own vote sources, line buffer 32 x 103 bits
+     - open pixel, line buffer 34 x 103 bits
        (``pg_ram_1r1w``), two halo entries
 
 The input queue keeps only the token bits that a lane uses: the kind, the
@@ -236,17 +236,19 @@ and counts only in the same epoch.
 
 Each passing return takes six cycles: four score cycles of four sources
 each, a fifth that compares the sum with the threshold and sends the point,
-and the cycle that takes the return from the stage queue. The first score
-cycle scores the pixel's own candidates of the previous rotation, which the
-back stage keeps from the take. The other three score the line buffer
-entries of channels c - 1, c and c + 1 at the slot of the predecessor's
-parity, each read again for every return in the cycle before it is scored,
-and the halo entry in place of the channel beyond the lane's edge. Neither
-can change during the visit, because the lane writes its line buffer only as
-the visit completes and the other lane's next edge visit waits for this one.
-The candidate to
-update is chosen in the fifth cycle, in which the same four range compares
-are applied to the open pixel, and written as the return ends. After
+and the cycle that takes the return from the stage queue. Every cycle
+compares one word of the line buffer, read in the cycle before. Besides the
+32 entries of the lane's channels, the buffer has two more words. In the
+cycle after the take the back stage writes the cleaned pixel's candidates of
+the previous rotation to the first, and while it takes results it writes
+the open pixel to the second. The first score cycle scores the own
+candidates. The other three score the entries of channels c - 1, c and c + 1
+at the slot of the predecessor's parity, with the halo entry in place of the
+channel beyond the lane's edge. Neither can change during the visit, because
+the lane writes these entries only as the visit completes and the other
+lane's next edge visit waits for this one. The fifth cycle compares the open
+pixel, which chooses the candidate to update, and the candidate is written
+as the return ends. After
 the last return the pixel goes to the history port and the line buffer, a
 halo pixel is sent for the edge channel, and the progress moves on.
 
@@ -303,7 +305,7 @@ so a default window of 201 cycles holds about 9 entries and a shot with four
 returns takes about 3 + 1 + 18 + 4 x 5 = 42 cycles. When every head sends
 four-return shots at the link rate the store receives one entry per 10
 cycles, the window holds about 21 entries and a shot takes about 62 cycles.
-The back stage takes 29 cycles for a shot with four passing returns and 5
+The back stage takes 30 cycles for a shot with four passing returns and 6
 for a filled visit. Both stay below the 86.8 cycles of the lane load, and in
 a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
 (44 tokens) over 16 shots, which it recovers in the other half of the bin.
@@ -343,10 +345,12 @@ a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
        ROTATION and LOST entries. The head entry waits in the RAM's read
        register and leaves the RAM's count as it is read
    * - line buffer
-     - 2 x 17 channels
+     - 2 x 17 channels + 2
      - the last two visits, because channel c - 1 has already been visited
        at bin b when (c, b) is processed, and the other lane can be one
-       bin ahead on the halo channel
+       bin ahead on the halo channel. The halo channel's two entries are
+       registers. The two extra words hold the open visit's own sources
+       and open pixel
 
 Latency and throughput, as measured
 -----------------------------------
@@ -639,4 +643,7 @@ overrun count against the model. The top-level test ``stall_recovery``
 reaches overruns by holding every lane's history requests for 300 us, and
 checks that the lanes catch up (see the verification page). Token streams that break the
 head receiver's rules (RETURN tokens beyond the count, SHOT tokens while
-lost) are handled as described above but are not tested.
+lost) are handled as described above but are not tested. No run reads a
+pixel that holds a candidate of the current rotation, so the rule that
+leaves such a candidate out of the own sources is not exercised: a copy of
+the back stage without it passed all 19 runs.

@@ -64,6 +64,7 @@ module pg_lane_back
   typedef enum logic [2:0] {
     BACK_IDLE,
     BACK_WAIT,
+    BACK_OWN,
     BACK_RESULTS,
     BACK_SCORE,
     BACK_FINISH,
@@ -93,7 +94,6 @@ module pg_lane_back
   logic [3:0]      current_tag;
   logic [3:0]      previous_tag;
   pixel_t          work;
-  vote_pixel_t     own_sources;
   logic [2:0]      results_taken;
   logic [1:0]      points_sent;
 
@@ -101,10 +101,10 @@ module pg_lane_back
   logic [31:0]     own_valid;
   halo_slot_t [1:0] halo;
   logic            line_read;
-  logic [4:0]      line_read_address;
+  logic [5:0]      line_read_address;
   line_entry_t     line_read_data;
   logic            line_write;
-  logic [4:0]      line_write_address;
+  logic [5:0]      line_write_address;
   line_entry_t     line_write_data;
 
   // sample the other lane
@@ -149,8 +149,13 @@ module pg_lane_back
     return valid && offset <= {8'b0, tolerance, 1'b0};
   endfunction
 
-  // keep two visits of each own channel
-  pg_ram_1r1w #(.WIDTH($bits(line_entry_t)), .DEPTH(32)) line_buffer (
+  // Keep two visits of each own channel, and in two more words the open
+  // pixel's own sources of the previous rotation and the open pixel itself,
+  // so that every score phase compares a word read from the buffer.
+  localparam logic [5:0] OWN_WORD  = 6'd32;
+  localparam logic [5:0] WORK_WORD = 6'd33;
+
+  pg_ram_1r1w #(.WIDTH($bits(line_entry_t)), .DEPTH(34)) line_buffer (
     .clk(core_clk),
     .wr_en(line_write),
     .wr_addr(line_write_address),
@@ -160,18 +165,23 @@ module pg_lane_back
     .rd_data(line_read_data)
   );
 
-  // Read the neighbor channels c - 1, c and c + 1 again for every return,
-  // one a score phase, so that each lands in the phase that scores it. The
-  // line buffer and the halo entry of the predecessor cannot change before
-  // the visit completes, because the other lane's next edge visit waits for
-  // this one.
+  // Read the own sources, the neighbor channels c - 1, c and c + 1 and the
+  // open pixel again for every return, each in the cycle before the phase
+  // that scores it. The line buffer and the halo entry of the predecessor
+  // cannot change before the visit completes, because the other lane's next
+  // edge visit waits for this one.
   logic [3:0] read_channel;
   logic [3:0] landing_channel;
 
-  assign read_channel      = visit.position.channel + {1'b0, phase} - 4'd1;
-  assign landing_channel   = visit.position.channel + {1'b0, phase} - 4'd2;
-  assign line_read         = state == BACK_SCORE && phase < 3'd3;
-  assign line_read_address = {read_channel, target_parity};
+  assign read_channel    = visit.position.channel + {1'b0, phase} - 4'd1;
+  assign landing_channel = visit.position.channel + {1'b0, phase} - 4'd2;
+  assign line_read       = state == BACK_RESULTS || (state == BACK_SCORE && phase < 3'd4);
+
+  always_comb begin
+    if (state == BACK_RESULTS) line_read_address = OWN_WORD;
+    else if (phase == 3'd3) line_read_address = WORK_WORD;
+    else line_read_address = {1'b0, read_channel, target_parity};
+  end
 
   // Wait for the other lane before an edge visit. The release is taken from
   // a register, which is safe because the other lane's position and epoch
@@ -194,24 +204,18 @@ module pg_lane_back
     else halo_released = !has_predecessor || (other_valid && other_at_target);
   end
 
-  // Clean the pixel as read. A source's range counts only while it is
-  // valid, so only the valid bits of the sources are cleared.
+  // clean the pixel as read
   pixel_t      cleaned;
   logic        halo_present;
   vote_pixel_t halo_pixel;
   logic        landing_present;
 
-  vote_pixel_t read_sources;
-
   for (genvar k = 0; k < 4; k++) begin : cleaning
     candidate_t read;
-    candidate_t kept;
 
-    assign read            = head_data[k];
-    assign kept            = !visit.first && read.valid && (read.tag == current_tag || read.tag == previous_tag)
-                             ? {read[35:3], 3'b0} : '0;
-    assign cleaned[k]      = kept;
-    assign read_sources[k] = {kept.valid && kept.tag == previous_tag, read.range};
+    assign read       = head_data[k];
+    assign cleaned[k] = !visit.first && read.valid && (read.tag == current_tag || read.tag == previous_tag)
+                        ? {read[35:3], 3'b0} : '0;
   end
 
   assign landing_present = own_valid[{landing_channel, target_parity}] && has_predecessor
@@ -244,14 +248,14 @@ module pg_lane_back
   assign outside    = (phase == 3'd1 && visit.position.channel == 4'd0)
                       || (phase == 3'd3 && visit.position.channel == 4'd15);
 
+  // A source's range counts only while it is valid, so only the valid bits
+  // of a neighbor are cleared when it does not count.
   always_comb begin
     phase_sources = line_read_data.pixel;
-    for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && landing_present && !outside;
-    if (phase == 3'd0) begin
-      phase_sources = own_sources;
-    end else if (phase == 3'd4) begin
-      phase_sources = vote_view(work);
-    end else if (halo_phase) begin
+    if (phase != 3'd0 && phase != 3'd4) begin
+      for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && landing_present && !outside;
+    end
+    if (halo_phase) begin
       phase_sources = halo_pixel;
       for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && halo_present;
     end
@@ -371,7 +375,6 @@ module pg_lane_back
       phase                <= '0;
       score                <= '0;
       work                 <= '0;
-      own_sources          <= '0;
       return_index         <= '0;
       return_range         <= '0;
       return_intensity     <= '0;
@@ -452,12 +455,14 @@ module pg_lane_back
             if (head_dropped) begin
               state <= BACK_DROP;
             end else begin
-              work        <= cleaned;
-              own_sources <= read_sources;
-              state       <= BACK_RESULTS;
+              work  <= cleaned;
+              state <= BACK_OWN;
             end
           end
         end
+
+        // store the own sources
+        BACK_OWN: state <= BACK_RESULTS;
 
         // pass or count each result until the shot's returns end
         BACK_RESULTS: begin
@@ -560,9 +565,18 @@ module pg_lane_back
     end
   end
 
-  // write the line buffer at the end of a visit
-  assign line_write         = state == BACK_FINISH && write_ready;
-  assign line_write_address = {visit.position.channel, !target_parity};
-  assign line_write_data    = {visit.position.rotation, visit.position.bin, vote_view(work)};
+  // Write the line buffer at the end of a visit, the own sources after the
+  // take, and the open pixel while the results are taken. The own sources
+  // are the cleaned candidates of the previous rotation.
+  always_comb begin
+    line_write         = state == BACK_OWN || state == BACK_RESULTS || (state == BACK_FINISH && write_ready);
+    line_write_address = {1'b0, visit.position.channel, !target_parity};
+    if (state == BACK_OWN) line_write_address = OWN_WORD;
+    if (state == BACK_RESULTS) line_write_address = WORK_WORD;
+    line_write_data = {visit.position.rotation, visit.position.bin, vote_view(work)};
+    for (int k = 0; k < 4; k++) begin
+      if (state == BACK_OWN && work[k].tag != previous_tag) line_write_data.pixel[k].valid = 1'b0;
+    end
+  end
 
 endmodule
