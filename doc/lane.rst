@@ -643,7 +643,7 @@ overrun count against the model. The top-level test ``stall_recovery``
 reaches overruns by holding every lane's history requests for 300 us, and
 checks that the lanes catch up (see the verification page). Token streams that break the
 head receiver's rules (RETURN tokens beyond the count, SHOT tokens while
-lost) are handled as described above but are not tested. No run reads a
-pixel that holds a candidate of the current rotation, so the rule that
-leaves such a candidate out of the own sources is not exercised: a copy of
-the back stage without it passed all 19 runs.
+lost) are handled as described above but are not tested. The runs do
+not exercise the rule that leaves a candidate of the current rotation out
+of the own sources, because a copy of the back stage without it passed all
+19 runs.
