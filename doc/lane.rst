@@ -40,7 +40,7 @@ Pipeline
        ``pg_ram_1r1w`` (4 x 132 bits, in LUT RAM), one write
    * - back stage
      - ``pg_lane_back``
-     - open pixel, line buffer 34 x 103 bits
+     - open pixel, line buffer 34 x 104 bits
        (``pg_ram_1r1w``), two halo entries
 
 The input queue keeps only the token bits that a lane uses: the kind, the
@@ -230,8 +230,9 @@ the other lane's position only moves forward.
 The line buffer slot of a visit is the parity of ``rotation x B + bin``,
 computed as ``(rotation[0] & B[0]) ^ bin[0]``, so consecutive visits of a
 channel alternate. An entry counts as the neighbor only if its rotation and
-bin are exactly the predecessor's. The lane's own entries are emptied at a
-rejoin. A halo entry carries the epoch that the other lane reports with it
+bin are exactly the predecessor's and its valid bit is set. The lane empties
+its own entries after a reset and at a rejoin, writing one entry invalid a
+cycle, so the back stage takes its next entry 32 cycles later. A halo entry carries the epoch that the other lane reports with it
 and counts only in the same epoch.
 
 Each passing return takes six cycles: four score cycles of four sources
@@ -306,7 +307,8 @@ returns takes about 3 + 1 + 18 + 4 x 5 = 42 cycles. When every head sends
 four-return shots at the link rate the store receives one entry per 10
 cycles, the window holds about 21 entries and a shot takes about 62 cycles.
 The back stage takes 30 cycles for a shot with four passing returns and 6
-for a filled visit. Both stay below the 86.8 cycles of the lane load, and in
+for a filled visit, and 32 cycles once at a rejoin. Both stay below the
+86.8 cycles of the lane load, and in
 a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
 (44 tokens) over 16 shots, which it recovers in the other half of the bin.
 
@@ -643,7 +645,10 @@ overrun count against the model. The top-level test ``stall_recovery``
 reaches overruns by holding every lane's history requests for 300 us, and
 checks that the lanes catch up (see the verification page). Token streams that break the
 head receiver's rules (RETURN tokens beyond the count, SHOT tokens while
-lost) are handled as described above but are not tested. The runs do
-not exercise the rule that leaves a candidate of the current rotation out
-of the own sources, because a copy of the back stage without it passed all
-19 runs.
+lost) are handled as described above but are not tested. Two rules of
+the back stage are not exercised, because a copy without each passed all 19
+runs: the rule that leaves a candidate of the current rotation out of the
+own sources, and the emptying of the own line buffer entries at a rejoin.
+No scene repeats a rotation number in a new epoch, which the emptying is
+for, and a copy of the earlier back stage that kept its valid flags across a
+rejoin passed all 19 runs too.

@@ -62,6 +62,7 @@ module pg_lane_back
   localparam logic [4:0] OTHER_EDGE  = UPPER ? 5'd15 : 5'd16;
 
   typedef enum logic [2:0] {
+    BACK_CLEAR,
     BACK_IDLE,
     BACK_WAIT,
     BACK_OWN,
@@ -76,6 +77,11 @@ module pg_lane_back
     logic [7:0]  epoch;
     line_entry_t entry;
   } halo_slot_t;
+
+  typedef struct packed {
+    logic        valid;
+    line_entry_t entry;
+  } line_word_t;
 
   back_state_e     state;
 
@@ -98,14 +104,14 @@ module pg_lane_back
   logic [1:0]      points_sent;
 
   // track the line buffer
-  logic [31:0]     own_valid;
+  logic [4:0]      clear_address;
   halo_slot_t [1:0] halo;
   logic            line_read;
   logic [5:0]      line_read_address;
-  line_entry_t     line_read_data;
+  line_word_t      line_read_data;
   logic            line_write;
   logic [5:0]      line_write_address;
-  line_entry_t     line_write_data;
+  line_word_t      line_write_data;
 
   // sample the other lane
   logic [7:0]      other_epoch;
@@ -155,7 +161,7 @@ module pg_lane_back
   localparam logic [5:0] OWN_WORD  = 6'd32;
   localparam logic [5:0] WORK_WORD = 6'd33;
 
-  pg_ram_1r1w #(.WIDTH($bits(line_entry_t)), .DEPTH(34)) line_buffer (
+  pg_ram_1r1w #(.WIDTH($bits(line_word_t)), .DEPTH(34)) line_buffer (
     .clk(core_clk),
     .wr_en(line_write),
     .wr_addr(line_write_address),
@@ -171,10 +177,8 @@ module pg_lane_back
   // cannot change before the visit completes, because the other lane's next
   // edge visit waits for this one.
   logic [3:0] read_channel;
-  logic [3:0] landing_channel;
 
   assign read_channel    = visit.position.channel + {1'b0, phase} - 4'd1;
-  assign landing_channel = visit.position.channel + {1'b0, phase} - 4'd2;
   assign line_read       = state == BACK_RESULTS || (state == BACK_SCORE && phase < 3'd4);
 
   always_comb begin
@@ -218,8 +222,8 @@ module pg_lane_back
                         ? {read[35:3], 3'b0} : '0;
   end
 
-  assign landing_present = own_valid[{landing_channel, target_parity}] && has_predecessor
-                           && line_read_data.rotation == target_rotation && line_read_data.bin == target_bin;
+  assign landing_present = line_read_data.valid && has_predecessor && line_read_data.entry.rotation == target_rotation
+                           && line_read_data.entry.bin == target_bin;
 
   // match both halo entries and select the result
   logic [1:0] halo_matches;
@@ -251,7 +255,7 @@ module pg_lane_back
   // A source's range counts only while it is valid, so only the valid bits
   // of a neighbor are cleared when it does not count.
   always_comb begin
-    phase_sources = line_read_data.pixel;
+    phase_sources = line_read_data.entry.pixel;
     if (phase != 3'd0 && phase != 3'd4) begin
       for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && landing_present && !outside;
     end
@@ -350,7 +354,7 @@ module pg_lane_back
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state                <= BACK_IDLE;
+      state                <= BACK_CLEAR;
       range_tolerance      <= 8'd8;
       threshold            <= 5'd2;
       epoch                <= '0;
@@ -364,7 +368,7 @@ module pg_lane_back
       previous_tag         <= '0;
       results_taken        <= '0;
       points_sent          <= '0;
-      own_valid            <= '0;
+      clear_address        <= '0;
       halo                 <= '0;
       released             <= 1'b0;
       other_epoch          <= '0;
@@ -412,6 +416,12 @@ module pg_lane_back
       released <= state == BACK_WAIT && halo_released;
 
       case (state)
+        // empty the own entries after a reset or a rejoin
+        BACK_CLEAR: begin
+          clear_address <= clear_address + 5'd1;
+          if (clear_address == 5'd31) state <= BACK_IDLE;
+        end
+
         BACK_IDLE: begin
           if (stage_valid) begin
             case (stage_entry.kind)
@@ -420,8 +430,8 @@ module pg_lane_back
                 threshold       <= entry_rotation.threshold;
                 if (entry_rotation.rejoin) begin
                   epoch             <= epoch + 8'd1;
-                  own_valid         <= '0;
                   progress_tx_valid <= 1'b0;
+                  state             <= BACK_CLEAR;
                 end
               end
               STAGE_LOST: begin
@@ -528,7 +538,6 @@ module pg_lane_back
         // write back once, then report the visit
         BACK_FINISH: begin
           if (write_ready) begin
-            own_valid[{visit.position.channel, !target_parity}] <= 1'b1;
             if (visit.position.channel == EDGE) begin
               halo_tx_valid    <= 1'b1;
             end
@@ -569,13 +578,15 @@ module pg_lane_back
   // take, and the open pixel while the results are taken. The own sources
   // are the cleaned candidates of the previous rotation.
   always_comb begin
-    line_write         = state == BACK_OWN || state == BACK_RESULTS || (state == BACK_FINISH && write_ready);
+    line_write         = state == BACK_CLEAR || state == BACK_OWN || state == BACK_RESULTS
+                         || (state == BACK_FINISH && write_ready);
     line_write_address = {1'b0, visit.position.channel, !target_parity};
+    if (state == BACK_CLEAR) line_write_address = {1'b0, clear_address};
     if (state == BACK_OWN) line_write_address = OWN_WORD;
     if (state == BACK_RESULTS) line_write_address = WORK_WORD;
-    line_write_data = {visit.position.rotation, visit.position.bin, vote_view(work)};
+    line_write_data = {state == BACK_FINISH, visit.position.rotation, visit.position.bin, vote_view(work)};
     for (int k = 0; k < 4; k++) begin
-      if (state == BACK_OWN && work[k].tag != previous_tag) line_write_data.pixel[k].valid = 1'b0;
+      if (state == BACK_OWN && work[k].tag != previous_tag) line_write_data.entry.pixel[k].valid = 1'b0;
     end
   end
 
