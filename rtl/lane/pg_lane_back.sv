@@ -75,7 +75,8 @@ module pg_lane_back
   typedef struct packed {
     logic        valid;
     logic [7:0]  epoch;
-    line_entry_t entry;
+    logic [23:0] rotation;
+    logic [10:0] bin;
   } halo_slot_t;
 
   typedef struct packed {
@@ -106,6 +107,7 @@ module pg_lane_back
   // track the line buffer
   logic [4:0]      clear_address;
   halo_slot_t [1:0] halo;
+  logic            halo_rx_parity;
   logic            line_read;
   logic [5:0]      line_read_address;
   line_word_t      line_read_data;
@@ -155,13 +157,15 @@ module pg_lane_back
     return valid && offset <= {8'b0, tolerance, 1'b0};
   endfunction
 
-  // Keep two visits of each own channel, and in two more words the open
-  // pixel's own sources of the previous rotation and the open pixel itself,
-  // so that every score phase compares a word read from the buffer.
+  // Keep two visits of each own channel, and in four more words the open
+  // pixel's own sources of the previous rotation, the open pixel itself and
+  // the pixels of the two halo entries, so that every score phase compares
+  // a word read from the buffer.
   localparam logic [5:0] OWN_WORD  = 6'd32;
   localparam logic [5:0] WORK_WORD = 6'd33;
+  localparam logic [4:0] HALO_WORD = 5'd17;
 
-  pg_ram_1r1w #(.WIDTH($bits(line_word_t)), .DEPTH(34)) line_buffer (
+  pg_ram_1r1w #(.WIDTH($bits(line_word_t)), .DEPTH(36)) line_buffer (
     .clk(core_clk),
     .wr_en(line_write),
     .wr_addr(line_write_address),
@@ -177,13 +181,20 @@ module pg_lane_back
   // cannot change before the visit completes, because the other lane's next
   // edge visit waits for this one.
   logic [3:0] read_channel;
+  logic       line_wanted;
 
-  assign read_channel    = visit.position.channel + {1'b0, phase} - 4'd1;
-  assign line_read       = state == BACK_RESULTS || (state == BACK_SCORE && phase < 3'd4);
+  assign read_channel = visit.position.channel + {1'b0, phase} - 4'd1;
+  assign line_wanted  = state == BACK_RESULTS || (state == BACK_SCORE && phase < 3'd4);
+
+  // Hold the read when a write meets its address. That never happens,
+  // because the other lane cannot write the halo pixel that a visit reads,
+  // but without the term synthesis builds a write bypass around the RAM.
+  assign line_read    = line_wanted && !(line_write && line_write_address == line_read_address);
 
   always_comb begin
     if (state == BACK_RESULTS) line_read_address = OWN_WORD;
     else if (phase == 3'd3) line_read_address = WORK_WORD;
+    else if (visit.position.channel == EDGE && phase == (UPPER ? 3'd0 : 3'd2)) line_read_address = {HALO_WORD, target_parity};
     else line_read_address = {1'b0, read_channel, target_parity};
   end
 
@@ -211,7 +222,6 @@ module pg_lane_back
   // clean the pixel as read
   pixel_t      cleaned;
   logic        halo_present;
-  vote_pixel_t halo_pixel;
   logic        landing_present;
 
   for (genvar k = 0; k < 4; k++) begin : cleaning
@@ -225,16 +235,17 @@ module pg_lane_back
   assign landing_present = line_read_data.valid && has_predecessor && line_read_data.entry.rotation == target_rotation
                            && line_read_data.entry.bin == target_bin;
 
+  assign halo_rx_parity = slot_parity(halo_rx_rotation[0], halo_rx_bin[0], bin_count[0]);
+
   // match both halo entries and select the result
   logic [1:0] halo_matches;
 
   for (genvar k = 0; k < 2; k++) begin : halo_matching
-    assign halo_matches[k] = halo[k].valid && halo[k].epoch == epoch && halo[k].entry.rotation == target_rotation
-                             && halo[k].entry.bin == target_bin;
+    assign halo_matches[k] = halo[k].valid && halo[k].epoch == epoch && halo[k].rotation == target_rotation
+                             && halo[k].bin == target_bin;
   end
 
-  assign halo_pixel    = halo[target_parity].entry.pixel;
-  assign halo_present  = has_predecessor && halo_matches[target_parity];
+  assign halo_present = has_predecessor && halo_matches[target_parity];
 
   // score four sources a cycle, and decide on the sum in a fifth
   logic [2:0] phase_hits;
@@ -254,20 +265,19 @@ module pg_lane_back
 
   // A source's range counts only while it is valid, so only the valid bits
   // of a neighbor are cleared when it does not count.
+  logic sources_count;
+
   always_comb begin
-    phase_sources = line_read_data.entry.pixel;
-    if (phase != 3'd0 && phase != 3'd4) begin
-      for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && landing_present && !outside;
-    end
-    if (halo_phase) begin
-      phase_sources = halo_pixel;
-      for (int k = 0; k < 4; k++) phase_sources[k].valid = phase_sources[k].valid && halo_present;
-    end
+    if (phase == 3'd0 || phase == 3'd4) sources_count = 1'b1;
+    else if (halo_phase) sources_count = halo_present;
+    else sources_count = landing_present && !outside;
   end
 
   for (genvar k = 0; k < 4; k++) begin : scoring
     vote_source_t source;
 
+    assign phase_sources[k] = {line_read_data.entry.pixel[k].valid && sources_count,
+                               line_read_data.entry.pixel[k].range};
     assign source           = phase_sources[k];
     assign source_agrees[k] = agrees(source.valid, source.range, range_low, range_tolerance);
   end
@@ -331,7 +341,7 @@ module pg_lane_back
         end
       end
       BACK_SCORE: stage_pop = 1'b0;
-      BACK_FINISH: write_valid = 1'b1;
+      BACK_FINISH: write_valid = !halo_rx_valid;
       BACK_DROP: begin
         if (results_taken != visit.count && stage_valid && stage_entry.kind == STAGE_RESULT) begin
           stage_pop = 1'b1;
@@ -409,8 +419,7 @@ module pg_lane_back
 
       // keep the other lane's halo visits with the epoch it reports
       if (halo_rx_valid) begin
-        halo[slot_parity(halo_rx_rotation[0], halo_rx_bin[0], bin_count[0])] <=
-          {1'b1, progress_rx_epoch, halo_rx_rotation, halo_rx_bin, vote_view(halo_rx_pixel)};
+        halo[halo_rx_parity] <= {1'b1, progress_rx_epoch, halo_rx_rotation, halo_rx_bin};
       end
 
       released <= state == BACK_WAIT && halo_released;
@@ -418,8 +427,10 @@ module pg_lane_back
       case (state)
         // empty the own entries after a reset or a rejoin
         BACK_CLEAR: begin
-          clear_address <= clear_address + 5'd1;
-          if (clear_address == 5'd31) state <= BACK_IDLE;
+          if (!halo_rx_valid) begin
+            clear_address <= clear_address + 5'd1;
+            if (clear_address == 5'd31) state <= BACK_IDLE;
+          end
         end
 
         BACK_IDLE: begin
@@ -472,7 +483,7 @@ module pg_lane_back
         end
 
         // store the own sources
-        BACK_OWN: state <= BACK_RESULTS;
+        BACK_OWN: if (!halo_rx_valid) state <= BACK_RESULTS;
 
         // pass or count each result until the shot's returns end
         BACK_RESULTS: begin
@@ -537,7 +548,7 @@ module pg_lane_back
 
         // write back once, then report the visit
         BACK_FINISH: begin
-          if (write_ready) begin
+          if (write_ready && !halo_rx_valid) begin
             if (visit.position.channel == EDGE) begin
               halo_tx_valid    <= 1'b1;
             end
@@ -575,18 +586,33 @@ module pg_lane_back
   end
 
   // Write the line buffer at the end of a visit, the own sources after the
-  // take, and the open pixel while the results are taken. The own sources
-  // are the cleaned candidates of the previous rotation.
+  // take, and the open pixel while the results are taken and scored until
+  // the read for the last score phase. The own sources are the cleaned
+  // candidates of the previous rotation.
+  //
+  // A halo pixel from the other lane is written at once, and any write of
+  // the lane's own waits a cycle. The open pixel is written in at least four
+  // cycles before it is read, so it never misses its write, and the other
+  // lane sends at most one halo pixel in a visit of its own.
+  vote_pixel_t line_pixel;
+
+  for (genvar k = 0; k < 4; k++) begin : line_writing
+    assign line_pixel[k] = {work[k].valid && (state != BACK_OWN || work[k].tag == previous_tag), work[k].range};
+  end
+
   always_comb begin
     line_write         = state == BACK_CLEAR || state == BACK_OWN || state == BACK_RESULTS
-                         || (state == BACK_FINISH && write_ready);
+                         || (state == BACK_SCORE && phase < 3'd3) || (state == BACK_FINISH && write_ready);
     line_write_address = {1'b0, visit.position.channel, !target_parity};
     if (state == BACK_CLEAR) line_write_address = {1'b0, clear_address};
     if (state == BACK_OWN) line_write_address = OWN_WORD;
-    if (state == BACK_RESULTS) line_write_address = WORK_WORD;
-    line_write_data = {state == BACK_FINISH, visit.position.rotation, visit.position.bin, vote_view(work)};
-    for (int k = 0; k < 4; k++) begin
-      if (state == BACK_OWN && work[k].tag != previous_tag) line_write_data.entry.pixel[k].valid = 1'b0;
+    if (state == BACK_RESULTS || state == BACK_SCORE) line_write_address = WORK_WORD;
+    line_write_data    = {state == BACK_FINISH, visit.position.rotation, visit.position.bin, line_pixel};
+
+    if (halo_rx_valid) begin
+      line_write         = 1'b1;
+      line_write_address = {HALO_WORD, halo_rx_parity};
+      line_write_data    = {1'b0, visit.position.rotation, visit.position.bin, vote_view(halo_rx_pixel)};
     end
   end
 

@@ -127,6 +127,10 @@ module tb_lanes
             && dut.history.slot_data.wr_addr == dut.history.slot_data.rd_addr)
           $error("tb_lanes: lane %0d history reads slot %0d as its data arrives", lane,
                  dut.history.slot_data.rd_addr);
+        if (dut.back.line_wanted && dut.back.line_write
+            && dut.back.line_write_address == dut.back.line_read_address)
+          $error("tb_lanes: lane %0d back stage holds a line buffer read of word %0d for its write", lane,
+                 dut.back.line_read_address);
       end
     end
 
