@@ -40,8 +40,8 @@ Pipeline
        ``pg_ram_1r1w`` (4 x 132 bits, in LUT RAM), one write
    * - back stage
      - ``pg_lane_back``
-     - open pixel, line buffer 34 x 104 bits
-       (``pg_ram_1r1w``), two halo entries
+     - open pixel, line buffer 36 x 104 bits
+       (``pg_ram_1r1w``), positions of two halo entries
 
 The input queue keeps only the token bits that a lane uses: the kind, the
 stamp and word bits 90 to 17. Word bit 91 is the channel's top bit, which
@@ -232,17 +232,24 @@ computed as ``(rotation[0] & B[0]) ^ bin[0]``, so consecutive visits of a
 channel alternate. An entry counts as the neighbor only if its rotation and
 bin are exactly the predecessor's and its valid bit is set. The lane empties
 its own entries after a reset and at a rejoin, writing one entry invalid a
-cycle, so the back stage takes its next entry 32 cycles later. A halo entry carries the epoch that the other lane reports with it
-and counts only in the same epoch.
+cycle, so the back stage takes its next entry 32 cycles later. A halo entry
+carries the epoch that the other lane reports with it and counts only in the
+same epoch.
 
 Each passing return takes six cycles: four score cycles of four sources
 each, a fifth that compares the sum with the threshold and sends the point,
 and the cycle that takes the return from the stage queue. Every cycle
 compares one word of the line buffer, read in the cycle before. Besides the
-32 entries of the lane's channels, the buffer has two more words. In the
+32 entries of the lane's channels, the buffer has four more words. In the
 cycle after the take the back stage writes the cleaned pixel's candidates of
-the previous rotation to the first, and while it takes results it writes
-the open pixel to the second. The first score cycle scores the own
+the previous rotation to the first, and while it takes and scores results
+it writes the open pixel to the second. The other two hold the pixels of the
+halo entries, written as they arrive, while the entries' positions and
+epochs are registers. A halo pixel is written at once, and any write of the
+lane's own in that cycle waits a cycle. The open pixel is written in at least
+four cycles before it is read, and the other lane sends at most one halo
+pixel in six cycles, so the open pixel's word is always current. The first
+score cycle scores the own
 candidates. The other three score the entries of channels c - 1, c and c + 1
 at the slot of the predecessor's parity, with the halo entry in place of the
 channel beyond the lane's edge. Neither can change during the visit, because
@@ -350,9 +357,8 @@ a burst the front stage falls behind by about 22 cycles a shot, 350 cycles
      - 2 x 17 channels + 2
      - the last two visits, because channel c - 1 has already been visited
        at bin b when (c, b) is processed, and the other lane can be one
-       bin ahead on the halo channel. The halo channel's two entries are
-       registers. The two extra words hold the open visit's own sources
-       and open pixel
+       bin ahead on the halo channel. The four extra words hold the open
+       visit's own sources and open pixel and the two halo pixels
 
 Latency and throughput, as measured
 -----------------------------------
