@@ -211,7 +211,7 @@ struct BusRequest {
 
 // one lane as sampled after a core edge
 struct LaneProbe {
-  enum State : int { IDLE = 0, WAIT, RESULTS, SCORE, FINISH, DROP };
+  enum State : int { IDLE = 0, WAIT, RESULTS, SCORE, FINISH, DROP, OWN, CLEAR };
   int state = IDLE;
   uint8_t epoch = 0;
   bool halo_released = false;

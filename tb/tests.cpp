@@ -1563,8 +1563,8 @@ Task pm_sram_reset(Bench &b) {
       if (!s.fallen[lane] && !b.port_ready(lane)) {
         s.fallen[lane] = true;
         s.in_flight[lane] = probe.read_in_flight;
-        s.data_open[lane] = (probe.state == LaneProbe::RESULTS || probe.state == LaneProbe::SCORE ||
-                             probe.state == LaneProbe::FINISH);
+        s.data_open[lane] = (probe.state == LaneProbe::OWN || probe.state == LaneProbe::RESULTS ||
+                             probe.state == LaneProbe::SCORE || probe.state == LaneProbe::FINISH);
         if (probe.write_pending)
           b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
       }
@@ -1606,7 +1606,7 @@ Task pm_sram_reset(Bench &b) {
     int reads = 0, open = 0;
     for (const LaneProbe &probe : b.lane_probe) {
       reads += probe.read_in_flight;
-      open += probe.state == LaneProbe::RESULTS || probe.state == LaneProbe::SCORE;
+      open += probe.state == LaneProbe::OWN || probe.state == LaneProbe::RESULTS || probe.state == LaneProbe::SCORE;
     }
     return b.now() >= when && reads >= 2 && open >= 1;
   });

@@ -61,22 +61,27 @@ module pg_lane_back
   localparam logic [3:0] EDGE        = UPPER ? 4'd0 : 4'd15;
   localparam logic [4:0] OTHER_EDGE  = UPPER ? 5'd15 : 5'd16;
 
+  // The top-level testbench samples the state by these numbers.
   typedef enum logic [2:0] {
-    BACK_CLEAR,
-    BACK_IDLE,
-    BACK_WAIT,
-    BACK_OWN,
-    BACK_RESULTS,
-    BACK_SCORE,
-    BACK_FINISH,
-    BACK_DROP
+    BACK_IDLE    = 3'd0,
+    BACK_WAIT    = 3'd1,
+    BACK_RESULTS = 3'd2,
+    BACK_SCORE   = 3'd3,
+    BACK_FINISH  = 3'd4,
+    BACK_DROP    = 3'd5,
+    BACK_OWN     = 3'd6,
+    BACK_CLEAR   = 3'd7
   } back_state_e;
 
   typedef struct packed {
-    logic        valid;
-    logic [7:0]  epoch;
     logic [23:0] rotation;
     logic [10:0] bin;
+  } halo_position_t;
+
+  typedef struct packed {
+    logic           valid;
+    logic [7:0]     epoch;
+    halo_position_t entry;
   } halo_slot_t;
 
   typedef struct packed {
@@ -241,8 +246,8 @@ module pg_lane_back
   logic [1:0] halo_matches;
 
   for (genvar k = 0; k < 2; k++) begin : halo_matching
-    assign halo_matches[k] = halo[k].valid && halo[k].epoch == epoch && halo[k].rotation == target_rotation
-                             && halo[k].bin == target_bin;
+    assign halo_matches[k] = halo[k].valid && halo[k].epoch == epoch && halo[k].entry.rotation == target_rotation
+                             && halo[k].entry.bin == target_bin;
   end
 
   assign halo_present = has_predecessor && halo_matches[target_parity];
@@ -579,8 +584,6 @@ module pg_lane_back
                                      entry_result.index, 3'd7, 5'd0, 7'd0, entry_result.stamp[22:0]);
           end
         end
-
-        default: state <= BACK_IDLE;
       endcase
     end
   end
