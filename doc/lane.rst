@@ -238,27 +238,46 @@ same epoch.
 
 Each passing return takes six cycles: four score cycles of four sources
 each, a fifth that compares the sum with the threshold and sends the point,
-and the cycle that takes the return from the stage queue. Every cycle
-compares one word of the line buffer, read in the cycle before. Besides the
-32 entries of the lane's channels, the buffer has four more words. In the
-cycle after the take the back stage writes the cleaned pixel's candidates of
-the previous rotation to the first, and while it takes and scores results
-it writes the open pixel to the second. The other two hold the pixels of the
-halo entries, written as they arrive, while the entries' positions and
-epochs are registers. A halo pixel is written at once, and any write of the
-lane's own in that cycle waits a cycle. The open pixel is written in at least
-four cycles before it is read, and the other lane sends at most one halo
-pixel in six cycles, so the open pixel's word is always current. The first
-score cycle scores the own
-candidates. The other three score the entries of channels c - 1, c and c + 1
-at the slot of the predecessor's parity, with the halo entry in place of the
-channel beyond the lane's edge. Neither can change during the visit, because
-the lane writes these entries only as the visit completes and the other
-lane's next edge visit waits for this one. The fifth cycle compares the open
-pixel, which chooses the candidate to update, and the candidate is written
-as the return ends. After
-the last return the pixel goes to the history port and the line buffer, a
-halo pixel is sent for the edge channel, and the progress moves on.
+and the cycle that takes the return from the stage queue. Each score cycle
+compares one word of the line buffer, read in the cycle before. The first
+scores the pixel's own candidates of the previous rotation, and the other
+three score the entries of channels c - 1, c and c + 1 at the slot of the
+predecessor's parity, with the halo pixel in place of the channel beyond the
+lane's edge. The fifth cycle applies the same four range compares to the
+open pixel, which chooses the candidate to update, and the candidate is
+written as the return ends. After the last return the pixel goes to the
+history port and the line buffer, a halo pixel is sent for the edge channel,
+and the progress moves on.
+
+.. list-table:: Line buffer words
+   :header-rows: 1
+
+   * - Word
+     - Content
+     - Written
+   * - 2c + s
+     - channel c at slot s: valid bit, rotation, bin, and the valid bit and
+       range of each candidate
+     - as a visit completes, and invalid after a reset and at a rejoin
+   * - 32
+     - the cleaned candidates of the previous rotation (own sources)
+     - in the cycle after the take
+   * - 33
+     - the open pixel
+     - while results are taken and scored
+   * - 34 + s
+     - the halo pixel of slot s, whose position and epoch are registers
+     - as it arrives from the other lane
+
+The entries that a visit scores cannot change before it completes, because
+the lane writes its own entries only as a visit completes and the other
+lane's next edge visit waits for this one. A halo pixel is written in the
+cycle in which it arrives, and a write of the lane's own in that cycle waits
+a cycle. The open pixel is written in at least four cycles before it is
+read, and the other lane sends at most one halo pixel in six cycles, so its
+word is always current. A read never meets a write of the same word, and
+the back stage holds the read if it would, because synthesis otherwise
+builds a write bypass around the RAM.
 
 ``progress_tx_epoch`` counts the rejoin ROTATION and LOST tokens that the
 back stage has taken, so the two lanes of a head count alike.
@@ -400,7 +419,10 @@ the larger figures under their random back-pressure (a point port ready in
 holds one lane's history requests for 4,292 cycles, which sets its latency.
 Every figure in the table is from commit 4f19db4. At commit 52625ba, with
 the stage queue and the history slots still in LUT RAM, the four rows read
-10, 37, 60 and 41 tokens and 199, 380, 849 and 4,428 cycles.
+10, 37, 60 and 41 tokens and 199, 380, 849 and 4,428 cycles. At commit
+546bade, with the back stage's sources in the line buffer and 30 cycles for
+a four-return shot, the two ``rates-lane`` rows read 9 and 36 tokens and
+199 and 382 cycles, and both runs pass.
 
 Timing and size
 ---------------
@@ -463,6 +485,69 @@ against 83.30 and 80.59 MHz, with no hold violation.
 
 The kept form, with the history slots' registered read in LUT RAM, was not
 counted alone.
+
+The figures below count logic cell positions as LUT4 + 2 x CCU2C + 6 x
+DPR16X4, from a synthesis of one module alone with the steps of ``make
+synth`` (comparisons mapped to LUTs, then ``synth_ecp5 -nowidelut``) at
+``LANE`` = 2. The back stage went from the first row to the second as it
+came to read the line buffer again for every return, shared four range
+compares between the sources and the open pixel, and moved its own sources,
+open pixel and halo pixels into line buffer words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Flip-flops
+     - DP16KD
+     - Positions
+   * - ``pg_lane_back``, 16 source registers
+     - 1,859
+     - 68
+     - 0
+     - 1,141
+     - 3
+     - 1,995
+   * - ``pg_lane_back``, sources in the line buffer
+     - 782
+     - 95
+     - 0
+     - 680
+     - 3
+     - 972
+   * - ``pg_lane_history``, 144-bit slots
+     - 214
+     - 0
+     - 46
+     - 324
+     - 0
+     - 490
+   * - ``pg_lane_history``, 132-bit slots
+     - 69
+     - 0
+     - 43
+     - 312
+     - 0
+     - 327
+   * - ``pg_lane``, before
+     - 4,035
+     - 403
+     - 94
+     - 2,876
+     - 10
+     - 5,405
+   * - ``pg_lane``, after
+     - 2,813
+     - 430
+     - 91
+     - 2,415
+     - 10
+     - 4,219
+
+The lane has not been placed alone since these changes.
 
 The slots keep each candidate without its three zero bits, which the back
 stage replaces, so their macro is 132 bits wide. The data field of a read
@@ -591,8 +676,11 @@ caught this way: a neighbor reject that reports the other-head shot (10 of
 19 runs failed) and reject causes shifted by one (14 of 19). Two more,
 a stage queue that also reads when the RAM holds nothing but the entry
 pushed in that cycle and a history port that also reads the head slot as
-its data arrives, each stopped the first run at once on lane 2. Some runs
-add one condition, given in ``mk/lane.mk`` as a harness option:
+its data arrives, each stopped the first run at once on lane 2. It fails a
+run, too, in which the back stage holds a line buffer read for a write of
+the same word, and a copy that read the open pixel's word in the cycle that
+writes it failed all 19 runs on this check. Some runs add one condition,
+given in ``mk/lane.mk`` as a harness option:
 
 .. list-table::
    :header-rows: 1
