@@ -271,7 +271,10 @@ and the progress moves on.
 
 The entries that a visit scores cannot change before it completes, because
 the lane writes its own entries only as a visit completes and the other
-lane's next edge visit waits for this one. A halo pixel is written in the
+lane's next edge visit waits for this one. The lane pipeline model of the
+protocol models page checks the neighbors as the read data returns, not
+that they stay in place until the visit completes, so this rule rests on
+the argument here and on the lane harness. A halo pixel is written in the
 cycle in which it arrives, and a write of the lane's own in that cycle waits
 a cycle. The open pixel is written in at least four cycles before it is
 read, and the other lane sends at most one halo pixel in six cycles, so its
