@@ -182,9 +182,9 @@ module pg_lane_back
 
   // Read the own sources, the neighbor channels c - 1, c and c + 1 and the
   // open pixel again for every return, each in the cycle before the phase
-  // that scores it. The line buffer and the halo entry of the predecessor
-  // cannot change before the visit completes, because the other lane's next
-  // edge visit waits for this one.
+  // that scores it. The entries of the predecessor cannot change before the
+  // visit completes, because the other lane's next edge visit waits for
+  // this one.
   logic [3:0] read_channel;
   logic       line_wanted;
 
@@ -196,10 +196,14 @@ module pg_lane_back
   // but without the term synthesis builds a write bypass around the RAM.
   assign line_read    = line_wanted && !(line_write && line_write_address == line_read_address);
 
+  logic read_halo;
+
+  assign read_halo = visit.position.channel == EDGE && phase == (UPPER ? 3'd0 : 3'd2);
+
   always_comb begin
     if (state == BACK_RESULTS) line_read_address = OWN_WORD;
     else if (phase == 3'd3) line_read_address = WORK_WORD;
-    else if (visit.position.channel == EDGE && phase == (UPPER ? 3'd0 : 3'd2)) line_read_address = {HALO_WORD, target_parity};
+    else if (read_halo) line_read_address = {HALO_WORD, target_parity};
     else line_read_address = {1'b0, read_channel, target_parity};
   end
 

@@ -71,7 +71,7 @@ module pg_lane_history
   //
   // Hold the read while data arrives at the head slot's address. That cannot
   // happen with at most four slots in use, but synthesis cannot see it from
-  // the pointers, and without the term it builds a 144-bit write bypass to
+  // the pointers, and without the term it builds a 132-bit write bypass to
   // return the old word on a collision.
   assign load = !loaded && take_pointer != arrive_pointer
                 && !(arrive && arrive_pointer[1:0] == take_pointer[1:0]);
