@@ -38,11 +38,11 @@ Pipeline
    * - history port
      - ``pg_lane_history``
      - four visit slots with pixel index, their read data in
-       ``pg_ram_1r1w`` (4 x 144 bits, in LUT RAM), one write
+       ``pg_ram_1r1w`` (4 x 132 bits, in LUT RAM), one write
    * - back stage
      - ``pg_lane_back``
-     - open pixel, 16 vote sources, line buffer 32 x 103 bits
-       (``pg_ram_1r1w``), two halo entries
+     - open pixel, line buffer 36 x 104 bits
+       (``pg_ram_1r1w``), positions of two halo entries
 
 The input queue keeps only the token bits that a lane uses: the kind, the
 stamp and word bits 90 to 17. Word bit 91 is the channel's top bit, which
@@ -217,9 +217,7 @@ slot is read in the cycle after the take. The SRAM wrapper takes one lane's
 request per core cycle, round robin, into its one request stream, so ``hist_req_ready`` can stay low
 while the other lanes are served (seven cycles at most while the stream has
 room), and the read data of all lanes comes back through one queue, which
-never waits for a lane. The back stage takes the visits in order. For a voting shot it reads
-the line buffer entries of channels c - 1, c and c + 1 at the slot of the
-predecessor's parity while it waits for the read data. A visit of the edge
+never waits for a lane. The back stage takes the visits in order. A visit of the edge
 channel (15 in an even lane, 16 in an odd lane), filled or not, also waits
 until the other lane has completed a position at or past (other edge
 channel, predecessor), compared in the order epoch, rotation, bin, channel.
@@ -233,16 +231,57 @@ the other lane's position only moves forward.
 The line buffer slot of a visit is the parity of ``rotation x B + bin``,
 computed as ``(rotation[0] & B[0]) ^ bin[0]``, so consecutive visits of a
 channel alternate. An entry counts as the neighbor only if its rotation and
-bin are exactly the predecessor's. The lane's own entries are emptied at a
-rejoin. A halo entry carries the epoch that the other lane reports with it
-and counts only in the same epoch.
+bin are exactly the predecessor's and its valid bit is set. The lane empties
+its own entries after a reset and at a rejoin, writing one entry invalid a
+cycle, so the back stage takes its next entry 32 cycles later. A halo entry
+carries the epoch that the other lane reports with it and counts only in the
+same epoch.
 
 Each passing return takes six cycles: four score cycles of four sources
 each, a fifth that compares the sum with the threshold and sends the point,
-and the cycle that takes the return from the stage queue. The candidate to
-update is chosen in the first score cycle and written in the second. After
-the last return the pixel goes to the history port and the line buffer, a
-halo pixel is sent for the edge channel, and the progress moves on.
+and the cycle that takes the return from the stage queue. Each score cycle
+compares one word of the line buffer, read in the cycle before. The first
+scores the pixel's own candidates of the previous rotation, and the other
+three score the entries of channels c - 1, c and c + 1 at the slot of the
+predecessor's parity, with the halo pixel in place of the channel beyond the
+lane's edge. The fifth cycle applies the same four range compares to the
+open pixel, which chooses the candidate to update, and the candidate is
+written as the return ends. After the last return the pixel goes to the
+history port and the line buffer, a halo pixel is sent for the edge channel,
+and the progress moves on.
+
+.. list-table:: Line buffer words
+   :header-rows: 1
+
+   * - Word
+     - Content
+     - Written
+   * - 2c + s
+     - channel c at slot s: valid bit, rotation, bin, and the valid bit and
+       range of each candidate
+     - as a visit completes, and invalid after a reset and at a rejoin
+   * - 32
+     - the cleaned candidates of the previous rotation (own sources)
+     - in the cycle after the take
+   * - 33
+     - the open pixel
+     - while results are taken and scored
+   * - 34 + s
+     - the halo pixel of slot s, whose position and epoch are registers
+     - as it arrives from the other lane
+
+The entries that a visit scores cannot change before it completes, because
+the lane writes its own entries only as a visit completes and the other
+lane's next edge visit waits for this one. The lane pipeline model of the
+protocol models page checks the neighbors as the read data returns, not
+that they stay in place until the visit completes, so this rule rests on
+the argument here and on the lane harness. A halo pixel is written in the
+cycle in which it arrives, and a write of the lane's own in that cycle waits
+a cycle. The open pixel is written in at least four cycles before it is
+read, and the other lane sends at most one halo pixel in six cycles, so its
+word is always current. A read never meets a write of the same word, and
+the back stage holds the read if it would, because synthesis otherwise
+builds a write bypass around the RAM.
 
 ``progress_tx_epoch`` counts the rejoin ROTATION and LOST tokens that the
 back stage has taken, so the two lanes of a head count alike.
@@ -300,14 +339,14 @@ of other heads, 5 rows) and a shot with four returns takes about
 3 + 1 + 18 + 4 x 7 = 50 cycles. When every head sends four-return shots at
 the link rate the store receives one entry per 10 cycles, the window holds
 about 21 entries (2 neighbors and 16 shots of other heads, 9 rows) and a shot
-takes about 3 + 1 + 30 + 4 x 11 = 78 cycles. The back stage takes 32 cycles
-for a shot with four passing returns and 5 for a filled visit. Both stay
-below the 86.8 cycles of the lane load. In a burst a lane receives a shot
-every 40 cycles, so the front stage falls behind by about 38 cycles a shot,
-610 cycles (76 tokens) over 16 shots, which it recovers in the other half of
-the bin (750 cycles). Four compares a row would take 62 cycles a shot at the
-link rate, but they cost about 300 logic cell positions more in the front
-stage and the interferer banks of every lane.
+takes about 3 + 1 + 30 + 4 x 11 = 78 cycles. The back stage takes 30 cycles
+for a shot with four passing returns and 6 for a filled visit, and 32 cycles
+once at a rejoin. Both stay below the 86.8 cycles of the lane load. In a
+burst a lane receives a shot every 40 cycles, so the front stage falls behind
+by about 38 cycles a shot, 610 cycles (76 tokens) over 16 shots, which it
+recovers in the other half of the bin (750 cycles). Four compares a row would
+take 62 cycles a shot at the link rate, but they cost about 300 logic cell
+positions more in the front stage and the interferer banks of every lane.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +383,11 @@ stage and the interferer banks of every lane.
        ROTATION and LOST entries. The head entry waits in the RAM's read
        register and leaves the RAM's count as it is read
    * - line buffer
-     - 2 x 17 channels
+     - 2 x 17 channels + 2
      - the last two visits, because channel c - 1 has already been visited
        at bin b when (c, b) is processed, and the other lane can be one
-       bin ahead on the halo channel
+       bin ahead on the halo channel. The four extra words hold the open
+       visit's own sources and open pixel and the two halo pixels
 
 Latency and throughput, as measured
 -----------------------------------
@@ -389,7 +429,10 @@ the larger figures under their random back-pressure (a point port ready in
 holds one lane's history requests for 4,292 cycles, which sets its latency.
 Every figure in the table is from commit b76c330, with two interferer
 compares a row. At commit 4f19db4, with four compares a row, the four rows
-read 9, 36, 59 and 40 tokens and 199, 381, 850 and 4,428 cycles.
+read 9, 36, 59 and 40 tokens and 199, 381, 850 and 4,428 cycles. At commit
+546bade, with four compares a row and the back stage's sources in the line
+buffer, the two ``rates-lane`` rows read 9 and 36 tokens and 199 and 382
+cycles.
 
 Timing and size
 ---------------
@@ -453,9 +496,77 @@ against 83.30 and 80.59 MHz, with no hold violation.
 The kept form, with the history slots' registered read in LUT RAM, was not
 counted alone.
 
+The figures below count logic cell positions as LUT4 + 2 x CCU2C + 6 x
+DPR16X4, from a synthesis of one module alone with the steps of ``make
+synth`` (comparisons mapped to LUTs, then ``synth_ecp5 -nowidelut``) at
+``LANE`` = 2. The back stage went from the first row to the second as it
+came to read the line buffer again for every return, shared four range
+compares between the sources and the open pixel, and moved its own sources,
+open pixel and halo pixels into line buffer words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Flip-flops
+     - DP16KD
+     - Positions
+   * - ``pg_lane_back``, 16 source registers
+     - 1,859
+     - 68
+     - 0
+     - 1,141
+     - 3
+     - 1,995
+   * - ``pg_lane_back``, sources in the line buffer
+     - 782
+     - 95
+     - 0
+     - 680
+     - 3
+     - 972
+   * - ``pg_lane_history``, 144-bit slots
+     - 214
+     - 0
+     - 46
+     - 324
+     - 0
+     - 490
+   * - ``pg_lane_history``, 132-bit slots
+     - 69
+     - 0
+     - 43
+     - 312
+     - 0
+     - 327
+   * - ``pg_lane``, before
+     - 4,035
+     - 403
+     - 94
+     - 2,876
+     - 10
+     - 5,405
+   * - ``pg_lane``, after
+     - 2,813
+     - 430
+     - 91
+     - 2,415
+     - 10
+     - 4,219
+
+The lane has not been placed alone since these changes.
+
+The slots keep each candidate without its three zero bits, which the back
+stage replaces, so their macro is 132 bits wide. The data field of a read
+request is left as the last write's data, because the field counts for
+writes alone and clearing it took a gate a bit.
+
 The history port holds its RAM read while data arrives at the head slot's
 address. Four slots never allow that case, but without the term synthesis
-cannot rule the collision out and builds a 144-bit write bypass to return
+cannot rule the collision out and builds a write bypass as wide as the slot to return
 the old word.
 
 The schedule store keeps 512 entries, and a scan can read the oldest of
@@ -628,8 +739,11 @@ caught this way: a neighbor reject that reports the other-head shot (10 of
 19 runs failed) and reject causes shifted by one (14 of 19). Two more,
 a stage queue that also reads when the RAM holds nothing but the entry
 pushed in that cycle and a history port that also reads the head slot as
-its data arrives, each stopped the first run at once on lane 2. Some runs
-add one condition, given in ``mk/lane.mk`` as a harness option:
+its data arrives, each stopped the first run at once on lane 2. It fails a
+run, too, in which the back stage holds a line buffer read for a write of
+the same word, and a copy that read the open pixel's word in the cycle that
+writes it failed all 19 runs on this check. Some runs add one condition,
+given in ``mk/lane.mk`` as a harness option:
 
 .. list-table::
    :header-rows: 1
@@ -688,4 +802,10 @@ overrun count against the model. The top-level test ``stall_recovery``
 reaches overruns by holding every lane's history requests for 300 us, and
 checks that the lanes catch up (see the verification page). Token streams that break the
 head receiver's rules (RETURN tokens beyond the count, SHOT tokens while
-lost) are handled as described above but are not tested.
+lost) are handled as described above but are not tested. Two rules of
+the back stage are not exercised, because a copy without each passed all 19
+runs: the rule that leaves a candidate of the current rotation out of the
+own sources, and the emptying of the own line buffer entries at a rejoin.
+No scene repeats a rotation number in a new epoch, which the emptying is
+for, and a copy of the earlier back stage that kept its valid flags across a
+rejoin passed all 19 runs too.

@@ -61,22 +61,33 @@ module pg_lane_back
   localparam logic [3:0] EDGE        = UPPER ? 4'd0 : 4'd15;
   localparam logic [4:0] OTHER_EDGE  = UPPER ? 5'd15 : 5'd16;
 
+  // The top-level testbench samples the state by these numbers.
   typedef enum logic [2:0] {
-    BACK_IDLE,
-    BACK_WAIT,
-    BACK_RESULTS,
-    BACK_SCORE,
-    BACK_FINISH,
-    BACK_DROP
+    BACK_IDLE    = 3'd0,
+    BACK_WAIT    = 3'd1,
+    BACK_RESULTS = 3'd2,
+    BACK_SCORE   = 3'd3,
+    BACK_FINISH  = 3'd4,
+    BACK_DROP    = 3'd5,
+    BACK_OWN     = 3'd6,
+    BACK_CLEAR   = 3'd7
   } back_state_e;
 
-  typedef logic signed [17:0] range_bound_t;
+  typedef struct packed {
+    logic [23:0] rotation;
+    logic [10:0] bin;
+  } halo_position_t;
+
+  typedef struct packed {
+    logic           valid;
+    logic [7:0]     epoch;
+    halo_position_t entry;
+  } halo_slot_t;
 
   typedef struct packed {
     logic        valid;
-    logic [7:0]  epoch;
     line_entry_t entry;
-  } halo_slot_t;
+  } line_word_t;
 
   back_state_e     state;
 
@@ -92,26 +103,22 @@ module pg_lane_back
   logic [10:0]     target_bin;
   logic            target_parity;
   logic            has_predecessor;
-  logic            votes;
   logic [3:0]      current_tag;
   logic [3:0]      previous_tag;
   pixel_t          work;
-  vote_source_t [15:0] sources;
   logic [2:0]      results_taken;
   logic [1:0]      points_sent;
 
   // track the line buffer
-  logic [31:0]     own_valid;
+  logic [4:0]      clear_address;
   halo_slot_t [1:0] halo;
-  logic [1:0]      read_step;
-  logic            read_landing;
-  logic [1:0]      read_landing_step;
+  logic            halo_rx_parity;
   logic            line_read;
-  logic [4:0]      line_read_address;
-  line_entry_t     line_read_data;
+  logic [5:0]      line_read_address;
+  line_word_t      line_read_data;
   logic            line_write;
-  logic [4:0]      line_write_address;
-  line_entry_t     line_write_data;
+  logic [5:0]      line_write_address;
+  line_word_t      line_write_data;
 
   // sample the other lane
   logic [7:0]      other_epoch;
@@ -125,12 +132,9 @@ module pg_lane_back
   logic [15:0]     return_range;
   logic [7:0]      return_intensity;
   logic [31:0]     return_stamp;
-  range_bound_t    range_low;
-  range_bound_t    range_high;
+  logic [16:0]     range_low;
   logic [2:0]      phase;
   logic [4:0]      score;
-  logic            choice_match;
-  logic [1:0]      choice;
 
   stage_visit_t    entry_visit;
   stage_result_t   entry_result;
@@ -148,15 +152,25 @@ module pg_lane_back
     return {channel, bin, index, cause, vote_score, explain, stamp};
   endfunction
 
+  // Test low <= range <= low + 2 x tolerance with one subtraction modulo
+  // 2^17. A range below the low bound, which may itself be negative, wraps
+  // to at least 65,537, far above any span of 510.
   function automatic logic agrees(input logic valid, input logic [15:0] range,
-                                  input range_bound_t low, input range_bound_t high);
-    range_bound_t wide;
-    wide = range_bound_t'({2'b0, range});
-    return valid && wide >= low && wide <= high;
+                                  input logic [16:0] low, input logic [7:0] tolerance);
+    logic [16:0] offset;
+    offset = {1'b0, range} - low;
+    return valid && offset <= {8'b0, tolerance, 1'b0};
   endfunction
 
-  // keep two visits of each own channel
-  pg_ram_1r1w #(.WIDTH($bits(line_entry_t)), .DEPTH(32)) line_buffer (
+  // Keep two visits of each own channel, and in four more words the open
+  // pixel's own sources of the previous rotation, the open pixel itself and
+  // the pixels of the two halo entries, so that every score phase compares
+  // a word read from the buffer.
+  localparam logic [5:0] OWN_WORD  = 6'd32;
+  localparam logic [5:0] WORK_WORD = 6'd33;
+  localparam logic [4:0] HALO_WORD = 5'd17;
+
+  pg_ram_1r1w #(.WIDTH($bits(line_word_t)), .DEPTH(36)) line_buffer (
     .clk(core_clk),
     .wr_en(line_write),
     .wr_addr(line_write_address),
@@ -166,18 +180,32 @@ module pg_lane_back
     .rd_data(line_read_data)
   );
 
-  // read the neighbor channels c - 1, c and c + 1 in turn
-  logic [4:0] read_channel;
+  // Read the own sources, the neighbor channels c - 1, c and c + 1 and the
+  // open pixel again for every return, each in the cycle before the phase
+  // that scores it. The entries of the predecessor cannot change before the
+  // visit completes, because the other lane's next edge visit waits for
+  // this one.
+  logic [3:0] read_channel;
+  logic       line_wanted;
 
-  assign read_channel = {1'b0, visit.position.channel} + {3'b0, read_step} - 5'd1;
+  assign read_channel = visit.position.channel + {1'b0, phase} - 4'd1;
+  assign line_wanted  = state == BACK_RESULTS || (state == BACK_SCORE && phase < 3'd4);
 
-  logic [3:0] landing_channel;
-  logic       read_active;
+  // Hold the read when a write meets its address. That never happens,
+  // because the other lane cannot write the halo pixel that a visit reads,
+  // but without the term synthesis builds a write bypass around the RAM.
+  assign line_read    = line_wanted && !(line_write && line_write_address == line_read_address);
 
-  assign landing_channel   = visit.position.channel + {2'b0, read_landing_step} - 4'd1;
-  assign read_active       = state == BACK_WAIT && read_step != 2'd3;
-  assign line_read         = read_active && votes && !read_channel[4];
-  assign line_read_address = {read_channel[3:0], target_parity};
+  logic read_halo;
+
+  assign read_halo = visit.position.channel == EDGE && phase == (UPPER ? 3'd0 : 3'd2);
+
+  always_comb begin
+    if (state == BACK_RESULTS) line_read_address = OWN_WORD;
+    else if (phase == 3'd3) line_read_address = WORK_WORD;
+    else if (read_halo) line_read_address = {HALO_WORD, target_parity};
+    else line_read_address = {1'b0, read_channel, target_parity};
+  end
 
   // Wait for the other lane before an edge visit. The release is taken from
   // a register, which is safe because the other lane's position and epoch
@@ -203,34 +231,30 @@ module pg_lane_back
   // clean the pixel as read
   pixel_t      cleaned;
   logic        halo_present;
-  halo_slot_t  halo_neighbor;
-
-  vote_pixel_t own_sources;
-  vote_pixel_t halo_pixel;
-  vote_pixel_t landing_pixel;
+  logic        landing_present;
 
   for (genvar k = 0; k < 4; k++) begin : cleaning
     candidate_t read;
-    candidate_t kept;
 
-    assign read           = head_data[k];
-    assign kept           = !visit.first && read.valid && (read.tag == current_tag || read.tag == previous_tag)
-                            ? {read[35:3], 3'b0} : '0;
-    assign cleaned[k]     = kept;
-    assign own_sources[k] = {kept.valid && kept.tag == previous_tag, kept.range};
+    assign read       = head_data[k];
+    assign cleaned[k] = !visit.first && read.valid && (read.tag == current_tag || read.tag == previous_tag)
+                        ? {read[35:3], 3'b0} : '0;
   end
 
-  assign halo_pixel    = halo_present ? halo_neighbor.entry.pixel : '0;
-  assign landing_pixel = own_valid[{landing_channel, target_parity}] && has_predecessor
-                         && line_read_data.rotation == target_rotation && line_read_data.bin == target_bin
-                         ? line_read_data.pixel : '0;
+  assign landing_present = line_read_data.valid && has_predecessor && line_read_data.entry.rotation == target_rotation
+                           && line_read_data.entry.bin == target_bin;
 
-  always_comb begin
-    halo_neighbor = halo[target_parity];
-    halo_present  = has_predecessor && halo_neighbor.valid && halo_neighbor.epoch == epoch
-                    && halo_neighbor.entry.rotation == target_rotation
-                    && halo_neighbor.entry.bin == target_bin;
+  assign halo_rx_parity = slot_parity(halo_rx_rotation[0], halo_rx_bin[0], bin_count[0]);
+
+  // match both halo entries and select the result
+  logic [1:0] halo_matches;
+
+  for (genvar k = 0; k < 2; k++) begin : halo_matching
+    assign halo_matches[k] = halo[k].valid && halo[k].epoch == epoch && halo[k].entry.rotation == target_rotation
+                             && halo[k].entry.bin == target_bin;
   end
+
+  assign halo_present = has_predecessor && halo_matches[target_parity];
 
   // score four sources a cycle, and decide on the sum in a fifth
   logic [2:0] phase_hits;
@@ -239,21 +263,32 @@ module pg_lane_back
 
   vote_pixel_t phase_sources;
   logic [3:0]  source_agrees;
+  logic        halo_phase;
+  logic        outside;
+
+  // The halo entry stands in for the channel beyond the lane's edge, and the
+  // head's first and last channels have no neighbor beyond them.
+  assign halo_phase = visit.position.channel == EDGE && phase == (UPPER ? 3'd1 : 3'd3);
+  assign outside    = (phase == 3'd1 && visit.position.channel == 4'd0)
+                      || (phase == 3'd3 && visit.position.channel == 4'd15);
+
+  // A source's range counts only while it is valid, so only the valid bits
+  // of a neighbor are cleared when it does not count.
+  logic sources_count;
 
   always_comb begin
-    case (phase[1:0])
-      2'd0:    phase_sources = sources[3:0];
-      2'd1:    phase_sources = sources[7:4];
-      2'd2:    phase_sources = sources[11:8];
-      default: phase_sources = sources[15:12];
-    endcase
+    if (phase == 3'd0 || phase == 3'd4) sources_count = 1'b1;
+    else if (halo_phase) sources_count = halo_present;
+    else sources_count = landing_present && !outside;
   end
 
   for (genvar k = 0; k < 4; k++) begin : scoring
     vote_source_t source;
 
+    assign phase_sources[k] = {line_read_data.entry.pixel[k].valid && sources_count,
+                               line_read_data.entry.pixel[k].range};
     assign source           = phase_sources[k];
-    assign source_agrees[k] = agrees(source.valid, source.range, range_low, range_high);
+    assign source_agrees[k] = agrees(source.valid, source.range, range_low, range_tolerance);
   end
 
   assign phase_hits  = 3'(source_agrees[0]) + 3'(source_agrees[1]) + 3'(source_agrees[2])
@@ -261,10 +296,13 @@ module pg_lane_back
   assign accepted    = score >= threshold;
   assign wants_point = accepted && points_sent != 2'd2;
 
-  // choose the candidate a return updates, fewest hits first, then the
-  // previous rotation's tag, then the lowest number
+  // Choose the candidate a return updates in the decision phase, when the
+  // range compares are free for the open pixel. Fewest hits go first, then
+  // the previous rotation's tag, then the lowest number.
   logic [3:0]  work_agrees;
   logic [3:0]  work_valid;
+  logic        choice_match;
+  logic [1:0]  choice;
   logic [4:0]  weakness [4];
   logic [1:0]  lowest_agree;
   logic [1:0]  lowest_invalid;
@@ -279,7 +317,7 @@ module pg_lane_back
 
     assign candidate      = work[k];
     assign work_valid[k]  = candidate.valid;
-    assign work_agrees[k] = agrees(candidate.valid, candidate.range, range_low, range_high);
+    assign work_agrees[k] = source_agrees[k];
     assign weakness[k]    = {candidate.hits, candidate.tag != previous_tag};
     assign hits           = !choice_match ? 4'd1 : candidate.hits == 4'd15 ? 4'd15 : candidate.hits + 4'd1;
     assign updated[k]     = choice == 2'(k) ? {1'b1, current_tag, hits, return_range, return_intensity, 3'b0}
@@ -294,6 +332,8 @@ module pg_lane_back
     weaker_low  = weakness[1] < weakness[0] ? 2'd1 : 2'd0;
     weaker_high = weakness[3] < weakness[2] ? 2'd3 : 2'd2;
     weakest     = weakness[weaker_high] < weakness[weaker_low] ? weaker_high : weaker_low;
+    choice_match = |work_agrees;
+    choice       = choice_match ? lowest_agree : (&work_valid ? weakest : lowest_invalid);
   end
 
   // take stage entries
@@ -303,14 +343,14 @@ module pg_lane_back
     write_valid = 1'b0;
     case (state)
       BACK_IDLE: stage_pop = stage_valid;
-      BACK_WAIT: take = head_resolved && released && (!votes || read_step == 2'd3) && !read_landing;
+      BACK_WAIT: take = head_resolved && released;
       BACK_RESULTS: begin
         if (results_taken != visit.count && stage_valid && stage_entry.kind == STAGE_RESULT) begin
           stage_pop = 1'b1;
         end
       end
       BACK_SCORE: stage_pop = 1'b0;
-      BACK_FINISH: write_valid = 1'b1;
+      BACK_FINISH: write_valid = !halo_rx_valid;
       BACK_DROP: begin
         if (results_taken != visit.count && stage_valid && stage_entry.kind == STAGE_RESULT) begin
           stage_pop = 1'b1;
@@ -333,7 +373,7 @@ module pg_lane_back
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state                <= BACK_IDLE;
+      state                <= BACK_CLEAR;
       range_tolerance      <= 8'd8;
       threshold            <= 5'd2;
       epoch                <= '0;
@@ -343,17 +383,13 @@ module pg_lane_back
       target_bin           <= '0;
       target_parity        <= 1'b0;
       has_predecessor      <= 1'b0;
-      votes                <= 1'b0;
       current_tag          <= '0;
       previous_tag         <= '0;
       results_taken        <= '0;
       points_sent          <= '0;
-      own_valid            <= '0;
+      clear_address        <= '0;
       halo                 <= '0;
-      read_step            <= '0;
       released             <= 1'b0;
-      read_landing         <= 1'b0;
-      read_landing_step    <= '0;
       other_epoch          <= '0;
       other_rotation       <= '0;
       other_bin            <= '0;
@@ -362,15 +398,11 @@ module pg_lane_back
       phase                <= '0;
       score                <= '0;
       work                 <= '0;
-      sources              <= '0;
       return_index         <= '0;
       return_range         <= '0;
       return_intensity     <= '0;
       return_stamp         <= '0;
       range_low            <= '0;
-      range_high           <= '0;
-      choice_match         <= 1'b0;
-      choice               <= '0;
       point                <= '0;
       point_valid          <= 1'b0;
       halo_tx_valid        <= 1'b0;
@@ -396,25 +428,20 @@ module pg_lane_back
 
       // keep the other lane's halo visits with the epoch it reports
       if (halo_rx_valid) begin
-        halo[slot_parity(halo_rx_rotation[0], halo_rx_bin[0], bin_count[0])] <=
-          {1'b1, progress_rx_epoch, halo_rx_rotation, halo_rx_bin, vote_view(halo_rx_pixel)};
+        halo[halo_rx_parity] <= {1'b1, progress_rx_epoch, halo_rx_rotation, halo_rx_bin};
       end
 
       released <= state == BACK_WAIT && halo_released;
 
-      // land a neighbor read
-      read_landing      <= line_read;
-      read_landing_step <= read_step;
-      if (read_landing) begin
-        case (read_landing_step)
-          2'd0:    sources[7:4]   <= landing_pixel;
-          2'd1:    sources[11:8]  <= landing_pixel;
-          default: sources[15:12] <= landing_pixel;
-        endcase
-      end
-      if (read_active) read_step <= read_step + 2'd1;
-
       case (state)
+        // empty the own entries after a reset or a rejoin
+        BACK_CLEAR: begin
+          if (!halo_rx_valid) begin
+            clear_address <= clear_address + 5'd1;
+            if (clear_address == 5'd31) state <= BACK_IDLE;
+          end
+        end
+
         BACK_IDLE: begin
           if (stage_valid) begin
             case (stage_entry.kind)
@@ -423,8 +450,8 @@ module pg_lane_back
                 threshold       <= entry_rotation.threshold;
                 if (entry_rotation.rejoin) begin
                   epoch             <= epoch + 8'd1;
-                  own_valid         <= '0;
                   progress_tx_valid <= 1'b0;
+                  state             <= BACK_CLEAR;
                 end
               end
               STAGE_LOST: begin
@@ -440,11 +467,8 @@ module pg_lane_back
                 target_parity   <= !slot_parity(entry_visit.position.rotation[0],
                                                 entry_visit.position.bin[0], bin_count[0]);
                 has_predecessor <= !(entry_visit.first && entry_visit.position.bin == 11'd0);
-                votes           <= !entry_visit.fill && entry_visit.count != 3'd0;
                 current_tag     <= entry_visit.position.rotation[3:0];
                 previous_tag    <= entry_visit.position.rotation[3:0] - 4'd1;
-                read_step       <= '0;
-                sources         <= '0;
                 results_taken   <= '0;
                 points_sent     <= '0;
                 state           <= BACK_WAIT;
@@ -461,14 +485,14 @@ module pg_lane_back
             if (head_dropped) begin
               state <= BACK_DROP;
             end else begin
-              work          <= cleaned;
-              sources[3:0]  <= own_sources;
-              if (UPPER && visit.position.channel == 4'd0) sources[7:4] <= halo_pixel;
-              if (!UPPER && visit.position.channel == 4'd15) sources[15:12] <= halo_pixel;
-              state <= BACK_RESULTS;
+              work  <= cleaned;
+              state <= BACK_OWN;
             end
           end
         end
+
+        // store the own sources
+        BACK_OWN: if (!halo_rx_valid) state <= BACK_RESULTS;
 
         // pass or count each result until the shot's returns end
         BACK_RESULTS: begin
@@ -482,8 +506,7 @@ module pg_lane_back
               return_range     <= entry_result.range;
               return_intensity <= entry_result.intensity;
               return_stamp     <= entry_result.stamp;
-              range_low        <= range_bound_t'({2'b0, entry_result.range}) - range_bound_t'({10'b0, range_tolerance});
-              range_high       <= range_bound_t'({2'b0, entry_result.range}) + range_bound_t'({10'b0, range_tolerance});
+              range_low        <= {1'b0, entry_result.range} - {9'b0, range_tolerance};
               phase            <= '0;
               score            <= '0;
               state            <= BACK_SCORE;
@@ -505,17 +528,13 @@ module pg_lane_back
           end
         end
 
-        // score in four phases, and update the open pixel in the first two
+        // score in four phases, and update the open pixel as the return ends
         BACK_SCORE: begin
-          if (phase == 3'd0) begin
-            choice_match <= |work_agrees;
-            choice       <= |work_agrees ? lowest_agree : (&work_valid ? weakest : lowest_invalid);
-          end
-          if (phase == 3'd1) work <= updated;
           if (phase != 3'd4) begin
             score <= score + {2'b0, phase_hits};
             phase <= phase + 3'd1;
           end else if (!(wants_point && point_valid && !point_ready)) begin
+            work          <= updated;
             results_taken <= results_taken + 3'd1;
             count[1]      <= 1'b1;
             trace_valid   <= 1'b1;
@@ -538,8 +557,7 @@ module pg_lane_back
 
         // write back once, then report the visit
         BACK_FINISH: begin
-          if (write_ready) begin
-            own_valid[{visit.position.channel, !target_parity}] <= 1'b1;
+          if (write_ready && !halo_rx_valid) begin
             if (visit.position.channel == EDGE) begin
               halo_tx_valid    <= 1'b1;
             end
@@ -570,15 +588,39 @@ module pg_lane_back
                                      entry_result.index, 3'd7, 5'd0, 7'd0, entry_result.stamp[22:0]);
           end
         end
-
-        default: state <= BACK_IDLE;
       endcase
     end
   end
 
-  // write the line buffer at the end of a visit
-  assign line_write         = state == BACK_FINISH && write_ready;
-  assign line_write_address = {visit.position.channel, !target_parity};
-  assign line_write_data    = {visit.position.rotation, visit.position.bin, vote_view(work)};
+  // Write the line buffer at the end of a visit, the own sources after the
+  // take, and the open pixel while the results are taken and scored until
+  // the read for the last score phase. The own sources are the cleaned
+  // candidates of the previous rotation.
+  //
+  // A halo pixel from the other lane is written at once, and any write of
+  // the lane's own waits a cycle. The open pixel is written in at least four
+  // cycles before it is read, so it never misses its write, and the other
+  // lane sends at most one halo pixel in a visit of its own.
+  vote_pixel_t line_pixel;
+
+  for (genvar k = 0; k < 4; k++) begin : line_writing
+    assign line_pixel[k] = {work[k].valid && (state != BACK_OWN || work[k].tag == previous_tag), work[k].range};
+  end
+
+  always_comb begin
+    line_write         = state == BACK_CLEAR || state == BACK_OWN || state == BACK_RESULTS
+                         || (state == BACK_SCORE && phase < 3'd3) || (state == BACK_FINISH && write_ready);
+    line_write_address = {1'b0, visit.position.channel, !target_parity};
+    if (state == BACK_CLEAR) line_write_address = {1'b0, clear_address};
+    if (state == BACK_OWN) line_write_address = OWN_WORD;
+    if (state == BACK_RESULTS || state == BACK_SCORE) line_write_address = WORK_WORD;
+    line_write_data    = {state == BACK_FINISH, visit.position.rotation, visit.position.bin, line_pixel};
+
+    if (halo_rx_valid) begin
+      line_write         = 1'b1;
+      line_write_address = {HALO_WORD, halo_rx_parity};
+      line_write_data    = {1'b0, visit.position.rotation, visit.position.bin, vote_view(halo_rx_pixel)};
+    end
+  end
 
 endmodule
