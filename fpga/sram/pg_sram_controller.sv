@@ -18,6 +18,7 @@ module pg_sram_controller
   output logic                      clear_done,
 
   output logic [LANES-1:0]          rdata_valid,
+  output logic [3:0]                rdata_any,
   output logic [35:0]               rdata,
 
   output logic [19:0]               sram_a,
@@ -199,6 +200,15 @@ module pg_sram_controller
         rdata_valid[lane] <= tag_valid[READ_LATENCY] && tag_lane[READ_LATENCY] == 3'(lane);
       end
     end
+  end
+
+  // Give the read gather four registered copies of "any lane's word", one
+  // for each of its word registers, since one OR of the lane bits drove the
+  // enables of all 147 gather flops and spread them over 38 columns
+  (* keep *)
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) rdata_any <= '0;
+    else             rdata_any <= {4{tag_valid[READ_LATENCY]}};
   end
 
   always_ff @(posedge clk) begin

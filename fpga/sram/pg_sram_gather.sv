@@ -7,6 +7,7 @@ module pg_sram_gather
   input  logic               rst_n,
 
   input  logic [LANES-1:0]   word_valid,
+  input  logic [3:0]         word_any,
   input  logic [35:0]        word,
 
   output logic               entry_valid,
@@ -16,18 +17,15 @@ module pg_sram_gather
 
   // Count the four words of a read, which arrive in consecutive cycles.
   // The count starts again at a lane reset, which also ends the read tags.
-  logic       any;
   logic [1:0] words;
-
-  assign any = word_valid != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words       <= '0;
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= any && words == 2'd3;
-      if (any) words <= words + 2'd1;
+      entry_valid <= word_any[0] && words == 2'd3;
+      if (word_any[0]) words <= words + 2'd1;
     end
   end
 
@@ -42,9 +40,20 @@ module pg_sram_gather
   end
 
   always_ff @(posedge clk) begin
-    if (any) begin
-      entry_pixel <= {word, entry_pixel[143:36]};
-      entry_lane  <= lane;
+    if (word_any[0]) entry_lane <= lane;
+  end
+
+  for (genvar field = 0; field < 4; field++) begin : fields
+    logic [35:0] shifted;
+
+    if (field == 3) begin : newest
+      assign shifted = word;
+    end else begin : older
+      assign shifted = entry_pixel[36 * (field + 1) +: 36];
+    end
+
+    always_ff @(posedge clk) begin
+      if (word_any[field]) entry_pixel[36 * field +: 36] <= shifted;
     end
   end
 

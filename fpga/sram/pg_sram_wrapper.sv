@@ -176,6 +176,7 @@ module pg_sram_wrapper
 
   // controller
   logic [LANES-1:0] rdata_valid;
+  logic [3:0]       rdata_any;
   logic [35:0]      rdata;
 
   pg_sram_controller #(
@@ -191,6 +192,7 @@ module pg_sram_wrapper
     .turnaround   (load_turnaround),
     .clear_done   (clear_done),
     .rdata_valid  (rdata_valid),
+    .rdata_any    (rdata_any),
     .rdata        (rdata),
     .sram_a       (sram_a),
     .sram_dq_o    (sram_dq_o),
@@ -232,6 +234,7 @@ module pg_sram_wrapper
     .clk         (sram_clk),
     .rst_n       (lane_rst_n),
     .word_valid  (rdata_valid),
+    .word_any    (rdata_any),
     .word        (rdata),
     .entry_valid (entry_valid),
     .entry_lane  (entry_lane),

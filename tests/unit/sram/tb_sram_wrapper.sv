@@ -369,11 +369,13 @@ module tb_sram_wrapper
     end
   end
 
-  // Check the staging register's registered window copies against the window
-  // itself in every SRAM cycle, since the copies predict it a cycle ahead
+  // Check the registered enable copies of the staging register and the read
+  // gather against the signals they stand for, in every SRAM cycle
   always @(posedge sram_clk) begin
     if (dut.lane_rst_n && dut.issue.window_copy != {4{dut.issue.window}})
       fail($sformatf("staging window copies %b against window %b", dut.issue.window_copy, dut.issue.window));
+    if (dut.rdata_any != {4{dut.rdata_valid != '0}})
+      fail($sformatf("gather enable copies %b against read word valid %b", dut.rdata_any, dut.rdata_valid));
   end
 
   // Count the cycles in which the write shadow holds the marked read at the
