@@ -491,6 +491,11 @@ A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
 is checked. A slot that waits is therefore emptied within 14 cycles.
 
+The token slot holds the token's own 32-bit stamp. Every other slot holds
+only the low 5 bits of its stamp, and the write rebuilds the upper bits from
+the unit's count, one lower when the low bits are above the count's. This
+is exact because such an entry is written at most 16 cycles after its stamp.
+
 The head link slot is fed from a pending count per head and kind (28 in
 all, 3 bits each). A detected step adds to its count, and when the slot is
 empty the counts are taken in round robin, each as one event with the count

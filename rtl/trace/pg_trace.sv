@@ -78,8 +78,8 @@ module pg_trace
 
   // Count core cycles from the core reset, as the distributor's stamp does,
   // so the two are equal in every cycle.
-  logic [31:0] stamp;
-  logic [31:0] stamp_last;
+  logic [31:0]          stamp;
+  logic [STAMP_LOW-1:0] stamp_last;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -87,8 +87,23 @@ module pg_trace
       stamp_last <= '0;
     end else begin
       stamp      <= stamp + 1'b1;
-      stamp_last <= stamp;
+      stamp_last <= stamp[STAMP_LOW-1:0];
     end
+  end
+
+  // Slots other than the token slot keep only the low stamp bits, because an
+  // event is written at most 16 cycles after its stamp. The write rebuilds
+  // the upper bits from the count, one lower if the low bits have wrapped.
+  logic [31:0] slot_stamp;
+  logic [31:0] head_stamp;
+  logic [31:STAMP_LOW] stamp_high_before;
+
+  assign slot_stamp = 32'(stamp_last);
+  assign head_stamp = 32'(stamp[STAMP_LOW-1:0]);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) stamp_high_before <= '1;
+    else if (stamp[STAMP_LOW-1:0] == '1) stamp_high_before <= stamp[31:STAMP_LOW];
   end
 
   // take events only while the capture runs, and none from the cycle of an arm
@@ -209,7 +224,7 @@ module pg_trace
     logic accepted;
 
     assign accepted   = in_verdict[l].cause == CAUSE_POINT || in_verdict[l].cause == CAUSE_POINT_DROPPED;
-    assign offered[l] = {stamp_last, accepted ? TYPE_ACCEPTED : TYPE_REJECTED, 1'b0, HEAD, in_verdict[l]};
+    assign offered[l] = {slot_stamp, accepted ? TYPE_ACCEPTED : TYPE_REJECTED, 1'b0, HEAD, in_verdict[l]};
     assign offer[l]   = in_verdict_valid[l] && (accepted ? classes[1] : classes[2])
                         && lane_mask[l] && head_mask[HEAD]
                         && in_range({HEAD, in_verdict[l].channel, in_verdict[l].bin}, pixel_first, pixel_last);
@@ -252,24 +267,24 @@ module pg_trace
 
   assign sram_access = in_sram.kind == SRAM_READ || in_sram.kind == SRAM_WRITE;
   assign offered[SLOT_SRAM] = sram_access
-    ? {stamp_last, TYPE_SRAM, 1'b0, in_sram.lane, in_sram.kind == SRAM_WRITE, in_sram.pixel, 36'b0}
-    : {stamp_last, TYPE_CONTROL, 1'b0, 1'b0, in_sram.kind == SRAM_CLEAR_DONE, 56'b0};
+    ? {slot_stamp, TYPE_SRAM, 1'b0, in_sram.lane, in_sram.kind == SRAM_WRITE, in_sram.pixel, 36'b0}
+    : {slot_stamp, TYPE_CONTROL, 1'b0, 1'b0, in_sram.kind == SRAM_CLEAR_DONE, 56'b0};
   assign offer[SLOT_SRAM] = in_sram_valid
     && (sram_access ? classes[5] && lane_mask[in_sram.lane] && head_mask[in_sram.lane[2:1]]
                       && in_sram.pixel >= index_first && in_sram.pixel <= index_last
                     : classes[6]);
 
   // domain reset requests
-  assign offered[SLOT_RESET] = {stamp_last, TYPE_CONTROL, 1'b0, 2'd2, in_reset, 48'b0};
+  assign offered[SLOT_RESET] = {slot_stamp, TYPE_CONTROL, 1'b0, 2'd2, in_reset, 48'b0};
   assign offer[SLOT_RESET]   = in_reset_valid && classes[6];
 
   // point datagrams released by tx
-  assign offered[SLOT_DATAGRAM] = {stamp_last, TYPE_DATAGRAM, 1'b0, in_flushed != in_flushed_last,
+  assign offered[SLOT_DATAGRAM] = {slot_stamp, TYPE_DATAGRAM, 1'b0, in_flushed != in_flushed_last,
                                    in_points - in_points_last, 18'b0, in_sent};
   assign offer[SLOT_DATAGRAM]   = in_packer_gate && in_sent[0] != in_sent_last && classes[7];
 
   // marks of trigger writes
-  assign offered[SLOT_MARK] = {stamp_last, TYPE_MARK, 1'b0, {PAYLOAD_BITS{1'b0}}};
+  assign offered[SLOT_MARK] = {slot_stamp, TYPE_MARK, 1'b0, {PAYLOAD_BITS{1'b0}}};
   assign offer[SLOT_MARK]   = in_mark;
 
   // head link events reach their slot through pending counts
@@ -298,7 +313,7 @@ module pg_trace
     .lost          (head_lost_steps)
   );
 
-  assign offered[SLOT_HEAD] = {stamp, TYPE_HEAD, 1'b0, head_pick_head, head_pick_kind, head_pick_number, 50'b0};
+  assign offered[SLOT_HEAD] = {head_stamp, TYPE_HEAD, 1'b0, head_pick_head, head_pick_kind, head_pick_number, 50'b0};
 
   // slots and the merge
   logic [SLOTS-1:0]  slot_valid;
@@ -364,6 +379,7 @@ module pg_trace
 
   // move the chosen slot into the entry register
   logic  entry_valid;
+  logic  entry_token;
   slot_t entry;
   slot_t chosen;
 
@@ -378,11 +394,13 @@ module pg_trace
   end
 
   always_ff @(posedge core_clk) begin
-    entry <= chosen;
+    entry       <= chosen;
+    entry_token <= take[SLOT_TOKEN];
   end
 
   // check the trigger and write the entry
   logic [63:0]           entry_low;
+  logic [31:0]           entry_stamp;
   logic                  match;
   logic                  fire;
   logic                  write_enable;
@@ -394,7 +412,16 @@ module pg_trace
   assign match        = match_enable && ((entry_low ^ match_value) & match_mask & ~(64'd3 << 58)) == '0;
   assign write_enable = entry_valid && running && !stop && !arm;
   assign fire         = write_enable && state == ARMED && (match || entry.kind == TYPE_MARK);
-  assign write_data   = {entry.stamp, entry.kind, entry.loss, fire, entry.payload};
+  assign write_data   = {entry_stamp, entry.kind, entry.loss, fire, entry.payload};
+
+  // rebuild the stamp of every entry but a token
+  always_comb begin
+    entry_stamp = entry.stamp;
+    if (!entry_token) begin
+      entry_stamp[31:STAMP_LOW] = (entry.stamp[STAMP_LOW-1:0] > stamp[STAMP_LOW-1:0]) ? stamp_high_before
+                                                                                    : stamp[31:STAMP_LOW];
+    end
+  end
   assign pre          = (kept < pre_limit) ? kept : pre_limit;
 
   // keep the smaller of the pre-trigger depth and the room that the post count leaves

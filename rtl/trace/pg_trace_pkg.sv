@@ -6,6 +6,7 @@ package pg_trace_pkg;
   localparam int ENTRY_BITS   = 96;
   localparam int PAYLOAD_BITS = 58;
   localparam int SLOTS        = 14;
+  localparam int STAMP_LOW    = 5;
 
   // slot numbers, lanes first
   localparam int SLOT_TOKEN    = 8;
