@@ -195,23 +195,26 @@ module pg_trace
     end
   end
 
-  // pixel range bounds as pixel indices, for the SRAM events
+  // pixel range bounds as pixel indices, for the SRAM events, written with the bounds
   logic [17:0] index_first;
   logic [17:0] index_last;
+  logic [17:0] index_written;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      index_first <= '0;
-      index_last  <= pixel_index(LAST_RESET[17:16], LAST_RESET[15:11], LAST_RESET[10:0]);
-    end else begin
-      index_first <= pixel_index(pixel_first[17:16], pixel_first[15:11], pixel_first[10:0]);
-      index_last  <= pixel_index(pixel_last[17:16], pixel_last[15:11], pixel_last[10:0]);
-    end
-  end
+  assign index_written = pixel_index(reg_wdata[17:16], reg_wdata[15:11], reg_wdata[10:0]);
+
+  // Compare through a subtraction, which the carry chain takes in fewer
+  // cells than the LUT form of a comparison.
+  function automatic logic at_most(input logic [17:0] low, input logic [17:0] high);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = {1'b0, high} - {1'b0, low};
+    return !difference[18];
+  endfunction
 
   function automatic logic in_range(input position_t position, input position_t low,
                                     input position_t high);
-    return position >= low && position <= high;
+    return at_most(low, position) && at_most(position, high);
   endfunction
 
   // filter each source and build its slot content
@@ -271,7 +274,7 @@ module pg_trace
     : {slot_stamp, TYPE_CONTROL, 1'b0, 1'b0, in_sram.kind == SRAM_CLEAR_DONE, 56'b0};
   assign offer[SLOT_SRAM] = in_sram_valid
     && (sram_access ? classes[5] && lane_mask[in_sram.lane] && head_mask[in_sram.lane[2:1]]
-                      && in_sram.pixel >= index_first && in_sram.pixel <= index_last
+                      && in_range(in_sram.pixel, index_first, index_last)
                     : classes[6]);
 
   // domain reset requests
@@ -627,6 +630,8 @@ module pg_trace
       head_mask    <= '1;
       pixel_first  <= '0;
       pixel_last   <= LAST_RESET;
+      index_first  <= '0;
+      index_last   <= pixel_index(LAST_RESET[17:16], LAST_RESET[15:11], LAST_RESET[10:0]);
       pre_depth    <= 12'd2048;
       post_count   <= 12'd2047;
       match_enable <= 1'b0;
@@ -636,8 +641,14 @@ module pg_trace
       unique case (reg_addr)
         16'h0708: classes <= reg_wdata[7:1];
         16'h0709: {head_mask, lane_mask} <= reg_wdata[11:0];
-        16'h070A: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) pixel_first <= reg_wdata[17:0];
-        16'h070B: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) pixel_last <= reg_wdata[17:0];
+        16'h070A: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) begin
+          pixel_first <= reg_wdata[17:0];
+          index_first <= index_written;
+        end
+        16'h070B: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) begin
+          pixel_last <= reg_wdata[17:0];
+          index_last <= index_written;
+        end
         16'h070C: if (reg_wdata < 32'd4096) pre_depth <= reg_wdata[11:0];
         16'h070D: if (reg_wdata < 32'd4096) post_count <= reg_wdata[11:0];
         16'h070E: match_enable <= reg_wdata[0];
