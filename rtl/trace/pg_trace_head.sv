@@ -22,6 +22,9 @@ module pg_trace_head
   localparam int PENDING  = HEADS * HEAD_KINDS;
   localparam int COUNTERS = HEAD_KINDS - 2;
 
+  // last head before the search of count 0
+  localparam logic [HEADS-1:0] FIRST_SEARCH = 1 << (HEADS - 1);
+
   // Watch bit 0 and the parity of the rest of each Gray count. A step
   // changes exactly one of the two, and at most two steps fall between
   // two core samples, so the changes of the two terms count every step.
@@ -82,18 +85,72 @@ module pg_trace_head
   // Pick the lowest waiting count above the last one taken, else the
   // lowest, one cycle ahead. The choice is registered, so a take is
   // followed by one cycle without a pick while the choice catches up.
-  logic [2:0]         pending [PENDING];
-  logic [PENDING-1:0] waiting;
-  logic [PENDING-1:0] above;
-  logic [PENDING-1:0] masked;
-  logic [PENDING-1:0] next_grant;
-  logic [PENDING-1:0] grant;
-  logic               grant_valid;
-  logic               taken;
+  // The counts are ordered by head and then kind, so the search runs on
+  // the kinds of the last head and then on the heads.
+  logic [2:0]            pending [PENDING];
+  logic [PENDING-1:0]    waiting;
+  logic [HEAD_KINDS-1:0] head_kinds [HEADS];
+  logic [HEADS-1:0]      head_waiting;
+  logic [HEADS-1:0]      last_head;
+  logic [HEAD_KINDS-1:0] kinds_above;
+  logic [HEADS-1:0]      next_head;
+  logic [HEAD_KINDS-1:0] next_kind;
+  logic [PENDING-1:0]    next_grant;
+  logic [HEADS-1:0]      grant_head;
+  logic [HEAD_KINDS-1:0] grant_kind;
+  logic [PENDING-1:0]    grant;
+  logic                  grant_valid;
+  logic                  taken;
 
-  assign masked     = waiting & above;
-  assign next_grant = (masked != '0) ? masked & (~masked + 1'b1) : waiting & (~waiting + 1'b1);
-  assign taken      = pick_take && grant_valid;
+  for (genvar h = 0; h < HEADS; h++) begin : g_head_waiting
+    assign head_kinds[h]   = waiting[h * HEAD_KINDS +: HEAD_KINDS];
+    assign head_waiting[h] = head_kinds[h] != '0;
+  end
+
+  always_comb begin
+    logic [HEAD_KINDS-1:0] same;
+    logic [HEAD_KINDS-1:0] kinds;
+    logic [HEADS-1:0]      later;
+    logic                  found;
+
+    // find the next head with a waiting count after the last head, else the first
+    same  = '0;
+    later = '0;
+    found = 1'b0;
+    for (int h = 0; h < HEADS; h++) begin
+      if (last_head[h]) same = head_kinds[h];
+      later[h] = head_waiting[h] && found;
+      found = found || last_head[h];
+    end
+    same = same & kinds_above;
+    if (later == '0) later = head_waiting;
+    next_head = '0;
+    found = 1'b0;
+    for (int h = 0; h < HEADS; h++) begin
+      next_head[h] = later[h] && !found;
+      found = found || later[h];
+    end
+
+    // stay on the last head while it has a waiting kind above the last one
+    if (same != '0) begin
+      next_head = last_head;
+      kinds = same;
+    end else begin
+      kinds = '0;
+      for (int h = 0; h < HEADS; h++) if (next_head[h]) kinds = head_kinds[h];
+    end
+    next_kind = '0;
+    found = 1'b0;
+    for (int k = 0; k < HEAD_KINDS; k++) begin
+      next_kind[k] = kinds[k] && !found;
+      found = found || kinds[k];
+    end
+
+    for (int h = 0; h < HEADS; h++)
+      for (int k = 0; k < HEAD_KINDS; k++) next_grant[h * HEAD_KINDS + k] = next_head[h] && next_kind[k];
+  end
+
+  assign taken = pick_take && grant_valid;
   assign pick_valid = grant_valid;
 
   always_comb begin
@@ -138,19 +195,30 @@ module pg_trace_head
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      above       <= '0;
+      last_head   <= FIRST_SEARCH;
+      kinds_above <= '0;
       grant       <= '0;
+      grant_head  <= '0;
+      grant_kind  <= '0;
       grant_valid <= 1'b0;
       lost        <= '0;
     end else if (clear) begin
-      above       <= '0;
+      last_head   <= FIRST_SEARCH;
+      kinds_above <= '0;
       grant       <= '0;
+      grant_head  <= '0;
+      grant_kind  <= '0;
       grant_valid <= 1'b0;
       lost        <= '0;
     end else begin
       grant       <= next_grant;
+      grant_head  <= next_head;
+      grant_kind  <= next_kind;
       grant_valid <= waiting != '0 && !taken;
-      if (taken) above <= ~((grant << 1) - 1'b1);
+      if (taken) begin
+        last_head   <= grant_head;
+        kinds_above <= ~((grant_kind << 1) - 1'b1);
+      end
       lost <= ones(over_one) + ones(over_two);
     end
   end
