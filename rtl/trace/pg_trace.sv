@@ -70,6 +70,7 @@ module pg_trace
 
   // register bus actions of this cycle
   logic        accept;
+  logic        bound_write;
   logic        arm;
   logic        stop;
   logic        mark;
@@ -195,12 +196,30 @@ module pg_trace
     end
   end
 
-  // pixel range bounds as pixel indices, for the SRAM events, written with the bounds
+  // Convert a written bound into a pixel index for the SRAM events, and
+  // load it a cycle after the bound, as the filters of the other sources
+  // see the bound.
   logic [17:0] index_first;
   logic [17:0] index_last;
   logic [17:0] index_written;
+  logic        index_first_load;
+  logic        index_last_load;
 
-  assign index_written = pixel_index(reg_wdata[17:16], reg_wdata[15:11], reg_wdata[10:0]);
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      index_written    <= '0;
+      index_first_load <= 1'b0;
+      index_last_load  <= 1'b0;
+      index_first      <= '0;
+      index_last       <= pixel_index(LAST_RESET[17:16], LAST_RESET[15:11], LAST_RESET[10:0]);
+    end else begin
+      index_written    <= pixel_index(reg_wdata[17:16], reg_wdata[15:11], reg_wdata[10:0]);
+      index_first_load <= bound_write && reg_addr == 16'h070A;
+      index_last_load  <= bound_write && reg_addr == 16'h070B;
+      if (index_first_load) index_first <= index_written;
+      if (index_last_load) index_last <= index_written;
+    end
+  end
 
   // Compare through a subtraction, which the carry chain takes in fewer
   // cells than the LUT form of a comparison.
@@ -623,6 +642,8 @@ module pg_trace
   end
 
   // settings, ignoring values outside their range
+  assign bound_write = accept && reg_write && reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       classes      <= '1;
@@ -630,8 +651,6 @@ module pg_trace
       head_mask    <= '1;
       pixel_first  <= '0;
       pixel_last   <= LAST_RESET;
-      index_first  <= '0;
-      index_last   <= pixel_index(LAST_RESET[17:16], LAST_RESET[15:11], LAST_RESET[10:0]);
       pre_depth    <= 12'd2048;
       post_count   <= 12'd2047;
       match_enable <= 1'b0;
@@ -641,14 +660,8 @@ module pg_trace
       unique case (reg_addr)
         16'h0708: classes <= reg_wdata[7:1];
         16'h0709: {head_mask, lane_mask} <= reg_wdata[11:0];
-        16'h070A: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) begin
-          pixel_first <= reg_wdata[17:0];
-          index_first <= index_written;
-        end
-        16'h070B: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) begin
-          pixel_last <= reg_wdata[17:0];
-          index_last <= index_written;
-        end
+        16'h070A: if (bound_write) pixel_first <= reg_wdata[17:0];
+        16'h070B: if (bound_write) pixel_last <= reg_wdata[17:0];
         16'h070C: if (reg_wdata < 32'd4096) pre_depth <= reg_wdata[11:0];
         16'h070D: if (reg_wdata < 32'd4096) post_count <= reg_wdata[11:0];
         16'h070E: match_enable <= reg_wdata[0];
