@@ -63,6 +63,9 @@ module pg_trace
   logic [31:0] lost_count;
   logic [31:0] written;
   logic [11:0] write_address;
+
+  // the buffer is written as a ring from address 0 at the arm
+  assign write_address = written[11:0];
   logic [12:0] kept;
   logic [11:0] first;
   logic [11:0] post_left;
@@ -349,12 +352,22 @@ module pg_trace
   logic [SLOTS-1:0]  merge_above;
   logic [SLOTS-1:0]  merge_masked;
   logic              merge_found;
+  logic [SLOTS-1:0]  merge_after;
 
   // take the lowest full slot above the last one taken, else the lowest
   assign merge_masked = slot_valid & merge_above;
   assign merge_found  = slot_valid != '0;
-  assign take         = (merge_masked != '0) ? merge_masked & (~merge_masked + 1'b1)
-                                             : slot_valid & (~slot_valid + 1'b1);
+
+  always_comb begin
+    logic [SLOTS-1:0] candidates;
+    logic             found;
+    candidates = (merge_masked != '0) ? merge_masked : slot_valid;
+    found = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      take[s] = candidates[s] && !found;
+      found   = found || candidates[s];
+    end
+  end
 
   assign slot_free = ~slot_valid | take;
   assign lost_now  = offer & ~slot_free;
@@ -362,6 +375,15 @@ module pg_trace
   // Refill the head slot only once it is empty, so the pick of the pending
   // counts does not wait for the merge in the same cycle.
   assign head_pick_take = !slot_valid[SLOT_HEAD] && !arm;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      merge_after[s] = seen;
+      seen = seen || take[s];
+    end
+  end
 
   // load each slot, and mark a loss on the next event of its source
   always_comb begin
@@ -384,7 +406,7 @@ module pg_trace
     end else begin
       slot_valid   <= (slot_valid & ~take) | load;
       loss_pending <= (loss_pending & ~load) | (loss_new & ~load);
-      if (merge_found) merge_above <= ~((take << 1) - 1'b1);
+      if (merge_found) merge_above <= merge_after;
     end
   end
 
@@ -508,7 +530,6 @@ module pg_trace
       triggered      <= 1'b0;
       stopped        <= 1'b0;
       written        <= '0;
-      write_address  <= '0;
       kept           <= '0;
       first          <= '0;
       post_left      <= '0;
@@ -519,7 +540,6 @@ module pg_trace
       triggered      <= 1'b0;
       stopped        <= 1'b0;
       written        <= '0;
-      write_address  <= '0;
       kept           <= '0;
       first          <= '0;
       trigger_index  <= '1;
@@ -533,7 +553,6 @@ module pg_trace
 
       if (write_enable) begin
         written       <= written + 1'b1;
-        write_address <= write_address + 1'b1;
         if (fire) begin
           triggered     <= 1'b1;
           trigger_index <= 12'(pre);
