@@ -596,6 +596,13 @@ The registers are at 0x0700 to 0x0713 and the read window at 0x4000 to
 0x7FFF, listed on the registers page. Writes of a value outside a
 register's range are ignored.
 
+The unit keeps a copy of TRACE_PIXEL_FIRST, TRACE_PIXEL_LAST, TRACE_PRE,
+TRACE_POST and the four match and mask registers in a block RAM of 32
+words, written with every accepted write of a value in range, and answers
+a read of these registers from the copy. A flag per register, cleared by
+the core reset, selects the reset value until the first write, so the
+answer is the register's value as for the others, with the same timing.
+
 Ports
 -----
 
@@ -808,8 +815,8 @@ return count 3, shot number 32). With the stamp, type and two marks this
 is 96 bits. The buffer of 4,096 entries of 96 bits is a ``pg_ram_1r1w`` of
 393,216 bits. Synthesis maps it onto 22 EBR at 2,048 x 9, two deep and
 eleven wide (99 bits for 96), because the 9-bit mode uses the ninth bit
-that the 4-bit mode leaves out. The event FIFO and the slots are LUT RAM
-and flops.
+that the 4-bit mode leaves out. The register copy takes one more EBR, so
+the unit uses 23. The event FIFO and the slots are LUT RAM and flops.
 
 You time the unit alone with ``make ooc-trace`` (``SEED=n`` for another
 seed), which places it at 67 MHz, a third above the core clock, and the

@@ -600,6 +600,44 @@ module pg_trace
   assign buffer_read         = accept && !reg_write && window_access;
   assign buffer_read_address = first + window_entry;
 
+  // Read the pixel bounds, the depths and the match registers back from a
+  // copy in block RAM, which saves their wide read multiplexer. The copy
+  // is read in the accept cycle and its word replaces the answer in the
+  // next. A register that has not been written since the core reset reads
+  // its reset value, which read_word gives.
+  logic        copy_access;
+  logic        copy_write;
+  logic        copy_read;
+  logic        copy_pending;
+  logic [31:0] copy_word;
+  logic [31:0] copy_written;
+
+  assign copy_access = reg_addr inside {16'h070A, 16'h070B, 16'h070C, 16'h070D, 16'h0710, 16'h0711, 16'h0712,
+                                        16'h0713};
+  assign copy_write  = accept && reg_write && copy_access
+                       && (reg_addr[4] || (reg_addr[3:1] == 3'b101 ? bound_write : reg_wdata < 32'd4096));
+  assign copy_read   = accept && !reg_write && copy_access;
+
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(32), .BLOCK_RAM(1'b1)) settings_copy (
+    .clk     (core_clk),
+    .wr_en   (copy_write),
+    .wr_addr (reg_addr[4:0]),
+    .wr_data (reg_wdata),
+    .rd_en   (copy_read),
+    .rd_addr (reg_addr[4:0]),
+    .rd_data (copy_word)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      copy_written <= '0;
+      copy_pending <= 1'b0;
+    end else begin
+      if (copy_write) copy_written[reg_addr[4:0]] <= 1'b1;
+      copy_pending <= copy_read && copy_written[reg_addr[4:0]];
+    end
+  end
+
   always_comb begin
     read_word = '0;
     unique case (reg_addr)
@@ -610,15 +648,10 @@ module pg_trace
       16'h0705: read_word = written;
       16'h0708: read_word = {24'b0, classes, 1'b0};
       16'h0709: read_word = {20'b0, head_mask, lane_mask};
-      16'h070A: read_word = 32'(pixel_first);
-      16'h070B: read_word = 32'(pixel_last);
-      16'h070C: read_word = 32'(pre_depth);
-      16'h070D: read_word = 32'(post_count);
+      16'h070B: read_word = copy_written[5'h0B] ? '0 : 32'(LAST_RESET);
+      16'h070C: read_word = copy_written[5'h0C] ? '0 : 32'd2048;
+      16'h070D: read_word = copy_written[5'h0D] ? '0 : 32'd2047;
       16'h070E: read_word = 32'(match_enable);
-      16'h0710: read_word = match_value[63:32];
-      16'h0711: read_word = match_value[31:0];
-      16'h0712: read_word = match_mask[63:32];
-      16'h0713: read_word = match_mask[31:0];
       default: ;
     endcase
   end
@@ -639,6 +672,7 @@ module pg_trace
         reg_rdata    <= reg_write ? '0 : read_word;
       end
       if (read_pending) reg_rvalid <= 1'b1;
+      if (copy_pending) reg_rdata <= copy_word;
 
       // answer a window read in the cycle after the buffer read
       window_pending <= buffer_read;
