@@ -612,8 +612,8 @@ module pg_trace
   logic [31:0] copy_word;
   logic [31:0] copy_written;
 
-  assign copy_access = reg_addr inside {16'h070A, 16'h070B, 16'h070C, 16'h070D, 16'h0710, 16'h0711, 16'h0712,
-                                        16'h0713};
+  assign copy_access = reg_addr == 16'h070A || reg_addr == 16'h070B || reg_addr == 16'h070C
+                       || reg_addr == 16'h070D || reg_addr[15:2] == 14'(16'h0710 >> 2);
   assign copy_write  = accept && reg_write && copy_access
                        && (reg_addr[4] || (reg_addr[3:1] == 3'b101 ? bound_write : reg_wdata < 32'd4096));
   assign copy_read   = accept && !reg_write && copy_access;
