@@ -80,6 +80,20 @@ module pg_trace
 
   assign running = state == ARMED || state == TRIGGERED;
 
+  // The capture's counts clear synchronously, in the core reset and its
+  // first cycle and on an arm, so that the clear takes the flip-flops' set
+  // and reset inputs instead of a LUT input per bit. The core clock runs
+  // through every core reset.
+  logic bus_alive;
+  logic capture_clear;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) bus_alive <= 1'b0;
+    else bus_alive <= 1'b1;
+  end
+
+  assign capture_clear = !bus_alive || arm;
+
   // Count core cycles from the core reset, as the distributor's stamp does,
   // so the two are equal in every cycle.
   logic [31:0]          stamp;
@@ -329,7 +343,7 @@ module pg_trace
     .head_lost     (head_lost),
     .head_counters (head_counters),
     .enable        (head_enable),
-    .clear         (arm),
+    .clear         (capture_clear),
     .pick_valid    (head_pick_valid),
     .pick_head     (head_pick_head),
     .pick_kind     (head_pick_kind),
@@ -394,12 +408,8 @@ module pg_trace
     loss_new[SLOT_SRAM] = lost_now[SLOT_SRAM] || in_sram_lost;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot_valid   <= '0;
-      loss_pending <= '0;
-      merge_above  <= '0;
-    end else if (arm) begin
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) begin
       slot_valid   <= '0;
       loss_pending <= '0;
       merge_above  <= '0;
@@ -497,13 +507,8 @@ module pg_trace
   logic             sram_lost_last;
   logic [6:0]       lost_add;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      lost_last      <= '0;
-      head_lost_last <= '0;
-      sram_lost_last <= 1'b0;
-      lost_add       <= '0;
-    end else if (arm) begin
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) begin
       lost_last      <= '0;
       head_lost_last <= '0;
       sram_lost_last <= 1'b0;
@@ -516,10 +521,14 @@ module pg_trace
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) lost_count <= '0;
-    else if (arm) lost_count <= '0;
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) lost_count <= '0;
     else lost_count <= lost_count + 32'(lost_add);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) written <= '0;
+    else if (write_enable) written <= written + 1'b1;
   end
 
   // capture state
@@ -527,53 +536,50 @@ module pg_trace
     if (!core_rst_n) begin
       state          <= IDLE;
       capture_number <= '0;
-      triggered      <= 1'b0;
-      stopped        <= 1'b0;
-      written        <= '0;
-      kept           <= '0;
-      first          <= '0;
       post_left      <= '0;
-      trigger_index  <= '1;
     end else if (arm) begin
       state          <= ARMED;
       capture_number <= capture_number + 8'd1;
-      triggered      <= 1'b0;
-      stopped        <= 1'b0;
-      written        <= '0;
-      kept           <= '0;
-      first          <= '0;
-      trigger_index  <= '1;
+    end else if (stop) begin
+      if (running) state <= DONE;
+    end else if (write_enable) begin
+      if (fire) begin
+        post_left <= post_count;
+        if (post_count == '0) state <= DONE;
+        else state <= TRIGGERED;
+      end else if (state != ARMED) begin
+        post_left <= post_left - 12'd1;
+        if (post_left == 12'd1) state <= DONE;
+      end
+    end
+  end
+
+  // kept entries and the trigger
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) begin
+      triggered     <= 1'b0;
+      stopped       <= 1'b0;
+      kept          <= '0;
+      first         <= '0;
+      trigger_index <= '1;
     end else if (stop) begin
       if (running) begin
-        state   <= DONE;
         stopped <= 1'b1;
         if (state == ARMED) first <= kept[12] ? write_address : '0;
       end
-    end else begin
-
-      if (write_enable) begin
-        written       <= written + 1'b1;
-        if (fire) begin
-          triggered     <= 1'b1;
-          trigger_index <= 12'(pre);
-          first         <= write_address - 12'(pre);
-          kept          <= pre + 13'd1;
-          post_left     <= post_count;
-          if (post_count == '0) state <= DONE;
-          else state <= TRIGGERED;
-        end else if (state == ARMED) begin
-          if (!kept[12]) kept <= kept + 13'd1;
-        end else begin
-          kept      <= kept + 13'd1;
-          post_left <= post_left - 12'd1;
-          if (post_left == 12'd1) state <= DONE;
-        end
+    end else if (write_enable) begin
+      if (fire) begin
+        triggered     <= 1'b1;
+        trigger_index <= 12'(pre);
+        first         <= write_address - 12'(pre);
+        kept          <= pre + 13'd1;
+      end else if (state != ARMED || !kept[12]) begin
+        kept <= kept + 13'd1;
       end
     end
   end
 
   // register bus
-  logic        bus_alive;
   logic        read_pending;
   logic        window_pending;
   logic        window_zero;
@@ -581,11 +587,6 @@ module pg_trace
   logic [31:0] read_word;
   logic        window_access;
   logic [11:0] window_entry;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) bus_alive <= 1'b0;
-    else bus_alive <= 1'b1;
-  end
 
   assign reg_ready     = bus_alive && !read_pending && !window_pending && !reg_rvalid;
   assign accept        = reg_valid && reg_ready;

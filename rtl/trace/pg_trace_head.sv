@@ -178,9 +178,8 @@ module pg_trace_head
     assign over_two[i] = total > 4'd8;
     assign waiting[i]  = pending[i] != 3'd0;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) pending[i] <= '0;
-      else if (clear) pending[i] <= '0;
+    always_ff @(posedge core_clk) begin
+      if (clear) pending[i] <= '0;
       else pending[i] <= over_one[i] ? 3'd7 : total[2:0];
     end
   end
@@ -193,16 +192,8 @@ module pg_trace_head
     return count;
   endfunction
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      last_head   <= FIRST_SEARCH;
-      kinds_above <= '0;
-      grant       <= '0;
-      grant_head  <= '0;
-      grant_kind  <= '0;
-      grant_valid <= 1'b0;
-      lost        <= '0;
-    end else if (clear) begin
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
       last_head   <= FIRST_SEARCH;
       kinds_above <= '0;
       grant       <= '0;
