@@ -147,9 +147,6 @@ module pg_trace
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      in_verdict_valid <= '0;
-      in_token_valid   <= 1'b0;
-      in_reset_valid   <= 1'b0;
       in_reset         <= '0;
       in_mark          <= 1'b0;
       in_sent          <= '0;
@@ -160,9 +157,6 @@ module pg_trace
       in_flushed_last  <= 1'b0;
       in_packer_gate   <= 1'b0;
     end else begin
-      in_verdict_valid <= gate ? verdict_valid : '0;
-      in_token_valid   <= gate && obs_token_valid;
-      in_reset_valid   <= gate && domain_reset_req != '0;
       in_reset         <= domain_reset_req;
       in_mark          <= mark;
       in_sent          <= datagrams_sent;
@@ -202,14 +196,25 @@ module pg_trace
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      in_sram_valid <= 1'b0;
-      in_sram_lost  <= 1'b0;
-      in_sram       <= '0;
+    if (!core_rst_n) in_sram <= '0;
+    else in_sram <= fifo_event;
+  end
+
+  // Clear the valid flags synchronously while no event is taken, which
+  // holds in every core reset.
+  always_ff @(posedge core_clk) begin
+    if (!gate) begin
+      in_verdict_valid <= '0;
+      in_token_valid   <= 1'b0;
+      in_reset_valid   <= 1'b0;
+      in_sram_valid    <= 1'b0;
+      in_sram_lost     <= 1'b0;
     end else begin
-      in_sram_valid <= gate && fifo_valid;
-      in_sram_lost  <= gate && fifo_valid && fifo_lost;
-      in_sram       <= fifo_event;
+      in_verdict_valid <= verdict_valid;
+      in_token_valid   <= obs_token_valid;
+      in_reset_valid   <= domain_reset_req != '0;
+      in_sram_valid    <= fifo_valid;
+      in_sram_lost     <= fifo_valid && fifo_lost;
     end
   end
 
@@ -508,17 +513,20 @@ module pg_trace
   logic [6:0]       lost_add;
 
   always_ff @(posedge core_clk) begin
-    if (capture_clear) begin
+    if (capture_clear || !running) begin
       lost_last      <= '0;
       head_lost_last <= '0;
       sram_lost_last <= 1'b0;
-      lost_add       <= '0;
     end else begin
-      lost_last      <= running ? lost_now : '0;
-      head_lost_last <= running ? head_lost_steps : '0;
-      sram_lost_last <= running && in_sram_lost;
-      lost_add       <= 7'($countones(lost_last)) + 7'(head_lost_last) + 7'(sram_lost_last);
+      lost_last      <= lost_now;
+      head_lost_last <= head_lost_steps;
+      sram_lost_last <= in_sram_lost;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) lost_add <= '0;
+    else lost_add <= 7'($countones(lost_last)) + 7'(head_lost_last) + 7'(sram_lost_last);
   end
 
   always_ff @(posedge core_clk) begin
@@ -664,16 +672,11 @@ module pg_trace
       window_zero    <= 1'b0;
       window_word    <= '0;
       reg_rvalid     <= 1'b0;
-      reg_rdata      <= '0;
     end else begin
       reg_rvalid   <= 1'b0;
       read_pending <= 1'b0;
-      if (accept && !(window_access && !reg_write)) begin
-        read_pending <= 1'b1;
-        reg_rdata    <= reg_write ? '0 : read_word;
-      end
+      if (accept && !(window_access && !reg_write)) read_pending <= 1'b1;
       if (read_pending) reg_rvalid <= 1'b1;
-      if (copy_pending) reg_rdata <= copy_word;
 
       // answer a window read in the cycle after the buffer read
       window_pending <= buffer_read;
@@ -681,17 +684,22 @@ module pg_trace
         window_word <= reg_addr[1:0];
         window_zero <= running || {1'b0, window_entry} >= kept || reg_addr[1:0] == 2'd3;
       end
-      if (window_pending) begin
-        reg_rvalid <= 1'b1;
-        if (window_zero) reg_rdata <= '0;
-        else begin
-          unique case (window_word)
-            2'd0:    reg_rdata <= buffer_read_data[95:64];
-            2'd1:    reg_rdata <= buffer_read_data[63:32];
-            default: reg_rdata <= buffer_read_data[31:0];
-          endcase
-        end
-      end
+      if (window_pending) reg_rvalid <= 1'b1;
+    end
+  end
+
+  // Load the answer, clearing it synchronously for a write, a zero window
+  // word and in the core reset and its first cycle.
+  always_ff @(posedge core_clk) begin
+    if (!bus_alive || (accept && reg_write) || (window_pending && window_zero)) reg_rdata <= '0;
+    else if (accept && !window_access) reg_rdata <= read_word;
+    else if (copy_pending) reg_rdata <= copy_word;
+    else if (window_pending) begin
+      unique case (window_word)
+        2'd0:    reg_rdata <= buffer_read_data[95:64];
+        2'd1:    reg_rdata <= buffer_read_data[63:32];
+        default: reg_rdata <= buffer_read_data[31:0];
+      endcase
     end
   end
 
