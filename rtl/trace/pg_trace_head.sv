@@ -41,30 +41,41 @@ module pg_trace_head
   end
 
   logic [HEADS-1:0]          lost_now;
-  logic [HEADS-1:0]          lost_last;
   logic [HEADS*COUNTERS-1:0] low_now;
-  logic [HEADS*COUNTERS-1:0] low_last;
   logic [HEADS*COUNTERS-1:0] rest_now;
-  logic [HEADS*COUNTERS-1:0] rest_last;
-  logic [HEADS-1:0]          enable_now;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lost_now   <= '1;
-      lost_last  <= '1;
-      low_now    <= '0;
-      low_last   <= '0;
-      rest_now   <= '0;
-      rest_last  <= '0;
-      enable_now <= '0;
+      lost_now <= '1;
+      low_now  <= '0;
+      rest_now <= '0;
     end else begin
-      lost_now   <= head_lost;
-      lost_last  <= lost_now;
-      low_now    <= low_port;
-      low_last   <= low_now;
-      rest_now   <= rest_port;
-      rest_last  <= rest_now;
-      enable_now <= enable;
+      lost_now <= head_lost;
+      low_now  <= low_port;
+      rest_now <= rest_port;
+    end
+  end
+
+  // Register the changes between the port and its last sample, cleared
+  // while the head's events are not enabled.
+  logic [HEADS-1:0]          lost_rise;
+  logic [HEADS-1:0]          lost_fall;
+  logic [HEADS*COUNTERS-1:0] low_change;
+  logic [HEADS*COUNTERS-1:0] rest_change;
+
+  for (genvar h = 0; h < HEADS; h++) begin : g_head_changes
+    always_ff @(posedge core_clk) begin
+      if (!enable[h]) begin
+        lost_rise[h] <= 1'b0;
+        lost_fall[h] <= 1'b0;
+        low_change[h * COUNTERS +: COUNTERS]  <= '0;
+        rest_change[h * COUNTERS +: COUNTERS] <= '0;
+      end else begin
+        lost_rise[h] <= head_lost[h] && !lost_now[h];
+        lost_fall[h] <= !head_lost[h] && lost_now[h];
+        low_change[h * COUNTERS +: COUNTERS]  <= low_port[h * COUNTERS +: COUNTERS] ^ low_now[h * COUNTERS +: COUNTERS];
+        rest_change[h * COUNTERS +: COUNTERS] <= rest_port[h * COUNTERS +: COUNTERS] ^ rest_now[h * COUNTERS +: COUNTERS];
+      end
     end
   end
 
@@ -72,13 +83,11 @@ module pg_trace_head
   logic [1:0] steps [PENDING];
 
   for (genvar h = 0; h < HEADS; h++) begin : g_head_steps
-    assign steps[h * HEAD_KINDS]     = {1'b0, enable_now[h] && lost_now[h] && !lost_last[h]};
-    assign steps[h * HEAD_KINDS + 1] = {1'b0, enable_now[h] && !lost_now[h] && lost_last[h]};
+    assign steps[h * HEAD_KINDS]     = {1'b0, lost_rise[h]};
+    assign steps[h * HEAD_KINDS + 1] = {1'b0, lost_fall[h]};
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_steps
       localparam int C = h * COUNTERS + k;
-      assign steps[h * HEAD_KINDS + 2 + k] = enable_now[h]
-        ? 2'(low_now[C] ^ low_last[C]) + 2'(rest_now[C] ^ rest_last[C])
-        : 2'd0;
+      assign steps[h * HEAD_KINDS + 2 + k] = 2'(low_change[C]) + 2'(rest_change[C]);
     end
   end
 
