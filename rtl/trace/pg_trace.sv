@@ -442,9 +442,9 @@ module pg_trace
   slot_t entry;
   slot_t chosen;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) entry_valid <= 1'b0;
-    else entry_valid <= merge_found && !arm;
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) entry_valid <= 1'b0;
+    else entry_valid <= merge_found;
   end
 
   always_comb begin
