@@ -229,8 +229,9 @@ each given as head (bits 17 and 16), channel (bits 15 to 11) and bin (bits
 order is the order of the pixel index, so a verdict or token passes when
 ``{head, channel, bin}`` lies in the range, and an SRAM access passes when
 its pixel index lies between the indices of the two bounds. The unit
-computes these indices from the registers. A range with FIRST above LAST
-passes no event with a pixel.
+converts a bound into its index when the bound is written, and the index
+applies to events at the ports from the same cycle as the bound. A range
+with FIRST above LAST passes no event with a pixel.
 
 An event is considered only if the capture is armed or triggered in the
 cycle in which it is at the unit's port (for an SRAM event, the cycle in
@@ -499,9 +500,12 @@ is exact because such an entry is written at most 16 cycles after its stamp.
 The head link slot is fed from a pending count per head and kind (28 in
 all, 3 bits each). A detected step adds to its count, and when the slot is
 empty the counts are taken in round robin, each as one event with the count
-as its number. The round robin choice is made a cycle ahead, so a take is
-followed by one cycle without a take. A step that would take a count past 7 is lost, counted in
-TRACE_LOST and marked on the next head link entry.
+as its number. The counts are ordered by head and then by kind, and the
+choice is the next waiting kind of the last head taken, else the first
+waiting kind of the next head with a waiting count. The choice is made a
+cycle ahead, so a take is followed by one cycle without a take. A step that
+would take a count past 7 is lost, counted in TRACE_LOST and marked on the
+next head link entry.
 
 Rates
 -----
@@ -821,12 +825,37 @@ the unit uses 23. The event FIFO and the slots are LUT RAM and flops.
 You time the unit alone with ``make ooc-trace`` (``SEED=n`` for another
 seed), which places it at 67 MHz, a third above the core clock, and the
 SRAM side of the event FIFO at 178 MHz. The run record of trace capture's
-out-of-context timing keeps every run with its figures. The last (run 5)
-reached 75.88 MHz on seed 1 and 74.86 MHz on seed 2 with 3,167 LUT4, 400
-carry cells, 2,882 flip-flops and 22 EBR, against the specification's
-estimate of 2,500 LUTs and 24 EBR. Synthesized alone, ``pg_trace_head``
-(the parity of the 20 counts and the 28 pending counts) takes 927 of the
-LUT4.
+out-of-context timing keeps every run with its figures. The last (run 6)
+reached 79.21 MHz on seed 1 and 79.52 MHz on seed 2 with 2,483 LUT4, 347
+carry cells, 2,538 flip-flops and 23 EBR.
+
+Synthesized alone as the image flow does it, the unit takes 3,202 logic
+cell positions (2,540 LUT4, 313 carry cells and the event FIFO's 6 LUT RAM
+cells), against the specification's estimate of 2,500 LUTs and 24 EBR, so
+the estimate is not met. The remainder is held by logic that the
+behaviour on this page fixes:
+
+.. list-table:: Positions of ``pg_trace`` alone
+   :header-rows: 1
+
+   * - Part
+     - Positions
+     - Why it stays
+   * - the eight lane sources
+     - 851
+     - Each lane can give a verdict in every cycle, and the loss rule needs
+       every lane's filter decision in that cycle. The 16 pixel range
+       comparisons alone take 320, as carry chains, and the rest is the
+       eight slots' share of the merge
+   * - the head link path
+     - 694
+     - the parity of the 20 Gray counts and the 28 saturating pending counts
+       with their loss count, which keep every step exact
+   * - the rest
+     - 1,657
+     - the token, SRAM, reset, datagram and mark sources, the merge, the
+       stamp rebuild, the trigger match, the capture counts, the register
+       bus and the event FIFO
 
 Checks
 ------

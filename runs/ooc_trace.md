@@ -13,6 +13,7 @@ command with `SEED=2`. Every run used the ASIC form of `pg_ram_1r1w` and
 | 3 | db0f1ba | 3,170 | 400 | 2,853 | 22 | 68.10 | - | 303.12 |
 | 4 | 5073f74 | 3,173 | 400 | 2,882 | 22 | 72.79 | 77.13 | 280.11 |
 | 5 | 5135736 | 3,167 | 400 | 2,882 | 22 | 75.88 | 74.86 | 297.80 |
+| 6 | 52a7808 | 2,483 | 347 | 2,538 | 23 | 79.21 | 79.52 | 240.67 |
 
 Frequencies are nextpnr's routed Fmax in MHz, and LUT4, CCU2C and FF are
 yosys' counts. Every run had no hold violation. At run 5 nextpnr reports
@@ -54,3 +55,14 @@ which Icarus 13 elaborates. Its figures differ from run 4 only by placement.
 
 Not run: seeds 3 and 4, and the unit inside the whole design, because it is
 not wired into `pg_gate` yet.
+
+## Run 6: area cut
+
+Run 6 times the unit after the cuts that the trace capture page describes
+under Sizes: slots that keep 5 stamp bits, pixel range comparisons on the
+carry chain, one pixel index conversion at the bound write, the head link
+search by head and kind, the register copy in block RAM (the 23rd EBR) and
+synchronous clears of the capture's counts and flags. nextpnr reports 3,383
+`TRELLIS_COMB` against 4,197 at run 5, and no hold violation on either
+seed. The SRAM side is slower than at run 5 and still 62 MHz above its
+target. Not run: seeds 3 and 4.
