@@ -73,8 +73,10 @@ module pg_trace_head
       end else begin
         lost_rise[h] <= head_lost[h] && !lost_now[h];
         lost_fall[h] <= !head_lost[h] && lost_now[h];
-        low_change[h * COUNTERS +: COUNTERS]  <= low_port[h * COUNTERS +: COUNTERS] ^ low_now[h * COUNTERS +: COUNTERS];
-        rest_change[h * COUNTERS +: COUNTERS] <= rest_port[h * COUNTERS +: COUNTERS] ^ rest_now[h * COUNTERS +: COUNTERS];
+        low_change[h * COUNTERS +: COUNTERS]  <= low_port[h * COUNTERS +: COUNTERS]
+                                                 ^ low_now[h * COUNTERS +: COUNTERS];
+        rest_change[h * COUNTERS +: COUNTERS] <= rest_port[h * COUNTERS +: COUNTERS]
+                                                 ^ rest_now[h * COUNTERS +: COUNTERS];
       end
     end
   end
@@ -175,7 +177,9 @@ module pg_trace_head
     end
   end
 
-  // add the steps, saturating at 7, and flag what does not fit
+  // Add the steps, saturating at 7, and flag what does not fit. The clear
+  // is synchronous, and the unit asserts it in the core reset as well as on
+  // an arm.
   logic [PENDING-1:0] over_one;
   logic [PENDING-1:0] over_two;
 
