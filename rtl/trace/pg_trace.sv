@@ -63,6 +63,9 @@ module pg_trace
   logic [31:0] lost_count;
   logic [31:0] written;
   logic [11:0] write_address;
+
+  // the buffer is written as a ring from address 0 at the arm
+  assign write_address = written[11:0];
   logic [12:0] kept;
   logic [11:0] first;
   logic [11:0] post_left;
@@ -535,9 +538,6 @@ module pg_trace
     if (capture_clear) written <= '0;
     else if (write_enable) written <= written + 1'b1;
   end
-
-  // write the buffer as a ring from address 0 at the arm
-  assign write_address = written[11:0];
 
   // capture state
   always_ff @(posedge core_clk or negedge core_rst_n) begin
