@@ -63,6 +63,9 @@ module pg_trace
   logic [31:0] lost_count;
   logic [31:0] written;
   logic [11:0] write_address;
+
+  // the buffer is written as a ring from address 0 at the arm
+  assign write_address = written[11:0];
   logic [12:0] kept;
   logic [11:0] first;
   logic [11:0] post_left;
@@ -70,16 +73,31 @@ module pg_trace
 
   // register bus actions of this cycle
   logic        accept;
+  logic        bound_write;
   logic        arm;
   logic        stop;
   logic        mark;
 
   assign running = state == ARMED || state == TRIGGERED;
 
+  // The capture's counts clear synchronously, in the core reset and its
+  // first cycle and on an arm, so that the clear takes the flip-flops' set
+  // and reset inputs instead of a LUT input per bit. The core clock runs
+  // through every core reset.
+  logic bus_alive;
+  logic capture_clear;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) bus_alive <= 1'b0;
+    else bus_alive <= 1'b1;
+  end
+
+  assign capture_clear = !bus_alive || arm;
+
   // Count core cycles from the core reset, as the distributor's stamp does,
   // so the two are equal in every cycle.
-  logic [31:0] stamp;
-  logic [31:0] stamp_last;
+  logic [31:0]          stamp;
+  logic [STAMP_LOW-1:0] stamp_last;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -87,8 +105,23 @@ module pg_trace
       stamp_last <= '0;
     end else begin
       stamp      <= stamp + 1'b1;
-      stamp_last <= stamp;
+      stamp_last <= stamp[STAMP_LOW-1:0];
     end
+  end
+
+  // Slots other than the token slot keep only the low stamp bits, because an
+  // event is written at most 16 cycles after its stamp. The write rebuilds
+  // the upper bits from the count, one lower if the low bits have wrapped.
+  logic [31:0] slot_stamp;
+  logic [31:0] head_stamp;
+  logic [31:STAMP_LOW] stamp_high_before;
+
+  assign slot_stamp = 32'(stamp_last);
+  assign head_stamp = 32'(stamp[STAMP_LOW-1:0]);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) stamp_high_before <= '1;
+    else if (stamp[STAMP_LOW-1:0] == '1) stamp_high_before <= stamp[31:STAMP_LOW];
   end
 
   // take events only while the capture runs, and none from the cycle of an arm
@@ -114,9 +147,6 @@ module pg_trace
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      in_verdict_valid <= '0;
-      in_token_valid   <= 1'b0;
-      in_reset_valid   <= 1'b0;
       in_reset         <= '0;
       in_mark          <= 1'b0;
       in_sent          <= '0;
@@ -127,9 +157,6 @@ module pg_trace
       in_flushed_last  <= 1'b0;
       in_packer_gate   <= 1'b0;
     end else begin
-      in_verdict_valid <= gate ? verdict_valid : '0;
-      in_token_valid   <= gate && obs_token_valid;
-      in_reset_valid   <= gate && domain_reset_req != '0;
       in_reset         <= domain_reset_req;
       in_mark          <= mark;
       in_sent          <= datagrams_sent;
@@ -169,34 +196,66 @@ module pg_trace
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      in_sram_valid <= 1'b0;
-      in_sram_lost  <= 1'b0;
-      in_sram       <= '0;
+    if (!core_rst_n) in_sram <= '0;
+    else in_sram <= fifo_event;
+  end
+
+  // Clear the valid flags synchronously while no event is taken, which
+  // holds in every core reset.
+  always_ff @(posedge core_clk) begin
+    if (!gate) begin
+      in_verdict_valid <= '0;
+      in_token_valid   <= 1'b0;
+      in_reset_valid   <= 1'b0;
+      in_sram_valid    <= 1'b0;
+      in_sram_lost     <= 1'b0;
     end else begin
-      in_sram_valid <= gate && fifo_valid;
-      in_sram_lost  <= gate && fifo_valid && fifo_lost;
-      in_sram       <= fifo_event;
+      in_verdict_valid <= verdict_valid;
+      in_token_valid   <= obs_token_valid;
+      in_reset_valid   <= domain_reset_req != '0;
+      in_sram_valid    <= fifo_valid;
+      in_sram_lost     <= fifo_valid && fifo_lost;
     end
   end
 
-  // pixel range bounds as pixel indices, for the SRAM events
+  // Convert a written bound into a pixel index for the SRAM events, and
+  // load it a cycle after the bound, as the filters of the other sources
+  // see the bound.
   logic [17:0] index_first;
   logic [17:0] index_last;
+  logic [17:0] index_written;
+  logic        index_first_load;
+  logic        index_last_load;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      index_first <= '0;
-      index_last  <= pixel_index(LAST_RESET[17:16], LAST_RESET[15:11], LAST_RESET[10:0]);
+      index_written    <= '0;
+      index_first_load <= 1'b0;
+      index_last_load  <= 1'b0;
+      index_first      <= '0;
+      index_last       <= pixel_index(LAST_RESET[17:16], LAST_RESET[15:11], LAST_RESET[10:0]);
     end else begin
-      index_first <= pixel_index(pixel_first[17:16], pixel_first[15:11], pixel_first[10:0]);
-      index_last  <= pixel_index(pixel_last[17:16], pixel_last[15:11], pixel_last[10:0]);
+      index_written    <= pixel_index(reg_wdata[17:16], reg_wdata[15:11], reg_wdata[10:0]);
+      index_first_load <= bound_write && reg_addr == 16'h070A;
+      index_last_load  <= bound_write && reg_addr == 16'h070B;
+      if (index_first_load) index_first <= index_written;
+      if (index_last_load) index_last <= index_written;
     end
   end
 
+  // Compare through a subtraction, which the carry chain takes in fewer
+  // cells than the LUT form of a comparison.
+  function automatic logic at_most(input logic [17:0] low, input logic [17:0] high);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [18:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = {1'b0, high} - {1'b0, low};
+    return !difference[18];
+  endfunction
+
   function automatic logic in_range(input position_t position, input position_t low,
                                     input position_t high);
-    return position >= low && position <= high;
+    return at_most(low, position) && at_most(position, high);
   endfunction
 
   // filter each source and build its slot content
@@ -209,7 +268,7 @@ module pg_trace
     logic accepted;
 
     assign accepted   = in_verdict[l].cause == CAUSE_POINT || in_verdict[l].cause == CAUSE_POINT_DROPPED;
-    assign offered[l] = {stamp_last, accepted ? TYPE_ACCEPTED : TYPE_REJECTED, 1'b0, HEAD, in_verdict[l]};
+    assign offered[l] = {slot_stamp, accepted ? TYPE_ACCEPTED : TYPE_REJECTED, 1'b0, HEAD, in_verdict[l]};
     assign offer[l]   = in_verdict_valid[l] && (accepted ? classes[1] : classes[2])
                         && lane_mask[l] && head_mask[HEAD]
                         && in_range({HEAD, in_verdict[l].channel, in_verdict[l].bin}, pixel_first, pixel_last);
@@ -252,24 +311,24 @@ module pg_trace
 
   assign sram_access = in_sram.kind == SRAM_READ || in_sram.kind == SRAM_WRITE;
   assign offered[SLOT_SRAM] = sram_access
-    ? {stamp_last, TYPE_SRAM, 1'b0, in_sram.lane, in_sram.kind == SRAM_WRITE, in_sram.pixel, 36'b0}
-    : {stamp_last, TYPE_CONTROL, 1'b0, 1'b0, in_sram.kind == SRAM_CLEAR_DONE, 56'b0};
+    ? {slot_stamp, TYPE_SRAM, 1'b0, in_sram.lane, in_sram.kind == SRAM_WRITE, in_sram.pixel, 36'b0}
+    : {slot_stamp, TYPE_CONTROL, 1'b0, 1'b0, in_sram.kind == SRAM_CLEAR_DONE, 56'b0};
   assign offer[SLOT_SRAM] = in_sram_valid
     && (sram_access ? classes[5] && lane_mask[in_sram.lane] && head_mask[in_sram.lane[2:1]]
-                      && in_sram.pixel >= index_first && in_sram.pixel <= index_last
+                      && in_range(in_sram.pixel, index_first, index_last)
                     : classes[6]);
 
   // domain reset requests
-  assign offered[SLOT_RESET] = {stamp_last, TYPE_CONTROL, 1'b0, 2'd2, in_reset, 48'b0};
+  assign offered[SLOT_RESET] = {slot_stamp, TYPE_CONTROL, 1'b0, 2'd2, in_reset, 48'b0};
   assign offer[SLOT_RESET]   = in_reset_valid && classes[6];
 
   // point datagrams released by tx
-  assign offered[SLOT_DATAGRAM] = {stamp_last, TYPE_DATAGRAM, 1'b0, in_flushed != in_flushed_last,
+  assign offered[SLOT_DATAGRAM] = {slot_stamp, TYPE_DATAGRAM, 1'b0, in_flushed != in_flushed_last,
                                    in_points - in_points_last, 18'b0, in_sent};
   assign offer[SLOT_DATAGRAM]   = in_packer_gate && in_sent[0] != in_sent_last && classes[7];
 
   // marks of trigger writes
-  assign offered[SLOT_MARK] = {stamp_last, TYPE_MARK, 1'b0, {PAYLOAD_BITS{1'b0}}};
+  assign offered[SLOT_MARK] = {slot_stamp, TYPE_MARK, 1'b0, {PAYLOAD_BITS{1'b0}}};
   assign offer[SLOT_MARK]   = in_mark;
 
   // head link events reach their slot through pending counts
@@ -289,7 +348,7 @@ module pg_trace
     .head_lost     (head_lost),
     .head_counters (head_counters),
     .enable        (head_enable),
-    .clear         (arm),
+    .clear         (capture_clear),
     .pick_valid    (head_pick_valid),
     .pick_head     (head_pick_head),
     .pick_kind     (head_pick_kind),
@@ -298,7 +357,7 @@ module pg_trace
     .lost          (head_lost_steps)
   );
 
-  assign offered[SLOT_HEAD] = {stamp, TYPE_HEAD, 1'b0, head_pick_head, head_pick_kind, head_pick_number, 50'b0};
+  assign offered[SLOT_HEAD] = {head_stamp, TYPE_HEAD, 1'b0, head_pick_head, head_pick_kind, head_pick_number, 50'b0};
 
   // slots and the merge
   logic [SLOTS-1:0]  slot_valid;
@@ -312,12 +371,22 @@ module pg_trace
   logic [SLOTS-1:0]  merge_above;
   logic [SLOTS-1:0]  merge_masked;
   logic              merge_found;
+  logic [SLOTS-1:0]  merge_after;
 
   // take the lowest full slot above the last one taken, else the lowest
   assign merge_masked = slot_valid & merge_above;
   assign merge_found  = slot_valid != '0;
-  assign take         = (merge_masked != '0) ? merge_masked & (~merge_masked + 1'b1)
-                                             : slot_valid & (~slot_valid + 1'b1);
+
+  always_comb begin
+    logic [SLOTS-1:0] candidates;
+    logic             found;
+    candidates = (merge_masked != '0) ? merge_masked : slot_valid;
+    found = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      take[s] = candidates[s] && !found;
+      found   = found || candidates[s];
+    end
+  end
 
   assign slot_free = ~slot_valid | take;
   assign lost_now  = offer & ~slot_free;
@@ -325,6 +394,15 @@ module pg_trace
   // Refill the head slot only once it is empty, so the pick of the pending
   // counts does not wait for the merge in the same cycle.
   assign head_pick_take = !slot_valid[SLOT_HEAD] && !arm;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      merge_after[s] = seen;
+      seen = seen || take[s];
+    end
+  end
 
   // load each slot, and mark a loss on the next event of its source
   always_comb begin
@@ -335,19 +413,15 @@ module pg_trace
     loss_new[SLOT_SRAM] = lost_now[SLOT_SRAM] || in_sram_lost;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot_valid   <= '0;
-      loss_pending <= '0;
-      merge_above  <= '0;
-    end else if (arm) begin
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) begin
       slot_valid   <= '0;
       loss_pending <= '0;
       merge_above  <= '0;
     end else begin
       slot_valid   <= (slot_valid & ~take) | load;
       loss_pending <= (loss_pending & ~load) | (loss_new & ~load);
-      if (merge_found) merge_above <= ~((take << 1) - 1'b1);
+      if (merge_found) merge_above <= merge_after;
     end
   end
 
@@ -364,12 +438,13 @@ module pg_trace
 
   // move the chosen slot into the entry register
   logic  entry_valid;
+  logic  entry_token;
   slot_t entry;
   slot_t chosen;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) entry_valid <= 1'b0;
-    else entry_valid <= merge_found && !arm;
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) entry_valid <= 1'b0;
+    else entry_valid <= merge_found;
   end
 
   always_comb begin
@@ -378,11 +453,13 @@ module pg_trace
   end
 
   always_ff @(posedge core_clk) begin
-    entry <= chosen;
+    entry       <= chosen;
+    entry_token <= take[SLOT_TOKEN];
   end
 
   // check the trigger and write the entry
   logic [63:0]           entry_low;
+  logic [31:0]           entry_stamp;
   logic                  match;
   logic                  fire;
   logic                  write_enable;
@@ -394,7 +471,16 @@ module pg_trace
   assign match        = match_enable && ((entry_low ^ match_value) & match_mask & ~(64'd3 << 58)) == '0;
   assign write_enable = entry_valid && running && !stop && !arm;
   assign fire         = write_enable && state == ARMED && (match || entry.kind == TYPE_MARK);
-  assign write_data   = {entry.stamp, entry.kind, entry.loss, fire, entry.payload};
+  assign write_data   = {entry_stamp, entry.kind, entry.loss, fire, entry.payload};
+
+  // rebuild the stamp of every entry but a token
+  always_comb begin
+    entry_stamp = entry.stamp;
+    if (!entry_token) begin
+      entry_stamp[31:STAMP_LOW] = (entry.stamp[STAMP_LOW-1:0] > stamp[STAMP_LOW-1:0]) ? stamp_high_before
+                                                                                    : stamp[31:STAMP_LOW];
+    end
+  end
   assign pre          = (kept < pre_limit) ? kept : pre_limit;
 
   // keep the smaller of the pre-trigger depth and the room that the post count leaves
@@ -426,29 +512,31 @@ module pg_trace
   logic             sram_lost_last;
   logic [6:0]       lost_add;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (capture_clear || !running) begin
       lost_last      <= '0;
       head_lost_last <= '0;
       sram_lost_last <= 1'b0;
-      lost_add       <= '0;
-    end else if (arm) begin
-      lost_last      <= '0;
-      head_lost_last <= '0;
-      sram_lost_last <= 1'b0;
-      lost_add       <= '0;
     end else begin
-      lost_last      <= running ? lost_now : '0;
-      head_lost_last <= running ? head_lost_steps : '0;
-      sram_lost_last <= running && in_sram_lost;
-      lost_add       <= 7'($countones(lost_last)) + 7'(head_lost_last) + 7'(sram_lost_last);
+      lost_last      <= lost_now;
+      head_lost_last <= head_lost_steps;
+      sram_lost_last <= in_sram_lost;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) lost_count <= '0;
-    else if (arm) lost_count <= '0;
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) lost_add <= '0;
+    else lost_add <= 7'($countones(lost_last)) + 7'(head_lost_last) + 7'(sram_lost_last);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) lost_count <= '0;
     else lost_count <= lost_count + 32'(lost_add);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) written <= '0;
+    else if (write_enable) written <= written + 1'b1;
   end
 
   // capture state
@@ -456,56 +544,50 @@ module pg_trace
     if (!core_rst_n) begin
       state          <= IDLE;
       capture_number <= '0;
-      triggered      <= 1'b0;
-      stopped        <= 1'b0;
-      written        <= '0;
-      write_address  <= '0;
-      kept           <= '0;
-      first          <= '0;
       post_left      <= '0;
-      trigger_index  <= '1;
     end else if (arm) begin
       state          <= ARMED;
       capture_number <= capture_number + 8'd1;
-      triggered      <= 1'b0;
-      stopped        <= 1'b0;
-      written        <= '0;
-      write_address  <= '0;
-      kept           <= '0;
-      first          <= '0;
-      trigger_index  <= '1;
+    end else if (stop) begin
+      if (running) state <= DONE;
+    end else if (write_enable) begin
+      if (fire) begin
+        post_left <= post_count;
+        if (post_count == '0) state <= DONE;
+        else state <= TRIGGERED;
+      end else if (state != ARMED) begin
+        post_left <= post_left - 12'd1;
+        if (post_left == 12'd1) state <= DONE;
+      end
+    end
+  end
+
+  // kept entries and the trigger
+  always_ff @(posedge core_clk) begin
+    if (capture_clear) begin
+      triggered     <= 1'b0;
+      stopped       <= 1'b0;
+      kept          <= '0;
+      first         <= '0;
+      trigger_index <= '1;
     end else if (stop) begin
       if (running) begin
-        state   <= DONE;
         stopped <= 1'b1;
         if (state == ARMED) first <= kept[12] ? write_address : '0;
       end
-    end else begin
-
-      if (write_enable) begin
-        written       <= written + 1'b1;
-        write_address <= write_address + 1'b1;
-        if (fire) begin
-          triggered     <= 1'b1;
-          trigger_index <= 12'(pre);
-          first         <= write_address - 12'(pre);
-          kept          <= pre + 13'd1;
-          post_left     <= post_count;
-          if (post_count == '0) state <= DONE;
-          else state <= TRIGGERED;
-        end else if (state == ARMED) begin
-          if (!kept[12]) kept <= kept + 13'd1;
-        end else begin
-          kept      <= kept + 13'd1;
-          post_left <= post_left - 12'd1;
-          if (post_left == 12'd1) state <= DONE;
-        end
+    end else if (write_enable) begin
+      if (fire) begin
+        triggered     <= 1'b1;
+        trigger_index <= 12'(pre);
+        first         <= write_address - 12'(pre);
+        kept          <= pre + 13'd1;
+      end else if (state != ARMED || !kept[12]) begin
+        kept <= kept + 13'd1;
       end
     end
   end
 
   // register bus
-  logic        bus_alive;
   logic        read_pending;
   logic        window_pending;
   logic        window_zero;
@@ -513,11 +595,6 @@ module pg_trace
   logic [31:0] read_word;
   logic        window_access;
   logic [11:0] window_entry;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) bus_alive <= 1'b0;
-    else bus_alive <= 1'b1;
-  end
 
   assign reg_ready     = bus_alive && !read_pending && !window_pending && !reg_rvalid;
   assign accept        = reg_valid && reg_ready;
@@ -532,6 +609,44 @@ module pg_trace
   assign buffer_read         = accept && !reg_write && window_access;
   assign buffer_read_address = first + window_entry;
 
+  // Read the pixel bounds, the depths and the match registers back from a
+  // copy in block RAM, which saves their wide read multiplexer. The copy
+  // is read in the accept cycle and its word replaces the answer in the
+  // next. A register that has not been written since the core reset reads
+  // its reset value, which read_word gives.
+  logic        copy_access;
+  logic        copy_write;
+  logic        copy_read;
+  logic        copy_pending;
+  logic [31:0] copy_word;
+  logic [31:0] copy_written;
+
+  assign copy_access = reg_addr == 16'h070A || reg_addr == 16'h070B || reg_addr == 16'h070C
+                       || reg_addr == 16'h070D || reg_addr[15:2] == 14'(16'h0710 >> 2);
+  assign copy_write  = accept && reg_write && copy_access
+                       && (reg_addr[4] || (reg_addr[3:1] == 3'b101 ? bound_write : reg_wdata < 32'd4096));
+  assign copy_read   = accept && !reg_write && copy_access;
+
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(32), .BLOCK_RAM(1'b1)) settings_copy (
+    .clk     (core_clk),
+    .wr_en   (copy_write),
+    .wr_addr (reg_addr[4:0]),
+    .wr_data (reg_wdata),
+    .rd_en   (copy_read),
+    .rd_addr (reg_addr[4:0]),
+    .rd_data (copy_word)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      copy_written <= '0;
+      copy_pending <= 1'b0;
+    end else begin
+      if (copy_write) copy_written[reg_addr[4:0]] <= 1'b1;
+      copy_pending <= copy_read && copy_written[reg_addr[4:0]];
+    end
+  end
+
   always_comb begin
     read_word = '0;
     unique case (reg_addr)
@@ -542,15 +657,10 @@ module pg_trace
       16'h0705: read_word = written;
       16'h0708: read_word = {24'b0, classes, 1'b0};
       16'h0709: read_word = {20'b0, head_mask, lane_mask};
-      16'h070A: read_word = 32'(pixel_first);
-      16'h070B: read_word = 32'(pixel_last);
-      16'h070C: read_word = 32'(pre_depth);
-      16'h070D: read_word = 32'(post_count);
+      16'h070B: read_word = copy_written[5'h0B] ? '0 : 32'(LAST_RESET);
+      16'h070C: read_word = copy_written[5'h0C] ? '0 : 32'd2048;
+      16'h070D: read_word = copy_written[5'h0D] ? '0 : 32'd2047;
       16'h070E: read_word = 32'(match_enable);
-      16'h0710: read_word = match_value[63:32];
-      16'h0711: read_word = match_value[31:0];
-      16'h0712: read_word = match_mask[63:32];
-      16'h0713: read_word = match_mask[31:0];
       default: ;
     endcase
   end
@@ -562,14 +672,10 @@ module pg_trace
       window_zero    <= 1'b0;
       window_word    <= '0;
       reg_rvalid     <= 1'b0;
-      reg_rdata      <= '0;
     end else begin
       reg_rvalid   <= 1'b0;
       read_pending <= 1'b0;
-      if (accept && !(window_access && !reg_write)) begin
-        read_pending <= 1'b1;
-        reg_rdata    <= reg_write ? '0 : read_word;
-      end
+      if (accept && !(window_access && !reg_write)) read_pending <= 1'b1;
       if (read_pending) reg_rvalid <= 1'b1;
 
       // answer a window read in the cycle after the buffer read
@@ -578,21 +684,28 @@ module pg_trace
         window_word <= reg_addr[1:0];
         window_zero <= running || {1'b0, window_entry} >= kept || reg_addr[1:0] == 2'd3;
       end
-      if (window_pending) begin
-        reg_rvalid <= 1'b1;
-        if (window_zero) reg_rdata <= '0;
-        else begin
-          unique case (window_word)
-            2'd0:    reg_rdata <= buffer_read_data[95:64];
-            2'd1:    reg_rdata <= buffer_read_data[63:32];
-            default: reg_rdata <= buffer_read_data[31:0];
-          endcase
-        end
-      end
+      if (window_pending) reg_rvalid <= 1'b1;
+    end
+  end
+
+  // Load the answer, clearing it synchronously for a write, a zero window
+  // word and in the core reset and its first cycle.
+  always_ff @(posedge core_clk) begin
+    if (!bus_alive || (accept && reg_write) || (window_pending && window_zero)) reg_rdata <= '0;
+    else if (accept && !window_access) reg_rdata <= read_word;
+    else if (copy_pending) reg_rdata <= copy_word;
+    else if (window_pending) begin
+      unique case (window_word)
+        2'd0:    reg_rdata <= buffer_read_data[95:64];
+        2'd1:    reg_rdata <= buffer_read_data[63:32];
+        default: reg_rdata <= buffer_read_data[31:0];
+      endcase
     end
   end
 
   // settings, ignoring values outside their range
+  assign bound_write = accept && reg_write && reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       classes      <= '1;
@@ -609,8 +722,8 @@ module pg_trace
       unique case (reg_addr)
         16'h0708: classes <= reg_wdata[7:1];
         16'h0709: {head_mask, lane_mask} <= reg_wdata[11:0];
-        16'h070A: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) pixel_first <= reg_wdata[17:0];
-        16'h070B: if (reg_wdata[31:18] == '0 && reg_wdata[10:0] < 11'd1800) pixel_last <= reg_wdata[17:0];
+        16'h070A: if (bound_write) pixel_first <= reg_wdata[17:0];
+        16'h070B: if (bound_write) pixel_last <= reg_wdata[17:0];
         16'h070C: if (reg_wdata < 32'd4096) pre_depth <= reg_wdata[11:0];
         16'h070D: if (reg_wdata < 32'd4096) post_count <= reg_wdata[11:0];
         16'h070E: match_enable <= reg_wdata[0];
