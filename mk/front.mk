@@ -112,7 +112,7 @@ lint-front:
 	@echo "lint-front: clean"
 
 HEAD_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
-  rtl/head/pg_head_rx.sv tests/unit/head/tb_head_rx.sv
+  rtl/common/pg_ram_1r1w.sv rtl/head/pg_head_rx.sv tests/unit/head/tb_head_rx.sv
 
 # bins per rotation of each run, the full rotation outside CI
 HEAD_BINS := 8 100

@@ -88,6 +88,12 @@ module pg_gate
   logic [HEADS-1:0]                  error_window_over;
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray;
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters;
+  logic [HEADS-1:0][4:0][1:0]        head_error_steps;
+  logic [HEADS-1:0][1:0]             head_counter_request;
+  logic [2:0]                        head_counter_select;
+  logic [HEADS-1:0][1:0]             head_counter_answer;
+  logic [HEADS-1:0][1:0]             head_counter_answer_core;
+  logic [HEADS-1:0][31:0]            head_counter_value;
   logic [HEADS-1:0][31:0]            loss_count;
   logic [HEADS-1:0]                  head_lost;
   logic [HEADS-1:0][1:0]             loss_state;
@@ -183,9 +189,25 @@ module pg_gate
       .word_repaired     (word_repaired[h]),
       .alive_toggle      (alive_toggle[h]),
       .error_window_over (error_window_over[h]),
-      .counters_gray     (head_counters_gray[h])
+      .counter_request   (head_counter_request[h]),
+      .counter_select    (head_counter_select),
+      .counter_answer    (head_counter_answer[h]),
+      .counter_value     (head_counter_value[h]),
+      .error_steps       (head_error_steps[h])
     );
+
+    // Pass the error steps to trace capture as the low bits of Gray counts,
+    // which is all that it watches
+    assign head_counters_gray[h][0] = '0;
+    for (genvar k = 1; k < HEAD_RX_COUNTERS; k++) begin : g_steps
+      assign head_counters_gray[h][k] = 32'(head_error_steps[h][k - 1]);
+    end
   end
+
+  // head counter answers, each holding its value until the next request
+  pg_sync #(.WIDTH(2 * HEADS)) head_answer_sync (
+    .clk(core_clk), .rst_n(regs_rst_n), .d(head_counter_answer), .q(head_counter_answer_core)
+  );
 
   // Speed bridge and distributor
   pg_bridge bridge (
@@ -619,7 +641,10 @@ module pg_gate
     .seed_rdata             (seed_rdata),
     .head_lost              (head_lost),
     .hist_clear_done        (&hist_port_ready),
-    .head_counters_gray     (head_counters),
+    .head_counter_request   (head_counter_request),
+    .head_counter_select    (head_counter_select),
+    .head_counter_answer    (head_counter_answer_core),
+    .head_counter_value     (head_counter_value),
     .loss_count             (loss_count),
     .lane_counter_address   (lane_counter_address),
     .lane_counter_data      (lane_counter_data),

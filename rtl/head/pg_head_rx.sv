@@ -18,7 +18,11 @@ module pg_head_rx
   output logic             word_repaired,
   output logic             alive_toggle,
   output logic             error_window_over,
-  output logic [5:0][31:0] counters_gray
+  input  logic [1:0]       counter_request,
+  input  logic [2:0]       counter_select,
+  output logic [1:0]       counter_answer,
+  output logic [31:0]      counter_value,
+  output logic [4:0][1:0]  error_steps
 );
 
   // counter slots, in register order without the loss count
@@ -444,27 +448,108 @@ module pg_head_rx
 
   assign alive_toggle = alive_count[4];
 
-  // Publish the counters in Gray code, one step per cycle at most. The
-  // framing count can rise by three in one cycle, so its published value
-  // follows the true count one step at a time.
-  logic [5:0][31:0] counts;
-  logic [31:0]      framing_total;
+  // Keep the error steps as two-bit Gray counts for trace capture, one step
+  // per cycle at most. The framing count can rise by three in one cycle, so
+  // its steps follow a backlog, which saturates.
+  logic [11:0]     framing_backlog;
+  logic [12:0]     framing_next;
+  logic            framing_publish;
+  logic [4:0][1:0] error_counts;
+
+  assign framing_publish = framing_backlog != '0;
+  assign framing_next    = 13'(framing_backlog) + 13'(framing_step) - 13'(framing_publish);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counts        <= '0;
-      framing_total <= '0;
-      counters_gray <= '0;
+      framing_backlog <= '0;
+      error_counts    <= '0;
+      error_steps     <= '0;
     end else begin
-      framing_total <= framing_total + 32'(framing_step);
-      for (int i = 0; i < 6; i++) begin
-        if (i == FRAMING) begin
-          if (counts[i] != framing_total) counts[i] <= counts[i] + 1'b1;
-        end else if (count_step[i]) begin
-          counts[i] <= counts[i] + 1'b1;
-        end
-        counters_gray[i] <= counts[i] ^ (counts[i] >> 1);
+      framing_backlog <= framing_next[12] ? '1 : framing_next[11:0];
+      for (int i = 1; i < 6; i++) begin
+        if (i == FRAMING ? framing_publish : count_step[i]) error_counts[i - 1] <= error_counts[i - 1] + 1'b1;
+        error_steps[i - 1] <= {error_counts[i - 1][1], ^error_counts[i - 1]};
       end
+    end
+  end
+
+  // Count in a memory, folding one counter's pending events per cycle in
+  // turn. A counter holds at most six cycles of events when it is folded,
+  // up to 18 framing errors and 6 of any other kind.
+  logic [5:0][2:0] pending;
+  logic [4:0]      framing_pending;
+  logic [4:0]      fold_pending;
+  logic [2:0]      fold_slot;
+  logic [2:0]      write_slot;
+  logic            clearing;
+  logic            write_clearing;
+  logic [31:0]     stored;
+  logic [31:0]     folded;
+
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(8)) counter_memory (
+    .clk     (clk),
+    .wr_en   (1'b1),
+    .wr_addr (write_slot),
+    .wr_data (folded),
+    .rd_en   (1'b1),
+    .rd_addr (fold_slot),
+    .rd_data (stored)
+  );
+
+  assign fold_pending = (write_slot == 3'(FRAMING)) ? framing_pending : 5'(pending[write_slot]);
+  assign folded       = (write_clearing ? '0 : stored) + 32'(fold_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_slot      <= '0;
+      write_slot     <= '0;
+      clearing       <= 1'b1;
+      write_clearing <= 1'b1;
+      pending         <= '0;
+      framing_pending <= '0;
+    end else begin
+      fold_slot      <= (fold_slot == 3'd5) ? '0 : fold_slot + 1'b1;
+      write_slot     <= fold_slot;
+      write_clearing <= clearing;
+      if (fold_slot == 3'd5) clearing <= 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        if (write_slot == 3'(i)) pending[i] <= 3'(count_step[i]);
+        else pending[i] <= pending[i] + 3'(count_step[i]);
+      end
+      if (write_slot == 3'(FRAMING)) framing_pending <= 5'(framing_step);
+      else framing_pending <= framing_pending + 5'(framing_step);
+    end
+  end
+
+  // Answer a counter request from the core with the count folded next, and
+  // hold it until the next request. The core changes the select a cycle
+  // before the request tag.
+  logic [1:0] request_sync;
+  logic [2:0] select_sync;
+  logic       request_busy;
+  logic [1:0] request_tag;
+  logic [2:0] request_slot;
+
+  pg_sync #(.WIDTH(2)) request_synchronizer (.clk, .rst_n, .d(counter_request), .q(request_sync));
+  pg_sync #(.WIDTH(3)) select_synchronizer (.clk, .rst_n, .d(counter_select), .q(select_sync));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_busy   <= 1'b0;
+      request_tag    <= '0;
+      request_slot   <= '0;
+      counter_answer <= '0;
+      counter_value  <= '0;
+    end else if (request_busy) begin
+      if (write_slot == request_slot) begin
+        request_busy   <= 1'b0;
+        counter_answer <= request_tag;
+        counter_value  <= folded;
+      end
+    end else if (request_sync != counter_answer) begin
+      request_busy <= 1'b1;
+      request_tag  <= request_sync;
+      request_slot <= (select_sync > 3'd5) ? 3'd5 : select_sync;
     end
   end
 

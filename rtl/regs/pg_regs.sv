@@ -44,7 +44,10 @@ module pg_regs
   // status and counters
   input  logic [HEADS-1:0]                   head_lost,
   input  logic                               hist_clear_done,
-  input  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray,
+  output logic [HEADS-1:0][1:0]             head_counter_request,
+  output logic [2:0]                         head_counter_select,
+  input  logic [HEADS-1:0][1:0]             head_counter_answer,
+  input  logic [HEADS-1:0][31:0]            head_counter_value,
   input  logic [HEADS-1:0][31:0]             loss_count,
   output logic [3:0]                         lane_counter_address,
   input  logic [LANES-1:0][31:0]             lane_counter_data,
@@ -80,9 +83,11 @@ module pg_regs
   // lane counter slot filled by the distributor
   localparam int QUEUE_FULL_SLOT = 10;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     COUNTER,
+    HEAD_READY,
+    HEAD_WAIT,
     READ,
     SEED,
     SEED_DATA,
@@ -96,6 +101,7 @@ module pg_regs
   logic [31:0] read_word;
   logic        read_gray;
   logic        read_lane;
+  logic        read_head;
 
   // keep the bus not ready in reset and in the cycle after it
   logic bus_alive;
@@ -120,6 +126,7 @@ module pg_regs
     read_word = '0;
     read_gray = 1'b0;
     read_lane = 1'b0;
+    read_head = 1'b0;
     unique casez (reg_addr)
       16'h0000: read_word = ID;
       16'h0001: read_word = 32'(bin_count);
@@ -143,15 +150,8 @@ module pg_regs
       16'b0000_0001_00??_1001: read_word = 32'({commit_lost[head], commit_armed[head]});
       16'b0000_0001_00??_1010: read_word = applied_rotation[head];
       16'b0000_0100_000?_????: begin
-        if (reg_addr[2:0] == 3'd5) begin
-          read_word = loss_count[reg_addr[4:3]];
-        end else if (reg_addr[2:0] == 3'd6) begin
-          read_word = head_counters_gray[reg_addr[4:3]][5];
-          read_gray = 1'b1;
-        end else if (reg_addr[2:0] != 3'd7) begin
-          read_word = head_counters_gray[reg_addr[4:3]][reg_addr[2:0]];
-          read_gray = 1'b1;
-        end
+        if (reg_addr[2:0] == 3'd5) read_word = loss_count[reg_addr[4:3]];
+        else if (reg_addr[2:0] != 3'd7) read_head = 1'b1;
       end
       16'b0000_0101_0???_????: begin
         if (reg_addr[3:0] == 4'(QUEUE_FULL_SLOT)) read_word = queue_full_drops[lane];
@@ -256,11 +256,37 @@ module pg_regs
     end
   end
 
+  // Ask a head receiver for a counter, giving up after HEAD_WAIT_LIMIT cycles
+  // when its clock has stopped. The select changes a cycle before the tag,
+  // so the head sees it settled when the tag arrives.
+  localparam int HEAD_WAIT_LIMIT = 31;
+
+  function automatic logic [1:0] next_tag(input logic [1:0] tag);
+    return {tag[0], ~tag[1]};
+  endfunction
+
   // answer the request, through the seed port for a seed
   logic [31:0] read_held;
   logic        read_held_gray;
   logic        read_held_lane;
   logic [2:0]  lane_held;
+  logic [1:0]  head_held;
+  logic [4:0]  head_wait;
+  logic        head_answered;
+  logic        head_given_up;
+
+  // The answers come through a synchronizer that the core reset clears, so
+  // they are taken only from the third cycle after the reset.
+  logic [1:0] answers_settled;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) answers_settled <= '0;
+    else answers_settled <= {answers_settled[0], 1'b1};
+  end
+
+  assign head_answered = answers_settled[1] &&
+                         head_counter_answer[head_held] == head_counter_request[head_held];
+  assign head_given_up = head_wait == 5'(HEAD_WAIT_LIMIT);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -272,6 +298,10 @@ module pg_regs
       read_held_lane       <= 1'b0;
       lane_held            <= '0;
       lane_counter_address <= '0;
+      head_held            <= '0;
+      head_wait            <= '0;
+      head_counter_request <= '0;
+      head_counter_select  <= '0;
       seed_valid           <= 1'b0;
       seed_write           <= 1'b0;
       seed_addr            <= '0;
@@ -296,6 +326,13 @@ module pg_regs
             trace_reg_write <= reg_write;
             trace_reg_addr  <= reg_addr;
             trace_reg_wdata <= reg_wdata;
+          end else if (accept && !reg_write && read_head) begin
+            state               <= HEAD_READY;
+            read_held_gray      <= 1'b0;
+            read_held_lane      <= 1'b0;
+            head_held           <= reg_addr[4:3];
+            head_wait           <= '0;
+            head_counter_select <= (reg_addr[2:0] == 3'd6) ? 3'd5 : reg_addr[2:0];
           end else if (accept) begin
             state                <= !reg_write && read_lane ? COUNTER : READ;
             read_held            <= reg_write ? '0 : read_word;
@@ -308,6 +345,24 @@ module pg_regs
         COUNTER: begin
           // wait while every lane's counter bank reads the address
           state <= READ;
+        end
+        HEAD_READY: begin
+          // wait for the answer to an earlier request, then ask
+          head_wait <= head_wait + 1'b1;
+          if (head_given_up) begin
+            state     <= READ;
+            read_held <= head_counter_value[head_held];
+          end else if (head_answered) begin
+            state                           <= HEAD_WAIT;
+            head_counter_request[head_held] <= next_tag(head_counter_request[head_held]);
+          end
+        end
+        HEAD_WAIT: begin
+          head_wait <= head_wait + 1'b1;
+          if (head_answered || head_given_up) begin
+            state     <= READ;
+            read_held <= head_counter_value[head_held];
+          end
         end
         READ: begin
           // convert a Gray counter after the select to keep one XOR chain

@@ -47,7 +47,11 @@ module tb_head_rx
   logic             word_repaired;
   logic             alive_toggle;
   logic             error_window_over;
-  logic [5:0][31:0] counters_gray;
+  logic [1:0]       counter_request = '0;
+  logic [2:0]       counter_select = '0;
+  logic [1:0]       counter_answer;
+  logic [31:0]      counter_value;
+  logic [4:0][1:0]  error_steps;
 
   pg_head_rx dut (.*);
 
@@ -295,19 +299,65 @@ module tb_head_rx
     window_over_last <= error_window_over;
   end
 
-  function automatic logic [31:0] from_gray(input logic [31:0] g);
-    logic [31:0] v;
-    v[31] = g[31];
-    for (int i = 30; i >= 0; i--) v[i] = v[i + 1] ^ g[i];
-    return v;
-  endfunction
+  // ask for one counter as the core does, select first and tag a cycle later
+  task automatic read_counter(input int index, output logic [31:0] value);
+    int waited = 0;
+    @(negedge clk);
+    counter_select = 3'(index);
+    @(negedge clk);
+    counter_request = {counter_request[0], ~counter_request[1]};
+    while (counter_answer != counter_request) begin
+      @(negedge clk);
+      if (++waited > 20) begin
+        fail($sformatf("no answer for counter %0d", index));
+        break;
+      end
+    end
+    value = counter_value;
+  endtask
+
+  // Read the good-word counter while words flow. Its value must lie between
+  // the words forwarded before the request and those before the answer,
+  // repaired ROTATION words left out.
+  int good_seen;
+  bit sampling;
+  int samples;
+
+  always @(posedge clk) if (word_valid && !word_repaired) good_seen++;
+
+  bit sampler_busy;
+
+  initial begin
+    logic [31:0] value;
+    int          earlier;
+    forever begin
+      @(negedge clk);
+      if (sampling) begin
+        sampler_busy = 1'b1;
+        earlier = good_seen;
+        read_counter(0, value);
+        if (int'(value) < earlier || int'(value) > good_seen)
+          fail($sformatf("good words read as %0d while %0d to %0d were forwarded", value, earlier, good_seen));
+        samples++;
+        repeat ($urandom_range(7)) @(negedge clk);
+        sampler_busy = 1'b0;
+      end
+    end
+  end
 
   task automatic check_counters(input string when);
     string names [6] = '{"good", "CRC", "framing", "sequence", "orphan", "repaired"};
+    logic [31:0] value;
+    logic [1:0]  low;
     for (int i = 0; i < 6; i++) begin
-      if (from_gray(counters_gray[i]) != 32'(tally[i]))
-        fail($sformatf("%s: %s counter %0d, expected %0d", when, names[i],
-                       from_gray(counters_gray[i]), tally[i]));
+      read_counter(i, value);
+      if (value != 32'(tally[i]))
+        fail($sformatf("%s: %s counter %0d, expected %0d", when, names[i], value, tally[i]));
+      if (i > 0) begin
+        low = 2'(tally[i]);
+        if (error_steps[i - 1] != {low[1], ^low})
+          fail($sformatf("%s: %s steps %b, expected the Gray code of %0d", when, names[i], error_steps[i - 1], low));
+      end
     end
     $display("tb_head_rx: %s: good %0d, CRC %0d, framing %0d, sequence %0d, orphan %0d, repaired %0d",
              when, tally[0], tally[1], tally[2], tally[3], tally[4], tally[5]);
@@ -352,8 +402,12 @@ module tb_head_rx
 
     // damaged words, lone frame samples and repeated shots
     $display("tb_head_rx: damaged words");
+    sampling = 1'b1;
     send_rotations(r, 6, 1'b1, 3);
     wait_drained();
+    sampling = 1'b0;
+    wait (!sampler_busy);
+    $display("tb_head_rx: %0d good-word samples in traffic", samples);
     check_counters("damaged stream");
 
     // lost ROTATION words, alone and with the first SHOT

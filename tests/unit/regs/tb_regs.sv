@@ -39,7 +39,11 @@ module tb_regs
   logic [31:0]                        seed_rdata;
   logic [HEADS-1:0]                   head_lost;
   logic                               hist_clear_done;
-  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray;
+  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters;
+  logic [HEADS-1:0][1:0]              head_counter_request;
+  logic [2:0]                         head_counter_select;
+  logic [HEADS-1:0][1:0]              head_counter_answer = '0;
+  logic [HEADS-1:0][31:0]             head_counter_value = '0;
   logic [HEADS-1:0][31:0]             loss_count;
   logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters;
   logic [3:0]                         lane_counter_address;
@@ -89,6 +93,36 @@ module tb_regs
 
   int errors;
   int accesses;
+
+  // Head receivers that answer a request after a few cycles, and one that
+  // never does. The select must be steady when a new tag arrives, except
+  // at a core reset, which clears both.
+  bit         head_dead [HEADS];
+  logic [2:0] select_last;
+  int         head_requests;
+
+  always @(posedge core_clk) begin
+    for (int h = 0; h < HEADS; h++) begin
+      if (head_counter_answer[h] != head_counter_request[h] && !head_dead[h] && $urandom_range(5) == 0) begin
+        head_counter_answer[h] <= head_counter_request[h];
+        head_counter_value[h]  <= head_counter_select < 3'(HEAD_RX_COUNTERS) ? head_counters[h][head_counter_select]
+                                                                           : 32'hdead_beef;
+      end
+    end
+    select_last <= head_counter_select;
+  end
+
+  logic [HEADS-1:0][1:0] request_last = '0;
+
+  always @(posedge core_clk) begin
+    for (int h = 0; h < HEADS; h++)
+      if (core_rst_n && head_counter_request[h] != request_last[h]) begin
+        head_requests++;
+        if (head_counter_select != select_last) fail($sformatf("head %0d tag changed with the select", h));
+        if ($countones(head_counter_request[h] ^ request_last[h]) != 1) fail("head tag not a Gray step");
+      end
+    request_last <= head_counter_request;
+  end
 
   function automatic void fail(input string message);
     errors++;
@@ -151,7 +185,15 @@ module tb_regs
     reg_addr  = 16'(address);
     reg_wdata = data;
     @(posedge core_clk);
-    while (!reg_ready) @(posedge core_clk);
+    while (!reg_ready) begin
+      @(posedge core_clk);
+      if (++waited > 50) begin
+        fail($sformatf("bus not ready for address %h", address));
+        $display("tb_regs: FAIL, %0d errors", errors);
+        $finish;
+      end
+    end
+    waited = 0;
     @(negedge core_clk);
     reg_valid = 1'b0;
     while (!reg_rvalid) begin
@@ -176,10 +218,6 @@ module tb_regs
     access(1'b1, address, data, value);
   endtask
 
-  function automatic logic [31:0] to_gray(input logic [31:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
   initial begin
     logic [31:0] value;
     logic [31:0] expected;
@@ -199,7 +237,7 @@ module tb_regs
     for (int h = 0; h < HEADS; h++) applied_rotation[h] = $urandom;
     for (int h = 0; h < HEADS; h++) begin
       loss_count[h] = $urandom;
-      for (int i = 0; i < HEAD_RX_COUNTERS; i++) head_counters_gray[h][i] = $urandom;
+      for (int i = 0; i < HEAD_RX_COUNTERS; i++) head_counters[h][i] = $urandom;
     end
     for (int l = 0; l < LANES; l++) begin
       queue_full_drops[l] = $urandom;
@@ -295,15 +333,19 @@ module tb_regs
       for (int k = 0; k < 8; k++) begin
         if (k == 5) expected = loss_count[h];
         else if (k == 7) expected = '0;
-        else begin
-          // find the value whose Gray code is on the port
-          expected = '0;
-          for (int i = 31; i >= 0; i--) expected[i] = ^(head_counters_gray[h][k == 6 ? 5 : k] >> i);
-          if (to_gray(expected) != head_counters_gray[h][k == 6 ? 5 : k]) fail("testbench Gray decode");
-        end
+        else expected = head_counters[h][k == 6 ? 5 : k];
         expect_read(16'h0400 + 8 * h + k, expected);
       end
     end
+    if (head_requests != HEADS * 6) fail($sformatf("%0d head counter requests, expected %0d", head_requests, HEADS * 6));
+
+    // a head that does not answer gives what it holds
+    head_dead[2] = 1'b1;
+    expect_read(16'h0400 + 8 * 2 + 3, head_counter_value[2]);
+    expect_read(16'h0400 + 8 * 2 + 0, head_counter_value[2]);
+    head_dead[2] = 1'b0;
+    expect_read(16'h0400 + 8 * 2 + 1, head_counters[2][1]);
+    expect_read(16'h0400 + 8 * 2 + 4, head_counters[2][4]);
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < 16; k++) begin
         if (k == 10) expected = queue_full_drops[l];
@@ -360,6 +402,7 @@ module tb_regs
     #40000;
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
     expect_read(16'h0003, 1);
     expect_read(16'h0001, 1800);
 
