@@ -211,8 +211,8 @@ whose value is outside the register's range, and a BINS write while any head
 is live. A read is answered two cycles after the request, and a seed access
 when the seed port has answered. The lane counter at offset 10 comes from the
 bridge's queue-full drop count, because only the distributor sees those
-drops. The head counters arrive in Gray code from the receivers and are
-converted after the read select.
+drops. The head receiver counters are read from the receivers by request (see
+the head receiver page).
 
 Ports
 -----
@@ -249,7 +249,8 @@ Ports
      - in
      - 4 x 6 x 32
      - head h
-     - receiver counters in Gray code
+     - error steps of the receivers for trace capture, two-bit Gray counts
+       of counters 1 to 5 in bits 1 and 0, every other bit zero
    * - ``head_lost``
      - out
      - 4
@@ -320,7 +321,7 @@ Ports
      - out
      - 4 x 6 x 32
      - core
-     - receiver counters after two flops, still in Gray code
+     - ``head_counters_gray`` after two flops
    * - ``loss_count``, ``queue_full_drops``
      - out
      - 4 x 32, 8 x 32
@@ -351,7 +352,10 @@ test, so no testbench of the front end may wait for zero time.
    * - ``tests/unit/head``
      - receiver against its stimulus at 8 and 100 bins per rotation, with
        damaged words, repaired rotations, the 64-position gap bound, a loss
-       and rejoin, the error window and a head reset
+       and rejoin, the error window and a head reset. Every counter is read
+       by request and its error steps compared at each quiet point, and the
+       good-word count is read while words flow, where it must lie between
+       the words forwarded before the request and before the answer
    * - ``tests/unit/bridge``
      - every written word once and in head order, stamps, routing,
        admission, the watermark, the flush rule, all loss rules, commits of
@@ -363,7 +367,10 @@ test, so no testbench of the front end may wait for zero time.
        its head, and no other head may stop while one waits
    * - ``tests/unit/regs``
      - reset values, ranges, read-only registers, commit pulses, seeds
-       through a port with wait states, counters and a reset in mid access
+       through a port with wait states, counters and a reset in mid access.
+       Head receiver counters come from a model of the request that answers
+       after a random wait and checks that the select never changes with
+       the tag, and from a head that never answers
 
 The testbenches do not use the bit-exact model, so a difference between the
 model and the RTL in the bridge is found only by the top-level testbench.

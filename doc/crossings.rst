@@ -30,9 +30,19 @@ Crossing list
      - head h, core
      - two-flop on a level
      - 4
-   * - Head receiver counters (6 x 32 bits)
+   * - Head counter request (2-bit tag, 3-bit select)
+     - core, head h
+     - two-flop on a Gray-coded tag, the select changed a core cycle before
+       the tag
+     - 4
+   * - Head counter answer (2-bit tag, 32-bit value)
      - head h, core
-     - two-flop on Gray-coded counters
+     - two-flop on the returned tag, the value held from the tag's change
+       until the next request and sampled after the tag has crossed
+     - 4
+   * - Head error steps (5 x 2 bits)
+     - head h, core
+     - two-flop on two-bit Gray counts
      - 4
    * - Head loss count (2 bits)
      - core, head h
@@ -125,6 +135,10 @@ bits of a Gray-coded pointer or count below one receiving period, so at most
 one bit is in flight when the far side samples, and it bounds the latency of
 every synchronizer. Quasi-static fields and reset releases only need the
 looser bound of their settling time, but they are held to the same figure.
+The head counter request and answer carry bundled data. The select settles
+within the bound, shorter than the core cycle between its change and the
+tag's, and the held value settles within the bound, shorter than the two
+core cycles that the returned tag spends in its synchronizer.
 
 .. list-table:: Bound per pair of domains
    :header-rows: 1

@@ -183,6 +183,67 @@ reset, well before ``bridge_ready`` rises. After a head reset the receiver
 needs a ROTATION and a SHOT word (24 logic cycles, 320 ns) before it can
 rejoin, which is again longer than the FIFO's handshake.
 
+Counters
+--------
+
+The receiver keeps its six counters (good words, CRC, framing, sequence,
+orphan and repaired, in register order without the loss count) in an
+8 x 32 memory (``pg_ram_1r1w``). Each counter collects its events in a
+small pending count, and the memory adds one counter's pending count to its
+stored value per head cycle, in turn, so every counter is folded once in six
+cycles. A counter holds at most six cycles of events when it is folded, up
+to 18 framing errors and 6 of any other kind. The first sweep after a reset
+starts every count from zero.
+
+The register block reads a counter by request. It sets ``counter_select``
+and one core cycle later steps ``counter_request``, a two-bit Gray-coded
+tag. Both arrive through a two-flop ``pg_sync``, and because the select
+changed a core cycle earlier it has settled when the new tag leaves its
+synchronizer. The receiver then takes the select and, at the next fold of
+that counter, 2 to 7 head cycles later, loads the folded sum into
+``counter_value`` and returns the tag on ``counter_answer``. The value is the
+count of every event up to the cycle before that fold. It is held until the
+next request, so the core samples it only after it has seen the returned
+tag through its own synchronizer. A select above 5 reads the repaired count.
+
+.. list-table:: Counter ports of ``pg_head_rx``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Content
+   * - ``counter_request``
+     - in
+     - 2
+     - request tag from the core, Gray-coded, stepped once per request
+   * - ``counter_select``
+     - in
+     - 3
+     - counter number, changed a core cycle before the tag
+   * - ``counter_answer``
+     - out
+     - 2
+     - tag of the last request answered, 0 after a head reset
+   * - ``counter_value``
+     - out
+     - 32
+     - count of the last request answered, 0 after a head reset
+   * - ``error_steps``
+     - out
+     - 5 x 2
+     - two-bit Gray counts of counters 1 to 5, for trace capture
+
+Trace capture sees every error as a step of ``error_steps``, a two-bit Gray
+count per error counter that steps at most once a head cycle. The framing
+count can rise by three in one cycle (two lone FRAME samples and a word
+with bad reserved bits), so its steps follow a backlog of framing errors not
+yet published. The backlog holds up to 4,095 errors and saturates beyond,
+which takes more than 4,095 head cycles (55 us) of framing errors at more
+than one a cycle. Such a link is flagged lost long before, and trace capture
+then misses the steps beyond the backlog without counting them as lost. The
+framing counter itself counts every error.
+
 Rates
 -----
 

@@ -335,7 +335,7 @@ answered, and its ``done`` still follows the last word.
    * - first register request accepted, READ
      - 19
    * - each further register word of a READ or WRITE
-     - 3 more
+     - 3 more, 8 to 13 more for a head receiver counter
    * - each further response word
      - 1 more
    * - last word taken, PING or refused command
@@ -351,7 +351,9 @@ answered, and its ``done`` still follows the last word.
 
 A register word takes three cycles because the register block answers two
 cycles after it accepts a request and is ready again in the cycle after its
-answer. The decoder asks for the next word in the cycle after each answer,
+answer. A head receiver counter is answered 7 to 12 cycles after the
+request (see the registers page), and 33 cycles after it when the head's
+clock has stopped. The decoder asks for the next word in the cycle after each answer,
 and for a READ only when its two-word response queue will have room for the
 answer. Words that the packer does not take at once wait in that queue, and
 the reads wait with them. A WRITE reads each data word from the ring while
@@ -475,8 +477,7 @@ Registers
 
 The counters at 0x0610 to 0x0616 count in the rx domain and cross to the
 core domain as Gray codes through a two-flop ``pg_sync`` in ``pg_gate``.
-The register block converts them to binary when they are read, like the
-head counters. They are cleared by an rx reset. The decoder's counters at
+The register block converts them to binary when they are read. They are cleared by an rx reset. The decoder's counters at
 0x0617 to 0x0619 step in the cycle in which the packer takes the last word
 of a response or ARP reply, and they are cleared by a core reset. A READ
 that covers 0x0617 is counted after its own words have been read.
@@ -638,7 +639,11 @@ Rates
 A command of 1,472 payload bytes takes 12.3 us on the wire. The decoder
 needs three core cycles per register word, so a 364-word READ takes
 1,111 core cycles (22.2 us) from its take to its last word, and the
-response path sends it in 12.3 us. Responses share the wire with the point
+response path sends it in 12.3 us. A READ of the 32 head counter addresses
+(0x0400 to 0x041F), 24 of them receiver counters, takes at most 24 x 10 =
+240 cycles (4.8 us) more than 32 ordinary words, and 24 x 31 = 744 cycles
+(14.9 us) more when every head's clock has stopped, so even then it is done
+within the 22.2 us of the longest READ. Responses share the wire with the point
 datagrams, which take about 46% of it.
 
 Checks

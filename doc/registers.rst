@@ -9,7 +9,9 @@ bus cycle is a request with ``reg_valid``, accepted when
 ``reg_rdata`` for a read) one or more cycles later. Only one request is
 outstanding. An ordinary register is answered two cycles after its request
 is accepted, a lane counter three cycles after, and the bus is ready again
-in the cycle after the answer.
+in the cycle after the answer. A head receiver counter (see Counters) is
+answered 7 to 12 cycles after its request is accepted, and 33 cycles after
+it when the head's clock has stopped.
 
 Reading an unused address returns zero. Writing a read-only register does
 nothing.
@@ -199,6 +201,17 @@ Counters
 
 Counters are 32 bits, read-only and wrap. They are cleared by a reset of
 their own domain.
+
+The register block reads a head receiver counter by request. It sets the
+counter number, asks the head's receiver in the next cycle, and the receiver
+copies that count into its answer register at its next fold of the counter
+(see the head receiver page). The value read is therefore exact at an instant between the request
+and the answer. A receiver that does not answer within 31 cycles, because its
+clock has stopped or never ran, gives the value that its answer register
+holds. That is zero for a head that has never left reset, and otherwise the
+last counter that the head answered, which can be another counter than the
+one asked for. The loss count (offset 5) is kept in the core and is read
+like an ordinary register.
 
 Each lane keeps its counters in a counter bank, which adds one counter's
 pending events to its stored count per core cycle, in turn. A lane counter

@@ -122,14 +122,16 @@ units add.
 
 Head link events come from signals that already cross into the core. A
 loss is a rising edge of ``head_lost`` and a rejoin a falling edge. An error
-event is a step of one of the head receiver's Gray-coded counters as it
-arrives through its synchronizer. Every step of a Gray count changes exactly
-one bit, so the unit watches bit 0 and the parity of bits 31 to 1 of each
-count, and a change of either is one step. The receiver publishes at most
+event is a step of one of the head receiver's two-bit Gray counts of its
+error counters (``error_steps``) as it arrives through its synchronizer.
+Every step of a Gray count changes exactly one bit, so the unit watches
+bit 0 and the parity of bits 31 to 1 of each count, and a change of either
+is one step. The receiver publishes at most
 one step per head cycle, so at most two steps fall between two core samples,
 and they change one term each. Each head event carries the number of steps
 it stands for (1 to 7), and the events of one kind therefore add up to the
-counter's change exactly, unless a step is lost.
+counter's change exactly, unless a step is lost or the receiver's framing
+backlog saturates (see the head receiver page).
 
 Datagram events are found the same way, from a change of bit 0 of
 ``datagrams_sent``. All three packer counters step in the same cycle, so the
@@ -633,8 +635,8 @@ Ports
      - in
      - 4 x 6 x 32
      - core
-     - synchronized Gray-coded head counters, as ``pg_regs`` takes them.
-       Counter 0 (good words) is not used
+     - synchronized error steps of the head receivers, bits 1 and 0 of
+       counters 1 to 5. Counter 0 and the other bits are zero and not used
    * - ``sram_event_valid``, ``sram_event``
      - in
      - 1, 23

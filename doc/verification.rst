@@ -2040,9 +2040,8 @@ These checks are weak or missing:
   tested.
 * Out-of-range writes are tested for TRACE_PRE, TRACE_POST and the pixel
   bounds only, because the page gives no range for the other fields.
-* The stamp wrap after 2^32 cycles, other SRAM clock ratios, a core reset
-  during a bus answer and the head counter jump that the bridge's
-  synchronized copies make after a core reset are not run. The test resets
+* The stamp wrap after 2^32 cycles, other SRAM clock ratios and a core
+  reset during a bus answer are not run. The test resets
   the counters that reset with the core to zero.
 * Icarus was not run on the testbench.
 
