@@ -87,9 +87,15 @@ Crossing list
      - rx, core and core, rx
      - two-flop on a level
      - 2
-   * - Receive counters (7 x 32 bits)
+   * - Receive counter request (2-bit tag, 3-bit select)
+     - core, rx
+     - two-flop on a Gray-coded tag, the select changed a core cycle before
+       the tag
+     - 1
+   * - Receive counter answer (2-bit tag, 32-bit value)
      - rx, core
-     - two-flop on Gray-coded counters
+     - two-flop on the returned tag, the value held from the tag's change
+       until the next request and sampled after the tag has crossed
      - 1
    * - Local MAC, IPv4 address and command port
      - core, rx
@@ -135,7 +141,7 @@ bits of a Gray-coded pointer or count below one receiving period, so at most
 one bit is in flight when the far side samples, and it bounds the latency of
 every synchronizer. Quasi-static fields and reset releases only need the
 looser bound of their settling time, but they are held to the same figure.
-The head counter request and answer carry bundled data. The select settles
+The head and receive counter requests and answers carry bundled data. The select settles
 within the bound, shorter than the core cycle between its change and the
 tag's, and the held value settles within the bound, shorter than the two
 core cycles that the returned tag spends in its synchronizer.

@@ -238,11 +238,12 @@ Trace capture sees every error as a step of ``error_steps``, a two-bit Gray
 count per error counter that steps at most once a head cycle. The framing
 count can rise by three in one cycle (two lone FRAME samples and a word
 with bad reserved bits), so its steps follow a backlog of framing errors not
-yet published. The backlog holds up to 4,095 errors and saturates beyond,
-which takes more than 4,095 head cycles (55 us) of framing errors at more
-than one a cycle. Such a link is flagged lost long before, and trace capture
-then misses the steps beyond the backlog without counting them as lost. The
-framing counter itself counts every error.
+yet published. The backlog holds up to 1,023 errors and saturates beyond,
+which takes more than 1,023 head cycles (13.6 us) of framing errors at more
+than one a cycle. Trace capture then misses the steps beyond the backlog
+without counting them as lost. Lone FRAME samples are not bad words for the
+loss rule, so a link that sends them between good words can stay live
+while this happens. The framing counter itself counts every error.
 
 Rates
 -----

@@ -180,8 +180,7 @@ The counts cross as Gray codes in ``pg_packer_ring``, with the rx side as
 the writer and the core side as the reader. ``ring_commit`` is high for one
 rx cycle from the third rx edge after the edge that takes the frame's last
 FCS byte from ``gmii_rxd``, and the written count steps at the fourth edge.
-The frame's counter steps at the same edge and its Gray code one edge
-later. The decoder sees ``available`` at most four core cycles after the
+The frame's counter event is taken at the same edge. The decoder sees ``available`` at most four core cycles after the
 written count has stepped.
 
 The decoder raises ``take`` for one core cycle while ``available`` is high,
@@ -335,7 +334,8 @@ answered, and its ``done`` still follows the last word.
    * - first register request accepted, READ
      - 19
    * - each further register word of a READ or WRITE
-     - 3 more, 8 to 13 more for a head receiver counter
+     - 3 more, 8 to 13 more for a head receiver counter and 7 to 11 more
+       for an rx counter
    * - each further response word
      - 1 more
    * - last word taken, PING or refused command
@@ -475,9 +475,19 @@ Registers
      - RO
      -
 
-The counters at 0x0610 to 0x0616 count in the rx domain and cross to the
-core domain as Gray codes through a two-flop ``pg_sync`` in ``pg_gate``.
-The register block converts them to binary when they are read. They are cleared by an rx reset. The decoder's counters at
+The counters at 0x0610 to 0x0616 count in the rx domain, in an 8 x 32
+memory (``pg_ram_1r1w``) that adds one counter's pending events to its
+stored value per rx cycle, in turn. The register block reads them by
+request, as it reads the head receiver counters (see the registers and head
+receiver pages). It sets ``counter_select`` and steps the two-bit Gray tag
+``counter_request`` a core cycle later, and ``pg_rx`` answers at the next
+fold of that counter, 2 to 8 rx cycles after the tag leaves its
+synchronizer, with the count on ``counter_value`` and the tag on
+``counter_answer``. The answer's tag crosses to the core through a two-flop
+``pg_sync`` in ``pg_gate``, and the value is held until the next request. A
+read of an rx counter is answered 6 to 10 core cycles after the request, and
+33 cycles after it when ``rgmii_rxc`` has stopped, with the value held from
+the last answer. The counters are cleared by an rx reset. The decoder's counters at
 0x0617 to 0x0619 step in the cycle in which the packer takes the last word
 of a response or ARP reply, and they are cleared by a core reset. A READ
 that covers 0x0617 is counted after its own words have been read.
@@ -509,10 +519,14 @@ Ports
    * - ``ring_commit``
      - out
      - one rx cycle, commits the slot of a frame that passed
-   * - ``counters_gray[6:0][31:0]``
+   * - ``counter_request[1:0]``, ``counter_select[2:0]``
+     - in
+     - core-domain request tag (Gray-coded) and counter number, 0 for
+       0x0610, synchronized inside
+   * - ``counter_answer[1:0]``, ``counter_value[31:0]``
      - out
-     - the rx counters 0x0610 to 0x0616 as Gray codes, element 0 for
-       0x0610, each stepping at most once an rx cycle
+     - tag and count of the last request answered, held until the next
+       request, 0 after an rx reset
 
 .. list-table:: ``pg_cmd_ring``
    :header-rows: 1

@@ -10,11 +10,14 @@ bus cycle is a request with ``reg_valid``, accepted when
 outstanding. An ordinary register is answered two cycles after its request
 is accepted, a lane counter three cycles after, and the bus is ready again
 in the cycle after the answer. A head receiver counter (see Counters) is
-answered 7 to 12 cycles after its request is accepted, and 33 cycles after
-it when the head's clock has stopped.
+answered 7 to 12 cycles after its request is accepted, a receive path
+counter (0x0610 to 0x0616) 6 to 10 cycles after, and either 33 cycles after
+it when the clock of its domain has stopped.
 
 Reading an unused address returns zero. Writing a read-only register does
-nothing.
+nothing. The register block keeps a copy of every setting that a write
+changes in a block RAM and answers a read of the setting from there. A
+setting not written since the last core reset reads its reset value.
 
 Global
 ------

@@ -1757,10 +1757,13 @@ not part of ``make test``.
        after the total length, changed addresses, one preamble byte, none,
        a preamble with no SFD, ``gmii_rx_er`` in the preamble, 24 frames
        with 12 idle bytes, 300 mixed frames with late slot releases, and an
-       rx reset in mid-frame. Every counter steps one Gray bit at a time
+       rx reset in mid-frame. Every counter is read by request, the answer
+       tag steps one bit at a time except the first answer after an rx
+       reset, and the value changes only with the tag
      - expected slot word, a UDP length error not sent, a free slot shown
        while all four are taken, a commit expected before the last byte,
-       a Gray step, a full ring not expected (``make plant-rx``)
+       an answer tag that steps two bits, a full ring not expected (``make
+       plant-rx``)
    * - ``tests/unit/rx/tb_cmd_ring.sv``
      - ``make unit-rx``
      - ``pg_cmd_ring`` with rx at 125 MHz 100 ppm fast and slow and core at

@@ -158,7 +158,7 @@ unit-bridge:
 	done
 	@echo "unit-bridge: all seeds pass"
 
-REGS_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/regs/pg_regs.sv \
+REGS_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_ram_1r1w.sv rtl/regs/pg_regs.sv \
   tests/unit/regs/tb_regs.sv
 
 .PHONY: unit-regs

@@ -90,7 +90,7 @@ module pg_gate
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters;
   logic [HEADS-1:0][4:0][1:0]        head_error_steps;
   logic [HEADS-1:0][1:0]             head_counter_request;
-  logic [2:0]                        head_counter_select;
+  logic [2:0]                        counter_select;
   logic [HEADS-1:0][1:0]             head_counter_answer;
   logic [HEADS-1:0][1:0]             head_counter_answer_core;
   logic [HEADS-1:0][31:0]            head_counter_value;
@@ -190,7 +190,7 @@ module pg_gate
       .alive_toggle      (alive_toggle[h]),
       .error_window_over (error_window_over[h]),
       .counter_request   (head_counter_request[h]),
-      .counter_select    (head_counter_select),
+      .counter_select    (counter_select),
       .counter_answer    (head_counter_answer[h]),
       .counter_value     (head_counter_value[h]),
       .error_steps       (head_error_steps[h])
@@ -422,8 +422,10 @@ module pg_gate
   logic                ring_write_free;
   logic [1:0]          ring_write_slot;
   logic                ring_commit;
-  logic [6:0][31:0]    rx_counters_gray;
-  logic [6:0][31:0]    rx_counters_core;
+  logic [1:0]          rx_counter_request;
+  logic [1:0]          rx_counter_answer;
+  logic [1:0]          rx_counter_answer_core;
+  logic [31:0]         rx_counter_value;
   logic [15:0]         command_port;
 
   pg_rx rx (
@@ -441,7 +443,10 @@ module pg_gate
     .ring_write_free (ring_write_free),
     .ring_write_slot (ring_write_slot),
     .ring_commit     (ring_commit),
-    .counters_gray   (rx_counters_gray)
+    .counter_request (rx_counter_request),
+    .counter_select  (counter_select),
+    .counter_answer  (rx_counter_answer),
+    .counter_value   (rx_counter_value)
   );
 
   // Command ring from rx to core
@@ -473,9 +478,9 @@ module pg_gate
     .rd_data         (ring_rd_data)
   );
 
-  // rx counters, Gray-coded, converted on read by the register block
-  pg_sync #(.WIDTH(7 * 32)) rx_counters_sync (
-    .clk(core_clk), .rst_n(regs_rst_n), .d(rx_counters_gray), .q(rx_counters_core)
+  // rx counter answer, holding its value until the next request
+  pg_sync #(.WIDTH(2)) rx_answer_sync (
+    .clk(core_clk), .rst_n(regs_rst_n), .d(rx_counter_answer), .q(rx_counter_answer_core)
   );
 
   // tx and rx resets as the decoder sees them
@@ -642,7 +647,7 @@ module pg_gate
     .head_lost              (head_lost),
     .hist_clear_done        (&hist_port_ready),
     .head_counter_request   (head_counter_request),
-    .head_counter_select    (head_counter_select),
+    .counter_select         (counter_select),
     .head_counter_answer    (head_counter_answer_core),
     .head_counter_value     (head_counter_value),
     .loss_count             (loss_count),
@@ -650,7 +655,9 @@ module pg_gate
     .lane_counter_data      (lane_counter_data),
     .queue_full_drops       (queue_full_drops),
     .packer_counters        ({datagrams_flushed, points_sent, datagrams_sent}),
-    .rx_counters_gray       (rx_counters_core),
+    .rx_counter_request     (rx_counter_request),
+    .rx_counter_answer      (rx_counter_answer_core),
+    .rx_counter_value       (rx_counter_value),
     .decoder_counters       (decoder_counters),
     .mdio_start             (mdio_start),
     .mdio_read              (mdio_read),

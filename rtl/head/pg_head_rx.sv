@@ -451,13 +451,13 @@ module pg_head_rx
   // Keep the error steps as two-bit Gray counts for trace capture, one step
   // per cycle at most. The framing count can rise by three in one cycle, so
   // its steps follow a backlog, which saturates.
-  logic [11:0]     framing_backlog;
-  logic [12:0]     framing_next;
+  logic [9:0]      framing_backlog;
+  logic [10:0]     framing_next;
   logic            framing_publish;
   logic [4:0][1:0] error_counts;
 
   assign framing_publish = framing_backlog != '0;
-  assign framing_next    = 13'(framing_backlog) + 13'(framing_step) - 13'(framing_publish);
+  assign framing_next    = 11'(framing_backlog) + 11'(framing_step) - 11'(framing_publish);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,7 +465,7 @@ module pg_head_rx
       error_counts    <= '0;
       error_steps     <= '0;
     end else begin
-      framing_backlog <= framing_next[12] ? '1 : framing_next[11:0];
+      framing_backlog <= framing_next[10] ? '1 : framing_next[9:0];
       for (int i = 1; i < 6; i++) begin
         if (i == FRAMING ? framing_publish : count_step[i]) error_counts[i - 1] <= error_counts[i - 1] + 1'b1;
         error_steps[i - 1] <= {error_counts[i - 1][1], ^error_counts[i - 1]};

@@ -45,7 +45,7 @@ module pg_regs
   input  logic [HEADS-1:0]                   head_lost,
   input  logic                               hist_clear_done,
   output logic [HEADS-1:0][1:0]             head_counter_request,
-  output logic [2:0]                         head_counter_select,
+  output logic [2:0]                         counter_select,
   input  logic [HEADS-1:0][1:0]             head_counter_answer,
   input  logic [HEADS-1:0][31:0]            head_counter_value,
   input  logic [HEADS-1:0][31:0]             loss_count,
@@ -53,7 +53,9 @@ module pg_regs
   input  logic [LANES-1:0][31:0]             lane_counter_data,
   input  logic [LANES-1:0][31:0]             queue_full_drops,
   input  logic [2:0][31:0]                   packer_counters,
-  input  logic [6:0][31:0]                   rx_counters_gray,
+  output logic [1:0]                         rx_counter_request,
+  input  logic [1:0]                         rx_counter_answer,
+  input  logic [31:0]                        rx_counter_value,
   input  logic [2:0][31:0]                   decoder_counters,
 
   // MDIO master
@@ -86,8 +88,8 @@ module pg_regs
   typedef enum logic [3:0] {
     IDLE,
     COUNTER,
-    HEAD_READY,
-    HEAD_WAIT,
+    ASK_READY,
+    ASK_WAIT,
     READ,
     SEED,
     SEED_DATA,
@@ -99,9 +101,17 @@ module pg_regs
   logic        accept;
   logic        trace_access;
   logic [31:0] read_word;
-  logic        read_gray;
   logic        read_lane;
-  logic        read_head;
+  logic        read_asked;
+  logic [2:0]  asked_source;
+  logic [2:0]  asked_counter;
+  logic        setting_address;
+  logic        setting_in_range;
+  logic        setting_taken;
+  logic [5:0]  setting_index;
+  logic [31:0] setting_value;
+  logic [63:0] setting_written;
+  logic [31:0] setting_read;
 
   // keep the bus not ready in reset and in the cycle after it
   logic bus_alive;
@@ -123,35 +133,36 @@ module pg_regs
     logic [2:0] lane;
     head      = reg_addr[5:4];
     lane      = reg_addr[6:4];
-    read_word = '0;
-    read_gray = 1'b0;
-    read_lane = 1'b0;
-    read_head = 1'b0;
+    read_word     = '0;
+    read_lane     = 1'b0;
+    read_asked    = 1'b0;
+    asked_source  = 3'(reg_addr[4:3]);
+    asked_counter = (reg_addr[2:0] == 3'd6) ? 3'd5 : reg_addr[2:0];
     unique casez (reg_addr)
       16'h0000: read_word = ID;
-      16'h0001: read_word = 32'(bin_count);
+      16'h0001: read_word = 32'd1800;
       16'h0002: read_word = 32'({hist_clear_done, head_lost, ~head_lost});
-      16'h0003: read_word = 32'(loss_limit);
-      16'h0004: read_word = flush_us;
-      16'h0010: read_word = 32'(mac_local[47:32]);
-      16'h0011: read_word = mac_local[31:0];
-      16'h0012: read_word = 32'(mac_host[47:32]);
-      16'h0013: read_word = mac_host[31:0];
-      16'h0014: read_word = ip_local;
-      16'h0015: read_word = ip_host;
-      16'h0016: read_word = {point_source_port, point_destination_port};
-      16'h0017: read_word = 32'(command_port);
+      16'h0003: read_word = 32'd1;
+      16'h0004: read_word = 32'd250;
+      16'h0010: read_word = 32'h0000_0200;
+      16'h0011: read_word = 32'h0000_0001;
+      16'h0012: read_word = 32'h0000_0200;
+      16'h0013: read_word = 32'h0000_0002;
+      16'h0014: read_word = 32'hC0A8_0A02;
+      16'h0015: read_word = 32'hC0A8_0A01;
+      16'h0016: read_word = 32'h1F90_1F91;
+      16'h0017: read_word = 32'h0000_1F92;
       16'h0019: read_word = {15'd0, mdio_busy, mdio_read_data};
-      16'b0000_0001_00??_0000: read_word = 32'(pending_params[head].w_before);
-      16'b0000_0001_00??_0001: read_word = 32'(pending_params[head].w_after);
-      16'b0000_0001_00??_0010: read_word = 32'(pending_params[head].code_tol);
-      16'b0000_0001_00??_0011: read_word = 32'(pending_params[head].range_tol);
-      16'b0000_0001_00??_0100: read_word = 32'(pending_params[head].threshold);
+      16'b0000_0001_00??_0000: read_word = 32'(HEAD_PARAMS_RESET.w_before);
+      16'b0000_0001_00??_0001: read_word = 32'(HEAD_PARAMS_RESET.w_after);
+      16'b0000_0001_00??_0010: read_word = 32'(HEAD_PARAMS_RESET.code_tol);
+      16'b0000_0001_00??_0011: read_word = 32'(HEAD_PARAMS_RESET.range_tol);
+      16'b0000_0001_00??_0100: read_word = 32'(HEAD_PARAMS_RESET.threshold);
       16'b0000_0001_00??_1001: read_word = 32'({commit_lost[head], commit_armed[head]});
       16'b0000_0001_00??_1010: read_word = applied_rotation[head];
       16'b0000_0100_000?_????: begin
         if (reg_addr[2:0] == 3'd5) read_word = loss_count[reg_addr[4:3]];
-        else if (reg_addr[2:0] != 3'd7) read_head = 1'b1;
+        else if (reg_addr[2:0] != 3'd7) read_asked = 1'b1;
       end
       16'b0000_0101_0???_????: begin
         if (reg_addr[3:0] == 4'(QUEUE_FULL_SLOT)) read_word = queue_full_drops[lane];
@@ -162,17 +173,60 @@ module pg_regs
         if (reg_addr[2:0] == 3'd7) begin
           read_word = decoder_counters[0];
         end else begin
-          read_word = rx_counters_gray[reg_addr[2:0]];
-          read_gray = 1'b1;
+          read_asked    = 1'b1;
+          asked_source  = 3'(HEADS);
+          asked_counter = reg_addr[2:0];
         end
       end
       16'h0618: read_word = decoder_counters[1];
       16'h0619: read_word = decoder_counters[2];
       default: ;
     endcase
+    if (setting_address && setting_written[setting_index]) read_word = '0;
   end
 
-  // write a setting, ignoring values outside its range
+  // Decide whether a write takes, ignoring values outside the range
+
+  always_comb begin
+    setting_address  = 1'b1;
+    setting_in_range = 1'b1;
+    unique casez (reg_addr)
+      // only while every head is lost, so no receiver sees it change
+      16'h0001: setting_in_range = head_lost == '1 && reg_wdata >= 32'd1 && reg_wdata <= 32'd1800;
+      16'h0003: setting_in_range = reg_wdata <= 32'd31;
+      16'h0004, 16'b0000_0000_0001_0???: ;
+      16'b0000_0001_00??_000?: setting_in_range = reg_wdata <= 32'd511;
+      16'b0000_0001_00??_001?: setting_in_range = reg_wdata <= 32'd255;
+      16'b0000_0001_00??_0100: setting_in_range = reg_wdata <= 32'd16;
+      default: setting_address = 1'b0;
+    endcase
+  end
+
+  assign setting_taken = accept && reg_write && setting_address && setting_in_range;
+  assign setting_index = reg_addr[8] ? {1'b1, reg_addr[5:4], reg_addr[2:0]} : {1'b0, reg_addr[4:0]};
+
+  // keep the 16-bit fields as they read back
+  assign setting_value = (!reg_addr[8] && reg_addr[4] && (reg_addr[2:0] == 3'd0 || reg_addr[2:0] == 3'd2 ||
+                          reg_addr[2:0] == 3'd7)) ? 32'(reg_wdata[15:0]) : reg_wdata;
+
+  // Read a written setting back from a copy in block RAM. Until its first
+  // write after a reset a setting reads its reset value from the select.
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(64), .BLOCK_RAM(1'b1)) setting_memory (
+    .clk     (core_clk),
+    .wr_en   (setting_taken),
+    .wr_addr (setting_index),
+    .wr_data (setting_value),
+    .rd_en   (accept),
+    .rd_addr (setting_index),
+    .rd_data (setting_read)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) setting_written <= '0;
+    else if (setting_taken) setting_written[setting_index] <= 1'b1;
+  end
+
+  // write a setting
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     logic [1:0] head;
     if (!core_rst_n) begin
@@ -191,14 +245,10 @@ module pg_regs
     end else begin
       head   = reg_addr[5:4];
       commit <= '0;
-      if (accept && reg_write) begin
+      if (setting_taken) begin
         unique casez (reg_addr)
-          16'h0001: begin
-            // only while every head is lost, so no receiver sees it change
-            if (head_lost == '1 && reg_wdata >= 32'd1 && reg_wdata <= 32'd1800)
-              bin_count <= reg_wdata[10:0];
-          end
-          16'h0003: if (reg_wdata <= 32'd31) loss_limit <= reg_wdata[4:0];
+          16'h0001: bin_count <= reg_wdata[10:0];
+          16'h0003: loss_limit <= reg_wdata[4:0];
           16'h0004: flush_us <= reg_wdata;
           16'h0010: mac_local[47:32] <= reg_wdata[15:0];
           16'h0011: mac_local[31:0] <= reg_wdata;
@@ -208,15 +258,16 @@ module pg_regs
           16'h0015: ip_host <= reg_wdata;
           16'h0016: {point_source_port, point_destination_port} <= reg_wdata;
           16'h0017: command_port <= reg_wdata[15:0];
-          16'b0000_0001_00??_0000: if (reg_wdata <= 32'd511) pending_params[head].w_before <= reg_wdata[8:0];
-          16'b0000_0001_00??_0001: if (reg_wdata <= 32'd511) pending_params[head].w_after <= reg_wdata[8:0];
-          16'b0000_0001_00??_0010: if (reg_wdata <= 32'd255) pending_params[head].code_tol <= reg_wdata[7:0];
-          16'b0000_0001_00??_0011: if (reg_wdata <= 32'd255) pending_params[head].range_tol <= reg_wdata[7:0];
-          16'b0000_0001_00??_0100: if (reg_wdata <= 32'd16) pending_params[head].threshold <= reg_wdata[4:0];
-          16'b0000_0001_00??_1000: if (reg_wdata == 32'd1) commit[head] <= 1'b1;
+          16'b0000_0001_00??_0000: pending_params[head].w_before <= reg_wdata[8:0];
+          16'b0000_0001_00??_0001: pending_params[head].w_after <= reg_wdata[8:0];
+          16'b0000_0001_00??_0010: pending_params[head].code_tol <= reg_wdata[7:0];
+          16'b0000_0001_00??_0011: pending_params[head].range_tol <= reg_wdata[7:0];
+          16'b0000_0001_00??_0100: pending_params[head].threshold <= reg_wdata[4:0];
           default: ;
         endcase
       end
+      if (accept && reg_write && reg_addr[15:6] == 10'b0000_0001_00 && reg_addr[3:0] == 4'd8 && reg_wdata == 32'd1)
+        commit[head] <= 1'b1;
     end
   end
 
@@ -256,10 +307,20 @@ module pg_regs
     end
   end
 
-  // Ask a head receiver for a counter, giving up after HEAD_WAIT_LIMIT cycles
-  // when its clock has stopped. The select changes a cycle before the tag,
-  // so the head sees it settled when the tag arrives.
-  localparam int HEAD_WAIT_LIMIT = 31;
+  // Ask a head receiver or the rx domain for a counter, giving up after
+  // ASK_LIMIT cycles when its clock has stopped. The select changes a cycle
+  // before the tag, so the far side sees it settled when the tag arrives.
+  localparam int ASK_LIMIT = 31;
+  localparam int SOURCES   = HEADS + 1;
+
+  logic [SOURCES-1:0][1:0]  ask_request;
+  logic [SOURCES-1:0][1:0]  ask_answer;
+  logic [SOURCES-1:0][31:0] ask_value;
+
+  assign head_counter_request = ask_request[HEADS-1:0];
+  assign rx_counter_request   = ask_request[HEADS];
+  assign ask_answer           = {rx_counter_answer, head_counter_answer};
+  assign ask_value            = {rx_counter_value, head_counter_value};
 
   function automatic logic [1:0] next_tag(input logic [1:0] tag);
     return {tag[0], ~tag[1]};
@@ -267,13 +328,13 @@ module pg_regs
 
   // answer the request, through the seed port for a seed
   logic [31:0] read_held;
-  logic        read_held_gray;
   logic        read_held_lane;
+  logic        read_held_setting;
   logic [2:0]  lane_held;
-  logic [1:0]  head_held;
-  logic [4:0]  head_wait;
-  logic        head_answered;
-  logic        head_given_up;
+  logic [2:0]  source_held;
+  logic [4:0]  ask_wait;
+  logic        ask_answered;
+  logic        ask_given_up;
 
   // The answers come through a synchronizer that the core reset clears, so
   // they are taken only from the third cycle after the reset.
@@ -284,9 +345,8 @@ module pg_regs
     else answers_settled <= {answers_settled[0], 1'b1};
   end
 
-  assign head_answered = answers_settled[1] &&
-                         head_counter_answer[head_held] == head_counter_request[head_held];
-  assign head_given_up = head_wait == 5'(HEAD_WAIT_LIMIT);
+  assign ask_answered = answers_settled[1] && ask_answer[source_held] == ask_request[source_held];
+  assign ask_given_up = ask_wait == 5'(ASK_LIMIT);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -294,14 +354,14 @@ module pg_regs
       reg_rvalid           <= 1'b0;
       reg_rdata            <= '0;
       read_held            <= '0;
-      read_held_gray       <= 1'b0;
       read_held_lane       <= 1'b0;
+      read_held_setting    <= 1'b0;
       lane_held            <= '0;
       lane_counter_address <= '0;
-      head_held            <= '0;
-      head_wait            <= '0;
-      head_counter_request <= '0;
-      head_counter_select  <= '0;
+      source_held          <= '0;
+      ask_wait             <= '0;
+      ask_request          <= '0;
+      counter_select       <= '0;
       seed_valid           <= 1'b0;
       seed_write           <= 1'b0;
       seed_addr            <= '0;
@@ -326,18 +386,18 @@ module pg_regs
             trace_reg_write <= reg_write;
             trace_reg_addr  <= reg_addr;
             trace_reg_wdata <= reg_wdata;
-          end else if (accept && !reg_write && read_head) begin
-            state               <= HEAD_READY;
-            read_held_gray      <= 1'b0;
-            read_held_lane      <= 1'b0;
-            head_held           <= reg_addr[4:3];
-            head_wait           <= '0;
-            head_counter_select <= (reg_addr[2:0] == 3'd6) ? 3'd5 : reg_addr[2:0];
+          end else if (accept && !reg_write && read_asked) begin
+            state             <= ASK_READY;
+            read_held_lane    <= 1'b0;
+            read_held_setting <= 1'b0;
+            source_held    <= asked_source;
+            ask_wait       <= '0;
+            counter_select <= asked_counter;
           end else if (accept) begin
             state                <= !reg_write && read_lane ? COUNTER : READ;
             read_held            <= reg_write ? '0 : read_word;
-            read_held_gray       <= !reg_write && read_gray;
             read_held_lane       <= !reg_write && read_lane;
+            read_held_setting    <= !reg_write && setting_address && setting_written[setting_index];
             lane_held            <= reg_addr[6:4];
             lane_counter_address <= reg_addr[3:0];
           end
@@ -346,35 +406,30 @@ module pg_regs
           // wait while every lane's counter bank reads the address
           state <= READ;
         end
-        HEAD_READY: begin
+        ASK_READY: begin
           // wait for the answer to an earlier request, then ask
-          head_wait <= head_wait + 1'b1;
-          if (head_given_up) begin
+          ask_wait <= ask_wait + 1'b1;
+          if (ask_given_up) begin
             state     <= READ;
-            read_held <= head_counter_value[head_held];
-          end else if (head_answered) begin
-            state                           <= HEAD_WAIT;
-            head_counter_request[head_held] <= next_tag(head_counter_request[head_held]);
+            read_held <= ask_value[source_held];
+          end else if (ask_answered) begin
+            state                    <= ASK_WAIT;
+            ask_request[source_held] <= next_tag(ask_request[source_held]);
           end
         end
-        HEAD_WAIT: begin
-          head_wait <= head_wait + 1'b1;
-          if (head_answered || head_given_up) begin
+        ASK_WAIT: begin
+          ask_wait <= ask_wait + 1'b1;
+          if (ask_answered || ask_given_up) begin
             state     <= READ;
-            read_held <= head_counter_value[head_held];
+            read_held <= ask_value[source_held];
           end
         end
         READ: begin
-          // convert a Gray counter after the select to keep one XOR chain
           state      <= IDLE;
           reg_rvalid <= 1'b1;
-          if (read_held_lane) begin
-            reg_rdata <= lane_counter_data[lane_held];
-          end else if (read_held_gray) begin
-            for (int i = 31; i >= 0; i--) reg_rdata[i] <= ^(read_held >> i);
-          end else begin
-            reg_rdata <= read_held;
-          end
+          if (read_held_lane) reg_rdata <= lane_counter_data[lane_held];
+          else if (read_held_setting) reg_rdata <= setting_read;
+          else reg_rdata <= read_held;
         end
         SEED: begin
           if (seed_ready) begin

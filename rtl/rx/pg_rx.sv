@@ -15,7 +15,10 @@ module pg_rx (
   input  logic             ring_write_free,
   input  logic [1:0]       ring_write_slot,
   output logic             ring_commit,
-  output logic [6:0][31:0] counters_gray
+  input  logic [1:0]       counter_request,
+  input  logic [2:0]       counter_select,
+  output logic [1:0]       counter_answer,
+  output logic [31:0]      counter_value
 );
 
   // Take the address fields through two flops. They are quasi-static and
@@ -72,19 +75,80 @@ module pg_rx (
     .count_step      (count_step)
   );
 
-  // Publish the counters in Gray code. Each steps at most once a cycle, so
-  // the core side reads a value that is old or new, never a mix.
-  logic [6:0][31:0] counts;
+  // Count in a memory, folding one counter's pending events per cycle in
+  // turn, so a counter holds at most seven events when it is folded.
+  logic [6:0][2:0] pending;
+  logic [2:0]      fold_slot;
+  logic [2:0]      write_slot;
+  logic            clearing;
+  logic            write_clearing;
+  logic [31:0]     stored;
+  logic [31:0]     folded;
+
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(8)) counter_memory (
+    .clk     (rx_clk),
+    .wr_en   (1'b1),
+    .wr_addr (write_slot),
+    .wr_data (folded),
+    .rd_en   (1'b1),
+    .rd_addr (fold_slot),
+    .rd_data (stored)
+  );
+
+  assign folded = (write_clearing ? '0 : stored) + 32'(pending[write_slot]);
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      counts        <= '0;
-      counters_gray <= '0;
+      fold_slot      <= '0;
+      write_slot     <= '0;
+      clearing       <= 1'b1;
+      write_clearing <= 1'b1;
+      pending        <= '0;
     end else begin
+      fold_slot      <= (fold_slot == 3'd6) ? '0 : fold_slot + 1'b1;
+      write_slot     <= fold_slot;
+      write_clearing <= clearing;
+      if (fold_slot == 3'd6) clearing <= 1'b0;
       for (int i = 0; i < 7; i++) begin
-        if (count_step[i]) counts[i] <= counts[i] + 1'b1;
-        counters_gray[i] <= counts[i] ^ (counts[i] >> 1);
+        if (write_slot == 3'(i)) pending[i] <= 3'(count_step[i]);
+        else pending[i] <= pending[i] + 3'(count_step[i]);
       end
+    end
+  end
+
+  // Answer a counter request from the core with the count folded next, and
+  // hold it until the next request. The core changes the select a cycle
+  // before the request tag.
+  logic [1:0] request_sync;
+  logic [2:0] select_sync;
+  logic       request_busy;
+  logic [1:0] request_tag;
+  logic [2:0] request_slot;
+
+  pg_sync #(.WIDTH(2)) request_synchronizer (
+    .clk(rx_clk), .rst_n(rx_rst_n), .d(counter_request), .q(request_sync)
+  );
+  pg_sync #(.WIDTH(3)) select_synchronizer (
+    .clk(rx_clk), .rst_n(rx_rst_n), .d(counter_select), .q(select_sync)
+  );
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      request_busy   <= 1'b0;
+      request_tag    <= '0;
+      request_slot   <= '0;
+      counter_answer <= '0;
+      counter_value  <= '0;
+    end else if (request_busy) begin
+      if (write_slot == request_slot) begin
+        request_busy   <= 1'b0;
+        counter_answer <= request_tag;
+        counter_value  <= folded;
+      end
+    end else if (request_sync != counter_answer) begin
+      request_busy <= 1'b1;
+      request_tag  <= request_sync;
+      request_slot <= (select_sync > 3'd6) ? 3'd6 : select_sync;
     end
   end
 

@@ -299,9 +299,15 @@ module tb_head_rx
     window_over_last <= error_window_over;
   end
 
-  // ask for one counter as the core does, select first and tag a cycle later
+  // Ask for one counter as the core does. Wait for the answer to an earlier
+  // request first, then set the select, and step the tag a cycle later.
   task automatic read_counter(input int index, output logic [31:0] value);
     int waited = 0;
+    while (counter_answer != counter_request && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    waited = 0;
     @(negedge clk);
     counter_select = 3'(index);
     @(negedge clk);

@@ -41,7 +41,7 @@ module tb_regs
   logic                               hist_clear_done;
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters;
   logic [HEADS-1:0][1:0]              head_counter_request;
-  logic [2:0]                         head_counter_select;
+  logic [2:0]                         counter_select;
   logic [HEADS-1:0][1:0]              head_counter_answer = '0;
   logic [HEADS-1:0][31:0]             head_counter_value = '0;
   logic [HEADS-1:0][31:0]             loss_count;
@@ -51,7 +51,10 @@ module tb_regs
   logic [LANES-1:0][31:0]             queue_full_drops;
   logic [2:0][31:0]                   packer_counters;
   logic [7:0]                         domain_reset_req;
-  logic [6:0][31:0]                   rx_counters_gray = '0;
+  logic [6:0][31:0]                   rx_counters;
+  logic [1:0]                         rx_counter_request;
+  logic [1:0]                         rx_counter_answer = '0;
+  logic [31:0]                        rx_counter_value = '0;
   logic [2:0][31:0]                   decoder_counters = '0;
   logic                               mdio_start;
   logic                               mdio_read;
@@ -105,23 +108,34 @@ module tb_regs
     for (int h = 0; h < HEADS; h++) begin
       if (head_counter_answer[h] != head_counter_request[h] && !head_dead[h] && $urandom_range(5) == 0) begin
         head_counter_answer[h] <= head_counter_request[h];
-        head_counter_value[h]  <= head_counter_select < 3'(HEAD_RX_COUNTERS) ? head_counters[h][head_counter_select]
+        head_counter_value[h]  <= counter_select < 3'(HEAD_RX_COUNTERS) ? head_counters[h][counter_select]
                                                                            : 32'hdead_beef;
       end
     end
-    select_last <= head_counter_select;
+    if (rx_counter_answer != rx_counter_request && $urandom_range(3) == 0) begin
+      rx_counter_answer <= rx_counter_request;
+      rx_counter_value  <= counter_select < 3'd7 ? rx_counters[counter_select] : 32'hdead_beef;
+    end
+    select_last <= counter_select;
   end
 
   logic [HEADS-1:0][1:0] request_last = '0;
+  logic [1:0]            rx_request_last = '0;
+  int                    rx_requests;
 
   always @(posedge core_clk) begin
     for (int h = 0; h < HEADS; h++)
       if (core_rst_n && head_counter_request[h] != request_last[h]) begin
         head_requests++;
-        if (head_counter_select != select_last) fail($sformatf("head %0d tag changed with the select", h));
+        if (counter_select != select_last) fail($sformatf("head %0d tag changed with the select", h));
         if ($countones(head_counter_request[h] ^ request_last[h]) != 1) fail("head tag not a Gray step");
       end
-    request_last <= head_counter_request;
+    if (core_rst_n && rx_counter_request != rx_request_last) begin
+      rx_requests++;
+      if (counter_select != select_last) fail("rx tag changed with the select");
+    end
+    request_last    <= head_counter_request;
+    rx_request_last <= rx_counter_request;
   end
 
   function automatic void fail(input string message);
@@ -244,6 +258,7 @@ module tb_regs
       for (int i = 0; i < LANE_COUNTERS; i++) lane_counters[l][i] = $urandom;
     end
     for (int i = 0; i < 3; i++) packer_counters[i] = $urandom;
+    for (int i = 0; i < 7; i++) rx_counters[i] = $urandom;
     for (int i = 0; i < 128; i++) seeds[i] = '0;
     #50000;
     @(negedge core_clk);
@@ -355,6 +370,8 @@ module tb_regs
       end
     end
     for (int i = 0; i < 4; i++) expect_read(16'h0600 + i, i < 3 ? packer_counters[i] : '0);
+    for (int i = 0; i < 7; i++) expect_read(16'h0610 + i, rx_counters[i]);
+    if (rx_requests != 7) fail($sformatf("%0d rx counter requests, expected 7", rx_requests));
 
     // raise one pulse per DOMAIN_RESET write, after its answer
     $display("tb_regs: domain reset requests");

@@ -45,13 +45,16 @@ module tb_rx;
   logic             ring_write_free;
   logic [1:0]       ring_write_slot;
   logic             ring_commit;
-  logic [6:0][31:0] counters_gray;
+  logic [1:0]       counter_request = '0;
+  logic [2:0]       counter_select = '0;
+  logic [1:0]       counter_answer;
+  logic [31:0]      counter_value;
 
   pg_rx dut (
     .rx_clk, .rx_rst_n, .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
     .mac_local, .ip_local, .command_port,
     .ring_wr_en, .ring_wr_addr, .ring_wr_data, .ring_write_free, .ring_write_slot, .ring_commit,
-    .counters_gray
+    .counter_request, .counter_select, .counter_answer, .counter_value
   );
 
   // bookkeeping
@@ -109,20 +112,35 @@ module tb_rx;
   bit        frame_on_wire = 1'b0;
   int        frame_writes = 0;
 
-  function automatic logic [31:0] from_gray(input logic [31:0] gray);
-    logic [31:0] value;
-    value[31] = gray[31];
-    for (int i = 30; i >= 0; i--) value[i] = value[i + 1] ^ gray[i];
-    return value;
-  endfunction
+  // Ask for one counter as the core does. Wait for the answer to an earlier
+  // request first, then set the select, and step the tag a cycle later.
+  task automatic read_counter(input int index, output int value);
+    int waited = 0;
+    while (counter_answer != counter_request && waited < 40) begin
+      @(negedge rx_clk);
+      waited++;
+    end
+    @(negedge rx_clk);
+    counter_select = 3'(index);
+    @(negedge rx_clk);
+    counter_request = {counter_request[0], ~counter_request[1]};
+    waited = 0;
+    while (counter_answer != counter_request) begin
+      @(negedge rx_clk);
+      if (++waited > 40) begin
+        error("counters", $sformatf("no answer for counter %0d", index));
+        break;
+      end
+    end
+    value = int'(counter_value);
+  endtask
 
-  function automatic int counter(input int index);
-    return int'(from_gray(counters_gray[index]));
-  endfunction
-
-  // Check writes, commits and the Gray steps of the counters at every edge.
-  logic [6:0][31:0] gray_before = '0;
-  bit               gray_known = 1'b0;
+  // Check writes, commits and the Gray steps of the answer tag at every edge.
+  logic [1:0]  answer_before = '0;
+  logic [31:0] value_before = '0;
+  bit          answer_known = 1'b0;
+  int          answers = 0;
+  bit          answer_after_reset = 1'b1;
 
   always @(posedge rx_clk) cycle++;
 
@@ -195,17 +213,24 @@ module tb_rx;
     occupied  <= in_use;
     next_slot <= slot;
 
-    // Gray counters step one bit at a time
-    if (rx_rst_n && gray_known)
-      for (int k = 0; k < 7; k++) begin
-        logic [31:0] now;
-        now = counters_gray[k];
-        if (plant == 5 && commits == 2 && k == RECEIVED) now = now ^ 32'h0000_0006;
-        if ($countones(now ^ gray_before[k]) > 1)
-          error("gray-step", $sformatf("counter %0d Gray code stepped from %08x to %08x", k, gray_before[k], now));
-      end
-    gray_before = counters_gray;
-    gray_known  = rx_rst_n;
+    // The answer tag steps one bit at a time, and the value changes only with
+    // it. The first answer after an rx reset jumps from zero to the tag asked.
+    if (rx_rst_n && answer_known) begin
+      logic [1:0] now;
+      now = counter_answer;
+      if (now != answer_before) answers++;
+      if (plant == 5 && answers == 2 && now != answer_before) now = answer_before ^ 2'b11;
+      if ($countones(now ^ answer_before) > 1 && !answer_after_reset)
+        error("gray-step", $sformatf("answer tag stepped from %b to %b", answer_before, now));
+      if (now != answer_before) answer_after_reset = 1'b0;
+      if (counter_answer == answer_before && counter_value != value_before)
+        error("gray-step", $sformatf("counter value changed from %0d to %0d without an answer", value_before,
+                                     counter_value));
+    end
+    answer_before = counter_answer;
+    value_before  = counter_value;
+    answer_known  = rx_rst_n;
+    if (!rx_rst_n) answer_after_reset = 1'b1;
   end
 
   // frame builder
@@ -533,10 +558,13 @@ module tb_rx;
   endtask
 
   task automatic check_counters(input string where);
-    for (int k = 0; k < 7; k++)
-      if (counter(k) != expected_count[k])
-        error("counters", $sformatf("%s: counter %s is %0d, expected %0d", where, outcome_name[k], counter(k),
+    int value;
+    for (int k = 0; k < 7; k++) begin
+      read_counter(k, value);
+      if (value != expected_count[k])
+        error("counters", $sformatf("%s: counter %s is %0d, expected %0d", where, outcome_name[k], value,
                         expected_count[k]));
+    end
   endtask
 
   // Send one frame alone, let it settle and check every counter.
