@@ -96,8 +96,8 @@ units add.
      - head link
      - a head was flagged lost or rejoined, or its receiver counted a CRC,
        framing or sequence error, an orphan RETURN or a repaired ROTATION
-     - ``head_lost`` of ``pg_bridge``, and counters 1 to 5 of the
-       synchronized head counters (``head_counters_sync`` of ``pg_bridge``)
+     - ``head_lost`` of ``pg_bridge``, and the synchronized error steps of
+       counters 1 to 5 (``head_counters_sync`` of ``pg_bridge``)
    * - 5
      - SRAM access
      - the SRAM wrapper loaded a pixel read or write of a lane into its
