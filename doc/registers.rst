@@ -213,8 +213,11 @@ and the answer. A receiver that does not answer within 31 cycles, because its
 clock has stopped or never ran, gives the value that its answer register
 holds. That is zero for a head that has never left reset, and otherwise the
 last counter that the head answered, which can be another counter than the
-one asked for. The loss count (offset 5) is kept in the core and is read
-like an ordinary register.
+one asked for. The request tag has four values, so a head whose clock
+stops during a read and starts again after four more requests to it can
+answer a later read with the value of the one that it missed. This case
+was found by reasoning and is not tested. The loss count (offset 5) is kept
+in the core and is read like an ordinary register.
 
 Each lane keeps its counters in a counter bank, which adds one counter's
 pending events to its stored count per core cycle, in turn. A lane counter
