@@ -44,7 +44,12 @@ before), `make plant-rx` (every planted fault caught), `make plant-front`
 whole list outside the CI set that read head or rx counters, each alone
 with `make tb-test`: `reset_values`, `trace_loss`, `dr1_reset_head0`,
 `dr1_reset_head2`, `dr1_reset_head3`, `cmd_clean`, `trace_reset`,
-`trace_readout`, `trace_depth_full` and `pm_sram_reset` pass. The
+`trace_readout`, `trace_depth_full`, `pm_sram_reset`, `dr5_vanish` and
+`pm_dr26_double_reset` pass. `pm_dr27_reset_window` fails, and fails in
+the same way on a copy of 9213257: lane 2's history write 1087 reaches the
+SRAM at pixel 57600 with zero data where the model writes pixel 84600, at
+18.919 ms in both runs. It is listed in `tb/known_failures.txt`, and its
+cause has not been traced. The
 full-length scenes, `clear_recovery`, `stall_recovery`, `dr1_reset_sram`,
 coverage, the netlist smoke test and the four-state run were not run.
 
