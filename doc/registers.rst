@@ -9,10 +9,15 @@ bus cycle is a request with ``reg_valid``, accepted when
 ``reg_rdata`` for a read) one or more cycles later. Only one request is
 outstanding. An ordinary register is answered two cycles after its request
 is accepted, a lane counter three cycles after, and the bus is ready again
-in the cycle after the answer.
+in the cycle after the answer. A head receiver counter (see Counters) is
+answered 7 to 12 cycles after its request is accepted, a receive path
+counter (0x0610 to 0x0616) 6 to 10 cycles after, and either 33 cycles after
+it when the clock of its domain has stopped.
 
 Reading an unused address returns zero. Writing a read-only register does
-nothing.
+nothing. The register block keeps a copy of every setting that a write
+changes in a block RAM and answers a read of the setting from there. A
+setting not written since the last core reset reads its reset value.
 
 Global
 ------
@@ -199,6 +204,20 @@ Counters
 
 Counters are 32 bits, read-only and wrap. They are cleared by a reset of
 their own domain.
+
+The register block reads a head receiver counter by request. It sets the
+counter number, asks the head's receiver in the next cycle, and the receiver
+copies that count into its answer register at its next fold of the counter
+(see the head receiver page). The value read is therefore exact at an instant between the request
+and the answer. A receiver that does not answer within 31 cycles, because its
+clock has stopped or never ran, gives the value that its answer register
+holds. That is zero for a head that has never left reset, and otherwise the
+last counter that the head answered, which can be another counter than the
+one asked for. The request tag has four values, so a head whose clock
+stops during a read and starts again after four more requests to it can
+answer a later read with the value of the one that it missed. This case
+was found by reasoning and is not tested. The loss count (offset 5) is kept
+in the core and is read like an ordinary register.
 
 Each lane keeps its counters in a counter bank, which adds one counter's
 pending events to its stored count per core cycle, in turn. A lane counter
