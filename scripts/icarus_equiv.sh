@@ -42,10 +42,12 @@ for file in "$@"; do
   # read each side, prepare it and compare them register by register
   script="read_slang $blackboxes --top $module $files
 prep -top $module
+memory_map
 rename $module gold
 design -stash gold
 read_slang $blackboxes --top $module $copied
 prep -top $module
+memory_map
 rename $module gate
 design -stash gate
 design -copy-from gold -as gold gold
