@@ -145,11 +145,21 @@ def read_points(path, counted):
     for (source, *_), (count, spanned) in groups.items():
         if count == 0:
             partial.setdefault(source, set()).update(line for line in spanned if per_file[source][line] > 0)
-    return per_file, partial, other_points
+
+    # if lines whose branch no instance took, for the lcov cross-check
+    untaken = {}
+    for (source, line, _, kind, block, _), (count, _) in groups.items():
+        if count == 0 and kind == "branch" and block == "if":
+            untaken.setdefault(source, set()).add(int(line))
+    return per_file, partial, other_points, untaken
 
 
 # Cross-check the per-line result with verilator_coverage's own lcov output.
-def check_against_lcov(path, per_file):
+# The lcov output gives a line the points that name it, so an if line whose
+# branch was never taken is covered there when its else branch ran, and
+# uncovered here, where the if branch's point spans the line. Only that
+# difference is allowed.
+def check_against_lcov(path, per_file, untaken):
     lcov = {}
     source = None
     for number, line in enumerate(open(path, encoding="latin-1").read().splitlines(), 1):
@@ -171,6 +181,9 @@ def check_against_lcov(path, per_file):
             raise ReportError(f"the lcov output has no record of {source}")
         ours = {line: count > 0 for line, count in hits.items()}
         other = {line: count > 0 for line, count in theirs.items()}
+        for line in untaken.get(source, set()):
+            if ours.get(line) is False and other.get(line) is True:
+                ours[line] = True
         if ours != other:
             differ = sorted(set(ours.items()) ^ set(other.items()))[:5]
             raise ReportError(f"lines of {source} differ from the lcov output: {differ}")
@@ -209,7 +222,7 @@ def main():
             raise ReportError(f"verilator_coverage wrote no {merged}")
 
     # count lines of the design sources
-    per_file, partial, other_points = read_points(merged, counted)
+    per_file, partial, other_points, untaken = read_points(merged, counted)
     if not per_file:
         raise ReportError(f"no line of {' '.join(counted)} in {merged}")
     sources = design_sources()
@@ -220,7 +233,7 @@ def main():
     # cross-check with lcov and annotate
     info = os.path.join(args.out, "merged.info")
     run(["verilator_coverage", "--write-info", info, merged])
-    check_against_lcov(info, per_file)
+    check_against_lcov(info, per_file, untaken)
     say("per-line result agrees with verilator_coverage --write-info")
     annotated = os.path.join(args.out, "annotated")
     run(["verilator_coverage", "--annotate", annotated, "--annotate-all", "--annotate-min", "1", merged])
