@@ -70,7 +70,6 @@ module pg_rx_filter (
   logic [18:0] udp_low;
 
   // end of the IPv4 datagram
-  logic [10:0] datagram_last;
   logic        past_end;
   logic [2:0]  bytes_after;
 
@@ -105,7 +104,22 @@ module pg_rx_filter (
 
   assign in_udp     = position >= 11'd26 && !past_end;
   assign in_payload = position >= 11'd42 && !past_end;
-  assign last_byte  = position == datagram_last && position[10:5] != '0;
+
+  // Compare the next byte position with the next datagram end a cycle
+  // early, so the last-byte flag leaves a flop. The ring write mux behind it
+  // set the receive clock's longest path in the routed image.
+  logic [10:0] position_next;
+
+  always_comb begin
+    position_next = position;
+    if (frame_end)       position_next = '0;
+    else if (byte_valid) position_next = position + 11'(position != '1);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) last_byte <= 1'b0;
+    else        last_byte <= position_next == first_word[10:0] + 11'd13 && position_next[10:5] != '0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,10 +155,8 @@ module pg_rx_filter (
       ring_wr_en <= 1'b0;
       slot_ok    <= slot_ok & ring_write_free;
 
-      if (frame_end) begin
-        position <= '0;
-      end else if (byte_valid) begin
-        position <= position + 11'(position != '1);
+      position <= position_next;
+      if (!frame_end && byte_valid) begin
         recent   <= {recent[31:0], byte_data};
 
         // start a frame in the slot that is free at its first byte
@@ -258,7 +270,6 @@ module pg_rx_filter (
       udp_sum        <= '0;
       udp_fold       <= '0;
       udp_folded     <= '0;
-      datagram_last  <= '0;
     end else begin
       header_sum    <= {header_high, 8'b0} + 20'(header_low);
       header_fold   <= 17'(header_sum[15:0]) + 17'(header_sum[19:16]);
@@ -266,7 +277,6 @@ module pg_rx_filter (
       udp_sum       <= {1'b0, udp_high, 8'b0} + 28'(udp_low) + 28'(udp_length) + 28'd17;
       udp_fold      <= 17'(udp_sum[15:0]) + 17'(udp_sum[27:16]);
       udp_folded    <= udp_fold[15:0] + 16'(udp_fold[16]);
-      datagram_last <= first_word[10:0] + 11'd13;
     end
   end
 

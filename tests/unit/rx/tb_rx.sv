@@ -75,6 +75,18 @@ module tb_rx;
     if (failed_count[index] <= 5) $display("tb_rx: ERROR at %0t: %s: %s", $realtime, check, message);
   endtask
 
+  // Check the filter's last-byte flag, formed a cycle early from the next
+  // position, against its definition from the datagram end register
+  logic [10:0] datagram_last_seen = '0;
+
+  always @(posedge rx_clk) begin
+    if (rx_rst_n && dut.filter.last_byte !== (dut.filter.position == datagram_last_seen
+                                             && dut.filter.position[10:5] != '0))
+      error("last_byte", $sformatf("flag %b at position %0d, datagram end %0d", dut.filter.last_byte,
+                                   dut.filter.position, datagram_last_seen));
+    datagram_last_seen <= rx_rst_n ? dut.filter.first_word[10:0] + 11'd13 : '0;
+  end
+
   task automatic finish();
     foreach (failed_check[i]) $display("tb_rx: check %s failed %0d times", failed_check[i], failed_count[i]);
     if (errors == 0) $display("tb_rx: PASS");
