@@ -14,30 +14,39 @@ def span(row, first, last):
     return [(x, row) for x in COLUMNS if first <= x <= last]
 
 
-# Give each lane a vertical strip of six or seven block RAM columns in the
-# upper three rows, in lane order from left to right, so that the two lanes
-# of a head sit side by side. The back stage's memories take the top row,
-# nearest the SRAM pins, the schedule store the middle row, and the input
-# queue the third row, nearest the bridge.
-def strip(row, lane):
-    first = round(len(COLUMNS) * lane / LANES)
-    last = round(len(COLUMNS) * (lane + 1) / LANES)
-    return [(x, row) for x in COLUMNS[first:last]]
+# Keep the lanes' back stages, with their line buffers and stage queues, at
+# the left and right edges of the two upper rows, and their front stages
+# below them in the two lower rows, so that no back stage sits in the
+# middle of the device, where the SRAM wrapper's core side gathers the
+# eight history ports. The lanes of heads 0 and 1 are on the left, beside
+# their heads' pins, and those of heads 2 and 3 on the right.
+def left(row, first, count):
+    return [(x, row) for x in COLUMNS[first:first + count]]
 
+
+def right(row, first, count):
+    columns = COLUMNS[::-1][first:first + count]
+    return [(x, row) for x in reversed(columns)]
+
+
+SIDE = {0: left, 1: left, 2: left, 3: left, 4: right, 5: right, 6: right, 7: right}
+BACK = {0: (22, 0), 1: (22, 5), 2: (46, 0), 3: (46, 5), 4: (46, 5), 5: (46, 0), 6: (22, 5), 7: (22, 0)}
+FRONT = {0: (70, 0), 1: (70, 7), 2: (82, 0), 3: (82, 7), 4: (82, 7), 5: (82, 0), 6: (70, 7), 7: (70, 0)}
 
 PLAN = []
 for lane in range(LANES):
     prefix = rf"gate\.g_lane\[{lane}\]\.lane\."
-    PLAN.append((prefix + r"(back|stage_queue)\.", strip(22, lane)))
-    PLAN.append((prefix + r"schedule\.", strip(46, lane)))
-    PLAN.append((prefix, strip(70, lane)))
+    PLAN.append((prefix + r"(back|stage_queue)\.", SIDE[lane](BACK[lane][0], BACK[lane][1], 5)))
+    PLAN.append((prefix, SIDE[lane](FRONT[lane][0], FRONT[lane][1], 7)))
 
-# The bridge, trace capture and the packer share the bottom row, the packer
-# nearest the RGMII pins on the right
+# The register block takes the middle of row 46, and the bridge, trace
+# capture and the packer the middle of the two lower rows, the packer
+# towards the RGMII pins on the right
 PLAN += [
-    (r"gate\.trace\.", span(82, 4, 53)),
-    (r"gate\.bridge\.", span(82, 55, 89)),
-    (r"gate\.(packer|ring)\.", span(82, 91, 120)),
+    (r"gate\.regs\.", span(46, 58, 69)),
+    (r"gate\.bridge\.", span(70, 35, 64)),
+    (r"gate\.(packer|ring)\.", span(70, 69, 89)),
+    (r"gate\.trace\.", span(82, 35, 89)),
 ]
 
 
@@ -54,8 +63,7 @@ cells = {pair.first: pair.second for pair in each(ctx.cells)}
 blocks = sorted(name for name, cell in cells.items() if cell.type == "DP16KD")
 
 # Fix each block RAM on the next free site of the first group that matches
-# it. A block RAM that no group takes goes to the free sites of the middle
-# row, which the schedule stores leave.
+# it. A block RAM that no group takes goes to a free site of row 46.
 assigned = {}
 for name in blocks:
     group = next((index for index, (pattern, _) in enumerate(PLAN) if re.match(pattern, name)), None)
@@ -63,7 +71,7 @@ for name in blocks:
     free = [site for site in sites if site not in assigned.values()]
     if not free:
         free = [(x, 46) for x in COLUMNS if (x, 46) not in assigned.values()]
-        print(f"ebr_plan: {name} beyond its group, to the middle row")
+        print(f"ebr_plan: {name} beyond its group, to row 46")
     if not free:
         raise RuntimeError(f"ebr_plan: no free block RAM site for {name}")
     assigned[name] = free[0]

@@ -95,7 +95,12 @@ module pg_rx (
     .rd_data (stored)
   );
 
-  assign folded = (write_clearing ? '0 : stored) + 32'(pending[write_slot]);
+  // Select the written slot's pending count a cycle early, from the slot
+  // being read, which is the slot written next. The count selected from the
+  // write slot sat in front of the adder on the receive clock's longest path.
+  logic [2:0] pending_written;
+
+  assign folded = (write_clearing ? '0 : stored) + 32'(pending_written);
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
@@ -104,7 +109,9 @@ module pg_rx (
       clearing       <= 1'b1;
       write_clearing <= 1'b1;
       pending        <= '0;
+      pending_written <= '0;
     end else begin
+      pending_written <= pending[fold_slot] + 3'(count_step[fold_slot]);
       fold_slot      <= (fold_slot == 3'd6) ? '0 : fold_slot + 1'b1;
       write_slot     <= fold_slot;
       write_clearing <= clearing;

@@ -87,6 +87,13 @@ module tb_rx;
     datagram_last_seen <= rx_rst_n ? dut.filter.first_word[10:0] + 11'd13 : '0;
   end
 
+  // check the counter fold's early pending select against the write slot's count
+  always @(posedge rx_clk) begin
+    if (rx_rst_n && dut.pending_written !== dut.pending[dut.write_slot])
+      error("pending_written", $sformatf("selected %0d, slot %0d holds %0d", dut.pending_written, dut.write_slot,
+                                         dut.pending[dut.write_slot]));
+  end
+
   task automatic finish();
     foreach (failed_check[i]) $display("tb_rx: check %s failed %0d times", failed_check[i], failed_count[i]);
     if (errors == 0) $display("tb_rx: PASS");
