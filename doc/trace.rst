@@ -231,8 +231,10 @@ each given as head (bits 17 and 16), channel (bits 15 to 11) and bin (bits
 order is the order of the pixel index, so a verdict or token passes when
 ``{head, channel, bin}`` lies in the range, and an SRAM access passes when
 its pixel index lies between the indices of the two bounds. The unit
-converts a bound into its index when the bound is written, and the index
-applies to events at the ports from the same cycle as the bound. A range
+converts a bound into its index when the bound is written. A bound written
+at edge W applies to verdicts and tokens from the cycle after W, and its
+index applies to SRAM events one cycle later, from the second cycle after
+W. A range
 with FIRST above LAST passes no event with a pixel.
 
 An event is considered only if the capture is armed or triggered in the
