@@ -13,12 +13,10 @@ IP and UDP wrappers in "Protocol Wrappers for Layered Network Packet
 Processing in Reconfigurable Hardware", Sections 3.1, 3.3 and 3.4. The
 command and response payloads are on the data formats page.
 
-The testbench runs the whole command path. The FPGA image is built with
-``PG_IMAGE_COMMANDS_OFF`` for now, which holds the receive inputs of
-``pg_gate`` idle and clears its ``COMMAND_BUS`` parameter, so the decoder
-never reaches the register block, because the image with the command path
-does not yet route. You build the image with the command path with
-``make synth SYNTH_DEFINES=``.
+The testbench and the FPGA image run the whole command path. An image
+built with ``make synth SYNTH_DEFINES=-DPG_IMAGE_COMMANDS_OFF`` holds the
+receive inputs of ``pg_gate`` idle and clears its ``COMMAND_BUS``
+parameter, so the decoder never reaches the register block.
 
 Units
 -----

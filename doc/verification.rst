@@ -3059,7 +3059,8 @@ the receive path idle, and every register keeps its reset value for good.
 ``reset_values`` runs at reset values and ``cmd_clean`` by command, and
 ``make netlist-smoke`` stops before its build when ``SYNTH_DEFINES`` holds
 ``PG_IMAGE_COMMANDS_OFF``, because ``cmd_clean`` cannot run on such an
-image. You therefore run it as ``make netlist-smoke SYNTH_DEFINES=``.
+image. The default image holds the command path, so ``make netlist-smoke``
+runs on the netlist of the release routes.
 
 .. list-table:: Registers that ``clean`` writes
    :header-rows: 1

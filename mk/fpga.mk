@@ -4,9 +4,10 @@ SEED ?= 1
 OOC_UNITS := lane bridge head sram packer
 UNIT ?= $(OOC_UNITS)
 RELEASE_SEEDS ?= 1 2 3 4
-# The release image leaves the command path out until the whole image routes
-# with it (README, open items)
-SYNTH_DEFINES ?= -DPG_IMAGE_COMMANDS_OFF
+# The release image holds every unit. SYNTH_DEFINES=-DPG_IMAGE_COMMANDS_OFF
+# or -DPG_IMAGE_TRACE_OFF builds an image without the command path or
+# without trace capture.
+SYNTH_DEFINES ?=
 DESIGN_SOURCES ?= $(shell scripts/sources.sh design)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 FLOW_TOOLS = $(shell yosys -V; nextpnr-ecp5 --version 2>&1 | head -n 1; ecppack --help 2>&1 | sed -n 2p)
