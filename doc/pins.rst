@@ -93,36 +93,55 @@ Floorplan
 Every block RAM is fixed on its site by ``scripts/ebr_plan.py``, which
 ``make pnr`` and the CI route pass to nextpnr as a pre-pack script. The
 logic is placed freely and gathers around the block RAMs that it reads and
-writes, so the block RAM sites set where each unit lies. Without the plan
-the placer spread each lane's block RAMs over the device and filled the
-middle row with the lanes' queues and the trace buffer, and router2 did not
-converge on the image with the command path.
+writes, so the block RAM sites set where each unit lies. The device has
+four block RAM rows (y = 22, 46, 70 and 82) of 52 sites each.
 
 .. list-table::
    :header-rows: 1
 
    * - Block RAMs
      - Sites (row y, columns x)
-   * - lane ``L``, back stage (line buffer, stage queue)
-     - y = 22, strip ``L``
-   * - lane ``L``, schedule store
-     - y = 46, strip ``L``
-   * - lane ``L``, input queue and any other lane memory
-     - y = 70, strip ``L``
-   * - trace capture
-     - y = 82, x = 4 to 53
-   * - bridge and distributor
-     - y = 82, x = 55 to 89
-   * - point packer and command ring
+   * - lanes 0 and 1, back stage (line buffer, stage queue)
+     - y = 22, x = 4 to 24
+   * - lanes 2 and 3, back stage
+     - y = 46, x = 4 to 24
+   * - lanes 5 and 4, back stage
+     - y = 46, x = 100 to 120
+   * - lanes 7 and 6, back stage
+     - y = 22, x = 100 to 120
+   * - lanes 0 and 1, front stage (schedule store, input queue)
+     - y = 70, x = 4 to 33
+   * - lanes 2 and 3, front stage
+     - y = 82, x = 4 to 33
+   * - lanes 5 and 4, front stage
      - y = 82, x = 91 to 120
+   * - lanes 7 and 6, front stage
+     - y = 70, x = 91 to 120
+   * - register block
+     - y = 46, x = 58 to 69
+   * - bridge and distributor
+     - y = 70, x = 35 to 64
+   * - point packer and command ring
+     - y = 70, x = 69 to 89
+   * - trace capture
+     - y = 82, x = 35 to 89
 
-Each row has 52 block RAM columns, and strip ``L`` is the ``L``-th eighth of
-them (six or seven columns), counted from the left. The lanes of heads 0 and
-1 are thus on the left, beside their heads' pins, and the two lanes of a head
-are neighbors, which keeps the halo link short. The back stage's memories
-are in the top row, nearest the SRAM pins. A block RAM that matches no group,
-or that its group has no room for, goes to a free site of the middle row, and
-the script prints it.
+The lanes' back stages sit at the left and right edges of the two upper
+rows, and the middle of the device holds no back stage. The SRAM wrapper's
+core side takes the eight history ports there, below the SRAM pins, and
+each lane's history buses reach it from the side. The lanes of heads 0 and
+1 are on the left, beside their heads' pins, and the two lanes of a head are
+neighbors, which keeps the halo link short. A block RAM that matches no
+group, or that its group has no room for, goes to a free site of row 46,
+and the script prints it.
+
+Three other layouts were routed on the image with the command path and
+trace capture before this one (``runs/floorplan_846ecbb.md``). Without a
+plan the placer spread each lane's block RAMs over the device and filled row
+46 with the lanes' queues and the trace buffer. With one vertical strip per
+lane, or with every back stage in one row, the back stages of the middle
+lanes met the SRAM wrapper's core side in the middle of the device, and
+router2 diverged there.
 
 The placement regions of ``scripts/floorplan.py`` (the SRAM-domain cells in
 x = 56 to 91, y = 2 to 9, and the UDP and MAC transmit logic in x = 88 to

@@ -2,8 +2,8 @@
 
 import re
 
-# Block RAM sites of the LFE5U-85F: four rows, the same 52 columns in each
-ROWS = (22, 46, 70, 82)
+# Block RAM sites of the LFE5U-85F: rows 22, 46, 70 and 82, the same 52
+# columns in each
 COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55,
            58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107,
            109, 111, 114, 116, 118, 120)
