@@ -26,7 +26,7 @@ coverage: PASS, 99.3% of the design lines covered
 `pm_dr27_reset_window` also fails on 9213257, so it broke before this
 session's changes; it is in `tb/known_failures.txt` with what is known of
 it. Because `make coverage` reads no known-failure list, the target exits
-with a failure while the coverage bar holds. The RTL has changed since
-8825e42 (the receive filter's last-byte flag, the rx counter fold's select,
-the SRAM enable copies were already in), and the list was not run again on
-the later commits.
+with a failure while the coverage bar holds. Since 8825e42 the receive
+filter's last-byte flag and the rx counter fold's pending select are formed
+a cycle early (d801cfb, 846ecbb), and the list was not run again on those
+commits.
