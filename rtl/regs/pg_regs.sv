@@ -127,6 +127,12 @@ module pg_regs
   // trace registers and read window
   assign trace_access = reg_addr[15:8] == 8'h07 || reg_addr[15:14] == 2'b01;
 
+  // Read the parameter reset values through a signal, since Icarus takes no
+  // member select of a parameter
+  head_params_t params_reset;
+
+  assign params_reset = HEAD_PARAMS_RESET;
+
   // select the read word
   always_comb begin
     logic [1:0] head;
@@ -153,11 +159,11 @@ module pg_regs
       16'h0016: read_word = 32'h1F90_1F91;
       16'h0017: read_word = 32'h0000_1F92;
       16'h0019: read_word = {15'd0, mdio_busy, mdio_read_data};
-      16'b0000_0001_00??_0000: read_word = 32'(HEAD_PARAMS_RESET.w_before);
-      16'b0000_0001_00??_0001: read_word = 32'(HEAD_PARAMS_RESET.w_after);
-      16'b0000_0001_00??_0010: read_word = 32'(HEAD_PARAMS_RESET.code_tol);
-      16'b0000_0001_00??_0011: read_word = 32'(HEAD_PARAMS_RESET.range_tol);
-      16'b0000_0001_00??_0100: read_word = 32'(HEAD_PARAMS_RESET.threshold);
+      16'b0000_0001_00??_0000: read_word = 32'(params_reset.w_before);
+      16'b0000_0001_00??_0001: read_word = 32'(params_reset.w_after);
+      16'b0000_0001_00??_0010: read_word = 32'(params_reset.code_tol);
+      16'b0000_0001_00??_0011: read_word = 32'(params_reset.range_tol);
+      16'b0000_0001_00??_0100: read_word = 32'(params_reset.threshold);
       16'b0000_0001_00??_1001: read_word = 32'({commit_lost[head], commit_armed[head]});
       16'b0000_0001_00??_1010: read_word = applied_rotation[head];
       16'b0000_0100_000?_????: begin
