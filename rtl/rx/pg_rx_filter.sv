@@ -78,6 +78,9 @@ module pg_rx_filter (
   logic [1:0]  slot;
   logic [8:0]  payload_address;
   logic [31:0] payload_word;
+  logic        header_write;
+  logic [10:0] header_address;
+  logic [31:0] header_data;
 
   logic        is_ipv4;
   logic        is_arp;
@@ -105,10 +108,13 @@ module pg_rx_filter (
   assign in_udp     = position >= 11'd26 && !past_end;
   assign in_payload = position >= 11'd42 && !past_end;
 
-  // Compare the next byte position with the next datagram end a cycle
-  // early, so the last-byte flag leaves a flop. The ring write mux behind it
-  // set the receive clock's longest path in the routed image.
+  // Compare the next byte position with the datagram end a cycle early, so
+  // the last-byte flag leaves a flop. The ring write mux behind it set the
+  // receive clock's longest path in the routed image. The datagram end
+  // register lags the length field by a cycle, which never matters, because
+  // the field is latched at byte 17 and no datagram ends before byte 32.
   logic [10:0] position_next;
+  logic [10:0] datagram_last;
 
   always_comb begin
     position_next = position;
@@ -118,7 +124,7 @@ module pg_rx_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) last_byte <= 1'b0;
-    else        last_byte <= position_next == first_word[10:0] + 11'd13 && position_next[10:5] != '0;
+    else        last_byte <= position_next == datagram_last && position_next[10:5] != '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,9 +157,22 @@ module pg_rx_filter (
       ring_wr_en       <= 1'b0;
       ring_wr_addr     <= '0;
       ring_wr_data     <= '0;
+      header_write     <= 1'b0;
+      header_address   <= '0;
+      header_data      <= '0;
     end else begin
-      ring_wr_en <= 1'b0;
-      slot_ok    <= slot_ok & ring_write_free;
+      ring_wr_en   <= 1'b0;
+      header_write <= 1'b0;
+      slot_ok      <= slot_ok & ring_write_free;
+
+      // Write a header word a cycle after its byte, from registers, to keep
+      // the field mux off the ring write's path. No payload word is written
+      // before byte 42, so the two never meet.
+      if (header_write && slot_ok) begin
+        ring_wr_en   <= 1'b1;
+        ring_wr_addr <= header_address;
+        ring_wr_data <= header_data;
+      end
 
       position <= position_next;
       if (!frame_end && byte_valid) begin
@@ -201,38 +220,38 @@ module pg_rx_filter (
         if (last_byte) past_end <= 1'b1;
         if (past_end && bytes_after != 3'd4) bytes_after <= bytes_after + 1'b1;
 
-        // write the slot header
+        // form the slot header words, written in the next cycle
         if (slot_ok && header_zone) begin
           unique case (offset)
             6'd12: begin
-              ring_wr_en   <= 1'b1;
-              ring_wr_addr <= {slot, 9'd1};
-              ring_wr_data <= {16'b0, source_mac[47:32]};
+              header_write   <= 1'b1;
+              header_address <= {slot, 9'd1};
+              header_data    <= {16'b0, source_mac[47:32]};
             end
             6'd13: begin
-              ring_wr_en   <= 1'b1;
-              ring_wr_addr <= {slot, 9'd2};
-              ring_wr_data <= source_mac[31:0];
+              header_write   <= 1'b1;
+              header_address <= {slot, 9'd2};
+              header_data    <= source_mac[31:0];
             end
             6'd14, 6'd15, 6'd16: begin
-              ring_wr_en   <= 1'b1;
-              ring_wr_addr <= {slot, 9'(offset - 6'd9)};
-              ring_wr_data <= '0;
+              header_write   <= 1'b1;
+              header_address <= {slot, 9'(offset - 6'd9)};
+              header_data    <= '0;
             end
             6'd32: begin
-              ring_wr_en   <= 1'b1;
-              ring_wr_addr <= {slot, 9'd3};
-              ring_wr_data <= is_arp ? sender_ip : source_ip;
+              header_write   <= 1'b1;
+              header_address <= {slot, 9'd3};
+              header_data    <= is_arp ? sender_ip : source_ip;
             end
             6'd36: begin
-              ring_wr_en   <= 1'b1;
-              ring_wr_addr <= {slot, 9'd4};
-              ring_wr_data <= is_arp ? 32'b0 : {16'b0, source_port};
+              header_write   <= 1'b1;
+              header_address <= {slot, 9'd4};
+              header_data    <= is_arp ? 32'b0 : {16'b0, source_port};
             end
             6'd40: begin
-              ring_wr_en   <= 1'b1;
-              ring_wr_addr <= {slot, 9'd0};
-              ring_wr_data <= is_arp ? 32'h8000_0000 : {21'b0, 11'(udp_length - 16'd8)};
+              header_write   <= 1'b1;
+              header_address <= {slot, 9'd0};
+              header_data    <= is_arp ? 32'h8000_0000 : {21'b0, 11'(udp_length - 16'd8)};
             end
             default: ;
           endcase
@@ -270,6 +289,7 @@ module pg_rx_filter (
       udp_sum        <= '0;
       udp_fold       <= '0;
       udp_folded     <= '0;
+      datagram_last  <= '0;
     end else begin
       header_sum    <= {header_high, 8'b0} + 20'(header_low);
       header_fold   <= 17'(header_sum[15:0]) + 17'(header_sum[19:16]);
@@ -277,6 +297,7 @@ module pg_rx_filter (
       udp_sum       <= {1'b0, udp_high, 8'b0} + 28'(udp_low) + 28'(udp_length) + 28'd17;
       udp_fold      <= 17'(udp_sum[15:0]) + 17'(udp_sum[27:16]);
       udp_folded    <= udp_fold[15:0] + 16'(udp_fold[16]);
+      datagram_last <= first_word[10:0] + 11'd13;
     end
   end
 
