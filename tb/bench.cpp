@@ -266,7 +266,7 @@ extern "C" void tb_core_edge(svBit reg_ready, svBit reg_rvalid, const svBitVecVa
 }
 
 extern "C" void tb_lane_sample(int lane, long long visit, long long progress, long long halo0, long long halo1,
-                               int back, int port, int holds) {
+                               int back, int port, int holds, int write_taken) {
   tb::LaneProbe &probe = bench().lane_probe[lane & 7];
   uint64_t v = uint64_t(visit), p = uint64_t(progress);
   bool upper = lane & 1;
@@ -298,6 +298,7 @@ extern "C" void tb_lane_sample(int lane, long long visit, long long progress, lo
   probe.request_held = (port >> 15) & 1;
   probe.port_down = (port >> 16) & 1;
   probe.shadow_holds = unsigned(holds);
+  if (((write_taken >> 18) & 1) && bench().gate) bench().gate->write_taken(lane & 7, uint32_t(write_taken & 0x3ffff));
 }
 
 extern "C" void tb_history_sample(int valid, int ready, int port, int waiting, int reads, int rdata_valid,

@@ -210,6 +210,10 @@ class GateCheck {
   bool compare_overruns = true;
   // a pixel write that the lane discarded because its port was not ready
   void discard_write(int lane, uint32_t pixel) { discarded[lane].insert(pixel); }
+  // a write that the wrapper took, until its pixel reaches the SRAM
+  void write_taken(int lane, uint32_t pixel);
+  // writes taken that never reached the SRAM before an SRAM reset closed the port
+  void discard_taken(int lane);
   uint64_t writes_discarded = 0;
   void tolerate(Femto from_stamp_time, Femto to_stamp_time);
   void restart(unsigned bins);
@@ -242,6 +246,7 @@ class GateCheck {
   std::array<std::array<uint64_t, pg::LANE_COUNTERS>, 8> counter_base{};
   std::array<std::deque<pg::HistoryWrite>, 8> sram_pixels;
   std::array<std::multiset<uint32_t>, 8> discarded;
+  std::array<std::deque<uint32_t>, 8> taken_writes;
   uint32_t open_pixel = ~0u;
   int open_words = 0;
   pg::Pixel open_data{};

@@ -1,5 +1,7 @@
 // Lanes against the bit-exact model
 
+#include <algorithm>
+
 #include "checks.h"
 
 namespace tb {
@@ -37,8 +39,27 @@ void GateCheck::sram_write(uint32_t address, uint64_t data, Femto time) {
   int channel = int(pixel / pg::pixel_stride) % pg::channel_count;
   int lane = pg::lane_of(head, channel);
   sram_pixels[lane].push_back(pg::HistoryWrite{pixel, open_data});
+
+  // retire the lane's taken write of this pixel
+  auto &taken = taken_writes[lane];
+  auto landed = std::find(taken.begin(), taken.end(), pixel);
+  if (landed != taken.end()) taken.erase(taken.begin(), landed + 1);
   (void)time;
   drain();
+}
+
+void GateCheck::write_taken(int lane, uint32_t pixel) {
+  auto &taken = taken_writes[size_t(lane)];
+  taken.push_back(pixel);
+
+  // Drop the oldest write past 64, because a test that closes the ports
+  // without following them never retires the writes that a reset lost.
+  if (taken.size() > 64) taken.pop_front();
+}
+
+void GateCheck::discard_taken(int lane) {
+  for (uint32_t pixel : taken_writes[size_t(lane)]) discard_write(lane, pixel);
+  taken_writes[size_t(lane)].clear();
 }
 
 void GateCheck::token(const pg::LaneToken &token, bool refused) {
@@ -172,6 +193,7 @@ void GateCheck::restart(unsigned bins_) {
   model->keep_history_writes(true);
   for (auto &lane : expected) lane.clear();
   for (auto &lane : sram_pixels) lane.clear();
+  for (auto &lane : taken_writes) lane.clear();
   waiting = {};
 }
 

@@ -446,10 +446,20 @@ module tb_top #(
     input longint halo1,
     input int     back,
     input int     port,
-    input int     holds
+    input int     holds,
+    input int     write_taken
   );
 
   for (genvar l = 0; l < 8; l++) begin : sample_lane
+    logic        write_sent = 1'b0;
+    logic [17:0] sent_pixel = '0;
+
+    // keep the write that the wrapper took at this edge
+    always @(posedge `TB_CORE_CLK) begin
+      write_sent <= `TB_LANE_HISTORY(l).send && `TB_LANE_HISTORY(l).write_pending;
+      sent_pixel <= `TB_LANE_HISTORY(l).pending_pixel;
+    end
+
     always @(negedge `TB_CORE_CLK) begin
       tb_lane_sample(
         l,
@@ -468,7 +478,8 @@ module tb_top #(
         int'({port_down[l], lane_request_valid[l] && stall_mask[l], `TB_LANE_HISTORY(l).write_pending,
               `TB_LANE_HISTORY(l).issue_pointer != `TB_LANE_HISTORY(l).arrive_pointer,
               `TB_LANE(l).tok.rejoin, 2'(`TB_LANE(l).tok.kind), `TB_LANE(l).tok_valid, `TB_LANE(l).tok_free}),
-        int'(shadow_holds[l])
+        int'(shadow_holds[l]),
+        int'({write_sent, sent_pixel})
       );
     end
   end

@@ -1567,6 +1567,7 @@ Task pm_sram_reset(Bench &b) {
                              probe.state == LaneProbe::SCORE || probe.state == LaneProbe::FINISH);
         if (probe.write_pending)
           b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
+        b.gate->discard_taken(lane);
       }
       if (probe.event(pg::LANE_DROPPED_NOT_READY)) {
         b.gate->model->drop_shot(lane, head, int(probe.visit_channel), int(probe.visit_bin), probe.visit_rotation);
@@ -1845,6 +1846,7 @@ Task lane_recovery(Bench &b, double stall_us) {
         lane.fallen = true;
         if (probe.write_pending && b.gate)
           b.gate->discard_write(index, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
+        if (b.gate) b.gate->discard_taken(index);
       }
       if (probe.event(pg::LANE_DROPPED_NOT_READY)) {
         if (b.gate)
@@ -2156,6 +2158,7 @@ struct ResetFollow {
         in_flight[lane] = probe.read_in_flight;
         if (probe.write_pending)
           b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.progress_channel, probe.progress_bin));
+        b.gate->discard_taken(lane);
       }
       if (probe.event(pg::LANE_DROPPED_NOT_READY)) {
         b.gate->model->drop_shot(lane, head, int(probe.visit_channel), int(probe.visit_bin), probe.visit_rotation);
