@@ -397,14 +397,14 @@ The tests that follow the lanes through an SRAM reset (``pm_sram_reset``,
 take out of the model's history writes each write that never reaches the
 SRAM while the ports are ready. These are the write waiting in a lane when
 its port falls, the write of every visit that completes while the port is
-down, and every write that the wrapper took from a lane whose four words
-had not been seen at the SRAM when the port fell. The testbench keeps the
-last kind per lane, from the core edge that takes the write at the lane's
-port until its pixel is written. The SRAM wrapper page allows such a loss,
-because a request taken before the reset request cycle is still in flight
-and is lost with every other queued request. Since the two-level request
-merge, a write taken four core cycles before the request cycle is lost
-in this way in ``pm_dr27_reset_window``. The model is told nothing else,
+down, and every write taken by the wrapper whose four words had not been
+seen at the SRAM when the port fell. The testbench keeps the last kind per
+lane, from the core edge that takes the write at the lane's port until its
+pixel is written. The SRAM wrapper page allows such a loss, because a
+request taken before the reset request cycle can still be in flight at the
+reset and is then lost with every other queued request. Since the
+two-level request merge, ``pm_dr27_reset_window`` has such a write, taken
+four core cycles before the request cycle. The model is told nothing else,
 so a write that the wrapper loses while the ports are open still fails
 the comparison.
 
