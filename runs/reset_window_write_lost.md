@@ -7,6 +7,7 @@ make tb-test TEST=pm_dr27_reset_window TB_JOBS=2
 make -j2 tb-ci TB_JOBS=2
 make tb-test TEST=pm_sram_reset TB_JOBS=2
 make tb-test TEST=clear_recovery TB_JOBS=2
+make tb-test TEST=pm_dr26_double_reset TB_JOBS=2
 ```
 
 `pm_dr27_reset_window` failed on the design of 9213257 and on the branch
@@ -37,8 +38,9 @@ The design is right and the test was wrong. A copy of the branch with the
 lane 2 history port printed showed that lane 2 handed its write of pixel
 84600 (head 1, channel 15, bin 0, rotation 2) to the wrapper at the core
 edge that ends cycle C - 4, where C is the SRAM reset request cycle. The
-ports fell in cycle C, and none of the write's words was seen at the SRAM
-while the ports were ready. The SRAM wrapper page allows this, because a
+ports fell in cycle C. The write never reached the SRAM pins. The SRAM
+model saw the visit's read of the pixel (words 529e0 to 529e3) at
+11.033567 ms and next the clear's writes of those words at 13.575 ms. The SRAM wrapper page allows this, because a
 request accepted in cycle C - 1 or earlier is in flight at the reset and is
 lost with every other queued request, and the clear then rewrites every
 word. The test took out of the model only the write still waiting in a
@@ -61,11 +63,12 @@ write is taken out while the ports are open.
 | `pm_dr27_reset_window` | fail at 18.919 ms, history write 1087 | pass, 1,922 points and 1,599 pixel writes matched, 3,007 visits dropped, 1,024 reads after the clear returned zero, 24 command times with a clean window |
 | `make tb-ci` | not run here | 47 of 47 (7 min 1 s, two at a time) |
 | `pm_sram_reset` | not run here | pass, 1,920 points and 2,111 pixel writes matched, 1 write discarded, 1,024 reads after the clear returned zero |
+| `pm_dr26_double_reset` | not run here | pass, every branch came back once, 1,920 points and 1,599 pixel writes matched, 1 write discarded |
 | `clear_recovery` | not run here | pass, 18,524 points, queue peak 7 tokens, no refusal or overrun after the outage |
 
 Without the new discard the test fails as before, which is the run of the
 branch above. `pm_dr27_reset_window` is taken off `tb/known_failures.txt`. No design file
 changed, so `make sram-test` and `make unit-lane` were not run again. Not
-run: `pm_dr26_double_reset`, `dr1_reset_sram`, the other tests outside CI,
-and any seed other than 1. The exact place where the write was lost (the
-request queue, the staging register or the controller) was not traced.
+run: `dr1_reset_sram`, the other tests outside CI, and any seed other than
+1. Where inside the wrapper the write was lost (pair register, stage,
+request queue or staging register) was not traced.
