@@ -40,16 +40,17 @@ lane 2 history port printed showed that lane 2 handed its write of pixel
 edge that ends cycle C - 4, where C is the SRAM reset request cycle. The
 ports fell in cycle C. The write never reached the SRAM pins. The SRAM
 model saw the visit's read of the pixel (words 529e0 to 529e3) at
-11.033567 ms and next the clear's writes of those words at 13.575 ms. The SRAM wrapper page allows this, because a
-request accepted in cycle C - 1 or earlier is in flight at the reset and is
-lost with every other queued request, and the clear then rewrites every
-word. The test took out of the model only the write still waiting in a
-lane at the fall and the writes of visits completed while the port was
-down. The model then kept expecting pixel 84600, and the first write of
-the scene played after the clear (pixel 57600, zero data) was compared
-with it. The pair register adds a core cycle to every request, which fits
-a write that used to reach the SRAM before the fall and now does not, but
-the timing of the passing run at 3f53bd8 was not traced.
+11.033567 ms and next the clear's writes of those words at 13.575 ms. The
+SRAM wrapper page allows this, because a request accepted in cycle C - 1
+or earlier is in flight at the reset and is lost with every other queued
+request, and the clear then rewrites every word. The test took out of the
+model only the write still waiting in a lane at the fall and the writes of
+visits completed while the port was down. The model then kept expecting
+pixel 84600, and the first write of the scene played after the clear
+(pixel 57600, zero data) was compared with it. The pair register adds a
+core cycle to every request, which fits a write that used to reach the
+SRAM before the fall and now does not, but the timing of the passing run
+at 3f53bd8 was not traced.
 
 The testbench now registers every write that the wrapper takes at a lane
 port, with its pixel, and retires it when its four words reach the SRAM
@@ -67,8 +68,8 @@ write is taken out while the ports are open.
 | `clear_recovery` | not run here | pass, 18,524 points, queue peak 7 tokens, no refusal or overrun after the outage |
 
 Without the new discard the test fails as before, which is the run of the
-branch above. `pm_dr27_reset_window` is taken off `tb/known_failures.txt`. No design file
-changed, so `make sram-test` and `make unit-lane` were not run again. Not
-run: `dr1_reset_sram`, the other tests outside CI, and any seed other than
-1. Where inside the wrapper the write was lost (pair register, stage,
-request queue or staging register) was not traced.
+branch above. `pm_dr27_reset_window` is taken off `tb/known_failures.txt`.
+No design file changed, so `make sram-test` and `make unit-lane` were not
+run again. Not run: `dr1_reset_sram`, the other tests outside CI, and any
+seed other than 1. Where inside the wrapper the write was lost (pair
+register, stage, request queue or staging register) was not traced.
