@@ -94,6 +94,7 @@ module pg_gate
   logic [HEADS-1:0][1:0]             head_counter_answer;
   logic [HEADS-1:0][1:0]             head_counter_answer_core;
   logic [HEADS-1:0][31:0]            head_counter_value;
+  logic [HEADS-1:0][2:0]             head_counter_served;
   logic [HEADS-1:0][31:0]            loss_count;
   logic [HEADS-1:0]                  head_lost;
   logic [HEADS-1:0][1:0]             loss_state;
@@ -193,6 +194,7 @@ module pg_gate
       .counter_select    (counter_select),
       .counter_answer    (head_counter_answer[h]),
       .counter_value     (head_counter_value[h]),
+      .counter_served    (head_counter_served[h]),
       .error_steps       (head_error_steps[h])
     );
 
@@ -426,6 +428,7 @@ module pg_gate
   logic [1:0]          rx_counter_answer;
   logic [1:0]          rx_counter_answer_core;
   logic [31:0]         rx_counter_value;
+  logic [2:0]          rx_counter_served;
   logic [15:0]         command_port;
 
   pg_rx rx (
@@ -446,7 +449,8 @@ module pg_gate
     .counter_request (rx_counter_request),
     .counter_select  (counter_select),
     .counter_answer  (rx_counter_answer),
-    .counter_value   (rx_counter_value)
+    .counter_value   (rx_counter_value),
+    .counter_served  (rx_counter_served)
   );
 
   // Command ring from rx to core
@@ -650,6 +654,7 @@ module pg_gate
     .counter_select         (counter_select),
     .head_counter_answer    (head_counter_answer_core),
     .head_counter_value     (head_counter_value),
+    .head_counter_served    (head_counter_served),
     .loss_count             (loss_count),
     .lane_counter_address   (lane_counter_address),
     .lane_counter_data      (lane_counter_data),
@@ -658,6 +663,7 @@ module pg_gate
     .rx_counter_request     (rx_counter_request),
     .rx_counter_answer      (rx_counter_answer_core),
     .rx_counter_value       (rx_counter_value),
+    .rx_counter_served      (rx_counter_served),
     .decoder_counters       (decoder_counters),
     .mdio_start             (mdio_start),
     .mdio_read              (mdio_read),

@@ -22,6 +22,7 @@ module pg_head_rx
   input  logic [2:0]       counter_select,
   output logic [1:0]       counter_answer,
   output logic [31:0]      counter_value,
+  output logic [2:0]       counter_served,
   output logic [4:0][1:0]  error_steps
 );
 
@@ -523,7 +524,9 @@ module pg_head_rx
 
   // Answer a counter request from the core with the count folded next, and
   // hold it until the next request. The core changes the select a cycle
-  // before the request tag.
+  // before the request tag. The served slot goes back with the answer and
+  // is set before its tag, so the core can tell an answer to a request
+  // from before its own reset.
   logic [1:0] request_sync;
   logic [2:0] select_sync;
   logic       request_busy;
@@ -552,5 +555,7 @@ module pg_head_rx
       request_slot <= (select_sync > 3'd5) ? 3'd5 : select_sync;
     end
   end
+
+  assign counter_served = request_slot;
 
 endmodule

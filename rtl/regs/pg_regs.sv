@@ -48,6 +48,7 @@ module pg_regs
   output logic [2:0]                         counter_select,
   input  logic [HEADS-1:0][1:0]             head_counter_answer,
   input  logic [HEADS-1:0][31:0]            head_counter_value,
+  input  logic [HEADS-1:0][2:0]             head_counter_served,
   input  logic [HEADS-1:0][31:0]             loss_count,
   output logic [3:0]                         lane_counter_address,
   input  logic [LANES-1:0][31:0]             lane_counter_data,
@@ -56,6 +57,7 @@ module pg_regs
   output logic [1:0]                         rx_counter_request,
   input  logic [1:0]                         rx_counter_answer,
   input  logic [31:0]                        rx_counter_value,
+  input  logic [2:0]                         rx_counter_served,
   input  logic [2:0][31:0]                   decoder_counters,
 
   // MDIO master
@@ -316,11 +318,13 @@ module pg_regs
   logic [SOURCES-1:0][1:0]  ask_request;
   logic [SOURCES-1:0][1:0]  ask_answer;
   logic [SOURCES-1:0][31:0] ask_value;
+  logic [SOURCES-1:0][2:0]  ask_served;
 
   assign head_counter_request = ask_request[HEADS-1:0];
   assign rx_counter_request   = ask_request[HEADS];
   assign ask_answer           = {rx_counter_answer, head_counter_answer};
   assign ask_value            = {rx_counter_value, head_counter_value};
+  assign ask_served           = {rx_counter_served, head_counter_served};
 
   function automatic logic [1:0] next_tag(input logic [1:0] tag);
     return {tag[0], ~tag[1]};
@@ -333,8 +337,12 @@ module pg_regs
   logic [2:0]  lane_held;
   logic [2:0]  source_held;
   logic [4:0]  ask_wait;
+  logic        ask_idle;
   logic        ask_answered;
   logic        ask_given_up;
+  logic        read_held_counter;
+  logic [5:0]  counter_index;
+  logic [31:0] counter_read;
 
   // The answers come through a synchronizer that the core reset clears, so
   // they are taken only from the third cycle after the reset.
@@ -345,8 +353,26 @@ module pg_regs
     else answers_settled <= {answers_settled[0], 1'b1};
   end
 
-  assign ask_answered = answers_settled[1] && ask_answer[source_held] == ask_request[source_held];
+  // An answer counts only with the select asked for. A request from before
+  // a core reset can be answered under the tag that the first request after
+  // it reuses, with another counter's value.
+  assign ask_idle     = answers_settled[1] && ask_answer[source_held] == ask_request[source_held];
+  assign ask_answered = ask_idle && ask_served[source_held] == counter_select;
   assign ask_given_up = ask_wait == 5'(ASK_LIMIT);
+
+  // Keep every counter's last answer for a give-up, which never samples the
+  // value bus because its tag has not crossed.
+  assign counter_index = {source_held, counter_select};
+
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(64), .BLOCK_RAM(1'b1)) answer_memory (
+    .clk     (core_clk),
+    .wr_en   (state == ASK_WAIT && ask_answered),
+    .wr_addr (counter_index),
+    .wr_data (ask_value[source_held]),
+    .rd_en   (ask_given_up),
+    .rd_addr (counter_index),
+    .rd_data (counter_read)
+  );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -356,6 +382,7 @@ module pg_regs
       read_held            <= '0;
       read_held_lane       <= 1'b0;
       read_held_setting    <= 1'b0;
+      read_held_counter    <= 1'b0;
       lane_held            <= '0;
       lane_counter_address <= '0;
       source_held          <= '0;
@@ -390,6 +417,7 @@ module pg_regs
             state             <= ASK_READY;
             read_held_lane    <= 1'b0;
             read_held_setting <= 1'b0;
+            read_held_counter <= 1'b0;
             source_held    <= asked_source;
             ask_wait       <= '0;
             counter_select <= asked_counter;
@@ -398,6 +426,7 @@ module pg_regs
             read_held            <= reg_write ? '0 : read_word;
             read_held_lane       <= !reg_write && read_lane;
             read_held_setting    <= !reg_write && setting_address && setting_written[setting_index];
+            read_held_counter    <= 1'b0;
             lane_held            <= reg_addr[6:4];
             lane_counter_address <= reg_addr[3:0];
           end
@@ -410,18 +439,21 @@ module pg_regs
           // wait for the answer to an earlier request, then ask
           ask_wait <= ask_wait + 1'b1;
           if (ask_given_up) begin
-            state     <= READ;
-            read_held <= ask_value[source_held];
-          end else if (ask_answered) begin
+            state             <= READ;
+            read_held_counter <= 1'b1;
+          end else if (ask_idle) begin
             state                    <= ASK_WAIT;
             ask_request[source_held] <= next_tag(ask_request[source_held]);
           end
         end
         ASK_WAIT: begin
           ask_wait <= ask_wait + 1'b1;
-          if (ask_answered || ask_given_up) begin
+          if (ask_answered) begin
             state     <= READ;
             read_held <= ask_value[source_held];
+          end else if (ask_given_up) begin
+            state             <= READ;
+            read_held_counter <= 1'b1;
           end
         end
         READ: begin
@@ -429,6 +461,7 @@ module pg_regs
           reg_rvalid <= 1'b1;
           if (read_held_lane) reg_rdata <= lane_counter_data[lane_held];
           else if (read_held_setting) reg_rdata <= setting_read;
+          else if (read_held_counter) reg_rdata <= counter_read;
           else reg_rdata <= read_held;
         end
         SEED: begin

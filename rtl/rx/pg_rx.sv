@@ -18,7 +18,8 @@ module pg_rx (
   input  logic [1:0]       counter_request,
   input  logic [2:0]       counter_select,
   output logic [1:0]       counter_answer,
-  output logic [31:0]      counter_value
+  output logic [31:0]      counter_value,
+  output logic [2:0]       counter_served
 );
 
   // Take the address fields through two flops. They are quasi-static and
@@ -125,7 +126,9 @@ module pg_rx (
 
   // Answer a counter request from the core with the count folded next, and
   // hold it until the next request. The core changes the select a cycle
-  // before the request tag.
+  // before the request tag. The served slot goes back with the answer and
+  // is set before its tag, so the core can tell an answer to a request
+  // from before its own reset.
   logic [1:0] request_sync;
   logic [2:0] select_sync;
   logic       request_busy;
@@ -158,5 +161,7 @@ module pg_rx (
       request_slot <= (select_sync > 3'd6) ? 3'd6 : select_sync;
     end
   end
+
+  assign counter_served = request_slot;
 
 endmodule

@@ -51,6 +51,7 @@ module tb_head_rx
   logic [2:0]       counter_select = '0;
   logic [1:0]       counter_answer;
   logic [31:0]      counter_value;
+  logic [2:0]       counter_served;
   logic [4:0][1:0]  error_steps;
 
   pg_head_rx dut (.*);

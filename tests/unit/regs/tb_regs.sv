@@ -42,8 +42,9 @@ module tb_regs
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters;
   logic [HEADS-1:0][1:0]              head_counter_request;
   logic [2:0]                         counter_select;
-  logic [HEADS-1:0][1:0]              head_counter_answer = '0;
+  logic [HEADS-1:0][1:0]              head_counter_answer;
   logic [HEADS-1:0][31:0]             head_counter_value = '0;
+  logic [HEADS-1:0][2:0]              head_counter_served = '0;
   logic [HEADS-1:0][31:0]             loss_count;
   logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters;
   logic [3:0]                         lane_counter_address;
@@ -53,8 +54,9 @@ module tb_regs
   logic [7:0]                         domain_reset_req;
   logic [6:0][31:0]                   rx_counters;
   logic [1:0]                         rx_counter_request;
-  logic [1:0]                         rx_counter_answer = '0;
+  logic [1:0]                         rx_counter_answer;
   logic [31:0]                        rx_counter_value = '0;
+  logic [2:0]                         rx_counter_served = '0;
   logic [2:0][31:0]                   decoder_counters = '0;
   logic                               mdio_start;
   logic                               mdio_read;
@@ -97,26 +99,61 @@ module tb_regs
   int errors;
   int accesses;
 
-  // Head receivers that answer a request after a few cycles, and one that
-  // never does. The select must be steady when a new tag arrives, except
-  // at a core reset, which clears both.
-  bit         head_dead [HEADS];
-  logic [2:0] select_last;
-  int         head_requests;
+  // Head receivers that take a request with its select, as the real ones
+  // do, and answer it after a few cycles unless their clock is stopped. The
+  // select must be steady when a new tag arrives, except at a core reset,
+  // which clears both.
+  bit                    head_dead [HEADS];
+  logic [HEADS-1:0][1:0] head_answer_far = '0;
+  logic [HEADS-1:0]      head_busy = '0;
+  logic [HEADS-1:0][1:0] head_tag = '0;
+  logic [2:0]            select_last;
+  int                    head_requests;
+  logic [1:0]            rx_answer_far = '0;
+  logic                  rx_busy = 1'b0;
+  logic [1:0]            rx_tag = '0;
 
   always @(posedge core_clk) begin
     for (int h = 0; h < HEADS; h++) begin
-      if (head_counter_answer[h] != head_counter_request[h] && !head_dead[h] && $urandom_range(5) == 0) begin
-        head_counter_answer[h] <= head_counter_request[h];
-        head_counter_value[h]  <= counter_select < 3'(HEAD_RX_COUNTERS) ? head_counters[h][counter_select]
-                                                                           : 32'hdead_beef;
+      if (!head_busy[h] && head_counter_request[h] != head_answer_far[h]) begin
+        head_busy[h]           <= 1'b1;
+        head_tag[h]            <= head_counter_request[h];
+        head_counter_served[h] <= counter_select;
+      end else if (head_busy[h] && !head_dead[h] && $urandom_range(5) == 0) begin
+        head_busy[h]       <= 1'b0;
+        head_answer_far[h] <= head_tag[h];
+        head_counter_value[h] <= head_counter_served[h] < 3'(HEAD_RX_COUNTERS)
+                                 ? head_counters[h][head_counter_served[h]] : 32'hdead_beef;
       end
     end
-    if (rx_counter_answer != rx_counter_request && $urandom_range(3) == 0) begin
-      rx_counter_answer <= rx_counter_request;
-      rx_counter_value  <= counter_select < 3'd7 ? rx_counters[counter_select] : 32'hdead_beef;
+    if (!rx_busy && rx_counter_request != rx_answer_far) begin
+      rx_busy           <= 1'b1;
+      rx_tag            <= rx_counter_request;
+      rx_counter_served <= counter_select;
+    end else if (rx_busy && $urandom_range(3) == 0) begin
+      rx_busy          <= 1'b0;
+      rx_answer_far    <= rx_tag;
+      rx_counter_value <= rx_counter_served < 3'd7 ? rx_counters[rx_counter_served] : 32'hdead_beef;
     end
     select_last <= counter_select;
+  end
+
+  // bring the answer tags over through synchronizers that the core reset clears
+  logic [HEADS-1:0][1:0] head_answer_first;
+  logic [1:0]            rx_answer_first;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      head_answer_first   <= '0;
+      head_counter_answer <= '0;
+      rx_answer_first     <= '0;
+      rx_counter_answer   <= '0;
+    end else begin
+      head_answer_first   <= head_answer_far;
+      head_counter_answer <= head_answer_first;
+      rx_answer_first     <= rx_answer_far;
+      rx_counter_answer   <= rx_answer_first;
+    end
   end
 
   logic [HEADS-1:0][1:0] request_last = '0;
@@ -354,10 +391,14 @@ module tb_regs
     end
     if (head_requests != HEADS * 6) fail($sformatf("%0d head counter requests, expected %0d", head_requests, HEADS * 6));
 
-    // a head that does not answer gives what it holds
+    // A head that does not answer gives each counter's own last answer,
+    // never the last answer on its bus or a value put on the bus meanwhile
+    $display("tb_regs: stopped head");
     head_dead[2] = 1'b1;
-    expect_read(16'h0400 + 8 * 2 + 3, head_counter_value[2]);
-    expect_read(16'h0400 + 8 * 2 + 0, head_counter_value[2]);
+    expect_read(16'h0400 + 8 * 2 + 3, head_counters[2][3]);
+    expect_read(16'h0400 + 8 * 2 + 6, head_counters[2][5]);
+    head_counter_value[2] = 32'hbad0_0002;
+    expect_read(16'h0400 + 8 * 2 + 0, head_counters[2][0]);
     head_dead[2] = 1'b0;
     expect_read(16'h0400 + 8 * 2 + 1, head_counters[2][1]);
     expect_read(16'h0400 + 8 * 2 + 4, head_counters[2][4]);
@@ -422,6 +463,29 @@ module tb_regs
     expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
     expect_read(16'h0003, 1);
     expect_read(16'h0001, 1800);
+
+    // A head stops with a request unanswered and restarts after a core
+    // reset, answering that request under the tag that the first request
+    // after the reset reuses. The answer carries the wrong select and must
+    // be dropped for the counter's own last answer.
+    $display("tb_regs: stale answer after a core reset");
+    while (head_counter_request[1] != 2'b00) expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
+    head_dead[1] = 1'b1;
+    expect_read(16'h0400 + 8 * 1 + 0, head_counters[1][0]);
+    if (!head_busy[1] || head_tag[1] != 2'b01) fail("head 1 holds no request for the stale answer");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #40000;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    fork
+      expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
+      begin
+        wait (head_counter_request[1] == 2'b01);
+        head_dead[1] = 1'b0;
+      end
+    join
+    expect_read(16'h0400 + 8 * 1 + 4, head_counters[1][4]);
 
     $display("tb_regs: %0d accesses", accesses);
     if (errors == 0) $display("tb_regs: PASS");

@@ -49,12 +49,13 @@ module tb_rx;
   logic [2:0]       counter_select = '0;
   logic [1:0]       counter_answer;
   logic [31:0]      counter_value;
+  logic [2:0]       counter_served;
 
   pg_rx dut (
     .rx_clk, .rx_rst_n, .gmii_rxd, .gmii_rx_dv, .gmii_rx_er,
     .mac_local, .ip_local, .command_port,
     .ring_wr_en, .ring_wr_addr, .ring_wr_data, .ring_write_free, .ring_write_slot, .ring_commit,
-    .counter_request, .counter_select, .counter_answer, .counter_value
+    .counter_request, .counter_select, .counter_answer, .counter_value, .counter_served
   );
 
   // bookkeeping
