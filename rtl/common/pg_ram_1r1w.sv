@@ -6,6 +6,8 @@ module pg_ram_1r1w #(
   // The FPGA form alone places a small macro in block RAM on this flag.
   /* verilator lint_off UNUSEDPARAM */
   parameter bit BLOCK_RAM = 1'b0,
+  // The FPGA form may return any word on a read of the word being written.
+  parameter bit COLLISION_UNDEFINED = 1'b0,
   /* verilator lint_on UNUSEDPARAM */
   localparam int ADDR_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (

@@ -361,10 +361,11 @@ module pg_regs
   assign ask_given_up = ask_wait == 5'(ASK_LIMIT);
 
   // Keep every counter's last answer for a give-up, which never samples the
-  // value bus because its tag has not crossed.
+  // value bus because its tag has not crossed. A give-up read that meets the
+  // answer's write is dropped for the answer, so a collision is never taken.
   assign counter_index = {source_held, counter_select};
 
-  pg_ram_1r1w #(.WIDTH(32), .DEPTH(64), .BLOCK_RAM(1'b1)) answer_memory (
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(64), .BLOCK_RAM(1'b1), .COLLISION_UNDEFINED(1'b1)) answer_memory (
     .clk     (core_clk),
     .wr_en   (state == ASK_WAIT && ask_answered),
     .wr_addr (counter_index),
