@@ -99,6 +99,24 @@ module tb_regs
   int errors;
   int accesses;
 
+  // count the clock edges from a request's acceptance to its answer
+  int edges;
+  int accepted_edge;
+  int answer_edges;
+
+  always @(posedge core_clk) begin
+    edges++;
+    if (reg_valid && reg_ready) accepted_edge = edges;
+    if (reg_rvalid) answer_edges = edges - accepted_edge;
+  end
+
+  task automatic expect_edges(input string name, input int expected);
+    @(posedge core_clk);
+    #1;
+    if (answer_edges != expected) fail($sformatf("%s answered %0d edges after acceptance, expected %0d",
+                                                 name, answer_edges, expected));
+  endtask
+
   // Head receivers that take a request with its select, as the real ones
   // do, and answer it after a few cycles unless their clock is stopped. The
   // select must be steady when a new tag arrives, except at a core reset,
@@ -304,6 +322,7 @@ module tb_regs
     // reset values
     $display("tb_regs: reset values");
     expect_read(16'h0000, 32'h5047_0001);
+    expect_edges("an ordinary register", 2);
     expect_read(16'h0001, 1800);
     expect_read(16'h0003, 1);
     expect_read(16'h0004, 250);
@@ -396,6 +415,7 @@ module tb_regs
     $display("tb_regs: stopped head");
     head_dead[2] = 1'b1;
     expect_read(16'h0400 + 8 * 2 + 3, head_counters[2][3]);
+    expect_edges("a stopped head's counter", 34);
     expect_read(16'h0400 + 8 * 2 + 6, head_counters[2][5]);
     head_counter_value[2] = 32'hbad0_0002;
     expect_read(16'h0400 + 8 * 2 + 0, head_counters[2][0]);
@@ -408,6 +428,7 @@ module tb_regs
         else if (k < LANE_COUNTERS) expected = lane_counters[l][k];
         else expected = '0;
         expect_read(16'h0500 + 16 * l + k, expected);
+        expect_edges("a lane counter", k < LANE_COUNTERS && k != 10 ? 3 : 2);
       end
     end
     for (int i = 0; i < 4; i++) expect_read(16'h0600 + i, i < 3 ? packer_counters[i] : '0);
