@@ -367,10 +367,14 @@ test, so no testbench of the front end may wait for zero time.
        its head, and no other head may stop while one waits
    * - ``tests/unit/regs``
      - reset values, ranges, read-only registers, commit pulses, seeds
-       through a port with wait states, counters and a reset in mid access.
-       Head receiver counters come from a model of the request that answers
-       after a random wait and checks that the select never changes with
-       the tag, and from a head that never answers
+       through a port with wait states, counters, a reset in mid access and
+       the answer latency of an ordinary register, a lane counter and a
+       stopped head's counter. Head receiver counters come from a model that
+       takes a request with its select, answers it after a random wait with
+       the counter number, and checks that the select never changes with
+       the tag. A stopped head must read each counter's own last answer,
+       also with its value bus changed, and an answer left pending across a
+       core reset must be dropped for the counter asked for
 
 The testbenches do not use the bit-exact model, so a difference between the
 model and the RTL in the bridge is found only by the top-level testbench.

@@ -35,10 +35,11 @@ Crossing list
      - two-flop on a Gray-coded tag, the select changed a core cycle before
        the tag
      - 4
-   * - Head counter answer (2-bit tag, 32-bit value)
+   * - Head counter answer (2-bit tag, 32-bit value, 3-bit counter number)
      - head h, core
-     - two-flop on the returned tag, the value held from the tag's change
-       until the next request and sampled after the tag has crossed
+     - two-flop on the returned tag, the value and counter number held from
+       the tag's change until the next request and sampled after the tag has
+       crossed
      - 4
    * - Head error steps (5 x 2 bits)
      - head h, core
@@ -92,10 +93,11 @@ Crossing list
      - two-flop on a Gray-coded tag, the select changed a core cycle before
        the tag
      - 1
-   * - Receive counter answer (2-bit tag, 32-bit value)
+   * - Receive counter answer (2-bit tag, 32-bit value, 3-bit counter number)
      - rx, core
-     - two-flop on the returned tag, the value held from the tag's change
-       until the next request and sampled after the tag has crossed
+     - two-flop on the returned tag, the value and counter number held from
+       the tag's change until the next request and sampled after the tag has
+       crossed
      - 1
    * - Local MAC, IPv4 address and command port
      - core, rx
@@ -143,8 +145,14 @@ every synchronizer. Quasi-static fields and reset releases only need the
 looser bound of their settling time, but they are held to the same figure.
 The head and receive counter requests and answers carry bundled data. The select settles
 within the bound, shorter than the core cycle between its change and the
-tag's, and the held value settles within the bound, shorter than the two
-core cycles that the returned tag spends in its synchronizer.
+tag's, and the held value and counter number settle within the bound,
+shorter than the two core cycles that the returned tag spends in its
+synchronizer. The counter number is set when the far side takes the
+request, before the value, so it is settled as well. The register block
+reads neither while the tag has not crossed. A read that is given up
+returns the counter's last answer from the core's own block RAM instead of
+the value bus, because a far clock that restarts in that cycle could
+change the bus as it is sampled.
 
 .. list-table:: Bound per pair of domains
    :header-rows: 1

@@ -205,6 +205,11 @@ that counter, 2 to 7 head cycles later, loads the folded sum into
 count of every event up to the cycle before that fold. It is held until the
 next request, so the core samples it only after it has seen the returned
 tag through its own synchronizer. A select above 5 reads the repaired count.
+The receiver also returns the counter number that it took with the request
+on ``counter_served``, set when it takes the request and held until the
+next. The core takes an answer only when the tag and the counter number
+both match its request, which drops the answer to a request left pending
+across a core reset (see the registers page).
 
 .. list-table:: Counter ports of ``pg_head_rx``
    :header-rows: 1
@@ -229,6 +234,11 @@ tag through its own synchronizer. A select above 5 reads the repaired count.
      - out
      - 32
      - count of the last request answered, 0 after a head reset
+   * - ``counter_served``
+     - out
+     - 3
+     - counter number of the request taken last, 5 for a select above 5,
+       0 after a head reset
    * - ``error_steps``
      - out
      - 5 x 2

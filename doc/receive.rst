@@ -334,7 +334,7 @@ answered, and its ``done`` still follows the last word.
    * - first register request accepted, READ
      - 19
    * - each further register word of a READ or WRITE
-     - 3 more, 8 to 13 more for a head receiver counter and 7 to 11 more
+     - 3 more, 9 to 13 more for a head receiver counter and 7 to 11 more
        for an rx counter
    * - each further response word
      - 1 more
@@ -351,8 +351,8 @@ answered, and its ``done`` still follows the last word.
 
 A register word takes three cycles because the register block answers two
 cycles after it accepts a request and is ready again in the cycle after its
-answer. A head receiver counter is answered 7 to 12 cycles after the
-request (see the registers page), and 33 cycles after it when the head's
+answer. A head receiver counter is answered 8 to 12 cycles after the
+request (see the registers page), and 34 cycles after it when the head's
 clock has stopped. The decoder asks for the next word in the cycle after each answer,
 and for a READ only when its two-word response queue will have room for the
 answer. Words that the packer does not take at once wait in that queue, and
@@ -482,12 +482,14 @@ request, as it reads the head receiver counters (see the registers and head
 receiver pages). It sets ``counter_select`` and steps the two-bit Gray tag
 ``counter_request`` a core cycle later, and ``pg_rx`` answers at the next
 fold of that counter, 2 to 8 rx cycles after the tag leaves its
-synchronizer, with the count on ``counter_value`` and the tag on
-``counter_answer``. The answer's tag crosses to the core through a two-flop
-``pg_sync`` in ``pg_gate``, and the value is held until the next request. A
-read of an rx counter is answered 6 to 10 core cycles after the request, and
-33 cycles after it when ``rgmii_rxc`` has stopped, with the value held from
-the last answer. The counters are cleared by an rx reset. The decoder's counters at
+synchronizer, with the count on ``counter_value``, the counter number it
+served on ``counter_served`` and the tag on ``counter_answer``. The
+answer's tag crosses to the core through a two-flop ``pg_sync`` in
+``pg_gate``, and the value and counter number are held until the next
+request. A read of an rx counter is answered 6 to 10 core cycles after the
+request, and 34 cycles after it when ``rgmii_rxc`` has stopped, with that
+counter's own last answer, which the register block keeps in a block RAM
+(see the registers page). The counters are cleared by an rx reset. The decoder's counters at
 0x0617 to 0x0619 step in the cycle in which the packer takes the last word
 of a response or ARP reply, and they are cleared by a core reset. A READ
 that covers 0x0617 is counted after its own words have been read.
@@ -527,6 +529,10 @@ Ports
      - out
      - tag and count of the last request answered, held until the next
        request, 0 after an rx reset
+   * - ``counter_served[2:0]``
+     - out
+     - counter number of the request taken last, 6 for a select above 6,
+       set when it is taken and held until the next, 0 after an rx reset
 
 .. list-table:: ``pg_cmd_ring``
    :header-rows: 1
@@ -655,8 +661,8 @@ needs three core cycles per register word, so a 364-word READ takes
 1,111 core cycles (22.2 us) from its take to its last word, and the
 response path sends it in 12.3 us. A READ of the 32 head counter addresses
 (0x0400 to 0x041F), 24 of them receiver counters, takes at most 24 x 10 =
-240 cycles (4.8 us) more than 32 ordinary words, and 24 x 31 = 744 cycles
-(14.9 us) more when every head's clock has stopped, so even then it is done
+240 cycles (4.8 us) more than 32 ordinary words, and 24 x 32 = 768 cycles
+(15.4 us) more when every head's clock has stopped, so even then it is done
 within the 22.2 us of the longest READ. Responses share the wire with the point
 datagrams, which take about 46% of it.
 

@@ -7,12 +7,14 @@ share it through the register bus arbiter (see the receive path page). A
 bus cycle is a request with ``reg_valid``, accepted when
 ``reg_ready`` is high, and answered by one ``reg_rvalid`` pulse (with
 ``reg_rdata`` for a read) one or more cycles later. Only one request is
-outstanding. An ordinary register is answered two cycles after its request
-is accepted, a lane counter three cycles after, and the bus is ready again
-in the cycle after the answer. A head receiver counter (see Counters) is
-answered 7 to 12 cycles after its request is accepted, a receive path
-counter (0x0610 to 0x0616) 6 to 10 cycles after, and either 33 cycles after
-it when the clock of its domain has stopped.
+outstanding. Latency is counted in core clock edges from the edge that
+accepts a request to the edge that samples ``reg_rvalid`` high. An ordinary
+register is answered two cycles after its request is accepted, a lane
+counter three cycles after, and the bus is ready again in the cycle after
+the answer. A head receiver counter (see Counters) is answered 8 to 12
+cycles after its request is accepted, a receive path counter (0x0610 to
+0x0616) 6 to 10 cycles after, and either 34 cycles after it when the clock
+of its domain has stopped.
 
 Reading an unused address returns zero. Writing a read-only register does
 nothing. The register block keeps a copy of every setting that a write
@@ -208,16 +210,36 @@ their own domain.
 The register block reads a head receiver counter by request. It sets the
 counter number, asks the head's receiver in the next cycle, and the receiver
 copies that count into its answer register at its next fold of the counter
-(see the head receiver page). The value read is therefore exact at an instant between the request
-and the answer. A receiver that does not answer within 31 cycles, because its
-clock has stopped or never ran, gives the value that its answer register
-holds. That is zero for a head that has never left reset, and otherwise the
-last counter that the head answered, which can be another counter than the
-one asked for. The request tag has four values, so a head whose clock
-stops during a read and starts again after four more requests to it can
-answer a later read with the value of the one that it missed. This case
-was found by reasoning and is not tested. The loss count (offset 5) is kept
-in the core and is read like an ordinary register.
+(see the head receiver page). The value read is therefore exact at an
+instant between the request and the answer. The receiver returns the
+counter number that it served with the answer, and the register block
+takes an answer only when both its tag and its counter number match the
+request. Every answer taken is also written to a 64-word block RAM in the
+register block, one word per counter (31 of them used).
+
+A receiver that does not answer within 31 cycles, because its clock has
+stopped or never ran, is given up. The register block then returns the
+counter's own last answer from that block RAM and never samples the
+receiver's value, whose tag has not crossed. A stopped head therefore
+reads the counts that it had when it stopped, each counter its own. A
+counter never answered since the FPGA was configured reads zero. A core
+reset does not clear the block RAM, so the counts read before the reset
+are still returned for a head that stops.
+
+A core reset clears the request tags and the answer synchronizers, but not
+a request that a head has taken and not yet answered. A head whose clock
+stops with a request pending and restarts after a core reset can answer
+that request under the tag that the first request after the reset reuses.
+That answer carries the old counter number, so the register block drops it
+and the read is given up as above, 34 cycles after its acceptance, even
+though the head runs again. The next read is answered normally. If the old
+request was for the same counter, the answer is taken, and its value is
+current because the receiver copies the count when it answers. The unit
+testbench of the register block checks both the stopped head and this
+case.
+
+The loss count (offset 5) is kept in the core and is read like an ordinary
+register.
 
 Each lane keeps its counters in a counter bank, which adds one counter's
 pending events to its stored count per core cycle, in turn. A lane counter
