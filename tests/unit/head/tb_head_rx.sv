@@ -321,6 +321,8 @@ module tb_head_rx
       end
     end
     value = counter_value;
+    if (counter_served != (index > 5 ? 3'd5 : 3'(index)))
+      fail($sformatf("counter %0d answered as counter %0d", index, counter_served));
   endtask
 
   // Read the good-word counter while words flow. Its value must lie between

@@ -153,6 +153,8 @@ module tb_rx;
       end
     end
     value = int'(counter_value);
+    if (counter_served != (index > 6 ? 3'd6 : 3'(index)))
+      error("counters", $sformatf("counter %0d answered as counter %0d", index, counter_served));
   endtask
 
   // Check writes, commits and the Gray steps of the answer tag at every edge.
