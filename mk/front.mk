@@ -180,6 +180,8 @@ PLANT_4 := rtl/regs/pg_regs.sv|QUEUE_FULL_SLOT = 10;|QUEUE_FULL_SLOT = 11;|regs
 PLANT_5 := rtl/common/pg_async_fifo.sv|wr_gray_next != rd_gray_full|wr_gray != rd_gray_full|cdc
 PLANT_6 := rtl/bridge/pg_bridge.sv|front_rotation[h] && forward[h] && !control_room[h]|front_rotation[h] && forward[h] && 1'b0|bridge
 PLANT_7 := rtl/bridge/pg_bridge.sv|obs_token.spare[0] <= shot_refused != '0;|obs_token.spare[0] <= 1'b0;|bridge
+PLANT_8 := rtl/regs/pg_regs.sv|assign ask_answered = ask_idle && ask_served[source_held] == counter_select;|assign ask_answered = ask_idle;|regs
+PLANT_9 := rtl/regs/pg_regs.sv|.rd_en   (ask_given_up),|.rd_en   (1'b0),|regs
 
 PLANT_TESTS_cdc := $(CDC_SOURCES)
 PLANT_TOP_cdc := tb_async_fifo
@@ -190,7 +192,7 @@ PLANT_TOP_bridge := tb_bridge
 PLANT_TESTS_regs := $(REGS_SOURCES)
 PLANT_TOP_regs := tb_regs
 
-PLANTS := 1 2 3 4 5 6 7
+PLANTS := 1 2 3 4 5 6 7 8 9
 
 .PHONY: plant-front plant-one
 plant-front:
