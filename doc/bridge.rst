@@ -355,7 +355,10 @@ test, so no testbench of the front end may wait for zero time.
        and rejoin, the error window and a head reset. Every counter is read
        by request and its error steps compared at each quiet point, and the
        good-word count is read while words flow, where it must lie between
-       the words forwarded before the request and before the answer
+       the words forwarded before the request and before the answer. Every
+       answer must return the counter number asked for, and an answer to a
+       request pending while the clock stops must return its own counter
+       number after the core has asked for another under the same tag
    * - ``tests/unit/bridge``
      - every written word once and in head order, stamps, routing,
        admission, the watermark, the flush rule, all loss rules, commits of

@@ -56,9 +56,12 @@ module tb_head_rx
 
   pg_head_rx dut (.*);
 
+  // hold the clock low while clock_stopped is set
+  bit clock_stopped = 1'b0;
+
   initial begin
     clk = 1'b0;
-    forever #(HALF_PERIOD) clk = ~clk;
+    forever #(HALF_PERIOD) clk = clock_stopped ? 1'b0 : ~clk;
   end
 
   link_cycle_t link [$];
@@ -487,6 +490,34 @@ module tb_head_rx
     send_rotations(r, 2, 1'b1, 2, 0, 1'b1);
     wait_drained();
     check_counters("after head reset");
+
+    // Stop the clock with a request for counter 0 taken and not answered,
+    // then ask for counter 1 under the same tag, as the first request after
+    // a core reset does. The answer that comes when the clock restarts is
+    // for counter 0 and must say so.
+    $display("tb_head_rx: answer pending across a core reset");
+    begin
+      logic [31:0] value;
+      while (counter_request != 2'b00) read_counter(1, value);
+      while (counter_answer != counter_request) @(negedge clk);
+      @(negedge clk);
+      counter_select = 3'd0;
+      @(negedge clk);
+      counter_request = 2'b01;
+      while (!dut.request_busy) @(negedge clk);
+      clock_stopped = 1'b1;
+      #(20 * HALF_PERIOD);
+      counter_request = 2'b00;
+      #(20 * HALF_PERIOD);
+      counter_select = 3'd1;
+      #(20 * HALF_PERIOD);
+      counter_request = 2'b01;
+      #(20 * HALF_PERIOD);
+      clock_stopped = 1'b0;
+      while (counter_answer != counter_request) @(negedge clk);
+      if (counter_served != 3'd0) fail($sformatf("pending answer for counter 0 gives counter %0d", counter_served));
+      read_counter(2, value);
+    end
 
     if (expected.size() != 0) fail($sformatf("%0d expected words never forwarded", expected.size()));
     $display("tb_head_rx: %0d words forwarded", forwarded);
