@@ -23,9 +23,13 @@ Processing in Reconfigurable Hardware", Sections 3.3 and 3.4.
 Datagram assembly
 -----------------
 
-The packer takes one point every three core cycles from the lanes, chosen
-round robin among the lanes that offer one, and writes it as three 32-bit
-words into the open datagram. The points of one lane therefore keep the
+Each lane hands its point to a register of its own in the packer, which
+takes a point whenever it is empty, so ``point_ready`` is formed from that
+register's flag alone (and is low while the core or the fill logic is in
+reset). The packer takes one point every three core cycles from these
+registers, chosen round robin among the lanes that hold one, and writes it
+as three 32-bit words into the open datagram. A lane can hand over a point
+every second cycle, far above the two points a shot that it makes. The points of one lane therefore keep the
 lane's order, and the order between lanes is free. The first point of a
 datagram opens it and gives it the next sequence number.
 

@@ -59,12 +59,38 @@ module pg_packer_points (
   logic [15:0] sum_folded;
   logic        payload_write;
 
+  // Take each lane's point into a register of its own while that register
+  // is empty, so a lane's ready comes from a flop. Formed from the round
+  // robin, the ready ran from every lane's valid through the packer and back
+  // into the lane, across the device, on the core clock's longest path. The
+  // registers keep their points through a tx reset, as the lanes did.
+  logic [7:0]  waiting;
+  logic [95:0] waiting_point [8];
+
+  assign point_ready = (core_rst_n && fill_rst_n) ? ~waiting : '0;
+
+  for (genvar index = 0; index < 8; index++) begin : lanes
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        waiting[index] <= 1'b0;
+      end else if (point_valid[index] && point_ready[index]) begin
+        waiting[index] <= 1'b1;
+      end else if (accept && lane == 3'(index)) begin
+        waiting[index] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (point_valid[index] && point_ready[index]) waiting_point[index] <= point[index];
+    end
+  end
+
   // pick the next lane round-robin
   always_comb begin
     lane       = last_lane;
     lane_found = 1'b0;
     for (int step = 1; step <= 8; step++) begin
-      if (!lane_found && point_valid[3'(last_lane + 3'(step))]) begin
+      if (!lane_found && waiting[3'(last_lane + 3'(step))]) begin
         lane       = 3'(last_lane + 3'(step));
         lane_found = 1'b1;
       end
@@ -74,11 +100,6 @@ module pg_packer_points (
   assign can_accept = core_rst_n && (state == FILL) && (!hold_valid || hold_phase == 2'd2) &&
                       (points != MAX_POINTS) && !flush_due;
   assign accept     = can_accept && lane_found;
-
-  always_comb begin
-    point_ready = '0;
-    if (accept) point_ready[lane] = 1'b1;
-  end
 
   // number datagrams as they open
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -164,7 +185,7 @@ module pg_packer_points (
             if (hold_phase == 2'd2) hold_valid <= 1'b0;
           end
           if (accept) begin
-            hold       <= point[lane];
+            hold       <= waiting_point[lane];
             hold_valid <= 1'b1;
             hold_phase <= '0;
             points     <= points + 1'b1;
