@@ -108,13 +108,18 @@ module pg_rx_filter (
   assign in_udp     = position >= 11'd26 && !past_end;
   assign in_payload = position >= 11'd42 && !past_end;
 
-  // Compare the next byte position with the datagram end a cycle early, so
-  // the last-byte flag leaves a flop. The ring write mux behind it set the
-  // receive clock's longest path in the routed image. The datagram end
-  // register lags the length field by a cycle, which never matters, because
-  // the field is latched at byte 17 and no datagram ends before byte 32.
+  // Form the last-byte flag a cycle early, so it leaves a flop, because the
+  // ring write mux behind it set the receive clock's longest path in the
+  // routed image. The position itself is compared with the datagram end and
+  // with the byte before it, so no incrementer sits in front of the compares.
+  // The datagram end registers lag the length field by a cycle, which never
+  // matters, because the field is latched at byte 17 and no datagram ends
+  // before byte 32.
   logic [10:0] position_next;
   logic [10:0] datagram_last;
+  logic [10:0] datagram_before_last;
+  logic        at_last;
+  logic        before_last;
 
   always_comb begin
     position_next = position;
@@ -122,9 +127,16 @@ module pg_rx_filter (
     else if (byte_valid) position_next = position + 11'(position != '1);
   end
 
+  assign at_last     = position == datagram_last && position[10:5] != '0;
+  assign before_last = position == '1 ? at_last
+                                      : position == datagram_before_last
+                                        && (position[10:5] != '0 || position[4:0] == 5'd31);
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) last_byte <= 1'b0;
-    else        last_byte <= position_next == datagram_last && position_next[10:5] != '0;
+    if (!rst_n)          last_byte <= 1'b0;
+    else if (frame_end)  last_byte <= 1'b0;
+    else if (byte_valid) last_byte <= before_last;
+    else                 last_byte <= at_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,6 +302,7 @@ module pg_rx_filter (
       udp_fold       <= '0;
       udp_folded     <= '0;
       datagram_last  <= '0;
+      datagram_before_last <= '0;
     end else begin
       header_sum    <= {header_high, 8'b0} + 20'(header_low);
       header_fold   <= 17'(header_sum[15:0]) + 17'(header_sum[19:16]);
@@ -298,6 +311,7 @@ module pg_rx_filter (
       udp_fold      <= 17'(udp_sum[15:0]) + 17'(udp_sum[27:16]);
       udp_folded    <= udp_fold[15:0] + 16'(udp_fold[16]);
       datagram_last <= first_word[10:0] + 11'd13;
+      datagram_before_last <= first_word[10:0] + 11'd12;
     end
   end
 

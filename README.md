@@ -34,9 +34,9 @@ release routes of `make pnr-seeds` judge every clock.
 |---|---|
 | `make lint` | Verilator lint of every unit |
 | `make model` | the three Murphi protocol models (outside CI) |
-| `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`), by default with `PG_IMAGE_COMMANDS_OFF`; `make synth SYNTH_DEFINES=` builds the image with the command path |
+| `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`) of the release image, every unit included; `SYNTH_DEFINES=-DPG_IMAGE_COMMANDS_OFF` or `-DPG_IMAGE_TRACE_OFF` leaves the command path or trace capture out |
 | `make utilization` | LUT4 equivalents, flip-flops and EBR per unit against the specification's estimates |
-| `make pnr SEED=n` | full place and route on one seed, with the timing and crossing checks |
+| `make pnr SEED=n` | full place and route on one seed, with the block RAM floorplan of `scripts/ebr_plan.py` and the timing and crossing checks |
 | `make pnr-seeds` | the four release seeds side by side, judged as the requirements ask |
 | `make pack` | bitstream |
 | `make ooc UNIT=lane` | one unit alone, out of context, a third above its clock |
@@ -48,7 +48,7 @@ release routes of `make pnr-seeds` judge every clock.
 | `make unit-rx`, `make unit-trace`, `make unit-counters` | unit testbenches of the receive path, trace capture and the counter bank, with their `plant-` targets |
 | `make tb-full` | the five full-length scenes at 9.2 M returns/s (about 2.5 hours) |
 | `make xcheck-top` | the four-state run of the whole design in Icarus |
-| `make netlist-smoke SYNTH_DEFINES=` | the smoke test on the synthesized netlist of the image with the command path (`reset_values` and `cmd_clean`) |
+| `make netlist-smoke` | the smoke test on the synthesized netlist of the release image (`reset_values` and `cmd_clean`) |
 | `make release` | every full-size result from committed files (outside CI) |
 
 ## Documents
@@ -124,11 +124,11 @@ are in the whole list. The CI set passed 45 of 45 in the CI trial of b63297b
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list (`make tb-all`, 56 tests) and line coverage (`make coverage`) | 56 of 56 pass, 2,651 of 2,666 lines covered (99.4%, bar 90%), the receive path's 608 of 610 | `runs/coverage_512b507.md` |
-| Full-length runs (`make tb-full`), two rotations of 1,800 bins | 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,720 datagrams/s and 464 Mb/s, longest point latency 256 to 264 us; all five scenes pass. Not rerun on the design with the command path | `runs/full_length_8937669.md`, `runs/full_length_7eb6dc1.md` |
+| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 8825e42, 3,254 of 3,276 lines covered (99.3%, bar 90%), the receive path's 652 of 654. The failing `pm_dr27_reset_window` failed alike at 9213257; its cause was in the testbench, which kept expecting a write that the SRAM reset had taken while it was in the wrapper, and it passes since the testbench retires only writes that reach the SRAM (`runs/reset_window_write_lost.md`) | `runs/coverage_8825e42.md` |
+| Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 8825e42: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_8825e42.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
-| Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 168 us | `runs/clear_recovery_1463b72.md` |
-| Four-state run in Icarus (`make xcheck-top`) | no unknown control output after reset, and no SRAM cycle with both sides on the data pins, through the history clear (16,304 reads after it), on the design with the SRAM fixes; the 300 us run passes on the single request stream too. Not run with the command path wired | `runs/xcheck_top_a3bc0e9.md`, `doc/verification.rst` |
+| Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 175.6 us with the front stage's two compares a row and 167.6 us with the back stage cut alone (168 us before) | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
+| Four-state run in Icarus (`make xcheck-top`) | passes on the whole design with the command path and trace capture at 1b96dbb: 569,961 checks with no unknown control output after reset and no write cycle with both sides on the data pins. This default run ends in the history clear (36,648 of 1,048,576 words), so it holds no history read; the longer run through the clear was last made at a3bc0e9. The Icarus copy's equivalence check now maps memories to flops, since trace capture's head events hold one | `runs/xcheck_top_a3bc0e9.md`, `doc/verification.rst` |
 | Smoke test on the synthesized netlist of the image with the command path (`make netlist-smoke SYNTH_DEFINES=`) | passes at a813d20: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, counters equal to the model), both matched to the model. The 3e69690 run had stopped at time zero on the 18-bit block RAM ports of the response buffer, which the testbench's model now covers | `runs/netlist_smoke_a813d20.md`, `runs/netlist_smoke_3e69690.md` |
 
 | Unit test | Result | Where |
