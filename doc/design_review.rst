@@ -10,8 +10,10 @@ protocol models, DR-28 and DR-29 from the top-level testbench, DR-30 from
 the SRAM timing budget and the four-state run, DR-31 and DR-32 from a
 reading of the SRAM reset and of the testbench, DR-33 from the release
 routes, DR-34 from a unit test, and DR-35 and DR-36 from the full-length
-and four-state runs, and DR-37 and DR-38 from the routes of the image with
-the command path. Where the last column says "no test yet", the row is still open for
+and four-state runs, DR-37 and DR-38 from the routes of the image with
+the command path, DR-39 and DR-40 from the routes of the whole image, and
+DR-41 to DR-45 from a review of the changes that cut the image's area, made
+by a reader who had no part in them. Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
 
@@ -495,3 +497,74 @@ page and in the run records, not here.
      - ``make sram-test`` (bus at least 80% busy while requests wait, per
        lane order, one take per pair a cycle), ``make sram-faults`` plants
        ``pair_takes_both`` and ``pair_skid_ignored``
+   * - DR-39
+     - S
+     - With its block RAMs placed freely, the whole image of 9213257 had each
+       lane's ten block RAMs scattered over the device, lanes 6 and 7 spread
+       from x = 10 to 119, and row 46 full with the lanes' queues and the
+       trace buffer, and router2 stayed above 13,000 overused wires. With
+       one vertical strip per lane, the middle lanes' back stages met the
+       SRAM wrapper's core side below the SRAM pins and router2 diverged
+       there.
+     - Fixed in structure. ``scripts/ebr_plan.py`` fixes every block RAM,
+       with the lanes' back stages at the left and right edges of rows 22
+       and 46 and their front stages below them, so the wrapper's core side
+       sits alone in the middle. With the area cuts of the lanes, the
+       register block, the counter crossings and trace capture, the image
+       fell from 64,133 to about 47,000 LUT4 equivalents.
+     - ``runs/floorplan_846ecbb.md`` and the release routes
+   * - DR-40
+     - M
+     - In the routed whole image, single LUTs drove wide clock enables and a
+       ready ran across the device: the SRAM staging window (166 flops over
+       23 columns, sram_clk 127.3 MHz), the read gather's word valid (147
+       flops over 38 columns, 119.4 MHz), the packer's point_ready, formed
+       from every lane's valid and taken back into the lanes (core_clk 48.9
+       to 49.2 MHz), and the receive filter's ring write and last-byte
+       compare (rgmii_rxc 109 to 124 MHz).
+     - Fixed. Registered copies of the window and of the word valid drive
+       the enables, each lane hands its point to a register of its own in
+       the packer, and the receive filter forms its last-byte flag and its
+       header writes a cycle early.
+     - ``make sram-test`` checks the enable copies every cycle,
+       ``make unit-rx`` checks the last-byte flag and the counter fold's
+       select every cycle, ``make unit-packer``; release routes
+   * - DR-41
+     - M
+     - A read of a stopped head's counter returned the last answer of any
+       counter of that head, with nothing to say so, where each counter had
+       kept its own frozen value before the counters were read by request.
+     - Fixed. Every answer is kept in a block RAM of the register block, and
+       a read that gives up returns that counter's own last answer.
+     - ``make unit-regs`` (stopped head returns each counter's own value)
+   * - DR-42
+     - m
+     - A head that took a counter request just before its clock stopped and
+       restarted after a core reset answered the first read after the reset,
+       which asked for another counter under the same tag, with the old
+       counter's value.
+     - Fixed. The far side returns the counter number it served, and the
+       register block takes an answer only when tag and number both match.
+     - ``make unit-regs``, ``make unit-head`` (clock stopped with a request
+       pending, restarted after a core reset), ``make plant-front``
+   * - DR-43
+     - m
+     - A read that gave up sampled the 32-bit value bus without waiting for
+       the answer tag to cross, so a clock restarting in that cycle could
+       tear the value.
+     - Fixed with DR-41. A give-up never samples the value bus.
+     - ``make unit-regs``, planted fault 8 of ``make plant-front``
+   * - DR-44
+     - m
+     - The register, receive and head receiver pages gave wrong counter read
+       figures (33 cycles for a give-up, 7 to 12 for a live head, 24 x 31
+       cycles for a READ of every head counter).
+     - Fixed on the pages: 34, 8 to 12, and 24 x 32 = 768 cycles.
+     - ``make unit-regs`` measures 2, 3 and 34 cycles
+   * - DR-45
+     - m
+     - The trace page said that a written pixel bound's index applies from
+       the same cycle as the bound, but it reaches the SRAM event filter a
+       cycle after the verdict and token filters.
+     - Fixed on the page, which now states the cycle of each.
+     - no test yet
