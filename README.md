@@ -133,22 +133,24 @@ are in the whole list. The CI set passed 45 of 45 in the CI trial of b63297b
 
 | Unit test | Result | Where |
 |---|---|---|
-| Receive path, command ring, decoder and arbiter, MDIO (`make unit-rx`, `make plant-rx`) | every check passes except two listed ones, written against an earlier version of the page (commit three rx cycles after the last FCS byte, and the window after an rx reset while the decoder holds a slot); 25 of 25 planted faults caught | `tests/unit/rx/known_failures.txt`, `doc/verification.rst` |
+| Receive path, command ring, decoder and arbiter, MDIO (`make unit-rx`, `make plant-rx`) | every check passes except two listed ones, written against an earlier version of the page (commit three rx cycles after the last FCS byte, and the window after an rx reset while the decoder holds a slot), the checks of the early last-byte flag, the counter fold's select and the served counter number included; every planted fault caught | `tests/unit/rx/known_failures.txt`, `doc/verification.rst` |
+| Register block and counter reads (`make unit-regs`, `make unit-head`, `make plant-front`) | pass, with a stopped head's counters read back frozen, a stale answer across a core reset dropped and the 2, 3 and 34 cycle answer delays; every planted fault caught | `runs/area_counters_regs.md`, `doc/registers.rst` |
+| Point packer (`make unit-packer`, `make plant-packer`) | pass with each lane's point taken into a register of its own; every planted fault caught | `doc/packer.rst` |
 | Trace capture (`make unit-trace`, `make plant-trace`) | 10 of 10 tests pass against a reference model written from the page, 29 of 29 planted faults caught | `doc/verification.rst` |
 | Lane counter bank (`make unit-counters`) | passes, 3 planted faults caught | `doc/lane.rst` |
-| SRAM wrapper (`make sram-test`, `sram-faults`, `sram-xcheck`) | bus 89.0% busy while requests wait (bar 80%) with the pair merge, no cycle with both sides on the data pins, 10 of 10 faults caught (the pair merge's two included); `sram-xcheck` passes with the pair merge, 0 cycles with both sides on the data pins | `runs/ooc_sram.md`, `doc/sram.rst` |
+| SRAM wrapper (`make sram-test`, `sram-faults`, `sram-xcheck`) | bus 89.0% busy while requests wait (bar 80%), 91.2% with lane 0 alone, no cycle with both sides on the data pins, the registered enable copies of the staging register and the read gather checked every cycle, 10 of 10 faults caught; `sram-xcheck` passes, 0 cycles with both sides on the data pins | `runs/ooc_sram.md`, `doc/sram.rst` |
 | Crossing cell (`make unit-cdc`) | every clock ratio passes, the earlier listed failure included (DR-34) | `doc/crossings.rst` |
 
 | Unit | Timed alone | Target | Record |
 |---|---|---|---|
-| Gate lane | 100.2 MHz at 1463b72, before the counter bank and the block RAM line buffer | 67 MHz | `runs/ooc_lane.md` |
+| Gate lane | 100.2 MHz at 1463b72, before the counter bank, the block RAM line buffer and the front and back stage cuts; not timed alone since | 67 MHz | `runs/ooc_lane.md` |
 | Bridge and distributor | 74.2 MHz | 67 MHz | `runs/ooc_front.md` |
 | Head receiver | 127.5 MHz | 100 MHz | `runs/ooc_front.md` |
 | Packer, core and tx | 101.6 and 188.9 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
 | SRAM wrapper, SRAM and core | 201.8 and 178.8 MHz (230.7 and 204.0 in its placement box) | 178 and 67 MHz | `runs/ooc_sram.md` |
 | Receive path, rx | 175.07 to 183.96 MHz on four seeds | 167 MHz | `runs/ooc_rx.md` |
 | Command ring, rx and core | 384.9 and 352.6 MHz or more | 167 and 67 MHz | `runs/ooc_rx.md` |
-| Trace capture, core | 74.86 and 75.88 MHz on two seeds | 67 MHz | `runs/ooc_trace.md` |
+| Trace capture, core | 79.21 and 79.52 MHz on two seeds, after its area cut | 67 MHz | `runs/ooc_trace.md` |
 
 Faults of the main path fixed since 4f9594d, each with its row in the review
 table: one idle SRAM cycle at every read-write turnaround, so the FPGA and
@@ -165,61 +167,46 @@ specification (DR-35, `runs/full_length_crosstalk_cf9310e.md`); and a lane
 that fell behind its schedule store, which now catches up in 168 us after a
 300 us stall instead of never (DR-36, `runs/clear_recovery_1463b72.md`).
 
+The whole image, with the command path and trace capture, routes since the
+changes of review rows DR-39 to DR-45: a block RAM floorplan that keeps the
+lanes' back stages at the edges of the device (`scripts/ebr_plan.py`,
+`doc/pins.rst`), area cuts in the lanes' front and back stages, the
+register block, the counter crossings and trace capture, registered copies
+of the SRAM wrapper's wide enables, a point register per lane in the packer
+and an earlier last-byte flag in the receive filter
+(`runs/floorplan_846ecbb.md`).
+
 ### Full device
 
-The release routes of commit 6994586 (`runs/release_6994586.md`), an
-image built with `PG_IMAGE_COMMANDS_OFF` (see Open):
+RELEASE_SECTION
 
-| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| core_clk | 50 | 58.89 | 58.36 | 56.28 | 55.23 |
-| sram_clk | 133.33 | 204.16 | 185.49 | **130.04** | 161.47 |
-| tx_clk | 125 | 174.31 | 183.25 | 184.81 | 182.32 |
-| rgmii_rxc | 125 | 456.83 | 596.30 | 602.41 | 629.33 |
-| head_clk[0] to [3] | 75 | 105.12 to 131.87 | 85.25 to 132.12 | 89.19 to 127.02 | 101.33 to 129.85 |
-
-Seeds 1, 2 and 4 meet every clock with no hold violation, so the committed
-seed and two others meet the release rule. Seed 3 misses the SRAM clock by
-0.19 ns on the read gather, placed 33 columns from the rest of it, the path
-that seed 4 of 670a998 missed on and met with the SRAM box of
-`scripts/floorplan.py` (`runs/release_670a998.md`). The crossing check
-passes on 14 pairs of domains on every seed, and seed 1 packs. The image
-uses 53,335 logic cells (63.8% of the device), 30,472 flip-flops, 99 EBR
-and 100 I/O. The earlier release records hold the routes before these
-changes, and `runs/congestion_seed3_4f9594d.md` the cause of seed 3's
-divergence at 4f9594d.
-
-Per unit, from `make utilization` on the synthesized image of 6994586:
+Per unit, from `make utilization` on the synthesized release image of
+d789d68:
 
 | Unit | LUT4 equivalents | Estimate (LUTs) | Flip-flops | EBR | Estimate (RAMs) |
 |---|---|---|---|---|---|
-| Head receiver (4) | 5,287 | 4,800 | 3,359 | 0 | 8 |
-| Speed bridge and lane distributor | 1,827 | 2,500 | 2,306 | 13 | 16 |
-| Gate lane (8) | 37,875 | 28,800 | 21,176 | 80 | 48 |
-| SRAM wrapper | 2,432 | 3,000 | 2,494 | 0 | 8 |
-| Point packer, UDP/IPv4 transmit, RGMII MAC | 1,758 | 3,000 | 988 | 6 | 8 |
-| Receive path, command decoder, register bus | 132 | 2,800 | 84 | 0 | 4 |
-| Trace capture | folded, registers unreachable | 2,500 | | | 24 |
-| Clocks, resets, gate and divider wrappers | 243 | 1,400 | 147 | 0 | 0 |
-| Total, with 81 LUT4 equivalents of glue | 49,635 | 48,800 | 30,602 | 99 | 116 |
+| Head receiver (4) | 4,850 | 4,800 | 3,319 | 0 | 8 |
+| Speed bridge and lane distributor | 3,897 | 2,500 | 3,381 | 14 | 16 |
+| Gate lane (8) | 25,559 | 28,800 | 15,543 | 96 | 48 |
+| SRAM wrapper | 2,441 | 3,000 | 2,904 | 0 | 8 |
+| Point packer, UDP/IPv4 transmit, RGMII MAC | 4,522 | 3,000 | 3,427 | 6 | 8 |
+| Receive path, command decoder, register bus | 2,428 | 2,800 | 1,917 | 2 | 4 |
+| Trace capture | 2,972 | 2,500 | 2,546 | 23 | 24 |
+| Clocks, resets, gate and divider wrappers | 264 | 1,400 | 160 | 0 | 0 |
+| pg_gate and pg_top glue (cells named after nets of those modules) | 117 | | 100 | 4 | |
+| Total | 47,050 | 48,800 | 33,297 | 145 | 116 |
 
-The receive path and register rows are nearly empty because the image
-folds them, the packer row because its response path never runs, and
-trace capture because nothing can reach its registers. The image with the
-command path and without trace capture (`PG_IMAGE_TRACE_OFF`) gives 60,589
-LUT4 equivalents and 64,981 logic cells at 6994586, and with trace capture
-too the image of 956f3b1 gave 66,931 LUT4 equivalents and 74,319 logic
-cells (`runs/image_route_6994586.md`).
+The estimate is neither padded nor cut to. The script gives each cell to the
+unit whose net it is named after, so cells on the boundary between two units
+can move between their rows from one synthesis to the next, and the total is
+the firmer figure. The whole image is now below the estimate's 48,800 LUTs.
+The lanes take 96 EBR against 48, because their queues, line buffers and
+1,024-word schedule stores are in block RAM, and the image uses 145 of the
+208 EBR against the estimate's 116.
 
-The CI image is routed with the release options on seed 1, and its timing
-is printed and judged only by the release routes. Placed for wire length
-alone, as it was until dc9facf, it failed the crossing check there on a
-core reset net into the SRAM domain (7.82 ns against 7.50 ns,
-`runs/ci_trial_dc9facf.md`). CI passed on a fresh clone of 92540f5 with an
-empty `HOME` in 18.6 minutes (`runs/ci_trial_92540f5.md`), and
-`runs/img/placement_ci_image.png` is the placement of that route; earlier
-trials are in `runs/ci_trial_68cf5d4.md`, `runs/ci_trial_b63297b.md` and
-`runs/ci_image_c457668.md`.
+The CI image is the release image, routed with the release options and the
+block RAM floorplan on seed 1; its timing is printed and judged only by the
+release routes. CI_SENTENCE
 
 `make release` runs every full-size step from committed files and fails at
 the end if any step failed. It has not been run as one command. Each step
@@ -229,19 +216,19 @@ has been run on its own, at the commits given above.
 
 | Item | Cause or state |
 |---|---|
-| Command path in the image | The whole image with the command path does not route, a target missed after three well-founded attempts. With the register block reachable by command, synthesis keeps the registers and counters it used to fold. The first attempt (lane counters in a LUT RAM bank, the line buffer in block RAM, one SRAM request stream) brought the image from 93% to 79% of the logic cells (`runs/image_fill_3fbda6d.md`). The second removed the points where buses met (a kept copy of the bridge's broadcast per lane pair, a registered request merge per lane pair) and mapped comparisons to LUTs, and the third moved lane memories to block RAM. The best, the image without trace capture at 6994586 (64,981 logic cells, 77.7%), came down to 292 overused wires in router2 on seed 3 and then diverged, with the overuse beside the SRAM pins where the lanes' back stages, their halo links, the request merges and the bridge's word buses meet (`runs/image_route_6994586.md`). The release image is therefore built with `PG_IMAGE_COMMANDS_OFF`, which keeps the receive inputs idle and the decoder off the register bus, so the image is optimistic and `rgmii_rxc` clocks only the capture registers, the rx reset synchronizer and the command ring's handshake. The testbench runs the full design with the command path |
-| Release timing check | the release routes of 6994586 report every clock, `rgmii_rxc` included, but only for the image without the command path. Seed 3 misses the SRAM clock by 0.19 ns on the read gather's placement (`runs/release_6994586.md`) |
-| Router convergence | lanes converged on the bridge's token buses and SHOT broadcast at 4f9594d (`runs/congestion_seed3_4f9594d.md`); each lane pair now takes its own kept copy of those registers. In the images with the command path the overuse that remains lies beside the SRAM pins (see Command path in the image). Placement regions per lane pair were not tried again |
-| Trace capture in the gate | wired and tested at the top level by six tests (`doc/verification.rst`), which leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. Not in any routed image: with it the image needs 74,319 logic cells (88.9%) and router2 diverged from iteration 10 to 14 (`runs/image_route_6994586.md`). `PG_IMAGE_TRACE_OFF` builds the image with the command path and without it |
-| Netlist smoke test | passes on the image with the command path, which does not yet route, so it is not the netlist of the release routes. Only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens (`runs/netlist_smoke_a813d20.md`), and it has not been run since the lane pair copies, the request merge, the wired trace capture and the block RAM stage queues. `make netlist-smoke` refuses an image built with `PG_IMAGE_COMMANDS_OFF`, the default of `make synth` |
-| Crossing check of the rx pair | reported as not checked on images built with `PG_IMAGE_COMMANDS_OFF`, since the rx side has no logic |
+| Release timing check | OPEN_TIMING |
+| Netlist smoke test | NETLIST_STATE |
+| Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
+| Counter reads | a head or rx domain reset during a read whose tag is 00 for counter 0 would have its cleared value taken, found by reasoning and not tested. After a stale answer is dropped, that one read still gives up with the stored value. In the ASIC form of the register block's answer memory, its contents are undefined until a counter's first answer (`doc/registers.rst`) |
+| Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
+| Full-length and whole-list runs | made at 8825e42; the receive filter, the rx counter fold, the counter crossing fixes, the packer's point registers and the testbench's SRAM reset bookkeeping came later and were run only in the CI set and the unit tests |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
 | Sequence numbers | the command page defines no check, so a command resent after a lost response runs again, which matters for COMMIT and RESET |
 | tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
 | Take at an rx reset | found by reasoning, not tested: a decoder take in the core cycle in which an rx reset asserts never reaches the ring counts, and the decoder answers from the slot's old contents |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Later change (per-head interferer count) | not started |
-| Area | 49,635 LUT4 equivalents and 53,335 logic cells in the image of 6994586, which leaves the command path and trace capture out, against the specification's estimate of 48,800 LUTs; 60,589 with the command path and 66,931 with trace capture too. The gate lanes take 37,875 against 28,800, and 80 EBR against 48 since their stage queues moved to block RAM. The estimate is neither padded nor cut to |
+| Area | 47,050 LUT4 equivalents in the release image at d789d68, with every unit, against the estimate of 48,800 LUTs; 145 EBR against 116, the lanes 96 against 48 (see Full device). The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 18.6 minutes on a fresh clone of 92540f5 (`runs/ci_trial_92540f5.md`), within the twenty minutes aimed at but close to it, since the CI image is now routed timing-driven after the synthesis; 26.9 minutes at c457668 on a loaded machine |
+| CI time | CI_TIME |
