@@ -115,28 +115,30 @@ four block RAM rows (y = 22, 46, 70 and 82) of 52 sites each.
      - y = 82, x = 4 to 33
    * - lanes 5 and 4, front stage
      - y = 82, x = 91 to 120
-   * - lanes 7 and 6, front stage
-     - y = 70, x = 91 to 120
-   * - register block
-     - y = 46, x = 58 to 69
+   * - lanes 6 and 7, front stage
+     - y = 46, x = 64 to 80 and 82 to 98
+   * - point packer, command ring and register block
+     - y = 70, x = 87 to 120
    * - bridge and distributor
      - y = 70, x = 35 to 64
-   * - point packer and command ring
-     - y = 70, x = 69 to 89
    * - trace capture
      - y = 82, x = 35 to 89
 
 The lanes' back stages sit at the left and right edges of the two upper
 rows, and the middle of the device holds no back stage. The SRAM wrapper's
 core side takes the eight history ports there, below the SRAM pins, and
-each lane's history buses reach it from the side. The lanes of heads 0 and
-1 are on the left, beside their heads' pins, and the two lanes of a head are
+each lane's history buses reach it from the side. The fronts of lanes 6
+and 7 take the middle of row 46, so the corner beside the RGMII pins holds
+the packer, the command ring and the register block, which the receive path
+writes and reads on the 125 MHz receive clock. The lanes of heads 0 and 1
+are on the left, beside their heads' pins, and the two lanes of a head are
 neighbors, which keeps the halo link short. A block RAM that matches no
 group, or that its group has no room for, goes to a free site of row 46,
 and the script prints it.
 
-Three other layouts were routed on the image with the command path and
-trace capture before this one (``runs/floorplan_846ecbb.md``). Without a
+Four other layouts were routed on the image with the command path and
+trace capture before this one (``runs/floorplan_846ecbb.md`` and the release
+record). Without a
 plan the placer spread each lane's block RAMs over the device and filled row
 46 with the lanes' queues and the trace buffer. With one vertical strip per
 lane, or with every back stage in one row, the back stages of the middle

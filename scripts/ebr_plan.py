@@ -15,11 +15,13 @@ def span(row, first, last):
 
 
 # Keep the lanes' back stages, with their line buffers and stage queues, at
-# the left and right edges of the two upper rows, and their front stages
-# below them in the two lower rows, so that no back stage sits in the
-# middle of the device, where the SRAM wrapper's core side gathers the
-# eight history ports. The lanes of heads 0 and 1 are on the left, beside
-# their heads' pins, and those of heads 2 and 3 on the right.
+# the left and right edges of the two upper rows, so that no back stage sits
+# in the middle of the device, where the SRAM wrapper's core side gathers
+# the eight history ports. The lanes of heads 0 and 1 are on the left,
+# beside their heads' pins, and those of heads 2 and 3 on the right. The
+# front stages sit below their back stages, except those of lanes 6 and 7,
+# which take the middle of row 46, so that the corner beside the RGMII pins
+# is left to the packer, the command ring and the register block.
 def left(row, first, count):
     return [(x, row) for x in COLUMNS[first:first + count]]
 
@@ -31,21 +33,25 @@ def right(row, first, count):
 
 SIDE = {0: left, 1: left, 2: left, 3: left, 4: right, 5: right, 6: right, 7: right}
 BACK = {0: (22, 0), 1: (22, 5), 2: (46, 0), 3: (46, 5), 4: (46, 5), 5: (46, 0), 6: (22, 5), 7: (22, 0)}
-FRONT = {0: (70, 0), 1: (70, 7), 2: (82, 0), 3: (82, 7), 4: (82, 7), 5: (82, 0), 6: (70, 7), 7: (70, 0)}
+FRONT = {0: (70, 0), 1: (70, 7), 2: (82, 0), 3: (82, 7), 4: (82, 7), 5: (82, 0)}
 
 PLAN = []
 for lane in range(LANES):
     prefix = rf"gate\.g_lane\[{lane}\]\.lane\."
     PLAN.append((prefix + r"(back|stage_queue)\.", SIDE[lane](BACK[lane][0], BACK[lane][1], 5)))
-    PLAN.append((prefix, SIDE[lane](FRONT[lane][0], FRONT[lane][1], 7)))
+    if lane == 6:
+        PLAN.append((prefix, span(46, 64, 80)))
+    elif lane == 7:
+        PLAN.append((prefix, span(46, 82, 98)))
+    else:
+        PLAN.append((prefix, SIDE[lane](FRONT[lane][0], FRONT[lane][1], 7)))
 
-# The register block takes the middle of row 46, and the bridge, trace
-# capture and the packer the middle of the two lower rows, the packer
-# towards the RGMII pins on the right
+# The packer, the command ring and the register block take the right end of
+# row 70, beside the RGMII pins, and the bridge and trace capture the middle
+# of the two lower rows
 PLAN += [
-    (r"gate\.regs\.", span(46, 58, 69)),
+    (r"gate\.(packer|ring|regs)\.", span(70, 87, 120)),
     (r"gate\.bridge\.", span(70, 35, 64)),
-    (r"gate\.(packer|ring)\.", span(70, 69, 89)),
     (r"gate\.trace\.", span(82, 35, 89)),
 ]
 
