@@ -178,7 +178,26 @@ and an earlier last-byte flag in the receive filter
 
 ### Full device
 
-RELEASE_SECTION
+The release routes of the whole image, command path and trace capture
+included, on the netlist of d789d68 with the block RAM floorplan of 18af035
+(`runs/release_18af035.md`):
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 52.92 | 54.05 | **48.40** | **49.98** |
+| sram_clk | 133.33 | 160.59 | 176.46 | 190.19 | 195.20 |
+| tx_clk | 125 | 139.55 | 164.77 | 170.56 | 152.11 |
+| rgmii_rxc | 125 | 130.86 | 125.44 | 125.27 | 128.70 |
+| head_clk[0] to [3] | 75 | 106.03 to 130.98 | 107.09 to 119.35 | 103.91 to 121.70 | 117.86 to 127.65 |
+
+Seeds 1 and 2 meet every clock with no hold violation, so the committed
+seed and one other meet the release rule. Seeds 3 and 4 miss the core clock
+by 0.66 and 0.01 ns. The crossing check passes on 14 pairs of domains on
+every seed, the rx pair included (rx to core 6.12 to 7.37 ns against
+8.00 ns). The image takes 51,790 logic cells (61.9% of the device), 33,167
+flip-flops, 145 EBR and 100 I/O. Each seed routed in under ten minutes.
+The release records before this one hold the image without the command
+path (`runs/release_6994586.md` and earlier).
 
 Per unit, from `make utilization` on the synthesized release image of
 d789d68:
@@ -206,7 +225,7 @@ The lanes take 96 EBR against 48, because their queues, line buffers and
 
 The CI image is the release image, routed with the release options and the
 block RAM floorplan on seed 1; its timing is printed and judged only by the
-release routes. CI_SENTENCE
+release routes. CI_SENTENCE_FINAL
 
 `make release` runs every full-size step from committed files and fails at
 the end if any step failed. It has not been run as one command. Each step
@@ -216,8 +235,8 @@ has been run on its own, at the commits given above.
 
 | Item | Cause or state |
 |---|---|
-| Release timing check | OPEN_TIMING |
-| Netlist smoke test | NETLIST_STATE |
+| Release timing check | met on seeds 1 and 2 at 18af035; seeds 3 and 4 miss the core clock by 0.66 and 0.01 ns, paths not traced, and the core clock has 5 to 8% of margin on the seeds that meet it (`runs/release_18af035.md`) |
+| Netlist smoke test | passes on the whole image at 8d73535 (`runs/netlist_smoke_8d73535.md`), not yet on the netlist of the release routes (d789d68), whose later changes are the packer's point registers, the counter crossing fixes and the receive filter's compare. Only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
 | Counter reads | a head or rx domain reset during a read whose tag is 00 for counter 0 would have its cleared value taken, found by reasoning and not tested. After a stale answer is dropped, that one read still gives up with the stored value. In the ASIC form of the register block's answer memory, its contents are undefined until a counter's first answer (`doc/registers.rst`) |
 | Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
