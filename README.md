@@ -62,7 +62,7 @@ release routes of `make pnr-seeds` judge every clock.
 | `doc/interface.rst` | what is seen at the ports and where requests meet |
 | `doc/units.rst` | unit boundaries and ports |
 | `doc/clocks_resets.rst` | domains, PLLs, resets |
-| `doc/pins.rst` | pin and bank plan |
+| `doc/pins.rst` | pin and bank plan, block RAM floorplan |
 | `doc/io_timing.rst`, `doc/sram.rst` | I/O timing budgets |
 | `doc/bridge.rst`, `doc/lane.rst`, `doc/packer.rst` | unit guides |
 | `doc/receive.rst` | receive path, command ring, decoder, ARP, register arbiter and MDIO |
@@ -82,10 +82,10 @@ The specification is the set of pages above. It fixes every format at bit
 level, the gate algorithm, the head receiver rules, the receive path and
 command decoder, trace capture, the registers, the clocks and resets, the
 crossing list, the pin plan, the I/O budgets and the rates. The design
-review table (`doc/design_review.rst`) has 38 rows: the 15 findings of the
+review table (`doc/design_review.rst`) has 45 rows: the 15 findings of the
 plan's review, 5 cases from a second reading, 7 faults that the protocol
 models found, 2 that the top-level testbench found (DR-28, DR-29), and 7
-from the budgets, the release routes and the long runs (DR-30 to DR-36), and 2 from the routes of the image with the command path (DR-37, DR-38).
+from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) and 5 from a review of this round's area changes by a reader who had no part in them (DR-41 to DR-45).
 
 | Item | State | Record |
 |---|---|---|
@@ -119,8 +119,8 @@ cycle after each, and trace captures read by TRACE_READ: one pixel
 triggered by its rejected return against the model, and the depths,
 triggers, arm, stop and status. Four longer trace tests (a full buffer,
 loss at the full rate, a read-out while points flow, SRAM and core resets)
-are in the whole list. The CI set passed 45 of 45 in the CI trial of b63297b
-(`runs/ci_trial_b63297b.md`).
+are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
+(`runs/ci_trial_9c93378.md`).
 
 | Run | Result | Record |
 |---|---|---|
@@ -129,7 +129,7 @@ are in the whole list. The CI set passed 45 of 45 in the CI trial of b63297b
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
 | Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 175.6 us with the front stage's two compares a row and 167.6 us with the back stage cut alone (168 us before) | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
 | Four-state run in Icarus (`make xcheck-top`) | passes on the whole design with the command path and trace capture at 1b96dbb: 569,961 checks with no unknown control output after reset and no write cycle with both sides on the data pins. This default run ends in the history clear (36,648 of 1,048,576 words), so it holds no history read; the longer run through the clear was last made at a3bc0e9. The Icarus copy's equivalence check now maps memories to flops, since trace capture's head events hold one | `runs/xcheck_top_a3bc0e9.md`, `doc/verification.rst` |
-| Smoke test on the synthesized netlist of the image with the command path (`make netlist-smoke SYNTH_DEFINES=`) | passes at a813d20: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, counters equal to the model), both matched to the model. The 3e69690 run had stopped at time zero on the 18-bit block RAM ports of the response buffer, which the testbench's model now covers | `runs/netlist_smoke_a813d20.md`, `runs/netlist_smoke_3e69690.md` |
+| Smoke test on the synthesized netlist (`make netlist-smoke`) | passes on the release netlist of d789d68 and on that of 8d73535: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, head and lane counters equal to the words sent and to the model), both matched to the model. Only these two tests run on the netlist, and the front-end checks judge the RTL's recorded tokens | `runs/netlist_smoke_d789d68.md`, `runs/netlist_smoke_8d73535.md` |
 
 | Unit test | Result | Where |
 |---|---|---|
@@ -168,7 +168,7 @@ that fell behind its schedule store, which now catches up in 168 us after a
 300 us stall instead of never (DR-36, `runs/clear_recovery_1463b72.md`).
 
 The whole image, with the command path and trace capture, routes since the
-changes of review rows DR-39 to DR-45: a block RAM floorplan that keeps the
+changes of review rows DR-39 and DR-40: a block RAM floorplan that keeps the
 lanes' back stages at the edges of the device (`scripts/ebr_plan.py`,
 `doc/pins.rst`), area cuts in the lanes' front and back stages, the
 register block, the counter crossings and trace capture, registered copies
@@ -225,7 +225,11 @@ The lanes take 96 EBR against 48, because their queues, line buffers and
 
 The CI image is the release image, routed with the release options and the
 block RAM floorplan on seed 1; its timing is printed and judged only by the
-release routes. CI_SENTENCE_FINAL
+release routes. CI passed on a fresh clone of 9c93378 with an empty `HOME`
+in 13.8 minutes (`runs/ci_trial_9c93378.md`), and
+`runs/img/placement_ci_image.png` is the placement of that route, which
+equals seed 1 of the release routes. Earlier trials are in
+`runs/ci_trial_92540f5.md` and the records before it.
 
 `make release` runs every full-size step from committed files and fails at
 the end if any step failed. It has not been run as one command. Each step
@@ -236,7 +240,7 @@ has been run on its own, at the commits given above.
 | Item | Cause or state |
 |---|---|
 | Release timing check | met on seeds 1 and 2 at 18af035; seeds 3 and 4 miss the core clock by 0.66 and 0.01 ns, paths not traced, and the core clock has 5 to 8% of margin on the seeds that meet it (`runs/release_18af035.md`) |
-| Netlist smoke test | passes on the whole image at 8d73535 (`runs/netlist_smoke_8d73535.md`), not yet on the netlist of the release routes (d789d68), whose later changes are the packer's point registers, the counter crossing fixes and the receive filter's compare. Only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
+| Netlist smoke test | passes on the release netlist (`runs/netlist_smoke_d789d68.md`), but only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
 | Counter reads | a head or rx domain reset during a read whose tag is 00 for counter 0 would have its cleared value taken, found by reasoning and not tested. After a stale answer is dropped, that one read still gives up with the stored value. In the ASIC form of the register block's answer memory, its contents are undefined until a counter's first answer (`doc/registers.rst`) |
 | Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
@@ -246,8 +250,9 @@ has been run on its own, at the commits given above.
 | tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
 | Take at an rx reset | found by reasoning, not tested: a decoder take in the core cycle in which an rx reset asserts never reaches the ring counts, and the decoder answers from the slot's old contents |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
+| Repeated logic | the counter answer logic (request synchronizers, answer and served counter number) is written twice, in the head receiver and in the receive path, as the duplicate listing shows; it was left so because the release routes were made on this netlist |
 | Later change (per-head interferer count) | not started |
 | Area | 47,050 LUT4 equivalents in the release image at d789d68, with every unit, against the estimate of 48,800 LUTs; 145 EBR against 116, the lanes 96 against 48 (see Full device). The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | CI_TIME |
+| CI time | 13.8 minutes on a fresh clone of 9c93378 (`runs/ci_trial_9c93378.md`), within the twenty minutes aimed at |
