@@ -23,10 +23,12 @@ coverage: PASS, 99.3% of the design lines covered
 | Lanes (`rtl/lane`) | 673 | 666 |
 | Trace capture (`rtl/trace`) | 372 | 368 |
 
-`pm_dr27_reset_window` also fails on 9213257, so it broke before this
-session's changes; it is in `tb/known_failures.txt` with what is known of
-it. Because `make coverage` reads no known-failure list, the target exits
-with a failure while the coverage bar holds. Since 8825e42 the receive
+`pm_dr27_reset_window` also fails on 9213257, so it broke before these
+changes. Because `make coverage` reads no known-failure list, the target
+exited with a failure while the coverage bar held. The cause was later found
+in the testbench, which kept expecting a write that an SRAM reset had taken
+while it was in the wrapper, and the test passes since that fix
+(`runs/reset_window_write_lost.md`); the whole list was not run again. Since 8825e42 the receive
 filter's last-byte flag and the rx counter fold's pending select are formed
 a cycle early (d801cfb, 846ecbb), and the list was not run again on those
 commits.
