@@ -85,7 +85,7 @@ crossing list, the pin plan, the I/O budgets and the rates. The design
 review table (`doc/design_review.rst`) has 45 rows: the 15 findings of the
 plan's review, 5 cases from a second reading, 7 faults that the protocol
 models found, 2 that the top-level testbench found (DR-28, DR-29), and 7
-from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) and 5 from a review of this round's area changes by a reader who had no part in them (DR-41 to DR-45).
+from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) and 5 from a review of this round's area changes (DR-41 to DR-45).
 
 | Item | State | Record |
 |---|---|---|
