@@ -9,7 +9,11 @@ COV_LOGS := $(COV_BUILD)/logs
 .PHONY: coverage coverage-build coverage-report
 
 # same testbench and options as tb-build, with line coverage in its own folder
-$(COV_BIN): $(TB_SV) $(TB_CPP) $(TB_HEADERS) $(TB_DESIGN) $(MODEL_LIB) mk/tb.mk mk/coverage.mk
+# Expand the prerequisites a second time, since mk/tb.mk, which sets them,
+# is read after this file, and a first expansion here leaves them empty, so
+# the build was never redone after a source changed
+.SECONDEXPANSION:
+$(COV_BIN): $$(TB_SV) $$(TB_CPP) $$(TB_HEADERS) $$(TB_DESIGN) $$(MODEL_LIB) mk/tb.mk mk/coverage.mk
 	@mkdir -p $(COV_OBJ)
 	@echo "coverage: verilating pg_top with the testbench and --coverage-line, $(words $(TB_DESIGN)) design sources"
 	@$(TB_VERILATOR) --coverage-line -Mdir $(COV_OBJ) -o Vtb_top $(TB_DESIGN) $(TB_SV) $(abspath $(TB_CPP)) \
