@@ -146,19 +146,20 @@ def read_points(path, counted):
         if count == 0:
             partial.setdefault(source, set()).update(line for line in spanned if per_file[source][line] > 0)
 
-    # if lines whose branch no instance took, for the lcov cross-check
+    # lines whose branch point (if, or the then arm of a conditional
+    # operator) no instance took, for the lcov cross-check
     untaken = {}
     for (source, line, _, kind, block, _), (count, _) in groups.items():
-        if count == 0 and kind == "branch" and block == "if":
+        if count == 0 and kind == "branch" and block in ("if", "cond_then"):
             untaken.setdefault(source, set()).add(int(line))
     return per_file, partial, other_points, untaken
 
 
 # Cross-check the per-line result with verilator_coverage's own lcov output.
-# The lcov output gives a line the points that name it, so an if line whose
-# branch was never taken is covered there when its else branch ran, and
-# uncovered here, where the if branch's point spans the line. Only that
-# difference is allowed.
+# The lcov output gives a line the points that name it, so an if line, or a
+# conditional operator's line, whose branch was never taken is covered there
+# when its else branch ran, and uncovered here, where the untaken branch's
+# point spans the line. Only that difference is allowed.
 def check_against_lcov(path, per_file, untaken):
     lcov = {}
     source = None
