@@ -36,7 +36,17 @@ record (`runs/full_length_8937669.md`) to the digits given, and the longest
 latency is within 0.1 us of it. The crosstalk and noise scenes were not
 compared with an earlier record.
 
-Not run: the scenes on the commits after 8825e42, which change the receive
-filter's timing of its ring writes, the rx counter fold, the register
-block's reset value reads and the testbench's SRAM reset bookkeeping, but
-no lane, packer or SRAM logic.
+## Again at b7aab62
+
+`make tb-full TB_FULL_JOBS=5` ran the five scenes again on b7aab62, whose
+design equals that of the release routes (d789d68), with the packer's point
+registers, the counter crossing fixes and the receive filter's changes. All
+five passed with the same figures as above, to the digits given:
+
+```
+[  211.703689 ms] PASS full_length_static (1816.8 s)
+[  211.701429 ms] PASS full_length_interference (1797.7 s)
+[  211.697589 ms] PASS full_length_crosstalk (1799.2 s)
+[  211.697409 ms] PASS full_length_noise (1815.1 s)
+[  211.692130 ms] PASS full_length_moving (1820.4 s)
+```
