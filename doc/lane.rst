@@ -237,16 +237,20 @@ cycle, so the back stage takes its next entry 32 cycles later. A halo entry
 carries the epoch that the other lane reports with it and counts only in the
 same epoch.
 
-Each passing return takes six cycles: four score cycles of four sources
-each, a fifth that compares the sum with the threshold and sends the point,
-and the cycle that takes the return from the stage queue. Each score cycle
+Each passing return takes seven cycles: four score cycles of four sources
+each, a fifth that compares the open pixel, a sixth that compares the sum
+with the threshold, sends the point and updates the open pixel, and the
+cycle that takes the return from the stage queue. Each score cycle
 compares one word of the line buffer, read in the cycle before. The first
 scores the pixel's own candidates of the previous rotation, and the other
 three score the entries of channels c - 1, c and c + 1 at the slot of the
 predecessor's parity, with the halo pixel in place of the channel beyond the
 lane's edge. The fifth cycle applies the same four range compares to the
-open pixel, which chooses the candidate to update, and the candidate is
-written as the return ends. After the last return the pixel goes to the
+open pixel and registers them, and the sixth chooses the candidate to
+update from them and writes it as the return ends. The compares are
+registered because the line buffer's read, the compares, the choice and the
+open pixel's update enable did not fit in one core cycle in the routed
+image. After the last return the pixel goes to the
 history port and the line buffer, a halo pixel is sent for the edge channel,
 and the progress moves on.
 
@@ -339,7 +343,7 @@ of other heads, 5 rows) and a shot with four returns takes about
 3 + 1 + 18 + 4 x 7 = 50 cycles. When every head sends four-return shots at
 the link rate the store receives one entry per 10 cycles, the window holds
 about 21 entries (2 neighbors and 16 shots of other heads, 9 rows) and a shot
-takes about 3 + 1 + 30 + 4 x 11 = 78 cycles. The back stage takes 30 cycles
+takes about 3 + 1 + 30 + 4 x 11 = 78 cycles. The back stage takes 34 cycles
 for a shot with four passing returns and 6 for a filled visit, and 32 cycles
 once at a rejoin. Both stay below the 86.8 cycles of the lane load. In a
 burst a lane receives a shot every 40 cycles, so the front stage falls behind

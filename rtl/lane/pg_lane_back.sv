@@ -296,9 +296,10 @@ module pg_lane_back
   assign accepted    = score >= threshold;
   assign wants_point = accepted && points_sent != 2'd2;
 
-  // Choose the candidate a return updates in the decision phase, when the
-  // range compares are free for the open pixel. Fewest hits go first, then
-  // the previous rotation's tag, then the lowest number.
+  // Choose the candidate a return updates in the decision phase, from the
+  // range compares of the open pixel in the phase before, which are taken
+  // into work_agrees. Fewest hits go first, then the previous rotation's tag,
+  // then the lowest number.
   logic [3:0]  work_agrees;
   logic [3:0]  work_valid;
   logic        choice_match;
@@ -317,7 +318,6 @@ module pg_lane_back
 
     assign candidate      = work[k];
     assign work_valid[k]  = candidate.valid;
-    assign work_agrees[k] = source_agrees[k];
     assign weakness[k]    = {candidate.hits, candidate.tag != previous_tag};
     assign hits           = !choice_match ? 4'd1 : candidate.hits == 4'd15 ? 4'd15 : candidate.hits + 4'd1;
     assign updated[k]     = choice == 2'(k) ? {1'b1, current_tag, hits, return_range, return_intensity, 3'b0}
@@ -397,6 +397,7 @@ module pg_lane_back
       other_valid          <= 1'b0;
       phase                <= '0;
       score                <= '0;
+      work_agrees          <= '0;
       work                 <= '0;
       return_index         <= '0;
       return_range         <= '0;
@@ -528,11 +529,17 @@ module pg_lane_back
           end
         end
 
-        // score in four phases, and update the open pixel as the return ends
+        // Score in four phases, compare the open pixel in a fifth and update
+        // it in a sixth. The compares are registered before the choice,
+        // because the line buffer's read data, the compares, the choice and
+        // the wide update enable did not fit in a core cycle.
         BACK_SCORE: begin
-          if (phase != 3'd4) begin
+          if (phase < 3'd4) begin
             score <= score + {2'b0, phase_hits};
             phase <= phase + 3'd1;
+          end else if (phase == 3'd4) begin
+            work_agrees <= source_agrees;
+            phase       <= 3'd5;
           end else if (!(wants_point && point_valid && !point_ready)) begin
             work          <= updated;
             results_taken <= results_taken + 3'd1;

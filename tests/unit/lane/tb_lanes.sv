@@ -134,6 +134,22 @@ module tb_lanes
       end
     end
 
+    // Check the back stage's registered compares of the open pixel against
+    // the compares of the open pixel itself in every decision cycle.
+    always @(negedge core_clk) begin
+      if (core_rst_n && dut.back.state == 3'd3 && dut.back.phase == 3'd5) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [16:0] offset;
+          logic        expected;
+          offset   = {1'b0, dut.back.work[k].range} - dut.back.range_low;
+          expected = dut.back.work[k].valid && offset <= {8'b0, dut.back.range_tolerance, 1'b0};
+          if (dut.back.work_agrees[k] !== expected)
+            $error("tb_lanes: lane %0d back stage decides candidate %0d on a compare of %0b, the open pixel gives %0b",
+                   lane, k, dut.back.work_agrees[k], expected);
+        end
+      end
+    end
+
     // check a sent point against its verdict, and the explaining shot of a schedule reject
     always @(negedge core_clk) begin
       if (core_rst_n && trace_valid[lane]) begin
