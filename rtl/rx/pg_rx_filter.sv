@@ -105,8 +105,14 @@ module pg_rx_filter (
     endcase
   end
 
+  // Flag the payload's positions from a register, set as the next position
+  // reaches byte 42. The compare on the position itself sat ahead of the
+  // payload write, whose select fans out to the ring write's address and
+  // data, on the receive clock's longest path.
+  logic payload_position;
+
   assign in_udp     = position >= 11'd26 && !past_end;
-  assign in_payload = position >= 11'd42 && !past_end;
+  assign in_payload = payload_position && !past_end;
 
   // Form the last-byte flag a cycle early, so it leaves a flop, because the
   // ring write mux behind it set the receive clock's longest path in the
@@ -131,6 +137,11 @@ module pg_rx_filter (
   assign before_last = position == '1 ? at_last
                                       : position == datagram_before_last
                                         && (position[10:5] != '0 || position[4:0] == 5'd31);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) payload_position <= 1'b0;
+    else payload_position <= position_next >= 11'd42;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)          last_byte <= 1'b0;

@@ -88,6 +88,13 @@ module tb_rx;
     datagram_last_seen <= rx_rst_n ? dut.filter.first_word[10:0] + 11'd13 : '0;
   end
 
+  // check the filter's registered payload flag against the position
+  always @(posedge rx_clk) begin
+    if (rx_rst_n && dut.filter.payload_position !== (dut.filter.position >= 11'd42))
+      error("payload_position", $sformatf("flag %b at position %0d", dut.filter.payload_position,
+                                          dut.filter.position));
+  end
+
   // check the counter fold's early pending select against the write slot's count
   always @(posedge rx_clk) begin
     if (rx_rst_n && dut.pending_written !== dut.pending[dut.write_slot])
