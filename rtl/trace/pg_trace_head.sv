@@ -181,14 +181,12 @@ module pg_trace_head
   // is synchronous, and the unit asserts it in the core reset as well as on
   // an arm.
   logic [PENDING-1:0] over_one;
-  logic [PENDING-1:0] over_two;
 
   for (genvar i = 0; i < PENDING; i++) begin : g_pending
     logic [3:0] total;
 
     assign total       = ((taken && grant[i]) ? 4'd0 : {1'b0, pending[i]}) + {2'b0, steps[i]};
     assign over_one[i] = total > 4'd7;
-    assign over_two[i] = total > 4'd8;
     assign waiting[i]  = pending[i] != 3'd0;
 
     always_ff @(posedge core_clk) begin
@@ -197,7 +195,24 @@ module pg_trace_head
     end
   end
 
-  // count the lost steps
+  // Count the lost steps as if nothing were taken, and take off the granted
+  // count's own steps when it is taken, since those always fit. The take
+  // comes from the register port's arm, and the count over every pending
+  // slot behind it did not fit in a core cycle.
+  logic [PENDING-1:0] fill_one;
+  logic [PENDING-1:0] fill_two;
+  logic [1:0]         granted_over;
+
+  for (genvar i = 0; i < PENDING; i++) begin : g_fill
+    logic [3:0] filled;
+
+    assign filled      = {1'b0, pending[i]} + {2'b0, steps[i]};
+    assign fill_one[i] = filled > 4'd7;
+    assign fill_two[i] = filled > 4'd8;
+  end
+
+  assign granted_over = 2'(|(fill_one & grant)) + 2'(|(fill_two & grant));
+
   function automatic logic [5:0] ones(input logic [PENDING-1:0] bits);
     logic [5:0] count;
     count = '0;
@@ -223,7 +238,7 @@ module pg_trace_head
         last_head   <= grant_head;
         kinds_above <= ~((grant_kind << 1) - 1'b1);
       end
-      lost <= ones(over_one) + ones(over_two);
+      lost <= ones(fill_one) + ones(fill_two) - (taken ? 6'(granted_over) : 6'd0);
     end
   end
 
