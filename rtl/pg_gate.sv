@@ -257,6 +257,15 @@ module pg_gate
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam int PARTNER = l ^ 1;
 
+    // Give every lane its own copy of BINS, a cycle behind the register. The
+    // one register beside the register block drove pixel address adders in
+    // lanes across the device. BINS is written only while every head is
+    // lost, so the added cycle is never seen.
+    logic [10:0] lane_bin_count;
+
+    (* keep *)
+    always_ff @(posedge core_clk) lane_bin_count <= bin_count;
+
     pg_lane #(
       .LANE (l)
     ) lane (
@@ -269,7 +278,7 @@ module pg_gate
       .sched                (sched[l]),
       .sched_flush          (sched_flush[l]),
       .watermark            (watermark[l]),
-      .bin_count            (bin_count),
+      .bin_count            (lane_bin_count),
       .hist_req_valid       (hist_req_valid[l]),
       .hist_req_ready       (hist_req_ready[l]),
       .hist_req             (hist_req[l]),

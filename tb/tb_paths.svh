@@ -28,6 +28,10 @@
 `define TB_LANE_HISTORY(l)    dut.gate.g_lane[l].lane.history
 `define TB_LANE_PORT_READY(l) dut.gate.g_lane[l].lane.history.hist_port_ready
 
+// BINS at the register block and each lane's copy of it
+`define TB_BINS         dut.gate.bin_count
+`define TB_LANE_BINS(l) dut.gate.g_lane[l].lane_bin_count
+
 // the wrapper's own port ready, and the write shadow of its SRAM side
 `define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.open && dut.sram_wrapper.clear_done_core)
 `define TB_ISSUE                 dut.sram_wrapper.issue

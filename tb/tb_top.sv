@@ -402,6 +402,23 @@ module tb_top #(
     end
   end
 
+  // Check every lane's copy of BINS against the register a cycle before
+  logic [10:0] bins_before = '0;
+  bit          bins_started = 1'b0;
+
+  for (genvar l = 0; l < 8; l++) begin : lane_bins
+    always @(negedge `TB_CORE_CLK) begin
+      if (bins_started && `TB_LANE_BINS(l) !== bins_before)
+        tb_bench_error($sformatf("lane %0d takes BINS %0d, a cycle after the register held %0d", l,
+                                 `TB_LANE_BINS(l), bins_before));
+    end
+  end
+
+  always @(negedge `TB_CORE_CLK) begin
+    bins_before  <= `TB_BINS;
+    bins_started <= 1'b1;
+  end
+
   // Close the history port of single lanes (control bits 23 to 16), so they
   // drop their visits as they would during an SRAM reset. A lane is closed
   // only with no read in flight and no write waiting, because the wrapper's
