@@ -14,7 +14,12 @@ Word FIFOs
 
 Each head writes into its own ``pg_async_fifo`` of 512 words of 98 bits (the
 link word, the rejoin flag and the repaired flag). From 64 words up the FIFO
-keeps its words in block RAM, so each head FIFO takes three EBR. The head
+keeps its words in block RAM, so each head FIFO takes three EBR. The
+bridge's FIFOs move the word at the front from the block RAM's output into
+a register of their own (``OUTPUT_REGISTER``), a core cycle later, because
+the distributor decides on the front word's type and rejoin flag in the
+cycle in which it takes the word, and the block RAM's output delay with that
+decision did not fit in a core cycle in the routed image. The head
 receiver has no back-pressure. A word that arrives while the FIFO is not
 ready is dropped without a count. In normal operation this happens only
 while either side is in reset or leaving it, because a head delivers one

@@ -204,6 +204,12 @@ and from 64 words up it is block RAM with a registered read.
      - 4
      - bits per column group in the registered read, the last group taking
        what is left. Used only when ``REGISTERED_READ`` is 1.
+   * - ``OUTPUT_REGISTER``
+     - 0
+     - 1 moves the block storage's oldest word from the block RAM's output
+       into a register of flops before ``rd_data`` (see below).
+       Elaboration stops with an error if it is set with ``DEPTH_LOG2``
+       below 6.
 
 .. list-table:: Ports
    :header-rows: 1
@@ -257,7 +263,14 @@ depend on ``rd_ready`` in the same cycle.
 
 Block storage keeps the oldest word in an output register, fetched ahead of
 the reader, and releases its slot at the fetch. ``rd_valid`` is high while
-that register holds a word, and ``rd_data`` is the register.
+that register holds a word, and ``rd_data`` is the register. That register
+is the block RAM's own read register, whose output comes late in the cycle
+(4.3 ns on the LFE5U-85F in nextpnr's timing). With ``OUTPUT_REGISTER`` set,
+the word moves from there into a register of flops a read cycle later, and
+``rd_valid`` and ``rd_data`` come from that register. The next word is
+fetched while the flops hold a word, so you can still read at every edge,
+and a word is seen one read edge later than without it. The bridge's head
+word FIFOs use it.
 
 Registered read
 ~~~~~~~~~~~~~~~

@@ -11,8 +11,9 @@ VERILATOR_TB := verilator --binary --timing --no-sched-zero-delay -j 2 -Wall -Wn
 CDC_SOURCES := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv \
   tests/unit/cdc/tb_async_fifo.sv
 
-# storage depths (LUT RAM and block RAM), and write:read half periods in ps
-CDC_DEPTHS := 2 3 4 6
+# storage depths (LUT RAM and block RAM, 6r with the output register), and
+# write:read half periods in ps
+CDC_DEPTHS := 2 3 4 6 6r
 CDC_CLOCKS := 3570:5650 5650:3570
 
 # Registered read: the SRAM wrapper's 50 and 133.33 MHz both ways, two
@@ -29,14 +30,15 @@ unit-cdc:
 	@mkdir -p $(FRONT_BUILD)/cdc
 	@set -e; for depth in $(CDC_DEPTHS); do \
 	  dir=$(FRONT_BUILD)/cdc/d$$depth; \
-	  echo "unit-cdc: build for depth 2^$$depth"; \
-	  $(VERILATOR_TB) -GDEPTH_LOG2=$$depth --top-module tb_async_fifo -Mdir $$dir \
+	  output=$$([ "$${depth%r}" = "$$depth" ] && echo 0 || echo 1); \
+	  echo "unit-cdc: build for depth 2^$${depth%r}, output register $$output"; \
+	  $(VERILATOR_TB) -GDEPTH_LOG2=$${depth%r} -GOUTPUT_REGISTER=$$output --top-module tb_async_fifo -Mdir $$dir \
 	    $(CDC_SOURCES) > $$dir.build.log 2>&1 \
 	    || { echo "unit-cdc: build failed, see $$dir.build.log"; exit 1; }; \
 	  for clocks in $(CDC_CLOCKS); do \
 	    set -- $$(echo $$clocks | tr : ' '); \
 	    log=$$dir.w$$1.r$$2.log; \
-	    $$dir/Vtb_async_fifo +seed=$$depth$$1 +write_half=$$1 +read_half=$$2 > $$log; \
+	    $$dir/Vtb_async_fifo +seed=$$(echo $$depth | tr r 9)$$1 +write_half=$$1 +read_half=$$2 > $$log; \
 	    grep -v "words written" $$log | grep "^tb_async_fifo"; \
 	    grep -q "^tb_async_fifo: PASS" $$log || { echo "unit-cdc: FAIL, see $$log"; exit 1; }; \
 	  done; \

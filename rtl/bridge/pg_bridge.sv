@@ -80,7 +80,9 @@ module pg_bridge
   logic [HEADS-1:0][97:0] fifo_data;
 
   for (genvar h = 0; h < HEADS; h++) begin : head_fifo
-    pg_async_fifo #(.WIDTH(98), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) word_fifo (
+    // The distributor decides on the word at the front in the cycle that it
+    // takes it, so the word comes from a register rather than the RAM output.
+    pg_async_fifo #(.WIDTH(98), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .OUTPUT_REGISTER(1'b1)) word_fifo (
       .wr_clk   (head_clk[h]),
       .wr_rst_n (head_rst_n[h]),
       .wr_valid (word_valid[h]),

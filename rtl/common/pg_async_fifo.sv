@@ -4,7 +4,8 @@ module pg_async_fifo #(
   parameter int WIDTH            = 8,
   parameter int DEPTH_LOG2       = 4,
   parameter bit REGISTERED_READ  = 1'b0,
-  parameter int READ_GROUP_WIDTH = 4
+  parameter int READ_GROUP_WIDTH = 4,
+  parameter bit OUTPUT_REGISTER  = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -25,6 +26,10 @@ module pg_async_fifo #(
   // already, and an empty column group
   if (REGISTERED_READ && (DEPTH_LOG2 >= 6 || READ_GROUP_WIDTH < 1)) begin : bad_read_mode
     $error("pg_async_fifo: REGISTERED_READ needs DEPTH_LOG2 below 6 and READ_GROUP_WIDTH of 1 or more");
+  end
+
+  if (OUTPUT_REGISTER && DEPTH_LOG2 < 6) begin : bad_output_mode
+    $error("pg_async_fifo: OUTPUT_REGISTER needs block storage, DEPTH_LOG2 of 6 or more");
   end
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
@@ -138,24 +143,49 @@ module pg_async_fifo #(
   // to the write side as soon as it is fetched.
   if (DEPTH_LOG2 >= 6) begin : block_storage
     logic [WIDTH-1:0] mem [DEPTH];
+    logic [WIDTH-1:0] ram_data;
     logic             word_held;
+    logic             word_leaves;
 
     always_ff @(posedge wr_clk) begin
       if (wr_fire) mem[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end
 
-    assign rd_fetch = wr_side_up && (rd_gray != wr_gray_sync) && (!word_held || rd_ready);
-    assign rd_valid         = word_held;
+    assign rd_fetch = wr_side_up && (rd_gray != wr_gray_sync) && (!word_held || word_leaves);
     assign rd_gray_released = rd_gray;
 
     always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
       if (!rd_side_rst_n) word_held <= 1'b0;
       else if (rd_fetch) word_held <= 1'b1;
-      else if (rd_ready) word_held <= 1'b0;
+      else if (word_leaves) word_held <= 1'b0;
     end
 
     always_ff @(posedge rd_clk) begin
-      if (rd_fetch) rd_data <= mem[rd_binary[DEPTH_LOG2-1:0]];
+      if (rd_fetch) ram_data <= mem[rd_binary[DEPTH_LOG2-1:0]];
+    end
+
+    // Move the word from the RAM output into a register of its own before
+    // the reader, a cycle later, when the reader decides on the word's
+    // contents in the cycle that it reads it
+    if (OUTPUT_REGISTER) begin : output_register
+      logic out_valid;
+
+      assign word_leaves = word_held && (!out_valid || rd_ready);
+      assign rd_valid    = out_valid;
+
+      always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+        if (!rd_side_rst_n) out_valid <= 1'b0;
+        else if (word_leaves) out_valid <= 1'b1;
+        else if (rd_ready) out_valid <= 1'b0;
+      end
+
+      always_ff @(posedge rd_clk) begin
+        if (word_leaves) rd_data <= ram_data;
+      end
+    end else begin : ram_output
+      assign word_leaves = rd_ready;
+      assign rd_valid    = word_held;
+      assign rd_data     = ram_data;
     end
   end else if (REGISTERED_READ) begin : lut_storage_registered
     localparam int GROUPS = (WIDTH + READ_GROUP_WIDTH - 1) / READ_GROUP_WIDTH;

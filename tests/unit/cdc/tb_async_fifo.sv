@@ -3,7 +3,8 @@
 `timescale 1ps / 1ps
 
 module tb_async_fifo #(
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2      = 3,
+  parameter bit OUTPUT_REGISTER = 1'b0
 );
 
   localparam int WORDS = 200000;
@@ -26,7 +27,7 @@ module tb_async_fifo #(
   logic [WIDTH-1:0] rd_data;
   logic [DEPTH_LOG2:0] wr_count;
 
-  pg_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  pg_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUTPUT_REGISTER(OUTPUT_REGISTER)) dut (.*);
 
   initial begin
     if (!$value$plusargs("write_half=%d", write_half)) write_half = 3570;
