@@ -496,6 +496,16 @@ A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
 is checked. A slot that waits is therefore emptied within 14 cycles.
 
+Note that a source with an event at its port in every cycle keeps its slot
+full, and each cycle in which the merge takes another slot then costs that
+source one event. The mark of a trigger write during a burst of tokens is
+the usual case. The mark reaches its slot in the same cycle as a token that
+was at the port in the cycle of the write, and after a token the round
+robin takes the mark first, so a token at the port in the cycle after the
+write is lost and marked on the next token entry. A capture of tokens alone
+therefore loses at most one token to each trigger write, and none to a
+trigger by a match.
+
 The token slot holds the token's own 32-bit stamp. Every other slot holds
 only the low 5 bits of its stamp, and the write rebuilds the upper bits from
 the unit's count, one lower when the low bits are above the count's. This

@@ -626,6 +626,8 @@ struct Match {
 
 bool match_capture(const Reference &reference, const std::vector<Entry> &entries, const Settings &settings,
                    const CaptureRules &rules, Match &result);
+std::vector<size_t> tokens_lost_to_mark(const Reference &reference, const Settings &settings, uint64_t arm_cycle,
+                                        uint64_t mark_cycle);
 bool explaining_fields_valid(const Entry &entry);
 uint64_t model_verdict(const pg::ShotDecision &shot, const pg::ReturnDecision &decision);
 uint64_t without_interferer(uint64_t verdict);

@@ -4149,9 +4149,9 @@ void check_trigger_bit(const char *name, uint32_t pre, const std::vector<trace::
 }
 
 // (b) Depths, triggers, arm and stop, and the status registers, on the
-// tokens of a scene, which reach the unit at most one a cycle and so are
-// never lost. The full version adds a capture that fills the buffer and one
-// that wraps it.
+// tokens of a scene, which reach the unit at most one a cycle, so only the
+// mark of a trigger write can cost one of them. The full version adds a
+// capture that fills the buffer and one that wraps it.
 Task trace_depth(Bench &b, bool full) {
   if (!need_commands(b)) co_return;
   Run run = load(b, full ? "tb_full_rate" : "short_clean");
@@ -4229,7 +4229,27 @@ Task trace_depth(Bench &b, bool full) {
   check_token_delay(match);
   if (entries[tokens.pre].type != trace::MARK)
     fail("the trigger entry of capture A is %s, not the mark", entries[tokens.pre].text().c_str());
-  if (state.lost || match.marked) fail("capture A of tokens alone lost events: %s", state.text().c_str());
+
+  // The mark takes the merge while the token slot is full, so a token in the
+  // cycle after the write, behind one in the write's own cycle, is lost.
+  uint64_t merged = marked;
+  if (b.options.plant == "trace_mark_cycle") {
+    note("plant: the mark given to the merge one cycle after the write");
+    merged++;
+  }
+  std::vector<size_t> lost = trace::tokens_lost_to_mark(reference, tokens, armed, merged);
+  for (size_t i : lost)
+    note("capture A: the mark takes the merge from the token at the port in core cycle %llu, as the trace page "
+         "gives: %s",
+         (unsigned long long)reference.events[i].cycle, reference.events[i].entry.text().c_str());
+  if (state.lost != lost.size() || match.missing != lost.size() || match.marked != lost.size())
+    fail("capture A of tokens alone lost %u events and passed over %llu with %llu loss bits, where the mark costs %zu: "
+         "%s",
+         state.lost, (unsigned long long)match.missing, (unsigned long long)match.marked, lost.size(),
+         state.text().c_str());
+  for (size_t i : lost)
+    if (std::find(match.event_of.begin(), match.event_of.end(), long(i)) != match.event_of.end())
+      fail("capture A holds the token that the mark costs: %s", reference.events[i].entry.text().c_str());
 
   // B: armed twice, the pre-trigger depth limited by the entries written,
   // a trigger on a SHOT token of head 2 about 100 us ahead
@@ -4373,6 +4393,10 @@ Task trace_depth(Bench &b, bool full) {
     rules = trace::CaptureRules{};
     rules.arm_cycle = armed;
     if (!trace_match(reference, entries, whole, rules, match)) co_return;
+    lost = trace::tokens_lost_to_mark(reference, whole, armed, marked);
+    if (state.lost != lost.size() || match.missing != lost.size())
+      fail("capture C of tokens alone lost %u events and passed over %llu, where the mark costs %zu: %s", state.lost,
+           (unsigned long long)match.missing, lost.size(), state.text().c_str());
     list = tokens_after(reference, whole, armed);
     oldest = index_in(list, match.event_of[0]);
     long expected = long(state.written - 1 - whole.post - 3095);

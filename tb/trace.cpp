@@ -448,6 +448,38 @@ bool match_capture(const Reference &reference, const std::vector<Entry> &entries
   return true;
 }
 
+// Tokens that a capture of tokens and marks alone loses to the mark of one
+// trigger write. Both sources reach their slots a cycle after their port,
+// and the merge takes the mark after a token when both slots are full, so a
+// token that comes while the token slot still waits finds no room.
+std::vector<size_t> tokens_lost_to_mark(const Reference &reference, const Settings &settings, uint64_t arm_cycle,
+                                        uint64_t mark_cycle) {
+  uint64_t end = mark_cycle + 20;
+  std::map<uint64_t, size_t> token_at;
+  for (size_t i = 0; i < reference.events.size(); i++) {
+    const Event &event = reference.events[i];
+    if (event.source == source_token && event.cycle > arm_cycle && event.cycle <= end &&
+        reference.passes(event, settings))
+      token_at[event.cycle] = i;
+  }
+
+  // run the two slots and the round robin from the arm
+  std::vector<size_t> lost;
+  bool token_full = false, mark_full = false, after_token = false;
+  for (uint64_t cycle = arm_cycle + 1; cycle <= end; cycle++) {
+    auto token = token_at.find(cycle);
+    bool token_offer = token != token_at.end();
+    bool mark_offer = cycle == mark_cycle;
+    bool take_mark = mark_full && (!token_full || after_token);
+    bool take_token = token_full && !take_mark;
+    if (token_offer && token_full && !take_token) lost.push_back(token->second);
+    if (take_token || take_mark) after_token = take_token;
+    token_full = (token_full && !take_token) || token_offer;
+    mark_full = (mark_full && !take_mark) || mark_offer;
+  }
+  return lost;
+}
+
 // The point count of every datagram entry against the datagram that the
 // packer's count names on the wire, counted from the power-up.
 bool check_datagram_counts(const Reference &reference, const std::vector<Entry> &entries, uint64_t &compared) {
