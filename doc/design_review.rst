@@ -568,3 +568,19 @@ page and in the run records, not here.
        cycle after the verdict and token filters.
      - Fixed on the page, which now states the cycle of each.
      - no test yet
+   * - DR-46
+     - m
+     - ``trace_depth_full`` found one token marked lost in a capture of
+       tokens alone. The trigger write was taken in a core cycle with a
+       token at the port and another token followed in the next cycle. The
+       mark reached its slot together with the first token, the round robin
+       took the mark, and the second token found the token slot still full.
+       The test held that tokens are never lost, and the page did not say
+       that a mark can cost one.
+     - No design change, because the unit follows its capture path. The
+       trace page now says that a source with an event in every cycle loses
+       one to each cycle in which the merge takes another slot, so a
+       trigger write costs a capture of tokens alone at most one token. The
+       testbench predicts that token from the two slots and the round robin.
+     - ``trace_depth_full`` and ``trace_depth`` (captures A and C), plant
+       ``trace_mark_cycle``

@@ -562,7 +562,12 @@ distributor and the unit count alike.
 Events of a source that an entry passes over since that source's entry
 before it must be marked by the loss bit of that entry, and an entry with
 no such event must not carry the bit. The number passed over may not
-exceed TRACE_LOST. When TRACE_ENTRIES equals TRACE_WRITTEN, the first entry
+exceed TRACE_LOST. In the captures of tokens alone that a write triggers
+(A and C of ``trace_depth`` and ``trace_depth_full``), the testbench runs
+the token and mark slots and their round robin cycle by cycle from the arm.
+TRACE_LOST, the tokens passed over and the loss bits must then equal the
+tokens that it finds lost to the mark, at most one, and no such token may
+be in the capture. When TRACE_ENTRIES equals TRACE_WRITTEN, the first entry
 of each source may pass over nothing either, and after a stop every event
 more than 16 cycles before it must be in the capture. The testbench takes a
 head's loss and rejoin from the head lost flags at the port, stamped three
@@ -2116,6 +2121,13 @@ Every test passed.
        request, the clear start and the clear done 7.864 ms later.
        TRACE_STATUS read zero at the first access after the core reset
 
+``trace_depth_full`` failed on the design of b7aab62, where capture A
+lost one token to the mark of its trigger write. The page allows that
+loss, and the test now predicts it (DR-46). At f97fbf7 the test passes in
+30.8 s with A 151 of 493 written and one token lost, B 328 with the
+trigger at 127, D 4,096 of 5,018 written and C 4,096 of 4,324 with the
+trigger at 3,095, none lost in B, C or D.
+
 Every token reached the unit six cycles after its stamp, as the trace
 capture page gives, and every SRAM entry was stamped 2 to 6 cycles after
 the wrapper's event. The read-out time is longer than the page's 0.75 ms
@@ -2253,6 +2265,11 @@ changes.
    * - ``trace_readout_latency``
      - 13 us added to the longest point latency during the read-out
      - ``trace_readout``: a point waited 66.3 us against 53.4 us outside it
+   * - ``trace_mark_cycle``
+     - the mark of capture A given to the prediction of lost tokens one
+       cycle after the write
+     - ``trace_depth_full``: capture A lost one token where the prediction
+       gives none
 
 The other checks of these tests have no plant of their own: the state read
 after each arm, trigger and stop, the trigger bit and index of the pixel

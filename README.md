@@ -124,7 +124,7 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 6e122fe (the design of the release routes), 3,294 of 3,317 lines covered (99.3%, bar 90%), the receive path's 673 of 676. `pm_dr27_reset_window`, which failed at 8825e42 and at 9213257, passes since its testbench fault was fixed (`runs/reset_window_write_lost.md`). `trace_depth_full`, which passed at 8825e42, fails (one token event marked lost) and is listed in `tb/known_failures.txt`, not traced | `runs/coverage_6e122fe.md`, `runs/coverage_8825e42.md` |
+| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 6e122fe (the design of the release routes), 3,294 of 3,317 lines covered (99.3%, bar 90%), the receive path's 673 of 676. `pm_dr27_reset_window`, which failed at 8825e42 and at 9213257, passes since its testbench fault was fixed (`runs/reset_window_write_lost.md`). `trace_depth_full` failed there on one token lost to the mark of a trigger write, which the trace page allows, and passes since the test predicts that loss (`runs/trace_depth_full_f97fbf7.md`, DR-46) | `runs/coverage_6e122fe.md`, `runs/coverage_8825e42.md` |
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 8825e42 and again at b7aab62, the design of the release routes, with the same figures: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_8825e42.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
 | Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 175.6 us with the front stage's two compares a row and 167.6 us with the back stage cut alone (168 us before) | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
@@ -244,7 +244,6 @@ has been run on its own, at the commits given above.
 | Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
 | Counter reads | a head or rx domain reset during a read whose tag is 00 for counter 0 would have its cleared value taken, found by reasoning and not tested. After a stale answer is dropped, that one read still gives up with the stored value. In the ASIC form of the register block's answer memory, its contents are undefined until a counter's first answer (`doc/registers.rst`) |
 | Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
-| `trace_depth_full` | fails at 6e122fe in the whole list (one token event marked lost in a capture of tokens alone), after passing at 8825e42; cause not traced (`tb/known_failures.txt`) |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
 | Sequence numbers | the command page defines no check, so a command resent after a lost response runs again, which matters for COMMIT and RESET |
 | tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
