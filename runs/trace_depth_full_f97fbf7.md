@@ -6,6 +6,8 @@ make tb-build TB_TRACE=1 TB_JOBS=2
 build/tb/obj_trace/Vtb_top +test=trace_depth_full +trace_from_us=10700 +trace_us=12
 make tb-plant-trace_mark_cycle TB_JOBS=2
 make tb-ci TB_JOBS=2
+make lint
+Vtb_top +test=NAME for trace_loss, trace_readout and trace_reset
 ```
 
 `trace_depth_full` passed at 8825e42 and failed on the design of b7aab62
@@ -78,3 +80,12 @@ must not hold the predicted token. No design file changed.
 |---|---|---|
 | `trace_depth_full` | fail, capture A 1 lost | pass in 30.8 s: A 151 of 493 written, 1 token lost to the mark as predicted, B 328 with the trigger at 127, D 4,096 of 5,018, C 4,096 of 4,324 with the trigger at 3,095, none lost in B to D |
 | `tb-plant-trace_mark_cycle` | | caught: "capture A of tokens alone lost 1 events and passed over 1 with 1 loss bits, where the mark costs 0" |
+| `trace_depth` (CI) | pass | pass in 14.5 s, capture A 151 of 383 written with none lost, as predicted |
+| `make tb-ci TB_JOBS=2` | not run here | 47 of 47 in 6 min 49 s |
+| `trace_pixel_trigger`, `trace_loss`, `trace_readout`, `trace_reset` | not run here | pass in 10.5, 33.1, 21.9 and 77.3 s |
+| `make lint` | not run here | clean |
+
+Only seed 1 was run. `make unit-trace` passes too, and `make plant-trace`
+was not run, since no design file changed. The bisection commits were built
+with the diagnostic print of the mark's cycle and not committed. Captures B
+and D have no mark and are not given the prediction.
