@@ -6,8 +6,9 @@ LANE_SOURCES := rtl/lane/pg_lane_pkg.sv rtl/lane/pg_lane_queue.sv rtl/lane/pg_la
   rtl/lane/pg_lane_back.sv rtl/lane/pg_lane.sv
 LANE_ASIC_CELLS := rtl/common/pg_pkg.sv rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_bank.sv
 
-.PHONY: lint-lane ooc-lane unit-lane unit-lane-quick
+.PHONY: lint-lane ooc-lane unit-lane unit-lane-quick plant-lane
 lint: lint-lane
+checks: plant-lane
 
 lint-lane:
 	@set -e; for lane in 0 1 2 3 4 5 6 7; do \
@@ -47,17 +48,22 @@ LANE_SCENE_odd_bins := --seed 308 --bins 13 --rotations 3 --static-layers 3 --st
   --drop 0.02 --loss-limit 31
 LANE_SCENE_rejoin := --seed 309 $(LANE_SCENE_BASE) --rotations 3 --static-layers 2 --static-hit 0.9 \
   --outage 1:870:10
-LANE_SCENE_NAMES := clean mixed windows overflow errors outage one_bin odd_bins rejoin
+LANE_SCENE_rejoin_repeat := --seed 310 $(LANE_SCENE_BASE) --rotations 3 --static-layers 2 --static-hit 0.9 \
+  --threshold 1 --outage 1:583:10 --renumber 1:2:2
+LANE_SCENE_long_outage := --seed 311 --bins 1 --rotations 21 --static-layers 2 --static-hit 0.9 --threshold 1
+LANE_SCENE_NAMES := clean mixed windows overflow errors outage one_bin odd_bins rejoin rejoin_repeat long_outage
 
 # scene:seed:latency:request ready:point ready:watermark lag:burst, then any
 # harness options as name=value with commas for colons
 LANE_RUNS := clean:1:4:4:1:1:0:0 clean:2:3:60:0.6:0.5:40:0 mixed:3:4:4:1:1:0:0 mixed:4:2:90:0.5:0.3:200:0 \
   windows:5:8:30:0.8:0.8:0:0 overflow:6:8:30:0.8:0.8:20:0 errors:7:4:4:1:1:0:0 errors:8:2:70:0.7:0.6:60:0 \
   outage:9:5:40:0.8:0.7:10:0 one_bin:10:2:50:0.7:0.7:30:0 odd_bins:11:3:45:0.7:0.5:5:0 \
-  mixed:12:3:40:0.9:0.9:0:0:port-down=30000,3,400 clean:13:3:40:0.9:0.9:0:0:port-down=41000,4,3000 \
+  mixed:12:3:40:0.9:0.9:0:0:port-down=30000,3,400 clean:13:3:40:0.9:0.9:0:0:port-down=41000,4,3000:exact-drops \
   mixed:14:3:40:0.9:0.8:20:1 windows:15:3:40:0.9:0.8:0:1 errors:16:2:60:0.8:0.7:30:1 \
   rejoin:17:3:40:0.9:0.9:10:0:slow-rejoin=1,3000 mixed:18:3:40:0.9:0.8:20:0:refuse=0.03 \
-  errors:19:2:60:0.8:0.7:30:1:refuse=0.05
+  errors:19:2:60:0.8:0.7:30:1:refuse=0.05 \
+  rejoin_repeat:20:3:40:0.9:0.9:10:0:port-down=44400,2,5000:exact-drops \
+  long_outage:21:3:40:0.9:0.9:10:0:port-down=7707,2,43337:exact-drops
 
 $(LANE_HARNESS): $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv \
   tests/unit/lane/lane_harness.cc $(MODEL_LIB) $(MODEL_HEADERS)
@@ -72,21 +78,57 @@ $(LANE_SCENES)/%.scene: $(PG_SCENE)
 	@mkdir -p $(LANE_SCENES)
 	$(PG_SCENE) $(LANE_SCENE_$*) --out $@ > /dev/null
 
+# Run one entry of LANE_RUNS ($$run) on harness $(1), its log in $(2).
+define lane_run
+set -- $$(echo $$run | tr : ' '); \
+extra=""; [ "$$8" = 0 ] || extra="--burst"; \
+shift 8; for option in "$$@"; do \
+  case $$option in *=*) extra="$$extra --$${option%%=*} $$(echo $${option#*=} | tr , :)";; \
+  *) extra="$$extra --$$option";; esac; done; \
+set -- $$(echo $$run | tr : ' '); \
+echo "$(3): scene $$1, seed $$2, latency $$3:$$4, ready $$5/$$6, lag $$7 $$extra"; \
+$(1) --scene $(LANE_SCENES)/$$1.scene --seed $$2 --latency $$3:$$4 --request-ready $$5 \
+  --point-ready $$6 --lag $$7 $$extra > $(2) 2>&1; \
+tail -n 1 $(2)
+endef
+
 unit-lane: $(LANE_HARNESS) $(foreach name,$(LANE_SCENE_NAMES),$(LANE_SCENES)/$(name).scene)
 	@failed=0; for run in $(LANE_RUNS); do \
-	  set -- $$(echo $$run | tr : ' '); \
-	  log=$(LANE_BUILD)/run_$$1_$$2.log; \
-	  extra=""; [ "$$8" = 0 ] || extra="--burst"; \
-	  shift 8; for option in "$$@"; do extra="$$extra --$${option%%=*} $$(echo $${option#*=} | tr , :)"; done; \
-	  set -- $$(echo $$run | tr : ' '); \
-	  echo "unit-lane: scene $$1, seed $$2, latency $$3:$$4, ready $$5/$$6, lag $$7 $$extra"; \
-	  $(LANE_HARNESS) --scene $(LANE_SCENES)/$$1.scene --seed $$2 --latency $$3:$$4 --request-ready $$5 \
-	    --point-ready $$6 --lag $$7 $$extra > $$log 2>&1; \
-	  tail -n 1 $$log; \
+	  log=$(LANE_BUILD)/run_$$(echo $$run | cut -d: -f1-2 | tr : _).log; \
+	  $(call lane_run,$(LANE_HARNESS),$$log,unit-lane); \
 	  grep -q "^lane_harness: PASS" $$log || { failed=$$((failed + 1)); echo "unit-lane: see $$log"; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "unit-lane: $$failed runs failed"; exit 1; fi; \
 	echo "unit-lane: all runs pass"
+
+# Faults planted in copies of the lane, each built into a harness of its
+# own and run on the run that must fail on it.
+LANE_PLANT_LIST := tests/cases/lane_plants.txt
+LANE_PLANTS := $(shell $(PYTHON) tb/plant.py $(LANE_PLANT_LIST) names)
+
+plant-lane: $(addprefix plant-lane-,$(LANE_PLANTS))
+	@echo "plant-lane: every planted fault caught"
+
+plant-lane-%: $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv tests/unit/lane/lane_harness.cc \
+  $(MODEL_LIB) $(MODEL_HEADERS) $(LANE_PLANT_LIST) $(foreach name,$(LANE_SCENE_NAMES),$(LANE_SCENES)/$(name).scene)
+	@mkdir -p $(LANE_BUILD)/plants/$*
+	@files=$$($(PYTHON) tb/plant.py $(LANE_PLANT_LIST) apply $* $(LANE_BUILD)/plants/$*/src \
+	  $(LANE_ASIC_CELLS) $(LANE_SOURCES)) || { echo "plant-lane: $* cannot be planted"; exit 1; }; \
+	echo "plant-lane: $*, verilating the copy with the fault"; \
+	verilator --cc --exe --build -j 2 -O2 -Wall -Wno-fatal --top-module tb_lanes \
+	  -Mdir $(LANE_BUILD)/plants/$*/obj -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model/include" \
+	  -LDFLAGS "$(abspath $(MODEL_LIB))" rtl/lane/lint.vlt $$files \
+	  tests/unit/lane/tb_lanes.sv tests/unit/lane/lane_harness.cc > $(LANE_BUILD)/plants/$*/build.log 2>&1 \
+	  || { echo "plant-lane: $* does not build, see $(LANE_BUILD)/plants/$*/build.log"; exit 1; }
+	@seed=$$($(PYTHON) tb/plant.py $(LANE_PLANT_LIST) test $*); run=""; \
+	for item in $(LANE_RUNS); do [ "$$(echo $$item | cut -d: -f2)" = "$$seed" ] && run=$$item; done; \
+	[ -n "$$run" ] || { echo "plant-lane: $* names seed $$seed, which no run has"; exit 1; }; \
+	log=$(LANE_BUILD)/plants/$*/run.log; \
+	$(call lane_run,$(LANE_BUILD)/plants/$*/obj/Vtb_lanes,$$log,plant-lane); \
+	if grep -q "^lane_harness: PASS" $$log; then echo "plant-lane: $* not caught, see $$log"; exit 1; fi; \
+	grep -q "^lane_harness: FAIL: [0-9]* problems" $$log \
+	  || { echo "plant-lane: the run on $* did not end in a verdict, see $$log"; exit 1; }; \
+	grep -m 2 "differ" $$log; echo "plant-lane: $* caught"
 
 # Full size, outside CI: one rotation of four heads at 1,800 bins with four
 # returns a shot, as the generator spaces the words and in half-bin bursts.

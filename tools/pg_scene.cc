@@ -64,6 +64,12 @@ struct Span {
   uint64_t end_ps = 0;
 };
 
+struct Renumber {
+  int head = 0;
+  unsigned rotation = 0;
+  uint32_t number = 0;
+};
+
 struct Options {
   uint64_t seed = 1;
   unsigned bins = pixel_stride;
@@ -83,6 +89,7 @@ struct Options {
   double crc = 0;
   std::vector<Span> stuck;
   std::vector<Span> outages;
+  std::vector<Renumber> renumbers;
   ParameterSet set;
   unsigned loss_limit = 1;
   std::string out;
@@ -115,7 +122,7 @@ struct Echo {
                "  [--static-hit P] [--moving N] [--crosstalk X] [--interference X] [--noise X]\n"
                "  [--overlap] [--jitter N] [--drop P] [--crc P] [--stuck H:PIN:VALUE:START_US:LENGTH_US]\n"
                "  [--outage H:START_US:LENGTH_US] [--w-before N] [--w-after N] [--code-tolerance N]\n"
-               "  [--range-tolerance N] [--threshold N] [--loss-limit N]\n");
+               "  [--range-tolerance N] [--threshold N] [--loss-limit N] [--renumber H:ROTATION:NUMBER]\n");
   std::exit(2);
 }
 
@@ -212,6 +219,12 @@ Options parse(int argc, char **argv) {
         usage("--outage takes HEAD:START_US:LENGTH_US");
       options.outages.push_back(
           Span{int(items[0]), 0, 0, uint64_t(items[1] * 1e6), uint64_t((items[1] + items[2]) * 1e6)});
+    } else if (key == "--renumber") {
+      auto items = fields(value, 3, "--renumber");
+      if (items[0] < 0 || items[0] >= head_count || items[1] < 0 || items[1] > 1000 || items[2] < 0 ||
+          items[2] > 0xffffff)
+        usage("--renumber takes HEAD:ROTATION:NUMBER");
+      options.renumbers.push_back(Renumber{int(items[0]), unsigned(items[1]), uint32_t(items[2])});
     } else if (key == "--w-before")
       options.set.w_before = uint16_t(number(value, 0, 511, "--w-before"));
     else if (key == "--w-after")
@@ -264,14 +277,27 @@ class Scene {
     return info.start_ps + (cycle * info.period_fs + 500) / 1000;
   }
 
-  uint32_t rotation_number(uint64_t slot) const {
-    return (options.first_rotation + uint32_t(slot / (uint64_t(options.bins) * channel_count))) & 0xffffff;
+  // A head renumbered from a scene rotation on counts on from the new
+  // number there, as a head that restarted its count would.
+  uint32_t rotation_number(int head, uint64_t slot) const {
+    unsigned index = unsigned(slot / (uint64_t(options.bins) * channel_count));
+    uint32_t number = options.first_rotation + index;
+    unsigned from = 0;
+    for (const Renumber &renumber : options.renumbers) {
+      if (renumber.head == head && renumber.rotation <= index && renumber.rotation >= from) {
+        from = renumber.rotation;
+        number = renumber.number + (index - renumber.rotation);
+      }
+    }
+    return number & 0xffffff;
   }
 
   unsigned slot_bin(uint64_t slot) const { return unsigned((slot / channel_count) % options.bins); }
   unsigned slot_channel(uint64_t slot) const { return unsigned(slot % channel_count); }
 
-  uint32_t shot_number(uint64_t slot) const { return rotation_number(slot) * options.bins + slot_bin(slot); }
+  uint32_t shot_number(int head, uint64_t slot) const {
+    return rotation_number(head, slot) * options.bins + slot_bin(slot);
+  }
 
   uint64_t shot_time(int head, uint64_t slot) const {
     uint64_t cycle = slot_cycle(slot);
@@ -369,7 +395,7 @@ class Scene {
       return false;
     other_head = chosen.first;
     channel = slot_channel(chosen.second);
-    shot = shot_number(chosen.second);
+    shot = shot_number(other_head, chosen.second);
     return true;
   }
 
@@ -377,7 +403,7 @@ class Scene {
     unsigned channel = slot_channel(slot);
     unsigned bin = slot_bin(slot);
     unsigned rotation = unsigned(slot / (uint64_t(options.bins) * channel_count));
-    uint32_t shot = shot_number(slot);
+    uint32_t shot = shot_number(head, slot);
     Code own = code(head, channel, shot);
     std::vector<Echo> list;
 
@@ -544,7 +570,7 @@ class HeadStream {
     if (channel == 0 && bin == 0) {
       LinkWord rotation;
       rotation.type = uint8_t(WordType::ROTATION);
-      rotation.rotation = scene.rotation_number(slot);
+      rotation.rotation = scene.rotation_number(head, slot);
       add_word(cycle, pack_word(rotation));
       cycle += word_cycles;
     }
@@ -553,7 +579,7 @@ class HeadStream {
     shot.type = uint8_t(WordType::SHOT);
     shot.channel = channel;
     shot.bin = bin;
-    shot.shot = scene.shot_number(slot);
+    shot.shot = scene.shot_number(head, slot);
     shot.count = list.size();
     add_word(cycle, pack_word(shot));
     for (size_t i = 0; i < list.size(); i++) {

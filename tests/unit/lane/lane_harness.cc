@@ -35,6 +35,7 @@ struct Options {
   int slow_head = -1;
   unsigned slow_cycles = 0;
   double refuse = 0.0;
+  bool exact_drops = false;
 };
 
 [[noreturn]] void usage(const char *message) {
@@ -43,7 +44,7 @@ struct Options {
                "usage: lane_harness --scene FILE [--seed N] [--latency MIN:MAX] [--request-ready P]\n"
                "                    [--point-ready P] [--lag CYCLES] [--max-cycles N]\n"
                "                    [--port-down CYCLE:LANE:CYCLES] [--burst] [--slow-rejoin HEAD:CYCLES]\n"
-               "                    [--refuse P]\n",
+               "                    [--refuse P] [--exact-drops]\n",
                message);
   std::exit(2);
 }
@@ -56,6 +57,10 @@ Options parse(int argc, char **argv) {
       continue;
     if (key == "--burst") {
       options.burst = true;
+      continue;
+    }
+    if (key == "--exact-drops") {
+      options.exact_drops = true;
       continue;
     }
     if (i + 1 >= argc)
@@ -95,6 +100,8 @@ Options parse(int argc, char **argv) {
   }
   if (options.scene.empty())
     usage("no scene given");
+  if (options.exact_drops && !options.port_down_cycles)
+    usage("exact-drops needs a port-down");
   return options;
 }
 
@@ -146,6 +153,15 @@ struct LaneSide {
   uint64_t refused = 0;
 };
 
+// A visit that a lane dropped, in the model's epoch count of its head
+struct Drop {
+  int lane = 0;
+  uint32_t epoch = 0;
+  uint32_t rotation = 0;
+  unsigned bin = 0;
+  unsigned channel = 0;
+};
+
 // Lane 2h + 1 held at its last (16, b) of an epoch across the loss and the
 // rejoin of head h
 struct Hold {
@@ -179,18 +195,19 @@ int main(int argc, char **argv) {
               options.request_ready, options.point_ready, options.lag, options.burst ? ", bursts" : "");
   std::vector<LaneToken> tokens;
   unsigned bins = pixel_stride;
-  GateModel gate;
+  std::array<bool, head_count> present{};
+  std::array<ParameterSet, head_count> sets;
   {
     SceneReader reader(options.scene);
     const SceneHeader &header = reader.header();
     bins = header.bins;
     FrontEndModel front(header);
-    gate = GateModel(bins);
     for (int h = 0; h < head_count; h++) {
       if (!header.head[h].present)
         continue;
       front.set_parameters(h, header.head[h].set);
-      gate.commit_at_once(h, header.head[h].set);
+      present[h] = true;
+      sets[h] = header.head[h].set;
     }
     SceneEvent event;
     LaneToken token;
@@ -268,6 +285,7 @@ int main(int argc, char **argv) {
   }
   // pick the SHOTs to refuse as a full lane queue would, and tell the model
   std::vector<bool> refuse(tokens.size(), false);
+  std::vector<Drop> refusals;
   if (options.refuse > 0) {
     std::mt19937 pick(options.seed * 7919u + 1);
     std::array<uint32_t, head_count> rotation{};
@@ -282,7 +300,7 @@ int main(int argc, char **argv) {
       LinkWord fields = unpack_word(token.word);
       refuse[i] = true;
       count++;
-      gate.drop_shot(lane_of(h, fields.channel), h, fields.channel, fields.bin, rotation[h], DropCause::QUEUE_FULL);
+      refusals.push_back(Drop{lane_of(h, fields.channel), 0, rotation[h], fields.bin, fields.channel});
     }
     std::printf("lane_harness: %u SHOTs refused as if the queue were full\n", count);
   }
@@ -327,13 +345,6 @@ int main(int argc, char **argv) {
                 hold.lane, hold.bin, hold.rotation, lost, hold.rejoin);
   }
 
-  gate.keep_history_writes(true);
-  for (const LaneToken &token : tokens)
-    gate.push(token);
-  gate.finish();
-  std::printf("lane_harness: %zu tokens, %u bins, model done\n", tokens.size(), bins);
-  std::fflush(stdout);
-
   // run the lanes
   auto top = std::make_unique<Vtb_lanes>();
   std::vector<LaneSide> lanes(lane_count);
@@ -348,6 +359,8 @@ int main(int argc, char **argv) {
   unsigned errors = 0;
   unsigned refused = 0;
   unsigned early_halos = 0;
+  std::vector<Drop> drops;
+  unsigned lost_writes = 0;
 
   top->core_clk = 0;
   top->core_rst_n = 0;
@@ -370,6 +383,9 @@ int main(int argc, char **argv) {
         hold.rejoin_sent = true;
         hold.rejoin_cycle = cycle;
       }
+      if (tokens[index].kind == TokenKind::ROTATION && tokens[index].rejoin)
+        std::printf("lane_harness: cycle %llu: head %d rejoins at rotation %u\n", (unsigned long long)cycle,
+                    tokens[index].head & 3, uint32_t(tokens[index].word.field(91, 68)));
       TokenBits bits = pack_token(token);
       active = true;
       auto send = [&](int lane, unsigned need) {
@@ -518,6 +534,16 @@ int main(int argc, char **argv) {
       }
       if (hold.active && lane == hold.lane)
         hold.lead = std::max(hold.lead, int(int8_t(other - own)));
+
+      // The back stage counts a rejoin and a LOST token each, so its epoch
+      // 2e - 1 is the model's epoch e.
+      if (top->visit_dropped >> lane & 1)
+        drops.push_back(Drop{lane, (uint32_t(uint8_t(own)) + 1) / 2,
+                             narrow(&top->progress_rotation[0], 24 * lane, 24),
+                             narrow(&top->progress_bin[0], 11 * lane, 11),
+                             unsigned(top->progress_channel >> (5 * lane)) & 31});
+      if (top->write_lost >> lane & 1)
+        lost_writes++;
     }
 
     quiet = active ? 0 : quiet + 1;
@@ -555,6 +581,43 @@ int main(int argc, char **argv) {
     std::printf("lane_harness: FAIL: %u halo pixels sent ahead of the other lane's epoch\n", early_halos);
     errors++;
   }
+  // Gate the tokens in the model. With exact drops it drops the visits
+  // that the lanes dropped, each given once its head's epoch has begun,
+  // because a position can repeat in a later epoch.
+  GateModel gate(bins);
+  for (int h = 0; h < head_count; h++)
+    if (present[h])
+      gate.commit_at_once(h, sets[h]);
+  for (const Drop &drop : refusals)
+    gate.drop_shot(drop.lane, drop.lane / 2, drop.channel, drop.bin, drop.rotation, DropCause::QUEUE_FULL);
+  gate.keep_history_writes(true);
+  std::array<uint32_t, head_count> epochs{};
+  for (const LaneToken &token : tokens) {
+    gate.push(token);
+    if (!options.exact_drops || token.kind != TokenKind::ROTATION || !token.rejoin)
+      continue;
+    int h = token.head & 3;
+    epochs[h]++;
+    gate.run();
+    for (const Drop &drop : drops)
+      if (drop.lane / 2 == h && drop.epoch == epochs[h])
+        gate.drop_shot(drop.lane, h, drop.channel, drop.bin, drop.rotation, DropCause::HISTORY_NOT_READY);
+  }
+  gate.finish();
+  std::printf("lane_harness: %zu tokens, %u bins, model done\n", tokens.size(), bins);
+  if (options.exact_drops) {
+    std::printf("lane_harness: %zu visits dropped, %u writes discarded, given to the model\n", drops.size(),
+                lost_writes);
+    if (drops.empty()) {
+      std::printf("lane_harness: FAIL: the port went down but no visit was dropped\n");
+      errors++;
+    }
+    if (lost_writes) {
+      std::printf("lane_harness: FAIL: the port discarded a write, which the model cannot follow\n");
+      errors++;
+    }
+  }
+
   if (hold.lane >= 0) {
     std::printf("lane_harness: lane %d held from cycle %llu to %llu, rejoin sent at cycle %llu, lane %d ahead by %d "
                 "epoch counts\n",
@@ -573,8 +636,9 @@ int main(int argc, char **argv) {
       "schedule overruns", "filled visits"};
   for (int lane = 0; lane < lane_count; lane++) {
     LaneSide &side = lanes[lane];
-    bool port_test = options.port_down_cycles && unsigned(lane) == options.port_down_lane;
-    bool partner = options.port_down_cycles && unsigned(lane) == (options.port_down_lane ^ 1);
+    bool inexact = options.port_down_cycles && !options.exact_drops;
+    bool port_test = inexact && unsigned(lane) == options.port_down_lane;
+    bool partner = inexact && unsigned(lane) == (options.port_down_lane ^ 1);
     if (partner) {
       // The partner's edge channel votes with halo pixels that the model
       // still has, so leave those points out of the comparison.

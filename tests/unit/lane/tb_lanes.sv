@@ -31,15 +31,17 @@ module tb_lanes
   output logic [7:0][31:0]       counter_data,
 
   output logic [7:0]             halo_valid,
-  output logic [7:0][7:0]        progress_epoch
+  output logic [7:0][7:0]        progress_epoch,
+  output logic [7:0][23:0]       progress_rotation,
+  output logic [7:0][10:0]       progress_bin,
+  output logic [7:0][4:0]        progress_channel,
+  output logic [7:0]             visit_dropped,
+  output logic [7:0]             write_lost
 );
 
   logic [7:0][23:0]   halo_rotation;
   logic [7:0][10:0]   halo_bin;
   logic [7:0][143:0]  halo_pixel;
-  logic [7:0][23:0]   progress_rotation;
-  logic [7:0][10:0]   progress_bin;
-  logic [7:0][4:0]    progress_channel;
   logic [7:0]         progress_valid;
   logic [7:0]         trace_valid;
   logic [7:0][55:0]   trace_verdict;
@@ -89,6 +91,12 @@ module tb_lanes
       .trace_valid(trace_valid[lane]),
       .trace_verdict(trace_verdict[lane])
     );
+
+    // Show each dropped visit with the position that the progress port
+    // reports from the same edge, and any write that the port discards.
+    assign visit_dropped[lane] = dut.back.count[11];
+    assign write_lost[lane]    = !hist_port_ready[lane]
+                                 && (dut.history.write_pending || dut.history.write_valid);
 
     // Match every verdict with the counter pulse of its cause. The back
     // stage raises both from the same edge, so they must agree in every cycle.
