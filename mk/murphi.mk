@@ -15,7 +15,7 @@ MURPHI_PLANTS := history_crossing+SAME_ADDRESS_HOLD history_crossing+CLEAR_CORE_
   lane_pipeline+EPOCH_RELEASE lane_pipeline+RELEASE_AFTER_JOIN \
   lane_pipeline+LINK_DROPS=2+NOT_READY_DROPS=0+LOST_ADVANCES_EPOCH \
   lane_pipeline+HALO_EPOCH_CHECK lane_pipeline+FILL_WAITS \
-  lane_pipeline+CONTROL_TOKENS_WAIT
+  lane_pipeline+CONTROL_TOKENS_WAIT lane_pipeline+REPORT_AT_COMPLETION lane_pipeline+OWN_WRITE_WAITS
 
 .PHONY: model model-plant
 model:

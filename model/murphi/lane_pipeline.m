@@ -21,6 +21,8 @@ const
   HALO_EPOCH_CHECK    : true;
   FILL_WAITS          : true;
   CONTROL_TOKENS_WAIT : true;
+  REPORT_AT_COMPLETION : true;
+  OWN_WRITE_WAITS     : true;
 
 type
   lane_t     : 0..1;
@@ -56,7 +58,8 @@ type
 
   line_t : array [0..1] of entry_t;
 
-  stage_t : enum { STAGE_IDLE, STAGE_HALO_WAIT, STAGE_READ, STAGE_READ_WAIT, STAGE_WRITE };
+  stage_t : enum { STAGE_IDLE, STAGE_HALO_WAIT, STAGE_READ, STAGE_READ_WAIT, STAGE_OWN, STAGE_RESULT_WAIT,
+                   STAGE_SCORE, STAGE_WRITE };
 
   lane_state_t : record
     queue          : array [slot_t] of token_t;
@@ -65,6 +68,9 @@ type
     current        : position_t;
     filled         : boolean;
     reads          : 0..2;
+    own_word       : boolean;
+    open_word      : boolean;
+    reported       : boolean;
     lost           : boolean;
     epoch          : epoch_t;
     epoch_start    : rotation_t;
@@ -144,18 +150,26 @@ begin
   return n;
 end;
 
--- line buffer
-function holds(var line : line_t; bin : bin_t; rotation : rotation_t) : boolean;
+-- Line buffer. A visit goes to the entry of its parity, so consecutive
+-- visits of a channel alternate.
+function slot(bin : bin_t; rotation : rotation_t) : 0..1;
 begin
-  return exists i : 0..1 do line[i].valid & line[i].bin = bin & line[i].rotation = rotation endexists;
+  return (rotation * BINS + bin) % 2;
+end;
+
+function holds(var line : line_t; bin : bin_t; rotation : rotation_t) : boolean;
+var i : 0..1;
+begin
+  i := slot(bin, rotation);
+  return line[i].valid & line[i].bin = bin & line[i].rotation = rotation;
 end;
 
 function halo_holds(var line : line_t; epoch : epoch_t; bin : bin_t; rotation : rotation_t) : boolean;
+var i : 0..1;
 begin
-  return exists i : 0..1 do
-    line[i].valid & line[i].bin = bin & line[i].rotation = rotation
-    & (!HALO_EPOCH_CHECK | line[i].epoch = epoch)
-  endexists;
+  i := slot(bin, rotation);
+  return line[i].valid & line[i].bin = bin & line[i].rotation = rotation
+         & (!HALO_EPOCH_CHECK | line[i].epoch = epoch);
 end;
 
 procedure empty_line(var line : line_t);
@@ -173,12 +187,13 @@ begin
   end;
 end;
 
-procedure push_line(var line : line_t; bin : bin_t; rotation : rotation_t);
+procedure write_line(var line : line_t; bin : bin_t; rotation : rotation_t);
+var i : 0..1;
 begin
-  line[1] := line[0];
-  line[0].valid := true;
-  line[0].bin := bin;
-  line[0].rotation := rotation;
+  i := slot(bin, rotation);
+  line[i].valid := true;
+  line[i].bin := bin;
+  line[i].rotation := rotation;
 end;
 
 -- Reference: a pixel was visited in an epoch when its SHOT reached the lane and
@@ -254,16 +269,62 @@ begin
   empty_own_lines(state);
 end;
 
-procedure complete(var state : lane_state_t; epoch : epoch_t; p : position_t; l : lane_t);
+procedure report(var state : lane_state_t; epoch : epoch_t; p : position_t);
 begin
   state.progress_valid := true;
   state.progress_epoch := epoch;
   state.progress := p;
+end;
+
+procedure complete(var state : lane_state_t; epoch : epoch_t; p : position_t; l : lane_t);
+begin
+  if !state.reported then
+    report(state, epoch, p);
+  end;
   state.next := successor(l, p);
   undefine state.current;
   undefine state.filled;
+  undefine state.own_word;
+  undefine state.open_word;
+  undefine state.reported;
   state.reads := 0;
   state.stage := STAGE_IDLE;
+end;
+
+-- Compare one neighbor of the open visit, as the line buffer holds it at the
+-- start of the cycle, with the reference. side 0 is channel c - 1, 2 is c + 1.
+procedure check_neighbor(l : lane_t; var me : lane_state_t; var other : lane_state_t; side : 0..2);
+var c : channel_t;
+var present : boolean;
+var expected : boolean;
+var pb : bin_t;
+var pr : rotation_t;
+begin
+  present := false;
+  expected := false;
+  if me.current.channel + side >= 1 & me.current.channel + side <= CHANNELS
+     & (me.current.bin > 0 | me.current.rotation > 0) then
+    c := me.current.channel + side - 1;
+    if me.current.bin > 0 then
+      pb := me.current.bin - 1;
+      pr := me.current.rotation;
+    else
+      pb := BINS - 1;
+      pr := me.current.rotation - 1;
+    end;
+    if owner(c) = l then
+      present := holds(me.own_line[c - first_channel(l)], pb, pr);
+    else
+      present := halo_holds(me.halo_line, me.epoch, pb, pr);
+
+      -- The RAM returns the old word on a read of the word being written,
+      -- and the back stage has no bypass, so no read may meet a write.
+      assert !(other.halo_valid & slot(other.halo_bin, other.halo_rotation) = slot(pb, pr))
+             "line buffer read meets a write of the same word";
+    end;
+    expected := visited(me.epoch, c, pb, pr);
+  end;
+  assert present = expected "neighbor set differs from the reference";
 end;
 
 -- One core cycle of a lane. Every table read uses the state at the start of the
@@ -272,11 +333,6 @@ end;
 procedure lane_cycle(l : lane_t; var me : lane_state_t; var other : lane_state_t; data : boolean;
                      refuse : boolean; var state : lane_state_t);
 var head : token_t;
-var c : channel_t;
-var present : boolean;
-var expected : boolean;
-var pb : bin_t;
-var pr : rotation_t;
 begin
   state.halo_valid := false;
   undefine state.halo_bin;
@@ -285,8 +341,8 @@ begin
   -- Tag the halo pixel with the epoch of the report that comes with it. Halo
   -- entries are never emptied, so one of the next epoch can arrive early.
   if other.halo_valid then
-    push_line(state.halo_line, other.halo_bin, other.halo_rotation);
-    state.halo_line[0].epoch := other.progress_epoch;
+    write_line(state.halo_line, other.halo_bin, other.halo_rotation);
+    state.halo_line[slot(other.halo_bin, other.halo_rotation)].epoch := other.progress_epoch;
   end;
 
   switch me.stage
@@ -329,6 +385,7 @@ begin
 
             -- The dropped shot counts as completed but writes nothing.
             history[me.epoch].dropped[head.channel][head.bin][head.rotation] := true;
+            state.reported := false;
             complete(state, me.epoch, me.next, l);
           else
             state.filled := false;
@@ -358,49 +415,80 @@ begin
     state.reads := me.reads + 1;
     state.stage := STAGE_READ_WAIT;
 
+  -- The take. The open pixel's word is stale until it is written again.
   case STAGE_READ_WAIT:
     if data then
+      state.own_word := false;
+      state.open_word := false;
+      state.reported := false;
 
-      -- compare the neighbor set with the reference
-      if !me.filled then
-        for side : 0..2 do
-          present := false;
-          expected := false;
-          if me.current.channel + side >= 1 & me.current.channel + side <= CHANNELS
-             & (me.current.bin > 0 | me.current.rotation > 0) then
-            c := me.current.channel + side - 1;
-            if me.current.bin > 0 then
-              pb := me.current.bin - 1;
-              pr := me.current.rotation;
-            else
-              pb := BINS - 1;
-              pr := me.current.rotation - 1;
-            end;
-            if owner(c) = l then
-              present := holds(me.own_line[c - first_channel(l)], pb, pr);
-            else
-              present := halo_holds(me.halo_line, me.epoch, pb, pr);
-            end;
-            expected := visited(me.epoch, c, pb, pr);
-          end;
-          assert present = expected "neighbor set differs from the reference";
+      -- Planted: report the visit, progress and halo pixel, at the take.
+      if !REPORT_AT_COMPLETION then
+        state.reported := true;
+        report(state, me.epoch, me.current);
+        if me.current.channel = edge_channel(l) then
+          state.halo_valid := true;
+          state.halo_bin := me.current.bin;
+          state.halo_rotation := me.current.rotation;
         end;
       end;
-      state.stage := STAGE_WRITE;
+      state.stage := STAGE_OWN;
     end;
 
+  -- Write the own sources word. A halo pixel that arrives takes the write
+  -- port, and the own write waits a cycle.
+  case STAGE_OWN:
+    if !other.halo_valid then
+      state.own_word := true;
+    end;
+    if !other.halo_valid | !OWN_WRITE_WAITS then
+      if me.filled then
+        state.stage := STAGE_WRITE;
+      else
+        state.stage := STAGE_RESULT_WAIT;
+      end;
+    end;
+
+  -- Wait for the shot's return, reading the own sources word in every cycle
+  -- and writing the open pixel's word. data is the result at the stage queue.
+  -- Only a visit of the edge channel reads a word that the other lane
+  -- writes, so only its return may come late.
+  case STAGE_RESULT_WAIT:
+    if !other.halo_valid then
+      state.open_word := true;
+    end;
+    if data | me.current.channel != edge_channel(l) then
+      assert me.own_word "own sources read before they are written";
+      state.stage := STAGE_SCORE;
+    end;
+
+  -- Read c - 1, c and c + 1 again for the return and write the open pixel's
+  -- word once more. The design reads them in three cycles, which the late
+  -- return already places at any distance from the take.
+  case STAGE_SCORE:
+    for side : 0..2 do
+      check_neighbor(l, me, other, side);
+    end;
+    if !other.halo_valid then
+      state.open_word := true;
+    end;
+    state.stage := STAGE_WRITE;
+
   case STAGE_WRITE:
+    assert me.filled | me.open_word "open pixel read before it is written";
     assert owner(me.current.channel) = l "lane writes a pixel that it does not own";
     assert me.reads = 1 "open pixel not read exactly once before its write";
 
-    -- record the visit
-    push_line(state.own_line[me.current.channel - first_channel(l)], me.current.bin, me.current.rotation);
-    if me.current.channel = edge_channel(l) then
-      state.halo_valid := true;
-      state.halo_bin := me.current.bin;
-      state.halo_rotation := me.current.rotation;
+    -- record the visit, after a halo pixel that takes the write port
+    if !other.halo_valid then
+      write_line(state.own_line[me.current.channel - first_channel(l)], me.current.bin, me.current.rotation);
+      if me.current.channel = edge_channel(l) & !me.reported then
+        state.halo_valid := true;
+        state.halo_bin := me.current.bin;
+        state.halo_rotation := me.current.rotation;
+      end;
+      complete(state, me.epoch, me.current, l);
     end;
-    complete(state, me.epoch, me.current, l);
   end;
 end;
 
@@ -503,6 +591,9 @@ begin
     lane[l].count := 0;
     lane[l].stage := STAGE_IDLE;
     lane[l].reads := 0;
+    undefine lane[l].own_word;
+    undefine lane[l].open_word;
+    undefine lane[l].reported;
     lane[l].lost := true;
     lane[l].epoch := 0;
     empty_own_lines(lane[l]);
