@@ -273,9 +273,9 @@ and the progress moves on.
 The entries that a visit scores cannot change before it completes, because
 the lane writes its own entries only as a visit completes and the other
 lane's next edge visit waits for this one. The lane pipeline model of the
-protocol models page checks the neighbors as the read data returns, not
-that they stay in place until the visit completes, so this rule rests on
-the argument here and on the lane harness. A halo pixel is written in the
+protocol models page reads the neighbors again for a return that comes any
+number of cycles after the take, and checks that they are still those of the
+predecessor and that no read meets a write of its word. A halo pixel is written in the
 cycle in which it arrives, and a write of the lane's own in that cycle waits
 a cycle. The open pixel is written in at least four cycles before it is
 read, and the other lane sends at most one halo pixel in six cycles, so its
@@ -718,7 +718,7 @@ yet cleared) and fails unless the test fails on each. Both are part of
 ``make test`` and take seconds.
 
 ``make unit-lane`` builds eight lanes with their halo links into
-``tb_lanes`` and makes 19 short runs on 9 scenes made by ``pg_scene``, four
+``tb_lanes`` and makes 21 short runs on 11 scenes made by ``pg_scene``, four
 of them with half-bin bursts. The harness
 stamps the tokens with the model's front end, acts as distributor with the
 admission rule and the store age rule, answers the history ports with a
@@ -753,11 +753,22 @@ given in ``mk/lane.mk`` as a harness option:
      - Condition
      - Check
    * - ``--port-down CYCLE:LANE:CYCLES``
-     - 12, 13
-     - the lane's history port goes down
-     - the points before the outage, the drop count and that points resume.
-       The partner lane's edge-channel points and vote counters are left
-       out, because the model cannot know which shots were dropped
+     - 12, 13, 20, 21
+     - the lane's history port goes down, and the harness memory keeps its
+       contents
+     - without ``--exact-drops``, the points before the outage, the drop
+       count and that points resume. The partner lane's edge-channel points
+       and vote counters are left out, because the model does not know which
+       shots were dropped
+   * - ``--exact-drops``
+     - 13, 20, 21
+     - the harness records each visit that a lane drops, by the pulse of
+       counter 11 and the position on the progress port, and gives it to the
+       model with ``drop_shot`` once the model has taken the rejoin of the
+       visit's epoch
+     - everything equals the model's, the partner lane included. A run in
+       which the port discards a write fails, because the model cannot
+       follow it, and so does a run without a dropped visit
    * - ``--slow-rejoin HEAD:CYCLES``
      - 17
      - ``hist_req_ready`` of lane 2h + 1 is held low from its read of the
@@ -796,16 +807,52 @@ because the first bin of an epoch waits for the other lane's rejoin. The
 check passes at commit 52625ba, and a copy of the back stage without the
 reset of ``point_valid`` failed it.
 
+Runs 20 and 21 each fail on a copy of the lane with one rule of the back
+stage taken out, two rules that no earlier run exercised. ``make plant-lane`` builds a copy of the lane for each
+fault of ``tests/cases/lane_plants.txt``, runs the run that the fault names
+and fails unless that run fails. It is part of ``make test`` and takes about
+a minute, most of it in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Rule taken out
+     - Run and its case
+     - Result
+   * - ``rejoin_keeps_entries``
+     - the own line buffer entries are emptied at a rejoin
+     - run 20, scene ``rejoin_repeat``. Head 1 is lost in bin 2 of rotation
+       2 and rejoins at rotation 2 again, because ``--renumber`` restarts
+       its count. Lane 2's port is down through bins 0 and 1 of the new
+       epoch, so at (c, 2) the only entries of bin 1 are those of the old
+       epoch
+     - lane 2's points differ at point 293, 466 against the model's 435
+   * - ``own_keeps_current``
+     - a candidate of the current rotation is left out of the own sources
+     - run 21, scene ``long_outage`` (one bin a rotation). Lane 2's port is
+       down for 15.6 rotations, so its pixels come back last written 16
+       rotations earlier, with the tag of the current rotation
+     - lane 2's points differ at point 59, 117 against the model's 113
+
+Both cases need a history port outage that keeps the memory. In the design
+the SRAM wrapper clears every word after the SRAM reset that takes the port
+down, and the port is down for the 7.9 ms of the clear, so a rejoin that
+repeats a rotation number meets an old entry only if the port is down from
+the start of the new epoch to about the bin at which the old epoch was lost. A pixel read never holds a candidate of the
+current rotation at all while the head receiver's rules and the clear hold,
+because every pixel of a running head is rewritten once a rotation and the
+first rotation of an epoch reads every pixel as empty. The rule that keeps
+such a candidate out of the own sources is therefore tested only in the
+harness, whose port outage stands for a memory that was not cleared.
+
 The runs do not fill a lane's own input queue (the refusals stand in for
 the distributor's drop) or reach a schedule overrun, and no run checks the
 overrun count against the model. The top-level test ``stall_recovery``
 reaches overruns by holding every lane's history requests for 300 us, and
 checks that the lanes catch up (see the verification page). Token streams that break the
 head receiver's rules (RETURN tokens beyond the count, SHOT tokens while
-lost) are handled as described above but are not tested. Two rules of
-the back stage are not exercised, because a copy without each passed all 19
-runs: the rule that leaves a candidate of the current rotation out of the
-own sources, and the emptying of the own line buffer entries at a rejoin.
-No scene repeats a rotation number in a new epoch, which the emptying is
-for, and a copy of the earlier back stage that kept its valid flags across a
-rejoin passed all 19 runs too.
+lost) are handled as described above but are not tested. Run 12 keeps the
+inexact check, because its outage discards a write. With
+``--exact-drops`` it fails on the discarded write (1 write, 4 visits
+dropped), which is how that check was seen to fail.

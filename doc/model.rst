@@ -300,6 +300,11 @@ over one shot period.
    * - ``--outage H:START_US:LENGTH_US``
      -
      - the clock of head H stops for that time, and no word is sent
+   * - ``--renumber H:ROTATION:NUMBER``
+     -
+     - head H numbers scene rotation ROTATION (counted from 0) as NUMBER and
+       counts on from there, as a head that restarted its count would. After
+       an outage this repeats rotation numbers in the head's new epoch
    * - ``--w-before``, ``--w-after``, ``--code-tolerance``, ``--range-tolerance``, ``--threshold``, ``--loss-limit``
      - registers' resets
      - parameters written into the header for every head

@@ -28,7 +28,7 @@ setting ``NAME=VALUE`` changes a constant and a bare ``NAME`` turns a
 switch off, so you can rerun a counterexample, for example
 ``model/murphi/check.sh model/murphi/lane_pipeline.m build/murphi FILL_WAITS``.
 
-.. list-table:: Runs of ``make model`` at commit 8f3f5ca (the protocol model check record)
+.. list-table:: Runs of ``make model`` at commit 760650d
    :header-rows: 1
 
    * - Run
@@ -39,21 +39,25 @@ switch off, so you can rerun a counterexample, for example
      - 2 lanes, 2 pixels each, one request port per lane, a stage, shared
        queues of 2, SRAM pipeline of 2, 3 data values, 2 SRAM resets
      - 1,568,688
-     - 13 s
+     - 14 s
    * - ``history_crossing_reset_command``
      - as above, with the reset command and the sequencer's hold
      - 2,648,534
-     - 18 s
+     - 19 s
    * - ``lane_pipeline``
      - 1 head, 2 lanes of 2 channels, 2 bins, 3 rotation starts, queues of
        3, 1 SHOT lost on the link, 1 shot dropped for the history port, 1
-       interruption
-     - 1,448,647
-     - 43 s
+       interruption, one return a shot
+     - 3,986,276
+     - 118 s
    * - ``lane_pipeline``, ``LINK_DROPS=2``, ``NOT_READY_DROPS=0``
      - as above with 2 SHOTs lost on the link and no history port drop
-     - 999,177
-     - 31 s
+     - 2,680,092
+     - 74 s
+
+The crossing models are those of commit 8f3f5ca, with the same state
+counts. The lane pipeline model took 1,448,647 and 999,177 states (43 and
+31 s) there, before it read the neighbors again for the return.
 
 History crossing model
 ----------------------
@@ -188,9 +192,12 @@ channels each (lane 0 has channels 0 and 1, lane 1 channels 2 and 3), so
 channel 1 plays channel 15 and channel 2 plays channel 16. One rule is one
 core cycle of both lanes, and every table read in a cycle sees the state at
 its start. A lane has its token queue, the back stage (idle, halo wait,
-read, read wait, write), the next position of its channels for the fill,
-its epoch, the line buffer with two entries per own channel and two for the
-halo channel, the progress report and the halo link register. The sender
+read, read wait, own sources write, return wait, score, write), the next
+position of its channels for the fill, its epoch, the line buffer with two
+entries per own channel and two for the halo channel, the progress report
+and the halo link register. A visit goes to the line buffer entry of the
+parity of its position, as in the design, so consecutive visits of a
+channel alternate. The sender
 drives the halo pixel and the progress report in the same cycle, and the
 other lane sees both in the next one and tags the halo entry with the
 reported epoch. Own entries are emptied at each new epoch and halo entries
@@ -204,12 +211,24 @@ starts at rotation 0, so rotation numbers repeat across epochs. A lane can
 also drop the SHOT at its queue head because its history port is not
 ready. The read data of a lane can be late by any number of cycles.
 
+After the take the back stage writes its own sources word, waits for the
+shot's return, which at a visit of the edge channel can be late by any
+number of cycles, and then reads the neighbors c - 1, c and c + 1 from the
+line buffer again to score it, while it writes the open pixel's word. A
+filled visit has no return. The line buffer has one write port, and a halo
+pixel takes it in the cycle in which it arrives, so a write of the lane's
+own waits a cycle. A read returns the word as it was at the start of the
+cycle, because the RAM has no write bypass, and the back stage reads no word
+in the cycle that writes it.
+
 A reference kept in stream order records, per epoch, which SHOTs reached a
 lane and which were dropped there. A pixel counts as visited when its SHOT
 reached the lane and was not dropped, or when a later SHOT of its lane in
 the same epoch came, so that the fill visited it. When a lane's read data
 returns, every neighbor that the line buffer shows present must be exactly
-one that the reference shows visited at the predecessor position.
+one that the reference shows visited at the predecessor position. The
+comparison is made at the score of the shot's return, after the late
+return, so the neighbors must still be in place then.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -220,7 +239,10 @@ one that the reference shows visited at the predecessor position.
      - a lane takes only SHOTs of its own channels and writes only its own
        pixels. The halo pixel is never written
    * - Data
-     - the neighbor set of every voted shot equals the reference
+     - the neighbor set of every voted shot equals the reference when its
+       return is scored. No read of a halo entry meets the write of that
+       entry, and the own sources and the open pixel's word are written
+       before they are read
    * - Order
      - SHOTs reach a lane in firing order, the open pixel is read once
        before its write, and LOST, rejoin and SHOT tokens meet a lane in a
@@ -237,6 +259,16 @@ The model settles these points, besides the rules in the gate algorithm:
   release, so the halo pixel sent with the report is already written.
 * A filled visit reports progress like a shot, and a shot dropped because
   the history port is not ready reports progress without a halo pixel.
+* The neighbors stay in place from the take until the visit completes,
+  however late the return, because the lane writes its own entries only at
+  the completion and the other lane's next edge visit waits for this one's
+  report. A lane that reported a visit, progress and halo pixel, at the take
+  would let the other lane's next edge visit overwrite the halo entry under
+  the read (``REPORT_AT_COMPLETION``). Compared only at the take, as the
+  model did before, that report passes (3,962,637 states, no error).
+* The own sources word is written in the cycle after the take, and that
+  write waits while a halo pixel arrives. Without the wait, the first
+  return reads own sources that were never written (``OWN_WRITE_WAITS``).
 * A SHOT is admitted with two free entries, the shot and one spare, which
   stands for the six of the distributor. The stream waits for room instead
   of dropping a SHOT for a full queue, because that drop leaves the same gap
@@ -291,11 +323,17 @@ admitted with 6 free entries and takes 5 with its RETURN tokens, so a lane
 can be left with 1. A LOST token followed at once by the rejoin, which the
 bridge sends for a restarted receiver, needs 2.
 
+Since the neighbors are read again for the return, ``RELEASE_AFTER_JOIN``
+and ``FILL_WAITS`` are first caught as a halo pixel written into the entry
+that the other lane reads in the same cycle, which is the same early halo
+pixel as in the counterexamples above, met at the read.
+
 Planted bugs
 ------------
 
-Besides the findings, ``make model-plant`` removes three rules of the
-specification:
+Besides the findings, ``make model-plant`` removes five rules of the
+specification and the lane page, and moves the report of a visit to its
+take:
 
 .. list-table::
    :header-rows: 1
@@ -315,14 +353,37 @@ specification:
    * - ``lane_pipeline``, ``EPOCH_RELEASE``
      - the release of a wait for a position before the epoch
      - both lanes wait at the first bin of the epoch (deadlock)
+   * - ``lane_pipeline``, ``REPORT_AT_COMPLETION``
+     - the report of a visit at its completion. It is made at the take
+     - lane 1 takes (2, 1) and reports it. Lane 0 is released at (1, 0) of
+       the next rotation, takes it and sends its halo pixel into the entry
+       of (1, 0) of this rotation in the cycle in which lane 1 reads that
+       entry for its return. Without the check of reads that meet a write,
+       the return finds the neighbor absent (300,862 states, 7 s)
+   * - ``lane_pipeline``, ``OWN_WRITE_WAITS``
+     - the wait of the own sources write for an arriving halo pixel
+     - the return reads own sources that were never written
 
 What the models leave out
 -------------------------
 
-* RETURN tokens are not modeled. A shot's returns only keep its pixel open
-  longer, which the late read data already covers. A shot with fewer RETURN
-  tokens than its count, which the lane closes at its next token, is not
-  checked.
+* RETURN tokens are not modeled. A shot has one return, which keeps its
+  pixel open for as long as it is late. More returns only read the same
+  entries again later, and the other lane sees nothing of them before the
+  completion. A shot with fewer RETURN tokens than its count, which the
+  lane closes at its next token, is not checked.
+* The design scores a return in six cycles and reads c - 1, c and c + 1 in
+  three of them. The model reads all three in one score cycle, which the
+  late return already places at any distance from the take, and only a
+  return at the edge channel is late, because only that visit reads a word
+  that the other lane writes. The open pixel's word is written in the
+  return wait and the score cycle, two cycles against the design's four,
+  and no halo pixel arrives in two cycles running, so the model finds no
+  miss there.
+* The own sources word and the open pixel's word are two flags, and the
+  model has no candidates or ranges, so it checks where the words are
+  written and read, not what they hold. The lane harness compares the
+  scores with the bit-exact model.
 * Normal ROTATION tokens and parameters, the front stage, the schedule
   store and the watermark are left out. The SHOT at the queue head is taken
   at once.
