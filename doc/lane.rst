@@ -827,7 +827,9 @@ a minute, most of it in Verilator.
        its count. Lane 2's port is down through bins 0 and 1 of the new
        epoch, so at (c, 2) the only entries of bin 1 are those of the old
        epoch
-     - lane 2's points differ at point 293, 466 against the model's 435
+     - lane 2's points differ at point 293, 466 against the model's 435.
+       The top-level test ``pm_stale_halo`` fails on the same copy, as
+       plant ``rejoin_keeps_entries`` of ``tests/cases/tb_plants.txt``
    * - ``own_keeps_current``
      - a candidate of the current rotation is left out of the own sources
      - run 21, scene ``long_outage`` (one bin a rotation). Lane 2's port is

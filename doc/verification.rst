@@ -206,6 +206,17 @@ model's history writes in order, which finds a wrong vote or update long
 before it reaches a point. At the end every lane counter is read and
 compared with the model's.
 
+Some rules of the lane's back stage are reached only by particular streams.
+The emptying of the lane's own line buffer entries at a rejoin matters when
+the new epoch repeats a rotation number and the visits that would overwrite
+the old entries are dropped, which ``pm_stale_halo`` brings about. It fails
+on a copy of the lane without the emptying (plant ``rejoin_keeps_entries``),
+with a point of lane 2 at (0, 1) of the new epoch that the model does not
+send. The rule that keeps a candidate of the current rotation out of the own
+sources cannot act in a test of the whole design, because the SRAM wrapper
+clears the history at every SRAM reset, and it is tested in the lane harness
+with a port outage that keeps the memory (see the lane page).
+
 A stall holds the history port of every lane, or of the lanes that a test
 names. The testbench masks the
 request valid that the SRAM wrapper sees and the ready that each lane sees,
