@@ -837,16 +837,17 @@ a minute, most of it in Verilator.
        rotations earlier, with the tag of the current rotation
      - lane 2's points differ at point 59, 117 against the model's 113
 
-Both cases need a history port outage that keeps the memory. In the design
-the SRAM wrapper clears every word after the SRAM reset that takes the port
-down, and the port is down for the 7.9 ms of the clear, so a rejoin that
-repeats a rotation number meets an old entry only if the port is down from
-the start of the new epoch to about the bin at which the old epoch was lost. A pixel read never holds a candidate of the
-current rotation at all while the head receiver's rules and the clear hold,
-because every pixel of a running head is rewritten once a rotation and the
-first rotation of an epoch reads every pixel as empty. The rule that keeps
-such a candidate out of the own sources is therefore tested only in the
-harness, whose port outage stands for a memory that was not cleared.
+Both cases need a history port outage. In the design the port goes down
+only at an SRAM reset, for the 7.9 ms in which the SRAM wrapper clears every
+word, so a rejoin that repeats a rotation number meets an old entry only if
+the port is down from the start of the new epoch to about the bin at which
+the old epoch was lost. A pixel read never holds a candidate of the current
+rotation at all while the head receiver's rules and the clear hold, because
+every pixel of a running head is rewritten once a rotation and the first
+rotation of an epoch reads every pixel as empty. The rule that keeps such a
+candidate out of the own sources is therefore tested only in the harness,
+whose memory keeps its contents over the outage as if it had not been
+cleared.
 
 The runs do not fill a lane's own input queue (the refusals stand in for
 the distributor's drop) or reach a schedule overrun, and no run checks the
