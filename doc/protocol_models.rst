@@ -217,18 +217,18 @@ number of cycles, and then reads the neighbors c - 1, c and c + 1 from the
 line buffer again to score it, while it writes the open pixel's word. A
 filled visit has no return. The line buffer has one write port, and a halo
 pixel takes it in the cycle in which it arrives, so a write of the lane's
-own waits a cycle. A read returns the word as it was at the start of the
-cycle, because the RAM has no write bypass, and the back stage reads no word
-in the cycle that writes it.
+own waits a cycle. The RAM returns the old word when a read meets a write of
+the same word, and the back stage has no bypass for that case, so the model
+requires that no read meets such a write.
 
 A reference kept in stream order records, per epoch, which SHOTs reached a
 lane and which were dropped there. A pixel counts as visited when its SHOT
 reached the lane and was not dropped, or when a later SHOT of its lane in
-the same epoch came, so that the fill visited it. When a lane's read data
-returns, every neighbor that the line buffer shows present must be exactly
-one that the reference shows visited at the predecessor position. The
-comparison is made at the score of the shot's return, after the late
-return, so the neighbors must still be in place then.
+the same epoch came, so that the fill visited it. When a lane scores a
+shot's return, every neighbor that the line buffer shows present must be
+exactly one that the reference shows visited at the predecessor position.
+The return can come any number of cycles after the read data, so the
+neighbors must still be in place then.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -254,8 +254,8 @@ return, so the neighbors must still be in place then.
 
 The model settles these points, besides the rules in the gate algorithm:
 
-* The halo wait comes before the read, and the neighbors are taken from
-  the line buffer when the read data returns, at least two cycles after the
+* The halo wait comes before the read, and the neighbors are read from the
+  line buffer after the read data returns, at least two cycles after the
   release, so the halo pixel sent with the report is already written.
 * A filled visit reports progress like a shot, and a shot dropped because
   the history port is not ready reports progress without a halo pixel.
