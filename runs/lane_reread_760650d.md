@@ -74,5 +74,7 @@ tb-plant-rejoin_keeps_entries: pm_stale_halo caught the fault
 
 ## Not run
 
-The RTL was not changed. `make tb-ci`, the other top-level plants and
+The RTL was not changed. `make lint` is clean, and `make unit-lane` (21 of
+21) and `make plant-lane` (2 of 2 caught) pass from an empty lane build
+folder in 69 s together. `make tb-ci`, the other top-level plants and
 `make test` as a whole were not run on these commits.
