@@ -62,6 +62,12 @@
 // the register port of pg_trace, where TRACE_CONTROL writes are accepted
 `define TB_TRACE_PORT      dut.gate.trace
 
+// the head counter port of pg_trace, and the word that leaves its SRAM event
+// FIFO on the core side
+`define TB_TRACE_HEAD_COUNTERS dut.gate.trace.head_counters
+`define TB_TRACE_FIFO_VALID    dut.gate.trace.sram_crossing.out_valid
+`define TB_TRACE_FIFO_EVENT    dut.gate.trace.sram_crossing.out_event
+
 // the output enable of the MDIO pin, low while the FPGA releases it
 `define TB_MDIO_MASTER_DRIVES  !dut.mdio_buffer.T
 

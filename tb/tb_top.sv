@@ -545,6 +545,33 @@ module tb_top #(
     if (`TB_SRAM_EVENT_VALID) tb_trace_sram(int'(`TB_SRAM_EVENT));
   end
 
+  // Sample every write that the unit accepts, the two terms of each Gray
+  // count at its head counter port, and each word that leaves its SRAM
+  // event FIFO, after every core edge
+  import "DPI-C" context function void tb_trace_write(input int address, input int data);
+  import "DPI-C" context function void tb_trace_head_terms(input longint terms);
+  import "DPI-C" context function void tb_trace_fifo(input int event_bits);
+
+  function automatic logic [39:0] head_terms();
+    logic [39:0] terms;
+    for (int h = 0; h < 4; h++)
+      for (int k = 1; k <= 5; k++) begin
+        terms[(h * 5 + k - 1) * 2]     = `TB_TRACE_HEAD_COUNTERS[h][k][0];
+        terms[(h * 5 + k - 1) * 2 + 1] = ^`TB_TRACE_HEAD_COUNTERS[h][k][31:1];
+      end
+    return terms;
+  endfunction
+
+  logic [39:0] head_terms_last = '0;
+
+  always @(negedge `TB_CORE_CLK) begin
+    if (`TB_TRACE_PORT.reg_valid && `TB_TRACE_PORT.reg_ready && `TB_TRACE_PORT.reg_write)
+      tb_trace_write(int'(`TB_TRACE_PORT.reg_addr), int'(`TB_TRACE_PORT.reg_wdata));
+    if (head_terms() != head_terms_last) tb_trace_head_terms(longint'(head_terms()));
+    head_terms_last = head_terms();
+    if (`TB_TRACE_FIFO_VALID) tb_trace_fifo(int'(`TB_TRACE_FIFO_EVENT));
+  end
+
   // Time every SRAM clock edge and count the clears that complete
   import "DPI-C" context function void tb_sram_edge(input int clear_done);
 

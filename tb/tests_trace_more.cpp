@@ -1,0 +1,1218 @@
+// Trace capture tests: head errors, filter writes and core resets
+
+#include <algorithm>
+#include <numeric>
+#include <random>
+#include <set>
+
+#include "checks.h"
+
+namespace tb {
+
+// probes at the ports of pg_trace, set by the tests below
+namespace probe {
+std::function<void(uint16_t, uint32_t)> on_write;
+std::function<void(uint64_t)> on_head_terms;
+std::function<void(uint32_t)> on_fifo;
+}  // namespace probe
+
+}  // namespace tb
+
+extern "C" void tb_trace_write(int address, int data) {
+  if (tb::probe::on_write) tb::probe::on_write(uint16_t(address), uint32_t(data));
+}
+
+extern "C" void tb_trace_head_terms(long long terms) {
+  if (tb::probe::on_head_terms) tb::probe::on_head_terms(uint64_t(terms) & ((uint64_t(1) << 40) - 1));
+}
+
+extern "C" void tb_trace_fifo(int event_bits) {
+  if (tb::probe::on_fifo) tb::probe::on_fifo(uint32_t(event_bits) & 0x7fffff);
+}
+
+namespace tb {
+
+namespace {
+
+// scene handling, as in the main test list
+struct Run {
+  std::string name;
+  pg::SceneHeader header;
+  std::vector<pg::SceneEvent> events;
+  Femto start = 0;
+  Femto end = 0;
+  unsigned flush_us = 50;
+  unsigned long long counted_datagrams = 0;
+  unsigned long long counted_points = 0;
+};
+
+Femto rotation_time(const Run &run) {
+  return Femto(run.header.bins) * pg::channel_count * 3125 / 12 * pg::nominal_period_fs;
+}
+
+Run load(Bench &b, const std::string &name) {
+  Run run;
+  run.name = name;
+  std::string path = b.options.scene_dir + "/" + name + ".scene";
+  note("loading scene %s", path.c_str());
+  try {
+    pg::SceneReader reader(path);
+    run.header = reader.header();
+    pg::SceneEvent event;
+    while (reader.next(event)) run.events.push_back(event);
+  } catch (const std::exception &error) {
+    fail("cannot load scene: %s", error.what());
+    run.events.clear();
+  }
+  note("scene has %zu events, %u bins a rotation", run.events.size(), run.header.bins);
+  return run;
+}
+
+bool is_type(const pg::SceneEvent &event, pg::WordType type) {
+  return event.kind == pg::EventKind::WORD && pg::WordType(event.word.field(95, 92)) == type;
+}
+
+Femto shot_time(const Run &run, int head, int channel, int bin, uint32_t rotation) {
+  for (const pg::SceneEvent &event : run.events) {
+    if (event.head != head || !is_type(event, pg::WordType::SHOT)) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    if (fields.channel == channel && fields.bin == bin && fields.shot / run.header.bins == rotation)
+      return Femto(event.time_ps) * 1000;
+  }
+  fail("scene has no SHOT (%d, %d) of rotation %u on head %d", channel, bin, rotation, head);
+  return 0;
+}
+
+// Corrupt one word in every `every` of a head between two scene times.
+int corrupt_every(Run &run, int head, Femto from, Femto to, int every) {
+  int count = 0, corrupted = 0;
+  for (pg::SceneEvent &event : run.events) {
+    if (event.kind != pg::EventKind::WORD || event.head != head || event.mark == pg::Mark::DROPPED) continue;
+    Femto time = Femto(event.time_ps) * 1000;
+    if (time < from || time >= to) continue;
+    if (count++ % every != every - 1) continue;
+    unsigned bit = 8 + unsigned(count * 37) % 88;
+    event.word.set_field(bit, bit, !event.word.bit(bit));
+    event.mark = pg::Mark::CRC;
+    corrupted++;
+  }
+  note("scene edit: head %d, %d of %d words corrupted, one in %d", head, corrupted, count, every);
+  return corrupted;
+}
+
+pg::ParameterSet scene_set(const Run &run, int head) { return run.header.head[head].set; }
+
+Task write_words(Bench &b, uint16_t address, std::vector<uint32_t> words) {
+  if (!b.by_command) {
+    for (size_t i = 0; i < words.size(); i++) co_await b.write(uint16_t(address + i), words[i]);
+    co_return;
+  }
+  Command command;
+  command.opcode = opcode::write;
+  command.sequence = b.host->next_sequence();
+  command.address = address;
+  command.length = uint16_t(words.size());
+  command.data = words;
+  co_await b.host->exchange(command);
+}
+
+Task commit_lost(Bench &b, int head, const pg::ParameterSet &set) {
+  uint16_t block = reg::head_block(head);
+  co_await write_words(b, block + reg::w_before,
+                       {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold});
+  co_await write_words(b, reg::seed(head, 0), std::vector<uint32_t>(set.seeds.begin(), set.seeds.end()));
+  co_await b.write(block + reg::commit, 1);
+  b.front->commit_lost(head, set);
+  b.gate->commit_lost(head, set);
+  uint32_t status = co_await b.read(block + reg::commit_status);
+  uint32_t applied = co_await b.read(block + reg::applied_rotation);
+  if ((status & 3) != 2 || applied != 0xffffffffu)
+    fail("commit of lost head %d reads status %u and applied rotation 0x%08x", head, status, applied);
+}
+
+Task write_scene_registers(Bench &b, Run &run) {
+  co_await b.write(reg::bins, run.header.bins);
+  co_await b.write(reg::loss_limit, run.header.loss_limit);
+  co_await b.write(reg::flush_us, run.flush_us);
+  for (int head = 0; head < 4; head++)
+    if (run.header.head[head].present) co_await commit_lost(b, head, scene_set(run, head));
+}
+
+Task configure(Bench &b, Run &run) {
+  unsigned bins = run.header.bins;
+  b.front = std::make_unique<FrontEndCheck>(b, bins);
+  b.front->loss_limit = run.header.loss_limit;
+  b.gate = std::make_unique<GateCheck>(b, bins);
+  b.gate->compare_history = !b.options.no_history;
+  b.ethernet = std::make_unique<EthernetCheck>(b);
+  b.front->stamp_time = [&b](uint32_t stamp) {
+    uint32_t offset = b.front->stamp_offset_min == ~0u ? 0 : b.front->stamp_offset_min;
+    uint64_t cycle = (b.core_cycle & ~uint64_t(0xffffffff)) | uint32_t(stamp + offset);
+    if (cycle > b.core_cycle) cycle -= uint64_t(1) << 32;
+    return core_cycle_time(cycle);
+  };
+  b.on_sram_access = [&b](bool write, uint32_t address, uint64_t data) {
+    if (write && b.gate && b.port_ready(0)) b.gate->sram_write(address, data, b.now());
+  };
+  for (int head = 0; head < 4; head++) {
+    b.heads[head].on_sent = [&b, head](const SentWord &word) {
+      if (b.front) b.front->word_sent(head, word);
+    };
+    b.heads[head].on_clock = [&b, head](bool running, Femto time) {
+      if (b.front) b.front->clock_changed(head, running, time);
+    };
+  }
+  note("configuring: %u bins, loss limit %u, flush after %u us", bins, run.header.loss_limit, run.flush_us);
+  co_await write_scene_registers(b, run);
+  note("parameters and seeds committed");
+}
+
+void play(Bench &b, Run &run, Femto delay = 10 * fs_per_us) {
+  run.start = b.now() + delay;
+  for (int head = 0; head < 4; head++) {
+    if (!run.header.head[head].present) continue;
+    HeadLink &link = b.heads[head];
+    link.period = run.header.head[head].period_fs;
+    link.queue_clock(run.start + run.header.head[head].start_ps * 1000 - 300 * link.period, true);
+  }
+  for (const pg::SceneEvent &event : run.events) {
+    HeadLink &link = b.heads[event.head & 3];
+    Femto time = run.start + Femto(event.time_ps) * 1000;
+    if (event.kind == pg::EventKind::WORD) {
+      link.queue_word(time - link.period / 2, event.word, event.mark);
+      run.end = std::max(run.end, time + pg::word_cycles * link.period);
+    } else {
+      link.queue_clock(time, event.kind == pg::EventKind::CLOCK_START);
+    }
+  }
+  note("scene %s plays from %s to %s", run.name.c_str(), time_text(run.start).c_str(), time_text(run.end).c_str());
+}
+
+// Wait for the end of the scene and the drain, then finish the checks of
+// the front end, the lanes and the wire.
+Task wind_down(Bench &b, Run &run, bool counters = true) {
+  Femto step = std::min(rotation_time(run) / 2, 200 * fs_per_us);
+  Femto next = std::max(b.now(), run.start) + step;
+  while (b.now() < run.end && !failed()) {
+    co_await b.until([&b, next] { return b.now() >= next; });
+    note("%llu points expected, %llu matched, %llu datagrams", (unsigned long long)b.gate->points_expected,
+         (unsigned long long)b.gate->points_matched, (unsigned long long)b.ethernet->datagrams);
+    next += step;
+  }
+  note("scene over, waiting for the heads to be flagged lost and the lanes to drain");
+  co_await b.until([&b, &run] { return b.now() >= run.end + 20 * fs_per_us; });
+  for (int head = 0; head < 4; head++)
+    if (b.front->live(head)) fail("head %d still live 20 us after its last word", head);
+  Femto quiet_from = b.now();
+  uint64_t frames = b.ethernet->frames;
+  co_await b.until([&] {
+    if (b.ethernet->frames != frames) {
+      frames = b.ethernet->frames;
+      quiet_from = b.now();
+    }
+    return b.now() >= quiet_from + Femto(run.flush_us + 200) * fs_per_us;
+  });
+  b.front->finish(b.now());
+  b.gate->finish();
+  b.ethernet->finish();
+  if (failed()) co_return;
+  if (counters) co_await b.gate->compare_counters(b);
+  uint32_t datagrams = co_await b.read(reg::datagrams_sent);
+  uint32_t points = co_await b.read(reg::points_sent);
+  unsigned long long wire_datagrams = b.ethernet->datagrams - run.counted_datagrams;
+  unsigned long long wire_points = b.ethernet->points - run.counted_points;
+  if (datagrams != wire_datagrams || points != wire_points)
+    fail("packer counts %u datagrams and %u points, the wire carried %llu and %llu since they started", datagrams,
+         points, wire_datagrams, wire_points);
+  note("front end: %llu tokens matched to sent words; lanes: %llu points expected, %llu matched; wire: %llu "
+       "datagrams",
+       (unsigned long long)b.front->checked, (unsigned long long)b.gate->points_expected,
+       (unsigned long long)b.gate->points_matched, (unsigned long long)b.ethernet->datagrams);
+  if (b.gate->returns_decided() == 0) fail("the model decided no return, so the lane comparison checked nothing");
+}
+
+// command path
+Command command_of(Bench &b, uint8_t code, uint32_t address = 0, uint16_t length = 0) {
+  Command command;
+  command.opcode = code;
+  command.sequence = b.host->next_sequence();
+  command.address = address;
+  command.length = length;
+  return command;
+}
+
+Task ask(Bench &b, Command command, uint8_t status, Response *out = nullptr) {
+  Response response = co_await b.host->exchange(command, status);
+  if (out) *out = response;
+}
+
+bool need_commands(Bench &b) {
+  if (!b.by_command) fail("this test runs on the command path, and register accesses go through the debug port");
+  return b.by_command;
+}
+
+// trace registers by command
+Task trace_setup(Bench &b, const trace::Settings &settings) {
+  co_await write_words(b, reg::trace_classes,
+                       {settings.classes, settings.select, settings.first, settings.last, settings.pre, settings.post,
+                        settings.match ? 1u : 0u});
+  co_await write_words(b, reg::trace_match_hi,
+                       {uint32_t(settings.match_value >> 32), uint32_t(settings.match_value),
+                        uint32_t(settings.match_mask >> 32), uint32_t(settings.match_mask)});
+}
+
+Task trace_control(Bench &b, trace::Reference &reference, uint32_t value, uint64_t *accepted) {
+  uint64_t before = reference.control_cycle;
+  co_await b.write(reg::trace_control, value);
+  if (reference.control_cycle == before) fail("the unit never took the write of %u to TRACE_CONTROL", value);
+  *accepted = reference.control_cycle;
+}
+
+struct TraceState {
+  uint32_t status = 0;
+  uint32_t entries = 0;
+  uint32_t trigger_index = 0;
+  uint32_t lost = 0;
+  uint32_t written = 0;
+  trace::Status decoded() const { return trace::status_of(status); }
+  std::string text() const {
+    char line[200];
+    std::snprintf(line, sizeof line, "%s, %u entries, trigger index 0x%x, %u lost, %u written",
+                  trace::status_text(status).c_str(), entries, trigger_index, lost, written);
+    return line;
+  }
+};
+
+Task trace_state(Bench &b, TraceState *state) {
+  Response response;
+  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 5), 0, &response);
+  if (response.data.size() != 5) {
+    fail("READ of the trace status registers gave %zu words", response.data.size());
+    co_return;
+  }
+  *state = TraceState{response.data[0], response.data[1], response.data[2], response.data[3], response.data[4]};
+}
+
+Task trace_wait_done(Bench &b, TraceState *state, Femto limit) {
+  Femto give_up = b.now() + limit;
+  for (;;) {
+    co_await trace_state(b, state);
+    if (state->decoded().state == trace::done || failed()) co_return;
+    if (b.now() > give_up) {
+      fail("the capture was not done %s after it was armed: %s", time_text(limit).c_str(), state->text().c_str());
+      co_return;
+    }
+    co_await b.wait_time(5 * fs_per_us);
+  }
+}
+
+// Read entries with TRACE_READ, 121 at a time, three commands in flight.
+Task trace_read(Bench &b, uint32_t first, uint32_t count, std::vector<trace::Entry> *entries,
+                uint32_t *status = nullptr) {
+  std::optional<uint32_t> seen;
+  std::deque<std::pair<size_t, uint32_t>> in_flight;
+  uint32_t at = first;
+  while ((at < first + count || !in_flight.empty()) && !failed()) {
+    while (at < first + count && in_flight.size() < 3) {
+      uint16_t length = uint16_t(std::min<uint32_t>(121, first + count - at));
+      size_t frame = b.host->send(command_of(b, opcode::trace_read, at, length));
+      b.host->frame(frame).status = 0;
+      in_flight.emplace_back(frame, at);
+      at += length;
+    }
+    auto [frame, address] = in_flight.front();
+    in_flight.pop_front();
+    Response response = co_await b.host->wait(frame);
+    uint32_t length = b.host->frame(frame).command.length;
+    if (response.data.size() != 3u * length) co_return;
+    if (seen && *seen != response.rotation)
+      fail("TRACE_READ of entry %u reports TRACE_STATUS 0x%08x, the one before 0x%08x", address, response.rotation,
+           *seen);
+    seen = response.rotation;
+    for (size_t i = 0; i < response.data.size(); i += 3)
+      entries->push_back(trace::entry_of(response.data[i], response.data[i + 1], response.data[i + 2]));
+  }
+  if (status && seen) *status = *seen;
+}
+
+// A capture of one trigger write gives the unit's count against the bench's.
+Task trace_calibrate(Bench &b, trace::Reference &reference) {
+  trace::Settings settings;
+  settings.classes = 0;
+  settings.post = 0;
+  co_await trace_setup(b, settings);
+  uint64_t armed = 0, marked = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  co_await trace_control(b, reference, 4, &marked);
+  reference.mark(marked);
+  TraceState state;
+  co_await trace_wait_done(b, &state, 100 * fs_per_us);
+  std::vector<trace::Entry> entries;
+  co_await trace_read(b, 0, 1, &entries);
+  if (entries.size() != 1 || failed()) co_return;
+  const trace::Entry &mark = entries[0];
+  if (mark.type != trace::MARK || !mark.trigger) {
+    fail("the mark of a trigger write reads %s", mark.text().c_str());
+    co_return;
+  }
+  reference.offset = int64_t(mark.stamp) - int64_t(marked);
+  note("trace capture %u: the unit's count is the bench's plus %lld cycles", state.decoded().number,
+       (long long)*reference.offset);
+}
+
+bool trace_match(const trace::Reference &reference, const std::vector<trace::Entry> &entries,
+                 const trace::Settings &settings, const trace::CaptureRules &rules, trace::Match &match) {
+  if (!trace::match_capture(reference, entries, settings, rules, match)) return false;
+  std::array<uint64_t, 9> types{};
+  for (const trace::Entry &entry : entries) types[entry.type <= 8 ? entry.type : 0]++;
+  note("%zu entries matched with their sources: %llu accepted, %llu rejected, %llu tokens, %llu head link, %llu SRAM, "
+       "%llu control, %llu datagrams, %llu marks; %llu events missing, %llu entries with the loss bit",
+       entries.size(), (unsigned long long)types[1], (unsigned long long)types[2], (unsigned long long)types[3],
+       (unsigned long long)types[4], (unsigned long long)types[5], (unsigned long long)types[6],
+       (unsigned long long)types[7], (unsigned long long)types[8], (unsigned long long)match.missing,
+       (unsigned long long)match.marked);
+  return true;
+}
+
+void check_token_delay(const trace::Match &match) {
+  if (match.token_delay_min > match.token_delay_max) return;
+  if (match.token_delay_min != 6 || match.token_delay_max != 6)
+    fail("tokens reach the unit %lld to %lld cycles after their stamp in the unit's count, the page gives six",
+         (long long)match.token_delay_min, (long long)match.token_delay_max);
+}
+
+// Record every write that the unit accepts, in its accept cycle.
+struct Write {
+  uint64_t cycle;
+  uint16_t address;
+  uint32_t value;
+};
+
+std::shared_ptr<std::vector<Write>> record_writes(Bench &b) {
+  auto writes = std::make_shared<std::vector<Write>>();
+  probe::on_write = [&b, writes](uint16_t address, uint32_t value) {
+    writes->push_back(Write{b.core_cycle + 1, address, value});
+  };
+  return writes;
+}
+
+// Record SRAM events as they leave the event FIFO, the cycle in which the
+// unit's filters and arm take them, in place of the wrapper's pulses.
+void record_fifo(Bench &b, trace::Reference &reference) {
+  b.on_sram_event = nullptr;
+  probe::on_fifo = [&b, &reference](uint32_t bits) {
+    trace::Event event;
+    event.source = trace::source_sram;
+    event.cycle = b.core_cycle + 1;
+    event.time = b.now();
+    unsigned kind = bits >> 21;
+    if (kind <= 1) {
+      event.lane = int((bits >> 18) & 7);
+      event.head = event.lane / 2;
+      event.index = bits & 0x3ffff;
+      event.entry.type = trace::SRAM;
+      event.entry.payload = uint64_t(event.lane) << 55 | uint64_t(kind) << 54 | uint64_t(event.index) << 36;
+    } else {
+      event.entry.type = trace::CONTROL;
+      event.entry.payload = uint64_t(kind - 2) << 56;
+    }
+    reference.events.push_back(event);
+    reference.sram++;
+  };
+}
+
+void clear_probes() {
+  probe::on_write = nullptr;
+  probe::on_head_terms = nullptr;
+  probe::on_fifo = nullptr;
+}
+
+// Filter settings that change during a capture. A write accepted in cycle
+// A applies to events at the ports from cycle A + 1, and an event in cycle A
+// may see either setting. A pixel bound's index applies to SRAM events one
+// cycle later than the bound to the others.
+struct Timeline {
+  trace::Settings initial;
+  std::vector<Write> writes;
+};
+
+void apply(trace::Settings &settings, const Write &write) {
+  switch (write.address) {
+    case reg::trace_classes: settings.classes = write.value & 0xfe; break;
+    case reg::trace_select: settings.select = write.value & 0xfff; break;
+    case reg::trace_pixel_first: settings.first = write.value & 0x3ffff; break;
+    case reg::trace_pixel_last: settings.last = write.value & 0x3ffff; break;
+    default: break;
+  }
+}
+
+bool filter_write(const Write &write) {
+  return write.address >= reg::trace_classes && write.address <= reg::trace_pixel_last;
+}
+
+// cycle from which a write applies to an event of this source
+uint64_t applies_from(const Write &write, int source) {
+  bool index = source == trace::source_sram &&
+               (write.address == reg::trace_pixel_first || write.address == reg::trace_pixel_last);
+  return write.cycle + (index ? 2 : 1);
+}
+
+enum class Pass { NO, YES, EITHER };
+
+Pass pass_of(const trace::Reference &reference, const Timeline &timeline, const trace::Event &event) {
+  std::vector<trace::Settings> possible{timeline.initial};
+  for (const Write &write : timeline.writes) {
+    if (!filter_write(write)) continue;
+    uint64_t from = applies_from(write, event.source);
+    if (event.cycle + 1 < from) continue;
+    size_t count = possible.size();
+    for (size_t i = 0; i < count; i++) {
+      if (event.cycle >= from) {
+        apply(possible[i], write);
+      } else {
+        trace::Settings changed = possible[i];
+        apply(changed, write);
+        possible.push_back(changed);
+      }
+    }
+  }
+  size_t passing = 0;
+  for (const trace::Settings &settings : possible) passing += reference.passes(event, settings) ? 1 : 0;
+  return passing == 0 ? Pass::NO : passing == possible.size() ? Pass::YES : Pass::EITHER;
+}
+
+struct TimelineMatch {
+  std::vector<long> event_of;
+  std::set<size_t> recorded;
+  uint64_t missing = 0;
+  uint64_t either_in = 0;
+  uint64_t either_out = 0;
+  std::array<uint64_t, trace::sources> per_source{};
+};
+
+// Match a capture against filters that change while it runs. Each entry is
+// the next event of its source that the filters pass or may pass, events
+// that must pass may be left out only with the loss bit on the next entry
+// of their source, and after a stop every event that must pass and came
+// more than 16 cycles before it is in the capture.
+bool match_timeline(const trace::Reference &reference, const std::vector<trace::Entry> &entries,
+                    const Timeline &timeline, uint64_t arm_cycle, uint64_t stop_cycle, bool complete,
+                    TimelineMatch &result) {
+  const std::vector<trace::Event> &events = reference.events;
+  std::vector<Pass> pass(events.size(), Pass::NO);
+  std::array<std::vector<size_t>, trace::sources> candidates;
+  for (size_t i = 0; i < events.size(); i++) {
+    const trace::Event &event = events[i];
+    if (event.cycle <= arm_cycle || event.cycle >= stop_cycle) continue;
+    pass[i] = pass_of(reference, timeline, event);
+    if (pass[i] != Pass::NO) candidates[event.source].push_back(i);
+  }
+  std::array<size_t, trace::sources> next{};
+  std::array<bool, trace::sources> seen{};
+  result = TimelineMatch{};
+  result.event_of.assign(entries.size(), -1);
+  for (size_t k = 0; k < entries.size(); k++) {
+    const trace::Entry &entry = entries[k];
+    int source = entry.source();
+    if (source < 0 || source == trace::source_head) {
+      fail("trace entry %zu is of a type that the capture's classes leave out: %s", k, entry.text().c_str());
+      return false;
+    }
+    result.per_source[source]++;
+    if (source == trace::source_mark) continue;
+    const std::vector<size_t> &list = candidates[source];
+    size_t found = next[source];
+    while (found < list.size() && !reference.matches(events[list[found]], entry)) found++;
+    if (found == list.size()) {
+      fail("trace entry %zu matches no event of its source that the filters in force pass after its source's "
+           "entry before it: %s",
+           k, entry.text().c_str());
+      return false;
+    }
+    uint64_t missing = 0;
+    const trace::Event *first_missing = nullptr;
+    for (size_t i = next[source]; i < found; i++) {
+      size_t index = list[i];
+      if (pass[index] == Pass::EITHER) {
+        result.either_out++;
+        continue;
+      }
+      if (!seen[source] && !complete) continue;
+      if (!first_missing) first_missing = &events[index];
+      missing++;
+    }
+    if (missing && !entry.loss) {
+      fail("trace entry %zu passes over %llu events of its source that the filters in force pass, without the loss "
+           "bit, the first in core cycle %llu, %s: %s",
+           k, (unsigned long long)missing, (unsigned long long)first_missing->cycle,
+           first_missing->entry.text().c_str(), entry.text().c_str());
+      return false;
+    }
+    result.missing += missing;
+    if (pass[list[found]] == Pass::EITHER) result.either_in++;
+    result.event_of[k] = long(list[found]);
+    result.recorded.insert(list[found]);
+    next[source] = found + 1;
+    seen[source] = true;
+  }
+  for (int source = 0; source < trace::sources; source++) {
+    if (source == trace::source_mark || source == trace::source_head) continue;
+    const std::vector<size_t> &list = candidates[source];
+    for (size_t i = next[source]; i < list.size(); i++) {
+      const trace::Event &event = events[list[i]];
+      if (event.cycle + 16 + (source == trace::source_sram ? trace::sram_delay_bound : 0) >= stop_cycle) break;
+      if (pass[list[i]] == Pass::EITHER) continue;
+      if (!seen[source] && !complete) break;
+      fail("the capture stopped in core cycle %llu lacks an event of cycle %llu that the filters in force pass: %s",
+           (unsigned long long)stop_cycle, (unsigned long long)event.cycle, event.entry.text().c_str());
+      return false;
+    }
+  }
+  return true;
+}
+
+// Wait until every head of the scene has rejoined.
+Task heads_live(Bench &b, const Run &run, Femto limit) {
+  Femto give_up = b.now() + limit;
+  co_await b.until([&b, &run, give_up] {
+    if (b.now() > give_up) return true;
+    for (int head = 0; head < 4; head++)
+      if (run.header.head[head].present && !b.front->live(head)) return false;
+    return true;
+  });
+  if (b.now() > give_up) fail("the heads did not all rejoin within %s", time_text(limit).c_str());
+}
+
+// Repeat the picked words of a scene, as the word error test does: a SHOT
+// of head 2 and the RETURN words of one shot of heads 2 and 3. Head 3's two
+// repeats fall among 32 words, which flags it lost.
+size_t repeat_words(Run &run) {
+  struct Repeat {
+    int head;
+    uint32_t rotation;
+    unsigned bin;
+    bool shot;
+    unsigned returns;
+    size_t at = SIZE_MAX;
+  };
+  Repeat repeats[] = {{2, 1, 3, true, 0}, {2, 3, 5, false, 1}, {3, 2, 3, false, 2}};
+  std::array<uint32_t, 4> rotation{};
+  for (size_t i = 0; i < run.events.size(); i++) {
+    const pg::SceneEvent &event = run.events[i];
+    if (!is_type(event, pg::WordType::SHOT)) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    rotation[event.head] = fields.shot / run.header.bins;
+    for (Repeat &r : repeats)
+      if (r.at == SIZE_MAX && event.head == r.head && rotation[r.head] == r.rotation && fields.bin >= r.bin &&
+          fields.count >= r.returns)
+        r.at = i;
+  }
+  std::vector<pg::SceneEvent> events;
+  std::array<unsigned, 4> returns_left{};
+  size_t repeated = 0;
+  for (size_t i = 0; i < run.events.size(); i++) {
+    const pg::SceneEvent &event = run.events[i];
+    events.push_back(event);
+    bool again = false;
+    if (is_type(event, pg::WordType::RETURN) && returns_left[event.head]) {
+      returns_left[event.head]--;
+      again = true;
+    }
+    for (const Repeat &r : repeats) {
+      if (i != r.at) continue;
+      if (r.shot) again = true;
+      else returns_left[r.head] = r.returns;
+    }
+    if (!again) continue;
+    events.push_back(event);
+    repeated++;
+  }
+  run.events.swap(events);
+  note("scene edit: %zu words sent twice", repeated);
+  return repeated;
+}
+
+const char *const head_kinds[7] = {"loss", "rejoin", "CRC", "framing", "sequence", "orphan", "repaired"};
+
+// head counter offset of each kind from 2 on
+constexpr int kind_counter[7] = {-1, -1, 1, 2, 3, 4, 6};
+
+}  // namespace
+
+// Head receiver errors as head link entries. Head 0 takes CRC errors but is
+// left out by the head mask, head 1 takes CRC errors and lone FRAME samples,
+// head 2 two sequence errors far apart, and head 3 two sequence errors
+// among 32 words, which flag it lost. The steps at the unit's head counter
+// port are sampled, and every entry must stand for the next steps of its
+// head and kind, picked no earlier than three cycles after they reach the
+// port, and exactly three cycles after when no other head event is near.
+// The steps of each kind must add up to the counter's change.
+Task trace_head_errors(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_long");
+  size_t repeated = repeat_words(run);
+  if (repeated != 4) fail("the scene has no place for every repeated word");
+  Femto rotation = rotation_time(run);
+  int crc0 = corrupt_every(run, 0, rotation + rotation / 4, 2 * rotation, 40);
+  int crc1 = corrupt_every(run, 1, 3 * rotation + rotation / 4, 3 * rotation + rotation * 3 / 4, 40);
+  co_await configure(b, run);
+  trace::Reference reference(b);
+  co_await trace_calibrate(b, reference);
+
+  // head link events at the port: losses, rejoins and error steps
+  struct Step {
+    uint64_t cycle;
+    int head;
+    int kind;
+    unsigned steps;
+  };
+  std::vector<Step> port;
+  b.on_head_lost = [&b, &port](uint8_t before, uint8_t lost) {
+    for (int head = 0; head < 4; head++)
+      if (((before ^ lost) >> head) & 1) port.push_back(Step{b.core_cycle + 1, head, ((lost >> head) & 1) ? 0 : 1, 1});
+  };
+  uint64_t terms_last = 0;
+  probe::on_head_terms = [&b, &port, &terms_last](uint64_t terms) {
+    for (int head = 0; head < 4; head++)
+      for (int counter = 1; counter <= 5; counter++) {
+        unsigned bit = unsigned((head * 5 + counter - 1) * 2);
+        unsigned steps = unsigned((terms ^ terms_last) >> bit & 1) + unsigned((terms ^ terms_last) >> (bit + 1) & 1);
+        if (steps) port.push_back(Step{b.core_cycle + 1, head, counter + 1, steps});
+      }
+    terms_last = terms;
+  };
+
+  std::array<std::array<uint32_t, 7>, 4> before{}, after{};
+  for (int head = 0; head < 4; head++)
+    for (int k = 0; k < 7; k++) before[head][k] = co_await b.read(reg::head_counter(head, k));
+
+  // head link events of heads 1 to 3
+  trace::Settings settings;
+  settings.classes = 1u << trace::HEAD_LINK;
+  settings.select = 0xeff;
+  co_await trace_setup(b, settings);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  play(b, run);
+  for (int k = 0; k < 4; k++)
+    b.heads[1].queue_lone_frame(run.start + shot_time(run, 1, 7, 2 + k, 2) - 2 * b.heads[1].period, k % 2 == 0);
+  note("4 lone FRAME samples queued on head 1; %d CRC errors on head 0 and %d on head 1", crc0, crc1);
+  co_await wind_down(b, run, false);
+  if (failed()) co_return;
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("after the stop: %s", state.text().c_str());
+  for (int head = 0; head < 4; head++)
+    for (int k = 0; k < 7; k++) after[head][k] = co_await b.read(reg::head_counter(head, k));
+  b.on_head_lost = nullptr;
+  probe::on_head_terms = nullptr;
+  if (state.decoded().state != trace::done || state.lost || state.entries != state.written || state.entries == 0)
+    fail("the stopped capture reads %s", state.text().c_str());
+  if (failed()) co_return;
+  std::vector<trace::Entry> entries;
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+
+  // steps at the port while the capture ran, per head and kind
+  int64_t offset = *reference.offset;
+  std::array<std::array<std::deque<Step>, 7>, 4> waiting;
+  std::array<std::array<unsigned, 7>, 4> port_steps{}, entry_steps{};
+  for (const Step &step : port) {
+    if (step.cycle <= armed || step.cycle >= stopped) continue;
+    port_steps[step.head][step.kind] += step.steps;
+    if (step.head == 0) continue;
+    for (unsigned s = 0; s < step.steps; s++) waiting[step.head][step.kind].push_back(Step{step.cycle, step.head, step.kind, 1});
+  }
+  for (const trace::Entry &entry : entries)
+    if (entry.type == trace::HEAD_LINK && entry.field(55, 53) <= 6)
+      entry_steps[entry.field(57, 56)][entry.field(55, 53)] += unsigned(entry.field(52, 50));
+
+  // the steps of each kind against the counters and the port
+  for (int head = 0; head < 4; head++) {
+    std::string line;
+    for (int kind = 0; kind < 7; kind++) {
+      uint32_t counted = kind_counter[kind] >= 0 ? after[head][kind_counter[kind]] - before[head][kind_counter[kind]]
+                                                 : 0;
+      if (kind == 0) counted = after[head][pg::HEAD_LOSSES] - before[head][pg::HEAD_LOSSES];
+      if (kind == 1) counted = uint32_t(b.front->rejoins(head));
+      line += std::string(" ") + head_kinds[kind] + " " + std::to_string(entry_steps[head][kind]) + "/" +
+              std::to_string(port_steps[head][kind]) + "/" + std::to_string(counted);
+      if (head == 0) continue;
+      if (entry_steps[head][kind] != counted && kind != 1)
+        fail("head %d %s: the entries stand for %u steps, the counter changed by %u", head, head_kinds[kind],
+             entry_steps[head][kind], counted);
+      if (entry_steps[head][kind] != port_steps[head][kind])
+        fail("head %d %s: the entries stand for %u steps, the port showed %u", head, head_kinds[kind],
+             entry_steps[head][kind], port_steps[head][kind]);
+    }
+    note("head %d, steps in entries/at the port/counted:%s", head, line.c_str());
+  }
+  if (entry_steps[0] != std::array<unsigned, 7>{})
+    fail("head 0, which the head mask leaves out, has head link entries");
+  if (port_steps[0][2] == 0) fail("head 0 showed no CRC error at the port, so its mask was not tried");
+  // A SHOT lost to a CRC error can leave orphans and a sequence error on
+  // head 1, so only the errors injected as such are counted there.
+  struct Injected {
+    int head;
+    int kind;
+    unsigned steps;
+  };
+  for (const Injected &want : {Injected{1, 2, unsigned(crc1)}, Injected{1, 3, 4}, Injected{2, 4, 2}, Injected{3, 4, 2},
+                               Injected{2, 2, 0}, Injected{3, 2, 0}, Injected{2, 3, 0}, Injected{3, 3, 0}})
+    if (entry_steps[want.head][want.kind] != want.steps)
+      fail("head %d %s: the entries stand for %u steps, the test injected %u", want.head, head_kinds[want.kind],
+           entry_steps[want.head][want.kind], want.steps);
+  if (failed()) co_return;
+
+  // each entry against the next steps of its head and kind
+  uint64_t last_stamp = 0, exact = 0, grouped = 0;
+  std::vector<uint64_t> all_cycles;
+  for (const Step &step : port)
+    if (step.head != 0 && step.cycle > armed && step.cycle < stopped) all_cycles.push_back(step.cycle);
+  auto near = [&all_cycles](uint64_t cycle) {
+    return std::count_if(all_cycles.begin(), all_cycles.end(),
+                         [cycle](uint64_t other) { return other + 20 >= cycle && other <= cycle + 2; });
+  };
+  for (size_t k = 0; k < entries.size(); k++) {
+    const trace::Entry &entry = entries[k];
+    unsigned head = unsigned(entry.field(57, 56)), kind = unsigned(entry.field(55, 53));
+    unsigned number = unsigned(entry.field(52, 50));
+    if (entry.type != trace::HEAD_LINK || entry.loss || entry.trigger || kind > 6 || number == 0 ||
+        entry.field(49, 0) != 0) {
+      fail("trace entry %zu is not a head link entry of one kind without loss or trigger: %s", k,
+           entry.text().c_str());
+      co_return;
+    }
+    if (k && entry.stamp <= last_stamp) {
+      fail("trace entry %zu is stamped %u, not after the entry before it at %llu: %s", k, entry.stamp,
+           (unsigned long long)last_stamp, entry.text().c_str());
+      co_return;
+    }
+    last_stamp = entry.stamp;
+    std::deque<Step> &queue = waiting[head][kind];
+    if (queue.size() < number) {
+      fail("trace entry %zu stands for %u steps of head %u %s, and %zu wait at the port: %s", k, number, head,
+           head_kinds[kind], queue.size(), entry.text().c_str());
+      co_return;
+    }
+    uint64_t first = queue.front().cycle, last = first;
+    for (unsigned s = 0; s < number; s++) {
+      last = queue.front().cycle;
+      queue.pop_front();
+    }
+    int64_t earliest = int64_t(last) + 3 + offset;
+    if (int64_t(entry.stamp) < earliest) {
+      fail("trace entry %zu is stamped %u, before its last step reached the port in cycle %lld plus three: %s", k,
+           entry.stamp, (long long)(int64_t(last) + offset), entry.text().c_str());
+      co_return;
+    }
+    bool alone = number == 1 && near(first) == 1;
+    if (alone) {
+      exact++;
+      if (int64_t(entry.stamp) != earliest) {
+        fail("trace entry %zu stands for one step that reached the port alone in cycle %lld, and is stamped %u, not "
+             "three cycles later: %s",
+             k, (long long)(int64_t(first) + offset), entry.stamp, entry.text().c_str());
+        co_return;
+      }
+    }
+    if (number > 1) grouped++;
+  }
+  for (int head = 1; head < 4; head++)
+    for (int kind = 0; kind < 7; kind++)
+      for (const Step &step : waiting[head][kind])
+        if (step.cycle + 16 < stopped) {
+          fail("a %s step of head %d at the port in cycle %llu was not recorded", head_kinds[kind], head,
+               (unsigned long long)step.cycle);
+          co_return;
+        }
+  note("%zu head link entries, %llu of them alone at the port and stamped exactly three cycles after it, %llu "
+       "standing for more than one step",
+       entries.size(), (unsigned long long)exact, (unsigned long long)grouped);
+  if (exact == 0) fail("no head link event reached the port alone, so no stamp was checked exactly");
+}
+
+// Filters written while a capture runs. The entries before and after each
+// write must follow the filters in force at each event's port cycle, and
+// an event in the accept cycle itself may see either setting.
+Task trace_filter_change(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "short_crosstalk");
+  co_await configure(b, run);
+  b.gate->model->keep_decisions(true);
+  trace::Reference reference(b);
+  record_fifo(b, reference);
+
+  // The reference learns the packer counts at their first change, so it is
+  // told the counts of the power-up, before any datagram.
+  if (b.ethernet->datagrams == 0 && b.on_packer_counts) b.on_packer_counts(0, 0, 0);
+  co_await trace_calibrate(b, reference);
+
+  // verdicts, tokens, SRAM accesses and datagrams of every lane
+  Timeline timeline;
+  timeline.initial.classes = 1u << trace::ACCEPTED | 1u << trace::REJECTED | 1u << trace::TOKEN |
+                             1u << trace::SRAM | 1u << trace::DATAGRAM;
+  co_await trace_setup(b, timeline.initial);
+  auto writes = record_writes(b);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  play(b, run);
+
+  // the changes, spread over the scene
+  struct Change {
+    const char *what;
+    uint16_t address;
+    std::vector<uint32_t> words;
+  };
+  const std::vector<Change> changes = {
+      {"lanes 0, 1 and 5 of heads 0 and 2", reg::trace_select, {0x523}},
+      {"pixels from head 0 channel 8 to head 2 channel 23",
+       reg::trace_pixel_first,
+       {trace::position(0, 8, 0), trace::position(2, 23, 1799)}},
+      {"verdicts and SRAM accesses only", reg::trace_classes, {0x26}},
+      {"every lane and head", reg::trace_select, {0xfff}},
+      {"pixels from head 0 channel 0 bin 2 to head 3 channel 31", reg::trace_pixel_first,
+       {trace::position(0, 0, 2), trace::position(3, 31, 1799)}},
+      {"tokens and accepted verdicts only", reg::trace_classes, {0x0a}},
+  };
+  Femto span = run.end - run.start;
+  for (size_t i = 0; i < changes.size() && !failed(); i++) {
+    Femto at = run.start + span * Femto(i + 1) / Femto(changes.size() + 2);
+    co_await b.until([&b, at] { return b.now() >= at; });
+    size_t from = writes->size();
+    co_await write_words(b, changes[i].address, changes[i].words);
+    if (writes->size() != from + changes[i].words.size()) {
+      fail("the unit took %zu writes of the change to %s, not %zu", writes->size() - from, changes[i].what,
+           changes[i].words.size());
+      co_return;
+    }
+    note("filters changed to %s, accepted in core cycle %llu", changes[i].what,
+         (unsigned long long)(*writes)[from].cycle);
+  }
+  Femto stop_at = run.end - span / Femto(changes.size() + 2) / 2;
+  co_await b.until([&b, stop_at] { return b.now() >= stop_at; });
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("after the stop: %s", state.text().c_str());
+  timeline.writes = *writes;
+  probe::on_write = nullptr;
+  co_await wind_down(b, run);
+  probe::on_fifo = nullptr;
+  if (failed()) co_return;
+  if (state.decoded().state != trace::done || state.entries == 0)
+    fail("the stopped capture reads %s", state.text().c_str());
+  std::vector<trace::Entry> entries;
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+
+  uint64_t compared = 0;
+  if (!trace::check_verdict_port(reference, *b.gate->model, compared)) co_return;
+  note("%llu verdicts at the lane ports match the model's decisions", (unsigned long long)compared);
+  TimelineMatch match;
+  if (!match_timeline(reference, entries, timeline, armed, stopped, state.entries == state.written, match))
+    co_return;
+  note("%zu entries matched: %llu verdicts, %llu tokens, %llu SRAM, %llu datagrams; %llu events missing with the "
+       "loss bit, %llu in an accept cycle recorded and %llu left out",
+       entries.size(),
+       (unsigned long long)std::accumulate(match.per_source.begin(), match.per_source.begin() + 8, uint64_t(0)),
+       (unsigned long long)match.per_source[trace::source_token],
+       (unsigned long long)match.per_source[trace::source_sram],
+       (unsigned long long)match.per_source[trace::source_datagram], (unsigned long long)match.missing,
+       (unsigned long long)match.either_in, (unsigned long long)match.either_out);
+  if (match.missing > state.lost)
+    fail("%llu events are missing between kept entries, more than the %u of TRACE_LOST",
+         (unsigned long long)match.missing, state.lost);
+
+  // Every change, the words of one WRITE command together, must alter the
+  // outcome of some event before the next change, or it was not tried.
+  std::vector<std::vector<Write>> groups;
+  for (const Write &write : timeline.writes) {
+    if (!filter_write(write)) continue;
+    if (groups.empty() || write.cycle > groups.back().back().cycle + 20) groups.emplace_back();
+    groups.back().push_back(write);
+  }
+  trace::Settings before = timeline.initial;
+  for (size_t g = 0; g < groups.size(); g++) {
+    trace::Settings after = before;
+    for (const Write &write : groups[g]) apply(after, write);
+    uint64_t from = groups[g].back().cycle + 2, until = g + 1 < groups.size() ? groups[g + 1].front().cycle : stopped;
+    uint64_t decided = 0, recorded = 0;
+    for (size_t i = 0; i < reference.events.size(); i++) {
+      const trace::Event &event = reference.events[i];
+      if (event.cycle < from || event.cycle >= until) continue;
+      if (reference.passes(event, before) == reference.passes(event, after)) continue;
+      decided++;
+      recorded += match.recorded.count(i);
+    }
+    note("change in core cycle %llu (%zu writes): %llu events up to the next change that the old setting decides "
+         "otherwise, %llu of them recorded",
+         (unsigned long long)groups[g].front().cycle, groups[g].size(), (unsigned long long)decided,
+         (unsigned long long)recorded);
+    if (!decided)
+      fail("the change of 0x%04x in core cycle %llu altered the outcome of no event", groups[g].front().address,
+           (unsigned long long)groups[g].front().cycle);
+    before = after;
+  }
+  if (groups.size() != 6) fail("the unit took %zu changes of the filters, not 6", groups.size());
+  std::array<uint64_t, 9> types{};
+  for (const trace::Entry &entry : entries) types[entry.type <= 8 ? entry.type : 0]++;
+  if (!types[trace::ACCEPTED] || !types[trace::REJECTED] || !types[trace::TOKEN] || !types[trace::SRAM])
+    fail("the capture lacks a class that its filters let through: %llu accepted, %llu rejected, %llu tokens, %llu SRAM",
+         (unsigned long long)types[1], (unsigned long long)types[2], (unsigned long long)types[3],
+         (unsigned long long)types[5]);
+}
+
+// A core reset by RESET command in mid-traffic during a running capture.
+// The unit must come out idle, at capture number 0 and its reset values,
+// with a zero window, and a capture armed after the reset must hold exactly
+// the events after its arm.
+Task trace_core_reset_traffic(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_long");
+  co_await configure(b, run);
+  trace::Reference reference(b);
+  co_await trace_calibrate(b, reference);
+
+  // tokens, verdicts, SRAM accesses and control events of every source
+  trace::Settings settings;
+  settings.classes = 1u << trace::ACCEPTED | 1u << trace::REJECTED | 1u << trace::TOKEN | 1u << trace::SRAM |
+                     1u << trace::CONTROL;
+  co_await trace_setup(b, settings);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  play(b, run);
+  Femto when = run.start + run.header.head[0].start_ps * 1000 + rotation_time(run) + 30 * fs_per_us;
+  co_await b.until([&b, when] { return b.now() >= when; });
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("capture before the core reset: %s", state.text().c_str());
+  if (state.decoded().state != trace::armed || state.written == 0)
+    fail("the capture running before the core reset reads %s", state.text().c_str());
+
+  // core reset by command, as the reset test of DR-1 does
+  note("resetting the core domain by a RESET command");
+  Command reset = command_of(b, opcode::reset, 1u << CORE);
+  size_t frame = b.host->send(reset);
+  b.host->frame(frame).status = 0;
+  b.host->frame(frame).count_response = false;
+  co_await b.until([&b, frame] { return b.host->frame(frame).end != 0; });
+  Femto asserted = b.host->frame(frame).end;
+  for (int head = 0; head < 4; head++) {
+    b.front->allow_loss(head, asserted, asserted + 100 * fs_per_us);
+    b.front->link_cut(head, asserted);
+  }
+  co_await b.until([&b] { return !b.domain_released(CORE); });
+  b.host->clear_counts(CORE);
+  b.gate->compare_history = false;
+  b.front->core_reset();
+  b.gate->tolerate(asserted - 200 * fs_per_us, asserted + 200 * fs_per_us);
+  uint32_t first_status = co_await b.debug_read(reg::trace_status);
+  note("core released, TRACE_STATUS reads 0x%08x at the first access", first_status);
+  if (first_status) fail("the first read of TRACE_STATUS after the core reset gives 0x%08x", first_status);
+  b.gate->restart(run.header.bins);
+  b.ethernet->allow_sequence_restart = true;
+  co_await b.host->wait(frame);
+  reference.restart_counts();
+  run.counted_datagrams = b.ethernet->datagrams;
+  run.counted_points = b.ethernet->points;
+
+  // every register at its reset value, and the window zero
+  Response registers;
+  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 19), 0, &registers);
+  const uint32_t reset_values[19] = {0, 0, 0xffffffffu, 0, 0, 0, 0, 0xfe, 0xfff, 0, 0x3ff07, 2048, 2047, 0, 0, 0, 0, 0, 0};
+  for (size_t i = 0; i < registers.data.size() && i < 19; i++)
+    if (i != 5 && i != 6 && i != 14 && registers.data[i] != reset_values[i])
+      fail("register 0x%04zx reads 0x%08x after the core reset in mid-traffic, its reset value is 0x%08x",
+           reg::trace_status + i, registers.data[i], reset_values[i]);
+  Response window;
+  co_await ask(b, command_of(b, opcode::read, reg::trace_window, 8), 0, &window);
+  for (uint32_t word : window.data)
+    if (word) fail("the read window reads 0x%08x after the core reset", word);
+  std::vector<trace::Entry> entries;
+  uint32_t status = 0xffffffffu;
+  co_await trace_read(b, 0, 2, &entries, &status);
+  for (const trace::Entry &entry : entries)
+    if (!entry.zero()) fail("TRACE_READ gives %s after the core reset", entry.text().c_str());
+  if (status) fail("TRACE_READ after the core reset reports TRACE_STATUS 0x%08x", status);
+  if (failed()) co_return;
+
+  // configure the gate again, and capture once the heads have rejoined
+  co_await write_scene_registers(b, run);
+  co_await trace_calibrate(b, reference);
+  co_await trace_state(b, &state);
+  if (state.decoded().number != 1) fail("the first capture after the core reset is number %u", state.decoded().number);
+  co_await heads_live(b, run, 2 * rotation_time(run));
+  if (failed()) co_return;
+  co_await trace_setup(b, settings);
+  co_await trace_control(b, reference, 1, &armed);
+  co_await b.wait_time(60 * fs_per_us);
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  co_await trace_state(b, &state);
+  note("capture after the core reset: %s", state.text().c_str());
+  if (state.decoded().state != trace::done || state.decoded().number != 2 || state.entries == 0)
+    fail("the capture after the core reset reads %s", state.text().c_str());
+  entries.clear();
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+  trace::CaptureRules rules;
+  rules.arm_cycle = armed;
+  rules.complete = state.entries == state.written;
+  rules.stop_cycle = stopped;
+  rules.trigger_allowed = false;
+  trace::Match match;
+  if (!trace_match(reference, entries, settings, rules, match)) co_return;
+  check_token_delay(match);
+  if (match.missing > state.lost)
+    fail("%llu events are missing between kept entries, more than the %u of TRACE_LOST",
+         (unsigned long long)match.missing, state.lost);
+  uint64_t verdicts = 0;
+  for (int lane = 0; lane < 8; lane++) verdicts += match.per_source[lane];
+  if (!verdicts || !match.per_source[trace::source_token] || !match.per_source[trace::source_sram])
+    fail("the capture after the core reset holds %llu verdicts, %llu tokens and %llu SRAM accesses, not every class",
+         (unsigned long long)verdicts, (unsigned long long)match.per_source[trace::source_token],
+         (unsigned long long)match.per_source[trace::source_sram]);
+  co_await wind_down(b, run);
+}
+
+// The cycle in which a written pixel bound reaches the SRAM event filter.
+// The pins cannot show the cycle in which an SRAM event leaves the event
+// FIFO, so a probe on the FIFO's core side gives it. TRACE_PIXEL_FIRST is
+// written through the debug port 1,200 times at the full rate, alternately
+// opening the range to every pixel and closing it to the last one, and the
+// capture of tokens and SRAM accesses then shows, for every event near a
+// write, which bound it saw. An SRAM event leaving the FIFO in the accept
+// cycle A must see the old bound and one leaving from A + 2 on the new
+// one, and one leaving in A + 1 must see the same bound as a token at the
+// port in A, one cycle behind the token filter.
+Task trace_bound_cycle(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_full_rate");
+  co_await configure(b, run);
+  trace::Reference reference(b);
+  record_fifo(b, reference);
+  co_await trace_calibrate(b, reference);
+
+  const uint32_t open = trace::position(0, 0, 0), closed = trace::position(3, 31, 1799);
+  Timeline timeline;
+  timeline.initial.classes = 1u << trace::TOKEN | 1u << trace::SRAM;
+  timeline.initial.select = 0x30f;
+  timeline.initial.first = closed;
+  co_await trace_setup(b, timeline.initial);
+  play(b, run);
+  co_await heads_live(b, run, rotation_time(run));
+  co_await b.wait_time(20 * fs_per_us);
+  if (failed()) co_return;
+  auto writes = record_writes(b);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  std::mt19937 random(b.options.seed);
+  const int toggles = 1200;
+  for (int i = 0; i < toggles; i++) {
+    co_await b.debug_write(reg::trace_pixel_first, i % 2 ? closed : open);
+    co_await b.cycles(random() % 6);
+  }
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  timeline.writes = *writes;
+  probe::on_write = nullptr;
+  probe::on_fifo = nullptr;
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("after %d writes of TRACE_PIXEL_FIRST: %s", toggles, state.text().c_str());
+  if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written)
+    fail("the stopped capture reads %s", state.text().c_str());
+  std::vector<Write> bounds;
+  for (const Write &write : timeline.writes)
+    if (write.address == reg::trace_pixel_first) bounds.push_back(write);
+  if (int(bounds.size()) != toggles) fail("the unit took %zu of the %d bound writes", bounds.size(), toggles);
+  if (failed()) co_return;
+  std::vector<trace::Entry> entries;
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+
+  // which bound each event near a write saw, by its entry
+  int64_t offset = *reference.offset;
+  std::set<std::pair<uint64_t, uint64_t>> recorded;
+  for (const trace::Entry &entry : entries) recorded.insert({entry.stamp, entry.payload});
+  // [source is SRAM][cycle - A + 1], counts of events that saw the old and the new bound
+  uint64_t saw[2][4][2] = {};
+  for (const trace::Event &event : reference.events) {
+    bool sram = event.source == trace::source_sram;
+    if (!sram && (event.source != trace::source_token || !event.has_pixel)) continue;
+    if (sram && event.entry.type != trace::SRAM) continue;
+    if (event.cycle <= armed || event.cycle >= stopped) continue;
+    for (size_t k = 0; k < bounds.size(); k++) {
+      int64_t distance = int64_t(event.cycle) - int64_t(bounds[k].cycle);
+      if (distance < -1 || distance > 2) continue;
+      // the writes before and after must be far enough to leave one change in view
+      if (k > 0 && int64_t(event.cycle) - int64_t(bounds[k - 1].cycle) <= 2) continue;
+      if (k + 1 < bounds.size() && int64_t(bounds[k + 1].cycle) - int64_t(event.cycle) < 2) continue;
+      trace::Settings before = timeline.initial, after = timeline.initial;
+      before.first = k ? bounds[k - 1].value : timeline.initial.first;
+      after.first = bounds[k].value;
+      bool pass_before = reference.passes(event, before), pass_after = reference.passes(event, after);
+      if (pass_before == pass_after) continue;
+      uint64_t stamp = sram ? uint64_t(int64_t(event.cycle) + offset) : event.entry.stamp;
+      bool in = recorded.count({uint32_t(stamp), event.entry.payload}) != 0;
+      saw[sram][distance + 1][in == pass_after]++;
+    }
+  }
+  for (int sram = 0; sram < 2; sram++)
+    for (int distance = -1; distance <= 2; distance++)
+      note("%s at the %s in accept cycle %+d: %llu saw the old bound, %llu the new", sram ? "SRAM events" : "tokens",
+           sram ? "FIFO exit" : "port", distance, (unsigned long long)saw[sram][distance + 1][0],
+           (unsigned long long)saw[sram][distance + 1][1]);
+  for (int distance = -1; distance <= 2; distance++)
+    if (saw[1][distance + 1][0] + saw[1][distance + 1][1] < 5)
+      fail("only %llu SRAM events that the bound decides left the FIFO in accept cycle %+d, too few to resolve it",
+           (unsigned long long)(saw[1][distance + 1][0] + saw[1][distance + 1][1]), distance);
+  if (saw[0][1][0] + saw[0][1][1] < 5) fail("too few tokens reached the port in an accept cycle to resolve it");
+  if (failed()) co_return;
+  if (saw[1][1][1])
+    fail("%llu SRAM events that left the FIFO in the accept cycle of a bound write saw the new bound, which reaches "
+         "the SRAM filter a cycle after the verdict and token filters",
+         (unsigned long long)saw[1][1][1]);
+  if (saw[1][0][1]) fail("%llu SRAM events a cycle before a bound write saw the new bound", (unsigned long long)saw[1][0][1]);
+  if (saw[1][3][0])
+    fail("%llu SRAM events that left the FIFO in the second cycle after a bound write saw the old bound",
+         (unsigned long long)saw[1][3][0]);
+  if (saw[0][0][1] || saw[0][2][0])
+    fail("tokens a cycle before a bound write saw the new bound %llu times, and a cycle after it the old bound %llu "
+         "times",
+         (unsigned long long)saw[0][0][1], (unsigned long long)saw[0][2][0]);
+  bool sram_uniform = !saw[1][2][0] || !saw[1][2][1], token_uniform = !saw[0][1][0] || !saw[0][1][1];
+  if (sram_uniform && token_uniform && (saw[1][2][1] != 0) != (saw[0][1][1] != 0))
+    fail("SRAM events leaving the FIFO a cycle after the accept cycle saw the %s bound, and tokens at the port in "
+         "the accept cycle the %s, so the index is not exactly one cycle behind the bound",
+         saw[1][2][1] ? "new" : "old", saw[0][1][1] ? "new" : "old");
+  if (!sram_uniform) note("SRAM events leaving the FIFO a cycle after the accept cycle saw either bound");
+  if (failed()) co_return;
+
+  // the whole capture against the bound in force, with exact SRAM stamps
+  TimelineMatch match;
+  if (!match_timeline(reference, entries, timeline, armed, stopped, true, match)) co_return;
+  int64_t delay_min = INT64_MAX, delay_max = INT64_MIN;
+  for (size_t k = 0; k < entries.size(); k++) {
+    if (entries[k].type != trace::SRAM || match.event_of[k] < 0) continue;
+    int64_t delay = int64_t(entries[k].stamp) - (int64_t(reference.events[size_t(match.event_of[k])].cycle) + offset);
+    delay_min = std::min(delay_min, delay);
+    delay_max = std::max(delay_max, delay);
+  }
+  note("%zu entries matched: %llu tokens and %llu SRAM accesses, SRAM entries stamped %lld to %lld cycles after "
+       "their FIFO exit, %llu events missing",
+       entries.size(), (unsigned long long)match.per_source[trace::source_token],
+       (unsigned long long)match.per_source[trace::source_sram], (long long)delay_min, (long long)delay_max,
+       (unsigned long long)match.missing);
+  if (delay_min != 0 || delay_max != 0)
+    fail("SRAM entries are stamped %lld to %lld cycles after the cycle in which they left the event FIFO, the page "
+         "gives that cycle",
+         (long long)delay_min, (long long)delay_max);
+  clear_probes();
+}
+
+}  // namespace tb
