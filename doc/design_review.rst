@@ -567,4 +567,4 @@ page and in the run records, not here.
        the same cycle as the bound, but it reaches the SRAM event filter a
        cycle after the verdict and token filters.
      - Fixed on the page, which now states the cycle of each.
-     - no test yet
+     - ``trace_bound_cycle``, with a probe at the exit of the event FIFO

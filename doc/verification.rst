@@ -2260,6 +2260,177 @@ capture, status bit 3 against TRACE_LOST and the missing events against
 TRACE_LOST, the order and spacing of the control entries across the SRAM
 reset, and the window, TRACE_READ and capture number after the core reset.
 
+Four more tests, in ``tb/tests_trace_more.cpp``, check head receiver
+errors, filter writes during a capture, a core reset in mid-traffic and the
+cycle in which a pixel bound reaches the SRAM event filter. The pins cannot
+show these to the cycle, so the testbench samples three more points at the
+unit's boundary after every core edge: every register write that the unit
+accepts, the two terms of each Gray count at its head counter port (bit 0
+and the parity of bits 31 to 1), and each word that leaves the SRAM event
+FIFO on the core side (the output of ``pg_trace_sram``). The last is the
+cycle in which the filters and the arm take an SRAM event, so these tests
+take SRAM events from it in place of the wrapper's pulses, and their SRAM
+stamps are checked exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - CI
+     - What it checks
+   * - ``trace_head_errors``
+     - yes
+     - ``tb_long`` with the edits of ``word_errors`` (sequence errors on
+       heads 2 and 3, two of them among 32 words of head 3, which flag it
+       lost), four lone FRAME samples and one word in 40 corrupted for half
+       a rotation on head 1, and the same corruption on head 0, which the
+       head mask leaves out. Every head link entry must stand for the next
+       steps of its head and kind at the port, stamped no earlier than three
+       cycles after its last step, and exactly three cycles after it when
+       the step reached the port alone, with rising stamps. The steps of
+       each kind must add up to the steps at the port, to the counter's
+       change read by command and to the errors injected
+   * - ``trace_filter_change``
+     - yes
+     - ``short_crosstalk`` captured with verdicts, tokens, SRAM accesses and
+       datagrams, and six changes by WRITE command while it plays: the lane
+       and head masks, both pixel bounds, the classes, the masks back, the
+       bounds again and the classes again. Every entry must be the next
+       event of its source that the filters in force at its port cycle
+       pass, with an event in the accept cycle free to see either setting
+       and a pixel bound's index applied to SRAM events a cycle later. No
+       event that must pass may be missing, the verdicts at the lane ports
+       must equal the model's, and each change must alter the outcome of
+       some event before the next
+   * - ``trace_core_reset_traffic``
+     - yes
+     - ``tb_long`` with a capture of verdicts, tokens, SRAM accesses and
+       control events running when a RESET command resets the core in the
+       second rotation. TRACE_STATUS must read zero at the first access
+       after the release, every register its reset value, and the window
+       and TRACE_READ zero. After the gate is configured again the next
+       capture must be number 1, and a capture of 60 us once the heads have
+       rejoined must hold exactly the events after its arm
+   * - ``trace_bound_cycle``
+     - yes
+     - ``tb_full_rate`` with tokens and SRAM accesses of heads 0 and 1
+       captured while TRACE_PIXEL_FIRST is written 1,200 times through the
+       debug port, 0 to 5 cycles apart, alternately opening the range to
+       every pixel and closing it to the last one. For each event within
+       two cycles of a write that the two bounds decide differently, the
+       capture shows which bound the event saw
+
+The page gives the token and verdict filters a change from the cycle after
+the accept cycle A, with A itself free to see either setting, and the SRAM
+filter a bound's index one cycle later, from A + 2. ``trace_bound_cycle``
+reads this as the same rule one cycle later, with A + 1 free for SRAM
+events. It therefore requires the old bound for an SRAM event that leaves
+the FIFO up to A and the new one from A + 2, and requires an SRAM event in
+A + 1 to see what a token at the port in A sees, so that the index is
+exactly one cycle behind the bound. The first two limits are what DR-45
+asks for, and the planted fault of DR-45 (the index taken in the same cycle
+as the bound) breaks the first.
+
+The figures below come from runs of the testbench of the commit that added
+these tests, seed 1, four tests forked from one power-up with two at a time.
+The wall time is that after the shared power-up. Alone, each test takes
+about 50 s more for its own power-up and command path. Every test passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Wall time
+     - Seen in the run
+   * - ``trace_head_errors``
+     - 19.5 s
+     - 25 entries. Heads 1 to 3 each with their losses and rejoins (two of
+       each for head 3), head 1 with 6 CRC errors, 4 framing errors and 3
+       orphan RETURN words left by SHOT words that failed CRC, heads 2 and
+       3 with 2 sequence errors each, all equal to the counters and to the
+       steps at the port. Head 0's 9 CRC errors and 8 orphans are left out.
+       18 entries reached the port alone and were stamped exactly three
+       cycles after it
+   * - ``trace_filter_change``
+     - 14.6 s
+     - 2,841 entries, none lost, of 699 verdicts, 991 tokens, 1,146 SRAM
+       accesses and 5 datagrams. The changes decided 162, 174, 134, 97, 102
+       and 897 events otherwise than the settings before them. No event was
+       at a port in an accept cycle. 1,108 verdicts at the lane ports equal
+       the model's
+   * - ``trace_core_reset_traffic``
+     - 20.9 s
+     - the capture before the reset had written 5,495 entries and lost 11.
+       TRACE_STATUS read zero at the first access after the release. The
+       capture after the reset kept 741 entries with none lost (155
+       verdicts, 300 tokens and 286 SRAM accesses), every token six cycles
+       after its stamp
+   * - ``trace_bound_cycle``
+     - 4.1 s
+     - 701 entries (499 tokens, 202 SRAM accesses), every SRAM entry
+       stamped in the cycle in which it left the FIFO. The table below
+       counts the events that the two bounds decide differently
+
+.. list-table:: Bound seen by events near a write accepted in cycle A
+   :header-rows: 1
+
+   * - Cycle
+     - Tokens, old
+     - Tokens, new
+     - SRAM events, old
+     - SRAM events, new
+   * - A - 1
+     - 129
+     - 0
+     - 51
+     - 0
+   * - A
+     - 0
+     - 135
+     - 61
+     - 0
+   * - A + 1
+     - 0
+     - 152
+     - 0
+     - 44
+   * - A + 2
+     - 0
+     - 130
+     - 0
+     - 52
+
+The unit applies a bound to tokens at the port in the accept cycle itself
+and its index to SRAM events that leave the FIFO in A + 1, both in the
+cycle that the page leaves open, and exactly one cycle apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Fault
+     - Caught by
+   * - ``trace_head_parity``
+     - the head link path counts only steps that change bit 0 of a Gray
+       count
+     - ``trace_head_errors``: head 1's CRC entries stand for 3 steps, the
+       counter changed by 6
+   * - ``trace_select_frozen``
+     - a TRACE_SELECT write is ignored while a capture runs
+     - ``trace_filter_change``: entry 654, a SHOT token of lane 4, matches
+       no event that the filters in force pass
+   * - ``trace_reset_keeps_capture``
+     - the core reset no longer clears the capture's counts and slots
+     - ``trace_core_reset_traffic``: TRACE_STATUS reads 0x00000008 (a loss
+       in this capture) at the first access after the reset
+   * - ``trace_index_early``
+     - a bound's index taken in the same cycle as the bound (DR-45)
+     - ``trace_bound_cycle``: 61 SRAM events that left the FIFO in the
+       accept cycle saw the new bound
+
+Each plant was run with ``make tb-plant-NAME`` and each test passes without
+its plant.
+
 These checks are weak or missing:
 
 * The pixel of ``trace_pixel_trigger`` has two visits and four verdicts,
@@ -2268,15 +2439,27 @@ These checks are weak or missing:
 * Verdicts of cause 7 are checked against the RETURN tokens of the
   dropped visits of one pixel, not against the model, and only for visits
   dropped during the clear after an SRAM reset.
-* The head receivers' error counts are not followed, so head link entries
-  of CRC, framing, sequence, orphan and repair kinds are checked only for
-  their fields, and no trace test sends bad words. The losses and rejoins
-  are matched in ``trace_pixel_trigger`` only, one of each for one head.
-* Triggers by an event match are tried on a verdict and on tokens only,
-  and no test changes a filter while a capture runs.
-* The core reset of ``trace_reset`` comes with the heads idle, not in
-  mid-traffic, and the loss in the hold register of the SRAM event FIFO,
-  which needs two SRAM events within a reset handshake, was not reached.
+* Only ``trace_head_errors`` follows the head receivers' error counts.
+  It sends no repaired ROTATION, so that kind is checked only to be
+  absent, and its orphans come from SHOT words lost to CRC errors, not
+  from an edit of their own. Every step reached the port apart from the
+  others, so no entry stood for more than one step, and the pending
+  counts' grouping, saturation and loss are not reached at the top level.
+  In the other tests head link entries of error kinds are checked only
+  for their fields.
+* Triggers by an event match are tried on a verdict and on tokens only.
+  The trigger, match and mask registers are not written while a capture
+  runs, and in ``trace_filter_change`` no event came in an accept cycle, so
+  the setting seen in that cycle is shown only for the pixel bound, by
+  ``trace_bound_cycle``.
+* ``trace_bound_cycle`` writes TRACE_PIXEL_FIRST only. The index of
+  TRACE_PIXEL_LAST is checked only by ``trace_filter_change``, whose two
+  writes of it are not placed to meet SRAM events in the cycles around
+  them.
+* The core reset of ``trace_core_reset_traffic`` comes at the rate of
+  ``tb_long``, not at the full rate, and the loss in the hold register of
+  the SRAM event FIFO, which needs two SRAM events within a reset
+  handshake, was not reached.
 * TRACE_ENTRIES while triggered, a capture number past 255 and stamps near
   the wrap of the count are not tried at the top level.
 * Each test ran with seed 1 only.
