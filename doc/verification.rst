@@ -2333,8 +2333,11 @@ as the bound) breaks the first.
 
 The figures below come from runs of the testbench of the commit that added
 these tests, seed 1, four tests forked from one power-up with two at a time.
-The wall time is that after the shared power-up. Alone, each test takes
-about 50 s more for its own power-up and command path. Every test passed.
+The wall time is that after the shared power-up. Alone, a test takes about
+36 s more for its own power-up and command path (``trace_filter_change``
+took 50.9 s with ``make tb-test``). Every test passed, and all four passed
+with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
+7 min 17 s.
 
 .. list-table::
    :header-rows: 1
