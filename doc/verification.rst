@@ -2282,9 +2282,9 @@ stamps are checked exactly.
      - yes
      - ``tb_long`` with the edits of ``word_errors`` (sequence errors on
        heads 2 and 3, two of them among 32 words of head 3, which flag it
-       lost), four lone FRAME samples and one word in 40 corrupted for half
-       a rotation on head 1, and the same corruption on head 0, which the
-       head mask leaves out. Every head link entry must stand for the next
+       lost), a lost ROTATION word on head 2, four lone FRAME samples and
+       one word in 40 corrupted for half a rotation on head 1, and the same
+       corruption on head 0, which the head mask leaves out. Every head link entry must stand for the next
        steps of its head and kind at the port, stamped no earlier than three
        cycles after its last step, and exactly three cycles after it when
        the step reached the port alone, with rising stamps. The steps of
@@ -2333,9 +2333,9 @@ as the bound) breaks the first.
 
 The figures below come from runs of the testbench of the commit that added
 these tests, seed 1, four tests forked from one power-up with two at a time.
-The wall time is that after the shared power-up. Alone, a test takes about
-36 s more for its own power-up and command path (``trace_filter_change``
-took 50.9 s with ``make tb-test``). Every test passed, and all four passed
+The wall time is that after the shared power-up. Run alone, a test takes
+about 36 s more for its own power-up and command path
+(``trace_filter_change`` took 50.9 s in all). Every test passed, and all four passed
 with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
 7 min 17 s.
 
@@ -2346,14 +2346,14 @@ with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
      - Wall time
      - Seen in the run
    * - ``trace_head_errors``
-     - 19.5 s
-     - 25 entries. Heads 1 to 3 each with their losses and rejoins (two of
+     - 18.4 s
+     - 26 entries. Heads 1 to 3 each with their losses and rejoins (two of
        each for head 3), head 1 with 6 CRC errors, 4 framing errors and 3
        orphan RETURN words left by SHOT words that failed CRC, heads 2 and
-       3 with 2 sequence errors each, all equal to the counters and to the
-       steps at the port. Head 0's 9 CRC errors and 8 orphans are left out.
-       18 entries reached the port alone and were stamped exactly three
-       cycles after it
+       3 with 2 sequence errors each and head 2 with one repaired ROTATION,
+       all equal to the counters and to the steps at the port. Head 0's 9
+       CRC errors and 8 orphans are left out. 19 entries reached the port
+       alone and were stamped exactly three cycles after it
    * - ``trace_filter_change``
      - 14.6 s
      - 2,841 entries, none lost, of 699 verdicts, 991 tokens, 1,146 SRAM
@@ -2443,9 +2443,8 @@ These checks are weak or missing:
   dropped visits of one pixel, not against the model, and only for visits
   dropped during the clear after an SRAM reset.
 * Only ``trace_head_errors`` follows the head receivers' error counts.
-  It sends no repaired ROTATION, so that kind is checked only to be
-  absent, and its orphans come from SHOT words lost to CRC errors, not
-  from an edit of their own. Every step reached the port apart from the
+  Its orphans come from SHOT words lost to CRC errors, not from an edit of
+  their own. Every step reached the port apart from the
   others, so no entry stood for more than one step, and the pending
   counts' grouping, saturation and loss are not reached at the top level.
   In the other tests head link entries of error kinds are checked only

@@ -641,8 +641,9 @@ constexpr int kind_counter[7] = {-1, -1, 1, 2, 3, 4, 6};
 
 // Head receiver errors as head link entries. Head 0 takes CRC errors but is
 // left out by the head mask, head 1 takes CRC errors and lone FRAME samples,
-// head 2 two sequence errors far apart, and head 3 two sequence errors
-// among 32 words, which flag it lost. The steps at the unit's head counter
+// head 2 two sequence errors far apart and a lost ROTATION word, which is
+// repaired, and head 3 two sequence errors among 32 words, which flag it
+// lost. The steps at the unit's head counter
 // port are sampled, and every entry must stand for the next steps of its
 // head and kind, picked no earlier than three cycles after they reach the
 // port, and exactly three cycles after when no other head event is near.
@@ -655,6 +656,14 @@ Task trace_head_errors(Bench &b) {
   Femto rotation = rotation_time(run);
   int crc0 = corrupt_every(run, 0, rotation + rotation / 4, 2 * rotation, 40);
   int crc1 = corrupt_every(run, 1, 3 * rotation + rotation / 4, 3 * rotation + rotation * 3 / 4, 40);
+  int dropped = 0;
+  for (pg::SceneEvent &event : run.events)
+    if (event.head == 2 && is_type(event, pg::WordType::ROTATION) && pg::unpack_word(event.word).rotation == 2) {
+      event.mark = pg::Mark::DROPPED;
+      dropped++;
+    }
+  note("scene edit: %d ROTATION word of head 2 dropped", dropped);
+  if (dropped != 1) fail("the scene has no ROTATION word 2 on head 2");
   co_await configure(b, run);
   trace::Reference reference(b);
   co_await trace_calibrate(b, reference);
@@ -760,7 +769,8 @@ Task trace_head_errors(Bench &b) {
     unsigned steps;
   };
   for (const Injected &want : {Injected{1, 2, unsigned(crc1)}, Injected{1, 3, 4}, Injected{2, 4, 2}, Injected{3, 4, 2},
-                               Injected{2, 2, 0}, Injected{3, 2, 0}, Injected{2, 3, 0}, Injected{3, 3, 0}})
+                               Injected{2, 6, 1}, Injected{2, 2, 0}, Injected{3, 2, 0}, Injected{2, 3, 0},
+                               Injected{3, 3, 0}})
     if (entry_steps[want.head][want.kind] != want.steps)
       fail("head %d %s: the entries stand for %u steps, the test injected %u", want.head, head_kinds[want.kind],
            entry_steps[want.head][want.kind], want.steps);
