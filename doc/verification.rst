@@ -2310,7 +2310,9 @@ stamps are checked exactly.
        after the release, every register its reset value, and the window
        and TRACE_READ zero. After the gate is configured again the next
        capture must be number 1, and a capture of 60 us once the heads have
-       rejoined must hold exactly the events after its arm
+       rejoined must hold exactly the events after its arm. Every word that
+       leaves the event FIFO from the reset on must be an event that the
+       wrapper made since the reset, in order
    * - ``trace_bound_cycle``
      - yes
      - ``tb_full_rate`` with tokens and SRAM accesses of heads 0 and 1
@@ -2367,7 +2369,8 @@ with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
        TRACE_STATUS read zero at the first access after the release. The
        capture after the reset kept 741 entries with none lost (155
        verdicts, 300 tokens and 286 SRAM accesses), every token six cycles
-       after its stamp
+       after its stamp. 1,414 words left the event FIFO after the reset,
+       each made by the wrapper since it
    * - ``trace_bound_cycle``
      - 4.1 s
      - 701 entries (499 tokens, 202 SRAM accesses), every SRAM entry
@@ -2426,6 +2429,11 @@ cycle that the page leaves open, and exactly one cycle apart.
      - the core reset no longer clears the capture's counts and slots
      - ``trace_core_reset_traffic``: TRACE_STATUS reads 0x00000008 (a loss
        in this capture) at the first access after the reset
+   * - ``trace_fifo_cleared``
+     - the wrapper's first event after the core reset left out as the
+       testbench records it
+     - ``trace_core_reset_traffic``: a word left the event FIFO after the
+       reset that the wrapper made no event for since it
    * - ``trace_index_early``
      - a bound's index taken in the same cycle as the bound (DR-45)
      - ``trace_bound_cycle``: 61 SRAM events that left the FIFO in the
@@ -2459,9 +2467,11 @@ These checks are weak or missing:
   writes of it are not placed to meet SRAM events in the cycles around
   them.
 * The core reset of ``trace_core_reset_traffic`` comes at the rate of
-  ``tb_long``, not at the full rate, and the loss in the hold register of
-  the SRAM event FIFO, which needs two SRAM events within a reset
-  handshake, was not reached.
+  ``tb_long``, not at the full rate. No SRAM event was in the event FIFO
+  when the reset came (every event made before it had left), so the
+  clearing of a word in flight was not reached. The loss in the hold
+  register of the SRAM event FIFO, which needs two SRAM events within a
+  reset handshake, was not reached either.
 * TRACE_ENTRIES while triggered, a capture number past 255 and stamps near
   the wrap of the count are not tried at the top level.
 * Each test ran with seed 1 only.

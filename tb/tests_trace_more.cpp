@@ -1003,6 +1003,20 @@ Task trace_core_reset_traffic(Bench &b) {
   if (state.decoded().state != trace::armed || state.written == 0)
     fail("the capture running before the core reset reads %s", state.text().c_str());
 
+  // SRAM events at the wrapper and at the exit of the event FIFO
+  struct Seen {
+    Femto time;
+    uint32_t bits;
+  };
+  auto made = std::make_shared<std::vector<Seen>>();
+  auto left = std::make_shared<std::vector<Seen>>();
+  auto wrapper = b.on_sram_event;
+  b.on_sram_event = [&b, wrapper, made](uint32_t bits) {
+    if (wrapper) wrapper(bits);
+    made->push_back(Seen{b.now(), bits});
+  };
+  probe::on_fifo = [&b, left](uint32_t bits) { left->push_back(Seen{b.now(), bits}); };
+
   // core reset by command, as the reset test of DR-1 does
   note("resetting the core domain by a RESET command");
   Command reset = command_of(b, opcode::reset, 1u << CORE);
@@ -1016,6 +1030,7 @@ Task trace_core_reset_traffic(Bench &b) {
     b.front->link_cut(head, asserted);
   }
   co_await b.until([&b] { return !b.domain_released(CORE); });
+  Femto in_reset = b.now();
   b.host->clear_counts(CORE);
   b.gate->compare_history = false;
   b.front->core_reset();
@@ -1080,6 +1095,39 @@ Task trace_core_reset_traffic(Bench &b) {
   if (match.missing > state.lost)
     fail("%llu events are missing between kept entries, more than the %u of TRACE_LOST",
          (unsigned long long)match.missing, state.lost);
+
+  // The core reset clears both sides of the event FIFO, so every word that
+  // leaves it from the reset on is an event that the wrapper made since.
+  b.on_sram_event = wrapper;
+  probe::on_fifo = nullptr;
+  size_t next = 0, pending = 0, after = 0;
+  while (next < made->size() && (*made)[next].time < in_reset) next++;
+  if (b.options.plant == "trace_fifo_cleared" && next < made->size()) {
+    note("plant: the wrapper's first SRAM event after the core reset left out as recorded");
+    made->erase(made->begin() + long(next));
+  }
+  for (const Seen &seen : *left) {
+    if (seen.time < in_reset) {
+      pending++;
+      continue;
+    }
+    while (next < made->size() && (*made)[next].bits != seen.bits) next++;
+    if (next == made->size()) {
+      fail("an SRAM event (0x%06x) left the event FIFO at %s, after the core reset at %s, and the wrapper made no "
+           "such event since the reset",
+           seen.bits, time_text(seen.time).c_str(), time_text(in_reset).c_str());
+      co_return;
+    }
+    next++;
+    after++;
+  }
+  note("%zu SRAM events made before the core reset and %zu after it left the event FIFO, %zu made before it never "
+       "did",
+       pending, after,
+       size_t(std::count_if(made->begin(), made->end(), [in_reset](const Seen &seen) { return seen.time < in_reset; })) -
+           pending);
+  if (!after) fail("no SRAM event left the event FIFO after the core reset");
+
   uint64_t verdicts = 0;
   for (int lane = 0; lane < 8; lane++) verdicts += match.per_source[lane];
   if (!verdicts || !match.per_source[trace::source_token] || !match.per_source[trace::source_sram])
