@@ -2295,7 +2295,9 @@ stamps are checked exactly.
      - ``short_crosstalk`` captured with verdicts, tokens, SRAM accesses and
        datagrams, and six changes by WRITE command while it plays: the lane
        and head masks, both pixel bounds, the classes, the masks back, the
-       bounds again and the classes again. Every entry must be the next
+       bounds again and the classes again, then 200 writes of TRACE_CLASSES
+       through the debug port, 0 to 5 cycles apart, alternating between
+       every class and tokens with accepted verdicts. Every entry must be the next
        event of its source that the filters in force at its port cycle
        pass, with an event in the accept cycle free to see either setting
        and a pixel bound's index applied to SRAM events a cycle later. No
@@ -2357,12 +2359,14 @@ with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
        CRC errors and 8 orphans are left out. 19 entries reached the port
        alone and were stamped exactly three cycles after it
    * - ``trace_filter_change``
-     - 14.6 s
-     - 2,841 entries, none lost, of 699 verdicts, 991 tokens, 1,146 SRAM
-       accesses and 5 datagrams. The changes decided 162, 174, 134, 97, 102
-       and 897 events otherwise than the settings before them. No event was
-       at a port in an accept cycle. 1,108 verdicts at the lane ports equal
-       the model's
+     - 15.6 s
+     - 2,975 entries, none lost, of 727 verdicts, 1,061 tokens, 1,181 SRAM
+       accesses and 6 datagrams. The six changes decided 162, 174, 134, 97,
+       102 and 1,059 events otherwise than the settings before them. Of the
+       events that a toggle of TRACE_CLASSES decides, 15 in the cycle
+       before the accept cycle saw the old setting, and 9 in the accept
+       cycle and 10 in the cycle after it the new one. 1,108 verdicts at
+       the lane ports equal the model's
    * - ``trace_core_reset_traffic``
      - 20.9 s
      - the capture before the reset had written 5,495 entries and lost 11.
@@ -2459,9 +2463,8 @@ These checks are weak or missing:
   for their fields.
 * Triggers by an event match are tried on a verdict and on tokens only.
   The trigger, match and mask registers are not written while a capture
-  runs, and in ``trace_filter_change`` no event came in an accept cycle, so
-  the setting seen in that cycle is shown only for the pixel bound, by
-  ``trace_bound_cycle``.
+  runs. The setting seen in the accept cycle itself is shown for
+  TRACE_CLASSES and TRACE_PIXEL_FIRST only, by their toggles.
 * ``trace_bound_cycle`` writes TRACE_PIXEL_FIRST only. The index of
   TRACE_PIXEL_LAST is checked only by ``trace_filter_change``, whose two
   writes of it are not placed to meet SRAM events in the cycles around

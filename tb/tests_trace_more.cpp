@@ -844,9 +844,11 @@ Task trace_head_errors(Bench &b) {
   if (exact == 0) fail("no head link event reached the port alone, so no stamp was checked exactly");
 }
 
-// Filters written while a capture runs. The entries before and after each
-// write must follow the filters in force at each event's port cycle, and
-// an event in the accept cycle itself may see either setting.
+// Filters written while a capture runs, six changes by command and then a
+// burst of TRACE_CLASSES toggles through the debug port. The entries before
+// and after each write must follow the filters in force at each event's
+// port cycle, and an event in the accept cycle itself may see either
+// setting.
 Task trace_filter_change(Bench &b) {
   if (!need_commands(b)) co_return;
   Run run = load(b, "short_crosstalk");
@@ -901,7 +903,21 @@ Task trace_filter_change(Bench &b) {
     note("filters changed to %s, accepted in core cycle %llu", changes[i].what,
          (unsigned long long)(*writes)[from].cycle);
   }
-  Femto stop_at = run.end - span / Femto(changes.size() + 2) / 2;
+  size_t command_writes = writes->size();
+
+  // TRACE_CLASSES toggled through the debug port 0 to 5 cycles apart, so
+  // that events meet the accept cycle of a write and the cycles around it
+  Femto burst_at = run.start + span * Femto(2 * changes.size() + 3) / Femto(2 * changes.size() + 4);
+  co_await b.until([&b, burst_at] { return b.now() >= burst_at; });
+  std::mt19937 random(b.options.seed);
+  const int toggles = 200;
+  for (int i = 0; i < toggles; i++) {
+    co_await b.debug_write(reg::trace_classes, i % 2 ? 0x0a : 0xae);
+    co_await b.cycles(random() % 6);
+  }
+  note("TRACE_CLASSES written %d times from core cycle %llu to %llu", toggles,
+       (unsigned long long)(*writes)[command_writes].cycle, (unsigned long long)writes->back().cycle);
+  Femto stop_at = run.end - span / Femto(changes.size() + 2) / 4;
   co_await b.until([&b, stop_at] { return b.now() >= stop_at; });
   uint64_t stopped = 0;
   co_await trace_control(b, reference, 2, &stopped);
@@ -937,10 +953,37 @@ Task trace_filter_change(Bench &b) {
     fail("%llu events are missing between kept entries, more than the %u of TRACE_LOST",
          (unsigned long long)match.missing, state.lost);
 
+  // the setting seen by events next to a toggle, where the two differ
+  uint64_t saw[3][2] = {};
+  for (size_t w = command_writes + 1; w + 1 < timeline.writes.size(); w++) {
+    const Write &write = timeline.writes[w];
+    trace::Settings old_setting = timeline.initial, new_setting = timeline.initial;
+    old_setting.classes = timeline.writes[w - 1].value & 0xfe;
+    new_setting.classes = write.value & 0xfe;
+    for (size_t i = 0; i < reference.events.size(); i++) {
+      const trace::Event &event = reference.events[i];
+      int64_t distance = int64_t(event.cycle) - int64_t(write.cycle);
+      if (distance < -1 || distance > 1) continue;
+      if (int64_t(event.cycle) - int64_t(timeline.writes[w - 1].cycle) <= 1) continue;
+      if (int64_t(timeline.writes[w + 1].cycle) - int64_t(event.cycle) <= 1) continue;
+      bool old_pass = reference.passes(event, old_setting), new_pass = reference.passes(event, new_setting);
+      if (old_pass == new_pass) continue;
+      saw[distance + 1][(match.recorded.count(i) != 0) == new_pass]++;
+    }
+  }
+  for (int distance = -1; distance <= 1; distance++)
+    note("events at the port in accept cycle %+d of a TRACE_CLASSES toggle: %llu saw the old setting, %llu the new",
+         distance, (unsigned long long)saw[distance + 1][0], (unsigned long long)saw[distance + 1][1]);
+  for (int distance = -1; distance <= 1; distance++)
+    if (saw[distance + 1][0] + saw[distance + 1][1] < 5)
+      fail("only %llu events that the toggles decide came in accept cycle %+d, too few to show the rule",
+           (unsigned long long)(saw[distance + 1][0] + saw[distance + 1][1]), distance);
+
   // Every change, the words of one WRITE command together, must alter the
   // outcome of some event before the next change, or it was not tried.
   std::vector<std::vector<Write>> groups;
-  for (const Write &write : timeline.writes) {
+  for (size_t w = 0; w < command_writes; w++) {
+    const Write &write = timeline.writes[w];
     if (!filter_write(write)) continue;
     if (groups.empty() || write.cycle > groups.back().back().cycle + 20) groups.emplace_back();
     groups.back().push_back(write);
