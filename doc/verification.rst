@@ -2284,12 +2284,13 @@ stamps are checked exactly.
        heads 2 and 3, two of them among 32 words of head 3, which flag it
        lost), a lost ROTATION word on head 2, four lone FRAME samples and
        one word in 40 corrupted for half a rotation on head 1, and the same
-       corruption on head 0, which the head mask leaves out. Every head link entry must stand for the next
-       steps of its head and kind at the port, stamped no earlier than three
-       cycles after its last step, and exactly three cycles after it when
-       the step reached the port alone, with rising stamps. The steps of
-       each kind must add up to the steps at the port, to the counter's
-       change read by command and to the errors injected
+       corruption on head 0, which the head mask leaves out. Every head
+       link entry must stand for the next steps of its head and kind at the
+       port, stamped no earlier than three cycles after its last step, and
+       exactly three cycles after it when the step reached the port alone,
+       with rising stamps. The steps of each kind must add up to the steps
+       at the port, to the counter's change read by command and to the
+       errors injected
    * - ``trace_filter_change``
      - yes
      - ``short_crosstalk`` captured with verdicts, tokens, SRAM accesses and
@@ -2297,9 +2298,9 @@ stamps are checked exactly.
        and head masks, both pixel bounds, the classes, the masks back, the
        bounds again and the classes again, then 200 writes of TRACE_CLASSES
        through the debug port, 0 to 5 cycles apart, alternating between
-       every class and tokens with accepted verdicts. Every entry must be the next
-       event of its source that the filters in force at its port cycle
-       pass, with an event in the accept cycle free to see either setting
+       every class and tokens with accepted verdicts. Every entry must be
+       the next event of its source that the filters in force at its port
+       cycle pass, with an event in the accept cycle free to see either setting
        and a pixel bound's index applied to SRAM events a cycle later. No
        event that must pass may be missing, the verdicts at the lane ports
        must equal the model's, and each change must alter the outcome of

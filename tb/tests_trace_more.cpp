@@ -643,11 +643,11 @@ constexpr int kind_counter[7] = {-1, -1, 1, 2, 3, 4, 6};
 // left out by the head mask, head 1 takes CRC errors and lone FRAME samples,
 // head 2 two sequence errors far apart and a lost ROTATION word, which is
 // repaired, and head 3 two sequence errors among 32 words, which flag it
-// lost. The steps at the unit's head counter
-// port are sampled, and every entry must stand for the next steps of its
-// head and kind, picked no earlier than three cycles after they reach the
-// port, and exactly three cycles after when no other head event is near.
-// The steps of each kind must add up to the counter's change.
+// lost. The steps at the unit's head counter port are sampled, and every
+// entry must stand for the next steps of its head and kind, picked no
+// earlier than three cycles after they reach the port, and exactly three
+// cycles after when no other head event is near. The steps of each kind
+// must add up to the counter's change.
 Task trace_head_errors(Bench &b) {
   if (!need_commands(b)) co_return;
   Run run = load(b, "tb_long");
@@ -656,6 +656,8 @@ Task trace_head_errors(Bench &b) {
   Femto rotation = rotation_time(run);
   int crc0 = corrupt_every(run, 0, rotation + rotation / 4, 2 * rotation, 40);
   int crc1 = corrupt_every(run, 1, 3 * rotation + rotation / 4, 3 * rotation + rotation * 3 / 4, 40);
+
+  // lose head 2's ROTATION word of rotation 2
   int dropped = 0;
   for (pg::SceneEvent &event : run.events)
     if (event.head == 2 && is_type(event, pg::WordType::ROTATION) && pg::unpack_word(event.word).rotation == 2) {
