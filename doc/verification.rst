@@ -2336,13 +2336,12 @@ exactly one cycle behind the bound. The first two limits are what DR-45
 asks for, and the planted fault of DR-45 (the index taken in the same cycle
 as the bound) breaks the first.
 
-The figures below come from runs of the testbench of the commit that added
-these tests, seed 1, four tests forked from one power-up with two at a time.
-The wall time is that after the shared power-up. Run alone, a test takes
-about 36 s more for its own power-up and command path
-(``trace_filter_change`` took 50.9 s in all). Every test passed, and all four passed
-with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
-7 min 17 s.
+The figures below come from the ``make tb-ci TB_JOBS=2`` run of the commit
+that added this paragraph, seed 1, in which every test of the CI set forks
+from one power-up. The wall time is that after the shared power-up. Run
+alone, a test takes about 36 s more for its own power-up and command path
+(``trace_filter_change`` took 50.9 s in all). The CI set passed 51 of 51 in
+7 min 5 s, and the four tests passed with seed 2 too.
 
 .. list-table::
    :header-rows: 1
@@ -2351,7 +2350,7 @@ with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
      - Wall time
      - Seen in the run
    * - ``trace_head_errors``
-     - 18.4 s
+     - 19.1 s
      - 26 entries. Heads 1 to 3 each with their losses and rejoins (two of
        each for head 3), head 1 with 6 CRC errors, 4 framing errors and 3
        orphan RETURN words left by SHOT words that failed CRC, heads 2 and
@@ -2360,7 +2359,7 @@ with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
        CRC errors and 8 orphans are left out. 19 entries reached the port
        alone and were stamped exactly three cycles after it
    * - ``trace_filter_change``
-     - 15.6 s
+     - 15.2 s
      - 2,975 entries, none lost, of 727 verdicts, 1,061 tokens, 1,181 SRAM
        accesses and 6 datagrams. The six changes decided 162, 174, 134, 97,
        102 and 1,059 events otherwise than the settings before them. Of the
@@ -2369,7 +2368,7 @@ with seed 2 too. With them ``make tb-ci TB_JOBS=2`` passed 51 of 51 in
        cycle and 10 in the cycle after it the new one. 1,108 verdicts at
        the lane ports equal the model's
    * - ``trace_core_reset_traffic``
-     - 20.9 s
+     - 19.7 s
      - the capture before the reset had written 5,495 entries and lost 11.
        TRACE_STATUS read zero at the first access after the release. The
        capture after the reset kept 741 entries with none lost (155
