@@ -234,7 +234,10 @@ its pixel index lies between the indices of the two bounds. The unit
 converts a bound into its index when the bound is written. A bound written
 at edge W applies to verdicts and tokens from the cycle after W, and its
 index applies to SRAM events one cycle later, from the second cycle after
-W. A range
+W. These are the cycles in which the filters decide, a cycle after the
+event is at the unit's input (see Capture path), so a token at the input in
+the cycle that ends at W, and an SRAM event that leaves the event FIFO in
+the cycle after W, already see the new bound. A range
 with FIRST above LAST passes no event with a pixel.
 
 An event is considered only if the capture is armed or triggered in the
