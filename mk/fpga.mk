@@ -1,7 +1,7 @@
 # FPGA flow: synthesis, place and route, packing, unit timing
 
 SEED ?= 1
-OOC_UNITS := lane bridge head sram packer
+OOC_UNITS := lane bridge head sram packer rx trace
 UNIT ?= $(OOC_UNITS)
 RELEASE_SEEDS ?= 1 2 3 4
 # The release image holds every unit. SYNTH_DEFINES=-DPG_IMAGE_COMMANDS_OFF
@@ -126,6 +126,7 @@ ooc: $(addprefix ooc-unit-,$(UNIT))
 ooc-unit-lane: ooc-lane
 ooc-unit-sram: sram-ooc
 ooc-unit-packer: ooc-packer
+ooc-unit-rx: ooc-rx
 
 ooc-unit-bridge:
 	scripts/ooc.sh -c core_clk=67 pg_bridge 100 rtl/bridge/*.sv
