@@ -149,7 +149,10 @@ tag's, and the held value and counter number settle within the bound,
 shorter than the two core cycles that the returned tag spends in its
 synchronizer. The counter number is set when the far side takes the
 request, before the value, so it is settled as well. The register block
-reads neither while the tag has not crossed. A read that is given up
+reads neither while the tag has not crossed. A reset of the far side sets
+the counter number to 7, which no request asks for, and does not touch the
+value, so a reset that asserts as the register block samples can make it
+drop the answer but never take a cleared value. A read that is given up
 returns the counter's last answer from the core's own block RAM instead of
 the value bus, because a far clock that restarts in that cycle could
 change the bus as it is sampled.

@@ -209,7 +209,17 @@ The receiver also returns the counter number that it took with the request
 on ``counter_served``, set when it takes the request and held until the
 next. The core takes an answer only when the tag and the counter number
 both match its request, which drops the answer to a request left pending
-across a core reset (see the registers page).
+across a core reset (see the registers page), and asks again under the
+next tag.
+
+A head reset returns ``counter_answer`` to 0 and ``counter_served`` to 7,
+a number that no request asks for, so the core never takes the reset state
+as an answer, even for a request of counter 0 under tag 0. The reset leaves
+``counter_value`` as it was, so a reset that asserts while the core samples
+the value cannot change it. After power-up it is undefined until the first
+answer, and the core never samples it while ``counter_served`` is 7. The
+request and answer logic is ``pg_counter_answer``, which ``pg_rx`` uses as
+well.
 
 .. list-table:: Counter ports of ``pg_head_rx``
    :header-rows: 1
@@ -233,12 +243,12 @@ across a core reset (see the registers page).
    * - ``counter_value``
      - out
      - 32
-     - count of the last request answered, 0 after a head reset
+     - count of the last request answered, kept through a head reset
    * - ``counter_served``
      - out
      - 3
      - counter number of the request taken last, 5 for a select above 5,
-       0 after a head reset
+       7 after a head reset until a request is taken
    * - ``error_steps``
      - out
      - 5 x 2

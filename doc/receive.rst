@@ -485,9 +485,14 @@ served on ``counter_served`` and the tag on ``counter_answer``. The
 answer's tag crosses to the core through a two-flop ``pg_sync`` in
 ``pg_gate``, and the value and counter number are held until the next
 request. A read of an rx counter is answered 6 to 10 core cycles after the
-request, and 34 cycles after it when ``rgmii_rxc`` has stopped, with that
-counter's own last answer, which the register block keeps in a block RAM
-(see the registers page). The counters are cleared by an rx reset. The decoder's counters at
+request, and 34 cycles after it when ``rgmii_rxc`` has stopped or rx is in
+reset, with that counter's own last answer, which the register block keeps
+in a block RAM, or zero when it has none (see the registers page). The
+counters are cleared by an rx reset. The request and answer logic is
+``pg_counter_answer``, shared with the head receivers. An rx reset returns
+the answer tag to 0 and the counter number to 7, which no request asks for,
+and leaves the value as it was, so the register block never takes the reset
+state as an answer. The decoder's counters at
 0x0617 to 0x0619 step in the cycle in which the packer takes the last word
 of a response or ARP reply, and they are cleared by a core reset. A READ
 that covers 0x0617 is counted after its own words have been read.
@@ -526,11 +531,11 @@ Ports
    * - ``counter_answer[1:0]``, ``counter_value[31:0]``
      - out
      - tag and count of the last request answered, held until the next
-       request, 0 after an rx reset
+       request. The tag is 0 after an rx reset, the count is kept through it
    * - ``counter_served[2:0]``
      - out
      - counter number of the request taken last, 6 for a select above 6,
-       set when it is taken and held until the next, 0 after an rx reset
+       set when it is taken and held until the next, 7 after an rx reset
 
 .. list-table:: ``pg_cmd_ring``
    :header-rows: 1

@@ -14,7 +14,8 @@ counter three cycles after, and the bus is ready again in the cycle after
 the answer. A head receiver counter (see Counters) is answered 8 to 12
 cycles after its request is accepted, a receive path counter (0x0610 to
 0x0616) 6 to 10 cycles after, and either 34 cycles after it when the clock
-of its domain has stopped.
+of its domain has stopped or the domain is in reset. A counter read that
+meets a stale answer takes longer (see Counters).
 
 Reading an unused address returns zero. Writing a read-only register does
 nothing. The register block keeps a copy of every setting that a write
@@ -63,6 +64,12 @@ Global
      -
      - write a mask to reset those domains alone: [0] core, [1] sram, [2] tx,
        [3] rx, [7:4] head 0 to 3
+   * - 0x0007
+     - COUNTER_READ_STATUS
+     - RO
+     - 0
+     - outcome of the last head receiver or receive path counter read:
+       [0] given up, [1] given up with no stored answer, so it read zero
    * - 0x0010
      - MAC_LOCAL_HI
      - RW
@@ -205,7 +212,11 @@ Counters
 --------
 
 Counters are 32 bits, read-only and wrap. They are cleared by a reset of
-their own domain.
+their own domain, so after such a reset a counter's current value is its
+count since the reset.
+
+Head receiver and receive path counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register block reads a head receiver counter by request. It sets the
 counter number, asks the head's receiver in the next cycle, and the receiver
@@ -215,28 +226,75 @@ instant between the request and the answer. The receiver returns the
 counter number that it served with the answer, and the register block
 takes an answer only when both its tag and its counter number match the
 request. Every answer taken is also written to a 64-word block RAM in the
-register block, one word per counter (31 of them used).
+register block, one word per counter (31 of them used), and sets that
+word's stored flag. The receive path counters (0x0610 to 0x0616) are read
+the same way from ``pg_rx``, and both receivers answer through the same
+module, ``pg_counter_answer``.
+
+A counter read ends in one of three ways, and COUNTER_READ_STATUS gives the
+outcome of the last one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Value returned
+     - Cycles after acceptance
+     - COUNTER_READ_STATUS
+   * - answered
+     - the count at the fold that answered
+     - 8 to 12 (head), 6 to 10 (rx), longer after a stale answer (below)
+     - 0
+   * - given up, counter answered since the last core reset
+     - that counter's own last answer, from the block RAM
+     - 34
+     - 1
+   * - given up, counter not answered since the last core reset
+     - zero
+     - 34
+     - 3
 
 A receiver that does not answer within 31 cycles, because its clock has
-stopped or never ran, is given up. The register block then returns the
-counter's own last answer from that block RAM and never samples the
-receiver's value, whose tag has not crossed. A stopped head therefore
-reads the counts that it had when it stopped, each counter its own. A
-counter never answered since the FPGA was configured reads zero. A core
-reset does not clear the block RAM, so the counts read before the reset
-are still returned for a head that stops.
+stopped or never ran or its domain is in reset, is given up. The register
+block never samples the receiver's value bus then, because its tag has not
+crossed. A stopped head therefore reads the counts that it had when it
+stopped, each counter its own. The stored flags are cleared by a core
+reset and the block RAM is not, so its contents never reach the bus before
+the counter's first answer after the reset. Note that this matters in the
+ASIC form, where the memory is undefined until it is written.
 
-A core reset clears the request tags and the answer synchronizers, but not
-a request that a head has taken and not yet answered. A head whose clock
-stops with a request pending and restarts after a core reset can answer
-that request under the tag that the first request after the reset reuses.
-That answer carries the old counter number, so the register block drops it
-and the read is given up as above, 34 cycles after its acceptance, even
-though the head runs again. The next read is answered normally. If the old
-request was for the same counter, the answer is taken, and its value is
-current because the receiver copies the count when it answers. The unit
-testbench of the register block checks both the stopped head and this
-case.
+An answer whose tag matches the request but whose counter number does not
+is stale. The register block drops it and asks again in the same cycle
+under the next tag, with the counter number unchanged. The receiver is idle
+once it has answered, so it takes the new request and answers it as it
+answers any other. The read is then answered 7 to 11 cycles after the edge
+at which the register block saw the stale answer for a head receiver, and
+5 to 9 cycles after it for the receive path. The 31-cycle limit still counts
+from the read's acceptance, so a read that asks again returns either a
+value that a fold produced after the second request or, at 34 cycles, the
+give-up value above. A receiver gives a stale answer in two cases:
+
+* A core reset clears the request tags and the answer synchronizers, but
+  not a request that a receiver has taken and not yet answered. A receiver
+  whose clock stops with a request pending and restarts after a core reset
+  can answer that request under the tag that the first request after the
+  reset reuses, with the old counter number. If the old request was for the
+  same counter, the answer is taken, and its value is current because the
+  receiver copies the count when it answers.
+* A reset of the receiver's own domain (a head or rx) returns its answer
+  tag to 0 and its counter number to 7, which no request asks for, and
+  leaves its value register as it was. A read whose tag is 0 therefore
+  never takes the reset state as an answer, whatever counter it asks for.
+
+A domain reset holds the receiver for 128 core cycles, longer than the
+31-cycle limit, so a read that meets a head or rx reset gives up, and the
+read returns a value that a fold produced before the reset or zero. The
+first read accepted after the receiver has left reset returns the count
+since the reset. It may wait for the receiver to answer a request left
+over from the reset first, and is still answered within 34 cycles.
+
+Other counters
+~~~~~~~~~~~~~~
 
 The loss count (offset 5) is kept in the core and is read like an ordinary
 register.

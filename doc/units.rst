@@ -94,6 +94,17 @@ one of the two.
        ``rd_valid`` stay low until both sides have left reset. The
        registered read (Clock crossings, Gray-pointer FIFO) adds a
        bubble after each read.
+   * - ``pg_counter_answer``
+     - ``LAST``
+     - ``clk``, ``rst_n``, ``counter_request[1:0]``, ``counter_select[2:0]``,
+       ``fold_slot[2:0]``, ``fold_sum[31:0]``, ``counter_answer[1:0]``,
+       ``counter_value[31:0]``, ``counter_served[2:0]``. The far side of a
+       counter read in a head receiver (``LAST`` 5) and in ``pg_rx``
+       (``LAST`` 6). It synchronizes the request tag and the select, takes
+       a new tag with the select (``LAST`` for a select above it), and
+       answers with the sum of the fold that writes that slot next. A reset
+       sets the answer tag to 0 and the counter number to 7 and keeps the
+       value.
    * - ``pg_ram_1r1w``
      - ``WIDTH``, ``DEPTH``
      - ``clk``, ``wr_en``, ``wr_addr``, ``wr_data``, ``rd_en``, ``rd_addr``,
