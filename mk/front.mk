@@ -158,6 +158,9 @@ unit-bridge:
 	done
 	@echo "unit-bridge: all seeds pass"
 
+# The memories start from random values, as an ASIC macro does.
+REGS_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+5
+
 REGS_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_ram_1r1w.sv rtl/regs/pg_regs.sv \
   tests/unit/regs/tb_regs.sv
 
@@ -165,10 +168,10 @@ REGS_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_ram_1r
 unit-regs:
 	@mkdir -p $(FRONT_BUILD)/regs
 	@echo "unit-regs: build"
-	@$(VERILATOR_TB) --top-module tb_regs -Mdir $(FRONT_BUILD)/regs/obj $(REGS_SOURCES) \
+	@$(VERILATOR_TB) --x-initial unique --top-module tb_regs -Mdir $(FRONT_BUILD)/regs/obj $(REGS_SOURCES) \
 	  > $(FRONT_BUILD)/regs/build.log 2>&1 \
 	  || { echo "unit-regs: build failed, see $(FRONT_BUILD)/regs/build.log"; exit 1; }
-	@$(FRONT_BUILD)/regs/obj/Vtb_regs | tee $(FRONT_BUILD)/regs/run.log
+	@$(FRONT_BUILD)/regs/obj/Vtb_regs $(REGS_RUN_FLAGS) | tee $(FRONT_BUILD)/regs/run.log
 	@grep -q "^tb_regs: PASS" $(FRONT_BUILD)/regs/run.log || { echo "unit-regs: FAIL"; exit 1; }
 
 # Planted faults, one per testbench: file, exact text, replacement, test.

@@ -519,6 +519,49 @@ module tb_head_rx
       read_counter(2, value);
     end
 
+    // Reset the head while it holds a request for counter 0 under tag 0.
+    // The reset state must not read as the answer to it, and must keep the
+    // last value. The core then asks again and gets the count since reset.
+    $display("tb_head_rx: head reset with a request for counter 0 under tag 0");
+    begin
+      logic [31:0] value;
+      logic [31:0] kept;
+      while (counter_request != 2'b11) read_counter(4, value);
+      read_counter(0, kept);
+      if (counter_request != 2'b10) fail("tag is not 10 before the reset case");
+      while (counter_answer != counter_request) @(negedge clk);
+      @(negedge clk);
+      counter_select = 3'd0;
+      @(negedge clk);
+      counter_request = 2'b00;
+      while (!dut.request_busy) @(negedge clk);
+      rst_n = 1'b0;
+      tally = '{default: 0};
+      repeat (4) @(negedge clk);
+      if (counter_answer == counter_request && counter_served == counter_select)
+        fail($sformatf("head reset reads as the answer to counter 0 under tag 0, counter number %0d, value %0d",
+                       counter_served, counter_value));
+      if (counter_served != 3'd7) fail($sformatf("counter number %0d in a head reset, expected 7", counter_served));
+      if (counter_value != kept) fail($sformatf("head reset changed the held value from %0d to %0d", kept, counter_value));
+      repeat (6) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (8) @(negedge clk);
+      if (counter_answer != counter_request || counter_served == counter_select)
+        fail("no stale answer to ask again after the head reset");
+      counter_request = 2'b01;
+      for (int waited = 0; counter_answer != counter_request; waited++) begin
+        @(negedge clk);
+        if (waited > 20) begin
+          fail("no answer to the request asked again after the head reset");
+          break;
+        end
+      end
+      if (counter_served != 3'd0) fail($sformatf("request asked again answered as counter %0d", counter_served));
+      if (counter_value != 32'(tally[0]))
+        fail($sformatf("good words read as %0d after the head reset, expected %0d", counter_value, tally[0]));
+      $display("tb_head_rx: after the head reset, good words read as %0d, kept value was %0d", counter_value, kept);
+    end
+
     if (expected.size() != 0) fail($sformatf("%0d expected words never forwarded", expected.size()));
     $display("tb_head_rx: %0d words forwarded", forwarded);
     if (errors == 0) $display("tb_head_rx: PASS");

@@ -44,7 +44,7 @@ module tb_regs
   logic [2:0]                         counter_select;
   logic [HEADS-1:0][1:0]              head_counter_answer;
   logic [HEADS-1:0][31:0]             head_counter_value = '0;
-  logic [HEADS-1:0][2:0]              head_counter_served = '0;
+  logic [HEADS-1:0][2:0]              head_counter_served = {HEADS{3'd7}};
   logic [HEADS-1:0][31:0]             loss_count;
   logic [LANES-1:0][LANE_COUNTERS-1:0][31:0] lane_counters;
   logic [3:0]                         lane_counter_address;
@@ -56,7 +56,7 @@ module tb_regs
   logic [1:0]                         rx_counter_request;
   logic [1:0]                         rx_counter_answer;
   logic [31:0]                        rx_counter_value = '0;
-  logic [2:0]                         rx_counter_served = '0;
+  logic [2:0]                         rx_counter_served = 3'd7;
   logic [2:0][31:0]                   decoder_counters = '0;
   logic                               mdio_start;
   logic                               mdio_read;
@@ -120,20 +120,28 @@ module tb_regs
   // Head receivers that take a request with its select, as the real ones
   // do, and answer it after a few cycles unless their clock is stopped. The
   // select must be steady when a new tag arrives, except at a core reset,
-  // which clears both.
+  // which clears both. A reset of a receiver's own domain returns its tag to
+  // 0 and its counter number to 7 and keeps the value.
   bit                    head_dead [HEADS];
+  bit                    head_in_reset [HEADS];
+  bit                    rx_in_reset;
   logic [HEADS-1:0][1:0] head_answer_far = '0;
   logic [HEADS-1:0]      head_busy = '0;
   logic [HEADS-1:0][1:0] head_tag = '0;
   logic [2:0]            select_last;
   int                    head_requests;
   logic [1:0]            rx_answer_far = '0;
+  bit                    rx_dead;
   logic                  rx_busy = 1'b0;
   logic [1:0]            rx_tag = '0;
 
   always @(posedge core_clk) begin
     for (int h = 0; h < HEADS; h++) begin
-      if (!head_busy[h] && head_counter_request[h] != head_answer_far[h]) begin
+      if (head_in_reset[h]) begin
+        head_busy[h]           <= 1'b0;
+        head_answer_far[h]     <= '0;
+        head_counter_served[h] <= 3'd7;
+      end else if (!head_busy[h] && head_counter_request[h] != head_answer_far[h]) begin
         head_busy[h]           <= 1'b1;
         head_tag[h]            <= head_counter_request[h];
         head_counter_served[h] <= counter_select;
@@ -144,11 +152,15 @@ module tb_regs
                                  ? head_counters[h][head_counter_served[h]] : 32'hdead_beef;
       end
     end
-    if (!rx_busy && rx_counter_request != rx_answer_far) begin
+    if (rx_in_reset) begin
+      rx_busy           <= 1'b0;
+      rx_answer_far     <= '0;
+      rx_counter_served <= 3'd7;
+    end else if (!rx_busy && rx_counter_request != rx_answer_far) begin
       rx_busy           <= 1'b1;
       rx_tag            <= rx_counter_request;
       rx_counter_served <= counter_select;
-    end else if (rx_busy && $urandom_range(3) == 0) begin
+    end else if (rx_busy && !rx_dead && $urandom_range(3) == 0) begin
       rx_busy          <= 1'b0;
       rx_answer_far    <= rx_tag;
       rx_counter_value <= rx_counter_served < 3'd7 ? rx_counters[rx_counter_served] : 32'hdead_beef;
@@ -282,6 +294,66 @@ module tb_regs
     if (value != expected) fail($sformatf("read %h: %h, expected %h", address, value, expected));
   endtask
 
+  task automatic expect_status(input string name, input logic [31:0] expected);
+    logic [31:0] value;
+    access(1'b0, 16'h0007, '0, value);
+    if (value != expected) fail($sformatf("%s: COUNTER_READ_STATUS %0d, expected %0d", name, value, expected));
+  endtask
+
+  // Read a counter after a reset of its receiver's domain that lands while
+  // the receiver holds the read's request under tag 0 for counter 0. The
+  // reset clears the count and lasts reset_cycles. A short reset ends in
+  // time for the request asked again, a long one makes the read give up.
+  task automatic read_across_reset(input int source, input int reset_cycles, input logic [31:0] stored,
+                                   input logic [31:0] since_reset);
+    int          address;
+    logic [31:0] value;
+    address = source < HEADS ? 16'h0400 + 8 * source : 16'h0610;
+    while ((source < HEADS ? head_counter_request[source] : rx_counter_request) != 2'b10)
+      expect_read(address + 1, source < HEADS ? head_counters[source][1] : rx_counters[1]);
+    if (source < HEADS) head_dead[source] = 1'b1;
+    else rx_dead = 1'b1;
+    fork
+      access(1'b0, address, '0, value);
+      begin
+        wait ((source < HEADS ? head_counter_request[source] : rx_counter_request) == 2'b00);
+        @(posedge core_clk);
+        #1;
+        if (source < HEADS) begin
+          head_in_reset[source] = 1'b1;
+          head_counters[source][0] = since_reset;
+        end else begin
+          rx_in_reset = 1'b1;
+          rx_counters[0] = since_reset;
+        end
+        repeat (reset_cycles) @(posedge core_clk);
+        #1;
+        if (source < HEADS) begin
+          head_in_reset[source] = 1'b0;
+          head_dead[source] = 1'b0;
+        end else begin
+          rx_in_reset = 1'b0;
+          rx_dead = 1'b0;
+        end
+      end
+    join
+    if (reset_cycles < 10) begin
+      if (value != since_reset)
+        fail($sformatf("read %h across a %0d-cycle reset: %h, expected the count since the reset %h", address,
+                       reset_cycles, value, since_reset));
+      expect_status("a read across a short reset", 0);
+    end else begin
+      if (value != stored)
+        fail($sformatf("read %h across a %0d-cycle reset: %h, expected the stored answer %h", address,
+                       reset_cycles, value, stored));
+      if (answer_edges != 34) fail($sformatf("read across a long reset answered after %0d edges", answer_edges));
+      expect_status("a read across a long reset", 1);
+      repeat (20) @(posedge core_clk);
+      expect_read(address, since_reset);
+      expect_status("the first read after a long reset", 0);
+    end
+  endtask
+
   task automatic write(input int address, input logic [31:0] data);
     logic [31:0] value;
     access(1'b1, address, data, value);
@@ -318,6 +390,21 @@ module tb_regs
     #50000;
     @(negedge core_clk);
     core_rst_n = 1'b1;
+
+    // A give-up before any answer reads zero, whatever the memory holds
+    $display("tb_regs: give-up with no stored answer");
+    head_dead[3] = 1'b1;
+    rx_dead = 1'b1;
+    expect_read(16'h0400 + 8 * 3 + 1, 32'd0);
+    expect_edges("a counter never answered", 34);
+    expect_status("a give-up with no stored answer", 3);
+    expect_read(16'h0610 + 4, 32'd0);
+    expect_status("an rx give-up with no stored answer", 3);
+    head_dead[3] = 1'b0;
+    rx_dead = 1'b0;
+    expect_read(16'h0400 + 8 * 3 + 1, head_counters[3][1]);
+    expect_status("an answered read", 0);
+    expect_read(16'h0610 + 4, rx_counters[4]);
 
     // reset values
     $display("tb_regs: reset values");
@@ -400,6 +487,8 @@ module tb_regs
 
     // counters
     $display("tb_regs: counters");
+    head_requests = 0;
+    rx_requests   = 0;
     for (int h = 0; h < HEADS; h++) begin
       for (int k = 0; k < 8; k++) begin
         if (k == 5) expected = loss_count[h];
@@ -419,6 +508,7 @@ module tb_regs
     expect_read(16'h0400 + 8 * 2 + 6, head_counters[2][5]);
     head_counter_value[2] = 32'hbad0_0002;
     expect_read(16'h0400 + 8 * 2 + 0, head_counters[2][0]);
+    expect_status("a stopped head", 1);
     head_dead[2] = 1'b0;
     expect_read(16'h0400 + 8 * 2 + 1, head_counters[2][1]);
     expect_read(16'h0400 + 8 * 2 + 4, head_counters[2][4]);
@@ -485,6 +575,23 @@ module tb_regs
     expect_read(16'h0003, 1);
     expect_read(16'h0001, 1800);
 
+    // A core reset clears the stored answers, so a stopped head's counter
+    // read before the reset reads zero after it
+    $display("tb_regs: stored answers after a core reset");
+    expect_read(16'h0400 + 8 * 2 + 3, head_counters[2][3]);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #40000;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    head_dead[2] = 1'b1;
+    expect_read(16'h0400 + 8 * 2 + 3, 32'd0);
+    expect_status("a stopped head after a core reset", 3);
+    head_dead[2] = 1'b0;
+    expect_read(16'h0400 + 8 * 2 + 3, head_counters[2][3]);
+    expect_read(16'h0400 + 8 * 2 + 3, head_counters[2][3]);
+    expect_status("a head answering again", 0);
+
     // A head stops with a request unanswered and restarts after a core
     // reset, answering that request under the tag that the first request
     // after the reset reuses. The answer carries the wrong select and must
@@ -499,6 +606,7 @@ module tb_regs
     #40000;
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    head_counters[1][2] = head_counters[1][2] + 32'd17;
     fork
       expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
       begin
@@ -506,7 +614,16 @@ module tb_regs
         head_dead[1] = 1'b0;
       end
     join
+    if (answer_edges >= 34) fail($sformatf("read after a stale answer took %0d edges", answer_edges));
+    expect_status("a read after a stale answer", 0);
     expect_read(16'h0400 + 8 * 1 + 4, head_counters[1][4]);
+
+    // A receiver reset while it holds a request for counter 0 under tag 0
+    $display("tb_regs: receiver reset during a read of counter 0 under tag 0");
+    read_across_reset(0, 3, head_counters[0][0], 32'd5);
+    read_across_reset(HEADS, 3, rx_counters[0], 32'd2);
+    read_across_reset(2, 130, head_counters[2][0], 32'd9);
+    read_across_reset(HEADS, 130, 32'd2, 32'd4);
 
     $display("tb_regs: %0d accesses", accesses);
     if (errors == 0) $display("tb_regs: PASS");

@@ -1049,6 +1049,54 @@ module tb_rx;
     run_cases();
   endtask
 
+  // Reset rx while it holds a request for counter 0 under tag 0. The reset
+  // state must not read as the answer to it, and must keep the last value.
+  // The core then asks again and gets the count since the reset.
+  task automatic rx_reset_during_read();
+    int value;
+    int kept;
+    while (counter_request != 2'b11) read_counter(4, value);
+    read_counter(RECEIVED, kept);
+    if (kept == 0) error("counters", "no frames received before the reset of a read");
+    while (counter_answer != counter_request) @(negedge rx_clk);
+    @(negedge rx_clk);
+    counter_select = 3'(RECEIVED);
+    @(negedge rx_clk);
+    counter_request = 2'b00;
+    while (!dut.request_busy) @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    ring_clear = 1'b1;
+    expected_count = '{default: 0};
+    repeat (4) @(negedge rx_clk);
+    if (counter_answer == counter_request && counter_served == counter_select)
+      error("counters", $sformatf("rx reset reads as the answer to counter 0 under tag 0, value %0d", counter_value));
+    if (counter_served != 3'd7) error("counters", $sformatf("counter number %0d in an rx reset, expected 7",
+                                                            counter_served));
+    if (int'(counter_value) != kept)
+      error("counters", $sformatf("rx reset changed the held value from %0d to %0d", kept, counter_value));
+    repeat (6) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    repeat (8) @(negedge rx_clk);
+    if (counter_answer != counter_request || counter_served == counter_select)
+      error("counters", "no stale answer to ask again after the rx reset");
+    counter_request = 2'b01;
+    for (int waited = 0; counter_answer != counter_request; waited++) begin
+      @(negedge rx_clk);
+      if (waited > 40) begin
+        error("counters", "no answer to the request asked again after the rx reset");
+        break;
+      end
+    end
+    if (counter_served != 3'(RECEIVED))
+      error("counters", $sformatf("request asked again answered as counter %0d", counter_served));
+    if (int'(counter_value) != expected_count[RECEIVED])
+      error("counters", $sformatf("received frames read as %0d after the rx reset, expected %0d", counter_value,
+                                  expected_count[RECEIVED]));
+    $display("tb_rx: %-44s %0d kept, %0d after", "rx reset with a read of counter 0 under tag 0", kept,
+             counter_value);
+    check_counters("after an rx reset during a read");
+  endtask
+
   initial begin
     if (!$value$plusargs("plant=%d", plant)) plant = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1075,6 +1123,7 @@ module tb_rx;
     back_to_back();
     mixed_traffic();
     rx_reset_mid_frame();
+    rx_reset_during_read();
 
     wait_idle(release_delay_max + 50);
     if (expected.size() != 0) error("commit", $sformatf("%0d commits never came", expected.size()));
