@@ -86,10 +86,10 @@ unit-cdc:
 	done
 	@echo "unit-cdc: all cases pass"
 
-COMMON_CELLS := pg_sync pg_reset_sync pg_ram_1r1w pg_clock_gate pg_clock_divider pg_async_fifo
+COMMON_CELLS := pg_sync pg_reset_sync pg_ram_1r1w pg_clock_gate pg_clock_divider pg_async_fifo pg_counter_answer
 FRONT_RTL := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
   rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv rtl/common/pg_ram_1r1w.sv \
-  rtl/head/pg_head_rx.sv rtl/bridge/pg_bridge.sv rtl/regs/pg_regs.sv
+  rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv rtl/bridge/pg_bridge.sv rtl/regs/pg_regs.sv
 
 .PHONY: lint-front
 lint: lint-front
@@ -112,7 +112,8 @@ lint-front:
 	@echo "lint-front: clean"
 
 HEAD_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
-  rtl/common/pg_ram_1r1w.sv rtl/head/pg_head_rx.sv tests/unit/head/tb_head_rx.sv
+  rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv \
+  tests/unit/head/tb_head_rx.sv
 
 # bins per rotation of each run, the full rotation outside CI
 HEAD_BINS := 8 100

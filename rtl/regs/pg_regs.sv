@@ -114,6 +114,8 @@ module pg_regs
   logic [31:0] setting_value;
   logic [63:0] setting_written;
   logic [31:0] setting_read;
+  logic        counter_given_up;
+  logic        counter_empty;
 
   // keep the bus not ready in reset and in the cycle after it
   logic bus_alive;
@@ -152,6 +154,7 @@ module pg_regs
       16'h0002: read_word = 32'({hist_clear_done, head_lost, ~head_lost});
       16'h0003: read_word = 32'd1;
       16'h0004: read_word = 32'd250;
+      16'h0007: read_word = 32'({counter_empty, counter_given_up});
       16'h0010: read_word = 32'h0000_0200;
       16'h0011: read_word = 32'h0000_0001;
       16'h0012: read_word = 32'h0000_0200;
@@ -361,7 +364,8 @@ module pg_regs
 
   // An answer counts only with the select asked for. A request from before
   // a core reset can be answered under the tag that the first request after
-  // it reuses, with another counter's value.
+  // it reuses, with another counter's value, and a receiver in reset gives
+  // counter number 7. Such a stale answer is asked again under the next tag.
   assign ask_idle     = answers_settled[1] && ask_answer[source_held] == ask_request[source_held];
   assign ask_answered = ask_idle && ask_served[source_held] == counter_select;
   assign ask_given_up = ask_wait == 5'(ASK_LIMIT);
@@ -369,7 +373,22 @@ module pg_regs
   // Keep every counter's last answer for a give-up, which never samples the
   // value bus because its tag has not crossed. A give-up read that meets the
   // answer's write is dropped for the answer, so a collision is never taken.
+  // The memory has no reset, so a counter without an answer since the core
+  // reset reads zero.
   assign counter_index = {source_held, counter_select};
+
+  logic [SOURCES*8-1:0] answer_stored;
+  logic                 give_up_stored;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      answer_stored  <= '0;
+      give_up_stored <= 1'b0;
+    end else begin
+      if (state == ASK_WAIT && ask_answered) answer_stored[counter_index] <= 1'b1;
+      if (ask_given_up) give_up_stored <= answer_stored[counter_index];
+    end
+  end
 
   pg_ram_1r1w #(.WIDTH(32), .DEPTH(64), .BLOCK_RAM(1'b1), .COLLISION_UNDEFINED(1'b1)) answer_memory (
     .clk     (core_clk),
@@ -390,6 +409,8 @@ module pg_regs
       read_held_lane       <= 1'b0;
       read_held_setting    <= 1'b0;
       read_held_counter    <= 1'b0;
+      counter_given_up     <= 1'b0;
+      counter_empty        <= 1'b0;
       lane_held            <= '0;
       lane_counter_address <= '0;
       source_held          <= '0;
@@ -448,6 +469,8 @@ module pg_regs
           if (ask_given_up) begin
             state             <= READ;
             read_held_counter <= 1'b1;
+            counter_given_up  <= 1'b1;
+            counter_empty     <= !answer_stored[counter_index];
           end else if (ask_idle) begin
             state                    <= ASK_WAIT;
             ask_request[source_held] <= next_tag(ask_request[source_held]);
@@ -456,11 +479,17 @@ module pg_regs
         ASK_WAIT: begin
           ask_wait <= ask_wait + 1'b1;
           if (ask_answered) begin
-            state     <= READ;
-            read_held <= ask_value[source_held];
+            state            <= READ;
+            read_held        <= ask_value[source_held];
+            counter_given_up <= 1'b0;
+            counter_empty    <= 1'b0;
           end else if (ask_given_up) begin
             state             <= READ;
             read_held_counter <= 1'b1;
+            counter_given_up  <= 1'b1;
+            counter_empty     <= !answer_stored[counter_index];
+          end else if (ask_idle) begin
+            ask_request[source_held] <= next_tag(ask_request[source_held]);
           end
         end
         READ: begin
@@ -468,7 +497,7 @@ module pg_regs
           reg_rvalid <= 1'b1;
           if (read_held_lane) reg_rdata <= lane_counter_data[lane_held];
           else if (read_held_setting) reg_rdata <= setting_read;
-          else if (read_held_counter) reg_rdata <= counter_read;
+          else if (read_held_counter) reg_rdata <= give_up_stored ? counter_read : '0;
           else reg_rdata <= read_held;
         end
         SEED: begin

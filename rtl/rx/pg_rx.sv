@@ -124,44 +124,17 @@ module pg_rx (
     end
   end
 
-  // Answer a counter request from the core with the count folded next, and
-  // hold it until the next request. The core changes the select a cycle
-  // before the request tag. The served slot goes back with the answer and
-  // is set before its tag, so the core can tell an answer to a request
-  // from before its own reset.
-  logic [1:0] request_sync;
-  logic [2:0] select_sync;
-  logic       request_busy;
-  logic [1:0] request_tag;
-  logic [2:0] request_slot;
-
-  pg_sync #(.WIDTH(2)) request_synchronizer (
-    .clk(rx_clk), .rst_n(rx_rst_n), .d(counter_request), .q(request_sync)
+  // answer counter reads from the core
+  pg_counter_answer #(.LAST(6)) answer (
+    .clk            (rx_clk),
+    .rst_n          (rx_rst_n),
+    .counter_request,
+    .counter_select,
+    .fold_slot      (write_slot),
+    .fold_sum       (folded),
+    .counter_answer,
+    .counter_value,
+    .counter_served
   );
-  pg_sync #(.WIDTH(3)) select_synchronizer (
-    .clk(rx_clk), .rst_n(rx_rst_n), .d(counter_select), .q(select_sync)
-  );
-
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      request_busy   <= 1'b0;
-      request_tag    <= '0;
-      request_slot   <= '0;
-      counter_answer <= '0;
-      counter_value  <= '0;
-    end else if (request_busy) begin
-      if (write_slot == request_slot) begin
-        request_busy   <= 1'b0;
-        counter_answer <= request_tag;
-        counter_value  <= folded;
-      end
-    end else if (request_sync != counter_answer) begin
-      request_busy <= 1'b1;
-      request_tag  <= request_sync;
-      request_slot <= (select_sync > 3'd6) ? 3'd6 : select_sync;
-    end
-  end
-
-  assign counter_served = request_slot;
 
 endmodule

@@ -504,7 +504,7 @@ module tb_head_rx
       counter_select = 3'd0;
       @(negedge clk);
       counter_request = 2'b01;
-      while (!dut.request_busy) @(negedge clk);
+      while (!dut.answer.request_busy) @(negedge clk);
       clock_stopped = 1'b1;
       #(20 * HALF_PERIOD);
       counter_request = 2'b00;
@@ -534,7 +534,7 @@ module tb_head_rx
       counter_select = 3'd0;
       @(negedge clk);
       counter_request = 2'b00;
-      while (!dut.request_busy) @(negedge clk);
+      while (!dut.answer.request_busy) @(negedge clk);
       rst_n = 1'b0;
       tally = '{default: 0};
       repeat (4) @(negedge clk);

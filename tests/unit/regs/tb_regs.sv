@@ -205,6 +205,24 @@ module tb_regs
     rx_request_last <= rx_counter_request;
   end
 
+  // A stale answer, its tag matching and its counter number not, is asked
+  // again under the next tag at the edge that sees it
+  localparam logic [3:0] ASK_WAIT_STATE = 4'd3;
+  bit         stale_seen;
+  int         stale_answers;
+  int         stale_source;
+  logic [1:0] stale_request;
+
+  always @(posedge core_clk) begin
+    if (stale_seen && dut.ask_request[stale_source] == stale_request)
+      fail($sformatf("stale answer of source %0d not asked again at once", stale_source));
+    stale_seen = core_rst_n && dut.state == ASK_WAIT_STATE && dut.ask_idle && !dut.ask_answered
+                 && !dut.ask_given_up;
+    if (stale_seen) stale_answers++;
+    stale_source  = int'(dut.source_held);
+    stale_request = dut.ask_request[dut.source_held];
+  end
+
   function automatic void fail(input string message);
     errors++;
     if (errors <= 20) $display("tb_regs: FAIL at %0t ps: %s", $time, message);
@@ -304,11 +322,13 @@ module tb_regs
   // the receiver holds the read's request under tag 0 for counter 0. The
   // reset clears the count and lasts reset_cycles. A short reset ends in
   // time for the request asked again, a long one makes the read give up.
-  task automatic read_across_reset(input int source, input int reset_cycles, input logic [31:0] stored,
-                                   input logic [31:0] since_reset);
+  task automatic read_across_reset(input int source, input int reset_cycles, input logic [31:0] since_reset);
     int          address;
     logic [31:0] value;
+    logic [31:0] stored;
     address = source < HEADS ? 16'h0400 + 8 * source : 16'h0610;
+    stored  = source < HEADS ? head_counters[source][0] : rx_counters[0];
+    expect_read(address, stored);
     while ((source < HEADS ? head_counter_request[source] : rx_counter_request) != 2'b10)
       expect_read(address + 1, source < HEADS ? head_counters[source][1] : rx_counters[1]);
     if (source < HEADS) head_dead[source] = 1'b1;
@@ -362,6 +382,7 @@ module tb_regs
   initial begin
     logic [31:0] value;
     logic [31:0] expected;
+    int          requests;
 
     core_rst_n = 1'b0;
     reg_valid = 1'b0;
@@ -599,7 +620,7 @@ module tb_regs
     $display("tb_regs: stale answer after a core reset");
     while (head_counter_request[1] != 2'b00) expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
     head_dead[1] = 1'b1;
-    expect_read(16'h0400 + 8 * 1 + 0, head_counters[1][0]);
+    expect_read(16'h0400 + 8 * 1 + 0, 32'd0);
     if (!head_busy[1] || head_tag[1] != 2'b01) fail("head 1 holds no request for the stale answer");
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -607,6 +628,7 @@ module tb_regs
     @(negedge core_clk);
     core_rst_n = 1'b1;
     head_counters[1][2] = head_counters[1][2] + 32'd17;
+    requests = head_requests;
     fork
       expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
       begin
@@ -614,18 +636,20 @@ module tb_regs
         head_dead[1] = 1'b0;
       end
     join
-    if (answer_edges >= 34) fail($sformatf("read after a stale answer took %0d edges", answer_edges));
+    if (head_requests != requests + 2)
+      fail($sformatf("read after a stale answer made %0d requests, expected 2", head_requests - requests));
     expect_status("a read after a stale answer", 0);
     expect_read(16'h0400 + 8 * 1 + 4, head_counters[1][4]);
 
     // A receiver reset while it holds a request for counter 0 under tag 0
     $display("tb_regs: receiver reset during a read of counter 0 under tag 0");
-    read_across_reset(0, 3, head_counters[0][0], 32'd5);
-    read_across_reset(HEADS, 3, rx_counters[0], 32'd2);
-    read_across_reset(2, 130, head_counters[2][0], 32'd9);
-    read_across_reset(HEADS, 130, 32'd2, 32'd4);
+    read_across_reset(0, 3, 32'd5);
+    read_across_reset(HEADS, 3, 32'd2);
+    read_across_reset(2, 130, 32'd9);
+    read_across_reset(HEADS, 130, 32'd4);
 
-    $display("tb_regs: %0d accesses", accesses);
+    if (stale_answers < 3) fail($sformatf("%0d stale answers seen, expected 3 at the least", stale_answers));
+    $display("tb_regs: %0d accesses, %0d stale answers asked again", accesses, stale_answers);
     if (errors == 0) $display("tb_regs: PASS");
     else $display("tb_regs: FAIL, %0d errors", errors);
     $finish;

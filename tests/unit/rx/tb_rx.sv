@@ -1063,7 +1063,7 @@ module tb_rx;
     counter_select = 3'(RECEIVED);
     @(negedge rx_clk);
     counter_request = 2'b00;
-    while (!dut.request_busy) @(negedge rx_clk);
+    while (!dut.answer.request_busy) @(negedge rx_clk);
     rx_rst_n = 1'b0;
     ring_clear = 1'b1;
     expected_count = '{default: 0};
