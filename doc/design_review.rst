@@ -568,3 +568,41 @@ page and in the run records, not here.
        cycle after the verdict and token filters.
      - Fixed on the page, which now states the cycle of each.
      - no test yet
+   * - DR-47
+     - m
+     - A head or rx reset that asserts while its receiver holds a read of
+       counter 0 under tag 0 returns the receiver's answer register to tag
+       0, counter number 0 and value 0, so the register block took the
+       reset value, which no fold produced, as the answer.
+     - Fixed. The receivers answer through one module,
+       ``pg_counter_answer``, whose reset gives counter number 7, which no
+       request asks for, and keeps the value register, so the reset state
+       is never taken and a reset during sampling cannot clear the value.
+     - ``make unit-head`` and ``make unit-rx`` (reset during a read of
+       counter 0 under tag 0), ``make unit-regs`` (3-cycle and 130-cycle
+       receiver resets), planted faults 10 and 15 of ``make plant-front``
+   * - DR-48
+     - m
+     - After the register block dropped a stale answer (a request left
+       pending across a core reset, with another counter number), the read
+       waited and gave up at 34 cycles with the stored value although the
+       receiver ran again.
+     - Fixed. At the edge that sees a tag that matches with the wrong
+       counter number, the register block asks again under the next tag.
+       The read is answered 7 to 11 cycles after that edge for a head and
+       5 to 9 for rx, or given up at 34 cycles from its acceptance as
+       before.
+     - ``make unit-regs`` (stale answer after a core reset, every stale
+       answer asked again at once), planted fault 11 of ``make plant-front``
+   * - DR-49
+     - m
+     - In the ASIC form the register block's answer memory has no reset, so
+       a give-up read of a counter never answered returned an undefined
+       word. Block RAM happens to start at zero on the FPGA.
+     - Fixed. A stored flag per memory word, cleared by the core reset,
+       makes such a give-up read zero. COUNTER_READ_STATUS (0x0007) gives
+       whether the last counter read was given up and whether it read zero
+       for want of a stored answer.
+     - ``make unit-regs`` (memories start random, give-ups before any
+       answer and after a core reset), planted faults 12 to 14 of
+       ``make plant-front``

@@ -186,6 +186,12 @@ PLANT_6 := rtl/bridge/pg_bridge.sv|front_rotation[h] && forward[h] && !control_r
 PLANT_7 := rtl/bridge/pg_bridge.sv|obs_token.spare[0] <= shot_refused != '0;|obs_token.spare[0] <= 1'b0;|bridge
 PLANT_8 := rtl/regs/pg_regs.sv|assign ask_answered = ask_idle && ask_served[source_held] == counter_select;|assign ask_answered = ask_idle;|regs
 PLANT_9 := rtl/regs/pg_regs.sv|.rd_en   (ask_given_up),|.rd_en   (1'b0),|regs
+PLANT_10 := rtl/common/pg_counter_answer.sv|counter_served <= NONE;|counter_served <= '0;|head
+PLANT_11 := rtl/regs/pg_regs.sv|assign ask_stale    = ask_idle && !ask_answered;|assign ask_stale    = 1'b0;|regs
+PLANT_12 := rtl/regs/pg_regs.sv|reg_rdata <= give_up_stored ? counter_read : '0;|reg_rdata <= counter_read;|regs
+PLANT_13 := rtl/regs/pg_regs.sv|answer_stored[counter_index] <= 1'b1;|answer_stored[counter_index] <= 1'b0;|regs
+PLANT_14 := rtl/regs/pg_regs.sv|read_word = 32'({counter_empty, counter_given_up});|read_word = 32'({1'b0, counter_given_up});|regs
+PLANT_15 := rtl/common/pg_counter_answer.sv|if (answer_now) counter_value <= fold_sum;|if (rst_n ? answer_now : 1'b1) counter_value <= rst_n ? fold_sum : '0;|head
 
 PLANT_TESTS_cdc := $(CDC_SOURCES)
 PLANT_TOP_cdc := tb_async_fifo
@@ -196,7 +202,13 @@ PLANT_TOP_bridge := tb_bridge
 PLANT_TESTS_regs := $(REGS_SOURCES)
 PLANT_TOP_regs := tb_regs
 
-PLANTS := 1 2 3 4 5 6 7 8 9
+# Run the head and register tests as unit-head and unit-regs do. The head
+# test's default seed fails on the unplanted design (see the README), so a
+# run without these arguments would count any head plant as caught.
+PLANT_ARGS_head := +bins=8 +seed=8
+PLANT_ARGS_regs := $(REGS_RUN_FLAGS)
+
+PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 .PHONY: plant-front plant-one
 plant-front:
@@ -213,17 +225,19 @@ plant-one:
 	  sys.exit("plant-front: text to replace found %d times" % n) if n != 1 else \
 	  open(sys.argv[3], "w").write(s.replace(sys.argv[2], sys.argv[4]))' \
 	  "$$file" "$$from" "$$dir/$$(basename $$file)" "$$to"; \
+	args=""; flags=""; \
 	case $$test in \
 	  cdc) sources="$(PLANT_TESTS_cdc)"; top=$(PLANT_TOP_cdc) ;; \
-	  head) sources="$(PLANT_TESTS_head)"; top=$(PLANT_TOP_head) ;; \
+	  head) sources="$(PLANT_TESTS_head)"; top=$(PLANT_TOP_head); args="$(PLANT_ARGS_head)" ;; \
 	  bridge) sources="$(PLANT_TESTS_bridge)"; top=$(PLANT_TOP_bridge) ;; \
-	  regs) sources="$(PLANT_TESTS_regs)"; top=$(PLANT_TOP_regs) ;; \
+	  regs) sources="$(PLANT_TESTS_regs)"; top=$(PLANT_TOP_regs); args="$(PLANT_ARGS_regs)"; \
+	    flags="--x-initial unique" ;; \
 	esac; \
 	sources=$$(echo $$sources | sed "s#$$file#$$dir/$$(basename $$file)#"); \
 	echo "plant-front: fault $(PLANT) in $$file, $$test test"; \
-	$(VERILATOR_TB) --top-module $$top -Mdir $$dir/obj $$sources > $$dir/build.log 2>&1 \
+	$(VERILATOR_TB) $$flags --top-module $$top -Mdir $$dir/obj $$sources > $$dir/build.log 2>&1 \
 	  || { echo "plant-front: build failed, see $$dir/build.log"; exit 1; }; \
-	$$dir/obj/V$$top > $$dir/run.log 2>&1 || true; \
+	$$dir/obj/V$$top $$args > $$dir/run.log 2>&1 || true; \
 	if grep -q "^$$top: FAIL" $$dir/run.log; then \
 	  echo "plant-front: fault $(PLANT) caught: $$(grep -m1 "FAIL at" $$dir/run.log | sed 's/.*ps: //')"; \
 	else \

@@ -348,6 +348,7 @@ module pg_regs
   logic [4:0]  ask_wait;
   logic        ask_idle;
   logic        ask_answered;
+  logic        ask_stale;
   logic        ask_given_up;
   logic        read_held_counter;
   logic [5:0]  counter_index;
@@ -368,6 +369,7 @@ module pg_regs
   // counter number 7. Such a stale answer is asked again under the next tag.
   assign ask_idle     = answers_settled[1] && ask_answer[source_held] == ask_request[source_held];
   assign ask_answered = ask_idle && ask_served[source_held] == counter_select;
+  assign ask_stale    = ask_idle && !ask_answered;
   assign ask_given_up = ask_wait == 5'(ASK_LIMIT);
 
   // Keep every counter's last answer for a give-up, which never samples the
@@ -488,7 +490,7 @@ module pg_regs
             read_held_counter <= 1'b1;
             counter_given_up  <= 1'b1;
             counter_empty     <= !answer_stored[counter_index];
-          end else if (ask_idle) begin
+          end else if (ask_stale) begin
             ask_request[source_held] <= next_tag(ask_request[source_held]);
           end
         end

@@ -134,7 +134,7 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 | Unit test | Result | Where |
 |---|---|---|
 | Receive path, command ring, decoder and arbiter, MDIO (`make unit-rx`, `make plant-rx`) | every check passes except two listed ones, written against an earlier version of the page (commit three rx cycles after the last FCS byte, and the window after an rx reset while the decoder holds a slot), the checks of the early last-byte flag, the counter fold's select and the served counter number included; every planted fault caught | `tests/unit/rx/known_failures.txt`, `doc/verification.rst` |
-| Register block and counter reads (`make unit-regs`, `make unit-head`, `make plant-front`) | pass, with a stopped head's counters read back frozen, a stale answer across a core reset dropped and the 2, 3 and 34 cycle answer delays; every planted fault caught | `runs/area_counters_regs.md`, `doc/registers.rst` |
+| Register block and counter reads (`make unit-regs`, `make unit-head`, `make unit-rx`, `make plant-front`) | pass, with a stopped head's counters read back frozen, a stale answer across a core reset asked again at once and answered with the current count, a head or rx reset during a read of counter 0 under tag 0 never taken as the answer, give-ups before any answer reading zero from a memory that starts random, COUNTER_READ_STATUS, and the 2, 3 and 34 cycle answer delays; every planted fault caught (15) | `runs/area_counters_regs.md`, `doc/registers.rst` |
 | Point packer (`make unit-packer`, `make plant-packer`) | pass with each lane's point taken into a register of its own; every planted fault caught | `doc/packer.rst` |
 | Trace capture (`make unit-trace`, `make plant-trace`) | 10 of 10 tests pass against a reference model written from the page, 29 of 29 planted faults caught | `doc/verification.rst` |
 | Lane counter bank (`make unit-counters`) | passes, 3 planted faults caught | `doc/lane.rst` |
@@ -242,7 +242,8 @@ has been run on its own, at the commits given above.
 | Release timing check | met on seeds 1 and 2 at 18af035; seeds 3 and 4 miss the core clock by 0.66 and 0.01 ns, paths not traced, and the core clock has 5 to 8% of margin on the seeds that meet it (`runs/release_18af035.md`) |
 | Netlist smoke test | passes on the release netlist (`runs/netlist_smoke_d789d68.md`), but only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
-| Counter reads | a head or rx domain reset during a read whose tag is 00 for counter 0 would have its cleared value taken, found by reasoning and not tested. After a stale answer is dropped, that one read still gives up with the stored value. In the ASIC form of the register block's answer memory, its contents are undefined until a counter's first answer (`doc/registers.rst`) |
+| Counter reads | the three faults of DR-47 to DR-49 are fixed and unit tested, but no top-level test yet covers a receiver reset during a read, a stale answer or COUNTER_READ_STATUS. The 7 to 11 and 5 to 9 cycles of a read asked again are derived from the 8 to 12 and 6 to 10 of a plain read, with the register block and a real receiver never run together in a unit testbench (`doc/registers.rst`) |
+| Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and `make plant-front` now runs the head test with seed 8, since before it counted any head plant as caught by that failure |
 | Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
 | `trace_depth_full` | fails at 6e122fe in the whole list (one token event marked lost in a capture of tokens alone), after passing at 8825e42; cause not traced (`tb/known_failures.txt`) |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
@@ -250,7 +251,6 @@ has been run on its own, at the commits given above.
 | tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
 | Take at an rx reset | found by reasoning, not tested: a decoder take in the core cycle in which an rx reset asserts never reaches the ring counts, and the decoder answers from the slot's old contents |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
-| Repeated logic | the counter answer logic (request synchronizers, answer and served counter number) is written twice, in the head receiver and in the receive path, as the duplicate listing shows; it was left so because the release routes were made on this netlist |
 | Later change (per-head interferer count) | not started |
 | Area | 47,050 LUT4 equivalents in the release image at d789d68, with every unit, against the estimate of 48,800 LUTs; 145 EBR against 116, the lanes 96 against 48 (see Full device). The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
