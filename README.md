@@ -242,7 +242,7 @@ has been run on its own, at the commits given above.
 | Release timing check | met on seeds 1 and 2 at 18af035; seeds 3 and 4 miss the core clock by 0.66 and 0.01 ns, paths not traced, and the core clock has 5 to 8% of margin on the seeds that meet it (`runs/release_18af035.md`) |
 | Netlist smoke test | passes on the release netlist (`runs/netlist_smoke_d789d68.md`), but only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
-| Counter reads | the three faults of DR-47 to DR-49 are fixed and unit tested, but no top-level test yet covers a receiver reset during a read, a stale answer or COUNTER_READ_STATUS. The 7 to 11 and 5 to 9 cycles of a read asked again are derived from the 8 to 12 and 6 to 10 of a plain read, with the register block and a real receiver never run together in a unit testbench (`doc/registers.rst`). The change adds 57 LUT4 equivalents and 49 flip-flops to the synthesized release image (47,107 and 33,346 against 47,050 and 33,297 at e67f01d, `make utilization`), which has not been placed and routed since |
+| Counter reads | the three faults of DR-47 to DR-49 are fixed and unit tested, but no top-level test yet covers a receiver reset during a read, a stale answer or COUNTER_READ_STATUS. The 7 to 11 and 5 to 9 cycles of a read asked again are derived from the 8 to 12 and 6 to 10 of a plain read, with the register block and a real receiver never run together in a unit testbench (`doc/registers.rst`). The change adds 57 LUT4 equivalents and 49 flip-flops to the synthesized release image (47,107 and 33,346 against 47,050 and 33,297 at e67f01d, `make utilization`), which has not been placed and routed since. The receivers' value registers now have no reset; `make xcheck-top` passes on this design (569,961 checks, no unknown output), but that run reads no counter |
 | Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and `make plant-front` now runs the head test with seed 8, since before it counted any head plant as caught by that failure |
 | Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
 | `trace_depth_full` | fails at 6e122fe in the whole list (one token event marked lost in a capture of tokens alone), after passing at 8825e42; cause not traced (`tb/known_failures.txt`) |
