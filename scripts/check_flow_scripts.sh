@@ -27,11 +27,9 @@ expect() {
 # run the pin plan on the committed constraints
 expect pass "pin plan as committed" python3 scripts/pinplan.py
 
-# plant each constraint fault in a copy
-while IFS=$'\t' read -r name pattern replacement; do
-  case "$name" in ''|'#'*) continue ;; esac
-  copy="$WORK/fault.lpf"
-  python3 - "$pattern" "$replacement" fpga/pg_top.lpf "$copy" <<'PY'
+# copy a file with one fault planted, the pattern replaced once
+plant() {
+  python3 - "$1" "$2" "$3" "$4" <<'PY'
 import re, sys
 pattern, replacement, source, target = sys.argv[1:]
 text = open(source).read()
@@ -40,8 +38,24 @@ if count != 1:
     sys.exit(f"pattern {pattern!r} not found in {source}")
 open(target, "w").write(changed)
 PY
+}
+
+# plant each constraint fault in a copy
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/fault.lpf"
+  plant "$pattern" "$replacement" fpga/pg_top.lpf "$copy"
   expect fail "pin plan, $name" python3 scripts/pinplan.py --lpf "$copy"
 done < "$CASES/pinplan_faults.tsv"
+
+# check the pin page as committed, then plant each page fault in a copy
+expect pass "pin page as committed" python3 scripts/pinplan.py --check-rst doc/pins.rst
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/pins.rst"
+  plant "$pattern" "$replacement" doc/pins.rst "$copy"
+  expect fail "pin page, $name" python3 scripts/pinplan.py --check-rst "$copy"
+done < "$CASES/pins_page_faults.tsv"
 
 # run the timing report on its cases
 report() { python3 scripts/timing_report.py "$CASES/$1" "$CASES/$2" --target core_clk=50 --target rgmii_rxc=125; }

@@ -9,6 +9,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from rst_tables import flat, list_tables, sections
+
 ROOT = Path(__file__).resolve().parent.parent
 IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 PACKAGE = "CABGA381"
@@ -52,6 +54,16 @@ for head in range(4):
 
 # the specification's estimate of used I/O
 SPEC_IO = 140
+
+# interfaces of the page's bank plan and their ports
+INTERFACES = {
+    "Heads 0 and 1": r"head_\w+\[[01]\]",
+    "Heads 2 and 3": r"head_\w+\[[23]\]",
+    "SRAM": r"sram_.*",
+    "RGMII, MDIO and PHY reset": r"rgmii_.*|mdc|mdio|eth_rst_n",
+    "Oscillator": r"osc_clk",
+    "Reset button and eight LEDs": r"reset_n|led\[\d+\]",
+}
 
 LOCATE = re.compile(r'^LOCATE COMP "([^"]+)" SITE "([A-Z]+[0-9]+)";$')
 IOBUF = re.compile(r'^IOBUF PORT "([^"]+)"((?: [A-Z_]+=[A-Z0-9_.]+)+);$')
@@ -228,6 +240,145 @@ def check_plan(ports, sites, buffers, clocks, pins, check):
     return rows, used
 
 
+def stated(check, text, pattern, what):
+    """Find a statement of the page, failing when the page no longer makes it."""
+    match = re.search(pattern, flat(text))
+    if not match:
+        check.fail(f"the page no longer states {what} (pattern '{pattern}'), so it cannot be checked")
+    return match
+
+
+def expect(check, what, page, actual):
+    if str(page) != str(actual):
+        check.fail(f"the page gives {what} as {page}, the constraints and package give {actual}")
+
+
+def check_page(text, ports, sites, buffers, pins, rows, used, check):
+    """Compare every pin, bank, standard and count that the page states with the constraints and the package."""
+    parts = sections(text)
+    for title in ("Pins and banks", "Bank plan", "Heads", "SRAM on the top side", "Pin counts"):
+        if title not in parts:
+            check.fail(f"the page has no section '{title}'")
+            return
+    balls_of = {port: [site] + ([partner] if partner else []) for port, site, partner, _, _ in rows}
+    bank_of = {port: pin["bank"] for port, _, _, pin, _ in rows}
+    lvds = [port for port in ports if buffers.get(port, {}).get("IO_TYPE") == "LVDS"]
+    single = [port for port in ports if port not in lvds]
+    print(f"pinplan: checking the statements of the page against {len(rows)} placed ports")
+
+    # check the opening figures and the standards
+    match = stated(check, parts["Pins and banks"], r"uses (\d+) of the (\d+) bonded I/O", "the used and bonded I/O")
+    if match:
+        expect(check, "the used balls", match.group(1), len(used))
+        expect(check, "the bonded I/O", match.group(2), len(pins))
+    match = stated(check, parts["Pins and banks"], r"estimates about (\d+)", "the specification's estimate")
+    if match:
+        expect(check, "the specification's estimate", match.group(1), SPEC_IO)
+    if stated(check, parts["Pins and banks"], r"every single-ended pin is LVCMOS25 and every head pair is an LVDS input "
+              r"with the 100 ohm on-chip termination", "the I/O standards"):
+        for port in single:
+            if buffers.get(port, {}).get("IO_TYPE") != "LVCMOS25" or "DIFFRESISTOR" in buffers.get(port, {}):
+                check.fail(f"{port} is {buffers.get(port)}, the page says every single-ended pin is LVCMOS25")
+        for port in lvds:
+            if not port.startswith("head_") or ports[port] != "input" or buffers[port].get("DIFFRESISTOR") != "100":
+                check.fail(f"{port} ({ports[port]}, {buffers[port]}) is not a head input with 100 ohm termination")
+
+    # check the bank plan table row by row
+    tables = list_tables(parts["Bank plan"])
+    if len(tables) != 1 or tables[0][1][:1] != [["Interface", "Balls", "Bank", "Rule"]]:
+        check.fail("the bank plan has no table of Interface, Balls, Bank and Rule")
+    else:
+        placed = set()
+        for interface, balls, banks, rule in tables[0][1][1:]:
+            pattern = INTERFACES.get(interface)
+            members = [port for port in rows_ports(rows) if pattern and re.fullmatch(pattern, port)]
+            if not members:
+                check.fail(f"bank plan row '{interface}' matches no placed port")
+                continue
+            placed.update(members)
+            expect(check, f"the balls of '{interface}'", balls, sum(len(balls_of[port]) for port in members))
+            page_banks = sorted(int(bank) for bank in re.findall(r"\d+", banks.split("(")[0]))
+            expect(check, f"the banks of '{interface}'", page_banks, sorted({bank_of[port] for port in members}))
+            if side := re.search(r"\((\w+)\)", banks):
+                expect(check, f"the side of '{interface}'", side.group(1), "/".join(sorted({side_of(bank_of[port]) for port in members})))
+            if "eight LEDs" in interface:
+                expect(check, "the LEDs", 8, sum(1 for port in members if port.startswith("led")))
+            for function in re.findall(r"\b(?:URC|ULC|LRC|LLC)_GPLL\w+", rule):
+                for port in members:
+                    if not pins[sites[port]]["function"].startswith(function):
+                        check.fail(f"{port} is on {sites[port]} ({pins[sites[port]]['function']}), the page says {function}")
+        for port in sorted(set(rows_ports(rows)) - placed, key=natural):
+            check.fail(f"{port} is in no row of the page's bank plan")
+
+    # check the named balls
+    for port, ball in re.findall(r"``([\w\[\]]+)`` on ([A-Z]\d+)", flat(text.split(TABLE_START)[0])):
+        expect(check, f"the ball of {port}", ball, sites.get(port))
+    match = stated(check, parts["Bank plan"], r"The reset button input has the internal pull-up, and MDIO has it as well",
+                   "the pull-ups")
+    if match:
+        pulled = sorted(port for port in ports if buffers.get(port, {}).get("PULLMODE") == "UP")
+        expect(check, "the ports with a pull-up", ["mdio", "reset_n"], pulled)
+    match = stated(check, parts["Heads"], r"In bank (\d+) and in bank (\d+) only one PCLK pin is the true pin of an A/B pair",
+                   "the true PCLK pins of banks 7 and 2")
+    if match:
+        for bank in (int(match.group(1)), int(match.group(2))):
+            true_pins = [ball for ball, pin in pins.items()
+                         if pin["bank"] == bank and pin["function"].startswith("PCLKT") and pin["pio"] == "A"]
+            expect(check, f"the PCLK pins of bank {bank} on an A/B pair", 1, len(true_pins))
+    match = stated(check, parts["Heads"], r"PCLK pin of a C/D pair \(([A-Z]\d+) and ([A-Z]\d+)\)", "the heads' C/D clock pins")
+    if match:
+        clock_balls = {sites[port] for port in ports if port.startswith("head_clk")}
+        for ball in match.groups():
+            if ball not in clock_balls or pins[ball]["pio"] != "C" or not pins[ball]["function"].startswith("PCLKT"):
+                check.fail(f"{ball} is not a head clock on the true PCLK pin of a C/D pair")
+        expect(check, "the head clocks on C/D pairs", sorted(match.groups()),
+               sorted(ball for ball in clock_balls if pins[ball]["pio"] == "C"))
+
+    # check the side counts of the SRAM section
+    bonded = Counter(pin["bank"] for pin in pins.values())
+    sram = sum(len(balls_of[port]) for port in rows_ports(rows) if port.startswith("sram_"))
+    match = stated(check, parts["SRAM on the top side"], r"bottom side bonds only (\d+) pins, all of them in configuration "
+                   r"bank (\d+), against the (\d+) that the bus needs, and bank (\d+) is not bonded", "the bottom side's pins")
+    if match:
+        expect(check, "the bottom side's bonded pins", match.group(1), sum(bonded[bank] for bank in SIDES["bottom"]))
+        expect(check, "the bottom side's bonded banks", match.group(2),
+               ",".join(str(bank) for bank in sorted(SIDES["bottom"]) if bonded[bank]))
+        expect(check, "the SRAM balls", match.group(3), sram)
+        expect(check, "the unbonded bank", match.group(4),
+               ",".join(str(bank) for bank in sorted(SIDES["bottom"]) if not bonded[bank]))
+    match = stated(check, parts["SRAM on the top side"], r"top side bonds (\d+) pins in banks (\d+) \((\d+)\) and "
+                   r"(\d+) \((\d+)\), which hold the bus with one ball to spare", "the top side's pins")
+    if match:
+        top, first, first_count, second, second_count = (int(value) for value in match.groups())
+        expect(check, "the top side's bonded pins", top, sum(bonded[bank] for bank in SIDES["top"]))
+        expect(check, f"the bonded pins of bank {first}", first_count, bonded[first])
+        expect(check, f"the bonded pins of bank {second}", second_count, bonded[second])
+        expect(check, "the top side's banks", sorted((first, second)), sorted(SIDES["top"]))
+        expect(check, "the spare top balls", 1, top - sram)
+
+    # check the bank count table and its sum
+    taken = Counter(pins[ball]["bank"] for ball in used)
+    tables = list_tables(parts["Pin counts"])
+    wanted = [["Bank", "Side", "Bonded", "Used"]] + [
+        [str(bank), side_of(bank), str(bonded[bank]), str(taken[bank])] for bank in sorted(bonded)]
+    if len(tables) != 1:
+        check.fail("the pin counts section has no table")
+    elif tables[0][1] != wanted:
+        for row in [row for row in tables[0][1] if row not in wanted] + [row for row in wanted if row not in tables[0][1]]:
+            check.fail(f"bank count row {row} differs between the page and the package and constraints")
+    match = stated(check, parts["Pin counts"], r"the (\d+) LVDS pairs of the heads \((\d+) balls\) and (\d+) "
+                   r"single-ended pins, (\d+) in all", "the used count")
+    if match:
+        expect(check, "the LVDS pairs", match.group(1), len(lvds))
+        expect(check, "the LVDS balls", match.group(2), 2 * len(lvds))
+        expect(check, "the single-ended pins", match.group(3), len(single))
+        expect(check, "the used balls", match.group(4), len(used))
+
+
+def rows_ports(rows):
+    return [row[0] for row in rows]
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -320,6 +471,8 @@ def main():
             print(f"pinplan: wrote the pin table into {path}")
         elif fresh != text:
             check.fail(f"the pin table in {path} is stale, rerun scripts/pinplan.py --write-rst {path}")
+        if path == args.check_rst:
+            check_page(text, ports, sites, buffers, pins, rows, used, check)
 
     if check.errors:
         print(f"pinplan: {check.errors} problems")
