@@ -133,9 +133,10 @@ ooc-unit-bridge:
 ooc-unit-head:
 	scripts/ooc.sh pg_head_rx 100 rtl/head/*.sv
 
-# check the pin plan, its page and the flow scripts
+# check the pin plan and the floorplan against their page
 pins:
 	@$(PYTHON) scripts/pinplan.py --check-rst doc/pins.rst
+	@$(PYTHON) scripts/floorplan_page.py doc/pins.rst
 
 pins-doc:
 	@$(PYTHON) scripts/pinplan.py --write-rst doc/pins.rst

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Self-test of the pin plan, timing report and PLL checks
+# Self-test of the pin plan, page, timing report and PLL checks
 #
 # Every faulty input must make its check fail, and the good ones must pass.
 set -euo pipefail
@@ -56,6 +56,15 @@ while IFS=$'\t' read -r name pattern replacement; do
   plant "$pattern" "$replacement" doc/pins.rst "$copy"
   expect fail "pin page, $name" python3 scripts/pinplan.py --check-rst "$copy"
 done < "$CASES/pins_page_faults.tsv"
+
+# check the floorplan section as committed, then plant each fault in a copy
+expect pass "floorplan page as committed" python3 scripts/floorplan_page.py doc/pins.rst
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/floorplan.rst"
+  plant "$pattern" "$replacement" doc/pins.rst "$copy"
+  expect fail "floorplan page, $name" python3 scripts/floorplan_page.py "$copy"
+done < "$CASES/floorplan_page_faults.tsv"
 
 # run the timing report on its cases
 report() { python3 scripts/timing_report.py "$CASES/$1" "$CASES/$2" --target core_clk=50 --target rgmii_rxc=125; }

@@ -65,27 +65,34 @@ def each(container):
             return
 
 
-cells = {pair.first: pair.second for pair in each(ctx.cells)}
-blocks = sorted(name for name, cell in cells.items() if cell.type == "DP16KD")
-
 # Fix each block RAM on the next free site of the first group that matches
 # it. A block RAM that no group takes goes to a free site of row 46.
-assigned = {}
-for name in blocks:
-    group = next((index for index, (pattern, _) in enumerate(PLAN) if re.match(pattern, name)), None)
-    sites = PLAN[group][1] if group is not None else []
-    free = [site for site in sites if site not in assigned.values()]
-    if not free:
-        free = [(x, 46) for x in COLUMNS if (x, 46) not in assigned.values()]
-        print(f"ebr_plan: {name} beyond its group, to row 46")
-    if not free:
-        raise RuntimeError(f"ebr_plan: no free block RAM site for {name}")
-    assigned[name] = free[0]
+def place(context):
+    cells = {pair.first: pair.second for pair in each(context.cells)}
+    blocks = sorted(name for name, cell in cells.items() if cell.type == "DP16KD")
 
-for name, (x, y) in assigned.items():
-    cells[name].setAttr("BEL", f"X{x}/Y{y}/EBR{COLUMNS.index(x) % 4}")
+    assigned = {}
+    for name in blocks:
+        group = next((index for index, (pattern, _) in enumerate(PLAN) if re.match(pattern, name)), None)
+        sites = PLAN[group][1] if group is not None else []
+        free = [site for site in sites if site not in assigned.values()]
+        if not free:
+            free = [(x, 46) for x in COLUMNS if (x, 46) not in assigned.values()]
+            print(f"ebr_plan: {name} beyond its group, to row 46")
+        if not free:
+            raise RuntimeError(f"ebr_plan: no free block RAM site for {name}")
+        assigned[name] = free[0]
 
-for pattern, sites in PLAN:
-    used = sum(1 for name in assigned if re.match(pattern, name) and assigned[name] in sites)
-    print(f"ebr_plan: {used} of {len(sites)} sites used by {pattern}")
-print(f"ebr_plan: {len(assigned)} block RAMs placed")
+    for name, (x, y) in assigned.items():
+        cells[name].setAttr("BEL", f"X{x}/Y{y}/EBR{COLUMNS.index(x) % 4}")
+
+    for pattern, sites in PLAN:
+        used = sum(1 for name in assigned if re.match(pattern, name) and assigned[name] in sites)
+        print(f"ebr_plan: {used} of {len(sites)} sites used by {pattern}")
+    print(f"ebr_plan: {len(assigned)} block RAMs placed")
+    return assigned
+
+
+# The floorplan page check imports this file without a design
+if "ctx" in globals():
+    place(ctx)
