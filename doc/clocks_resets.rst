@@ -236,14 +236,16 @@ neighbors leave reset in an order that it did not see with one reset net.
      - Buffers
      - Units that each take one
    * - core
-     - 14
+     - 15
      - the eight lanes, the bridge, the packer's core side, the register
        block (with the register bus arbiter and the MDIO master), the
-       command decoder and the command ring's core side in ``pg_gate``, and
-       the SRAM wrapper's core side in ``pg_top``
+       command decoder, the command ring's core side and trace capture's
+       core side in ``pg_gate``, and the SRAM wrapper's core side in
+       ``pg_top``
    * - sram
-     - 2
-     - the SRAM wrapper's SRAM side and the SRAM I/O cells, in ``pg_top``
+     - 3
+     - trace capture's SRAM side in ``pg_gate``, and the SRAM wrapper's SRAM
+       side and the SRAM I/O cells in ``pg_top``
    * - tx
      - 3
      - the packer's tx side, ``pg_udp_tx`` and ``pg_mac_tx``

@@ -152,7 +152,10 @@ fpga-lint:
 	done
 	@echo "fpga-lint: clean"
 
+# check the clock and reset page against the elaborated design, then the
+# flow scripts against their planted faults
 fpga-check: pins
+	@$(PYTHON) scripts/clock_page.py doc/clocks_resets.rst
 	@scripts/check_flow_scripts.sh
 
 FORCE:

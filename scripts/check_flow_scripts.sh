@@ -66,6 +66,16 @@ while IFS=$'\t' read -r name pattern replacement; do
   expect fail "floorplan page, $name" python3 scripts/floorplan_page.py "$copy"
 done < "$CASES/floorplan_page_faults.tsv"
 
+# check the clock and reset page as committed, then plant each fault in a copy
+netlist="$WORK/clock_page.json"
+expect pass "clock page as committed" python3 scripts/clock_page.py doc/clocks_resets.rst --netlist "$netlist"
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/clocks_resets.rst"
+  plant "$pattern" "$replacement" doc/clocks_resets.rst "$copy"
+  expect fail "clock page, $name" python3 scripts/clock_page.py "$copy" --netlist "$netlist" --reuse
+done < "$CASES/clock_page_faults.tsv"
+
 # run the timing report on its cases
 report() { python3 scripts/timing_report.py "$CASES/$1" "$CASES/$2" --target core_clk=50 --target rgmii_rxc=125; }
 expect pass "timing report, all clocks met" report report_good.json log_good.txt
