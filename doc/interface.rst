@@ -170,3 +170,101 @@ Where requests meet
    * - A register read of a counter in the cycle it counts, or of a lane
        counter within 16 core cycles of its event
      - Either value.
+   * - TRACE_READ while a capture is armed or triggered
+     - The decoder reads TRACE_STATUS before any entry. If the capture is
+       armed or triggered it answers busy (0x02) with no data words, and
+       bytes 12 to 15 hold the status that it read. A READ of the trace
+       window returns zero in every word while the capture is armed or
+       triggered. The status read decides for the whole command, so if the
+       debug port arms a capture after it, the rest of that read-out is
+       zero and the response still carries the earlier status. In the FPGA
+       image only commands reach the registers, one at a time, so no arm
+       can fall inside a TRACE_READ there.
+   * - A TRACE_CONTROL write during a capture
+     - A write with bit 0 set arms, whatever bits 1 and 2 hold. Otherwise a
+       write with bit 1 set stops, whatever bit 2 holds, and only the value
+       4 is a trigger write. An arm discards the running capture and starts
+       the next one. A stop ends an armed or triggered capture at the edge
+       that accepts it, and events still in the slots are discarded. A
+       trigger write makes a mark only while the capture is armed. A mark
+       that is still in its slot when a match triggers the capture is
+       written as an ordinary entry without the trigger bit, and one still
+       in its slot at a stop is discarded.
+   * - Filter, trigger and depth writes during a capture
+     - TRACE_CLASSES, TRACE_SELECT and the pixel bounds apply to events at
+       the ports from the cycle after the write is accepted, and an event in
+       the cycle of the write can see either setting. A bound's pixel index
+       applies to SRAM events from the second cycle after. TRACE_TRIGGER and
+       the match and mask registers apply to entries written from the cycle
+       after the write. TRACE_PRE and TRACE_POST are taken when the trigger
+       entry is written, so a write after it does not change the running
+       capture. A trigger entry written in the first cycle after a write of
+       TRACE_PRE or TRACE_POST takes the new TRACE_POST but the pre-trigger
+       limit of the old values, which follows a cycle later. If TRACE_POST
+       grew, that capture can keep more than 4,096 entries, and its oldest
+       kept entries are then overwritten. This case was found by reading
+       the RTL and is not tested.
+   * - An event that would trigger in the cycle of an arm or a stop
+     - No entry is written in the cycle that accepts an arm or a stop, so
+       an entry that would match in that cycle is neither written nor
+       counted as lost, and it does not trigger. An arm clears the slots
+       and takes events from the next cycle on. A stop before any trigger
+       leaves TRACE_TRIGGER_INDEX at 0xFFFFFFFF, even with a matching
+       entry in the cycle of the stop. One TRACE_CONTROL write is never
+       both a trigger write and an arm or a stop.
+   * - An MDIO_CONTROL write while a frame is in progress
+     - The write is answered as usual, but no frame is started for it, and
+       the running frame goes on unchanged. The master sees the start in
+       the cycle after the write is accepted, so a write accepted in the
+       last core cycle of a frame starts the next frame at once. To avoid
+       losing a request, read MDIO_STATUS until bit 16 (busy) is clear
+       before you write.
+   * - A counter read during a reset of the counter's domain
+     - The core domain's counters cannot meet their reset, because the
+       register block and the decoder are in that reset and accept no
+       request. A read of a head receiver or receive path counter that
+       meets a reset of its head or of rx is given up 34 core cycles after
+       its acceptance, because the reset holds the receiver for 128 core
+       cycles. It returns the counter's last answer since the last core
+       reset, which a fold made before the domain reset, with
+       COUNTER_READ_STATUS 1, or zero with COUNTER_READ_STATUS 3 when the
+       counter has not answered since the last core reset. A receiver in
+       reset answers under tag 0 with counter number 7, which no request
+       asks for, so its reset state is never taken as an answer. The first
+       read accepted after the receiver has left reset returns the count
+       since the reset, within 34 cycles.
+   * - A RESET command with other commands in the ring
+     - The decoder runs commands one at a time in arrival order, so the
+       commands before the RESET have been answered and the commands behind
+       it wait in the ring. With a mask of sram or heads alone they run
+       after the RESET's response, in order. A mask with rx or core loses
+       the committed slots that the decoder has not taken, and they get no
+       response. After a mask with rx the decoder takes nothing until it
+       has seen the rx reset assert. A mask with tx clears the datagram
+       handoff, so responses of earlier commands that are not yet on the
+       wire are lost, and the commands behind it run after its response.
+       The decoder hands that response only after the tx reset that its
+       own write asked for has ended, so another tx reset cannot release
+       it early. A mask with both core and tx is refused with 0x04.
+   * - A resent command
+     - A command from the same source (IPv4 address and UDP port) with the
+       sequence number of that source's last answered command is not run.
+       It makes no register access, gets the kept response again, and is
+       counted in responses (0x0617) and responses resent (0x061A). A
+       resent RESET therefore resets nothing, and a resend of a busy or
+       refused command gets that same answer. The decoder keeps four
+       sources and replaces the one written least recently, so a resend
+       from a replaced source runs again, as does a resend of a command
+       whose response a core reset cut. A resend that arrives while the
+       first command is still in the decoder waits in the ring and is
+       answered from the entry that the first command leaves. The entries
+       are cleared only by the board reset.
+   * - An ARP reply against command responses and points at tx
+     - ARP requests take slots of the command ring, count against the
+       four-slot window and are answered by the decoder in arrival order
+       with the commands, so ARP replies and command responses leave in the
+       order of their requests. ARP requests are neither kept nor matched
+       as resends. The order between an ARP reply and point datagrams is
+       free, because tx alternates between the point ring and the response
+       ring whenever both hold a datagram. A tx reset loses an ARP reply
+       that is not yet on the wire, as it loses a response.
