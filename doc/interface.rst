@@ -203,7 +203,11 @@ Where requests meet
        limit of the old values, which follows a cycle later. If TRACE_POST
        grew, that capture can keep more than 4,096 entries, and its oldest
        kept entries are then overwritten. This case was found by reading
-       the RTL and is not tested.
+       the RTL and has no test in the project. A simulation of ``pg_trace``
+       alone outside the project's tests, with TRACE_PRE at 4,095 and
+       TRACE_POST raised from 0 to 4,095, showed TRACE_ENTRIES at 8,191
+       after a match in that cycle and 4,096 after a match one cycle
+       earlier or later.
    * - An event that would trigger in the cycle of an arm or a stop
      - No entry is written in the cycle that accepts an arm or a stop, so
        an entry that would match in that cycle is neither written nor
