@@ -8,10 +8,12 @@ import os
 import re
 import subprocess
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pinplan  # noqa: E402
+import pll_check  # noqa: E402
 from rst_tables import flat, list_tables, sections  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -172,7 +174,60 @@ def check_plls(parts, cells, names, check):
             _, _, steps, vco = outputs.get((letter, output), ("", 0, 0, 1))
             check.expect(f"the whole VCO periods of PLL {letter} {output}", words.get(periods, periods), f"{steps / 8:g}")
             check.expect(f"the shift of PLL {letter} {output}", nanoseconds, f"{1000 * steps / 8 / vco:.1f}")
+    # check the VCO choice and the ecppll results that the page quotes
+    match = re.search(r"common multiple of (\d+) and ([\d.]+) MHz, so only (\d+) and (\d+) MHz fit the (\d+) to (\d+) MHz VCO range", prose)
+    if not match:
+        check.fail("the page no longer states the VCO choice of PLL A, so it cannot be checked")
+    else:
+        low, high = pll_check.VCO_RANGE
+        check.expect("the VCO range", f"{match.group(5)} to {match.group(6)}", f"{low:g} to {high:g}")
+        core = Fraction(match.group(1))
+        sram = Fraction(outputs.get(("A", "CLKOS"), ("", 0, 0, 1))[3]) / number_or(plls, "X125/Y4/EHXPLL_UR", "CLKOS_DIV")
+        fits = [vco for vco in range(int(low), int(high) + 1)
+                if (vco / core).denominator == 1 and (vco / sram).denominator == 1]
+        check.expect("the VCOs that fit both outputs", [int(match.group(3)), int(match.group(4))], fits)
+        check.expect("the SRAM clock", match.group(2), f"{float(sram):.2f}")
+    quoted = [
+        (r"``(ecppll -i 25 -o 50 --clkout1 133\.333333)`` gives VCO (\d+) MHz and (\d+) MHz on the second output",
+         lambda result, m: (("VCO", m.group(2), result.get("VCO frequency")), ("second output", m.group(3), result.get("clkout1 frequency")))),
+        (r"``(ecppll -i 25 -o 125 --clkout1 125 --phase1 90)`` gives a VCO of (\d+) MHz with divide (\d+)",
+         lambda result, m: (("VCO", m.group(2), result.get("VCO frequency")), ("divide", m.group(3), result.get("clkout0 divisor")))),
+    ]
+    for pattern, pairs in quoted:
+        match = re.search(pattern, prose)
+        if not match:
+            check.fail(f"the page no longer quotes '{pattern}', so it cannot be checked")
+            continue
+        result = ecppll(match.group(1).split()[1:], check)
+        for what, page, actual in pairs(result, match):
+            check.expect(f"the {what} of '{match.group(1)}'", page, actual)
     return outputs
+
+
+def number_or(plls, site, parameter):
+    cell = plls.get(site)
+    return number(cell["parameters"][parameter]) if cell else 1
+
+
+def ecppll(arguments, check):
+    """Run ecppll as the page quotes it and read its parameter lines."""
+    target = Path(os.environ.get("BUILD", "build")) / "clock_page/ecppll.v"
+    target = target if target.is_absolute() else ROOT / target
+    target.parent.mkdir(parents=True, exist_ok=True)
+    try:
+        result = subprocess.run(["ecppll", *arguments, "-f", str(target)], capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        check.fail(f"cannot run ecppll: {error}")
+        return {}
+    if result.returncode != 0:
+        check.fail(f"ecppll {' '.join(arguments)} failed: {result.stderr.strip()}")
+        return {}
+    found = {}
+    for line in result.stdout.splitlines():
+        if match := re.fullmatch(r"([\w ]+): ([\d.]+)(?: MHz)?", line.strip()):
+            found[match.group(1)] = f"{float(match.group(2)):g}"
+    print(f"clock_page:   ecppll {' '.join(arguments)}: VCO {found.get('VCO frequency')} MHz")
+    return found
 
 
 def check_domains(parts, cells, names, outputs, lpf, package, check):
