@@ -398,7 +398,14 @@ Crossings in this layer
 Checks
 ------
 
-``make synth`` runs ``scripts/pll_check.py`` on the netlist. ``make pnr``
+``make synth`` runs ``scripts/pll_check.py`` on the netlist. In CI,
+``make fpga-check`` runs ``scripts/clock_page.py``, which elaborates
+``pg_top`` with ``read_slang`` and fails when a PLL setting, domain
+frequency, clock pin, reset figure, parameter or reset buffer count that
+this page states differs from the elaborated design, ``pg_clocks`` or the
+constraints. The ECLKSYNCB and CLKDIVF sites of the head table are chosen
+by nextpnr and are not compared, nor is the earliest tx reset after a
+request, nor the crossing table of this layer. ``make pnr``
 checks that nextpnr reaches every domain's frequency, with no hold
 violation, through ``scripts/timing_report.py``. The edge clocks, TXC and
 the forwarded SRAM clock drive only I/O cells, so nextpnr reports no

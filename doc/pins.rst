@@ -12,7 +12,12 @@ this page is generated from that file and from the package data of the
 Project Trellis database (``iodb.json``) by ``scripts/pinplan.py``, which
 also checks every constraint against the bank plan below. You refresh the
 table with ``make pins-doc`` after a change of the constraints, and
-``make pins`` fails while the table is stale.
+``make pins`` fails while the table is stale. It also fails when a ball,
+bank, side, standard, pull-up or count that this page states differs from
+the constraints or the package data, and ``scripts/floorplan_page.py``
+fails it when a site range or placement statement of the floorplan below
+differs from ``scripts/ebr_plan.py`` or ``scripts/floorplan.py``. Both run
+in CI.
 
 Bank plan
 ---------

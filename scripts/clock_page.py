@@ -44,9 +44,10 @@ def number(value):
 
 def elaborate(netlist):
     """Elaborate pg_top with read_slang into a flat word-level netlist."""
-    sources = subprocess.run([str(ROOT / "scripts/sources.sh"), "design"], capture_output=True, text=True, check=True)
+    sources = subprocess.run([str(ROOT / "scripts/sources.sh"), "design"], cwd=ROOT, capture_output=True, text=True, check=True)
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
     netlist.parent.mkdir(parents=True, exist_ok=True)
+    netlist.unlink(missing_ok=True)
     script = [
         "-p", "read_verilog -lib +/ecp5/cells_sim.v",
         "-p", f"read_slang --top pg_top {datdir}/ecp5/cells_bb.v {' '.join(sources.stdout.split())}",
