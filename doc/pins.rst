@@ -16,8 +16,8 @@ table with ``make pins-doc`` after a change of the constraints, and
 bank, side, standard, pull-up or count that this page states differs from
 the constraints or the package data, and ``scripts/floorplan_page.py``
 fails it when a site range or placement statement of the floorplan below
-differs from ``scripts/ebr_plan.py`` or ``scripts/floorplan.py``. Both run
-in CI.
+differs from ``scripts/ebr_plan.py``, ``scripts/floorplan.py`` or the
+block RAM sites that nextpnr lists for the device. Both run in CI.
 
 Bank plan
 ---------

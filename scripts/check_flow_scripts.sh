@@ -65,6 +65,11 @@ while IFS=$'\t' read -r name pattern replacement; do
   plant "$pattern" "$replacement" doc/pins.rst "$copy"
   expect fail "floorplan page, $name" python3 scripts/floorplan_page.py "$copy"
 done < "$CASES/floorplan_page_faults.tsv"
+sites="${BUILD:-build}/floorplan_page/sites.json"
+python3 -c 'import json, sys; sites = json.load(open(sys.argv[1])); sites[5][0] += 1; json.dump(sites, open(sys.argv[2], "w"))' \
+  "$sites" "$WORK/sites_moved.json"
+expect fail "floorplan page, one device block RAM site moved" python3 scripts/floorplan_page.py doc/pins.rst \
+  --sites "$WORK/sites_moved.json"
 
 # check the clock and reset page as committed, then plant each fault in a copy
 netlist="$WORK/clock_page.json"

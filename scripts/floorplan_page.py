@@ -6,7 +6,9 @@ import argparse
 import ast
 import io
 import json
+import os
 import re
+import subprocess
 import sys
 from contextlib import redirect_stdout
 from pathlib import Path
@@ -16,7 +18,6 @@ import ebr_plan  # noqa: E402
 from rst_tables import flat, list_tables, sections  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-TILEGRID = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json")
 MIDDLE_X = 63
 
 # groups of the plan that are not lanes, by a word of the page's label
@@ -79,17 +80,45 @@ class Context:
         self.cells = [self.Pair(name, cell) for name, cell in self.table.items()]
 
 
+def device_sites(check):
+    """List the block RAM sites of the device through nextpnr, on a design of one block RAM."""
+    work = Path(os.environ.get("BUILD", "build")) / "floorplan_page"
+    work = work if work.is_absolute() else ROOT / work
+    work.mkdir(parents=True, exist_ok=True)
+    netlist, listing = work / "one_block_ram.json", work / "sites.json"
+    listing.unlink(missing_ok=True)
+    print("floorplan_page: listing the block RAM sites of the device with nextpnr-ecp5")
+    steps = [
+        (["yosys", "-q", "-p", f"synth_ecp5 -top one_block_ram -json {netlist}",
+          str(ROOT / "tests/cases/flow/one_block_ram.v")], {}),
+        (["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--json", str(netlist),
+          "--pre-pack", str(ROOT / "scripts/ebr_sites.py"), "--pack-only"], {"EBR_SITES_OUT": str(listing)}),
+    ]
+    for command, extra in steps:
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=300, env={**os.environ, **extra})
+        except (OSError, subprocess.TimeoutExpired) as error:
+            check.fail(f"cannot run {command[0]}: {error}")
+            return set()
+        if result.returncode != 0:
+            check.fail(f"{command[0]} failed: {(result.stderr or result.stdout).strip().splitlines()[-1:]}")
+            return set()
+    try:
+        return {tuple(site) for site in json.loads(listing.read_text())}
+    except (OSError, ValueError) as error:
+        check.fail(f"no block RAM site listing from nextpnr: {error}")
+        return set()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("page", type=Path, nargs="?", default=ROOT / "doc/pins.rst")
-    parser.add_argument("--tilegrid", type=Path, default=TILEGRID)
+    parser.add_argument("--sites", type=Path, help="read the device's block RAM sites from this listing instead of nextpnr")
     args = parser.parse_args()
     check = Checker()
 
-    for path in (args.page, args.tilegrid):
-        if not path.is_file():
-            check.fail(f"cannot read {path}")
-    if check.errors:
+    if not args.page.is_file():
+        check.fail(f"cannot read {args.page}")
         return 1
     text = sections(args.page.read_text()).get("Floorplan")
     if text is None:
@@ -105,15 +134,26 @@ def main():
     if not match:
         check.fail("the page no longer states the block RAM rows, so they cannot be checked")
     else:
-        grid = json.loads(args.tilegrid.read_text())
-        device_rows = sorted({int(re.match(r"\w+_R(\d+)C", name).group(1))
-                              for name, tile in grid.items() if tile["type"].startswith("MIB_EBR")})
+        if args.sites:
+            print(f"floorplan_page: reading the block RAM sites of {args.sites}")
+            device = {tuple(site) for site in json.loads(args.sites.read_text())}
+        else:
+            device = device_sites(check)
+        device_rows = sorted({y for _, y, _ in device})
         page_rows = [int(value) for value in match.groups()[:4]]
         plan_rows = sorted({y for _, sites in ebr_plan.PLAN for _, y in sites} | {46})
         if page_rows != device_rows or page_rows != plan_rows:
             check.fail(f"rows: page {page_rows}, device {device_rows}, plan {plan_rows}")
         if int(match.group(5)) != len(ebr_plan.COLUMNS):
             check.fail(f"the page gives {match.group(5)} sites a row, the plan has {len(ebr_plan.COLUMNS)} columns")
+        for row in device_rows:
+            columns = sorted(x for x, y, _ in device if y == row)
+            if columns != list(ebr_plan.COLUMNS):
+                check.fail(f"row {row} of the device has block RAM columns {columns}, the plan {list(ebr_plan.COLUMNS)}")
+        for x, y, index in sorted(device):
+            if x in ebr_plan.COLUMNS and index != ebr_plan.COLUMNS.index(x) % 4:
+                check.fail(f"the device's block RAM at x = {x}, y = {y} is EBR{index}, the plan names EBR{ebr_plan.COLUMNS.index(x) % 4}")
+        print(f"floorplan_page: the device has {len(device)} block RAM sites in rows {device_rows}")
 
     # check every row of the table against the plan's groups
     tables = list_tables(text)
