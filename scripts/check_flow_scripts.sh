@@ -59,13 +59,13 @@ done < "$CASES/pins_page_faults.tsv"
 
 # check the floorplan section as committed, then plant each fault in a copy
 expect pass "floorplan page as committed" python3 scripts/floorplan_page.py doc/pins.rst
+sites="${BUILD:-build}/floorplan_page/sites.json"
 while IFS=$'\t' read -r name pattern replacement; do
   case "$name" in ''|'#'*) continue ;; esac
   copy="$WORK/floorplan.rst"
   plant "$pattern" "$replacement" doc/pins.rst "$copy"
-  expect fail "floorplan page, $name" python3 scripts/floorplan_page.py "$copy"
+  expect fail "floorplan page, $name" python3 scripts/floorplan_page.py "$copy" --sites "$sites"
 done < "$CASES/floorplan_page_faults.tsv"
-sites="${BUILD:-build}/floorplan_page/sites.json"
 python3 -c 'import json, sys; sites = json.load(open(sys.argv[1])); sites[5][0] += 1; json.dump(sites, open(sys.argv[2], "w"))' \
   "$sites" "$WORK/sites_moved.json"
 expect fail "floorplan page, one device block RAM site moved" python3 scripts/floorplan_page.py doc/pins.rst \
