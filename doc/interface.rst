@@ -188,8 +188,8 @@ Where requests meet
        that accepts it, and events still in the slots are discarded. A
        trigger write makes a mark only while the capture is armed. A mark
        that is still in its slot when a match triggers the capture is
-       written as an ordinary entry without the trigger bit, and one still
-       in its slot at a stop is discarded.
+       written without the trigger bit if the capture still runs, and a
+       mark still in its slot when the capture ends is discarded.
    * - Filter, trigger and depth writes during a capture
      - TRACE_CLASSES, TRACE_SELECT and the pixel bounds apply to events at
        the ports from the cycle after the write is accepted, and an event in
