@@ -236,14 +236,16 @@ neighbors leave reset in an order that it did not see with one reset net.
      - Buffers
      - Units that each take one
    * - core
-     - 14
+     - 15
      - the eight lanes, the bridge, the packer's core side, the register
        block (with the register bus arbiter and the MDIO master), the
-       command decoder and the command ring's core side in ``pg_gate``, and
-       the SRAM wrapper's core side in ``pg_top``
+       command decoder, the command ring's core side and trace capture's
+       core side in ``pg_gate``, and the SRAM wrapper's core side in
+       ``pg_top``
    * - sram
-     - 2
-     - the SRAM wrapper's SRAM side and the SRAM I/O cells, in ``pg_top``
+     - 3
+     - trace capture's SRAM side in ``pg_gate``, and the SRAM wrapper's SRAM
+       side and the SRAM I/O cells in ``pg_top``
    * - tx
      - 3
      - the packer's tx side, ``pg_udp_tx`` and ``pg_mac_tx``
@@ -396,7 +398,14 @@ Crossings in this layer
 Checks
 ------
 
-``make synth`` runs ``scripts/pll_check.py`` on the netlist. ``make pnr``
+``make synth`` runs ``scripts/pll_check.py`` on the netlist. In CI,
+``make fpga-check`` runs ``scripts/clock_page.py``, which elaborates
+``pg_top`` with ``read_slang`` and fails when a PLL setting, domain
+frequency, clock pin, reset figure, parameter or reset buffer count that
+this page states differs from the elaborated design, ``pg_clocks`` or the
+constraints. The ECLKSYNCB and CLKDIVF sites of the head table are chosen
+by nextpnr and are not compared, nor is the earliest tx reset after a
+request, nor the crossing table of this layer. ``make pnr``
 checks that nextpnr reaches every domain's frequency, with no hold
 violation, through ``scripts/timing_report.py``. The edge clocks, TXC and
 the forwarded SRAM clock drive only I/O cells, so nextpnr reports no

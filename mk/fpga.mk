@@ -134,9 +134,10 @@ ooc-unit-bridge:
 ooc-unit-head:
 	scripts/ooc.sh pg_head_rx 100 rtl/head/*.sv
 
-# check the pin plan, its page and the flow scripts
+# check the pin plan and the floorplan against their page
 pins:
 	@$(PYTHON) scripts/pinplan.py --check-rst doc/pins.rst
+	@$(PYTHON) scripts/floorplan_page.py doc/pins.rst
 
 pins-doc:
 	@$(PYTHON) scripts/pinplan.py --write-rst doc/pins.rst
@@ -152,7 +153,10 @@ fpga-lint:
 	done
 	@echo "fpga-lint: clean"
 
+# check the clock and reset page against the elaborated design, then the
+# flow scripts against their planted faults
 fpga-check: pins
+	@$(PYTHON) scripts/clock_page.py doc/clocks_resets.rst
 	@scripts/check_flow_scripts.sh
 
 FORCE:

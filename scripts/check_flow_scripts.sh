@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Self-test of the pin plan, timing report and PLL checks
+# Self-test of the pin plan, page, timing report and PLL checks
 #
 # Every faulty input must make its check fail, and the good ones must pass.
 set -euo pipefail
@@ -27,11 +27,9 @@ expect() {
 # run the pin plan on the committed constraints
 expect pass "pin plan as committed" python3 scripts/pinplan.py
 
-# plant each constraint fault in a copy
-while IFS=$'\t' read -r name pattern replacement; do
-  case "$name" in ''|'#'*) continue ;; esac
-  copy="$WORK/fault.lpf"
-  python3 - "$pattern" "$replacement" fpga/pg_top.lpf "$copy" <<'PY'
+# copy a file with one fault planted, the pattern replaced once
+plant() {
+  python3 - "$1" "$2" "$3" "$4" <<'PY'
 import re, sys
 pattern, replacement, source, target = sys.argv[1:]
 text = open(source).read()
@@ -40,8 +38,48 @@ if count != 1:
     sys.exit(f"pattern {pattern!r} not found in {source}")
 open(target, "w").write(changed)
 PY
+}
+
+# plant each constraint fault in a copy
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/fault.lpf"
+  plant "$pattern" "$replacement" fpga/pg_top.lpf "$copy"
   expect fail "pin plan, $name" python3 scripts/pinplan.py --lpf "$copy"
 done < "$CASES/pinplan_faults.tsv"
+
+# check the pin page as committed, then plant each page fault in a copy
+expect pass "pin page as committed" python3 scripts/pinplan.py --check-rst doc/pins.rst
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/pins.rst"
+  plant "$pattern" "$replacement" doc/pins.rst "$copy"
+  expect fail "pin page, $name" python3 scripts/pinplan.py --check-rst "$copy"
+done < "$CASES/pins_page_faults.tsv"
+
+# check the floorplan section as committed, then plant each fault in a copy
+expect pass "floorplan page as committed" python3 scripts/floorplan_page.py doc/pins.rst
+sites="${BUILD:-build}/floorplan_page/sites.json"
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/floorplan.rst"
+  plant "$pattern" "$replacement" doc/pins.rst "$copy"
+  expect fail "floorplan page, $name" python3 scripts/floorplan_page.py "$copy" --sites "$sites"
+done < "$CASES/floorplan_page_faults.tsv"
+python3 -c 'import json, sys; sites = json.load(open(sys.argv[1])); sites[5][0] += 1; json.dump(sites, open(sys.argv[2], "w"))' \
+  "$sites" "$WORK/sites_moved.json"
+expect fail "floorplan page, one device block RAM site moved" python3 scripts/floorplan_page.py doc/pins.rst \
+  --sites "$WORK/sites_moved.json"
+
+# check the clock and reset page as committed, then plant each fault in a copy
+netlist="$WORK/clock_page.json"
+expect pass "clock page as committed" python3 scripts/clock_page.py doc/clocks_resets.rst --netlist "$netlist"
+while IFS=$'\t' read -r name pattern replacement; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy="$WORK/clocks_resets.rst"
+  plant "$pattern" "$replacement" doc/clocks_resets.rst "$copy"
+  expect fail "clock page, $name" python3 scripts/clock_page.py "$copy" --netlist "$netlist" --reuse
+done < "$CASES/clock_page_faults.tsv"
 
 # run the timing report on its cases
 report() { python3 scripts/timing_report.py "$CASES/$1" "$CASES/$2" --target core_clk=50 --target rgmii_rxc=125; }
