@@ -115,6 +115,7 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
   core_cycle++;
   core_edge_time = now();
   edge_times[core_cycle % edge_ring] = core_edge_time;
+  status_before = status;
   status = status_bits;
   bool in_reset = core_in_reset();
 

@@ -208,6 +208,9 @@ void GateCheck::finish() {
     else if (!model->history_writes(lane).empty())
       fail("lane %d never wrote pixel %u (%zu history writes missing)", lane, model->history_writes(lane).front().pixel,
            model->history_writes(lane).size());
+    else if (!discarded[lane].empty())
+      fail("lane %d: a discarded write of pixel %u was never made by the model (%zu left)", lane,
+           *discarded[lane].begin(), discarded[lane].size());
   }
   for (int lane = 0; lane < 8; lane++) {
     if (!received[lane].empty()) {

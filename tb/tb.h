@@ -324,9 +324,11 @@ class Bench {
   uint64_t core_cycle = 0;
   Femto core_edge_time = 0;
   int status = 0;
+  int status_before = 0;
   bool core_in_reset() const { return !(status & 1); }
   bool domain_released(int domain) const { return (status >> domain) & 1; }
   bool port_ready(int lane) const { return (status >> (8 + lane)) & 1; }
+  bool port_was_ready(int lane) const { return (status_before >> (8 + lane)) & 1; }
   bool request_held() const { return (status >> 18) & 1; }
   bool plls_locked() const { return ((status >> 16) & 3) == 3; }
   Femto osc_period = 40000000;

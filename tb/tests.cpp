@@ -1574,7 +1574,12 @@ Task pm_sram_reset(Bench &b) {
         s.drops[lane]++;
       }
       bool completed_visit = probe.event(pg::LANE_SHOTS) || probe.event(pg::LANE_FILLED_VISITS);
-      if (completed_visit && !b.port_ready(lane)) b.gate->discard_write(lane, pixel);
+
+      // Take out the write of a visit that finished while its port was down.
+      // The lane counts a visit a cycle after it offers the write, so the
+      // port is judged in that earlier cycle. A visit that finished in the
+      // last ready cycle left its write pending and was taken out at the fall.
+      if (completed_visit && !b.port_was_ready(lane)) b.gate->discard_write(lane, pixel);
       if (completed_visit && s.ready_again) s.resumed[lane] = true;
     }
   };
@@ -1855,7 +1860,9 @@ Task lane_recovery(Bench &b, double stall_us) {
       }
       bool completed = probe.event(pg::LANE_SHOTS) || probe.event(pg::LANE_FILLED_VISITS);
       uint32_t pixel = pg::pixel_index(unsigned(head), probe.visit_channel, probe.visit_bin);
-      if (completed && !b.port_ready(index) && b.gate) b.gate->discard_write(index, pixel);
+
+      // take out a write discarded at its finish, as in pm_sram_reset
+      if (completed && !b.port_was_ready(index) && b.gate) b.gate->discard_write(index, pixel);
       if (completed && s.phase == AFTER && !lane.resumed) {
         lane.resumed = true;
         lane.first_visit = b.now();
@@ -2165,7 +2172,9 @@ struct ResetFollow {
         drops[lane]++;
       }
       bool completed_visit = probe.event(pg::LANE_SHOTS) || probe.event(pg::LANE_FILLED_VISITS);
-      if (completed_visit && !b.port_ready(lane))
+
+      // take out a write discarded at its finish, as in pm_sram_reset
+      if (completed_visit && !b.port_was_ready(lane))
         b.gate->discard_write(lane, pg::pixel_index(unsigned(head), probe.visit_channel, probe.visit_bin));
       if (completed_visit && ready_again) resumed[lane] = true;
     }
