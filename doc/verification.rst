@@ -407,17 +407,24 @@ The tests that follow the lanes through an SRAM reset (``pm_sram_reset``,
 ``pm_dr27_reset_window``, ``pm_dr26_double_reset`` and ``clear_recovery``)
 take out of the model's history writes each write that never reaches the
 SRAM while the ports are ready. These are the write waiting in a lane when
-its port falls, the write of every visit that completes while the port is
+its port falls, the write of every visit that finishes while the port is
 down, and every write taken by the wrapper whose four words had not been
-seen at the SRAM when the port fell. The testbench keeps the last kind per
-lane, from the core edge that takes the write at the lane's port until its
-pixel is written. The SRAM wrapper page allows such a loss, because a
-request taken before the reset request cycle can still be in flight at the
-reset and is then lost with every other queued request. Since the
-two-level request merge, ``pm_dr27_reset_window`` has such a write, taken
-four core cycles before the request cycle. The model is told nothing else,
-so a write that the wrapper loses while the ports are open still fails
-the comparison.
+seen at the SRAM when the port fell. A lane counts a visit in the cycle
+after the one in which it offers the visit's write, so the testbench judges
+the port of that earlier cycle. A visit that finishes in the last ready
+cycle has its write waiting at the fall and is taken out there, once. The
+testbench keeps the taken writes per lane, from the core edge that takes
+the write at the lane's port until its pixel is written. The SRAM wrapper
+page allows such a loss, because a request taken before the reset request
+cycle can still be in flight at the reset and is then lost with every other
+queued request. After the two-level request merge, ``pm_dr27_reset_window``
+had such a write, taken four core cycles before the request cycle. Since
+the bridge's front word register its last command time has none, and the
+one write taken out is lane 2's write of (15, 0), which waits at the fall.
+The model is told nothing else, so a write that the wrapper loses while the
+ports are open still fails the comparison. A write taken out that the model
+never makes fails the test at its end, because it would skip the next
+write of its pixel.
 
 The checks were seen to fail on planted accesses with ``make
 sram-tb-plants``: ``+plant_sram_access_in_reset`` puts a read command on
