@@ -124,7 +124,7 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 6e122fe (the design of the release routes), 3,294 of 3,317 lines covered (99.3%, bar 90%), the receive path's 673 of 676. `pm_dr27_reset_window`, which failed at 8825e42 and at 9213257, passes since its testbench fault was fixed (`runs/reset_window_write_lost.md`). `trace_depth_full` failed there on one token lost to the mark of a trigger write, which the trace page allows, and passes since the test predicts that loss (`runs/trace_depth_full_f97fbf7.md`, DR-46) | `runs/coverage_6e122fe.md`, `runs/coverage_8825e42.md` |
+| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 6e122fe (the design of the release routes), 3,294 of 3,317 lines covered (99.3%, bar 90%), the receive path's 673 of 676. `pm_dr27_reset_window`, which failed at 8825e42 and at 9213257, passes since its testbench fault was fixed (`runs/reset_window_write_lost.md`). It failed again at 808dedf, on a lane write that the testbench took out of the model twice, and passes since that fix (`runs/reset_window_808dedf.md`). `trace_depth_full` failed there on one token lost to the mark of a trigger write, which the trace page allows, and passes since the test predicts that loss (`runs/trace_depth_full_f97fbf7.md`, DR-46) | `runs/coverage_6e122fe.md`, `runs/coverage_8825e42.md` |
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 8825e42 and again at b7aab62, the design of the release routes, with the same figures: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_8825e42.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
 | Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 175.6 us with the front stage's two compares a row and 167.6 us with the back stage cut alone (168 us before) | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
