@@ -418,9 +418,9 @@ the write at the lane's port until its pixel is written. The SRAM wrapper
 page allows such a loss, because a request taken before the reset request
 cycle can still be in flight at the reset and is then lost with every other
 queued request. After the two-level request merge, ``pm_dr27_reset_window``
-had such a write, taken four core cycles before the request cycle. Since
-the bridge's front word register its last command time has none, and the
-one write taken out is lane 2's write of (15, 0), which waits at the fall.
+had such a write, taken four core cycles before the request cycle. At
+808dedf its last command time has none, and the one write taken out is
+lane 2's write of (15, 0), which waits at the fall.
 The model is told nothing else, so a write that the wrapper loses while the
 ports are open still fails the comparison. A write taken out that the model
 never makes fails the test at its end, because it would skip the next
