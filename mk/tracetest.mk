@@ -8,7 +8,7 @@ TRACETEST_FLAGS := --binary --timing --no-sched-zero-delay -j 2 -Wall -Wno-fatal
   -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND \
   -Wno-WIDTHTRUNC -Wno-PROCASSINIT -Wno-SIDEEFFECT -Wno-PINCONNECTEMPTY
 
-TRACETEST_TESTS := registers formats filters trigger depths control loss readout sram_reset core_reset
+TRACETEST_TESTS := registers formats filters trigger depths depth_writes control loss readout sram_reset core_reset
 
 .PHONY: unit-trace plant-trace
 checks: unit-trace plant-trace

@@ -749,6 +749,11 @@ class tb_trace_bench;
     end
   endfunction
 
+  // An event alone in the slots is written three cycles after it is at its
+  // port (input register, slot, entry register), and the depths in force in
+  // that cycle are the ones that the trigger entry takes.
+  localparam int WRITE_DELAY = 3;
+
   function capture_t model_capture(input longint arm_tick, input longint stop_tick);
     capture_t    capture;
     event_t      list [$];
@@ -756,11 +761,13 @@ class tb_trace_bench;
     longint      trigger_at;
     longint      post;
     longint      pre;
+    longint      room;
     longint      first;
     considered(arm_tick, stop_tick, list);
     trigger_at = -1;
     post = 0;
     pre = 0;
+    room = 4095;
     capture.state = STATE_ARMED;
     foreach (list[i]) begin
       expect_t item;
@@ -772,9 +779,14 @@ class tb_trace_bench;
       if (trigger_at < 0 && (list[i].mark || trigger_match(item.bits, list[i].at_tick))) begin
         trigger_at = written.size();
         item.bits[58] = 1'b1;
-        post = longint'(reg_at(TRACE_POST, list[i].at_tick));
-        pre = longint'(reg_at(TRACE_PRE, list[i].at_tick));
+        post = longint'(reg_at(TRACE_POST, list[i].at_tick + WRITE_DELAY));
+        pre = longint'(reg_at(TRACE_PRE, list[i].at_tick + WRITE_DELAY));
+        room = 4095 - post;
         if (plant == 10) pre = pre + 1;
+        if (plant == 34) begin
+          pre = longint'(reg_at(TRACE_PRE, list[i].at_tick + WRITE_DELAY - 1));
+          room = 4095 - longint'(reg_at(TRACE_POST, list[i].at_tick + WRITE_DELAY - 1));
+        end
       end
       written.push_back(item);
       if (trigger_at >= 0 && written.size() == trigger_at + 1 + post) begin
@@ -786,7 +798,7 @@ class tb_trace_bench;
     capture.triggered = trigger_at >= 0;
     if (capture.triggered) begin
       if (pre > trigger_at) pre = trigger_at;
-      if (pre > 4095 - post) pre = 4095 - post;
+      if (pre > room) pre = room;
       first = trigger_at - pre;
       capture.trigger_index = pre;
       if (capture.state != STATE_DONE) capture.state = STATE_TRIGGERED;
@@ -965,6 +977,9 @@ class tb_trace_bench;
     end
     status = {16'd0, 8'(arm_ticks.size() - arm_base), 3'd0, capture.stopped ^ (plant == 15), 1'b0,
               capture.triggered, 2'(capture.state)};
+    if (readout.entries > DEPTH)
+      error("buffer bound", $sformatf("%s: TRACE_ENTRIES reads %0d, more than the buffer holds", label,
+                                      readout.entries));
     check_value("status", {label, ": TRACE_STATUS"}, readout.status, status);
     check_value("counts", {label, ": TRACE_ENTRIES"}, readout.entries, 32'(capture.kept.size()));
     check_value("counts", {label, ": TRACE_TRIGGER_INDEX"}, readout.trigger_index, 32'(capture.trigger_index));
@@ -1672,6 +1687,105 @@ class tb_trace_bench;
     depth_case("stop after trigger", 10, 100, 20, 30, 1'b1, 1'b1);
   endtask
 
+  // Depth writes near the trigger: a write of TRACE_PRE or TRACE_POST
+  // applies to a trigger entry written from the cycle after its accept, so a
+  // match at the port two cycles before the accept takes the new value.
+  task depth_write_case(input string label, input logic [15:0] address, input int pre, input int post,
+                        input int value, input int offset);
+    int          id;
+    int          write_at;
+    int          trigger_at;
+    int          leading;
+    longint      accept_tick;
+    logic [55:0] verdict_value;
+    $display("tb_trace: depth writes: %s, TRACE_PRE %0d, TRACE_POST %0d, %0d written, match %0d cycles after the accept",
+             label, pre, post, value, offset);
+    set_defaults();
+    bus_write(TRACE_PRE, 32'(pre));
+    bus_write(TRACE_POST, 32'(post));
+    bus_write(TRACE_MASK_LO, 32'h007F_FFFF);
+    bus_write(TRACE_MATCH_LO, 32'h007F_FFFF);
+    bus_write(TRACE_TRIGGER, 32'h1);
+    verdict_sequence = 0;
+    events.delete();
+    arm();
+    step(5);
+
+    // fill more than the largest pre-trigger depth of the case
+    leading = (address == TRACE_PRE && value > pre ? value : pre) + 5;
+    depth_verdicts(leading, 1);
+
+    // run one verdict a cycle, with the write and the match in chosen cycles
+    write_at = 8;
+    trigger_at = write_at + offset;
+    accept_tick = -1;
+    id = -1;
+    for (int i = 0; i < 16; i++) begin
+      if (i == write_at) id = bus_post(1'b1, address, 32'(value));
+      step();
+      if (i == write_at) accept_tick = vif.tick;
+      verdict_value = random_verdict(1);
+      verdict_value[22:0] = i == trigger_at ? 23'h7F_FFFF : 23'(verdict_sequence);
+      if (i != trigger_at) verdict_sequence++;
+      stage_verdict(1, verdict_value);
+    end
+    step();
+    depth_verdicts((post > value ? post : value) + 5, 1);
+    bus_wait(id);
+    if (bus_accepts[id] != accept_tick)
+      error("bus timing", $sformatf("%s: the depth write was taken at tick %0d, not %0d", label,
+                                    bus_accepts[id], accept_tick));
+    step(20);
+    check_capture($sformatf("%s, offset %0d", label, offset));
+  endtask
+
+  // A mark is written three cycles after the trigger write, in the cycle in
+  // which the bus takes the next write at the earliest.
+  task depth_write_mark_case(input string label, input bit depth_first);
+    int first_id;
+    int second_id;
+    $display("tb_trace: depth writes: %s", label);
+    set_defaults();
+    bus_write(TRACE_PRE, 32'd4095);
+    bus_write(TRACE_POST, 32'd0);
+    verdict_sequence = 0;
+    events.delete();
+    arm();
+    step(5);
+    depth_verdicts(4100, 1);
+    step(20);
+    if (depth_first) begin
+      first_id = bus_post(1'b1, TRACE_POST, 32'd10);
+      second_id = bus_post(1'b1, TRACE_CONTROL, 32'h4);
+    end else begin
+      first_id = bus_post(1'b1, TRACE_CONTROL, 32'h4);
+      second_id = bus_post(1'b1, TRACE_POST, 32'd10);
+    end
+    bus_wait(second_id);
+    if (bus_accepts[second_id] - bus_accepts[first_id] != 3)
+      error("bus timing", $sformatf("%s: writes taken %0d cycles apart", label,
+                                    bus_accepts[second_id] - bus_accepts[first_id]));
+    step(20);
+    depth_verdicts(15, 1);
+    step(20);
+    check_capture(label);
+  endtask
+
+  task test_depth_writes();
+    check_context = "depth write";
+    for (int offset = -5; offset <= 2; offset++)
+      depth_write_case("TRACE_POST grows", TRACE_POST, 4095, 0, 10, offset);
+    for (int offset = -5; offset <= 2; offset++)
+      depth_write_case("TRACE_POST shrinks", TRACE_POST, 4095, 10, 0, offset);
+    for (int offset = -5; offset <= 2; offset++)
+      depth_write_case("TRACE_PRE grows", TRACE_PRE, 100, 10, 300, offset);
+    for (int offset = -5; offset <= 2; offset++)
+      depth_write_case("TRACE_PRE shrinks", TRACE_PRE, 300, 10, 100, offset);
+    depth_write_mark_case("TRACE_POST written in the cycle of the mark entry", 1'b0);
+    depth_write_mark_case("TRACE_POST written before the trigger write", 1'b1);
+    check_context = "";
+  endtask
+
   // Control: arm, stop and trigger in every state, several bits at once
   task check_running(input string label);
     capture_t    capture;
@@ -2227,6 +2341,7 @@ class tb_trace_bench;
       "filters":   test_filters();
       "trigger":   test_trigger();
       "depths":    test_depths();
+      "depth_writes": test_depth_writes();
       "control":   test_control();
       "loss":      test_loss();
       "readout":   test_readout();
