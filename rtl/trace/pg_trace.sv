@@ -483,11 +483,23 @@ module pg_trace
   end
   assign pre          = (kept < pre_limit) ? kept : pre_limit;
 
-  // keep the smaller of the pre-trigger depth and the room that the post count leaves
+  // Keep the smaller of the pre-trigger depth and the room that the post
+  // count leaves (4,095 minus the count, its complement in 12 bits). Load it
+  // at the edge of the depth write, from the written value and the other
+  // depth, so a trigger entry in the next cycle takes the new limit together
+  // with the new post count.
+  logic        depth_write;
+  logic [11:0] depth_operand;
+  logic [11:0] room_operand;
+
+  assign depth_write   = accept && reg_write && (reg_addr == 16'h070C || reg_addr == 16'h070D)
+                         && reg_wdata < 32'd4096;
+  assign depth_operand = reg_addr[0] ? pre_depth : reg_wdata[11:0];
+  assign room_operand  = ~(reg_addr[0] ? reg_wdata[11:0] : post_count);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) pre_limit <= 13'd2048;
-    else pre_limit <= ({1'b0, pre_depth} < 13'd4095 - {1'b0, post_count})
-                      ? {1'b0, pre_depth} : 13'd4095 - {1'b0, post_count};
+    else if (depth_write) pre_limit <= {1'b0, (depth_operand < room_operand) ? depth_operand : room_operand};
   end
 
   // read port of the buffer, for the register window
