@@ -622,3 +622,20 @@ page and in the run records, not here.
      - ``make unit-regs`` (memories start random, give-ups before any
        answer and after a core reset), planted faults 12 to 14 of
        ``make plant-front``
+   * - DR-61
+     - M
+     - Trace capture loaded its pre-trigger limit, the smaller of TRACE_PRE
+       and 4,095 minus TRACE_POST, one cycle after the two registers. A
+       trigger entry written in the cycle after a TRACE_POST write took the
+       new post count with the old limit. With TRACE_PRE at 4,095 and
+       TRACE_POST raised from 0 to 10, a match two cycles before the write's
+       accept kept 4,106 entries, and the ten post-trigger entries
+       overwrote the oldest kept ones. A TRACE_PRE write in that cycle gave
+       the old pre-trigger depth.
+     - Fixed. The limit is loaded at the edge that takes the depth write,
+       from the written value and the other depth, so both apply together
+       from the cycle after the accept. The unit alone grows by 23 LUT4 and
+       4 flip-flops.
+     - ``make unit-trace`` (``depth_writes``, a match in every cycle from
+       five before to two after each depth write), planted fault 34 of
+       ``make plant-trace``

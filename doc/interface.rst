@@ -198,16 +198,11 @@ Where requests meet
        the match and mask registers apply to entries written from the cycle
        after the write. TRACE_PRE and TRACE_POST are taken when the trigger
        entry is written, so a write after it does not change the running
-       capture. A trigger entry written in the first cycle after a write of
-       TRACE_PRE or TRACE_POST takes the new TRACE_POST but the pre-trigger
-       limit of the old values, which follows a cycle later. If TRACE_POST
-       grew, that capture can keep more than 4,096 entries, and its oldest
-       kept entries are then overwritten. This case was found by reading
-       the RTL and has no test in the project. A simulation of ``pg_trace``
-       alone outside the project's tests, with TRACE_PRE at 4,095 and
-       TRACE_POST raised from 0 to 4,095, showed TRACE_ENTRIES at 8,191
-       after a match in that cycle and 4,096 after a match one cycle
-       earlier or later.
+       capture. A write of either applies to a trigger entry written from
+       the cycle after the write is accepted, and the limit of 4,095 minus
+       TRACE_POST on the pre-trigger depth changes in the same cycle, so a
+       capture never keeps more than 4,096 entries. A trigger entry written in the
+       cycle that accepts the write takes the old values of both.
    * - An event that would trigger in the cycle of an arm or a stop
      - No entry is written in the cycle that accepts an arm or a stop, so
        an entry that would match in that cycle is neither written nor

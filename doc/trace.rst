@@ -277,8 +277,10 @@ Depths
 ------
 
 TRACE_PRE and TRACE_POST (0 to 4,095 each) are taken when the trigger entry
-is written. After the trigger entry the unit writes TRACE_POST more entries
-and then stops. It keeps
+is written. A write of either applies to a trigger entry written from the
+cycle after the write is accepted, and both depths change together. After
+the trigger entry the unit writes TRACE_POST more entries and then stops.
+It keeps
 
 .. code-block:: text
 
@@ -497,7 +499,9 @@ TRACE_LOST and sets the loss bit of the next entry that its source writes.
 
 A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
-is checked. A slot that waits is therefore emptied within 14 cycles.
+is checked. A slot that waits is therefore emptied within 14 cycles, and an
+event alone in the slots is written three cycles after it is at its port
+(for a mark, after the cycle that accepts the trigger write).
 
 Note that a source with an event at its port in every cycle keeps its slot
 full, and each cycle in which the merge takes another slot then costs that
@@ -874,6 +878,12 @@ behaviour on this page fixes:
        stamp rebuild, the trigger match, the capture counts, the register
        bus and the event FIFO
 
+These figures come from an earlier version of the unit. Synthesized the
+same way, it took 3,292 positions (2,630 LUT4) just before the pre-trigger
+limit was moved to the edge of the depth write (design review row DR-61),
+and 3,315 (2,653 LUT4 and 4 more flip-flops) after it. The unit has not
+been timed alone since that change.
+
 Checks
 ------
 
@@ -888,8 +898,8 @@ Checks
    * - ``make ooc-trace``
      - the unit alone, core at 67 MHz and SRAM at 178 MHz
    * - ``make unit-trace``
-     - the unit's testbench (``tests/unit/trace``), ten tests written from
-       this page against the unit alone, with its listed failures
+     - the unit's testbench (``tests/unit/trace``), eleven tests written
+       from this page against the unit alone, with its listed failures
    * - ``make plant-trace``
      - the testbench's planted faults, each of which its check must catch
    * - ``make unit-regs``

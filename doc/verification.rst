@@ -1961,8 +1961,8 @@ page, through the unit's ports alone and without reading the RTL. It drives
 every source port, the register bus with the handshake of the registers
 page, and the SRAM side from its own clock (half period 3.757 ns against
 the core's 10 ns). Each capture is compared with a model of the page in the
-same file. ``make unit-trace`` runs the ten tests below and ``make
-plant-trace`` its 29 plants, and both are part of ``make checks``. A test
+same file. ``make unit-trace`` runs the eleven tests below and ``make
+plant-trace`` its 30 plants, and both are part of ``make checks``. A test
 that fails passes ``make unit-trace`` only if every check that failed is
 listed for it in ``tests/unit/trace/known_failures.txt`` with its cause.
 
@@ -1999,6 +1999,15 @@ listed for it in ``tests/unit/trace/known_failures.txt`` with its cause.
      - seven cases of TRACE_PRE and TRACE_POST, among them the limit by
        4,095 minus TRACE_POST, zero depths, the reset depths with 4,096
        entries kept, a ring of 5,000 entries and a stop after the trigger
+   * - ``depth_writes``
+     - a write of TRACE_PRE or TRACE_POST with a trigger match in every
+       cycle from five before to two after its accept, in four series
+       (TRACE_POST raised from 0 to 10 and lowered from 10 to 0 with
+       TRACE_PRE at 4,095, TRACE_PRE raised from 100 to 300 and lowered from
+       300 to 100 with TRACE_POST at 10), and a TRACE_POST write three cycles
+       before and three cycles after a trigger write, the later one accepted
+       in the cycle in which the mark entry is written. Every capture is
+       compared entry by entry, and TRACE_ENTRIES must never exceed 4,096
    * - ``control``
      - trigger and stop while idle, arm, trigger, arm again, stop and
        trigger while done, several bits in one write, a stop in
@@ -2047,6 +2056,20 @@ every cycle, each counted and marked. Beside 12 full sources the lane at
 one verdict in 14 cycles loses none of its 30, while each full source loses
 about 387 of 420.
 
+The model takes the depths in the cycle in which the trigger entry is
+written, three cycles after its event is at the port, since every trigger
+of ``depth_writes`` is alone in the slots. On the unit as it was before
+design review row DR-61, ``depth_writes`` failed in each of its four
+series exactly for the match two cycles before the accept, whose trigger
+entry is written in the cycle after it, and passed for the other seven
+offsets and the two mark cases. With TRACE_POST raised from 0 to 10 the
+unit kept 4,106 entries with TRACE_TRIGGER_INDEX 4,095 against 4,096 and
+4,085, and its ten post-trigger entries overwrote the oldest kept ones.
+After the fix it passes, and plant 34, which makes the model take the
+old pre-trigger limit in that cycle, fails it with 8 count errors. The
+test takes about 5 s, most of it reading back the 16 full buffers of the
+TRACE_POST series.
+
 The first run found that the unit applied a TRACE_CLASSES or TRACE_SELECT
 write already to the event at the port in the accept cycle, where the page
 said from the next cycle, and it was listed as the RTL's fault. The page
@@ -2075,6 +2098,9 @@ These checks are weak or missing:
   tested.
 * Out-of-range writes are tested for TRACE_PRE, TRACE_POST and the pixel
   bounds only, because the page gives no range for the other fields.
+* Depth writes are run only with the trigger event alone in the slots, so
+  that the cycle of its trigger entry is known. A depth write while the
+  trigger event waits in the merge is not run.
 * The stamp wrap after 2^32 cycles, other SRAM clock ratios and a core
   reset during a bus answer are not run. The test resets
   the counters that reset with the core to zero.
