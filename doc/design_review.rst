@@ -635,7 +635,8 @@ page and in the run records, not here.
      - Fixed. The limit is loaded at the edge that takes the depth write,
        from the written value and the other depth, so both apply together
        from the cycle after the accept. The unit alone grows by 23 LUT4 and
-       4 flip-flops.
+       4 flip-flops as the image flow synthesizes it, and still times at
+       84.46 and 87.94 MHz against 67 MHz.
      - ``make unit-trace`` (``depth_writes``, a match in every cycle from
        five before to two after each depth write), planted fault 34 of
-       ``make plant-trace``
+       ``make plant-trace``, ``make ooc-trace`` (runs 7 and 8)

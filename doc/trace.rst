@@ -846,8 +846,8 @@ the unit uses 23. The event FIFO and the slots are LUT RAM and flops.
 You time the unit alone with ``make ooc-trace`` (``SEED=n`` for another
 seed), which places it at 67 MHz, a third above the core clock, and the
 SRAM side of the event FIFO at 178 MHz. The run record of trace capture's
-out-of-context timing keeps every run with its figures. The last (run 6)
-reached 79.21 MHz on seed 1 and 79.52 MHz on seed 2 with 2,483 LUT4, 347
+out-of-context timing keeps every run with its figures. The last (run 8)
+reached 84.46 MHz on seed 1 and 87.94 MHz on seed 2 with 2,577 LUT4, 347
 carry cells, 2,538 flip-flops and 23 EBR.
 
 Synthesized alone as the image flow does it, the unit takes 3,202 logic
@@ -881,8 +881,7 @@ behaviour on this page fixes:
 These figures come from an earlier version of the unit. Synthesized the
 same way, it took 3,292 positions (2,630 LUT4) just before the pre-trigger
 limit was moved to the edge of the depth write (design review row DR-61),
-and 3,315 (2,653 LUT4 and 4 more flip-flops) after it. The unit has not
-been timed alone since that change.
+and 3,315 (2,653 LUT4 and 4 more flip-flops) after it.
 
 Checks
 ------

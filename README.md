@@ -150,7 +150,7 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 | SRAM wrapper, SRAM and core | 201.8 and 178.8 MHz (230.7 and 204.0 in its placement box) | 178 and 67 MHz | `runs/ooc_sram.md` |
 | Receive path, rx | 175.07 to 183.96 MHz on four seeds | 167 MHz | `runs/ooc_rx.md` |
 | Command ring, rx and core | 384.9 and 352.6 MHz or more | 167 and 67 MHz | `runs/ooc_rx.md` |
-| Trace capture, core | 79.21 and 79.52 MHz on two seeds, after its area cut | 67 MHz | `runs/ooc_trace.md` |
+| Trace capture, core | 84.46 and 87.94 MHz on two seeds, with the pre-trigger limit loaded at the depth write (DR-61) | 67 MHz | `runs/ooc_trace.md` |
 
 Faults of the main path fixed since 4f9594d, each with its row in the review
 table: one idle SRAM cycle at every read-write turnaround, so the FPGA and

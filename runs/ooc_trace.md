@@ -14,6 +14,8 @@ command with `SEED=2`. Every run used the ASIC form of `pg_ram_1r1w` and
 | 4 | 5073f74 | 3,173 | 400 | 2,882 | 22 | 72.79 | 77.13 | 280.11 |
 | 5 | 5135736 | 3,167 | 400 | 2,882 | 22 | 75.88 | 74.86 | 297.80 |
 | 6 | 52a7808 | 2,483 | 347 | 2,538 | 23 | 79.21 | 79.52 | 240.67 |
+| 7 | 289ea77 | 2,563 | 347 | 2,538 | 23 | 86.52 | 87.38 | 264.76 |
+| 8 | f1e5c50 | 2,577 | 347 | 2,538 | 23 | 84.46 | 87.94 | 254.45 |
 
 Frequencies are nextpnr's routed Fmax in MHz, and LUT4, CCU2C and FF are
 yosys' counts. Every run had no hold violation. At run 5 nextpnr reports
@@ -66,3 +68,22 @@ synchronous clears of the capture's counts and flags. nextpnr reports 3,383
 `TRELLIS_COMB` against 4,197 at run 5, and no hold violation on either
 seed. The SRAM side is slower than at run 5 and still 62 MHz above its
 target. Not run: seeds 3 and 4.
+
+## Runs 7 and 8: pre-trigger limit at the depth write
+
+Run 8 loads the pre-trigger limit at the edge of the TRACE_PRE or
+TRACE_POST write, from the written value and the other depth (design review
+row DR-61), and run 7 times the commit before it with the same command.
+The change adds 14 LUT4 in this synthesis and 14 `TRELLIS_COMB` (3,463 to
+3,477). The worst core path of run 8 on seed 1 is the merge, as before:
+
+```
+Info: Critical path report for clock 'core_clk' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source merge_above_TRELLIS_FF_Q_8.Q
+Info:      setup  0.00  11.84 Source entry_TRELLIS_FF_Q_12.DI
+Info: 2.91 ns logic, 8.93 ns routing
+```
+
+Seed 1 lost 2.06 MHz and seed 2 gained 0.56 MHz, which is placement
+spread, since the new logic is on no reported worst path. Not run: seeds
+3 and 4, and the whole image with this change.
