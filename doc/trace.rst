@@ -277,8 +277,10 @@ Depths
 ------
 
 TRACE_PRE and TRACE_POST (0 to 4,095 each) are taken when the trigger entry
-is written. After the trigger entry the unit writes TRACE_POST more entries
-and then stops. It keeps
+is written. A write of either applies to a trigger entry written from the
+cycle after the write is accepted, and both depths change together. After
+the trigger entry the unit writes TRACE_POST more entries and then stops.
+It keeps
 
 .. code-block:: text
 
@@ -497,7 +499,9 @@ TRACE_LOST and sets the loss bit of the next entry that its source writes.
 
 A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
-is checked. A slot that waits is therefore emptied within 14 cycles.
+is checked. A slot that waits is therefore emptied within 14 cycles, and an
+event alone in the slots is written three cycles after it is at its port
+(for a mark, after the cycle that accepts the trigger write).
 
 Note that a source with an event at its port in every cycle keeps its slot
 full, and each cycle in which the merge takes another slot then costs that
@@ -842,8 +846,8 @@ the unit uses 23. The event FIFO and the slots are LUT RAM and flops.
 You time the unit alone with ``make ooc-trace`` (``SEED=n`` for another
 seed), which places it at 67 MHz, a third above the core clock, and the
 SRAM side of the event FIFO at 178 MHz. The run record of trace capture's
-out-of-context timing keeps every run with its figures. The last (run 6)
-reached 79.21 MHz on seed 1 and 79.52 MHz on seed 2 with 2,483 LUT4, 347
+out-of-context timing keeps every run with its figures. The last (run 8)
+reached 84.46 MHz on seed 1 and 87.94 MHz on seed 2 with 2,577 LUT4, 347
 carry cells, 2,538 flip-flops and 23 EBR.
 
 Synthesized alone as the image flow does it, the unit takes 3,202 logic
@@ -874,6 +878,11 @@ behaviour on this page fixes:
        stamp rebuild, the trigger match, the capture counts, the register
        bus and the event FIFO
 
+These figures come from an earlier version of the unit. Synthesized the
+same way, it took 3,292 positions (2,630 LUT4) just before the pre-trigger
+limit was moved to the edge of the depth write (design review row DR-61),
+and 3,315 (2,653 LUT4 and 4 more flip-flops) after it.
+
 Checks
 ------
 
@@ -888,8 +897,8 @@ Checks
    * - ``make ooc-trace``
      - the unit alone, core at 67 MHz and SRAM at 178 MHz
    * - ``make unit-trace``
-     - the unit's testbench (``tests/unit/trace``), ten tests written from
-       this page against the unit alone, with its listed failures
+     - the unit's testbench (``tests/unit/trace``), eleven tests written
+       from this page against the unit alone, with its listed failures
    * - ``make plant-trace``
      - the testbench's planted faults, each of which its check must catch
    * - ``make unit-regs``
