@@ -138,9 +138,13 @@ module pg_rx_filter (
                                       : position == datagram_before_last
                                         && (position[10:5] != '0 || position[4:0] == 5'd31);
 
+  // Compare the position itself rather than the next position, which comes
+  // through an adder. A position at the end of the count stays there.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) payload_position <= 1'b0;
-    else payload_position <= position_next >= 11'd42;
+    if (!rst_n)          payload_position <= 1'b0;
+    else if (frame_end)  payload_position <= 1'b0;
+    else if (byte_valid) payload_position <= position >= 11'd41;
+    else                 payload_position <= position >= 11'd42;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
