@@ -194,12 +194,13 @@ module pg_rx_filter (
 
       // Write a header word a cycle after its byte, from registers, to keep
       // the field mux off the ring write's path. No payload word is written
-      // before byte 42, so the two never meet.
-      if (header_write && slot_ok) begin
-        ring_wr_en   <= 1'b1;
-        ring_wr_addr <= header_address;
-        ring_wr_data <= header_data;
-      end
+      // before byte 42, so the two never meet, and the ring write's address
+      // and data follow the registered header flag in every cycle. The
+      // payload write's condition then reaches only the write enable, where
+      // as the select of 43 flops it set the receive clock's longest path.
+      ring_wr_addr <= header_write ? header_address : {slot, payload_address};
+      ring_wr_data <= header_write ? header_data : next_word;
+      if (header_write && slot_ok) ring_wr_en <= 1'b1;
 
       position <= position_next;
       if (!frame_end && byte_valid) begin
@@ -289,8 +290,6 @@ module pg_rx_filter (
           payload_word <= next_word;
           if (slot_ok && is_ipv4 && length_ok && (lane == 2'd3 || last_byte)) begin
             ring_wr_en      <= 1'b1;
-            ring_wr_addr    <= {slot, payload_address};
-            ring_wr_data    <= next_word;
             payload_address <= payload_address + 1'b1;
           end
         end
