@@ -286,6 +286,17 @@ command gets exactly one response. A datagram with a bad IPv4 header checksum
 or a bad UDP checksum is dropped before any register changes (Section 3.3 and
 3.4 of the same paper).
 
+The sequence number lets you resend a command whose response was lost. A
+command from the same source (IPv4 address and UDP port) with the same
+sequence number as that source's last answered command is not run again,
+and the response kept from the first time is sent again. Any other number
+runs the command. You must therefore give every new command a number that
+differs from the last one of its source, and a resend must carry the same
+number. The decoder compares only the source and the number, so a resend is
+answered from the kept response even if its other bytes differ. The rules
+of the resend table (four sources, which resets clear it, which commands
+are kept) are given on the receive path page.
+
 .. list-table:: Command payload
    :header-rows: 1
 

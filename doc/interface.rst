@@ -162,6 +162,17 @@ Where requests meet
      - A command that arrives while four commands are in the ring or in the
        decoder is dropped and counted in 0x0615, with no register changed
        and no response.
+   * - A command resent with the sequence number of its source's last
+       answered command
+     - It is not run. The response kept from the first time is sent again and
+       counted in 0x061A. A resend that arrives while the first command is
+       still in the decoder waits and gets the kept response.
+   * - A tx reset from the testbench's reset port around a RESET with tx
+     - The response is handed only after the tx reset that the RESET's own
+       write asked for has ended.
+   * - A command taken by the decoder in the core cycle in which an rx reset
+       asserts
+     - The command is held with its whole slot and answered.
    * - A command's register access and a debug port access
      - One at a time, in the order the arbiter takes them. When both wait,
        the one that did not have the last access goes first. A READ or

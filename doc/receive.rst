@@ -182,7 +182,9 @@ The frame's counter event is taken at the same edge. The decoder sees ``availabl
 written count has stepped.
 
 The decoder raises ``take`` for one core cycle while ``available`` is high,
-and ``read_slot`` then names the slot that it took. It reads the slot with
+and ``read_slot`` then names the slot that it took. ``read_slot`` is a
+register that is loaded at each take and cleared only by a core reset, so
+it keeps naming the held slot through an rx reset. It reads the slot with
 ``rd_addr`` set to ``{read_slot, word}``, and the word follows one core
 cycle after ``rd_en``. It raises ``done`` once for each take, after the
 last word of the command's response has been taken by the packer, which
@@ -203,7 +205,11 @@ A slot that the decoder has taken stays held through an rx reset. The
 hold is cleared by its ``done`` or by a core reset, and ``ring_write_free``
 stays low after an rx reset until the hold has cleared, so a frame that
 arrives meanwhile finds no free slot. The ``done`` of that slot does not
-reach the cleared counts.
+reach the cleared counts. A take in the core cycle at whose end an rx reset
+asserts (the rx reset request of DOMAIN_RESET or of the testbench's reset
+port takes effect at a core edge) is a take like any other. The slot is
+held with its whole contents, ``read_slot`` names it, and the command is
+answered as a held slot is.
 
 .. list-table:: Commands in flight at a reset
    :header-rows: 1
@@ -215,8 +221,9 @@ reach the cleared counts.
        counters are cleared. The frame that is running when rx leaves
        reset is skipped, because its start was not seen. Committed slots
        that the decoder has not taken are lost and get no response. A slot
-       that the decoder holds is finished, and frames that would have been
-       accepted before its ``done`` count as commands dropped.
+       that the decoder holds, or takes in the cycle in which the reset
+       asserts, is finished, and frames that would have been accepted
+       before its ``done`` count as commands dropped.
    * - core
      - Committed slots that the decoder has not taken are lost, and the
        decoder's hold is cleared. The frame being received is still checked
@@ -308,17 +315,70 @@ you need them, wait for them before you reset tx. A mask with both core and
 tx would need both orders, so it is refused with status 0x04, and you reset
 the two domains with two commands.
 
-The decoder cannot tell the tx reset that it asked for from one that is
-already ending. If a tx reset from the testbench's reset port releases
-within about four core cycles after the RESET's write, the decoder can take
-that release as its own and hand the response while its own reset still
-waits for the wire, and the response is then lost. The FPGA image has no
-other source of a tx reset.
+The decoder waits for the tx reset that its own write asked for, not for
+any tx reset. The clock and reset block gives it ``tx_reset_busy``, a core
+domain level from flops that only the board reset clears, which is high
+while a tx request waits for the wire and while tx is held in reset. A
+request always raises it in the next core cycle, and it falls only when the
+hold that covers that request ends. After the answer to its write, the
+decoder waits until it has seen ``tx_reset_busy`` high, then until it is low
+and ``tx_core_rst_n`` is high, and hands the response after that. A tx
+reset from the testbench's reset port that ends just before or after the
+write therefore delays the response to the end of the decoder's own reset
+and cannot release it early. A tx reset from elsewhere that asserts after
+the response has been handed clears it with the datagram handoff like any
+other response, and you get it back by resending the command (see Resent
+commands).
 
 The decoder sees the tx and rx resets through a ``pg_reset_sync`` each in
 ``pg_gate``. A slot that the decoder holds survives an rx reset (see
 Command ring), so a command in hand when rx resets is finished and
 answered, and its ``done`` still follows the last word.
+
+Resent commands
+---------------
+
+The decoder keeps the last answered command of up to four sources. A
+source is the IPv4 address and UDP port that a command came from. For each
+source it keeps the sequence number and the whole response as it was
+handed to the packer, up to 368 words, in its own 512 words of a
+2,048 x 32 block RAM in the decoder.
+
+A command from a kept source with the same sequence number as that
+source's entry is a resend. It is not run, it makes no register access, and
+the kept response is sent again, word for word, to the MAC address, IPv4
+address and UDP port of the resend. A resent response is counted in
+responses (0x0617) and in responses resent (0x061A), and not in refused
+commands. A command with any other sequence number, or from a source that
+is not kept, runs as usual. Its response replaces the entry of its source,
+or takes a new entry. When four sources are kept, a new source replaces the
+source whose entry was written least recently, and a resend from a replaced
+source runs again. A resend does not renew its entry.
+
+Every command that the decoder answers from a payload of at least 12 bytes
+is kept, whatever its status. A resend of a command answered busy (0x02) or
+refused (0x03, 0x04) gets that same answer again, even if the head is no
+longer armed or the capture has stopped, so you must use a new sequence
+number to try again. A command with a payload shorter than 12 bytes is
+answered 0x03, is not kept and is never taken as a resend. ARP requests are
+neither kept nor matched. A PING is kept like every other command.
+
+The entry is written in the cycle in which the last word of the response
+enters the decoder's response queue. Before that, from the cycle in which
+the command is checked, the entry that the response will take is empty, so
+a response that a core reset cuts leaves no entry, and a resend of it runs
+again. A RESET without tx is kept before it writes DOMAIN_RESET, and a
+RESET with tx after its tx reset has ended, when its response is queued. A
+resend of a RESET whose response was lost is therefore answered from the
+kept copy and resets nothing, with or without tx. A resend that arrives
+while the first command is still in the decoder waits in the ring and is
+answered from the entry that the first command leaves.
+
+The entries and the kept responses are cleared only by the board reset
+(``board_rst_n``, the system reset of the clock and reset block, from the
+reset pin and the PLL locks). A core reset, and every reset that
+DOMAIN_RESET can ask for, leaves them, so a host that resends a RESET of
+core after the reset gets the kept response.
 
 .. list-table:: Decoder timing in core cycles after the cycle of ``take``, with the packer ready
    :header-rows: 1
@@ -346,6 +406,10 @@ answered, and its ``done`` still follows the last word.
      - 17
    * - DOMAIN_RESET request, RESET without tx
      - 10 after its last word is taken
+   * - first word taken, resent response
+     - 16
+   * - last word taken, resent response of n words
+     - 15 + n (19 for four words, 383 for 368)
 
 A register word takes three cycles because the register block answers two
 cycles after it accepts a request and is ready again in the cycle after its
@@ -472,6 +536,10 @@ Registers
      - ARP replies
      - RO
      -
+   * - 0x061A
+     - responses resent
+     - RO
+     - responses sent again from the resend table
 
 The counters at 0x0610 to 0x0616 count in the rx domain, in an 8 x 32
 memory (``pg_ram_1r1w``) that adds one counter's pending events to its
@@ -488,7 +556,7 @@ request. A read of an rx counter is answered 6 to 10 core cycles after the
 request, and 34 cycles after it when ``rgmii_rxc`` has stopped, with that
 counter's own last answer, which the register block keeps in a block RAM
 (see the registers page). The counters are cleared by an rx reset. The decoder's counters at
-0x0617 to 0x0619 step in the cycle in which the packer takes the last word
+0x0617 to 0x061A step in the cycle in which the packer takes the last word
 of a response or ARP reply, and they are cleared by a core reset. A READ
 that covers 0x0617 is counted after its own words have been read.
 
@@ -555,7 +623,8 @@ Ports
      - core clock and reset
    * - ``available``, ``take``, ``done``, ``read_slot[1:0]``
      - out, in, in, out
-     - a committed slot waits, the decoder takes it, the decoder frees it
+     - a committed slot waits, the decoder takes it, the decoder frees it,
+       and the slot taken last (registered, cleared by a core reset alone)
    * - ``rd_en``, ``rd_addr[10:0]``, ``rd_data[31:0]``
      - in, in, out
      - slot reads, data one core cycle after ``rd_en``
@@ -569,9 +638,16 @@ Ports
    * - ``core_clk``, ``core_rst_n``
      - in
      - core clock and the decoder's copy of the core reset
+   * - ``board_rst_n``
+     - in
+     - board reset on ``core_clk``, clears the resend table only
    * - ``tx_core_rst_n``, ``rx_core_rst_n``
      - in
      - the tx and rx resets through a ``pg_reset_sync`` on ``core_clk``
+   * - ``tx_reset_busy``
+     - in
+     - a tx request waits for the wire or tx is held in reset, from the
+       clock and reset block
    * - ``available``, ``take``, ``done``, ``read_slot[1:0]``, ``rd_en``,
        ``rd_addr[10:0]``, ``rd_data[31:0]``
      - in, out, out, in, out, out, in
@@ -599,9 +675,10 @@ Ports
    * - ``mac_local[47:0]``, ``ip_local[31:0]``, ``command_port[15:0]``
      - in
      - ARP reply fields and the response's source port
-   * - ``responses[31:0]``, ``refused[31:0]``, ``arp_replies[31:0]``
+   * - ``responses[31:0]``, ``refused[31:0]``, ``arp_replies[31:0]``,
+       ``resent[31:0]``
      - out
-     - the core counters 0x0617 to 0x0619
+     - the core counters 0x0617 to 0x061A
 
 .. list-table:: ``pg_reg_arbiter`` (core domain)
    :header-rows: 1

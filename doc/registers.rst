@@ -105,7 +105,7 @@ Global
      - command port
 
 MDIO_CONTROL (0x0018), MDIO_STATUS (0x0019) and the receive path's
-counters (0x0610 to 0x0619) are given on the receive path page.
+counters (0x0610 to 0x061A) are given on the receive path page.
 
 The point source port defaults to 8080 and the destination to 8081, and
 commands go to port 8082.
@@ -200,6 +200,14 @@ asserts once the frame on the wire has ended, 10 core cycles after the
 request at the earliest and 1,026 core cycles (20.52 us) at the latest. The
 longest frame takes 12.21 us, so a tx reset by DOMAIN_RESET never cuts a
 frame. A write while tx is already in reset restarts its hold at once.
+
+The clock and reset block shows the command decoder its tx state on
+``tx_reset_busy``, which is high while a tx request waits for the wire and
+while tx is held in reset. It is raised in the core cycle after every tx
+request and falls only when the hold that covers the last request ends, so
+the decoder of a RESET with tx answers after its own tx reset and never
+after an earlier one. No reset that DOMAIN_RESET asks for clears the
+decoder's resend table (see the receive path page).
 
 Counters
 --------
