@@ -40,6 +40,7 @@ module pg_cmd_ring (
   // new ring. A take while available is low never reaches the counts.
   logic ring_available;
   logic ring_take;
+  logic [1:0] ring_read_slot;
   logic holding;
   logic ring_holding;
   logic ring_done;
@@ -109,9 +110,17 @@ module pg_cmd_ring (
     .available     (ring_available),
     .take          (ring_take),
     .done          (ring_done),
-    .read_slot     (read_slot)
+    .read_slot     (ring_read_slot)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Load the slot number at the take, one past the slot taken last. An rx
+  // reset that asserts right after the take clears the ring counts but not
+  // this register, so the decoder still reads the slot that it took.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) read_slot <= '0;
+    else if (ring_take) read_slot <= ring_read_slot + 1'b1;
+  end
 
   assign ring_write_free = write_free & core_seen;
   assign available       = ring_available & rx_seen;

@@ -394,6 +394,9 @@ module tb_cmd_ring;
     if (!$value$plusargs("plant=%d", plant)) plant = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("rx_half=%f", rx_half)) ;
+
+    // plant 7 reads the slot number from the ring counts, as before the fix
+    if (plant == 7) force dut.read_slot = dut.ring_read_slot;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 0);
     $display("tb_cmd_ring: seed %0d, plant %0d, rx half period %0.4f ns, core half period %0.1f ns",
@@ -458,6 +461,52 @@ module tb_cmd_ring;
       reader_on = 1'b1;
       run_frames(20);
       report($sformatf("rx reset %0d of %0.0f ns", round, width / 1000.0));
+    end
+
+    // take in the core cycle at whose end an rx reset asserts
+    for (int round = 0, other = 0; round < 8 && other < 3; round++) begin
+      entry_t e;
+      reader_on = 1'b0;
+      wait (!holding);
+      do @(negedge core_clk); while (!(available && committed.size() > 0 && core_rst_n && rx_rst_n));
+      take <= 1'b1;
+      @(posedge core_clk);
+      #(1000);
+      e = committed.pop_front();
+      takes++;
+      held    = e;
+      holding = 1'b1;
+      last_tag_taken = e.tag;
+      if (e.slot != SLOTS - 1) other++;
+      assert_reset(1'b1, 1'b0);
+      @(negedge core_clk);
+      take <= 1'b0;
+      @(negedge core_clk);
+      if (read_slot != 2'(e.slot))
+        error("take-at-rx-reset", $sformatf("read_slot %0d after a take at an rx reset, frame %0d is in slot %0d",
+                                            read_slot, e.tag, e.slot));
+      for (int i = 0; i < e.words; i++) begin
+        logic [31:0] want;
+        want     = slot_word(e.tag, e.words, i);
+        rd_en   <= 1'b1;
+        rd_addr <= 11'(512 * int'(read_slot) + i);
+        @(negedge core_clk);
+        rd_en <= 1'b0;
+        words_checked++;
+        if (rd_data !== want)
+          error("take-at-rx-reset", $sformatf("frame %0d word %0d read %08x, expected %08x, after a take at an rx reset",
+                                              e.tag, i, rd_data, want));
+      end
+      done <= 1'b1;
+      @(negedge core_clk);
+      done <= 1'b0;
+      holding = 1'b0;
+      held_through_rx_reset = 1'b0;
+      dones++;
+      release_reset(1'b1, 1'b0);
+      reader_on = 1'b1;
+      run_frames(9 + round);
+      report($sformatf("take at rx reset %0d, slot %0d", round, e.slot));
     end
 
     // core reset in mid-traffic, with a commit offered during it
