@@ -64,6 +64,8 @@ module pg_top #(
   logic [7:0]                 domain_reset_req;
   logic [7:0]                 gate_reset_req;
   logic                       tx_hold;
+  logic                       tx_reset_busy;
+  logic                       board_rst_n;
   logic                       tx_active;
 
   logic [3:0][3:0]            head_data0;
@@ -143,6 +145,7 @@ module pg_top #(
     .domain_reset_req (domain_reset_req),
     .tx_active        (tx_active),
     .tx_hold          (tx_hold),
+    .tx_reset_busy    (tx_reset_busy),
     .head_link_clk    (head_link_clk),
     .rx_clk           (rx_clk),
     .core_clk         (core_clk),
@@ -152,6 +155,7 @@ module pg_top #(
     .tx_clk90         (tx_clk90),
     .head_eclk        (head_eclk),
     .head_clk         (head_clk),
+    .board_rst_n      (board_rst_n),
     .core_rst_n       (core_rst_n),
     .sram_rst_n       (sram_rst_n),
     .tx_rst_n         (tx_rst_n),
@@ -180,6 +184,7 @@ module pg_top #(
   pg_gate #(.COMMAND_BUS(COMMAND_BUS), .TRACE_CAPTURE(TRACE_CAPTURE)) gate (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .board_rst_n      (board_rst_n),
     .tx_clk           (tx_clk),
     .tx_rst_n         (tx_rst_n),
     .rx_clk           (rx_clk),
@@ -203,6 +208,7 @@ module pg_top #(
     .gmii_tx_en       (gmii_tx_en),
     .gmii_tx_er       (gmii_tx_er),
     .tx_hold          (tx_hold),
+    .tx_reset_busy    (tx_reset_busy),
     .tx_active        (tx_active),
     .gmii_rxd         (gate_rxd),
     .gmii_rx_dv       (gate_rx_dv),

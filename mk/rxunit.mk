@@ -30,7 +30,8 @@ RX_UNIT_PLANTS := rx:1:slot-contents rx:2:counters rx:3:slot-write rx:4:commit-e
   cmd_ring:4:not-ready-in-reset cmd_ring:5:held-slot cmd_ring:6:order cmd_ring:7:take-at-rx-reset \
   cmd_decoder:1:response cmd_decoder:2:response cmd_decoder:3:reset-order \
   cmd_decoder:4:arbiter-turns cmd_decoder:5:response cmd_decoder:6:counters cmd_decoder:7:bus \
-  cmd_decoder:8:bus cmd_decoder:9:response \
+  cmd_decoder:8:bus cmd_decoder:9:response cmd_decoder:10:tx-reset-race cmd_decoder:11:resend \
+  cmd_decoder:12:resend cmd_decoder:13:resend \
   mdio:1:frame mdio:2:read-data mdio:3:mdc-timing mdio:4:mdio-timing mdio:5:busy \
   mdio:6:ignored-write
 

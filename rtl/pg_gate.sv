@@ -8,6 +8,7 @@ module pg_gate
 ) (
   input  logic                      core_clk,
   input  logic                      core_rst_n,
+  input  logic                      board_rst_n,
   input  logic                      tx_clk,
   input  logic                      tx_rst_n,
   input  logic                      rx_clk,
@@ -34,6 +35,7 @@ module pg_gate
   output logic                      gmii_tx_en,
   output logic                      gmii_tx_er,
   input  logic                      tx_hold,
+  input  logic                      tx_reset_busy,
   output logic                      tx_active,
   input  logic [7:0]                gmii_rxd,
   input  logic                      gmii_rx_dv,
@@ -145,6 +147,7 @@ module pg_gate
   logic             udp_tx_rst_n;
   logic             mac_tx_rst_n;
   logic             decoder_rst_n;
+  logic             decoder_board_rst_n;
   logic             ring_core_rst_n;
   logic             rx_unit_rst_n;
   logic             ring_rx_rst_n;
@@ -166,6 +169,7 @@ module pg_gate
   pg_reset_buffer udp_tx_reset      (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(udp_tx_rst_n));
   pg_reset_buffer mac_tx_reset      (.clk(tx_clk),   .arst_n(tx_rst_n),   .rst_n(mac_tx_rst_n));
   pg_reset_buffer decoder_reset     (.clk(core_clk), .arst_n(core_rst_n), .rst_n(decoder_rst_n));
+  pg_reset_buffer decoder_board_reset (.clk(core_clk), .arst_n(board_rst_n), .rst_n(decoder_board_rst_n));
   pg_reset_buffer ring_core_reset   (.clk(core_clk), .arst_n(core_rst_n), .rst_n(ring_core_rst_n));
   pg_reset_buffer rx_reset          (.clk(rx_clk),   .arst_n(rx_rst_n),   .rst_n(rx_unit_rst_n));
   pg_reset_buffer ring_rx_reset     (.clk(rx_clk),   .arst_n(rx_rst_n),   .rst_n(ring_rx_rst_n));
@@ -502,13 +506,15 @@ module pg_gate
   logic             decoder_ready;
   logic             decoder_rvalid;
   logic [31:0]      decoder_rdata;
-  logic [2:0][31:0] decoder_counters;
+  logic [3:0][31:0] decoder_counters;
 
   pg_cmd_decoder decoder (
     .core_clk      (core_clk),
     .core_rst_n    (decoder_rst_n),
+    .board_rst_n   (decoder_board_rst_n),
     .tx_core_rst_n (tx_core_rst_n),
     .rx_core_rst_n (rx_core_rst_n),
+    .tx_reset_busy (tx_reset_busy),
     .available     (ring_available),
     .take          (ring_take),
     .done          (ring_done),
@@ -539,7 +545,8 @@ module pg_gate
     .command_port  (command_port),
     .responses     (decoder_counters[0]),
     .refused       (decoder_counters[1]),
-    .arp_replies   (decoder_counters[2])
+    .arp_replies   (decoder_counters[2]),
+    .resent        (decoder_counters[3])
   );
 
   // Register bus, shared by the decoder and the debug port

@@ -16,6 +16,7 @@ module pg_clocks #(
   input  logic [7:0] domain_reset_req,
   input  logic       tx_active,
   output logic       tx_hold,
+  output logic       tx_reset_busy,
 
   input  logic [3:0] head_link_clk,
   input  logic       rx_clk,
@@ -28,6 +29,7 @@ module pg_clocks #(
   output logic [3:0] head_eclk,
   output logic [3:0] head_clk,
 
+  output logic       board_rst_n,
   output logic       core_rst_n,
   output logic       sram_rst_n,
   output logic       tx_rst_n,
@@ -256,6 +258,10 @@ module pg_clocks #(
     end
   end
 
+  // Show the command decoder that a tx request waits or tx is held. Both
+  // terms are sequencer flops, raised in the cycle after every request.
+  assign tx_reset_busy = tx_draining || domain_reset[DOMAIN_TX];
+
   // Pass the hold to the MAC. The flops take no reset. After a tx reset the
   // hold can fall a cycle or two after the MAC leaves reset, which only
   // delays its first frame.
@@ -323,6 +329,9 @@ module pg_clocks #(
       .CDIVX   (head_clk[h])
     );
   end
+
+  // board reset on the core clock, for state that outlives every domain reset
+  assign board_rst_n = sequencer_rst_n;
 
   // Release every domain in its own clock
   pg_reset_sync core_sync (.clk(core_clk), .arst_n(domain_arst_n[DOMAIN_CORE]), .rst_n(core_rst_n));

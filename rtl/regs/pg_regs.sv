@@ -58,7 +58,7 @@ module pg_regs
   input  logic [1:0]                         rx_counter_answer,
   input  logic [31:0]                        rx_counter_value,
   input  logic [2:0]                         rx_counter_served,
-  input  logic [2:0][31:0]                   decoder_counters,
+  input  logic [3:0][31:0]                   decoder_counters,
 
   // MDIO master
   output logic                               mdio_start,
@@ -188,6 +188,7 @@ module pg_regs
       end
       16'h0618: read_word = decoder_counters[1];
       16'h0619: read_word = decoder_counters[2];
+      16'h061A: read_word = decoder_counters[3];
       default: ;
     endcase
     if (setting_address && setting_written[setting_index]) read_word = '0;

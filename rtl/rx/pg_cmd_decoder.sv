@@ -3,8 +3,10 @@
 module pg_cmd_decoder (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        board_rst_n,
   input  logic        tx_core_rst_n,
   input  logic        rx_core_rst_n,
+  input  logic        tx_reset_busy,
 
   // command ring, read side
   input  logic        available,
@@ -43,7 +45,8 @@ module pg_cmd_decoder (
 
   output logic [31:0] responses,
   output logic [31:0] refused,
-  output logic [31:0] arp_replies
+  output logic [31:0] arp_replies,
+  output logic [31:0] resent
 );
 
   localparam logic [7:0] OP_READ       = 8'h01;
@@ -78,6 +81,10 @@ module pg_cmd_decoder (
   localparam int          LOAD_WORDS = 9;
   localparam logic [8:0]  FIRST_DATA_WORD = 9'd11;
 
+  // resend table
+  localparam int SOURCES = 4;
+  localparam int KEPT_WORDS_LOG2 = 9;
+
   function automatic logic [8:0] load_word(input logic [3:0] index);
     return (index < 4'd5) ? 9'(index) : 9'(index) + 9'd3;
   endfunction
@@ -108,7 +115,8 @@ module pg_cmd_decoder (
     RESET_ENTER,
     RESET_LEAVE,
     RESET_RX,
-    TRACE_STATUS
+    TRACE_STATUS,
+    REPLAY
   } state_e;
 
   state_e      state;
@@ -156,6 +164,33 @@ module pg_cmd_decoder (
   logic        spare_valid_next;
   logic [2:0]  answer_index;
   logic        answer_refused;
+
+  // resend table and kept responses
+  logic [SOURCES-1:0]                       entry_valid;
+  logic [SOURCES-1:0][31:0]                 entry_ip;
+  logic [SOURCES-1:0][15:0]                 entry_port;
+  logic [SOURCES-1:0][15:0]                 entry_sequence;
+  logic [SOURCES-1:0][KEPT_WORDS_LOG2-1:0]  entry_words;
+  logic [SOURCES-1:0][1:0]                  entry_age;
+  logic [SOURCES-1:0]                       source_hit;
+  logic [SOURCES-1:0]                       sequence_hit;
+  logic [1:0]                               hit_entry;
+  logic [1:0]                               free_entry;
+  logic                                     any_free;
+  logic [1:0]                               oldest_entry;
+  logic                                     keepable;
+  logic                                     resend;
+  logic                                     keeping;
+  logic                                     replaying;
+  logic [1:0]                               kept_entry;
+  logic [1:0]                               kept_entry_next;
+  logic [KEPT_WORDS_LOG2-1:0]               kept_index;
+  logic                                     kept_write;
+  logic [10:0]                              kept_write_addr;
+  logic [31:0]                              kept_write_data;
+  logic                                     kept_read;
+  logic                                     kept_valid;
+  logic [31:0]                              kept_rdata;
 
   assign bus_idle = !bus_valid && (!bus_pending || bus_rvalid);
 
@@ -238,6 +273,10 @@ module pg_cmd_decoder (
       push      = 1'b1;
       push_data = bus_rdata;
       push_last = words_left == '0;
+    end else if (state == REPLAY && kept_valid) begin
+      push      = 1'b1;
+      push_data = kept_rdata;
+      push_last = words_left == '0;
     end
   end
 
@@ -284,15 +323,106 @@ module pg_cmd_decoder (
       responses   <= '0;
       refused     <= '0;
       arp_replies <= '0;
+      resent      <= '0;
     end else if (pop && out_last) begin
       if (resp_raw) begin
         arp_replies <= arp_replies + 1'b1;
       end else begin
         responses <= responses + 1'b1;
         if (answer_refused) refused <= refused + 1'b1;
+        if (replaying) resent <= resent + 1'b1;
       end
     end
   end
+
+  // Compare the command's source and number with the table a cycle after
+  // they are read from the slot. The last of them arrives three cycles
+  // before CHECK, so CHECK sees settled hits.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      source_hit   <= '0;
+      sequence_hit <= '0;
+    end else begin
+      for (int i = 0; i < SOURCES; i++) begin
+        source_hit[i]   <= entry_valid[i] && entry_ip[i] == resp_ip && entry_port[i] == resp_dst_port;
+        sequence_hit[i] <= entry_sequence[i] == sequence_number;
+      end
+    end
+  end
+
+  // pick the entry of the source, else a free one, else the oldest
+  always_comb begin
+    hit_entry    = '0;
+    free_entry   = '0;
+    oldest_entry = '0;
+    any_free     = 1'b0;
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (source_hit[i]) hit_entry = 2'(i);
+      if (!entry_valid[i]) begin
+        free_entry = 2'(i);
+        any_free   = 1'b1;
+      end
+      if (entry_age[i] == 2'(SOURCES - 1)) oldest_entry = 2'(i);
+    end
+  end
+
+  assign keepable = !is_arp && payload_length >= 11'd12;
+  assign resend   = keepable && |(source_hit & sequence_hit);
+
+  always_comb begin
+    if (|source_hit) kept_entry_next = hit_entry;
+    else if (any_free) kept_entry_next = free_entry;
+    else kept_entry_next = oldest_entry;
+  end
+
+  // Keep the table through every reset but the board reset, so a command
+  // resent after the reset that it asked for is answered from its copy.
+  always_ff @(posedge core_clk or negedge board_rst_n) begin
+    if (!board_rst_n) begin
+      entry_valid     <= '0;
+      entry_ip        <= '0;
+      entry_port      <= '0;
+      entry_sequence  <= '0;
+      entry_words     <= '0;
+      for (int i = 0; i < SOURCES; i++) entry_age[i] <= 2'(i);
+      kept_write      <= 1'b0;
+      kept_write_addr <= '0;
+      kept_write_data <= '0;
+    end else begin
+      // empty the entry that a command's response will take
+      if (state == CHECK && keepable && !resend) begin
+        entry_valid[kept_entry_next]    <= 1'b0;
+        entry_ip[kept_entry_next]       <= resp_ip;
+        entry_port[kept_entry_next]     <= resp_dst_port;
+        entry_sequence[kept_entry_next] <= sequence_number;
+      end
+
+      // copy each response word, and fill the entry at the last
+      kept_write      <= keeping && push;
+      kept_write_addr <= {kept_entry, kept_index};
+      kept_write_data <= push_data;
+      if (keeping && push && push_last) begin
+        entry_valid[kept_entry] <= 1'b1;
+        entry_words[kept_entry] <= kept_index + 1'b1;
+        for (int i = 0; i < SOURCES; i++)
+          if (i == int'(kept_entry)) entry_age[i] <= '0;
+          else if (entry_age[i] < entry_age[kept_entry]) entry_age[i] <= entry_age[i] + 1'b1;
+      end
+    end
+  end
+
+  // read a kept word whenever the queue will have room for it
+  assign kept_read = state == REPLAY && words_left != '0 && !spare_valid_next;
+
+  pg_ram_1r1w #(.WIDTH(32), .DEPTH(SOURCES << KEPT_WORDS_LOG2), .COLLISION_UNDEFINED(1'b1)) kept_responses (
+    .clk     (core_clk),
+    .wr_en   (kept_write),
+    .wr_addr (kept_write_addr),
+    .wr_data (kept_write_data),
+    .rd_en   (kept_read),
+    .rd_addr ({kept_entry, kept_index}),
+    .rd_data (kept_rdata)
+  );
 
   // capture the slot words that come back from the ring
   logic [31:0] header_word;
@@ -365,8 +495,18 @@ module pg_cmd_decoder (
       bus_pending       <= 1'b0;
       words_left        <= '0;
       next_addr         <= '0;
+      keeping           <= 1'b0;
+      replaying         <= 1'b0;
+      kept_entry        <= '0;
+      kept_index        <= '0;
+      kept_valid        <= 1'b0;
     end else begin
       rd_en <= 1'b0;
+
+      // step through the kept response, writing or reading
+      kept_valid <= kept_read;
+      if ((keeping && push) || kept_read) kept_index <= kept_index + 1'b1;
+      if (keeping && push && push_last) keeping <= 1'b0;
 
       // track the bus request in flight
       if (bus_valid && bus_ready) begin
@@ -414,6 +554,10 @@ module pg_cmd_decoder (
           resp_raw          <= is_arp;
           resp_src_port     <= command_port;
           words_left        <= length;
+          keeping           <= keepable && !resend;
+          replaying         <= resend;
+          kept_entry        <= resend ? hit_entry : kept_entry_next;
+          kept_index        <= '0;
           next_addr         <= address[15:0];
           data_fetch        <= 9'd1;
           if ((opcode == OP_READ || opcode == OP_TRACE_READ) && check_status != STATUS_DONE)
@@ -423,6 +567,10 @@ module pg_cmd_decoder (
 
           if (is_arp) begin
             state <= ARP_REPLY;
+          end else if (resend) begin
+            answer_refused <= 1'b0;
+            words_left     <= 16'(entry_words[hit_entry]);
+            state          <= REPLAY;
           end else if (check_status != STATUS_DONE) begin
             state <= ANSWER;
           end else begin
@@ -604,13 +752,22 @@ module pg_cmd_decoder (
           end
         end
 
-        // wait for the tx reset to assert and release, then answer
-        RESET_ENTER: if (!bus_pending && !bus_valid && !tx_core_rst_n) state <= RESET_LEAVE;
-        RESET_LEAVE: if (tx_core_rst_n) state <= ANSWER;
+        // Wait for the clock block's tx state, which rises in the cycle after
+        // the write's request and falls only when the reset that covers it
+        // ends. The synchronized tx reset alone can be the tail of an earlier
+        // reset.
+        RESET_ENTER: if (!bus_pending && !bus_valid && tx_reset_busy) state <= RESET_LEAVE;
+        RESET_LEAVE: if (!tx_reset_busy && tx_core_rst_n) state <= ANSWER;
 
         // let an rx reset clear the ring before the next take
         RESET_RX: begin
           if (!bus_pending && !bus_valid && (!address[3] || !rx_core_rst_n)) state <= IDLE;
+        end
+
+        // send the kept response again
+        REPLAY: begin
+          if (kept_read) words_left <= words_left - 1'b1;
+          if (push && push_last) state <= DRAIN;
         end
 
         default: state <= IDLE;

@@ -57,7 +57,7 @@ module tb_regs
   logic [1:0]                         rx_counter_answer;
   logic [31:0]                        rx_counter_value = '0;
   logic [2:0]                         rx_counter_served = '0;
-  logic [2:0][31:0]                   decoder_counters = '0;
+  logic [3:0][31:0]                   decoder_counters = '0;
   logic                               mdio_start;
   logic                               mdio_read;
   logic [4:0]                         mdio_phy_address;

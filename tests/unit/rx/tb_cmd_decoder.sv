@@ -39,6 +39,19 @@ module tb_cmd_decoder;
   pg_reset_sync tx_reset (.clk(core_clk), .arst_n(!tx_in_reset), .rst_n(tx_core_rst_n));
   pg_reset_sync rx_reset (.clk(core_clk), .arst_n(!rx_in_reset), .rst_n(rx_core_rst_n));
 
+  // tx state of the clock and reset block, from the decoder's own request
+  // and from the testbench's reset port
+  logic tx_busy_own = 1'b0;
+  logic tx_busy_port = 1'b0;
+  logic tx_reset_busy;
+  logic board_reset_pin_n = 1'b0;
+  logic board_rst_n;
+
+  // plant 10 gives the decoder the synchronized tx reset level alone, and
+  // plant 12 clears the table with the core reset
+  assign tx_reset_busy = (plant == 10) ? !tx_core_rst_n : (tx_busy_own | tx_busy_port);
+  assign board_rst_n   = (plant == 12) ? core_rst_n : board_reset_pin_n;
+
   // ring side
   logic        available = 1'b0;
   logic        take;
@@ -91,15 +104,16 @@ module tb_cmd_decoder;
   logic [31:0] responses;
   logic [31:0] refused;
   logic [31:0] arp_replies;
+  logic [31:0] resent;
 
   pg_cmd_decoder decoder (
-    .core_clk, .core_rst_n, .tx_core_rst_n, .rx_core_rst_n,
+    .core_clk, .core_rst_n, .board_rst_n, .tx_core_rst_n, .rx_core_rst_n, .tx_reset_busy,
     .available, .take, .done, .read_slot, .rd_en, .rd_addr, .rd_data,
     .bus_valid, .bus_write, .bus_addr, .bus_wdata, .bus_ready, .bus_rvalid, .bus_rdata,
     .resp_valid, .resp_ready, .resp_data, .resp_last, .resp_raw, .resp_mac, .resp_ip,
     .resp_src_port, .resp_dst_port, .resp_busy,
     .head_lost, .mac_local(MAC_LOCAL), .ip_local(IP_LOCAL), .command_port(CMD_PORT),
-    .responses, .refused, .arp_replies
+    .responses, .refused, .arp_replies, .resent
   );
 
   pg_reg_arbiter arbiter (
@@ -168,6 +182,7 @@ module tb_cmd_decoder;
   int          expected_responses = 0;
   int          expected_refused = 0;
   int          expected_arp = 0;
+  int          expected_resent = 0;
   int          commit_delay [4] = '{default: 300};
   bit          reset_write_due = 1'b0;
   bit          response_cut = 1'b0;
@@ -315,6 +330,62 @@ module tb_cmd_decoder;
     end
   endfunction
 
+  // resend table model, as the receive path page gives it
+  typedef struct {
+    bit          valid;
+    logic [31:0] ip;
+    logic [15:0] port;
+    logic [15:0] sequence_number;
+    logic [31:0] words [$];
+    int          age;
+  } kept_t;
+
+  kept_t kept [4];
+  bit    current_resend = 1'b0;
+  int    current_entry = -1;
+  int    resends_answered = 0;
+
+  function automatic void clear_kept();
+    foreach (kept[i]) begin
+      kept[i].valid = 1'b0;
+      kept[i].words.delete();
+      kept[i].age = i;
+    end
+  endfunction
+
+  // Look the command up at its take, and empty the entry it will fill.
+  function automatic void look_up_kept(input command_t c);
+    int hit = -1;
+    int entry = -1;
+    current_resend = 1'b0;
+    current_entry  = -1;
+    if (c.arp || c.payload.size() < 12) return;
+    foreach (kept[i]) if (kept[i].valid && kept[i].ip == c.src_ip && kept[i].port == c.src_port) hit = i;
+    if (hit >= 0 && kept[hit].sequence_number == c.sequence_number) begin
+      current_resend = 1'b1;
+      current_entry  = hit;
+      return;
+    end
+    entry = hit;
+    if (entry < 0) for (int i = 3; i >= 0; i--) if (!kept[i].valid) entry = i;
+    if (entry < 0) foreach (kept[i]) if (kept[i].age == 3) entry = i;
+    kept[entry].valid           = 1'b0;
+    kept[entry].ip              = c.src_ip;
+    kept[entry].port            = c.src_port;
+    kept[entry].sequence_number = c.sequence_number;
+    current_entry = entry;
+  endfunction
+
+  function automatic void fill_kept(input logic [31:0] words [$]);
+    int entry = current_entry;
+    if (current_resend || entry < 0) return;
+    kept[entry].valid = 1'b1;
+    kept[entry].words = words;
+    foreach (kept[i])
+      if (i != entry && kept[i].age < kept[entry].age) kept[i].age++;
+    kept[entry].age = 0;
+  endfunction
+
   // ring model, one request per cycle as pg_cmd_ring gives it
   logic [31:0] slot_ram [2048];
   command_t    pending [$];
@@ -327,6 +398,7 @@ module tb_cmd_decoder;
   logic [31:0] read_stage = '0;
   bit          read_stage_valid = 1'b0;
   int          taken = 0;
+  longint      take_cycle = -1;
   int          freed = 0;
 
   always @(posedge core_clk) begin
@@ -347,9 +419,11 @@ module tb_cmd_decoder;
           current_slot = pending_slot.pop_front();
           holding      = 1'b1;
           taken++;
+          take_cycle    = cycle;
           response_done = 1'b0;
           start_command();
-          reset_write_due = !current.arp && current.opcode == RESET && current.status == 8'h00;
+          look_up_kept(current);
+          reset_write_due = !current.arp && current.opcode == RESET && current.status == 8'h00 && !current_resend;
           read_slot <= 2'(current_slot);
         end
       end
@@ -690,6 +764,8 @@ module tb_cmd_decoder;
       return;
     end
     reset_write_due = 1'b0;
+    if (mask[2]) tx_window_end = -1;
+    if (mask[2] && port_reset_end >= 0) end_port_reset();
     if (mask != current.address[7:0]) error("reset-order", $sformatf("mask %02x written for %02x", mask, current.address[7:0]));
     if (mask[2]) begin
       if (first_word_of_current_seen)
@@ -720,10 +796,13 @@ module tb_cmd_decoder;
       tx_resets++;
       fork
         begin
-          repeat ($urandom_range(1026, 10)) @(posedge core_clk);
+          @(posedge core_clk);
+          tx_busy_own <= 1'b1;
+          repeat ($urandom_range(1025, 9)) @(posedge core_clk);
           tx_in_reset = 1'b1;
           repeat (TX_HOLD_CYCLES) @(posedge core_clk);
           tx_in_reset = 1'b0;
+          tx_busy_own <= 1'b0;
           tx_window_end = cycle;
         end
       join_none
@@ -738,11 +817,28 @@ module tb_cmd_decoder;
           expected_responses = 0;
           expected_refused   = 0;
           expected_arp       = 0;
+          expected_resent    = 0;
           repeat (CORE_HOLD_CYCLES) @(negedge core_clk);
           core_arst_n = 1'b1;
         end
       join_none
     end
+  endtask
+
+  // A tx reset from the testbench's reset port, ended a set number of
+  // cycles after the decoder's DOMAIN_RESET write is granted.
+  int port_reset_end = -1;
+  bit race_round = 1'b0;
+
+  task automatic end_port_reset();
+    fork
+      begin
+        repeat (port_reset_end) @(posedge core_clk);
+        tx_in_reset = 1'b0;
+        tx_busy_port <= 1'b0;
+        port_reset_end = -1;
+      end
+    join_none
   endtask
 
   // response checks
@@ -761,11 +857,27 @@ module tb_cmd_decoder;
     response_done = 1'b1;
     responses_seen++;
 
-    // A tx reset cut this response, and the packer dropped its rest.
-    if (response_cut) begin
-      response_cut = 1'b0;
+    // A resend gets its source's kept response, word for word.
+    if (current_resend) begin
+      resends_answered++;
+      if (response_cut) begin
+        response_cut = 1'b0;
+        expected_responses++;
+        expected_resent++;
+        return;
+      end
+      want = kept[current_entry].words;
+      if (got_raw || got_mac != current.src_mac || got_ip != current.src_ip ||
+          got_dst_port != current.src_port || got_src_port != CMD_PORT)
+        error("resend", $sformatf("%s: resent response not sent back to the resend's source", current.name));
+      if (words.size() != want.size())
+        error("resend", $sformatf("%s: %0d resent words, %0d kept", current.name, words.size(), want.size()));
+      for (int i = 0; i < words.size() && i < want.size(); i++)
+        if (words[i] !== want[i])
+          error("resend", $sformatf("%s: resent word %0d is %08x, kept %08x", current.name, i, words[i], want[i]));
       expected_responses++;
-      if (current.status == 8'h03 || current.status == 8'h04) expected_refused++;
+      expected_resent++;
+      checked++;
       return;
     end
 
@@ -773,7 +885,8 @@ module tb_cmd_decoder;
     if (current.opcode == RESET && current.status == 8'h00 && current.address[2] && !current.arp) begin
       if (reset_write_cycle < 0) error("reset-order", "the response to a tx reset came before the DOMAIN_RESET write");
       else if (tx_window_end < 0 || first_word_cycle <= tx_window_end)
-        error("reset-order", "the response to a tx reset was taken before tx was back");
+        error(race_round ? "tx-reset-race" : "reset-order",
+              "the response to a tx reset was taken before its own tx reset had ended");
     end
 
     if (current.arp) begin
@@ -816,6 +929,14 @@ module tb_cmd_decoder;
       expected_responses++;
       if (status == 8'h03 || status == 8'h04) expected_refused++;
     end
+    if (!current.arp) fill_kept(want);
+
+    // A tx reset cut this response, and the packer dropped its rest.
+    if (response_cut) begin
+      response_cut = 1'b0;
+      return;
+    end
+
     if (words.size() != want.size())
       error("response", $sformatf("%s: %0d response words, expected %0d", current.name, words.size(), want.size()));
     for (int i = 0; i < words.size() && i < want.size(); i++)
@@ -831,6 +952,12 @@ module tb_cmd_decoder;
     int           writes = 0;
     logic [15:0]  commit_address;
     if (!response_done) error("response", $sformatf("%s freed with no response", current.name));
+    if (current_resend) begin
+      if (accesses.size() != 0)
+        error("resend", $sformatf("%s made %0d register accesses", current.name, accesses.size()));
+      read_answers.delete();
+      return;
+    end
     if (current.arp || current.status == 8'h03 || current.status == 8'h04 ||
         current.opcode == PING) begin
       if (accesses.size() != 0)
@@ -904,6 +1031,8 @@ module tb_cmd_decoder;
     if (responses != 32'(expected_responses) || refused != 32'(refused_want) || arp_replies != 32'(expected_arp))
       error("counters", $sformatf("%s: responses %0d refused %0d ARP %0d, expected %0d %0d %0d", where, responses,
                                   refused, arp_replies, expected_responses, refused_want, expected_arp));
+    if (resent != 32'(expected_resent))
+      error("resend", $sformatf("%s: responses resent %0d, expected %0d", where, resent, expected_resent));
   endtask
 
   // Run one command alone and check it.
@@ -1070,6 +1199,7 @@ module tb_cmd_decoder;
     expected_responses = 0;
     expected_refused   = 0;
     expected_arp       = 0;
+    expected_resent    = 0;
     repeat (CORE_HOLD_CYCLES) @(negedge core_clk);
     core_arst_n = 1'b1;
     wait (core_rst_n);
@@ -1118,6 +1248,189 @@ module tb_cmd_decoder;
     $display("tb_cmd_decoder: %-48s", "rx reset with one command held, three lost");
   endtask
 
+  // resends from a few fixed sources
+  typedef struct {
+    logic [47:0] mac;
+    logic [31:0] ip;
+    logic [15:0] port;
+  } source_t;
+
+  source_t sources [6];
+
+  function automatic command_t from(input command_t c, input int source, input logic [15:0] number);
+    bytes_t p = c.payload;
+    if (p.size() > 3) begin
+      p[2] = number[15:8];
+      p[3] = number[7:0];
+    end
+    c          = make_command(c.name, p);
+    c.src_mac  = sources[source].mac;
+    c.src_ip   = sources[source].ip;
+    c.src_port = sources[source].port;
+    return c;
+  endfunction
+
+  // the same command again, from a new MAC address of the same source
+  function automatic command_t again(input command_t c, input string name);
+    c.name    = name;
+    c.src_mac = {16'h0200, $urandom()};
+    return c;
+  endfunction
+
+  task automatic expect_resend(input command_t c, input bit resend);
+    int taken_before = taken;
+    send(c);
+    wait (taken > taken_before);
+    if (current_resend != resend)
+      error("resend", $sformatf("the testbench's table takes %s as %s", c.name, resend ? "new" : "a resend"));
+    wait_idle();
+    $display("tb_cmd_decoder: %-48s %s", c.name, resend ? "resent" : "run");
+  endtask
+
+  task automatic board_reset();
+    @(negedge core_clk);
+    board_reset_pin_n = 1'b0;
+    core_arst_n = 1'b0;
+    core_resets++;
+    clear_kept();
+    expected_responses = 0;
+    expected_refused   = 0;
+    expected_arp       = 0;
+    expected_resent    = 0;
+    repeat (20) @(negedge core_clk);
+    board_reset_pin_n = 1'b1;
+    core_arst_n = 1'b1;
+    wait (core_rst_n);
+    repeat (5) @(negedge core_clk);
+  endtask
+
+  task automatic resent_commands();
+    command_t c;
+    command_t first;
+    int       resent_before;
+    foreach (sources[i]) begin
+      sources[i].mac  = {16'h0200, 32'h1000 + 32'(i)};
+      sources[i].ip   = 32'hC0A8_0A10 + 32'(i);
+      sources[i].port = 16'h5000 + 16'(i);
+    end
+    sources[5].ip = sources[0].ip;
+    board_reset();
+
+    // a WRITE resent makes no access and gets the kept answer
+    c = from(command("WRITE from source 0", WRITE, 32'h0000_6000, 16'd3, 3), 0, 16'h0010);
+    expect_resend(c, 1'b0);
+    expect_resend(again(c, "WRITE from source 0 resent"), 1'b1);
+    expect_resend(again(c, "WRITE from source 0 resent twice"), 1'b1);
+
+    // the same address with another port is another source
+    expect_resend(from(command("WRITE from source 0's address, other port", WRITE, 32'h0000_6000, 16'd3, 3), 5,
+                       16'h0010), 1'b0);
+
+    // a READ resent after its registers changed gives the old values
+    first = from(command("READ of 364 words from source 1", READ, 32'h0000_2400, 16'd364), 1, 16'h0020);
+    expect_resend(first, 1'b0);
+    for (int i = 0; i < 364; i++) registers[16'h2400 + 16'(i)] = $urandom();
+    ready_percent = 100;
+    expect_resend(again(first, "READ of 364 words resent"), 1'b1);
+    $display("tb_cmd_decoder: resent READ of 364 words, first word %0d and last word %0d cycles after the take",
+             first_word_cycle - take_cycle, last_word_cycle - take_cycle);
+    if (first_word_cycle - take_cycle != 16 || last_word_cycle - take_cycle != 383)
+      error("resend", $sformatf("368 resent words taken %0d to %0d cycles after the take, the page gives 16 to 383",
+                                first_word_cycle - take_cycle, last_word_cycle - take_cycle));
+    ready_percent = 80;
+
+    // a new number runs, and its answer replaces the kept one
+    expect_resend(from(command("READ from source 1, next number", READ, 32'h0000_2400, 16'd2), 1, 16'h0021), 1'b0);
+    expect_resend(again(first, "READ of 364 words with the old number"), 1'b0);
+
+    // refused and busy answers are kept and resent as they were
+    resent_before = expected_refused;
+    c = from(command("READ of 0 words from source 2", READ, 32'h0000_0010, 16'd0), 2, 16'h0030);
+    expect_resend(c, 1'b0);
+    expect_resend(again(c, "READ of 0 words resent"), 1'b1);
+    if (expected_refused != resent_before + 1) error("resend", "a resent refusal was counted as refused");
+    armed[2] = 1'b1;
+    clear_armed_at[2] = -1;
+    c = from(command("COMMIT of armed head 2 from source 2", COMMIT, 32'd2, 16'd0), 2, 16'h0031);
+    c.status = 8'h02;
+    expect_resend(c, 1'b0);
+    armed[2] = 1'b0;
+    expect_resend(again(c, "COMMIT of head 2 resent after it disarmed"), 1'b1);
+
+    // a payload shorter than 12 bytes is neither kept nor matched
+    c = from(command("PING from source 2", PING, 32'h0, 16'd0), 2, 16'h0032);
+    expect_resend(c, 1'b0);
+    begin
+      command_t short_ping = c;
+      void'(short_ping.payload.pop_back());
+      short_ping = make_command("PING of 11 bytes from source 2, same number", short_ping.payload);
+      short_ping.src_mac  = sources[2].mac;
+      short_ping.src_ip   = sources[2].ip;
+      short_ping.src_port = sources[2].port;
+      expect_resend(short_ping, 1'b0);
+      expect_resend(again(short_ping, "PING of 11 bytes resent"), 1'b0);
+    end
+    expect_resend(again(c, "PING from source 2 resent after short ones"), 1'b1);
+
+    // an ARP request between a command and its resend changes nothing
+    run(arp_command("ARP request between"));
+    expect_resend(again(c, "PING from source 2 resent after an ARP request"), 1'b1);
+
+    // RESET of core is kept through its own reset and resent without one
+    c = from(command("RESET of core from source 3", RESET, 32'h01, 16'd0), 3, 16'h0040);
+    expect_resend(c, 1'b0);
+    wait (core_rst_n);
+    repeat (TX_HOLD_CYCLES) @(negedge core_clk);
+    expect_resend(again(c, "RESET of core resent after the reset"), 1'b1);
+    if (core_rst_n !== 1'b1) error("resend", "a resent RESET of core reset the core");
+
+    // RESET of tx likewise
+    c = from(command("RESET of tx from source 4", RESET, 32'h04, 16'd0), 4, 16'h0050);
+    expect_resend(c, 1'b0);
+    repeat (TX_HOLD_CYCLES + 1100) @(negedge core_clk);
+    expect_resend(again(c, "RESET of tx resent"), 1'b1);
+    check_counters("resends");
+
+    // Sources 3 and 4 took the entries of sources 0 and 5, the two written
+    // first, and source 1's entry is now the oldest. A resend does not renew
+    // its entry, so source 2's is the next to go.
+    expect_resend(from(command("PING from source 0, replaced", PING, 32'h0, 16'd0), 0, 16'h0010), 1'b0);
+    expect_resend(from(command("PING from source 2, kept", PING, 32'h0, 16'd0), 2, 16'h0032), 1'b1);
+    expect_resend(from(command("PING from source 1, replaced", PING, 32'h0, 16'd0), 1, 16'h0020), 1'b0);
+    expect_resend(from(command("PING from source 2, replaced after its resend", PING, 32'h0, 16'd0), 2, 16'h0032),
+                  1'b0);
+    expect_resend(again(c, "RESET of tx resent again"), 1'b1);
+
+    // the board reset empties the table
+    board_reset();
+    expect_resend(from(command("PING from source 1 after the board reset", PING, 32'h0, 16'd0), 1, 16'h0021),
+                  1'b0);
+    check_counters("resends after the board reset");
+  endtask
+
+  // A tx reset from the reset port ends 0 to 4 cycles after the grant of
+  // the decoder's own tx reset write, whose answer follows 1 to 3 cycles
+  // after the grant.
+  task automatic tx_reset_race();
+    for (int k = 0; k < 10; k++) begin
+      command_t c;
+      c = command($sformatf("RESET of tx, port reset ending %0d after", k % 5), RESET, 32'h04, 16'd0);
+      @(posedge core_clk);
+      tx_in_reset = 1'b1;
+      tx_busy_port <= 1'b1;
+      tx_resets++;
+      port_reset_end = k % 5;
+      race_round = 1'b1;
+      send(c);
+      wait_idle();
+      race_round = 1'b0;
+      repeat (TX_HOLD_CYCLES + 1100) @(negedge core_clk);
+      if (port_reset_end >= 0) error("tx-reset-race", "the decoder wrote no DOMAIN_RESET");
+      $display("tb_cmd_decoder: %-48s", c.name);
+    end
+    check_counters("tx reset race");
+  endtask
+
   // mixed commands back to back, four in the ring
   task automatic mixed_commands(input int count);
     for (int i = 0; i < count; i++) begin
@@ -1148,9 +1461,15 @@ module tb_cmd_decoder;
     void'($urandom(seed));
     fairness_limit = (plant == 4) ? 0 : 1;
     $timeformat(-9, 0, " ns", 0);
+    clear_kept();
+
+    // planted faults of the decoder's own logic
+    if (plant == 11) force decoder.resend = 1'b0;
+    if (plant == 13) force decoder.oldest_entry = 2'd0;
     $display("tb_cmd_decoder: seed %0d, plant %0d", seed, plant);
 
     #(100000);
+    board_reset_pin_n = 1'b1;
     core_arst_n = 1'b1;
     wait (core_rst_n);
     repeat (5) @(negedge core_clk);
@@ -1172,6 +1491,8 @@ module tb_cmd_decoder;
     check_counters("mixed commands");
     resets_in_traffic();
     reset_commands();
+    tx_reset_race();
+    resent_commands();
 
     $display("tb_cmd_decoder: %0d commands sent, %0d taken, %0d responses checked, %0d core resets, %0d tx resets, %0d rx resets",
              sent_count, taken, checked, core_resets, tx_resets, rx_resets);
