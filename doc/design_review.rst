@@ -568,3 +568,37 @@ page and in the run records, not here.
        cycle after the verdict and token filters.
      - Fixed on the page, which now states the cycle of each.
      - no test yet
+   * - DR-50
+     - M
+     - A host that resends a command after a lost response had it run
+       again, so a COMMIT armed a second set and a RESET of core reset the
+       core twice.
+     - The decoder keeps the last answered command of four sources (IPv4
+       address and UDP port) with its sequence number and response, through
+       every reset but the board reset, and answers a resend from the copy
+       without running it. A fifth source replaces the least recently
+       written entry (receive path page, Resent commands). The rule was not
+       model-checked.
+     - ``make unit-rx`` (``tb_cmd_decoder`` resends of WRITE, READ, refused,
+       busy, RESET of core and of tx, short payloads and replacement),
+       planted faults 11 to 13 of ``make plant-rx``
+   * - DR-51
+     - M
+     - A tx reset from the testbench's reset port that ended within about
+       four core cycles after a RESET-with-tx write was taken by the decoder
+       as its own release, and the response was handed before its own reset
+       and lost.
+     - The decoder waits on ``tx_reset_busy``, the clock and reset block's
+       tx drain and hold state, which rises in the cycle after every tx
+       request and falls only when the hold that covers it ends.
+     - ``make unit-rx`` (``tb_cmd_decoder`` tx-reset-race, failed in 6 of 10
+       rounds on the old RTL), planted fault 10 of ``make plant-rx``
+   * - DR-52
+     - m
+     - A decoder take in the core cycle at whose end an rx reset asserts
+       read the slot named by the cleared ring counts and answered another
+       slot's old contents.
+     - The command ring loads ``read_slot`` at the take into a register that
+       only a core reset clears, so the slot is held whole and answered.
+     - ``make unit-rx`` (``tb_cmd_ring`` take-at-rx-reset, failed 990 times
+       on the old RTL), planted fault 7 of ``make plant-rx``

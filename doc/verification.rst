@@ -1791,10 +1791,12 @@ not part of ``make test``.
        commit offered during it, and both resets overlapping each way:
        neither port is ready in a reset, the committed frames are dropped,
        and the held slot still reads back after three new frames. A take
+       in the core cycle at whose end an rx reset asserts, in each of the
+       four slots, is read whole through ``read_slot``. A take
        while ``available`` is low changes no count
      - expected slot word, a phantom slot in use, a one-cycle commit bound,
-       a longer reset, a write into the held slot, two frames swapped
-       (``make plant-rx``)
+       a longer reset, a write into the held slot, two frames swapped,
+       ``read_slot`` from the ring counts (``make plant-rx``)
    * - ``tests/unit/rx/tb_cmd_decoder.sv``
      - ``make unit-rx``
      - ``pg_cmd_decoder`` and ``pg_reg_arbiter`` against a ring model that
@@ -1812,10 +1814,18 @@ not part of ``make test``.
        turns with the debug port always waiting. A core reset and a tx
        reset in the middle of a long response, and an rx reset with one
        command held and three in the ring, each followed by commands from
-       the first cycle after it
+       the first cycle after it. A tx reset from the reset port ending 0 to
+       4 cycles after the grant of a RESET-with-tx write, ten times.
+       Resends against a model of the resend table: WRITE, a 364-word READ
+       after its registers changed (first and last word 16 and 383 cycles
+       after the take), refused and busy answers, RESET of core and of tx,
+       payloads of 11 bytes, an ARP request between, two ports of one
+       address, replacement of the oldest source, and the board reset
      - a wrong status, a wrong sequence number, a late ``resp_busy`` fall,
        no turns allowed, ``rd_data`` a cycle late, a refused count too
-       high, a written word (``make plant-rx``)
+       high, a written word, the tx reset level alone, no resends, the
+       table cleared by a core reset, entry 0 always replaced (``make
+       plant-rx``)
    * - ``tests/unit/rx/tb_mdio.sv``
      - ``make unit-rx``
      - ``pg_mdio`` against a PHY model on the line with its pull-up, and

@@ -82,10 +82,10 @@ The specification is the set of pages above. It fixes every format at bit
 level, the gate algorithm, the head receiver rules, the receive path and
 command decoder, trace capture, the registers, the clocks and resets, the
 crossing list, the pin plan, the I/O budgets and the rates. The design
-review table (`doc/design_review.rst`) has 45 rows: the 15 findings of the
+review table (`doc/design_review.rst`) has 48 rows: the 15 findings of the
 plan's review, 5 cases from a second reading, 7 faults that the protocol
 models found, 2 that the top-level testbench found (DR-28, DR-29), and 7
-from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) and 5 from a review of this round's area changes (DR-41 to DR-45).
+from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) 5 from a review of this round's area changes (DR-41 to DR-45) and 3 on the command decoder (DR-50 to DR-52).
 
 | Item | State | Record |
 |---|---|---|
@@ -246,9 +246,7 @@ has been run on its own, at the commits given above.
 | Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
 | `trace_depth_full` | fails at 6e122fe in the whole list (one token event marked lost in a capture of tokens alone), after passing at 8825e42; cause not traced (`tb/known_failures.txt`) |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
-| Sequence numbers | the command page defines no check, so a command resent after a lost response runs again, which matters for COMMIT and RESET |
-| tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
-| Take at an rx reset | found by reasoning, not tested: a decoder take in the core cycle in which an rx reset asserts never reaches the ring counts, and the decoder answers from the slot's old contents |
+| Resent commands, tx reset race, take at an rx reset | fixed (DR-50 to DR-52) and tested in `make unit-rx` only. The top-level test `cmd_sequence` still expects a repeated number to run again and is listed in `tb/known_failures.txt` until it is rewritten from the receive path page. The resend rule is not model-checked |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Repeated logic | the counter answer logic (request synchronizers, answer and served counter number) is written twice, in the head receiver and in the receive path, as the duplicate listing shows; it was left so because the release routes were made on this netlist |
 | Later change (per-head interferer count) | not started |
