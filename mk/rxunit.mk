@@ -31,7 +31,7 @@ RX_UNIT_PLANTS := rx:1:slot-contents rx:2:counters rx:3:slot-write rx:4:commit-e
   cmd_decoder:1:response cmd_decoder:2:response cmd_decoder:3:reset-order \
   cmd_decoder:4:arbiter-turns cmd_decoder:5:response cmd_decoder:6:counters cmd_decoder:7:bus \
   cmd_decoder:8:bus cmd_decoder:9:response cmd_decoder:10:tx-reset-race cmd_decoder:11:resend \
-  cmd_decoder:12:resend cmd_decoder:13:resend \
+  cmd_decoder:12:reset-order cmd_decoder:13:resend \
   mdio:1:frame mdio:2:read-data mdio:3:mdc-timing mdio:4:mdio-timing mdio:5:busy \
   mdio:6:ignored-write
 
