@@ -1888,6 +1888,14 @@ build folder, nearly all of it to build the four testbenches, which then
 run in under a second each, and ``make plant-rx`` caught all 25 plants in
 5.3 s.
 
+With the resend table, the tx reset state and the registered ``read_slot``
+(DR-50 to DR-52), ``tb_cmd_decoder`` passes with 213 commands sent, 210
+taken and 208 responses checked, 27 of them in the resend cases, and both
+``tb_cmd_ring`` runs fail only their listed check. ``make plant-rx`` caught
+all 32 plants. The new checks were first run on the RTL before the fixes:
+tx-reset-race failed in 6 of its 10 rounds (with only the decoder's new
+ports added) and take-at-rx-reset failed 990 times.
+
 .. list-table:: Receive path checks that fail
    :header-rows: 1
 
