@@ -880,7 +880,7 @@ behaviour on this page fixes:
 
 These figures come from an earlier version of the unit. Synthesized the
 same way, it took 3,292 positions (2,630 LUT4) just before the pre-trigger
-limit was moved to the edge of the depth write (design review row DR-61),
+limit was moved to the edge of the depth write (design review row DR-53),
 and 3,315 (2,653 LUT4 and 4 more flip-flops) after it.
 
 Checks

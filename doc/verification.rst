@@ -1814,10 +1814,12 @@ not part of ``make test``.
        commit offered during it, and both resets overlapping each way:
        neither port is ready in a reset, the committed frames are dropped,
        and the held slot still reads back after three new frames. A take
+       in the core cycle at whose end an rx reset asserts, in each of the
+       four slots, is read whole through ``read_slot``. A take
        while ``available`` is low changes no count
      - expected slot word, a phantom slot in use, a one-cycle commit bound,
-       a longer reset, a write into the held slot, two frames swapped
-       (``make plant-rx``)
+       a longer reset, a write into the held slot, two frames swapped,
+       ``read_slot`` from the ring counts (``make plant-rx``)
    * - ``tests/unit/rx/tb_cmd_decoder.sv``
      - ``make unit-rx``
      - ``pg_cmd_decoder`` and ``pg_reg_arbiter`` against a ring model that
@@ -1835,10 +1837,18 @@ not part of ``make test``.
        turns with the debug port always waiting. A core reset and a tx
        reset in the middle of a long response, and an rx reset with one
        command held and three in the ring, each followed by commands from
-       the first cycle after it
+       the first cycle after it. A tx reset from the reset port ending 0 to
+       4 cycles after the grant of a RESET-with-tx write, ten times.
+       Resends against a model of the resend table: WRITE, a 364-word READ
+       after its registers changed (first and last word 16 and 383 cycles
+       after the take), refused and busy answers, RESET of core and of tx,
+       payloads of 11 bytes, an ARP request between, two ports of one
+       address, replacement of the oldest source, and the board reset
      - a wrong status, a wrong sequence number, a late ``resp_busy`` fall,
        no turns allowed, ``rd_data`` a cycle late, a refused count too
-       high, a written word (``make plant-rx``)
+       high, a written word, the tx reset level alone, no resends, the
+       table cleared by a core reset, entry 0 always replaced (``make
+       plant-rx``)
    * - ``tests/unit/rx/tb_mdio.sv``
      - ``make unit-rx``
      - ``pg_mdio`` against a PHY model on the line with its pull-up, and
@@ -1900,6 +1910,14 @@ free its slot. ``make -j3 unit-rx`` took 2 min 23 s from an empty
 build folder, nearly all of it to build the four testbenches, which then
 run in under a second each, and ``make plant-rx`` caught all 25 plants in
 5.3 s.
+
+With the resend table, the tx reset state and the registered ``read_slot``
+(DR-50 to DR-52), ``tb_cmd_decoder`` passes with 213 commands sent, 210
+taken and 208 responses checked, 27 of them in the resend cases, and both
+``tb_cmd_ring`` runs fail only their listed check. ``make plant-rx`` caught
+all 32 plants. The new checks were first run on the RTL before the fixes:
+tx-reset-race failed in 6 of its 10 rounds (with only the decoder's new
+ports added) and take-at-rx-reset failed 990 times.
 
 .. list-table:: Receive path checks that fail
    :header-rows: 1
@@ -2066,7 +2084,7 @@ about 387 of 420.
 The model takes the depths in the cycle in which the trigger entry is
 written, three cycles after its event is at the port, since every trigger
 of ``depth_writes`` is alone in the slots. On the unit as it was before
-design review row DR-61, ``depth_writes`` failed in each of its four
+design review row DR-53, ``depth_writes`` failed in each of its four
 series exactly for the match two cycles before the accept, whose trigger
 entry is written in the cycle after it, and passed for the other seven
 offsets and the two mark cases. With TRACE_POST raised from 0 to 10 the

@@ -82,10 +82,10 @@ The specification is the set of pages above. It fixes every format at bit
 level, the gate algorithm, the head receiver rules, the receive path and
 command decoder, trace capture, the registers, the clocks and resets, the
 crossing list, the pin plan, the I/O budgets and the rates. The design
-review table (`doc/design_review.rst`) has 45 rows: the 15 findings of the
+review table (`doc/design_review.rst`) has 48 rows: the 15 findings of the
 plan's review, 5 cases from a second reading, 7 faults that the protocol
 models found, 2 that the top-level testbench found (DR-28, DR-29), and 7
-from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) and 5 from a review of this round's area changes (DR-41 to DR-45).
+from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) 5 from a review of this round's area changes (DR-41 to DR-45) and 3 on the command decoder (DR-50 to DR-52).
 
 | Item | State | Record |
 |---|---|---|
@@ -150,7 +150,7 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 | SRAM wrapper, SRAM and core | 201.8 and 178.8 MHz (230.7 and 204.0 in its placement box) | 178 and 67 MHz | `runs/ooc_sram.md` |
 | Receive path, rx | 175.07 to 183.96 MHz on four seeds | 167 MHz | `runs/ooc_rx.md` |
 | Command ring, rx and core | 384.9 and 352.6 MHz or more | 167 and 67 MHz | `runs/ooc_rx.md` |
-| Trace capture, core | 84.46 and 87.94 MHz on two seeds, with the pre-trigger limit loaded at the depth write (DR-61) | 67 MHz | `runs/ooc_trace.md` |
+| Trace capture, core | 84.46 and 87.94 MHz on two seeds, with the pre-trigger limit loaded at the depth write (DR-53) | 67 MHz | `runs/ooc_trace.md` |
 
 Faults of the main path fixed since 4f9594d, each with its row in the review
 table: one idle SRAM cycle at every read-write turnaround, so the FPGA and
@@ -246,9 +246,7 @@ has been run on its own, at the commits given above.
 | Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and `make plant-front` now runs the head test with seed 8, since before it counted any head plant as caught by that failure |
 | Lane tests | the two rules of the back stage that had no failing test now fail lane harness runs 20 and 21 when taken out (`make plant-lane`). Run 21 keeps the memory over a history port outage, which the SRAM wrapper would clear. The top-level test `pm_stale_halo` also fails without the emptying of the own line buffer entries at a rejoin (plant `rejoin_keeps_entries`). With the clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design (`doc/lane.rst`). The lane pipeline model now reads the neighbors again for each return (`doc/protocol_models.rst`) |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
-| Sequence numbers | the command page defines no check, so a command resent after a lost response runs again, which matters for COMMIT and RESET |
-| tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
-| Take at an rx reset | found by reasoning, not tested: a decoder take in the core cycle in which an rx reset asserts never reaches the ring counts, and the decoder answers from the slot's old contents |
+| Resent commands, tx reset race, take at an rx reset | fixed (DR-50 to DR-52) and tested in `make unit-rx` only. The top-level test `cmd_sequence` still expects a repeated number to run again and is listed in `tb/known_failures.txt` until it is rewritten from the receive path page. The resend rule is not model-checked |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Later change (per-head interferer count) | not started |
 | Area | 47,050 LUT4 equivalents in the release image at d789d68, with every unit, against the estimate of 48,800 LUTs; 145 EBR against 116, the lanes 96 against 48 (see Full device). The estimate is neither padded nor cut to |

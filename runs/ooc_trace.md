@@ -73,7 +73,7 @@ target. Not run: seeds 3 and 4.
 
 Run 8 loads the pre-trigger limit at the edge of the TRACE_PRE or
 TRACE_POST write, from the written value and the other depth (design review
-row DR-61), and run 7 times the commit before it with the same command.
+row DR-53), and run 7 times the commit before it with the same command.
 The change adds 14 LUT4 in this synthesis and 14 `TRELLIS_COMB` (3,463 to
 3,477). The worst core path of run 8 on seed 1 is the merge, as before:
 
