@@ -59,6 +59,9 @@
 `define TB_DATAGRAMS_FLUSHED dut.gate.datagrams_flushed
 `define TB_HEAD_LOST       dut.gate.head_lost
 
+// the command ring's read side, where the decoder takes a slot
+`define TB_RING            dut.gate.ring
+
 // the register port of pg_trace, where TRACE_CONTROL writes are accepted
 `define TB_TRACE_PORT      dut.gate.trace
 

@@ -545,6 +545,11 @@ module tb_top #(
     if (`TB_SRAM_EVENT_VALID) tb_trace_sram(int'(`TB_SRAM_EVENT));
   end
 
+  // Sample the decoder's take of a command slot after every core edge
+  import "DPI-C" context function void tb_ring_sample(input int bits);
+
+  always @(negedge `TB_CORE_CLK) tb_ring_sample(int'({`TB_RING.read_slot, `TB_RING.available, `TB_RING.take}));
+
   // Time every SRAM clock edge and count the clears that complete
   import "DPI-C" context function void tb_sram_edge(input int clear_done);
 
