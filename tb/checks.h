@@ -410,6 +410,8 @@ class HostPort {
     bool loose_header = false;
     // false once a reset has cleared the counter that its response lands in
     bool count_response = true;
+    // a resend, answered word for word with the response kept for this frame
+    std::optional<size_t> resend_of;
     Femto start = 0;
     Femto end = 0;
     bool on_wire = false;
@@ -461,6 +463,8 @@ class HostPort {
 
   // counts that the receive path must show, in register order
   std::array<uint64_t, reg::rx_counter_count> counts{};
+  // responses resent from the decoder's resend table (0x061A)
+  uint64_t resent = 0;
   void clear_counts(int domain);
   uint64_t arp_replies = 0;
   // RXC cycle in which the rx domain's reset was last seen released

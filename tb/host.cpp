@@ -408,7 +408,8 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
   if (!take_in_order(frame, "a response")) return;
   if (frame.count_response) {
     counts[RX_RESPONSES]++;
-    if (response.status == 0x03 || response.status == 0x04) counts[RX_REFUSED]++;
+    if (frame.resend_of) resent++;
+    else if (response.status == 0x03 || response.status == 0x04) counts[RX_REFUSED]++;
   }
 
   // addresses: to the command's source, from the local address and CMD_PORT
@@ -431,8 +432,17 @@ void HostPort::udp_frame(const uint8_t *e, size_t length, Femto start, Femto end
          describe(frame).c_str(), (unsigned long long)from.mac, from.ip, from.port, (unsigned long long)local.mac,
          local.ip, local.port);
 
-  // payload against the command
-  Header h = header_of(frame.command.bytes());
+  // payload against the command, or against the kept response for a resend
+  const Sent &original = frame.resend_of ? sent[*frame.resend_of] : frame;
+  Header h = header_of(original.command.bytes());
+  if (frame.resend_of && original.response.arrived) {
+    const Response &kept = original.response;
+    if (response.status != kept.status || response.rotation != kept.rotation || response.data != kept.data)
+      fail("response to %s, a resend of %s, has status 0x%02x, rotation 0x%08x and %zu data words, the kept one "
+           "0x%02x, 0x%08x and %zu%s", describe(frame).c_str(), describe(original).c_str(), response.status,
+           response.rotation, response.data.size(), kept.status, kept.rotation, kept.data.size(),
+           response.data.size() == kept.data.size() ? ", the data differing" : "");
+  }
   // a TRACE_READ answers three words per entry and its length counts them
   bool trace = h.opcode == opcode::trace_read;
   bool read_data = (h.opcode == opcode::read || trace) && response.status == 0;
@@ -523,8 +533,10 @@ void HostPort::tick() {
 void HostPort::clear_counts(int domain) {
   if (domain == RX)
     for (int k = RX_FRAMES; k <= RX_ACCEPTED; k++) counts[k] = 0;
-  if (domain == CORE)
+  if (domain == CORE) {
     for (int k = RX_RESPONSES; k <= RX_ARP_REPLIES; k++) counts[k] = 0;
+    resent = 0;
+  }
 }
 
 void HostPort::finish() {

@@ -3409,40 +3409,83 @@ Task cmd_sequence(Bench &b) {
     command.sequence = sequence;
     return command;
   };
+  auto resend = [&b](Command command, size_t original, std::optional<Endpoint> source = std::nullopt) {
+    size_t number = b.host->send(command, Expect::RESPONSE, Fault::NONE, source);
+    b.host->frame(number).resend_of = original;
+    b.host->frame(number).status = b.host->frame(original).response.status;
+    return number;
+  };
+  auto flush_us = [&b]() { return b.debug_read(reg::flush_us); };
+  const uint16_t flush_address = reg::flush_us;
+
+  // a WRITE, then two commands with its number: neither runs, both get its response
   Response response;
-  co_await ask(b, with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {111}), 7), 0);
-  co_await ask(b, with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {222}), 7), 0);
-  co_await ask(b, with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 7), 0, &response);
-  if (response.data.empty() || response.data[0] != 222)
-    fail("FLUSH_US reads %u after a repeated sequence number, 222 written last",
-         response.data.empty() ? 0 : response.data[0]);
-  co_await ask(b, with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {333}), 3), 0);
+  size_t first = b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {111}), 7));
+  b.host->frame(first).status = 0;
+  co_await b.host->wait(first);
+  uint64_t written = b.register_write_cycle[flush_address];
+  co_await b.host->wait(resend(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {222}), 7), first));
+  uint32_t value = co_await flush_us();
+  if (value != 111) fail("FLUSH_US reads %u after a resend of the WRITE of 111 that carried 222, which must not run", value);
+  co_await b.host->wait(resend(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 7), first));
+  if (b.register_write_cycle[flush_address] != written) fail("a resend of the WRITE of FLUSH_US wrote the register");
+  note("a WRITE with number 7 run once, its resends with other data and as a READ answered with its response");
+
+  // A READ's response is kept with its data, so a resend gives the value of
+  // the first read after another source has changed the register.
+  Endpoint other{0x0255aa00bb01ull, 0xc0a80a63, 0xd000};
+  size_t read = b.host->send(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 8));
+  b.host->frame(read).status = 0;
+  response = co_await b.host->wait(read);
+  size_t changed = b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {333}), 8),
+                                Expect::RESPONSE, Fault::NONE, other);
+  b.host->frame(changed).status = 0;
+  co_await b.host->wait(changed);
+  Response kept = co_await b.host->wait(resend(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 8), read));
+  value = co_await flush_us();
+  note("READ number 8 gave %u, the second host's WRITE number 8 ran, FLUSH_US %u, the READ's resend gave %u",
+       response.data.empty() ? 0 : response.data[0], value, kept.data.empty() ? 0 : kept.data[0]);
+  if (value != 333) fail("FLUSH_US reads %u after the second host's WRITE of 333 with the same number", value);
+
+  // older and wrapping numbers run
+  co_await ask(b, with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {444}), 3), 0);
   co_await ask(b, with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 2), 0, &response);
-  if (response.data.empty() || response.data[0] != 333)
-    fail("FLUSH_US reads %u after an older sequence number, 333 written", response.data.empty() ? 0 : response.data[0]);
+  if (response.data.empty() || response.data[0] != 444)
+    fail("FLUSH_US reads %u after an older sequence number, 444 written", response.data.empty() ? 0 : response.data[0]);
   co_await ask(b, with_sequence(command_of(b, opcode::ping), 0xffff), 0);
   co_await ask(b, with_sequence(command_of(b, opcode::ping), 0), 0);
-  note("repeated, older and wrapping sequence numbers each run and answered");
+  co_await ask(b, with_sequence(command_of(b, opcode::ping), 0xffff), 0);
+  note("older, wrapping and earlier sequence numbers each run and answered");
 
-  // three commands with one number back to back, and a second host using
-  // the same number, answered in arrival order to their own sources
-  Endpoint other{0x0255aa00bb01ull, 0xc0a80a63, 0xd000};
+  // A burst with one number from two hosts. The resend waits in the ring
+  // while its first command is in the decoder and gets that command's response.
   std::vector<size_t> burst;
-  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {444}), 9)));
+  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {555}), 9)));
   burst.push_back(b.host->send(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 9), Expect::RESPONSE,
                                Fault::NONE, other));
-  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {555}), 9)));
-  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 9)));
-  for (size_t number : burst) b.host->frame(number).status = 0;
+  b.host->frame(burst[0]).status = 0;
+  b.host->frame(burst[1]).status = 0;
+  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::write, reg::flush_us, 1, {666}), 9)));
+  b.host->frame(burst[2]).resend_of = burst[0];
+  b.host->frame(burst[2]).status = 0;
+  burst.push_back(b.host->send(with_sequence(command_of(b, opcode::read, reg::flush_us, 1), 10)));
+  b.host->frame(burst[3]).status = 0;
   for (size_t number : burst) co_await b.host->wait(number);
   const Response &first_read = b.host->frame(burst[1]).response;
   const Response &second_read = b.host->frame(burst[3]).response;
-  uint32_t first = first_read.data.empty() ? 0 : first_read.data[0];
-  uint32_t second = second_read.data.empty() ? 0 : second_read.data[0];
-  if (first != 444 || second != 555)
-    fail("the READs of a burst with one sequence number give %u and %u, expected 444 and 555", first, second);
-  note("four commands with sequence number 9 from two hosts answered in order, READs giving %u and %u", first, second);
+  uint32_t one = first_read.data.empty() ? 0 : first_read.data[0];
+  uint32_t two = second_read.data.empty() ? 0 : second_read.data[0];
+  if (one != 555 || two != 555)
+    fail("the READs of a burst with one sequence number give %u and %u, expected 555 and 555, the resend of the "
+         "WRITE of 555 not run", one, two);
+  note("four commands with sequence numbers 9 and 10 from two hosts answered in order, READs giving %u and %u", one, two);
+
+  // the resent responses, counted apart
   co_await check_rx_counters(b, "after the sequence cases");
+  uint32_t resent = co_await b.debug_read(uint16_t(reg::rx_counters + reg::rx_counter_count));
+  note("responses resent (0x061A) %u, the host's frames give %llu", resent, (unsigned long long)b.host->resent);
+  if (resent != b.host->resent)
+    fail("responses resent (0x061A) reads %u, the host's frames give %llu", resent, (unsigned long long)b.host->resent);
   b.on_core_cycle = nullptr;
 }
 
@@ -5016,7 +5059,8 @@ const std::vector<TestCase> &test_list() {
        cmd_refused},
       {"cmd_frame_errors", "frames failing each receive check dropped, counted and unanswered", true,
        cmd_frame_errors},
-      {"cmd_sequence", "repeated and out-of-order sequence numbers run and answered in order", true, cmd_sequence},
+      {"cmd_sequence", "resends answered from the kept response, other sequence numbers run in order", true,
+       cmd_sequence},
       {"cmd_arp", "ARP requests answered, other ARP frames ignored", true, cmd_arp},
       {"cmd_mdio", "MDIO reads and writes by command against the PHY model", true, cmd_mdio},
       {"cmd_flood", "commands beyond the four-slot window while points flow at the full rate (DR-10)", true,
@@ -5026,6 +5070,10 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task cmd_tx_reset_race(Bench &); return cmd_tx_reset_race(b); }},
       {"cmd_rx_reset_take", "an rx reset from the reset port asserted around the decoder's take of a WRITE", true,
        [](Bench &b) { Task cmd_rx_reset_take(Bench &); return cmd_rx_reset_take(b); }},
+      {"cmd_resend_sources", "resends from five sources against the four kept, short payloads never kept", true,
+       [](Bench &b) { Task cmd_resend_sources(Bench &); return cmd_resend_sources(b); }},
+      {"cmd_resend_reset", "resent COMMIT and RESET not run again, resends answered across a core reset", true,
+       [](Bench &b) { Task cmd_resend_reset(Bench &); return cmd_resend_reset(b); }},
       {"trace_pixel_trigger", "trace capture of one pixel, triggered by its rejected return, against the model",
        true, trace_pixel_trigger},
       {"trace_depth", "trace depths, triggers by event and by write, arm, stop and status", true,

@@ -147,6 +147,28 @@ struct Findings {
   }
 };
 
+// Send a resend of an answered frame, which must get its kept response.
+size_t send_resend(Bench &b, Command c, size_t original, std::optional<Endpoint> source = std::nullopt) {
+  size_t number = b.host->send(c, Expect::RESPONSE, Fault::NONE, source);
+  b.host->frame(number).resend_of = original;
+  b.host->frame(number).status = b.host->frame(original).response.status;
+  return number;
+}
+
+Command numbered(Command c, uint16_t sequence) {
+  c.sequence = sequence;
+  return c;
+}
+
+Task compare_resent(Bench &b, const char *when) {
+  uint32_t resent = co_await b.debug_read(uint16_t(reg::rx_counters + reg::rx_counter_count));
+  note("responses resent (0x061A) %s: %u, the host's frames give %llu", when, resent,
+       (unsigned long long)b.host->resent);
+  if (resent != b.host->resent)
+    fail("%s: responses resent (0x061A) reads %u, the host's frames give %llu", when, resent,
+         (unsigned long long)b.host->resent);
+}
+
 }  // namespace
 
 // A tx reset from the testbench's reset port that releases around the write
@@ -373,6 +395,158 @@ Task cmd_rx_reset_take(Bench &b) {
   note("%d trials with a take, %d with the reset ahead of it", with_take, not_taken);
   findings.report("the rx reset sweep");
   if (!failed()) co_await compare_rx_counters(b, "after the rx resets");
+  b.on_core_cycle = nullptr;
+}
+
+// Five sources against the four entries of the resend table. A resend does
+// not renew its entry, so the fifth source replaces the first, whose resend
+// then runs. The source is the IPv4 address and UDP port alone.
+Task cmd_resend_sources(Bench &b) {
+  if (!commands_ready(b)) co_return;
+  co_await b.cycles(1);
+  std::vector<Endpoint> sources;
+  for (int i = 0; i < 5; i++)
+    sources.push_back(Endpoint{0x025500000010ull + uint64_t(i), 0xc0a80a20u + uint32_t(i), uint16_t(0xd100 + i)});
+  std::vector<size_t> firsts;
+  const uint16_t flush_address = reg::flush_us;
+  auto write_from = [&b](int source, uint32_t value, const std::vector<Endpoint> &list) {
+    size_t number = b.host->send(numbered(command(b, opcode::write, reg::flush_us, 1, {value}), 50), Expect::RESPONSE,
+                                 Fault::NONE, list[size_t(source)]);
+    b.host->frame(number).status = 0;
+    return number;
+  };
+  auto expect_flush = [&b](uint32_t value, const char *after) -> Task {
+    uint32_t flush = co_await b.debug_read(reg::flush_us);
+    note("FLUSH_US %u after %s", flush, after);
+    if (flush != value) fail("FLUSH_US reads %u after %s, expected %u", flush, after, value);
+  };
+
+  // sources 0 to 3 fill the table
+  for (int i = 0; i < 4; i++) {
+    firsts.push_back(write_from(i, 100 + uint32_t(i), sources));
+    co_await b.host->wait(firsts.back());
+  }
+  co_await expect_flush(103, "WRITEs number 50 from sources 0 to 3");
+
+  // a resend from source 0 with other data and another MAC: kept, not renewed
+  uint64_t written = b.register_write_cycle[flush_address];
+  Endpoint moved = sources[0];
+  moved.mac = 0x0255000000ffull;
+  co_await b.host->wait(send_resend(b, numbered(command(b, opcode::write, reg::flush_us, 1, {900}), 50), firsts[0], moved));
+  if (b.register_write_cycle[flush_address] != written) fail("the resend from source 0 wrote FLUSH_US");
+  co_await expect_flush(103, "a resend from source 0 with data 900 and another MAC");
+
+  // source 4 replaces source 0, so source 0 runs again and replaces source 1
+  size_t fifth = write_from(4, 104, sources);
+  co_await b.host->wait(fifth);
+  size_t rerun = write_from(0, 901, sources);
+  co_await b.host->wait(rerun);
+  co_await expect_flush(901, "source 4's WRITE and a resend from source 0, replaced by it");
+  co_await b.host->wait(send_resend(b, numbered(command(b, opcode::write, reg::flush_us, 1, {902}), 50), firsts[2],
+                                    sources[2]));
+  co_await expect_flush(901, "a resend from source 2, still kept");
+  size_t second = write_from(1, 903, sources);
+  co_await b.host->wait(second);
+  co_await expect_flush(903, "a resend from source 1, replaced by source 0");
+
+  // the same address from another port is another source
+  Endpoint port = sources[3];
+  port.port++;
+  size_t other_port = b.host->send(numbered(command(b, opcode::write, reg::flush_us, 1, {904}), 50), Expect::RESPONSE,
+                                   Fault::NONE, port);
+  b.host->frame(other_port).status = 0;
+  co_await b.host->wait(other_port);
+  co_await expect_flush(904, "number 50 from source 3's address and another port");
+
+  // A payload under 12 bytes is refused and never kept, so the full command
+  // with its number runs.
+  Endpoint short_source{0x025500000020ull, 0xc0a80a30, 0xd200};
+  Command short_ping;
+  short_ping.payload = std::vector<uint8_t>{opcode::ping, 0, 0x12, 0x34};
+  for (int i = 0; i < 2; i++) {
+    size_t number = b.host->send(short_ping, Expect::RESPONSE, Fault::NONE, short_source);
+    b.host->frame(number).status = 0x03;
+    co_await b.host->wait(number);
+  }
+  size_t full = b.host->send(numbered(command(b, opcode::write, reg::flush_us, 1, {905}), 0x1234), Expect::RESPONSE,
+                             Fault::NONE, short_source);
+  b.host->frame(full).status = 0;
+  co_await b.host->wait(full);
+  co_await expect_flush(905, "two 4-byte payloads numbered 0x1234 and a WRITE with that number");
+
+  co_await compare_rx_counters(b, "after the resends");
+  co_await compare_resent(b, "after the resends");
+}
+
+// Resends of COMMIT and RESET make no register access and reset nothing, and
+// the table survives a core reset. Each reset is watched at the bench's
+// status bits.
+Task cmd_resend_reset(Bench &b) {
+  if (!commands_ready(b)) co_return;
+  co_await b.cycles(1);
+  ResetEdges edges;
+  watch_resets(b, edges);
+  edges.on_enter = [&b](int domain) {
+    if (domain == RX) b.host->clear_counts(RX);
+    if (domain == CORE) b.host->clear_counts(CORE);
+    if (domain == TX || domain == CORE) b.ethernet->allow_sequence_restart = true;
+  };
+  const uint16_t commit_address = uint16_t(reg::head_block(3) + reg::commit);
+
+  // COMMIT of a lost head, then its resend
+  size_t commit = b.host->send(command(b, opcode::commit, 3));
+  b.host->frame(commit).status = 0x01;
+  co_await b.host->wait(commit);
+  uint64_t written = b.register_write_cycle[commit_address];
+  Command again = b.host->frame(commit).command;
+  co_await b.host->wait(send_resend(b, again, commit));
+  note("COMMIT of lost head 3 written in core cycle %llu, its resend answered 0x%02x",
+       (unsigned long long)written, b.host->frame(commit).response.status);
+  if (b.register_write_cycle[commit_address] != written)
+    fail("the resend of the COMMIT of head 3 wrote COMMIT again in core cycle %llu",
+         (unsigned long long)b.register_write_cycle[commit_address]);
+
+  // RESET of rx and of tx, each resent once its reset is over
+  for (int domain : {RX, TX}) {
+    size_t reset = b.host->send(command(b, opcode::reset, 1u << domain));
+    b.host->frame(reset).status = 0;
+    int before = edges.count[domain];
+    co_await b.host->wait(reset);
+    co_await b.until([&b, &edges, domain, before] { return edges.count[domain] > before && b.domain_released(domain); });
+    co_await b.wait_time(2 * fs_per_us);
+    uint64_t reset_written = b.register_write_cycle[reg::domain_reset];
+    before = edges.count[domain];
+    co_await b.host->wait(send_resend(b, b.host->frame(reset).command, reset));
+    co_await b.wait_time(30 * fs_per_us);
+    note("RESET of %s run once, its resend answered, %d %s resets since the resend", domain_name(domain), domain_name(domain),
+         edges.count[domain] - before);
+    if (edges.count[domain] != before) fail("the resend of the RESET of %s reset %s again", domain_name(domain), domain_name(domain));
+    if (b.register_write_cycle[reg::domain_reset] != reset_written)
+      fail("the resend of the RESET of %s wrote DOMAIN_RESET", domain_name(domain));
+  }
+
+  // a core reset between a command and its resend, from a second source too
+  Endpoint other{0x0255aa00bb02ull, 0xc0a80a64, 0xd001};
+  size_t ping = b.host->send(command(b, opcode::ping), Expect::RESPONSE, Fault::NONE, other);
+  b.host->frame(ping).status = 0;
+  co_await b.host->wait(ping);
+  size_t reset = b.host->send(command(b, opcode::reset, 1u << CORE));
+  b.host->frame(reset).status = 0;
+  b.host->frame(reset).count_response = false;
+  int cores = edges.count[CORE];
+  co_await b.host->wait(reset);
+  co_await b.until([&b, &edges, cores] { return edges.count[CORE] > cores && b.domain_released(CORE); });
+  co_await b.wait_time(2 * fs_per_us);
+  cores = edges.count[CORE];
+  co_await b.host->wait(send_resend(b, b.host->frame(reset).command, reset));
+  co_await b.host->wait(send_resend(b, b.host->frame(ping).command, ping, other));
+  co_await b.wait_time(30 * fs_per_us);
+  note("RESET of core run once, its resend and the second source's PING answered from the table after the reset, "
+       "%d core resets since", edges.count[CORE] - cores);
+  if (edges.count[CORE] != cores) fail("the resend of the RESET of core reset the core again");
+
+  co_await compare_rx_counters(b, "after the resends around resets");
+  co_await compare_resent(b, "after the resends around resets");
   b.on_core_cycle = nullptr;
 }
 
