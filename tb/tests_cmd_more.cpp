@@ -2,6 +2,7 @@
 
 #include <cstdarg>
 #include <map>
+#include <optional>
 
 #include "checks.h"
 
@@ -547,6 +548,258 @@ Task cmd_resend_reset(Bench &b) {
 
   co_await compare_rx_counters(b, "after the resends around resets");
   co_await compare_resent(b, "after the resends around resets");
+  b.on_core_cycle = nullptr;
+}
+
+namespace {
+
+constexpr uint16_t counter_read_status = 0x0007;
+
+struct TimedRead {
+  uint32_t value = 0;
+  uint64_t accepted = 0;
+  uint64_t latency = 0;
+};
+
+// A debug port read, with the edges from its acceptance to its answer
+Task timed_read(Bench &b, uint16_t address, TimedRead *out) {
+  out->value = co_await b.debug_read(address);
+  out->accepted = b.bus_accepted;
+  out->latency = b.core_cycle - b.bus_accepted;
+}
+
+// Counter reads judged by the registers page. A read ends answered, with
+// the count, or given up at 34 cycles with the counter's last answer since
+// the core reset or zero, and COUNTER_READ_STATUS tells which.
+struct CounterReads {
+  Bench &b;
+  Findings &findings;
+  std::map<uint16_t, uint32_t> stored;
+
+  Task read(uint16_t address, std::optional<uint32_t> count, bool may_give_up, const char *when,
+            TimedRead *out = nullptr) {
+    TimedRead read;
+    co_await timed_read(b, address, &read);
+    uint32_t status = co_await b.debug_read(counter_read_status);
+    judge(address, read, status, count, may_give_up, when);
+    if (out) *out = read;
+  }
+
+  // With no count given, any value answered is taken.
+  Task read_running(uint16_t address, const char *when, uint32_t *value) {
+    TimedRead read;
+    co_await timed_read(b, address, &read);
+    uint32_t status = co_await b.debug_read(counter_read_status);
+    judge(address, read, status, read.value, false, when);
+    *value = read.value;
+  }
+
+  void judge(uint16_t address, const TimedRead &read, uint32_t status, std::optional<uint32_t> count,
+             bool may_give_up, const char *when) {
+    auto kept = stored.find(address);
+    bool given_up = read.latency == 34;
+    note("0x%04x %s: %u after %llu cycles, COUNTER_READ_STATUS %u", address, when, read.value,
+         (unsigned long long)read.latency, status);
+    if (given_up && may_give_up) {
+      uint32_t expected = kept == stored.end() ? 0 : kept->second;
+      uint32_t expected_status = kept == stored.end() ? 3 : 1;
+      if (read.value != expected || status != expected_status)
+        findings.add("0x%04x %s was given up and reads %u with COUNTER_READ_STATUS %u, its last answer since the "
+                     "core reset gives %u and %u", address, when, read.value, status, expected, expected_status);
+      return;
+    }
+    if (given_up || read.latency > 34) {
+      findings.add("0x%04x %s took %llu cycles%s", address, when, (unsigned long long)read.latency,
+                   may_give_up ? "" : " with its domain running");
+      return;
+    }
+    if (!count) {
+      findings.add("0x%04x %s was answered after %llu cycles with %u, but its domain was in reset", address, when,
+                   (unsigned long long)read.latency, read.value);
+      return;
+    }
+    if (read.value != *count || status != 0)
+      findings.add("0x%04x %s was answered after %llu cycles with %u and COUNTER_READ_STATUS %u, the count is %u",
+                   address, when, (unsigned long long)read.latency, read.value, status, *count);
+    stored[address] = read.value;
+  }
+};
+
+// Play the words of one head from a scene for a while, with no check of
+// what the gate makes of them, so that its receiver has counts to read.
+Femto play_head_words(Bench &b, int head, Femto length) {
+  pg::SceneReader reader(b.options.scene_dir + "/tb_long.scene");
+  const pg::SceneHead &setup = reader.header().head[head];
+  HeadLink &link = b.heads[size_t(head)];
+  link.period = setup.period_fs;
+  Femto start = b.now() + 10 * fs_per_us;
+  link.queue_clock(start - 300 * link.period, true);
+  pg::SceneEvent event;
+  Femto last = start;
+  int words = 0;
+  while (reader.next(event)) {
+    if (event.head != head || event.kind != pg::EventKind::WORD) continue;
+    Femto time = start + Femto(event.time_ps) * 1000 - Femto(setup.start_ps) * 1000;
+    if (time > start + length) break;
+    link.queue_word(time - link.period / 2, event.word, event.mark);
+    last = time + pg::word_cycles * link.period;
+    words++;
+  }
+  note("head %d plays %d words of tb_long from %s to %s, and its clock keeps running", head, words,
+       time_text(start).c_str(), time_text(last).c_str());
+  return last;
+}
+
+}  // namespace
+
+// Counter reads that meet a reset of their own domain. The fourth counter
+// request after the power-up carries tag 0, which a receiver that has just
+// been reset also shows, so the first read placed on a reset is of counter 0
+// on its fourth request.
+Task cmd_counter_reset_reads(Bench &b) {
+  if (!commands_ready(b)) co_return;
+  co_await b.cycles(1);
+  ResetEdges edges;
+  watch_resets(b, edges);
+  edges.on_enter = [&b](int domain) {
+    if (domain == RX) b.host->clear_counts(RX);
+  };
+  Findings findings;
+  CounterReads counters{b, findings, {}};
+  const uint16_t frames = reg::rx_counters;
+  auto count = [&b](int counter) { return uint32_t(b.host->counts[size_t(counter)]); };
+
+  // three rx counter requests with rx running
+  co_await ask(b, command(b, opcode::ping), 0);
+  co_await b.until([&b] { return b.host->idle(); });
+  for (int counter : {RX_FCS_ERRORS, RX_IGNORED, RX_FRAMES})
+    co_await counters.read(uint16_t(frames + counter), count(counter), false, "with rx running");
+
+  // A READ by command of counters 0 and 1, with rx reset from the port as
+  // the decoder asks for its first word.
+  uint64_t takes = ring.takes;
+  size_t frame = b.host->send(command(b, opcode::read, frames, 2));
+  b.host->frame(frame).status = 0;
+  co_await b.until([&takes] { return ring.takes > takes; });
+  uint64_t first_word = ring.last_take + 19;
+  co_await b.until([&b, first_word] { return b.core_cycle >= first_word; });
+  uint64_t pulse = b.core_cycle;
+  co_await pulse_reset(b, 1 << RX);
+  Response response = co_await b.host->wait(frame);
+  uint32_t status = co_await b.debug_read(counter_read_status);
+  note("READ of 0x0610 and 0x0611 by command, rx reset from the port in the cycle of its first request: %u and %u, "
+       "COUNTER_READ_STATUS %u", response.data.size() > 0 ? response.data[0] : 0,
+       response.data.size() > 1 ? response.data[1] : 0, status);
+  for (size_t word = 0; word < 2 && response.arrived; word++) {
+    uint16_t address = uint16_t(frames + word);
+    uint32_t expected = counters.stored.count(address) ? counters.stored[address] : 0;
+    if (response.data.size() <= word || response.data[word] != expected)
+      findings.add("0x%04x read by command while rx was in reset gives %u, its last answer was %u", address,
+                   response.data.size() > word ? response.data[word] : 0, expected);
+  }
+  if (status != 1) findings.add("COUNTER_READ_STATUS reads %u after the READ that met the rx reset, not 1", status);
+  co_await through_reset(b, edges, RX, pulse);
+  co_await b.wait_time(1 * fs_per_us);
+
+  // the first read after the reset gives the count since it
+  co_await ask(b, command(b, opcode::ping), 0);
+  co_await b.until([&b] { return b.host->idle(); });
+  co_await counters.read(frames, count(RX_FRAMES), false, "after the rx reset");
+
+  // Debug port reads of counter 0 with the rx reset from the port from two
+  // cycles before the read to three after it.
+  int gave_up = 0;
+  for (int offset : {0, 1, 2, 3, -1, -2}) {
+    co_await ask(b, command(b, opcode::ping), 0);
+    co_await b.until([&b] { return b.host->idle(); });
+    co_await counters.read(frames, count(RX_FRAMES), false, "before the reset");
+    uint32_t before = count(RX_FRAMES);
+    pulse = b.core_cycle;
+    if (offset < 0) {
+      co_await pulse_reset(b, 1 << RX);
+      co_await b.cycles(uint64_t(-offset) - 1);
+    }
+    TimedRead read;
+    Task reader = timed_read(b, frames, &read);
+    reader.start();
+    if (offset >= 0) {
+      co_await b.cycles(uint64_t(offset) + 1);
+      co_await pulse_reset(b, 1 << RX);
+    }
+    co_await b.until([&reader] { return reader.done(); });
+    status = co_await b.debug_read(counter_read_status);
+    char when[80];
+    std::snprintf(when, sizeof when, "with the rx reset requested %+d cycles from the read", offset);
+    counters.judge(frames, read, status, before, true, when);
+    if (read.latency == 34) gave_up++;
+    co_await through_reset(b, edges, RX, pulse);
+    co_await b.wait_time(1 * fs_per_us);
+  }
+  if (!gave_up) findings.add("no rx counter read met the rx reset");
+
+  // head 1's counters, with its words played and its clock left running
+  Femto played = play_head_words(b, 1, 40 * fs_per_us);
+  co_await b.until([&b, played] { return b.now() > played + 2 * fs_per_us; });
+  const uint16_t good = reg::head_counter(1, 0);
+  std::array<uint32_t, 3> head_counts{};
+  for (int k : {1, 2, 0})
+    co_await counters.read_running(reg::head_counter(1, k), "with head 1 running", &head_counts[size_t(k)]);
+  if (!head_counts[0]) findings.add("head 1 counted no good words of the scene");
+  note("head 1 counts %u good words, %u CRC and %u framing errors", head_counts[0], head_counts[1], head_counts[2]);
+
+  // Head 1 reset from the port as its counter 0 is read. The first read is
+  // head 1's fourth request, and each later one follows a read before it.
+  gave_up = 0;
+  for (int offset : {0, 1, 2, -1}) {
+    uint32_t before = head_counts[0];
+    if (offset != 0) co_await counters.read_running(good, "before the head 1 reset", &before);
+    pulse = b.core_cycle;
+    if (offset < 0) {
+      co_await pulse_reset(b, 1 << (HEAD0 + 1));
+      co_await b.cycles(uint64_t(-offset) - 1);
+    }
+    TimedRead read;
+    Task reader = timed_read(b, good, &read);
+    reader.start();
+    if (offset >= 0) {
+      co_await b.cycles(uint64_t(offset) + 1);
+      co_await pulse_reset(b, 1 << (HEAD0 + 1));
+    }
+    co_await b.until([&reader] { return reader.done(); });
+    status = co_await b.debug_read(counter_read_status);
+    char when[80];
+    std::snprintf(when, sizeof when, "with the head 1 reset requested %+d cycles from the read", offset);
+    counters.judge(good, read, status, before, true, when);
+    if (read.latency == 34) gave_up++;
+    co_await through_reset(b, edges, HEAD0 + 1, pulse);
+    co_await b.wait_time(1 * fs_per_us);
+    co_await counters.read(good, 0, false, "after the head 1 reset, with no word since");
+  }
+  if (!gave_up) findings.add("no head 1 counter read met the head 1 reset");
+
+  // a READ by command queued behind a RESET of head 1 by command
+  int resets = edges.count[HEAD0 + 1];
+  size_t reset = b.host->send(command(b, opcode::reset, 1u << (HEAD0 + 1)));
+  b.host->frame(reset).status = 0;
+  frame = b.host->send(command(b, opcode::read, good, 2));
+  b.host->frame(frame).status = 0;
+  response = co_await b.host->wait(frame);
+  status = co_await b.debug_read(counter_read_status);
+  note("READ of head 1's counters 0 and 1 by command behind a RESET of head 1: %u and %u, COUNTER_READ_STATUS %u, "
+       "%d head 1 resets", response.data.size() > 0 ? response.data[0] : 0,
+       response.data.size() > 1 ? response.data[1] : 0, status, edges.count[HEAD0 + 1] - resets);
+  if (edges.count[HEAD0 + 1] == resets) findings.add("the RESET of head 1 by command reset nothing");
+  for (size_t word = 0; word < 2 && response.arrived; word++) {
+    uint16_t address = uint16_t(good + word);
+    uint32_t expected = counters.stored.count(address) ? counters.stored[address] : 0;
+    if (response.data.size() <= word || response.data[word] != expected)
+      findings.add("0x%04x read by command while head 1 was in reset gives %u, its last answer was %u", address,
+                   response.data.size() > word ? response.data[word] : 0, expected);
+  }
+  if (status != 1) findings.add("COUNTER_READ_STATUS reads %u after the READ that met the head 1 reset, not 1", status);
+
+  findings.report("the counter reads");
+  if (!failed()) co_await compare_rx_counters(b, "after the counter reads");
   b.on_core_cycle = nullptr;
 }
 
