@@ -5076,6 +5076,8 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task cmd_resend_reset(Bench &); return cmd_resend_reset(b); }},
       {"cmd_counter_reset_reads", "rx and head 1 counters read as their domain's reset asserts, by command and port",
        true, [](Bench &b) { Task cmd_counter_reset_reads(Bench &); return cmd_counter_reset_reads(b); }},
+      {"cmd_counter_stale", "a head counter request left pending across a core reset, answered stale", true,
+       [](Bench &b) { Task cmd_counter_stale(Bench &); return cmd_counter_stale(b); }},
       {"trace_pixel_trigger", "trace capture of one pixel, triggered by its rejected return, against the model",
        true, trace_pixel_trigger},
       {"trace_depth", "trace depths, triggers by event and by write, arm, stop and status", true,

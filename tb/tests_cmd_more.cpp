@@ -803,4 +803,98 @@ Task cmd_counter_reset_reads(Bench &b) {
   b.on_core_cycle = nullptr;
 }
 
+// A head request left pending across a core reset. Head 1's clock stops as
+// it takes a read of counter 0, the core is reset, and the clock restarts
+// just after the first request of the new core, a read of counter 1 under
+// the same tag. The pending answer is stale, and the read must give counter
+// 1's count, which three bad words since its last read have moved, or be
+// given up with zero, because the core reset cleared its stored answer.
+Task cmd_counter_stale(Bench &b) {
+  if (!commands_ready(b)) co_return;
+  co_await b.cycles(1);
+  ResetEdges edges;
+  watch_resets(b, edges);
+  edges.on_enter = [&b](int domain) {
+    if (domain != CORE) return;
+    b.host->clear_counts(CORE);
+    b.ethernet->allow_sequence_restart = true;
+  };
+  Findings findings;
+  CounterReads counters{b, findings, {}};
+  HeadLink &link = b.heads[1];
+  const uint16_t good = reg::head_counter(1, 0);
+  const uint16_t crc = reg::head_counter(1, 1);
+
+  // three words with a bad CRC
+  auto bad_words = [&b, &link](uint32_t rotation) {
+    pg::LinkWord fields;
+    fields.type = uint8_t(pg::WordType::ROTATION);
+    fields.rotation = rotation;
+    for (int i = 0; i < 3; i++) {
+      pg::Word96 word = pg::pack_word(fields);
+      word.set_field(40, 40, !word.bit(40));
+      link.queue_word(b.now() + 200 * fs_per_ns, word, pg::Mark::CRC);
+    }
+  };
+
+  // A nonzero count of counter 1 in the register block's block RAM, which a
+  // core reset leaves and must not be returned after it.
+  Femto played = play_head_words(b, 1, 20 * fs_per_us);
+  co_await b.until([&b, played] { return b.now() > played + 2 * fs_per_us; });
+  bad_words(99);
+  co_await b.wait_time(2 * fs_per_us);
+  uint32_t crc_count = 0;
+  co_await counters.read_running(crc, "with head 1 running", &crc_count);
+  if (!crc_count) findings.add("head 1 counted none of the three words with a bad CRC");
+
+  int pending_reads = 0;
+  for (int step = 0; step <= 12; step++) {
+    Femto stop_delay = 20 * fs_per_ns + Femto(step) * 10 * fs_per_ns;
+
+    // a core reset, so that the next request is the first after one
+    uint64_t pulse = b.core_cycle;
+    co_await pulse_reset(b, 1 << CORE);
+    co_await through_reset(b, edges, CORE, pulse);
+    co_await b.wait_time(2 * fs_per_us);
+    counters.stored.clear();
+    bad_words(100 + uint32_t(step));
+    co_await b.wait_time(2 * fs_per_us);
+    crc_count += 3;
+
+    // read counter 0 and stop the clock stop_delay after the acceptance edge
+    TimedRead pending;
+    Task reader = timed_read(b, good, &pending);
+    reader.start();
+    link.queue_clock(core_cycle_time(b.core_cycle + 1) + stop_delay, false);
+    co_await b.until([&reader] { return reader.done(); });
+    note("head 1's clock stopped %s after a read of 0x0408, which %s", time_text(stop_delay).c_str(),
+         pending.latency == 34 ? "was given up" : "was answered");
+    if (pending.latency == 34) pending_reads++;
+
+    // the core reset, then the first read after it, with the clock restarted
+    pulse = b.core_cycle;
+    co_await pulse_reset(b, 1 << CORE);
+    co_await through_reset(b, edges, CORE, pulse);
+    co_await b.wait_time(2 * fs_per_us);
+    TimedRead read;
+    Task first = timed_read(b, crc, &read);
+    first.start();
+    link.queue_clock(core_cycle_time(b.core_cycle + 2), true);
+    co_await b.until([&first] { return first.done(); });
+    uint32_t status = co_await b.debug_read(counter_read_status);
+    char when[96];
+    std::snprintf(when, sizeof when, "after the core reset, clock stopped %s after the read before",
+                  time_text(stop_delay).c_str());
+    counters.judge(crc, read, status, crc_count, true, when);
+    co_await b.wait_time(2 * fs_per_us);
+  }
+  note("%d of 13 reads of counter 0 were left to the stopped clock", pending_reads);
+  if (!pending_reads || pending_reads == 13)
+    findings.add("%d of 13 reads of counter 0 were left to the stopped clock, so the sweep missed an edge",
+                 pending_reads);
+  findings.report("the reads after core resets");
+  if (!failed()) co_await compare_rx_counters(b, "after the core resets");
+  b.on_core_cycle = nullptr;
+}
+
 }  // namespace tb
