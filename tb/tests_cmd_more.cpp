@@ -625,6 +625,18 @@ struct CounterReads {
   }
 };
 
+// Words with a bad CRC, each counted once as a CRC error
+void queue_bad_words(Bench &b, HeadLink &link, int count, uint32_t rotation = 99) {
+  pg::LinkWord fields;
+  fields.type = uint8_t(pg::WordType::ROTATION);
+  fields.rotation = rotation;
+  for (int i = 0; i < count; i++) {
+    pg::Word96 word = pg::pack_word(fields);
+    word.set_field(40, 40, !word.bit(40));
+    link.queue_word(b.now() + 200 * fs_per_ns, word, pg::Mark::CRC);
+  }
+}
+
 // Play the words of one head from a scene for a while, with no check of
 // what the gate makes of them, so that its receiver has counts to read.
 Femto play_head_words(Bench &b, int head, Femto length) {
@@ -748,18 +760,24 @@ Task cmd_counter_reset_reads(Bench &b) {
   note("head 1 counts %u good words, %u CRC and %u framing errors", head_counts[0], head_counts[1], head_counts[2]);
 
   // Head 1 reset from the port as its counter 0 is read. The first read is
-  // head 1's fourth request, and each later one follows a read before it.
+  // head 1's fourth request. Each later one reads counter 1, after three
+  // words with a bad CRC and a read before the reset.
   gave_up = 0;
   for (int offset : {0, 1, 2, -1}) {
+    uint16_t address = offset == 0 ? good : reg::head_counter(1, 1);
     uint32_t before = head_counts[0];
-    if (offset != 0) co_await counters.read_running(good, "before the head 1 reset", &before);
+    if (offset != 0) {
+      queue_bad_words(b, b.heads[1], 3);
+      co_await b.wait_time(2 * fs_per_us);
+      co_await counters.read_running(address, "before the head 1 reset", &before);
+    }
     pulse = b.core_cycle;
     if (offset < 0) {
       co_await pulse_reset(b, 1 << (HEAD0 + 1));
       co_await b.cycles(uint64_t(-offset) - 1);
     }
     TimedRead read;
-    Task reader = timed_read(b, good, &read);
+    Task reader = timed_read(b, address, &read);
     reader.start();
     if (offset >= 0) {
       co_await b.cycles(uint64_t(offset) + 1);
@@ -769,15 +787,20 @@ Task cmd_counter_reset_reads(Bench &b) {
     status = co_await b.debug_read(counter_read_status);
     char when[80];
     std::snprintf(when, sizeof when, "with the head 1 reset requested %+d cycles from the read", offset);
-    counters.judge(good, read, status, before, true, when);
+    counters.judge(address, read, status, before, true, when);
     if (read.latency == 34) gave_up++;
     co_await through_reset(b, edges, HEAD0 + 1, pulse);
     co_await b.wait_time(1 * fs_per_us);
-    co_await counters.read(good, 0, false, "after the head 1 reset, with no word since");
+    co_await counters.read(address, 0, false, "after the head 1 reset, with no word since");
   }
   if (!gave_up) findings.add("no head 1 counter read met the head 1 reset");
 
-  // a READ by command queued behind a RESET of head 1 by command
+  // a READ by command queued behind a RESET of head 1 by command, with
+  // counter 1's last answer nonzero
+  uint32_t errors = 0;
+  queue_bad_words(b, b.heads[1], 3);
+  co_await b.wait_time(2 * fs_per_us);
+  co_await counters.read_running(reg::head_counter(1, 1), "before the RESET of head 1", &errors);
   int resets = edges.count[HEAD0 + 1];
   size_t reset = b.host->send(command(b, opcode::reset, 1u << (HEAD0 + 1)));
   b.host->frame(reset).status = 0;
@@ -825,23 +848,11 @@ Task cmd_counter_stale(Bench &b) {
   const uint16_t good = reg::head_counter(1, 0);
   const uint16_t crc = reg::head_counter(1, 1);
 
-  // three words with a bad CRC
-  auto bad_words = [&b, &link](uint32_t rotation) {
-    pg::LinkWord fields;
-    fields.type = uint8_t(pg::WordType::ROTATION);
-    fields.rotation = rotation;
-    for (int i = 0; i < 3; i++) {
-      pg::Word96 word = pg::pack_word(fields);
-      word.set_field(40, 40, !word.bit(40));
-      link.queue_word(b.now() + 200 * fs_per_ns, word, pg::Mark::CRC);
-    }
-  };
-
   // A nonzero count of counter 1 in the register block's block RAM, which a
   // core reset leaves and must not be returned after it.
   Femto played = play_head_words(b, 1, 20 * fs_per_us);
   co_await b.until([&b, played] { return b.now() > played + 2 * fs_per_us; });
-  bad_words(99);
+  queue_bad_words(b, link, 3);
   co_await b.wait_time(2 * fs_per_us);
   uint32_t crc_count = 0;
   co_await counters.read_running(crc, "with head 1 running", &crc_count);
@@ -857,7 +868,7 @@ Task cmd_counter_stale(Bench &b) {
     co_await through_reset(b, edges, CORE, pulse);
     co_await b.wait_time(2 * fs_per_us);
     counters.stored.clear();
-    bad_words(100 + uint32_t(step));
+    queue_bad_words(b, link, 3, 100 + uint32_t(step));
     co_await b.wait_time(2 * fs_per_us);
     crc_count += 3;
 
