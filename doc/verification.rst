@@ -1501,11 +1501,17 @@ the host's counts.
        answered and applied, and each frame counted by its first failed
        check
    * - ``cmd_sequence``
-     - WRITEs and a READ with sequence number 7, then 3 and 2, 0xFFFF and
-       0, then four commands with number 9 back to back, one from a second
-       host
-     - every command run and answered in arrival order to its own source,
-       the READs giving the value written last
+     - a WRITE of FLUSH_US with sequence number 7, then a WRITE with other
+       data and a READ, both numbered 7. A READ numbered 8, a WRITE numbered
+       8 from a second host and the READ resent. Numbers 3, 2, 0xFFFF, 0 and
+       0xFFFF. A WRITE and a resend of it numbered 9 back to back, with a
+       READ numbered 9 from the second host between them and a READ
+       numbered 10 after them
+     - the resends not run (FLUSH_US unchanged, no register write) and
+       answered with the kept response word for word, the resent READ giving
+       the value of the first read, every other number run, every command
+       answered in arrival order to its own source, and the resent
+       responses counted in 0x061A
    * - ``cmd_arp``
      - ARP requests for IP_LOCAL from two hosts, a request for another
        address, an ARP reply, a request with EtherType 0x86dd and one with
@@ -1536,6 +1542,56 @@ the host's counts.
        with the rotation of its first ROTATION token after the write, sent
        after that token and ahead of the PINGs, 0x02 for head 1, and 0x01
        for head 0 within 30 us of its last word
+   * - ``cmd_tx_reset_race``
+     - a tx reset from the testbench's reset port, timed from a run of it
+       alone and of a RESET with tx alone, so that it would be released 3
+       cycles before to 9 cycles after the RESET's DOMAIN_RESET write, a
+       PING after each
+     - the RESET answered at every offset, after tx has left its last
+       reset, and every offset from 0 to 6 reached
+   * - ``cmd_rx_reset_take``
+     - an answered PING in slot 0 and a WRITE of FLUSH_US in slot 1, with
+       an rx reset from the reset port that the bench sees 0 to 5 cycles
+       after the decoder's take, as probed at the ring's ``take``
+     - a WRITE that was taken answered and run, one that was not taken
+       neither, no response built from slot 0, the reset seen 2, 3 and 4
+       cycles after a take and once ahead of it
+   * - ``cmd_resend_sources``
+     - WRITEs numbered 50 from five sources, resends from a kept source with
+       other data and another MAC, from the replaced first source and from
+       another port of a kept address, and two 4-byte payloads followed by a
+       WRITE with their number
+     - a resend from a kept source not run and answered to its own MAC, the
+       fifth source replacing the first although the first was resent, the
+       replaced source's resend run, another port a new source, the short
+       payloads refused twice and not kept
+   * - ``cmd_resend_reset``
+     - COMMIT of lost head 3, RESET of rx, RESET of tx and RESET of core,
+       each resent once its first run is over, and a PING from a second
+       host resent after the core reset
+     - the resends answered with the kept responses, no second COMMIT or
+       DOMAIN_RESET write and no second reset of any domain, the table kept
+       through the core reset
+   * - ``cmd_counter_reset_reads``
+     - three rx counter reads, then a READ of 0x0610 and 0x0611 by command
+       (counter 0 on the fourth request, tag 0) with rx reset from the reset
+       port in the cycle of its first request. Debug port reads of 0x0610
+       with the rx reset requested 2 cycles before to 3 after each. The same
+       on head 1, playing 40 us of ``tb_long`` with its clock left running,
+       and a READ of head 1's counters 0 and 1 queued behind a RESET of head
+       1 by command
+     - every read that meets the reset given up at 34 cycles with its last
+       answer and COUNTER_READ_STATUS 1, or answered with the count before
+       the reset, the first read after the reset giving the count since it,
+       and never the reset state taken as an answer
+   * - ``cmd_counter_stale``
+     - head 1's clock stopped 20 to 140 ns after a read of its counter 0 is
+       accepted, the core reset, and the first read after it, of counter 1
+       under the same tag, with the clock restarted two cycles later
+     - the read of counter 1 giving its count, which three words with a
+       bad CRC have moved since its last answer, or given up with zero and
+       COUNTER_READ_STATUS 3, and never the answer stored before the core
+       reset
 
 Each new check was seen to fail on a planted fault. ``make tb-plant-NAME``
 runs one plant of ``tests/cases/tb_plants.txt`` and passes only when its
@@ -1686,14 +1742,93 @@ of 45 again with the testbench of commit 8dfb87c, in about 8 min.
 
 Not run on the merged design: the smoke test on the synthesized netlist, whose testbench now carries the MDIO
 PHY model and the receive hook but sends no command, and the full-length
-runs, whose register writes now go by command. The page defines no check
-of sequence numbers, so a command that a host sends again after a lost
-response is run again, which matters for COMMIT and RESET.
+runs, whose register writes now go by command. When these figures were
+taken, the page defined no check of sequence numbers, so a command that a
+host sent again after a lost response was run again. The resend rules of
+the receive path page now cover it, with the tests below.
 
 MDC ran at the core clock divided by 20 when these tests were first run,
 exactly the 2.5 MHz limit of Clause 22, and ``cmd_mdio`` failed on a
 period of 399.988 ns with the oscillator 30 ppm fast. MDC is now divided by
 22 and the test passes.
+
+Resets next to commands, counter reads and resends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six tests from ``cmd_tx_reset_race`` on, and ``cmd_sequence`` as it now
+stands, were written from the resend, tx reset and rx take rules of the
+receive path and data formats pages and from the counter read rules of the
+registers page, before the RTL that meets them. A reset from the
+testbench's reset port is a one-cycle pulse on ``tb_domain_reset_req``,
+and the bench sees each domain's reset at its status bits, one edge after
+the reset asserts. ``cmd_rx_reset_take`` reads the decoder's ``take`` and
+the ring's ``read_slot`` after every core edge, and ``cmd_tx_reset_race``
+places its reset from two runs that it times itself, so both sweeps report
+the offset that they reached and fail when a required one was missed. The
+sweeps gather every problem and fail on the first at the end, so you see
+every offset of a run.
+
+The host checks a resend against the response kept for its first command.
+The response must carry that command's header, status, rotation and data
+words, it goes to the resend's own source, and it counts in responses and in
+responses resent (0x061A), never in refused commands. A test marks each
+resend, so a resend that runs again, or a command that is taken for a
+resend, fails on its header, its data, a register or the counters.
+
+Counter reads are made through the debug port where the cycle of the reset
+matters, and a read is judged by its edges from acceptance to answer. The
+page leaves a read that meets a reset two endings, given up at 34 cycles or
+answered with the count before the reset, and the tests accept either, so
+long as its value and COUNTER_READ_STATUS agree with the one it had. Only
+the first head 1 trial reads counter 0 on the fourth request, where the old
+receivers' reset state looked like an answer. The later trials read counter
+1 after words with a bad CRC, so that their stored answers are not zero.
+In ``cmd_counter_stale`` the restarted head takes about 17 core cycles to
+answer, so on the merged RTL every read that met a stale answer was given up
+with zero (status 3), which the page allows. The stale answer asked again
+and answered within the limit was not reached at the top level. The unit
+testbench of the register block covers it.
+
+Each test failed on the RTL of main at e67f01d, as the list below shows.
+The figures are of ``make tb-test`` runs of one test, after the shared
+power-up.
+
+.. list-table:: The new tests on the RTL of main
+   :header-rows: 1
+
+   * - Test
+     - Time
+     - First mismatch on main's RTL
+   * - ``cmd_sequence``
+     - 0.0 s
+     - FLUSH_US reads 222 after a resend of the WRITE of 111 that carried
+       222
+   * - ``cmd_tx_reset_race``
+     - 2.3 s
+     - no response to the RESET with tx when the port's tx reset was
+       released 2 cycles after its write (2 of 20 responses lost, every
+       other offset from -3 to 9 answered)
+   * - ``cmd_rx_reset_take``
+     - 0.4 s
+     - a response with sequence number 0, which no command carried, when rx
+       was seen in reset 2 cycles after the take
+   * - ``cmd_resend_sources``
+     - 0.1 s
+     - the resend from source 0 wrote FLUSH_US
+   * - ``cmd_resend_reset``
+     - 0.0 s
+     - the resend of the COMMIT of head 3 wrote COMMIT again
+   * - ``cmd_counter_reset_reads``
+     - 0.6 s
+     - 0x0610 read by command while rx was in reset gives 0, its last
+       answer was 2. Head 1's counter 0 read 0 after 6 cycles with 51 good
+       words counted. 13 problems in all, COUNTER_READ_STATUS reading 0
+       among them
+   * - ``cmd_counter_stale``
+     - 1.0 s
+     - the read after the core reset given up with 3, the answer stored
+       before the reset, in the 7 of 13 steps whose read of counter 0 was
+       left to the stopped clock
 
 Unit tests written from the pages
 ---------------------------------
