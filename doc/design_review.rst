@@ -567,4 +567,58 @@ page and in the run records, not here.
        the same cycle as the bound, but it reaches the SRAM event filter a
        cycle after the verdict and token filters.
      - Fixed on the page, which now states the cycle of each.
-     - no test yet
+     - ``trace_bound_cycle``, with a probe at the exit of the event FIFO
+   * - DR-46
+     - m
+     - ``trace_depth_full`` found one token marked lost in a capture of
+       tokens alone. The trigger write was taken in a core cycle with a
+       token at the port and another token followed in the next cycle. The
+       mark reached its slot together with the first token, the round robin
+       took the mark, and the second token found the token slot still full.
+       The test held that tokens are never lost, and the page did not say
+       that a mark can cost one.
+     - No design change, because the unit follows its capture path. The
+       trace page now says that a source with an event in every cycle loses
+       one to each cycle in which the merge takes another slot, so a
+       trigger write costs a capture of tokens alone at most one token. The
+       testbench predicts that token from the two slots and the round robin.
+     - ``trace_depth_full`` and ``trace_depth`` (captures A and C), plant
+       ``trace_mark_cycle``
+   * - DR-47
+     - m
+     - A head or rx reset that asserts while its receiver holds a read of
+       counter 0 under tag 0 returns the receiver's answer register to tag
+       0, counter number 0 and value 0, so the register block took the
+       reset value, which no fold produced, as the answer.
+     - Fixed. The receivers answer through one module,
+       ``pg_counter_answer``, whose reset gives counter number 7, which no
+       request asks for, and keeps the value register, so the reset state
+       is never taken and a reset during sampling cannot clear the value.
+     - ``make unit-head`` and ``make unit-rx`` (reset during a read of
+       counter 0 under tag 0), ``make unit-regs`` (3-cycle and 130-cycle
+       receiver resets), planted faults 10 and 15 of ``make plant-front``
+   * - DR-48
+     - m
+     - After the register block dropped a stale answer (a request left
+       pending across a core reset, with another counter number), the read
+       waited and gave up at 34 cycles with the stored value although the
+       receiver ran again.
+     - Fixed. At the edge that sees a tag that matches with the wrong
+       counter number, the register block asks again under the next tag.
+       The read is answered 7 to 11 cycles after that edge for a head and
+       5 to 9 for rx, or given up at 34 cycles from its acceptance as
+       before.
+     - ``make unit-regs`` (stale answer after a core reset, every stale
+       answer asked again at once), planted fault 11 of ``make plant-front``
+   * - DR-49
+     - m
+     - In the ASIC form the register block's answer memory has no reset, so
+       a give-up read of a counter never answered returned an undefined
+       word. Block RAM happens to start at zero on the FPGA.
+     - Fixed. A stored flag per memory word, cleared by the core reset,
+       makes such a give-up read zero. COUNTER_READ_STATUS (0x0007) gives
+       whether the last counter read was given up and whether it read zero
+       for want of a stored answer.
+     - ``make unit-regs`` (memories start random, give-ups before any
+       answer and after a core reset), planted faults 12 to 14 of
+       ``make plant-front``

@@ -234,7 +234,10 @@ its pixel index lies between the indices of the two bounds. The unit
 converts a bound into its index when the bound is written. A bound written
 at edge W applies to verdicts and tokens from the cycle after W, and its
 index applies to SRAM events one cycle later, from the second cycle after
-W. A range
+W. These are the cycles in which the filters decide, a cycle after the
+event is at the unit's input (see Capture path), so a token at the input in
+the cycle that ends at W, and an SRAM event that leaves the event FIFO in
+the cycle after W, already see the new bound. A range
 with FIRST above LAST passes no event with a pixel.
 
 An event is considered only if the capture is armed or triggered in the
@@ -495,6 +498,16 @@ TRACE_LOST and sets the loss bit of the next entry that its source writes.
 A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
 is checked. A slot that waits is therefore emptied within 14 cycles.
+
+Note that a source with an event at its port in every cycle keeps its slot
+full, and each cycle in which the merge takes another slot then costs that
+source one event. The mark of a trigger write during a burst of tokens is
+the usual case. The mark reaches its slot in the same cycle as a token that
+was at the port in the cycle of the write, and after a token the round
+robin takes the mark first, so a token at the port in the cycle after the
+write is lost and marked on the next token entry. A capture of tokens alone
+therefore loses at most one token to each trigger write, and none to a
+trigger by a match.
 
 The token slot holds the token's own 32-bit stamp. Every other slot holds
 only the low 5 bits of its stamp, and the write rebuilds the upper bits from

@@ -11,8 +11,9 @@ VERILATOR_TB := verilator --binary --timing --no-sched-zero-delay -j 2 -Wall -Wn
 CDC_SOURCES := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv \
   tests/unit/cdc/tb_async_fifo.sv
 
-# storage depths (LUT RAM and block RAM), and write:read half periods in ps
-CDC_DEPTHS := 2 3 4 6
+# storage depths (LUT RAM and block RAM, 6r with the output register), and
+# write:read half periods in ps
+CDC_DEPTHS := 2 3 4 6 6r
 CDC_CLOCKS := 3570:5650 5650:3570
 
 # Registered read: the SRAM wrapper's 50 and 133.33 MHz both ways, two
@@ -29,14 +30,15 @@ unit-cdc:
 	@mkdir -p $(FRONT_BUILD)/cdc
 	@set -e; for depth in $(CDC_DEPTHS); do \
 	  dir=$(FRONT_BUILD)/cdc/d$$depth; \
-	  echo "unit-cdc: build for depth 2^$$depth"; \
-	  $(VERILATOR_TB) -GDEPTH_LOG2=$$depth --top-module tb_async_fifo -Mdir $$dir \
+	  output=$$([ "$${depth%r}" = "$$depth" ] && echo 0 || echo 1); \
+	  echo "unit-cdc: build for depth 2^$${depth%r}, output register $$output"; \
+	  $(VERILATOR_TB) -GDEPTH_LOG2=$${depth%r} -GOUTPUT_REGISTER=$$output --top-module tb_async_fifo -Mdir $$dir \
 	    $(CDC_SOURCES) > $$dir.build.log 2>&1 \
 	    || { echo "unit-cdc: build failed, see $$dir.build.log"; exit 1; }; \
 	  for clocks in $(CDC_CLOCKS); do \
 	    set -- $$(echo $$clocks | tr : ' '); \
 	    log=$$dir.w$$1.r$$2.log; \
-	    $$dir/Vtb_async_fifo +seed=$$depth$$1 +write_half=$$1 +read_half=$$2 > $$log; \
+	    $$dir/Vtb_async_fifo +seed=$$(echo $$depth | tr r 9)$$1 +write_half=$$1 +read_half=$$2 > $$log; \
 	    grep -v "words written" $$log | grep "^tb_async_fifo"; \
 	    grep -q "^tb_async_fifo: PASS" $$log || { echo "unit-cdc: FAIL, see $$log"; exit 1; }; \
 	  done; \
@@ -86,10 +88,10 @@ unit-cdc:
 	done
 	@echo "unit-cdc: all cases pass"
 
-COMMON_CELLS := pg_sync pg_reset_sync pg_ram_1r1w pg_clock_gate pg_clock_divider pg_async_fifo
+COMMON_CELLS := pg_sync pg_reset_sync pg_ram_1r1w pg_clock_gate pg_clock_divider pg_async_fifo pg_counter_answer
 FRONT_RTL := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
   rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv rtl/common/pg_ram_1r1w.sv \
-  rtl/head/pg_head_rx.sv rtl/bridge/pg_bridge.sv rtl/regs/pg_regs.sv
+  rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv rtl/bridge/pg_bridge.sv rtl/regs/pg_regs.sv
 
 .PHONY: lint-front
 lint: lint-front
@@ -112,7 +114,8 @@ lint-front:
 	@echo "lint-front: clean"
 
 HEAD_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
-  rtl/common/pg_ram_1r1w.sv rtl/head/pg_head_rx.sv tests/unit/head/tb_head_rx.sv
+  rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv \
+  tests/unit/head/tb_head_rx.sv
 
 # bins per rotation of each run, the full rotation outside CI
 HEAD_BINS := 8 100
@@ -158,6 +161,9 @@ unit-bridge:
 	done
 	@echo "unit-bridge: all seeds pass"
 
+# The memories start from random values, as an ASIC macro does.
+REGS_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+5
+
 REGS_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_ram_1r1w.sv rtl/regs/pg_regs.sv \
   tests/unit/regs/tb_regs.sv
 
@@ -165,10 +171,10 @@ REGS_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_ram_1r
 unit-regs:
 	@mkdir -p $(FRONT_BUILD)/regs
 	@echo "unit-regs: build"
-	@$(VERILATOR_TB) --top-module tb_regs -Mdir $(FRONT_BUILD)/regs/obj $(REGS_SOURCES) \
+	@$(VERILATOR_TB) --x-initial unique --top-module tb_regs -Mdir $(FRONT_BUILD)/regs/obj $(REGS_SOURCES) \
 	  > $(FRONT_BUILD)/regs/build.log 2>&1 \
 	  || { echo "unit-regs: build failed, see $(FRONT_BUILD)/regs/build.log"; exit 1; }
-	@$(FRONT_BUILD)/regs/obj/Vtb_regs | tee $(FRONT_BUILD)/regs/run.log
+	@$(FRONT_BUILD)/regs/obj/Vtb_regs $(REGS_RUN_FLAGS) | tee $(FRONT_BUILD)/regs/run.log
 	@grep -q "^tb_regs: PASS" $(FRONT_BUILD)/regs/run.log || { echo "unit-regs: FAIL"; exit 1; }
 
 # Planted faults, one per testbench: file, exact text, replacement, test.
@@ -182,6 +188,12 @@ PLANT_6 := rtl/bridge/pg_bridge.sv|front_rotation[h] && forward[h] && !control_r
 PLANT_7 := rtl/bridge/pg_bridge.sv|obs_token.spare[0] <= shot_refused != '0;|obs_token.spare[0] <= 1'b0;|bridge
 PLANT_8 := rtl/regs/pg_regs.sv|assign ask_answered = ask_idle && ask_served[source_held] == counter_select;|assign ask_answered = ask_idle;|regs
 PLANT_9 := rtl/regs/pg_regs.sv|.rd_en   (ask_given_up),|.rd_en   (1'b0),|regs
+PLANT_10 := rtl/common/pg_counter_answer.sv|counter_served <= NONE;|counter_served <= '0;|head
+PLANT_11 := rtl/regs/pg_regs.sv|assign ask_stale    = ask_idle && !ask_answered;|assign ask_stale    = 1'b0;|regs
+PLANT_12 := rtl/regs/pg_regs.sv|reg_rdata <= give_up_stored ? counter_read : '0;|reg_rdata <= counter_read;|regs
+PLANT_13 := rtl/regs/pg_regs.sv|answer_stored[counter_index] <= 1'b1;|answer_stored[counter_index] <= 1'b0;|regs
+PLANT_14 := rtl/regs/pg_regs.sv|read_word = 32'({counter_empty, counter_given_up});|read_word = 32'({1'b0, counter_given_up});|regs
+PLANT_15 := rtl/common/pg_counter_answer.sv|if (answer_now) counter_value <= fold_sum;|if (rst_n ? answer_now : 1'b1) counter_value <= rst_n ? fold_sum : '0;|head
 
 PLANT_TESTS_cdc := $(CDC_SOURCES)
 PLANT_TOP_cdc := tb_async_fifo
@@ -192,7 +204,13 @@ PLANT_TOP_bridge := tb_bridge
 PLANT_TESTS_regs := $(REGS_SOURCES)
 PLANT_TOP_regs := tb_regs
 
-PLANTS := 1 2 3 4 5 6 7 8 9
+# Run the head and register tests as unit-head and unit-regs do. The head
+# test's default seed fails on the unplanted design (see the README), so a
+# run without these arguments would count any head plant as caught.
+PLANT_ARGS_head := +bins=8 +seed=8
+PLANT_ARGS_regs := $(REGS_RUN_FLAGS)
+
+PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 
 .PHONY: plant-front plant-one
 plant-front:
@@ -209,17 +227,19 @@ plant-one:
 	  sys.exit("plant-front: text to replace found %d times" % n) if n != 1 else \
 	  open(sys.argv[3], "w").write(s.replace(sys.argv[2], sys.argv[4]))' \
 	  "$$file" "$$from" "$$dir/$$(basename $$file)" "$$to"; \
+	args=""; flags=""; \
 	case $$test in \
 	  cdc) sources="$(PLANT_TESTS_cdc)"; top=$(PLANT_TOP_cdc) ;; \
-	  head) sources="$(PLANT_TESTS_head)"; top=$(PLANT_TOP_head) ;; \
+	  head) sources="$(PLANT_TESTS_head)"; top=$(PLANT_TOP_head); args="$(PLANT_ARGS_head)" ;; \
 	  bridge) sources="$(PLANT_TESTS_bridge)"; top=$(PLANT_TOP_bridge) ;; \
-	  regs) sources="$(PLANT_TESTS_regs)"; top=$(PLANT_TOP_regs) ;; \
+	  regs) sources="$(PLANT_TESTS_regs)"; top=$(PLANT_TOP_regs); args="$(PLANT_ARGS_regs)"; \
+	    flags="--x-initial unique" ;; \
 	esac; \
 	sources=$$(echo $$sources | sed "s#$$file#$$dir/$$(basename $$file)#"); \
 	echo "plant-front: fault $(PLANT) in $$file, $$test test"; \
-	$(VERILATOR_TB) --top-module $$top -Mdir $$dir/obj $$sources > $$dir/build.log 2>&1 \
+	$(VERILATOR_TB) $$flags --top-module $$top -Mdir $$dir/obj $$sources > $$dir/build.log 2>&1 \
 	  || { echo "plant-front: build failed, see $$dir/build.log"; exit 1; }; \
-	$$dir/obj/V$$top > $$dir/run.log 2>&1 || true; \
+	$$dir/obj/V$$top $$args > $$dir/run.log 2>&1 || true; \
 	if grep -q "^$$top: FAIL" $$dir/run.log; then \
 	  echo "plant-front: fault $(PLANT) caught: $$(grep -m1 "FAIL at" $$dir/run.log | sed 's/.*ps: //')"; \
 	else \

@@ -28,6 +28,10 @@
 `define TB_LANE_HISTORY(l)    dut.gate.g_lane[l].lane.history
 `define TB_LANE_PORT_READY(l) dut.gate.g_lane[l].lane.history.hist_port_ready
 
+// BINS at the register block and each lane's copy of it
+`define TB_BINS         dut.gate.bin_count
+`define TB_LANE_BINS(l) dut.gate.g_lane[l].lane_bin_count
+
 // the wrapper's own port ready, and the write shadow of its SRAM side
 `define TB_WRAPPER_PORT_READY(l) (dut.sram_wrapper.open && dut.sram_wrapper.clear_done_core)
 `define TB_ISSUE                 dut.sram_wrapper.issue
@@ -64,6 +68,12 @@
 
 // the register port of pg_trace, where TRACE_CONTROL writes are accepted
 `define TB_TRACE_PORT      dut.gate.trace
+
+// the head counter port of pg_trace, and the word that leaves its SRAM event
+// FIFO on the core side
+`define TB_TRACE_HEAD_COUNTERS dut.gate.trace.head_counters
+`define TB_TRACE_FIFO_VALID    dut.gate.trace.sram_crossing.out_valid
+`define TB_TRACE_FIFO_EVENT    dut.gate.trace.sram_crossing.out_event
 
 // the output enable of the MDIO pin, low while the FPGA releases it
 `define TB_MDIO_MASTER_DRIVES  !dut.mdio_buffer.T

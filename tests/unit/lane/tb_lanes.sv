@@ -31,15 +31,17 @@ module tb_lanes
   output logic [7:0][31:0]       counter_data,
 
   output logic [7:0]             halo_valid,
-  output logic [7:0][7:0]        progress_epoch
+  output logic [7:0][7:0]        progress_epoch,
+  output logic [7:0][23:0]       progress_rotation,
+  output logic [7:0][10:0]       progress_bin,
+  output logic [7:0][4:0]        progress_channel,
+  output logic [7:0]             visit_dropped,
+  output logic [7:0]             write_lost
 );
 
   logic [7:0][23:0]   halo_rotation;
   logic [7:0][10:0]   halo_bin;
   logic [7:0][143:0]  halo_pixel;
-  logic [7:0][23:0]   progress_rotation;
-  logic [7:0][10:0]   progress_bin;
-  logic [7:0][4:0]    progress_channel;
   logic [7:0]         progress_valid;
   logic [7:0]         trace_valid;
   logic [7:0][55:0]   trace_verdict;
@@ -90,6 +92,12 @@ module tb_lanes
       .trace_verdict(trace_verdict[lane])
     );
 
+    // Show each dropped visit with the position that the progress port
+    // reports from the same edge, and any write that the port discards.
+    assign visit_dropped[lane] = dut.back.count[11];
+    assign write_lost[lane]    = !hist_port_ready[lane]
+                                 && (dut.history.write_pending || dut.history.write_valid);
+
     // Match every verdict with the counter pulse of its cause. The back
     // stage raises both from the same edge, so they must agree in every cycle.
     localparam int COUNTER_OF_CAUSE [7] = '{8, 9, 7, 3, 6, 4, 5};
@@ -131,6 +139,22 @@ module tb_lanes
             && dut.back.line_write_address == dut.back.line_read_address)
           $error("tb_lanes: lane %0d back stage holds a line buffer read of word %0d for its write", lane,
                  dut.back.line_read_address);
+      end
+    end
+
+    // Check the back stage's registered compares of the open pixel against
+    // the compares of the open pixel itself in every decision cycle.
+    always @(negedge core_clk) begin
+      if (core_rst_n && dut.back.state == 3'd3 && dut.back.phase == 3'd5) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [16:0] offset;
+          logic        expected;
+          offset   = {1'b0, dut.back.work[k].range} - dut.back.range_low;
+          expected = dut.back.work[k].valid && offset <= {8'b0, dut.back.range_tolerance, 1'b0};
+          if (dut.back.work_agrees[k] !== expected)
+            $error("tb_lanes: lane %0d back stage decides candidate %0d on a compare of %0b, the open pixel gives %0b",
+                   lane, k, dut.back.work_agrees[k], expected);
+        end
       end
     end
 

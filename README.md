@@ -89,7 +89,7 @@ from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from 
 
 | Item | State | Record |
 |---|---|---|
-| Murphi models of the history crossing (now one shared request stream), the lane pipeline and the SRAM reset command | pass, each planted protocol bug caught, the new hazard-mark plant included | `runs/model_check.md`, `doc/protocol_models.rst` |
+| Murphi models of the history crossing (now one shared request stream), the lane pipeline and the SRAM reset command | pass, each planted protocol bug caught, the new hazard-mark plant included. The lane pipeline model reads a visit's neighbors again for its return (3,986,276 states) | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `doc/protocol_models.rst` |
 | Bit-exact C++ model | 68 unit tests written from the specification pass in CI | `make model-test` |
 | Full-length rates (one rotation, 9.2 M returns/s) | 99.93% accepted on a clean static scene, 4.60 M points/s | `runs/rates_full.md` |
 
@@ -124,7 +124,7 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 6e122fe (the design of the release routes), 3,294 of 3,317 lines covered (99.3%, bar 90%), the receive path's 673 of 676. `pm_dr27_reset_window`, which failed at 8825e42 and at 9213257, passes since its testbench fault was fixed (`runs/reset_window_write_lost.md`). `trace_depth_full`, which passed at 8825e42, fails (one token event marked lost) and is listed in `tb/known_failures.txt`, not traced | `runs/coverage_6e122fe.md`, `runs/coverage_8825e42.md` |
+| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 6e122fe (the design of the release routes), 3,294 of 3,317 lines covered (99.3%, bar 90%), the receive path's 673 of 676. `pm_dr27_reset_window`, which failed at 8825e42 and at 9213257, passes since its testbench fault was fixed (`runs/reset_window_write_lost.md`). `trace_depth_full` failed there on one token lost to the mark of a trigger write, which the trace page allows, and passes since the test predicts that loss (`runs/trace_depth_full_f97fbf7.md`, DR-46) | `runs/coverage_6e122fe.md`, `runs/coverage_8825e42.md` |
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 8825e42 and again at b7aab62, the design of the release routes, with the same figures: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_8825e42.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
 | Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 175.6 us with the front stage's two compares a row and 167.6 us with the back stage cut alone (168 us before) | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
@@ -134,7 +134,7 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 | Unit test | Result | Where |
 |---|---|---|
 | Receive path, command ring, decoder and arbiter, MDIO (`make unit-rx`, `make plant-rx`) | every check passes except two listed ones, written against an earlier version of the page (commit three rx cycles after the last FCS byte, and the window after an rx reset while the decoder holds a slot), the checks of the early last-byte flag, the counter fold's select and the served counter number included; every planted fault caught | `tests/unit/rx/known_failures.txt`, `doc/verification.rst` |
-| Register block and counter reads (`make unit-regs`, `make unit-head`, `make plant-front`) | pass, with a stopped head's counters read back frozen, a stale answer across a core reset dropped and the 2, 3 and 34 cycle answer delays; every planted fault caught | `runs/area_counters_regs.md`, `doc/registers.rst` |
+| Register block and counter reads (`make unit-regs`, `make unit-head`, `make unit-rx`, `make plant-front`) | pass, with a stopped head's counters read back frozen, a stale answer across a core reset asked again at once and answered with the current count, a head or rx reset during a read of counter 0 under tag 0 never taken as the answer, give-ups before any answer reading zero from a memory that starts random, COUNTER_READ_STATUS, and the 2, 3 and 34 cycle answer delays; every planted fault caught (15) | `runs/area_counters_regs.md`, `doc/registers.rst` |
 | Point packer (`make unit-packer`, `make plant-packer`) | pass with each lane's point taken into a register of its own; every planted fault caught | `doc/packer.rst` |
 | Trace capture (`make unit-trace`, `make plant-trace`) | 10 of 10 tests pass against a reference model written from the page, 29 of 29 planted faults caught | `doc/verification.rst` |
 | Lane counter bank (`make unit-counters`) | passes, 3 planted faults caught | `doc/lane.rst` |
@@ -242,15 +242,14 @@ has been run on its own, at the commits given above.
 | Release timing check | met on seeds 1 and 2 at 18af035; seeds 3 and 4 miss the core clock by 0.66 and 0.01 ns, paths not traced, and the core clock has 5 to 8% of margin on the seeds that meet it (`runs/release_18af035.md`) |
 | Netlist smoke test | passes on the release netlist (`runs/netlist_smoke_d789d68.md`), but only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
-| Counter reads | a head or rx domain reset during a read whose tag is 00 for counter 0 would have its cleared value taken, found by reasoning and not tested. After a stale answer is dropped, that one read still gives up with the stored value. In the ASIC form of the register block's answer memory, its contents are undefined until a counter's first answer (`doc/registers.rst`) |
-| Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
-| `trace_depth_full` | fails at 6e122fe in the whole list (one token event marked lost in a capture of tokens alone), after passing at 8825e42; cause not traced (`tb/known_failures.txt`) |
+| Counter reads | the three faults of DR-47 to DR-49 are fixed and unit tested, but no top-level test yet covers a receiver reset during a read, a stale answer or COUNTER_READ_STATUS. The 7 to 11 and 5 to 9 cycles of a read asked again are derived from the 8 to 12 and 6 to 10 of a plain read, with the register block and a real receiver never run together in a unit testbench (`doc/registers.rst`). The change adds 57 LUT4 equivalents and 49 flip-flops to the synthesized release image (47,107 and 33,346 against 47,050 and 33,297 at e67f01d, `make utilization`), which has not been placed and routed since. The receivers' value registers now have no reset; `make xcheck-top` passes on this design (569,961 checks, no unknown output), but that run reads no counter |
+| Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and `make plant-front` now runs the head test with seed 8, since before it counted any head plant as caught by that failure |
+| Lane tests | the two rules of the back stage that had no failing test now fail lane harness runs 20 and 21 when taken out (`make plant-lane`). Run 21 keeps the memory over a history port outage, which the SRAM wrapper would clear. The top-level test `pm_stale_halo` also fails without the emptying of the own line buffer entries at a rejoin (plant `rejoin_keeps_entries`). With the clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design (`doc/lane.rst`). The lane pipeline model now reads the neighbors again for each return (`doc/protocol_models.rst`) |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
 | Sequence numbers | the command page defines no check, so a command resent after a lost response runs again, which matters for COMMIT and RESET |
 | tx reset race | found by reasoning, not tested: a tx reset from elsewhere that ends within about four cycles after a RESET-with-tx write could be taken by the decoder as its own release, and the response would be lost. The image has no other tx reset source |
 | Take at an rx reset | found by reasoning, not tested: a decoder take in the core cycle in which an rx reset asserts never reaches the ring counts, and the decoder answers from the slot's old contents |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
-| Repeated logic | the counter answer logic (request synchronizers, answer and served counter number) is written twice, in the head receiver and in the receive path, as the duplicate listing shows; it was left so because the release routes were made on this netlist |
 | Later change (per-head interferer count) | not started |
 | Area | 47,050 LUT4 equivalents in the release image at d789d68, with every unit, against the estimate of 48,800 LUTs; 145 EBR against 116, the lanes 96 against 48 (see Full device). The estimate is neither padded nor cut to |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
