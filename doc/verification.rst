@@ -1589,17 +1589,17 @@ the host's counts.
        DOMAIN_RESET write and no second reset of any domain, the table kept
        through the core reset
    * - ``cmd_counter_reset_reads``
-     - three rx counter reads, then a READ of 0x0610 and 0x0611 by command
-       (counter 0 on the fourth request, tag 0) with rx reset from the reset
-       port in the cycle of its first request. Debug port reads of 0x0610
+     - three rx counter reads, then a READ of 0x0610 by command (counter 0
+       on the fourth request, tag 0) with rx reset from the reset port in
+       the cycle in which its request is accepted. Debug port reads of 0x0610
        with the rx reset requested 2 cycles before to 3 after each. The same
        on head 1, playing 40 us of ``tb_long`` with its clock left running,
        and a READ of head 1's counters 0 and 1 queued behind a RESET of head
        1 by command
-     - every read that meets the reset given up at 34 cycles with its last
-       answer and COUNTER_READ_STATUS 1, or answered with the count before
-       the reset, the first read after the reset giving the count since it,
-       and never the reset state taken as an answer
+     - every read whose domain was reset before its request left the core
+       given up at 34 cycles with its last answer and COUNTER_READ_STATUS 1,
+       a later reset giving that or the count before the reset, the first
+       read after the reset giving the count since it
    * - ``cmd_counter_stale``
      - head 1's clock stopped 20 to 140 ns after a read of its counter 0 is
        accepted, the core reset, and the first read after it, of counter 1
@@ -1668,6 +1668,17 @@ design itself, as said below.
    * - the flood's commands spaced 40 us apart (testbench)
      - ``cmd_flood``
      - no command of the burst was dropped
+   * - a receiver reset gives counter number 0 instead of 7
+       (``pg_counter_answer``)
+     - ``cmd_counter_reset_reads``
+     - COUNTER_READ_STATUS reads 0 after the READ that met the rx reset, and
+       head 1's counter 0 is answered after 6 cycles although its domain
+       was reset before the request left the core
+   * - a give-up reads the block RAM whether or not the counter was
+       answered since the core reset (``pg_regs``)
+     - ``cmd_counter_stale``
+     - the read after the core reset given up and reading 3, the answer
+       from before the reset
 
 A first plant that only dropped the decoder's wait for ``resp_busy`` before
 it writes DOMAIN_RESET did not fail ``dr1_reset_core``, because the
@@ -1792,10 +1803,13 @@ resend, so a resend that runs again, or a command that is taken for a
 resend, fails on its header, its data, a register or the counters.
 
 Counter reads are made through the debug port where the cycle of the reset
-matters, and a read is judged by its edges from acceptance to answer. The
-page leaves a read that meets a reset two endings, given up at 34 cycles or
-answered with the count before the reset, and the tests accept either, so
-long as its value and COUNTER_READ_STATUS agree with the one it had. Only
+matters, and a read is judged by its edges from acceptance to answer. A
+reset that asserts by the edge at which the request leaves the core (a
+reset requested up to the cycle after the read's acceptance) leaves the
+receiver nothing to answer, so the read must be given up. A later reset can
+meet an answer already on its way, and the page then allows either ending,
+given up at 34 cycles or answered with the count before the reset, so long
+as the value and COUNTER_READ_STATUS agree with the one it had. Only
 the first head 1 trial reads counter 0 on the fourth request, where the old
 receivers' reset state looked like an answer. The later trials read counter
 1 after words with a bad CRC, so that their stored answers are not zero.
@@ -1839,7 +1853,7 @@ power-up.
      - 0x0610 read by command while rx was in reset gives 0, its last
        answer was 2. Head 1's counter 0 read 0 after 6 cycles with 51 good
        words counted. 13 problems in all, COUNTER_READ_STATUS reading 0
-       among them
+       among them (before the READ by command was cut to one word)
    * - ``cmd_counter_stale``
      - 1.0 s
      - the read after the core reset given up with 3, the answer stored

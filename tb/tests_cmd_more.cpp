@@ -594,12 +594,20 @@ struct CounterReads {
     *value = read.value;
   }
 
+  // A read whose domain was reset before its request left the core cannot
+  // be answered, so it must be given up.
   void judge(uint16_t address, const TimedRead &read, uint32_t status, std::optional<uint32_t> count,
-             bool may_give_up, const char *when) {
+             bool may_give_up, const char *when, bool must_give_up = false) {
     auto kept = stored.find(address);
     bool given_up = read.latency == 34;
     note("0x%04x %s: %u after %llu cycles, COUNTER_READ_STATUS %u", address, when, read.value,
          (unsigned long long)read.latency, status);
+    if (must_give_up && !given_up) {
+      findings.add("0x%04x %s was answered after %llu cycles with %u and COUNTER_READ_STATUS %u, but its domain "
+                   "was reset before the request left the core", address, when, (unsigned long long)read.latency,
+                   read.value, status);
+      return;
+    }
     if (given_up && may_give_up) {
       uint32_t expected = kept == stored.end() ? 0 : kept->second;
       uint32_t expected_status = kept == stored.end() ? 3 : 1;
@@ -687,10 +695,10 @@ Task cmd_counter_reset_reads(Bench &b) {
   for (int counter : {RX_FCS_ERRORS, RX_IGNORED, RX_FRAMES})
     co_await counters.read(uint16_t(frames + counter), count(counter), false, "with rx running");
 
-  // A READ by command of counters 0 and 1, with rx reset from the port as
-  // the decoder asks for its first word.
+  // A READ by command of counter 0, with rx reset from the port as the
+  // decoder's request is accepted, so COUNTER_READ_STATUS tells its outcome.
   uint64_t takes = ring.takes;
-  size_t frame = b.host->send(command(b, opcode::read, frames, 2));
+  size_t frame = b.host->send(command(b, opcode::read, frames, 1));
   b.host->frame(frame).status = 0;
   co_await b.until([&takes] { return ring.takes > takes; });
   uint64_t first_word = ring.last_take + 19;
@@ -699,10 +707,9 @@ Task cmd_counter_reset_reads(Bench &b) {
   co_await pulse_reset(b, 1 << RX);
   Response response = co_await b.host->wait(frame);
   uint32_t status = co_await b.debug_read(counter_read_status);
-  note("READ of 0x0610 and 0x0611 by command, rx reset from the port in the cycle of its first request: %u and %u, "
-       "COUNTER_READ_STATUS %u", response.data.size() > 0 ? response.data[0] : 0,
-       response.data.size() > 1 ? response.data[1] : 0, status);
-  for (size_t word = 0; word < 2 && response.arrived; word++) {
+  note("READ of 0x0610 by command, rx reset from the port in the cycle of its request: %u, COUNTER_READ_STATUS %u",
+       response.data.empty() ? 0 : response.data[0], status);
+  for (size_t word = 0; word < 1 && response.arrived; word++) {
     uint16_t address = uint16_t(frames + word);
     uint32_t expected = counters.stored.count(address) ? counters.stored[address] : 0;
     if (response.data.size() <= word || response.data[word] != expected)
@@ -742,7 +749,7 @@ Task cmd_counter_reset_reads(Bench &b) {
     status = co_await b.debug_read(counter_read_status);
     char when[80];
     std::snprintf(when, sizeof when, "with the rx reset requested %+d cycles from the read", offset);
-    counters.judge(frames, read, status, before, true, when);
+    counters.judge(frames, read, status, before, true, when, offset <= 0);
     if (read.latency == 34) gave_up++;
     co_await through_reset(b, edges, RX, pulse);
     co_await b.wait_time(1 * fs_per_us);
@@ -787,7 +794,7 @@ Task cmd_counter_reset_reads(Bench &b) {
     status = co_await b.debug_read(counter_read_status);
     char when[80];
     std::snprintf(when, sizeof when, "with the head 1 reset requested %+d cycles from the read", offset);
-    counters.judge(address, read, status, before, true, when);
+    counters.judge(address, read, status, before, true, when, offset <= 0);
     if (read.latency == 34) gave_up++;
     co_await through_reset(b, edges, HEAD0 + 1, pulse);
     co_await b.wait_time(1 * fs_per_us);
