@@ -1860,6 +1860,24 @@ power-up.
        before the reset, in the 7 of 13 steps whose read of counter 0 was
        left to the stopped clock
 
+The counter read fix is merged with main, and on it ``cmd_counter_reset_reads``
+and ``cmd_counter_stale`` pass in 0.6 s and 1.0 s. Every read that met a
+reset was given up at 34 cycles with its last answer, and every read of
+counter 1 after a core reset with a request left pending gave up with zero.
+``cmd_rx_reset_take`` passed in 0.6 s on a trial merge of the ring's fix
+(read_slot loaded at the take), with the reset seen 2 to 5 cycles after a
+take and twice ahead of it. That fix is not merged here, because the
+receive path page conflicts between the two, so the test is listed in
+``tb/known_failures.txt``. The RTL of the resend table and of the decoder's
+wait for its own tx reset did not exist when these figures were taken, so
+``cmd_tx_reset_race``, ``cmd_sequence``, ``cmd_resend_sources`` and
+``cmd_resend_reset`` have not been seen to pass and are listed too. Until
+they pass, you cannot tell a fault of these four tests from one of the RTL.
+
+``make tb-ci TB_JOBS=2`` on this state ran the 57 tests of the CI set in
+7 min 9 s of wall time. 52 passed and the 5 listed ones failed, each on the
+mismatch given above.
+
 Unit tests written from the pages
 ---------------------------------
 
