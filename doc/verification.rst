@@ -1874,6 +1874,11 @@ wait for its own tx reset did not exist when these figures were taken, so
 ``cmd_resend_reset`` have not been seen to pass and are listed too. Until
 they pass, you cannot tell a fault of these four tests from one of the RTL.
 
+The six testbench plants of the response checks act on the first response
+of ``cmd_sequence``, the WRITE numbered 7, which the rewritten test still
+sends first, and ``make tb-plant-NAME`` passed for each of them on this
+state.
+
 ``make tb-ci TB_JOBS=2`` on this state ran the 57 tests of the CI set in
 7 min 9 s of wall time. 52 passed and the 5 listed ones failed, each on the
 mismatch given above.
