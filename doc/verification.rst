@@ -1866,13 +1866,51 @@ reset was given up at 34 cycles with its last answer, and every read of
 counter 1 after a core reset with a request left pending gave up with zero.
 ``cmd_rx_reset_take`` passed in 0.6 s on a trial merge of the ring's fix
 (read_slot loaded at the take), with the reset seen 2 to 5 cycles after a
-take and twice ahead of it. That fix is not merged here, because the
-receive path page conflicts between the two, so the test is listed in
-``tb/known_failures.txt``. The RTL of the resend table and of the decoder's
-wait for its own tx reset did not exist when these figures were taken, so
-``cmd_tx_reset_race``, ``cmd_sequence``, ``cmd_resend_sources`` and
-``cmd_resend_reset`` have not been seen to pass and are listed too. Until
-they pass, you cannot tell a fault of these four tests from one of the RTL.
+take and twice ahead of it.
+
+The decoder's fixes (the ring's take, the resend table and the wait for its
+own tx reset, branch ``decoder`` at 6a76088) are not merged here, because
+that branch conflicts with main in the receive path page, the review table,
+``tb/known_failures.txt`` and the register block's unit testbench. The five
+tests that need them are listed in ``tb/known_failures.txt``. On a trial
+merge of that branch, with the conflicting files left as they are here and
+nothing committed, all seven new tests passed.
+
+.. list-table:: The new tests on a trial merge of the decoder's fixes
+   :header-rows: 1
+
+   * - Test
+     - Time
+     - Seen in the run
+   * - ``cmd_sequence``
+     - 0.1 s
+     - the WRITE numbered 7 run once, the resent READ giving 111 after the
+       second host wrote 333, 4 responses resent in 0x061A as counted
+   * - ``cmd_tx_reset_race``
+     - 1.0 s
+     - 0 of 23 RESET responses lost over offsets -3 to 9, each on the wire
+       374 ns or 378 ns after the last tx release
+   * - ``cmd_rx_reset_take``
+     - 0.7 s
+     - every WRITE taken answered and run, the reset seen 2 to 5 cycles
+       after a take and twice ahead of it
+   * - ``cmd_resend_sources``
+     - 0.1 s
+     - FLUSH_US 103, 103, 901, 901, 903, 904 and 905 through the steps, 2
+       responses resent
+   * - ``cmd_resend_reset``
+     - 0.5 s
+     - no second COMMIT, DOMAIN_RESET write or reset, 2 responses resent
+       after the core reset
+   * - ``cmd_counter_reset_reads``
+     - 0.6 s
+     - as on this branch
+   * - ``cmd_counter_stale``
+     - 1.0 s
+     - as on this branch
+
+``make tb-ci TB_JOBS=2`` on that trial merge passed 57 of 57 in 7 min 6 s,
+with the five listed tests passing.
 
 The six testbench plants of the response checks act on the first response
 of ``cmd_sequence``, the WRITE numbered 7, which the rewritten test still

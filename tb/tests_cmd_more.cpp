@@ -519,8 +519,8 @@ Task cmd_resend_reset(Bench &b) {
     before = edges.count[domain];
     co_await b.host->wait(send_resend(b, b.host->frame(reset).command, reset));
     co_await b.wait_time(30 * fs_per_us);
-    note("RESET of %s run once, its resend answered, %d %s resets since the resend", domain_name(domain), domain_name(domain),
-         edges.count[domain] - before);
+    note("RESET of %s run once, its resend answered, %d %s resets since the resend", domain_name(domain),
+         edges.count[domain] - before, domain_name(domain));
     if (edges.count[domain] != before) fail("the resend of the RESET of %s reset %s again", domain_name(domain), domain_name(domain));
     if (b.register_write_cycle[reg::domain_reset] != reset_written)
       fail("the resend of the RESET of %s wrote DOMAIN_RESET", domain_name(domain));
