@@ -246,7 +246,7 @@ has been run on its own, at the commits given above.
 | Lane tests | two rules of the back stage have no failing test: keeping candidates of the current rotation out of the own sources, and emptying the lane's own line buffer words at a rejoin (`doc/lane.rst`). The lane pipeline model does not cover the back stage's reading of its neighbors for each return |
 | `trace_depth_full` | fails at 6e122fe in the whole list (one token event marked lost in a capture of tokens alone), after passing at 8825e42; cause not traced (`tb/known_failures.txt`) |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
-| Resent commands, tx reset race, take at an rx reset | fixed (DR-50 to DR-52) and tested in `make unit-rx` only. The top-level test `cmd_sequence` still expects a repeated number to run again and is listed in `tb/known_failures.txt` until it is rewritten from the receive path page. The resend rule is not model-checked |
+| Resent commands, tx reset race, take at an rx reset | fixed (DR-50 to DR-52) and tested in `make unit-rx` only. The top-level test `cmd_sequence` still expects a repeated number to run again and is listed in `tb/known_failures.txt` until it is rewritten from the receive path page. The resend rule is not model-checked. `make synth` of the resend table gives 47,498 LUT4 equivalents, 33,701 flip-flops and 149 EBR in the whole image, against 47,050, 33,297 and 145 in the record of d789d68 (a different base, so the difference is approximate); the receive path row of `make utilization` reads 3,664 LUT4 equivalents and 6 EBR, above its estimates of 2,800 LUTs and 4 RAMs. The image has not been placed and routed with it, so its effect on the core clock's 5 to 8% margin is unknown |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Repeated logic | the counter answer logic (request synchronizers, answer and served counter number) is written twice, in the head receiver and in the receive path, as the duplicate listing shows; it was left so because the release routes were made on this netlist |
 | Later change (per-head interferer count) | not started |
