@@ -246,7 +246,7 @@ has been run on its own, at the commits given above.
 | Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and `make plant-front` now runs the head test with seed 8, since before it counted any head plant as caught by that failure |
 | Lane tests | the two rules of the back stage that had no failing test now fail lane harness runs 20 and 21 when taken out (`make plant-lane`). Run 21 keeps the memory over a history port outage, which the SRAM wrapper would clear. The top-level test `pm_stale_halo` also fails without the emptying of the own line buffer entries at a rejoin (plant `rejoin_keeps_entries`). With the clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design (`doc/lane.rst`). The lane pipeline model now reads the neighbors again for each return (`doc/protocol_models.rst`) |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
-| Resent commands, tx reset race, take at an rx reset | fixed (DR-50 to DR-52) and tested in `make unit-rx` only. The top-level test `cmd_sequence` still expects a repeated number to run again and is listed in `tb/known_failures.txt` until it is rewritten from the receive path page. The resend rule is not model-checked |
+| Resent commands, tx reset race, take at an rx reset | fixed (DR-50 to DR-52) and tested in `make unit-rx` only. The top-level test `cmd_sequence` still expects a repeated number to run again and is listed in `tb/known_failures.txt` until it is rewritten from the receive path page. The resend rule is not model-checked. `make synth` of the resend table gives 47,498 LUT4 equivalents, 33,701 flip-flops and 149 EBR in the whole image, against 47,050, 33,297 and 145 in the record of d789d68 (a different base, so the difference is approximate); the receive path row of `make utilization` reads 3,664 LUT4 equivalents and 6 EBR, above its estimates of 2,800 LUTs and 4 RAMs. The image has not been placed and routed with it, so its effect on the core clock's 5 to 8% margin is unknown |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Later change (per-head interferer count) | not started |
 | Area | 47,050 LUT4 equivalents in the release image at d789d68, with every unit, against the estimate of 48,800 LUTs; 145 EBR against 116, the lanes 96 against 48 (see Full device). The estimate is neither padded nor cut to |
