@@ -35,8 +35,14 @@ $(CI_PNR_DIR)/pg_top.bit: $(CI_PNR_DIR)/inputs.sha256
 
 pack-ci: $(CI_PNR_DIR)/pg_top.bit
 
-# plant every fault of the table in a copy and require its check to fail
-mutants:
+# Check the runner on shifted copies, then plant every fault of the table in
+# a copy and require its check to fail, except on a row listed as a miss
+.PHONY: unit-mutants
+
+unit-mutants:
+	@$(PYTHON) tests/unit/mutants/test_mutants.py
+
+mutants: unit-mutants
 	@$(PYTHON) scripts/mutants.py run --work $(BUILD)/mutants
 
 # CI checks beside the CI image: lint, unit and model tests, the top-level

@@ -72,12 +72,16 @@ def draw(args):
     rows = read_rows()
     rng = random.Random(args.seed)
     operators = args.operators.split(",")
+    first, last = (int(value) for value in args.lines.split("-")) if args.lines else (1, None)
+    match = re.compile(args.match) if args.match else None
     candidates = []
     for path in args.files:
         with open(path) as handle:
             for number, text in enumerate(handle, 1):
                 text = text.rstrip("\n")
                 if SKIP.search(text) and not path.endswith(".lpf"):
+                    continue
+                if number < first or (last and number > last) or (match and not match.search(text)):
                     continue
                 for operator in operators:
                     if re.search(OPERATORS[operator][0], text):
@@ -96,13 +100,27 @@ def draw(args):
     write_table(rows)
 
 
+class LocateError(Exception):
+    pass
+
+
 def locate(lines, row):
-    # follow the line by its text, nearest to where it was drawn
+    # Take the drawn line while it still holds the text. Otherwise follow the
+    # text, which must then sit on exactly one line of the file.
     wanted = row["original"]
+    drawn = int(row["line"])
+    if drawn <= len(lines) and lines[drawn - 1].strip() == wanted:
+        return drawn - 1
     matches = [i for i, text in enumerate(lines) if text.strip() == wanted]
     if not matches:
-        return None
-    return min(matches, key=lambda i: abs(i + 1 - int(row["line"])))
+        raise LocateError("%s: line %d of %s no longer holds the drawn text, and no other line does;"
+                          " follow the fault to the rewritten line in %s" % (row["id"], drawn, row["file"], TABLE))
+    if len(matches) > 1:
+        raise LocateError("%s: line %d of %s no longer holds the drawn text, and %d lines do (%s),"
+                          " so the fault cannot be placed" % (row["id"], drawn, row["file"], len(matches),
+                                                              ", ".join(str(i + 1) for i in matches)))
+    print("%s: drawn at line %d of %s, found at line %d" % (row["id"], drawn, row["file"], matches[0] + 1))
+    return matches[0]
 
 
 def apply(row, root):
@@ -110,54 +128,83 @@ def apply(row, root):
     with open(path) as handle:
         lines = handle.readlines()
     index = locate(lines, row)
-    if index is None:
-        return False
     indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
     lines[index] = indent + row["mutated"] + "\n"
     with open(path, "w") as handle:
         handle.writelines(lines)
-    return True
+    return index + 1
+
+
+# Build every Verilator model of a copy with the C++ optimization off: the
+# copies are built once and run for seconds, and -O0 builds tb_cmd_decoder
+# in about a quarter of the time of Verilator's default -Os.
+QUICK_BUILD = "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+
+def check_environment():
+    environment = dict(os.environ)
+    flags = environment.get("MAKEFLAGS", "")
+    separator = " " if flags.startswith("-- ") or " -- " in flags else " -- "
+    environment["MAKEFLAGS"] = flags + separator + QUICK_BUILD
+    return environment
+
+
+def plant(row, files, work, timeout):
+    # copy the tracked files and place the fault
+    root = os.path.join(work, row["id"])
+    shutil.rmtree(root, ignore_errors=True)
+    for name in files:
+        target = os.path.join(root, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        if os.path.isfile(name):
+            shutil.copy2(name, target)
+    try:
+        line = apply(row, root)
+    except LocateError as error:
+        return "failed", str(error)
+    print("%s: %s:%d %s, running %s" % (row["id"], row["file"], line, row["operator"], row["check"]), flush=True)
+
+    # run the check, counting a time-out as undecided
+    start = time.time()
+    log = os.path.join(root, "mutant.log")
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(row["check"], shell=True, cwd=root, stdout=handle, env=check_environment(),
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return "failed", "%s: FAIL, the check timed out after %d s, so it did not decide" % (row["id"], timeout)
+    seconds = time.time() - start
+
+    # judge the result against the row's status
+    if result.returncode != 0:
+        if row["status"] == "miss":
+            return "caught", ("%s: caught (exit %d, %.0f s), although listed as a miss; set its status to caught"
+                              % (row["id"], result.returncode, seconds))
+        return "caught", "%s: caught (exit %d, %.0f s)" % (row["id"], result.returncode, seconds)
+    if row["status"] == "miss":
+        return "listed", ("%s: MISS, listed: the check passed on the faulty copy (%.0f s, log %s)"
+                          % (row["id"], seconds, log))
+    return "failed", ("%s: MISS, not listed: the check passed on the faulty copy (%.0f s, log %s)"
+                      % (row["id"], seconds, log))
 
 
 def run(args):
     rows = [row for row in read_rows() if not args.only or row["id"] in args.only.split(",")]
     if not rows:
         sys.exit("run: no planted faults in %s" % TABLE)
+    unknown = [row["id"] for row in rows if row["status"] not in ("drawn", "caught", "miss")]
+    if unknown:
+        sys.exit("run: rows %s have a status other than drawn, caught or miss" % ", ".join(unknown))
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    missed = 0
+    start = time.time()
+    counts = {"caught": 0, "listed": 0, "failed": 0}
     for row in rows:
-        root = os.path.join(args.work, row["id"])
-        shutil.rmtree(root, ignore_errors=True)
-        for name in files:
-            target = os.path.join(root, name)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            if os.path.isfile(name):
-                shutil.copy2(name, target)
-        if not apply(row, root):
-            print("%s: line not found in %s, counted as missed" % (row["id"], row["file"]))
-            missed += 1
-            continue
-        print("%s: %s %s, running %s" % (row["id"], row["file"], row["operator"], row["check"]), flush=True)
-        start = time.time()
-        log = os.path.join(root, "mutant.log")
-        # count a time-out as missed, because the check did not decide
-        try:
-            with open(log, "w") as handle:
-                result = subprocess.run(row["check"], shell=True, cwd=root, stdout=handle,
-                                        stderr=subprocess.STDOUT, timeout=args.timeout)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            print("%s: MISSED, the check timed out after %d s" % (row["id"], args.timeout))
-            missed += 1
-            continue
-        seconds = time.time() - start
-        if code == 0:
-            print("%s: MISSED, the check passed on the faulty copy (%.0f s, log %s)" % (row["id"], seconds, log))
-            missed += 1
-        else:
-            print("%s: caught (exit %d, %.0f s)" % (row["id"], code, seconds))
-    print("%d passed, %d failed" % (len(rows) - missed, missed))
-    sys.exit(1 if missed else 0)
+        outcome, message = plant(row, files, args.work, args.timeout)
+        print(message, flush=True)
+        counts[outcome] += 1
+    print("mutants: %d caught, %d listed misses, %d failed, of %d rows in %.0f s"
+          % (counts["caught"], counts["listed"], counts["failed"], len(rows), time.time() - start))
+    sys.exit(1 if counts["failed"] else 0)
 
 
 def main():
@@ -168,6 +215,8 @@ def main():
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--operators", required=True)
     drawing.add_argument("--check", required=True)
+    drawing.add_argument("--lines", default="", help="FIRST-LAST, the line range to draw from")
+    drawing.add_argument("--match", default="", help="draw only lines that this expression matches")
     drawing.add_argument("files", nargs="+")
     running = sub.add_parser("run")
     running.add_argument("--work", default="build/mutants")
