@@ -43,7 +43,7 @@ unit-mutants:
 	@$(PYTHON) tests/unit/mutants/test_mutants.py
 
 mutants: unit-mutants
-	@$(PYTHON) scripts/mutants.py run --work $(BUILD)/mutants
+	@$(PYTHON) scripts/mutants.py run --work $(BUILD)/mutants --jobs 2
 
 # CI checks beside the CI image: lint, unit and model tests, the top-level
 # testbench and the planted faults

@@ -12,6 +12,12 @@ RX_UNIT_FLAGS := --binary --timing --timescale 1ps/1fs --output-split-cfuncs 0 -
   -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTH -Wno-PROCASSINIT \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-IMPLICITSTATIC -Wno-SYNCASYNCNET -Wno-TIMESCALEMOD
 
+# Build tb_rx and tb_cmd_decoder with the C++ optimization off, since their
+# single initial blocks took 86 to 109 s to compile at -Os and about 20 s at
+# -O0, and each runs in under a second either way.
+RX_UNIT_CXX_rx := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+RX_UNIT_CXX_cmd_decoder := $(RX_UNIT_CXX_rx)
+
 RX_UNIT_TESTS := rx cmd_ring cmd_decoder mdio
 RX_UNIT_SOURCES_rx := rtl/rx/pg_mac_rx.sv rtl/rx/pg_rx_filter.sv rtl/rx/pg_rx.sv
 RX_UNIT_SOURCES_cmd_ring := rtl/packer/pg_packer_ram.sv rtl/packer/pg_packer_ring.sv \
@@ -41,7 +47,7 @@ define rx_unit_build
 $(RX_UNIT_BUILD)/$(1)/Vtb_$(1): $(RX_UNIT_COMMON) $(RX_UNIT_SOURCES_$(1)) tests/unit/rx/tb_$(1).sv
 	@mkdir -p $(RX_UNIT_BUILD)/$(1)
 	@echo "unit-rx: build tb_$(1)"
-	@verilator $(RX_UNIT_FLAGS) --top-module tb_$(1) -Mdir $(RX_UNIT_BUILD)/$(1) -o Vtb_$(1) \
+	@verilator $(RX_UNIT_FLAGS) $(RX_UNIT_CXX_$(1)) --top-module tb_$(1) -Mdir $(RX_UNIT_BUILD)/$(1) -o Vtb_$(1) \
 	  $$^ > $(RX_UNIT_BUILD)/$(1).build.log 2>&1 \
 	  || { echo "unit-rx: build of tb_$(1) failed, see $(RX_UNIT_BUILD)/$(1).build.log"; exit 1; }
 endef

@@ -2,6 +2,7 @@
 # Planted fault table and runner
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -135,20 +136,6 @@ def apply(row, root):
     return index + 1
 
 
-# Build every Verilator model of a copy with the C++ optimization off: the
-# copies are built once and run for seconds, and -O0 builds tb_cmd_decoder
-# in about a quarter of the time of Verilator's default -Os.
-QUICK_BUILD = "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-
-
-def check_environment():
-    environment = dict(os.environ)
-    flags = environment.get("MAKEFLAGS", "")
-    separator = " " if flags.startswith("-- ") or " -- " in flags else " -- "
-    environment["MAKEFLAGS"] = flags + separator + QUICK_BUILD
-    return environment
-
-
 def plant(row, files, work, timeout):
     # copy the tracked files and place the fault
     root = os.path.join(work, row["id"])
@@ -169,7 +156,7 @@ def plant(row, files, work, timeout):
     log = os.path.join(root, "mutant.log")
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(row["check"], shell=True, cwd=root, stdout=handle, env=check_environment(),
+            result = subprocess.run(row["check"], shell=True, cwd=root, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
         return "failed", "%s: FAIL, the check timed out after %d s, so it did not decide" % (row["id"], timeout)
@@ -198,10 +185,12 @@ def run(args):
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     start = time.time()
     counts = {"caught": 0, "listed": 0, "failed": 0}
-    for row in rows:
-        outcome, message = plant(row, files, args.work, args.timeout)
-        print(message, flush=True)
-        counts[outcome] += 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        planted = [pool.submit(plant, row, files, args.work, args.timeout) for row in rows]
+        for future in concurrent.futures.as_completed(planted):
+            outcome, message = future.result()
+            print(message, flush=True)
+            counts[outcome] += 1
     print("mutants: %d caught, %d listed misses, %d failed, of %d rows in %.0f s"
           % (counts["caught"], counts["listed"], counts["failed"], len(rows), time.time() - start))
     sys.exit(1 if counts["failed"] else 0)
@@ -222,6 +211,7 @@ def main():
     running.add_argument("--work", default="build/mutants")
     running.add_argument("--only", default="")
     running.add_argument("--timeout", type=int, default=3600)
+    running.add_argument("--jobs", type=int, default=1, help="rows planted and checked at once")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 
