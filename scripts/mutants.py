@@ -137,6 +137,11 @@ def apply(row, root):
 
 
 def plant(row, files, work, timeout):
+    # A fault shown equivalent to the design cannot be caught, so its check
+    # is not run. The row stays in the table as a miss.
+    if row["status"] == "equivalent":
+        return "listed", "%s: MISS, listed as equivalent to the design, not run" % row["id"]
+
     # copy the tracked files and place the fault
     root = os.path.join(work, row["id"])
     shutil.rmtree(root, ignore_errors=True)
@@ -179,9 +184,9 @@ def run(args):
     rows = [row for row in read_rows() if not args.only or row["id"] in args.only.split(",")]
     if not rows:
         sys.exit("run: no planted faults in %s" % TABLE)
-    unknown = [row["id"] for row in rows if row["status"] not in ("drawn", "caught", "miss")]
+    unknown = [row["id"] for row in rows if row["status"] not in ("drawn", "caught", "miss", "equivalent")]
     if unknown:
-        sys.exit("run: rows %s have a status other than drawn, caught or miss" % ", ".join(unknown))
+        sys.exit("run: rows %s have a status other than drawn, caught, miss or equivalent" % ", ".join(unknown))
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     start = time.time()
     counts = {"caught": 0, "listed": 0, "failed": 0}

@@ -5,6 +5,7 @@ import os
 import shutil
 import sys
 import tempfile
+from contextlib import redirect_stdout
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "scripts"))
 import mutants  # noqa: E402
@@ -36,10 +37,16 @@ def planted_line(path, row):
 
 def locate_error(row, root):
     try:
-        mutants.apply(row, root)
+        with open(os.devnull, "w") as quiet, redirect_stdout(quiet):
+            mutants.apply(row, root)
     except mutants.LocateError as error:
         return str(error)
     return ""
+
+
+def judge(row, files, work, timeout):
+    with open(os.devnull, "w") as quiet, redirect_stdout(quiet):
+        return mutants.plant(row, files, work, timeout)
 
 
 rows = [row for row in mutants.read_rows() if not row["file"].endswith(".lpf")]
@@ -87,12 +94,14 @@ check("text on two lines", "2 lines do" in error, error)
 files = [row["file"]]
 judged = {"caught": ("false", "caught"), "drawn": ("false", "caught"), "miss": ("false", "caught")}
 for status, (command, wanted) in judged.items():
-    outcome, message = mutants.plant(dict(row, status=status, check=command), files, work, 60)
+    outcome, message = judge(dict(row, status=status, check=command), files, work, 60)
     check("failing check on a %s row" % status, outcome == wanted, message)
 for status, wanted in (("caught", "failed"), ("drawn", "failed"), ("miss", "listed")):
-    outcome, message = mutants.plant(dict(row, status=status, check="true"), files, work, 60)
+    outcome, message = judge(dict(row, status=status, check="true"), files, work, 60)
     check("passing check on a %s row" % status, outcome == wanted and "MISS" in message, message)
-outcome, message = mutants.plant(dict(row, status="miss", check="sleep 5"), files, work, 1)
+outcome, message = judge(dict(row, status="equivalent", check="false"), files, work, 60)
+check("equivalent row", outcome == "listed" and "MISS" in message and "not run" in message, message)
+outcome, message = judge(dict(row, status="miss", check="sleep 5"), files, work, 1)
 check("time-out on a listed miss", outcome == "failed", message)
 
 shutil.rmtree(work, ignore_errors=True)

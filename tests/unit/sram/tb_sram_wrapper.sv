@@ -83,9 +83,16 @@ module tb_sram_wrapper
   // checks shared by every lane
   int errors = 0;
 
+  // Stop at the twentieth error, because a run that has lost requests goes
+  // on to the 100 ms limit and every later message repeats the first ones.
   task automatic fail(input string message);
     errors++;
-    if (errors <= 20) $display("tb_sram_wrapper: FAIL at %0t ps: %s", $time, message);
+    $display("tb_sram_wrapper: FAIL at %0t ps: %s", $time, message);
+    if (errors == 20) begin
+      $display("tb_sram_wrapper: FAIL, run stopped at the 20th error");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
   endtask
 
   // End a run that stalls after a failure, since a lost request can leave a
@@ -376,6 +383,19 @@ module tb_sram_wrapper
       fail($sformatf("staging window copies %b against window %b", dut.issue.window_copy, dut.issue.window));
     if (dut.rdata_any != {4{dut.rdata_valid != '0}})
       fail($sformatf("gather enable copies %b against read word valid %b", dut.rdata_any, dut.rdata_valid));
+  end
+
+  // Allow a turnaround cycle only right after a word of the other direction,
+  // since after an idle cycle or a word of the same direction it only costs
+  // bus time, which the overlap checks cannot see
+  bit last_issue;
+  bit last_write;
+
+  always @(posedge sram_clk) begin
+    if (dut.controller.turnaround && !(last_issue && last_write != dut.controller.command_write))
+      fail($sformatf("turnaround cycle after %s", last_issue ? "a word of the same direction" : "an idle cycle"));
+    last_issue = dut.controller.issue;
+    last_write = dut.controller.command_write;
   end
 
   // Count the cycles in which the write shadow holds the marked read at the
