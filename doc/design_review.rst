@@ -125,15 +125,21 @@ page and in the run records, not here.
        ROTATION token, which the response reports.
      - ``make unit-bridge`` (commits of live and lost heads). ``make
        model-test``: parameters switch at the ROTATION token. Testbench
-       ``dr9_live_commit`` (CI), and ``lost_rotation_commit`` (outside CI)
-       for a commit that a repaired ROTATION applies (DR-29)
+       ``dr9_live_commit`` (CI), and ``lost_rotation_commit`` (CI) for a
+       commit that a repaired ROTATION applies (DR-29)
    * - DR-10
      - M
      - Two commands 1 us apart, or a flood of trace reads, overrun a single
        rx buffer, so a command gets no response or is overwritten.
      - A command ring with a gray-coded count, a response queue, an
        outstanding-command window and a counted drop beyond it.
-     - no test yet
+     - testbench ``cmd_flood`` (CI): 32 commands back to back, 364-word
+       READs and seed WRITEs in turn, while points flow at the full rate.
+       At least one must be dropped and four answered, a response that
+       matches no waiting command fails, and each seed must have changed
+       exactly when its WRITE was answered. ``make unit-rx``:
+       ``tb_cmd_ring`` checks the four-slot window. A flood of TRACE_READ
+       commands has no test yet
    * - DR-11
      - M
      - ``IO_TYPE=LVDS25`` passes nextpnr but ecppack cannot pack it.
@@ -190,7 +196,10 @@ page and in the run records, not here.
        rotation.
      - A commit of a lost head applies at once and answers with status
        0x01, applies from the head's rejoin.
-     - ``make unit-bridge`` (commits of lost heads)
+     - ``make unit-bridge`` (commits of lost heads). Testbench
+       ``cmd_commit`` (CI): a COMMIT of an unplugged head must be answered
+       with status 0x01, and one of a head that goes silent while armed
+       with status 0x01 within the loss bound and 20 us
    * - DR-18
      - S
      - After a seed change, the lanes of other heads cannot switch at the
@@ -275,8 +284,7 @@ page and in the run records, not here.
        message.
      - ``make model``: ``history_crossing`` with two resets. Testbench
        ``pm_dr26_double_reset`` (outside CI), a second SRAM reset at four
-       points of the first one's handshake, listed as failing on the
-       testbench's count of a write's data phase as an access in reset
+       points of the first one's handshake
    * - DR-27
      - m
      - The core side can accept a request between an SRAM reset and the
@@ -344,7 +352,9 @@ page and in the run records, not here.
        without the idle cycle), the saturation phase of ``make sram-test``,
        the SRAM model of the top-level testbench, which fails on any
        overlap, and ``make xcheck-top``, which fails on any write check
-       with both sides driving
+       with both sides driving. ``make sram-test`` also fails a turnaround
+       cycle that does not follow a word of the other direction, and
+       catches ``make mutants`` rows M15 to M17 on the turnaround lines
    * - DR-31
      - M
      - The SRAM reset asserts asynchronously, and the delay of the data
