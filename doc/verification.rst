@@ -432,6 +432,82 @@ and passes only when the named test fails on it. Every plant is a whole
 Verilator build, so the target is outside CI. The plants are written to
 ``build/tb/plants``, never to the sources.
 
+``make mutants`` runs in CI and plants the faults of
+``tests/mutants.tsv``. ``scripts/mutants.py draw`` picks each row's line at
+random from the files, line range (``--lines``) or matching lines
+(``--match``) that you give it, applies one operator of its fixed list, and
+names the unit check that must catch the fault. Rows are only ever added,
+and the table is committed before its rows are first run. The runner copies
+the tracked files into ``build/mutants/ID``, places the fault and runs the
+row's check there, two rows at a time. It takes the drawn line while that
+line still holds the drawn text. Otherwise the text must sit on exactly one
+line of the file, which the runner then prints, and a row whose text is gone
+or appears on several lines fails with a message that names the lines, so
+you must then follow the fault to its new line in the table. ``make
+unit-mutants``, which runs first, places every row in a copy shifted by
+three lines and checks these refusals. It failed on a text found twice when
+the runner's check for several lines was taken out.
+
+The status column decides how a row is judged. A row marked ``caught`` or
+``drawn`` fails the target when its check passes. A row marked ``miss`` is
+run and printed as ``MISS, listed`` without failing the target, and a row
+marked ``equivalent`` is printed as a miss and not run, because its fault
+was shown to change nothing. A time-out or a line that cannot be placed
+fails every row.
+
+.. list-table:: Planted faults of ``tests/mutants.tsv`` after M04
+   :header-rows: 1
+
+   * - Rows
+     - Lines
+     - Check
+     - Result
+   * - M05, M06, M07, M18, M19, M20, M21, M22
+     - ``pg_rx_filter``, ``pg_mac_rx``
+     - ``make unit-rx`` with ``tb_rx`` alone
+     - M19, M20 and M22 caught (``commit``, ``counters``). M05, M06, M18
+       and M21 are equivalent, each
+       widens a part select by one bit that its assignment then drops. M07
+       is listed as a miss, see below
+   * - M08
+     - ``pg_cmd_ring``
+     - ``make unit-rx`` with ``tb_cmd_ring`` alone
+     - caught (``free-slot-seen``)
+   * - M09, M10, M11
+     - ``pg_cmd_decoder``, the command checks and response words
+     - ``make unit-rx`` with ``tb_cmd_decoder`` alone
+     - caught (``response``, ``bus``, ``counters``)
+   * - M12, M13, M14
+     - ``pg_trace``, ``pg_trace_head``
+     - ``make unit-trace``
+     - caught (window in change cycle, lost count, counts)
+   * - M15, M16, M17
+     - turnaround lines of ``pg_sram_controller`` and ``pg_sram_issue``
+     - ``make sram-test``
+     - caught. M15, which leaves a turnaround cycle after every pixel
+       while the bus was busy, first passed ``sram-test`` at 89% bus use
+       and is now caught by the check that a turnaround cycle follows a
+       word of the other direction
+
+M07 widens ``source_mac[47:32]`` to ``source_mac[48:32]`` in the word
+that carries the sender's MAC address to the decoder. The assignment drops
+the top bit of 16 zeros, so only bit 16 of the word changes, to the
+out-of-range bit 48. The copy passed ``tb_rx``. An out-of-range select is
+undefined in four states and in synthesis, so the fault is not shown
+equivalent and stays a listed miss. Verilator's lint at ``-Wall``, which
+``make lint`` runs without ``-Wno-fatal``, warns on this copy of
+``pg_rx_filter`` (SELRANGE and WIDTHTRUNC). By the same reasoning it would
+warn on the width of the four equivalent rows, which were not linted. The
+const-inc operator on the upper bound of a truncated part select drew five
+of the eight rows on the receive filter, which holds many such byte
+assembly lines.
+
+Each copy's check builds its testbenches afresh. ``tb_rx`` and
+``tb_cmd_decoder`` are built at ``-O0``, because their single initial
+blocks took 86 to 109 s to compile at Verilator's default ``-Os``, and the
+SRAM wrapper testbench stops at its 20th error instead of running on to its
+100 ms limit.
+
 Datagrams
 ~~~~~~~~~
 
