@@ -506,7 +506,13 @@ Each copy's check builds its testbenches afresh. ``tb_rx`` and
 ``tb_cmd_decoder`` are built at ``-O0``, because their single initial
 blocks took 86 to 109 s to compile at Verilator's default ``-Os``, and the
 SRAM wrapper testbench stops at its 20th error instead of running on to its
-100 ms limit.
+100 ms limit. ``make mutants`` took 3 minutes 18 s on the shared build
+machine with nothing else of this worktree running: 17 rows caught, five
+listed misses and no failure (196 s for the rows, the rest for
+``make unit-mutants``). Before these changes it took 85 s for the first
+four rows, and the first run of M05 to M17 alone, one row at a time with
+every model at ``-O0``, took 898 s. ``make sram-faults`` still catches 10
+of 10 faults with the early stop.
 
 Datagrams
 ~~~~~~~~~
