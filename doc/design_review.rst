@@ -12,7 +12,10 @@ reading of the SRAM reset and of the testbench, DR-33 from the release
 routes, DR-34 from a unit test, and DR-35 and DR-36 from the full-length
 and four-state runs, DR-37 and DR-38 from the routes of the image with
 the command path, DR-39 and DR-40 from the routes of the whole image, and
-DR-41 to DR-45 from a review of the changes that cut the image's area.
+DR-41 to DR-45 from a review of the changes that cut the image's area,
+DR-46 from a failing trace test, DR-47 to DR-52 from a reading of the
+counter reads and of the command decoder, and DR-53 from a reading of
+trace capture's RTL.
 Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
