@@ -333,8 +333,17 @@ module pg_regs
   assign head_counter_request = ask_request[HEADS-1:0];
   assign rx_counter_request   = ask_request[HEADS];
   assign ask_answer           = {rx_counter_answer, head_counter_answer};
-  assign ask_value            = {rx_counter_value, head_counter_value};
-  assign ask_served           = {rx_counter_served, head_counter_served};
+
+  // Take each receiver's value and counter number into a core register
+  // before any logic uses them. A receiver sets both before its answer tag,
+  // which reaches the core at least two edges later through its
+  // synchronizer, so the registers hold them settled when the tag is seen.
+  // Taken straight into the answer checks and the next request, the
+  // receive path's counter number missed the crossing bound of 8 ns.
+  always_ff @(posedge core_clk) begin
+    ask_value  <= {rx_counter_value, head_counter_value};
+    ask_served <= {rx_counter_served, head_counter_served};
+  end
 
   function automatic logic [1:0] next_tag(input logic [1:0] tag);
     return {tag[0], ~tag[1]};

@@ -205,6 +205,21 @@ module tb_regs
     rx_request_last <= rx_counter_request;
   end
 
+  // Check the register block's copies of the receivers' counter numbers and
+  // values against the receivers' outputs of the edge before
+  logic [HEADS:0][2:0]  served_before;
+  logic [HEADS:0][31:0] value_before;
+  bit                   copies_started;
+
+  always @(posedge core_clk) begin
+    if (copies_started && (dut.ask_served !== served_before || dut.ask_value !== value_before))
+      fail($sformatf("counter number copies %h and values %h against %h and %h of the edge before",
+                     dut.ask_served, dut.ask_value, served_before, value_before));
+    served_before  <= {rx_counter_served, head_counter_served};
+    value_before   <= {rx_counter_value, head_counter_value};
+    copies_started <= 1'b1;
+  end
+
   // A stale answer, its tag matching and its counter number not, is asked
   // again under the next tag at the edge that sees it
   localparam logic [3:0] ASK_WAIT_STATE = 4'd3;
