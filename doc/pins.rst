@@ -141,6 +141,17 @@ neighbors, which keeps the halo link short. A block RAM that matches no
 group, or that its group has no room for, goes to a free site of row 46,
 and the script prints it.
 
+The receive path's cells (``gate.rx.``) are placed in a box beside the
+RGMII pins, x = 104 to 125 and y = 50 to 65, by ``scripts/rx_region.py``,
+which ``make pnr`` and the CI route also pass as a pre-pack script. The
+receive pins are at x = 126, y = 47 to 53, and the box lies above the back
+stages of lanes 5 and 4 in row 46. Without it the placer spread the receive
+path over about 600 tiles shared with the packer and the register block,
+and ``rgmii_rxc`` missed 125 MHz on seeds 1, 3 and 4 of 0385f79 (120.48,
+108.94 and 119.25 MHz); with it the same netlist met 131.08 to 141.24 MHz
+on all four (``runs/rx_region_0385f79.md``). The floorplan check of
+``make pins`` does not read this box.
+
 Four other layouts were routed on the image with the command path and
 trace capture before this one (``runs/floorplan_846ecbb.md`` and the release
 record). Without a

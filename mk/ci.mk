@@ -14,13 +14,13 @@ CI_PNR_DIR := $(BUILD)/pnr/ci
 # pnr-seeds), which take no allow-fail option. The crossing check is judged
 # here too. A route that runs past two hours fails.
 $(CI_PNR_DIR)/inputs.sha256: $(SYNTH_DIR)/pg_top.json FORCE
-	@scripts/stamp.sh $@ "ci router $(ROUTER) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json fpga/pg_top.lpf $(EBR_PLAN) mk/ci.mk
+	@scripts/stamp.sh $@ "ci router $(ROUTER) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json fpga/pg_top.lpf $(EBR_PLAN) $(RX_REGION) mk/ci.mk
 
 $(CI_PNR_DIR)/pg_top.bit: $(CI_PNR_DIR)/inputs.sha256
-	@echo "pack-ci: nextpnr-ecp5 --placer static --router $(ROUTER) --seed 1 --timing-allow-fail --pre-pack $(EBR_PLAN)"
+	@echo "pack-ci: nextpnr-ecp5 --placer static --router $(ROUTER) --seed 1 --timing-allow-fail --pre-pack $(EBR_PLAN) --pre-pack $(RX_REGION)"
 	@rm -f $@ $(CI_PNR_DIR)/report.json
 	@timeout 7200 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf fpga/pg_top.lpf --placer static \
-	  --router $(ROUTER) --seed 1 --timing-allow-fail --pre-pack $(EBR_PLAN) --json $(SYNTH_DIR)/pg_top.json \
+	  --router $(ROUTER) --seed 1 --timing-allow-fail --pre-pack $(EBR_PLAN) --pre-pack $(RX_REGION) --json $(SYNTH_DIR)/pg_top.json \
 	  --textcfg $(CI_PNR_DIR)/pg_top.config \
 	  --write $(CI_PNR_DIR)/routed.json --report $(CI_PNR_DIR)/report.json \
 	  > $(CI_PNR_DIR)/nextpnr.log 2>&1 || { status=$$?; tail -n 20 $(CI_PNR_DIR)/nextpnr.log; \

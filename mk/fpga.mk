@@ -67,15 +67,20 @@ ROUTER ?= router2
 EBR_PLAN := scripts/ebr_plan.py
 PNR_PREPACK ?=
 
+# The receive path's cells go into a box beside the RGMII pins. Without it
+# rgmii_rxc missed 125 MHz on three of four seeds of 0385f79, its paths of
+# six or seven LUTs spread through 6 to 8 ns of wire.
+RX_REGION := scripts/rx_region.py
+
 $(PNR_DIR)/inputs.sha256: $(SYNTH_DIR)/pg_top.json FORCE
 	@scripts/stamp.sh $@ "seed $(SEED) router $(ROUTER) prepack $(PNR_PREPACK) $(FLOW_TOOLS)" $(SYNTH_DIR)/pg_top.json \
-	  fpga/pg_top.lpf $(EBR_PLAN) $(PNR_PREPACK) mk/fpga.mk
+	  fpga/pg_top.lpf $(EBR_PLAN) $(RX_REGION) $(PNR_PREPACK) mk/fpga.mk
 
 $(PNR_DIR)/pg_top.config: $(PNR_DIR)/inputs.sha256
 	@echo "pnr: nextpnr-ecp5 --placer static --router $(ROUTER) --seed $(SEED)"
 	@rm -f $@ $(PNR_DIR)/report.json
 	@status=0; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf fpga/pg_top.lpf \
-	  --placer static --router $(ROUTER) --seed $(SEED) --pre-pack $(EBR_PLAN) $(if $(PNR_PREPACK),--pre-pack $(PNR_PREPACK)) \
+	  --placer static --router $(ROUTER) --seed $(SEED) --pre-pack $(EBR_PLAN) --pre-pack $(RX_REGION) $(if $(PNR_PREPACK),--pre-pack $(PNR_PREPACK)) \
 	  --json $(SYNTH_DIR)/pg_top.json \
 	  --textcfg $@.tmp --report $(PNR_DIR)/report.json > $(PNR_DIR)/nextpnr.log 2>&1 || status=$$?; \
 	  echo "pnr: nextpnr exited with $$status, log in $(PNR_DIR)/nextpnr.log"; \
