@@ -255,6 +255,10 @@ neighbors leave reset in an order that it did not see with one reset net.
    * - head h
      - 1 each
      - the head's receiver and its side of the head word FIFO
+   * - board
+     - 1
+     - the command decoder's table of resent commands, on the core clock,
+       which only the board reset clears
 
 The synchronizers, the buffers and the sequencer's domain reset flops hold
 the reset high and invert it at their outputs. The units are written with

@@ -21,7 +21,9 @@ CLOCKS_SOURCE = ROOT / "fpga/clk/pg_clocks.sv"
 REFERENCE_MHZ = 25.0
 CORE_MHZ = 50.0
 PLL_SITES = {"A": "X125/Y4/EHXPLL_UR", "B": "X124/Y94/EHXPLL_LR"}
-DOMAIN_NETS = {"core": "core_clk", "sram": "sram_clk", "tx": "tx_clk", "rx": "rx_clk"}
+# The board reset has one buffer, on the core clock, for the command
+# decoder's table of resent commands, which no domain reset clears.
+DOMAIN_NETS = {"core": "core_clk", "sram": "sram_clk", "tx": "tx_clk", "rx": "rx_clk", "board": "core_clk"}
 
 
 class Checker:
