@@ -49,6 +49,8 @@ release routes of `make pnr-seeds` judge every clock.
 | `make tb-full` | the five full-length scenes at 9.2 M returns/s (about 2.5 hours) |
 | `make xcheck-top` | the four-state run of the whole design in Icarus |
 | `make netlist-smoke` | the smoke test on the synthesized netlist of the release image (`reset_values` and `cmd_clean`) |
+| `make mutants`, `make plant-lane` | the planted faults of `tests/mutants.tsv` and the lane harness's planted rules, each against its CI check |
+| `make pins`, `make fpga-check` | the pin, bank and floorplan pages against the LPF, the package database and `scripts/ebr_plan.py`; the clock and reset page against the PLLs and the reset tree |
 | `make release` | every full-size result from committed files (outside CI) |
 
 ## Documents
@@ -74,22 +76,31 @@ release routes of `make pnr-seeds` judge every clock.
 ## Status
 
 Every figure below names the run record in `runs/` or the page that holds
-it, and each record names its commit.
+it, and each record names its commit. The release routes, the whole test
+list with line coverage, the netlist smoke test and the units timed alone
+were all made on commit 1cd319a, from a fresh clone with an empty build
+folder. The commits after it change only this file, the run records, the
+clock and reset page and its check (a row for the board reset's buffer).
 
 ### Specified and modeled
 
 The specification is the set of pages above. It fixes every format at bit
 level, the gate algorithm, the head receiver rules, the receive path and
-command decoder, trace capture, the registers, the clocks and resets, the
-crossing list, the pin plan, the I/O budgets and the rates. The design
-review table (`doc/design_review.rst`) has 48 rows: the 15 findings of the
-plan's review, 5 cases from a second reading, 7 faults that the protocol
-models found, 2 that the top-level testbench found (DR-28, DR-29), and 7
-from the budgets, the release routes and the long runs (DR-30 to DR-36), 2 from the routes of the image with the command path (DR-37, DR-38), 2 from the routes of the whole image (DR-39, DR-40) 5 from a review of this round's area changes (DR-41 to DR-45) and 3 on the command decoder (DR-50 to DR-52).
+command decoder with resent commands, trace capture, the registers, the
+clocks and resets, the crossing list, the pin plan, the I/O budgets and the
+rates. `make pins` and `make fpga-check` compare the pin and bank plan, the
+block RAM floorplan and the clock and reset plan with the LPF, the package
+database, `scripts/ebr_plan.py`, the PLL settings and the reset tree. The
+design review table (`doc/design_review.rst`) has 53 rows; DR-46 to DR-53
+are this round's: a trace test's prediction (DR-46), three counter read
+faults (DR-47 to DR-49), resent commands (DR-50), the tx reset race
+(DR-51), a take at an rx reset (DR-52) and a trace trigger right after a
+depth write (DR-53), each with a test seen failing on the fault and its
+fix.
 
 | Item | State | Record |
 |---|---|---|
-| Murphi models of the history crossing (now one shared request stream), the lane pipeline and the SRAM reset command | pass, each planted protocol bug caught, the new hazard-mark plant included. The lane pipeline model reads a visit's neighbors again for its return (3,986,276 states) | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `doc/protocol_models.rst` |
+| Murphi models of the history crossing, the lane pipeline and the SRAM reset command | pass, each planted protocol bug caught (16). The lane pipeline model reads a visit's neighbors again for each return, with the line buffer's slot parity and the halo write port (3,986,276 states) | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `doc/protocol_models.rst` |
 | Bit-exact C++ model | 68 unit tests written from the specification pass in CI | `make model-test` |
 | Full-length rates (one rotation, 9.2 M returns/s) | 99.93% accepted on a clean static scene, 4.60 M points/s | `runs/rates_full.md` |
 
@@ -100,40 +111,37 @@ distributor, eight gate lanes, the SRAM wrapper with its NoBL controller,
 the point packer, UDP/IPv4 transmit and the RGMII MAC, the register block,
 the PLLs, the I/O cells and every pin. The control side is built too: RGMII
 receive with its MAC and frame checks, the four-slot command ring, the
-command decoder with every opcode, ARP replies, the register bus arbiter
-and the MDIO master (`doc/receive.rst`). Trace capture is built, wired
-into the gate and tested alone and in the top-level testbench
-(`doc/trace.rst`).
+command decoder with every opcode and a table of resent commands, ARP
+replies, the register bus arbiter and the MDIO master (`doc/receive.rst`).
+Trace capture is built, wired into the gate and tested alone and in the
+top-level testbench (`doc/trace.rst`).
 
 The top-level testbench drives the pins in Verilator against the bit-exact
 model and reaches the registers by command: an RGMII PHY model sends UDP
 commands and ARP requests into the receive path, every response is checked
 against its command, and an MDIO PHY model checks the management frames
-and MDC timing. The CI set has 47 tests. Besides the scenes, link errors,
-drifting clocks, stalls, head loss and rejoin and the protocol model cases,
-it covers every register by command, refused commands, a bad frame for
-each receive check, sequence numbers, ARP, MDIO, a command flood past the
-four-slot window while points flow (DR-10), commits to lost heads (DR-17),
-resets of core, rx and tx by RESET command with an access in the first
-cycle after each, and trace captures read by TRACE_READ: one pixel
-triggered by its rejected return against the model, and the depths,
-triggers, arm, stop and status. Four longer trace tests (a full buffer,
-loss at the full rate, a read-out while points flow, SRAM and core resets)
-are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
-(`runs/ci_trial_9c93378.md`).
+and MDC timing. The CI set has 57 tests and the whole list 73, besides the
+five full-length scenes. This round added the tx reset race, a take at an
+rx reset, resent commands from four sources and across resets, counter
+reads during their domain's reset and after a stale answer, and trace
+captures of the head links' error events, of filter writes during a
+capture, across a core reset in mid-traffic and of a pixel bound's cycle
+at the SRAM event filter. `cmd_sequence` was rewritten for resends.
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list and line coverage (`make coverage`, 63 tests) | 62 of 63 pass at 6e122fe (the design of the release routes), 3,294 of 3,317 lines covered (99.3%, bar 90%), the receive path's 673 of 676. `pm_dr27_reset_window`, which failed at 8825e42 and at 9213257, passes since its testbench fault was fixed (`runs/reset_window_write_lost.md`). It failed again at 808dedf, on a lane write that the testbench took out of the model twice, and passes since that fix (`runs/reset_window_808dedf.md`). `trace_depth_full` failed there on one token lost to the mark of a trigger write, which the trace page allows, and passes since the test predicts that loss (`runs/trace_depth_full_f97fbf7.md`, DR-46) | `runs/coverage_6e122fe.md`, `runs/coverage_8825e42.md` |
-| Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 8825e42 and again at b7aab62, the design of the release routes, with the same figures: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_8825e42.md` |
+| Whole test list and line coverage (`make coverage`, 73 tests) | 73 of 73 pass at 1cd319a, 3,392 of 3,412 lines covered (99.4%, bar 90%), the receive path's 736 of 739 and trace capture's 371 of 372. No test is listed as failing | `runs/coverage_1cd319a.md` |
+| Full-length runs (`make tb-full`), two rotations of 1,800 bins | `full_length_static` and `full_length_interference` pass at 1cd319a with the figures of 8825e42 to the last digit: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, 37,726 and 37,721 datagrams/s, 465 Mb/s, longest point latency 255.9 and 258.1 us. The crosstalk, noise and moving scenes last passed at b7aab62 | `runs/full_length_1cd319a.md`, `runs/full_length_8825e42.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
-| Lane recovery (`clear_recovery`, `stall_recovery`) | no SHOT refused through the 7.9 ms clear at the full rate; after a 300 us stall the lanes catch up in 175.6 us with the front stage's two compares a row and 167.6 us with the back stage cut alone (168 us before) | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
-| Four-state run in Icarus (`make xcheck-top`) | passes on the whole design with the command path and trace capture at 1b96dbb: 569,961 checks with no unknown control output after reset and no write cycle with both sides on the data pins. This default run ends in the history clear (36,648 of 1,048,576 words), so it holds no history read; the longer run through the clear was last made at a3bc0e9. The Icarus copy's equivalence check now maps memories to flops, since trace capture's head events hold one | `runs/xcheck_top_a3bc0e9.md`, `doc/verification.rst` |
-| Smoke test on the synthesized netlist (`make netlist-smoke`) | passes on the release netlist of d789d68 and on that of 8d73535: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, head and lane counters equal to the words sent and to the model), both matched to the model. Only these two tests run on the netlist, and the front-end checks judge the RTL's recorded tokens | `runs/netlist_smoke_d789d68.md`, `runs/netlist_smoke_8d73535.md` |
+| Lane recovery (`clear_recovery`, `stall_recovery`) | both pass in the whole list at 1cd319a; the figures of 1463b72 (after a 300 us stall the lanes catch up in 167.6 us) were not measured again | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
+| Four-state run in Icarus (`make xcheck-top`) | passes on the design of the counter read fix (569,961 checks, no unknown control output after reset); not run at 1cd319a. The default run ends in the history clear, so it holds no history read; the longer run through the clear was last made at a3bc0e9 | `runs/xcheck_top_a3bc0e9.md`, `doc/verification.rst` |
+| Smoke test on the synthesized netlist (`make netlist-smoke`) | passes on the release netlist of 1cd319a: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, head and lane counters equal to the words sent and to the model), both matched to the model. Only these two tests run on the netlist, and the front-end checks judge the RTL's recorded tokens | `runs/netlist_smoke_1cd319a.md` |
+| Planted faults (`make mutants`) | 22 rows drawn by `scripts/mutants.py` over the lanes, the head receiver, the pins, the receive path, the command decoder, trace capture and the SRAM turnaround: 17 caught by their CI checks, 4 listed as equivalent and not run, 1 listed miss (M07, a part select one bit past a 48-bit field) | `tests/mutants.tsv`, `doc/verification.rst` |
+| Lane back stage rules (`make plant-lane`) | harness runs 20 (a rotation number repeated in a new epoch) and 21 (a long port outage) fail on the two rules taken out; `pm_stale_halo` also fails without the emptying at a rejoin | `runs/lane_reread_760650d.md`, `doc/lane.rst` |
 
 | Unit test | Result | Where |
 |---|---|---|
-| Receive path, command ring, decoder and arbiter, MDIO (`make unit-rx`, `make plant-rx`) | every check passes except two listed ones, written against an earlier version of the page (commit three rx cycles after the last FCS byte, and the window after an rx reset while the decoder holds a slot), the checks of the early last-byte flag, the counter fold's select and the served counter number included; every planted fault caught | `tests/unit/rx/known_failures.txt`, `doc/verification.rst` |
+| Receive path, command ring, decoder and arbiter, MDIO (`make unit-rx`, `make plant-rx`) | every check passes except two listed ones, written against an earlier version of the page (commit three rx cycles after the last FCS byte, and the window after an rx reset while the decoder holds a slot); the checks of the early last-byte flag, the registered payload flag, the counter fold's select, the served counter number, resent commands (27 cases), the tx reset race and a take at an rx reset included; 32 of 32 planted faults caught | `tests/unit/rx/known_failures.txt`, `doc/verification.rst` |
 | Register block and counter reads (`make unit-regs`, `make unit-head`, `make unit-rx`, `make plant-front`) | pass, with a stopped head's counters read back frozen, a stale answer across a core reset asked again at once and answered with the current count, a head or rx reset during a read of counter 0 under tag 0 never taken as the answer, give-ups before any answer reading zero from a memory that starts random, COUNTER_READ_STATUS, and the 2, 3 and 34 cycle answer delays; every planted fault caught (15) | `runs/area_counters_regs.md`, `doc/registers.rst` |
 | Point packer (`make unit-packer`, `make plant-packer`) | pass with each lane's point taken into a register of its own; every planted fault caught | `doc/packer.rst` |
 | Trace capture (`make unit-trace`, `make plant-trace`) | 11 of 11 tests pass against a reference model written from the page, 30 of 30 planted faults caught | `doc/verification.rst` |
@@ -141,115 +149,107 @@ are in the whole list. The CI set passed 47 of 47 in the CI trial of 9c93378
 | SRAM wrapper (`make sram-test`, `sram-faults`, `sram-xcheck`) | bus 89.0% busy while requests wait (bar 80%), 91.2% with lane 0 alone, no cycle with both sides on the data pins, the registered enable copies of the staging register and the read gather checked every cycle, 10 of 10 faults caught; `sram-xcheck` passes, 0 cycles with both sides on the data pins | `runs/ooc_sram.md`, `doc/sram.rst` |
 | Crossing cell (`make unit-cdc`) | every clock ratio passes, the earlier listed failure included (DR-34) | `doc/crossings.rst` |
 
-| Unit | Timed alone | Target | Record |
-|---|---|---|---|
-| Gate lane | 100.2 MHz at 1463b72, before the counter bank, the block RAM line buffer and the front and back stage cuts; not timed alone since | 67 MHz | `runs/ooc_lane.md` |
-| Bridge and distributor | 74.2 MHz | 67 MHz | `runs/ooc_front.md` |
-| Head receiver | 127.5 MHz | 100 MHz | `runs/ooc_front.md` |
-| Packer, core and tx | 101.6 and 188.9 MHz or more | 67 and 167 MHz | `runs/ooc_packer.md` |
-| SRAM wrapper, SRAM and core | 201.8 and 178.8 MHz (230.7 and 204.0 in its placement box) | 178 and 67 MHz | `runs/ooc_sram.md` |
-| Receive path, rx | 175.07 to 183.96 MHz on four seeds | 167 MHz | `runs/ooc_rx.md` |
-| Command ring, rx and core | 384.9 and 352.6 MHz or more | 167 and 67 MHz | `runs/ooc_rx.md` |
-| Trace capture, core | 84.46 and 87.94 MHz on two seeds, with the pre-trigger limit loaded at the depth write (DR-53) | 67 MHz | `runs/ooc_trace.md` |
+Every unit was timed alone again at 1cd319a with `make ooc` (seed 1, a
+third above each clock, `runs/ooc_1cd319a.md`):
 
-Faults of the main path fixed since 4f9594d, each with its row in the review
-table: one idle SRAM cycle at every read-write turnaround, so the FPGA and
-the SRAM never drive the data pins together (DR-30, budget 5.85 and
-5.62 ns free); the SRAM I/O control registers set by the SRAM reset without
-a clock edge (DR-31); every port's accesses in reset checked on its own
-clock in the testbench (DR-32); the lanes' requests taken round robin in
-the core domain into one request stream, so the SRAM domain holds 79 LUT
-RAM cells and 744 flops instead of 400 and 1,739 (DR-33); the registered
-read of the crossing cell at every clock ratio (DR-34); the three missing
-points of the full-length crosstalk scene traced to a SHOT pair 100.4 core
-cycles apart against a 100-cycle window, where the design follows its
-specification (DR-35, `runs/full_length_crosstalk_cf9310e.md`); and a lane
-that fell behind its schedule store, which now catches up in 168 us after a
-300 us stall instead of never (DR-36, `runs/clear_recovery_1463b72.md`).
-
-The whole image, with the command path and trace capture, routes since the
-changes of review rows DR-39 and DR-40: a block RAM floorplan that keeps the
-lanes' back stages at the edges of the device (`scripts/ebr_plan.py`,
-`doc/pins.rst`), area cuts in the lanes' front and back stages, the
-register block, the counter crossings and trace capture, registered copies
-of the SRAM wrapper's wide enables, a point register per lane in the packer
-and an earlier last-byte flag in the receive filter
-(`runs/floorplan_846ecbb.md`).
+| Unit | Timed alone (MHz) | Target (MHz) |
+|---|---|---|
+| Gate lane | core 77.74 | 67 |
+| Bridge and distributor | core 95.77, head 226.81 to 286.78 | 67, 100 |
+| Head receiver | 131.16 | 100 |
+| SRAM wrapper | sram 235.52, core 165.10 | 178, 67 |
+| Packer, UDP and MAC | core 108.59, tx 192.05 | 67, 167 |
+| Receive path | rx 196.54 | 167 |
+| Command ring | rx 421.59, core 350.75 | 167, 67 |
+| Trace capture | core 84.46, sram 254.45 | 67, 178 |
 
 ### Full device
 
-The release routes of the whole image, command path and trace capture
-included, on the netlist of d789d68 with the block RAM floorplan of 18af035
-(`runs/release_18af035.md`):
+The release routes of the whole image at 1cd319a (`runs/release_1cd319a.md`),
+with the block RAM floorplan of `scripts/ebr_plan.py` and the receive
+path's box of `scripts/rx_region.py`:
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| core_clk | 50 | 52.92 | 54.05 | **48.40** | **49.98** |
-| sram_clk | 133.33 | 160.59 | 176.46 | 190.19 | 195.20 |
-| tx_clk | 125 | 139.55 | 164.77 | 170.56 | 152.11 |
-| rgmii_rxc | 125 | 130.86 | 125.44 | 125.27 | 128.70 |
-| head_clk[0] to [3] | 75 | 106.03 to 130.98 | 107.09 to 119.35 | 103.91 to 121.70 | 117.86 to 127.65 |
+| core_clk | 50 | 60.55 | 62.61 | 57.23 | 58.26 |
+| sram_clk | 133.33 | 158.13 | 184.81 | 176.12 | 152.16 |
+| tx_clk | 125 | 171.12 | 160.57 | 180.15 | 179.24 |
+| rgmii_rxc | 125 | 126.09 | 132.15 | 132.63 | 129.45 |
+| head_clk[0] to [3] | 75 | 105.27 to 128.62 | 107.08 to 113.55 | 104.50 to 121.29 | 106.04 to 128.11 |
 
-Seeds 1 and 2 meet every clock with no hold violation, so the committed
-seed and one other meet the release rule. Seeds 3 and 4 miss the core clock
-by 0.66 and 0.01 ns. The crossing check passes on 14 pairs of domains on
-every seed, the rx pair included (rx to core 6.12 to 7.37 ns against
-8.00 ns). The image takes 51,790 logic cells (61.9% of the device), 33,167
-flip-flops, 145 EBR and 100 I/O. Each seed routed in under ten minutes.
-The release records before this one hold the image without the command
-path (`runs/release_6994586.md` and earlier).
+All four seeds meet every clock with no hold violation, and the crossing
+check passes on 14 pairs of every seed (closest: core and sram, 3.42 to
+4.18 ns against 7.50 ns; rx to core 1.99 to 2.34 ns against 8.00 ns). Seed
+1 packs (1,502,800 bytes). The image takes 52,844 logic cells (63.2%),
+34,321 flip-flops, 149 EBR and 100 I/O. The core clock's margin went from
+5 to 8% (two seeds missing) at 18af035 to 14 to 25%, after the critical
+paths of those routes were traced and fixed (`runs/core_paths_d789d68.md`):
+the lanes' open pixel compares registered before the candidate choice,
+trace capture's lost count restructured, a copy of BINS per lane, the
+bridge's head FIFOs' front word in a register, and the receive filter's
+payload flag and ring write select. The receive path's box and the
+register block's core copies of the receivers' counter answers followed
+interim routes that missed the receive clock and its crossing bound
+(`runs/rx_region_0385f79.md`).
 
-Per unit, from `make utilization` on the synthesized release image of
-d789d68:
+Per unit, from `make utilization` on the synthesized image of 1cd319a:
 
 | Unit | LUT4 equivalents | Estimate (LUTs) | Flip-flops | EBR | Estimate (RAMs) |
 |---|---|---|---|---|---|
-| Head receiver (4) | 4,850 | 4,800 | 3,319 | 0 | 8 |
-| Speed bridge and lane distributor | 3,897 | 2,500 | 3,381 | 14 | 16 |
-| Gate lane (8) | 25,559 | 28,800 | 15,543 | 96 | 48 |
-| SRAM wrapper | 2,441 | 3,000 | 2,904 | 0 | 8 |
-| Point packer, UDP/IPv4 transmit, RGMII MAC | 4,522 | 3,000 | 3,427 | 6 | 8 |
-| Receive path, command decoder, register bus | 2,428 | 2,800 | 1,917 | 2 | 4 |
-| Trace capture | 2,972 | 2,500 | 2,546 | 23 | 24 |
-| Clocks, resets, gate and divider wrappers | 264 | 1,400 | 160 | 0 | 0 |
-| pg_gate and pg_top glue (cells named after nets of those modules) | 117 | | 100 | 4 | |
-| Total | 47,050 | 48,800 | 33,297 | 145 | 116 |
+| Head receiver (4) | 6,109 | 4,800 | 4,124 | 0 | 8 |
+| Speed bridge and lane distributor | 1,862 | 2,500 | 2,802 | 14 | 16 |
+| Gate lane (8) | 25,721 | 28,800 | 15,602 | 96 | 48 |
+| SRAM wrapper | 2,429 | 3,000 | 2,902 | 0 | 8 |
+| Point packer, UDP/IPv4 transmit, RGMII MAC | 3,417 | 3,000 | 2,715 | 6 | 8 |
+| Receive path, command decoder, register bus | 4,983 | 2,800 | 3,475 | 6 | 4 |
+| Trace capture | 3,105 | 2,500 | 2,550 | 23 | 24 |
+| Clocks, resets, gate and divider wrappers | 256 | 1,400 | 154 | 0 | 0 |
+| pg_gate and pg_top glue (cells named after nets of those modules) | 186 | | 127 | 4 | |
+| Total | 48,068 | 48,800 | 34,451 | 149 | 116 |
 
 The estimate is neither padded nor cut to. The script gives each cell to the
 unit whose net it is named after, so cells on the boundary between two units
-can move between their rows from one synthesis to the next, and the total is
-the firmer figure. The whole image is now below the estimate's 48,800 LUTs.
-The lanes take 96 EBR against 48, because their queues, line buffers and
-1,024-word schedule stores are in block RAM, and the image uses 145 of the
-208 EBR against the estimate's 116.
+move between their rows from one synthesis to the next (the bridge and
+head receiver rows moved by about 2,000 LUT4 between d789d68 and 1cd319a),
+and the total is the firmer figure. The receive path row grew with the
+resent command table (a 2,048-word block RAM and a table in flops) and the
+counter read fixes. The lanes take 96 EBR against 48, because their queues,
+line buffers and schedule stores are in block RAM.
 
-The CI image is the release image, routed with the release options and the
-block RAM floorplan on seed 1; its timing is printed and judged only by the
-release routes. CI passed on a fresh clone of 9c93378 with an empty `HOME`
-in 13.8 minutes (`runs/ci_trial_9c93378.md`), and
-`runs/img/placement_ci_image.png` is the placement of that route, which
-equals seed 1 of the release routes. Earlier trials are in
-`runs/ci_trial_92540f5.md` and the records before it.
+The CI image is the release image, routed with the release options on
+seed 1; its timing is printed and judged only by the release routes. CI
+passed on a fresh clone of b7c16e8 with an empty `HOME` in 14.4 minutes
+(`runs/ci_trial_b7c16e8.md`); the trial of 1cd319a had failed on the clock
+page's check of the reset buffers, which b7c16e8 corrects. `runs/img/placement_ci_image.png` is the placement of the CI route of the
+1cd319a netlist, which equals seed 1 of the release routes.
 
 `make release` runs every full-size step from committed files and fails at
-the end if any step failed. It has not been run as one command. Each step
-has been run on its own, at the commits given above.
+the end if any step failed. It has not been run as one command; the steps
+above were run on their own at 1cd319a.
 
 ### Open
 
+Every missed target, failing or listed check and weakness found by
+reasoning is listed here with its reason.
+
 | Item | Cause or state |
 |---|---|
-| Release timing check | met on seeds 1 and 2 at 18af035; seeds 3 and 4 miss the core clock by 0.66 and 0.01 ns, paths not traced, and the core clock has 5 to 8% of margin on the seeds that meet it (`runs/release_18af035.md`) |
-| Netlist smoke test | passes on the release netlist (`runs/netlist_smoke_d789d68.md`), but only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
-| Trace capture tests | the six top-level trace tests (`doc/verification.rst`) leave out the head receivers' error events, filter changes during a capture and a core reset in mid-traffic. The trace page's statement of when a written pixel bound reaches the SRAM event filter (DR-45) has no test |
-| Counter reads | the three faults of DR-47 to DR-49 are fixed and unit tested, but no top-level test yet covers a receiver reset during a read, a stale answer or COUNTER_READ_STATUS. The 7 to 11 and 5 to 9 cycles of a read asked again are derived from the 8 to 12 and 6 to 10 of a plain read, with the register block and a real receiver never run together in a unit testbench (`doc/registers.rst`). The change adds 57 LUT4 equivalents and 49 flip-flops to the synthesized release image (47,107 and 33,346 against 47,050 and 33,297 at e67f01d, `make utilization`), which has not been placed and routed since. The receivers' value registers now have no reset; `make xcheck-top` passes on this design (569,961 checks, no unknown output), but that run reads no counter |
-| Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and `make plant-front` now runs the head test with seed 8, since before it counted any head plant as caught by that failure |
-| Lane tests | the two rules of the back stage that had no failing test now fail lane harness runs 20 and 21 when taken out (`make plant-lane`). Run 21 keeps the memory over a history port outage, which the SRAM wrapper would clear. The top-level test `pm_stale_halo` also fails without the emptying of the own line buffer entries at a rejoin (plant `rejoin_keeps_entries`). With the clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design (`doc/lane.rst`). The lane pipeline model now reads the neighbors again for each return (`doc/protocol_models.rst`) |
-| Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed (see above) |
-| Resent commands, tx reset race, take at an rx reset | fixed (DR-50 to DR-52) and tested in `make unit-rx` only. The top-level test `cmd_sequence` still expects a repeated number to run again and is listed in `tb/known_failures.txt` until it is rewritten from the receive path page. The resend rule is not model-checked. `make synth` of the resend table gives 47,498 LUT4 equivalents, 33,701 flip-flops and 149 EBR in the whole image, against 47,050, 33,297 and 145 in the record of d789d68 (a different base, so the difference is approximate); the receive path row of `make utilization` reads 3,664 LUT4 equivalents and 6 EBR, above its estimates of 2,800 LUTs and 4 RAMs. The image has not been placed and routed with it, so its effect on the core clock's 5 to 8% margin is unknown |
+| Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%); the receive path's paths are six or seven LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
+| Release as one command | `make release` has not been run as one command from a clean checkout; the full-length runs take about 2.5 hours |
+| Full-length runs | only the static and interference scenes were run at 1cd319a; the crosstalk, noise and moving scenes last passed at b7aab62, before the lane's seven-cycle return and the bridge's FIFO register |
+| Four-state run | not run at 1cd319a (last at the counter read fix); the longer run through the history clear last at a3bc0e9 |
+| Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
+| Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and the head plants now run with seed 8 |
+| Counter reads at the top level | the path in which a stale answer is asked again and answered in time is reached only in the unit tests; at the top level the restarted head answers too late and the read gives up with zero, which the page allows. A counter number of 7 from a receiver in reset relies on no request asking for 7. The 7 to 11 and 5 to 9 cycle figures of a re-asked read are derived, not measured |
+| Resent commands | the resend rule (four sources, least recently written replaced, kept through every reset but the board reset) has no protocol model; a resend's other bytes are not compared, so a host must number every new command anew |
+| Trace capture tests | no SRAM event was in the event FIFO at a core reset, the hold register's loss was not reached, the core reset was run at `tb_long`'s rate, no head link entry stood for more than one step, and a depth write while the trigger waits in the merge is not run (`doc/verification.rst`) |
+| Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
+| Planted fault M07 | a part select one bit past a 48-bit field in the receive filter, undefined rather than equivalent, is caught by `make lint` but not by its row's check, and stays a listed miss |
+| Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
+| Repeated testbench code | `tb/tests_trace_more.cpp` holds about 250 lines of scene and trace helpers copied from `tb/tests.cpp`, whose helpers are file-local |
 | Later change (per-head interferer count) | not started |
-| Area | 47,050 LUT4 equivalents in the release image at d789d68, with every unit, against the estimate of 48,800 LUTs; 145 EBR against 116, the lanes 96 against 48 (see Full device). The estimate is neither padded nor cut to |
+| Area | 48,068 LUT4 equivalents at 1cd319a against the estimate of 48,800 LUTs; 149 EBR against 116, the lanes 96 against 48 (see Full device). The receive path, decoder and register bus row is 4,983 against 2,800 |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 13.8 minutes on a fresh clone of 9c93378 (`runs/ci_trial_9c93378.md`), within the twenty minutes aimed at |
+| CI time | 14.4 minutes on a fresh clone of b7c16e8 (`runs/ci_trial_b7c16e8.md`), within the twenty minutes aimed at |
