@@ -147,7 +147,8 @@ at the SRAM event filter. `cmd_sequence` was rewritten for resends.
 | Trace capture (`make unit-trace`, `make plant-trace`) | 11 of 11 tests pass against a reference model written from the page, 30 of 30 planted faults caught | `doc/verification.rst` |
 | Lane counter bank (`make unit-counters`) | passes, 3 planted faults caught | `doc/lane.rst` |
 | SRAM wrapper (`make sram-test`, `sram-faults`, `sram-xcheck`) | bus 89.0% busy while requests wait (bar 80%), 91.2% with lane 0 alone, no cycle with both sides on the data pins, the registered enable copies of the staging register and the read gather checked every cycle, 10 of 10 faults caught; `sram-xcheck` passes, 0 cycles with both sides on the data pins | `runs/ooc_sram.md`, `doc/sram.rst` |
-| Crossing cell (`make unit-cdc`) | every clock ratio passes, the earlier listed failure included (DR-34) | `doc/crossings.rst` |
+| Crossing cell (`make unit-cdc`) | every clock ratio passes, the earlier listed failure included (DR-34), and the block FIFO with its output register (`OUTPUT_REGISTER`) at both ratios | `doc/crossings.rst` |
+| Eight lanes against the model (`make unit-lane`, `make plant-lane`) | 21 of 21 harness runs pass, with the back stage's registered open pixel compares checked against the open pixel in every decision cycle (seen failing in 17 of 19 runs on a plant) and port outages compared exactly; both planted back stage rules caught | `doc/lane.rst`, `runs/lane_reread_760650d.md` |
 
 Every unit was timed alone again at 1cd319a with `make ooc` (seed 1, a
 third above each clock, `runs/ooc_1cd319a.md`):
