@@ -49,17 +49,34 @@ mutants: unit-mutants
 # testbench and the planted faults
 checks: lint model-test unit-lane mutants
 
-# Every full-size result from committed files, outside CI. Every step runs
-# even when an earlier one fails, so one release run leaves every figure,
-# and the target fails at the end if any step did.
-RELEASE_STEPS := model rates-full rates-lane ooc pnr-seeds pack tb-all coverage xcheck-top \
-  netlist-smoke tb-full
+# Every full-size result from committed files, outside CI. The netlist is
+# made first, then four groups of steps run side by side, each step in
+# order within its group, since the routes, the test list, the full-length
+# runs and the long four-state run each take one to four cores for up to an
+# hour. Every step runs even when another fails, so one release run leaves
+# every figure, with each step's log and time in $(BUILD)/release, and the
+# target fails at the end if any step did. The coverage step runs the whole
+# test list and fails on any failed test, so the list is not run twice.
+RELEASE_GROUPS := "pnr-seeds pack netlist-smoke" "coverage tb-full" \
+  "model rates-full rates-lane pins utilization ooc xcheck-top xcheck-top-long"
+RELEASE_DIR = $(BUILD)/release
 
 release:
-	@failed=""; \
-	for step in $(RELEASE_STEPS); do \
-	  echo "release: make $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@mkdir -p $(RELEASE_DIR); rm -f $(RELEASE_DIR)/*.status $(RELEASE_DIR)/summary.txt
+	@run() { step=$$1; start=$$(date +%s); echo "release: make $$step"; \
+	  $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1; status=$$?; \
+	  echo "$$status $$(( $$(date +%s) - start ))" > $(RELEASE_DIR)/$$step.status; \
+	  echo "release: make $$step exited $$status after $$(( $$(date +%s) - start )) s"; }; \
+	run synth; \
+	for group in $(RELEASE_GROUPS); do \
+	  ( for step in $$group; do run $$step; done ) & \
+	done; wait; \
+	failed=""; \
+	for step in synth $(foreach group,$(RELEASE_GROUPS),$(subst ",,$(group))); do \
+	  [ -f $(RELEASE_DIR)/$$step.status ] || { failed="$$failed $$step"; continue; }; \
+	  read status seconds < $(RELEASE_DIR)/$$step.status; \
+	  echo "release: $$step exit $$status, $$seconds s" | tee -a $(RELEASE_DIR)/summary.txt; \
+	  [ "$$status" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
 	echo "release: PASS"

@@ -16,7 +16,7 @@ XCHECK_SOURCES := $(filter %_pkg.sv,$(XCHECK_DESIGN_FILES)) $(filter-out %_pkg.s
 # only widens the block's sensitivity, and for every unique case.
 XCHECK_NOTES := sorry: constant selects|unique0 qualities are ignored
 
-.PHONY: xcheck-top xcheck-top-plant
+.PHONY: xcheck-top xcheck-top-long xcheck-top-plant
 
 # copy, compile and run: folder, end time, extra step on the copy
 define xcheck_run
@@ -63,6 +63,18 @@ xcheck-top:
 	@[ "$$(cat $(XCHECK_BUILD)/status)" = 0 ] && grep -q "^tb_xcheck_top: PASS" $(XCHECK_BUILD)/run.log \
 	  && { echo "xcheck-top: pass"; echo "1 passed, 0 failed"; } \
 	  || { echo "xcheck-top: FAIL"; echo "0 passed, 1 failed"; exit 1; }
+
+# Run on through the history clear (7.9 ms) into history reads, which the
+# default run does not reach. It took 3,812 s at 6d18476.
+XCHECK_LONG_BUILD := $(BUILD)/xcheck_top_long
+
+xcheck-top-long: XCHECK_ARGS = +expect_reads
+xcheck-top-long: XCHECK_TIMEOUT = 7200
+xcheck-top-long:
+	$(call xcheck_run,$(XCHECK_LONG_BUILD),8300,)
+	@[ "$$(cat $(XCHECK_LONG_BUILD)/status)" = 0 ] && grep -q "^tb_xcheck_top: PASS" $(XCHECK_LONG_BUILD)/run.log \
+	  && { echo "xcheck-top-long: pass"; echo "1 passed, 0 failed"; } \
+	  || { echo "xcheck-top-long: FAIL"; echo "0 passed, 1 failed"; exit 1; }
 
 # Plant a flop without its reset in the copy: TX_EN of the MAC, which drives
 # RGMII TX_CTL. The target passes only when the run names that output.
