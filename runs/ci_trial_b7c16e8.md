@@ -1,4 +1,4 @@
-# CI trials at 1cd319a and b7c16e8
+# CI trials at 1cd319a, b7c16e8 and 64012bb
 
 `.ci/run` ran on fresh clones with an empty `HOME` and `CI=true`, on the
 shared build machine with other runs beside it.
