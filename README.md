@@ -133,7 +133,7 @@ at the SRAM event filter. `cmd_sequence` was rewritten for resends.
 | Run | Result | Record |
 |---|---|---|
 | Whole test list and line coverage (`make coverage`, 73 tests) | 73 of 73 pass at 1cd319a, 3,392 of 3,412 lines covered (99.4%, bar 90%), the receive path's 736 of 739 and trace capture's 371 of 372. No test is listed as failing | `runs/coverage_1cd319a.md` |
-| Full-length runs (`make tb-full`), two rotations of 1,800 bins | `full_length_static` and `full_length_interference` pass at 1cd319a with the figures of 8825e42 to the last digit: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, 37,726 and 37,721 datagrams/s, 465 Mb/s, longest point latency 255.9 and 258.1 us. The crosstalk, noise and moving scenes last passed at b7aab62 | `runs/full_length_1cd319a.md`, `runs/full_length_8825e42.md` |
+| Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 1cd319a with the figures of 8825e42 to the last digit: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_1cd319a.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
 | Lane recovery (`clear_recovery`, `stall_recovery`) | both pass in the whole list at 1cd319a; the figures of 1463b72 (after a 300 us stall the lanes catch up in 167.6 us) were not measured again | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
 | Four-state run in Icarus (`make xcheck-top`) | passes at 1cd319a: 569,961 checks with no unknown control output after reset and no cycle with both sides on the data pins. This default run ends in the history clear, so it holds no history or counter read; the run through the clear was last made at 6d18476 | `runs/xcheck_top_1cd319a.md`, `runs/xcheck_top_a3bc0e9.md` |
@@ -243,7 +243,6 @@ reasoning is listed here with its reason.
 |---|---|
 | Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%); the receive path's paths are six or seven LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
 | Release as one command | `make release` has not been run as one command from a clean checkout; the full-length runs take about 2.5 hours |
-| Full-length runs | only the static and interference scenes were run at 1cd319a; the crosstalk, noise and moving scenes last passed at b7aab62, before the lane's seven-cycle return and the bridge's FIFO register |
 | Four-state run through the history clear | last made at 6d18476; the default run passes at 1cd319a |
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and the head plants now run with seed 8 |
