@@ -136,7 +136,7 @@ at the SRAM event filter. `cmd_sequence` was rewritten for resends.
 | Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 1cd319a with the figures of 8825e42 to the last digit: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_1cd319a.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
 | Lane recovery (`clear_recovery`, `stall_recovery`) | both pass in the whole list at 1cd319a; the figures of 1463b72 (after a 300 us stall the lanes catch up in 167.6 us) were not measured again | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
-| Four-state run in Icarus (`make xcheck-top`) | passes at 1cd319a: 569,961 checks with no unknown control output after reset and no cycle with both sides on the data pins. This default run ends in the history clear, so it holds no history or counter read; the run through the clear was last made at 6d18476 | `runs/xcheck_top_1cd319a.md`, `runs/xcheck_top_a3bc0e9.md` |
+| Four-state run in Icarus (`make xcheck-top`, `make xcheck-top-long`) | both pass at 1cd319a: the default run (569,961 checks, ends inside the history clear) and the run through the clear into 16,296 history reads (15,976,003 checks, 1,267 s), with no unknown control output after reset and no cycle with both sides on the data pins. Neither reads a counter or sends a command | `runs/xcheck_top_1cd319a.md` |
 | Smoke test on the synthesized netlist (`make netlist-smoke`) | passes on the release netlist of 1cd319a: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, head and lane counters equal to the words sent and to the model), both matched to the model. Only these two tests run on the netlist, and the front-end checks judge the RTL's recorded tokens | `runs/netlist_smoke_1cd319a.md` |
 | Planted faults (`make mutants`) | 22 rows drawn by `scripts/mutants.py` over the lanes, the head receiver, the pins, the receive path, the command decoder, trace capture and the SRAM turnaround: 17 caught by their CI checks, 4 listed as equivalent and not run, 1 listed miss (M07, a part select one bit past a 48-bit field) | `tests/mutants.tsv`, `doc/verification.rst` |
 | Lane back stage rules (`make plant-lane`) | harness runs 20 (a rotation number repeated in a new epoch) and 21 (a long port outage) fail on the two rules taken out; `pm_stale_halo` also fails without the emptying at a rejoin | `runs/lane_reread_760650d.md`, `doc/lane.rst` |
@@ -243,7 +243,6 @@ reasoning is listed here with its reason.
 |---|---|
 | Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%); the receive path's paths are six or seven LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
 | Release as one command | `make release` has not been run as one command from a clean checkout; the full-length runs take about 2.5 hours |
-| Four-state run through the history clear | last made at 6d18476; the default run passes at 1cd319a |
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and the head plants now run with seed 8 |
 | Counter reads at the top level | the path in which a stale answer is asked again and answered in time is reached only in the unit tests; at the top level the restarted head answers too late and the read gives up with zero, which the page allows. A counter number of 7 from a receiver in reset relies on no request asking for 7. The 7 to 11 and 5 to 9 cycle figures of a re-asked read are derived, not measured |
