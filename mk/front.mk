@@ -117,9 +117,12 @@ HEAD_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.s
   rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv \
   tests/unit/head/tb_head_rx.sv
 
-# bins per rotation of each run, the full rotation outside CI
-HEAD_BINS := 8 100
-HEAD_LONG_BINS := 1800
+# Runs as bins per rotation and seed, the full rotation outside CI. The run
+# without arguments takes 8 bins and seed 1. Seeds 1, 106 and 214 damage the
+# first SHOT after the ROTATION at which the receiver should rejoin after its
+# head reset (by type, reserved bit and CRC), so it rejoins a rotation later.
+HEAD_RUNS := default 8:8 8:106 8:214 100:100
+HEAD_LONG_RUNS := 1800:1800
 
 .PHONY: unit-head unit-head-long head-build
 head-build:
@@ -130,16 +133,21 @@ head-build:
 	  || { echo "unit-head: build failed, see $(FRONT_BUILD)/head/build.log"; exit 1; }
 
 unit-head: head-build
-	@set -e; for bins in $(HEAD_BINS); do \
-	  echo "unit-head: $$bins bins per rotation"; \
-	  log=$(FRONT_BUILD)/head/b$$bins.log; \
-	  $(FRONT_BUILD)/head/obj/Vtb_head_rx +bins=$$bins +seed=$$bins > $$log; \
+	@set -e; for run in $(HEAD_RUNS); do \
+	  if [ $$run = default ]; then \
+	    echo "unit-head: no arguments"; args=""; \
+	  else \
+	    echo "unit-head: $${run%:*} bins per rotation, seed $${run#*:}"; \
+	    args="+bins=$${run%:*} +seed=$${run#*:}"; \
+	  fi; \
+	  log=$(FRONT_BUILD)/head/$$(echo $$run | tr : _).log; \
+	  $(FRONT_BUILD)/head/obj/Vtb_head_rx $$args > $$log; \
 	  grep "^tb_head_rx" $$log; \
 	  grep -q "^tb_head_rx: PASS" $$log || { echo "unit-head: FAIL, see $$log"; exit 1; }; \
 	done
 
 unit-head-long:
-	@$(MAKE) --no-print-directory unit-head HEAD_BINS="$(HEAD_LONG_BINS)"
+	@$(MAKE) --no-print-directory unit-head HEAD_RUNS="$(HEAD_LONG_RUNS)"
 
 BRIDGE_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
   rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv rtl/common/pg_ram_1r1w.sv \
@@ -204,9 +212,8 @@ PLANT_TOP_bridge := tb_bridge
 PLANT_TESTS_regs := $(REGS_SOURCES)
 PLANT_TOP_regs := tb_regs
 
-# Run the head and register tests as unit-head and unit-regs do. The head
-# test's default seed fails on the unplanted design (see the README), so a
-# run without these arguments would count any head plant as caught.
+# Run the head test as one of the runs of unit-head, and the register test
+# as unit-regs does.
 PLANT_ARGS_head := +bins=8 +seed=8
 PLANT_ARGS_regs := $(REGS_RUN_FLAGS)
 

@@ -168,24 +168,35 @@ module tb_head_rx
   endfunction
 
   // Send rotations. Words are damaged with the given percentage while the
-  // receiver is live, and each outcome is added to the expected stream.
+  // link is live, and each outcome is added to the expected stream. A
+  // rejoin needs a good ROTATION word followed at once by a good SHOT of
+  // channel 0, bin 0, so a damaged one of the two keeps the receiver lost
+  // until the next rotation start. The random draws follow the same order
+  // whether or not the receiver rejoins, so a seed always sends the same
+  // words.
   task automatic send_rotations(inout longint r, input int rotations, input bit live,
                                 input int damage_percent, input int first_bin = 0,
                                 input bit rejoin = 1'b0, input int forced = 0);
     bit rotation_lost;
+    bit searching = rejoin;
+    bit rejoin_due;
+    bit forwarding;
     for (int n = 0; n < rotations; n++) begin
       rotation_lost = 1'b0;
-      if (first_bin == 0 && rejoin && n == 0) begin
+      rejoin_due = 1'b0;
+      if (first_bin == 0 && searching && n == 0) begin
         send(rotation_word(r), $urandom_range(3));
-        expect_word(rotation_word(r), 1'b1);
+        rejoin_due = 1'b1;
       end else if (first_bin == 0) begin
         if (live && (forced != 0 || $urandom_range(99) < damage_percent)) begin
           send(damage(rotation_word(r), 1), $urandom_range(3));
           tally[1]++;
-          rotation_lost = 1'b1;
+          rotation_lost = !searching;
+          if (searching) $display("tb_head_rx: ROTATION %0d damaged while lost, no rejoin expected", r);
         end else begin
           send(rotation_word(r), $urandom_range(3));
-          if (live) expect_word(rotation_word(r));
+          if (searching) rejoin_due = 1'b1;
+          else if (live) expect_word(rotation_word(r));
         end
       end
       for (int b = first_bin; b < rotation_bins; b++) begin
@@ -195,35 +206,49 @@ module tb_head_rx
           logic [95:0] shot = shot_word(r, c, b, count);
           if (live && $urandom_range(99) < damage_percent) how = 1 + $urandom_range(2);
           if (live && forced == 2 && b == 0 && c == 0) how = 1;
+
+          // rejoin only at a good SHOT right after the ROTATION
+          if (rejoin_due && how == 0) begin
+            expect_word(rotation_word(r), 1'b1);
+            searching = 1'b0;
+          end else if (rejoin_due) begin
+            string kinds [3] = '{"CRC", "reserved bit", "type"};
+            $display("tb_head_rx: first SHOT of rotation %0d damaged (%s) while lost, no rejoin expected", r,
+                     kinds[how - 1]);
+          end
+          rejoin_due = 1'b0;
+          forwarding = live && !searching;
+
           if (how != 0) begin
             send(damage(shot, how), $urandom_range(3));
             if (how == 1) tally[1]++;
             else tally[2]++;
           end else begin
             send(shot, $urandom_range(3));
-            if (live && rotation_lost) begin
+            if (forwarding && rotation_lost) begin
               expect_word(rotation_word(r), 1'b0, 1'b1);
               rotation_lost = 1'b0;
             end
-            if (live) expect_word(shot);
+            if (forwarding) expect_word(shot);
           end
           for (int i = 0; i < count; i++) begin
             logic [95:0] ret = return_word(c, b, i);
             if (how != 0) begin
               send(ret, $urandom_range(3));
-              if (live) tally[4]++;
+              if (forwarding) tally[4]++;
             end else if (live && $urandom_range(99) < damage_percent) begin
               send(damage(ret, 1), $urandom_range(3));
               tally[1]++;
             end else begin
               send(ret, $urandom_range(3));
-              if (live) expect_word(ret);
+              if (forwarding) expect_word(ret);
             end
           end
+
           // repeat a SHOT now and then, a sequence error
           if (live && how == 0 && $urandom_range(999) < damage_percent) begin
             send(shot, $urandom_range(3));
-            tally[3]++;
+            if (forwarding) tally[3]++;
           end
           if (live && $urandom_range(999) < damage_percent) send_lone_frame();
         end
