@@ -357,7 +357,10 @@ test, so no testbench of the front end may wait for zero time.
    * - ``tests/unit/head``
      - receiver against its stimulus at 8 and 100 bins per rotation, with
        damaged words, repaired rotations, the 64-position gap bound, a loss
-       and rejoin, the error window and a head reset. Every counter is read
+       and rejoin, the error window and a head reset. After the head reset
+       the rejoin is expected only at a good ROTATION followed by a good
+       first SHOT, which seeds 1, 106 and 214 damage, so the receiver stays
+       lost for a rotation. Every counter is read
        by request and its error steps compared at each quiet point, and the
        good-word count is read while words flow, where it must lie between
        the words forwarded before the request and before the answer. Every
