@@ -58,7 +58,7 @@ checks: lint model-test unit-lane mutants
 # target fails at the end if any step did. The coverage step runs the whole
 # test list and fails on any failed test, so the list is not run twice.
 RELEASE_GROUPS := "pnr-seeds pack netlist-smoke" "coverage tb-full" \
-  "model rates-full rates-lane pins utilization ooc xcheck-top xcheck-top-long"
+  "model rates-full rates-lane fpga-check utilization ooc xcheck-top xcheck-top-long"
 RELEASE_DIR = $(BUILD)/release
 
 release:

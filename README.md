@@ -51,7 +51,7 @@ release routes of `make pnr-seeds` judge every clock.
 | `make netlist-smoke` | the smoke test on the synthesized netlist of the release image (`reset_values` and `cmd_clean`) |
 | `make mutants`, `make plant-lane` | the planted faults of `tests/mutants.tsv` and the lane harness's planted rules, each against its CI check |
 | `make pins`, `make fpga-check` | the pin, bank and floorplan pages against the LPF, the package database and `scripts/ebr_plan.py`; the clock and reset page against the PLLs and the reset tree |
-| `make release` | every full-size result from committed files (outside CI): the netlist, then the release routes and pack, the netlist smoke test, the whole list with coverage, the full-length runs, the models, rates, pin check, utilization, units alone and both four-state runs, in four groups side by side, with each step's log and time in `build/release` |
+| `make release` | every full-size result from committed files (outside CI): the netlist, then the release routes and pack, the netlist smoke test, the whole list with coverage, the full-length runs, the models, rates, the pin, floorplan and clock page checks (`make fpga-check`), utilization, units alone and both four-state runs, in four groups side by side, with each step's log and time in `build/release` |
 | `make xcheck-top-long` | the four-state run through the history clear into history reads (about an hour) |
 
 ## Documents
