@@ -10,6 +10,9 @@ each checks ownership, data, order and deadlock. The rules that they settled are
 gate algorithm page, and each counterexample is listed below as a testbench
 case.
 
+The resend rule of the command decoder has a message model of its own (see
+Resend table model at the end of this page).
+
 Running the models
 ------------------
 
@@ -475,3 +478,209 @@ points and lane counters with the bit-exact model unless noted.
        held at (15, b) by its history port
      - (15, b) still counts (16, b - 1)
      - ``pm_filled_halo``
+
+Resend table model
+------------------
+
+``resend_table.m`` checks the resend rule of the command decoder (see
+Resent commands on the receive path page) at the level of messages. It
+holds the hosts, the command ring, the decoder with its resend table and
+kept responses, the packer's response port, the datagram handoff to tx and
+the wire back to the hosts, and the resets of core, rx and tx and the
+board reset. A source is a host, named by its IPv4 address and port. The
+table is cut down to two entries against three sources, with the
+replacement rule of the design: an entry of the source, else the free entry
+of the lowest index, else the entry whose age is the highest. Ages are
+renewed only when an entry is written.
+
+A host has one command outstanding. It sends it, resends it with the same
+sequence number any number of times until a response with that number
+arrives, and only then sends a new command with the next number. A command
+is a PLAIN command, whose run toggles one register and returns the new
+value, or a RESET of core, of rx or of tx. A response is two words, the
+header with the number and opcode, and a last word with the value, and the
+kept copy is written word by word as the words enter the decoder's response
+queue. The decoder takes one slot at a time, checks it against the table,
+runs it or replays the copy, and waits until the packer has taken the last
+word, which frees the slot. The packer takes a response only when the
+handoff has room, commits it after its last word, and tx delivers the
+committed responses in order.
+
+Every reset can happen at any step, within a budget. A core reset clears
+the ring, the decoder and the packer's uncommitted response, and a response
+that was closing in the packer may still be committed. An rx reset clears
+the committed slots that the decoder does not hold and takes no frame until
+the held slot is done. A tx reset clears the handoff and drops the rest of
+a response in mid-transfer. The board reset clears everything, the table
+included. A RESET command writes DOMAIN_RESET as the page orders it, and
+the decoder waits for its rx reset to assert or its tx reset to end.
+
+A reference beside the model keeps the table as the page states it: for
+each source whose response's last word has entered the queue, its number
+and response, in the order of writing, removed when the source's next
+command is checked, when a new source replaces it as the least recently
+written, and at the board reset. A core reset removes nothing.
+
+.. list-table:: Runs of ``make model``
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - ``resend_table``
+     - 3 sources, 2 entries, 2 sequence numbers, ring of 2 slots, handoff of
+       2, 4 new commands, 2 resends, 1 RESET command, 1 reset from the port
+       (core, rx, tx or board)
+     - 4,698,278
+     - 22 s
+   * - ``PORT_RESETS=2``
+     - as above with 2 resets from the port
+     - 19,945,758
+     - 121 s
+   * - ``SOURCES=4``, ``ENTRIES=3``, ``COMMANDS=5``, ``RESENDS=1``
+     - 4 sources against 3 entries, 5 new commands and 1 resend
+     - 8,785,906
+     - 73 s
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Run once
+     - a command whose response the reference keeps is never run again. It
+       must be answered from the copy
+   * - Data
+     - a resend is answered only from an entry that the reference keeps for
+       its source and number, and the copy equals the kept response
+   * - Cut response
+     - after a core reset that cuts a response before its last word, no
+       valid entry holds its source
+   * - Board reset
+     - no copy written before the board reset is answered after it (the
+       reference is empty after the reset)
+   * - Replacement
+     - a new source replaces only the entry of the least recently written
+       source, and only when no entry is free. A source has at most one
+       valid entry
+   * - Order
+     - a host receives a response only for its current number or, while it
+       waits, for its previous one, and the response to its current number
+       is for the same command
+   * - Deadlock
+     - no state without a move. A terminal rule is enabled only once the
+       ring, the decoder, the packer and the handoff are empty and no reset
+       is pending, so a ring that cannot drain is a deadlock. Removing the
+       packer's ``done`` made the run fail with a deadlock at 515 states
+
+The model had to settle these points, which the page leaves open:
+
+* A host never reuses a sequence number for a new command while an earlier
+  command of the same number can still be kept, and it never gives up on a
+  command. The table cannot tell a new command with a kept number from a
+  resend.
+* Responses leave in the order of their commands, because the ring, the
+  decoder, the packer and the handoff each keep order. The host's order
+  check depends on it.
+* A core reset asked for by DOMAIN_RESET asserts with the write. In the
+  design it asserts in the next core cycle, before the decoder can check
+  another command.
+* The decoder of a RESET of rx waits until its rx reset has asserted once
+  since the write, and a request while rx or tx is already in reset is
+  served at once by the reset that is running.
+* An entry that is empty because its response was cut, or that a command
+  has reserved, counts as free, and a new source takes it before any kept
+  entry is replaced. A cut entry keeps its age and the name of its source,
+  and only a valid entry matches a source.
+* A response that was closing in the packer at a core reset may be
+  committed or lost, because the packer's fill logic takes the core reset
+  two cycles late.
+* A committed response survives a core reset, as the packer page and the
+  RTL have it (see the finding below).
+
+Resend model findings
+^^^^^^^^^^^^^^^^^^^^^
+
+The model found no counterexample against the receive path page or the
+decoder. Two weaknesses of the rule, which the page allows, were reached in
+probes of the model and are not tested at the top level:
+
+* A copy of a command that reaches the decoder after its source's entry was
+  replaced runs again, even when its source already holds the answer.
+  Source 2's PLAIN command is answered and kept, and a RESET of core from
+  source 1 is answered and kept after it. While source 2's response is
+  still on its way, source 0 sends a command and source 2 resends. Source
+  2 then receives its response, source 0's command replaces source 2's
+  entry as the least recently written, and the resent copy runs a second
+  time. With four entries this needs commands of four other sources
+  between the first run and the resent copy.
+* A command that a core reset cuts after its register access and before its
+  last response word is queued leaves no entry, so its resend runs it a
+  second time. A WRITE then writes twice and a COMMIT arms twice.
+
+The clocks and resets page says that a core reset clears the datagram
+handoff to tx on both sides. The packer page and ``pg_packer`` keep the
+handoff through a core reset, so the response to a RESET of core survives
+it, and the model follows them. If the handoff were cleared, that response
+would be lost at every RESET of core and the host would get it only by
+resending, from the kept copy.
+
+Resend model plants
+^^^^^^^^^^^^^^^^^^^
+
+``make model-plant`` turns each switch off in the first run and must see
+the error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Removed
+     - Error
+   * - ``KEEP_AT_LAST_WORD``
+     - the entry is written at the last word. It is written when the
+       command is checked
+     - a PLAIN command is checked and a core reset cuts its response. The
+       entry stands without a response (334 states)
+   * - ``RESEND_KEEPS_AGE``
+     - a resend leaves its entry's age. It renews it
+     - sources 0 and 2 are kept, a resend of source 0 is answered, and
+       source 1 then replaces source 2 instead of source 0, the least
+       recently written (82,012 states)
+   * - ``TABLE_OUTLIVES_CORE_RESET``
+     - the table outlives a core reset. The core reset clears it
+     - a RESET of core is kept, a core reset from the port follows, and its
+       resend runs again (13,313 states)
+   * - ``KEEP_BEFORE_RESET_WRITE``
+     - a RESET without tx is kept before its DOMAIN_RESET write. It is kept
+       after it
+     - the RESET of core is answered and its response committed, the write
+       resets the core before the entry is written, and the resend runs
+       again (1,202 states)
+   * - ``BOARD_RESET_CLEARS``
+     - the board reset clears the table
+     - a RESET of core is kept, the board reset follows, and its resend is
+       answered from the copy (14,741 states)
+   * - ``VALID_FOR_RESEND``
+     - only a valid entry matches a source
+     - a RESET of rx is checked, a core reset cuts it, and its resend
+       matches the emptied entry and is answered from it (1,030 states)
+
+What the resend model leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Commands with a payload shorter than 12 bytes and ARP requests, which are
+  never kept or matched, and statuses. A refused or busy response is kept
+  like any other, so it is a PLAIN command here.
+* A RESET whose mask holds both rx and tx, RESETs of sram and the heads,
+  which change nothing in the model, and more than one RESET command in a
+  run.
+* Frames lost on the way in other than to a full ring, an rx reset or a
+  core reset, and responses lost on the wire other than to a tx reset. A
+  lost frame is the same as a host that has not yet resent.
+* The MAC address of a resend and the other bytes of a command, which the
+  decoder does not compare.
+* Response length. Every response is two words, and the queue holds both.
+* Cycle timing, the ring's Gray counts and the register bus.
+* Hosts that give up on a command or number their commands out of turn.
