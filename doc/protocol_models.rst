@@ -521,7 +521,7 @@ and response, in the order of writing, removed when the source's next
 command is checked, when a new source replaces it as the least recently
 written, and at the board reset. A core reset removes nothing.
 
-.. list-table:: Runs of ``make model``
+.. list-table:: Runs of ``make model`` at commit 67679af
    :header-rows: 1
 
    * - Run
@@ -533,15 +533,15 @@ written, and at the board reset. A core reset removes nothing.
        2, 4 new commands, 2 resends, 1 RESET command, 1 reset from the port
        (core, rx, tx or board)
      - 4,698,278
-     - 22 s
+     - 28 s
    * - ``PORT_RESETS=2``
      - as above with 2 resets from the port
      - 19,945,758
-     - 121 s
+     - 130 s
    * - ``SOURCES=4``, ``ENTRIES=3``, ``COMMANDS=5``, ``RESENDS=1``
      - 4 sources against 3 entries, 5 new commands and 1 resend
      - 8,785,906
-     - 73 s
+     - 72 s
 
 .. list-table:: Checks
    :header-rows: 1
@@ -630,7 +630,10 @@ Resend model plants
 ^^^^^^^^^^^^^^^^^^^
 
 ``make model-plant`` turns each switch off in the first run and must see
-the error.
+an error. The two verifier threads stop at the first error that either
+finds, so the trace, and for ``TABLE_OUTLIVES_CORE_RESET`` the assertion,
+can change from run to run. The errors below are those of the first
+planted runs.
 
 .. list-table::
    :header-rows: 1
@@ -642,30 +645,31 @@ the error.
      - the entry is written at the last word. It is written when the
        command is checked
      - a PLAIN command is checked and a core reset cuts its response. The
-       entry stands without a response (334 states)
+       entry stands without a response
    * - ``RESEND_KEEPS_AGE``
      - a resend leaves its entry's age. It renews it
      - sources 0 and 2 are kept, a resend of source 0 is answered, and
        source 1 then replaces source 2 instead of source 0, the least
-       recently written (82,012 states)
+       recently written
    * - ``TABLE_OUTLIVES_CORE_RESET``
      - the table outlives a core reset. The core reset clears it
-     - a RESET of core is kept, a core reset from the port follows, and its
-       resend runs again (13,313 states)
+     - a RESET of core is kept and a core reset follows, from the port or
+       from its own write. Its resend runs again, or two new sources take
+       both entries while the reference still keeps the RESET
    * - ``KEEP_BEFORE_RESET_WRITE``
      - a RESET without tx is kept before its DOMAIN_RESET write. It is kept
        after it
      - the RESET of core is answered and its response committed, the write
        resets the core before the entry is written, and the resend runs
-       again (1,202 states)
+       again
    * - ``BOARD_RESET_CLEARS``
      - the board reset clears the table
      - a RESET of core is kept, the board reset follows, and its resend is
-       answered from the copy (14,741 states)
+       answered from the copy
    * - ``VALID_FOR_RESEND``
      - only a valid entry matches a source
      - a RESET of rx is checked, a core reset cuts it, and its resend
-       matches the emptied entry and is answered from it (1,030 states)
+       matches the emptied entry and is answered from it
 
 What the resend model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -102,7 +102,7 @@ fix.
 
 | Item | State | Record |
 |---|---|---|
-| Murphi models of the history crossing, the lane pipeline, the SRAM reset command and the resend table | pass, each planted protocol bug caught (22). The lane pipeline model reads a visit's neighbors again for each return, with the line buffer's slot parity and the halo write port (3,986,276 states). The resend table model (three sources against two entries, every reset, 4,698,278 states, and two larger runs) finds no counterexample | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `runs/resend_model_COMMIT.md`, `doc/protocol_models.rst` |
+| Murphi models of the history crossing, the lane pipeline, the SRAM reset command and the resend table | pass, each planted protocol bug caught (22). The lane pipeline model reads a visit's neighbors again for each return, with the line buffer's slot parity and the halo write port (3,986,276 states). The resend table model (three sources against two entries, every reset, 4,698,278 states, and two larger runs) finds no counterexample | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `runs/resend_model_67679af.md`, `doc/protocol_models.rst` |
 | Bit-exact C++ model | 68 unit tests written from the specification pass in CI | `make model-test` |
 | Full-length rates (one rotation, 9.2 M returns/s) | 99.93% accepted on a clean static scene, 4.60 M points/s | `runs/rates_full.md` |
 
