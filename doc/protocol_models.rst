@@ -619,6 +619,11 @@ probes of the model and are not tested at the top level:
   last response word is queued leaves no entry, so its resend runs it a
   second time. A WRITE then writes twice and a COMMIT arms twice.
 
+A resend that waits in the ring behind its own RESET of core or rx is not
+answered from the entry, as the page has it, because the reset clears the
+ring with it. The host gets the kept response only when it resends after
+the reset. This follows from the ring's rule for committed slots.
+
 The clocks and resets page says that a core reset clears the datagram
 handoff to tx on both sides. The packer page and ``pg_packer`` keep the
 handoff through a core reset, so the response to a RESET of core survives
