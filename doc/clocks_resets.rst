@@ -333,8 +333,9 @@ detail.
      - Every lane, the bridge, the packer's core side, the registers and the
        trace capture are cleared, so tokens in the lanes, open pixels and
        points not yet handed to tx are lost. The head word FIFOs, the lane
-       history queues, the SRAM event FIFO and the datagram handoff to tx
-       are cleared on both sides. Every head is lost after the reset and
+       history queues and the SRAM event FIFO are cleared on both sides.
+       The datagram handoff to tx is not, so datagrams committed before the
+       reset are still sent (see the packer page). Every head is lost after the reset and
        rejoins at its next ROTATION word. Parameters and seeds return to
        their reset values. The response to the DOMAIN_RESET write is handed
        to tx before the reset asserts.

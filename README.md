@@ -33,7 +33,7 @@ release routes of `make pnr-seeds` judge every clock.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of every unit |
-| `make model` | the three Murphi protocol models (outside CI) |
+| `make model` | the four Murphi protocol models (outside CI) |
 | `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`) of the release image, every unit included; `SYNTH_DEFINES=-DPG_IMAGE_COMMANDS_OFF` or `-DPG_IMAGE_TRACE_OFF` leaves the command path or trace capture out |
 | `make utilization` | LUT4 equivalents, flip-flops and EBR per unit against the specification's estimates |
 | `make pnr SEED=n` | full place and route on one seed, with the block RAM floorplan of `scripts/ebr_plan.py` and the timing and crossing checks |
