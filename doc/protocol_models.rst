@@ -624,12 +624,11 @@ answered from the entry, as the page has it, because the reset clears the
 ring with it. The host gets the kept response only when it resends after
 the reset. This follows from the ring's rule for committed slots.
 
-The clocks and resets page says that a core reset clears the datagram
-handoff to tx on both sides. The packer page and ``pg_packer`` keep the
-handoff through a core reset, so the response to a RESET of core survives
-it, and the model follows them. If the handoff were cleared, that response
-would be lost at every RESET of core and the host would get it only by
-resending, from the kept copy.
+The datagram handoff to tx keeps its datagrams through a core reset, as
+the packer page, ``pg_packer`` and the clocks and resets page have it, so
+the response to a RESET of core survives the reset, and the model follows
+them. The clocks and resets page said at first that a core reset clears the
+handoff, and was corrected when the model was written.
 
 Resend model plants
 ^^^^^^^^^^^^^^^^^^^

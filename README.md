@@ -245,7 +245,7 @@ reasoning is listed here with its reason.
 | Release as one command | `make release` has not been run as one command from a clean checkout; the full-length runs take about 2.5 hours |
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Counter reads at the top level | the path in which a stale answer is asked again and answered in time is reached only in the unit tests; at the top level the restarted head answers too late and the read gives up with zero, which the page allows. A counter number of 7 from a receiver in reset relies on no request asking for 7. The 7 to 11 and 5 to 9 cycle figures of a re-asked read are derived, not measured |
-| Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. The clocks and resets page says that a core reset clears the datagram handoff, against the packer page and the RTL (`doc/protocol_models.rst`) |
+| Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
 | Trace capture tests | no SRAM event was in the event FIFO at a core reset, the hold register's loss was not reached, the core reset was run at `tb_long`'s rate, no head link entry stood for more than one step, and a depth write while the trigger waits in the merge is not run (`doc/verification.rst`) |
 | Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
 | Planted fault M07 | a part select one bit past a 48-bit field in the receive filter, undefined rather than equivalent, is caught by `make lint` but not by its row's check, and stays a listed miss |
