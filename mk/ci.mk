@@ -50,7 +50,7 @@ mutants: unit-mutants
 checks: lint model-test unit-lane mutants
 
 # Every full-size result from committed files, outside CI. The netlist is
-# made first, then four groups of steps run side by side, each step in
+# made first, then three groups of steps run side by side, each step in
 # order within its group, since the routes, the test list, the full-length
 # runs and the long four-state run each take one to four cores for up to an
 # hour. Every step runs even when another fails, so one release run leaves

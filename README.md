@@ -51,7 +51,7 @@ release routes of `make pnr-seeds` judge every clock.
 | `make netlist-smoke` | the smoke test on the synthesized netlist of the release image (`reset_values` and `cmd_clean`) |
 | `make mutants`, `make plant-lane` | the planted faults of `tests/mutants.tsv` and the lane harness's planted rules, each against its CI check |
 | `make pins`, `make fpga-check` | the pin, bank and floorplan pages against the LPF, the package database and `scripts/ebr_plan.py`; the clock and reset page against the PLLs and the reset tree |
-| `make release` | every full-size result from committed files (outside CI): the netlist, then the release routes and pack, the netlist smoke test, the whole list with coverage, the full-length runs, the models, rates, the pin, floorplan and clock page checks (`make fpga-check`), utilization, units alone and both four-state runs, in four groups side by side, with each step's log and time in `build/release` |
+| `make release` | every full-size result from committed files (outside CI): the netlist, then the release routes and pack, the netlist smoke test, the whole list with coverage, the full-length runs, the models, rates, the pin, floorplan and clock page checks (`make fpga-check`), utilization, units alone and both four-state runs, in three groups side by side after the netlist, with each step's log and time in `build/release` |
 | `make xcheck-top-long` | the four-state run through the history clear into history reads (about an hour) |
 
 ## Documents
@@ -74,15 +74,48 @@ release routes of `make pnr-seeds` judge every clock.
 | `doc/verification.rst` | testbench and test list |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 
+## Release 1.0
+
+Release 1.0 is commit 9462a67. Every figure in this section comes from one
+`make release` on a fresh clone of it with an empty build folder and an
+empty `HOME`, which passed in 1 hour 34 minutes
+(`runs/release_1.0_9462a67.md`). The netlist and routes of that run equal
+those of 1cd319a, because no RTL, constraint or flow setting changed
+between the two.
+
+| Release requirement | Figure at 9462a67 | Met |
+|---|---|---|
+| Rates, full-length runs in Verilator (`make tb-full`) | five scenes of two rotations pass against the model: 9.2155 M returns/s, 4.6023 to 4.6028 M points/s, 18.431 M SRAM accesses/s, 37,721 to 37,726 datagrams/s, 464.9 to 465.0 Mb/s, no drop or error | yes |
+| Point latency under 1 ms | longest 255.9 to 264.1 us, pins to last byte, every point traced | yes |
+| Accept and reject rates from the bit-exact model (`make rates-full`) | 99.93% accepted on the static scene, 99.28% on the moving scene, the other heads' codes rejected in the interference, crosstalk and noise scenes, 4.60 M points/s | yes |
+| Every clock, committed seed and one other, four reported, no allow-fail option | seeds 1 to 4 meet every clock. Core 57.23 to 62.61 MHz against 50, sram 152.16 to 184.81 against 133.33, tx 160.57 to 180.15 against 125, rgmii_rxc 126.09 to 132.63 against 125, heads 104.50 to 128.62 against 75 | yes, with 0.9% on rgmii_rxc of seed 1 |
+| Hold | 0 violations on every seed | yes |
+| Every port has its pin and I/O standard (`make pins`) | 100 port bits, 100 placed with their standards, 116 of 205 bonded I/O used against the estimate of about 140, heads on the left and right sides in 2.5 V banks | yes |
+| Every clock crossing listed, synchronized and bounded | 14 pairs of `doc/crossings.rst` within their bounds in the routed delays of every seed, the least margin core to sram, 4.18 ns against 7.50 ns on seed 3 | yes |
+| A timing budget for each external interface, assumed figures marked | head links 0.68 ns setup and hold, RGMII transmit 0.32 ns at the FPGA pins, RGMII receive 0.6 ns on assumed tSU and tHO, SRAM at 240 degrees 0.65 ns read setup and 0.54 ns read hold (`doc/io_timing.rst`, `doc/sram.rst`). These are computed on the pages, not measured | yes, with assumed figures listed on the pages |
+| Line coverage of 90% (`make coverage`) | 73 of 73 tests pass, 3,392 of 3,412 lines (99.4%) | yes |
+| Smoke test on the synthesized netlist | `reset_values` and `cmd_clean` pass on the netlist of 74,743 cells | yes |
+| Short four-state run in Icarus, no unknown control output after reset | `make xcheck-top` 569,961 checks, `make xcheck-top-long` through the history clear 15,976,003 checks, none unknown | yes |
+| Bitstream packs | 1,502,800 bytes from seed 1 | yes |
+| Hand-off: pin and bank plan, clock and reset plan, floorplan | `make pins` passed in the run (pin plan against the LPF and the package database, floorplan against `scripts/ebr_plan.py`). The clock and reset page's check against the PLLs and the reset tree is in `make fpga-check`, which the release target of 9462a67 did not run; it passed in CI at 9462a67 and on the release clone after the run | yes |
+| Ports and registers specified where requests meet (`doc/interface.rst`) | every meeting point of the command path and trace capture with its outcome or a free order | yes |
+| Utilization against the estimates | 48,068 LUT4 equivalents against 48,800 LUTs, 149 EBR against 116 (lanes 96 against 48), 52,844 logic cells (63.2%) | the LUT figure yes, the EBR figure no (see Open) |
+| CI within about twenty minutes | 944 s at 9462a67 | yes |
+
+The per-head interferer count is not part of this release.
+
+Commits after 9462a67 change no RTL, constraint or flow setting. They fix
+the head receiver unit test's prediction (`runs/head_rx_default_seed_1ce805d.md`),
+add the resend table's Murphi model (`runs/resend_model_67679af.md`),
+correct the clock and reset page's row on a core reset, make the release
+target run `make fpga-check` instead of `make pins`, and add the release
+record and this section.
+
 ## Status
 
 Every figure below names the run record in `runs/` or the page that holds
-it, and each record names its commit. The release routes, the whole test
-list with line coverage, the netlist smoke test and the units timed alone
-were all made on commit 1cd319a, from a fresh clone with an empty build
-folder. The commits after it change only this file, the run records, the
-clock and reset page and its check (a row for the board reset's buffer),
-and `make release`'s order of steps.
+it, and each record names its commit. Where a figure is from 1cd319a, the
+release run at 9462a67 gave the same figure.
 
 ### Specified and modeled
 
@@ -132,12 +165,12 @@ at the SRAM event filter. `cmd_sequence` was rewritten for resends.
 
 | Run | Result | Record |
 |---|---|---|
-| Whole test list and line coverage (`make coverage`, 73 tests) | 73 of 73 pass at 1cd319a, 3,392 of 3,412 lines covered (99.4%, bar 90%), the receive path's 736 of 739 and trace capture's 371 of 372. No test is listed as failing | `runs/coverage_1cd319a.md` |
-| Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 1cd319a with the figures of 8825e42 to the last digit: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_1cd319a.md` |
+| Whole test list and line coverage (`make coverage`, 73 tests) | 73 of 73 pass at 1cd319a and in the release run, 3,392 of 3,412 lines covered (99.4%, bar 90%), the receive path's 736 of 739 and trace capture's 371 of 372. No test is listed as failing | `runs/coverage_1cd319a.md` |
+| Full-length runs (`make tb-full`), two rotations of 1,800 bins, five scenes | all pass at 1cd319a and in the release run with the figures of 8825e42 to the last digit: 9.2155 M returns/s, 4.60 M points/s, 18.43 M SRAM accesses/s, about 37,722 datagrams/s and 465 Mb/s, longest point latency 255.9 to 264.1 us | `runs/full_length_1cd319a.md` |
 | Crosstalk scene traced (`make tb-full` with a token recording) | the three points fewer than the ideal-front-end model are one SHOT pair at a window edge (DR-35) | `runs/full_length_crosstalk_cf9310e.md` |
 | Lane recovery (`clear_recovery`, `stall_recovery`) | both pass in the whole list at 1cd319a; the figures of 1463b72 (after a 300 us stall the lanes catch up in 167.6 us) were not measured again | `runs/clear_recovery_1463b72.md`, `doc/lane.rst` |
-| Four-state run in Icarus (`make xcheck-top`, `make xcheck-top-long`) | both pass at 1cd319a: the default run (569,961 checks, ends inside the history clear) and the run through the clear into 16,296 history reads (15,976,003 checks, 1,267 s), with no unknown control output after reset and no cycle with both sides on the data pins. Neither reads a counter or sends a command | `runs/xcheck_top_1cd319a.md` |
-| Smoke test on the synthesized netlist (`make netlist-smoke`) | passes on the release netlist of 1cd319a: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, head and lane counters equal to the words sent and to the model), both matched to the model. Only these two tests run on the netlist, and the front-end checks judge the RTL's recorded tokens | `runs/netlist_smoke_1cd319a.md` |
+| Four-state run in Icarus (`make xcheck-top`, `make xcheck-top-long`) | both pass at 1cd319a and in the release run: the default run (569,961 checks, ends inside the history clear) and the run through the clear into 16,296 history reads (15,976,003 checks, 1,267 s at 1cd319a and 1,598 s in the release run), with no unknown control output after reset and no cycle with both sides on the data pins. Neither reads a counter or sends a command | `runs/xcheck_top_1cd319a.md` |
+| Smoke test on the synthesized netlist (`make netlist-smoke`) | passes on the netlist of 1cd319a and in the release run: `reset_values` (384 points, 504 pixel writes) and `cmd_clean`, which commits the seeds and reads the counters by command (1,462 points, 2,048 pixel writes, head and lane counters equal to the words sent and to the model), both matched to the model. Only these two tests run on the netlist, and the front-end checks judge the RTL's recorded tokens | `runs/netlist_smoke_1cd319a.md` |
 | Planted faults (`make mutants`) | 22 rows drawn by `scripts/mutants.py` over the lanes, the head receiver, the pins, the receive path, the command decoder, trace capture and the SRAM turnaround: 17 caught by their CI checks, 4 listed as equivalent and not run, 1 listed miss (M07, a part select one bit past a 48-bit field) | `tests/mutants.tsv`, `doc/verification.rst` |
 | Lane back stage rules (`make plant-lane`) | harness runs 20 (a rotation number repeated in a new epoch) and 21 (a long port outage) fail on the two rules taken out; `pm_stale_halo` also fails without the emptying at a rejoin | `runs/lane_reread_760650d.md`, `doc/lane.rst` |
 
@@ -152,8 +185,9 @@ at the SRAM event filter. `cmd_sequence` was rewritten for resends.
 | Crossing cell (`make unit-cdc`) | every clock ratio passes, the earlier listed failure included (DR-34), and the block FIFO with its output register (`OUTPUT_REGISTER`) at both ratios | `doc/crossings.rst` |
 | Eight lanes against the model (`make unit-lane`, `make plant-lane`) | 21 of 21 harness runs pass, with the back stage's registered open pixel compares checked against the open pixel in every decision cycle (seen failing in 17 of 19 runs on a plant) and port outages compared exactly; both planted back stage rules caught | `doc/lane.rst`, `runs/lane_reread_760650d.md` |
 
-Every unit was timed alone again at 1cd319a with `make ooc` (seed 1, a
-third above each clock, `runs/ooc_1cd319a.md`):
+Every unit was timed alone at 1cd319a with `make ooc` (seed 1, a third
+above each clock, `runs/ooc_1cd319a.md`), and the release run gave the
+same figures:
 
 | Unit | Timed alone (MHz) | Target (MHz) |
 |---|---|---|
@@ -228,11 +262,9 @@ b7c16e8 corrects. `runs/img/placement_ci_image.png` is the placement of the CI r
 1cd319a netlist, which equals seed 1 of the release routes.
 
 `make release` runs every full-size step from committed files and fails at
-the end if any step failed. It now makes the netlist first and then runs
-four groups of steps side by side, and it was tried with a few short steps
-and a step that does not exist, which it reported as failed. It has not
-been run as one command with every step; the steps above were run on their
-own at 1cd319a.
+the end if any step failed. It makes the netlist first and then runs three
+groups of steps side by side. Release 1.0 is its run on a fresh clone of
+9462a67, which passed in 1 hour 34 minutes (see Release 1.0).
 
 ### Open
 
@@ -242,7 +274,6 @@ reasoning is listed here with its reason.
 | Item | Cause or state |
 |---|---|
 | Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%); the receive path's paths are six or seven LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
-| Release as one command | `make release` has not been run as one command from a clean checkout; the full-length runs take about 2.5 hours |
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Counter reads at the top level | the path in which a stale answer is asked again and answered in time is reached only in the unit tests; at the top level the restarted head answers too late and the read gives up with zero, which the page allows. A counter number of 7 from a receiver in reset relies on no request asking for 7. The 7 to 11 and 5 to 9 cycle figures of a re-asked read are derived, not measured |
 | Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
