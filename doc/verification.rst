@@ -3025,8 +3025,10 @@ builds the design with the testbench register port, through which the
 testbench then writes a seed for every channel. ``XCHECK_ARGS=+expect_frames``
 makes a run fail unless a frame reaches the RGMII pins, and
 ``XCHECK_ARGS=+expect_reads`` unless the history clear finishes and a pixel
-is read. The log is ``run.log`` in ``xcheck_top`` of your build folder,
-and ``make release`` runs the default run.
+is read. The log is ``run.log`` in ``xcheck_top`` of your build folder.
+``make xcheck-top-long`` runs to 8,300 us with ``+expect_reads`` and a
+two-hour limit, through the history clear into history reads, and
+``make release`` runs both.
 
 Stimulus
 ~~~~~~~~
