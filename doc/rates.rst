@@ -44,8 +44,8 @@ A lane owns 16 channels of one head, and the head fires them back to back,
 so the lane takes its 16 shots in the first or second half of every bin:
 one shot per 86.8 core cycles and one return per 21.7 on average, and 80
 tokens in 640 cycles at most within its half. The lane page gives the stage
-times (42 core cycles for a shot with four returns at default windows, 32
-in the back stage) and the input queue of 512 tokens.
+times (about 50 core cycles for a shot with four returns at default windows,
+34 in the back stage) and the input queue of 512 tokens.
 
 History memory
 --------------
