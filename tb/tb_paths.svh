@@ -75,6 +75,10 @@
 `define TB_TRACE_FIFO_VALID    dut.gate.trace.sram_crossing.out_valid
 `define TB_TRACE_FIFO_EVENT    dut.gate.trace.sram_crossing.out_event
 
+// the counter answer logic of each head receiver and of the receive path
+`define TB_HEAD_ANSWER(h)  dut.gate.g_head[h].head_rx.answer
+`define TB_RX_ANSWER       dut.gate.rx.answer
+
 // the output enable of the MDIO pin, low while the FPGA releases it
 `define TB_MDIO_MASTER_DRIVES  !dut.mdio_buffer.T
 

@@ -594,6 +594,52 @@ module tb_top #(
 
   always @(negedge `TB_CORE_CLK) tb_ring_sample(int'({`TB_RING.read_slot, `TB_RING.available, `TB_RING.take}));
 
+  // Sample each receiver's counter answer logic after its own clock edge
+  // when it changes, and the register block's counter read after every core
+  // edge while one is asked
+  import "DPI-C" context function void tb_answer_sample(input int source, input int bits);
+  import "DPI-C" context function void tb_ask_sample(input int bits);
+
+  for (genvar h = 0; h < 5; h++) begin : answer_probe
+    int bits;
+    int last = -1;
+
+    if (h < 4) begin : head
+      assign bits = {22'b0, `TB_HEAD_ANSWER(h).request_sync, `TB_HEAD_ANSWER(h).counter_served,
+                     `TB_HEAD_ANSWER(h).counter_answer, `TB_HEAD_ANSWER(h).request_tag,
+                     `TB_HEAD_ANSWER(h).request_busy};
+      always @(negedge `TB_HEAD_ANSWER(h).clk) begin
+        if (bits != last) tb_answer_sample(h, bits);
+        last = bits;
+      end
+    end else begin : rx
+      assign bits = {22'b0, `TB_RX_ANSWER.request_sync, `TB_RX_ANSWER.counter_served, `TB_RX_ANSWER.counter_answer,
+                     `TB_RX_ANSWER.request_tag, `TB_RX_ANSWER.request_busy};
+      always @(negedge `TB_RX_ANSWER.clk) begin
+        if (bits != last) tb_answer_sample(h, bits);
+        last = bits;
+      end
+    end
+  end
+
+  int  ask_bits;
+  bit  ask_active = 1'b0;
+
+  assign ask_bits = {6'b0, `TB_REGS.ask_wait, `TB_REGS.ask_served[`TB_REGS.source_held],
+                     `TB_REGS.ask_answer[`TB_REGS.source_held], `TB_REGS.ask_request[`TB_REGS.source_held],
+                     `TB_REGS.counter_select, `TB_REGS.source_held, 4'(`TB_REGS.state), `TB_REGS.ask_idle,
+                     `TB_REGS.ask_given_up, `TB_REGS.ask_answered, `TB_REGS.ask_stale};
+
+  // states ASK_READY (2) and ASK_WAIT (3) of the register block
+  logic ask_running;
+
+  assign ask_running = ask_bits[7:4] == 4'd2 || ask_bits[7:4] == 4'd3;
+
+  always @(negedge `TB_CORE_CLK) begin
+    if (ask_active || ask_running) tb_ask_sample(ask_bits);
+    ask_active = ask_running;
+  end
+
   // Time every SRAM clock edge and count the clears that complete
   import "DPI-C" context function void tb_sram_edge(input int clear_done);
 
