@@ -2010,6 +2010,139 @@ state.
 7 min 9 s of wall time. 52 passed and the 5 listed ones failed, each on the
 mismatch given above.
 
+Counter reads asked again after a stale answer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tests in ``tb/tests_counter_reask.cpp`` reach the stale answer of the
+registers page at the top level and measure its cycles. Each step reads
+counter A of the receiver (head 1's good words, or the rx FCS errors) as the
+first read after a core reset, under tag 1, and stops the receiver's clock
+at the first edge after the receiver takes it, so the read is given up. The
+core is reset again, and the first read after that reset asks for counter B
+(head 1's CRC errors, or the rx frames) under the same tag. The clock
+restarts at a planned time from that read's acceptance. A head's clock
+restarts at its link, and RXC is held by one long cycle of the PHY model,
+which ends at the restart. The register block's read and each receiver's
+answer logic are sampled through probes in ``tb/tb_top.sv``. The probes
+place the stop and time the stale answer, and the expected value comes from
+the words with a bad CRC that the test sent or from the host's frames.
+Every step ends with a plain read of counter B with the clock running. Each
+step is judged as follows:
+
+* A read that sees a stale answer must show counter A in it, see only one,
+  and be answered 7 to 11 cycles (head) or 5 to 9 cycles (rx) after the
+  stale answer's edge. It may be given up only when that range would end
+  after the 34th cycle.
+* An answered read must give counter B's count, which lies between the
+  count before the read and that count plus the words ended by the answer.
+  Every other head step sends four bad words from the restart on. A given up
+  read must give zero with COUNTER_READ_STATUS 3.
+* A read that saw no stale answer and asked at once must be answered in 8
+  to 12 (head) or 6 to 10 (rx) cycles, and every pending read must be given
+  up at 34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Set
+     - Restart from the acceptance
+   * - ``counter_reask_head``
+     - CI, 1.1 s
+     - 8 steps from 25 ns after to 165 ns after
+   * - ``counter_reask_rx``
+     - CI, 1.0 s
+     - as ``counter_reask_head``, RXC stopped, all reads on the debug port
+   * - ``counter_reask_early``
+     - CI, 2.0 s, listed
+     - head from 4 ns before to 14 ns after, rx from 24 ns before to the
+       acceptance, in 2.9 ns steps
+   * - ``counter_reask_sweep``
+     - outside CI, 63 s
+     - both receivers from 200 ns before to 700 ns after, in 2.9 ns steps
+       (311 steps each)
+
+``counter_reask_sweep`` gave the figures below on the RTL of this branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Page
+     - Head 1
+     - rx
+   * - plain read, from acceptance
+     - 8 to 12, 6 to 10
+     - 8 to 11 (341 reads)
+     - 6 to 9 (355 reads)
+   * - stale answer to answer
+     - 7 to 11, 5 to 9
+     - 7 to 11 (162 reads)
+     - 7 to 8 (163 reads)
+   * - read asked again, from acceptance
+     - 34 at most
+     - 11 to 34
+     - 11 to 34
+   * - given up
+     - 34
+     - 34 (396 reads)
+     - 34 (383 reads)
+   * - restart at which a stale answer was asked again and answered
+     -
+     - 34.4 ns before to 493.4 ns after
+     - 20.7 ns to 493.4 ns after
+   * - stale answers given up
+     -
+     - 39
+     - 28
+   * - wrong value returned
+     -
+     - 6 steps, 2.5 ns before to 12.0 ns after
+     - 15 steps, 25.7 ns before to 17.8 ns after
+
+A restart within about a core cycle of the acceptance gives a wrong value.
+The restarted receiver answers the request left over under tag 1 with
+counter A, and then takes the core's reset tag 0 with counter B, because its
+request synchronizer still shows that tag. ``pg_counter_answer`` sets
+``counter_served`` at that take, so until tag 0 is answered the receiver
+shows tag 1, counter B and counter A's value. The register block has asked
+tag 1 for counter B by then, so it takes counter A's count as the answer, in
+5 or 6 cycles and with COUNTER_READ_STATUS 0. ``counter_reask_early`` and
+``counter_reask_sweep`` are listed in ``tb/known_failures.txt`` for it. The
+probes showed this in the head step with the restart 2.0 ns before the
+acceptance at core edge 526318:
+
+.. code-block:: text
+
+   after edge 526319: receiver idle, tag 1, answer 1, counter 0, request 0
+   after edge 526319: receiver busy, tag 0, answer 1, counter 1, request 0
+   after edge 526320: register block request 1, answer 1, counter 1 for 1, answered
+
+For a head this sequence needs only port events. A head's clock stops, a
+RESET of core arrives by command, and the clock returns as the first READ
+after the reset asks for another counter of that head. For the receive path
+it does not. In the image a register read comes only from a command. A core
+reset drops every command that the decoder has not taken, and the ring takes
+no frame until both its sides have left reset, which needs RXC. The first
+read after the reset therefore comes from a frame that arrives after RXC
+has restarted, more than 72 RXC cycles later. By then the restarted
+receiver has answered the request left over and settled on tag 0. An rx reset makes a
+stale answer by port events too (its counter number 7), but it holds the
+receiver for 128 cycles, so the read asked again is always given up, as in
+``cmd_counter_reset_reads``. ``counter_reask_rx`` and the rx steps of the
+other two tests reach the path only through the testbench's debug port.
+
+Each check was seen failing once. The testbench plants ``reask_plain_low``,
+``reask_stale_low`` and ``reask_give_up`` move a bound of the page by a
+cycle, ``reask_count`` the expected count by one, and ``reask_held``,
+``reask_stale_counter``, ``reask_one_stale``, ``reask_answer_edge`` and
+``reask_settled`` one expectation of the probes. ``reask_late`` places the
+restarts of ``counter_reask_head`` 600 ns later, past the path. The design
+plant ``stale_not_asked_again`` drops the register block's second request.
+``make tb-plant-NAME`` runs each against ``counter_reask_head``. The checks
+that the core enters and leaves reset, that the clock was stopped and that
+the plan left time for the read were not planted.
+
 Unit tests written from the pages
 ---------------------------------
 

@@ -128,6 +128,10 @@ namespace {
 constexpr uint16_t counter_read_status = 0x0007;
 constexpr Femto core_nominal = 20 * fs_per_ns;
 
+// Testbench plants (+plant=NAME) that move one expectation, each of which
+// its test must catch
+bool planted(const char *name) { return bench().options.plant == name; }
+
 // Gather the problems of a sweep, so every step is run and reported before
 // the test fails on the first.
 struct Problems {
@@ -183,9 +187,9 @@ struct Source {
     return rx() ? uint16_t(reg::rx_counters + counter) : reg::head_counter(index, counter);
   }
   // the page's answer ranges, plain and after a stale answer
-  uint64_t plain_low() const { return rx() ? 6 : 8; }
+  uint64_t plain_low() const { return (rx() ? 6 : 8) + planted("reask_plain_low"); }
   uint64_t plain_high() const { return rx() ? 10 : 12; }
-  uint64_t reask_low() const { return rx() ? 5 : 7; }
+  uint64_t reask_low() const { return (rx() ? 5 : 7) + planted("reask_stale_low"); }
   uint64_t reask_high() const { return rx() ? 9 : 11; }
 };
 
@@ -194,7 +198,7 @@ struct Sweep {
   Figure plain;
   Figure reask;
   Figure reask_total{"re-asked read from acceptance", 0, 34};
-  Figure given_up{"given-up read", 34, 34};
+  Figure given_up{"given-up read", 34 - planted("reask_give_up"), 34 - planted("reask_give_up")};
   int steps = 0;
   int pending = 0;
   int stale_answered = 0;
@@ -267,7 +271,7 @@ uint32_t current_count(Bench &b, Sweep &sweep, int counter) {
 Task plain_read(Bench &b, Sweep &sweep, int counter, const char *when) {
   Read read;
   co_await timed_read(b, sweep.source.address(counter), &read);
-  uint32_t expected = current_count(b, sweep, counter);
+  uint32_t expected = current_count(b, sweep, counter) + planted("reask_count");
   note("%s counter %d %s: %u after %llu cycles, COUNTER_READ_STATUS %u", sweep.source.name(), counter, when,
        read.value, (unsigned long long)read.latency, read.status);
   if (read.status != 0 || read.value != expected || !read.edges.stale.empty())
@@ -302,7 +306,7 @@ Task reask_step(Bench &b, Sweep &sweep, Femto restart_after, bool words_during) 
   }
   co_await b.wait_time(2 * fs_per_us);
   const AnswerState settled = probes.answer[size_t(index)];
-  if (settled.busy || settled.answer != 0)
+  if (settled.busy || settled.answer != unsigned(planted("reask_settled")))
     sweep.problems.add("%s's answer logic is %s with tag %u 2 us after a core reset, not idle on tag 0",
                        sweep.source.name(), settled.busy ? "busy" : "idle", settled.answer);
 
@@ -381,7 +385,7 @@ Task reask_step(Bench &b, Sweep &sweep, Femto restart_after, bool words_during) 
 
   // The receive path's probe sees the take at the falling edge of its long
   // cycle, half way to the restart.
-  if (!held.busy || held.tag != 1 || held.served != unsigned(pending_counter))
+  if (!held.busy || held.tag != 1 || held.served != unsigned(pending_counter + planted("reask_held")))
     sweep.problems.add("%s's answer logic was %s with tag %u and counter %u before the restart, not holding the "
                        "request for counter %d", sweep.source.name(), held.busy ? "busy" : "idle", held.tag,
                        held.served, pending_counter);
@@ -402,8 +406,8 @@ Task reask_step(Bench &b, Sweep &sweep, Femto restart_after, bool words_during) 
     if (end <= answer_at) counted_by_answer++;
   sweep.words_in_flight += word_ends.size();
   if (link) sweep.count += uint32_t(word_ends.size());
-  uint32_t low = before;
-  uint32_t high = before + uint32_t(counted_by_answer);
+  uint32_t low = before + planted("reask_count");
+  uint32_t high = before + uint32_t(counted_by_answer) + planted("reask_count");
   char range[48];
   if (low == high) std::snprintf(range, sizeof range, "%u", low);
   else std::snprintf(range, sizeof range, "%u to %u", low, high);
@@ -415,17 +419,18 @@ Task reask_step(Bench &b, Sweep &sweep, Femto restart_after, bool words_during) 
        edges.stale.size(), stale_at >= 0 ? (" (first at +" + std::to_string(stale_at) + ")").c_str() : "", range);
 
   bool answered = read.status == 0;
-  if (edges.stale.size() > 1)
+  if (edges.stale.size() > (planted("reask_one_stale") ? 0u : 1u))
     sweep.problems.add("restart %+lld ps: %zu stale answers in one read, the receiver can give one",
                        offset_ps, edges.stale.size());
-  if (!edges.stale.empty() && edges.stale_served.front() != unsigned(pending_counter))
+  unsigned stale_expected = unsigned(pending_counter + planted("reask_stale_counter"));
+  if (!edges.stale.empty() && edges.stale_served.front() != stale_expected)
     sweep.problems.add("restart %+lld ps: a stale answer with counter %u, the pending request was for %d", offset_ps,
                        edges.stale_served.front(), pending_counter);
   if (answered) {
     if (read.value < low || read.value > high)
       sweep.problems.add("restart %+lld ps: read %u after %llu cycles, the count is %s", offset_ps, read.value,
                          (unsigned long long)read.latency, range);
-    if (read.latency > 34 || edges.answered != read.accepted + read.latency - 2)
+    if (read.latency > 34 || edges.answered + planted("reask_answer_edge") != read.accepted + read.latency - 2)
       sweep.problems.add("restart %+lld ps: answered after %llu cycles, with the answer taken at edge %+lld",
                          offset_ps, (unsigned long long)read.latency,
                          (long long)(edges.answered - read.accepted));
@@ -549,7 +554,8 @@ std::vector<Femto> offsets_from(long long first_ps, long long last_ps, long long
 Task counter_reask_head(Bench &b) {
   co_await b.cycles(1);
   Sweep sweep(1);
-  co_await run_sweep(b, sweep, offsets_from(25000, 165000, 17700), true);
+  long long shift = planted("reask_late") ? 600000 : 0;
+  co_await run_sweep(b, sweep, offsets_from(25000 + shift, 165000 + shift, 17700), true);
   sweep.problems.report("the reads asked again");
   if (!failed()) co_await compare_rx_counters(b);
 }

@@ -244,7 +244,7 @@ reasoning is listed here with its reason.
 | Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%); the receive path's paths are six or seven LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
 | Release as one command | `make release` has not been run as one command from a clean checkout; the full-length runs take about 2.5 hours |
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
-| Counter reads at the top level | the path in which a stale answer is asked again and answered in time is reached only in the unit tests; at the top level the restarted head answers too late and the read gives up with zero, which the page allows. A counter number of 7 from a receiver in reset relies on no request asking for 7. The 7 to 11 and 5 to 9 cycle figures of a re-asked read are derived, not measured |
+| Counter reads at the top level | a head or rx counter read, the first after a core reset, returns the count of the counter asked for before the reset, with COUNTER_READ_STATUS 0, when the receiver's clock restarts within about a core cycle of the read's acceptance, because `pg_counter_answer` sets its counter number when it takes a request and not when it answers (`counter_reask_early` and `counter_reask_sweep`, listed in `tb/known_failures.txt`). For a head only port events are needed. The stale answer asked again and answered in time is now reached at the top level (`counter_reask_head`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 8 for rx against the page's 7 to 11 and 5 to 9. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
 | Resent commands | the resend rule (four sources, least recently written replaced, kept through every reset but the board reset) has no protocol model; a resend's other bytes are not compared, so a host must number every new command anew |
 | Trace capture tests | no SRAM event was in the event FIFO at a core reset, the hold register's loss was not reached, the core reset was run at `tb_long`'s rate, no head link entry stood for more than one step, and a depth write while the trigger waits in the merge is not run (`doc/verification.rst`) |
 | Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
