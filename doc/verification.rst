@@ -2138,7 +2138,9 @@ cycle, ``reask_count`` the expected count by one, and ``reask_held``,
 ``reask_stale_counter``, ``reask_one_stale``, ``reask_answer_edge`` and
 ``reask_settled`` one expectation of the probes. ``reask_late`` places the
 restarts of ``counter_reask_head`` 600 ns later, past the path. The design
-plant ``stale_not_asked_again`` drops the register block's second request.
+plant ``stale_not_asked_again`` drops the register block's second request,
+so the stale answer is seen in every cycle (27 or 28 times in one read) and
+each read is given up although the page answers it by edge 15 or 16.
 ``make tb-plant-NAME`` runs each against ``counter_reask_head``. The checks
 that the core enters and leaves reset, that the clock was stopped and that
 the plan left time for the read were not planted.

@@ -283,9 +283,9 @@ Task plain_read(Bench &b, Sweep &sweep, int counter, const char *when) {
 }
 
 // One step: a read of counter A left to the stopped clock, a core reset, and
-// the first read after it, of counter B under the same tag, accepted
-// restart_after before the clock restarts (negative: after it).
-Task reask_step(Bench &b, Sweep &sweep, Femto restart_after, bool words_during) {
+// the first read after it, of counter B under the same tag, with the clock
+// restarted restart_after from that read's acceptance (negative: before it).
+Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during) {
   const int pending_counter = sweep.source.rx() ? RX_FCS_ERRORS : 0;
   const int read_counter = sweep.source.rx() ? RX_FRAMES : 1;
   const int index = sweep.source.index;
@@ -319,7 +319,7 @@ Task reask_step(Bench &b, Sweep &sweep, Femto restart_after, bool words_during) 
   bool stopped = false;
   auto plan = [&b, &restart, &planned_cycle, restart_after] {
     planned_cycle = b.core_cycle + plan_cycles;
-    restart = core_cycle_time(b.core_cycle) + plan_cycles * core_nominal + restart_after;
+    restart = Femto(int64_t(core_cycle_time(b.core_cycle) + plan_cycles * core_nominal) + restart_after);
   };
   AnswerState held;
   probes.on_answer = [&](int source, const AnswerState &state) {
@@ -484,9 +484,9 @@ Task reask_step(Bench &b, Sweep &sweep, Femto restart_after, bool words_during) 
 
 void report_sweep(Sweep &sweep) {
   note("%s: %d steps, %d requests left to the stopped clock, %d stale answers asked again and answered, %d given up, "
-       "%d reads that waited for the request left over, %d answered before the pending answer arrived",
-       sweep.source.name(), sweep.steps, sweep.pending, sweep.stale_answered, sweep.stale_given_up, sweep.waited,
-       sweep.early);
+       "%d reads that waited for the request left over, %d answered before the pending answer arrived, %llu words "
+       "sent around the reads", sweep.source.name(), sweep.steps, sweep.pending, sweep.stale_answered,
+       sweep.stale_given_up, sweep.waited, sweep.early, (unsigned long long)sweep.words_in_flight);
   if (sweep.stale_answered)
     note("%s: the stale answer was asked again and answered with the restart %+.3f to %+.3f ns from the acceptance",
          sweep.source.name(), double(sweep.stale_answered_low) / 1000.0, double(sweep.stale_answered_high) / 1000.0);
@@ -512,7 +512,7 @@ Task compare_rx_counters(Bench &b) {
   note("receive path counters at the end: %s", line.c_str());
 }
 
-Task run_sweep(Bench &b, Sweep &sweep, const std::vector<Femto> &offsets, bool need_answered) {
+Task run_sweep(Bench &b, Sweep &sweep, const std::vector<int64_t> &offsets, bool need_answered) {
   if (!sweep.source.rx()) {
     HeadLink &link = b.heads[size_t(sweep.source.index)];
     link.queue_clock(b.now(), true);
@@ -527,7 +527,7 @@ Task run_sweep(Bench &b, Sweep &sweep, const std::vector<Femto> &offsets, bool n
   }
   co_await plain_read(b, sweep, sweep.source.rx() ? RX_FRAMES : 1, "before the sweep");
   int step = 0;
-  for (Femto offset : offsets) {
+  for (int64_t offset : offsets) {
     co_await reask_step(b, sweep, offset, !sweep.source.rx() && (step % 2 == 1));
     step++;
     if (failed()) break;
@@ -540,9 +540,10 @@ Task run_sweep(Bench &b, Sweep &sweep, const std::vector<Femto> &offsets, bool n
     note("%s: no stale answer was given up in this sweep", sweep.source.name());
 }
 
-std::vector<Femto> offsets_from(long long first_ps, long long last_ps, long long step_ps) {
-  std::vector<Femto> offsets;
-  for (long long ps = first_ps; ps <= last_ps; ps += step_ps) offsets.push_back(Femto(ps * 1000));
+// restart offsets in femtoseconds, from picoseconds
+std::vector<int64_t> offsets_from(int64_t first_ps, int64_t last_ps, int64_t step_ps) {
+  std::vector<int64_t> offsets;
+  for (int64_t ps = first_ps; ps <= last_ps; ps += step_ps) offsets.push_back(ps * 1000);
   return offsets;
 }
 
@@ -554,7 +555,7 @@ std::vector<Femto> offsets_from(long long first_ps, long long last_ps, long long
 Task counter_reask_head(Bench &b) {
   co_await b.cycles(1);
   Sweep sweep(1);
-  long long shift = planted("reask_late") ? 600000 : 0;
+  int64_t shift = planted("reask_late") ? 600000 : 0;
   co_await run_sweep(b, sweep, offsets_from(25000 + shift, 165000 + shift, 17700), true);
   sweep.problems.report("the reads asked again");
   if (!failed()) co_await compare_rx_counters(b);
