@@ -2049,7 +2049,7 @@ step is judged as follows:
      - Restart from the acceptance
    * - ``counter_reask_head``
      - CI, 1.1 s
-     - 8 steps from 25 ns after to 165 ns after
+     - 8 steps from 25 ns to 149 ns after
    * - ``counter_reask_rx``
      - CI, 1.0 s
      - as ``counter_reask_head``, RXC stopped, all reads on the debug port
