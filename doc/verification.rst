@@ -2054,9 +2054,10 @@ step is judged as follows:
      - CI, 1.0 s
      - as ``counter_reask_head``, RXC stopped, all reads on the debug port
    * - ``counter_reask_early``
-     - CI, 2.0 s, listed
+     - CI, 5.0 s, listed
      - head from 4 ns before to 14 ns after, rx from 24 ns before to the
-       acceptance, in 2.9 ns steps
+       acceptance, and head 1 stopped after it has answered from 24 ns
+       before to 14 ns after, in 2.9 ns steps
    * - ``counter_reask_sweep``
      - outside CI, 63 s
      - both receivers from 200 ns before to 700 ns after, in 2.9 ns steps
@@ -2117,6 +2118,14 @@ acceptance at core edge 526318:
    after edge 526319: receiver idle, tag 1, answer 1, counter 0, request 0
    after edge 526319: receiver busy, tag 0, answer 1, counter 1, request 0
    after edge 526320: register block request 1, answer 1, counter 1 for 1, answered
+
+The request left over is needed. When head 1 is stopped after it has
+answered the read of counter A, its answer tag 1 differs from the core's
+tag 0 after the reset, so the read waits to ask until the receiver has taken
+and answered tag 0. Those 14 steps of ``counter_reask_early`` were answered
+with the current count in 12 to 17 cycles, asking first 5 to 7 cycles after
+the acceptance. The registers page names such a wait only after a domain
+reset.
 
 For a head this sequence needs only port events. A head's clock stops, a
 RESET of core arrives by command, and the clock returns as the first READ

@@ -210,6 +210,8 @@ struct Sweep {
   Problems problems;
   uint32_t count = 0;
   uint64_t words_in_flight = 0;
+  // a head stopped after it has answered the read of counter A
+  bool answered_first = false;
 
   explicit Sweep(int index) {
     source.index = index;
@@ -325,7 +327,9 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
   probes.on_answer = [&](int source, const AnswerState &state) {
     if (source != index) return;
     if (stopped && b.now() < restart) held = state;
-    if (link && !stopped && state.busy && state.tag == 1) {
+    bool taken = state.busy && state.tag == 1;
+    bool answered = !state.busy && state.answer == 1 && state.served == unsigned(pending_counter);
+    if (link && !stopped && (sweep.answered_first ? answered : taken)) {
       // the take's clock edge is behind, so the clock stops before the next
       stopped = true;
       plan();
@@ -349,13 +353,18 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
     probes.on_answer = nullptr;
     co_return;
   }
-  if (pending.latency != 34 || pending.status != 3)
+  if (sweep.answered_first) {
+    if (pending.status != 0 || pending.value != 0)
+      sweep.problems.add("the read of %s counter %d before its clock stopped ended after %llu cycles with %u and "
+                         "COUNTER_READ_STATUS %u, not answered with zero", sweep.source.name(), pending_counter,
+                         (unsigned long long)pending.latency, pending.value, pending.status);
+  } else if (pending.latency != 34 || pending.status != 3)
     sweep.problems.add("the read of %s counter %d left to the stopped clock ended after %llu cycles with %u and "
                        "COUNTER_READ_STATUS %u, not given up with zero", sweep.source.name(), pending_counter,
                        (unsigned long long)pending.latency, pending.value, pending.status);
   else
     sweep.given_up.add(pending.latency);
-  sweep.pending++;
+  if (!sweep.answered_first) sweep.pending++;
 
   // the core reset, then the first read after it, placed on the restart
   co_await pulse_core_reset(b);
@@ -385,7 +394,12 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
 
   // The receive path's probe sees the take at the falling edge of its long
   // cycle, half way to the restart.
-  if (!held.busy || held.tag != 1 || held.served != unsigned(pending_counter + planted("reask_held")))
+  if (sweep.answered_first && (held.busy || held.answer != 1 || held.served != unsigned(pending_counter)))
+    sweep.problems.add("%s's answer logic was %s with answer %u and counter %u before the restart, not idle on "
+                       "its answer to counter %d", sweep.source.name(), held.busy ? "busy" : "idle", held.answer,
+                       held.served, pending_counter);
+  if (!sweep.answered_first &&
+      (!held.busy || held.tag != 1 || held.served != unsigned(pending_counter + planted("reask_held"))))
     sweep.problems.add("%s's answer logic was %s with tag %u and counter %u before the restart, not holding the "
                        "request for counter %d", sweep.source.name(), held.busy ? "busy" : "idle", held.tag,
                        held.served, pending_counter);
@@ -572,15 +586,20 @@ Task counter_reask_rx(Bench &b) {
 }
 
 // Both receivers restarted within a core cycle of the read's acceptance,
-// where the answer to the request left over arrives as the read asks.
+// where the answer to the request left over arrives as the read asks, and
+// head 1 once more stopped after it had answered.
 Task counter_reask_early(Bench &b) {
   co_await b.cycles(1);
   Sweep head(1);
   co_await run_sweep(b, head, offsets_from(-4000, 14000, 2900), false);
   Sweep rx(4);
   co_await run_sweep(b, rx, offsets_from(-24000, 0, 2900), false);
+  Sweep answered(1);
+  answered.answered_first = true;
+  co_await run_sweep(b, answered, offsets_from(-24000, 14000, 2900), false);
   head.problems.report("the head reads with an early restart");
   rx.problems.report("the rx reads with an early restart");
+  answered.problems.report("the head reads with an early restart after an answer");
   if (!failed()) co_await compare_rx_counters(b);
 }
 
