@@ -2155,7 +2155,7 @@ that the core enters and leaves reset, that the clock was stopped and that
 the plan left time for the read were not planted.
 
 ``make tb-ci TB_JOBS=2`` on this branch ran the 60 tests of the CI set in
-9 min 4 s of wall time. 59 passed and ``counter_reask_early`` failed as
+10 min 24 s of wall time. 59 passed and ``counter_reask_early`` failed as
 listed.
 
 Unit tests written from the pages
