@@ -14,8 +14,9 @@ and four-state runs, DR-37 and DR-38 from the routes of the image with
 the command path, DR-39 and DR-40 from the routes of the whole image, and
 DR-41 to DR-45 from a review of the changes that cut the image's area,
 DR-46 from a failing trace test, DR-47 to DR-52 from a reading of the
-counter reads and of the command decoder, and DR-53 from a reading of
-trace capture's RTL.
+counter reads and of the command decoder, DR-53 from a reading of
+trace capture's RTL, and DR-54 from the top-level tests of a counter read
+asked again.
 Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
@@ -688,3 +689,20 @@ page and in the run records, not here.
      - ``make unit-trace`` (``depth_writes``, a match in every cycle from
        five before to two after each depth write), planted fault 34 of
        ``make plant-trace``, ``make ooc-trace`` (runs 7 and 8)
+   * - DR-54
+     - M
+     - A receiver's counter answer logic set its counter number when it took
+       a request. A head whose clock stopped with a read pending and came
+       back after a core reset, as the first read after the reset asked for
+       another counter, answered the old request under tag 1 and then took
+       the reset's tag 0 with the new number. Until it answered tag 0 it
+       showed tag 1, the new number and the old counter's value, and the
+       register block returned that value with COUNTER_READ_STATUS 0 (6 of
+       311 head restarts, 15 of 311 rx restarts). Port events alone reach
+       it for a head.
+     - Fixed. ``pg_counter_answer`` keeps the number it took in a register
+       of its own and sets ``counter_served`` with the answer's tag and
+       value. The registers page derives the longer re-asked read of a
+       receiver that has taken tag 0 (7 to 13 and 5 to 12 cycles).
+     - ``counter_reask_early`` (CI), ``counter_reask_sweep``, both failing
+       before the fix

@@ -206,8 +206,8 @@ count of every event up to the cycle before that fold. It is held until the
 next request, so the core samples it only after it has seen the returned
 tag through its own synchronizer. A select above 5 reads the repaired count.
 The receiver also returns the counter number that it took with the request
-on ``counter_served``, set when it takes the request and held until the
-next. The core takes an answer only when the tag and the counter number
+on ``counter_served``, set with the answer's tag and value and held until
+the next answer, so the number always names the value beside it. The core takes an answer only when the tag and the counter number
 both match its request, which drops the answer to a request left pending
 across a core reset (see the registers page), and asks again under the
 next tag.
@@ -247,8 +247,8 @@ well.
    * - ``counter_served``
      - out
      - 3
-     - counter number of the request taken last, 5 for a select above 5,
-       7 after a head reset until a request is taken
+     - counter number of the request answered last, 5 for a select above
+       5, 7 after a head reset until a request is answered
    * - ``error_steps``
      - out
      - 5 x 2

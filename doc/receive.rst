@@ -602,8 +602,9 @@ Ports
        request. The tag is 0 after an rx reset, the count is kept through it
    * - ``counter_served[2:0]``
      - out
-     - counter number of the request taken last, 6 for a select above 6,
-       set when it is taken and held until the next, 7 after an rx reset
+     - counter number of the request answered last, 6 for a select above
+       6, set with the answer's tag and held until the next answer, 7 after
+       an rx reset
 
 .. list-table:: ``pg_cmd_ring``
    :header-rows: 1

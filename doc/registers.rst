@@ -231,7 +231,8 @@ counter number, asks the head's receiver in the next cycle, and the receiver
 copies that count into its answer register at its next fold of the counter
 (see the head receiver page). The value read is therefore exact at an
 instant between the request and the answer. The receiver returns the
-counter number that it served with the answer, and the register block
+counter number that it served with the answer, changed in the same cycle as
+the answer's tag and value, and the register block
 takes an answer only when both its tag and its counter number match the
 request. Every answer taken is also written to a 64-word block RAM in the
 register block, one word per counter (31 of them used), and sets that
@@ -273,11 +274,19 @@ ASIC form, where the memory is undefined until it is written.
 
 An answer whose tag matches the request but whose counter number does not
 is stale. The register block drops it and asks again in the same cycle
-under the next tag, with the counter number unchanged. The receiver is idle
-once it has answered, so it takes the new request and answers it as it
-answers any other. The read is then answered 7 to 11 cycles after the edge
-at which the register block saw the stale answer for a head receiver, and
-5 to 9 cycles after it for the receive path. The 31-cycle limit still counts
+under the next tag, with the counter number unchanged. The receiver is
+usually idle once it has answered, so it takes the new request and answers
+it as it answers any other, 7 to 11 cycles after the edge at which the
+register block saw the stale answer for a head receiver and 5 to 9 cycles
+after it for the receive path. A receiver that answered a request left over
+from before a core reset has often taken the request that the reset left on
+its lines (tag 0) by then, and answers that one first, at its next fold.
+This adds up to 2 cycles for a head receiver and 3 for the receive path,
+because that fold comes at most 7 head cycles (47 ns) or 8 rx cycles
+(64 ns) after the take, while the new tag reaches the receiver at least
+33 ns or 36 ns after the stale answer left it. A read that asks again is
+therefore answered 7 to 13 cycles after the stale answer for a head
+receiver and 5 to 12 for the receive path. The 31-cycle limit still counts
 from the read's acceptance, so a read that asks again returns either a
 value that a fold produced after the second request or, at 34 cycles, the
 give-up value above. A receiver gives a stale answer in two cases:

@@ -2054,7 +2054,7 @@ step is judged as follows:
      - CI, 1.0 s
      - as ``counter_reask_head``, RXC stopped, all reads on the debug port
    * - ``counter_reask_early``
-     - CI, 5.0 s, listed
+     - CI, 5.0 s
      - head from 4 ns before to 14 ns after, rx from 24 ns before to the
        acceptance, and head 1 stopped after it has answered from 24 ns
        before to 14 ns after, in 2.9 ns steps
@@ -2063,7 +2063,8 @@ step is judged as follows:
      - both receivers from 200 ns before to 700 ns after, in 2.9 ns steps
        (311 steps each)
 
-``counter_reask_sweep`` gave the figures below on the RTL of this branch.
+``counter_reask_sweep`` gave the figures below once ``pg_counter_answer``
+set its counter number with the answer (DR-54).
 
 .. list-table::
    :header-rows: 1
@@ -2075,11 +2076,11 @@ step is judged as follows:
    * - plain read, from acceptance
      - 8 to 12, 6 to 10
      - 8 to 11 (341 reads)
-     - 6 to 9 (355 reads)
+     - 7 to 9 (354 reads)
    * - stale answer to answer
-     - 7 to 11, 5 to 9
-     - 7 to 11 (162 reads)
-     - 7 to 8 (163 reads)
+     - 7 to 13, 5 to 12
+     - 7 to 11 (168 reads)
+     - 7 to 10 (178 reads)
    * - read asked again, from acceptance
      - 34 at most
      - 11 to 34
@@ -2091,33 +2092,44 @@ step is judged as follows:
    * - restart at which a stale answer was asked again and answered
      -
      - 34.4 ns before to 493.4 ns after
-     - 20.7 ns to 493.4 ns after
+     - 25.7 ns before to 493.4 ns after
    * - stale answers given up
      -
      - 39
      - 28
    * - wrong value returned
      -
-     - 6 steps, 2.5 ns before to 12.0 ns after
-     - 15 steps, 25.7 ns before to 17.8 ns after
+     - none (6 steps before the fix)
+     - none (15 steps before the fix)
 
-A restart within about a core cycle of the acceptance gives a wrong value.
+Before the fix, a restart within about a core cycle of the acceptance gave
+a wrong value.
 The restarted receiver answers the request left over under tag 1 with
 counter A, and then takes the core's reset tag 0 with counter B, because its
 request synchronizer still shows that tag. ``pg_counter_answer`` sets
 ``counter_served`` at that take, so until tag 0 is answered the receiver
 shows tag 1, counter B and counter A's value. The register block has asked
 tag 1 for counter B by then, so it takes counter A's count as the answer, in
-5 or 6 cycles and with COUNTER_READ_STATUS 0. ``counter_reask_early`` and
-``counter_reask_sweep`` are listed in ``tb/known_failures.txt`` for it. The
-probes showed this in the head step with the restart 2.0 ns before the
-acceptance at core edge 526318:
+5 or 6 cycles and with COUNTER_READ_STATUS 0, and ``counter_reask_early``
+and ``counter_reask_sweep`` failed on it. The probes showed this in the
+head step with the restart 2.0 ns before the acceptance at core edge
+526318:
 
 .. code-block:: text
 
    after edge 526319: receiver idle, tag 1, answer 1, counter 0, request 0
    after edge 526319: receiver busy, tag 0, answer 1, counter 1, request 0
    after edge 526320: register block request 1, answer 1, counter 1 for 1, answered
+
+``pg_counter_answer`` now keeps the number it took in a register of its own
+and sets ``counter_served`` from it with the answer's tag and value, so in
+that cycle the receiver shows counter A, the register block sees a stale
+answer and asks again, and the receiver answers counter B after it has
+answered tag 0. That extra answer made the receive path's re-asked read 10
+cycles in the early restarts, one over the 9 that the registers page gave,
+so the page now derives 7 to 13 and 5 to 12 cycles for a receiver that has
+taken tag 0. The probes read the taken number as well. With the fix, the
+early test and the sweep pass, and no step returns a wrong value.
 
 The request left over is needed. When head 1 is stopped after it has
 answered the read of counter A, its answer tag 1 differs from the core's
@@ -2154,9 +2166,8 @@ each read is given up although the page answers it by edge 15 or 16.
 that the core enters and leaves reset, that the clock was stopped and that
 the plan left time for the read were not planted.
 
-``make tb-ci TB_JOBS=2`` on this branch ran the 60 tests of the CI set in
-10 min 24 s of wall time. 59 passed and ``counter_reask_early`` failed as
-listed.
+``make tb-ci TB_JOBS=2`` ran the 60 tests of the CI set in 10 min 24 s of
+wall time before the fix, with ``counter_reask_early`` failing as listed.
 
 Unit tests written from the pages
 ---------------------------------

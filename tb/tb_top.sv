@@ -605,7 +605,8 @@ module tb_top #(
     int last = -1;
 
     if (h < 4) begin : head
-      assign bits = {22'b0, `TB_HEAD_ANSWER(h).request_sync, `TB_HEAD_ANSWER(h).counter_served,
+      assign bits = {19'b0, `TB_HEAD_ANSWER(h).request_slot, `TB_HEAD_ANSWER(h).request_sync,
+                     `TB_HEAD_ANSWER(h).counter_served,
                      `TB_HEAD_ANSWER(h).counter_answer, `TB_HEAD_ANSWER(h).request_tag,
                      `TB_HEAD_ANSWER(h).request_busy};
       always @(negedge `TB_HEAD_ANSWER(h).clk) begin
@@ -613,7 +614,8 @@ module tb_top #(
         last = bits;
       end
     end else begin : rx
-      assign bits = {22'b0, `TB_RX_ANSWER.request_sync, `TB_RX_ANSWER.counter_served, `TB_RX_ANSWER.counter_answer,
+      assign bits = {19'b0, `TB_RX_ANSWER.request_slot, `TB_RX_ANSWER.request_sync, `TB_RX_ANSWER.counter_served,
+                     `TB_RX_ANSWER.counter_answer,
                      `TB_RX_ANSWER.request_tag, `TB_RX_ANSWER.request_busy};
       always @(negedge `TB_RX_ANSWER.clk) begin
         if (bits != last) tb_answer_sample(h, bits);

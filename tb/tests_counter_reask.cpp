@@ -18,6 +18,7 @@ struct AnswerState {
   unsigned answer = 0;
   unsigned served = 7;
   unsigned request = 0;
+  unsigned slot = 7;
 };
 
 // the register block's counter read, sampled after a core edge
@@ -71,13 +72,15 @@ extern "C" void tb_answer_sample(int source, int bits) {
   state.answer = unsigned(bits >> 3) & 3;
   state.served = unsigned(bits >> 5) & 7;
   state.request = unsigned(bits >> 8) & 3;
+  state.slot = unsigned(bits >> 10) & 7;
   tb::probes.answer[size_t(source) % 5] = state;
   if (tb::probes.tracing) {
     tb::Bench &b = tb::bench();
-    char line[160];
-    std::snprintf(line, sizeof line, "%s after core edge %llu: receiver %d %s, tag %u, answer %u, counter %u, request %u",
+    char line[192];
+    std::snprintf(line, sizeof line,
+                  "%s after core edge %llu: receiver %d %s, tag %u, answer %u, counter %u, request %u, taken %u",
                   tb::time_text(b.now()).c_str(), (unsigned long long)b.core_cycle, source, state.busy ? "busy" : "idle",
-                  state.tag, state.answer, state.served, state.request);
+                  state.tag, state.answer, state.served, state.request, state.slot);
     tb::probes.trace.push_back(line);
   }
   if (tb::probes.on_answer) tb::probes.on_answer(source, state);
@@ -190,7 +193,7 @@ struct Source {
   uint64_t plain_low() const { return (rx() ? 6 : 8) + planted("reask_plain_low"); }
   uint64_t plain_high() const { return rx() ? 10 : 12; }
   uint64_t reask_low() const { return (rx() ? 5 : 7) + planted("reask_stale_low"); }
-  uint64_t reask_high() const { return rx() ? 9 : 11; }
+  uint64_t reask_high() const { return rx() ? 12 : 13; }
 };
 
 struct Sweep {
@@ -399,10 +402,10 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
                        "its answer to counter %d", sweep.source.name(), held.busy ? "busy" : "idle", held.answer,
                        held.served, pending_counter);
   if (!sweep.answered_first &&
-      (!held.busy || held.tag != 1 || held.served != unsigned(pending_counter + planted("reask_held"))))
+      (!held.busy || held.tag != 1 || held.slot != unsigned(pending_counter + planted("reask_held"))))
     sweep.problems.add("%s's answer logic was %s with tag %u and counter %u before the restart, not holding the "
                        "request for counter %d", sweep.source.name(), held.busy ? "busy" : "idle", held.tag,
-                       held.served, pending_counter);
+                       held.slot, pending_counter);
   Femto accepted_at = core_cycle_time(read.accepted);
   Femto answer_at = core_cycle_time(read.accepted + read.latency);
   long long offset_ps = (long long)(int64_t(restart) - int64_t(accepted_at)) / 1000;

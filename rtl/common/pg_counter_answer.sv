@@ -23,28 +23,33 @@ module pg_counter_answer #(
   logic [2:0] select_sync;
   logic       request_busy;
   logic [1:0] request_tag;
+  logic [2:0] request_slot;
   logic       answer_now;
 
   pg_sync #(.WIDTH(2)) request_synchronizer (.clk, .rst_n, .d(counter_request), .q(request_sync));
   pg_sync #(.WIDTH(3)) select_synchronizer (.clk, .rst_n, .d(counter_select), .q(select_sync));
 
   // Take a new tag with its select, which the core changed a cycle earlier.
-  // The served slot is set before the tag goes back.
-  assign answer_now = request_busy && fold_slot == counter_served;
+  // The served number changes only with the answer tag, so a request taken
+  // while an older answer still stands never pairs that answer's tag and
+  // value with the new number.
+  assign answer_now = request_busy && fold_slot == request_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_busy   <= 1'b0;
       request_tag    <= '0;
+      request_slot   <= NONE;
       counter_answer <= '0;
       counter_served <= NONE;
     end else if (answer_now) begin
       request_busy   <= 1'b0;
       counter_answer <= request_tag;
+      counter_served <= request_slot;
     end else if (!request_busy && request_sync != counter_answer) begin
       request_busy   <= 1'b1;
       request_tag    <= request_sync;
-      counter_served <= (select_sync > 3'(LAST)) ? 3'(LAST) : select_sync;
+      request_slot   <= (select_sync > 3'(LAST)) ? 3'(LAST) : select_sync;
     end
   end
 

@@ -275,7 +275,7 @@ reasoning is listed here with its reason.
 |---|---|
 | Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%); the receive path's paths are six or seven LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
-| Counter reads at the top level | a head or rx counter read, the first after a core reset, returns the count of the counter asked for before the reset, with COUNTER_READ_STATUS 0, when the receiver's clock restarts within about a core cycle of the read's acceptance, because `pg_counter_answer` sets its counter number when it takes a request and not when it answers (`counter_reask_early` and `counter_reask_sweep`, listed in `tb/known_failures.txt`). For a head only port events are needed. The stale answer asked again and answered in time is now reached at the top level (`counter_reask_head`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 8 for rx against the page's 7 to 11 and 5 to 9. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
+| Counter reads at the top level | the stale answer asked again and answered in time is reached at the top level (`counter_reask_head`, `counter_reask_sweep`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 10 for rx against the page's 7 to 13 and 5 to 12. These tests found a read that returned another counter's count with COUNTER_READ_STATUS 0 (DR-54), fixed after release 1.0, so release 1.0 has this fault. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
 | Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
 | Trace capture tests | no SRAM event was in the event FIFO at a core reset, the hold register's loss was not reached, the core reset was run at `tb_long`'s rate, no head link entry stood for more than one step, and a depth write while the trigger waits in the merge is not run (`doc/verification.rst`) |
 | Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
