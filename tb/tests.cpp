@@ -8,53 +8,15 @@
 #include <cmath>
 #include <random>
 
-#include "checks.h"
+#include "steps.h"
 
 namespace tb {
 
 namespace {
 
-struct Run {
-  std::string name;
-  pg::SceneHeader header;
-  std::vector<pg::SceneEvent> events;
-  Femto start = 0;
-  Femto end = 0;
-  unsigned flush_us = 50;
-  // wire totals when the packer counters last restarted
-  unsigned long long counted_datagrams = 0;
-  unsigned long long counted_points = 0;
-};
-
 using Edit = std::function<void(Run &)>;
 
-Femto rotation_time(const Run &run) {
-  return Femto(run.header.bins) * pg::channel_count * 3125 / 12 * pg::nominal_period_fs;
-}
-
-Run load(Bench &b, const std::string &name) {
-  Run run;
-  run.name = name;
-  std::string path = b.options.scene_dir + "/" + name + ".scene";
-  note("loading scene %s", path.c_str());
-  try {
-    pg::SceneReader reader(path);
-    run.header = reader.header();
-    pg::SceneEvent event;
-    while (reader.next(event)) run.events.push_back(event);
-  } catch (const std::exception &error) {
-    fail("cannot load scene: %s", error.what());
-    run.events.clear();
-  }
-  note("scene has %zu events, %u bins a rotation", run.events.size(), run.header.bins);
-  return run;
-}
-
 // scene edits
-bool is_type(const pg::SceneEvent &event, pg::WordType type) {
-  return event.kind == pg::EventKind::WORD && pg::WordType(event.word.field(95, 92)) == type;
-}
-
 void drop_shots(Run &run, const std::function<bool(int, int, int, uint32_t)> &pick) {
   int dropped = 0;
   for (pg::SceneEvent &event : run.events) {
@@ -66,21 +28,6 @@ void drop_shots(Run &run, const std::function<bool(int, int, int, uint32_t)> &pi
     }
   }
   note("scene edit: %d SHOT words dropped", dropped);
-}
-
-void corrupt_every(Run &run, int head, Femto from, Femto to, int every) {
-  int count = 0, corrupted = 0;
-  for (pg::SceneEvent &event : run.events) {
-    if (event.kind != pg::EventKind::WORD || event.head != head || event.mark == pg::Mark::DROPPED) continue;
-    Femto time = Femto(event.time_ps) * 1000;
-    if (time < from || time >= to) continue;
-    if (count++ % every != every - 1) continue;
-    unsigned bit = 8 + unsigned(count * 37) % 88;
-    event.word.set_field(bit, bit, !event.word.bit(bit));
-    event.mark = pg::Mark::CRC;
-    corrupted++;
-  }
-  note("scene edit: head %d, %d of %d words corrupted, one in %d", head, corrupted, count, every);
 }
 
 void stick_pair(Run &run, int head, int pin, int value, Femto from, Femto to) {
@@ -255,43 +202,6 @@ Task command_path_up(Bench &b) {
 
 namespace {
 
-pg::ParameterSet scene_set(const Run &run, int head) { return run.header.head[head].set; }
-
-// Write consecutive registers, by one WRITE command when accesses go by
-// command.
-Task write_words(Bench &b, uint16_t address, std::vector<uint32_t> words) {
-  if (!b.by_command) {
-    for (size_t i = 0; i < words.size(); i++) co_await b.write(uint16_t(address + i), words[i]);
-    co_return;
-  }
-  Command command;
-  command.opcode = opcode::write;
-  command.sequence = b.host->next_sequence();
-  command.address = address;
-  command.length = uint16_t(words.size());
-  command.data = words;
-  co_await b.host->exchange(command);
-}
-
-Task write_set(Bench &b, int head, const pg::ParameterSet &set) {
-  uint16_t block = reg::head_block(head);
-  co_await write_words(b, block + reg::w_before,
-                       {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold});
-  co_await write_words(b, reg::seed(head, 0), std::vector<uint32_t>(set.seeds.begin(), set.seeds.end()));
-}
-
-// configure a lost head and commit at once
-Task commit_lost(Bench &b, int head, const pg::ParameterSet &set) {
-  co_await write_set(b, head, set);
-  co_await b.write(reg::head_block(head) + reg::commit, 1);
-  b.front->commit_lost(head, set);
-  b.gate->commit_lost(head, set);
-  uint32_t status = co_await b.read(reg::head_block(head) + reg::commit_status);
-  uint32_t applied = co_await b.read(reg::head_block(head) + reg::applied_rotation);
-  if ((status & 3) != 2 || applied != 0xffffffffu)
-    fail("commit of lost head %d reads status %u and applied rotation 0x%08x", head, status, applied);
-}
-
 // commit a live head and tell the checks the rotation it took effect at
 Task commit_live(Bench &b, int head, const pg::ParameterSet &set) {
   co_await write_set(b, head, set);
@@ -307,154 +217,6 @@ Task commit_live(Bench &b, int head, const pg::ParameterSet &set) {
   note("commit of head %d took effect at rotation %u", head, applied);
   b.front->commit_applied(head, applied);
   b.gate->commit_applied(head, set, applied);
-}
-
-Task configure(Bench &b, Run &run, bool write_registers = true) {
-  unsigned bins = run.header.bins;
-  b.front = std::make_unique<FrontEndCheck>(b, bins);
-  b.front->loss_limit = run.header.loss_limit;
-  b.gate = std::make_unique<GateCheck>(b, bins);
-  b.gate->compare_history = !b.options.no_history;
-  b.ethernet = std::make_unique<EthernetCheck>(b);
-  b.front->stamp_time = [&b](uint32_t stamp) {
-    uint32_t offset = b.front->stamp_offset_min == ~0u ? 0 : b.front->stamp_offset_min;
-    uint32_t cycle32 = stamp + offset;
-    uint64_t cycle = (b.core_cycle & ~uint64_t(0xffffffff)) | cycle32;
-    if (cycle > b.core_cycle) cycle -= uint64_t(1) << 32;
-    return core_cycle_time(cycle);
-  };
-  b.on_sram_access = [&b](bool write, uint32_t address, uint64_t data) {
-    if (write && b.gate && b.port_ready(0)) b.gate->sram_write(address, data, b.now());
-  };
-  for (int head = 0; head < 4; head++) {
-    b.heads[head].on_sent = [&b, head](const SentWord &word) {
-      if (b.front) b.front->word_sent(head, word);
-    };
-    b.heads[head].on_clock = [&b, head](bool running, Femto time) {
-      if (b.front) b.front->clock_changed(head, running, time);
-    };
-  }
-
-  if (!write_registers) {
-    note("registers left at their reset values: %u bins, loss limit %u, flush after %u us", bins,
-         run.header.loss_limit, run.flush_us);
-    co_return;
-  }
-  note("configuring: %u bins, loss limit %u, flush after %u us", bins, run.header.loss_limit, run.flush_us);
-  co_await b.write(reg::bins, bins);
-  co_await b.write(reg::loss_limit, run.header.loss_limit);
-  co_await b.write(reg::flush_us, run.flush_us);
-  uint32_t readback = co_await b.read(reg::bins);
-  if (readback != bins) fail("BINS reads %u after writing %u", readback, bins);
-  for (int head = 0; head < 4; head++)
-    if (run.header.head[head].present) co_await commit_lost(b, head, scene_set(run, head));
-  note("parameters and seeds committed");
-}
-
-void play(Bench &b, Run &run, Femto delay = 10 * fs_per_us) {
-  run.start = b.now() + delay;
-  for (int head = 0; head < 4; head++) {
-    if (!run.header.head[head].present) continue;
-    HeadLink &link = b.heads[head];
-    link.period = run.header.head[head].period_fs;
-    link.queue_clock(run.start + run.header.head[head].start_ps * 1000 - 300 * link.period, true);
-  }
-  for (const pg::SceneEvent &event : run.events) {
-    HeadLink &link = b.heads[event.head & 3];
-    Femto time = run.start + Femto(event.time_ps) * 1000;
-    if (event.kind == pg::EventKind::WORD) {
-      link.queue_word(time - link.period / 2, event.word, event.mark);
-      run.end = std::max(run.end, time + pg::word_cycles * link.period);
-    } else {
-      link.queue_clock(time, event.kind == pg::EventKind::CLOCK_START);
-    }
-  }
-  note("scene %s plays from %s to %s", run.name.c_str(), time_text(run.start).c_str(), time_text(run.end).c_str());
-}
-
-// progress while the scene plays
-Task watch(Bench &b, Run &run) {
-  Femto step = rotation_time(run) / 2;
-
-  // Report every 50 us in the netlist run, whose cycles take far longer, and
-  // in a scene shorter than half its rotation.
-  if (netlist_run || step > run.end - run.start) step = std::min(step, 50 * fs_per_us);
-  Femto next = run.start + step;
-  while (b.now() < run.end && !failed()) {
-    co_await b.until([&b, next] { return b.now() >= next; });
-    uint64_t tokens = 0;
-    for (int head = 0; head < 4; head++) tokens += b.front->tokens(head);
-    note("%llu tokens checked, %llu points expected, %llu matched, %llu datagrams",
-         (unsigned long long)tokens, (unsigned long long)b.gate->points_expected,
-         (unsigned long long)b.gate->points_matched, (unsigned long long)b.ethernet->datagrams);
-    next += step;
-  }
-}
-
-Task wind_down(Bench &b, Run &run, bool counters = true) {
-  co_await watch(b, run);
-  note("scene over, waiting for the heads to be flagged lost and the lanes to drain");
-  co_await b.until([&b, &run] { return b.now() >= run.end + 20 * fs_per_us; });
-  for (int head = 0; head < 4; head++)
-    if (b.front->live(head)) fail("head %d still live 20 us after its last word", head);
-  Femto quiet_from = b.now();
-  uint64_t frames = b.ethernet->frames;
-  co_await b.until([&] {
-    if (b.ethernet->frames != frames) {
-      frames = b.ethernet->frames;
-      quiet_from = b.now();
-    }
-    return b.now() >= quiet_from + Femto(run.flush_us + 200) * fs_per_us;
-  });
-  b.front->finish(b.now());
-  b.gate->finish();
-  b.ethernet->finish();
-  if (failed() && !netlist_run) {
-    b.finished = false;
-    co_await b.gate->dump_counters(b);
-    b.finished = true;
-    co_return;
-  }
-  if (failed()) co_return;
-
-  // The netlist has no register port, so its counters are read only by
-  // command.
-  bool registers = !netlist_run || b.by_command;
-  if (!registers) counters = false;
-  for (int head = 0; head < 4 && registers; head++) {
-    if (!run.header.head[head].present) continue;
-    uint32_t values[7];
-    for (int k = 0; k < 7; k++) values[k] = co_await b.read(reg::head_counter(head, k));
-    note("head %d counters: %u good, %u CRC, %u framing, %u sequence, %u orphan, %u losses, %u repaired; "
-         "%llu words sent", head, values[0], values[1], values[2], values[3], values[4], values[5], values[6],
-         (unsigned long long)b.heads[head].words_sent);
-  }
-  if (counters) co_await b.gate->compare_counters(b);
-  if (registers) {
-    uint32_t datagrams = co_await b.read(reg::datagrams_sent);
-    uint32_t points = co_await b.read(reg::points_sent);
-    unsigned long long wire_datagrams = b.ethernet->datagrams - run.counted_datagrams;
-    unsigned long long wire_points = b.ethernet->points - run.counted_points;
-    if (datagrams != wire_datagrams || points != wire_points)
-      fail("packer counts %u datagrams and %u points, the wire carried %llu and %llu since they started",
-           datagrams, points, wire_datagrams, wire_points);
-  }
-
-  FrontEndCheck &f = *b.front;
-  note("front end: %llu tokens matched to sent words, latency %s to %s, stamp offset %u to %u cycles",
-       (unsigned long long)f.checked, time_text(f.latency_min == ~Femto(0) ? 0 : f.latency_min).c_str(),
-       time_text(f.latency_max).c_str(), f.stamp_offset_min, f.stamp_offset_max);
-  note("lanes: %llu points expected, %llu matched, %llu excused by a reset window, %llu pixel writes matched",
-       (unsigned long long)b.gate->points_expected, (unsigned long long)b.gate->points_matched,
-       (unsigned long long)b.gate->points_skipped, (unsigned long long)b.gate->pixels_compared);
-  note("wire: %llu frames, %llu datagrams, %llu points, longest point latency %s", (unsigned long long)b.ethernet->frames,
-       (unsigned long long)b.ethernet->datagrams, (unsigned long long)b.ethernet->points,
-       time_text(b.ethernet->longest_latency).c_str());
-  if (b.gate->returns_decided() == 0) fail("the model decided no return, so the lane comparison checked nothing");
-  if (b.front->excused) note("%llu words cut off by a clock stop were excused", (unsigned long long)b.front->excused);
-  if (b.front->returns_of_refused || b.front->held_late)
-    note("%llu RETURN words of refused SHOTs not shown, %llu words held behind a waiting control token",
-         (unsigned long long)b.front->returns_of_refused, (unsigned long long)b.front->held_late);
 }
 
 Task scene_test(Bench &b, std::string name, Edit edit = nullptr) {
@@ -546,7 +308,7 @@ Run reset_value_scene(unsigned bins) {
 // values and this is the scene that its netlist can run.
 Task reset_values(Bench &b) {
   Run run = reset_value_scene(4);
-  co_await configure(b, run, false);
+  co_await configure(b, run, Registers::LEAVE);
 
   // Start the scene at a fixed time, because the RTL and netlist runs see
   // the end of the clear at different cycles and must send the same words.
@@ -614,24 +376,6 @@ Task dr12_bad_link(Bench &b, int every, bool stuck) {
   co_await wind_down(b, run);
   if (b.front->losses(1) < 2) fail("head 1 was not flagged lost while its link was bad");
   if (b.front->rejoins(1) < 2) fail("head 1 did not rejoin after its link recovered");
-}
-
-// Check the receive path counters against the frames that the host sent.
-// They are read through the debug port, because a READ by command counts
-// itself in the counters that it reads, in either cycle.
-Task check_rx_counters(Bench &b, const char *when) {
-  co_await b.until([&b] { return b.host->idle(); });
-  co_await b.wait_time(5 * fs_per_us);
-  std::string line;
-  for (int k = 0; k < reg::rx_counter_count; k++) {
-    uint32_t value = co_await b.debug_read(uint16_t(reg::rx_counters + k));
-    uint32_t expected = uint32_t(b.host->counts[k]);
-    line += (k ? ", " : "") + std::to_string(value);
-    if (value != expected)
-      fail("%s: %s (0x%04x) reads %u, the host's frames give %u", when, rx_counter_name(k), reg::rx_counters + k,
-           value, expected);
-  }
-  note("receive path counters %s: %s", when, line.c_str());
 }
 
 // DR-1: one domain reset in mid-traffic, then an access in its first cycle.
@@ -787,17 +531,7 @@ Task dr1_reset(Bench &b, int domain) {
 
 // Protocol model cases
 
-// scene time of a head's SHOT or ROTATION word
-Femto shot_time(const Run &run, int head, int channel, int bin, uint32_t rotation) {
-  for (const pg::SceneEvent &event : run.events) {
-    if (event.head != head || !is_type(event, pg::WordType::SHOT)) continue;
-    pg::LinkWord fields = pg::unpack_word(event.word);
-    if (fields.channel == channel && fields.bin == bin && fields.shot / run.header.bins == rotation)
-      return Femto(event.time_ps) * 1000;
-  }
-  fail("scene has no SHOT (%d, %d) of rotation %u on head %d", channel, bin, rotation, head);
-  return 0;
-}
+// scene time of a head's ROTATION word
 
 Femto rotation_start(const Run &run, int head, uint32_t rotation) {
   for (const pg::SceneEvent &event : run.events)
@@ -1680,7 +1414,6 @@ Task pm_sram_reset(Bench &b) {
        (unsigned long long)state->reads_checked, (unsigned long long)b.gate->writes_discarded);
   if (!failed() && !state->stale.empty()) fail("%s", state->stale.c_str());
 }
-
 
 // Four heads firing their channels back to back, each shot with four
 // returns from one flat surface per head, over the first bins of a
@@ -2987,53 +2720,9 @@ Task network_registers(Bench &b) {
 Task word_errors(Bench &b) {
   Run run = load(b, "tb_long");
 
-  // pick a SHOT of head 2 and the RETURN words of one shot of heads 2 and 3
-  struct Repeat {
-    int head;
-    uint32_t rotation;
-    unsigned bin;
-    bool shot;
-    unsigned returns;
-    size_t at = SIZE_MAX;
-  };
-  Repeat repeats[] = {{2, 1, 3, true, 0}, {2, 3, 5, false, 1}, {3, 2, 3, false, 2}};
-  std::array<uint32_t, 4> rotation{};
-  for (size_t i = 0; i < run.events.size(); i++) {
-    const pg::SceneEvent &event = run.events[i];
-    if (!is_type(event, pg::WordType::SHOT)) continue;
-    pg::LinkWord fields = pg::unpack_word(event.word);
-    rotation[event.head] = fields.shot / run.header.bins;
-    for (Repeat &r : repeats)
-      if (r.at == SIZE_MAX && event.head == r.head && rotation[r.head] == r.rotation && fields.bin >= r.bin &&
-          fields.count >= r.returns)
-        r.at = i;
-  }
-
-  // send each picked word twice in a row
-  std::vector<pg::SceneEvent> events;
-  std::vector<std::pair<int, pg::Word96>> repeated;
-  std::array<unsigned, 4> returns_left{};
+  std::vector<std::pair<int, pg::Word96>> repeated = repeat_words(run);
   int repeats_of_head3 = 0;
-  for (size_t i = 0; i < run.events.size(); i++) {
-    const pg::SceneEvent &event = run.events[i];
-    events.push_back(event);
-    bool again = false;
-    if (is_type(event, pg::WordType::RETURN) && returns_left[event.head]) {
-      returns_left[event.head]--;
-      again = true;
-    }
-    for (const Repeat &r : repeats) {
-      if (i != r.at) continue;
-      if (r.shot) again = true;
-      else returns_left[r.head] = r.returns;
-    }
-    if (!again) continue;
-    events.push_back(event);
-    repeated.emplace_back(event.head, event.word);
-    if (event.head == 3) repeats_of_head3++;
-  }
-  run.events.swap(events);
-  note("scene edit: %zu words sent twice, %d of them on head 3", repeated.size(), repeats_of_head3);
+  for (const auto &word : repeated) repeats_of_head3 += word.first == 3;
   if (repeated.size() != 4 || repeats_of_head3 != 2) fail("the scene has no place for every repeated word");
 
   co_await configure(b, run);
@@ -3129,28 +2818,6 @@ constexpr double spec_latency_us = 469;
 constexpr double head_drift_ppm = 100;
 
 // Command path tests
-
-Command command_of(Bench &b, uint8_t code, uint32_t address = 0, uint16_t length = 0,
-                   std::vector<uint32_t> data = {}) {
-  Command command;
-  command.opcode = code;
-  command.sequence = b.host->next_sequence();
-  command.address = address;
-  command.length = length;
-  command.data = std::move(data);
-  return command;
-}
-
-// Send a command and wait for its response, which must carry the status.
-Task ask(Bench &b, Command command, uint8_t status, Response *out = nullptr) {
-  Response response = co_await b.host->exchange(command, status);
-  if (out) *out = response;
-}
-
-bool need_commands(Bench &b) {
-  if (!b.by_command) fail("this test runs on the command path, and register accesses go through the debug port");
-  return b.by_command;
-}
 
 // The clean scene with every register written, seeds committed and
 // counters read by command. The netlist shows no reset, so the first
@@ -3747,211 +3414,6 @@ Task cmd_commit(Bench &b) {
 }
 
 // Trace capture at the top level, by command
-
-// Write the filters, depths and trigger of the next capture.
-Task trace_setup(Bench &b, const trace::Settings &settings) {
-  co_await write_words(b, reg::trace_classes,
-                       {settings.classes, settings.select, settings.first, settings.last, settings.pre, settings.post,
-                        settings.match ? 1u : 0u});
-  co_await write_words(b, reg::trace_match_hi,
-                       {uint32_t(settings.match_value >> 32), uint32_t(settings.match_value),
-                        uint32_t(settings.match_mask >> 32), uint32_t(settings.match_mask)});
-}
-
-// Write TRACE_CONTROL and give the core cycle in which the unit took it.
-Task trace_control(Bench &b, trace::Reference &reference, uint32_t value, uint64_t *accepted) {
-  uint64_t before = reference.control_cycle;
-  co_await b.write(reg::trace_control, value);
-  if (reference.control_cycle == before) fail("the unit never took the write of %u to TRACE_CONTROL", value);
-  *accepted = reference.control_cycle;
-}
-
-struct TraceState {
-  uint32_t status = 0;
-  uint32_t entries = 0;
-  uint32_t trigger_index = 0;
-  uint32_t lost = 0;
-  uint32_t written = 0;
-  trace::Status decoded() const { return trace::status_of(status); }
-  std::string text() const {
-    char line[200];
-    std::snprintf(line, sizeof line, "%s, %u entries, trigger index 0x%x, %u lost, %u written",
-                  trace::status_text(status).c_str(), entries, trigger_index, lost, written);
-    return line;
-  }
-};
-
-// Read TRACE_STATUS to TRACE_WRITTEN with one READ command.
-Task trace_state(Bench &b, TraceState *state) {
-  Response response;
-  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 5), 0, &response);
-  if (response.data.size() != 5) {
-    fail("READ of the trace status registers gave %zu words", response.data.size());
-    co_return;
-  }
-  *state = TraceState{response.data[0], response.data[1], response.data[2], response.data[3], response.data[4]};
-}
-
-// Poll until the capture is done.
-Task trace_wait_done(Bench &b, TraceState *state, Femto limit) {
-  Femto give_up = b.now() + limit;
-  for (;;) {
-    co_await trace_state(b, state);
-    if (state->decoded().state == trace::done || failed()) co_return;
-    if (b.now() > give_up) {
-      fail("the capture was not done %s after it was armed: %s", time_text(limit).c_str(), state->text().c_str());
-      co_return;
-    }
-    co_await b.wait_time(5 * fs_per_us);
-  }
-}
-
-// Read entries with TRACE_READ, 121 at a time and three commands in
-// flight, which leaves one slot of the command window free. Each response
-// must carry the same TRACE_STATUS.
-Task trace_read(Bench &b, uint32_t first, uint32_t count, std::vector<trace::Entry> *entries,
-                uint32_t *status = nullptr) {
-  std::optional<uint32_t> seen;
-  std::deque<std::pair<size_t, uint32_t>> in_flight;
-  uint32_t at = first;
-  while ((at < first + count || !in_flight.empty()) && !failed()) {
-    while (at < first + count && in_flight.size() < 3) {
-      uint16_t length = uint16_t(std::min<uint32_t>(121, first + count - at));
-      size_t frame = b.host->send(command_of(b, opcode::trace_read, at, length));
-      b.host->frame(frame).status = 0;
-      in_flight.emplace_back(frame, at);
-      at += length;
-    }
-    auto [frame, address] = in_flight.front();
-    in_flight.pop_front();
-    Response response = co_await b.host->wait(frame);
-    uint32_t length = b.host->frame(frame).command.length;
-    if (response.data.size() != 3u * length) co_return;
-    if (seen && *seen != response.rotation)
-      fail("TRACE_READ of entry %u reports TRACE_STATUS 0x%08x, the one before 0x%08x", address, response.rotation,
-           *seen);
-    seen = response.rotation;
-    for (size_t i = 0; i < response.data.size(); i += 3)
-      entries->push_back(trace::entry_of(response.data[i], response.data[i + 1], response.data[i + 2]));
-  }
-  if (status && seen) *status = *seen;
-
-  // planted checker faults: one entry changed, dropped, or its loss bit cleared
-  const std::string &plant = b.options.plant;
-  if (plant == "trace_entry_payload" && entries->size() > 4) {
-    note("plant: bit 40 of trace entry 4 flipped as read");
-    (*entries)[4].payload ^= uint64_t(1) << 40;
-  }
-  if (plant == "trace_drop_entry" && entries->size() > 8) {
-    note("plant: trace entry %zu left out as read", entries->size() * 3 / 4);
-    entries->erase(entries->begin() + long(entries->size() * 3 / 4));
-  }
-  if (plant == "trace_loss_bits") {
-    note("plant: the loss bit of every trace entry cleared as read");
-    for (trace::Entry &entry : *entries) entry.loss = false;
-  }
-  if (plant == "trace_read_stamp") {
-    for (trace::Entry &entry : *entries)
-      if (entry.type == trace::SRAM && !entry.field(54, 54)) {
-        note("plant: the stamp of the first SRAM read entry raised by 100,000 as read");
-        entry.stamp += 100000;
-        break;
-      }
-  }
-  if (plant == "trace_datagram_flush") {
-    for (trace::Entry &entry : *entries)
-      if (entry.type == trace::DATAGRAM) {
-        note("plant: the flush bit of the first datagram entry flipped as read");
-        entry.payload ^= uint64_t(1) << 57;
-        break;
-      }
-  }
-  if (plant == "trace_interferer") {
-    for (trace::Entry &entry : *entries)
-      if ((entry.type == trace::ACCEPTED || entry.type == trace::REJECTED) && entry.field(37, 35) <= 4) {
-        note("plant: the first verdict entry names explaining channel 1 as read");
-        entry.payload |= uint64_t(1) << 23;
-        break;
-      }
-  }
-  if (plant == "trace_head_stamp") {
-    for (trace::Entry &entry : *entries)
-      if (entry.type == trace::HEAD_LINK) {
-        note("plant: the stamp of the first head link entry raised by one as read");
-        entry.stamp++;
-        break;
-      }
-  }
-  if (plant == "trace_stamp") {
-    for (trace::Entry &entry : *entries)
-      if (entry.type == trace::ACCEPTED || entry.type == trace::REJECTED) {
-        note("plant: the stamp of the first verdict entry raised by one as read");
-        entry.stamp++;
-        break;
-      }
-  }
-}
-
-// A capture of marks alone: arm, trigger by a write, and take the unit's
-// count of core cycles against the bench's from the mark's stamp.
-Task trace_calibrate(Bench &b, trace::Reference &reference) {
-  trace::Settings settings;
-  settings.classes = 0;
-  settings.post = 0;
-  co_await trace_setup(b, settings);
-  uint64_t armed = 0, marked = 0;
-  co_await trace_control(b, reference, 1, &armed);
-  co_await trace_control(b, reference, 4, &marked);
-  reference.mark(marked);
-  TraceState state;
-  co_await trace_wait_done(b, &state, 100 * fs_per_us);
-  trace::Status status = state.decoded();
-  if (!status.triggered || status.stopped || status.lost || state.entries != 1 || state.trigger_index != 0 ||
-      state.written != 1)
-    fail("a capture of one mark with no post-trigger entries reads %s", state.text().c_str());
-  std::vector<trace::Entry> entries;
-  co_await trace_read(b, 0, 1, &entries);
-  if (entries.size() != 1 || failed()) co_return;
-  const trace::Entry &mark = entries[0];
-  if (mark.type != trace::MARK || !mark.trigger || mark.loss || mark.payload) {
-    fail("the mark of a trigger write reads %s", mark.text().c_str());
-    co_return;
-  }
-  reference.offset = int64_t(mark.stamp) - int64_t(marked);
-  note("trace capture %u: the mark of the write taken in core cycle %llu is stamped %u, so the unit's count is "
-       "the bench's plus %lld cycles",
-       status.number, (unsigned long long)marked, mark.stamp, (long long)*reference.offset);
-}
-
-// Match a capture with the reference and report what it holds.
-bool trace_match(const trace::Reference &reference, const std::vector<trace::Entry> &entries,
-                 const trace::Settings &settings, const trace::CaptureRules &rules, trace::Match &match) {
-  if (!trace::match_capture(reference, entries, settings, rules, match)) return false;
-  std::array<uint64_t, 9> types{};
-  for (const trace::Entry &entry : entries) types[entry.type <= 8 ? entry.type : 0]++;
-  note("%zu entries matched with their sources: %llu accepted, %llu rejected, %llu tokens, %llu head link, %llu SRAM, "
-       "%llu control, %llu datagrams, %llu marks; %llu events missing, %llu entries with the loss bit",
-       entries.size(), (unsigned long long)types[1], (unsigned long long)types[2], (unsigned long long)types[3],
-       (unsigned long long)types[4], (unsigned long long)types[5], (unsigned long long)types[6],
-       (unsigned long long)types[7], (unsigned long long)types[8], (unsigned long long)match.missing,
-       (unsigned long long)match.marked);
-  if (match.token_delay_min <= match.token_delay_max)
-    note("tokens reach the unit %lld to %lld cycles after their stamp", (long long)match.token_delay_min,
-         (long long)match.token_delay_max);
-  if (match.sram_delay_min <= match.sram_delay_max)
-    note("SRAM entries are stamped %lld to %lld cycles after the wrapper's event", (long long)match.sram_delay_min,
-         (long long)match.sram_delay_max);
-  return true;
-}
-
-// The token of a stamp is six cycles ahead of the token at the port, and
-// the distributor's stamp and the unit's count are equal in every cycle.
-void check_token_delay(const trace::Match &match) {
-  if (match.token_delay_min > match.token_delay_max) return;
-  if (match.token_delay_min != 6 || match.token_delay_max != 6)
-    fail("tokens reach the unit %lld to %lld cycles after their stamp in the unit's count, the page gives six",
-         (long long)match.token_delay_min, (long long)match.token_delay_max);
-}
 
 // A pixel of the scene with a return that the model, fed by the ideal front
 // end, rejects by a neighbor after an earlier accepted return of the pixel.

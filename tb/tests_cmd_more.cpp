@@ -4,7 +4,7 @@
 #include <map>
 #include <optional>
 
-#include "checks.h"
+#include "steps.h"
 
 namespace tb {
 
@@ -45,26 +45,6 @@ namespace tb {
 namespace {
 
 constexpr Femto core_period = 20 * fs_per_ns;
-
-bool commands_ready(Bench &b) {
-  if (!b.by_command) fail("this test runs on the command path, and register accesses go through the debug port");
-  return b.by_command;
-}
-
-Command command(Bench &b, uint8_t code, uint32_t address = 0, uint16_t length = 0, std::vector<uint32_t> data = {}) {
-  Command c;
-  c.opcode = code;
-  c.sequence = b.host->next_sequence();
-  c.address = address;
-  c.length = length;
-  c.data = std::move(data);
-  return c;
-}
-
-Task ask(Bench &b, Command c, uint8_t status, Response *out = nullptr) {
-  Response response = co_await b.host->exchange(c, status);
-  if (out) *out = response;
-}
 
 // Core cycles in which the bench saw each domain enter reset and leave it
 struct ResetEdges {
@@ -110,22 +90,6 @@ Task through_reset(Bench &b, ResetEdges &edges, int domain, uint64_t since) {
 
 Task wait_released(Bench &b, int domain) {
   co_await b.until([&b, domain] { return b.domain_released(domain); });
-}
-
-// Compare the receive path counters with the host's counts.
-Task compare_rx_counters(Bench &b, const char *when) {
-  co_await b.until([&b] { return b.host->idle(); });
-  co_await b.wait_time(5 * fs_per_us);
-  std::string line;
-  for (int k = 0; k < reg::rx_counter_count; k++) {
-    uint32_t value = co_await b.debug_read(uint16_t(reg::rx_counters + k));
-    uint32_t expected = uint32_t(b.host->counts[k]);
-    line += (k ? ", " : "") + std::to_string(value);
-    if (value != expected)
-      fail("%s: %s (0x%04x) reads %u, the host's frames give %u", when, rx_counter_name(k), reg::rx_counters + k,
-           value, expected);
-  }
-  note("receive path counters %s: %s", when, line.c_str());
 }
 
 // Problems of a sweep are gathered, so that every offset is run and
@@ -178,7 +142,7 @@ Task compare_resent(Bench &b, const char *when) {
 // decoder's write, and the RESET's response must still arrive, after tx has
 // left its last reset.
 Task cmd_tx_reset_race(Bench &b) {
-  if (!commands_ready(b)) co_return;
+  if (!need_commands(b)) co_return;
   ResetEdges edges;
   watch_resets(b, edges);
   edges.on_enter = [&b](int domain) {
@@ -194,10 +158,10 @@ Task cmd_tx_reset_race(Bench &b) {
   uint64_t port_release = edges.released[TX] - pulse;
   note("tx reset from the reset port alone: in reset %llu and released %llu core cycles after its request",
        (unsigned long long)(edges.entered[TX] - pulse), (unsigned long long)port_release);
-  co_await ask(b, command(b, opcode::ping), 0);
+  co_await ask(b, command_of(b, opcode::ping), 0);
 
   // time the RESET's write from its frame's start
-  Command reset = command(b, opcode::reset, 1u << TX);
+  Command reset = command_of(b, opcode::reset, 1u << TX);
   size_t frame = b.host->send(reset);
   b.host->frame(frame).status = 0;
   co_await b.until([&b, frame] { return b.host->frame(frame).start != 0; });
@@ -224,7 +188,7 @@ Task cmd_tx_reset_race(Bench &b) {
 
     // start the frame so that the write lands target cycles before the release
     int64_t lead = int64_t(port_release) - int64_t(start_to_write) - target;
-    reset = command(b, opcode::reset, 1u << TX);
+    reset = command_of(b, opcode::reset, 1u << TX);
     frame = b.host->send(reset, Expect::EITHER, Fault::NONE, std::nullopt,
                          core_cycle_time(pulse) + Femto(lead) * core_period - 10 * fs_per_ns);
     b.host->frame(frame).status = 0;
@@ -261,7 +225,7 @@ Task cmd_tx_reset_race(Bench &b) {
 
     // tx must send again after the trial
     co_await b.until([&b] { return b.domain_released(TX); });
-    co_await ask(b, command(b, opcode::ping), 0);
+    co_await ask(b, command_of(b, opcode::ping), 0);
   }
 
   // every offset from 0 to 6 must have been run
@@ -273,7 +237,7 @@ Task cmd_tx_reset_race(Bench &b) {
   for (auto &entry : reached) trials += entry.second;
   note("%d of %d RESET responses lost", lost, trials);
   findings.report("the tx reset sweep");
-  if (!failed()) co_await compare_rx_counters(b, "after the tx resets");
+  if (!failed()) co_await check_rx_counters(b, "after the tx resets");
   b.on_core_cycle = nullptr;
 }
 
@@ -283,7 +247,7 @@ Task cmd_tx_reset_race(Bench &b) {
 // second response to the PING. A command that the decoder took must be run
 // and answered, and one that it did not take must be neither.
 Task cmd_rx_reset_take(Bench &b) {
-  if (!commands_ready(b)) co_return;
+  if (!need_commands(b)) co_return;
   ResetEdges edges;
   watch_resets(b, edges);
   edges.on_enter = [&b](int domain) {
@@ -301,8 +265,8 @@ Task cmd_rx_reset_take(Bench &b) {
        (unsigned long long)enter_delay, (unsigned long long)(edges.released[RX] - pulse));
 
   // time the take from the frame's start, with the WRITE in slot 1
-  co_await ask(b, command(b, opcode::ping), 0);
-  size_t frame = b.host->send(command(b, opcode::write, reg::flush_us, 1, {999}));
+  co_await ask(b, command_of(b, opcode::ping), 0);
+  size_t frame = b.host->send(command_of(b, opcode::write, reg::flush_us, 1, {999}));
   b.host->frame(frame).status = 0;
   co_await b.until([&b, frame] { return b.host->frame(frame).start != 0; });
   uint64_t started = b.core_cycle;
@@ -330,11 +294,11 @@ Task cmd_rx_reset_take(Bench &b) {
     co_await b.wait_time(1 * fs_per_us);
 
     // slot 0: a PING that is answered
-    co_await ask(b, command(b, opcode::ping), 0);
+    co_await ask(b, command_of(b, opcode::ping), 0);
 
     // slot 1: the WRITE under test, with the reset placed from its start
     uint32_t value = 1000 + uint32_t(trial);
-    frame = b.host->send(command(b, opcode::write, reg::flush_us, 1, {value}), Expect::EITHER);
+    frame = b.host->send(command_of(b, opcode::write, reg::flush_us, 1, {value}), Expect::EITHER);
     b.host->frame(frame).status = 0;
     b.host->frame(frame).timeout = 40 * fs_per_us;
     co_await b.until([&b, frame] { return b.host->frame(frame).start != 0; });
@@ -366,7 +330,7 @@ Task cmd_rx_reset_take(Bench &b) {
     co_await wait_released(b, RX);
     co_await b.wait_time(1 * fs_per_us);
     Response read;
-    co_await ask(b, command(b, opcode::read, reg::flush_us, 1), 0, &read);
+    co_await ask(b, command_of(b, opcode::read, reg::flush_us, 1), 0, &read);
     uint32_t flush = read.data.empty() ? 0 : read.data[0];
     bool run = flush == value;
     if (taken)
@@ -395,7 +359,7 @@ Task cmd_rx_reset_take(Bench &b) {
   if (!not_taken) findings.add("the sweep never placed the reset ahead of the take");
   note("%d trials with a take, %d with the reset ahead of it", with_take, not_taken);
   findings.report("the rx reset sweep");
-  if (!failed()) co_await compare_rx_counters(b, "after the rx resets");
+  if (!failed()) co_await check_rx_counters(b, "after the rx resets");
   b.on_core_cycle = nullptr;
 }
 
@@ -403,7 +367,7 @@ Task cmd_rx_reset_take(Bench &b) {
 // not renew its entry, so the fifth source replaces the first, whose resend
 // then runs. The source is the IPv4 address and UDP port alone.
 Task cmd_resend_sources(Bench &b) {
-  if (!commands_ready(b)) co_return;
+  if (!need_commands(b)) co_return;
   co_await b.cycles(1);
   std::vector<Endpoint> sources;
   for (int i = 0; i < 5; i++)
@@ -411,7 +375,7 @@ Task cmd_resend_sources(Bench &b) {
   std::vector<size_t> firsts;
   const uint16_t flush_address = reg::flush_us;
   auto write_from = [&b](int source, uint32_t value, const std::vector<Endpoint> &list) {
-    size_t number = b.host->send(numbered(command(b, opcode::write, reg::flush_us, 1, {value}), 50), Expect::RESPONSE,
+    size_t number = b.host->send(numbered(command_of(b, opcode::write, reg::flush_us, 1, {value}), 50), Expect::RESPONSE,
                                  Fault::NONE, list[size_t(source)]);
     b.host->frame(number).status = 0;
     return number;
@@ -433,7 +397,7 @@ Task cmd_resend_sources(Bench &b) {
   uint64_t written = b.register_write_cycle[flush_address];
   Endpoint moved = sources[0];
   moved.mac = 0x0255000000ffull;
-  co_await b.host->wait(send_resend(b, numbered(command(b, opcode::write, reg::flush_us, 1, {900}), 50), firsts[0], moved));
+  co_await b.host->wait(send_resend(b, numbered(command_of(b, opcode::write, reg::flush_us, 1, {900}), 50), firsts[0], moved));
   if (b.register_write_cycle[flush_address] != written) fail("the resend from source 0 wrote FLUSH_US");
   co_await expect_flush(103, "a resend from source 0 with data 900 and another MAC");
 
@@ -443,7 +407,7 @@ Task cmd_resend_sources(Bench &b) {
   size_t rerun = write_from(0, 901, sources);
   co_await b.host->wait(rerun);
   co_await expect_flush(901, "source 4's WRITE and a resend from source 0, replaced by it");
-  co_await b.host->wait(send_resend(b, numbered(command(b, opcode::write, reg::flush_us, 1, {902}), 50), firsts[2],
+  co_await b.host->wait(send_resend(b, numbered(command_of(b, opcode::write, reg::flush_us, 1, {902}), 50), firsts[2],
                                     sources[2]));
   co_await expect_flush(901, "a resend from source 2, still kept");
   size_t second = write_from(1, 903, sources);
@@ -453,7 +417,7 @@ Task cmd_resend_sources(Bench &b) {
   // the same address from another port is another source
   Endpoint port = sources[3];
   port.port++;
-  size_t other_port = b.host->send(numbered(command(b, opcode::write, reg::flush_us, 1, {904}), 50), Expect::RESPONSE,
+  size_t other_port = b.host->send(numbered(command_of(b, opcode::write, reg::flush_us, 1, {904}), 50), Expect::RESPONSE,
                                    Fault::NONE, port);
   b.host->frame(other_port).status = 0;
   co_await b.host->wait(other_port);
@@ -469,13 +433,13 @@ Task cmd_resend_sources(Bench &b) {
     b.host->frame(number).status = 0x03;
     co_await b.host->wait(number);
   }
-  size_t full = b.host->send(numbered(command(b, opcode::write, reg::flush_us, 1, {905}), 0x1234), Expect::RESPONSE,
+  size_t full = b.host->send(numbered(command_of(b, opcode::write, reg::flush_us, 1, {905}), 0x1234), Expect::RESPONSE,
                              Fault::NONE, short_source);
   b.host->frame(full).status = 0;
   co_await b.host->wait(full);
   co_await expect_flush(905, "two 4-byte payloads numbered 0x1234 and a WRITE with that number");
 
-  co_await compare_rx_counters(b, "after the resends");
+  co_await check_rx_counters(b, "after the resends");
   co_await compare_resent(b, "after the resends");
 }
 
@@ -483,7 +447,7 @@ Task cmd_resend_sources(Bench &b) {
 // the table survives a core reset. Each reset is watched at the bench's
 // status bits.
 Task cmd_resend_reset(Bench &b) {
-  if (!commands_ready(b)) co_return;
+  if (!need_commands(b)) co_return;
   co_await b.cycles(1);
   ResetEdges edges;
   watch_resets(b, edges);
@@ -495,7 +459,7 @@ Task cmd_resend_reset(Bench &b) {
   const uint16_t commit_address = uint16_t(reg::head_block(3) + reg::commit);
 
   // COMMIT of a lost head, then its resend
-  size_t commit = b.host->send(command(b, opcode::commit, 3));
+  size_t commit = b.host->send(command_of(b, opcode::commit, 3));
   b.host->frame(commit).status = 0x01;
   co_await b.host->wait(commit);
   uint64_t written = b.register_write_cycle[commit_address];
@@ -509,7 +473,7 @@ Task cmd_resend_reset(Bench &b) {
 
   // RESET of rx and of tx, each resent once its reset is over
   for (int domain : {RX, TX}) {
-    size_t reset = b.host->send(command(b, opcode::reset, 1u << domain));
+    size_t reset = b.host->send(command_of(b, opcode::reset, 1u << domain));
     b.host->frame(reset).status = 0;
     int before = edges.count[domain];
     co_await b.host->wait(reset);
@@ -528,10 +492,10 @@ Task cmd_resend_reset(Bench &b) {
 
   // a core reset between a command and its resend, from a second source too
   Endpoint other{0x0255aa00bb02ull, 0xc0a80a64, 0xd001};
-  size_t ping = b.host->send(command(b, opcode::ping), Expect::RESPONSE, Fault::NONE, other);
+  size_t ping = b.host->send(command_of(b, opcode::ping), Expect::RESPONSE, Fault::NONE, other);
   b.host->frame(ping).status = 0;
   co_await b.host->wait(ping);
-  size_t reset = b.host->send(command(b, opcode::reset, 1u << CORE));
+  size_t reset = b.host->send(command_of(b, opcode::reset, 1u << CORE));
   b.host->frame(reset).status = 0;
   b.host->frame(reset).count_response = false;
   int cores = edges.count[CORE];
@@ -546,7 +510,7 @@ Task cmd_resend_reset(Bench &b) {
        "%d core resets since", edges.count[CORE] - cores);
   if (edges.count[CORE] != cores) fail("the resend of the RESET of core reset the core again");
 
-  co_await compare_rx_counters(b, "after the resends around resets");
+  co_await check_rx_counters(b, "after the resends around resets");
   co_await compare_resent(b, "after the resends around resets");
   b.on_core_cycle = nullptr;
 }
@@ -677,7 +641,7 @@ Femto play_head_words(Bench &b, int head, Femto length) {
 // been reset also shows, so the first read placed on a reset is of counter 0
 // on its fourth request.
 Task cmd_counter_reset_reads(Bench &b) {
-  if (!commands_ready(b)) co_return;
+  if (!need_commands(b)) co_return;
   co_await b.cycles(1);
   ResetEdges edges;
   watch_resets(b, edges);
@@ -690,7 +654,7 @@ Task cmd_counter_reset_reads(Bench &b) {
   auto count = [&b](int counter) { return uint32_t(b.host->counts[size_t(counter)]); };
 
   // three rx counter requests with rx running
-  co_await ask(b, command(b, opcode::ping), 0);
+  co_await ask(b, command_of(b, opcode::ping), 0);
   co_await b.until([&b] { return b.host->idle(); });
   for (int counter : {RX_FCS_ERRORS, RX_IGNORED, RX_FRAMES})
     co_await counters.read(uint16_t(frames + counter), count(counter), false, "with rx running");
@@ -698,7 +662,7 @@ Task cmd_counter_reset_reads(Bench &b) {
   // A READ by command of counter 0, with rx reset from the port as the
   // decoder's request is accepted, so COUNTER_READ_STATUS tells its outcome.
   uint64_t takes = ring.takes;
-  size_t frame = b.host->send(command(b, opcode::read, frames, 1));
+  size_t frame = b.host->send(command_of(b, opcode::read, frames, 1));
   b.host->frame(frame).status = 0;
   co_await b.until([&takes] { return ring.takes > takes; });
   uint64_t first_word = ring.last_take + 19;
@@ -721,7 +685,7 @@ Task cmd_counter_reset_reads(Bench &b) {
   co_await b.wait_time(1 * fs_per_us);
 
   // the first read after the reset gives the count since it
-  co_await ask(b, command(b, opcode::ping), 0);
+  co_await ask(b, command_of(b, opcode::ping), 0);
   co_await b.until([&b] { return b.host->idle(); });
   co_await counters.read(frames, count(RX_FRAMES), false, "after the rx reset");
 
@@ -729,7 +693,7 @@ Task cmd_counter_reset_reads(Bench &b) {
   // cycles before the read to three after it.
   int gave_up = 0;
   for (int offset : {0, 1, 2, 3, -1, -2}) {
-    co_await ask(b, command(b, opcode::ping), 0);
+    co_await ask(b, command_of(b, opcode::ping), 0);
     co_await b.until([&b] { return b.host->idle(); });
     co_await counters.read(frames, count(RX_FRAMES), false, "before the reset");
     uint32_t before = count(RX_FRAMES);
@@ -809,9 +773,9 @@ Task cmd_counter_reset_reads(Bench &b) {
   co_await b.wait_time(2 * fs_per_us);
   co_await counters.read_running(reg::head_counter(1, 1), "before the RESET of head 1", &errors);
   int resets = edges.count[HEAD0 + 1];
-  size_t reset = b.host->send(command(b, opcode::reset, 1u << (HEAD0 + 1)));
+  size_t reset = b.host->send(command_of(b, opcode::reset, 1u << (HEAD0 + 1)));
   b.host->frame(reset).status = 0;
-  frame = b.host->send(command(b, opcode::read, good, 2));
+  frame = b.host->send(command_of(b, opcode::read, good, 2));
   b.host->frame(frame).status = 0;
   response = co_await b.host->wait(frame);
   status = co_await b.debug_read(counter_read_status);
@@ -829,7 +793,7 @@ Task cmd_counter_reset_reads(Bench &b) {
   if (status != 1) findings.add("COUNTER_READ_STATUS reads %u after the READ that met the head 1 reset, not 1", status);
 
   findings.report("the counter reads");
-  if (!failed()) co_await compare_rx_counters(b, "after the counter reads");
+  if (!failed()) co_await check_rx_counters(b, "after the counter reads");
   b.on_core_cycle = nullptr;
 }
 
@@ -840,7 +804,7 @@ Task cmd_counter_reset_reads(Bench &b) {
 // 1's count, which three bad words since its last read have moved, or be
 // given up with zero, because the core reset cleared its stored answer.
 Task cmd_counter_stale(Bench &b) {
-  if (!commands_ready(b)) co_return;
+  if (!need_commands(b)) co_return;
   co_await b.cycles(1);
   ResetEdges edges;
   watch_resets(b, edges);
@@ -911,7 +875,7 @@ Task cmd_counter_stale(Bench &b) {
     findings.add("%d of 13 reads of counter 0 were left to the stopped clock, so the sweep missed an edge",
                  pending_reads);
   findings.report("the reads after core resets");
-  if (!failed()) co_await compare_rx_counters(b, "after the core resets");
+  if (!failed()) co_await check_rx_counters(b, "after the core resets");
   b.on_core_cycle = nullptr;
 }
 

@@ -5,7 +5,7 @@
 #include <random>
 #include <set>
 
-#include "checks.h"
+#include "steps.h"
 
 namespace tb {
 
@@ -33,353 +33,6 @@ extern "C" void tb_trace_fifo(int event_bits) {
 namespace tb {
 
 namespace {
-
-// scene handling, as in the main test list
-struct Run {
-  std::string name;
-  pg::SceneHeader header;
-  std::vector<pg::SceneEvent> events;
-  Femto start = 0;
-  Femto end = 0;
-  unsigned flush_us = 50;
-  unsigned long long counted_datagrams = 0;
-  unsigned long long counted_points = 0;
-};
-
-Femto rotation_time(const Run &run) {
-  return Femto(run.header.bins) * pg::channel_count * 3125 / 12 * pg::nominal_period_fs;
-}
-
-Run load(Bench &b, const std::string &name) {
-  Run run;
-  run.name = name;
-  std::string path = b.options.scene_dir + "/" + name + ".scene";
-  note("loading scene %s", path.c_str());
-  try {
-    pg::SceneReader reader(path);
-    run.header = reader.header();
-    pg::SceneEvent event;
-    while (reader.next(event)) run.events.push_back(event);
-  } catch (const std::exception &error) {
-    fail("cannot load scene: %s", error.what());
-    run.events.clear();
-  }
-  note("scene has %zu events, %u bins a rotation", run.events.size(), run.header.bins);
-  return run;
-}
-
-bool is_type(const pg::SceneEvent &event, pg::WordType type) {
-  return event.kind == pg::EventKind::WORD && pg::WordType(event.word.field(95, 92)) == type;
-}
-
-Femto shot_time(const Run &run, int head, int channel, int bin, uint32_t rotation) {
-  for (const pg::SceneEvent &event : run.events) {
-    if (event.head != head || !is_type(event, pg::WordType::SHOT)) continue;
-    pg::LinkWord fields = pg::unpack_word(event.word);
-    if (fields.channel == channel && fields.bin == bin && fields.shot / run.header.bins == rotation)
-      return Femto(event.time_ps) * 1000;
-  }
-  fail("scene has no SHOT (%d, %d) of rotation %u on head %d", channel, bin, rotation, head);
-  return 0;
-}
-
-// Corrupt one word in every `every` of a head between two scene times.
-int corrupt_every(Run &run, int head, Femto from, Femto to, int every) {
-  int count = 0, corrupted = 0;
-  for (pg::SceneEvent &event : run.events) {
-    if (event.kind != pg::EventKind::WORD || event.head != head || event.mark == pg::Mark::DROPPED) continue;
-    Femto time = Femto(event.time_ps) * 1000;
-    if (time < from || time >= to) continue;
-    if (count++ % every != every - 1) continue;
-    unsigned bit = 8 + unsigned(count * 37) % 88;
-    event.word.set_field(bit, bit, !event.word.bit(bit));
-    event.mark = pg::Mark::CRC;
-    corrupted++;
-  }
-  note("scene edit: head %d, %d of %d words corrupted, one in %d", head, corrupted, count, every);
-  return corrupted;
-}
-
-pg::ParameterSet scene_set(const Run &run, int head) { return run.header.head[head].set; }
-
-Task write_words(Bench &b, uint16_t address, std::vector<uint32_t> words) {
-  if (!b.by_command) {
-    for (size_t i = 0; i < words.size(); i++) co_await b.write(uint16_t(address + i), words[i]);
-    co_return;
-  }
-  Command command;
-  command.opcode = opcode::write;
-  command.sequence = b.host->next_sequence();
-  command.address = address;
-  command.length = uint16_t(words.size());
-  command.data = words;
-  co_await b.host->exchange(command);
-}
-
-Task commit_lost(Bench &b, int head, const pg::ParameterSet &set) {
-  uint16_t block = reg::head_block(head);
-  co_await write_words(b, block + reg::w_before,
-                       {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold});
-  co_await write_words(b, reg::seed(head, 0), std::vector<uint32_t>(set.seeds.begin(), set.seeds.end()));
-  co_await b.write(block + reg::commit, 1);
-  b.front->commit_lost(head, set);
-  b.gate->commit_lost(head, set);
-  uint32_t status = co_await b.read(block + reg::commit_status);
-  uint32_t applied = co_await b.read(block + reg::applied_rotation);
-  if ((status & 3) != 2 || applied != 0xffffffffu)
-    fail("commit of lost head %d reads status %u and applied rotation 0x%08x", head, status, applied);
-}
-
-Task write_scene_registers(Bench &b, Run &run) {
-  co_await b.write(reg::bins, run.header.bins);
-  co_await b.write(reg::loss_limit, run.header.loss_limit);
-  co_await b.write(reg::flush_us, run.flush_us);
-  for (int head = 0; head < 4; head++)
-    if (run.header.head[head].present) co_await commit_lost(b, head, scene_set(run, head));
-}
-
-Task configure(Bench &b, Run &run) {
-  unsigned bins = run.header.bins;
-  b.front = std::make_unique<FrontEndCheck>(b, bins);
-  b.front->loss_limit = run.header.loss_limit;
-  b.gate = std::make_unique<GateCheck>(b, bins);
-  b.gate->compare_history = !b.options.no_history;
-  b.ethernet = std::make_unique<EthernetCheck>(b);
-  b.front->stamp_time = [&b](uint32_t stamp) {
-    uint32_t offset = b.front->stamp_offset_min == ~0u ? 0 : b.front->stamp_offset_min;
-    uint64_t cycle = (b.core_cycle & ~uint64_t(0xffffffff)) | uint32_t(stamp + offset);
-    if (cycle > b.core_cycle) cycle -= uint64_t(1) << 32;
-    return core_cycle_time(cycle);
-  };
-  b.on_sram_access = [&b](bool write, uint32_t address, uint64_t data) {
-    if (write && b.gate && b.port_ready(0)) b.gate->sram_write(address, data, b.now());
-  };
-  for (int head = 0; head < 4; head++) {
-    b.heads[head].on_sent = [&b, head](const SentWord &word) {
-      if (b.front) b.front->word_sent(head, word);
-    };
-    b.heads[head].on_clock = [&b, head](bool running, Femto time) {
-      if (b.front) b.front->clock_changed(head, running, time);
-    };
-  }
-  note("configuring: %u bins, loss limit %u, flush after %u us", bins, run.header.loss_limit, run.flush_us);
-  co_await write_scene_registers(b, run);
-  note("parameters and seeds committed");
-}
-
-void play(Bench &b, Run &run, Femto delay = 10 * fs_per_us) {
-  run.start = b.now() + delay;
-  for (int head = 0; head < 4; head++) {
-    if (!run.header.head[head].present) continue;
-    HeadLink &link = b.heads[head];
-    link.period = run.header.head[head].period_fs;
-    link.queue_clock(run.start + run.header.head[head].start_ps * 1000 - 300 * link.period, true);
-  }
-  for (const pg::SceneEvent &event : run.events) {
-    HeadLink &link = b.heads[event.head & 3];
-    Femto time = run.start + Femto(event.time_ps) * 1000;
-    if (event.kind == pg::EventKind::WORD) {
-      link.queue_word(time - link.period / 2, event.word, event.mark);
-      run.end = std::max(run.end, time + pg::word_cycles * link.period);
-    } else {
-      link.queue_clock(time, event.kind == pg::EventKind::CLOCK_START);
-    }
-  }
-  note("scene %s plays from %s to %s", run.name.c_str(), time_text(run.start).c_str(), time_text(run.end).c_str());
-}
-
-// Wait for the end of the scene and the drain, then finish the checks of
-// the front end, the lanes and the wire.
-Task wind_down(Bench &b, Run &run, bool counters = true) {
-  Femto step = std::min(rotation_time(run) / 2, 200 * fs_per_us);
-  Femto next = std::max(b.now(), run.start) + step;
-  while (b.now() < run.end && !failed()) {
-    co_await b.until([&b, next] { return b.now() >= next; });
-    note("%llu points expected, %llu matched, %llu datagrams", (unsigned long long)b.gate->points_expected,
-         (unsigned long long)b.gate->points_matched, (unsigned long long)b.ethernet->datagrams);
-    next += step;
-  }
-  note("scene over, waiting for the heads to be flagged lost and the lanes to drain");
-  co_await b.until([&b, &run] { return b.now() >= run.end + 20 * fs_per_us; });
-  for (int head = 0; head < 4; head++)
-    if (b.front->live(head)) fail("head %d still live 20 us after its last word", head);
-  Femto quiet_from = b.now();
-  uint64_t frames = b.ethernet->frames;
-  co_await b.until([&] {
-    if (b.ethernet->frames != frames) {
-      frames = b.ethernet->frames;
-      quiet_from = b.now();
-    }
-    return b.now() >= quiet_from + Femto(run.flush_us + 200) * fs_per_us;
-  });
-  b.front->finish(b.now());
-  b.gate->finish();
-  b.ethernet->finish();
-  if (failed()) co_return;
-  if (counters) co_await b.gate->compare_counters(b);
-  uint32_t datagrams = co_await b.read(reg::datagrams_sent);
-  uint32_t points = co_await b.read(reg::points_sent);
-  unsigned long long wire_datagrams = b.ethernet->datagrams - run.counted_datagrams;
-  unsigned long long wire_points = b.ethernet->points - run.counted_points;
-  if (datagrams != wire_datagrams || points != wire_points)
-    fail("packer counts %u datagrams and %u points, the wire carried %llu and %llu since they started", datagrams,
-         points, wire_datagrams, wire_points);
-  note("front end: %llu tokens matched to sent words; lanes: %llu points expected, %llu matched; wire: %llu "
-       "datagrams",
-       (unsigned long long)b.front->checked, (unsigned long long)b.gate->points_expected,
-       (unsigned long long)b.gate->points_matched, (unsigned long long)b.ethernet->datagrams);
-  if (b.gate->returns_decided() == 0) fail("the model decided no return, so the lane comparison checked nothing");
-}
-
-// command path
-Command command_of(Bench &b, uint8_t code, uint32_t address = 0, uint16_t length = 0) {
-  Command command;
-  command.opcode = code;
-  command.sequence = b.host->next_sequence();
-  command.address = address;
-  command.length = length;
-  return command;
-}
-
-Task ask(Bench &b, Command command, uint8_t status, Response *out = nullptr) {
-  Response response = co_await b.host->exchange(command, status);
-  if (out) *out = response;
-}
-
-bool need_commands(Bench &b) {
-  if (!b.by_command) fail("this test runs on the command path, and register accesses go through the debug port");
-  return b.by_command;
-}
-
-// trace registers by command
-Task trace_setup(Bench &b, const trace::Settings &settings) {
-  co_await write_words(b, reg::trace_classes,
-                       {settings.classes, settings.select, settings.first, settings.last, settings.pre, settings.post,
-                        settings.match ? 1u : 0u});
-  co_await write_words(b, reg::trace_match_hi,
-                       {uint32_t(settings.match_value >> 32), uint32_t(settings.match_value),
-                        uint32_t(settings.match_mask >> 32), uint32_t(settings.match_mask)});
-}
-
-Task trace_control(Bench &b, trace::Reference &reference, uint32_t value, uint64_t *accepted) {
-  uint64_t before = reference.control_cycle;
-  co_await b.write(reg::trace_control, value);
-  if (reference.control_cycle == before) fail("the unit never took the write of %u to TRACE_CONTROL", value);
-  *accepted = reference.control_cycle;
-}
-
-struct TraceState {
-  uint32_t status = 0;
-  uint32_t entries = 0;
-  uint32_t trigger_index = 0;
-  uint32_t lost = 0;
-  uint32_t written = 0;
-  trace::Status decoded() const { return trace::status_of(status); }
-  std::string text() const {
-    char line[200];
-    std::snprintf(line, sizeof line, "%s, %u entries, trigger index 0x%x, %u lost, %u written",
-                  trace::status_text(status).c_str(), entries, trigger_index, lost, written);
-    return line;
-  }
-};
-
-Task trace_state(Bench &b, TraceState *state) {
-  Response response;
-  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 5), 0, &response);
-  if (response.data.size() != 5) {
-    fail("READ of the trace status registers gave %zu words", response.data.size());
-    co_return;
-  }
-  *state = TraceState{response.data[0], response.data[1], response.data[2], response.data[3], response.data[4]};
-}
-
-Task trace_wait_done(Bench &b, TraceState *state, Femto limit) {
-  Femto give_up = b.now() + limit;
-  for (;;) {
-    co_await trace_state(b, state);
-    if (state->decoded().state == trace::done || failed()) co_return;
-    if (b.now() > give_up) {
-      fail("the capture was not done %s after it was armed: %s", time_text(limit).c_str(), state->text().c_str());
-      co_return;
-    }
-    co_await b.wait_time(5 * fs_per_us);
-  }
-}
-
-// Read entries with TRACE_READ, 121 at a time, three commands in flight.
-Task trace_read(Bench &b, uint32_t first, uint32_t count, std::vector<trace::Entry> *entries,
-                uint32_t *status = nullptr) {
-  std::optional<uint32_t> seen;
-  std::deque<std::pair<size_t, uint32_t>> in_flight;
-  uint32_t at = first;
-  while ((at < first + count || !in_flight.empty()) && !failed()) {
-    while (at < first + count && in_flight.size() < 3) {
-      uint16_t length = uint16_t(std::min<uint32_t>(121, first + count - at));
-      size_t frame = b.host->send(command_of(b, opcode::trace_read, at, length));
-      b.host->frame(frame).status = 0;
-      in_flight.emplace_back(frame, at);
-      at += length;
-    }
-    auto [frame, address] = in_flight.front();
-    in_flight.pop_front();
-    Response response = co_await b.host->wait(frame);
-    uint32_t length = b.host->frame(frame).command.length;
-    if (response.data.size() != 3u * length) co_return;
-    if (seen && *seen != response.rotation)
-      fail("TRACE_READ of entry %u reports TRACE_STATUS 0x%08x, the one before 0x%08x", address, response.rotation,
-           *seen);
-    seen = response.rotation;
-    for (size_t i = 0; i < response.data.size(); i += 3)
-      entries->push_back(trace::entry_of(response.data[i], response.data[i + 1], response.data[i + 2]));
-  }
-  if (status && seen) *status = *seen;
-}
-
-// A capture of one trigger write gives the unit's count against the bench's.
-Task trace_calibrate(Bench &b, trace::Reference &reference) {
-  trace::Settings settings;
-  settings.classes = 0;
-  settings.post = 0;
-  co_await trace_setup(b, settings);
-  uint64_t armed = 0, marked = 0;
-  co_await trace_control(b, reference, 1, &armed);
-  co_await trace_control(b, reference, 4, &marked);
-  reference.mark(marked);
-  TraceState state;
-  co_await trace_wait_done(b, &state, 100 * fs_per_us);
-  std::vector<trace::Entry> entries;
-  co_await trace_read(b, 0, 1, &entries);
-  if (entries.size() != 1 || failed()) co_return;
-  const trace::Entry &mark = entries[0];
-  if (mark.type != trace::MARK || !mark.trigger) {
-    fail("the mark of a trigger write reads %s", mark.text().c_str());
-    co_return;
-  }
-  reference.offset = int64_t(mark.stamp) - int64_t(marked);
-  note("trace capture %u: the unit's count is the bench's plus %lld cycles", state.decoded().number,
-       (long long)*reference.offset);
-}
-
-bool trace_match(const trace::Reference &reference, const std::vector<trace::Entry> &entries,
-                 const trace::Settings &settings, const trace::CaptureRules &rules, trace::Match &match) {
-  if (!trace::match_capture(reference, entries, settings, rules, match)) return false;
-  std::array<uint64_t, 9> types{};
-  for (const trace::Entry &entry : entries) types[entry.type <= 8 ? entry.type : 0]++;
-  note("%zu entries matched with their sources: %llu accepted, %llu rejected, %llu tokens, %llu head link, %llu SRAM, "
-       "%llu control, %llu datagrams, %llu marks; %llu events missing, %llu entries with the loss bit",
-       entries.size(), (unsigned long long)types[1], (unsigned long long)types[2], (unsigned long long)types[3],
-       (unsigned long long)types[4], (unsigned long long)types[5], (unsigned long long)types[6],
-       (unsigned long long)types[7], (unsigned long long)types[8], (unsigned long long)match.missing,
-       (unsigned long long)match.marked);
-  return true;
-}
-
-void check_token_delay(const trace::Match &match) {
-  if (match.token_delay_min > match.token_delay_max) return;
-  if (match.token_delay_min != 6 || match.token_delay_max != 6)
-    fail("tokens reach the unit %lld to %lld cycles after their stamp in the unit's count, the page gives six",
-         (long long)match.token_delay_min, (long long)match.token_delay_max);
-}
 
 // Record every write that the unit accepts, in its accept cycle.
 struct Write {
@@ -583,55 +236,6 @@ Task heads_live(Bench &b, const Run &run, Femto limit) {
   if (b.now() > give_up) fail("the heads did not all rejoin within %s", time_text(limit).c_str());
 }
 
-// Repeat the picked words of a scene, as the word error test does: a SHOT
-// of head 2 and the RETURN words of one shot of heads 2 and 3. Head 3's two
-// repeats fall among 32 words, which flags it lost.
-size_t repeat_words(Run &run) {
-  struct Repeat {
-    int head;
-    uint32_t rotation;
-    unsigned bin;
-    bool shot;
-    unsigned returns;
-    size_t at = SIZE_MAX;
-  };
-  Repeat repeats[] = {{2, 1, 3, true, 0}, {2, 3, 5, false, 1}, {3, 2, 3, false, 2}};
-  std::array<uint32_t, 4> rotation{};
-  for (size_t i = 0; i < run.events.size(); i++) {
-    const pg::SceneEvent &event = run.events[i];
-    if (!is_type(event, pg::WordType::SHOT)) continue;
-    pg::LinkWord fields = pg::unpack_word(event.word);
-    rotation[event.head] = fields.shot / run.header.bins;
-    for (Repeat &r : repeats)
-      if (r.at == SIZE_MAX && event.head == r.head && rotation[r.head] == r.rotation && fields.bin >= r.bin &&
-          fields.count >= r.returns)
-        r.at = i;
-  }
-  std::vector<pg::SceneEvent> events;
-  std::array<unsigned, 4> returns_left{};
-  size_t repeated = 0;
-  for (size_t i = 0; i < run.events.size(); i++) {
-    const pg::SceneEvent &event = run.events[i];
-    events.push_back(event);
-    bool again = false;
-    if (is_type(event, pg::WordType::RETURN) && returns_left[event.head]) {
-      returns_left[event.head]--;
-      again = true;
-    }
-    for (const Repeat &r : repeats) {
-      if (i != r.at) continue;
-      if (r.shot) again = true;
-      else returns_left[r.head] = r.returns;
-    }
-    if (!again) continue;
-    events.push_back(event);
-    repeated++;
-  }
-  run.events.swap(events);
-  note("scene edit: %zu words sent twice", repeated);
-  return repeated;
-}
-
 const char *const head_kinds[7] = {"loss", "rejoin", "CRC", "framing", "sequence", "orphan", "repaired"};
 
 // head counter offset of each kind from 2 on
@@ -651,7 +255,7 @@ constexpr int kind_counter[7] = {-1, -1, 1, 2, 3, 4, 6};
 Task trace_head_errors(Bench &b) {
   if (!need_commands(b)) co_return;
   Run run = load(b, "tb_long");
-  size_t repeated = repeat_words(run);
+  size_t repeated = repeat_words(run).size();
   if (repeated != 4) fail("the scene has no place for every repeated word");
   Femto rotation = rotation_time(run);
   int crc0 = corrupt_every(run, 0, rotation + rotation / 4, 2 * rotation, 40);
@@ -666,7 +270,7 @@ Task trace_head_errors(Bench &b) {
     }
   note("scene edit: %d ROTATION word of head 2 dropped", dropped);
   if (dropped != 1) fail("the scene has no ROTATION word 2 on head 2");
-  co_await configure(b, run);
+  co_await configure(b, run, Registers::WRITE);
   trace::Reference reference(b);
   co_await trace_calibrate(b, reference);
 
@@ -854,7 +458,7 @@ Task trace_head_errors(Bench &b) {
 Task trace_filter_change(Bench &b) {
   if (!need_commands(b)) co_return;
   Run run = load(b, "short_crosstalk");
-  co_await configure(b, run);
+  co_await configure(b, run, Registers::WRITE);
   b.gate->model->keep_decisions(true);
   trace::Reference reference(b);
   record_fifo(b, reference);
@@ -1028,7 +632,7 @@ Task trace_filter_change(Bench &b) {
 Task trace_core_reset_traffic(Bench &b) {
   if (!need_commands(b)) co_return;
   Run run = load(b, "tb_long");
-  co_await configure(b, run);
+  co_await configure(b, run, Registers::WRITE);
   trace::Reference reference(b);
   co_await trace_calibrate(b, reference);
 
@@ -1195,7 +799,7 @@ Task trace_core_reset_traffic(Bench &b) {
 Task trace_bound_cycle(Bench &b) {
   if (!need_commands(b)) co_return;
   Run run = load(b, "tb_full_rate");
-  co_await configure(b, run);
+  co_await configure(b, run, Registers::WRITE);
   trace::Reference reference(b);
   record_fifo(b, reference);
   co_await trace_calibrate(b, reference);

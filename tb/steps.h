@@ -1,0 +1,77 @@
+// Shared test steps
+
+#pragma once
+
+#include "checks.h"
+
+namespace tb {
+
+// scene runs
+struct Run {
+  std::string name;
+  pg::SceneHeader header;
+  std::vector<pg::SceneEvent> events;
+  Femto start = 0;
+  Femto end = 0;
+  unsigned flush_us = 50;
+  // wire totals when the packer counters last restarted
+  unsigned long long counted_datagrams = 0;
+  unsigned long long counted_points = 0;
+};
+
+Femto rotation_time(const Run &run);
+Run load(Bench &b, const std::string &name);
+pg::ParameterSet scene_set(const Run &run, int head);
+
+// scene edits
+bool is_type(const pg::SceneEvent &event, pg::WordType type);
+int corrupt_every(Run &run, int head, Femto from, Femto to, int every);
+std::vector<std::pair<int, pg::Word96>> repeat_words(Run &run);
+
+// scene time of a head's SHOT word
+Femto shot_time(const Run &run, int head, int channel, int bin, uint32_t rotation);
+
+// register writes and commits
+Task write_words(Bench &b, uint16_t address, std::vector<uint32_t> words);
+Task write_set(Bench &b, int head, const pg::ParameterSet &set);
+Task commit_lost(Bench &b, int head, const pg::ParameterSet &set);
+
+// The scene's registers are written with BINS read back, written alone, or
+// left at their reset values.
+enum class Registers { WRITE_AND_READ_BINS, WRITE, LEAVE };
+
+Task write_scene_registers(Bench &b, Run &run, bool read_bins = false);
+Task configure(Bench &b, Run &run, Registers registers = Registers::WRITE_AND_READ_BINS);
+void play(Bench &b, Run &run, Femto delay = 10 * fs_per_us);
+Task wind_down(Bench &b, Run &run, bool counters = true);
+
+// command path
+Command command_of(Bench &b, uint8_t code, uint32_t address = 0, uint16_t length = 0,
+                   std::vector<uint32_t> data = {});
+Task ask(Bench &b, Command command, uint8_t status, Response *out = nullptr);
+bool need_commands(Bench &b);
+Task check_rx_counters(Bench &b, const char *when);
+
+// trace capture by command
+struct TraceState {
+  uint32_t status = 0;
+  uint32_t entries = 0;
+  uint32_t trigger_index = 0;
+  uint32_t lost = 0;
+  uint32_t written = 0;
+  trace::Status decoded() const { return trace::status_of(status); }
+  std::string text() const;
+};
+
+Task trace_setup(Bench &b, const trace::Settings &settings);
+Task trace_control(Bench &b, trace::Reference &reference, uint32_t value, uint64_t *accepted);
+Task trace_state(Bench &b, TraceState *state);
+Task trace_wait_done(Bench &b, TraceState *state, Femto limit);
+Task trace_read(Bench &b, uint32_t first, uint32_t count, std::vector<trace::Entry> *entries,
+                uint32_t *status = nullptr);
+Task trace_calibrate(Bench &b, trace::Reference &reference);
+bool trace_match(const trace::Reference &reference, const std::vector<trace::Entry> &entries,
+                 const trace::Settings &settings, const trace::CaptureRules &rules, trace::Match &match);
+void check_token_delay(const trace::Match &match);
+
+}  // namespace tb
