@@ -2817,6 +2817,140 @@ cycle that the page leaves open, and exactly one cycle apart.
 Each plant was run with ``make tb-plant-NAME`` and each test passes without
 its plant.
 
+Three more tests, in ``tb/tests_trace_gaps.cpp``, reach what the tests above
+left out: a head link entry that stands for several steps, the loss in the
+hold register of the SRAM event FIFO, and a core reset at the full rate with
+an event in the FIFO. They use the same probes. The two core resets come
+from the testbench's reset port, because only the port can place a reset in
+a chosen core cycle or hold it for as long as a clear takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - CI
+     - What it checks
+   * - ``trace_head_grouped``
+     - yes, listed as failing
+     - ``tb_long`` with 90 lone FRAME samples in consecutive idle link
+       cycles of head 1 after each of three SHOT words (channel 20, bins 2
+       to 4 of rotation 1), and a capture of head link events of every
+       head. The receiver publishes these framing errors from its backlog
+       at one a head cycle, so up to two steps reach the port in a core
+       cycle, faster than the head link slot is served. The steps of each
+       head and kind must add up to the steps at the port, to the
+       counter's change and, for the framing errors of head 1, to the
+       samples sent. Every entry is checked as in ``trace_head_errors``,
+       some entry must stand for more than one step, and none may be lost,
+       because one waiting count is taken at least every other cycle and
+       gains at most four steps meanwhile
+   * - ``trace_hold_loss``
+     - no
+     - an SRAM and a core reset together from the reset port, with the
+       core's request held until the clear after the SRAM reset is done.
+       The wrapper must make the clear start and the clear done while the
+       core is in reset, and no word may leave the event FIFO then. After
+       the release the held clear start must be the first word to leave
+       and the clear done must never leave. A capture of SRAM and control
+       events armed after the release must count one lost event in
+       TRACE_LOST and hold the words that leave the FIFO in order, each
+       stamped in the cycle in which it leaves, with the loss bit on the
+       first entry only
+   * - ``trace_core_reset_full``
+     - no
+     - ``tb_full_rate`` with a capture of verdicts, tokens, SRAM accesses
+       and control events running when the reset port resets the core,
+       asked for in the cycle after the wrapper made two events within
+       40 ns. An event made more than one SRAM cycle before the bench sees
+       the reset that has not left the FIFO by then must never leave it.
+       Every later word must be an event made since the reset, in order,
+       except that the first may be one made in the last SRAM cycle before
+       it, which the hold register keeps while the FIFO is not ready. At
+       least one event must have been in the FIFO. A word that leaves in
+       the core cycle after the bench sees the reset counts as one that
+       left before it, because the unit's copy of the reset can assert an
+       edge later. TRACE_STATUS must read zero at the first access, and a
+       capture after the gate is configured again must hold exactly the
+       events after its arm, as in ``trace_core_reset_traffic``
+
+The figures come from runs of one test each, with the command line of
+``make tb-test`` and seed 1, on the shared build machine. The wall time is
+that after the power-up clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Wall time
+     - Seen in the run
+   * - ``trace_head_grouped``
+     - 5.7 s
+     - fails. 96 entries, and the 270 framing steps of head 1 are in the
+       entries, at the port and in the counter alike. Entry 4 stands for
+       three framing steps and is stamped 538,683, two cycles after the
+       last of them reached the port in cycle 538,681 of the unit's count,
+       where the trace capture page gives three cycles or later. In a build
+       that allowed two cycles for an entry of several steps, which was
+       not committed, every other check passed: 90 entries stood for more
+       than one step, the largest for three, the 2 entries alone at the
+       port were stamped exactly three cycles after it, and no step was
+       lost. The test is listed in ``tb/known_failures.txt``
+   * - ``trace_hold_loss``
+     - 68.7 s
+     - the core was held in reset for 7.871 ms. The clear start was made
+       2.6 us after the core reset asserted and the clear done 7.864 ms
+       after the clear start, and the held clear start left the FIFO
+       130 ns after the release. The capture after the reset kept 204 entries, TRACE_LOST
+       read 1 and the first entry carried the loss bit. No clear done
+       left the FIFO, and the 3,031 points of the scene matched the model
+   * - ``trace_core_reset_full``
+     - 27.3 s
+     - the reset was asked for 37.5 ns after the second of two events. One
+       event (0x1AAA09, made 47.5 ns before the bench saw the reset) was in
+       the FIFO and never left it, and the 2,550 words that left later were
+       all made since the reset. The capture after the reset kept 1,538
+       entries (106 accepted and 466 rejected verdicts, 684 tokens and 282
+       SRAM accesses), 32 events lost and each marked, every token six
+       cycles after its stamp
+
+Each new check was seen to fail once, on a copy of the test with a wrong
+input or expectation that was then taken out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failure
+   * - ``trace_head_grouped`` with one sample in each gap in place of 90
+     - no head link entry stood for more than one step
+   * - ``trace_head_grouped`` expecting one sample more than it queued
+     - head 1 sent 270 of the 271 lone FRAME samples
+   * - ``trace_head_grouped`` with one step added to head 1's framing count
+     - the entries stand for 270 steps, the counter changed by 271
+   * - ``trace_hold_loss`` with the core released 100 us after the resets,
+       before the clear done
+     - the wrapper made no clear start and clear done while the core was in
+       reset, so the hold register's loss was not reached
+   * - ``trace_hold_loss`` expecting two lost events
+     - TRACE_LOST reads 1 in the capture after the core reset
+   * - ``trace_hold_loss`` with one bit of the sixth word that left the FIFO
+       flipped as recorded
+     - trace entry 5 is not the word that left the event FIFO 5 after the
+       arm
+   * - ``trace_hold_loss`` with ``+plant=trace_loss_bits`` (every loss bit
+       cleared as read)
+     - trace entry 0 lacks the loss bit
+   * - ``trace_core_reset_full`` with the reset asked for once the wrapper
+       had made no event for 300 ns
+     - no SRAM event was in the event FIFO at the core reset. A first
+       version of the test also failed here on a word that it read after
+       it was freed, because one of its waits captured a shared pointer,
+       which gcc 12 releases twice. Its waits now capture a plain pointer
+   * - ``trace_core_reset_full`` with the first event made since the reset
+       left out as recorded
+     - an SRAM event (0x11C908) left the event FIFO after the core reset
+       reached the unit, and the wrapper made no such event since the reset
+
 These checks are weak or missing:
 
 * The pixel of ``trace_pixel_trigger`` has two visits and four verdicts,
@@ -2825,13 +2959,14 @@ These checks are weak or missing:
 * Verdicts of cause 7 are checked against the RETURN tokens of the
   dropped visits of one pixel, not against the model, and only for visits
   dropped during the clear after an SRAM reset.
-* Only ``trace_head_errors`` follows the head receivers' error counts.
-  Its orphans come from SHOT words lost to CRC errors, not from an edit of
-  their own. Every step reached the port apart from the
-  others, so no entry stood for more than one step, and the pending
-  counts' grouping, saturation and loss are not reached at the top level.
-  In the other tests head link entries of error kinds are checked only
-  for their fields.
+* Only ``trace_head_errors`` and ``trace_head_grouped`` follow the head
+  receivers' error counts. The orphans of ``trace_head_errors`` come from
+  SHOT words lost to CRC errors, not from an edit of their own. Entries of
+  several steps are reached only for the framing errors of one head at a
+  time, so the round robin between waiting counts and the saturation and
+  loss of a count past 7 are still not reached at the top level, and the
+  framing backlog of the head receiver never saturated. In the other tests
+  head link entries of error kinds are checked only for their fields.
 * Triggers by an event match are tried on a verdict and on tokens only.
   The trigger, match and mask registers are not written while a capture
   runs. The setting seen in the accept cycle itself is shown for
@@ -2840,14 +2975,24 @@ These checks are weak or missing:
   TRACE_PIXEL_LAST is checked only by ``trace_filter_change``, whose two
   writes of it are not placed to meet SRAM events in the cycles around
   them.
-* The core reset of ``trace_core_reset_traffic`` comes at the rate of
-  ``tb_long``, not at the full rate. No SRAM event was in the event FIFO
-  when the reset came (every event made before it had left), so the
-  clearing of a word in flight was not reached. The loss in the hold
-  register of the SRAM event FIFO, which needs two SRAM events within a
-  reset handshake, was not reached either.
+* The core reset by RESET command (``trace_core_reset_traffic``) runs at
+  the rate of ``tb_long`` only, and no SRAM event was in the event FIFO
+  when it came. The full rate and a word in flight are reached only with
+  the reset port (``trace_core_reset_full``), with one such word. The loss
+  in the hold register is reached only with the clear start and clear done
+  of an SRAM reset under a core reset held for the whole clear
+  (``trace_hold_loss``), not with lane accesses during a reset handshake,
+  and the event in the hold register at the moment a core reset reaches
+  the unit is not placed on purpose.
+* A depth write while the trigger event waits in the merge is not run at
+  the top level either, because the cycle in which the trigger entry is
+  written cannot be seen at the pins.
 * TRACE_ENTRIES while triggered, a capture number past 255 and stamps near
   the wrap of the count are not tried at the top level.
+* ``trace_core_reset_traffic`` takes every word that leaves the event FIFO
+  after the reset as an event made since the reset, so an event kept in the
+  hold register from the last SRAM cycle before the reset would fail it,
+  although the page allows it. No run has placed an event there.
 * Each test ran with seed 1 only.
 
 Reset window tests

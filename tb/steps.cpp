@@ -6,6 +6,28 @@
 
 namespace tb {
 
+namespace probe {
+std::function<void(uint16_t, uint32_t)> on_write;
+std::function<void(uint64_t)> on_head_terms;
+std::function<void(uint32_t)> on_fifo;
+}  // namespace probe
+
+}  // namespace tb
+
+extern "C" void tb_trace_write(int address, int data) {
+  if (tb::probe::on_write) tb::probe::on_write(uint16_t(address), uint32_t(data));
+}
+
+extern "C" void tb_trace_head_terms(long long terms) {
+  if (tb::probe::on_head_terms) tb::probe::on_head_terms(uint64_t(terms) & ((uint64_t(1) << 40) - 1));
+}
+
+extern "C" void tb_trace_fifo(int event_bits) {
+  if (tb::probe::on_fifo) tb::probe::on_fifo(uint32_t(event_bits) & 0x7fffff);
+}
+
+namespace tb {
+
 Femto rotation_time(const Run &run) {
   return Femto(run.header.bins) * pg::channel_count * 3125 / 12 * pg::nominal_period_fs;
 }
@@ -542,6 +564,195 @@ void check_token_delay(const trace::Match &match) {
   if (match.token_delay_min != 6 || match.token_delay_max != 6)
     fail("tokens reach the unit %lld to %lld cycles after their stamp in the unit's count, the page gives six",
          (long long)match.token_delay_min, (long long)match.token_delay_max);
+}
+
+// Wait until every head of the scene has rejoined.
+Task heads_live(Bench &b, const Run &run, Femto limit) {
+  Femto give_up = b.now() + limit;
+  co_await b.until([&b, &run, give_up] {
+    if (b.now() > give_up) return true;
+    for (int head = 0; head < 4; head++)
+      if (run.header.head[head].present && !b.front->live(head)) return false;
+    return true;
+  });
+  if (b.now() > give_up) fail("the heads did not all rejoin within %s", time_text(limit).c_str());
+}
+
+// Tell the checks of a core reset in mid-traffic, asserted from the given
+// time on, and read TRACE_STATUS at the first access after the release.
+Task core_reset_seen(Bench &b, Run &run, Femto asserted) {
+  b.host->clear_counts(CORE);
+  b.gate->compare_history = false;
+  b.front->core_reset();
+  b.gate->tolerate(asserted - 200 * fs_per_us, asserted + 200 * fs_per_us);
+  uint32_t first_status = co_await b.debug_read(reg::trace_status);
+  note("core released, TRACE_STATUS reads 0x%08x at the first access", first_status);
+  if (first_status) fail("the first read of TRACE_STATUS after the core reset gives 0x%08x", first_status);
+  b.gate->restart(run.header.bins);
+  b.ethernet->allow_sequence_restart = true;
+}
+
+// Configure the gate again after a core reset and capture once the heads
+// have rejoined. The capture must be number 2 and hold exactly the events
+// after its arm, and matched is set once its entries are matched.
+Task capture_after_core_reset(Bench &b, Run &run, trace::Reference &reference, const trace::Settings &settings,
+                              trace::Match *match, bool *matched) {
+  TraceState state;
+  std::vector<trace::Entry> entries;
+  uint64_t armed = 0;
+  co_await write_scene_registers(b, run);
+  co_await trace_calibrate(b, reference);
+  co_await trace_state(b, &state);
+  if (state.decoded().number != 1) fail("the first capture after the core reset is number %u", state.decoded().number);
+  co_await heads_live(b, run, 2 * rotation_time(run));
+  if (failed()) co_return;
+  co_await trace_setup(b, settings);
+  co_await trace_control(b, reference, 1, &armed);
+  co_await b.wait_time(60 * fs_per_us);
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  co_await trace_state(b, &state);
+  note("capture after the core reset: %s", state.text().c_str());
+  if (state.decoded().state != trace::done || state.decoded().number != 2 || state.entries == 0)
+    fail("the capture after the core reset reads %s", state.text().c_str());
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+  trace::CaptureRules rules;
+  rules.arm_cycle = armed;
+  rules.complete = state.entries == state.written;
+  rules.stop_cycle = stopped;
+  rules.trigger_allowed = false;
+  if (!trace_match(reference, entries, settings, rules, *match)) co_return;
+  *matched = true;
+  check_token_delay(*match);
+  if (match->missing > state.lost)
+    fail("%llu events are missing between kept entries, more than the %u of TRACE_LOST",
+         (unsigned long long)match->missing, state.lost);
+}
+
+// A capture after a core reset must hold verdicts, tokens and SRAM accesses.
+void check_every_class(const trace::Match &match) {
+  uint64_t verdicts = 0;
+  for (int lane = 0; lane < 8; lane++) verdicts += match.per_source[lane];
+  if (!verdicts || !match.per_source[trace::source_token] || !match.per_source[trace::source_sram])
+    fail("the capture after the core reset holds %llu verdicts, %llu tokens and %llu SRAM accesses, not every class",
+         (unsigned long long)verdicts, (unsigned long long)match.per_source[trace::source_token],
+         (unsigned long long)match.per_source[trace::source_sram]);
+}
+
+// Record every loss, rejoin and error step at the unit's head ports, in the
+// core cycle in which it is there.
+std::shared_ptr<std::vector<HeadStep>> record_head_steps(Bench &b) {
+  auto port = std::make_shared<std::vector<HeadStep>>();
+  b.on_head_lost = [&b, port](uint8_t before, uint8_t lost) {
+    for (int head = 0; head < 4; head++)
+      if (((before ^ lost) >> head) & 1)
+        port->push_back(HeadStep{b.core_cycle + 1, head, ((lost >> head) & 1) ? 0 : 1, 1});
+  };
+  auto terms_last = std::make_shared<uint64_t>(0);
+  probe::on_head_terms = [&b, port, terms_last](uint64_t terms) {
+    for (int head = 0; head < 4; head++)
+      for (int counter = 1; counter <= 5; counter++) {
+        unsigned bit = unsigned((head * 5 + counter - 1) * 2);
+        uint64_t changed = terms ^ *terms_last;
+        unsigned steps = unsigned(changed >> bit & 1) + unsigned(changed >> (bit + 1) & 1);
+        if (steps) port->push_back(HeadStep{b.core_cycle + 1, head, counter + 1, steps});
+      }
+    *terms_last = terms;
+  };
+  return port;
+}
+
+void stop_head_steps(Bench &b) {
+  b.on_head_lost = nullptr;
+  probe::on_head_terms = nullptr;
+}
+
+HeadSums head_step_sums(const std::vector<trace::Entry> &entries, const std::vector<HeadStep> &port, uint64_t armed,
+                        uint64_t stopped) {
+  HeadSums sums;
+  for (const HeadStep &step : port)
+    if (step.cycle > armed && step.cycle < stopped) sums.port[step.head][step.kind] += step.steps;
+  for (const trace::Entry &entry : entries)
+    if (entry.type == trace::HEAD_LINK && entry.field(55, 53) <= 6)
+      sums.entries[entry.field(57, 56)][entry.field(55, 53)] += unsigned(entry.field(52, 50));
+  return sums;
+}
+
+bool match_head_entries(const std::vector<trace::Entry> &entries, const std::vector<HeadStep> &port, uint64_t armed,
+                        uint64_t stopped, int64_t offset, unsigned heads, HeadMatch &match) {
+  std::array<std::array<std::deque<uint64_t>, 7>, 4> waiting;
+  std::vector<uint64_t> all_cycles;
+  for (const HeadStep &step : port) {
+    if (step.cycle <= armed || step.cycle >= stopped || !((heads >> step.head) & 1)) continue;
+    for (unsigned s = 0; s < step.steps; s++) waiting[step.head][step.kind].push_back(step.cycle);
+    all_cycles.push_back(step.cycle);
+  }
+  auto near = [&all_cycles](uint64_t cycle) {
+    return std::count_if(all_cycles.begin(), all_cycles.end(),
+                         [cycle](uint64_t other) { return other + 20 >= cycle && other <= cycle + 2; });
+  };
+
+  uint64_t last_stamp = 0;
+  match = HeadMatch{};
+  for (size_t k = 0; k < entries.size(); k++) {
+    const trace::Entry &entry = entries[k];
+    unsigned head = unsigned(entry.field(57, 56)), kind = unsigned(entry.field(55, 53));
+    unsigned number = unsigned(entry.field(52, 50));
+    if (entry.type != trace::HEAD_LINK || entry.loss || entry.trigger || kind > 6 || number == 0 ||
+        entry.field(49, 0) != 0) {
+      fail("trace entry %zu is not a head link entry of one kind without loss or trigger: %s", k,
+           entry.text().c_str());
+      return false;
+    }
+    if (k && entry.stamp <= last_stamp) {
+      fail("trace entry %zu is stamped %u, not after the entry before it at %llu: %s", k, entry.stamp,
+           (unsigned long long)last_stamp, entry.text().c_str());
+      return false;
+    }
+    last_stamp = entry.stamp;
+    std::deque<uint64_t> &queue = waiting[head][kind];
+    if (queue.size() < number) {
+      fail("trace entry %zu stands for %u steps of head %u %s, and %zu wait at the port: %s", k, number, head,
+           head_kinds[kind], queue.size(), entry.text().c_str());
+      return false;
+    }
+    uint64_t first = queue.front(), last = first;
+    for (unsigned s = 0; s < number; s++) {
+      last = queue.front();
+      queue.pop_front();
+    }
+    int64_t earliest = int64_t(last) + 3 + offset;
+    if (int64_t(entry.stamp) < earliest) {
+      fail("trace entry %zu is stamped %u, before its last step reached the port in cycle %lld plus three: %s", k,
+           entry.stamp, (long long)(int64_t(last) + offset), entry.text().c_str());
+      return false;
+    }
+    bool alone = number == 1 && near(first) == 1;
+    if (alone) {
+      match.exact++;
+      if (int64_t(entry.stamp) != earliest) {
+        fail("trace entry %zu stands for one step that reached the port alone in cycle %lld, and is stamped %u, not "
+             "three cycles later: %s",
+             k, (long long)(int64_t(first) + offset), entry.stamp, entry.text().c_str());
+        return false;
+      }
+    }
+    if (number > 1) match.grouped++;
+  }
+  for (int head = 0; head < 4; head++)
+    for (int kind = 0; kind < 7; kind++)
+      for (uint64_t cycle : waiting[head][kind])
+        if (cycle + 16 < stopped) {
+          fail("a %s step of head %d at the port in cycle %llu was not recorded", head_kinds[kind], head,
+               (unsigned long long)cycle);
+          return false;
+        }
+  note("%zu head link entries, %llu of them alone at the port and stamped exactly three cycles after it, %llu "
+       "standing for more than one step",
+       entries.size(), (unsigned long long)match.exact, (unsigned long long)match.grouped);
+  if (match.exact == 0) fail("no head link event reached the port alone, so no stamp was checked exactly");
+  return true;
 }
 
 }  // namespace tb

@@ -74,4 +74,55 @@ bool trace_match(const trace::Reference &reference, const std::vector<trace::Ent
                  const trace::Settings &settings, const trace::CaptureRules &rules, trace::Match &match);
 void check_token_delay(const trace::Match &match);
 
+// Wait until every head of the scene has rejoined.
+Task heads_live(Bench &b, const Run &run, Femto limit);
+
+Task core_reset_seen(Bench &b, Run &run, Femto asserted);
+Task capture_after_core_reset(Bench &b, Run &run, trace::Reference &reference, const trace::Settings &settings,
+                              trace::Match *match, bool *matched);
+void check_every_class(const trace::Match &match);
+
+// Probes at the ports of pg_trace, called after every core edge: a write
+// that the unit accepts, the two terms of each Gray count at its head
+// counter port, and a word that leaves its SRAM event FIFO.
+namespace probe {
+extern std::function<void(uint16_t, uint32_t)> on_write;
+extern std::function<void(uint64_t)> on_head_terms;
+extern std::function<void(uint32_t)> on_fifo;
+}  // namespace probe
+
+// head link events at the unit's port: losses, rejoins and error steps
+struct HeadStep {
+  uint64_t cycle;
+  int head;
+  int kind;
+  unsigned steps;
+};
+
+inline constexpr const char *head_kinds[7] = {"loss", "rejoin", "CRC", "framing", "sequence", "orphan", "repaired"};
+
+// head counter of each kind from 2 on
+inline constexpr int head_counter_of_kind[7] = {-1, -1, 1, 2, 3, 4, 6};
+
+std::shared_ptr<std::vector<HeadStep>> record_head_steps(Bench &b);
+void stop_head_steps(Bench &b);
+
+// steps of each head and kind at the port and in the entries while a capture ran
+struct HeadSums {
+  std::array<std::array<unsigned, 7>, 4> port{};
+  std::array<std::array<unsigned, 7>, 4> entries{};
+};
+HeadSums head_step_sums(const std::vector<trace::Entry> &entries, const std::vector<HeadStep> &port, uint64_t armed,
+                        uint64_t stopped);
+
+// Every entry must stand for the next steps of its head and kind at the
+// port, picked no earlier than three cycles after the last of them, and
+// exactly three cycles after a step that reached the port alone.
+struct HeadMatch {
+  uint64_t exact = 0;
+  uint64_t grouped = 0;
+};
+bool match_head_entries(const std::vector<trace::Entry> &entries, const std::vector<HeadStep> &port, uint64_t armed,
+                        uint64_t stopped, int64_t offset, unsigned heads, HeadMatch &match);
+
 }  // namespace tb

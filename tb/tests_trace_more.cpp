@@ -9,29 +9,6 @@
 
 namespace tb {
 
-// probes at the ports of pg_trace, set by the tests below
-namespace probe {
-std::function<void(uint16_t, uint32_t)> on_write;
-std::function<void(uint64_t)> on_head_terms;
-std::function<void(uint32_t)> on_fifo;
-}  // namespace probe
-
-}  // namespace tb
-
-extern "C" void tb_trace_write(int address, int data) {
-  if (tb::probe::on_write) tb::probe::on_write(uint16_t(address), uint32_t(data));
-}
-
-extern "C" void tb_trace_head_terms(long long terms) {
-  if (tb::probe::on_head_terms) tb::probe::on_head_terms(uint64_t(terms) & ((uint64_t(1) << 40) - 1));
-}
-
-extern "C" void tb_trace_fifo(int event_bits) {
-  if (tb::probe::on_fifo) tb::probe::on_fifo(uint32_t(event_bits) & 0x7fffff);
-}
-
-namespace tb {
-
 namespace {
 
 // Record every write that the unit accepts, in its accept cycle.
@@ -224,23 +201,6 @@ bool match_timeline(const trace::Reference &reference, const std::vector<trace::
   return true;
 }
 
-// Wait until every head of the scene has rejoined.
-Task heads_live(Bench &b, const Run &run, Femto limit) {
-  Femto give_up = b.now() + limit;
-  co_await b.until([&b, &run, give_up] {
-    if (b.now() > give_up) return true;
-    for (int head = 0; head < 4; head++)
-      if (run.header.head[head].present && !b.front->live(head)) return false;
-    return true;
-  });
-  if (b.now() > give_up) fail("the heads did not all rejoin within %s", time_text(limit).c_str());
-}
-
-const char *const head_kinds[7] = {"loss", "rejoin", "CRC", "framing", "sequence", "orphan", "repaired"};
-
-// head counter offset of each kind from 2 on
-constexpr int kind_counter[7] = {-1, -1, 1, 2, 3, 4, 6};
-
 }  // namespace
 
 // Head receiver errors as head link entries. Head 0 takes CRC errors but is
@@ -274,28 +234,7 @@ Task trace_head_errors(Bench &b) {
   trace::Reference reference(b);
   co_await trace_calibrate(b, reference);
 
-  // head link events at the port: losses, rejoins and error steps
-  struct Step {
-    uint64_t cycle;
-    int head;
-    int kind;
-    unsigned steps;
-  };
-  std::vector<Step> port;
-  b.on_head_lost = [&b, &port](uint8_t before, uint8_t lost) {
-    for (int head = 0; head < 4; head++)
-      if (((before ^ lost) >> head) & 1) port.push_back(Step{b.core_cycle + 1, head, ((lost >> head) & 1) ? 0 : 1, 1});
-  };
-  uint64_t terms_last = 0;
-  probe::on_head_terms = [&b, &port, &terms_last](uint64_t terms) {
-    for (int head = 0; head < 4; head++)
-      for (int counter = 1; counter <= 5; counter++) {
-        unsigned bit = unsigned((head * 5 + counter - 1) * 2);
-        unsigned steps = unsigned((terms ^ terms_last) >> bit & 1) + unsigned((terms ^ terms_last) >> (bit + 1) & 1);
-        if (steps) port.push_back(Step{b.core_cycle + 1, head, counter + 1, steps});
-      }
-    terms_last = terms;
-  };
+  auto port = record_head_steps(b);
 
   std::array<std::array<uint32_t, 7>, 4> before{}, after{};
   for (int head = 0; head < 4; head++)
@@ -321,8 +260,7 @@ Task trace_head_errors(Bench &b) {
   note("after the stop: %s", state.text().c_str());
   for (int head = 0; head < 4; head++)
     for (int k = 0; k < 7; k++) after[head][k] = co_await b.read(reg::head_counter(head, k));
-  b.on_head_lost = nullptr;
-  probe::on_head_terms = nullptr;
+  stop_head_steps(b);
   if (state.decoded().state != trace::done || state.lost || state.entries != state.written || state.entries == 0)
     fail("the stopped capture reads %s", state.text().c_str());
   if (failed()) co_return;
@@ -331,25 +269,15 @@ Task trace_head_errors(Bench &b) {
   if (failed()) co_return;
 
   // steps at the port while the capture ran, per head and kind
-  int64_t offset = *reference.offset;
-  std::array<std::array<std::deque<Step>, 7>, 4> waiting;
-  std::array<std::array<unsigned, 7>, 4> port_steps{}, entry_steps{};
-  for (const Step &step : port) {
-    if (step.cycle <= armed || step.cycle >= stopped) continue;
-    port_steps[step.head][step.kind] += step.steps;
-    if (step.head == 0) continue;
-    for (unsigned s = 0; s < step.steps; s++) waiting[step.head][step.kind].push_back(Step{step.cycle, step.head, step.kind, 1});
-  }
-  for (const trace::Entry &entry : entries)
-    if (entry.type == trace::HEAD_LINK && entry.field(55, 53) <= 6)
-      entry_steps[entry.field(57, 56)][entry.field(55, 53)] += unsigned(entry.field(52, 50));
+  HeadSums sums = head_step_sums(entries, *port, armed, stopped);
+  std::array<std::array<unsigned, 7>, 4> &port_steps = sums.port, &entry_steps = sums.entries;
 
   // the steps of each kind against the counters and the port
   for (int head = 0; head < 4; head++) {
     std::string line;
     for (int kind = 0; kind < 7; kind++) {
-      uint32_t counted = kind_counter[kind] >= 0 ? after[head][kind_counter[kind]] - before[head][kind_counter[kind]]
-                                                 : 0;
+      int counter = head_counter_of_kind[kind];
+      uint32_t counted = counter >= 0 ? after[head][counter] - before[head][counter] : 0;
       if (kind == 0) counted = after[head][pg::HEAD_LOSSES] - before[head][pg::HEAD_LOSSES];
       if (kind == 1) counted = uint32_t(b.front->rejoins(head));
       line += std::string(" ") + head_kinds[kind] + " " + std::to_string(entry_steps[head][kind]) + "/" +
@@ -383,71 +311,8 @@ Task trace_head_errors(Bench &b) {
   if (failed()) co_return;
 
   // each entry against the next steps of its head and kind
-  uint64_t last_stamp = 0, exact = 0, grouped = 0;
-  std::vector<uint64_t> all_cycles;
-  for (const Step &step : port)
-    if (step.head != 0 && step.cycle > armed && step.cycle < stopped) all_cycles.push_back(step.cycle);
-  auto near = [&all_cycles](uint64_t cycle) {
-    return std::count_if(all_cycles.begin(), all_cycles.end(),
-                         [cycle](uint64_t other) { return other + 20 >= cycle && other <= cycle + 2; });
-  };
-  for (size_t k = 0; k < entries.size(); k++) {
-    const trace::Entry &entry = entries[k];
-    unsigned head = unsigned(entry.field(57, 56)), kind = unsigned(entry.field(55, 53));
-    unsigned number = unsigned(entry.field(52, 50));
-    if (entry.type != trace::HEAD_LINK || entry.loss || entry.trigger || kind > 6 || number == 0 ||
-        entry.field(49, 0) != 0) {
-      fail("trace entry %zu is not a head link entry of one kind without loss or trigger: %s", k,
-           entry.text().c_str());
-      co_return;
-    }
-    if (k && entry.stamp <= last_stamp) {
-      fail("trace entry %zu is stamped %u, not after the entry before it at %llu: %s", k, entry.stamp,
-           (unsigned long long)last_stamp, entry.text().c_str());
-      co_return;
-    }
-    last_stamp = entry.stamp;
-    std::deque<Step> &queue = waiting[head][kind];
-    if (queue.size() < number) {
-      fail("trace entry %zu stands for %u steps of head %u %s, and %zu wait at the port: %s", k, number, head,
-           head_kinds[kind], queue.size(), entry.text().c_str());
-      co_return;
-    }
-    uint64_t first = queue.front().cycle, last = first;
-    for (unsigned s = 0; s < number; s++) {
-      last = queue.front().cycle;
-      queue.pop_front();
-    }
-    int64_t earliest = int64_t(last) + 3 + offset;
-    if (int64_t(entry.stamp) < earliest) {
-      fail("trace entry %zu is stamped %u, before its last step reached the port in cycle %lld plus three: %s", k,
-           entry.stamp, (long long)(int64_t(last) + offset), entry.text().c_str());
-      co_return;
-    }
-    bool alone = number == 1 && near(first) == 1;
-    if (alone) {
-      exact++;
-      if (int64_t(entry.stamp) != earliest) {
-        fail("trace entry %zu stands for one step that reached the port alone in cycle %lld, and is stamped %u, not "
-             "three cycles later: %s",
-             k, (long long)(int64_t(first) + offset), entry.stamp, entry.text().c_str());
-        co_return;
-      }
-    }
-    if (number > 1) grouped++;
-  }
-  for (int head = 1; head < 4; head++)
-    for (int kind = 0; kind < 7; kind++)
-      for (const Step &step : waiting[head][kind])
-        if (step.cycle + 16 < stopped) {
-          fail("a %s step of head %d at the port in cycle %llu was not recorded", head_kinds[kind], head,
-               (unsigned long long)step.cycle);
-          co_return;
-        }
-  note("%zu head link entries, %llu of them alone at the port and stamped exactly three cycles after it, %llu "
-       "standing for more than one step",
-       entries.size(), (unsigned long long)exact, (unsigned long long)grouped);
-  if (exact == 0) fail("no head link event reached the port alone, so no stamp was checked exactly");
+  HeadMatch match;
+  match_head_entries(entries, *port, armed, stopped, *reference.offset, 0xe, match);
 }
 
 // Filters written while a capture runs, six changes by command and then a
@@ -680,15 +545,7 @@ Task trace_core_reset_traffic(Bench &b) {
   }
   co_await b.until([&b] { return !b.domain_released(CORE); });
   Femto in_reset = b.now();
-  b.host->clear_counts(CORE);
-  b.gate->compare_history = false;
-  b.front->core_reset();
-  b.gate->tolerate(asserted - 200 * fs_per_us, asserted + 200 * fs_per_us);
-  uint32_t first_status = co_await b.debug_read(reg::trace_status);
-  note("core released, TRACE_STATUS reads 0x%08x at the first access", first_status);
-  if (first_status) fail("the first read of TRACE_STATUS after the core reset gives 0x%08x", first_status);
-  b.gate->restart(run.header.bins);
-  b.ethernet->allow_sequence_restart = true;
+  co_await core_reset_seen(b, run, asserted);
   co_await b.host->wait(frame);
   reference.restart_counts();
   run.counted_datagrams = b.ethernet->datagrams;
@@ -715,35 +572,10 @@ Task trace_core_reset_traffic(Bench &b) {
   if (failed()) co_return;
 
   // configure the gate again, and capture once the heads have rejoined
-  co_await write_scene_registers(b, run);
-  co_await trace_calibrate(b, reference);
-  co_await trace_state(b, &state);
-  if (state.decoded().number != 1) fail("the first capture after the core reset is number %u", state.decoded().number);
-  co_await heads_live(b, run, 2 * rotation_time(run));
-  if (failed()) co_return;
-  co_await trace_setup(b, settings);
-  co_await trace_control(b, reference, 1, &armed);
-  co_await b.wait_time(60 * fs_per_us);
-  uint64_t stopped = 0;
-  co_await trace_control(b, reference, 2, &stopped);
-  co_await trace_state(b, &state);
-  note("capture after the core reset: %s", state.text().c_str());
-  if (state.decoded().state != trace::done || state.decoded().number != 2 || state.entries == 0)
-    fail("the capture after the core reset reads %s", state.text().c_str());
-  entries.clear();
-  co_await trace_read(b, 0, state.entries, &entries);
-  if (failed()) co_return;
-  trace::CaptureRules rules;
-  rules.arm_cycle = armed;
-  rules.complete = state.entries == state.written;
-  rules.stop_cycle = stopped;
-  rules.trigger_allowed = false;
   trace::Match match;
-  if (!trace_match(reference, entries, settings, rules, match)) co_return;
-  check_token_delay(match);
-  if (match.missing > state.lost)
-    fail("%llu events are missing between kept entries, more than the %u of TRACE_LOST",
-         (unsigned long long)match.missing, state.lost);
+  bool matched = false;
+  co_await capture_after_core_reset(b, run, reference, settings, &match, &matched);
+  if (!matched) co_return;
 
   // The core reset clears both sides of the event FIFO, so every word that
   // leaves it from the reset on is an event that the wrapper made since.
@@ -777,12 +609,7 @@ Task trace_core_reset_traffic(Bench &b) {
            pending);
   if (!after) fail("no SRAM event left the event FIFO after the core reset");
 
-  uint64_t verdicts = 0;
-  for (int lane = 0; lane < 8; lane++) verdicts += match.per_source[lane];
-  if (!verdicts || !match.per_source[trace::source_token] || !match.per_source[trace::source_sram])
-    fail("the capture after the core reset holds %llu verdicts, %llu tokens and %llu SRAM accesses, not every class",
-         (unsigned long long)verdicts, (unsigned long long)match.per_source[trace::source_token],
-         (unsigned long long)match.per_source[trace::source_sram]);
+  check_every_class(match);
   co_await wind_down(b, run);
 }
 

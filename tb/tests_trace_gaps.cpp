@@ -1,0 +1,416 @@
+// Trace capture tests: grouped head steps and the SRAM event FIFO at resets
+
+#include <algorithm>
+
+#include "steps.h"
+
+namespace tb {
+
+namespace {
+
+// an SRAM event as the wrapper made it or as it left the event FIFO
+struct Seen {
+  Femto time;
+  uint64_t cycle;
+  uint32_t bits;
+};
+
+unsigned sram_kind(uint32_t bits) { return bits >> 21; }
+
+uint64_t sram_payload(uint32_t bits) {
+  return uint64_t((bits >> 18) & 7) << 55 | uint64_t(sram_kind(bits) & 1) << 54 | uint64_t(bits & 0x3ffff) << 36;
+}
+
+// the SRAM events that the wrapper makes and that leave the event FIFO
+struct SramWatch {
+  std::vector<Seen> made;
+  std::vector<Seen> left;
+};
+
+std::shared_ptr<SramWatch> watch_sram_events(Bench &b) {
+  auto watch = std::make_shared<SramWatch>();
+  b.on_sram_event = [&b, watch](uint32_t bits) { watch->made.push_back(Seen{b.now(), b.core_cycle, bits}); };
+  probe::on_fifo = [&b, watch](uint32_t bits) { watch->left.push_back(Seen{b.now(), b.core_cycle + 1, bits}); };
+  return watch;
+}
+
+// Queue a lone FRAME sample in each idle link cycle of the gap after the
+// words of a head's SHOT, alternately on the rising and the falling edge.
+int frame_burst(Bench &b, const Run &run, int head, int channel, int bin, uint32_t rotation, int count) {
+  HeadLink &link = b.heads[head];
+  Femto shot = shot_time(run, head, channel, bin, rotation);
+  Femto words_end = shot;
+  for (const pg::SceneEvent &event : run.events) {
+    if (event.head != head || event.kind != pg::EventKind::WORD) continue;
+    Femto time = Femto(event.time_ps) * 1000;
+    if (time < shot) continue;
+    if (time > words_end + pg::word_cycles * link.period) break;
+    words_end = time;
+  }
+  Femto from = run.start + words_end + (pg::word_cycles + 4) * link.period;
+  for (int k = 0; k < count; k++) link.queue_lone_frame(from + Femto(k) * link.period, k % 2 == 0);
+  return count;
+}
+
+}  // namespace
+
+// Lone FRAME samples in every idle link cycle of three gaps of head 1, 90
+// a gap. The receiver publishes the framing errors from its backlog one a
+// head cycle, so up to two steps of one count reach the unit's port in a
+// core cycle, faster than the head link slot is served, and entries must
+// stand for several steps. Every entry must stand for the next
+// steps of its head and kind at the port, stamped no earlier than three
+// cycles after the last of them, and the steps must add up to the counter's
+// change and to the samples sent. One pending count is taken at least every
+// other cycle and gains at most four steps meanwhile, so no step may be
+// lost.
+Task trace_head_grouped(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_long");
+  co_await configure(b, run, Registers::WRITE);
+  trace::Reference reference(b);
+  co_await trace_calibrate(b, reference);
+  auto port = record_head_steps(b);
+  std::array<std::array<uint32_t, 7>, 4> before{}, after{};
+  for (int head = 0; head < 4; head++)
+    for (int k = 0; k < 7; k++) before[head][k] = co_await b.read(reg::head_counter(head, k));
+
+  // head link events of every head
+  trace::Settings settings;
+  settings.classes = 1u << trace::HEAD_LINK;
+  co_await trace_setup(b, settings);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  play(b, run);
+  uint64_t lone_before = b.heads[1].lone_frames_sent;
+  int queued = 0;
+  for (int bin = 2; bin < 5; bin++) queued += frame_burst(b, run, 1, 20, bin, 1, 90);
+  note("%d lone FRAME samples queued on head 1, 90 in each of three gaps of rotation 1", queued);
+  Femto until = run.start + shot_time(run, 1, 0, 6, 1);
+  co_await b.until([&b, until] { return b.now() >= until; });
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("after the stop: %s", state.text().c_str());
+  for (int head = 0; head < 4; head++)
+    for (int k = 0; k < 7; k++) after[head][k] = co_await b.read(reg::head_counter(head, k));
+  stop_head_steps(b);
+  uint64_t sent = b.heads[1].lone_frames_sent - lone_before;
+  if (sent != uint64_t(queued)) fail("head 1 sent %llu of the %d lone FRAME samples", (unsigned long long)sent, queued);
+  if (state.decoded().state != trace::done || state.lost || state.entries != state.written || state.entries == 0)
+    fail("the stopped capture reads %s", state.text().c_str());
+  if (failed()) co_return;
+  std::vector<trace::Entry> entries;
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+
+  // the steps of each kind against the counters and the port
+  HeadSums sums = head_step_sums(entries, *port, armed, stopped);
+  for (int head = 0; head < 4; head++) {
+    std::string line;
+    for (int kind = 2; kind < 7; kind++) {
+      uint32_t counted = after[head][head_counter_of_kind[kind]] - before[head][head_counter_of_kind[kind]];
+      line += std::string(" ") + head_kinds[kind] + " " + std::to_string(sums.entries[head][kind]) + "/" +
+              std::to_string(sums.port[head][kind]) + "/" + std::to_string(counted);
+      if (sums.entries[head][kind] != counted)
+        fail("head %d %s: the entries stand for %u steps, the counter changed by %u", head, head_kinds[kind],
+             sums.entries[head][kind], counted);
+      if (sums.entries[head][kind] != sums.port[head][kind])
+        fail("head %d %s: the entries stand for %u steps, the port showed %u", head, head_kinds[kind],
+             sums.entries[head][kind], sums.port[head][kind]);
+    }
+    note("head %d, steps in entries/at the port/counted:%s", head, line.c_str());
+  }
+  if (sums.entries[1][3] != uint32_t(queued))
+    fail("head 1 framing: the entries stand for %u steps, the test sent %d lone FRAME samples", sums.entries[1][3],
+         queued);
+  if (failed()) co_return;
+
+  // each entry against the next steps of its head and kind
+  HeadMatch match;
+  if (!match_head_entries(entries, *port, armed, stopped, *reference.offset, 0xf, match)) co_return;
+  unsigned largest = 0;
+  for (const trace::Entry &entry : entries) largest = std::max(largest, unsigned(entry.field(52, 50)));
+  note("the largest entry stands for %u steps", largest);
+  if (match.grouped == 0) fail("no head link entry stood for more than one step");
+  co_await wind_down(b, run);
+}
+
+// A core reset held through the whole clear of an SRAM reset. The clear
+// start comes while the event FIFO is not ready, so the hold register keeps
+// it, and the clear done, 7.86 ms later, finds the register full and is
+// lost. The clear start must leave the FIFO once the core is out of reset,
+// the clear done never, and the next word written carries the loss flag, so
+// a capture of SRAM accesses armed after the reset must count one lost
+// event and mark its first entry.
+Task trace_hold_loss(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_long");
+  auto watch = watch_sram_events(b);
+
+  // reset the SRAM and the core together, holding the core's request
+  note("resetting the SRAM and core domains from the reset port, the core held in reset through the clear");
+  co_await b.cycles(1);
+  uint64_t clears = b.sram_clears_done;
+  b.reset_request = uint8_t(1u << CORE | 1u << SRAM);
+  co_await b.cycles(1);
+  b.reset_request = uint8_t(1u << CORE);
+  co_await b.until([&b] { return !b.domain_released(CORE); });
+  Femto asserted = b.now();
+  Femto give_up = asserted + 10 * fs_per_ms;
+  co_await b.until([&b, clears, give_up] { return b.sram_clears_done > clears || b.now() > give_up; });
+  if (b.sram_clears_done == clears) {
+    fail("the history clear after the SRAM reset did not end within 10 ms");
+    co_return;
+  }
+  note("history clear done at %s, the core still in reset", time_text(b.now()).c_str());
+  co_await b.wait_time(2 * fs_per_us);
+  b.reset_request = 0;
+  co_await b.until([&b] { return b.domain_released(CORE); });
+  Femto released = b.now();
+  note("core released at %s, %s after its reset asserted", time_text(released).c_str(),
+       time_text(released - asserted).c_str());
+  b.host->clear_counts(CORE);
+
+  // the clear start and the clear done made while the core was in reset
+  int start = -1, done = -1;
+  for (size_t i = 0; i < watch->made.size(); i++) {
+    const Seen &seen = watch->made[i];
+    if (seen.time < asserted || seen.time > released) continue;
+    if (sram_kind(seen.bits) == 2 && start < 0) start = int(i);
+    else if (sram_kind(seen.bits) == 3 && start >= 0 && done < 0) done = int(i);
+    else fail("the wrapper made an SRAM event 0x%06x at %s while the core was in reset", seen.bits,
+              time_text(seen.time).c_str());
+  }
+  if (start < 0 || done < 0) {
+    fail("the wrapper made no clear start and clear done while the core was in reset, so the hold register's loss "
+         "was not reached");
+    co_return;
+  }
+  note("clear start made at %s and clear done at %s, both while the core was in reset",
+       time_text(watch->made[size_t(start)].time).c_str(), time_text(watch->made[size_t(done)].time).c_str());
+  for (const Seen &seen : watch->left)
+    if (seen.time >= asserted && seen.time <= released)
+      fail("an SRAM event (0x%06x) left the event FIFO at %s while the core was in reset", seen.bits,
+           time_text(seen.time).c_str());
+  if (failed()) co_return;
+
+  // the gate configured again, then a capture of SRAM accesses
+  co_await configure(b, run, Registers::WRITE);
+  trace::Reference reference(b);
+  co_await trace_calibrate(b, reference);
+  size_t first_left = 0;
+  while (first_left < watch->left.size() && watch->left[first_left].time <= released) first_left++;
+  if (first_left == watch->left.size() || sram_kind(watch->left[first_left].bits) != 2) {
+    fail("the first word to leave the event FIFO after the core reset is not the held clear start");
+    co_return;
+  }
+  note("the held clear start left the event FIFO %s after the core release",
+       time_text(watch->left[first_left].time - released).c_str());
+  trace::Settings settings;
+  settings.classes = 1u << trace::SRAM | 1u << trace::CONTROL;
+  co_await trace_setup(b, settings);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  size_t arm_left = watch->left.size();
+  play(b, run);
+  Femto limit = b.now() + rotation_time(run);
+
+  // Waits capture a plain pointer, because gcc 12 destroys the lambda of a
+  // co_await expression twice, and a captured shared pointer would free the
+  // watch while it is in use.
+  co_await b.until([&b, watched = watch.get(), arm_left, limit] {
+    return watched->left.size() >= arm_left + 200 || b.now() > limit;
+  });
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("capture after the core reset: %s", state.text().c_str());
+  if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written)
+    fail("the capture after the core reset reads %s", state.text().c_str());
+  if (state.lost != 1 || !state.decoded().lost)
+    fail("TRACE_LOST reads %u in the capture after the core reset, and the clear done lost in the hold register "
+         "makes one",
+         state.lost);
+  std::vector<trace::Entry> entries;
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+
+  // each entry against the words that left the FIFO after the arm
+  std::vector<Seen> words;
+  for (size_t i = arm_left; i < watch->left.size(); i++)
+    if (watch->left[i].cycle > armed && watch->left[i].cycle < stopped) words.push_back(watch->left[i]);
+  int64_t offset = *reference.offset;
+  for (size_t k = 0; k < entries.size(); k++) {
+    const trace::Entry &entry = entries[k];
+    if (k >= words.size() || entry.type != trace::SRAM || entry.payload != sram_payload(words[k].bits) ||
+        int64_t(entry.stamp) != int64_t(words[k].cycle) + offset) {
+      fail("trace entry %zu is not the word that left the event FIFO %zu after the arm: %s", k, k,
+           entry.text().c_str());
+      co_return;
+    }
+    if (entry.loss != (k == 0)) {
+      fail("trace entry %zu %s the loss bit, which the page gives to the first entry alone: %s", k,
+           entry.loss ? "carries" : "lacks", entry.text().c_str());
+      co_return;
+    }
+  }
+  size_t due = 0;
+  for (const Seen &word : words) due += word.cycle + 16 < stopped;
+  if (entries.size() < due)
+    fail("the capture holds %zu entries, and %zu words left the event FIFO more than 16 cycles before the stop",
+         entries.size(), due);
+  for (const Seen &seen : watch->left)
+    if (sram_kind(seen.bits) == 3)
+      fail("a clear done left the event FIFO at %s, after it was lost in the hold register",
+           time_text(seen.time).c_str());
+  note("%zu entries, each the next word to leave the event FIFO and stamped in its cycle, the first with the loss "
+       "bit",
+       entries.size());
+  probe::on_fifo = nullptr;
+  co_await wind_down(b, run);
+}
+
+// A core reset from the reset port in mid-traffic at the full rate, during
+// a capture of verdicts, tokens, SRAM accesses and control events, asked for
+// while the SRAM wrapper makes events back to back. The reset clears both
+// sides of the event FIFO, so an event that had not left it never leaves,
+// and every later word is an event made since the reset, in order, or the
+// one that the hold register kept from the last SRAM cycle before it. At
+// least one event must be in the FIFO at the reset. TRACE_STATUS must read
+// zero at the first access, and a capture after the gate is configured
+// again must hold exactly the events after its arm.
+Task trace_core_reset_full(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "tb_full_rate");
+  co_await configure(b, run, Registers::WRITE);
+  trace::Reference reference(b);
+  co_await trace_calibrate(b, reference);
+
+  // tokens, verdicts, SRAM accesses and control events of every source
+  trace::Settings settings;
+  settings.classes = 1u << trace::ACCEPTED | 1u << trace::REJECTED | 1u << trace::TOKEN | 1u << trace::SRAM |
+                     1u << trace::CONTROL;
+  co_await trace_setup(b, settings);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  play(b, run);
+  co_await heads_live(b, run, rotation_time(run));
+  co_await b.wait_time(30 * fs_per_us);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("capture before the core reset: %s", state.text().c_str());
+  if (state.decoded().state == trace::idle || state.written == 0)
+    fail("the capture running before the core reset reads %s", state.text().c_str());
+  if (failed()) co_return;
+
+  // SRAM events at the wrapper and at the exit of the event FIFO
+  auto watch = std::make_shared<SramWatch>();
+  auto wrapper = b.on_sram_event;
+  b.on_sram_event = [&b, wrapper, watch](uint32_t bits) {
+    if (wrapper) wrapper(bits);
+    watch->made.push_back(Seen{b.now(), b.core_cycle, bits});
+  };
+  probe::on_fifo = [&b, watch](uint32_t bits) { watch->left.push_back(Seen{b.now(), b.core_cycle + 1, bits}); };
+  co_await b.wait_time(2 * fs_per_us);
+
+  // ask for the reset in the core cycle after two events within 40 ns
+  Femto give_up = b.now() + 100 * fs_per_us;
+  co_await b.until([&b, watched = watch.get(), give_up] {
+    size_t count = watched->made.size();
+    return b.now() > give_up || (count >= 2 && watched->made[count - 2].time + 40 * fs_per_ns >= b.now());
+  });
+  if (b.now() > give_up) {
+    fail("the wrapper made no two SRAM events within 40 ns in 100 us");
+    co_return;
+  }
+  note("asking for a core reset from the reset port, two SRAM events made in the last %s",
+       time_text(b.now() - watch->made[watch->made.size() - 2].time).c_str());
+  b.reset_request = uint8_t(1u << CORE);
+  co_await b.cycles(1);
+  b.reset_request = 0;
+  Femto asserted = b.now();
+  for (int head = 0; head < 4; head++) {
+    b.front->allow_loss(head, asserted, asserted + 100 * fs_per_us);
+    b.front->link_cut(head, asserted);
+  }
+  co_await b.until([&b] { return !b.domain_released(CORE); });
+  Femto in_reset = b.now();
+
+  // The unit's copy of the reset asserts at the edge at which the bench
+  // sees the reset or at the next one, so a word that leaves before the
+  // next edge is taken as one that left before the reset.
+  Femto unit_reset = in_reset + 20 * fs_per_ns;
+  co_await core_reset_seen(b, run, asserted);
+  reference.restart_counts();
+  run.counted_datagrams = b.ethernet->datagrams;
+  run.counted_points = b.ethernet->points;
+
+  // the gate configured again, and a capture once the heads have rejoined
+  trace::Match match;
+  bool matched = false;
+  co_await capture_after_core_reset(b, run, reference, settings, &match, &matched);
+  if (!matched) co_return;
+  b.on_sram_event = wrapper;
+  probe::on_fifo = nullptr;
+
+  // The FIFO is in order, so the last word to leave before the reset names
+  // the last event made before the reset that left. The events made after
+  // it and more than one SRAM cycle before the reset were in the FIFO. The
+  // hold register may keep an event of the last SRAM cycle, which then
+  // leaves after the release.
+  Femto held_from = in_reset - b.sram_period - fs_per_ns;
+  std::vector<Seen> before_made, held, after_made;
+  for (const Seen &seen : watch->made)
+    (seen.time >= in_reset ? after_made : seen.time > held_from ? held : before_made).push_back(seen);
+  size_t first_kept = 0;
+  const Seen *last_out = nullptr;
+  for (const Seen &seen : watch->left)
+    if (seen.time < unit_reset) last_out = &seen;
+  if (last_out) {
+    size_t i = before_made.size();
+    while (i > 0 && before_made[i - 1].bits != last_out->bits) i--;
+    if (i == 0) {
+      fail("the word 0x%06x that left the event FIFO at %s is no event that the wrapper made", last_out->bits,
+           time_text(last_out->time).c_str());
+      co_return;
+    }
+    first_kept = i;
+  }
+  size_t in_fifo = before_made.size() - first_kept;
+  for (size_t i = first_kept; i < before_made.size(); i++)
+    note("SRAM event 0x%06x made %s before the core reset was seen had not left the event FIFO",
+         before_made[i].bits, time_text(in_reset - before_made[i].time).c_str());
+  if (in_fifo == 0) fail("no SRAM event was in the event FIFO at the core reset");
+
+  size_t next = 0, after = 0, kept = 0;
+  for (const Seen &seen : watch->left) {
+    if (seen.time < unit_reset) continue;
+    if (!after && !kept && !held.empty() && seen.bits == held.front().bits) {
+      note("SRAM event 0x%06x made %s before the core reset was seen left the event FIFO after the release",
+           seen.bits, time_text(in_reset - held.front().time).c_str());
+      kept++;
+      continue;
+    }
+    while (next < after_made.size() && after_made[next].bits != seen.bits) next++;
+    if (next == after_made.size()) {
+      fail("an SRAM event (0x%06x) left the event FIFO at %s, after the core reset reached the unit, and the wrapper "
+           "made no such event since the reset",
+           seen.bits, time_text(seen.time).c_str());
+      co_return;
+    }
+    next++;
+    after++;
+  }
+  note("%zu SRAM events were in the event FIFO at the core reset and never left it, %zu made in the SRAM cycle "
+       "before it, %zu made since the reset left it",
+       in_fifo, held.size(), after);
+  if (!after) fail("no SRAM event left the event FIFO after the core reset");
+
+  check_every_class(match);
+  co_await wind_down(b, run);
+}
+
+}  // namespace tb

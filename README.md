@@ -247,7 +247,7 @@ reasoning is listed here with its reason.
 | Head receiver test at its default seed | `tb_head_rx` with no arguments (8 bins, seed 1) fails 766 word checks after its head reset step, at e67f01d as well; cause not traced. `make unit-head` runs seeds 8 and 100, which pass, and the head plants now run with seed 8 |
 | Counter reads at the top level | the path in which a stale answer is asked again and answered in time is reached only in the unit tests; at the top level the restarted head answers too late and the read gives up with zero, which the page allows. A counter number of 7 from a receiver in reset relies on no request asking for 7. The 7 to 11 and 5 to 9 cycle figures of a re-asked read are derived, not measured |
 | Resent commands | the resend rule (four sources, least recently written replaced, kept through every reset but the board reset) has no protocol model; a resend's other bytes are not compared, so a host must number every new command anew |
-| Trace capture tests | no SRAM event was in the event FIFO at a core reset, the hold register's loss was not reached, the core reset was run at `tb_long`'s rate, no head link entry stood for more than one step, and a depth write while the trigger waits in the merge is not run (`doc/verification.rst`) |
+| Trace capture tests | `trace_head_grouped` (CI) fails and is listed in `tb/known_failures.txt`, because an entry of several head link steps is stamped two cycles after the last of them reached the port, where the trace capture page gives three or more. `trace_hold_loss` and `trace_core_reset_full` reach the hold register's loss and a core reset at the full rate with a word in the event FIFO, both from the testbench's reset port. Still not run: a RESET command at the full rate, the hold register's loss with lane accesses, a head link count past 7, and a depth write while the trigger waits in the merge (`doc/verification.rst`) |
 | Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
 | Planted fault M07 | a part select one bit past a 48-bit field in the receive filter, undefined rather than equivalent, is caught by `make lint` but not by its row's check, and stays a listed miss |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
