@@ -277,12 +277,12 @@ reasoning is listed here with its reason.
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Counter reads at the top level | the stale answer asked again and answered in time is reached at the top level (`counter_reask_head`, `counter_reask_sweep`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 10 for rx against the page's 7 to 13 and 5 to 12. These tests found a read that returned another counter's count with COUNTER_READ_STATUS 0 (DR-54), fixed after release 1.0, so release 1.0 has this fault. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
 | Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
-| Trace capture tests | no SRAM event was in the event FIFO at a core reset, the hold register's loss was not reached, the core reset was run at `tb_long`'s rate, no head link entry stood for more than one step, and a depth write while the trigger waits in the merge is not run (`doc/verification.rst`) |
+| Trace capture tests | `trace_head_grouped` (CI) fails and is listed in `tb/known_failures.txt`, because an entry of several head link steps is stamped two cycles after the last of them reached the port, where the trace capture page gives three or more. `trace_hold_loss` and `trace_core_reset_full` reach the hold register's loss and a core reset at the full rate with a word in the event FIFO, both from the testbench's reset port. Still not run: a RESET command at the full rate, the hold register's loss with lane accesses, a head link count past 7, and a depth write while the trigger waits in the merge (`doc/verification.rst`) |
 | Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
 | Planted fault M07 | a part select one bit past a 48-bit field in the receive filter, undefined rather than equivalent, is caught by `make lint` but not by its row's check, and stays a listed miss |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
-| Repeated testbench code | `tb/tests_trace_more.cpp` holds about 250 lines of scene and trace helpers copied from `tb/tests.cpp`, and `tb/tests_cmd_more.cpp` a copy of its receive counter check, because the helpers of `tb/tests.cpp` are file-local; they belong in a shared header (the duplicate listing names them) |
+| Repeated testbench code | the scene, command and trace steps that several test files use are in `tb/steps.h` and `tb/steps.cpp`. The duplicate listing still shows blocks repeated within `tb/tests.cpp` (the power-up variants) and within `tb/tests_cmd_more.cpp` (steps of one test written out again in the next), which were left as they are |
 | Later change (per-head interferer count) | not started |
 | Area | 48,068 LUT4 equivalents at 1cd319a against the estimate of 48,800 LUTs; 149 EBR against 116, the lanes 96 against 48 (see Full device). The receive path, decoder and register bus row is 4,983 against 2,800 |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
