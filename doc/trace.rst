@@ -163,7 +163,7 @@ token and point.
    * - 4 (head link)
      - the core cycle in which the event is picked into its slot, three cycles
        after the change is at the port unless other head events wait before
-       it
+       it, and two cycles or more after a later step that joined its count
    * - all others
      - the core cycle in which the event is at the port (for the mark, the
        cycle in which the write is accepted)
@@ -524,7 +524,9 @@ empty the counts are taken in round robin, each as one event with the count
 as its number. The counts are ordered by head and then by kind, and the
 choice is the next waiting kind of the last head taken, else the first
 waiting kind of the next head with a waiting count. The choice is made a
-cycle ahead, so a take is followed by one cycle without a take. A step that
+cycle ahead, so a take is followed by one cycle without a take. A step
+detected while its count is the one chosen joins it and is taken in the
+next cycle, two cycles after it was at the port. A step that
 would take a count past 7 is lost, counted in TRACE_LOST and marked on the
 next head link entry.
 

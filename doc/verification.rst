@@ -2990,7 +2990,7 @@ a chosen core cycle or hold it for as long as a clear takes.
      - CI
      - What it checks
    * - ``trace_head_grouped``
-     - yes, listed as failing
+     - yes
      - ``tb_long`` with 90 lone FRAME samples in consecutive idle link
        cycles of head 1 after each of three SHOT words (channel 20, bins 2
        to 4 of rotation 1), and a capture of head link events of every
@@ -3044,16 +3044,16 @@ that after the power-up clear.
      - Seen in the run
    * - ``trace_head_grouped``
      - 5.7 s
-     - fails. 96 entries, and the 270 framing steps of head 1 are in the
-       entries, at the port and in the counter alike. Entry 4 stands for
-       three framing steps and is stamped 538,683, two cycles after the
-       last of them reached the port in cycle 538,681 of the unit's count,
-       where the trace capture page gives three cycles or later. In a build
-       that allowed two cycles for an entry of several steps, which was
-       not committed, every other check passed: 90 entries stood for more
-       than one step, the largest for three, the 2 entries alone at the
-       port were stamped exactly three cycles after it, and no step was
-       lost. The test is listed in ``tb/known_failures.txt``
+     - passes. 96 entries, and the 270 framing steps of head 1 are in the
+       entries, at the port and in the counter alike. 90 entries stand for
+       more than one step, and the 2 entries alone at the port are stamped
+       exactly three cycles after it. It failed first on entry 4, three
+       framing steps stamped 538,683, two cycles after the last of them
+       reached the port in cycle 538,681, where the trace capture page gave
+       three cycles or later for every step. A step that joins a count
+       already chosen is taken in the next cycle, so the page now gives two
+       cycles or more for such a step and three after the first step of an
+       entry, and the check follows it
    * - ``trace_hold_loss``
      - 68.7 s
      - the core was held in reset for 7.871 ms. The clear start was made

@@ -722,10 +722,13 @@ bool match_head_entries(const std::vector<trace::Entry> &entries, const std::vec
       last = queue.front();
       queue.pop_front();
     }
-    int64_t earliest = int64_t(last) + 3 + offset;
-    if (int64_t(entry.stamp) < earliest) {
-      fail("trace entry %zu is stamped %u, before its last step reached the port in cycle %lld plus three: %s", k,
-           entry.stamp, (long long)(int64_t(last) + offset), entry.text().c_str());
+    // A step that joins a count already chosen is taken a cycle sooner.
+    int64_t earliest = int64_t(first) + 3 + offset;
+    if (int64_t(entry.stamp) < earliest || int64_t(entry.stamp) < int64_t(last) + 2 + offset) {
+      fail("trace entry %zu is stamped %u, before its first step reached the port in cycle %lld plus three or its "
+           "last in cycle %lld plus two: %s",
+           k, entry.stamp, (long long)(int64_t(first) + offset), (long long)(int64_t(last) + offset),
+           entry.text().c_str());
       return false;
     }
     bool alone = number == 1 && near(first) == 1;

@@ -60,7 +60,8 @@ int frame_burst(Bench &b, const Run &run, int head, int channel, int bin, uint32
 // core cycle, faster than the head link slot is served, and entries must
 // stand for several steps. Every entry must stand for the next
 // steps of its head and kind at the port, stamped no earlier than three
-// cycles after the last of them, and the steps must add up to the counter's
+// cycles after the first of them and two after the last, and the steps must
+// add up to the counter's
 // change and to the samples sent. One pending count is taken at least every
 // other cycle and gains at most four steps meanwhile, so no step may be
 // lost.

@@ -277,7 +277,7 @@ reasoning is listed here with its reason.
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Counter reads at the top level | the stale answer asked again and answered in time is reached at the top level (`counter_reask_head`, `counter_reask_sweep`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 10 for rx against the page's 7 to 13 and 5 to 12. These tests found a read that returned another counter's count with COUNTER_READ_STATUS 0 (DR-54), fixed after release 1.0, so release 1.0 has this fault. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
 | Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
-| Trace capture tests | `trace_head_grouped` (CI) fails and is listed in `tb/known_failures.txt`, because an entry of several head link steps is stamped two cycles after the last of them reached the port, where the trace capture page gives three or more. `trace_hold_loss` and `trace_core_reset_full` reach the hold register's loss and a core reset at the full rate with a word in the event FIFO, both from the testbench's reset port. Still not run: a RESET command at the full rate, the hold register's loss with lane accesses, a head link count past 7, and a depth write while the trigger waits in the merge (`doc/verification.rst`) |
+| Trace capture tests | `trace_head_grouped` (CI) reaches head link entries of several steps; it showed that a step joining a count already chosen is stamped two cycles after the port, not three as the trace capture page said, and the page was corrected. `trace_hold_loss` and `trace_core_reset_full` reach the hold register's loss and a core reset at the full rate with a word in the event FIFO, both from the testbench's reset port. Still not run: a RESET command at the full rate, the hold register's loss with lane accesses, a head link count past 7, and a depth write while the trigger waits in the merge (`doc/verification.rst`) |
 | Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
 | Planted fault M07 | a part select one bit past a 48-bit field in the receive filter, undefined rather than equivalent, is caught by `make lint` but not by its row's check, and stays a listed miss |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
