@@ -1,0 +1,533 @@
+Per-head interferer count
+=========================
+
+Every lane counts, for each rotation of its own head, how many of its
+returns the schedule check explained with a shot of head 0, 1, 2 and 3. When
+the back stage reaches the next ROTATION or LOST token of the head, the lane
+hands a 12-byte count record to the packer through its point port, after the
+last point of that rotation. The packer writes the record as the last item
+of the open point datagram and closes the datagram at once. Everything stays
+in the core domain and on the existing point ring, so the change adds no pin,
+clock or crossing.
+
+This page is the plan of the change, written for its design review. Nothing
+on it is built yet. The figures are derived on the page, and the few that
+come from synthesis of a sketch say so (see What was run for this plan).
+
+Counting
+--------
+
+The rules below use the terms of the gate algorithm page. A return of lane L
+(head h = L / 2) counts for head g when all three of these hold:
+
+* it passes the code match,
+* its shot has at most 32 interferers, so there was no window overflow,
+* its intervals match the code of at least one interferer of head g in the
+  shot's interferer set.
+
+The interferers of the lane's own head are only the neighbor shots (channel
+c - 1 and c + 1 of the same bin), so the count for g = h is the neighbor
+crosstalk, and the other three counts are the interference from the other
+heads. A return counts at most once for each head, however many shots of
+that head match it. A return that shots of several heads explain counts once
+for each of them, so the four counts of a record can add up to more than the
+returns that the lane rejected as interference. Every counted return is
+rejected, with the cause neighbor if its own head's count took it and
+other head otherwise, so the cause priority of the gate is unchanged.
+
+.. list-table:: What each outcome of a return adds to
+   :header-rows: 1
+
+   * - Outcome (lane counter)
+     - Counts
+     - Flag
+   * - accepted (2), below threshold (7)
+     - none
+     -
+   * - code mismatch (3)
+     - none, even if an interferer's code matches, because the gate never
+       compares such a return with the interferer set
+     -
+   * - neighbor (4)
+     - head h, and every other head with a matching shot
+     -
+   * - other head (5)
+     - every other head with a matching shot
+     -
+   * - window overflow (6)
+     - none
+     - OVERFLOW
+   * - return of a visit dropped because the history port was not ready (11)
+     - none
+     - GAP
+   * - filled visit (13)
+     - none, it has no returns
+     - GAP
+
+A return is counted when the lane counts it in counter 1, that is when the
+back stage decides it. The counts therefore cover exactly the returns that
+lane counters 2 to 7 cover, and a dropped visit's returns are in neither.
+
+**Front stage.** Today the front stage decides an explained return at the
+first row that matches. To find every head, it must compare every row of a
+return that passes its own code in a shot without overflow, and it gathers a
+four-bit mask ``explain_heads``, bit g set when a shot of head g matched. A
+code mismatch and a window overflow are still decided in the first cycle.
+The lane page's stage times already assume every row for every return (a
+shot with four returns takes about 50 cycles at the specification's rates and
+78 at the link rate), so the worst case does not change. Only shots whose
+returns were explained early get slower, up to that same bound.
+
+**Stage queue entry.** The result entry carries the mask in place of the
+two-bit explaining head, so it grows from 70 to 72 bits and still fits the
+two EBR of the stage queue (two 36-bit halves). Trace capture's verdict then
+takes its explaining head from the mask: the own head for cause 5, and for
+cause 6 the lowest-numbered other head whose bit is set. The front stage
+keeps the channel of the first matching shot of that head, replacing the
+held one when a row matches a shot of a lower-numbered head. The trace
+capture page leaves the choice among several explaining shots free, so its
+checks still hold.
+
+Closing a rotation
+------------------
+
+The back stage opens a rotation when it takes a ROTATION entry from the
+stage queue, and keeps the rotation number, the COUNT_ENABLE bit and the
+rejoin flag that the entry carries. It closes the open rotation when it takes
+the next ROTATION or LOST entry. The stage queue is in token order, so every
+result of the rotation has been taken before the close, and the record covers
+exactly the returns of the shots between the two tokens in the lane's own
+stream. A lane with no open rotation (after a reset, and while its head is
+lost) closes nothing.
+
+Every ROTATION and LOST token of head h reaches both of its lanes, because
+the distributor hands one over only when both lanes have a free entry. For
+every rotation r of head h, lanes 2h and 2h + 1 therefore each send one
+record, and you get the head's four counts for r by adding the two records
+that carry rotation r (the lanes own disjoint channels). With four heads,
+"every rotation" therefore means every rotation of each head on its own,
+10 a second, so 80 records a second arrive from the eight lanes. The heads'
+rotations drift against each other, and a record counts the other heads'
+shots whatever rotation those heads were in.
+
+.. list-table:: Closing in special cases
+   :header-rows: 1
+
+   * - Case
+     - Effect on the records
+   * - next ROTATION token, normal or repaired by the head receiver
+     - closes rotation r with its record, and opens r + 1
+   * - LOST token
+     - closes the open rotation early with the LOST flag. Nothing is open
+       until the rejoin
+   * - rejoin ROTATION
+     - opens the first rotation of the epoch, whose record has the FIRST
+       flag. The LOST token has already closed the earlier rotation
+   * - core reset
+     - the open counts, a record in the lane's point register and the open
+       datagram are lost, so the cut rotation has no record. Committed
+       datagrams and their records still leave. Every head is lost after
+       the reset, so each lane's next record is a FIRST record
+   * - tx reset
+     - records in the open and committed datagrams are lost with them. The
+       sequence number continues, so you see the gap
+   * - SRAM reset
+     - the history port goes down for the 7.9 ms clear, visits are dropped
+       and their returns are not counted. The records still leave, with
+       GAP set
+   * - head reset or loss
+     - that head's lanes send a LOST record, then a FIRST record after the
+       rejoin. The other lanes' records do not change
+   * - rx reset
+     - no effect
+   * - lane stall (history port back-pressure, halo wait, point port full)
+     - the close waits in token order, so the record comes later but is
+       never lost or moved past a point
+   * - SHOT released late on the watermark
+     - the ROTATION token waits behind that SHOT in the input queue, so the
+       close follows its returns. Its interferer set is fixed by the release
+       rule and does not depend on the delay
+   * - SHOT refused for a full lane queue
+     - its returns never reach the lane and are not counted. The filled visit
+       sets GAP on the record of the rotation in which the back stage takes
+       it, which is the next rotation when the refused SHOT was among the
+       last of its rotation, because the lane fills a gap only at its next
+       SHOT
+   * - COUNT_ENABLE cleared for the head
+     - a rotation sends its record only if the set in force at its opening
+       ROTATION has the bit set. A commit at rotation r changes the records
+       from rotation r on
+   * - end of a stream
+     - the last rotation closes only at the head's next ROTATION or LOST
+       token, so a scene must end with one to report its last rotation
+
+Record format
+-------------
+
+A record is 96 bits, sent like a point with bit 95 first.
+
+.. list-table:: Count record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:72
+     - rotation number of the closed rotation, from its opening ROTATION
+       token
+   * - 71
+     - LOST, closed by a LOST token
+   * - 70
+     - FIRST, the first rotation of an epoch
+   * - 69
+     - GAP, a filled or dropped visit was taken in the rotation
+   * - 68
+     - OVERFLOW, a return of the rotation was rejected for window overflow
+   * - 67:51
+     - returns explained by a shot of head 0
+   * - 50:34
+     - head 1
+   * - 33:17
+     - head 2
+   * - 16:0
+     - head 3
+
+Each count saturates at 131,071. The lane is given by the datagram header.
+
+Point datagram with a record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is written into the open point datagram as one item in the place of
+a point, and the datagram is closed right after it, so a record is always
+the last item. A datagram holds at most 122 items as before, so its length
+limit and the slot layout do not change. Two header fields change:
+
+.. list-table:: Point datagram header, changed fields
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 4 to 5
+     - point count, 0 to 122. The record is not counted
+   * - 7
+     - [7] the last item is a count record, [2:0] the lane of that record,
+       [6:3] zero
+
+A record taken while no datagram is open opens one with the next sequence
+number and closes it at once, with a point count of 0. Its UDP payload is
+20 bytes and its frame 66 bytes with the FCS, so it needs no padding. A
+datagram of n points and k records (k is 0 or 1) has a UDP length of
+16 + 12 (n + k). With byte 7 zero the datagram is exactly as in release 1.0.
+
+Path to the packer
+------------------
+
+The lane keeps its counts in a small module beside the back stage
+(``pg_lane_interferers``), fed from the back stage's registered verdict
+outputs: ``trace_valid`` with the cause, a registered copy of the result's
+``explain_heads``, and the pulses of counters 11 and 13. The back stage
+takes the close entry as it takes a ROTATION or LOST entry today and then
+enters a new state, BACK_CLOSE. It stays there until its point register is
+free and two cycles have passed since the last verdict, so the counts hold
+every verdict of the rotation. It then loads the record into the point
+register with ``point_record`` set, and the counts clear in the same cycle.
+No result is taken in BACK_CLOSE. The counts of a rotation that no token
+closes stay in the lane.
+
+The lane's point port gains one bit, ``point_record``, and the packer's
+register for each lane keeps it. The packer takes a record by the same round
+robin and writes it as three words like a point. It then closes the
+datagram, writing byte 7 from the record bit and the lane number, and sets a
+record flag for the slot.
+
+Order against points
+~~~~~~~~~~~~~~~~~~~~
+
+A lane hands over its points and records in token order through one
+register, and the packer keeps each lane's order, so every point of lane L
+from rotation r leaves in the datagram of the record of r or in an earlier
+one, and no point of lane L from rotation r + 1 leaves before it. Points of
+other lanes, the other lane of the same head included, can fall on either
+side, because the order between lanes stays free. A host that has seen the
+records of both lanes of head h for rotation r has seen every point of that
+rotation, unless a reset lost a datagram, which the sequence number shows.
+
+Flush and latency
+~~~~~~~~~~~~~~~~~
+
+The flush rule does not change. A record closes its datagram early, which
+only shortens the wait of the points before it. A record-only datagram takes
+a slot like any other, and every slot still holds at most one full frame, so
+the packer's share of the point latency stays FLUSH_US + 123.2 us and the
+1 ms limit holds for any FLUSH_US up to 792, as the packer page derives. A
+record does not wait for the flush timer. It leaves within 2 us (receiver)
++ 12 us (release wait and front stage) + 82 us (lane input queue) + 123.0 us
+(packer share without the open-datagram wait) = 219 us of the arrival of the
+ROTATION or LOST word that closes it.
+
+Added wire rate
+~~~~~~~~~~~~~~~
+
+A record adds its own 12 bytes and at most one frame, because it closes a
+datagram that would otherwise have gone on filling. A frame's overhead is
+74 bytes: preamble 8, Ethernet header 14, IPv4 20, UDP 8, payload header 8,
+FCS 4 and gap 12. A head at B bins per rotation and 18,000 bins a second
+makes 18,000 / B rotations a second, so the eight lanes send 144,000 / B
+records a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bins per rotation
+     - Records a second
+     - Added, at most
+     - Port load
+   * - 1,800
+     - 80
+     - 80 x 86 bytes x 8 = 55 kb/s
+     - 464.8 Mb/s, at most 37,850 datagrams a second
+   * - 8 (short scenes)
+     - 18,000
+     - 12.4 Mb/s
+     - 477.1 Mb/s
+   * - 1
+     - 144,000
+     - 99.1 Mb/s
+     - 563.8 Mb/s
+
+The points alone load the port with 464.7 Mb/s (packer page). Even at one
+bin per rotation the load stays at 56% of the port, and the packer closes a
+datagram in 5 core cycles, far below the 347 cycles between records at that
+rate. You can clear COUNT_ENABLE to send the datagrams of release 1.0.
+
+Registers
+---------
+
+.. list-table:: Per head parameter added to the block at 0x0100 + 16h
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x5
+     - COUNT_ENABLE
+     - RW
+     - 1
+     - [0] send the count records of this head's two lanes
+
+COUNT_ENABLE is a pending parameter like W_BEFORE and takes effect with the
+commit handshake at the head's next ROTATION token. The distributor writes
+it into bit 28 of the ROTATION token's word, which the lane input queue
+already keeps (word bits 90 to 17), and the front stage passes it with the
+rotation number in the stage queue's ROTATION entry, whose 70-bit payload
+uses 14 bits today.
+
+.. list-table:: Packer counter added (core domain, cleared by a core reset)
+   :header-rows: 1
+
+   * - Address
+     - Counter
+     - Counted when
+   * - 0x0603
+     - count records sent
+     - tx releases the slot of a datagram that holds a record
+
+Counter 0x0602 (datagrams flushed by the timer) counts only datagrams
+without a record. The packer keeps a flushed flag per slot, set today for
+fewer than 122 points, and that flag must also be clear for a datagram that
+its record closed.
+
+Sizes
+-----
+
+**Count width.** A rotation has at most B = 1,800 bins, and a lane takes 16
+shots a bin with at most four returns each, so a lane decides at most
+16 x 1,800 x 4 = 115,200 returns in a rotation. At the specification's rate
+this is the same figure, 9.216 M returns/s / 8 lanes x 0.1 s. It lies
+between 2^16 = 65,536 and 2^17 = 131,072, so a count takes 17 bits. The
+bound follows from the firing order that the head receiver enforces and
+not from the rate, so a fast head cannot exceed it. Saturation at 131,071
+is reached only by a stream outside the receiver's rules.
+
+**Storage per lane.** Flip-flops only: four counts of 17 bits, four flags,
+the open rotation's number (24 bits), its COUNT_ENABLE and FIRST bits and
+the open flag, 99 in all. The front stage adds the mask (4) and the held
+explaining head and channel (7), and the back stage the registered mask (4).
+Nothing goes to LUT RAM or block RAM.
+
+**Packer.** No buffer is added. A record takes a point's place in the open
+slot, so a datagram still needs at most 373 slot words. The packer adds a
+record bit to each lane's register (8 flip-flops), a record flag per point
+slot (4), and the counter 0x0603 (32).
+
+.. list-table:: Estimate against a tenth of the units
+   :header-rows: 1
+
+   * - Part
+     - LUT4 equivalents
+     - Basis
+   * - counts, flags and record load into the point register
+     - 205 per lane
+     - sketch synthesized alone (133 LUT4, 36 CCU2C), below
+   * - front stage mask, lowest head and decision change
+     - about 20 per lane
+     - count of the added terms, not synthesized
+   * - back stage BACK_CLOSE state, registered mask, trace head
+     - about 15 per lane
+     - count of the added terms, not synthesized
+   * - eight lanes
+     - about 1,920
+     - 7.5% of 25,721, against the limit of 2,572
+   * - packer close rule, header byte 7, slot flags, counter 0x0603
+     - about 60
+     - 1.8% of 3,417, against the limit of 341
+   * - block RAM
+     - 0
+     - the stage queue entry of 72 bits stays at 2 EBR a lane
+
+LUT4 equivalents count as ``make utilization`` does (LUT4 + 2 x CCU2C +
+4 x DPR16X4). The bridge's parameter sets gain a bit per head in the pending
+and the in-force copy, and the register block one read address and one
+setting, a few tens of LUT4 outside the lanes and the packer. The lanes gain
+about 114 flip-flops each (912, 5.8% of 15,602).
+
+Clocks and crossings
+--------------------
+
+Every new piece is in the core domain: the front stage's mask, the counts,
+the record load, the packer's close rule and counter, COUNT_ENABLE in the
+register block and the bridge. A record reaches tx in a point datagram
+through the point ring, whose slot contents and Gray-coded counts already
+cross. Counter 0x0603 counts on the release that the ring's sent count
+already brings back to the core. No crossing is added, and the crossing
+list and the 14 domain pairs of the crossing check stay as they are.
+
+Bit-exact model
+---------------
+
+The model must produce every record exactly, so the testbench can compare
+it like the points.
+
+* The parameter set gets ``count_enable``, committed like the other fields.
+* For every return that passes the code match in a shot without overflow,
+  the model compares the return with every interferer of the set and keeps
+  the mask of heads whose shots match. ``decisions(lane)`` reports the mask.
+  The cause stays that of the gate algorithm page.
+* Each lane keeps the counts, the flags and the open rotation, closes at its
+  ROTATION and LOST tokens in lane order, and appends the record to
+  ``records(lane)``, a queue like ``points(lane)``. A record gives the
+  rotation, the flags, the four counts, the lane and the number of points
+  that the lane had sent before it, which fixes its place among the lane's
+  points.
+* The GAP flag is set by the filled and dropped visits that the lane takes
+  between the two tokens, including those that ``drop_shot`` makes.
+* ``pg_rates --records`` prints every record and each lane's totals per
+  explaining head. It fails when a lane's count for its own head, added up
+  over its records and its open rotation, differs from its counter 4.
+
+The testbench splits every datagram by lane, points by their head and
+channel and the record by header byte 7, and compares each lane's sequence
+of points and records with the model's, in order. A datagram is still
+checked against its own contents, with the record counted in the UDP length
+and not in the point count.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Check
+   * - model unit tests
+     - hand-built streams: a return explained by two other heads counts for
+       both, a neighbor and another head, 32 and 33 interferers (OVERFLOW),
+       a filled and a dropped visit (GAP), LOST and FIRST, a commit of
+       COUNT_ENABLE at a rotation and of a lost head
+   * - ``make unit-interferers`` (new, seconds)
+     - ``pg_lane_interferers`` alone against a reference count, events in
+       every cycle and in bursts, closes next to events, 131,100 events to
+       one count for saturation, resets in mid-traffic and an event in the
+       first cycle after each reset. Planted faults (a mask bit to the
+       wrong head, a lost event in the close cycle, no saturation) must fail
+   * - ``make unit-lane``
+     - all 21 runs compare each lane's records and their place among its
+       points with the model, the port-down runs with the GAP flag
+   * - ``make unit-packer``
+     - a records scenario: records from random lanes, byte 7, the point
+       count and UDP length, a record with no open datagram, counters 0x0602
+       and 0x0603, and a core and a tx reset aimed at a datagram that ends
+       with a record. A planted record that is not the last item must fail
+   * - top-level ``ic_interference``, ``ic_crosstalk``, ``ic_overflow``
+     - records equal the model's on the short interference, crosstalk and
+       overflow scenes, each ended with a ROTATION word
+   * - top-level ``ic_loss``
+     - the short outage scene: the LOST and FIRST records of head 1, the
+       other heads' records unchanged
+   * - top-level ``ic_enable``
+     - COUNT_ENABLE cleared and set again by commit in mid-traffic, records
+       stop and restart at the reported rotations, and a commit of a lost
+       head
+   * - top-level ``ic_resets``
+     - each of the eight domains reset alone in mid-traffic with records in
+       flight, with the outcomes of the special cases table, and in the
+       first cycle after each reset a read of COUNT_ENABLE and of 0x0603 by
+       command and a record offered at the lane port
+   * - top-level ``ic_stall``
+     - history requests held for 300 us as in ``stall_recovery``, records
+       late but equal to the model's
+
+Every check is to be seen failing once on a planted fault before it counts.
+The existing tests that compare datagrams need the record rules, because
+COUNT_ENABLE is set after reset. ``make tb-full`` must print the records a
+second, the added bytes and each head's totals against ``pg_rates``. Its
+five scenes have two rotations, so each lane reports its first rotation,
+and the second only if the scene ends with a ROTATION word.
+
+Timing closure and floorplan
+----------------------------
+
+The lane's back stage sets the core clock's margin. Three of its paths must
+not get longer:
+
+* the line buffer read into the four range compares, which are registered,
+* the registered compares, the candidate choice and the open pixel's update
+  enable, which includes the stall term ``wants_point && point_valid &&
+  !point_ready``,
+* the take (``head_resolved`` and ``released``) into the stage queue pop and
+  the block RAM's read enable.
+
+None of them gains a term. The counts are fed from flops and sit outside the
+back stage, ``point_valid`` and ``point_ready`` keep their meaning, and the
+record enters the point register in BACK_CLOSE, where no result is taken.
+The new paths are short: a verdict flop through one LUT into the 17-bit
+carry chain of a count (9 CCU2C), and the counts through one LUT of the
+record load into the point register. In the front stage the mask and the
+lowest-head compare sit after the registered row compares, beside the
+present cause logic. The lane alone must still meet 67 MHz in ``make ooc
+UNIT=lane``, and the image must meet every clock on the release seeds.
+
+``scripts/ebr_plan.py`` does not change. Each lane's back stage group holds
+five block RAM sites, three for the line buffer and two for the stage queue,
+and the groups of lanes 0 and 1 (and of 6 and 7) sit side by side in row 22.
+The 72-bit entry keeps the stage queue at two EBR. One more bit would take a
+third EBR in every lane (eight more, 157 in all), and the groups in row 22
+would have to be redrawn. The new logic has no block RAM, so it is placed
+with the back stage it is wired to, and the packer's group does not change.
+The pins, the I/O standards and the clocks stay as in release 1.0.
+
+What was run for this plan
+--------------------------
+
+The stage queue (``pg_lane_fifo`` with the FPGA form of ``pg_ram_1r1w``, 32
+entries) was synthesized alone with ``synth_ecp5 -nowidelut`` at 70, 72 and
+73 bits. It took 2, 2 and 3 DP16KD, with 8 LUT4 and 9 CCU2C each time. A
+sketch of the counts, the flags, the open rotation and the record load into a
+96-bit point register was synthesized alone in the same way. It took 133
+LUT4, 36 CCU2C and 193 flip-flops, 96 of them the existing point register.
+Its counts clear through the flip-flops' synchronous reset. The same sketch
+with an asynchronous reset took 106 LUT4 for the counts alone instead of 33.
+The sketch is not part of the design and is not kept. The front stage and
+packer changes were not synthesized, nothing was placed or timed, and no
+test was run.

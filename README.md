@@ -73,6 +73,7 @@ release routes of `make pnr-seeds` judge every clock.
 | `doc/model.rst`, `doc/scenes.rst` | bit-exact model and scenes |
 | `doc/verification.rst` | testbench and test list |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
+| `doc/interferer_count.rst` | plan of the per-head interferer count, for its design review |
 
 ## Release 1.0
 
