@@ -6,9 +6,9 @@ returns the schedule check explained with a shot of head 0, 1, 2 and 3. When
 the back stage reaches the next ROTATION or LOST token of the head, the lane
 hands a 12-byte count record to the packer through its point port, after the
 last point of that rotation. The packer writes the record as the last item
-of the open point datagram and closes the datagram at once. Everything stays
-in the core domain and on the existing point ring, so the change adds no pin,
-clock or crossing.
+of the open point datagram and closes the datagram at once. The records
+travel on the existing point ring, and everything but one ring choice in tx
+stays in the core domain, so the change adds no pin, clock or crossing.
 
 This page is the plan of the change, written for its design review. Nothing
 on it is built yet. The figures are derived on the page, and the few that
@@ -74,9 +74,10 @@ return that passes its own code in a shot without overflow, and it gathers a
 four-bit mask ``explain_heads``, bit g set when a shot of head g matched. A
 code mismatch and a window overflow are still decided in the first cycle.
 The lane page's stage times already assume every row for every return (a
-shot with four returns takes about 50 cycles at the specification's rates and
-78 at the link rate), so the worst case does not change. Only shots whose
-returns were explained early get slower, up to that same bound.
+shot with four returns takes about 50 cycles at the default windows and the
+specification's rates, and 78 at the link rate), so the worst case does not change. Only shots whose
+returns were explained early get slower, up to that same bound, and ``make
+rates-lane`` must measure the input queue peaks of the lane page again.
 
 **Stage queue entry.** The result entry carries the mask in place of the
 two-bit explaining head, so it grows from 70 to 72 bits and still fits the
@@ -86,7 +87,7 @@ cause 6 the lowest-numbered other head whose bit is set. The front stage
 keeps the channel of the first matching shot of that head, replacing the
 held one when a row matches a shot of a lower-numbered head. The trace
 capture page leaves the choice among several explaining shots free, so its
-checks still hold.
+checks still hold, and the verdict port keeps its 56 bits.
 
 Closing a rotation
 ------------------
@@ -140,6 +141,10 @@ shots whatever rotation those heads were in.
        rejoin. The other lanes' records do not change
    * - rx reset
      - no effect
+   * - a second close right behind the first (a LOST token just after a
+       ROTATION token)
+     - waits in the stage queue until the first record is in the point
+       register. A rotation without shots sends a record of zero counts
    * - lane stall (history port back-pressure, halo wait, point port full)
      - the close waits in token order, so the record comes later but is
        never lost or moved past a point
@@ -231,13 +236,28 @@ free and two cycles have passed since the last verdict, so the counts hold
 every verdict of the rotation. It then loads the record into the point
 register with ``point_record`` set, and the counts clear in the same cycle.
 No result is taken in BACK_CLOSE. The counts of a rotation that no token
-closes stay in the lane.
+closes stay in the lane. The counts take the core reset as a synchronous
+clear together with the clear at a close, so that synthesis can use the
+flip-flops' own reset input for both. A core reset lasts many cycles (128
+for DOMAIN_RESET), so they are cleared long before it ends.
 
 The lane's point port gains one bit, ``point_record``, and the packer's
 register for each lane keeps it. The packer takes a record by the same round
-robin and writes it as three words like a point. It then closes the
-datagram, writing byte 7 from the record bit and the lane number, and sets a
-record flag for the slot.
+robin and writes it as three words like a point. Its item count takes the
+record too, so the payload length (8 + 12 items) and the close at 122 items
+stay as they are, and the count word gets the items less the record. The
+packer closes the datagram right after the record, writes byte 7 from the
+record bit and the lane number, and sets bit 30 of the slot's descriptor
+(zero today) and the slot's record flag.
+
+``pg_udp_tx`` reads the descriptor of every slot that it takes. After a
+point frame whose descriptor has bit 30 set, it takes the point ring again
+if that ring holds a slot, instead of giving the response ring its turn.
+Without this rule every datagram that a record closes would wait behind a
+response frame while the response ring is kept full, and eight records that
+meet would hold the lanes' point ports longer than their input queues
+cover (see below). The bit travels inside the slot, so it needs no crossing
+of its own.
 
 Order against points
 ~~~~~~~~~~~~~~~~~~~~
@@ -254,15 +274,44 @@ rotation, unless a reset lost a datagram, which the sequence number shows.
 Flush and latency
 ~~~~~~~~~~~~~~~~~
 
-The flush rule does not change. A record closes its datagram early, which
-only shortens the wait of the points before it. A record-only datagram takes
-a slot like any other, and every slot still holds at most one full frame, so
-the packer's share of the point latency stays FLUSH_US + 123.2 us and the
-1 ms limit holds for any FLUSH_US up to 792, as the packer page derives. A
-record does not wait for the flush timer. It leaves within 2 us (receiver)
-+ 12 us (release wait and front stage) + 82 us (lane input queue) + 123.0 us
-(packer share without the open-datagram wait) = 219 us of the arrival of the
-ROTATION or LOST word that closes it.
+The flush rule does not change, and a record does not wait for the flush
+timer. A record closes its datagram early, which shortens the wait of the
+points before it but can make a later point wait for more free slots. The
+packer page bounds its share of the point latency by FLUSH_US + 123.2 us,
+with one wait of 24.6 us for a free slot (a response frame and a point
+frame). A point that waits at its lane port can now also meet a close by the
+record of each of the eight lanes, its own included. At B = 1,800 no lane
+closes two rotations in that time, because during the wait a lane passes at
+most the 32 bins that its input queue can hold (one token a shot) and about
+17 bins in real time. Each such close can cost one more free slot. With the
+rule above, tx frees it after one point frame of at most 12.3 us and no
+response frame.
+
+.. list-table:: Packer share of the point latency with records (B = 1,800)
+   :header-rows: 1
+
+   * - Step
+     - Bound
+   * - packer page's share
+     - FLUSH_US + 123.2 us
+   * - slot waits after closes by the records of eight lanes
+     - 8 x 12.3 = 98.4 us
+   * - total
+     - FLUSH_US + 221.6 us
+
+With the lane queue and halo wait of 84 us, the whole path takes at most
+555.6 us at the default FLUSH_US of 250, and the 1 ms limit holds for any
+FLUSH_US up to 694, against 792 without records. The register keeps its
+range, so the limit of 694 goes on the packer page with the change. A lane's
+point port is held at most 24.6 + 98.4 = 123.0 us, which the input queue
+covers (178 us at the lane load, lane page), so no SHOT is refused for it.
+For B below 1,800 a lane can close more than one rotation during a wait,
+and this bound is not derived.
+
+A record leaves within 2 us (receiver) + 12 us (release wait and front
+stage) + 82 us (lane input queue) + 123.0 us (packer page's share without
+the open-datagram wait) + 98.4 us = 317.4 us of the arrival of the ROTATION
+or LOST word that closes it.
 
 Added wire rate
 ~~~~~~~~~~~~~~~
@@ -297,7 +346,11 @@ records a second.
 The points alone load the port with 464.7 Mb/s (packer page). Even at one
 bin per rotation the load stays at 56% of the port, and the packer closes a
 datagram in 5 core cycles, far below the 347 cycles between records at that
-rate. You can clear COUNT_ENABLE to send the datagrams of release 1.0.
+rate. While the response ring is kept full, tx alternates only after point
+frames without a record, so points and records keep their share at any B
+and the responses get the rest of the port. A response can then wait behind
+the datagrams that records closed, at B = 1,800 at most eight of them
+(98.4 us).
 
 Registers
 ---------
@@ -317,7 +370,9 @@ Registers
      - [0] send the count records of this head's two lanes
 
 COUNT_ENABLE is a pending parameter like W_BEFORE and takes effect with the
-commit handshake at the head's next ROTATION token. The distributor writes
+commit handshake at the head's next ROTATION token. It resets to 1 because
+the requirements ask for a report with every rotation, and a host that
+reads only the datagrams of release 1.0 clears it. The distributor writes
 it into bit 28 of the ROTATION token's word, which the lane input queue
 already keeps (word bits 90 to 17), and the front stage passes it with the
 rotation number in the stage queue's ROTATION entry, whose 70-bit payload
@@ -351,15 +406,16 @@ not from the rate, so a fast head cannot exceed it. Saturation at 131,071
 is reached only by a stream outside the receiver's rules.
 
 **Storage per lane.** Flip-flops only: four counts of 17 bits, four flags,
-the open rotation's number (24 bits), its COUNT_ENABLE and FIRST bits and
-the open flag, 99 in all. The front stage adds the mask (4) and the held
+the open rotation's number (24 bits), its COUNT_ENABLE bit and the open
+flag, 98 in all. The front stage adds the mask (4) and the held
 explaining head and channel (7), and the back stage the registered mask (4).
 Nothing goes to LUT RAM or block RAM.
 
 **Packer.** No buffer is added. A record takes a point's place in the open
 slot, so a datagram still needs at most 373 slot words. The packer adds a
 record bit to each lane's register (8 flip-flops), a record flag per point
-slot (4), and the counter 0x0603 (32).
+slot (4), and the counter 0x0603 (32). ``pg_udp_tx`` keeps the descriptor's
+bit 30 of the frame in hand (1).
 
 .. list-table:: Estimate against a tenth of the units
    :header-rows: 1
@@ -379,9 +435,10 @@ slot (4), and the counter 0x0603 (32).
    * - eight lanes
      - about 1,920
      - 7.5% of 25,721, against the limit of 2,572
-   * - packer close rule, header byte 7, slot flags, counter 0x0603
-     - about 60
-     - 1.8% of 3,417, against the limit of 341
+   * - packer close rule, count word, header byte 7, descriptor bit 30,
+       slot flags, counter 0x0603, tx ring choice
+     - about 70
+     - 2.0% of 3,417, against the limit of 341, not synthesized
    * - block RAM
      - 0
      - the stage queue entry of 72 bits stays at 2 EBR a lane
@@ -390,18 +447,21 @@ LUT4 equivalents count as ``make utilization`` does (LUT4 + 2 x CCU2C +
 4 x DPR16X4). The bridge's parameter sets gain a bit per head in the pending
 and the in-force copy, and the register block one read address and one
 setting, a few tens of LUT4 outside the lanes and the packer. The lanes gain
-about 114 flip-flops each (912, 5.8% of 15,602).
+about 114 flip-flops each with ``point_record`` (912, 5.8% of 15,602).
 
 Clocks and crossings
 --------------------
 
-Every new piece is in the core domain: the front stage's mask, the counts,
-the record load, the packer's close rule and counter, COUNT_ENABLE in the
-register block and the bridge. A record reaches tx in a point datagram
+Every new piece but one is in the core domain: the front stage's mask, the
+counts, the record load, the packer's close rule and counter, COUNT_ENABLE in
+the register block and the bridge. The ring choice after a record frame is
+in ``pg_udp_tx`` in the tx domain. A record reaches tx in a point datagram
 through the point ring, whose slot contents and Gray-coded counts already
-cross. Counter 0x0603 counts on the release that the ring's sent count
-already brings back to the core. No crossing is added, and the crossing
-list and the 14 domain pairs of the crossing check stay as they are.
+cross. Descriptor bit 30 is read by ``pg_udp_tx`` from the slot like the
+rest of the descriptor, after the written count has crossed. Counter 0x0603
+counts on the release that the ring's sent count already brings back to the
+core. No crossing is added, and the crossing list and the 14 domain pairs
+of the crossing check stay as they are.
 
 Bit-exact model
 ---------------
@@ -457,8 +517,11 @@ Tests
    * - ``make unit-packer``
      - a records scenario: records from random lanes, byte 7, the point
        count and UDP length, a record with no open datagram, counters 0x0602
-       and 0x0603, and a core and a tx reset aimed at a datagram that ends
-       with a record. A planted record that is not the last item must fail
+       and 0x0603, the tx ring choice after a record frame with the
+       response ring kept full, and a core and a tx reset aimed at a
+       datagram that ends with a record. A planted record that is not the
+       last item, and a planted alternation after a record frame (checked
+       by the slot order at tx), must fail
    * - top-level ``ic_interference``, ``ic_crosstalk``, ``ic_overflow``
      - records equal the model's on the short interference, crosstalk and
        overflow scenes, each ended with a ROTATION word
@@ -473,7 +536,8 @@ Tests
      - each of the eight domains reset alone in mid-traffic with records in
        flight, with the outcomes of the special cases table, and in the
        first cycle after each reset a read of COUNT_ENABLE and of 0x0603 by
-       command and a record offered at the lane port
+       command. A record that waits at a lane port through a tx reset must
+       be taken in the first cycle in which the packer is ready again
    * - top-level ``ic_stall``
      - history requests held for 300 us as in ``stall_recovery``, records
        late but equal to the model's
@@ -506,7 +570,9 @@ carry chain of a count (9 CCU2C), and the counts through one LUT of the
 record load into the point register. In the front stage the mask and the
 lowest-head compare sit after the registered row compares, beside the
 present cause logic. The lane alone must still meet 67 MHz in ``make ooc
-UNIT=lane``, and the image must meet every clock on the release seeds.
+UNIT=lane``, and the image must meet every clock on the release seeds. In tx
+the ring choice gains one term from a flop that holds bit 30. The packer,
+UDP and MAC timed alone reach 192.05 MHz in tx today, against 167.
 
 ``scripts/ebr_plan.py`` does not change. Each lane's back stage group holds
 five block RAM sites, three for the line buffer and two for the stage queue,
