@@ -543,11 +543,44 @@ Tests
        late but equal to the model's
 
 Every check is to be seen failing once on a planted fault before it counts.
+The planted fault table of ``scripts/mutants.py`` gains rows drawn over the
+new lines, and its existing rows follow their lines where the change moves
+them.
 The existing tests that compare datagrams need the record rules, because
 COUNT_ENABLE is set after reset. ``make tb-full`` must print the records a
 second, the added bytes and each head's totals against ``pg_rates``. Its
 five scenes have two rotations, so each lane reports its first rotation,
 and the second only if the scene ends with a ROTATION word.
+
+Pages that change with it
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Change
+   * - data formats
+     - the count record, header byte 7, the point count from 0, descriptor
+       bit 30 in the slot layout
+   * - gate algorithm
+     - the counting rules and the mask, the cause priority unchanged
+   * - gate lane, units and boundaries
+     - the front stage's full row scan, the 72-bit result entry,
+       ``pg_lane_interferers``, BACK_CLOSE, the ``point_record`` port
+   * - point packer
+     - the close after a record, counters 0x0602 and 0x0603, the ring choice
+       in ``pg_udp_tx``, the latency table and the FLUSH_US limit of 694
+   * - registers
+     - COUNT_ENABLE and counter 0x0603
+   * - interface
+     - the order of a lane's points and records at the port
+   * - rates and budgets
+     - the port load and the point latency with records
+   * - trace capture
+     - the explaining head of cause 6 taken from the mask
+   * - model, verification
+     - ``records(lane)``, the mask, ``pg_rates --records`` and the new tests
 
 Timing closure and floorplan
 ----------------------------
