@@ -188,8 +188,8 @@ Latency
 -------
 
 An accepted point must be on the wire within 1 ms of its return's arrival,
-and the lane queue and halo wait take up to 84 us of that. The packer's
-share, from the cycle in which a lane offers the point to the end of its
+and the path before the packer takes up to 98 us of that (rates and budgets
+page). The packer's share, from the cycle in which a lane offers the point to the end of its
 frame, is bounded as below.
 
 .. list-table:: Packer share of the point latency
@@ -209,8 +209,9 @@ frame, is bounded as below.
    * - Total
      - FLUSH_US + 123.2 us
 
-At the default FLUSH_US of 250 the packer's share is 373 us and the whole
-path stays below 460 us. The 1 ms limit holds for any FLUSH_US up to 792.
+At the default FLUSH_US of 250 the packer's share is 373.2 us. The rates
+and budgets page adds the path before the packer and gives the largest
+FLUSH_US for which the 1 ms limit holds.
 At the specification's rate no slot wait occurs, because the wire drains
 the ring twice as fast as the lanes fill it.
 

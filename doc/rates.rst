@@ -114,13 +114,18 @@ arrival.
      - 12 us
    * - Lane input queue, 512 tokens drained at 8 core cycles or faster
      - 82 us
-   * - Packer, at the default FLUSH_US of 250
-     - 373 us
+   * - Halo wait for the other lane of the head
+     - 2 us
+   * - Path before the packer
+     - 98 us
+   * - Packer (its own page)
+     - FLUSH_US + 123.2 us
    * - Total
-     - 469 us
+     - FLUSH_US + 221.2 us
 
-The packer page derives its share and shows that the limit holds for any
-FLUSH_US up to 792.
+At the default FLUSH_US of 250 the total is 471.2 us. The 1 ms limit holds
+for any FLUSH_US up to 778, because 98 + 778 + 123.2 = 999.2 us. Every other
+page that needs the path before the packer takes the 98 us from here.
 
 Head loss
 ---------
