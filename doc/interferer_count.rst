@@ -84,17 +84,24 @@ two-bit explaining head, so it grows from 70 to 72 bits and still fits the
 two EBR of the stage queue (two 36-bit halves). Trace capture's verdict then
 takes its explaining head from the mask: the own head for cause 5, and for
 cause 6 the lowest-numbered other head whose bit is set. The front stage
-keeps the channel of the first matching shot of that head, replacing the
-held one when a row matches a shot of a lower-numbered head. The trace
-capture page leaves the choice among several explaining shots free, so its
-checks still hold, and the verdict port keeps its 56 bits.
+holds one explaining channel. Once a neighbor shot matches, its channel is
+held and never replaced, because a cause 5 verdict must name a channel next
+to the return's own on the lane's own head. Until then the held channel is
+that of the first matching shot of the lowest-numbered other head seen so
+far, and a row that matches a shot of a lower-numbered head replaces it. The
+trace capture page leaves the choice among several explaining shots free,
+so its checks still hold, and the verdict port keeps its 56 bits.
 
 Closing a rotation
 ------------------
 
 The back stage opens a rotation when it takes a ROTATION entry from the
 stage queue, and keeps the rotation number, the COUNT_ENABLE bit and the
-rejoin flag that the entry carries. It closes the open rotation when it takes
+rejoin flag that the entry carries. When the front stage takes a ROTATION
+token, it compares the position after the lane's last SHOT with the end of
+the rotation (bin B - 1 of the lane's last channel). If the lane has not
+reached it, the front stage marks the ROTATION entry incomplete, and the
+back stage sets GAP on the record that the entry closes. It closes the open rotation when it takes
 the next ROTATION or LOST entry. The stage queue is in token order, so every
 result of the rotation has been taken before the close, and the record covers
 exactly the returns of the shots between the two tokens in the lane's own
@@ -138,7 +145,9 @@ shots whatever rotation those heads were in.
        GAP set
    * - head reset or loss
      - that head's lanes send a LOST record, then a FIRST record after the
-       rejoin. The other lanes' records do not change
+       rejoin. The other lanes' records carry no LOST or FIRST flag, but
+       their counts for the lost head fall, because its SHOTs are not
+       broadcast while it is lost
    * - rx reset
      - no effect
    * - a second close right behind the first (a LOST token just after a
@@ -147,17 +156,22 @@ shots whatever rotation those heads were in.
        register. A rotation without shots sends a record of zero counts
    * - lane stall (history port back-pressure, halo wait, point port full)
      - the close waits in token order, so the record comes later but is
-       never lost or moved past a point
+       never lost or moved past a point. A back-stage stall longer than the
+       schedule store covers (222 us at the specification's rate) makes the
+       lane count overruns, and a shot whose window has left the store is
+       scanned without its interferers, so the counts can fall below the
+       model's
    * - SHOT released late on the watermark
      - the ROTATION token waits behind that SHOT in the input queue, so the
        close follows its returns. Its interferer set is fixed by the release
        rule and does not depend on the delay
-   * - SHOT refused for a full lane queue
+   * - SHOT refused for a full lane queue or lost on the link
      - its returns never reach the lane and are not counted. The filled visit
-       sets GAP on the record of the rotation in which the back stage takes
-       it, which is the next rotation when the refused SHOT was among the
-       last of its rotation, because the lane fills a gap only at its next
-       SHOT
+       sets GAP on the record of the rotation that holds its position. When
+       the SHOT was among the last of its rotation, the lane fills it only
+       at its next SHOT, after the ROTATION token. The incomplete mark of
+       that token then sets GAP on the short rotation's record, and the
+       late filled visit sets no GAP on the next one
    * - COUNT_ENABLE cleared for the head
      - a rotation sends its record only if the set in force at its opening
        ROTATION has the bit set. A commit at rotation r changes the records
@@ -184,7 +198,8 @@ A record is 96 bits, sent like a point with bit 95 first.
    * - 70
      - FIRST, the first rotation of an epoch
    * - 69
-     - GAP, a filled or dropped visit was taken in the rotation
+     - GAP, a position of the rotation was filled or dropped, or the
+       rotation closed before the lane reached its last position
    * - 68
      - OVERFLOW, a return of the rotation was rejected for window overflow
    * - 67:51
@@ -235,8 +250,12 @@ enters a new state, BACK_CLOSE. It stays there until its point register is
 free and two cycles have passed since the last verdict, so the counts hold
 every verdict of the rotation. It then loads the record into the point
 register with ``point_record`` set, and the counts clear in the same cycle.
-No result is taken in BACK_CLOSE. The counts of a rotation that no token
-closes stay in the lane. The counts take the core reset as a synchronous
+No result is taken in BACK_CLOSE. A LOST entry steps
+``progress_tx_epoch`` as it is taken, before BACK_CLOSE, so the other lane
+of the head is released at once. That lane can still wait at the first
+position of the new epoch while this one sits in BACK_CLOSE, which is a new
+stall of the back stage but no deadlock, because the packer depends only on
+tx. The counts of a rotation that no token closes stay in the lane. The counts take the core reset as a synchronous
 clear together with the clear at a close, so that synthesis can use the
 flip-flops' own reset input for both. A core reset lasts many cycles (128
 for DOMAIN_RESET), so they are cleared long before it ends.
