@@ -297,40 +297,55 @@ The flush rule does not change, and a record does not wait for the flush
 timer. A record closes its datagram early, which shortens the wait of the
 points before it but can make a later point wait for more free slots. The
 packer page bounds its share of the point latency by FLUSH_US + 123.2 us,
-with one wait of 24.6 us for a free slot (a response frame and a point
-frame). A point that waits at its lane port can now also meet a close by the
-record of each of the eight lanes, its own included. At B = 1,800 no lane
-closes two rotations in that time, because during the wait a lane passes at
-most the 32 bins that its input queue can hold (one token a shot) and about
-17 bins in real time. Each such close can cost one more free slot. With the
-rule above, tx frees it after one point frame of at most 12.3 us and no
-response frame.
+with one wait of 24.6 us for a free slot (a response and a point frame). A
+point that waits at its lane port can now also meet a close by the record
+of each of the eight lanes, its own included. At B = 1,800 no lane closes
+two rotations in that time, because during the wait a lane passes at most
+the 32 bins that its input queue can hold (one token a shot) and about two
+bins of 55.6 us in real time.
+
+Each close puts one more datagram ahead of the point, so the point needs up
+to nine free slots. tx always frees the oldest slot, and the slowest order
+is four full datagrams without a record ahead of eight that records closed:
+
+* frees 1 to 4 each take a response frame and a point frame, 4 x 24.6 =
+  98.4 us,
+* free 5 takes a response frame and a record frame, 12.3 + 1.4 = 13.7 us,
+* frees 6 to 9 take one record frame each, because tx takes the point ring
+  again after a record frame, 4 x 1.4 = 5.6 us.
+
+A datagram that a record closes during the wait holds at most 8 items
+(170 bytes on the wire, 1.4 us), because the round robin reaches the
+waiting point within one round. The lane port is therefore held at most
+117.7 us, against the input queue's headroom of (512 - 76 - 64) x 17.4 =
+6,473 core cycles (129.5 us at the lane load), which is what is left of its
+512 entries after the burst backlog and the release wait of the lane page.
+No SHOT is refused for the wait. Without the ring choice in tx, frees 5 to 9
+would each take a response frame too, 98.4 + 5 x 13.7 = 166.9 us, which
+the queue does not cover.
 
 .. list-table:: Packer share of the point latency with records (B = 1,800)
    :header-rows: 1
 
    * - Step
      - Bound
-   * - packer page's share
-     - FLUSH_US + 123.2 us
-   * - slot waits after closes by the records of eight lanes
-     - 8 x 12.3 = 98.4 us
+   * - packer page's share without its slot wait
+     - FLUSH_US + 98.6 us
+   * - wait at the lane port for nine free slots
+     - 117.7 us
    * - total
-     - FLUSH_US + 221.6 us
+     - FLUSH_US + 216.3 us
 
-With the lane queue and halo wait of 84 us, the whole path takes at most
-555.6 us at the default FLUSH_US of 250, and the 1 ms limit holds for any
-FLUSH_US up to 694, against 792 without records. The register keeps its
-range, so the limit of 694 goes on the packer page with the change. A lane's
-point port is held at most 24.6 + 98.4 = 123.0 us, which the input queue
-covers (178 us at the lane load, lane page), so no SHOT is refused for it.
-For B below 1,800 a lane can close more than one rotation during a wait,
-and this bound is not derived.
+With the 98 us before the packer (rates and budgets page), the whole path
+takes at most 564.3 us at the default FLUSH_US of 250, and the 1 ms limit
+holds for any FLUSH_US up to 685, against 778 without records. The register
+keeps its range, so the limit of 685 goes on the rates and budgets page with
+the change. For B below 1,800 a lane can close more than one rotation during
+a wait, and this bound is not derived.
 
-A record leaves within 2 us (receiver) + 12 us (release wait and front
-stage) + 82 us (lane input queue) + 123.0 us (packer page's share without
-the open-datagram wait) + 98.4 us = 317.4 us of the arrival of the ROTATION
-or LOST word that closes it.
+A record leaves within 98 us (path before the packer) + 117.7 us (port
+wait) + 86.1 us (frames ahead in the rings) + 12.3 us (its own frame) =
+314.1 us of the arrival of the ROTATION or LOST word that closes it.
 
 Added wire rate
 ~~~~~~~~~~~~~~~
@@ -366,10 +381,12 @@ The points alone load the port with 464.7 Mb/s (packer page). Even at one
 bin per rotation the load stays at 56% of the port, and the packer closes a
 datagram in 5 core cycles, far below the 347 cycles between records at that
 rate. While the response ring is kept full, tx alternates only after point
-frames without a record, so points and records keep their share at any B
-and the responses get the rest of the port. A response can then wait behind
-the datagrams that records closed, at B = 1,800 at most eight of them
-(98.4 us).
+frames without a record, so points and records keep their share at any B and
+the responses get the rest of the port. A response that arrives as the first
+of eight record frames starts waits for those eight frames and for one more
+point frame, which tx takes after the last record frame, so at B = 1,800 it
+waits at most 9 x 12.3 = 110.7 us. Below 1,800 bins no bound on the response
+wait is derived.
 
 Registers
 ---------
