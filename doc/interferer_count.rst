@@ -411,8 +411,8 @@ the requirements ask for a report with every rotation, and a host that
 reads only the datagrams of release 1.0 clears it. The distributor writes
 it into bit 28 of the ROTATION token's word, which the lane input queue
 already keeps (word bits 90 to 17), and the front stage passes it with the
-rotation number in the stage queue's ROTATION entry, whose 70-bit payload
-uses 14 bits today.
+rotation number and the incomplete mark in the stage queue's ROTATION
+entry, whose 70-bit payload uses 14 bits today.
 
 .. list-table:: Packer counter added (core domain, cleared by a core reset)
    :header-rows: 1
@@ -516,11 +516,15 @@ it like the points.
   rotation, the flags, the four counts, the lane and the number of points
   that the lane had sent before it, which fixes its place among the lane's
   points.
-* The GAP flag is set by the filled and dropped visits that the lane takes
-  between the two tokens, including those that ``drop_shot`` makes.
+* The GAP flag is set by the filled and dropped visits of the rotation's
+  positions, including those that ``drop_shot`` makes, and by a ROTATION
+  token that the lane takes before it reaches the rotation's last position.
+* The model keeps every close, and marks those of rotations that
+  COUNT_ENABLE keeps from being sent.
 * ``pg_rates --records`` prints every record and each lane's totals per
   explaining head. It fails when a lane's count for its own head, added up
-  over its records and its open rotation, differs from its counter 4.
+  over all its closes, the unsent ones included, and its open rotation,
+  differs from its counter 4.
 
 The testbench splits every datagram by lane, points by their head and
 channel and the record by header byte 7, and compares each lane's sequence
@@ -548,8 +552,12 @@ Tests
        first cycle after each reset. Planted faults (a mask bit to the
        wrong head, a lost event in the close cycle, no saturation) must fail
    * - ``make unit-lane``
-     - all 21 runs compare each lane's records and their place among its
-       points with the model, the port-down runs with the GAP flag
+     - the runs without a port outage and those with ``--exact-drops`` (13,
+       20, 21) compare each lane's records and their place among its points
+       with the model, GAP included. Run 12, whose drops the model does not
+       know, compares the records of rotations without a drop on that lane,
+       and for a rotation with a drop checks GAP and that each count is at
+       most the model's
    * - ``make unit-packer``
      - a records scenario: records from random lanes, byte 7, the point
        count and UDP length, a record with no open datagram, counters 0x0602
@@ -562,21 +570,26 @@ Tests
      - records equal the model's on the short interference, crosstalk and
        overflow scenes, each ended with a ROTATION word
    * - top-level ``ic_loss``
-     - the short outage scene: the LOST and FIRST records of head 1, the
-       other heads' records unchanged
+     - the short outage scene: the LOST and FIRST records of head 1, and
+       every record equal to the model's, including the other heads' lower
+       counts for head 1 during the outage
    * - top-level ``ic_enable``
      - COUNT_ENABLE cleared and set again by commit in mid-traffic, records
        stop and restart at the reported rotations, and a commit of a lost
        head
    * - top-level ``ic_resets``
      - each of the eight domains reset alone in mid-traffic with records in
-       flight, with the outcomes of the special cases table, and in the
-       first cycle after each reset a read of COUNT_ENABLE and of 0x0603 by
-       command. A record that waits at a lane port through a tx reset must
+       flight, with the outcomes of the special cases table. In the first
+       cycle after each reset COUNT_ENABLE and 0x0603 are read through the
+       testbench's debug port, because an rx or core reset clears the
+       command ring, and again by command as soon as one can arrive. A record that waits at a lane port through a tx reset must
        be taken in the first cycle in which the packer is ready again
    * - top-level ``ic_stall``
-     - history requests held for 300 us as in ``stall_recovery``, records
-       late but equal to the model's
+     - history requests held for 150 us, less than the 222 us that the
+       schedule store covers, with no overrun counted and records late but
+       equal to the model's. Then held for 300 us as in ``stall_recovery``,
+       where overruns occur: records in order with their flags, each count
+       at most the model's, and equal to it in rotations without an overrun
 
 Every check is to be seen failing once on a planted fault before it counts.
 The planted fault table of ``scripts/mutants.py`` gains rows drawn over the
@@ -598,7 +611,8 @@ Pages that change with it
      - Change
    * - data formats
      - the count record, header byte 7, the point count from 0, descriptor
-       bit 30 in the slot layout
+       bit 30 in the slot layout, COUNT_ENABLE in bit 28 of the parameter
+       fields of a ROTATION token
    * - gate algorithm
      - the counting rules and the mask, the cause priority unchanged
    * - gate lane, units and boundaries
@@ -606,17 +620,28 @@ Pages that change with it
        ``pg_lane_interferers``, BACK_CLOSE, the ``point_record`` port
    * - point packer
      - the close after a record, counters 0x0602 and 0x0603, the ring choice
-       in ``pg_udp_tx``, the latency table and the FLUSH_US limit of 694
+       in ``pg_udp_tx``, the latency table with the port wait of 117.7 us
    * - registers
      - COUNT_ENABLE and counter 0x0603
    * - interface
      - the order of a lane's points and records at the port
    * - rates and budgets
-     - the port load and the point latency with records
+     - the port load, the point latency with records and the FLUSH_US limit
+       of 685
    * - trace capture
-     - the explaining head of cause 6 taken from the mask
+     - the explaining head of cause 6 taken from the mask and the held
+       channel. The datagram event's point count runs from 0 to 122, its
+       flushed bit means closed by the flush timer, and it gains a record
+       bit from bit 0 of counter 0x0603 in one of the free payload bits
+       49:32
+   * - protocol models
+     - the lane pipeline model waits any number of cycles after it takes a
+       ROTATION or LOST entry (BACK_CLOSE), or the page lists that stall as
+       left out
    * - model, verification
-     - ``records(lane)``, the mask, ``pg_rates --records`` and the new tests
+     - ``records(lane)``, the mask, ``pg_rates --records``, the new tests,
+       and the trace check that a datagram entry is marked flushed exactly
+       when the flush timer closed it, in place of fewer than 122 points
 
 Timing closure and floorplan
 ----------------------------
