@@ -462,15 +462,16 @@ bit 30 of the frame in hand (1).
    * - counts, flags and record load into the point register
      - 205 per lane
      - sketch synthesized alone (133 LUT4, 36 CCU2C), below
-   * - front stage mask, lowest head and decision change
-     - about 20 per lane
+   * - front stage mask, lowest head, held channel, rotation end compare
+       and decision change
+     - about 25 per lane
      - count of the added terms, not synthesized
    * - back stage BACK_CLOSE state, registered mask, trace head
      - about 15 per lane
      - count of the added terms, not synthesized
    * - eight lanes
-     - about 1,920
-     - 7.5% of 25,721, against the limit of 2,572
+     - about 1,960
+     - 7.6% of 25,721, against the limit of 2,572
    * - packer close rule, count word, header byte 7, descriptor bit 30,
        slot flags, counter 0x0603, tx ring choice
      - about 70
@@ -480,7 +481,14 @@ bit 30 of the frame in hand (1).
      - the stage queue entry of 72 bits stays at 2 EBR a lane
 
 LUT4 equivalents count as ``make utilization`` does (LUT4 + 2 x CCU2C +
-4 x DPR16X4). The bridge's parameter sets gain a bit per head in the pending
+4 x DPR16X4). The bases of 25,721 LUT4 equivalents and 15,602 flip-flops for
+the eight lanes, and of 3,417 for the packer, UDP and MAC, are the README's
+utilization table, from ``make utilization`` on the synthesized image of
+1cd319a. The lane page's synthesis of lane 2 alone gives 3,248 LUT4, 392
+CCU2C and 105 DPR16X4, which is 4,452 in the same measure and 35,616 for
+eight lanes, and on that base the lanes' estimate is 5.5%. No page explains
+why the two bases differ by more than a quarter. The smaller one is used
+here, so the margin shown is the tighter one. The bridge's parameter sets gain a bit per head in the pending
 and the in-force copy, and the register block one read address and one
 setting, a few tens of LUT4 outside the lanes and the packer. The lanes gain
 about 114 flip-flops each with ``point_record`` (912, 5.8% of 15,602).
