@@ -688,3 +688,138 @@ page and in the run records, not here.
      - ``make unit-trace`` (``depth_writes``, a match in every cycle from
        five before to two after each depth write), planted fault 34 of
        ``make plant-trace``, ``make ooc-trace`` (runs 7 and 8)
+Per-head interferer count
+-------------------------
+
+The plan of the per-head interferer count was reviewed against the
+requirements and the design pages before any design work. Nothing of it is
+built, so every test named below is planned and none has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 32 32 26
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - IC-1
+     - M
+     - The FLUSH_US limit took 84 us for the path before the packer and left
+       out the receiver and the release wait. With FLUSH_US at 690, which
+       the plan allowed, a point could take 98 + 690 + 221.6 = 1,009.6 us.
+       The packer page's limit of 792 had the same slip.
+     - The rates and budgets page derives the path before the packer once
+       (98 us) and gives the release limit, now 778. The plan's limit is
+       685 on that path and the share of IC-9.
+     - No test yet. ``make tb-full`` measures the longest point latency at
+       the default FLUSH_US only.
+   * - IC-2
+     - M
+     - Lane 4 holds neighbor channel 4 for a return on channel 5, then a
+       head 0 shot on channel 20 matches and replaces it. The cause 5
+       verdict names channel 20.
+     - A held neighbor channel is never replaced.
+     - ``make unit-lane``, the trace check that a neighbor reject names a
+       channel next to the return's.
+   * - IC-3
+     - M
+     - Run 12 of ``make unit-lane`` has no exact drops, so the model counts
+       the returns of dropped visits and sets no GAP, and the records
+       differ.
+     - Run 12 compares the records of rotations without a drop, and for the
+       others checks GAP and each count at most the model's.
+     - ``make unit-lane`` run 12.
+   * - IC-4
+     - M
+     - ``ic_stall`` holds the history port for 300 us, past the 222 us that
+       the schedule store covers, so about 30 shots a lane are scanned
+       without their interferers and the counts fall below the model's.
+     - The exact comparison uses a 150 us stall. The 300 us stall checks
+       order, flags, counts at most the model's and equality outside the
+       overrun rotations.
+     - ``ic_stall``
+   * - IC-5
+     - M
+     - A response that arrives as the first of eight record frames starts
+       also waits for the point frame that tx takes after the last one,
+       9 x 12.3 = 110.7 us, not 98.4 us.
+     - The plan gives 110.7 us, and no bound below 1,800 bins.
+     - ``make unit-packer`` records scenario with the response ring kept
+       full. The bound is derived only.
+   * - IC-6
+     - M
+     - When the last SHOT of lane 2 in rotation r is refused, the record of
+       r lacks its returns without GAP, and the fill after the ROTATION
+       token sets GAP on rotation r + 1.
+     - The front stage marks a ROTATION entry incomplete when the lane has
+       not reached the rotation's end, which sets GAP on r. A late fill sets
+       no GAP on r + 1.
+     - Model unit tests, ``make unit-lane`` runs with refused SHOTs.
+   * - IC-7
+     - M
+     - Trace capture's datagram event gives 1 to 122 points, and its check
+       expects flushed below 122. A 40-point datagram closed by a record
+       fails that check, and a record-only datagram gives 0 points.
+     - The trace capture page and its check are on the plan's page list:
+       0 to 122 points, flushed when the timer closed it, and a record bit.
+     - Trace tests on the interferer count scenes, no test yet.
+   * - IC-8
+     - M
+     - ``ic_resets`` read registers by command in the first cycle after each
+       reset, but an rx or core reset clears the command ring.
+     - The first-cycle reads go through the testbench's debug port, and a
+       command read follows as soon as one can arrive.
+     - ``ic_resets``
+   * - IC-9
+     - m
+     - The port wait assumed that each close costs one point frame and no
+       response, but tx frees the oldest slot, which can be a datagram
+       without a record that a response follows. The 2.2 bins of the wait
+       were given as 17.
+     - The wait is derived from the order of frees, 117.7 us against the
+       input queue's 129.5 us of headroom, and 166.9 us without the ring
+       choice in tx. The review's 117.0 us is 117.7 us on its own figures.
+     - ``make unit-packer`` records scenario. The bound is derived only.
+   * - IC-10
+     - m
+     - With COUNT_ENABLE at 0 no record is sent but counter 4 still counts,
+       so ``pg_rates --records`` fails in ``ic_enable``.
+     - The model keeps every close, marks the unsent ones, and the check
+       sums all of them.
+     - ``ic_enable``
+   * - IC-11
+     - m
+     - The page list left out COUNT_ENABLE in bit 28 of the ROTATION token.
+     - Added to the data formats entry.
+     - ``ic_enable``
+   * - IC-12
+     - m
+     - The plan's ``make ooc UNIT=lane`` was taken for a misnamed target.
+     - None, because ``make ooc UNIT=lane`` runs ``ooc-lane`` through the
+       FPGA makefile, so both names run the same target.
+     - ``make ooc UNIT=lane``
+   * - IC-13
+     - m
+     - After a LOST and a rejoin at once, lane 2h sits in BACK_CLOSE while
+       lane 2h + 1 waits at the new epoch's first position. The plan did
+       not say when the epoch steps, and the lane pipeline model has no
+       such stall.
+     - The epoch steps as the LOST entry is taken. The protocol models page
+       adds a stall after the take or lists it as left out.
+     - Lane pipeline model, no run yet.
+   * - IC-14
+     - m
+     - While head 1 is lost its SHOTs are not broadcast, so the other lanes'
+       counts for head 1 fall, which the plan called unchanged.
+     - The plan says the other lanes carry no LOST or FIRST flag, and
+       ``ic_loss`` compares every record with the model.
+     - ``ic_loss``
+   * - IC-15
+     - m
+     - The resource bases 25,721, 3,417 and 15,602 had no source, and the
+       lane page's lane-alone synthesis gives 35,616 for eight lanes.
+     - The plan names the README's utilization table at 1cd319a and gives
+       5.5% on the lane page's base. Why the two bases differ is not known.
+     - ``make utilization`` after the change.
