@@ -688,6 +688,7 @@ page and in the run records, not here.
      - ``make unit-trace`` (``depth_writes``, a match in every cycle from
        five before to two after each depth write), planted fault 34 of
        ``make plant-trace``, ``make ooc-trace`` (runs 7 and 8)
+
 Per-head interferer count
 -------------------------
 
