@@ -284,7 +284,7 @@ reasoning is listed here with its reason.
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Repeated testbench code | `tb/tests_trace_more.cpp` holds about 250 lines of scene and trace helpers copied from `tb/tests.cpp`, and `tb/tests_cmd_more.cpp` a copy of its receive counter check, because the helpers of `tb/tests.cpp` are file-local; they belong in a shared header (the duplicate listing names them) |
-| Later change (per-head interferer count) | planned in `doc/interferer_count.rst` and reviewed before any design work (15 findings, IC-1 to IC-15 on the design review page, fixed in the plan, one without a fix because the target it questioned exists); not built, nothing synthesized but two sketches, no test run |
+| Later change (per-head interferer count) | planned in `doc/interferer_count.rst` and reviewed before any design work: 15 findings (IC-1 to IC-15 on the design review page), 14 fixed in the plan and one without a fix because the target it questioned exists; not built and no test run |
 | Area | 48,068 LUT4 equivalents at 1cd319a against the estimate of 48,800 LUTs; 149 EBR against 116, the lanes 96 against 48 (see Full device). The receive path, decoder and register bus row is 4,983 against 2,800 |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
