@@ -101,12 +101,12 @@ rejoin flag that the entry carries. When the front stage takes a ROTATION
 token, it compares the position after the lane's last SHOT with the end of
 the rotation (bin B - 1 of the lane's last channel). If the lane has not
 reached it, the front stage marks the ROTATION entry incomplete, and the
-back stage sets GAP on the record that the entry closes. It closes the open rotation when it takes
-the next ROTATION or LOST entry. The stage queue is in token order, so every
-result of the rotation has been taken before the close, and the record covers
-exactly the returns of the shots between the two tokens in the lane's own
-stream. A lane with no open rotation (after a reset, and while its head is
-lost) closes nothing.
+back stage sets GAP on the record that the entry closes. It closes the open
+rotation when it takes the next ROTATION or LOST entry. The stage queue is
+in token order, so every result of the rotation has been taken before the
+close, and the record covers exactly the returns of the shots between the
+two tokens in the lane's own stream. A lane with no open rotation (after a
+reset, and while its head is lost) closes nothing.
 
 Every ROTATION and LOST token of head h reaches both of its lanes, because
 the distributor hands one over only when both lanes have a free entry. For
@@ -250,15 +250,16 @@ enters a new state, BACK_CLOSE. It stays there until its point register is
 free and two cycles have passed since the last verdict, so the counts hold
 every verdict of the rotation. It then loads the record into the point
 register with ``point_record`` set, and the counts clear in the same cycle.
-No result is taken in BACK_CLOSE. A LOST entry steps
-``progress_tx_epoch`` as it is taken, before BACK_CLOSE, so the other lane
-of the head is released at once. That lane can still wait at the first
-position of the new epoch while this one sits in BACK_CLOSE, which is a new
-stall of the back stage but no deadlock, because the packer depends only on
-tx. The counts of a rotation that no token closes stay in the lane. The counts take the core reset as a synchronous
-clear together with the clear at a close, so that synthesis can use the
-flip-flops' own reset input for both. A core reset lasts many cycles (128
-for DOMAIN_RESET), so they are cleared long before it ends.
+No result is taken in BACK_CLOSE. A LOST entry steps ``progress_tx_epoch``
+as it is taken, before BACK_CLOSE, so the other lane of the head is released
+at once. That lane can still wait at the first position of the new epoch
+while this one sits in BACK_CLOSE, which is a new stall of the back stage
+but no deadlock, because the packer depends only on tx. The counts of a
+rotation that no token closes stay in the lane. The counts take the core
+reset as a synchronous clear together with the clear at a close, so that
+synthesis can use the flip-flops' own reset input for both. A core reset
+lasts many cycles (128 for DOMAIN_RESET), so they are cleared long before it
+ends.
 
 The lane's point port gains one bit, ``point_record``, and the packer's
 register for each lane keeps it. The packer takes a record by the same round
