@@ -481,18 +481,19 @@ bit 30 of the frame in hand (1).
      - 0
      - the stage queue entry of 72 bits stays at 2 EBR a lane
 
-LUT4 equivalents count as ``make utilization`` does (LUT4 + 2 x CCU2C +
-4 x DPR16X4). The bases of 25,721 LUT4 equivalents and 15,602 flip-flops for
-the eight lanes, and of 3,417 for the packer, UDP and MAC, are the README's
+LUT4 equivalents count as ``make utilization`` does (LUT4 + 2 x CCU2C + 4 x
+DPR16X4). The bases of 25,721 LUT4 equivalents and 15,602 flip-flops for the
+eight lanes, and of 3,417 for the packer, UDP and MAC, are the README's
 utilization table, from ``make utilization`` on the synthesized image of
 1cd319a. The lane page's synthesis of lane 2 alone gives 3,248 LUT4, 392
 CCU2C and 105 DPR16X4, which is 4,452 in the same measure and 35,616 for
 eight lanes, and on that base the lanes' estimate is 5.5%. No page explains
 why the two bases differ by more than a quarter. The smaller one is used
-here, so the margin shown is the tighter one. The bridge's parameter sets gain a bit per head in the pending
-and the in-force copy, and the register block one read address and one
-setting, a few tens of LUT4 outside the lanes and the packer. The lanes gain
-about 114 flip-flops each with ``point_record`` (912, 5.8% of 15,602).
+here, so the margin shown is the tighter one. The bridge's parameter sets
+gain a bit per head in the pending and the in-force copy, and the register
+block one read address and one setting, a few tens of LUT4 outside the lanes
+and the packer. The lanes gain about 114 flip-flops each with
+``point_record`` (912, 5.8% of 15,602).
 
 Clocks and crossings
 --------------------
@@ -591,8 +592,9 @@ Tests
        flight, with the outcomes of the special cases table. In the first
        cycle after each reset COUNT_ENABLE and 0x0603 are read through the
        testbench's debug port, because an rx or core reset clears the
-       command ring, and again by command as soon as one can arrive. A record that waits at a lane port through a tx reset must
-       be taken in the first cycle in which the packer is ready again
+       command ring, and again by command as soon as one can arrive. A
+       record that waits at a lane port through a tx reset must be taken in
+       the first cycle in which the packer is ready again
    * - top-level ``ic_stall``
      - history requests held for 150 us, less than the 222 us that the
        schedule store covers, with no overrun counted and records late but

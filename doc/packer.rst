@@ -189,8 +189,8 @@ Latency
 
 An accepted point must be on the wire within 1 ms of its return's arrival,
 and the path before the packer takes up to 98 us of that (rates and budgets
-page). The packer's share, from the cycle in which a lane offers the point to the end of its
-frame, is bounded as below.
+page). The packer's share, from the cycle in which a lane offers the point
+to the end of its frame, is bounded as below.
 
 .. list-table:: Packer share of the point latency
    :header-rows: 1
