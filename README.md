@@ -156,13 +156,16 @@ The top-level testbench drives the pins in Verilator against the bit-exact
 model and reaches the registers by command: an RGMII PHY model sends UDP
 commands and ARP requests into the receive path, every response is checked
 against its command, and an MDIO PHY model checks the management frames
-and MDC timing. The CI set has 57 tests and the whole list 73, besides the
-five full-length scenes. This round added the tx reset race, a take at an
-rx reset, resent commands from four sources and across resets, counter
-reads during their domain's reset and after a stale answer, and trace
-captures of the head links' error events, of filter writes during a
-capture, across a core reset in mid-traffic and of a pixel bound's cycle
-at the SRAM event filter. `cmd_sequence` was rewritten for resends.
+and MDC timing. Release 1.0 had 57 tests in the CI set and 73 in the whole
+list, besides the five full-length scenes. Since then the CI set has 61
+and the whole list 80: counter reads asked again after a stale answer,
+timed at the top level against the registers page (`counter_reask_head`,
+`counter_reask_rx`, `counter_reask_early` in CI, `counter_reask_sweep`),
+head link trace entries of several steps (`trace_head_grouped`, CI), the
+loss of a held SRAM event (`trace_hold_loss`) and a core reset at the full
+rate with an SRAM event in the event FIFO (`trace_core_reset_full`). The
+steps that several test files share are in `tb/steps.h` and
+`tb/steps.cpp`.
 
 | Run | Result | Record |
 |---|---|---|
