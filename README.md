@@ -105,12 +105,21 @@ between the two.
 
 The per-head interferer count is not part of this release.
 
-Commits after 9462a67 change no RTL, constraint or flow setting. They fix
-the head receiver unit test's prediction (`runs/head_rx_default_seed_1ce805d.md`),
-add the resend table's Murphi model (`runs/resend_model_67679af.md`),
-correct the clock and reset page's row on a core reset, make the release
-target run `make fpga-check` instead of `make pins`, and add the release
-record and this section.
+Release 1.0 has one fault that later tests found (DR-54): a counter read
+that meets a clock restart right after a core reset can return another
+counter's count with COUNTER_READ_STATUS 0. It is fixed on main in
+afe7ae7, the only RTL change since the release (`pg_counter_answer`). The
+release routes of afe7ae7 meet every clock on seeds 1 to 3, with hold 0
+and the crossing check on all four, and seed 4 misses rgmii_rxc at 122.16
+MHz; the whole list passes (80 of 80, 99.4% of lines), and the other
+release steps were not run on it (`runs/after_release_afe7ae7.md`). The
+other commits since the release change tests and documents only: the head
+receiver unit test's prediction (`runs/head_rx_default_seed_1ce805d.md`),
+the resend table's Murphi model (`runs/resend_model_67679af.md`), top-level
+counter read and trace capture tests, shared testbench steps, corrections
+of the clock and reset, trace capture, rates and packer pages (the 1 ms
+limit holds for FLUSH_US up to 778, not 792), the reviewed plan of the
+per-head interferer count, and `make release` running `make fpga-check`.
 
 ## Status
 
@@ -277,7 +286,7 @@ reasoning is listed here with its reason.
 
 | Item | Cause or state |
 |---|---|
-| Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%); the receive path's paths are six or seven LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
+| Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%). After the DR-54 fix, seed 4 of afe7ae7 misses at 122.16 MHz on a receive filter path of eight LUTs and 6.35 ns of wire, while seeds 1 to 3 meet (137.01 to 145.62 MHz), so the release rule holds (`runs/after_release_afe7ae7.md`). The receive path's paths are six to eight LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
 | Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
 | Counter reads at the top level | the stale answer asked again and answered in time is reached at the top level (`counter_reask_head`, `counter_reask_sweep`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 10 for rx against the page's 7 to 13 and 5 to 12. These tests found a read that returned another counter's count with COUNTER_READ_STATUS 0 (DR-54), fixed after release 1.0, so release 1.0 has this fault. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
 | Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
