@@ -53,7 +53,12 @@ Structure
      - trace capture entries, the events at the unit's ports and the match
        of a capture with them
    * - ``tb/tests.cpp``
-     - scene edits, the shared power-up and the tests
+     - scene edits, the shared power-up, the test list and most tests
+   * - ``tb/steps.cpp``, ``tb/steps.h``
+     - scene, register, command and trace steps that several test files use
+   * - ``tb/tests_cmd_more.cpp``, ``tb/tests_counter_reask.cpp``,
+       ``tb/tests_trace_more.cpp``, ``tb/tests_trace_gaps.cpp``
+     - further command path, counter read and trace capture tests
    * - ``tb/main.cpp``
      - test selection, time-outs and the runner
    * - ``tb/cells_test.sv``
