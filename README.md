@@ -295,7 +295,7 @@ reasoning is listed here with its reason.
 | Planted fault M07 | a part select one bit past a 48-bit field in the receive filter, undefined rather than equivalent, is caught by `make lint` but not by its row's check, and stays a listed miss |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
-| Repeated testbench code | the scene, command and trace steps that several test files use are in `tb/steps.h` and `tb/steps.cpp`. The duplicate listing still shows blocks repeated within `tb/tests.cpp` (the power-up variants) and within `tb/tests_cmd_more.cpp` (steps of one test written out again in the next), which were left as they are |
+| Repeated testbench code | the scene, command and trace steps that several test files use are in `tb/steps.h` and `tb/steps.cpp`. The duplicate listing still shows blocks repeated within `tb/tests.cpp` (the power-up variants) and within `tb/tests_cmd_more.cpp` (steps of one test written out again in the next), which were left as they are. `tb/tests_counter_reask.cpp` has its own copies of a timed register read, the queueing of bad words, the core reset pulse and the rx counter check of `tb/tests_cmd_more.cpp`, written while those helpers were being moved, and `tb/tests_trace_gaps.cpp` repeats the set-up lines of the trace tests; they belong in `tb/steps.cpp` |
 | Later change (per-head interferer count) | planned in `doc/interferer_count.rst` and reviewed before any design work: 15 findings (IC-1 to IC-15 on the design review page), 14 fixed in the plan and one without a fix because the target it questioned exists; not built and no test run |
 | Area | 48,068 LUT4 equivalents at 1cd319a against the estimate of 48,800 LUTs; 149 EBR against 116, the lanes 96 against 48 (see Full device). The receive path, decoder and register bus row is 4,983 against 2,800 |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
