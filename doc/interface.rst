@@ -243,6 +243,15 @@ Where requests meet
        asks for, so its reset state is never taken as an answer. The first
        read accepted after the receiver has left reset returns the count
        since the reset, within 34 cycles.
+   * - The first counter read after a core reset, while a receiver whose
+       clock stopped with a request pending starts again
+     - The receiver can answer the old request under the tag that the new
+       read uses. Its counter number comes with that answer, so the
+       register block sees another number, drops the answer and asks
+       again. The read returns the asked counter's count from a fold after
+       the second request, 7 to 13 (head) or 5 to 12 (rx) cycles after the
+       dropped answer, or is given up at 34 cycles as above. It never
+       returns another counter's count.
    * - A RESET command with other commands in the ring
      - The decoder runs commands one at a time in arrival order, so the
        commands before the RESET have been answered and the commands behind
