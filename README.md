@@ -300,4 +300,4 @@ reasoning is listed here with its reason.
 | Area | 48,068 LUT4 equivalents at 1cd319a against the estimate of 48,800 LUTs; 149 EBR against 116, the lanes 96 against 48 (see Full device). The receive path, decoder and register bus row is 4,983 against 2,800 |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 15.0 minutes on a fresh clone of 64012bb (`runs/ci_trial_b7c16e8.md`), within the twenty minutes aimed at |
+| CI time | 17.3 minutes on a fresh clone of 2f30747 (`runs/ci_trial_2f30747.md`), within the twenty minutes aimed at |
