@@ -111,8 +111,10 @@ counter's count with COUNTER_READ_STATUS 0. It is fixed on main in
 afe7ae7, the only RTL change since the release (`pg_counter_answer`). The
 release routes of afe7ae7 meet every clock on seeds 1 to 3, with hold 0
 and the crossing check on all four, and seed 4 misses rgmii_rxc at 122.16
-MHz; the whole list passes (80 of 80, 99.4% of lines), and the other
-release steps were not run on it (`runs/after_release_afe7ae7.md`). The
+MHz; the whole list passes (80 of 80, 99.4% of lines), seed 1 packs, and
+the netlist smoke test, the short four-state run and the rx and head units
+alone pass. The full-length runs and the long four-state run were not run
+on it (`runs/after_release_afe7ae7.md`). The
 other commits since the release change tests and documents only: the head
 receiver unit test's prediction (`runs/head_rx_default_seed_1ce805d.md`),
 the resend table's Murphi model (`runs/resend_model_67679af.md`), top-level

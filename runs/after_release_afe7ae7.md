@@ -62,10 +62,19 @@ five answer blocks (52,785 logic cells, 34,322 flip-flops, 149 EBR;
 path's thin margin (0.9% on seed 1 of the release) moving with placement,
 not the fix's logic.
 
+## Other steps on the same clone
+
+| Step | Result |
+|---|---|
+| `make pack` | seed 1 packs, 1,507,092 bytes |
+| `make netlist-smoke` | `reset_values` (384 points, 504 pixel writes) and `cmd_clean` (1,462 points, 2,048 pixel writes, counters read by command) pass on the netlist |
+| `make xcheck-top` | 569,961 checks, no unknown output |
+| `make ooc UNIT="rx head"` | rx 177.78 MHz against 167, command ring 421.59 and 350.75, head receiver 129.18 against 100 (the SRAM wrapper ran with them, 235.52 and 165.10) |
+
 ## Not run
 
-The full-length scenes, the four-state runs, the netlist smoke test, the
-pack and `make ooc` were not run at afe7ae7, and `make release` was not run
-on it. The counter answer logic is in the rx and head domains only, and no
-full-length scene, four-state run or netlist test reads a counter during a
-clock restart.
+The full-length scenes, the four-state run through the history clear,
+`make model` and `make ooc` of the other units were not run at afe7ae7,
+and `make release` was not run on it. The counter answer logic is in the
+rx and head domains only, and no full-length scene or four-state run reads
+a counter during a clock restart.
