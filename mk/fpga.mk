@@ -78,11 +78,11 @@ $(PNR_DIR)/inputs.sha256: $(SYNTH_DIR)/pg_top.json FORCE
 
 $(PNR_DIR)/pg_top.config: $(PNR_DIR)/inputs.sha256
 	@echo "pnr: nextpnr-ecp5 --placer static --router $(ROUTER) --seed $(SEED)"
-	@rm -f $@ $(PNR_DIR)/report.json
+	@rm -f $@ $(PNR_DIR)/report.json $(PNR_DIR)/pg_top.sdf
 	@status=0; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf fpga/pg_top.lpf \
 	  --placer static --router $(ROUTER) --seed $(SEED) --pre-pack $(EBR_PLAN) --pre-pack $(RX_REGION) $(if $(PNR_PREPACK),--pre-pack $(PNR_PREPACK)) \
 	  --json $(SYNTH_DIR)/pg_top.json \
-	  --textcfg $@.tmp --report $(PNR_DIR)/report.json > $(PNR_DIR)/nextpnr.log 2>&1 || status=$$?; \
+	  --textcfg $@.tmp --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/pg_top.sdf > $(PNR_DIR)/nextpnr.log 2>&1 || status=$$?; \
 	  echo "pnr: nextpnr exited with $$status, log in $(PNR_DIR)/nextpnr.log"; \
 	  $(PYTHON) scripts/timing_report.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log \
 	    $(addprefix --target ,$(TIMING_TARGETS)) || status=1; \
