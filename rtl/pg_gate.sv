@@ -119,6 +119,7 @@ module pg_gate
   logic [LANES-1:0]                  point_valid;
   logic [LANES-1:0]                  point_ready;
   point_t [LANES-1:0]                point;
+  logic [LANES-1:0]                  point_record;
 
   logic [LANES-1:0]                  halo_valid;
   logic [LANES-1:0][23:0]            halo_rotation;
@@ -134,6 +135,7 @@ module pg_gate
   logic [31:0]                       datagrams_sent;
   logic [31:0]                       points_sent;
   logic [31:0]                       datagrams_flushed;
+  logic [31:0]                       records_sent;
 
   // Give every unit its own copy of its domain reset, so that no reset net
   // spans the device. Every copy of a domain releases in the same cycle, one
@@ -317,6 +319,9 @@ module pg_gate
     );
   end
 
+  // Hold the record flags low until the lanes drive them.
+  assign point_record = '0;
+
   // Point packer
   logic [1:0]  slot_available;
   logic [1:0]  slot_take;
@@ -349,6 +354,7 @@ module pg_gate
     .point_valid       (point_valid),
     .point_ready       (point_ready),
     .point             (point),
+    .point_record      (point_record),
     .head_stale        (head_lost),
     .resp_valid        (resp_valid),
     .resp_ready        (resp_ready),
@@ -369,6 +375,7 @@ module pg_gate
     .datagrams_sent    (datagrams_sent),
     .points_sent       (points_sent),
     .datagrams_flushed (datagrams_flushed),
+    .records_sent      (records_sent),
     .slot_available    (slot_available),
     .slot_take         (slot_take),
     .slot_done         (slot_done),
@@ -675,7 +682,7 @@ module pg_gate
     .lane_counter_address   (lane_counter_address),
     .lane_counter_data      (lane_counter_data),
     .queue_full_drops       (queue_full_drops),
-    .packer_counters        ({datagrams_flushed, points_sent, datagrams_sent}),
+    .packer_counters        ({records_sent, datagrams_flushed, points_sent, datagrams_sent}),
     .rx_counter_request     (rx_counter_request),
     .rx_counter_answer      (rx_counter_answer_core),
     .rx_counter_value       (rx_counter_value),
@@ -735,6 +742,7 @@ module pg_gate
     .datagrams_sent    (datagrams_sent),
     .points_sent       (points_sent),
     .datagrams_flushed (datagrams_flushed),
+    .records_sent      (records_sent),
     .reg_valid         (trace_port_valid),
     .reg_write         (trace_reg_write),
     .reg_addr          (trace_reg_addr),

@@ -414,7 +414,7 @@ module pg_bridge
     end else begin
       stage2 <= stage1;
       params = stage1_commits ? pending_params[stage1.head] : params_in_force[stage1.head];
-      if (stage1.kind == TOK_ROTATION) stage2.word[67:29] <= params;
+      if (stage1.kind == TOK_ROTATION) stage2.word[67:28] <= params;
     end
   end
 

@@ -51,6 +51,7 @@ package pg_pkg;
   function automatic logic [7:0]  token_code_tol(input logic [95:0] w); return w[49:42]; endfunction
   function automatic logic [7:0]  token_range_tol(input logic [95:0] w); return w[41:34]; endfunction
   function automatic logic [4:0]  token_threshold(input logic [95:0] w); return w[33:29]; endfunction
+  function automatic logic        token_count_enable(input logic [95:0] w); return w[28]; endfunction
 
   // code hash
   function automatic logic [31:0] code_mix(input logic [31:0] seed, input logic [31:0] shot);
@@ -139,17 +140,18 @@ package pg_pkg;
     return (row << 10) + (row << 9) + (row << 8) + (row << 3) + 18'(bin);
   endfunction
 
-  // gate parameters of one head, in ROTATION token order (bits 67:29)
+  // gate parameters of one head, in ROTATION token order (bits 67:28)
   typedef struct packed {
     logic [8:0] w_before;
     logic [8:0] w_after;
     logic [7:0] code_tol;
     logic [7:0] range_tol;
     logic [4:0] threshold;
+    logic       count_enable;
   } head_params_t;
 
   // positional, because Icarus does not take a named pattern here
-  localparam head_params_t HEAD_PARAMS_RESET = {9'd100, 9'd100, 8'd4, 8'd8, 5'd2};
+  localparam head_params_t HEAD_PARAMS_RESET = {9'd100, 9'd100, 8'd4, 8'd8, 5'd2, 1'b1};
 
   // head receiver counters, register order without the loss count
   localparam int HEAD_RX_COUNTERS = 6;

@@ -11,6 +11,7 @@ module pg_packer (
   input  logic [7:0]           point_valid,
   output logic [7:0]           point_ready,
   input  pg_pkg::point_t [7:0] point,
+  input  logic [7:0]           point_record,
   input  logic [3:0]           head_stale,
 
   input  logic                 resp_valid,
@@ -34,6 +35,7 @@ module pg_packer (
   output logic [31:0]          datagrams_sent,
   output logic [31:0]          points_sent,
   output logic [31:0]          datagrams_flushed,
+  output logic [31:0]          records_sent,
 
   output logic [1:0]           slot_available,
   input  logic [1:0]           slot_take,
@@ -58,6 +60,7 @@ module pg_packer (
   logic        point_commit;
   logic [6:0]  commit_points;
   logic        commit_flushed;
+  logic        commit_record;
   logic        point_free;
   logic [1:0]  point_slot;
   logic        point_released;
@@ -82,6 +85,7 @@ module pg_packer (
 
   logic [6:0]  slot_points [4];
   logic [3:0]  slot_flushed;
+  logic [3:0]  slot_record;
 
   // Hold the core side of the handoff in reset during a tx reset. A core
   // reset alone leaves the handoff as it is, because it holds only whole
@@ -113,11 +117,13 @@ module pg_packer (
     .point_valid    (point_valid),
     .point_ready    (point_ready),
     .point          (point),
+    .point_record   (point_record),
     .slot_free      (point_free),
     .slot           (point_slot),
     .commit         (point_commit),
     .commit_points  (commit_points),
     .commit_flushed (commit_flushed),
+    .commit_record  (commit_record),
     .wr_en          (point_wr_en),
     .wr_addr        (point_wr_addr),
     .wr_data        (point_wr_data)
@@ -223,6 +229,7 @@ module pg_packer (
     if (point_commit) begin
       slot_points[point_slot]  <= commit_points;
       slot_flushed[point_slot] <= commit_flushed;
+      slot_record[point_slot]  <= commit_record;
     end
   end
 
@@ -231,10 +238,12 @@ module pg_packer (
       datagrams_sent    <= '0;
       points_sent       <= '0;
       datagrams_flushed <= '0;
+      records_sent      <= '0;
     end else if (point_released) begin
       datagrams_sent    <= datagrams_sent + 1'b1;
       points_sent       <= points_sent + 32'(slot_points[released_slot]);
       datagrams_flushed <= datagrams_flushed + 32'(slot_flushed[released_slot]);
+      records_sent      <= records_sent + 32'(slot_record[released_slot]);
     end
   end
 

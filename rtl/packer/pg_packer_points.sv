@@ -11,19 +11,21 @@ module pg_packer_points (
   input  logic [7:0]           point_valid,
   output logic [7:0]           point_ready,
   input  pg_pkg::point_t [7:0] point,
+  input  logic [7:0]           point_record,
 
   input  logic                 slot_free,
   input  logic [1:0]           slot,
   output logic                 commit,
   output logic [6:0]           commit_points,
   output logic                 commit_flushed,
+  output logic                 commit_record,
 
   output logic                 wr_en,
   output logic [10:0]          wr_addr,
   output logic [31:0]          wr_data
 );
 
-  localparam logic [6:0] MAX_POINTS      = 7'd122;
+  localparam logic [6:0] MAX_ITEMS       = 7'd122;
   localparam logic [8:0] DESCRIPTOR_WORD = 9'd0;
   localparam logic [8:0] SEQUENCE_WORD   = 9'd5;
   localparam logic [8:0] COUNT_WORD      = 9'd6;
@@ -49,7 +51,8 @@ module pg_packer_points (
   logic        hold_valid;
   logic [1:0]  hold_phase;
   logic [8:0]  word;
-  logic [6:0]  points;
+  logic [6:0]  items;
+  logic        record_taken;
   logic [15:0] age;
   logic        flush_due;
   logic [25:0] sum;
@@ -58,6 +61,7 @@ module pg_packer_points (
   logic [10:0] length;
   logic [15:0] sum_folded;
   logic        payload_write;
+  logic [7:0]  record_byte;
 
   // Take each lane's point into a register of its own while that register
   // is empty, so a lane's ready comes from a flop. Formed from the round
@@ -66,6 +70,7 @@ module pg_packer_points (
   // registers keep their points through a tx reset, as the lanes did.
   logic [7:0]  waiting;
   logic [95:0] waiting_point [8];
+  logic [7:0]  waiting_record;
 
   assign point_ready = (core_rst_n && fill_rst_n) ? ~waiting : '0;
 
@@ -81,7 +86,10 @@ module pg_packer_points (
     end
 
     always_ff @(posedge clk) begin
-      if (point_valid[index] && point_ready[index]) waiting_point[index] <= point[index];
+      if (point_valid[index] && point_ready[index]) begin
+        waiting_point[index]  <= point[index];
+        waiting_record[index] <= point_record[index];
+      end
     end
   end
 
@@ -98,18 +106,19 @@ module pg_packer_points (
   end
 
   assign can_accept = core_rst_n && (state == FILL) && (!hold_valid || hold_phase == 2'd2) &&
-                      (points != MAX_POINTS) && !flush_due;
+                      (items != MAX_ITEMS) && !flush_due && !record_taken;
   assign accept     = can_accept && lane_found;
 
   // number datagrams as they open
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) sequence_next <= '0;
-    else if (accept && points == '0) sequence_next <= sequence_next + 1'b1;
+    else if (accept && items == '0) sequence_next <= sequence_next + 1'b1;
   end
 
   // write the buffer
-  assign length     = 11'd8 + {points, 3'b000} + {1'b0, points, 2'b00};
-  assign sum_folded = sum[15:0] + {15'd0, sum[16]};
+  assign length      = 11'd8 + {items, 3'b000} + {1'b0, items, 2'b00};
+  assign sum_folded  = sum[15:0] + {15'd0, sum[16]};
+  assign record_byte = record_taken ? {1'b1, 4'd0, last_lane} : 8'd0;
 
   always_comb begin
     wr_en         = 1'b0;
@@ -135,21 +144,24 @@ module pg_packer_points (
       CLOSE_COUNT: begin
         wr_en         = 1'b1;
         wr_addr       = {slot, COUNT_WORD};
-        wr_data       = {9'd0, points, 4'd0, head_stale, 8'd0};
+        wr_data       = {9'd0, commit_points, 4'd0, head_stale, record_byte};
         payload_write = 1'b1;
       end
       CLOSE_DESCRIPTOR: begin
         wr_en   = 1'b1;
         wr_addr = {slot, DESCRIPTOR_WORD};
-        wr_data = {5'd0, length, sum_folded};
+        wr_data = {1'b0, record_taken, 3'd0, length, sum_folded};
       end
       default: ;
     endcase
   end
 
+  // A record closes its datagram at once, so that close never counts as a
+  // flush, and the point count leaves the record out.
   assign commit         = (state == COMMIT);
-  assign commit_points  = points;
-  assign commit_flushed = (points != MAX_POINTS);
+  assign commit_points  = items - 7'(record_taken);
+  assign commit_flushed = (items != MAX_ITEMS) && !record_taken;
+  assign commit_record  = record_taken;
 
   // fill the open datagram and close it
   always_ff @(posedge clk or negedge fill_rst_n) begin
@@ -160,7 +172,8 @@ module pg_packer_points (
       hold_valid        <= 1'b0;
       hold_phase        <= '0;
       word              <= FIRST_POINT;
-      points            <= '0;
+      items             <= '0;
+      record_taken      <= 1'b0;
       age               <= '0;
       flush_due         <= 1'b0;
       sum               <= '0;
@@ -170,11 +183,12 @@ module pg_packer_points (
 
       case (state)
         WAIT: begin
-          word      <= FIRST_POINT;
-          points    <= '0;
-          age       <= '0;
-          flush_due <= 1'b0;
-          sum       <= '0;
+          word         <= FIRST_POINT;
+          items        <= '0;
+          record_taken <= 1'b0;
+          age          <= '0;
+          flush_due    <= 1'b0;
+          sum          <= '0;
           if (slot_free) state <= FILL;
         end
 
@@ -185,16 +199,17 @@ module pg_packer_points (
             if (hold_phase == 2'd2) hold_valid <= 1'b0;
           end
           if (accept) begin
-            hold       <= waiting_point[lane];
-            hold_valid <= 1'b1;
-            hold_phase <= '0;
-            points     <= points + 1'b1;
-            last_lane  <= lane;
-            if (points == '0) datagram_sequence <= sequence_next;
+            hold         <= waiting_point[lane];
+            hold_valid   <= 1'b1;
+            hold_phase   <= '0;
+            items        <= items + 1'b1;
+            record_taken <= waiting_record[lane];
+            last_lane    <= lane;
+            if (items == '0) datagram_sequence <= sequence_next;
           end
-          if (points != '0 && microsecond && age != '1) age <= age + 1'b1;
-          flush_due <= (points != '0) && (age >= flush_us);
-          if (!hold_valid && points != '0 && (points == MAX_POINTS || flush_due))
+          if (items != '0 && microsecond && age != '1) age <= age + 1'b1;
+          flush_due <= (items != '0) && (age >= flush_us);
+          if (!hold_valid && items != '0 && (items == MAX_ITEMS || flush_due || record_taken))
             state <= CLOSE_SEQUENCE;
         end
 

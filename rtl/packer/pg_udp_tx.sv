@@ -44,6 +44,7 @@ module pg_udp_tx (
   logic        ring;
   logic        wire_ring;
   logic        prefer_response;
+  logic        record_frame;
   logic        choose_response;
   logic        next_slot;
   logic [6:0]  prefix_step;
@@ -125,8 +126,12 @@ module pg_udp_tx (
                     ({16{sum_stage[7]}} & dst_ip[15:0]);
 
   // Take the next slot with the last byte of a frame, alternating between
-  // the rings, so its prefix is read within the FCS and the gap.
-  assign choose_response = slot_available[1] && (prefer_response || !slot_available[0]);
+  // the rings, so its prefix is read within the FCS and the gap. After a
+  // frame that a count record closed, take the point ring again if it holds
+  // a slot. Records that meet would otherwise each wait behind a response
+  // and hold the lane ports past their input queues' headroom.
+  assign choose_response = slot_available[1] &&
+                           ((prefer_response && !record_frame) || !slot_available[0]);
   assign next_slot       = (state == IDLE || (state == DATA && byte_ready && byte_last)) &&
                            (slot_available != '0);
 
@@ -160,6 +165,7 @@ module pg_udp_tx (
       ring                 <= 1'b0;
       wire_ring            <= 1'b0;
       prefer_response      <= 1'b0;
+      record_frame         <= 1'b0;
       prefix_step          <= '0;
       raw                  <= 1'b0;
       payload_length       <= '0;
@@ -242,6 +248,7 @@ module pg_udp_tx (
           prefix_step <= {prefix_step[5:0], 1'b0};
           if (prefix_step[2]) begin
             raw             <= ring && buf_rd_data[31];
+            record_frame    <= !ring && buf_rd_data[30];
             payload_length  <= buf_rd_data[26:16];
             payload_sum     <= buf_rd_data[15:0];
             total_length    <= 16'd28 + 16'(buf_rd_data[26:16]);

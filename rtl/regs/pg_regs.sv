@@ -53,7 +53,7 @@ module pg_regs
   output logic [3:0]                         lane_counter_address,
   input  logic [LANES-1:0][31:0]             lane_counter_data,
   input  logic [LANES-1:0][31:0]             queue_full_drops,
-  input  logic [2:0][31:0]                   packer_counters,
+  input  logic [3:0][31:0]                   packer_counters,
   output logic [1:0]                         rx_counter_request,
   input  logic [1:0]                         rx_counter_answer,
   input  logic [31:0]                        rx_counter_value,
@@ -169,6 +169,7 @@ module pg_regs
       16'b0000_0001_00??_0010: read_word = 32'(params_reset.code_tol);
       16'b0000_0001_00??_0011: read_word = 32'(params_reset.range_tol);
       16'b0000_0001_00??_0100: read_word = 32'(params_reset.threshold);
+      16'b0000_0001_00??_0101: read_word = 32'(params_reset.count_enable);
       16'b0000_0001_00??_1001: read_word = 32'({commit_lost[head], commit_armed[head]});
       16'b0000_0001_00??_1010: read_word = applied_rotation[head];
       16'b0000_0100_000?_????: begin
@@ -179,7 +180,7 @@ module pg_regs
         if (reg_addr[3:0] == 4'(QUEUE_FULL_SLOT)) read_word = queue_full_drops[lane];
         else if (reg_addr[3:0] < 4'(LANE_COUNTERS)) read_lane = 1'b1;
       end
-      16'h0600, 16'h0601, 16'h0602: read_word = packer_counters[reg_addr[1:0]];
+      16'b0000_0110_0000_00??: read_word = packer_counters[reg_addr[1:0]];
       16'b0000_0110_0001_0???: begin
         if (reg_addr[2:0] == 3'd7) begin
           read_word = decoder_counters[0];
@@ -210,6 +211,7 @@ module pg_regs
       16'b0000_0001_00??_000?: setting_in_range = reg_wdata <= 32'd511;
       16'b0000_0001_00??_001?: setting_in_range = reg_wdata <= 32'd255;
       16'b0000_0001_00??_0100: setting_in_range = reg_wdata <= 32'd16;
+      16'b0000_0001_00??_0101: setting_in_range = reg_wdata <= 32'd1;
       default: setting_address = 1'b0;
     endcase
   end
@@ -275,6 +277,7 @@ module pg_regs
           16'b0000_0001_00??_0010: pending_params[head].code_tol <= reg_wdata[7:0];
           16'b0000_0001_00??_0011: pending_params[head].range_tol <= reg_wdata[7:0];
           16'b0000_0001_00??_0100: pending_params[head].threshold <= reg_wdata[4:0];
+          16'b0000_0001_00??_0101: pending_params[head].count_enable <= reg_wdata[0];
           default: ;
         endcase
       end

@@ -22,6 +22,7 @@ module pg_trace
   input  logic [31:0]                                 datagrams_sent,
   input  logic [31:0]                                 points_sent,
   input  logic [31:0]                                 datagrams_flushed,
+  input  logic [31:0]                                 records_sent,
 
   // register bus
   input  logic                                        reg_valid,
@@ -143,6 +144,8 @@ module pg_trace
   logic [6:0]        in_points_last;
   logic              in_flushed;
   logic              in_flushed_last;
+  logic              in_record;
+  logic              in_record_last;
   logic              in_packer_gate;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -155,6 +158,8 @@ module pg_trace
       in_points_last   <= '0;
       in_flushed       <= 1'b0;
       in_flushed_last  <= 1'b0;
+      in_record        <= 1'b0;
+      in_record_last   <= 1'b0;
       in_packer_gate   <= 1'b0;
     end else begin
       in_reset         <= domain_reset_req;
@@ -165,6 +170,8 @@ module pg_trace
       in_points_last   <= in_points;
       in_flushed       <= datagrams_flushed[0];
       in_flushed_last  <= in_flushed;
+      in_record        <= records_sent[0];
+      in_record_last   <= in_record;
       in_packer_gate   <= gate;
     end
   end
@@ -324,7 +331,8 @@ module pg_trace
 
   // point datagrams released by tx
   assign offered[SLOT_DATAGRAM] = {slot_stamp, TYPE_DATAGRAM, 1'b0, in_flushed != in_flushed_last,
-                                   in_points - in_points_last, 18'b0, in_sent};
+                                   in_points - in_points_last, in_record != in_record_last, 17'b0,
+                                   in_sent};
   assign offer[SLOT_DATAGRAM]   = in_packer_gate && in_sent[0] != in_sent_last && classes[7];
 
   // marks of trigger writes
@@ -750,7 +758,7 @@ module pg_trace
 
   // unused port bits
   logic unused;
-  assign unused = ^{points_sent[31:7], datagrams_flushed[31:1], in_token.spare[1],
+  assign unused = ^{points_sent[31:7], datagrams_flushed[31:1], records_sent[31:1], in_token.spare[1],
                     in_token.word[95:92], in_token.word[40:0]};
 
 endmodule

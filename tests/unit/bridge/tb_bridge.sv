@@ -364,7 +364,7 @@ module tb_bridge
           fail($sformatf("head %0d: applied rotation %0d, expected %0d", h, applied_rotation[h],
                          word_rotation(t.word)));
       end
-      expected[67:29] = params_force[h];
+      expected[67:28] = params_force[h];
     end
     if (t.kind == TOK_SHOT)
       expected[40:17] = code_intervals(seed_force[32 * h + int'(word_channel(t.word))], word_shot(t.word));
@@ -592,7 +592,8 @@ module tb_bridge
     for (int c = 0; c < CHANNELS; c++) seed_access(1'b1, 32 + c, $urandom, data);
     seed_access(1'b0, 40, '0, data);
     if (data != seed_pending[40]) fail("seed read back differs");
-    pending_params[1] = '{w_before: 9'd300, w_after: 9'd17, code_tol: 8'd9, range_tol: 8'd33, threshold: 5'd16};
+    pending_params[1] = '{w_before: 9'd300, w_after: 9'd17, code_tol: 8'd9, range_tol: 8'd33, threshold: 5'd16,
+                         count_enable: 1'b0};
     commit_head(1);
     if (!commit_armed[1]) fail("commit of a live head not armed");
     run(120);

@@ -9,6 +9,7 @@ module pg_packer_ooc (
   input  logic [7:0]           point_valid,
   output logic [7:0]           point_ready,
   input  pg_pkg::point_t [7:0] point,
+  input  logic [7:0]           point_record,
   input  logic [3:0]           head_stale,
 
   input  logic                 resp_valid,
@@ -32,6 +33,7 @@ module pg_packer_ooc (
   output logic [31:0]          datagrams_sent,
   output logic [31:0]          points_sent,
   output logic [31:0]          datagrams_flushed,
+  output logic [31:0]          records_sent,
 
   input  logic                 tx_hold,
   output logic                 tx_active,
@@ -61,11 +63,11 @@ module pg_packer_ooc (
 
   pg_packer packer (
     .core_clk, .core_rst_n, .tx_clk, .tx_rst_n,
-    .point_valid, .point_ready, .point, .head_stale,
+    .point_valid, .point_ready, .point, .point_record, .head_stale,
     .resp_valid, .resp_ready, .resp_data, .resp_last, .resp_raw, .resp_mac, .resp_ip,
     .resp_src_port, .resp_dst_port, .resp_busy,
     .flush_us, .mac_local, .mac_host, .ip_local, .ip_host, .udp_ports,
-    .datagrams_sent, .points_sent, .datagrams_flushed,
+    .datagrams_sent, .points_sent, .datagrams_flushed, .records_sent,
     .slot_available, .slot_take, .slot_done, .buf_rd_en, .buf_rd_ring, .buf_rd_word,
     .buf_rd_data, .tx_mac_local, .tx_mac_host, .tx_ip_local, .tx_ip_host, .tx_udp_ports
   );

@@ -93,7 +93,7 @@ module tb_packer;
     .resp_src_port, .resp_dst_port, .resp_busy,
     .flush_us, .mac_local(MAC_LOCAL), .mac_host(MAC_HOST), .ip_local(IP_LOCAL),
     .ip_host(IP_HOST), .udp_ports(UDP_PORTS),
-    .datagrams_sent, .points_sent, .datagrams_flushed,
+    .datagrams_sent, .points_sent, .datagrams_flushed, .point_record(8'd0), .records_sent(),
     .slot_available, .slot_take, .slot_done, .buf_rd_en, .buf_rd_ring, .buf_rd_word,
     .buf_rd_data, .tx_mac_local, .tx_mac_host, .tx_ip_local, .tx_ip_host, .tx_udp_ports
   );

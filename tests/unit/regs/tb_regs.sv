@@ -50,7 +50,7 @@ module tb_regs
   logic [3:0]                         lane_counter_address;
   logic [LANES-1:0][31:0]             lane_counter_data;
   logic [LANES-1:0][31:0]             queue_full_drops;
-  logic [2:0][31:0]                   packer_counters;
+  logic [3:0][31:0]                   packer_counters;
   logic [7:0]                         domain_reset_req;
   logic [6:0][31:0]                   rx_counters;
   logic [1:0]                         rx_counter_request;
@@ -421,6 +421,7 @@ module tb_regs
       for (int i = 0; i < LANE_COUNTERS; i++) lane_counters[l][i] = $urandom;
     end
     for (int i = 0; i < 3; i++) packer_counters[i] = $urandom;
+    packer_counters[3] = 32'h1234_5678;
     for (int i = 0; i < 7; i++) rx_counters[i] = $urandom;
     for (int i = 0; i < 128; i++) seeds[i] = '0;
     #50000;
@@ -506,7 +507,7 @@ module tb_regs
       write(16'h0100 + 16 * h + 4, 16);
       if (pending_params[h] != head_params_t'{w_before: 9'd511, w_after: 9'd100,
                                              code_tol: 8'(200 + h), range_tol: 8'd8,
-                                             threshold: 5'd16})
+                                             threshold: 5'd16, count_enable: 1'b1})
         fail($sformatf("head %0d pending parameters %h", h, pending_params[h]));
       write(16'h0100 + 16 * h + 8, 2);
       write(16'h0100 + 16 * h + 8, 1);
@@ -557,7 +558,7 @@ module tb_regs
         expect_edges("a lane counter", k < LANE_COUNTERS && k != 10 ? 3 : 2);
       end
     end
-    for (int i = 0; i < 4; i++) expect_read(16'h0600 + i, i < 3 ? packer_counters[i] : '0);
+    for (int i = 0; i < 4; i++) expect_read(16'h0600 + i, packer_counters[i]);
     for (int i = 0; i < 7; i++) expect_read(16'h0610 + i, rx_counters[i]);
     if (rx_requests != 7) fail($sformatf("%0d rx counter requests, expected 7", rx_requests));
 

@@ -2380,7 +2380,7 @@ module tb_trace;
     .head_counters(ports.head_counters), .sram_event_valid(ports.sram_event_valid),
     .sram_event(ports.sram_event), .domain_reset_req(ports.domain_reset_req),
     .datagrams_sent(ports.datagrams_sent), .points_sent(ports.points_sent),
-    .datagrams_flushed(ports.datagrams_flushed), .reg_valid(ports.reg_valid),
+    .datagrams_flushed(ports.datagrams_flushed), .records_sent(32'd0), .reg_valid(ports.reg_valid),
     .reg_write(ports.reg_write), .reg_addr(ports.reg_addr), .reg_wdata(ports.reg_wdata),
     .reg_ready(ports.reg_ready), .reg_rvalid(ports.reg_rvalid), .reg_rdata(ports.reg_rdata)
   );
