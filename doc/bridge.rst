@@ -114,6 +114,13 @@ after the take.
    * - 6
      - token on ``tok``, ``obs_token`` and ``sched``
 
+The parameters in force of the head (``head_params_t``, 40 bits) replace
+bits 67 to 28 of a ROTATION token's word, in the order W_BEFORE, W_AFTER,
+CODE_TOL, RANGE_TOL, THRESHOLD and COUNT_ENABLE, and COUNT_ENABLE lands in
+bit 28.
+The lanes read the set from there, and a lane sends the count records of a
+rotation only if bit 28 of its opening ROTATION token is set.
+
 A SHOT or RETURN token goes to the lane that owns its channel and a ROTATION
 or LOST token to both lanes of its head. The room of a lane is ``tok_free``
 minus the token that is on its port in that cycle, because ``tok_free``
@@ -299,7 +306,7 @@ Ports
      - every token taken by a lane and every SHOT broadcast, once
    * - ``pending_params``
      - in
-     - 4 x 39
+     - 4 x 40
      - core
      - ``head_params_t`` from ``pg_regs``
    * - ``commit``

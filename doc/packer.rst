@@ -34,12 +34,50 @@ lane's order, and the order between lanes is free. The first point of a
 datagram opens it and gives it the next sequence number.
 
 As each payload word is written, its two 16-bit halves are added to a
-running sum. A datagram is closed when it holds 122 points or when the flush
-timer expires. Closing writes the sequence number, the point count and the
-stale-head mask (``head_stale`` as it is in that cycle) into the payload
-header, folds the sum to 16 bits and writes the descriptor word. The slot is
-then committed to the ring. A close takes five core cycles, and a full
-datagram takes 373 core cycles from its first point to its commit.
+running sum. A datagram is closed when it holds 122 items, when the flush
+timer expires, or right after a count record (see below). Closing writes the
+sequence number, the point count, the stale-head mask (``head_stale`` as it
+is in that cycle) and the record byte into the payload header, folds the sum
+to 16 bits and writes the descriptor word. The slot is then committed to the
+ring. A close takes five core cycles, and a full datagram takes 373 core
+cycles from its first point to its commit.
+
+Count records
+~~~~~~~~~~~~~
+
+A lane hands over the count record of a rotation through its point port,
+with ``point_record`` set, after the last point of that rotation. The packer
+keeps the flag with the item in the lane's register, takes the record by the
+same round robin and writes its 96 bits as three words in the place of a
+point. It takes nothing more into that datagram and closes it as soon as the
+record's last word is written. A record is therefore always the last item. A
+record taken while no datagram is open opens one with the next sequence
+number and closes it with a point count of 0.
+
+A datagram still holds at most 122 items, points and record together. The
+slot layout and the close at 122 items do not change, and a record closes a
+datagram of at most 121 points. The payload sum and the descriptor's length
+count the record like a point, and a datagram of n points and k records (k
+is 0 or 1) has a UDP length of 16 + 12 (n + k). A record-only datagram has
+a UDP length of 28 and a frame of 66 bytes with the FCS, which needs no
+padding. The header fields below change. With byte 7 zero a datagram is
+exactly as in release 1.0.
+
+.. list-table:: Point datagram header, changed fields
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 4 to 5
+     - point count, 0 to 122, without the record
+   * - 7
+     - [7] the last item is a count record, [6:3] zero, [2:0] the lane of
+       that record. Zero when the datagram holds no record.
+
+A datagram that a record closes has bit 30 of its descriptor set, and the
+packer keeps a record flag for each point slot, which the counters read
+when tx releases the slot. Such a datagram never counts as flushed, even if
+the flush timer runs out while the record is written.
 
 Every slot is 512 words of 32 bits, laid out as below.
 
@@ -49,8 +87,9 @@ Every slot is 512 words of 32 bits, laid out as below.
    * - Word
      - Content
    * - 0
-     - descriptor: [31] raw Ethernet payload, [26:16] payload length in
-       bytes, [15:0] one's complement sum of the payload
+     - descriptor: [31] raw Ethernet payload (responses), [30] a count
+       record closed the datagram (point datagrams), [26:16] payload length
+       in bytes, [15:0] one's complement sum of the payload
    * - 1
      - responses only: [31:16] source port, [15:0] destination port
    * - 2
@@ -99,7 +138,15 @@ Transmit
 
 ``pg_udp_tx`` takes the oldest slot of a ring when the previous frame has
 handed over its last byte. When both rings hold a slot it alternates between
-them. The ring registers its available flag, so a new slot is seen one tx
+them, except after a point frame whose descriptor has bit 30 set. It then
+takes the point ring again if that ring holds a slot, and the response ring
+only if it does not. Without this rule every datagram that a record closed
+would wait behind a response frame while the response ring is kept full,
+and the records of eight lanes that meet would hold the lane ports longer
+than their input queues cover (see Latency). ``pg_udp_tx`` keeps bit 30 of
+the descriptor in a register from the frame's prefix until the next slot's
+descriptor is read, so the choice at the frame's last byte sees it. The
+ring registers its available flag, so a new slot is seen one tx
 cycle after its written count has crossed. ``pg_udp_tx`` reads the
 descriptor and, for a response, the destination into registers, then starts
 the frame while it sums the IPv4 header and the UDP checksum one 16-bit term
@@ -184,6 +231,15 @@ core cycles, 16.4 M points a second. If responses keep their ring full, the
 alternation still gives point datagrams every other frame, 4.96 M points a
 second, which is above the specification's rate.
 
+A count record adds its own 12 bytes and at most one frame, because it
+closes a datagram that would otherwise have gone on filling. A frame's
+overhead is 74 bytes (preamble 8, Ethernet header 14, IPv4 20, UDP 8,
+payload header 8, FCS 4 and gap 12), so a record adds at most 86 bytes on
+the wire. At 1,800 bins a rotation the eight lanes send 80 records a second,
+55 kb/s at most, and the port load becomes 464.8 Mb/s. While the response
+ring is kept full, tx alternates only after point frames without a record,
+so points and records keep their share and the responses get the rest.
+
 Latency
 -------
 
@@ -214,6 +270,66 @@ and budgets page adds the path before the packer and gives the largest
 FLUSH_US for which the 1 ms limit holds.
 At the specification's rate no slot wait occurs, because the wire drains
 the ring twice as fast as the lanes fill it.
+
+Latency with count records
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record closes its datagram early, which shortens the wait of the points
+before it but can make a later point wait for more free slots. A point that
+waits at its lane port can meet a close by the record of each of the eight
+lanes, its own included. At 1,800 bins a rotation no lane reaches the end
+of a second rotation in that time, because during the wait a lane passes at
+most the 32 bins that its input queue holds and about two bins of 55.6 us
+in real time. A head that is lost right after its ROTATION token does make
+each of its two lanes close twice (a record of the rotation, then a LOST
+record), so one wait can meet ten closes.
+
+Each close puts one more datagram ahead of the point, so the point needs up
+to eleven free slots. tx always frees the oldest slot, and the slowest order
+is four full datagrams without a record ahead of ten that records closed:
+
+* frees 1 to 4 each take a response frame and a point frame, 4 x 24.6 =
+  98.4 us,
+* free 5 takes a response frame and a record frame, 12.3 + 1.4 = 13.7 us,
+* frees 6 to 11 take one record frame each, because tx takes the point ring
+  again after a record frame, 6 x 1.4 = 8.4 us.
+
+A datagram that a record closes during the wait holds at most 8 items
+(170 bytes on the wire, 1.4 us), because the round robin reaches the
+waiting point within one round. The lane port is therefore held at most
+120.5 us, against the input queue's headroom of 129.5 us at the lane load
+(gate lane page), so no SHOT is refused for the wait. Without the ring
+choice in tx, frees 5 to 11 would each take a response frame too,
+98.4 + 7 x 13.7 = 194.3 us, which the queue does not cover.
+
+.. list-table:: Packer share of the point latency with records (1,800 bins a rotation)
+   :header-rows: 1
+
+   * - Step
+     - Bound
+   * - Share above without its slot wait
+     - FLUSH_US + 98.6 us
+   * - Wait at the lane port for eleven free slots
+     - 120.5 us
+   * - Total
+     - FLUSH_US + 219.1 us
+
+With the 98 us before the packer the whole path takes at most 567.1 us at
+the default FLUSH_US of 250, and the 1 ms limit holds for any FLUSH_US up
+to 682, because 98 + 682 + 219.1 = 999.1 us. A record leaves within
+98 + 120.5 + 86.1 + 12.3 = 316.9 us of the arrival of the ROTATION or LOST
+word that closes it (path before the packer, port wait, frames ahead in the
+rings, its own frame).
+
+A response that arrives as the first of ten record frames waits for those
+ten frames and for one more point frame, which tx takes after the last
+record frame. Each of them can be full, so the response waits at most
+11 x 12.3 = 135.3 us.
+
+These bounds assume one lost head during the wait. A second head lost
+right after its ROTATION token within the same wait adds four closes, and
+below 1,800 bins a rotation a lane can close more than one rotation during
+a wait. Neither case is bounded here.
 
 Resets
 ------
@@ -246,6 +362,12 @@ but a datagram that was already closing can still be committed.
        words are taken and dropped, up to ``resp_last``. The sequence number
        continues, so the host sees a gap for every lost point datagram. The
        identification restarts at 0.
+
+A count record is lost or kept exactly as a point in the same place would
+be. A record in the open datagram is lost with it, and a record that waits in
+the packer's register for its lane is lost at a core reset but kept through
+a tx reset. It is then taken into the first datagram that opens after the
+reset, and it closes that datagram as usual.
 
 No datagram is sent twice after either reset. A frame on the wire at a tx
 reset ends at once, without a valid FCS, so the host's MAC discards it and
@@ -284,10 +406,14 @@ Registers
      - tx releases the slot after the last FCS byte
    * - 0x0601
      - points sent
-     - the same, by the datagram's count
+     - the same, by the datagram's point count, which leaves out the record
    * - 0x0602
      - datagrams flushed by the timer
-     - the same, for a datagram of fewer than 122 points
+     - the same, for a datagram that the flush timer closed (fewer than 122
+       items and no record)
+   * - 0x0603
+     - count records sent
+     - the same, for a datagram that holds a record
 
 A slot released within about three core cycles before a tx reset is not
 counted, because the reset clears the core side before the release reaches
@@ -318,7 +444,8 @@ Clock crossings
      - tx
      - dual-clock EBR. A slot is written before its commit and read only
        after the written count has crossed, and it is rewritten only after
-       the sent count has come back.
+       the sent count has come back. Descriptor bit 30 travels in the slot,
+       so the ring choice after a record frame needs no crossing of its own.
    * - MAC_LOCAL, MAC_HOST, IP_LOCAL, IP_HOST, UDP_PORTS
      - core
      - tx
@@ -362,6 +489,12 @@ Ports
      - 8 x ``point_t``
      - core
      - lane L in element L
+   * - ``point_record``
+     - in
+     - 8
+     - core
+     - one per lane, the item on ``point`` is a count record (taken with
+       ``point``)
    * - ``head_stale``
      - in
      - 4
@@ -392,11 +525,11 @@ Ports
      - 48, 48, 32, 32, 32
      - core
      - registers, quasi-static
-   * - ``datagrams_sent``, ``points_sent``, ``datagrams_flushed``
+   * - ``datagrams_sent``, ``points_sent``, ``datagrams_flushed``, ``records_sent``
      - out
      - 32 each
      - core
-     - counters
+     - counters 0x0600 to 0x0603
    * - ``slot_available``, ``slot_take``, ``slot_done``
      - out, in, in
      - 2 each
@@ -495,7 +628,8 @@ mid-transfer and a datagram between close and commit, and every port offers
 a transfer during the reset, so one waits in the first cycle after it. A
 point lost at a reset must have been accepted within FLUSH_US + 150 us
 before it, and a lost response must have been cut by a tx reset or by a core
-reset before its commit.
+reset before its commit. The scenarios below hold ``point_record`` low and
+send no count records.
 
 .. list-table::
    :header-rows: 1

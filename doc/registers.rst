@@ -156,6 +156,11 @@ gate uses only after a commit.
      - RW
      - 2
      - vote threshold, 0 to 16
+   * - 0x5
+     - COUNT_ENABLE
+     - RW
+     - 1
+     - [0] send the count records of this head's two lanes, 0 or 1
    * - 0x8
      - COMMIT
      - WO
@@ -189,6 +194,14 @@ COMMIT_STATUS and writes 0xFFFFFFFF into APPLIED_ROTATION. A commit while
 armed is ignored and reported busy by the command decoder. Pending registers
 can be written while armed, and a write that lands before the ROTATION token
 is part of the set.
+
+COUNT_ENABLE is committed like the other parameters. The distributor writes
+the whole set into bits 67 to 28 of the ROTATION token's word, and
+COUNT_ENABLE is bit 28. A rotation sends its count records only if the set
+in force at its opening ROTATION token has the bit set. A commit that
+applies at rotation r therefore changes the records from rotation r on. The register
+resets to 1, and you must clear it to get the point datagrams of release
+1.0 (header byte 7 always zero).
 
 Domain reset
 ------------
@@ -375,6 +388,8 @@ Offset 10 is the distributor's own count, which does not lag.
      - points sent
    * - 0x0602
      - datagrams flushed by the timer
+   * - 0x0603
+     - count records sent
 
 Trace capture
 -------------

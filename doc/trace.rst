@@ -113,8 +113,8 @@ units add.
    * - 7
      - datagram
      - tx released a point datagram after its last FCS byte
-     - ``datagrams_sent``, ``points_sent`` and ``datagrams_flushed`` of
-       ``pg_packer``
+     - ``datagrams_sent``, ``points_sent``, ``datagrams_flushed`` and
+       ``records_sent`` of ``pg_packer``
    * - 8
      - mark
      - a trigger write to TRACE_CONTROL
@@ -134,10 +134,12 @@ counter's change exactly, unless a step is lost or the receiver's framing
 backlog saturates (see the head receiver page).
 
 Datagram events are found the same way, from a change of bit 0 of
-``datagrams_sent``. All three packer counters step in the same cycle, so the
-point count is the change of the low 7 bits of ``points_sent`` and the
-datagram was flushed by the timer when bit 0 of ``datagrams_flushed``
-changed too.
+``datagrams_sent``. All four packer counters step in the same cycle, so the
+point count is the change of the low 7 bits of ``points_sent``, the
+datagram was closed by the flush timer when bit 0 of ``datagrams_flushed``
+changed too, and it ended with a count record when bit 0 of
+``records_sent`` changed. The point count leaves the record out, so a
+datagram that holds only a record has a count of 0.
 
 Stamps
 ------
@@ -406,9 +408,10 @@ with its point, since 2^23 core cycles (168 ms) is longer than a rotation.
 
 For cause 5 the explaining head and channel are those of a neighbor shot
 (channel c - 1 or c + 1) whose code matches, and for cause 6 those of
-another head's shot in the window whose code matches. When several match,
-the lane reports the first one that its front stage compares, and which one
-that is is not specified, so a check may only require that the reported
+another head's shot in the window whose code matches. For cause 6 the lane
+reports the lowest-numbered other head whose shot matches, which it takes
+from its mask of explaining heads. Which of that head's matching shots gives
+the channel is not specified, so a check may only require that the reported
 shot is one that explains the return.
 
 .. list-table:: Token payload (type 3)
@@ -479,7 +482,9 @@ A LOST token has no fields beyond bit 51.
    * - 57
      - closed by the flush timer
    * - 56:50
-     - point count, 1 to 122
+     - point count, 0 to 122, without the count record
+   * - 49
+     - the last item is a count record
    * - 31:0
      - ``datagrams_sent`` after this datagram
 
@@ -685,11 +690,11 @@ Ports
      - 8
      - core
      - from ``pg_regs``
-   * - ``datagrams_sent``, ``points_sent``, ``datagrams_flushed``
+   * - ``datagrams_sent``, ``points_sent``, ``datagrams_flushed``, ``records_sent``
      - in
      - 32 each
      - core
-     - packer counters
+     - packer counters 0x0600 to 0x0603
    * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 16, 32
@@ -749,8 +754,8 @@ the visit's results. ``trace_verdict`` is valid with it.
 
 These are bits 55 to 0 of the verdict payload, which the unit completes
 with the head of the lane. The front stage knows the explaining interferer
-only in the cycle in which it decides, so it must carry the interferer's head and channel to the back
-stage in the result entry, seven bits more in the stage queue.
+only in the cycle in which it decides, so it carries the explaining channel
+and the mask of explaining heads to the back stage in the result entry.
 
 The SRAM wrapper adds one event port in the SRAM domain. ``trace_valid`` is
 a one-cycle pulse from a flop, at most once in four SRAM cycles.
