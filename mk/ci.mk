@@ -62,6 +62,7 @@ RELEASE_GROUPS := "pnr-seeds pack netlist-smoke" "coverage tb-full" \
 RELEASE_DIR = $(BUILD)/release
 
 release:
+	@scripts/tools.sh check || { echo "release: FAIL, a tool is missing"; exit 1; }
 	@mkdir -p $(RELEASE_DIR); rm -f $(RELEASE_DIR)/*.status $(RELEASE_DIR)/summary.txt
 	@run() { step=$$1; start=$$(date +%s); echo "release: make $$step"; \
 	  $(MAKE) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1; status=$$?; \

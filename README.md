@@ -28,6 +28,25 @@ CI image start at once in a make of their own, and the other checks
 options on seed 1, and its timing is printed and not judged there. The
 release routes of `make pnr-seeds` judge every clock.
 
+## Tools
+
+`scripts/tools.sh install` installs the Debian packages below and then checks
+every tool. `.ci/run` calls it, and `make release` runs `scripts/tools.sh
+check` before its first step, so a missing tool fails the release at once
+with its name. The FPGA and simulation tools are not Debian packages in the
+versions the flow needs (Yosys must have `read_slang` built in), so they must
+already be on `PATH`.
+
+| Tool | Source | Version used | Used by |
+|---|---|---|---|
+| make, gcc, g++, git, coreutils (`timeout`, `sha256sum`), time (`/usr/bin/time`), gawk | Debian packages | GNU Make 4.4.1, GCC 12.4 | every target |
+| python3 | Debian package | 3.11 | reports, checks, planted faults (standard library only) |
+| rumur | Debian package | 2025.02.02 | `make model` |
+| yosys, yosys-config | on `PATH`, with `read_slang` | 0.69 | synthesis, units alone, clock page check |
+| nextpnr-ecp5, ecppack, ecppll, Trellis database (`iodb.json` of the LFE5U-85F) | on `PATH`, database under `/usr/local/share/trellis` | nextpnr 0.11.1 | routes, pack, pin and clock checks |
+| verilator, verilator_coverage | on `PATH` | 5.046 | lint, unit and top-level testbenches, coverage, netlist smoke |
+| iverilog, vvp | on `PATH` | 13.0 | four-state runs |
+
 ## Other targets
 
 | Target | What it does |
