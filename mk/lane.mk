@@ -3,7 +3,7 @@
 LANE_BUILD := $(BUILD)/lane
 LANE_SOURCES := rtl/lane/pg_lane_pkg.sv rtl/lane/pg_lane_queue.sv rtl/lane/pg_lane_fifo.sv \
   rtl/lane/pg_lane_schedule.sv rtl/lane/pg_lane_front.sv rtl/lane/pg_lane_history.sv \
-  rtl/lane/pg_lane_back.sv rtl/lane/pg_lane.sv
+  rtl/lane/pg_lane_back.sv rtl/lane/pg_lane_interferers.sv rtl/lane/pg_lane.sv
 LANE_ASIC_CELLS := rtl/common/pg_pkg.sv rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_bank.sv
 
 .PHONY: lint-lane ooc-lane unit-lane unit-lane-quick plant-lane

@@ -8,3 +8,5 @@ lint_off -rule UNUSEDSIGNAL -file "*pg_lane.sv" -match "*'tok'*"
 lint_off -rule UNUSEDSIGNAL -file "*pg_lane_back.sv" -match "*'read'[2:0]*"
 // The history slots keep no zero bits of the read data.
 lint_off -rule UNUSEDSIGNAL -file "*pg_lane_history.sv" -match "*'hist_rdata'[110:108,74:72,38:36,2:0]*"
+// The back stage needs only whether a record is due, not whether a rotation is open.
+lint_off -rule PINCONNECTEMPTY -file "*pg_lane.sv" -match "*rotation_open*"

@@ -29,6 +29,7 @@ module pg_lane
   output logic              point_valid,
   input  logic              point_ready,
   output point_t            point,
+  output logic              point_record,
 
   output logic              halo_tx_valid,
   output logic [23:0]       halo_tx_rotation,
@@ -189,6 +190,18 @@ module pg_lane
   logic         write_ready;
   logic [13:0]  count;
 
+  logic         open_valid;
+  logic [23:0]  open_rotation;
+  logic         open_first;
+  logic         open_enable;
+  logic         close_valid;
+  logic         close_lost;
+  logic         close_incomplete;
+  logic [3:0]   verdict_heads;
+  logic [23:0]  gap_rotation;
+  logic [95:0]  record;
+  logic         record_send;
+
   pg_lane_history history (
     .core_clk,
     .core_rst_n,
@@ -231,6 +244,18 @@ module pg_lane
     .point_valid,
     .point_ready,
     .point,
+    .point_record,
+    .open_valid,
+    .open_rotation,
+    .open_first,
+    .open_enable,
+    .close_valid,
+    .close_lost,
+    .close_incomplete,
+    .verdict_heads,
+    .gap_rotation,
+    .record,
+    .record_send,
     .halo_tx_valid,
     .halo_tx_rotation,
     .halo_tx_bin,
@@ -252,6 +277,37 @@ module pg_lane
     .count,
     .trace_valid,
     .trace_verdict
+  );
+
+  // count each rotation's explaining heads
+  logic [2:0] verdict_cause;
+
+  always_comb begin
+    verdict_cause = CAUSE_PASS;
+    if (count[3]) verdict_cause = CAUSE_MISMATCH;
+    if (count[4]) verdict_cause = CAUSE_NEIGHBOR;
+    if (count[5]) verdict_cause = CAUSE_OTHER;
+    if (count[6]) verdict_cause = CAUSE_OVERFLOW;
+  end
+
+  pg_lane_interferers interferers (
+    .core_clk,
+    .core_rst_n,
+    .open_valid,
+    .open_rotation,
+    .open_first,
+    .open_enable,
+    .close_valid,
+    .close_lost,
+    .close_incomplete,
+    .verdict_valid(count[1]),
+    .verdict_cause,
+    .verdict_heads,
+    .gap_valid(count[11] || count[13]),
+    .gap_rotation,
+    .record,
+    .record_send,
+    .rotation_open()
   );
 
   // count events in register order

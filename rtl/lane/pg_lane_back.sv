@@ -29,6 +29,19 @@ module pg_lane_back
   output logic          point_valid,
   input  logic          point_ready,
   output point_t        point,
+  output logic          point_record,
+
+  output logic          open_valid,
+  output logic [23:0]   open_rotation,
+  output logic          open_first,
+  output logic          open_enable,
+  output logic          close_valid,
+  output logic          close_lost,
+  output logic          close_incomplete,
+  output logic [3:0]    verdict_heads,
+  output logic [23:0]   gap_rotation,
+  input  logic [95:0]   record,
+  input  logic          record_send,
 
   output logic          halo_tx_valid,
   output logic [23:0]   halo_tx_rotation,
@@ -61,16 +74,18 @@ module pg_lane_back
   localparam logic [3:0] EDGE        = UPPER ? 4'd0 : 4'd15;
   localparam logic [4:0] OTHER_EDGE  = UPPER ? 5'd15 : 5'd16;
 
-  // The top-level testbench samples the state by these numbers.
-  typedef enum logic [2:0] {
-    BACK_IDLE    = 3'd0,
-    BACK_WAIT    = 3'd1,
-    BACK_RESULTS = 3'd2,
-    BACK_SCORE   = 3'd3,
-    BACK_FINISH  = 3'd4,
-    BACK_DROP    = 3'd5,
-    BACK_OWN     = 3'd6,
-    BACK_CLEAR   = 3'd7
+  // The top-level testbench samples the state by these numbers, in three
+  // bits, so it sees BACK_CLOSE as BACK_IDLE.
+  typedef enum logic [3:0] {
+    BACK_IDLE    = 4'd0,
+    BACK_WAIT    = 4'd1,
+    BACK_RESULTS = 4'd2,
+    BACK_SCORE   = 4'd3,
+    BACK_FINISH  = 4'd4,
+    BACK_DROP    = 4'd5,
+    BACK_OWN     = 4'd6,
+    BACK_CLEAR   = 4'd7,
+    BACK_CLOSE   = 4'd8
   } back_state_e;
 
   typedef struct packed {
@@ -95,6 +110,14 @@ module pg_lane_back
   logic [7:0]      range_tolerance;
   logic [4:0]      threshold;
   logic [7:0]      epoch;
+
+  // hold the ROTATION or LOST entry until its close
+  logic            close_pending;
+  logic            closing_lost;
+  logic [23:0]     closing_rotation;
+  logic            closing_rejoin;
+  logic            closing_enable;
+  logic            closing_incomplete;
 
   // hold the open visit
   stage_visit_t    visit;
@@ -143,6 +166,15 @@ module pg_lane_back
   assign entry_visit    = stage_entry.payload[$bits(stage_visit_t)-1:0];
   assign entry_result   = stage_entry.payload;
   assign entry_rotation = stage_entry.payload[$bits(stage_rotation_t)-1:0];
+
+  // name the lowest-numbered other head of a mask
+  function automatic logic [1:0] lowest_other(input logic [3:0] heads);
+    logic [3:0] others;
+    others = heads;
+    others[HEAD] = 1'b0;
+    lowest_other = 2'd0;
+    for (int head = 3; head >= 0; head--) if (others[head]) lowest_other = 2'(head);
+  endfunction
 
   // describe one verdict for trace capture, channel and bin from the open visit
   function automatic logic [55:0] verdict(input logic [4:0] channel, input logic [10:0] bin,
@@ -365,6 +397,20 @@ module pg_lane_back
 
   assign progress_tx_epoch = epoch;
 
+  // Close the open rotation in BACK_CLOSE, and open the next at a ROTATION
+  // entry. A record waits for the point register, and a close without a
+  // record does not.
+  assign close_valid      = state == BACK_CLOSE && !(record_send && point_valid);
+  assign close_lost       = closing_lost;
+  assign close_incomplete = closing_incomplete;
+  assign open_valid       = close_valid && !closing_lost;
+  assign open_rotation    = closing_rotation;
+  assign open_first       = closing_rejoin;
+  assign open_enable      = closing_enable;
+
+  // report fills and drops with their visit's rotation
+  assign gap_rotation = visit.position.rotation;
+
   // The visit and the open pixel stay in place in the cycle after the
   // write-back, when halo_tx_valid is high, so the halo port shows them.
   assign halo_tx_rotation = visit.position.rotation;
@@ -377,6 +423,12 @@ module pg_lane_back
       range_tolerance      <= 8'd8;
       threshold            <= 5'd2;
       epoch                <= '0;
+      close_pending        <= 1'b0;
+      closing_lost         <= 1'b0;
+      closing_rotation     <= '0;
+      closing_rejoin       <= 1'b0;
+      closing_enable       <= 1'b0;
+      closing_incomplete   <= 1'b0;
       visit                <= '0;
       visit_pixel          <= '0;
       target_rotation      <= '0;
@@ -406,6 +458,8 @@ module pg_lane_back
       range_low            <= '0;
       point                <= '0;
       point_valid          <= 1'b0;
+      point_record         <= 1'b0;
+      verdict_heads        <= '0;
       halo_tx_valid        <= 1'b0;
       progress_tx_rotation <= '0;
       progress_tx_bin      <= '0;
@@ -439,12 +493,26 @@ module pg_lane_back
         BACK_CLEAR: begin
           if (!halo_rx_valid) begin
             clear_address <= clear_address + 5'd1;
-            if (clear_address == 5'd31) state <= BACK_IDLE;
+            if (clear_address == 5'd31) begin
+              if (close_pending) state <= BACK_CLOSE;
+              else state <= BACK_IDLE;
+            end
           end
         end
 
         BACK_IDLE: begin
           if (stage_valid) begin
+            // keep a ROTATION or LOST entry for its close, after the clear of a rejoin
+            if (stage_entry.kind == STAGE_ROTATION || stage_entry.kind == STAGE_LOST) begin
+              close_pending      <= 1'b1;
+              closing_lost       <= stage_entry.kind == STAGE_LOST;
+              closing_rotation   <= entry_rotation.rotation;
+              closing_rejoin     <= entry_rotation.rejoin;
+              closing_enable     <= entry_rotation.count_enable;
+              closing_incomplete <= entry_rotation.incomplete;
+              state              <= BACK_CLOSE;
+            end
+
             case (stage_entry.kind)
               STAGE_ROTATION: begin
                 range_tolerance <= entry_rotation.range_tolerance;
@@ -514,10 +582,13 @@ module pg_lane_back
             end else begin
               results_taken <= results_taken + 3'd1;
               count[1]      <= 1'b1;
+              verdict_heads <= entry_result.explain_heads;
               trace_valid   <= 1'b1;
               trace_verdict <= verdict({UPPER, visit.position.channel}, visit.position.bin,
                                        entry_result.index, 3'(entry_result.cause) + 3'd2, 5'd0,
-                                       {entry_result.explain_head, entry_result.explain_channel},
+                                       {entry_result.cause == CAUSE_NEIGHBOR ? HEAD
+                                                                             : lowest_other(entry_result.explain_heads),
+                                        entry_result.explain_channel},
                                        entry_result.stamp[22:0]);
               case (entry_result.cause)
                 CAUSE_MISMATCH: count[3] <= 1'b1;
@@ -552,11 +623,12 @@ module pg_lane_back
             count[7]      <= !accepted;
             if (accepted && !wants_point) count[9] <= 1'b1;
             if (wants_point) begin
-              count[8]    <= 1'b1;
-              points_sent <= points_sent + 2'd1;
-              point_valid <= 1'b1;
-              point       <= {HEAD, UPPER, visit.position.channel, visit.position.bin, return_index,
-                              return_range, return_intensity, score, 15'b0, return_stamp};
+              count[8]     <= 1'b1;
+              points_sent  <= points_sent + 2'd1;
+              point_valid  <= 1'b1;
+              point_record <= 1'b0;
+              point        <= {HEAD, UPPER, visit.position.channel, visit.position.bin, return_index,
+                               return_range, return_intensity, score, 15'b0, return_stamp};
             end
             state <= BACK_RESULTS;
           end
@@ -578,6 +650,19 @@ module pg_lane_back
           end
         end
 
+        // load the record once the point register is free
+        BACK_CLOSE: begin
+          if (close_valid) begin
+            close_pending <= 1'b0;
+            state         <= BACK_IDLE;
+            if (record_send) begin
+              point_valid  <= 1'b1;
+              point_record <= 1'b1;
+              point        <= record;
+            end
+          end
+        end
+
         // drop the visit and its results
         BACK_DROP: begin
           if (results_taken == visit.count
@@ -595,6 +680,8 @@ module pg_lane_back
                                      entry_result.index, 3'd7, 5'd0, 7'd0, entry_result.stamp[22:0]);
           end
         end
+
+        default: state <= BACK_IDLE;
       endcase
     end
   end

@@ -94,7 +94,6 @@ module pg_lane_front
   bound_t       low1;
   logic         first_row;
   logic [4:0]   row;
-  logic         other_seen;
 
   // decode the head token
   logic [95:0]  word;
@@ -137,14 +136,25 @@ module pg_lane_front
   logic         compared;
   logic         compared_neighbor_hit;
   logic         compared_other_hit;
-  logic         compared_neighbors_done;
   logic         compared_first;
   logic         compared_own;
   logic         compared_last;
   logic [6:0]   compared_neighbor;
   logic [6:0]   compared_other;
-  logic [6:0]   other_source;
+  logic [3:0]   compared_heads;
+
+  // gather the rows compared before it
+  logic         neighbor_seen;
+  logic         other_seen;
+  logic [3:0]   heads_seen;
+  logic         held_valid;
+  logic         held_neighbor;
+  logic [6:0]   held_source;
+
+  logic         explain_neighbor;
+  logic         explain_valid;
   logic [6:0]   explain;
+  logic [3:0]   explain_heads;
 
   assign neighbor_rows = 5'((scan_neighbors + 6'd1) >> 1);
   assign other_first   = scan_others == '0 ? 5'd16 : 5'((6'd32 - scan_others) >> 1);
@@ -161,23 +171,29 @@ module pg_lane_front
                             && in_bounds(code[11:0], low1, code_tolerance);
   end
 
-  // find the first neighbor and the first other head's shot that explain the return
+  // find the row's explaining heads, its first neighbor and its lowest other head
   logic [1:0] neighbor_hits;
   logic [1:0] other_hits;
   logic [6:0] row_neighbor;
   logic [6:0] row_other;
+  logic [3:0] row_heads;
 
   always_comb begin
     row_neighbor = '0;
-    row_other    = '0;
+    row_heads    = '0;
     for (int bank = 1; bank >= 0; bank--) begin
       logic [5:0] slot;
+      logic [6:0] source;
       slot                = {1'b0, row[3:0], 1'(bank)};
+      source              = scan_row_sources[bank];
       neighbor_hits[bank] = code_hit[bank] && slot < scan_neighbors;
       other_hits[bank]    = code_hit[bank] && slot >= 6'd32 - scan_others;
-      if (neighbor_hits[bank]) row_neighbor = scan_row_sources[bank];
-      if (other_hits[bank]) row_other = scan_row_sources[bank];
+      if (neighbor_hits[bank]) row_neighbor = source;
+      if (other_hits[bank]) row_heads[source[6:5]] = 1'b1;
     end
+    if (|neighbor_hits) row_heads[HEAD] = 1'b1;
+    row_other = other_hits[0] && (!other_hits[1] || scan_row_sources[0][6:5] <= scan_row_sources[1][6:5])
+                ? scan_row_sources[0] : scan_row_sources[1];
   end
 
   // visit neighbor rows first, then the rows holding other heads' entries
@@ -185,19 +201,36 @@ module pg_lane_front
   assign next_row     = next_row_raw >= {1'b0, neighbor_rows} && next_row_raw < {1'b0, other_first}
                         ? other_first : next_row_raw[4:0];
 
-  // decide on the row compared in the previous cycle
+  // Hold the first neighbor that matches for good, because a neighbor reject
+  // must name a channel next to the return's. Until then hold the first
+  // match of the lowest-numbered other head.
+  always_comb begin
+    explain_valid    = held_valid;
+    explain_neighbor = held_neighbor;
+    explain          = held_source;
+    if (!held_neighbor && compared_neighbor_hit) begin
+      explain_valid    = 1'b1;
+      explain_neighbor = 1'b1;
+      explain          = compared_neighbor;
+    end else if (!held_neighbor && compared_other_hit && (!held_valid || compared_other[6:5] < held_source[6:5])) begin
+      explain_valid = 1'b1;
+      explain       = compared_other;
+    end
+  end
+
+  // Decide a code mismatch or a window overflow on the first row, and every
+  // other return only after its last row, so that all explaining heads are
+  // found.
   always_comb begin
     decided = compared;
     cause   = CAUSE_PASS;
     if (compared_first && !compared_own) cause = CAUSE_MISMATCH;
     else if (scan_overflow) cause = CAUSE_OVERFLOW;
-    else if (compared_neighbor_hit) cause = CAUSE_NEIGHBOR;
-    else if ((compared_other_hit || other_seen) && compared_neighbors_done) cause = CAUSE_OTHER;
     else if (!compared_last) decided = 1'b0;
+    else if (neighbor_seen || compared_neighbor_hit) cause = CAUSE_NEIGHBOR;
+    else if (other_seen || compared_other_hit) cause = CAUSE_OTHER;
 
-    explain = '0;
-    if (cause == CAUSE_NEIGHBOR) explain = compared_neighbor;
-    else if (cause == CAUSE_OTHER) explain = other_seen ? other_source : compared_other;
+    explain_heads = cause == CAUSE_NEIGHBOR || cause == CAUSE_OTHER ? heads_seen | compared_heads : 4'b0;
   end
 
   assign match_advance = !decided || emit_ready;
@@ -226,8 +259,8 @@ module pg_lane_front
     result.cause     = CAUSE_END;
     if (state == FRONT_MATCH) begin
       result.cause           = cause;
-      result.explain_head    = explain[6:5];
-      result.explain_channel = explain[4:0];
+      result.explain_heads   = explain_heads;
+      result.explain_channel = cause == CAUSE_NEIGHBOR || cause == CAUSE_OTHER ? explain[4:0] : 5'd0;
     end
     result.index     = return_index;
     result.range     = return_range;
@@ -235,6 +268,9 @@ module pg_lane_front
     result.stamp     = return_stamp;
 
     rotation_entry                 = '0;
+    rotation_entry.rotation        = token_rotation;
+    rotation_entry.incomplete      = expected != {rotation + 24'd1, 11'd0, 4'd0};
+    rotation_entry.count_enable    = word[28];
     rotation_entry.rejoin          = rejoin;
     rotation_entry.range_tolerance = token_range_tol(word);
     rotation_entry.threshold       = token_threshold(word);
@@ -396,16 +432,20 @@ module pg_lane_front
       first_row        <= 1'b0;
       row              <= '0;
       compared         <= 1'b0;
-      compared_neighbor_hit   <= 1'b0;
-      compared_other_hit      <= 1'b0;
-      compared_neighbors_done <= 1'b0;
+      compared_neighbor_hit <= 1'b0;
+      compared_other_hit    <= 1'b0;
       compared_first   <= 1'b0;
       compared_own     <= 1'b0;
       compared_last    <= 1'b0;
       compared_neighbor <= '0;
       compared_other   <= '0;
-      other_source     <= '0;
+      compared_heads   <= '0;
+      neighbor_seen    <= 1'b0;
       other_seen       <= 1'b0;
+      heads_seen       <= '0;
+      held_valid       <= 1'b0;
+      held_neighbor    <= 1'b0;
+      held_source      <= '0;
       count_overrun    <= 1'b0;
     end else begin
       count_overrun <= 1'b0;
@@ -492,8 +532,12 @@ module pg_lane_front
               low0             <= bound_t'({2'b0, word_interval0(word)}) - bound_t'({6'b0, code_tolerance});
               low1             <= bound_t'({2'b0, word_interval1(word)}) - bound_t'({6'b0, code_tolerance});
               first_row        <= 1'b1;
-              other_seen       <= 1'b0;
               compared         <= 1'b0;
+              neighbor_seen    <= 1'b0;
+              other_seen       <= 1'b0;
+              heads_seen       <= '0;
+              held_valid       <= 1'b0;
+              held_neighbor    <= 1'b0;
               row              <= scan_neighbors != '0 ? 5'd0 : other_first;
               state            <= FRONT_MATCH;
             end else if (emit_ready) begin
@@ -506,18 +550,24 @@ module pg_lane_front
         FRONT_MATCH: begin
           if (match_advance) begin
             compared       <= 1'b1;
-            compared_neighbor_hit   <= |neighbor_hits;
-            compared_other_hit      <= |other_hits;
-            compared_neighbors_done <= !row_valid || {1'b0, row[3:0], 1'b0} + 6'd2 >= scan_neighbors;
+            compared_neighbor_hit <= |neighbor_hits;
+            compared_other_hit    <= |other_hits;
             compared_first <= first_row;
             compared_own   <= own_match;
             compared_last  <= !row_valid || next_row[4];
             compared_neighbor <= row_neighbor;
             compared_other <= row_other;
+            compared_heads <= row_heads;
             first_row      <= 1'b0;
             row            <= next_row;
-            if (compared) other_seen <= other_seen || compared_other_hit;
-            if (compared && compared_other_hit && !other_seen) other_source <= compared_other;
+            if (compared) begin
+              neighbor_seen <= neighbor_seen || compared_neighbor_hit;
+              other_seen    <= other_seen || compared_other_hit;
+              heads_seen    <= heads_seen | compared_heads;
+              held_valid    <= explain_valid;
+              held_neighbor <= explain_neighbor;
+              held_source   <= explain;
+            end
             if (decided) begin
               returns_seen <= returns_seen + 3'd1;
               state        <= FRONT_RETURNS;

@@ -47,11 +47,12 @@ package pg_lane_pkg;
     logic [2:0]  count;
   } stage_visit_t;
 
-  // The explaining head and channel of a schedule reject ride along for
-  // trace capture, because the front stage knows them only as it decides.
+  // The explaining heads and one explaining channel of a schedule reject
+  // ride along for the counts and trace capture, because the front stage
+  // knows them only as it decides.
   typedef struct packed {
     cause_e      cause;
-    logic [1:0]  explain_head;
+    logic [3:0]  explain_heads;
     logic [4:0]  explain_channel;
     logic [1:0]  index;
     logic [15:0] range;
@@ -60,6 +61,9 @@ package pg_lane_pkg;
   } stage_result_t;
 
   typedef struct packed {
+    logic [23:0] rotation;
+    logic        incomplete;
+    logic        count_enable;
     logic        rejoin;
     logic [7:0]  range_tolerance;
     logic [4:0]  threshold;

@@ -26,6 +26,7 @@ module tb_lanes
   output logic [7:0]             point_valid,
   input  logic [7:0]             point_ready,
   output point_t [7:0]           point,
+  output logic [7:0]             point_record,
 
   input  logic [3:0]             counter_address,
   output logic [7:0][31:0]       counter_data,
@@ -68,6 +69,7 @@ module tb_lanes
       .point_valid(point_valid[lane]),
       .point_ready(point_ready[lane]),
       .point(point[lane]),
+      .point_record(point_record[lane]),
       .halo_tx_valid(halo_valid[lane]),
       .halo_tx_rotation(halo_rotation[lane]),
       .halo_tx_bin(halo_bin[lane]),
