@@ -67,6 +67,8 @@ module pg_lane_front
   logic [23:0]  epoch_rotation;
   logic         live;
   position_t    expected;
+  position_t    expected_next;
+  logic         end_reached;
 
   // hold the open shot
   logic [23:0]  shot_stamp;
@@ -269,7 +271,7 @@ module pg_lane_front
 
     rotation_entry                 = '0;
     rotation_entry.rotation        = token_rotation;
-    rotation_entry.incomplete      = expected != {rotation + 24'd1, 11'd0, 4'd0};
+    rotation_entry.incomplete      = !end_reached;
     rotation_entry.count_enable    = word[28];
     rotation_entry.rejoin          = rejoin;
     rotation_entry.range_tolerance = token_range_tol(word);
@@ -397,6 +399,9 @@ module pg_lane_front
     end
   end
 
+  // step past the shot, and note a step past the rotation's last position
+  assign expected_next = position_next(fill_position, bin_count);
+
   // sequence the tokens
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -408,6 +413,7 @@ module pg_lane_front
       epoch_rotation   <= '0;
       live             <= 1'b0;
       expected         <= '0;
+      end_reached      <= 1'b0;
       shot_stamp       <= '0;
       shot_bound       <= '0;
       shot_position    <= '0;
@@ -456,6 +462,7 @@ module pg_lane_front
             w_after        <= token_w_after(word);
             code_tolerance <= token_code_tol(word);
             rotation       <= token_rotation;
+            end_reached    <= 1'b0;
             if (rejoin) begin
               live           <= 1'b1;
               epoch_rotation <= token_rotation;
@@ -506,7 +513,10 @@ module pg_lane_front
         // advances, so one position_next serves the fill and this step.
         FRONT_VISIT: begin
           if (emit_ready && slot_free) begin
-            if (advance) expected <= position_next(fill_position, bin_count);
+            if (advance) begin
+              expected    <= expected_next;
+              end_reached <= end_reached || (expected_next.bin == 11'd0 && expected_next.channel == 4'd0);
+            end
             state <= FRONT_SCAN;
           end
         end

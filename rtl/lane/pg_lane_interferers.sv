@@ -34,10 +34,10 @@ module pg_lane_interferers
   logic         first;
   logic         gap;
   logic         overflow;
-  logic [3:0][16:0] count;
+  logic [16:0]  count [4];
 
   assign restart   = open_valid || close_valid;
-  assign explained = verdict_valid && (verdict_cause == CAUSE_NEIGHBOR || verdict_cause == CAUSE_OTHER);
+  assign explained = rotation_open && verdict_valid && (verdict_cause == CAUSE_NEIGHBOR || verdict_cause == CAUSE_OTHER);
 
   // open and close the rotation
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -66,15 +66,23 @@ module pg_lane_interferers
     else in_reset <= 1'b0;
   end
 
+  // count each explaining head, the carry out marking a full count
+  for (genvar head = 0; head < 4; head++) begin : counts
+    logic [17:0] stepped;
+
+    assign stepped = {1'b0, count[head]} + 18'd1;
+
+    always_ff @(posedge core_clk) begin
+      if (in_reset || restart) count[head] <= '0;
+      else if (explained && verdict_heads[head] && !stepped[17]) count[head] <= stepped[16:0];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (in_reset || restart) begin
-      count    <= '0;
       gap      <= 1'b0;
       overflow <= 1'b0;
     end else if (rotation_open) begin
-      for (int head = 0; head < 4; head++) begin
-        if (explained && verdict_heads[head] && count[head] != '1) count[head] <= count[head] + 17'd1;
-      end
       if (verdict_valid && verdict_cause == CAUSE_OVERFLOW) overflow <= 1'b1;
 
       // take a fill or drop only from the open rotation's own visits
