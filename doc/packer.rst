@@ -628,8 +628,7 @@ mid-transfer and a datagram between close and commit, and every port offers
 a transfer during the reset, so one waits in the first cycle after it. A
 point lost at a reset must have been accepted within FLUSH_US + 150 us
 before it, and a lost response must have been cut by a tx reset or by a core
-reset before its commit. The scenarios below hold ``point_record`` low and
-send no count records.
+reset before its commit.
 
 .. list-table::
    :header-rows: 1
