@@ -297,10 +297,12 @@ is four full datagrams without a record ahead of ten that records closed:
 A datagram that a record closes during the wait holds at most 8 items
 (170 bytes on the wire, 1.4 us), because the round robin reaches the
 waiting point within one round. The lane port is therefore held at most
-120.5 us, against the input queue's headroom of 129.5 us at the lane load
-(gate lane page), so no SHOT is refused for the wait. Without the ring
-choice in tx, frees 5 to 11 would each take a response frame too,
-98.4 + 7 x 13.7 = 194.3 us, which the queue does not cover.
+120.5 us. The lane's input queue has (512 - 76 - 64) x 17.4 = 6,473 core
+cycles of headroom (129.5 us at the lane load), which is what is left of its
+512 entries after the burst backlog and the release wait of the gate lane
+page, so no SHOT is refused for the wait. Without the ring choice in tx,
+frees 5 to 11 would each take a response frame too, 98.4 + 7 x 13.7 =
+194.3 us, which the queue does not cover.
 
 .. list-table:: Packer share of the point latency with records (1,800 bins a rotation)
    :header-rows: 1
