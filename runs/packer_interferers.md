@@ -65,6 +65,22 @@ flip-flops, which is mostly the lanes. The image was not placed or routed.
 | `make tb-test` clean, network_registers | 724f7aa | fail, the testbench's ROTATION word check does not yet mask bit 28 |
 | `make tb-test` cmd_registers | 724f7aa | fails, because its list of unused addresses holds 0x0105 (COUNT_ENABLE, reads 1) and 0x0603 |
 
+The same RTL (17d06ca) was also run under the top-level testbench of
+e844e63, which has the record rules and sets COUNT_ENABLE with every
+parameter set. Seven tests passed: clean, network_registers,
+ic_interference, ic_enable, ic_loss, cmd_registers and trace_readout. In
+trace_readout the datagram entries were compared with the wire, records
+included:
+
+```
+records: 32 closed by the model, 32 to send, 32 matched (0 loosely), 0 excused by a reset window, 32 on the wire, 12 of them alone in a datagram
+6 datagram entries carry the point counts of their datagrams on the wire
+```
+
+cmd_registers passes there only because the testbench has written
+COUNT_ENABLE to 0 before it reads 0x0105 as an unused address. Its list of
+unused addresses still holds 0x0105 and 0x0603.
+
 The top-level tests with COUNT_ENABLE cleared were run on a build whose
 package copy resets the bit to 0, because the testbench's record rules are
 not on this branch. The bridge test commits head 1 with COUNT_ENABLE 0, and
