@@ -61,25 +61,9 @@ flip-flops, which is mostly the lanes. The image was not placed or routed.
 | `make lint` | 724f7aa | clean |
 | `make unit-packer`, `make plant-packer` | 724f7aa | 8 scenarios pass, 4 of 4 planted faults caught. The scenarios hold `point_record` low. |
 | `make unit-regs`, `make unit-bridge`, `make unit-trace` | 724f7aa | pass |
-| `make tb-test` clean, network_registers, interference | 724f7aa, COUNT_ENABLE reset to 0 | pass (1,462, 207 frames and 277 points) |
+| `make tb-test` clean, network_registers, interference | 724f7aa, COUNT_ENABLE reset to 0 | pass (clean 1,462 points, interference 277 points) |
 | `make tb-test` clean, network_registers | 724f7aa | fail, the testbench's ROTATION word check does not yet mask bit 28 |
 | `make tb-test` cmd_registers | 724f7aa | fails, because its list of unused addresses holds 0x0105 (COUNT_ENABLE, reads 1) and 0x0603 |
-
-The same RTL (17d06ca) was also run under the top-level testbench of
-e844e63, which has the record rules and sets COUNT_ENABLE with every
-parameter set. Seven tests passed: clean, network_registers,
-ic_interference, ic_enable, ic_loss, cmd_registers and trace_readout. In
-trace_readout the datagram entries were compared with the wire, records
-included:
-
-```
-records: 32 closed by the model, 32 to send, 32 matched (0 loosely), 0 excused by a reset window, 32 on the wire, 12 of them alone in a datagram
-6 datagram entries carry the point counts of their datagrams on the wire
-```
-
-cmd_registers passes there only because the testbench has written
-COUNT_ENABLE to 0 before it reads 0x0105 as an unused address. Its list of
-unused addresses still holds 0x0105 and 0x0603.
 
 The top-level tests with COUNT_ENABLE cleared were run on a build whose
 package copy resets the bit to 0, because the testbench's record rules are
@@ -103,7 +87,24 @@ records_reset) and its four planted record faults were then run from
 every planted fault was caught. In records_pair, which offers ten records
 on the two lanes of one head while the point ring is full, the longest wait
 of a point at its lane port was 90.2 us, against the bound of 120.5 us.
-Trace capture's record bit is checked by no test that was run.
+Trace capture's record bit was checked only by the top-level trace_readout
+run described next, and the trace unit test holds `records_sent` at 0.
+
+The same RTL (17d06ca) was also run under the top-level testbench of
+e844e63, which has the record rules and sets COUNT_ENABLE with every
+parameter set. Seven tests passed: clean, network_registers,
+ic_interference, ic_enable, ic_loss, cmd_registers and trace_readout. In
+trace_readout the datagram entries were compared with the wire, records
+included:
+
+```
+records: 32 closed by the model, 32 to send, 32 matched (0 loosely), 0 excused by a reset window, 32 on the wire, 12 of them alone in a datagram
+6 datagram entries carry the point counts of their datagrams on the wire
+```
+
+cmd_registers passes there only because the testbench has written
+COUNT_ENABLE to 0 before it reads 0x0105 as an unused address. Its list of
+unused addresses still holds 0x0105 and 0x0603.
 
 `make unit-regs` passes or fails with its random stream. With one more
 random draw before the run, or four more register accesses, the read of
