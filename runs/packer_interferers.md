@@ -34,6 +34,14 @@ Info: Max frequency for clock 'core_clk': 101.74 MHz (PASS at 67.00 MHz)
 Info: Max frequency for clock   'tx_clk': 188.47 MHz (PASS at 167.00 MHz)
 ```
 
+On the other seeds both commits meet both clocks with no hold violation,
+and the spread between seeds is larger than the change:
+
+| Commit | core seeds 1 to 4 (MHz) | tx seeds 1 to 4 (MHz) |
+|---|---|---|
+| ce30d6e (main) | 108.59, 107.27, 97.23, 98.87 | 192.05, 180.67, 192.01, 191.79 |
+| 6614c73 | 101.74, 101.81, 99.97, 103.68 | 188.47, 195.69, 195.39, 176.43 |
+
 ## Whole image
 
 `make synth utilization`, per unit from `scripts/unit_utilization.py`.
