@@ -51,7 +51,6 @@ package pg_pkg;
   function automatic logic [7:0]  token_code_tol(input logic [95:0] w); return w[49:42]; endfunction
   function automatic logic [7:0]  token_range_tol(input logic [95:0] w); return w[41:34]; endfunction
   function automatic logic [4:0]  token_threshold(input logic [95:0] w); return w[33:29]; endfunction
-  function automatic logic        token_count_enable(input logic [95:0] w); return w[28]; endfunction
 
   // code hash
   function automatic logic [31:0] code_mix(input logic [31:0] seed, input logic [31:0] shot);
