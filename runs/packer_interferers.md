@@ -69,6 +69,8 @@ flip-flops, which is mostly the lanes. The image was not placed or routed.
 | `make lint` | 724f7aa | clean |
 | `make unit-packer`, `make plant-packer` | 724f7aa | 8 scenarios pass, 4 of 4 planted faults caught. The scenarios hold `point_record` low. |
 | `make unit-regs`, `make unit-bridge`, `make unit-trace` | 724f7aa | pass |
+| `make plant-front` | 724f7aa | 15 of 15 planted faults caught |
+| `make xcheck-top` (Icarus, 300 us) | 53c41b3 | pass, 569,961 checks, no unknown output. No frame left in that time, so it says little of the packer. |
 | `make tb-test` clean, network_registers, interference | 724f7aa, COUNT_ENABLE reset to 0 | pass (clean 1,462 points, interference 277 points) |
 | `make tb-test` clean, network_registers | 724f7aa | fail, the testbench's ROTATION word check does not yet mask bit 28 |
 | `make tb-test` cmd_registers | 724f7aa | fails, because its list of unused addresses holds 0x0105 (COUNT_ENABLE, reads 1) and 0x0603 |
