@@ -711,8 +711,10 @@ Per-head interferer count
 -------------------------
 
 The plan of the per-head interferer count was reviewed against the
-requirements and the design pages before any design work. Nothing of it is
-built, so every test named below is planned and none has run.
+requirements and the design pages before any design work (IC-1 to IC-15).
+The fixed plan, with the architecture, was then reviewed once more, which
+gave IC-16 to IC-20. Nothing of it is built, so every test named below is
+planned and none has run.
 
 .. list-table::
    :header-rows: 1
@@ -842,3 +844,66 @@ built, so every test named below is planned and none has run.
      - The plan names the README's utilization table at 1cd319a and gives
        5.5% on the lane page's base. Why the two bases differ is not known.
      - ``make utilization`` after the change.
+   * - IC-16
+     - S
+     - Lane 0 loses the last SHOT of rotation r. The incomplete mark of the
+       ROTATION entry sets GAP on r as it should, but the lane fills
+       (r, B - 1, 15) only at its next SHOT, behind the ROTATION entry. The
+       fill's counter 13 pulse reaches the counts after r + 1 has opened
+       and sets GAP on r + 1, which the model does not. A late drop
+       (counter 11) does the same.
+     - A filled or dropped visit is taken by GAP and the counts only when
+       its rotation equals the open rotation. The pulse carries the visit's
+       rotation (``gap_rotation``) into ``pg_lane_interferers``.
+     - Model unit test. ``make unit-lane`` runs with a refusal forced on a
+       rotation's last position in lanes 0 and 1. A top-level scene that
+       drops the last SHOT word of a rotation. A planted fault that passes
+       the pulse ungated must fail.
+   * - IC-17
+     - S
+     - Closure already fails on main. At afe7ae7 seed 4 misses rgmii_rxc at
+       122.16 MHz on a receive filter path of eight LUTs with 6.35 ns of
+       wire. The change adds logic to lanes 4 and 5 and to the packer,
+       beside and above the receive path's placement box, and the plan's
+       closure section named only the core and tx clocks.
+     - The receive filter's long paths are cut by registers before the
+       change lands, the new lane and packer logic is kept out of the
+       receive path's placement box, and the plan's closure section covers
+       rgmii_rxc.
+     - ``make pnr-seeds`` with the endpoint report on rgmii_rxc before and
+       after the change, and the slack of every seed in runs/.
+   * - IC-18
+     - m
+     - Head 2 stops right after its ROTATION word, so lanes 4 and 5 each
+       close twice (ROTATION, then LOST) within one port wait. That is ten
+       closes, where the plan's port wait, FLUSH_US limit and response wait
+       counted eight.
+     - The plan derives the wait again from the items that the round robin
+       can take ahead of a waiting point (at most 15). Ten closes hold the
+       port for 116.0 us, and any number of closes for at most 119.0 us
+       against the input queue's 129.5 us. The FLUSH_US limit becomes 684
+       and the response wait behind ten record frames 135.3 us. The
+       review's 120.5 us and limit of 682 counted eight items in every
+       record frame, which is looser than the item bound.
+     - ``make unit-packer`` records scenario: a ROTATION and LOST pair on
+       one head, six other records and the response ring kept full, with
+       the longest waits set against the page. The bounds are derived only.
+   * - IC-19
+     - m
+     - The packer's item count, record included, feeds ``slot_points``, so
+       counter 0x0601 and trace capture's datagram event count a record as
+       a point. A record-only datagram reads 1, and a datagram of 121
+       points that its record closed reads 122.
+     - ``slot_points`` takes the item count less the record.
+     - ``make unit-packer`` checks 0x0601 against the points on the wire.
+       The trace check compares each datagram event's point count with the
+       header.
+   * - IC-20
+     - m
+     - The rule of ``ic_stall`` that each count is at most the model's fails
+       at windows that overflow. The lane's store has lost part of a window
+       of 33 interferers, finds 32, counts the return and sets no OVERFLOW,
+       while the model rejects it for overflow and counts nothing.
+     - In rotations with an overrun, each count is bounded by the model's
+       count without the overflow rule, and OVERFLOW is not compared.
+     - ``ic_stall`` run once more at the windows of ``ic_overflow``.
