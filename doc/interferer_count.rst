@@ -108,6 +108,17 @@ close, and the record covers exactly the returns of the shots between the
 two tokens in the lane's own stream. A lane with no open rotation (after a
 reset, and while its head is lost) closes nothing.
 
+A filled or dropped visit sets GAP only when its rotation equals the open
+rotation, and a visit of any other rotation is ignored by the record. This
+matters at a rotation's end. When the last SHOT of rotation r is lost, the
+lane fills its position only at its next SHOT, which comes after the
+ROTATION token, so the fill reaches the counts after r + 1 has opened.
+The incomplete mark has already set GAP on r, and without the compare the
+late fill would set GAP on r + 1 as well, which the model does not. A drop
+that reaches the counts late is treated the same way. The back stage
+therefore hands the visit's rotation to the counts with the pulse of
+counter 11 or 13.
+
 Every ROTATION and LOST token of head h reaches both of its lanes, because
 the distributor hands one over only when both lanes have a free entry. For
 every rotation r of head h, lanes 2h and 2h + 1 therefore each send one
@@ -167,11 +178,13 @@ shots whatever rotation those heads were in.
        rule and does not depend on the delay
    * - SHOT refused for a full lane queue or lost on the link
      - its returns never reach the lane and are not counted. The filled visit
-       sets GAP on the record of the rotation that holds its position. When
-       the SHOT was among the last of its rotation, the lane fills it only
-       at its next SHOT, after the ROTATION token. The incomplete mark of
-       that token then sets GAP on the short rotation's record, and the
-       late filled visit sets no GAP on the next one
+       sets GAP on the record of the rotation that holds its position while
+       that rotation is open
+   * - last SHOT of a rotation refused or lost
+     - the lane fills its position only at its next SHOT, after the
+       ROTATION token. The incomplete mark of that token sets GAP on the
+       short rotation's record. The late fill carries rotation r while
+       r + 1 is open, so it sets no GAP on r + 1
    * - COUNT_ENABLE cleared for the head
      - a rotation sends its record only if the set in force at its opening
        ROTATION has the bit set. A commit at rotation r changes the records
@@ -244,7 +257,8 @@ Path to the packer
 The lane keeps its counts in a small module beside the back stage
 (``pg_lane_interferers``), fed from the back stage's registered verdict
 outputs: ``trace_valid`` with the cause, a registered copy of the result's
-``explain_heads``, and the pulses of counters 11 and 13. The back stage
+``explain_heads``, and the pulses of counters 11 and 13 with the rotation
+of the visit that they count (``gap_valid``, ``gap_rotation``). The back stage
 takes the close entry as it takes a ROTATION or LOST entry today and then
 enters a new state, BACK_CLOSE. It stays there until its point register is
 free and two cycles have passed since the last verdict, so the counts hold
@@ -265,16 +279,19 @@ The lane's point port gains one bit, ``point_record``, and the packer's
 register for each lane keeps it. The packer takes a record by the same round
 robin and writes it as three words like a point. Its item count takes the
 record too, so the payload length (8 + 12 items) and the close at 122 items
-stay as they are, and the count word gets the items less the record. The
-packer closes the datagram right after the record, writes byte 7 from the
-record bit and the lane number, and sets bit 30 of the slot's descriptor
-(zero today) and the slot's record flag.
+stay as they are. The count word and ``slot_points`` both get the items
+less the record, because ``slot_points`` feeds counter 0x0601 and trace
+capture's datagram event, which count points only. A record-only datagram
+therefore commits 0 points, and a datagram of 121 points closed by its
+record commits 121. The packer closes the datagram right after the record,
+writes byte 7 from the record bit and the lane number, and sets bit 30 of
+the slot's descriptor (zero today) and the slot's record flag.
 
 ``pg_udp_tx`` reads the descriptor of every slot that it takes. After a
 point frame whose descriptor has bit 30 set, it takes the point ring again
 if that ring holds a slot, instead of giving the response ring its turn.
 Without this rule every datagram that a record closes would wait behind a
-response frame while the response ring is kept full, and eight records that
+response frame while the response ring is kept full, and records that
 meet would hold the lanes' point ports longer than their input queues
 cover (see below). The bit travels inside the slot, so it needs no crossing
 of its own.
@@ -298,55 +315,99 @@ The flush rule does not change, and a record does not wait for the flush
 timer. A record closes its datagram early, which shortens the wait of the
 points before it but can make a later point wait for more free slots. The
 packer page bounds its share of the point latency by FLUSH_US + 123.2 us,
-with one wait of 24.6 us for a free slot (a response and a point frame). A
-point that waits at its lane port can now also meet a close by the record
-of each of the eight lanes, its own included. At B = 1,800 no lane closes
-two rotations in that time, because during the wait a lane passes at most
-the 32 bins that its input queue can hold (one token a shot) and about two
-bins of 55.6 us in real time.
+with one wait of 24.6 us for a free slot (a response and a point frame).
+With records, the port wait is taken from the cycle in which a lane offers
+a point until the packer writes that point into a datagram. The lane hands
+over nothing else in that time, so its back stage is held for all of it.
 
-Each close puts one more datagram ahead of the point, so the point needs up
-to nine free slots. tx always frees the oldest slot, and the slowest order
-is four full datagrams without a record ahead of eight that records closed:
+**Items ahead of the point.** While the point waits at the port, the lane's
+register in the packer holds the item ahead of it. The round robin takes
+each other lane at most once before it comes back to that register, and at
+most once more before it takes the waiting point. At most 15 items are
+therefore taken ahead of the point, 14 from the other seven lanes and one
+from its own. Each record among them closes a datagram and so puts one more
+datagram ahead of the point.
+
+**Closes in one wait.** At B = 1,800 no lane reaches two ROTATION tokens in
+one wait, because a lane passes at most the 32 bins that its input queue
+holds (one token a shot) and about two bins of 55.6 us in real time. A lane
+closes twice only when its head is flagged lost right after a ROTATION
+token, because the LOST token then follows with no SHOT between. With one
+head lost in this way the point meets ten closes, two by each lane of that
+head and one by each of the other six lanes, its own included. With more
+heads lost at once, or at fewer bins a rotation, the closes are bounded
+only by the 15 items.
+
+**Order of frees.** A point behind c closes needs c + 1 free slots. tx always
+frees the oldest slot, and the slowest order starts with the four point
+slots full of datagrams without a record while the response ring is kept
+full:
 
 * frees 1 to 4 each take a response frame and a point frame, 4 x 24.6 =
   98.4 us,
-* free 5 takes a response frame and a record frame, 12.3 + 1.4 = 13.7 us,
-* frees 6 to 9 take one record frame each, because tx takes the point ring
-  again after a record frame, 4 x 1.4 = 5.6 us.
+* free 5 takes a response frame (12.3 us) and then the first record frame,
+  because the frame before it had no record,
+* frees 6 to c + 1 take one record frame each, because tx takes the point
+  ring again after a record frame.
 
-A datagram that a record closes during the wait holds at most 8 items
-(170 bytes on the wire, 1.4 us), because the round robin reaches the
-waiting point within one round. The lane port is therefore held at most
-117.7 us, against the input queue's headroom of (512 - 76 - 64) x 17.4 =
-6,473 core cycles (129.5 us at the lane load), which is what is left of its
-512 entries after the burst backlog and the release wait of the lane page.
-No SHOT is refused for the wait. Without the ring choice in tx, frees 5 to 9
-would each take a response frame too, 98.4 + 5 x 13.7 = 166.9 us, which
-the queue does not cover.
+Frees 5 to c + 1 send the first c - 3 datagrams that records closed. The
+last three of the c datagrams hold at least their own records, so the first
+c - 3 hold at most 12 of the 15 items, and c - 3 of those are records. A
+record frame of n points takes 86 + 12n byte times, which is 0.688 us and
+0.096 us a point.
 
-.. list-table:: Packer share of the point latency with records (B = 1,800)
+.. list-table:: Port wait
+   :header-rows: 1
+
+   * - Closes ahead of the point
+     - Record frames sent
+     - Points in them
+     - Wait
+   * - 8, one for each lane
+     - 5
+     - 7
+     - 98.4 + 12.3 + 4.1 = 114.8 us
+   * - 10, one head lost after its ROTATION token
+     - 7
+     - 5
+     - 98.4 + 12.3 + 5.3 = 116.0 us
+   * - 15, the item bound
+     - 12
+     - 0
+     - 98.4 + 12.3 + 8.3 = 119.0 us
+
+The lane port is therefore held at most 119.0 us at any B, against the input
+queue's headroom of (512 - 76 - 64) x 17.4 = 6,473 core cycles (129.5 us at
+the lane load), which is what is left of its 512 entries after the burst
+backlog and the release wait of the lane page. No SHOT is refused for the
+wait. Without the ring choice in tx, frees 5 to 11 of the ten closes would
+each take a response frame too, 98.4 + 7 x 12.3 + 5.3 = 189.8 us, which the
+queue does not cover. The bound needs FLUSH_US of 2 or more, because an
+open datagram takes the waiting point within 15 picks of three cycles,
+before the timer can close it. At 0 and 1 the timer can close a datagram
+after every item, and the wait is not bounded here.
+
+.. list-table:: Packer share of the point latency with records
    :header-rows: 1
 
    * - Step
      - Bound
    * - packer page's share without its slot wait
      - FLUSH_US + 98.6 us
-   * - wait at the lane port for nine free slots
-     - 117.7 us
+   * - wait at the lane port until the point is taken
+     - 119.0 us
    * - total
-     - FLUSH_US + 216.3 us
+     - FLUSH_US + 217.6 us
 
 With the 98 us before the packer (rates and budgets page), the whole path
-takes at most 564.3 us at the default FLUSH_US of 250, and the 1 ms limit
-holds for any FLUSH_US up to 685, against 778 without records. The register
-keeps its range, so the limit of 685 goes on the rates and budgets page with
-the change. For B below 1,800 a lane can close more than one rotation during
-a wait, and this bound is not derived.
+takes at most 565.6 us at the default FLUSH_US of 250, and the 1 ms limit
+holds for any FLUSH_US up to 684, against 778 without records. The
+register keeps its range, so the limit of 684 goes on the rates and budgets
+page with the change.
 
-A record leaves within 98 us (path before the packer) + 117.7 us (port
+A record leaves within 98 us (path before the packer) + 119.0 us (port
 wait) + 86.1 us (frames ahead in the rings) + 12.3 us (its own frame) =
-314.1 us of the arrival of the ROTATION or LOST word that closes it.
+315.4 us of the arrival of the ROTATION or LOST word that closes it.
 
 Added wire rate
 ~~~~~~~~~~~~~~~
@@ -384,10 +445,11 @@ datagram in 5 core cycles, far below the 347 cycles between records at that
 rate. While the response ring is kept full, tx alternates only after point
 frames without a record, so points and records keep their share at any B and
 the responses get the rest of the port. A response that arrives as the first
-of eight record frames starts waits for those eight frames and for one more
-point frame, which tx takes after the last record frame, so at B = 1,800 it
-waits at most 9 x 12.3 = 110.7 us. Below 1,800 bins no bound on the response
-wait is derived.
+of ten record frames starts (one head lost right after its ROTATION token)
+waits for those ten frames and for one more point frame, which tx takes
+after the last record frame, so at B = 1,800 it waits at most 11 x 12.3 =
+135.3 us. Each further head lost in the same way adds two record frames
+(24.6 us). Below 1,800 bins no bound on the response wait is derived.
 
 Registers
 ---------
@@ -527,8 +589,9 @@ it like the points.
   that the lane had sent before it, which fixes its place among the lane's
   points.
 * The GAP flag is set by the filled and dropped visits of the rotation's
-  positions, including those that ``drop_shot`` makes, and by a ROTATION
-  token that the lane takes before it reaches the rotation's last position.
+  positions while it is open, including those that ``drop_shot`` makes, and
+  by a ROTATION token that the lane takes before it reaches the rotation's
+  last position. A fill of rotation r made after r has closed sets nothing.
 * The model keeps every close, and marks those of rotations that
   COUNT_ENABLE keeps from being sent.
 * ``pg_rates --records`` prints every record and each lane's totals per
@@ -553,32 +616,43 @@ Tests
    * - model unit tests
      - hand-built streams: a return explained by two other heads counts for
        both, a neighbor and another head, 32 and 33 interferers (OVERFLOW),
-       a filled and a dropped visit (GAP), LOST and FIRST, a commit of
+       a filled and a dropped visit (GAP), the last SHOT of a rotation lost
+       (GAP on that rotation only), LOST and FIRST, a commit of
        COUNT_ENABLE at a rotation and of a lost head
    * - ``make unit-interferers`` (new, seconds)
      - ``pg_lane_interferers`` alone against a reference count, events in
        every cycle and in bursts, closes next to events, 131,100 events to
-       one count for saturation, resets in mid-traffic and an event in the
-       first cycle after each reset. Planted faults (a mask bit to the
-       wrong head, a lost event in the close cycle, no saturation) must fail
+       one count for saturation, gap pulses of the closed rotation after a
+       close, resets in mid-traffic and an event in the first cycle after
+       each reset. Planted faults (a mask bit to the wrong head, a lost
+       event next to a close, no saturation, an ungated gap pulse) must
+       fail
    * - ``make unit-lane``
      - the runs without a port outage and those with ``--exact-drops`` (13,
        20, 21) compare each lane's records and their place among its points
        with the model, GAP included. Run 12, whose drops the model does not
        know, compares the records of rotations without a drop on that lane,
        and for a rotation with a drop checks GAP and that each count is at
-       most the model's
+       most the model's. Further runs force a refusal on a rotation's last
+       position in lanes 0 and 1, and a planted ungated gap pulse in the
+       lane must fail
    * - ``make unit-packer``
      - a records scenario: records from random lanes, byte 7, the point
-       count and UDP length, a record with no open datagram, counters 0x0602
-       and 0x0603, the tx ring choice after a record frame with the
-       response ring kept full, and a core and a tx reset aimed at a
+       count and UDP length, a record with no open datagram, counters 0x0601
+       to 0x0603 against the points and records on the wire, the tx ring
+       choice after a record frame with the response ring kept full, a
+       ROTATION and LOST pair on one head with six other records and the
+       longest port and response waits against this page, and a core and a
+       tx reset aimed at a
        datagram that ends with a record. A planted record that is not the
        last item, and a planted alternation after a record frame (checked
        by the slot order at tx), must fail
    * - top-level ``ic_interference``, ``ic_crosstalk``, ``ic_overflow``
      - records equal the model's on the short interference, crosstalk and
        overflow scenes, each ended with a ROTATION word
+   * - top-level scene with the last SHOT word of a rotation dropped
+     - GAP on the short rotation's records only, and every record equal to
+       the model's
    * - top-level ``ic_loss``
      - the short outage scene: the LOST and FIRST records of head 1, and
        every record equal to the model's, including the other heads' lower
@@ -600,7 +674,12 @@ Tests
        schedule store covers, with no overrun counted and records late but
        equal to the model's. Then held for 300 us as in ``stall_recovery``,
        where overruns occur: records in order with their flags, each count
-       at most the model's, and equal to it in rotations without an overrun
+       at most the model's, and equal to it in rotations without an overrun.
+       The 300 us stall runs once more at the windows of ``ic_overflow``. In
+       a rotation with an overrun there, each count is at most the model's
+       count without the overflow rule, and OVERFLOW is not compared, because
+       a store that has lost part of a window of 33 interferers finds 32 and
+       counts the return that the model rejects for overflow
 
 Every check is to be seen failing once on a planted fault before it counts.
 The planted fault table of ``scripts/mutants.py`` gains rows drawn over the
@@ -630,20 +709,21 @@ Pages that change with it
      - the front stage's full row scan, the 72-bit result entry,
        ``pg_lane_interferers``, BACK_CLOSE, the ``point_record`` port
    * - point packer
-     - the close after a record, counters 0x0602 and 0x0603, the ring choice
-       in ``pg_udp_tx``, the latency table with the port wait of 117.7 us
+     - the close after a record, ``slot_points`` without the record,
+       counters 0x0601 to 0x0603, the ring choice in ``pg_udp_tx``, the
+       latency table with the port wait of 119.0 us
    * - registers
      - COUNT_ENABLE and counter 0x0603
    * - interface
      - the order of a lane's points and records at the port
    * - rates and budgets
      - the port load, the point latency with records and the FLUSH_US limit
-       of 685
+       of 684
    * - trace capture
      - the explaining head of cause 6 taken from the mask and the held
        channel. The datagram event's point count runs from 0 to 122, its
        flushed bit means closed by the flush timer, and it gains a record
-       bit from bit 0 of counter 0x0603 in one of the free payload bits
+       bit from the slot's record flag in one of the free payload bits
        49:32
    * - protocol models
      - the lane pipeline model waits any number of cycles after it takes a
@@ -678,6 +758,27 @@ present cause logic. The lane alone must still meet 67 MHz in ``make ooc
 UNIT=lane``, and the image must meet every clock on the release seeds. In tx
 the ring choice gains one term from a flop that holds bit 30. The packer,
 UDP and MAC timed alone reach 192.05 MHz in tx today, against 167.
+
+The receive clock is the third to watch, although no new logic runs on it.
+At afe7ae7 seed 4 misses rgmii_rxc at 122.16 MHz on a receive filter path
+from a position register through eight LUTs to a filter register with an
+enable (1.84 ns of logic, 6.35 ns of wire), and the release's seed 1 meets
+it by 0.9%. Its cells are held in a box beside the RGMII pins (x = 104 to
+125, y = 50 to 65, ``scripts/rx_region.py``), which lies above the back
+stages of lanes 4 and 5 and beside the packer, both of which grow. Two
+steps therefore come before the change lands:
+
+* the receive filter's paths of six to eight LUTs are cut by registers,
+  with the filter's behaviour kept cycle for cycle at its outputs, until
+  every release seed meets rgmii_rxc with at least 5% margin (131.25 MHz),
+* the new lane and packer logic is kept out of the box. The region
+  constrains only the ``gate.rx.`` cells and keeps no other cell out, so the
+  placement of every seed is read after the change, and a new cell placed
+  in the box must be moved out by a region of its own.
+
+``make pnr-seeds`` runs on the four release seeds before and after the
+change, and each seed's rgmii_rxc figure and worst paths from
+``scripts/endpoints.py`` go into runs/.
 
 ``scripts/ebr_plan.py`` does not change. Each lane's back stage group holds
 five block RAM sites, three for the line buffer and two for the stage queue,
