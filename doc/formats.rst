@@ -131,6 +131,8 @@ that rotation on.
      - range tolerance
    * - 33:29
      - vote threshold
+   * - 28
+     - COUNT_ENABLE, send the count records of the head's two lanes
 
 A LOST token has the head and stamp only. Its word is zero.
 
@@ -244,11 +246,51 @@ A point is 12 bytes, sent as a 96-bit word with bit 95 first.
    * - 31:0
      - arrival stamp of the RETURN token
 
+Count record
+------------
+
+Each lane sends a count record when its back stage closes a rotation of its
+head, at the head's next ROTATION or LOST token. The record is 12 bytes,
+sent like a point with bit 95 first. It travels on the lane's point port as
+a raw 96-bit value in ``point_t`` while ``point_record`` is high.
+
+.. list-table:: Count record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:72
+     - rotation number of the closed rotation, from its opening ROTATION
+       token
+   * - 71
+     - LOST, the rotation was closed by a LOST token
+   * - 70
+     - FIRST, the rotation is the first of an epoch (opened by a rejoin)
+   * - 69
+     - GAP, a position of the rotation was filled or dropped, or the lane
+       had not reached its last position when the ROTATION token came
+   * - 68
+     - OVERFLOW, a return of the rotation was rejected for window overflow
+   * - 67:51
+     - returns explained by a shot of head 0
+   * - 50:34
+     - head 1
+   * - 33:17
+     - head 2
+   * - 16:0
+     - head 3
+
+A count is the number of returns of the rotation that passed their own code
+match, had no window overflow and matched the code of a shot of that head.
+Each count saturates at 131,071. The lane is not in the record, because the
+datagram header gives it. The gate algorithm page gives the counting rules.
+
 Point datagram
 --------------
 
 Points leave in UDP datagrams of at most 1,472 payload bytes: an 8-byte
-header and up to 122 points.
+header and up to 122 items. An item is a point or, as the last item only, a
+count record.
 
 .. list-table:: Point datagram header
    :header-rows: 1
@@ -258,17 +300,26 @@ header and up to 122 points.
    * - 0 to 3
      - datagram sequence number, incremented by one for every point datagram
    * - 4 to 5
-     - point count, 1 to 122
+     - point count, 0 to 122. A count record is not counted
    * - 6
      - stale-head mask, bit h set while head h is lost
    * - 7
-     - zero
+     - [7] the last item is a count record, [6:3] zero, [2:0] the lane of
+       that record
+
+A datagram that a count record closes has byte 7 bit 7 set and ends with the
+record. A record taken while no datagram is open goes out alone, with a
+point count of 0 and a 20-byte UDP payload. With byte 7 zero a datagram is
+exactly as in release 1.0. In the point ring, bit 30 of a slot's descriptor
+word is set for a datagram that a record closed, and ``pg_udp_tx`` reads it
+from there (point packer page, slot layout).
 
 The Ethernet frame is a standard Ethernet II frame (type 0x0800) with a
 20-byte IPv4 header (version 4, IHL 5, TOS 0, identification incremented per
 datagram, flags DF, fragment offset 0, TTL 64, protocol 17) and an 8-byte UDP
 header. A full datagram has an IPv4 total length of 1,500 and a UDP length of
-1,480. A flushed datagram with n points has a UDP length of 16 + 12n. The
+1,480. A datagram with n points and k records (k is 0 or 1) has a UDP length
+of 16 + 12 (n + k). The
 IPv4 header checksum and the UDP checksum (over the pseudo-header) are
 computed over the buffered datagram before it is sent, as the IP and UDP
 wrappers do in "Protocol Wrappers for Layered Network Packet Processing in

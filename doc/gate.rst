@@ -160,6 +160,58 @@ The first two accepted returns of a shot, in return index order, become
 points. Any further accepted return is counted as a point dropped by the
 two-point limit and is not sent.
 
+Interferer counts
+-----------------
+
+Each lane counts, for every rotation of its own head h, the returns that a
+shot of head 0, 1, 2 and 3 explained. A return is compared with every
+interferer of its shot when it passes the code match and its shot has no
+window overflow, and its explaining heads form a four-bit mask, bit g set
+when the return matches the code of at least one interferer of head g. The
+return adds one to the count of every head in its mask, so a return that
+shots of two heads explain counts for both, and one that several shots of a
+head explain counts once for that head. The own head's interferers are only
+the neighbor shots, so the count for head h is the neighbor crosstalk.
+
+The mask does not change the cause. A return with bit h set is rejected as
+explained by a neighbor, and one with only other heads' bits as explained by
+another head, so the cause priority above and the outcomes stay as they
+were. Accepted returns, returns below the vote threshold and code
+mismatches add nothing, even when an interferer's code matches a return that
+failed its own code. A return rejected for window overflow adds nothing and
+sets OVERFLOW. The returns of a dropped shot reach no verdict and are not
+counted. Each count saturates at 131,071, which no stream that the head
+receiver accepts reaches, because a lane decides at most 16 x 1,800 x 4 =
+115,200 returns a rotation.
+
+A lane opens a rotation when its back stage takes a ROTATION token and
+closes it at the head's next ROTATION or LOST token, in token order, so the
+record of rotation r covers exactly the returns of the shots between those
+two tokens in the lane's own stream. A lane with no open rotation (after a
+reset, and while its head is lost) closes nothing. The record carries the
+rotation number of its opening token and these flags:
+
+* LOST when a LOST token closed it,
+* FIRST when a rejoin opened it,
+* GAP when a position of the rotation was filled or dropped while the
+  rotation was open, or when the lane had not taken the SHOT of its last
+  position of the rotation (channel 15 or 31, bin B - 1) before the
+  closing ROTATION token,
+* OVERFLOW when a return of the rotation was rejected for window overflow.
+
+A filled or dropped visit of any other rotation than the open one sets no
+flag. This happens when the last SHOT of rotation r is lost, because the
+lane fills its position only at its next SHOT, after the ROTATION token that
+opened r + 1. The record of r then has GAP through the second rule.
+
+Lanes 2h and 2h + 1 each send one record per rotation of head h, and the
+head's counts for rotation r are the sums of the two records with rotation
+number r. A rotation's record is sent only when COUNT_ENABLE was set in the
+parameters in force at its opening ROTATION token, and the lane closes and
+counts in the same way when it is clear. The counts of other heads cover
+whatever rotation those heads were in, and they fall while a head is lost,
+because its SHOTs are not broadcast.
+
 Visits and missing shots
 ------------------------
 
@@ -243,7 +295,7 @@ Parameters in force
 -------------------
 
 Each head has its own W_before, W_after, code tolerance, range tolerance,
-vote threshold and 32 seeds. A host writes pending copies and then commits
+vote threshold, COUNT_ENABLE and 32 seeds. A host writes pending copies and then commits
 the head. A commit of a running head takes effect at that head's next
 ROTATION token at the distributor, from which every later token of the head
 uses the new set. A commit of a lost head takes effect at once and is in
