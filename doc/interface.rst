@@ -113,7 +113,15 @@ format of the data formats page, from the local MAC, IPv4 address and point
 source port to the host MAC, IPv4 address and point destination port. Every
 accepted point is in exactly one datagram, and it is on the wire within
 1 ms of its RETURN word's arrival. A datagram is sent when it holds 122
-points or when its oldest point is FLUSH_US microseconds old.
+items, when a count record closes it, or when its oldest item is FLUSH_US
+microseconds old.
+
+While COUNT_ENABLE is set for a head, each of its two lanes sends one count
+record for every rotation that it closes, at the head's next ROTATION or
+LOST word. A record is always the last item of its datagram, and header
+byte 7 names its lane. It leaves within the record latency given on the
+rates and budgets page. The gate algorithm page gives what a record counts
+and when its flags are set.
 
 Command datagrams arrive at the command port, and their responses leave
 from it, as the receive path page gives. The registers are reached only by
@@ -132,8 +140,37 @@ Where requests meet
      - The order between lanes is free. The points of one lane keep the
        lane's order (shot order, then return index), and every point is sent
        exactly once.
+   * - Points and count records of one lane
+     - They leave in the lane's token order. Every point of rotation r of
+       lane L is in the datagram that the record of r closes or in an
+       earlier one, and no point of rotation r + 1 of lane L is in an
+       earlier datagram than that record.
+   * - Points and records of two lanes, the two lanes of one head included
+     - The order between lanes is free. A point of another lane can fall on
+       either side of a record. A host that has both records of head h for
+       rotation r has every point of that rotation, unless a reset lost a
+       datagram, which a gap in the sequence numbers shows.
+   * - A count record and the open point datagram
+     - The record is written as the next item and closes the datagram at
+       once, whatever its age and FLUSH_US. A record taken while no
+       datagram is open goes out alone with a point count of 0. The point
+       count and counter 0x0601 never include the record.
+   * - A ROTATION and a LOST word of one head in quick succession
+     - Each lane of the head sends the record of the rotation that the
+       ROTATION word closes, then a LOST record with the rotation that it
+       opened, with zero counts if no SHOT came between.
    * - A point datagram and a response datagram at tx
-     - The order is free. Each is sent whole and exactly once.
+     - The order is free. Each is sent whole and exactly once. After a
+       point datagram that a record closed, tx takes the next point
+       datagram if one is ready, and otherwise the response. After any other
+       point datagram it alternates as before.
+   * - A COMMIT that changes COUNT_ENABLE
+     - The bit is in force from the head's ROTATION token of rotation r,
+       which APPLIED_ROTATION gives. That token closes rotation r - 1, whose
+       record follows the old bit, and the records of r and later rotations
+       follow the new bit. A commit of a lost head sets the bit for the
+       records from the rejoin on. The lane counts in the same way whether
+       the bit is set or clear.
    * - Words of several heads at the distributor in one cycle
      - One word is taken per cycle, round robin. The order between heads is
        free, and the stamps record the order taken.
@@ -278,6 +315,30 @@ Where requests meet
        first command is still in the decoder waits in the ring and is
        answered from the entry that the first command leaves. The entries
        are cleared only by the board reset.
+   * - Count records at a core reset
+     - The open counts, a record waiting at a lane port or in the packer's
+       lane register and the open datagram are lost, so the rotation that
+       the reset cut has no record. Committed datagrams and their records
+       still leave. Every head is lost after the reset, so each lane's next
+       record has FIRST set. COUNT_ENABLE returns to 1 and counter 0x0603 to
+       0.
+   * - Count records at a tx reset
+     - Records in the open and committed point datagrams are lost with
+       them, are not counted in 0x0603, and the sequence numbers show the
+       gap. A record that waits at a lane port through the reset is taken
+       in the first core cycle in which the packer is ready again. The
+       lanes' counts do not change.
+   * - Count records at an SRAM reset
+     - Visits dropped while the history port is down after the reset are
+       not counted, and the records of their rotations leave with GAP set.
+   * - Count records at a head reset or loss
+     - The head's two lanes send a record with LOST set for the rotation
+       that the loss cut, and a record with FIRST set for the first
+       rotation after the rejoin. The other lanes' records carry neither
+       flag, but their counts for that head fall while it is lost.
+   * - Count records at an rx reset
+     - No effect on the records. Counter 0x0603 and COUNT_ENABLE keep their
+       values.
    * - An ARP reply against command responses and points at tx
      - ARP requests take slots of the command ring, count against the
        four-slot window and are answered by the decoder in arrival order
