@@ -96,6 +96,16 @@ Output
    * - Port load
      - 37,770 x 1,538 x 8 bits
      - 465 Mb/s of 1 Gb/s
+   * - Count records
+     - 8 lanes x 10 rotations
+     - 80/s
+   * - Added by the records
+     - 80 x (12 bytes + 74 bytes of one more frame) x 8 bits
+     - 55 kb/s, 464.8 Mb/s in all
+
+A record adds its own 12 bytes and at most one frame, because it closes a
+datagram that would otherwise have gone on filling. The 74 bytes are the
+preamble, the Ethernet, IPv4, UDP and payload headers, the FCS and the gap.
 
 Point latency
 -------------
@@ -118,14 +128,24 @@ arrival.
      - 2 us
    * - Path before the packer
      - 98 us
-   * - Packer (its own page)
-     - FLUSH_US + 123.2 us
+   * - Packer (its own page) without its wait for a free slot
+     - FLUSH_US + 98.6 us
+   * - Wait at the lane port until the packer takes the point, with count
+       records (per-head interferer count page)
+     - 119.0 us
    * - Total
-     - FLUSH_US + 221.2 us
+     - FLUSH_US + 315.6 us
 
-At the default FLUSH_US of 250 the total is 471.2 us. The 1 ms limit holds
-for any FLUSH_US up to 778, because 98 + 778 + 123.2 = 999.2 us. Every other
-page that needs the path before the packer takes the 98 us from here.
+At the default FLUSH_US of 250 the total is 565.6 us. The 1 ms limit holds
+for any FLUSH_US from 2 up to 684, because 98 + 684 + 98.6 + 119.0 =
+999.6 us. The lower end comes from the port wait, which assumes that the
+flush timer closes no datagram while a point waits. Without records the
+port wait is one free slot (24.6 us) and the limit is 778. Every other page
+that needs the path before the packer takes the 98 us from here.
+
+A count record leaves within 98 us (path before the packer) + 119.0 us
+(port wait) + 86.1 us (frames ahead in the rings) + 12.3 us (its own frame)
+= 315.4 us of the arrival of the ROTATION or LOST word that closes it.
 
 Head loss
 ---------
