@@ -337,19 +337,24 @@ detail.
        The datagram handoff to tx is not, so datagrams committed before the
        reset are still sent (see the packer page). Every head is lost after the reset and
        rejoins at its next ROTATION word. Parameters and seeds return to
-       their reset values. The response to the DOMAIN_RESET write is handed
-       to tx before the reset asserts.
+       their reset values. The lanes' interferer counts and any count record
+       not yet in a committed datagram are lost, so the rotation that the
+       reset cut has no record, and each lane's next record has FIRST set.
+       The response to the DOMAIN_RESET write is handed to tx before the
+       reset asserts.
    * - sram
      - The SRAM pins are deselected and released as the reset asserts.
        Requests in the lane queues and reads in the SRAM pipeline are lost.
        A lane whose read is lost drops that shot and counts it. The history
        ports stay not-ready until the wrapper has cleared all 1,048,576
        words again (7.9 ms), and every vote after that starts from empty
-       pixels.
+       pixels. The count records of the rotations whose visits were dropped
+       have GAP set.
    * - tx
      - The frame on the wire is finished first. The datagram handoff is
-       then cleared on both sides, so datagrams not yet sent are lost. A
-       response to the tx reset itself is held until tx is released.
+       then cleared on both sides, so datagrams not yet sent are lost, with
+       any count record in them. A response to the tx reset itself is held
+       until tx is released.
    * - rx
      - The frame being received is lost, and the command ring is cleared on
        both sides, so commands not yet decoded get no response.
@@ -357,7 +362,9 @@ detail.
      - The head's receiver and its side of the word FIFO are cleared, the
        edge clock and divider restart, and the head starts lost. The core
        side flags it lost within the loss limits and the head rejoins at
-       its next ROTATION word. The other heads are not affected.
+       its next ROTATION word. The head's two lanes send a count record with
+       LOST set and, after the rejoin, one with FIRST set. The other heads
+       are not affected.
 
 A reset of the oscillator's PLLs or of the reset pin is the power-on case
 above, not a domain reset.
