@@ -17,6 +17,7 @@ MURPHI_PLANTS := history_crossing+SAME_ADDRESS_HOLD history_crossing+CLEAR_CORE_
   lane_pipeline+LINK_DROPS=2+NOT_READY_DROPS=0+LOST_ADVANCES_EPOCH \
   lane_pipeline+HALO_EPOCH_CHECK lane_pipeline+FILL_WAITS \
   lane_pipeline+CONTROL_TOKENS_WAIT lane_pipeline+REPORT_AT_COMPLETION lane_pipeline+OWN_WRITE_WAITS \
+  lane_pipeline+CLOSE_HOLDS_TAKE lane_pipeline+GAP_OPEN_ROTATION_ONLY \
   resend_table+KEEP_AT_LAST_WORD resend_table+RESEND_KEEPS_AGE resend_table+TABLE_OUTLIVES_CORE_RESET \
   resend_table+KEEP_BEFORE_RESET_WRITE resend_table+BOARD_RESET_CLEARS resend_table+VALID_FOR_RESEND
 

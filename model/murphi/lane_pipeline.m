@@ -23,6 +23,10 @@ const
   CONTROL_TOKENS_WAIT : true;
   REPORT_AT_COMPLETION : true;
   OWN_WRITE_WAITS     : true;
+  CLOSE_HOLDS_TAKE    : true;
+  CLOSE_WAITS_PULSES  : true;
+  GAP_OPEN_ROTATION_ONLY : true;
+  EPOCH_STEPS_AT_TAKE : true;
 
 type
   lane_t     : 0..1;
@@ -33,15 +37,19 @@ type
   slot_t     : 0..QUEUE_DEPTH-1;
   count_t    : 0..QUEUE_DEPTH;
   order_t    : 0..(ROTATIONS+1)*BINS*CHANNELS;
+  visits_t   : 0..LANE_CHANNELS*BINS;
 
-  kind_t : enum { TOKEN_SHOT, TOKEN_LOST, TOKEN_REJOIN };
+  kind_t : enum { TOKEN_SHOT, TOKEN_ROTATION, TOKEN_LOST, TOKEN_REJOIN };
 
   token_t : record
-    kind     : kind_t;
-    channel  : channel_t;
-    bin      : bin_t;
-    rotation : rotation_t;
+    kind       : kind_t;
+    channel    : channel_t;
+    bin        : bin_t;
+    rotation   : rotation_t;
+    incomplete : boolean;
   end;
+
+  pulse_t : enum { PULSE_NONE, PULSE_VERDICT, PULSE_GAP };
 
   position_t : record
     channel  : channel_t;
@@ -59,7 +67,7 @@ type
   line_t : array [0..1] of entry_t;
 
   stage_t : enum { STAGE_IDLE, STAGE_HALO_WAIT, STAGE_READ, STAGE_READ_WAIT, STAGE_OWN, STAGE_RESULT_WAIT,
-                   STAGE_SCORE, STAGE_WRITE };
+                   STAGE_SCORE, STAGE_WRITE, STAGE_CLOSE };
 
   lane_state_t : record
     queue          : array [slot_t] of token_t;
@@ -83,6 +91,19 @@ type
     halo_valid     : boolean;
     halo_bin       : bin_t;
     halo_rotation  : rotation_t;
+
+    -- count record of the open rotation, and the close that waits to load it
+    open             : boolean;
+    open_rotation    : rotation_t;
+    counted          : visits_t;
+    gap              : boolean;
+    pulse            : pulse_t;
+    pulse_rotation   : rotation_t;
+    close_pending    : boolean;
+    close_lost       : boolean;
+    close_incomplete : boolean;
+    close_next       : rotation_t;
+    close_epoch      : epoch_t;
   end;
 
   lanes_t : array [lane_t] of lane_state_t;
@@ -99,6 +120,7 @@ var
   exhausted    : boolean;
   finished     : boolean;
   position     : position_t;
+  rotation_due : boolean;
   stream_epoch : epoch_t;
   history      : array [epoch_t] of record_t;
   starts_left  : 0..ROTATION_STARTS;
@@ -327,6 +349,107 @@ begin
   assert present = expected "neighbor set differs from the reference";
 end;
 
+-- Count record. The reference counts a verdict for every visit of the
+-- rotation whose SHOT reached the lane and was not dropped. GAP is set by a
+-- dropped or filled position, and at a ROTATION close also by a position that
+-- the lane never reached, through the incomplete mark.
+function last_channel(l : lane_t) : channel_t;
+begin
+  return first_channel(l) + LANE_CHANNELS - 1;
+end;
+
+function expected_visits(l : lane_t; e : epoch_t; r : rotation_t) : visits_t;
+var n : visits_t;
+begin
+  n := 0;
+  for k : 0..LANE_CHANNELS-1 do
+    for b : bin_t do
+      if history[e].shot[first_channel(l) + k][b][r] & !history[e].dropped[first_channel(l) + k][b][r] then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function expected_gap(l : lane_t; e : epoch_t; r : rotation_t; lost : boolean) : boolean;
+begin
+  return exists k : 0..LANE_CHANNELS-1 do exists b : bin_t do
+    history[e].dropped[first_channel(l) + k][b][r]
+    | (!history[e].shot[first_channel(l) + k][b][r]
+       & (!lost | exists later_k : 0..LANE_CHANNELS-1 do exists later_b : bin_t do
+            history[e].shot[first_channel(l) + later_k][later_b][r]
+            & order(first_channel(l) + later_k, later_b, r) > order(first_channel(l) + k, b, r)
+          endexists endexists))
+  endexists endexists;
+end;
+
+procedure open_rotation(var state : lane_state_t; r : rotation_t);
+begin
+  state.open := true;
+  state.open_rotation := r;
+  state.counted := 0;
+  state.gap := false;
+end;
+
+procedure close_rotation(var state : lane_state_t);
+begin
+  state.open := false;
+  undefine state.open_rotation;
+  undefine state.counted;
+  undefine state.gap;
+end;
+
+procedure start_close(var me : lane_state_t; var state : lane_state_t; lost : boolean; incomplete : boolean;
+                      next : rotation_t);
+begin
+  state.close_pending := true;
+  state.close_lost := lost;
+  state.close_incomplete := incomplete;
+  if lost then
+    undefine state.close_next;
+  else
+    state.close_next := next;
+  end;
+  state.close_epoch := me.epoch;
+  if CLOSE_HOLDS_TAKE then
+    state.stage := STAGE_CLOSE;
+  end;
+end;
+
+-- Load the record into the point register. The counts as they stand at the
+-- start of the cycle go into the record, and a pulse that arrives in this
+-- cycle is lost to the clear.
+procedure load_record(l : lane_t; var me : lane_state_t; var state : lane_state_t);
+begin
+  assert me.counted = expected_visits(l, me.close_epoch, me.open_rotation)
+         "record count differs from the reference";
+  assert (me.gap | me.close_incomplete)
+         = expected_gap(l, me.close_epoch, me.open_rotation, me.close_lost)
+         "record GAP differs from the reference";
+  if me.close_lost then
+    close_rotation(state);
+    if LOST_ADVANCES_EPOCH & !EPOCH_STEPS_AT_TAKE then
+      start_epoch(state, me.epoch + 1);
+    end;
+  else
+    open_rotation(state, me.close_next);
+  end;
+  state.close_pending := false;
+  undefine state.close_lost;
+  undefine state.close_incomplete;
+  undefine state.close_next;
+  undefine state.close_epoch;
+end;
+
+procedure send_pulse(var state : lane_state_t; kind : pulse_t; r : rotation_t);
+begin
+  state.pulse := kind;
+  if kind = PULSE_GAP then
+    state.pulse_rotation := r;
+  end;
+end;
+
 -- One core cycle of a lane. Every table read uses the state at the start of the
 -- cycle. With refuse set, a SHOT at the head of the queue is dropped because the
 -- history port is not ready.
@@ -337,6 +460,24 @@ begin
   state.halo_valid := false;
   undefine state.halo_bin;
   undefine state.halo_rotation;
+
+  -- Count the pulse sent in the last cycle into the open rotation. A gap
+  -- pulse of another rotation is a late fill or drop and is ignored.
+  state.pulse := PULSE_NONE;
+  undefine state.pulse_rotation;
+  if me.open & me.pulse = PULSE_VERDICT then
+    assert me.counted < LANE_CHANNELS * BINS "count beyond the visits of a rotation";
+    state.counted := me.counted + 1;
+  end;
+  if me.open & me.pulse = PULSE_GAP & (!GAP_OPEN_ROTATION_ONLY | me.pulse_rotation = me.open_rotation) then
+    state.gap := true;
+  end;
+
+  -- Planted: the back stage goes on taking entries while the record waits.
+  if !CLOSE_HOLDS_TAKE & me.close_pending & me.stage = STAGE_IDLE & data
+     & (me.pulse = PULSE_NONE | !CLOSE_WAITS_PULSES) then
+    load_record(l, me, state);
+  end;
 
   -- Tag the halo pixel with the epoch of the report that comes with it. Halo
   -- entries are never emptied, so one of the next epoch can arrive early.
@@ -350,27 +491,48 @@ begin
     if me.count > 0 then
       head := me.queue[0];
       switch head.kind
+      case TOKEN_ROTATION:
+        assert !me.lost "ROTATION token at a lost lane";
+        if !me.close_pending then
+          pop_token(state);
+          if me.open then
+            start_close(me, state, false, head.incomplete, head.rotation);
+          else
+            open_rotation(state, head.rotation);
+          end;
+        end;
+
       case TOKEN_LOST:
         assert !me.lost "LOST token at a lost lane";
-        pop_token(state);
-        if LOST_ADVANCES_EPOCH then
-          start_epoch(state, me.epoch + 1);
+        if !me.close_pending then
+          pop_token(state);
+          if me.open then
+            start_close(me, state, true, false, 0);
+          end;
+          if LOST_ADVANCES_EPOCH & (EPOCH_STEPS_AT_TAKE | !me.open) then
+            start_epoch(state, me.epoch + 1);
+          end;
+          state.lost := true;
+          undefine state.next;
+          undefine state.epoch_start;
         end;
-        state.lost := true;
-        undefine state.next;
-        undefine state.epoch_start;
 
+      -- A control token waits while a record waits for the point register.
       case TOKEN_REJOIN:
         assert me.lost "rejoin at a live lane";
-        pop_token(state);
-        if !LOST_ADVANCES_EPOCH then
-          start_epoch(state, me.epoch + 1);
+        if !me.close_pending then
+          pop_token(state);
+          if !LOST_ADVANCES_EPOCH then
+            start_epoch(state, me.epoch + 1);
+          end;
+          state.lost := false;
+          assert !me.open "rejoin with a rotation open";
+          open_rotation(state, head.rotation);
+          state.epoch_start := head.rotation;
+          state.next.channel := first_channel(l);
+          state.next.bin := 0;
+          state.next.rotation := head.rotation;
         end;
-        state.lost := false;
-        state.epoch_start := head.rotation;
-        state.next.channel := first_channel(l);
-        state.next.bin := 0;
-        state.next.rotation := head.rotation;
 
       case TOKEN_SHOT:
         assert !me.lost "SHOT token at a lost lane";
@@ -385,6 +547,7 @@ begin
 
             -- The dropped shot counts as completed but writes nothing.
             history[me.epoch].dropped[head.channel][head.bin][head.rotation] := true;
+            send_pulse(state, PULSE_GAP, head.rotation);
             state.reported := false;
             complete(state, me.epoch, me.next, l);
           else
@@ -469,6 +632,7 @@ begin
     for side : 0..2 do
       check_neighbor(l, me, other, side);
     end;
+    send_pulse(state, PULSE_VERDICT, 0);
     if !other.halo_valid then
       state.open_word := true;
     end;
@@ -487,7 +651,18 @@ begin
         state.halo_bin := me.current.bin;
         state.halo_rotation := me.current.rotation;
       end;
+      if me.filled then
+        send_pulse(state, PULSE_GAP, me.current.rotation);
+      end;
       complete(state, me.epoch, me.current, l);
+    end;
+
+  -- BACK_CLOSE. The point register frees after any number of cycles (data),
+  -- and the record loads once no pulse is on its way to the counts.
+  case STAGE_CLOSE:
+    if data & (me.pulse = PULSE_NONE | !CLOSE_WAITS_PULSES) then
+      load_record(l, me, state);
+      state.stage := STAGE_IDLE;
     end;
   end;
 end;
@@ -515,13 +690,29 @@ begin
     position.channel := 0;
     position.bin := position.bin + 1;
   elsif starts_left > 0 & position.rotation + 1 < ROTATIONS then
-    starts_left := starts_left - 1;
-    position.channel := 0;
-    position.bin := 0;
-    position.rotation := position.rotation + 1;
+    rotation_due := true;
   else
     exhausted := true;
   end;
+end;
+
+-- ROTATION token of the next rotation. Each lane's copy is marked incomplete
+-- when the SHOT of its last position in the rotation did not reach it.
+procedure send_rotation(var lanes : lanes_t);
+var token : token_t;
+begin
+  undefine token;
+  token.kind := TOKEN_ROTATION;
+  token.rotation := position.rotation + 1;
+  for l : lane_t do
+    token.incomplete := !history[stream_epoch].shot[last_channel(l)][BINS-1][position.rotation];
+    push_token(lanes[l], token);
+  end;
+  starts_left := starts_left - 1;
+  rotation_due := false;
+  position.channel := 0;
+  position.bin := 0;
+  position.rotation := position.rotation + 1;
 end;
 
 procedure send_both(var lanes : lanes_t; kind : kind_t);
@@ -569,11 +760,13 @@ begin
          & state.queue[0].rotation = state.next.rotation;
 end;
 
--- Forget the record of an epoch that both lanes have left.
+-- Forget the record of an epoch that both lanes have left and whose last
+-- record is loaded.
 procedure forget_finished_epochs();
 begin
   for e : epoch_t do
-    if e < stream_epoch & forall l : lane_t do lane[l].epoch > e endforall then
+    if e < stream_epoch
+       & forall l : lane_t do lane[l].epoch > e & (!lane[l].close_pending | lane[l].close_epoch != e) endforall then
       clear_record(e);
     end;
   end;
@@ -581,7 +774,7 @@ end;
 
 function drained(var lanes : lanes_t) : boolean;
 begin
-  return forall l : lane_t do lanes[l].count = 0 & lanes[l].stage = STAGE_IDLE endforall;
+  return forall l : lane_t do lanes[l].count = 0 & lanes[l].stage = STAGE_IDLE & !lanes[l].close_pending endforall;
 end;
 
 startstate "power-up, head lost"
@@ -601,8 +794,12 @@ begin
     lane[l].progress_valid := false;
     lane[l].progress_epoch := 0;
     lane[l].halo_valid := false;
+    lane[l].open := false;
+    lane[l].pulse := PULSE_NONE;
+    lane[l].close_pending := false;
   end;
   live := false;
+  rotation_due := false;
   exhausted := false;
   finished := false;
   undefine position;
@@ -618,18 +815,20 @@ end;
 
 -- Stream events: 0 none, 1 SHOT delivered, 2 SHOT lost on the link, 3 LOST,
 -- 4 rejoin, 5 LOST and rejoin at once (receiver restarted), 6 stream ends,
--- 7 and 8 lane 0 or 1 drops the SHOT at its queue head (history port not ready).
--- Every rejoin starts at rotation 0, so rotation numbers repeat across epochs.
-ruleset event : 0..8; data0 : boolean; data1 : boolean do
+-- 7 and 8 lane 0 or 1 drops the SHOT at its queue head (history port not ready),
+-- 9 ROTATION token of the next rotation. Every rejoin starts at rotation 0, so
+-- rotation numbers repeat across epochs.
+ruleset event : 0..9; data0 : boolean; data1 : boolean do
   rule "core cycle"
     !finished
-    & (event != 1 | (live & !exhausted & room_for_shot(lane)))
-    & (event != 2 | (live & !exhausted & drops_left > 0))
+    & (event != 1 | (live & !exhausted & !rotation_due & room_for_shot(lane)))
+    & (event != 2 | (live & !exhausted & !rotation_due & drops_left > 0))
+    & (event != 9 | (live & rotation_due & room_for_both(lane, 1)))
     & (event != 3 | (live & (exhausted | breaks_left > 0) & room_for_both(lane, 1)))
     & (event != 4 | (!live & !exhausted & starts_left > 0 & room_for_both(lane, 1)))
     & (event != 5 | (live & !exhausted & breaks_left > 0 & starts_left > 0 & room_for_both(lane, 2)))
     & (event != 6 | !live)
-    & (event < 7 | (refusals_left > 0 & can_refuse(lane[event - 7])))
+    & (event < 7 | event > 8 | (refusals_left > 0 & can_refuse(lane[event - 7])))
   ==>
   var old : lanes_t;
   var next : lanes_t;
@@ -652,6 +851,7 @@ ruleset event : 0..8; data0 : boolean; data1 : boolean do
       end;
       send_both(next, TOKEN_LOST);
       live := false;
+      rotation_due := false;
       if LOST_ADVANCES_EPOCH then
         stream_epoch := stream_epoch + 1;
       end;
@@ -682,6 +882,8 @@ ruleset event : 0..8; data0 : boolean; data1 : boolean do
       undefine position;
     case 7, 8:
       refusals_left := refusals_left - 1;
+    case 9:
+      send_rotation(next);
     end;
     lane := next;
     forget_finished_epochs();
@@ -716,5 +918,6 @@ rule "stream drained"
 begin
   for l : lane_t do
     assert lane[l].lost "lane not lost after the last LOST token";
+    assert !lane[l].open "rotation left open after the last LOST token";
   end;
 end;
