@@ -206,10 +206,13 @@ other lane sees both in the next one and tags the halo entry with the
 reported epoch. Own entries are emptied at each new epoch and halo entries
 never, as in the lane design.
 
-The stream is the head's firing order of SHOT tokens with LOST and rejoin
-ROTATION tokens. In any cycle it can deliver the next SHOT, lose it on the
-link, flag the head lost, rejoin at a rotation start, send a LOST and a
-rejoin at once (a restarted receiver) or end after a loss. Every rejoin
+The stream is the head's firing order of SHOT tokens with ROTATION, LOST and
+rejoin ROTATION tokens. In any cycle it can deliver the next SHOT, lose it
+on the link, start the next rotation, flag the head lost, rejoin at a
+rotation start, send a LOST and a rejoin at once (a restarted receiver) or
+end after a loss. A ROTATION token goes to both lanes, and each lane's copy
+carries the incomplete mark when the SHOT of that lane's last position of
+the rotation did not reach it, as the front stage marks it. Every rejoin
 starts at rotation 0, so rotation numbers repeat across epochs. A lane can
 also drop the SHOT at its queue head because its history port is not
 ready. The read data of a lane can be late by any number of cycles.
@@ -224,6 +227,19 @@ own waits a cycle. The RAM returns the old word when a read meets a write of
 the same word, and the back stage has no bypass for that case, so the model
 requires that no read meets such a write.
 
+Each lane keeps the count record of its open rotation: its number, a count
+of verdicts and the GAP flag. The back stage sends a one-cycle pulse for
+each scored return and for each filled or dropped visit, with the visit's
+rotation, and the counts take it in the next cycle, as
+``pg_lane_interferers`` takes the back stage's flops. A gap pulse sets GAP
+only when its rotation is the open one. A rejoin opens a rotation. A
+ROTATION or LOST token taken while a rotation is open sends the back stage
+into BACK_CLOSE, which takes no entry and ends after any number of cycles,
+once the point register is free (the read data input stands for it in that
+stage) and no pulse is on its way to the counts. Its last cycle loads the
+record, and a ROTATION token then opens its rotation with zero counts. A
+LOST token steps the epoch as it is taken, before BACK_CLOSE.
+
 A reference kept in stream order records, per epoch, which SHOTs reached a
 lane and which were dropped there. A pixel counts as visited when its SHOT
 reached the lane and was not dropped, or when a later SHOT of its lane in
@@ -231,7 +247,11 @@ the same epoch came, so that the fill visited it. When a lane scores a
 shot's return, every neighbor that the line buffer shows present must be
 exactly one that the reference shows visited at the predecessor position.
 The return can come any number of cycles after the read data, so the
-neighbors must still be in place then.
+neighbors must still be in place then. When a record loads, its count must
+equal the visits of the rotation whose SHOT reached the lane and was not
+dropped, and GAP (with the incomplete mark) must be set exactly when a
+position of the rotation was dropped or filled, or, at a ROTATION close, was
+never reached.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -245,15 +265,17 @@ neighbors must still be in place then.
      - the neighbor set of every voted shot equals the reference when its
        return is scored. No read of a halo entry meets the write of that
        entry, and the own sources and the open pixel's word are written
-       before they are read
+       before they are read. Every record's count and GAP equal the
+       reference of its rotation
    * - Order
      - SHOTs reach a lane in firing order, the open pixel is read once
-       before its write, and LOST, rejoin and SHOT tokens meet a lane in a
-       state that expects them
+       before its write, and ROTATION, LOST, rejoin and SHOT tokens meet a
+       lane in a state that expects them. A rejoin finds no rotation open,
+       and no rotation is left open after the last LOST token
    * - Deadlock
      - no state without a move, and after the last LOST the lanes drain
        without further tokens. A cycle without a stall that changes no lane
-       is an error
+       is an error, so BACK_CLOSE must end once its point register is free
 
 The model settles these points, besides the rules in the gate algorithm:
 
@@ -276,6 +298,20 @@ The model settles these points, besides the rules in the gate algorithm:
   stands for the six of the distributor. The stream waits for room instead
   of dropping a SHOT for a full queue, because that drop leaves the same gap
   in the firing order as a SHOT lost on the link.
+* BACK_CLOSE may hold the back stage for any number of cycles without a
+  deadlock or a wrong neighbor, also while the other lane waits at the first
+  position of a new epoch, because nothing that BACK_CLOSE waits for
+  depends on the other lane.
+* The close never has to wait for a pulse. The last pulse of a rotation is
+  counted no later than the cycle in which the back stage takes the closing
+  entry, so it is in the counts before BACK_CLOSE starts, and a
+  copy of the model without that wait (``CLOSE_WAITS_PULSES`` off) passes
+  with the same 4,344,098 states. The lane page gives the same reason for
+  the RTL.
+* Whether a LOST entry steps the epoch at its take or when its record loads
+  makes no difference at this size. A copy that steps it at the load
+  (``EPOCH_STEPS_AT_TAKE`` off) passes with 4,267,852 states. The lane steps
+  it at the take, which releases the other lane sooner.
 
 Findings
 --------
@@ -334,7 +370,7 @@ pixel as in the counterexamples above, met at the read.
 Planted bugs
 ------------
 
-Besides the findings, ``make model-plant`` removes five rules of the
+Besides the findings, ``make model-plant`` removes seven rules of the
 specification and the lane page, and moves the report of a visit to its
 take:
 
@@ -366,6 +402,20 @@ take:
    * - ``lane_pipeline``, ``OWN_WRITE_WAITS``
      - the wait of the own sources write for an arriving halo pixel
      - the return reads own sources that were never written
+   * - ``lane_pipeline``, ``CLOSE_HOLDS_TAKE``
+     - the hold of the take in BACK_CLOSE. The record waits for the point
+       register while the back stage goes on with the next rotation's
+       shots, and control tokens wait for the record
+     - lane 0 takes the ROTATION token, its record waits, and the lane
+       scores the first shot of the next rotation. The record then loads
+       with that verdict in its count (record count differs from the
+       reference)
+   * - ``lane_pipeline``, ``GAP_OPEN_ROTATION_ONLY``
+     - the compare of a gap pulse's rotation with the open rotation
+     - the SHOT of lane 0's last position of rotation 0 is lost. The
+       incomplete mark sets GAP on rotation 0, and the fill, made at the
+       lane's first SHOT of rotation 1, sets GAP on rotation 1 too (IC-16,
+       record GAP differs from the reference)
 
 What the models leave out
 -------------------------
@@ -387,9 +437,16 @@ What the models leave out
   model has no candidates or ranges, so it checks where the words are
   written and read, not what they hold. The lane harness compares the
   scores with the bit-exact model.
-* Normal ROTATION tokens and parameters, the front stage, the schedule
-  store and the watermark are left out. The SHOT at the queue head is taken
-  at once.
+* Parameters, the front stage, the schedule store and the watermark are
+  left out. The SHOT at the queue head is taken at once, and the incomplete
+  mark is set by the stream from what it delivered.
+* The count record holds one count, of scored returns, in place of four
+  counts by explaining head, because the model has no interferers. FIRST,
+  LOST and OVERFLOW are not checked, and COUNT_ENABLE is always set, so
+  every close waits in BACK_CLOSE for any number of cycles. In the lane a
+  close without a record, and a ROTATION or LOST entry with no rotation
+  open, pass BACK_CLOSE in one cycle, which the model leaves out. Drops are
+  made at the take, so a drop pulse never arrives late in the model.
 * The lane pipeline model has an ideal history. The crossing model checks
   the history separately, with any address order, while the real lanes
   revisit a pixel only after every other pixel of their channels.
@@ -478,6 +535,18 @@ points and lane counters with the bit-exact model unless noted.
        held at (15, b) by its history port
      - (15, b) still counts (16, b - 1)
      - ``pm_filled_halo``
+   * - Last SHOT of a rotation lost
+     - the SHOT of a lane's last position in rotation r lost on the link,
+       or refused, then the next rotation complete
+     - GAP on the records of r only, and every record equal to the model's
+     - ``ic_last_shot``, and ``make unit-lane`` with a refusal forced on
+       the last position in lanes 0 and 1
+   * - Record held at the point port
+     - a close while the lane's point port is held, with the next
+       rotation's shots queued behind it
+     - no result is taken until the record is in the point register, and
+       the record and its place among the lane's points equal the model's
+     - ``make unit-lane`` (point port held at random), ``ic_stall``
 
 Resend table model
 ------------------

@@ -211,6 +211,16 @@ model's history writes in order, which finds a wrong vote or update long
 before it reaches a point. At the end every lane counter is read and
 compared with the model's.
 
+Count records are taken from the datagrams by header byte 7 and compared
+with the model's ``records(lane)`` in the same pass as the points. Each
+lane's sequence of points and records must equal the model's, so a record
+must come after exactly ``points_before`` points of its lane, and its
+rotation, flags and four counts must be equal. The model keeps the closes
+that COUNT_ENABLE kept from being sent, and only the sent ones are expected
+on the wire. A scene must end with a ROTATION word of every head for its
+last rotation to report, and a rotation that no token closes is not
+compared.
+
 Some rules of the lane's back stage are reached only by particular streams.
 The emptying of the lane's own line buffer entries at a rejoin matters when
 the new epoch repeats a rotation number and the visits that would overwrite
@@ -547,12 +557,17 @@ TTL 64, protocol 17, addresses and checksum), and the UDP ports, length and
 checksum. The identification rises by one over point datagrams and
 responses together. A frame of type 0x0806 and an IPv4 frame whose UDP
 source port is not the point source port go to the response checks of the
-command path below, after the checks that every frame shares. A point datagram must carry the next sequence number, a count of
-1 to 122 and 8 + 12 x count bytes, zero header bytes 6 and 7 above the
-stale mask, and zero point bits 46 to 32. A stale bit must belong to a head
+command path below, after the checks that every frame shares. A point
+datagram must carry the next sequence number and a point count of 0 to 122.
+With header byte 7 zero it must hold 8 + 12 x count bytes and at least one
+point. With byte 7 bit 7 set it must hold 8 + 12 x (count + 1) bytes, its
+last item is the record of the lane in bits 2 to 0, and bits 6 to 3 must be
+zero. Header byte 6 must be zero above the stale mask, and every point's
+bits 46 to 32 must be zero. A stale bit must belong to a head
 that was lost within the last millisecond. Each point must be on the wire
 within 1 ms of its RETURN token's stamp. At the end, the packer's counters
-of datagrams and points must equal what the wire carried.
+of datagrams, points and records (0x0600, 0x0601 and 0x0603) must equal
+what the wire carried, with the records left out of the points.
 
 Command path
 ~~~~~~~~~~~~
@@ -679,9 +694,12 @@ head's loss and rejoin from the head lost flags at the port, stamped three
 cycles after the change, but it does not follow the head receivers' error
 counts. The tests with scenes free of bad words therefore match head link
 entries like any other, and the others check only their kind, step count
-and head. A datagram entry must be marked flushed exactly when it holds
-fewer than 122 points, and in the full-rate tests its point count must be
-that of the datagram on the wire that its ``datagrams_sent`` names.
+and head. A datagram entry must be marked flushed exactly when the flush
+timer closed its datagram, which is when it holds fewer than 122 items and
+no record. Its record bit must be set exactly when the datagram ends with a
+count record. In the full-rate tests its point count (0 to 122, the record
+left out) must equal the header of the datagram on the wire that its
+``datagrams_sent`` names.
 
 The tests with a model comparison also compare every verdict at a lane
 port with the model's decision, lane by lane in order, in channel, bin,
@@ -975,6 +993,43 @@ loads it.
        the counters read by command, its first command at 10.6 ms and its
        scene at 11 ms, so that the netlist runs it alike (see Netlist smoke
        test)
+   * - ``ic_interference``
+     - yes
+     - count records of the short interference scene, each head's last
+       rotation closed by a ROTATION word, equal to the model's
+   * - ``ic_crosstalk``
+     - no
+     - as ``ic_interference`` on the short crosstalk scene
+   * - ``ic_overflow``
+     - yes
+     - as ``ic_interference`` on the short overflow scene, with OVERFLOW set
+   * - ``ic_loss``
+     - yes
+     - head 1 lost in its second rotation and rejoined at the third. Its
+       lanes send LOST and FIRST records, the other lanes neither flag, and
+       their counts for head 1 fall as the model's do
+   * - ``ic_last_shot``
+     - yes
+     - the SHOT of the last position of lanes 0 and 3 in the first rotation
+       lost on the link. GAP on that rotation's records only (IC-16)
+   * - ``ic_enable``
+     - yes
+     - COUNT_ENABLE committed off and on in mid-traffic, records stopping
+       and starting at the rotations that the commits report, and a commit
+       of a lost head
+   * - ``ic_stall``
+     - no
+     - history requests of every lane held 150 us at the full rate, with no
+       overrun and every record equal to the model's. Then 300 us at the
+       scene's windows and at overflowing windows (511 cycles), with the
+       records in order, equal to the model's in rotations without an
+       overrun, and otherwise each count at most the model's count without
+       the overflow rule, OVERFLOW not compared (IC-20)
+
+With COUNT_ENABLE at 1 after every reset, every test that compares
+datagrams also compares the records of its scene. The ``ic_`` scenes end
+with a ROTATION word of every head, and in the other tests the last
+rotation of each head is closed only by a LOST token, if at all.
 
 The DR-8 check is ``make tb-dr8``. It runs ``clean`` with the fifth and
 sixth points of lane 0 swapped as they come off the wire, and it passes only
@@ -2173,6 +2228,70 @@ the plan left time for the read were not planted.
 
 ``make tb-ci TB_JOBS=2`` ran the 60 tests of the CI set in 10 min 24 s of
 wall time before the fix, with ``counter_reask_early`` failing as listed.
+
+Per-head interferer count
+-------------------------
+
+The count records are checked at four levels. Each check was written from
+the interferer count, lane, packer and trace capture pages, and each must
+be seen failing on a planted fault before it counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run by
+     - What it compares
+     - Planted faults that it must catch
+   * - ``pg_lane_interferers`` alone
+     - ``make unit-interferers``, ``make plant-interferers``
+     - the counts, flags and record against a reference count written in
+       the testbench: events in every cycle and in bursts, closes next to
+       events, 131,100 events to one count (saturation), gap pulses of the
+       closed rotation after a close, a core reset in mid-traffic and an
+       event in the first cycle after it
+     - head bits swapped, an event lost after a close, no saturation, an
+       ungated gap pulse
+   * - lane harness
+     - ``make unit-lane``, ``make plant-lane``
+     - each lane's records and their place among its points against the
+       model in every run without a port outage and in the runs with
+       exact drops. Run 12, whose drops the model does not know, compares
+       the rotations without a drop and checks GAP and counts at most the
+       model's in the others. Further runs force a refusal on a rotation's
+       last position in lanes 0 and 1, and one runs with COUNT_ENABLE
+       clear for head 2
+     - an ungated gap pulse, drops without GAP, swapped mask bits, a record
+       over a waiting point, a fill pulse at a close, a send that ignores
+       COUNT_ENABLE
+   * - packer testbench
+     - ``make unit-packer``, ``make plant-packer-records``
+     - the scenarios ``records``, ``records_ring``, ``records_pair`` and
+       ``records_reset``: records between points, header byte 7, the point
+       count without the record, counters 0x0601 to 0x0603, the slot order
+       at tx after record frames, a ROTATION and LOST pair on one head with
+       six other records and the response ring full against the port and
+       response waits of the interferer count page, and resets aimed at
+       datagrams that end with a record
+     - a record that is not the last item, the response ring's turn after
+       a record frame, the record counted in 0x0601, the packer's lane
+       register cleared by a tx reset
+   * - lane pipeline model
+     - ``make model``, ``make model-plant``
+     - every record's count and GAP against the model's reference, with
+       BACK_CLOSE held for any number of cycles (protocol models page)
+     - ``CLOSE_HOLDS_TAKE``, ``GAP_OPEN_ROTATION_ONLY``
+   * - top-level testbench
+     - the ``ic_`` tests above and every test that compares datagrams
+     - each lane's points and records in order against the model, the
+       datagram rules with records, counter 0x0603 against the wire, and
+       the trace capture's datagram entries
+     - see the runs of the change in runs/
+
+The bounds of the port wait (116.0 us with ten closes, 119.0 us in all)
+and of the response wait (135.3 us behind ten record frames) are derived on
+the interferer count page. A test can show a wait below them, but no test
+shows that they are the largest waits.
 
 Unit tests written from the pages
 ---------------------------------
