@@ -829,7 +829,9 @@ planned and none has run.
        such stall.
      - The epoch steps as the LOST entry is taken. The protocol models page
        adds a stall after the take or lists it as left out.
-     - Lane pipeline model, no run yet.
+     - ``make model``: ``lane_pipeline`` with BACK_CLOSE held for any
+       number of cycles, and ``make model-plant`` with
+       ``CLOSE_HOLDS_TAKE``.
    * - IC-14
      - m
      - While head 1 is lost its SHOTs are not broadcast, so the other lanes'
@@ -856,9 +858,11 @@ planned and none has run.
        its rotation equals the open rotation. The pulse carries the visit's
        rotation (``gap_rotation``) into ``pg_lane_interferers``.
      - Model unit test. ``make unit-lane`` runs with a refusal forced on a
-       rotation's last position in lanes 0 and 1. A top-level scene that
-       drops the last SHOT word of a rotation. A planted fault that passes
-       the pulse ungated must fail.
+       rotation's last position in lanes 0 and 1. Testbench
+       ``ic_last_shot``, which drops the last SHOT word of lanes 0 and 3 in
+       a rotation. An ungated gap pulse planted in ``make
+       plant-interferers``, ``make plant-lane`` and ``make model-plant``
+       (``GAP_OPEN_ROTATION_ONLY``) must fail.
    * - IC-17
      - S
      - Closure already fails on main. At afe7ae7 seed 4 misses rgmii_rxc at

@@ -261,10 +261,12 @@ outputs: ``trace_valid`` with the cause, a registered copy of the result's
 of the visit that they count (``gap_valid``, ``gap_rotation``). The back stage
 takes the close entry as it takes a ROTATION or LOST entry today and then
 enters a new state, BACK_CLOSE. It stays there until its point register is
-free and two cycles have passed since the last verdict, so the counts hold
-every verdict of the rotation. It then loads the record into the point
-register with ``point_record`` set, and the counts clear in the same cycle.
-No result is taken in BACK_CLOSE. A LOST entry steps ``progress_tx_epoch``
+free, then loads the record into the point register with ``point_record``
+set, and the counts clear in the same cycle. No result is taken in
+BACK_CLOSE. The close needs no wait for the last verdict, because that
+verdict is at least three cycles before the close cycle (the back stage
+passes BACK_FINISH and BACK_IDLE after its last result), and the lane
+pipeline model passes without such a wait. A LOST entry steps ``progress_tx_epoch``
 as it is taken, before BACK_CLOSE, so the other lane of the head is released
 at once. That lane can still wait at the first position of the new epoch
 while this one sits in BACK_CLOSE, which is a new stall of the back stage
