@@ -31,7 +31,7 @@ setting ``NAME=VALUE`` changes a constant and a bare ``NAME`` turns a
 switch off, so you can rerun a counterexample, for example
 ``model/murphi/check.sh model/murphi/lane_pipeline.m build/murphi FILL_WAITS``.
 
-.. list-table:: Runs of ``make model`` at commit 760650d
+.. list-table:: Runs of ``make model`` at commit eab24e2
    :header-rows: 1
 
    * - Run
@@ -46,21 +46,22 @@ switch off, so you can rerun a counterexample, for example
    * - ``history_crossing_reset_command``
      - as above, with the reset command and the sequencer's hold
      - 2,648,534
-     - 19 s
+     - 18 s
    * - ``lane_pipeline``
      - 1 head, 2 lanes of 2 channels, 2 bins, 3 rotation starts, queues of
        3, 1 SHOT lost on the link, 1 shot dropped for the history port, 1
-       interruption, one return a shot
-     - 3,986,276
-     - 118 s
+       interruption, one return a shot, count records with BACK_CLOSE
+     - 4,344,098
+     - 146 s
    * - ``lane_pipeline``, ``LINK_DROPS=2``, ``NOT_READY_DROPS=0``
      - as above with 2 SHOTs lost on the link and no history port drop
-     - 2,680,092
-     - 74 s
+     - 2,811,213
+     - 95 s
 
 The crossing models are those of commit 8f3f5ca, with the same state
-counts. The lane pipeline model took 1,448,647 and 999,177 states (43 and
-31 s) there, before it read the neighbors again for the return.
+counts. Before the count records (commit 760650d) the lane pipeline model
+took 3,986,276 and 2,680,092 states (118 and 74 s), and before it read the
+neighbors again for the return 1,448,647 and 999,177 (43 and 31 s).
 
 History crossing model
 ----------------------
