@@ -2232,7 +2232,7 @@ wall time before the fix, with ``counter_reask_early`` failing as listed.
 Per-head interferer count
 -------------------------
 
-The count records are checked at four levels. Each check was written from
+The count records are checked at five levels. Each check was written from
 the interferer count, lane, packer and trace capture pages, and each must
 be seen failing on a planted fault before it counts.
 
@@ -2243,6 +2243,16 @@ be seen failing on a planted fault before it counts.
      - Run by
      - What it compares
      - Planted faults that it must catch
+   * - bit-exact model
+     - ``make model-test``, ``make plant-model``
+     - hand-built streams: two other heads, a neighbor and another head, a
+       code mismatch, 32 and 33 interferers with the bound without the
+       overflow rule, GAP from fills and drops, the late fill of IC-16,
+       LOST and FIRST, ``points_before``, COUNT_ENABLE at a rotation and of
+       a lost head, bit 28, the record word and saturation. ``pg_rates
+       --records`` checks each lane's own-head count against counter 4
+     - faults planted in copies of the model, each caught by its own test
+       or by ``pg_rates --records`` (model page)
    * - ``pg_lane_interferers`` alone
      - ``make unit-interferers``, ``make plant-interferers``
      - the counts, flags and record against a reference count written in
