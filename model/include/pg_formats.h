@@ -90,6 +90,7 @@ struct ParameterSet {
   uint8_t range_tolerance = 8;
   uint8_t threshold = 2;
   std::array<uint32_t, channel_count> seeds{};
+  bool count_enable = true;
   bool operator==(const ParameterSet &other) const;
 };
 

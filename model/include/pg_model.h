@@ -6,6 +6,8 @@
 #include <cstdint>
 #include <deque>
 #include <memory>
+#include <optional>
+#include <string>
 #include <vector>
 
 #include "pg_formats.h"
@@ -126,6 +128,7 @@ struct ReturnDecision {
   Cause cause = Cause::ACCEPTED;
   uint8_t score = 0;
   bool point = false;
+  uint8_t explain_heads = 0;
 };
 
 struct ShotDecision {
@@ -141,6 +144,23 @@ struct ShotDecision {
   unsigned interferers = 0;
   std::vector<ReturnDecision> returns;
 };
+
+// per-head interferer count of one closed rotation
+constexpr uint32_t count_limit = 131071;
+
+struct CountRecord {
+  uint8_t lane = 0;
+  uint32_t rotation = 0;
+  bool lost = false, first = false, gap = false, overflow = false;
+  std::array<uint32_t, head_count> count{};
+  std::array<uint32_t, head_count> count_without_overflow{};
+  uint64_t points_before = 0;
+  bool sent = false;
+  Word96 word() const;
+};
+
+CountRecord unpack_record(const Word96 &bits);
+std::string describe(const CountRecord &record);
 
 struct HistoryWrite {
   uint32_t pixel = 0;
@@ -179,6 +199,11 @@ class GateModel {
   std::deque<ShotDecision> &decisions(int lane);
   void keep_history_writes(bool keep);
   std::deque<HistoryWrite> &history_writes(int lane);
+
+  // Every close of the lane in order, sent or not, and the counts of its
+  // open rotation so far.
+  std::deque<CountRecord> &records(int lane);
+  std::optional<CountRecord> open_rotation(int lane) const;
 
   // state
   unsigned bins() const;

@@ -214,7 +214,8 @@ int lane_of(unsigned head, unsigned channel) { return int(2 * (head & 3) + ((cha
 bool ParameterSet::operator==(const ParameterSet &other) const {
   return w_before == other.w_before && w_after == other.w_after &&
          code_tolerance == other.code_tolerance && range_tolerance == other.range_tolerance &&
-         threshold == other.threshold && seeds == other.seeds;
+         threshold == other.threshold && seeds == other.seeds &&
+         count_enable == other.count_enable;
 }
 
 // lane token
@@ -257,6 +258,7 @@ void write_rotation_parameters(Word96 &word, const ParameterSet &set) {
   word.set_field(49, 42, set.code_tolerance);
   word.set_field(41, 34, set.range_tolerance);
   word.set_field(33, 29, set.threshold);
+  word.set_field(28, 28, set.count_enable);
 }
 
 ParameterSet read_rotation_parameters(const Word96 &word) {
@@ -266,6 +268,7 @@ ParameterSet read_rotation_parameters(const Word96 &word) {
   set.code_tolerance = word.field(49, 42);
   set.range_tolerance = word.field(41, 34);
   set.threshold = word.field(33, 29);
+  set.count_enable = word.bit(28);
   return set;
 }
 

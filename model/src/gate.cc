@@ -1,6 +1,7 @@
 // Point gate lane model
 
 #include <algorithm>
+#include <cstdio>
 #include <limits>
 #include <unordered_map>
 
@@ -27,6 +28,7 @@ struct Limits {
 
 struct Interferer {
   bool same_head = false;
+  uint8_t head = 0;
   Code code;
 };
 
@@ -51,6 +53,8 @@ struct Item {
   uint32_t epoch = 0;
   uint32_t stamp = 0;
   bool rejoin = false;
+  bool count_enable = true;
+  bool incomplete = false;
   Code code;
   Limits limits;
   bool released = false;
@@ -97,6 +101,16 @@ struct LaneState {
   int64_t last_position = 0;
   uint32_t progress_epoch = 0;
   int64_t progress = -1;
+
+  // interferer count
+  std::deque<CountRecord> records;
+  bool open = false;
+  CountRecord counts;
+
+  // front stage view of the rotation end
+  bool shot_taken = false;
+  uint16_t last_bin = 0;
+  uint8_t last_channel = 0;
 };
 
 enum class InputType : uint8_t { TOKEN, CLEAR, COMMIT };
@@ -201,8 +215,7 @@ struct GateModel::State {
         continue;
       oldest = it->sequence;
       shot.interferer_count++;
-      if (shot.interferers.size() < max_interferers)
-        shot.interferers.push_back(Interferer{neighbor, entry.code});
+      shot.interferers.push_back(Interferer{neighbor, entry.head, entry.code});
     }
     shot.overflow = shot.interferer_count > max_interferers;
     if (oldest != std::numeric_limits<uint64_t>::max() && store_sequence - oldest >= store_entries)
@@ -223,6 +236,18 @@ struct GateModel::State {
     LaneState &target = lane[lane_number];
     if (!target.queue.empty() && target.queue.back().type == ItemType::SHOT)
       target.queue.back().complete = true;
+
+    // Mark a ROTATION incomplete when the lane's last SHOT since the head's
+    // previous ROTATION or LOST is not the last position of the rotation.
+    if (item.type == ItemType::SHOT) {
+      target.shot_taken = true;
+      target.last_bin = item.bin;
+      target.last_channel = item.channel;
+    } else if (item.type == ItemType::ROTATION || item.type == ItemType::LOST) {
+      item.incomplete = !(target.shot_taken && target.last_bin == bins - 1 &&
+                          target.last_channel % lane_channels == lane_channels - 1);
+      target.shot_taken = false;
+    }
     item.lane = lane_number;
     target.queue.push_back(std::move(item));
     return target.queue.back();
@@ -268,6 +293,7 @@ struct GateModel::State {
         item.rotation = rotation;
         item.epoch = state.epoch;
         item.rejoin = token.rejoin;
+        item.count_enable = state.set.count_enable;
         item.stamp = token.stamp;
         append(2 * head_number, item);
         append(2 * head_number + 1, item);
@@ -405,6 +431,49 @@ struct GateModel::State {
     slots[0] = Visit{true, epoch, rotation, uint16_t(bin), pixel};
   }
 
+  // interferer count
+  void mark_gap(LaneState &self, uint32_t rotation) {
+    if (self.open && (rotation & 0xffffff) == self.counts.rotation)
+      self.counts.gap = true;
+  }
+
+  static void add_heads(std::array<uint32_t, head_count> &count, uint8_t heads) {
+    for (int g = 0; g < head_count; g++)
+      if ((heads >> g) & 1)
+        count[g] = std::min(count_limit, count[g] + 1);
+  }
+
+  void count_return(LaneState &self, Cause cause, uint8_t heads, uint8_t heads_without_overflow) {
+    if (!self.open)
+      return;
+    if (cause == Cause::NEIGHBOR || cause == Cause::OTHER_HEAD)
+      add_heads(self.counts.count, heads);
+    if (cause == Cause::WINDOW_OVERFLOW)
+      self.counts.overflow = true;
+    add_heads(self.counts.count_without_overflow, heads_without_overflow);
+  }
+
+  void close_rotation(LaneState &self, bool lost, bool incomplete) {
+    if (!self.open)
+      return;
+    CountRecord record = self.counts;
+    record.lost = lost;
+    record.gap = record.gap || (!lost && incomplete);
+    record.points_before = self.counters[LANE_POINTS];
+    self.records.push_back(record);
+    self.open = false;
+  }
+
+  void open_rotation(int lane_number, const Item &item) {
+    LaneState &self = lane[lane_number];
+    self.open = true;
+    self.counts = CountRecord{};
+    self.counts.lane = uint8_t(lane_number);
+    self.counts.rotation = item.rotation & 0xffffff;
+    self.counts.first = item.rejoin;
+    self.counts.sent = item.count_enable;
+  }
+
   void count_drop(LaneState &self, DropCause cause) {
     self.counters[cause == DropCause::QUEUE_FULL ? LANE_DROPPED_QUEUE_FULL : LANE_DROPPED_NOT_READY]++;
   }
@@ -442,6 +511,7 @@ struct GateModel::State {
     int64_t reached = head_position(rotation, bin, channel);
     if (take_drop(lane_number, head_number, channel, bin, rotation, DropCause::HISTORY_NOT_READY)) {
       count_drop(self, DropCause::HISTORY_NOT_READY);
+      mark_gap(self, rotation);
       log_drop(lane_number, head_number, channel, bin, rotation, epoch, 0);
       report(self, epoch, reached);
       return;
@@ -449,6 +519,7 @@ struct GateModel::State {
     Pixel pixel = read_clean(head_number, channel, bin, rotation, rotation == self.epoch_rotation);
     write_back(lane_number, head_number, channel, bin, rotation, epoch, pixel);
     self.counters[LANE_FILLED_VISITS]++;
+    mark_gap(self, rotation);
     if (keep_decisions) {
       ShotDecision decision;
       decision.lane = lane_number;
@@ -501,23 +572,27 @@ struct GateModel::State {
 
       // check code and schedule
       unsigned tolerance = shot.limits.code_tolerance;
-      if (!matches(echo.interval0, echo.interval1, shot.code, tolerance)) {
-        result.cause = Cause::CODE_MISMATCH;
-      } else if (shot.overflow) {
-        result.cause = Cause::WINDOW_OVERFLOW;
-      } else {
-        bool by_neighbor = false;
-        bool by_other = false;
+      bool own_code = matches(echo.interval0, echo.interval1, shot.code, tolerance);
+      bool by_neighbor = false;
+      uint8_t heads = 0;
+      if (own_code) {
         for (const Interferer &interferer : shot.interferers) {
           if (matches(echo.interval0, echo.interval1, interferer.code, tolerance)) {
-            if (interferer.same_head)
-              by_neighbor = true;
-            else
-              by_other = true;
+            heads |= uint8_t(1u << (interferer.head & 3));
+            by_neighbor = by_neighbor || interferer.same_head;
           }
         }
-        result.cause = by_neighbor ? Cause::NEIGHBOR : by_other ? Cause::OTHER_HEAD : Cause::ACCEPTED;
       }
+      if (!own_code)
+        result.cause = Cause::CODE_MISMATCH;
+      else if (shot.overflow)
+        result.cause = Cause::WINDOW_OVERFLOW;
+      else if (heads)
+        result.cause = by_neighbor ? Cause::NEIGHBOR : Cause::OTHER_HEAD;
+      else
+        result.cause = Cause::ACCEPTED;
+      if (!shot.overflow)
+        result.explain_heads = heads;
 
       if (result.cause == Cause::ACCEPTED) {
         // score against the pixel as read
@@ -573,6 +648,7 @@ struct GateModel::State {
         case Cause::WINDOW_OVERFLOW: self.counters[LANE_WINDOW_OVERFLOWS]++; break;
         case Cause::BELOW_THRESHOLD: self.counters[LANE_BELOW_THRESHOLD]++; break;
       }
+      count_return(self, result.cause, result.explain_heads, heads);
 
       if (result.cause == Cause::ACCEPTED) {
         if (points < 2) {
@@ -601,6 +677,8 @@ struct GateModel::State {
     Item &item = self.queue.front();
     switch (item.type) {
       case ItemType::ROTATION:
+        close_rotation(self, false, item.incomplete);
+        open_rotation(lane_number, item);
         if (item.rejoin) {
           self.live = true;
           self.epoch = item.epoch;
@@ -610,6 +688,7 @@ struct GateModel::State {
         }
         break;
       case ItemType::LOST:
+        close_rotation(self, true, false);
         self.live = false;
         report(self, item.epoch, position_done);
         break;
@@ -653,6 +732,7 @@ struct GateModel::State {
           self.last_position = position;
         if (dropped) {
           count_drop(self, DropCause::HISTORY_NOT_READY);
+          mark_gap(self, item.rotation);
           log_drop(lane_number, item.head, item.channel, item.bin, item.rotation, item.epoch, item.stamp);
         } else {
           visit(item);
@@ -733,6 +813,56 @@ std::deque<ShotDecision> &GateModel::decisions(int lane) { return state->lane[la
 void GateModel::keep_history_writes(bool keep) { state->keep_writes = keep; }
 
 std::deque<HistoryWrite> &GateModel::history_writes(int lane) { return state->lane[lane & 7].writes; }
+
+std::deque<CountRecord> &GateModel::records(int lane) { return state->lane[lane & 7].records; }
+
+std::optional<CountRecord> GateModel::open_rotation(int lane) const {
+  const LaneState &self = state->lane[lane & 7];
+  if (!self.open)
+    return std::nullopt;
+  CountRecord record = self.counts;
+  record.points_before = self.counters[LANE_POINTS];
+  return record;
+}
+
+// count record
+Word96 CountRecord::word() const {
+  Word96 bits;
+  bits.set_field(95, 72, rotation);
+  bits.set_field(71, 71, lost);
+  bits.set_field(70, 70, first);
+  bits.set_field(69, 69, gap);
+  bits.set_field(68, 68, overflow);
+  for (int g = 0; g < head_count; g++) {
+    unsigned lsb = 17 * (head_count - 1 - g);
+    bits.set_field(lsb + 16, lsb, std::min(count[g], count_limit));
+  }
+  return bits;
+}
+
+CountRecord unpack_record(const Word96 &bits) {
+  CountRecord record;
+  record.rotation = bits.field(95, 72);
+  record.lost = bits.bit(71);
+  record.first = bits.bit(70);
+  record.gap = bits.bit(69);
+  record.overflow = bits.bit(68);
+  for (int g = 0; g < head_count; g++) {
+    unsigned lsb = 17 * (head_count - 1 - g);
+    record.count[g] = bits.field(lsb + 16, lsb);
+  }
+  return record;
+}
+
+std::string describe(const CountRecord &record) {
+  char text[160];
+  std::snprintf(text, sizeof text, "lane %u rotation %u%s%s%s%s counts %u %u %u %u after %llu points%s",
+                record.lane, record.rotation, record.lost ? " LOST" : "", record.first ? " FIRST" : "",
+                record.gap ? " GAP" : "", record.overflow ? " OVERFLOW" : "", record.count[0], record.count[1],
+                record.count[2], record.count[3], (unsigned long long)record.points_before,
+                record.sent ? "" : ", not sent");
+  return text;
+}
 
 unsigned GateModel::bins() const { return state->bins; }
 
