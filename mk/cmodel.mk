@@ -88,5 +88,5 @@ rates-full: $(PG_SCENE) $(PG_RATES)
 	@mkdir -p $(MODEL_BUILD)/full
 	$(foreach name,$(FULL_SCENES),\
 	  $(PG_SCENE) $(RATES_$(name)) --out $(MODEL_BUILD)/full/$(name).scene.bin && \
-	  $(PG_RATES) $(MODEL_BUILD)/full/$(name).scene.bin --lanes > $(MODEL_BUILD)/full/$(name).rates && \
+	  $(PG_RATES) $(MODEL_BUILD)/full/$(name).scene.bin --lanes --records > $(MODEL_BUILD)/full/$(name).rates && \
 	  cat $(MODEL_BUILD)/full/$(name).rates &&) true

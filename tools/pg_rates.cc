@@ -13,20 +13,83 @@ using namespace pg;
 namespace {
 
 [[noreturn]] void usage(const char *message) {
-  std::fprintf(stderr, "pg_rates: %s\nusage: pg_rates SCENE [--lanes]\n", message);
+  std::fprintf(stderr, "pg_rates: %s\nusage: pg_rates SCENE [--lanes] [--records]\n", message);
   std::exit(2);
 }
 
 double share(uint64_t part, uint64_t whole) { return whole ? 100.0 * double(part) / double(whole) : 0.0; }
+
+std::string flags(const CountRecord &record) {
+  std::string text;
+  if (record.lost) text += "L";
+  if (record.first) text += "F";
+  if (record.gap) text += "G";
+  if (record.overflow) text += "O";
+  return text.empty() ? "-" : text;
+}
+
+void print_record(const char *kind, const CountRecord &record) {
+  std::printf("%-4u %-6s %8u %-5s %8u %8u %8u %8u %13llu %s\n", record.lane, kind, record.rotation,
+              flags(record).c_str(), record.count[0], record.count[1], record.count[2], record.count[3],
+              (unsigned long long)record.points_before, record.word().hex().c_str());
+}
+
+// Print every record and each lane's totals, and return the number of lanes
+// whose own-head count differs from counter 4.
+int report_records(GateModel &gate) {
+  std::printf("\nCount records (kind: sent, unsent or still open; flags LOST, FIRST, GAP, OVERFLOW)\n");
+  std::printf("%-4s %-6s %8s %-5s %8s %8s %8s %8s %13s %s\n", "lane", "kind", "rotation", "flags", "head 0",
+              "head 1", "head 2", "head 3", "points before", "record");
+  for (int l = 0; l < lane_count; l++) {
+    for (const CountRecord &record : gate.records(l))
+      print_record(record.sent ? "sent" : "unsent", record);
+    if (auto open = gate.open_rotation(l))
+      print_record("open", *open);
+  }
+
+  std::printf("\nCounts per explaining head, all closes and the open rotation\n");
+  std::printf("%-4s %7s %7s %5s %10s %10s %10s %10s %10s\n", "lane", "closes", "unsent", "open", "head 0",
+              "head 1", "head 2", "head 3", "counter 4");
+  int wrong = 0;
+  for (int l = 0; l < lane_count; l++) {
+    std::array<uint64_t, head_count> total{};
+    uint64_t unsent = 0;
+    auto add = [&total](const CountRecord &record) {
+      for (int g = 0; g < head_count; g++)
+        total[g] += record.count[g];
+    };
+    for (const CountRecord &record : gate.records(l)) {
+      add(record);
+      unsent += record.sent ? 0 : 1;
+    }
+    auto open = gate.open_rotation(l);
+    if (open)
+      add(*open);
+    uint64_t neighbor = gate.counters(l)[LANE_NEIGHBOR];
+    std::printf("%-4d %7zu %7llu %5s %10llu %10llu %10llu %10llu %10llu\n", l, gate.records(l).size(),
+                (unsigned long long)unsent, open ? "yes" : "no", (unsigned long long)total[0],
+                (unsigned long long)total[1], (unsigned long long)total[2], (unsigned long long)total[3],
+                (unsigned long long)neighbor);
+    if (total[l / 2] != neighbor) {
+      std::fprintf(stderr, "pg_rates: lane %d counts %llu returns explained by its own head, counter 4 has %llu\n",
+                   l, (unsigned long long)total[l / 2], (unsigned long long)neighbor);
+      wrong++;
+    }
+  }
+  return wrong;
+}
 
 }  // namespace
 
 int main(int argc, char **argv) {
   std::string path;
   bool lanes = false;
+  bool records = false;
   for (int i = 1; i < argc; i++) {
     if (std::strcmp(argv[i], "--lanes") == 0)
       lanes = true;
+    else if (std::strcmp(argv[i], "--records") == 0)
+      records = true;
     else if (argv[i][0] == '-')
       usage("unknown option");
     else if (path.empty())
@@ -177,12 +240,17 @@ int main(int argc, char **argv) {
         std::printf("\n");
       }
     }
+    int wrong_lanes = records ? report_records(gate) : 0;
     std::printf("\nrun time %.2f s\n", run_time);
 
     // check the counters add up
     if (accounted != returns || sum[LANE_POINTS] + sum[LANE_POINTS_DROPPED] != sum[LANE_ACCEPTED] ||
         points != sum[LANE_POINTS]) {
       std::fprintf(stderr, "pg_rates: lane counters do not add up\n");
+      return 1;
+    }
+    if (wrong_lanes) {
+      std::fprintf(stderr, "pg_rates: %d lanes' own-head counts differ from counter 4\n", wrong_lanes);
       return 1;
     }
   } catch (const std::exception &error) {

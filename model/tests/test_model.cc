@@ -1645,6 +1645,404 @@ TEST(one_word_in_ten_stays_lost_and_clean_link_rejoins) {
   }
 }
 
+// interferer count
+
+std::vector<pg::CountRecord> records_of(Scene &scene, int lane) {
+  return std::vector<pg::CountRecord>(scene.model.records(lane).begin(), scene.model.records(lane).end());
+}
+
+void expect_counts(const std::array<uint32_t, 4> &count, std::array<uint32_t, 4> expected, const char *what,
+                   const char *file, int line) {
+  for (int head = 0; head < 4; head++)
+    if (count[head] != expected[head])
+      fail(file, line, std::string(what) + " of head " + std::to_string(head) + ": got " +
+                           std::to_string(count[head]) + ", expected " + std::to_string(expected[head]));
+}
+
+#define EXPECT_COUNTS(record, ...) expect_counts((record).count, __VA_ARGS__, "count", __FILE__, __LINE__)
+#define EXPECT_BOUND(record, ...) \
+  expect_counts((record).count_without_overflow, __VA_ARGS__, "count without overflow", __FILE__, __LINE__)
+
+// Head 0 channel 5 fires at stamp 20000 with one return on its own code,
+// among the shots that the setup places, and its rotation is closed.
+struct Explained {
+  pg::ReturnDecision decision;
+  std::vector<pg::CountRecord> records;
+  uint64_t neighbor = 0;
+  uint64_t other_head = 0;
+  bool found = false;
+};
+
+Explained explain(const std::function<void(Scene &)> &setup, const std::function<void(Scene &)> &shots) {
+  Scene scene;
+  setup(scene);
+  scene.start(0, 0);
+  scene.stamp = 20000;
+  shots(scene);
+  scene.rotation(0, 1);
+  scene.model.finish();
+  Explained result;
+  pg::ShotDecision decision;
+  if (scene.find(0, 5, 0, 0, decision) && decision.returns.size() == 1) {
+    result.found = true;
+    result.decision = decision.returns[0];
+  }
+  result.records = records_of(scene, 0);
+  result.neighbor = scene.model.counters(0)[pg::LANE_NEIGHBOR];
+  result.other_head = scene.model.counters(0)[pg::LANE_OTHER_HEAD];
+  return result;
+}
+
+TEST(count_two_other_heads) {
+  Explained result = explain(
+      [](Scene &scene) {
+        scene.sets[1].seeds[9] = scene.sets[0].seeds[5];
+        scene.sets[2].seeds[3] = scene.sets[0].seeds[5];
+        scene.start(1, 0);
+        scene.start(2, 0);
+      },
+      [](Scene &scene) {
+        scene.shot(1, 9, 0, 0);
+        scene.shot(2, 3, 0, 0);
+        scene.shot(0, 5, 0, 0, {Return{}});
+      });
+  REQUIRE(result.found);
+  EXPECT_CAUSE(result.decision.cause, pg::Cause::OTHER_HEAD);
+  EXPECT_EQ(result.decision.explain_heads, 0x6);
+  REQUIRE(result.records.size() == 1);
+  EXPECT_COUNTS(result.records[0], {0, 1, 1, 0});
+  EXPECT_EQ(result.other_head, 1u);
+}
+
+TEST(count_neighbor_and_other_head) {
+  Explained result = explain(
+      [](Scene &scene) {
+        scene.sets[0].seeds[6] = scene.sets[0].seeds[5];
+        scene.sets[3].seeds[30] = scene.sets[0].seeds[5];
+        scene.start(3, 0);
+      },
+      [](Scene &scene) {
+        scene.shot(3, 30, 0, 0);
+        scene.shot(0, 5, 0, 0, {Return{}});
+        scene.shot(0, 6, 0, 0);
+      });
+  REQUIRE(result.found);
+  EXPECT_CAUSE(result.decision.cause, pg::Cause::NEIGHBOR);
+  EXPECT_EQ(result.decision.explain_heads, 0x9);
+  REQUIRE(result.records.size() == 1);
+  EXPECT_COUNTS(result.records[0], {1, 0, 0, 1});
+  EXPECT_EQ(result.neighbor, 1u);
+}
+
+TEST(count_not_taken_for_code_mismatch) {
+  Return off;
+  off.offset0 = 5;
+  Explained result = explain(
+      [](Scene &scene) {
+        scene.sets[1].seeds[9] = scene.sets[0].seeds[5];
+        scene.sets[0].code_tolerance = 4;
+        scene.start(1, 0);
+      },
+      [&off](Scene &scene) {
+        scene.shot(1, 9, 0, 0);
+        scene.shot(0, 5, 0, 0, {off});
+      });
+  REQUIRE(result.found);
+  EXPECT_CAUSE(result.decision.cause, pg::Cause::CODE_MISMATCH);
+  EXPECT_EQ(result.decision.explain_heads, 0);
+  REQUIRE(result.records.size() == 1);
+  EXPECT_COUNTS(result.records[0], {0, 0, 0, 0});
+  EXPECT_BOUND(result.records[0], {0, 0, 0, 0});
+}
+
+// Head 1 channel 4 and, as the 33rd interferer, head 2 channel 0 carry the
+// code of head 0 channel 5.
+Explained overflow_count(int interferers) {
+  return explain(
+      [](Scene &scene) {
+        scene.sets[1].seeds[4] = scene.sets[0].seeds[5];
+        scene.sets[2].seeds[0] = scene.sets[0].seeds[5];
+        for (int head = 1; head < 4; head++) scene.start(head, 0);
+      },
+      [interferers](Scene &scene) {
+        int placed = 0;
+        for (int head = 1; head < 4 && placed < interferers; head++)
+          for (int channel = 0; channel < 32 && placed < interferers; channel++, placed++) {
+            scene.stamp = 19950 + uint32_t(placed);
+            scene.shot(head, channel, 0, 0);
+          }
+        scene.stamp = 20000;
+        scene.shot(0, 5, 0, 0, {Return{}});
+      });
+}
+
+TEST(count_at_32_and_33_interferers) {
+  Explained below = overflow_count(32);
+  REQUIRE(below.found);
+  EXPECT_CAUSE(below.decision.cause, pg::Cause::OTHER_HEAD);
+  EXPECT_EQ(below.decision.explain_heads, 0x2);
+  REQUIRE(below.records.size() == 1);
+  EXPECT_TRUE(!below.records[0].overflow);
+  EXPECT_COUNTS(below.records[0], {0, 1, 0, 0});
+  EXPECT_BOUND(below.records[0], {0, 1, 0, 0});
+
+  // the overflow rule counts nothing, and the bound takes the whole window
+  Explained over = overflow_count(33);
+  REQUIRE(over.found);
+  EXPECT_CAUSE(over.decision.cause, pg::Cause::WINDOW_OVERFLOW);
+  EXPECT_EQ(over.decision.explain_heads, 0);
+  REQUIRE(over.records.size() == 1);
+  EXPECT_TRUE(over.records[0].overflow);
+  EXPECT_COUNTS(over.records[0], {0, 0, 0, 0});
+  EXPECT_BOUND(over.records[0], {0, 1, 1, 0});
+}
+
+TEST(gap_from_filled_and_dropped_visits) {
+  Scene scene;
+  scene.start(0, 0);
+  scene.whole_rotation(0, 0);
+  scene.rotation(0, 1);
+  for (unsigned bin = 0; bin < scene.bins; bin++)
+    for (int channel = 0; channel < 32; channel++)
+      if (!(channel == 3 && bin == 1)) scene.shot(0, channel, bin, 1);
+  scene.rotation(0, 2);
+  scene.model.drop_shot(0, 0, 7, 2, 2, pg::DropCause::HISTORY_NOT_READY);
+  scene.whole_rotation(0, 2);
+  scene.rotation(0, 3);
+  scene.model.drop_shot(0, 0, 7, 2, 3, pg::DropCause::QUEUE_FULL);
+  scene.whole_rotation(0, 3);
+  scene.rotation(0, 4);
+  scene.model.finish();
+  const auto &counters = scene.model.counters(0);
+  EXPECT_EQ(counters[pg::LANE_FILLED_VISITS], 2u);
+  EXPECT_EQ(counters[pg::LANE_DROPPED_NOT_READY], 1u);
+  EXPECT_EQ(counters[pg::LANE_DROPPED_QUEUE_FULL], 1u);
+  auto records = records_of(scene, 0);
+  REQUIRE(records.size() == 4);
+  EXPECT_TRUE(!records[0].gap);
+  EXPECT_TRUE(records[1].gap);
+  EXPECT_TRUE(records[2].gap);
+  EXPECT_TRUE(records[3].gap);
+  for (const auto &record : records_of(scene, 1)) EXPECT_TRUE(!record.gap);
+}
+
+// The last SHOT of lane 0 in rotation 0 never reaches the lane, which fills
+// its position only after it has taken the ROTATION of rotation 1.
+// The last SHOT of lane 0 in rotation 0 never reaches the lane, which fills
+// its position only after it has taken the ROTATION of rotation 1.
+TEST(gap_of_a_late_fill_stays_with_its_rotation) {
+  for (int how = 0; how < 3; how++) {
+    Scene scene;
+    if (how == 0) {
+      // leave out the SHOT of (15, 3) from the stream
+      scene.start(0, 0);
+      for (unsigned bin = 0; bin < scene.bins; bin++)
+        for (int channel = 0; channel < 32; channel++)
+          if (!(channel == 15 && bin == scene.bins - 1)) scene.shot(0, channel, bin, 0);
+      scene.rotation(0, 1);
+      scene.whole_rotation(0, 1);
+      scene.rotation(0, 2);
+      scene.model.finish();
+    } else {
+      // refused for a full queue, then the late fill dropped for the port
+      scene.model.drop_shot(0, 0, 15, scene.bins - 1, 0, pg::DropCause::QUEUE_FULL);
+      if (how == 2) scene.model.drop_shot(0, 0, 15, scene.bins - 1, 0, pg::DropCause::HISTORY_NOT_READY);
+      scene.start(0, 0);
+      scene.whole_rotation(0, 0);
+      scene.rotation(0, 1);
+      scene.whole_rotation(0, 1);
+      scene.rotation(0, 2);
+      scene.model.finish();
+    }
+    std::string label = "case " + std::to_string(how) + ": ";
+    const auto &counters = scene.model.counters(0);
+    if (how < 2 && counters[pg::LANE_FILLED_VISITS] != 1u) fail(__FILE__, __LINE__, label + "no filled visit");
+    if (how == 2 && counters[pg::LANE_DROPPED_NOT_READY] != 1u) fail(__FILE__, __LINE__, label + "no late drop");
+    auto records = records_of(scene, 0);
+    REQUIRE(records.size() == 2);
+    if (!records[0].gap) fail(__FILE__, __LINE__, label + "no GAP on rotation 0");
+    if (records[1].gap) fail(__FILE__, __LINE__, label + "GAP on rotation 1");
+    for (const auto &record : records_of(scene, 1))
+      if (record.gap) fail(__FILE__, __LINE__, label + "GAP on lane 1");
+  }
+}
+
+TEST(lost_and_first_flags) {
+  Scene scene;
+  scene.sets[0].seeds[6] = scene.sets[0].seeds[5];
+  scene.start(0, 0);
+  scene.whole_rotation(0, 0);
+  scene.rotation(0, 1);
+  scene.bin(0, 0, 1);
+  scene.bin(0, 1, 1, [](int channel) { return channel == 5 ? std::vector<Return>{Return{}} : std::vector<Return>{}; });
+  scene.lost(0);
+  scene.lost(0);
+  scene.start(0, 5);
+  scene.whole_rotation(0, 5);
+  scene.rotation(0, 6);
+  scene.model.finish();
+  auto records = records_of(scene, 0);
+  REQUIRE(records.size() == 3);
+  EXPECT_EQ(records[0].rotation, 0u);
+  EXPECT_TRUE(records[0].first && !records[0].lost && !records[0].gap);
+  EXPECT_EQ(records[1].rotation, 1u);
+  EXPECT_TRUE(records[1].lost && !records[1].first && !records[1].gap);
+  EXPECT_COUNTS(records[1], {1, 0, 0, 0});
+  EXPECT_EQ(records[2].rotation, 5u);
+  EXPECT_TRUE(records[2].first && !records[2].lost);
+  auto open = scene.model.open_rotation(0);
+  REQUIRE(open.has_value());
+  EXPECT_EQ(open->rotation, 6u);
+  EXPECT_TRUE(!open->first);
+  EXPECT_EQ(records_of(scene, 1).size(), 3u);
+}
+
+TEST(record_follows_its_rotation_points) {
+  Scene scene;
+  scene.start(0, 0);
+  scene.whole_rotation(0, 0, [](int channel, unsigned bin) {
+    return channel == 5 && bin == 1 ? std::vector<Return>(3, Return{}) : std::vector<Return>{};
+  });
+  scene.rotation(0, 1);
+  scene.whole_rotation(0, 1, [](int channel, unsigned bin) {
+    return channel == 2 && bin == 0 ? one(900) : std::vector<Return>{};
+  });
+  scene.rotation(0, 2);
+  scene.model.finish();
+  auto records = records_of(scene, 0);
+  REQUIRE(records.size() == 2);
+  EXPECT_EQ(scene.model.counters(0)[pg::LANE_ACCEPTED], 4u);
+  EXPECT_EQ(records[0].points_before, 2u);
+  EXPECT_EQ(records[1].points_before, 3u);
+  EXPECT_EQ(records[0].lane, 0);
+  auto other = records_of(scene, 1);
+  REQUIRE(other.size() == 2);
+  EXPECT_EQ(other[1].points_before, 0u);
+  EXPECT_EQ(other[1].lane, 1);
+}
+
+TEST(count_enable_committed_at_rotation) {
+  Scene scene;
+  pg::ParameterSet off = scene.sets[0];
+  off.count_enable = false;
+  scene.start(0, 0);
+  scene.model.commit(0, off, 2);
+  scene.model.commit(0, scene.sets[0], 3);
+  for (uint32_t rotation = 0; rotation < 4; rotation++) {
+    if (rotation > 0) scene.rotation(0, rotation);
+    scene.whole_rotation(0, rotation);
+  }
+  scene.rotation(0, 4);
+  scene.model.finish();
+  for (int lane = 0; lane < 2; lane++) {
+    auto records = records_of(scene, lane);
+    REQUIRE(records.size() == 4);
+    EXPECT_TRUE(records[0].sent);
+    EXPECT_TRUE(records[1].sent);
+    EXPECT_TRUE(!records[2].sent);
+    EXPECT_TRUE(records[3].sent);
+  }
+  EXPECT_TRUE(scene.model.in_force(0).count_enable);
+}
+
+TEST(count_enable_commit_of_lost_head) {
+  Scene scene;
+  scene.sets[0].seeds[6] = scene.sets[0].seeds[5];
+  pg::ParameterSet off = scene.sets[0];
+  off.count_enable = false;
+  scene.start(0, 0);
+  scene.whole_rotation(0, 0);
+  scene.lost(0);
+
+  // taken while lost, so the rejoin opens its rotation with the bit clear
+  scene.model.commit_at_once(0, off);
+  scene.push(pg::TokenKind::ROTATION, 0, rotation_word(3), true);
+  scene.stamp += 3;
+  scene.whole_rotation(0, 3, [](int channel, unsigned bin) {
+    return channel == 5 && bin == 2 ? std::vector<Return>{Return{}} : std::vector<Return>{};
+  });
+  scene.lost(0);
+  scene.model.commit_at_once(0, scene.sets[0]);
+  scene.push(pg::TokenKind::ROTATION, 0, rotation_word(7), true);
+  scene.stamp += 3;
+  scene.whole_rotation(0, 7);
+  scene.rotation(0, 8);
+  scene.model.finish();
+  auto records = records_of(scene, 0);
+  REQUIRE(records.size() == 3);
+  EXPECT_TRUE(records[0].sent && records[0].lost);
+  EXPECT_TRUE(!records[1].sent && records[1].lost && records[1].first);
+  EXPECT_COUNTS(records[1], {1, 0, 0, 0});
+  EXPECT_TRUE(records[2].sent && records[2].first);
+}
+
+TEST(count_enable_in_rotation_bit_28) {
+  pg::ParameterSet set;
+  for (bool enable : {true, false}) {
+    set.count_enable = enable;
+    pg::Word96 word = to_word(rotation_word(5));
+    pg::write_rotation_parameters(word, set);
+    Raw96 raw = from_word(word);
+    EXPECT_EQ(raw_get(raw, 28, 28), enable ? 1u : 0u);
+    EXPECT_EQ(raw_get(raw, 67, 59), 100u);
+    EXPECT_EQ(raw_get(raw, 33, 29), 2u);
+    EXPECT_EQ(raw_get(raw, 27, 8), 0u);
+    EXPECT_EQ(pg::read_rotation_parameters(word).count_enable, enable);
+  }
+  EXPECT_TRUE(pg::ParameterSet{}.count_enable);
+}
+
+TEST(record_word_layout) {
+  pg::CountRecord record;
+  record.rotation = 0xA5C3E1;
+  record.gap = true;
+  record.count = {0x1FFFF, 0x00001, 0x12345, 0x0ABCD};
+  Raw96 raw = from_word(record.word());
+  EXPECT_EQ(raw_get(raw, 95, 72), 0xA5C3E1u);
+  EXPECT_EQ(raw_get(raw, 71, 68), 0x2u);
+  EXPECT_EQ(raw_get(raw, 67, 51), 0x1FFFFu);
+  EXPECT_EQ(raw_get(raw, 50, 34), 0x00001u);
+  EXPECT_EQ(raw_get(raw, 33, 17), 0x12345u);
+  EXPECT_EQ(raw_get(raw, 16, 0), 0x0ABCDu);
+  record.gap = false;
+  record.lost = true;
+  record.overflow = true;
+  EXPECT_EQ(raw_get(from_word(record.word()), 71, 68), 0x9u);
+  record.lost = false;
+  record.overflow = false;
+  record.first = true;
+  EXPECT_EQ(raw_get(from_word(record.word()), 71, 68), 0x4u);
+  pg::CountRecord back = pg::unpack_record(record.word());
+  EXPECT_EQ(back.rotation, record.rotation);
+  EXPECT_TRUE(back.first && !back.lost && !back.gap && !back.overflow);
+  EXPECT_COUNTS(back, record.count);
+}
+
+TEST(count_saturates_at_17_bits) {
+  // Fire 32,800 shots of four returns, each explained by channel 6 alone.
+  // A legal rotation never gets there, and the spacing keeps the windows
+  // apart so that none overflows.
+  Scene scene;
+  scene.model.keep_decisions(false);
+  scene.sets[0].seeds[6] = scene.sets[0].seeds[5];
+  scene.start(0, 0);
+  const unsigned shots = 32800;
+  for (unsigned k = 0; k < shots; k++) {
+    scene.shot(0, 5, 0, 0, std::vector<Return>(4, Return{}));
+    scene.shot(0, 6, 0, 0);
+    scene.stamp += 200;
+    if (k % 4096 == 0) scene.model.run();
+  }
+  scene.rotation(0, 1);
+  scene.model.finish();
+  EXPECT_EQ(scene.model.counters(0)[pg::LANE_NEIGHBOR], 4ull * shots);
+  auto records = records_of(scene, 0);
+  REQUIRE(records.size() == 1);
+  EXPECT_EQ(records[0].count[0], 131071u);
+  EXPECT_EQ(records[0].count_without_overflow[0], 131071u);
+  EXPECT_EQ(raw_get(from_word(records[0].word()), 67, 51), 0x1FFFFu);
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
