@@ -1735,18 +1735,15 @@ TEST(count_neighbor_and_other_head) {
 }
 
 TEST(count_not_taken_for_code_mismatch) {
-  Return off;
-  off.offset0 = 5;
-  Explained result = explain(
-      [](Scene &scene) {
-        scene.sets[1].seeds[9] = scene.sets[0].seeds[5];
-        scene.sets[0].code_tolerance = 4;
-        scene.start(1, 0);
-      },
-      [&off](Scene &scene) {
-        scene.shot(1, 9, 0, 0);
-        scene.shot(0, 5, 0, 0, {off});
-      });
+  // the return carries the code of the head 1 shot, not its own
+  Return foreign;
+  foreign.code_head = 1;
+  foreign.code_channel = 9;
+  Explained result = explain([](Scene &scene) { scene.start(1, 0); },
+                             [&foreign](Scene &scene) {
+                               scene.shot(1, 9, 0, 0);
+                               scene.shot(0, 5, 0, 0, {foreign});
+                             });
   REQUIRE(result.found);
   EXPECT_CAUSE(result.decision.cause, pg::Cause::CODE_MISMATCH);
   EXPECT_EQ(result.decision.explain_heads, 0);
@@ -1812,17 +1809,25 @@ TEST(gap_from_filled_and_dropped_visits) {
   scene.model.drop_shot(0, 0, 7, 2, 3, pg::DropCause::QUEUE_FULL);
   scene.whole_rotation(0, 3);
   scene.rotation(0, 4);
+
+  // a lost SHOT whose fill is dropped for the history port
+  scene.model.drop_shot(0, 0, 9, 2, 4, pg::DropCause::HISTORY_NOT_READY);
+  for (unsigned bin = 0; bin < scene.bins; bin++)
+    for (int channel = 0; channel < 32; channel++)
+      if (!(channel == 9 && bin == 2)) scene.shot(0, channel, bin, 4);
+  scene.rotation(0, 5);
   scene.model.finish();
   const auto &counters = scene.model.counters(0);
   EXPECT_EQ(counters[pg::LANE_FILLED_VISITS], 2u);
-  EXPECT_EQ(counters[pg::LANE_DROPPED_NOT_READY], 1u);
+  EXPECT_EQ(counters[pg::LANE_DROPPED_NOT_READY], 2u);
   EXPECT_EQ(counters[pg::LANE_DROPPED_QUEUE_FULL], 1u);
   auto records = records_of(scene, 0);
-  REQUIRE(records.size() == 4);
+  REQUIRE(records.size() == 5);
   EXPECT_TRUE(!records[0].gap);
   EXPECT_TRUE(records[1].gap);
   EXPECT_TRUE(records[2].gap);
   EXPECT_TRUE(records[3].gap);
+  EXPECT_TRUE(records[4].gap);
   for (const auto &record : records_of(scene, 1)) EXPECT_TRUE(!record.gap);
 }
 
