@@ -5,10 +5,10 @@ The model is a C++17 library (``libpgmodel.a``) that computes, token by token,
 what the gate lanes must emit. ``GateModel`` starts at the lane distributor's
 output. It takes the stamped token stream, the bins-per-rotation register and
 the parameter commits with the rotation at which each takes effect, and it
-gives every lane's points in order, its counters and, on request, the
-decision for every return and every history write. ``FrontEndModel`` applies
-the head receiver rules and an ideal bridge to scene files, so that a scene
-can be gated without the RTL. The scene generator ``pg_scene`` writes scenes,
+gives every lane's points and count records in order, its counters and, on
+request, the decision for every return and every history write.
+``FrontEndModel`` applies the head receiver rules and an ideal bridge to
+scene files, so that a scene can be gated without the RTL. The scene generator ``pg_scene`` writes scenes,
 the rates command ``pg_rates`` runs them through both models, and
 ``pg_stream_diff`` compares the model on the ideal front end with the model
 on a stream that the testbench observed.
@@ -38,8 +38,13 @@ Building
      - writes the short scenes into the build folder and compares them with
        the committed copies
    * - ``make rates-full``
-     - generates the full-length scenes and runs the rates command on each
-       (outside CI, about 25 s)
+     - generates the full-length scenes and runs the rates command with
+       ``--lanes --records`` on each (outside CI, about 25 s)
+   * - ``make model-test``
+     - builds and runs the unit tests in ``model/tests`` (in CI, about 5 s)
+   * - ``make plant-model``
+     - plants faults in copies of the model, each of which a unit test or
+       ``pg_rates --records`` must catch (outside CI, about 3 min)
 
 ``make test`` runs ``model-selfcheck`` and ``scenes-check``.
 
@@ -62,8 +67,9 @@ is applied once the next token of its lane has arrived.
    * - ``GateModel(bins)``
      - every head lost, history of 1,048,576 zero words
    * - ``commit(head, set, rotation)``
-     - the set takes effect at the head's ROTATION token with that rotation
-       number. Call it before ``run()`` reaches that token
+     - the set, COUNT_ENABLE (``set.count_enable``) included, takes effect at
+       the head's ROTATION token with that rotation number. Call it before
+       ``run()`` reaches that token
    * - ``commit_at_once(head, set)``
      - the set takes effect at this point of the stream, as a commit of a
        lost head does
@@ -87,10 +93,16 @@ is applied once the next token of its lane has arrived.
        shows the low 32 bits
    * - ``keep_decisions(true)``, ``decisions(lane)``
      - per visit: position, stamp, interferer count, filled or dropped for
-       the history port, and per return its cause, score and whether it
-       became a point
+       the history port, and per return its cause, score, explaining heads
+       (``explain_heads``) and whether it became a point
    * - ``keep_history_writes(true)``, ``history_writes(lane)``
      - every pixel that the lane writes, in order
+   * - ``records(lane)``
+     - every close of the lane's rotations in order, sent or not, as a
+       queue that you may pop (see Interferer count)
+   * - ``open_rotation(lane)``
+     - the counts and flags of the lane's open rotation so far, or nothing
+       while no rotation is open
    * - ``pixel(head, channel, bin)``, ``history_word(address)``
      - the history as written so far
 
@@ -124,6 +136,91 @@ clears the SRAM before any vote.
 does once the stamps run on, and treats the last shot of each lane as
 complete. A shot of channel 15 or 16 whose halo predecessor is never
 completed stays queued, as it would in the lane, and ``pending()`` counts it.
+
+Interferer count
+----------------
+
+Each lane keeps the counts and flags of its head's open rotation. The back
+stage opens a rotation when it takes a ROTATION token and closes it at the
+head's next ROTATION or LOST token, in the lane's token order. Each close
+appends a ``CountRecord`` to ``records(lane)``. A lane with no open rotation
+(before its first rejoin, and after a LOST token) closes nothing, so a
+scene must end with a ROTATION or LOST token of each head to report its
+last rotation. Until then ``open_rotation(lane)`` gives its counts so far.
+
+A return that passes its own code match in a shot of at most 32 interferers
+is compared with every interferer, and ``explain_heads`` gets bit g when a
+shot of head g matches. The cause is decided as before. Each return of
+cause ``NEIGHBOR`` or ``OTHER_HEAD`` adds one to the count of every head in
+its mask, so a return explained by two heads counts for both. The own head's
+bit can only come from a neighbor channel, so the own head's count over all
+closes and the open rotation equals lane counter 4 unless a count
+saturates.
+
+.. list-table:: ``CountRecord``
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``lane``, ``rotation``
+     - the lane, and the rotation number of the opening ROTATION token
+   * - ``lost``
+     - closed by a LOST token
+   * - ``first``
+     - opened by a rejoin ROTATION, the first rotation of an epoch
+   * - ``gap``
+     - see the GAP rules below
+   * - ``overflow``
+     - a return of the rotation was rejected for window overflow
+   * - ``count[g]``
+     - returns explained by a shot of head g, saturating at 131,071
+   * - ``count_without_overflow[g]``
+     - the bound for a lane whose schedule store lost entries (below)
+   * - ``points_before``
+     - the lane's points from the start of the run up to the record, so
+       the record follows point ``points_before - 1`` of ``points(lane)``
+   * - ``sent``
+     - COUNT_ENABLE of the set in force at the opening ROTATION token.
+       Unsent closes are kept with their counts
+   * - ``word()``
+     - the 96-bit count record of the data formats page.
+       ``unpack_record()`` reads one back, without lane, bound, place and
+       sent
+
+**GAP.** The flag is set by a filled visit (counter 13) or a visit dropped
+for the history port (counter 11), either from ``drop_shot``, but only when
+the visit's rotation is the open one. It is also set when a ROTATION token
+closes the rotation and the lane's last SHOT since the head's previous
+ROTATION or LOST token is not at bin B - 1 of the lane's last channel
+(channel 15 or 31), or there was none. That SHOT is the last one that
+reached the lane, so a SHOT refused for a full queue does not count. A LOST
+close sets GAP only through fills and drops, because the LOST flag
+already says that the rotation was cut.
+
+The compare with the open rotation matters at a rotation's end. When the
+last SHOT of rotation r does not reach lane 0, the lane fills (r, B - 1, 15)
+at its first SHOT of r + 1, after the ROTATION token. Rotation r gets GAP
+from the incomplete end, and the late fill, or its drop, sets nothing on
+r + 1.
+
+**Bound without the overflow rule.** ``count_without_overflow[g]`` counts,
+for every return that passes its own code match, one for each head g with
+a matching shot anywhere in the shot's interferer set, however many
+interferers the set holds. It saturates like the counts. In a rotation
+without OVERFLOW it equals ``count``. A lane whose back stage stalled past
+the schedule store's reach scans a window that has lost some of its
+entries, so it can find 32 of a window of 33 and count a return that the
+model rejects for overflow. Its counts for such a rotation can therefore
+exceed ``count``, but never ``count_without_overflow``, because the
+entries that it finds are a subset of the window. Its OVERFLOW flag is not
+comparable in that rotation.
+
+**COUNT_ENABLE.** ``ParameterSet::count_enable`` defaults to true and is
+committed like the other fields, so a commit at rotation r changes the
+records from rotation r on, and ``commit_at_once`` of a lost head applies
+to the rotation that its rejoin opens. The front end writes it into bit 28
+of the ROTATION token's word. Scene files carry no COUNT_ENABLE, so every
+scene runs with it set.
 
 Front-end model
 ---------------
@@ -220,8 +317,9 @@ adds what the core side and the bridge do:
 * Tokens are stamped in arrival order with the first core cycle (20 ns)
   that starts at or after the arrival, and at most one token takes each
   cycle, so a tie moves the later token on by a cycle.
-* SHOT and ROTATION tokens get the distributor's code and parameter fields
-  from the set given with ``set_parameters``.
+* SHOT and ROTATION tokens get the distributor's code and parameter fields,
+  COUNT_ENABLE in bit 28 included, from the set given with
+  ``set_parameters``.
 
 The bridge is ideal: it has no FIFO or synchronizer latency, so the RTL's
 stamps are later and its LOST tokens come later by the synchronization time.
@@ -316,14 +414,20 @@ next rotation start, because the head keeps firing through the outage.
 Rates command
 -------------
 
-``pg_rates SCENE [--lanes]`` commits each head's parameters at once, runs
-the scene through ``FrontEndModel`` and ``GateModel``, and prints its
-progress every tenth of the scene on standard error. It then prints the
+``pg_rates SCENE [--lanes] [--records]`` commits each head's parameters at
+once, runs the scene through ``FrontEndModel`` and ``GateModel``, and prints
+its progress every tenth of the scene on standard error. It then prints the
 head counters, the input rates, the returns of each cause with their share
 and rate, the points per second, and with ``--lanes`` every lane counter. It
 fails when the lane counters do not add up. Rates are per second of link
 time, from the first word's start to the last word's end. The standard
 full-length set and its results are in ``runs/rates_full.md``.
+
+With ``--records`` it also prints every record (sent, unsent and each
+lane's open rotation) with its flags, counts, place among the lane's points
+and word, and then each lane's counts per explaining head summed over all
+closes and the open rotation. It fails when a lane's sum for its own head
+differs from its counter 4.
 
 Stream comparison
 -----------------
@@ -388,3 +492,87 @@ the drop and clear hooks (a refused SHOT is filled and stays in the
 schedule store), the receiver's sequence rules, and the
 scene reader on both forms and on a bad file. It is a development check.
 The unit tests of the model are in ``model/tests``.
+
+Unit tests
+----------
+
+``make model-test`` runs the unit tests, whose expected values come from the
+data formats, gate algorithm and head receiver pages and not from the model
+sources. Those of the interferer count build token streams by hand.
+
+.. list-table:: Interferer count tests
+   :header-rows: 1
+
+   * - Test
+     - Check
+   * - ``count_two_other_heads``
+     - a return explained by heads 1 and 2 counts once for each
+   * - ``count_neighbor_and_other_head``
+     - a neighbor and head 3 both count, with cause ``NEIGHBOR``
+   * - ``count_not_taken_for_code_mismatch``
+     - a return with another head's code fails its own and counts nowhere
+   * - ``count_at_32_and_33_interferers``
+     - 32 interferers count, 33 set OVERFLOW, count nothing and leave the
+       matching heads in the bound
+   * - ``gap_from_filled_and_dropped_visits``
+     - a fill, a drop of a SHOT, a refusal for a full queue and a dropped
+       fill each set GAP on their own rotation only
+   * - ``gap_of_a_late_fill_stays_with_its_rotation``
+     - the last position of lane 0 lost, refused, or refused with its fill
+       dropped: GAP on r and none on r + 1
+   * - ``lost_and_first_flags``
+     - FIRST at each rejoin, LOST with the counts so far, and no GAP from
+       the cut
+   * - ``record_follows_its_rotation_points``
+     - ``points_before`` counts points, not accepted returns
+   * - ``count_enable_committed_at_rotation``
+     - a commit at rotation 2 and another at 3 mark only rotation 2 unsent
+   * - ``count_enable_commit_of_lost_head``
+     - a commit at once while lost applies to the rejoin's rotation
+   * - ``count_enable_in_rotation_bit_28``
+     - the ROTATION word carries the bit in 28 and nothing below it
+   * - ``record_word_layout``
+     - every field of ``word()`` against a bitwise reference
+   * - ``count_saturates_at_17_bits``
+     - 131,200 neighbor returns in one rotation give 131,071
+
+``make plant-model`` plants each fault below in a copy of the model, builds
+the tests on it, and fails unless the named test fails.
+
+.. list-table:: Planted faults of the interferer count
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - mask keeps the last matching head only
+     - ``count_two_other_heads``
+   * - mask bit given to the next head
+     - ``count_neighbor_and_other_head``
+   * - heads gathered for a code mismatch
+     - ``count_not_taken_for_code_mismatch``
+   * - counts taken at overflow, no OVERFLOW flag, bound without the
+       overflowing windows
+     - ``count_at_32_and_33_interferers``
+   * - no GAP at a filled visit, at a dropped SHOT, or at a dropped fill
+     - ``gap_from_filled_and_dropped_visits``
+   * - GAP not gated by the open rotation, incomplete mark ignored,
+       rotation end compared without the last channel
+     - ``gap_of_a_late_fill_stays_with_its_rotation``
+   * - no LOST flag, no FIRST flag, no close at LOST
+     - ``lost_and_first_flags``
+   * - accepted returns in place of points
+     - ``record_follows_its_rotation_points``
+   * - COUNT_ENABLE always set
+     - ``count_enable_committed_at_rotation``
+   * - a commit at once that keeps COUNT_ENABLE
+     - ``count_enable_commit_of_lost_head``
+   * - COUNT_ENABLE left out of bit 28
+     - ``count_enable_in_rotation_bit_28``
+   * - counts in reverse head order
+     - ``record_word_layout``
+   * - no saturation
+     - ``count_saturates_at_17_bits``
+   * - own head not counted for a neighbor return
+     - ``pg_rates --records`` on ``short_crosstalk``
+
+The same target also runs the receiver window plants.
