@@ -8,9 +8,12 @@ interferers from the schedule store and code-matches every RETURN. Its
 results pass through a stage queue to the back stage, which reads the
 pixel ahead of time, cleans it, votes each passing return against the pixel
 and its line buffer neighbors, updates the pixel, writes it back once and
-sends at most two points. The rules that the lane implements are those of
-the gate algorithm page, and this page describes how the lane carries them
-out and what you can see at its ports.
+sends at most two points. For each rotation of its head the lane also
+counts the returns that a shot of head 0, 1, 2 or 3 explained, and sends
+the counts as a 96-bit record through its point port when the rotation
+closes. The rules that the lane implements are those of the gate algorithm
+page and of the per-head interferer count page, and this page describes how
+the lane carries them out and what you can see at its ports.
 
 Pipeline
 --------
@@ -34,7 +37,7 @@ Pipeline
      - parameters, epoch, expected position, open shot and return
    * - stage queue
      - ``pg_lane_fifo``
-     - 32 x 70 bits, ``pg_ram_1r1w``, the head in the RAM's read register
+     - 32 x 72 bits, ``pg_ram_1r1w``, the head in the RAM's read register
    * - history port
      - ``pg_lane_history``
      - four visit slots with pixel index, their read data in
@@ -43,6 +46,9 @@ Pipeline
      - ``pg_lane_back``
      - open pixel, line buffer 36 x 104 bits
        (``pg_ram_1r1w``), positions of two halo entries
+   * - interferer counts
+     - ``pg_lane_interferers``
+     - four 17-bit counts, four flags and the open rotation, in flip-flops
 
 The input queue keeps only the token bits that a lane uses: the kind, the
 stamp and word bits 90 to 17. Word bit 91 is the channel's top bit, which
@@ -107,7 +113,11 @@ Ports
    * - ``point_valid``, ``point_ready``, ``point``
      - out, in, out
      - 1, 1, 96
-     - point (``point_t``)
+     - point (``point_t``), or a count record while ``point_record`` is set
+   * - ``point_record``
+     - out
+     - 1
+     - ``point`` holds a count record, valid with ``point_valid``
    * - ``halo_tx_valid``, ``halo_tx_rotation``, ``halo_tx_bin``, ``halo_tx_pixel``
      - out
      - 1, 24, 11, 144
@@ -144,6 +154,11 @@ arrives while the queue is full is dropped and, if it is a SHOT, counted in
 counter 10. The distributor's admission rule keeps that count at zero,
 and the register at offset 10 shows the distributor's own count.
 
+Points and count records leave through the one point register in token
+order. Every point of a rotation is therefore handed over before the
+record that closes it, and no point of the next rotation before that
+record.
+
 Front stage
 -----------
 
@@ -151,7 +166,18 @@ The front stage takes tokens in order. A ROTATION token sets W_before,
 W_after and the code tolerance, the current rotation and, with the rejoin
 flag, the epoch's first rotation. A LOST token ends the epoch, after which
 the stage drops SHOT and RETURN tokens until the next rejoin. Both are
-passed on to the back stage.
+passed on to the back stage. The ROTATION entry carries the range tolerance
+and the threshold, the rotation number, the rejoin flag, COUNT_ENABLE
+(bit 28 of the token's word) and the incomplete mark. The LOST entry
+carries nothing.
+
+The incomplete mark tells the back stage that the rotation closed before
+the lane reached its last position. The stage clears a flag at every
+ROTATION token and sets it when a SHOT visit moves the expected position
+past bin B - 1 of the lane's last channel. A ROTATION token that finds the
+flag clear is marked incomplete. A SHOT at the last position that was
+refused or lost is filled only at the lane's next SHOT, after the token, so
+its rotation is marked.
 
 A SHOT with stamp T waits until the signed 32-bit difference
 ``watermark - (T + W_after)`` is at least zero. If its position lies after
@@ -199,10 +225,26 @@ Each RETURN whose channel and bin are those of the open SHOT is matched,
 up to the SHOT's return count. The own code is checked in the first cycle.
 One row of two interferers is compared each cycle, neighbor rows first,
 and the decision on a row is taken in the cycle after its compare, while the
-next row is compared. The cause is code mismatch, window overflow, neighbor
-and other head in that order of priority, or pass. When a shot has fewer
-RETURN tokens than its count, the stage closes it with an end entry as soon
-as the next token is not one of its returns.
+next row is compared. A code mismatch or a window overflow is decided on
+the first row. Every other return is decided after its last row, so that
+every interferer is compared with it: the cause is neighbor if a neighbor
+matched, other head if only other heads' shots matched, and pass if none
+did. The order of priority is therefore code mismatch, window overflow,
+neighbor and other head, as the gate algorithm page gives it. When a shot
+has fewer RETURN tokens than its count, the stage closes it with an end
+entry as soon as the next token is not one of its returns.
+
+The result of a neighbor or other-head reject carries ``explain_heads``, a
+mask with bit g set when a shot of head g matched, and one explaining
+channel for trace capture. The mask and the channel are zero for every
+other cause. The first neighbor that matches is held and never replaced,
+because a neighbor reject must name a channel next to the return's. Until a
+neighbor matches, the stage holds the first matching shot of the
+lowest-numbered other head, and a row that matches a shot of a lower-numbered
+head replaces it (bank 0 first when both shots of a row match the same
+head). The back stage names the own head for a neighbor reject and the
+lowest other head of the mask for an other-head reject, so the pair is
+always one of the explaining shots.
 
 Back stage
 ----------
@@ -296,6 +338,171 @@ token completes an epoch. ``halo_tx_valid`` is a one-cycle pulse in the
 cycle in which the progress ports first show the visit, and the receiving
 lane stores the halo entry and the progress in the same clock edge.
 
+Interferer counts
+-----------------
+
+The back stage opens a rotation when it takes a ROTATION entry, and closes
+it at the next ROTATION or LOST entry of the stage queue. The stage queue is
+in token order, so a record covers exactly the returns of the lane's shots
+between the two tokens. ``pg_lane_interferers`` keeps the open rotation's
+counts beside the back stage and takes its events from the back stage's
+flops: the returns counter pulse (counter 1) as the verdict, its cause from
+the pulses of counters 3 to 6, the registered ``explain_heads`` of the
+result, and the pulses of counters 11 and 13 with the rotation of their
+visit.
+
+A ROTATION or LOST entry is taken from BACK_IDLE as before, with its effect
+on the parameters and the epoch, so a LOST entry steps
+``progress_tx_epoch`` at once and the other lane of the head is released
+before the close. The back stage then enters BACK_CLOSE, after emptying the
+line buffer (BACK_CLEAR) if the entry is a rejoin. BACK_CLOSE takes no
+entry. Its first cycle in which no record is due or ``point_valid`` is low
+is the close cycle, in which ``close_valid`` is high, and the stage returns
+to BACK_IDLE at the edge that ends it. A record is due when a rotation is
+open and the COUNT_ENABLE of its opening ROTATION entry was set. At that
+edge the record enters the point register with ``point_record`` set, the
+counts and flags clear, and a ROTATION entry opens its rotation with
+``open_valid`` in the same cycle. A close without a record leaves
+BACK_CLOSE after one cycle, and a LOST entry or a ROTATION entry with no
+rotation open sends nothing.
+
+The close never needs to wait for a verdict. The last verdict of a rotation
+is at least three cycles before the close cycle, because the back stage
+passes BACK_FINISH and BACK_IDLE after its last result, and the counts take
+a verdict at the edge that ends its cycle.
+
+GAP is set by a filled visit (counter 13) or a dropped visit (counter 11)
+only when the visit's rotation equals the open rotation's number. The fill
+of the last positions of rotation r is sent at the lane's next SHOT, after
+the ROTATION token that closed r, so its pulse reaches the counts while
+r + 1 is open and is ignored there. The incomplete mark of the closing
+ROTATION entry sets GAP on the closed rotation instead.
+
+.. list-table:: ``pg_lane_interferers`` (core domain)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Content
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - core clock, reset (active low)
+   * - ``open_valid``
+     - in
+     - 1
+     - open a rotation (a ROTATION entry closes)
+   * - ``open_rotation``
+     - in
+     - 24
+     - rotation number of the opened rotation
+   * - ``open_first``
+     - in
+     - 1
+     - the ROTATION entry is a rejoin (FIRST)
+   * - ``open_enable``
+     - in
+     - 1
+     - COUNT_ENABLE in force at the opening ROTATION token
+   * - ``close_valid``
+     - in
+     - 1
+     - the open rotation's record is taken in this cycle
+   * - ``close_lost``
+     - in
+     - 1
+     - with ``close_valid``, closed by a LOST entry (LOST)
+   * - ``close_incomplete``
+     - in
+     - 1
+     - with ``close_valid``, the closing ROTATION entry is marked incomplete
+       (GAP)
+   * - ``verdict_valid``
+     - in
+     - 1
+     - one return decided in this cycle
+   * - ``verdict_cause``
+     - in
+     - 3
+     - its ``cause_e``. CAUSE_NEIGHBOR and CAUSE_OTHER count, and
+       CAUSE_OVERFLOW sets OVERFLOW
+   * - ``verdict_heads``
+     - in
+     - 4
+     - bit g set when a shot of head g matched
+   * - ``gap_valid``
+     - in
+     - 1
+     - a visit was filled or dropped
+   * - ``gap_rotation``
+     - in
+     - 24
+     - that visit's rotation
+   * - ``record``
+     - out
+     - 96
+     - the open rotation's record as it closes in this cycle
+   * - ``record_send``
+     - out
+     - 1
+     - a rotation is open and its ``open_enable`` was set
+   * - ``rotation_open``
+     - out
+     - 1
+     - a rotation is open
+
+Every input is taken at the edge that ends its cycle, so ``record`` shows a
+verdict or a GAP pulse from the next cycle on. In a cycle with
+``close_valid``, ``record`` shows the counts and flags so far with LOST
+from ``close_lost`` and GAP also from ``close_incomplete``, which count
+only in such a cycle. At the end of a cycle with ``open_valid`` or
+``close_valid`` the counts and flags clear and a verdict or GAP pulse of
+that cycle is lost. ``rotation_open`` then follows ``open_valid``, and an
+open takes the rotation number, FIRST and COUNT_ENABLE. ``open_valid`` and
+``close_valid`` may be high together, and ``record`` then shows the old
+rotation. A close with no rotation open changes nothing but the clear.
+Verdicts and GAP pulses while no rotation is open are ignored. Each count
+stops at 131,071, because its adder's carry out holds it.
+
+``rotation_open`` and ``record_send`` clear asynchronously with the core
+reset. The counts and flags clear through the flip-flops' synchronous reset
+at every edge while the reset is asserted and at the first edge after it,
+from a flop that holds the reset. An asynchronous reset of the counts took
+about three times their LUTs.
+
+.. list-table:: Count record (``point`` while ``point_record``, bit 95 sent first)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:72
+     - rotation number of the closed rotation, from its opening ROTATION
+       token
+   * - 71
+     - LOST, closed by a LOST entry
+   * - 70
+     - FIRST, the rotation opened at a rejoin
+   * - 69
+     - GAP, a visit of the rotation was filled or dropped, or the closing
+       ROTATION entry is marked incomplete
+   * - 68
+     - OVERFLOW, a return of the rotation was rejected for window overflow
+   * - 67:51
+     - returns explained by a shot of head 0
+   * - 50:34
+     - head 1
+   * - 33:17
+     - head 2
+   * - 16:0
+     - head 3
+
+A return counts once for each head in its mask, so a neighbor reject
+counts for the own head and for every other head whose shot also matched,
+and the four counts can add up to more than counters 4 and 5 together.
+Below saturation, the own head's counts of all closes of a lane, sent or
+not, and of its open rotation add up to counter 4.
+
 History port rules
 ------------------
 
@@ -335,6 +542,8 @@ tokens) in 640 cycles and then nothing for the other half.
 
 The front stage needs about ``n + 9`` cycles for a scan that reads ``n``
 entries, and ``2 + r`` cycles for a return whose decision needs ``r`` rows.
+Every return that passes its own code in a shot without overflow needs all
+its rows, and the figures below assume that for every return.
 A row holds two interferers, so a return takes one row for the two
 neighbors and one row for every two other heads' interferers. At the
 specification's rates the store receives one entry per 21.7 cycles, so a
@@ -385,7 +594,8 @@ positions more in the front stage and the interferer banks of every lane.
      - 32 + 1
      - four visits with four results and an end entry each (24), plus
        ROTATION and LOST entries. The head entry waits in the RAM's read
-       register and leaves the RAM's count as it is read
+       register and leaves the RAM's count as it is read. An entry is 72
+       bits, the most that two EBR of 36 bits hold
    * - line buffer
      - 2 x 17 channels + 2
      - the last two visits, because channel c - 1 has already been visited
@@ -436,7 +646,9 @@ compares a row. At commit 4f19db4, with four compares a row, the four rows
 read 9, 36, 59 and 40 tokens and 199, 381, 850 and 4,428 cycles. At commit
 546bade, with four compares a row and the back stage's sources in the line
 buffer, the two ``rates-lane`` rows read 9 and 36 tokens and 199 and 382
-cycles.
+cycles. At commit 0d5a93e, where every passing return is compared with all
+its rows for the interferer count, they read 9 and 41 tokens and 202 and
+495 cycles.
 
 Timing and size
 ---------------
@@ -585,9 +797,48 @@ flip-flops in ``pg_lane_schedule`` alone, and each lane takes two EBR more.
 Note that the ASIC form asks for the same 1,024-word macro, twice the words
 that the store keeps.
 
+``make synth-lane`` synthesizes lane 2 alone the way the image is
+synthesized and prints its cells, counted as ``make utilization`` counts
+them (LUT4 + 2 x CCU2C + 4 x DPR16X4). The interferer count takes 284 of
+them, 8.7% of the lane, and 163 flip-flops. Placed alone with ``make
+ooc-lane`` and ``scripts/ooc.sh -s 2``, the lane reaches 78.79 and 80.04 MHz
+on seeds 1 and 2 with the count, against 77.74 and 79.59 MHz without it,
+with no hold violation.
+
+.. list-table:: Lane 2 alone, ``make synth-lane``
+   :header-rows: 1
+
+   * - Commit
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - Flip-flops
+     - DP16KD
+     - LUT4 equivalents
+   * - ce30d6e, before the count
+     - 2,006
+     - 419
+     - 102
+     - 1,928
+     - 12
+     - 3,252
+   * - 0d5a93e, with the count
+     - 2,222
+     - 453
+     - 102
+     - 2,091
+     - 12
+     - 3,536
+
+Synthesized alone in the same way, ``pg_lane_interferers`` takes 121 of
+them (49 LUT4 and 36 CCU2C), the back stage 96 more than before and the
+front stage 38 more. The largest single part is the record's load into the
+point register, because the back stage without it takes 104 LUT4 less. The
+stage queue stays at two EBR with its 72-bit entry.
+
 Synthesized the way the image is (``read_slang``, comparisons mapped to
 LUTs, ``synth_ecp5 -nowidelut``), lane 2 takes 3,248 LUT4, 392 CCU2C,
-105 DPR16X4, 2,385 flip-flops and 12 DP16KD. Counted as
+105 DPR16X4, 2,385 flip-flops and 12 DP16KD at commit b76c330. Counted as
 LUT4 + 2 x CCU2C + 6 x DPR16X4, that is 4,662 logic cell positions. The
 front of the lane, each module synthesized alone in the same way, takes the
 figures below.
@@ -703,8 +954,9 @@ Verification
 ``make lint-lane`` runs Verilator with ``-Wall`` for every ``LANE`` and
 parses the lane with ``read_slang``. The waivers in ``rtl/lane/lint.vlt``
 cover the shared package's unused helpers, the token fields that a lane
-does not need (its head and the repaired flag) and the zero bits of a read
-candidate, which the lane replaces.
+does not need (its head and the repaired flag), the zero bits of a read
+candidate, which the lane replaces, and the unconnected ``rotation_open`` of
+the interferer counts, because the back stage needs only ``record_send``.
 
 ``make unit-counters`` tests ``pg_counter_bank`` alone, in three sizes side
 by side: 14 counters of 32 bits as in the lane, 8 of 8 bits and 3 of 5 bits,

@@ -26,7 +26,7 @@ Folders
    * - ``rtl/bridge``
      - ``pg_bridge``: word FIFOs, watchdog, distributor, seed tables, commit
    * - ``rtl/lane``
-     - ``pg_lane`` and its stages
+     - ``pg_lane``, its stages and its interferer counts
    * - ``rtl/packer``
      - ``pg_packer``, ``pg_udp_tx``, ``pg_mac_tx``
    * - ``rtl/regs``
@@ -264,7 +264,11 @@ Lane ports
      - history port as on ``pg_gate``
    * - ``point_valid``, ``point_ready``, ``point``
      - out, in, out
-     - accepted points (``point_t``)
+     - accepted points (``point_t``) and count records, in token order
+   * - ``point_record``
+     - out
+     - ``point`` holds a count record (gate lane page), valid with
+       ``point_valid``
    * - ``halo_tx_valid``, ``halo_tx_rotation[23:0]``, ``halo_tx_bin[10:0]``, ``halo_tx_pixel[143:0]``
      - out
      - pixel written for the edge channel (15 for an even lane, 16 for an odd lane)
