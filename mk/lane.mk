@@ -63,7 +63,9 @@ LANE_RUNS := clean:1:4:4:1:1:0:0 clean:2:3:60:0.6:0.5:40:0 mixed:3:4:4:1:1:0:0 m
   rejoin:17:3:40:0.9:0.9:10:0:slow-rejoin=1,3000 mixed:18:3:40:0.9:0.8:20:0:refuse=0.03 \
   errors:19:2:60:0.8:0.7:30:1:refuse=0.05 \
   rejoin_repeat:20:3:40:0.9:0.9:10:0:port-down=44400,2,5000:exact-drops \
-  long_outage:21:3:40:0.9:0.9:10:0:port-down=7707,2,43337:exact-drops
+  long_outage:21:3:40:0.9:0.9:10:0:port-down=7707,2,43337:exact-drops \
+  clean:22:3:40:0.9:0.9:0:0:refuse-last=0,1 mixed:23:3:40:0.9:0.8:20:1:refuse-last=0,1 \
+  one_bin:24:2:50:0.7:0.7:30:0:refuse-last=0,1
 
 $(LANE_HARNESS): $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv \
   tests/unit/lane/lane_harness.cc $(MODEL_LIB) $(MODEL_HEADERS)

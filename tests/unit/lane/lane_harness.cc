@@ -35,6 +35,7 @@ struct Options {
   int slow_head = -1;
   unsigned slow_cycles = 0;
   double refuse = 0.0;
+  unsigned refuse_last = 0;
   bool exact_drops = false;
 };
 
@@ -44,7 +45,7 @@ struct Options {
                "usage: lane_harness --scene FILE [--seed N] [--latency MIN:MAX] [--request-ready P]\n"
                "                    [--point-ready P] [--lag CYCLES] [--max-cycles N]\n"
                "                    [--port-down CYCLE:LANE:CYCLES] [--burst] [--slow-rejoin HEAD:CYCLES]\n"
-               "                    [--refuse P] [--exact-drops]\n",
+               "                    [--refuse P] [--refuse-last LANE[:LANE...]] [--exact-drops]\n",
                message);
   std::exit(2);
 }
@@ -94,6 +95,16 @@ Options parse(int argc, char **argv) {
         usage("slow-rejoin takes HEAD:CYCLES");
     } else if (key == "--refuse") {
       options.refuse = std::stod(value);
+    } else if (key == "--refuse-last") {
+      const char *text = value.c_str();
+      while (*text) {
+        char *end = nullptr;
+        unsigned long lane = std::strtoul(text, &end, 10);
+        if (end == text || lane >= unsigned(lane_count) || (*end && *end != ':'))
+          usage("refuse-last takes lane numbers 0 to 7 joined by colons");
+        options.refuse_last |= 1u << lane;
+        text = *end ? end + 1 : end;
+      }
     } else {
       usage("unknown option");
     }
@@ -144,6 +155,7 @@ struct Response {
 struct LaneSide {
   std::deque<Response> responses;
   std::vector<Point> points;
+  std::vector<CountRecord> records;
   std::vector<HistoryWrite> writes;
   bool shot_open = false;
   bool port_ready = true;
@@ -283,26 +295,50 @@ int main(int argc, char **argv) {
     std::printf("lane_harness: FAIL: the scene gives no tokens\n");
     return 1;
   }
-  // pick the SHOTs to refuse as a full lane queue would, and tell the model
+  // Pick the SHOTs to refuse as a full lane queue would, and tell the
+  // model. A forced refusal takes the last position of every other rotation
+  // of a lane, so that the rotation after it is clean but for the late fill.
   std::vector<bool> refuse(tokens.size(), false);
   std::vector<Drop> refusals;
-  if (options.refuse > 0) {
+  std::vector<Drop> last_refusals;
+  if (options.refuse > 0 || options.refuse_last) {
     std::mt19937 pick(options.seed * 7919u + 1);
     std::array<uint32_t, head_count> rotation{};
+    std::array<unsigned, head_count> rotations_seen{};
     unsigned count = 0;
     for (size_t i = 0; i < tokens.size(); i++) {
       const LaneToken &token = tokens[i];
       int h = token.head & 3;
-      if (token.kind == TokenKind::ROTATION)
+      if (token.kind == TokenKind::ROTATION) {
         rotation[h] = uint32_t(token.word.field(91, 68));
-      if (token.kind != TokenKind::SHOT || unit(pick) >= options.refuse)
+        rotations_seen[h]++;
+      }
+      if (token.kind != TokenKind::SHOT)
         continue;
+      bool drawn = options.refuse > 0 && unit(pick) < options.refuse;
       LinkWord fields = unpack_word(token.word);
+      int lane = lane_of(h, fields.channel);
+      bool forced = (options.refuse_last >> lane & 1) && fields.bin == bins - 1 && fields.channel % 16 == 15 &&
+                    rotations_seen[h] % 2 == 1;
+      if (!drawn && !forced)
+        continue;
       refuse[i] = true;
       count++;
-      refusals.push_back(Drop{lane_of(h, fields.channel), 0, rotation[h], fields.bin, fields.channel});
+      refusals.push_back(Drop{lane, 0, rotation[h], fields.bin, fields.channel});
+      if (forced)
+        last_refusals.push_back(refusals.back());
     }
-    std::printf("lane_harness: %u SHOTs refused as if the queue were full\n", count);
+    std::printf("lane_harness: %u SHOTs refused as if the queue were full, %zu of them at a rotation's last "
+                "position\n", count, last_refusals.size());
+    for (int lane = 0; lane < lane_count; lane++) {
+      bool seen = false;
+      for (const Drop &drop : last_refusals)
+        seen = seen || drop.lane == lane;
+      if ((options.refuse_last >> lane & 1) && !seen) {
+        std::printf("lane_harness: FAIL: lane %d has no rotation whose last position could be refused\n", lane);
+        return 1;
+      }
+    }
   }
 
   // find the last (16, b) of head h before its first loss that a rejoin follows
@@ -505,7 +541,14 @@ int main(int argc, char **argv) {
           side.responses.push_back(Response{cycle + latency(random), memory[request.pixel]});
         }
       }
-      if ((top->point_valid >> lane & 1) && (top->point_ready >> lane & 1)) {
+      if ((top->point_valid >> lane & 1) && (top->point_ready >> lane & 1) && (top->point_record >> lane & 1)) {
+        CountRecord record = unpack_record(get<96>(&top->point[0], 96 * lane));
+        record.lane = uint8_t(lane);
+        record.points_before = side.points.size();
+        record.sent = true;
+        side.records.push_back(record);
+        active = true;
+      } else if ((top->point_valid >> lane & 1) && (top->point_ready >> lane & 1)) {
         side.points.push_back(unpack_point(get<96>(&top->point[0], 96 * lane)));
         side.longest_latency = std::max<uint64_t>(side.longest_latency, uint32_t(now - side.points.back().stamp));
         active = true;
@@ -639,11 +682,24 @@ int main(int argc, char **argv) {
     bool inexact = options.port_down_cycles && !options.exact_drops;
     bool port_test = inexact && unsigned(lane) == options.port_down_lane;
     bool partner = inexact && unsigned(lane) == (options.port_down_lane ^ 1);
+    std::vector<CountRecord> expected_records;
+    for (const CountRecord &record : gate.records(lane))
+      if (record.sent)
+        expected_records.push_back(record);
     if (partner) {
       // The partner's edge channel votes with halo pixels that the model
-      // still has, so leave those points out of the comparison.
+      // still has, so leave those points out of the comparison, and place
+      // each record among the points that stay.
       unsigned edge = lane % 2 ? 16 : 15;
       auto off_edge = [edge](const Point &point) { return point.channel == edge; };
+      auto kept = [&](const auto &points, uint64_t before) {
+        return uint64_t(std::count_if(points.begin(), points.begin() + before,
+                                      [&](const Point &point) { return !off_edge(point); }));
+      };
+      for (CountRecord &record : expected_records)
+        record.points_before = kept(gate.points(lane), record.points_before);
+      for (CountRecord &record : side.records)
+        record.points_before = kept(side.points, record.points_before);
       std::deque<Point> &model = gate.points(lane);
       model.erase(std::remove_if(model.begin(), model.end(), off_edge), model.end());
       side.points.erase(std::remove_if(side.points.begin(), side.points.end(), off_edge), side.points.end());
@@ -677,6 +733,103 @@ int main(int argc, char **argv) {
         std::printf("  lane  %s\n", describe(side.points[matched]).c_str());
     }
 
+    // Compare the sent records in order with their place among the points.
+    // Where the port lane dropped visits that the model does not know, a
+    // record keeps its rotation and flags, its counts are at most the
+    // model's, and a rotation with a drop must show GAP.
+    std::vector<uint32_t> dropped_rotations;
+    for (const Drop &drop : drops)
+      if (drop.lane == lane)
+        dropped_rotations.push_back(drop.rotation);
+    unsigned record_errors = 0;
+    unsigned bounded = 0;
+    for (size_t k = 0; k < std::max(expected_records.size(), side.records.size()); k++) {
+      const CountRecord *want = k < expected_records.size() ? &expected_records[k] : nullptr;
+      const CountRecord *got = k < side.records.size() ? &side.records[k] : nullptr;
+      bool same = want && got && want->word() == got->word() && want->points_before == got->points_before;
+      if (port_test && want && got) {
+        bool dropped = std::find(dropped_rotations.begin(), dropped_rotations.end(), want->rotation) !=
+                       dropped_rotations.end();
+        bool placed = want->points_before > matched || got->points_before > matched ||
+                      want->points_before == got->points_before;
+        same = placed && want->rotation == got->rotation && want->lost == got->lost && want->first == got->first;
+        if (dropped) {
+          bounded++;
+          same = same && got->gap && (!got->overflow || want->overflow);
+          for (int g = 0; g < head_count; g++)
+            same = same && got->count[g] <= want->count[g];
+        } else {
+          same = same && want->word() == got->word();
+        }
+      }
+      if (same)
+        continue;
+      record_errors++;
+      if (record_errors <= 3) {
+        std::printf("lane_harness: lane %d record %zu differs%s\n", lane, k,
+                    port_test ? " beyond the rules of a dropped rotation" : "");
+        std::printf("  model %s\n", want ? describe(*want).c_str() : "none");
+        std::printf("  lane  %s\n", got ? describe(*got).c_str() : "none");
+      }
+    }
+    if (record_errors) {
+      errors++;
+      std::printf("lane_harness: lane %d records differ in %u places (model %zu, lane %zu)\n", lane, record_errors,
+                  expected_records.size(), side.records.size());
+    }
+    if (port_test)
+      std::printf("lane_harness: lane %d: %zu records, %u of rotations with a drop held to the bounds\n", lane,
+                  side.records.size(), bounded);
+
+    // The own head's counts add up to counter 4 wherever the model's do.
+    uint64_t own = 0;
+    uint64_t model_own = 0;
+    for (const CountRecord &record : side.records)
+      own += record.count[lane / 2];
+    for (const CountRecord &record : gate.records(lane))
+      model_own += record.count[lane / 2];
+    if (auto open = gate.open_rotation(lane))
+      model_own += open->count[lane / 2];
+    if (!port_test && model_own == gate.counters(lane)[LANE_NEIGHBOR] && own != lane_counts[lane][LANE_NEIGHBOR]) {
+      errors++;
+      std::printf("lane_harness: lane %d own head counts add up to %llu, counter 4 reads %u\n", lane,
+                  (unsigned long long)own, lane_counts[lane][LANE_NEIGHBOR]);
+    }
+
+    // IC-16 by the page alone: a rotation whose last position was refused
+    // and that a ROTATION closed shows GAP, and the rotation after it,
+    // which takes the late fill, does not. Only lanes without other fills
+    // are judged, because a dropped link word also fills.
+    if (options.refuse_last >> lane & 1) {
+      std::vector<uint32_t> refused_rotations;
+      for (const Drop &drop : last_refusals)
+        if (drop.lane == lane)
+          refused_rotations.push_back(drop.rotation);
+      if (options.refuse > 0 || options.port_down_cycles ||
+          gate.counters(lane)[LANE_FILLED_VISITS] > refused_rotations.size()) {
+        std::printf("lane_harness: lane %d has other fills or drops, GAP judged against the model only\n", lane);
+      } else {
+        unsigned judged = 0;
+        for (const CountRecord &record : side.records) {
+          bool refused = std::find(refused_rotations.begin(), refused_rotations.end(), record.rotation) !=
+                         refused_rotations.end();
+          bool gap = refused && !record.lost;
+          judged++;
+          if (record.gap != gap) {
+            errors++;
+            std::printf("lane_harness: lane %d record of rotation %u has GAP %d, a refused last position %s\n",
+                        lane, record.rotation, record.gap, refused ? "in it" : "only in an earlier rotation");
+          }
+        }
+        std::printf("lane_harness: lane %d: GAP of %u records judged by the refused last positions\n", lane,
+                    judged);
+        if (judged < 2) {
+          errors++;
+          std::printf("lane_harness: lane %d sent too few records to judge a late fill\n", lane);
+        }
+      }
+    }
+
     const std::deque<HistoryWrite> &writes = gate.history_writes(lane);
     size_t same = 0;
     while (same < writes.size() && same < side.writes.size() && writes[same].pixel == side.writes[same].pixel &&
@@ -693,8 +846,9 @@ int main(int argc, char **argv) {
                     pack_pixel(side.writes[same].data).hex().c_str());
     }
 
-    std::printf("lane_harness: lane %d: %zu points, %zu writes, queue peak %u, point latency %llu cycles, counters",
-                lane, side.points.size(), side.writes.size(), 512 - side.lowest_free,
+    std::printf("lane_harness: lane %d: %zu points, %zu records, %zu writes, queue peak %u, point latency %llu cycles, "
+                "counters",
+                lane, side.points.size(), side.records.size(), side.writes.size(), 512 - side.lowest_free,
                 (unsigned long long)side.longest_latency);
     for (int k = 0; k < LANE_COUNTERS; k++) {
       uint32_t value = lane_counts[lane][k];
