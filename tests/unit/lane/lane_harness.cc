@@ -781,6 +781,22 @@ int main(int argc, char **argv) {
       std::printf("lane_harness: lane %d: %zu records, %u of rotations with a drop held to the bounds\n", lane,
                   side.records.size(), bounded);
 
+    // sum up what the records carried
+    std::array<uint64_t, head_count> totals{};
+    unsigned flagged[4] = {};
+    for (const CountRecord &record : side.records) {
+      for (int g = 0; g < head_count; g++)
+        totals[g] += record.count[g];
+      flagged[0] += record.lost;
+      flagged[1] += record.first;
+      flagged[2] += record.gap;
+      flagged[3] += record.overflow;
+    }
+    std::printf("lane_harness: lane %d: %zu records, LOST %u, FIRST %u, GAP %u, OVERFLOW %u, counts by head %llu %llu "
+                "%llu %llu\n", lane, side.records.size(), flagged[0], flagged[1], flagged[2], flagged[3],
+                (unsigned long long)totals[0], (unsigned long long)totals[1], (unsigned long long)totals[2],
+                (unsigned long long)totals[3]);
+
     // The own head's counts add up to counter 4 wherever the model's do.
     uint64_t own = 0;
     uint64_t model_own = 0;
