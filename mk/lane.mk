@@ -128,8 +128,11 @@ plant-lane-%: $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv tes
 	log=$(LANE_BUILD)/plants/$*/run.log; \
 	$(call lane_run,$(LANE_BUILD)/plants/$*/obj/Vtb_lanes,$$log,plant-lane); \
 	if grep -q "^lane_harness: PASS" $$log; then echo "plant-lane: $* not caught, see $$log"; exit 1; fi; \
-	grep -q "^lane_harness: FAIL: [0-9]* problems" $$log \
+	grep -q -e "^lane_harness: FAIL: [0-9]* problems" -e "%Error: .*tb_lanes: lane" $$log \
 	  || { echo "plant-lane: the run on $* did not end in a verdict, see $$log"; exit 1; }; \
+	expect="$$($(PYTHON) tb/plant.py $(LANE_PLANT_LIST) expect $*)"; \
+	if [ -n "$$expect" ]; then grep -m 1 -F "$$expect" $$log \
+	  || { echo "plant-lane: $* fails the run, but not on the check: $$expect"; exit 1; }; fi; \
 	grep -m 2 "differ" $$log; echo "plant-lane: $* caught"
 
 # Full size, outside CI: one rotation of four heads at 1,800 bins with four

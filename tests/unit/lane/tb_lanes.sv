@@ -121,6 +121,15 @@ module tb_lanes
       end
     end
 
+    // Fail a verdict, fill or drop in a close cycle of the counts. The
+    // count module may give such an event to either rotation, so the back
+    // stage must keep them apart.
+    always @(negedge core_clk) begin
+      if (core_rst_n && dut.close_valid && (dut.back.count[1] || dut.back.count[11] || dut.back.count[13]))
+        $error("tb_lanes: lane %0d closes a rotation in the cycle of event pulses %b", lane,
+               {dut.back.count[13], dut.back.count[11], dut.back.count[1]});
+    end
+
     // Fail any read of a lane RAM word in the cycle that writes it. The RAM
     // returns the old word then, which no queue or slot is built to take.
     always @(negedge core_clk) begin
