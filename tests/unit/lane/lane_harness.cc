@@ -36,6 +36,7 @@ struct Options {
   unsigned slow_cycles = 0;
   double refuse = 0.0;
   unsigned refuse_last = 0;
+  unsigned no_count = 0;
   bool exact_drops = false;
 };
 
@@ -45,7 +46,8 @@ struct Options {
                "usage: lane_harness --scene FILE [--seed N] [--latency MIN:MAX] [--request-ready P]\n"
                "                    [--point-ready P] [--lag CYCLES] [--max-cycles N]\n"
                "                    [--port-down CYCLE:LANE:CYCLES] [--burst] [--slow-rejoin HEAD:CYCLES]\n"
-               "                    [--refuse P] [--refuse-last LANE[:LANE...]] [--exact-drops]\n",
+               "                    [--refuse P] [--refuse-last LANE[:LANE...]] [--exact-drops]\n"
+               "                    [--no-count HEAD]\n",
                message);
   std::exit(2);
 }
@@ -95,6 +97,11 @@ Options parse(int argc, char **argv) {
         usage("slow-rejoin takes HEAD:CYCLES");
     } else if (key == "--refuse") {
       options.refuse = std::stod(value);
+    } else if (key == "--no-count") {
+      unsigned head = std::stoul(value);
+      if (head >= unsigned(head_count))
+        usage("no-count takes a head number");
+      options.no_count |= 1u << head;
     } else if (key == "--refuse-last") {
       const char *text = value.c_str();
       while (*text) {
@@ -217,9 +224,11 @@ int main(int argc, char **argv) {
     for (int h = 0; h < head_count; h++) {
       if (!header.head[h].present)
         continue;
-      front.set_parameters(h, header.head[h].set);
       present[h] = true;
       sets[h] = header.head[h].set;
+      if (options.no_count >> h & 1)
+        sets[h].count_enable = false;
+      front.set_parameters(h, sets[h]);
     }
     SceneEvent event;
     LaneToken token;
@@ -797,6 +806,19 @@ int main(int argc, char **argv) {
                 (unsigned long long)totals[0], (unsigned long long)totals[1], (unsigned long long)totals[2],
                 (unsigned long long)totals[3]);
 
+    // A head with COUNT_ENABLE clear keeps its lanes' records, which the
+    // model must still close.
+    size_t unsent = 0;
+    for (const CountRecord &record : gate.records(lane))
+      unsent += !record.sent;
+    if (options.no_count >> (lane / 2) & 1) {
+      std::printf("lane_harness: lane %d: COUNT_ENABLE clear, %zu records kept back by the model\n", lane, unsent);
+      if (!unsent || !side.records.empty()) {
+        errors++;
+        std::printf("lane_harness: lane %d sent %zu records with COUNT_ENABLE clear\n", lane, side.records.size());
+      }
+    }
+
     // The own head's counts add up to counter 4 wherever the model's do.
     uint64_t own = 0;
     uint64_t model_own = 0;
@@ -806,7 +828,8 @@ int main(int argc, char **argv) {
       model_own += record.count[lane / 2];
     if (auto open = gate.open_rotation(lane))
       model_own += open->count[lane / 2];
-    if (!port_test && model_own == gate.counters(lane)[LANE_NEIGHBOR] && own != lane_counts[lane][LANE_NEIGHBOR]) {
+    if (!port_test && !unsent && model_own == gate.counters(lane)[LANE_NEIGHBOR] &&
+        own != lane_counts[lane][LANE_NEIGHBOR]) {
       errors++;
       std::printf("lane_harness: lane %d own head counts add up to %llu, counter 4 reads %u\n", lane,
                   (unsigned long long)own, lane_counts[lane][LANE_NEIGHBOR]);
