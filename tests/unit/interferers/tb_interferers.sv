@@ -450,13 +450,13 @@ module tb_interferers;
 
     // core resets in mid-traffic, then an event in the first cycle after
     start_phase("resets");
-    repeat (200) begin
+    for (int trial = 0; trial < 200; trial++) begin
       int length;
       int unsigned pick;
       length = 1 + random(200);
       repeat (length) traffic_cycle(80, 20, 5);
       core_rst_n = 1'b0;
-      pick = random(4);
+      pick = trial == 0 ? 3 : random(4);
       length = pick == 0 ? 1 : pick == 1 ? 2 : pick == 2 ? 7 : 128;
       repeat (length) begin
         random_verdict();
