@@ -83,7 +83,8 @@ LANE_RUNS := clean:1:4:4:1:1:0:0 clean:2:3:60:0.6:0.5:40:0 mixed:3:4:4:1:1:0:0 m
   rejoin_repeat:20:3:40:0.9:0.9:10:0:port-down=44400,2,5000:exact-drops \
   long_outage:21:3:40:0.9:0.9:10:0:port-down=7707,2,43337:exact-drops \
   clean:22:3:40:0.9:0.9:0:0:refuse-last=0,1 mixed:23:3:40:0.9:0.8:20:1:refuse-last=0,1 \
-  one_bin:24:2:50:0.7:0.7:30:0:refuse-last=0,1 mixed:25:3:40:0.9:0.8:20:0:no-count=2
+  one_bin:24:2:50:0.7:0.7:30:0:refuse-last=0,1 mixed:25:3:40:0.9:0.8:20:0:no-count=2 \
+  clean:26:3:40:0.9:0.9:0:0:refuse-last=0:port-down=22366,0,8:exact-drops:need-late-drop
 
 $(LANE_HARNESS): $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv \
   tests/unit/lane/lane_harness.cc $(MODEL_LIB) $(MODEL_HEADERS)

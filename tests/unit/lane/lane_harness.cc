@@ -38,6 +38,7 @@ struct Options {
   unsigned refuse_last = 0;
   unsigned no_count = 0;
   bool exact_drops = false;
+  bool need_late_drop = false;
 };
 
 [[noreturn]] void usage(const char *message) {
@@ -47,7 +48,7 @@ struct Options {
                "                    [--point-ready P] [--lag CYCLES] [--max-cycles N]\n"
                "                    [--port-down CYCLE:LANE:CYCLES] [--burst] [--slow-rejoin HEAD:CYCLES]\n"
                "                    [--refuse P] [--refuse-last LANE[:LANE...]] [--exact-drops]\n"
-               "                    [--no-count HEAD]\n",
+               "                    [--no-count HEAD] [--need-late-drop]\n",
                message);
   std::exit(2);
 }
@@ -64,6 +65,10 @@ Options parse(int argc, char **argv) {
     }
     if (key == "--exact-drops") {
       options.exact_drops = true;
+      continue;
+    }
+    if (key == "--need-late-drop") {
+      options.need_late_drop = true;
       continue;
     }
     if (i + 1 >= argc)
@@ -660,6 +665,9 @@ int main(int argc, char **argv) {
   if (options.exact_drops) {
     std::printf("lane_harness: %zu visits dropped, %u writes discarded, given to the model\n", drops.size(),
                 lost_writes);
+    for (const Drop &drop : drops)
+      if (drop.bin == bins - 1 && drop.channel % 16 == 15)
+        std::printf("lane_harness: lane %d dropped the last position of rotation %u\n", drop.lane, drop.rotation);
     if (drops.empty()) {
       std::printf("lane_harness: FAIL: the port went down but no visit was dropped\n");
       errors++;
@@ -682,6 +690,7 @@ int main(int argc, char **argv) {
   }
 
   // compare points, history writes and counters lane by lane
+  uint64_t all_late_drops = 0;
   static const char *const counter_names[LANE_COUNTERS] = {
       "shots", "returns", "accepted", "code mismatches", "neighbor", "other head", "window overflows",
       "below threshold", "points", "points dropped", "dropped queue full", "dropped not ready",
@@ -837,14 +846,15 @@ int main(int argc, char **argv) {
 
     // IC-16 by the page alone: a rotation whose last position was refused
     // and that a ROTATION closed shows GAP, and the rotation after it,
-    // which takes the late fill, does not. Only lanes without other fills
-    // are judged, because a dropped link word also fills.
+    // which takes the late fill, does not unless a visit of its own was
+    // dropped. Only lanes without other fills are judged, because a dropped
+    // link word also fills.
     if (options.refuse_last >> lane & 1) {
       std::vector<uint32_t> refused_rotations;
       for (const Drop &drop : last_refusals)
         if (drop.lane == lane)
           refused_rotations.push_back(drop.rotation);
-      if (options.refuse > 0 || options.port_down_cycles ||
+      if (options.refuse > 0 || (options.port_down_cycles && !options.exact_drops) ||
           gate.counters(lane)[LANE_FILLED_VISITS] > refused_rotations.size()) {
         std::printf("lane_harness: lane %d has other fills or drops, GAP judged against the model only\n", lane);
       } else {
@@ -852,7 +862,9 @@ int main(int argc, char **argv) {
         for (const CountRecord &record : side.records) {
           bool refused = std::find(refused_rotations.begin(), refused_rotations.end(), record.rotation) !=
                          refused_rotations.end();
-          bool gap = refused && !record.lost;
+          bool dropped = std::find(dropped_rotations.begin(), dropped_rotations.end(), record.rotation) !=
+                         dropped_rotations.end();
+          bool gap = (refused && !record.lost) || dropped;
           judged++;
           if (record.gap != gap) {
             errors++;
@@ -904,12 +916,29 @@ int main(int argc, char **argv) {
       }
     }
     std::printf("\n");
-    if (gate.counters(lane)[LANE_DROPPED_QUEUE_FULL] != side.refused) {
+    // The model keeps one drop per position, so a refused SHOT whose late
+    // fill the port dropped reaches it as a SHOT dropped for the port. The
+    // records and the other counters come out the same.
+    uint64_t late_drops = 0;
+    for (const Drop &drop : drops)
+      for (const Drop &refusal : refusals)
+        late_drops += options.exact_drops && drop.lane == lane && refusal.lane == lane &&
+                      drop.rotation == refusal.rotation && drop.bin == refusal.bin && drop.channel == refusal.channel;
+    if (late_drops)
+      std::printf("lane_harness: lane %d: %llu refused positions whose late fill the port dropped\n", lane,
+                  (unsigned long long)late_drops);
+    all_late_drops += late_drops;
+    if (gate.counters(lane)[LANE_DROPPED_QUEUE_FULL] + late_drops != side.refused) {
       errors++;
       std::printf("lane_harness: lane %d: the model counts %llu refused SHOTs, the harness refused %llu\n", lane,
                   (unsigned long long)gate.counters(lane)[LANE_DROPPED_QUEUE_FULL],
                   (unsigned long long)side.refused);
     }
+  }
+
+  if (options.need_late_drop && !all_late_drops) {
+    errors++;
+    std::printf("lane_harness: FAIL: the port outage met no late fill, so it must be moved to one\n");
   }
 
   top->final();
