@@ -844,9 +844,9 @@ int main(int argc, char **argv) {
                   (unsigned long long)own, lane_counts[lane][LANE_NEIGHBOR]);
     }
 
-    // IC-16 by the page alone: a rotation whose last position was refused
-    // and that a ROTATION closed shows GAP, and the rotation after it,
-    // which takes the late fill, does not unless a visit of its own was
+    // Judge GAP without the model. A rotation whose last position was
+    // refused and that a ROTATION closed shows GAP, and the rotation after
+    // it, which takes the late fill, does not unless a visit of its own was
     // dropped. Only lanes without other fills are judged, because a dropped
     // link word also fills.
     if (options.refuse_last >> lane & 1) {
