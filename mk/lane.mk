@@ -69,7 +69,11 @@ LANE_SCENE_rejoin := --seed 309 $(LANE_SCENE_BASE) --rotations 3 --static-layers
 LANE_SCENE_rejoin_repeat := --seed 310 $(LANE_SCENE_BASE) --rotations 3 --static-layers 2 --static-hit 0.9 \
   --threshold 1 --outage 1:583:10 --renumber 1:2:2
 LANE_SCENE_long_outage := --seed 311 --bins 1 --rotations 21 --static-layers 2 --static-hit 0.9 --threshold 1
-LANE_SCENE_NAMES := clean mixed windows overflow errors outage one_bin odd_bins rejoin rejoin_repeat long_outage
+# head 1 stops just after a ROTATION word, so lanes 2 and 3 close a rotation without shots
+LANE_SCENE_lost_at_rotation := --seed 312 $(LANE_SCENE_BASE) --rotations 3 --static-layers 2 --static-hit 0.7 \
+  --interference 0.5 --crosstalk 0.5 --code-tolerance 40 --overlap --outage 1:450:20
+LANE_SCENE_NAMES := clean mixed windows overflow errors outage one_bin odd_bins rejoin rejoin_repeat long_outage \
+  lost_at_rotation
 
 # scene:seed:latency:request ready:point ready:watermark lag:burst, then any
 # harness options as name=value with commas for colons
@@ -84,7 +88,8 @@ LANE_RUNS := clean:1:4:4:1:1:0:0 clean:2:3:60:0.6:0.5:40:0 mixed:3:4:4:1:1:0:0 m
   long_outage:21:3:40:0.9:0.9:10:0:port-down=7707,2,43337:exact-drops \
   clean:22:3:40:0.9:0.9:0:0:refuse-last=0,1 mixed:23:3:40:0.9:0.8:20:1:refuse-last=0,1 \
   one_bin:24:2:50:0.7:0.7:30:0:refuse-last=0,1 mixed:25:3:40:0.9:0.8:20:0:no-count=2 \
-  clean:26:3:40:0.9:0.9:0:0:refuse-last=0:port-down=22366,0,8:exact-drops:need-late-drop
+  clean:26:3:40:0.9:0.9:0:0:refuse-last=0:port-down=22366,0,8:exact-drops:need-late-drop \
+  lost_at_rotation:27:3:40:0.9:0.9:0:0:show-records
 
 $(LANE_HARNESS): $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv \
   tests/unit/lane/lane_harness.cc $(MODEL_LIB) $(MODEL_HEADERS)

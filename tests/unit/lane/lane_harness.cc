@@ -39,6 +39,7 @@ struct Options {
   unsigned no_count = 0;
   bool exact_drops = false;
   bool need_late_drop = false;
+  bool show_records = false;
 };
 
 [[noreturn]] void usage(const char *message) {
@@ -48,7 +49,7 @@ struct Options {
                "                    [--point-ready P] [--lag CYCLES] [--max-cycles N]\n"
                "                    [--port-down CYCLE:LANE:CYCLES] [--burst] [--slow-rejoin HEAD:CYCLES]\n"
                "                    [--refuse P] [--refuse-last LANE[:LANE...]] [--exact-drops]\n"
-               "                    [--no-count HEAD] [--need-late-drop]\n",
+               "                    [--no-count HEAD] [--need-late-drop] [--show-records]\n",
                message);
   std::exit(2);
 }
@@ -65,6 +66,10 @@ Options parse(int argc, char **argv) {
     }
     if (key == "--exact-drops") {
       options.exact_drops = true;
+      continue;
+    }
+    if (key == "--show-records") {
+      options.show_records = true;
       continue;
     }
     if (key == "--need-late-drop") {
@@ -798,6 +803,10 @@ int main(int argc, char **argv) {
     if (port_test)
       std::printf("lane_harness: lane %d: %zu records, %u of rotations with a drop held to the bounds\n", lane,
                   side.records.size(), bounded);
+
+    if (options.show_records)
+      for (const CountRecord &record : side.records)
+        std::printf("lane_harness: %s\n", describe(record).c_str());
 
     // sum up what the records carried
     std::array<uint64_t, head_count> totals{};
