@@ -3,7 +3,7 @@
 LANE_BUILD := $(BUILD)/lane
 LANE_SOURCES := rtl/lane/pg_lane_pkg.sv rtl/lane/pg_lane_queue.sv rtl/lane/pg_lane_fifo.sv \
   rtl/lane/pg_lane_schedule.sv rtl/lane/pg_lane_front.sv rtl/lane/pg_lane_history.sv \
-  rtl/lane/pg_lane_back.sv rtl/lane/pg_lane.sv
+  rtl/lane/pg_lane_back.sv rtl/lane/pg_lane_interferers.sv rtl/lane/pg_lane.sv
 LANE_ASIC_CELLS := rtl/common/pg_pkg.sv rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_bank.sv
 
 .PHONY: lint-lane ooc-lane unit-lane unit-lane-quick plant-lane
@@ -24,6 +24,24 @@ lint-lane:
 # Time one lane alone a third above the core clock.
 ooc-lane:
 	scripts/ooc.sh pg_lane 67 $(LANE_SOURCES)
+
+# Count lane 2's cells as the image synthesizes them, comparisons in LUTs.
+.PHONY: synth-lane
+synth-lane:
+	@mkdir -p $(LANE_BUILD)/synth
+	@echo "synth-lane: pg_lane LANE=2, read_slang and synth_ecp5 -nowidelut"
+	@yosys -q -l $(LANE_BUILD)/synth/yosys.log \
+	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
+	  -p "read_slang -G LANE=2 --top pg_lane $(ECP5_CELLS) $$(scripts/sources.sh common | tr '\n' ' ') $(LANE_SOURCES)" \
+	  -p "techmap -map +/techmap.v t:\$$lt t:\$$le t:\$$gt t:\$$ge" \
+	  -p "synth_ecp5 -nowidelut -top pg_lane" \
+	  -p "tee -q -o $(LANE_BUILD)/synth/stat.txt stat" \
+	  || { echo "synth-lane: yosys failed, see $(LANE_BUILD)/synth/yosys.log"; exit 1; }
+	@awk '$$2 == "LUT4" { lut = $$1 } $$2 == "CCU2C" { ccu = $$1 } $$2 == "TRELLIS_DPR16X4" { dpr = $$1 } \
+	  $$2 == "TRELLIS_FF" { ff = $$1 } $$2 == "DP16KD" { ebr = $$1 } \
+	  END { if (lut == "") { print "synth-lane: no LUT4 count in the report"; exit 1 } \
+	        printf "synth-lane: %d LUT4, %d CCU2C, %d DPR16X4, %d FF, %d DP16KD, %d LUT4 + 2 x CCU2C + 4 x DPR16X4\n", \
+	          lut, ccu, dpr, ff, ebr, lut + 2 * ccu + 4 * dpr }' $(LANE_BUILD)/synth/stat.txt
 
 # Harness: eight lanes, the model's front end as distributor, a behavioral
 # history memory, and the gate model as reference.
@@ -51,7 +69,11 @@ LANE_SCENE_rejoin := --seed 309 $(LANE_SCENE_BASE) --rotations 3 --static-layers
 LANE_SCENE_rejoin_repeat := --seed 310 $(LANE_SCENE_BASE) --rotations 3 --static-layers 2 --static-hit 0.9 \
   --threshold 1 --outage 1:583:10 --renumber 1:2:2
 LANE_SCENE_long_outage := --seed 311 --bins 1 --rotations 21 --static-layers 2 --static-hit 0.9 --threshold 1
-LANE_SCENE_NAMES := clean mixed windows overflow errors outage one_bin odd_bins rejoin rejoin_repeat long_outage
+# head 1 stops just after a ROTATION word, so lanes 2 and 3 close a rotation without shots
+LANE_SCENE_lost_at_rotation := --seed 312 $(LANE_SCENE_BASE) --rotations 3 --static-layers 2 --static-hit 0.7 \
+  --interference 0.5 --crosstalk 0.5 --code-tolerance 40 --overlap --outage 1:450:20
+LANE_SCENE_NAMES := clean mixed windows overflow errors outage one_bin odd_bins rejoin rejoin_repeat long_outage \
+  lost_at_rotation
 
 # scene:seed:latency:request ready:point ready:watermark lag:burst, then any
 # harness options as name=value with commas for colons
@@ -63,7 +85,11 @@ LANE_RUNS := clean:1:4:4:1:1:0:0 clean:2:3:60:0.6:0.5:40:0 mixed:3:4:4:1:1:0:0 m
   rejoin:17:3:40:0.9:0.9:10:0:slow-rejoin=1,3000 mixed:18:3:40:0.9:0.8:20:0:refuse=0.03 \
   errors:19:2:60:0.8:0.7:30:1:refuse=0.05 \
   rejoin_repeat:20:3:40:0.9:0.9:10:0:port-down=44400,2,5000:exact-drops \
-  long_outage:21:3:40:0.9:0.9:10:0:port-down=7707,2,43337:exact-drops
+  long_outage:21:3:40:0.9:0.9:10:0:port-down=7707,2,43337:exact-drops \
+  clean:22:3:40:0.9:0.9:0:0:refuse-last=0,1 mixed:23:3:40:0.9:0.8:20:1:refuse-last=0,1 \
+  one_bin:24:2:50:0.7:0.7:30:0:refuse-last=0,1 mixed:25:3:40:0.9:0.8:20:0:no-count=2 \
+  clean:26:3:40:0.9:0.9:0:0:refuse-last=0:port-down=22366,0,8:exact-drops:need-late-drop \
+  lost_at_rotation:27:3:40:0.9:0.9:0:0:show-records
 
 $(LANE_HARNESS): $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv \
   tests/unit/lane/lane_harness.cc $(MODEL_LIB) $(MODEL_HEADERS)
@@ -126,8 +152,11 @@ plant-lane-%: $(LANE_SOURCES) $(LANE_ASIC_CELLS) tests/unit/lane/tb_lanes.sv tes
 	log=$(LANE_BUILD)/plants/$*/run.log; \
 	$(call lane_run,$(LANE_BUILD)/plants/$*/obj/Vtb_lanes,$$log,plant-lane); \
 	if grep -q "^lane_harness: PASS" $$log; then echo "plant-lane: $* not caught, see $$log"; exit 1; fi; \
-	grep -q "^lane_harness: FAIL: [0-9]* problems" $$log \
+	grep -q -e "^lane_harness: FAIL: [0-9]* problems" -e "%Error: .*tb_lanes: lane" $$log \
 	  || { echo "plant-lane: the run on $* did not end in a verdict, see $$log"; exit 1; }; \
+	expect="$$($(PYTHON) tb/plant.py $(LANE_PLANT_LIST) expect $*)"; \
+	if [ -n "$$expect" ]; then grep -m 1 -F "$$expect" $$log \
+	  || { echo "plant-lane: $* fails the run, but not on the check: $$expect"; exit 1; }; fi; \
 	grep -m 2 "differ" $$log; echo "plant-lane: $* caught"
 
 # Full size, outside CI: one rotation of four heads at 1,800 bins with four
