@@ -857,8 +857,9 @@ planned and none has run.
      - A filled or dropped visit is taken by GAP and the counts only when
        its rotation equals the open rotation. The pulse carries the visit's
        rotation (``gap_rotation``) into ``pg_lane_interferers``.
-     - Model unit test. ``make unit-lane`` runs with a refusal forced on a
-       rotation's last position in lanes 0 and 1. Testbench
+     - Model unit test. ``make unit-lane`` runs 22 to 24 with a refusal
+       forced on a rotation's last position in lanes 0 and 1, and run 26
+       with the late fill dropped. Testbench
        ``ic_last_shot``, which drops the last SHOT word of lanes 0 and 3 in
        a rotation. An ungated gap pulse planted in ``make
        plant-interferers``, ``make plant-lane`` and ``make model-plant``

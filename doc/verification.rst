@@ -2268,9 +2268,11 @@ be seen failing on a planted fault before it counts.
        model in every run without a port outage and in the runs with
        exact drops. Run 12, whose drops the model does not know, compares
        the rotations without a drop and checks GAP and counts at most the
-       model's in the others. Further runs force a refusal on a rotation's
-       last position in lanes 0 and 1, and one runs with COUNT_ENABLE
-       clear for head 2
+       model's in the others. Runs 22 to 24 force a refusal on a
+       rotation's last position in lanes 0 and 1, run 25 runs with
+       COUNT_ENABLE clear for head 2, run 26 drops the late fill of a
+       refused last position with a port outage (the late drop of IC-16),
+       and in run 27 head 1 stops right after a ROTATION word
      - an ungated gap pulse, drops without GAP, swapped mask bits, a record
        over a waiting point, a fill pulse at a close, a send that ignores
        COUNT_ENABLE
