@@ -154,7 +154,7 @@ Where requests meet
      - The record is written as the next item and closes the datagram at
        once, whatever its age and FLUSH_US. A record taken while no
        datagram is open goes out alone with a point count of 0. The point
-       count and counter 0x0601 never include the record.
+       count and counter 0x0601 leave the record out.
    * - A ROTATION and a LOST word of one head in quick succession
      - Each lane of the head sends the record of the rotation that the
        ROTATION word closes, then a LOST record with the rotation that it

@@ -303,7 +303,7 @@ The model settles these points, besides the rules in the gate algorithm:
   deadlock or a wrong neighbor, also while the other lane waits at the first
   position of a new epoch, because nothing that BACK_CLOSE waits for
   depends on the other lane.
-* The close never has to wait for a pulse. The last pulse of a rotation is
+* The close does not have to wait for a pulse. The last pulse of a rotation is
   counted no later than the cycle in which the back stage takes the closing
   entry, so it is in the counts before BACK_CLOSE starts, and a
   copy of the model without that wait (``CLOSE_WAITS_PULSES`` off) passes
@@ -447,7 +447,7 @@ What the models leave out
   every close waits in BACK_CLOSE for any number of cycles. In the lane a
   close without a record, and a ROTATION or LOST entry with no rotation
   open, pass BACK_CLOSE in one cycle, which the model leaves out. Drops are
-  made at the take, so a drop pulse never arrives late in the model.
+  made at the take, so a drop pulse does not arrive late in the model.
 * The lane pipeline model has an ideal history. The crossing model checks
   the history separately, with any address order, while the real lanes
   revisit a pixel only after every other pixel of their channels.

@@ -51,8 +51,8 @@ what the plan had left open. Neither is part of `make model`.
 | BACK_CLOSE without the wait for pulses on their way (`CLOSE_WAITS_PULSES` off) | no error, 4,344,098 states, 158 s |
 | LOST entry stepping the epoch when its record loads (`EPOCH_STEPS_AT_TAKE` off) | no error, 4,267,852 states, 143 s |
 
-The first passes with the same state count, so the wait never holds the
-close. The second shows that stepping the epoch at the take, as the lane
+The first passes with the same state count, so the wait does not hold
+the close. The second shows that stepping the epoch at the take, as the lane
 does, is not needed for correctness at this size.
 
 ## Not checked
