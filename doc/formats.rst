@@ -250,7 +250,8 @@ Count record
 ------------
 
 Each lane sends a count record when its back stage closes a rotation of its
-head, at the head's next ROTATION or LOST token. The record is 12 bytes,
+head, at the head's next ROTATION or LOST token, unless COUNT_ENABLE was
+clear at the rotation's opening token. The record is 12 bytes,
 sent like a point with bit 95 first. It travels on the lane's point port as
 a raw 96-bit value in ``point_t`` while ``point_record`` is high.
 
