@@ -713,8 +713,9 @@ Per-head interferer count
 The plan of the per-head interferer count was reviewed against the
 requirements and the design pages before any design work (IC-1 to IC-15).
 The fixed plan, with the architecture, was then reviewed once more, which
-gave IC-16 to IC-20. Nothing of it is built, so every test named below is
-planned and none has run.
+gave IC-16 to IC-20. Nothing of it was built when the rows were written,
+so each test below was named before it ran, and the run records in runs/
+say which have run and with what result.
 
 .. list-table::
    :header-rows: 1
