@@ -276,62 +276,31 @@ Latency with count records
 
 A record closes its datagram early, which shortens the wait of the points
 before it but can make a later point wait for more free slots. A point that
-waits at its lane port can meet a close by the record of each of the eight
-lanes, its own included. At 1,800 bins a rotation no lane reaches the end
-of a second rotation in that time, because during the wait a lane passes at
-most the 32 bins that its input queue holds and about two bins of 55.6 us
-in real time. A head that is lost right after its ROTATION token does make
-each of its two lanes close twice (a record of the rotation, then a LOST
-record), so one wait can meet ten closes.
+waits at its lane port while records close datagrams ahead of it needs one
+more free slot for each of them. tx takes the point ring again after every
+record frame, so each of those slots costs a short record frame and no
+response frame. The port wait with records is derived on the per-head
+interferer count page (Path to the packer, Flush and latency), and the
+rates and budgets page gives the FLUSH_US limit that follows from it.
 
-Each close puts one more datagram ahead of the point, so the point needs up
-to eleven free slots. tx always frees the oldest slot, and the slowest order
-is four full datagrams without a record ahead of ten that records closed:
-
-* frees 1 to 4 each take a response frame and a point frame, 4 x 24.6 =
-  98.4 us,
-* free 5 takes a response frame and a record frame, 12.3 + 1.4 = 13.7 us,
-* frees 6 to 11 take one record frame each, because tx takes the point ring
-  again after a record frame, 6 x 1.4 = 8.4 us.
-
-A datagram that a record closes during the wait holds at most 8 items
-(170 bytes on the wire, 1.4 us), because the round robin reaches the
-waiting point within one round. The lane port is therefore held at most
-120.5 us. The lane's input queue has (512 - 76 - 64) x 17.4 = 6,473 core
-cycles of headroom (129.5 us at the lane load), which is what is left of its
-512 entries after the burst backlog and the release wait of the gate lane
-page, so no SHOT is refused for the wait. Without the ring choice in tx,
-frees 5 to 11 would each take a response frame too, 98.4 + 7 x 13.7 =
-194.3 us, which the queue does not cover.
-
-.. list-table:: Packer share of the point latency with records (1,800 bins a rotation)
+.. list-table:: Packer share of the point latency with records
    :header-rows: 1
 
    * - Step
      - Bound
    * - Share above without its slot wait
      - FLUSH_US + 98.6 us
-   * - Wait at the lane port for eleven free slots
-     - 120.5 us
+   * - Wait at the lane port until the packer takes the point
+     - 119.0 us
    * - Total
-     - FLUSH_US + 219.1 us
+     - FLUSH_US + 217.6 us
 
-With the 98 us before the packer the whole path takes at most 567.1 us at
-the default FLUSH_US of 250, and the 1 ms limit holds for any FLUSH_US up
-to 682, because 98 + 682 + 219.1 = 999.1 us. A record leaves within
-98 + 120.5 + 86.1 + 12.3 = 316.9 us of the arrival of the ROTATION or LOST
-word that closes it (path before the packer, port wait, frames ahead in the
-rings, its own frame).
-
-A response that arrives as the first of ten record frames waits for those
-ten frames and for one more point frame, which tx takes after the last
-record frame. Each of them can be full, so the response waits at most
-11 x 12.3 = 135.3 us.
-
-These bounds assume one lost head during the wait. A second head lost
-right after its ROTATION token within the same wait adds four closes, and
-below 1,800 bins a rotation a lane can close more than one rotation during
-a wait. Neither case is bounded here.
+The wait holds for FLUSH_US of 2 or more, because an open datagram then
+takes the waiting point before the timer can close it. With FLUSH_US at 0
+or 1 the timer can close a datagram after every item, and the wait is not
+bounded. A response that arrives as the first of ten record frames (one
+head lost right after its ROTATION token) waits at most 11 x 12.3 =
+135.3 us, and each further head lost in the same way adds 24.6 us.
 
 Resets
 ------

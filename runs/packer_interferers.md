@@ -96,7 +96,7 @@ records_reset) and its four planted record faults were then run from
 3e8e8f0, whose `rtl/packer` is the same as here. Every scenario passed and
 every planted fault was caught. In records_pair, which offers ten records
 on the two lanes of one head while the point ring is full, the longest wait
-of a point at its lane port was 90.2 us, against the bound of 120.5 us.
+of a point at its lane port was 90.2 us, against the bound of 119.0 us.
 Trace capture's record bit was checked only by the top-level trace_readout
 run described next, and the trace unit test holds `records_sent` at 0.
 
