@@ -277,9 +277,9 @@ Latency with count records
 A record closes its datagram early, which shortens the wait of the points
 before it but can make a later point wait for more free slots. A point that
 waits at its lane port while records close datagrams ahead of it needs one
-more free slot for each of them. tx takes the point ring again after every
-record frame, so each of those slots costs a short record frame and no
-response frame. The port wait with records is derived on the per-head
+more free slot for each of them. Because tx takes the point ring again
+after every record frame, no response frame comes between those record
+frames once the first of them has started. The port wait with records is derived on the per-head
 interferer count page (Path to the packer, Flush and latency), and the
 rates and budgets page gives the FLUSH_US limit that follows from it.
 
