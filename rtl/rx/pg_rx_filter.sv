@@ -38,15 +38,16 @@ module pg_rx_filter (
   // byte position and the bytes just before it
   logic [10:0] position;
   logic [39:0] recent;
-  logic        header_zone;
-  logic [5:0]  offset;
 
-  assign header_zone = position[10:6] == '0;
-  assign offset      = position[5:0];
-
-  function automatic logic at(input logic zone, input logic [5:0] where, input logic [5:0] target);
-    return zone && where == target;
-  endfunction
+  // Decode the header positions in registers that step with the position.
+  // Compares on the 11-bit position, six to eight LUTs deep in front of the
+  // field enables and the slot header mux, set rgmii_rxc in the routed
+  // image. header_byte[k] is high while the position is k.
+  logic [41:0] header_byte;
+  logic        ip_header_byte;
+  logic        udp_byte;
+  logic        payload_position;
+  logic        position_full;
 
   // header fields, each latched at its last byte
   logic [47:0] destination;
@@ -61,6 +62,7 @@ module pg_rx_filter (
   logic [15:0] source_port;
   logic [15:0] destination_port;
   logic [15:0] udp_length;
+  logic [10:0] payload_length;
   logic [31:0] last_word;
 
   // sums, even bytes high and odd bytes low
@@ -105,53 +107,84 @@ module pg_rx_filter (
     endcase
   end
 
-  // Flag the payload's positions from a register, set as the next position
-  // reaches byte 42. The compare on the position itself sat ahead of the
-  // payload write, whose select fans out to the ring write's address and
-  // data, on the receive clock's longest path.
-  logic payload_position;
-
-  assign in_udp     = position >= 11'd26 && !past_end;
+  assign in_udp     = udp_byte && !past_end;
   assign in_payload = payload_position && !past_end;
 
-  // Form the last-byte flag a cycle early, so it leaves a flop, because the
-  // ring write mux behind it set the receive clock's longest path in the
-  // routed image. The position itself is compared with the datagram end and
-  // with the byte before it, so no incrementer sits in front of the compares.
-  // The datagram end registers lag the length field by a cycle, which never
-  // matters, because the field is latched at byte 17 and no datagram ends
-  // before byte 32.
-  logic [10:0] position_next;
+  // step the position decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_byte      <= 42'b1;
+      ip_header_byte   <= 1'b0;
+      udp_byte         <= 1'b0;
+      payload_position <= 1'b0;
+      position_full    <= 1'b0;
+    end else if (frame_end) begin
+      header_byte      <= 42'b1;
+      ip_header_byte   <= 1'b0;
+      udp_byte         <= 1'b0;
+      payload_position <= 1'b0;
+      position_full    <= 1'b0;
+    end else if (byte_valid) begin
+      header_byte      <= header_byte << 1;
+      ip_header_byte   <= header_byte[13] || (ip_header_byte && !header_byte[33]);
+      udp_byte         <= udp_byte || header_byte[25];
+      payload_position <= payload_position || header_byte[41];
+      position_full    <= position[10:1] == '1;
+    end
+  end
+
+  // Form the last-byte flag from compares made a cycle earlier, so that no
+  // compare on the position sits in front of it. end_at[k] is set when the
+  // position of the cycle before, k bytes on and held at the end of the
+  // count, is the datagram's last byte at byte 32 or later. The bytes taken
+  // in the last two cycles pick the flag. The datagram end registers change
+  // only while the position is below 20, where no flag can be set.
   logic [10:0] datagram_last;
-  logic [10:0] datagram_before_last;
-  logic        at_last;
-  logic        before_last;
-
-  always_comb begin
-    position_next = position;
-    if (frame_end)       position_next = '0;
-    else if (byte_valid) position_next = position + 11'(position != '1);
-  end
-
-  assign at_last     = position == datagram_last && position[10:5] != '0;
-  assign before_last = position == '1 ? at_last
-                                      : position == datagram_before_last
-                                        && (position[10:5] != '0 || position[4:0] == 5'd31);
-
-  // Compare the position itself rather than the next position, which comes
-  // through an adder. A position at the end of the count stays there.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)          payload_position <= 1'b0;
-    else if (frame_end)  payload_position <= 1'b0;
-    else if (byte_valid) payload_position <= position >= 11'd41;
-    else                 payload_position <= position >= 11'd42;
-  end
+  logic [10:0] datagram_last_1;
+  logic [10:0] datagram_last_2;
+  logic        datagram_full;
+  logic [2:0]  end_at;
+  logic        stepped;
+  logic        restarted;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)          last_byte <= 1'b0;
-    else if (frame_end)  last_byte <= 1'b0;
-    else if (byte_valid) last_byte <= before_last;
-    else                 last_byte <= at_last;
+    if (!rst_n) begin
+      end_at    <= '0;
+      stepped   <= 1'b0;
+      restarted <= 1'b0;
+      last_byte <= 1'b0;
+    end else begin
+      end_at[0] <= position == datagram_last && position[10:5] != '0;
+      end_at[1] <= (position == datagram_last_1 || (datagram_full && position_full)) && position >= 11'd31;
+      end_at[2] <= (position == datagram_last_2 || (datagram_full && position[10:1] == '1))
+                   && position >= 11'd30;
+      stepped   <= byte_valid;
+      restarted <= frame_end;
+
+      if (frame_end || restarted)     last_byte <= 1'b0;
+      else if (stepped && byte_valid) last_byte <= end_at[2];
+      else if (stepped || byte_valid) last_byte <= end_at[1];
+      else                            last_byte <= end_at[0];
+    end
+  end
+
+  // Load the slot header word in every cycle. Only a cycle with
+  // header_write takes it, and that cycle loads it with its own byte.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_address <= '0;
+      header_data    <= '0;
+    end else begin
+      header_address <= {slot, ({9{header_byte[12]}} & 9'd1) | ({9{header_byte[13]}} & 9'd2)
+                               | ({9{header_byte[14]}} & 9'd5) | ({9{header_byte[15]}} & 9'd6)
+                               | ({9{header_byte[16]}} & 9'd7) | ({9{header_byte[32]}} & 9'd3)
+                               | ({9{header_byte[36]}} & 9'd4)};
+      header_data    <= ({32{header_byte[12]}} & {16'b0, source_mac[47:32]})
+                      | ({32{header_byte[13]}} & source_mac[31:0])
+                      | ({32{header_byte[32]}} & (is_arp ? sender_ip : source_ip))
+                      | ({32{header_byte[36] && !is_arp}} & {16'b0, source_port})
+                      | ({32{header_byte[40]}} & (is_arp ? 32'h8000_0000 : {21'b0, payload_length}));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,6 +203,7 @@ module pg_rx_filter (
       source_port      <= '0;
       destination_port <= '0;
       udp_length       <= '0;
+      payload_length   <= '0;
       last_word        <= '0;
       header_high      <= '0;
       header_low       <= '0;
@@ -185,8 +219,6 @@ module pg_rx_filter (
       ring_wr_addr     <= '0;
       ring_wr_data     <= '0;
       header_write     <= 1'b0;
-      header_address   <= '0;
-      header_data      <= '0;
     end else begin
       ring_wr_en   <= 1'b0;
       header_write <= 1'b0;
@@ -202,9 +234,12 @@ module pg_rx_filter (
       ring_wr_data <= header_write ? header_data : next_word;
       if (header_write && slot_ok) ring_wr_en <= 1'b1;
 
-      position <= position_next;
+      // step the position, held at the end of the count
+      if (frame_end)       position <= '0;
+      else if (byte_valid) position <= position + 11'(!position_full);
+
       if (!frame_end && byte_valid) begin
-        recent   <= {recent[31:0], byte_data};
+        recent <= {recent[31:0], byte_data};
 
         // start a frame in the slot that is free at its first byte
         if (byte_first) begin
@@ -220,22 +255,25 @@ module pg_rx_filter (
         end
 
         // latch the fields
-        if (at(header_zone, offset, 6'd5))  destination      <= {recent, byte_data};
-        if (at(header_zone, offset, 6'd11)) source_mac       <= {recent, byte_data};
-        if (at(header_zone, offset, 6'd13)) ether_type       <= {recent[7:0], byte_data};
-        if (at(header_zone, offset, 6'd17)) first_word       <= {recent[23:0], byte_data};
-        if (at(header_zone, offset, 6'd21)) second_word      <= {recent[23:0], byte_data};
-        if (at(header_zone, offset, 6'd23)) protocol         <= byte_data;
-        if (at(header_zone, offset, 6'd29)) source_ip        <= {recent[23:0], byte_data};
-        if (at(header_zone, offset, 6'd31)) sender_ip        <= {recent[23:0], byte_data};
-        if (at(header_zone, offset, 6'd33)) destination_ip   <= {recent[23:0], byte_data};
-        if (at(header_zone, offset, 6'd35)) source_port      <= {recent[7:0], byte_data};
-        if (at(header_zone, offset, 6'd37)) destination_port <= {recent[7:0], byte_data};
-        if (at(header_zone, offset, 6'd39)) udp_length       <= {recent[7:0], byte_data};
-        if (at(header_zone, offset, 6'd41)) last_word        <= {recent[23:0], byte_data};
+        if (header_byte[5])  destination      <= {recent, byte_data};
+        if (header_byte[11]) source_mac       <= {recent, byte_data};
+        if (header_byte[13]) ether_type       <= {recent[7:0], byte_data};
+        if (header_byte[17]) first_word       <= {recent[23:0], byte_data};
+        if (header_byte[21]) second_word      <= {recent[23:0], byte_data};
+        if (header_byte[23]) protocol         <= byte_data;
+        if (header_byte[29]) source_ip        <= {recent[23:0], byte_data};
+        if (header_byte[31]) sender_ip        <= {recent[23:0], byte_data};
+        if (header_byte[33]) destination_ip   <= {recent[23:0], byte_data};
+        if (header_byte[35]) source_port      <= {recent[7:0], byte_data};
+        if (header_byte[37]) destination_port <= {recent[7:0], byte_data};
+        if (header_byte[41]) last_word        <= {recent[23:0], byte_data};
+        if (header_byte[39]) begin
+          udp_length     <= {recent[7:0], byte_data};
+          payload_length <= 11'({recent[7:0], byte_data} - 16'd8);
+        end
 
         // sum the IPv4 header, the pseudo-header addresses and the UDP datagram
-        if (position >= 11'd14 && position < 11'd34) begin
+        if (ip_header_byte) begin
           if (position[0]) header_low <= header_low + 12'(byte_data);
           else header_high <= header_high + 12'(byte_data);
         end
@@ -248,42 +286,8 @@ module pg_rx_filter (
         if (last_byte) past_end <= 1'b1;
         if (past_end && bytes_after != 3'd4) bytes_after <= bytes_after + 1'b1;
 
-        // form the slot header words, written in the next cycle
-        if (slot_ok && header_zone) begin
-          unique case (offset)
-            6'd12: begin
-              header_write   <= 1'b1;
-              header_address <= {slot, 9'd1};
-              header_data    <= {16'b0, source_mac[47:32]};
-            end
-            6'd13: begin
-              header_write   <= 1'b1;
-              header_address <= {slot, 9'd2};
-              header_data    <= source_mac[31:0];
-            end
-            6'd14, 6'd15, 6'd16: begin
-              header_write   <= 1'b1;
-              header_address <= {slot, 9'(offset - 6'd9)};
-              header_data    <= '0;
-            end
-            6'd32: begin
-              header_write   <= 1'b1;
-              header_address <= {slot, 9'd3};
-              header_data    <= is_arp ? sender_ip : source_ip;
-            end
-            6'd36: begin
-              header_write   <= 1'b1;
-              header_address <= {slot, 9'd4};
-              header_data    <= is_arp ? 32'b0 : {16'b0, source_port};
-            end
-            6'd40: begin
-              header_write   <= 1'b1;
-              header_address <= {slot, 9'd0};
-              header_data    <= is_arp ? 32'h8000_0000 : {21'b0, 11'(udp_length - 16'd8)};
-            end
-            default: ;
-          endcase
-        end
+        // write slot header words 1, 2, 5 to 7, 3, 4 and 0 in the next cycle
+        if (slot_ok) header_write <= |{header_byte[40], header_byte[36], header_byte[32], header_byte[16:12]};
 
         // write the payload a word at a time, the last word padded with zeros
         if (in_payload) begin
@@ -309,14 +313,16 @@ module pg_rx_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_sum     <= '0;
-      header_fold    <= '0;
-      header_folded  <= '0;
-      udp_sum        <= '0;
-      udp_fold       <= '0;
-      udp_folded     <= '0;
-      datagram_last  <= '0;
-      datagram_before_last <= '0;
+      header_sum      <= '0;
+      header_fold     <= '0;
+      header_folded   <= '0;
+      udp_sum         <= '0;
+      udp_fold        <= '0;
+      udp_folded      <= '0;
+      datagram_last   <= '0;
+      datagram_last_1 <= '0;
+      datagram_last_2 <= '0;
+      datagram_full   <= 1'b0;
     end else begin
       header_sum    <= {header_high, 8'b0} + 20'(header_low);
       header_fold   <= 17'(header_sum[15:0]) + 17'(header_sum[19:16]);
@@ -324,14 +330,33 @@ module pg_rx_filter (
       udp_sum       <= {1'b0, udp_high, 8'b0} + 28'(udp_low) + 28'(udp_length) + 28'd17;
       udp_fold      <= 17'(udp_sum[15:0]) + 17'(udp_sum[27:16]);
       udp_folded    <= udp_fold[15:0] + 16'(udp_fold[16]);
-      datagram_last <= first_word[10:0] + 11'd13;
-      datagram_before_last <= first_word[10:0] + 11'd12;
+
+      // Hold an end that wraps below zero at zero, which no flag can match.
+      datagram_last   <= first_word[10:0] + 11'd13;
+      datagram_last_1 <= first_word[10:0] == 11'd2035 ? '0 : first_word[10:0] + 11'd12;
+      datagram_last_2 <= first_word[10:0] inside {11'd2035, 11'd2036} ? '0 : first_word[10:0] + 11'd11;
+      datagram_full   <= first_word[10:0] == 11'd2034;
     end
   end
 
-  // Judge the checks from the latched fields, one register stage ahead of
-  // the frame end. The count of bytes after the datagram is final only with
-  // the last byte, so the frame end reads it directly.
+  // Judge the checks from the latched fields in two register stages, so
+  // that no wide compare sits in front of a judgment. The last field is
+  // latched at byte 41, and the UDP checksum, which settles last, takes a
+  // single stage, so every judgment is ready at the frame end. The count of
+  // bytes after the datagram is final only with the last byte, so the frame
+  // end reads it directly.
+  logic destination_local;
+  logic destination_broadcast;
+  logic arp_fields_ok;
+  logic arp_target_local;
+  logic ip_fields_ok;
+  logic header_checksum_ok;
+  logic ip_destination_local;
+  logic protocol_udp;
+  logic port_local;
+  logic udp_length_bad;
+  logic udp_checksum_zero;
+
   logic destination_bad;
   logic type_bad;
   logic arp_bad;
@@ -346,30 +371,52 @@ module pg_rx_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      is_ipv4         <= 1'b0;
-      is_arp          <= 1'b0;
-      length_ok       <= 1'b0;
-      destination_bad <= 1'b0;
-      type_bad        <= 1'b0;
-      arp_bad         <= 1'b0;
-      header_bad      <= 1'b0;
-      route_bad       <= 1'b0;
-      port_bad        <= 1'b0;
-      udp_bad         <= 1'b0;
+      is_ipv4               <= 1'b0;
+      is_arp                <= 1'b0;
+      length_ok             <= 1'b0;
+      destination_local     <= 1'b0;
+      destination_broadcast <= 1'b0;
+      arp_fields_ok         <= 1'b0;
+      arp_target_local      <= 1'b0;
+      ip_fields_ok          <= 1'b0;
+      header_checksum_ok    <= 1'b0;
+      ip_destination_local  <= 1'b0;
+      protocol_udp          <= 1'b0;
+      port_local            <= 1'b0;
+      udp_length_bad        <= 1'b0;
+      udp_checksum_zero     <= 1'b0;
+      destination_bad       <= 1'b0;
+      type_bad              <= 1'b0;
+      arp_bad               <= 1'b0;
+      header_bad            <= 1'b0;
+      route_bad             <= 1'b0;
+      port_bad              <= 1'b0;
+      udp_bad               <= 1'b0;
     end else begin
-      is_ipv4         <= ether_type == TYPE_IPV4;
-      is_arp          <= ether_type == TYPE_ARP;
-      length_ok       <= total_length >= 16'd28 && total_length <= 16'd1500;
-      destination_bad <= destination != mac_local && !(is_arp && destination == '1);
+      // compare the fields
+      is_ipv4               <= ether_type == TYPE_IPV4;
+      is_arp                <= ether_type == TYPE_ARP;
+      length_ok             <= total_length >= 16'd28 && total_length <= 16'd1500;
+      destination_local     <= destination == mac_local;
+      destination_broadcast <= destination == '1;
+      arp_fields_ok         <= first_word == 32'h0001_0800 && second_word == 32'h0604_0001;
+      arp_target_local      <= last_word == ip_local;
+      ip_fields_ok          <= first_word[31:24] == 8'h45 && second_word[13:0] == '0;
+      header_checksum_ok    <= header_folded == 16'hFFFF;
+      ip_destination_local  <= destination_ip == ip_local;
+      protocol_udp          <= protocol == 8'd17;
+      port_local            <= destination_port == command_port;
+      udp_length_bad        <= udp_length != total_length - 16'd20;
+      udp_checksum_zero     <= last_word[15:0] == '0;
+
+      // judge them
+      destination_bad <= !destination_local && !(is_arp && destination_broadcast);
       type_bad        <= !is_ipv4 && !is_arp;
-      arp_bad         <= is_arp && (first_word != 32'h0001_0800 || second_word != 32'h0604_0001
-                                    || last_word != ip_local);
-      header_bad      <= is_ipv4 && (first_word[31:24] != 8'h45 || second_word[13:0] != '0
-                                     || !length_ok || header_folded != 16'hFFFF);
-      route_bad       <= is_ipv4 && (destination_ip != ip_local || protocol != 8'd17);
-      port_bad        <= is_ipv4 && destination_port != command_port;
-      udp_bad         <= is_ipv4 && (udp_length != total_length - 16'd20 || last_word[15:0] == '0
-                                     || udp_folded != 16'hFFFF);
+      arp_bad         <= is_arp && !(arp_fields_ok && arp_target_local);
+      header_bad      <= is_ipv4 && !(ip_fields_ok && length_ok && header_checksum_ok);
+      route_bad       <= is_ipv4 && !(ip_destination_local && protocol_udp);
+      port_bad        <= is_ipv4 && !port_local;
+      udp_bad         <= is_ipv4 && (udp_length_bad || udp_checksum_zero || udp_folded != 16'hFFFF);
     end
   end
 

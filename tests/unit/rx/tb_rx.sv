@@ -95,6 +95,70 @@ module tb_rx;
                                           dut.filter.position));
   end
 
+  // Check the filter's registered position decode against the position.
+  // Plant 7 sets the UDP flag from byte 20 of the tenth frame.
+  always @(posedge rx_clk) begin
+    logic [41:0] decoded;
+    for (int k = 0; k < 42; k++) decoded[k] = dut.filter.position == 11'(k);
+    if (rx_rst_n && (dut.filter.header_byte !== decoded
+                     || dut.filter.ip_header_byte !== (dut.filter.position >= 11'd14 && dut.filter.position < 11'd34)
+                     || dut.filter.udp_byte !== (dut.filter.position >= 11'd26)
+                     || dut.filter.position_full !== (dut.filter.position == '1)))
+      error("position_decode", $sformatf("header byte %h, IPv4 header %b, UDP %b, full %b at position %0d",
+                                         dut.filter.header_byte, dut.filter.ip_header_byte, dut.filter.udp_byte,
+                                         dut.filter.position_full, dut.filter.position));
+  end
+
+  int frame_ends = 0;
+
+  always @(posedge rx_clk) if (rx_rst_n && dut.filter.frame_end) frame_ends++;
+
+  always @(negedge rx_clk) begin
+    if (plant == 7 && frame_ends == 9 && dut.filter.position == 11'd20 && !dut.filter.udp_byte) begin
+      force dut.filter.udp_byte = 1'b1;
+      @(negedge rx_clk);
+      release dut.filter.udp_byte;
+    end
+  end
+
+  // Check the judgments of the two register stages at every frame end with
+  // a good FCS against a single register stage from the latched fields.
+  // Plant 8 holds the UDP length compare at equal.
+  logic [6:0] reference_judged = '0;
+
+  always @(posedge rx_clk) begin
+    logic        ipv4;
+    logic        arp;
+    logic [15:0] total;
+    logic [6:0]  judged;
+    logic [6:0]  reference;
+    ipv4  = dut.filter.ether_type == 16'h0800;
+    arp   = dut.filter.ether_type == 16'h0806;
+    total = dut.filter.first_word[15:0];
+    reference = {
+      dut.filter.destination != dut.filter.mac_local && !(arp && dut.filter.destination == '1),
+      !ipv4 && !arp,
+      arp && (dut.filter.first_word != 32'h0001_0800 || dut.filter.second_word != 32'h0604_0001
+              || dut.filter.last_word != dut.filter.ip_local),
+      ipv4 && (dut.filter.first_word[31:24] != 8'h45 || dut.filter.second_word[13:0] != '0
+               || total < 16'd28 || total > 16'd1500 || dut.filter.header_folded != 16'hFFFF),
+      ipv4 && (dut.filter.destination_ip != dut.filter.ip_local || dut.filter.protocol != 8'd17),
+      ipv4 && dut.filter.destination_port != dut.filter.command_port,
+      ipv4 && (dut.filter.udp_length != total - 16'd20 || dut.filter.last_word[15:0] == '0
+               || dut.filter.udp_folded != 16'hFFFF)};
+    judged = {dut.filter.destination_bad, dut.filter.type_bad, dut.filter.arp_bad, dut.filter.header_bad,
+              dut.filter.route_bad, dut.filter.port_bad, dut.filter.udp_bad};
+    if (rx_rst_n && dut.filter.frame_end && dut.filter.frame_good && judged !== reference_judged)
+      error("judgments", $sformatf("destination, type, ARP, header, route, port, UDP judged %b, fields give %b",
+                                   judged, reference_judged));
+    reference_judged <= rx_rst_n ? reference : '0;
+  end
+
+  initial begin
+    #1;
+    if (plant == 8) force dut.filter.udp_length_bad = 1'b0;
+  end
+
   // check the counter fold's early pending select against the write slot's count
   always @(posedge rx_clk) begin
     if (rx_rst_n && dut.pending_written !== dut.pending[dut.write_slot])
