@@ -21,6 +21,12 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+# Name a clock that enters on a pin by its port, since nextpnr names its
+# global buffer after the input buffer (rgmii_rxc$TRELLIS_IO_IN).
+def clock_name(net):
+    return net.split("$")[0] if net.endswith("$TRELLIS_IO_IN") else net
+
+
 def split_pin(pin):
     instance, _, port = unescape(pin).rpartition("/")
     return instance, port
@@ -42,7 +48,7 @@ def read_sdf(path):
                 source, sink = split_pin(hit.group(1)), split_pin(hit.group(2))
                 delay = worst(hit.group(3), hit.group(4))
                 if source[0].startswith("$gbuf$"):
-                    clock_of[sink] = source[0][len("$gbuf$"):]
+                    clock_of[sink] = clock_name(source[0][len("$gbuf$"):])
                     continue
                 edges[source].append((sink, delay, "net"))
                 fanout[source] += 1
