@@ -131,6 +131,22 @@ UDP datagram with the pseudo-header one byte a cycle, and folds both sums
 while the FCS bytes arrive, so every check has its result when the frame
 ends.
 
+The filter decodes the byte position in registers that step with it, so
+no compare on the 11-bit position sits in front of a field enable, a sum
+or a slot header word. A one-hot register marks bytes 0 to 41, and three
+flags mark the IPv4 header (bytes 14 to 33), the UDP datagram (byte 26 on)
+and the payload (byte 42 on). The last-byte flag is selected from three
+compares of the position with the datagram end, made a cycle earlier, by
+the bytes taken in the last two cycles.
+
+The checks of the table are judged in two register stages. The first
+compares each field, and the second combines the compares into a check.
+The UDP checksum, which settles last, takes one stage as before. The last
+field is latched at byte 41, and ``pg_mac_rx`` passes a frame as good only
+with at least 64 bytes, so every judgment is ready when the frame ends. A
+shorter frame is counted as an FCS error whatever the other checks give.
+If you drive ``pg_rx_filter`` from another source, it must keep that rule.
+
 MAC_LOCAL, IP_LOCAL and CMD_PORT reach the rx domain through two-flop
 synchronizers. They are quasi-static, so you must not change them while
 commands arrive. A frame that arrives during a change can be judged
@@ -749,6 +765,13 @@ datagrams, which take about 46% of it.
 
 Checks
 ------
+
+``make unit-rx`` runs ``tb_rx`` on ``pg_rx``. Beside its frame cases it
+compares the filter's position decode with the position in every cycle,
+and the judgments with a single register stage computed from the latched
+fields at every frame end with a good FCS. ``make plant-rx`` sets the UDP
+flag early in one frame (plant 7) and holds the UDP length compare at
+equal (plant 8), and each check must fail on its plant.
 
 ``make lint-rx`` lints ``pg_rx``, ``pg_cmd_ring``, ``pg_cmd_decoder``,
 ``pg_reg_arbiter`` and ``pg_mdio`` alone with ``verilator --lint-only
