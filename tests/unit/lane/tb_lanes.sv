@@ -26,6 +26,7 @@ module tb_lanes
   output logic [7:0]             point_valid,
   input  logic [7:0]             point_ready,
   output point_t [7:0]           point,
+  output logic [7:0]             point_record,
 
   input  logic [3:0]             counter_address,
   output logic [7:0][31:0]       counter_data,
@@ -68,6 +69,7 @@ module tb_lanes
       .point_valid(point_valid[lane]),
       .point_ready(point_ready[lane]),
       .point(point[lane]),
+      .point_record(point_record[lane]),
       .halo_tx_valid(halo_valid[lane]),
       .halo_tx_rotation(halo_rotation[lane]),
       .halo_tx_bin(halo_bin[lane]),
@@ -117,6 +119,15 @@ module tb_lanes
                    trace_valid[lane], cause, COUNTER_OF_CAUSE[c], pulses[COUNTER_OF_CAUSE[c]]);
         end
       end
+    end
+
+    // Fail a verdict, fill or drop in a close cycle of the counts. The
+    // count module may give such an event to either rotation, so the back
+    // stage must keep them apart.
+    always @(negedge core_clk) begin
+      if (core_rst_n && dut.close_valid && (dut.back.count[1] || dut.back.count[11] || dut.back.count[13]))
+        $error("tb_lanes: lane %0d closes a rotation in the cycle of event pulses %b", lane,
+               {dut.back.count[13], dut.back.count[11], dut.back.count[1]});
     end
 
     // Fail any read of a lane RAM word in the cycle that writes it. The RAM
