@@ -70,6 +70,23 @@ Info: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 164.37 MHz (PAS
 | `gate.rx.` cells in the receive box | 3,507 | 3,537 |
 | rx to core crossing, worst of four seeds (bound 8.00 ns) | 2.20 ns | 2.49 ns |
 
+## With the interferer count's lanes
+
+The branch was merged with main at 695eaae, which holds the lane RTL of
+the interferer count but not yet its packer change, and routed again in
+the same way. Every clock met on all four seeds with no hold violation,
+and the crossing check passed on each. The worst rgmii_rxc slack was 1.95
+to 2.34 ns.
+
+| Seed | rgmii_rxc (MHz) | core_clk | sram_clk | tx_clk |
+|---|---|---|---|---|
+| 1 | 176.80 | 57.92 | 171.23 | 180.38 |
+| 2 | 168.38 | 55.58 | 163.61 | 171.44 |
+| 3 | 165.29 | 58.07 | 167.84 | 174.89 |
+| 4 | 173.55 | 63.47 | 156.54 | 174.73 |
+
+That image takes 55,195 logic cells and 35,844 flip-flops on seed 1.
+
 ## Checks
 
 The following runs passed on the fix:
@@ -79,6 +96,8 @@ The following runs passed on the fix:
 - `make lint`
 - the 18 command and rx tests of the CI set (`cmd_*`, `counter_reask_rx`,
   `counter_reask_early`, `dr1_reset_rx`, `network_registers`)
+- `make tb-plant-rx_udp_checksum`, the top-level plant on the rewritten
+  UDP judgment (caught by `cmd_frame_errors`)
 - the planted-fault rows M05 to M07, M18, M19, M21 and M22, whose lines
   were rewritten (M19 and M22 caught, M07 a listed miss, the others
   equivalent)
@@ -94,7 +113,7 @@ rule.
 ## Not run
 
 The whole CI set, coverage, the netlist smoke test, the four-state runs,
-`make release` and `make tb-plants` were not run on this change. No path
+`make release` and the other top-level plants were not run on this change. No path
 of the other clocks was traced. The remaining worst path on seed 3 is the
 fan-out of `pg_mac_rx`'s `frame_end` (130 sinks), which was left alone at
 1.92 ns of slack.
