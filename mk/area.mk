@@ -10,7 +10,7 @@ area-alone:
 # only afterwards, which names every cell by its instance path.
 HIER_DIR := $(BUILD)/synth-hier
 
-$(HIER_DIR)/pg_top.json: $(SYNTH_DIR)/inputs.sha256
+$(HIER_DIR)/pg_top.json: $(BUILD)/synth/inputs.sha256
 	@mkdir -p $(HIER_DIR)
 	@echo "utilization-hier: yosys synth_ecp5 -nowidelut -noflatten, then flatten"
 	@rm -f $@
