@@ -28,6 +28,11 @@ module tb_packer;
   int     tx_resets;
   bit     burst;
   bit     stale_changes;
+  int     record_period;
+  bit     responses_full;
+  int     pair_episodes;
+  longint port_wait_bound;
+  longint response_wait_bound;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -47,6 +52,7 @@ module tb_packer;
   logic [7:0]   point_valid = '0;
   logic [7:0]   point_ready;
   point_t [7:0] point;
+  logic [7:0]   point_record = '0;
   logic [3:0]   head_stale = '0;
   logic         resp_valid = 1'b0;
   logic         resp_ready;
@@ -62,6 +68,7 @@ module tb_packer;
   logic [31:0]  datagrams_sent;
   logic [31:0]  points_sent;
   logic [31:0]  datagrams_flushed;
+  logic [31:0]  records_sent;
   logic [1:0]   slot_available;
   logic [1:0]   slot_take;
   logic [1:0]   slot_done;
@@ -88,12 +95,12 @@ module tb_packer;
 
   pg_packer packer (
     .core_clk, .core_rst_n, .tx_clk, .tx_rst_n,
-    .point_valid, .point_ready, .point, .head_stale,
+    .point_valid, .point_ready, .point, .point_record, .head_stale,
     .resp_valid, .resp_ready, .resp_data, .resp_last, .resp_raw, .resp_mac, .resp_ip,
     .resp_src_port, .resp_dst_port, .resp_busy,
     .flush_us, .mac_local(MAC_LOCAL), .mac_host(MAC_HOST), .ip_local(IP_LOCAL),
     .ip_host(IP_HOST), .udp_ports(UDP_PORTS),
-    .datagrams_sent, .points_sent, .datagrams_flushed,
+    .datagrams_sent, .points_sent, .datagrams_flushed, .records_sent,
     .slot_available, .slot_take, .slot_done, .buf_rd_en, .buf_rd_ring, .buf_rd_word,
     .buf_rd_data, .tx_mac_local, .tx_mac_host, .tx_ip_local, .tx_ip_host, .tx_udp_ports
   );
@@ -169,6 +176,17 @@ module tb_packer;
     return p;
   endfunction
 
+  // A record carries its lane and number in the rotation field and the
+  // points that its lane had handed over before it in the first count, so
+  // its place among the lane's points can be checked on the wire.
+  function automatic logic [95:0] make_record(input int lane, input int number, input int points_before);
+    logic [31:0] h;
+    logic [31:0] g;
+    h = mix(32'(lane) | 32'h100, 32'(number));
+    g = mix(h, 32'(points_before));
+    return {3'(lane), 21'(number), h[3:0], 17'(points_before), h[20:4], g[16:0], g[31:15]};
+  endfunction
+
   // lanes
   int     lane_next [8];
   longint accept_time [8][$];
@@ -178,8 +196,29 @@ module tb_packer;
   longint first_release_accept = 0;
   longint release_to_accept_max = 0;
   bit     traffic_on = 1'b0;
+  longint offer_time [8];
+  longint port_wait_max = 0;
+  int     port_wait_lane = -1;
+  bit     port_wait_record;
 
-  initial for (int lane = 0; lane < 8; lane++) lane_next[lane] = 0;
+  // records, numbered apart from the points of their lane
+  int     record_next [8];
+  int     record_request [8];
+  bit     lane_quiet [8];
+  longint record_accept_time [8][$];
+  int     record_before [8][$];
+  longint record_free_time [8][$];
+  bit     record_in_register [8];
+  int     records_accepted = 0;
+  longint ready_again_time [8];
+  bit     ready_again_pending [8];
+
+  initial for (int lane = 0; lane < 8; lane++) begin
+    lane_next[lane]      = 0;
+    record_next[lane]    = 0;
+    record_request[lane] = 0;
+    lane_quiet[lane]     = 1'b0;
+  end
 
   // Offer a transfer on every port during a reset, so one is waiting in the
   // first cycle after the reset ends.
@@ -197,35 +236,70 @@ module tb_packer;
     fill_was_up <= packer.fill_rst_n;
   end
 
+  // put the lane's next point or record on its port
+  task automatic offer(input int lane);
+    bit as_record;
+    as_record = record_request[lane] > 0 || (record_period > 0 && $urandom_range(record_period - 1) == 0);
+    if (record_request[lane] > 0) record_request[lane]--;
+    point_valid[lane]  <= 1'b1;
+    point_record[lane] <= as_record;
+    point[lane]        <= as_record ? point_t'(make_record(lane, record_next[lane], lane_next[lane]))
+                                    : make_point(lane, lane_next[lane]);
+    offer_time[lane] = $time;
+  endtask
+
   always @(posedge core_clk) begin
     if ((!core_rst_n || !tx_rst_n) && (point_ready != '0 || (resp_ready && resp_valid)))
       error("a port accepted a transfer while in reset");
 
     for (int lane = 0; lane < 8; lane++) begin
+      // note when a taken record has left the lane's register in the packer
+      if (record_in_register[lane] && point_ready[lane]) begin
+        record_free_time[lane].push_back($time);
+        record_in_register[lane] = 1'b0;
+      end
+      if (ready_again_pending[lane] && point_ready[lane]) begin
+        ready_again_time[lane]    = $time;
+        ready_again_pending[lane] = 1'b0;
+      end
+
       if (point_valid[lane] && point_ready[lane]) begin
-        points_accepted++;
         if (first_release_accept < 0) begin
           first_release_accept = $time;
           if ($time - last_fill_release > release_to_accept_max)
             release_to_accept_max = $time - last_fill_release;
         end
-        // plant 3 offers one point twice
-        if (plant != 3 || points_accepted != 300) begin
-          accept_time[lane].push_back($time);
-          lane_next[lane]++;
+        if ($time - offer_time[lane] > port_wait_max && !reset_between(offer_time[lane], $time)) begin
+          port_wait_max    = $time - offer_time[lane];
+          port_wait_lane   = lane;
+          port_wait_record = point_record[lane];
+        end
+        if (point_record[lane]) begin
+          records_accepted++;
+          record_accept_time[lane].push_back($time);
+          record_before[lane].push_back(lane_next[lane]);
+          record_next[lane]++;
+          record_in_register[lane] = 1'b1;
+        end else begin
+          points_accepted++;
+          // plant 3 offers one point twice
+          if (plant != 3 || points_accepted != 300) begin
+            accept_time[lane].push_back($time);
+            lane_next[lane]++;
+          end
         end
         lane_wait[lane] = 0;
-        point_valid[lane] <= 1'b0;
-        if (traffic_on && (burst || $urandom_range(lane_period - 1) == 0)) begin
-          point_valid[lane] <= 1'b1;
-          point[lane]       <= make_point(lane, lane_next[lane]);
-        end
+        point_valid[lane]  <= 1'b0;
+        point_record[lane] <= 1'b0;
+        if (traffic_on && (record_request[lane] > 0 ||
+                           (!lane_quiet[lane] && (burst || $urandom_range(lane_period - 1) == 0))))
+          offer(lane);
       end else if (point_valid[lane]) begin
         lane_wait[lane]++;
         if (lane_wait[lane] > lane_wait_max) lane_wait_max = lane_wait[lane];
-      end else if (traffic_on && (burst || in_reset || $urandom_range(lane_period - 1) == 0)) begin
-        point_valid[lane] <= 1'b1;
-        point[lane]       <= make_point(lane, lane_next[lane]);
+      end else if (traffic_on && (record_request[lane] > 0 ||
+                                  (!lane_quiet[lane] && (burst || in_reset || $urandom_range(lane_period - 1) == 0)))) begin
+        offer(lane);
       end
     end
   end
@@ -245,6 +319,9 @@ module tb_packer;
   } response_t;
 
   response_t expected [$];
+  longint    last_response_end = 0;
+  longint    response_wait_max = 0;
+  longint    current_frame_end = 0;
   response_t current;
   bit        sending = 1'b0;
   int        resp_word_index = 0;
@@ -282,10 +359,11 @@ module tb_packer;
           resp_last <= (resp_word_index == current.words - 1);
         end
       end
-    end else if (traffic_on && resp_period > 0 && (in_reset || $urandom_range(resp_period - 1) == 0)) begin
+    end else if (traffic_on && resp_period > 0 &&
+                 (in_reset || responses_full || $urandom_range(resp_period - 1) == 0)) begin
       current.tag      = next_tag++;
-      current.raw      = ($urandom_range(9) == 0);
-      current.words    = current.raw ? 7 : $urandom_range(resp_max_words, 1);
+      current.raw      = !responses_full && ($urandom_range(9) == 0);
+      current.words    = current.raw ? 7 : responses_full ? MAX_WORDS : $urandom_range(resp_max_words, 1);
       if (!current.raw && next_tag == 4) current.words = MAX_WORDS;
       if (!current.raw && next_tag == 6) current.words = MAX_WORDS + 20;
       current.mac      = {16'h0200, $urandom()};
@@ -357,10 +435,22 @@ module tb_packer;
   longint last_ip_frame_end = 0;
   int     last_lane_index [8];
   bit     seen [8][int];
+  int     lane_floor [8];
+  int     last_record_number [8];
+  bit     records_seen [8][int];
+  int     records_received = 0;
+  int     records_counted = 0;
+  int     record_frames = 0;
+  int     record_only_frames = 0;
+  longint record_latency_max = 0;
   longint first_traffic = 0;
   longint last_frame_end = 0;
 
-  initial for (int lane = 0; lane < 8; lane++) last_lane_index[lane] = -1;
+  initial for (int lane = 0; lane < 8; lane++) begin
+    last_lane_index[lane]    = -1;
+    lane_floor[lane]         = 0;
+    last_record_number[lane] = -1;
+  end
 
   function automatic logic [31:0] crc32(input byte unsigned data [$], input int from, input int count);
     logic [31:0] crc = 32'hFFFF_FFFF;
@@ -420,28 +510,46 @@ module tb_packer;
     for (int k = 0; k < words; k++)
       if (field32(f, at + 4 * k) != response_word(tag, k))
         error($sformatf("response %0d word %0d differs", tag, k));
+
+    // time at the head of its ring, from its last word or the end of the
+    // response frame before it, to the start of its own frame
+    if (!reset_between(r.first_time, current_frame_end)) begin
+      longint ready = r.done_time > last_response_end ? r.done_time : last_response_end;
+      if (frame_begin - ready > response_wait_max) response_wait_max = frame_begin - ready;
+    end
+    last_response_end = current_frame_end;
   endtask
 
   task automatic check_points(input byte unsigned f [$], input int at, input int bytes,
                               input longint frame_end);
+    int          items;
     int          count;
+    bit          has_record;
+    int          record_lane;
     int          sequence_number;
     longint      oldest;
+    longint      newest;
     logic [95:0] bits;
     point_t      p;
     int          lane;
     int          index;
+    int          number;
     longint      accepted;
-    count = (bytes - 8) / 12;
-    if (bytes < 20 || (bytes - 8) % 12 != 0 || count > MAX_POINTS) begin
+    items = (bytes - 8) / 12;
+    if (bytes < 20 || (bytes - 8) % 12 != 0 || items > MAX_POINTS) begin
       error($sformatf("point datagram of %0d bytes", bytes));
       return;
     end
+    has_record  = f[at + 7][7];
+    record_lane = int'(f[at + 7][2:0]);
+    count       = items - int'(has_record);
     point_frames++;
+    if (has_record) record_frames++;
     if ($time > last_core_release + 400 * 1000) begin
       point_frames_counted++;
       points_counted += count;
-      if (count < MAX_POINTS) flushed_counted++;
+      if (!has_record && count < MAX_POINTS) flushed_counted++;
+      if (has_record) records_counted++;
     end
     sequence_number = int'(field32(f, at));
     if (last_sequence >= 0 && sequence_number != last_sequence + 1 &&
@@ -449,9 +557,21 @@ module tb_packer;
       error($sformatf("sequence %0d follows %0d", sequence_number, last_sequence));
     last_sequence        = sequence_number;
     last_point_frame_end = frame_end;
-    if (field16(f, at + 4) != count) error("point count does not match the length");
-    if (f[at + 7] != 0 || f[at + 6] > 15) error("reserved header bits set");
+
+    // header: points only in the count, byte 7 marks a record and its lane
+    if (field16(f, at + 4) != count)
+      error($sformatf("point count %0d in a datagram of %0d items%s", field16(f, at + 4), items,
+                      has_record ? " ending with a record" : ""));
+    if (f[at + 6] > 15) error("reserved header bits set");
+    if (f[at + 7][6:3] != 0 || (!has_record && f[at + 7] != 0))
+      error($sformatf("header byte 7 is %02x", f[at + 7]));
+    if (has_record && count == 0) begin
+      record_only_frames++;
+      if (f.size() != 66) error($sformatf("record-only datagram in a frame of %0d bytes", f.size()));
+    end
+
     oldest = frame_end;
+    newest = 0;
     for (int k = 0; k < count; k++) begin
       for (int b = 0; b < 12; b++) bits = {bits[87:0], f[at + 8 + 12 * k + b]};
       p     = point_t'(bits);
@@ -464,6 +584,9 @@ module tb_packer;
       if (seen[lane].exists(index)) error($sformatf("point %0d of lane %0d sent twice", index, lane));
       if (index <= last_lane_index[lane])
         error($sformatf("lane %0d point %0d after %0d", lane, index, last_lane_index[lane]));
+      if (index < lane_floor[lane])
+        error($sformatf("lane %0d point %0d after a record that followed %0d points", lane, index,
+                        lane_floor[lane]));
       if (index >= accept_time[lane].size()) begin
         error($sformatf("lane %0d point %0d was never accepted", lane, index));
         continue;
@@ -472,12 +595,47 @@ module tb_packer;
       last_lane_index[lane] = index;
       accepted              = accept_time[lane][index];
       if (accepted < oldest) oldest = accepted;
+      if (accepted > newest) newest = accepted;
       if (frame_end - accepted > latency_max && !reset_between(accepted, frame_end))
         latency_max = frame_end - accepted;
       points_received++;
     end
+
+    // the record: last item, its lane in byte 7, in its lane's order
+    if (has_record) begin
+      for (int b = 0; b < 12; b++) bits = {bits[87:0], f[at + 8 + 12 * count + b]};
+      lane   = int'(bits[95:93]);
+      number = int'(bits[92:72]);
+      if (lane != record_lane) begin
+        error($sformatf("last item of a datagram marked for a record of lane %0d is %h", record_lane, bits));
+      end else if (number >= record_accept_time[lane].size() ||
+                   bits != make_record(lane, number, record_before[lane][number])) begin
+        error($sformatf("last item of a datagram marked for a record of lane %0d is %h, not a record taken",
+                        record_lane, bits));
+      end else begin
+        if (records_seen[lane].exists(number)) error($sformatf("record %0d of lane %0d sent twice", number, lane));
+        if (number <= last_record_number[lane])
+          error($sformatf("lane %0d record %0d after record %0d", lane, number, last_record_number[lane]));
+        if (last_lane_index[lane] >= record_before[lane][number])
+          error($sformatf("lane %0d record %0d, which followed %0d points, sent after point %0d", lane,
+                          number, record_before[lane][number], last_lane_index[lane]));
+        records_seen[lane][number] = 1'b1;
+        last_record_number[lane]   = number;
+        lane_floor[lane]           = record_before[lane][number];
+        records_received++;
+        accepted = record_accept_time[lane][number];
+        if (accepted < oldest) oldest = accepted;
+        if (!reset_between(accepted, frame_end)) begin
+          if (frame_end - accepted > record_latency_max) record_latency_max = frame_end - accepted;
+          if (number < record_free_time[lane].size() && newest > record_free_time[lane][number])
+            error($sformatf("datagram closed by record %0d of lane %0d holds a point taken %0d ns after the record left its register",
+                            number, lane, (newest - record_free_time[lane][number]) / 1000));
+        end
+      end
+    end
+
     if (!stale_seen(4'(f[at + 6]), oldest, frame_end)) error("stale mask never held");
-    if (count < MAX_POINTS && !reset_between(oldest, frame_end)) begin
+    if (!has_record && count < MAX_POINTS && !reset_between(oldest, frame_end)) begin
       flushed_frames++;
       if (flush_age_min < 0 || frame_end - oldest < flush_age_min) flush_age_min = frame_end - oldest;
       if (frame_end - oldest < longint'(flush_setting - 1) * US)
@@ -502,6 +660,7 @@ module tb_packer;
     bit           cut;
 
     frames++;
+    current_frame_end = frame_end;
     cut = tx_reset_between(frame_begin, frame_end);
     wire_byte_times += frame.size() + 12;
 
@@ -626,17 +785,75 @@ module tb_packer;
       error("a word fetch differs from the byte position");
   end
 
+  // Slot order at tx. Each take is judged by the kind of the frame before
+  // it, read from the wire, and by the rings that held a slot for the last
+  // three cycles, so a choice made from a registered copy of the flags is
+  // judged fairly.
+  typedef enum int { KIND_UNKNOWN, KIND_POINT, KIND_RECORD, KIND_RESPONSE } frame_kind_e;
+  frame_kind_e wire_kind = KIND_UNKNOWN;
+  bit          wire_framed = 1'b0;
+  int          frame_ring = -1;
+  int          next_frame_ring = -1;
+  logic [1:0]  available_before [2] = '{2'b00, 2'b00};
+  bit          take_waiting = 1'b0;
+  int          take_ring;
+  logic [1:0]  take_stable;
+  int          takes_after [3];
+  int          record_turns = 0;
+
+  task automatic judge_take(input frame_kind_e kind, input int ring, input logic [1:0] stable);
+    case (kind)
+      KIND_RECORD: if (stable[0]) begin
+        takes_after[1]++;
+        if (stable[1]) record_turns++;
+        if (ring != 0) error("tx gave the response ring its turn after a record frame while the point ring held a slot");
+      end
+      KIND_POINT: if (stable[1]) begin
+        takes_after[0]++;
+        if (ring != 1) error("tx took the point ring again after a point frame without a record while the response ring held a slot");
+      end
+      KIND_RESPONSE: if (stable[0]) begin
+        takes_after[2]++;
+        if (ring != 0) error("tx took the response ring again while the point ring held a slot");
+      end
+      default: ;
+    endcase
+  endtask
+
+  // decide the kind of the frame on the wire once its deciding byte is in
+  task automatic classify_frame();
+    frame_kind_e kind;
+    if (wire_kind != KIND_UNKNOWN) return;
+    if (frame.size() == 22 && {frame[20], frame[21]} == 16'h0806) kind = KIND_RESPONSE;
+    else if (frame.size() == 58)
+      kind = (field48(frame, 8) == MAC_HOST && field32(frame, 38) == IP_HOST && field32(frame, 42) == UDP_PORTS)
+             ? (frame[57][7] ? KIND_RECORD : KIND_POINT) : KIND_RESPONSE;
+    else return;
+    wire_kind = kind;
+    if (frame_ring >= 0 && (kind == KIND_RESPONSE) != (frame_ring == 1))
+      error($sformatf("a frame from ring %0d on the wire is not of that ring", frame_ring));
+    if (take_waiting) begin
+      judge_take(kind, take_ring, take_stable);
+      take_waiting = 1'b0;
+    end
+  endtask
+
   always @(posedge tx_clk) begin
     if (gmii_tx_er) error("gmii_tx_er asserted");
     if (gmii_tx_en) begin
       if (!in_frame) begin
-        frame_begin = $time;
+        frame_begin     = $time;
+        wire_kind       = KIND_UNKNOWN;
+        wire_framed     = tx_rst_n;
+        frame_ring      = next_frame_ring;
+        next_frame_ring = -1;
         if (idle_bytes < 12) error($sformatf("inter-frame gap of %0d bytes", idle_bytes));
         if (frames > 0 && idle_bytes < gap_min) gap_min = idle_bytes;
         if (frames > 0 && burst && traffic_on && idle_bytes > gap_max) gap_max = idle_bytes;
       end
       in_frame = 1'b1;
       frame.push_back(gmii_txd);
+      classify_frame();
     end else begin
       if (in_frame) begin
         process_frame($time);
@@ -647,6 +864,29 @@ module tb_packer;
       in_frame = 1'b0;
       idle_bytes++;
     end
+
+    if (!tx_rst_n) begin
+      wire_framed     = 1'b0;
+      take_waiting    = 1'b0;
+      next_frame_ring = -1;
+    end else if (slot_take != '0) begin
+      int         ring;
+      logic [1:0] stable;
+      ring   = slot_take[1] ? 1 : 0;
+      stable = slot_available & available_before[0] & available_before[1];
+      if (!$onehot(slot_take)) error("tx took a slot of both rings at once");
+      if (!slot_available[ring]) error($sformatf("tx took a slot of ring %0d, which held none", ring));
+      if (take_waiting) error("tx took two slots with no frame between them");
+      if (wire_framed && wire_kind != KIND_UNKNOWN) judge_take(wire_kind, ring, stable);
+      else if (wire_framed) begin
+        take_waiting = 1'b1;
+        take_ring    = ring;
+        take_stable  = stable;
+      end
+      next_frame_ring = ring;
+    end
+    available_before[1] = available_before[0];
+    available_before[0] = tx_rst_n ? slot_available : 2'b00;
   end
 
   // reset pulses at random times, asynchronous to both clocks
@@ -655,8 +895,39 @@ module tb_packer;
   longint polite_from [$];
   longint polite_to [$];
 
-  task automatic pulse_reset(input reset_kind_e kind, input bit polite);
+  // A record put on a quiet lane's port during a tx reset must wait there
+  // and be taken in the first cycle in which the port is ready again.
+  int     waited_records = 0;
+  longint waited_delay_max = 0;
+
+  task automatic wait_through_reset(input int lane, input int number, input longint released);
+    int waited = 0;
+    while (record_accept_time[lane].size() <= number && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (record_accept_time[lane].size() <= number) begin
+      error($sformatf("record %0d of lane %0d still waits 200 cycles after a tx reset", number, lane));
+    end else if (ready_again_pending[lane] || record_accept_time[lane][number] != ready_again_time[lane]) begin
+      error($sformatf("record %0d of lane %0d was not taken in the first ready cycle after a tx reset",
+                      number, lane));
+    end else begin
+      waited_records++;
+      if (record_accept_time[lane][number] - released > waited_delay_max)
+        waited_delay_max = record_accept_time[lane][number] - released;
+      $display("tb_packer: record %0d of lane %0d waited through the tx reset, taken %0d ns after tx left reset",
+               number, lane, (record_accept_time[lane][number] - released) / 1000);
+    end
+  endtask
+
+  task automatic pulse_reset(input reset_kind_e kind, input bit polite, input int waiting_lane);
     longint width = longint'($urandom_range(2000, 20)) * 1000 + longint'($urandom_range(999));
+    int     number = -1;
+    if (waiting_lane >= 0 && point_valid[waiting_lane]) begin
+      $display("tb_packer: lane %0d still holds an item, so no record waits through this tx reset", waiting_lane);
+      waiting_lane = -1;
+    end
+    if (waiting_lane >= 0 && width < 200000) width += 200000;
     if (polite) begin
       @(posedge tx_clk);
       tx_hold <= 1'b1;
@@ -669,6 +940,15 @@ module tb_packer;
     reset_kind.push_back(kind);
     if (kind == CORE_RESET) core_arst_n = 1'b0;
     else tx_arst_n = 1'b0;
+    if (waiting_lane >= 0) begin
+      number = record_next[waiting_lane];
+      fork
+        begin
+          repeat (2) @(posedge core_clk);
+          record_request[waiting_lane] = 1;
+        end
+      join_none
+    end
     #(width);
     if (kind == CORE_RESET) begin
       core_arst_n = 1'b1;
@@ -677,10 +957,12 @@ module tb_packer;
       point_frames_counted = 0;
       points_counted       = 0;
       flushed_counted      = 0;
+      records_counted      = 0;
     end else begin
       tx_arst_n = 1'b1;
       @(posedge tx_rst_n);
       last_tx_release = $time;
+      if (waiting_lane >= 0) ready_again_pending[waiting_lane] = 1'b1;
       if (polite) begin
         polite_to.push_back($time);
         tx_hold <= 1'b0;
@@ -691,30 +973,39 @@ module tb_packer;
     if (kind == CORE_RESET) $display("tb_packer: core reset of %0d ns released at %0t ps", width / 1000, $time);
     else $display("tb_packer: tx reset of %0d ns%s released at %0t ps", width / 1000,
                   polite ? " after the wire went idle," : "", $time);
+    if (waiting_lane >= 0) wait_through_reset(waiting_lane, number, last_tx_release);
   endtask
 
   // Aim a reset at a case that random timing rarely hits: a frame on the
-  // wire, a response in mid-transfer, or a datagram between close and commit.
-  int targets_hit [2][3];
+  // wire, a response in mid-transfer, a datagram between close and commit,
+  // a record just taken, or a record frame on the wire.
+  int targets_hit [2][5];
 
   task automatic wait_for_target(input reset_kind_e kind, input int target);
     int waited = 0;
+    int records_before = records_accepted;
     while (waited < 200000) begin
       @(posedge core_clk);
       waited++;
       case (target)
         0: if (gmii_tx_en) break;
         1: if (sending && resp_word_index > 1) break;
-        default: if (kind == CORE_RESET ? packer.point_assembly.state == 3'd4 :
-                     (packer.response_assembly.state == 3'd1 && gmii_tx_en)) break;
+        2: if (kind == CORE_RESET ? packer.point_assembly.state == 3'd4 :
+               (packer.response_assembly.state == 3'd1 && gmii_tx_en)) break;
+        3: if (records_accepted != records_before) break;
+        default: if (gmii_tx_en && wire_kind == KIND_RECORD) break;
       endcase
     end
     if (waited < 200000) targets_hit[kind][target]++;
     else $display("tb_packer: reset target %0d not reached, reset at a random time", target);
+
+    // land the reset while the record is in its register, being written or closing
+    if (target == 3) repeat ($urandom_range(6)) @(posedge core_clk);
   endtask
 
   task automatic check_end();
     int lost = 0;
+    int lost_records = 0;
     int lost_responses = 0;
     for (int lane = 0; lane < 8; lane++)
       for (int index = 0; index < accept_time[lane].size(); index++)
@@ -722,19 +1013,31 @@ module tb_packer;
           if (point_losable(accept_time[lane][index])) lost++;
           else error($sformatf("lane %0d point %0d accepted but never sent", lane, index));
         end
+    for (int lane = 0; lane < 8; lane++)
+      for (int number = 0; number < record_accept_time[lane].size(); number++)
+        if (!records_seen[lane].exists(number)) begin
+          if (point_losable(record_accept_time[lane][number])) lost_records++;
+          else error($sformatf("lane %0d record %0d accepted but never sent", lane, number));
+        end
     foreach (expected[i]) begin
       if (response_losable(expected[i])) lost_responses++;
       else error($sformatf("response %0d never sent", expected[i].tag));
     end
     if (core_resets == 0 && tx_resets == 0) begin
       if (datagrams_sent != 32'(point_frames_counted) || points_sent != 32'(points_counted) ||
-          datagrams_flushed != 32'(flushed_counted))
-        error($sformatf("counters %0d %0d %0d, wire %0d %0d %0d", datagrams_sent, points_sent,
-                        datagrams_flushed, point_frames_counted, points_counted, flushed_counted));
+          datagrams_flushed != 32'(flushed_counted) || records_sent != 32'(records_counted))
+        error($sformatf("counters 0x0600 to 0x0603 %0d %0d %0d %0d, wire %0d %0d %0d %0d", datagrams_sent,
+                        points_sent, datagrams_flushed, records_sent, point_frames_counted, points_counted,
+                        flushed_counted, records_counted));
+      else
+        $display("tb_packer: counters 0x0600 to 0x0603 %0d %0d %0d %0d equal the wire's", datagrams_sent,
+                 points_sent, datagrams_flushed, records_sent);
     end else begin
-      $display("tb_packer: counters after the last core reset %0d %0d %0d, wire %0d %0d %0d",
-               datagrams_sent, points_sent, datagrams_flushed, point_frames_counted,
-               points_counted, flushed_counted);
+      $display("tb_packer: counters 0x0600 to 0x0603 after the last core reset %0d %0d %0d %0d, wire %0d %0d %0d %0d",
+               datagrams_sent, points_sent, datagrams_flushed, records_sent, point_frames_counted,
+               points_counted, flushed_counted, records_counted);
+      if (int'(records_sent) > records_counted + 1 || int'(records_sent) + 1 + tx_resets < records_counted)
+        error("record counter off by more than the reset boundary allows");
       if (int'(datagrams_sent) > point_frames_counted + 1 ||
           int'(datagrams_sent) + 1 + tx_resets < point_frames_counted)
         error("datagram counter off by more than the reset boundary allows");
@@ -756,6 +1059,39 @@ module tb_packer;
              gap_min, gap_max, lane_wait_max);
     $display("tb_packer: latency max %0d ns, youngest flush %0d ns, first accept after a release %0d ns",
              latency_max / 1000, flush_age_min / 1000, release_to_accept_max / 1000);
+
+    // records
+    if (records_accepted > 0 || record_frames > 0) begin
+      $display("tb_packer: records %0d accepted, %0d received, %0d lost to resets, %0d alone in a datagram, latency max %0d ns",
+               records_accepted, records_received, lost_records, record_only_frames, record_latency_max / 1000);
+      $display("tb_packer: slot order judged after %0d point, %0d record and %0d response frames, point ring taken after %0d record frames with a response waiting",
+               takes_after[0], takes_after[1], takes_after[2], record_turns);
+      if (core_resets + tx_resets > 0)
+        $display("tb_packer: record resets aimed at a record just taken: core %0d, tx %0d; at a record frame on the wire: tx %0d; records that waited through a tx reset %0d, taken at most %0d ns after tx left reset",
+                 targets_hit[0][3], targets_hit[1][3], targets_hit[1][4], waited_records, waited_delay_max / 1000);
+    end
+    $display("tb_packer: waits max, a %s at its lane port %0.1f us (lane %0d), a response at the head of its ring %0.1f us",
+             port_wait_record ? "record" : "point", real'(port_wait_max) / 1.0e6, port_wait_lane,
+             real'(response_wait_max) / 1.0e6);
+
+    // the cases that each records scenario is there to reach
+    if (record_period > 0 && record_frames == 0) error("no record reached the wire");
+    if (scenario == "records" && record_only_frames == 0) error("no record opened a datagram alone");
+    if (scenario == "records_ring" && record_turns == 0)
+      error("no record frame was followed by a take while both rings held a slot");
+    if (scenario == "records_reset" && (targets_hit[0][3] == 0 || targets_hit[1][3] == 0 ||
+                                        targets_hit[1][4] == 0 || waited_records == 0))
+      error("a reset case of the records was not reached");
+    if (pair_episodes > 0) begin
+      if (record_frames < 10 * pair_episodes)
+        error($sformatf("%0d record frames for %0d episodes of ten records", record_frames, pair_episodes));
+      if (port_wait_max > port_wait_bound)
+        error($sformatf("a lane port waited %0.1f us, above the bound of %0.1f us", real'(port_wait_max) / 1.0e6,
+                        real'(port_wait_bound) / 1.0e6));
+      if (response_wait_max > response_wait_bound)
+        error($sformatf("a response waited %0.1f us, above the bound of %0.1f us", real'(response_wait_max) / 1.0e6,
+                        real'(response_wait_bound) / 1.0e6));
+    end
   endtask
 
   initial begin
@@ -772,6 +1108,12 @@ module tb_packer;
     tx_resets      = 0;
     burst          = 1'b0;
     stale_changes  = 1'b1;
+    record_period  = 0;
+    responses_full = 1'b0;
+    pair_episodes  = 0;
+    // packer page bounds with records, B = 1,800
+    port_wait_bound     = 116300 * 1000;
+    response_wait_bound = 135300 * 1000;
     case (scenario)
       "basic": ;
       "rate": begin
@@ -812,6 +1154,31 @@ module tb_packer;
         tx_resets   = 4;
         core_half   = 10003;
       end
+      "records": begin
+        // sparse from the middle on, so records also open datagrams alone
+        run_time      = 4000 * US;
+        record_period = 40;
+      end
+      "records_ring": begin
+        run_time       = 3000 * US;
+        flush_setting  = 250;
+        lane_period    = 87;
+        record_period  = 60;
+        responses_full = 1'b1;
+      end
+      "records_pair": begin
+        run_time       = 2000 * US;
+        flush_setting  = 250;
+        burst          = 1'b1;
+        responses_full = 1'b1;
+        pair_episodes  = 6;
+      end
+      "records_reset": begin
+        run_time      = 3000 * US;
+        record_period = 15;
+        core_resets   = 3;
+        tx_resets     = 3;
+      end
       default: begin
         $display("tb_packer: FAIL: unknown scenario %s", scenario);
         $finish;
@@ -820,6 +1187,7 @@ module tb_packer;
     flush_us = 16'(flush_setting);
     $display("tb_packer: scenario %s, seed %0d, plant %0d, flush %0d us, %0d us of traffic",
              scenario, seed, plant, flush_setting, run_time / US);
+    if (record_period > 0) $display("tb_packer: one item in %0d is a count record", record_period);
 
     #(200000);
     core_arst_n = 1'b1;
@@ -836,8 +1204,13 @@ module tb_packer;
         step = run_time / 10;
         for (int i = 1; i <= 10; i++) begin
           #(step);
-          $display("tb_packer: %0t ns, %0d points accepted, %0d frames, %0d errors", $time / 1000,
-                   points_accepted, frames, errors);
+          $display("tb_packer: %0t ns, %0d points and %0d records accepted, %0d frames, %0d errors",
+                   $time / 1000, points_accepted, records_accepted, frames, errors);
+          if (scenario == "records" && i == 5) begin
+            lane_period   = 20000;
+            record_period = 3;
+            $display("tb_packer: sparse points from now on, one item in 3 a record");
+          end
           if (stale_changes && i % 3 == 0) begin
             @(posedge core_clk);
             head_stale <= 4'($urandom());
@@ -850,10 +1223,38 @@ module tb_packer;
       begin
         for (int i = 0; i < core_resets + tx_resets; i++) begin
           reset_kind_e kind;
+          int          target;
+          int          waiting_lane;
           kind = ((i % 2 == 0 && core_resets > 0) || tx_resets == 0) ? CORE_RESET : TX_RESET;
           #(run_time / longint'(core_resets + tx_resets + 1) + longint'($urandom_range(40000000)));
-          wait_for_target(kind, i / 2 % 3);
-          pulse_reset(kind, kind == TX_RESET && i / 2 % 3 == 1);
+          target       = i / 2 % 3;
+          waiting_lane = -1;
+          if (record_period > 0) begin
+            target = kind == CORE_RESET || i / 2 % 2 == 1 ? 3 : 4;
+            if (kind == TX_RESET) begin
+              waiting_lane             = 5;
+              lane_quiet[waiting_lane] = 1'b1;
+            end
+          end
+          wait_for_target(kind, target);
+          pulse_reset(kind, kind == TX_RESET && record_period == 0 && i / 2 % 3 == 1, waiting_lane);
+          if (waiting_lane >= 0) lane_quiet[waiting_lane] = 1'b0;
+        end
+      end
+      begin
+        // IC-18: a ROTATION and a LOST record on both lanes of one head and
+        // one record on each other lane, offered while the point ring is full
+        for (int episode = 0; episode < pair_episodes; episode++) begin
+          automatic int held = 0;
+          automatic int head = episode % 4;
+          #(run_time / longint'(pair_episodes + 1));
+          while (held < 20) begin
+            @(posedge core_clk);
+            held = point_ready == '0 ? held + 1 : 0;
+          end
+          for (int lane = 0; lane < 8; lane++) record_request[lane] = lane / 2 == head ? 2 : 1;
+          $display("tb_packer: %0t ns, point ring full, ten records offered, two on each lane of head %0d",
+                   $time / 1000, head);
         end
       end
     join
