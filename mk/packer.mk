@@ -13,7 +13,8 @@ PACKER_TB_FLAGS := --binary --timing --timescale 1ps/1ps -Wall -Wno-fatal -Wno-D
   -Wno-ZERODLY -Wno-SYNCASYNCNET
 
 # scenarios of the unit testbench, and the planted faults that it must catch
-PACKER_SCENARIOS := basic rate burst slow immediate core_reset tx_reset both
+PACKER_SCENARIOS := basic rate burst slow immediate core_reset tx_reset both \
+  records records_ring records_pair records_reset
 PACKER_PLANTS := 1 2 3 4
 
 .PHONY: lint-packer unit-packer plant-packer coverage-packer ooc-packer
@@ -44,7 +45,7 @@ unit-packer: $(PACKER_BUILD)/tb/Vtb_packer
 	  log=$(PACKER_BUILD)/$$scenario.log; \
 	  echo "unit-packer: scenario $$scenario"; \
 	  $(PACKER_BUILD)/tb/Vtb_packer +scenario=$$scenario +seed=$(or $(SEED),1) > $$log 2>&1 || true; \
-	  grep -E "^tb_packer: (ERROR|[0-9]+ points|[0-9]+ frames|inter|latency|wire|resets aimed|response words|PASS|FAIL)" $$log; \
+	  grep -E "^tb_packer: (ERROR|[0-9]+ points|[0-9]+ frames|inter|latency|wire|resets aimed|response words|records|record|slot order|counters|waits|PASS|FAIL)" $$log; \
 	  grep -q "^tb_packer: PASS" $$log || { echo "unit-packer: FAIL in $$scenario, see $$log"; exit 1; }; \
 	done
 	@echo "unit-packer: all scenarios pass"
@@ -95,3 +96,29 @@ coverage-packer: $(PACKER_COMMON) $(PACKER_SOURCES) tests/unit/packer/tb_packer.
 	[ $$total -gt 0 ] || { echo "coverage-packer: no coverage points found"; exit 1; }; \
 	[ $$missed -eq 0 ] || { echo "coverage-packer: FAIL, $$missed lines never hit"; exit 1; }; \
 	echo "coverage-packer: all $$total lines hit"
+
+# Count record faults planted in copies of the packer, each built into a
+# testbench of its own and run on the scenario that must fail on it.
+PACKER_PLANT_LIST := tests/cases/packer_plants.txt
+PACKER_RECORD_PLANTS := $(shell $(PYTHON) tb/plant.py $(PACKER_PLANT_LIST) names)
+
+.PHONY: plant-packer-records
+plant-packer-records: $(addprefix plant-packer-records-,$(PACKER_RECORD_PLANTS))
+	@echo "plant-packer-records: every planted fault caught"
+
+plant-packer-records-%: $(PACKER_COMMON) $(PACKER_SOURCES) tests/unit/packer/tb_packer.sv $(PACKER_PLANT_LIST)
+	@mkdir -p $(PACKER_BUILD)/plants/$*
+	@files=$$($(PYTHON) tb/plant.py $(PACKER_PLANT_LIST) apply $* $(PACKER_BUILD)/plants/$*/src \
+	  $(PACKER_COMMON) $(PACKER_SOURCES)) || { echo "plant-packer-records: $* cannot be planted"; exit 1; }; \
+	echo "plant-packer-records: $*, verilating the copy with the fault"; \
+	verilator $(PACKER_TB_FLAGS) --top-module tb_packer -Mdir $(PACKER_BUILD)/plants/$*/obj -o Vtb_packer \
+	  $$files tests/unit/packer/tb_packer.sv > $(PACKER_BUILD)/plants/$*/build.log 2>&1 \
+	  || { echo "plant-packer-records: $* does not build, see $(PACKER_BUILD)/plants/$*/build.log"; exit 1; }
+	@scenario=$$($(PYTHON) tb/plant.py $(PACKER_PLANT_LIST) test $*); \
+	log=$(PACKER_BUILD)/plants/$*/run.log; \
+	echo "plant-packer-records: $*, scenario $$scenario"; \
+	$(PACKER_BUILD)/plants/$*/obj/Vtb_packer +scenario=$$scenario +seed=1 > $$log 2>&1 || true; \
+	if grep -q "^tb_packer: PASS" $$log; then echo "plant-packer-records: $* NOT caught, see $$log"; exit 1; fi; \
+	grep -q "^tb_packer: FAIL with" $$log \
+	  || { echo "plant-packer-records: the run on $* did not end in a verdict, see $$log"; exit 1; }; \
+	echo "plant-packer-records: $* caught: $$(grep -m1 ERROR $$log | sed 's/.*ps: //')"

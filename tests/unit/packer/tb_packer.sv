@@ -1004,6 +1004,7 @@ module tb_packer;
   endtask
 
   task automatic check_end();
+    string item_name = "point";
     int lost = 0;
     int lost_records = 0;
     int lost_responses = 0;
@@ -1070,9 +1071,9 @@ module tb_packer;
         $display("tb_packer: record resets aimed at a record just taken: core %0d, tx %0d; at a record frame on the wire: tx %0d; records that waited through a tx reset %0d, taken at most %0d ns after tx left reset",
                  targets_hit[0][3], targets_hit[1][3], targets_hit[1][4], waited_records, waited_delay_max / 1000);
     end
+    if (port_wait_record) item_name = "record";
     $display("tb_packer: waits max, a %s at its lane port %0.1f us (lane %0d), a response at the head of its ring %0.1f us",
-             port_wait_record ? "record" : "point", real'(port_wait_max) / 1.0e6, port_wait_lane,
-             real'(response_wait_max) / 1.0e6);
+             item_name, real'(port_wait_max) / 1.0e6, port_wait_lane, real'(response_wait_max) / 1.0e6);
 
     // the cases that each records scenario is there to reach
     if (record_period > 0 && record_frames == 0) error("no record reached the wire");
