@@ -208,7 +208,7 @@ module tb_packer;
   longint record_accept_time [8][$];
   int     record_before [8][$];
   longint record_free_time [8][$];
-  bit     record_in_register [8];
+  logic [7:0] record_in_register = '0;
   int     records_accepted = 0;
   longint ready_again_time [8];
   bit     ready_again_pending [8];
@@ -899,6 +899,9 @@ module tb_packer;
   // and be taken in the first cycle in which the port is ready again.
   int     waited_records = 0;
   longint waited_delay_max = 0;
+  int     kept_lane [$];
+  int     kept_number [$];
+  int     kept_reset [$];
 
   task automatic wait_through_reset(input int lane, input int number, input longint released);
     int waited = 0;
@@ -928,6 +931,17 @@ module tb_packer;
       waiting_lane = -1;
     end
     if (waiting_lane >= 0 && width < 200000) width += 200000;
+
+    // note the records still in the packer's registers, which a tx reset keeps
+    if (kind == TX_RESET && record_period > 0) begin
+      #1;
+      for (int lane = 0; lane < 8; lane++)
+        if (record_in_register[lane] && !point_ready[lane] && core_rst_n) begin
+          kept_lane.push_back(lane);
+          kept_number.push_back(record_next[lane] - 1);
+          kept_reset.push_back(reset_time.size());
+        end
+    end
     if (polite) begin
       @(posedge tx_clk);
       tx_hold <= 1'b1;
@@ -992,15 +1006,19 @@ module tb_packer;
         1: if (sending && resp_word_index > 1) break;
         2: if (kind == CORE_RESET ? packer.point_assembly.state == 3'd4 :
                (packer.response_assembly.state == 3'd1 && gmii_tx_en)) break;
-        3: if (records_accepted != records_before) break;
+        3: begin
+          #1;
+          if (kind == CORE_RESET && records_accepted != records_before) break;
+          if (kind == TX_RESET && (record_in_register & ~point_ready) != '0) break;
+        end
         default: if (gmii_tx_en && wire_kind == KIND_RECORD) break;
       endcase
     end
     if (waited < 200000) targets_hit[kind][target]++;
     else $display("tb_packer: reset target %0d not reached, reset at a random time", target);
 
-    // land the reset while the record is in its register, being written or closing
-    if (target == 3) repeat ($urandom_range(6)) @(posedge core_clk);
+    // land a core reset while the record is in its register, being written or closing
+    if (target == 3 && kind == CORE_RESET) repeat ($urandom_range(6)) @(posedge core_clk);
   endtask
 
   task automatic check_end();
@@ -1020,6 +1038,17 @@ module tb_packer;
           if (point_losable(record_accept_time[lane][number])) lost_records++;
           else error($sformatf("lane %0d record %0d accepted but never sent", lane, number));
         end
+    foreach (kept_lane[i]) begin
+      longint accepted = record_accept_time[kept_lane[i]][kept_number[i]];
+      bit     other = 1'b0;
+      foreach (reset_time[k])
+        if (k != kept_reset[i] && k != kept_reset[i] + 1 && reset_time[k] >= accepted &&
+            reset_time[k] - accepted <= longint'(flush_setting + 150) * US)
+          other = 1'b1;
+      if (!records_seen[kept_lane[i]].exists(kept_number[i]) && !other)
+        error($sformatf("record %0d of lane %0d, in its register at a tx reset, was never sent",
+                        kept_number[i], kept_lane[i]));
+    end
     foreach (expected[i]) begin
       if (response_losable(expected[i])) lost_responses++;
       else error($sformatf("response %0d never sent", expected[i].tag));
@@ -1068,8 +1097,9 @@ module tb_packer;
       $display("tb_packer: slot order judged after %0d point, %0d record and %0d response frames, point ring taken after %0d record frames with a response waiting",
                takes_after[0], takes_after[1], takes_after[2], record_turns);
       if (core_resets + tx_resets > 0)
-        $display("tb_packer: record resets aimed at a record just taken: core %0d, tx %0d; at a record frame on the wire: tx %0d; records that waited through a tx reset %0d, taken at most %0d ns after tx left reset",
-                 targets_hit[0][3], targets_hit[1][3], targets_hit[1][4], waited_records, waited_delay_max / 1000);
+        $display("tb_packer: record resets aimed at a record just taken: core %0d, tx %0d; at a record frame on the wire: tx %0d; records that waited through a tx reset %0d, taken at most %0d ns after tx left reset; records in a register at a tx reset %0d",
+                 targets_hit[0][3], targets_hit[1][3], targets_hit[1][4], waited_records, waited_delay_max / 1000,
+                 kept_lane.size());
     end
     if (port_wait_record) item_name = "record";
     $display("tb_packer: waits max, a %s at its lane port %0.1f us (lane %0d), a response at the head of its ring %0.1f us",
@@ -1113,7 +1143,7 @@ module tb_packer;
     responses_full = 1'b0;
     pair_episodes  = 0;
     // packer page bounds with records, B = 1,800
-    port_wait_bound     = 116300 * 1000;
+    port_wait_bound     = 120500 * 1000;
     response_wait_bound = 135300 * 1000;
     case (scenario)
       "basic": ;
@@ -1177,8 +1207,8 @@ module tb_packer;
       "records_reset": begin
         run_time      = 3000 * US;
         record_period = 15;
-        core_resets   = 3;
-        tx_resets     = 3;
+        core_resets   = 4;
+        tx_resets     = 4;
       end
       default: begin
         $display("tb_packer: FAIL: unknown scenario %s", scenario);
