@@ -313,6 +313,7 @@ module tb_bridge
   int     head_tokens [HEADS];
   int     rotation_tokens [HEADS];
   longint rotation_stamp [HEADS];
+  int     enable_rotations [HEADS][2];
   int     flagged_shots;
 
   function automatic int lane_of(input lane_token_t t);
@@ -424,6 +425,7 @@ module tb_bridge
         if (obs_token.kind == TOK_ROTATION) begin
           rotation_tokens[h]++;
           rotation_stamp[h] = longint'(obs_token.stamp);
+          enable_rotations[h][obs_token.word[28]]++;
         end
         if (obs_token.kind == TOK_LOST) begin
           if (obs_token.word != '0) fail("LOST token with a word");
@@ -600,6 +602,29 @@ module tb_bridge
     if (commit_armed[1]) fail("commit still armed after a rotation");
     report("after commit of head 1");
 
+    // COUNT_ENABLE stays pending until the commit, then rides in ROTATION
+    // word bit 28 from the head's next ROTATION on
+    begin
+      int ones;
+      if (enable_rotations[1][0] == 0) fail("head 1: no ROTATION with bit 28 clear after a commit of COUNT_ENABLE 0");
+      pending_params[2].count_enable = 1'b0;
+      ones = enable_rotations[2][1];
+      run(120);
+      if (enable_rotations[2][0] != 0 || enable_rotations[2][1] == ones)
+        fail("head 2: bit 28 followed a pending COUNT_ENABLE before its commit");
+      commit_head(2);
+      run(120);
+      if (enable_rotations[2][0] == 0) fail("head 2: bit 28 still set after a commit of COUNT_ENABLE 0");
+      pending_params[2].count_enable = 1'b1;
+      commit_head(2);
+      run(120);
+      ones = enable_rotations[2][1];
+      run(120);
+      if (enable_rotations[2][1] == ones) fail("head 2: bit 28 not set again after a commit of COUNT_ENABLE 1");
+      $display("tb_bridge: ROTATION tokens of head 2 with bit 28 set %0d, clear %0d", enable_rotations[2][1],
+               enable_rotations[2][0]);
+    end
+
     // a stalled lane refuses shots, the others are unaffected
     lane_drain_percent[4] = 0;
     run(40);
@@ -636,10 +661,17 @@ module tb_bridge
     expect_lost(0, cycle, 400, "its last word");
     for (int c = 0; c < CHANNELS; c++) seed_access(1'b1, c, $urandom, data);
     pending_params[0].threshold = 5'd7;
+    pending_params[0].count_enable = 1'b0;
     commit_head(0);
     if (!commit_lost[0] || applied_rotation[0] != '1) fail("commit of a lost head not reported");
     head_mode[0] = RUN;
-    expect_live(0);
+    begin
+      int zeros;
+      zeros = enable_rotations[0][0];
+      expect_live(0);
+      repeat (PIPELINE + 2) @(posedge core_clk);
+      if (enable_rotations[0][0] == zeros) fail("head 0: rejoin ROTATION without the COUNT_ENABLE committed while lost");
+    end
 
     // a rejoin word from a live head
     mark = cycle;

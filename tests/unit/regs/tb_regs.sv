@@ -251,6 +251,7 @@ module tb_regs
   // seed table behind a port that is busy now and then
   logic [31:0] seeds [128];
   int          commits [HEADS];
+  logic        committed_enable [HEADS];
 
   always @(posedge core_clk) begin
     seed_rvalid <= 1'b0;
@@ -262,7 +263,10 @@ module tb_regs
       end
     end
     seed_ready <= $urandom_range(3) != 0;
-    for (int h = 0; h < HEADS; h++) if (commit[h]) commits[h]++;
+    for (int h = 0; h < HEADS; h++) if (commit[h]) begin
+      commits[h]++;
+      committed_enable[h] = pending_params[h].count_enable;
+    end
   end
 
   // trace unit that answers two cycles after it accepts, busy now and then
@@ -464,6 +468,8 @@ module tb_regs
       expect_read(16'h0100 + 16 * h + 2, 4);
       expect_read(16'h0100 + 16 * h + 3, 8);
       expect_read(16'h0100 + 16 * h + 4, 2);
+      expect_read(16'h0100 + 16 * h + 5, 1);
+      if (!pending_params[h].count_enable) fail($sformatf("head %0d pending COUNT_ENABLE is 0 after reset", h));
     end
 
     // settings, ranges and read-only registers
@@ -516,6 +522,35 @@ module tb_regs
       expect_read(16'h0100 + 16 * h + 10, applied_rotation[h]);
     end
     for (int h = 0; h < HEADS; h++) if (commits[h] != 1) fail($sformatf("head %0d: %0d commit pulses", h, commits[h]));
+
+    // COUNT_ENABLE: bit 0 only, pending, and handed on with the next commit
+    $display("tb_regs: COUNT_ENABLE");
+    for (int h = 0; h < HEADS; h++) begin
+      head_params_t others;
+      others = pending_params[h];
+      others.count_enable = 1'b0;
+      write(16'h0100 + 16 * h + 5, 0);
+      expect_read(16'h0100 + 16 * h + 5, 0);
+      if (pending_params[h] != others)
+        fail($sformatf("head %0d: pending parameters %h after COUNT_ENABLE 0, expected %h", h,
+                       pending_params[h], others));
+      write(16'h0100 + 16 * h + 5, 2);
+      write(16'h0100 + 16 * h + 5, 32'hFFFF_FFFF);
+      expect_read(16'h0100 + 16 * h + 5, 0);
+      if (h % 2 == 1) begin
+        write(16'h0100 + 16 * h + 5, 1);
+        expect_read(16'h0100 + 16 * h + 5, 1);
+        if (!pending_params[h].count_enable) fail($sformatf("head %0d: pending COUNT_ENABLE not set again", h));
+      end
+      if (commits[h] != 1) fail($sformatf("head %0d: a COUNT_ENABLE write raised a commit", h));
+    end
+    for (int h = 0; h < HEADS; h++) begin
+      write(16'h0100 + 16 * h + 8, 1);
+      if (commits[h] != 2 || committed_enable[h] != (h % 2 == 1))
+        fail($sformatf("head %0d: %0d commit pulses, COUNT_ENABLE %0d at the last one", h, commits[h],
+                       committed_enable[h]));
+      expect_read(16'h0100 + 16 * h + 5, h % 2);
+    end
 
     // seeds through the port
     $display("tb_regs: seeds");
@@ -611,6 +646,10 @@ module tb_regs
     expect_read(16'h0400 + 8 * 1 + 2, head_counters[1][2]);
     expect_read(16'h0003, 1);
     expect_read(16'h0001, 1800);
+    for (int h = 0; h < HEADS; h += 2) begin
+      expect_read(16'h0100 + 16 * h + 5, 1);
+      if (!pending_params[h].count_enable) fail($sformatf("head %0d pending COUNT_ENABLE is 0 after a core reset", h));
+    end
 
     // A core reset clears the stored answers, so a stopped head's counter
     // read before the reset reads zero after it
