@@ -120,10 +120,12 @@ module tb_packer;
   // bookkeeping
   int errors = 0;
   int warnings_shown = 0;
+  bit ending = 1'b0;
 
+  // show the first twenty errors, and every error of the final checks
   task automatic error(input string message);
     errors++;
-    if (errors <= 20) $display("tb_packer: ERROR at %0t ps: %s", $time, message);
+    if (errors <= 20 || ending) $display("tb_packer: ERROR at %0t ps: %s", $time, message);
   endtask
 
   typedef enum int { CORE_RESET, TX_RESET } reset_kind_e;
@@ -204,6 +206,7 @@ module tb_packer;
   // records, numbered apart from the points of their lane
   int     record_next [8];
   int     record_request [8];
+  int     record_after [8][$];
   bit     lane_quiet [8];
   longint record_accept_time [8][$];
   int     record_before [8][$];
@@ -239,8 +242,12 @@ module tb_packer;
   // put the lane's next point or record on its port
   task automatic offer(input int lane);
     bit as_record;
-    as_record = record_request[lane] > 0 || (record_period > 0 && $urandom_range(record_period - 1) == 0);
+    bit as_spread;
+    as_spread = record_after[lane].size() > 0 && lane_next[lane] >= record_after[lane][0];
+    as_record = record_request[lane] > 0 || as_spread ||
+                (record_period > 0 && $urandom_range(record_period - 1) == 0);
     if (record_request[lane] > 0) record_request[lane]--;
+    else if (as_spread) void'(record_after[lane].pop_front());
     point_valid[lane]  <= 1'b1;
     point_record[lane] <= as_record;
     point[lane]        <= as_record ? point_t'(make_record(lane, record_next[lane], lane_next[lane]))
@@ -1026,6 +1033,7 @@ module tb_packer;
     int lost = 0;
     int lost_records = 0;
     int lost_responses = 0;
+    ending = 1'b1;
     for (int lane = 0; lane < 8; lane++)
       for (int index = 0; index < accept_time[lane].size(); index++)
         if (!seen[lane].exists(index)) begin
@@ -1274,18 +1282,33 @@ module tb_packer;
       end
       begin
         // IC-18: a ROTATION and a LOST record on both lanes of one head and
-        // one record on each other lane, offered while the point ring is full
+        // one record on each other lane. Even episodes offer them at once
+        // while the point ring is full, for the longest port wait. Odd ones
+        // space the eight lanes' closes about a datagram apart, so that
+        // nearly full record frames follow each other, for the longest
+        // response wait.
         for (int episode = 0; episode < pair_episodes; episode++) begin
           automatic int held = 0;
-          automatic int head = episode % 4;
+          automatic int head = episode / 2 % 4;
           #(run_time / longint'(pair_episodes + 1));
           while (held < 20) begin
             @(posedge core_clk);
             held = point_ready == '0 ? held + 1 : 0;
           end
-          for (int lane = 0; lane < 8; lane++) record_request[lane] = lane / 2 == head ? 2 : 1;
-          $display("tb_packer: %0t ns, point ring full, ten records offered, two on each lane of head %0d",
-                   $time / 1000, head);
+          if (episode % 2 == 0) begin
+            for (int lane = 0; lane < 8; lane++) record_request[lane] = lane / 2 == head ? 2 : 1;
+            $display("tb_packer: %0t ns, point ring full, ten records offered at once, two on each lane of head %0d",
+                     $time / 1000, head);
+          end else begin
+            automatic int step = 2;
+            for (int lane = 0; lane < 8; lane++) begin
+              automatic int event_index = lane / 2 == head ? lane % 2 : step;
+              if (lane / 2 != head) step++;
+              repeat (lane / 2 == head ? 2 : 1) record_after[lane].push_back(lane_next[lane] + 15 * (event_index + 1));
+            end
+            $display("tb_packer: %0t ns, ten records offered a datagram apart, two on each lane of head %0d",
+                     $time / 1000, head);
+          end
         end
       end
     join
