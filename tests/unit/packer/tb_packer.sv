@@ -33,6 +33,7 @@ module tb_packer;
   int     pair_episodes;
   longint port_wait_bound;
   longint response_wait_bound;
+  longint record_latency_bound;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -209,6 +210,7 @@ module tb_packer;
   int     record_after [8][$];
   bit     lane_quiet [8];
   longint record_accept_time [8][$];
+  longint record_offer_time [8][$];
   int     record_before [8][$];
   longint record_free_time [8][$];
   logic [7:0] record_in_register = '0;
@@ -284,6 +286,7 @@ module tb_packer;
         if (point_record[lane]) begin
           records_accepted++;
           record_accept_time[lane].push_back($time);
+          record_offer_time[lane].push_back(offer_time[lane]);
           record_before[lane].push_back(lane_next[lane]);
           record_next[lane]++;
           record_in_register[lane] = 1'b1;
@@ -632,8 +635,12 @@ module tb_packer;
         records_received++;
         accepted = record_accept_time[lane][number];
         if (accepted < oldest) oldest = accepted;
-        if (!reset_between(accepted, frame_end)) begin
-          if (frame_end - accepted > record_latency_max) record_latency_max = frame_end - accepted;
+        if (!reset_between(record_offer_time[lane][number], frame_end)) begin
+          longint latency = frame_end - record_offer_time[lane][number];
+          if (latency > record_latency_max) record_latency_max = latency;
+          if (latency > record_latency_bound)
+            error($sformatf("record %0d of lane %0d on the wire %0.1f us after its offer, above the bound of %0.1f us",
+                            number, lane, real'(latency) / 1.0e6, real'(record_latency_bound) / 1.0e6));
           if (number < record_free_time[lane].size() && newest > record_free_time[lane][number])
             error($sformatf("datagram closed by record %0d of lane %0d holds a point taken %0d ns after the record left its register",
                             number, lane, (newest - record_free_time[lane][number]) / 1000));
@@ -1100,7 +1107,7 @@ module tb_packer;
 
     // records
     if (records_accepted > 0 || record_frames > 0) begin
-      $display("tb_packer: records %0d accepted, %0d received, %0d lost to resets, %0d alone in a datagram, latency max %0d ns",
+      $display("tb_packer: records %0d accepted, %0d received, %0d lost to resets, %0d alone in a datagram, latency from the port max %0d ns",
                records_accepted, records_received, lost_records, record_only_frames, record_latency_max / 1000);
       $display("tb_packer: slot order judged after %0d point, %0d record and %0d response frames, point ring taken after %0d record frames with a response waiting",
                takes_after[0], takes_after[1], takes_after[2], record_turns);
@@ -1153,6 +1160,11 @@ module tb_packer;
     // packer page bounds with records, B = 1,800
     port_wait_bound     = 120500 * 1000;
     response_wait_bound = 135300 * 1000;
+
+    // A record closes its datagram at once, so from its lane port to the end
+    // of its frame it takes the port wait, the frames ahead in the rings and
+    // its own frame, whatever FLUSH_US is.
+    record_latency_bound = (120500 + 86100 + 12300) * 1000;
     case (scenario)
       "basic": ;
       "rate": begin
