@@ -263,7 +263,8 @@ module tb_regs
       end
     end
     seed_ready <= $urandom_range(3) != 0;
-    for (int h = 0; h < HEADS; h++) if (commit[h]) begin
+    // count only out of reset, where the outputs start from random flops
+    for (int h = 0; h < HEADS; h++) if (commit[h] && core_rst_n) begin
       commits[h]++;
       committed_enable[h] = pending_params[h].count_enable;
     end
