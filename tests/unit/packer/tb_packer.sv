@@ -1293,8 +1293,8 @@ module tb_packer;
         end
       end
       begin
-        // IC-18: a ROTATION and a LOST record on both lanes of one head and
-        // one record on each other lane. Even episodes offer them at once
+        // Ten closes in one wait: a ROTATION and a LOST record on both lanes
+        // of one head and one record on each other lane. Even episodes offer them at once
         // while the point ring is full, for the longest port wait. Odd ones
         // space the eight lanes' closes about a datagram apart, so that
         // nearly full record frames follow each other, for the longest
