@@ -33,6 +33,7 @@ module tb_packer;
   int     pair_episodes;
   longint port_wait_bound;
   longint response_wait_bound;
+  longint port_wait_ten_closes;
   longint record_latency_bound;
 
   // clocks and resets
@@ -200,6 +201,9 @@ module tb_packer;
   longint release_to_accept_max = 0;
   bit     traffic_on = 1'b0;
   longint offer_time [8];
+  bit     item_in_register [8];
+  longint item_offer [8];
+  bit     item_record [8];
   longint port_wait_max = 0;
   int     port_wait_lane = -1;
   bit     port_wait_record;
@@ -262,6 +266,18 @@ module tb_packer;
       error("a port accepted a transfer while in reset");
 
     for (int lane = 0; lane < 8; lane++) begin
+      // The port wait runs from the offer until the item leaves the lane's
+      // register in the packer, because the lane can hand over nothing else
+      // in that time.
+      if (item_in_register[lane] && point_ready[lane]) begin
+        if ($time - item_offer[lane] > port_wait_max && !reset_between(item_offer[lane], $time)) begin
+          port_wait_max    = $time - item_offer[lane];
+          port_wait_lane   = lane;
+          port_wait_record = item_record[lane];
+        end
+        item_in_register[lane] = 1'b0;
+      end
+
       // note when a taken record has left the lane's register in the packer
       if (record_in_register[lane] && point_ready[lane]) begin
         record_free_time[lane].push_back($time);
@@ -278,11 +294,9 @@ module tb_packer;
           if ($time - last_fill_release > release_to_accept_max)
             release_to_accept_max = $time - last_fill_release;
         end
-        if ($time - offer_time[lane] > port_wait_max && !reset_between(offer_time[lane], $time)) begin
-          port_wait_max    = $time - offer_time[lane];
-          port_wait_lane   = lane;
-          port_wait_record = point_record[lane];
-        end
+        item_in_register[lane] = 1'b1;
+        item_offer[lane]       = offer_time[lane];
+        item_record[lane]      = point_record[lane];
         if (point_record[lane]) begin
           records_accepted++;
           record_accept_time[lane].push_back($time);
@@ -1128,13 +1142,16 @@ module tb_packer;
     if (scenario == "records_reset" && (targets_hit[0][3] == 0 || targets_hit[1][3] == 0 ||
                                         targets_hit[1][4] == 0 || waited_records == 0))
       error("a reset case of the records was not reached");
-    if (pair_episodes > 0) begin
-      if (record_frames < 10 * pair_episodes)
-        error($sformatf("%0d record frames for %0d episodes of ten records", record_frames, pair_episodes));
+    if (pair_episodes > 0 && record_frames < 10 * pair_episodes)
+      error($sformatf("%0d record frames for %0d episodes of ten records", record_frames, pair_episodes));
+    if ((record_period > 0 || pair_episodes > 0) && flush_setting >= 2) begin
       if (port_wait_max > port_wait_bound)
         error($sformatf("a lane port waited %0.1f us, above the bound of %0.1f us", real'(port_wait_max) / 1.0e6,
                         real'(port_wait_bound) / 1.0e6));
-      if (response_wait_max > response_wait_bound)
+      if (pair_episodes > 0 && port_wait_max > port_wait_ten_closes)
+        error($sformatf("a lane port waited %0.1f us, above the bound of %0.1f us for ten closes",
+                        real'(port_wait_max) / 1.0e6, real'(port_wait_ten_closes) / 1.0e6));
+      if (pair_episodes > 0 && response_wait_max > response_wait_bound)
         error($sformatf("a response waited %0.1f us, above the bound of %0.1f us", real'(response_wait_max) / 1.0e6,
                         real'(response_wait_bound) / 1.0e6));
     end
@@ -1157,14 +1174,16 @@ module tb_packer;
     record_period  = 0;
     responses_full = 1'b0;
     pair_episodes  = 0;
-    // packer page bounds with records, B = 1,800
-    port_wait_bound     = 120500 * 1000;
+    // Bounds with records for FLUSH_US of 2 or more, the response wait for
+    // one head lost right after its ROTATION token at B = 1,800
+    port_wait_bound     = 119000 * 1000;
+    port_wait_ten_closes = 116000 * 1000;
     response_wait_bound = 135300 * 1000;
 
     // A record closes its datagram at once, so from its lane port to the end
     // of its frame it takes the port wait, the frames ahead in the rings and
     // its own frame, whatever FLUSH_US is.
-    record_latency_bound = (120500 + 86100 + 12300) * 1000;
+    record_latency_bound = (119000 + 86100 + 12300) * 1000;
     case (scenario)
       "basic": ;
       "rate": begin
