@@ -69,6 +69,19 @@ def read_rows():
     return list(csv.DictReader(lines, delimiter="\t"))
 
 
+def added_lines(path, revision):
+    # take the added line numbers from the hunk headers of a diff without context
+    result = subprocess.run(["git", "diff", "-U0", revision, "--", path], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit("draw: git diff %s -- %s failed: %s" % (revision, path, result.stderr.strip()))
+    numbers = set()
+    for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", result.stdout, re.M):
+        start = int(hunk.group(1))
+        length = 1 if hunk.group(2) is None else int(hunk.group(2))
+        numbers.update(range(start, start + length))
+    return numbers
+
+
 def draw(args):
     rows = read_rows()
     rng = random.Random(args.seed)
@@ -77,6 +90,7 @@ def draw(args):
     match = re.compile(args.match) if args.match else None
     candidates = []
     for path in args.files:
+        added = added_lines(path, args.added) if args.added else None
         with open(path) as handle:
             for number, text in enumerate(handle, 1):
                 text = text.rstrip("\n")
@@ -84,9 +98,12 @@ def draw(args):
                     continue
                 if number < first or (last and number > last) or (match and not match.search(text)):
                     continue
+                if added is not None and number not in added:
+                    continue
                 for operator in operators:
                     if re.search(OPERATORS[operator][0], text):
                         candidates.append((path, number, text, operator))
+    print("draw: %d candidates in %d files" % (len(candidates), len(args.files)))
     if len(candidates) < args.count:
         sys.exit("draw: only %d candidate lines" % len(candidates))
     taken = rng.sample(candidates, args.count)
@@ -211,6 +228,7 @@ def main():
     drawing.add_argument("--check", required=True)
     drawing.add_argument("--lines", default="", help="FIRST-LAST, the line range to draw from")
     drawing.add_argument("--match", default="", help="draw only lines that this expression matches")
+    drawing.add_argument("--added", default="", help="draw only lines added since this revision (git diff REV)")
     drawing.add_argument("files", nargs="+")
     running = sub.add_parser("run")
     running.add_argument("--work", default="build/mutants")
