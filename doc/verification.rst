@@ -467,8 +467,9 @@ Verilator build, so the target is outside CI. The plants are written to
 
 ``make mutants`` runs in CI and plants the faults of
 ``tests/mutants.tsv``. ``scripts/mutants.py draw`` picks each row's line at
-random from the files, line range (``--lines``) or matching lines
-(``--match``) that you give it, applies one operator of its fixed list, and
+random from the files, line range (``--lines``), matching lines
+(``--match``) or lines added since a revision (``--added``) that you give
+it, applies one operator of its fixed list, and
 names the unit check that must catch the fault. Rows are only ever added,
 and the table is committed before its rows are first run. The runner copies
 the tracked files into ``build/mutants/ID``, places the fault and runs the
@@ -521,6 +522,28 @@ fails every row.
        while the bus was busy, first passed ``sram-test`` at 89% bus use
        and is now caught by the check that a turnaround cycle follows a
        word of the other direction
+   * - M23, M24
+     - ``pg_lane_interferers``
+     - ``make unit-interferers``
+     - caught. M23 turns the count step into a decrement, so every count
+       stays at zero. M24 counts a neighbor or other-head cause while no
+       verdict is valid
+   * - M25, M26, M27
+     - lane front and back stages
+     - ``make unit-lane``
+     - caught. M25 marks every close LOST, and the records differ from the
+       model's. M26 gives verdicts of other causes an explaining channel,
+       which the harness assertion on the trace verdict stops. M27 closes
+       outside BACK_CLOSE, and the lanes' input queues fill
+   * - M28, M29
+     - ``pg_packer_points``, ``pg_packer``
+     - ``make unit-packer``
+     - M28 caught (empty datagrams of 8 bytes). M29 is listed as a miss,
+       see below
+   * - M30
+     - ``pg_bridge``
+     - ``make unit-bridge unit-regs unit-trace``
+     - caught by ``tb_bridge``, which compares every token word
 
 M07 widens ``source_mac[47:32]`` to ``source_mac[48:32]`` in the word
 that carries the sender's MAC address to the decoder. The assignment drops
@@ -534,6 +557,29 @@ warn on the width of the four equivalent rows, which were not linted. The
 const-inc operator on the upper bound of a truncated part select drew five
 of the eight rows on the receive filter, which holds many such byte
 assembly lines.
+
+M23 to M30 were drawn with ``--added a04719c`` over the lines that the
+per-head interferer count added, one draw for each check. The draws had 22
+candidates in ``pg_lane_interferers``, 49 in ``pg_lane``, the front and the
+back stage, 35 in ``pg_packer``, ``pg_packer_points`` and ``pg_udp_tx``, and
+5 in the bridge, the register block and trace capture. The other added
+lines are port lists, declarations and package fields, which the draw skips.
+
+M29 makes counter 0x0603 count down. In the design and testbenches of
+599cced, on which these rows were run, the packer testbench held ``point_record`` low and ran none of the record
+scenarios, so no slot held a record and the counter stayed at zero with or
+without the fault. The row stays a listed miss. A copy of M29 was also run
+with the packer testbench, scenario list and plant list of 4dbe705, which
+add the scenarios ``records`` to ``records_reset``. There ``make
+unit-packer`` failed in ``records``
+with 0x0603 at 4294967078 against 218 records on the wire, and a clean copy
+passed. When those scenarios are in ``make unit-packer``, the runner prints
+M29 as caught and you must set its status to ``caught``.
+
+At 599cced trace capture's testbench ties ``records_sent`` to zero,
+and the register block's testbench never writes or reads offset 0x5
+(COUNT_ENABLE). The added lines of those two units therefore have no unit
+check that drives them, and M30 fell on the bridge.
 
 Each copy's check builds its testbenches afresh. ``tb_rx`` and
 ``tb_cmd_decoder`` are built at ``-O0``, because their single initial
