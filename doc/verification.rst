@@ -593,6 +593,12 @@ four rows, and the first run of M05 to M17 alone, one row at a time with
 every model at ``-O0``, took 898 s. ``make sram-faults`` still catches 10
 of 10 faults with the early stop.
 
+With the 30 rows at 25327b1, ``make mutants`` took 5 minutes 42 s at a
+load average of 8 to 11 from other work: 24 rows caught, six listed misses
+and no failure (340 s for the rows). The checks of M23 to M30 took 233 s of
+the 672 s of check time, so at two rows at a time they add about two
+minutes to CI.
+
 Datagrams
 ~~~~~~~~~
 
