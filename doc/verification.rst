@@ -538,8 +538,8 @@ fails every row.
    * - M28, M29
      - ``pg_packer_points``, ``pg_packer``
      - ``make unit-packer``
-     - M28 caught (empty datagrams of 8 bytes). M29 is listed as a miss,
-       see below
+     - caught. M28 sends empty datagrams of 8 bytes. M29 counts 0x0603
+       down, see below
    * - M30
      - ``pg_bridge``
      - ``make unit-bridge unit-regs unit-trace``
@@ -565,21 +565,18 @@ back stage, 35 in ``pg_packer``, ``pg_packer_points`` and ``pg_udp_tx``, and
 5 in the bridge, the register block and trace capture. The other added
 lines are port lists, declarations and package fields, which the draw skips.
 
-M29 makes counter 0x0603 count down. In the design and testbenches of
-599cced, on which these rows were run, the packer testbench held ``point_record`` low and ran none of the record
-scenarios, so no slot held a record and the counter stayed at zero with or
-without the fault. The row stays a listed miss. A copy of M29 was also run
-with the packer testbench, scenario list and plant list of 4dbe705, which
-add the scenarios ``records`` to ``records_reset``. There ``make
-unit-packer`` failed in ``records``
-with 0x0603 at 4294967078 against 218 records on the wire, and a clean copy
-passed. When those scenarios are in ``make unit-packer``, the runner prints
-M29 as caught and you must set its status to ``caught``.
+M29 makes counter 0x0603 count down. It was drawn and first run at
+599cced, where the packer testbench held ``point_record`` low and ran none of
+the record scenarios, so the counter stayed at zero with or without the
+fault and the row was a miss. Once the scenarios ``records`` to
+``records_reset`` joined ``make unit-packer``, the row's run failed in
+``records`` (0x0603 at 4294967078 against 218 records on the wire), and
+its status is caught.
 
-At 599cced trace capture's testbench ties ``records_sent`` to zero,
-and the register block's testbench never writes or reads offset 0x5
-(COUNT_ENABLE). The added lines of those two units therefore have no unit
-check that drives them, and M30 fell on the bridge.
+Trace capture's unit testbench ties ``records_sent`` to zero, so its
+record bit is checked only by the top-level trace checks. The register
+block's testbench checks COUNT_ENABLE's reset value, its one bit, and that
+it stays pending until COMMIT. M30 fell on the bridge.
 
 Each copy's check builds its testbenches afresh. ``tb_rx`` and
 ``tb_cmd_decoder`` are built at ``-O0``, because their single initial

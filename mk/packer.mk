@@ -19,7 +19,7 @@ PACKER_PLANTS := 1 2 3 4
 
 .PHONY: lint-packer unit-packer plant-packer coverage-packer ooc-packer
 lint: lint-packer
-checks: unit-packer plant-packer
+checks: unit-packer plant-packer plant-packer-records
 
 # The package's unused declarations are not this unit's to fix.
 lint-packer:
