@@ -52,7 +52,7 @@ synth: $(SYNTH_DIR)/pg_top.json
 
 # LUTs, flip-flops and block RAMs per unit against the specification's estimates
 utilization: $(SYNTH_DIR)/pg_top.json
-	@$(PYTHON) scripts/unit_utilization.py $<
+	@$(PYTHON) scripts/unit_utilization.py --by-sinks $<
 
 # place and route on one seed
 # router2 finishes the whole design where the default router does not converge
