@@ -360,9 +360,10 @@ entry. Its first cycle in which no record is due or ``point_valid`` is low
 is the close cycle, in which ``close_valid`` is high, and the stage returns
 to BACK_IDLE at the edge that ends it. A record is due when a rotation is
 open and the COUNT_ENABLE of its opening ROTATION entry was set. At that
-edge the record enters the point register with ``point_record`` set, the
-counts and flags clear, and a ROTATION entry opens its rotation with
-``open_valid`` in the same cycle. A close without a record leaves
+edge the record enters the point register, so ``point_valid`` and
+``point_record`` are high from the next cycle until the packer takes it.
+The counts and flags clear at the same edge, and a ROTATION entry opens its
+rotation with ``open_valid`` in the close cycle. A close without a record leaves
 BACK_CLOSE after one cycle, and a LOST entry or a ROTATION entry with no
 rotation open sends nothing.
 

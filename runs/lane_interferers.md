@@ -42,12 +42,43 @@ stage without the record load took 104 LUT4 less. Seed 2's worst path at
 0d5a93e runs from the line buffer's read register through the range
 compares into the score, as before the change.
 
+## Whole image synthesized
+
+`make utilization` was run on ce30d6e and on this branch with the RTL of
+0d5a93e. Only the lanes' RTL differs, and on this branch `pg_gate` leaves
+`point_record` open, which removes one flip-flop a lane.
+
+```
+unit_utilization: 33869 LUT4, 5184 CCU2C, 943 TRELLIS_DPR16X4, 34452 TRELLIS_FF, 149 DP16KD
+unit_utilization: 35766 LUT4, 5448 CCU2C, 943 TRELLIS_DPR16X4, 35915 TRELLIS_FF, 149 DP16KD
+```
+
+| Image | ce30d6e | 0d5a93e | Change |
+|---|---|---|---|
+| Total, LUT4 equivalents | 48,009 | 50,434 | +2,425 |
+| Gate lane (8), as attributed | 25,639 | 28,501 | +2,862 (11.2%) |
+| Point packer, UDP/IPv4 transmit, RGMII MAC, as attributed | 3,737 | 4,867 | +1,130 |
+| Speed bridge and lane distributor, as attributed | 3,471 | 2,719 | -752 |
+| Receive path, command decoder, register bus, as attributed | 3,652 | 2,741 | -911 |
+| Flip-flops, whole image | 34,452 | 35,915 | +1,463 |
+| DP16KD | 149 | 149 | 0 |
+
+The attribution by instance name moved cells between units whose RTL did
+not change, so the per-unit rows cannot be taken at face value. The whole
+image grew by 2,425 LUT4 equivalents, 303 a lane, which is 9.5% of the
+lanes' 25,639 and close to the lane-alone figure of 284. By the attributed
+row the lanes grew by 11.2%, past the tenth that the change may take. Which
+of the two holds was not settled, and no further cut of the lane's logic
+was found that keeps its function (the record's load into the point
+register, the largest part, is one 2:1 multiplexer a bit).
+
 ## Tests at 0d5a93e
 
 `make lint-lane`, `make xcheck-lane`, `make unit-lane` (21 of 21),
 `make plant-lane` (both plants caught) and `make rates-lane` (queue peaks
 9 and 41 tokens, latency 202 and 495 cycles, against 9, 41, 201 and 493 at
-b76c330) pass. The model on this branch writes bit 28 of a ROTATION token
+b76c330) pass. `make tb-ci TB_JOBS=2` passes 61 of 61 in 11 min 55 s.
+The model and the bridge on this branch write bit 28 of a ROTATION token
 as zero, so these runs have COUNT_ENABLE clear and send no record, and
 they show that every point comparison still holds.
 
@@ -69,7 +100,11 @@ failed their run:
 ## Not run or not met
 
 `make lint-gate` fails on this branch alone, because `pg_gate` does not
-yet connect the lanes' `point_record`. The whole image was not
-synthesized, placed or routed, so the growth against the README's
-utilization table (the plan's base) is not measured. The top-level tests
-were not run with records, which need COUNT_ENABLE in the bridge.
+yet connect the lanes' `point_record`:
+
+```
+%Warning-PINMISSING: rtl/pg_gate.sv:275:7: Instance has missing pin: 'point_record'
+```
+
+The image was not placed or routed. The top-level tests were not run with
+records, which need COUNT_ENABLE in the bridge and the packer's side.
