@@ -798,7 +798,7 @@ flip-flops in ``pg_lane_schedule`` alone, and each lane takes two EBR more.
 Note that the ASIC form asks for the same 1,024-word macro, twice the words
 that the store keeps.
 
-``make synth-lane`` synthesizes lane 2 alone the way the image is
+``make area-alone`` synthesizes lane 2 alone the way the image is
 synthesized and prints its cells, counted as ``make utilization`` counts
 them (LUT4 + 2 x CCU2C + 4 x DPR16X4). The interferer count takes 284 of
 them, 8.7% of the lane, and 163 flip-flops. Placed alone with ``make
@@ -806,7 +806,7 @@ ooc-lane`` and ``scripts/ooc.sh -s 2``, the lane reaches 78.79 and 80.04 MHz
 on seeds 1 and 2 with the count, against 77.74 and 79.59 MHz without it,
 with no hold violation.
 
-.. list-table:: Lane 2 alone, ``make synth-lane``
+.. list-table:: Lane 2 alone, ``make area-alone``
    :header-rows: 1
 
    * - Commit

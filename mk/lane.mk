@@ -25,24 +25,6 @@ lint-lane:
 ooc-lane:
 	scripts/ooc.sh pg_lane 67 $(LANE_SOURCES)
 
-# Count lane 2's cells as the image synthesizes them, comparisons in LUTs.
-.PHONY: synth-lane
-synth-lane:
-	@mkdir -p $(LANE_BUILD)/synth
-	@echo "synth-lane: pg_lane LANE=2, read_slang and synth_ecp5 -nowidelut"
-	@yosys -q -l $(LANE_BUILD)/synth/yosys.log \
-	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
-	  -p "read_slang -G LANE=2 --top pg_lane $(ECP5_CELLS) $$(scripts/sources.sh common | tr '\n' ' ') $(LANE_SOURCES)" \
-	  -p "techmap -map +/techmap.v t:\$$lt t:\$$le t:\$$gt t:\$$ge" \
-	  -p "synth_ecp5 -nowidelut -top pg_lane" \
-	  -p "tee -q -o $(LANE_BUILD)/synth/stat.txt stat" \
-	  || { echo "synth-lane: yosys failed, see $(LANE_BUILD)/synth/yosys.log"; exit 1; }
-	@awk '$$2 == "LUT4" { lut = $$1 } $$2 == "CCU2C" { ccu = $$1 } $$2 == "TRELLIS_DPR16X4" { dpr = $$1 } \
-	  $$2 == "TRELLIS_FF" { ff = $$1 } $$2 == "DP16KD" { ebr = $$1 } \
-	  END { if (lut == "") { print "synth-lane: no LUT4 count in the report"; exit 1 } \
-	        printf "synth-lane: %d LUT4, %d CCU2C, %d DPR16X4, %d FF, %d DP16KD, %d LUT4 + 2 x CCU2C + 4 x DPR16X4\n", \
-	          lut, ccu, dpr, ff, ebr, lut + 2 * ccu + 4 * dpr }' $(LANE_BUILD)/synth/stat.txt
-
 # Harness: eight lanes, the model's front end as distributor, a behavioral
 # history memory, and the gate model as reference.
 LANE_HARNESS := $(LANE_BUILD)/harness/Vtb_lanes

@@ -16,7 +16,7 @@ the rotation's last position, and each count stops on the carry out of an
 284 more, 8.7%.
 
 ```
-synth-lane: 2222 LUT4, 453 CCU2C, 102 DPR16X4, 2091 FF, 12 DP16KD, 3536 LUT4 + 2 x CCU2C + 4 x DPR16X4
+unit_alone: lane2: 2222 LUT4, 453 CCU2C, 102 DPR16X4, 2091 flip-flops, 12 DP16KD, 3536 LUT4 equivalents
   core_clk                                    78.79 MHz  target    67.00 MHz  PASS
   core_clk                                    80.04 MHz  target    67.00 MHz  PASS
 Hold violations 0
@@ -33,8 +33,8 @@ Hold violations 0
 | `make ooc-lane`, seed 1 | 77.74 MHz | 80.35 MHz | 78.79 MHz |
 | `scripts/ooc.sh -s 2`, seed 2 | 79.59 MHz | not run | 80.04 MHz |
 
-The synthesis rows are `make synth-lane`, or its yosys steps run by hand
-on ce30d6e. The same steps give the lane page's 3,248
+The synthesis rows are the lane line of `make area-alone` (its steps run
+by hand on f3d75fd), the steps that give the lane page's 3,248
 LUT4, 392 CCU2C and 105 DPR16X4 on b76c330. Each module alone at 0d5a93e:
 `pg_lane_interferers` 49 LUT4 and 36 CCU2C, the back stage 96 LUT4
 equivalents more than at ce30d6e and the front stage 38 more. The back
