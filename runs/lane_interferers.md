@@ -82,12 +82,15 @@ The model and the bridge on this branch write bit 28 of a ROTATION token
 as zero, so these runs have COUNT_ENABLE clear and send no record, and
 they show that every point comparison still holds.
 
-Records were compared with the model on a copy of this branch merged with
-the lane harness and the model that compare them (branch `unit-lane` at
-a37bd09). There `make unit-lane` passed 24 of 24 runs, records included,
-`make unit-interferers` passed seeds 1 to 3, and `make rates-lane` passed
-with one record a lane. Five faults planted by hand in that copy each
-failed their run:
+Records were first compared with the model on a copy of this branch
+merged with the lane harness and the model that compare them (branch
+`unit-lane` at a37bd09). There `make unit-lane` passed 24 of 24 runs,
+records included, `make unit-interferers` passed seeds 1 to 3, and `make
+rates-lane` passed with one record a lane. After main was merged into this
+branch (af13bb2, RTL of 0d5a93e), `make unit-lane` passes 27 of 27 runs
+with records, `make plant-lane` catches its 10 plants, and `make
+unit-interferers` and `make plant-interferers` (6 plants) pass. Five faults
+planted by hand in the first copy each failed their run:
 
 | Fault | Run | Failure |
 |---|---|---|
