@@ -362,10 +362,10 @@ to BACK_IDLE at the edge that ends it. A record is due when a rotation is
 open and the COUNT_ENABLE of its opening ROTATION entry was set. At that
 edge the record enters the point register, so ``point_valid`` and
 ``point_record`` are high from the next cycle until the packer takes it.
-The counts and flags clear at the same edge, and a ROTATION entry opens its
-rotation with ``open_valid`` in the close cycle. A close without a record leaves
-BACK_CLOSE after one cycle, and a LOST entry or a ROTATION entry with no
-rotation open sends nothing.
+The counts and flags clear at the same edge, and a ROTATION entry opens
+its rotation with ``open_valid`` in the close cycle. A close without a
+record leaves BACK_CLOSE after one cycle, and a LOST entry or a ROTATION
+entry with no rotation open sends nothing.
 
 The close never needs to wait for a verdict. The last verdict of a rotation
 is at least three cycles before the close cycle, because the back stage
@@ -393,7 +393,7 @@ ROTATION entry sets GAP on the closed rotation instead.
    * - ``open_valid``
      - in
      - 1
-     - open a rotation (a ROTATION entry closes)
+     - a ROTATION entry opens a rotation in this cycle
    * - ``open_rotation``
      - in
      - 24
