@@ -89,7 +89,8 @@ records included, `make unit-interferers` passed seeds 1 to 3, and `make
 rates-lane` passed with one record a lane. After main was merged into this
 branch (af13bb2, RTL of 0d5a93e), `make unit-lane` passes 27 of 27 runs
 with records, `make plant-lane` catches its 10 plants, and `make
-unit-interferers` and `make plant-interferers` (6 plants) pass. Five faults
+unit-interferers` and `make plant-interferers` (6 plants) pass, and `make
+tb-ci TB_JOBS=2` passes 61 of 61 again in 9 min 10 s. Five faults
 planted by hand in the first copy each failed their run:
 
 | Fault | Run | Failure |
