@@ -139,17 +139,18 @@ package pg_pkg;
     return (row << 10) + (row << 9) + (row << 8) + (row << 3) + 18'(bin);
   endfunction
 
-  // gate parameters of one head, in ROTATION token order (bits 67:29)
+  // gate parameters of one head, in ROTATION token order (bits 67:28)
   typedef struct packed {
     logic [8:0] w_before;
     logic [8:0] w_after;
     logic [7:0] code_tol;
     logic [7:0] range_tol;
     logic [4:0] threshold;
+    logic       count_enable;
   } head_params_t;
 
   // positional, because Icarus does not take a named pattern here
-  localparam head_params_t HEAD_PARAMS_RESET = {9'd100, 9'd100, 8'd4, 8'd8, 5'd2};
+  localparam head_params_t HEAD_PARAMS_RESET = {9'd100, 9'd100, 8'd4, 8'd8, 5'd2, 1'b1};
 
   // head receiver counters, register order without the loss count
   localparam int HEAD_RX_COUNTERS = 6;
