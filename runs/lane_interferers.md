@@ -67,10 +67,32 @@ The attribution by instance name moved cells between units whose RTL did
 not change, so the per-unit rows cannot be taken at face value. The whole
 image grew by 2,425 LUT4 equivalents, 303 a lane, which is 9.5% of the
 lanes' 25,639 and close to the lane-alone figure of 284. By the attributed
-row the lanes grew by 11.2%, past the tenth that the change may take. Which
-of the two holds was not settled, and no further cut of the lane's logic
-was found that keeps its function (the record's load into the point
-register, the largest part, is one 2:1 multiplexer a bit).
+row the lanes grew by 11.2%.
+
+`make utilization-hier` keeps the hierarchy through synthesis, so each
+cell carries its own instance path. It was run on ce30d6e and on this
+branch merged with main at 8d83de1, which adds the packer's, bridge's and
+register block's side of the change to the same lane RTL. The target needs
+`SYNTH_DIR` on the command line on both trees, because `mk/area.mk` is read
+before `mk/fpga.mk` sets it, and without it make stops with "No rule to make
+target '/inputs.sha256'".
+
+```
+unit_utilization: 33883 LUT4, 5184 CCU2C, 943 TRELLIS_DPR16X4, 34453 TRELLIS_FF, 149 DP16KD
+unit_utilization: 35759 LUT4, 5471 CCU2C, 943 TRELLIS_DPR16X4, 36045 TRELLIS_FF, 149 DP16KD
+```
+
+| `make utilization-hier` | ce30d6e | 8d83de1 | Change |
+|---|---|---|---|
+| Gate lane (8), LUT4 equivalents | 26,645 | 28,954 | +2,309 (8.7%) |
+| Gate lane (8), flip-flops | 15,769 | 17,072 | +1,303 |
+| Point packer, UDP/IPv4 transmit, RGMII MAC | 2,858 | 3,449 | +591 |
+| Total | 48,023 | 50,473 | +2,450 |
+
+With the hierarchy kept the lanes grow by 8.7%, the lane-alone figure, and
+stay below the tenth. The record's load into the point register, the
+largest part, is one 2:1 multiplexer a bit, and no further cut of the
+lane's logic that keeps its function was found.
 
 ## Tests at 0d5a93e
 
