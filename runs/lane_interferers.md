@@ -1,4 +1,4 @@
-# Lane with the per-head interferer count, alone
+# Lane area and timing with the per-head interferer count
 
 The lane gained the interferer count: the front stage's full row scan with
 the `explain_heads` mask and the held explaining channel, the 72-bit
@@ -110,10 +110,10 @@ merged with the lane harness and the model that compare them (branch
 records included, `make unit-interferers` passed seeds 1 to 3, and `make
 rates-lane` passed with one record a lane. After main was merged into this
 branch (af13bb2, RTL of 0d5a93e), `make unit-lane` passes 27 of 27 runs
-with records, `make plant-lane` catches its 10 plants, and `make
-unit-interferers` and `make plant-interferers` (6 plants) pass, and `make
-tb-ci TB_JOBS=2` passes 61 of 61 again in 9 min 10 s. Five faults
-planted by hand in the first copy each failed their run:
+with records and `make plant-lane` catches its 10 plants. `make
+unit-interferers`, `make plant-interferers` (6 plants) and `make tb-ci
+TB_JOBS=2` (61 of 61, 9 min 10 s) pass there too. Five faults planted by
+hand in the first copy each failed their run:
 
 | Fault | Run | Failure |
 |---|---|---|
@@ -125,12 +125,22 @@ planted by hand in the first copy each failed their run:
 
 ## Not run or not met
 
-`make lint-gate` fails on this branch alone, because `pg_gate` does not
-yet connect the lanes' `point_record`:
+Up to af13bb2, `make lint-gate` failed on this branch, because `pg_gate`
+did not yet connect the lanes' `point_record`:
 
 ```
 %Warning-PINMISSING: rtl/pg_gate.sv:275:7: Instance has missing pin: 'point_record'
 ```
 
-The image was not placed or routed. The top-level tests were not run with
-records, which need COUNT_ENABLE in the bridge and the packer's side.
+After the merge of main at 8d83de1, which brings the packer's side, `make
+lint` is clean. `make tb-ci` fails there in every scene test, because the
+bridge now writes COUNT_ENABLE into bit 28 of a ROTATION token, and the
+testbench's front end check of main still compares that bit with the link
+word:
+
+```
+FAIL clean: [   10.559824 ms] FAIL clean: head 0 token is not the next word sent (expected 1000001000000000000000c0): ROTATION head 0 stamp 526802 rejoin word 1000001321901020500000c0 (0.7 s)
+```
+
+The lane does not take part in that check. The image was not placed or
+routed from this branch.
