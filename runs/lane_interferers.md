@@ -142,5 +142,10 @@ word:
 FAIL clean: [   10.559824 ms] FAIL clean: head 0 token is not the next word sent (expected 1000001000000000000000c0): ROTATION head 0 stamp 526802 rejoin word 1000001321901020500000c0 (0.7 s)
 ```
 
-The lane does not take part in that check. The image was not placed or
+The lane does not take part in that check. A trial merge of this branch
+(762d513) with the top-level tests' branch (`top-tests` at 3ee3e44), whose
+check leaves bit 28 out, passes `make tb-ci TB_JOBS=2` with 67 of 67 in
+10 min 51 s. Its CI set holds six tests that compare the records with the
+model on the wire: `ic_interference`, `ic_overflow`, `ic_loss`,
+`ic_last_shot`, `ic_trace` and `ic_enable`. The image was not placed or
 routed from this branch.
