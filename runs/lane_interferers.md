@@ -145,7 +145,9 @@ FAIL clean: [   10.559824 ms] FAIL clean: head 0 token is not the next word sent
 The lane does not take part in that check. A trial merge of this branch
 (762d513) with the top-level tests' branch (`top-tests` at 3ee3e44), whose
 check leaves bit 28 out, passes `make tb-ci TB_JOBS=2` with 67 of 67 in
-10 min 51 s. Its CI set holds six tests that compare the records with the
-model on the wire: `ic_interference`, `ic_overflow`, `ic_loss`,
-`ic_last_shot`, `ic_trace` and `ic_enable`. The image was not placed or
-routed from this branch.
+10 min 51 s. Its CI set holds six tests of the interferer count
+(`ic_interference`, `ic_overflow`, `ic_loss`, `ic_last_shot`, `ic_trace`
+and `ic_enable`). On the same trial merge `ic_crosstalk`, `ic_resets` and
+`ic_stall`, which are outside the CI set, each pass when run alone with
+`make tb-test`. `ic_pins` was not run. The image was not placed or routed
+from this branch.
