@@ -360,11 +360,12 @@ entry. Its first cycle in which no record is due or ``point_valid`` is low
 is the close cycle, in which ``close_valid`` is high, and the stage returns
 to BACK_IDLE at the edge that ends it. A record is due when a rotation is
 open and the COUNT_ENABLE of its opening ROTATION entry was set. At that
-edge the record enters the point register with ``point_record`` set, the
-counts and flags clear, and a ROTATION entry opens its rotation with
-``open_valid`` in the same cycle. A close without a record leaves
-BACK_CLOSE after one cycle, and a LOST entry or a ROTATION entry with no
-rotation open sends nothing.
+edge the record enters the point register, so ``point_valid`` and
+``point_record`` are high from the next cycle until the packer takes it.
+The counts and flags clear at the same edge, and a ROTATION entry opens
+its rotation with ``open_valid`` in the close cycle. A close without a
+record leaves BACK_CLOSE after one cycle, and a LOST entry or a ROTATION
+entry with no rotation open sends nothing.
 
 The close never needs to wait for a verdict. The last verdict of a rotation
 is at least three cycles before the close cycle, because the back stage
@@ -392,7 +393,7 @@ ROTATION entry sets GAP on the closed rotation instead.
    * - ``open_valid``
      - in
      - 1
-     - open a rotation (a ROTATION entry closes)
+     - a ROTATION entry opens a rotation in this cycle
    * - ``open_rotation``
      - in
      - 24
@@ -797,7 +798,7 @@ flip-flops in ``pg_lane_schedule`` alone, and each lane takes two EBR more.
 Note that the ASIC form asks for the same 1,024-word macro, twice the words
 that the store keeps.
 
-``make synth-lane`` synthesizes lane 2 alone the way the image is
+``make area-alone`` synthesizes lane 2 alone the way the image is
 synthesized and prints its cells, counted as ``make utilization`` counts
 them (LUT4 + 2 x CCU2C + 4 x DPR16X4). The interferer count takes 284 of
 them, 8.7% of the lane, and 163 flip-flops. Placed alone with ``make
@@ -805,7 +806,7 @@ ooc-lane`` and ``scripts/ooc.sh -s 2``, the lane reaches 78.79 and 80.04 MHz
 on seeds 1 and 2 with the count, against 77.74 and 79.59 MHz without it,
 with no hold violation.
 
-.. list-table:: Lane 2 alone, ``make synth-lane``
+.. list-table:: Lane 2 alone, ``make area-alone``
    :header-rows: 1
 
    * - Commit
