@@ -19,6 +19,21 @@ constexpr Femto loss_flag_bound = 10 * fs_per_us;
 constexpr Femto clock_stop_window = 200 * fs_per_ns;
 constexpr Femto point_latency_bound = 1000 * fs_per_us;
 
+// count record fields, as the record format gives them
+struct RecordFields {
+  uint32_t rotation = 0;
+  bool lost = false;
+  bool first = false;
+  bool gap = false;
+  bool overflow = false;
+  std::array<uint32_t, 4> count{};
+  bool operator==(const RecordFields &) const = default;
+};
+constexpr uint32_t record_count_limit = 131071;
+RecordFields record_fields(const pg::Word96 &bits);
+RecordFields record_fields(const pg::CountRecord &record);
+std::string describe(const RecordFields &fields);
+
 Femto core_cycle_time(uint64_t cycle);
 
 // frame arithmetic
@@ -204,6 +219,7 @@ class GateCheck {
   void commit_applied(int head, const pg::ParameterSet &set, uint32_t rotation);
   void hold(int head, bool waiting);
   void point(const pg::Point &point, Femto time);
+  void record(int lane, const pg::Word96 &bits, Femto time);
   void sram_write(uint32_t address, uint64_t data, Femto time);
   uint64_t pixels_compared = 0;
   bool compare_history = true;
@@ -230,18 +246,45 @@ class GateCheck {
   bool swap_planted = false;
   std::unique_ptr<pg::GateModel> model;
 
+  // Count records of the model, sent or not, and those matched on the wire.
+  // A test may ask for a looser compare of some records, and may watch
+  // every one as it is matched.
+  uint64_t records_closed = 0;
+  uint64_t records_expected = 0;
+  uint64_t records_matched = 0;
+  uint64_t records_skipped = 0;
+  uint64_t records_loose = 0;
+  std::array<uint64_t, 8> lane_records{};
+  std::array<std::array<uint64_t, 4>, 8> record_totals{};
+  std::function<bool(int, const pg::CountRecord &)> loose_record;
+  std::function<bool(int, const RecordFields &, const pg::CountRecord &)> loose_match;
+  std::function<void(int, const RecordFields &, Femto)> on_record;
+
  private:
+  struct Item {
+    bool is_record = false;
+    pg::Point point;
+    pg::CountRecord record;
+    Femto time = 0;
+  };
   void drain();
+  void take_records(int lane);
   void match(int lane);
+  bool tolerated_point(const pg::Point &point) const;
+  bool tolerated_time(Femto time) const;
+  std::string describe(const Item &item) const;
 
   Bench &bench;
   unsigned bins;
   std::array<bool, 4> waiting{};
   std::array<uint32_t, 4> rotation{};
-  std::array<std::deque<pg::Point>, 8> expected;
-  std::array<std::deque<std::pair<pg::Point, Femto>>, 8> received;
+  std::array<std::deque<Item>, 8> expected;
+  std::array<std::deque<Item>, 8> received;
   std::array<uint64_t, 8> received_count{};
-  std::optional<std::pair<pg::Point, Femto>> swap_held;
+  std::array<uint64_t, 8> model_points{};
+  std::array<uint64_t, 8> received_records{};
+  std::optional<Item> swap_held;
+  std::optional<Item> record_held;
   std::vector<std::pair<Femto, Femto>> tolerated;
   std::array<std::array<uint64_t, pg::LANE_COUNTERS>, 8> counter_base{};
   std::array<std::deque<pg::HistoryWrite>, 8> sram_pixels;
@@ -265,6 +308,9 @@ class EthernetCheck {
   uint64_t points = 0;
   uint64_t bytes_on_wire = 0;
   uint64_t frames_cut = 0;
+  uint64_t records = 0;
+  uint64_t record_only = 0;
+  uint64_t record_bytes = 0;
   Femto busy_time = 0;
   Femto longest_latency = 0;
   Femto longest_pin_latency = 0;
@@ -273,8 +319,8 @@ class EthernetCheck {
   uint64_t partial_datagrams = 0;
   Femto first_datagram = 0;
   Femto last_datagram = 0;
-  // point count of every datagram taken off the wire
-  std::function<void(uint32_t, Femto)> on_datagram;
+  // point count and record flag of every datagram taken off the wire
+  std::function<void(uint32_t, bool, Femto)> on_datagram;
   // points of returns that arrived in a window may exceed the latency bound
   void excuse_latency(Femto from, Femto to) { latency_excused.emplace_back(from, to); }
   void end_excuse(Femto to) { latency_excused.back().second = to; }
@@ -305,6 +351,7 @@ class EthernetCheck {
   bool frame_error = false;
   Femto frame_start = 0;
   int planted_frames = 0;
+  int planted_datagrams = 0;
   int idle_bytes = 0;
 };
 
@@ -589,6 +636,7 @@ class Reference {
   bool head_link_gathered = false;
   // point counts of the datagrams on the wire, in order
   std::vector<uint32_t> wire_counts;
+  std::vector<bool> wire_records;
   bool passes(const Event &event, const Settings &settings) const;
   void stamp_bounds(const Event &event, int64_t &low, int64_t &high) const;
   bool matches(const Event &event, const Entry &entry) const;

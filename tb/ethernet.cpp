@@ -169,24 +169,48 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
   uint32_t sequence = be32(payload.data());
   uint32_t count = be16(payload.data() + 4);
   uint8_t stale = payload[6];
+  uint8_t flags = payload[7];
+
+  // Plant: the point count takes the record too, as a packer that counts
+  // items would write it.
+  const std::string &plant = bench.options.plant;
+  if (plant == "record_in_count" && (flags & 0x80) && planted_datagrams++ == 0) {
+    note("plant: the point count of the first datagram with a record raised by one");
+    count++;
+  }
   if (last_sequence && sequence != *last_sequence + 1 && !allow_sequence_restart) {
     fail("datagram sequence %u follows %u", sequence, *last_sequence);
     return;
   }
   allow_sequence_restart = false;
   last_sequence = sequence;
-  if (count < 1 || count > 122 || payload.size() != 8 + 12 * count) {
-    fail("datagram %u counts %u points in %zu bytes", sequence, count, payload.size());
+
+  // A count record is the last item, and is left out of the point count.
+  bool record = flags & 0x80;
+  int record_lane = flags & 7;
+  uint32_t items = count + (record ? 1 : 0);
+  if ((stale & 0xf0) || (flags & 0x78)) {
+    fail("datagram %u has header bytes 6 and 7 = %02x %02x", sequence, stale, flags);
     return;
   }
-  if (count < 122) partial_datagrams++;
-  if (on_datagram) on_datagram(count, time);
+  if (!record && flags) {
+    fail("datagram %u has no record but header byte 7 = %02x", sequence, flags);
+    return;
+  }
+  if (items < 1 || items > 122 || payload.size() != 8 + 12 * items) {
+    fail("datagram %u counts %u points%s in %zu bytes", sequence, count, record ? " and a record" : "",
+         payload.size());
+    return;
+  }
+  if (count < 122 && !record) partial_datagrams++;
+  if (record) {
+    records++;
+    record_bytes += 12;
+    if (count == 0) record_only++;
+  }
+  if (on_datagram) on_datagram(count, record, time);
   if (datagrams == 1) first_datagram = time;
   last_datagram = time;
-  if ((stale & 0xf0) || payload[7]) {
-    fail("datagram %u has header bytes 6 and 7 = %02x %02x", sequence, stale, payload[7]);
-    return;
-  }
 
   // A stale bit must belong to a head that was lost within the last
   // datagram latency, and a clear bit to one live within it.
@@ -236,6 +260,13 @@ void EthernetCheck::datagram(const std::vector<uint8_t> &payload, Femto time) {
     }
     if (bench.gate) bench.gate->point(point, time);
     if (bench.on_point) bench.on_point(point, time);
+  }
+
+  if (record) {
+    pg::Word96 bits;
+    const uint8_t *p = payload.data() + 8 + 12 * count;
+    for (int byte = 0; byte < 12; byte++) bits.set_field(95 - 8 * byte, 88 - 8 * byte, p[byte]);
+    if (bench.gate) bench.gate->record(record_lane, bits, time);
   }
 }
 

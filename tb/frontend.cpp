@@ -266,10 +266,11 @@ void FrontEndCheck::check_token(const Observed &observed) {
     const pg::ParameterSet &want = params.in_force;
     if (seen.w_before != want.w_before || seen.w_after != want.w_after ||
         seen.code_tolerance != want.code_tolerance || seen.range_tolerance != want.range_tolerance ||
-        seen.threshold != want.threshold)
-      fail("head %d ROTATION carries parameters %u %u %u %u %u, in force %u %u %u %u %u: %s", head, seen.w_before,
-           seen.w_after, seen.code_tolerance, seen.range_tolerance, seen.threshold, want.w_before, want.w_after,
-           want.code_tolerance, want.range_tolerance, want.threshold, describe_token(token).c_str());
+        seen.threshold != want.threshold || seen.count_enable != want.count_enable)
+      fail("head %d ROTATION carries parameters %u %u %u %u %u %u, in force %u %u %u %u %u %u: %s", head,
+           seen.w_before, seen.w_after, seen.code_tolerance, seen.range_tolerance, seen.threshold,
+           unsigned(seen.count_enable), want.w_before, want.w_after, want.code_tolerance, want.range_tolerance,
+           want.threshold, unsigned(want.count_enable), describe_token(token).c_str());
   } else if (token.kind == pg::TokenKind::SHOT) {
     pg::LinkWord fields = pg::unpack_word(token.word);
     pg::Code want = pg::code_intervals(params.in_force.seeds[fields.channel], fields.shot);

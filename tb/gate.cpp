@@ -6,6 +6,36 @@
 
 namespace tb {
 
+RecordFields record_fields(const pg::Word96 &bits) {
+  RecordFields fields;
+  fields.rotation = uint32_t(bits.field(95, 72));
+  fields.lost = bits.bit(71);
+  fields.first = bits.bit(70);
+  fields.gap = bits.bit(69);
+  fields.overflow = bits.bit(68);
+  for (unsigned head = 0; head < 4; head++) fields.count[head] = uint32_t(bits.field(67 - 17 * head, 51 - 17 * head));
+  return fields;
+}
+
+RecordFields record_fields(const pg::CountRecord &record) {
+  RecordFields fields;
+  fields.rotation = record.rotation & 0xffffff;
+  fields.lost = record.lost;
+  fields.first = record.first;
+  fields.gap = record.gap;
+  fields.overflow = record.overflow;
+  for (int head = 0; head < 4; head++) fields.count[head] = std::min(record.count[head], record_count_limit);
+  return fields;
+}
+
+std::string describe(const RecordFields &fields) {
+  char text[160];
+  std::snprintf(text, sizeof text, "rotation %u%s%s%s%s, counts %u %u %u %u", fields.rotation,
+                fields.lost ? " LOST" : "", fields.first ? " FIRST" : "", fields.gap ? " GAP" : "",
+                fields.overflow ? " OVERFLOW" : "", fields.count[0], fields.count[1], fields.count[2], fields.count[3]);
+  return text;
+}
+
 GateCheck::GateCheck(Bench &bench_, unsigned bins_)
     : model(std::make_unique<pg::GateModel>(bins_)), bench(bench_), bins(bins_) {
   model->keep_history_writes(true);
@@ -94,12 +124,7 @@ void GateCheck::drain() {
     if (wait) return;
   model->run();
   for (int lane = 0; lane < 8; lane++) {
-    auto &points = model->points(lane);
-    while (!points.empty()) {
-      expected[lane].push_back(points.front());
-      points.pop_front();
-      points_expected++;
-    }
+    take_records(lane);
     match(lane);
 
     // history writes in lane order
@@ -130,58 +155,167 @@ void GateCheck::drain() {
   }
 }
 
+// Put the lane's points and records in one sequence. A record stands after
+// the points that the lane had sent before it.
+void GateCheck::take_records(int lane) {
+  auto &points = model->points(lane);
+  auto &records = model->records(lane);
+  auto take_point = [&] {
+    Item item;
+    item.point = points.front();
+    expected[lane].push_back(item);
+    points.pop_front();
+    model_points[lane]++;
+    points_expected++;
+  };
+  while (!records.empty()) {
+    const pg::CountRecord &record = records.front();
+    if (record.points_before < model_points[lane]) {
+      fail("model record of lane %d rotation %u stands after %llu points, but %llu were taken before it", lane,
+           record.rotation, (unsigned long long)record.points_before, (unsigned long long)model_points[lane]);
+      records.clear();
+      break;
+    }
+    while (model_points[lane] < record.points_before && !points.empty()) take_point();
+    if (model_points[lane] < record.points_before) break;
+    records_closed++;
+    for (int head = 0; head < 4; head++) record_totals[lane][head] += record.count[head];
+    if (record.sent) {
+      Item item;
+      item.is_record = true;
+      item.record = record;
+      item.time = bench.now();
+      expected[lane].push_back(item);
+      records_expected++;
+    }
+    records.pop_front();
+  }
+  while (!points.empty()) take_point();
+}
+
 void GateCheck::point(const pg::Point &point, Femto time) {
   int lane = pg::lane_of(point.head, point.channel);
   received_count[lane]++;
+  Item item;
+  item.point = point;
+  item.time = time;
 
   // The planted fault swaps the fifth and sixth points of lane 0.
   if (bench.options.swap_points && lane == 0 && received_count[lane] == 5) {
-    swap_held = std::make_pair(point, time);
+    swap_held = item;
     return;
   }
-  received[lane].emplace_back(point, time);
+  received[lane].push_back(item);
   if (swap_held && lane == 0) {
     received[lane].push_back(*swap_held);
     swap_held.reset();
     swap_planted = true;
   }
+  if (record_held && record_held->record.lane == lane) {
+    received[lane].push_back(*record_held);
+    record_held.reset();
+  }
   lane_points[lane]++;
+  match(lane);
+}
+
+void GateCheck::record(int lane, const pg::Word96 &bits, Femto time) {
+  RecordFields fields = record_fields(bits);
+  Item item;
+  item.is_record = true;
+  item.record.lane = uint8_t(lane);
+  item.record.rotation = fields.rotation;
+  item.record.lost = fields.lost;
+  item.record.first = fields.first;
+  item.record.gap = fields.gap;
+  item.record.overflow = fields.overflow;
+  item.record.count = fields.count;
+  item.time = time;
+  received_records[lane]++;
+  lane_records[lane]++;
+  if (on_record) on_record(lane, fields, time);
+
+  // Plants: hold the first record of lane 0 behind the lane's next point, or
+  // change a count of it.
+  const std::string &plant = bench.options.plant;
+  if (plant == "record_order" && lane == 0 && received_records[lane] == 1) {
+    note("plant: the first record of lane 0 is held behind the lane's next point");
+    record_held = item;
+    return;
+  }
+  if (plant == "record_count" && lane == 0 && received_records[lane] == 1) {
+    note("plant: count of head 0 in the first record of lane 0 raised by one");
+    item.record.count[0]++;
+  }
+  received[lane].push_back(item);
   match(lane);
 }
 
 void GateCheck::tolerate(Femto from, Femto to) { tolerated.emplace_back(from, to); }
 
+bool GateCheck::tolerated_time(Femto time) const {
+  for (const auto &window : tolerated)
+    if (time >= window.first && time <= window.second) return true;
+  return false;
+}
+
+// A point of a shot inside a reset window may be missing.
+bool GateCheck::tolerated_point(const pg::Point &point) const {
+  if (!bench.front || !bench.front->stamp_time) return false;
+  return tolerated_time(bench.front->stamp_time(point.stamp));
+}
+
+std::string GateCheck::describe(const Item &item) const {
+  if (!item.is_record) return "point " + pg::describe(item.point);
+  return "record " + tb::describe(record_fields(item.record));
+}
+
 void GateCheck::match(int lane) {
   auto &want = expected[lane];
   auto &got = received[lane];
   while (!want.empty() && !got.empty()) {
-    if (want.front() == got.front().first) {
+    Item &expect = want.front();
+    Item &seen = got.front();
+    if (!expect.is_record && !seen.is_record && expect.point == seen.point) {
       want.pop_front();
       got.pop_front();
       points_matched++;
       continue;
     }
 
-    // A point of a shot inside a reset window may be missing.
-    bool skip = false;
-    if (bench.front && bench.front->stamp_time) {
-      Femto stamp = bench.front->stamp_time(want.front().stamp);
-      for (const auto &window : tolerated)
-        if (stamp >= window.first && stamp <= window.second) skip = true;
+    // records compare field by field, exactly unless the test loosens it
+    if (expect.is_record && seen.is_record) {
+      RecordFields model_fields = record_fields(expect.record);
+      RecordFields wire_fields = record_fields(seen.record);
+      bool loose = loose_record && loose_match && loose_record(lane, expect.record);
+      bool same = loose ? loose_match(lane, wire_fields, expect.record) : wire_fields == model_fields;
+      if (same) {
+        if (loose) records_loose++;
+        want.pop_front();
+        got.pop_front();
+        records_matched++;
+        continue;
+      }
     }
+
+    // a point or record of a reset window may be missing
+    bool skip = expect.is_record ? tolerated_time(expect.time) : tolerated_point(expect.point);
     if (skip) {
+      if (expect.is_record) records_skipped++;
+      else points_skipped++;
       want.pop_front();
-      points_skipped++;
       continue;
     }
 
     bool later = false;
-    for (const pg::Point &point : want)
-      if (point == got.front().first) later = true;
-    fail("lane %d point mismatch at %s: received %s, model expects %s%s", lane,
-         time_text(got.front().second).c_str(), pg::describe(got.front().first).c_str(),
-         pg::describe(want.front()).c_str(),
-         later ? " (the received point comes later in the model's order)" : "");
+    for (const Item &item : want)
+      if (item.is_record == seen.is_record &&
+          (item.is_record ? record_fields(item.record) == record_fields(seen.record) : item.point == seen.point))
+        later = true;
+    const char *kind = expect.is_record || seen.is_record ? "record" : "point";
+    fail("lane %d %s mismatch at %s: received %s, model expects %s%s", lane, kind, time_text(seen.time).c_str(),
+         describe(seen).c_str(), describe(expect).c_str(),
+         later ? " (the received item comes later in the model's order)" : "");
     got.pop_front();
     return;
   }
@@ -192,6 +326,7 @@ void GateCheck::restart(unsigned bins_) {
   model = std::make_unique<pg::GateModel>(bins);
   model->keep_history_writes(true);
   for (auto &lane : expected) lane.clear();
+  model_points = {};
   for (auto &lane : sram_pixels) lane.clear();
   for (auto &lane : taken_writes) lane.clear();
   waiting = {};
@@ -213,25 +348,26 @@ void GateCheck::finish() {
            *discarded[lane].begin(), discarded[lane].size());
   }
   for (int lane = 0; lane < 8; lane++) {
+    if (record_held && record_held->record.lane == lane) {
+      received[lane].push_back(*record_held);
+      record_held.reset();
+      match(lane);
+    }
     if (!received[lane].empty()) {
-      fail("lane %d sent point %s that the model does not expect", lane,
-           pg::describe(received[lane].front().first).c_str());
+      fail("lane %d sent %s that the model does not expect", lane, describe(received[lane].front()).c_str());
       return;
     }
     while (!expected[lane].empty()) {
-      bool skip = false;
-      if (bench.front && bench.front->stamp_time) {
-        Femto stamp = bench.front->stamp_time(expected[lane].front().stamp);
-        for (const auto &window : tolerated)
-          if (stamp >= window.first && stamp <= window.second) skip = true;
-      }
+      const Item &item = expected[lane].front();
+      bool skip = item.is_record ? tolerated_time(item.time) : tolerated_point(item.point);
       if (!skip) {
-        fail("lane %d never sent point %s (%zu points of the lane missing)", lane,
-             pg::describe(expected[lane].front()).c_str(), expected[lane].size());
+        fail("lane %d never sent %s (%zu items of the lane missing)", lane, describe(item).c_str(),
+             expected[lane].size());
         return;
       }
+      if (item.is_record) records_skipped++;
+      else points_skipped++;
       expected[lane].pop_front();
-      points_skipped++;
     }
   }
 }

@@ -154,7 +154,8 @@ Task write_words(Bench &b, uint16_t address, std::vector<uint32_t> words) {
 Task write_set(Bench &b, int head, const pg::ParameterSet &set) {
   uint16_t block = reg::head_block(head);
   co_await write_words(b, block + reg::w_before,
-                       {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold});
+                       {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold,
+                        set.count_enable});
   co_await write_words(b, reg::seed(head, 0), std::vector<uint32_t>(set.seeds.begin(), set.seeds.end()));
 }
 
@@ -306,11 +307,13 @@ Task wind_down(Bench &b, Run &run, bool counters) {
   if (registers) {
     uint32_t datagrams = co_await b.read(reg::datagrams_sent);
     uint32_t points = co_await b.read(reg::points_sent);
+    uint32_t records = co_await b.read(reg::records_sent);
     unsigned long long wire_datagrams = b.ethernet->datagrams - run.counted_datagrams;
     unsigned long long wire_points = b.ethernet->points - run.counted_points;
-    if (datagrams != wire_datagrams || points != wire_points)
-      fail("packer counts %u datagrams and %u points, the wire carried %llu and %llu since they started",
-           datagrams, points, wire_datagrams, wire_points);
+    unsigned long long wire_records = b.ethernet->records - run.counted_records;
+    if (datagrams != wire_datagrams || points != wire_points || records != wire_records)
+      fail("packer counts %u datagrams, %u points and %u records, the wire carried %llu, %llu and %llu since they "
+           "started", datagrams, points, records, wire_datagrams, wire_points, wire_records);
   }
 
   FrontEndCheck &f = *b.front;
@@ -323,6 +326,11 @@ Task wind_down(Bench &b, Run &run, bool counters) {
   note("wire: %llu frames, %llu datagrams, %llu points, longest point latency %s", (unsigned long long)b.ethernet->frames,
        (unsigned long long)b.ethernet->datagrams, (unsigned long long)b.ethernet->points,
        time_text(b.ethernet->longest_latency).c_str());
+  note("records: %llu closed by the model, %llu to send, %llu matched (%llu loosely), %llu excused by a reset window, "
+       "%llu on the wire, %llu of them alone in a datagram", (unsigned long long)b.gate->records_closed,
+       (unsigned long long)b.gate->records_expected, (unsigned long long)b.gate->records_matched,
+       (unsigned long long)b.gate->records_loose, (unsigned long long)b.gate->records_skipped,
+       (unsigned long long)b.ethernet->records, (unsigned long long)b.ethernet->record_only);
   if (b.gate->returns_decided() == 0) fail("the model decided no return, so the lane comparison checked nothing");
   if (b.front->excused) note("%llu words cut off by a clock stop were excused", (unsigned long long)b.front->excused);
   if (b.front->returns_of_refused || b.front->held_late)

@@ -17,6 +17,7 @@ struct Run {
   // wire totals when the packer counters last restarted
   unsigned long long counted_datagrams = 0;
   unsigned long long counted_points = 0;
+  unsigned long long counted_records = 0;
 };
 
 Femto rotation_time(const Run &run);

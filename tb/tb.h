@@ -46,6 +46,7 @@ constexpr uint16_t w_after = 0x1;
 constexpr uint16_t code_tolerance = 0x2;
 constexpr uint16_t range_tolerance = 0x3;
 constexpr uint16_t threshold = 0x4;
+constexpr uint16_t count_enable = 0x5;
 constexpr uint16_t commit = 0x8;
 constexpr uint16_t commit_status = 0x9;
 constexpr uint16_t applied_rotation = 0xA;
@@ -55,6 +56,7 @@ constexpr uint16_t lane_counter(int lane, int k) { return uint16_t(0x0500 + 16 *
 constexpr uint16_t datagrams_sent = 0x0600;
 constexpr uint16_t points_sent = 0x0601;
 constexpr uint16_t datagrams_flushed = 0x0602;
+constexpr uint16_t records_sent = 0x0603;
 constexpr uint16_t mdio_control = 0x0018;
 constexpr uint16_t mdio_status = 0x0019;
 constexpr uint16_t rx_counters = 0x0610;

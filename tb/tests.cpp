@@ -515,6 +515,7 @@ Task dr1_reset(Bench &b, int domain) {
   if (domain == CORE) {
     run.counted_datagrams = b.ethernet->datagrams;
     run.counted_points = b.ethernet->points;
+    run.counted_records = b.ethernet->records;
   }
 
   if (domain == SRAM) {
@@ -2347,8 +2348,9 @@ void recode_returns(Run &run, int head, uint32_t from_rotation, const std::array
 Task write_pending(Bench &b, int head, const pg::ParameterSet &set) {
   co_await write_set(b, head, set);
   uint16_t block = reg::head_block(head);
-  const uint32_t want[5] = {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold};
-  for (uint16_t offset = 0; offset < 5; offset++) {
+  const uint32_t want[6] = {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold,
+                            set.count_enable};
+  for (uint16_t offset = 0; offset < 6; offset++) {
     uint32_t value = co_await b.read(uint16_t(block + offset));
     if (value != want[offset])
       fail("head %d pending register 0x%04x reads %u after writing %u", head, block + offset, value, want[offset]);
@@ -2889,12 +2891,12 @@ Task cmd_registers(Bench &b) {
       {reg::udp_ports, "UDP_PORTS", 0x1f901f91, 0x9c41c351},
       {reg::command_port, "CMD_PORT", 0x00001f92, 0x0000d431},
   };
-  const char *parameter_names[5] = {"W_BEFORE", "W_AFTER", "CODE_TOL", "RANGE_TOL", "THRESHOLD"};
-  const uint32_t parameter_resets[5] = {100, 100, 4, 8, 2};
+  const char *parameter_names[6] = {"W_BEFORE", "W_AFTER", "CODE_TOL", "RANGE_TOL", "THRESHOLD", "COUNT_ENABLE"};
+  const uint32_t parameter_resets[6] = {100, 100, 4, 8, 2, 1};
   for (int head = 0; head < 4; head++) {
-    const uint32_t values[5] = {uint32_t(7 + 100 * head), uint32_t(300 + head), uint32_t(200 + head),
-                                uint32_t(100 + head), uint32_t(13 + head)};
-    for (int k = 0; k < 5; k++)
+    const uint32_t values[6] = {uint32_t(7 + 100 * head), uint32_t(300 + head), uint32_t(200 + head),
+                                uint32_t(100 + head), uint32_t(13 + head), 0};
+    for (int k = 0; k < 6; k++)
       writable.push_back({uint16_t(reg::head_block(head) + k),
                           "head " + std::to_string(head) + " " + parameter_names[k], parameter_resets[k], values[k]});
   }
@@ -4608,6 +4610,19 @@ const std::vector<TestCase> &test_list() {
        false, [](Bench &b) { Task trace_core_reset_full(Bench &); return trace_core_reset_full(b); }},
       {"cmd_clean", "the clean scene configured, committed and counted by command at fixed times, for the netlist",
        false, cmd_clean, false, false, true},
+      // interferer count
+      {"ic_interference", "count records of the short interference scene, its last rotation closed", true,
+       [](Bench &b) { Task ic_scene(Bench &, std::string); return ic_scene(b, "short_interference"); }},
+      {"ic_crosstalk", "count records of the short crosstalk scene, its last rotation closed", false,
+       [](Bench &b) { Task ic_scene(Bench &, std::string); return ic_scene(b, "short_crosstalk"); }},
+      {"ic_overflow", "count records of the short overflow scene, OVERFLOW set", true,
+       [](Bench &b) { Task ic_scene(Bench &, std::string); return ic_scene(b, "short_overflow"); }},
+      {"ic_loss", "LOST and FIRST records of head 1 around an outage, other heads' counts of it", true,
+       [](Bench &b) { Task ic_loss(Bench &); return ic_loss(b); }},
+      {"ic_last_shot", "the last SHOT of lanes 0 and 3 lost, GAP on that rotation only (IC-16)", true,
+       [](Bench &b) { Task ic_last_shot(Bench &); return ic_last_shot(b); }},
+      {"ic_enable", "COUNT_ENABLE committed off and on in mid-traffic, and for a lost head", true,
+       [](Bench &b) { Task ic_enable(Bench &); return ic_enable(b); }},
       {"full_length_static", "two rotations of 1,800 bins, static surfaces, every return kept", false,
        [](Bench &b) { return full_length(b, "full_length_static"); }, true},
       {"full_length_interference", "two rotations of 1,800 bins, half the returns from other heads", false,

@@ -348,6 +348,7 @@ Task trace_core_reset_full(Bench &b) {
   reference.restart_counts();
   run.counted_datagrams = b.ethernet->datagrams;
   run.counted_points = b.ethernet->points;
+  run.counted_records = b.ethernet->records;
 
   // the gate configured again, and a capture once the heads have rejoined
   trace::Match match;

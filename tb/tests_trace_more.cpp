@@ -550,6 +550,7 @@ Task trace_core_reset_traffic(Bench &b) {
   reference.restart_counts();
   run.counted_datagrams = b.ethernet->datagrams;
   run.counted_points = b.ethernet->points;
+  run.counted_records = b.ethernet->records;
 
   // every register at its reset value, and the window zero
   Response registers;

@@ -228,12 +228,13 @@ Reference::Reference(Bench &bench_) : bench(bench_) {
     }
   };
   if (bench.ethernet)
-    bench.ethernet->on_datagram = [this](uint32_t count, Femto) {
+    bench.ethernet->on_datagram = [this](uint32_t count, bool record, Femto) {
       if (bench.options.plant == "trace_wire_count") {
         if (wire_counts.empty()) note("plant: the point count of every datagram on the wire lowered by one as taken");
         count--;
       }
       wire_counts.push_back(count);
+      wire_records.push_back(record);
     };
   bench.on_trace_control = [this](uint32_t value) {
     control_cycle = bench.core_cycle + 1;

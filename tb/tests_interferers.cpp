@@ -1,0 +1,310 @@
+// Interferer count tests
+
+#include <algorithm>
+#include <memory>
+
+#include "scene_end.h"
+#include "steps.h"
+
+namespace tb {
+
+namespace {
+
+// records as they come off the wire
+struct RecordLog {
+  struct Entry {
+    int lane;
+    RecordFields fields;
+    Femto time;
+  };
+  std::vector<Entry> entries;
+
+  const Entry *find(int lane, uint32_t rotation) const {
+    for (const Entry &entry : entries)
+      if (entry.lane == lane && entry.fields.rotation == rotation) return &entry;
+    return nullptr;
+  }
+  std::vector<const Entry *> of_lane(int lane) const {
+    std::vector<const Entry *> found;
+    for (const Entry &entry : entries)
+      if (entry.lane == lane) found.push_back(&entry);
+    return found;
+  }
+};
+
+void log_records(Bench &b, std::shared_ptr<RecordLog> log) {
+  b.gate->on_record = [log](int lane, const RecordFields &fields, Femto time) {
+    log->entries.push_back({lane, fields, time});
+  };
+}
+
+void end_scene(Run &run) {
+  int added = end_with_rotation(run.header, run.events);
+  note("scene edit: %d heads end with one more ROTATION word", added);
+}
+
+// number of the last ROTATION word that a head's scene sends
+std::optional<uint32_t> last_rotation(const Run &run, int head) {
+  std::optional<uint32_t> last;
+  for (const pg::SceneEvent &event : run.events)
+    if (event.head == head && is_type(event, pg::WordType::ROTATION) && event.mark != pg::Mark::DROPPED)
+      last = pg::unpack_word(event.word).rotation;
+  return last;
+}
+
+std::string flag_text(const RecordFields &fields) {
+  std::string text;
+  if (fields.lost) text += " LOST";
+  if (fields.first) text += " FIRST";
+  if (fields.gap) text += " GAP";
+  if (fields.overflow) text += " OVERFLOW";
+  return text.empty() ? " none" : text;
+}
+
+// totals per explaining head over the records on the wire
+std::array<uint64_t, 4> wire_totals(const RecordLog &log, int lane) {
+  std::array<uint64_t, 4> totals{};
+  for (const auto &entry : log.entries)
+    if (lane < 0 || entry.lane == lane)
+      for (int head = 0; head < 4; head++) totals[head] += entry.fields.count[head];
+  return totals;
+}
+
+void report_records(Bench &b, const RecordLog &log) {
+  for (int lane = 0; lane < 8; lane++) {
+    auto records = log.of_lane(lane);
+    if (records.empty()) continue;
+    std::string rotations;
+    for (const auto *entry : records)
+      rotations += " " + std::to_string(entry->fields.rotation) + flag_text(entry->fields).substr(0) + ",";
+    rotations.pop_back();
+    auto totals = wire_totals(log, lane);
+    note("lane %d: %zu records (rotation and flags:%s), counts by head %llu %llu %llu %llu", lane, records.size(),
+         rotations.c_str(), (unsigned long long)totals[0], (unsigned long long)totals[1],
+         (unsigned long long)totals[2], (unsigned long long)totals[3]);
+  }
+  if (!failed() && b.gate->records_matched == 0) fail("no record was matched, so the record check checked nothing");
+}
+
+// Each lane of a head closes the scene's last rotation with a record that
+// no loss cut short.
+void check_last_closed(const Run &run, const RecordLog &log) {
+  for (int head = 0; head < 4; head++) {
+    if (!run.header.head[head].present) continue;
+    auto last = last_rotation(run, head);
+    if (!last || *last == 0) continue;
+    for (int lane = 2 * head; lane < 2 * head + 2; lane++) {
+      const RecordLog::Entry *entry = log.find(lane, *last - 1);
+      if (!entry) fail("lane %d sent no record of rotation %u, the last one that a ROTATION word closes", lane, *last - 1);
+      else if (entry->fields.lost) fail("lane %d closed rotation %u by a loss, not by its ROTATION word", lane, *last - 1);
+    }
+  }
+}
+
+// Stop a head's clock for a while, taking out the words that it would send.
+void stop_clock(Run &run, int head, Femto from, Femto to) {
+  std::vector<pg::SceneEvent> kept;
+  for (const pg::SceneEvent &event : run.events) {
+    Femto time = Femto(event.time_ps) * 1000;
+    if (event.head == head && event.kind == pg::EventKind::WORD && time + 200 * fs_per_ns > from && time < to)
+      continue;
+    kept.push_back(event);
+  }
+  pg::SceneEvent stop;
+  stop.head = uint8_t(head);
+  stop.kind = pg::EventKind::CLOCK_STOP;
+  stop.time_ps = from / 1000;
+  pg::SceneEvent start = stop;
+  start.kind = pg::EventKind::CLOCK_START;
+  start.time_ps = to / 1000;
+  kept.push_back(stop);
+  kept.push_back(start);
+  std::stable_sort(kept.begin(), kept.end(),
+                   [](const pg::SceneEvent &a, const pg::SceneEvent &b) { return a.time_ps < b.time_ps; });
+  run.events.swap(kept);
+  note("scene edit: head %d clock stopped from %s to %s", head, time_text(from).c_str(), time_text(to).c_str());
+}
+
+// Commit a live head, and give the checks the rotation that it took effect
+// at.
+Task commit_running(Bench &b, int head, const pg::ParameterSet &set, uint32_t *applied) {
+  co_await write_set(b, head, set);
+  b.gate->hold(head, true);
+  b.front->commit_live(head, set);
+  co_await b.write(reg::head_block(head) + reg::commit, 1);
+  for (;;) {
+    uint32_t status = co_await b.read(reg::head_block(head) + reg::commit_status);
+    if (!(status & 1)) break;
+    co_await b.cycles(200);
+  }
+  *applied = co_await b.read(reg::head_block(head) + reg::applied_rotation);
+  note("commit of head %d with COUNT_ENABLE %u took effect at rotation %u", head, unsigned(set.count_enable), *applied);
+  b.front->commit_applied(head, *applied);
+  b.gate->commit_applied(head, set, *applied);
+}
+
+Task play_counted(Bench &b, Run &run, std::shared_ptr<RecordLog> log) {
+  co_await configure(b, run);
+  log_records(b, log);
+  play(b, run);
+  co_await wind_down(b, run);
+  report_records(b, *log);
+}
+
+}  // namespace
+
+// Short scenes of each kind, ended with a ROTATION word so that the last
+// rotation reports without a loss.
+Task ic_scene(Bench &b, std::string name) {
+  Run run = load(b, name);
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await play_counted(b, run, log);
+  if (failed()) co_return;
+  check_last_closed(run, *log);
+
+  // Each scene must reach the part of the record that it is there for.
+  std::array<uint64_t, 2> own_other{};
+  bool overflow = false;
+  for (const auto &entry : log->entries) {
+    for (int head = 0; head < 4; head++) own_other[head == entry.lane / 2 ? 0 : 1] += entry.fields.count[head];
+    overflow = overflow || entry.fields.overflow;
+  }
+  note("records counted %llu returns for their own head and %llu for other heads, OVERFLOW %s",
+       (unsigned long long)own_other[0], (unsigned long long)own_other[1], overflow ? "seen" : "never set");
+  if (name == "short_interference" && own_other[1] == 0) fail("no record counted a return for another head");
+  if (name == "short_crosstalk" && own_other[0] == 0) fail("no record counted a return for its own head");
+  if (name == "short_overflow" && !overflow) fail("no record carried OVERFLOW");
+}
+
+// IC-16: the last SHOT of lane 0 and of lane 3 in rotation 0 is lost on the
+// link. Their records of rotation 0 carry GAP, and the fills that reach the
+// lanes after rotation 1 has opened must leave rotation 1 without it.
+Task ic_last_shot(Bench &b) {
+  Run run = load(b, "short_interference");
+  unsigned last_bin = run.header.bins - 1;
+  int dropped = 0;
+  for (pg::SceneEvent &event : run.events) {
+    if (!is_type(event, pg::WordType::SHOT) || event.mark != pg::Mark::NONE) continue;
+    pg::LinkWord fields = pg::unpack_word(event.word);
+    bool lane0 = event.head == 0 && fields.channel == 15;
+    bool lane3 = event.head == 1 && fields.channel == 31;
+    if ((lane0 || lane3) && fields.bin == last_bin && fields.shot / run.header.bins == 0) {
+      event.mark = pg::Mark::DROPPED;
+      dropped++;
+    }
+  }
+  note("scene edit: %d SHOT words dropped, the last of lanes 0 and 3 in rotation 0", dropped);
+  if (dropped != 2) fail("found %d of the two SHOT words to drop", dropped);
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await play_counted(b, run, log);
+  if (failed()) co_return;
+
+  // GAP on the short rotation only, and only in the lanes that lost a SHOT
+  for (int lane : {0, 1, 2, 3}) {
+    for (uint32_t rotation : {0u, 1u}) {
+      const RecordLog::Entry *entry = log->find(lane, rotation);
+      bool want = rotation == 0 && (lane == 0 || lane == 3);
+      if (!entry) fail("lane %d sent no record of rotation %u", lane, rotation);
+      else if (entry->fields.gap != want)
+        fail("lane %d record of rotation %u has GAP %s, expected %s", lane, rotation, entry->fields.gap ? "set" : "clear",
+             want ? "set" : "clear");
+      else note("lane %d rotation %u: GAP %s as expected", lane, rotation, want ? "set" : "clear");
+    }
+  }
+}
+
+// The outage scene: head 1 is lost in rotation 1 and rejoins at rotation 2.
+// Its lanes close rotation 1 with LOST and open rotation 2 with FIRST. The
+// other lanes carry neither flag between their first and last records, and
+// count fewer returns for head 1 while it is lost, which the model gives.
+Task ic_loss(Bench &b) {
+  Run run = load(b, "ic_outage");
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await play_counted(b, run, log);
+  if (failed()) co_return;
+  for (int lane = 0; lane < 8; lane++) {
+    auto records = log->of_lane(lane);
+    if (records.size() < 3) {
+      fail("lane %d sent %zu records, the scene closes at least three rotations", lane, records.size());
+      continue;
+    }
+    for (size_t k = 0; k < records.size(); k++) {
+      const RecordFields &fields = records[k]->fields;
+      bool first_record = k == 0, last_record = k + 1 == records.size();
+      bool head1 = lane / 2 == 1;
+      bool want_lost = last_record || (head1 && fields.rotation == 1);
+      bool want_first = first_record || (head1 && fields.rotation == 2);
+      if (fields.lost != want_lost || fields.first != want_first)
+        fail("lane %d record of rotation %u has flags%s, expected LOST %s and FIRST %s", lane, fields.rotation,
+             flag_text(fields).c_str(), want_lost ? "set" : "clear", want_first ? "set" : "clear");
+    }
+  }
+  for (uint32_t rotation = 0; rotation < 3; rotation++) {
+    uint64_t counted = 0;
+    for (const auto &entry : log->entries)
+      if (entry.lane / 2 != 1 && entry.fields.rotation == rotation) counted += entry.fields.count[1];
+    note("rotation %u: the other heads' lanes counted %llu returns explained by head 1", rotation,
+         (unsigned long long)counted);
+  }
+}
+
+// COUNT_ENABLE committed in mid-traffic. Head 1 turns its records off and
+// on again at the rotations that its commits report. Head 2 is committed
+// off while its clock is stopped, so the commit takes effect at once and its
+// rejoin rotation sends nothing, and it is turned on again after the rejoin.
+Task ic_enable(Bench &b) {
+  Run run = load(b, "tb_long");
+  Femto rotation = rotation_time(run);
+  Femto head2_start = Femto(run.header.head[2].start_ps) * 1000;
+  stop_clock(run, 2, head2_start + rotation * 13 / 10, head2_start + rotation * 23 / 10);
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await configure(b, run);
+  log_records(b, log);
+  play(b, run);
+
+  // head 1 off, then on
+  co_await b.until([&b, &run, rotation] { return b.now() >= run.start + rotation * 4 / 10; });
+  pg::ParameterSet off = scene_set(run, 1);
+  off.count_enable = false;
+  uint32_t off_at = 0, on_at = 0;
+  co_await commit_running(b, 1, off, &off_at);
+  co_await commit_running(b, 1, scene_set(run, 1), &on_at);
+
+  // head 2 off while lost, on after the rejoin
+  co_await b.until([&b] { return !b.front->live(2) || failed(); });
+  note("head 2 lost, committing COUNT_ENABLE 0 at once");
+  pg::ParameterSet lost_off = scene_set(run, 2);
+  lost_off.count_enable = false;
+  co_await commit_lost(b, 2, lost_off);
+  co_await b.until([&b] { return b.front->live(2) || failed(); });
+  note("head 2 rejoined");
+  uint32_t on2_at = 0;
+  co_await commit_running(b, 2, scene_set(run, 2), &on2_at);
+  co_await wind_down(b, run);
+  report_records(b, *log);
+  if (failed()) co_return;
+
+  // the rotations that each lane reports
+  for (int head = 0; head < 4; head++) {
+    auto last = last_rotation(run, head);
+    if (!last) continue;
+    for (int lane = 2 * head; lane < 2 * head + 2; lane++) {
+      std::string want, got;
+      for (uint32_t r = 0; r <= *last; r++) {
+        bool sent = true;
+        if (head == 1) sent = r < off_at || r >= on_at;
+        if (head == 2) sent = r < 2 || r >= on2_at;
+        if (sent) want += " " + std::to_string(r);
+      }
+      for (const auto *entry : log->of_lane(lane)) got += " " + std::to_string(entry->fields.rotation);
+      if (want != got) fail("lane %d reported rotations%s, expected%s", lane, got.c_str(), want.c_str());
+      else note("lane %d reported rotations%s", lane, got.c_str());
+    }
+  }
+}
+
+}  // namespace tb
