@@ -223,6 +223,8 @@ class GateCheck {
   void sram_write(uint32_t address, uint64_t data, Femto time);
   uint64_t pixels_compared = 0;
   bool compare_history = true;
+  // Points may be left out of the lane sequences, which then hold records only.
+  bool compare_points = true;
   bool compare_overruns = true;
   // a pixel write that the lane discarded because its port was not ready
   void discard_write(int lane, uint32_t pixel) { discarded[lane].insert(pixel); }

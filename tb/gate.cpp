@@ -163,7 +163,7 @@ void GateCheck::take_records(int lane) {
   auto take_point = [&] {
     Item item;
     item.point = points.front();
-    expected[lane].push_back(item);
+    if (compare_points) expected[lane].push_back(item);
     points.pop_front();
     model_points[lane]++;
     points_expected++;
@@ -203,6 +203,10 @@ void GateCheck::point(const pg::Point &point, Femto time) {
   // The planted fault swaps the fifth and sixth points of lane 0.
   if (bench.options.swap_points && lane == 0 && received_count[lane] == 5) {
     swap_held = item;
+    return;
+  }
+  if (!compare_points) {
+    lane_points[lane]++;
     return;
   }
   received[lane].push_back(item);

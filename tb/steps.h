@@ -75,6 +75,15 @@ bool trace_match(const trace::Reference &reference, const std::vector<trace::Ent
                  const trace::Settings &settings, const trace::CaptureRules &rules, trace::Match &match);
 void check_token_delay(const trace::Match &match);
 
+// Fork branches of a test from one state, at most jobs at once. A branch
+// gets its number back, and the test's own process -1 once all have ended.
+struct BranchResult {
+  bool passed = false;
+  std::string failure;
+  std::vector<std::string> lines;
+};
+int fork_branches(Bench &b, int count, int jobs, std::vector<BranchResult> &results);
+
 // Wait until every head of the scene has rejoined.
 Task heads_live(Bench &b, const Run &run, Femto limit);
 

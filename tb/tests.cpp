@@ -1710,16 +1710,12 @@ Task lane_recovery(Bench &b, double stall_us) {
 
 // Reset window cases
 
+}  // namespace
+
 // A test forks branches from one state when several cases share the long
 // start of a scene. The children run at most jobs at once, each writes to a
 // capture file, and the test's own process copies each capture to its log
 // once the child has ended.
-struct BranchResult {
-  bool passed = false;
-  std::string failure;
-  std::vector<std::string> lines;
-};
-
 int fork_branches(Bench &b, int count, int jobs, std::vector<BranchResult> &results) {
   std::fflush(stdout);
   results.assign(size_t(count), {});
@@ -1772,6 +1768,8 @@ int fork_branches(Bench &b, int count, int jobs, std::vector<BranchResult> &resu
   }
   return -1;
 }
+
+namespace {
 
 int lanes_in(uint8_t mask) { return __builtin_popcount(mask); }
 
@@ -4623,6 +4621,8 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task ic_last_shot(Bench &); return ic_last_shot(b); }},
       {"ic_enable", "COUNT_ENABLE committed off and on in mid-traffic, and for a lost head", true,
        [](Bench &b) { Task ic_enable(Bench &); return ic_enable(b); }},
+      {"ic_stall", "history requests held 150 us and 300 us at full rate, and 300 us at overflowing windows", false,
+       [](Bench &b) { Task ic_stall(Bench &); return ic_stall(b); }},
       {"full_length_static", "two rotations of 1,800 bins, static surfaces, every return kept", false,
        [](Bench &b) { return full_length(b, "full_length_static"); }, true},
       {"full_length_interference", "two rotations of 1,800 bins, half the returns from other heads", false,

@@ -1,6 +1,7 @@
 // Interferer count tests
 
 #include <algorithm>
+#include <map>
 #include <memory>
 
 #include "scene_end.h"
@@ -305,6 +306,131 @@ Task ic_enable(Bench &b) {
       else note("lane %d reported rotations%s", lane, got.c_str());
     }
   }
+}
+
+namespace {
+
+// Rotations of each head at the distributor and schedule overruns of each
+// lane, as the stall test follows them.
+struct StallWatch {
+  std::array<std::map<uint32_t, Femto>, 4> rotation_start;
+  std::array<std::vector<Femto>, 8> overruns;
+  uint64_t refused = 0;
+
+  // An overrun can touch a shot that reached the distributor up to 1 ms
+  // before it, and so any rotation that was open in that span.
+  bool touched(int lane, uint32_t rotation) const {
+    const auto &starts = rotation_start[lane / 2];
+    auto found = starts.find(rotation);
+    if (found == starts.end()) return !overruns[lane].empty();
+    auto next = std::next(found);
+    Femto end = next == starts.end() ? ~Femto(0) : next->second;
+    for (Femto time : overruns[lane])
+      if (found->second <= time && end + point_latency_bound >= time) return true;
+    return false;
+  }
+};
+
+// One case of ic_stall: the history requests of every lane held for a while
+// at full rate, at the scene's windows or at windows of 511 cycles.
+Task stall_case(Bench &b, Femto stall, bool wide_windows) {
+  Run run = load(b, "ic_stall");
+  if (wide_windows) {
+    for (auto &head : run.header.head) head.set.w_before = head.set.w_after = 511;
+    note("windows of 511 cycles on every head, which overflow at this rate");
+  }
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await configure(b, run);
+  log_records(b, log);
+
+  // Past the schedule store's reach the lanes scan shots without part of
+  // their interferers, so only the records are compared, exactly in the
+  // rotations that no overrun touched.
+  bool beyond_store = stall > 222 * fs_per_us;
+  auto watch = std::make_shared<StallWatch>();
+  if (beyond_store) {
+    b.gate->compare_points = false;
+    b.gate->compare_history = false;
+    b.gate->loose_record = [watch](int lane, const pg::CountRecord &record) {
+      return watch->touched(lane, record.rotation);
+    };
+    b.gate->loose_match = [wide_windows](int, const RecordFields &wire, const pg::CountRecord &model) {
+      if (wire.rotation != (model.rotation & 0xffffff) || wire.lost != model.lost || wire.first != model.first ||
+          wire.gap != model.gap)
+        return false;
+      if (!wide_windows && wire.overflow != model.overflow) return false;
+      for (int head = 0; head < 4; head++) {
+        uint32_t bound = wide_windows ? model.count_without_overflow[head] : model.count[head];
+        if (wire.count[head] > std::min(bound, record_count_limit)) return false;
+      }
+      return true;
+    };
+    note("points and history writes not compared, records loosely in the rotations that an overrun touches");
+  }
+  b.on_token = [&b, watch](const pg::LaneToken &token, bool refused) {
+    if (refused) watch->refused++;
+    if (token.kind == pg::TokenKind::ROTATION)
+      watch->rotation_start[token.head & 3][uint32_t(token.word.field(91, 68))] = b.now();
+  };
+  b.on_core_cycle = [&b, watch] {
+    for (int lane = 0; lane < 8; lane++)
+      if (b.lane_probe[lane].event(pg::LANE_SCHEDULE_OVERRUNS)) watch->overruns[lane].push_back(b.now());
+  };
+  play(b, run);
+
+  // hold the requests in rotation 1
+  Femto when = run.start + rotation_time(run) * 3 / 2;
+  co_await b.until([&b, when] { return b.now() >= when; });
+  note("holding every lane's history requests for %s", time_text(stall).c_str());
+  b.stall_lanes = true;
+  co_await b.until([&b, when, stall] { return b.now() >= when + stall; });
+  b.stall_lanes = false;
+  note("history requests released");
+  co_await wind_down(b, run, !beyond_store);
+  b.on_core_cycle = nullptr;
+  b.on_token = nullptr;
+  report_records(b, *log);
+
+  uint64_t overruns = 0;
+  std::string touched;
+  for (int lane = 0; lane < 8; lane++) {
+    overruns += watch->overruns[lane].size();
+    for (const auto *entry : log->of_lane(lane))
+      if (watch->touched(lane, entry->fields.rotation))
+        touched += " " + std::to_string(lane) + ":" + std::to_string(entry->fields.rotation);
+  }
+  note("%llu schedule overruns, %llu SHOTs refused, records of lane:rotation touched by an overrun:%s",
+       (unsigned long long)overruns, (unsigned long long)watch->refused, touched.empty() ? " none" : touched.c_str());
+  note("%llu records compared exactly and %llu within the bounds", (unsigned long long)(b.gate->records_matched -
+       b.gate->records_loose), (unsigned long long)b.gate->records_loose);
+  if (failed()) co_return;
+  if (!beyond_store && overruns) fail("%llu schedule overruns in a stall that the store covers", (unsigned long long)overruns);
+  if (beyond_store && !overruns) fail("no schedule overrun, so the stall did not reach past the store");
+  if (beyond_store && b.gate->records_matched == b.gate->records_loose)
+    fail("every record was touched by an overrun, so none was compared exactly");
+}
+
+}  // namespace
+
+// History requests held 150 us, inside the schedule store's reach, then
+// 300 us at the scene's windows and at overflowing windows. The two longer
+// cases run as branches beside the first.
+Task ic_stall(Bench &b) {
+  std::vector<BranchResult> results;
+  note("forking the two 300 us cases");
+  int branch = fork_branches(b, 2, 2, results);
+  if (branch >= 0) {
+    co_await stall_case(b, 300 * fs_per_us, branch == 1);
+    co_return;
+  }
+  for (int index = 0; index < 2; index++)
+    if (!results[size_t(index)].passed)
+      fail("300 us case %s failed: %s", index == 0 ? "at the scene's windows" : "at windows of 511 cycles",
+           results[size_t(index)].failure.c_str());
+  if (failed()) co_return;
+  note("both 300 us cases passed, running the 150 us case");
+  co_await stall_case(b, 150 * fs_per_us, false);
 }
 
 }  // namespace tb
