@@ -379,9 +379,9 @@ extern "C" void tb_trace_sram(int event_bits) {
   if (b.on_sram_event) b.on_sram_event(uint32_t(event_bits) & 0x7fffff);
 }
 
-extern "C" void tb_trace_packer(int sent, int points, int flushed) {
+extern "C" void tb_trace_packer(int sent, int points, int flushed, int records) {
   tb::Bench &b = bench();
-  if (b.on_packer_counts) b.on_packer_counts(uint32_t(sent), uint32_t(points), uint32_t(flushed));
+  if (b.on_packer_counts) b.on_packer_counts(uint32_t(sent), uint32_t(points), uint32_t(flushed), uint32_t(records));
 }
 
 extern "C" void tb_trace_reset_request(int mask) {

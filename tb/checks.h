@@ -655,6 +655,7 @@ class Reference {
   uint32_t sent_last = 0;
   uint32_t points_datagram = 0;
   uint32_t flushed_last = 0;
+  uint32_t records_last = 0;
 };
 
 struct CaptureRules {

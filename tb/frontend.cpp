@@ -106,7 +106,7 @@ bool FrontEndCheck::word_matches(const pg::LaneToken &token, const pg::Forwarded
     case pg::TokenKind::ROTATION:
       if (type != pg::WordType::ROTATION) return false;
       // A repaired ROTATION is made by the receiver, so its CRC byte is not compared.
-      return bits.field(95, 68) == word.word.field(95, 68) && bits.field(28, 8) == word.word.field(28, 8) &&
+      return bits.field(95, 68) == word.word.field(95, 68) && bits.field(27, 8) == word.word.field(27, 8) &&
              (word.repaired || bits.field(7, 0) == word.word.field(7, 0));
     case pg::TokenKind::SHOT:
       return type == pg::WordType::SHOT && bits.field(95, 41) == word.word.field(95, 41) &&

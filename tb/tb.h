@@ -445,7 +445,7 @@ class Bench {
   // event, the packer counters when one of them changes, and a reset request
   std::function<void(int, uint64_t)> on_verdict;
   std::function<void(uint32_t)> on_sram_event;
-  std::function<void(uint32_t, uint32_t, uint32_t)> on_packer_counts;
+  std::function<void(uint32_t, uint32_t, uint32_t, uint32_t)> on_packer_counts;
   std::function<void(uint8_t)> on_reset_request;
   // a TRACE_CONTROL write as the unit accepts it
   std::function<void(uint32_t)> on_trace_control;

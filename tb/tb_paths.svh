@@ -61,6 +61,7 @@
 `define TB_DATAGRAMS_SENT  dut.gate.datagrams_sent
 `define TB_POINTS_SENT     dut.gate.points_sent
 `define TB_DATAGRAMS_FLUSHED dut.gate.datagrams_flushed
+`define TB_RECORDS_SENT    dut.gate.records_sent
 `define TB_HEAD_LOST       dut.gate.head_lost
 
 // the command ring's read side, where the decoder takes a slot

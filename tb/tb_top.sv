@@ -532,7 +532,8 @@ module tb_top #(
   // and the SRAM wrapper's events at every SRAM edge
   import "DPI-C" context function void tb_trace_verdict(input int lane, input longint verdict);
   import "DPI-C" context function void tb_trace_sram(input int event_bits);
-  import "DPI-C" context function void tb_trace_packer(input int sent, input int points, input int flushed);
+  import "DPI-C" context function void tb_trace_packer(input int sent, input int points, input int flushed,
+                                                       input int records);
   import "DPI-C" context function void tb_trace_reset_request(input int mask);
   import "DPI-C" context function void tb_trace_control(input int data);
   import "DPI-C" context function void tb_trace_head_lost(input int previous, input int lost);
@@ -540,16 +541,20 @@ module tb_top #(
   logic [31:0] sent_last = '0;
   logic [31:0] points_last = '0;
   logic [31:0] flushed_last = '0;
+  logic [31:0] records_last = '0;
   logic [3:0]  head_lost_last = '0;
 
   always @(negedge `TB_CORE_CLK) begin
     for (int l = 0; l < 8; l++)
       if (`TB_VERDICT_VALID[l]) tb_trace_verdict(l, longint'(`TB_VERDICT(l)));
-    if (`TB_DATAGRAMS_SENT != sent_last || `TB_POINTS_SENT != points_last || `TB_DATAGRAMS_FLUSHED != flushed_last)
-      tb_trace_packer(int'(`TB_DATAGRAMS_SENT), int'(`TB_POINTS_SENT), int'(`TB_DATAGRAMS_FLUSHED));
+    if (`TB_DATAGRAMS_SENT != sent_last || `TB_POINTS_SENT != points_last || `TB_DATAGRAMS_FLUSHED != flushed_last ||
+        `TB_RECORDS_SENT != records_last)
+      tb_trace_packer(int'(`TB_DATAGRAMS_SENT), int'(`TB_POINTS_SENT), int'(`TB_DATAGRAMS_FLUSHED),
+                      int'(`TB_RECORDS_SENT));
     sent_last = `TB_DATAGRAMS_SENT;
     points_last = `TB_POINTS_SENT;
     flushed_last = `TB_DATAGRAMS_FLUSHED;
+    records_last = `TB_RECORDS_SENT;
     if (`TB_RESET_REQUEST != '0) tb_trace_reset_request(int'(`TB_RESET_REQUEST));
     if (`TB_HEAD_LOST != head_lost_last) tb_trace_head_lost(int'(head_lost_last), int'(`TB_HEAD_LOST));
     head_lost_last = `TB_HEAD_LOST;

@@ -44,7 +44,14 @@ void end_scene(Run &run) {
   note("scene edit: %d heads end with one more ROTATION word", added);
 }
 
-// number of the last ROTATION word that a head's scene sends
+// numbers of the first and last ROTATION words that a head's scene sends
+std::optional<uint32_t> first_rotation(const Run &run, int head) {
+  for (const pg::SceneEvent &event : run.events)
+    if (event.head == head && is_type(event, pg::WordType::ROTATION) && event.mark != pg::Mark::DROPPED)
+      return pg::unpack_word(event.word).rotation;
+  return std::nullopt;
+}
+
 std::optional<uint32_t> last_rotation(const Run &run, int head) {
   std::optional<uint32_t> last;
   for (const pg::SceneEvent &event : run.events)
@@ -77,7 +84,7 @@ void report_records(Bench &b, const RecordLog &log) {
     if (records.empty()) continue;
     std::string rotations;
     for (const auto *entry : records)
-      rotations += " " + std::to_string(entry->fields.rotation) + flag_text(entry->fields).substr(0) + ",";
+      rotations += " " + std::to_string(entry->fields.rotation) + flag_text(entry->fields) + ",";
     rotations.pop_back();
     auto totals = wire_totals(log, lane);
     note("lane %d: %zu records (rotation and flags:%s), counts by head %llu %llu %llu %llu", lane, records.size(),
@@ -100,6 +107,15 @@ void check_last_closed(const Run &run, const RecordLog &log) {
       else if (entry->fields.lost) fail("lane %d closed rotation %u by a loss, not by its ROTATION word", lane, *last - 1);
     }
   }
+}
+
+// time of every head's ROTATION tokens at the distributor, by rotation
+using RotationTimes = std::array<std::map<uint32_t, Femto>, 4>;
+
+void log_rotation_times(Bench &b, std::shared_ptr<RotationTimes> times) {
+  b.on_token = [&b, times](const pg::LaneToken &token, bool) {
+    if (token.kind == pg::TokenKind::ROTATION) (*times)[token.head & 3][uint32_t(token.word.field(91, 68))] = b.now();
+  };
 }
 
 // Stop a head's clock for a while, taking out the words that it would send.
@@ -128,7 +144,8 @@ void stop_clock(Run &run, int head, Femto from, Femto to) {
 
 // Commit a live head, and give the checks the rotation that it took effect
 // at.
-Task commit_running(Bench &b, int head, const pg::ParameterSet &set, uint32_t *applied) {
+Task commit_running(Bench &b, int head, const pg::ParameterSet &set, const RotationTimes &times,
+                    uint32_t *applied) {
   co_await write_set(b, head, set);
   b.gate->hold(head, true);
   b.front->commit_live(head, set);
@@ -140,6 +157,16 @@ Task commit_running(Bench &b, int head, const pg::ParameterSet &set, uint32_t *a
   }
   *applied = co_await b.read(reg::head_block(head) + reg::applied_rotation);
   note("commit of head %d with COUNT_ENABLE %u took effect at rotation %u", head, unsigned(set.count_enable), *applied);
+
+  // Seed copies hold a head's words in its FIFO for at most four copies of
+  // 33 cycles around the ROTATION token that takes the set.
+  auto found = times[head].find(*applied);
+  if (found == times[head].end()) {
+    fail("no ROTATION token %u of head %d was seen", *applied, head);
+    co_return;
+  }
+  Femto copies = 4 * 33 * 20 * fs_per_ns;
+  b.front->allow_held(head, found->second - copies - word_latency_bound, found->second + copies);
   b.front->commit_applied(head, *applied);
   b.gate->commit_applied(head, set, *applied);
 }
@@ -178,24 +205,27 @@ Task ic_scene(Bench &b, std::string name) {
   if (name == "short_overflow" && !overflow) fail("no record carried OVERFLOW");
 }
 
-// IC-16: the last SHOT of lane 0 and of lane 3 in rotation 0 is lost on the
-// link. Their records of rotation 0 carry GAP, and the fills that reach the
-// lanes after rotation 1 has opened must leave rotation 1 without it.
+// IC-16: the last SHOT of lane 0 and of lane 3 in the first rotation is
+// lost on the link. Their records of that rotation carry GAP, and the fills
+// that reach the lanes after the next rotation has opened must leave that
+// one without it.
 Task ic_last_shot(Bench &b) {
   Run run = load(b, "short_interference");
   unsigned last_bin = run.header.bins - 1;
+  uint32_t first = first_rotation(run, 0).value_or(0);
+  if (first_rotation(run, 1) != first) fail("heads 0 and 1 start at different rotations");
   int dropped = 0;
   for (pg::SceneEvent &event : run.events) {
     if (!is_type(event, pg::WordType::SHOT) || event.mark != pg::Mark::NONE) continue;
     pg::LinkWord fields = pg::unpack_word(event.word);
     bool lane0 = event.head == 0 && fields.channel == 15;
     bool lane3 = event.head == 1 && fields.channel == 31;
-    if ((lane0 || lane3) && fields.bin == last_bin && fields.shot / run.header.bins == 0) {
+    if ((lane0 || lane3) && fields.bin == last_bin && fields.shot / run.header.bins == first) {
       event.mark = pg::Mark::DROPPED;
       dropped++;
     }
   }
-  note("scene edit: %d SHOT words dropped, the last of lanes 0 and 3 in rotation 0", dropped);
+  note("scene edit: %d SHOT words dropped, the last of lanes 0 and 3 in rotation %u", dropped, first);
   if (dropped != 2) fail("found %d of the two SHOT words to drop", dropped);
   end_scene(run);
   auto log = std::make_shared<RecordLog>();
@@ -204,9 +234,9 @@ Task ic_last_shot(Bench &b) {
 
   // GAP on the short rotation only, and only in the lanes that lost a SHOT
   for (int lane : {0, 1, 2, 3}) {
-    for (uint32_t rotation : {0u, 1u}) {
+    for (uint32_t rotation : {first, first + 1}) {
       const RecordLog::Entry *entry = log->find(lane, rotation);
-      bool want = rotation == 0 && (lane == 0 || lane == 3);
+      bool want = rotation == first && (lane == 0 || lane == 3);
       if (!entry) fail("lane %d sent no record of rotation %u", lane, rotation);
       else if (entry->fields.gap != want)
         fail("lane %d record of rotation %u has GAP %s, expected %s", lane, rotation, entry->fields.gap ? "set" : "clear",
@@ -216,7 +246,8 @@ Task ic_last_shot(Bench &b) {
   }
 }
 
-// The outage scene: head 1 is lost in rotation 1 and rejoins at rotation 2.
+// The outage scene: head 1 is lost in its second rotation and rejoins at the
+// third.
 // Its lanes close rotation 1 with LOST and open rotation 2 with FIRST. The
 // other lanes carry neither flag between their first and last records, and
 // count fewer returns for head 1 while it is lost, which the model gives.
@@ -226,6 +257,7 @@ Task ic_loss(Bench &b) {
   auto log = std::make_shared<RecordLog>();
   co_await play_counted(b, run, log);
   if (failed()) co_return;
+  uint32_t first = first_rotation(run, 1).value_or(0);
   for (int lane = 0; lane < 8; lane++) {
     auto records = log->of_lane(lane);
     if (records.size() < 3) {
@@ -236,14 +268,14 @@ Task ic_loss(Bench &b) {
       const RecordFields &fields = records[k]->fields;
       bool first_record = k == 0, last_record = k + 1 == records.size();
       bool head1 = lane / 2 == 1;
-      bool want_lost = last_record || (head1 && fields.rotation == 1);
-      bool want_first = first_record || (head1 && fields.rotation == 2);
+      bool want_lost = last_record || (head1 && fields.rotation == first + 1);
+      bool want_first = first_record || (head1 && fields.rotation == first + 2);
       if (fields.lost != want_lost || fields.first != want_first)
         fail("lane %d record of rotation %u has flags%s, expected LOST %s and FIRST %s", lane, fields.rotation,
              flag_text(fields).c_str(), want_lost ? "set" : "clear", want_first ? "set" : "clear");
     }
   }
-  for (uint32_t rotation = 0; rotation < 3; rotation++) {
+  for (uint32_t rotation = first; rotation < first + 3; rotation++) {
     uint64_t counted = 0;
     for (const auto &entry : log->entries)
       if (entry.lane / 2 != 1 && entry.fields.rotation == rotation) counted += entry.fields.count[1];
@@ -252,53 +284,61 @@ Task ic_loss(Bench &b) {
   }
 }
 
-// COUNT_ENABLE committed in mid-traffic. Head 1 turns its records off and
-// on again at the rotations that its commits report. Head 2 is committed
-// off while its clock is stopped, so the commit takes effect at once and its
-// rejoin rotation sends nothing, and it is turned on again after the rejoin.
+// COUNT_ENABLE committed in mid-traffic. Head 2 is committed off while its
+// clock is stopped, so the commit takes effect at once and its rejoin
+// rotation sends nothing, and it is turned on again after the rejoin. Head 1
+// turns its records off and on again at the rotations that its commits
+// report. Every commit takes effect a rotation or more before the scene
+// ends, because the checks hold a head's tokens while its commit waits.
 Task ic_enable(Bench &b) {
   Run run = load(b, "tb_long");
   Femto rotation = rotation_time(run);
   Femto head2_start = Femto(run.header.head[2].start_ps) * 1000;
-  stop_clock(run, 2, head2_start + rotation * 13 / 10, head2_start + rotation * 23 / 10);
+  stop_clock(run, 2, head2_start + rotation * 3 / 10, head2_start + rotation * 13 / 10);
   end_scene(run);
   auto log = std::make_shared<RecordLog>();
   co_await configure(b, run);
   log_records(b, log);
+  auto times = std::make_shared<RotationTimes>();
+  log_rotation_times(b, times);
   play(b, run);
 
-  // head 1 off, then on
+  // head 2 off while lost
   co_await b.until([&b, &run, rotation] { return b.now() >= run.start + rotation * 4 / 10; });
-  pg::ParameterSet off = scene_set(run, 1);
-  off.count_enable = false;
-  uint32_t off_at = 0, on_at = 0;
-  co_await commit_running(b, 1, off, &off_at);
-  co_await commit_running(b, 1, scene_set(run, 1), &on_at);
-
-  // head 2 off while lost, on after the rejoin
   co_await b.until([&b] { return !b.front->live(2) || failed(); });
   note("head 2 lost, committing COUNT_ENABLE 0 at once");
   pg::ParameterSet lost_off = scene_set(run, 2);
   lost_off.count_enable = false;
   co_await commit_lost(b, 2, lost_off);
+
+  // head 1 off, then on
+  pg::ParameterSet off = scene_set(run, 1);
+  off.count_enable = false;
+  uint32_t off_at = 0, on_at = 0;
+  co_await commit_running(b, 1, off, *times, &off_at);
+  co_await commit_running(b, 1, scene_set(run, 1), *times, &on_at);
+
+  // head 2 on after the rejoin
   co_await b.until([&b] { return b.front->live(2) || failed(); });
   note("head 2 rejoined");
   uint32_t on2_at = 0;
-  co_await commit_running(b, 2, scene_set(run, 2), &on2_at);
+  co_await commit_running(b, 2, scene_set(run, 2), *times, &on2_at);
   co_await wind_down(b, run);
+  b.on_token = nullptr;
   report_records(b, *log);
   if (failed()) co_return;
 
   // the rotations that each lane reports
   for (int head = 0; head < 4; head++) {
+    auto first = first_rotation(run, head);
     auto last = last_rotation(run, head);
-    if (!last) continue;
+    if (!first || !last) continue;
     for (int lane = 2 * head; lane < 2 * head + 2; lane++) {
       std::string want, got;
-      for (uint32_t r = 0; r <= *last; r++) {
+      for (uint32_t r = *first; r <= *last; r++) {
         bool sent = true;
         if (head == 1) sent = r < off_at || r >= on_at;
-        if (head == 2) sent = r < 2 || r >= on2_at;
+        if (head == 2) sent = r == *first || r >= on2_at;
         if (sent) want += " " + std::to_string(r);
       }
       for (const auto *entry : log->of_lane(lane)) got += " " + std::to_string(entry->fields.rotation);

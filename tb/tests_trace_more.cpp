@@ -330,7 +330,7 @@ Task trace_filter_change(Bench &b) {
 
   // The reference learns the packer counts at their first change, so it is
   // told the counts of the power-up, before any datagram.
-  if (b.ethernet->datagrams == 0 && b.on_packer_counts) b.on_packer_counts(0, 0, 0);
+  if (b.ethernet->datagrams == 0 && b.on_packer_counts) b.on_packer_counts(0, 0, 0, 0);
   co_await trace_calibrate(b, reference);
 
   // verdicts, tokens, SRAM accesses and datagrams of every lane

@@ -65,8 +65,8 @@ std::string Entry::text() const {
       std::snprintf(rest, room, "control kind %u domains %02x", unsigned(field(57, 56)), unsigned(field(55, 48)));
       break;
     case DATAGRAM:
-      std::snprintf(rest, room, "datagram of %u points%s, %u sent", unsigned(field(56, 50)),
-                    field(57, 57) ? " flushed" : "", unsigned(field(31, 0)));
+      std::snprintf(rest, room, "datagram of %u points%s%s, %u sent", unsigned(field(56, 50)),
+                    field(49, 49) ? " and a record" : "", field(57, 57) ? " flushed" : "", unsigned(field(31, 0)));
       break;
     case MARK: std::snprintf(rest, room, "mark"); break;
     default: std::snprintf(rest, room, "payload %015llx", (unsigned long long)payload);
@@ -194,7 +194,7 @@ Reference::Reference(Bench &bench_) : bench(bench_) {
     events.push_back(event);
     sram++;
   };
-  bench.on_packer_counts = [this](uint32_t sent, uint32_t points, uint32_t flushed) {
+  bench.on_packer_counts = [this](uint32_t sent, uint32_t points, uint32_t flushed, uint32_t records) {
     if (counts_seen && ((sent ^ sent_last) & 1)) {
       Event event;
       event.source = source_datagram;
@@ -202,7 +202,8 @@ Reference::Reference(Bench &bench_) : bench(bench_) {
       event.time = bench.now();
       event.entry.type = DATAGRAM;
       event.entry.payload = uint64_t((flushed ^ flushed_last) & 1) << 57 |
-                            uint64_t((points - points_datagram) & 0x7f) << 50 | sent;
+                            uint64_t((points - points_datagram) & 0x7f) << 50 |
+                            uint64_t((records ^ records_last) & 1) << 49 | sent;
       events.push_back(event);
       datagrams++;
       points_datagram = points;
@@ -211,6 +212,7 @@ Reference::Reference(Bench &bench_) : bench(bench_) {
     counts_seen = true;
     sent_last = sent;
     flushed_last = flushed;
+    records_last = records;
   };
   // The head link slot takes a loss or rejoin three cycles after the flag
   // changes at the port, when no other head event waits before it.
@@ -366,9 +368,10 @@ bool match_capture(const Reference &reference, const std::vector<Entry> &entries
       }
       continue;
     }
-    if (entry.type == DATAGRAM && entry.field(57, 57) != (entry.field(56, 50) < 122)) {
-      fail("trace entry %zu: a datagram of %u points must be marked flushed exactly when it is partly filled: %s", k,
-           unsigned(entry.field(56, 50)), entry.text().c_str());
+    if (entry.type == DATAGRAM && entry.field(57, 57) != (entry.field(56, 50) < 122 && !entry.field(49, 49))) {
+      fail("trace entry %zu: a datagram of %u points%s must be marked flushed exactly when it is partly filled "
+           "and closed by no record: %s", k, unsigned(entry.field(56, 50)), entry.field(49, 49) ? " and a record" : "",
+           entry.text().c_str());
       return false;
     }
     if ((entry.type == ACCEPTED || entry.type == REJECTED) && !explaining_fields_valid(entry)) {
@@ -496,6 +499,12 @@ bool check_datagram_counts(const Reference &reference, const std::vector<Entry> 
     if (entry.field(56, 50) != reference.wire_counts[sent - 1]) {
       fail("datagram %u carried %u points on the wire, its entry gives %u: %s", sent,
            reference.wire_counts[sent - 1], unsigned(entry.field(56, 50)), entry.text().c_str());
+      return false;
+    }
+    if (entry.field(49, 49) != reference.wire_records[sent - 1]) {
+      fail("datagram %u carried %s on the wire, its entry's record bit is %u: %s", sent,
+           reference.wire_records[sent - 1] ? "a record" : "no record", unsigned(entry.field(49, 49)),
+           entry.text().c_str());
       return false;
     }
     compared++;
