@@ -294,6 +294,7 @@ module pg_gate
       .point_valid          (point_valid[l]),
       .point_ready          (point_ready[l]),
       .point                (point[l]),
+      .point_record         (point_record[l]),
       .halo_tx_valid        (halo_valid[l]),
       .halo_tx_rotation     (halo_rotation[l]),
       .halo_tx_bin          (halo_bin[l]),
@@ -318,9 +319,6 @@ module pg_gate
       .trace_verdict        (verdict[l])
     );
   end
-
-  // Hold the record flags low until the lanes drive them.
-  assign point_record = '0;
 
   // Point packer
   logic [1:0]  slot_available;
