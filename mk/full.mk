@@ -25,14 +25,25 @@ space := $(empty) $(empty)
 
 .PHONY: tb-full tb-full-scenes
 
-# write each scene and the model's rates for it
-tb-full-scenes: $(PG_SCENE) $(PG_RATES)
+# Each scene ends with one more ROTATION word, so that every rotation that
+# it plays reports its record.
+TB_SCENE_END := $(BUILD)/tb/scene_end
+
+$(TB_SCENE_END): tb/tools/scene_end.cc tb/scene_end.h $(MODEL_LIB)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel/include $< $(MODEL_LIB) -o $@
+
+# write each scene and the model's rates and records for it
+tb-full-scenes: $(PG_SCENE) $(PG_RATES) $(TB_SCENE_END)
 	@mkdir -p $(TB_FULL_DIR)
 	@$(foreach name,$(TB_FULL_TESTS),\
 	  echo "tb-full-scenes: $(name)"; \
-	  $(PG_SCENE) $(TB_FULL_$(name)) --out $(TB_FULL_DIR)/$(name).scene > $(TB_FULL_DIR)/$(name).scene.log 2>&1 || \
+	  $(PG_SCENE) $(TB_FULL_$(name)) --out $(TB_FULL_DIR)/$(name).open.scene > $(TB_FULL_DIR)/$(name).scene.log 2>&1 || \
 	    { tail -n 5 $(TB_FULL_DIR)/$(name).scene.log; exit 1; }; \
-	  $(PG_RATES) $(TB_FULL_DIR)/$(name).scene --lanes > $(TB_FULL_DIR)/$(name).rates || exit 1;) true
+	  $(TB_SCENE_END) $(TB_FULL_DIR)/$(name).open.scene $(TB_FULL_DIR)/$(name).scene || exit 1; \
+	  rm -f $(TB_FULL_DIR)/$(name).open.scene; \
+	  $(PG_RATES) $(TB_FULL_DIR)/$(name).scene --lanes --records > $(TB_FULL_DIR)/$(name).rates || \
+	    { echo "tb-full-scenes: pg_rates --records failed on $(name)"; exit 1; };) true
 
 # Run the set after one shared power-up, reporting the last progress line of
 # each test at every interval. The run fails on any failed or timed-out test.
@@ -54,7 +65,10 @@ tb-full: tb-build tb-full-scenes
 	done; \
 	wait $$runner; status=$$?; cat $(TB_FULL_DIR)/run.log; \
 	for name in $(TB_FULL_TESTS); do \
-	  test -f $(TB_FULL_LOGS)/$$name.log && grep -A 16 "^full-length rates" $(TB_FULL_LOGS)/$$name.log; \
+	  test -f $(TB_FULL_LOGS)/$$name.log && grep -A 20 "^full-length rates" $(TB_FULL_LOGS)/$$name.log; \
+	  test -f $(TB_FULL_LOGS)/$$name.log && grep -A 12 "^count records of" $(TB_FULL_LOGS)/$$name.log; \
+	  echo "pg_rates --records of $$name, from its own ideal bridge's stamps:"; \
+	  grep -A 10 "^Counts per explaining head" $(TB_FULL_DIR)/$$name.rates; \
 	done; \
 	if [ $$status -eq 124 ]; then echo "tb-full: timed out after $(TB_FULL_WALL)"; fi; \
 	exit $$status

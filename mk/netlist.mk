@@ -2,7 +2,7 @@
 
 NETLIST_DIR := $(BUILD)/netlist
 NETLIST_BIN := $(NETLIST_DIR)/obj/Vtb_top
-NETLIST_TESTS ?= reset_values cmd_clean
+NETLIST_TESTS ?= reset_values cmd_clean ic_pins
 NETLIST_PLANT_TEST ?= reset_values
 NETLIST_RUNS ?= 2
 NETLIST_ARGS ?=

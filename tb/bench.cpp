@@ -271,11 +271,11 @@ extern "C" void tb_lane_sample(int lane, long long visit, long long progress, lo
   tb::LaneProbe &probe = bench().lane_probe[lane & 7];
   uint64_t v = uint64_t(visit), p = uint64_t(progress);
   bool upper = lane & 1;
-  probe.state = back & 7;
-  probe.epoch = uint8_t(back >> 3);
-  probe.halo_released = (back >> 11) & 1;
-  probe.halo_sent = (back >> 12) & 1;
-  probe.events = uint16_t((back >> 13) & 0x3fff);
+  probe.state = back & 15;
+  probe.epoch = uint8_t(back >> 4);
+  probe.halo_released = (back >> 12) & 1;
+  probe.halo_sent = (back >> 13) & 1;
+  probe.events = uint16_t((back >> 14) & 0x3fff);
   probe.visit_rotation = uint32_t(v & 0xffffff);
   probe.visit_bin = unsigned((v >> 24) & 0x7ff);
   probe.visit_channel = unsigned((v >> 35) & 0xf) + (upper ? 16 : 0);
@@ -298,6 +298,9 @@ extern "C" void tb_lane_sample(int lane, long long visit, long long progress, lo
   probe.write_pending = (port >> 14) & 1;
   probe.request_held = (port >> 15) & 1;
   probe.port_down = (port >> 16) & 1;
+  probe.point_valid = (port >> 17) & 1;
+  probe.point_ready = (port >> 18) & 1;
+  probe.point_record = (port >> 19) & 1;
   probe.shadow_holds = unsigned(holds);
   if (((write_taken >> 18) & 1) && bench().gate) bench().gate->write_taken(lane & 7, uint32_t(write_taken & 0x3ffff));
 }

@@ -233,7 +233,7 @@ class GateCheck {
   // writes taken that never reached the SRAM before an SRAM reset closed the port
   void discard_taken(int lane);
   uint64_t writes_discarded = 0;
-  void tolerate(Femto from_stamp_time, Femto to_stamp_time);
+  void tolerate(Femto from_stamp_time, Femto to_stamp_time, bool records = true);
   void restart(unsigned bins);
   void finish();
   Task compare_counters(Bench &bench);
@@ -257,6 +257,7 @@ class GateCheck {
   uint64_t records_skipped = 0;
   uint64_t records_loose = 0;
   std::array<uint64_t, 8> lane_records{};
+  std::array<uint64_t, 8> lane_closes{};
   std::array<std::array<uint64_t, 4>, 8> record_totals{};
   std::function<bool(int, const pg::CountRecord &)> loose_record;
   std::function<bool(int, const RecordFields &, const pg::CountRecord &)> loose_match;
@@ -274,6 +275,7 @@ class GateCheck {
   void match(int lane);
   bool tolerated_point(const pg::Point &point) const;
   bool tolerated_time(Femto time) const;
+  bool tolerated_record(Femto time) const;
   std::string describe(const Item &item) const;
 
   Bench &bench;
@@ -288,6 +290,7 @@ class GateCheck {
   std::optional<Item> swap_held;
   std::optional<Item> record_held;
   std::vector<std::pair<Femto, Femto>> tolerated;
+  std::vector<std::pair<Femto, Femto>> tolerated_records;
   std::array<std::array<uint64_t, pg::LANE_COUNTERS>, 8> counter_base{};
   std::array<std::deque<pg::HistoryWrite>, 8> sram_pixels;
   std::array<std::multiset<uint32_t>, 8> discarded;

@@ -179,6 +179,7 @@ void GateCheck::take_records(int lane) {
     while (model_points[lane] < record.points_before && !points.empty()) take_point();
     if (model_points[lane] < record.points_before) break;
     records_closed++;
+    lane_closes[lane]++;
     for (int head = 0; head < 4; head++) record_totals[lane][head] += record.count[head];
     if (record.sent) {
       Item item;
@@ -255,7 +256,17 @@ void GateCheck::record(int lane, const pg::Word96 &bits, Femto time) {
   match(lane);
 }
 
-void GateCheck::tolerate(Femto from, Femto to) { tolerated.emplace_back(from, to); }
+// A record may be missing when the model closed it inside a window.
+void GateCheck::tolerate(Femto from, Femto to, bool records) {
+  tolerated.emplace_back(from, to);
+  if (records) tolerated_records.emplace_back(from, to);
+}
+
+bool GateCheck::tolerated_record(Femto time) const {
+  for (const auto &window : tolerated_records)
+    if (time >= window.first && time <= window.second) return true;
+  return false;
+}
 
 bool GateCheck::tolerated_time(Femto time) const {
   for (const auto &window : tolerated)
@@ -303,7 +314,7 @@ void GateCheck::match(int lane) {
     }
 
     // a point or record of a reset window may be missing
-    bool skip = expect.is_record ? tolerated_time(expect.time) : tolerated_point(expect.point);
+    bool skip = expect.is_record ? tolerated_record(expect.time) : tolerated_point(expect.point);
     if (skip) {
       if (expect.is_record) records_skipped++;
       else points_skipped++;
@@ -363,7 +374,7 @@ void GateCheck::finish() {
     }
     while (!expected[lane].empty()) {
       const Item &item = expected[lane].front();
-      bool skip = item.is_record ? tolerated_time(item.time) : tolerated_point(item.point);
+      bool skip = item.is_record ? tolerated_record(item.time) : tolerated_point(item.point);
       if (!skip) {
         fail("lane %d never sent %s (%zu items of the lane missing)", lane, describe(item).c_str(),
              expected[lane].size());

@@ -213,7 +213,7 @@ struct BusRequest {
 
 // one lane as sampled after a core edge
 struct LaneProbe {
-  enum State : int { IDLE = 0, WAIT, RESULTS, SCORE, FINISH, DROP, OWN, CLEAR };
+  enum State : int { IDLE = 0, WAIT, RESULTS, SCORE, FINISH, DROP, OWN, CLEAR, CLOSE };
   int state = IDLE;
   uint8_t epoch = 0;
   bool halo_released = false;
@@ -252,6 +252,11 @@ struct LaneProbe {
   bool request_held = false;
   bool port_down = false;
   unsigned shadow_holds = 0;
+
+  // point port
+  bool point_valid = false;
+  bool point_ready = false;
+  bool point_record = false;
 
   bool event(int counter) const { return (events >> counter) & 1; }
 };

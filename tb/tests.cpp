@@ -4318,6 +4318,12 @@ Task full_length(Bench &b, std::string name) {
   // play at the default flush time, timing the SRAM from the first access
   run.flush_us = default_flush_us;
   co_await configure(b, run);
+  auto full_records = std::make_shared<std::vector<RecordFields>>();
+  auto full_lanes = std::make_shared<std::vector<int>>();
+  b.gate->on_record = [full_records, full_lanes](int lane, const RecordFields &fields, Femto) {
+    full_records->push_back(fields);
+    full_lanes->push_back(lane);
+  };
   play(b, run);
   uint64_t sram_reads = b.sram_reads, sram_writes = b.sram_writes;
   Femto sram_first = 0;
@@ -4435,6 +4441,22 @@ Task full_length(Bench &b, std::string name) {
                   wire.points > 0 && latency_us < latency_bound && wire.points_without_arrival == 0});
   std::snprintf(measured, sizeof measured, "%.1f us", double(wire.longest_full_datagram_latency) / double(fs_per_us));
   rows.push_back({"latency, points of full datagrams", measured, "reported", "not bounded", false, true});
+
+  // Count records: those that a ROTATION word closed, a second of the
+  // scene, and the bytes that every record adds at most (its 12 bytes and
+  // one frame of 74 bytes of overhead).
+  uint64_t closed_by_rotation = 0;
+  for (const RecordFields &fields : *full_records) closed_by_rotation += fields.lost ? 0 : 1;
+  double scene_seconds = double(run.end - run.start) / 1e15;
+  std::snprintf(measured, sizeof measured, "%.1f /s", scene_seconds > 0 ? closed_by_rotation / scene_seconds : 0.0);
+  std::snprintf(text, sizeof text, "%llu of %llu sent, all matched", (unsigned long long)wire.records,
+                (unsigned long long)gate.records_expected);
+  rows.push_back({"count records closed by ROTATION", measured, "80 /s", text, clean_end,
+                  clean_end && wire.records == gate.records_expected && gate.records_matched == gate.records_expected});
+  std::snprintf(measured, sizeof measured, "%llu B", (unsigned long long)(86 * wire.records));
+  std::snprintf(text, sizeof text, "%llu records, %llu alone in a datagram", (unsigned long long)wire.records,
+                (unsigned long long)wire.record_only);
+  rows.push_back({"bytes added by records, at most", measured, "reported", "not bounded", false, true});
   std::snprintf(measured, sizeof measured, "%llu", (unsigned long long)(lane_drops + head_errors + tb_drops + losses_before_end));
   std::snprintf(text, sizeof text, "none, and one loss a head at the end (%llu)", (unsigned long long)head_losses);
   rows.push_back({"drops, errors, losses", measured, "none", text, clean_end,
@@ -4453,6 +4475,29 @@ Task full_length(Bench &b, std::string name) {
     if (bounded && (!row.checked || !row.met)) missed++;
     std::printf("| %-34s | %-14s | %-14s | %-44s | %-6s |\n", row.figure.c_str(), row.measured.c_str(),
                 row.target.c_str(), row.bound.c_str(), result);
+  }
+  std::printf("\n");
+
+  // Each lane's totals per explaining head over every close, the unsent
+  // ones included, beside the records on the wire.
+  std::printf("count records of %s per lane, model closes and wire records\n\n", name.c_str());
+  std::printf("| Lane | Closes | Wire | Model head 0 | Model head 1 | Model head 2 | Model head 3 | Wire head 0 | "
+              "Wire head 1 | Wire head 2 | Wire head 3 |\n");
+  std::printf("|---|---|---|---|---|---|---|---|---|---|---|\n");
+  for (int lane = 0; lane < 8; lane++) {
+    std::array<uint64_t, 4> on_wire{};
+    uint64_t sent = 0;
+    for (size_t k = 0; k < full_records->size(); k++) {
+      if ((*full_lanes)[k] != lane) continue;
+      sent++;
+      for (int head = 0; head < 4; head++) on_wire[head] += (*full_records)[k].count[head];
+    }
+    const auto &totals = gate.record_totals[lane];
+    std::printf("| %d | %llu | %llu | %llu | %llu | %llu | %llu | %llu | %llu | %llu | %llu |\n", lane,
+                (unsigned long long)gate.lane_closes[lane], (unsigned long long)sent,
+                (unsigned long long)totals[0], (unsigned long long)totals[1], (unsigned long long)totals[2],
+                (unsigned long long)totals[3], (unsigned long long)on_wire[0], (unsigned long long)on_wire[1],
+                (unsigned long long)on_wire[2], (unsigned long long)on_wire[3]);
   }
   std::printf("\n");
   std::fflush(stdout);
@@ -4623,6 +4668,10 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task ic_enable(Bench &); return ic_enable(b); }},
       {"ic_stall", "history requests held 150 us and 300 us at full rate, and 300 us at overflowing windows", false,
        [](Bench &b) { Task ic_stall(Bench &); return ic_stall(b); }},
+      {"ic_pins", "the interference scene configured and counted by command at fixed times, for the netlist", false,
+       [](Bench &b) { Task ic_pins(Bench &); return ic_pins(b); }, false, false, true},
+      {"ic_resets", "each domain reset alone as records close, COUNT_ENABLE and 0x0603 in the first cycle after", false,
+       [](Bench &b) { Task ic_resets(Bench &); return ic_resets(b); }},
       {"full_length_static", "two rotations of 1,800 bins, static surfaces, every return kept", false,
        [](Bench &b) { return full_length(b, "full_length_static"); }, true},
       {"full_length_interference", "two rotations of 1,800 bins, half the returns from other heads", false,

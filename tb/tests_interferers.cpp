@@ -473,4 +473,292 @@ Task ic_stall(Bench &b) {
   co_await stall_case(b, 150 * fs_per_us, false);
 }
 
+namespace {
+
+// the lanes' point ports around a tx reset
+struct PortWatch {
+  std::array<bool, 8> waited{};
+  std::array<uint64_t, 8> ready_cycle{};
+  std::array<bool, 8> taken_at_ready{};
+  uint64_t release_cycle = 0;
+};
+
+// One domain reset alone while records are in flight, with the outcome that
+// the special cases of the plan give it. COUNT_ENABLE of head 3 holds a
+// pending 0 that no commit takes, so a core reset shows as a 1 there.
+Task reset_case(Bench &b, Run &run, std::shared_ptr<RecordLog> log, int domain, uint32_t records_before,
+                uint32_t cut_rotation) {
+  note("resetting the %s domain alone through the debug port, %u records counted so far", domain_name(domain),
+       records_before);
+  bool core = domain == CORE;
+  auto ports = std::make_shared<PortWatch>();
+  std::optional<uint32_t> sequence_before = b.ethernet->last_sequence;
+
+  // the SRAM reset's dropped visits go to the model, which is held from
+  // before the reset until the history ports are open again
+  struct Drops {
+    std::array<uint64_t, 8> count{};
+    std::array<std::optional<uint32_t>, 8> first_rotation;
+  };
+  auto drops = std::make_shared<Drops>();
+  b.on_core_cycle = [&b, ports, drops, domain] {
+    for (int lane = 0; lane < 8; lane++) {
+      const LaneProbe &probe = b.lane_probe[lane];
+      if (domain == SRAM && probe.event(pg::LANE_DROPPED_NOT_READY)) {
+        b.gate->model->drop_shot(lane, lane / 2, int(probe.visit_channel), int(probe.visit_bin), probe.visit_rotation);
+        if (!drops->count[lane]++) drops->first_rotation[lane] = probe.visit_rotation;
+      }
+      if (domain != TX) continue;
+      if (!b.domain_released(TX) && probe.point_valid && probe.point_record && !probe.point_ready)
+        ports->waited[lane] = true;
+      if (b.domain_released(TX) && !ports->release_cycle) ports->release_cycle = b.core_cycle;
+      if (ports->waited[lane] && !ports->ready_cycle[lane] && probe.point_ready) {
+        ports->ready_cycle[lane] = b.core_cycle;
+        ports->taken_at_ready[lane] = probe.point_valid && probe.point_record;
+      }
+    }
+  };
+
+  if (domain >= HEAD0) {
+    b.front->expect_loss(domain - HEAD0, b.now(), "its domain reset");
+    b.front->link_cut(domain - HEAD0, b.now());
+  }
+  if (core) {
+    for (int head = 0; head < 4; head++) {
+      b.front->allow_loss(head, b.now(), b.now() + 100 * fs_per_us);
+      b.front->link_cut(head, b.now());
+    }
+  }
+  if (domain == TX) {
+    b.ethernet->allow_cut_frame = true;
+    b.ethernet->allow_sequence_restart = true;
+  }
+  if (domain == SRAM) {
+    b.gate->compare_history = false;
+    b.gate->model->clear_history();
+  }
+  co_await b.debug_write(reg::domain_reset, 1u << domain);
+  co_await b.until([&b, domain] { return !b.domain_released(domain); });
+  Femto asserted = b.now();
+  if (core || domain == RX) b.host->clear_counts(domain);
+
+  // first cycle after the reset, through the debug port
+  uint16_t enable3 = reg::head_block(3) + reg::count_enable;
+  uint32_t enable = 0, records = 0;
+  uint64_t released_cycle = 0;
+  if (core) {
+    b.front->core_reset();
+    b.gate->tolerate(asserted - 200 * fs_per_us, asserted + 200 * fs_per_us);
+    enable = co_await b.debug_read(enable3);
+  } else {
+    co_await b.until([&b, domain] { return b.domain_released(domain); });
+    released_cycle = b.core_cycle;
+    enable = co_await b.debug_read(enable3);
+  }
+  uint64_t enable_cycle = b.bus_accepted;
+  if (core) released_cycle = enable_cycle;
+  records = co_await b.debug_read(reg::records_sent);
+  note("%s reset over: COUNT_ENABLE of head 3 read %u, %llu cycles after the release, and counter 0x0603 %u, "
+       "%llu cycles after it", domain_name(domain), enable, (unsigned long long)(enable_cycle - released_cycle),
+       records, (unsigned long long)(b.bus_accepted - released_cycle));
+  if (enable_cycle - released_cycle > 1)
+    fail("the first debug read after the %s reset was taken %llu cycles after the release", domain_name(domain),
+         (unsigned long long)(enable_cycle - released_cycle));
+  uint32_t want_enable = core ? 1 : 0;
+  if (enable != want_enable) fail("COUNT_ENABLE of head 3 reads %u after the %s reset, expected %u", enable,
+                                  domain_name(domain), want_enable);
+  if (core && records != 0) fail("counter 0x0603 reads %u after the core reset, expected 0", records);
+  if (!core && records < records_before)
+    fail("counter 0x0603 fell from %u to %u across the %s reset", records_before, records, domain_name(domain));
+
+  // configure again after a core reset, as at power-up
+  if (core) {
+    b.gate->restart(run.header.bins);
+    b.ethernet->allow_sequence_restart = true;
+    run.counted_datagrams = b.ethernet->datagrams;
+    run.counted_points = b.ethernet->points;
+    run.counted_records = b.ethernet->records;
+    co_await write_scene_registers(b, run);
+  }
+
+  // then by command, once a command can arrive
+  co_await b.until([&b] { return b.domain_released(RX) && b.domain_released(CORE); });
+  uint32_t enable_command = co_await b.read(enable3);
+  uint32_t records_command = co_await b.read(reg::records_sent);
+  note("by command: COUNT_ENABLE of head 3 %u, counter 0x0603 %u", enable_command, records_command);
+  if (enable_command != want_enable)
+    fail("COUNT_ENABLE of head 3 reads %u by command after the %s reset, expected %u", enable_command,
+         domain_name(domain), want_enable);
+
+  if (domain == SRAM) {
+    b.gate->tolerate(asserted - 200 * fs_per_us, asserted + 12 * fs_per_ms, false);
+    co_await b.until([&b] {
+      for (int lane = 0; lane < 8; lane++)
+        if (!b.port_ready(lane)) return false;
+      return true;
+    });
+    note("history clear after the SRAM reset done, model released");
+    co_await b.cycles(100);
+  }
+  for (int head = 0; head < 4; head++) b.gate->hold(head, false);
+  if (domain == TX) b.gate->tolerate(asserted - 1000 * fs_per_us, b.now() + 100 * fs_per_us);
+  co_await wind_down(b, run, domain != SRAM);
+  b.on_core_cycle = nullptr;
+  report_records(b, *log);
+  if (failed()) co_return;
+
+  // records after the reset
+  auto after = [&](int lane) {
+    std::vector<const RecordLog::Entry *> found;
+    for (const auto *entry : log->of_lane(lane))
+      if (entry->time > asserted) found.push_back(entry);
+    return found;
+  };
+  // Records closed before a core reset may still leave after it, but the
+  // rotation that it cuts has none, and the next record is a FIRST record.
+  if (core) {
+    for (int lane = 0; lane < 8; lane++) {
+      const RecordLog::Entry *next = nullptr;
+      for (const auto *entry : after(lane))
+        if (entry->fields.rotation > cut_rotation && !next) next = entry;
+      if (!next || !next->fields.first)
+        fail("lane %d's first record of a rotation after %u is %s, not a FIRST record", lane, cut_rotation,
+             next ? describe(next->fields).c_str() : "missing");
+    }
+    for (int lane : {0, 1})
+      if (log->find(lane, cut_rotation))
+        fail("lane %d sent a record of rotation %u, which the core reset cut", lane, cut_rotation);
+  }
+  if (domain == SRAM) {
+    for (int lane = 0; lane < 8; lane++) {
+      if (!drops->first_rotation[lane]) {
+        fail("lane %d dropped no visit while its history port was down", lane);
+        continue;
+      }
+      const RecordLog::Entry *entry = log->find(lane, *drops->first_rotation[lane]);
+      if (!entry || !entry->fields.gap)
+        fail("lane %d's record of rotation %u, in which it dropped %llu visits, %s", lane,
+             *drops->first_rotation[lane], (unsigned long long)drops->count[lane],
+             entry ? "has no GAP" : "is missing");
+    }
+  }
+  if (domain >= HEAD0) {
+    int head = domain - HEAD0;
+    // The head's lanes send one LOST record and a FIRST record next. Every
+    // other record but the last, which the end of the scene cuts, has
+    // neither flag.
+    for (int lane = 0; lane < 8; lane++) {
+      auto records_after = after(lane);
+      bool own = lane / 2 == head;
+      std::string flags;
+      for (size_t k = 0; k + 1 < records_after.size(); k++) {
+        const RecordFields &fields = records_after[k]->fields;
+        flags += fields.lost ? (fields.first ? "B" : "L") : (fields.first ? "F" : "-");
+      }
+      bool good = own ? flags.find("LF") != std::string::npos && flags.find_first_not_of('-') == flags.find("LF") &&
+                            flags.find_last_not_of('-') == flags.find("LF") + 1
+                      : flags.find_first_not_of('-') == std::string::npos;
+      note("lane %d records after the head %d reset, L for LOST and F for FIRST: %s and the last", lane, head,
+           flags.c_str());
+      if (!good)
+        fail("lane %d records after the head %d reset carry the flags %s, expected %s", lane, head, flags.c_str(),
+             own ? "one LOST then one FIRST" : "none");
+    }
+  }
+  if (domain == TX) {
+    int waited = 0;
+    for (int lane = 0; lane < 8; lane++) {
+      if (!ports->waited[lane]) continue;
+      waited++;
+      note("lane %d held a record at its point port through the tx reset, ready again %llu cycles after the tx "
+           "release, record %s then", lane, (unsigned long long)(ports->ready_cycle[lane] - ports->release_cycle),
+           ports->taken_at_ready[lane] ? "taken" : "not taken");
+      if (!ports->taken_at_ready[lane]) fail("lane %d's waiting record was not taken when its port became ready", lane);
+    }
+    if (!waited) fail("no record waited at a lane port through the tx reset, so its take was not checked");
+    if (sequence_before && b.ethernet->last_sequence && *b.ethernet->last_sequence < *sequence_before)
+      fail("the datagram sequence went back from %u to %u across the tx reset", *sequence_before,
+           *b.ethernet->last_sequence);
+  }
+}
+
+}  // namespace
+
+// ic_resets: every domain reset alone as the second rotation's records are
+// closed, each a branch of one run.
+Task ic_resets(Bench &b) {
+  Run run = load(b, "ic_resets");
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await configure(b, run);
+  log_records(b, log);
+  auto times = std::make_shared<RotationTimes>();
+  log_rotation_times(b, times);
+  co_await b.write(reg::head_block(3) + reg::count_enable, 0);
+  note("COUNT_ENABLE of head 3 written 0 and left pending");
+  play(b, run);
+
+  // Hold the model 50 us ahead of the reset, because it decides a shot
+  // before the lane's read returns, then reset as head 0's second ROTATION
+  // token reaches the lanes.
+  uint32_t first = first_rotation(run, 0).value_or(0);
+  Femto expected = run.start + Femto(run.header.head[0].start_ps) * 1000 + rotation_time(run);
+  co_await b.until([&b, expected] { return b.now() >= expected - 50 * fs_per_us; });
+  for (int head = 0; head < 4; head++) b.gate->hold(head, true);
+  co_await b.until([&b, times, first] { return (*times)[0].count(first + 1) || failed(); });
+  uint32_t records_before = co_await b.debug_read(reg::records_sent);
+  b.on_token = nullptr;
+
+  std::vector<BranchResult> results;
+  note("forking the resets of core, sram, tx, rx and heads 0 to 2; head 3 runs last");
+  int branch = fork_branches(b, 7, 2, results);
+  int domain = branch >= 0 ? branch : HEAD0 + 3;
+  if (domain != SRAM)
+    for (int head = 0; head < 4; head++) b.gate->hold(head, false);
+  co_await reset_case(b, run, log, domain, records_before, first + 1);
+  if (branch >= 0) co_return;
+  for (int index = 0; index < 7; index++)
+    if (!results[size_t(index)].passed)
+      fail("the %s reset failed: %s", domain_name(index), results[size_t(index)].failure.c_str());
+}
+
+// The interference scene at fixed times and by command alone, as cmd_clean
+// plays the clean one, so that the netlist run can take it.
+Task ic_pins(Bench &b) {
+  if (!need_commands(b)) co_return;
+  constexpr Femto first_command = 10600 * fs_per_us;
+  constexpr Femto start = 11 * fs_per_ms;
+  note("waiting until %s, after the PHY reset, for the first command", time_text(first_command).c_str());
+  co_await b.until([&b] { return b.now() >= first_command; });
+
+  // bring up the command path
+  Command ping;
+  ping.opcode = opcode::ping;
+  ping.sequence = b.host->next_sequence();
+  Response response = co_await b.host->exchange(ping);
+  if (!response.arrived) {
+    fail("no response to the first PING");
+    co_return;
+  }
+
+  // configure and commit by command, then play at the fixed time
+  Run run = load(b, "short_interference");
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await configure(b, run);
+  log_records(b, log);
+  if (failed()) co_return;
+  if (b.now() + 10 * fs_per_us > start) {
+    fail("the commands ended at %s, too late for the scene at %s", time_text(b.now()).c_str(),
+         time_text(start).c_str());
+    co_return;
+  }
+  play(b, run, start - b.now());
+  co_await wind_down(b, run);
+  report_records(b, *log);
+  if (failed()) co_return;
+  check_last_closed(run, *log);
+  if (b.gate->points_matched == 0) fail("no point was matched, so the comparison checked nothing");
+}
+
 }  // namespace tb
