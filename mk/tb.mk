@@ -126,7 +126,9 @@ TB_SCENE_ic_outage := --seed 211 $(TB_SCENE_BASE) --rotations 3 --static-layers 
   --interference 0.5 --code-tolerance 255 --overlap --outage 1:650:20
 TB_SCENE_ic_stall := --seed 212 $(TB_SCENE_BASE) --rotations 8 --static-layers 2 --static-hit 1 \
   --interference 2 --code-tolerance 255 --overlap
-TB_SCENES := tb_full_rate tb_drift tb_dr2 tb_dr5 tb_long tb_protocol tb_protocol_full ic_outage ic_stall
+TB_SCENE_ic_resets := --seed 213 $(TB_SCENE_BASE) --rotations 4 --static-layers 1 --static-hit 0.5 \
+  --interference 0.5 --code-tolerance 255 --overlap
+TB_SCENES := tb_full_rate tb_drift tb_dr2 tb_dr5 tb_long tb_protocol tb_protocol_full ic_outage ic_stall ic_resets
 
 tb-scenes: $(PG_SCENE)
 	$(foreach name,$(TB_SCENES),$(PG_SCENE) $(TB_SCENE_$(name)) --out tests/cases/$(name).scene &&) true

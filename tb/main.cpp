@@ -250,7 +250,12 @@ int main(int argc, char **argv) {
     int result = run_test(*context, *top, *selected[0]);
     top->final();
     std::printf("%d passed, %d failed\n", result == 0, result != 0);
-    return result;
+
+    // Leave without the model's destructors, as the children do. Tearing
+    // down a timing process that a branch test left suspended crashed after
+    // ic_resets had passed.
+    std::fflush(stdout);
+    _exit(result);
   }
 
   std::vector<std::pair<const TestCase *, int>> results;

@@ -532,6 +532,7 @@ Task reset_case(Bench &b, Run &run, std::shared_ptr<RecordLog> log, int domain, 
   if (domain == TX) {
     b.ethernet->allow_cut_frame = true;
     b.ethernet->allow_sequence_restart = true;
+    b.gate->tolerate(b.now() - 1000 * fs_per_us, b.now() + 200 * fs_per_us);
   }
   if (domain == SRAM) {
     b.gate->compare_history = false;
@@ -601,17 +602,19 @@ Task reset_case(Bench &b, Run &run, std::shared_ptr<RecordLog> log, int domain, 
     co_await b.cycles(100);
   }
   for (int head = 0; head < 4; head++) b.gate->hold(head, false);
-  if (domain == TX) b.gate->tolerate(asserted - 1000 * fs_per_us, b.now() + 100 * fs_per_us);
   co_await wind_down(b, run, domain != SRAM);
   b.on_core_cycle = nullptr;
   report_records(b, *log);
   if (failed()) co_return;
 
-  // records after the reset
+  // Records of the rotations from the one that the reset met, and a LOST
+  // record of an earlier one for a head whose next rotation had not begun.
+  // Those closed before the reset may still be on their way.
   auto after = [&](int lane) {
     std::vector<const RecordLog::Entry *> found;
     for (const auto *entry : log->of_lane(lane))
-      if (entry->time > asserted) found.push_back(entry);
+      if (entry->time > asserted && (entry->fields.rotation >= cut_rotation || entry->fields.lost))
+        found.push_back(entry);
     return found;
   };
   // Records closed before a core reset may still leave after it, but the
@@ -644,9 +647,9 @@ Task reset_case(Bench &b, Run &run, std::shared_ptr<RecordLog> log, int domain, 
   }
   if (domain >= HEAD0) {
     int head = domain - HEAD0;
-    // The head's lanes send one LOST record and a FIRST record next. Every
-    // other record but the last, which the end of the scene cuts, has
-    // neither flag.
+    // The head's lanes send one LOST record, which is also FIRST when it
+    // closes the epoch's first rotation, and a FIRST record next. Every other
+    // record but the last, which the end of the scene cuts, has neither flag.
     for (int lane = 0; lane < 8; lane++) {
       auto records_after = after(lane);
       bool own = lane / 2 == head;
@@ -655,8 +658,11 @@ Task reset_case(Bench &b, Run &run, std::shared_ptr<RecordLog> log, int domain, 
         const RecordFields &fields = records_after[k]->fields;
         flags += fields.lost ? (fields.first ? "B" : "L") : (fields.first ? "F" : "-");
       }
-      bool good = own ? flags.find("LF") != std::string::npos && flags.find_first_not_of('-') == flags.find("LF") &&
-                            flags.find_last_not_of('-') == flags.find("LF") + 1
+      std::string lost_first = flags;
+      std::replace(lost_first.begin(), lost_first.end(), 'B', 'L');
+      size_t at = lost_first.find("LF");
+      bool good = own ? at != std::string::npos && lost_first.find_first_not_of('-') == at &&
+                            lost_first.find_last_not_of('-') == at + 1
                       : flags.find_first_not_of('-') == std::string::npos;
       note("lane %d records after the head %d reset, L for LOST and F for FIRST: %s and the last", lane, head,
            flags.c_str());
