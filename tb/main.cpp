@@ -251,8 +251,8 @@ int main(int argc, char **argv) {
     top->final();
     std::printf("%d passed, %d failed\n", result == 0, result != 0);
 
-    // Leave without the model's destructors, as the children do. Tearing
-    // down a timing process that a branch test left suspended crashed after
+    // Leave without the model's destructors, as the children do, because
+    // Verilator's teardown of the suspended timing processes crashed after
     // ic_resets had passed.
     std::fflush(stdout);
     _exit(result);

@@ -483,9 +483,8 @@ struct PortWatch {
   uint64_t release_cycle = 0;
 };
 
-// One domain reset alone while records are in flight, with the outcome that
-// the special cases of the plan give it. COUNT_ENABLE of head 3 holds a
-// pending 0 that no commit takes, so a core reset shows as a 1 there.
+// One domain reset alone while records are in flight. COUNT_ENABLE of head 3
+// holds a pending 0 that no commit takes, so a core reset shows as a 1 there.
 Task reset_case(Bench &b, Run &run, std::shared_ptr<RecordLog> log, int domain, uint32_t records_before,
                 uint32_t cut_rotation) {
   note("resetting the %s domain alone through the debug port, %u records counted so far", domain_name(domain),
