@@ -4668,6 +4668,8 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task ic_enable(Bench &); return ic_enable(b); }},
       {"ic_stall", "history requests held 150 us and 300 us at full rate, and 300 us at overflowing windows", false,
        [](Bench &b) { Task ic_stall(Bench &); return ic_stall(b); }},
+      {"ic_trace", "trace capture's datagram entries with records against the wire", true,
+       [](Bench &b) { Task ic_trace(Bench &); return ic_trace(b); }},
       {"ic_pins", "the interference scene configured and counted by command at fixed times, for the netlist", false,
        [](Bench &b) { Task ic_pins(Bench &); return ic_pins(b); }, false, false, true},
       {"ic_resets", "each domain reset alone as records close, COUNT_ENABLE and 0x0603 in the first cycle after", false,

@@ -766,4 +766,61 @@ Task ic_pins(Bench &b) {
   if (b.gate->points_matched == 0) fail("no point was matched, so the comparison checked nothing");
 }
 
+// Trace capture's datagram entries on the interference scene, whose
+// records close most of its datagrams: each entry's point count and record
+// bit against its datagram on the wire, and flushed only for a datagram that
+// the flush timer closed.
+Task ic_trace(Bench &b) {
+  if (!need_commands(b)) co_return;
+  Run run = load(b, "short_interference");
+  end_scene(run);
+  auto log = std::make_shared<RecordLog>();
+  co_await configure(b, run);
+  log_records(b, log);
+  trace::Reference reference(b);
+
+  // Give the reference the counters' reset values, because the packer
+  // reports them only when they change and the first datagram is one.
+  if (b.ethernet->datagrams == 0 && b.on_packer_counts) b.on_packer_counts(0, 0, 0, 0);
+  co_await trace_calibrate(b, reference);
+  trace::Settings settings;
+  settings.classes = 1u << trace::DATAGRAM;
+  co_await trace_setup(b, settings);
+  uint64_t armed = 0;
+  co_await trace_control(b, reference, 1, &armed);
+  play(b, run);
+  co_await wind_down(b, run);
+  report_records(b, *log);
+  if (failed()) co_return;
+
+  // stop and read every entry
+  uint64_t stopped = 0;
+  co_await trace_control(b, reference, 2, &stopped);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("capture of datagram entries: %s", state.text().c_str());
+  std::vector<trace::Entry> entries;
+  co_await trace_read(b, 0, state.entries, &entries);
+  if (failed()) co_return;
+  trace::CaptureRules rules;
+  rules.arm_cycle = armed;
+  rules.complete = state.entries == state.written;
+  rules.stop_cycle = stopped;
+  rules.trigger_allowed = false;
+  if (!rules.complete) fail("the capture kept %u of %u entries written", state.entries, state.written);
+  trace::Match match;
+  if (!trace_match(reference, entries, settings, rules, match)) co_return;
+  uint64_t compared = 0;
+  if (!trace::check_datagram_counts(reference, entries, compared)) co_return;
+  uint64_t with_record = 0, flushed = 0;
+  for (const trace::Entry &entry : entries) {
+    if (entry.type != trace::DATAGRAM) continue;
+    with_record += entry.field(49, 49);
+    flushed += entry.field(57, 57);
+  }
+  note("%llu datagram entries match their datagrams on the wire, %llu with a record and %llu flushed",
+       (unsigned long long)compared, (unsigned long long)with_record, (unsigned long long)flushed);
+  if (with_record == 0 || flushed == 0) fail("the capture holds no datagram %s", with_record ? "flushed" : "with a record");
+}
+
 }  // namespace tb
