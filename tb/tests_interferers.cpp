@@ -69,11 +69,11 @@ std::string flag_text(const RecordFields &fields) {
   return text.empty() ? " none" : text;
 }
 
-// totals per explaining head over the records on the wire
+// a lane's totals per explaining head over its records on the wire
 std::array<uint64_t, 4> wire_totals(const RecordLog &log, int lane) {
   std::array<uint64_t, 4> totals{};
   for (const auto &entry : log.entries)
-    if (lane < 0 || entry.lane == lane)
+    if (entry.lane == lane)
       for (int head = 0; head < 4; head++) totals[head] += entry.fields.count[head];
   return totals;
 }
