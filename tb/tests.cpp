@@ -515,6 +515,7 @@ Task dr1_reset(Bench &b, int domain) {
   if (domain == CORE) {
     run.counted_datagrams = b.ethernet->datagrams;
     run.counted_points = b.ethernet->points;
+    run.counted_records = b.ethernet->records;
   }
 
   if (domain == SRAM) {
@@ -1709,16 +1710,12 @@ Task lane_recovery(Bench &b, double stall_us) {
 
 // Reset window cases
 
+}  // namespace
+
 // A test forks branches from one state when several cases share the long
 // start of a scene. The children run at most jobs at once, each writes to a
 // capture file, and the test's own process copies each capture to its log
 // once the child has ended.
-struct BranchResult {
-  bool passed = false;
-  std::string failure;
-  std::vector<std::string> lines;
-};
-
 int fork_branches(Bench &b, int count, int jobs, std::vector<BranchResult> &results) {
   std::fflush(stdout);
   results.assign(size_t(count), {});
@@ -1771,6 +1768,8 @@ int fork_branches(Bench &b, int count, int jobs, std::vector<BranchResult> &resu
   }
   return -1;
 }
+
+namespace {
 
 int lanes_in(uint8_t mask) { return __builtin_popcount(mask); }
 
@@ -2347,8 +2346,9 @@ void recode_returns(Run &run, int head, uint32_t from_rotation, const std::array
 Task write_pending(Bench &b, int head, const pg::ParameterSet &set) {
   co_await write_set(b, head, set);
   uint16_t block = reg::head_block(head);
-  const uint32_t want[5] = {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold};
-  for (uint16_t offset = 0; offset < 5; offset++) {
+  const uint32_t want[6] = {set.w_before, set.w_after, set.code_tolerance, set.range_tolerance, set.threshold,
+                            set.count_enable};
+  for (uint16_t offset = 0; offset < 6; offset++) {
     uint32_t value = co_await b.read(uint16_t(block + offset));
     if (value != want[offset])
       fail("head %d pending register 0x%04x reads %u after writing %u", head, block + offset, value, want[offset]);
@@ -2889,12 +2889,12 @@ Task cmd_registers(Bench &b) {
       {reg::udp_ports, "UDP_PORTS", 0x1f901f91, 0x9c41c351},
       {reg::command_port, "CMD_PORT", 0x00001f92, 0x0000d431},
   };
-  const char *parameter_names[5] = {"W_BEFORE", "W_AFTER", "CODE_TOL", "RANGE_TOL", "THRESHOLD"};
-  const uint32_t parameter_resets[5] = {100, 100, 4, 8, 2};
+  const char *parameter_names[6] = {"W_BEFORE", "W_AFTER", "CODE_TOL", "RANGE_TOL", "THRESHOLD", "COUNT_ENABLE"};
+  const uint32_t parameter_resets[6] = {100, 100, 4, 8, 2, 1};
   for (int head = 0; head < 4; head++) {
-    const uint32_t values[5] = {uint32_t(7 + 100 * head), uint32_t(300 + head), uint32_t(200 + head),
-                                uint32_t(100 + head), uint32_t(13 + head)};
-    for (int k = 0; k < 5; k++)
+    const uint32_t values[6] = {uint32_t(7 + 100 * head), uint32_t(300 + head), uint32_t(200 + head),
+                                uint32_t(100 + head), uint32_t(13 + head), 0};
+    for (int k = 0; k < 6; k++)
       writable.push_back({uint16_t(reg::head_block(head) + k),
                           "head " + std::to_string(head) + " " + parameter_names[k], parameter_resets[k], values[k]});
   }
@@ -4318,6 +4318,12 @@ Task full_length(Bench &b, std::string name) {
   // play at the default flush time, timing the SRAM from the first access
   run.flush_us = default_flush_us;
   co_await configure(b, run);
+  auto full_records = std::make_shared<std::vector<RecordFields>>();
+  auto full_lanes = std::make_shared<std::vector<int>>();
+  b.gate->on_record = [full_records, full_lanes](int lane, const RecordFields &fields, Femto) {
+    full_records->push_back(fields);
+    full_lanes->push_back(lane);
+  };
   play(b, run);
   uint64_t sram_reads = b.sram_reads, sram_writes = b.sram_writes;
   Femto sram_first = 0;
@@ -4435,6 +4441,22 @@ Task full_length(Bench &b, std::string name) {
                   wire.points > 0 && latency_us < latency_bound && wire.points_without_arrival == 0});
   std::snprintf(measured, sizeof measured, "%.1f us", double(wire.longest_full_datagram_latency) / double(fs_per_us));
   rows.push_back({"latency, points of full datagrams", measured, "reported", "not bounded", false, true});
+
+  // Count records: those that a ROTATION word closed, a second of the
+  // scene, and the bytes that every record adds at most (its 12 bytes and
+  // one frame of 74 bytes of overhead).
+  uint64_t closed_by_rotation = 0;
+  for (const RecordFields &fields : *full_records) closed_by_rotation += fields.lost ? 0 : 1;
+  double scene_seconds = double(run.end - run.start) / 1e15;
+  std::snprintf(measured, sizeof measured, "%.1f /s", scene_seconds > 0 ? closed_by_rotation / scene_seconds : 0.0);
+  std::snprintf(text, sizeof text, "%llu of %llu sent, all matched", (unsigned long long)wire.records,
+                (unsigned long long)gate.records_expected);
+  rows.push_back({"count records closed by ROTATION", measured, "80 /s", text, clean_end,
+                  clean_end && wire.records == gate.records_expected && gate.records_matched == gate.records_expected});
+  std::snprintf(measured, sizeof measured, "%llu B", (unsigned long long)(86 * wire.records));
+  std::snprintf(text, sizeof text, "%llu records, %llu alone in a datagram", (unsigned long long)wire.records,
+                (unsigned long long)wire.record_only);
+  rows.push_back({"bytes added by records, at most", measured, "reported", "not bounded", false, true});
   std::snprintf(measured, sizeof measured, "%llu", (unsigned long long)(lane_drops + head_errors + tb_drops + losses_before_end));
   std::snprintf(text, sizeof text, "none, and one loss a head at the end (%llu)", (unsigned long long)head_losses);
   rows.push_back({"drops, errors, losses", measured, "none", text, clean_end,
@@ -4453,6 +4475,29 @@ Task full_length(Bench &b, std::string name) {
     if (bounded && (!row.checked || !row.met)) missed++;
     std::printf("| %-34s | %-14s | %-14s | %-44s | %-6s |\n", row.figure.c_str(), row.measured.c_str(),
                 row.target.c_str(), row.bound.c_str(), result);
+  }
+  std::printf("\n");
+
+  // Each lane's totals per explaining head over every close, the unsent
+  // ones included, beside the records on the wire.
+  std::printf("count records of %s per lane, model closes and wire records\n\n", name.c_str());
+  std::printf("| Lane | Closes | Wire | Model head 0 | Model head 1 | Model head 2 | Model head 3 | Wire head 0 | "
+              "Wire head 1 | Wire head 2 | Wire head 3 |\n");
+  std::printf("|---|---|---|---|---|---|---|---|---|---|---|\n");
+  for (int lane = 0; lane < 8; lane++) {
+    std::array<uint64_t, 4> on_wire{};
+    uint64_t sent = 0;
+    for (size_t k = 0; k < full_records->size(); k++) {
+      if ((*full_lanes)[k] != lane) continue;
+      sent++;
+      for (int head = 0; head < 4; head++) on_wire[head] += (*full_records)[k].count[head];
+    }
+    const auto &totals = gate.record_totals[lane];
+    std::printf("| %d | %llu | %llu | %llu | %llu | %llu | %llu | %llu | %llu | %llu | %llu |\n", lane,
+                (unsigned long long)gate.lane_closes[lane], (unsigned long long)sent,
+                (unsigned long long)totals[0], (unsigned long long)totals[1], (unsigned long long)totals[2],
+                (unsigned long long)totals[3], (unsigned long long)on_wire[0], (unsigned long long)on_wire[1],
+                (unsigned long long)on_wire[2], (unsigned long long)on_wire[3]);
   }
   std::printf("\n");
   std::fflush(stdout);
@@ -4608,6 +4653,27 @@ const std::vector<TestCase> &test_list() {
        false, [](Bench &b) { Task trace_core_reset_full(Bench &); return trace_core_reset_full(b); }},
       {"cmd_clean", "the clean scene configured, committed and counted by command at fixed times, for the netlist",
        false, cmd_clean, false, false, true},
+      // interferer count
+      {"ic_interference", "count records of the short interference scene, its last rotation closed", true,
+       [](Bench &b) { Task ic_scene(Bench &, std::string); return ic_scene(b, "short_interference"); }},
+      {"ic_crosstalk", "count records of the short crosstalk scene, its last rotation closed", false,
+       [](Bench &b) { Task ic_scene(Bench &, std::string); return ic_scene(b, "short_crosstalk"); }},
+      {"ic_overflow", "count records of the short overflow scene, OVERFLOW set", true,
+       [](Bench &b) { Task ic_scene(Bench &, std::string); return ic_scene(b, "short_overflow"); }},
+      {"ic_loss", "LOST and FIRST records of head 1 around an outage, other heads' counts of it", true,
+       [](Bench &b) { Task ic_loss(Bench &); return ic_loss(b); }},
+      {"ic_last_shot", "the last SHOT of lanes 0 and 3 lost, GAP on that rotation only (IC-16)", true,
+       [](Bench &b) { Task ic_last_shot(Bench &); return ic_last_shot(b); }},
+      {"ic_enable", "COUNT_ENABLE committed off and on in mid-traffic, and for a lost head", true,
+       [](Bench &b) { Task ic_enable(Bench &); return ic_enable(b); }},
+      {"ic_stall", "history requests held 150 us and 300 us at full rate, and 300 us at overflowing windows", false,
+       [](Bench &b) { Task ic_stall(Bench &); return ic_stall(b); }},
+      {"ic_trace", "trace capture's datagram entries with records against the wire", true,
+       [](Bench &b) { Task ic_trace(Bench &); return ic_trace(b); }},
+      {"ic_pins", "the interference scene configured and counted by command at fixed times, for the netlist", false,
+       [](Bench &b) { Task ic_pins(Bench &); return ic_pins(b); }, false, false, true},
+      {"ic_resets", "each domain reset alone as records close, COUNT_ENABLE and 0x0603 in the first cycle after", false,
+       [](Bench &b) { Task ic_resets(Bench &); return ic_resets(b); }},
       {"full_length_static", "two rotations of 1,800 bins, static surfaces, every return kept", false,
        [](Bench &b) { return full_length(b, "full_length_static"); }, true},
       {"full_length_interference", "two rotations of 1,800 bins, half the returns from other heads", false,
