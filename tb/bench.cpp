@@ -202,7 +202,8 @@ void Bench::core_edge(bool reg_ready, bool reg_rvalid, uint32_t reg_rdata, bool 
   reg_addr = bus_current.address;
   reg_wdata = bus_current.data;
   reset_bits = reset_request;
-  control = (reset_pin ? 1 : 0) | (stall_lanes ? 2 : 0) | (int(stall_mask) << 8) | (int(port_down_mask) << 16);
+  control = (reset_pin ? 1 : 0) | (stall_lanes ? 2 : 0) | (int(stall_mask) << 8) | (int(port_down_mask) << 16) |
+            (trace_fifo_reset ? 1 << 24 : 0);
 }
 
 // Read a token recording, one token a line: time in fs, core cycle and the

@@ -1,6 +1,7 @@
 // Shared test steps
 
 #include <algorithm>
+#include <cstdarg>
 
 #include "steps.h"
 
@@ -10,6 +11,7 @@ namespace probe {
 std::function<void(uint16_t, uint32_t)> on_write;
 std::function<void(uint64_t)> on_head_terms;
 std::function<void(uint32_t)> on_fifo;
+std::function<void()> on_fire;
 }  // namespace probe
 
 }  // namespace tb
@@ -24,6 +26,10 @@ extern "C" void tb_trace_head_terms(long long terms) {
 
 extern "C" void tb_trace_fifo(int event_bits) {
   if (tb::probe::on_fifo) tb::probe::on_fifo(uint32_t(event_bits) & 0x7fffff);
+}
+
+extern "C" void tb_trace_fire() {
+  if (tb::probe::on_fire) tb::probe::on_fire();
 }
 
 namespace tb {
@@ -220,6 +226,12 @@ Task configure(Bench &b, Run &run, Registers registers) {
   note("parameters and seeds committed");
 }
 
+// Load a scene and write its registers by command, BINS not read back.
+Task load_scene(Bench &b, Run &run, const std::string &name) {
+  run = load(b, name);
+  co_await configure(b, run, Registers::WRITE);
+}
+
 void play(Bench &b, Run &run, Femto delay) {
   run.start = b.now() + delay;
   for (int head = 0; head < 4; head++) {
@@ -369,6 +381,62 @@ bool need_commands(Bench &b) {
   return b.by_command;
 }
 
+void Findings::add(const char *format, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, format);
+  std::vsnprintf(text, sizeof text, format, args);
+  va_end(args);
+  note("problem: %s", text);
+  list.push_back(text);
+}
+
+void Findings::report(const char *what) {
+  if (list.empty()) return;
+  note("%zu problems in %s", list.size(), what);
+  fail("%s", list.front().c_str());
+}
+
+// A debug port read, with the edges from its acceptance to its answer
+Task timed_read(Bench &b, uint16_t address, TimedRead *out) {
+  out->value = co_await b.debug_read(address);
+  out->accepted = b.bus_accepted;
+  out->latency = b.core_cycle - b.bus_accepted;
+}
+
+// One core cycle on the testbench's reset port. The port is driven at the
+// edges, so the caller must have been resumed at one, which a test that has
+// not yet waited is not.
+Task pulse_reset(Bench &b, uint8_t mask) {
+  b.reset_request = mask;
+  co_await b.cycles(1);
+  b.reset_request = 0;
+}
+
+// a core reset from the reset port, waited through
+Task pulse_core_reset(Bench &b) {
+  co_await pulse_reset(b, 1 << CORE);
+  Femto limit = b.now() + 10 * fs_per_us;
+  co_await b.until([&b, limit] { return b.core_in_reset() || b.now() > limit; });
+  if (!b.core_in_reset()) fail("the core did not enter reset within 10 us of its request");
+  b.host->clear_counts(CORE);
+  b.ethernet->allow_sequence_restart = true;
+  co_await b.until([&b, limit] { return !b.core_in_reset() || b.now() > limit; });
+  if (b.core_in_reset()) fail("the core did not leave reset within 10 us of its request");
+}
+
+// Words with a bad CRC, each counted once as a CRC error
+void queue_bad_words(Bench &b, HeadLink &link, int count, Femto start, uint32_t rotation) {
+  pg::LinkWord fields;
+  fields.type = uint8_t(pg::WordType::ROTATION);
+  fields.rotation = rotation;
+  for (int i = 0; i < count; i++) {
+    pg::Word96 word = pg::pack_word(fields);
+    word.set_field(40, 40, !word.bit(40));
+    link.queue_word(std::max(start, b.now()), word, pg::Mark::CRC);
+  }
+}
+
 
 // Write the filters, depths and trigger of the next capture.
 Task trace_setup(Bench &b, const trace::Settings &settings) {
@@ -378,6 +446,17 @@ Task trace_setup(Bench &b, const trace::Settings &settings) {
   co_await write_words(b, reg::trace_match_hi,
                        {uint32_t(settings.match_value >> 32), uint32_t(settings.match_value),
                         uint32_t(settings.match_mask >> 32), uint32_t(settings.match_mask)});
+}
+
+Task trace_arm(Bench &b, trace::Reference &reference, const trace::Settings &settings, uint64_t *armed) {
+  co_await trace_setup(b, settings);
+  co_await trace_control(b, reference, 1, armed);
+}
+
+Task trace_stop(Bench &b, trace::Reference &reference, uint64_t *stopped, TraceState *state, const char *when) {
+  co_await trace_control(b, reference, 2, stopped);
+  co_await trace_state(b, state);
+  note("%s: %s", when, state->text().c_str());
 }
 
 // Write TRACE_CONTROL and give the core cycle in which the unit took it.
@@ -592,6 +671,28 @@ Task core_reset_seen(Bench &b, Run &run, Femto asserted) {
   b.ethernet->allow_sequence_restart = true;
 }
 
+// Every trace register at its reset value, and the window and TRACE_READ
+// zero, after a core reset in mid-traffic.
+Task check_trace_reset_values(Bench &b) {
+  Response registers;
+  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 19), 0, &registers);
+  const uint32_t reset_values[19] = {0, 0, 0xffffffffu, 0, 0, 0, 0, 0xfe, 0xfff, 0, 0x3ff07, 2048, 2047, 0, 0, 0, 0, 0, 0};
+  for (size_t i = 0; i < registers.data.size() && i < 19; i++)
+    if (i != 5 && i != 6 && i != 14 && registers.data[i] != reset_values[i])
+      fail("register 0x%04zx reads 0x%08x after the core reset in mid-traffic, its reset value is 0x%08x",
+           reg::trace_status + i, registers.data[i], reset_values[i]);
+  Response window;
+  co_await ask(b, command_of(b, opcode::read, reg::trace_window, 8), 0, &window);
+  for (uint32_t word : window.data)
+    if (word) fail("the read window reads 0x%08x after the core reset", word);
+  std::vector<trace::Entry> entries;
+  uint32_t status = 0xffffffffu;
+  co_await trace_read(b, 0, 2, &entries, &status);
+  for (const trace::Entry &entry : entries)
+    if (!entry.zero()) fail("TRACE_READ gives %s after the core reset", entry.text().c_str());
+  if (status) fail("TRACE_READ after the core reset reports TRACE_STATUS 0x%08x", status);
+}
+
 // Configure the gate again after a core reset and capture once the heads
 // have rejoined. The capture must be number 2 and hold exactly the events
 // after its arm, and matched is set once its entries are matched.
@@ -628,6 +729,84 @@ Task capture_after_core_reset(Bench &b, Run &run, trace::Reference &reference, c
   if (match->missing > state.lost)
     fail("%llu events are missing between kept entries, more than the %u of TRACE_LOST",
          (unsigned long long)match->missing, state.lost);
+}
+
+// Excuse the heads' words around a core reset in mid-traffic.
+void cut_links(Bench &b, Femto asserted) {
+  for (int head = 0; head < 4; head++) {
+    b.front->allow_loss(head, asserted, asserted + 100 * fs_per_us);
+    b.front->link_cut(head, asserted);
+  }
+}
+
+std::shared_ptr<SramWatch> watch_sram_events(Bench &b) {
+  auto watch = std::make_shared<SramWatch>();
+  auto wrapper = b.on_sram_event;
+  b.on_sram_event = [&b, wrapper, watch](uint32_t bits) {
+    if (wrapper) wrapper(bits);
+    watch->made.push_back(Seen{b.now(), b.core_cycle, bits});
+  };
+  probe::on_fifo = [&b, watch](uint32_t bits) { watch->left.push_back(Seen{b.now(), b.core_cycle + 1, bits}); };
+  return watch;
+}
+
+// The core reset clears both sides of the event FIFO. The last word to
+// leave before the reset names the last event that left, the events made
+// after it were in the FIFO and never leave, and every later word must be
+// an event made since the reset, in order. The hold register may keep an
+// event of the last SRAM cycle before the reset, which then leaves first.
+// The unit's copy of the reset can assert an edge after the bench sees it,
+// so a word that leaves before that edge counts as one that left before.
+FifoAcrossReset fifo_across_core_reset(Bench &b, const SramWatch &watch, Femto in_reset) {
+  FifoAcrossReset result;
+  Femto unit_reset = in_reset + 20 * fs_per_ns;
+  Femto held_from = in_reset - b.sram_period - fs_per_ns;
+  std::vector<Seen> before_made, held, after_made;
+  for (const Seen &seen : watch.made)
+    (seen.time >= in_reset ? after_made : seen.time > held_from ? held : before_made).push_back(seen);
+  size_t first_kept = 0;
+  const Seen *last_out = nullptr;
+  for (const Seen &seen : watch.left)
+    if (seen.time < unit_reset) last_out = &seen;
+  if (last_out) {
+    size_t i = before_made.size();
+    while (i > 0 && before_made[i - 1].bits != last_out->bits) i--;
+    if (i == 0) {
+      fail("the word 0x%06x that left the event FIFO at %s is no event that the wrapper made", last_out->bits,
+           time_text(last_out->time).c_str());
+      return result;
+    }
+    first_kept = i;
+  }
+  result.in_fifo = before_made.size() - first_kept;
+  for (size_t i = first_kept; i < before_made.size(); i++)
+    note("SRAM event 0x%06x made %s before the core reset was seen had not left the event FIFO",
+         before_made[i].bits, time_text(in_reset - before_made[i].time).c_str());
+  size_t next = 0, after = 0, kept = 0;
+  for (const Seen &seen : watch.left) {
+    if (seen.time < unit_reset) continue;
+    if (!after && !kept && !held.empty() && seen.bits == held.front().bits) {
+      note("SRAM event 0x%06x made %s before the core reset was seen left the event FIFO after the release",
+           seen.bits, time_text(in_reset - held.front().time).c_str());
+      kept++;
+      continue;
+    }
+    while (next < after_made.size() && after_made[next].bits != seen.bits) next++;
+    if (next == after_made.size()) {
+      fail("an SRAM event (0x%06x) left the event FIFO at %s, after the core reset reached the unit, and the wrapper "
+           "made no such event since the reset",
+           seen.bits, time_text(seen.time).c_str());
+      return result;
+    }
+    next++;
+    after++;
+  }
+  note("%zu SRAM events were in the event FIFO at the core reset and never left it, %zu made in the SRAM cycle "
+       "before it, %zu made since the reset left it",
+       result.in_fifo, held.size(), after);
+  if (!after) fail("no SRAM event left the event FIFO after the core reset");
+  result.after = after;
+  return result;
 }
 
 // A capture after a core reset must hold verdicts, tokens and SRAM accesses.

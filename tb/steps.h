@@ -42,6 +42,7 @@ enum class Registers { WRITE_AND_READ_BINS, WRITE, LEAVE };
 
 Task write_scene_registers(Bench &b, Run &run, bool read_bins = false);
 Task configure(Bench &b, Run &run, Registers registers = Registers::WRITE_AND_READ_BINS);
+Task load_scene(Bench &b, Run &run, const std::string &name);
 void play(Bench &b, Run &run, Femto delay = 10 * fs_per_us);
 Task wind_down(Bench &b, Run &run, bool counters = true);
 
@@ -51,6 +52,26 @@ Command command_of(Bench &b, uint8_t code, uint32_t address = 0, uint16_t length
 Task ask(Bench &b, Command command, uint8_t status, Response *out = nullptr);
 bool need_commands(Bench &b);
 Task check_rx_counters(Bench &b, const char *when);
+
+// Problems of a sweep are gathered, so that every step is run and reported
+// before the test fails on the first.
+struct Findings {
+  std::vector<std::string> list;
+  void add(const char *format, ...) __attribute__((format(printf, 2, 3)));
+  void report(const char *what);
+};
+
+// resets and counter reads through the debug port
+struct TimedRead {
+  uint32_t value = 0;
+  uint64_t accepted = 0;
+  uint64_t latency = 0;
+};
+
+Task timed_read(Bench &b, uint16_t address, TimedRead *out);
+Task pulse_reset(Bench &b, uint8_t mask);
+Task pulse_core_reset(Bench &b);
+void queue_bad_words(Bench &b, HeadLink &link, int count, Femto start, uint32_t rotation);
 
 // trace capture by command
 struct TraceState {
@@ -64,9 +85,15 @@ struct TraceState {
 };
 
 Task trace_setup(Bench &b, const trace::Settings &settings);
+Task trace_arm(Bench &b, trace::Reference &reference, const trace::Settings &settings, uint64_t *armed);
 Task trace_control(Bench &b, trace::Reference &reference, uint32_t value, uint64_t *accepted);
 Task trace_state(Bench &b, TraceState *state);
 Task trace_wait_done(Bench &b, TraceState *state, Femto limit);
+Task trace_stop(Bench &b, trace::Reference &reference, uint64_t *stopped, TraceState *state, const char *when);
+
+// verdicts, tokens, SRAM accesses and control events of every source
+inline constexpr uint32_t reset_classes = 1u << trace::ACCEPTED | 1u << trace::REJECTED | 1u << trace::TOKEN |
+                                          1u << trace::SRAM | 1u << trace::CONTROL;
 Task trace_read(Bench &b, uint32_t first, uint32_t count, std::vector<trace::Entry> *entries,
                 uint32_t *status = nullptr);
 Task trace_calibrate(Bench &b, trace::Reference &reference);
@@ -78,18 +105,51 @@ void check_token_delay(const trace::Match &match);
 Task heads_live(Bench &b, const Run &run, Femto limit);
 
 Task core_reset_seen(Bench &b, Run &run, Femto asserted);
+void cut_links(Bench &b, Femto asserted);
+Task check_trace_reset_values(Bench &b);
 Task capture_after_core_reset(Bench &b, Run &run, trace::Reference &reference, const trace::Settings &settings,
                               trace::Match *match, bool *matched);
 void check_every_class(const trace::Match &match);
 
 // Probes at the ports of pg_trace, called after every core edge: a write
 // that the unit accepts, the two terms of each Gray count at its head
-// counter port, and a word that leaves its SRAM event FIFO.
+// counter port, a word that leaves its SRAM event FIFO, and the trigger
+// entry as it is written.
 namespace probe {
 extern std::function<void(uint16_t, uint32_t)> on_write;
 extern std::function<void(uint64_t)> on_head_terms;
 extern std::function<void(uint32_t)> on_fifo;
+extern std::function<void()> on_fire;
 }  // namespace probe
+
+// an SRAM event as the wrapper made it or as it left the event FIFO
+struct Seen {
+  Femto time;
+  uint64_t cycle;
+  uint32_t bits;
+};
+
+inline unsigned sram_kind(uint32_t bits) { return bits >> 21; }
+
+inline uint64_t sram_payload(uint32_t bits) {
+  return uint64_t((bits >> 18) & 7) << 55 | uint64_t(sram_kind(bits) & 1) << 54 | uint64_t(bits & 0x3ffff) << 36;
+}
+
+// The SRAM events that the wrapper makes and that leave the event FIFO. The
+// wrapper's events still reach the hook that was set before.
+struct SramWatch {
+  std::vector<Seen> made;
+  std::vector<Seen> left;
+};
+
+std::shared_ptr<SramWatch> watch_sram_events(Bench &b);
+
+// SRAM events in the event FIFO at a core reset and made since it
+struct FifoAcrossReset {
+  size_t in_fifo = 0;
+  size_t after = 0;
+};
+FifoAcrossReset fifo_across_core_reset(Bench &b, const SramWatch &watch, Femto in_reset);
 
 // head link events at the unit's port: losses, rejoins and error steps
 struct HeadStep {

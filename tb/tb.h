@@ -402,6 +402,7 @@ class Bench {
   bool stall_lanes = false;
   uint8_t stall_mask = 0;
   uint8_t port_down_mask = 0;
+  bool trace_fifo_reset = false;
   std::array<LaneProbe, 8> lane_probe;
   std::function<void()> on_core_cycle;
   HistoryProbe history;

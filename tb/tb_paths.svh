@@ -75,6 +75,11 @@
 `define TB_TRACE_FIFO_VALID    dut.gate.trace.sram_crossing.out_valid
 `define TB_TRACE_FIFO_EVENT    dut.gate.trace.sram_crossing.out_event
 
+// the event FIFO's joint reset, forced to hold it alone in reset, and the
+// unit's trigger, which fires as the trigger entry is written
+`define TB_TRACE_FIFO          dut.gate.trace.sram_crossing.event_fifo
+`define TB_TRACE_FIRE          dut.gate.trace.fire
+
 // the counter answer logic of each head receiver and of the receive path
 `define TB_HEAD_ANSWER(h)  dut.gate.g_head[h].head_rx.answer
 `define TB_RX_ANSWER       dut.gate.rx.answer

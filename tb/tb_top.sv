@@ -568,6 +568,7 @@ module tb_top #(
   import "DPI-C" context function void tb_trace_write(input int address, input int data);
   import "DPI-C" context function void tb_trace_head_terms(input longint terms);
   import "DPI-C" context function void tb_trace_fifo(input int event_bits);
+  import "DPI-C" context function void tb_trace_fire();
 
   function automatic logic [39:0] head_terms();
     logic [39:0] terms;
@@ -587,6 +588,18 @@ module tb_top #(
     if (head_terms() != head_terms_last) tb_trace_head_terms(longint'(head_terms()));
     head_terms_last = head_terms();
     if (`TB_TRACE_FIFO_VALID) tb_trace_fifo(int'(`TB_TRACE_FIFO_EVENT));
+    if (`TB_TRACE_FIRE) tb_trace_fire();
+  end
+
+  // Hold the SRAM event FIFO alone in reset while control bit 24 is set. The
+  // force follows the FIFO's own resets and is never released, as above.
+  bit trace_fifo_forced = 1'b0;
+
+  always @(posedge trace_fifo_forced)
+    force `TB_TRACE_FIFO.both_rst_n = `TB_TRACE_FIFO.wr_rst_n && `TB_TRACE_FIFO.rd_rst_n && !control[24];
+
+  always @(negedge `TB_CORE_CLK) begin
+    if (control[24] && !trace_fifo_forced) trace_fifo_forced = 1'b1;
   end
 
   // Sample the decoder's take of a command slot after every core edge

@@ -1,6 +1,5 @@
 // Command path tests around resets
 
-#include <cstdarg>
 #include <map>
 #include <optional>
 
@@ -71,15 +70,6 @@ void watch_resets(Bench &b, ResetEdges &edges) {
   };
 }
 
-// One core cycle on the testbench's reset port. The port is driven at the
-// edges, so the caller must have been resumed at one, which a test that has
-// not yet waited is not.
-Task pulse_reset(Bench &b, uint8_t mask) {
-  b.reset_request = mask;
-  co_await b.cycles(1);
-  b.reset_request = 0;
-}
-
 // Wait for a domain to pass through a reset that was asked for.
 Task through_reset(Bench &b, ResetEdges &edges, int domain, uint64_t since) {
   Femto limit = b.now() + 100 * fs_per_us;
@@ -91,26 +81,6 @@ Task through_reset(Bench &b, ResetEdges &edges, int domain, uint64_t since) {
 Task wait_released(Bench &b, int domain) {
   co_await b.until([&b, domain] { return b.domain_released(domain); });
 }
-
-// Problems of a sweep are gathered, so that every offset is run and
-// reported before the test fails on the first.
-struct Findings {
-  std::vector<std::string> problems;
-  void add(const char *format, ...) __attribute__((format(printf, 2, 3))) {
-    char text[512];
-    va_list args;
-    va_start(args, format);
-    std::vsnprintf(text, sizeof text, format, args);
-    va_end(args);
-    note("problem: %s", text);
-    problems.push_back(text);
-  }
-  void report(const char *what) {
-    if (problems.empty()) return;
-    note("%zu problems in %s", problems.size(), what);
-    fail("%s", problems.front().c_str());
-  }
-};
 
 // Send a resend of an answered frame, which must get its kept response.
 size_t send_resend(Bench &b, Command c, size_t original, std::optional<Endpoint> source = std::nullopt) {
@@ -519,19 +489,6 @@ namespace {
 
 constexpr uint16_t counter_read_status = 0x0007;
 
-struct TimedRead {
-  uint32_t value = 0;
-  uint64_t accepted = 0;
-  uint64_t latency = 0;
-};
-
-// A debug port read, with the edges from its acceptance to its answer
-Task timed_read(Bench &b, uint16_t address, TimedRead *out) {
-  out->value = co_await b.debug_read(address);
-  out->accepted = b.bus_accepted;
-  out->latency = b.core_cycle - b.bus_accepted;
-}
-
 // Counter reads judged by the registers page. A read ends answered, with
 // the count, or given up at 34 cycles with the counter's last answer since
 // the core reset or zero, and COUNTER_READ_STATUS tells which.
@@ -596,18 +553,6 @@ struct CounterReads {
     stored[address] = read.value;
   }
 };
-
-// Words with a bad CRC, each counted once as a CRC error
-void queue_bad_words(Bench &b, HeadLink &link, int count, uint32_t rotation = 99) {
-  pg::LinkWord fields;
-  fields.type = uint8_t(pg::WordType::ROTATION);
-  fields.rotation = rotation;
-  for (int i = 0; i < count; i++) {
-    pg::Word96 word = pg::pack_word(fields);
-    word.set_field(40, 40, !word.bit(40));
-    link.queue_word(b.now() + 200 * fs_per_ns, word, pg::Mark::CRC);
-  }
-}
 
 // Play the words of one head from a scene for a while, with no check of
 // what the gate makes of them, so that its receiver has counts to read.
@@ -738,7 +683,7 @@ Task cmd_counter_reset_reads(Bench &b) {
     uint16_t address = offset == 0 ? good : reg::head_counter(1, 1);
     uint32_t before = head_counts[0];
     if (offset != 0) {
-      queue_bad_words(b, b.heads[1], 3);
+      queue_bad_words(b, b.heads[1], 3, b.now() + 200 * fs_per_ns, 99);
       co_await b.wait_time(2 * fs_per_us);
       co_await counters.read_running(address, "before the head 1 reset", &before);
     }
@@ -769,7 +714,7 @@ Task cmd_counter_reset_reads(Bench &b) {
   // a READ by command queued behind a RESET of head 1 by command, with
   // counter 1's last answer nonzero
   uint32_t errors = 0;
-  queue_bad_words(b, b.heads[1], 3);
+  queue_bad_words(b, b.heads[1], 3, b.now() + 200 * fs_per_ns, 99);
   co_await b.wait_time(2 * fs_per_us);
   co_await counters.read_running(reg::head_counter(1, 1), "before the RESET of head 1", &errors);
   int resets = edges.count[HEAD0 + 1];
@@ -823,7 +768,7 @@ Task cmd_counter_stale(Bench &b) {
   // core reset leaves and must not be returned after it.
   Femto played = play_head_words(b, 1, 20 * fs_per_us);
   co_await b.until([&b, played] { return b.now() > played + 2 * fs_per_us; });
-  queue_bad_words(b, link, 3);
+  queue_bad_words(b, link, 3, b.now() + 200 * fs_per_ns, 99);
   co_await b.wait_time(2 * fs_per_us);
   uint32_t crc_count = 0;
   co_await counters.read_running(crc, "with head 1 running", &crc_count);
@@ -839,7 +784,7 @@ Task cmd_counter_stale(Bench &b) {
     co_await through_reset(b, edges, CORE, pulse);
     co_await b.wait_time(2 * fs_per_us);
     counters.stored.clear();
-    queue_bad_words(b, link, 3, 100 + uint32_t(step));
+    queue_bad_words(b, link, 3, b.now() + 200 * fs_per_ns, 100 + uint32_t(step));
     co_await b.wait_time(2 * fs_per_us);
     crc_count += 3;
 

@@ -1,11 +1,10 @@
 // Counter reads asked again after a stale answer
 
 #include <algorithm>
-#include <cstdarg>
 #include <functional>
 #include <limits>
 
-#include "checks.h"
+#include "steps.h"
 
 namespace tb {
 
@@ -135,26 +134,6 @@ constexpr Femto core_nominal = 20 * fs_per_ns;
 // its test must catch
 bool planted(const char *name) { return bench().options.plant == name; }
 
-// Gather the problems of a sweep, so every step is run and reported before
-// the test fails on the first.
-struct Problems {
-  std::vector<std::string> list;
-  void add(const char *format, ...) __attribute__((format(printf, 2, 3))) {
-    char text[512];
-    va_list args;
-    va_start(args, format);
-    std::vsnprintf(text, sizeof text, format, args);
-    va_end(args);
-    note("problem: %s", text);
-    list.push_back(text);
-  }
-  void report(const char *what) {
-    if (list.empty()) return;
-    note("%zu problems in %s", list.size(), what);
-    fail("%s", list.front().c_str());
-  }
-};
-
 // Smallest and largest of one figure, with the page's range
 struct Figure {
   const char *name;
@@ -168,7 +147,7 @@ struct Figure {
     max = std::max(max, cycles);
     count++;
   }
-  void report(Problems &problems) const {
+  void report(Findings &problems) const {
     if (!count) {
       note("%s: none measured, the page gives %llu to %llu", name, (unsigned long long)low, (unsigned long long)high);
       return;
@@ -210,7 +189,7 @@ struct Sweep {
   int early = 0;
   long long stale_answered_low = std::numeric_limits<long long>::max();
   long long stale_answered_high = std::numeric_limits<long long>::min();
-  Problems problems;
+  Findings problems;
   uint32_t count = 0;
   uint64_t words_in_flight = 0;
   // a head stopped after it has answered the read of counter A
@@ -223,47 +202,18 @@ struct Sweep {
   }
 };
 
-Task pulse_core_reset(Bench &b) {
-  b.reset_request = 1 << CORE;
-  co_await b.cycles(1);
-  b.reset_request = 0;
-  Femto limit = b.now() + 10 * fs_per_us;
-  co_await b.until([&b, limit] { return b.core_in_reset() || b.now() > limit; });
-  if (!b.core_in_reset()) fail("the core did not enter reset within 10 us of its request");
-  b.host->clear_counts(CORE);
-  b.ethernet->allow_sequence_restart = true;
-  co_await b.until([&b, limit] { return !b.core_in_reset() || b.now() > limit; });
-  if (b.core_in_reset()) fail("the core did not leave reset within 10 us of its request");
-}
-
-struct Read {
-  uint32_t value = 0;
+struct Read : TimedRead {
   uint32_t status = 0;
-  uint64_t accepted = 0;
-  uint64_t latency = 0;
   AskEdges edges;
 };
 
-// A debug port read with its edges, and COUNTER_READ_STATUS after it
-Task timed_read(Bench &b, uint16_t address, Read *out) {
+// A timed read with the register block's edges, and COUNTER_READ_STATUS
+// after it
+Task read_with_edges(Bench &b, uint16_t address, Read *out) {
   probes.edges = AskEdges{};
-  out->value = co_await b.debug_read(address);
-  out->accepted = b.bus_accepted;
-  out->latency = b.core_cycle - b.bus_accepted;
+  co_await timed_read(b, address, out);
   out->edges = probes.edges;
   out->status = co_await b.debug_read(counter_read_status);
-}
-
-// Words with a bad CRC, each counted once as a CRC error
-void queue_bad_words(Bench &b, HeadLink &link, int count, Femto start) {
-  pg::LinkWord fields;
-  fields.type = uint8_t(pg::WordType::ROTATION);
-  fields.rotation = 77;
-  for (int i = 0; i < count; i++) {
-    pg::Word96 word = pg::pack_word(fields);
-    word.set_field(40, 40, !word.bit(40));
-    link.queue_word(std::max(start, b.now()), word, pg::Mark::CRC);
-  }
 }
 
 // count that the source must show for counter B
@@ -275,7 +225,7 @@ uint32_t current_count(Bench &b, Sweep &sweep, int counter) {
 // A plain read of counter B with the receiver idle, answered in the page's range
 Task plain_read(Bench &b, Sweep &sweep, int counter, const char *when) {
   Read read;
-  co_await timed_read(b, sweep.source.address(counter), &read);
+  co_await read_with_edges(b, sweep.source.address(counter), &read);
   uint32_t expected = current_count(b, sweep, counter) + planted("reask_count");
   note("%s counter %d %s: %u after %llu cycles, COUNTER_READ_STATUS %u", sweep.source.name(), counter, when,
        read.value, (unsigned long long)read.latency, read.status);
@@ -301,7 +251,7 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
   co_await pulse_core_reset(b);
   co_await b.wait_time(2 * fs_per_us);
   if (link) {
-    queue_bad_words(b, *link, 3, b.now());
+    queue_bad_words(b, *link, 3, b.now(), 77);
     sweep.count += 3;
   } else {
     Command ping;
@@ -350,7 +300,7 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
     }
   };
   Read pending;
-  co_await timed_read(b, sweep.source.address(pending_counter), &pending);
+  co_await read_with_edges(b, sweep.source.address(pending_counter), &pending);
   if (!stopped) {
     sweep.problems.add("%s's clock was not stopped by the read of counter %d", sweep.source.name(), pending_counter);
     probes.on_answer = nullptr;
@@ -379,7 +329,7 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
     co_return;
   }
   if (link && words_during) {
-    queue_bad_words(b, *link, 4, restart);
+    queue_bad_words(b, *link, 4, restart, 77);
   }
   uint32_t before = current_count(b, sweep, read_counter);
   std::vector<Femto> word_ends;
@@ -389,7 +339,7 @@ Task reask_step(Bench &b, Sweep &sweep, int64_t restart_after, bool words_during
   probes.trace.clear();
   probes.tracing = true;
   Read read;
-  co_await timed_read(b, sweep.source.address(read_counter), &read);
+  co_await read_with_edges(b, sweep.source.address(read_counter), &read);
   probes.tracing = false;
   size_t problems_before = sweep.problems.list.size();
   probes.on_answer = nullptr;
@@ -513,22 +463,6 @@ void report_sweep(Sweep &sweep) {
   sweep.given_up.report(sweep.problems);
 }
 
-// Compare the receive path counters with the host's counts.
-Task compare_rx_counters(Bench &b) {
-  co_await b.until([&b] { return b.host->idle(); });
-  co_await b.wait_time(5 * fs_per_us);
-  std::string line;
-  for (int k = 0; k < reg::rx_counter_count; k++) {
-    uint32_t value = co_await b.debug_read(uint16_t(reg::rx_counters + k));
-    uint32_t expected = uint32_t(b.host->counts[size_t(k)]);
-    line += (k ? ", " : "") + std::to_string(value);
-    if (value != expected)
-      fail("%s (0x%04x) reads %u, the host's frames give %u", rx_counter_name(k), reg::rx_counters + k, value,
-           expected);
-  }
-  note("receive path counters at the end: %s", line.c_str());
-}
-
 Task run_sweep(Bench &b, Sweep &sweep, const std::vector<int64_t> &offsets, bool need_answered) {
   if (!sweep.source.rx()) {
     HeadLink &link = b.heads[size_t(sweep.source.index)];
@@ -538,7 +472,7 @@ Task run_sweep(Bench &b, Sweep &sweep, const std::vector<int64_t> &offsets, bool
   // take head 1's CRC count as it stands, and judge every later read by it
   if (!sweep.source.rx()) {
     Read first;
-    co_await timed_read(b, sweep.source.address(1), &first);
+    co_await read_with_edges(b, sweep.source.address(1), &first);
     if (first.status != 0) sweep.problems.add("the first read of head 1's CRC count ended with status %u", first.status);
     sweep.count = first.value;
   }
@@ -575,7 +509,7 @@ Task counter_reask_head(Bench &b) {
   int64_t shift = planted("reask_late") ? 600000 : 0;
   co_await run_sweep(b, sweep, offsets_from(25000 + shift, 165000 + shift, 17700), true);
   sweep.problems.report("the reads asked again");
-  if (!failed()) co_await compare_rx_counters(b);
+  if (!failed()) co_await check_rx_counters(b, "at the end");
 }
 
 // The same with the receive clock stopped and restarted, through the debug
@@ -585,7 +519,7 @@ Task counter_reask_rx(Bench &b) {
   Sweep sweep(4);
   co_await run_sweep(b, sweep, offsets_from(25000, 165000, 17700), true);
   sweep.problems.report("the reads asked again");
-  if (!failed()) co_await compare_rx_counters(b);
+  if (!failed()) co_await check_rx_counters(b, "at the end");
 }
 
 // Both receivers restarted within a core cycle of the read's acceptance,
@@ -603,7 +537,7 @@ Task counter_reask_early(Bench &b) {
   head.problems.report("the head reads with an early restart");
   rx.problems.report("the rx reads with an early restart");
   answered.problems.report("the head reads with an early restart after an answer");
-  if (!failed()) co_await compare_rx_counters(b);
+  if (!failed()) co_await check_rx_counters(b, "at the end");
 }
 
 // Both receivers swept over every phase of the restart against the core
@@ -616,7 +550,7 @@ Task counter_reask_sweep(Bench &b) {
   co_await run_sweep(b, rx, offsets_from(-200000, 700000, 2900), true);
   head.problems.report("the head sweep");
   rx.problems.report("the rx sweep");
-  if (!failed()) co_await compare_rx_counters(b);
+  if (!failed()) co_await check_rx_counters(b, "at the end");
 }
 
 }  // namespace tb

@@ -8,32 +8,6 @@ namespace tb {
 
 namespace {
 
-// an SRAM event as the wrapper made it or as it left the event FIFO
-struct Seen {
-  Femto time;
-  uint64_t cycle;
-  uint32_t bits;
-};
-
-unsigned sram_kind(uint32_t bits) { return bits >> 21; }
-
-uint64_t sram_payload(uint32_t bits) {
-  return uint64_t((bits >> 18) & 7) << 55 | uint64_t(sram_kind(bits) & 1) << 54 | uint64_t(bits & 0x3ffff) << 36;
-}
-
-// the SRAM events that the wrapper makes and that leave the event FIFO
-struct SramWatch {
-  std::vector<Seen> made;
-  std::vector<Seen> left;
-};
-
-std::shared_ptr<SramWatch> watch_sram_events(Bench &b) {
-  auto watch = std::make_shared<SramWatch>();
-  b.on_sram_event = [&b, watch](uint32_t bits) { watch->made.push_back(Seen{b.now(), b.core_cycle, bits}); };
-  probe::on_fifo = [&b, watch](uint32_t bits) { watch->left.push_back(Seen{b.now(), b.core_cycle + 1, bits}); };
-  return watch;
-}
-
 // Queue a lone FRAME sample in each idle link cycle of the gap after the
 // words of a head's SHOT, alternately on the rising and the falling edge.
 int frame_burst(Bench &b, const Run &run, int head, int channel, int bin, uint32_t rotation, int count) {
@@ -67,8 +41,8 @@ int frame_burst(Bench &b, const Run &run, int head, int channel, int bin, uint32
 // lost.
 Task trace_head_grouped(Bench &b) {
   if (!need_commands(b)) co_return;
-  Run run = load(b, "tb_long");
-  co_await configure(b, run, Registers::WRITE);
+  Run run;
+  co_await load_scene(b, run, "tb_long");
   trace::Reference reference(b);
   co_await trace_calibrate(b, reference);
   auto port = record_head_steps(b);
@@ -79,9 +53,8 @@ Task trace_head_grouped(Bench &b) {
   // head link events of every head
   trace::Settings settings;
   settings.classes = 1u << trace::HEAD_LINK;
-  co_await trace_setup(b, settings);
   uint64_t armed = 0;
-  co_await trace_control(b, reference, 1, &armed);
+  co_await trace_arm(b, reference, settings, &armed);
   play(b, run);
   uint64_t lone_before = b.heads[1].lone_frames_sent;
   int queued = 0;
@@ -90,10 +63,8 @@ Task trace_head_grouped(Bench &b) {
   Femto until = run.start + shot_time(run, 1, 0, 6, 1);
   co_await b.until([&b, until] { return b.now() >= until; });
   uint64_t stopped = 0;
-  co_await trace_control(b, reference, 2, &stopped);
   TraceState state;
-  co_await trace_state(b, &state);
-  note("after the stop: %s", state.text().c_str());
+  co_await trace_stop(b, reference, &stopped, &state, "after the stop");
   for (int head = 0; head < 4; head++)
     for (int k = 0; k < 7; k++) after[head][k] = co_await b.read(reg::head_counter(head, k));
   stop_head_steps(b);
@@ -211,9 +182,8 @@ Task trace_hold_loss(Bench &b) {
        time_text(watch->left[first_left].time - released).c_str());
   trace::Settings settings;
   settings.classes = 1u << trace::SRAM | 1u << trace::CONTROL;
-  co_await trace_setup(b, settings);
   uint64_t armed = 0;
-  co_await trace_control(b, reference, 1, &armed);
+  co_await trace_arm(b, reference, settings, &armed);
   size_t arm_left = watch->left.size();
   play(b, run);
   Femto limit = b.now() + rotation_time(run);
@@ -225,10 +195,8 @@ Task trace_hold_loss(Bench &b) {
     return watched->left.size() >= arm_left + 200 || b.now() > limit;
   });
   uint64_t stopped = 0;
-  co_await trace_control(b, reference, 2, &stopped);
   TraceState state;
-  co_await trace_state(b, &state);
-  note("capture after the core reset: %s", state.text().c_str());
+  co_await trace_stop(b, reference, &stopped, &state, "capture after the core reset");
   if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written)
     fail("the capture after the core reset reads %s", state.text().c_str());
   if (state.lost != 1 || !state.decoded().lost)
@@ -285,18 +253,14 @@ Task trace_hold_loss(Bench &b) {
 // again must hold exactly the events after its arm.
 Task trace_core_reset_full(Bench &b) {
   if (!need_commands(b)) co_return;
-  Run run = load(b, "tb_full_rate");
-  co_await configure(b, run, Registers::WRITE);
+  Run run;
+  co_await load_scene(b, run, "tb_full_rate");
   trace::Reference reference(b);
   co_await trace_calibrate(b, reference);
-
-  // tokens, verdicts, SRAM accesses and control events of every source
   trace::Settings settings;
-  settings.classes = 1u << trace::ACCEPTED | 1u << trace::REJECTED | 1u << trace::TOKEN | 1u << trace::SRAM |
-                     1u << trace::CONTROL;
-  co_await trace_setup(b, settings);
+  settings.classes = reset_classes;
   uint64_t armed = 0;
-  co_await trace_control(b, reference, 1, &armed);
+  co_await trace_arm(b, reference, settings, &armed);
   play(b, run);
   co_await heads_live(b, run, rotation_time(run));
   co_await b.wait_time(30 * fs_per_us);
@@ -308,13 +272,8 @@ Task trace_core_reset_full(Bench &b) {
   if (failed()) co_return;
 
   // SRAM events at the wrapper and at the exit of the event FIFO
-  auto watch = std::make_shared<SramWatch>();
   auto wrapper = b.on_sram_event;
-  b.on_sram_event = [&b, wrapper, watch](uint32_t bits) {
-    if (wrapper) wrapper(bits);
-    watch->made.push_back(Seen{b.now(), b.core_cycle, bits});
-  };
-  probe::on_fifo = [&b, watch](uint32_t bits) { watch->left.push_back(Seen{b.now(), b.core_cycle + 1, bits}); };
+  auto watch = watch_sram_events(b);
   co_await b.wait_time(2 * fs_per_us);
 
   // ask for the reset in the core cycle after two events within 40 ns
@@ -329,21 +288,11 @@ Task trace_core_reset_full(Bench &b) {
   }
   note("asking for a core reset from the reset port, two SRAM events made in the last %s",
        time_text(b.now() - watch->made[watch->made.size() - 2].time).c_str());
-  b.reset_request = uint8_t(1u << CORE);
-  co_await b.cycles(1);
-  b.reset_request = 0;
+  co_await pulse_reset(b, uint8_t(1u << CORE));
   Femto asserted = b.now();
-  for (int head = 0; head < 4; head++) {
-    b.front->allow_loss(head, asserted, asserted + 100 * fs_per_us);
-    b.front->link_cut(head, asserted);
-  }
+  cut_links(b, asserted);
   co_await b.until([&b] { return !b.domain_released(CORE); });
   Femto in_reset = b.now();
-
-  // The unit's copy of the reset asserts at the edge at which the bench
-  // sees the reset or at the next one, so a word that leaves before the
-  // next edge is taken as one that left before the reset.
-  Femto unit_reset = in_reset + 20 * fs_per_ns;
   co_await core_reset_seen(b, run, asserted);
   reference.restart_counts();
   run.counted_datagrams = b.ethernet->datagrams;
@@ -357,58 +306,9 @@ Task trace_core_reset_full(Bench &b) {
   b.on_sram_event = wrapper;
   probe::on_fifo = nullptr;
 
-  // The FIFO is in order, so the last word to leave before the reset names
-  // the last event made before the reset that left. The events made after
-  // it and more than one SRAM cycle before the reset were in the FIFO. The
-  // hold register may keep an event of the last SRAM cycle, which then
-  // leaves after the release.
-  Femto held_from = in_reset - b.sram_period - fs_per_ns;
-  std::vector<Seen> before_made, held, after_made;
-  for (const Seen &seen : watch->made)
-    (seen.time >= in_reset ? after_made : seen.time > held_from ? held : before_made).push_back(seen);
-  size_t first_kept = 0;
-  const Seen *last_out = nullptr;
-  for (const Seen &seen : watch->left)
-    if (seen.time < unit_reset) last_out = &seen;
-  if (last_out) {
-    size_t i = before_made.size();
-    while (i > 0 && before_made[i - 1].bits != last_out->bits) i--;
-    if (i == 0) {
-      fail("the word 0x%06x that left the event FIFO at %s is no event that the wrapper made", last_out->bits,
-           time_text(last_out->time).c_str());
-      co_return;
-    }
-    first_kept = i;
-  }
-  size_t in_fifo = before_made.size() - first_kept;
-  for (size_t i = first_kept; i < before_made.size(); i++)
-    note("SRAM event 0x%06x made %s before the core reset was seen had not left the event FIFO",
-         before_made[i].bits, time_text(in_reset - before_made[i].time).c_str());
-  if (in_fifo == 0) fail("no SRAM event was in the event FIFO at the core reset");
-
-  size_t next = 0, after = 0, kept = 0;
-  for (const Seen &seen : watch->left) {
-    if (seen.time < unit_reset) continue;
-    if (!after && !kept && !held.empty() && seen.bits == held.front().bits) {
-      note("SRAM event 0x%06x made %s before the core reset was seen left the event FIFO after the release",
-           seen.bits, time_text(in_reset - held.front().time).c_str());
-      kept++;
-      continue;
-    }
-    while (next < after_made.size() && after_made[next].bits != seen.bits) next++;
-    if (next == after_made.size()) {
-      fail("an SRAM event (0x%06x) left the event FIFO at %s, after the core reset reached the unit, and the wrapper "
-           "made no such event since the reset",
-           seen.bits, time_text(seen.time).c_str());
-      co_return;
-    }
-    next++;
-    after++;
-  }
-  note("%zu SRAM events were in the event FIFO at the core reset and never left it, %zu made in the SRAM cycle "
-       "before it, %zu made since the reset left it",
-       in_fifo, held.size(), after);
-  if (!after) fail("no SRAM event left the event FIFO after the core reset");
+  FifoAcrossReset fifo = fifo_across_core_reset(b, *watch, in_reset);
+  if (failed()) co_return;
+  if (fifo.in_fifo == 0) fail("no SRAM event was in the event FIFO at the core reset");
 
   check_every_class(match);
   co_await wind_down(b, run);

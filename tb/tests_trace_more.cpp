@@ -551,24 +551,7 @@ Task trace_core_reset_traffic(Bench &b) {
   run.counted_datagrams = b.ethernet->datagrams;
   run.counted_points = b.ethernet->points;
 
-  // every register at its reset value, and the window zero
-  Response registers;
-  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 19), 0, &registers);
-  const uint32_t reset_values[19] = {0, 0, 0xffffffffu, 0, 0, 0, 0, 0xfe, 0xfff, 0, 0x3ff07, 2048, 2047, 0, 0, 0, 0, 0, 0};
-  for (size_t i = 0; i < registers.data.size() && i < 19; i++)
-    if (i != 5 && i != 6 && i != 14 && registers.data[i] != reset_values[i])
-      fail("register 0x%04zx reads 0x%08x after the core reset in mid-traffic, its reset value is 0x%08x",
-           reg::trace_status + i, registers.data[i], reset_values[i]);
-  Response window;
-  co_await ask(b, command_of(b, opcode::read, reg::trace_window, 8), 0, &window);
-  for (uint32_t word : window.data)
-    if (word) fail("the read window reads 0x%08x after the core reset", word);
-  std::vector<trace::Entry> entries;
-  uint32_t status = 0xffffffffu;
-  co_await trace_read(b, 0, 2, &entries, &status);
-  for (const trace::Entry &entry : entries)
-    if (!entry.zero()) fail("TRACE_READ gives %s after the core reset", entry.text().c_str());
-  if (status) fail("TRACE_READ after the core reset reports TRACE_STATUS 0x%08x", status);
+  co_await check_trace_reset_values(b);
   if (failed()) co_return;
 
   // configure the gate again, and capture once the heads have rejoined
