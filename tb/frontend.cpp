@@ -106,7 +106,7 @@ bool FrontEndCheck::word_matches(const pg::LaneToken &token, const pg::Forwarded
     case pg::TokenKind::ROTATION:
       if (type != pg::WordType::ROTATION) return false;
       // A repaired ROTATION is made by the receiver, so its CRC byte is not compared.
-      return bits.field(95, 68) == word.word.field(95, 68) && bits.field(28, 8) == word.word.field(28, 8) &&
+      return bits.field(95, 68) == word.word.field(95, 68) && bits.field(27, 8) == word.word.field(27, 8) &&
              (word.repaired || bits.field(7, 0) == word.word.field(7, 0));
     case pg::TokenKind::SHOT:
       return type == pg::WordType::SHOT && bits.field(95, 41) == word.word.field(95, 41) &&
@@ -266,10 +266,11 @@ void FrontEndCheck::check_token(const Observed &observed) {
     const pg::ParameterSet &want = params.in_force;
     if (seen.w_before != want.w_before || seen.w_after != want.w_after ||
         seen.code_tolerance != want.code_tolerance || seen.range_tolerance != want.range_tolerance ||
-        seen.threshold != want.threshold)
-      fail("head %d ROTATION carries parameters %u %u %u %u %u, in force %u %u %u %u %u: %s", head, seen.w_before,
-           seen.w_after, seen.code_tolerance, seen.range_tolerance, seen.threshold, want.w_before, want.w_after,
-           want.code_tolerance, want.range_tolerance, want.threshold, describe_token(token).c_str());
+        seen.threshold != want.threshold || seen.count_enable != want.count_enable)
+      fail("head %d ROTATION carries parameters %u %u %u %u %u %u, in force %u %u %u %u %u %u: %s", head,
+           seen.w_before, seen.w_after, seen.code_tolerance, seen.range_tolerance, seen.threshold,
+           unsigned(seen.count_enable), want.w_before, want.w_after, want.code_tolerance, want.range_tolerance,
+           want.threshold, unsigned(want.count_enable), describe_token(token).c_str());
   } else if (token.kind == pg::TokenKind::SHOT) {
     pg::LinkWord fields = pg::unpack_word(token.word);
     pg::Code want = pg::code_intervals(params.in_force.seeds[fields.channel], fields.shot);

@@ -46,6 +46,7 @@ constexpr uint16_t w_after = 0x1;
 constexpr uint16_t code_tolerance = 0x2;
 constexpr uint16_t range_tolerance = 0x3;
 constexpr uint16_t threshold = 0x4;
+constexpr uint16_t count_enable = 0x5;
 constexpr uint16_t commit = 0x8;
 constexpr uint16_t commit_status = 0x9;
 constexpr uint16_t applied_rotation = 0xA;
@@ -55,6 +56,7 @@ constexpr uint16_t lane_counter(int lane, int k) { return uint16_t(0x0500 + 16 *
 constexpr uint16_t datagrams_sent = 0x0600;
 constexpr uint16_t points_sent = 0x0601;
 constexpr uint16_t datagrams_flushed = 0x0602;
+constexpr uint16_t records_sent = 0x0603;
 constexpr uint16_t mdio_control = 0x0018;
 constexpr uint16_t mdio_status = 0x0019;
 constexpr uint16_t rx_counters = 0x0610;
@@ -211,7 +213,7 @@ struct BusRequest {
 
 // one lane as sampled after a core edge
 struct LaneProbe {
-  enum State : int { IDLE = 0, WAIT, RESULTS, SCORE, FINISH, DROP, OWN, CLEAR };
+  enum State : int { IDLE = 0, WAIT, RESULTS, SCORE, FINISH, DROP, OWN, CLEAR, CLOSE };
   int state = IDLE;
   uint8_t epoch = 0;
   bool halo_released = false;
@@ -250,6 +252,11 @@ struct LaneProbe {
   bool request_held = false;
   bool port_down = false;
   unsigned shadow_holds = 0;
+
+  // point port
+  bool point_valid = false;
+  bool point_ready = false;
+  bool point_record = false;
 
   bool event(int counter) const { return (events >> counter) & 1; }
 };
@@ -444,7 +451,7 @@ class Bench {
   // event, the packer counters when one of them changes, and a reset request
   std::function<void(int, uint64_t)> on_verdict;
   std::function<void(uint32_t)> on_sram_event;
-  std::function<void(uint32_t, uint32_t, uint32_t)> on_packer_counts;
+  std::function<void(uint32_t, uint32_t, uint32_t, uint32_t)> on_packer_counts;
   std::function<void(uint8_t)> on_reset_request;
   // a TRACE_CONTROL write as the unit accepts it
   std::function<void(uint32_t)> on_trace_control;
