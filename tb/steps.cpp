@@ -747,6 +747,15 @@ void cut_links(Bench &b, Femto asserted) {
   }
 }
 
+// The packer counters and the trace reference's counts start again after a
+// core reset.
+void restart_counts(Bench &b, Run &run, trace::Reference &reference) {
+  reference.restart_counts();
+  run.counted_datagrams = b.ethernet->datagrams;
+  run.counted_points = b.ethernet->points;
+  run.counted_records = b.ethernet->records;
+}
+
 std::shared_ptr<SramWatch> watch_sram_events(Bench &b) {
   auto watch = std::make_shared<SramWatch>();
   auto wrapper = b.on_sram_event;

@@ -116,6 +116,7 @@ Task heads_live(Bench &b, const Run &run, Femto limit);
 
 Task core_reset_seen(Bench &b, Run &run, Femto asserted);
 void cut_links(Bench &b, Femto asserted);
+void restart_counts(Bench &b, Run &run, trace::Reference &reference);
 Task check_trace_reset_values(Bench &b);
 Task capture_after_core_reset(Bench &b, Run &run, trace::Reference &reference, const trace::Settings &settings,
                               trace::Match *match, bool *matched);

@@ -4651,6 +4651,15 @@ const std::vector<TestCase> &test_list() {
        false, [](Bench &b) { Task trace_hold_loss(Bench &); return trace_hold_loss(b); }},
       {"trace_core_reset_full", "a core reset from the reset port at the full rate with SRAM events in the event FIFO",
        false, [](Bench &b) { Task trace_core_reset_full(Bench &); return trace_core_reset_full(b); }},
+      // trace capture cases at the full rate
+      {"trace_reset_command_full", "a core reset by RESET command during a capture at the full rate", false,
+       [](Bench &b) { Task trace_reset_command_full(Bench &); return trace_reset_command_full(b); }},
+      {"trace_hold_lanes", "lane SRAM events lost in the hold register while the event FIFO is held in reset", false,
+       [](Bench &b) { Task trace_hold_lanes(Bench &); return trace_hold_lanes(b); }},
+      {"trace_head_saturation", "framing errors on four heads at once, head link counts past 7 lost and marked", true,
+       [](Bench &b) { Task trace_head_saturation(Bench &); return trace_head_saturation(b); }},
+      {"trace_depth_merge", "depth writes around a trigger entry that waits in the merge at the full rate", false,
+       [](Bench &b) { Task trace_depth_merge(Bench &); return trace_depth_merge(b); }},
       {"cmd_clean", "the clean scene configured, committed and counted by command at fixed times, for the netlist",
        false, cmd_clean, false, false, true},
       // interferer count

@@ -294,10 +294,7 @@ Task trace_core_reset_full(Bench &b) {
   co_await b.until([&b] { return !b.domain_released(CORE); });
   Femto in_reset = b.now();
   co_await core_reset_seen(b, run, asserted);
-  reference.restart_counts();
-  run.counted_datagrams = b.ethernet->datagrams;
-  run.counted_points = b.ethernet->points;
-  run.counted_records = b.ethernet->records;
+  restart_counts(b, run, reference);
 
   // the gate configured again, and a capture once the heads have rejoined
   trace::Match match;
