@@ -329,13 +329,15 @@ Task trace_head_saturation(Bench &b) {
          last.text().c_str());
 }
 
-// Depth writes while the trigger entry waits in the merge. The capture
-// takes every class at the full rate and triggers on the SHOT token of one
-// channel, whose entry often waits behind other slots. TRACE_POST or
-// TRACE_PRE is written through the debug port every 3 to 7 cycles from the
-// arm until the trigger fires. The depths must be those in force in the
-// cycle in which the trigger entry is written, which a probe of the unit's
-// trigger gives: the value of the last write accepted in an earlier cycle.
+// Depth writes while the trigger entry waits in the merge. The history
+// ports are held for 30 us at the full rate, so that on their release every
+// lane gives a verdict in most cycles, and a capture of every class armed
+// then triggers on the next SHOT token, whose entry waits behind the lane
+// slots. TRACE_POST or TRACE_PRE is written through the debug port every 3
+// to 7 cycles from the arm until the trigger fires. The depths must be those
+// in force in the cycle in which the trigger entry is written, which a probe
+// of the unit's trigger gives: the value of the last write accepted in an
+// earlier cycle.
 Task trace_depth_merge(Bench &b) {
   if (!need_commands(b)) co_return;
   Run run;
@@ -367,22 +369,25 @@ Task trace_depth_merge(Bench &b) {
   int while_waiting = 0, next_to = 0, trials = 0;
   for (const Series &s : series) {
     uint32_t base = s.address == reg::trace_post ? s.post : s.pre;
-    for (int trial = 0; trial < 12 && !failed(); trial++) {
+    for (int trial = 0; trial < 10 && !failed(); trial++) {
       if (b.now() > run.end - 50 * fs_per_us) {
         fail("the scene ended before the trials did");
         break;
       }
 
-      // a trigger on the SHOT token of one channel of any head
-      unsigned channel = unsigned(trial * 5 + 3) % 32;
+      // a trigger on the next SHOT token as the lanes catch up
       trace::Settings settings;
       settings.pre = s.pre;
       settings.post = s.post;
       settings.match = true;
-      settings.match_value = uint64_t(trace::TOKEN) << 60 | uint64_t(1) << 56 | uint64_t(channel) << 46;
-      settings.match_mask = uint64_t(0xf) << 60 | uint64_t(3) << 56 | uint64_t(0x1f) << 46;
+      settings.match_value = uint64_t(trace::TOKEN) << 60 | uint64_t(1) << 56;
+      settings.match_mask = uint64_t(0xf) << 60 | uint64_t(3) << 56;
       co_await trace_setup(b, settings);
       size_t fired = fires.size();
+      b.stall_lanes = true;
+      co_await b.wait_time(30 * fs_per_us);
+      b.stall_lanes = false;
+      co_await b.cycles(10 + random() % 8);
       co_await b.debug_write(reg::trace_control, 1);
       const Accepted *arm_write = last_write(*writes, reg::trace_control, 1);
       uint64_t armed = arm_write ? arm_write->cycle : UINT64_MAX;
@@ -434,9 +439,9 @@ Task trace_depth_merge(Bench &b) {
       trials++;
       if (wait > 0 && last >= token->cycle + 3 && last < trigger) while_waiting++;
       if (wait > 0 && (distance == 0 || distance == 1)) next_to++;
-      note("%s, trial %d: SHOT token of channel %u at the port in cycle %llu, its entry written %lld cycles late, "
-           "the last depth write %lld cycles before it, depths %u and %u in force, %s",
-           s.name, trial, channel, (unsigned long long)token->cycle, (long long)wait, (long long)distance, pre, post,
+      note("%s, trial %d: SHOT token at the port in cycle %llu, its entry written %lld cycles late, the last depth "
+           "write %lld cycles before it, depths %u and %u in force, %s",
+           s.name, trial, (unsigned long long)token->cycle, (long long)wait, (long long)distance, pre, post,
            state.text().c_str());
       uint32_t before = state.written >= post + 1 ? state.written - post - 1 : 0;
       uint32_t kept_pre = std::min({pre, before, 4095 - post});
