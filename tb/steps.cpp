@@ -467,6 +467,23 @@ Task trace_stop(Bench &b, trace::Reference &reference, uint64_t *stopped, TraceS
   note("%s: %s", when, state->text().c_str());
 }
 
+// A stopped capture must be done and hold every entry written since the
+// arm, which are then read.
+Task read_stopped(Bench &b, const TraceState &state, std::vector<trace::Entry> *entries) {
+  if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written) {
+    fail("the stopped capture reads %s", state.text().c_str());
+    co_return;
+  }
+  co_await trace_read(b, 0, state.entries, entries);
+}
+
+// Take the unit's count and play the scene until every head is live.
+Task play_full_rate(Bench &b, Run &run, trace::Reference &reference) {
+  co_await trace_calibrate(b, reference);
+  play(b, run);
+  co_await heads_live(b, run, rotation_time(run));
+}
+
 // Write TRACE_CONTROL and give the core cycle in which the unit took it.
 Task trace_control(Bench &b, trace::Reference &reference, uint32_t value, uint64_t *accepted) {
   uint64_t before = reference.control_cycle;
@@ -826,6 +843,119 @@ FifoAcrossReset fifo_across_core_reset(Bench &b, const SramWatch &watch, Femto i
   return result;
 }
 
+std::shared_ptr<std::vector<Write>> record_writes(Bench &b) {
+  auto writes = std::make_shared<std::vector<Write>>();
+  probe::on_write = [&b, writes](uint16_t address, uint32_t value) {
+    writes->push_back(Write{b.core_cycle + 1, address, value});
+  };
+  return writes;
+}
+
+std::vector<Seen> words_between(const SramWatch &watch, uint64_t armed, uint64_t stopped) {
+  std::vector<Seen> words;
+  for (const Seen &word : watch.left)
+    if (word.cycle > armed && word.cycle < stopped) words.push_back(word);
+  return words;
+}
+
+bool match_fifo_entries(const std::vector<trace::Entry> &entries, const std::vector<Seen> &words, int64_t offset,
+                        size_t loss_entry) {
+  for (size_t k = 0; k < entries.size(); k++) {
+    const trace::Entry &entry = entries[k];
+    if (k >= words.size() || entry.type != trace::SRAM || entry.payload != sram_payload(words[k].bits) ||
+        int64_t(entry.stamp) != int64_t(words[k].cycle) + offset) {
+      fail("trace entry %zu is not the word that left the event FIFO %zu after the arm: %s", k, k,
+           entry.text().c_str());
+      return false;
+    }
+    if (entry.loss != (k == loss_entry)) {
+      fail("trace entry %zu %s the loss bit, which belongs to entry %zu alone: %s", k,
+           entry.loss ? "carries" : "lacks", loss_entry, entry.text().c_str());
+      return false;
+    }
+  }
+  return true;
+}
+
+// A core reset in mid-traffic at the full rate during a capture of every
+// source but the head links and datagrams. A reset from the reset port is
+// asked for in the core cycle after the wrapper made two events within
+// 40 ns, so that at least one is in the event FIFO. A RESET command lands
+// where its frame ends, after the ring has wrapped, and the registers and
+// the window must then read their reset values.
+Task core_reset_at_full_rate(Bench &b, bool by_command) {
+  if (!need_commands(b)) co_return;
+  Run run;
+  co_await load_scene(b, run, "tb_full_rate");
+  trace::Reference reference(b);
+  co_await trace_calibrate(b, reference);
+  trace::Settings settings;
+  settings.classes = reset_classes;
+  uint64_t armed = 0;
+  co_await trace_arm(b, reference, settings, &armed);
+  play(b, run);
+  co_await heads_live(b, run, rotation_time(run));
+  co_await b.wait_time((by_command ? 200 : 30) * fs_per_us);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("capture before the core reset: %s", state.text().c_str());
+  if (state.decoded().state == trace::idle || state.written == 0 || (by_command && state.written < 4096))
+    fail("the capture running before the core reset reads %s", state.text().c_str());
+  if (failed()) co_return;
+
+  // SRAM events at the wrapper and at the exit of the event FIFO
+  auto wrapper = b.on_sram_event;
+  auto watch = watch_sram_events(b);
+  co_await b.wait_time(2 * fs_per_us);
+
+  // the reset, by command or from the port
+  Femto asserted = 0;
+  size_t frame = 0;
+  if (by_command) {
+    note("resetting the core domain by a RESET command at the full rate");
+    frame = b.host->send(command_of(b, opcode::reset, 1u << CORE));
+    b.host->frame(frame).status = 0;
+    b.host->frame(frame).count_response = false;
+    co_await b.until([&b, frame] { return b.host->frame(frame).end != 0; });
+    asserted = b.host->frame(frame).end;
+  } else {
+    Femto give_up = b.now() + 100 * fs_per_us;
+    co_await b.until([&b, watched = watch.get(), give_up] {
+      size_t count = watched->made.size();
+      return b.now() > give_up || (count >= 2 && watched->made[count - 2].time + 40 * fs_per_ns >= b.now());
+    });
+    if (b.now() > give_up) {
+      fail("the wrapper made no two SRAM events within 40 ns in 100 us");
+      co_return;
+    }
+    note("asking for a core reset from the reset port, two SRAM events made in the last %s",
+         time_text(b.now() - watch->made[watch->made.size() - 2].time).c_str());
+    co_await pulse_reset(b, uint8_t(1u << CORE));
+    asserted = b.now();
+  }
+  cut_links(b, asserted);
+  co_await b.until([&b] { return !b.domain_released(CORE); });
+  Femto in_reset = b.now();
+  co_await core_reset_seen(b, run, asserted);
+  if (by_command) co_await b.host->wait(frame);
+  restart_counts(b, run, reference);
+  if (by_command) co_await check_trace_reset_values(b);
+  if (failed()) co_return;
+
+  // the gate configured again, and a capture once the heads have rejoined
+  trace::Match match;
+  bool matched = false;
+  co_await capture_after_core_reset(b, run, reference, settings, &match, &matched);
+  if (!matched) co_return;
+  b.on_sram_event = wrapper;
+  probe::on_fifo = nullptr;
+  FifoAcrossReset fifo = fifo_across_core_reset(b, *watch, in_reset);
+  if (failed()) co_return;
+  if (!by_command && fifo.in_fifo == 0) fail("no SRAM event was in the event FIFO at the core reset");
+  check_every_class(match);
+  co_await wind_down(b, run);
+}
+
 // A capture after a core reset must hold verdicts, tokens and SRAM accesses.
 void check_every_class(const trace::Match &match) {
   uint64_t verdicts = 0;
@@ -834,6 +964,11 @@ void check_every_class(const trace::Match &match) {
     fail("the capture after the core reset holds %llu verdicts, %llu tokens and %llu SRAM accesses, not every class",
          (unsigned long long)verdicts, (unsigned long long)match.per_source[trace::source_token],
          (unsigned long long)match.per_source[trace::source_sram]);
+}
+
+Task read_head_counters(Bench &b, HeadCounters *counters) {
+  for (int head = 0; head < 4; head++)
+    for (int k = 0; k < 7; k++) (*counters)[head][k] = co_await b.read(reg::head_counter(head, k));
 }
 
 // Record every loss, rejoin and error step at the unit's head ports, in the

@@ -91,6 +91,8 @@ Task trace_control(Bench &b, trace::Reference &reference, uint32_t value, uint64
 Task trace_state(Bench &b, TraceState *state);
 Task trace_wait_done(Bench &b, TraceState *state, Femto limit);
 Task trace_stop(Bench &b, trace::Reference &reference, uint64_t *stopped, TraceState *state, const char *when);
+Task read_stopped(Bench &b, const TraceState &state, std::vector<trace::Entry> *entries);
+Task play_full_rate(Bench &b, Run &run, trace::Reference &reference);
 
 // verdicts, tokens, SRAM accesses and control events of every source
 inline constexpr uint32_t reset_classes = 1u << trace::ACCEPTED | 1u << trace::REJECTED | 1u << trace::TOKEN |
@@ -162,6 +164,28 @@ struct FifoAcrossReset {
 };
 FifoAcrossReset fifo_across_core_reset(Bench &b, const SramWatch &watch, Femto in_reset);
 
+// every write that the unit accepts, in its accept cycle
+struct Write {
+  uint64_t cycle;
+  uint16_t address;
+  uint32_t value;
+};
+
+std::shared_ptr<std::vector<Write>> record_writes(Bench &b);
+
+// the words that left the event FIFO between an arm and a stop
+std::vector<Seen> words_between(const SramWatch &watch, uint64_t armed, uint64_t stopped);
+
+// Each entry must be the next of the words, stamped in the cycle in which
+// it left the FIFO, and only the entry numbered loss_entry may carry the
+// loss bit.
+bool match_fifo_entries(const std::vector<trace::Entry> &entries, const std::vector<Seen> &words, int64_t offset,
+                        size_t loss_entry);
+
+// A core reset in mid-traffic at the full rate during a capture, by RESET
+// command or from the testbench's reset port.
+Task core_reset_at_full_rate(Bench &b, bool by_command);
+
 // head link events at the unit's port: losses, rejoins and error steps
 struct HeadStep {
   uint64_t cycle;
@@ -169,6 +193,9 @@ struct HeadStep {
   int kind;
   unsigned steps;
 };
+
+using HeadCounters = std::array<std::array<uint32_t, 7>, 4>;
+Task read_head_counters(Bench &b, HeadCounters *counters);
 
 inline constexpr const char *head_kinds[7] = {"loss", "rejoin", "CRC", "framing", "sequence", "orphan", "repaired"};
 

@@ -10,22 +10,7 @@ namespace tb {
 
 namespace {
 
-// a write that the unit accepted, in its accept cycle
-struct Accepted {
-  uint64_t cycle;
-  uint16_t address;
-  uint32_t value;
-};
-
-std::shared_ptr<std::vector<Accepted>> record_accepts(Bench &b) {
-  auto writes = std::make_shared<std::vector<Accepted>>();
-  probe::on_write = [&b, writes](uint16_t address, uint32_t value) {
-    writes->push_back(Accepted{b.core_cycle + 1, address, value});
-  };
-  return writes;
-}
-
-const Accepted *last_write(const std::vector<Accepted> &writes, uint16_t address, uint32_t value) {
+const Write *last_write(const std::vector<Write> &writes, uint16_t address, uint32_t value) {
   for (size_t i = writes.size(); i > 0; i--)
     if (writes[i - 1].address == address && writes[i - 1].value == value) return &writes[i - 1];
   return nullptr;
@@ -40,56 +25,7 @@ const Accepted *last_write(const std::vector<Accepted> &writes, uint16_t address
 // the one that the hold register kept from the SRAM cycle before it, and a
 // capture armed once the heads have rejoined must hold exactly the events
 // after its arm.
-Task trace_reset_command_full(Bench &b) {
-  if (!need_commands(b)) co_return;
-  Run run;
-  co_await load_scene(b, run, "tb_full_rate");
-  trace::Reference reference(b);
-  co_await trace_calibrate(b, reference);
-  trace::Settings settings;
-  settings.classes = reset_classes;
-  uint64_t armed = 0;
-  co_await trace_arm(b, reference, settings, &armed);
-  play(b, run);
-  co_await heads_live(b, run, rotation_time(run));
-  co_await b.wait_time(200 * fs_per_us);
-  TraceState state;
-  co_await trace_state(b, &state);
-  note("capture before the core reset: %s", state.text().c_str());
-  if (state.decoded().state != trace::armed || state.written < 4096)
-    fail("the capture running before the core reset reads %s, not a full ring", state.text().c_str());
-  if (failed()) co_return;
-  auto wrapper = b.on_sram_event;
-  auto watch = watch_sram_events(b);
-
-  // core reset by command
-  note("resetting the core domain by a RESET command at the full rate");
-  size_t frame = b.host->send(command_of(b, opcode::reset, 1u << CORE));
-  b.host->frame(frame).status = 0;
-  b.host->frame(frame).count_response = false;
-  co_await b.until([&b, frame] { return b.host->frame(frame).end != 0; });
-  Femto asserted = b.host->frame(frame).end;
-  cut_links(b, asserted);
-  co_await b.until([&b] { return !b.domain_released(CORE); });
-  Femto in_reset = b.now();
-  co_await core_reset_seen(b, run, asserted);
-  co_await b.host->wait(frame);
-  restart_counts(b, run, reference);
-  co_await check_trace_reset_values(b);
-  if (failed()) co_return;
-
-  // the gate configured again, and a capture once the heads have rejoined
-  trace::Match match;
-  bool matched = false;
-  co_await capture_after_core_reset(b, run, reference, settings, &match, &matched);
-  if (!matched) co_return;
-  b.on_sram_event = wrapper;
-  probe::on_fifo = nullptr;
-  fifo_across_core_reset(b, *watch, in_reset);
-  if (failed()) co_return;
-  check_every_class(match);
-  co_await wind_down(b, run);
-}
+Task trace_reset_command_full(Bench &b) { co_await core_reset_at_full_rate(b, true); }
 
 // Lane SRAM accesses against the hold register in front of the event FIFO.
 // The wrapper stops loading lane requests in the same edge in which a core
@@ -104,9 +40,7 @@ Task trace_hold_lanes(Bench &b) {
   Run run;
   co_await load_scene(b, run, "tb_full_rate");
   trace::Reference reference(b);
-  co_await trace_calibrate(b, reference);
-  play(b, run);
-  co_await heads_live(b, run, rotation_time(run));
+  co_await play_full_rate(b, run, reference);
   co_await b.wait_time(20 * fs_per_us);
   if (failed()) co_return;
 
@@ -138,9 +72,6 @@ Task trace_hold_lanes(Bench &b) {
   co_await trace_stop(b, reference, &stopped, &state, "after the stop");
   probe::on_fifo = nullptr;
   b.on_sram_event = wrapper;
-  if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written)
-    fail("the stopped capture reads %s", state.text().c_str());
-  if (failed()) co_return;
 
   // Words that left once the reset had reached the FIFO: none while it was
   // held, then the held event, then the flagged word and every event after it.
@@ -191,32 +122,17 @@ Task trace_hold_lanes(Bench &b) {
     fail("TRACE_LOST reads %u after %zu lane events were lost in the hold register, and the flagged word counts one",
          state.lost, lost);
   std::vector<trace::Entry> entries;
-  co_await trace_read(b, 0, state.entries, &entries);
+  co_await read_stopped(b, state, &entries);
   if (failed()) co_return;
 
   // each entry against the words that left the FIFO after the arm
-  std::vector<Seen> words;
-  for (const Seen &word : left)
-    if (word.cycle > armed && word.cycle < stopped) words.push_back(word);
-  int64_t offset = *reference.offset;
-  size_t marked = 0;
-  for (size_t k = 0; k < entries.size(); k++) {
-    const trace::Entry &entry = entries[k];
-    if (k >= words.size() || entry.type != trace::SRAM || entry.payload != sram_payload(words[k].bits) ||
-        int64_t(entry.stamp) != int64_t(words[k].cycle) + offset) {
-      fail("trace entry %zu is not the word that left the event FIFO %zu after the arm: %s", k, k,
-           entry.text().c_str());
-      co_return;
-    }
-    bool is_flagged = words[k].time == after[1].time && words[k].bits == after[1].bits;
-    if (entry.loss != is_flagged) {
-      fail("trace entry %zu %s the loss bit, which belongs to the flagged word alone: %s", k,
-           entry.loss ? "carries" : "lacks", entry.text().c_str());
-      co_return;
-    }
-    marked += entry.loss;
-  }
-  if (marked != 1) fail("%zu entries carry the loss bit, and the flagged word is not among them", marked);
+  std::vector<Seen> words = words_between(*watch, armed, stopped);
+  size_t flagged_entry = 0;
+  while (flagged_entry < words.size() &&
+         (words[flagged_entry].time != after[1].time || words[flagged_entry].bits != after[1].bits))
+    flagged_entry++;
+  if (!match_fifo_entries(entries, words, *reference.offset, flagged_entry)) co_return;
+  if (flagged_entry >= entries.size()) fail("the capture ends before the entry of the flagged word");
   note("%zu entries, each the next word to leave the event FIFO, TRACE_LOST %u for %zu events lost", entries.size(),
        state.lost, lost);
   co_await wind_down(b, run);
@@ -235,8 +151,8 @@ Task trace_head_saturation(Bench &b) {
   auto port = record_head_steps(b);
   for (HeadLink &link : b.heads) link.queue_clock(b.now(), true);
   co_await b.wait_time(5 * fs_per_us);
-  std::array<uint32_t, 4> before{}, after{};
-  for (int head = 0; head < 4; head++) before[head] = co_await b.read(reg::head_counter(head, pg::HEAD_FRAMING_ERRORS));
+  HeadCounters before{}, after{};
+  co_await read_head_counters(b, &before);
 
   trace::Settings settings;
   settings.classes = 1u << trace::HEAD_LINK;
@@ -260,13 +176,10 @@ Task trace_head_saturation(Bench &b) {
   uint64_t stopped = 0;
   TraceState state;
   co_await trace_stop(b, reference, &stopped, &state, "after the stop");
-  for (int head = 0; head < 4; head++) after[head] = co_await b.read(reg::head_counter(head, pg::HEAD_FRAMING_ERRORS));
+  co_await read_head_counters(b, &after);
   stop_head_steps(b);
-  if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written)
-    fail("the stopped capture reads %s", state.text().c_str());
-  if (failed()) co_return;
   std::vector<trace::Entry> entries;
-  co_await trace_read(b, 0, state.entries, &entries);
+  co_await read_stopped(b, state, &entries);
   if (failed()) co_return;
 
   // steps at the port, in the counters and in the entries
@@ -275,7 +188,7 @@ Task trace_head_saturation(Bench &b) {
   unsigned port_total = 0, entry_total = 0;
   for (int head = 0; head < 4; head++) {
     uint64_t sent = b.heads[head].lone_frames_sent - sent_before[head];
-    uint32_t counted = after[head] - before[head];
+    uint32_t counted = after[head][pg::HEAD_FRAMING_ERRORS] - before[head][pg::HEAD_FRAMING_ERRORS];
     unsigned at_port = sums.port[head][framing], in_entries = sums.entries[head][framing];
     note("head %d: %llu samples sent, %u framing errors counted, %u steps at the port, %u in entries", head,
          (unsigned long long)sent, counted, at_port, in_entries);
@@ -343,11 +256,9 @@ Task trace_depth_merge(Bench &b) {
   Run run;
   co_await load_scene(b, run, "tb_full_rate");
   trace::Reference reference(b);
-  co_await trace_calibrate(b, reference);
-  play(b, run);
-  co_await heads_live(b, run, rotation_time(run));
+  co_await play_full_rate(b, run, reference);
   if (failed()) co_return;
-  auto writes = record_accepts(b);
+  auto writes = record_writes(b);
   std::vector<uint64_t> fires;
   probe::on_fire = [&b, &fires] { fires.push_back(b.core_cycle + 1); };
 
@@ -389,7 +300,7 @@ Task trace_depth_merge(Bench &b) {
       b.stall_lanes = false;
       co_await b.cycles(10 + random() % 8);
       co_await b.debug_write(reg::trace_control, 1);
-      const Accepted *arm_write = last_write(*writes, reg::trace_control, 1);
+      const Write *arm_write = last_write(*writes, reg::trace_control, 1);
       uint64_t armed = arm_write ? arm_write->cycle : UINT64_MAX;
 
       // toggle the depth until the trigger fires
@@ -409,7 +320,7 @@ Task trace_depth_merge(Bench &b) {
       // the depth in force in the cycle of the trigger entry
       uint64_t trigger = fires[fired];
       uint32_t in_force = base;
-      for (const Accepted &write : *writes)
+      for (const Write &write : *writes)
         if (write.address == s.address && write.cycle + (late ? 2 : 1) <= trigger) in_force = write.value;
       uint32_t pre = s.pre, post = s.post;
       (s.address == reg::trace_post ? post : pre) = in_force;
@@ -430,7 +341,7 @@ Task trace_depth_merge(Bench &b) {
         break;
       }
       uint64_t last = 0;
-      for (const Accepted &write : *writes)
+      for (const Write &write : *writes)
         if (write.address == s.address && write.cycle <= trigger) last = write.cycle;
       int64_t wait = int64_t(trigger) - int64_t(token->cycle) - 3;
       int64_t distance = int64_t(trigger) - int64_t(last);

@@ -46,9 +46,8 @@ Task trace_head_grouped(Bench &b) {
   trace::Reference reference(b);
   co_await trace_calibrate(b, reference);
   auto port = record_head_steps(b);
-  std::array<std::array<uint32_t, 7>, 4> before{}, after{};
-  for (int head = 0; head < 4; head++)
-    for (int k = 0; k < 7; k++) before[head][k] = co_await b.read(reg::head_counter(head, k));
+  HeadCounters before{}, after{};
+  co_await read_head_counters(b, &before);
 
   // head link events of every head
   trace::Settings settings;
@@ -65,16 +64,14 @@ Task trace_head_grouped(Bench &b) {
   uint64_t stopped = 0;
   TraceState state;
   co_await trace_stop(b, reference, &stopped, &state, "after the stop");
-  for (int head = 0; head < 4; head++)
-    for (int k = 0; k < 7; k++) after[head][k] = co_await b.read(reg::head_counter(head, k));
+  co_await read_head_counters(b, &after);
   stop_head_steps(b);
   uint64_t sent = b.heads[1].lone_frames_sent - lone_before;
   if (sent != uint64_t(queued)) fail("head 1 sent %llu of the %d lone FRAME samples", (unsigned long long)sent, queued);
-  if (state.decoded().state != trace::done || state.lost || state.entries != state.written || state.entries == 0)
-    fail("the stopped capture reads %s", state.text().c_str());
+  if (state.lost) fail("the stopped capture reads %s", state.text().c_str());
   if (failed()) co_return;
   std::vector<trace::Entry> entries;
-  co_await trace_read(b, 0, state.entries, &entries);
+  co_await read_stopped(b, state, &entries);
   if (failed()) co_return;
 
   // the steps of each kind against the counters and the port
@@ -197,35 +194,17 @@ Task trace_hold_loss(Bench &b) {
   uint64_t stopped = 0;
   TraceState state;
   co_await trace_stop(b, reference, &stopped, &state, "capture after the core reset");
-  if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written)
-    fail("the capture after the core reset reads %s", state.text().c_str());
   if (state.lost != 1 || !state.decoded().lost)
     fail("TRACE_LOST reads %u in the capture after the core reset, and the clear done lost in the hold register "
          "makes one",
          state.lost);
   std::vector<trace::Entry> entries;
-  co_await trace_read(b, 0, state.entries, &entries);
+  co_await read_stopped(b, state, &entries);
   if (failed()) co_return;
 
   // each entry against the words that left the FIFO after the arm
-  std::vector<Seen> words;
-  for (size_t i = arm_left; i < watch->left.size(); i++)
-    if (watch->left[i].cycle > armed && watch->left[i].cycle < stopped) words.push_back(watch->left[i]);
-  int64_t offset = *reference.offset;
-  for (size_t k = 0; k < entries.size(); k++) {
-    const trace::Entry &entry = entries[k];
-    if (k >= words.size() || entry.type != trace::SRAM || entry.payload != sram_payload(words[k].bits) ||
-        int64_t(entry.stamp) != int64_t(words[k].cycle) + offset) {
-      fail("trace entry %zu is not the word that left the event FIFO %zu after the arm: %s", k, k,
-           entry.text().c_str());
-      co_return;
-    }
-    if (entry.loss != (k == 0)) {
-      fail("trace entry %zu %s the loss bit, which the page gives to the first entry alone: %s", k,
-           entry.loss ? "carries" : "lacks", entry.text().c_str());
-      co_return;
-    }
-  }
+  std::vector<Seen> words = words_between(*watch, armed, stopped);
+  if (!match_fifo_entries(entries, words, *reference.offset, 0)) co_return;
   size_t due = 0;
   for (const Seen &word : words) due += word.cycle + 16 < stopped;
   if (entries.size() < due)
@@ -251,65 +230,6 @@ Task trace_hold_loss(Bench &b) {
 // least one event must be in the FIFO at the reset. TRACE_STATUS must read
 // zero at the first access, and a capture after the gate is configured
 // again must hold exactly the events after its arm.
-Task trace_core_reset_full(Bench &b) {
-  if (!need_commands(b)) co_return;
-  Run run;
-  co_await load_scene(b, run, "tb_full_rate");
-  trace::Reference reference(b);
-  co_await trace_calibrate(b, reference);
-  trace::Settings settings;
-  settings.classes = reset_classes;
-  uint64_t armed = 0;
-  co_await trace_arm(b, reference, settings, &armed);
-  play(b, run);
-  co_await heads_live(b, run, rotation_time(run));
-  co_await b.wait_time(30 * fs_per_us);
-  TraceState state;
-  co_await trace_state(b, &state);
-  note("capture before the core reset: %s", state.text().c_str());
-  if (state.decoded().state == trace::idle || state.written == 0)
-    fail("the capture running before the core reset reads %s", state.text().c_str());
-  if (failed()) co_return;
-
-  // SRAM events at the wrapper and at the exit of the event FIFO
-  auto wrapper = b.on_sram_event;
-  auto watch = watch_sram_events(b);
-  co_await b.wait_time(2 * fs_per_us);
-
-  // ask for the reset in the core cycle after two events within 40 ns
-  Femto give_up = b.now() + 100 * fs_per_us;
-  co_await b.until([&b, watched = watch.get(), give_up] {
-    size_t count = watched->made.size();
-    return b.now() > give_up || (count >= 2 && watched->made[count - 2].time + 40 * fs_per_ns >= b.now());
-  });
-  if (b.now() > give_up) {
-    fail("the wrapper made no two SRAM events within 40 ns in 100 us");
-    co_return;
-  }
-  note("asking for a core reset from the reset port, two SRAM events made in the last %s",
-       time_text(b.now() - watch->made[watch->made.size() - 2].time).c_str());
-  co_await pulse_reset(b, uint8_t(1u << CORE));
-  Femto asserted = b.now();
-  cut_links(b, asserted);
-  co_await b.until([&b] { return !b.domain_released(CORE); });
-  Femto in_reset = b.now();
-  co_await core_reset_seen(b, run, asserted);
-  restart_counts(b, run, reference);
-
-  // the gate configured again, and a capture once the heads have rejoined
-  trace::Match match;
-  bool matched = false;
-  co_await capture_after_core_reset(b, run, reference, settings, &match, &matched);
-  if (!matched) co_return;
-  b.on_sram_event = wrapper;
-  probe::on_fifo = nullptr;
-
-  FifoAcrossReset fifo = fifo_across_core_reset(b, *watch, in_reset);
-  if (failed()) co_return;
-  if (fifo.in_fifo == 0) fail("no SRAM event was in the event FIFO at the core reset");
-
-  check_every_class(match);
-  co_await wind_down(b, run);
-}
+Task trace_core_reset_full(Bench &b) { co_await core_reset_at_full_rate(b, false); }
 
 }  // namespace tb

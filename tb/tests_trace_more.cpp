@@ -11,21 +11,6 @@ namespace tb {
 
 namespace {
 
-// Record every write that the unit accepts, in its accept cycle.
-struct Write {
-  uint64_t cycle;
-  uint16_t address;
-  uint32_t value;
-};
-
-std::shared_ptr<std::vector<Write>> record_writes(Bench &b) {
-  auto writes = std::make_shared<std::vector<Write>>();
-  probe::on_write = [&b, writes](uint16_t address, uint32_t value) {
-    writes->push_back(Write{b.core_cycle + 1, address, value});
-  };
-  return writes;
-}
-
 // Record SRAM events as they leave the event FIFO, the cycle in which the
 // unit's filters and arm take them, in place of the wrapper's pulses.
 void record_fifo(Bench &b, trace::Reference &reference) {
