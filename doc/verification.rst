@@ -57,7 +57,8 @@ Structure
    * - ``tb/steps.cpp``, ``tb/steps.h``
      - scene, register, command and trace steps that several test files use
    * - ``tb/tests_cmd_more.cpp``, ``tb/tests_counter_reask.cpp``,
-       ``tb/tests_trace_more.cpp``, ``tb/tests_trace_gaps.cpp``
+       ``tb/tests_trace_more.cpp``, ``tb/tests_trace_gaps.cpp``,
+       ``tb/tests_trace_cases.cpp``
      - further command path, counter read and trace capture tests
    * - ``tb/main.cpp``
      - test selection, time-outs and the runner
@@ -2764,7 +2765,8 @@ These checks are weak or missing:
   bounds only, because the page gives no range for the other fields.
 * Depth writes are run only with the trigger event alone in the slots, so
   that the cycle of its trigger entry is known. A depth write while the
-  trigger event waits in the merge is not run.
+  trigger event waits in the merge is run only at the top level, by
+  ``trace_depth_merge``.
 * The stamp wrap after 2^32 cycles, other SRAM clock ratios and a core
   reset during a bus answer are not run. The test resets
   the counters that reset with the core to zero.
@@ -3310,10 +3312,9 @@ These checks are weak or missing:
   receivers' error counts. The orphans of ``trace_head_errors`` come from
   SHOT words lost to CRC errors, not from an edit of their own. Entries of
   several steps are reached only for the framing errors of one head at a
-  time, so the round robin between waiting counts and the saturation and
-  loss of a count past 7 are still not reached at the top level, and the
-  framing backlog of the head receiver never saturated. In the other tests
-  head link entries of error kinds are checked only for their fields.
+  time. Counts past 7 are reached by ``trace_head_saturation`` below, and
+  the framing backlog of the head receiver never saturated. In the other
+  tests head link entries of error kinds are checked only for their fields.
 * Triggers by an event match are tried on a verdict and on tokens only.
   The trigger, match and mask registers are not written while a capture
   runs. The setting seen in the accept cycle itself is shown for
@@ -3322,24 +3323,177 @@ These checks are weak or missing:
   TRACE_PIXEL_LAST is checked only by ``trace_filter_change``, whose two
   writes of it are not placed to meet SRAM events in the cycles around
   them.
-* The core reset by RESET command (``trace_core_reset_traffic``) runs at
-  the rate of ``tb_long`` only, and no SRAM event was in the event FIFO
-  when it came. The full rate and a word in flight are reached only with
-  the reset port (``trace_core_reset_full``), with one such word. The loss
-  in the hold register is reached only with the clear start and clear done
-  of an SRAM reset under a core reset held for the whole clear
-  (``trace_hold_loss``), not with lane accesses during a reset handshake,
-  and the event in the hold register at the moment a core reset reaches
-  the unit is not placed on purpose.
-* A depth write while the trigger event waits in the merge is not run at
-  the top level either, because the cycle in which the trigger entry is
-  written cannot be seen at the pins.
+* A word in the event FIFO at a core reset is reached only with the reset
+  port (``trace_core_reset_full``), with one such word. The RESET command
+  at the full rate is run by ``trace_reset_command_full`` below. The event
+  in the hold register at the moment a core reset reaches the unit is not
+  placed on purpose.
 * TRACE_ENTRIES while triggered, a capture number past 255 and stamps near
   the wrap of the count are not tried at the top level.
 * ``trace_core_reset_traffic`` takes every word that leaves the event FIFO
   after the reset as an event made since the reset, so an event kept in the
   hold register from the last SRAM cycle before the reset would fail it,
   although the page allows it. No run has placed an event there.
+* Each test ran with seed 1 only.
+
+Four more tests, in ``tb/tests_trace_cases.cpp``, run the cases that the
+list above left open: a core reset by RESET command at the full rate, the
+hold register's loss with lane accesses, head link counts past 7, and depth
+writes while the trigger entry waits in the merge. Besides the probes
+above, the testbench samples the unit's trigger (``fire`` of ``pg_trace``)
+after every core edge, which gives the cycle in which the trigger entry is
+written, and it can hold the SRAM event FIFO alone in reset by forcing the
+FIFO's joint reset (``both_rst_n``) low while control bit 24 is set.
+
+No reset of the design lets lane accesses meet a full hold register. The
+lane side of the SRAM wrapper (``lane_rst_n``) takes the core reset
+asynchronously, as the FIFO does, so the wrapper loads no lane request once
+the FIFO is not ready. After the release the lanes send no request until
+the heads have rejoined, long after the FIFO's handshake. This agrees with
+the trace capture page, which says that the case does not occur in
+operation. ``trace_hold_lanes`` therefore holds the FIFO in reset by force
+while the lanes run at the full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - CI
+     - What it checks
+   * - ``trace_reset_command_full``
+     - no
+     - ``tb_full_rate`` with a capture of verdicts, tokens, SRAM accesses
+       and control events that has wrapped the buffer, and a core reset by
+       RESET command 200 us after the heads are live. The command must be
+       answered, TRACE_STATUS must read zero at the first access, every
+       trace register its reset value, and the window and TRACE_READ zero.
+       Every word that leaves the event FIFO after the reset must be an
+       event made since it, except that the first may be the one that the
+       hold register kept from the SRAM cycle before it. A capture after
+       the gate is configured again must hold exactly the events after its
+       arm, of every class. The test shares its steps with
+       ``trace_core_reset_full``
+   * - ``trace_hold_lanes``
+     - no
+     - ``tb_full_rate`` with a capture of SRAM accesses, and the event FIFO
+       held in reset for 2 us. No word may leave the FIFO while it is held.
+       The first word after the release must be the first lane event made
+       while it was held, the second an event made after the release, and
+       every later word the next event made, with at least two events lost
+       in between. TRACE_LOST must read 1, and every entry must be the next
+       word to leave the FIFO, stamped in its cycle, with the loss bit on
+       the entry of the second word alone
+   * - ``trace_head_saturation``
+     - yes
+     - no scene. The head clocks run, every head gets 200 lone FRAME
+       samples in consecutive link cycles at the same time, and head 2
+       gets one more 10 us later, with a capture of head link events. For
+       each head the samples, the framing counter and the steps at the port
+       must agree. TRACE_LOST must equal the steps at the port less the
+       steps in the entries, and some steps must be lost. Some entry must
+       stand for 7 steps, and some must carry the loss bit, none of them
+       stamped before a count could reach 8. The last entry must be head
+       2's lone step without the loss bit, stamped three cycles after the
+       port
+   * - ``trace_depth_merge``
+     - yes
+     - ``tb_full_rate`` with 20 captures of every class. Each is armed as
+       the history ports are released after a hold of 30 us, so that the
+       lanes' verdicts make the entry of the next SHOT token, which
+       triggers, wait in the merge. Until the trigger fires, TRACE_POST is
+       toggled between 2 and 9 (TRACE_PRE at 6) or TRACE_PRE between 6 and
+       1 (TRACE_POST at 3) through the debug port every 3 to 7 cycles.
+       TRACE_TRIGGER_INDEX and TRACE_ENTRIES must follow the depths of the
+       last write accepted before the cycle of the trigger entry, and the
+       trigger entry must be that token. Some write must have been accepted
+       while the entry waited, and in some trial the last write must fall in
+       the cycle of the entry or the one before
+
+The figures come from runs of one test each with ``make tb-test`` and seed
+1, at the commit that added this paragraph, on the shared build machine.
+The wall time is that after the power-up clear. The two tests in the CI
+set add about 25 s to it. Each passes, so none is listed in
+``tb/known_failures.txt``, and in all four the RTL does what the trace
+capture page says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Wall time
+     - Seen in the run
+   * - ``trace_reset_command_full``
+     - 24.5 s
+     - the capture before the reset had written 5,026 entries. TRACE_STATUS
+       read zero at the first access after the release. The capture after
+       it kept 1,538 entries (106 accepted and 466 rejected verdicts, 684
+       tokens and 282 SRAM accesses) with 32 events lost and each marked.
+       No SRAM event was in the event FIFO when the reset came, and 2,527
+       events made since the reset left it in order
+   * - ``trace_hold_lanes``
+     - 25.3 s
+     - the held event was made 157 ns after the hold began and the flagged
+       word 112 ns after the release, with 10 lane events lost between them.
+       TRACE_LOST read 1 and the 334 entries matched the words that left the
+       FIFO, the loss bit on the flagged word's entry alone. All 7,936 points
+       of the scene matched the model
+   * - ``trace_head_saturation``
+     - 0.5 s
+     - 801 steps at the port and 479 in 71 entries, TRACE_LOST 322. 66
+       entries stand for 7 steps and 65 carry the loss bit. Each head had
+       about 120 of its 200 steps recorded
+   * - ``trace_depth_merge``
+     - 24.9 s
+     - the trigger entry waited 0 to 9 cycles (4 trials 0, 2 one, 4 two, 1
+       three, 3 four, 1 five, 3 seven and 2 nine). In 8 trials a depth
+       write was accepted while it waited, and in 3 of those the last write
+       fell in the entry's cycle or the one before. Every capture kept the
+       depths of the last write accepted before that cycle
+
+Each check was seen to fail on a planted fault, run with ``make
+tb-plant-NAME``. The first three are faults in a copy of the RTL, and the
+last is a testbench switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Fault
+     - Caught by
+   * - ``trace_command_reset_keeps``
+     - the core reset no longer clears the capture's counts and slots
+     - ``trace_reset_command_full``: TRACE_STATUS reads 0x00000008 at the
+       first access after the reset
+   * - ``trace_hold_flag_dropped``
+     - the hold register drops the loss flag of the next word
+     - ``trace_hold_lanes``: TRACE_LOST reads 0 after 10 lane events were
+       lost in the hold register
+   * - ``trace_head_overflow_uncounted``
+     - a step that would take a pending count past 7 is not counted as lost
+     - ``trace_head_saturation``: TRACE_LOST reads 64, and the entries stand
+       for 479 of the 801 steps at the port
+   * - ``trace_depth_late``
+     - the check expects a depth write to apply from the second cycle after
+       its accept
+     - ``trace_depth_merge``: in trial 4 of the TRACE_PRE series the trigger
+       entry came a cycle after the write, and the capture kept the new
+       depth
+
+These checks are weak or missing:
+
+* The hold register's loss is reached only by forcing the FIFO's reset,
+  because no reset of the design reaches it with lane accesses.
+* ``trace_head_saturation`` checks the totals and the loss marks, not which
+  steps of a count were lost, nor the stamps and order of the entries while
+  counts saturate. The round robin between waiting counts is not followed
+  entry by entry.
+* In ``trace_depth_merge`` the trigger entry waited at most 9 cycles, the
+  limit by 4,095 minus TRACE_POST is not reached, and the trigger is a
+  token match. The mark of a trigger write did not wait in the merge in
+  any of 8 trials of a first version of the test, so no mark trigger is
+  used.
+* ``trace_reset_command_full`` had no SRAM event in the event FIFO at the
+  reset, because the command lands where its frame ends.
 * Each test ran with seed 1 only.
 
 Reset window tests

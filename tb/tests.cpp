@@ -4658,7 +4658,7 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task trace_hold_lanes(Bench &); return trace_hold_lanes(b); }},
       {"trace_head_saturation", "framing errors on four heads at once, head link counts past 7 lost and marked", true,
        [](Bench &b) { Task trace_head_saturation(Bench &); return trace_head_saturation(b); }},
-      {"trace_depth_merge", "depth writes around a trigger entry that waits in the merge at the full rate", false,
+      {"trace_depth_merge", "depth writes around a trigger entry that waits in the merge at the full rate", true,
        [](Bench &b) { Task trace_depth_merge(Bench &); return trace_depth_merge(b); }},
       {"cmd_clean", "the clean scene configured, committed and counted by command at fixed times, for the netlist",
        false, cmd_clean, false, false, true},
