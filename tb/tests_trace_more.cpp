@@ -524,19 +524,12 @@ Task trace_core_reset_traffic(Bench &b) {
   b.host->frame(frame).count_response = false;
   co_await b.until([&b, frame] { return b.host->frame(frame).end != 0; });
   Femto asserted = b.host->frame(frame).end;
-  for (int head = 0; head < 4; head++) {
-    b.front->allow_loss(head, asserted, asserted + 100 * fs_per_us);
-    b.front->link_cut(head, asserted);
-  }
+  cut_links(b, asserted);
   co_await b.until([&b] { return !b.domain_released(CORE); });
   Femto in_reset = b.now();
   co_await core_reset_seen(b, run, asserted);
   co_await b.host->wait(frame);
-  reference.restart_counts();
-  run.counted_datagrams = b.ethernet->datagrams;
-  run.counted_points = b.ethernet->points;
-  run.counted_records = b.ethernet->records;
-
+  restart_counts(b, run, reference);
   co_await check_trace_reset_values(b);
   if (failed()) co_return;
 
