@@ -3410,9 +3410,10 @@ while the lanes run at the full rate.
        the cycle of the entry or the one before
 
 The figures come from runs of one test each with ``make tb-test`` and seed
-1, at the commit that added this paragraph, on the shared build machine.
+1, at commit 3c175c2, on the shared build machine.
 The wall time is that after the power-up clear. The two tests in the CI
-set add about 25 s to it. Each passes, so none is listed in
+set add about 26 s to it, and ``make tb-ci TB_JOBS=2`` at that commit
+passed 69 of 69 tests in 10 min 46 s. Each passes, so none is listed in
 ``tb/known_failures.txt``, and in all four the RTL does what the trace
 capture page says.
 
@@ -3423,7 +3424,7 @@ capture page says.
      - Wall time
      - Seen in the run
    * - ``trace_reset_command_full``
-     - 24.5 s
+     - 25.7 s
      - the capture before the reset had written 5,026 entries. TRACE_STATUS
        read zero at the first access after the release. The capture after
        it kept 1,538 entries (106 accepted and 466 rejected verdicts, 684
@@ -3431,14 +3432,14 @@ capture page says.
        No SRAM event was in the event FIFO when the reset came, and 2,527
        events made since the reset left it in order
    * - ``trace_hold_lanes``
-     - 25.3 s
+     - 26.3 s
      - the held event was made 157 ns after the hold began and the flagged
        word 112 ns after the release, with 10 lane events lost between them.
        TRACE_LOST read 1 and the 334 entries matched the words that left the
        FIFO, the loss bit on the flagged word's entry alone. All 7,936 points
        of the scene matched the model
    * - ``trace_head_saturation``
-     - 0.5 s
+     - 1.2 s
      - 801 steps at the port and 479 in 71 entries, TRACE_LOST 322. 66
        entries stand for 7 steps and 65 carry the loss bit. Each head had
        about 120 of its 200 steps recorded
