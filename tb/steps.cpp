@@ -1,6 +1,7 @@
 // Shared test steps
 
 #include <algorithm>
+#include <cstdarg>
 
 #include "steps.h"
 
@@ -10,6 +11,7 @@ namespace probe {
 std::function<void(uint16_t, uint32_t)> on_write;
 std::function<void(uint64_t)> on_head_terms;
 std::function<void(uint32_t)> on_fifo;
+std::function<void()> on_fire;
 }  // namespace probe
 
 }  // namespace tb
@@ -24,6 +26,10 @@ extern "C" void tb_trace_head_terms(long long terms) {
 
 extern "C" void tb_trace_fifo(int event_bits) {
   if (tb::probe::on_fifo) tb::probe::on_fifo(uint32_t(event_bits) & 0x7fffff);
+}
+
+extern "C" void tb_trace_fire() {
+  if (tb::probe::on_fire) tb::probe::on_fire();
 }
 
 namespace tb {
@@ -221,6 +227,12 @@ Task configure(Bench &b, Run &run, Registers registers) {
   note("parameters and seeds committed");
 }
 
+// Load a scene and write its registers by command, BINS not read back.
+Task load_scene(Bench &b, Run &run, const std::string &name) {
+  run = load(b, name);
+  co_await configure(b, run, Registers::WRITE);
+}
+
 void play(Bench &b, Run &run, Femto delay) {
   run.start = b.now() + delay;
   for (int head = 0; head < 4; head++) {
@@ -377,6 +389,62 @@ bool need_commands(Bench &b) {
   return b.by_command;
 }
 
+void Findings::add(const char *format, ...) {
+  char text[512];
+  va_list args;
+  va_start(args, format);
+  std::vsnprintf(text, sizeof text, format, args);
+  va_end(args);
+  note("problem: %s", text);
+  list.push_back(text);
+}
+
+void Findings::report(const char *what) {
+  if (list.empty()) return;
+  note("%zu problems in %s", list.size(), what);
+  fail("%s", list.front().c_str());
+}
+
+// A debug port read, with the edges from its acceptance to its answer
+Task timed_read(Bench &b, uint16_t address, TimedRead *out) {
+  out->value = co_await b.debug_read(address);
+  out->accepted = b.bus_accepted;
+  out->latency = b.core_cycle - b.bus_accepted;
+}
+
+// One core cycle on the testbench's reset port. The port is driven at the
+// edges, so the caller must have been resumed at one, which a test that has
+// not yet waited is not.
+Task pulse_reset(Bench &b, uint8_t mask) {
+  b.reset_request = mask;
+  co_await b.cycles(1);
+  b.reset_request = 0;
+}
+
+// a core reset from the reset port, waited through
+Task pulse_core_reset(Bench &b) {
+  co_await pulse_reset(b, 1 << CORE);
+  Femto limit = b.now() + 10 * fs_per_us;
+  co_await b.until([&b, limit] { return b.core_in_reset() || b.now() > limit; });
+  if (!b.core_in_reset()) fail("the core did not enter reset within 10 us of its request");
+  b.host->clear_counts(CORE);
+  b.ethernet->allow_sequence_restart = true;
+  co_await b.until([&b, limit] { return !b.core_in_reset() || b.now() > limit; });
+  if (b.core_in_reset()) fail("the core did not leave reset within 10 us of its request");
+}
+
+// Words with a bad CRC, each counted once as a CRC error
+void queue_bad_words(Bench &b, HeadLink &link, int count, Femto start, uint32_t rotation) {
+  pg::LinkWord fields;
+  fields.type = uint8_t(pg::WordType::ROTATION);
+  fields.rotation = rotation;
+  for (int i = 0; i < count; i++) {
+    pg::Word96 word = pg::pack_word(fields);
+    word.set_field(40, 40, !word.bit(40));
+    link.queue_word(std::max(start, b.now()), word, pg::Mark::CRC);
+  }
+}
+
 
 // Write the filters, depths and trigger of the next capture.
 Task trace_setup(Bench &b, const trace::Settings &settings) {
@@ -386,6 +454,34 @@ Task trace_setup(Bench &b, const trace::Settings &settings) {
   co_await write_words(b, reg::trace_match_hi,
                        {uint32_t(settings.match_value >> 32), uint32_t(settings.match_value),
                         uint32_t(settings.match_mask >> 32), uint32_t(settings.match_mask)});
+}
+
+Task trace_arm(Bench &b, trace::Reference &reference, const trace::Settings &settings, uint64_t *armed) {
+  co_await trace_setup(b, settings);
+  co_await trace_control(b, reference, 1, armed);
+}
+
+Task trace_stop(Bench &b, trace::Reference &reference, uint64_t *stopped, TraceState *state, const char *when) {
+  co_await trace_control(b, reference, 2, stopped);
+  co_await trace_state(b, state);
+  note("%s: %s", when, state->text().c_str());
+}
+
+// A stopped capture must be done and hold every entry written since the
+// arm, which are then read.
+Task read_stopped(Bench &b, const TraceState &state, std::vector<trace::Entry> *entries) {
+  if (state.decoded().state != trace::done || state.entries == 0 || state.entries != state.written) {
+    fail("the stopped capture reads %s", state.text().c_str());
+    co_return;
+  }
+  co_await trace_read(b, 0, state.entries, entries);
+}
+
+// Take the unit's count and play the scene until every head is live.
+Task play_full_rate(Bench &b, Run &run, trace::Reference &reference) {
+  co_await trace_calibrate(b, reference);
+  play(b, run);
+  co_await heads_live(b, run, rotation_time(run));
 }
 
 // Write TRACE_CONTROL and give the core cycle in which the unit took it.
@@ -600,6 +696,28 @@ Task core_reset_seen(Bench &b, Run &run, Femto asserted) {
   b.ethernet->allow_sequence_restart = true;
 }
 
+// Every trace register at its reset value, and the window and TRACE_READ
+// zero, after a core reset in mid-traffic.
+Task check_trace_reset_values(Bench &b) {
+  Response registers;
+  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 19), 0, &registers);
+  const uint32_t reset_values[19] = {0, 0, 0xffffffffu, 0, 0, 0, 0, 0xfe, 0xfff, 0, 0x3ff07, 2048, 2047, 0, 0, 0, 0, 0, 0};
+  for (size_t i = 0; i < registers.data.size() && i < 19; i++)
+    if (i != 5 && i != 6 && i != 14 && registers.data[i] != reset_values[i])
+      fail("register 0x%04zx reads 0x%08x after the core reset in mid-traffic, its reset value is 0x%08x",
+           reg::trace_status + i, registers.data[i], reset_values[i]);
+  Response window;
+  co_await ask(b, command_of(b, opcode::read, reg::trace_window, 8), 0, &window);
+  for (uint32_t word : window.data)
+    if (word) fail("the read window reads 0x%08x after the core reset", word);
+  std::vector<trace::Entry> entries;
+  uint32_t status = 0xffffffffu;
+  co_await trace_read(b, 0, 2, &entries, &status);
+  for (const trace::Entry &entry : entries)
+    if (!entry.zero()) fail("TRACE_READ gives %s after the core reset", entry.text().c_str());
+  if (status) fail("TRACE_READ after the core reset reports TRACE_STATUS 0x%08x", status);
+}
+
 // Configure the gate again after a core reset and capture once the heads
 // have rejoined. The capture must be number 2 and hold exactly the events
 // after its arm, and matched is set once its entries are matched.
@@ -638,6 +756,206 @@ Task capture_after_core_reset(Bench &b, Run &run, trace::Reference &reference, c
          (unsigned long long)match->missing, state.lost);
 }
 
+// Excuse the heads' words around a core reset in mid-traffic.
+void cut_links(Bench &b, Femto asserted) {
+  for (int head = 0; head < 4; head++) {
+    b.front->allow_loss(head, asserted, asserted + 100 * fs_per_us);
+    b.front->link_cut(head, asserted);
+  }
+}
+
+// The packer counters and the trace reference's counts start again after a
+// core reset.
+void restart_counts(Bench &b, Run &run, trace::Reference &reference) {
+  reference.restart_counts();
+  run.counted_datagrams = b.ethernet->datagrams;
+  run.counted_points = b.ethernet->points;
+  run.counted_records = b.ethernet->records;
+}
+
+std::shared_ptr<SramWatch> watch_sram_events(Bench &b) {
+  auto watch = std::make_shared<SramWatch>();
+  auto wrapper = b.on_sram_event;
+  b.on_sram_event = [&b, wrapper, watch](uint32_t bits) {
+    if (wrapper) wrapper(bits);
+    watch->made.push_back(Seen{b.now(), b.core_cycle, bits});
+  };
+  probe::on_fifo = [&b, watch](uint32_t bits) { watch->left.push_back(Seen{b.now(), b.core_cycle + 1, bits}); };
+  return watch;
+}
+
+// The core reset clears both sides of the event FIFO. The last word to
+// leave before the reset names the last event that left, the events made
+// after it were in the FIFO and never leave, and every later word must be
+// an event made since the reset, in order. The hold register may keep an
+// event of the last SRAM cycle before the reset, which then leaves first.
+// The unit's copy of the reset can assert an edge after the bench sees it,
+// so a word that leaves before that edge counts as one that left before.
+FifoAcrossReset fifo_across_core_reset(Bench &b, const SramWatch &watch, Femto in_reset) {
+  FifoAcrossReset result;
+  Femto unit_reset = in_reset + 20 * fs_per_ns;
+  Femto held_from = in_reset - b.sram_period - fs_per_ns;
+  std::vector<Seen> before_made, held, after_made;
+  for (const Seen &seen : watch.made)
+    (seen.time >= in_reset ? after_made : seen.time > held_from ? held : before_made).push_back(seen);
+  size_t first_kept = 0;
+  const Seen *last_out = nullptr;
+  for (const Seen &seen : watch.left)
+    if (seen.time < unit_reset) last_out = &seen;
+  if (last_out) {
+    size_t i = before_made.size();
+    while (i > 0 && before_made[i - 1].bits != last_out->bits) i--;
+    if (i == 0) {
+      fail("the word 0x%06x that left the event FIFO at %s is no event that the wrapper made", last_out->bits,
+           time_text(last_out->time).c_str());
+      return result;
+    }
+    first_kept = i;
+  }
+  result.in_fifo = before_made.size() - first_kept;
+  for (size_t i = first_kept; i < before_made.size(); i++)
+    note("SRAM event 0x%06x made %s before the core reset was seen had not left the event FIFO",
+         before_made[i].bits, time_text(in_reset - before_made[i].time).c_str());
+  size_t next = 0, after = 0, kept = 0;
+  for (const Seen &seen : watch.left) {
+    if (seen.time < unit_reset) continue;
+    if (!after && !kept && !held.empty() && seen.bits == held.front().bits) {
+      note("SRAM event 0x%06x made %s before the core reset was seen left the event FIFO after the release",
+           seen.bits, time_text(in_reset - held.front().time).c_str());
+      kept++;
+      continue;
+    }
+    while (next < after_made.size() && after_made[next].bits != seen.bits) next++;
+    if (next == after_made.size()) {
+      fail("an SRAM event (0x%06x) left the event FIFO at %s, after the core reset reached the unit, and the wrapper "
+           "made no such event since the reset",
+           seen.bits, time_text(seen.time).c_str());
+      return result;
+    }
+    next++;
+    after++;
+  }
+  note("%zu SRAM events were in the event FIFO at the core reset and never left it, %zu made in the SRAM cycle "
+       "before it, %zu made since the reset left it",
+       result.in_fifo, held.size(), after);
+  if (!after) fail("no SRAM event left the event FIFO after the core reset");
+  result.after = after;
+  return result;
+}
+
+std::shared_ptr<std::vector<Write>> record_writes(Bench &b) {
+  auto writes = std::make_shared<std::vector<Write>>();
+  probe::on_write = [&b, writes](uint16_t address, uint32_t value) {
+    writes->push_back(Write{b.core_cycle + 1, address, value});
+  };
+  return writes;
+}
+
+std::vector<Seen> words_between(const SramWatch &watch, uint64_t armed, uint64_t stopped) {
+  std::vector<Seen> words;
+  for (const Seen &word : watch.left)
+    if (word.cycle > armed && word.cycle < stopped) words.push_back(word);
+  return words;
+}
+
+bool match_fifo_entries(const std::vector<trace::Entry> &entries, const std::vector<Seen> &words, int64_t offset,
+                        size_t loss_entry) {
+  for (size_t k = 0; k < entries.size(); k++) {
+    const trace::Entry &entry = entries[k];
+    if (k >= words.size() || entry.type != trace::SRAM || entry.payload != sram_payload(words[k].bits) ||
+        int64_t(entry.stamp) != int64_t(words[k].cycle) + offset) {
+      fail("trace entry %zu is not the word that left the event FIFO %zu after the arm: %s", k, k,
+           entry.text().c_str());
+      return false;
+    }
+    if (entry.loss != (k == loss_entry)) {
+      fail("trace entry %zu %s the loss bit, which belongs to entry %zu alone: %s", k,
+           entry.loss ? "carries" : "lacks", loss_entry, entry.text().c_str());
+      return false;
+    }
+  }
+  return true;
+}
+
+// A core reset in mid-traffic at the full rate during a capture of every
+// source but the head links and datagrams. A reset from the reset port is
+// asked for in the core cycle after the wrapper made two events within
+// 40 ns, so that at least one is in the event FIFO. A RESET command lands
+// where its frame ends, after the ring has wrapped, and the registers and
+// the window must then read their reset values.
+Task core_reset_at_full_rate(Bench &b, bool by_command) {
+  if (!need_commands(b)) co_return;
+  Run run;
+  co_await load_scene(b, run, "tb_full_rate");
+  trace::Reference reference(b);
+  co_await trace_calibrate(b, reference);
+  trace::Settings settings;
+  settings.classes = reset_classes;
+  uint64_t armed = 0;
+  co_await trace_arm(b, reference, settings, &armed);
+  play(b, run);
+  co_await heads_live(b, run, rotation_time(run));
+  co_await b.wait_time((by_command ? 200 : 30) * fs_per_us);
+  TraceState state;
+  co_await trace_state(b, &state);
+  note("capture before the core reset: %s", state.text().c_str());
+  if (state.decoded().state == trace::idle || state.written == 0 || (by_command && state.written < 4096))
+    fail("the capture running before the core reset reads %s", state.text().c_str());
+  if (failed()) co_return;
+
+  // SRAM events at the wrapper and at the exit of the event FIFO
+  auto wrapper = b.on_sram_event;
+  auto watch = watch_sram_events(b);
+  co_await b.wait_time(2 * fs_per_us);
+
+  // the reset, by command or from the port
+  Femto asserted = 0;
+  size_t frame = 0;
+  if (by_command) {
+    note("resetting the core domain by a RESET command at the full rate");
+    frame = b.host->send(command_of(b, opcode::reset, 1u << CORE));
+    b.host->frame(frame).status = 0;
+    b.host->frame(frame).count_response = false;
+    co_await b.until([&b, frame] { return b.host->frame(frame).end != 0; });
+    asserted = b.host->frame(frame).end;
+  } else {
+    Femto give_up = b.now() + 100 * fs_per_us;
+    co_await b.until([&b, watched = watch.get(), give_up] {
+      size_t count = watched->made.size();
+      return b.now() > give_up || (count >= 2 && watched->made[count - 2].time + 40 * fs_per_ns >= b.now());
+    });
+    if (b.now() > give_up) {
+      fail("the wrapper made no two SRAM events within 40 ns in 100 us");
+      co_return;
+    }
+    note("asking for a core reset from the reset port, two SRAM events made in the last %s",
+         time_text(b.now() - watch->made[watch->made.size() - 2].time).c_str());
+    co_await pulse_reset(b, uint8_t(1u << CORE));
+    asserted = b.now();
+  }
+  cut_links(b, asserted);
+  co_await b.until([&b] { return !b.domain_released(CORE); });
+  Femto in_reset = b.now();
+  co_await core_reset_seen(b, run, asserted);
+  if (by_command) co_await b.host->wait(frame);
+  restart_counts(b, run, reference);
+  if (by_command) co_await check_trace_reset_values(b);
+  if (failed()) co_return;
+
+  // the gate configured again, and a capture once the heads have rejoined
+  trace::Match match;
+  bool matched = false;
+  co_await capture_after_core_reset(b, run, reference, settings, &match, &matched);
+  if (!matched) co_return;
+  b.on_sram_event = wrapper;
+  probe::on_fifo = nullptr;
+  FifoAcrossReset fifo = fifo_across_core_reset(b, *watch, in_reset);
+  if (failed()) co_return;
+  if (!by_command && fifo.in_fifo == 0) fail("no SRAM event was in the event FIFO at the core reset");
+  check_every_class(match);
+  co_await wind_down(b, run);
+}
+
 // A capture after a core reset must hold verdicts, tokens and SRAM accesses.
 void check_every_class(const trace::Match &match) {
   uint64_t verdicts = 0;
@@ -646,6 +964,11 @@ void check_every_class(const trace::Match &match) {
     fail("the capture after the core reset holds %llu verdicts, %llu tokens and %llu SRAM accesses, not every class",
          (unsigned long long)verdicts, (unsigned long long)match.per_source[trace::source_token],
          (unsigned long long)match.per_source[trace::source_sram]);
+}
+
+Task read_head_counters(Bench &b, HeadCounters *counters) {
+  for (int head = 0; head < 4; head++)
+    for (int k = 0; k < 7; k++) (*counters)[head][k] = co_await b.read(reg::head_counter(head, k));
 }
 
 // Record every loss, rejoin and error step at the unit's head ports, in the

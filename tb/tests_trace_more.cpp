@@ -11,21 +11,6 @@ namespace tb {
 
 namespace {
 
-// Record every write that the unit accepts, in its accept cycle.
-struct Write {
-  uint64_t cycle;
-  uint16_t address;
-  uint32_t value;
-};
-
-std::shared_ptr<std::vector<Write>> record_writes(Bench &b) {
-  auto writes = std::make_shared<std::vector<Write>>();
-  probe::on_write = [&b, writes](uint16_t address, uint32_t value) {
-    writes->push_back(Write{b.core_cycle + 1, address, value});
-  };
-  return writes;
-}
-
 // Record SRAM events as they leave the event FIFO, the cycle in which the
 // unit's filters and arm take them, in place of the wrapper's pulses.
 void record_fifo(Bench &b, trace::Reference &reference) {
@@ -539,37 +524,13 @@ Task trace_core_reset_traffic(Bench &b) {
   b.host->frame(frame).count_response = false;
   co_await b.until([&b, frame] { return b.host->frame(frame).end != 0; });
   Femto asserted = b.host->frame(frame).end;
-  for (int head = 0; head < 4; head++) {
-    b.front->allow_loss(head, asserted, asserted + 100 * fs_per_us);
-    b.front->link_cut(head, asserted);
-  }
+  cut_links(b, asserted);
   co_await b.until([&b] { return !b.domain_released(CORE); });
   Femto in_reset = b.now();
   co_await core_reset_seen(b, run, asserted);
   co_await b.host->wait(frame);
-  reference.restart_counts();
-  run.counted_datagrams = b.ethernet->datagrams;
-  run.counted_points = b.ethernet->points;
-  run.counted_records = b.ethernet->records;
-
-  // every register at its reset value, and the window zero
-  Response registers;
-  co_await ask(b, command_of(b, opcode::read, reg::trace_status, 19), 0, &registers);
-  const uint32_t reset_values[19] = {0, 0, 0xffffffffu, 0, 0, 0, 0, 0xfe, 0xfff, 0, 0x3ff07, 2048, 2047, 0, 0, 0, 0, 0, 0};
-  for (size_t i = 0; i < registers.data.size() && i < 19; i++)
-    if (i != 5 && i != 6 && i != 14 && registers.data[i] != reset_values[i])
-      fail("register 0x%04zx reads 0x%08x after the core reset in mid-traffic, its reset value is 0x%08x",
-           reg::trace_status + i, registers.data[i], reset_values[i]);
-  Response window;
-  co_await ask(b, command_of(b, opcode::read, reg::trace_window, 8), 0, &window);
-  for (uint32_t word : window.data)
-    if (word) fail("the read window reads 0x%08x after the core reset", word);
-  std::vector<trace::Entry> entries;
-  uint32_t status = 0xffffffffu;
-  co_await trace_read(b, 0, 2, &entries, &status);
-  for (const trace::Entry &entry : entries)
-    if (!entry.zero()) fail("TRACE_READ gives %s after the core reset", entry.text().c_str());
-  if (status) fail("TRACE_READ after the core reset reports TRACE_STATUS 0x%08x", status);
+  restart_counts(b, run, reference);
+  co_await check_trace_reset_values(b);
   if (failed()) co_return;
 
   // configure the gate again, and capture once the heads have rejoined
