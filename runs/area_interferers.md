@@ -47,8 +47,8 @@ Its netlist was not kept for the by-sink count, but 599cced, with the
 interferer count and the receive filter's registered decode, gives the
 bridge 2,880, the head receivers 6,136 and the SRAM wrapper 2,754 by sink,
 within 1% of 9462a67 for the units that the change does not touch. By name
-the same netlist gave the lanes 28,984 (+12.7% on 25,721) and the packer
-4,576 (+33.9% on 3,417), neither of which is a measure of the change. A
+the same netlist gives the lanes 28,298 (+10.0% on 25,721) and the packer
+4,554 (+33.3% on 3,417), neither of which is a measure of the change. A
 synthesis with the hierarchy kept and flattened afterwards was tried as a
 third way and also moved the packer and bridge rows (packer module 3,578
 and 2,146, bridge 1,479 and 2,665 before and after), so it was dropped.
