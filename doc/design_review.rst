@@ -877,7 +877,11 @@ say which have run and with what result.
        receive path's placement box, and the plan's closure section covers
        rgmii_rxc.
      - ``make pnr-seeds`` with the endpoint report on rgmii_rxc before and
-       after the change, and the slack of every seed in runs/.
+       after the change: 122.16 to 145.62 MHz at a04719c, 164.37 to 178.51
+       with the registered decode alone, 148.81 to 152.39 with the
+       interferer count (release routes with the interferer count, and the
+       receive clock record). Nothing keeps other cells out of the receive
+       box, so that margin moves with placement.
    * - IC-18
      - m
      - Head 2 stops right after its ROTATION word, so lanes 4 and 5 each

@@ -10,9 +10,11 @@ of the open point datagram and closes the datagram at once. The records
 travel on the existing point ring, and everything but one ring choice in tx
 stays in the core domain, so the change adds no pin, clock or crossing.
 
-This page is the plan of the change, written for its design review. Nothing
-on it is built yet. The figures are derived on the page, and the few that
-come from synthesis of a sketch say so (see What was run for this plan).
+This page began as the plan of the change for its design review, and the
+design is now built as it describes, with the review's fixes (IC-1 to
+IC-20). The lane, packer, registers, trace capture and model pages give the
+built details, and the figures of the built image are in Built image below.
+The sizes derived on this page before it was built are kept as derived.
 
 Counting
 --------
@@ -790,6 +792,31 @@ third EBR in every lane (eight more, 157 in all), and the groups in row 22
 would have to be redrawn. The new logic has no block RAM, so it is placed
 with the back stage it is wired to, and the packer's group does not change.
 The pins, the I/O standards and the clocks stay as in release 1.0.
+
+Built image
+-----------
+
+The figures below come from the run records named in each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Run
+   * - growth of the eight lanes (``make utilization``, LUT4 equivalents)
+     - 25,535 to 27,717, +8.5%, block RAM unchanged
+     - area record of the interferer count, 9462a67 against 599cced
+   * - growth of the packer, UDP and MAC
+     - 2,744 to 2,915, +6.2%
+     - the same
+   * - lane 2 alone (``make area-alone``)
+     - 3,252 to 3,536, +8.7%
+     - the same
+   * - release routes, four seeds
+     - every clock met, hold 0, crossing check on each, core_clk at least
+       55.08 MHz, rgmii_rxc at least 148.81 MHz
+     - release routes with the interferer count, 599cced
 
 What was run for this plan
 --------------------------
