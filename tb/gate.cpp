@@ -313,6 +313,23 @@ void GateCheck::match(int lane) {
       }
     }
 
+    // A record of a reset window may come with GAP and lower counts, because
+    // the visits that the reset dropped are not counted.
+    if (expect.is_record && seen.is_record && tolerated_record(expect.time)) {
+      RecordFields model_fields = record_fields(expect.record);
+      RecordFields wire_fields = record_fields(seen.record);
+      bool within = wire_fields.rotation == model_fields.rotation && wire_fields.gap &&
+                    wire_fields.lost == model_fields.lost && wire_fields.first == model_fields.first;
+      for (int head = 0; head < 4; head++) within = within && wire_fields.count[head] <= model_fields.count[head];
+      if (within) {
+        records_loose++;
+        want.pop_front();
+        got.pop_front();
+        records_matched++;
+        continue;
+      }
+    }
+
     // a point or record of a reset window may be missing
     bool skip = expect.is_record ? tolerated_record(expect.time) : tolerated_point(expect.point);
     if (skip) {
