@@ -92,7 +92,7 @@ already be on `PATH`.
 | `doc/model.rst`, `doc/scenes.rst` | bit-exact model and scenes |
 | `doc/verification.rst` | testbench and test list |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
-| `doc/interferer_count.rst` | plan of the per-head interferer count, for its design review |
+| `doc/interferer_count.rst` | the per-head interferer count: counting, records, latency, review fixes and the built image's figures |
 
 ## Release 1.0
 
@@ -141,6 +141,36 @@ counter read and trace capture tests, shared testbench steps, corrections
 of the clock and reset, trace capture, rates and packer pages (the 1 ms
 limit holds for FLUSH_US up to 778, not 792), the reviewed plan of the
 per-head interferer count, and `make release` running `make fpga-check`.
+
+## Per-head interferer count
+
+Every lane counts, for each rotation of its own head, the returns that a
+shot of head 0, 1, 2 and 3 explained, and sends a 12-byte count record as
+the last item of a point datagram when its back stage takes the head's next
+ROTATION or LOST token (`doc/interferer_count.rst`, `doc/formats.rst`).
+COUNT_ENABLE (0x0100 + 16h + 0x5, reset 1) turns a head's records off from
+a committed rotation on, and counter 0x0603 counts the records sent. No pin,
+clock, crossing or block RAM is added.
+
+The plan was reviewed before any design work (IC-1 to IC-20 on the design
+review page, five of them from a second review of the plan). Each row names
+its covering test. The receive clock was made safe before the change
+landed (IC-17).
+
+| Item | Result | Record |
+|---|---|---|
+| Receive clock before the change (IC-17) | the receive filter's position decode in registers, its judgments in two stages: rgmii_rxc 164.37 to 178.51 MHz on the four seeds at d7cdbac, from 122.16 to 145.62 at a04719c, `make ooc UNIT=rx` 212.59 MHz against 167; the rx unit testbench checks the decode every cycle (two new plants caught) | `runs/rx_timing.md` |
+| Release routes with the change, 599cced | seeds 1 to 4 meet every clock with hold 0 and the crossing check: core_clk 55.08 to 59.26 MHz (least margin 10.2%), rgmii_rxc 148.81 to 152.39 MHz (19.0%); 55,344 logic cells (66%), 149 EBR | `runs/routes_interferers_599cced.md` |
+| Growth against release 1.0 (a tenth allowed) | lanes 25,535 to 27,717 LUT4 equivalents (+8.5%) by `make utilization`, lane 2 alone 3,252 to 3,536 (+8.7%), packer, UDP and MAC 2,744 to 2,915 (+6.2%), block RAM 149 to 149 | `runs/area_interferers.md` |
+| Bit-exact model | explaining-head mask, records with their place among a lane's points, every close kept, `pg_rates --records`; 81 of 81 model tests, 13 new, and `make plant-model` catches 22 planted faults | `doc/model.rst` |
+| Lane pipeline Murphi model with BACK_CLOSE | 4,344,098 states, no error; the IC-16 gate and the hold of the take in BACK_CLOSE each caught when taken out | `runs/model_records_eab24e2.md` |
+| `make unit-interferers`, `make plant-interferers` | the count module against a reference count, three seeds of about 605,000 cycles, saturation, 200 core resets; 6 of 6 plants caught | `doc/verification.rst` |
+| `make unit-lane`, `make plant-lane` | 27 of 27 runs compare each lane's records and their place among its points with the model (914 records); runs 22 to 27 for IC-16, COUNT_ENABLE and a head lost right after its ROTATION; 11 of 11 plants caught | `runs/lane_interferers.md` |
+| `make unit-packer`, `make plant-packer-records` | four record scenarios: byte 7, point count, UDP length, records alone, counters 0x0601 to 0x0603 against the wire, the ring choice after a record frame, ten closes in one wait (port wait 91.8 us against 116.0, response wait 100.3 against 135.3), core and tx resets at a record; 6 of 6 plants caught | `runs/packer_interferers.md` |
+| Top-level tests | `ic_interference`, `ic_overflow`, `ic_loss`, `ic_last_shot`, `ic_enable`, `ic_trace` in the CI set, `ic_crosstalk`, `ic_resets`, `ic_stall` in the whole list, `ic_pins` on the netlist; every datagram test compares records in order with the model; 9 planted faults caught | `doc/verification.rst` |
+| Planted-fault rows | M23 to M30 drawn over the added lines, all eight caught by their CI checks | `tests/mutants.tsv` |
+| FLUSH_US limit and latency | the 1 ms limit holds for FLUSH_US from 2 to 684 with records (778 without); a point waits at most 119.0 us at its lane port; a record leaves within 315.4 us | `doc/rates.rst`, `doc/interferer_count.rst` |
+| CI | a fresh clone of a4cb3d2 passed `.ci/run` with an empty `HOME` in 17 min 59 s, CI set 69 of 69 | `runs/ci_trial_a4cb3d2.md` |
 
 ## Status
 
