@@ -187,17 +187,15 @@ clocks and resets, the crossing list, the pin plan, the I/O budgets and the
 rates. `make pins` and `make fpga-check` compare the pin and bank plan, the
 block RAM floorplan and the clock and reset plan with the LPF, the package
 database, `scripts/ebr_plan.py`, the PLL settings and the reset tree. The
-design review table (`doc/design_review.rst`) has 53 rows; DR-46 to DR-53
-are this round's: a trace test's prediction (DR-46), three counter read
-faults (DR-47 to DR-49), resent commands (DR-50), the tx reset race
-(DR-51), a take at an rx reset (DR-52) and a trace trigger right after a
-depth write (DR-53), each with a test seen failing on the fault and its
-fix.
+design review table (`doc/design_review.rst`) has 74 rows: DR-1 to DR-54
+for the design, each with a test seen failing on the fault and its fix
+(DR-54 is the counter read fault found after release 1.0), and IC-1 to
+IC-20 for the per-head interferer count.
 
 | Item | State | Record |
 |---|---|---|
 | Murphi models of the history crossing, the lane pipeline, the SRAM reset command and the resend table | pass, each planted protocol bug caught (22). The lane pipeline model reads a visit's neighbors again for each return, with the line buffer's slot parity and the halo write port (3,986,276 states). The resend table model (three sources against two entries, every reset, 4,698,278 states, and two larger runs) finds no counterexample | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `runs/resend_model_67679af.md`, `doc/protocol_models.rst` |
-| Bit-exact C++ model | 68 unit tests written from the specification pass in CI | `make model-test` |
+| Bit-exact C++ model | 81 unit tests written from the specification pass in CI, 13 of them on the interferer count | `make model-test`, `doc/model.rst` |
 | Full-length rates (one rotation, 9.2 M returns/s) | 99.93% accepted on a clean static scene, 4.60 M points/s | `runs/rates_full.md` |
 
 ### Built and tested
@@ -217,8 +215,9 @@ model and reaches the registers by command: an RGMII PHY model sends UDP
 commands and ARP requests into the receive path, every response is checked
 against its command, and an MDIO PHY model checks the management frames
 and MDC timing. Release 1.0 had 57 tests in the CI set and 73 in the whole
-list, besides the five full-length scenes. Since then the CI set has 61
-and the whole list 80: counter reads asked again after a stale answer,
+list, besides the five full-length scenes. The CI set now has 69 and the
+whole list 94, with the interferer count's tests and the trace capture
+cases of the Open table. After release 1.0 came counter reads asked again after a stale answer,
 timed at the top level against the registers page (`counter_reask_head`,
 `counter_reask_rx`, `counter_reask_early` in CI, `counter_reask_sweep`),
 head link trace entries of several steps (`trace_head_grouped`, CI), the
@@ -337,18 +336,19 @@ reasoning is listed here with its reason.
 
 | Item | Cause or state |
 |---|---|
-| Receive clock margin | 126.09 MHz on seed 1 of the release routes (0.9%). After the DR-54 fix, seed 4 of afe7ae7 misses at 122.16 MHz on a receive filter path of eight LUTs and 6.35 ns of wire, while seeds 1 to 3 meet (137.01 to 145.62 MHz), so the release rule holds (`runs/after_release_afe7ae7.md`). The receive path's paths are six to eight LUTs, mostly wire, and needed a placement box (`runs/rx_region_0385f79.md`) |
-| Netlist smoke test | only `reset_values` and `cmd_clean` run on the netlist, and the front-end checks judge the RTL's recorded tokens |
+| Receive clock margin | met on every seed with at least 19.0% at 599cced (148.81 MHz on seed 3), after the receive filter's position decode went into registers (`runs/rx_timing.md`, `runs/routes_interferers_599cced.md`). The worst receive path is now the MAC's byte-valid flag into the filter's last-byte register, seven LUTs and 5.07 ns of wire. Nothing keeps other units' cells out of the receive box, so the margin moves with placement; it fell by 14 to 25 MHz when the interferer count joined |
+| Netlist smoke test | three tests run on the netlist (`reset_values`, `cmd_clean`, `ic_pins`), and the front-end checks judge the RTL's recorded tokens. The netlist of 78,960 cells takes about 42 minutes to build |
 | Counter reads at the top level | the stale answer asked again and answered in time is reached at the top level (`counter_reask_head`, `counter_reask_sweep`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 10 for rx against the page's 7 to 13 and 5 to 12. These tests found a read that returned another counter's count with COUNTER_READ_STATUS 0 (DR-54), fixed after release 1.0, so release 1.0 has this fault. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
 | Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
-| Trace capture tests | `trace_head_grouped` (CI) reaches head link entries of several steps; it showed that a step joining a count already chosen is stamped two cycles after the port, not three as the trace capture page said, and the page was corrected. `trace_hold_loss` and `trace_core_reset_full` reach the hold register's loss and a core reset at the full rate with a word in the event FIFO, both from the testbench's reset port. Still not run: a RESET command at the full rate, the hold register's loss with lane accesses, a head link count past 7, and a depth write while the trigger waits in the merge (`doc/verification.rst`) |
+| Trace capture tests | the four cases listed at release 1.0 now run (`tb/tests_trace_cases.cpp`): `trace_reset_command_full`, `trace_hold_lanes`, `trace_head_saturation` (CI) and `trace_depth_merge` (CI), each seen failing on a plant. No real reset produces the hold register's loss with lane accesses, so `trace_hold_lanes` holds the event FIFO alone in reset by a testbench force. In 8 full-rate trials a trigger write never waited in the merge, so the depth test triggers on a SHOT token after holding the history ports for 30 us. `trace_head_saturation` checks totals and loss marks, not which steps were lost, the RESET command run had no event in the FIFO at the reset, and every new test ran at seed 1 only |
 | Lane rule without effect | with the SRAM wrapper's clear, a pixel read never holds a candidate of the current rotation, so the rule that keeps one out of the own sources cannot act in the design; harness run 21 reaches it only because the harness memory keeps its contents over an outage |
-| Planted fault M07 | a part select one bit past a 48-bit field in the receive filter, undefined rather than equivalent, is caught by `make lint` but not by its row's check, and stays a listed miss |
+| Planted fault M07 | a part select one bit past a 48-bit field in the receive filter. Verilator reads the bit as zero, so no two-state test can see it, and it is undefined rather than equivalent in four states and synthesis; `make lint` warns on it, but its row's check does not run lint. It stays a listed miss. M23 to M30 over the interferer count's lines are all caught |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
-| Repeated testbench code | the scene, command and trace steps that several test files use are in `tb/steps.h` and `tb/steps.cpp`. The duplicate listing still shows blocks repeated within `tb/tests.cpp` (the power-up variants) and within `tb/tests_cmd_more.cpp` (steps of one test written out again in the next), which were left as they are. `tb/tests_counter_reask.cpp` has its own copies of a timed register read, the queueing of bad words, the core reset pulse and the rx counter check of `tb/tests_cmd_more.cpp`, written while those helpers were being moved, and `tb/tests_trace_gaps.cpp` repeats the set-up lines of the trace tests; they belong in `tb/steps.cpp` |
-| Later change (per-head interferer count) | planned in `doc/interferer_count.rst` and reviewed before any design work: 15 findings (IC-1 to IC-15 on the design review page), 14 fixed in the plan and one without a fix because the target it questioned exists; not built and no test run |
-| Area | 48,068 LUT4 equivalents at 1cd319a against the estimate of 48,800 LUTs; 149 EBR against 116, the lanes 96 against 48 (see Full device). The receive path, decoder and register bus row is 4,983 against 2,800 |
+| Repeated testbench code | the copies of a timed register read, the queueing of bad words, the core reset pulse, the rx counter check and the trace set-up lines are in `tb/steps.cpp`. The duplicate listing still shows the shared full-rate core reset beside `trace_core_reset_traffic`, which keeps a stricter FIFO check of its own, a step of `tb/tests_interferers.cpp` beside `tb/steps.cpp`, the power-up variants within `tb/tests.cpp` and steps written out again within `tb/tests_cmd_more.cpp` |
+| Per-head interferer count | built and tested (see Per-head interferer count). Weaknesses found: `ic_stall` counts any rotation open within 1 ms before an overrun as touched by it, which is wider than needed; no plant covers the checks that only `ic_resets`, `ic_stall` and `ic_loss` make; lane harness run 26 depends on the lane's timing to meet its late fill and fails loudly when it no longer does; the model's `drop_shot` keeps one cause a position, so a refused SHOT whose late fill the port drops is booked as a port drop; a verdict in a close cycle would be counted in neither rotation, which the lane never does (an assertion of `tests/unit/lane/tb_lanes.sv`); trace capture's unit testbench ties `records_sent` low, so the record bit is checked only at the top level; the unit-packer scenarios reach port and response waits of 91.8 and 100.3 us against bounds of 116.0 and 135.3 us; at FLUSH_US of 0 or 1 the port wait is not bounded; the lane pipeline Murphi model keeps one count and does not check FIRST, LOST or OVERFLOW; `make plant-model` (4 minutes) runs outside CI |
+| Area | 50,464 LUT4 equivalents at 599cced by `make utilization` against the estimate of 48,800 LUTs (48,068 at release 1.0), and 149 EBR against 116, the lanes 96 against 48. The interferer count took 2,396 LUT4 equivalents, within a tenth of the lanes and of the packer. The receive path, decoder and register bus row is 4,701 against 2,800 |
+| Register unit test seeds | `make unit-regs` passes at its committed seed. At other Verilator seeds (1, 4, 6 and 9 of those tried) a counter read right after a head restart gives up and reads 0, likely because the testbench's receiver model has no upper bound on its answer delay against the 31-cycle give-up. Not traced further |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 17.3 minutes on a fresh clone of 2f30747 (`runs/ci_trial_2f30747.md`), within the twenty minutes aimed at |
+| CI time | 17 min 59 s on a fresh clone of a4cb3d2 (`runs/ci_trial_a4cb3d2.md`), within the twenty minutes aimed at |
