@@ -127,6 +127,30 @@ std::vector<std::pair<int, pg::Word96>> repeat_words(Run &run) {
   return repeated;
 }
 
+// stop a head's clock, taking out its words
+void stop_clock(Run &run, int head, Femto from, Femto to) {
+  std::vector<pg::SceneEvent> kept;
+  for (const pg::SceneEvent &event : run.events) {
+    Femto time = Femto(event.time_ps) * 1000;
+    if (event.head == head && event.kind == pg::EventKind::WORD && time + 200 * fs_per_ns > from && time < to)
+      continue;
+    kept.push_back(event);
+  }
+  pg::SceneEvent stop;
+  stop.head = uint8_t(head);
+  stop.kind = pg::EventKind::CLOCK_STOP;
+  stop.time_ps = from / 1000;
+  pg::SceneEvent start = stop;
+  start.kind = pg::EventKind::CLOCK_START;
+  start.time_ps = to / 1000;
+  kept.push_back(stop);
+  kept.push_back(start);
+  std::stable_sort(kept.begin(), kept.end(),
+                   [](const pg::SceneEvent &a, const pg::SceneEvent &b) { return a.time_ps < b.time_ps; });
+  run.events.swap(kept);
+  note("scene edit: head %d clock stopped from %s to %s", head, time_text(from).c_str(), time_text(to).c_str());
+}
+
 // scene time of a head's SHOT word
 Femto shot_time(const Run &run, int head, int channel, int bin, uint32_t rotation) {
   for (const pg::SceneEvent &event : run.events) {

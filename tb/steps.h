@@ -29,6 +29,9 @@ bool is_type(const pg::SceneEvent &event, pg::WordType type);
 int corrupt_every(Run &run, int head, Femto from, Femto to, int every);
 std::vector<std::pair<int, pg::Word96>> repeat_words(Run &run);
 
+// Stop a head's clock for a while, taking out the words that it would send.
+void stop_clock(Run &run, int head, Femto from, Femto to);
+
 // scene time of a head's SHOT word
 Femto shot_time(const Run &run, int head, int channel, int bin, uint32_t rotation);
 

@@ -80,29 +80,6 @@ void vanish(Run &run, int head, int first_channel, int last_channel, uint32_t fi
        first_channel, last_channel, first_rotation, first_rotation + rotations - 1, removed);
 }
 
-void stop_clock(Run &run, int head, Femto from, Femto to) {
-  std::vector<pg::SceneEvent> kept;
-  for (const pg::SceneEvent &event : run.events) {
-    Femto time = Femto(event.time_ps) * 1000;
-    if (event.head == head && event.kind == pg::EventKind::WORD && time + 200 * fs_per_ns > from && time < to)
-      continue;
-    kept.push_back(event);
-  }
-  pg::SceneEvent stop;
-  stop.head = uint8_t(head);
-  stop.kind = pg::EventKind::CLOCK_STOP;
-  stop.time_ps = from / 1000;
-  pg::SceneEvent start = stop;
-  start.kind = pg::EventKind::CLOCK_START;
-  start.time_ps = to / 1000;
-  kept.push_back(stop);
-  kept.push_back(start);
-  std::stable_sort(kept.begin(), kept.end(),
-                   [](const pg::SceneEvent &a, const pg::SceneEvent &b) { return a.time_ps < b.time_ps; });
-  run.events.swap(kept);
-  note("scene edit: head %d clock stopped from %s to %s", head, time_text(from).c_str(), time_text(to).c_str());
-}
-
 }  // namespace
 
 // The netlist has no register port, so its power-up is judged at the pins:
