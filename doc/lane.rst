@@ -838,11 +838,13 @@ point register, because the back stage without it takes 104 LUT4 less. The
 stage queue stays at two EBR with its 72-bit entry.
 
 Synthesized the way the image is (``read_slang``, comparisons mapped to
-LUTs, ``synth_ecp5 -nowidelut``), lane 2 takes 3,248 LUT4, 392 CCU2C,
-105 DPR16X4, 2,385 flip-flops and 12 DP16KD at commit b76c330. Counted as
-LUT4 + 2 x CCU2C + 6 x DPR16X4, that is 4,662 logic cell positions. The
-front of the lane, each module synthesized alone in the same way, takes the
-figures below.
+LUTs, ``synth_ecp5 -nowidelut``), lane 2 took 3,248 LUT4, 392 CCU2C,
+105 DPR16X4, 2,385 flip-flops and 12 DP16KD at 163c194, when the front
+modules below were counted. The back stage's later area cuts brought the
+lane to the 2,006 LUT4 and 1,928 flip-flops of the table above, so that
+older figure, which was once compared with the image's lane row, is not the
+lane's size today. The front of the lane, each module synthesized alone in
+the same way, took the figures below.
 
 .. list-table::
    :header-rows: 1
