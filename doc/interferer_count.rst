@@ -553,9 +553,11 @@ eight lanes, and of 3,417 for the packer, UDP and MAC, are the README's
 utilization table, from ``make utilization`` on the synthesized image of
 1cd319a. The lane page's synthesis of lane 2 alone gives 3,248 LUT4, 392
 CCU2C and 105 DPR16X4, which is 4,452 in the same measure and 35,616 for
-eight lanes, and on that base the lanes' estimate is 5.5%. No page explains
-why the two bases differ by more than a quarter. The smaller one is used
-here, so the margin shown is the tighter one. The bridge's parameter sets
+eight lanes, and on that base the lanes' estimate is 5.5%. The two bases
+differed by more than a quarter because the lane page's figure was taken at
+163c194, before the back stage's area cuts. Lane 2 alone takes 3,252 today,
+about 26,050 for eight lanes. The built figures (Built image, below) use
+the image and the lane alone measured the same way before and after. The bridge's parameter sets
 gain a bit per head in the pending and the in-force copy, and the register
 block one read address and one setting, a few tens of LUT4 outside the lanes
 and the packer. The lanes gain about 114 flip-flops each with
