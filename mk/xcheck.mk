@@ -18,6 +18,11 @@ XCHECK_NOTES := sorry: constant selects|unique0 qualities are ignored
 
 .PHONY: xcheck-top xcheck-top-long xcheck-top-plant
 
+# Run the short four-state run in CI too, because Icarus refuses some
+# SystemVerilog that Verilator and yosys take (an inside expression in the
+# receive filter broke both four-state runs of a release attempt).
+checks: xcheck-top
+
 # copy, compile and run: folder, end time, extra step on the copy
 define xcheck_run
 	@mkdir -p $(1)

@@ -334,7 +334,7 @@ module pg_rx_filter (
       // Hold an end that wraps below zero at zero, which no flag can match.
       datagram_last   <= first_word[10:0] + 11'd13;
       datagram_last_1 <= first_word[10:0] == 11'd2035 ? '0 : first_word[10:0] + 11'd12;
-      datagram_last_2 <= first_word[10:0] inside {11'd2035, 11'd2036} ? '0 : first_word[10:0] + 11'd11;
+      datagram_last_2 <= first_word[10:0] == 11'd2035 || first_word[10:0] == 11'd2036 ? '0 : first_word[10:0] + 11'd11;
       datagram_full   <= first_word[10:0] == 11'd2034;
     end
   end
