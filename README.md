@@ -168,6 +168,7 @@ landed (IC-17).
 | `make unit-lane`, `make plant-lane` | 27 of 27 runs compare each lane's records and their place among its points with the model (914 records); runs 22 to 27 for IC-16, COUNT_ENABLE and a head lost right after its ROTATION; 11 of 11 plants caught | `runs/lane_interferers.md` |
 | `make unit-packer`, `make plant-packer-records` | four record scenarios: byte 7, point count, UDP length, records alone, counters 0x0601 to 0x0603 against the wire, the ring choice after a record frame, ten closes in one wait (port wait 91.8 us against 116.0, response wait 100.3 against 135.3), core and tx resets at a record; 6 of 6 plants caught | `runs/packer_interferers.md` |
 | Top-level tests | `ic_interference`, `ic_overflow`, `ic_loss`, `ic_last_shot`, `ic_enable`, `ic_trace` in the CI set, `ic_crosstalk`, `ic_resets`, `ic_stall` in the whole list, `ic_pins` on the netlist; every datagram test compares records in order with the model; 9 planted faults caught | `doc/verification.rst` |
+| Full-length scenes with records (`make tb-full`) | all five pass at a4cb3d2 with every point and record compared to the model: 9.2155 M returns/s, 4.6075 to 4.6080 M points/s, 80.0 records/s (24 of 24 a scene matched), at most 2,064 bytes added a scene, wire totals per lane and head equal to `pg_rates --records`, longest point latency 43.7 to 45.8 us | `runs/full_length_interferers_a4cb3d2.md` |
 | Planted-fault rows | M23 to M30 drawn over the added lines, all eight caught by their CI checks | `tests/mutants.tsv` |
 | FLUSH_US limit and latency | the 1 ms limit holds for FLUSH_US from 2 to 684 with records (778 without); a point waits at most 119.0 us at its lane port; a record leaves within 315.4 us | `doc/rates.rst`, `doc/interferer_count.rst` |
 | CI | a fresh clone of a4cb3d2 passed `.ci/run` with an empty `HOME` in 17 min 59 s, CI set 69 of 69 | `runs/ci_trial_a4cb3d2.md` |
