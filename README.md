@@ -52,9 +52,10 @@ already be on `PATH`.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of every unit |
-| `make model` | the four Murphi protocol models (outside CI) |
+| `make model`, `make model-plant` | the Murphi protocol models and their planted protocol bugs (outside CI) |
 | `make synth` | whole-design synthesis (`synth_ecp5 -nowidelut`) of the release image, every unit included; `SYNTH_DEFINES=-DPG_IMAGE_COMMANDS_OFF` or `-DPG_IMAGE_TRACE_OFF` leaves the command path or trace capture out |
-| `make utilization` | LUT4 equivalents, flip-flops and EBR per unit against the specification's estimates |
+| `make utilization` | LUT4 equivalents, flip-flops and EBR per unit against the specification's estimates, each flip-flop given to the unit of its source file and each LUT to the unit of the flip-flop or block RAM it drives |
+| `make area-alone` | lane 2 and the packer, UDP and MAC synthesized alone the image's way, for growth against a base |
 | `make pnr SEED=n` | full place and route on one seed, with the block RAM floorplan of `scripts/ebr_plan.py` and the timing and crossing checks |
 | `make pnr-seeds` | the four release seeds side by side, judged as the requirements ask |
 | `make pack` | bitstream |
@@ -64,7 +65,7 @@ already be on `PATH`.
 | `make tb-test TEST=name` | one top-level testbench test (`make tb-list` lists them) |
 | `make coverage` | the whole test list with line coverage, failing below 90% |
 | `make tb-all` | the whole top-level test list, CI set and longer tests |
-| `make unit-rx`, `make unit-trace`, `make unit-counters` | unit testbenches of the receive path, trace capture and the counter bank, with their `plant-` targets |
+| `make unit-rx`, `make unit-trace`, `make unit-counters`, `make unit-interferers`, `make unit-packer` | unit testbenches of the receive path, trace capture, the counter bank, the lanes' interferer counts and the packer, with their `plant-` targets |
 | `make tb-full` | the five full-length scenes at 9.2 M returns/s (about 2.5 hours) |
 | `make xcheck-top` | the four-state run of the whole design in Icarus |
 | `make netlist-smoke` | the smoke test on the synthesized netlist of the release image (`reset_values` and `cmd_clean`) |
