@@ -20,3 +20,11 @@ The run passed, in 22 min 16 s against 17 min 59 s for a4cb3d2, which ran
 beside lighter work. The planted-fault rows alone took 587 s against 429
 s there. `runs/img/placement_ci_image.png` is drawn from this run's route
 of seed 1 (92,706 placed cells).
+
+## Second trial, with less beside it
+
+A second fresh clone of 09cae52 ran `.ci/run` with an empty `HOME` while
+only the release run's last two full-length scenes (two cores) ran beside
+it. It passed in 18 min 42 s (CI set 69 of 69, `xcheck-top: pass`,
+`mutants: 25 caught, 5 listed misses, 0 failed, of 30 rows in 483 s`),
+within the twenty minutes aimed at.
