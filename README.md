@@ -95,6 +95,40 @@ already be on `PATH`.
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/interferer_count.rst` | the per-head interferer count: counting, records, latency, review fixes and the built image's figures |
 
+## Release 1.1
+
+Release 1.1 is commit 09cae52: release 1.0 with the per-head interferer
+count, the receive filter's registered position decode and the DR-54 fix.
+Every figure in this section comes from one `make release` on a fresh clone
+of it with an empty build folder and an empty `HOME`, which passed in
+1 hour 45 minutes (`runs/release_1.1_09cae52.md`). A first run on c626da2
+failed in both four-state runs, because Icarus cannot build an `inside`
+expression that the receive filter had gained; 09cae52 replaces it, and CI
+now runs `make xcheck-top`.
+
+| Release requirement | Figure at 09cae52 | Met |
+|---|---|---|
+| Same pins, I/O standards, clocks and PLLs as release 1.0 | `fpga/pg_top.lpf`, the PLL settings, `scripts/ebr_plan.py` and `scripts/rx_region.py` have no change against 9462a67; `make fpga-check` passes | yes |
+| Every clock, committed seed and one other, four reported, no allow-fail option | seeds 1 to 4 meet every clock: core 56.45 to 59.61 MHz against 50 (least margin 12.9%), sram 140.51 to 167.64 against 133.33, tx 167.22 to 174.43 against 125, rgmii_rxc 144.53 to 165.65 against 125 (least margin 15.6%), heads 93.06 to 124.95 against 75 | yes, on all four seeds |
+| Hold | 0 violations on every seed | yes |
+| Every clock crossing listed, synchronized and bounded | 14 pairs within their bounds on every seed, the least margin core to sram, 4.55 ns against 7.50 ns | yes |
+| Rates, full-length runs in Verilator (`make tb-full`) | five scenes of two rotations pass against the model: 9.2155 M returns/s, 4.6075 to 4.6080 M points/s, 18.431 M SRAM accesses/s, 37,869 to 37,880 datagrams/s, 465.5 to 465.6 Mb/s, no drop or error | yes |
+| Point latency under 1 ms | longest 43.7 to 45.8 us, pins to last byte, every point traced; the records close each scene's last datagram, so no datagram waited for the flush timer in these runs | yes |
+| Accept and reject rates from the bit-exact model (`make rates-full`) | 99.926% accepted on the static scene, 99.278% on the moving scene, the other heads' codes rejected in the interference, crosstalk and noise scenes; every lane's own-head record totals equal its counter 4 | yes |
+| Every port has its pin and I/O standard (`make pins` in `make fpga-check`) | 100 port bits, 100 placed with their standards, 116 of 205 bonded I/O used | yes |
+| A timing budget for each external interface | unchanged from release 1.0 (`doc/io_timing.rst`, `doc/sram.rst`), assumed figures marked | yes, with assumed figures listed on the pages |
+| Line coverage of 90% (`make coverage`) | 94 of 94 tests pass, 3,544 of 3,562 lines (99.5%) | yes |
+| Smoke test on the synthesized netlist | `reset_values`, `cmd_clean` and the interferer count test `ic_pins` (24 of 24 records) pass on the netlist of 78,594 cells | yes |
+| Short four-state run in Icarus | `make xcheck-top` 569,961 checks, `make xcheck-top-long` 15,976,003 checks, none unknown | yes |
+| Bitstream packs | 1,545,303 bytes from seed 1 | yes |
+| Hand-off pages | the clock and reset page gives each domain reset's effect on the records; the floorplan page is unchanged, because the block RAM plan and the receive box are; `doc/interface.rst` gives the order of a lane's points and records, a COUNT_ENABLE commit and the records at each reset | yes |
+| Utilization against the estimates | 50,597 LUT4 equivalents against 48,800 LUTs, 149 EBR against 116, 55,477 logic cells (66%) | the LUT and EBR figures no (see Open) |
+| Interferer count: records and bytes on the wire | 80.0 records/s closed by ROTATION in every scene, at most 2,064 bytes added a scene of 200 ms (82.6 kb/s) | yes |
+| Interferer count: growth under a tenth | lanes 25,535 to 27,762 LUT4 equivalents (+8.7%), packer, UDP and MAC 2,744 to 2,943 (+7.3%), no block RAM added | yes |
+| Interferer count: FLUSH_US limit and point latency with records | the 1 ms limit holds for FLUSH_US from 2 to 684 (778 without records), derived on the rates page; a point waits at most 119.0 us at its lane port; longest measured latency 45.8 us | yes, derived |
+| Interferer count: records against the model in the full-length scenes | 24 of 24 records matched in each of the five scenes, the totals of every lane and head equal to `pg_rates --records` | yes |
+| CI within about twenty minutes | 18 min 42 s on a fresh clone of 09cae52 with an empty `HOME` (`runs/ci_trial_09cae52.md`) | yes |
+
 ## Release 1.0
 
 Release 1.0 is commit 9462a67. Every figure in this section comes from one
@@ -141,7 +175,7 @@ the resend table's Murphi model (`runs/resend_model_67679af.md`), top-level
 counter read and trace capture tests, shared testbench steps, corrections
 of the clock and reset, trace capture, rates and packer pages (the 1 ms
 limit holds for FLUSH_US up to 778, not 792), the reviewed plan of the
-per-head interferer count, and `make release` running `make fpga-check`.
+per-head interferer count, and `make release` running `make fpga-check`. Release 1.1 holds all of these.
 
 ## Per-head interferer count
 
@@ -267,7 +301,9 @@ same figures:
 
 ### Full device
 
-The release routes of the whole image at 1cd319a (`runs/release_1cd319a.md`),
+The routes below are release 1.0's; release 1.1's are in its section above
+and in `runs/release_1.1_09cae52.md`. The release routes of the whole image
+at 1cd319a (`runs/release_1cd319a.md`),
 with the block RAM floorplan of `scripts/ebr_plan.py` and the receive
 path's box of `scripts/rx_region.py`:
 
@@ -294,7 +330,9 @@ register block's core copies of the receivers' counter answers followed
 interim routes that missed the receive clock and its crossing bound
 (`runs/rx_region_0385f79.md`).
 
-Per unit, from `make utilization` on the synthesized image of 1cd319a:
+Per unit, from `make utilization` on the synthesized image of 1cd319a, which
+then gave each cell to a unit by its instance name (release 1.1 counts by
+sink, see `runs/area_interferers.md`):
 
 | Unit | LUT4 equivalents | Estimate (LUTs) | Flip-flops | EBR | Estimate (RAMs) |
 |---|---|---|---|---|---|
@@ -353,4 +391,4 @@ reasoning is listed here with its reason.
 | Register unit test seeds | `make unit-regs` passes at its committed seed. At other Verilator seeds (1, 4, 6 and 9 of those tried) a counter read right after a head restart gives up and reads 0, likely because the testbench's receiver model has no upper bound on its answer delay against the 31-cycle give-up. Not traced further |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 17 min 59 s on a fresh clone of a4cb3d2 (`runs/ci_trial_a4cb3d2.md`), within the twenty minutes aimed at |
+| CI time | 18 min 42 s on a fresh clone of 09cae52 with two cores busy beside it, and 22 min 16 s beside a whole release run, against 944 s at release 1.0 (`runs/ci_trial_09cae52.md`) |
