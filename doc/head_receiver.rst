@@ -53,7 +53,10 @@ the number of RETURN words still due to the last good SHOT.
 A RETURN whose SHOT was lost fails only because its SHOT was lost. Such a
 RETURN is dropped and counted as an orphan, not as a sequence error. A RETURN
 is an orphan when its channel and bin give a position after the last good
-SHOT and at most 64 positions after it. Orphans are not bad words for the
+SHOT and at most 64 positions after it. Positions count on across the end
+of a rotation, so position 0 of the next rotation follows position
+32 x B - 1, and a RETURN of the next rotation's first positions after a
+lost ROTATION word and SHOT is an orphan. Orphans are not bad words for the
 loss rule.
 
 A skipped RETURN index is a RETURN lost on the link and is not an error.
