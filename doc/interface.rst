@@ -183,7 +183,9 @@ Where requests meet
      - The set applies at once, from the head's rejoin, and COMMIT_STATUS
        bit 1 is set.
    * - A COMMIT while the head is still armed
-     - Ignored, and reported busy by the command decoder.
+     - Ignored, and reported busy by the command decoder. This includes a
+       COMMIT accepted in the cycle in which the ROTATION token that applies
+       the armed set is taken.
    * - A seed change against the SHOT tokens of its head
      - Every SHOT token uses the seed in force at that token, in every lane
        and every schedule store.

@@ -170,7 +170,8 @@ gate uses only after a commit.
      - COMMIT_STATUS
      - RO
      - 0
-     - [0] armed, [1] last commit was to a lost head
+     - [0] armed, [1] set by a commit of a lost head, kept while a later
+       commit of a live head is armed, and cleared when that commit applies
    * - 0xA
      - APPLIED_ROTATION
      - RO
