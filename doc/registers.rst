@@ -9,18 +9,22 @@ bus cycle is a request with ``reg_valid``, accepted when
 ``reg_rdata`` for a read) one or more cycles later. Only one request is
 outstanding. Latency is counted in core clock edges from the edge that
 accepts a request to the edge that samples ``reg_rvalid`` high. An ordinary
-register is answered two cycles after its request is accepted, a lane
-counter three cycles after, and the bus is ready again in the cycle after
-the answer. A head receiver counter (see Counters) is answered 8 to 12
-cycles after its request is accepted, a receive path counter (0x0610 to
-0x0616) 6 to 10 cycles after, and either 34 cycles after it when the clock
-of its domain has stopped or the domain is in reset. A counter read that
-meets a stale answer takes longer (see Counters).
+register is answered two cycles after its request is accepted, and a lane
+counter three cycles after, except offset 10, which is answered like an
+ordinary register. A trace capture register or read-window word is answered
+four cycles after the bus accepts the request, because the unit accepts it
+one cycle later. The bus is ready again in the cycle after the answer. A
+head receiver counter (see Counters) is answered 8 to 12 cycles after its
+request is accepted, a receive path counter (0x0610 to 0x0616) 6 to 10
+cycles after, and either 34 cycles after it when the clock of its domain has
+stopped or the domain is in reset. A counter read that meets a stale answer
+takes longer (see Counters).
 
-Reading an unused address returns zero. Writing a read-only register does
-nothing. The register block keeps a copy of every setting that a write
-changes in a block RAM and answers a read of the setting from there. A
-setting not written since the last core reset reads its reset value.
+Reading an unused address returns zero. A write-only register reads zero.
+Writing a read-only register does nothing. The register block keeps a copy
+of every setting that a write changes in a block RAM and answers a read of
+the setting from there. A setting not written since the last core reset
+reads its reset value.
 
 Global
 ------

@@ -168,7 +168,7 @@ token and point.
        it, and two cycles or more after a later step that joined its count
    * - all others
      - the core cycle in which the event is at the port (for the mark, the
-       cycle in which the write is accepted)
+       cycle after the bus accepts the trigger write)
 
 Entries are in the order in which the unit writes them. Because of the
 token and SRAM delays, stamps of different types can be out of order by up
@@ -506,7 +506,7 @@ A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
 is checked. A slot that waits is therefore emptied within 14 cycles, and an
 event alone in the slots is written three cycles after it is at its port
-(for a mark, after the cycle that accepts the trigger write).
+(for a mark, three cycles after its stamp).
 
 Note that a source with an event at its port in every cycle keeps its slot
 full, and each cycle in which the merge takes another slot then costs that
