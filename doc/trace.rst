@@ -614,9 +614,10 @@ priority, and a point datagram can wait for one response frame, but it
 gives the points at least every other frame, 4.96 M points a second against
 the 4.608 M that the specification's rate needs, so the point ring does not
 fill during a read-out. The packer's latency bound already counts the
-responses ahead of a point, so the 1 ms limit holds during a read-out. At
-about three core cycles per register read the decoder reads 363 words in
-about 22 us, so the decoder alone needs about 0.75 ms for a whole buffer.
+responses ahead of a point, so the 1 ms limit holds during a read-out. A
+read-window word takes the decoder five core cycles (its latency on the
+registers page and one cycle to the next request), so it reads 363 words in
+about 36 us and alone needs about 1.2 ms for a whole buffer.
 Each response then waits for its turn on the wire, so at the full point
 rate a whole buffer takes longer. The verification page gives the time
 measured with three commands in flight.
