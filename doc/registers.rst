@@ -61,7 +61,9 @@ Global
      - FLUSH_US
      - RW
      - 250
-     - flush a partly filled datagram when its oldest point is this many us old
+     - flush a partly filled datagram when its oldest point is this many us
+       old, any 32-bit value. The 1 ms point latency holds for 2 to 684
+       (Rates and budgets, Point latency)
    * - 0x0005
      - DOMAIN_RESET
      - WO
@@ -78,7 +80,7 @@ Global
      - MAC_LOCAL_HI
      - RW
      - 0x0000_0200
-     - local MAC bits 47:32
+     - local MAC bits 47:32, a write keeps bits 15:0
    * - 0x0011
      - MAC_LOCAL_LO
      - RW
@@ -88,7 +90,7 @@ Global
      - MAC_HOST_HI
      - RW
      - 0x0000_0200
-     - host MAC bits 47:32
+     - host MAC bits 47:32, a write keeps bits 15:0
    * - 0x0013
      - MAC_HOST_LO
      - RW
@@ -113,7 +115,7 @@ Global
      - CMD_PORT
      - RW
      - 0x0000_1F92
-     - command port
+     - command port, a write keeps bits 15:0
 
 MDIO_CONTROL (0x0018), MDIO_STATUS (0x0019) and the receive path's
 counters (0x0610 to 0x061A) are given on the receive path page.
@@ -402,7 +404,11 @@ Trace capture
 The trace capture registers are at 0x0700 to 0x0713 and its read window at
 0x4000 to 0x7FFF. The trace capture page describes their use. A write of a
 value outside a register's range is ignored, and the unit's counters wrap
-like every counter. A core reset returns every field to its reset value.
+like every counter. Bits outside a register's fields are dropped:
+TRACE_CLASSES keeps bits 7:1, TRACE_SELECT bits 11:0 and TRACE_TRIGGER
+bit 0. A TRACE_PIXEL_FIRST or TRACE_PIXEL_LAST write with a bin of 1,800 or
+more, or with a bit above 17 set, is ignored. A core reset returns every
+field to its reset value.
 
 .. list-table::
    :header-rows: 1
