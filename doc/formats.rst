@@ -40,7 +40,10 @@ in Reconfigurable Hardware", Section 3.1, applied here to a whole link word.
 
 The shot number is rotation x 1,800 + bin modulo 2^32, where 1,800 is the
 head's bins per rotation. A head that is set to fewer bins uses that count in
-place of 1,800.
+place of 1,800. Here rotation is the head's running count of rotations,
+which does not restart when the 24-bit rotation field wraps, because the
+receiver advances the rotation's base shot number by the bins per rotation
+at every ROTATION word.
 
 Head link
 ---------

@@ -112,9 +112,10 @@ one of the two.
        write to the same address returns the old data.
    * - ``pg_clock_gate``
      -
-     - ``clk``, ``enable``, ``test_enable``, ``gclk``, ``gclk_en``. The FPGA
-       form passes ``clk`` to ``gclk`` and gives the enable on ``gclk_en``,
-       which the gated module takes as its ``clk_en`` port.
+     - ``clk``, ``enable``, ``test_enable``, ``gclk``, ``gclk_en``. Both
+       forms drive ``gclk_en`` with ``enable`` or ``test_enable``. The FPGA
+       form passes ``clk`` to ``gclk``, and the gated module takes
+       ``gclk_en`` as its ``clk_en``.
    * - ``pg_clock_divider``
      - ``DIVIDE``
      - ``clk``, ``rst_n``, ``phase``. One-cycle phase pulse every ``DIVIDE``
