@@ -9,18 +9,22 @@ bus cycle is a request with ``reg_valid``, accepted when
 ``reg_rdata`` for a read) one or more cycles later. Only one request is
 outstanding. Latency is counted in core clock edges from the edge that
 accepts a request to the edge that samples ``reg_rvalid`` high. An ordinary
-register is answered two cycles after its request is accepted, a lane
-counter three cycles after, and the bus is ready again in the cycle after
-the answer. A head receiver counter (see Counters) is answered 8 to 12
-cycles after its request is accepted, a receive path counter (0x0610 to
-0x0616) 6 to 10 cycles after, and either 34 cycles after it when the clock
-of its domain has stopped or the domain is in reset. A counter read that
-meets a stale answer takes longer (see Counters).
+register is answered two cycles after its request is accepted, and a lane
+counter three cycles after, except offset 10, which is answered like an
+ordinary register. A trace capture register or read-window word is answered
+four cycles after the bus accepts the request, because the unit accepts it
+one cycle later. The bus is ready again in the cycle after the answer. A
+head receiver counter (see Counters) is answered 8 to 12 cycles after its
+request is accepted, a receive path counter (0x0610 to 0x0616) 6 to 10
+cycles after, and either 34 cycles after it when the clock of its domain has
+stopped or the domain is in reset. A counter read that meets a stale answer
+takes longer (see Counters).
 
-Reading an unused address returns zero. Writing a read-only register does
-nothing. The register block keeps a copy of every setting that a write
-changes in a block RAM and answers a read of the setting from there. A
-setting not written since the last core reset reads its reset value.
+Reading an unused address returns zero. A write-only register reads zero.
+Writing a read-only register does nothing. The register block keeps a copy
+of every setting that a write changes in a block RAM and answers a read of
+the setting from there. A setting not written since the last core reset
+reads its reset value.
 
 Global
 ------
@@ -57,7 +61,9 @@ Global
      - FLUSH_US
      - RW
      - 250
-     - flush a partly filled datagram when its oldest point is this many us old
+     - flush a partly filled datagram when its oldest point is this many us
+       old, any 32-bit value. The 1 ms point latency holds for 2 to 684
+       (Rates and budgets, Point latency)
    * - 0x0005
      - DOMAIN_RESET
      - WO
@@ -74,7 +80,7 @@ Global
      - MAC_LOCAL_HI
      - RW
      - 0x0000_0200
-     - local MAC bits 47:32
+     - local MAC bits 47:32, a write keeps bits 15:0
    * - 0x0011
      - MAC_LOCAL_LO
      - RW
@@ -84,7 +90,7 @@ Global
      - MAC_HOST_HI
      - RW
      - 0x0000_0200
-     - host MAC bits 47:32
+     - host MAC bits 47:32, a write keeps bits 15:0
    * - 0x0013
      - MAC_HOST_LO
      - RW
@@ -109,7 +115,7 @@ Global
      - CMD_PORT
      - RW
      - 0x0000_1F92
-     - command port
+     - command port, a write keeps bits 15:0
 
 MDIO_CONTROL (0x0018), MDIO_STATUS (0x0019) and the receive path's
 counters (0x0610 to 0x061A) are given on the receive path page.
@@ -170,7 +176,8 @@ gate uses only after a commit.
      - COMMIT_STATUS
      - RO
      - 0
-     - [0] armed, [1] last commit was to a lost head
+     - [0] armed, [1] set by a commit of a lost head, kept while a later
+       commit of a live head is armed, and cleared when that commit applies
    * - 0xA
      - APPLIED_ROTATION
      - RO
@@ -397,7 +404,11 @@ Trace capture
 The trace capture registers are at 0x0700 to 0x0713 and its read window at
 0x4000 to 0x7FFF. The trace capture page describes their use. A write of a
 value outside a register's range is ignored, and the unit's counters wrap
-like every counter. A core reset returns every field to its reset value.
+like every counter. Bits outside a register's fields are dropped:
+TRACE_CLASSES keeps bits 7:1, TRACE_SELECT bits 11:0 and TRACE_TRIGGER
+bit 0. A TRACE_PIXEL_FIRST or TRACE_PIXEL_LAST write with a bin of 1,800 or
+more, or with a bit above 17 set, is ignored. A core reset returns every
+field to its reset value.
 
 .. list-table::
    :header-rows: 1

@@ -168,7 +168,7 @@ token and point.
        it, and two cycles or more after a later step that joined its count
    * - all others
      - the core cycle in which the event is at the port (for the mark, the
-       cycle in which the write is accepted)
+       cycle after the bus accepts the trigger write)
 
 Entries are in the order in which the unit writes them. Because of the
 token and SRAM delays, stamps of different types can be out of order by up
@@ -506,7 +506,7 @@ A merge takes one full slot a cycle, in round robin, into an entry register,
 and the entry is written into the buffer in the next cycle, when the trigger
 is checked. A slot that waits is therefore emptied within 14 cycles, and an
 event alone in the slots is written three cycles after it is at its port
-(for a mark, after the cycle that accepts the trigger write).
+(for a mark, three cycles after its stamp).
 
 Note that a source with an event at its port in every cycle keeps its slot
 full, and each cycle in which the merge takes another slot then costs that
@@ -614,9 +614,10 @@ priority, and a point datagram can wait for one response frame, but it
 gives the points at least every other frame, 4.96 M points a second against
 the 4.608 M that the specification's rate needs, so the point ring does not
 fill during a read-out. The packer's latency bound already counts the
-responses ahead of a point, so the 1 ms limit holds during a read-out. At
-about three core cycles per register read the decoder reads 363 words in
-about 22 us, so the decoder alone needs about 0.75 ms for a whole buffer.
+responses ahead of a point, so the 1 ms limit holds during a read-out. A
+read-window word takes the decoder five core cycles (its latency on the
+registers page and one cycle to the next request), so it reads 363 words in
+about 36 us and alone needs about 1.2 ms for a whole buffer.
 Each response then waits for its turn on the wire, so at the full point
 rate a whole buffer takes longer. The verification page gives the time
 measured with three commands in flight.
