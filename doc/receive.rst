@@ -754,7 +754,8 @@ Rates
 -----
 
 A command of 1,472 payload bytes takes 12.3 us on the wire. The decoder
-needs three core cycles per register word, so a 364-word READ takes
+needs three core cycles per register word (five per trace capture
+read-window word), so a 364-word READ of ordinary registers takes
 1,111 core cycles (22.2 us) from its take to its last word, and the
 response path sends it in 12.3 us. A READ of the 32 head counter addresses
 (0x0400 to 0x041F), 24 of them receiver counters, takes at most 24 x 10 =

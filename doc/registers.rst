@@ -62,8 +62,9 @@ Global
      - RW
      - 250
      - flush a partly filled datagram when its oldest point is this many us
-       old, any 32-bit value. The 1 ms point latency holds for 2 to 684
-       (Rates and budgets, Point latency)
+       old, any 32-bit value, and a value above 65,535 acts as 65,535. The
+       1 ms point latency holds for 2 to 684 (Rates and budgets, Point
+       latency)
    * - 0x0005
      - DOMAIN_RESET
      - WO

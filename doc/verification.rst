@@ -2830,9 +2830,10 @@ trigger at 3,095, none lost in B, C or D.
 
 Every token reached the unit six cycles after its stamp, as the trace
 capture page gives, and every SRAM entry was stamped 2 to 6 cycles after
-the wrapper's event. The read-out time is longer than the page's 0.75 ms
-for the decoder alone, because each response waits for its turn on the
-wire behind the point frames, and the page now says so.
+the wrapper's event. The read-out time is close to the trace capture
+page's 1.2 ms for the decoder alone, at five core cycles a read-window
+word, and each response also waits for its turn on the wire behind the
+point frames.
 
 The CI set gained ``trace_pixel_trigger`` and ``trace_depth``. With them
 ``make tb-ci TB_JOBS=3`` passed 47 of 47 in 5 min 4 s and 5 min 9 s in two
