@@ -10,6 +10,8 @@ each checks ownership, data, order and deadlock. The rules that they settled are
 gate algorithm page, and each counterexample is listed below as a testbench
 case.
 
+The cut of a long gap to the fill limit has a model of its own, of both
+lanes of a head at the level of their units (see Lane jump model below).
 The resend rule of the command decoder has a message model of its own (see
 Resend table model at the end of this page).
 
@@ -466,12 +468,201 @@ What the models leave out
 * Epochs and rotations do not wrap. The lanes compare 8-bit epochs, which is
   exact while the two lanes of a head are fewer than 128 epochs apart, and
   24-bit rotations.
-* The fill limit of 32 positions is not reached at this size.
+* The lane pipeline model never reaches the fill limit of 32 positions. The
+  lane jump model covers it.
 * Larger budgets are not part of ``make model``. Two SHOTs lost on the link
   together with a history port drop gave 6.3 million states and 257 s in an
   earlier version of the model, too close to the limit, so it is split into
   the two runs above. More than one interruption of the head and four or
   more lost SHOTs were not run.
+
+Lane jump model
+---------------
+
+A lane fills at most 32 positions before a SHOT. When refusals for a full
+queue leave a longer gap, the front stage starts the fill 32 positions
+before the SHOT, and the positions between its expected position and the
+fill start are skipped. ``lane_jump.m`` checks the two rules that make this
+jump safe:
+
+* The drain. The front stage holds the first fill after a jump until the
+  history unit has no slot in use and no write pending and the back stage
+  holds no visit. The first fill's read is therefore sent after every
+  earlier visit has completed and its write has been accepted.
+* The skip report. When the back stage takes the entry of the first fill
+  after a jump, it reports the position just before that fill, the last
+  skipped one, as completed on its progress port. The report comes before
+  the fill's own halo wait and sends no halo pixel.
+
+The model holds the two lanes of one head, each reduced to two channels as
+in the lane pipeline model, so channel 1 plays channel 15 and channel 2
+plays channel 16. Each lane has its token queue, the front stage with its
+expected position and fill, the history slots in allocation order, the
+back stage, its progress report and its two halo entries. The distributor
+fires the head's SHOTs in order and refuses a SHOT whose lane has fewer
+than two free entries, so a stalled lane soon has a gap longer than
+``MAX_FILL``. After the last SHOT a LOST token waits for room in both
+lanes, and the back stage steps its epoch when it takes it, which releases
+every halo wait for that lane.
+
+Unlike the lane pipeline model, one rule moves one unit of one lane, so
+every relative timing of the two lanes, the distributor and the history
+port is explored. The read of a visit is sent with its slot allocation,
+the earliest that the history unit can send it, and a visit frees its slot
+when the back stage takes it after the halo wait. Reads therefore run up
+to ``SLOTS`` visits ahead of the write-backs, as in ``pg_lane_history``.
+The back stage writes the pixel back when it completes the visit and
+reports progress and the halo pixel in the same step.
+
+.. list-table:: Runs of ``make model`` at commit ddb63e4
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+   * - ``lane_jump``
+     - 1 head, 2 lanes of 2 channels, 2 bins, 2 rotations (16 SHOTs),
+       queues of 2, 2 history slots, ``MAX_FILL`` 2
+     - 4,761,965
+     - 16 s
+   * - ``lane_jump``, ``MAX_FILL=1``
+     - as above with a fill of 1 position
+     - 7,046,273
+     - 25 s
+   * - ``lane_jump``, ``SLOTS=3``
+     - as above with 3 history slots
+     - 6,877,638
+     - 26 s
+   * - ``lane_jump``, ``BINS=1``, ``SLOTS=1``, ``ROTATIONS=4``
+     - one bin a rotation, so the halo neighbor is in the rotation before,
+       1 history slot, 4 rotations
+     - 2,478,650
+     - 7 s
+
+The sizes are scaled from the design. A lane has 16 x B positions a
+rotation and four history slots. Its reads may run ahead of the
+write-backs only because consecutive visits of a pixel are more positions
+apart than there are slots. The model keeps this with four positions a
+lane rotation against two or three slots, and two positions against one
+slot at one bin. ``MAX_FILL`` of 2 is half a lane
+rotation. The design's 32 positions are one lane rotation at two bins and
+less at more bins.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Read order
+     - no read of a pixel is sent while an earlier visit of that pixel is
+       in a slot or in the back stage, so every read returns the pixel as
+       its previous visit wrote it
+   * - Data
+     - at the take and at the completion of every edge visit, the other
+       lane's front stage has settled the halo neighbor, and the halo entry
+       holds it exactly when it was visited. A skipped position must read
+       as absent
+   * - Order
+     - SHOTs reach the front stage in firing order, and no progress report
+       moves back
+   * - Deadlock
+     - no state without a move. The terminal rule is enabled only once
+       every token is taken and both lanes are past the LOST token, so a
+       lane that stops anywhere else is a deadlock
+
+Ownership holds by construction here, because each lane numbers only its
+own positions. The lane pipeline model checks it.
+
+Settled points
+^^^^^^^^^^^^^^
+
+The model had to settle these points, which the rule leaves open:
+
+* The first fill carries a mark from the front stage through its slot to
+  the back stage, and the reported position is the fill start less one, in
+  the lane's own order. That position can be on any channel of the lane.
+  The other lane compares at-or-past, so the report passes every skipped
+  edge position.
+* The report must come at the take of the entry. In the counterexample
+  below both first fills are edge visits that wait at the halo, so a report
+  after the wait, or at the completion, would stop both lanes in the same
+  way.
+* The skip report never moves a lane's progress back, because the back
+  stage completes its visits in order and the drain has emptied it. The
+  model asserts this for every report.
+* The drain holds only the first fill. The later fills and the SHOT's own
+  visit run ahead of the write-backs again, because from the fill start on
+  the positions are consecutive and a pixel's visits among them are a lane
+  rotation apart.
+* The model accepts a write with the completion, so the drain's wait for
+  no pending write is always met. The history port sends a pending write
+  ahead of every read, so a later acceptance would let no read pass it,
+  and that term of the drain is not needed for the read order.
+* A skipped edge position sends no halo pixel, and the other lane's entry
+  of that parity keeps an older bin, so the neighbor reads as absent.
+* The drain waits for the back stage, which can wait at the halo for the
+  other lane while that lane drains. No run found a deadlock in it.
+
+Lane jump plants
+^^^^^^^^^^^^^^^^
+
+``make model-plant`` turns each switch off at the model's own size and at
+one bin a rotation, and must see an error. The traces below come from a
+run with one verifier thread (``MURPHI_THREADS=1``). Positions are
+(channel, bin, rotation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Counterexample without it
+   * - ``JUMP_DRAINS``
+     - Lane 0 visits (0, 0, 0), and its next SHOT is (1, 0, 1). The fill
+       starts at (1, 1, 0) and (1, 0, 0) and (0, 1, 0) are skipped. The
+       back stage takes (0, 0, 0) and frees its slot, and the front stage
+       sends the fill (0, 0, 1), whose read of pixel (0, 0) goes out before
+       the write of (0, 0, 0). Error: read sent before the write of the
+       previous visit (7,354 states)
+   * - ``SKIP_REPORT``
+     - Lane 0 visits (0, 0, 0), takes SHOT (1, 1, 1) and fills from
+       (1, 0, 1). Lane 1 visits (2, 0, 0), takes SHOT (2, 1, 1) and fills
+       from (2, 0, 1). Lane 0's fill (1, 0, 1) waits for lane 1 at or past
+       (2, 1, 0), which lane 1 skipped, and lane 1's fill (2, 0, 1) waits
+       for lane 0 at or past (1, 1, 0), which lane 0 skipped. Both reports
+       stay at bin 0 of rotation 0. Error: deadlock (1,211,941 states)
+
+At full size the second trace is the deadlock that stops head 0 after a
+stall of about 500 us, and the first is of the same kind as the stale read
+that a 700 us stall gives at lane 0.
+
+Two more copies were run once by hand to check the checks themselves.
+A skip report of the first fill's own position, one too far, fails with a
+halo neighbor that differs from the reference (21,979 states), and a halo
+release one position early fails with a neighbor that is not yet settled
+(7,394 states).
+
+What the jump model leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Epochs, rejoins, ROTATION tokens and the count records. The records of
+  the rotations that a jump touches leave late with GAP, and the model
+  does not check them.
+* The own channels' line buffer entries. A skipped own position leaves its
+  entry with an older bin, like a halo entry, and the back stage completes
+  own visits in order.
+* Cycle timing and the line buffer's write port, which the lane pipeline
+  model checks. This model moves one unit a step.
+* SHOTs lost on the link, drops for a history port that is not ready,
+  RETURN tokens and the SRAM side of the history port, which the crossing
+  model checks.
+* The bit-exact model, whose report of the last skipped position at the
+  jump is compared with the RTL by the testbench, not here.
+* Larger sizes. The model's own size with three rotations ran past the
+  300 s limit. ``MAX_FILL=3`` at two rotations passes with the skip report
+  off (4,056,742 states), because no gap there is long enough for both
+  lanes to jump past each other's edge positions, so that size is not a
+  plant.
 
 Testbench cases
 ---------------
@@ -542,6 +733,18 @@ points and lane counters with the bit-exact model unless noted.
      - GAP on the records of r only, and every record equal to the model's
      - ``ic_last_shot``, and ``make unit-lane`` with a refusal forced on
        the last position in lanes 0 and 1
+   * - Jump past both lanes' edge positions
+     - head 0 alone, two bins, lanes 0 and 1 stalled until both queues
+       refuse SHOTs for more than 32 positions, then each lane's next SHOT
+       placed so that its first fill is an edge visit
+     - both lanes go on, the skipped positions count as absent neighbors,
+       and points and records equal the model's
+     - not yet in the testbench
+   * - Jump onto a pixel still in the back stage
+     - a lane's last visit (c, b, r) and its next SHOT (c, b, r + 2) at
+       two bins, so the first fill is the same pixel
+     - the fill's read returns the pixel as (c, b, r) wrote it
+     - not yet in the testbench
    * - Record held at the point port
      - a close while the lane's point port is held, with the next
        rotation's shots queued behind it
