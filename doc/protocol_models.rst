@@ -656,8 +656,9 @@ What the jump model leaves out
 * SHOTs lost on the link, drops for a history port that is not ready,
   RETURN tokens and the SRAM side of the history port, which the crossing
   model checks.
-* The bit-exact model, whose report of the last skipped position at the
-  jump is compared with the RTL by the testbench, not here.
+* The bit-exact model. Its report of the last skipped position is not
+  checked here, only through the points and records that the testbench
+  compares with the RTL.
 * Larger sizes. The model's own size with three rotations ran past the
   300 s limit. ``MAX_FILL=3`` at two rotations passes with the skip report
   off (4,056,742 states), because no gap there is long enough for both
