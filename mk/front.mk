@@ -88,10 +88,11 @@ unit-cdc:
 	done
 	@echo "unit-cdc: all cases pass"
 
-COMMON_CELLS := pg_sync pg_reset_sync pg_ram_1r1w pg_clock_gate pg_clock_divider pg_async_fifo pg_counter_answer
+COMMON_CELLS := pg_sync pg_sync_agreed pg_reset_sync pg_ram_1r1w pg_clock_gate pg_clock_divider pg_async_fifo pg_counter_answer
 FRONT_RTL := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
   rtl/common/pg_reset_sync.sv rtl/common/pg_async_fifo.sv rtl/common/pg_ram_1r1w.sv \
-  rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv rtl/bridge/pg_bridge.sv rtl/regs/pg_regs.sv
+  rtl/common/pg_counter_answer.sv rtl/common/pg_sync_agreed.sv rtl/head/pg_head_rx.sv rtl/bridge/pg_bridge.sv \
+  rtl/regs/pg_regs.sv
 
 .PHONY: lint-front
 lint: lint-front
@@ -114,7 +115,7 @@ lint-front:
 	@echo "lint-front: clean"
 
 HEAD_SOURCES := rtl/common/pg_lint.vlt rtl/common/pg_pkg.sv rtl/common/pg_sync.sv \
-  rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv \
+  rtl/common/pg_sync_agreed.sv rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_answer.sv rtl/head/pg_head_rx.sv \
   tests/unit/head/tb_head_rx.sv
 
 # Runs as bins per rotation and seed, the full rotation outside CI. The run
@@ -202,6 +203,7 @@ PLANT_12 := rtl/regs/pg_regs.sv|reg_rdata <= give_up_stored ? counter_read : '0;
 PLANT_13 := rtl/regs/pg_regs.sv|answer_stored[counter_index] <= 1'b1;|answer_stored[counter_index] <= 1'b0;|regs
 PLANT_14 := rtl/regs/pg_regs.sv|read_word = 32'({counter_empty, counter_given_up});|read_word = 32'({1'b0, counter_given_up});|regs
 PLANT_15 := rtl/common/pg_counter_answer.sv|if (answer_now) counter_value <= fold_sum;|if (rst_n ? answer_now : 1'b1) counter_value <= rst_n ? fold_sum : '0;|head
+PLANT_16 := rtl/common/pg_sync_agreed.sv|if (sampled == previous) q <= sampled;|q <= sampled;|head
 
 PLANT_TESTS_cdc := $(CDC_SOURCES)
 PLANT_TOP_cdc := tb_async_fifo
@@ -217,7 +219,7 @@ PLANT_TOP_regs := tb_regs
 PLANT_ARGS_head := +bins=8 +seed=8
 PLANT_ARGS_regs := $(REGS_RUN_FLAGS)
 
-PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 .PHONY: plant-front plant-one
 plant-front:

@@ -59,8 +59,11 @@ module pg_head_rx
   logic [1:0]  loss_state_sync;
   logic        bridge_ready_sync;
 
-  pg_sync #(.WIDTH(11)) bins_synchronizer (.clk, .rst_n, .d(bin_count), .q(bins_sync));
-  pg_sync #(.WIDTH(5)) loss_limit_synchronizer (.clk, .rst_n, .d(loss_limit), .q(loss_limit_sync));
+  // The core can write the loss limit while the head runs. A value taken
+  // with some bits old and some new can be below both (1 to 2 passes 0) and
+  // flag a healthy head, so both fields wait for two agreeing samples.
+  pg_sync_agreed #(.WIDTH(11)) bins_synchronizer (.clk, .rst_n, .d(bin_count), .q(bins_sync));
+  pg_sync_agreed #(.WIDTH(5)) loss_limit_synchronizer (.clk, .rst_n, .d(loss_limit), .q(loss_limit_sync));
   pg_sync #(.WIDTH(2)) loss_synchronizer (.clk, .rst_n, .d(loss_state), .q(loss_state_sync));
   pg_sync #(.WIDTH(1)) ready_synchronizer (.clk, .rst_n, .d(bridge_ready), .q(bridge_ready_sync));
 

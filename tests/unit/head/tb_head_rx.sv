@@ -18,6 +18,9 @@ module tb_head_rx
   localparam int ACT_RESET      = 2;
   localparam int ACT_LIMIT_LOW  = 3;
   localparam int ACT_LIMIT_HIGH = 4;
+  localparam int ACT_SKEW_UP    = 5;
+  localparam int ACT_SKEW_DOWN  = 6;
+  localparam int ACT_WINDOW_TWO = 7;
 
   typedef struct {
     logic [1:0] frame;
@@ -275,6 +278,9 @@ module tb_head_rx
         ACT_RESET:      begin rst_n = 1'b0; #1000 rst_n = 1'b1; end
         ACT_LIMIT_LOW:  loss_limit = 5'd1;
         ACT_LIMIT_HIGH: loss_limit = 5'd31;
+        ACT_SKEW_UP:    fork skew_limit(5'd2); join_none
+        ACT_SKEW_DOWN:  fork skew_limit(5'd1); join_none
+        ACT_WINDOW_TWO: fork check_window_two(); join_none
         default: ;
       endcase
     end
@@ -327,6 +333,36 @@ module tb_head_rx
     if (error_window_over && !window_over_last) window_rises++;
     window_over_last <= error_window_over;
   end
+
+  // Change the loss limit as a write whose bits reach the head one cycle
+  // apart. Between 1 and 2 the limit input reads 0 for exactly one head
+  // cycle, while one bad word is in the window.
+  int skews;
+
+  task automatic skew_limit(input logic [4:0] target);
+    int rises;
+    repeat (4) @(negedge clk);
+    if (dut.window_count != 6'd1)
+      fail($sformatf("window count %0d at the skewed limit change, expected 1", dut.window_count));
+    rises = window_rises;
+    $display("tb_head_rx: loss limit %0d to %0d through 0 for one cycle, window count %0d",
+             loss_limit, target, dut.window_count);
+    loss_limit = 5'd0;
+    @(negedge clk);
+    loss_limit = target;
+    repeat (12) @(negedge clk);
+    if (window_rises != rises) fail($sformatf("skewed loss limit change to %0d flagged the window", target));
+    skews++;
+  endtask
+
+  // check that the new limit of 2 holds two bad words
+  task automatic check_window_two();
+    repeat (8) @(negedge clk);
+    if (dut.window_count != 6'd2)
+      fail($sformatf("window count %0d after the second bad word, expected 2", dut.window_count));
+    if (error_window_over) fail("two bad words flagged the window at loss limit 2");
+    skews++;
+  endtask
 
   // Ask for one counter as the core does. Wait for the answer to an earlier
   // request first, then set the select, and step the tag a cycle later.
@@ -505,6 +541,22 @@ module tb_head_rx
     if (window_at_rejoin) fail("rejoined while the error window was over");
     if (error_window_over) fail("error window still over after a clean rotation");
     check_counters("after error window");
+
+    // Change the loss limit of a live head with a bad word in its window,
+    // each bit arriving a head cycle apart. No change may flag the head.
+    $display("tb_head_rx: skewed loss limit changes");
+    rises = window_rises;
+    send(damage(rotation_word(r), 1), 60, ACT_SKEW_UP);
+    send(damage(rotation_word(r), 1), 60, ACT_WINDOW_TWO);
+    tally[1] += 2;
+    send_rotations(r, 1, 1'b1, 0);
+    send(damage(rotation_word(r), 1), 60, ACT_SKEW_DOWN);
+    tally[1]++;
+    send_rotations(r, 1, 1'b1, 0);
+    wait_drained();
+    if (skews != 3) fail($sformatf("%0d of 3 loss limit steps ran", skews));
+    if (window_rises != rises) fail($sformatf("error window rose %0d times", window_rises - rises));
+    check_counters("after loss limit changes");
 
     // reset the head in a gap, counters clear and the receiver searches
     $display("tb_head_rx: head reset");
