@@ -55,7 +55,8 @@ Crossing list
      - 4
    * - Bins per rotation and loss limit
      - core, head h
-     - two-flop on quasi-static fields, written only while every head is lost
+     - two-flop, then taken only when two successive samples agree
+       (``pg_sync_agreed``)
      - 4
    * - History request queue (167 bits, 16 entries): request, hazard mark
        and lane of the one request stream
@@ -156,6 +157,25 @@ drop the answer but never take a cleared value. A read that is given up
 returns the counter's last answer from the core's own block RAM instead of
 the value bus, because a far clock that restarts in that cycle could
 change the bus as it is sampled.
+
+The loss limit can be written while a head runs, and a head receiver can
+still check its words against BINS while the core holds it lost (after it
+has rejoined but before the core takes the rejoin word, and for the few head
+cycles in which a loss reaches it). A two-flop synchronizer alone would then
+hand on a value with some bits old and some new. A limit written from 1 to 2
+can read as 0 for a head cycle, which raises the error window flag of a head
+with one bad word and flags a healthy head lost. Both fields therefore pass
+``pg_sync_agreed``, which takes the synchronized value only when two
+successive head samples agree. With every path held to 13.33 ns, one head
+period, the bits of one write reach the first flops within one head period,
+so at most one head edge takes a mix, and a flop that goes metastable there
+is resolved by the second flop. The register bus takes a write at most once
+in three core cycles (60 ns, 4.5 head periods). A core reset returns both
+fields to their reset values, and the bus then takes no write for at least
+as long. The samples on either side of a mixed one therefore hold settled
+values, and the mixed sample never agrees with either. A write is in force
+at the error window flag at most 80 ns (6 head cycles) after the core edge
+that writes it, half a word time.
 
 .. list-table:: Bound per pair of domains
    :header-rows: 1

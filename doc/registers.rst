@@ -52,7 +52,9 @@ Global
      - LOSS_LIMIT
      - RW
      - 1
-     - loss error limit, bad words of the last 32 (0 to 31)
+     - loss error limit, bad words of the last 32 (0 to 31). A write can
+       be made at any time. Every head judges its window against the new
+       limit from 80 ns after the write, which is less than one word.
    * - 0x0004
      - FLUSH_US
      - RW
