@@ -220,8 +220,14 @@ pixel of its own channels that the firing order shows was skipped: when its
 next SHOT token is not the next position of its channels in the firing order
 of the current epoch, it first visits every position between, in order. The
 head receiver bounds the gap to 64 positions of the head, so a lane fills at
-most 32 positions. If a gap is ever longer, only the 32 positions before the
-SHOT are filled. A visit with no returns cleans and rewrites the pixel and
+most 32 positions. A longer gap arises when the distributor refuses SHOTs for
+a full queue. The lane then skips every position but the 32 before the SHOT.
+It first waits until every earlier visit has written back, reports the last
+skipped position as completed, and then fills the 32 positions in order. A
+skipped position is neither read nor written, and its line buffer entries do
+not change, so it counts as an absent neighbor. The wait keeps the order of
+a pixel's visits, because the first fill can be the pixel of the visit just
+before the gap. A visit with no returns cleans and rewrites the pixel and
 updates the line buffer, so a candidate never outlives its tag range. A
 filled position is cleaned with the tags of its own rotation, including the
 first-rotation rule of its epoch.
@@ -261,8 +267,10 @@ epoch or a later one. It must not be released earlier, because a halo
 pixel of the new epoch would then reach a lane that is still on the previous
 one and push out of its two entries the pixel that it still needs. A
 position that never completes, such as a dropped SHOT, is passed when a
-later position completes, and the missing pixel counts as an absent
-neighbor.
+later position completes or is reported as skipped, and the missing pixel
+counts as an absent neighbor. The report of skipped positions comes before
+the first fill's own wait, so two lanes that skip at once never wait for
+each other.
 
 A filled visit of channel 15 or 16 waits like a shot, because it overwrites
 the halo entry that the other lane may still need. Positions compare in the

@@ -713,6 +713,16 @@ struct GateModel::State {
             for (int64_t p = start; p < position; p++)
               item.fills.push_back(p);
           }
+
+          // Report skipped positions as completed before the first fill
+          // waits, so that the other lane's halo wait passes them.
+          if (gap > max_fill) {
+            int64_t skipped = position - max_fill - 1;
+            uint32_t rotation = uint32_t(skipped / (int64_t(bins) * lane_channels));
+            unsigned bin = unsigned((skipped / lane_channels) % bins);
+            unsigned channel = (lane_number % 2) * lane_channels + unsigned(skipped % lane_channels);
+            report(self, item.epoch, head_position(rotation, bin, channel));
+          }
         }
         while (item.fills_done < item.fills.size()) {
           int64_t p = item.fills[item.fills_done];

@@ -10,3 +10,5 @@ lint_off -rule UNUSEDSIGNAL -file "*pg_lane_back.sv" -match "*'read'[2:0]*"
 lint_off -rule UNUSEDSIGNAL -file "*pg_lane_history.sv" -match "*'hist_rdata'[110:108,74:72,38:36,2:0]*"
 // The back stage needs only whether a record is due, not whether a rotation is open.
 lint_off -rule PINCONNECTEMPTY -file "*pg_lane.sv" -match "*rotation_open*"
+// The skip mark acts as the back stage takes the visit, not after.
+lint_off -rule UNUSEDSIGNAL -file "*pg_lane_back.sv" -match "*'visit'[44]*"

@@ -107,6 +107,7 @@ module pg_lane
   stage_entry_t      stage_in;
   logic              stage_full;
   logic              slot_free;
+  logic              history_drained;
   logic              allocate;
   logic [17:0]       allocate_pixel;
   logic              count_overrun;
@@ -157,6 +158,7 @@ module pg_lane
     .stage_entry(stage_in),
     .stage_full,
     .slot_free,
+    .history_drained,
     .allocate,
     .allocate_pixel,
     .count_overrun
@@ -202,12 +204,23 @@ module pg_lane
   logic [95:0]  record;
   logic         record_send;
 
+  // Register the drained state for the front stage. It can only lag, since
+  // the front stage allocates nothing while it waits on it.
+  logic         history_idle;
+  logic         visit_open;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) history_drained <= 1'b0;
+    else history_drained <= history_idle && !visit_open;
+  end
+
   pg_lane_history history (
     .core_clk,
     .core_rst_n,
     .allocate,
     .allocate_pixel,
     .slot_free,
+    .idle(history_idle),
     .head_resolved,
     .head_dropped,
     .head_data,
@@ -236,6 +249,7 @@ module pg_lane
     .head_data,
     .head_pixel,
     .take,
+    .visit_open,
     .write_valid,
     .write_pixel,
     .write_data,

@@ -18,6 +18,7 @@ module pg_lane_back
   input  pixel_t        head_data,
   input  logic [17:0]   head_pixel,
   output logic          take,
+  output logic          visit_open,
 
   output logic          write_valid,
   output logic [17:0]   write_pixel,
@@ -396,6 +397,7 @@ module pg_lane_back
   assign write_data  = work;
 
   assign progress_tx_epoch = epoch;
+  assign visit_open        = !(state == BACK_IDLE || state == BACK_CLEAR || state == BACK_CLOSE);
 
   // Close the open rotation in BACK_CLOSE, and open the next at a ROTATION
   // entry. A record waits for the point register, and a close without a
@@ -541,6 +543,18 @@ module pg_lane_back
                 results_taken   <= '0;
                 points_sent     <= '0;
                 state           <= BACK_WAIT;
+
+                // Report the skipped positions as completed before the
+                // fill's own halo wait, because the other lane can be
+                // waiting for one of them while this fill waits for it.
+                if (entry_visit.skip) begin
+                  position_t skipped;
+                  skipped              = position_before(entry_visit.position, bin_count);
+                  progress_tx_rotation <= skipped.rotation;
+                  progress_tx_bin      <= skipped.bin;
+                  progress_tx_channel  <= {UPPER, skipped.channel};
+                  progress_tx_valid    <= 1'b1;
+                end
               end
               default: ;
             endcase

@@ -35,6 +35,7 @@ module pg_lane_front
   input  logic              stage_full,
 
   input  logic              slot_free,
+  input  logic              history_drained,
   output logic              allocate,
   output logic [17:0]       allocate_pixel,
 
@@ -79,6 +80,8 @@ module pg_lane_front
   logic [11:0]  shot_code1;
   position_t    fill_start;
   position_t    fill_position;
+  logic         skip_pending;
+  logic         fill_go;
   logic         advance;
   logic         same_rotation;
   logic         last_rotation;
@@ -245,6 +248,11 @@ module pg_lane_front
       channel_pixel[channel] = pixel_index(HEAD, {UPPER, 4'(channel)}, 11'd0);
   end
 
+  // Hold the first fill after skipped positions until every earlier visit
+  // has written back. The fill can be the pixel of a visit still in the
+  // history pipeline, and reads run ahead of write-backs.
+  assign fill_go = !skip_pending || history_drained;
+
   // build stage entries, registered into the stage queue
   stage_visit_t    visit;
   stage_result_t   result;
@@ -253,6 +261,7 @@ module pg_lane_front
   always_comb begin
     visit          = '0;
     visit.fill     = state == FRONT_FILL;
+    visit.skip     = state == FRONT_FILL && skip_pending;
     visit.position = state == FRONT_FILL ? fill_position : shot_position;
     visit.first    = visit.position.rotation == epoch_rotation;
     visit.count    = state == FRONT_FILL ? 3'd0 : shot_count;
@@ -307,8 +316,8 @@ module pg_lane_front
       FRONT_FILL: begin
         if (fill_position != shot_position) begin
           emit_data = {STAGE_VISIT, VISIT_PAD, visit};
-          emit  = emit_ready && slot_free;
-          allocate    = emit_ready && slot_free;
+          emit  = emit_ready && slot_free && fill_go;
+          allocate    = emit_ready && slot_free && fill_go;
         end
       end
       FRONT_VISIT: begin
@@ -427,6 +436,7 @@ module pg_lane_front
       half_rotation    <= 1'b0;
       behind_rotation  <= 1'b0;
       fill_position    <= '0;
+      skip_pending     <= 1'b0;
       advance          <= 1'b0;
       returns_seen     <= '0;
       return_index     <= '0;
@@ -496,6 +506,7 @@ module pg_lane_front
         // fill at most the 32 positions before the shot, and never go back
         FRONT_PLAN: begin
           fill_position <= expected_before && gap_full ? fill_start : expected;
+          skip_pending  <= expected_before && gap_full;
           advance       <= !shot_before;
           if (expected_before) state <= FRONT_FILL;
           else state <= FRONT_VISIT;
@@ -504,8 +515,9 @@ module pg_lane_front
         FRONT_FILL: begin
           if (fill_position == shot_position) begin
             state <= FRONT_VISIT;
-          end else if (emit_ready && slot_free) begin
+          end else if (emit_ready && slot_free && fill_go) begin
             fill_position <= position_next(fill_position, bin_count);
+            skip_pending  <= 1'b0;
           end
         end
 

@@ -10,6 +10,7 @@ module pg_lane_history
   input  logic         allocate,
   input  logic [17:0]  allocate_pixel,
   output logic         slot_free,
+  output logic         idle,
 
   output logic         head_resolved,
   output logic         head_dropped,
@@ -53,6 +54,7 @@ module pg_lane_history
   assign occupied      = allocate_pointer - take_pointer;
   assign unresolved    = allocate_pointer - arrive_pointer;
   assign slot_free     = occupied != 3'(SLOTS);
+  assign idle          = occupied == 3'd0 && !write_pending;
   assign pending_read  = issue_pointer != allocate_pointer;
   assign head_resolved = loaded;
   assign head_dropped  = dropped[take_pointer[1:0]];

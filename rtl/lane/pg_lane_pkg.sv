@@ -41,6 +41,7 @@ package pg_lane_pkg;
   } cause_e;
 
   typedef struct packed {
+    logic        skip;
     logic        fill;
     logic        first;
     position_t   position;
@@ -118,6 +119,19 @@ package pg_lane_pkg;
       end
     end
     return following;
+  endfunction
+
+  // step back to the previous lane position
+  function automatic position_t position_before(input position_t position, input logic [10:0] bin_count);
+    position_t preceding;
+    preceding = position;
+    if (position.channel != 4'd0) begin
+      preceding.channel = position.channel - 4'd1;
+    end else begin
+      preceding.channel = 4'd15;
+      {preceding.rotation, preceding.bin} = bin_before(position.rotation, position.bin, bin_count);
+    end
+    return preceding;
   endfunction
 
   // order positions, rotations modulo 2^24
