@@ -81,7 +81,11 @@ module pg_lane_front
   position_t    fill_start;
   position_t    fill_position;
   logic         skip_pending;
-  logic         fill_go;
+  logic         drain_pending;
+  position_t    following;
+  position_t    visit_next;
+  position_t    plan_first;
+  logic         visit_go;
   logic         advance;
   logic         same_rotation;
   logic         last_rotation;
@@ -248,10 +252,10 @@ module pg_lane_front
       channel_pixel[channel] = pixel_index(HEAD, {UPPER, 4'(channel)}, 11'd0);
   end
 
-  // Hold the first fill after skipped positions until every earlier visit
-  // has written back. The fill can be the pixel of a visit still in the
-  // history pipeline, and reads run ahead of write-backs.
-  assign fill_go = !skip_pending || history_drained;
+  // Hold a visit that does not follow the previous one until every earlier
+  // visit has written back. Reads run ahead of write-backs, which is safe
+  // only while visits take consecutive positions.
+  assign visit_go = !drain_pending || history_drained;
 
   // build stage entries, registered into the stage queue
   stage_visit_t    visit;
@@ -316,16 +320,16 @@ module pg_lane_front
       FRONT_FILL: begin
         if (fill_position != shot_position) begin
           emit_data = {STAGE_VISIT, VISIT_PAD, visit};
-          emit  = emit_ready && slot_free && fill_go;
-          allocate    = emit_ready && slot_free && fill_go;
+          emit  = emit_ready && slot_free && visit_go;
+          allocate    = emit_ready && slot_free && visit_go;
         end
       end
       FRONT_VISIT: begin
         emit_data = {STAGE_VISIT, VISIT_PAD, visit};
-        emit  = emit_ready && slot_free;
-        allocate    = emit_ready && slot_free;
-        pop         = emit_ready && slot_free;
-        scan_start  = emit_ready && slot_free;
+        emit  = emit_ready && slot_free && visit_go;
+        allocate    = emit_ready && slot_free && visit_go;
+        pop         = emit_ready && slot_free && visit_go;
+        scan_start  = emit_ready && slot_free && visit_go;
       end
       FRONT_RETURNS: begin
         if (returns_seen != shot_count && head_valid) begin
@@ -411,6 +415,10 @@ module pg_lane_front
   // step past the shot, and note a step past the rotation's last position
   assign expected_next = position_next(fill_position, bin_count);
 
+  // find the first visit of a plan and the position after each visit
+  assign visit_next = position_next(visit.position, bin_count);
+  assign plan_first = !expected_before ? shot_position : gap_full ? fill_start : expected;
+
   // sequence the tokens
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -437,6 +445,8 @@ module pg_lane_front
       behind_rotation  <= 1'b0;
       fill_position    <= '0;
       skip_pending     <= 1'b0;
+      drain_pending    <= 1'b0;
+      following        <= '0;
       advance          <= 1'b0;
       returns_seen     <= '0;
       return_index     <= '0;
@@ -507,6 +517,7 @@ module pg_lane_front
         FRONT_PLAN: begin
           fill_position <= expected_before && gap_full ? fill_start : expected;
           skip_pending  <= expected_before && gap_full;
+          drain_pending <= plan_first != following;
           advance       <= !shot_before;
           if (expected_before) state <= FRONT_FILL;
           else state <= FRONT_VISIT;
@@ -515,16 +526,20 @@ module pg_lane_front
         FRONT_FILL: begin
           if (fill_position == shot_position) begin
             state <= FRONT_VISIT;
-          end else if (emit_ready && slot_free && fill_go) begin
+          end else if (emit_ready && slot_free && visit_go) begin
             fill_position <= position_next(fill_position, bin_count);
             skip_pending  <= 1'b0;
+            drain_pending <= 1'b0;
+            following     <= visit_next;
           end
         end
 
         // The fill position equals the shot's whenever the expected position
         // advances, so one position_next serves the fill and this step.
         FRONT_VISIT: begin
-          if (emit_ready && slot_free) begin
+          if (emit_ready && slot_free && visit_go) begin
+            drain_pending <= 1'b0;
+            following     <= visit_next;
             if (advance) begin
               expected    <= expected_next;
               end_reached <= end_reached || (expected_next.bin == 11'd0 && expected_next.channel == 4'd0);
