@@ -36,6 +36,18 @@ std::string describe(const RecordFields &fields);
 
 Femto core_cycle_time(uint64_t cycle);
 
+// Lanes' history requests since power-up, as the read order check saw them.
+// A read of a pixel must not be accepted while an earlier read of it on the
+// same lane waits for its write. Open reads are forgotten while the lane's
+// port is not ready or its core is in reset.
+struct HistoryOrderTotals {
+  uint64_t reads = 0;
+  uint64_t writes = 0;
+  uint64_t writes_unmatched = 0;
+  uint64_t reads_forgotten = 0;
+};
+HistoryOrderTotals history_order_totals();
+
 // frame arithmetic
 inline uint32_t crc32(const uint8_t *data, size_t length) {
   uint32_t crc = 0xffffffffu;

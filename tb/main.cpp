@@ -84,10 +84,17 @@ int run_test(VerilatedContext &context, Vtb_top &top, const TestCase &test) {
   b.by_command = b.options.registers_by_command && !test.debug_port && (!netlist_run || test.at_pins);
   note("register accesses %s", b.by_command ? "by command" : "through the debug port");
   auto wall = std::chrono::steady_clock::now();
+  HistoryOrderTotals order_before = history_order_totals();
   Task body = test.body(b);
   body.start();
   Femto limit = b.now() + Femto(b.options.timeout_ms * double(fs_per_ms));
   bool passed = simulate(context, top, body, limit);
+  HistoryOrderTotals order = history_order_totals();
+  note("read order check: %llu history reads and %llu writes of the lanes seen, %llu writes without an open read, "
+       "%llu open reads forgotten at a closed port or reset", (unsigned long long)(order.reads - order_before.reads),
+       (unsigned long long)(order.writes - order_before.writes),
+       (unsigned long long)(order.writes_unmatched - order_before.writes_unmatched),
+       (unsigned long long)(order.reads_forgotten - order_before.reads_forgotten));
   if (!write_coverage(context, test)) {
     fail("coverage data not written");
     passed = false;

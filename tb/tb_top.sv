@@ -402,6 +402,27 @@ module tb_top #(
     end
   end
 
+  // Pass every history request that a lane sees accepted, after the stall
+  // forces, to the read order check, and the first cycle in which the lane's
+  // port is not ready or its core is in reset.
+  import "DPI-C" context function void tb_history_request(input int lane, input int write, input int pixel);
+  import "DPI-C" context function void tb_history_closed(input int lane);
+
+  for (genvar l = 0; l < 8; l++) begin : request_order
+    logic closed = 1'b0;
+
+    always @(posedge `TB_CORE_CLK) begin
+      if (!`TB_LANE_HISTORY(l).core_rst_n || !`TB_LANE_PORT_READY(l)) begin
+        if (!closed) tb_history_closed(l);
+        closed <= 1'b1;
+      end else begin
+        closed <= 1'b0;
+        if (`TB_LANE(l).hist_req_valid && `TB_LANE(l).hist_req_ready)
+          tb_history_request(l, int'(`TB_LANE(l).hist_req.write), int'(`TB_LANE(l).hist_req.pixel));
+      end
+    end
+  end
+
   // Check every lane's copy of BINS against the register a cycle before
   logic [10:0] bins_before = '0;
   bit          bins_started = 1'b0;
