@@ -1872,6 +1872,96 @@ TEST(gap_of_a_late_fill_stays_with_its_rotation) {
   }
 }
 
+// Both lanes of head 0 at two bins a rotation have their SHOTs refused for
+// more than 32 positions. Lane 0 stops after (7, 0) of rotation 11 and jumps
+// to (7, 0) of rotation 13, lane 1 stops after (22, 1) of rotation 11 and
+// jumps to (16, 1) of rotation 14. Lane 0's fill of (15, 1) of rotation 12
+// waits for (16, 0) of rotation 12, which lane 1 skips, and lane 1's first
+// fill (16, 1) of rotation 13 waits for lane 0's (15, 0) of rotation 13, which
+// lies behind lane 0's own fills. Each lane must report its last skipped
+// position at the jump, or neither finishes.
+TEST(jump_in_both_lanes_past_skipped_halo_positions) {
+  constexpr unsigned bins = 2;
+  constexpr uint32_t first_rotation = 7;
+  constexpr uint32_t last_rotation = 15;
+  auto position = [](uint32_t rotation, unsigned bin, int channel) {
+    return (int64_t(rotation) * bins + bin) * 16 + channel % 16;
+  };
+  auto text = [](int lane, int64_t here) {
+    return "(" + std::to_string(here % 16 + 16 * lane) + ", " + std::to_string(here / 16 % bins) + ") of rotation " +
+           std::to_string(here / 16 / bins);
+  };
+  std::array<std::pair<int64_t, int64_t>, 2> refused_span = {
+      std::make_pair(position(11, 0, 8), position(13, 0, 6)),
+      std::make_pair(position(11, 1, 23), position(14, 0, 31))};
+
+  Scene scene(bins);
+  scene.start(0, first_rotation);
+  for (uint32_t rotation = first_rotation; rotation <= last_rotation; rotation++) {
+    if (rotation > first_rotation) scene.rotation(0, rotation);
+    for (unsigned bin = 0; bin < bins; bin++)
+      for (int channel = 0; channel < 32; channel++) {
+        int64_t here = position(rotation, bin, channel);
+        const auto &span = refused_span[size_t(channel / 16)];
+        if (here >= span.first && here <= span.second)
+          scene.model.drop_shot(lane_for(0, channel), 0, channel, int(bin), rotation, pg::DropCause::QUEUE_FULL);
+        scene.shot(0, channel, bin, rotation, one(2000 + 10 * unsigned(channel)));
+      }
+  }
+  scene.rotation(0, last_rotation + 1);
+  scene.model.finish();
+  EXPECT_EQ(scene.model.pending(), 0u);
+
+  for (int lane = 0; lane < 2; lane++) {
+    // Expect each refused run of more than 32 positions to leave its last 32 filled.
+    struct Visit {
+      int64_t position;
+      bool filled;
+    };
+    std::vector<Visit> expected;
+    const auto &span = refused_span[size_t(lane)];
+    for (int64_t here = position(first_rotation, 0, 0); here <= position(last_rotation, bins - 1, 15); here++) {
+      if (here >= span.first && here <= span.second) continue;
+      if (here == span.second + 1)
+        for (int64_t fill = std::max(span.first, here - 32); fill < here; fill++) expected.push_back({fill, true});
+      expected.push_back({here, false});
+    }
+    std::vector<Visit> seen;
+    for (const auto &decision : scene.model.decisions(lane))
+      seen.push_back({position(decision.rotation, decision.bin, decision.channel), decision.filled});
+    std::string label = "lane " + std::to_string(lane) + ": ";
+    size_t same = 0;
+    while (same < expected.size() && same < seen.size() && seen[same].position == expected[same].position &&
+           seen[same].filled == expected[same].filled)
+      same++;
+    if (same < expected.size() || seen.size() != expected.size())
+      fail(__FILE__, __LINE__,
+           label + std::to_string(seen.size()) + " visits of " + std::to_string(expected.size()) +
+               " expected, first difference at visit " + std::to_string(same) +
+               (same < expected.size() ? ", expected " + std::string(expected[same].filled ? "the fill of " : "") +
+                                             text(lane, expected[same].position)
+                                       : std::string()));
+    const auto &counters = scene.model.counters(lane);
+    uint64_t refused = uint64_t(span.second - span.first + 1);
+    EXPECT_EQ(counters[pg::LANE_DROPPED_QUEUE_FULL], refused);
+    EXPECT_EQ(counters[pg::LANE_FILLED_VISITS], 32u);
+    EXPECT_EQ(counters[pg::LANE_SHOTS], uint64_t(position(last_rotation + 1, 0, 0) -
+                                                  position(first_rotation, 0, 0)) - refused);
+
+    // GAP on every rotation that lost a position, and a record of each rotation
+    auto records = records_of(scene, lane);
+    if (records.size() != last_rotation - first_rotation + 1)
+      fail(__FILE__, __LINE__, label + std::to_string(records.size()) + " rotations closed");
+    uint32_t last_gap = lane == 0 ? 13 : 14;
+    for (const auto &record : records) {
+      bool gap = record.rotation >= 11 && record.rotation <= last_gap;
+      if (record.gap != gap)
+        fail(__FILE__, __LINE__, label + "rotation " + std::to_string(record.rotation) + (gap ? " without" : " with") +
+                                     " GAP");
+    }
+  }
+}
+
 TEST(lost_and_first_flags) {
   Scene scene;
   scene.sets[0].seeds[6] = scene.sets[0].seeds[5];
