@@ -128,7 +128,10 @@ TB_SCENE_ic_stall := --seed 212 $(TB_SCENE_BASE) --rotations 8 --static-layers 2
   --interference 2 --code-tolerance 255 --overlap
 TB_SCENE_ic_resets := --seed 213 $(TB_SCENE_BASE) --rotations 4 --static-layers 1 --static-hit 0.5 \
   --interference 0.5 --code-tolerance 255 --overlap
-TB_SCENES := tb_full_rate tb_drift tb_dr2 tb_dr5 tb_long tb_protocol tb_protocol_full ic_outage ic_stall ic_resets
+TB_SCENE_lane_jump := --seed 232 --bins 2 --heads 0x1 --first-rotation 7 --rotations 16 --static-layers 3 \
+  --static-hit 1 --noise 0.8
+TB_SCENES := tb_full_rate tb_drift tb_dr2 tb_dr5 tb_long tb_protocol tb_protocol_full ic_outage ic_stall ic_resets \
+  lane_jump
 
 tb-scenes: $(PG_SCENE)
 	$(foreach name,$(TB_SCENES),$(PG_SCENE) $(TB_SCENE_$(name)) --out tests/cases/$(name).scene &&) true

@@ -102,6 +102,10 @@ class FrontEndCheck {
   // ROTATION or LOST token that waits for a full lane, up to the window's end.
   void allow_held(int head, Femto from, Femto to) { heads[head].held_windows.push_back({from, to}); }
   void end_held(int head, Femto to) { heads[head].held_windows.back().to = to; }
+  // Words of a head that end in the window may also be lost to its full FIFO
+  // behind such a token.
+  void allow_fifo_loss(int head, Femto from, Femto to) { heads[head].fifo_loss_windows.push_back({from, to}); }
+  uint64_t lost_in_fifo = 0;
   uint64_t returns_of_refused = 0;
   uint64_t held_late = 0;
   unsigned loss_limit = 1;
@@ -187,6 +191,7 @@ class FrontEndCheck {
     std::vector<Femto> clock_stops;
     Femto cut_since = 0;
     std::vector<Window> held_windows;
+    std::vector<Window> fifo_loss_windows;
     bool refused_open = false;
     unsigned refused_channel = 0;
     unsigned refused_bin = 0;
@@ -194,6 +199,7 @@ class FrontEndCheck {
 
   void skip_refused_returns(int head);
   bool held_late_allowed(int head, Femto end, Femto time) const;
+  bool fifo_loss_allowed(int head, Femto end) const;
 
   void feed(int head, Femto upto);
   void count_window(int head, const SentWord &word, pg::WordClass result);

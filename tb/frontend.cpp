@@ -151,6 +151,12 @@ bool FrontEndCheck::held_late_allowed(int head, Femto end, Femto time) const {
   return false;
 }
 
+bool FrontEndCheck::fifo_loss_allowed(int head, Femto end) const {
+  for (const Window &window : heads[head].fifo_loss_windows)
+    if (end >= window.from && end <= window.to) return true;
+  return false;
+}
+
 void FrontEndCheck::token(const pg::LaneToken &token, Femto time, uint64_t cycle, bool refused) {
   int head = token.head & 3;
 
@@ -210,9 +216,12 @@ void FrontEndCheck::check_token(const Observed &observed) {
          state.expected.front().word.word.hex().c_str(), describe_token(token).c_str());
     return;
   }
-  while (found > 0 && stopped_before(head, state.expected.front().end)) {
+  while (found > 0) {
+    Femto end = state.expected.front().end;
+    if (stopped_before(head, end)) excused++;
+    else if (fifo_loss_allowed(head, end)) lost_in_fifo++;
+    else break;
     state.expected.pop_front();
-    excused++;
     found--;
   }
   if (found > 0) {
