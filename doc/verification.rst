@@ -233,6 +233,18 @@ sources cannot act in a test of the whole design, because the SRAM wrapper
 clears the history at every SRAM reset, and it is tested in the lane harness
 with a port outage that keeps the memory (see the lane page).
 
+Every test also checks the order of each lane's history requests as the
+lane sees them, after the stall forces. A read of a pixel must not be
+accepted while an earlier read of the same pixel on that lane waits for its
+accepted write, because the read would then return the pixel as it was
+before that visit. The check forgets a lane's open reads in the first cycle
+in which the lane's port is not ready or its core is in reset, since the
+visits are then dropped and write nothing. A failure names the lane, the
+pixel and the accept times of both reads, and every test prints the reads
+and writes that it checked. The plant ``history_write_hidden`` of ``make
+tb-plants`` hides the first write of lane 0 from the check, and ``clean``
+then fails on the next read of that pixel.
+
 A stall holds the history port of every lane, or of the lanes that a test
 names. The testbench masks the
 request valid that the SRAM wrapper sees and the ready that each lane sees,
@@ -1075,6 +1087,24 @@ loads it.
        records in order, equal to the model's in rotations without an
        overrun, and otherwise each count at most the model's count without
        the overflow rule, OVERFLOW not compared (IC-20)
+
+   * - ``lane_jump_stall_300``, ``lane_jump_stall_500``
+     - no
+     - head 0 alone at 2 bins a rotation (scene ``lane_jump``, 3 or 4
+       returns a shot, first rotation 7, FLUSH_US 20), lane 0's history
+       requests held for 300 or 500 us from 60 us after the head's first
+       word, with the port up. Points, records and history writes of both
+       lanes equal to the model's, no lane still for 200 us with tokens
+       queued once the stall is over, both lanes through the last SHOT that
+       they took with their queues empty and a LOST record sent, and every
+       record of the model sent
+   * - ``lane_jump_stall_700``, ``lane_jump_stall_1200``
+     - no
+     - as ``lane_jump_stall_300``, held 700 or 1,200 us. Both lanes must
+       also have had more than 32 SHOTs refused in a row, so both jump
+   * - ``lane_jump_stall_1100``
+     - yes
+     - as ``lane_jump_stall_700``, held 1,100 us
 
 With COUNT_ENABLE at 1 after every reset, every test that compares
 datagrams also compares the records of its scene. The ``ic_`` scenes end
@@ -2278,6 +2308,91 @@ the plan left time for the read were not planted.
 
 ``make tb-ci TB_JOBS=2`` ran the 60 tests of the CI set in 10 min 24 s of
 wall time before the fix, with ``counter_reask_early`` failing as listed.
+
+Lane jump
+---------
+
+The ``lane_jump_stall_`` tests hold lane 0's history requests while head 0
+runs alone at 2 bins a rotation, so a lane has 32 positions a rotation. Both
+input queues fill about 400 us into the stall, because lane 1 waits at the
+halo for lane 0, and from then on the distributor refuses the SHOTs of both
+lanes. After a stall of 700 us or more both lanes have more than 32
+positions refused in a row, so each skips some and fills the 32 before its
+next SHOT. In these runs a ROTATION also waits for room in both lanes from
+about 830 us into the stall, and the head's words wait in its FIFO, which
+loses them after 512 words (see the speed bridge and distributor page). The
+tests
+therefore let words wait from the start of the stall to 100 us after it and
+be lost up to 50 us after it, and they print how many did. Points of
+returns that arrived from 50 us before the stall to its end may exceed the
+1 ms latency, and schedule overruns are not compared with the model,
+because the lane's schedule store loses the oldest shots in a long stall.
+
+Each test prints the first refusal of each lane, every skip in a lane's
+completed positions, and at the end a line per lane with the SHOTs refused
+(with counter 10), the longest refused run, counter 13, the queue's peak,
+the positions completed after the stall and the records sent with GAP.
+
+The model test ``jump_in_both_lanes_past_skipped_halo_positions`` (``make
+model-test``) refuses lane 0 from (8, 0) of rotation 11 to (6, 0) of
+rotation 13 and lane 1 from (23, 1) of rotation 11 to (31, 0) of rotation
+14, so that without the skip report lane 0's fill of (15, 1) of rotation 12
+and lane 1's fill of (16, 1) of rotation 13 wait for each other. Every token
+must be processed, the visits of each lane must be exactly its shots and
+the 32 positions before each jump, and GAP must be set on rotations 11 to
+13 of lane 0 and 11 to 14 of lane 1.
+
+The tests were run on the design before the lane jump fix (f1fd2bb) and on
+a copy with the design and model of 935b6d4, which has the fix. Times are
+wall times after the shared clear, two tests at a time.
+
+.. list-table:: Lane jump tests, seed 1
+   :header-rows: 1
+
+   * - Test
+     - Before the fix
+     - With the fix
+   * - ``jump_in_both_lanes_past_skipped_halo_positions``
+     - fails, 142 items left, lane 0 stopped before its fill of (15, 1) of
+       rotation 12 and lane 1 before (16, 1) of rotation 13
+     - passes
+   * - ``lane_jump_stall_300``
+     - passes, no refusal
+     - passes in 11.2 s, no refusal
+   * - ``lane_jump_stall_500``
+     - passes, 34 SHOTs of lane 0 and 19 of lane 1 refused in a row
+     - passes in 11.5 s, as before the fix
+   * - ``lane_jump_stall_700``
+     - fails at 11.342 ms, lane 0 reads pixel 0 (head 0, channel 0, bin
+       0) 0.88 us after an earlier read of it whose write has not been
+       accepted
+     - passes in 12.8 s, runs of 95 and 78 refusals, 62 and 45 positions
+       skipped
+   * - ``lane_jump_stall_1100``
+     - fails at 12.359 ms, lane 0 waits at the halo before (15, 0) of
+       rotation 13 with 447 tokens queued, lane 1 stopped after (28, 0) of
+       rotation 11 with 408
+     - passes in 14.9 s, runs of 102 and 134 refusals, 553 words lost in
+       the head's FIFO
+   * - ``lane_jump_stall_1200``
+     - fails at 12.341 ms on the read order check, lane 0 reading pixel 1
+       (head 0, channel 0, bin 1) twice within 1.16 us
+     - fails the same way
+
+``lane_jump_stall_1200`` fails for a reason outside the lane jump, and
+``tb/known_failures.txt`` lists it. The ROTATION waits long enough that the
+head's FIFO loses the ROTATION words of rotations 16, 17 and 18. A lane
+takes the rotation of a SHOT from the last ROTATION token that it got, so
+the SHOTs that follow the loss are placed in rotation 15, and lane 0 reads
+pixel 1 a second time before the write of its first read.
+``lane_jump_stall_1100`` loses the ROTATION words of rotations 16 and 17 and
+passes.
+
+The CI set was run with the read order check on the design before the fix,
+in two parts after their own clears (the first part cut short after 30
+tests), two tests at a time. The 69 tests other than
+``lane_jump_stall_1100`` passed and the check did not fire, and the second
+part of 40 tests took 6 min 15 s.
 
 Per-head interferer count
 -------------------------

@@ -218,9 +218,17 @@ void FrontEndCheck::check_token(const Observed &observed) {
   }
   while (found > 0) {
     Femto end = state.expected.front().end;
-    if (stopped_before(head, end)) excused++;
-    else if (fifo_loss_allowed(head, end)) lost_in_fifo++;
-    else break;
+    const pg::Word96 &lost = state.expected.front().word.word;
+    if (stopped_before(head, end)) {
+      excused++;
+    } else if (fifo_loss_allowed(head, end)) {
+      lost_in_fifo++;
+      if (pg::WordType(lost.field(95, 92)) == pg::WordType::ROTATION)
+        note("head %d ROTATION word of rotation %u, sent by %s, lost in its FIFO", head,
+             unsigned(lost.field(91, 68)), time_text(end).c_str());
+    } else {
+      break;
+    }
     state.expected.pop_front();
     found--;
   }

@@ -4667,7 +4667,7 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task lane_jump_stall(Bench &, double, bool); return lane_jump_stall(b, 500, false); }},
       {"lane_jump_stall_700", "as lane_jump_stall_300, held 700 us, both lanes refused past 32 positions", false,
        [](Bench &b) { Task lane_jump_stall(Bench &, double, bool); return lane_jump_stall(b, 700, true); }},
-      {"lane_jump_stall_1100", "as lane_jump_stall_300, held 1,100 us, both lanes refused past 32 positions", false,
+      {"lane_jump_stall_1100", "as lane_jump_stall_300, held 1,100 us, both lanes refused past 32 positions", true,
        [](Bench &b) { Task lane_jump_stall(Bench &, double, bool); return lane_jump_stall(b, 1100, true); }},
       {"lane_jump_stall_1200", "as lane_jump_stall_300, held 1,200 us, both lanes refused past 32 positions", false,
        [](Bench &b) { Task lane_jump_stall(Bench &, double, bool); return lane_jump_stall(b, 1200, true); }},
