@@ -2392,7 +2392,9 @@ The CI set was run with the read order check on the design before the fix,
 in two parts after their own clears (the first part cut short after 30
 tests), two tests at a time. The 69 tests other than
 ``lane_jump_stall_1100`` passed and the check did not fire, and the second
-part of 40 tests took 6 min 15 s.
+part of 40 tests took 6 min 15 s. On the design of 935b6d4 with these tests
+the whole CI set of 70 tests passed in one run of 11 min 43 s, two at a
+time, with no firing of the check.
 
 Per-head interferer count
 -------------------------
