@@ -227,7 +227,9 @@ skipped position as completed, and then fills the 32 positions in order. A
 skipped position is neither read nor written, and its line buffer entries do
 not change, so it counts as an absent neighbor. The wait keeps the order of
 a pixel's visits, because the first fill can be the pixel of the visit just
-before the gap. A visit with no returns cleans and rewrites the pixel and
+before the gap. For the same reason every visit that does not take the
+position after the previous visit's waits until the earlier visits have
+written back. A visit with no returns cleans and rewrites the pixel and
 updates the line buffer, so a candidate never outlives its tag range. A
 filled position is cleaned with the tags of its own rotation, including the
 first-rotation rule of its epoch.

@@ -186,11 +186,13 @@ for each position between, starting no earlier than 32 positions (two bins
 of the same channel) before the SHOT. It then sends the visit, starts the
 schedule scan and moves the expected position to the position after the
 SHOT. The visit allocates a history slot, so at most four visits are in the
-back stage. When the gap is longer than 32 positions, the first fill carries
-a skip mark, and the stage sends it only when the history unit has no slot
-in use and no write pending and the back stage holds no visit. The back
-stage reports the position before a marked fill as completed when it takes
-the fill, before the fill's halo wait. A SHOT that the distributor refused
+back stage. A visit whose position is not the one after the previous
+visit's is sent only when the history unit has no slot in use and no write
+pending and the back stage holds no visit. That is the first fill after
+skipped positions, a SHOT behind the expected position, and the first visit
+of an epoch. When the gap is longer than 32 positions, the first fill also
+carries a skip mark, and the back stage reports the position before it as
+completed when it takes the fill, before the fill's halo wait. A SHOT that the distributor refused
 for a full queue never reaches the lane, so its position is filled in the
 same way at the lane's next SHOT of the epoch.
 
@@ -532,12 +534,11 @@ History port rules
      - the next visit that reaches the port is read normally
 
 The reads run up to four visits ahead of the write-backs, so a read can pass
-an earlier write of another pixel. Between two skips the visits of an epoch
-take consecutive positions, so a pixel's visits are one rotation, at least
-16 lane positions, apart, and no read passes a write of its own pixel. A
-skip breaks that spacing, and its first fill waits for every earlier write
-to be accepted instead. After a rejoin a read can pass the last write of the previous
-epoch to the same pixel, and the first-rotation rule discards what it reads.
+an earlier write of another pixel. Visits that take consecutive positions
+visit a pixel once a rotation, at least 16 lane positions apart, so no read
+passes a write of its own pixel. A visit that breaks the sequence waits
+until every earlier write has been accepted, so the rule holds across skips,
+SHOTs placed behind the expected position and rejoins.
 
 Sizes
 -----
