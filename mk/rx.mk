@@ -1,7 +1,7 @@
 # Receive path and command ring
 
-RX_COMMON := rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv rtl/common/pg_ram_1r1w.sv \
-  rtl/common/pg_counter_answer.sv
+RX_COMMON := rtl/common/pg_sync.sv rtl/common/pg_sync_agreed.sv rtl/common/pg_reset_sync.sv \
+  rtl/common/pg_ram_1r1w.sv rtl/common/pg_counter_answer.sv
 RX_SOURCES := rtl/packer/pg_packer_ram.sv rtl/packer/pg_packer_ring.sv \
   rtl/rx/pg_mac_rx.sv rtl/rx/pg_rx_filter.sv rtl/rx/pg_rx.sv rtl/rx/pg_cmd_ring.sv \
   rtl/rx/pg_cmd_decoder.sv rtl/rx/pg_reg_arbiter.sv rtl/rx/pg_mdio.sv

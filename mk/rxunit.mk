@@ -31,7 +31,7 @@ RX_UNIT_RUNS := rx:+seed=1 cmd_ring:+rx_half=3999.6 cmd_ring:+rx_half=4000.4 \
 
 # planted faults as testbench:plant:check that must catch it
 RX_UNIT_PLANTS := rx:1:slot-contents rx:2:counters rx:3:slot-write rx:4:commit-early \
-  rx:5:gray-step rx:6:counters rx:7:position_decode rx:8:judgments \
+  rx:5:gray-step rx:6:counters rx:7:position_decode rx:8:judgments rx:9:field-change \
   cmd_ring:1:slot-contents cmd_ring:2:window cmd_ring:3:commit-latency \
   cmd_ring:4:not-ready-in-reset cmd_ring:5:held-slot cmd_ring:6:order cmd_ring:7:take-at-rx-reset \
   cmd_decoder:1:response cmd_decoder:2:response cmd_decoder:3:reset-order \

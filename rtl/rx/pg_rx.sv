@@ -22,13 +22,14 @@ module pg_rx (
   output logic [2:0]       counter_served
 );
 
-  // Take the address fields through two flops. They are quasi-static and
-  // must not change while commands arrive.
+  // The host can write these fields while commands arrive. A sample with
+  // some bits old and some new could accept a command for neither value,
+  // so a value is taken only when two samples in a row agree.
   logic [47:0] mac_local_rx;
   logic [31:0] ip_local_rx;
   logic [15:0] command_port_rx;
 
-  pg_sync #(.WIDTH(96)) field_sync (
+  pg_sync_agreed #(.WIDTH(96)) field_sync (
     .clk   (rx_clk),
     .rst_n (rx_rst_n),
     .d     ({mac_local, ip_local, command_port}),

@@ -10,6 +10,15 @@ module tb_rx;
   localparam logic [15:0] CMD_PORT  = 16'h1F92;
   localparam int          MAX_COMMIT_LATENCY = 2;
 
+  // address fields after a live change, and the value that a sample taken
+  // while the change crosses can show, which differs from both in each field
+  localparam logic [47:0] MAC_NEW    = 48'h0200_00CD_00AB;
+  localparam logic [31:0] IP_NEW     = 32'h0A00_0005;
+  localparam logic [15:0] PORT_NEW   = 16'h2345;
+  localparam logic [47:0] MAC_MIXED  = {MAC_NEW[47:16], MAC_LOCAL[15:0]};
+  localparam logic [31:0] IP_MIXED   = {IP_NEW[31:16], IP_LOCAL[15:0]};
+  localparam logic [15:0] PORT_MIXED = {PORT_NEW[15:8], CMD_PORT[7:0]};
+
   // counter index and frame outcome, in the order of 0x0610 to 0x0616
   localparam int RECEIVED = 0;
   localparam int FCS      = 1;
@@ -154,9 +163,16 @@ module tb_rx;
     reference_judged <= rx_rst_n ? reference : '0;
   end
 
+  // Plant 9 hands the synchronized fields to the filter without waiting
+  // for two agreeing samples.
   initial begin
     #1;
     if (plant == 8) force dut.filter.udp_length_bad = 1'b0;
+    if (plant == 9) begin
+      force dut.filter.mac_local    = dut.field_sync.sampled[95:48];
+      force dut.filter.ip_local     = dut.field_sync.sampled[47:16];
+      force dut.filter.command_port = dut.field_sync.sampled[15:0];
+    end
   end
 
   // check the counter fold's early pending select against the write slot's count
@@ -1063,6 +1079,63 @@ module tb_rx;
     run_cases();
   endtask
 
+  // Step the address fields through the mixed value for one rx cycle.
+  task automatic step_fields(input bit to_new);
+    @(negedge rx_clk);
+    {mac_local, ip_local, command_port} = {MAC_MIXED, IP_MIXED, PORT_MIXED};
+    @(negedge rx_clk);
+    {mac_local, ip_local, command_port} = to_new ? {MAC_NEW, IP_NEW, PORT_NEW} : {MAC_LOCAL, IP_LOCAL, CMD_PORT};
+  endtask
+
+  // Change the address fields while commands to the mixed value arrive.
+  // The change moves one rx cycle later in each frame, across the cycles
+  // in which the frame is judged, and every frame must be ignored.
+  task automatic field_change();
+    udp_frame_t u;
+    bytes_t     f;
+    expected_t  e;
+    int         commits_before;
+
+    $display("tb_rx: address fields changed through a mixed value, 24 commands to the mixed value");
+    u = command_frame();
+    u.dst_mac  = MAC_MIXED;
+    u.dst_ip   = IP_MIXED;
+    u.dst_port = PORT_MIXED;
+    f = with_fcs(build_udp(u, random_payload(20)), 1'b0);
+    for (int offset = 0; offset < 24; offset++) begin
+      commits_before = commits;
+      fork
+        send(f, IGNORED, e, 7, -1, 40);
+        begin
+          wait_idle(f.size() - 2 + offset);
+          step_fields(offset % 2 == 0);
+        end
+      join
+      if (commits != commits_before)
+        error("field-change", $sformatf("command to the mixed value accepted, mixed value driven %0d rx cycles after its last byte",
+                                        offset - 10));
+    end
+    check_counters("commands to the mixed value");
+
+    // commands to the new value, then back to the old one
+    step_fields(1'b1);
+    wait_idle(20);
+    u = command_frame();
+    u.dst_mac  = MAC_NEW;
+    u.dst_ip   = IP_NEW;
+    u.dst_port = PORT_NEW;
+    add_udp("command to the new fields", u, 12, ACCEPTED);
+    u.dst_mac  = MAC_MIXED;
+    u.dst_ip   = IP_MIXED;
+    u.dst_port = PORT_MIXED;
+    add_udp("command to the mixed fields", u, 12, IGNORED);
+    run_cases();
+    step_fields(1'b0);
+    wait_idle(20);
+    add_udp("command to the old fields", command_frame(), 12, ACCEPTED);
+    run_cases();
+  endtask
+
   // back to back, minimum gap
   task automatic back_to_back();
     int         outcome;
@@ -1191,6 +1264,7 @@ module tb_rx;
     ring_full_checks();
     slot_freed_during_frame();
     address_change();
+    field_change();
     back_to_back();
     mixed_traffic();
     rx_reset_mid_frame();
