@@ -24,17 +24,17 @@ module pg_rx (
 
   // The host can write these fields while commands arrive. A sample with
   // some bits old and some new could accept a command for neither value,
-  // so a value is taken only when two samples in a row agree.
+  // so a value is taken only when two samples in a row agree. There is one
+  // cell per register, because a write changes one register and a narrow
+  // compare keeps the receive clock's margin.
   logic [47:0] mac_local_rx;
   logic [31:0] ip_local_rx;
   logic [15:0] command_port_rx;
 
-  pg_sync_agreed #(.WIDTH(96)) field_sync (
-    .clk   (rx_clk),
-    .rst_n (rx_rst_n),
-    .d     ({mac_local, ip_local, command_port}),
-    .q     ({mac_local_rx, ip_local_rx, command_port_rx})
-  );
+  pg_sync_agreed #(.WIDTH(16)) mac_high_sync (.clk(rx_clk), .rst_n(rx_rst_n), .d(mac_local[47:32]), .q(mac_local_rx[47:32]));
+  pg_sync_agreed #(.WIDTH(32)) mac_low_sync (.clk(rx_clk), .rst_n(rx_rst_n), .d(mac_local[31:0]), .q(mac_local_rx[31:0]));
+  pg_sync_agreed #(.WIDTH(32)) ip_sync (.clk(rx_clk), .rst_n(rx_rst_n), .d(ip_local), .q(ip_local_rx));
+  pg_sync_agreed #(.WIDTH(16)) port_sync (.clk(rx_clk), .rst_n(rx_rst_n), .d(command_port), .q(command_port_rx));
 
   // MAC and filter
   logic       byte_valid;

@@ -169,9 +169,9 @@ module tb_rx;
     #1;
     if (plant == 8) force dut.filter.udp_length_bad = 1'b0;
     if (plant == 9) begin
-      force dut.filter.mac_local    = dut.field_sync.sampled[95:48];
-      force dut.filter.ip_local     = dut.field_sync.sampled[47:16];
-      force dut.filter.command_port = dut.field_sync.sampled[15:0];
+      force dut.filter.mac_local    = {dut.mac_high_sync.sampled, dut.mac_low_sync.sampled};
+      force dut.filter.ip_local     = dut.ip_sync.sampled;
+      force dut.filter.command_port = dut.port_sync.sampled;
     end
   end
 
