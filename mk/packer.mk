@@ -2,8 +2,8 @@
 
 PACKER_BUILD := $(BUILD)/packer
 
-PACKER_COMMON := rtl/common/pg_pkg.sv rtl/common/pg_sync.sv rtl/common/pg_reset_sync.sv \
-  rtl/common/pg_clock_divider.sv
+PACKER_COMMON := rtl/common/pg_pkg.sv rtl/common/pg_sync.sv rtl/common/pg_sync_agreed.sv \
+  rtl/common/pg_reset_sync.sv rtl/common/pg_clock_divider.sv
 PACKER_SOURCES := rtl/packer/pg_packer_ram.sv rtl/packer/pg_packer_ring.sv \
   rtl/packer/pg_packer_points.sv rtl/packer/pg_packer_response.sv rtl/packer/pg_packer.sv \
   rtl/packer/pg_udp_tx.sv rtl/packer/pg_mac_tx.sv
@@ -14,7 +14,7 @@ PACKER_TB_FLAGS := --binary --timing --timescale 1ps/1ps -Wall -Wno-fatal -Wno-D
 
 # scenarios of the unit testbench, and the planted faults that it must catch
 PACKER_SCENARIOS := basic rate burst slow immediate core_reset tx_reset both \
-  records records_ring records_pair records_reset
+  records records_ring records_pair records_reset fields
 PACKER_PLANTS := 1 2 3 4
 
 .PHONY: lint-packer unit-packer plant-packer coverage-packer ooc-packer
@@ -45,7 +45,7 @@ unit-packer: $(PACKER_BUILD)/tb/Vtb_packer
 	  log=$(PACKER_BUILD)/$$scenario.log; \
 	  echo "unit-packer: scenario $$scenario"; \
 	  $(PACKER_BUILD)/tb/Vtb_packer +scenario=$$scenario +seed=$(or $(SEED),1) > $$log 2>&1 || true; \
-	  grep -E "^tb_packer: (ERROR|[0-9]+ points|[0-9]+ frames|inter|latency|wire|resets aimed|response words|records|record|slot order|counters|waits|PASS|FAIL)" $$log; \
+	  grep -E "^tb_packer: (ERROR|[0-9]+ points|[0-9]+ frames|inter|latency|wire|resets aimed|response words|records|record|slot order|counters|waits|fields|PASS|FAIL)" $$log; \
 	  grep -q "^tb_packer: PASS" $$log || { echo "unit-packer: FAIL in $$scenario, see $$log"; exit 1; }; \
 	done
 	@echo "unit-packer: all scenarios pass"

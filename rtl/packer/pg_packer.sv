@@ -247,12 +247,32 @@ module pg_packer (
     end
   end
 
-  // Registers are quasi-static and must be written while the port is idle.
-  pg_sync #(.WIDTH(192)) register_sync (
-    .clk   (tx_clk),
-    .rst_n (tx_rst_n),
-    .d     ({mac_local, mac_host, ip_local, ip_host, udp_ports}),
-    .q     ({tx_mac_local, tx_mac_host, tx_ip_local, tx_ip_host, tx_udp_ports})
-  );
+  // The host can write these fields while datagrams are sent, so a value is
+  // taken only when two tx samples in a row agree. There is one cell per
+  // register, because a write changes one register and a 192-bit compare
+  // would not meet the tx clock.
+  logic [191:0] register_agreed;
+  logic         slot_taken;
+
+  pg_sync_agreed #(.WIDTH(16)) mac_local_high_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(mac_local[47:32]), .q(register_agreed[191:176]));
+  pg_sync_agreed #(.WIDTH(32)) mac_local_low_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(mac_local[31:0]), .q(register_agreed[175:144]));
+  pg_sync_agreed #(.WIDTH(16)) mac_host_high_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(mac_host[47:32]), .q(register_agreed[143:128]));
+  pg_sync_agreed #(.WIDTH(32)) mac_host_low_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(mac_host[31:0]), .q(register_agreed[127:96]));
+  pg_sync_agreed #(.WIDTH(32)) ip_local_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(ip_local), .q(register_agreed[95:64]));
+  pg_sync_agreed #(.WIDTH(32)) ip_host_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(ip_host), .q(register_agreed[63:32]));
+  pg_sync_agreed #(.WIDTH(32)) udp_ports_sync (.clk(tx_clk), .rst_n(tx_rst_n), .d(udp_ports), .q(register_agreed[31:0]));
+
+  // Hold the fields from one slot take to the next. The transmitter reads
+  // the local addresses at several points of a frame, and a change between
+  // them would send a header or checksum that matches neither value.
+  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      slot_taken <= 1'b0;
+      {tx_mac_local, tx_mac_host, tx_ip_local, tx_ip_host, tx_udp_ports} <= '0;
+    end else begin
+      slot_taken <= slot_take != '0;
+      if (slot_taken) {tx_mac_local, tx_mac_host, tx_ip_local, tx_ip_host, tx_udp_ports} <= register_agreed;
+    end
+  end
 
 endmodule

@@ -9,6 +9,25 @@ module tb_packer;
   localparam logic [31:0] IP_LOCAL  = 32'hC0A8_0A02;
   localparam logic [31:0] IP_HOST   = 32'hC0A8_0A01;
   localparam logic [31:0] UDP_PORTS = 32'h1F90_1F91;
+
+  // register fields before and after a live change, and the value that a
+  // sample taken while the change crosses can show
+  typedef struct packed {
+    logic [47:0] mac_local;
+    logic [47:0] mac_host;
+    logic [31:0] ip_local;
+    logic [31:0] ip_host;
+    logic [31:0] udp_ports;
+  } fields_t;
+
+  localparam fields_t FIELDS_OLD = '{MAC_LOCAL, MAC_HOST, IP_LOCAL, IP_HOST, UDP_PORTS};
+  localparam fields_t FIELDS_NEW = '{48'h0200_00CD_00AB, 48'h0200_00EF_0044, 32'h0A00_0005, 32'h0A00_0009,
+                                     32'h2F80_2F81};
+  localparam fields_t FIELDS_MIXED = '{{FIELDS_NEW.mac_local[47:16], MAC_LOCAL[15:0]},
+                                       {FIELDS_NEW.mac_host[47:16], MAC_HOST[15:0]},
+                                       {FIELDS_NEW.ip_local[31:16], IP_LOCAL[15:0]},
+                                       {FIELDS_NEW.ip_host[31:16], IP_HOST[15:0]},
+                                       {FIELDS_NEW.udp_ports[31:24], UDP_PORTS[23:8], FIELDS_NEW.udp_ports[7:0]}};
   localparam int          MAX_POINTS = 122;
   localparam int          MAX_WORDS  = 368;
   localparam longint      US = 1000000;
@@ -31,6 +50,7 @@ module tb_packer;
   int     record_period;
   bit     responses_full;
   int     pair_episodes;
+  bit     fields_change;
   longint port_wait_bound;
   longint response_wait_bound;
   longint port_wait_ten_closes;
@@ -67,6 +87,7 @@ module tb_packer;
   logic [15:0]  resp_dst_port = '0;
   logic         resp_busy;
   logic [15:0]  flush_us;
+  fields_t      fields = FIELDS_OLD;
   logic [31:0]  datagrams_sent;
   logic [31:0]  points_sent;
   logic [31:0]  datagrams_flushed;
@@ -100,8 +121,8 @@ module tb_packer;
     .point_valid, .point_ready, .point, .point_record, .head_stale,
     .resp_valid, .resp_ready, .resp_data, .resp_last, .resp_raw, .resp_mac, .resp_ip,
     .resp_src_port, .resp_dst_port, .resp_busy,
-    .flush_us, .mac_local(MAC_LOCAL), .mac_host(MAC_HOST), .ip_local(IP_LOCAL),
-    .ip_host(IP_HOST), .udp_ports(UDP_PORTS),
+    .flush_us, .mac_local(fields.mac_local), .mac_host(fields.mac_host), .ip_local(fields.ip_local),
+    .ip_host(fields.ip_host), .udp_ports(fields.udp_ports),
     .datagrams_sent, .points_sent, .datagrams_flushed, .records_sent,
     .slot_available, .slot_take, .slot_done, .buf_rd_en, .buf_rd_ring, .buf_rd_word,
     .buf_rd_data, .tx_mac_local, .tx_mac_host, .tx_ip_local, .tx_ip_host, .tx_udp_ports
@@ -443,6 +464,10 @@ module tb_packer;
   int     gap_min = 1000;
   int     gap_max = 0;
   int     frames = 0;
+  int     frames_old_fields = 0;
+  int     frames_new_fields = 0;
+  int     fields_mixed = 0;
+  int     field_changes = 0;
   int     cut_frames = 0;
   int     point_frames = 0;
   int     point_frames_counted = 0;
@@ -680,6 +705,8 @@ module tb_packer;
     int           udp_length;
     longint       sum;
     logic [47:0]  dst_mac;
+    fields_t      built_from;
+    bit           to_host;
     logic [31:0]  src_ip;
     logic [31:0]  dst_ip;
     int           src_port;
@@ -744,7 +771,11 @@ module tb_packer;
 
     dst_mac    = field48(f, 0);
     type_field = field16(f, 12);
-    if (field48(f, 6) != MAC_LOCAL) error("wrong source MAC");
+    built_from = (fields_change && field48(f, 6) == FIELDS_NEW.mac_local) ? FIELDS_NEW : FIELDS_OLD;
+    if (field48(f, 6) != built_from.mac_local) begin
+      error("wrong source MAC");
+      if (fields_change) fields_mixed++;
+    end
 
     if (type_field == 16'h0806) begin
       if (length != 64) error("ARP frame not padded to 60 bytes");
@@ -778,7 +809,10 @@ module tb_packer;
     last_ip_frame_end   = frame_end;
     src_ip = field32(f, 26);
     dst_ip = field32(f, 30);
-    if (src_ip != IP_LOCAL) error("wrong source IP");
+    if (src_ip != built_from.ip_local) begin
+      error("wrong source IP");
+      if (fields_change) fields_mixed++;
+    end
 
     // UDP header and checksum over the pseudo-header
     src_port   = field16(f, 34);
@@ -791,8 +825,24 @@ module tb_packer;
       sum += (i + 1 < udp_length) ? field16(f, 34 + i) : (int'(f[34 + i]) << 8);
     if (fold_sum(sum) != 16'hFFFF) error($sformatf("UDP checksum error in frame %0d", frames));
 
-    if (dst_mac == MAC_HOST && dst_ip == IP_HOST && src_port == UDP_PORTS[31:16] &&
-        dst_port == UDP_PORTS[15:0])
+    // A point frame carries every field of one register set. Any host field
+    // of either set marks a point frame, since responses carry their own.
+    to_host = dst_mac == built_from.mac_host && dst_ip == built_from.ip_host &&
+              src_port == built_from.udp_ports[31:16] && dst_port == built_from.udp_ports[15:0];
+    if (fields_change) begin
+      if (!to_host && (dst_mac == FIELDS_OLD.mac_host || dst_mac == FIELDS_NEW.mac_host ||
+                       dst_ip == FIELDS_OLD.ip_host || dst_ip == FIELDS_NEW.ip_host ||
+                       src_port != 16'h1F92)) begin
+        error($sformatf("frame %0d header %012x %08x %04x%04x to %012x %08x is neither the old nor the new register set",
+                        frames, field48(f, 6), src_ip, 16'(src_port), 16'(dst_port), dst_mac, dst_ip));
+        fields_mixed++;
+        return;
+      end
+      if (built_from == FIELDS_NEW) frames_new_fields++;
+      else frames_old_fields++;
+    end
+
+    if (to_host)
       check_points(f, 42, udp_length - 8, frame_end);
     else
       check_response(f, 1'b0, dst_mac, dst_ip, src_port, dst_port, 42, udp_length - 8);
@@ -848,13 +898,17 @@ module tb_packer;
     endcase
   endtask
 
+  function automatic bit to_host_set(input byte unsigned f [$], input fields_t set);
+    return field48(f, 8) == set.mac_host && field32(f, 38) == set.ip_host && field32(f, 42) == set.udp_ports;
+  endfunction
+
   // decide the kind of the frame on the wire once its deciding byte is in
   task automatic classify_frame();
     frame_kind_e kind;
     if (wire_kind != KIND_UNKNOWN) return;
     if (frame.size() == 22 && {frame[20], frame[21]} == 16'h0806) kind = KIND_RESPONSE;
     else if (frame.size() == 58)
-      kind = (field48(frame, 8) == MAC_HOST && field32(frame, 38) == IP_HOST && field32(frame, 42) == UDP_PORTS)
+      kind = (to_host_set(frame, FIELDS_OLD) || (fields_change && to_host_set(frame, FIELDS_NEW)))
              ? (frame[57][7] ? KIND_RECORD : KIND_POINT) : KIND_RESPONSE;
     else return;
     wire_kind = kind;
@@ -1157,6 +1211,26 @@ module tb_packer;
     end
   endtask
 
+  // Change the register fields near the end of every frame, old to new or
+  // back, with the mixed value at the synchronizer's input for exactly one
+  // tx cycle. The change moves one tx cycle later at each frame, from eight
+  // bytes before the last, so it meets the next slot take and every read of
+  // the fields in the first 80 cycles of the frame that the take starts.
+  initial begin
+    int offset = 0;
+    wait (traffic_on);
+    while (fields_change && traffic_on) begin
+      do @(posedge tx_clk); while (!(udp.state == udp.DATA && udp.position == udp.before_last - 11'd8));
+      repeat (offset) @(posedge tx_clk);
+      @(negedge tx_clk);
+      fields = FIELDS_MIXED;
+      @(negedge tx_clk);
+      fields = (field_changes % 2 == 0) ? FIELDS_NEW : FIELDS_OLD;
+      field_changes++;
+      offset = (offset + 1) % 96;
+    end
+  end
+
   initial begin
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1174,6 +1248,7 @@ module tb_packer;
     record_period  = 0;
     responses_full = 1'b0;
     pair_episodes  = 0;
+    fields_change  = 1'b0;
     // Bounds with records for FLUSH_US of 2 or more, the response wait for
     // one head lost right after its ROTATION token at B = 1,800
     port_wait_bound     = 119000 * 1000;
@@ -1248,6 +1323,15 @@ module tb_packer;
         record_period = 15;
         core_resets   = 4;
         tx_resets     = 4;
+      end
+      "fields": begin
+        // bursts keep a slot waiting at most frame ends, so most takes
+        // follow a last byte, where the field change can meet them
+        run_time      = 2000 * US;
+        flush_setting = 250;
+        burst         = 1'b1;
+        resp_period   = 5000;
+        fields_change = 1'b1;
       end
       default: begin
         $display("tb_packer: FAIL: unknown scenario %s", scenario);
@@ -1348,6 +1432,11 @@ module tb_packer;
     wait (point_valid == '0 && !sending);
     #(longint'(flush_setting + 300) * US);
     check_end();
+    if (fields_change) begin
+      $display("tb_packer: fields changed %0d times, %0d frames built from the old set, %0d from the new, %0d from neither",
+               field_changes, frames_old_fields, frames_new_fields, fields_mixed);
+      if (frames_old_fields == 0 || frames_new_fields == 0) error("the field changes did not reach both sets");
+    end
     if (errors == 0) $display("tb_packer: PASS");
     else $display("tb_packer: FAIL with %0d errors", errors);
     $finish;
