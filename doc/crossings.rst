@@ -100,14 +100,16 @@ Crossing list
        the tag's change until the next request and sampled after the tag has
        crossed
      - 1
-   * - Local MAC, IPv4 address and command port
+   * - Local MAC, IPv4 address and command port (96 bits)
      - core, rx
-     - two-flop on quasi-static fields, written only while no command
-       arrives
+     - two-flop, then taken only when two successive samples agree
+       (``pg_sync_agreed``, one per register)
      - 1
-   * - Addresses and ports for the frame headers
+   * - Addresses and ports for the frame headers (192 bits)
      - core, tx
-     - two-flop on quasi-static fields, written only while no datagram is sent
+     - two-flop, then taken only when two successive samples agree
+       (``pg_sync_agreed``, one per register), and held from one slot
+       take to the next
      - 1
    * - MAC hold before a commanded tx reset (``tx_hold``)
      - core, tx
@@ -176,6 +178,28 @@ as long. The samples on either side of a mixed one therefore hold settled
 values, and the mixed sample never agrees with either. A write is in force
 at the error window flag at most 80 ns (6 head cycles) after the core edge
 that writes it, half a word time.
+
+The host can also write the local MAC, IPv4 address and command port while
+commands arrive, and the header addresses and ports while datagrams are
+sent. Both pass ``pg_sync_agreed`` for the same reason, with one cell per
+register, because a write changes one register and a compare of 32 bits or
+fewer keeps rx and tx above 167 MHz. The argument is the same at 125 MHz.
+Every path of the rx and core pair and of the core and tx pair is held to
+8.00 ns, one rx or tx period, so at most one rx or tx edge takes a mix of
+one write. The register bus takes a write at most once in three core cycles
+(60 ns, 7.5 periods), so the mixed sample never agrees with its neighbors.
+A write reaches the receive filter's compare at most 48 ns (6 rx cycles)
+after the core edge that writes it, and a frame is judged against the old
+or the new value as a whole. On the tx side the agreed value is held in
+``pg_packer`` from the cycle after each slot take until the next one,
+because ``pg_udp_tx`` reads the local addresses at several points of a
+frame. A write is in the header of every datagram or response whose slot tx
+takes more than 48 ns (6 tx cycles) after the core edge that writes it.
+
+``scripts/crossing_check.py`` judges crossings by the pair of clock domains
+in the routed report, not by cell names. The agreement register lies
+wholly in the destination domain, so it adds no pair and the paths into the
+synchronizer's first flops are bounded as before.
 
 .. list-table:: Bound per pair of domains
    :header-rows: 1

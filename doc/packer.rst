@@ -362,9 +362,11 @@ Registers
      - core
      - at any time
    * - MAC_LOCAL, MAC_HOST, IP_LOCAL, IP_HOST, UDP_PORTS
-     - tx, through a two-flop ``pg_sync`` per bit
-     - only while no datagram is in flight, because a frame reads them at
-       several points and could mix old and new bits
+     - tx, through one ``pg_sync_agreed`` per register and a hold from
+       one slot take to the next
+     - at any time. A write is in the header of every datagram or
+       response whose slot is taken more than 48 ns after it, and every
+       header carries either the old or the new values
 
 .. list-table:: Counters (core domain, cleared by a core reset)
    :header-rows: 1
@@ -420,7 +422,8 @@ Clock crossings
    * - MAC_LOCAL, MAC_HOST, IP_LOCAL, IP_HOST, UDP_PORTS
      - core
      - tx
-     - ``pg_sync``, quasi-static
+     - ``pg_sync_agreed``, then held from the cycle after a slot take until
+       the next take
    * - ``tx_rst_n``
      - tx
      - core
@@ -495,7 +498,7 @@ Ports
      - in
      - 48, 48, 32, 32, 32
      - core
-     - registers, quasi-static
+     - registers, written at any time
    * - ``datagrams_sent``, ``points_sent``, ``datagrams_flushed``, ``records_sent``
      - out
      - 32 each
@@ -520,7 +523,7 @@ Ports
      - out
      - 48, 48, 32, 32, 32
      - tx
-     - registers after ``pg_sync``
+     - register fields, changed only in the cycle after a slot take
 
 .. list-table:: ``pg_udp_tx`` (tx domain)
    :header-rows: 1

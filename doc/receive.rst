@@ -147,10 +147,12 @@ with at least 64 bytes, so every judgment is ready when the frame ends. A
 shorter frame is counted as an FCS error whatever the other checks give.
 If you drive ``pg_rx_filter`` from another source, it must keep that rule.
 
-MAC_LOCAL, IP_LOCAL and CMD_PORT reach the rx domain through two-flop
-synchronizers. They are quasi-static, so you must not change them while
-commands arrive. A frame that arrives during a change can be judged
-against a mix of the old and the new value.
+MAC_LOCAL, IP_LOCAL and CMD_PORT reach the rx domain through one
+``pg_sync_agreed`` per register, which takes a value only when two
+successive rx samples agree. You can write them at any time. A frame is judged against the old
+or the new value as a whole, never against a mix of the two, and a command
+that ends more than 48 ns after the write is judged against the new value
+(Clock crossings, Bound).
 
 Command ring
 ------------

@@ -76,6 +76,11 @@ one of the two.
      - ``WIDTH``
      - ``clk``, ``rst_n``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``. Two flops, for
        quasi-static or toggle signals only.
+   * - ``pg_sync_agreed``
+     - ``WIDTH``
+     - ``clk``, ``rst_n``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``. A ``pg_sync``
+       and a register that takes its output only when two successive
+       samples agree, for multi-bit fields that can change at any time.
    * - ``pg_reset_sync``
      -
      - ``clk``, ``arst_n``, ``rst_n``. Asynchronous assertion, release after

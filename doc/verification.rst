@@ -2597,8 +2597,7 @@ These checks are weak or missing:
   because an idle line driven high cannot be told from the preamble, and
   it checks the MDIO edges against MDC at the master's ports, with no
   board delay.
-* ``tb_rx`` drives each frame with ``gmii_rx_dv`` high throughout and
-  never changes the addresses during a frame, which the page forbids.
+* ``tb_rx`` drives each frame with ``gmii_rx_dv`` high throughout.
 
 * The hold of ``rd_valid`` in the first read cycle after the read side's
   release cannot be seen at the ports, because the two-flop synchronizer
@@ -2613,6 +2612,63 @@ These checks are weak or missing:
   ``read_slang``.
 * Icarus was not run on the new testbench, and the model's ``FrontEndModel``
   loss rule is not part of these tests.
+
+Register fields written at any time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three crossings carry register fields that the host can write while their
+domain runs: LOSS_LIMIT and BINS into each head, the local addresses and
+command port into rx, and the header addresses and ports into tx. Each
+unit has a step that drives the field at the synchronizer's input from the
+old value to a mix of old and new bits for exactly one destination clock
+cycle and then to the new value, as a write whose bits arrive one
+destination cycle apart would. Each step failed on the plain two-flop
+crossing and passes with ``pg_sync_agreed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run by
+     - Checks
+     - Planted fault, caught
+   * - ``tb_head_rx``, skewed loss limit changes
+     - ``make unit-head``
+     - with one bad word in the window, the limit goes 1 to 0 (one head
+       cycle) to 2 and 2 to 0 to 1. The error window flag must not rise, and
+       the limit of 2 must then hold two bad words
+     - the agreement removed from ``pg_sync_agreed`` (``PLANT_16`` of
+       ``make plant-front``)
+   * - ``tb_rx``, address fields changed through a mixed value
+     - ``make unit-rx``
+     - 24 commands addressed to the mix, each with the change one rx cycle
+       later, from 10 cycles before its last byte to 13 after. None may be
+       accepted (check ``field-change``). A command to the new value is
+       then accepted, one to the mix is ignored, and one to the old value
+       is accepted after the change back
+     - the filter fed from the synchronizer without the agreement
+       (``+plant=9``, check ``field-change``, ``make plant-rx``)
+   * - ``tb_packer``, scenario ``fields``
+     - ``make unit-packer``
+     - 2 ms of point bursts with responses, so a slot waits at most frame
+       ends. Near the end of every frame the fields change between the old
+       and the new set, one tx cycle later at each frame, from eight bytes
+       before its last byte to 88 cycles after it. This covers the next
+       slot take and the reads of the frame that it starts. Every frame's
+       source MAC and IP, and for a point frame its destination MAC, IP and
+       ports, must all be of one set, with good checksums, and frames of
+       both sets must be seen
+     - ``register_fields_unagreed`` in ``tests/cases/packer_plants.txt``
+       (``make plant-packer-records``)
+
+On the old crossing, ``tb_rx`` accepted the command whose mix was driven
+one rx cycle before its last byte, and the packer run sent 89 of 223
+frames with a header of neither set, some with bad IPv4 and UDP checksums.
+With the planted fault the packer run sends 6 such frames. An earlier form
+of the step, which changed the fields only after each slot take, also
+failed with the agreement and no hold, because ``pg_udp_tx`` takes the host
+fields at the start of a frame and reads the local ones later, so a change
+between them gave a header of neither set.
 
 Trace capture
 ~~~~~~~~~~~~~
