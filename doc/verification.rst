@@ -2377,16 +2377,22 @@ wall times after the shared clear, two tests at a time.
    * - ``lane_jump_stall_1200``
      - fails at 12.341 ms on the read order check, lane 0 reading pixel 1
        (head 0, channel 0, bin 1) twice within 1.16 us
-     - fails the same way
+     - fails the same way at 935b6d4. From acd37ab, where every visit that
+       breaks the sequence of positions waits for the earlier write-backs,
+       the read order check holds, and the test fails at 12.351 ms on lane
+       0's points (a point of channel 1, bin 1 where the model has one of
+       channel 8, bin 1)
 
 ``lane_jump_stall_1200`` fails for a reason outside the lane jump, and
 ``tb/known_failures.txt`` lists it. The ROTATION waits long enough that the
 head's FIFO loses the ROTATION words of rotations 16, 17 and 18. A lane
 takes the rotation of a SHOT from the last ROTATION token that it got, so
-the SHOTs that follow the loss are placed in rotation 15, and lane 0 reads
-pixel 1 a second time before the write of its first read.
-``lane_jump_stall_1100`` loses the ROTATION words of rotations 16 and 17 and
-passes.
+the SHOTs that follow the loss are placed in rotation 15. Positions then
+repeat and the position that a lane reports goes back. At 935b6d4 lane 0
+read pixel 1 a second time before the write of its first read. From
+acd37ab that read waits, and lane 0's points then differ from the model's.
+The cause of that difference was not traced. ``lane_jump_stall_1100`` loses
+the ROTATION words of rotations 16 and 17 and passes.
 
 The CI set was run with the read order check on the design before the fix,
 in two parts after their own clears (the first part cut short after 30
