@@ -15,8 +15,10 @@ the command path, DR-39 and DR-40 from the routes of the whole image, and
 DR-41 to DR-45 from a review of the changes that cut the image's area,
 DR-46 from a failing trace test, DR-47 to DR-52 from a reading of the
 counter reads and of the command decoder, DR-53 from a reading of
-trace capture's RTL, and DR-54 from the top-level tests of a counter read
-asked again.
+trace capture's RTL, DR-54 from the top-level tests of a counter read
+asked again, DR-55 and DR-56 from a case worked through the lane with a
+long history port stall, and DR-57 and DR-58 from a reading of the
+register fields that cross into other clock domains.
 Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
@@ -706,6 +708,69 @@ page and in the run records, not here.
        receiver that has taken tag 0 (7 to 13 and 5 to 12 cycles).
      - ``counter_reask_early`` (CI), ``counter_reask_sweep``, both failing
        before the fix
+   * - DR-55
+     - S
+     - Head 0 alone at B = 2, lane 0's history requests held 1,100 us. Lane
+       1 waits at the halo, both queues fill and the distributor refuses
+       more than 32 positions of each lane. Each lane skipped the positions
+       before the 32 that it fills and never reported them, so lane 0's
+       fill of (15, 1) of rotation 12 waited for a skipped position of lane
+       1 while lane 1's fill of (16, 1) of rotation 13 waited for lane 0.
+       Neither lane moved again until a core reset. Any stall of about
+       500 us or more did the same.
+     - Fixed. The first fill after skipped positions carries a skip mark,
+       and the back stage reports the position before it as completed when
+       it takes the fill, before the fill's halo wait. The bit-exact model
+       reports the same position.
+     - ``lane_jump_stall_1100`` (CI) and ``lane_jump_stall_500``, ``_700``,
+       ``_1200``, model test
+       ``jump_in_both_lanes_past_skipped_halo_positions``, Murphi
+       ``lane_jump`` with the plant ``SKIP_REPORT`` off (deadlock)
+   * - DR-56
+     - S
+     - The same jump placed the first fill by the SHOT's position alone. At
+       B = 2 a lane whose last visit was (c, b, r) and whose next SHOT is
+       (c, b, r + 2) fills (c, b, r + 1) right after, and the history unit
+       sent that read while the earlier visit's write of the same pixel
+       was still pending, so the fill wrote back the pixel as it was before
+       the earlier visit (700 us stall). A SHOT placed behind the expected
+       position after lost ROTATION words did the same.
+     - Fixed. Every visit whose position is not the one after the previous
+       visit's, which is the first fill after a skip, a SHOT behind the
+       expected position and the first visit of an epoch, is sent only
+       when the history unit has no slot in use and no write pending and
+       the back stage holds no visit.
+     - ``lane_jump_stall_700`` and the read order check of every top-level
+       test (plant ``history_write_hidden``), Murphi ``lane_jump`` with the
+       plant ``JUMP_DRAINS`` off. ``lane_jump_stall_1200`` keeps read order
+       but fails on its points, listed
+   * - DR-57
+     - M
+     - LOSS_LIMIT crossed into each head domain as five bits through one
+       two-flop synchronizer while the head ran. A write from 1 to 2 with
+       one bad word in the window could show 0 for one head cycle if bit 0
+       arrived before bit 1, and the bridge flagged a healthy head lost for
+       up to 100 ms. BINS crosses the same way and is read while the core
+       still holds a rejoining head lost.
+     - Fixed. Both fields pass through ``pg_sync_agreed``, which takes a
+       value only when two successive samples agree. The crossing check
+       holds the bits within one head period and the bus takes at most one
+       write in three core cycles, so a mixed sample is never taken.
+     - ``make unit-head`` (the limit driven 1, 0 for one head cycle, 2, and
+       back), planted fault 16 of ``make plant-front``
+   * - DR-58
+     - M
+     - MAC_LOCAL, IP_LOCAL and CMD_PORT crossed into the receive domain, and
+       the packer's header fields into the transmit domain, as plain
+       multi-bit synchronizers while commands and datagrams flowed. A
+       command could be judged against a mixed address, and 89 of 223
+       datagrams in a unit run carried a header of neither value.
+     - Fixed. One ``pg_sync_agreed`` per register in each domain, and the
+       packer holds the agreed fields from one slot take to the next,
+       because the frame builder reads some of them after it starts.
+     - ``make unit-rx`` (check ``field-change``, plant 9), ``make
+       unit-packer`` (scenario ``fields``, plant
+       ``register_fields_unagreed``)
 
 Per-head interferer count
 -------------------------
