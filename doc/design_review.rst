@@ -738,8 +738,9 @@ page and in the run records, not here.
      - Fixed. Every visit whose position is not the one after the previous
        visit's, which is the first fill after a skip, a SHOT behind the
        expected position and the first visit of an epoch, is sent only
-       when the history unit has no slot in use and no write pending and
-       the back stage holds no visit.
+       when the history unit has no slot in use and the back stage holds no
+       visit. A pending write leaves ahead of its read, because the port
+       offers writes first.
      - ``lane_jump_stall_700`` and the read order check of every top-level
        test (plant ``history_write_hidden``), Murphi ``lane_jump`` with the
        plant ``JUMP_DRAINS`` off. ``lane_jump_stall_1200`` keeps read order

@@ -187,8 +187,9 @@ of the same channel) before the SHOT. It then sends the visit, starts the
 schedule scan and moves the expected position to the position after the
 SHOT. The visit allocates a history slot, so at most four visits are in the
 back stage. A visit whose position is not the one after the previous
-visit's is sent only when the history unit has no slot in use and no write
-pending and the back stage holds no visit. That is the first fill after
+visit's is sent only when the history unit has no slot in use and the back
+stage holds no visit. A write-back still pending then leaves first, because
+the history unit offers a pending write ahead of any read. That is the first fill after
 skipped positions, a SHOT behind the expected position, and the first visit
 of an epoch. When the gap is longer than 32 positions, the first fill also
 carries a skip mark, and the back stage reports the position before it as
@@ -537,8 +538,9 @@ The reads run up to four visits ahead of the write-backs, so a read can pass
 an earlier write of another pixel. Visits that take consecutive positions
 visit a pixel once a rotation, at least 16 lane positions apart, so no read
 passes a write of its own pixel. A visit that breaks the sequence waits
-until every earlier write has been accepted, so the rule holds across skips,
-SHOTs placed behind the expected position and rejoins.
+until every earlier visit has handed over its write, which the port then
+sends ahead of the visit's read, so the rule holds across skips, SHOTs
+placed behind the expected position and rejoins.
 
 Sizes
 -----

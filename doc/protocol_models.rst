@@ -486,9 +486,12 @@ fill start are skipped. ``lane_jump.m`` checks the two rules that make this
 jump safe:
 
 * The drain. The front stage holds the first fill after a jump until the
-  history unit has no slot in use and no write pending and the back stage
-  holds no visit. The first fill's read is therefore sent after every
-  earlier visit has completed and its write has been accepted.
+  history unit has no slot in use and the back stage holds no visit. A
+  write still pending then goes out ahead of the fill's read, because the
+  port offers writes first, so the read is sent after every earlier
+  visit's write. The model accepts each write as its visit completes. The
+  RTL drains in the same way before every visit that breaks the sequence
+  of positions, which the model covers only at the jump.
 * The skip report. When the back stage takes the entry of the first fill
   after a jump, it reports the position just before that fill, the last
   skipped one, as completed on its progress port. The report comes before

@@ -253,8 +253,9 @@ module pg_lane_front
   end
 
   // Hold a visit that does not follow the previous one until every earlier
-  // visit has written back. Reads run ahead of write-backs, which is safe
-  // only while visits take consecutive positions.
+  // visit has handed its write-back to the history unit. Reads run ahead of
+  // write-backs, which is safe only while visits take consecutive
+  // positions. A write still pending there is sent before any read.
   assign visit_go = !drain_pending || history_drained;
 
   // build stage entries, registered into the stage queue

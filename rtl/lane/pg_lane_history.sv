@@ -54,7 +54,7 @@ module pg_lane_history
   assign occupied      = allocate_pointer - take_pointer;
   assign unresolved    = allocate_pointer - arrive_pointer;
   assign slot_free     = occupied != 3'(SLOTS);
-  assign idle          = occupied == 3'd0 && !write_pending;
+  assign idle          = occupied == 3'd0;
   assign pending_read  = issue_pointer != allocate_pointer;
   assign head_resolved = loaded;
   assign head_dropped  = dropped[take_pointer[1:0]];
