@@ -223,15 +223,16 @@ clocks and resets, the crossing list, the pin plan, the I/O budgets and the
 rates. `make pins` and `make fpga-check` compare the pin and bank plan, the
 block RAM floorplan and the clock and reset plan with the LPF, the package
 database, `scripts/ebr_plan.py`, the PLL settings and the reset tree. The
-design review table (`doc/design_review.rst`) has 74 rows: DR-1 to DR-54
+design review table (`doc/design_review.rst`) has 78 rows: DR-1 to DR-58
 for the design, each with a test seen failing on the fault and its fix
-(DR-54 is the counter read fault found after release 1.0), and IC-1 to
-IC-20 for the per-head interferer count.
+(DR-54 is the counter read fault found after release 1.0, DR-55 to DR-58
+the lane jump and crossing faults fixed in release 1.2), and IC-1 to IC-20
+for the per-head interferer count.
 
 | Item | State | Record |
 |---|---|---|
-| Murphi models of the history crossing, the lane pipeline, the SRAM reset command and the resend table | pass, each planted protocol bug caught (22). The lane pipeline model reads a visit's neighbors again for each return, with the line buffer's slot parity and the halo write port (3,986,276 states). The resend table model (three sources against two entries, every reset, 4,698,278 states, and two larger runs) finds no counterexample | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `runs/resend_model_67679af.md`, `doc/protocol_models.rst` |
-| Bit-exact C++ model | 81 unit tests written from the specification pass in CI, 13 of them on the interferer count | `make model-test`, `doc/model.rst` |
+| Murphi models of the history crossing, the lane pipeline, the lane jump, the SRAM reset command and the resend table | pass, each planted protocol bug caught (26). The lane jump model (4,761,965 states at its own size, three more sizes) finds a read sent before its pixel's write with the drain taken out and a deadlock with the skip report taken out (`runs/lane_jump_model.md`). The lane pipeline model reads a visit's neighbors again for each return, with the line buffer's slot parity and the halo write port (3,986,276 states). The resend table model (three sources against two entries, every reset, 4,698,278 states, and two larger runs) finds no counterexample | `runs/model_check.md`, `runs/lane_reread_760650d.md`, `runs/resend_model_67679af.md`, `doc/protocol_models.rst` |
+| Bit-exact C++ model | 82 unit tests written from the specification pass in CI, 13 of them on the interferer count and one on two lanes skipping at once | `make model-test`, `doc/model.rst` |
 | Full-length rates (one rotation, 9.2 M returns/s) | 99.93% accepted on a clean static scene, 4.60 M points/s | `runs/rates_full.md` |
 
 ### Built and tested
@@ -251,9 +252,12 @@ model and reaches the registers by command: an RGMII PHY model sends UDP
 commands and ARP requests into the receive path, every response is checked
 against its command, and an MDIO PHY model checks the management frames
 and MDC timing. Release 1.0 had 57 tests in the CI set and 73 in the whole
-list, besides the five full-length scenes. The CI set now has 69 and the
-whole list 94, with the interferer count's tests and the trace capture
-cases of the Open table. After release 1.0 came counter reads asked again after a stale answer,
+list, besides the five full-length scenes. The CI set now has 70 and the
+whole list 99, with the interferer count's tests, the trace capture
+cases of the Open table and the lane jump tests (`lane_jump_stall_1100`
+in CI). Every top-level test checks at each lane's history port that no
+read of a pixel is accepted while an earlier read of it waits for its
+write. After release 1.0 came counter reads asked again after a stale answer,
 timed at the top level against the registers page (`counter_reask_head`,
 `counter_reask_rx`, `counter_reask_early` in CI, `counter_reask_sweep`),
 head link trace entries of several steps (`trace_head_grouped`, CI), the
