@@ -380,7 +380,13 @@ reasoning is listed here with its reason.
 
 | Item | Cause or state |
 |---|---|
-| Receive clock margin | met on every seed with at least 19.0% at 599cced (148.81 MHz on seed 3), after the receive filter's position decode went into registers (`runs/rx_timing.md`, `runs/routes_interferers_599cced.md`). The worst receive path is now the MAC's byte-valid flag into the filter's last-byte register, seven LUTs and 5.07 ns of wire. Nothing keeps other units' cells out of the receive box, so the margin moves with placement; it fell by 14 to 25 MHz when the interferer count joined |
+| Receive and transmit clock margins | met on every release 1.2 seed, but rgmii_rxc is 132.82 MHz on seed 2 (6.3%) and tx_clk 130.34 MHz on seed 2 (4.3%), against 144.53 and 167.22 MHz at least in release 1.1 (`runs/release_1.2_724c555.md`). The receive path gained 96 flip-flops of the agreeing synchronizers inside its placement box, and the packer's header fields a hold register. Nothing keeps other units' cells out of the receive box, so the margin moves with placement. The worst receive paths were not traced again for this release |
+| Core reset into the SRAM side's FIFO reset synchronizers | the asynchronous clear from the core reset flop of the SRAM wrapper to the SRAM-side reset synchronizer of the read-data queue is a listed crossing bounded at 7.50 ns, and it depends on placement alone: 8.58 ns on seed 1 of the netlist of d54d05a, which failed the crossing check there, and 3.32 to 5.72 ns on the four seeds of 724c555. Nothing in the flow pulls its ends together |
+| Long history port stall (`lane_jump_stall_1200`) | fails, listed in `tb/known_failures.txt`, so `make coverage` and `make release` fail on it. A ROTATION that waits for room in both full lanes holds the head's words in its 512-word FIFO, which loses the ROTATION words of rotations 16 to 18 (the bridge page states this loss and that it is not tested). The lanes then place later SHOTs in rotation 15, positions repeat and a lane's reported position goes back. Read order holds from acd37ab, but lane 0's points differ from the model's; the cause of that difference is not traced. A working copy that flagged the head lost when its FIFO filled was tried and not kept, because it turns a 1.1 ms stall's late GAP records into a head loss and the front-end check judges word loss against the LOST token, which waits for lane room |
+| Lane jump checks | the lane jump Murphi model moves one unit a step rather than cycle by cycle, covers 1 or 2 bins, gaps up to 8 positions and a fill bound of 1 or 2, and models the drain only at a skip, while the RTL drains at every break in the sequence; `make model` now takes about 15 minutes. The `lane_jump` scene's seed (232) was picked by a short search so that the 700 us stall shows the read order fault on the design before the fix. The lane jump tests let words wait up to 100 us and be lost up to 50 us after the stall, excuse points of returns from 50 us before the stall to its end from the 1 ms latency, do not compare schedule overruns with the model, and ran at seed 1 only |
+| Fields crossing on agreeing samples | BINS and LOSS_LIMIT into the head domains, MAC_LOCAL, IP_LOCAL and CMD_PORT into rx and the packer's header fields into tx are taken when two successive samples agree. The bound rests on the crossing check holding each path within one destination period and on the register bus taking at most one write in three core cycles. The packer holds the fields from one slot take to the next because `pg_udp_tx` reads some of them after a frame starts; nothing asserts that it reads them only then. The packer's plant is caught on 6 frames of its scenario, the delays until a write is in force (80 ns head, 48 ns rx and tx) are counted rather than measured, and no skewed arrival runs through the whole design, whose testbench is two-state |
+| Statements left out of the pages | the head receiver page does not say that at B of 1 or 2 every RETURN that fails the RETURN rule is an orphan, because it is not true of the RTL: a RETURN more than 64 positions after the last good SHOT across a good ROTATION word, or with a bin of B or more, counts as a sequence error |
+| Weaknesses found by reading | a RETURN of the previous rotation's last SHOT that arrives after a good ROTATION word is still forwarded as good, because the ROTATION does not clear the receiver's shot key; a debug-port commit between the decoder's COMMIT_STATUS read and its COMMIT write is ignored while the decoder answers done (only the testbench has a debug port); `pg_clock_gate` is specified for both forms but no unit instantiates it |
 | Netlist smoke test | three tests run on the netlist (`reset_values`, `cmd_clean`, `ic_pins`), and the front-end checks judge the RTL's recorded tokens. The netlist of 78,960 cells takes about 42 minutes to build |
 | Counter reads at the top level | the stale answer asked again and answered in time is reached at the top level (`counter_reask_head`, `counter_reask_sweep`), and the sweep measured 7 to 11 cycles from the stale answer for head 1 and 7 to 10 for rx against the page's 7 to 13 and 5 to 12. These tests found a read that returned another counter's count with COUNTER_READ_STATUS 0 (DR-54), fixed after release 1.0, so release 1.0 has this fault. The rx path is reached only through the debug port, because no command can ask for a counter before the restarted receive path has answered. A counter number of 7 from a receiver in reset relies on no request asking for 7 |
 | Resent commands | the resend model finds no counterexample, but a resent copy that reaches the decoder after its source's entry was replaced runs again even when its host already has the answer, and a command that a core reset cuts after its register access runs again when resent; neither is tested at the top level. A resend's other bytes are not compared, so a host must number every new command anew. (`doc/protocol_models.rst`) |
@@ -391,7 +397,7 @@ reasoning is listed here with its reason.
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
 | Repeated testbench code | the copies of a timed register read, the queueing of bad words, the core reset pulse, the rx counter check and the trace set-up lines are in `tb/steps.cpp`. The duplicate listing still shows the shared full-rate core reset beside `trace_core_reset_traffic`, which keeps a stricter FIFO check of its own, a step of `tb/tests_interferers.cpp` beside `tb/steps.cpp`, the power-up variants within `tb/tests.cpp` and steps written out again within `tb/tests_cmd_more.cpp`. The change's own repeats, from `duplicates --change` against a04719c: the commit of a running head in `tb/tests_interferers.cpp` repeats `commit_live` of `tb/tests.cpp` with a rotation lookup added, the model tests repeat the set-up lines of hand-built streams, and `tests/unit/interferers/tb_interferers.sv` and the packer testbench repeat check blocks between scenarios |
 | Per-head interferer count | built and tested (see Per-head interferer count). Weaknesses found: `ic_stall` counts any rotation open within 1 ms before an overrun as touched by it, which is wider than needed; no plant covers the checks that only `ic_resets`, `ic_stall` and `ic_loss` make; lane harness run 26 depends on the lane's timing to meet its late fill and fails loudly when it no longer does; the model's `drop_shot` keeps one cause a position, so a refused SHOT whose late fill the port drops is booked as a port drop; a verdict in a close cycle would be counted in neither rotation, which the lane never does (an assertion of `tests/unit/lane/tb_lanes.sv`); trace capture's unit testbench ties `records_sent` low, so the record bit is checked only at the top level; the unit-packer scenarios reach port and response waits of 91.8 and 100.3 us against bounds of 116.0 and 135.3 us; at FLUSH_US of 0 or 1 the port wait is not bounded; the lane pipeline Murphi model keeps one count and does not check FIRST, LOST or OVERFLOW; `make plant-model` (4 minutes) runs outside CI |
-| Area | 50,597 LUT4 equivalents in release 1.1 by `make utilization` against the estimate of 48,800 LUTs (48,068 at release 1.0), and 149 EBR against 116, the lanes 96 against 48. The interferer count took 2,529 LUT4 equivalents, within a tenth of the lanes and of the packer. The receive path, decoder and register bus row is 4,761 against 2,800 |
+| Area | 52,960 LUT4 equivalents in release 1.2 by `make utilization` against the estimate of 48,800 LUTs (50,597 at release 1.1, 48,068 at release 1.0), and 149 EBR against 116, the lanes 96 against 48. The interferer count took 2,529 LUT4 equivalents, within a tenth of the lanes and of the packer at release 1.1. The release 1.2 fixes added 266 LUT4 equivalents to lane 2 alone (3,536 to 3,802, +7.5%) and 251 to the packer alone (2,854 to 3,105, +8.8%), so against release 1.0 the lanes are now 16.9% larger (29,863) and the packer 12.7% (3,092). The receive path, decoder and register bus row is 4,784 against 2,800 |
 | Register unit test seeds | `make unit-regs` passes at its committed seed. At other Verilator seeds (1, 4, 6 and 9 of those tried) a counter read right after a head restart gives up and reads 0, likely because the testbench's receiver model has no upper bound on its answer delay against the 31-cycle give-up. Not traced further |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
