@@ -68,7 +68,7 @@ already be on `PATH`.
 | `make unit-rx`, `make unit-trace`, `make unit-counters`, `make unit-interferers`, `make unit-packer` | unit testbenches of the receive path, trace capture, the counter bank, the lanes' interferer counts and the packer, with their `plant-` targets |
 | `make tb-full` | the five full-length scenes at 9.2 M returns/s (about 2.5 hours) |
 | `make xcheck-top` | the four-state run of the whole design in Icarus |
-| `make netlist-smoke` | the smoke test on the synthesized netlist of the release image (`reset_values` and `cmd_clean`) |
+| `make netlist-smoke` | the smoke test on the synthesized netlist of the release image (`reset_values`, `cmd_clean` and `ic_pins`) |
 | `make mutants`, `make plant-lane` | the planted faults of `tests/mutants.tsv` and the lane harness's planted rules, each against its CI check |
 | `make pins`, `make fpga-check` | the pin, bank and floorplan pages against the LPF, the package database and `scripts/ebr_plan.py`; the clock and reset page against the PLLs and the reset tree |
 | `make release` | every full-size result from committed files (outside CI): the netlist, then the release routes and pack, the netlist smoke test, the whole list with coverage, the full-length runs, the models, rates, the pin, floorplan and clock page checks (`make fpga-check`), utilization, units alone and both four-state runs, in three groups side by side after the netlist, with each step's log and time in `build/release` |
