@@ -401,4 +401,4 @@ reasoning is listed here with its reason.
 | Register unit test seeds | `make unit-regs` passes at its committed seed. At other Verilator seeds (1, 4, 6 and 9 of those tried) a counter read right after a head restart gives up and reads 0, likely because the testbench's receiver model has no upper bound on its answer delay against the 31-cycle give-up. Not traced further |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 18 min 42 s on a fresh clone of 09cae52 with two cores busy beside it, and 22 min 16 s beside a whole release run, against 944 s at release 1.0 (`runs/ci_trial_09cae52.md`) |
+| CI time | 18 min 12 s on a fresh clone of 2d28f2c (724c555 with README commits) with two cores busy beside it, and 25 min 3 s on 724c555 beside a whole release run, against 944 s at release 1.0 (`runs/ci_trial_724c555.md`) |
