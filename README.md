@@ -95,6 +95,41 @@ already be on `PATH`.
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/interferer_count.rst` | the per-head interferer count: counting, records, latency, review fixes and the built image's figures |
 
+## Release 1.2
+
+Release 1.2 is commit 724c555: release 1.1 with the lane jump fixed (a gap
+of more than 32 positions skips with a report of the last skipped
+position, and every visit that breaks the sequence of positions waits for
+the earlier write-backs, DR-55 and DR-56), and with BINS, LOSS_LIMIT, the
+receive path's addresses and command port and the packer's header fields
+taken on two agreeing samples in their clock domains (DR-57, DR-58). The
+three fixes went into one new netlist and one set of release routes, with
+no ECO, so no ECO script or patch exists. Every figure in this section
+comes from one `make release` on a fresh clone of 724c555 with an empty
+build folder and an empty `HOME`, which ran in 1 hour 50 minutes and failed in one
+step: its whole list has one failing test, `lane_jump_stall_1200`, listed
+with its cause (`runs/release_1.2_724c555.md`). Commits after 724c555
+change only the README, the pages' wording and run records.
+
+| Release requirement | Figure at 724c555 | Met |
+|---|---|---|
+| Same pins, I/O standards, clocks and PLLs as release 1.1 | `fpga/pg_top.lpf`, the PLL settings, `scripts/ebr_plan.py` and `scripts/rx_region.py` have no change against 09cae52; `make fpga-check` passes | yes |
+| Every clock, committed seed and one other, four reported, no allow-fail option | seeds 1 to 4 meet every clock: core 53.78 to 59.39 MHz against 50 (least margin 7.6%), sram 159.97 to 170.71 against 133.33, tx 130.34 to 144.20 against 125 (least 4.3%), rgmii_rxc 132.82 to 165.65 against 125 (least 6.3%), heads 104.41 to 129.84 against 75 | yes, on all four seeds |
+| Hold | 0 violations on every seed | yes |
+| Every clock crossing listed, synchronized and bounded | 14 pairs within their bounds on every seed, the least margin core to sram, 5.72 ns against 7.50 ns | yes |
+| Rates, full-length runs in Verilator (`make tb-full`) | five scenes of two rotations pass against the model: 9.2155 M returns/s, 4.6075 to 4.6080 M points/s, 18.431 M SRAM accesses/s, 37,869 to 37,880 datagrams/s, 465.5 to 465.6 Mb/s, 80.0 records/s, no drop or error | yes |
+| Point latency under 1 ms | longest 43.7 to 45.8 us, pins to last byte, every point traced | yes |
+| Accept and reject rates from the bit-exact model (`make rates-full`) | 99.926% accepted on the static scene, 99.278% on the moving scene, the other heads' codes rejected in the interference, crosstalk and noise scenes | yes |
+| Every port has its pin and I/O standard | 100 port bits, 100 placed with their standards, 116 of 205 bonded I/O used | yes |
+| Line coverage of 90% (`make coverage`) | 98 of 99 tests pass, 3,580 of 3,598 lines (99.5%); `lane_jump_stall_1200` fails, listed | coverage yes; the whole list has one listed failure |
+| Smoke test on the synthesized netlist | `reset_values`, `cmd_clean` and `ic_pins` (24 of 24 records) pass on the netlist of 82,031 cells | yes |
+| Short four-state run in Icarus | `make xcheck-top` 569,961 checks, `make xcheck-top-long` 15,976,003 checks, none unknown | yes |
+| Bitstream packs | 1,581,482 bytes from seed 1 | yes |
+| Lane jump tests (history requests of one lane held 300 to 1,200 us) | 300, 500, 700 and 1,100 us pass against the model with every record sent and read order held; 1,200 us fails on lane 0's points after the head's FIFO lost three ROTATION words | four of five |
+| LOSS_LIMIT and other fields written live | the unit steps that drive a field's bits one destination cycle apart flag a head, accept a command and send a header of neither value before the fix, and pass after it | yes |
+| Utilization against the estimates | 52,960 LUT4 equivalents against 48,800 LUTs, 149 EBR against 116 | no (see Open) |
+| CI within about twenty minutes | 18 min 12 s on a fresh clone of 2d28f2c (724c555 with README commits) with two cores busy beside it, 25 min 3 s beside the release run (`runs/ci_trial_724c555.md`) | yes, with other runs beside it |
+
 ## Release 1.1
 
 Release 1.1 is commit 09cae52: release 1.0 with the per-head interferer
