@@ -430,7 +430,7 @@ reasoning is listed here with its reason.
 | Planted fault M07 | a part select one bit past a 48-bit field in the receive filter. Verilator reads the bit as zero, so no two-state test can see it, and it is undefined rather than equivalent in four states and synthesis; `make lint` warns on it, but its row's check does not run lint. It stays a listed miss. M23 to M30 over the interferer count's lines are all caught |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
-| Repeated testbench code | the copies of a timed register read, the queueing of bad words, the core reset pulse, the rx counter check and the trace set-up lines are in `tb/steps.cpp`. The duplicate listing still shows the shared full-rate core reset beside `trace_core_reset_traffic`, which keeps a stricter FIFO check of its own, a step of `tb/tests_interferers.cpp` beside `tb/steps.cpp`, the power-up variants within `tb/tests.cpp` and steps written out again within `tb/tests_cmd_more.cpp`. The change's own repeats, from `duplicates --change` against a04719c: the commit of a running head in `tb/tests_interferers.cpp` repeats `commit_live` of `tb/tests.cpp` with a rotation lookup added, the model tests repeat the set-up lines of hand-built streams, and `tests/unit/interferers/tb_interferers.sv` and the packer testbench repeat check blocks between scenarios |
+| Repeated testbench code | the copies of a timed register read, the queueing of bad words, the core reset pulse, the rx counter check and the trace set-up lines are in `tb/steps.cpp`. The duplicate listing still shows the shared full-rate core reset beside `trace_core_reset_traffic`, which keeps a stricter FIFO check of its own, a step of `tb/tests_interferers.cpp` beside `tb/steps.cpp`, the power-up variants within `tb/tests.cpp` and steps written out again within `tb/tests_cmd_more.cpp`. The change's own repeats, from `duplicates --change` against a04719c: the commit of a running head in `tb/tests_interferers.cpp` repeats `commit_live` of `tb/tests.cpp` with a rotation lookup added, the model tests repeat the set-up lines of hand-built streams, and `tests/unit/interferers/tb_interferers.sv` and the packer testbench repeat check blocks between scenarios. From `duplicates --change` against f1fd2bb (release 1.2's changes): only pairs of the same shape, such as the two shift procedures of `model/murphi/lane_jump.m` for the token queue and the history slots, `pg_sync_agreed` beside `pg_sync`, and struct and declaration blocks of the new tests beside others |
 | Per-head interferer count | built and tested (see Per-head interferer count). Weaknesses found: `ic_stall` counts any rotation open within 1 ms before an overrun as touched by it, which is wider than needed; no plant covers the checks that only `ic_resets`, `ic_stall` and `ic_loss` make; lane harness run 26 depends on the lane's timing to meet its late fill and fails loudly when it no longer does; the model's `drop_shot` keeps one cause a position, so a refused SHOT whose late fill the port drops is booked as a port drop; a verdict in a close cycle would be counted in neither rotation, which the lane never does (an assertion of `tests/unit/lane/tb_lanes.sv`); trace capture's unit testbench ties `records_sent` low, so the record bit is checked only at the top level; the unit-packer scenarios reach port and response waits of 91.8 and 100.3 us against bounds of 116.0 and 135.3 us; at FLUSH_US of 0 or 1 the port wait is not bounded; the lane pipeline Murphi model keeps one count and does not check FIRST, LOST or OVERFLOW; `make plant-model` (4 minutes) runs outside CI |
 | Area | 52,960 LUT4 equivalents in release 1.2 by `make utilization` against the estimate of 48,800 LUTs (50,597 at release 1.1, 48,068 at release 1.0), and 149 EBR against 116, the lanes 96 against 48. The interferer count took 2,529 LUT4 equivalents, within a tenth of the lanes and of the packer at release 1.1. The release 1.2 fixes added 266 LUT4 equivalents to lane 2 alone (3,536 to 3,802, +7.5%) and 251 to the packer alone (2,854 to 3,105, +8.8%), so against release 1.0 the lanes are now 16.9% larger (29,863) and the packer 12.7% (3,092). The receive path, decoder and register bus row is 4,784 against 2,800 |
 | Register unit test seeds | `make unit-regs` passes at its committed seed. At other Verilator seeds (1, 4, 6 and 9 of those tried) a counter read right after a head restart gives up and reads 0, likely because the testbench's receiver model has no upper bound on its answer delay against the 31-cycle give-up. Not traced further |
