@@ -19,17 +19,34 @@ bridge's FIFOs move the word at the front from the block RAM's output into
 a register of their own (``OUTPUT_REGISTER``), a core cycle later, because
 the distributor decides on the front word's type and rejoin flag in the
 cycle in which it takes the word, and the block RAM's output delay with that
-decision did not fit in a core cycle in the routed image. The head
-receiver has no back-pressure. A word that arrives while the FIFO is not
-ready is dropped without a count. In normal operation this happens only
-while either side is in reset or leaving it, because a head delivers one
+decision did not fit in a core cycle in the routed image.
+
+The head receiver cannot hold its link, so the write side tells it how
+much room is left. ``fifo_free`` is the number of free entries, saturated at
+31, registered in the head domain from the FIFO's write count and 0 while
+the FIFO is not ready. The read pointer reaches the head domain through a
+synchronizer, so the figure is never above the true room. The receiver
+writes a word only when it fits (see Head receiver, Word FIFO room), so no
+word is ever written into a full FIFO or one in reset.
+
+In normal operation the FIFO holds a few words, because a head delivers one
 word per 160 ns (eight core cycles) and the distributor serves every waiting
 head at least once in four cycles, except during seed copies, which hold a
-head for at most four copies of 33 cycles. The exception is a ROTATION that
-waits for a full lane (see Admission). Its head's words then stay in the
-FIFO, which is full after 512 words (about 82 us at the full rate), and later
-words of that head are lost until the lane frees an entry. The good-word
-rule does not fire in that time, because the FIFO is not empty.
+head for at most four copies of 33 cycles. It fills only behind a ROTATION
+that waits for a full lane (see Admission), as it does during a long
+history stall of one lane. The receiver then drops whole shots once fewer
+than 21 entries are free, after 491 words (79 us at the link's peak of one
+word per 160 ns), and the last 16 entries take only ROTATION words. Each rotation that the head
+starts during the stall therefore still reaches the lanes as a ROTATION
+token, with the shots that were dropped missing from it, and the lanes
+close it with GAP (per-head interferer count, Closing in special cases). At
+the full rate the 16 entries last 1.6 s. A stall that outlasts them leaves
+the next ROTATION without an entry, and the receiver goes back to its
+search. It rejoins at the first rotation start that finds room for the
+rejoin pair, and the distributor sends a LOST token ahead of that rejoin
+(see Watchdog), or flags the head lost earlier by the good-word rule once the
+FIFO has drained. The good-word rule does not fire while the FIFO holds the
+waiting ROTATION.
 
 A reset of the head domain or of the core domain clears both sides of the
 FIFO, and neither side accepts a word until both have left reset. A core
@@ -252,6 +269,12 @@ Ports
      - 4, 4 x 96, 4, 4
      - head h
      - words from ``pg_head_rx``
+   * - ``fifo_free``
+     - out
+     - 4 x 5
+     - head h
+     - free entries of the word FIFO, saturated at 31, 0 while it is not
+       ready
    * - ``alive_toggle``, ``error_window_over``
      - in
      - 4, 4
@@ -396,8 +419,6 @@ test, so no testbench of the front end may wait for zero time.
 
 The testbenches do not use the bit-exact model, so a difference between the
 model and the RTL in the bridge is found only by the top-level testbench.
-The FIFO overflow behind a ROTATION that waits longer than 82 us is not
-tested.
 
 The head stand-ins of the bridge test follow the receiver's rule for leaving
 a rejoin, and the receiver test takes every rejoin at once. The receiver's

@@ -17,8 +17,9 @@ DR-46 from a failing trace test, DR-47 to DR-52 from a reading of the
 counter reads and of the command decoder, DR-53 from a reading of
 trace capture's RTL, DR-54 from the top-level tests of a counter read
 asked again, DR-55 and DR-56 from a case worked through the lane with a
-long history port stall, and DR-57 and DR-58 from a reading of the
-register fields that cross into other clock domains.
+long history port stall, DR-57 and DR-58 from a reading of the
+register fields that cross into other clock domains, and DR-59 from a
+longer stall of the same kind.
 Where the last column says "no test yet", the row is still open for
 verification. Whether a named test passes is recorded on the verification
 page and in the run records, not here.
@@ -772,6 +773,21 @@ page and in the run records, not here.
      - ``make unit-rx`` (check ``field-change``, plant 9), ``make
        unit-packer`` (scenario ``fields``, plant
        ``register_fields_unagreed``)
+
+   * - DR-59
+     - S
+     - Lane 0's history requests are held for 1.5 ms at B = 2. A ROTATION
+       waits for lane room, head 0's word FIFO fills, and the ROTATION words
+       of rotations 16 to 21 are dropped at the full FIFO without a count.
+       The distributor hands the SHOTs of rotation 21 on under rotation 15,
+       so lanes revisit positions under the wrong tag, a reported position
+       goes back, and rotations 16 to 21 get no record.
+     - Fixed. The bridge reports the FIFO's free entries to the receiver,
+       which drops whole shots below 21 free entries, keeps the last 16 for
+       ROTATION words, and goes back to its search when a ROTATION finds no
+       room, so the lanes see LOST and a rejoin instead of a lost ROTATION.
+     - testbench ``fifo_room_stall_1500``, ``fifo_room_restart``,
+       ``lane_jump_stall_1200``; ``make unit-head`` (room steps)
 
 Per-head interferer count
 -------------------------

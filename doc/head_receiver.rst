@@ -101,6 +101,53 @@ is clean, 32 good words (11 us at the full rate of 2.88 million words a
 second) empty the window, and the head rejoins at its next rotation start as
 before.
 
+Word FIFO room
+--------------
+
+The receiver cannot hold its link, so it decides by the room in its word
+FIFO which good words it writes, and it never writes into a full FIFO. The
+bridge reports the room on ``fifo_free`` (see Speed bridge and distributor,
+Word FIFOs), a count of free entries that is never above the true room.
+Sixteen entries are kept for ROTATION words, so a shot is written only with
+room for itself, its four RETURN words at most and the kept entries.
+
+.. list-table:: Room rules
+   :header-rows: 1
+
+   * - Word
+     - Written when ``fifo_free`` is at least
+     - Otherwise
+   * - SHOT, with the RETURN words that follow it
+     - 21
+     - the SHOT and its RETURN words are dropped
+   * - ROTATION
+     - 1
+     - the receiver goes back to its search, which starts at this ROTATION
+   * - repaired ROTATION and its SHOT
+     - 22 for both, 1 for the ROTATION alone
+     - with 1 to 21 free, the SHOT and its RETURN words are dropped. With
+       none, the receiver goes back to its search
+   * - rejoin ROTATION and its SHOT
+     - 22
+     - the receiver stays in its search
+
+The decision for a SHOT covers its RETURN words, which are written or
+dropped with it, so a RETURN word is never written without its SHOT. A word
+dropped for room is neither good nor an error. It is not counted, and the
+sequence check and the error window take it as if it had been written, so
+the RETURN words of a dropped shot are not orphans.
+
+A shot dropped for room reaches the lanes like a SHOT lost on the link. Its
+position is filled without returns, and the lanes set GAP on the rotation's
+record. Every ROTATION word that the receiver takes while live is written
+until the kept entries are used up, so each SHOT that reaches a lane follows
+the ROTATION of its own rotation. When a ROTATION finds no room, the
+receiver writes nothing more until its rejoin, so the core sees a rejoin
+from a head that it holds live, or first flags the head lost by the
+good-word rule. Either way the lanes see a LOST token before the rejoin,
+close the open rotation with the LOST flag and open the rejoin's rotation
+with the FIRST flag. The rotations in between have no record.
+
 Loss
 ----
 
@@ -152,6 +199,7 @@ more steps past the kept count, modulo 4.
      - 1 when the rejoin is taken, 2 at the next loss
      - searches again at step 2
    * - live (count odd), after a head reset shorter than the loss limits
+       or a ROTATION that found no room
      - 1 at the loss that the rejoin or a watchdog rule raises, 2 when the
        rejoin is taken, 3 at the next loss
      - searches again at step 3

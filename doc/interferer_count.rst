@@ -174,6 +174,15 @@ shots whatever rotation those heads were in.
        lane count overruns, and a shot whose window has left the store is
        scanned without its interferers, so the counts can fall below the
        model's
+   * - history stall that fills the head's word FIFO (a ROTATION token
+       waiting for lane room longer than about 80 us)
+     - the head receiver drops whole shots and keeps the FIFO's last 16
+       entries for ROTATION words (head receiver page, Word FIFO room).
+       Every rotation still closes at its own ROTATION token, with GAP for
+       the dropped shots. A stall that outlasts the 16 entries sends the
+       receiver back to its search, so the lanes close the open rotation
+       with a LOST record and send a FIRST record after the rejoin. The
+       rotations in between have no record
    * - SHOT released late on the watermark
      - the ROTATION token waits behind that SHOT in the input queue, so the
        close follows its returns. Its interferer set is fixed by the release
