@@ -86,6 +86,7 @@ module pg_gate
   logic [HEADS-1:0][95:0]            word;
   logic [HEADS-1:0]                  word_rejoin;
   logic [HEADS-1:0]                  word_repaired;
+  logic [HEADS-1:0][FIFO_FREE_WIDTH-1:0] fifo_free;
   logic [HEADS-1:0]                  alive_toggle;
   logic [HEADS-1:0]                  error_window_over;
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray;
@@ -194,6 +195,7 @@ module pg_gate
       .word              (word[h]),
       .word_rejoin       (word_rejoin[h]),
       .word_repaired     (word_repaired[h]),
+      .fifo_free         (fifo_free[h]),
       .alive_toggle      (alive_toggle[h]),
       .error_window_over (error_window_over[h]),
       .counter_request   (head_counter_request[h]),
@@ -227,6 +229,7 @@ module pg_gate
     .word               (word),
     .word_rejoin        (word_rejoin),
     .word_repaired      (word_repaired),
+    .fifo_free          (fifo_free),
     .alive_toggle       (alive_toggle),
     .error_window_over  (error_window_over),
     .head_counters_gray (head_counters_gray),

@@ -13,6 +13,7 @@ module pg_bridge
   input  logic [HEADS-1:0][95:0]             word,
   input  logic [HEADS-1:0]                   word_rejoin,
   input  logic [HEADS-1:0]                   word_repaired,
+  output logic [HEADS-1:0][FIFO_FREE_WIDTH-1:0] fifo_free,
   input  logic [HEADS-1:0]                   alive_toggle,
   input  logic [HEADS-1:0]                   error_window_over,
   input  logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray,
@@ -80,21 +81,41 @@ module pg_bridge
   logic [HEADS-1:0][97:0] fifo_data;
 
   for (genvar h = 0; h < HEADS; h++) begin : head_fifo
+    logic                     write_ready;
+    logic [FIFO_DEPTH_LOG2:0] write_count;
+    logic [FIFO_DEPTH_LOG2:0] free;
+
     // The distributor decides on the word at the front in the cycle that it
     // takes it, so the word comes from a register rather than the RAM output.
     pg_async_fifo #(.WIDTH(98), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .OUTPUT_REGISTER(1'b1)) word_fifo (
       .wr_clk   (head_clk[h]),
       .wr_rst_n (head_rst_n[h]),
       .wr_valid (word_valid[h]),
-      .wr_ready (),
+      .wr_ready (write_ready),
       .wr_data  ({word_rejoin[h], word_repaired[h], word[h]}),
       .rd_clk   (core_clk),
       .rd_rst_n (core_rst_n),
       .rd_valid (fifo_valid[h]),
       .rd_ready (fifo_ready[h]),
       .rd_data  (fifo_data[h]),
-      .wr_count ()
+      .wr_count (write_count)
     );
+
+    // Report the free entries to the receiver. The count lags the writes by
+    // two head cycles, which is safe because the receiver decides at most
+    // once per word, twelve head cycles apart.
+    assign free = (FIFO_DEPTH_LOG2 + 1)'(1 << FIFO_DEPTH_LOG2) - write_count;
+
+    logic [FIFO_FREE_WIDTH-1:0] free_report;
+
+    always_ff @(posedge head_clk[h] or negedge head_rst_n[h]) begin
+      if (!head_rst_n[h]) free_report <= '0;
+      else if (!write_ready) free_report <= '0;
+      else if (free >= (FIFO_DEPTH_LOG2 + 1)'((1 << FIFO_FREE_WIDTH) - 1)) free_report <= '1;
+      else free_report <= FIFO_FREE_WIDTH'(free);
+    end
+
+    assign fifo_free[h] = free_report;
   end
 
   // synchronize head status and counters

@@ -152,6 +152,11 @@ package pg_pkg;
   // positional, because Icarus does not take a named pattern here
   localparam head_params_t HEAD_PARAMS_RESET = {9'd100, 9'd100, 8'd4, 8'd8, 5'd2, 1'b1};
 
+  // word FIFO room, in entries, as the head receiver judges it
+  localparam int FIFO_FREE_WIDTH  = 5;
+  localparam int ROTATION_RESERVE = 16;
+  localparam int SHOT_FREE        = ROTATION_RESERVE + MAX_RETURNS + 1;
+
   // head receiver counters, register order without the loss count
   localparam int HEAD_RX_COUNTERS = 6;
   localparam int LANE_COUNTERS    = 14;

@@ -16,6 +16,7 @@ module pg_head_rx
   output logic [95:0]      word,
   output logic             word_rejoin,
   output logic             word_repaired,
+  input  logic [FIFO_FREE_WIDTH-1:0] fifo_free,
   output logic             alive_toggle,
   output logic             error_window_over,
   input  logic [1:0]       counter_request,
@@ -288,6 +289,19 @@ module pg_head_rx
   assign return_good   = is_return && same_shot && index_ok;
   assign return_orphan = is_return && (step_ok || wrap_follows);
 
+  // Room in the word FIFO. The link cannot be held, so a shot is written
+  // only with room for all of its RETURN words and the entries kept for
+  // ROTATION words, and a ROTATION without room sends the receiver back to
+  // its search rather than leaving SHOTs behind the wrong rotation.
+  logic rotation_fits;
+  logic shot_fits;
+  logic pair_fits;
+  logic shedding;
+
+  assign rotation_fits = fifo_free != '0;
+  assign shot_fits     = fifo_free >= FIFO_FREE_WIDTH'(SHOT_FREE);
+  assign pair_fits     = fifo_free >= FIFO_FREE_WIDTH'(SHOT_FREE + 1);
+
   // decide, update the sequence and forward
   logic        second_valid;
   logic [95:0] second_word;
@@ -312,6 +326,7 @@ module pg_head_rx
       next_index       <= '0;
       held_valid       <= 1'b0;
       held_word        <= '0;
+      shedding         <= 1'b0;
       rejoin_changes   <= '0;
       word_valid       <= 1'b0;
       word             <= '0;
@@ -340,10 +355,16 @@ module pg_head_rx
         bad = crc_bad || format_bad;
         if (format_good && live) begin
           // check the order of a live head
-          if (is_rotation && rotation_good) begin
+          if (is_rotation && rotation_good && !rotation_fits) begin
+            // search again from this ROTATION
+            live       <= 1'b0;
+            held_valid <= 1'b1;
+            held_word  <= check_word;
+          end else if (is_rotation && rotation_good) begin
             rotation      <= rotation + 1'b1;
             base          <= next_base;
             last_position <= last_position - rotation_positions;
+            shedding      <= 1'b0;
             word_valid    <= 1'b1;
             word          <= check_word;
             count_step[GOOD] <= 1'b1;
@@ -352,9 +373,13 @@ module pg_head_rx
             shot_key      <= 16'(check_position);
             returns_due   <= word_count(check_word);
             next_index    <= '0;
-            word_valid    <= 1'b1;
+            shedding      <= !shot_fits;
+            word_valid    <= shot_fits;
             word          <= check_word;
-            count_step[GOOD] <= 1'b1;
+            count_step[GOOD] <= shot_fits;
+          end else if (shot_repairs && !rotation_fits) begin
+            live       <= 1'b0;
+            held_valid <= 1'b0;
           end else if (shot_repairs) begin
             rotation      <= rotation + 1'b1;
             base          <= next_base;
@@ -362,17 +387,18 @@ module pg_head_rx
             shot_key      <= 16'(check_position);
             returns_due   <= word_count(check_word);
             next_index    <= '0;
+            shedding      <= !pair_fits;
             word_valid    <= 1'b1;
             word          <= repaired_word;
             word_repaired <= 1'b1;
-            second_valid  <= 1'b1;
+            second_valid  <= pair_fits;
             second_word   <= check_word;
             count_step[REPAIRED] <= 1'b1;
           end else if (return_good) begin
             next_index    <= 3'(word_index(check_word)) + 1'b1;
-            word_valid    <= 1'b1;
+            word_valid    <= !shedding;
             word          <= check_word;
-            count_step[GOOD] <= 1'b1;
+            count_step[GOOD] <= !shedding;
           end else if (return_orphan) begin
             orphan = 1'b1;
           end else begin
@@ -383,8 +409,9 @@ module pg_head_rx
           held_valid <= is_rotation;
           held_word  <= check_word;
           // stay lost while the error window is over or the bridge is not ready
-          if (held_valid && is_shot && rejoin_shot && !error_window_over && bridge_ready_sync) begin
+          if (held_valid && is_shot && rejoin_shot && !error_window_over && bridge_ready_sync && pair_fits) begin
             live          <= 1'b1;
+            shedding      <= 1'b0;
             rotation      <= word_rotation(held_word);
             base          <= word_shot(check_word);
             last_position <= '0;

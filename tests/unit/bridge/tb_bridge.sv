@@ -30,6 +30,7 @@ module tb_bridge
   logic [HEADS-1:0][95:0]        word;
   logic [HEADS-1:0]              word_rejoin;
   logic [HEADS-1:0]              word_repaired;
+  logic [HEADS-1:0][FIFO_FREE_WIDTH-1:0] fifo_free;
   logic [HEADS-1:0]              alive_toggle;
   logic [HEADS-1:0]              error_window_over;
   logic [HEADS-1:0][HEAD_RX_COUNTERS-1:0][31:0] head_counters_gray;

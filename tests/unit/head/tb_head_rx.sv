@@ -48,6 +48,7 @@ module tb_head_rx
   logic [95:0]      word;
   logic             word_rejoin;
   logic             word_repaired;
+  logic [FIFO_FREE_WIDTH-1:0] fifo_free = '1;
   logic             alive_toggle;
   logic             error_window_over;
   logic [1:0]       counter_request = '0;
