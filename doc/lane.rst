@@ -342,8 +342,13 @@ back stage has taken, so the two lanes of a head count alike.
 position of the new epoch. A lane treats every wait of its own epoch as
 released while the other lane reports a later epoch, which is how a LOST
 token completes an epoch. ``halo_tx_valid`` is a one-cycle pulse in the
-cycle in which the progress ports first show the visit, and the receiving
-lane stores the halo entry and the progress in the same clock edge.
+cycle in which the progress ports first show the visit. The receiving lane
+registers both links as they arrive and stores the halo entry and the
+progress in the same clock edge a cycle later, so it sees the other lane as
+it was a cycle before. That is safe because the other lane's position and
+epoch only move forward. The register is there for timing, because the two
+lanes of a head are placed apart and the unregistered link ran through up
+to 8 ns of wire into the halo and line buffer decisions.
 
 Interferer counts
 -----------------

@@ -238,6 +238,45 @@ module pg_lane
     .hist_port_ready
   );
 
+  // Register the other lane's links as they arrive. The two lanes of a head
+  // are placed apart, and the links fed the back stage's halo and line buffer
+  // decisions straight from the far lane's flops. Both links move together,
+  // so the lane sees the other lane a cycle late, which is safe because the
+  // other lane's position and epoch only move forward.
+  logic         halo_in_valid;
+  logic [23:0]  halo_in_rotation;
+  logic [10:0]  halo_in_bin;
+  logic [143:0] halo_in_pixel;
+  logic [7:0]   progress_in_epoch;
+  logic [23:0]  progress_in_rotation;
+  logic [10:0]  progress_in_bin;
+  logic [4:0]   progress_in_channel;
+  logic         progress_in_valid;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      halo_in_valid        <= 1'b0;
+      halo_in_rotation     <= '0;
+      halo_in_bin          <= '0;
+      halo_in_pixel        <= '0;
+      progress_in_epoch    <= '0;
+      progress_in_rotation <= '0;
+      progress_in_bin      <= '0;
+      progress_in_channel  <= '0;
+      progress_in_valid    <= 1'b0;
+    end else begin
+      halo_in_valid        <= halo_rx_valid;
+      halo_in_rotation     <= halo_rx_rotation;
+      halo_in_bin          <= halo_rx_bin;
+      halo_in_pixel        <= halo_rx_pixel;
+      progress_in_epoch    <= progress_rx_epoch;
+      progress_in_rotation <= progress_rx_rotation;
+      progress_in_bin      <= progress_rx_bin;
+      progress_in_channel  <= progress_rx_channel;
+      progress_in_valid    <= progress_rx_valid;
+    end
+  end
+
   pg_lane_back #(.LANE(LANE)) back (
     .core_clk,
     .core_rst_n,
@@ -274,20 +313,20 @@ module pg_lane
     .halo_tx_rotation,
     .halo_tx_bin,
     .halo_tx_pixel,
-    .halo_rx_valid,
-    .halo_rx_rotation,
-    .halo_rx_bin,
-    .halo_rx_pixel,
+    .halo_rx_valid(halo_in_valid),
+    .halo_rx_rotation(halo_in_rotation),
+    .halo_rx_bin(halo_in_bin),
+    .halo_rx_pixel(halo_in_pixel),
     .progress_tx_epoch,
     .progress_tx_rotation,
     .progress_tx_bin,
     .progress_tx_channel,
     .progress_tx_valid,
-    .progress_rx_epoch,
-    .progress_rx_rotation,
-    .progress_rx_bin,
-    .progress_rx_channel,
-    .progress_rx_valid,
+    .progress_rx_epoch(progress_in_epoch),
+    .progress_rx_rotation(progress_in_rotation),
+    .progress_rx_bin(progress_in_bin),
+    .progress_rx_channel(progress_in_channel),
+    .progress_rx_valid(progress_in_valid),
     .count,
     .trace_valid,
     .trace_verdict
