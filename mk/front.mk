@@ -204,6 +204,13 @@ PLANT_13 := rtl/regs/pg_regs.sv|answer_stored[counter_index] <= 1'b1;|answer_sto
 PLANT_14 := rtl/regs/pg_regs.sv|read_word = 32'({counter_empty, counter_given_up});|read_word = 32'({1'b0, counter_given_up});|regs
 PLANT_15 := rtl/common/pg_counter_answer.sv|if (answer_now) counter_value <= fold_sum;|if (rst_n ? answer_now : 1'b1) counter_value <= rst_n ? fold_sum : '0;|head
 PLANT_16 := rtl/common/pg_sync_agreed.sv|if (sampled == previous) q <= sampled;|q <= sampled;|head
+PLANT_17 := rtl/head/pg_head_rx.sv|assign shot_fits     = fifo_free >= FIFO_FREE_WIDTH'(SHOT_FREE);|assign shot_fits     = fifo_free >= FIFO_FREE_WIDTH'(SHOT_FREE - 1);|head
+PLANT_18 := rtl/head/pg_head_rx.sv|assign rotation_fits = fifo_free != '0;|assign rotation_fits = 1'b1;|head
+PLANT_19 := rtl/head/pg_head_rx.sv|word_valid    <= !shedding;|word_valid    <= 1'b1;|head
+PLANT_20 := rtl/head/pg_head_rx.sv|assign pair_fits     = fifo_free >= FIFO_FREE_WIDTH'(SHOT_FREE + 1);|assign pair_fits     = fifo_free >= FIFO_FREE_WIDTH'(SHOT_FREE);|head
+PLANT_21 := rtl/head/pg_head_rx.sv|bridge_ready_sync && pair_fits)|bridge_ready_sync)|head
+PLANT_22 := rtl/head/pg_head_rx.sv|count_step[GOOD] <= shot_fits;|count_step[GOOD] <= 1'b1;|head
+PLANT_23 := rtl/head/pg_head_rx.sv|window_bad_valid <= check_valid;|window_bad_valid <= check_valid && !shedding;|head
 
 PLANT_TESTS_cdc := $(CDC_SOURCES)
 PLANT_TOP_cdc := tb_async_fifo
@@ -219,7 +226,7 @@ PLANT_TOP_regs := tb_regs
 PLANT_ARGS_head := +bins=8 +seed=8
 PLANT_ARGS_regs := $(REGS_RUN_FLAGS)
 
-PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23
 
 .PHONY: plant-front plant-one
 plant-front:

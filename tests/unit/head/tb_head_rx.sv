@@ -8,25 +8,31 @@ module tb_head_rx
 
   localparam int HALF_PERIOD = 6667;
 
+  // room at the first SHOT after a lost ROTATION word
+  localparam int ROOMS [5] = '{22, 21, 5, 1, 0};
+
   // bins per rotation and first rotation, from +bins= and +rotation=
   int     rotation_bins;
   longint first_rotation;
 
   // link cycle actions
-  localparam int ACT_NONE       = 0;
-  localparam int ACT_LOST       = 1;
-  localparam int ACT_RESET      = 2;
-  localparam int ACT_LIMIT_LOW  = 3;
-  localparam int ACT_LIMIT_HIGH = 4;
-  localparam int ACT_SKEW_UP    = 5;
-  localparam int ACT_SKEW_DOWN  = 6;
-  localparam int ACT_WINDOW_TWO = 7;
+  localparam int ACT_NONE        = 0;
+  localparam int ACT_LOST        = 1;
+  localparam int ACT_RESET       = 2;
+  localparam int ACT_LIMIT_LOW   = 3;
+  localparam int ACT_LIMIT_HIGH  = 4;
+  localparam int ACT_SKEW_UP     = 5;
+  localparam int ACT_SKEW_DOWN   = 6;
+  localparam int ACT_WINDOW_TWO  = 7;
+  localparam int ACT_WINDOW_ONE  = 8;
+  localparam int ACT_WINDOW_NONE = 9;
 
   typedef struct {
     logic [1:0] frame;
     logic [1:0] data0;
     logic [1:0] data1;
     int         action;
+    int         free;
   } link_cycle_t;
 
   typedef struct {
@@ -120,14 +126,18 @@ module tb_head_rx
     return seal(w);
   endfunction
 
-  // serialize a word, bit 95 first
-  task automatic send(input logic [95:0] w, input int gap, input int action = ACT_NONE);
+  // Serialize a word, bit 95 first. A room of 0 or more is set on
+  // fifo_free halfway through the word, after the previous word's decision
+  // and well before this word's own.
+  task automatic send(input logic [95:0] w, input int gap, input int action = ACT_NONE,
+                      input int free = -1);
     link_cycle_t cycle;
     for (int k = 0; k < 24; k++) begin
       cycle.frame  = (k == 0) ? 2'b11 : 2'b00;
       cycle.data0  = {w[93 - 4*k], w[95 - 4*k]};
       cycle.data1  = {w[92 - 4*k], w[94 - 4*k]};
       cycle.action = ACT_NONE;
+      cycle.free   = (k == 12) ? free : -1;
       link.push_back(cycle);
     end
     for (int k = 0; k < gap; k++) begin
@@ -135,6 +145,7 @@ module tb_head_rx
       cycle.data0  = 2'($urandom);
       cycle.data1  = 2'($urandom);
       cycle.action = (k == gap / 2) ? action : ACT_NONE;
+      cycle.free   = -1;
       link.push_back(cycle);
     end
   endtask
@@ -145,6 +156,7 @@ module tb_head_rx
     cycle.data0  = 2'($urandom);
     cycle.data1  = 2'($urandom);
     cycle.action = ACT_NONE;
+    cycle.free   = -1;
     link.push_back(cycle);
     tally[2]++;
   endtask
@@ -272,16 +284,20 @@ module tb_head_rx
         half[i].data0 = 2'b00;
         half[i].data1 = 2'b00;
         half[i].action = ACT_NONE;
+        half[i].free = -1;
         finished = 1'b1;
       end
+      if (half[i].free >= 0) fifo_free = FIFO_FREE_WIDTH'(half[i].free);
       case (half[i].action)
-        ACT_LOST:       if (!core_lost()) core_changes++;
-        ACT_RESET:      begin rst_n = 1'b0; #1000 rst_n = 1'b1; end
-        ACT_LIMIT_LOW:  loss_limit = 5'd1;
-        ACT_LIMIT_HIGH: loss_limit = 5'd31;
-        ACT_SKEW_UP:    fork skew_limit(5'd2); join_none
-        ACT_SKEW_DOWN:  fork skew_limit(5'd1); join_none
-        ACT_WINDOW_TWO: fork check_window_two(); join_none
+        ACT_LOST:        if (!core_lost()) core_changes++;
+        ACT_RESET:       begin rst_n = 1'b0; #1000 rst_n = 1'b1; end
+        ACT_LIMIT_LOW:   loss_limit = 5'd1;
+        ACT_LIMIT_HIGH:  loss_limit = 5'd31;
+        ACT_SKEW_UP:     fork skew_limit(5'd2); join_none
+        ACT_SKEW_DOWN:   fork skew_limit(5'd1); join_none
+        ACT_WINDOW_TWO:  fork check_window_two(); join_none
+        ACT_WINDOW_ONE:  fork check_window(1); join_none
+        ACT_WINDOW_NONE: fork check_window(0); join_none
         default: ;
       endcase
     end
@@ -329,6 +345,53 @@ module tb_head_rx
     end
   end
 
+  // Check every written word against the room that decided it. The
+  // receiver decides a cycle before word_valid, and the SHOT of a rejoin or
+  // repaired pair two cycles before, with its ROTATION. A RETURN word rides
+  // on the decision for its SHOT, so it needs that SHOT written before it.
+  logic [FIFO_FREE_WIDTH-1:0] free_before [2];
+  bit          pair_opened;
+  bit          shot_open;
+  logic [15:0] shot_open_key;
+  int          room_checked;
+  int          room_short;
+
+  always @(posedge clk) begin
+    if (rst_n && word_valid) begin
+      int                         need;
+      logic [FIFO_FREE_WIDTH-1:0] seen;
+      need = 0;
+      seen = free_before[0];
+      case (word_type(word))
+        TYPE_ROTATION: begin
+          need = word_rejoin ? SHOT_FREE + 1 : 1;
+          shot_open = 1'b0;
+        end
+        TYPE_SHOT: begin
+          need = pair_opened ? SHOT_FREE + 1 : SHOT_FREE;
+          if (pair_opened) seen = free_before[1];
+          shot_open = 1'b1;
+          shot_open_key = {word_bin(word), word_channel(word)};
+        end
+        TYPE_RETURN: begin
+          if (!shot_open || shot_open_key != {word_bin(word), word_channel(word)})
+            fail($sformatf("RETURN %h written without its SHOT", word));
+        end
+        default: fail($sformatf("word %h of type %0d written", word, word_type(word)));
+      endcase
+      if (need > 0) begin
+        room_checked++;
+        if (seen != '1) room_short++;
+        if (int'(seen) < need)
+          fail($sformatf("word %h written on a decision that saw %0d free, needs %0d", word, seen, need));
+      end
+    end
+    if (!rst_n) shot_open = 1'b0;
+    pair_opened = rst_n && word_valid && (word_rejoin || word_repaired);
+    free_before[1] = free_before[0];
+    free_before[0] = fifo_free;
+  end
+
   logic window_over_last;
   always @(posedge clk) begin
     if (error_window_over && !window_over_last) window_rises++;
@@ -363,6 +426,16 @@ module tb_head_rx
       fail($sformatf("window count %0d after the second bad word, expected 2", dut.window_count));
     if (error_window_over) fail("two bad words flagged the window at loss limit 2");
     skews++;
+  endtask
+
+  // check the bad words in the window after the last word's decision
+  int window_checks;
+
+  task automatic check_window(input int count);
+    repeat (8) @(negedge clk);
+    if (dut.window_count != 6'(count))
+      fail($sformatf("window count %0d, expected %0d", dut.window_count, count));
+    window_checks++;
   endtask
 
   // Ask for one counter as the core does. Wait for the answer to an earlier
@@ -441,6 +514,35 @@ module tb_head_rx
     wait (finished && link.size() == 0);
     repeat (40) @(posedge clk);
     finished = 1'b0;
+  endtask
+
+  // Send the shot at position p of rotation r with the room at its SHOT and
+  // optionally another at its RETURN words. It is expected whole or not at all.
+  task automatic send_shot(input longint r, input int p, input int count, input int free,
+                           input bit written, input int return_free = -1);
+    logic [95:0] shot = shot_word(r, p % CHANNELS, p / CHANNELS, count);
+    send(shot, 2, ACT_NONE, free);
+    if (written) expect_word(shot);
+    for (int i = 0; i < count; i++) begin
+      logic [95:0] ret = return_word(p % CHANNELS, p / CHANNELS, i);
+      send(ret, 2, ACT_NONE, return_free);
+      if (written) expect_word(ret);
+    end
+  endtask
+
+  // step to the last position of rotation r, 64 positions at a time
+  task automatic send_to_tail(input longint r, inout int p, input bit written);
+    int last = CHANNELS * rotation_bins - 1;
+    while (p < last) begin
+      p = (p + 64 < last) ? p + 64 : last;
+      send_shot(r, p, $urandom_range(4), 31, written);
+    end
+  endtask
+
+  // a lost ROTATION word ahead of the first SHOT of rotation r
+  task automatic send_lost_rotation(input longint r);
+    send(damage(rotation_word(r), 1), 2, ACT_NONE, 31);
+    tally[1]++;
   endtask
 
   initial begin
@@ -639,6 +741,140 @@ module tb_head_rx
         fail($sformatf("good words read as %0d after the head reset, expected %0d", counter_value, tally[0]));
       $display("tb_head_rx: after the head reset, good words read as %0d, kept value was %0d", counter_value, kept);
     end
+
+    // Shots below 21 free entries are dropped with their RETURN words, and a
+    // shot taken at 21 keeps them however low the room falls after it
+    $display("tb_head_rx: word FIFO room, shots at 20 and 21 free entries");
+    send_rotations(r, 1, 1'b1, 0, 0, 1'b1);
+    begin
+      int p;
+      send(rotation_word(r), 2, ACT_NONE, 31);
+      expect_word(rotation_word(r));
+      send_shot(r, 0, 4, 31, 1'b1);
+      send_shot(r, 1, 4, 20, 1'b0);
+      send_shot(r, 2, 2, 20, 1'b0);
+      send_shot(r, 3, 4, 21, 1'b1, 0);
+      send_shot(r, 4, 0, 20, 1'b0);
+      send_shot(r, 5, 3, 31, 1'b1);
+      send_shot(r, 6, 4, 21, 1'b1, 0);
+      wait_drained();
+      check_counters("after shots dropped for room");
+
+      // A CRC error stays in the window for 31 more words, 25 of them
+      // dropped for room, and leaves with the 32nd
+      $display("tb_head_rx: word FIFO room, error window over dropped words");
+      window_checks = 0;
+      send(damage(rotation_word(r), 1), 2, ACT_NONE, 31);
+      tally[1]++;
+      for (p = 7; p < 12; p++) send_shot(r, p, 4, 20, 1'b0);
+      send_shot(r, 12, 4, 31, 1'b1);
+      send(shot_word(r, 13, 0, 0), 60, ACT_WINDOW_ONE, 31);
+      expect_word(shot_word(r, 13, 0, 0));
+      send(shot_word(r, 14, 0, 0), 60, ACT_WINDOW_NONE, 31);
+      expect_word(shot_word(r, 14, 0, 0));
+      p = 14;
+      send_to_tail(r, p, 1'b1);
+      r++;
+      wait_drained();
+      if (window_checks != 2) fail($sformatf("%0d of 2 window checks ran", window_checks));
+      check_counters("after the error window over dropped words");
+
+      // a ROTATION needs one free entry
+      $display("tb_head_rx: word FIFO room, ROTATION at 1 free entry");
+      send(rotation_word(r), 2, ACT_NONE, 1);
+      expect_word(rotation_word(r));
+      send_shot(r, 0, 4, 31, 1'b1);
+      p = 0;
+      send_to_tail(r, p, 1'b1);
+      r++;
+      wait_drained();
+      check_counters("after a ROTATION at 1 free entry");
+
+      // Without one the receiver searches, and writes nothing until a
+      // rejoin pair finds 22 free entries
+      $display("tb_head_rx: word FIFO room, ROTATION at 0 free entries, rejoin at the next rotation start");
+      send(rotation_word(r), 2, ACT_NONE, 0);
+      send_shot(r, 0, 4, 0, 1'b0);
+      send_shot(r, 1, 4, 31, 1'b0);
+      p = 1;
+      send_to_tail(r, p, 1'b0);
+      r++;
+      send(rotation_word(r), 2, ACT_NONE, 22);
+      expect_word(rotation_word(r), 1'b1);
+      send_shot(r, 0, 4, 22, 1'b1);
+      p = 0;
+      send_to_tail(r, p, 1'b1);
+      r++;
+      wait_drained();
+      if (core_lost()) fail("no rejoin after a ROTATION at 0 free entries");
+      check_counters("after a ROTATION at 0 free entries");
+
+      // the same ROTATION starts the rejoin once the room is back
+      $display("tb_head_rx: word FIFO room, rejoin at the ROTATION that found no room");
+      send(rotation_word(r), 2, ACT_NONE, 0);
+      expect_word(rotation_word(r), 1'b1);
+      send_shot(r, 0, 3, 22, 1'b1);
+      p = 0;
+      send_to_tail(r, p, 1'b1);
+      r++;
+      wait_drained();
+      if (core_lost()) fail("no rejoin at the ROTATION that found no room");
+      check_counters("after a rejoin at the ROTATION that found no room");
+
+      // a rejoin pair at 21 free entries is refused until the next rotation start
+      $display("tb_head_rx: word FIFO room, rejoin pairs at 21 and 22 free entries");
+      send(rotation_word(r), 2, ACT_NONE, 0);
+      send_shot(r, 0, 4, 21, 1'b0);
+      p = 0;
+      send_to_tail(r, p, 1'b0);
+      r++;
+      send(rotation_word(r), 2, ACT_NONE, 21);
+      send_shot(r, 0, 4, 21, 1'b0);
+      send_shot(r, 1, 4, 31, 1'b0);
+      p = 1;
+      send_to_tail(r, p, 1'b0);
+      r++;
+      send(rotation_word(r), 2, ACT_NONE, 22);
+      expect_word(rotation_word(r), 1'b1);
+      send_shot(r, 0, 4, 22, 1'b1);
+      p = 0;
+      send_to_tail(r, p, 1'b1);
+      r++;
+      wait_drained();
+      if (core_lost()) fail("no rejoin at 22 free entries");
+      check_counters("after rejoin pairs at 21 and 22 free entries");
+
+      // A lost ROTATION word is repaired with the pair at 22 free entries,
+      // alone from 1 to 21, and not at all at 0, where the receiver
+      // searches and rejoins at the next rotation start
+      foreach (ROOMS[i]) begin
+        int    free;
+        string entries;
+        free = ROOMS[i];
+        entries = $sformatf("%0d free %s", free, free == 1 ? "entry" : "entries");
+        $display("tb_head_rx: word FIFO room, repaired ROTATION at %s", entries);
+        send_lost_rotation(r);
+        if (free > 0) expect_word(rotation_word(r), 1'b0, 1'b1);
+        send_shot(r, 0, 4, free, free > SHOT_FREE);
+        if (free == 0) begin
+          p = 0;
+          send_to_tail(r, p, 1'b0);
+          r++;
+          send(rotation_word(r), 2, ACT_NONE, 22);
+          expect_word(rotation_word(r), 1'b1);
+          send_shot(r, 0, 4, 22, 1'b1);
+        end
+        send_shot(r, 1, 4, 31, 1'b1);
+        p = 1;
+        send_to_tail(r, p, 1'b1);
+        r++;
+        wait_drained();
+        if (core_lost()) fail($sformatf("no rejoin after a repaired ROTATION at %s", entries));
+        check_counters($sformatf("after a repaired ROTATION at %s", entries));
+      end
+    end
+    $display("tb_head_rx: %0d words checked against the room that decided them, %0d decided below 31 free entries",
+             room_checked, room_short);
 
     if (expected.size() != 0) fail($sformatf("%0d expected words never forwarded", expected.size()));
     $display("tb_head_rx: %0d words forwarded", forwarded);
