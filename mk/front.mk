@@ -211,6 +211,9 @@ PLANT_20 := rtl/head/pg_head_rx.sv|assign pair_fits     = fifo_free >= FIFO_FREE
 PLANT_21 := rtl/head/pg_head_rx.sv|bridge_ready_sync && pair_fits)|bridge_ready_sync)|head
 PLANT_22 := rtl/head/pg_head_rx.sv|count_step[GOOD] <= shot_fits;|count_step[GOOD] <= 1'b1;|head
 PLANT_23 := rtl/head/pg_head_rx.sv|window_bad_valid <= check_valid;|window_bad_valid <= check_valid && !shedding;|head
+PLANT_24 := rtl/bridge/pg_bridge.sv|else if (!write_ready) free_report <= '0;|else if (1'b0) free_report <= '0;|bridge
+PLANT_25 := rtl/bridge/pg_bridge.sv|else if (free >= (FIFO_DEPTH_LOG2 + 1)'((1 << FIFO_FREE_WIDTH) - 1)) free_report <= '1;|else if (1'b0) free_report <= '1;|bridge
+PLANT_26 := rtl/bridge/pg_bridge.sv|(1 << FIFO_DEPTH_LOG2) - write_count;|(1 << FIFO_DEPTH_LOG2) - write_count + 1'b1;|bridge
 
 PLANT_TESTS_cdc := $(CDC_SOURCES)
 PLANT_TOP_cdc := tb_async_fifo
@@ -226,7 +229,7 @@ PLANT_TOP_regs := tb_regs
 PLANT_ARGS_head := +bins=8 +seed=8
 PLANT_ARGS_regs := $(REGS_RUN_FLAGS)
 
-PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23
+PLANTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26
 
 .PHONY: plant-front plant-one
 plant-front:

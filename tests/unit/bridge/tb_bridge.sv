@@ -116,6 +116,9 @@ module tb_bridge
   longint   last_write_time [HEADS];
   int       rotations_written [HEADS];
   longint   rotation_written_cycle [HEADS];
+  int       shots_shed [HEADS];
+  int       rotations_short [HEADS];
+  int       room_searches [HEADS];
 
   function automatic logic [95:0] seal(input logic [95:0] w);
     w[7:0] = crc8_word(w);
@@ -125,7 +128,10 @@ module tb_bridge
   // One generator and receiver stand-in per head: fire the shots of each
   // rotation, write a word every 12 cycles, search for a rotation start
   // after a loss, and leave a rejoin only on a loss flagged after it was
-  // taken, as the receiver does.
+  // taken, as the receiver does. It writes by the room on fifo_free as the
+  // receiver does, deciding on each word a cycle before its write. A rejoin
+  // here is a ROTATION alone, so it takes the room of the pair and the SHOT
+  // after it is written whatever the room.
   for (genvar h = 0; h < HEADS; h++) begin : head_side
     longint  rotation;
     int      bin;
@@ -140,6 +146,8 @@ module tb_bridge
     logic [1:0] loss_changes;
     logic [1:0] rejoin_changes;
     logic [4:0] alive_count;
+    bit         shedding;
+    bit         pair_open;
 
     initial begin
       rotation = 100 * (h + 1);
@@ -149,6 +157,8 @@ module tb_bridge
       count = 0;
       live = 1'b0;
       rejoin_changes = '0;
+      shedding = 1'b0;
+      pair_open = 1'b0;
       wait_cycles = 3 * h;
     end
 
@@ -220,14 +230,30 @@ module tb_bridge
           end
           w = seal(w);
 
+          // a ROTATION without room sends a live head back to its search
+          if (start && live && fifo_free[h] == '0) begin
+            live = 1'b0;
+            room_searches[h]++;
+          end
+
           // a rejoin from a live head stands for a restarted receiver
-          if (start && (!live || force_rejoin[h]) && ready_sync[1]) begin
+          if (start && (!live || force_rejoin[h]) && ready_sync[1] && fifo_free[h] > SHOT_FREE) begin
             live = 1'b1;
             rejoin = 1'b1;
             rejoin_changes = loss_changes;
             force_rejoin[h] = 1'b0;
+            pair_open = 1'b1;
+          end else if (start && live && fifo_free[h] < SHOT_FREE) begin
+            rotations_short[h]++;
           end
-          if (live) begin
+
+          // a shot below 21 free entries is dropped with its RETURN words
+          if (live && w[95:92] == TYPE_SHOT) begin
+            shedding = !pair_open && fifo_free[h] < SHOT_FREE;
+            pair_open = 1'b0;
+            if (shedding) shots_shed[h]++;
+          end
+          if (live && !(shedding && w[95:92] != TYPE_ROTATION)) begin
             written_t entry;
             if (start) begin
               rotations_written[h]++;
@@ -249,6 +275,111 @@ module tb_bridge
     end
 
     assign alive_toggle[h] = alive_count[4];
+  end
+
+  // Word FIFO room of each head. The room is 512 less the words written
+  // and not yet moved out of the FIFO's storage, both counts cleared by a
+  // reset of either side. fifo_free shows a write two head edges later, so
+  // the write of the last edge is allowed for. It must equal the room
+  // (saturated at 31) once no write or read is in flight, be 0 in a reset and
+  // in the two edges after one, and the FIFO must take every word written.
+  // The FIFO's two output stages hold words that the distributor has not
+  // taken, so against the distributor's takes fifo_free can be 2 higher.
+  localparam int ROOM_DEPTH = 512;
+
+  longint room_written [HEADS];
+  longint room_fetched [HEADS];
+  longint room_taken [HEADS];
+  int     room_min [HEADS];
+  int     room_bound_checks;
+  int     room_exact_checks;
+  int     room_exact_short;
+  int     room_reset_checks;
+  int     room_refused;
+  int     room_over_taken;
+
+  always @(posedge core_clk) begin
+    for (int h = 0; h < HEADS; h++) begin
+      if (!head_rst_n[h] || !core_rst_n) begin
+        room_fetched[h] = 0;
+        room_taken[h] = 0;
+      end else begin
+        if (room_fifo_fetch[h]) room_fetched[h]++;
+        if (room_fifo_take[h]) room_taken[h]++;
+      end
+    end
+  end
+
+  logic [HEADS-1:0] room_fifo_fetch;
+  logic [HEADS-1:0] room_fifo_take;
+  logic [HEADS-1:0] room_write_ready;
+
+  for (genvar h = 0; h < HEADS; h++) begin : room_monitor
+    bit     wrote [2];
+    bit     in_reset [2];
+    longint fetched_before [5];
+    int     settled;
+
+    assign room_fifo_fetch[h]  = dut.head_fifo[h].word_fifo.rd_fetch;
+    assign room_fifo_take[h]   = dut.fifo_ready[h] && dut.fifo_valid[h];
+    assign room_write_ready[h] = dut.head_fifo[h].write_ready;
+
+    initial room_min[h] = ROOM_DEPTH;
+
+    always @(posedge head_clk[h]) begin
+      longint room;
+      int     free;
+      bit     reset_now;
+      bit     crossed;
+      longint over_taken;
+
+      free = int'(fifo_free[h]);
+      reset_now = !head_rst_n[h] || !core_rst_n;
+      room = ROOM_DEPTH - room_written[h] + room_fetched[h];
+      crossed = 1'b1;
+      for (int i = 0; i < 5; i++) if (fetched_before[i] != room_fetched[h]) crossed = 1'b0;
+
+      if (!head_rst_n[h] || in_reset[0] || in_reset[1]) begin
+        room_reset_checks++;
+        if (free != 0) fail($sformatf("head %0d: fifo_free %0d in or just after a reset", h, free));
+      end else begin
+        room_bound_checks++;
+        if (free > room + (wrote[0] ? 1 : 0))
+          fail($sformatf("head %0d: fifo_free %0d above the room of %0d", h, free, room));
+        over_taken = longint'(free) - (ROOM_DEPTH - room_written[h] + room_taken[h]);
+        if (over_taken > longint'(room_over_taken)) room_over_taken = int'(over_taken);
+        if (over_taken > (wrote[0] ? 3 : 2))
+          fail($sformatf("head %0d: fifo_free %0d, %0d above 512 less the words not yet taken", h, free, over_taken));
+        if (!wrote[0] && !wrote[1] && crossed && settled > 16) begin
+          room_exact_checks++;
+          if (room < 31) room_exact_short++;
+          if (longint'(free) != (room < 31 ? room : 31))
+            fail($sformatf("head %0d: fifo_free %0d with the pointers at rest, room %0d", h, free, room));
+        end
+        if (free < room_min[h]) room_min[h] = free;
+      end
+
+      // count this edge's write, which the FIFO must take
+      if (reset_now) begin
+        room_written[h] = 0;
+        settled = 0;
+      end else begin
+        if (word_valid[h]) begin
+          if (!room_write_ready[h]) begin
+            room_refused++;
+            fail($sformatf("head %0d: word %h refused by its FIFO", h, word[h]));
+          end
+          if (room_write_ready[h]) room_written[h]++;
+        end
+        settled++;
+      end
+      wrote[1] = wrote[0];
+      wrote[0] = word_valid[h] && !reset_now;
+      in_reset[1] = in_reset[0];
+      in_reset[0] = reset_now;
+      for (int i = 4; i > 0; i--) fetched_before[i] = fetched_before[i - 1];
+      fetched_before[0] = room_fetched[h];
+    end
   end
 
   // lanes: queues drained at a varying rate
@@ -316,6 +447,8 @@ module tb_bridge
   longint rotation_stamp [HEADS];
   int     enable_rotations [HEADS][2];
   int     flagged_shots;
+  int     rejoin_tokens [HEADS];
+  int     discarded_words [HEADS];
 
   function automatic int lane_of(input lane_token_t t);
     return 2 * int'(t.head) + int'(word_channel(t.word) >> 4);
@@ -343,8 +476,10 @@ module tb_bridge
         return;
       end
       while (written[h].size() != 0 && !(written[h][0].rejoin
-             && written[h][0].word[95:68] == t.word[95:68]))
+             && written[h][0].word[95:68] == t.word[95:68])) begin
         void'(written[h].pop_front());
+        discarded_words[h]++;
+      end
       discarding[h] = 1'b0;
     end
     if (written[h].size() == 0) begin
@@ -425,6 +560,7 @@ module tb_bridge
         endcase
         if (obs_token.kind == TOK_ROTATION) begin
           rotation_tokens[h]++;
+          if (obs_token.rejoin) rejoin_tokens[h]++;
           rotation_stamp[h] = longint'(obs_token.stamp);
           enable_rotations[h][obs_token.word[28]]++;
         end
@@ -755,6 +891,51 @@ module tb_bridge
     end
     report("after held control tokens");
 
+    // Fill head 1's word FIFO behind a ROTATION held for full lane 2. Its
+    // stand-in drops shots below 21 free entries, writes each ROTATION into
+    // the 16 kept entries and searches at the first ROTATION that finds
+    // none. The FIFO must take every word, and the head rejoins with one
+    // LOST token once the lane drains, every word delivered in order.
+    begin
+      int losses;
+      int rejoins;
+      int discarded;
+      int shed;
+      int short_rotations;
+      int searches;
+      int others [HEADS];
+      losses = lost_events[1];
+      rejoins = rejoin_tokens[1];
+      discarded = discarded_words[1];
+      shed = shots_shed[1];
+      short_rotations = rotations_short[1];
+      searches = room_searches[1];
+      room_min[1] = ROOM_DEPTH;
+      fill_lane(2, 1, 0);
+      for (int k = 0; k < HEADS; k++) others[k] = head_tokens[k];
+      mark = cycle;
+      while (room_searches[1] == searches && cycle - mark < 150000) @(posedge core_clk);
+      if (room_searches[1] == searches) fail("head 1 found room for every ROTATION with lane 2 full");
+      else $display("tb_bridge: head 1 searched %0d core cycles after lane 2 filled, fifo_free down to %0d, %0d shots dropped, %0d ROTATIONs written below 21 free entries",
+                    cycle - mark, room_min[1], shots_shed[1] - shed, rotations_short[1] - short_rotations);
+      if (room_min[1] != 0) fail($sformatf("head 1: fifo_free only fell to %0d", room_min[1]));
+      if (rotations_short[1] - short_rotations < ROTATION_RESERVE)
+        fail($sformatf("head 1: %0d ROTATIONs written into the kept entries", rotations_short[1] - short_rotations));
+      if (lost_events[1] != losses) fail("head 1 flagged lost while its FIFO filled");
+      for (int k = 0; k < HEADS; k++)
+        if (k != 1 && head_tokens[k] == others[k]) fail($sformatf("head %0d stopped while head 1's FIFO filled", k));
+      lane_drain_percent[2] = 40;
+      mark = cycle;
+      while (rejoin_tokens[1] == rejoins && cycle - mark < 20000) @(posedge core_clk);
+      if (rejoin_tokens[1] == rejoins) fail("head 1 never rejoined after lane 2 drained");
+      else $display("tb_bridge: head 1 rejoined %0d core cycles after lane 2 drained again", cycle - mark);
+      if (lost_events[1] != losses + 1) fail($sformatf("head 1: %0d LOST tokens before its rejoin", lost_events[1] - losses));
+      if (discarded_words[1] != discarded)
+        fail($sformatf("head 1: %0d written words never delivered before its rejoin", discarded_words[1] - discarded));
+      if (room_refused != 0) fail($sformatf("%0d words refused by a word FIFO", room_refused));
+    end
+    report("after a full word FIFO");
+
     // pause every head beyond the store age, then a core reset in mid traffic
     for (int h = 0; h < HEADS; h++) head_mode[h] = PAUSE;
     run(200);
@@ -816,6 +997,11 @@ module tb_bridge
         fail($sformatf("head %0d loss count %0d, expected %0d", h, loss_count[h], lost_events[h]));
     $display("tb_bridge: shots refused per lane since the core reset: %p", drops);
     $display("tb_bridge: %0d refused SHOTs observed with the flag", flagged_shots);
+    $display("tb_bridge: fifo_free checked at %0d head edges against the room, equal to it at %0d (%0d below 31), 0 at %0d in or after a reset",
+             room_bound_checks, room_exact_checks, room_exact_short, room_reset_checks);
+    $display("tb_bridge: fifo_free at most %0d above 512 less the words not yet taken", room_over_taken);
+    if (room_exact_short == 0) fail("fifo_free never compared below 31");
+    if (room_reset_checks == 0) fail("fifo_free never checked in a reset");
     if (flagged_shots == 0) fail("no refused SHOT observed");
 
     if (errors == 0) $display("tb_bridge: PASS");
