@@ -396,7 +396,13 @@ test, so no testbench of the front end may wait for zero time.
        the words forwarded before the request and before the answer. Every
        answer must return the counter number asked for, and an answer to a
        request pending while the clock stops must return its own counter
-       number after the core has asked for another under the same tag
+       number after the core has asked for another under the same tag.
+       The word FIFO room is set per word: shots at 20 and 21 free entries,
+       ROTATIONs at 1 and 0, rejoin pairs at 21 and 22 and repaired
+       ROTATIONs at 22, 21, 5, 1 and 0, each step followed by a read of
+       every counter, and a CRC error that must leave the error window with
+       the 32nd word although most of them were dropped. Every written word,
+       in every step, is checked against the ``fifo_free`` that decided it
    * - ``tests/unit/bridge``
      - every written word once and in head order, stamps, routing,
        admission, the watermark, the flush rule, all loss rules, commits of
@@ -405,7 +411,12 @@ test, so no testbench of the front end may wait for zero time.
        control tokens held for a full lane: a ROTATION, a LOST token, and
        the rejoin of a restarted receiver whose LOST token took the last
        free entry. Every ROTATION and LOST token must reach both lanes of
-       its head, and no other head may stop while one waits
+       its head, and no other head may stop while one waits. In every head
+       cycle ``fifo_free`` must not exceed the free entries of its FIFO's
+       block RAM, must equal them once no pointer moves and must be 0 in
+       and just after a reset. Head 1's FIFO is filled behind a ROTATION
+       held for a full lane while its stand-in writes by the room rule, and
+       every word must be taken and delivered
    * - ``tests/unit/regs``
      - reset values, ranges, read-only registers, commit pulses, seeds
        through a port with wait states, counters, a reset in mid access and
