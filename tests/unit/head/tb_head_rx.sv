@@ -851,7 +851,8 @@ module tb_head_rx
         int    free;
         string entries;
         free = ROOMS[i];
-        entries = $sformatf("%0d free %s", free, free == 1 ? "entry" : "entries");
+        if (free == 1) entries = "1 free entry";
+        else entries = $sformatf("%0d free entries", free);
         $display("tb_head_rx: word FIFO room, repaired ROTATION at %s", entries);
         send_lost_rotation(r);
         if (free > 0) expect_word(rotation_word(r), 1'b0, 1'b1);
