@@ -25,9 +25,13 @@ The head receiver cannot hold its link, so the write side tells it how
 much room is left. ``fifo_free`` is the number of free entries, saturated at
 31, registered in the head domain from the FIFO's write count and 0 while
 the FIFO is not ready. The read pointer reaches the head domain through a
-synchronizer, so the figure is never above the true room. The receiver
-writes a word only when it fits (see Head receiver, Word FIFO room), so no
-word is ever written into a full FIFO or one in reset.
+synchronizer, so the figure trails a read by a few cycles. It also trails a
+write by one head cycle, in which it can be one above the room. The
+receiver decides at most once a word, twelve head cycles apart, so it
+always sees every earlier write and never writes into a full FIFO. A
+core reset can leave the figure non-zero for one head cycle after it
+asserts. A word written in that cycle is refused by the FIFO and lost with
+the reset, which marks every head lost anyway.
 
 In normal operation the FIFO holds a few words, because a head delivers one
 word per 160 ns (eight core cycles) and the distributor serves every waiting
@@ -35,8 +39,9 @@ head at least once in four cycles, except during seed copies, which hold a
 head for at most four copies of 33 cycles. It fills only behind a ROTATION
 that waits for a full lane (see Admission), as it does during a long
 history stall of one lane. The receiver then drops whole shots once fewer
-than 21 entries are free, after 491 words (79 us at the link's peak of one
-word per 160 ns), and the last 16 entries take only ROTATION words. Each rotation that the head
+than 21 entries are free, after about 495 words, since the two output
+registers hold words beyond the 512 of the memory (79 us at the link's peak
+of one word per 160 ns), and the last 16 entries take only ROTATION words. Each rotation that the head
 starts during the stall therefore still reaches the lanes as a ROTATION
 token, with the shots that were dropped missing from it, and the lanes
 close it with GAP (per-head interferer count, Closing in special cases). At

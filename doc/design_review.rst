@@ -787,7 +787,9 @@ page and in the run records, not here.
        ROTATION words, and goes back to its search when a ROTATION finds no
        room, so the lanes see LOST and a rejoin instead of a lost ROTATION.
      - testbench ``fifo_room_stall_1500``, ``fifo_room_restart``,
-       ``lane_jump_stall_1200``; ``make unit-head`` (room steps)
+       ``lane_jump_stall_1200``; ``make unit-head`` (room steps), ``make
+       unit-bridge`` (a FIFO filled behind a held ROTATION), plants 17 to
+       26 of ``make plant-front``
 
 Per-head interferer count
 -------------------------

@@ -107,7 +107,10 @@ Word FIFO room
 The receiver cannot hold its link, so it decides by the room in its word
 FIFO which good words it writes, and it never writes into a full FIFO. The
 bridge reports the room on ``fifo_free`` (see Speed bridge and distributor,
-Word FIFOs), a count of free entries that is never above the true room.
+Word FIFOs), a count of free entries that trails the FIFO's reads by a few
+cycles and its writes by one. The receiver decides at most once a word,
+twelve head cycles apart, so every earlier write is in the count that it
+sees.
 Sixteen entries are kept for ROTATION words, so a shot is written only with
 room for itself, its four RETURN words at most and the kept entries.
 
