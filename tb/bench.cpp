@@ -306,6 +306,18 @@ extern "C" void tb_lane_sample(int lane, long long visit, long long progress, lo
   if (((write_taken >> 18) & 1) && bench().gate) bench().gate->write_taken(lane & 7, uint32_t(write_taken & 0x3ffff));
 }
 
+// A write into a FIFO that is not ready can be excused, to see what else a
+// test finds behind it.
+extern "C" void tb_fifo_write(int head, svBit ready) {
+  tb::Bench &b = bench();
+  b.fifo_writes[head & 3]++;
+  if (ready || b.fifo_writes_refused[head & 3]++ != 0) return;
+  if (b.options.excuse_fifo_writes)
+    tb::note("excused: head %d receiver wrote a word into its word FIFO while the FIFO was not ready", head);
+  else
+    tb::fail("head %d receiver wrote a word into its word FIFO while the FIFO was not ready", head);
+}
+
 extern "C" void tb_history_sample(int valid, int ready, int port, int waiting, int reads, int rdata_valid,
                                   int flags) {
   tb::Bench &b = bench();

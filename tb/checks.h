@@ -102,10 +102,17 @@ class FrontEndCheck {
   // ROTATION or LOST token that waits for a full lane, up to the window's end.
   void allow_held(int head, Femto from, Femto to) { heads[head].held_windows.push_back({from, to}); }
   void end_held(int head, Femto to) { heads[head].held_windows.back().to = to; }
-  // Words of a head that end in the window may also be lost to its full FIFO
-  // behind such a token.
+  // Words of a head that end in the window may also be dropped for room in
+  // its FIFO behind such a token: whole shots, or a ROTATION word and all
+  // that follows it up to the next LOST token.
   void allow_fifo_loss(int head, Femto from, Femto to) { heads[head].fifo_loss_windows.push_back({from, to}); }
   uint64_t lost_in_fifo = 0;
+  // ROTATION words dropped for room, each explaining the LOST token after it
+  uint64_t rotations_without_room(int head) const { return heads[head].room_losses; }
+  uint32_t last_rotation_without_room(int head) const { return heads[head].room_rotation; }
+  Femto last_rotation_without_room_end(int head) const { return heads[head].room_rotation_end; }
+  // end of the first word dropped for room
+  Femto first_room_drop(int head) const { return heads[head].first_drop; }
   uint64_t returns_of_refused = 0;
   uint64_t held_late = 0;
   unsigned loss_limit = 1;
@@ -195,11 +202,24 @@ class FrontEndCheck {
     bool refused_open = false;
     unsigned refused_channel = 0;
     unsigned refused_bin = 0;
+    // what became of the head's last SHOT word, and its position
+    enum class Fate { FORWARDED, DROPPED, EXCUSED } shot_fate = Fate::FORWARDED;
+    unsigned shot_channel = 0;
+    unsigned shot_bin = 0;
+    // sent words that a rejoin may start from end at or after this time
+    Femto search_from = 0;
+    uint64_t room_losses = 0;
+    uint32_t room_rotation = 0;
+    Femto room_rotation_end = 0;
+    Femto first_drop = 0;
   };
 
   void skip_refused_returns(int head);
   bool held_late_allowed(int head, Femto end, Femto time) const;
   bool fifo_loss_allowed(int head, Femto end) const;
+  void track_shot(int head, const pg::Word96 &word, HeadState::Fate fate);
+  bool hidden_by_plant(const pg::LaneToken &token, Femto time);
+  bool drop_allowed(int head, const Expected &word, const char *when);
 
   void feed(int head, Femto upto);
   void count_window(int head, const SentWord &word, pg::WordClass result);
@@ -225,6 +245,7 @@ class FrontEndCheck {
   std::array<bool, 4> rejoin_check{true, true, true, true};
   bool have_stamp = false;
   uint32_t last_stamp = 0;
+  bool planted = false;
 };
 
 // Lanes against the bit-exact model

@@ -40,9 +40,17 @@ void FrontEndCheck::word_sent(int head, const SentWord &word) {
   if (state.history.size() >= 2 && rejoin_start(state.history, state.history.size() - 2))
     state.rejoin_pairs.push_back({state.history[state.history.size() - 2].start, word.end, word.number});
 
-  // keep the words that a rejoin search may still need
-  Femto keep_from = state.searching ? (state.lost_time > 20 * fs_per_us ? state.lost_time - 20 * fs_per_us : 0)
-                                    : (word.end > 50 * fs_per_us ? word.end - 50 * fs_per_us : 0);
+  // Keep the words that a rejoin search may still need. A live head keeps
+  // every word not yet seen, because a ROTATION word dropped for room can
+  // start the search long before the LOST token shows it.
+  Femto keep_from = 0;
+  if (state.searching) {
+    keep_from = std::min(state.lost_time > 20 * fs_per_us ? state.lost_time - 20 * fs_per_us : 0, state.search_from);
+  } else {
+    keep_from = word.end > 50 * fs_per_us ? word.end - 50 * fs_per_us : 0;
+    if (!state.expected.empty()) keep_from = std::min(keep_from, state.expected.front().end);
+    if (!state.unfed.empty()) keep_from = std::min(keep_from, state.unfed.front().end);
+  }
   while (!state.history.empty() && state.history.front().end < keep_from) state.history.pop_front();
 }
 
@@ -157,6 +165,50 @@ bool FrontEndCheck::fifo_loss_allowed(int head, Femto end) const {
   return false;
 }
 
+void FrontEndCheck::track_shot(int head, const pg::Word96 &word, HeadState::Fate fate) {
+  HeadState &state = heads[head];
+  pg::LinkWord fields = pg::unpack_word(word);
+  state.shot_fate = fate;
+  state.shot_channel = fields.channel;
+  state.shot_bin = fields.bin;
+}
+
+// A word lost in a FIFO loss window must have been dropped for room: a SHOT
+// with every one of its RETURN words, never a RETURN of a forwarded SHOT.
+// A ROTATION word is judged by the caller.
+bool FrontEndCheck::drop_allowed(int head, const Expected &word, const char *when) {
+  HeadState &state = heads[head];
+  const pg::Word96 &bits = word.word.word;
+  auto type = pg::WordType(bits.field(95, 92));
+  if (type == pg::WordType::SHOT) {
+    track_shot(head, bits, HeadState::Fate::DROPPED);
+    if (state.first_drop == 0) state.first_drop = word.end;
+    return true;
+  }
+  if (type != pg::WordType::RETURN) return false;
+  pg::LinkWord fields = pg::unpack_word(bits);
+  bool same_shot = fields.channel == state.shot_channel && fields.bin == state.shot_bin;
+  if (same_shot && state.shot_fate != HeadState::Fate::FORWARDED) return true;
+  fail("head %d RETURN word %llu (%s, sent by %s) was lost while its SHOT (%u, %u) was forwarded, %s", head,
+       (unsigned long long)word.number, bits.hex().c_str(), time_text(word.end).c_str(), fields.channel, fields.bin,
+       when);
+  return false;
+}
+
+// Plants: hide the first SHOT with returns, RETURN or ROTATION token seen in
+// a FIFO loss window from this check, as if the design had lost its word.
+bool FrontEndCheck::hidden_by_plant(const pg::LaneToken &token, Femto time) {
+  const std::string &plant = bench.options.plant;
+  if (planted || token.head > 3 || !fifo_loss_allowed(token.head, time)) return false;
+  bool hide = (plant == "room_shot_hidden" && token.kind == pg::TokenKind::SHOT && token.word.field(43, 41) != 0) ||
+              (plant == "room_return_hidden" && token.kind == pg::TokenKind::RETURN) ||
+              (plant == "room_rotation_hidden" && token.kind == pg::TokenKind::ROTATION);
+  if (!hide) return false;
+  planted = true;
+  note("plant: %s hidden from the front-end check", describe_token(token).c_str());
+  return true;
+}
+
 void FrontEndCheck::token(const pg::LaneToken &token, Femto time, uint64_t cycle, bool refused) {
   int head = token.head & 3;
 
@@ -172,6 +224,7 @@ void FrontEndCheck::token(const pg::LaneToken &token, Femto time, uint64_t cycle
     fail("token left the distributor %u core cycles after its stamp, against %u for another token: %s",
          stamp_offset_max, stamp_offset_min, describe_token(token).c_str());
 
+  if (hidden_by_plant(token, time)) return;
   Observed observed{token, time, cycle, refused};
   HeadState &state = heads[head];
   if (!state.held.empty() || commit_waiting(head)) {
@@ -217,15 +270,23 @@ void FrontEndCheck::check_token(const Observed &observed) {
     return;
   }
   while (found > 0) {
-    Femto end = state.expected.front().end;
-    const pg::Word96 &lost = state.expected.front().word.word;
-    if (stopped_before(head, end)) {
+    const Expected &missing = state.expected.front();
+    const pg::Word96 &lost = missing.word.word;
+    auto type = pg::WordType(lost.field(95, 92));
+    if (stopped_before(head, missing.end)) {
       excused++;
-    } else if (fifo_loss_allowed(head, end)) {
+      if (type == pg::WordType::SHOT) track_shot(head, lost, HeadState::Fate::EXCUSED);
+    } else if (fifo_loss_allowed(head, missing.end)) {
+      // A ROTATION word dropped for room sends the receiver back to its
+      // search, so the head's next token must be a LOST token.
+      if (type == pg::WordType::ROTATION) {
+        fail("head %d ROTATION word of rotation %u (sent by %s) was lost, and the head's next token is not a LOST "
+             "token but %s", head, unsigned(lost.field(91, 68)), time_text(missing.end).c_str(),
+             describe_token(token).c_str());
+        return;
+      }
+      if (!drop_allowed(head, missing, ("before " + describe_token(token)).c_str())) return;
       lost_in_fifo++;
-      if (pg::WordType(lost.field(95, 92)) == pg::WordType::ROTATION)
-        note("head %d ROTATION word of rotation %u, sent by %s, lost in its FIFO", head,
-             unsigned(lost.field(91, 68)), time_text(end).c_str());
     } else {
       break;
     }
@@ -247,6 +308,16 @@ void FrontEndCheck::check_token(const Observed &observed) {
     state.refused_open = true;
     state.refused_channel = fields.channel;
     state.refused_bin = fields.bin;
+  }
+
+  // A RETURN may come through only with its SHOT.
+  if (token.kind == pg::TokenKind::SHOT) track_shot(head, match.word.word, HeadState::Fate::FORWARDED);
+  if (token.kind == pg::TokenKind::RETURN) {
+    pg::LinkWord fields = pg::unpack_word(match.word.word);
+    if (state.shot_fate == HeadState::Fate::DROPPED && fields.channel == state.shot_channel &&
+        fields.bin == state.shot_bin)
+      fail("head %d SHOT (%u, %u) was lost without its RETURN words: %s", head, fields.channel, fields.bin,
+           describe_token(token).c_str());
   }
 
   // pin arrival of each RETURN, kept for the point latency
@@ -308,7 +379,7 @@ void FrontEndCheck::rejoin(int head, const Observed &observed) {
   for (size_t i = 0; i < state.history.size(); i++) {
     const SentWord &word = state.history[i];
     if (word.end > observed.time) break;
-    if (word.end + fifo_drop_window < state.lost_time) continue;
+    if (word.end < state.search_from) continue;
     if (pg::WordType(word.word.field(95, 92)) == pg::WordType::ROTATION &&
         word.word.field(95, 68) == token.word.field(95, 68) && word.word.field(7, 0) == token.word.field(7, 0)) {
       index = i;
@@ -317,7 +388,8 @@ void FrontEndCheck::rejoin(int head, const Observed &observed) {
     }
   }
   if (!found) {
-    fail("head %d rejoined at a ROTATION it did not send after its loss: %s", head, describe_token(token).c_str());
+    fail("head %d rejoined at a ROTATION that it did not send after its loss (words from %s): %s", head,
+         time_text(state.search_from).c_str(), describe_token(token).c_str());
     return;
   }
   if (!rejoin_start(state.history, index)) {
@@ -361,6 +433,7 @@ void FrontEndCheck::rejoin(int head, const Observed &observed) {
   state.rejoin_time = observed.time;
   state.cut_since = 0;
   state.last_good = state.history[index].end;
+  state.shot_fate = HeadState::Fate::FORWARDED;
   for (size_t i = 0; i < state.faults.size(); i++)
     if (state.faults[i].first < state.history[index].end) state.faults.erase(state.faults.begin() + long(i--));
 }
@@ -374,19 +447,51 @@ void FrontEndCheck::lost(int head, const Observed &observed) {
   if (observed.token.word != pg::Word96{} || observed.token.rejoin || observed.token.repaired)
     fail("LOST token carries more than its head and stamp: %s", describe_token(observed.token).c_str());
 
-  // words that should have left before the loss, and the bad words that may explain it
+  // Words that should have left before the loss. The word FIFO drops the
+  // words of the last 2 us, and a ROTATION word dropped for room drops all
+  // that follows it.
   feed(head, observed.time);
-  for (const Expected &missing : state.expected) {
-    if (missing.end + fifo_drop_window < observed.time && !stopped_before(head, missing.end)) {
-      fail("head %d good word %llu (%s, sent by %s) was lost before the head was flagged lost at %s", head,
-           (unsigned long long)missing.number, missing.word.word.hex().c_str(), time_text(missing.end).c_str(),
-           time_text(observed.time).c_str());
+  std::string when = "before the LOST token at " + time_text(observed.time);
+  std::optional<size_t> without_room;
+  for (size_t index = 0; index < state.expected.size(); index++) {
+    const Expected &missing = state.expected[index];
+    auto type = pg::WordType(missing.word.word.field(95, 92));
+    if (missing.end + fifo_drop_window >= observed.time || stopped_before(head, missing.end)) {
+      if (type == pg::WordType::SHOT) track_shot(head, missing.word.word, HeadState::Fate::EXCUSED);
+      continue;
+    }
+    if (type == pg::WordType::ROTATION && fifo_loss_allowed(head, missing.end)) {
+      without_room = index;
       break;
     }
+    if (fifo_loss_allowed(head, missing.end)) {
+      if (!drop_allowed(head, missing, when.c_str())) break;
+      lost_in_fifo++;
+      continue;
+    }
+    fail("head %d good word %llu (%s, sent by %s) was lost before the head was flagged lost at %s", head,
+         (unsigned long long)missing.number, missing.word.word.hex().c_str(), time_text(missing.end).c_str(),
+         time_text(observed.time).c_str());
+    break;
   }
+  state.search_from = observed.time > fifo_drop_window ? observed.time - fifo_drop_window : 0;
 
   // The loss must follow a fault of the test or fall in an allowed window.
+  // A ROTATION word dropped for room explains it too, and the rejoin may
+  // then come from any rotation start from that word on.
   bool explained = false;
+  if (without_room) {
+    const Expected &rotation = state.expected[*without_room];
+    size_t after = state.expected.size() - *without_room - 1;
+    explained = true;
+    state.search_from = rotation.end;
+    state.room_losses++;
+    state.room_rotation = uint32_t(rotation.word.word.field(91, 68));
+    state.room_rotation_end = rotation.end;
+    lost_in_fifo += after + 1;
+    note("head %d ROTATION word of rotation %u (sent by %s) found no room, it and the %zu words after it up to the "
+         "LOST token were dropped", head, state.room_rotation, time_text(rotation.end).c_str(), after);
+  }
   for (size_t i = 0; i < state.faults.size(); i++) {
     if (state.faults[i].first <= observed.time) {
       state.faults.erase(state.faults.begin() + long(i));
@@ -408,6 +513,7 @@ void FrontEndCheck::lost(int head, const Observed &observed) {
   state.lost_time = observed.time;
   state.cut_since = 0;
   state.losses++;
+  state.shot_fate = HeadState::Fate::FORWARDED;
 }
 
 void FrontEndCheck::tick(Femto time) {
@@ -479,6 +585,7 @@ void FrontEndCheck::core_reset() {
     state.searching = true;
     state.live = false;
     state.lost_time = bench.now();
+    state.search_from = state.lost_time > fifo_drop_window ? state.lost_time - fifo_drop_window : 0;
     parameters[head] = HeadParameters{};
   }
   arrivals.clear();

@@ -152,6 +152,7 @@ int main(int argc, char **argv) {
   b.options.swap_points = !plusarg("swap_points").empty();
   b.options.no_history = !plusarg("no_history").empty();
   b.options.excuse_undriven_writes = !plusarg("excuse_undriven_writes").empty();
+  b.options.excuse_fifo_writes = !plusarg("excuse_fifo_writes").empty();
   b.options.excuse_mdc_period = !plusarg("excuse_mdc_period").empty();
   if (plusarg("registers") == "debug") b.options.registers_by_command = false;
   if (!plusarg("recovery_watch_ms").empty()) b.options.recovery_watch_ms = std::stod(plusarg("recovery_watch_ms"));

@@ -305,6 +305,7 @@ struct Options {
   bool swap_points = false;
   bool no_history = false;
   bool excuse_undriven_writes = false;
+  bool excuse_fifo_writes = false;
   bool excuse_mdc_period = false;
   // register accesses of the tests by command, or through the debug port
   bool registers_by_command = true;
@@ -432,6 +433,11 @@ class Bench {
   std::unique_ptr<GateCheck> gate;
   std::unique_ptr<EthernetCheck> ethernet;
   std::unique_ptr<HostPort> host;
+
+  // words written into each head's word FIFO, and those written while it
+  // was not ready
+  std::array<uint64_t, 4> fifo_writes{};
+  std::array<uint64_t, 4> fifo_writes_refused{};
 
   // SRAM statistics
   uint64_t sram_reads = 0;

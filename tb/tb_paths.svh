@@ -81,6 +81,9 @@
 `define TB_TRACE_FIFO          dut.gate.trace.sram_crossing.event_fifo
 `define TB_TRACE_FIRE          dut.gate.trace.fire
 
+// the write side of each head's word FIFO in the bridge
+`define TB_HEAD_FIFO(h)  dut.gate.bridge.head_fifo[h].word_fifo
+
 // the counter answer logic of each head receiver and of the receive path
 `define TB_HEAD_ANSWER(h)  dut.gate.g_head[h].head_rx.answer
 `define TB_RX_ANSWER       dut.gate.rx.answer

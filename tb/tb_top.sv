@@ -712,6 +712,16 @@ module tb_top #(
   always @(negedge `TB_TX_CLK) begin
     if (tx_ctl_checked) tb_bench_error("RGMII TX_CTL high in a cycle launched while the tx domain was in reset");
   end
+
+  // Pass every word that a receiver writes into its word FIFO, with the
+  // FIFO's ready, after each edge of its head clock
+  import "DPI-C" context function void tb_fifo_write(input int head, input bit ready);
+
+  for (genvar h = 0; h < 4; h++) begin : fifo_write_probe
+    always @(negedge `TB_HEAD_FIFO(h).wr_clk) begin
+      if (`TB_HEAD_FIFO(h).wr_valid) tb_fifo_write(h, `TB_HEAD_FIFO(h).wr_ready);
+    end
+  end
 `endif
 
   // Status bits: core, sram, tx, rx and head resets released [7:0], history
