@@ -119,6 +119,46 @@ int fork_branches(Bench &b, int count, int jobs, std::vector<BranchResult> &resu
 // Wait until every head of the scene has rejoined.
 Task heads_live(Bench &b, const Run &run, Femto limit);
 
+// Lanes 0 and 1 of head 0 through a history stall of lane 0: completed
+// positions, input queues and the SHOTs that the distributor refused them.
+// Once the stall is over, a lane that holds tokens must complete a position
+// at least every 200 us.
+struct LaneWatch {
+  int64_t position = -1;
+  Femto moved = 0;
+  uint64_t completed_after = 0;
+  uint64_t skipped = 0;
+  unsigned held = 0;
+  unsigned held_peak = 0;
+  uint64_t refused = 0;
+  uint64_t refused_run = 0;
+  uint64_t longest_run = 0;
+  Femto first_refused = 0;
+  Femto last_refused = 0;
+  int64_t last_shot = -1;
+  bool lost_record = false;
+};
+
+struct JumpWatch {
+  unsigned bins = 0;
+  std::array<LaneWatch, 2> lanes;
+  bool released = false;
+  Femto released_at = 0;
+  std::vector<std::string> gap_records;
+};
+
+// Keep the scene's words up to the first SHOT after the cut.
+void cut_scene(Run &run, Femto cut);
+std::shared_ptr<JumpWatch> follow_lanes(Bench &b, unsigned bins);
+Task hold_lane_zero(Bench &b, JumpWatch &watch, Femto from, Femto stall);
+
+// After the scene: each lane's refusals and positions, and both lanes
+// through the last SHOT that they took with a LOST record sent.
+Task lanes_done(Bench &b, const JumpWatch &watch);
+
+// Every record that the model closed must have been sent and matched.
+void every_record_sent(const GateCheck &gate);
+
 Task core_reset_seen(Bench &b, Run &run, Femto asserted);
 void cut_links(Bench &b, Femto asserted);
 void restart_counts(Bench &b, Run &run, trace::Reference &reference);

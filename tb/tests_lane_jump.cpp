@@ -27,30 +27,7 @@ std::string position_text(int lane, unsigned bins, int64_t position) {
   return text;
 }
 
-// A lane of head 0: its completed positions, its input queue and the SHOTs
-// that the distributor refused it
-struct LaneWatch {
-  int64_t position = -1;
-  Femto moved = 0;
-  uint64_t completed_after = 0;
-  uint64_t skipped = 0;
-  unsigned held = 0;
-  unsigned held_peak = 0;
-  uint64_t refused = 0;
-  uint64_t refused_run = 0;
-  uint64_t longest_run = 0;
-  Femto first_refused = 0;
-  Femto last_refused = 0;
-  int64_t last_shot = -1;
-  bool lost_record = false;
-};
-
-struct JumpWatch {
-  std::array<LaneWatch, 2> lanes;
-  bool released = false;
-  Femto released_at = 0;
-  std::vector<std::string> gap_records;
-};
+}  // namespace
 
 // Keep the scene's words up to the first SHOT after the cut, so the head
 // stops between two shots and is then flagged lost.
@@ -62,7 +39,9 @@ void cut_scene(Run &run, Femto cut) {
   note("scene cut at %s, %zu words kept", time_text(cut).c_str(), run.events.size());
 }
 
-void follow_lanes(Bench &b, std::shared_ptr<JumpWatch> watch, unsigned bins) {
+std::shared_ptr<JumpWatch> follow_lanes(Bench &b, unsigned bins) {
+  auto watch = std::make_shared<JumpWatch>();
+  watch->bins = bins;
   b.on_token = [&b, watch](const pg::LaneToken &token, bool refused) {
     if (token.head != 0 || token.kind != pg::TokenKind::SHOT) return;
     unsigned channel = unsigned(token.word.field(91, 87));
@@ -126,9 +105,65 @@ void follow_lanes(Bench &b, std::shared_ptr<JumpWatch> watch, unsigned bins) {
       }
     }
   };
+  return watch;
 }
 
-}  // namespace
+Task hold_lane_zero(Bench &b, JumpWatch &watch, Femto from, Femto stall) {
+  co_await b.until([&b, from] { return b.now() >= from; });
+  note("holding lane 0's history requests for %s, lanes 0 and 1 hold %u and %u tokens",
+       time_text(stall).c_str(), watch.lanes[0].held, watch.lanes[1].held);
+  b.stall_mask = 0x01;
+  co_await b.until([&b, from, stall] { return b.now() >= from + stall; });
+  b.stall_mask = 0;
+  watch.released = true;
+  watch.released_at = b.now();
+  note("lane 0's history requests released, lanes 0 and 1 hold %u and %u tokens, %llu and %llu SHOTs refused so far",
+       watch.lanes[0].held, watch.lanes[1].held, (unsigned long long)watch.lanes[0].refused,
+       (unsigned long long)watch.lanes[1].refused);
+}
+
+Task lanes_done(Bench &b, const JumpWatch &watch) {
+  unsigned bins = watch.bins;
+
+  // report each lane
+  std::array<uint32_t, 2> refused_counter{}, filled_counter{};
+  for (int index = 0; index < 2; index++) {
+    refused_counter[index] = co_await b.read(reg::lane_counter(index, pg::LANE_DROPPED_QUEUE_FULL));
+    filled_counter[index] = co_await b.read(reg::lane_counter(index, pg::LANE_FILLED_VISITS));
+  }
+  note("lane  refused (counter 10)  longest refused run  refused from, to  filled (counter 13)  queue peak  "
+       "positions completed after the stall  positions not reported  last completed  tokens left");
+  for (int index = 0; index < 2; index++) {
+    const LaneWatch &lane = watch.lanes[index];
+    note("%d  %llu (%u)  %llu  %s, %s  %u  %u  %llu  %llu  %s  %u", index, (unsigned long long)lane.refused,
+         refused_counter[index], (unsigned long long)lane.longest_run,
+         lane.refused ? time_text(lane.first_refused).c_str() : "none",
+         lane.refused ? time_text(lane.last_refused).c_str() : "none", filled_counter[index], lane.held_peak,
+         (unsigned long long)lane.completed_after, (unsigned long long)lane.skipped,
+         position_text(index, bins, lane.position).c_str(), lane.held);
+  }
+  for (const std::string &record : watch.gap_records) note("record with GAP: %s", record.c_str());
+
+  // Both lanes must have finished the scene.
+  for (int index = 0; index < 2; index++) {
+    const LaneWatch &lane = watch.lanes[index];
+    if (lane.held) fail("lane %d still holds %u tokens after the scene", index, lane.held);
+    else if (lane.completed_after == 0) fail("lane %d completed no position after the stall", index);
+    else if (lane.position < lane.last_shot)
+      fail("lane %d last completed %s, short of the last SHOT that it took, %s", index,
+           position_text(index, bins, lane.position).c_str(), position_text(index, bins, lane.last_shot).c_str());
+    else if (!lane.lost_record) fail("lane %d sent no LOST record at the end of the scene", index);
+  }
+}
+
+void every_record_sent(const GateCheck &gate) {
+  if (gate.records_expected == 0 || gate.records_expected != gate.records_closed ||
+      gate.records_matched != gate.records_expected || gate.records_loose || gate.records_skipped)
+    fail("the model closed %llu records and sends %llu, %llu matched (%llu loosely, %llu excused)",
+         (unsigned long long)gate.records_closed, (unsigned long long)gate.records_expected,
+         (unsigned long long)gate.records_matched, (unsigned long long)gate.records_loose,
+         (unsigned long long)gate.records_skipped);
+}
 
 // Head 0 alone at two bins a rotation, with lane 0's history requests held
 // for a while 60 us after the head's first word. Both lanes of the head fill
@@ -142,90 +177,40 @@ Task lane_jump_stall(Bench &b, double stall_us, bool jump) {
   run.flush_us = 20;
   Femto first_word = Femto(run.header.head[0].start_ps) * 1000;
   cut_scene(run, first_word + stall_delay + stall + drain_time);
-  unsigned bins = run.header.bins;
   co_await configure(b, run);
 
   // The lanes' schedule stores lose the oldest shots in the stall, which the
   // model keeps.
   b.gate->compare_overruns = false;
-  auto watch = std::make_shared<JumpWatch>();
-  follow_lanes(b, watch, bins);
+  auto watch = follow_lanes(b, run.header.bins);
   play(b, run);
 
   // Points of the returns that wait out the stall may exceed the 1 ms
   // latency. Once both queues are full, a ROTATION waits for room and holds
-  // back the head's words, which its FIFO loses after 512 of them.
+  // back the head's words, which its receiver then drops for room.
   Femto from = run.start + first_word + stall_delay;
   b.ethernet->excuse_latency(from - 50 * fs_per_us, from + stall);
   b.front->allow_held(0, from, from + stall + 100 * fs_per_us);
   b.front->allow_fifo_loss(0, from, from + stall + 50 * fs_per_us);
 
-  // hold lane 0's history requests
-  co_await b.until([&b, from] { return b.now() >= from; });
-  note("holding lane 0's history requests for %s, lanes 0 and 1 hold %u and %u tokens",
-       time_text(stall).c_str(), watch->lanes[0].held, watch->lanes[1].held);
-  b.stall_mask = 0x01;
-  co_await b.until([&b, from, stall] { return b.now() >= from + stall; });
-  b.stall_mask = 0;
-  watch->released = true;
-  watch->released_at = b.now();
-  note("lane 0's history requests released, lanes 0 and 1 hold %u and %u tokens, %llu and %llu SHOTs refused so far",
-       watch->lanes[0].held, watch->lanes[1].held, (unsigned long long)watch->lanes[0].refused,
-       (unsigned long long)watch->lanes[1].refused);
-
+  co_await hold_lane_zero(b, *watch, from, stall);
   co_await wind_down(b, run);
   b.on_core_cycle = nullptr;
   b.on_token = nullptr;
   if (failed()) co_return;
 
-  // report each lane
-  std::array<uint32_t, 2> refused_counter{}, filled_counter{};
-  for (int index = 0; index < 2; index++) {
-    refused_counter[index] = co_await b.read(reg::lane_counter(index, pg::LANE_DROPPED_QUEUE_FULL));
-    filled_counter[index] = co_await b.read(reg::lane_counter(index, pg::LANE_FILLED_VISITS));
-  }
-  note("lane  refused (counter 10)  longest refused run  refused from, to  filled (counter 13)  queue peak  "
-       "positions completed after the stall  positions not reported  last completed  tokens left");
-  for (int index = 0; index < 2; index++) {
-    const LaneWatch &lane = watch->lanes[index];
-    note("%d  %llu (%u)  %llu  %s, %s  %u  %u  %llu  %llu  %s  %u", index, (unsigned long long)lane.refused,
-         refused_counter[index], (unsigned long long)lane.longest_run,
-         lane.refused ? time_text(lane.first_refused).c_str() : "none",
-         lane.refused ? time_text(lane.last_refused).c_str() : "none", filled_counter[index], lane.held_peak,
-         (unsigned long long)lane.completed_after, (unsigned long long)lane.skipped,
-         position_text(index, bins, lane.position).c_str(), lane.held);
-  }
-  for (const std::string &record : watch->gap_records) note("record with GAP: %s", record.c_str());
-
-  // Both lanes must have finished the scene.
-  for (int index = 0; index < 2; index++) {
-    const LaneWatch &lane = watch->lanes[index];
-    if (lane.held) fail("lane %d still holds %u tokens after the scene", index, lane.held);
-    else if (lane.completed_after == 0) fail("lane %d completed no position after the stall", index);
-    else if (lane.position < lane.last_shot)
-      fail("lane %d last completed %s, short of the last SHOT that it took, %s", index,
-           position_text(index, bins, lane.position).c_str(), position_text(index, bins, lane.last_shot).c_str());
-    else if (!lane.lost_record) fail("lane %d sent no LOST record at the end of the scene", index);
-  }
+  co_await lanes_done(b, *watch);
   if (failed()) co_return;
-
-  // every record of the model sent and matched exactly
-  const GateCheck &gate = *b.gate;
-  if (gate.records_expected == 0 || gate.records_expected != gate.records_closed ||
-      gate.records_matched != gate.records_expected || gate.records_loose || gate.records_skipped)
-    fail("the model closed %llu records and sends %llu, %llu matched (%llu loosely, %llu excused)",
-         (unsigned long long)gate.records_closed, (unsigned long long)gate.records_expected,
-         (unsigned long long)gate.records_matched, (unsigned long long)gate.records_loose,
-         (unsigned long long)gate.records_skipped);
+  every_record_sent(*b.gate);
 
   // A long stall must reach the case: more than 32 positions refused in a row.
   for (int index = 0; index < 2 && jump; index++)
     if (watch->lanes[index].longest_run <= 32)
       fail("lane %d had at most %llu SHOTs refused in a row, so it never jumped", index,
            (unsigned long long)watch->lanes[index].longest_run);
-  note("lane jump: %llu points excused from the 1 ms latency, %llu words held behind a ROTATION, %llu lost in the "
-       "head's FIFO", (unsigned long long)b.ethernet->points_excused, (unsigned long long)b.front->held_late,
-       (unsigned long long)b.front->lost_in_fifo);
+  note("lane jump: %llu points excused from the 1 ms latency, %llu words held behind a ROTATION, %llu dropped for "
+       "room in the head's FIFO", (unsigned long long)b.ethernet->points_excused,
+       (unsigned long long)b.front->held_late, (unsigned long long)b.front->lost_in_fifo);
 }
 
 }  // namespace tb
