@@ -130,8 +130,12 @@ TB_SCENE_ic_resets := --seed 213 $(TB_SCENE_BASE) --rotations 4 --static-layers 
   --interference 0.5 --code-tolerance 255 --overlap
 TB_SCENE_lane_jump := --seed 232 --bins 2 --heads 0x1 --first-rotation 7 --rotations 16 --static-layers 3 \
   --static-hit 1 --noise 0.8
+TB_SCENE_fifo_room := --seed 233 --bins 2 --heads 0x1 --first-rotation 7 --rotations 24 --static-layers 3 \
+  --static-hit 1 --noise 0.8
+TB_SCENE_fifo_room_long := --seed 234 --bins 2 --heads 0x1 --first-rotation 7 --rotations 40 --static-layers 3 \
+  --static-hit 1 --noise 0.8
 TB_SCENES := tb_full_rate tb_drift tb_dr2 tb_dr5 tb_long tb_protocol tb_protocol_full ic_outage ic_stall ic_resets \
-  lane_jump
+  lane_jump fifo_room fifo_room_long
 
 tb-scenes: $(PG_SCENE)
 	$(foreach name,$(TB_SCENES),$(PG_SCENE) $(TB_SCENE_$(name)) --out tests/cases/$(name).scene &&) true

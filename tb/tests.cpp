@@ -4671,6 +4671,17 @@ const std::vector<TestCase> &test_list() {
        [](Bench &b) { Task lane_jump_stall(Bench &, double, bool); return lane_jump_stall(b, 1100, true); }},
       {"lane_jump_stall_1200", "as lane_jump_stall_300, held 1,200 us, both lanes refused past 32 positions", false,
        [](Bench &b) { Task lane_jump_stall(Bench &, double, bool); return lane_jump_stall(b, 1200, true); }},
+      // word FIFO room
+      {"fifo_room_stall_1500", "head 0 alone at 2 bins, lane 0's history requests held 1,500 us, shots dropped for "
+       "room", true, [](Bench &b) {
+         Task fifo_room(Bench &, const char *, double, bool);
+         return fifo_room(b, "fifo_room", 1500, false);
+       }},
+      {"fifo_room_restart", "as fifo_room_stall_1500, held 3,600 us, a ROTATION without room, LOST and rejoin", true,
+       [](Bench &b) {
+         Task fifo_room(Bench &, const char *, double, bool);
+         return fifo_room(b, "fifo_room_long", 3600, true);
+       }},
       {"full_length_static", "two rotations of 1,800 bins, static surfaces, every return kept", false,
        [](Bench &b) { return full_length(b, "full_length_static"); }, true},
       {"full_length_interference", "two rotations of 1,800 bins, half the returns from other heads", false,
