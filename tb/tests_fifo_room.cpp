@@ -208,14 +208,16 @@ Task fifo_room(Bench &b, const char *scene, double stall_us, bool restart) {
 
   // ROTATION words written into the kept entries
   Femto first_drop = b.front->first_room_drop(0);
-  Femto kept_to = b.front->rotations_without_room(0) ? b.front->last_rotation_without_room_end(0) : from + stall;
+  bool restarted = b.front->rotations_without_room(0) != 0;
   std::vector<uint32_t> kept;
   for (const pg::SceneEvent &event : run.events) {
     Femto time = run.start + Femto(event.time_ps) * 1000;
-    if (event.head == 0 && is_type(event, pg::WordType::ROTATION) && time > first_drop && time < kept_to)
-      kept.push_back(uint32_t(event.word.field(91, 68)));
+    uint32_t rotation = uint32_t(event.word.field(91, 68));
+    if (event.head == 0 && is_type(event, pg::WordType::ROTATION) && time > first_drop && time < from + stall &&
+        (!restarted || rotation < b.front->last_rotation_without_room(0)))
+      kept.push_back(rotation);
   }
-  note("first shot dropped for room, sent by %s (%s into the stall); %zu ROTATION words sent after it%s%s%s%s",
+  note("first shot dropped for room, sent by %s (%s into the stall), then %zu ROTATION words kept%s%s%s%s",
        time_text(first_drop).c_str(), time_text(first_drop - std::min(first_drop, from)).c_str(), kept.size(),
        kept.empty() ? "" : ", rotations ", kept.empty() ? "" : std::to_string(kept.front()).c_str(),
        kept.empty() ? "" : " to ", kept.empty() ? "" : std::to_string(kept.back()).c_str());
