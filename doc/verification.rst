@@ -177,12 +177,34 @@ back, and the distance between a token's stamp and the core cycle in which
 it is seen may vary by at most 8 cycles.
 
 A head may be flagged lost only for a reason that the testbench can see: a
-stopped clock, no good word for 6 us, or more bad words among the last 32
-than the loss limit. Each of these must raise a LOST token within 10 us.
-Good words that ended more than 2 us before the LOST token must have been
-forwarded, and the others may be dropped with the word FIFO. A word that
-ends less than 200 ns before its head's clock stops may be lost, because the
-receiver needs a few more link cycles to pass it on.
+stopped clock, no good word for 6 us, more bad words among the last 32
+than the loss limit, or a ROTATION word dropped for room (below). Each of
+the first three must raise a LOST token within 10 us. Good words that ended
+more than 2 us before the LOST token must have been forwarded, and the
+others may be dropped with the word FIFO. A word that ends less than 200 ns
+before its head's clock stops may be lost, because the receiver needs a few
+more link cycles to pass it on.
+
+A test that holds a lane long enough to fill a head's word FIFO declares a
+window in which the head's words may be dropped for room. The receiver then
+follows the room rules of the head receiver page, so a word that ended in
+the window may be lost only in these ways:
+
+* A SHOT is lost together with every one of its RETURN words. A RETURN word
+  is never lost while its SHOT was forwarded, and no RETURN word comes
+  through after its SHOT was lost.
+* A ROTATION word of a live head is lost only if the head's next token is a
+  LOST token, and then every word that the head sent after it up to that
+  token is lost too. The lost ROTATION word explains the LOST token, and the
+  rejoin may come from any ROTATION word sent at or after it, also before
+  the LOST token, that is followed at once by a good SHOT of channel 0,
+  bin 0.
+
+After every edge of a head clock the testbench also samples the write side
+of that head's word FIFO in the bridge, and a word written while the FIFO
+is not ready fails the test. ``+excuse_fifo_writes`` turns that failure
+into a note, for diagnosis only. Every scene test prints how many words each
+FIFO took.
 
 A lost head must rejoin at the first ROTATION word, followed at once by a
 good SHOT of channel 0, bin 0, that it sends from 2 us after its LOST token,
@@ -1098,13 +1120,36 @@ loads it.
        queued once the stall is over, both lanes through the last SHOT that
        they took with their queues empty and a LOST record sent, and every
        record of the model sent
-   * - ``lane_jump_stall_700``, ``lane_jump_stall_1200``
+   * - ``lane_jump_stall_700``
      - no
-     - as ``lane_jump_stall_300``, held 700 or 1,200 us. Both lanes must
-       also have had more than 32 SHOTs refused in a row, so both jump
+     - as ``lane_jump_stall_300``, held 700 us. Both lanes must also have
+       had more than 32 SHOTs refused in a row, so both jump
    * - ``lane_jump_stall_1100``
      - yes
      - as ``lane_jump_stall_700``, held 1,100 us
+   * - ``lane_jump_stall_1200``
+     - no
+     - as ``lane_jump_stall_700``, held 1,200 us, so that the head's
+       receiver drops shots for room in its word FIFO
+   * - ``fifo_room_stall_1500``
+     - yes
+     - head 0 alone at 2 bins a rotation (scene ``fifo_room``, rotations 7
+       to 30, 3 or 4 returns a shot, FLUSH_US 20), lane 0's history
+       requests held 1,500 us from 80 us after the head's first word. The
+       receiver drops shots for room and keeps the FIFO's last entries for
+       ROTATION words. Every SHOT that lane 0 or 1 takes is of the rotation
+       of the last ROTATION token that the lane took, both lanes send one
+       record of every rotation that the head sent, in order, exactly the
+       closes of their ROTATION and LOST tokens, and the lane checks of
+       ``lane_jump_stall_300`` hold
+   * - ``fifo_room_restart``
+     - yes
+     - as ``fifo_room_stall_1500`` on the longer scene ``fifo_room_long``
+       (rotations 7 to 46), held 3,600 us, so that a ROTATION word finds no
+       room. Head 0 is flagged lost after the stall and rejoins at a later
+       rotation start. Each lane closes the rotation open at the LOST token
+       with the LOST flag, sends a FIRST record at the rejoin and no record
+       of the rotations in between
 
 With COUNT_ENABLE at 1 after every reset, every test that compares
 datagrams also compares the records of its scene. The ``ic_`` scenes end
@@ -2319,11 +2364,11 @@ halo for lane 0, and from then on the distributor refuses the SHOTs of both
 lanes. After a stall of 700 us or more both lanes have more than 32
 positions refused in a row, so each skips some and fills the 32 before its
 next SHOT. In these runs a ROTATION also waits for room in both lanes from
-about 830 us into the stall, and the head's words wait in its FIFO, which
-loses them after 512 words (see the speed bridge and distributor page). The
-tests
-therefore let words wait from the start of the stall to 100 us after it and
-be lost up to 50 us after it, and they print how many did. Points of
+about 830 us into the stall, and the head's words wait in its FIFO, where
+the receiver drops whole shots once it is nearly full (see the head
+receiver page, Word FIFO room). The tests therefore let words wait from the
+start of the stall to 100 us after it and be dropped for room up to 50 us
+after it, and they print how many were. Points of
 returns that arrived from 50 us before the stall to its end may exceed the
 1 ms latency, and schedule overruns are not compared with the model,
 because the lane's schedule store loses the oldest shots in a long stall.
@@ -2383,16 +2428,15 @@ wall times after the shared clear, two tests at a time.
        0's points (a point of channel 1, bin 1 where the model has one of
        channel 8, bin 1)
 
-``lane_jump_stall_1200`` fails for a reason outside the lane jump, and
-``tb/known_failures.txt`` lists it. The ROTATION waits long enough that the
-head's FIFO loses the ROTATION words of rotations 16, 17 and 18. A lane
-takes the rotation of a SHOT from the last ROTATION token that it got, so
-the SHOTs that follow the loss are placed in rotation 15. Positions then
-repeat and the position that a lane reports goes back. At 935b6d4 lane 0
-read pixel 1 a second time before the write of its first read. From
-acd37ab that read waits, and lane 0's points then differ from the model's.
-The cause of that difference was not traced. ``lane_jump_stall_1100`` loses
-the ROTATION words of rotations 16 and 17 and passes.
+``lane_jump_stall_1200`` failed for a reason outside the lane jump until
+the word FIFO room rule. The ROTATION waited long enough that the head's
+FIFO, then written without regard to its room, lost the ROTATION words of
+rotations 16, 17 and 18. A lane takes the rotation of a SHOT from the last
+ROTATION token that it got, so the SHOTs that followed the loss were placed
+in rotation 15, positions repeated and the position that a lane reported
+went back, and from acd37ab lane 0's points differed from the model's. With
+the room rule of 9d6d026 the receiver drops 844 words as whole shots, no
+ROTATION word, and the test passes (see Word FIFO room below).
 
 The CI set was run with the read order check on the design before the fix,
 in two parts after their own clears (the first part cut short after 30
@@ -2401,6 +2445,84 @@ tests), two tests at a time. The 69 tests other than
 part of 40 tests took 6 min 15 s. On the design of 935b6d4 with these tests
 the whole CI set of 70 tests passed in one run of 11 min 43 s, two at a
 time, with no firing of the check.
+
+Word FIFO room
+--------------
+
+The ``fifo_room_`` tests hold lane 0's history requests from 80 us after
+head 0's first word, with the head alone at 2 bins a rotation as in the lane
+jump tests. Once both input queues are full, a ROTATION waits for room in
+both lanes and the head's word FIFO fills. The receiver then drops whole shots and writes
+only ROTATION words into the entries that it keeps free, so each rotation
+still reaches the lanes. Besides the front-end rule for words dropped for
+room, each test follows the ROTATION and LOST tokens that lanes 0 and 1
+take. Every SHOT that a lane takes must be of the rotation of its last
+ROTATION token, and the records of each lane must be exactly the closes of
+those tokens, one record for every rotation that the head sent while live.
+
+``fifo_room_restart`` must use up the kept entries. The last shot written
+leaves 16 to 20 entries free, one ROTATION word takes one entry a rotation
+(111 us), so the first ROTATION without room is sent 17 to 21 rotations
+(1.9 to 2.3 ms) after the first shot dropped, which comes about 1 ms into
+the stall. A stall of 3,600 us therefore leaves more than two rotations
+after the latest such ROTATION, and the test fails unless the ROTATION
+without room was sent at least a rotation before the stall ended. The scene
+``fifo_room_long`` runs to rotation 46, so that rotations follow the rejoin.
+
+The tests were run on the RTL of a62f5e8, before the room rule, and of
+9d6d026, with it, at seeds 1 and 2, two at a time. Times are wall times
+after the shared clear.
+
+.. list-table:: Word FIFO room tests
+   :header-rows: 1
+
+   * - Test
+     - a62f5e8
+     - 9d6d026
+   * - ``fifo_room_stall_1500``
+     - fails at 11.372 ms: the receiver writes into its full FIFO. With
+       ``+excuse_fifo_writes`` it fails at 12.114 ms: the ROTATION word of
+       rotation 15 was lost and the head's next token is a SHOT of rotation
+       21
+     - passes in 19.3 s and 23.8 s. The first shot is dropped 764 us into
+       the stall and the ROTATION words of rotations 15 to 21 take kept
+       entries. 2,048 words dropped, 48 records, 1,512 points
+   * - ``fifo_room_restart``
+     - fails at 11.595 ms on the FIFO write. Excused, it fails at 14.212 ms
+       on the lost ROTATION word of rotation 17
+     - passes in 30.6 s and 37.3 s. Rotations 17 to 34 take kept entries,
+       the ROTATION of rotation 35 finds no room 3,031 us into the stall,
+       the good-word rule flags the head 23 us after the stall and it
+       rejoins at rotation 41. Each lane closes rotation 34 with LOST and
+       sends a FIRST record of rotation 41
+   * - ``lane_jump_stall_1200``
+     - fails at 11.482 ms on the FIFO write. Excused, it fails at 11.793 ms
+       on the lost ROTATION word of rotation 16
+     - passes in 13.9 s and 17.2 s, 844 words dropped
+   * - ``lane_jump_stall_1100``
+     - fails as ``lane_jump_stall_1200``, on rotation 16 when excused. It
+       passed before the front-end rule for room
+     - passes in 15.4 s at both seeds, 571 words dropped
+
+``lane_jump_stall_300``, ``500`` and ``700`` pass at both seeds on 9d6d026.
+Each new check was seen failing on ``fifo_room_stall_1500`` with a checker
+plant (``+plant=NAME``): ``room_shot_hidden``, ``room_return_hidden`` and
+``room_rotation_hidden`` hide the first SHOT with returns, RETURN or
+ROTATION token of the loss window from the front-end check, which then
+fails on the SHOT lost without its RETURN words, the RETURN lost while its
+SHOT was forwarded and the ROTATION lost before a token that is not a LOST
+token. ``room_rotation_missed`` hides the ROTATION token of rotation 9 from
+lane 0's watch, which then fails on a SHOT of rotation 9 taken while
+rotation 8 was open, and ``room_record_lost`` hides lane 1's first record,
+which fails both record checks. The FIFO write check failed on a62f5e8, as
+the table shows. The rule that a rejoin after a ROTATION without room comes
+from a rotation start sent at or after it was not seen failing, and the
+plants are not in the plant list of ``make tb-plants``.
+
+``make tb-ci TB_JOBS=2`` on 1c4c7c7 ran the 72 tests of the CI set, both
+``fifo_room_`` tests among them (24.8 s and 34.8 s), in 14 min 1 s of wall
+time on the shared build machine, and all passed. No test saw a word
+written into a word FIFO that was not ready.
 
 Per-head interferer count
 -------------------------
