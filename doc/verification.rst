@@ -202,7 +202,10 @@ the window may be lost only in these ways:
 
 After every edge of a head clock the testbench also samples the write side
 of that head's word FIFO in the bridge, and a word written while the FIFO
-is not ready fails the test. ``+excuse_fifo_writes`` turns that failure
+is not ready fails the test, unless the FIFO's write side is in reset. A
+core reset that asserts after the receiver has decided on a word takes the
+ready away under it (see the speed bridge page, Word FIFOs), and the word
+is lost with the reset. ``+excuse_fifo_writes`` turns that failure
 into a note, for diagnosis only. Every scene test prints how many words each
 FIFO took.
 

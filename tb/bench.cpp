@@ -307,11 +307,18 @@ extern "C" void tb_lane_sample(int lane, long long visit, long long progress, lo
 }
 
 // A write into a FIFO that is not ready can be excused, to see what else a
-// test finds behind it.
-extern "C" void tb_fifo_write(int head, svBit ready) {
+// test finds behind it. A reset that asserts after the receiver decided on
+// a word takes the FIFO's ready away under it, and the word is lost with
+// the reset, as the bridge page allows.
+extern "C" void tb_fifo_write(int head, svBit ready, svBit in_reset) {
   tb::Bench &b = bench();
   b.fifo_writes[head & 3]++;
-  if (ready || b.fifo_writes_refused[head & 3]++ != 0) return;
+  if (ready) return;
+  if (in_reset) {
+    b.fifo_writes_in_reset[head & 3]++;
+    return;
+  }
+  if (b.fifo_writes_refused[head & 3]++ != 0) return;
   if (b.options.excuse_fifo_writes)
     tb::note("excused: head %d receiver wrote a word into its word FIFO while the FIFO was not ready", head);
   else

@@ -370,11 +370,14 @@ Task wind_down(Bench &b, Run &run, bool counters) {
   if (b.gate->returns_decided() == 0) fail("the model decided no return, so the lane comparison checked nothing");
   if (b.front->excused) note("%llu words cut off by a clock stop were excused", (unsigned long long)b.front->excused);
   if (!netlist_run)
-    note("word FIFO writes: %llu, %llu, %llu and %llu, %llu while a FIFO was not ready",
+    note("word FIFO writes: %llu, %llu, %llu and %llu, %llu while a FIFO was not ready, %llu more as a reset "
+         "asserted",
          (unsigned long long)b.fifo_writes[0], (unsigned long long)b.fifo_writes[1],
          (unsigned long long)b.fifo_writes[2], (unsigned long long)b.fifo_writes[3],
          (unsigned long long)(b.fifo_writes_refused[0] + b.fifo_writes_refused[1] + b.fifo_writes_refused[2] +
-                              b.fifo_writes_refused[3]));
+                              b.fifo_writes_refused[3]),
+         (unsigned long long)(b.fifo_writes_in_reset[0] + b.fifo_writes_in_reset[1] + b.fifo_writes_in_reset[2] +
+                              b.fifo_writes_in_reset[3]));
   if (b.front->returns_of_refused || b.front->held_late)
     note("%llu RETURN words of refused SHOTs not shown, %llu words held behind a waiting control token",
          (unsigned long long)b.front->returns_of_refused, (unsigned long long)b.front->held_late);

@@ -438,6 +438,7 @@ class Bench {
   // was not ready
   std::array<uint64_t, 4> fifo_writes{};
   std::array<uint64_t, 4> fifo_writes_refused{};
+  std::array<uint64_t, 4> fifo_writes_in_reset{};
 
   // SRAM statistics
   uint64_t sram_reads = 0;

@@ -714,12 +714,14 @@ module tb_top #(
   end
 
   // Pass every word that a receiver writes into its word FIFO, with the
-  // FIFO's ready, after each edge of its head clock
-  import "DPI-C" context function void tb_fifo_write(input int head, input bit ready);
+  // FIFO's ready and whether its write side is in reset, after each edge of
+  // its head clock
+  import "DPI-C" context function void tb_fifo_write(input int head, input bit ready, input bit in_reset);
 
   for (genvar h = 0; h < 4; h++) begin : fifo_write_probe
     always @(negedge `TB_HEAD_FIFO(h).wr_clk) begin
-      if (`TB_HEAD_FIFO(h).wr_valid) tb_fifo_write(h, `TB_HEAD_FIFO(h).wr_ready);
+      if (`TB_HEAD_FIFO(h).wr_valid)
+        tb_fifo_write(h, `TB_HEAD_FIFO(h).wr_ready, !`TB_HEAD_FIFO(h).wr_side_rst_n);
     end
   end
 `endif
