@@ -23,7 +23,7 @@ Word FIFO room; DR-59).
 
 ## Tests
 
-The new tests and checks were written from the pages by a separate helper
+The new tests and checks were written from the pages, apart from the RTL,
 and run on the RTL of a62f5e8 (before) and 9d6d026 (after). The front-end
 check judges every dropped word by the room rules, and a probe fails any
 write into a word FIFO that is not ready.
