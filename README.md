@@ -95,6 +95,42 @@ already be on `PATH`.
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/interferer_count.rst` | the per-head interferer count: counting, records, latency, review fixes and the built image's figures |
 
+## Release 1.3
+
+Release 1.3 is commit 3ae8fc9: release 1.2 with the word FIFO room rule
+(a history stall that fills a head's word FIFO drops whole shots, keeps 16
+entries for ROTATION words, and sends the receiver back to its search when
+a ROTATION finds no room, DR-59) and a register on each lane's input of the
+other lane's halo and progress links, which took the worst core path off
+the link. Both went into one new netlist and one set of release routes,
+with no ECO, so no ECO script or patch exists. `make release` ran on a
+fresh clone of 1bb9f46 with an empty build folder and an empty `HOME` in 1
+hour 53 minutes and failed only in its coverage step, on `ic_resets`, where
+the new probe of the FIFO writes took a write refused by a core reset as it
+asserted for a write into a full FIFO. 3ae8fc9 corrects the probe and
+changes no design file, so the netlist and routes of 1bb9f46 are those of
+3ae8fc9, and `make coverage` on a fresh clone of 3ae8fc9 passed
+(`runs/release_1.3_1bb9f46.md`). Commits after 3ae8fc9 change only the
+README and run records.
+
+| Release requirement | Figure | Met |
+|---|---|---|
+| Same pins, I/O standards, clocks and PLLs as release 1.2 | `fpga/pg_top.lpf`, the PLL settings, `scripts/ebr_plan.py` and `scripts/rx_region.py` have no change against 724c555; `make fpga-check` passes at 1bb9f46 | yes |
+| Every clock, committed seed and one other, four reported, no allow-fail option | at 1bb9f46 seeds 1 to 4 meet every clock: core 52.62 to 58.58 MHz against 50 (least margin 5.2%), sram 138.27 to 160.82 against 133.33 (least 3.7%), tx 140.69 to 146.26 against 125, rgmii_rxc 127.88 to 153.12 against 125 (least 2.3%), heads 91.25 to 124.02 against 75 | yes, on all four seeds |
+| Hold | 0 violations on every seed | yes |
+| Every clock crossing listed, synchronized and bounded | 14 pairs within their bounds on every seed, the least margin core to sram, 5.39 ns against 7.50 ns | yes |
+| Rates, full-length runs in Verilator (`make tb-full`) | at 1bb9f46 five scenes of two rotations pass against the model: 9.2155 M returns/s, 4.6075 to 4.6080 M points/s, 18.431 M SRAM accesses/s, 37,869 to 37,880 datagrams/s, 465.5 to 465.6 Mb/s, 80.0 records/s, no drop or error | yes |
+| Point latency under 1 ms | longest 43.7 to 45.8 us, pins to last byte, every point traced | yes |
+| Accept and reject rates from the bit-exact model (`make rates-full`) | 99.926% accepted on the static scene, 99.278% on the moving scene, the other heads' codes rejected in the interference, crosstalk and noise scenes | yes |
+| Every port has its pin and I/O standard | 100 port bits, 100 placed with their standards, 116 of 205 bonded I/O used | yes |
+| Line coverage of 90% (`make coverage`) | at 3ae8fc9, 101 of 101 tests pass, 3,616 of 3,637 lines (99.4%); at 1bb9f46 100 of 101 (`ic_resets`, the probe above) | yes, at 3ae8fc9 |
+| Smoke test on the synthesized netlist | `reset_values`, `cmd_clean` and `ic_pins` (24 of 24 records) pass on the netlist of 83,604 cells | yes |
+| Short four-state run in Icarus | `make xcheck-top` 569,961 checks, `make xcheck-top-long` 15,976,003 checks, none unknown | yes |
+| Bitstream packs | 1,593,969 bytes from seed 1 | yes |
+| Long history stall (lane 0 held 300 us to 3.6 ms at 2 bins) | `lane_jump_stall_300` to `_1200` and `fifo_room_stall_1500` pass with a record of every rotation and every SHOT in its own rotation; `fifo_room_restart` (3.6 ms) passes with LOST and FIRST records at the restart; each new test failed on the RTL before the fix (`runs/fifo_room_1bb9f46.md`) | yes |
+| Utilization against the estimates | 53,312 LUT4 equivalents against 48,800 LUTs, 149 EBR against 116 | no (see Open) |
+| CI within about twenty minutes | 19 min 59 s on a fresh clone of 3ae8fc9 with no other run of this project beside it, 24 min 35 s beside the release run (`runs/ci_trial_3ae8fc9.md`) | yes |
+
 ## Release 1.2
 
 Release 1.2 is commit 724c555: release 1.1 with the lane jump fixed (a gap
@@ -287,12 +323,14 @@ model and reaches the registers by command: an RGMII PHY model sends UDP
 commands and ARP requests into the receive path, every response is checked
 against its command, and an MDIO PHY model checks the management frames
 and MDC timing. Release 1.0 had 57 tests in the CI set and 73 in the whole
-list, besides the five full-length scenes. The CI set now has 70 and the
-whole list 99, with the interferer count's tests, the trace capture
-cases of the Open table and the lane jump tests (`lane_jump_stall_1100`
-in CI). Every top-level test checks at each lane's history port that no
-read of a pixel is accepted while an earlier read of it waits for its
-write. After release 1.0 came counter reads asked again after a stale answer,
+list, besides the five full-length scenes. The CI set now has 72 and the
+whole list 101, with the interferer count's tests, the trace capture
+cases of the Open table, the lane jump tests (`lane_jump_stall_1100`
+in CI) and the word FIFO room tests (`fifo_room_stall_1500` and
+`fifo_room_restart`, both in CI). Every top-level test checks at each
+lane's history port that no read of a pixel is accepted while an earlier
+read of it waits for its write, and that no receiver writes a word into a
+full word FIFO. After release 1.0 came counter reads asked again after a stale answer,
 timed at the top level against the registers page (`counter_reask_head`,
 `counter_reask_rx`, `counter_reask_early` in CI, `counter_reask_sweep`),
 head link trace entries of several steps (`trace_head_grouped`, CI), the
@@ -321,6 +359,7 @@ steps that several test files share are in `tb/steps.h` and
 | Lane counter bank (`make unit-counters`) | passes, 3 planted faults caught | `doc/lane.rst` |
 | SRAM wrapper (`make sram-test`, `sram-faults`, `sram-xcheck`) | bus 89.0% busy while requests wait (bar 80%), 91.2% with lane 0 alone, no cycle with both sides on the data pins, the registered enable copies of the staging register and the read gather checked every cycle, 10 of 10 faults caught; `sram-xcheck` passes, 0 cycles with both sides on the data pins | `runs/ooc_sram.md`, `doc/sram.rst` |
 | Crossing cell (`make unit-cdc`) | every clock ratio passes, the earlier listed failure included (DR-34), and the block FIFO with its output register (`OUTPUT_REGISTER`) at both ratios | `doc/crossings.rst` |
+| Word FIFO room (`make unit-head`, `make unit-bridge`, `make plant-front`) | pass at 3ae8fc9 in the CI trials: every room rule of the head receiver page driven through `fifo_free`, each written word checked against the room that decided it, `fifo_free` compared with the FIFO's room at every head edge and a FIFO filled behind a held ROTATION; planted faults 17 to 26 caught, 26 of 26 in all | `doc/bridge.rst`, `runs/fifo_room_1bb9f46.md` |
 | Eight lanes against the model (`make unit-lane`, `make plant-lane`) | 21 of 21 harness runs pass, with the back stage's registered open pixel compares checked against the open pixel in every decision cycle (seen failing in 17 of 19 runs on a plant) and port outages compared exactly; both planted back stage rules caught | `doc/lane.rst`, `runs/lane_reread_760650d.md` |
 
 Every unit was timed alone at 1cd319a with `make ooc` (seed 1, a third
@@ -401,7 +440,7 @@ passed on a fresh clone of 64012bb with an empty `HOME` in 15.0 minutes,
 and of b7c16e8 in 14.4 minutes (`runs/ci_trial_b7c16e8.md`); the trial of
 1cd319a had failed on the clock page's check of the reset buffers, which
 b7c16e8 corrects. `runs/img/placement_ci_image.png` is the placement of the CI route of the
-1cd319a netlist, which equals seed 1 of the release routes.
+1bb9f46 netlist, which equals seed 1 of the release 1.3 routes.
 
 `make release` runs every full-size step from committed files and fails at
 the end if any step failed. It makes the netlist first and then runs three
@@ -415,10 +454,10 @@ reasoning is listed here with its reason.
 
 | Item | Cause or state |
 |---|---|
-| Receive and transmit clock margins | met on every release 1.2 seed, but rgmii_rxc is 132.82 MHz on seed 2 (6.3%) and tx_clk 130.34 MHz on seed 2 (4.3%), against 144.53 and 167.22 MHz at least in release 1.1 (`runs/release_1.2_724c555.md`). The receive path gained 96 flip-flops of the agreeing synchronizers inside its placement box, and the packer's header fields a hold register. Nothing keeps other units' cells out of the receive box, so the margin moves with placement. The worst receive paths were not traced again for this release |
-| Core reset into the SRAM side's FIFO reset synchronizers | the asynchronous clear from the core reset flop of the SRAM wrapper to the SRAM-side reset synchronizer of the read-data queue is a listed crossing bounded at 7.50 ns, and it depends on placement alone: 8.58 ns on seed 1 of the netlist of d54d05a, which failed the crossing check there, and 3.32 to 5.72 ns on the four seeds of 724c555. Nothing in the flow pulls its ends together |
-| Long history port stall (`lane_jump_stall_1200`) | fails, listed in `tb/known_failures.txt`, so `make coverage` and `make release` fail on it. A ROTATION that waits for room in both full lanes holds the head's words in its 512-word FIFO, which loses the ROTATION words of rotations 16 to 18 (the bridge page states this loss and that it is not tested). The lanes then place later SHOTs in rotation 15, positions repeat and a lane's reported position goes back. Read order holds from acd37ab, but lane 0's points differ from the model's; the cause of that difference is not traced. A working copy that flagged the head lost when its FIFO filled was tried and not kept, because it turns a 1.1 ms stall's late GAP records into a head loss and the front-end check judges word loss against the LOST token, which waits for lane room |
-| Lane jump checks | the lane jump Murphi model moves one unit a step rather than cycle by cycle, covers 1 or 2 bins, gaps up to 8 positions and a fill bound of 1 or 2, and models the drain only at a skip, while the RTL drains at every break in the sequence; `make model` now takes about 15 minutes. The `lane_jump` scene's seed (232) was picked by a short search so that the 700 us stall shows the read order fault on the design before the fix. The lane jump tests let words wait up to 100 us and be lost up to 50 us after the stall, excuse points of returns from 50 us before the stall to its end from the 1 ms latency, do not compare schedule overruns with the model, and ran at seed 1 only |
+| Receive, SRAM and transmit clock margins | met on every release 1.3 seed, but rgmii_rxc is 127.88 MHz on seed 1 (2.3%), against 132.82 MHz at least in release 1.2 and 144.53 in release 1.1, and sram_clk 138.27 MHz on seed 1 (3.7%, 159.97 at least in release 1.2); tx_clk is 140.69 MHz at least (12.5%) (`runs/release_1.3_1bb9f46.md`). Nothing keeps other units' cells out of the receive path's placement box, so the margin moves with placement. The worst receive and SRAM paths of seed 1 were not traced for this release |
+| Core reset into the SRAM side's FIFO reset synchronizers | the asynchronous clear from the core reset flop of the SRAM wrapper to the SRAM-side reset synchronizer of the read-data queue is a listed crossing bounded at 7.50 ns, and it depends on placement alone: 8.58 ns on seed 1 of the netlist of d54d05a, which failed the crossing check there, 3.32 to 5.72 ns on the four seeds of 724c555 and 3.85 to 5.39 ns on those of 1bb9f46. Nothing in the flow pulls its ends together |
+| Word FIFO room | a history stall that fills a head's word FIFO now drops whole shots and keeps 16 entries for ROTATION words, and a ROTATION without room sends the receiver back to its search (DR-59, `runs/fifo_room_1bb9f46.md`). `fifo_room_restart` reached the LOST token by the good-word rule only, so the restarted-receiver path after a ROTATION without room is tested at unit level alone, and the rule that its rejoin comes from a rotation start at or after that ROTATION was never seen failing. The tests do not reproduce a port that is ready in 85% of cycles after the stall, because the SRAM wrapper offers ready only to the granted lane. The front-end check keeps every word of a live head not yet seen, so its memory grows with the length of a stall. `fifo_free` trails a write by one head cycle and is one above the room then, which is safe only because the receiver decides at most once a word, twelve head cycles apart; the bridge page states this and the unit check allows for it. The head unit test's stand-ins decide a rejoin at the ROTATION rather than the SHOT and write a repaired ROTATION alone |
+| Lane jump checks | the lane jump Murphi model moves one unit a step rather than cycle by cycle, covers 1 or 2 bins, gaps up to 8 positions and a fill bound of 1 or 2, and models the drain only at a skip, while the RTL drains at every break in the sequence; `make model` now takes about 15 minutes. The `lane_jump` scene's seed (232) was picked by a short search so that the 700 us stall shows the read order fault on the design before the fix. The lane jump tests let words wait up to 100 us and be dropped for room up to 50 us after the stall, excuse points of returns from 50 us before the stall to its end from the 1 ms latency, do not compare schedule overruns with the model, and ran at seeds 1 and 2, which give the same results because the Verilator seed changes only the SRAM contents, which are cleared |
 | Fields crossing on agreeing samples | BINS and LOSS_LIMIT into the head domains, MAC_LOCAL, IP_LOCAL and CMD_PORT into rx and the packer's header fields into tx are taken when two successive samples agree. The bound rests on the crossing check holding each path within one destination period and on the register bus taking at most one write in three core cycles. The packer holds the fields from one slot take to the next because `pg_udp_tx` reads some of them after a frame starts; nothing asserts that it reads them only then. The packer's plant is caught on 6 frames of its scenario, the delays until a write is in force (80 ns head, 48 ns rx and tx) are counted rather than measured, and no skewed arrival runs through the whole design, whose testbench is two-state |
 | Statements left out of the pages | the head receiver page does not say that at B of 1 or 2 every RETURN that fails the RETURN rule is an orphan, because it is not true of the RTL: a RETURN more than 64 positions after the last good SHOT across a good ROTATION word, or with a bin of B or more, counts as a sequence error |
 | Weaknesses found by reading | a RETURN of the previous rotation's last SHOT that arrives after a good ROTATION word is still forwarded as good, because the ROTATION does not clear the receiver's shot key; a debug-port commit between the decoder's COMMIT_STATUS read and its COMMIT write is ignored while the decoder answers done (only the testbench has a debug port); `pg_clock_gate` is specified for both forms but no unit instantiates it |
@@ -430,10 +469,11 @@ reasoning is listed here with its reason.
 | Planted fault M07 | a part select one bit past a 48-bit field in the receive filter. Verilator reads the bit as zero, so no two-state test can see it, and it is undefined rather than equivalent in four states and synthesis; `make lint` warns on it, but its row's check does not run lint. It stays a listed miss. M23 to M30 over the interferer count's lines are all caught |
 | Receive path page against its first tests | two unit checks of `tests/unit/rx` were written against an earlier version of the page and stay listed |
 | Line coverage | Verilator places a coverage point on only part of the source lines, so continuous assignments without a conditional operator are not measured, and a line counts as covered when any lane ran it (`runs/coverage_c35b46d.md`) |
-| Repeated testbench code | the copies of a timed register read, the queueing of bad words, the core reset pulse, the rx counter check and the trace set-up lines are in `tb/steps.cpp`. The duplicate listing still shows the shared full-rate core reset beside `trace_core_reset_traffic`, which keeps a stricter FIFO check of its own, a step of `tb/tests_interferers.cpp` beside `tb/steps.cpp`, the power-up variants within `tb/tests.cpp` and steps written out again within `tb/tests_cmd_more.cpp`. The change's own repeats, from `duplicates --change` against a04719c: the commit of a running head in `tb/tests_interferers.cpp` repeats `commit_live` of `tb/tests.cpp` with a rotation lookup added, the model tests repeat the set-up lines of hand-built streams, and `tests/unit/interferers/tb_interferers.sv` and the packer testbench repeat check blocks between scenarios. From `duplicates --change` against f1fd2bb (release 1.2's changes): only pairs of the same shape, such as the two shift procedures of `model/murphi/lane_jump.m` for the token queue and the history slots, `pg_sync_agreed` beside `pg_sync`, and struct and declaration blocks of the new tests beside others |
+| Repeated testbench code | the copies of a timed register read, the queueing of bad words, the core reset pulse, the rx counter check and the trace set-up lines are in `tb/steps.cpp`. The duplicate listing still shows the shared full-rate core reset beside `trace_core_reset_traffic`, which keeps a stricter FIFO check of its own, a step of `tb/tests_interferers.cpp` beside `tb/steps.cpp`, the power-up variants within `tb/tests.cpp` and steps written out again within `tb/tests_cmd_more.cpp`. The change's own repeats, from `duplicates --change` against a04719c: the commit of a running head in `tb/tests_interferers.cpp` repeats `commit_live` of `tb/tests.cpp` with a rotation lookup added, the model tests repeat the set-up lines of hand-built streams, and `tests/unit/interferers/tb_interferers.sv` and the packer testbench repeat check blocks between scenarios. From `duplicates --change` against f1fd2bb (release 1.2's changes): only pairs of the same shape, such as the two shift procedures of `model/murphi/lane_jump.m` for the token queue and the history slots, `pg_sync_agreed` beside `pg_sync`, and struct and declaration blocks of the new tests beside others. From `duplicates --change` against d7de75d (release 1.3's changes): the room steps of `tests/unit/head/tb_head_rx.sv` repeat their send sequences from step to step, the end of a `fifo_room` test repeats that of `lane_jump_stall` in `tb/tests_fifo_room.cpp` and `tb/tests_lane_jump.cpp`, and the rest are pairs of the same shape, such as the lane link register beside a register block of the bridge |
 | Per-head interferer count | built and tested (see Per-head interferer count). Weaknesses found: `ic_stall` counts any rotation open within 1 ms before an overrun as touched by it, which is wider than needed; no plant covers the checks that only `ic_resets`, `ic_stall` and `ic_loss` make; lane harness run 26 depends on the lane's timing to meet its late fill and fails loudly when it no longer does; the model's `drop_shot` keeps one cause a position, so a refused SHOT whose late fill the port drops is booked as a port drop; a verdict in a close cycle would be counted in neither rotation, which the lane never does (an assertion of `tests/unit/lane/tb_lanes.sv`); trace capture's unit testbench ties `records_sent` low, so the record bit is checked only at the top level; the unit-packer scenarios reach port and response waits of 91.8 and 100.3 us against bounds of 116.0 and 135.3 us; at FLUSH_US of 0 or 1 the port wait is not bounded; the lane pipeline Murphi model keeps one count and does not check FIRST, LOST or OVERFLOW; `make plant-model` (4 minutes) runs outside CI |
-| Area | 52,960 LUT4 equivalents in release 1.2 by `make utilization` against the estimate of 48,800 LUTs (50,597 at release 1.1, 48,068 at release 1.0), and 149 EBR against 116, the lanes 96 against 48. The interferer count took 2,529 LUT4 equivalents, within a tenth of the lanes and of the packer at release 1.1. The release 1.2 fixes added 266 LUT4 equivalents to lane 2 alone (3,536 to 3,802, +7.5%) and 251 to the packer alone (2,854 to 3,105, +8.8%), so against release 1.0 the lanes are now 16.9% larger (29,863) and the packer 12.7% (3,092). The receive path, decoder and register bus row is 4,784 against 2,800 |
+| Area | 53,312 LUT4 equivalents in release 1.3 by `make utilization` against the estimate of 48,800 LUTs (52,960 at release 1.2, 50,597 at release 1.1, 48,068 at release 1.0), and 149 EBR against 116, the lanes 96 against 48. The interferer count took 2,529 LUT4 equivalents, within a tenth of the lanes and of the packer at release 1.1. The release 1.2 fixes added 266 LUT4 equivalents to lane 2 alone (3,536 to 3,802, +7.5%) and 251 to the packer alone (2,854 to 3,105, +8.8%). Release 1.3 adds the word FIFO room logic to the head receivers and the bridge and the lane link register (1,204 flip-flops over the eight lanes), so against release 1.0 the lanes are now 17.2% larger (29,920) and the packer 12.8% (3,096). The receive path, decoder and register bus row is 4,833 against 2,800 |
+| Head receiver unit test seeds | the bridge page and `mk/front.mk` say that seeds 1, 106 and 214 of `make unit-head` damage the SHOT at which the receiver rejoins after the head reset, so that it stays lost for a rotation. On the testbench as it stands none of them does, so those runs no longer reach the delayed rejoin. Found while the room steps were written; not traced further |
 | Register unit test seeds | `make unit-regs` passes at its committed seed. At other Verilator seeds (1, 4, 6 and 9 of those tried) a counter read right after a head restart gives up and reads 0, likely because the testbench's receiver model has no upper bound on its answer delay against the 31-cycle give-up. Not traced further |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 18 min 12 s on a fresh clone of 2d28f2c (724c555 with README commits) with two cores busy beside it, and 25 min 3 s on 724c555 beside a whole release run, against 944 s at release 1.0 (`runs/ci_trial_724c555.md`) |
+| CI time | 19 min 59 s on a fresh clone of 3ae8fc9 alone, 24 min 35 s and 27 min 32 s beside release runs (`runs/ci_trial_3ae8fc9.md`), against 944 s at release 1.0. The word FIFO room tests and ten more front-end plants took it to the twenty-minute aim |
