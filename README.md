@@ -129,7 +129,7 @@ README and run records.
 | Bitstream packs | 1,593,969 bytes from seed 1 | yes |
 | Long history stall (lane 0 held 300 us to 3.6 ms at 2 bins) | `lane_jump_stall_300` to `_1200` and `fifo_room_stall_1500` pass with a record of every rotation and every SHOT in its own rotation; `fifo_room_restart` (3.6 ms) passes with LOST and FIRST records at the restart; each new test failed on the RTL before the fix (`runs/fifo_room_1bb9f46.md`) | yes |
 | Utilization against the estimates | 53,312 LUT4 equivalents against 48,800 LUTs, 149 EBR against 116 | no (see Open) |
-| CI within about twenty minutes | 19 min 59 s on a fresh clone of 3ae8fc9 with no other run of this project beside it, 24 min 35 s beside the release run (`runs/ci_trial_3ae8fc9.md`) | yes |
+| CI within about twenty minutes | 19 min 59 s and 24 min 23 s on fresh clones of 3ae8fc9 and 68dafed (3ae8fc9 with README and records) with no other run of this project beside them, 24 min 35 s beside the release run (`runs/ci_trial_3ae8fc9.md`) | at the aim, not below it |
 
 ## Release 1.2
 
@@ -476,4 +476,4 @@ reasoning is listed here with its reason.
 | Register unit test seeds | `make unit-regs` passes at its committed seed. At other Verilator seeds (1, 4, 6 and 9 of those tried) a counter read right after a head restart gives up and reads 0, likely because the testbench's receiver model has no upper bound on its answer delay against the 31-cycle give-up. Not traced further |
 | Placement of the SRAM bus | on the top side, because the bottom side bonds 13 pins against the 59 needed (`doc/pins.rst`) |
 | Heads per bank | both heads of a side share one bank, because each side's two clock dividers take edge clocks 0 and 1 of one bank (`runs/flow_head_edge_clocks.md`) |
-| CI time | 19 min 59 s on a fresh clone of 3ae8fc9 alone, 24 min 35 s and 27 min 32 s beside release runs (`runs/ci_trial_3ae8fc9.md`), against 944 s at release 1.0. The word FIFO room tests and ten more front-end plants took it to the twenty-minute aim |
+| CI time | 19 min 59 s on a fresh clone of 3ae8fc9 and 24 min 23 s on one of 68dafed with no other run of this project beside them, 24 min 35 s and 27 min 32 s beside release runs (`runs/ci_trial_3ae8fc9.md`), against 944 s at release 1.0. The word FIFO room tests and ten more front-end plants took it to the twenty-minute aim |
